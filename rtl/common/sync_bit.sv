@@ -1,0 +1,20 @@
+// Two-flop synchronizer for a level
+module sync_bit #(
+  parameter int  STAGES = 2,
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic d,
+  output logic q
+);
+
+  (* async_reg = "true" *) logic [STAGES-1:0] chain;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) chain <= {STAGES{RESET_VALUE}};
+    else       chain <= {chain[STAGES-2:0], d};
+
+  assign q = chain[STAGES-1];
+
+endmodule

@@ -1,0 +1,289 @@
+// Event-builder network interface, top level with the real I/O cells
+module evb_top
+  import evb_pkg::*;
+(
+  // clocks and reset
+  input  logic reference_clock,
+  input  logic detector_clock,       // LVDS
+  input  logic board_reset_n,
+
+  // front-end links and trigger, LVDS
+  input  logic [LINKS-1:0] link_in,
+  output logic trigger_throttle,
+  output logic trigger_out_of_step,
+
+  // RGMII ports and PHY management
+  output logic [PORTS-1:0] rgmii_txc,
+  output logic [PORTS*4-1:0] rgmii_txd,
+  output logic [PORTS-1:0] rgmii_tx_ctl,
+  input  logic [PORTS-1:0] rgmii_rxc,
+  input  logic [PORTS*4-1:0] rgmii_rxd,
+  input  logic [PORTS-1:0] rgmii_rx_ctl,
+  output logic mdc,
+  inout  wire  mdio,
+  output logic phy_reset_n,
+  input  logic phy_interrupt_n,
+
+  // store SRAMs
+  output logic [20:0] sram_a,
+  inout  wire  [71:0] sram_dq,
+  output logic sram_ce_n,
+  output logic sram_we_n,
+  output logic sram_adv_ld,
+  output logic sram_oe_n,
+  output logic sram_cen_n,
+  output logic [1:0] sram_clk,
+  output logic [7:0] sram_bw_n,
+
+  // host
+  input  logic qspi_sck,
+  input  logic qspi_cs_n,
+  inout  wire  [3:0] qspi_io,
+  output logic host_interrupt_n,
+
+  // board
+  output logic [1:0] led,
+  output logic [2:0] test_point
+);
+
+  // clocks and resets
+  logic core_clk, core_reset;
+  logic tx_clk;
+  logic [PORTS-1:0] tx_reset, tx_reset_at_core, rx_reset;
+  logic sram_clk_int, sram_capture_clk, sram_reset, sram_reset_at_core;
+  logic [1:0] link_eclk, link_sclk, link_reset, link_reset_at_core;
+  logic [3:0] pll_locked;
+  logic detector_clock_present;
+  logic [PORTS-1:0] rx_clock_present;
+  logic [31:0] outage_cycles;
+  logic count_outage;
+
+  logic full_reset_request;
+  logic [1:0] link_reset_request;
+  logic [PORTS-1:0] tx_reset_request, rx_reset_request;
+
+  clock_reset clocks (
+    .reference_clock, .detector_clock, .board_reset_n,
+    .rx_clock(rgmii_rxc),
+    .full_reset_request, .link_reset_request, .tx_reset_request, .rx_reset_request,
+    .core_clock(core_clk), .core_reset,
+    .tx_clock(tx_clk), .tx_reset, .tx_reset_at_core,
+    .sram_clock(sram_clk_int), .sram_capture_clock(sram_capture_clk), .sram_reset, .sram_reset_at_core,
+    .link_eclk, .link_sclk, .link_reset, .link_reset_at_core,
+    .rx_reset,
+    .pll_locked, .detector_clock_present, .rx_clock_present,
+    .outage_cycles, .count_outage
+  );
+
+  // host registers
+  evb_config_t config_value;
+  logic table_write_valid;
+  table_write_t table_write;
+  logic [COUNTERS-1:0] count_pulses;
+  logic [31:0] status;
+  logic [3:0] qspi_out, qspi_oe;
+  logic mdio_out, mdio_oe;
+  logic [12:0] index_used;
+  logic [STORE_ADDR_W:0] store_used;
+  logic [31:0] resume_event;
+  logic [LINKS-1:0][6:0] delay_tap;
+
+  host_regs host (
+    .clk(core_clk), .reset(core_reset),
+    .qspi_sck, .qspi_cs_n, .qspi_io_in(qspi_io), .qspi_io_out(qspi_out), .qspi_io_oe(qspi_oe),
+    .mdc, .mdio_in(mdio), .mdio_out, .mdio_oe,
+    .config_out(config_value), .table_write_valid, .table_write,
+    .full_reset_request, .link_reset_request, .tx_reset_request, .rx_reset_request,
+    .host_interrupt_n,
+    .status, .index_used, .store_used, .resume_event, .outage_cycles, .delay_tap,
+    .count_pulses
+  );
+
+  for (genvar i = 0; i < 4; i++) begin : g_qspi_io
+    assign qspi_io[i] = qspi_oe[i] ? qspi_out[i] : 1'bz;
+  end
+  assign mdio = mdio_oe ? mdio_out : 1'bz;
+
+  // link receivers
+  logic [LINKS-1:0] link_aligned, fragment_valid, fragment_ready, data_valid, data_ready;
+  fragment_desc_t [LINKS-1:0] fragment;
+  logic [LINKS-1:0][63:0] link_data;
+  logic [LINKS-1:0] link_outage;
+
+  for (genvar i = 0; i < LINKS; i++) begin : g_link
+    localparam int SIDE = i < LINKS / 2 ? 0 : 1;
+
+    link_rx #(.LINK(i)) receiver (
+      .pad(link_in[i]), .eclk(link_eclk[SIDE]), .sclk(link_sclk[SIDE]),
+      .link_reset(link_reset[SIDE]), .delay_tap(delay_tap[i]),
+      .core_clk, .core_reset,
+      .aligned(link_aligned[i]),
+      .fragment_valid(fragment_valid[i]), .fragment_ready(fragment_ready[i]), .fragment(fragment[i]),
+      .data_valid(data_valid[i]), .data_ready(data_ready[i]), .data(link_data[i]),
+      .count_fragment(count_pulses[COUNT_LINK_FRAGMENT + i]),
+      .count_crc_error(count_pulses[COUNT_LINK_CRC + i]),
+      .count_code_error(count_pulses[COUNT_LINK_CODE + i]),
+      .count_overflow(count_pulses[COUNT_LINK_OVERFLOW + i]),
+      .count_realign(count_pulses[COUNT_LINK_REALIGN + i])
+    );
+
+    assign link_outage[i] = link_reset_at_core[SIDE] || !link_aligned[i];
+  end
+
+  // event merger
+  logic stall, throttle;
+  logic event_valid, event_ready, word_valid, word_ready, word_last;
+  event_desc_t event_desc;
+  logic [127:0] word;
+  logic [LINKS-1:0] link_in_wait_set;
+  logic out_of_step;
+
+  event_merger merger (
+    .clk(core_clk), .reset(core_reset), .config_in(config_value),
+    .table_write_valid, .table_write,
+    .link_aligned, .link_outage,
+    .fragment_valid, .fragment_ready, .fragment,
+    .data_valid, .data_ready, .data(link_data),
+    .stall,
+    .event_valid, .event_ready, .event_desc,
+    .word_valid, .word_ready, .word, .word_last,
+    .link_in_wait_set, .out_of_step, .resume_event,
+    .count_event(count_pulses[COUNT_EVENT]),
+    .count_timeout(count_pulses[COUNT_TIMEOUT]),
+    .count_discard(count_pulses[COUNT_DISCARD])
+  );
+
+  // fresh segmenter and packet index
+  logic allocate_ready, allocate_valid, close_valid;
+  logic [31:0] allocate_esn;
+  logic [DEST_W-1:0] allocate_destination;
+  logic [15:0] allocate_packets;
+  logic [8:0] allocate_stride;
+  logic [STORE_ADDR_W-1:0] allocate_base, close_end;
+  logic store_valid, store_ready;
+  store_write_t store_write;
+  logic [PORTS-1:0][11:0] direct_room;
+  logic frame_valid, frame_ready, frame_last;
+  logic [127:0] frame_data;
+  frame_meta_t frame_meta;
+  logic written_valid, sent_valid;
+  logic [SLOT_W-1:0] written_slot, sent_slot;
+
+  fresh_segmenter segmenter (
+    .clk(core_clk), .reset(core_reset), .config_in(config_value),
+    .table_write_valid, .table_write,
+    .event_valid, .event_ready, .event_desc,
+    .word_valid, .word_ready, .word, .word_last,
+    .allocate_ready, .allocate_valid, .allocate_esn, .allocate_destination,
+    .allocate_packets, .allocate_stride, .allocate_base,
+    .close_valid, .close_end,
+    .store_valid, .store_ready, .store_write,
+    .direct_room, .frame_valid, .frame_ready, .frame_data, .frame_last, .frame_meta,
+    .count_frame(count_pulses[COUNT_FRAME_BUILT])
+  );
+
+  packet_index index (
+    .clk(core_clk), .reset(core_reset), .config_in(config_value),
+    .allocate_ready, .allocate_valid, .allocate_esn, .allocate_destination,
+    .allocate_packets, .allocate_stride, .allocate_base,
+    .close_valid, .close_end,
+    .written_valid, .written_slot, .sent_valid, .sent_slot,
+    .index_used, .store_used, .stall, .throttle
+  );
+
+  // store
+  logic read_ready, read_data_valid, read_failed, write_lost;
+  store_read_data_t read_data;
+  logic [3:0] read_failed_tag;
+  logic [SLOT_W-1:0] write_lost_slot;
+
+  store_ctrl store (
+    .clk(core_clk), .reset(core_reset), .sram_clk(sram_clk_int), .sram_reset, .sram_capture_clk,
+    .write_valid(store_valid), .write_ready(store_ready), .write_request(store_write),
+    .written_valid, .written_slot,
+    .read_valid(1'b0), .read_ready, .read_request('0),
+    .read_data_valid, .read_data_ready(1'b1), .read_data,
+    .read_failed, .read_failed_tag, .write_lost, .write_lost_slot,
+    .count_corrected(count_pulses[COUNT_STORE_CORRECTED]),
+    .count_uncorrectable(count_pulses[COUNT_STORE_UNCORRECTABLE]),
+    .sram_address(sram_a), .sram_data(sram_dq),
+    .sram_chip_enable_n(sram_ce_n), .sram_write_enable_n(sram_we_n),
+    .sram_advance_load(sram_adv_ld), .sram_output_enable_n(sram_oe_n),
+    .sram_clock_enable_n(sram_cen_n), .sram_clock(sram_clk), .sram_byte_write_n(sram_bw_n)
+  );
+
+  // ports
+  logic [PORTS-1:0] tx_valid, tx_ready, tx_last;
+  logic [PORTS-1:0][63:0] tx_data;
+  logic [PORTS-1:0][2:0] tx_last_bytes;
+  logic [PORTS-1:0] port_count_frame;
+
+  port_scheduler scheduler (
+    .clk(core_clk), .reset(core_reset), .port_reset(tx_reset_at_core),
+    .direct_room, .frame_valid, .frame_ready, .frame_data, .frame_last, .frame_meta,
+    .tx_valid, .tx_ready, .tx_data, .tx_last, .tx_last_bytes,
+    .sent_valid, .sent_slot, .count_frame(port_count_frame)
+  );
+  assign count_pulses[COUNT_FRAME_SENT] = sent_valid;
+
+  logic [PORTS-1:0] rx_valid;
+  logic [PORTS-1:0][63:0] rx_data;
+  logic [PORTS-1:0] rx_last;
+  logic [PORTS-1:0][2:0] rx_last_bytes;
+  logic [PORTS-1:0][31:0] rx_source_ip;
+  logic [PORTS-1:0][15:0] rx_source_port;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    gige_mac #(.PORT(p)) mac (
+      .core_clk, .core_reset,
+      .tx_clk, .tx_reset(tx_reset[p]),
+      .rx_clk(rgmii_rxc[p]), .rx_reset(rx_reset[p]),
+      .address(config_value.port_address[p]), .control_udp_port(config_value.control_udp_port),
+      .tx_valid(tx_valid[p]), .tx_ready(tx_ready[p]), .tx_data(tx_data[p]),
+      .tx_last(tx_last[p]), .tx_last_bytes(tx_last_bytes[p]),
+      .rx_valid(rx_valid[p]), .rx_ready(1'b1), .rx_data(rx_data[p]), .rx_last(rx_last[p]),
+      .rx_last_bytes(rx_last_bytes[p]), .rx_source_ip(rx_source_ip[p]), .rx_source_port(rx_source_port[p]),
+      .rgmii_txc(rgmii_txc[p]), .rgmii_txd(rgmii_txd[p*4 +: 4]), .rgmii_tx_ctl(rgmii_tx_ctl[p]),
+      .rgmii_rxd(rgmii_rxd[p*4 +: 4]), .rgmii_rx_ctl(rgmii_rx_ctl[p]),
+      .count_tx_frame(count_pulses[COUNT_PORT_TX + p]),
+      .count_rx_frame(count_pulses[COUNT_PORT_RX + p]),
+      .count_rx_error(count_pulses[COUNT_PORT_RX_ERROR + p]),
+      .count_rx_dropped(count_pulses[COUNT_PORT_RX_DROPPED + p]),
+      .count_arp_reply(count_pulses[COUNT_PORT_ARP + p])
+    );
+  end
+
+  // control messages are counted and dropped until the resend and credit unit exists
+  assign count_pulses[COUNT_MESSAGE_DROPPED] = |(rx_valid & rx_last);
+  assign count_pulses[COUNT_OUTAGE] = count_outage;
+  assign count_pulses[COUNTERS-1:COUNT_FRAME_SENT+1] = '0;
+
+  // trigger outputs, registered in the core domain
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) begin
+      trigger_throttle    <= 1'b1;
+      trigger_out_of_step <= 1'b1;
+    end else begin
+      trigger_throttle    <= throttle || !config_value.run_enable;
+      trigger_out_of_step <= out_of_step;
+    end
+
+  // status word
+  always_comb begin
+    status = '0;
+    status[STATUS_PLL_LOCKED +: 4]      = pll_locked;
+    status[STATUS_DETECTOR_CLOCK]       = detector_clock_present;
+    status[STATUS_THROTTLE]             = trigger_throttle;
+    status[STATUS_OUT_OF_STEP]          = out_of_step;
+    status[STATUS_STALL]                = stall;
+    status[STATUS_LINK_OUTAGE +: 2]     = link_reset_at_core;
+    status[STATUS_RX_CLOCK +: PORTS]    = rx_clock_present;
+    status[STATUS_SRAM_RESET]           = sram_reset_at_core;
+  end
+
+  // board outputs
+  assign phy_reset_n = !core_reset;
+  assign led         = {trigger_throttle, &pll_locked};
+  assign test_point  = {out_of_step, phy_interrupt_n, detector_clock_present};
+
+endmodule
