@@ -1,0 +1,76 @@
+# umbagog-evb build and test targets
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+YOSYS_DATA := $(shell yosys-config --datdir)
+PACKAGE    := rtl/evb_pkg.sv
+RTL        := $(PACKAGE) $(sort $(wildcard rtl/common/*.sv)) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*.sv)))
+MODELS     := $(sort $(wildcard sim/ecp5/*.v))
+LPF        := constraints/evb_top.lpf
+SEED       ?= 1
+SEEDS      ?= 1 2 3 4
+NEXTPNR    := nextpnr-ecp5 --85k --package CABGA554 --speed 7
+
+.PHONY: test lint unit top synth pack pins mutants model pnr seeds bitstream release clean FORCE
+
+# what CI runs
+test:
+	bash tools/run_stages.sh lint pins unit top synth pack mutants
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  -Wno-PINCONNECTEMPTY --timing --top-module evb_top $(RTL) $(MODELS)
+
+pins:
+	python3 tools/check_pins.py
+	bash tools/test_check_pins.sh
+
+unit:
+	bash tb/run_units.sh
+
+top:
+	bash tb/top/run.sh all
+
+# content stamps, so that a stage is redone when its inputs change, not their dates
+build/synth/sources.sha: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(YOSYS_DATA)/ecp5/cells_bb.v $(RTL) > build/synth/sources.f
+	@cat build/synth/sources.f $(RTL) flow/synth.ys | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+build/synth/evb_top.json: build/synth/sources.sha
+	yosys -q -l build/synth/synth.log -s flow/synth.ys
+	python3 tools/utilization.py build/synth/utilization.txt
+
+synth: build/synth/evb_top.json
+
+build/pack/pack.log: build/synth/evb_top.json $(LPF)
+	@mkdir -p $(@D)
+	$(NEXTPNR) --json $< --lpf $(LPF) --pack-only --log $@ -q
+
+pack: build/pack/pack.log
+
+mutants:
+	python3 tools/mutants.py run
+
+model:
+	$(MAKE) -C model
+
+# full-size runs, outside CI
+build/pnr/seed_%/evb_top.config: build/synth/evb_top.json $(LPF) flow/pnr.sh
+	bash flow/pnr.sh $* build/pnr/seed_$*
+
+pnr: build/pnr/seed_$(SEED)/evb_top.config
+
+seeds:
+	$(MAKE) -j4 $(foreach s,$(SEEDS),build/pnr/seed_$(s)/evb_top.config)
+
+build/evb_top.bit: build/pnr/seed_$(SEED)/evb_top.config
+	ecppack --compress $< $@
+
+bitstream: build/evb_top.bit
+
+release: test model seeds bitstream
+
+clean:
+	rm -rf build/synth build/pack build/pnr build/evb_top.bit
