@@ -296,7 +296,8 @@ SRAM reset
 
 A loss of lock on PLL_UR resets the SRAM domain alone. The core fails every
 outstanding store read (the framer drops its partial frame and the reads in
-flight are returned to their entries). While the SRAM side is in reset, the
+flight are returned to their entries) and issues it again once the SRAM side is
+out of reset, since the words already written are still there. While the SRAM side is in reset, the
 store controller accepts writes from the segmenter and discards them, so the
 fresh path and its direct frames go on. Every packet whose write was not
 acknowledged is reported lost, and its event is marked store-lost.

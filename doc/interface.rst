@@ -1,0 +1,605 @@
+Interface specification
+=======================
+
+This is what the outside world sees of ``evb_top``: its ports, the formats on
+the links, in the frames and in the store, the control messages, the QSPI
+protocol and the register map. Verification works from this page and from the
+limits in the design specification (doc/spec.rst). The constants are in the
+package ``evb_pkg``.
+
+Every multi-byte field is big-endian (network order) unless a table says
+otherwise. On a wide bus the first byte is in the top byte lane, [127:120] of
+a 128-bit word and [63:56] of a 64-bit word.
+
+Top-level ports
+---------------
+
+The balls and banks of every port are in the pin and bank plan
+(doc/pins.rst). Every bank except bank 8 runs at 2.5 V. "Clock" names the
+domain that launches or captures the signal at the pin.
+
+======================= ===== ====== ========== ================ ===========================================
+Port                    Width Dir    Standard   Clock            Function
+======================= ===== ====== ========== ================ ===========================================
+reference_clock         1     in     LVCMOS25   (is ref)         25 MHz oscillator, ULC GPLL0 input
+detector_clock          1     in     LVDS       (is detector)    75 MHz forwarded clock, LLC GPLL0 input
+board_reset_n           1     in     LVCMOS25   none             asynchronous board reset, low active
+link_in                 16    in     LVDS       link_l, link_r   links 0 to 7 left side, 8 to 15 right side
+trigger_throttle        1     out    LVDS       core             throttle to the trigger, high = stop
+trigger_out_of_step     1     out    LVDS       core             links out of step, high = out of step
+rgmii_txc               6     out    LVCMOS25   tx               forwarded 125 MHz transmit clock per port
+rgmii_txd               24    out    LVCMOS25   tx (DDR)         port p uses [4p+3:4p]
+rgmii_tx_ctl            6     out    LVCMOS25   tx (DDR)         TX_EN on the rising, TX_EN xor TX_ER on
+                                                                 the falling edge
+rgmii_rxc               6     in     LVCMOS25   (is rx p)        receive clock of port p, on a PCLK pin
+rgmii_rxd               24    in     LVCMOS25   rx p (DDR)       port p uses [4p+3:4p]
+rgmii_rx_ctl            6     in     LVCMOS25   rx p (DDR)       RX_DV and RX_DV xor RX_ER
+mdc                     1     out    LVCMOS25   core             MDIO clock, 75 MHz / 32 = 2.34 MHz
+mdio                    1     inout  LVCMOS25   core             needs a board pull-up
+phy_reset_n             1     out    LVCMOS25   core             low while the core is in reset
+phy_interrupt_n         1     in     LVCMOS25   none             shown on test_point[1] only
+sram_a                  21    out    LVCMOS25   sram             word address
+sram_dq                 72    inout  LVCMOS25   sram, capture    [63:0] data, [71:64] check bits
+sram_ce_n               1     out    LVCMOS25   sram             chip enable, low active
+sram_we_n               1     out    LVCMOS25   sram             write enable, low active
+sram_adv_ld             1     out    LVCMOS25   sram             low: load a new address
+sram_oe_n               1     out    LVCMOS25   sram             low while the SRAM side is out of reset
+sram_cen_n              1     out    LVCMOS25   sram             clock enable, low
+sram_clk                2     out    LVCMOS25   sram             one forwarded clock per SRAM, inverted
+sram_bw_n               8     out    LVCMOS25   sram             byte writes, held low (whole words only)
+qspi_sck                1     in     LVCMOS25   oversampled      host clock, at most 12.5 MHz
+qspi_cs_n               1     in     LVCMOS25   oversampled      host chip select, low active
+qspi_io                 4     inout  LVCMOS25   core             host data
+host_interrupt_n        1     out    LVCMOS25   core             low while INTERRUPT_STATUS & ENABLE != 0
+led                     2     out    LVCMOS25   core             [0] every PLL locked, [1] throttle
+test_point              3     out    LVCMOS25   core             [0] detector clock present,
+                                                                 [1] phy_interrupt_n, [2] out of step
+======================= ===== ====== ========== ================ ===========================================
+
+The SRAM byte writes are held low because every store write is a whole 72-bit
+word, so sram_bw_n has no timing. The two SRAMs each take 36 bits of sram_dq
+and four byte writes (sram_bw_n[3:0] the first, [7:4] the second).
+
+Link format
+-----------
+
+A link carries 8b/10b symbols as in IEEE 802.3 clause 36 (running disparity,
+bit "a" of each 10-bit symbol sent first) at 300 Mb/s, bit-synchronous to the
+detector clock, four bits per 75 MHz cycle. The idle fill is K28.5. The front
+end must send at least one K28.5 between fragments and at least 64 K28.5 after
+the detector clock returns.
+
+============ ===================== ========================================
+Symbols      Field                 Content
+============ ===================== ========================================
+1            SOF                   K27.7 (0xFB)
+4            event number
+2            payload length        0 to 2,048
+2            front-end flags       copied into the event
+length       payload
+4            CRC-32                least significant byte first
+1            EOF                   K29.7 (0xFD)
+============ ===================== ========================================
+
+The CRC is the Ethernet CRC-32 (polynomial 0x04C11DB7, reflected, initial
+value 0xFFFFFFFF, final XOR 0xFFFFFFFF) over header and payload. Since it is
+sent like the Ethernet FCS, running the CRC over header, payload and CRC gives
+the residue 0xDEBB20E3 (0xC704DD7B unreflected).
+
+A fragment gets status bits, which the receiver delivers with it:
+
+============== === ==========================================================
+Status bit     Bit Set when
+============== === ==========================================================
+CRC_ERROR      0   the CRC check fails
+CODE_ERROR     1   a symbol or disparity error occurs inside the fragment
+TRUNCATED      2   the length field exceeds 2,048, more than length + 4 bytes
+                   come before EOF, or SOF arrives inside a fragment
+LENGTH_ERROR   3   EOF comes with fewer payload bytes than the length field
+============== === ==========================================================
+
+A truncated fragment is delivered with the bytes received (length = bytes
+kept). A fragment cut by a link reset, or dropped because a FIFO is full,
+never appears.
+
+Event format
+------------
+
+An event is the merger's output and also the concatenated UDP payload of its
+packets. It starts with a 32-byte header:
+
+======= =============================================================
+Bytes   Field
+======= =============================================================
+0-3     event length in bytes, header included, a multiple of 8
+4-7     event number
+8-11    ESN
+12      version, 1
+13      flags: bit 0 first event after a resume, bit 1 at least one
+        enabled link timed out
+14-15   fragment count
+16-17   links present (bit n = link n)
+18-19   links timed out
+20-21   links with a bad fragment (status not 0)
+22-23   links enabled
+24      run epoch
+25      destination
+26-31   zero
+======= =============================================================
+
+Then, for each present link in ascending order, an 8-byte fragment header and
+the payload, zero-padded to a multiple of 8:
+
+======= =============================================================
+Bytes   Field
+======= =============================================================
+0       link number
+1       status bits
+2-3     front-end flags
+4-5     payload length
+6-7     event number, low 16 bits
+======= =============================================================
+
+The largest event is 32 + 16 x (8 + 2,048) = 32,928 bytes. On the 128-bit
+stream an event takes ceil(length / 16) beats, and when the length is 8 mod 16
+the low half of the last beat is zero.
+
+The first event after a core reset, or after a FIRST_ESN write, has ESN
+FIRST_ESN, and each event after it adds one (wrapping at 2^32). Its
+destination is ``assign_table[event_number mod ASSIGN_LENGTH]``.
+
+Frame format
+------------
+
+A frame is the bytes from the destination MAC address to the end of the UDP
+payload. It is stored and sent identically, and the MAC adds the preamble and
+FCS. Packet k of an event carries event bytes [k x C, min((k + 1) x C, L)),
+where L is the event length and C = chunk_bytes(MTU), 1,440 at MTU 1500 and 512
+at MTU 576. The packet count is ceil(L / C) and a frame is 64 + chunk bytes.
+
+============= ======= =====================================================
+Header        Bytes   Content
+============= ======= =====================================================
+Ethernet      0-5     destination MAC from the destination table
+              6-11    source MAC of the egress port
+              12-13   0x0800
+IPv4          14      0x45
+              15      0x00
+              16-17   total length, 20 + 8 + 22 + chunk
+              18-19   identification, destination sequence number [15:0]
+              20-21   0x4000 (DF)
+              22      TTL 64
+              23      protocol 17
+              24-25   header checksum
+              26-29   source IP of the egress port
+              30-33   destination IP from the destination table
+UDP           34-35   source port, the data UDP port
+              36-37   destination port from the destination table
+              38-39   length, 8 + 22 + chunk
+              40-41   checksum
+Event builder 42      version 1 in [7:4], flags in [3:0] (bit 0 last
+                      packet of the event)
+              43      run epoch
+              44-45   packet index, from 0
+              46-47   packet count
+              48-51   ESN
+              52-55   event number
+              56-59   destination sequence number
+              60-63   previous ESN
+============= ======= =====================================================
+
+The UDP checksum covers the pseudo-header (source IP, destination IP, 0, 17,
+UDP length), the UDP header and the payload, and a computed 0 is sent as
+0xFFFF. The destination sequence number counts the fresh frames built for this
+destination since the core reset, from 0. The previous ESN is the ESN of this
+destination's previous event, and the first event of a destination carries its
+own ESN. A destination that loses a whole event finds its ESN in the previous
+ESN of the next event it receives, and a run of lost events is recovered one at
+a time, since the resent frames carry their own previous ESN.
+
+The MTU and the destination-table entry are taken at the start of the event.
+
+Store layout
+------------
+
+The store is 2M words of 72 bits. Data is in [63:0] and the check bits in
+[71:64], with the first frame byte of a word in [63:56]. Packet k of an event
+is at base + k x S words, where S = stride_words(MTU) (190 at MTU 1500, 74 at
+576) and base is even. A stored packet is a 2-word descriptor followed by the
+frame, 8 bytes per word, zero-padded to an even number of words. The
+descriptor takes two words so that the frame starts on a 128-bit beat.
+
+====== ======= =======================================================
+Word   Bits    Field
+====== ======= =======================================================
+0      63:32   ESN
+       31:16   packet index
+       15:0    frame bytes
+1      63:32   event number
+       31:24   destination
+       23:16   flags, bit 0 last packet
+       15:0    packet count
+====== ======= =======================================================
+
+An event's region is [base, base + (count - 1) x S + words of the last
+packet). The next event starts at the next even address after it, and a region
+that would cross the end of the store starts at 0 instead.
+
+SECDED code
+~~~~~~~~~~~
+
+Data bit j (0 to 63) takes Hamming position p(j), the j-th integer from 3 up
+that is not a power of two (3, 5, 6, 7, 9, ..., 71). Check bit c[i], i = 0 to
+6, is the XOR of the data bits whose position has bit i set. Check bit c[7] is
+the XOR of all 64 data bits and c[6:0], so the 72-bit word has even parity.
+
+On a read the syndrome is the recomputed c[6:0] XOR the stored c[6:0], and the
+parity is taken over all 72 bits.
+
+========== ========= ==========================================================
+Syndrome   Parity    Outcome
+========== ========= ==========================================================
+0          even      clean
+0          odd       c[7] is wrong, data is good, corrected
+1 to 71    odd       the bit at that position is flipped back, corrected
+72 to 127  odd       uncorrectable
+not 0      even      uncorrectable
+========== ========= ==========================================================
+
+Examples (data, check byte): 0x0000000000000000, 0x00; 0x0000000000000001,
+0x83; 0x8000000000000000, 0xC7; 0x0123456789ABCDEF, 0x9C; 0xFFFFFFFFFFFFFFFF,
+0xFF.
+
+Control messages
+----------------
+
+A control message is the UDP payload of a datagram to the control UDP port of
+any of our ports. It starts with an 8-byte header:
+
+======= ================================================
+Bytes   Field
+======= ================================================
+0       type
+1       version, 1
+2       run epoch
+3       item count
+4       destination index, 0 to 63
+5-7     zero (not checked)
+======= ================================================
+
+======= ============== ============ ===================================================
+Type    Message        Count        Items after the header
+======= ============== ============ ===================================================
+0x01    gap report     1 to 16      8 bytes each: ESN (4), first packet (2), last
+                                    packet (2)
+0x02    release        0 to 32      cumulative mark ESN (4), then count single ESNs
+                                    (4 each)
+0x03    credit         1            credit limit (4), an absolute frame count
+0x81    refusal        1 to 16      12 bytes each: ESN (4), first (2), last (2),
+        notice (ours)               reason (1), zero (3)
+0x82    status notice  1            last sent ESN (4), last packet (2), zero (2),
+        (ours)                      destination sequence number (4), credit limit (4)
+======= ============== ============ ===================================================
+
+A received message is dropped and counted (COUNTER 116) unless every one of
+these holds:
+
+* the source IP equals the table IP of the stated destination,
+* the destination is enabled,
+* the epoch equals RUN_EPOCH,
+* the version is 1,
+* the type is 0x01, 0x02 or 0x03,
+* the count is within the range of its type,
+* the UDP length is 8 + 8 + 8 x count (gap report), 8 + 12 + 4 x count
+  (release) or 8 + 12 (credit),
+* for a gap report, the destination's resend queue has room for every range
+  (it holds 32).
+
+Messages from the six ports are handled one at a time, taking the ports in
+round-robin order, and each message is handled whole before the next.
+
+Gap report
+~~~~~~~~~~
+
+Each range is looked up in the index entry of slot ESN mod 4096 and gets one
+outcome:
+
+==================================================== ==========================
+Condition, in this order                             Outcome
+==================================================== ==========================
+first > last, slot holds another ESN or is free,     refusal, 0x02 unknown
+other destination, last >= packet count
+released (own bit or destination mark)               refusal, 0x01 released
+store-lost                                           refusal, 0x03 store lost
+otherwise                                            queued for resend
+==================================================== ==========================
+
+The refused ranges of one report go back in one refusal notice. A queued range
+is checked again when its reads are issued, and it is dropped without a notice
+if its entry has been released meanwhile. A packet not yet written waits at
+the head of the queue, and if it is still unwritten 100 us after it got there,
+the rest of the range is refused with 0x05 unwritten. A packet that reads back
+uncorrectable is not sent and is refused with 0x04 uncorrectable. Refusals
+found while serving a range go out in a notice of their own.
+
+Release, credit and notices
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A release mark replaces the destination's mark only if it is serially greater.
+An entry is released if its own bit is set or its ESN is serially at or below
+its destination's mark. A single ESN sets the bit of its entry if the slot
+holds that ESN for this destination, and is otherwise ignored. The index keeps
+every mark no older than the tail.
+
+A credit limit replaces the destination's limit only if it is serially
+greater, so a late message cannot take back credit. A fresh frame may leave
+only while limit - sent > 0 in serial arithmetic.
+
+Our notices go from the data UDP port of the destination's egress port to the
+table UDP port, with IPv4 identification 0, DF, TTL 64 and both checksums.
+They are not stored, do not count in the destination sequence and need no
+credit. A port sends a notice ahead of fresh frames, in the order of its
+resend frames. A status notice reports the last fresh frame sent to the
+destination, its destination sequence number and the current credit limit.
+
+QSPI
+----
+
+The host bus is QSPI in mode 0 (SCK idles low, inputs are sampled on the
+rising edge), four lines throughout, most significant nibble first. The core
+clock oversamples SCK, so SCK is at most 12.5 MHz.
+
+A transaction starts when CS_N falls. The host sends an opcode byte (0x02
+write, 0x03 read) and a 2-byte register address.
+
+* Write: the host sends 4 data bytes per register. A register is written when
+  its 4th byte completes, and the address then increments.
+* Read: after the address the host releases the lines for 4 dummy SCK cycles.
+  We then drive 4 bytes per register, incrementing the address. A register is
+  sampled whole when its first nibble is launched.
+
+CS_N rising ends the transaction, and a partial register is discarded. An
+unknown opcode makes us ignore the transaction until CS_N rises. A transaction
+is recognized only from a falling CS_N that we see after a core reset has
+ended. For example, a write of 0x000005DC to MTU is the nibbles 0,2, 0,0,0,5,
+0,0,0,0,0,5,D,C in 14 SCK cycles.
+
+============================================= =========== ==================
+QSPI timing at the pins                       Value       Note
+============================================= =========== ==================
+SCK frequency                                 <= 12.5 MHz
+SCK high and low time                         >= 40 ns
+CS_N high between transactions                >= 80 ns
+host data and CS_N setup to SCK rising        >= 5 ns
+host data hold after SCK rising               >= 30 ns
+our data valid after SCK rising               <= 58 ns    see note
+our data hold after SCK rising                >= 26 ns    see note
+============================================= =========== ==================
+
+Note that our outputs change between 26 and 58 ns after the rising edge, so
+close to the falling edge but not on it. An oversampled slave that waited for
+the falling edge would change 53 ns after it, later than the host's next
+rising edge at 12.5 MHz. The I/O timing budget (doc/io_budget.rst) derives
+these figures. The host must sample only on the rising edge.
+
+Register map
+------------
+
+Registers are 32 bits at 16-bit register addresses. An address not listed reads
+0 and ignores writes. Bits not listed read 0.
+
+=============== ================== ====== =============== =====================================================
+Address         Name               Access Reset           Fields and side effects
+=============== ================== ====== =============== =====================================================
+0x0000          ID                 RO     0x45564231      "EVB1"
+0x0001          VERSION            RO     0x00010000
+0x0002          CONTROL            RW/W1P 0               see below
+0x0003          STATUS             RO     --              see below
+0x0004          LINK_ENABLE        RW     0xFFFF          [15:0], bit n enables link n, from the next
+                                                          event start
+0x0005          MTU                RW     1500            [10:0], clamped to 576..1500 on write, used
+                                                          from the next event start
+0x0006          ASSIGN_LENGTH      RW     1               [6:0], clamped to 1..64, from the next event
+                                                          start
+0x0007          FIRST_ESN          RW     0               loaded into the ESN counter at the write if run
+                                                          enable is 0, otherwise only stored
+0x0008          FIRST_EVENT        RW     0               the merger's starting event number, same rule
+0x0009          FRAGMENT_TIMEOUT   RW     7500            [23:0], core cycles
+0x000A          REALIGN_TIMEOUT    RW     75000           [23:0], core cycles
+0x000B          THROTTLE_STORE     RW     1957888         [21:0], store words in use
+0x000C          THROTTLE_INDEX     RW     4031            [12:0], index entries in use
+0x000D          STALL_STORE        RW     2088960         [21:0]
+0x000E          STALL_INDEX        RW     4095            [12:0]
+0x000F          UDP_PORTS          RW     0xC000C001      data port [31:16], control port [15:0]
+0x0010          RUN_EPOCH          RO     0 at            [7:0], adds 1 at the end of every core reset
+                                          configuration
+0x0011          DEAD_LINK          RW     3               [2:0], clamped to 1..7, consecutive timeouts
+                                                          that drop a link from the wait set
+0x0012          INTERRUPT_STATUS   RW1C   0               [4:0], see below
+0x0013          INTERRUPT_ENABLE   RW     0               [4:0]
+0x0014          INDEX_USED         RO     0               [12:0]
+0x0015          STORE_USED         RO     0               [21:0], words
+0x0016          RESUME_EVENT       RO     0               first event number after the last resume
+0x0017          OUTAGE_CYCLES      RO     0               length of the last detector clock outage in
+                                                          core cycles
+0x0020 + 4p     PORT p, p = 0..5   RW     0               +0 MAC [47:32] in [15:0], +1 MAC [31:0], +2 IP,
+                                                          +3 reads 0
+0x0040 + n      DELAY_TAP n        RO     --              [6:0], DELAYF tap of link n
+0x0100 + 4d     DESTINATION d      RW     0               +0 MAC [47:32] in [15:0], +1 MAC [31:0], +2 IP,
+                                                          +3 bit 31 enable, [18:16] port, [15:0] UDP port
+0x0200 + i      ASSIGN i           RW     0               [5:0] destination, i = 0..63
+0x0400 + c      COUNTER c          RO     0               see the counter map, wraps at 2^32
+0x0800          MDIO               RW     0               see below
+=============== ================== ====== =============== =====================================================
+
+DELAY_TAP is at 0x0040 + n. At 0x0030 + n it would overlap PORT 4 (0x0030 to
+0x0032) and PORT 5 (0x0034 to 0x0036), so it was moved (design review table,
+DR-13).
+
+A write to a PORT register takes effect at once for the receive filter and
+ARP, and at the next event start for frame headers. A write to DESTINATION d
++3 sends the whole entry (the three other words as last written) to the units,
+which use it from the next event start. An entry with port 6 or 7 is treated
+as disabled. A write to ASSIGN i takes effect at the next event start.
+
+CONTROL
+~~~~~~~
+
+========= ======== =====================================================
+Bits      Access   Function
+========= ======== =====================================================
+0         RW       run enable. At 0 the throttle is asserted.
+1         W1P      full reset: resets the core domain alone
+2         W1P      left link side reset
+3         W1P      right link side reset
+13:8      W1P      tx port p reset, bit 8 + p
+21:16     W1P      rx port p reset, bit 16 + p
+========= ======== =====================================================
+
+A W1P bit reads 0, and writing 1 starts a reset of that domain that lasts at
+least 16 of its own clock cycles. The clock and reset plan
+(doc/clocks_resets.rst) says what each reset does.
+
+STATUS
+~~~~~~
+
+========= ==========================================================
+Bits      Meaning
+========= ==========================================================
+3:0       PLL locked: [0] core and tx, [1] sram, [2] left link, [3] right
+          link
+4         detector clock present
+5         throttle asserted (the trigger_throttle output)
+6         links out of step
+7         merger stalled at a stall level
+9:8       link side in reset or realigning, [8] left, [9] right
+15:10     RXC present, bit 10 + p
+16        SRAM side in reset
+========= ==========================================================
+
+INTERRUPT_STATUS
+~~~~~~~~~~~~~~~~
+
+==== ==========================================================
+Bit  Set when
+==== ==========================================================
+0    a detector clock outage begins
+1    the links resume after an outage
+2    the throttle is asserted
+3    the SRAM side enters reset
+4    an uncorrectable store word is read
+==== ==========================================================
+
+Writing 1 clears a bit. If a bit is set and cleared in the same cycle, it stays
+set. host_interrupt_n is low while INTERRUPT_STATUS & INTERRUPT_ENABLE is not
+0.
+
+MDIO
+~~~~
+
+A write starts a clause 22 frame: [31:30] 01 write or 10 read, [29:25] PHY
+address, [24:20] register, [15:0] write data. A read of the register returns
+[31] busy and [15:0] the data of the last read frame. A write while busy is
+ignored. A frame takes 64 MDC cycles, 27.3 us.
+
+Counter map
+~~~~~~~~~~~
+
+Each counter counts one-cycle pulses in the core and wraps at 2^32. A read in
+the cycle of an increment returns the old or the new value, and no increment
+is lost.
+
+========= ==================================================
+Counter   Counts
+========= ==================================================
+0 + n     fragments received on link n
+16 + n    fragments with a CRC error, link n
+32 + n    fragments with a code error, link n
+48 + n    fragments dropped for a full FIFO, link n
+64 + n    realignments, link n
+80        events built
+81        events with a timeout
+82        stale fragments discarded
+83        frames built
+84 + p    frames sent by port p
+90 + p    frames received by port p
+96 + p    receive errors, port p
+102 + p   received frames dropped by the filter, port p
+108 + p   ARP replies, port p
+114       corrected store words
+115       uncorrectable store words
+116       control messages dropped
+117       detector clock outages
+118       frames handed to a port
+119-127   reserved, read 0
+========= ==================================================
+
+Requests that meet
+------------------
+
+Where two requests can act on one entry, address or resource in the same cycle
+or the same event, this is the outcome.
+
+============================================ ===============================================================
+Requests                                     Outcome
+============================================ ===============================================================
+Release and gap report for the same ESN      The release acts first. The range sees the entry released and
+in one cycle                                 is refused with 0x01.
+Release of an event with a resend queued     Reads in flight complete and are sent. Ranges not yet started
+or in flight                                 are dropped without a notice.
+Credit update and a frame for the same       The frame is checked against the limit held before the
+destination in one cycle                     message, which is never above the new one. The new limit
+                                             applies from the next cycle.
+Deferred fetch and release of one event      A fetch already issued completes and its frame is sent. The
+                                             cursor then skips the event's unsent packets, which count as
+                                             sent and consume no credit.
+The same gap reported through two ports      The order between the two messages is free. Both are served,
+                                             and the packets go out twice, bit-identical.
+Host write to a destination or assign        An event that starts in the same cycle uses the old entry.
+entry while in use                           The new entry applies from the next event start. Frames
+                                             already built, and their resends, keep their headers.
+MTU, ASSIGN_LENGTH or LINK_ENABLE change     Same rule: the event in progress keeps the old value.
+mid-event
+Egress port change mid-event                 The event in progress goes out on the old port. Later events
+                                             are deferred until the old port holds no frame of the
+                                             destination, then go out on the new port.
+Written and sent acknowledgements for one    Both are counted in that cycle.
+slot in one cycle
+Tail release and allocation in one cycle     The freed slot and words are offered to allocation from the
+                                             next cycle.
+Gap report for a packet not yet written      The range is queued and waits, as described above. It is
+                                             never read early.
+FIRST_ESN or FIRST_EVENT write while         The value is stored and not loaded.
+running
+Interrupt bit set and cleared in one cycle   It stays set.
+MDIO write while busy                        Ignored.
+Full reset written over QSPI                 The write completes and the core reset starts. The rest of
+                                             the transaction is ignored and the host must raise CS_N.
+============================================ ===============================================================
+
+Domain resets at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset. The clock and
+reset plan gives the mechanism and the crossings.
+
+================= ==========================================================================
+Reset alone       What the ports show
+================= ==========================================================================
+core              Every register returns to its reset value except RUN_EPOCH, which adds 1
+                  when the reset ends. trigger_throttle and trigger_out_of_step are high,
+                  qspi_io is released and phy_reset_n is low, so the PHYs restart. A frame
+                  on an RGMII wire is ended with TX_ER. The index and store start empty, and
+                  messages of the old epoch are dropped afterwards.
+link side         The fragment in progress on each of its links is dropped. Complete
+                  fragments are still built. trigger_out_of_step rises and the links
+                  realign and resume without a full reset.
+sram              The SRAM pins go idle (sram_ce_n high, sram_dq released). Store reads in
+                  flight fail and are issued again after the reset. Fresh frames still go
+                  out on the direct path, and events with unacknowledged writes become
+                  store-lost.
+tx port p         The frame on the wire is ended with TX_ER and the TX FIFO is emptied.
+                  Those frames count as sent, and destinations recover them with gap
+                  reports. Frames for p wait in the direct queue or are deferred.
+rx port p         The frame being received is dropped. Nothing else changes.
+================= ==========================================================================
