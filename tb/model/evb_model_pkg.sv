@@ -1,0 +1,885 @@
+// Reference model of the event-builder interface for the top-level testbench
+//
+// Icarus 13 accepts no array properties in classes and miscompiles some expressions on class
+// properties, so the classes below keep only scalar state and work on locals. Every table lives
+// in package arrays instead.
+package evb_model_pkg;
+  import evb_pkg::*;
+
+  localparam int MAX_EVENTS       = 256;
+  localparam int MAX_TB_FRAMES    = 2048;
+  localparam int FRAME_BUFFER     = 2048;
+  localparam int STORE_WORD_COUNT = 2 * 1024 * 1024;
+
+  // Fragment kinds per event and link
+  localparam int FRAGMENT_ABSENT     = 0;  // link sends nothing for this event
+  localparam int FRAGMENT_NORMAL     = 1;
+  localparam int FRAGMENT_CRC_ERROR  = 2;
+  localparam int FRAGMENT_CODE_ERROR = 3;  // invalid symbol in place of CRC byte 1
+  localparam int FRAGMENT_LATE       = 4;  // sent after the fragment timeout, so discarded
+
+  // Expected frame states
+  localparam int FRAME_PENDING  = 0;
+  localparam int FRAME_RECEIVED = 1;
+  localparam int FRAME_LOST     = 2;  // skipped while loss was allowed on its port
+
+  // Check counters
+  int checks_passed;
+  int checks_failed;
+  int failures_shown;
+
+  function automatic void check(input bit ok, input string what);
+    if (ok) begin
+      checks_passed++;
+    end else begin
+      checks_failed++;
+      if (failures_shown < 200) $display("%t FAIL %s", $realtime, what);
+      failures_shown++;
+    end
+  endfunction
+
+  // CRC-32, reflected
+  class crc32_engine;
+    bit [31:0] state;
+
+    function new();
+      state = 32'hFFFF_FFFF;
+    endfunction
+
+    function void add(input logic [7:0] data);
+      bit [31:0] value;
+      value = state ^ {24'd0, data};
+      for (int i = 0; i < 8; i++) begin
+        if (value[0]) value = (value >> 1) ^ 32'hEDB8_8320;
+        else value = value >> 1;
+      end
+      state = value;
+    endfunction
+
+    function bit [31:0] result();
+      bit [31:0] value;
+      value = state;
+      return ~value;
+    endfunction
+  endclass
+
+  // Ones-complement sum of a byte stream
+  class ones_sum;
+    bit [31:0] sum;
+    bit odd;
+    bit [7:0] high;
+
+    function new();
+      sum = 0;
+      odd = 0;
+      high = 0;
+    endfunction
+
+    function void add(input logic [7:0] data);
+      bit [31:0] value;
+      value = sum;
+      if (odd) begin
+        value = value + {16'd0, high, data};
+        odd = 0;
+      end else begin
+        high = data;
+        odd = 1;
+      end
+      sum = value;
+    endfunction
+
+    function bit [15:0] checksum();
+      bit [31:0] value;
+      value = sum;
+      if (odd) value = value + {16'd0, high, 8'd0};
+      while (value[31:16] != 0) value = {16'd0, value[15:0]} + {16'd0, value[31:16]};
+      return ~value[15:0];
+    endfunction
+  endclass
+
+  // 8b/10b encoder, symbol bits {a,b,c,d,e,i,f,g,h,j}, a sent first
+  function automatic logic [5:0] code_6b(input logic [4:0] value, input bit control);
+    if (control && value == 5'd28) return 6'b001111;
+    case (value)
+      5'd0:  return 6'b100111;  5'd1:  return 6'b011101;  5'd2:  return 6'b101101;
+      5'd3:  return 6'b110001;  5'd4:  return 6'b110101;  5'd5:  return 6'b101001;
+      5'd6:  return 6'b011001;  5'd7:  return 6'b111000;  5'd8:  return 6'b111001;
+      5'd9:  return 6'b100101;  5'd10: return 6'b010101;  5'd11: return 6'b110100;
+      5'd12: return 6'b001101;  5'd13: return 6'b101100;  5'd14: return 6'b011100;
+      5'd15: return 6'b010111;  5'd16: return 6'b011011;  5'd17: return 6'b100011;
+      5'd18: return 6'b010011;  5'd19: return 6'b110010;  5'd20: return 6'b001011;
+      5'd21: return 6'b101010;  5'd22: return 6'b011010;  5'd23: return 6'b111010;
+      5'd24: return 6'b110011;  5'd25: return 6'b100110;  5'd26: return 6'b010110;
+      5'd27: return 6'b110110;  5'd28: return 6'b001110;  5'd29: return 6'b101110;
+      5'd30: return 6'b011110;  default: return 6'b101011;
+    endcase
+  endfunction
+
+  function automatic int ones_count(input logic [9:0] bits, input int width);
+    int count = 0;
+    for (int i = 0; i < width; i++) count += bits[i];
+    return count;
+  endfunction
+
+  class encoder_8b10b;
+    bit negative;  // running disparity is negative
+
+    function new();
+      negative = 1;
+    endfunction
+
+    function logic [9:0] encode(input logic [7:0] data, input bit control);
+      logic [5:0] six;
+      logic [3:0] four;
+      bit rd_negative;
+      int ones;
+
+      rd_negative = negative;
+
+      // 5b/6b
+      six = code_6b(data[4:0], control);
+      ones = ones_count({4'd0, six}, 6);
+      if (ones != 3 || six == 6'b111000) begin
+        if (!rd_negative) six = ~six;
+      end
+      if (ones != 3) rd_negative = !rd_negative;
+
+      // 3b/4b
+      if (control) begin
+        case (data[7:5])
+          3'd0: four = 4'b1011;  3'd1: four = 4'b0110;  3'd2: four = 4'b1010;
+          3'd3: four = 4'b1100;  3'd4: four = 4'b1101;  3'd5: four = 4'b0101;
+          3'd6: four = 4'b1001;  default: four = 4'b0111;
+        endcase
+        if (!rd_negative) four = ~four;
+      end else begin
+        case (data[7:5])
+          3'd0: four = 4'b1011;  3'd1: four = 4'b1001;  3'd2: four = 4'b0101;
+          3'd3: four = 4'b1100;  3'd4: four = 4'b1101;  3'd5: four = 4'b1010;
+          3'd6: four = 4'b0110;
+          default: begin
+            four = 4'b1110;
+            if (rd_negative && (data[4:0] == 17 || data[4:0] == 18 || data[4:0] == 20)) four = 4'b0111;
+            if (!rd_negative && (data[4:0] == 11 || data[4:0] == 13 || data[4:0] == 14)) four = 4'b0111;
+          end
+        endcase
+        if (ones_count({6'd0, four}, 4) != 2 || four == 4'b1100) begin
+          if (!rd_negative) four = ~four;
+        end
+      end
+      if (ones_count({6'd0, four}, 4) != 2) rd_negative = !rd_negative;
+
+      negative = rd_negative;
+      return {six, four};
+    endfunction
+
+    // Invalid symbol that leaves the running disparity as it was and holds no comma
+    function logic [9:0] code_violation();
+      bit rd_negative;
+      rd_negative = negative;
+      return rd_negative ? 10'b101010_0000 : 10'b010101_1111;
+    endfunction
+  endclass
+
+  // SECDED (72,64)
+  function automatic int secded_position(input int bit_index);
+    int position = 2;
+    int found = -1;
+    while (found < bit_index) begin
+      position++;
+      if ((position & (position - 1)) != 0) found++;
+    end
+    return position;
+  endfunction
+
+  logic [63:0] secded_mask [7];
+  bit secded_ready;
+
+  function automatic logic [7:0] secded_bits(input logic [63:0] data);
+    logic [7:0] check_bits;
+    int position;
+    if (!secded_ready) begin
+      for (int i = 0; i < 7; i++) secded_mask[i] = '0;
+      for (int j = 0; j < 64; j++) begin
+        position = secded_position(j);
+        for (int i = 0; i < 7; i++) if (position & (1 << i)) secded_mask[i][j] = 1'b1;
+      end
+      secded_ready = 1;
+    end
+    for (int i = 0; i < 7; i++) check_bits[i] = ^(data & secded_mask[i]);
+    check_bits[7] = (^data) ^ (^check_bits[6:0]);
+    return check_bits;
+  endfunction
+
+  // Payload contents, a hash of link, event number and offset
+  function automatic logic [7:0] payload_byte(input int link, input logic [31:0] event_number, input int offset);
+    logic [31:0] value;
+    value = event_number * 32'h9E37_79B1 ^ (link + 1) * 32'h85EB_CA6B ^ (offset + 1) * 32'hC2B2_AE35;
+    value = value ^ (value >> 15);
+    value = value * 32'h2C1B_3C6D;
+    value = value ^ (value >> 12);
+    return value[7:0];
+  endfunction
+
+  // Configuration as loaded into the design
+  int unsigned config_mtu;
+  int unsigned config_assign_length;
+  logic [31:0] config_first_esn;
+  logic [31:0] config_first_event;
+  logic [15:0] config_link_enable;
+  logic [15:0] config_data_udp;
+  logic [15:0] config_control_udp;
+  logic [7:0]  config_run_epoch;
+  logic [47:0] port_mac [PORTS];
+  logic [31:0] port_ip [PORTS];
+  logic [47:0] destination_mac [DESTINATIONS];
+  logic [31:0] destination_ip [DESTINATIONS];
+  logic [15:0] destination_udp [DESTINATIONS];
+  int unsigned destination_port [DESTINATIONS];
+  bit destination_enable [DESTINATIONS];
+  int unsigned assign_table [ASSIGN_ENTRIES];
+
+  function automatic void config_defaults();
+    config_mtu = 1500;
+    config_assign_length = 1;
+    config_first_esn = 0;
+    config_first_event = 0;
+    config_link_enable = 16'hFFFF;
+    config_data_udp = 16'hC000;
+    config_control_udp = 16'hC001;
+    config_run_epoch = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      port_mac[p] = 48'h02_00_00_00_01_00 + p;
+      port_ip[p] = 32'h0A_00_01_00 + p + 1;
+    end
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      destination_mac[d] = 48'h02_00_00_00_02_00 + d;
+      destination_ip[d] = 32'h0A_00_02_00 + d + 1;
+      destination_udp[d] = 16'hD000 + d;
+      destination_port[d] = d % PORTS;
+      destination_enable[d] = 0;
+    end
+    for (int i = 0; i < ASSIGN_ENTRIES; i++) assign_table[i] = 0;
+  endfunction
+
+  // Events as sent on the links
+  int event_count;
+  logic [31:0] event_number [MAX_EVENTS];
+  int fragment_kind [MAX_EVENTS][LINKS];
+  int fragment_length [MAX_EVENTS][LINKS];
+  logic [15:0] fragment_flags [MAX_EVENTS][LINKS];
+
+  // Events as built by the merger
+  bit event_built [MAX_EVENTS];
+  logic [31:0] event_esn [MAX_EVENTS];
+  int unsigned event_destination [MAX_EVENTS];
+  int unsigned event_bytes [MAX_EVENTS];
+  logic [7:0] event_flags [MAX_EVENTS];
+  logic [15:0] event_present [MAX_EVENTS];
+  logic [15:0] event_timed_out [MAX_EVENTS];
+  logic [15:0] event_bad [MAX_EVENTS];
+  logic [15:0] event_enabled [MAX_EVENTS];
+  logic [7:0] event_epoch [MAX_EVENTS];
+  int unsigned event_segment [MAX_EVENTS][LINKS];  // offset of the fragment header
+  int unsigned event_chunk [MAX_EVENTS];
+  int unsigned event_stride [MAX_EVENTS];
+  int unsigned event_packets [MAX_EVENTS];
+  int unsigned event_base [MAX_EVENTS];
+  int unsigned event_first_frame [MAX_EVENTS];
+  bit event_resume [MAX_EVENTS];
+
+  // Frames
+  int frame_count;
+  int unsigned frame_event [MAX_TB_FRAMES];
+  int unsigned frame_packet [MAX_TB_FRAMES];
+  logic [31:0] frame_sequence [MAX_TB_FRAMES];
+  logic [31:0] frame_previous_esn [MAX_TB_FRAMES];
+  int unsigned frame_destination [MAX_TB_FRAMES];
+  int unsigned frame_port [MAX_TB_FRAMES];
+  logic [15:0] frame_ip_checksum [MAX_TB_FRAMES];
+  logic [15:0] frame_udp_checksum [MAX_TB_FRAMES];
+  bit frame_udp_exact [MAX_TB_FRAMES];
+  int frame_state [MAX_TB_FRAMES];
+  logic [47:0] frame_source_mac [MAX_TB_FRAMES];
+  logic [31:0] frame_source_ip [MAX_TB_FRAMES];
+
+  // Destination state
+  logic [31:0] sequence_next [DESTINATIONS];
+  logic [31:0] last_esn [DESTINATIONS];
+  bit has_last_esn [DESTINATIONS];
+  int next_frame [DESTINATIONS];
+  int frames_received [DESTINATIONS];
+  bit loss_allowed [PORTS];
+
+  // Merger and store state
+  logic [31:0] esn_next;
+  int unsigned store_next_base;
+  bit resume_pending;
+
+  // Core reset of the design: ESN, sequences and the store ring start again
+  function automatic void model_reset();
+    event_count = 0;
+    frame_count = 0;
+    esn_next = config_first_esn;
+    store_next_base = 0;
+    resume_pending = 0;
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      sequence_next[d] = 0;
+      last_esn[d] = 0;
+      has_last_esn[d] = 0;
+      next_frame[d] = 0;
+      frames_received[d] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) loss_allowed[p] = 0;
+  endfunction
+
+  // Test history kept across a core reset, only the expectations restart
+  function automatic void restart_expectations();
+    esn_next = config_first_esn;
+    store_next_base = 0;
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      sequence_next[d] = 0;
+      has_last_esn[d] = 0;
+    end
+  endfunction
+
+  function automatic int new_event(input logic [31:0] number);
+    int e;
+    e = event_count;
+    if (e >= MAX_EVENTS) begin
+      check(0, "model event table full");
+      return MAX_EVENTS - 1;
+    end
+    event_count++;
+    event_number[e] = number;
+    event_built[e] = 0;
+    for (int l = 0; l < LINKS; l++) begin
+      fragment_kind[e][l] = FRAGMENT_ABSENT;
+      fragment_length[e][l] = 0;
+      fragment_flags[e][l] = 0;
+    end
+    return e;
+  endfunction
+
+  function automatic void set_fragment(input int e, input int link, input int kind, input int length,
+                                       input logic [15:0] flags);
+    fragment_kind[e][link] = kind;
+    fragment_length[e][link] = length;
+    fragment_flags[e][link] = flags;
+  endfunction
+
+  function automatic int padded8(input int length);
+    return (length + 7) / 8 * 8;
+  endfunction
+
+  function automatic bit fragment_present(input int e, input int link);
+    int kind;
+    kind = fragment_kind[e][link];
+    return config_link_enable[link] &&
+           (kind == FRAGMENT_NORMAL || kind == FRAGMENT_CRC_ERROR || kind == FRAGMENT_CODE_ERROR);
+  endfunction
+
+  function automatic logic [7:0] fragment_status(input int e, input int link);
+    case (fragment_kind[e][link])
+      FRAGMENT_CRC_ERROR:  return 8'h01 << FRAG_CRC_ERROR;
+      FRAGMENT_CODE_ERROR: return 8'h01 << FRAG_CODE_ERROR;
+      default:             return 8'h00;
+    endcase
+  endfunction
+
+  function automatic int unsigned store_packet_words(input int unsigned frame_bytes);
+    int unsigned words;
+    words = STORE_DESCRIPTOR_WORDS + (frame_bytes + 7) / 8;
+    return (words + 1) / 2 * 2;
+  endfunction
+
+  // Merge one event, in the order the merger builds them
+  function automatic void commit_event(input int e);
+    int unsigned offset, destination, chunk, count, last_bytes, region, frame;
+    logic [15:0] present, timed_out, bad;
+
+    present = 0;
+    timed_out = 0;
+    bad = 0;
+    offset = EVENT_HEADER_BYTES;
+    for (int l = 0; l < LINKS; l++) begin
+      event_segment[e][l] = offset;
+      if (fragment_present(e, l)) begin
+        present[l] = 1'b1;
+        if (fragment_status(e, l) != 0) bad[l] = 1'b1;
+        offset += FRAGMENT_HEADER_BYTES + padded8(fragment_length[e][l]);
+      end else if (config_link_enable[l] && fragment_kind[e][l] == FRAGMENT_LATE) begin
+        timed_out[l] = 1'b1;
+      end
+    end
+
+    event_built[e] = present != 0;
+    if (!event_built[e]) return;
+
+    event_bytes[e] = offset;
+    event_present[e] = present;
+    event_timed_out[e] = timed_out;
+    event_bad[e] = bad;
+    event_enabled[e] = config_link_enable;
+    event_epoch[e] = config_run_epoch;
+    event_resume[e] = resume_pending;
+    resume_pending = 0;
+    event_flags[e] = {6'd0, timed_out != 0, event_resume[e]};
+    event_esn[e] = esn_next;
+    esn_next = esn_next + 1;
+    destination = assign_table[event_number[e] % config_assign_length];
+    event_destination[e] = destination;
+
+    // packets and store region
+    chunk = chunk_bytes(11'(config_mtu));
+    count = (event_bytes[e] + chunk - 1) / chunk;
+    event_chunk[e] = chunk;
+    event_packets[e] = count;
+    event_stride[e] = stride_words(11'(config_mtu));
+    last_bytes = FRAME_HEADER_BYTES + event_bytes[e] - (count - 1) * chunk;
+    region = (count - 1) * event_stride[e] + store_packet_words(last_bytes);
+    if (store_next_base + region > STORE_WORD_COUNT) store_next_base = 0;
+    event_base[e] = store_next_base;
+    store_next_base = store_next_base + region;
+    store_next_base = (store_next_base + 1) / 2 * 2;
+    if (store_next_base >= STORE_WORD_COUNT) store_next_base = 0;
+
+    // frames
+    event_first_frame[e] = frame_count;
+    for (int k = 0; k < count; k++) begin
+      frame = frame_count;
+      if (frame >= MAX_TB_FRAMES) begin
+        check(0, "model frame table full");
+        return;
+      end
+      frame_count++;
+      frame_event[frame] = e;
+      frame_packet[frame] = k;
+      frame_destination[frame] = destination;
+      frame_port[frame] = destination_port[destination];
+      frame_source_mac[frame] = port_mac[destination_port[destination]];
+      frame_source_ip[frame] = port_ip[destination_port[destination]];
+      frame_sequence[frame] = sequence_next[destination];
+      sequence_next[destination] = sequence_next[destination] + 1;
+      frame_previous_esn[frame] = has_last_esn[destination] ? last_esn[destination] : event_esn[e];
+      frame_state[frame] = FRAME_PENDING;
+      frame_ip_checksum[frame] = 0;
+      frame_udp_checksum[frame] = 0;
+      frame_ip_checksum[frame] = compute_ip_checksum(frame);
+      frame_udp_checksum[frame] = compute_udp_checksum(frame);
+      frame_udp_exact[frame] = udp_payload_exact(frame);
+    end
+    last_esn[destination] = event_esn[e];
+    has_last_esn[destination] = 1;
+  endfunction
+
+  // Event bytes
+  function automatic logic [7:0] event_byte(input int e, input int unsigned offset);
+    logic [255:0] header;
+    int unsigned start, length;
+    int link;
+
+    if (offset < EVENT_HEADER_BYTES) begin
+      header = {32'(event_bytes[e]), event_number[e], event_esn[e], 8'd1, event_flags[e],
+                16'(ones_count16(event_present[e])), event_present[e], event_timed_out[e], event_bad[e],
+                event_enabled[e], event_epoch[e], 8'(event_destination[e]), 48'd0};
+      return header[255 - 8 * offset -: 8];
+    end
+
+    link = -1;
+    for (int l = 0; l < LINKS; l++) if (event_present[e][l] && event_segment[e][l] <= offset) link = l;
+    if (link < 0) return 8'h00;
+    start = event_segment[e][link];
+    length = fragment_length[e][link];
+    offset = offset - start;
+    case (offset)
+      0: return 8'(link);
+      1: return fragment_status(e, link);
+      2: return fragment_flags[e][link][15:8];
+      3: return fragment_flags[e][link][7:0];
+      4: return 8'(length >> 8);
+      5: return 8'(length);
+      6: return event_number[e][15:8];
+      7: return event_number[e][7:0];
+      default: begin
+        if (offset - 8 < length) return payload_byte(link, event_number[e], offset - 8);
+        return 8'h00;
+      end
+    endcase
+  endfunction
+
+  // Bits of an event byte that the design must reproduce
+  function automatic logic [7:0] event_care(input int e, input int unsigned offset);
+    for (int l = 0; l < LINKS; l++)
+      if (event_present[e][l] && offset == event_segment[e][l] + 1 && fragment_kind[e][l] == FRAGMENT_CODE_ERROR)
+        return 8'hF2;
+    return 8'hFF;
+  endfunction
+
+  function automatic int ones_count16(input logic [15:0] value);
+    int count = 0;
+    for (int i = 0; i < 16; i++) count += value[i];
+    return count;
+  endfunction
+
+  // Frame bytes
+  function automatic int unsigned frame_chunk(input int f);
+    int e, k;
+    e = frame_event[f];
+    k = frame_packet[f];
+    if (k == event_packets[e] - 1) return event_bytes[e] - k * event_chunk[e];
+    return event_chunk[e];
+  endfunction
+
+  function automatic int unsigned frame_length(input int f);
+    return FRAME_HEADER_BYTES + frame_chunk(f);
+  endfunction
+
+  function automatic logic [7:0] frame_byte(input int f, input int unsigned offset);
+    logic [511:0] header;
+    int e, d;
+    int unsigned chunk;
+    logic [7:0] flags;
+
+    e = frame_event[f];
+    d = frame_destination[f];
+    chunk = frame_chunk(f);
+    if (offset >= FRAME_HEADER_BYTES)
+      return event_byte(e, frame_packet[f] * event_chunk[e] + offset - FRAME_HEADER_BYTES);
+
+    flags = {EVB_VERSION, 3'd0, frame_packet[f] == event_packets[e] - 1};
+    header = {destination_mac[d], frame_source_mac[f], 16'h0800,
+              8'h45, 8'h00, 16'(20 + 8 + EVB_HEADER_BYTES + chunk), frame_sequence[f][15:0], 16'h4000,
+              8'd64, 8'd17, frame_ip_checksum[f], frame_source_ip[f], destination_ip[d],
+              config_data_udp, destination_udp[d], 16'(8 + EVB_HEADER_BYTES + chunk), frame_udp_checksum[f],
+              flags, event_epoch[e], 16'(frame_packet[f]), 16'(event_packets[e]), event_esn[e],
+              event_number[e], frame_sequence[f], frame_previous_esn[f]};
+    return header[511 - 8 * offset -: 8];
+  endfunction
+
+  function automatic logic [7:0] frame_care(input int f, input int unsigned offset);
+    int e;
+    e = frame_event[f];
+    if (offset >= FRAME_HEADER_BYTES)
+      return event_care(e, frame_packet[f] * event_chunk[e] + offset - FRAME_HEADER_BYTES);
+    if ((offset == 40 || offset == 41) && !frame_udp_exact[f]) return 8'h00;
+    return 8'hFF;
+  endfunction
+
+  function automatic bit udp_payload_exact(input int f);
+    for (int i = FRAME_HEADER_BYTES; i < frame_length(f); i++) if (frame_care(f, i) != 8'hFF) return 0;
+    return 1;
+  endfunction
+
+  function automatic logic [15:0] compute_ip_checksum(input int f);
+    ones_sum sum;
+    sum = new;
+    for (int i = 14; i < 34; i++) sum.add(frame_byte(f, i));
+    return sum.checksum();
+  endfunction
+
+  function automatic logic [15:0] compute_udp_checksum(input int f);
+    ones_sum sum;
+    logic [15:0] result;
+    int unsigned length;
+    sum = new;
+    length = frame_length(f);
+    for (int i = 26; i < 34; i++) sum.add(frame_byte(f, i));
+    sum.add(8'd0);
+    sum.add(8'd17);
+    for (int i = 38; i < 40; i++) sum.add(frame_byte(f, i));
+    for (int i = 34; i < length; i++) sum.add(frame_byte(f, i));
+    result = sum.checksum();
+    return result == 16'h0000 ? 16'hFFFF : result;
+  endfunction
+
+  // Stored image of a frame
+  function automatic int unsigned frame_store_address(input int f);
+    int e;
+    e = frame_event[f];
+    return (event_base[e] + frame_packet[f] * event_stride[e]) % STORE_WORD_COUNT;
+  endfunction
+
+  function automatic int unsigned frame_store_words(input int f);
+    return store_packet_words(frame_length(f));
+  endfunction
+
+  function automatic logic [63:0] store_word(input int f, input int unsigned word);
+    logic [63:0] value;
+    int e;
+    int unsigned length, offset;
+    e = frame_event[f];
+    length = frame_length(f);
+    if (word == 0) return {event_esn[e], 16'(frame_packet[f]), 16'(length)};
+    if (word == 1)
+      return {event_number[e], 8'(event_destination[e]),
+              (frame_packet[f] == event_packets[e] - 1) ? STORE_FLAG_LAST : 8'h00, 16'(event_packets[e])};
+    for (int i = 0; i < 8; i++) begin
+      offset = (word - STORE_DESCRIPTOR_WORDS) * 8 + i;
+      value[63 - 8 * i -: 8] = offset < length ? frame_byte(f, offset) : 8'h00;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [63:0] store_care(input int f, input int unsigned word);
+    logic [63:0] value;
+    int unsigned length, offset;
+    if (word < STORE_DESCRIPTOR_WORDS) return '1;
+    length = frame_length(f);
+    for (int i = 0; i < 8; i++) begin
+      offset = (word - STORE_DESCRIPTOR_WORDS) * 8 + i;
+      value[63 - 8 * i -: 8] = offset < length ? frame_care(f, offset) : 8'hFF;
+    end
+    return value;
+  endfunction
+
+  // Frames seen by the PHY models
+  byte unsigned received [PORTS][FRAME_BUFFER];
+
+  function automatic logic [47:0] received_field48(input int port, input int offset);
+    logic [47:0] value;
+    for (int i = 0; i < 6; i++) value = {value[39:0], 8'(received[port][offset + i])};
+    return value;
+  endfunction
+
+  function automatic logic [31:0] received_field32(input int port, input int offset);
+    logic [31:0] value;
+    for (int i = 0; i < 4; i++) value = {value[23:0], 8'(received[port][offset + i])};
+    return value;
+  endfunction
+
+  function automatic logic [15:0] received_field16(input int port, input int offset);
+    return {8'(received[port][offset]), 8'(received[port][offset + 1])};
+  endfunction
+
+  function automatic string frame_field(input int unsigned offset);
+    if (offset < 6) return "destination MAC";
+    if (offset < 12) return "source MAC";
+    if (offset < 14) return "ethertype";
+    if (offset < 16) return "IPv4 version/TOS";
+    if (offset < 18) return "IPv4 total length";
+    if (offset < 20) return "IPv4 identification";
+    if (offset < 22) return "IPv4 flags";
+    if (offset < 24) return "IPv4 TTL/protocol";
+    if (offset < 26) return "IPv4 checksum";
+    if (offset < 30) return "IPv4 source";
+    if (offset < 34) return "IPv4 destination";
+    if (offset < 36) return "UDP source port";
+    if (offset < 38) return "UDP destination port";
+    if (offset < 40) return "UDP length";
+    if (offset < 42) return "UDP checksum";
+    if (offset < 43) return "version/flags";
+    if (offset < 44) return "run epoch";
+    if (offset < 46) return "packet index";
+    if (offset < 48) return "packet count";
+    if (offset < 52) return "ESN";
+    if (offset < 56) return "event number";
+    if (offset < 60) return "destination sequence";
+    if (offset < 64) return "previous ESN";
+    return "payload";
+  endfunction
+
+  // ARP replies expected from our ports
+  int arp_requests [PORTS];
+  int arp_replies [PORTS];
+  logic [47:0] arp_requester_mac [PORTS];
+  logic [31:0] arp_requester_ip [PORTS];
+
+  function automatic void check_arp_reply(input int port, input int length);
+    check(length >= 42, $sformatf("port %0d ARP reply length %0d", port, length));
+    check(received_field48(port, 0) == arp_requester_mac[port], $sformatf("port %0d ARP reply destination", port));
+    check(received_field48(port, 6) == port_mac[port], $sformatf("port %0d ARP reply source MAC", port));
+    check(received_field16(port, 20) == 16'd2, $sformatf("port %0d ARP opcode", port));
+    check(received_field48(port, 22) == port_mac[port], $sformatf("port %0d ARP sender MAC", port));
+    check(received_field32(port, 28) == port_ip[port], $sformatf("port %0d ARP sender IP", port));
+    check(received_field48(port, 32) == arp_requester_mac[port], $sformatf("port %0d ARP target MAC", port));
+    check(received_field32(port, 38) == arp_requester_ip[port], $sformatf("port %0d ARP target IP", port));
+    check(arp_replies[port] < arp_requests[port], $sformatf("port %0d ARP reply without request", port));
+    arp_replies[port]++;
+  endfunction
+
+  // Destination models: every frame from a port is checked here
+  function automatic void check_frame(input int port, input int length);
+    logic [47:0] mac;
+    int destination, f, found, mismatches;
+    logic [7:0] expected, care;
+    logic [31:0] esn;
+    logic [15:0] packet;
+    ones_sum sum;
+
+    if (received_field16(port, 12) == 16'h0806) begin
+      check_arp_reply(port, length);
+      return;
+    end
+
+    mac = received_field48(port, 0);
+    destination = -1;
+    for (int d = 0; d < DESTINATIONS; d++) if (destination_enable[d] && destination_mac[d] == mac) destination = d;
+    check(destination >= 0, $sformatf("port %0d frame to unknown MAC %h", port, mac));
+    if (destination < 0) return;
+    check(destination_port[destination] == port,
+          $sformatf("destination %0d frame on port %0d, bound to %0d", destination, port, destination_port[destination]));
+
+    // order within the destination
+    esn = received_field32(port, 48);
+    packet = received_field16(port, 44);
+    found = -1;
+    for (int i = next_frame[destination]; i < frame_count && found < 0; i++)
+      if (frame_destination[i] == destination && frame_state[i] == FRAME_PENDING &&
+          event_esn[frame_event[i]] == esn && frame_packet[i] == packet) found = i;
+    f = -1;
+    for (int i = next_frame[destination]; i < frame_count && f < 0; i++)
+      if (frame_destination[i] == destination && frame_state[i] == FRAME_PENDING) f = i;
+    if (f < 0) begin
+      check(0, $sformatf("destination %0d unexpected frame ESN %h packet %0d", destination, esn, packet));
+      return;
+    end
+    if (found >= 0 && found != f && loss_allowed[port]) begin
+      for (int i = f; i < found; i++)
+        if (frame_destination[i] == destination && frame_state[i] == FRAME_PENDING) frame_state[i] = FRAME_LOST;
+      f = found;
+    end
+    check(found == f, $sformatf("destination %0d order: got ESN %h packet %0d, expected ESN %h packet %0d",
+                                destination, esn, packet, event_esn[frame_event[f]], frame_packet[f]));
+    if (found != f) return;
+    frame_state[f] = FRAME_RECEIVED;
+    next_frame[destination] = f + 1;
+    frames_received[destination]++;
+
+    // every byte against the model
+    check(length == frame_length(f), $sformatf("destination %0d ESN %h packet %0d length %0d, expected %0d",
+                                               destination, esn, packet, length, frame_length(f)));
+    mismatches = 0;
+    for (int i = 0; i < length && i < frame_length(f); i++) begin
+      expected = frame_byte(f, i);
+      care = frame_care(f, i);
+      if (((received[port][i] ^ expected) & care) != 0) begin
+        if (mismatches < 4)
+          check(0, $sformatf("destination %0d ESN %h packet %0d byte %0d (%s) is %h, expected %h",
+                             destination, esn, packet, i, frame_field(i), received[port][i], expected));
+        mismatches++;
+      end
+    end
+    check(mismatches == 0, $sformatf("destination %0d ESN %h packet %0d: %0d bytes differ",
+                                     destination, esn, packet, mismatches));
+
+    // checksums over the bytes as received
+    sum = new;
+    for (int i = 14; i < 34; i++) sum.add(received[port][i]);
+    check(sum.checksum() == 16'h0000, $sformatf("destination %0d ESN %h packet %0d IPv4 header checksum",
+                                                destination, esn, packet));
+    sum = new;
+    for (int i = 26; i < 34; i++) sum.add(received[port][i]);
+    sum.add(8'd0);
+    sum.add(8'd17);
+    sum.add(received[port][38]);
+    sum.add(received[port][39]);
+    for (int i = 34; i < length; i++) sum.add(received[port][i]);
+    check(sum.checksum() == 16'h0000 && received_field16(port, 40) != 16'h0000,
+          $sformatf("destination %0d ESN %h packet %0d UDP checksum", destination, esn, packet));
+  endfunction
+
+  // Frames that never arrived
+  function automatic int frames_missing();
+    int missing = 0;
+    for (int f = 0; f < frame_count; f++) if (frame_state[f] == FRAME_PENDING) missing++;
+    return missing;
+  endfunction
+
+  // Frames for the PHY models to send
+  byte unsigned transmit [PORTS][FRAME_BUFFER];
+  int transmit_length [PORTS];
+
+  function automatic void put16(input int port, input int offset, input logic [15:0] value);
+    transmit[port][offset] = value[15:8];
+    transmit[port][offset + 1] = value[7:0];
+  endfunction
+
+  function automatic void put32(input int port, input int offset, input logic [31:0] value);
+    put16(port, offset, value[31:16]);
+    put16(port, offset + 2, value[15:0]);
+  endfunction
+
+  function automatic void put48(input int port, input int offset, input logic [47:0] value);
+    put16(port, offset, value[47:32]);
+    put32(port, offset + 2, value[31:0]);
+  endfunction
+
+  function automatic void build_arp_request(input int port, input logic [47:0] mac, input logic [31:0] ip);
+    put48(port, 0, 48'hFFFF_FFFF_FFFF);
+    put48(port, 6, mac);
+    put16(port, 12, 16'h0806);
+    put16(port, 14, 16'd1);
+    put16(port, 16, 16'h0800);
+    transmit[port][18] = 8'd6;
+    transmit[port][19] = 8'd4;
+    put16(port, 20, 16'd1);
+    put48(port, 22, mac);
+    put32(port, 28, ip);
+    put48(port, 32, 48'd0);
+    put32(port, 38, port_ip[port]);
+    for (int i = 42; i < 60; i++) transmit[port][i] = 8'h00;
+    transmit_length[port] = 60;
+    arp_requester_mac[port] = mac;
+    arp_requester_ip[port] = ip;
+  endfunction
+
+  // Control message from a destination, payload already in transmit[port][42 ...]
+  function automatic void build_control_frame(input int port, input int destination, input int payload);
+    ones_sum sum;
+    logic [15:0] checksum;
+    int length;
+
+    put48(port, 0, port_mac[port]);
+    put48(port, 6, destination_mac[destination]);
+    put16(port, 12, 16'h0800);
+    transmit[port][14] = 8'h45;
+    transmit[port][15] = 8'h00;
+    put16(port, 16, 16'(28 + payload));
+    put16(port, 18, 16'd0);
+    put16(port, 20, 16'h4000);
+    transmit[port][22] = 8'd64;
+    transmit[port][23] = 8'd17;
+    put16(port, 24, 16'd0);
+    put32(port, 26, destination_ip[destination]);
+    put32(port, 30, port_ip[port]);
+    sum = new;
+    for (int i = 14; i < 34; i++) sum.add(transmit[port][i]);
+    put16(port, 24, sum.checksum());
+
+    put16(port, 34, destination_udp[destination]);
+    put16(port, 36, config_control_udp);
+    put16(port, 38, 16'(8 + payload));
+    put16(port, 40, 16'd0);
+    sum = new;
+    for (int i = 26; i < 34; i++) sum.add(transmit[port][i]);
+    sum.add(8'd0);
+    sum.add(8'd17);
+    sum.add(transmit[port][38]);
+    sum.add(transmit[port][39]);
+    for (int i = 34; i < 42 + payload; i++) sum.add(transmit[port][i]);
+    checksum = sum.checksum();
+    put16(port, 40, checksum == 0 ? 16'hFFFF : checksum);
+
+    length = 42 + payload;
+    while (length < 60) begin
+      transmit[port][length] = 8'h00;
+      length++;
+    end
+    transmit_length[port] = length;
+  endfunction
+
+  function automatic void build_credit(input int destination, input logic [31:0] limit);
+    int port;
+    port = destination_port[destination];
+    transmit[port][42] = MSG_CREDIT;
+    transmit[port][43] = MSG_VERSION;
+    transmit[port][44] = config_run_epoch;
+    transmit[port][45] = 8'd1;
+    transmit[port][46] = 8'(destination);
+    for (int i = 47; i < 50; i++) transmit[port][i] = 8'h00;
+    put32(port, 50, limit);
+    build_control_frame(port, destination, 12);
+  endfunction
+
+endpackage
