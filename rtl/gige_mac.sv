@@ -1,8 +1,17 @@
-// Gigabit MAC with RGMII (interface fixed; body to be written)
+// Gigabit MAC for one RGMII port. Frames from the core cross to the 125 MHz
+// transmit clock in a frame FIFO that publishes only whole frames, and the
+// transmitter frames them and answers ARP requests between them. The receiver
+// runs on RXC, keeps only control messages (IPv4/UDP to our IP and control
+// port) and hands them to the core through a second frame FIFO.
+//
+// TXC is forwarded edge aligned with TXD and RXD is sampled on the RXC edges,
+// so the PHY must add the RGMII clock delays in both directions (RGMII-ID).
 module gige_mac
   import evb_pkg::*;
 #(
-  parameter int PORT = 0
+  /* verilator lint_off UNUSEDPARAM */
+  parameter int PORT = 0            // every port is built the same
+  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic core_clk,
   input  logic core_reset,
@@ -43,4 +52,205 @@ module gige_mac
   output logic count_rx_dropped,
   output logic count_arp_reply
 );
+
+  // The address and control port are read in the tx and rx domains without
+  // synchronizers. The host sets them before the port is used, so they are
+  // treated as static (false paths).
+
+  localparam int FRAMES_HELD_MAX = 2;
+
+  // TX FIFO: 512 x 68, two EBR
+  logic tx_fifo_ready, tx_write_flush;
+  /* verilator lint_off SYNCASYNCNET */
+  logic tx_read_flush;  // resets the transmitter and also crosses inside the FIFO
+  /* verilator lint_on SYNCASYNCNET */
+  logic tx_word_valid, tx_word_ready;
+  logic [67:0] tx_word;
+  logic tx_frame_taken;
+
+  mac_frame_fifo #(.WIDTH(68), .ADDR_WIDTH(9)) tx_fifo (
+    .write_clk(core_clk), .write_reset(core_reset),
+    .write_valid(tx_valid && tx_ready), .write_ready(tx_fifo_ready),
+    .write_data({tx_last, tx_last_bytes, tx_data}),
+    .write_commit(tx_valid && tx_ready && tx_last), .write_rollback(1'b0),
+    .write_flush(tx_write_flush),
+    .read_clk(tx_clk), .read_reset(tx_reset),
+    .read_valid(tx_word_valid), .read_ready(tx_word_ready), .read_data(tx_word),
+    .read_flush(tx_read_flush)
+  );
+
+  // Frames held in the TX FIFO, counted from the first word in to the last
+  // word out, are kept to two so that a resend waits behind at most one frame.
+  // A frame cut by a flush is forgotten, and the sender must not resume it.
+  logic [2:0] frames_entered, frames_taken_gray, frames_taken_at_core;
+  (* async_reg = "true" *) logic [2:0] frames_taken_meta, frames_taken_sync;
+  logic tx_in_frame, frame_room;
+
+  always_ff @(posedge tx_clk or posedge tx_read_flush)
+    if (tx_read_flush) frames_taken_gray <= '0;
+    else if (tx_frame_taken) frames_taken_gray <= gray_increment(frames_taken_gray);
+
+  always_ff @(posedge core_clk or posedge tx_write_flush)
+    if (tx_write_flush) begin
+      frames_taken_meta <= '0;
+      frames_taken_sync <= '0;
+    end else begin
+      frames_taken_meta <= frames_taken_gray;
+      frames_taken_sync <= frames_taken_meta;
+    end
+
+  assign frames_taken_at_core = gray_to_binary(frames_taken_sync);
+
+  function automatic logic [2:0] gray_to_binary(input logic [2:0] gray);
+    return {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
+  endfunction
+
+  function automatic logic [2:0] gray_increment(input logic [2:0] gray);
+    logic [2:0] value;
+    value = gray_to_binary(gray) + 3'd1;
+    return value ^ (value >> 1);
+  endfunction
+
+  logic tx_accept, tx_in_frame_next;
+  logic [2:0] frames_entered_next;
+  assign tx_accept           = tx_valid && tx_ready;
+  assign tx_in_frame_next    = tx_accept ? !tx_last : tx_in_frame;
+  assign frames_entered_next = frames_entered + 3'(tx_accept && !tx_in_frame);
+
+  always_ff @(posedge core_clk or posedge tx_write_flush)
+    if (tx_write_flush) begin
+      tx_in_frame    <= 1'b0;
+      frames_entered <= '0;
+      frame_room     <= 1'b0;
+    end else begin
+      tx_in_frame    <= tx_in_frame_next;
+      frames_entered <= frames_entered_next;
+      frame_room     <= tx_in_frame_next ||
+                        (frames_entered_next - frames_taken_at_core) < 3'(FRAMES_HELD_MAX);
+    end
+
+  assign tx_ready = tx_fifo_ready && frame_room;
+
+  // ARP request from the receiver, toggle handshake. The toggles and their
+  // synchronizers have no reset, so a reset of one side alone cannot fake a request.
+  /* verilator lint_off PROCASSINIT */
+  logic arp_request, arp_taken, arp_busy, arp_pending;
+  logic [47:0] arp_mac;
+  logic [31:0] arp_ip;
+  logic arp_request_toggle = 1'b0;
+  logic arp_taken_toggle = 1'b0;
+  (* async_reg = "true" *) logic [1:0] arp_request_at_tx = 2'b00;
+  (* async_reg = "true" *) logic [1:0] arp_taken_at_rx = 2'b00;
+
+  always_ff @(posedge rx_clk) begin
+    if (arp_request) arp_request_toggle <= !arp_request_toggle;
+    arp_taken_at_rx <= {arp_taken_at_rx[0], arp_taken_toggle};
+  end
+  assign arp_busy = arp_request_toggle != arp_taken_at_rx[1];
+
+  always_ff @(posedge tx_clk) begin
+    if (arp_taken) arp_taken_toggle <= !arp_taken_toggle;
+    arp_request_at_tx <= {arp_request_at_tx[0], arp_request_toggle};
+  end
+  /* verilator lint_on PROCASSINIT */
+  assign arp_pending = (arp_request_at_tx[1] != arp_taken_toggle) && !arp_taken;
+
+  // transmitter
+  logic transmit_reset;
+  logic [7:0] line_byte;
+  logic line_enable;
+  logic frame_sent, arp_sent;
+
+  assign transmit_reset = tx_reset || tx_read_flush;
+
+  mac_transmit transmitter (
+    .clk(tx_clk), .reset(transmit_reset), .address,
+    .word_valid(tx_word_valid), .word_ready(tx_word_ready),
+    .word_data(tx_word[63:0]), .word_last(tx_word[67]), .word_last_bytes(tx_word[66:64]),
+    .frame_taken(tx_frame_taken),
+    .arp_pending, .arp_mac, .arp_ip, .arp_taken,
+    .line_byte, .line_enable,
+    .frame_sent, .arp_sent
+  );
+
+  // RGMII transmit pins: low nibble and TX_EN on the rising edge, high
+  // nibble and TX_EN xor TX_ER (TX_ER is never used) on the falling edge
+  for (genvar i = 0; i < 4; i++) begin : g_txd
+    ODDRX1F txd_register (.SCLK(tx_clk), .RST(1'b0), .D0(line_byte[i]), .D1(line_byte[i+4]), .Q(rgmii_txd[i]));
+  end
+  ODDRX1F tx_ctl_register (.SCLK(tx_clk), .RST(1'b0), .D0(line_enable), .D1(line_enable), .Q(rgmii_tx_ctl));
+  ODDRX1F txc_register (.SCLK(tx_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
+
+  // RGMII receive pins
+  logic [3:0] rxd_rise, rxd_fall;
+  logic ctl_rise, ctl_fall;
+
+  for (genvar i = 0; i < 4; i++) begin : g_rxd
+    IDDRX1F rxd_register (.D(rgmii_rxd[i]), .SCLK(rx_clk), .RST(1'b0), .Q0(rxd_rise[i]), .Q1(rxd_fall[i]));
+  end
+  IDDRX1F rx_ctl_register (.D(rgmii_rx_ctl), .SCLK(rx_clk), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
+
+  // receiver
+  logic rx_fifo_valid, rx_fifo_ready, rx_commit, rx_rollback;
+  logic [68:0] rx_fifo_data;
+  logic rx_counted_frame, rx_counted_error, rx_counted_dropped;
+
+  mac_receive receiver (
+    .clk(rx_clk), .reset(rx_reset), .address, .control_udp_port,
+    .rxd_rise, .rxd_fall, .ctl_rise, .ctl_fall,
+    .fifo_valid(rx_fifo_valid), .fifo_ready(rx_fifo_ready), .fifo_data(rx_fifo_data),
+    .fifo_commit(rx_commit), .fifo_rollback(rx_rollback),
+    .arp_busy, .arp_request, .arp_mac, .arp_ip,
+    .count_frame(rx_counted_frame), .count_error(rx_counted_error), .count_dropped(rx_counted_dropped)
+  );
+
+  // RX FIFO: 512 x 69, two EBR. An rx reset rolls back the frame in progress
+  // but keeps the committed messages, so only a core reset empties it.
+  logic rx_word_valid, rx_word_ready;
+  logic [68:0] rx_word;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic rx_write_flush, rx_read_flush;  // nothing else to reset on either side
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  mac_frame_fifo #(.WIDTH(69), .ADDR_WIDTH(9)) rx_fifo (
+    .write_clk(rx_clk), .write_reset(1'b0),
+    .write_valid(rx_fifo_valid), .write_ready(rx_fifo_ready), .write_data(rx_fifo_data),
+    .write_commit(rx_commit), .write_rollback(rx_rollback || rx_reset),
+    .write_flush(rx_write_flush),
+    .read_clk(core_clk), .read_reset(core_reset),
+    .read_valid(rx_word_valid), .read_ready(rx_word_ready), .read_data(rx_word),
+    .read_flush(rx_read_flush)
+  );
+
+  // core side: the source word of each message is taken into the source registers
+  logic rx_source_word;
+  assign rx_source_word = rx_word[68];
+  assign rx_word_ready  = rx_source_word || rx_ready;
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) begin
+      rx_source_ip   <= '0;
+      rx_source_port <= '0;
+    end else if (rx_word_valid && rx_source_word) begin
+      rx_source_ip   <= rx_word[63:32];
+      rx_source_port <= rx_word[31:16];
+    end
+
+  assign rx_valid      = rx_word_valid && !rx_source_word;
+  assign rx_data       = rx_word[63:0];
+  assign rx_last       = rx_word[67];
+  assign rx_last_bytes = rx_word[66:64];
+
+  // counters into the core domain
+  mac_pulse_sync tx_frame_pulse (.source_clk(tx_clk), .source_pulse(frame_sent),
+    .destination_clk(core_clk), .destination_pulse(count_tx_frame));
+  mac_pulse_sync arp_pulse (.source_clk(tx_clk), .source_pulse(arp_sent),
+    .destination_clk(core_clk), .destination_pulse(count_arp_reply));
+  mac_pulse_sync rx_frame_pulse (.source_clk(rx_clk), .source_pulse(rx_counted_frame),
+    .destination_clk(core_clk), .destination_pulse(count_rx_frame));
+  mac_pulse_sync rx_error_pulse (.source_clk(rx_clk), .source_pulse(rx_counted_error),
+    .destination_clk(core_clk), .destination_pulse(count_rx_error));
+  mac_pulse_sync rx_dropped_pulse (.source_clk(rx_clk), .source_pulse(rx_counted_dropped),
+    .destination_clk(core_clk), .destination_pulse(count_rx_dropped));
+
 endmodule

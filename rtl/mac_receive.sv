@@ -1,0 +1,301 @@
+// MAC receiver in the RXC domain. It finds the SFD, checks the FCS and
+// filters on the fly: IPv4/UDP to our IP and control port goes to the RX FIFO
+// as a source word (IP and port) and the UDP payload, and an ARP request for
+// our IP is handed to the transmitter. The FIFO words of a frame are committed
+// at its end if the frame passed, and rolled back otherwise.
+module mac_receive
+  import evb_pkg::*;
+  import mac_crc_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  port_address_t address,
+  input  logic [15:0] control_udp_port,
+
+  // from the input DDR registers
+  input  logic [3:0] rxd_rise,
+  input  logic [3:0] rxd_fall,
+  input  logic ctl_rise,
+  input  logic ctl_fall,
+
+  // RX FIFO words: source flag, last, bytes in the last word minus one, data
+  output logic fifo_valid,
+  input  logic fifo_ready,
+  output logic [68:0] fifo_data,
+  output logic fifo_commit,
+  output logic fifo_rollback,
+
+  // ARP request for the transmitter
+  input  logic arp_busy,
+  output logic arp_request,
+  output logic [47:0] arp_mac,
+  output logic [31:0] arp_ip,
+
+  output logic count_frame,
+  output logic count_error,
+  output logic count_dropped
+);
+
+  localparam int MIN_FRAME_BYTES = 64;    // FCS included
+  localparam int LONGEST_FRAME_BYTES = 1522;  // FCS and one VLAN tag included
+
+  // line registers
+  logic [7:0] line_byte;
+  logic line_valid, line_error;
+
+  always_ff @(posedge clk) begin
+    line_byte  <= {rxd_fall, rxd_rise};
+    line_valid <= ctl_rise;
+    line_error <= ctl_rise ^ ctl_fall;
+  end
+
+  typedef enum logic [1:0] {
+    WAIT_IDLE, IDLE, PREAMBLE, FRAME
+  } state_t;
+
+  state_t state;
+  logic [10:0] index;          // byte position after the SFD, saturates
+  logic [31:0] crc;
+  logic frame_error;
+
+  // filter state
+  logic destination_ours, destination_broadcast;
+  logic is_ipv4, is_arp;
+  logic udp_match, arp_match;
+  logic [7:0] previous_byte;
+  logic [15:0] header_sum;
+  logic [15:0] ip_length;
+  logic [31:0] source_ip;
+  logic [15:0] source_port;
+  logic [10:0] payload_left;
+  logic payload_done;
+  logic overflow;
+  logic [47:0] sender_mac;
+  logic [31:0] sender_ip;
+
+  // payload word
+  logic [63:0] word;
+  logic [2:0] lane;
+
+  function automatic logic [7:0] byte_of_mac(input logic [47:0] mac, input logic [2:0] position);
+    return mac[47 - 8 * position -: 8];
+  endfunction
+
+  function automatic logic [7:0] byte_of_ip(input logic [31:0] ip, input logic [1:0] position);
+    return ip[31 - 8 * position -: 8];
+  endfunction
+
+  function automatic logic [15:0] ones_add(input logic [15:0] sum, input logic [15:0] value);
+    logic [16:0] total;
+    total = {1'b0, sum} + {1'b0, value};
+    return total[15:0] + {15'd0, total[16]};
+  endfunction
+
+  // last payload byte joins the word being built
+  function automatic logic [63:0] payload_word(input logic [63:0] partial, input logic [2:0] position,
+                                               input logic [7:0] value);
+    logic [63:0] result;
+    result = partial;
+    result[63 - 8 * position -: 8] = value;
+    return result;
+  endfunction
+
+  logic [15:0] byte_pair;
+  assign byte_pair = {previous_byte, line_byte};
+
+  logic frame_good, udp_complete, arp_complete;
+  assign frame_good   = !frame_error && (crc == CRC_RESIDUE) &&
+                        index >= 11'(MIN_FRAME_BYTES) && index <= 11'(LONGEST_FRAME_BYTES);
+  assign udp_complete = udp_match && payload_done && !overflow &&
+                        (11'd18 + ip_length[10:0] <= index) && (ip_length[15:11] == '0);
+  assign arp_complete = arp_match && index >= 11'd42;
+
+  // payload write
+  logic payload_byte;
+  assign payload_byte = (state == FRAME) && line_valid && udp_match && index >= 11'd42 && !payload_done;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      state                 <= WAIT_IDLE;
+      index                 <= '0;
+      crc                   <= CRC_INITIAL;
+      frame_error           <= 1'b0;
+      destination_ours      <= 1'b0;
+      destination_broadcast <= 1'b0;
+      is_ipv4               <= 1'b0;
+      is_arp                <= 1'b0;
+      udp_match             <= 1'b0;
+      arp_match             <= 1'b0;
+      previous_byte         <= '0;
+      header_sum            <= '0;
+      ip_length             <= '0;
+      source_ip             <= '0;
+      source_port           <= '0;
+      payload_left          <= '0;
+      payload_done          <= 1'b0;
+      overflow              <= 1'b0;
+      word                  <= '0;
+      lane                  <= '0;
+      sender_mac            <= '0;
+      sender_ip             <= '0;
+      fifo_valid            <= 1'b0;
+      fifo_data             <= '0;
+      fifo_commit           <= 1'b0;
+      fifo_rollback         <= 1'b0;
+      arp_request           <= 1'b0;
+      count_frame           <= 1'b0;
+      count_error           <= 1'b0;
+      count_dropped         <= 1'b0;
+    end else begin
+      fifo_valid    <= 1'b0;
+      fifo_commit   <= 1'b0;
+      fifo_rollback <= 1'b0;
+      arp_request   <= 1'b0;
+      count_frame   <= 1'b0;
+      count_error   <= 1'b0;
+      count_dropped <= 1'b0;
+
+      // a word the FIFO could not take loses the frame
+      if (fifo_valid && !fifo_ready)
+        overflow <= 1'b1;
+
+      case (state)
+        WAIT_IDLE:
+          if (!line_valid) state <= IDLE;
+
+        IDLE:
+          if (line_valid) state <= (line_byte == 8'h55) ? PREAMBLE : WAIT_IDLE;
+
+        PREAMBLE: begin
+          index                 <= '0;
+          crc                   <= CRC_INITIAL;
+          frame_error           <= 1'b0;
+          destination_ours      <= 1'b1;
+          destination_broadcast <= 1'b1;
+          is_ipv4               <= 1'b0;
+          is_arp                <= 1'b0;
+          udp_match             <= 1'b1;
+          arp_match             <= 1'b1;
+          header_sum            <= '0;
+          payload_done          <= 1'b0;
+          overflow              <= 1'b0;
+          lane                  <= '0;
+          word                  <= '0;
+          if (!line_valid || line_error)
+            state <= IDLE;
+          else if (line_byte == 8'hD5)
+            state <= FRAME;
+          else if (line_byte != 8'h55)
+            state <= WAIT_IDLE;
+        end
+
+        FRAME:
+          if (line_valid) begin
+            if (index != 11'h7FF)
+              index <= index + 1'b1;
+            crc           <= crc32_next(crc, line_byte);
+            previous_byte <= line_byte;
+            if (line_error)
+              frame_error <= 1'b1;
+
+            // Ethernet header
+            if (index < 11'd6) begin
+              if (line_byte != byte_of_mac(address.mac, index[2:0])) destination_ours <= 1'b0;
+              if (line_byte != 8'hFF) destination_broadcast <= 1'b0;
+            end
+            if (index == 11'd6) begin
+              if (!destination_ours) udp_match <= 1'b0;
+              if (!destination_ours && !destination_broadcast) arp_match <= 1'b0;
+            end
+            if (index == 11'd13) begin
+              is_ipv4 <= byte_pair == 16'h0800;
+              is_arp  <= byte_pair == 16'h0806;
+            end
+
+            // IPv4 header checksum over bytes 14 to 33
+            if (index >= 11'd14 && index <= 11'd33 && index[0])
+              header_sum <= ones_add(header_sum, byte_pair);
+
+            // IPv4 and UDP fields
+            if (index == 11'd14 && !is_ipv4) udp_match <= 1'b0;
+            if (index == 11'd14 && line_byte != 8'h45) udp_match <= 1'b0;
+            if (index == 11'd17) ip_length <= byte_pair;
+            if (index == 11'd17 && byte_pair < 16'd29) udp_match <= 1'b0;
+            if (index == 11'd21 && byte_pair[13:0] != 14'd0) udp_match <= 1'b0;  // fragment
+            if (index == 11'd23 && line_byte != 8'd17) udp_match <= 1'b0;
+            if (index >= 11'd26 && index <= 11'd29)
+              source_ip <= {source_ip[23:0], line_byte};
+            if (index >= 11'd30 && index <= 11'd33 && line_byte != byte_of_ip(address.ip, index[1:0] - 2'd2))
+              udp_match <= 1'b0;
+            if (index == 11'd34 && header_sum[15:0] != 16'hFFFF) udp_match <= 1'b0;
+            if (index == 11'd35) source_port <= byte_pair;
+            if (index == 11'd37 && byte_pair != control_udp_port) udp_match <= 1'b0;
+            if (index == 11'd39) begin
+              payload_left <= 11'(byte_pair - 16'd8);
+              if (byte_pair < 16'd9 || byte_pair > ip_length - 16'd20) udp_match <= 1'b0;
+            end
+
+            // source word ahead of the payload
+            if (index == 11'd41 && udp_match) begin
+              fifo_valid <= 1'b1;
+              fifo_data  <= {1'b1, 1'b0, 3'd0, source_ip, source_port, 16'd0};
+            end
+
+            // payload words
+            if (payload_byte) begin
+              word[63 - 8 * lane -: 8] <= line_byte;
+              lane                     <= lane + 1'b1;
+              payload_left             <= payload_left - 1'b1;
+              if (lane == 3'd7 || payload_left == 11'd1) begin
+                lane <= '0;
+                word <= '0;
+                fifo_valid <= 1'b1;
+                fifo_data  <= {1'b0, payload_left == 11'd1, lane, payload_word(word, lane, line_byte)};
+              end
+              if (payload_left == 11'd1)
+                payload_done <= 1'b1;
+            end
+
+            // ARP request for our IP
+            if (index == 11'd14 && !is_arp) arp_match <= 1'b0;
+            if (index == 11'd15 && byte_pair != 16'h0001) arp_match <= 1'b0;  // Ethernet
+            if (index == 11'd17 && byte_pair != 16'h0800) arp_match <= 1'b0;
+            if (index == 11'd19 && byte_pair != 16'h0604) arp_match <= 1'b0;
+            if (index == 11'd21 && byte_pair != 16'h0001) arp_match <= 1'b0;  // request
+            if (index >= 11'd22 && index <= 11'd27)
+              sender_mac <= {sender_mac[39:0], line_byte};
+            if (index >= 11'd28 && index <= 11'd31)
+              sender_ip <= {sender_ip[23:0], line_byte};
+            if (index >= 11'd38 && index <= 11'd41 && line_byte != byte_of_ip(address.ip, index[1:0] - 2'd2))
+              arp_match <= 1'b0;
+          end else begin
+            state <= IDLE;
+            if (!frame_good) begin
+              fifo_rollback <= 1'b1;
+              count_error   <= 1'b1;
+            end else if (udp_complete) begin
+              fifo_commit <= 1'b1;
+              count_frame <= 1'b1;
+            end else if (arp_complete && !arp_busy) begin
+              fifo_rollback <= 1'b1;
+              arp_request   <= 1'b1;
+              count_frame   <= 1'b1;
+            end else begin
+              fifo_rollback <= 1'b1;
+              count_dropped <= 1'b1;
+            end
+          end
+
+        default: state <= WAIT_IDLE;
+      endcase
+    end
+
+  // Held until the transmitter takes it; not reset, so a reset alone cannot
+  // change a request that the transmitter is reading.
+  always_ff @(posedge clk)
+    if (arp_request) begin
+      arp_mac <= sender_mac;
+      arp_ip  <= sender_ip;
+    end
+
+endmodule

@@ -1,0 +1,203 @@
+// MAC transmitter in the tx clock domain. It starts a frame only when the
+// whole frame is in the TX FIFO (the FIFO publishes frames whole), so it never
+// underruns. Every frame gets preamble, SFD, padding to 60 bytes, the FCS and
+// a 12-byte gap; a pending ARP reply is sent between frames, ahead of the FIFO.
+module mac_transmit
+  import evb_pkg::*;
+  import mac_crc_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  port_address_t address,
+
+  // frames from the TX FIFO, first byte in [63:56]
+  input  logic word_valid,
+  output logic word_ready,
+  input  logic [63:0] word_data,
+  input  logic word_last,
+  input  logic [2:0] word_last_bytes,
+  output logic frame_taken,            // last word of a frame left the FIFO
+
+  // ARP reply request
+  input  logic arp_pending,
+  input  logic [47:0] arp_mac,
+  input  logic [31:0] arp_ip,
+  output logic arp_taken,
+
+  // byte stream to the output DDR registers
+  output logic [7:0] line_byte,
+  output logic line_enable,
+
+  output logic frame_sent,
+  output logic arp_sent
+);
+
+  localparam int MIN_DATA_BYTES = 60;
+  localparam int GAP_BYTES      = 12;
+
+  typedef enum logic [2:0] {
+    IDLE, PREAMBLE, DATA, PAD, FCS, GAP
+  } state_t;
+
+  state_t state;
+  logic [3:0] step;                  // preamble, FCS and gap byte count
+  logic [10:0] data_count;           // bytes sent after the SFD, up to 60
+  logic [63:0] shifter;
+  logic [2:0] lane;
+  logic [2:0] lane_limit;
+  logic word_is_last;
+  logic sending_arp;
+  logic [2:0] arp_word_index;
+  logic [47:0] reply_mac;
+  logic [31:0] reply_ip;
+  logic [31:0] crc;
+
+  // ARP reply words
+  logic [63:0] arp_word;
+  always_comb
+    case (arp_word_index)
+      3'd0:    arp_word = {reply_mac, address.mac[47:32]};
+      3'd1:    arp_word = {address.mac[31:0], 16'h0806, 16'h0001};
+      3'd2:    arp_word = {16'h0800, 8'd6, 8'd4, 16'h0002, address.mac[47:32]};
+      3'd3:    arp_word = {address.mac[31:0], address.ip};
+      3'd4:    arp_word = {reply_mac, reply_ip[31:16]};
+      default: arp_word = {reply_ip[15:0], 48'd0};
+    endcase
+
+  // next source word
+  logic [63:0] next_word;
+  logic next_last;
+  logic [2:0] next_last_bytes;
+  assign next_word       = sending_arp ? arp_word : word_data;
+  assign next_last       = sending_arp ? (arp_word_index == 3'd5) : word_last;
+  assign next_last_bytes = sending_arp ? 3'd1 : word_last_bytes;
+
+  logic load_word;
+  logic data_done;
+  assign data_done = (state == DATA) && (lane == lane_limit) && word_is_last;
+  assign load_word = ((state == PREAMBLE) && (step == 4'd7)) ||
+                     ((state == DATA) && (lane == lane_limit) && !word_is_last);
+
+  assign word_ready  = load_word && !sending_arp;
+  assign frame_taken = word_ready && word_last;
+
+  // byte on the line this cycle
+  logic [7:0] out_byte;
+  logic out_enable;
+  always_comb begin
+    out_byte   = 8'h00;
+    out_enable = 1'b1;
+    case (state)
+      PREAMBLE: out_byte = (step == 4'd7) ? 8'hD5 : 8'h55;
+      DATA:     out_byte = shifter[63:56];
+      PAD:      out_byte = 8'h00;
+      FCS:      out_byte = ~crc[7:0];
+      default:  out_enable = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      line_byte   <= '0;
+      line_enable <= 1'b0;
+    end else begin
+      line_byte   <= out_byte;
+      line_enable <= out_enable;
+    end
+
+  // framing
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      state          <= IDLE;
+      step           <= '0;
+      data_count     <= '0;
+      shifter        <= '0;
+      lane           <= '0;
+      lane_limit     <= '0;
+      word_is_last   <= 1'b0;
+      sending_arp    <= 1'b0;
+      arp_word_index <= '0;
+      reply_mac      <= '0;
+      reply_ip       <= '0;
+      crc            <= CRC_INITIAL;
+      arp_taken      <= 1'b0;
+      frame_sent     <= 1'b0;
+      arp_sent       <= 1'b0;
+    end else begin
+      arp_taken  <= 1'b0;
+      frame_sent <= 1'b0;
+      arp_sent   <= 1'b0;
+
+      // source word
+      if (load_word) begin
+        shifter        <= next_word;
+        word_is_last   <= next_last;
+        lane_limit     <= next_last ? next_last_bytes : 3'd7;
+        lane           <= '0;
+        arp_word_index <= arp_word_index + 1'b1;
+      end else if (state == DATA) begin
+        shifter <= {shifter[55:0], 8'h00};
+        lane    <= lane + 1'b1;
+      end
+
+      case (state)
+        IDLE: begin
+          step           <= '0;
+          data_count     <= '0;
+          crc            <= CRC_INITIAL;
+          arp_word_index <= '0;
+          if (arp_pending) begin
+            sending_arp <= 1'b1;
+            reply_mac   <= arp_mac;
+            reply_ip    <= arp_ip;
+            arp_taken   <= 1'b1;
+            state       <= PREAMBLE;
+          end else if (word_valid) begin
+            sending_arp <= 1'b0;
+            state       <= PREAMBLE;
+          end
+        end
+
+        PREAMBLE: begin
+          step <= step + 1'b1;
+          if (step == 4'd7)
+            state <= DATA;
+        end
+
+        DATA: begin
+          crc        <= crc32_next(crc, out_byte);
+          data_count <= data_count + 1'b1;
+          if (data_done)
+            state <= (data_count + 1'b1 < 11'(MIN_DATA_BYTES)) ? PAD : FCS;
+          step <= '0;
+        end
+
+        PAD: begin
+          crc        <= crc32_next(crc, 8'h00);
+          data_count <= data_count + 1'b1;
+          if (data_count + 1'b1 == 11'(MIN_DATA_BYTES))
+            state <= FCS;
+        end
+
+        FCS: begin
+          crc  <= {8'hFF, crc[31:8]};
+          step <= step + 1'b1;
+          if (step == 4'd3) begin
+            step       <= '0;
+            frame_sent <= 1'b1;
+            arp_sent   <= sending_arp;
+            state      <= GAP;
+          end
+        end
+
+        GAP: begin
+          step <= step + 1'b1;
+          if (step == 4'(GAP_BYTES - 1))
+            state <= IDLE;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+
+endmodule
