@@ -382,6 +382,16 @@ need is at most 768 + 2 x 3,000 = 6,768 bytes.
 The 64-entry descriptor FIFO holds the fragments of 30 events at 100 kHz
 (three timeouts of 100 us), with room to spare.
 
+Realign timeout
+~~~~~~~~~~~~~~~
+
+The realign timeout runs from the end of a link side's reset, when its PLL is
+locked and the detector clock is present. It covers the eye search (128 taps
+of 64 symbols, 8,192 symbols or 273 us), the first comma after it (at most one
+largest fragment away, 69 us) and the wait for an event number that every link
+has (one event period, 10 us at 100 kHz). That is 352 us, and the default of 1
+ms leaves 648 us.
+
 Store writes
 ~~~~~~~~~~~~
 

@@ -1,0 +1,200 @@
+I/O timing budget
+=================
+
+Every external interface has a budget here. The FPGA's own I/O figures are from
+nextpnr's timing model for speed grade 7 (the Trellis timing database), which
+gives a single corner. We take it as the slow corner and assume that the fast
+corner is 70% of it. Board traces, the SRAM, the PHYs, the front ends and the
+host are assumed parts with typical data-sheet figures. Every figure that is
+not from nextpnr's model is marked *assumed*. None of this has been measured.
+
+============================================ ============ ==========================
+FPGA figure (speed 7)                        ns           Source
+============================================ ============ ==========================
+OREG clock to output                         1.109        nextpnr model
+ODDRX1F clock to output                      0.863        nextpnr model
+TSREG clock to output enable                 0.898        nextpnr model
+LVCMOS25 output buffer                       1.842        nextpnr model
+LVCMOS25 output enable to pad                1.79-2.05    nextpnr model
+LVCMOS25 input buffer                        0.86-0.94    nextpnr model
+IREG setup, hold                             0.378, 0.285 nextpnr model
+IDDRX2F setup, hold (to ECLK)                0.365, 0.055 nextpnr model
+LVDS output, input buffer                    1.01, 0.47   nextpnr model
+DELAYF and DELAYG step                       0.025        assumed, 128 steps
+skew between two I/O paths at one time       +-0.5        assumed, includes global
+                                                          clock skew and trace
+                                                          mismatch
+============================================ ============ ==========================
+
+SRAM
+----
+
+The store uses two 2M x 36 pipelined NoBL SRAMs of the -200 grade at 133.33 MHz
+(T = 7.5 ns). Address, control and write data leave from OREG and TSREG cells,
+and read data is captured in IREG cells, all in the I/O logic, so no fabric
+route is in any of these paths. The SRAM clocks are forwarded through ODDRX1F
+with D0 = 0 and D1 = 1, so the SRAM clock rises in the middle of our cycle and
+address and data have half a period on each side.
+
+================================== ========= =========
+SRAM figure (assumed, -200 grade)  ns        Symbol
+================================== ========= =========
+clock to data valid, max           3.0       tCO
+data output hold, min              1.3       tDOH
+clock to low-Z, min                1.3       tCLZ
+clock to high-Z, max               3.0       tCHZ
+input setup (address, control,     1.4       tS
+data)
+input hold                         0.4       tH
+board trace, each way (assumed)    0.3-0.6
+================================== ========= =========
+
+*Address, control and write data.* The clock reaches the SRAM at T/2 + 0.863 +
+1.842 + trace = T/2 + 2.705 + trace, and the address at 1.109 + 1.842 + trace =
+2.951 + trace. Setup at the slow corner is 3.75 + 2.705 + 0.3 - 2.951 - 0.6 -
+1.4 - 0.5 = 1.30 ns of slack. Hold at the fast corner is 7.5 + 0.7 x 2.951 +
+0.3 - 3.75 - 0.7 x 2.705 - 0.6 - 0.4 - 0.5 = 2.72 ns. Write data is launched
+two cycles after its address with the same cells and has the same slack.
+
+*Read data.* The SRAM takes the address at the clock edge after our edge 0,
+drives the data tCO after its next edge, and holds it until tDOH after the one
+after. Counting from our edge 0, the data reaches the IREG at the latest at
+
+  3.75 + 2.705 + 0.6 + 7.5 + 3.0 + 0.6 + 0.94 = 19.10 ns,
+
+and changes at the earliest at
+
+  3.75 + 0.7 x 2.705 + 0.3 + 15.0 + 1.3 + 0.3 + 0.7 x 0.857 = 23.14 ns.
+
+We capture on our third edge, at 22.5 ns.
+
+==================================== =========== =========== ===========
+Read capture                         Setup (ns)  Hold (ns)   Result
+==================================== =========== =========== ===========
+third edge, no delay                 2.53        -0.14       hold fails
+third edge, DELAYG 40 steps (1.0 ns  1.23        0.56        met
+nominal, 1.3 slow, 0.7 fast)
+==================================== =========== =========== ===========
+
+So the data, or the clock, must be shifted. We delay the data with a fixed
+DELAYG of 40 steps on every sram_dq input rather than shift the clock, because
+that needs no second clock and no crossing between a capture clock and the
+SRAM clock. With a shifted capture clock the captured data would have about 1
+ns to reach the SRAM clock domain. nextpnr accepts DELAYG on the top banks
+(banks 0 and 1 hold sram_dq): a packing run with a DELAYG on ball A10 placed it
+in the SIOLOGIC. nextpnr's model has no figure for the DELAYG delay, so the
+step size stays assumed. If the step turns out far from 25 ps, the capture
+clock on PLL_UR CLKOS is the fallback, with a lead of 0.94 ns (three coarse
+steps of 1.875 ns and four fine steps of 0.234 ns at the 533 MHz VCO).
+
+*Bus turnaround.* After a read the SRAM releases the bus by 25.66 ns from the
+read's edge 0, measured at our pins. With one idle cycle before the first write,
+our drivers turn on after 31.88 ns at the fast corner, and without it at 24.38
+ns, which would overlap by 1.3 ns. After a write we release the bus by 26.05
+ns at the SRAM pins, and with one idle cycle the SRAM drives from 29.74 ns, but
+without it from 22.24 ns. So the sequencer inserts one idle cycle at every
+change of direction, which is the 32/33 burst efficiency used in the design
+specification.
+
+sram_oe_n is held low while the SRAM side runs, because a NoBL SRAM turns its
+outputs off during write cycles by itself (*assumed* from the usual part),
+and sram_bw_n is held low, so neither has a budget.
+
+RGMII
+-----
+
+Both PHYs are *assumed* to add their own delays (RGMII-ID), about 2 ns on TXC
+inside the PHY and 2 ns on RXC before it leaves the PHY. At 125 MHz DDR a data
+half-period is 4 ns.
+
+*Transmit.* We send TXC edge-aligned with TXD and TX_CTL. All of them leave
+from ODDRX1F cells clocked by the tx clock with the same output buffer, so they
+have the same model delay (0.863 + 1.842 ns). The remaining skew is the clock
+skew within a bank and the trace mismatch, *assumed* at +-0.2 and +-0.1 ns,
+which is +-0.3 ns at the PHY against the +-0.5 ns that RGMII allows a
+transmitter. That leaves 0.2 ns, and the PHY's 2 ns delay then centres TXC in
+the 4 ns data half-period.
+
+*Receive.* RXC enters on a PCLK pin and clocks IDDRX1F cells through the
+primary clock network, whose insertion delay is about 3 ns (*assumed*, not in
+nextpnr's report), so an undelayed data input would miss its hold. Every RXD
+and RX_CTL input therefore goes through a DELAYG in the SCLK_CENTERED mode,
+which compensates the clock insertion for a centred interface. With the PHY's
+RX delay the data is valid at least 1.2 ns before and after each RXC edge
+(*assumed* PHY figure), minus 0.1 ns of trace mismatch. Against a setup and
+hold of 0.52 ns each for a centred generic DDR X1 input on a PCLK clock
+(*assumed* vendor figure), that leaves 0.58 ns on each side.
+
+Links
+-----
+
+A link runs at 300 Mb/s, a unit interval of 3.33 ns, captured by IDDRX2F at
+150 MHz. Each link has a DELAYF, and the receiver centres it in the eye.
+
+================================================ ========
+Item                                             ns
+================================================ ========
+unit interval                                    3.333
+transmitter and cable jitter, peak to peak       0.80 (assumed)
+eye at the pin                                   2.53
+IDDRX2F aperture (setup + hold)                  0.42
+edge clock jitter, peak to peak                  0.10 (assumed)
+one DELAYF step                                  0.025
+margin on each side at the centre                0.99
+delay drift after the search                     0.15 (assumed)
+margin on each side after drift                  0.84
+================================================ ========
+
+*Eye search.* After its side's reset the receiver finds word alignment on the
+commas at tap 0 (or at tap 67 if no comma decodes at tap 0), then steps the DELAYF through all 128 taps, counting code and
+disparity errors over 64 symbols at each. The sweep spans 3.2 ns, just under
+one unit interval, so it always contains one transition region (the eye is
+2.53 ns wide). The receiver takes the middle of that region and moves half a
+unit interval (67 taps) away from it, in whichever direction stays inside 0 to
+127, and realigns on the next comma if the move crossed a bit. One sweep takes
+128 x 64 symbols at 30 Msymbols/s, 273 us. The design specification derives
+the realign timeout from it.
+
+Throttle and out-of-step
+------------------------
+
+Both trigger outputs are single flops in the core, driven straight to LVDS
+output buffers (1.01 ns). The trigger samples them asynchronously, so they
+have no setup or hold, and since each comes from one flop it cannot glitch.
+From the cycle in which a level is crossed, the compare, the throttle flop and
+the output register take three core cycles, 40 ns, negligible against the 10
+us that the trigger is assumed to need.
+
+QSPI
+----
+
+The core oversamples SCK, CS_N and the four data lines with two-flop
+synchronizers (T = 13.33 ns) and detects edges after the second flop, so it
+sees an SCK edge between 2T and 3T after the pin, and data is taken from the
+same stage as the edge. At 12.5 MHz an SCK half-period is 40 ns.
+
+*Host to us.* The host changes data on the falling edge, so data is stable for
+40 ns on each side of the rising edge. We need it stable from the rising edge
+until 2T = 26.7 ns after it, plus the 5 ns pin-to-flop mismatch allowed by the
+clock and reset plan. That leaves 8 ns after the edge and the whole 40 ns
+before it.
+
+*Us to the host.* If we launched on the falling edge, our data would change up
+to 4T = 53.3 ns later plus about 5 ns of output path, 98 ns after the rising
+edge, which is after the host samples at 80 ns. So we launch after detecting
+the rising edge instead. The data then changes between 2T = 26 ns and 4T + 5
+= 58 ns after the rising edge, which leaves the host 22 ns of setup (less its
+trace) and 26 ns of hold. This is an exception to mode 0, which has the slave
+change on the falling edge, and it is listed in the design review table as
+DR-12.
+
+MDIO
+----
+
+MDC is the core clock divided by 32, 2.34 MHz, below the 2.5 MHz of IEEE 802.3
+clause 22, with a period of 427 ns. We change MDIO on the falling edge of MDC,
+213 ns from each rising edge, against the 10 ns setup and hold that the PHY
+needs. On a read the PHY drives MDIO within 300 ns of the rising edge, and we
+sample it one core cycle before the next rising edge, through a synchronizer,
+so with the two-flop delay the sample is from about 390 ns. That leaves about
+90 ns for the pull-up and the board.
