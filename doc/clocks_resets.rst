@@ -92,8 +92,9 @@ check has not been written or run yet.
 ==== ==================== =============================== ============================== =============================
 No.  From, to             Signals                         Mechanism                      Bound on routed delay
 ==== ==================== =============================== ============================== =============================
-1    sclk, core           16 fragment FIFOs (1,024 x 72)  crossing FIFO with a committed Gray skew < 13.33 ns
-                          and descriptor FIFOs (64 x 64)  write pointer (below)
+1    sclk, core           16 fragment FIFOs (1,024 x 72), link_fifo, Gray count of       Gray skew < 13.33 ns
+                          committed count and read        committed fragments (below)
+                          pointer
 2    sclk, core           aligned, 16 levels              sync_bit                       < 13.33 ns
 3    sclk, core           fragment, CRC, code, overflow   toggle, sync_bit, edge detect  < 13.33 ns, toggles at
                           and realign counts                                             least 15 symbols apart
@@ -102,9 +103,15 @@ No.  From, to             Signals                         Mechanism             
                                                                                          per 16 sclk cycles
 5    core, sram           store writes, read requests     async_fifo                     Gray skew < 7.5 ns
 6    sram, core           read data, written acks         async_fifo                     Gray skew < 7.5 ns
-7    core, tx             six MAC TX FIFOs                async_fifo                     Gray skew < 8 ns
-8    rx p, core           six MAC RX FIFOs                async_fifo                     Gray skew < 8 ns
+7    core, tx             six MAC TX FIFOs, and the count mac_frame_fifo (whole frames), Gray skew < 8 ns
+                          of frames taken back            Gray-coded frame count
+8    rx p, core           six MAC RX FIFOs                mac_frame_fifo, committed at   Gray skew < 8 ns
+                                                          the end of a good frame
 9    tx, rx p, core       frame counts                    toggle, sync_bit, edge detect  < 13.33 ns
+9a   rx p, tx             ARP request (requester MAC and  toggle handshake, MAC and IP   held value stable
+                          IP)                             held until taken               before the toggle lands
+9b   core, tx and rx p    port address, control UDP port  static, false path             none, written before the
+                                                                                         port carries traffic
 10   any, core            domain resets (``*_at_core``),  sync_bit                       < 13.33 ns
                           four PLL locks
 11   detector, rx p,      clock monitor toggles           sync_bit                       < 13.33 ns
@@ -117,10 +124,13 @@ No.  From, to             Signals                         Mechanism             
 15   eclk, sclk           IDDRX2F outputs                 primitive, CLKDIVF aligned     checked by nextpnr
 ==== ==================== =============================== ============================== =============================
 
-The configuration is used only in the core. The MAC filters and answers ARP in
-the core behind its RX FIFO, and the link receivers take no configuration, so
-no register crosses. The transmit clock and the core come from one PLL, but we
-still cross them with FIFOs and do not time paths between them.
+The only configuration used outside the core is the port address and the
+control UDP port, which the MAC reads in its transmit and receive clocks (rows
+9a and 9b). These are treated as static, so they must be written before the
+port carries traffic. A write while frames flow can misfilter or misaddress a
+frame for a few cycles. The link receivers take no configuration. The transmit
+clock and the core come from one PLL, but we still cross them with FIFOs and do
+not time paths between them.
 
 In an async_fifo the memory is written at least two read-clock cycles before
 the pointer that exposes it can be seen, so the memory's write-to-read path
@@ -131,16 +141,16 @@ Link fragment FIFO
 ~~~~~~~~~~~~~~~~~~
 
 The link FIFOs do not use async_fifo, because a link reset must not flush the
-fragments that are already complete. The write side keeps a working pointer,
-which advances with every payload word, and a committed pointer, which moves to
-the working pointer when EOF pushes the descriptor. Only the committed pointer
-is Gray-coded and crosses to the core. A link reset loads the working pointer
-from the committed one on the first sclk edges after the clock returns, and it
-never touches the committed pointer, so the core side sees a steady pointer
-even while the link side has no clock. The descriptor is pushed in the same
-sclk cycle in which the committed pointer moves. Its own pointer may cross a
-cycle before the payload pointer does, and data_valid simply stays low until
-the words are visible.
+fragments that are already complete. A fragment is stored as a header word, its
+descriptor, followed by its payload words. The write side keeps a write
+pointer, which advances with every word, and a commit pointer, which moves up to
+it when the fragment ends and its header word has been filled in. Only a
+Gray-coded count of committed fragments crosses to the core, and the core reads
+a header word only for a fragment that the count includes. A link reset aborts
+the fragment in progress, moving the write pointer back to the commit pointer,
+and never touches the committed count, so the core side sees a steady count
+even while the link side has no clock. The core's read pointer crosses back in
+Gray code for the free space.
 
 A core reset, on the other hand, empties the link FIFOs. The link side sees the
 core reset through a reset_sync, clears both pointers, and drops symbols until
@@ -171,7 +181,8 @@ A reset of one domain alone does the following.
 register returns to its reset value except RUN_EPOCH, which adds one as the
 reset ends, so that control messages of the old run are dropped. Every
 crossing FIFO with a core side is emptied on both sides, so a frame being sent
-by a MAC is cut and ended with TX_ER, and a frame being received is dropped.
+by a MAC is cut short (its FCS is then wrong and the switch drops it), and a
+frame being received is dropped.
 The SRAM sequencer finishes the burst it has started and then finds its FIFOs
 empty. The store contents are left as they are and no longer referenced.
 phy_reset_n follows the core reset, so the PHYs restart too.
@@ -191,7 +202,7 @@ writes and discards them, reporting each packet lost, so the direct path goes
 on.
 
 *tx port p.* The TX FIFO of that port is emptied, and the frame on the wire is
-ended with TX_ER. Those frames already count as sent and are still in the
+cut short. Those frames already count as sent and are still in the
 store, so destinations recover them with gap reports.
 
 *rx port p.* The frame being received is dropped and the RX FIFO is emptied.

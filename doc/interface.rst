@@ -436,8 +436,9 @@ DELAY_TAP is at 0x0040 + n. At 0x0030 + n it would overlap PORT 4 (0x0030 to
 0x0032) and PORT 5 (0x0034 to 0x0036), so it was moved (design review table,
 DR-13).
 
-A write to a PORT register takes effect at once for the receive filter and
-ARP, and at the next event start for frame headers. A write to DESTINATION d
+PORT registers and UDP_PORTS must be written before the port carries traffic,
+because the MAC reads them in its own clocks as static values. Frame headers
+take the new values from the next event start. A write to DESTINATION d
 +3 sends the whole entry (the three other words as last written) to the units,
 which use it from the next event start. An entry with port 6 or 7 is treated
 as disabled. A write to ASSIGN i takes effect at the next event start.
@@ -589,7 +590,7 @@ Reset alone       What the ports show
 core              Every register returns to its reset value except RUN_EPOCH, which adds 1
                   when the reset ends. trigger_throttle and trigger_out_of_step are high,
                   qspi_io is released and phy_reset_n is low, so the PHYs restart. A frame
-                  on an RGMII wire is ended with TX_ER. The index and store start empty, and
+                  on an RGMII wire is cut short. The index and store start empty, and
                   messages of the old epoch are dropped afterwards.
 link side         The fragment in progress on each of its links is dropped. Complete
                   fragments are still built. trigger_out_of_step rises and the links
@@ -598,7 +599,7 @@ sram              The SRAM pins go idle (sram_ce_n high, sram_dq released). Stor
                   flight fail and are issued again after the reset. Fresh frames still go
                   out on the direct path, and events with unacknowledged writes become
                   store-lost.
-tx port p         The frame on the wire is ended with TX_ER and the TX FIFO is emptied.
+tx port p         The frame on the wire is cut short and the TX FIFO is emptied.
                   Those frames count as sent, and destinations recover them with gap
                   reports. Frames for p wait in the direct queue or are deferred.
 rx port p         The frame being received is dropped. Nothing else changes.

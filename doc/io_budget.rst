@@ -125,6 +125,12 @@ RX delay the data is valid at least 1.2 ns before and after each RXC edge
 hold of 0.52 ns each for a centred generic DDR X1 input on a PCLK clock
 (*assumed* vendor figure), that leaves 0.58 ns on each side.
 
+The MAC as written captures RXD and RX_CTL in IDDRX1F cells without an input
+delay. With about 3 ns of clock insertion (*assumed*) and the PHY's 1.2 ns of
+hold, such a capture misses hold by about 2 ns, so the DELAYG in the
+SCLK_CENTERED mode described above has to be added. The design review table
+lists this as DR-16.
+
 Links
 -----
 
@@ -145,15 +151,22 @@ delay drift after the search                     0.15 (assumed)
 margin on each side after drift                  0.84
 ================================================ ========
 
-*Eye search.* After its side's reset the receiver finds word alignment on the
-commas at tap 0 (or at tap 67 if no comma decodes at tap 0), then steps the DELAYF through all 128 taps, counting code and
-disparity errors over 64 symbols at each. The sweep spans 3.2 ns, just under
-one unit interval, so it always contains one transition region (the eye is
-2.53 ns wide). The receiver takes the middle of that region and moves half a
-unit interval (67 taps) away from it, in whichever direction stays inside 0 to
-127, and realigns on the next comma if the move crossed a bit. One sweep takes
-128 x 64 symbols at 30 Msymbols/s, 273 us. The design specification derives
-the realign timeout from it.
+*Eye search.* After its side's reset the receiver steps the DELAYF from tap 0
+to 127. At each tap it waits 16 sclk cycles and then watches 256 (about 100
+symbols): a tap is good if a comma has set the symbol boundary and the window
+had no code error and no comma off that boundary. It then returns to the centre
+of the widest run of good taps. A sweep takes 128 x 272 sclk cycles, 464 us.
+The design specification derives the realign timeout from it.
+
+The sweep spans 3.2 ns, just under one unit interval, so it is not always
+centred on the eye. The good region is the eye less the aperture and the clock
+jitter, 2.53 - 0.42 - 0.10 = 2.01 ns or 80 taps, and the bad region is the
+other 53 taps of the 133-tap unit interval. In the worst case the bad region
+sits in the middle of the sweep (taps 37 to 90), the two good runs are 37 taps
+each, and the chosen tap is 18 taps, 0.45 ns, from the bad region. After 0.15
+ns of drift that leaves 0.30 ns, against 0.84 ns when the eye is centred. This
+still closes. Choosing the tap half a unit interval (67 taps) from the centre
+of the bad region would always reach the eye centre.
 
 Throttle and out-of-step
 ------------------------

@@ -73,16 +73,18 @@ which makes a 150 MHz edge clock for the IDDRX2F cells and a 75 MHz link clock
 (sclk) through CLKDIVF, so a receiver gets four bits per sclk cycle.
 
 At the end of its side's reset a receiver searches the eye. It steps its
-DELAYF through all 128 taps, finds the code-error-free region, and settles on
-the tap in the middle of it. It then aligns to the K28.5 comma, decodes, checks
-running disparity, and parses fragments (SOF, 8-byte header, payload, CRC-32,
-EOF). The payload words go into the link's fragment FIFO as they arrive, 8
-bytes per 72-bit word. When EOF arrives, the receiver pushes a fragment
-descriptor (event number, front-end flags, length, status) into a descriptor
-FIFO, so the merger only ever sees complete fragments.
+DELAYF through all 128 taps, judges each tap by the commas and code errors it
+decodes there, and returns to the centre of the widest run of good taps. It
+then decodes, checks running disparity, and parses fragments (SOF, 8-byte
+header, payload, CRC-32, EOF).
 
-The fragment FIFO is 1,024 x 72 bits (8 KiB of payload) and the descriptor FIFO
-holds 64 descriptors. Both cross from sclk into the core clock.
+Each fragment goes into the link's fragment FIFO as one header word followed by
+its payload words, 8 bytes per 72-bit word. The payload words are written as
+they arrive, and the header word (event number, front-end flags, kept length,
+status) is filled in when the fragment ends. Only then is the fragment
+committed and counted across to the core, so the merger only ever sees complete
+fragments, and the header word is its descriptor. The FIFO is 1,024 x 72 bits
+and crosses from sclk into the core clock.
 
 Event merger
 ~~~~~~~~~~~~
@@ -197,11 +199,14 @@ Gigabit MAC
 ~~~~~~~~~~~
 
 Each MAC adds the preamble and FCS to the frames it is given and sends them on
-RGMII at 125 MHz. On receive it checks the FCS and passes on only UDP datagrams
-to our control port at our own IP and MAC, and ARP requests for our IP, which
-it answers itself. The address filtering, the ARP reply and the UDP check run
-in the core domain behind the RX FIFO, so no configuration crosses into the
-receive or transmit clocks.
+RGMII at 125 MHz. Its TX FIFO publishes only whole frames, so the transmitter
+never underruns. On receive it checks the FCS and filters on the fly in the
+receive clock. UDP datagrams to our IP and control port go to the RX FIFO with
+their source IP and port, and ARP requests for our IP are handed to the
+transmitter, which answers between frames. A frame that fails the check is
+rolled back out of the RX FIFO. The port address and the control UDP port are
+read in the transmit and receive clocks as static values, so the host must set
+them before the port carries traffic.
 
 Resend, release and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,7 +274,7 @@ and the event header lists its link as bad. A truncated fragment (length field
 above 2,048, more than length + 4 bytes before EOF, or SOF inside a fragment)
 is delivered with the bytes received and the TRUNCATED bit. A fragment whose
 payload count differs from its length field gets LENGTH_ERROR. When the
-fragment or descriptor FIFO is full, the fragment in progress is dropped whole,
+fragment FIFO is full, the fragment in progress is dropped whole,
 counted as an overflow, and the receiver starts again at the next SOF.
 
 Detector clock outage
@@ -358,39 +363,41 @@ Link FIFO
 
 The largest legal fragment takes 1 + 8 + 2,048 + 4 + 1 = 2,062 symbols, or
 68.8 us at 30 Msymbols/s. While the merger waits for it, the other links fill
-at line rate. A link FIFO must hold:
+at line rate. A fragment of s payload bytes costs s + 15 symbols on the wire
+and at most 8 + s + 7 bytes in the FIFO (its header word and padding), so
+every symbol received fills at most one byte of FIFO. A link FIFO must hold:
 
 ========================================================= ============
-Item                                                      Bytes
+Item                                                      FIFO bytes
 ========================================================= ============
-largest fragment at the head                              2,048
+largest fragment at the head, with its header word        2,056
 arrivals while the other 15 largest fragments are copied  768
 (15 x 2,048 bytes / 16 bytes per cycle = 1,920 cycles,
 x 0.4)
 arrivals during one 100 us timeout (100 us x 30 MB/s)     3,000
-total                                                     5,816
-FIFO                                                      8,192
+total                                                     5,824
+FIFO, 1,024 words                                         8,192
 ========================================================= ============
 
-This leaves 2,376 bytes (29%) for a single timeout. Consecutive timeouts
+This leaves 2,368 bytes (29%) for a single timeout. Without the header word the
+sum is the 2,048 + 768 + 3,000 = 5,816 bytes of the original sizing. Consecutive timeouts
 before a dead link leaves the wait set do not fit. Each restarts at the head,
 and each adds up to 3,000 bytes while the merger takes only one fragment per
-timeout, so with DEAD_LINK 3 a live link can need 1,044 of its 1,024 words. The
+timeout, so with DEAD_LINK 3 a live link can need 1,036 of its 1,024 words. The
 design review table records this as DR-11, which is open. With DEAD_LINK 2 the
 need is at most 768 + 2 x 3,000 = 6,768 bytes.
-
-The 64-entry descriptor FIFO holds the fragments of 30 events at 100 kHz
-(three timeouts of 100 us), with room to spare.
 
 Realign timeout
 ~~~~~~~~~~~~~~~
 
 The realign timeout runs from the end of a link side's reset, when its PLL is
 locked and the detector clock is present. It covers the eye search (128 taps
-of 64 symbols, 8,192 symbols or 273 us), the first comma after it (at most one
-largest fragment away, 69 us) and the wait for an event number that every link
-has (one event period, 10 us at 100 kHz). That is 352 us, and the default of 1
-ms leaves 648 us.
+of 272 sclk cycles, 34,816 cycles or 464 us), the first comma at the chosen tap
+(at most one largest fragment away, 69 us) and the wait for an event number
+that every link has (one event period, 10 us at 100 kHz). That is 543 us, and
+the default of 1 ms leaves 457 us. A receiver gives up waiting for a comma at
+the chosen tap after 16,384 sclk cycles (218 us), and even that case ends
+within 692 us.
 
 Store writes
 ~~~~~~~~~~~~
