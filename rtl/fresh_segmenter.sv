@@ -1,4 +1,10 @@
-// Fresh segmenter (interface fixed; body to be written)
+// Fresh segmenter
+//
+// An event is allocated in the index, then cut into chunks that are staged one at a time
+// in either half of a double buffer while they are summed. Once a chunk is complete, its
+// header is built with both checksums, and the frame is sent twice in step: to the store
+// behind its descriptor, and to the port scheduler. The buffer memory also holds the
+// destination table and each destination's sequence number and previous ESN.
 module fresh_segmenter
   import evb_pkg::*;
 (
@@ -43,4 +49,572 @@ module fresh_segmenter
 
   output logic count_frame
 );
+
+  // The chunk count comes from event_desc.length, so word_last carries nothing new.
+  logic unused_word_last;
+  assign unused_word_last = word_last;
+
+  // Buffer rows: two chunk halves of 128 rows, then the tables.
+  localparam logic [1:0] ROWS_DESTINATION = 2'b10;
+  localparam logic [1:0] ROWS_STATE       = 2'b11;
+
+  // The scheduler may still lack up to two beats of the previous frame in our skid buffer
+  // and one in its room count, so a frame waits for that much more room than its own.
+  localparam logic [11:0] ROOM_MARGIN = 12'd4;
+
+  typedef struct packed {
+    logic        slot;
+    logic [15:0] packet_index;
+    logic [15:0] packet_count;
+    logic        last;
+    logic [10:0] chunk_bytes;
+    logic [15:0] chunk_sum;
+    logic [31:0] esn;
+    logic [31:0] event_number;
+    logic [DEST_W-1:0] destination;
+    logic [31:0] sequence_number;
+    logic [31:0] previous_esn;
+    logic [7:0]  epoch;
+    logic [47:0] destination_mac;
+    logic [31:0] destination_ip;
+    logic [15:0] destination_udp;
+    logic [PORT_W-1:0] port;
+    logic [47:0] source_mac;
+    logic [31:0] source_ip;
+    logic [15:0] source_udp;
+    logic [STORE_ADDR_W-1:0] store_address;
+  } chunk_record_t;
+
+  // ---------------------------------------------------------------------------------------
+  // Buffer memory, one write and one read port (four EBRs)
+
+  logic [127:0] buffer [512];
+  logic         buffer_write, buffer_read;
+  logic [8:0]   buffer_write_row, buffer_read_row;
+  logic [127:0] buffer_write_data, buffer_q;
+
+  always_ff @(posedge clk) begin
+    if (buffer_write)
+      buffer[buffer_write_row] <= buffer_write_data;
+    if (buffer_read)
+      buffer_q <= buffer[buffer_read_row];
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Destination table writes
+
+  logic                 table_pending;
+  logic [DEST_W-1:0]    table_index;
+  destination_t         table_entry;
+  logic [DESTINATIONS-1:0] destination_loaded;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      table_pending      <= 1'b0;
+      destination_loaded <= '0;
+    end else begin
+      table_pending <= table_write_valid && table_write.table_id == TABLE_DESTINATION;
+      if (table_write_valid && table_write.table_id == TABLE_DESTINATION) begin
+        table_index <= table_write.index;
+        table_entry <= table_write.destination;
+        destination_loaded[table_write.index] <= 1'b1;
+      end
+    end
+
+  // ---------------------------------------------------------------------------------------
+  // Event intake and chunk writer
+
+  typedef enum logic [2:0] {
+    WRITER_IDLE, WRITER_TABLE, WRITER_SETUP, WRITER_ALLOCATE,
+    WRITER_SLOT, WRITER_STREAM, WRITER_SUM, WRITER_HANDOVER
+  } writer_state_t;
+
+  writer_state_t writer_state;
+
+  // event
+  logic [31:0] event_esn, event_number;
+  logic [DEST_W-1:0] event_destination;
+  logic [15:0] remaining_bytes;
+  logic [11:0] remaining_beats;
+  logic [10:0] chunk_limit;
+  logic [6:0]  chunk_limit_beats;
+  logic [8:0]  stride;
+  logic [7:0]  epoch;
+  logic [15:0] source_udp;
+  destination_t destination_entry;
+  logic [47:0] source_mac;
+  logic [31:0] source_ip;
+  logic [31:0] sequence_number, previous_esn;
+  logic [15:0] packet_count, packet_index;
+  logic [STORE_ADDR_W-1:0] packet_address;
+  logic [DESTINATIONS-1:0] destination_seen;
+
+  // packet count, restoring division of beats by chunk beats
+  logic [11:0] dividend;
+  logic [6:0]  quotient;
+  logic [2:0]  divide_step;
+  logic        divide_busy;
+  logic [18:0] divide_trial;
+
+  assign divide_trial = {7'd0, dividend} - ({12'd0, chunk_limit_beats} << divide_step);
+
+  // table reads
+  logic [1:0] table_phase;
+  logic       table_read_request, table_read_grant, table_read_done;
+  logic [8:0] table_read_row;
+
+  // chunk
+  logic        write_slot;
+  logic [6:0]  chunk_beat, chunk_beats;
+  logic [10:0] chunk_size;
+  logic        chunk_last;
+  logic [1:0]  slot_busy;
+  logic        slot_release;
+  logic        release_slot;
+
+  logic        record_full;
+  logic        record_taken;
+  chunk_record_t record;
+
+  logic        sum_valid;
+  logic [15:0] sum;
+  logic [15:0] chunk_sum;
+
+  logic        word_accept;
+  logic [127:0] masked_word;
+  logic        state_write;
+
+  assign event_ready  = writer_state == WRITER_IDLE && !reset;
+  assign word_ready   = writer_state == WRITER_STREAM && !table_pending;
+  assign word_accept  = word_valid && word_ready;
+  assign state_write  = writer_state == WRITER_SETUP && !divide_busy && !table_pending;
+
+  // The merger zeroes the low half of a last beat that holds 8 bytes; we zero it again
+  // so that the checksum never depends on it.
+  assign masked_word = (remaining_beats == 12'd1 && remaining_bytes[3])
+                     ? {word[127:64], 64'd0} : word;
+
+  assign table_read_request = writer_state == WRITER_TABLE && table_phase != 2'd2 && !table_pending;
+  assign table_read_row     = table_phase == 2'd0 ? {1'b1, ROWS_DESTINATION, 6'(event_destination)}
+                                                 : {1'b1, ROWS_STATE, 6'(event_destination)};
+
+  // egress port address; a port number beyond the last port reads as zero
+  port_address_t port_address;
+  assign port_address = destination_entry.port < PORT_W'(PORTS)
+                      ? config_in.port_address[destination_entry.port] : '0;
+
+  // chunk geometry at chunk start
+  logic [10:0] next_chunk_bytes;
+  logic        next_chunk_last;
+
+  assign next_chunk_last  = remaining_bytes <= 16'(chunk_limit);
+  assign next_chunk_bytes = next_chunk_last ? remaining_bytes[10:0] : chunk_limit;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      writer_state     <= WRITER_IDLE;
+      destination_seen <= '0;
+      divide_busy      <= 1'b0;
+      slot_busy        <= '0;
+      record_full      <= 1'b0;
+      write_slot       <= 1'b0;
+      table_phase      <= '0;
+      table_read_done  <= 1'b0;
+    end else begin
+      table_read_done <= table_read_grant;
+      if (release_slot)
+        slot_busy[slot_release] <= 1'b0;
+      if (record_taken)
+        record_full <= 1'b0;
+
+      // divider
+      if (divide_busy) begin
+        if (!divide_trial[18]) begin
+          dividend <= divide_trial[11:0];
+          quotient[divide_step] <= 1'b1;
+        end
+        divide_step <= divide_step - 3'd1;
+        if (divide_step == 3'd0)
+          divide_busy <= 1'b0;
+      end
+
+      case (writer_state)
+        WRITER_IDLE:
+          if (event_valid) begin
+            event_esn         <= event_desc.esn;
+            event_number      <= event_desc.event_number;
+            event_destination <= event_desc.destination;
+            remaining_bytes   <= event_desc.length;
+            remaining_beats   <= 12'((event_desc.length + 16'd15) >> 4);
+            chunk_limit       <= chunk_bytes(config_in.mtu);
+            chunk_limit_beats <= 7'(chunk_bytes(config_in.mtu) >> 4);
+            stride            <= stride_words(config_in.mtu);
+            epoch             <= config_in.run_epoch;
+            source_udp        <= config_in.data_udp_port;
+            dividend          <= 12'((event_desc.length + 16'd15) >> 4) - 12'd1;
+            quotient          <= '0;
+            divide_step       <= 3'd6;
+            divide_busy       <= 1'b1;
+            table_phase       <= 2'd0;
+            writer_state      <= WRITER_TABLE;
+          end
+
+        WRITER_TABLE: begin
+          if (table_read_grant)
+            table_phase <= table_phase + 2'd1;
+          if (table_phase == 2'd1 && table_read_done)
+            destination_entry <= destination_loaded[event_destination] ? buffer_q[99:0] : '0;
+          if (table_phase == 2'd2) begin
+            if (destination_seen[event_destination]) begin
+              sequence_number <= buffer_q[63:32];
+              previous_esn    <= buffer_q[31:0];
+            end else begin
+              sequence_number <= '0;
+              previous_esn    <= event_esn;
+            end
+            writer_state <= WRITER_SETUP;
+          end
+        end
+
+        WRITER_SETUP: begin
+          source_mac <= port_address.mac;
+          source_ip  <= port_address.ip;
+          packet_count <= 16'(quotient) + 16'd1;
+          if (state_write) begin
+            destination_seen[event_destination] <= 1'b1;
+            writer_state <= WRITER_ALLOCATE;
+          end
+        end
+
+        WRITER_ALLOCATE:
+          if (allocate_ready) begin
+            packet_address <= allocate_base;
+            packet_index   <= '0;
+            writer_state   <= WRITER_SLOT;
+          end
+
+        WRITER_SLOT:
+          if (!slot_busy[write_slot]) begin
+            slot_busy[write_slot] <= 1'b1;
+            chunk_beat  <= '0;
+            chunk_size <= next_chunk_bytes;
+            chunk_last  <= next_chunk_last;
+            chunk_beats <= 7'((next_chunk_bytes + 11'd15) >> 4);
+            writer_state <= WRITER_STREAM;
+          end
+
+        WRITER_STREAM:
+          if (word_accept) begin
+            chunk_beat      <= chunk_beat + 7'd1;
+            remaining_beats <= remaining_beats - 12'd1;
+            if (chunk_beat == chunk_beats - 7'd1)
+              writer_state <= WRITER_SUM;
+          end
+
+        WRITER_SUM:
+          if (sum_valid) begin
+            chunk_sum    <= sum;
+            writer_state <= WRITER_HANDOVER;
+          end
+
+        WRITER_HANDOVER:
+          if (!record_full || record_taken) begin
+            record_full <= 1'b1;
+            record <= '{
+              slot:            write_slot,
+              packet_index:    packet_index,
+              packet_count:    packet_count,
+              last:            chunk_last,
+              chunk_bytes:     chunk_size,
+              chunk_sum:       chunk_sum,
+              esn:             event_esn,
+              event_number:    event_number,
+              destination:     event_destination,
+              sequence_number: sequence_number,
+              previous_esn:    previous_esn,
+              epoch:           epoch,
+              destination_mac: destination_entry.mac,
+              destination_ip:  destination_entry.ip,
+              destination_udp: destination_entry.udp_port,
+              port:            destination_entry.port,
+              source_mac:      source_mac,
+              source_ip:       source_ip,
+              source_udp:      source_udp,
+              store_address:   packet_address
+            };
+            write_slot      <= !write_slot;
+            packet_index    <= packet_index + 16'd1;
+            sequence_number <= sequence_number + 32'd1;
+            packet_address  <= packet_address + STORE_ADDR_W'(stride);
+            remaining_bytes <= remaining_bytes - 16'(chunk_size);
+            writer_state    <= chunk_last ? WRITER_IDLE : WRITER_SLOT;
+          end
+
+        default: writer_state <= WRITER_IDLE;
+      endcase
+    end
+
+  // allocation request
+  assign allocate_valid       = writer_state == WRITER_ALLOCATE;
+  assign allocate_esn         = event_esn;
+  assign allocate_destination = event_destination;
+  assign allocate_packets     = packet_count;
+  assign allocate_stride      = stride;
+
+  // chunk sum
+  segmenter_checksum checksum (
+    .clk, .reset,
+    .beat_valid(word_accept), .beat(masked_word),
+    .beat_first(chunk_beat == 7'd0), .beat_last(chunk_beat == chunk_beats - 7'd1),
+    .sum_valid, .sum
+  );
+
+  // buffer write port: table entries, destination state, chunk beats
+  always_comb begin
+    buffer_write      = 1'b0;
+    buffer_write_row  = {1'b0, write_slot, chunk_beat};
+    buffer_write_data = masked_word;
+    if (table_pending) begin
+      buffer_write      = 1'b1;
+      buffer_write_row  = {1'b1, ROWS_DESTINATION, table_index};
+      buffer_write_data = {28'd0, table_entry};
+    end else if (state_write) begin
+      buffer_write      = 1'b1;
+      buffer_write_row  = {1'b1, ROWS_STATE, event_destination};
+      buffer_write_data = {64'd0, sequence_number + 32'(quotient) + 32'd1, event_esn};
+    end else if (word_accept) begin
+      buffer_write = 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Header checksums, two UDP words and one IP word per step
+
+  logic        header_busy, header_done;
+  logic [3:0]  header_step;
+  logic        pair_valid;
+  logic [16:0] pair_sum;
+  logic [15:0] ip_word;
+  logic [21:0] udp_accumulator;
+  logic [19:0] ip_accumulator;
+  logic [1:0]  fold_phase;
+  logic [16:0] udp_fold, ip_fold;
+  logic [15:0] ip_checksum, udp_checksum;
+  logic [15:0] udp_length, ip_length;
+  logic [15:0] udp_first, udp_second, ip_next;
+
+  assign udp_length = 16'd30 + 16'(record.chunk_bytes);
+  assign ip_length  = 16'd50 + 16'(record.chunk_bytes);
+
+  always_comb begin
+    udp_first = '0;
+    udp_second = '0;
+    ip_next = '0;
+    case (header_step)
+      4'd0: begin udp_first = record.source_ip[31:16];      udp_second = record.source_ip[15:0];
+                  ip_next = 16'h4500; end
+      4'd1: begin udp_first = record.destination_ip[31:16]; udp_second = record.destination_ip[15:0];
+                  ip_next = ip_length; end
+      4'd2: begin udp_first = 16'h0011;                     udp_second = udp_length;
+                  ip_next = record.sequence_number[15:0]; end
+      4'd3: begin udp_first = record.source_udp;            udp_second = record.destination_udp;
+                  ip_next = 16'h4000; end
+      4'd4: begin udp_first = udp_length;
+                  udp_second = {EVB_VERSION, 3'b000, record.last, record.epoch};
+                  ip_next = 16'h4011; end
+      4'd5: begin udp_first = record.packet_index;          udp_second = record.packet_count;
+                  ip_next = record.source_ip[31:16]; end
+      4'd6: begin udp_first = record.esn[31:16];            udp_second = record.esn[15:0];
+                  ip_next = record.source_ip[15:0]; end
+      4'd7: begin udp_first = record.event_number[31:16];   udp_second = record.event_number[15:0];
+                  ip_next = record.destination_ip[31:16]; end
+      4'd8: begin udp_first = record.sequence_number[31:16]; udp_second = record.sequence_number[15:0];
+                  ip_next = record.destination_ip[15:0]; end
+      4'd9: begin udp_first = record.previous_esn[31:16];   udp_second = record.previous_esn[15:0];
+                  end
+      4'd10: begin udp_first = record.chunk_sum; end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk)
+    if (reset || record_taken) begin
+      header_busy <= 1'b0;
+      header_done <= 1'b0;
+      header_step <= '0;
+      pair_valid  <= 1'b0;
+      fold_phase  <= '0;
+    end else begin
+      if (record_full && !header_busy && !header_done) begin
+        header_busy     <= 1'b1;
+        header_step     <= '0;
+        udp_accumulator <= '0;
+        ip_accumulator  <= '0;
+      end
+
+      pair_valid <= header_busy && header_step <= 4'd10;
+      if (header_busy && header_step <= 4'd10) begin
+        header_step <= header_step + 4'd1;
+        pair_sum    <= {1'b0, udp_first} + {1'b0, udp_second};
+        ip_word     <= ip_next;
+      end
+      if (pair_valid) begin
+        udp_accumulator <= udp_accumulator + 22'(pair_sum);
+        ip_accumulator  <= ip_accumulator + 20'(ip_word);
+      end
+
+      if (header_busy && header_step == 4'd11 && !pair_valid)
+        fold_phase <= fold_phase + 2'd1;
+      case (fold_phase)
+        2'd1: begin
+          udp_fold <= {1'b0, udp_accumulator[15:0]} + 17'(udp_accumulator[21:16]);
+          ip_fold  <= {1'b0, ip_accumulator[15:0]} + 17'(ip_accumulator[19:16]);
+        end
+        2'd2: begin
+          udp_fold <= 17'(udp_fold[15:0] + 16'(udp_fold[16]));
+          ip_fold  <= 17'(ip_fold[15:0] + 16'(ip_fold[16]));
+        end
+        2'd3: begin
+          ip_checksum  <= ~ip_fold[15:0];
+          udp_checksum <= (udp_fold[15:0] == 16'hFFFF) ? 16'hFFFF : ~udp_fold[15:0];
+          header_done  <= 1'b1;
+          header_busy  <= 1'b0;
+          fold_phase   <= '0;
+        end
+        default: ;
+      endcase
+    end
+
+  // ---------------------------------------------------------------------------------------
+  // Frame emitter: descriptor (store only), four header beats, chunk beats
+
+  chunk_record_t frame;
+  logic [15:0] frame_ip_checksum, frame_udp_checksum;
+  logic [6:0]  store_beats;    // descriptor, header and chunk
+  logic [10:0] frame_bytes;
+  logic [11:0] frame_room;
+
+  typedef enum logic [1:0] {EMIT_IDLE, EMIT_ROOM, EMIT_RUN} emit_state_t;
+  emit_state_t emit_state;
+
+  logic [6:0]  issue_index;
+  logic        issue;
+  logic [STORE_ADDR_W-1:0] issue_address;
+
+  logic        beat_valid, beat_chunk, beat_final, beat_push;
+  logic [6:0]  beat_index;
+  logic [127:0] beat_header;
+  logic [STORE_ADDR_W-1:0] beat_address;
+  logic [127:0] beat_data;
+
+  logic store_in_ready, frame_in_ready;
+
+  // A frame for a port number beyond the last port is not held back here.
+  logic [11:0] port_room;
+  assign port_room = frame.port < PORT_W'(PORTS) ? direct_room[frame.port] : 12'hFFF;
+
+  assign record_taken = emit_state == EMIT_IDLE && record_full && header_done;
+  assign frame_bytes  = 11'd64 + frame.chunk_bytes;
+  assign frame_room   = 12'(store_beats) - 12'd1 + ROOM_MARGIN;
+
+  assign beat_push = beat_valid && store_in_ready && (beat_index == 7'd0 || frame_in_ready);
+  assign table_read_grant = table_read_request && (!beat_valid || beat_push);
+  assign issue = emit_state == EMIT_RUN && issue_index != store_beats &&
+                 (!beat_valid || beat_push) && !table_read_grant;
+
+  assign buffer_read     = issue || table_read_grant;
+  assign buffer_read_row = table_read_grant ? table_read_row
+                                            : {1'b0, frame.slot, 7'(issue_index - 7'd5)};
+
+  // header beats
+  logic [127:0] header_beat [5];
+
+  always_comb begin
+    header_beat[0] = {frame.esn, frame.packet_index, 5'd0, frame_bytes,
+                      frame.event_number, 2'b00, frame.destination, 7'd0, frame.last,
+                      frame.packet_count};
+    header_beat[1] = {frame.destination_mac, frame.source_mac, 16'h0800, 16'h4500};
+    header_beat[2] = {16'(frame_bytes) - 16'd14, frame.sequence_number[15:0], 16'h4000, 16'h4011,
+                      frame_ip_checksum, frame.source_ip, frame.destination_ip[31:16]};
+    header_beat[3] = {frame.destination_ip[15:0], frame.source_udp, frame.destination_udp,
+                      16'(frame_bytes) - 16'd34, frame_udp_checksum,
+                      EVB_VERSION, 3'b000, frame.last, frame.epoch,
+                      frame.packet_index, frame.packet_count};
+    header_beat[4] = {frame.esn, frame.event_number, frame.sequence_number, frame.previous_esn};
+  end
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      emit_state <= EMIT_IDLE;
+      beat_valid <= 1'b0;
+    end else begin
+      if (beat_push)
+        beat_valid <= 1'b0;
+      if (issue) begin
+        beat_valid   <= 1'b1;
+        beat_index   <= issue_index;
+        beat_chunk   <= issue_index >= 7'd5;
+        beat_final   <= issue_index == store_beats - 7'd1;
+        beat_header  <= issue_index < 7'd5 ? header_beat[issue_index[2:0]] : '0;
+        beat_address <= issue_address;
+        issue_index   <= issue_index + 7'd1;
+        issue_address <= issue_address + STORE_ADDR_W'(2);
+      end
+
+      case (emit_state)
+        EMIT_IDLE:
+          if (record_taken) begin
+            frame              <= record;
+            frame_ip_checksum  <= ip_checksum;
+            frame_udp_checksum <= udp_checksum;
+            store_beats        <= 7'd5 + 7'((record.chunk_bytes + 11'd15) >> 4);
+            issue_index        <= '0;
+            issue_address      <= record.store_address;
+            emit_state         <= EMIT_ROOM;
+          end
+
+        EMIT_ROOM:
+          if (port_room >= frame_room)
+            emit_state <= EMIT_RUN;
+
+        EMIT_RUN:
+          if (beat_push && beat_final)
+            emit_state <= EMIT_IDLE;
+
+        default: emit_state <= EMIT_IDLE;
+      endcase
+    end
+
+  assign release_slot = beat_push && beat_final;
+  assign slot_release = frame.slot;
+  assign count_frame  = release_slot;
+  assign beat_data    = beat_chunk ? buffer_q : beat_header;
+
+  // output registers
+  logic store_event_end;
+
+  skid_buffer #(.WIDTH($bits(store_write_t) + 1)) store_skid (
+    .clk, .reset,
+    .in_valid(beat_valid && beat_push),
+    .in_ready(store_in_ready),
+    .in_data({beat_address, beat_data, beat_final, frame.esn[SLOT_W-1:0], beat_final && frame.last}),
+    .out_valid(store_valid),
+    .out_ready(store_ready),
+    .out_data({store_write, store_event_end})
+  );
+
+  skid_buffer #(.WIDTH(128 + 1 + $bits(frame_meta_t))) frame_skid (
+    .clk, .reset,
+    .in_valid(beat_push && beat_index != 7'd0),
+    .in_ready(frame_in_ready),
+    .in_data({beat_data, beat_final,
+              frame.port, frame.destination, frame.esn[SLOT_W-1:0], frame_bytes}),
+    .out_valid(frame_valid),
+    .out_ready(frame_ready),
+    .out_data({frame_data, frame_last, frame_meta})
+  );
+
+  assign close_valid = store_valid && store_ready && store_event_end;
+  assign close_end   = store_write.addr + STORE_ADDR_W'(2);
+
 endmodule

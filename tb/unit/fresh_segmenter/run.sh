@@ -1,0 +1,15 @@
+#!/bin/bash
+# Fresh segmenter: lint, then the unit test
+set -euo pipefail
+cd "$(dirname "$0")/../../.."
+out=build/unit/fresh_segmenter
+mkdir -p "$out"
+rtl="rtl/evb_pkg.sv rtl/common/skid_buffer.sv rtl/segmenter_checksum.sv rtl/fresh_segmenter.sv"
+verilator --lint-only -Wall --top-module fresh_segmenter tb/unit/fresh_segmenter/lint.vlt $rtl
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out" --top-module tb_fresh_segmenter \
+  $rtl tb/unit/fresh_segmenter/tb_fresh_segmenter.sv >"$out/build.log" 2>&1 \
+  || { tail -30 "$out/build.log"; exit 1; }
+status=0
+"$out/Vtb_fresh_segmenter" > "$out/run.log" 2>&1 || status=$?
+grep -v "^\s*$" "$out/run.log" | tail -25
+exit $status
