@@ -1,12 +1,22 @@
-// Event merger (interface fixed; body to be written)
+// Event merger
+//
+// A scan visits one link head per cycle and, in a pass over the 16 links, finds the oldest event
+// number, the links that hold it, the links that have moved past it and the cycle its first
+// fragment arrived. When every link of the wait set is accounted for, or the fragment timeout has
+// run out, the event is decided on a pass that saw no head change: its header is written from the
+// descriptors alone, and two lanes (links 0-7 and 8-15) copy the fragments into a ring of 3,072
+// rows of 128 bits, which is read out to the segmenter while it fills. After a link outage the
+// same scan looks for the first event number that every aligned link holds.
 module event_merger
   import evb_pkg::*;
 (
   input  logic clk,
   input  logic reset,
+  /* verilator lint_off UNUSEDSIGNAL */  // merger settings and assignment entries only
   input  evb_config_t config_in,
   input  logic table_write_valid,
   input  table_write_t table_write,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // links
   input  logic [LINKS-1:0] link_aligned,
@@ -38,4 +48,719 @@ module event_merger
   output logic count_timeout,
   output logic count_discard
 );
+
+  localparam int BUFFER_ROWS = 3072;            // 48 KiB
+  localparam int ROW_W       = 12;
+  localparam int OFFSET_W    = 13;              // event words, up to 4,116
+  localparam int ABSOLUTE_W  = 16;              // rows since reset, for distances
+  localparam int HEADER_WORDS = EVENT_HEADER_BYTES / 8;
+
+  typedef enum logic [1:0] {RUN, ALIGN, SYNC} mode_t;
+  typedef enum logic [1:0] {IDLE, DIVIDE, HEADER} state_t;
+
+  mode_t mode;
+  state_t state;
+
+  logic [31:0] now;
+  logic [LINKS-1:0] enabled;
+  assign enabled = config_in.link_enable;
+
+  always_ff @(posedge clk)
+    if (reset) now <= '0;
+    else now <= now + 1'b1;
+
+  // link heads: arrival, age since arrival, head changes
+  logic [LINKS-1:0] head_known, fresh, arrival, taken, visited;
+  logic [LINKS-1:0][4:0] age;
+  logic [LINKS-1:0] bad;
+  logic head_change;
+
+  always_comb begin
+    taken       = fragment_ready & fragment_valid;
+    arrival     = fragment_valid & ~head_known;
+    head_change = |((arrival | taken) & enabled);
+    for (int i = 0; i < LINKS; i++) bad[i] = fragment[i].status != '0;
+  end
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      head_known <= '0;
+      fresh      <= '0;
+    end else begin
+      head_known <= fragment_valid & ~taken;
+      fresh      <= (fresh & ~visited) | arrival;
+      for (int i = 0; i < LINKS; i++)
+        if (arrival[i]) age[i] <= '0;
+        else if (age[i] != '1) age[i] <= age[i] + 1'b1;
+    end
+
+  // lanes
+  logic [1:0] lane_busy, lane_discarded, lane_request, lane_grant, lane_column;
+  logic [1:0][7:0] lane_claimed;
+  logic [1:0][ROW_W-1:0] lane_row;
+  logic [1:0][63:0] lane_data;
+  logic [1:0][OFFSET_W-1:0] lane_position;
+  logic [LINKS-1:0] claimed;
+  logic lanes_idle;
+
+  assign claimed    = {lane_claimed[1], lane_claimed[0]};
+  assign lanes_idle = lane_busy == '0;
+
+  // scan: visit
+  logic [4:0] scan_count;
+  logic [3:0] visit_link;
+  logic visit_active;
+  logic [LINKS-1:0] sync_set, in_wait;
+  logic [LINKS-1:0] eligible;
+
+  assign visit_active = scan_count < 5'(LINKS);
+  assign visit_link   = scan_count[3:0];
+
+  always_comb begin
+    eligible = fragment_valid & enabled & ~claimed;
+    if (mode == SYNC) eligible &= sync_set;
+    if (mode == ALIGN) eligible = '0;
+    visited = '0;
+    if (visit_active) visited[visit_link] = 1'b1;
+  end
+
+  always_ff @(posedge clk)
+    if (reset) scan_count <= '0;
+    else scan_count <= scan_count == 5'(LINKS + 1) ? '0 : scan_count + 1'b1;
+
+  // scan stage 1: stamp and age against the last event built
+  logic look_active, look_eligible, look_fresh, look_bad, look_in_wait;
+  logic [3:0] look_link;
+  logic [31:0] look_event;
+  logic [9:0] look_words;
+  logic [4:0] look_age;
+  logic [31:0] stamps [LINKS];
+  logic [31:0] look_stamp, look_behind;
+  logic [31:0] last_built;
+
+  always_ff @(posedge clk) begin
+    look_active   <= visit_active && !reset;
+    look_link     <= visit_link;
+    look_eligible <= eligible[visit_link];
+    look_fresh    <= fresh[visit_link];
+    look_bad      <= bad[visit_link];
+    look_in_wait  <= in_wait[visit_link];
+    look_event    <= fragment[visit_link].event_number;
+    look_words    <= 10'((13'(fragment[visit_link].length) + 13'd7) >> 3) + 10'd1;
+    look_age      <= age[visit_link];
+  end
+
+  always_comb begin
+    look_stamp  = look_fresh ? now - 32'(look_age) - 32'd2 : stamps[look_link];
+    look_behind = look_event - last_built;
+  end
+
+  always_ff @(posedge clk)
+    if (look_active && look_fresh) stamps[look_link] <= look_stamp;
+
+  // scan stage 2: classify against the pass target
+  logic judge_active, judge_eligible, judge_bad, judge_in_wait, judge_stale;
+  logic [3:0] judge_link;
+  logic [31:0] judge_event, judge_stamp;
+  logic [9:0] judge_words;
+
+  always_ff @(posedge clk) begin
+    judge_active   <= look_active && !reset;
+    judge_link     <= look_link;
+    judge_eligible <= look_eligible;
+    judge_bad      <= look_bad;
+    judge_in_wait  <= look_in_wait;
+    judge_stale    <= look_behind == '0 || look_behind[31];
+    judge_event    <= look_event;
+    judge_stamp    <= look_stamp;
+    judge_words    <= look_words;
+  end
+
+  // pass accumulators
+  logic target_valid, stale_seen, changed, dirty;
+  logic [31:0] target, start;
+  logic [LINKS-1:0] present, moved, bad_links;
+  logic [4:0] present_count;
+  logic [OFFSET_W-1:0] words_low, words_high;
+
+  logic next_target_valid, next_stale_seen, next_changed;
+  logic [31:0] next_target, next_start, target_difference;
+  logic [LINKS-1:0] next_present, next_moved, next_bad, judge_bit;
+  logic [4:0] next_count;
+  logic [OFFSET_W-1:0] next_words_low, next_words_high;
+  logic judge_older, judge_same, take_new, discard_request;
+  logic [LINKS-1:0] rejoin;
+
+  always_comb begin
+    judge_bit = '0;
+    judge_bit[judge_link] = 1'b1;
+    target_difference = judge_event - target;
+    judge_older = target_difference[31];
+    judge_same  = target_difference == '0;
+
+    // a pass starts empty, except for the resume target
+    next_target_valid = target_valid;
+    next_target       = target;
+    next_start        = start;
+    next_present      = present;
+    next_moved        = moved;
+    next_bad          = bad_links;
+    next_count        = present_count;
+    next_words_low    = words_low;
+    next_words_high   = words_high;
+    next_stale_seen   = stale_seen;
+    next_changed      = changed;
+    if (judge_active && judge_link == '0) begin
+      if (mode != SYNC) next_target_valid = 1'b0;
+      next_present    = '0;
+      next_moved      = '0;
+      next_bad        = '0;
+      next_count      = '0;
+      next_words_low  = '0;
+      next_words_high = '0;
+      next_stale_seen = 1'b0;
+      next_changed    = 1'b0;
+    end
+
+    discard_request = 1'b0;
+    rejoin = '0;
+    take_new = 1'b0;
+
+    if (judge_active && judge_eligible) begin
+      if (mode == SYNC) begin
+        // resume target: the newest head, older heads are discarded
+        if (!next_target_valid || (!judge_older && !judge_same)) begin
+          next_target_valid = 1'b1;
+          next_target       = judge_event;
+          next_present      = judge_bit;
+          next_changed      = 1'b1;
+        end else if (judge_older) begin
+          discard_request = 1'b1;
+          next_changed    = 1'b1;
+        end else next_present = next_present | judge_bit;
+      end else if (judge_stale) begin
+        discard_request = 1'b1;
+        next_stale_seen = 1'b1;
+      end else begin
+        if (!judge_in_wait) rejoin = judge_bit;
+
+        take_new = !next_target_valid || judge_older;
+        if (take_new) begin
+          next_target_valid = 1'b1;
+          next_target       = judge_event;
+          next_start        = judge_stamp;
+          next_moved        = next_moved | next_present;
+          next_present      = '0;
+          next_bad          = '0;
+          next_count        = '0;
+          next_words_low    = '0;
+          next_words_high   = '0;
+        end else if (!judge_same) next_moved = next_moved | judge_bit;
+
+        if (take_new || judge_same) begin
+          next_present = next_present | judge_bit;
+          if (judge_bad) next_bad = next_bad | judge_bit;
+          next_count = next_count + 1'b1;
+          if (judge_link[3]) next_words_high = next_words_high + OFFSET_W'(judge_words);
+          else next_words_low = next_words_low + OFFSET_W'(judge_words);
+          if (!take_new && $signed(judge_stamp - next_start) < 0) next_start = judge_stamp;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      target_valid <= 1'b0;
+      changed      <= 1'b0;
+      stale_seen   <= 1'b0;
+    end else begin
+      target_valid  <= next_target_valid;
+      target        <= next_target;
+      start         <= next_start;
+      present       <= next_present;
+      moved         <= next_moved;
+      bad_links     <= next_bad;
+      present_count <= next_count;
+      words_low     <= next_words_low;
+      words_high    <= next_words_high;
+      stale_seen    <= next_stale_seen;
+      changed       <= next_changed;
+      if (mode == ALIGN) target_valid <= 1'b0;
+    end
+
+  // pass result; a pass is clean when no head changed from its first visit to its end
+  logic pass_done, pass_clean, pass_target_valid;
+  logic [31:0] pass_target, pass_start;
+  logic [LINKS-1:0] pass_present, pass_moved, pass_bad;
+  logic [4:0] pass_count;
+  logic [OFFSET_W-1:0] pass_words_low, pass_words_high;
+  wire pass_end = scan_count == 5'(LINKS + 1);
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      dirty     <= 1'b1;
+      pass_done <= 1'b0;
+    end else begin
+      dirty     <= scan_count == '0 ? head_change : dirty || head_change;
+      pass_done <= pass_end;
+      if (pass_end) begin
+        pass_clean        <= !dirty && !head_change && !next_stale_seen && !next_changed;
+        pass_target_valid <= next_target_valid;
+        pass_target       <= next_target;
+        pass_start        <= next_start;
+        pass_present      <= next_present;
+        pass_moved        <= next_moved;
+        pass_bad          <= next_bad;
+        pass_count        <= next_count;
+        pass_words_low    <= next_words_low;
+        pass_words_high   <= next_words_high;
+      end
+    end
+
+  // event queue towards the reader: the event being read and the event being built
+  typedef struct packed {
+    event_desc_t desc;
+    logic [ROW_W-1:0] base_row;
+    logic [ROW_W-1:0] rows;
+    logic odd;                    // last row holds one word
+  } queued_event_t;
+
+  queued_event_t [1:0] queue;
+  logic [1:0] queue_count;
+  logic queue_push, queue_pop;
+  queued_event_t queue_in;
+
+  // decision
+  logic [LINKS-1:0] waiting, timed_out;
+  logic decide, expired;
+  logic [LINKS-1:0][2:0] streak;
+  logic [31:0] esn_next;
+  logic resume_pending;
+
+  logic [31:0] event_number, event_esn;
+  logic [LINKS-1:0] event_present, event_timed_out, event_bad, event_enabled;
+  logic [4:0] event_count;
+  logic [OFFSET_W-1:0] event_words, event_words_low;
+  logic [7:0] event_flags;
+  logic [DEST_W-1:0] event_destination;
+  logic build_active, header_done, copy_started;
+
+  always_comb begin
+    waiting   = in_wait & enabled & ~pass_present & ~pass_moved;
+    expired   = now - pass_start >= 32'(config_in.fragment_timeout);
+    timed_out = waiting;
+    decide    = state == IDLE && mode == RUN && pass_done && pass_clean && pass_target_valid
+                && lanes_idle && !build_active && !stall && queue_count != 2'd2
+                && (waiting == '0 || expired);
+  end
+
+  // outage, realignment and resume
+  logic [LINKS-1:0] outage_previous, aligned;
+  assign aligned = link_aligned & ~link_outage;
+  logic outage_begins, resume;
+  logic [23:0] realign_count;
+  logic realign_expired;
+
+  always_comb begin
+    outage_begins   = |(link_outage & ~outage_previous & enabled);
+    realign_expired = realign_count >= config_in.realign_timeout;
+    resume = mode == SYNC && state == IDLE && pass_done && pass_clean && pass_target_valid
+             && (pass_present == sync_set || realign_expired);
+  end
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      mode            <= RUN;
+      outage_previous <= '1;
+      realign_count   <= '0;
+      sync_set        <= '0;
+      resume_event    <= '0;
+    end else begin
+      outage_previous <= link_outage;
+      if (realign_count != '1) realign_count <= realign_count + 1'b1;
+
+      if (outage_begins) begin
+        mode          <= ALIGN;
+        realign_count <= '0;
+      end else if (mode == ALIGN) begin
+        // the realign time runs once some link is back
+        if ((enabled & aligned) == '0) realign_count <= '0;
+        if (state == IDLE && lanes_idle && !build_active
+            && ((enabled & ~aligned) == '0 || realign_expired)) begin
+          mode          <= SYNC;
+          sync_set      <= enabled & aligned;
+          realign_count <= '0;
+        end
+      end else if (resume) begin
+        mode         <= RUN;
+        resume_event <= pass_target;
+      end
+    end
+
+  assign out_of_step = mode != RUN;
+
+  // wait set, dead links, ESN, last event built
+  always_ff @(posedge clk)
+    if (reset) begin
+      in_wait        <= '1;
+      streak         <= '0;
+      last_built     <= config_in.first_event - 1'b1;
+      esn_next       <= config_in.first_esn;
+      resume_pending <= 1'b0;
+    end else begin
+      for (int i = 0; i < LINKS; i++)
+        if (rejoin[i]) begin
+          in_wait[i] <= 1'b1;
+          streak[i]  <= '0;
+        end
+
+      if (decide) begin
+        last_built     <= pass_target;
+        esn_next       <= esn_next + 1'b1;
+        resume_pending <= 1'b0;
+        for (int i = 0; i < LINKS; i++)
+          if (in_wait[i] && enabled[i]) begin
+            if (timed_out[i]) begin
+              streak[i] <= streak[i] + 1'b1;
+              if (config_in.dead_link_timeouts != '0 && streak[i] + 1'b1 >= config_in.dead_link_timeouts) begin
+                in_wait[i] <= 1'b0;
+                streak[i]  <= '0;
+              end
+            end else streak[i] <= '0;
+          end
+      end
+
+      if (resume) begin
+        last_built     <= pass_target - 1'b1;
+        resume_pending <= 1'b1;
+        in_wait        <= pass_present;
+        streak         <= '0;
+      end
+
+      if (config_in.load_first) begin
+        last_built <= config_in.first_event - 1'b1;
+        esn_next   <= config_in.first_esn;
+      end
+    end
+
+  // decided event and destination: event number mod assign length, one bit per cycle
+  logic [5:0] assign_table [ASSIGN_ENTRIES];
+  logic [31:0] dividend;
+  logic [5:0] remainder;
+  logic [6:0] divisor, remainder_shifted;
+  logic [5:0] divide_count;
+
+  always_ff @(posedge clk)
+    if (table_write_valid && table_write.table_id == TABLE_ASSIGN)
+      assign_table[table_write.index] <= table_write.assign_destination;
+
+  always_comb begin
+    divisor           = config_in.assign_length == '0 ? 7'd1 : config_in.assign_length;
+    remainder_shifted = {remainder, dividend[31]};
+  end
+
+  // buffer placement, in rows
+  logic [ROW_W-1:0] next_base_row, build_base_row;
+  logic [ABSOLUTE_W-1:0] next_base_absolute, build_base_absolute, read_absolute;
+  logic [OFFSET_W-1:0] room_rows;
+  logic [ROW_W-1:0] readable_rows;
+  logic [OFFSET_W-1:0] event_rows;
+  logic [1:0] header_step;
+
+  assign event_rows = (event_words + 1'b1) >> 1;
+
+  function automatic logic [ROW_W-1:0] row_add(input logic [ROW_W-1:0] row, input logic [OFFSET_W-1:0] rows);
+    logic [OFFSET_W:0] sum;
+    sum = (OFFSET_W + 1)'(row) + (OFFSET_W + 1)'(rows);
+    return sum >= (OFFSET_W + 1)'(BUFFER_ROWS) ? ROW_W'(sum - (OFFSET_W + 1)'(BUFFER_ROWS)) : ROW_W'(sum);
+  endfunction
+
+  logic copy_start;
+  logic [1:0] discard_start;
+  logic [OFFSET_W-1:0] high_offset;
+  assign high_offset = OFFSET_W'(HEADER_WORDS) + event_words_low;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      state              <= IDLE;
+      build_active       <= 1'b0;
+      header_done        <= 1'b0;
+      copy_started       <= 1'b0;
+      next_base_row      <= '0;
+      next_base_absolute <= '0;
+      header_step        <= '0;
+    end else begin
+      case (state)
+        IDLE:
+          if (decide) begin
+            state           <= DIVIDE;
+            event_number    <= pass_target;
+            event_esn       <= esn_next;
+            event_present   <= pass_present;
+            event_timed_out <= timed_out;
+            event_bad       <= pass_bad;
+            event_enabled   <= enabled;
+            event_count     <= pass_count;
+            event_words     <= OFFSET_W'(HEADER_WORDS) + pass_words_low + pass_words_high;
+            event_words_low <= pass_words_low;
+            event_flags     <= '0;
+            event_flags[EVENT_FLAG_RESUME]  <= resume_pending;
+            event_flags[EVENT_FLAG_TIMEOUT] <= waiting != '0;
+            dividend        <= pass_target;
+            remainder       <= '0;
+            divide_count    <= '0;
+          end
+
+        DIVIDE: begin
+          dividend     <= dividend << 1;
+          remainder    <= 6'(remainder_shifted >= divisor ? remainder_shifted - divisor : remainder_shifted);
+          divide_count <= divide_count + 1'b1;
+          if (divide_count == 6'd32) begin
+            state               <= HEADER;
+            event_destination   <= assign_table[remainder];
+            build_active        <= 1'b1;
+            header_done         <= 1'b0;
+            copy_started        <= 1'b0;
+            header_step         <= '0;
+            build_base_row      <= next_base_row;
+            build_base_absolute <= next_base_absolute;
+            next_base_row       <= row_add(next_base_row, event_rows);
+            next_base_absolute  <= next_base_absolute + ABSOLUTE_W'(event_rows);
+          end
+        end
+
+        HEADER: begin
+          // room_rows follows the new base one cycle late, so the first cycle only waits
+          if (header_step == 2'd0) header_step <= 2'd1;
+          else if (header_step == 2'd1 && room_rows >= OFFSET_W'(2)) header_step <= 2'd2;
+          else if (header_step == 2'd2) begin
+            header_step <= 2'd3;
+            state       <= IDLE;
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+
+      // header rows reach the buffer a cycle after their write
+      if (copy_start) copy_started <= 1'b1;
+      if (copy_start) header_done <= 1'b1;
+      if (copy_started && lanes_idle) begin
+        build_active <= 1'b0;
+        copy_started <= 1'b0;
+      end
+    end
+
+  // after 32 steps the remainder is final and the event goes to the reader's queue
+  assign queue_push = state == DIVIDE && divide_count == 6'd32;
+  assign copy_start = state == HEADER && header_step == 2'd2;
+
+  always_comb begin
+    queue_in.desc.esn          = event_esn;
+    queue_in.desc.event_number = event_number;
+    queue_in.desc.destination  = assign_table[remainder];
+    queue_in.desc.length       = 16'(event_words) << 3;
+    queue_in.base_row          = next_base_row;
+    queue_in.rows              = ROW_W'(event_rows);
+    queue_in.odd               = event_words[0];
+  end
+
+  // event header, four words
+  logic [3:0][63:0] header_words;
+
+  always_comb begin
+    header_words[0] = {16'd0, 16'(event_words) << 3, event_number};
+    header_words[1] = {event_esn, 8'd1, event_flags, 11'd0, event_count};
+    header_words[2] = {event_present, event_timed_out, event_bad, event_enabled};
+    header_words[3] = {config_in.run_epoch, 2'd0, event_destination, 48'd0};
+  end
+
+  // lanes, discards only between events
+  always_comb begin
+    discard_start = '0;
+    if (discard_request && state == IDLE && !build_active && lanes_idle)
+      discard_start[judge_link[3]] = 1'b1;
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    merger_lane #(
+      .FIRST_LINK(8 * lane), .BUFFER_ROWS(BUFFER_ROWS), .ROW_W(ROW_W), .OFFSET_W(OFFSET_W)
+    ) copy_lane (
+      .clk, .reset,
+      .copy_start,
+      .copy_mask(event_present[8 * lane +: 8]),
+      .copy_offset(lane == 0 ? OFFSET_W'(HEADER_WORDS) : high_offset),
+      .copy_row(lane == 0 ? row_add(build_base_row, OFFSET_W'(HEADER_WORDS / 2))
+                          : row_add(build_base_row, high_offset >> 1)),
+      .event_low(event_number[15:0]),
+      .discard_start(discard_start[lane]),
+      .discard_link(judge_link[2:0]),
+      .busy(lane_busy[lane]),
+      .claimed(lane_claimed[lane]),
+      .discarded(lane_discarded[lane]),
+      .fragment(fragment[8 * lane +: 8]),
+      .data_valid(data_valid[8 * lane +: 8]),
+      .data_ready(data_ready[8 * lane +: 8]),
+      .fragment_ready(fragment_ready[8 * lane +: 8]),
+      .data(data[8 * lane +: 8]),
+      .room_rows,
+      .write_request(lane_request[lane]),
+      .write_grant(lane_grant[lane]),
+      .write_column(lane_column[lane]),
+      .write_row(lane_row[lane]),
+      .write_data(lane_data[lane]),
+      .position(lane_position[lane])
+    );
+  end
+
+  // column arbitration: the lower lane first
+  always_comb begin
+    lane_grant[0] = lane_request[0];
+    lane_grant[1] = lane_request[1] && !(lane_request[0] && lane_column[0] == lane_column[1]);
+  end
+
+  // buffer write, registered
+  logic [1:0] column_write;
+  logic [1:0][ROW_W-1:0] column_write_row;
+  logic [1:0][63:0] column_write_data;
+
+  always_ff @(posedge clk) begin
+    for (int column = 0; column < 2; column++) begin
+      column_write[column] <= 1'b0;
+      if (state == HEADER && header_step != 2'd0 && (header_step == 2'd2 || room_rows >= OFFSET_W'(2))
+          && header_step != 2'd3) begin
+        column_write[column]      <= header_step == 2'd1 || header_step == 2'd2;
+        column_write_row[column]  <= header_step == 2'd1 ? build_base_row : row_add(build_base_row, OFFSET_W'(1));
+        column_write_data[column] <= header_words[(header_step == 2'd1 ? 0 : 2) + column];
+      end else if (lane_grant[0] && lane_column[0] == column[0]) begin
+        column_write[column]      <= 1'b1;
+        column_write_row[column]  <= lane_row[0];
+        column_write_data[column] <= lane_data[0];
+      end else if (lane_grant[1] && lane_column[1] == column[0]) begin
+        column_write[column]      <= 1'b1;
+        column_write_row[column]  <= lane_row[1];
+        column_write_data[column] <= lane_data[1];
+      end
+      if (reset) column_write[column] <= 1'b0;
+    end
+  end
+
+  // Event buffer, two columns of 64-bit words, even words in column 0. A row is read only after
+  // both its words are written and rewritten only after it is read, so a read never meets a write.
+  (* no_rw_check *) logic [63:0] column_even [BUFFER_ROWS];
+  (* no_rw_check *) logic [63:0] column_odd [BUFFER_ROWS];
+  logic [63:0] read_even, read_odd;
+  logic read_issue;
+  logic [ROW_W-1:0] read_row;
+
+  always_ff @(posedge clk) begin
+    if (column_write[0]) column_even[column_write_row[0]] <= column_write_data[0];
+    if (read_issue) read_even <= column_even[read_row];
+  end
+
+  always_ff @(posedge clk) begin
+    if (column_write[1]) column_odd[column_write_row[1]] <= column_write_data[1];
+    if (read_issue) read_odd <= column_odd[read_row];
+  end
+
+  // write room and read limit of the event being built, a cycle late on both sides
+  // complete rows: below the lower lane while it works, then below the upper lane
+  logic [ROW_W-1:0] frontier;
+
+  always_comb begin
+    if (lane_busy[0] || !copy_started) frontier = lane_position[0][OFFSET_W-1:1];
+    else frontier = lane_position[1][OFFSET_W-1:1];
+  end
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      room_rows     <= '0;
+      readable_rows <= '0;
+    end else begin
+      room_rows <= OFFSET_W'(read_absolute + ABSOLUTE_W'(BUFFER_ROWS) - build_base_absolute);
+      if (!header_done) readable_rows <= '0;
+      else if (copy_started && lanes_idle) readable_rows <= ROW_W'(event_rows);
+      else readable_rows <= frontier;
+    end
+
+  // reader
+  typedef enum logic [1:0] {OFFER, STREAM, DRAIN} read_state_t;
+  read_state_t read_state;
+  logic [ROW_W-1:0] read_count, read_limit;
+  logic held_valid, held_last, held_odd, word_take, held_take;
+
+  always_comb begin
+    // the oldest queued event is still being built only when it is the only one
+    read_limit = build_active && queue_count == 2'd1 ? readable_rows : queue[0].rows;
+    word_take  = word_valid && word_ready;
+    held_take  = held_valid && (!word_valid || word_ready);
+    read_issue = read_state == STREAM && read_count < read_limit && (!held_valid || held_take);
+    queue_pop  = read_issue && read_count == queue[0].rows - 1'b1;
+    event_valid = read_state == OFFER && queue_count != '0 && !word_valid && !held_valid;
+    event_desc  = queue[0].desc;
+  end
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      read_state    <= OFFER;
+      held_valid    <= 1'b0;
+      word_valid    <= 1'b0;
+      read_absolute <= '0;
+      queue_count   <= '0;
+    end else begin
+      // queue
+      if (queue_push && !queue_pop) begin
+        queue[queue_count == '0 ? 0 : 1] <= queue_in;
+        queue_count <= queue_count + 1'b1;
+      end else if (queue_pop && !queue_push) begin
+        queue[0]    <= queue[1];
+        queue_count <= queue_count - 1'b1;
+      end else if (queue_pop && queue_push) begin
+        if (queue_count == 2'd2) begin
+          queue[0] <= queue[1];
+          queue[1] <= queue_in;
+        end else queue[0] <= queue_in;
+      end
+
+      // rows
+      if (event_valid && event_ready) begin
+        read_state <= STREAM;
+        read_count <= '0;
+        read_row   <= queue[0].base_row;
+      end
+      if (read_issue) begin
+        read_count    <= read_count + 1'b1;
+        read_row      <= row_add(read_row, OFFSET_W'(1));
+        read_absolute <= read_absolute + 1'b1;
+        held_last     <= queue_pop;
+        held_odd      <= queue_pop && queue[0].odd;
+        if (queue_pop) read_state <= OFFER;
+      end
+
+      if (read_issue) held_valid <= 1'b1;
+      else if (held_take) held_valid <= 1'b0;
+
+      // output word
+      if (held_take) begin
+        word_valid <= 1'b1;
+        word       <= {read_even, held_odd ? 64'd0 : read_odd};
+        word_last  <= held_last;
+      end else if (word_take) word_valid <= 1'b0;
+    end
+
+  // status and counters
+  assign link_in_wait_set = in_wait & enabled;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      count_event   <= 1'b0;
+      count_timeout <= 1'b0;
+      count_discard <= 1'b0;
+    end else begin
+      count_event   <= decide;
+      count_timeout <= decide && waiting != '0;
+      count_discard <= |lane_discarded;
+    end
+
 endmodule
