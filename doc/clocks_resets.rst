@@ -66,8 +66,8 @@ IDDRX2F cells of that side and a CLKDIVF (divide by 2) that makes the 75 MHz
 sclk. The ECLKSYNCB is stopped while the side is in reset, and the CLKDIVF is
 reset with it, so sclk always starts in a known phase with respect to eclk.
 Since the link bit rate is four times the detector clock, the phase between
-the clock and the data does not matter; each receiver finds its own with its
-DELAYF.
+the clock and the data does not matter, because each receiver finds its own
+with its DELAYF.
 
 Clock monitors
 ~~~~~~~~~~~~~~

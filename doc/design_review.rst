@@ -5,7 +5,7 @@ The plan was broken with concrete cases before design work started, and it was
 changed wherever a case failed. This page keeps the result: each fault with its
 failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. A second pass over the changed plan added the cases S-1 to S-6,
-and writing the specification added DR-11 to DR-17.
+and writing the specification added DR-11 to DR-18.
 
 "Not run yet" means that the test does not exist or has not been run against
 the design. The top-level tests named here are in tb/top (smoke, drift, errors,
@@ -166,6 +166,17 @@ Faults and fixes
      - Open. The index needs a write-lost input (a port change), as S-6
        requires.
      - SRAM reset alone during writes. Planned.
+   * - DR-18
+     - The store layout starts an event at 0 only if its own region would
+       cross the end of the store, and the reference model does so. The index
+       as written starts at 0 whenever the largest region (4,766 words) would
+       not fit. With the head 1,152 words below the end, a 668-word event is
+       at 2,096,000 in the model and at 0 in the design.
+     - medium
+     - Open. Either the index decides the wrap from the event's own region
+       (it needs the size before it offers a base), or the layout rule changes
+       to the largest region, which wastes at most 4,766 words per lap.
+     - Store image checked against the model across a wrap. Not run yet.
 
 Second pass over the changed plan
 ---------------------------------

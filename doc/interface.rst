@@ -246,9 +246,15 @@ Syndrome   Parity    Outcome
 not 0      even      uncorrectable
 ========== ========= ==========================================================
 
-Examples (data, check byte): 0x0000000000000000, 0x00; 0x0000000000000001,
-0x83; 0x8000000000000000, 0xC7; 0x0123456789ABCDEF, 0x9C; 0xFFFFFFFFFFFFFFFF,
-0xFF.
+==================== ==========
+Data [63:0]          Check [7:0]
+==================== ==========
+0x0000000000000000   0x00
+0x0000000000000001   0x83
+0x8000000000000000   0xC7
+0x0123456789ABCDEF   0x9C
+0xFFFFFFFFFFFFFFFF   0xFF
+==================== ==========
 
 Control messages
 ----------------

@@ -96,9 +96,10 @@ Event numbers are compared in serial-number arithmetic, so event 0 follows
 event 0xFFFFFFFF without special cases.
 
 It then writes the 32-byte event header and copies the fragments in link order,
-each behind its own 8-byte fragment header and padded to 8 bytes. Two lanes
-copy two links at once into a 48 KiB event buffer built as two 64-bit columns,
-so the merger moves up to 16 bytes per core cycle. The segmenter may start
+each behind its own 8-byte fragment header and padded to 8 bytes. Two lanes,
+one for links 0 to 7 and one for links 8 to 15, copy at once into a 48 KiB
+event buffer of 128-bit rows, so the merger moves up to 16 bytes per core
+cycle. The segmenter may start
 reading an event before the lanes finish it, and the lanes stall against its
 read pointer.
 
@@ -173,8 +174,9 @@ store-read framer serves resends first.
 
 The SRAM side acknowledges each stored packet when its last word has been
 written, and the index counts it as written. A read returns a whole stored
-packet with its tag. A single-bit error is corrected and counted, and an
-uncorrectable word makes the framer drop that frame and refuse the range.
+packet with its tag. A single-bit error is corrected and counted. An
+uncorrectable word makes the framer drop that frame, and the packet is refused
+(reason uncorrectable) whether it was a resend or a deferred fetch.
 
 Port scheduler
 ~~~~~~~~~~~~~~
@@ -237,9 +239,10 @@ Throttle and stall
 The throttle output is asserted while the store or the index is at or above
 its throttle level, while run enable is 0, and during a core reset. The merger
 stalls, at an event boundary, while the store or the index is at or above its
-stall level. A stall is the only way that on-chip buffers can fill, and the
-throttle levels sit far enough below the stall levels that a trigger which
-obeys the throttle never reaches them (see `Budgets`_).
+stall level. Apart from the fragment timeout, a stall is the only thing that
+makes the on-chip buffers back up, and the throttle levels sit far enough
+below the stall levels that a trigger which obeys the throttle never reaches
+them (see `Budgets`_).
 
 Once the throttle has been asserted while any destination had deferred frames,
 it is held until every deferred cursor has caught up, even if the store falls
@@ -264,7 +267,8 @@ A link that times out on DEAD_LINK events in a row (3 by default) leaves the
 wait set. It rejoins when it next delivers a complete fragment for the event
 being built. A fragment whose event number is not newer than the last event
 built is discarded and counted, which is what happens to a late fragment after
-its event timed out.
+its event timed out. Note that three consecutive timeouts of 100 us can
+overflow the FIFOs of the live links (see `Link FIFO`_).
 
 Bad fragments
 ~~~~~~~~~~~~~
@@ -301,10 +305,10 @@ SRAM reset
 
 A loss of lock on PLL_UR resets the SRAM domain alone. The core fails every
 outstanding store read (the framer drops its partial frame and the reads in
-flight are returned to their entries) and issues it again once the SRAM side is
-out of reset, since the words already written are still there. While the SRAM side is in reset, the
-store controller accepts writes from the segmenter and discards them, so the
-fresh path and its direct frames go on. Every packet whose write was not
+flight are returned to their entries) and issues it again once the SRAM side
+is out of reset, since the words already written are still there. While the
+SRAM side is in reset, the store controller accepts writes from the segmenter
+and discards them, so the fresh path and its direct frames go on. Every packet whose write was not
 acknowledged is reported lost, and its event is marked store-lost.
 
 A store-lost event leaves the index once no write of it is pending and it is
@@ -379,13 +383,15 @@ total                                                     5,824
 FIFO, 1,024 words                                         8,192
 ========================================================= ============
 
-This leaves 2,368 bytes (29%) for a single timeout. Without the header word the
-sum is the 2,048 + 768 + 3,000 = 5,816 bytes of the original sizing. Consecutive timeouts
-before a dead link leaves the wait set do not fit. Each restarts at the head,
-and each adds up to 3,000 bytes while the merger takes only one fragment per
-timeout, so with DEAD_LINK 3 a live link can need 1,036 of its 1,024 words. The
-design review table records this as DR-11, which is open. With DEAD_LINK 2 the
-need is at most 768 + 2 x 3,000 = 6,768 bytes.
+This leaves 2,368 bytes (29%) for a single timeout. Counted in payload bytes
+only, the sum is 2,048 + 768 + 3,000 = 5,816.
+
+Consecutive timeouts, before a dead link leaves the wait set, do not fit. Each
+restarts when the next event reaches the heads, and each adds up to 3,000
+bytes while the merger takes only one fragment per timeout. With DEAD_LINK 3 a
+live link can need 1,036 of its 1,024 words, which the design review table
+records as DR-11 (open). With DEAD_LINK 2 the need is at most 768 + 2 x 3,000
+= 6,768 bytes, because the head fragment leaves at the first timeout.
 
 Realign timeout
 ~~~~~~~~~~~~~~~
@@ -519,7 +525,7 @@ Resources
 The customer's unit table gives 140 EBRs. The larger link FIFOs take four EBRs
 each instead of two (+32), and six direct queues of 512 x 128 bits take four
 EBRs each (24, where the port scheduler had 8 in all, +16). That is about 188
-of 208 EBRs, 90%, against the 67% of the original plan. The LUT budget of
+of 208 EBRs, 90%, against the 67% of the customer's table. The LUT budget of
 54,700 (65%) is unchanged.
 
 Contradictions
@@ -529,10 +535,10 @@ Where two of the specification's figures disagree, we keep the external one
 and record the arithmetic.
 
 *Store depth.* The customer requirement quotes about 34 ms and 3,400 events.
-That counts event data only (16 MiB / 5,024 bytes = 3,339 events, 33.4 ms; or
-16 MiB / 4,800 = 3,495 events). With frame headers and the 2-word descriptors
-an event takes 5,344 bytes, so the store holds 3,139 events, 31.4 ms. We keep
-the SRAM's real size.
+That counts event data only. 16 MiB holds 3,339 events of 5,024 bytes (33.4
+ms), or 3,495 events of 4,800 bytes of fragment data. With frame headers and
+the 2-word descriptors an event takes 5,344 bytes, so the store holds 3,139
+events, 31.4 ms. We keep the SRAM's real size.
 
 *Link rate.* The customer requirement gives 240 Mb/s of fragments per link,
 which is the whole symbol rate after 8b/10b and leaves no symbol for framing
