@@ -360,9 +360,11 @@ write, 0x03 read) and a 2-byte register address.
 
 * Write: the host sends 4 data bytes per register. A register is written when
   its 4th byte completes, and the address then increments.
-* Read: after the address the host releases the lines for 4 dummy SCK cycles.
-  We then drive 4 bytes per register, incrementing the address. A register is
-  sampled whole when its first nibble is launched.
+* Read: after the address the host releases the lines for 4 dummy SCK cycles,
+  and must have released them by the fourth dummy rising edge. We drive the
+  lines from just after that edge until CS_N rises, 4 bytes per register,
+  incrementing the address. A register is sampled whole when its first nibble
+  is launched, and the lines are released within 58 ns of CS_N rising.
 
 CS_N rising ends the transaction, and a partial register is discarded. An
 unknown opcode makes us ignore the transaction until CS_N rises. A transaction
@@ -448,6 +450,10 @@ take the new values from the next event start. A write to DESTINATION d
 +3 sends the whole entry (the three other words as last written) to the units,
 which use it from the next event start. An entry with port 6 or 7 is treated
 as disabled. A write to ASSIGN i takes effect at the next event start.
+
+"Event start" means the cycle in which the merger decides the event for
+LINK_ENABLE, ASSIGN_LENGTH and the assign table, and the cycle in which the
+segmenter allocates it for MTU and the destination table.
 
 CONTROL
 ~~~~~~~
@@ -576,6 +582,10 @@ Tail release and allocation in one cycle     The freed slot and words are offere
                                              next cycle.
 Gap report for a packet not yet written      The range is queued and waits, as described above. It is
                                              never read early.
+Gap report during an SRAM reset              Checked and queued as usual. Its reads wait until the reset
+                                             ends.
+New event whose slot (ESN mod 4096) is still Allocation waits until the tail frees the slot, and the merger
+held                                         backs up behind it.
 FIRST_ESN or FIRST_EVENT write while         The value is stored and not loaded.
 running
 Interrupt bit set and cleared in one cycle   It stays set.
