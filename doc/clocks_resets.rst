@@ -28,8 +28,9 @@ link_r eclk                ECLKSYNCB
 ============= ============ ====================================== ===============================================
 
 The I/O timing budget (doc/io_budget.rst) shows that the SRAM read data can be
-captured on the SRAM clock itself, so ``sram_capture_clock`` is the SRAM clock
-and PLL_UR CLKOS is not used. That makes eleven primary clocks of sixteen:
+captured on the SRAM clock itself behind a fixed input delay, so
+``sram_capture_clock`` carries no shift (SRAM_CAPTURE_SHIFT 0 in clock_reset)
+and is not counted as a clock of its own. That makes eleven primary clocks of sixteen:
 core, tx, sram, six rx and two sclk.
 
 PLL settings
@@ -161,8 +162,8 @@ Resets
 
 Each domain has a reset_sync (three stages) that asserts the reset
 asynchronously and releases it on the domain's own clock. A host request is a
-one-cycle pulse in the core, which clock_reset stretches to at least 16 cycles
-of the target clock. The board reset asserts every domain's reset.
+one-cycle pulse in the core, which clock_reset stretches to 16 core cycles (213
+ns), at least 16 cycles of any target clock. The board reset asserts every domain's reset.
 
 ========= ================================================ ======================================
 Domain    Asserted by                                      Released

@@ -469,8 +469,8 @@ Bits      Access   Function
 21:16     W1P      rx port p reset, bit 16 + p
 ========= ======== =====================================================
 
-A W1P bit reads 0, and writing 1 starts a reset of that domain that lasts at
-least 16 of its own clock cycles. The clock and reset plan
+A W1P bit reads 0, and writing 1 starts a reset of that domain that lasts 16
+core cycles (213 ns), at least 16 of its own clock cycles. The clock and reset plan
 (doc/clocks_resets.rst) says what each reset does.
 
 STATUS

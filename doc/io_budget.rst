@@ -56,7 +56,8 @@ board trace, each way (assumed)    0.3-0.6
 0.3 - 3.75 - 0.7 x 2.705 - 0.6 - 0.4 - 0.5 = 2.72 ns. Write data is launched
 two cycles after its address with the same cells and has the same slack.
 
-*Read data.* The SRAM takes the address at the clock edge after our edge 0,
+*Read data.* The SRAM takes the address at its clock edge half a cycle after
+our edge 0,
 drives the data tCO after its next edge, and holds it until tDOH after the one
 after. Counting from our edge 0, the data reaches the IREG at the latest at
 
@@ -84,15 +85,16 @@ ns to reach the SRAM clock domain. nextpnr accepts DELAYG on the top banks
 (banks 0 and 1 hold sram_dq): a packing run with a DELAYG on ball A10 placed it
 in the SIOLOGIC. nextpnr's model has no figure for the DELAYG delay, so the
 step size stays assumed. If the step turns out far from 25 ps, the capture
-clock on PLL_UR CLKOS is the fallback, with a lead of 0.94 ns (three coarse
-steps of 1.875 ns and four fine steps of 0.234 ns at the 533 MHz VCO).
+clock on PLL_UR CLKOS is the fallback, with a lead of 0.94 ns, which is a
+delay of 6.56 ns (three coarse steps of 1.875 ns and four fine steps of 0.234
+ns at the 533 MHz VCO, SRAM_CAPTURE_SHIFT 28 in clock_reset).
 
 *Bus turnaround.* After a read the SRAM releases the bus by 25.66 ns from the
 read's edge 0, measured at our pins. With one idle cycle before the first write,
 our drivers turn on after 31.88 ns at the fast corner, and without it at 24.38
 ns, which would overlap by 1.3 ns. After a write we release the bus by 26.05
-ns at the SRAM pins, and with one idle cycle the SRAM drives from 29.74 ns, but
-without it from 22.24 ns. So the sequencer inserts one idle cycle at every
+ns from the write's edge 0 at the SRAM pins, and with one idle cycle the SRAM
+drives from 29.74 ns, but without it from 22.24 ns. So the sequencer inserts one idle cycle at every
 change of direction, which is the 32/33 burst efficiency used in the design
 specification.
 
