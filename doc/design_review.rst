@@ -65,8 +65,9 @@ Faults and fixes
        9,000-byte event still being written 30 us later, or, set early, let a
        resend read an unwritten packet.
      - high
-     - Each entry counts packets written. A range is served when its packets
-       are written and never read early.
+     - Each entry counts packets written. A range whose packets are written is
+       served, and one that is not yet written is refused with 0x05 and asked
+       again, so it is never read early.
      - Gap report for packet 0 while later packets are written. Planned.
    * - DR-6
      - A release mark near 2^32 released ESN 5 at once, an unused mark

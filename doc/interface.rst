@@ -316,22 +316,26 @@ Condition, in this order                             Outcome
 first > last, slot holds another ESN or is free,     refusal, 0x02 unknown
 other destination, last >= packet count
 released (own bit or destination mark)               refusal, 0x01 released
+last >= packets sent                                 refusal, 0x05 unwritten
 store-lost                                           refusal, 0x03 store lost
+last >= packets written                              refusal, 0x05 unwritten
 otherwise                                            queued for resend
 ==================================================== ==========================
 
-The refused ranges of one report go back in one refusal notice. A queued range
-is checked again when its reads are issued, and it is dropped without a notice
-if its entry has been released meanwhile. A packet not yet written waits at
-the head of the queue, and if it is still unwritten 100 us after it got there,
-the rest of the range is refused with 0x05 unwritten. A packet that reads back
-uncorrectable is not sent and is refused with 0x04 uncorrectable. Refusals
-found while serving a range go out in a notice of their own.
+A refusal with 0x05 means that the packets are not available yet and will
+still come (as deferred frames, or after their write), so the destination
+asks again later. The other reasons mean that it should give up on those
+packets, count them as received for its credit, and release the event. The
+refused ranges of one report go back in one refusal notice. A queued range is
+checked again when its reads are issued, and it is dropped without a notice if
+its entry has been released meanwhile. A packet that reads back uncorrectable
+is not sent and is refused with 0x04 in a notice of its own.
 
 Release, credit and notices
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A release mark replaces the destination's mark only if it is serially greater.
+A release mark replaces the destination's mark only if it is serially greater
+and not newer than the destination's newest event with a frame sent.
 An entry is released if its own bit is set or its ESN is serially at or below
 its destination's mark. A single ESN sets the bit of its entry if the slot
 holds that ESN for this destination, and is otherwise ignored. The index keeps
@@ -563,9 +567,9 @@ or in flight                                 are dropped without a notice.
 Credit update and a frame for the same       The frame is checked against the limit held before the
 destination in one cycle                     message, which is never above the new one. The new limit
                                              applies from the next cycle.
-Deferred fetch and release of one event      A fetch already issued completes and its frame is sent. The
-                                             cursor then skips the event's unsent packets, which count as
-                                             sent and consume no credit.
+Deferred fetch and release of one event      The release does not stop the cursor. The event's unsent
+                                             frames are still fetched and sent against credit, and the
+                                             tail waits for them.
 The same gap reported through two ports      The order between the two messages is free. Both are served,
                                              and the packets go out twice, bit-identical.
 Host write to a destination or assign        An event that starts in the same cycle uses the old entry.
@@ -580,8 +584,7 @@ Written and sent acknowledgements for one    Both are counted in that cycle.
 slot in one cycle
 Tail release and allocation in one cycle     The freed slot and words are offered to allocation from the
                                              next cycle.
-Gap report for a packet not yet written      The range is queued and waits, as described above. It is
-                                             never read early.
+Gap report for a packet not yet written      Refused with 0x05, so it is never read early.
 Gap report during an SRAM reset              Checked and queued as usual. Its reads wait until the reset
                                              ends.
 New event whose slot (ESN mod 4096) is still Allocation waits until the tail frees the slot, and the merger

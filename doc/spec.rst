@@ -218,8 +218,9 @@ The checks that a message must pass, and the message layouts, are in the
 interface specification. A valid message acts as follows.
 
 A *gap report* names up to 16 ranges (ESN, first packet, last packet). Each
-range is looked up in the index and checked for tag, destination, packet count
-and release. A range that passes goes on its destination's resend queue (32
+range is looked up in the index and checked for tag, destination, packet
+count, release, store loss, and whether its packets have been sent and
+written. A range that passes goes on its destination's resend queue (32
 ranges per destination). A range that cannot be served gets a refusal notice
 with its reason. Resends consume no credit, because the destination kept room
 for what it reports missing.
@@ -312,10 +313,11 @@ and discards them, so the fresh path and its direct frames go on. Every packet w
 acknowledged is reported lost, and its event is marked store-lost.
 
 A store-lost event leaves the index once no write of it is pending and it is
-released, without waiting for its written and sent counts. Gap ranges and
-deferred fetches that reach a store-lost packet are answered with a refusal
-notice (reason store-lost), and the deferred cursor moves past them. The
-destination can then give up on the event and release it.
+released, without waiting for its written and sent counts. The deferred cursor
+passes a store-lost packet and charges its credit as if it had been sent. The
+destination sees the gap in its sequence numbers, and its gap report is
+answered with a refusal notice (reason store-lost). It then counts those
+packets as received, gives up on the event and releases it.
 
 Lost credited frames
 ~~~~~~~~~~~~~~~~~~~~
