@@ -425,8 +425,8 @@ Address         Name               Access Reset           Fields and side effect
 0x000F          UDP_PORTS          RW     0xC000C001      data port [31:16], control port [15:0]
 0x0010          RUN_EPOCH          RO     0 at            [7:0], adds 1 at the end of every core reset
                                           configuration
-0x0011          DEAD_LINK          RW     3               [2:0], clamped to 1..7, consecutive timeouts
-                                                          that drop a link from the wait set
+0x0011          DEAD_LINK          RW     3               [2:0], consecutive timeouts that drop a link
+                                                          from the wait set, 0 never drops one
 0x0012          INTERRUPT_STATUS   RW1C   0               [4:0], see below
 0x0013          INTERRUPT_ENABLE   RW     0               [4:0]
 0x0014          INDEX_USED         RO     0               [12:0]
