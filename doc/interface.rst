@@ -383,7 +383,7 @@ SCK frequency                                 <= 12.5 MHz
 SCK high and low time                         >= 40 ns
 CS_N high between transactions                >= 80 ns
 host data and CS_N setup to SCK rising        >= 5 ns
-host data hold after SCK rising               >= 30 ns
+host data hold after SCK rising               >= 32 ns
 our data valid after SCK rising               <= 58 ns    see note
 our data hold after SCK rising                >= 26 ns    see note
 ============================================= =========== ==================
