@@ -154,8 +154,9 @@ Frame format
 A frame is the bytes from the destination MAC address to the end of the UDP
 payload. It is stored and sent identically, and the MAC adds the preamble and
 FCS. Packet k of an event carries event bytes [k x C, min((k + 1) x C, L)),
-where L is the event length and C = chunk_bytes(MTU), 1,440 at MTU 1500 and 512
-at MTU 576. The packet count is ceil(L / C) and a frame is 64 + chunk bytes.
+where L is the event length and C = chunk_bytes(MTU) = 16 x floor((MTU - 50) /
+16), which is 1,440 at MTU 1500 and 512 at MTU 576. The packet count is
+ceil(L / C) and a frame is 64 + chunk bytes.
 
 ============= ======= =====================================================
 Header        Bytes   Content
@@ -197,15 +198,13 @@ own ESN. A destination that loses a whole event finds its ESN in the previous
 ESN of the next event it receives, and a run of lost events is recovered one at
 a time, since the resent frames carry their own previous ESN.
 
-The MTU and the destination-table entry are taken at the start of the event.
-
 Store layout
 ------------
 
 The store is 2M words of 72 bits. Data is in [63:0] and the check bits in
 [71:64], with the first frame byte of a word in [63:56]. Packet k of an event
-is at base + k x S words, where S = stride_words(MTU) (190 at MTU 1500, 74 at
-576) and base is even. A stored packet is a 2-word descriptor followed by the
+is at base + k x S words, where S = stride_words(MTU) = 2 + 8 + C / 8 (190 at
+MTU 1500, 74 at 576) and base is even. A stored packet is a 2-word descriptor followed by the
 frame, 8 bytes per word, zero-padded to an even number of words. The
 descriptor takes two words so that the frame starts on a 128-bit beat.
 
