@@ -540,7 +540,8 @@ and record the arithmetic.
 That counts event data only. 16 MiB holds 3,339 events of 5,024 bytes (33.4
 ms), or 3,495 events of 4,800 bytes of fragment data. With frame headers and
 the 2-word descriptors an event takes 5,344 bytes, so the store holds 3,139
-events, 31.4 ms. We keep the SRAM's real size.
+events, 31.4 ms (with a 1-word descriptor it would be 5,312 bytes and 3,158
+events). We keep the SRAM's real size.
 
 *Link rate.* The customer requirement gives 240 Mb/s of fragments per link,
 which is the whole symbol rate after 8b/10b and leaves no symbol for framing
