@@ -164,9 +164,9 @@ The sweep spans 3.2 ns, just under one unit interval, so it is not always
 centred on the eye. The good region is the eye less the aperture and the clock
 jitter, 2.53 - 0.42 - 0.10 = 2.01 ns or 80 taps, and the bad region is the
 other 53 taps of the 133-tap unit interval. In the worst case the bad region
-sits in the middle of the sweep (taps 37 to 90), the two good runs are 37 taps
-each, and the chosen tap is 18 taps, 0.45 ns, from the bad region. After 0.15
-ns of drift that leaves 0.30 ns, against 0.84 ns when the eye is centred. This
+sits in the middle of the sweep (taps 37 to 89), the good runs are 37 and 38
+taps, and the chosen tap is 19 taps, 0.47 ns, from the bad region. After 0.15
+ns of drift that leaves 0.32 ns, against 0.84 ns when the eye is centred. This
 still closes. Choosing the tap half a unit interval (67 taps) from the centre
 of the bad region would always reach the eye centre.
 
