@@ -44,9 +44,9 @@ allows 3.125 to 400 MHz at the phase detector and 400 to 800 MHz at the VCO.
 PLL      Input    CLKI_DIV CLKFB_DIV CLKOP_DIV CLKOS_DIV PFD         VCO        Outputs
 ======== ======== ======== ========= ========= ========= =========== ========== ===================
 PLL_UL   25 MHz   1        3         10        6         25 MHz      750 MHz    CLKOP 75, CLKOS 125
-PLL_UR   25 MHz   3        16        4         --        8.333 MHz   533.33 MHz CLKOP 133.33
-PLL_LL   75 MHz   1        2         4         --        75 MHz      600 MHz    CLKOP 150
-PLL_LR   75 MHz   1        2         4         --        75 MHz      600 MHz    CLKOP 150
+PLL_UR   25 MHz   3        16        4         unused    8.333 MHz   533.33 MHz CLKOP 133.33
+PLL_LL   75 MHz   1        2         4         unused    75 MHz      600 MHz    CLKOP 150
+PLL_LR   75 MHz   1        2         4         unused    75 MHz      600 MHz    CLKOP 150
 ======== ======== ======== ========= ========= ========= =========== ========== ===================
 
 As a check on PLL_UL, 25 / 1 x 3 = 75 MHz, 75 x 10 = 750 MHz and 750 / 6 = 125

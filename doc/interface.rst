@@ -405,7 +405,7 @@ Address         Name               Access Reset           Fields and side effect
 0x0000          ID                 RO     0x45564231      "EVB1"
 0x0001          VERSION            RO     0x00010000
 0x0002          CONTROL            RW/W1P 0               see below
-0x0003          STATUS             RO     --              see below
+0x0003          STATUS             RO     none            see below
 0x0004          LINK_ENABLE        RW     0xFFFF          [15:0], bit n enables link n, from the next
                                                           event start
 0x0005          MTU                RW     1500            [10:0], clamped to 576..1500 on write, used
@@ -435,7 +435,7 @@ Address         Name               Access Reset           Fields and side effect
                                                           core cycles
 0x0020 + 4p     PORT p, p = 0..5   RW     0               +0 MAC [47:32] in [15:0], +1 MAC [31:0], +2 IP,
                                                           +3 reads 0
-0x0040 + n      DELAY_TAP n        RO     --              [6:0], DELAYF tap of link n
+0x0040 + n      DELAY_TAP n        RO     none            [6:0], DELAYF tap of link n
 0x0100 + 4d     DESTINATION d      RW     0               +0 MAC [47:32] in [15:0], +1 MAC [31:0], +2 IP,
                                                           +3 bit 31 enable, [18:16] port, [15:0] UDP port
 0x0200 + i      ASSIGN i           RW     0               [5:0] destination, i = 0..63
