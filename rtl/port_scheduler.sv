@@ -1,4 +1,12 @@
-// Port scheduler (interface fixed; body to be written)
+// Port scheduler. Frames from the segmenter go whole into the direct queue of
+// their port, and each port feeds its MAC 64 bits at a time; the MAC itself
+// holds back a third frame, so at most two frames wait in its TX FIFO. Every
+// frame is reported once on the sent channel when its last word enters the
+// MAC, or with sent_dropped set when a port reset throws it away.
+//
+// Resend and deferred frames join per port between the queue head and the
+// gearbox in scheduler_port, chosen at frame boundaries (resend, then direct,
+// then deferred), so the reporting and reset handling here stay as they are.
 module port_scheduler
   import evb_pkg::*;
 (
@@ -24,6 +32,143 @@ module port_scheduler
   // accounting
   output logic sent_valid,
   output logic [SLOT_W-1:0] sent_slot,
+  output logic sent_dropped,                  // with sent_valid: dropped by a port reset, never sent
   output logic [PORTS-1:0] count_frame
 );
+
+  localparam int ADDR_WIDTH = 9;
+  localparam int DEPTH = 1 << ADDR_WIDTH;
+  localparam int INPUT_BEATS = 2;             // beats the input skid buffer can hold
+  localparam int META_W = $bits(frame_meta_t);
+
+  // input register
+  logic beat_valid, beat_ready, beat_last;
+  logic [127:0] beat_data;
+  frame_meta_t beat_meta;
+
+  skid_buffer #(.WIDTH(128 + 1 + META_W)) input_buffer (
+    .clk, .reset,
+    .in_valid(frame_valid), .in_ready(frame_ready), .in_data({frame_data, frame_last, frame_meta}),
+    .out_valid(beat_valid), .out_ready(beat_ready), .out_data({beat_data, beat_last, beat_meta})
+  );
+
+  // ports
+  logic [PORTS-1:0] write_valid, full, in_reset, report_valid, report_taken, report_dropped;
+  logic [PORTS-1:0][ADDR_WIDTH:0] used;
+  logic [PORTS-1:0][SLOT_W-1:0] report_slot;
+  logic [143:0] write_beat;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    scheduler_port #(.ADDR_WIDTH(ADDR_WIDTH)) port (
+      .clk, .reset, .port_reset(port_reset[p]),
+      .write_valid(write_valid[p]), .write_beat, .full(full[p]), .used(used[p]), .in_reset(in_reset[p]),
+      .tx_valid(tx_valid[p]), .tx_ready(tx_ready[p]), .tx_data(tx_data[p]),
+      .tx_last(tx_last[p]), .tx_last_bytes(tx_last_bytes[p]),
+      .report_valid(report_valid[p]), .report_taken(report_taken[p]),
+      .report_dropped(report_dropped[p]), .report_slot(report_slot[p]),
+      .count_frame(count_frame[p])
+    );
+
+    // Room leaves out the beats that may sit in the input register, so a
+    // frame that fitted when the segmenter looked always fits.
+    always_ff @(posedge clk)
+      if (reset || in_reset[p])
+        direct_room[p] <= '0;
+      else
+        direct_room[p] <= 12'(DEPTH - INPUT_BEATS) - 12'(used[p]);
+  end
+
+  // Side bits: the slot on the first beat, the byte count of the last beat
+  // (minus one) on the last. Frames are at least 64 bytes, so the two differ.
+  logic in_frame, discard_frame;
+  logic [PORT_W-1:0] frame_port;
+  logic [3:0] last_beat_bytes;
+  logic [14:0] side;
+  logic discard_beat, input_report_valid, input_report_taken;
+  logic [SLOT_W-1:0] input_report_slot;
+
+  assign last_beat_bytes = 4'(beat_meta.length - 11'd1);
+  assign side = beat_last ? {11'd0, last_beat_bytes} : in_frame ? 15'd0 : {3'd0, beat_meta.slot};
+  assign write_beat = {beat_last, side, beat_data};
+
+  logic unused_destination;
+  assign unused_destination = ^beat_meta.destination;
+
+  // A frame whose port goes into reset at any point is thrown away from
+  // there on; what already went into the queue is drained by the port.
+  assign discard_beat = discard_frame || in_reset[beat_meta.port];
+  assign beat_ready   = discard_beat ? !(beat_last && input_report_valid) : !full[beat_meta.port];
+
+  always_comb
+    for (int p = 0; p < PORTS; p++)
+      write_valid[p] = beat_valid && !discard_beat && !full[p] && beat_meta.port == PORT_W'(p);
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      in_frame           <= 1'b0;
+      discard_frame      <= 1'b0;
+      frame_port         <= '0;
+      input_report_valid <= 1'b0;
+      input_report_slot  <= '0;
+    end else begin
+      if (input_report_taken)
+        input_report_valid <= 1'b0;
+
+      if (in_frame && in_reset[frame_port])
+        discard_frame <= 1'b1;
+
+      if (beat_valid && beat_ready) begin
+        in_frame   <= !beat_last;
+        frame_port <= beat_meta.port;
+        if (beat_last)
+          discard_frame <= 1'b0;
+        else if (discard_beat)
+          discard_frame <= 1'b1;
+        if (discard_beat && beat_last) begin
+          input_report_valid <= 1'b1;
+          input_report_slot  <= beat_meta.slot;
+        end
+      end
+    end
+
+  // report channel, round robin over the ports and the input
+  localparam int SOURCES = PORTS + 1;
+  logic [SOURCES-1:0] request, grant;
+  logic [$clog2(SOURCES)-1:0] last_grant;
+
+  assign request = {input_report_valid, report_valid};
+
+  // round robin: the lowest request above the last grant, else the lowest one
+  logic [SOURCES-1:0] above_last, masked_request;
+
+  function automatic logic [SOURCES-1:0] lowest_one(input logic [SOURCES-1:0] value);
+    return value & (~value + 1'b1);
+  endfunction
+
+  always_comb
+    for (int source = 0; source < SOURCES; source++)
+      above_last[source] = source > int'(last_grant);
+
+  assign masked_request = request & above_last;
+  assign grant = masked_request != '0 ? lowest_one(masked_request) : lowest_one(request);
+
+  assign report_taken       = grant[PORTS-1:0];
+  assign input_report_taken = grant[PORTS];
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      last_grant   <= '0;
+      sent_valid   <= 1'b0;
+      sent_slot    <= '0;
+      sent_dropped <= 1'b0;
+    end else begin
+      sent_valid <= grant != '0;
+      for (int source = 0; source < SOURCES; source++)
+        if (grant[source]) begin
+          last_grant   <= ($clog2(SOURCES))'(source);
+          sent_slot    <= source == PORTS ? input_report_slot : report_slot[source];
+          sent_dropped <= source == PORTS ? 1'b1 : report_dropped[source];
+        end
+    end
+
 endmodule

@@ -1,0 +1,180 @@
+// One port of the scheduler: a direct queue of 512 x 128-bit beats and a
+// gearbox that feeds the MAC 64 bits at a time. The first beat of a frame
+// carries its index slot in the side bits, the last beat its byte count.
+// A port reset flushes the output word and drains the queue, and the last
+// beat of every frame dropped that way is reported like a sent frame.
+module scheduler_port
+  import evb_pkg::*;
+#(
+  parameter int ADDR_WIDTH = 9
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic port_reset,
+
+  // queue write
+  input  logic write_valid,
+  input  logic [143:0] write_beat,           // last, side bits [14:0], data [127:0]
+  output logic full,
+  output logic [ADDR_WIDTH:0] used,
+  output logic in_reset,
+
+  // into the MAC
+  output logic tx_valid,
+  input  logic tx_ready,
+  output logic [63:0] tx_data,
+  output logic tx_last,
+  output logic [2:0] tx_last_bytes,
+
+  // sent or dropped frame report, held until taken
+  output logic report_valid,
+  input  logic report_taken,
+  output logic report_dropped,
+  output logic [SLOT_W-1:0] report_slot,
+  output logic count_frame
+);
+
+  localparam int DEPTH = 1 << ADDR_WIDTH;
+
+  // queue
+  logic [143:0] memory [DEPTH];
+  logic [ADDR_WIDTH:0] write_pointer, read_pointer;
+  logic [143:0] head;
+  logic head_valid, head_pop, fetch, queue_empty;
+
+  assign used        = write_pointer - read_pointer;
+  assign full        = used == (ADDR_WIDTH+1)'(DEPTH);
+  assign fetch       = (read_pointer != write_pointer) && (!head_valid || head_pop);
+  assign queue_empty = (read_pointer == write_pointer) && !head_valid;
+
+  always_ff @(posedge clk)
+    if (write_valid)
+      memory[write_pointer[ADDR_WIDTH-1:0]] <= write_beat;
+
+  always_ff @(posedge clk)
+    if (fetch)
+      head <= memory[read_pointer[ADDR_WIDTH-1:0]];
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      head_valid    <= 1'b0;
+    end else begin
+      if (write_valid)
+        write_pointer <= write_pointer + 1'b1;
+      if (fetch)
+        read_pointer <= read_pointer + 1'b1;
+      if (fetch)
+        head_valid <= 1'b1;
+      else if (head_pop)
+        head_valid <= 1'b0;
+    end
+
+  // head beat fields
+  logic head_last, single_half;
+  logic [14:0] head_side;
+  assign head_last   = head[143];
+  assign head_side   = head[142:128];
+  assign single_half = head_last && !head_side[3];  // at most 8 bytes in the last beat
+
+  logic unused_side;
+  assign unused_side = ^head_side[14:12];
+
+  // gearbox and drain
+  logic draining, half, expect_first;
+  logic [SLOT_W-1:0] frame_slot, out_slot;
+  logic out_valid, out_last;
+  logic [63:0] out_data;
+  logic [2:0] out_last_bytes;
+  logic present, accept, load, word_last;
+  logic [SLOT_W-1:0] head_slot;
+
+  assign in_reset  = port_reset || draining;
+  assign present   = out_valid && !in_reset && !(out_last && report_valid);
+  assign accept    = present && tx_ready;
+  assign load      = !in_reset && head_valid && (!out_valid || accept);
+  assign word_last = head_last && (half || single_half);
+  assign head_slot = expect_first ? head_side[SLOT_W-1:0] : frame_slot;
+
+  logic drain_pop;
+  assign drain_pop = in_reset && !out_valid && head_valid && !(head_last && report_valid);
+  assign head_pop  = (load && (half || single_half)) || drain_pop;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      draining       <= 1'b0;
+      half           <= 1'b0;
+      expect_first   <= 1'b1;
+      frame_slot     <= '0;
+      out_valid      <= 1'b0;
+      out_data       <= '0;
+      out_last       <= 1'b0;
+      out_last_bytes <= '0;
+      out_slot       <= '0;
+      report_valid   <= 1'b0;
+      report_dropped <= 1'b0;
+      report_slot    <= '0;
+      count_frame    <= 1'b0;
+    end else begin
+      count_frame <= 1'b0;
+      if (report_taken)
+        report_valid <= 1'b0;
+
+      // a port reset starts a drain that ends once the queue is empty
+      if (port_reset)
+        draining <= 1'b1;
+      else if (queue_empty && !out_valid)
+        draining <= 1'b0;
+
+      // frame bookkeeping at the head
+      if (head_pop) begin
+        if (expect_first)
+          frame_slot <= head_side[SLOT_W-1:0];
+        expect_first <= head_last;
+      end
+
+      if (load) begin
+        out_valid      <= 1'b1;
+        out_data       <= half ? head[63:0] : head[127:64];
+        out_last       <= word_last;
+        out_last_bytes <= head_side[2:0];
+        out_slot       <= head_slot;
+        half           <= !(half || single_half);
+      end else if (accept)
+        out_valid <= 1'b0;
+
+      if (accept && out_last) begin
+        report_valid   <= 1'b1;
+        report_dropped <= 1'b0;
+        report_slot    <= out_slot;
+        count_frame    <= 1'b1;
+      end
+
+      // drop the output word, then the queue, reporting each last beat
+      if (in_reset) begin
+        half <= 1'b0;
+        if (out_valid && (!out_last || !report_valid)) begin
+          out_valid <= 1'b0;
+          if (out_last) begin
+            report_valid   <= 1'b1;
+            report_dropped <= 1'b1;
+            report_slot    <= out_slot;
+          end
+        end
+        if (drain_pop && head_last) begin
+          report_valid   <= 1'b1;
+          report_dropped <= 1'b1;
+          report_slot    <= head_slot;
+        end
+        if (queue_empty)
+          expect_first <= 1'b1;
+      end
+    end
+
+  assign tx_valid      = present;
+  assign tx_data       = out_data;
+  assign tx_last       = out_last;
+  assign tx_last_bytes = out_last_bytes;
+
+endmodule
