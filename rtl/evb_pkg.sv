@@ -180,7 +180,12 @@ package evb_pkg;
   localparam logic [15:0] REG_DEAD_LINK         = 16'h0011;
   localparam logic [15:0] REG_INTERRUPT_STATUS  = 16'h0012;
   localparam logic [15:0] REG_INTERRUPT_ENABLE  = 16'h0013;
+  localparam logic [15:0] REG_INDEX_USED        = 16'h0014;
+  localparam logic [15:0] REG_STORE_USED        = 16'h0015;  // words
+  localparam logic [15:0] REG_RESUME_EVENT      = 16'h0016;
+  localparam logic [15:0] REG_OUTAGE_CYCLES     = 16'h0017;
   localparam logic [15:0] REG_PORT_BASE         = 16'h0020;  // + 4 x port: MAC high, MAC low, IP
+  localparam logic [15:0] REG_DELAY_TAP_BASE    = 16'h0040;  // + link; 0x0030 would overlap ports 4 and 5
   localparam logic [15:0] REG_DEST_BASE         = 16'h0100;  // + 4 x destination: MAC high, MAC low, IP, control
   localparam logic [15:0] REG_ASSIGN_BASE       = 16'h0200;  // + entry
   localparam logic [15:0] REG_COUNTER_BASE      = 16'h0400;  // read-only counters
