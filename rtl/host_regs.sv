@@ -1,4 +1,8 @@
-// Host registers over QSPI (interface fixed; body to be written)
+// Host register block. The QSPI slave turns host transactions into register
+// reads and writes; configuration lives in flops, the destination and assign
+// tables in one EBR and the 128 event counters in another. Each counter input
+// adds into a small pending count, and a sweep folds one pending count per
+// cycle into the EBR, so a counter read folds that counter first.
 module host_regs
   import evb_pkg::*;
 (
@@ -37,4 +41,531 @@ module host_regs
   input  logic [LINKS-1:0][6:0] delay_tap,
   input  logic [COUNTERS-1:0] count_pulses    // one increment each, COUNT_* map
 );
+
+  localparam logic [31:0] VERSION = 32'h0001_0000;
+  localparam int INTERRUPTS = 5;
+
+  // register bus from the QSPI slave
+  logic write_valid, read_request, read_valid;
+  logic [15:0] write_address, read_address;
+  logic [31:0] write_data, read_data;
+
+  qspi_slave qspi (
+    .clk, .reset,
+    .sck(qspi_sck), .cs_n(qspi_cs_n), .io_in(qspi_io_in), .io_out(qspi_io_out), .io_oe(qspi_io_oe),
+    .write_valid, .write_address, .write_data,
+    .read_request, .read_address, .read_valid, .read_data
+  );
+
+  // run epoch: survives core resets, cleared only by configuration
+  /* verilator lint_off PROCASSINIT */
+  logic [7:0] run_epoch = 8'd0;
+  logic reset_previous = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_previous <= reset;
+    if (reset_previous && !reset)
+      run_epoch <= run_epoch + 1'b1;
+  end
+  /* verilator lint_on PROCASSINIT */
+
+  function automatic logic [31:0] clamp(input logic [31:0] value, input logic [31:0] low, input logic [31:0] high);
+    return value < low ? low : value > high ? high : value;
+  endfunction
+
+  // configuration registers
+  logic run_enable;
+  logic [LINKS-1:0] link_enable;
+  logic [10:0] mtu;
+  logic [6:0] assign_length;
+  logic [31:0] first_esn, first_event;
+  logic load_first;
+  logic [23:0] fragment_timeout, realign_timeout;
+  logic [STORE_ADDR_W:0] throttle_store_level, stall_store_level;
+  logic [12:0] throttle_index_level, stall_index_level;
+  logic [15:0] data_udp_port, control_udp_port;
+  logic [2:0] dead_link_timeouts;
+  logic [INTERRUPTS-1:0] interrupt_status, interrupt_enable, interrupt_event;
+  logic [PORTS-1:0][15:0] port_mac_high;
+  logic [PORTS-1:0][31:0] port_mac_low, port_ip;
+
+  // port registers 0x0020 + 4p: MAC high, MAC low, IP
+  logic port_write;
+  logic [2:0] port_index;
+  logic [1:0] port_field;
+  assign port_write = write_valid && write_address[15:5] == 11'h001 && write_address[4:2] < 3'(PORTS);
+  assign port_index = write_address[4:2];
+  assign port_field = write_address[1:0];
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      run_enable           <= 1'b0;
+      link_enable          <= '1;
+      mtu                  <= 11'd1500;
+      assign_length        <= 7'd1;
+      first_esn            <= '0;
+      first_event          <= '0;
+      load_first           <= 1'b0;
+      fragment_timeout     <= 24'd7500;
+      realign_timeout      <= 24'd75000;
+      throttle_store_level <= 22'd1957888;
+      throttle_index_level <= 13'd4031;
+      stall_store_level    <= 22'd2088960;
+      stall_index_level    <= 13'd4095;
+      data_udp_port        <= 16'hC000;
+      control_udp_port     <= 16'hC001;
+      dead_link_timeouts   <= 3'd3;
+      interrupt_enable     <= '0;
+      port_mac_high        <= '0;
+      port_mac_low         <= '0;
+      port_ip              <= '0;
+      full_reset_request   <= 1'b0;
+      link_reset_request   <= '0;
+      tx_reset_request     <= '0;
+      rx_reset_request     <= '0;
+    end else begin
+      load_first         <= 1'b0;
+      full_reset_request <= 1'b0;
+      link_reset_request <= '0;
+      tx_reset_request   <= '0;
+      rx_reset_request   <= '0;
+
+      if (write_valid)
+        case (write_address)
+          REG_CONTROL: begin
+            run_enable         <= write_data[0];
+            full_reset_request <= write_data[1];
+            link_reset_request <= write_data[3:2];
+            tx_reset_request   <= write_data[8 +: PORTS];
+            rx_reset_request   <= write_data[16 +: PORTS];
+          end
+          REG_LINK_ENABLE:      link_enable <= write_data[LINKS-1:0];
+          REG_MTU:              mtu <= 11'(clamp(write_data, MTU_MIN, MTU_MAX));
+          REG_ASSIGN_LENGTH:    assign_length <= 7'(clamp(write_data, 1, ASSIGN_ENTRIES));
+          REG_FIRST_ESN: begin
+            first_esn  <= write_data;
+            load_first <= !run_enable;
+          end
+          REG_FIRST_EVENT: begin
+            first_event <= write_data;
+            load_first  <= !run_enable;
+          end
+          // values wider than their field saturate
+          REG_FRAGMENT_TIMEOUT: fragment_timeout <= 24'(clamp(write_data, 0, 32'hFF_FFFF));
+          REG_REALIGN_TIMEOUT:  realign_timeout <= 24'(clamp(write_data, 0, 32'hFF_FFFF));
+          REG_THROTTLE_STORE:   throttle_store_level <= 22'(clamp(write_data, 0, 32'h3F_FFFF));
+          REG_THROTTLE_INDEX:   throttle_index_level <= 13'(clamp(write_data, 0, 32'h1FFF));
+          REG_STALL_STORE:      stall_store_level <= 22'(clamp(write_data, 0, 32'h3F_FFFF));
+          REG_STALL_INDEX:      stall_index_level <= 13'(clamp(write_data, 0, 32'h1FFF));
+          REG_UDP_PORTS: begin
+            data_udp_port    <= write_data[31:16];
+            control_udp_port <= write_data[15:0];
+          end
+          REG_DEAD_LINK:        dead_link_timeouts <= 3'(clamp(write_data, 0, 7));
+          REG_INTERRUPT_ENABLE: interrupt_enable <= write_data[INTERRUPTS-1:0];
+          default: ;
+        endcase
+
+      if (port_write)
+        case (port_field)
+          2'd0:    port_mac_high[port_index] <= write_data[15:0];
+          2'd1:    port_mac_low[port_index] <= write_data;
+          2'd2:    port_ip[port_index] <= write_data;
+          default: ;
+        endcase
+    end
+
+  always_comb begin
+    config_out.run_enable           = run_enable;
+    config_out.link_enable          = link_enable;
+    config_out.mtu                  = mtu;
+    config_out.assign_length        = assign_length;
+    config_out.first_esn            = first_esn;
+    config_out.first_event          = first_event;
+    config_out.load_first           = load_first;
+    config_out.fragment_timeout     = fragment_timeout;
+    config_out.realign_timeout      = realign_timeout;
+    config_out.dead_link_timeouts   = dead_link_timeouts;
+    config_out.throttle_store_level = throttle_store_level;
+    config_out.throttle_index_level = throttle_index_level;
+    config_out.stall_store_level    = stall_store_level;
+    config_out.stall_index_level    = stall_index_level;
+    config_out.data_udp_port        = data_udp_port;
+    config_out.control_udp_port     = control_udp_port;
+    config_out.run_epoch            = run_epoch;
+    for (int p = 0; p < PORTS; p++) begin
+      config_out.port_address[p].mac = {port_mac_high[p], port_mac_low[p]};
+      config_out.port_address[p].ip  = port_ip[p];
+    end
+  end
+
+  // interrupts: edges of the status bits, uncorrectable ECC from its counter input
+  logic [INTERRUPTS-1:0] interrupt_level, interrupt_level_previous;
+  logic interrupt_primed;
+
+  assign interrupt_level = {1'b0,
+                            status[STATUS_SRAM_RESET],
+                            status[STATUS_THROTTLE],
+                            !status[STATUS_OUT_OF_STEP],
+                            |status[STATUS_LINK_OUTAGE +: 2]};
+  assign interrupt_event = (interrupt_level & ~interrupt_level_previous & {INTERRUPTS{interrupt_primed}}) |
+                           {count_pulses[COUNT_STORE_UNCORRECTABLE], 4'b0000};
+
+  // The first cycle after reset only takes the levels, so that a status bit
+  // that is already set does not raise an interrupt.
+  always_ff @(posedge clk)
+    if (reset) begin
+      interrupt_level_previous <= '0;
+      interrupt_primed         <= 1'b0;
+      interrupt_status         <= '0;
+      host_interrupt_n         <= 1'b1;
+    end else begin
+      interrupt_level_previous <= interrupt_level;
+      interrupt_primed         <= 1'b1;
+      if (write_valid && write_address == REG_INTERRUPT_STATUS)
+        interrupt_status <= (interrupt_status & ~write_data[INTERRUPTS-1:0]) | interrupt_event;
+      else
+        interrupt_status <= interrupt_status | interrupt_event;
+      host_interrupt_n <= (interrupt_status & interrupt_enable) == '0;
+    end
+
+  // MDIO
+  logic mdio_busy;
+  logic [15:0] mdio_read_data;
+  logic mdio_start;
+  assign mdio_start = write_valid && write_address == REG_MDIO && !mdio_busy &&
+                      (write_data[31:30] == 2'b01 || write_data[31:30] == 2'b10);
+
+  mdio_master mdio (
+    .clk, .reset,
+    .start(mdio_start), .read(write_data[31]), .phy(write_data[29:25]), .register(write_data[24:20]),
+    .write_data(write_data[15:0]), .busy(mdio_busy), .read_data(mdio_read_data),
+    .mdc, .mdio_in, .mdio_out, .mdio_oe
+  );
+
+  // Tables, one EBR: destination d word k at 4d + k, assign entry i at 256 + i.
+  // The EBR is not cleared by a reset, so every entry has a valid flag that a
+  // reset clears and reads are masked with. The first write to a destination
+  // entry after a reset zeroes its other three words. A write to word 3 reads
+  // words 0 to 2 back and sends the whole entry to the units.
+  logic [31:0] table_memory [512];
+  logic [8:0] table_address;
+  logic [31:0] table_read, table_word;
+  logic table_write_enable;
+  logic destination_write, assign_write;
+  logic [31:0] masked_destination_word;
+  logic [DESTINATIONS-1:0] destination_valid;
+  logic [ASSIGN_ENTRIES-1:0] assign_valid;
+  logic [3:0] zero_mask;            // words of an entry still to be zeroed
+  logic [5:0] zero_index;
+  logic [1:0] zero_word;
+  logic zero_fill;
+
+  assign destination_write = write_valid && write_address[15:8] == 8'h01;
+  assign assign_write      = write_valid && write_address[15:6] == 10'(REG_ASSIGN_BASE >> 6);
+
+  always_comb
+    case (write_address[1:0])
+      2'd0:    masked_destination_word = {16'd0, write_data[15:0]};
+      2'd3:    masked_destination_word = {write_data[31], 12'd0, write_data[18:16], write_data[15:0]};
+      default: masked_destination_word = write_data;
+    endcase
+
+  always_comb begin
+    zero_word = 2'd0;
+    for (int k = 3; k >= 0; k--)
+      if (zero_mask[k]) zero_word = 2'(k);
+  end
+
+  // entry sequencer
+  logic [2:0] entry_step;           // 0 idle, 1 waiting, 2 to 4 reading words 0 to 2
+  logic [5:0] entry_index;
+  logic [19:0] entry_control;      // enable, port, UDP port
+  logic [15:0] entry_mac_high;
+  logic [31:0] entry_mac_low;
+  logic entry_busy, entry_reading;
+  assign entry_busy    = entry_step != 3'd0;
+  assign entry_reading = entry_busy && zero_mask == '0 && !table_write_enable;
+
+  // one port: host write, then zero fill, then entry reads, then host reads
+  assign table_write_enable = destination_write || assign_write;
+  assign zero_fill          = !table_write_enable && zero_mask != '0;
+
+  always_comb begin
+    table_word = '0;
+    if (destination_write) begin
+      table_address = {1'b0, write_address[7:0]};
+      table_word    = masked_destination_word;
+    end else if (assign_write) begin
+      table_address = {3'b100, write_address[5:0]};
+      table_word    = {26'd0, write_data[DEST_W-1:0]};
+    end else if (zero_fill)
+      table_address = {1'b0, zero_index, zero_word};
+    else if (entry_busy)
+      table_address = {1'b0, entry_index, 2'(entry_step - 3'd2)};
+    else if (read_address[15:8] == 8'h01)
+      table_address = {1'b0, read_address[7:0]};
+    else
+      table_address = {3'b100, read_address[5:0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_write_enable || zero_fill)
+      table_memory[table_address] <= table_word;
+    table_read <= table_memory[table_address];
+  end
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      destination_valid <= '0;
+      assign_valid      <= '0;
+      zero_mask         <= '0;
+      zero_index        <= '0;
+      entry_step        <= '0;
+      entry_index       <= '0;
+      entry_control     <= '0;
+      entry_mac_high    <= '0;
+      entry_mac_low     <= '0;
+      table_write_valid <= 1'b0;
+      table_write       <= '0;
+    end else begin
+      table_write_valid <= 1'b0;
+
+      if (zero_fill)
+        zero_mask[zero_word] <= 1'b0;
+
+      if (destination_write) begin
+        destination_valid[write_address[7:2]] <= 1'b1;
+        if (!destination_valid[write_address[7:2]]) begin
+          zero_mask  <= ~(4'b0001 << write_address[1:0]);
+          zero_index <= write_address[7:2];
+        end
+      end
+      if (assign_write)
+        assign_valid[write_address[5:0]] <= 1'b1;
+
+      if (destination_write && write_address[1:0] == 2'd3) begin
+        entry_step    <= 3'd1;
+        entry_index   <= write_address[7:2];
+        entry_control <= {write_data[31], write_data[18:0]};
+      end else if (entry_step == 3'd1) begin
+        if (entry_reading)
+          entry_step <= 3'd2;
+      end else if (entry_busy && table_write_enable)
+        entry_step <= 3'd1;         // a write took the port, read the words again
+      else if (entry_busy) begin
+        entry_step <= entry_step + 1'b1;
+        if (entry_step == 3'd3) entry_mac_high <= table_read[15:0];
+        if (entry_step == 3'd4) entry_mac_low <= table_read;
+        if (entry_step == 3'd5) begin
+          entry_step                       <= '0;
+          table_write_valid                <= 1'b1;
+          table_write.table_id             <= TABLE_DESTINATION;
+          table_write.index                <= entry_index;
+          table_write.destination.mac      <= {entry_mac_high, entry_mac_low};
+          table_write.destination.ip       <= table_read;
+          table_write.destination.udp_port <= entry_control[15:0];
+          table_write.destination.port     <= entry_control[18:16];
+          table_write.destination.enable   <= entry_control[19];
+          table_write.assign_destination   <= '0;
+        end
+      end
+
+      if (assign_write) begin
+        table_write_valid              <= 1'b1;
+        table_write.table_id           <= TABLE_ASSIGN;
+        table_write.index              <= write_address[5:0];
+        table_write.destination        <= '0;
+        table_write.assign_destination <= write_data[DEST_W-1:0];
+      end
+    end
+
+  // counters: pending counts swept into one EBR
+  localparam int PENDING_W = 8;     // holds the 128 pulses one sweep can collect, and a few more
+
+  logic [COUNTERS-1:0][PENDING_W-1:0] pending;
+  logic [31:0] counter_memory [COUNTERS];
+  logic [6:0] sweep, visit_address, fold_address;
+  logic clearing;                   // first sweep after reset ignores the old EBR contents
+  logic counter_read_request, visit_forced, visit_peek, visit_clear;
+  logic [6:0] counter_read_index;
+  logic fold_valid, fold_forced, fold_peek, fold_use_stored, fold_bypass;
+  logic [PENDING_W-1:0] fold_pending;
+  logic [31:0] fold_stored, fold_sum, last_sum;
+  logic counter_read_valid;
+  logic [31:0] counter_read_data;
+
+  // A counter read takes the next visit. While the first sweep has not yet
+  // reached that counter, its EBR word is stale, so the read only peeks at the
+  // pending count and leaves both in place.
+  assign visit_forced  = counter_read_request;
+  assign visit_address = visit_forced ? counter_read_index : sweep;
+  assign visit_peek    = visit_forced && clearing && counter_read_index >= sweep;
+  assign visit_clear   = !visit_peek;
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < COUNTERS; c++)
+      if (reset)
+        pending[c] <= '0;
+      else if (visit_clear && visit_address == 7'(c))
+        pending[c] <= PENDING_W'(count_pulses[c]);
+      else
+        pending[c] <= pending[c] + PENDING_W'(count_pulses[c]);
+
+  always_ff @(posedge clk)
+    fold_stored <= counter_memory[visit_address];
+
+  assign fold_sum = (fold_bypass ? last_sum : fold_use_stored ? fold_stored : 32'd0) + 32'(fold_pending);
+
+  always_ff @(posedge clk)
+    if (fold_valid && !fold_peek)
+      counter_memory[fold_address] <= fold_sum;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      sweep              <= '0;
+      clearing           <= 1'b1;
+      fold_valid         <= 1'b0;
+      fold_forced        <= 1'b0;
+      fold_peek          <= 1'b0;
+      fold_use_stored    <= 1'b0;
+      fold_bypass        <= 1'b0;
+      fold_address       <= '0;
+      fold_pending       <= '0;
+      last_sum           <= '0;
+      counter_read_valid <= 1'b0;
+      counter_read_data  <= '0;
+    end else begin
+      if (!visit_forced) begin
+        sweep <= sweep + 1'b1;
+        if (sweep == 7'(COUNTERS - 1))
+          clearing <= 1'b0;
+      end
+
+      fold_valid      <= 1'b1;
+      fold_forced     <= visit_forced;
+      fold_peek       <= visit_peek;
+      fold_address    <= visit_address;
+      fold_pending    <= pending[visit_address];
+      fold_use_stored <= !clearing || (visit_forced && counter_read_index < sweep);
+      // the EBR has not yet got the value written in this cycle
+      fold_bypass     <= fold_valid && !fold_peek && fold_address == visit_address;
+      if (fold_valid && !fold_peek)
+        last_sum <= fold_sum;
+
+      counter_read_valid <= fold_valid && fold_forced;
+      counter_read_data  <= fold_sum;
+    end
+
+  // register reads
+  typedef enum logic [1:0] {
+    READ_IDLE, READ_REGISTER, READ_TABLE, READ_COUNTER
+  } read_state_t;
+
+  logic table_read_pending;
+
+  read_state_t read_state;
+  logic [31:0] register_value;
+
+  always_comb begin
+    register_value = 32'd0;
+    case (read_address)
+      REG_ID:               register_value = EVB_ID;
+      REG_VERSION:          register_value = VERSION;
+      REG_CONTROL:          register_value = {31'd0, run_enable};
+      REG_STATUS:           register_value = status;
+      REG_LINK_ENABLE:      register_value = 32'(link_enable);
+      REG_MTU:              register_value = 32'(mtu);
+      REG_ASSIGN_LENGTH:    register_value = 32'(assign_length);
+      REG_FIRST_ESN:        register_value = first_esn;
+      REG_FIRST_EVENT:      register_value = first_event;
+      REG_FRAGMENT_TIMEOUT: register_value = 32'(fragment_timeout);
+      REG_REALIGN_TIMEOUT:  register_value = 32'(realign_timeout);
+      REG_THROTTLE_STORE:   register_value = 32'(throttle_store_level);
+      REG_THROTTLE_INDEX:   register_value = 32'(throttle_index_level);
+      REG_STALL_STORE:      register_value = 32'(stall_store_level);
+      REG_STALL_INDEX:      register_value = 32'(stall_index_level);
+      REG_UDP_PORTS:        register_value = {data_udp_port, control_udp_port};
+      REG_RUN_EPOCH:        register_value = 32'(run_epoch);
+      REG_DEAD_LINK:        register_value = 32'(dead_link_timeouts);
+      REG_INTERRUPT_STATUS: register_value = 32'(interrupt_status);
+      REG_INTERRUPT_ENABLE: register_value = 32'(interrupt_enable);
+      REG_INDEX_USED:       register_value = 32'(index_used);
+      REG_STORE_USED:       register_value = 32'(store_used);
+      REG_RESUME_EVENT:     register_value = resume_event;
+      REG_OUTAGE_CYCLES:    register_value = outage_cycles;
+      REG_MDIO:             register_value = {mdio_busy, 15'd0, mdio_read_data};
+      default:
+        if (read_address[15:5] == 11'h001 && read_address[4:2] < 3'(PORTS))
+          case (read_address[1:0])
+            2'd0:    register_value = {16'd0, port_mac_high[read_address[4:2]]};
+            2'd1:    register_value = port_mac_low[read_address[4:2]];
+            2'd2:    register_value = port_ip[read_address[4:2]];
+            default: register_value = 32'd0;
+          endcase
+        else if (read_address[15:4] == 12'(REG_DELAY_TAP_BASE >> 4))
+          register_value = 32'(delay_tap[read_address[3:0]]);
+    endcase
+  end
+
+  logic read_is_table, read_is_counter, table_read_valid;
+  assign table_read_valid = read_address[15:8] == 8'h01 ? destination_valid[read_address[7:2]]
+                                                        : assign_valid[read_address[5:0]];
+  assign read_is_table   = read_address[15:8] == 8'h01 || read_address[15:6] == 10'(REG_ASSIGN_BASE >> 6);
+  assign read_is_counter = read_address[15:7] == 9'(REG_COUNTER_BASE >> 7);
+  assign counter_read_index = read_address[6:0];
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      read_state           <= READ_IDLE;
+      read_valid           <= 1'b0;
+      read_data            <= '0;
+      counter_read_request <= 1'b0;
+      table_read_pending   <= 1'b0;
+    end else begin
+      read_valid           <= 1'b0;
+      counter_read_request <= 1'b0;
+      table_read_pending   <= 1'b0;
+
+      case (read_state)
+        READ_IDLE:
+          if (read_request) begin
+            if (read_is_counter) begin
+              read_state           <= READ_COUNTER;
+              counter_read_request <= 1'b1;
+            end else if (read_is_table)
+              read_state <= READ_TABLE;
+            else
+              read_state <= READ_REGISTER;
+          end
+
+        READ_REGISTER: begin
+          read_valid <= 1'b1;
+          read_data  <= register_value;
+          read_state <= READ_IDLE;
+        end
+
+        // the table port is shared with writes, the zero fill and the entry sequencer
+        READ_TABLE:
+          if (!table_write_enable && !zero_fill && !entry_busy) begin
+            table_read_pending <= 1'b1;
+            if (table_read_pending) begin
+              read_valid         <= 1'b1;
+              read_data          <= table_read_valid ? table_read : 32'd0;
+              table_read_pending <= 1'b0;
+              read_state         <= READ_IDLE;
+            end
+          end
+
+        READ_COUNTER:
+          if (counter_read_valid) begin
+            read_valid <= 1'b1;
+            read_data  <= counter_read_data;
+            read_state <= READ_IDLE;
+          end
+
+        default: read_state <= READ_IDLE;
+      endcase
+    end
+
 endmodule
