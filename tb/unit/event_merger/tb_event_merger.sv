@@ -380,7 +380,7 @@ module tb_event_merger;
       longint delays [LINKS];
       for (int i = 0; i < LINKS; i++) begin lengths[i] = 2048; delays[i] = 0; end
       for (int n = 0; n < 4; n++) schedule(220 + n, lengths, delays, '0, 0, 1);
-      word_ready_percent = 50;
+      word_ready_percent = 12;   // slow enough for the lanes to reach the reader
       wait_drained("largest events back to back", 200_000);
     end
 
@@ -564,6 +564,64 @@ module tb_event_merger;
       next_number++;
       wait_drained("link back after realign timeout", 50_000);
       check(link_in_wait_set[12], "link 12 joined the wait set again");
+    end
+
+    // Rate: 16 fragments of 300 bytes (about the mean event) already waiting, segmenter always
+    // ready. 100 kHz at 75 MHz allows 750 cycles per event.
+    begin
+      int lengths [LINKS];
+      longint delays [LINKS];
+      automatic longint started = cycle;
+      automatic int events_before = received_events;
+      event_ready_percent = 100;
+      word_ready_percent = 100;
+      data_gap_percent = 0;
+      for (int n = 0; n < 40; n++) begin
+        for (int i = 0; i < LINKS; i++) begin lengths[i] = 300; delays[i] = 0; end
+        schedule(next_number + n, lengths, delays, '0, 0, 1);
+      end
+      next_number += 40;
+      wait_drained("rate", 100_000);
+      check(received_events - events_before == 40, "rate: 40 events");
+      $display("rate: %0d cycles per event of 16 x 300 bytes", (cycle - 50 - started) / 40);
+      check((cycle - 50 - started) / 40 <= 750, "rate: at least 100 kHz for the mean event");
+      data_gap_percent = 10;
+      event_ready_percent = 80;
+      word_ready_percent = 80;
+    end
+
+    // Reset in the middle of a copy; the links start empty with it, as their core side does.
+    // A fragment waits in the first cycle after the reset.
+    begin
+      int lengths [LINKS];
+      longint delays [LINKS];
+      word_ready_percent = 30;
+      for (int i = 0; i < LINKS; i++) begin lengths[i] = 2048; delays[i] = 0; end
+      schedule(next_number, lengths, delays, '0, 0, 1);
+      wait (received.size() > 100);
+      @(posedge clk);
+      reset <= 1;
+      for (int i = 0; i < LINKS; i++) link_queue[i] = {};
+      for (int i = 0; i < LINKS; i++) word_index[i] = 0;
+      expected = {};
+      repeat (3) @(posedge clk);
+      in_event = 0;
+      model_esn = config_value.first_esn;
+      model_wait = '1;
+      for (int i = 0; i < LINKS; i++) model_streak[i] = 0;
+      events_counted = received_events;
+      config_value.first_event <= 32'h0000_7000;
+      config_value.first_esn <= 32'h0000_0042;
+      model_esn = 32'h0000_0042;
+      for (int i = 0; i < LINKS; i++) begin lengths[i] = 24 * i; delays[i] = 0; end
+      schedule(32'h0000_6FFF, lengths, delays, '0, 0, 0);
+      expected_discards = discards_counted + 16;
+      schedule(32'h0000_7000, lengths, delays, '0, 0, 1);
+      @(posedge clk);
+      reset <= 0;
+      check(fragment_ready == '0 && data_ready == '0 && !event_valid, "no transfer during reset");
+      word_ready_percent = 80;
+      wait_drained("reset in mid-copy", 50_000);
     end
 
     $display("event_merger: %0d passed, %0d failed", passed, failed);
