@@ -1,8 +1,9 @@
 // Host register block. The QSPI slave turns host transactions into register
-// reads and writes; configuration lives in flops, the destination and assign
-// tables in one EBR and the 128 event counters in another. Each counter input
-// adds into a small pending count, and a sweep folds one pending count per
-// cycle into the EBR, so a counter read folds that counter first.
+// reads and writes. Configuration lives in flops, and a copy of every
+// read-write register sits in the table EBR beside the destination and assign
+// tables, so that reads come from the EBR instead of a wide multiplexer. The
+// 128 event counters are small pending counts that a sweep folds, one per
+// cycle, into a second EBR; a counter read folds that counter first.
 module host_regs
   import evb_pkg::*;
 (
@@ -69,11 +70,58 @@ module host_regs
   end
   /* verilator lint_on PROCASSINIT */
 
-  function automatic logic [31:0] clamp(input logic [31:0] value, input logic [31:0] low, input logic [31:0] high);
-    return value < low ? low : value > high ? high : value;
+  // Read-write registers below 0x0040 and their value as read back: the field
+  // bits only, MTU and ASSIGN_LENGTH clamped. Port word 3 does not exist.
+  function automatic logic read_write_register(input logic [15:0] address);
+    if (address[15:6] != '0) return 1'b0;
+    if (address[5]) return address[4:2] < 3'(PORTS) && address[1:0] != 2'd3;
+    return address[4:0] == 5'h02 || (address[4:0] >= 5'h04 && address[4:0] <= 5'h0F) ||
+           address[4:0] == 5'h11 || address[4:0] == 5'h13;
   endfunction
 
-  // configuration registers
+  function automatic logic [31:0] field_value(input logic [5:0] address, input logic [31:0] value);
+    if (address[5])
+      return address[1:0] == 2'd0 ? {16'd0, value[15:0]} : value;
+    case (address[4:0])
+      5'h02:   return {31'd0, value[0]};
+      5'h04:   return {16'd0, value[15:0]};
+      5'h05:   return value[31:11] != '0 || value[10:0] > 11'(MTU_MAX) ? 32'(MTU_MAX)
+                    : value[10:0] < 11'(MTU_MIN) ? 32'(MTU_MIN) : value;
+      5'h06:   return value[31:7] != '0 || value[6:0] > 7'(ASSIGN_ENTRIES) ? 32'(ASSIGN_ENTRIES)
+                    : value[6:0] == '0 ? 32'd1 : value;
+      5'h09,
+      5'h0A:   return {8'd0, value[23:0]};
+      5'h0B,
+      5'h0D:   return {10'd0, value[STORE_ADDR_W:0]};
+      5'h0C,
+      5'h0E:   return {19'd0, value[12:0]};
+      5'h11:   return {29'd0, value[2:0]};
+      5'h13:   return {27'd0, value[INTERRUPTS-1:0]};
+      default: return value;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] reset_value(input logic [5:0] address);
+    case (address)
+      6'h04:   return 32'h0000_FFFF;
+      6'h05:   return 32'd1500;
+      6'h06:   return 32'd1;
+      6'h09:   return 32'd7500;
+      6'h0A:   return 32'd75000;
+      6'h0B:   return 32'd1957888;
+      6'h0C:   return 32'd4031;
+      6'h0D:   return 32'd2088960;
+      6'h0E:   return 32'd4095;
+      6'h0F:   return 32'hC000_C001;
+      6'h11:   return 32'd3;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  logic [31:0] written;
+  assign written = field_value(write_address[5:0], write_data);
+
+  // configuration flops
   logic run_enable;
   logic [LINKS-1:0] link_enable;
   logic [10:0] mtu;
@@ -88,14 +136,6 @@ module host_regs
   logic [INTERRUPTS-1:0] interrupt_status, interrupt_enable, interrupt_event;
   logic [PORTS-1:0][15:0] port_mac_high;
   logic [PORTS-1:0][31:0] port_mac_low, port_ip;
-
-  // port registers 0x0020 + 4p: MAC high, MAC low, IP
-  logic port_write;
-  logic [2:0] port_index;
-  logic [1:0] port_field;
-  assign port_write = write_valid && write_address[15:5] == 11'h001 && write_address[4:2] < 3'(PORTS);
-  assign port_index = write_address[4:2];
-  assign port_field = write_address[1:0];
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -130,49 +170,47 @@ module host_regs
       tx_reset_request   <= '0;
       rx_reset_request   <= '0;
 
-      if (write_valid)
-        case (write_address)
-          REG_CONTROL: begin
-            run_enable         <= write_data[0];
-            full_reset_request <= write_data[1];
-            link_reset_request <= write_data[3:2];
-            tx_reset_request   <= write_data[8 +: PORTS];
-            rx_reset_request   <= write_data[16 +: PORTS];
-          end
-          REG_LINK_ENABLE:      link_enable <= write_data[LINKS-1:0];
-          REG_MTU:              mtu <= 11'(clamp(write_data, MTU_MIN, MTU_MAX));
-          REG_ASSIGN_LENGTH:    assign_length <= 7'(clamp(write_data, 1, ASSIGN_ENTRIES));
-          REG_FIRST_ESN: begin
-            first_esn  <= write_data;
-            load_first <= !run_enable;
-          end
-          REG_FIRST_EVENT: begin
-            first_event <= write_data;
-            load_first  <= !run_enable;
-          end
-          // values wider than their field saturate
-          REG_FRAGMENT_TIMEOUT: fragment_timeout <= 24'(clamp(write_data, 0, 32'hFF_FFFF));
-          REG_REALIGN_TIMEOUT:  realign_timeout <= 24'(clamp(write_data, 0, 32'hFF_FFFF));
-          REG_THROTTLE_STORE:   throttle_store_level <= 22'(clamp(write_data, 0, 32'h3F_FFFF));
-          REG_THROTTLE_INDEX:   throttle_index_level <= 13'(clamp(write_data, 0, 32'h1FFF));
-          REG_STALL_STORE:      stall_store_level <= 22'(clamp(write_data, 0, 32'h3F_FFFF));
-          REG_STALL_INDEX:      stall_index_level <= 13'(clamp(write_data, 0, 32'h1FFF));
-          REG_UDP_PORTS: begin
-            data_udp_port    <= write_data[31:16];
-            control_udp_port <= write_data[15:0];
-          end
-          REG_DEAD_LINK:        dead_link_timeouts <= 3'(clamp(write_data, 0, 7));
-          REG_INTERRUPT_ENABLE: interrupt_enable <= write_data[INTERRUPTS-1:0];
-          default: ;
-        endcase
-
-      if (port_write)
-        case (port_field)
-          2'd0:    port_mac_high[port_index] <= write_data[15:0];
-          2'd1:    port_mac_low[port_index] <= write_data;
-          2'd2:    port_ip[port_index] <= write_data;
-          default: ;
-        endcase
+      if (write_valid && write_address[15:6] == '0) begin
+        if (write_address[5]) begin
+          if (write_address[4:2] < 3'(PORTS))
+            case (write_address[1:0])
+              2'd0:    port_mac_high[write_address[4:2]] <= written[15:0];
+              2'd1:    port_mac_low[write_address[4:2]] <= written;
+              2'd2:    port_ip[write_address[4:2]] <= written;
+              default: ;
+            endcase
+        end else
+          case (write_address[4:0])
+            5'h02: begin
+              run_enable         <= write_data[0];
+              full_reset_request <= write_data[1];
+              link_reset_request <= write_data[3:2];
+              tx_reset_request   <= write_data[8 +: PORTS];
+              rx_reset_request   <= write_data[16 +: PORTS];
+            end
+            5'h04: link_enable <= written[LINKS-1:0];
+            5'h05: mtu <= written[10:0];
+            5'h06: assign_length <= written[6:0];
+            5'h07: begin
+              first_esn  <= written;
+              load_first <= !run_enable;
+            end
+            5'h08: begin
+              first_event <= written;
+              load_first  <= !run_enable;
+            end
+            5'h09: fragment_timeout <= written[23:0];
+            5'h0A: realign_timeout <= written[23:0];
+            5'h0B: throttle_store_level <= written[STORE_ADDR_W:0];
+            5'h0C: throttle_index_level <= written[12:0];
+            5'h0D: stall_store_level <= written[STORE_ADDR_W:0];
+            5'h0E: stall_index_level <= written[12:0];
+            5'h0F: {data_udp_port, control_udp_port} <= written;
+            5'h11: dead_link_timeouts <= written[2:0];
+            5'h13: interrupt_enable <= written[INTERRUPTS-1:0];
+            default: ;
+          endcase
+      end
     end
 
   always_comb begin
@@ -243,19 +281,20 @@ module host_regs
     .mdc, .mdio_in, .mdio_out, .mdio_oe
   );
 
-  // Tables, one EBR: destination d word k at 4d + k, assign entry i at 256 + i.
-  // The EBR is not cleared by a reset, so every entry has a valid flag that a
-  // reset clears and reads are masked with. The first write to a destination
+  // Table EBR: destination d word k at 4d + k, assign entry i at 256 + i,
+  // read-write register r below 0x0040 at 320 + r. A reset does not clear the
+  // EBR, so each entry and register has a valid flag that a reset clears, and
+  // an invalid one reads as its reset value. The first write to a destination
   // entry after a reset zeroes its other three words. A write to word 3 reads
   // words 0 to 2 back and sends the whole entry to the units.
   logic [31:0] table_memory [512];
-  logic [8:0] table_address;
+  logic [8:0] table_address, table_write_address;
   logic [31:0] table_read, table_word;
   logic table_write_enable;
-  logic destination_write, assign_write;
-  logic [31:0] masked_destination_word;
+  logic destination_write, assign_write, register_write;
   logic [DESTINATIONS-1:0] destination_valid;
   logic [ASSIGN_ENTRIES-1:0] assign_valid;
+  logic [63:0] register_valid;
   logic [3:0] zero_mask;            // words of an entry still to be zeroed
   logic [5:0] zero_index;
   logic [1:0] zero_word;
@@ -263,13 +302,7 @@ module host_regs
 
   assign destination_write = write_valid && write_address[15:8] == 8'h01;
   assign assign_write      = write_valid && write_address[15:6] == 10'(REG_ASSIGN_BASE >> 6);
-
-  always_comb
-    case (write_address[1:0])
-      2'd0:    masked_destination_word = {16'd0, write_data[15:0]};
-      2'd3:    masked_destination_word = {write_data[31], 12'd0, write_data[18:16], write_data[15:0]};
-      default: masked_destination_word = write_data;
-    endcase
+  assign register_write    = write_valid && read_write_register(write_address);
 
   always_comb begin
     zero_word = 2'd0;
@@ -288,25 +321,35 @@ module host_regs
   assign entry_reading = entry_busy && zero_mask == '0 && !table_write_enable;
 
   // one port: host write, then zero fill, then entry reads, then host reads
-  assign table_write_enable = destination_write || assign_write;
+  assign table_write_enable = destination_write || assign_write || register_write;
   assign zero_fill          = !table_write_enable && zero_mask != '0;
+
+  always_comb
+    if (destination_write)
+      table_write_address = {1'b0, write_address[7:0]};
+    else if (assign_write)
+      table_write_address = {3'b100, write_address[5:0]};
+    else
+      table_write_address = {3'b101, write_address[5:0]};
 
   always_comb begin
     table_word = '0;
-    if (destination_write) begin
-      table_address = {1'b0, write_address[7:0]};
-      table_word    = masked_destination_word;
-    end else if (assign_write) begin
-      table_address = {3'b100, write_address[5:0]};
-      table_word    = {26'd0, write_data[DEST_W-1:0]};
+    if (table_write_enable) begin
+      table_address = table_write_address;
+      table_word    = assign_write ? {26'd0, write_data[DEST_W-1:0]} :
+                      destination_write ? (write_address[1:0] == 2'd0 ? {16'd0, write_data[15:0]} :
+                                           write_address[1:0] == 2'd3 ? {write_data[31], 12'd0, write_data[18:0]} :
+                                           write_data) : written;
     end else if (zero_fill)
       table_address = {1'b0, zero_index, zero_word};
     else if (entry_busy)
       table_address = {1'b0, entry_index, 2'(entry_step - 3'd2)};
     else if (read_address[15:8] == 8'h01)
       table_address = {1'b0, read_address[7:0]};
-    else
+    else if (read_address[15:6] == 10'(REG_ASSIGN_BASE >> 6))
       table_address = {3'b100, read_address[5:0]};
+    else
+      table_address = {3'b101, read_address[5:0]};
   end
 
   always_ff @(posedge clk) begin
@@ -319,6 +362,7 @@ module host_regs
     if (reset) begin
       destination_valid <= '0;
       assign_valid      <= '0;
+      register_valid    <= '0;
       zero_mask         <= '0;
       zero_index        <= '0;
       entry_step        <= '0;
@@ -343,6 +387,8 @@ module host_regs
       end
       if (assign_write)
         assign_valid[write_address[5:0]] <= 1'b1;
+      if (register_write)
+        register_valid[write_address[5:0]] <= 1'b1;
 
       if (destination_write && write_address[1:0] == 2'd3) begin
         entry_step    <= 3'd1;
@@ -380,37 +426,85 @@ module host_regs
       end
     end
 
-  // counters: pending counts swept into one EBR
-  localparam int PENDING_W = 8;     // holds the 128 pulses one sweep can collect, and a few more
+  // Counters. A sweep visits one counter per cycle and adds its pending count
+  // into the EBR, so each counter is visited at least every 130 cycles. The
+  // link and port counters keep 3-bit pending counts, enough for the seven
+  // events that fit in that time at their rates; the others take an event
+  // every cycle and keep eight bits.
+  localparam int FAST_W = 8;
 
-  logic [COUNTERS-1:0][PENDING_W-1:0] pending;
+  function automatic bit fast_counter(input int c);
+    return (c >= COUNT_EVENT && c <= COUNT_FRAME_BUILT) ||
+           (c >= COUNT_STORE_CORRECTED && c <= COUNT_MESSAGE_DROPPED) || c == COUNT_FRAME_SENT;
+  endfunction
+
+  logic [COUNTERS-1:0][FAST_W-1:0] pending;
+  logic [COUNTERS-1:0] clear_pending;
   logic [31:0] counter_memory [COUNTERS];
   logic [6:0] sweep, visit_address, fold_address;
   logic clearing;                   // first sweep after reset ignores the old EBR contents
-  logic counter_read_request, visit_forced, visit_peek, visit_clear;
+  logic counter_read_request;
   logic [6:0] counter_read_index;
+  logic visit_valid, visit_forced, visit_peek, visit_use_stored, visit_bypass;
   logic fold_valid, fold_forced, fold_peek, fold_use_stored, fold_bypass;
-  logic [PENDING_W-1:0] fold_pending;
+  logic [FAST_W-1:0] fold_pending;
   logic [31:0] fold_stored, fold_sum, last_sum;
   logic counter_read_valid;
   logic [31:0] counter_read_data;
 
-  // A counter read takes the next visit. While the first sweep has not yet
-  // reached that counter, its EBR word is stale, so the read only peeks at the
-  // pending count and leaves both in place.
-  assign visit_forced  = counter_read_request;
-  assign visit_address = visit_forced ? counter_read_index : sweep;
-  assign visit_peek    = visit_forced && clearing && counter_read_index >= sweep;
-  assign visit_clear   = !visit_peek;
+  for (genvar c = 0; c < COUNTERS; c++) begin : g_pending
+    assign clear_pending[c] = visit_valid && !visit_peek && visit_address == 7'(c);
 
+    if (fast_counter(c)) begin : g_fast
+      always_ff @(posedge clk)
+        if (reset)
+          pending[c] <= '0;
+        else
+          pending[c] <= (clear_pending[c] ? '0 : pending[c]) + FAST_W'(count_pulses[c]);
+    end else begin : g_slow
+      logic [2:0] count;
+      always_ff @(posedge clk)
+        if (reset)
+          count <= '0;
+        else begin
+          count[0] <= clear_pending[c] ? count_pulses[c] : count[0] ^ count_pulses[c];
+          count[1] <= !clear_pending[c] && (count[1] ^ (count[0] & count_pulses[c]));
+          count[2] <= !clear_pending[c] && (count[2] ^ (count[1] & count[0] & count_pulses[c]));
+        end
+      assign pending[c] = {5'd0, count};
+    end
+  end
+
+  // A counter read takes the next visit. While the first sweep after a reset
+  // has not yet reached that counter, its EBR word is stale, so the read only
+  // peeks at the pending count and leaves both in place.
   always_ff @(posedge clk)
-    for (int c = 0; c < COUNTERS; c++)
-      if (reset)
-        pending[c] <= '0;
-      else if (visit_clear && visit_address == 7'(c))
-        pending[c] <= PENDING_W'(count_pulses[c]);
-      else
-        pending[c] <= pending[c] + PENDING_W'(count_pulses[c]);
+    if (reset) begin
+      sweep            <= '0;
+      clearing         <= 1'b1;
+      visit_valid      <= 1'b0;
+      visit_forced     <= 1'b0;
+      visit_peek       <= 1'b0;
+      visit_use_stored <= 1'b0;
+      visit_address    <= '0;
+    end else begin
+      visit_valid   <= 1'b1;
+      visit_forced  <= counter_read_request;
+      visit_address <= counter_read_request ? counter_read_index : sweep;
+      if (counter_read_request) begin
+        visit_peek       <= clearing && counter_read_index >= sweep;
+        visit_use_stored <= !clearing || counter_read_index < sweep;
+      end else begin
+        visit_peek       <= 1'b0;
+        visit_use_stored <= !clearing;
+        sweep            <= sweep + 1'b1;
+        if (sweep == 7'(COUNTERS - 1))
+          clearing <= 1'b0;
+      end
+    end
+
+  // the EBR has not yet got the value written in the same cycle
+  assign visit_bypass = fold_valid && !fold_peek && fold_address == visit_address;
 
   always_ff @(posedge clk)
     fold_stored <= counter_memory[visit_address];
@@ -423,8 +517,6 @@ module host_regs
 
   always_ff @(posedge clk)
     if (reset) begin
-      sweep              <= '0;
-      clearing           <= 1'b1;
       fold_valid         <= 1'b0;
       fold_forced        <= 1'b0;
       fold_peek          <= 1'b0;
@@ -436,20 +528,13 @@ module host_regs
       counter_read_valid <= 1'b0;
       counter_read_data  <= '0;
     end else begin
-      if (!visit_forced) begin
-        sweep <= sweep + 1'b1;
-        if (sweep == 7'(COUNTERS - 1))
-          clearing <= 1'b0;
-      end
-
-      fold_valid      <= 1'b1;
+      fold_valid      <= visit_valid;
       fold_forced     <= visit_forced;
       fold_peek       <= visit_peek;
       fold_address    <= visit_address;
       fold_pending    <= pending[visit_address];
-      fold_use_stored <= !clearing || (visit_forced && counter_read_index < sweep);
-      // the EBR has not yet got the value written in this cycle
-      fold_bypass     <= fold_valid && !fold_peek && fold_address == visit_address;
+      fold_use_stored <= visit_use_stored;
+      fold_bypass     <= visit_bypass;
       if (fold_valid && !fold_peek)
         last_sum <= fold_sum;
 
@@ -459,61 +544,50 @@ module host_regs
 
   // register reads
   typedef enum logic [1:0] {
-    READ_IDLE, READ_REGISTER, READ_TABLE, READ_COUNTER
+    READ_IDLE, READ_LIVE, READ_TABLE, READ_COUNTER
   } read_state_t;
 
-  logic table_read_pending;
-
   read_state_t read_state;
-  logic [31:0] register_value;
+  logic table_read_pending;
+  logic [31:0] live_value;
+  logic read_is_table, read_is_counter, table_read_valid;
+  logic [31:0] table_default;
 
   always_comb begin
-    register_value = 32'd0;
+    live_value = 32'd0;
     case (read_address)
-      REG_ID:               register_value = EVB_ID;
-      REG_VERSION:          register_value = VERSION;
-      REG_CONTROL:          register_value = {31'd0, run_enable};
-      REG_STATUS:           register_value = status;
-      REG_LINK_ENABLE:      register_value = 32'(link_enable);
-      REG_MTU:              register_value = 32'(mtu);
-      REG_ASSIGN_LENGTH:    register_value = 32'(assign_length);
-      REG_FIRST_ESN:        register_value = first_esn;
-      REG_FIRST_EVENT:      register_value = first_event;
-      REG_FRAGMENT_TIMEOUT: register_value = 32'(fragment_timeout);
-      REG_REALIGN_TIMEOUT:  register_value = 32'(realign_timeout);
-      REG_THROTTLE_STORE:   register_value = 32'(throttle_store_level);
-      REG_THROTTLE_INDEX:   register_value = 32'(throttle_index_level);
-      REG_STALL_STORE:      register_value = 32'(stall_store_level);
-      REG_STALL_INDEX:      register_value = 32'(stall_index_level);
-      REG_UDP_PORTS:        register_value = {data_udp_port, control_udp_port};
-      REG_RUN_EPOCH:        register_value = 32'(run_epoch);
-      REG_DEAD_LINK:        register_value = 32'(dead_link_timeouts);
-      REG_INTERRUPT_STATUS: register_value = 32'(interrupt_status);
-      REG_INTERRUPT_ENABLE: register_value = 32'(interrupt_enable);
-      REG_INDEX_USED:       register_value = 32'(index_used);
-      REG_STORE_USED:       register_value = 32'(store_used);
-      REG_RESUME_EVENT:     register_value = resume_event;
-      REG_OUTAGE_CYCLES:    register_value = outage_cycles;
-      REG_MDIO:             register_value = {mdio_busy, 15'd0, mdio_read_data};
+      REG_ID:               live_value = EVB_ID;
+      REG_VERSION:          live_value = VERSION;
+      REG_STATUS:           live_value = status;
+      REG_RUN_EPOCH:        live_value = 32'(run_epoch);
+      REG_INTERRUPT_STATUS: live_value = 32'(interrupt_status);
+      REG_INDEX_USED:       live_value = 32'(index_used);
+      REG_STORE_USED:       live_value = 32'(store_used);
+      REG_RESUME_EVENT:     live_value = resume_event;
+      REG_OUTAGE_CYCLES:    live_value = outage_cycles;
+      REG_MDIO:             live_value = {mdio_busy, 15'd0, mdio_read_data};
       default:
-        if (read_address[15:5] == 11'h001 && read_address[4:2] < 3'(PORTS))
-          case (read_address[1:0])
-            2'd0:    register_value = {16'd0, port_mac_high[read_address[4:2]]};
-            2'd1:    register_value = port_mac_low[read_address[4:2]];
-            2'd2:    register_value = port_ip[read_address[4:2]];
-            default: register_value = 32'd0;
-          endcase
-        else if (read_address[15:4] == 12'(REG_DELAY_TAP_BASE >> 4))
-          register_value = 32'(delay_tap[read_address[3:0]]);
+        if (read_address[15:4] == 12'(REG_DELAY_TAP_BASE >> 4))
+          live_value = 32'(delay_tap[read_address[3:0]]);
     endcase
   end
 
-  logic read_is_table, read_is_counter, table_read_valid;
-  assign table_read_valid = read_address[15:8] == 8'h01 ? destination_valid[read_address[7:2]]
-                                                        : assign_valid[read_address[5:0]];
-  assign read_is_table   = read_address[15:8] == 8'h01 || read_address[15:6] == 10'(REG_ASSIGN_BASE >> 6);
+  assign read_is_table   = read_address[15:8] == 8'h01 || read_address[15:6] == 10'(REG_ASSIGN_BASE >> 6) ||
+                           read_write_register(read_address);
   assign read_is_counter = read_address[15:7] == 9'(REG_COUNTER_BASE >> 7);
   assign counter_read_index = read_address[6:0];
+
+  always_comb
+    if (read_address[15:8] == 8'h01) begin
+      table_read_valid = destination_valid[read_address[7:2]];
+      table_default    = 32'd0;
+    end else if (read_address[15:6] == 10'(REG_ASSIGN_BASE >> 6)) begin
+      table_read_valid = assign_valid[read_address[5:0]];
+      table_default    = 32'd0;
+    end else begin
+      table_read_valid = register_valid[read_address[5:0]];
+      table_default    = reset_value(read_address[5:0]);
+    end
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -536,12 +610,12 @@ module host_regs
             end else if (read_is_table)
               read_state <= READ_TABLE;
             else
-              read_state <= READ_REGISTER;
+              read_state <= READ_LIVE;
           end
 
-        READ_REGISTER: begin
+        READ_LIVE: begin
           read_valid <= 1'b1;
-          read_data  <= register_value;
+          read_data  <= live_value;
           read_state <= READ_IDLE;
         end
 
@@ -551,7 +625,7 @@ module host_regs
             table_read_pending <= 1'b1;
             if (table_read_pending) begin
               read_valid         <= 1'b1;
-              read_data          <= table_read_valid ? table_read : 32'd0;
+              read_data          <= table_read_valid ? table_read : table_default;
               table_read_pending <= 1'b0;
               read_state         <= READ_IDLE;
             end

@@ -63,11 +63,16 @@ module mac_frame_fifo #(
   logic accept;
   logic [ADDR_WIDTH:0] pointer_after, pointer_next;
 
-  always_ff @(posedge write_clk) begin
-    read_gray_meta <= read_gray;
-    read_gray_sync <= read_gray_meta;
-  end
-  assign read_pointer_at_write = from_gray(read_gray_sync);
+  always_ff @(posedge write_clk or posedge write_flush)
+    if (write_flush) begin
+      read_gray_meta        <= '0;
+      read_gray_sync        <= '0;
+      read_pointer_at_write <= '0;
+    end else begin
+      read_gray_meta        <= read_gray;
+      read_gray_sync        <= read_gray_meta;
+      read_pointer_at_write <= from_gray(read_gray_sync);
+    end
 
   assign accept        = write_valid && write_ready && !write_rollback;
   assign pointer_after = write_pointer + (ADDR_WIDTH+1)'(accept);
@@ -96,8 +101,10 @@ module mac_frame_fifo #(
         publish_gray    <= to_gray(publish_pointer + 1'b1);
       end
 
+      // Ready looks at the pointer before this cycle's write, so it keeps a
+      // margin of one word for that write.
       write_ready <= !read_flush_at_write &&
-                     (pointer_next - read_pointer_at_write) < (ADDR_WIDTH+1)'(DEPTH - 1);
+                     (write_pointer - read_pointer_at_write) < (ADDR_WIDTH+1)'(DEPTH - 2);
     end
 
   // read side
@@ -105,11 +112,16 @@ module mac_frame_fifo #(
   (* async_reg = "true" *) logic [ADDR_WIDTH:0] commit_gray_meta, commit_gray_sync;
   logic fetch;
 
-  always_ff @(posedge read_clk) begin
-    commit_gray_meta <= publish_gray;
-    commit_gray_sync <= commit_gray_meta;
-  end
-  assign commit_pointer_at_read = from_gray(commit_gray_sync);
+  always_ff @(posedge read_clk or posedge read_flush)
+    if (read_flush) begin
+      commit_gray_meta       <= '0;
+      commit_gray_sync       <= '0;
+      commit_pointer_at_read <= '0;
+    end else begin
+      commit_gray_meta       <= publish_gray;
+      commit_gray_sync       <= commit_gray_meta;
+      commit_pointer_at_read <= from_gray(commit_gray_sync);
+    end
 
   assign fetch = !read_flush && (read_pointer != commit_pointer_at_read) && (!read_valid || read_ready);
 

@@ -55,6 +55,9 @@ module mac_receive
 
   state_t state;
   logic [10:0] index;          // byte position after the SFD, saturates
+  logic [5:0] position;        // the same up to 63, for the header fields
+  logic long_enough, too_long, ip_length_reached;
+  logic [10:0] ip_end;
   logic [31:0] crc;
   logic frame_error;
 
@@ -64,11 +67,13 @@ module mac_receive
   logic udp_match, arp_match;
   logic [7:0] previous_byte;
   logic [15:0] header_sum;
-  logic [15:0] ip_length;
+  logic [15:0] ip_length, udp_length_limit;
   logic [31:0] source_ip;
   logic [15:0] source_port;
   logic [10:0] payload_left;
-  logic payload_done;
+  logic payload_final, payload_done;
+  logic flush, flush_last;
+  logic [2:0] flush_bytes;
   logic overflow;
   logic [47:0] sender_mac;
   logic [31:0] sender_ip;
@@ -77,12 +82,12 @@ module mac_receive
   logic [63:0] word;
   logic [2:0] lane;
 
-  function automatic logic [7:0] byte_of_mac(input logic [47:0] mac, input logic [2:0] position);
-    return mac[47 - 8 * position -: 8];
+  function automatic logic [7:0] byte_of_mac(input logic [47:0] mac, input logic [2:0] which);
+    return mac[47 - 8 * which -: 8];
   endfunction
 
-  function automatic logic [7:0] byte_of_ip(input logic [31:0] ip, input logic [1:0] position);
-    return ip[31 - 8 * position -: 8];
+  function automatic logic [7:0] byte_of_ip(input logic [31:0] ip, input logic [1:0] which);
+    return ip[31 - 8 * which -: 8];
   endfunction
 
   function automatic logic [15:0] ones_add(input logic [15:0] sum, input logic [15:0] value);
@@ -91,33 +96,29 @@ module mac_receive
     return total[15:0] + {15'd0, total[16]};
   endfunction
 
-  // last payload byte joins the word being built
-  function automatic logic [63:0] payload_word(input logic [63:0] partial, input logic [2:0] position,
-                                               input logic [7:0] value);
-    logic [63:0] result;
-    result = partial;
-    result[63 - 8 * position -: 8] = value;
-    return result;
-  endfunction
 
   logic [15:0] byte_pair;
   assign byte_pair = {previous_byte, line_byte};
 
   logic frame_good, udp_complete, arp_complete;
-  assign frame_good   = !frame_error && (crc == CRC_RESIDUE) &&
-                        index >= 11'(MIN_FRAME_BYTES) && index <= 11'(LONGEST_FRAME_BYTES);
-  assign udp_complete = udp_match && payload_done && !overflow &&
-                        (11'd18 + ip_length[10:0] <= index) && (ip_length[15:11] == '0);
-  assign arp_complete = arp_match && index >= 11'd42;
+  assign frame_good   = !frame_error && (crc == CRC_RESIDUE) && long_enough && !too_long;
+  assign udp_complete = udp_match && payload_done && !overflow && ip_length_reached;
+  assign arp_complete = arp_match && position >= 6'd42;
 
   // payload write
   logic payload_byte;
-  assign payload_byte = (state == FRAME) && line_valid && udp_match && index >= 11'd42 && !payload_done;
+  assign payload_byte = (state == FRAME) && line_valid && udp_match && position >= 6'd42 && !payload_done;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       state                 <= WAIT_IDLE;
       index                 <= '0;
+      position              <= '0;
+      long_enough           <= 1'b0;
+      too_long              <= 1'b0;
+      ip_length_reached     <= 1'b0;
+      ip_end                <= '0;
+      udp_length_limit      <= '0;
       crc                   <= CRC_INITIAL;
       frame_error           <= 1'b0;
       destination_ours      <= 1'b0;
@@ -132,7 +133,11 @@ module mac_receive
       source_ip             <= '0;
       source_port           <= '0;
       payload_left          <= '0;
+      payload_final         <= 1'b0;
       payload_done          <= 1'b0;
+      flush                 <= 1'b0;
+      flush_last            <= 1'b0;
+      flush_bytes           <= '0;
       overflow              <= 1'b0;
       word                  <= '0;
       lane                  <= '0;
@@ -155,6 +160,12 @@ module mac_receive
       count_error   <= 1'b0;
       count_dropped <= 1'b0;
 
+      flush <= 1'b0;
+      if (flush) begin
+        fifo_valid <= 1'b1;
+        fifo_data  <= {1'b0, flush_last, flush_bytes, word};
+      end
+
       // a word the FIFO could not take loses the frame
       if (fifo_valid && !fifo_ready)
         overflow <= 1'b1;
@@ -168,6 +179,10 @@ module mac_receive
 
         PREAMBLE: begin
           index                 <= '0;
+          position              <= '0;
+          long_enough           <= 1'b0;
+          too_long              <= 1'b0;
+          ip_length_reached     <= 1'b0;
           crc                   <= CRC_INITIAL;
           frame_error           <= 1'b0;
           destination_ours      <= 1'b1;
@@ -180,7 +195,6 @@ module mac_receive
           payload_done          <= 1'b0;
           overflow              <= 1'b0;
           lane                  <= '0;
-          word                  <= '0;
           if (!line_valid || line_error)
             state <= IDLE;
           else if (line_byte == 8'hD5)
@@ -193,80 +207,97 @@ module mac_receive
           if (line_valid) begin
             if (index != 11'h7FF)
               index <= index + 1'b1;
+            if (position != 6'd63)
+              position <= position + 1'b1;
+
+            // length flags, so that the end of the frame needs no wide compare
+            if (index == 11'(MIN_FRAME_BYTES - 1)) long_enough <= 1'b1;
+            if (index == 11'(LONGEST_FRAME_BYTES)) too_long <= 1'b1;
+            if (index == ip_end) ip_length_reached <= 1'b1;
             crc           <= crc32_next(crc, line_byte);
             previous_byte <= line_byte;
             if (line_error)
               frame_error <= 1'b1;
 
             // Ethernet header
-            if (index < 11'd6) begin
-              if (line_byte != byte_of_mac(address.mac, index[2:0])) destination_ours <= 1'b0;
+            if (position < 6'd6) begin
+              if (line_byte != byte_of_mac(address.mac, position[2:0])) destination_ours <= 1'b0;
               if (line_byte != 8'hFF) destination_broadcast <= 1'b0;
             end
-            if (index == 11'd6) begin
+            if (position == 6'd6) begin
               if (!destination_ours) udp_match <= 1'b0;
               if (!destination_ours && !destination_broadcast) arp_match <= 1'b0;
             end
-            if (index == 11'd13) begin
+            if (position == 6'd13) begin
               is_ipv4 <= byte_pair == 16'h0800;
               is_arp  <= byte_pair == 16'h0806;
             end
 
             // IPv4 header checksum over bytes 14 to 33
-            if (index >= 11'd14 && index <= 11'd33 && index[0])
+            if (position >= 6'd14 && position <= 6'd33 && position[0])
               header_sum <= ones_add(header_sum, byte_pair);
 
             // IPv4 and UDP fields
-            if (index == 11'd14 && !is_ipv4) udp_match <= 1'b0;
-            if (index == 11'd14 && line_byte != 8'h45) udp_match <= 1'b0;
-            if (index == 11'd17) ip_length <= byte_pair;
-            if (index == 11'd17 && byte_pair < 16'd29) udp_match <= 1'b0;
-            if (index == 11'd21 && byte_pair[13:0] != 14'd0) udp_match <= 1'b0;  // fragment
-            if (index == 11'd23 && line_byte != 8'd17) udp_match <= 1'b0;
-            if (index >= 11'd26 && index <= 11'd29)
+            if (position == 6'd14 && !is_ipv4) udp_match <= 1'b0;
+            if (position == 6'd14 && line_byte != 8'h45) udp_match <= 1'b0;
+            if (position == 6'd18)
+              udp_length_limit <= ip_length - 16'd20;
+            if (position == 6'd17) begin
+              ip_length <= byte_pair;
+              ip_end    <= 11'(byte_pair + 16'd17);  // index of the last FCS byte
+              if (byte_pair < 16'd29 || byte_pair > 16'd1500) udp_match <= 1'b0;
+            end
+            if (position == 6'd21 && byte_pair[13:0] != 14'd0) udp_match <= 1'b0;  // fragment
+            if (position == 6'd23 && line_byte != 8'd17) udp_match <= 1'b0;
+            if (position >= 6'd26 && position <= 6'd29)
               source_ip <= {source_ip[23:0], line_byte};
-            if (index >= 11'd30 && index <= 11'd33 && line_byte != byte_of_ip(address.ip, index[1:0] - 2'd2))
+            if (position >= 6'd30 && position <= 6'd33 && line_byte != byte_of_ip(address.ip, position[1:0] - 2'd2))
               udp_match <= 1'b0;
-            if (index == 11'd34 && header_sum[15:0] != 16'hFFFF) udp_match <= 1'b0;
-            if (index == 11'd35) source_port <= byte_pair;
-            if (index == 11'd37 && byte_pair != control_udp_port) udp_match <= 1'b0;
-            if (index == 11'd39) begin
-              payload_left <= 11'(byte_pair - 16'd8);
-              if (byte_pair < 16'd9 || byte_pair > ip_length - 16'd20) udp_match <= 1'b0;
+            if (position == 6'd34 && header_sum[15:0] != 16'hFFFF) udp_match <= 1'b0;
+            if (position == 6'd35) source_port <= byte_pair;
+            if (position == 6'd37 && byte_pair != control_udp_port) udp_match <= 1'b0;
+            if (position == 6'd39) begin
+              payload_left  <= 11'(byte_pair - 16'd8);
+              payload_final <= byte_pair == 16'd9;
+              if (byte_pair < 16'd9 || byte_pair > udp_length_limit) udp_match <= 1'b0;
             end
 
             // source word ahead of the payload
-            if (index == 11'd41 && udp_match) begin
+            if (position == 6'd41 && udp_match) begin
               fifo_valid <= 1'b1;
               fifo_data  <= {1'b1, 1'b0, 3'd0, source_ip, source_port, 16'd0};
             end
 
-            // payload words
+            // payload words, each written to the FIFO on the cycle after it completes
             if (payload_byte) begin
-              word[63 - 8 * lane -: 8] <= line_byte;
-              lane                     <= lane + 1'b1;
-              payload_left             <= payload_left - 1'b1;
-              if (lane == 3'd7 || payload_left == 11'd1) begin
-                lane <= '0;
-                word <= '0;
-                fifo_valid <= 1'b1;
-                fifo_data  <= {1'b0, payload_left == 11'd1, lane, payload_word(word, lane, line_byte)};
+              if (lane == 3'd0)
+                word <= {line_byte, 56'd0};
+              else
+                word[63 - 8 * lane -: 8] <= line_byte;
+              lane          <= lane + 1'b1;
+              payload_left  <= payload_left - 1'b1;
+              payload_final <= payload_left == 11'd2;
+              if (lane == 3'd7 || payload_final) begin
+                flush       <= 1'b1;
+                flush_last  <= payload_final;
+                flush_bytes <= lane;
+                lane        <= '0;
               end
-              if (payload_left == 11'd1)
+              if (payload_final)
                 payload_done <= 1'b1;
             end
 
             // ARP request for our IP
-            if (index == 11'd14 && !is_arp) arp_match <= 1'b0;
-            if (index == 11'd15 && byte_pair != 16'h0001) arp_match <= 1'b0;  // Ethernet
-            if (index == 11'd17 && byte_pair != 16'h0800) arp_match <= 1'b0;
-            if (index == 11'd19 && byte_pair != 16'h0604) arp_match <= 1'b0;
-            if (index == 11'd21 && byte_pair != 16'h0001) arp_match <= 1'b0;  // request
-            if (index >= 11'd22 && index <= 11'd27)
+            if (position == 6'd14 && !is_arp) arp_match <= 1'b0;
+            if (position == 6'd15 && byte_pair != 16'h0001) arp_match <= 1'b0;  // Ethernet
+            if (position == 6'd17 && byte_pair != 16'h0800) arp_match <= 1'b0;
+            if (position == 6'd19 && byte_pair != 16'h0604) arp_match <= 1'b0;
+            if (position == 6'd21 && byte_pair != 16'h0001) arp_match <= 1'b0;  // request
+            if (position >= 6'd22 && position <= 6'd27)
               sender_mac <= {sender_mac[39:0], line_byte};
-            if (index >= 11'd28 && index <= 11'd31)
+            if (position >= 6'd28 && position <= 6'd31)
               sender_ip <= {sender_ip[23:0], line_byte};
-            if (index >= 11'd38 && index <= 11'd41 && line_byte != byte_of_ip(address.ip, index[1:0] - 2'd2))
+            if (position >= 6'd38 && position <= 6'd41 && line_byte != byte_of_ip(address.ip, position[1:0] - 2'd2))
               arp_match <= 1'b0;
           end else begin
             state <= IDLE;

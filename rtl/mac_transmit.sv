@@ -16,7 +16,7 @@ module mac_transmit
   input  logic [63:0] word_data,
   input  logic word_last,
   input  logic [2:0] word_last_bytes,
-  output logic frame_taken,            // last word of a frame left the FIFO
+  output logic frame_taken,            // last word of a frame is on its way out
 
   // ARP reply request
   input  logic arp_pending,
@@ -64,13 +64,20 @@ module mac_transmit
       default: arp_word = {reply_ip[15:0], 48'd0};
     endcase
 
+  // The FIFO word goes straight into a staging register, because the EBR
+  // output is too slow to pass through any logic at this clock.
+  logic staged_valid, staged_last;
+  logic [63:0] staged_word;
+  logic [2:0] staged_last_bytes;
+  logic stage_take;
+
   // next source word
   logic [63:0] next_word;
   logic next_last;
   logic [2:0] next_last_bytes;
-  assign next_word       = sending_arp ? arp_word : word_data;
-  assign next_last       = sending_arp ? (arp_word_index == 3'd5) : word_last;
-  assign next_last_bytes = sending_arp ? 3'd1 : word_last_bytes;
+  assign next_word       = sending_arp ? arp_word : staged_word;
+  assign next_last       = sending_arp ? (arp_word_index == 3'd5) : staged_last;
+  assign next_last_bytes = sending_arp ? 3'd1 : staged_last_bytes;
 
   logic load_word;
   logic data_done;
@@ -78,8 +85,24 @@ module mac_transmit
   assign load_word = ((state == PREAMBLE) && (step == 4'd7)) ||
                      ((state == DATA) && (lane == lane_limit) && !word_is_last);
 
-  assign word_ready  = load_word && !sending_arp;
-  assign frame_taken = word_ready && word_last;
+  assign stage_take  = load_word && !sending_arp;
+  assign word_ready  = !staged_valid || stage_take;
+  assign frame_taken = stage_take && staged_last;
+
+  always_ff @(posedge clk)
+    if (word_valid && word_ready) begin
+      staged_word       <= word_data;
+      staged_last       <= word_last;
+      staged_last_bytes <= word_last_bytes;
+    end
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
+      staged_valid <= 1'b0;
+    else if (word_valid && word_ready)
+      staged_valid <= 1'b1;
+    else if (stage_take)
+      staged_valid <= 1'b0;
 
   // byte on the line this cycle
   logic [7:0] out_byte;
@@ -152,7 +175,7 @@ module mac_transmit
             reply_ip    <= arp_ip;
             arp_taken   <= 1'b1;
             state       <= PREAMBLE;
-          end else if (word_valid) begin
+          end else if (staged_valid) begin
             sending_arp <= 1'b0;
             state       <= PREAMBLE;
           end

@@ -167,12 +167,13 @@ module host_regs_tb;
     repeat (cycles) @(posedge clk);
   endtask
 
-  task automatic pulse_counter(input int index, input int times);
+  task automatic pulse_counter(input int index, input int times, input int spacing = 2);
     repeat (times) begin
       @(negedge clk);
       count_pulses[index] = 1;
       @(negedge clk);
       count_pulses[index] = 0;
+      repeat (spacing - 2) @(negedge clk);
     end
   endtask
 
@@ -247,8 +248,8 @@ module host_regs_tb;
     write1(REG_ASSIGN_LENGTH, 0);  expect_register(REG_ASSIGN_LENGTH, 1, "ASSIGN_LENGTH clamped up");
     write1(REG_ASSIGN_LENGTH, 65); expect_register(REG_ASSIGN_LENGTH, 64, "ASSIGN_LENGTH clamped down");
     write1(REG_FRAGMENT_TIMEOUT, 32'hFFFF_FFFF);
-    expect_register(REG_FRAGMENT_TIMEOUT, 32'hFF_FFFF, "FRAGMENT_TIMEOUT saturates");
-    write1(REG_DEAD_LINK, 9);      expect_register(REG_DEAD_LINK, 7, "DEAD_LINK saturates");
+    expect_register(REG_FRAGMENT_TIMEOUT, 32'hFF_FFFF, "FRAGMENT_TIMEOUT keeps its 24 bits");
+    write1(REG_DEAD_LINK, 9);      expect_register(REG_DEAD_LINK, 1, "DEAD_LINK keeps its three bits");
     write1(REG_THROTTLE_STORE, 1000);
     expect_register(REG_THROTTLE_STORE, 1000, "THROTTLE_STORE");
     check(config_out.throttle_store_level == 1000, "config_out throttle level");
@@ -309,34 +310,40 @@ module host_regs_tb;
     qspi_read(16'h0200 + 62, 2, got);
     check(got[0] == 32'h25 && got[1] == 7, "assign entries read back");
 
-    // counters
-    pulse_counter(3, 5);
+    // counters: a link counter at its highest rate, a fast counter every cycle
+    fork
+      pulse_counter(3, 40, 19);
+      begin
+        @(negedge clk);
+        count_pulses[COUNT_FRAME_SENT] = 1;
+        repeat (300) @(negedge clk);
+        count_pulses[COUNT_FRAME_SENT] = 0;
+      end
+    join
     pulse_counter(127, 1);
-    @(negedge clk);
-    count_pulses[40] = 1;                // every cycle for 300 cycles
-    repeat (300) @(negedge clk);
-    count_pulses[40] = 0;
+    wait_core(200);                      // keeps counter 3 within seven events per sweep
     @(negedge clk);
     count_pulses = {COUNTERS{1'b1}};     // every counter at once
     repeat (3) @(negedge clk);
     count_pulses = '0;
     qspi_read(REG_COUNTER_BASE + 3, 1, got);
-    check(got[0] == 8, $sformatf("COUNTER 3 = %0d, expected 8", got[0]));
-    qspi_read(REG_COUNTER_BASE + 39, 3, got);
-    check(got[0] == 3 && got[1] == 303 && got[2] == 3, $sformatf("COUNTERS 39 to 41 = %0d %0d %0d", got[0], got[1], got[2]));
+    check(got[0] == 43, $sformatf("COUNTER 3 = %0d, expected 43", got[0]));
+    qspi_read(REG_COUNTER_BASE + COUNT_FRAME_SENT - 1, 3, got);
+    check(got[0] == 3 && got[1] == 303 && got[2] == 3,
+          $sformatf("COUNTERS 117 to 119 = %0d %0d %0d", got[0], got[1], got[2]));
     qspi_read(REG_COUNTER_BASE + 127, 1, got);
     check(got[0] == 4, "COUNTER 127");
     // a counter read while its input pulses, then read again when quiet
     fork
-      pulse_counter(50, 200);
+      pulse_counter(COUNT_MESSAGE_DROPPED, 200);
       begin
         wait_core(100);
-        qspi_read(REG_COUNTER_BASE + 50, 1, got);
+        qspi_read(REG_COUNTER_BASE + COUNT_MESSAGE_DROPPED, 1, got);
       end
     join
-    check(got[0] > 3 && got[0] <= 203, $sformatf("COUNTER 50 read in flight: %0d", got[0]));
-    qspi_read(REG_COUNTER_BASE + 50, 1, got);
-    check(got[0] == 203, $sformatf("COUNTER 50 = %0d, expected 203", got[0]));
+    check(got[0] > 3 && got[0] <= 203, $sformatf("COUNTER 116 read in flight: %0d", got[0]));
+    qspi_read(REG_COUNTER_BASE + COUNT_MESSAGE_DROPPED, 1, got);
+    check(got[0] == 203, $sformatf("COUNTER 116 = %0d, expected 203", got[0]));
     // wrap at 2^32
     dut.counter_memory[60] = 32'hFFFF_FFFE;
     pulse_counter(60, 3);
@@ -412,7 +419,7 @@ module host_regs_tb;
     qspi_read(16'h0100 + 4 * 9, 4, got);
     check(got[0] == 0 && got[1] == 32'h1111_2222 && got[2] == 0 && got[3] == 0,
           "first write after reset zeroes the other words of the entry");
-    qspi_read(REG_COUNTER_BASE + 40, 1, got);
+    qspi_read(REG_COUNTER_BASE + COUNT_FRAME_SENT, 1, got);
     check(got[0] == 0, "counters read 0 after reset");
     pulse_counter(100, 4);
     qspi_read(REG_COUNTER_BASE + 100, 1, got);
