@@ -64,8 +64,8 @@ module clock_reset
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
     .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
     .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(core_clock), .CLKOS(tx_clock), .CLKINTFB(upper_left_feedback),
-    .LOCK(lock[0])
+    .CLKOP(core_clock), .CLKOS(tx_clock), .CLKOS2(), .CLKOS3(), .CLKINTFB(upper_left_feedback),
+    .LOCK(lock[0]), .INTLOCK(), .REFCLK()
   );
 
   // sram 133.33 MHz, input divided by 3, VCO 533.33 MHz
@@ -86,8 +86,8 @@ module clock_reset
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
     .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
     .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(sram_clock), .CLKOS(shifted_clock), .CLKINTFB(upper_right_feedback),
-    .LOCK(lock[1])
+    .CLKOP(sram_clock), .CLKOS(shifted_clock), .CLKOS2(), .CLKOS3(), .CLKINTFB(upper_right_feedback),
+    .LOCK(lock[1]), .INTLOCK(), .REFCLK()
   );
 
   if (SRAM_CAPTURE_SHIFT == 0) begin : g_capture_on_sram_clock
@@ -110,8 +110,8 @@ module clock_reset
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
     .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
     .ENCLKOP(1'b1), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(link_pll_clock[0]), .CLKINTFB(link_feedback[0]),
-    .LOCK(lock[2])
+    .CLKOP(link_pll_clock[0]), .CLKOS(), .CLKOS2(), .CLKOS3(), .CLKINTFB(link_feedback[0]),
+    .LOCK(lock[2]), .INTLOCK(), .REFCLK()
   );
 
   (* FREQUENCY_PIN_CLKI = "75", FREQUENCY_PIN_CLKOP = "150" *)
@@ -125,8 +125,8 @@ module clock_reset
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
     .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
     .ENCLKOP(1'b1), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(link_pll_clock[1]), .CLKINTFB(link_feedback[1]),
-    .LOCK(lock[3])
+    .CLKOP(link_pll_clock[1]), .CLKOS(), .CLKOS2(), .CLKOS3(), .CLKINTFB(link_feedback[1]),
+    .LOCK(lock[3]), .INTLOCK(), .REFCLK()
   );
 
   // board reset and host full reset
@@ -270,7 +270,7 @@ module clock_reset
 
     always_ff @(posedge core_clock or posedge core_reset)
       if (core_reset) link_reset_at_core[side] <= 1'b1;
-      else            link_reset_at_core[side] <= link_hold_core || edge_stop || link_seen;
+      else            link_reset_at_core[side] <= edge_stop || link_seen;
   end
 
   // rx ports

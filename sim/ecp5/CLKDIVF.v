@@ -1,6 +1,9 @@
 // Behavioural model of the ECP5 CLKDIVF for simulation only
 `timescale 1ns / 1ps
 
+// Behavioural code: blocking assignments and run-time delays are intended.
+// verilator lint_off BLKSEQ
+
 module CLKDIVF (
   input  CLKI,
   input  RST,
@@ -59,3 +62,5 @@ module CLKDIVF (
   assign CDIVX = divided;
 
 endmodule
+
+// verilator lint_on BLKSEQ

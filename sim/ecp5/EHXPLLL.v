@@ -1,6 +1,11 @@
 // Behavioural model of the ECP5 EHXPLLL for simulation only
 `timescale 1ns / 1ps
 
+// Behavioural code: blocking assignments and run-time delays are intended.
+// verilator lint_off BLKSEQ
+// verilator lint_off WIDTHEXPAND
+// verilator lint_off ZERODLY
+
 module EHXPLLL (
   input  CLKI,
   input  CLKFB,
@@ -218,3 +223,7 @@ module EHXPLLL (
                     (FEEDBK_PATH == "INT_OS3" || FEEDBK_PATH == "CLKOS3") ? clocks[3] : clocks[0];
 
 endmodule
+
+// verilator lint_on BLKSEQ
+// verilator lint_on WIDTHEXPAND
+// verilator lint_on ZERODLY
