@@ -1,8 +1,8 @@
 // Event merger
 //
 // A scan visits one link head per cycle and, in a pass over the 16 links, finds the oldest event
-// number, the links that hold it, the links that have moved past it and the cycle its first
-// fragment arrived. When every link of the wait set is accounted for, or the fragment timeout has
+// number, the links that hold it, the links that have moved past it and when its first fragment
+// arrived. When every link of the wait set is accounted for, or the fragment timeout has
 // run out, the event is decided on a pass that saw no head change: its header is written from the
 // descriptors alone, and two lanes (links 0-7 and 8-15) copy the fragments into a ring of 3,072
 // rows of 128 bits, which is read out to the segmenter while it fills. After a link outage the
@@ -69,9 +69,8 @@ module event_merger
     if (reset) now <= '0;
     else now <= now + 1'b1;
 
-  // link heads: arrival, age since arrival, head changes
+  // link heads: arrival and head changes
   logic [LINKS-1:0] head_known, fresh, arrival, taken, visited;
-  logic [LINKS-1:0][4:0] age;
   logic [LINKS-1:0] bad;
   logic head_change;
 
@@ -89,9 +88,6 @@ module event_merger
     end else begin
       head_known <= fragment_valid & ~taken;
       fresh      <= (fresh & ~visited) | arrival;
-      for (int i = 0; i < LINKS; i++)
-        if (arrival[i]) age[i] <= '0;
-        else if (age[i] != '1) age[i] <= age[i] + 1'b1;
     end
 
   // lanes
@@ -128,12 +124,12 @@ module event_merger
     if (reset) scan_count <= '0;
     else scan_count <= scan_count == 5'(LINKS + 1) ? '0 : scan_count + 1'b1;
 
-  // scan stage 1: stamp and age against the last event built
-  logic look_active, look_eligible, look_fresh, look_bad, look_in_wait;
+  // Scan stage 1: arrival stamp and age against the last event built. A head is stamped when the
+  // scan first sees it, at most one pass after it arrived, so the fragment timeout may run up to
+  // 18 cycles long; decisions are taken at pass ends anyway.
+  logic look_active, look_eligible, look_fresh, look_in_wait;
   logic [3:0] look_link;
   logic [31:0] look_event;
-  logic [9:0] look_words;
-  logic [4:0] look_age;
   logic [31:0] stamps [LINKS];
   logic [31:0] look_stamp, look_behind;
   logic [31:0] last_built;
@@ -143,15 +139,12 @@ module event_merger
     look_link     <= visit_link;
     look_eligible <= eligible[visit_link];
     look_fresh    <= fresh[visit_link];
-    look_bad      <= bad[visit_link];
     look_in_wait  <= in_wait[visit_link];
     look_event    <= fragment[visit_link].event_number;
-    look_words    <= 10'((13'(fragment[visit_link].length) + 13'd7) >> 3) + 10'd1;
-    look_age      <= age[visit_link];
   end
 
   always_comb begin
-    look_stamp  = look_fresh ? now - 32'(look_age) - 32'd2 : stamps[look_link];
+    look_stamp  = look_fresh ? now : stamps[look_link];
     look_behind = look_event - last_built;
   end
 
@@ -159,35 +152,28 @@ module event_merger
     if (look_active && look_fresh) stamps[look_link] <= look_stamp;
 
   // scan stage 2: classify against the pass target
-  logic judge_active, judge_eligible, judge_bad, judge_in_wait, judge_stale;
+  logic judge_active, judge_eligible, judge_in_wait, judge_stale;
   logic [3:0] judge_link;
   logic [31:0] judge_event, judge_stamp;
-  logic [9:0] judge_words;
 
   always_ff @(posedge clk) begin
     judge_active   <= look_active && !reset;
     judge_link     <= look_link;
     judge_eligible <= look_eligible;
-    judge_bad      <= look_bad;
     judge_in_wait  <= look_in_wait;
     judge_stale    <= look_behind == '0 || look_behind[31];
     judge_event    <= look_event;
     judge_stamp    <= look_stamp;
-    judge_words    <= look_words;
   end
 
   // pass accumulators
   logic target_valid, stale_seen, changed, dirty;
   logic [31:0] target, start;
-  logic [LINKS-1:0] present, moved, bad_links;
-  logic [4:0] present_count;
-  logic [OFFSET_W-1:0] words_low, words_high;
+  logic [LINKS-1:0] present, moved;
 
   logic next_target_valid, next_stale_seen, next_changed;
   logic [31:0] next_target, next_start, target_difference;
-  logic [LINKS-1:0] next_present, next_moved, next_bad, judge_bit;
-  logic [4:0] next_count;
-  logic [OFFSET_W-1:0] next_words_low, next_words_high;
+  logic [LINKS-1:0] next_present, next_moved, judge_bit;
   logic judge_older, judge_same, take_new, discard_request;
   logic [LINKS-1:0] rejoin;
 
@@ -204,20 +190,12 @@ module event_merger
     next_start        = start;
     next_present      = present;
     next_moved        = moved;
-    next_bad          = bad_links;
-    next_count        = present_count;
-    next_words_low    = words_low;
-    next_words_high   = words_high;
     next_stale_seen   = stale_seen;
     next_changed      = changed;
     if (judge_active && judge_link == '0) begin
       if (mode != SYNC) next_target_valid = 1'b0;
       next_present    = '0;
       next_moved      = '0;
-      next_bad        = '0;
-      next_count      = '0;
-      next_words_low  = '0;
-      next_words_high = '0;
       next_stale_seen = 1'b0;
       next_changed    = 1'b0;
     end
@@ -251,18 +229,10 @@ module event_merger
           next_start        = judge_stamp;
           next_moved        = next_moved | next_present;
           next_present      = '0;
-          next_bad          = '0;
-          next_count        = '0;
-          next_words_low    = '0;
-          next_words_high   = '0;
         end else if (!judge_same) next_moved = next_moved | judge_bit;
 
         if (take_new || judge_same) begin
           next_present = next_present | judge_bit;
-          if (judge_bad) next_bad = next_bad | judge_bit;
-          next_count = next_count + 1'b1;
-          if (judge_link[3]) next_words_high = next_words_high + OFFSET_W'(judge_words);
-          else next_words_low = next_words_low + OFFSET_W'(judge_words);
           if (!take_new && $signed(judge_stamp - next_start) < 0) next_start = judge_stamp;
         end
       end
@@ -280,10 +250,6 @@ module event_merger
       start         <= next_start;
       present       <= next_present;
       moved         <= next_moved;
-      bad_links     <= next_bad;
-      present_count <= next_count;
-      words_low     <= next_words_low;
-      words_high    <= next_words_high;
       stale_seen    <= next_stale_seen;
       changed       <= next_changed;
       if (mode == ALIGN) target_valid <= 1'b0;
@@ -292,9 +258,7 @@ module event_merger
   // pass result; a pass is clean when no head changed from its first visit to its end
   logic pass_done, pass_clean, pass_target_valid;
   logic [31:0] pass_target, pass_start;
-  logic [LINKS-1:0] pass_present, pass_moved, pass_bad;
-  logic [4:0] pass_count;
-  logic [OFFSET_W-1:0] pass_words_low, pass_words_high;
+  logic [LINKS-1:0] pass_present, pass_moved;
   wire pass_end = scan_count == 5'(LINKS + 1);
 
   always_ff @(posedge clk)
@@ -311,10 +275,6 @@ module event_merger
         pass_start        <= next_start;
         pass_present      <= next_present;
         pass_moved        <= next_moved;
-        pass_bad          <= next_bad;
-        pass_count        <= next_count;
-        pass_words_low    <= next_words_low;
-        pass_words_high   <= next_words_high;
       end
     end
 
@@ -461,8 +421,9 @@ module event_merger
   end
 
   // buffer placement, in rows
-  logic [ROW_W-1:0] next_base_row, build_base_row;
-  logic [ABSOLUTE_W-1:0] next_base_absolute, build_base_absolute, read_absolute;
+  logic [ROW_W-1:0] next_base_row, build_base_row, header_row, upper_row;
+  logic [ABSOLUTE_W-1:0] next_base_absolute, build_floor, read_absolute;
+  logic [1:0][OFFSET_W-1:0] measured_words;
   logic [OFFSET_W-1:0] room_rows;
   logic [ROW_W-1:0] readable_rows;
   logic [OFFSET_W-1:0] event_rows;
@@ -474,6 +435,10 @@ module event_merger
     logic [OFFSET_W:0] sum;
     sum = (OFFSET_W + 1)'(row) + (OFFSET_W + 1)'(rows);
     return sum >= (OFFSET_W + 1)'(BUFFER_ROWS) ? ROW_W'(sum - (OFFSET_W + 1)'(BUFFER_ROWS)) : ROW_W'(sum);
+  endfunction
+
+  function automatic logic [ROW_W-1:0] row_next(input logic [ROW_W-1:0] row);
+    return row == ROW_W'(BUFFER_ROWS - 1) ? '0 : row + 1'b1;
   endfunction
 
   logic copy_start;
@@ -499,11 +464,9 @@ module event_merger
             event_esn       <= esn_next;
             event_present   <= pass_present;
             event_timed_out <= timed_out;
-            event_bad       <= pass_bad;
+            event_bad       <= pass_present & bad;
             event_enabled   <= enabled;
-            event_count     <= pass_count;
-            event_words     <= OFFSET_W'(HEADER_WORDS) + pass_words_low + pass_words_high;
-            event_words_low <= pass_words_low;
+            event_count     <= 5'($countones(pass_present));
             event_flags     <= '0;
             event_flags[EVENT_FLAG_RESUME]  <= resume_pending;
             event_flags[EVENT_FLAG_TIMEOUT] <= waiting != '0;
@@ -516,6 +479,13 @@ module event_merger
           dividend     <= dividend << 1;
           remainder    <= 6'(remainder_shifted >= divisor ? remainder_shifted - divisor : remainder_shifted);
           divide_count <= divide_count + 1'b1;
+
+          // the lanes have measured their halves well before this step
+          if (divide_count == 6'd24) begin
+            event_words     <= OFFSET_W'(HEADER_WORDS) + measured_words[0] + measured_words[1];
+            event_words_low <= measured_words[0];
+          end
+
           if (divide_count == 6'd32) begin
             state               <= HEADER;
             event_destination   <= assign_table[remainder];
@@ -524,7 +494,8 @@ module event_merger
             copy_started        <= 1'b0;
             header_step         <= '0;
             build_base_row      <= next_base_row;
-            build_base_absolute <= next_base_absolute;
+            header_row          <= next_base_row;
+            build_floor         <= next_base_absolute - ABSOLUTE_W'(BUFFER_ROWS);
             next_base_row       <= row_add(next_base_row, event_rows);
             next_base_absolute  <= next_base_absolute + ABSOLUTE_W'(event_rows);
           end
@@ -532,10 +503,15 @@ module event_merger
 
         HEADER: begin
           // room_rows follows the new base one cycle late, so the first cycle only waits
-          if (header_step == 2'd0) header_step <= 2'd1;
-          else if (header_step == 2'd1 && room_rows >= OFFSET_W'(2)) header_step <= 2'd2;
-          else if (header_step == 2'd2) begin
+          if (header_step == 2'd0) begin
+            header_step <= 2'd1;
+            upper_row   <= row_add(build_base_row, high_offset >> 1);
+          end else if (header_step == 2'd1 && room_rows >= OFFSET_W'(2)) begin
+            header_step <= 2'd2;
+            header_row  <= row_next(header_row);
+          end else if (header_step == 2'd2) begin
             header_step <= 2'd3;
+            header_row  <= row_next(header_row);
             state       <= IDLE;
           end
         end
@@ -591,9 +567,10 @@ module event_merger
       .copy_start,
       .copy_mask(event_present[8 * lane +: 8]),
       .copy_offset(lane == 0 ? OFFSET_W'(HEADER_WORDS) : high_offset),
-      .copy_row(lane == 0 ? row_add(build_base_row, OFFSET_W'(HEADER_WORDS / 2))
-                          : row_add(build_base_row, high_offset >> 1)),
+      .copy_row(lane == 0 ? row_next(header_row) : upper_row),
       .event_low(event_number[15:0]),
+      .measure_start(state == DIVIDE && divide_count == '0),
+      .measured_words(measured_words[lane]),
       .discard_start(discard_start[lane]),
       .discard_link(judge_link[2:0]),
       .busy(lane_busy[lane]),
@@ -631,7 +608,7 @@ module event_merger
       if (state == HEADER && header_step != 2'd0 && (header_step == 2'd2 || room_rows >= OFFSET_W'(2))
           && header_step != 2'd3) begin
         column_write[column]      <= header_step == 2'd1 || header_step == 2'd2;
-        column_write_row[column]  <= header_step == 2'd1 ? build_base_row : row_add(build_base_row, OFFSET_W'(1));
+        column_write_row[column]  <= header_row;
         column_write_data[column] <= header_words[(header_step == 2'd1 ? 0 : 2) + column];
       end else if (lane_grant[0] && lane_column[0] == column[0]) begin
         column_write[column]      <= 1'b1;
@@ -678,7 +655,7 @@ module event_merger
       room_rows     <= '0;
       readable_rows <= '0;
     end else begin
-      room_rows <= OFFSET_W'(read_absolute + ABSOLUTE_W'(BUFFER_ROWS) - build_base_absolute);
+      room_rows <= OFFSET_W'(read_absolute - build_floor);
       if (!header_done) readable_rows <= '0;
       else if (copy_started && lanes_idle) readable_rows <= ROW_W'(event_rows);
       else readable_rows <= frontier;
@@ -731,7 +708,7 @@ module event_merger
       end
       if (read_issue) begin
         read_count    <= read_count + 1'b1;
-        read_row      <= row_add(read_row, OFFSET_W'(1));
+        read_row      <= row_next(read_row);
         read_absolute <= read_absolute + 1'b1;
         held_last     <= queue_pop;
         held_odd      <= queue_pop && queue[0].odd;

@@ -1,9 +1,11 @@
 // Copy lane of the event merger for eight links
 //
-// A copy job walks its link mask in ascending order and writes, for each fragment, the 8-byte
-// fragment header and then the payload words into consecutive event words, one per granted cycle.
-// A discard job reads one fragment's words without writing them. The descriptor is taken from its
-// link together with the last payload word.
+// A copy job walks its link mask in ascending order. For each fragment it queues the 8-byte
+// fragment header and then the payload words, taken on a registered ready, in a two-word queue
+// that is written to consecutive event words whenever the buffer column is granted. A measure job
+// walks the mask ahead of the copy and sums the event words it will write, and a discard job takes
+// one fragment's words without keeping them. The descriptor is taken in the cycle after its last
+// payload word.
 module merger_lane
   import evb_pkg::*;
 #(
@@ -21,6 +23,8 @@ module merger_lane
   input  logic [OFFSET_W-1:0] copy_offset,  // event word of the first fragment header
   input  logic [ROW_W-1:0] copy_row,        // buffer row of that word
   input  logic [15:0] event_low,
+  input  logic measure_start,
+  output logic [OFFSET_W-1:0] measured_words,
   input  logic discard_start,
   input  logic [2:0] discard_link,
   output logic busy,
@@ -44,11 +48,11 @@ module merger_lane
   output logic [OFFSET_W-1:0] position
 );
 
-  logic discarding, in_fragment, header_pending;
+  logic discarding, in_fragment, header_pending, measuring, measure_pending;
   logic [7:0] remaining;
   logic [2:0] link;
   logic [8:0] words_left;
-  logic [ROW_W-1:0] copy_row_current;
+  logic [ROW_W-1:0] row;
 
   // next link of the mask
   logic [2:0] next_link;
@@ -63,72 +67,131 @@ module merger_lane
   fragment_desc_t current;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0] payload_words;
-  logic room, step, last_word;
-
-  assign write_request = in_fragment && !discarding && room && (header_pending || data_valid[link]);
+  logic empty_fragment;
 
   always_comb begin
-    current       = fragment[link];
-    payload_words = 9'((13'(current.length) + 13'd7) >> 3);
+    current        = fragment[link];
+    payload_words  = 9'((13'(current.length) + 13'd7) >> 3);
+    empty_fragment = current.length == '0;
+  end
+
+  // word queue towards the buffer
+  logic head_valid, spare_valid;
+  logic [63:0] head_word, spare_word, push_word;
+  logic push, pop, header_push, accept, finish, room;
+  logic [1:0] count_next;
+
+  always_comb begin
     room          = {1'b0, position[OFFSET_W-1:1]} < room_rows;
+    write_request = head_valid && room;
+    write_column  = position[0];
+    write_row     = row;
+    write_data    = head_word;
+    pop           = write_request && write_grant;
 
-    write_column = position[0];
-    write_row    = copy_row_current;
-    write_data   = header_pending
-                   ? {8'(FIRST_LINK + int'(link)), 4'd0, current.status, current.flags,
-                      4'd0, current.length, event_low}
-                   : data[link];
+    header_push = in_fragment && header_pending && !discarding && (!spare_valid || pop);
+    accept      = in_fragment && !header_pending && (data_valid & data_ready) != '0;
+    push        = header_push || (accept && !discarding);
+    push_word   = header_pending
+                  ? {8'(FIRST_LINK + int'(link)), 4'd0, current.status, current.flags,
+                     4'd0, current.length, event_low}
+                  : data[link];
+    count_next  = 2'(head_valid) + 2'(spare_valid) + 2'(push) - 2'(pop);
 
-    step = in_fragment && (discarding ? (header_pending || data_valid[link]) : write_request && write_grant);
-    last_word = header_pending ? payload_words == '0 : words_left == 9'd1;
+    finish = in_fragment && (header_pending ? (discarding || header_push) && empty_fragment
+                                            : accept && words_left == 9'd1);
 
-    data_ready     = '0;
-    fragment_ready = '0;
-    if (step && !header_pending) data_ready[link] = 1'b1;
-    if (step && last_word) fragment_ready[link] = 1'b1;
-
-    busy    = in_fragment || remaining != '0;
-    claimed = remaining;
+    busy    = in_fragment || measuring || remaining != '0 || head_valid || spare_valid || fragment_ready != '0;
+    claimed = remaining | fragment_ready;
     if (in_fragment) claimed[link] = 1'b1;
   end
 
   always_ff @(posedge clk)
     if (reset) begin
-      in_fragment <= 1'b0;
-      remaining   <= '0;
-      discarding  <= 1'b0;
-      discarded   <= 1'b0;
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      discarded <= step && last_word && discarding;
+      if (pop) begin
+        if (spare_valid) begin
+          head_word   <= spare_word;
+          spare_word  <= push_word;
+          spare_valid <= push;
+        end else begin
+          head_word  <= push_word;
+          head_valid <= push;
+        end
+      end else if (push) begin
+        if (head_valid) begin
+          spare_word  <= push_word;
+          spare_valid <= 1'b1;
+        end else begin
+          head_word  <= push_word;
+          head_valid <= 1'b1;
+        end
+      end
+    end
 
-      // jobs
-      if (copy_start) begin
-        remaining        <= copy_mask;
-        discarding       <= 1'b0;
-        position         <= copy_offset;
-        copy_row_current <= copy_row;
+  // jobs and the registered link handshakes
+  always_ff @(posedge clk)
+    if (reset) begin
+      in_fragment    <= 1'b0;
+      remaining      <= '0;
+      discarding     <= 1'b0;
+      discarded      <= 1'b0;
+      measuring      <= 1'b0;
+      data_ready     <= '0;
+      fragment_ready <= '0;
+    end else begin
+      discarded      <= finish && discarding;
+      fragment_ready <= '0;
+      if (finish) fragment_ready[link] <= 1'b1;
+
+      if (measure_start) begin
+        remaining       <= copy_mask;
+        measuring       <= 1'b1;
+        measure_pending <= 1'b0;
+        measured_words  <= '0;
+      end else if (measuring) begin
+        if (measure_pending) measured_words <= measured_words + OFFSET_W'(payload_words) + 1'b1;
+        measure_pending <= remaining != '0;
+        if (remaining != '0) begin
+          link                 <= next_link;
+          remaining[next_link] <= 1'b0;
+        end else if (!measure_pending) measuring <= 1'b0;
+      end else if (copy_start) begin
+        remaining  <= copy_mask;
+        discarding <= 1'b0;
+        position   <= copy_offset;
+        row        <= copy_row;
       end else if (discard_start) begin
         remaining  <= 8'(1) << discard_link;
         discarding <= 1'b1;
       end else if (!in_fragment && remaining != '0) begin
-        link           <= next_link;
+        link                 <= next_link;
         remaining[next_link] <= 1'b0;
-        in_fragment    <= 1'b1;
-        header_pending <= 1'b1;
+        in_fragment          <= 1'b1;
+        header_pending       <= 1'b1;
       end
 
-      // one word
-      if (step) begin
-        if (header_pending) begin
-          header_pending <= 1'b0;
-          words_left     <= payload_words;
-        end else words_left <= words_left - 9'd1;
-        if (last_word) in_fragment <= 1'b0;
+      // header, then payload words
+      if (in_fragment && header_pending && (discarding || header_push)) begin
+        header_pending <= 1'b0;
+        words_left     <= payload_words;
+      end else if (accept) words_left <= words_left - 1'b1;
+      if (finish) in_fragment <= 1'b0;
 
-        if (!discarding) begin
-          position <= position + 1'b1;
-          if (position[0]) copy_row_current <= copy_row_current == ROW_W'(BUFFER_ROWS - 1) ? '0 : copy_row_current + 1'b1;
-        end
+      // Ready is registered, so it is given only while a word taken in the next cycle still
+      // fits in the queue and belongs to the fragment.
+      data_ready <= '0;
+      if (in_fragment && !finish && (discarding || count_next < 2'd2)
+          && (header_pending ? (discarding || header_push) && !empty_fragment
+                             : words_left != 9'd1 || !accept))
+        data_ready[link] <= 1'b1;
+
+      // buffer position of the queue head
+      if (pop) begin
+        position <= position + 1'b1;
+        if (position[0]) row <= row == ROW_W'(BUFFER_ROWS - 1) ? '0 : row + 1'b1;
       end
     end
 
