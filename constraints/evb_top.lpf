@@ -1,6 +1,3 @@
-BLOCK RESETPATHS;
-BLOCK ASYNCPATHS;
-
 # reference clock, ULC GPLL0 input
 LOCATE COMP "reference_clock" SITE "C2";
 IOBUF PORT "reference_clock" IO_TYPE=LVCMOS25;
