@@ -85,7 +85,7 @@ module packet_index
   } entry_t;
 
   /* verilator lint_off UNUSEDSIGNAL */  // no reader until gap lookup and tail advance are built
-  entry_t entries [INDEX_ENTRIES];
+  (* no_rw_check *) entry_t entries [INDEX_ENTRIES];
   /* verilator lint_on UNUSEDSIGNAL */
 
   // store ring pointers, lap in the top bit
@@ -190,20 +190,25 @@ module packet_index
   always_ff @(posedge clk)
     if (entry_write) entries[allocate ? allocate_esn[SLOT_W-1:0] : open_slot] <= entry_data;
 
-  // packet counts; the flag bit is store-lost for writes and released for sends
+  // Packet counts; the flag bit is store-lost for writes and released for sends. Lookups are
+  // left unconnected until the gap lookup and the tail use them.
+  /* verilator lint_off PINCONNECTEMPTY */
   index_counter_table #(.COUNT_W(COUNT_W)) written_table (
     .clk, .reset,
     .increment_valid(written_valid), .increment_slot(written_slot),
     .clear_valid(allocate), .clear_slot(allocate_esn[SLOT_W-1:0]),
-    .clear_pending(written_clear_pending)
+    .clear_pending(written_clear_pending),
+    .lookup_valid(1'b0), .lookup_ready(), .lookup_slot('0), .result_valid(), .result()
   );
 
   index_counter_table #(.COUNT_W(COUNT_W)) sent_table (
     .clk, .reset,
     .increment_valid(sent_valid), .increment_slot(sent_slot),
     .clear_valid(allocate), .clear_slot(allocate_esn[SLOT_W-1:0]),
-    .clear_pending(sent_clear_pending)
+    .clear_pending(sent_clear_pending),
+    .lookup_valid(1'b0), .lookup_ready(), .lookup_slot('0), .result_valid(), .result()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // occupancy and allocation readiness
   logic [POINTER_W-1:0] room_needed;

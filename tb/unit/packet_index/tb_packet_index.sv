@@ -232,6 +232,62 @@ module tb_packet_index;
     entry_base.delete();
   endtask
 
+  // Counter table on its own. The reference applies an increment or clear when it is issued to
+  // the table, so a lookup must see every earlier one, including the two still in the pipeline.
+  bit table_test_on = 0;
+  logic table_increment = 0, table_clear = 0, table_lookup = 0;
+  logic [SLOT_W-1:0] table_increment_slot = 0, table_clear_slot = 0, table_lookup_slot = 0;
+  logic table_clear_pending, table_lookup_ready, table_result_valid;
+  logic [7:0] table_result;
+  int table_model [4];
+  int table_expected [$];
+  int table_lookups = 0, table_lookup_errors = 0, table_absorbed = 0;
+  int table_pending_clear = -1;
+
+  index_counter_table #(.COUNT_W(7)) counter_table (
+    .clk, .reset(!table_test_on),
+    .increment_valid(table_increment), .increment_slot(table_increment_slot),
+    .clear_valid(table_clear), .clear_slot(table_clear_slot), .clear_pending(table_clear_pending),
+    .lookup_valid(table_lookup), .lookup_ready(table_lookup_ready), .lookup_slot(table_lookup_slot),
+    .result_valid(table_result_valid), .result(table_result));
+
+  always @(posedge clk) begin
+    if (!table_test_on) begin
+      table_increment <= 0; table_clear <= 0; table_lookup <= 0;
+      for (int i = 0; i < 4; i++) table_model[i] = 0;
+      table_expected = {};
+      table_pending_clear = -1;
+    end else begin
+      int slot;
+      // what the table does in the cycle that ends, in its own priority order
+      if (table_result_valid) begin
+        table_lookups++;
+        if (table_expected.size() == 0 || int'(table_result) != table_expected.pop_front()) table_lookup_errors++;
+      end
+      if (table_increment) begin
+        slot = int'(table_increment_slot);
+        if (table_pending_clear == slot) begin
+          table_model[slot] = 0;
+          table_pending_clear = -1;
+          table_absorbed++;
+        end
+        table_model[slot] = (table_model[slot] + 1) % 128;
+      end else if (table_pending_clear >= 0) begin
+        table_model[table_pending_clear] = 0;
+        table_pending_clear = -1;
+      end else if (table_lookup && table_lookup_ready) table_expected.push_back(table_model[table_lookup_slot]);
+      if (table_clear) table_pending_clear = int'(table_clear_slot);
+
+      // next requests: a clear only when none waits, as after an allocation
+      table_increment <= $urandom_range(0, 3) != 0;
+      table_increment_slot <= SLOT_W'($urandom_range(0, 3));
+      table_clear <= !table_clear && !table_clear_pending && table_pending_clear < 0 && $urandom_range(0, 20) == 0;
+      table_clear_slot <= SLOT_W'($urandom_range(0, 3));
+      table_lookup <= 1;
+      table_lookup_slot <= SLOT_W'($urandom_range(0, 3));
+    end
+  end
+
   initial begin
     config_value = '0;
     set_levels(4095, 2088960, 4031, 1957888);
@@ -315,6 +371,15 @@ module tb_packet_index;
       check(stall && throttle, "index full: stall and throttle");
       check_entries("index full");
     end
+
+    // counter table alone: increments, clears and lookups on a few slots, every cycle
+    table_test_on = 1;
+    repeat (20000) @(posedge clk);
+    table_test_on = 0;
+    repeat (5) @(posedge clk);
+    check(table_lookups > 1000 && table_lookup_errors == 0,
+          $sformatf("counter table: %0d lookups, %0d wrong", table_lookups, table_lookup_errors));
+    check(table_absorbed > 10, $sformatf("counter table: %0d increments met a waiting clear", table_absorbed));
 
     $display("packet_index: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "packet_index testbench failed");
