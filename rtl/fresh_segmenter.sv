@@ -56,10 +56,10 @@ module fresh_segmenter
 
   // Buffer rows: two chunk halves of 128 rows, then the tables.
   localparam logic [1:0] ROWS_DESTINATION = 2'b10;
-  localparam logic [1:0] ROWS_STATE       = 2'b11;
+  localparam logic [1:0] ROWS_STATE       = 2'b11;  // after reset both are cleared in 128 cycles
 
-  // The scheduler may still lack up to two beats of the previous frame in our skid buffer
-  // and one in its room count, so a frame waits for that much more room than its own.
+  // The scheduler's room count may lag the beats it has taken by a cycle or two, so a frame
+  // waits for a little more room than its own.
   localparam logic [11:0] ROOM_MARGIN = 12'd4;
 
   typedef struct packed {
@@ -101,23 +101,29 @@ module fresh_segmenter
   end
 
   // ---------------------------------------------------------------------------------------
-  // Destination table writes
+  // Destination table writes, and table clearing after reset
 
-  logic                 table_pending;
-  logic [DEST_W-1:0]    table_index;
-  destination_t         table_entry;
-  logic [DESTINATIONS-1:0] destination_loaded;
+  logic              table_pending;
+  logic [DEST_W-1:0] table_index;
+  destination_t      table_entry;
+  logic              clearing;
+  logic [6:0]        clear_row;
 
   always_ff @(posedge clk)
     if (reset) begin
-      table_pending      <= 1'b0;
-      destination_loaded <= '0;
+      table_pending <= 1'b0;
+      clearing      <= 1'b1;
+      clear_row     <= '0;
     end else begin
       table_pending <= table_write_valid && table_write.table_id == TABLE_DESTINATION;
       if (table_write_valid && table_write.table_id == TABLE_DESTINATION) begin
         table_index <= table_write.index;
         table_entry <= table_write.destination;
-        destination_loaded[table_write.index] <= 1'b1;
+      end
+      if (clearing && !table_pending) begin
+        clear_row <= clear_row + 7'd1;
+        if (clear_row == 7'd127)
+          clearing <= 1'b0;
       end
     end
 
@@ -147,7 +153,6 @@ module fresh_segmenter
   logic [31:0] sequence_number, previous_esn;
   logic [15:0] packet_count, packet_index;
   logic [STORE_ADDR_W-1:0] packet_address;
-  logic [DESTINATIONS-1:0] destination_seen;
 
   // packet count, restoring division of beats by chunk beats
   logic [11:0] dividend;
@@ -184,10 +189,11 @@ module fresh_segmenter
   logic [127:0] masked_word;
   logic        state_write;
 
-  assign event_ready  = writer_state == WRITER_IDLE && !reset;
+  assign event_ready  = writer_state == WRITER_IDLE && !clearing && !reset;
   assign word_ready   = writer_state == WRITER_STREAM && !table_pending;
   assign word_accept  = word_valid && word_ready;
-  assign state_write  = writer_state == WRITER_SETUP && !divide_busy && !table_pending;
+  assign state_write  = writer_state == WRITER_HANDOVER && chunk_last && !table_pending &&
+                        (!record_full || record_taken);
 
   // The merger zeroes the low half of a last beat that holds 8 bytes; we zero it again
   // so that the checksum never depends on it.
@@ -195,6 +201,8 @@ module fresh_segmenter
                      ? {word[127:64], 64'd0} : word;
 
   assign table_read_request = writer_state == WRITER_TABLE && table_phase != 2'd2 && !table_pending;
+
+  // A destination's state row holds a seen bit, its next sequence number and its last ESN.
   assign table_read_row     = table_phase == 2'd0 ? {1'b1, ROWS_DESTINATION, 6'(event_destination)}
                                                  : {1'b1, ROWS_STATE, 6'(event_destination)};
 
@@ -213,7 +221,6 @@ module fresh_segmenter
   always_ff @(posedge clk)
     if (reset) begin
       writer_state     <= WRITER_IDLE;
-      destination_seen <= '0;
       divide_busy      <= 1'b0;
       slot_busy        <= '0;
       record_full      <= 1'b0;
@@ -240,7 +247,7 @@ module fresh_segmenter
 
       case (writer_state)
         WRITER_IDLE:
-          if (event_valid) begin
+          if (event_valid && !clearing) begin
             event_esn         <= event_desc.esn;
             event_number      <= event_desc.event_number;
             event_destination <= event_desc.destination;
@@ -263,9 +270,9 @@ module fresh_segmenter
           if (table_read_grant)
             table_phase <= table_phase + 2'd1;
           if (table_phase == 2'd1 && table_read_done)
-            destination_entry <= destination_loaded[event_destination] ? buffer_q[99:0] : '0;
-          if (table_phase == 2'd2) begin
-            if (destination_seen[event_destination]) begin
+            destination_entry <= buffer_q[99:0];
+          if (table_phase == 2'd2 && table_read_done) begin
+            if (buffer_q[64]) begin
               sequence_number <= buffer_q[63:32];
               previous_esn    <= buffer_q[31:0];
             end else begin
@@ -280,10 +287,8 @@ module fresh_segmenter
           source_mac <= port_address.mac;
           source_ip  <= port_address.ip;
           packet_count <= 16'(quotient) + 16'd1;
-          if (state_write) begin
-            destination_seen[event_destination] <= 1'b1;
+          if (!divide_busy)
             writer_state <= WRITER_ALLOCATE;
-          end
         end
 
         WRITER_ALLOCATE:
@@ -318,7 +323,7 @@ module fresh_segmenter
           end
 
         WRITER_HANDOVER:
-          if (!record_full || record_taken) begin
+          if ((!record_full || record_taken) && (!chunk_last || !table_pending)) begin
             record_full <= 1'b1;
             record <= '{
               slot:            write_slot,
@@ -374,14 +379,18 @@ module fresh_segmenter
     buffer_write      = 1'b0;
     buffer_write_row  = {1'b0, write_slot, chunk_beat};
     buffer_write_data = masked_word;
-    if (table_pending) begin
+    if (clearing && !table_pending) begin
+      buffer_write      = 1'b1;
+      buffer_write_row  = {2'b11, clear_row};
+      buffer_write_data = '0;
+    end else if (table_pending) begin
       buffer_write      = 1'b1;
       buffer_write_row  = {1'b1, ROWS_DESTINATION, table_index};
       buffer_write_data = {28'd0, table_entry};
     end else if (state_write) begin
       buffer_write      = 1'b1;
       buffer_write_row  = {1'b1, ROWS_STATE, event_destination};
-      buffer_write_data = {64'd0, sequence_number + 32'(quotient) + 32'd1, event_esn};
+      buffer_write_data = {63'd0, 1'b1, sequence_number + 32'd1, event_esn};
     end else if (word_accept) begin
       buffer_write = 1'b1;
     end
@@ -490,6 +499,7 @@ module fresh_segmenter
 
   chunk_record_t frame;
   logic [15:0] frame_ip_checksum, frame_udp_checksum;
+  logic [15:0] frame_ip_length, frame_udp_length;
   logic [6:0]  store_beats;    // descriptor, header and chunk
   logic [10:0] frame_bytes;
   logic [11:0] frame_room;
@@ -534,14 +544,26 @@ module fresh_segmenter
                       frame.event_number, 2'b00, frame.destination, 7'd0, frame.last,
                       frame.packet_count};
     header_beat[1] = {frame.destination_mac, frame.source_mac, 16'h0800, 16'h4500};
-    header_beat[2] = {16'(frame_bytes) - 16'd14, frame.sequence_number[15:0], 16'h4000, 16'h4011,
+    header_beat[2] = {frame_ip_length, frame.sequence_number[15:0], 16'h4000, 16'h4011,
                       frame_ip_checksum, frame.source_ip, frame.destination_ip[31:16]};
     header_beat[3] = {frame.destination_ip[15:0], frame.source_udp, frame.destination_udp,
-                      16'(frame_bytes) - 16'd34, frame_udp_checksum,
+                      frame_udp_length, frame_udp_checksum,
                       EVB_VERSION, 3'b000, frame.last, frame.epoch,
                       frame.packet_index, frame.packet_count};
     header_beat[4] = {frame.esn, frame.event_number, frame.sequence_number, frame.previous_esn};
   end
+
+  // chunk beats take the buffer output, so the header choice beyond beat 4 is free
+  logic [127:0] next_header;
+
+  always_comb
+    case (issue_index[2:0])
+      3'd0:    next_header = header_beat[0];
+      3'd1:    next_header = header_beat[1];
+      3'd2:    next_header = header_beat[2];
+      3'd3:    next_header = header_beat[3];
+      default: next_header = header_beat[4];
+    endcase
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -555,7 +577,7 @@ module fresh_segmenter
         beat_index   <= issue_index;
         beat_chunk   <= issue_index >= 7'd5;
         beat_final   <= issue_index == store_beats - 7'd1;
-        beat_header  <= issue_index < 7'd5 ? header_beat[issue_index[2:0]] : '0;
+        beat_header  <= next_header;
         beat_address <= issue_address;
         issue_index   <= issue_index + 7'd1;
         issue_address <= issue_address + STORE_ADDR_W'(2);
@@ -567,6 +589,8 @@ module fresh_segmenter
             frame              <= record;
             frame_ip_checksum  <= ip_checksum;
             frame_udp_checksum <= udp_checksum;
+            frame_ip_length    <= ip_length;
+            frame_udp_length   <= udp_length;
             store_beats        <= 7'd5 + 7'((record.chunk_bytes + 11'd15) >> 4);
             issue_index        <= '0;
             issue_address      <= record.store_address;
@@ -590,31 +614,31 @@ module fresh_segmenter
   assign count_frame  = release_slot;
   assign beat_data    = beat_chunk ? buffer_q : beat_header;
 
-  // output registers
-  logic store_event_end;
+  // outputs, straight from the beat register; each side takes the beat once
+  logic store_taken, frame_taken;
 
-  skid_buffer #(.WIDTH($bits(store_write_t) + 1)) store_skid (
-    .clk, .reset,
-    .in_valid(beat_valid && beat_push),
-    .in_ready(store_in_ready),
-    .in_data({beat_address, beat_data, beat_final, frame.esn[SLOT_W-1:0], beat_final && frame.last}),
-    .out_valid(store_valid),
-    .out_ready(store_ready),
-    .out_data({store_write, store_event_end})
-  );
+  assign store_valid    = beat_valid && !store_taken;
+  assign frame_valid    = beat_valid && beat_index != 7'd0 && !frame_taken;
+  assign store_in_ready = store_taken || store_ready;
+  assign frame_in_ready = frame_taken || frame_ready;
 
-  skid_buffer #(.WIDTH(128 + 1 + $bits(frame_meta_t))) frame_skid (
-    .clk, .reset,
-    .in_valid(beat_push && beat_index != 7'd0),
-    .in_ready(frame_in_ready),
-    .in_data({beat_data, beat_final,
-              frame.port, frame.destination, frame.esn[SLOT_W-1:0], frame_bytes}),
-    .out_valid(frame_valid),
-    .out_ready(frame_ready),
-    .out_data({frame_data, frame_last, frame_meta})
-  );
+  always_ff @(posedge clk)
+    if (reset || beat_push) begin
+      store_taken <= 1'b0;
+      frame_taken <= 1'b0;
+    end else begin
+      if (store_valid && store_ready) store_taken <= 1'b1;
+      if (frame_valid && frame_ready) frame_taken <= 1'b1;
+    end
 
-  assign close_valid = store_valid && store_ready && store_event_end;
-  assign close_end   = store_write.addr + STORE_ADDR_W'(2);
+  assign store_write = '{addr: beat_address, data: beat_data, last: beat_final, slot: frame.esn[SLOT_W-1:0]};
+  assign frame_data  = beat_data;
+  assign frame_last  = beat_final;
+  assign frame_meta  = '{port: frame.port, destination: frame.destination, slot: frame.esn[SLOT_W-1:0],
+                         length: frame_bytes};
+
+  // The final issue leaves the issue address just past the packet, which is the region's end.
+  assign close_valid = store_valid && store_ready && beat_final && frame.last;
+  assign close_end   = issue_address;
 
 endmodule

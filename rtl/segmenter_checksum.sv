@@ -1,9 +1,9 @@
 // Ones-complement sum of a payload chunk, eight 16-bit words per beat
 //
-// Each beat is reduced to two vectors in a carry-save tree and added into a carry-save
-// accumulator, so no carry travels further than one bit per cycle while the chunk streams.
-// The carries are resolved once, after the chunk's last beat, by one 27-bit addition and two
-// folds. The sum of a chunk appears four cycles after its last beat.
+// Each beat is reduced to two vectors in a carry-save tree, the two are added in the next
+// stage, and the result is accumulated in 27 bits without folding. The end-around carries
+// are folded once, after the chunk's last beat. The sum of a chunk appears five cycles
+// after its last beat.
 module segmenter_checksum (
   input  logic         clk,
   input  logic         reset,
@@ -15,7 +15,7 @@ module segmenter_checksum (
   output logic [15:0]  sum           // folded, not complemented
 );
 
-  // Carry-save accumulation holds 720 words of 0xFFFF (1,440 bytes) below 2^26.
+  // 720 words of 0xFFFF (1,440 bytes) stay below 2^26.
   localparam int ACCUMULATOR_W = 27;
   localparam int TREE_W = 19;
 
@@ -27,16 +27,6 @@ module segmenter_checksum (
   endfunction
 
   function automatic tree_t add3_carry(input tree_t a, input tree_t b, input tree_t c);
-    return ((a & b) | (a & c) | (b & c)) << 1;
-  endfunction
-
-  function automatic accumulator_t wide_sum(input accumulator_t a, input accumulator_t b,
-                                            input accumulator_t c);
-    return a ^ b ^ c;
-  endfunction
-
-  function automatic accumulator_t wide_carry(input accumulator_t a, input accumulator_t b,
-                                              input accumulator_t c);
     return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
@@ -79,42 +69,33 @@ module segmenter_checksum (
     tree_carry <= level4_carry;
   end
 
-  // carry-save accumulator
-  accumulator_t accumulator_sum, accumulator_carry;
-  accumulator_t merge_sum, merge_carry, next_sum, next_carry;
-  logic total_valid;
-
-  always_comb begin
-    merge_sum   = wide_sum(accumulator_sum, accumulator_carry, accumulator_t'(tree_sum));
-    merge_carry = wide_carry(accumulator_sum, accumulator_carry, accumulator_t'(tree_sum));
-    next_sum    = wide_sum(merge_sum, merge_carry, accumulator_t'(tree_carry));
-    next_carry  = wide_carry(merge_sum, merge_carry, accumulator_t'(tree_carry));
-  end
+  // pair resolution
+  logic pair_valid, pair_first, pair_last;
+  logic [TREE_W-1:0] pair;
 
   always_ff @(posedge clk) begin
-    total_valid <= tree_valid && tree_last && !reset;
-    if (tree_valid) begin
-      if (tree_first) begin
-        accumulator_sum   <= accumulator_t'(tree_sum);
-        accumulator_carry <= accumulator_t'(tree_carry);
-      end else begin
-        accumulator_sum   <= next_sum;
-        accumulator_carry <= next_carry;
-      end
-    end
+    pair_valid <= tree_valid && !reset;
+    pair_first <= tree_first;
+    pair_last  <= tree_last;
+    pair       <= tree_sum + tree_carry;
   end
 
-  // carry resolution and folds
+  // accumulator
   accumulator_t total;
-  logic [16:0] folded;
   logic total_ready, folded_ready;
 
   always_ff @(posedge clk) begin
-    total_ready  <= total_valid && !reset;
+    total_ready <= pair_valid && pair_last && !reset;
+    if (pair_valid)
+      total <= (pair_first ? '0 : total) + accumulator_t'(pair);
+  end
+
+  // folds
+  logic [16:0] folded;
+
+  always_ff @(posedge clk) begin
     folded_ready <= total_ready && !reset;
     sum_valid    <= folded_ready && !reset;
-    if (total_valid)
-      total <= accumulator_sum + accumulator_carry;
     if (total_ready)
       folded <= {1'b0, total[15:0]} + 17'(total[ACCUMULATOR_W-1:16]);
     if (folded_ready)

@@ -1,7 +1,17 @@
-// Store controller (interface fixed; body to be written)
+// Store controller, core side
+//
+// Write beats are SECDED-encoded word by word and cross to the SRAM sequencer in sram_phy.
+// The slot of every packet waits in a list until the sequencer reports the packet's last
+// word issued. Read requests cross the other way with their tags, and the returned words
+// are corrected before they leave. When the SRAM side resets we report every listed slot
+// as lost and every outstanding tag as failed, and accept nothing until both lists are empty.
 module store_ctrl
   import evb_pkg::*;
-(
+#(
+  parameter bit IO_CELLS        = 1'b1,
+  parameter int CAPTURE_DELAY   = 40,
+  parameter bit CAPTURE_SHIFTED = 1'b0
+) (
   input  logic clk,                 // core
   input  logic reset,
   input  logic sram_clk,
@@ -39,4 +49,260 @@ module store_ctrl
   output logic [1:0] sram_clock,
   output logic [7:0] sram_byte_write_n
 );
+
+  localparam int PENDING_DEPTH = 512;
+  localparam int TAGS = 16;
+
+  // ---------------------------------------------------------------------------------------
+  // Resets seen across
+
+  logic sram_down;   // sram side in reset, seen here
+  logic abort;       // core in reset, seen at the sram side
+
+  sync_bit #(.RESET_VALUE(1'b1)) sram_reset_sync (
+    .clk, .reset(sram_reset), .d(1'b0), .q(sram_down));
+  sync_bit #(.RESET_VALUE(1'b1)) core_reset_sync (
+    .clk(sram_clk), .reset, .d(1'b0), .q(abort));
+
+  logic recovering;
+  logic pending_empty, tags_empty;
+
+  always_ff @(posedge clk)
+    if (reset)
+      recovering <= 1'b0;
+    else if (sram_down)
+      recovering <= 1'b1;
+    else if (pending_empty && tags_empty)
+      recovering <= 1'b0;
+
+  logic accept_enable;
+  assign accept_enable = !reset && !sram_down && !recovering;
+
+  // ---------------------------------------------------------------------------------------
+  // Write path
+
+  logic write_fifo_ready, write_accept, write_push;
+  logic in_packet, discard;
+  logic pending_full;
+  logic [71:0] encoded_first, encoded_second;
+
+  secded_encode encode_first  (.data(write_request.data[127:64]), .word(encoded_first));
+  secded_encode encode_second (.data(write_request.data[63:0]),   .word(encoded_second));
+
+  assign write_ready  = accept_enable && write_fifo_ready && !pending_full;
+  assign write_accept = write_valid && write_ready;
+  assign write_push   = write_accept && !discard;
+
+  // A packet cut by an sram reset is taken to its end and dropped, then reported lost.
+  logic discard_lost;
+  logic [SLOT_W-1:0] discard_slot;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      in_packet    <= 1'b0;
+      discard      <= 1'b0;
+      discard_lost <= 1'b0;
+    end else begin
+      discard_lost <= write_accept && discard && write_request.last;
+      discard_slot <= write_request.slot;
+      if (write_accept)
+        in_packet <= !write_request.last;
+      if (sram_down && in_packet)
+        discard <= 1'b1;
+      else if (write_accept && write_request.last)
+        discard <= 1'b0;
+    end
+
+  // sram side of the write FIFO
+  logic         phy_write_valid, phy_write_take, phy_write_last;
+  logic [19:0]  phy_write_address;
+  logic [143:0] phy_write_words;
+
+  async_fifo #(.WIDTH(20 + 144 + 1), .ADDR_WIDTH(9)) write_fifo (
+    .write_clk(clk), .write_reset(reset),
+    .write_valid(write_push), .write_ready(write_fifo_ready),
+    .write_data({write_request.addr[STORE_ADDR_W-1:1], encoded_first, encoded_second, write_request.last}),
+    .write_level(),
+    .read_clk(sram_clk), .read_reset(sram_reset),
+    .read_valid(phy_write_valid), .read_ready(phy_write_take),
+    .read_data({phy_write_address, phy_write_words, phy_write_last}),
+    .read_level()
+  );
+
+  // acknowledgements, one per packet whose last word has been issued
+  logic phy_ack_valid, ack_fifo_ready, ack_valid, ack_pop;
+  logic [4:0] ack_level;
+  logic ack_unused;
+
+  async_fifo #(.WIDTH(1), .ADDR_WIDTH(4)) ack_fifo (
+    .write_clk(sram_clk), .write_reset(sram_reset),
+    .write_valid(phy_ack_valid), .write_ready(ack_fifo_ready), .write_data(1'b1),
+    .write_level(ack_level),
+    .read_clk(clk), .read_reset(reset),
+    .read_valid(ack_valid), .read_ready(ack_pop), .read_data(ack_unused),
+    .read_level()
+  );
+
+  // slots waiting for their acknowledgement
+  logic [SLOT_W-1:0] pending [PENDING_DEPTH];
+  logic [9:0] pending_head, pending_tail;
+  logic [SLOT_W-1:0] pending_q;
+  logic pending_pop, popped_ack, popped_lost;
+
+  assign pending_empty = pending_head == pending_tail;
+  assign pending_full  = (pending_tail - pending_head) == 10'(PENDING_DEPTH);
+  assign ack_pop       = ack_valid && !recovering && !sram_down && !pending_empty;
+  assign pending_pop   = ack_pop || (recovering && !pending_empty);
+
+  always_ff @(posedge clk) begin
+    if (write_push && write_request.last)
+      pending[pending_tail[8:0]] <= write_request.slot;
+    if (pending_pop)
+      pending_q <= pending[pending_head[8:0]];
+  end
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      pending_head <= '0;
+      pending_tail <= '0;
+      popped_ack   <= 1'b0;
+      popped_lost  <= 1'b0;
+    end else begin
+      if (write_push && write_request.last)
+        pending_tail <= pending_tail + 10'd1;
+      if (pending_pop)
+        pending_head <= pending_head + 10'd1;
+      popped_ack  <= ack_pop;
+      popped_lost <= pending_pop && !ack_pop;
+    end
+
+  assign written_valid   = popped_ack;
+  assign written_slot    = pending_q;
+  assign write_lost      = popped_lost || discard_lost;
+  assign write_lost_slot = popped_lost ? pending_q : discard_slot;
+
+  // ---------------------------------------------------------------------------------------
+  // Read requests and outstanding tags
+
+  logic request_fifo_ready, read_accept;
+  logic [3:0] tag_list [TAGS];
+  logic [4:0] tag_head, tag_tail;
+  logic tag_pop, tag_drain;
+
+  assign tags_empty  = tag_head == tag_tail;
+  assign read_ready  = accept_enable && request_fifo_ready && (tag_tail - tag_head) != 5'(TAGS);
+  assign read_accept = read_valid && read_ready;
+  assign tag_drain   = recovering && !tags_empty;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      tag_head    <= '0;
+      tag_tail    <= '0;
+      read_failed <= 1'b0;
+    end else begin
+      if (read_accept) begin
+        tag_list[tag_tail[3:0]] <= read_request.tag;
+        tag_tail <= tag_tail + 5'd1;
+      end
+      if (tag_pop || tag_drain)
+        tag_head <= tag_head + 5'd1;
+      read_failed     <= tag_drain;
+      read_failed_tag <= tag_list[tag_head[3:0]];
+    end
+
+  logic        phy_request_valid, phy_request_take;
+  logic [19:0] phy_request_address;
+  logic [7:0]  phy_request_beats;
+  logic [3:0]  phy_request_tag;
+
+  async_fifo #(.WIDTH(20 + 8 + 4), .ADDR_WIDTH(4)) request_fifo (
+    .write_clk(clk), .write_reset(reset),
+    .write_valid(read_accept), .write_ready(request_fifo_ready),
+    .write_data({read_request.addr[STORE_ADDR_W-1:1], read_request.beats, read_request.tag}),
+    .write_level(),
+    .read_clk(sram_clk), .read_reset(sram_reset),
+    .read_valid(phy_request_valid), .read_ready(phy_request_take),
+    .read_data({phy_request_address, phy_request_beats, phy_request_tag}),
+    .read_level()
+  );
+
+  // ---------------------------------------------------------------------------------------
+  // Read data: crossing, syndrome, correction
+
+  logic         phy_data_valid, phy_data_last;
+  logic [143:0] phy_data_words;
+  logic [3:0]   phy_data_tag;
+  logic [9:0]   data_used;
+
+  logic         data_fifo_valid, data_fifo_pop;
+  logic [143:0] data_fifo_words;
+  logic [3:0]   data_fifo_tag;
+  logic         data_fifo_last;
+
+  async_fifo #(.WIDTH(144 + 4 + 1), .ADDR_WIDTH(9)) data_fifo (
+    .write_clk(sram_clk), .write_reset(sram_reset),
+    .write_valid(phy_data_valid), .write_ready(),
+    .write_data({phy_data_words, phy_data_tag, phy_data_last}),
+    .write_level(data_used),
+    .read_clk(clk), .read_reset(reset),
+    .read_valid(data_fifo_valid), .read_ready(data_fifo_pop),
+    .read_data({data_fifo_words, data_fifo_tag, data_fifo_last}),
+    .read_level()
+  );
+
+  logic advance, flush;
+  logic syndrome_valid, syndrome_last;
+  logic [3:0] syndrome_tag;
+  logic [63:0] corrected_first, corrected_second;
+  logic corrected_flag [2], uncorrectable_flag [2];
+
+  assign flush         = sram_down || recovering;
+  assign advance       = !read_data_valid || read_data_ready;
+  assign data_fifo_pop = advance && !flush;
+
+  secded_decode decode_first (
+    .clk, .enable(advance), .word(data_fifo_words[143:72]),
+    .data(corrected_first), .corrected(corrected_flag[0]), .uncorrectable(uncorrectable_flag[0]));
+  secded_decode decode_second (
+    .clk, .enable(advance), .word(data_fifo_words[71:0]),
+    .data(corrected_second), .corrected(corrected_flag[1]), .uncorrectable(uncorrectable_flag[1]));
+
+  always_ff @(posedge clk)
+    if (reset || flush) begin
+      syndrome_valid  <= 1'b0;
+      read_data_valid <= 1'b0;
+    end else if (advance) begin
+      syndrome_valid  <= data_fifo_valid;
+      syndrome_tag    <= data_fifo_tag;
+      syndrome_last   <= data_fifo_last;
+      read_data_valid <= syndrome_valid;
+      read_data       <= '{data: {corrected_first, corrected_second},
+                           tag: syndrome_tag, last: syndrome_last,
+                           corrected: corrected_flag[0] || corrected_flag[1],
+                           uncorrectable: uncorrectable_flag[0] || uncorrectable_flag[1]};
+    end
+
+  logic delivered;
+  assign delivered           = read_data_valid && read_data_ready;
+  assign tag_pop             = delivered && read_data.last && !tags_empty;
+  assign count_corrected     = delivered && read_data.corrected;
+  assign count_uncorrectable = delivered && read_data.uncorrectable;
+
+  // ---------------------------------------------------------------------------------------
+  // SRAM sequencer and I/O
+
+  sram_phy #(.IO_CELLS(IO_CELLS), .CAPTURE_DELAY(CAPTURE_DELAY), .CAPTURE_SHIFTED(CAPTURE_SHIFTED)) phy (
+    .sram_clk, .sram_reset, .sram_capture_clk, .abort,
+    .write_valid(phy_write_valid), .write_take(phy_write_take),
+    .write_beat_address(phy_write_address), .write_words(phy_write_words), .write_last(phy_write_last),
+    .ack_room(ack_fifo_ready && ack_level <= 5'd12), .ack_valid(phy_ack_valid),
+    .request_valid(phy_request_valid), .request_take(phy_request_take),
+    .request_beat_address(phy_request_address), .request_beats(phy_request_beats),
+    .request_tag(phy_request_tag),
+    .data_used, .data_valid(phy_data_valid), .data_words(phy_data_words),
+    .data_tag(phy_data_tag), .data_last(phy_data_last),
+    .sram_address, .sram_data, .sram_chip_enable_n, .sram_write_enable_n, .sram_advance_load,
+    .sram_output_enable_n, .sram_clock_enable_n, .sram_clock, .sram_byte_write_n
+  );
+
 endmodule

@@ -300,9 +300,8 @@ module tb_fresh_segmenter;
   // Direct queue model
 
   // With step_drain a queue drains only while the segmenter waits for room: first down to
-  // four beats while the previous frame's tail may still sit in the segmenter's output
-  // register, and to none after 200 cycles. A frame that starts without counting that tail
-  // then overfills the queue.
+  // four beats, and to none after 200 cycles, so frames start with the queue as full as the
+  // room rule allows.
   int occupancy [PORTS];
   bit step_drain = 0;
   int room_wait = 0;
@@ -310,7 +309,7 @@ module tb_fresh_segmenter;
     room_wait = dut.emit_state == dut.EMIT_ROOM ? room_wait + 1 : 0;
     for (int p = 0; p < PORTS; p++) begin
       if (step_drain) begin
-        if (room_wait == 1 && frame_valid && occupancy[p] > 4) occupancy[p] = 4;
+        if (room_wait == 1 && occupancy[p] > 4) occupancy[p] = 4;
         if (room_wait > 200) occupancy[p] = 0;
       end else if (occupancy[p] > 0 && $urandom_range(0, 99) < drain_percent) occupancy[p]--;
       direct_room[p] <= 12'(room_capacity - occupancy[p]);

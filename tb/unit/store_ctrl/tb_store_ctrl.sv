@@ -1,0 +1,490 @@
+// Store controller with sram_phy against the SRAM model: writes, reads, ECC, sram resets
+`timescale 1ns/1ps
+module tb_store_ctrl;
+  import evb_pkg::*;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) passed++;
+    else begin
+      failed++;
+      if (failed < 40) $display("FAIL %0t %s", $time, what);
+    end
+  endtask
+
+  // clocks: core 75 MHz, sram 133.33 MHz, capture clock leading the sram clock by 0.94 ns
+  logic clk = 0, sram_clk = 0, sram_capture_clk = 0;
+  always #6.667 clk = !clk;
+  initial begin
+    #1.3;
+    forever #3.75 sram_clk = !sram_clk;
+  end
+  initial begin
+    #(1.3 + 3.75 + 6.56);
+    forever begin
+      sram_capture_clk = 1;
+      #3.75;
+      sram_capture_clk = 0;
+      #3.75;
+    end
+  end
+
+  logic reset = 1, sram_reset = 1;
+
+  int write_gap = 0, read_gap = 0, data_stall = 0;
+
+  // ---------------------------------------------------------------------------------------
+  // DUT and SRAM
+
+  logic write_valid = 0, write_ready;
+  store_write_t write_request;
+  logic written_valid;
+  logic [SLOT_W-1:0] written_slot;
+  logic read_valid = 0, read_ready;
+  store_read_t read_request;
+  logic read_data_valid, read_data_ready = 0;
+  store_read_data_t read_data;
+  logic read_failed;
+  logic [3:0] read_failed_tag;
+  logic write_lost;
+  logic [SLOT_W-1:0] write_lost_slot;
+  logic count_corrected, count_uncorrectable;
+  logic [20:0] sram_address;
+  wire  [71:0] sram_data;
+  logic sram_chip_enable_n, sram_write_enable_n, sram_advance_load, sram_output_enable_n;
+  logic sram_clock_enable_n;
+  logic [1:0] sram_clock;
+  logic [7:0] sram_byte_write_n;
+
+  store_ctrl #(.CAPTURE_SHIFTED(`CAPTURE_SHIFTED)) dut (.*);
+
+  logic [71:0] fpga_driving;
+  for (genvar i = 0; i < 72; i++) begin : g_drive
+    assign fpga_driving[i] = !dut.phy.g_data[i].pin.off_q;
+  end
+
+  sram_model sram (
+    .address(sram_address), .data(sram_data), .chip_enable_n(sram_chip_enable_n),
+    .write_enable_n(sram_write_enable_n), .advance_load(sram_advance_load),
+    .output_enable_n(sram_output_enable_n), .clock_enable_n(sram_clock_enable_n),
+    .clock(sram_clock), .byte_write_n(sram_byte_write_n), .fpga_driving,
+    .quiet(sram_reset_recent));
+
+  // Writes cut by an sram reset are corrupt at the SRAM; the model overlooks their timing.
+  logic sram_reset_recent;
+  always @(posedge sram_clk or posedge sram_reset)
+    if (sram_reset) sram_reset_recent <= 1;
+    else if (sram_reset_recent && !sram_reset) sram_reset_recent <= 0;
+
+  // ---------------------------------------------------------------------------------------
+  // Reference: SECDED written out from the code's definition
+
+  function automatic int position(input int j);
+    int count = 0;
+    for (int p = 3; p < 128; p++)
+      if ((p & (p - 1)) != 0) begin
+        if (count == j) return p;
+        count++;
+      end
+    return 0;
+  endfunction
+
+  function automatic logic [71:0] encode(input logic [63:0] d);
+    logic [7:0] c = '0;
+    for (int j = 0; j < 64; j++)
+      for (int i = 0; i < 7; i++)
+        if ((position(j) >> i) & 1) c[i] ^= d[j];
+    c[7] = ^{d, c[6:0]};
+    return {c, d};
+  endfunction
+
+  // ---------------------------------------------------------------------------------------
+  // Packets
+
+  typedef struct {
+    logic [STORE_ADDR_W-1:0] address;
+    int beats;
+    logic [SLOT_W-1:0] slot;
+    logic [127:0] data[$];
+  } packet_t;
+
+  packet_t write_queue[$];       // to send
+  packet_t sent[$];              // last beat accepted, acknowledgement due
+  packet_t stored[$];            // acknowledged, can be read back
+  int acknowledged = 0, lost = 0;
+  logic [SLOT_W-1:0] slot_next = 0;
+  logic [STORE_ADDR_W-1:0] address_next = 21'h1F_F000;
+
+  function automatic packet_t make_packet(input int beats);
+    packet_t p;
+    p.address = address_next;
+    p.beats = beats;
+    p.slot = slot_next++;
+    for (int i = 0; i < beats; i++) p.data.push_back({$urandom, $urandom, $urandom, $urandom});
+    address_next = address_next + STORE_ADDR_W'(2 * beats + 2 * $urandom_range(0, 3));
+    return p;
+  endfunction
+
+  // cut packets: the slot taken to its end after a reset and then reported lost
+  int beat_index = 0;
+  bit packet_cut = 0;
+  logic [SLOT_W-1:0] cut_slots[$];
+
+  always @(posedge clk) begin
+    if (write_valid && write_ready) begin
+      check(!reset && !sram_reset, "write accepted while a side is in reset");
+      beat_index++;
+      if (beat_index == write_queue[0].beats) begin
+        if (packet_cut) cut_slots.push_back(write_queue[0].slot);
+        else sent.push_back(write_queue[0]);
+        void'(write_queue.pop_front());
+        beat_index = 0;
+        packet_cut = 0;
+      end
+    end
+    // A packet is cut if the sram side resets after its first beat went in.
+    if (dut.sram_down && beat_index != 0) packet_cut = 1;
+  end
+
+  always @(negedge clk) begin
+    if (write_queue.size() > 0 && (write_valid && !write_ready || $urandom_range(0, 99) >= write_gap)) begin
+      write_valid <= 1;
+      write_request.addr <= write_queue[0].address + STORE_ADDR_W'(2 * beat_index);
+      write_request.data <= write_queue[0].data[beat_index];
+      write_request.last <= beat_index == write_queue[0].beats - 1;
+      write_request.slot <= write_queue[0].slot;
+    end else
+      write_valid <= 0;
+  end
+
+  // acknowledgements in order; the last word must be in the SRAM already
+  always @(posedge clk) if (!reset) begin
+    if (written_valid) begin
+      if (sent.size() == 0) check(0, "acknowledgement with nothing sent");
+      else begin
+        packet_t p;
+        logic [20:0] last_word;
+        p = sent.pop_front();
+        check(written_slot == p.slot, $sformatf("acknowledged slot %0d, expected %0d", written_slot, p.slot));
+        last_word = p.address + 21'(2 * p.beats - 1);
+        check(sram.has(last_word) && sram.peek(last_word) == encode(p.data[p.beats - 1][63:0]),
+              "acknowledged packet's last word is in the SRAM");
+        stored.push_back(p);
+        acknowledged++;
+      end
+    end
+    if (write_lost) begin
+      lost++;
+      if (cut_slots.size() > 0 && write_lost_slot == cut_slots[0])
+        void'(cut_slots.pop_front());
+      else if (sent.size() == 0) check(0, "write_lost with nothing sent");
+      else begin
+        packet_t p;
+        p = sent.pop_front();
+        check(write_lost_slot == p.slot, $sformatf("lost slot %0d, expected %0d", write_lost_slot, p.slot));
+      end
+    end
+    check(!(written_valid && write_lost), "written and lost together");
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Reads
+
+  typedef struct {
+    packet_t packet;
+    int first_beat;
+    int beats;
+    logic [3:0] tag;
+    bit corrected[$];
+    bit uncorrectable[$];
+    int received;
+  } read_t;
+
+  read_t read_queue[$];          // to request
+  read_t outstanding[$];
+  int reads_done = 0, reads_failed = 0;
+  int corrected_seen = 0, uncorrectable_seen = 0;
+  logic [3:0] tag_next = 0;
+
+  function automatic read_t make_read(input packet_t p, input int first, input int beats);
+    read_t r;
+    r.packet = p;
+    r.first_beat = first;
+    r.beats = beats;
+    r.tag = tag_next++;
+    r.received = 0;
+    for (int i = 0; i < beats; i++) begin
+      r.corrected.push_back(0);
+      r.uncorrectable.push_back(0);
+    end
+    return r;
+  endfunction
+
+  always @(negedge clk) begin
+    if (read_queue.size() > 0 && (read_valid && !read_ready || $urandom_range(0, 99) >= read_gap)) begin
+      read_valid <= 1;
+      read_request.addr <= read_queue[0].packet.address + STORE_ADDR_W'(2 * read_queue[0].first_beat);
+      read_request.beats <= 8'(read_queue[0].beats);
+      read_request.tag <= read_queue[0].tag;
+    end else
+      read_valid <= 0;
+    read_data_ready <= $urandom_range(0, 99) >= data_stall;
+  end
+
+  always @(posedge clk) begin
+    if (read_valid && read_ready) begin
+      check(!reset && !sram_reset, "read accepted while a side is in reset");
+      outstanding.push_back(read_queue.pop_front());
+    end
+
+    if (read_data_valid && read_data_ready && !reset) begin
+      if (outstanding.size() == 0) check(0, "read data with nothing outstanding");
+      else begin
+        read_t r;
+        int k;
+        r = outstanding[0];
+        k = r.received;
+        check(read_data.tag == r.tag, $sformatf("read tag %0d, expected %0d", read_data.tag, r.tag));
+        if (!r.uncorrectable[k])
+          check(read_data.data == r.packet.data[r.first_beat + k],
+                $sformatf("read data tag %0d beat %0d: %h expected %h", r.tag, k, read_data.data, r.packet.data[r.first_beat + k]));
+        check(read_data.corrected == r.corrected[k], $sformatf("corrected flag tag %0d beat %0d", r.tag, k));
+        check(read_data.uncorrectable == r.uncorrectable[k],
+              $sformatf("uncorrectable flag tag %0d beat %0d", r.tag, k));
+        check(read_data.last == (k == r.beats - 1), "read last flag");
+        outstanding[0].received++;
+        if (read_data.last) begin
+          void'(outstanding.pop_front());
+          reads_done++;
+        end
+      end
+    end
+
+    if (read_failed && !reset) begin
+      if (outstanding.size() == 0) check(0, "read_failed with nothing outstanding");
+      else begin
+        check(read_failed_tag == outstanding[0].tag,
+              $sformatf("failed tag %0d, expected %0d", read_failed_tag, outstanding[0].tag));
+        void'(outstanding.pop_front());
+        reads_failed++;
+      end
+    end
+
+    if (count_corrected) corrected_seen++;
+    if (count_uncorrectable) uncorrectable_seen++;
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Steps
+
+  task automatic wait_quiet();
+    int quiet = 0;
+    while (quiet < 100) begin
+      @(posedge clk);
+      if (write_queue.size() == 0 && sent.size() == 0 && read_queue.size() == 0 &&
+          outstanding.size() == 0 && cut_slots.size() == 0)
+        quiet++;
+      else
+        quiet = 0;
+    end
+  endtask
+
+  task automatic write_packets(input int count, input int min_beats, input int max_beats);
+    for (int i = 0; i < count; i++)
+      write_queue.push_back(make_packet($urandom_range(min_beats, max_beats)));
+  endtask
+
+  task automatic read_back_all();
+    foreach (stored[i]) begin
+      int first = $urandom_range(0, stored[i].beats - 1);
+      read_queue.push_back(make_read(stored[i], 0, stored[i].beats));
+      read_queue.push_back(make_read(stored[i], first, stored[i].beats - first));
+      while (read_queue.size() > 6) @(posedge clk);
+    end
+  endtask
+
+  task automatic sram_reset_pulse(input int cycles);
+    @(negedge sram_clk);
+    sram_reset = 1;
+    repeat (cycles) @(negedge sram_clk);
+    sram_reset = 0;
+  endtask
+
+  // The first cycle in which write_ready or read_ready rises after a reset must take the
+  // request that has waited through the reset.
+  bit watch_first = 0;
+  bit write_was_ready = 0, read_was_ready = 0;
+  int first_writes = 0, first_reads = 0;
+  always @(posedge clk) begin
+    if (watch_first && write_ready && !write_was_ready && write_valid) first_writes++;
+    if (watch_first && read_ready && !read_was_ready && read_valid) first_reads++;
+    write_was_ready = write_ready;
+    read_was_ready = read_ready;
+  end
+
+  initial begin
+    repeat (10) @(posedge sram_clk);
+    sram_reset = 0;
+    repeat (5) @(posedge clk);
+    reset = 0;
+    repeat (10) @(posedge clk);
+
+    $display("phase 1: writes and reads, no stalls");
+    write_packets(20, 1, 95);
+    wait_quiet();
+    read_back_all();
+    wait_quiet();
+    check(acknowledged == 20 && reads_done == 40, $sformatf("phase 1 counts %0d %0d", acknowledged, reads_done));
+
+    $display("phase 2: writes and reads together, stalls on every side");
+    write_gap = 40; read_gap = 40; data_stall = 50;
+    stored.delete();
+    write_packets(40, 1, 95);
+    while (stored.size() < 10) @(posedge clk);
+    read_back_all();
+    wait_quiet();
+    read_back_all();
+    wait_quiet();
+
+    $display("phase 3: single-bit errors corrected, double-bit errors detected");
+    write_gap = 0; read_gap = 0; data_stall = 20;
+    stored.delete();
+    write_packets(12, 4, 20);
+    wait_quiet();
+    foreach (stored[i]) begin
+      read_t r;
+      r = make_read(stored[i], 0, stored[i].beats);
+      for (int k = 0; k < r.beats; k++) begin
+        automatic int kind = $urandom_range(0, 2);   // none, one bit, two bits
+        automatic int word = $urandom_range(0, 1);
+        automatic logic [20:0] word_address = stored[i].address + 21'(2 * k + word);
+        if (kind == 1) begin
+          sram.flip(word_address, 72'd1 << $urandom_range(0, 71));
+          r.corrected[k] = 1;
+        end else if (kind == 2) begin
+          automatic int first_bit = $urandom_range(0, 71);
+          automatic int second_bit = (first_bit + $urandom_range(1, 71)) % 72;
+          sram.flip(word_address, (72'd1 << first_bit) | (72'd1 << second_bit));
+          r.uncorrectable[k] = 1;
+        end
+      end
+      read_queue.push_back(r);
+    end
+    wait_quiet();
+    check(corrected_seen > 0 && uncorrectable_seen > 0,
+          $sformatf("ECC counters moved (%0d corrected, %0d uncorrectable)", corrected_seen, uncorrectable_seen));
+    // each check bit and each data bit alone
+    begin
+      packet_t p;
+      p = make_packet(36);
+      write_queue.push_back(p);
+      wait_quiet();
+      begin
+        read_t r;
+        r = make_read(p, 0, 36);
+        for (int k = 0; k < 36; k++) begin
+          sram.flip(p.address + 21'(2 * k), 72'd1 << (2 * k));
+          sram.flip(p.address + 21'(2 * k + 1), 72'd1 << (2 * k + 1));
+          r.corrected[k] = 1;
+        end
+        read_queue.push_back(r);
+      end
+      wait_quiet();
+    end
+
+    $display("phase 4: sram reset in mid-write");
+    stored.delete();
+    write_gap = 10; data_stall = 0;
+    for (int round = 0; round < 6; round++) begin
+      write_packets(30, 5, 95);
+      repeat ($urandom_range(50, 600)) @(posedge clk);
+      sram_reset_pulse($urandom_range(1, 30));
+      wait_quiet();
+    end
+    check(lost > 0, $sformatf("sram resets lost packets (%0d lost)", lost));
+    // what was acknowledged after the resets reads back intact
+    begin
+      packet_t keep[$];
+      keep = stored;
+      stored.delete();
+      foreach (keep[i]) if (i % 3 == 0) stored.push_back(keep[i]);
+    end
+    read_back_all();
+    wait_quiet();
+
+    $display("phase 5: sram reset in mid-read");
+    stored.delete();
+    write_packets(20, 40, 95);
+    wait_quiet();
+    for (int round = 0; round < 6; round++) begin
+      data_stall = 30 * (round % 3);
+      read_back_all();
+      repeat ($urandom_range(5, 300)) @(posedge clk);
+      sram_reset_pulse($urandom_range(1, 20));
+      wait_quiet();
+      // Addresses written before a reset hold their data, so everything stays readable.
+    end
+    check(reads_failed > 0, $sformatf("sram resets failed reads (%0d failed)", reads_failed));
+
+    $display("phase 6: a write and a read waiting through a reset are taken in the first cycle after");
+    data_stall = 0; write_gap = 0; read_gap = 0;
+    for (int round = 0; round < 4; round++) begin
+      packet_t p;
+      stored.delete();
+      write_packets(2, 3, 10);
+      wait_quiet();
+      p = make_packet(4);
+      fork
+        sram_reset_pulse(8);
+        begin
+          repeat (2) @(negedge clk);
+          watch_first = 1;
+          write_queue.push_back(p);
+          read_queue.push_back(make_read(stored[0], 0, stored[0].beats));
+        end
+      join
+      wait_quiet();
+      watch_first = 0;
+      stored.delete();
+      stored.push_back(p);
+      read_back_all();
+      wait_quiet();
+    end
+    check(first_writes == 4 && first_reads == 4,
+          $sformatf("requests taken in the first ready cycle (%0d writes, %0d reads)", first_writes, first_reads));
+
+    $display("phase 7: core reset alone, in mid-traffic");
+    stored.delete();
+    write_packets(10, 20, 60);
+    repeat (200) @(posedge clk);
+    @(negedge clk);
+    reset = 1;
+    write_queue.delete(); sent.delete(); read_queue.delete(); outstanding.delete(); cut_slots.delete();
+    beat_index = 0; packet_cut = 0;
+    repeat (6) @(negedge clk);
+    reset = 0;
+    repeat (100) @(posedge clk);
+    write_packets(5, 3, 30);
+    wait_quiet();
+    read_back_all();
+    wait_quiet();
+
+    check(sram.errors == 0, $sformatf("SRAM model saw %0d protocol errors", sram.errors));
+    $display("acknowledged %0d, lost %0d, reads %0d, failed %0d, corrected %0d, uncorrectable %0d, SRAM words written %0d read %0d",
+             acknowledged, lost, reads_done, reads_failed, corrected_seen, uncorrectable_seen,
+             sram.words_written, sram.words_read);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "store_ctrl unit test failed");
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("timeout");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "store_ctrl unit test timed out");
+  end
+
+endmodule
