@@ -59,14 +59,25 @@ module gige_mac
 
   localparam int FRAMES_HELD_MAX = 2;
 
-  // TX FIFO: 512 x 68, two EBR
+  // The TX FIFO sits in the core domain (512 x 68, two EBR) and publishes
+  // whole frames only. A small FIFO in distributed RAM carries the words to
+  // the tx clock, because the EBR output is too slow to use at that clock.
+  // The mover keeps it ahead of the transmitter (one word per core cycle
+  // against one per eight tx cycles), so a frame never runs dry once started.
+  logic tx_reset_at_core, core_reset_at_tx;
+
+  sync_bit #(.RESET_VALUE(1'b1)) tx_reset_sync (
+    .clk(core_clk), .reset(tx_reset), .d(1'b0), .q(tx_reset_at_core));
+  sync_bit #(.RESET_VALUE(1'b1)) core_reset_sync (
+    .clk(tx_clk), .reset(core_reset), .d(1'b0), .q(core_reset_at_tx));
+
   logic tx_fifo_ready, tx_write_flush;
-  /* verilator lint_off SYNCASYNCNET */
-  logic tx_read_flush;  // resets the transmitter and also crosses inside the FIFO
-  /* verilator lint_on SYNCASYNCNET */
-  logic tx_word_valid, tx_word_ready;
-  logic [67:0] tx_word;
-  logic tx_frame_taken;
+  logic stored_valid, stored_ready;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic stored_flush;                      // the mover has no state to reset
+  logic [4:0] line_write_level, line_read_level;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [67:0] stored_word;
 
   mac_frame_fifo #(.WIDTH(68), .ADDR_WIDTH(9)) tx_fifo (
     .write_clk(core_clk), .write_reset(core_reset),
@@ -74,10 +85,25 @@ module gige_mac
     .write_data({tx_last, tx_last_bytes, tx_data}),
     .write_commit(tx_valid && tx_ready && tx_last), .write_rollback(1'b0),
     .write_flush(tx_write_flush),
-    .read_clk(tx_clk), .read_reset(tx_reset),
-    .read_valid(tx_word_valid), .read_ready(tx_word_ready), .read_data(tx_word),
-    .read_flush(tx_read_flush)
+    .read_clk(core_clk), .read_reset(tx_reset_at_core),
+    .read_valid(stored_valid), .read_ready(stored_ready), .read_data(stored_word),
+    .read_flush(stored_flush)
   );
+
+  logic tx_word_valid, tx_word_ready;
+  logic [67:0] tx_word;
+  logic tx_frame_taken;
+
+  async_fifo #(.WIDTH(68), .ADDR_WIDTH(4)) line_fifo (
+    .write_clk(core_clk), .write_reset(core_reset),
+    .write_valid(stored_valid), .write_ready(stored_ready), .write_data(stored_word), .write_level(line_write_level),
+    .read_clk(tx_clk), .read_reset(tx_reset),
+    .read_valid(tx_word_valid), .read_ready(tx_word_ready), .read_data(tx_word), .read_level(line_read_level)
+  );
+
+  // tx side reset: the transmitter and its frame count
+  logic transmit_reset;
+  assign transmit_reset = tx_reset || core_reset_at_tx;
 
   // Frames held in the TX FIFO, counted from the first word in to the last
   // word out, are kept to two so that a resend waits behind at most one frame.
@@ -86,8 +112,8 @@ module gige_mac
   (* async_reg = "true" *) logic [2:0] frames_taken_meta, frames_taken_sync;
   logic tx_in_frame, frame_room;
 
-  always_ff @(posedge tx_clk or posedge tx_read_flush)
-    if (tx_read_flush) frames_taken_gray <= '0;
+  always_ff @(posedge tx_clk or posedge transmit_reset)
+    if (transmit_reset) frames_taken_gray <= '0;
     else if (tx_frame_taken) frames_taken_gray <= gray_increment(frames_taken_gray);
 
   always_ff @(posedge core_clk or posedge tx_write_flush)
@@ -156,12 +182,9 @@ module gige_mac
   assign arp_pending = (arp_request_at_tx[1] != arp_taken_toggle) && !arp_taken;
 
   // transmitter
-  logic transmit_reset;
   logic [7:0] line_byte;
   logic line_enable;
   logic frame_sent, arp_sent;
-
-  assign transmit_reset = tx_reset || tx_read_flush;
 
   mac_transmit transmitter (
     .clk(tx_clk), .reset(transmit_reset), .address,

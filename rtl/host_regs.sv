@@ -47,14 +47,14 @@ module host_regs
   localparam int INTERRUPTS = 5;
 
   // register bus from the QSPI slave
-  logic write_valid, read_request, read_valid;
-  logic [15:0] write_address, read_address;
-  logic [31:0] write_data, read_data;
+  logic bus_write_valid, read_request, read_valid;
+  logic [15:0] bus_write_address, read_address;
+  logic [31:0] bus_write_data, read_data;
 
   qspi_slave qspi (
     .clk, .reset,
     .sck(qspi_sck), .cs_n(qspi_cs_n), .io_in(qspi_io_in), .io_out(qspi_io_out), .io_oe(qspi_io_oe),
-    .write_valid, .write_address, .write_data,
+    .write_valid(bus_write_valid), .write_address(bus_write_address), .write_data(bus_write_data),
     .read_request, .read_address, .read_valid, .read_data
   );
 
@@ -118,8 +118,30 @@ module host_regs
     endcase
   endfunction
 
-  logic [31:0] written;
-  assign written = field_value(write_address[5:0], write_data);
+  // Writes are taken one cycle late, with their region decoded, so that no
+  // address compare sits in front of the table port.
+  logic write_valid, destination_write, assign_write, register_write;
+  logic [15:0] write_address;
+  logic [31:0] write_data, written;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      write_valid       <= 1'b0;
+      destination_write <= 1'b0;
+      assign_write      <= 1'b0;
+      register_write    <= 1'b0;
+      write_address     <= '0;
+      write_data        <= '0;
+      written           <= '0;
+    end else begin
+      write_valid       <= bus_write_valid;
+      destination_write <= bus_write_valid && bus_write_address[15:8] == 8'h01;
+      assign_write      <= bus_write_valid && bus_write_address[15:6] == 10'(REG_ASSIGN_BASE >> 6);
+      register_write    <= bus_write_valid && read_write_register(bus_write_address);
+      write_address     <= bus_write_address;
+      write_data        <= bus_write_data;
+      written           <= field_value(bus_write_address[5:0], bus_write_data);
+    end
 
   // configuration flops
   logic run_enable;
@@ -283,26 +305,30 @@ module host_regs
 
   // Table EBR: destination d word k at 4d + k, assign entry i at 256 + i,
   // read-write register r below 0x0040 at 320 + r. A reset does not clear the
-  // EBR, so each entry and register has a valid flag that a reset clears, and
-  // an invalid one reads as its reset value. The first write to a destination
-  // entry after a reset zeroes its other three words. A write to word 3 reads
-  // words 0 to 2 back and sends the whole entry to the units.
+  // EBR, so each entry and register has a valid flag, and an invalid one reads
+  // as its reset value. The first write to a destination entry after a reset
+  // zeroes its other three words. A write to word 3 reads words 0 to 2 back and
+  // sends the whole entry to the units.
   logic [31:0] table_memory [512];
   logic [8:0] table_address, table_write_address;
   logic [31:0] table_read, table_word;
   logic table_write_enable;
-  logic destination_write, assign_write, register_write;
-  logic [DESTINATIONS-1:0] destination_valid;
-  logic [ASSIGN_ENTRIES-1:0] assign_valid;
-  logic [63:0] register_valid;
+
+  // Valid flags in distributed RAM, 16 words of 12 bits: destination d at
+  // word d[3:0] bit d[5:4], assign entry i at bit 4 + i[5:4], register r at
+  // bit 8 + r[5:4]. A reset clears them in the first 16 cycles. No write can
+  // come that early, because the first register write ends at least 14 SCK
+  // cycles (84 core cycles) after CS falls; reads wait for the clear.
+  logic [11:0] valid_memory [16];
+  logic [3:0] valid_address, valid_clear_address;
+  logic [11:0] valid_word;
+  logic [3:0] valid_bit;
+  logic valid_clearing, entry_was_valid;
   logic [3:0] zero_mask;            // words of an entry still to be zeroed
   logic [5:0] zero_index;
   logic [1:0] zero_word;
   logic zero_fill;
 
-  assign destination_write = write_valid && write_address[15:8] == 8'h01;
-  assign assign_write      = write_valid && write_address[15:6] == 10'(REG_ASSIGN_BASE >> 6);
-  assign register_write    = write_valid && read_write_register(write_address);
 
   always_comb begin
     zero_word = 2'd0;
@@ -310,12 +336,64 @@ module host_regs
       if (zero_mask[k]) zero_word = 2'(k);
   end
 
+  always_comb begin
+    if (destination_write)
+      valid_bit = {2'd0, write_address[7:6]};
+    else if (assign_write)
+      valid_bit = {2'd1, write_address[5:4]};
+    else if (register_write)
+      valid_bit = {2'd2, write_address[5:4]};
+    else if (read_address[15:8] == 8'h01)
+      valid_bit = {2'd0, read_address[7:6]};
+    else if (read_address[15:6] == 10'(REG_ASSIGN_BASE >> 6))
+      valid_bit = {2'd1, read_address[5:4]};
+    else
+      valid_bit = {2'd2, read_address[5:4]};
+  end
+
+  assign valid_address = valid_clearing ? valid_clear_address :
+                         table_write_enable ? (destination_write ? write_address[5:2] : write_address[3:0]) :
+                         read_address[15:8] == 8'h01 ? read_address[5:2] : read_address[3:0];
+  assign valid_word      = valid_memory[valid_address];
+  assign entry_was_valid = valid_word[valid_bit];
+
+  always_ff @(posedge clk)
+    if (valid_clearing)
+      valid_memory[valid_address] <= '0;
+    else if (table_write_enable)
+      valid_memory[valid_address] <= valid_word | (12'd1 << valid_bit);
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      valid_clearing      <= 1'b1;
+      valid_clear_address <= '0;
+    end else if (valid_clearing) begin
+      valid_clear_address <= valid_clear_address + 1'b1;
+      if (valid_clear_address == 4'd15)
+        valid_clearing <= 1'b0;
+    end
+
   // entry sequencer
   logic [2:0] entry_step;           // 0 idle, 1 waiting, 2 to 4 reading words 0 to 2
   logic [5:0] entry_index;
   logic [19:0] entry_control;      // enable, port, UDP port
   logic [15:0] entry_mac_high;
-  logic [31:0] entry_mac_low;
+  logic [31:0] entry_mac_low, entry_ip;
+  logic assign_kind;
+  logic [5:0] write_index;
+  logic [DEST_W-1:0] assign_value;
+
+  // the table write shows these registers, qualified by table_write_valid
+  always_comb begin
+    table_write.table_id             = assign_kind ? TABLE_ASSIGN : TABLE_DESTINATION;
+    table_write.index                = write_index;
+    table_write.destination.mac      = {entry_mac_high, entry_mac_low};
+    table_write.destination.ip       = entry_ip;
+    table_write.destination.udp_port = entry_control[15:0];
+    table_write.destination.port     = entry_control[18:16];
+    table_write.destination.enable   = entry_control[19];
+    table_write.assign_destination   = assign_value;
+  end
   logic entry_busy, entry_reading;
   assign entry_busy    = entry_step != 3'd0;
   assign entry_reading = entry_busy && zero_mask == '0 && !table_write_enable;
@@ -360,9 +438,6 @@ module host_regs
 
   always_ff @(posedge clk)
     if (reset) begin
-      destination_valid <= '0;
-      assign_valid      <= '0;
-      register_valid    <= '0;
       zero_mask         <= '0;
       zero_index        <= '0;
       entry_step        <= '0;
@@ -370,25 +445,21 @@ module host_regs
       entry_control     <= '0;
       entry_mac_high    <= '0;
       entry_mac_low     <= '0;
+      entry_ip          <= '0;
+      assign_kind       <= 1'b0;
+      write_index       <= '0;
+      assign_value      <= '0;
       table_write_valid <= 1'b0;
-      table_write       <= '0;
     end else begin
       table_write_valid <= 1'b0;
 
       if (zero_fill)
         zero_mask[zero_word] <= 1'b0;
 
-      if (destination_write) begin
-        destination_valid[write_address[7:2]] <= 1'b1;
-        if (!destination_valid[write_address[7:2]]) begin
-          zero_mask  <= ~(4'b0001 << write_address[1:0]);
-          zero_index <= write_address[7:2];
-        end
+      if (destination_write && !entry_was_valid) begin
+        zero_mask  <= ~(4'b0001 << write_address[1:0]);
+        zero_index <= write_address[7:2];
       end
-      if (assign_write)
-        assign_valid[write_address[5:0]] <= 1'b1;
-      if (register_write)
-        register_valid[write_address[5:0]] <= 1'b1;
 
       if (destination_write && write_address[1:0] == 2'd3) begin
         entry_step    <= 3'd1;
@@ -405,24 +476,18 @@ module host_regs
         if (entry_step == 3'd4) entry_mac_low <= table_read;
         if (entry_step == 3'd5) begin
           entry_step                       <= '0;
-          table_write_valid                <= 1'b1;
-          table_write.table_id             <= TABLE_DESTINATION;
-          table_write.index                <= entry_index;
-          table_write.destination.mac      <= {entry_mac_high, entry_mac_low};
-          table_write.destination.ip       <= table_read;
-          table_write.destination.udp_port <= entry_control[15:0];
-          table_write.destination.port     <= entry_control[18:16];
-          table_write.destination.enable   <= entry_control[19];
-          table_write.assign_destination   <= '0;
+          table_write_valid <= 1'b1;
+          assign_kind       <= 1'b0;
+          write_index       <= entry_index;
+          entry_ip          <= table_read;
         end
       end
 
       if (assign_write) begin
-        table_write_valid              <= 1'b1;
-        table_write.table_id           <= TABLE_ASSIGN;
-        table_write.index              <= write_address[5:0];
-        table_write.destination        <= '0;
-        table_write.assign_destination <= write_data[DEST_W-1:0];
+        table_write_valid <= 1'b1;
+        assign_kind       <= 1'b1;
+        write_index       <= write_address[5:0];
+        assign_value      <= write_data[DEST_W-1:0];
       end
     end
 
@@ -446,6 +511,10 @@ module host_regs
   logic counter_read_request;
   logic [6:0] counter_read_index;
   logic visit_valid, visit_forced, visit_peek, visit_use_stored, visit_bypass;
+  logic [6:0] next_visit;
+  logic next_peek;
+  logic [15:0] visit_low;           // one-hot address halves of the counter to clear
+  logic [7:0] visit_high;
   logic fold_valid, fold_forced, fold_peek, fold_use_stored, fold_bypass;
   logic [FAST_W-1:0] fold_pending;
   logic [31:0] fold_stored, fold_sum, last_sum;
@@ -453,7 +522,7 @@ module host_regs
   logic [31:0] counter_read_data;
 
   for (genvar c = 0; c < COUNTERS; c++) begin : g_pending
-    assign clear_pending[c] = visit_valid && !visit_peek && visit_address == 7'(c);
+    assign clear_pending[c] = visit_low[c % 16] && visit_high[c / 16];
 
     if (fast_counter(c)) begin : g_fast
       always_ff @(posedge clk)
@@ -478,6 +547,9 @@ module host_regs
   // A counter read takes the next visit. While the first sweep after a reset
   // has not yet reached that counter, its EBR word is stale, so the read only
   // peeks at the pending count and leaves both in place.
+  assign next_visit = counter_read_request ? counter_read_index : sweep;
+  assign next_peek  = counter_read_request && clearing && counter_read_index >= sweep;
+
   always_ff @(posedge clk)
     if (reset) begin
       sweep            <= '0;
@@ -487,17 +559,18 @@ module host_regs
       visit_peek       <= 1'b0;
       visit_use_stored <= 1'b0;
       visit_address    <= '0;
+      visit_low        <= '0;
+      visit_high       <= '0;
     end else begin
-      visit_valid   <= 1'b1;
-      visit_forced  <= counter_read_request;
-      visit_address <= counter_read_request ? counter_read_index : sweep;
-      if (counter_read_request) begin
-        visit_peek       <= clearing && counter_read_index >= sweep;
-        visit_use_stored <= !clearing || counter_read_index < sweep;
-      end else begin
-        visit_peek       <= 1'b0;
-        visit_use_stored <= !clearing;
-        sweep            <= sweep + 1'b1;
+      visit_valid      <= 1'b1;
+      visit_forced     <= counter_read_request;
+      visit_address    <= next_visit;
+      visit_peek       <= next_peek;
+      visit_use_stored <= !clearing || (counter_read_request && counter_read_index < sweep);
+      visit_low        <= next_peek ? 16'd0 : 16'd1 << next_visit[3:0];
+      visit_high       <= 8'd1 << next_visit[6:4];
+      if (!counter_read_request) begin
+        sweep <= sweep + 1'b1;
         if (sweep == 7'(COUNTERS - 1))
           clearing <= 1'b0;
       end
@@ -578,16 +651,14 @@ module host_regs
   assign counter_read_index = read_address[6:0];
 
   always_comb
-    if (read_address[15:8] == 8'h01) begin
-      table_read_valid = destination_valid[read_address[7:2]];
-      table_default    = 32'd0;
-    end else if (read_address[15:6] == 10'(REG_ASSIGN_BASE >> 6)) begin
-      table_read_valid = assign_valid[read_address[5:0]];
-      table_default    = 32'd0;
-    end else begin
-      table_read_valid = register_valid[read_address[5:0]];
-      table_default    = reset_value(read_address[5:0]);
-    end
+    if (read_address[15:8] == 8'h01 || read_address[15:6] == 10'(REG_ASSIGN_BASE >> 6))
+      table_default = 32'd0;
+    else
+      table_default = reset_value(read_address[5:0]);
+
+  // valid_word is read at the read address whenever no write or clear uses it
+  always_ff @(posedge clk)
+    table_read_valid <= valid_word[valid_bit];
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -621,7 +692,7 @@ module host_regs
 
         // the table port is shared with writes, the zero fill and the entry sequencer
         READ_TABLE:
-          if (!table_write_enable && !zero_fill && !entry_busy) begin
+          if (!table_write_enable && !zero_fill && !entry_busy && !valid_clearing) begin
             table_read_pending <= 1'b1;
             if (table_read_pending) begin
               read_valid         <= 1'b1;

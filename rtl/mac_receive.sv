@@ -65,6 +65,7 @@ module mac_receive
   logic destination_ours, destination_broadcast;
   logic is_ipv4, is_arp;
   logic udp_match, arp_match;
+  logic udp_fail, arp_fail;    // a check failed on the last byte, applied a cycle later
   logic [7:0] previous_byte;
   logic [15:0] header_sum;
   logic [15:0] ip_length, udp_length_limit;
@@ -97,23 +98,80 @@ module mac_receive
   endfunction
 
 
+  // Header positions decoded one byte ahead, so that no field check needs a
+  // compare on the position in the cycle that uses it.
+  typedef struct packed {
+    logic at_6;
+    logic at_13;
+    logic at_14;
+    logic at_15;
+    logic at_17;
+    logic at_18;
+    logic at_19;
+    logic at_21;
+    logic at_23;
+    logic at_34;
+    logic at_35;
+    logic at_37;
+    logic at_39;
+    logic at_41;
+    logic mac_field;
+    logic sum_field;
+    logic source_ip_field;
+    logic our_ip_field;
+    logic sender_mac_field;
+    logic sender_ip_field;
+    logic target_ip_field;
+    logic payload_field;
+  } fields_t;
+
+  function automatic fields_t decode(input logic [5:0] value);
+    fields_t result;
+    result.at_6 = value == 6'd6;
+    result.at_13 = value == 6'd13;
+    result.at_14 = value == 6'd14;
+    result.at_15 = value == 6'd15;
+    result.at_17 = value == 6'd17;
+    result.at_18 = value == 6'd18;
+    result.at_19 = value == 6'd19;
+    result.at_21 = value == 6'd21;
+    result.at_23 = value == 6'd23;
+    result.at_34 = value == 6'd34;
+    result.at_35 = value == 6'd35;
+    result.at_37 = value == 6'd37;
+    result.at_39 = value == 6'd39;
+    result.at_41 = value == 6'd41;
+    result.mac_field = value <= 6'd5;
+    result.sum_field = value >= 6'd14 && value <= 6'd33;
+    result.source_ip_field = value >= 6'd26 && value <= 6'd29;
+    result.our_ip_field = value >= 6'd30 && value <= 6'd33;
+    result.sender_mac_field = value >= 6'd22 && value <= 6'd27;
+    result.sender_ip_field = value >= 6'd28 && value <= 6'd31;
+    result.target_ip_field = value >= 6'd38 && value <= 6'd41;
+    result.payload_field = value >= 6'd42;
+    return result;
+  endfunction
+
+  fields_t field;
+
   logic [15:0] byte_pair;
   assign byte_pair = {previous_byte, line_byte};
 
   logic frame_good, udp_complete, arp_complete;
   assign frame_good   = !frame_error && (crc == CRC_RESIDUE) && long_enough && !too_long;
   assign udp_complete = udp_match && payload_done && !overflow && ip_length_reached;
-  assign arp_complete = arp_match && position >= 6'd42;
+  assign arp_complete = arp_match && field.payload_field;
 
   // payload write
   logic payload_byte;
-  assign payload_byte = (state == FRAME) && line_valid && udp_match && position >= 6'd42 && !payload_done;
+  assign payload_byte = (state == FRAME) && line_valid && udp_match && field.payload_field && !payload_done;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       state                 <= WAIT_IDLE;
       index                 <= '0;
       position              <= '0;
+      field                 <= '0;
       long_enough           <= 1'b0;
       too_long              <= 1'b0;
       ip_length_reached     <= 1'b0;
@@ -127,6 +185,8 @@ module mac_receive
       is_arp                <= 1'b0;
       udp_match             <= 1'b0;
       arp_match             <= 1'b0;
+      udp_fail              <= 1'b0;
+      arp_fail              <= 1'b0;
       previous_byte         <= '0;
       header_sum            <= '0;
       ip_length             <= '0;
@@ -166,6 +226,11 @@ module mac_receive
         fifo_data  <= {1'b0, flush_last, flush_bytes, word};
       end
 
+      udp_fail <= 1'b0;
+      arp_fail <= 1'b0;
+      if (udp_fail) udp_match <= 1'b0;
+      if (arp_fail) arp_match <= 1'b0;
+
       // a word the FIFO could not take loses the frame
       if (fifo_valid && !fifo_ready)
         overflow <= 1'b1;
@@ -180,6 +245,7 @@ module mac_receive
         PREAMBLE: begin
           index                 <= '0;
           position              <= '0;
+          field                 <= decode(6'd0);
           long_enough           <= 1'b0;
           too_long              <= 1'b0;
           ip_length_reached     <= 1'b0;
@@ -207,8 +273,10 @@ module mac_receive
           if (line_valid) begin
             if (index != 11'h7FF)
               index <= index + 1'b1;
-            if (position != 6'd63)
+            if (position != 6'd63) begin
               position <= position + 1'b1;
+              field    <= decode(position + 1'b1);
+            end
 
             // length flags, so that the end of the frame needs no wide compare
             if (index == 11'(MIN_FRAME_BYTES - 1)) long_enough <= 1'b1;
@@ -220,50 +288,50 @@ module mac_receive
               frame_error <= 1'b1;
 
             // Ethernet header
-            if (position < 6'd6) begin
+            if (field.mac_field) begin
               if (line_byte != byte_of_mac(address.mac, position[2:0])) destination_ours <= 1'b0;
               if (line_byte != 8'hFF) destination_broadcast <= 1'b0;
             end
-            if (position == 6'd6) begin
-              if (!destination_ours) udp_match <= 1'b0;
-              if (!destination_ours && !destination_broadcast) arp_match <= 1'b0;
+            if (field.at_6) begin
+              if (!destination_ours) udp_fail <= 1'b1;
+              if (!destination_ours && !destination_broadcast) arp_fail <= 1'b1;
             end
-            if (position == 6'd13) begin
+            if (field.at_13) begin
               is_ipv4 <= byte_pair == 16'h0800;
               is_arp  <= byte_pair == 16'h0806;
             end
 
             // IPv4 header checksum over bytes 14 to 33
-            if (position >= 6'd14 && position <= 6'd33 && position[0])
+            if (field.sum_field && position[0])
               header_sum <= ones_add(header_sum, byte_pair);
 
             // IPv4 and UDP fields
-            if (position == 6'd14 && !is_ipv4) udp_match <= 1'b0;
-            if (position == 6'd14 && line_byte != 8'h45) udp_match <= 1'b0;
-            if (position == 6'd18)
+            if (field.at_14 && !is_ipv4) udp_fail <= 1'b1;
+            if (field.at_14 && line_byte != 8'h45) udp_fail <= 1'b1;
+            if (field.at_18)
               udp_length_limit <= ip_length - 16'd20;
-            if (position == 6'd17) begin
+            if (field.at_17) begin
               ip_length <= byte_pair;
               ip_end    <= 11'(byte_pair + 16'd17);  // index of the last FCS byte
-              if (byte_pair < 16'd29 || byte_pair > 16'd1500) udp_match <= 1'b0;
+              if (byte_pair < 16'd29 || byte_pair > 16'd1500) udp_fail <= 1'b1;
             end
-            if (position == 6'd21 && byte_pair[13:0] != 14'd0) udp_match <= 1'b0;  // fragment
-            if (position == 6'd23 && line_byte != 8'd17) udp_match <= 1'b0;
-            if (position >= 6'd26 && position <= 6'd29)
+            if (field.at_21 && byte_pair[13:0] != 14'd0) udp_fail <= 1'b1;  // fragment
+            if (field.at_23 && line_byte != 8'd17) udp_fail <= 1'b1;
+            if (field.source_ip_field)
               source_ip <= {source_ip[23:0], line_byte};
-            if (position >= 6'd30 && position <= 6'd33 && line_byte != byte_of_ip(address.ip, position[1:0] - 2'd2))
-              udp_match <= 1'b0;
-            if (position == 6'd34 && header_sum[15:0] != 16'hFFFF) udp_match <= 1'b0;
-            if (position == 6'd35) source_port <= byte_pair;
-            if (position == 6'd37 && byte_pair != control_udp_port) udp_match <= 1'b0;
-            if (position == 6'd39) begin
+            if (field.our_ip_field && line_byte != byte_of_ip(address.ip, position[1:0] - 2'd2))
+              udp_fail <= 1'b1;
+            if (field.at_34 && header_sum[15:0] != 16'hFFFF) udp_fail <= 1'b1;
+            if (field.at_35) source_port <= byte_pair;
+            if (field.at_37 && byte_pair != control_udp_port) udp_fail <= 1'b1;
+            if (field.at_39) begin
               payload_left  <= 11'(byte_pair - 16'd8);
               payload_final <= byte_pair == 16'd9;
-              if (byte_pair < 16'd9 || byte_pair > udp_length_limit) udp_match <= 1'b0;
+              if (byte_pair < 16'd9 || byte_pair > udp_length_limit) udp_fail <= 1'b1;
             end
 
             // source word ahead of the payload
-            if (position == 6'd41 && udp_match) begin
+            if (field.at_41 && udp_match) begin
               fifo_valid <= 1'b1;
               fifo_data  <= {1'b1, 1'b0, 3'd0, source_ip, source_port, 16'd0};
             end
@@ -288,17 +356,17 @@ module mac_receive
             end
 
             // ARP request for our IP
-            if (position == 6'd14 && !is_arp) arp_match <= 1'b0;
-            if (position == 6'd15 && byte_pair != 16'h0001) arp_match <= 1'b0;  // Ethernet
-            if (position == 6'd17 && byte_pair != 16'h0800) arp_match <= 1'b0;
-            if (position == 6'd19 && byte_pair != 16'h0604) arp_match <= 1'b0;
-            if (position == 6'd21 && byte_pair != 16'h0001) arp_match <= 1'b0;  // request
-            if (position >= 6'd22 && position <= 6'd27)
+            if (field.at_14 && !is_arp) arp_fail <= 1'b1;
+            if (field.at_15 && byte_pair != 16'h0001) arp_fail <= 1'b1;  // Ethernet
+            if (field.at_17 && byte_pair != 16'h0800) arp_fail <= 1'b1;
+            if (field.at_19 && byte_pair != 16'h0604) arp_fail <= 1'b1;
+            if (field.at_21 && byte_pair != 16'h0001) arp_fail <= 1'b1;  // request
+            if (field.sender_mac_field)
               sender_mac <= {sender_mac[39:0], line_byte};
-            if (position >= 6'd28 && position <= 6'd31)
+            if (field.sender_ip_field)
               sender_ip <= {sender_ip[23:0], line_byte};
-            if (position >= 6'd38 && position <= 6'd41 && line_byte != byte_of_ip(address.ip, position[1:0] - 2'd2))
-              arp_match <= 1'b0;
+            if (field.target_ip_field && line_byte != byte_of_ip(address.ip, position[1:0] - 2'd2))
+              arp_fail <= 1'b1;
           end else begin
             state <= IDLE;
             if (!frame_good) begin

@@ -85,8 +85,10 @@ module mac_transmit
   assign load_word = ((state == PREAMBLE) && (step == 4'd7)) ||
                      ((state == DATA) && (lane == lane_limit) && !word_is_last);
 
+  // The staging register refills on the cycle after it empties, well before
+  // the next load eight cycles later, so the FIFO pop does not wait on load_word.
   assign stage_take  = load_word && !sending_arp;
-  assign word_ready  = !staged_valid || stage_take;
+  assign word_ready  = !staged_valid;
   assign frame_taken = stage_take && staged_last;
 
   always_ff @(posedge clk)

@@ -1,7 +1,7 @@
 # gige_mac unit test and lint
 ROOT := ../../..
 BUILD ?= $(ROOT)/build/net/gige_mac
-RTL := $(ROOT)/rtl/evb_pkg.sv $(ROOT)/rtl/mac_crc_pkg.sv $(ROOT)/rtl/common/sync_bit.sv \
+RTL := $(ROOT)/rtl/evb_pkg.sv $(ROOT)/rtl/mac_crc_pkg.sv $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/common/async_fifo.sv \
        $(ROOT)/rtl/mac_frame_fifo.sv $(ROOT)/rtl/mac_pulse_sync.sv $(ROOT)/rtl/mac_transmit.sv \
        $(ROOT)/rtl/mac_receive.sv $(ROOT)/sim/ecp5/IDDRX1F.v $(ROOT)/sim/ecp5/ODDRX1F.v $(ROOT)/rtl/gige_mac.sv
 
