@@ -97,10 +97,9 @@ module event_merger
   logic [1:0][63:0] lane_data;
   logic [1:0][OFFSET_W-1:0] lane_position;
   logic [LINKS-1:0] claimed;
-  logic lanes_idle;
+  logic lanes_idle;   // registered: idle in the last cycle and no job started in it
 
   assign claimed    = {lane_claimed[1], lane_claimed[0]};
-  assign lanes_idle = lane_busy == '0;
 
   // scan: visit
   logic [4:0] scan_count;
@@ -174,7 +173,8 @@ module event_merger
   logic next_target_valid, next_stale_seen, next_changed;
   logic [31:0] next_target, next_start, target_difference;
   logic [LINKS-1:0] next_present, next_moved, judge_bit;
-  logic judge_older, judge_same, take_new, discard_request;
+  logic judge_older, judge_same, judge_earlier, take_new, discard_request;
+  logic [31:0] stamp_difference;
   logic [LINKS-1:0] rejoin;
 
   always_comb begin
@@ -182,7 +182,9 @@ module event_merger
     judge_bit[judge_link] = 1'b1;
     target_difference = judge_event - target;
     judge_older = target_difference[31];
-    judge_same  = target_difference == '0;
+    judge_same  = judge_event == target;
+    stamp_difference = judge_stamp - start;
+    judge_earlier = stamp_difference[31];
 
     // a pass starts empty, except for the resume target
     next_target_valid = target_valid;
@@ -233,7 +235,7 @@ module event_merger
 
         if (take_new || judge_same) begin
           next_present = next_present | judge_bit;
-          if (!take_new && $signed(judge_stamp - next_start) < 0) next_start = judge_stamp;
+          if (!take_new && judge_earlier) next_start = judge_stamp;
         end
       end
     end
@@ -255,11 +257,12 @@ module event_merger
       if (mode == ALIGN) target_valid <= 1'b0;
     end
 
-  // pass result; a pass is clean when no head changed from its first visit to its end
+  // Pass result, taken from the accumulators in the cycle after the last link is judged. A pass
+  // is clean when no head changed from its first visit to its end.
   logic pass_done, pass_clean, pass_target_valid;
   logic [31:0] pass_target, pass_start;
   logic [LINKS-1:0] pass_present, pass_moved;
-  wire pass_end = scan_count == 5'(LINKS + 1);
+  wire pass_end = scan_count == '0;
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -269,12 +272,12 @@ module event_merger
       dirty     <= scan_count == '0 ? head_change : dirty || head_change;
       pass_done <= pass_end;
       if (pass_end) begin
-        pass_clean        <= !dirty && !head_change && !next_stale_seen && !next_changed;
-        pass_target_valid <= next_target_valid;
-        pass_target       <= next_target;
-        pass_start        <= next_start;
-        pass_present      <= next_present;
-        pass_moved        <= next_moved;
+        pass_clean        <= !dirty && !head_change && !stale_seen && !changed;
+        pass_target_valid <= target_valid;
+        pass_target       <= target;
+        pass_start        <= start;
+        pass_present      <= present;
+        pass_moved        <= moved;
       end
     end
 
@@ -292,8 +295,9 @@ module event_merger
   queued_event_t queue_in;
 
   // decision
-  logic [LINKS-1:0] waiting, timed_out;
-  logic decide, expired;
+  logic [LINKS-1:0] waiting;
+  logic decide, decide_ready, expired;
+  logic [LINKS-1:0] decision_waiting;
   logic [LINKS-1:0][2:0] streak;
   logic [31:0] esn_next;
   logic resume_pending;
@@ -309,11 +313,19 @@ module event_merger
   always_comb begin
     waiting   = in_wait & enabled & ~pass_present & ~pass_moved;
     expired   = now - pass_start >= 32'(config_in.fragment_timeout);
-    timed_out = waiting;
-    decide    = state == IDLE && mode == RUN && pass_done && pass_clean && pass_target_valid
-                && lanes_idle && !build_active && !stall && queue_count != 2'd2
-                && (waiting == '0 || expired);
+    decide_ready = state == IDLE && mode == RUN && pass_done && pass_clean && pass_target_valid
+                   && lanes_idle && !build_active && !stall && queue_count != 2'd2
+                   && (waiting == '0 || expired);
   end
+
+  // The decision acts a cycle after the pass result is judged; the pass registers hold still
+  // for another 16 cycles and nothing else leaves the IDLE state.
+  always_ff @(posedge clk)
+    if (reset) decide <= 1'b0;
+    else begin
+      decide           <= decide_ready;
+      decision_waiting <= waiting;
+    end
 
   // outage, realignment and resume
   logic [LINKS-1:0] outage_previous, aligned;
@@ -322,9 +334,12 @@ module event_merger
   logic [23:0] realign_count;
   logic realign_expired;
 
+  always_ff @(posedge clk)
+    if (reset) realign_expired <= 1'b0;
+    else realign_expired <= realign_count >= config_in.realign_timeout && !outage_begins;
+
   always_comb begin
     outage_begins   = |(link_outage & ~outage_previous & enabled);
-    realign_expired = realign_count >= config_in.realign_timeout;
     resume = mode == SYNC && state == IDLE && pass_done && pass_clean && pass_target_valid
              && (pass_present == sync_set || realign_expired);
   end
@@ -381,7 +396,7 @@ module event_merger
         resume_pending <= 1'b0;
         for (int i = 0; i < LINKS; i++)
           if (in_wait[i] && enabled[i]) begin
-            if (timed_out[i]) begin
+            if (decision_waiting[i]) begin
               streak[i] <= streak[i] + 1'b1;
               if (config_in.dead_link_timeouts != '0 && streak[i] + 1'b1 >= config_in.dead_link_timeouts) begin
                 in_wait[i] <= 1'b0;
@@ -463,13 +478,13 @@ module event_merger
             event_number    <= pass_target;
             event_esn       <= esn_next;
             event_present   <= pass_present;
-            event_timed_out <= timed_out;
+            event_timed_out <= decision_waiting;
             event_bad       <= pass_present & bad;
             event_enabled   <= enabled;
             event_count     <= 5'($countones(pass_present));
             event_flags     <= '0;
             event_flags[EVENT_FLAG_RESUME]  <= resume_pending;
-            event_flags[EVENT_FLAG_TIMEOUT] <= waiting != '0;
+            event_flags[EVENT_FLAG_TIMEOUT] <= decision_waiting != '0;
             dividend        <= pass_target;
             remainder       <= '0;
             divide_count    <= '0;
@@ -623,23 +638,40 @@ module event_merger
     end
   end
 
-  // Event buffer, two columns of 64-bit words, even words in column 0. A row is read only after
-  // both its words are written and rewritten only after it is read, so a read never meets a write.
-  (* no_rw_check *) logic [63:0] column_even [BUFFER_ROWS];
-  (* no_rw_check *) logic [63:0] column_odd [BUFFER_ROWS];
-  logic [63:0] read_even, read_odd;
-  logic read_issue;
+  // Event buffer, two columns of 64-bit words, even words in column 0. Each column is a bank of
+  // 2,048 rows and one of 1,024, which map without a read multiplexer of their own (8 and 4 EBR).
+  // A row is read only after both its words are written and rewritten only after it is read, so
+  // a read never meets a write.
+  localparam int LOW_ROWS = 2048;
+
+  logic [1:0][63:0] read_low, read_high;
+  logic read_issue, read_from_high;
   logic [ROW_W-1:0] read_row;
 
-  always_ff @(posedge clk) begin
-    if (column_write[0]) column_even[column_write_row[0]] <= column_write_data[0];
-    if (read_issue) read_even <= column_even[read_row];
+  for (genvar column = 0; column < 2; column++) begin : g_column
+    (* no_rw_check *) logic [63:0] low_bank [LOW_ROWS];
+    (* no_rw_check *) logic [63:0] high_bank [BUFFER_ROWS - LOW_ROWS];
+
+    always_ff @(posedge clk) begin
+      if (column_write[column] && !column_write_row[column][ROW_W-1])
+        low_bank[column_write_row[column][ROW_W-2:0]] <= column_write_data[column];
+      if (read_issue) read_low[column] <= low_bank[read_row[ROW_W-2:0]];
+    end
+
+    always_ff @(posedge clk) begin
+      if (column_write[column] && column_write_row[column][ROW_W-1])
+        high_bank[column_write_row[column][ROW_W-3:0]] <= column_write_data[column];
+      if (read_issue) read_high[column] <= high_bank[read_row[ROW_W-3:0]];
+    end
   end
 
-  always_ff @(posedge clk) begin
-    if (column_write[1]) column_odd[column_write_row[1]] <= column_write_data[1];
-    if (read_issue) read_odd <= column_odd[read_row];
-  end
+  logic [63:0] read_even, read_odd;
+
+  always_ff @(posedge clk)
+    if (read_issue) read_from_high <= read_row[ROW_W-1];
+
+  assign read_even = read_from_high ? read_high[0] : read_low[0];
+  assign read_odd  = read_from_high ? read_high[1] : read_low[1];
 
   // write room and read limit of the event being built, a cycle late on both sides
   // complete rows: below the lower lane while it works, then below the upper lane
@@ -730,13 +762,18 @@ module event_merger
   assign link_in_wait_set = in_wait & enabled;
 
   always_ff @(posedge clk)
+    if (reset) lanes_idle <= 1'b0;
+    else lanes_idle <= lane_busy == '0 && !copy_start && discard_start == '0
+                       && !(state == DIVIDE && divide_count == '0);
+
+  always_ff @(posedge clk)
     if (reset) begin
       count_event   <= 1'b0;
       count_timeout <= 1'b0;
       count_discard <= 1'b0;
     end else begin
       count_event   <= decide;
-      count_timeout <= decide && waiting != '0;
+      count_timeout <= decide && decision_waiting != '0;
       count_discard <= |lane_discarded;
     end
 
