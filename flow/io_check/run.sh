@@ -9,12 +9,8 @@ export TMPDIR=/tmp
 
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 sources="rtl/evb_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/clock_reset.sv flow/io_check/io_check_top.sv"
-blackboxes=""
-for cell in EHXPLLL ECLKSYNCB CLKDIVF DELAYF IDDRX2F IDDRX1F ODDRX1F; do
-  blackboxes="$blackboxes --blackboxed-module $cell"
-done
 yosys -l "$out/yosys.log" -q \
-  -p "read_slang -v $cells $blackboxes $sources --top io_check_top" \
+  -p "read_slang $cells $sources --top io_check_top --empty-blackboxes" \
   -p "synth_ecp5 -top io_check_top -nowidelut -json $out/io_check.json"
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --threads 2 --seed 1 \
