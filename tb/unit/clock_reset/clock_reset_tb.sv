@@ -10,6 +10,8 @@ module clock_reset_tb;
 
   localparam real REFERENCE_PERIOD = 40.0;
   localparam real DETECTOR_PERIOD  = 13.333;
+
+  real detector_half = DETECTOR_PERIOD / 2;
   localparam real RX_PERIOD        = 8.0;
 
   logic reference_clock = 1'b0;
@@ -37,7 +39,7 @@ module clock_reset_tb;
   always #(REFERENCE_PERIOD / 2) reference_clock = !reference_clock;
 
   always begin
-    #(DETECTOR_PERIOD / 2);
+    #(detector_half);
     if (detector_running) detector_clock = !detector_clock;
     else                  detector_clock = 1'b0;
   end
@@ -62,19 +64,21 @@ module clock_reset_tb;
   always @(posedge core_clock)
     if (!core_reset && count_outage) outage_pulses++;
 
-  // average period over 64 cycles, within 0.1 %
-  `define MEASURE(name, clock, expected) \
+  // average period over 64 cycles, within TOLERANCE
+  `define MEASURE_WITHIN(name, clock, expected, TOLERANCE) \
     begin \
       real first, period; \
       @(posedge clock); \
       first = $realtime; \
       repeat (64) @(posedge clock); \
       period = ($realtime - first) / 64.0; \
-      if (period < (expected) * 0.999 || period > (expected) * 1.001) \
+      if (period < (expected) * (1.0 - (TOLERANCE)) || period > (expected) * (1.0 + (TOLERANCE))) \
         fail($sformatf("%s period %f, expected %f", name, period, expected)); \
       else \
         $display("ok: %s period %f ns", name, period); \
     end
+
+  `define MEASURE(name, clock, expected) `MEASURE_WITHIN(name, clock, expected, 0.001)
 
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge core_clock);
@@ -105,6 +109,20 @@ module clock_reset_tb;
     if ($time > 0 && dut.g_link[0].edge_stop !== 1'b1) fail("left divider released with the edge clock running");
   always @(negedge dut.g_link[1].divider_reset)
     if ($time > 0 && dut.g_link[1].edge_stop !== 1'b1) fail("right divider released with the edge clock running");
+
+  // No glitch on the left edge clock while its side runs, also when the
+  // detector clock drifts.
+  real eclk_edge = 0.0;
+  int eclk_pulses = 0;
+
+  always @(link_eclk[0]) begin
+    if (!link_reset[0] && dut.lock[2] && detector_running && eclk_edge > 0.0) begin
+      eclk_pulses++;
+      if ($realtime - eclk_edge < 3.2 || $realtime - eclk_edge > 3.5)
+        fail($sformatf("edge clock pulse of %f ns", $realtime - eclk_edge));
+    end
+    eclk_edge = $realtime;
+  end
 
   real capture_delay;
   time return_time;
@@ -150,6 +168,15 @@ module clock_reset_tb;
       fail($sformatf("capture shift %f ns", capture_delay));
     else
       $display("ok: capture shift %f ns", capture_delay);
+
+    // detector clock 450 ppm slow, then back
+    detector_half = 6.670;
+    wait_core(100);
+    `MEASURE_WITHIN("drifted left sclk", link_sclk[0], 13.340, 0.00002)
+    if (!dut.lock[2] || !dut.lock[3]) fail("link PLL lost lock on a 450 ppm drift");
+    detector_half = DETECTOR_PERIOD / 2;
+    wait_core(100);
+    if (eclk_pulses < 1000) fail($sformatf("only %0d edge clock pulses checked", eclk_pulses));
 
     // host requests
     @(posedge core_clock) tx_reset_request[2] <= 1'b1;
