@@ -65,7 +65,9 @@ module mac_receive
   logic destination_ours, destination_broadcast;
   logic is_ipv4, is_arp;
   logic udp_match, arp_match;
-  logic udp_fail, arp_fail;    // a check failed on the last byte, applied a cycle later
+  // one flag per check that failed on the last byte, applied a cycle later
+  logic [9:0] udp_fail;
+  logic [6:0] arp_fail;
   logic [7:0] previous_byte;
   logic [15:0] header_sum;
   logic [15:0] ip_length, udp_length_limit;
@@ -185,8 +187,8 @@ module mac_receive
       is_arp                <= 1'b0;
       udp_match             <= 1'b0;
       arp_match             <= 1'b0;
-      udp_fail              <= 1'b0;
-      arp_fail              <= 1'b0;
+      udp_fail              <= '0;
+      arp_fail              <= '0;
       previous_byte         <= '0;
       header_sum            <= '0;
       ip_length             <= '0;
@@ -226,10 +228,10 @@ module mac_receive
         fifo_data  <= {1'b0, flush_last, flush_bytes, word};
       end
 
-      udp_fail <= 1'b0;
-      arp_fail <= 1'b0;
-      if (udp_fail) udp_match <= 1'b0;
-      if (arp_fail) arp_match <= 1'b0;
+      udp_fail <= '0;
+      arp_fail <= '0;
+      if (udp_fail != '0) udp_match <= 1'b0;
+      if (arp_fail != '0) arp_match <= 1'b0;
 
       // a word the FIFO could not take loses the frame
       if (fifo_valid && !fifo_ready)
@@ -293,8 +295,8 @@ module mac_receive
               if (line_byte != 8'hFF) destination_broadcast <= 1'b0;
             end
             if (field.at_6) begin
-              if (!destination_ours) udp_fail <= 1'b1;
-              if (!destination_ours && !destination_broadcast) arp_fail <= 1'b1;
+              if (!destination_ours) udp_fail[0] <= 1'b1;
+              if (!destination_ours && !destination_broadcast) arp_fail[0] <= 1'b1;
             end
             if (field.at_13) begin
               is_ipv4 <= byte_pair == 16'h0800;
@@ -306,28 +308,28 @@ module mac_receive
               header_sum <= ones_add(header_sum, byte_pair);
 
             // IPv4 and UDP fields
-            if (field.at_14 && !is_ipv4) udp_fail <= 1'b1;
-            if (field.at_14 && line_byte != 8'h45) udp_fail <= 1'b1;
+            if (field.at_14 && !is_ipv4) udp_fail[1] <= 1'b1;
+            if (field.at_14 && line_byte != 8'h45) udp_fail[2] <= 1'b1;
             if (field.at_18)
               udp_length_limit <= ip_length - 16'd20;
             if (field.at_17) begin
               ip_length <= byte_pair;
               ip_end    <= 11'(byte_pair + 16'd17);  // index of the last FCS byte
-              if (byte_pair < 16'd29 || byte_pair > 16'd1500) udp_fail <= 1'b1;
+              if (byte_pair < 16'd29 || byte_pair > 16'd1500) udp_fail[3] <= 1'b1;
             end
-            if (field.at_21 && byte_pair[13:0] != 14'd0) udp_fail <= 1'b1;  // fragment
-            if (field.at_23 && line_byte != 8'd17) udp_fail <= 1'b1;
+            if (field.at_21 && byte_pair[13:0] != 14'd0) udp_fail[4] <= 1'b1;  // fragment
+            if (field.at_23 && line_byte != 8'd17) udp_fail[5] <= 1'b1;
             if (field.source_ip_field)
               source_ip <= {source_ip[23:0], line_byte};
             if (field.our_ip_field && line_byte != byte_of_ip(address.ip, position[1:0] - 2'd2))
-              udp_fail <= 1'b1;
-            if (field.at_34 && header_sum[15:0] != 16'hFFFF) udp_fail <= 1'b1;
+              udp_fail[6] <= 1'b1;
+            if (field.at_34 && header_sum[15:0] != 16'hFFFF) udp_fail[7] <= 1'b1;
             if (field.at_35) source_port <= byte_pair;
-            if (field.at_37 && byte_pair != control_udp_port) udp_fail <= 1'b1;
+            if (field.at_37 && byte_pair != control_udp_port) udp_fail[8] <= 1'b1;
             if (field.at_39) begin
               payload_left  <= 11'(byte_pair - 16'd8);
               payload_final <= byte_pair == 16'd9;
-              if (byte_pair < 16'd9 || byte_pair > udp_length_limit) udp_fail <= 1'b1;
+              if (byte_pair < 16'd9 || byte_pair > udp_length_limit) udp_fail[9] <= 1'b1;
             end
 
             // source word ahead of the payload
@@ -356,17 +358,17 @@ module mac_receive
             end
 
             // ARP request for our IP
-            if (field.at_14 && !is_arp) arp_fail <= 1'b1;
-            if (field.at_15 && byte_pair != 16'h0001) arp_fail <= 1'b1;  // Ethernet
-            if (field.at_17 && byte_pair != 16'h0800) arp_fail <= 1'b1;
-            if (field.at_19 && byte_pair != 16'h0604) arp_fail <= 1'b1;
-            if (field.at_21 && byte_pair != 16'h0001) arp_fail <= 1'b1;  // request
+            if (field.at_14 && !is_arp) arp_fail[1] <= 1'b1;
+            if (field.at_15 && byte_pair != 16'h0001) arp_fail[2] <= 1'b1;  // Ethernet
+            if (field.at_17 && byte_pair != 16'h0800) arp_fail[3] <= 1'b1;
+            if (field.at_19 && byte_pair != 16'h0604) arp_fail[4] <= 1'b1;
+            if (field.at_21 && byte_pair != 16'h0001) arp_fail[5] <= 1'b1;  // request
             if (field.sender_mac_field)
               sender_mac <= {sender_mac[39:0], line_byte};
             if (field.sender_ip_field)
               sender_ip <= {sender_ip[23:0], line_byte};
             if (field.target_ip_field && line_byte != byte_of_ip(address.ip, position[1:0] - 2'd2))
-              arp_fail <= 1'b1;
+              arp_fail[6] <= 1'b1;
           end else begin
             state <= IDLE;
             if (!frame_good) begin
