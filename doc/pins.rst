@@ -50,9 +50,8 @@ The side banks have a differential input buffer on both the A/B and the C/D
 pair of each PIO group, but the true LVDS driver only on the A/B pair (ECP5 and
 ECP5-5G sysIO Usage Guide, section sysIO Buffer Overview). The links and the
 trigger outputs are on A balls. The detector clock must sit on the LLC GPLL0
-input, and that input is the C/D pair W2/W3, so it stays there as a legal
-differential input. This is the one change to the planned rule that LVDS uses
-A/B pairs.
+input, which is the C/D pair W2/W3, and it stays there as a legal differential
+input. So every LVDS pair is an A/B pair except the detector clock.
 
 nextpnr does not enforce either rule. It accepted a single-ended signal on M26,
 the complement of trigger_throttle, and an LVDS output on the C ball W25, both
@@ -77,16 +76,16 @@ rgmii_rxc[4], [5]  H24,    PCLKT3_1, 3_0    dedicated PCLK entry, primary clock
                    H25
 =================  ======  ===============  ==========================================
 
-The plan had PLL_LL fed directly from the detector clock pin and PLL_LR over
-the primary network. A GPLL input pin has a dedicated path only to its own
+The clock and reset plan (doc/clocks_resets.rst) has PLL_LL fed directly from
+the detector clock pin and PLL_LR over the primary network. A GPLL input pin has a dedicated path only to its own
 corner PLL and no path onto the primary network, because it is not a PCLK pin.
 The detector clock also clocks the monitor divider in clock_reset, so nextpnr
 promotes it to a primary clock, entering through general routing, and then
 feeds both link PLLs from that primary clock. The reference clock drives only
 the two PLL inputs and is not promoted, so PLL_UR gets it over general routing
-across the top of the die. Both routes are legal. They add some jitter to the
-PLL inputs, which the PLLs filter and which the eye search of each link and the
-SRAM budget do not notice at these rates. An explicit DCCA on either input
+across the top of the die. Both routes are legal. The general routing adds
+jitter to the PLL inputs, which the PLLs filter in part and which has not been
+quantified. An explicit DCCA on either input
 would give the planned routes, but nextpnr 0.11.1 leaves the output of a
 user-placed DCCA unrouted without a warning, so we do not use one.
 
@@ -141,7 +140,8 @@ any of the following:
   output off an A ball, or a used complement ball,
 - an RXC off a PCLKT ball, the reference clock off ULC_GPLL0T_IN or the
   detector clock off LLC_GPLL0T_IN, or a clock input without FREQUENCY,
-- DRIVE on a pin that is not 3.3 V, an LVDS input without DIFFRESISTOR=100,
+- DRIVE on a pin that is not 3.3 V, SLEWRATE on an input, DIFFRESISTOR on a
+  single-ended pin, or an LVDS input without DIFFRESISTOR=100,
 - any difference between the pin file and the port or bank table.
 
 tools/test_check_pins.sh applies each bad input in tests/cases/pins/ to a copy
