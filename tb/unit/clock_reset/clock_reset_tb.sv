@@ -162,7 +162,8 @@ module clock_reset_tb;
     // capture clock lags by CAPTURE_SHIFT/32 of the sram period
     @(posedge sram_clock);
     capture_delay = $realtime;
-    if (!sram_capture_clock) @(posedge sram_capture_clock);
+    if (`CAPTURE_SHIFT != 0) @(posedge sram_capture_clock);
+    else if (sram_capture_clock !== 1'b1) fail("capture clock is not the sram clock");
     capture_delay = $realtime - capture_delay;
     if (capture_delay < `CAPTURE_SHIFT * 7.5 / 32 - 0.01 || capture_delay > `CAPTURE_SHIFT * 7.5 / 32 + 0.01)
       fail($sformatf("capture shift %f ns", capture_delay));

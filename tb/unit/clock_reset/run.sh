@@ -1,5 +1,5 @@
 #!/bin/bash
-# Clock and reset unit testbench, Verilator with a shifted capture clock, Icarus without
+# Clock and reset unit testbench: Verilator with capture shift 8, Icarus with 0 and 28
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 out=${UNIT_BUILD:-build/unit}/clock_reset
@@ -12,9 +12,12 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --timescale 1ns
   >"$out/verilator_build.log" 2>&1 || { tail -20 "$out/verilator_build.log"; exit 1; }
 "$out/verilator/Vclock_reset_tb" | tee "$out/verilator.log"
 
-iverilog -g2012 -DCAPTURE_SHIFT=0 -s clock_reset_tb -o "$out/clock_reset_tb.vvp" $sources
-vvp -n "$out/clock_reset_tb.vvp" | tee "$out/icarus.log"
+for shift in 0 28; do
+  iverilog -g2012 -DCAPTURE_SHIFT=$shift -s clock_reset_tb -o "$out/clock_reset_tb_$shift.vvp" $sources
+  vvp -n "$out/clock_reset_tb_$shift.vvp" | tee "$out/icarus_$shift.log"
+done
 
-grep -q "^PASS clock_reset" "$out/verilator.log"
-grep -q "^PASS clock_reset" "$out/icarus.log"
-if grep -q "FAIL" "$out/verilator.log" "$out/icarus.log"; then exit 1; fi
+for log in verilator icarus_0 icarus_28; do
+  grep -q "^PASS clock_reset" "$out/$log.log"
+  if grep -q "FAIL" "$out/$log.log"; then exit 1; fi
+done
