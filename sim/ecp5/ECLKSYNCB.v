@@ -7,10 +7,10 @@ module ECLKSYNCB (
   output ECLKO
 );
 
-  // stop and restart while the clock is low
+  // stop and restart while the clock is low, stopped until the first low phase
   reg stopped;
 
-  initial stopped = 1'b0;
+  initial stopped = 1'b1;
 
   always @(negedge ECLKI)
     stopped <= (STOP === 1'b1);
