@@ -18,7 +18,7 @@ Bank  Side         VCCIO  Contents                                              
 0     top          2.5 V  sram_dq[31:0]                                             32    32
 1     top          2.5 V  sram_dq[71:32]                                            40    40
 2     right upper  2.5 V  sram_a, sram control, sram_clk, sram_bw_n[3:0]            32    32
-3     right lower  2.5 V  links 8 to 15, both trigger pairs, RGMII 4 and 5, tests   47    48
+3     right lower  2.5 V  links 8 to 15, trigger pairs, RGMII 4 and 5, test_point   47    48
 4     bottom       2.5 V  QSPI, MDC, MDIO, resets, interrupts, LEDs                 14    14
 6     left lower   2.5 V  links 0 to 7, detector_clock, RGMII 0 and 1               42    48
 7     left upper   2.5 V  RGMII 2 and 3, sram_bw_n[7:4], reference_clock            29    32
