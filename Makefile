@@ -18,7 +18,7 @@ test:
 	bash tools/run_stages.sh lint pins unit top synth pack mutants
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	verilator --lint-only -Wall --timescale 1ns/1ps -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
 	  -Wno-PINCONNECTEMPTY --timing --top-module evb_top $(RTL) $(MODELS)
 
 pins:
@@ -34,8 +34,8 @@ top:
 # content stamps, so that a stage is redone when its inputs change, not their dates
 build/synth/sources.sha: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(YOSYS_DATA)/ecp5/cells_bb.v $(RTL) > build/synth/sources.f
-	@cat build/synth/sources.f $(RTL) flow/synth.ys | sha256sum > $@.new
+	@printf '%s\n' $(YOSYS_DATA)/ecp5/cells_bb.v flow/ecp5_io_cells.sv $(RTL) > build/synth/sources.f
+	@cat build/synth/sources.f flow/ecp5_io_cells.sv $(RTL) flow/synth.ys | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 build/synth/evb_top.json: build/synth/sources.sha

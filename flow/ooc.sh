@@ -6,7 +6,8 @@ top=$1; out=$2; clocks=$3; shift 3
 mkdir -p "$out"
 export TMPDIR=/tmp
 
-yosys -q -l "$out/synth.log" -p "read_slang $* --top $top; synth_ecp5 -top $top -nowidelut -json $out/$top.json; tee -o $out/utilization.txt stat"
+cells=$(yosys-config --datdir)/ecp5
+yosys -q -l "$out/synth.log" -p "read_slang $cells/cells_bb.v flow/ecp5_io_cells.sv $* --top $top --empty-blackboxes; techmap -map $cells/cells_ff.vh -map $cells/cells_io.vh; synth_ecp5 -top $top -nowidelut -json $out/$top.json; tee -o $out/utilization.txt stat"
 
 : > "$out/clocks.py"
 for clock in $clocks; do
