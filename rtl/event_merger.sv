@@ -171,10 +171,12 @@ module event_merger
   logic [LINKS-1:0] present, moved;
 
   logic next_target_valid, next_stale_seen, next_changed;
-  logic [31:0] next_target, next_start, target_difference;
+  logic [31:0] next_target, next_start;
+  /* verilator lint_off UNUSEDSIGNAL */  // serial order, only the sign is used
+  logic [31:0] target_difference, stamp_difference;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [LINKS-1:0] next_present, next_moved, judge_bit;
   logic judge_older, judge_same, judge_earlier, take_new, discard_request;
-  logic [31:0] stamp_difference;
   logic [LINKS-1:0] rejoin;
 
   always_comb begin
@@ -688,31 +690,36 @@ module event_merger
       readable_rows <= '0;
     end else begin
       room_rows <= OFFSET_W'(read_absolute - build_floor);
-      if (!header_done) readable_rows <= '0;
+      if (!header_done || queue_push) readable_rows <= '0;
       else if (copy_started && lanes_idle) readable_rows <= ROW_W'(event_rows);
       else readable_rows <= frontier;
     end
 
   // reader
-  typedef enum logic [1:0] {OFFER, STREAM, DRAIN} read_state_t;
+  // The row count and its limits are judged a cycle ahead, so that the buffer read enable
+  // depends on registers and the segmenter's ready only.
+  typedef enum logic {OFFER, STREAM} read_state_t;
   read_state_t read_state;
-  logic [ROW_W-1:0] read_count, read_limit;
-  logic held_valid, held_last, held_odd, word_take, held_take;
+  logic [ROW_W-1:0] read_count, read_limit, next_read_count;
+  logic held_valid, held_last, held_odd, word_take, held_take, more_rows, last_row;
 
   always_comb begin
     // the oldest queued event is still being built only when it is the only one
-    read_limit = build_active && queue_count == 2'd1 ? readable_rows : queue[0].rows;
-    word_take  = word_valid && word_ready;
-    held_take  = held_valid && (!word_valid || word_ready);
-    read_issue = read_state == STREAM && read_count < read_limit && (!held_valid || held_take);
-    queue_pop  = read_issue && read_count == queue[0].rows - 1'b1;
+    read_limit  = build_active && queue_count == 2'd1 ? readable_rows : queue[0].rows;
+    word_take   = word_valid && word_ready;
+    held_take   = held_valid && (!word_valid || word_ready);
+    read_issue  = read_state == STREAM && more_rows && (!held_valid || held_take);
+    queue_pop   = read_issue && last_row;
     event_valid = read_state == OFFER && queue_count != '0 && !word_valid && !held_valid;
     event_desc  = queue[0].desc;
+    next_read_count = event_valid && event_ready ? '0 : read_count + ROW_W'(read_issue);
   end
 
   always_ff @(posedge clk)
     if (reset) begin
       read_state    <= OFFER;
+      read_count    <= '0;
+      more_rows     <= 1'b0;
       held_valid    <= 1'b0;
       word_valid    <= 1'b0;
       read_absolute <= '0;
@@ -733,13 +740,14 @@ module event_merger
       end
 
       // rows
+      read_count <= next_read_count;
+      more_rows  <= next_read_count < read_limit && !queue_pop;
+      last_row   <= next_read_count == queue[0].rows - 1'b1;
       if (event_valid && event_ready) begin
         read_state <= STREAM;
-        read_count <= '0;
         read_row   <= queue[0].base_row;
       end
       if (read_issue) begin
-        read_count    <= read_count + 1'b1;
         read_row      <= row_next(read_row);
         read_absolute <= read_absolute + 1'b1;
         held_last     <= queue_pop;

@@ -79,10 +79,14 @@ module merger_lane
   logic head_valid, spare_valid;
   logic [63:0] head_word, spare_word, push_word;
   logic push, pop, header_push, accept, finish, room;
+  /* verilator lint_off UNUSEDSIGNAL */  // rows only
+  logic [OFFSET_W-1:0] next_position;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign next_position = copy_start && !measuring ? copy_offset : position + OFFSET_W'(pop);
   logic [1:0] count_next;
 
   always_comb begin
-    room          = {1'b0, position[OFFSET_W-1:1]} < room_rows;
     write_request = head_valid && room;
     write_column  = position[0];
     write_row     = row;
@@ -139,6 +143,7 @@ module merger_lane
       discarding     <= 1'b0;
       discarded      <= 1'b0;
       measuring      <= 1'b0;
+      room           <= 1'b0;
       data_ready     <= '0;
       fragment_ready <= '0;
     end else begin
@@ -193,6 +198,9 @@ module merger_lane
         position <= position + 1'b1;
         if (position[0]) row <= row == ROW_W'(BUFFER_ROWS - 1) ? '0 : row + 1'b1;
       end
+
+      // Room for the next position, a cycle ahead; room_rows only grows during a copy.
+      room <= {1'b0, next_position[OFFSET_W-1:1]} < room_rows;
     end
 
 endmodule
