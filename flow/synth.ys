@@ -1,6 +1,5 @@
 # Whole-design synthesis for LFE5U-85F
 read_slang -f build/synth/sources.f --top evb_top --empty-blackboxes
 techmap -map +/ecp5/cells_ff.vh -map +/ecp5/cells_io.vh
-hierarchy -check -top evb_top
 synth_ecp5 -top evb_top -nowidelut -json build/synth/evb_top.json
 tee -o build/synth/utilization.txt stat
