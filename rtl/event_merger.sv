@@ -577,6 +577,19 @@ module event_merger
   end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic busy, discarded, request, column;
+    logic [7:0] claimed_links, ready, taken_links;
+    logic [OFFSET_W-1:0] measured, position;
+    logic [ROW_W-1:0] row;
+    logic [63:0] word_out;
+    fragment_desc_t [7:0] lane_fragments;
+    logic [7:0][63:0] lane_words;
+
+    for (genvar link = 0; link < 8; link++) begin : g_link
+      assign lane_fragments[link] = fragment[8 * lane + link];
+      assign lane_words[link]     = data[8 * lane + link];
+    end
+
     merger_lane #(
       .FIRST_LINK(8 * lane), .BUFFER_ROWS(BUFFER_ROWS), .ROW_W(ROW_W), .OFFSET_W(OFFSET_W)
     ) copy_lane (
@@ -587,26 +600,39 @@ module event_merger
       .copy_row(lane == 0 ? row_next(header_row) : upper_row),
       .event_low(event_number[15:0]),
       .measure_start(state == DIVIDE && divide_count == '0),
-      .measured_words(measured_words[lane]),
+      .measured_words(measured),
       .discard_start(discard_start[lane]),
       .discard_link(judge_link[2:0]),
-      .busy(lane_busy[lane]),
-      .claimed(lane_claimed[lane]),
-      .discarded(lane_discarded[lane]),
-      .fragment(fragment[8 * lane +: 8]),
+      .busy,
+      .claimed(claimed_links),
+      .discarded,
+      .fragment(lane_fragments),
       .data_valid(data_valid[8 * lane +: 8]),
-      .data_ready(data_ready[8 * lane +: 8]),
-      .fragment_ready(fragment_ready[8 * lane +: 8]),
-      .data(data[8 * lane +: 8]),
+      .data_ready(ready),
+      .fragment_ready(taken_links),
+      .data(lane_words),
       .room_rows,
-      .write_request(lane_request[lane]),
+      .write_request(request),
       .write_grant(lane_grant[lane]),
-      .write_column(lane_column[lane]),
-      .write_row(lane_row[lane]),
-      .write_data(lane_data[lane]),
-      .position(lane_position[lane])
+      .write_column(column),
+      .write_row(row),
+      .write_data(word_out),
+      .position
     );
+
   end
+
+  assign measured_words = {g_lane[1].measured, g_lane[0].measured};
+  assign lane_busy      = {g_lane[1].busy, g_lane[0].busy};
+  assign lane_claimed   = {g_lane[1].claimed_links, g_lane[0].claimed_links};
+  assign lane_discarded = {g_lane[1].discarded, g_lane[0].discarded};
+  assign data_ready     = {g_lane[1].ready, g_lane[0].ready};
+  assign fragment_ready = {g_lane[1].taken_links, g_lane[0].taken_links};
+  assign lane_request   = {g_lane[1].request, g_lane[0].request};
+  assign lane_column    = {g_lane[1].column, g_lane[0].column};
+  assign lane_row       = {g_lane[1].row, g_lane[0].row};
+  assign lane_data      = {g_lane[1].word_out, g_lane[0].word_out};
+  assign lane_position  = {g_lane[1].position, g_lane[0].position};
 
   // column arbitration: the lower lane first
   always_comb begin
