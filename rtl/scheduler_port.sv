@@ -15,7 +15,7 @@ module scheduler_port
   // queue write
   input  logic write_valid,
   input  logic [143:0] write_beat,           // last, side bits [14:0], data [127:0]
-  output logic full,                         // registered
+  output logic full,
   output logic [ADDR_WIDTH:0] used,
   output logic in_reset,
 
@@ -36,17 +36,20 @@ module scheduler_port
 
   localparam int DEPTH = 1 << ADDR_WIDTH;
 
-  // queue, with the EBR output register and one fabric register behind it,
-  // because the EBR output is too slow to drive the pop logic directly
+  // queue; the head beat is the EBR output register
   logic [143:0] memory [DEPTH];
   logic [ADDR_WIDTH:0] write_pointer, read_pointer;
-  logic [143:0] fetched, head;
-  logic fetched_valid, head_valid, head_pop, head_load, fetch, queue_empty;
+  logic [143:0] head;
+  logic head_valid, head_pop, fetch, queue_empty;
 
+  // The EBR output is too slow to decide a refill in the same cycle, so the
+  // head is fetched only once it is empty. That costs a cycle per beat, and a
+  // beat takes two cycles into the MAC anyway.
   assign used        = write_pointer - read_pointer;
-  assign head_load   = fetched_valid && (!head_valid || head_pop);
-  assign fetch       = (read_pointer != write_pointer) && (!fetched_valid || head_load);
-  assign queue_empty = (read_pointer == write_pointer) && !fetched_valid && !head_valid;
+  assign full        = write_pointer[ADDR_WIDTH-1:0] == read_pointer[ADDR_WIDTH-1:0] &&
+                       write_pointer[ADDR_WIDTH] != read_pointer[ADDR_WIDTH];
+  assign fetch       = (read_pointer != write_pointer) && !head_valid;
+  assign queue_empty = (read_pointer == write_pointer) && !head_valid;
 
   always_ff @(posedge clk)
     if (write_valid)
@@ -54,31 +57,19 @@ module scheduler_port
 
   always_ff @(posedge clk)
     if (fetch)
-      fetched <= memory[read_pointer[ADDR_WIDTH-1:0]];
-
-  always_ff @(posedge clk)
-    if (head_load)
-      head <= fetched;
+      head <= memory[read_pointer[ADDR_WIDTH-1:0]];
 
   always_ff @(posedge clk)
     if (reset) begin
       write_pointer <= '0;
       read_pointer  <= '0;
-      full          <= 1'b0;
-      fetched_valid <= 1'b0;
       head_valid    <= 1'b0;
     end else begin
-      full <= (write_pointer + (ADDR_WIDTH+1)'(write_valid)) - (read_pointer + (ADDR_WIDTH+1)'(fetch))
-              == (ADDR_WIDTH+1)'(DEPTH);
       if (write_valid)
         write_pointer <= write_pointer + 1'b1;
       if (fetch)
         read_pointer <= read_pointer + 1'b1;
       if (fetch)
-        fetched_valid <= 1'b1;
-      else if (head_load)
-        fetched_valid <= 1'b0;
-      if (head_load)
         head_valid <= 1'b1;
       else if (head_pop)
         head_valid <= 1'b0;

@@ -215,11 +215,11 @@ module port_scheduler_tb;
     end
 
     // Room falls by exactly the beats queued while the MAC holds off. The
-    // first two beats move on to the output registers and free their entries.
+    // first beat moves on to the head register and frees its entry.
     ready_percent[0] = 0;
     repeat (5) @(posedge clk);
     begin
-      int expected_room = 512;
+      int expected_room = 511;
       bit room_good = 1;
       for (int i = 0; i < 6; i++) begin
         int length;
