@@ -473,6 +473,34 @@ module tb_event_merger;
       wait_drained("stale fragments", 50_000);
     end
 
+    // A disabled link is neither waited for nor read; what it holds is stale once it is enabled
+    // again. Words arrive with long gaps here.
+    begin
+      int lengths [LINKS];
+      longint delays [LINKS];
+      data_gap_percent = 70;
+      config_value.link_enable[6] <= 1'b0;
+      @(posedge clk);
+      for (int n = 0; n < 4; n++) begin
+        automatic Fragment held = new(6, next_number + n, 200, cycle + 10);
+        link_queue[6].push_back(held);
+        for (int i = 0; i < LINKS; i++) begin lengths[i] = i == 6 ? -1 : $urandom_range(0, 600); delays[i] = 10 + 300 * n; end
+        schedule(next_number + n, lengths, delays, '0, 0, 1);
+      end
+      for (int wait_cycles = 0; wait_cycles < 40000 && (expected.size() != 0 || in_event); wait_cycles++)
+        @(posedge clk);
+      repeat (200) @(posedge clk);
+      check(expected.size() == 0 && link_queue[6].size() == 4, "disabled link: events built, its fragments left alone");
+      config_value.link_enable[6] <= 1'b1;
+      expected_discards += 4;
+      next_number += 4;
+      for (int i = 0; i < LINKS; i++) begin lengths[i] = 100; delays[i] = 100; end
+      schedule(next_number, lengths, delays, '0, 0, 1);
+      next_number++;
+      wait_drained("disabled link", 50_000);
+      data_gap_percent = 10;
+    end
+
     // stall holds new events back
     config_value.fragment_timeout <= 24'd7500;
     stall <= 1;
