@@ -261,7 +261,7 @@ module gige_mac
 
   assign rx_valid      = rx_word_valid && !rx_source_word;
   assign rx_data       = rx_word[63:0];
-  assign rx_last       = rx_word[67];
+  assign rx_last       = rx_word_valid && rx_word[67];  // known after reset, when the EBR word is not
   assign rx_last_bytes = rx_word[66:64];
 
   // counters into the core domain

@@ -235,6 +235,12 @@ module host_regs
       end
     end
 
+  port_address_t [PORTS-1:0] port_addresses;
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_address
+    assign port_addresses[p].mac = {port_mac_high[p], port_mac_low[p]};
+    assign port_addresses[p].ip  = port_ip[p];
+  end
+
   always_comb begin
     config_out.run_enable           = run_enable;
     config_out.link_enable          = link_enable;
@@ -253,10 +259,7 @@ module host_regs
     config_out.data_udp_port        = data_udp_port;
     config_out.control_udp_port     = control_udp_port;
     config_out.run_epoch            = run_epoch;
-    for (int p = 0; p < PORTS; p++) begin
-      config_out.port_address[p].mac = {port_mac_high[p], port_mac_low[p]};
-      config_out.port_address[p].ip  = port_ip[p];
-    end
+    config_out.port_address         = port_addresses;
   end
 
   // interrupts: edges of the status bits, uncorrectable ECC from its counter input
@@ -385,7 +388,8 @@ module host_regs
 
   // the table write shows these registers, qualified by table_write_valid
   always_comb begin
-    table_write.table_id             = assign_kind ? TABLE_ASSIGN : TABLE_DESTINATION;
+    if (assign_kind) table_write.table_id = TABLE_ASSIGN;
+    else table_write.table_id = TABLE_DESTINATION;
     table_write.index                = write_index;
     table_write.destination.mac      = {entry_mac_high, entry_mac_low};
     table_write.destination.ip       = entry_ip;

@@ -242,7 +242,10 @@ module mac_receive
           if (!line_valid) state <= IDLE;
 
         IDLE:
-          if (line_valid) state <= (line_byte == 8'h55) ? PREAMBLE : WAIT_IDLE;
+          if (line_valid) begin
+            if (line_byte == 8'h55) state <= PREAMBLE;
+            else state <= WAIT_IDLE;
+          end
 
         PREAMBLE: begin
           index                 <= '0;

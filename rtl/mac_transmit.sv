@@ -192,8 +192,10 @@ module mac_transmit
         DATA: begin
           crc        <= crc32_next(crc, out_byte);
           data_count <= data_count + 1'b1;
-          if (data_done)
-            state <= (data_count + 1'b1 < 11'(MIN_DATA_BYTES)) ? PAD : FCS;
+          if (data_done) begin
+            if (data_count + 1'b1 < 11'(MIN_DATA_BYTES)) state <= PAD;
+            else state <= FCS;
+          end
           step <= '0;
         end
 

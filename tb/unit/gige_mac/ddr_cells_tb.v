@@ -42,7 +42,7 @@ module ddr_cells_tb;
         end
       end
     end
-    $display("%0d passed, %0d failed", passed, failed);
+    $display("ddr cells: %0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) $fatal(1, "DDR cell models failed");
     $finish;
   end

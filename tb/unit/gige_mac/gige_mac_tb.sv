@@ -500,7 +500,7 @@ module gige_mac_tb;
     check(wire_frames.size() == 1 && wire_frames[0] == frames[1], "tx reset: next frame whole on the wire");
     check(wire_bad == 1, $sformatf("tx reset: the cut frame fails its FCS (%0d bad)", wire_bad));
 
-    $display("%0d passed, %0d failed", passed, failed);
+    $display("gige_mac: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "gige_mac unit test failed");
     $finish;
   end
@@ -508,7 +508,7 @@ module gige_mac_tb;
   initial begin
     #30_000_000;
     $display("FAIL: time-out");
-    $display("%0d passed, %0d failed", passed, failed + 1);
+    $display("gige_mac: %0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "time-out");
   end
 

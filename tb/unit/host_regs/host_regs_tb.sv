@@ -427,7 +427,7 @@ module host_regs_tb;
 
     check(contention == 0, "no contention on the QSPI lines");
 
-    $display("%0d passed, %0d failed", passed, failed);
+    $display("host_regs: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "host_regs unit test failed");
     $finish;
   end
@@ -435,7 +435,7 @@ module host_regs_tb;
   initial begin
     #5_000_000;
     $display("FAIL: time-out");
-    $display("%0d passed, %0d failed", passed, failed + 1);
+    $display("host_regs: %0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "time-out");
   end
 

@@ -318,7 +318,7 @@ module port_scheduler_tb;
     wait_drained();
     check(each_once(slot_start, next_slot, 0) && mismatches == 0, "port reset: other ports unaffected");
 
-    $display("%0d passed, %0d failed", passed, failed);
+    $display("port_scheduler: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "port_scheduler unit test failed");
     $finish;
   end
@@ -326,7 +326,7 @@ module port_scheduler_tb;
   initial begin
     #20_000_000;
     $display("FAIL: time-out");
-    $display("%0d passed, %0d failed", passed, failed + 1);
+    $display("port_scheduler: %0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "time-out");
   end
 

@@ -1,0 +1,32 @@
+#!/bin/bash
+# gige_mac unit: lint, the loopback testbench (Verilator), the DDR cell models
+# (Verilator and Icarus) and the reset four-state check (Icarus)
+set -euo pipefail
+cd "$(dirname "$0")/../../.."
+out=${UNIT_BUILD:-build/unit}/gige_mac
+mkdir -p "$out"
+files="rtl/evb_pkg.sv rtl/mac_crc_pkg.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv rtl/mac_frame_fifo.sv
+  rtl/mac_pulse_sync.sv rtl/mac_transmit.sv rtl/mac_receive.sv sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v rtl/gige_mac.sv"
+ddr="tb/unit/gige_mac/ddr_cells_tb.v sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v"
+
+verilator --lint-only -Wall tb/unit/gige_mac/lint.vlt $files --top-module gige_mac
+
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out/verilator" \
+  --top-module gige_mac_tb $files tb/unit/gige_mac/gige_mac_tb.sv \
+  >"$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
+"$out/verilator/Vgige_mac_tb" | tee "$out/run.log" | grep -v "^- "
+
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --Mdir "$out/ddr_verilator" \
+  --top-module ddr_cells_tb $ddr >"$out/ddr_build.log" 2>&1 || { tail -20 "$out/ddr_build.log"; exit 1; }
+"$out/ddr_verilator/Vddr_cells_tb" | tee "$out/ddr_verilator.log" | grep -v "^- "
+iverilog -g2012 -o "$out/ddr.vvp" $ddr
+vvp -n "$out/ddr.vvp" | tee "$out/ddr_icarus.log"
+
+iverilog -g2012 -o "$out/four_state.vvp" $files tb/unit/gige_mac/gige_mac_four_state_tb.sv \
+  >"$out/four_state_build.log" 2>&1 || { grep -v sorry "$out/four_state_build.log" | tail -20; exit 1; }
+vvp -n "$out/four_state.vvp" | tee "$out/four_state.log"
+
+grep -q "^gige_mac: [0-9]* passed, 0 failed$" "$out/run.log"
+grep -q "^ddr cells: [1-9][0-9]* passed, 0 failed$" "$out/ddr_verilator.log"
+grep -q "^ddr cells: [1-9][0-9]* passed, 0 failed$" "$out/ddr_icarus.log"
+grep -q "^gige_mac four-state: [1-9][0-9]* passed, 0 failed$" "$out/four_state.log"
