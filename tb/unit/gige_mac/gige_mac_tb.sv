@@ -474,6 +474,34 @@ module gige_mac_tb;
     end
     messages = {};
 
+    // RX FIFO full: whole messages only, the rest dropped and counted
+    rx_hold = 1;
+    dropped_before = rx_dropped;
+    frames = {};
+    for (int i = 0; i < 40; i++) begin
+      frames.push_back(random_bytes(136));
+      send_line(udp_frame(OUR_MAC, PEER_IP, OUR_IP, 16'(16'h3000 + i), CONTROL_PORT, frames[i]));
+    end
+    wait_line_idle();
+    rx_hold = 0;
+    wait_core(1000);
+    begin
+      int kept;
+      bit whole = 1;
+      kept = messages.size();
+      foreach (messages[i])
+        if (messages[i].payload != frames[i] || messages[i].source_port != 16'(16'h3000 + i)) whole = 0;
+      check(kept > 20 && kept < 40, $sformatf("RX FIFO full: %0d of 40 messages kept", kept));
+      check(whole, "RX FIFO full: kept messages whole and in order");
+      check(rx_dropped - dropped_before == 40 - kept, $sformatf("RX FIFO full: %0d dropped and counted",
+                                                              rx_dropped - dropped_before));
+    end
+    messages = {};
+    send_line(udp_frame(OUR_MAC, PEER_IP, OUR_IP, 16'h3100, CONTROL_PORT, frames[0]));
+    wait_line_idle();
+    check(messages.size() == 1 && messages[0].payload == frames[0], "RX FIFO full: next message after draining");
+    messages = {};
+
     // tx reset in mid-frame: the sender abandons the frame, the next one is whole
     frames = {};
     frames.push_back(random_bytes(1400));
