@@ -87,11 +87,13 @@ module tb_event_merger;
   always @(posedge clk) begin
     for (int i = 0; i < LINKS; i++) begin
       if (data_ready[i] && data_valid[i]) begin
-        if (!fragment_valid[i] || word_index[i] >= link_queue[i][0].words.size())
+        if (!fragment_valid[i] || link_queue[i].size() == 0 || word_index[i] >= link_queue[i][0].words.size())
           check(0, $sformatf("link %0d: word taken beyond its fragment", i));
         word_index[i]++;
       end
-      if (fragment_ready[i] && fragment_valid[i]) begin
+      if (fragment_ready[i] && fragment_valid[i] && link_queue[i].size() == 0)
+        check(0, $sformatf("link %0d: descriptor taken from an empty link", i));
+      else if (fragment_ready[i] && fragment_valid[i]) begin
         if (word_index[i] != link_queue[i][0].words.size())
           check(0, $sformatf("link %0d: fragment %h taken after %0d of %0d words", i, link_queue[i][0].event_number,
                              word_index[i], link_queue[i][0].words.size()));
@@ -592,6 +594,43 @@ module tb_event_merger;
       next_number++;
       wait_drained("link back after realign timeout", 50_000);
       check(link_in_wait_set[12], "link 12 joined the wait set again");
+      config_value.realign_timeout <= 24'd75000;
+    end
+
+    // Outage while a lane copies: the event in progress is finished from the fragments already
+    // complete, nothing more is built until the resume.
+    begin
+      int lengths [LINKS];
+      longint delays [LINKS];
+      automatic int discards_before = discards_counted;
+      word_ready_percent = 20;
+      for (int i = 0; i < LINKS; i++) begin lengths[i] = 2048; delays[i] = 0; end
+      schedule(next_number, lengths, delays, '0, 0, 1);
+      wait (in_event && current_desc.event_number == next_number && received.size() > 64);
+      link_outage[15:8] <= '1;
+      link_aligned[15:8] <= '0;
+      for (int n = 1; n < 4; n++) begin
+        for (int i = 0; i < LINKS; i++) begin lengths[i] = i < 8 ? 64 : -1; delays[i] = 100 * n; end
+        schedule(next_number + n, lengths, delays, '0, 0, 0);
+      end
+      expected_discards += 3 * 8;
+      for (int wait_cycles = 0; wait_cycles < 100000 && (expected.size() != 0 || in_event); wait_cycles++)
+        @(posedge clk);
+      check(expected.size() == 0 && out_of_step, "outage in mid-copy: the event in progress finished");
+      repeat (1000) @(posedge clk);
+      link_outage[15:8] <= '0;
+      link_aligned[15:8] <= '1;
+      word_ready_percent = 80;
+      model_wait = '1;
+      for (int i = 0; i < LINKS; i++) model_streak[i] = 0;
+      for (int n = 4; n < 6; n++) begin
+        for (int i = 0; i < LINKS; i++) begin lengths[i] = 88; delays[i] = 300 + 200 * (n - 4); end
+        schedule(next_number + n, lengths, delays, '0, n == 4, 1);
+      end
+      wait_drained("outage in mid-copy", 100_000);
+      check(resume_event == next_number + 4 && !out_of_step, "outage in mid-copy: resumed at the first common event");
+      check(discards_counted - discards_before == 24, "outage in mid-copy: 24 fragments discarded");
+      next_number += 6;
     end
 
     // Rate: 16 fragments of 300 bytes (about the mean event) already waiting, segmenter always
@@ -626,13 +665,14 @@ module tb_event_merger;
       word_ready_percent = 30;
       for (int i = 0; i < LINKS; i++) begin lengths[i] = 2048; delays[i] = 0; end
       schedule(next_number, lengths, delays, '0, 0, 1);
-      wait (received.size() > 100);
+      wait (in_event && current_desc.event_number == next_number && received.size() > 100);
       @(posedge clk);
       reset <= 1;
+      repeat (2) @(posedge clk);
       for (int i = 0; i < LINKS; i++) link_queue[i] = {};
       for (int i = 0; i < LINKS; i++) word_index[i] = 0;
       expected = {};
-      repeat (3) @(posedge clk);
+      @(posedge clk);
       in_event = 0;
       model_esn = config_value.first_esn;
       model_wait = '1;
