@@ -123,14 +123,14 @@ module event_merger
     if (reset) scan_count <= '0;
     else scan_count <= scan_count == 5'(LINKS + 1) ? '0 : scan_count + 1'b1;
 
-  // Scan stage 1: arrival stamp and age against the last event built. A head is stamped when the
+  // Scan stage 1: arrival stamp and order against the last event built. A head is stamped when the
   // scan first sees it, at most one pass after it arrived, so the fragment timeout may run up to
   // 18 cycles long; decisions are taken at pass ends anyway.
   logic look_active, look_eligible, look_fresh, look_in_wait;
   logic [3:0] look_link;
   logic [31:0] look_event;
   logic [31:0] stamps [LINKS];
-  logic [31:0] look_stamp, look_behind;
+  logic [31:0] look_stamp;
   logic [31:0] last_built;
 
   always_ff @(posedge clk) begin
@@ -144,7 +144,6 @@ module event_merger
 
   always_comb begin
     look_stamp  = look_fresh ? now : stamps[look_link];
-    look_behind = look_event - last_built;
   end
 
   always_ff @(posedge clk)
@@ -160,7 +159,7 @@ module event_merger
     judge_link     <= look_link;
     judge_eligible <= look_eligible;
     judge_in_wait  <= look_in_wait;
-    judge_stale    <= look_behind == '0 || look_behind[31];
+    judge_stale    <= !serial_less(last_built, look_event);
     judge_event    <= look_event;
     judge_stamp    <= look_stamp;
   end
@@ -172,7 +171,9 @@ module event_merger
 
   logic next_target_valid, next_stale_seen, next_changed;
   logic [31:0] next_target, next_start;
-  /* verilator lint_off UNUSEDSIGNAL */  // serial order, only the sign is used
+  // Serial order by the sign of the difference: the same as serial_less except for two numbers
+  // exactly half the range apart, and a shorter path than its zero test.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] target_difference, stamp_difference;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [LINKS-1:0] next_present, next_moved, judge_bit;
