@@ -1,6 +1,8 @@
 // Event count crossing: a Gray-coded count on the source side, one pulse per step
-// on the destination side. Up to seven events may be in flight.
-module link_event_sync (
+// on the destination side. Up to 2^WIDTH - 1 events may be in flight.
+module link_event_sync #(
+  parameter int WIDTH = 1
+) (
   input  logic source_clk,
   input  logic source_reset,
   input  logic source_event,
@@ -9,9 +11,17 @@ module link_event_sync (
   output logic destination_pulse
 );
 
-  logic [2:0] source_count, source_gray;
-  (* async_reg = "true" *) logic [2:0] gray_meta, gray_sync;
-  logic [2:0] seen_count, shown_count;
+  function automatic logic [WIDTH-1:0] to_binary(input logic [WIDTH-1:0] gray);
+    logic [WIDTH-1:0] binary;
+    binary[WIDTH-1] = gray[WIDTH-1];
+    for (int i = WIDTH - 2; i >= 0; i--)
+      binary[i] = binary[i+1] ^ gray[i];
+    return binary;
+  endfunction
+
+  logic [WIDTH-1:0] source_count, source_gray;
+  (* async_reg = "true" *) logic [WIDTH-1:0] gray_meta, gray_sync;
+  logic [WIDTH-1:0] shown_count;
 
   always_ff @(posedge source_clk or posedge source_reset)
     if (source_reset) begin
@@ -22,8 +32,6 @@ module link_event_sync (
       source_gray  <= (source_count + 1'b1) ^ ((source_count + 1'b1) >> 1);
     end
 
-  assign seen_count = {gray_sync[2], gray_sync[2] ^ gray_sync[1], gray_sync[2] ^ gray_sync[1] ^ gray_sync[0]};
-
   always_ff @(posedge destination_clk or posedge destination_reset)
     if (destination_reset) begin
       gray_meta         <= '0;
@@ -33,8 +41,8 @@ module link_event_sync (
     end else begin
       gray_meta         <= source_gray;
       gray_sync         <= gray_meta;
-      destination_pulse <= seen_count != shown_count;
-      if (seen_count != shown_count)
+      destination_pulse <= to_binary(gray_sync) != shown_count;
+      if (to_binary(gray_sync) != shown_count)
         shown_count <= shown_count + 1'b1;
     end
 

@@ -103,7 +103,7 @@ module link_eye #(
               run_length <= run_length + 1'b1;
               if (run_length == 0)
                 run_start <= tap;
-              if (run_length + 1'b1 > best_length) begin
+              if (run_length >= best_length) begin
                 best_length <= run_length + 1'b1;
                 best_start  <= run_length == 0 ? tap : run_start;
               end

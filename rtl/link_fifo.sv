@@ -73,8 +73,12 @@ module link_fifo
     read_pointer_at_write <= to_binary(read_gray_sync);
   end
 
-  assign used       = write_pointer - read_pointer_at_write;
-  assign write_room = !used[ADDR_WIDTH];
+  // Room is taken from the last cycle's pointers, so it asks for two free words
+  // in case a word was written then.
+  assign used = write_pointer - read_pointer_at_write;
+
+  always_ff @(posedge write_clk)
+    write_room <= used < (ADDR_WIDTH+1)'(DEPTH - 1);
 
   always_ff @(posedge write_clk or posedge write_flush)
     if (write_flush) begin
@@ -118,7 +122,9 @@ module link_fifo
   logic [ADDR_WIDTH:0] read_pointer, taken, committed_at_read;
   (* async_reg = "true" *) logic [ADDR_WIDTH:0] committed_meta, committed_sync;
   logic [8:0]  words_left;
-  logic        header_in_flight, out_valid, out_header, fetch, consume;
+  logic [1:0]  header_in_flight;
+  logic [11:0] length_held;
+  logic        out_valid, out_header, fetch, consume;
   logic [15:0] out0, out1, out2, out3;
   logic        skid_ready;
 
@@ -129,9 +135,9 @@ module link_fifo
   end
 
   // A header word needs a committed count, and the count of its payload words is
-  // taken in the cycle after it leaves the memory, so nothing is fetched then.
+  // ready two cycles after it leaves the memory, so nothing is fetched meanwhile.
   assign consume = out_valid && (out_header ? !fragment_valid : skid_ready);
-  assign fetch   = !read_flush && !header_in_flight && (!out_valid || consume) &&
+  assign fetch   = !read_flush && header_in_flight == 2'b00 && (!out_valid || consume) &&
                    (words_left != 0 || committed_at_read != taken);
 
   always_ff @(posedge read_clk)
@@ -148,14 +154,17 @@ module link_fifo
       read_gray        <= '0;
       taken            <= '0;
       words_left       <= '0;
-      header_in_flight <= 1'b0;
+      header_in_flight <= '0;
       out_valid        <= 1'b0;
       out_header       <= 1'b0;
       fragment_valid   <= 1'b0;
     end else begin
-      header_in_flight <= 1'b0;
-      if (header_in_flight)
-        words_left <= out1[15:7] + 9'(out1[6:4] != 3'd0);
+      // the length is held straight from the memory, then turned into words
+      header_in_flight <= {header_in_flight[0], 1'b0};
+      if (header_in_flight[0])
+        length_held <= out1[15:4];
+      if (header_in_flight[1])
+        words_left <= length_held[11:3] + 9'(length_held[2:0] != 3'd0);
 
       if (fetch) begin
         read_pointer <= read_pointer + 1'b1;
@@ -164,7 +173,7 @@ module link_fifo
         out_header   <= words_left == 0;
         if (words_left == 0) begin
           taken            <= taken + 1'b1;
-          header_in_flight <= 1'b1;
+          header_in_flight <= 2'b01;
         end else
           words_left <= words_left - 1'b1;
       end else if (consume)

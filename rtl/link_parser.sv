@@ -51,67 +51,99 @@ module link_parser
   logic [31:0] crc;
   logic [63:0] packed_word;
 
-  logic start_of_fragment, end_of_fragment, data_byte;
-  logic truncate, ended, stored, flush, overflow;
-  logic [12:0] kept;
-  logic [3:0]  end_status;
+  // Taken from count and crc one cycle after they change. Code groups are at
+  // least two cycles apart while the link is locked, so they are always current.
+  logic        at_limit, delay_full, header_done, crc_good, length_good;
+  logic [11:0] kept;                     // at most 2,048
 
-  // symbol classes
-  assign start_of_fragment = byte_valid && control && !code_error && value == K27_7;
-  assign end_of_fragment   = byte_valid && control && !code_error && value == K29_7;
-  assign data_byte         = byte_valid && !start_of_fragment && !end_of_fragment;
+  logic       start_of_fragment, end_of_fragment, data_byte, started, byte_bad;
+  logic [7:0] byte_value;
+  logic       truncate, ended, stored, flush, overflow;
+  logic       word_request, flush_request, commit_request;
+  logic [3:0] end_status;
+
+  always_ff @(posedge clk) begin
+    at_limit    <= count == limit;
+    delay_full  <= count >= 13'd4;
+    header_done <= count >= HEADER_AND_CRC;
+    kept        <= count >= HEADER_AND_CRC ? 12'(count - HEADER_AND_CRC) : 12'd0;
+    length_good <= count >= HEADER_AND_CRC && {3'd0, count - HEADER_AND_CRC} == length_field;
+    crc_good    <= crc == CRC_RESIDUE;
+  end
+
+  // symbol classes, one stage after the decoder
+  always_ff @(posedge clk)
+    if (reset) begin
+      start_of_fragment <= 1'b0;
+      end_of_fragment   <= 1'b0;
+      data_byte         <= 1'b0;
+    end else begin
+      start_of_fragment <= byte_valid && control && !code_error && value == K27_7;
+      end_of_fragment   <= byte_valid && control && !code_error && value == K29_7;
+      data_byte         <= byte_valid && !(control && !code_error && (value == K27_7 || value == K29_7));
+      byte_value        <= value;
+      byte_bad          <= control || code_error;
+      started           <= start_of_fragment;
+    end
 
   // fragment end and what it keeps
-  assign truncate = state == BODY && data_byte && count == limit;
+  assign truncate = state == BODY && data_byte && at_limit;
   assign ended    = state == BODY && (start_of_fragment || end_of_fragment || truncate);
-  assign kept     = count >= HEADER_AND_CRC ? count - HEADER_AND_CRC : 13'd0;
-  assign stored   = state == BODY && data_byte && !truncate && count >= 13'd4;
+  assign stored   = state == BODY && data_byte && !at_limit && delay_full;
 
   always_comb begin
     end_status = '0;
     end_status[FRAG_CODE_ERROR] = code_seen;
     end_status[FRAG_TRUNCATED]  = oversize || !end_of_fragment;
     if (end_of_fragment) begin
-      end_status[FRAG_CRC_ERROR]    = crc != CRC_RESIDUE;
-      end_status[FRAG_LENGTH_ERROR] = count < HEADER_AND_CRC || {3'd0, kept} != length_field;
+      end_status[FRAG_CRC_ERROR]    = !crc_good;
+      end_status[FRAG_LENGTH_ERROR] = !header_done || !length_good;
     end
   end
 
-  // word writes: a full word, or the last partial word at the end
+  // A word is written in the cycle after its last byte, from the packed word.
+  // The last partial word of a fragment goes the same way, and the commit
+  // follows one cycle later.
   assign flush      = ended && (lane != 3'd0 || !any_word);
-  assign write_word = enable && ((stored && lane == 3'd7) || flush);
-  assign word       = flush ? packed_word : {packed_word[63:8], delay_line[31:24]};
-  assign overflow   = write_word && !write_room;
+  assign write_word = word_request;
+  assign word       = packed_word;
+  assign overflow   = word_request && !write_room;
 
   always_ff @(posedge clk)
     if (reset || !enable) begin
-      state        <= IDLE;
-      write_commit <= 1'b0;
+      state          <= IDLE;
+      word_request   <= 1'b0;
+      commit_request <= 1'b0;
+      write_commit   <= 1'b0;
     end else begin
-      write_commit <= ended && !overflow;
+      word_request   <= (stored && lane == 3'd7) || flush;
+      flush_request  <= flush;
+      commit_request <= ended;
+      write_commit   <= commit_request && !overflow;
       if (ended)
-        patch <= {kept[11:0], end_status};
+        patch <= {kept, end_status};
 
+      // an overflow on the last word of the previous fragment leaves this one alone
       if (start_of_fragment)
         state <= BODY;
-      else if (overflow)
+      else if (overflow && !flush_request)
         state <= SKIP;
       else if (ended)
         state <= truncate ? SKIP : IDLE;
 
       if (state == BODY && data_byte && !truncate) begin
         count <= count + 1'b1;
-        crc   <= crc_step(crc, value);
-        if (control || code_error)
+        crc   <= crc_step(crc, byte_value);
+        if (byte_bad)
           code_seen <= 1'b1;
         if (count == 13'd4 || count == 13'd5)
-          length_field <= {length_field[7:0], value};
+          length_field <= {length_field[7:0], byte_value};
         if (count == 13'd7) begin
           oversize <= length_field > 16'(MAX_FRAGMENT_BYTES);
           limit    <= (length_field > 16'(MAX_FRAGMENT_BYTES) ? 13'(MAX_FRAGMENT_BYTES)
                                                                : length_field[12:0]) + HEADER_AND_CRC;
         end
-        delay_line <= {delay_line[23:0], value};
+        delay_line <= {delay_line[23:0], byte_value};
       end
 
       // a new fragment, possibly right after the one this SOF cut
@@ -135,13 +167,14 @@ module link_parser
         any_word <= 1'b1;
     end
 
-  // byte lanes, cleared when a word starts
+  // Byte lanes, cleared when a word starts. A new fragment clears them one cycle
+  // after its SOF, once the last word of a fragment cut by that SOF is written.
   for (genvar k = 0; k < 8; k++) begin : g_lane
     logic clear;
     if (k == 0) begin : g_first
-      assign clear = start_of_fragment;
+      assign clear = started;
     end else begin : g_rest
-      assign clear = start_of_fragment || (stored && lane == 3'd0);
+      assign clear = started || (stored && lane == 3'd0);
     end
 
     always_ff @(posedge clk)

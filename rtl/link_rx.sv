@@ -1,8 +1,5 @@
-// Link receiver.
-// The pad passes an adjustable delay into a 1:4 deserializer, and a gearbox cuts
-// the bits into 10-bit code groups at the boundary set by the last comma. The eye
-// search picks the delay tap from the decoded stream, and while the link is locked
-// the parser writes fragments into a FIFO that the core side reads by descriptor.
+// Link receiver: the input delay and 1:4 deserializer of the pad, and the logic
+// behind them
 module link_rx
   import evb_pkg::*;
 #(
@@ -50,60 +47,10 @@ module link_rx
     .D(pad_delayed), .SCLK(sclk), .ECLK(eclk), .RST(link_reset), .ALIGNWD(1'b0),
     .Q0(sampled[3]), .Q1(sampled[2]), .Q2(sampled[1]), .Q3(sampled[0]));
 
-  // code groups and bytes
-  logic       symbol_valid, comma_kept, comma_moved, locked, search_started;
-  logic [9:0] symbol;
-  logic       byte_valid, control, code_error, symbol_error;
-  logic [7:0] value;
-
-  link_gearbox gearbox (
-    .clk(sclk), .reset(link_reset), .bits(sampled), .hold(locked),
-    .symbol_valid, .symbol, .comma_kept, .comma_moved);
-
-  dec8b10b decoder (
-    .clk(sclk), .reset(link_reset), .symbol_valid, .symbol,
-    .byte_valid, .value, .control, .code_error);
-
-  assign symbol_error = byte_valid &&
-                        (code_error || (control && value != K28_5 && value != K27_7 && value != K29_7));
-
-  // eye search
-  link_eye eye (
-    .clk(sclk), .reset(link_reset), .symbol_error, .comma_kept, .comma_moved,
-    .delay_load_n, .delay_move, .delay_direction, .tap(delay_tap),
-    .locked, .search_started);
-
-  // fragments into the FIFO
-  logic        write_word, write_commit, write_abort, write_room, write_flush;
-  logic [63:0] word;
-  logic [15:0] patch;
-  logic        fragment_done, crc_error, overflow;
-
-  link_parser parser (
-    .clk(sclk), .reset(link_reset || write_flush), .enable(locked),
-    .byte_valid, .value, .control, .code_error,
-    .write_word, .word, .write_commit, .patch, .write_abort, .write_room,
-    .count_fragment(fragment_done), .count_crc_error(crc_error), .count_overflow(overflow));
-
-  link_fifo fifo (
-    .write_clk(sclk), .write_word, .word, .write_commit, .patch, .write_abort,
-    .write_room, .write_flush,
-    .read_clk(core_clk), .read_reset(core_reset),
-    .fragment_valid, .fragment_ready, .fragment, .data_valid, .data_ready, .data);
-
-  // status into the core domain
-  sync_bit aligned_sync (.clk(core_clk), .reset(core_reset), .d(locked), .q(aligned));
-
-  logic [4:0] link_events, core_pulses;
-
-  assign link_events = {search_started, overflow, symbol_error && locked, crc_error, fragment_done};
-
-  for (genvar i = 0; i < 5; i++) begin : g_count
-    link_event_sync count_sync (
-      .source_clk(sclk), .source_reset(write_flush), .source_event(link_events[i]),
-      .destination_clk(core_clk), .destination_reset(core_reset), .destination_pulse(core_pulses[i]));
-  end
-
-  assign {count_realign, count_overflow, count_code_error, count_crc_error, count_fragment} = core_pulses;
+  link_logic receiver (
+    .sclk, .link_reset, .sampled, .delay_load_n, .delay_move, .delay_direction, .delay_tap,
+    .core_clk, .core_reset, .aligned,
+    .fragment_valid, .fragment_ready, .fragment, .data_valid, .data_ready, .data,
+    .count_fragment, .count_crc_error, .count_code_error, .count_overflow, .count_realign);
 
 endmodule

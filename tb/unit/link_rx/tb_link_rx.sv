@@ -717,7 +717,7 @@ module tb_link_rx;
     check(expected.size() == 0, "overflow: every later fragment delivered");
     check(dropped_overflow == pulses_overflow,
           $sformatf("overflow: %0d fragments dropped, %0d counted", dropped_overflow, pulses_overflow));
-    check(first_drop_words >= 0 && accepted_words_overflow + first_drop_words > 1024 &&
+    check(first_drop_words >= 0 && accepted_words_overflow + first_drop_words > 1023 &&
           accepted_words_overflow <= 1024 + 4,
           $sformatf("overflow: dropped only when full (%0d words kept, %0d words refused)",
                     accepted_words_overflow, first_drop_words));
@@ -773,12 +773,12 @@ module tb_link_rx;
     #(from_ps);
     repeat (100) begin
       @(posedge sclk);
-      $display("%0t bits %b symbol %0d %b kept %0d moved %0d tap %0d", $time, dut.sampled, dut.symbol_valid,
-               dut.symbol, dut.comma_kept, dut.comma_moved, dut.delay_tap);
-      if (dut.byte_valid)
+      $display("%0t bits %b symbol %0d %b kept %0d moved %0d tap %0d", $time, dut.sampled, dut.receiver.symbol_valid,
+               dut.receiver.symbol, dut.receiver.comma_kept, dut.receiver.comma_moved, dut.delay_tap);
+      if (dut.receiver.byte_valid)
         $display("%0t byte %h k %0d err %0d | state %0d count %0d lane %0d word %0d commit %0d abort %0d locked %0d",
-                 $time, dut.value, dut.control, dut.code_error, dut.parser.state, dut.parser.count,
-                 dut.parser.lane, dut.write_word, dut.write_commit, dut.write_abort, dut.locked);
+                 $time, dut.receiver.value, dut.receiver.control, dut.receiver.code_error, dut.receiver.parser.state, dut.receiver.parser.count,
+                 dut.receiver.parser.lane, dut.receiver.write_word, dut.receiver.write_commit, dut.receiver.write_abort, dut.receiver.locked);
     end
   end
 
@@ -793,19 +793,19 @@ module tb_link_rx;
   initial if ($test$plusargs("taps"))
     forever begin
       @(posedge sclk);
-      if (dut.eye.state == 2 && (dut.symbol_error || dut.comma_moved) && $test$plusargs("events"))
-        $display("%0t tap %0d event error %0d moved %0d value %h k %0d code %0d", $time, dut.eye.tap,
-                 dut.symbol_error, dut.comma_moved, dut.value, dut.control, dut.code_error);
-      if (dut.eye.state == 2 && dut.eye.timer == 255)
-        $display("%0t tap %0d good %0d error %0d framed %0d", $time, dut.eye.tap, dut.eye.good,
-                 dut.eye.window_error, dut.eye.framed);
+      if (dut.receiver.eye.state == 2 && (dut.receiver.symbol_error || dut.receiver.comma_moved) && $test$plusargs("events"))
+        $display("%0t tap %0d event error %0d moved %0d value %h k %0d code %0d", $time, dut.receiver.eye.tap,
+                 dut.receiver.symbol_error, dut.receiver.comma_moved, dut.receiver.value, dut.receiver.control, dut.receiver.code_error);
+      if (dut.receiver.eye.state == 2 && dut.receiver.eye.timer == 255)
+        $display("%0t tap %0d good %0d error %0d framed %0d", $time, dut.receiver.eye.tap, dut.receiver.eye.good,
+                 dut.receiver.eye.window_error, dut.receiver.eye.framed);
     end
 
   initial if ($test$plusargs("trace"))
     forever begin
-      @(dut.eye.state or dut.eye.best_length);
-      $display("%0t eye state %0d tap %0d best %0d from %0d framed %0d", $time, dut.eye.state,
-               dut.eye.tap, dut.eye.best_length, dut.eye.best_start, dut.eye.framed);
+      @(dut.receiver.eye.state or dut.receiver.eye.best_length);
+      $display("%0t eye state %0d tap %0d best %0d from %0d framed %0d", $time, dut.receiver.eye.state,
+               dut.receiver.eye.tap, dut.receiver.eye.best_length, dut.receiver.eye.best_start, dut.receiver.eye.framed);
     end
 
   initial begin
