@@ -339,24 +339,30 @@ module host_regs
       if (zero_mask[k]) zero_word = 2'(k);
   end
 
-  always_comb begin
-    if (destination_write)
-      valid_bit = {2'd0, write_address[7:6]};
-    else if (assign_write)
-      valid_bit = {2'd1, write_address[5:4]};
-    else if (register_write)
-      valid_bit = {2'd2, write_address[5:4]};
-    else if (read_address[15:8] == 8'h01)
-      valid_bit = {2'd0, read_address[7:6]};
-    else if (read_address[15:6] == 10'(REG_ASSIGN_BASE >> 6))
-      valid_bit = {2'd1, read_address[5:4]};
-    else
-      valid_bit = {2'd2, read_address[5:4]};
+  // flag positions, decoded a cycle ahead from the bus addresses
+  logic [3:0] valid_write_word, valid_write_bit, valid_read_word, valid_read_bit;
+
+  always_ff @(posedge clk) begin
+    if (bus_write_address[15:8] == 8'h01) begin
+      valid_write_word <= bus_write_address[5:2];
+      valid_write_bit  <= {2'd0, bus_write_address[7:6]};
+    end else begin
+      valid_write_word <= bus_write_address[3:0];
+      valid_write_bit  <= {bus_write_address[15:6] == 10'(REG_ASSIGN_BASE >> 6) ? 2'd1 : 2'd2,
+                           bus_write_address[5:4]};
+    end
+    if (read_address[15:8] == 8'h01) begin
+      valid_read_word <= read_address[5:2];
+      valid_read_bit  <= {2'd0, read_address[7:6]};
+    end else begin
+      valid_read_word <= read_address[3:0];
+      valid_read_bit  <= {read_address[15:6] == 10'(REG_ASSIGN_BASE >> 6) ? 2'd1 : 2'd2, read_address[5:4]};
+    end
   end
 
   assign valid_address = valid_clearing ? valid_clear_address :
-                         table_write_enable ? (destination_write ? write_address[5:2] : write_address[3:0]) :
-                         read_address[15:8] == 8'h01 ? read_address[5:2] : read_address[3:0];
+                         table_write_enable ? valid_write_word : valid_read_word;
+  assign valid_bit     = table_write_enable ? valid_write_bit : valid_read_bit;
   assign valid_word      = valid_memory[valid_address];
   assign entry_was_valid = valid_word[valid_bit];
 
@@ -586,7 +592,12 @@ module host_regs
   always_ff @(posedge clk)
     fold_stored <= counter_memory[visit_address];
 
-  assign fold_sum = (fold_bypass ? last_sum : fold_use_stored ? fold_stored : 32'd0) + 32'(fold_pending);
+  // The sums are formed before the choice of base, so that the slow EBR
+  // output goes straight into an adder.
+  logic [31:0] sum_stored, sum_bypass;
+  assign sum_stored = fold_stored + 32'(fold_pending);
+  assign sum_bypass = last_sum + 32'(fold_pending);
+  assign fold_sum   = fold_bypass ? sum_bypass : fold_use_stored ? sum_stored : 32'(fold_pending);
 
   always_ff @(posedge clk)
     if (fold_valid && !fold_peek)

@@ -71,6 +71,7 @@ module mac_receive
   logic [7:0] previous_byte;
   logic [15:0] header_sum;
   logic [15:0] ip_length, udp_length_limit;
+  logic high_zero, high_low, high_equal;
   logic [31:0] source_ip;
   logic [15:0] source_port;
   logic [10:0] payload_left;
@@ -107,6 +108,7 @@ module mac_receive
     logic at_13;
     logic at_14;
     logic at_15;
+    logic at_16;
     logic at_17;
     logic at_18;
     logic at_19;
@@ -115,6 +117,7 @@ module mac_receive
     logic at_34;
     logic at_35;
     logic at_37;
+    logic at_38;
     logic at_39;
     logic at_41;
     logic mac_field;
@@ -133,6 +136,7 @@ module mac_receive
     result.at_13 = value == 6'd13;
     result.at_14 = value == 6'd14;
     result.at_15 = value == 6'd15;
+    result.at_16 = value == 6'd16;
     result.at_17 = value == 6'd17;
     result.at_18 = value == 6'd18;
     result.at_19 = value == 6'd19;
@@ -141,6 +145,7 @@ module mac_receive
     result.at_34 = value == 6'd34;
     result.at_35 = value == 6'd35;
     result.at_37 = value == 6'd37;
+    result.at_38 = value == 6'd38;
     result.at_39 = value == 6'd39;
     result.at_41 = value == 6'd41;
     result.mac_field = value <= 6'd5;
@@ -179,6 +184,9 @@ module mac_receive
       ip_length_reached     <= 1'b0;
       ip_end                <= '0;
       udp_length_limit      <= '0;
+      high_zero             <= 1'b0;
+      high_low              <= 1'b0;
+      high_equal            <= 1'b0;
       crc                   <= CRC_INITIAL;
       frame_error           <= 1'b0;
       destination_ours      <= 1'b0;
@@ -315,10 +323,24 @@ module mac_receive
             if (field.at_14 && line_byte != 8'h45) udp_fail[2] <= 1'b1;
             if (field.at_18)
               udp_length_limit <= ip_length - 16'd20;
+            // Length limits are checked a byte at a time: the high byte is
+            // compared first, so that no 16-bit compare sits in the byte path.
+            if (field.at_16) begin
+              high_zero  <= line_byte == 8'd0;
+              high_low   <= line_byte < 8'h05;
+              high_equal <= line_byte == 8'h05;
+            end
+            if (field.at_38) begin
+              high_zero  <= line_byte == 8'd0;
+              high_low   <= line_byte < udp_length_limit[15:8];
+              high_equal <= line_byte == udp_length_limit[15:8];
+            end
             if (field.at_17) begin
               ip_length <= byte_pair;
               ip_end    <= 11'(byte_pair + 16'd17);  // index of the last FCS byte
-              if (byte_pair < 16'd29 || byte_pair > 16'd1500) udp_fail[3] <= 1'b1;
+              if ((high_zero && line_byte < 8'd29) || !(high_low || high_equal) ||
+                  (high_equal && line_byte > 8'hDC))
+                udp_fail[3] <= 1'b1;  // IP length outside 29 to 1500
             end
             if (field.at_21 && byte_pair[13:0] != 14'd0) udp_fail[4] <= 1'b1;  // fragment
             if (field.at_23 && line_byte != 8'd17) udp_fail[5] <= 1'b1;
@@ -332,7 +354,9 @@ module mac_receive
             if (field.at_39) begin
               payload_left  <= 11'(byte_pair - 16'd8);
               payload_final <= byte_pair == 16'd9;
-              if (byte_pair < 16'd9 || byte_pair > udp_length_limit) udp_fail[9] <= 1'b1;
+              if ((high_zero && line_byte < 8'd9) || !(high_low || high_equal) ||
+                  (high_equal && line_byte > udp_length_limit[7:0]))
+                udp_fail[9] <= 1'b1;  // UDP length outside 9 to the IP length less 20
             end
 
             // source word ahead of the payload

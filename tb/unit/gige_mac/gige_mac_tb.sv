@@ -196,7 +196,8 @@ module gige_mac_tb;
   function automatic bytes_t udp_frame(input logic [47:0] destination_mac, input logic [31:0] source_ip,
                                        input logic [31:0] destination_ip, input logic [15:0] source_port,
                                        input logic [15:0] destination_port, input bytes_t payload,
-                                       input logic [15:0] fragment = 16'h4000, input bit break_checksum = 0);
+                                       input logic [15:0] fragment = 16'h4000, input bit break_checksum = 0,
+                                       input int udp_length = -1);
     bytes_t data, ip;
     logic [31:0] sum;
     int total;
@@ -219,8 +220,9 @@ module gige_mac_tb;
     data.push_back(source_port[7:0]);
     data.push_back(destination_port[15:8]);
     data.push_back(destination_port[7:0]);
-    data.push_back(8'((total - 20) >> 8));
-    data.push_back(8'(total - 20));
+    if (udp_length < 0) udp_length = total - 20;
+    data.push_back(8'(udp_length >> 8));
+    data.push_back(8'(udp_length));
     data.push_back(8'h00);
     data.push_back(8'h00);
     data = {data, payload};
@@ -366,6 +368,14 @@ module gige_mac_tb;
     check(rx_frames == lengths.size(), "receive: rx frame counts");
     messages = {};
 
+    // the largest message, IP length 1500
+    frames[0] = random_bytes(1472);
+    send_line(udp_frame(OUR_MAC, PEER_IP, OUR_IP, 16'h1001, CONTROL_PORT, frames[0]));
+    wait_line_idle();
+    wait_core(300);  // the FIFO publishes a committed frame one word per RXC cycle
+    check(messages.size() == 1 && messages[0].payload == frames[0], "receive: message of 1472 bytes");
+    messages = {};
+
     // filter drops
     dropped_before = rx_dropped;
     frames_before = rx_frames;
@@ -376,9 +386,11 @@ module gige_mac_tb;
     send_line(udp_frame(OUR_MAC, PEER_IP, OUR_IP, 16'h1000, CONTROL_PORT, random_bytes(16), 16'h2000));
     send_line({ethernet(OUR_MAC, PEER_MAC, 16'h86DD), random_bytes(60)});
     send_line(arp_request(OUR_IP + 5, {48{1'b1}}));
+    send_line(udp_frame(OUR_MAC, PEER_IP, OUR_IP, 16'h1000, CONTROL_PORT, random_bytes(16), 16'h4000, 0, 8 + 17));
+    send_line(udp_frame(OUR_MAC, PEER_IP, OUR_IP, 16'h1000, CONTROL_PORT, random_bytes(16), 16'h4000, 0, 8));
     wait_line_idle();
     check(messages.size() == 0, "filter: nothing delivered");
-    check(rx_dropped - dropped_before == 7, $sformatf("filter: %0d of 7 dropped and counted", rx_dropped - dropped_before));
+    check(rx_dropped - dropped_before == 9, $sformatf("filter: %0d of 9 dropped and counted", rx_dropped - dropped_before));
     check(rx_frames == frames_before, "filter: no frame counted as received");
     check(wire_frames.size() == 0, "filter: no ARP reply for another IP");
 
