@@ -185,6 +185,9 @@ module fresh_segmenter
   logic [15:0] sum;
   logic [15:0] chunk_sum;
 
+  logic [31:0] sequence_following;
+  assign sequence_following = sequence_number + 32'd1;
+
   logic        word_accept;
   logic [127:0] masked_word;
   logic        state_write;
@@ -349,7 +352,7 @@ module fresh_segmenter
             };
             write_slot      <= !write_slot;
             packet_index    <= packet_index + 16'd1;
-            sequence_number <= sequence_number + 32'd1;
+            sequence_number <= sequence_following;
             packet_address  <= packet_address + STORE_ADDR_W'(stride);
             remaining_bytes <= remaining_bytes - 16'(chunk_size);
             writer_state    <= chunk_last ? WRITER_IDLE : WRITER_SLOT;
@@ -390,59 +393,56 @@ module fresh_segmenter
     end else if (state_write) begin
       buffer_write      = 1'b1;
       buffer_write_row  = {1'b1, ROWS_STATE, event_destination};
-      buffer_write_data = {63'd0, 1'b1, sequence_number + 32'd1, event_esn};
+      buffer_write_data = {63'd0, 1'b1, sequence_following, event_esn};
     end else if (word_accept) begin
       buffer_write = 1'b1;
     end
   end
 
   // ---------------------------------------------------------------------------------------
-  // Header checksums, two UDP words and one IP word per step
+  // Header checksums, one word per step into the UDP sum, the IP sum or both. The two
+  // constant words of each sum are where the sums start.
 
   logic        header_busy, header_done;
-  logic [3:0]  header_step;
-  logic        pair_valid;
-  logic [16:0] pair_sum;
-  logic [15:0] ip_word;
+  logic [4:0]  header_step;
+  logic [15:0] header_word;
+  logic        to_udp, to_ip;
   logic [21:0] udp_accumulator;
   logic [19:0] ip_accumulator;
   logic [1:0]  fold_phase;
   logic [16:0] udp_fold, ip_fold;
   logic [15:0] ip_checksum, udp_checksum;
-  logic [15:0] udp_length, ip_length;
-  logic [15:0] udp_first, udp_second, ip_next;
+  logic [10:0] udp_length, ip_length;
 
-  assign udp_length = 16'd30 + 16'(record.chunk_bytes);
-  assign ip_length  = 16'd50 + 16'(record.chunk_bytes);
+  assign udp_length = 11'd30 + record.chunk_bytes;
+  assign ip_length  = 11'd50 + record.chunk_bytes;
 
   always_comb begin
-    udp_first = '0;
-    udp_second = '0;
-    ip_next = '0;
+    header_word = '0;
+    to_udp = 1'b1;
+    to_ip  = 1'b0;
     case (header_step)
-      4'd0: begin udp_first = record.source_ip[31:16];      udp_second = record.source_ip[15:0];
-                  ip_next = 16'h4500; end
-      4'd1: begin udp_first = record.destination_ip[31:16]; udp_second = record.destination_ip[15:0];
-                  ip_next = ip_length; end
-      4'd2: begin udp_first = 16'h0011;                     udp_second = udp_length;
-                  ip_next = record.sequence_number[15:0]; end
-      4'd3: begin udp_first = record.source_udp;            udp_second = record.destination_udp;
-                  ip_next = 16'h4000; end
-      4'd4: begin udp_first = udp_length;
-                  udp_second = {EVB_VERSION, 3'b000, record.last, record.epoch};
-                  ip_next = 16'h4011; end
-      4'd5: begin udp_first = record.packet_index;          udp_second = record.packet_count;
-                  ip_next = record.source_ip[31:16]; end
-      4'd6: begin udp_first = record.esn[31:16];            udp_second = record.esn[15:0];
-                  ip_next = record.source_ip[15:0]; end
-      4'd7: begin udp_first = record.event_number[31:16];   udp_second = record.event_number[15:0];
-                  ip_next = record.destination_ip[31:16]; end
-      4'd8: begin udp_first = record.sequence_number[31:16]; udp_second = record.sequence_number[15:0];
-                  ip_next = record.destination_ip[15:0]; end
-      4'd9: begin udp_first = record.previous_esn[31:16];   udp_second = record.previous_esn[15:0];
-                  end
-      4'd10: begin udp_first = record.chunk_sum; end
-      default: ;
+      5'd0:  begin header_word = record.source_ip[31:16];      to_ip = 1'b1; end
+      5'd1:  begin header_word = record.source_ip[15:0];       to_ip = 1'b1; end
+      5'd2:  begin header_word = record.destination_ip[31:16]; to_ip = 1'b1; end
+      5'd3:  begin header_word = record.destination_ip[15:0];  to_ip = 1'b1; end
+      5'd4:  begin header_word = record.sequence_number[15:0]; to_ip = 1'b1; end
+      5'd5:  header_word = {4'd0, udp_length, 1'b0};          // UDP length, pseudo-header and header
+      5'd6:  header_word = record.source_udp;
+      5'd7:  header_word = record.destination_udp;
+      5'd8:  header_word = {EVB_VERSION, 3'b000, record.last, record.epoch};
+      5'd9:  header_word = record.packet_index;
+      5'd10: header_word = record.packet_count;
+      5'd11: header_word = record.esn[31:16];
+      5'd12: header_word = record.esn[15:0];
+      5'd13: header_word = record.event_number[31:16];
+      5'd14: header_word = record.event_number[15:0];
+      5'd15: header_word = record.sequence_number[31:16];
+      5'd16: header_word = record.previous_esn[31:16];
+      5'd17: header_word = record.previous_esn[15:0];
+      5'd18: header_word = record.chunk_sum;
+      5'd19: begin header_word = {5'd0, ip_length}; to_udp = 1'b0; to_ip = 1'b1; end
+      default: to_udp = 1'b0;
     endcase
   end
 
@@ -450,29 +450,22 @@ module fresh_segmenter
     if (reset || record_taken) begin
       header_busy <= 1'b0;
       header_done <= 1'b0;
-      header_step <= '0;
-      pair_valid  <= 1'b0;
       fold_phase  <= '0;
     end else begin
       if (record_full && !header_busy && !header_done) begin
         header_busy     <= 1'b1;
         header_step     <= '0;
-        udp_accumulator <= '0;
-        ip_accumulator  <= '0;
+        udp_accumulator <= 22'h0011;                 // protocol, pseudo-header
+        ip_accumulator  <= 20'h0C511;                // 0x4500 + 0x4000 + 0x4011
       end
 
-      pair_valid <= header_busy && header_step <= 4'd10;
-      if (header_busy && header_step <= 4'd10) begin
-        header_step <= header_step + 4'd1;
-        pair_sum    <= {1'b0, udp_first} + {1'b0, udp_second};
-        ip_word     <= ip_next;
-      end
-      if (pair_valid) begin
-        udp_accumulator <= udp_accumulator + 22'(pair_sum);
-        ip_accumulator  <= ip_accumulator + 20'(ip_word);
+      if (header_busy && header_step != 5'd20) begin
+        header_step <= header_step + 5'd1;
+        if (to_udp) udp_accumulator <= udp_accumulator + 22'(header_word);
+        if (to_ip)  ip_accumulator  <= ip_accumulator + 20'(header_word);
       end
 
-      if (header_busy && header_step == 4'd11 && !pair_valid)
+      if (header_busy && header_step == 5'd20)
         fold_phase <= fold_phase + 2'd1;
       case (fold_phase)
         2'd1: begin
@@ -499,7 +492,7 @@ module fresh_segmenter
 
   chunk_record_t frame;
   logic [15:0] frame_ip_checksum, frame_udp_checksum;
-  logic [15:0] frame_ip_length, frame_udp_length;
+  logic [10:0] frame_ip_length, frame_udp_length;
   logic [6:0]  store_beats;    // descriptor, header and chunk
   logic [10:0] frame_bytes;
   logic [11:0] frame_room;
@@ -544,10 +537,10 @@ module fresh_segmenter
                       frame.event_number, 2'b00, frame.destination, 7'd0, frame.last,
                       frame.packet_count};
     header_beat[1] = {frame.destination_mac, frame.source_mac, 16'h0800, 16'h4500};
-    header_beat[2] = {frame_ip_length, frame.sequence_number[15:0], 16'h4000, 16'h4011,
+    header_beat[2] = {5'd0, frame_ip_length, frame.sequence_number[15:0], 16'h4000, 16'h4011,
                       frame_ip_checksum, frame.source_ip, frame.destination_ip[31:16]};
     header_beat[3] = {frame.destination_ip[15:0], frame.source_udp, frame.destination_udp,
-                      frame_udp_length, frame_udp_checksum,
+                      5'd0, frame_udp_length, frame_udp_checksum,
                       EVB_VERSION, 3'b000, frame.last, frame.epoch,
                       frame.packet_index, frame.packet_count};
     header_beat[4] = {frame.esn, frame.event_number, frame.sequence_number, frame.previous_esn};

@@ -18,7 +18,7 @@ module sram_phy #(
 
   // write beats, two words each
   input  logic         write_valid,
-  output logic         write_take,
+  output logic         write_take,    // the FIFO's beat moves into our own register
   input  logic [19:0]  write_beat_address,
   input  logic [143:0] write_words,   // [143:72] to the even address
   input  logic         write_last,    // last beat of a stored packet
@@ -31,7 +31,7 @@ module sram_phy #(
   input  logic [19:0]  request_beat_address,
   input  logic [7:0]   request_beats,
   input  logic [3:0]   request_tag,
-  input  logic [9:0]   data_used,     // beats in the read data FIFO, seen from here
+  input  logic         credit_return, // a beat has left the read data FIFO
   output logic         data_valid,
   output logic [143:0] data_words,
   output logic [3:0]   data_tag,
@@ -49,19 +49,20 @@ module sram_phy #(
   output logic [7:0] sram_byte_write_n
 );
 
-  localparam int BURST_WORDS = 32;
-  localparam int DATA_DEPTH  = 512;
-
-  // Keep four beats spare in the read data FIFO for reads still in the pipeline.
-  localparam int DATA_SPARE = 4;
+  // Read beats the data FIFO can take, a few short of its 512 entries.
+  localparam logic [9:0] DATA_CREDITS = 10'd508;
 
   typedef enum logic [1:0] {IDLE = 2'd0, WRITE = 2'd1, READ = 2'd2} direction_t;
 
   // ---------------------------------------------------------------------------------------
   // Sequencer
 
-  direction_t burst, previous;
-  logic [5:0] burst_words;
+  // A beat is two words on consecutive cycles. The direction of the next beat is planned
+  // one cycle ahead, while the current beat's second word goes out, so the command
+  // registers are fed from registers only.
+  direction_t plan, burst;
+  logic [4:0] burst_beats;    // beats of the current burst issued so far
+  logic       burst_full;     // sixteen of them
 
   // second word of a write beat
   logic        write_second;
@@ -75,37 +76,121 @@ module sram_phy #(
   logic [20:0] read_address;
   logic [8:0]  read_beats_left;
   logic [3:0]  read_tag;
-  logic [9:0]  read_beats_in_flight;
+  logic        read_last_beat;     // read_beats_left is one
+  logic [9:0]  credits;
+  logic        credits_left;       // credits is not zero
 
-  logic write_ready_now, read_ready_now, burst_open;
-  direction_t choice;
+  // The write FIFO's memory output is slow, so its beat is copied into a register before
+  // any of it reaches the command registers.
+  logic         staged;
+  logic [19:0]  staged_address;
+  logic [143:0] staged_words;
+  logic         staged_last;
+
   logic issue_write, issue_read;
 
-  assign write_ready_now = write_valid && ack_room;
-  assign read_ready_now  = reading && (10'(data_used) + read_beats_in_flight <
-                                       10'(DATA_DEPTH - DATA_SPARE));
-  assign burst_open      = burst != IDLE && burst_words < 6'(BURST_WORDS) &&
-                           ((burst == WRITE) ? write_ready_now : read_ready_now);
+  assign issue_write  = write_second || plan == WRITE;
+  assign issue_read   = read_second || plan == READ;
+  assign write_take   = write_valid && (!staged || plan == WRITE);
+  assign request_take = request_valid && !reading && !abort;
+
+  always_ff @(posedge sram_clk or posedge sram_reset)
+    if (sram_reset)
+      staged <= 1'b0;
+    else if (write_take)
+      staged <= 1'b1;
+    else if (plan == WRITE)
+      staged <= 1'b0;
+
+  always_ff @(posedge sram_clk)
+    if (write_take) begin
+      staged_address <= write_beat_address;
+      staged_words   <= write_words;
+      staged_last    <= write_last;
+    end
+
+  // next beat
+  direction_t current, choice, next_plan;
+  logic write_available, read_available, burst_open;
 
   always_comb begin
+    current         = write_second ? WRITE : read_second ? READ : IDLE;
+    write_available = staged && plan != WRITE && ack_room;
+    read_available  = reading && credits_left && !(read_second && read_last_beat);
+    burst_open      = !burst_full &&
+                      ((burst == WRITE && write_available) || (burst == READ && read_available));
+
     if (burst_open)
       choice = burst;
-    else if (write_ready_now)
+    else if (write_available)
       choice = WRITE;
-    else if (read_ready_now)
+    else if (read_available)
       choice = READ;
     else
       choice = IDLE;
+
+    // one idle cycle at a change of direction
+    if (plan != IDLE || (current != IDLE && choice != IDLE && current != choice))
+      next_plan = IDLE;
+    else
+      next_plan = choice;
   end
 
-  // The second word of a beat always follows the first. A new direction waits one cycle.
-  assign issue_write = write_second ||
-                       (!read_second && choice == WRITE && previous != READ);
-  assign issue_read  = !issue_write &&
-                       (read_second || (choice == READ && previous != WRITE));
+  always_ff @(posedge sram_clk or posedge sram_reset)
+    if (sram_reset) begin
+      plan         <= IDLE;
+      burst        <= IDLE;
+      burst_beats  <= '0;
+      burst_full   <= 1'b0;
+      write_second <= 1'b0;
+      reading      <= 1'b0;
+      read_second  <= 1'b0;
+    end else begin
+      plan <= (abort && next_plan == READ) ? IDLE : next_plan;
 
-  assign write_take   = issue_write && !write_second;
-  assign request_take = request_valid && !reading && !abort;
+      // bursts are counted as their beats go out
+      if (plan != IDLE) begin
+        if (plan == burst) begin
+          burst_beats <= burst_beats + 5'd1;
+          burst_full  <= burst_beats == 5'd15;
+        end else begin
+          burst       <= plan;
+          burst_beats <= 5'd1;
+          burst_full  <= 1'b0;
+        end
+      end
+
+      // write beats
+      write_second <= plan == WRITE;
+      if (plan == WRITE) begin
+        second_word    <= staged_words[71:0];
+        second_address <= {staged_address, 1'b1};
+        second_last    <= staged_last;
+      end
+
+      // read requests
+      if (request_take) begin
+        reading         <= 1'b1;
+        read_address    <= {request_beat_address, 1'b0};
+        read_beats_left <= {1'b0, request_beats};
+        read_last_beat  <= request_beats == 8'd1;
+        read_tag        <= request_tag;
+      end
+      if (issue_read) begin
+        read_address <= read_address + 21'd1;
+        read_second  <= !read_second;
+        if (read_second) begin
+          read_beats_left <= read_beats_left - 9'd1;
+          read_last_beat  <= read_beats_left == 9'd2;
+          if (read_last_beat)
+            reading <= 1'b0;
+        end
+      end
+      if (abort) begin
+        reading     <= 1'b0;
+        read_second <= 1'b0;
+      end
+    end
 
   // command
   logic        command_valid, command_write;
@@ -117,68 +202,16 @@ module sram_phy #(
     command_valid   = issue_write || issue_read;
     command_write   = issue_write;
     command_address = read_address;
-    command_word    = write_words[143:72];
+    command_word    = staged_words[143:72];
     command_ack     = 1'b0;
     if (write_second) begin
       command_address = second_address;
       command_word    = second_word;
       command_ack     = second_last;
-    end else if (issue_write) begin
-      command_address = {write_beat_address, 1'b0};
+    end else if (plan == WRITE) begin
+      command_address = {staged_address, 1'b0};
     end
   end
-
-  always_ff @(posedge sram_clk or posedge sram_reset)
-    if (sram_reset) begin
-      burst        <= IDLE;
-      previous     <= IDLE;
-      burst_words  <= '0;
-      write_second <= 1'b0;
-      reading      <= 1'b0;
-      read_second  <= 1'b0;
-    end else begin
-      previous <= issue_write ? WRITE : issue_read ? READ : IDLE;
-
-      // bursts count from their first word
-      if (!write_second && !read_second) begin
-        if (choice != burst || !burst_open) begin
-          burst       <= choice;
-          burst_words <= (issue_write || issue_read) ? 6'd1 : 6'd0;
-        end else if (issue_write || issue_read)
-          burst_words <= burst_words + 6'd1;
-      end else
-        burst_words <= burst_words + 6'd1;
-
-      // write beats
-      if (write_take) begin
-        write_second   <= 1'b1;
-        second_word    <= write_words[71:0];
-        second_address <= {write_beat_address, 1'b1};
-        second_last    <= write_last;
-      end else if (write_second)
-        write_second <= 1'b0;
-
-      // read requests
-      if (request_take) begin
-        reading         <= 1'b1;
-        read_address    <= {request_beat_address, 1'b0};
-        read_beats_left <= {1'b0, request_beats};
-        read_tag        <= request_tag;
-      end
-      if (issue_read) begin
-        read_address <= read_address + 21'd1;
-        read_second  <= !read_second;
-        if (read_second) begin
-          read_beats_left <= read_beats_left - 9'd1;
-          if (read_beats_left == 9'd1)
-            reading <= 1'b0;
-        end
-      end
-      if (abort) begin
-        reading     <= 1'b0;
-        read_second <= 1'b0;
-      end
-    end
 
   // ---------------------------------------------------------------------------------------
   // Pipelines behind the command registers
@@ -214,7 +247,7 @@ module sram_phy #(
 
       read_stage_valid[0]  <= issue_read && !abort;
       read_stage_second[0] <= read_second;
-      read_stage_last[0]   <= read_second && read_beats_left == 9'd1;
+      read_stage_last[0]   <= read_second && read_last_beat;
       read_stage_tag[0]    <= read_tag;
       for (int i = 1; i < 4; i++) begin
         read_stage_valid[i]  <= read_stage_valid[i-1] && !abort;
@@ -228,10 +261,18 @@ module sram_phy #(
   logic [71:0] captured;
   logic [71:0] first_word;
 
+  logic       credit_taken, credit_given;
+  logic [9:0] credits_next;
+
+  assign credit_taken = plan == READ && !credit_return;
+  assign credit_given = credit_return && plan != READ;
+  assign credits_next = credits + {{9{credit_taken}}, credit_taken || credit_given};
+
   always_ff @(posedge sram_clk or posedge sram_reset)
     if (sram_reset) begin
-      data_valid <= 1'b0;
-      read_beats_in_flight <= '0;
+      data_valid   <= 1'b0;
+      credits      <= DATA_CREDITS;
+      credits_left <= 1'b1;
     end else begin
       data_valid <= read_stage_valid[3] && read_stage_second[3] && !abort;
       if (read_stage_valid[3] && !read_stage_second[3])
@@ -240,12 +281,13 @@ module sram_phy #(
       data_tag   <= read_stage_tag[3];
       data_last  <= read_stage_last[3];
 
-      if (abort)
-        read_beats_in_flight <= '0;
-      else
-        read_beats_in_flight <= read_beats_in_flight
-                              + 10'(issue_read && !read_second)
-                              - 10'(data_valid);
+      if (abort) begin
+        credits      <= DATA_CREDITS;
+        credits_left <= 1'b1;
+      end else begin
+        credits      <= credits_next;
+        credits_left <= credits_next != 10'd0;
+      end
     end
 
   // ---------------------------------------------------------------------------------------

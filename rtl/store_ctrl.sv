@@ -89,7 +89,15 @@ module store_ctrl
   secded_encode encode_first  (.data(write_request.data[127:64]), .word(encoded_first));
   secded_encode encode_second (.data(write_request.data[63:0]),   .word(encoded_second));
 
-  assign write_ready  = accept_enable && write_fifo_ready && !pending_full;
+  // The FIFO levels come through a long Gray-code conversion, so room is registered and
+  // kept four beats short of full; a reset takes readiness away at once through sram_down.
+  logic [9:0] write_level;
+  logic write_room;
+
+  always_ff @(posedge clk)
+    write_room <= write_fifo_ready && write_level <= 10'd508;
+
+  assign write_ready  = accept_enable && write_room && !pending_full;
   assign write_accept = write_valid && write_ready;
   assign write_push   = write_accept && !discard;
 
@@ -122,7 +130,7 @@ module store_ctrl
     .write_clk(clk), .write_reset(reset),
     .write_valid(write_push), .write_ready(write_fifo_ready),
     .write_data({write_request.addr[STORE_ADDR_W-1:1], encoded_first, encoded_second, write_request.last}),
-    .write_level(),
+    .write_level(write_level),
     .read_clk(sram_clk), .read_reset(sram_reset),
     .read_valid(phy_write_valid), .read_ready(phy_write_take),
     .read_data({phy_write_address, phy_write_words, phy_write_last}),
@@ -133,6 +141,10 @@ module store_ctrl
   logic phy_ack_valid, ack_fifo_ready, ack_valid, ack_pop;
   logic [4:0] ack_level;
   logic ack_unused;
+  logic ack_room;
+
+  always_ff @(posedge sram_clk)
+    ack_room <= ack_fifo_ready && ack_level <= 5'd12;
 
   async_fifo #(.WIDTH(1), .ADDR_WIDTH(4)) ack_fifo (
     .write_clk(sram_clk), .write_reset(sram_reset),
@@ -190,7 +202,13 @@ module store_ctrl
   logic tag_pop, tag_drain;
 
   assign tags_empty  = tag_head == tag_tail;
-  assign read_ready  = accept_enable && request_fifo_ready && (tag_tail - tag_head) != 5'(TAGS);
+  logic [4:0] request_level;
+  logic request_room;
+
+  always_ff @(posedge clk)
+    request_room <= request_fifo_ready && request_level <= 5'd13;
+
+  assign read_ready  = accept_enable && request_room && (tag_tail - tag_head) != 5'(TAGS);
   assign read_accept = read_valid && read_ready;
   assign tag_drain   = recovering && !tags_empty;
 
@@ -219,7 +237,7 @@ module store_ctrl
     .write_clk(clk), .write_reset(reset),
     .write_valid(read_accept), .write_ready(request_fifo_ready),
     .write_data({read_request.addr[STORE_ADDR_W-1:1], read_request.beats, read_request.tag}),
-    .write_level(),
+    .write_level(request_level),
     .read_clk(sram_clk), .read_reset(sram_reset),
     .read_valid(phy_request_valid), .read_ready(phy_request_take),
     .read_data({phy_request_address, phy_request_beats, phy_request_tag}),
@@ -227,12 +245,11 @@ module store_ctrl
   );
 
   // ---------------------------------------------------------------------------------------
-  // Read data: crossing, syndrome, correction
+  // Read data: crossing, register, syndrome, correction
 
   logic         phy_data_valid, phy_data_last;
   logic [143:0] phy_data_words;
   logic [3:0]   phy_data_tag;
-  logic [9:0]   data_used;
 
   logic         data_fifo_valid, data_fifo_pop;
   logic [143:0] data_fifo_words;
@@ -243,7 +260,7 @@ module store_ctrl
     .write_clk(sram_clk), .write_reset(sram_reset),
     .write_valid(phy_data_valid), .write_ready(),
     .write_data({phy_data_words, phy_data_tag, phy_data_last}),
-    .write_level(data_used),
+    .write_level(),
     .read_clk(clk), .read_reset(reset),
     .read_valid(data_fifo_valid), .read_ready(data_fifo_pop),
     .read_data({data_fifo_words, data_fifo_tag, data_fifo_last}),
@@ -260,27 +277,51 @@ module store_ctrl
   assign advance       = !read_data_valid || read_data_ready;
   assign data_fifo_pop = advance && !flush;
 
+  // The FIFO's memory output is slow, so a beat is registered before its syndrome.
+  logic         beat_valid, beat_last;
+  logic [143:0] beat_words;
+  logic [3:0]   beat_tag;
+
   secded_decode decode_first (
-    .clk, .enable(advance), .word(data_fifo_words[143:72]),
+    .clk, .enable(advance), .word(beat_words[143:72]),
     .data(corrected_first), .corrected(corrected_flag[0]), .uncorrectable(uncorrectable_flag[0]));
   secded_decode decode_second (
-    .clk, .enable(advance), .word(data_fifo_words[71:0]),
+    .clk, .enable(advance), .word(beat_words[71:0]),
     .data(corrected_second), .corrected(corrected_flag[1]), .uncorrectable(uncorrectable_flag[1]));
 
   always_ff @(posedge clk)
     if (reset || flush) begin
+      beat_valid      <= 1'b0;
       syndrome_valid  <= 1'b0;
       read_data_valid <= 1'b0;
     end else if (advance) begin
-      syndrome_valid  <= data_fifo_valid;
-      syndrome_tag    <= data_fifo_tag;
-      syndrome_last   <= data_fifo_last;
+      beat_valid      <= data_fifo_valid;
+      beat_words      <= data_fifo_words;
+      beat_tag        <= data_fifo_tag;
+      beat_last       <= data_fifo_last;
+      syndrome_valid  <= beat_valid;
+      syndrome_tag    <= beat_tag;
+      syndrome_last   <= beat_last;
       read_data_valid <= syndrome_valid;
       read_data       <= '{data: {corrected_first, corrected_second},
                            tag: syndrome_tag, last: syndrome_last,
                            corrected: corrected_flag[0] || corrected_flag[1],
                            uncorrectable: uncorrectable_flag[0] || uncorrectable_flag[1]};
     end
+
+  // Every beat taken from the data FIFO returns a credit to the sequencer, which never
+  // has more reads out than the FIFO has room for. The token FIFO is emptied every sram
+  // cycle, faster than tokens come, so it never fills.
+  logic credit_return, credit_unused;
+
+  async_fifo #(.WIDTH(1), .ADDR_WIDTH(4)) credit_fifo (
+    .write_clk(clk), .write_reset(reset),
+    .write_valid(data_fifo_pop && data_fifo_valid), .write_ready(), .write_data(1'b1),
+    .write_level(),
+    .read_clk(sram_clk), .read_reset(sram_reset),
+    .read_valid(credit_return), .read_ready(1'b1), .read_data(credit_unused),
+    .read_level()
+  );
 
   logic delivered;
   assign delivered           = read_data_valid && read_data_ready;
@@ -295,11 +336,11 @@ module store_ctrl
     .sram_clk, .sram_reset, .sram_capture_clk, .abort,
     .write_valid(phy_write_valid), .write_take(phy_write_take),
     .write_beat_address(phy_write_address), .write_words(phy_write_words), .write_last(phy_write_last),
-    .ack_room(ack_fifo_ready && ack_level <= 5'd12), .ack_valid(phy_ack_valid),
+    .ack_room, .ack_valid(phy_ack_valid),
     .request_valid(phy_request_valid), .request_take(phy_request_take),
     .request_beat_address(phy_request_address), .request_beats(phy_request_beats),
     .request_tag(phy_request_tag),
-    .data_used, .data_valid(phy_data_valid), .data_words(phy_data_words),
+    .credit_return, .data_valid(phy_data_valid), .data_words(phy_data_words),
     .data_tag(phy_data_tag), .data_last(phy_data_last),
     .sram_address, .sram_data, .sram_chip_enable_n, .sram_write_enable_n, .sram_advance_load,
     .sram_output_enable_n, .sram_clock_enable_n, .sram_clock, .sram_byte_write_n

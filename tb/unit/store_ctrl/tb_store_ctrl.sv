@@ -276,6 +276,14 @@ module tb_store_ctrl;
     if (count_uncorrectable) uncorrectable_seen++;
   end
 
+  // Reads never hold off a waiting write for more than one burst of 32 words.
+  int reads_ahead_of_write = 0, longest_wait = 0;
+  always @(posedge sram_clk) begin
+    if (!dut.phy.write_available || dut.phy.issue_write) reads_ahead_of_write = 0;
+    else if (dut.phy.issue_read) reads_ahead_of_write++;
+    if (reads_ahead_of_write > longest_wait) longest_wait = reads_ahead_of_write;
+  end
+
   // ---------------------------------------------------------------------------------------
   // Steps
 
@@ -305,6 +313,7 @@ module tb_store_ctrl;
     end
   endtask
 
+  // sram_reset comes from a three-stage reset_sync, so it lasts at least three cycles.
   task automatic sram_reset_pulse(input int cycles);
     @(negedge sram_clk);
     sram_reset = 1;
@@ -400,7 +409,7 @@ module tb_store_ctrl;
     for (int round = 0; round < 6; round++) begin
       write_packets(30, 5, 95);
       repeat ($urandom_range(50, 600)) @(posedge clk);
-      sram_reset_pulse($urandom_range(1, 30));
+      sram_reset_pulse($urandom_range(3, 30));
       wait_quiet();
     end
     check(lost > 0, $sformatf("sram resets lost packets (%0d lost)", lost));
@@ -422,7 +431,7 @@ module tb_store_ctrl;
       data_stall = 30 * (round % 3);
       read_back_all();
       repeat ($urandom_range(5, 300)) @(posedge clk);
-      sram_reset_pulse($urandom_range(1, 20));
+      sram_reset_pulse($urandom_range(3, 20));
       wait_quiet();
       // Addresses written before a reset hold their data, so everything stays readable.
     end
@@ -472,6 +481,8 @@ module tb_store_ctrl;
     wait_quiet();
 
     check(sram.errors == 0, $sformatf("SRAM model saw %0d protocol errors", sram.errors));
+    check(longest_wait <= 33 && longest_wait >= 20,
+          $sformatf("longest run of reads ahead of a waiting write: %0d words", longest_wait));
     $display("acknowledged %0d, lost %0d, reads %0d, failed %0d, corrected %0d, uncorrectable %0d, SRAM words written %0d read %0d",
              acknowledged, lost, reads_done, reads_failed, corrected_seen, uncorrectable_seen,
              sram.words_written, sram.words_read);
