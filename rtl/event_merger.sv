@@ -133,13 +133,20 @@ module event_merger
   logic [31:0] look_stamp;
   logic [31:0] last_built;
 
+  // the visited link is selected by AND-OR with the one-hot visit, fewer LUT4s than a multiplexer
+  logic [31:0] visit_event;
+  always_comb begin
+    visit_event = '0;
+    for (int i = 0; i < LINKS; i++) visit_event = visit_event | (fragment[i].event_number & {32{visited[i]}});
+  end
+
   always_ff @(posedge clk) begin
     look_active   <= visit_active && !reset;
     look_link     <= visit_link;
-    look_eligible <= eligible[visit_link];
-    look_fresh    <= fresh[visit_link];
-    look_in_wait  <= in_wait[visit_link];
-    look_event    <= fragment[visit_link].event_number;
+    look_eligible <= (eligible & visited) != '0;
+    look_fresh    <= (fresh & visited) != '0;
+    look_in_wait  <= (in_wait & visited) != '0;
+    look_event    <= visit_event;
   end
 
   always_comb begin

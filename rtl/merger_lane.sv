@@ -49,28 +49,38 @@ module merger_lane
 );
 
   logic discarding, in_fragment, header_pending, measuring, measure_pending;
-  logic [7:0] remaining;
+  logic [7:0] remaining, link_select;   // link_select is the current link, one-hot
   logic [2:0] link;
   logic [8:0] words_left;
   logic [ROW_W-1:0] row;
 
   // next link of the mask
   logic [2:0] next_link;
+  logic [7:0] next_select;
   always_comb begin
+    next_select = remaining & (~remaining + 1'b1);
     next_link = '0;
-    for (int i = 7; i >= 0; i--)
-      if (remaining[i]) next_link = 3'(i);
+    for (int i = 0; i < 8; i++)
+      if (next_select[i]) next_link = 3'(i);
   end
 
-  // current fragment
+  // Current fragment and word. The links are selected by AND-OR with the one-hot select, which
+  // takes fewer LUT4s than a binary multiplexer.
   /* verilator lint_off UNUSEDSIGNAL */  // the event number comes from the decision
   fragment_desc_t current;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [63:0] current_word;
   logic [8:0] payload_words;
-  logic empty_fragment;
+  logic empty_fragment, current_valid;
 
   always_comb begin
-    current        = fragment[link];
+    current      = '0;
+    current_word = '0;
+    for (int i = 0; i < 8; i++) begin
+      current      = current | (fragment[i] & {64{link_select[i]}});
+      current_word = current_word | (data[i] & {64{link_select[i]}});
+    end
+    current_valid  = (data_valid & data_ready) != '0;
     payload_words  = 9'((13'(current.length) + 13'd7) >> 3);
     empty_fragment = current.length == '0;
   end
@@ -94,20 +104,19 @@ module merger_lane
     pop           = write_request && write_grant;
 
     header_push = in_fragment && header_pending && !discarding && (!spare_valid || pop);
-    accept      = in_fragment && !header_pending && (data_valid & data_ready) != '0;
+    accept      = in_fragment && !header_pending && current_valid;
     push        = header_push || (accept && !discarding);
     push_word   = header_pending
                   ? {8'(FIRST_LINK + int'(link)), 4'd0, current.status, current.flags,
                      4'd0, current.length, event_low}
-                  : data[link];
+                  : current_word;
     count_next  = 2'(head_valid) + 2'(spare_valid) + 2'(push) - 2'(pop);
 
     finish = in_fragment && (header_pending ? (discarding || header_push) && empty_fragment
                                             : accept && words_left == 9'd1);
 
     busy    = in_fragment || measuring || remaining != '0 || head_valid || spare_valid || fragment_ready != '0;
-    claimed = remaining | fragment_ready;
-    if (in_fragment) claimed[link] = 1'b1;
+    claimed = remaining | fragment_ready | (in_fragment ? link_select : '0);
   end
 
   always_ff @(posedge clk)
@@ -143,13 +152,14 @@ module merger_lane
       discarding     <= 1'b0;
       discarded      <= 1'b0;
       measuring      <= 1'b0;
+      link_select    <= '0;
       room           <= 1'b0;
       data_ready     <= '0;
       fragment_ready <= '0;
     end else begin
       discarded      <= finish && discarding;
       fragment_ready <= '0;
-      if (finish) fragment_ready[link] <= 1'b1;
+      if (finish) fragment_ready <= link_select;
 
       if (measure_start) begin
         remaining       <= copy_mask;
@@ -160,8 +170,9 @@ module merger_lane
         if (measure_pending) measured_words <= measured_words + OFFSET_W'(payload_words) + 1'b1;
         measure_pending <= remaining != '0;
         if (remaining != '0) begin
-          link                 <= next_link;
-          remaining[next_link] <= 1'b0;
+          link        <= next_link;
+          link_select <= next_select;
+          remaining   <= remaining & ~next_select;
         end else if (!measure_pending) measuring <= 1'b0;
       end else if (copy_start) begin
         remaining  <= copy_mask;
@@ -172,10 +183,11 @@ module merger_lane
         remaining  <= 8'(1) << discard_link;
         discarding <= 1'b1;
       end else if (!in_fragment && remaining != '0) begin
-        link                 <= next_link;
-        remaining[next_link] <= 1'b0;
-        in_fragment          <= 1'b1;
-        header_pending       <= 1'b1;
+        link           <= next_link;
+        link_select    <= next_select;
+        remaining      <= remaining & ~next_select;
+        in_fragment    <= 1'b1;
+        header_pending <= 1'b1;
       end
 
       // header, then payload words
@@ -191,7 +203,7 @@ module merger_lane
       if (in_fragment && !finish && (discarding || count_next < 2'd2)
           && (header_pending ? (discarding || header_push) && !empty_fragment
                              : words_left != 9'd1 || !accept))
-        data_ready[link] <= 1'b1;
+        data_ready <= link_select;
 
       // buffer position of the queue head
       if (pop) begin
