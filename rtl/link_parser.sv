@@ -1,5 +1,5 @@
 // Fragment parser of one link.
-// Every byte between SOF and EOF goes into the CRC and through a four-byte delay,
+// Every byte between SOF and EOF goes into the CRC, a nibble per cycle, and through a four-byte delay,
 // so the four bytes still held at EOF are the CRC and never reach the FIFO. The
 // bytes that leave the delay are packed into words, the header word first, and a
 // fragment is committed one cycle after its end by writing its kept length and
@@ -29,12 +29,11 @@ module link_parser
 );
 
   localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
-  localparam logic [12:0] HEADER_AND_CRC = 13'd12;
 
-  function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [7:0] next_byte);
+  function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [3:0] nibble);
     logic [31:0] next;
-    next = crc ^ {24'd0, next_byte};
-    for (int i = 0; i < 8; i++)
+    next = crc ^ {28'd0, nibble};
+    for (int i = 0; i < 4; i++)
       next = next[0] ? (next >> 1) ^ 32'hEDB88320 : next >> 1;
     return next;
   endfunction
@@ -42,18 +41,20 @@ module link_parser
   typedef enum logic [1:0] {IDLE, BODY, SKIP} state_t;
 
   state_t      state;
-  logic [12:0] count;                    // bytes since SOF
-  logic [12:0] limit;                    // count that truncates
+  logic [12:0] position;                 // bytes since SOF less the 12 of header and CRC
+  logic [11:0] limit;                    // position that truncates
   logic [15:0] length_field;
   logic        oversize, code_seen, any_word;
   logic [31:0] delay_line;
   logic [2:0]  lane;
   logic [31:0] crc;
+  logic        high_nibble;
   logic [63:0] packed_word;
 
-  // Taken from count and crc one cycle after they change. Code groups are at
-  // least two cycles apart while the link is locked, so they are always current.
-  logic        at_limit, delay_full, header_done, crc_good, length_good;
+  // Taken from the position one cycle after it changes. Code groups are at least
+  // two cycles apart while the link is locked, so they are always current.
+  logic        at_limit, delay_full, length_good;
+  logic        header_done;
   logic [11:0] kept;                     // at most 2,048
 
   logic       start_of_fragment, end_of_fragment, data_byte, started, byte_bad;
@@ -62,13 +63,13 @@ module link_parser
   logic       word_request, flush_request, commit_request;
   logic [3:0] end_status;
 
+  assign header_done = !position[12];
+
   always_ff @(posedge clk) begin
-    at_limit    <= count == limit;
-    delay_full  <= count >= 13'd4;
-    header_done <= count >= HEADER_AND_CRC;
-    kept        <= count >= HEADER_AND_CRC ? 12'(count - HEADER_AND_CRC) : 12'd0;
-    length_good <= count >= HEADER_AND_CRC && {3'd0, count - HEADER_AND_CRC} == length_field;
-    crc_good    <= crc == CRC_RESIDUE;
+    at_limit    <= header_done && position[11:0] == limit;
+    delay_full  <= $signed(position) >= -13'sd8;
+    kept        <= header_done ? position[11:0] : 12'd0;
+    length_good <= header_done && {4'd0, position[11:0]} == length_field;
   end
 
   // symbol classes, one stage after the decoder
@@ -96,7 +97,7 @@ module link_parser
     end_status[FRAG_CODE_ERROR] = code_seen;
     end_status[FRAG_TRUNCATED]  = oversize || !end_of_fragment;
     if (end_of_fragment) begin
-      end_status[FRAG_CRC_ERROR]    = !crc_good;
+      end_status[FRAG_CRC_ERROR]    = crc != CRC_RESIDUE;
       end_status[FRAG_LENGTH_ERROR] = !header_done || !length_good;
     end
   end
@@ -131,25 +132,28 @@ module link_parser
       else if (ended)
         state <= truncate ? SKIP : IDLE;
 
+      high_nibble <= 1'b0;
+      if (high_nibble)
+        crc <= crc_step(crc, byte_value[7:4]);
+
       if (state == BODY && data_byte && !truncate) begin
-        count <= count + 1'b1;
-        crc   <= crc_step(crc, byte_value);
+        position    <= position + 1'b1;
+        crc         <= crc_step(crc, byte_value[3:0]);
+        high_nibble <= 1'b1;
         if (byte_bad)
           code_seen <= 1'b1;
-        if (count == 13'd4 || count == 13'd5)
+        if (position == -13'sd8 || position == -13'sd7)
           length_field <= {length_field[7:0], byte_value};
-        if (count == 13'd7) begin
+        if (position == -13'sd5) begin
           oversize <= length_field > 16'(MAX_FRAGMENT_BYTES);
-          limit    <= (length_field > 16'(MAX_FRAGMENT_BYTES) ? 13'(MAX_FRAGMENT_BYTES)
-                                                               : length_field[12:0]) + HEADER_AND_CRC;
+          limit    <= length_field > 16'(MAX_FRAGMENT_BYTES) ? 12'(MAX_FRAGMENT_BYTES) : length_field[11:0];
         end
         delay_line <= {delay_line[23:0], byte_value};
       end
 
       // a new fragment, possibly right after the one this SOF cut
       if (start_of_fragment) begin
-        count     <= '0;
-        limit     <= '1;
+        position  <= -13'sd12;
         crc       <= '1;
         code_seen <= 1'b0;
         oversize  <= 1'b0;

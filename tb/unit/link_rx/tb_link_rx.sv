@@ -349,8 +349,10 @@ module tb_link_rx;
     crc = ~crc;
     for (int i = 0; i < 4; i++)
       bytes.push_back(crc[8*i +: 8]);
-    if (kind == CRC_BAD)
-      bytes[8 + $urandom_range(0, sent_payload + 3)] ^= 8'(1 << $urandom_range(0, 7));
+    if (kind == CRC_BAD) begin
+      int flipped = 8 + $urandom_range(0, sent_payload + 3);
+      bytes[flipped] ^= 8'(1 << $urandom_range(0, 7));
+    end
 
     e.event_number = next_event;
     e.flags = flags;
@@ -722,6 +724,13 @@ module tb_link_rx;
           $sformatf("overflow: dropped only when full (%0d words kept, %0d words refused)",
                     accepted_words_overflow, first_drop_words));
 
+    // counters against what was delivered, before the core reset clears them
+    #(1_000_000);
+    check(pulses_fragment == delivered, $sformatf("%0d fragments counted, %0d delivered", pulses_fragment,
+                                                  delivered));
+    check(pulses_crc == delivered_crc, $sformatf("%0d CRC errors counted, %0d delivered", pulses_crc,
+                                                 delivered_crc));
+
     // core reset alone in mid-traffic, then a transfer in its first cycle after
     mark = delivered;
     for (int i = 0; i < 6; i++) begin
@@ -767,35 +776,10 @@ module tb_link_rx;
     $finish;
   end
 
-  initial if ($test$plusargs("symbols")) begin
-    longint from_ps = 0;
-    void'($value$plusargs("symbols=%d", from_ps));
-    #(from_ps);
-    repeat (100) begin
-      @(posedge sclk);
-      $display("%0t bits %b symbol %0d %b kept %0d moved %0d tap %0d", $time, dut.sampled, dut.receiver.symbol_valid,
-               dut.receiver.symbol, dut.receiver.comma_kept, dut.receiver.comma_moved, dut.delay_tap);
-      if (dut.receiver.byte_valid)
-        $display("%0t byte %h k %0d err %0d | state %0d count %0d lane %0d word %0d commit %0d abort %0d locked %0d",
-                 $time, dut.receiver.value, dut.receiver.control, dut.receiver.code_error, dut.receiver.parser.state, dut.receiver.parser.count,
-                 dut.receiver.parser.lane, dut.receiver.write_word, dut.receiver.write_commit, dut.receiver.write_abort, dut.receiver.locked);
-    end
-  end
-
-  initial if ($test$plusargs("heartbeat"))
-    forever begin
-      #(64'd20_000_000);
-      $display("%0t heartbeat, %0d items queued, %0d sent, %0d delivered, %0d expected, %0d descriptors, %0d words, aligned %0d", $time, items.size(), items_sent, delivered, expected.size(), descriptors.size(), words.size(), aligned);
-      $fflush();
-    end
-
   // search trace with +trace
   initial if ($test$plusargs("taps"))
     forever begin
       @(posedge sclk);
-      if (dut.receiver.eye.state == 2 && (dut.receiver.symbol_error || dut.receiver.comma_moved) && $test$plusargs("events"))
-        $display("%0t tap %0d event error %0d moved %0d value %h k %0d code %0d", $time, dut.receiver.eye.tap,
-                 dut.receiver.symbol_error, dut.receiver.comma_moved, dut.receiver.value, dut.receiver.control, dut.receiver.code_error);
       if (dut.receiver.eye.state == 2 && dut.receiver.eye.timer == 255)
         $display("%0t tap %0d good %0d error %0d framed %0d", $time, dut.receiver.eye.tap, dut.receiver.eye.good,
                  dut.receiver.eye.window_error, dut.receiver.eye.framed);
