@@ -68,6 +68,7 @@ module fresh_segmenter
     logic [15:0] packet_count;
     logic        last;
     logic [10:0] chunk_bytes;
+    logic [6:0]  final_beat;    // index of the last stored beat
     logic [15:0] chunk_sum;
     logic [31:0] esn;
     logic [31:0] event_number;
@@ -141,7 +142,6 @@ module fresh_segmenter
   logic [31:0] event_esn, event_number;
   logic [DEST_W-1:0] event_destination;
   logic [15:0] remaining_bytes;
-  logic [11:0] remaining_beats;
   logic [10:0] chunk_limit;
   logic [6:0]  chunk_limit_beats;
   logic [8:0]  stride;
@@ -170,7 +170,7 @@ module fresh_segmenter
 
   // chunk
   logic        write_slot;
-  logic [6:0]  chunk_beat, chunk_beats;
+  logic [6:0]  chunk_beat, chunk_end;
   logic [10:0] chunk_size;
   logic        chunk_last;
   logic [1:0]  slot_busy;
@@ -200,8 +200,10 @@ module fresh_segmenter
 
   // The merger zeroes the low half of a last beat that holds 8 bytes; we zero it again
   // so that the checksum never depends on it.
-  assign masked_word = (remaining_beats == 12'd1 && remaining_bytes[3])
-                     ? {word[127:64], 64'd0} : word;
+  logic chunk_end_beat;
+  assign chunk_end_beat = chunk_beat == chunk_end;
+  assign masked_word    = (chunk_last && chunk_end_beat && remaining_bytes[3])
+                        ? {word[127:64], 64'd0} : word;
 
   assign table_read_request = writer_state == WRITER_TABLE && table_phase != 2'd2 && !table_pending;
 
@@ -255,13 +257,12 @@ module fresh_segmenter
             event_number      <= event_desc.event_number;
             event_destination <= event_desc.destination;
             remaining_bytes   <= event_desc.length;
-            remaining_beats   <= 12'((event_desc.length + 16'd15) >> 4);
             chunk_limit       <= chunk_bytes(config_in.mtu);
             chunk_limit_beats <= 7'(chunk_bytes(config_in.mtu) >> 4);
             stride            <= stride_words(config_in.mtu);
             epoch             <= config_in.run_epoch;
             source_udp        <= config_in.data_udp_port;
-            dividend          <= 12'((event_desc.length + 16'd15) >> 4) - 12'd1;
+            dividend          <= event_desc.length[15:4] - 12'(event_desc.length[3:0] == 4'd0);
             quotient          <= '0;
             divide_step       <= 3'd6;
             divide_busy       <= 1'b1;
@@ -307,15 +308,14 @@ module fresh_segmenter
             chunk_beat  <= '0;
             chunk_size <= next_chunk_bytes;
             chunk_last  <= next_chunk_last;
-            chunk_beats <= 7'((next_chunk_bytes + 11'd15) >> 4);
+            chunk_end   <= next_chunk_bytes[10:4] - 7'(next_chunk_bytes[3:0] == 4'd0);
             writer_state <= WRITER_STREAM;
           end
 
         WRITER_STREAM:
           if (word_accept) begin
             chunk_beat      <= chunk_beat + 7'd1;
-            remaining_beats <= remaining_beats - 12'd1;
-            if (chunk_beat == chunk_beats - 7'd1)
+            if (chunk_end_beat)
               writer_state <= WRITER_SUM;
           end
 
@@ -334,6 +334,7 @@ module fresh_segmenter
               packet_count:    packet_count,
               last:            chunk_last,
               chunk_bytes:     chunk_size,
+              final_beat:      chunk_end + 7'd5,
               chunk_sum:       chunk_sum,
               esn:             event_esn,
               event_number:    event_number,
@@ -373,7 +374,7 @@ module fresh_segmenter
   segmenter_checksum checksum (
     .clk, .reset,
     .beat_valid(word_accept), .beat(masked_word),
-    .beat_first(chunk_beat == 7'd0), .beat_last(chunk_beat == chunk_beats - 7'd1),
+    .beat_first(chunk_beat == 7'd0), .beat_last(chunk_end_beat),
     .sum_valid, .sum
   );
 
@@ -493,7 +494,6 @@ module fresh_segmenter
   chunk_record_t frame;
   logic [15:0] frame_ip_checksum, frame_udp_checksum;
   logic [10:0] frame_ip_length, frame_udp_length;
-  logic [6:0]  store_beats;    // descriptor, header and chunk
   logic [10:0] frame_bytes;
   logic [11:0] frame_room;
 
@@ -518,11 +518,12 @@ module fresh_segmenter
 
   assign record_taken = emit_state == EMIT_IDLE && record_full && header_done;
   assign frame_bytes  = 11'd64 + frame.chunk_bytes;
-  assign frame_room   = 12'(store_beats) - 12'd1 + ROOM_MARGIN;
+  assign frame_room   = 12'(frame.final_beat) + ROOM_MARGIN;
 
   assign beat_push = beat_valid && store_in_ready && (beat_index == 7'd0 || frame_in_ready);
   assign table_read_grant = table_read_request && (!beat_valid || beat_push);
-  assign issue = emit_state == EMIT_RUN && issue_index != store_beats &&
+  logic issue_done;
+  assign issue = emit_state == EMIT_RUN && !issue_done &&
                  (!beat_valid || beat_push) && !table_read_grant;
 
   assign buffer_read     = issue || table_read_grant;
@@ -569,7 +570,8 @@ module fresh_segmenter
         beat_valid   <= 1'b1;
         beat_index   <= issue_index;
         beat_chunk   <= issue_index >= 7'd5;
-        beat_final   <= issue_index == store_beats - 7'd1;
+        beat_final   <= issue_index == frame.final_beat;
+        issue_done   <= issue_index == frame.final_beat;
         beat_header  <= next_header;
         beat_address <= issue_address;
         issue_index   <= issue_index + 7'd1;
@@ -584,7 +586,7 @@ module fresh_segmenter
             frame_udp_checksum <= udp_checksum;
             frame_ip_length    <= ip_length;
             frame_udp_length   <= udp_length;
-            store_beats        <= 7'd5 + 7'((record.chunk_bytes + 11'd15) >> 4);
+            issue_done         <= 1'b0;
             issue_index        <= '0;
             issue_address      <= record.store_address;
             emit_state         <= EMIT_ROOM;
