@@ -148,7 +148,7 @@ module link_fifo
       out3 <= column3[read_pointer[ADDR_WIDTH-1:0]];
     end
 
-  always_ff @(posedge read_clk or posedge read_flush)
+  always_ff @(posedge read_clk)
     if (read_flush) begin
       read_pointer     <= '0;
       read_gray        <= '0;

@@ -7,5 +7,3 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/evb_pkg.sv"
 lint_off -rule SYNCASYNCNET -file "*rtl/link_rx.sv" -match "*link_reset*"
 // DELAYF takes LOADN as a level, the search drives it from a register
 lint_off -rule SYNCASYNCNET -file "*rtl/link_rx.sv" -match "*delay_load_n*"
-// the data slice samples the core-side flush, which is released on the core clock
-lint_off -rule SYNCASYNCNET -file "*rtl/link_fifo.sv" -match "*read_flush*"
