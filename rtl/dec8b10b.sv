@@ -78,8 +78,16 @@ module dec8b10b (
   logic [4:0] low_value;
   logic [2:0] high_value;
 
-  assign code6 = symbol[9:4];
-  assign code4 = symbol[3:0];
+  logic [9:0] held;
+  logic       held_valid;
+
+  always_ff @(posedge clk) begin
+    held       <= symbol;
+    held_valid <= symbol_valid && !reset;
+  end
+
+  assign code6 = held[9:4];
+  assign code4 = held[3:0];
   assign ones6 = 3'(code6[0]) + 3'(code6[1]) + 3'(code6[2]) + 3'(code6[3]) + 3'(code6[4]) + 3'(code6[5]);
   assign ones4 = 3'(code4[0]) + 3'(code4[1]) + 3'(code4[2]) + 3'(code4[3]);
 
@@ -151,8 +159,8 @@ module dec8b10b (
       disparity  <= 1'b0;
       code_error <= 1'b0;
     end else begin
-      byte_valid <= symbol_valid;
-      if (symbol_valid) begin
+      byte_valid <= held_valid;
+      if (held_valid) begin
         value      <= {high_value, low_value};
         control    <= k28 || k_other;
         code_error <= error6 || error4 || error7;
