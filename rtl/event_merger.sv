@@ -634,8 +634,9 @@ module event_merger
   assign lane_busy      = {g_lane[1].busy, g_lane[0].busy};
   assign lane_claimed   = {g_lane[1].claimed_links, g_lane[0].claimed_links};
   assign lane_discarded = {g_lane[1].discarded, g_lane[0].discarded};
-  assign data_ready     = {g_lane[1].ready, g_lane[0].ready};
-  assign fragment_ready = {g_lane[1].taken_links, g_lane[0].taken_links};
+  // no transfer is offered while in reset
+  assign data_ready     = {g_lane[1].ready, g_lane[0].ready} & {LINKS{!reset}};
+  assign fragment_ready = {g_lane[1].taken_links, g_lane[0].taken_links} & {LINKS{!reset}};
   assign lane_request   = {g_lane[1].request, g_lane[0].request};
   assign lane_column    = {g_lane[1].column, g_lane[0].column};
   assign lane_row       = {g_lane[1].row, g_lane[0].row};
@@ -735,16 +736,18 @@ module event_merger
   typedef enum logic {OFFER, STREAM} read_state_t;
   read_state_t read_state;
   logic [ROW_W-1:0] read_count, read_limit, next_read_count;
-  logic held_valid, held_last, held_odd, word_take, held_take, more_rows, last_row;
+  logic held_valid, held_last, held_odd, word_take, held_take, more_rows, last_row, word_out_valid;
+
+  assign word_valid = word_out_valid && !reset;
 
   always_comb begin
     // the oldest queued event is still being built only when it is the only one
     read_limit  = build_active && queue_count == 2'd1 ? readable_rows : queue[0].rows;
-    word_take   = word_valid && word_ready;
-    held_take   = held_valid && (!word_valid || word_ready);
+    word_take   = word_out_valid && word_ready;
+    held_take   = held_valid && (!word_out_valid || word_ready);
     read_issue  = read_state == STREAM && more_rows && (!held_valid || held_take);
     queue_pop   = read_issue && last_row;
-    event_valid = read_state == OFFER && queue_count != '0 && !word_valid && !held_valid;
+    event_valid = read_state == OFFER && queue_count != '0 && !word_out_valid && !held_valid && !reset;
     event_desc  = queue[0].desc;
     next_read_count = event_valid && event_ready ? '0 : read_count + ROW_W'(read_issue);
   end
@@ -755,7 +758,7 @@ module event_merger
       read_count    <= '0;
       more_rows     <= 1'b0;
       held_valid    <= 1'b0;
-      word_valid    <= 1'b0;
+      word_out_valid <= 1'b0;
       read_absolute <= '0;
       queue_count   <= '0;
     end else begin
@@ -794,10 +797,10 @@ module event_merger
 
       // output word
       if (held_take) begin
-        word_valid <= 1'b1;
+        word_out_valid <= 1'b1;
         word       <= {read_even, held_odd ? 64'd0 : read_odd};
         word_last  <= held_last;
-      end else if (word_take) word_valid <= 1'b0;
+      end else if (word_take) word_out_valid <= 1'b0;
     end
 
   // status and counters

@@ -114,6 +114,8 @@ module packet_index
   /* verilator lint_on UNUSEDSIGNAL */
   logic written_clear_pending, sent_clear_pending;
 
+  logic ready_registered;
+  assign allocate_ready = ready_registered && !reset;
   wire allocate = allocate_valid && allocate_ready;
   wire close_now = close_pending && product_done;
 
@@ -218,7 +220,7 @@ module packet_index
     if (reset) begin
       index_used     <= '0;
       store_used     <= '0;
-      allocate_ready <= 1'b0;
+      ready_registered <= 1'b0;
       stall          <= 1'b0;
       throttle       <= 1'b0;
     end else begin
@@ -226,9 +228,9 @@ module packet_index
       store_used <= head - tail;
 
       // ready drops for the cycle after an allocation, before open is seen
-      allocate_ready <= !allocate && !open && !written_clear_pending && !sent_clear_pending
-                        && index_used < 13'(INDEX_ENTRIES) && room_needed <= STORE_SIZE;
-      allocate_base  <= next_base[STORE_ADDR_W-1:0];
+      ready_registered <= !allocate && !open && !written_clear_pending && !sent_clear_pending
+                          && index_used < 13'(INDEX_ENTRIES) && room_needed <= STORE_SIZE;
+      allocate_base    <= next_base[STORE_ADDR_W-1:0];
 
       stall    <= index_used >= config_in.stall_index_level || store_used >= config_in.stall_store_level;
       throttle <= index_used >= config_in.throttle_index_level || store_used >= config_in.throttle_store_level;
