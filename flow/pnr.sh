@@ -10,11 +10,17 @@ if [[ "${EXPLORE:-0}" == 1 ]]; then
   options+=(--timing-allow-fail)
 fi
 
+status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json build/synth/evb_top.json --lpf constraints/evb_top.lpf \
   --placer static --seed "$seed" "${options[@]}" \
   --report "$out/report.json" --detailed-timing-report \
-  --placed-svg "$out/placement.svg" \
-  --textcfg "$out/evb_top.config" --log "$out/pnr.log"
+  --textcfg "$out/evb_top.config" --write "$out/placed.json" --log "$out/pnr.log" || status=$?
 
+if [[ ! -f "$out/report.json" ]]; then
+  echo "nextpnr wrote no report (exit $status)"
+  exit 1
+fi
 python3 tools/pnr_summary.py "$out/report.json" "$out/pnr.log" | tee "$out/summary.txt"
+python3 tools/placement_png.py "$out/placed.json" "$out/placement.png"
+exit "$status"
