@@ -485,7 +485,7 @@ module host_regs
         if (entry_step == 3'd3) entry_mac_high <= table_read[15:0];
         if (entry_step == 3'd4) entry_mac_low <= table_read;
         if (entry_step == 3'd5) begin
-          entry_step                       <= '0;
+          entry_step        <= '0;
           table_write_valid <= 1'b1;
           assign_kind       <= 1'b0;
           write_index       <= entry_index;
@@ -520,12 +520,12 @@ module host_regs
   logic clearing;                   // first sweep after reset ignores the old EBR contents
   logic counter_read_request;
   logic [6:0] counter_read_index;
-  logic visit_valid, visit_forced, visit_peek, visit_use_stored, visit_bypass;
+  logic visit_valid, visit_forced, visit_peek, visit_use_stored;
   logic [6:0] next_visit;
   logic next_peek;
   logic [15:0] visit_low;           // one-hot address halves of the counter to clear
   logic [7:0] visit_high;
-  logic fold_valid, fold_forced, fold_peek, fold_use_stored, fold_bypass;
+  logic fold_valid, fold_forced, fold_peek, fold_use_stored;
   logic [FAST_W-1:0] fold_pending;
   logic [31:0] fold_stored, fold_sum, last_sum;
   logic counter_read_valid;
@@ -586,45 +586,80 @@ module host_regs
       end
     end
 
-  // the EBR has not yet got the value written in the same cycle
-  assign visit_bypass = fold_valid && !fold_peek && fold_address == visit_address;
+  // Fold pipeline: the visit stage reads the EBR and takes the pending count,
+  // a stage registers the EBR word, and the fold stage adds and writes back.
+  // A visit does not yet see what the two visits before it write, so their
+  // sums are bypassed when the counter is the same.
+  logic [31:0] stored_word;
+  logic stage_valid, stage_forced, stage_peek, stage_use_stored;
+  logic [6:0] stage_address;
+  logic [FAST_W-1:0] stage_pending;
+  logic fold_write, last_write, bypass_last, bypass_prior;
+  logic [6:0] last_address;
+  logic [31:0] prior_sum;
 
   always_ff @(posedge clk)
     fold_stored <= counter_memory[visit_address];
 
-  // The sums are formed before the choice of base, so that the slow EBR
-  // output goes straight into an adder.
-  logic [31:0] sum_stored, sum_bypass;
-  assign sum_stored = fold_stored + 32'(fold_pending);
-  assign sum_bypass = last_sum + 32'(fold_pending);
-  assign fold_sum   = fold_bypass ? sum_bypass : fold_use_stored ? sum_stored : 32'(fold_pending);
+  assign fold_write = fold_valid && !fold_peek;
+
+  // the sums are formed before the choice, so the EBR word goes into an adder
+  logic [31:0] sum_stored, sum_last, sum_prior;
+  assign sum_stored = stored_word + 32'(fold_pending);
+  assign sum_last   = last_sum + 32'(fold_pending);
+  assign sum_prior  = prior_sum + 32'(fold_pending);
+  assign fold_sum   = bypass_last ? sum_last : bypass_prior ? sum_prior :
+                      fold_use_stored ? sum_stored : 32'(fold_pending);
 
   always_ff @(posedge clk)
-    if (fold_valid && !fold_peek)
+    if (fold_write)
       counter_memory[fold_address] <= fold_sum;
 
   always_ff @(posedge clk)
     if (reset) begin
+      stage_valid        <= 1'b0;
+      stage_forced       <= 1'b0;
+      stage_peek         <= 1'b0;
+      stage_use_stored   <= 1'b0;
+      stage_address      <= '0;
+      stage_pending      <= '0;
+      stored_word        <= '0;
       fold_valid         <= 1'b0;
       fold_forced        <= 1'b0;
       fold_peek          <= 1'b0;
       fold_use_stored    <= 1'b0;
-      fold_bypass        <= 1'b0;
       fold_address       <= '0;
       fold_pending       <= '0;
+      bypass_last        <= 1'b0;
+      bypass_prior       <= 1'b0;
+      last_write         <= 1'b0;
+      last_address       <= '0;
       last_sum           <= '0;
+      prior_sum          <= '0;
       counter_read_valid <= 1'b0;
       counter_read_data  <= '0;
     end else begin
-      fold_valid      <= visit_valid;
-      fold_forced     <= visit_forced;
-      fold_peek       <= visit_peek;
-      fold_address    <= visit_address;
-      fold_pending    <= pending[visit_address];
-      fold_use_stored <= visit_use_stored;
-      fold_bypass     <= visit_bypass;
-      if (fold_valid && !fold_peek)
-        last_sum <= fold_sum;
+      stage_valid      <= visit_valid;
+      stage_forced     <= visit_forced;
+      stage_peek       <= visit_peek;
+      stage_use_stored <= visit_use_stored;
+      stage_address    <= visit_address;
+      stage_pending    <= pending[visit_address];
+      stored_word      <= fold_stored;
+
+      fold_valid      <= stage_valid;
+      fold_forced     <= stage_forced;
+      fold_peek       <= stage_peek;
+      fold_use_stored <= stage_use_stored;
+      fold_address    <= stage_address;
+      fold_pending    <= stage_pending;
+      bypass_last     <= fold_write && fold_address == stage_address;
+      bypass_prior    <= last_write && last_address == stage_address;
+
+      last_write   <= fold_write;
+      last_address <= fold_address;
+      last_sum     <= fold_sum;
+      prior_sum    <= last_sum;
 
       counter_read_valid <= fold_valid && fold_forced;
       counter_read_data  <= fold_sum;

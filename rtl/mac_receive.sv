@@ -70,7 +70,7 @@ module mac_receive
   logic [6:0] arp_fail;
   logic [7:0] previous_byte;
   logic [15:0] header_sum;
-  logic [15:0] ip_length, udp_length_limit;
+  logic [15:0] ip_length, udp_length, udp_length_limit;
   logic high_zero, high_low, high_equal;
   logic [31:0] source_ip;
   logic [15:0] source_port;
@@ -119,6 +119,7 @@ module mac_receive
     logic at_37;
     logic at_38;
     logic at_39;
+    logic at_40;
     logic at_41;
     logic mac_field;
     logic sum_field;
@@ -147,6 +148,7 @@ module mac_receive
     result.at_37 = value == 6'd37;
     result.at_38 = value == 6'd38;
     result.at_39 = value == 6'd39;
+    result.at_40 = value == 6'd40;
     result.at_41 = value == 6'd41;
     result.mac_field = value <= 6'd5;
     result.sum_field = value >= 6'd14 && value <= 6'd33;
@@ -184,6 +186,7 @@ module mac_receive
       ip_length_reached     <= 1'b0;
       ip_end                <= '0;
       udp_length_limit      <= '0;
+      udp_length            <= '0;
       high_zero             <= 1'b0;
       high_low              <= 1'b0;
       high_equal            <= 1'b0;
@@ -321,8 +324,15 @@ module mac_receive
             // IPv4 and UDP fields
             if (field.at_14 && !is_ipv4) udp_fail[1] <= 1'b1;
             if (field.at_14 && line_byte != 8'h45) udp_fail[2] <= 1'b1;
-            if (field.at_18)
+            // derived lengths, a byte after the field
+            if (field.at_18) begin
               udp_length_limit <= ip_length - 16'd20;
+              ip_end           <= 11'(ip_length + 16'd17);  // index of the last FCS byte
+            end
+            if (field.at_40) begin
+              payload_left  <= 11'(udp_length - 16'd8);
+              payload_final <= udp_length == 16'd9;
+            end
             // Length limits are checked a byte at a time: the high byte is
             // compared first, so that no 16-bit compare sits in the byte path.
             if (field.at_16) begin
@@ -337,7 +347,6 @@ module mac_receive
             end
             if (field.at_17) begin
               ip_length <= byte_pair;
-              ip_end    <= 11'(byte_pair + 16'd17);  // index of the last FCS byte
               if ((high_zero && line_byte < 8'd29) || !(high_low || high_equal) ||
                   (high_equal && line_byte > 8'hDC))
                 udp_fail[3] <= 1'b1;  // IP length outside 29 to 1500
@@ -352,8 +361,7 @@ module mac_receive
             if (field.at_35) source_port <= byte_pair;
             if (field.at_37 && byte_pair != control_udp_port) udp_fail[8] <= 1'b1;
             if (field.at_39) begin
-              payload_left  <= 11'(byte_pair - 16'd8);
-              payload_final <= byte_pair == 16'd9;
+              udp_length <= byte_pair;
               if ((high_zero && line_byte < 8'd9) || !(high_low || high_equal) ||
                   (high_equal && line_byte > udp_length_limit[7:0]))
                 udp_fail[9] <= 1'b1;  // UDP length outside 9 to the IP length less 20

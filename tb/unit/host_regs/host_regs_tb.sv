@@ -344,6 +344,39 @@ module host_regs_tb;
     check(got[0] > 3 && got[0] <= 203, $sformatf("COUNTER 116 read in flight: %0d", got[0]));
     qspi_read(REG_COUNTER_BASE + COUNT_MESSAGE_DROPPED, 1, got);
     check(got[0] == 203, $sformatf("COUNTER 116 = %0d, expected 203", got[0]));
+    // many reads of a counter while it counts, so that some meet the sweep
+    // on the same counter one or two cycles apart
+    begin
+      int reads_good = 1, last_value, total;
+      bit counting = 1;
+      qspi_read(REG_COUNTER_BASE + COUNT_STORE_CORRECTED, 1, got);
+      total = int'(got[0]);                // from the earlier steps
+      last_value = total;
+      fork
+        begin
+          while (counting) begin
+            @(negedge clk);
+            count_pulses[COUNT_STORE_CORRECTED] = $urandom_range(1);
+            total += int'(count_pulses[COUNT_STORE_CORRECTED]);
+          end
+          @(negedge clk);                  // the last pulse is seen at the edge before
+          count_pulses[COUNT_STORE_CORRECTED] = 0;
+        end
+        begin
+          for (int r = 0; r < 150; r++) begin
+            qspi_read(REG_COUNTER_BASE + COUNT_STORE_CORRECTED, 1, got);
+            if (int'(got[0]) < last_value || int'(got[0]) > total) reads_good = 0;
+            last_value = int'(got[0]);
+          end
+          counting = 0;
+        end
+      join
+      wait_core(300);
+      qspi_read(REG_COUNTER_BASE + COUNT_STORE_CORRECTED, 1, got);
+      check(reads_good, "150 counter reads in flight never go back or ahead");
+      check(int'(got[0]) == total, $sformatf("COUNTER 114 = %0d, expected %0d", got[0], total));
+    end
+
     // wrap at 2^32
     dut.counter_memory[60] = 32'hFFFF_FFFE;
     pulse_counter(60, 3);
