@@ -38,6 +38,11 @@ package evb_model_pkg;
     end
   endfunction
 
+  // Icarus 13 gets $isunknown wrong on concatenations of nets
+  function automatic bit has_unknown(input logic [127:0] value);
+    return (^value) === 1'bx;
+  endfunction
+
   // CRC-32, reflected
   class crc32_engine;
     bit [31:0] state;
@@ -195,22 +200,6 @@ package evb_model_pkg;
   logic [63:0] secded_mask [7];
   bit secded_ready;
 
-  function automatic logic [7:0] secded_bits(input logic [63:0] data);
-    logic [7:0] check_bits;
-    int position;
-    if (!secded_ready) begin
-      for (int i = 0; i < 7; i++) secded_mask[i] = '0;
-      for (int j = 0; j < 64; j++) begin
-        position = secded_position(j);
-        for (int i = 0; i < 7; i++) if (position & (1 << i)) secded_mask[i][j] = 1'b1;
-      end
-      secded_ready = 1;
-    end
-    for (int i = 0; i < 7; i++) check_bits[i] = ^(data & secded_mask[i]);
-    check_bits[7] = (^data) ^ (^check_bits[6:0]);
-    return check_bits;
-  endfunction
-
   // Payload contents, a hash of link, event number and offset
   function automatic logic [7:0] payload_byte(input int link, input logic [31:0] event_number, input int offset);
     logic [31:0] value;
@@ -312,79 +301,13 @@ package evb_model_pkg;
   bit loss_allowed [PORTS];
 
   // Merger and store state
+  int events_committed;
   logic [31:0] esn_next;
   int unsigned store_next_base;
   bit resume_pending;
 
-  // Core reset of the design: ESN, sequences and the store ring start again
-  function automatic void model_reset();
-    event_count = 0;
-    frame_count = 0;
-    esn_next = config_first_esn;
-    store_next_base = 0;
-    resume_pending = 0;
-    for (int d = 0; d < DESTINATIONS; d++) begin
-      sequence_next[d] = 0;
-      last_esn[d] = 0;
-      has_last_esn[d] = 0;
-      next_frame[d] = 0;
-      frames_received[d] = 0;
-    end
-    for (int p = 0; p < PORTS; p++) loss_allowed[p] = 0;
-  endfunction
-
-  // Test history kept across a core reset, only the expectations restart
-  function automatic void restart_expectations();
-    esn_next = config_first_esn;
-    store_next_base = 0;
-    for (int d = 0; d < DESTINATIONS; d++) begin
-      sequence_next[d] = 0;
-      has_last_esn[d] = 0;
-    end
-  endfunction
-
-  function automatic int new_event(input logic [31:0] number);
-    int e;
-    e = event_count;
-    if (e >= MAX_EVENTS) begin
-      check(0, "model event table full");
-      return MAX_EVENTS - 1;
-    end
-    event_count++;
-    event_number[e] = number;
-    event_built[e] = 0;
-    for (int l = 0; l < LINKS; l++) begin
-      fragment_kind[e][l] = FRAGMENT_ABSENT;
-      fragment_length[e][l] = 0;
-      fragment_flags[e][l] = 0;
-    end
-    return e;
-  endfunction
-
-  function automatic void set_fragment(input int e, input int link, input int kind, input int length,
-                                       input logic [15:0] flags);
-    fragment_kind[e][link] = kind;
-    fragment_length[e][link] = length;
-    fragment_flags[e][link] = flags;
-  endfunction
-
   function automatic int padded8(input int length);
     return (length + 7) / 8 * 8;
-  endfunction
-
-  function automatic bit fragment_present(input int e, input int link);
-    int kind;
-    kind = fragment_kind[e][link];
-    return config_link_enable[link] &&
-           (kind == FRAGMENT_NORMAL || kind == FRAGMENT_CRC_ERROR || kind == FRAGMENT_CODE_ERROR);
-  endfunction
-
-  function automatic logic [7:0] fragment_status(input int e, input int link);
-    case (fragment_kind[e][link])
-      FRAGMENT_CRC_ERROR:  return 8'h01 << FRAG_CRC_ERROR;
-      FRAGMENT_CODE_ERROR: return 8'h01 << FRAG_CODE_ERROR;
-      default:             return 8'h00;
-    endcase
   endfunction
 
   function automatic int unsigned store_packet_words(input int unsigned frame_bytes);
@@ -393,245 +316,26 @@ package evb_model_pkg;
     return (words + 1) / 2 * 2;
   endfunction
 
-  // Merge one event, in the order the merger builds them
-  function automatic void commit_event(input int e);
-    int unsigned offset, destination, chunk, count, last_bytes, region, frame;
-    logic [15:0] present, timed_out, bad;
-
-    present = 0;
-    timed_out = 0;
-    bad = 0;
-    offset = EVENT_HEADER_BYTES;
-    for (int l = 0; l < LINKS; l++) begin
-      event_segment[e][l] = offset;
-      if (fragment_present(e, l)) begin
-        present[l] = 1'b1;
-        if (fragment_status(e, l) != 0) bad[l] = 1'b1;
-        offset += FRAGMENT_HEADER_BYTES + padded8(fragment_length[e][l]);
-      end else if (config_link_enable[l] && fragment_kind[e][l] == FRAGMENT_LATE) begin
-        timed_out[l] = 1'b1;
-      end
-    end
-
-    event_built[e] = present != 0;
-    if (!event_built[e]) return;
-
-    event_bytes[e] = offset;
-    event_present[e] = present;
-    event_timed_out[e] = timed_out;
-    event_bad[e] = bad;
-    event_enabled[e] = config_link_enable;
-    event_epoch[e] = config_run_epoch;
-    event_resume[e] = resume_pending;
-    resume_pending = 0;
-    event_flags[e] = {6'd0, timed_out != 0, event_resume[e]};
-    event_esn[e] = esn_next;
-    esn_next = esn_next + 1;
-    destination = assign_table[event_number[e] % config_assign_length];
-    event_destination[e] = destination;
-
-    // packets and store region
-    chunk = chunk_bytes(11'(config_mtu));
-    count = (event_bytes[e] + chunk - 1) / chunk;
-    event_chunk[e] = chunk;
-    event_packets[e] = count;
-    event_stride[e] = stride_words(11'(config_mtu));
-    last_bytes = FRAME_HEADER_BYTES + event_bytes[e] - (count - 1) * chunk;
-    region = (count - 1) * event_stride[e] + store_packet_words(last_bytes);
-    if (store_next_base + region > STORE_WORD_COUNT) store_next_base = 0;
-    event_base[e] = store_next_base;
-    store_next_base = store_next_base + region;
-    store_next_base = (store_next_base + 1) / 2 * 2;
-    if (store_next_base >= STORE_WORD_COUNT) store_next_base = 0;
-
-    // frames
-    event_first_frame[e] = frame_count;
-    for (int k = 0; k < count; k++) begin
-      frame = frame_count;
-      if (frame >= MAX_TB_FRAMES) begin
-        check(0, "model frame table full");
-        return;
-      end
-      frame_count++;
-      frame_event[frame] = e;
-      frame_packet[frame] = k;
-      frame_destination[frame] = destination;
-      frame_port[frame] = destination_port[destination];
-      frame_source_mac[frame] = port_mac[destination_port[destination]];
-      frame_source_ip[frame] = port_ip[destination_port[destination]];
-      frame_sequence[frame] = sequence_next[destination];
-      sequence_next[destination] = sequence_next[destination] + 1;
-      frame_previous_esn[frame] = has_last_esn[destination] ? last_esn[destination] : event_esn[e];
-      frame_state[frame] = FRAME_PENDING;
-      frame_ip_checksum[frame] = 0;
-      frame_udp_checksum[frame] = 0;
-      frame_ip_checksum[frame] = compute_ip_checksum(frame);
-      frame_udp_checksum[frame] = compute_udp_checksum(frame);
-      frame_udp_exact[frame] = udp_payload_exact(frame);
-    end
-    last_esn[destination] = event_esn[e];
-    has_last_esn[destination] = 1;
-  endfunction
-
-  // Event bytes
-  function automatic logic [7:0] event_byte(input int e, input int unsigned offset);
-    logic [255:0] header;
-    int unsigned start, length;
-    int link;
-
-    if (offset < EVENT_HEADER_BYTES) begin
-      header = {32'(event_bytes[e]), event_number[e], event_esn[e], 8'd1, event_flags[e],
-                16'(ones_count16(event_present[e])), event_present[e], event_timed_out[e], event_bad[e],
-                event_enabled[e], event_epoch[e], 8'(event_destination[e]), 48'd0};
-      return header[255 - 8 * offset -: 8];
-    end
-
-    link = -1;
-    for (int l = 0; l < LINKS; l++) if (event_present[e][l] && event_segment[e][l] <= offset) link = l;
-    if (link < 0) return 8'h00;
-    start = event_segment[e][link];
-    length = fragment_length[e][link];
-    offset = offset - start;
-    case (offset)
-      0: return 8'(link);
-      1: return fragment_status(e, link);
-      2: return fragment_flags[e][link][15:8];
-      3: return fragment_flags[e][link][7:0];
-      4: return 8'(length >> 8);
-      5: return 8'(length);
-      6: return event_number[e][15:8];
-      7: return event_number[e][7:0];
-      default: begin
-        if (offset - 8 < length) return payload_byte(link, event_number[e], offset - 8);
-        return 8'h00;
-      end
-    endcase
-  endfunction
-
-  // Bits of an event byte that the design must reproduce
-  function automatic logic [7:0] event_care(input int e, input int unsigned offset);
-    for (int l = 0; l < LINKS; l++)
-      if (event_present[e][l] && offset == event_segment[e][l] + 1 && fragment_kind[e][l] == FRAGMENT_CODE_ERROR)
-        return 8'hF2;
-    return 8'hFF;
-  endfunction
-
   function automatic int ones_count16(input logic [15:0] value);
     int count = 0;
     for (int i = 0; i < 16; i++) count += value[i];
     return count;
   endfunction
 
-  // Frame bytes
-  function automatic int unsigned frame_chunk(input int f);
-    int e, k;
-    e = frame_event[f];
-    k = frame_packet[f];
-    if (k == event_packets[e] - 1) return event_bytes[e] - k * event_chunk[e];
-    return event_chunk[e];
-  endfunction
-
-  function automatic int unsigned frame_length(input int f);
-    return FRAME_HEADER_BYTES + frame_chunk(f);
-  endfunction
-
-  function automatic logic [7:0] frame_byte(input int f, input int unsigned offset);
-    logic [511:0] header;
-    int e, d;
-    int unsigned chunk;
-    logic [7:0] flags;
-
-    e = frame_event[f];
-    d = frame_destination[f];
-    chunk = frame_chunk(f);
-    if (offset >= FRAME_HEADER_BYTES)
-      return event_byte(e, frame_packet[f] * event_chunk[e] + offset - FRAME_HEADER_BYTES);
-
-    flags = {EVB_VERSION, 3'd0, frame_packet[f] == event_packets[e] - 1};
-    header = {destination_mac[d], frame_source_mac[f], 16'h0800,
-              8'h45, 8'h00, 16'(20 + 8 + EVB_HEADER_BYTES + chunk), frame_sequence[f][15:0], 16'h4000,
-              8'd64, 8'd17, frame_ip_checksum[f], frame_source_ip[f], destination_ip[d],
-              config_data_udp, destination_udp[d], 16'(8 + EVB_HEADER_BYTES + chunk), frame_udp_checksum[f],
-              flags, event_epoch[e], 16'(frame_packet[f]), 16'(event_packets[e]), event_esn[e],
-              event_number[e], frame_sequence[f], frame_previous_esn[f]};
-    return header[511 - 8 * offset -: 8];
-  endfunction
-
-  function automatic logic [7:0] frame_care(input int f, input int unsigned offset);
-    int e;
-    e = frame_event[f];
-    if (offset >= FRAME_HEADER_BYTES)
-      return event_care(e, frame_packet[f] * event_chunk[e] + offset - FRAME_HEADER_BYTES);
-    if ((offset == 40 || offset == 41) && !frame_udp_exact[f]) return 8'h00;
-    return 8'hFF;
-  endfunction
-
-  function automatic bit udp_payload_exact(input int f);
-    for (int i = FRAME_HEADER_BYTES; i < frame_length(f); i++) if (frame_care(f, i) != 8'hFF) return 0;
-    return 1;
-  endfunction
-
-  function automatic logic [15:0] compute_ip_checksum(input int f);
-    ones_sum sum;
-    sum = new;
-    for (int i = 14; i < 34; i++) sum.add(frame_byte(f, i));
-    return sum.checksum();
-  endfunction
-
-  function automatic logic [15:0] compute_udp_checksum(input int f);
-    ones_sum sum;
-    logic [15:0] result;
-    int unsigned length;
-    sum = new;
-    length = frame_length(f);
-    for (int i = 26; i < 34; i++) sum.add(frame_byte(f, i));
-    sum.add(8'd0);
-    sum.add(8'd17);
-    for (int i = 38; i < 40; i++) sum.add(frame_byte(f, i));
-    for (int i = 34; i < length; i++) sum.add(frame_byte(f, i));
-    result = sum.checksum();
-    return result == 16'h0000 ? 16'hFFFF : result;
-  endfunction
-
-  // Stored image of a frame
-  function automatic int unsigned frame_store_address(input int f);
-    int e;
-    e = frame_event[f];
-    return (event_base[e] + frame_packet[f] * event_stride[e]) % STORE_WORD_COUNT;
-  endfunction
-
-  function automatic int unsigned frame_store_words(input int f);
-    return store_packet_words(frame_length(f));
-  endfunction
-
-  function automatic logic [63:0] store_word(input int f, input int unsigned word);
-    logic [63:0] value;
-    int e;
-    int unsigned length, offset;
-    e = frame_event[f];
-    length = frame_length(f);
-    if (word == 0) return {event_esn[e], 16'(frame_packet[f]), 16'(length)};
-    if (word == 1)
-      return {event_number[e], 8'(event_destination[e]),
-              (frame_packet[f] == event_packets[e] - 1) ? STORE_FLAG_LAST : 8'h00, 16'(event_packets[e])};
-    for (int i = 0; i < 8; i++) begin
-      offset = (word - STORE_DESCRIPTOR_WORDS) * 8 + i;
-      value[63 - 8 * i -: 8] = offset < length ? frame_byte(f, offset) : 8'h00;
-    end
-    return value;
-  endfunction
-
-  function automatic logic [63:0] store_care(input int f, input int unsigned word);
-    logic [63:0] value;
-    int unsigned length, offset;
-    if (word < STORE_DESCRIPTOR_WORDS) return '1;
-    length = frame_length(f);
-    for (int i = 0; i < 8; i++) begin
-      offset = (word - STORE_DESCRIPTOR_WORDS) * 8 + i;
-      value[63 - 8 * i -: 8] = offset < length ? frame_care(f, offset) : 8'hFF;
-    end
-    return value;
-  endfunction
+  // Fragment queues of the link sources
+  localparam int LINK_QUEUE = 512;
+  logic [31:0] queue_event [LINKS][LINK_QUEUE];
+  int queue_length [LINKS][LINK_QUEUE];
+  logic [15:0] queue_flags [LINKS][LINK_QUEUE];
+  int queue_kind [LINKS][LINK_QUEUE];
+  real queue_start [LINKS][LINK_QUEUE];
+  int queue_head [LINKS];
+  int queue_tail [LINKS];
+  bit link_active [LINKS];
+  int link_sent [LINKS];
+  int link_sent_crc [LINKS];
+  int link_sent_code [LINKS];
+  int link_cut [LINKS];
 
   // Frames seen by the PHY models
   byte unsigned received [PORTS][FRAME_BUFFER];
@@ -685,201 +389,578 @@ package evb_model_pkg;
   logic [47:0] arp_requester_mac [PORTS];
   logic [31:0] arp_requester_ip [PORTS];
 
-  function automatic void check_arp_reply(input int port, input int length);
-    check(length >= 42, $sformatf("port %0d ARP reply length %0d", port, length));
-    check(received_field48(port, 0) == arp_requester_mac[port], $sformatf("port %0d ARP reply destination", port));
-    check(received_field48(port, 6) == port_mac[port], $sformatf("port %0d ARP reply source MAC", port));
-    check(received_field16(port, 20) == 16'd2, $sformatf("port %0d ARP opcode", port));
-    check(received_field48(port, 22) == port_mac[port], $sformatf("port %0d ARP sender MAC", port));
-    check(received_field32(port, 28) == port_ip[port], $sformatf("port %0d ARP sender IP", port));
-    check(received_field48(port, 32) == arp_requester_mac[port], $sformatf("port %0d ARP target MAC", port));
-    check(received_field32(port, 38) == arp_requester_ip[port], $sformatf("port %0d ARP target IP", port));
-    check(arp_replies[port] < arp_requests[port], $sformatf("port %0d ARP reply without request", port));
-    arp_replies[port]++;
-  endfunction
-
-  // Destination models: every frame from a port is checked here
-  function automatic void check_frame(input int port, input int length);
-    logic [47:0] mac;
-    int destination, f, found, mismatches;
-    logic [7:0] expected, care;
-    logic [31:0] esn;
-    logic [15:0] packet;
-    ones_sum sum;
-
-    if (received_field16(port, 12) == 16'h0806) begin
-      check_arp_reply(port, length);
-      return;
-    end
-
-    mac = received_field48(port, 0);
-    destination = -1;
-    for (int d = 0; d < DESTINATIONS; d++) if (destination_enable[d] && destination_mac[d] == mac) destination = d;
-    check(destination >= 0, $sformatf("port %0d frame to unknown MAC %h", port, mac));
-    if (destination < 0) return;
-    check(destination_port[destination] == port,
-          $sformatf("destination %0d frame on port %0d, bound to %0d", destination, port, destination_port[destination]));
-
-    // order within the destination
-    esn = received_field32(port, 48);
-    packet = received_field16(port, 44);
-    found = -1;
-    for (int i = next_frame[destination]; i < frame_count && found < 0; i++)
-      if (frame_destination[i] == destination && frame_state[i] == FRAME_PENDING &&
-          event_esn[frame_event[i]] == esn && frame_packet[i] == packet) found = i;
-    f = -1;
-    for (int i = next_frame[destination]; i < frame_count && f < 0; i++)
-      if (frame_destination[i] == destination && frame_state[i] == FRAME_PENDING) f = i;
-    if (f < 0) begin
-      check(0, $sformatf("destination %0d unexpected frame ESN %h packet %0d", destination, esn, packet));
-      return;
-    end
-    if (found >= 0 && found != f && loss_allowed[port]) begin
-      for (int i = f; i < found; i++)
-        if (frame_destination[i] == destination && frame_state[i] == FRAME_PENDING) frame_state[i] = FRAME_LOST;
-      f = found;
-    end
-    check(found == f, $sformatf("destination %0d order: got ESN %h packet %0d, expected ESN %h packet %0d",
-                                destination, esn, packet, event_esn[frame_event[f]], frame_packet[f]));
-    if (found != f) return;
-    frame_state[f] = FRAME_RECEIVED;
-    next_frame[destination] = f + 1;
-    frames_received[destination]++;
-
-    // every byte against the model
-    check(length == frame_length(f), $sformatf("destination %0d ESN %h packet %0d length %0d, expected %0d",
-                                               destination, esn, packet, length, frame_length(f)));
-    mismatches = 0;
-    for (int i = 0; i < length && i < frame_length(f); i++) begin
-      expected = frame_byte(f, i);
-      care = frame_care(f, i);
-      if (((received[port][i] ^ expected) & care) != 0) begin
-        if (mismatches < 4)
-          check(0, $sformatf("destination %0d ESN %h packet %0d byte %0d (%s) is %h, expected %h",
-                             destination, esn, packet, i, frame_field(i), received[port][i], expected));
-        mismatches++;
-      end
-    end
-    check(mismatches == 0, $sformatf("destination %0d ESN %h packet %0d: %0d bytes differ",
-                                     destination, esn, packet, mismatches));
-
-    // checksums over the bytes as received
-    sum = new;
-    for (int i = 14; i < 34; i++) sum.add(received[port][i]);
-    check(sum.checksum() == 16'h0000, $sformatf("destination %0d ESN %h packet %0d IPv4 header checksum",
-                                                destination, esn, packet));
-    sum = new;
-    for (int i = 26; i < 34; i++) sum.add(received[port][i]);
-    sum.add(8'd0);
-    sum.add(8'd17);
-    sum.add(received[port][38]);
-    sum.add(received[port][39]);
-    for (int i = 34; i < length; i++) sum.add(received[port][i]);
-    check(sum.checksum() == 16'h0000 && received_field16(port, 40) != 16'h0000,
-          $sformatf("destination %0d ESN %h packet %0d UDP checksum", destination, esn, packet));
-  endfunction
-
-  // Frames that never arrived
-  function automatic int frames_missing();
-    int missing = 0;
-    for (int f = 0; f < frame_count; f++) if (frame_state[f] == FRAME_PENDING) missing++;
-    return missing;
-  endfunction
-
   // Frames for the PHY models to send
   byte unsigned transmit [PORTS][FRAME_BUFFER];
   int transmit_length [PORTS];
 
-  function automatic void put16(input int port, input int offset, input logic [15:0] value);
-    transmit[port][offset] = value[15:8];
-    transmit[port][offset + 1] = value[7:0];
-  endfunction
+  // Predictions and checks, as methods so that Verilator keeps them out of line
+  class reference_model;
 
-  function automatic void put32(input int port, input int offset, input logic [31:0] value);
-    put16(port, offset, value[31:16]);
-    put16(port, offset + 2, value[15:0]);
-  endfunction
+    function int new_event(input logic [31:0] number);
+      int l;
+      int e;
+      e = event_count;
+      if (e >= MAX_EVENTS) begin
+        check(0, "model event table full");
+        return MAX_EVENTS - 1;
+      end
+      event_count++;
+      event_number[e] = number;
+      event_built[e] = 0;
+      for (l = 0; l < LINKS; l++) begin
+        fragment_kind[e][l] = FRAGMENT_ABSENT;
+        fragment_length[e][l] = 0;
+        fragment_flags[e][l] = 0;
+      end
+      return e;
+    endfunction
 
-  function automatic void put48(input int port, input int offset, input logic [47:0] value);
-    put16(port, offset, value[47:32]);
-    put32(port, offset + 2, value[31:0]);
-  endfunction
+    function void set_fragment(input int e, input int link, input int kind, input int length,
+                              input logic [15:0] flags);
+      fragment_kind[e][link] = kind;
+      fragment_length[e][link] = length;
+      fragment_flags[e][link] = flags;
+    endfunction
 
-  function automatic void build_arp_request(input int port, input logic [47:0] mac, input logic [31:0] ip);
-    put48(port, 0, 48'hFFFF_FFFF_FFFF);
-    put48(port, 6, mac);
-    put16(port, 12, 16'h0806);
-    put16(port, 14, 16'd1);
-    put16(port, 16, 16'h0800);
-    transmit[port][18] = 8'd6;
-    transmit[port][19] = 8'd4;
-    put16(port, 20, 16'd1);
-    put48(port, 22, mac);
-    put32(port, 28, ip);
-    put48(port, 32, 48'd0);
-    put32(port, 38, port_ip[port]);
-    for (int i = 42; i < 60; i++) transmit[port][i] = 8'h00;
-    transmit_length[port] = 60;
-    arp_requester_mac[port] = mac;
-    arp_requester_ip[port] = ip;
-  endfunction
+    function void queue_fragment(input int link, input logic [31:0] number, input int length,
+                                input logic [15:0] flags, input int kind, input real start);
+      int tail;
+      tail = queue_tail[link];
+      if ((tail + 1) % LINK_QUEUE == queue_head[link]) begin
+        check(0, $sformatf("link %0d source queue full", link));
+        return;
+      end
+      queue_event[link][tail] = number;
+      queue_length[link][tail] = length;
+      queue_flags[link][tail] = flags;
+      queue_kind[link][tail] = kind;
+      queue_start[link][tail] = start;
+      queue_tail[link] = (tail + 1) % LINK_QUEUE;
+    endfunction
 
-  // Control message from a destination, payload already in transmit[port][42 ...]
-  function automatic void build_control_frame(input int port, input int destination, input int payload);
-    ones_sum sum;
-    logic [15:0] checksum;
-    int length;
+    function bit links_busy();
+      int l;
+      for (l = 0; l < LINKS; l++) if (link_active[l] || queue_head[l] != queue_tail[l]) return 1;
+      return 0;
+    endfunction
 
-    put48(port, 0, port_mac[port]);
-    put48(port, 6, destination_mac[destination]);
-    put16(port, 12, 16'h0800);
-    transmit[port][14] = 8'h45;
-    transmit[port][15] = 8'h00;
-    put16(port, 16, 16'(28 + payload));
-    put16(port, 18, 16'd0);
-    put16(port, 20, 16'h4000);
-    transmit[port][22] = 8'd64;
-    transmit[port][23] = 8'd17;
-    put16(port, 24, 16'd0);
-    put32(port, 26, destination_ip[destination]);
-    put32(port, 30, port_ip[port]);
-    sum = new;
-    for (int i = 14; i < 34; i++) sum.add(transmit[port][i]);
-    put16(port, 24, sum.checksum());
+    function logic [7:0] secded_bits(input logic [63:0] data);
+      int i, j;
+      logic [7:0] check_bits;
+      int position;
+      if (!secded_ready) begin
+        for (i = 0; i < 7; i++) secded_mask[i] = '0;
+        for (j = 0; j < 64; j++) begin
+          position = secded_position(j);
+          for (i = 0; i < 7; i++) if (position & (1 << i)) secded_mask[i][j] = 1'b1;
+        end
+        secded_ready = 1;
+      end
+      for (i = 0; i < 7; i++) check_bits[i] = ^(data & secded_mask[i]);
+      check_bits[7] = (^data) ^ (^check_bits[6:0]);
+      return check_bits;
+    endfunction
 
-    put16(port, 34, destination_udp[destination]);
-    put16(port, 36, config_control_udp);
-    put16(port, 38, 16'(8 + payload));
-    put16(port, 40, 16'd0);
-    sum = new;
-    for (int i = 26; i < 34; i++) sum.add(transmit[port][i]);
-    sum.add(8'd0);
-    sum.add(8'd17);
-    sum.add(transmit[port][38]);
-    sum.add(transmit[port][39]);
-    for (int i = 34; i < 42 + payload; i++) sum.add(transmit[port][i]);
-    checksum = sum.checksum();
-    put16(port, 40, checksum == 0 ? 16'hFFFF : checksum);
+    function bit fragment_present(input int e, input int link);
+      int kind;
+      kind = fragment_kind[e][link];
+      return config_link_enable[link] &&
+             (kind == FRAGMENT_NORMAL || kind == FRAGMENT_CRC_ERROR || kind == FRAGMENT_CODE_ERROR);
+    endfunction
 
-    length = 42 + payload;
-    while (length < 60) begin
-      transmit[port][length] = 8'h00;
-      length++;
+    function logic [7:0] fragment_status(input int e, input int link);
+      case (fragment_kind[e][link])
+        FRAGMENT_CRC_ERROR:  return 8'h01 << FRAG_CRC_ERROR;
+        FRAGMENT_CODE_ERROR: return 8'h01 << FRAG_CODE_ERROR;
+        default:             return 8'h00;
+      endcase
+    endfunction
+
+    // A link without a fragment for event e is passed over, not timed out, when it delivers a later one
+    function bit link_moves_past(input int e, input int link);
+      int later;
+      if (fragment_kind[e][link] == FRAGMENT_LATE) return 0;
+      for (later = e + 1; later < event_count; later++)
+        if (fragment_kind[later][link] != FRAGMENT_ABSENT) return 1;
+      return 0;
+    endfunction
+
+    // Merge one event, in the order the merger builds them
+    // Event bytes
+    function logic [7:0] event_byte(input int e, input int unsigned offset);
+      int l;
+      logic [255:0] header;
+      int unsigned start, length;
+      int link;
+
+      if (offset < EVENT_HEADER_BYTES) begin
+        header = {32'(event_bytes[e]), event_number[e], event_esn[e], 8'd1, event_flags[e],
+                  16'(ones_count16(event_present[e])), event_present[e], event_timed_out[e], event_bad[e],
+                  event_enabled[e], event_epoch[e], 8'(event_destination[e]), 48'd0};
+        return header[255 - 8 * offset -: 8];
+      end
+
+      link = -1;
+      for (l = 0; l < LINKS; l++) if (event_present[e][l] && event_segment[e][l] <= offset) link = l;
+      if (link < 0) return 8'h00;
+      start = event_segment[e][link];
+      length = fragment_length[e][link];
+      offset = offset - start;
+      case (offset)
+        0: return 8'(link);
+        1: return fragment_status(e, link);
+        2: return fragment_flags[e][link][15:8];
+        3: return fragment_flags[e][link][7:0];
+        4: return 8'(length >> 8);
+        5: return 8'(length);
+        6: return event_number[e][15:8];
+        7: return event_number[e][7:0];
+        default: begin
+          if (offset - 8 < length) return payload_byte(link, event_number[e], offset - 8);
+          return 8'h00;
+        end
+      endcase
+    endfunction
+
+    // Bits of an event byte that the design must reproduce
+    function logic [7:0] event_care(input int e, input int unsigned offset);
+      int l;
+      for (l = 0; l < LINKS; l++)
+        if (event_present[e][l] && offset == event_segment[e][l] + 1 && fragment_kind[e][l] == FRAGMENT_CODE_ERROR)
+          return 8'hF2;
+      return 8'hFF;
+    endfunction
+
+    // Frame bytes
+    function int unsigned frame_chunk(input int f);
+      int e, k;
+      e = frame_event[f];
+      k = frame_packet[f];
+      if (k == event_packets[e] - 1) return event_bytes[e] - k * event_chunk[e];
+      return event_chunk[e];
+    endfunction
+
+    function int unsigned frame_length(input int f);
+      return FRAME_HEADER_BYTES + frame_chunk(f);
+    endfunction
+
+    function logic [7:0] frame_byte(input int f, input int unsigned offset);
+      logic [511:0] header;
+      int e, d;
+      int unsigned chunk;
+      logic [7:0] flags;
+
+      e = frame_event[f];
+      d = frame_destination[f];
+      chunk = frame_chunk(f);
+      if (offset >= FRAME_HEADER_BYTES)
+        return event_byte(e, frame_packet[f] * event_chunk[e] + offset - FRAME_HEADER_BYTES);
+
+      flags = {EVB_VERSION, 3'd0, frame_packet[f] == event_packets[e] - 1};
+      header = {destination_mac[d], frame_source_mac[f], 16'h0800,
+                8'h45, 8'h00, 16'(20 + 8 + EVB_HEADER_BYTES + chunk), frame_sequence[f][15:0], 16'h4000,
+                8'd64, 8'd17, frame_ip_checksum[f], frame_source_ip[f], destination_ip[d],
+                config_data_udp, destination_udp[d], 16'(8 + EVB_HEADER_BYTES + chunk), frame_udp_checksum[f],
+                flags, event_epoch[e], 16'(frame_packet[f]), 16'(event_packets[e]), event_esn[e],
+                event_number[e], frame_sequence[f], frame_previous_esn[f]};
+      return header[511 - 8 * offset -: 8];
+    endfunction
+
+    function logic [7:0] frame_care(input int f, input int unsigned offset);
+      int e;
+      e = frame_event[f];
+      if (offset >= FRAME_HEADER_BYTES)
+        return event_care(e, frame_packet[f] * event_chunk[e] + offset - FRAME_HEADER_BYTES);
+      if ((offset == 40 || offset == 41) && !frame_udp_exact[f]) return 8'h00;
+      return 8'hFF;
+    endfunction
+
+    function bit udp_payload_exact(input int f);
+      int i;
+      int unsigned length;
+      bit exact;
+      length = frame_length(f);
+      exact = 1;
+      for (i = FRAME_HEADER_BYTES; i < length; i++) if (frame_care(f, i) != 8'hFF) exact = 0;
+      return exact;
+    endfunction
+
+    function logic [15:0] compute_ip_checksum(input int f);
+      int i;
+      ones_sum sum;
+      sum = new;
+      for (i = 14; i < 34; i++) sum.add(frame_byte(f, i));
+      return sum.checksum();
+    endfunction
+
+    function logic [15:0] compute_udp_checksum(input int f);
+      int i;
+      ones_sum sum;
+      logic [15:0] result;
+      int unsigned length;
+      sum = new;
+      length = frame_length(f);
+      for (i = 26; i < 34; i++) sum.add(frame_byte(f, i));
+      sum.add(8'd0);
+      sum.add(8'd17);
+      for (i = 38; i < 40; i++) sum.add(frame_byte(f, i));
+      for (i = 34; i < length; i++) sum.add(frame_byte(f, i));
+      result = sum.checksum();
+      return result == 16'h0000 ? 16'hFFFF : result;
+    endfunction
+
+    function void commit_event(input int e);
+      int k, l;
+      int unsigned offset, destination, chunk, count, last_bytes, region, frame;
+      logic [15:0] present, timed_out, bad;
+
+      events_committed++;
+      present = 0;
+      timed_out = 0;
+      bad = 0;
+      offset = EVENT_HEADER_BYTES;
+      for (l = 0; l < LINKS; l++) begin
+        event_segment[e][l] = offset;
+        if (fragment_present(e, l)) begin
+          present[l] = 1'b1;
+          if (fragment_status(e, l) != 0) bad[l] = 1'b1;
+          offset += FRAGMENT_HEADER_BYTES + padded8(fragment_length[e][l]);
+        end else if (config_link_enable[l] && !link_moves_past(e, l)) begin
+          timed_out[l] = 1'b1;
+        end
+      end
+
+      event_built[e] = present != 0;
+      if (!event_built[e]) return;
+
+      event_bytes[e] = offset;
+      event_present[e] = present;
+      event_timed_out[e] = timed_out;
+      event_bad[e] = bad;
+      event_enabled[e] = config_link_enable;
+      event_epoch[e] = config_run_epoch;
+      event_resume[e] = resume_pending;
+      resume_pending = 0;
+      event_flags[e] = {6'd0, timed_out != 0, event_resume[e]};
+      event_esn[e] = esn_next;
+      esn_next = esn_next + 1;
+      destination = assign_table[event_number[e] % config_assign_length];
+      event_destination[e] = destination;
+
+      // packets and store region
+      chunk = chunk_bytes(11'(config_mtu));
+      count = (event_bytes[e] + chunk - 1) / chunk;
+      event_chunk[e] = chunk;
+      event_packets[e] = count;
+      event_stride[e] = stride_words(11'(config_mtu));
+      last_bytes = FRAME_HEADER_BYTES + event_bytes[e] - (count - 1) * chunk;
+      region = (count - 1) * event_stride[e] + store_packet_words(last_bytes);
+      if (store_next_base + region > STORE_WORD_COUNT) store_next_base = 0;
+      event_base[e] = store_next_base;
+      store_next_base = store_next_base + region;
+      store_next_base = (store_next_base + 1) / 2 * 2;
+      if (store_next_base >= STORE_WORD_COUNT) store_next_base = 0;
+
+      // frames
+      event_first_frame[e] = frame_count;
+      for (k = 0; k < count; k++) begin
+        frame = frame_count;
+        if (frame >= MAX_TB_FRAMES) begin
+          check(0, "model frame table full");
+          return;
+        end
+        frame_count++;
+        frame_event[frame] = e;
+        frame_packet[frame] = k;
+        frame_destination[frame] = destination;
+        frame_port[frame] = destination_port[destination];
+        frame_source_mac[frame] = port_mac[destination_port[destination]];
+        frame_source_ip[frame] = port_ip[destination_port[destination]];
+        frame_sequence[frame] = sequence_next[destination];
+        sequence_next[destination] = sequence_next[destination] + 1;
+        frame_previous_esn[frame] = has_last_esn[destination] ? last_esn[destination] : event_esn[e];
+        frame_state[frame] = FRAME_PENDING;
+        frame_ip_checksum[frame] = 0;
+        frame_udp_checksum[frame] = 0;
+        frame_ip_checksum[frame] = compute_ip_checksum(frame);
+        frame_udp_checksum[frame] = compute_udp_checksum(frame);
+        frame_udp_exact[frame] = udp_payload_exact(frame);
+      end
+      last_esn[destination] = event_esn[e];
+      has_last_esn[destination] = 1;
+    endfunction
+
+    // Stored image of a frame
+    function int unsigned frame_store_address(input int f);
+      int e;
+      e = frame_event[f];
+      return (event_base[e] + frame_packet[f] * event_stride[e]) % STORE_WORD_COUNT;
+    endfunction
+
+    function int unsigned frame_store_words(input int f);
+      return store_packet_words(frame_length(f));
+    endfunction
+
+    function logic [63:0] store_word(input int f, input int unsigned word);
+      int i;
+      logic [63:0] value;
+      int e;
+      int unsigned length, offset;
+      e = frame_event[f];
+      length = frame_length(f);
+      if (word == 0) return {event_esn[e], 16'(frame_packet[f]), 16'(length)};
+      if (word == 1)
+        return {event_number[e], 8'(event_destination[e]),
+                (frame_packet[f] == event_packets[e] - 1) ? STORE_FLAG_LAST : 8'h00, 16'(event_packets[e])};
+      for (i = 0; i < 8; i++) begin
+        offset = (word - STORE_DESCRIPTOR_WORDS) * 8 + i;
+        value[63 - 8 * i -: 8] = offset < length ? frame_byte(f, offset) : 8'h00;
+      end
+      return value;
+    endfunction
+
+    function logic [63:0] store_care(input int f, input int unsigned word);
+      int i;
+      logic [63:0] value;
+      int unsigned length, offset;
+      if (word < STORE_DESCRIPTOR_WORDS) return '1;
+      length = frame_length(f);
+      for (i = 0; i < 8; i++) begin
+        offset = (word - STORE_DESCRIPTOR_WORDS) * 8 + i;
+        value[63 - 8 * i -: 8] = offset < length ? frame_care(f, offset) : 8'hFF;
+      end
+      return value;
+    endfunction
+
+    function void check_arp_reply(input int port, input int length);
+      check(length >= 42, $sformatf("port %0d ARP reply length %0d", port, length));
+      check(received_field48(port, 0) == arp_requester_mac[port], $sformatf("port %0d ARP reply destination", port));
+      check(received_field48(port, 6) == port_mac[port], $sformatf("port %0d ARP reply source MAC", port));
+      check(received_field16(port, 20) == 16'd2, $sformatf("port %0d ARP opcode", port));
+      check(received_field48(port, 22) == port_mac[port], $sformatf("port %0d ARP sender MAC", port));
+      check(received_field32(port, 28) == port_ip[port], $sformatf("port %0d ARP sender IP", port));
+      check(received_field48(port, 32) == arp_requester_mac[port], $sformatf("port %0d ARP target MAC", port));
+      check(received_field32(port, 38) == arp_requester_ip[port], $sformatf("port %0d ARP target IP", port));
+      check(arp_replies[port] < arp_requests[port], $sformatf("port %0d ARP reply without request (%0d replies, %0d requests)", port, arp_replies[port], arp_requests[port]));
+      arp_replies[port]++;
+    endfunction
+
+    // Destination models: every frame from a port is checked here
+    function void check_frame(input int port, input int length);
+      int d, i;
+      logic [47:0] mac;
+      int destination, f, found, mismatches, expected_length;
+      logic [7:0] expected, care;
+      logic [31:0] esn;
+      logic [15:0] packet;
+      ones_sum sum;
+
+      if (received_field16(port, 12) == 16'h0806) begin
+        check_arp_reply(port, length);
+        return;
+      end
+
+      mac = received_field48(port, 0);
+      destination = -1;
+      for (d = 0; d < DESTINATIONS; d++) if (destination_enable[d] && destination_mac[d] == mac) destination = d;
+      check(destination >= 0, $sformatf("port %0d frame to unknown MAC %h", port, mac));
+      if (destination < 0) return;
+      check(destination_port[destination] == port,
+            $sformatf("destination %0d frame on port %0d, bound to %0d", destination, port, destination_port[destination]));
+
+      // order within the destination
+      esn = received_field32(port, 48);
+      packet = received_field16(port, 44);
+      found = -1;
+      for (i = next_frame[destination]; i < frame_count && found < 0; i++)
+        if (frame_destination[i] == destination && frame_state[i] == FRAME_PENDING &&
+            event_esn[frame_event[i]] == esn && frame_packet[i] == packet) found = i;
+      f = -1;
+      for (i = next_frame[destination]; i < frame_count && f < 0; i++)
+        if (frame_destination[i] == destination && frame_state[i] == FRAME_PENDING) f = i;
+      if (f < 0) begin
+        check(0, $sformatf("destination %0d unexpected frame ESN %h packet %0d", destination, esn, packet));
+        return;
+      end
+      if (found >= 0 && found != f && loss_allowed[port]) begin
+        for (i = f; i < found; i++)
+          if (frame_destination[i] == destination && frame_state[i] == FRAME_PENDING) frame_state[i] = FRAME_LOST;
+        f = found;
+      end
+      check(found == f, $sformatf("destination %0d order: got ESN %h packet %0d, expected ESN %h packet %0d",
+                                  destination, esn, packet, event_esn[frame_event[f]], frame_packet[f]));
+      if (found != f) return;
+      frame_state[f] = FRAME_RECEIVED;
+      next_frame[destination] = f + 1;
+      frames_received[destination]++;
+
+      // every byte against the model
+      check(length == frame_length(f), $sformatf("destination %0d ESN %h packet %0d length %0d, expected %0d",
+                                                 destination, esn, packet, length, frame_length(f)));
+      mismatches = 0;
+      expected_length = frame_length(f);
+      for (i = 0; i < length && i < expected_length; i++) begin
+        expected = frame_byte(f, i);
+        care = frame_care(f, i);
+        if (((received[port][i] ^ expected) & care) != 0) begin
+          if (mismatches < 4)
+            check(0, $sformatf("destination %0d ESN %h packet %0d byte %0d (%s) is %h, expected %h",
+                               destination, esn, packet, i, frame_field(i), received[port][i], expected));
+          mismatches++;
+        end
+      end
+      check(mismatches == 0, $sformatf("destination %0d ESN %h packet %0d: %0d bytes differ",
+                                       destination, esn, packet, mismatches));
+
+      // checksums over the bytes as received
+      sum = new;
+      for (i = 14; i < 34; i++) sum.add(received[port][i]);
+      check(sum.checksum() == 16'h0000, $sformatf("destination %0d ESN %h packet %0d IPv4 header checksum",
+                                                  destination, esn, packet));
+      sum = new;
+      for (i = 26; i < 34; i++) sum.add(received[port][i]);
+      sum.add(8'd0);
+      sum.add(8'd17);
+      sum.add(received[port][38]);
+      sum.add(received[port][39]);
+      for (i = 34; i < length; i++) sum.add(received[port][i]);
+      check(sum.checksum() == 16'h0000 && received_field16(port, 40) != 16'h0000,
+            $sformatf("destination %0d ESN %h packet %0d UDP checksum", destination, esn, packet));
+    endfunction
+
+    // Frames that never arrived
+    function int frames_missing();
+      int f;
+      int missing = 0;
+      for (f = 0; f < frame_count; f++) if (frame_state[f] == FRAME_PENDING) missing++;
+      return missing;
+    endfunction
+
+    function void put16(input int port, input int offset, input logic [15:0] value);
+      transmit[port][offset] = value[15:8];
+      transmit[port][offset + 1] = value[7:0];
+    endfunction
+
+    function void put32(input int port, input int offset, input logic [31:0] value);
+      put16(port, offset, value[31:16]);
+      put16(port, offset + 2, value[15:0]);
+    endfunction
+
+    function void put48(input int port, input int offset, input logic [47:0] value);
+      put16(port, offset, value[47:32]);
+      put32(port, offset + 2, value[31:0]);
+    endfunction
+
+    function void build_arp_request(input int port, input logic [47:0] mac, input logic [31:0] ip);
+      int i;
+      put48(port, 0, 48'hFFFF_FFFF_FFFF);
+      put48(port, 6, mac);
+      put16(port, 12, 16'h0806);
+      put16(port, 14, 16'd1);
+      put16(port, 16, 16'h0800);
+      transmit[port][18] = 8'd6;
+      transmit[port][19] = 8'd4;
+      put16(port, 20, 16'd1);
+      put48(port, 22, mac);
+      put32(port, 28, ip);
+      put48(port, 32, 48'd0);
+      put32(port, 38, port_ip[port]);
+      for (i = 42; i < 60; i++) transmit[port][i] = 8'h00;
+      transmit_length[port] = 60;
+      arp_requester_mac[port] = mac;
+      arp_requester_ip[port] = ip;
+    endfunction
+
+    // Control message from a destination, payload already in transmit[port][42 ...]
+    function void build_control_frame(input int port, input int destination, input int payload);
+      int i;
+      ones_sum sum;
+      logic [15:0] checksum;
+      int length;
+
+      put48(port, 0, port_mac[port]);
+      put48(port, 6, destination_mac[destination]);
+      put16(port, 12, 16'h0800);
+      transmit[port][14] = 8'h45;
+      transmit[port][15] = 8'h00;
+      put16(port, 16, 16'(28 + payload));
+      put16(port, 18, 16'd0);
+      put16(port, 20, 16'h4000);
+      transmit[port][22] = 8'd64;
+      transmit[port][23] = 8'd17;
+      put16(port, 24, 16'd0);
+      put32(port, 26, destination_ip[destination]);
+      put32(port, 30, port_ip[port]);
+      sum = new;
+      for (i = 14; i < 34; i++) sum.add(transmit[port][i]);
+      put16(port, 24, sum.checksum());
+
+      put16(port, 34, destination_udp[destination]);
+      put16(port, 36, config_control_udp);
+      put16(port, 38, 16'(8 + payload));
+      put16(port, 40, 16'd0);
+      sum = new;
+      for (i = 26; i < 34; i++) sum.add(transmit[port][i]);
+      sum.add(8'd0);
+      sum.add(8'd17);
+      sum.add(transmit[port][38]);
+      sum.add(transmit[port][39]);
+      for (i = 34; i < 42 + payload; i++) sum.add(transmit[port][i]);
+      checksum = sum.checksum();
+      put16(port, 40, checksum == 0 ? 16'hFFFF : checksum);
+
+      length = 42 + payload;
+      while (length < 60) begin
+        transmit[port][length] = 8'h00;
+        length++;
+      end
+      transmit_length[port] = length;
+    endfunction
+
+    function void build_credit(input int destination, input logic [31:0] limit);
+      int i;
+      int port;
+      port = destination_port[destination];
+      transmit[port][42] = MSG_CREDIT;
+      transmit[port][43] = MSG_VERSION;
+      transmit[port][44] = config_run_epoch;
+      transmit[port][45] = 8'd1;
+      transmit[port][46] = 8'(destination);
+      for (i = 47; i < 50; i++) transmit[port][i] = 8'h00;
+      put32(port, 50, limit);
+      build_control_frame(port, destination, 12);
+    endfunction
+  endclass
+
+  reference_model reference;
+
+  // Core reset of the design: ESN, sequences and the store ring start again
+  function automatic void model_reset();
+    if (reference == null) reference = new;
+    event_count = 0;
+    events_committed = 0;
+    frame_count = 0;
+    esn_next = config_first_esn;
+    store_next_base = 0;
+    resume_pending = 0;
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      sequence_next[d] = 0;
+      last_esn[d] = 0;
+      has_last_esn[d] = 0;
+      next_frame[d] = 0;
+      frames_received[d] = 0;
     end
-    transmit_length[port] = length;
+    for (int p = 0; p < PORTS; p++) loss_allowed[p] = 0;
   endfunction
 
-  function automatic void build_credit(input int destination, input logic [31:0] limit);
-    int port;
-    port = destination_port[destination];
-    transmit[port][42] = MSG_CREDIT;
-    transmit[port][43] = MSG_VERSION;
-    transmit[port][44] = config_run_epoch;
-    transmit[port][45] = 8'd1;
-    transmit[port][46] = 8'(destination);
-    for (int i = 47; i < 50; i++) transmit[port][i] = 8'h00;
-    put32(port, 50, limit);
-    build_control_frame(port, destination, 12);
+  // Test history kept across a core reset, only the expectations restart
+  function automatic void restart_expectations();
+    esn_next = config_first_esn;
+    store_next_base = 0;
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      sequence_next[d] = 0;
+      has_last_esn[d] = 0;
+    end
   endfunction
 
 endpackage

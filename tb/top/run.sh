@@ -1,0 +1,116 @@
+#!/bin/bash
+# Build the top-level testbench and run tests: tb/top/run.sh [--icarus] [--selftest] [TEST...]
+# --selftest runs the testbench against a stand-in evb_top that answers from the reference model,
+# then once more with corrupted answers, which must fail.
+set -u
+
+repo=$(cd "$(dirname "$0")/../.." && pwd)
+build=$repo/build/tb
+simulator=verilator
+selftest=0
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --icarus) simulator=icarus ;;
+    --selftest) selftest=1 ;;
+    *) break ;;
+  esac
+  shift
+done
+[ $simulator = icarus ] && build=$build/icarus
+[ $selftest = 1 ] && build=$build/selftest
+tests=("$@")
+if [ ${#tests[@]} -eq 0 ]; then
+  tests=(model smoke drift errors largest wrap resets mtu576)
+fi
+mkdir -p "$build"
+cd "$repo"
+
+# Packages first, then the shared helpers, the units and the primitive models
+rtl_packages=(rtl/evb_pkg.sv $(ls rtl/*_pkg.sv | grep -v '^rtl/evb_pkg.sv$'))
+rtl_units=$(ls rtl/common/*.sv rtl/*.sv | grep -v '_pkg.sv$')
+primitives=$(ls sim/ecp5/*.v 2>/dev/null)
+model=(tb/model/evb_model_pkg.sv)
+bench=(tb/top/link_source.sv tb/top/rgmii_phy.sv tb/top/sram_chip.sv tb/top/qspi_host.sv tb/top/tb_top.sv)
+sources=("${rtl_packages[@]}" $rtl_units $primitives "${model[@]}" "${bench[@]}")
+if [ $selftest = 1 ]; then
+  sources=(rtl/evb_pkg.sv "${model[@]}" tb/top/selftest/evb_top.sv "${bench[@]}")
+fi
+
+status=0
+summary=()
+
+# Model known-answer check
+if [[ " ${tests[*]} " == *" model "* ]]; then
+  if [ $simulator = verilator ]; then
+    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module model_check \
+      -Mdir "$build/model" rtl/evb_pkg.sv "${model[@]}" tb/model/model_check.sv > "$build/model_build.log" 2>&1 &&
+      "$build/model/Vmodel_check" > "$build/model.log" 2>&1
+  else
+    iverilog -g2012 -o "$build/model_check.vvp" rtl/evb_pkg.sv "${model[@]}" tb/model/model_check.sv \
+      > "$build/model_build.log" 2>&1 && vvp -n "$build/model_check.vvp" > "$build/model.log" 2>&1
+  fi
+  result=$?
+  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/model.log" 2>/dev/null | tail -1)
+  if [ $result -ne 0 ] || [ -z "$line" ] || [[ "$line" != *" 0 failed" ]] || [[ "$line" == "0 passed"* ]]; then
+    status=1
+    summary+=("model: FAIL ${line:-no result line}")
+  else
+    summary+=("model: $line")
+  fi
+fi
+
+# Testbench build
+top_tests=()
+for test in "${tests[@]}"; do
+  [ "$test" != model ] && top_tests+=("$test")
+done
+if [ ${#top_tests[@]} -gt 0 ]; then
+  if [ $simulator = verilator ]; then
+    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
+      --timescale 1ns/1ps --top-module tb_top -Mdir "$build/obj" \
+      "${sources[@]}" > "$build/build.log" 2>&1
+    built=$?
+    binary=("$build/obj/Vtb_top")
+  else
+    iverilog -g2012 -o "$build/tb_top.vvp" -s tb_top "${sources[@]}" > "$build/build.log" 2>&1
+    built=$?
+    binary=(vvp -n "$build/tb_top.vvp")
+  fi
+  if [ $built -ne 0 ]; then
+    grep -E '%Error|error' "$build/build.log" | head -20
+    for test in "${top_tests[@]}"; do summary+=("$test: FAIL testbench did not build (${build#$repo/}/build.log)"); done
+    status=1
+    top_tests=()
+  fi
+fi
+
+# Tests, each with a wall-clock limit on top of its own simulated time-out
+for test in "${top_tests[@]}"; do
+  options=$(cat "tests/cases/top/$test.args" 2>/dev/null)
+  timeout 1200 "${binary[@]}" +test="$test" $options > "$build/$test.log" 2>&1
+  result=$?
+  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/$test.log" | tail -1)
+  if [ $result -ne 0 ] || [ -z "$line" ] || [[ "$line" != *" 0 failed" ]] || [[ "$line" == "0 passed"* ]]; then
+    status=1
+    summary+=("$test: FAIL ${line:-no result line}, exit $result")
+  else
+    summary+=("$test: $line")
+  fi
+  grep '^NOT RUN' "$build/$test.log"
+done
+
+# The stand-in with corrupted answers must be caught
+if [ $selftest = 1 ] && [ ${#top_tests[@]} -gt 0 ]; then
+  timeout 1200 "${binary[@]}" +test=smoke +echo_corrupt > "$build/corrupt.log" 2>&1
+  result=$?
+  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/corrupt.log" | tail -1)
+  if [ $result -eq 0 ] || [[ "$line" == *" 0 failed" ]]; then
+    status=1
+    summary+=("corrupted stand-in: FAIL not caught (${line:-no result line})")
+  else
+    summary+=("corrupted stand-in: caught, $line")
+  fi
+fi
+
+printf '%s\n' "${summary[@]}"
+exit $status
