@@ -1,9 +1,10 @@
 // Fragment parser of one link.
-// Every byte between SOF and EOF goes into the CRC, a nibble per cycle, and through a four-byte delay,
-// so the four bytes still held at EOF are the CRC and never reach the FIFO. The
-// bytes that leave the delay are packed into words, the header word first, and a
-// fragment is committed one cycle after its end by writing its kept length and
-// status into the header word. An overflow or loss of lock drops the fragment.
+// Every byte between SOF and EOF goes into the CRC, a nibble per cycle, and
+// through a four-byte delay, so the four bytes still held at EOF are the CRC and
+// never reach the FIFO. The bytes that leave the delay are packed into words, the
+// header word first, and a fragment is committed after its end by writing its
+// kept length and status over the header length field. An overflow or loss of
+// lock drops the fragment.
 module link_parser
   import evb_pkg::*;
 (

@@ -571,7 +571,8 @@ module tb_link_rx;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("fragments=%d", fragments_normal));
     void'($urandom(seed));
-    $display("link_rx testbench, seed %0d", seed);
+    core_half_ps = 6500 + $urandom_range(0, 500);
+    $display("link_rx testbench, seed %0d, core clock period %0d ps", seed, 2 * core_half_ps);
 
     test_crc();
     test_decoder();
@@ -607,8 +608,9 @@ module tb_link_rx;
       if (i == 9) kind = LENGTH_LONG;
       if (i == 11) kind = CRC_BAD;
       if (i == 13) kind = LENGTH_SHORT;
-      // a cut fragment ends at the next SOF, so the last one is whole
-      if (i == fragments_normal - 1) kind = NORMAL;
+      // the first two carry the shortest and the longest payload whole, and a cut
+      // fragment ends at the next SOF, so the last one is whole too
+      if (i < 2 || i == fragments_normal - 1) kind = NORMAL;
       case (kind)
         CODE_BAD:     e = send_fragment($urandom_range(1, MAX_FRAGMENT_BYTES), kind, 1'b0);
         CUT:          e = send_fragment($urandom_range(4, 200), kind, 1'b0);
@@ -746,8 +748,13 @@ module tb_link_rx;
     words.delete();
     words_announced = 0;
     words_taken = 0;
+    ready_percent = 100;
     @(posedge core_clk);
     core_reset <= 1'b0;
+    @(posedge core_clk);
+    check(fragment_ready && data_ready && !fragment_valid && !data_valid,
+          "core reset: ready in the first cycle after it, nothing offered");
+    ready_percent = 70;
     wait_sent();
     mark = delivered;
     for (int i = 0; i < 6; i++) begin
