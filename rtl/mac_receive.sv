@@ -161,6 +161,37 @@ module mac_receive
     return result;
   endfunction
 
+  // the same for the position after value, without adding one first
+  function automatic fields_t decode_next(input logic [5:0] value);
+    fields_t result;
+    result.at_6 = value == 6'd5;
+    result.at_13 = value == 6'd12;
+    result.at_14 = value == 6'd13;
+    result.at_15 = value == 6'd14;
+    result.at_16 = value == 6'd15;
+    result.at_17 = value == 6'd16;
+    result.at_18 = value == 6'd17;
+    result.at_19 = value == 6'd18;
+    result.at_21 = value == 6'd20;
+    result.at_23 = value == 6'd22;
+    result.at_34 = value == 6'd33;
+    result.at_35 = value == 6'd34;
+    result.at_37 = value == 6'd36;
+    result.at_38 = value == 6'd37;
+    result.at_39 = value == 6'd38;
+    result.at_40 = value == 6'd39;
+    result.at_41 = value == 6'd40;
+    result.mac_field = value <= 6'd4;
+    result.sum_field = value >= 6'd13 && value <= 6'd32;
+    result.source_ip_field = value >= 6'd25 && value <= 6'd28;
+    result.our_ip_field = value >= 6'd29 && value <= 6'd32;
+    result.sender_mac_field = value >= 6'd21 && value <= 6'd26;
+    result.sender_ip_field = value >= 6'd27 && value <= 6'd30;
+    result.target_ip_field = value >= 6'd37 && value <= 6'd40;
+    result.payload_field = value >= 6'd41;
+    return result;
+  endfunction
+
   fields_t field;
 
   logic [15:0] byte_pair;
@@ -291,7 +322,7 @@ module mac_receive
               index <= index + 1'b1;
             if (position != 6'd63) begin
               position <= position + 1'b1;
-              field    <= decode(position + 1'b1);
+              field    <= decode_next(position);
             end
 
             // length flags, so that the end of the frame needs no wide compare

@@ -41,7 +41,8 @@ module mac_transmit
 
   state_t state;
   logic [3:0] step;                  // preamble, FCS and gap byte count
-  logic [10:0] data_count;           // bytes sent after the SFD, up to 60
+  logic [5:0] data_count;            // bytes sent after the SFD, counted up to 59
+  logic data_enough;                 // 59 or more sent, so the next byte reaches 60
   logic [63:0] shifter;
   logic [2:0] lane;
   logic [2:0] lane_limit;
@@ -136,6 +137,7 @@ module mac_transmit
       state          <= IDLE;
       step           <= '0;
       data_count     <= '0;
+      data_enough    <= 1'b0;
       shifter        <= '0;
       lane           <= '0;
       lane_limit     <= '0;
@@ -169,6 +171,7 @@ module mac_transmit
         IDLE: begin
           step           <= '0;
           data_count     <= '0;
+          data_enough    <= 1'b0;
           crc            <= CRC_INITIAL;
           arp_word_index <= '0;
           if (arp_pending) begin
@@ -191,9 +194,12 @@ module mac_transmit
 
         DATA: begin
           crc        <= crc32_next(crc, out_byte);
-          data_count <= data_count + 1'b1;
+          if (!data_enough) begin
+            data_count  <= data_count + 1'b1;
+            data_enough <= data_count == 6'(MIN_DATA_BYTES - 2);
+          end
           if (data_done) begin
-            if (data_count + 1'b1 < 11'(MIN_DATA_BYTES)) state <= PAD;
+            if (!data_enough) state <= PAD;
             else state <= FCS;
           end
           step <= '0;
@@ -201,8 +207,9 @@ module mac_transmit
 
         PAD: begin
           crc        <= crc32_next(crc, 8'h00);
-          data_count <= data_count + 1'b1;
-          if (data_count + 1'b1 == 11'(MIN_DATA_BYTES))
+          data_count  <= data_count + 1'b1;
+          data_enough <= data_count == 6'(MIN_DATA_BYTES - 2);
+          if (data_enough)
             state <= FCS;
         end
 
