@@ -130,8 +130,10 @@ module link_parser
         state <= BODY;
       else if (overflow && !flush_request)
         state <= SKIP;
+      else if (ended && truncate)
+        state <= SKIP;
       else if (ended)
-        state <= truncate ? SKIP : IDLE;
+        state <= IDLE;
 
       high_nibble <= 1'b0;
       if (high_nibble)

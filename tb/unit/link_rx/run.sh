@@ -1,28 +1,37 @@
 #!/bin/bash
-# Link receiver unit tests: the ECP5 models in Icarus and Verilator, then the
-# receiver testbench in Verilator (SEED and FRAGMENTS may be set)
+# link_rx unit: lint, the ECP5 models (Icarus and Verilator), the receiver testbench
+# (Verilator; SEED and FRAGMENTS may be set) and the reset four-state check (Icarus)
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
-out=build/unit/link_rx
+out=${UNIT_BUILD:-build/unit}/link_rx
 mkdir -p "$out/models"
 models="sim/ecp5/DELAYF.v sim/ecp5/IDDRX2F.v"
+rtl="rtl/evb_pkg.sv rtl/common/sync_bit.sv rtl/common/skid_buffer.sv rtl/dec8b10b.sv
+     rtl/link_gearbox.sv rtl/link_eye.sv rtl/link_parser.sv rtl/link_fifo.sv rtl/link_event_sync.sv
+     rtl/link_logic.sv rtl/link_rx.sv"
+
+verilator --lint-only -Wall --timing --timescale 1ps/1ps tb/unit/link_rx/lint.vlt $rtl $models \
+  --top-module link_rx
 
 iverilog -g2012 -o "$out/models/models.vvp" tb/unit/link_rx/tb_ecp5_models.sv $models
-vvp -n "$out/models/models.vvp" | tee "$out/models_icarus.log" | grep -v '\$finish'
-grep -q "^[0-9]* passed, 0 failed" "$out/models_icarus.log"
+vvp -n "$out/models/models.vvp" | tee "$out/models_icarus.log" | grep "passed\|FAIL"
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out/models" \
   --top-module tb_ecp5_models tb/unit/link_rx/tb_ecp5_models.sv $models >"$out/models/build.log" 2>&1 \
   || { tail -30 "$out/models/build.log"; exit 1; }
 "$out/models/Vtb_ecp5_models" | tee "$out/models_verilator.log" | grep "passed\|FAIL"
-grep -q "^[0-9]* passed, 0 failed" "$out/models_verilator.log"
 
-rtl="rtl/evb_pkg.sv rtl/common/sync_bit.sv rtl/common/skid_buffer.sv rtl/dec8b10b.sv
-     rtl/link_gearbox.sv rtl/link_eye.sv rtl/link_parser.sv rtl/link_fifo.sv rtl/link_event_sync.sv
-     rtl/link_logic.sv rtl/link_rx.sv $models"
 verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 -O2 \
-  --Mdir "$out" --top-module tb_link_rx $rtl tb/unit/link_rx/tb_link_rx.sv >"$out/build.log" 2>&1 \
+  --Mdir "$out" --top-module tb_link_rx $rtl $models tb/unit/link_rx/tb_link_rx.sv >"$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }
 "$out/Vtb_link_rx" ${PLUSARGS:-} +seed="${SEED:-1}" +fragments="${FRAGMENTS:-120}" >"$out/run.log" || true
 grep -v "^- \|^ *$" "$out/run.log" | tail -25
-grep -q "^[0-9]* passed, 0 failed" "$out/run.log"
+
+iverilog -g2012 -o "$out/four_state.vvp" $rtl $models tb/unit/link_rx/tb_link_rx_four_state.sv \
+  >"$out/four_state_build.log" 2>&1 || { tail -20 "$out/four_state_build.log"; exit 1; }
+vvp -n "$out/four_state.vvp" | tee "$out/four_state.log" | grep "passed\|FAIL"
+
+grep -q "^[0-9]* passed, 0 failed$" "$out/models_icarus.log"
+grep -q "^[0-9]* passed, 0 failed$" "$out/models_verilator.log"
+grep -q "^[0-9]* passed, 0 failed$" "$out/run.log"
+grep -q "^link_rx four-state: [1-9][0-9]* passed, 0 failed$" "$out/four_state.log"
