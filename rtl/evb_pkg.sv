@@ -215,6 +215,7 @@ package evb_pkg;
   localparam int COUNT_MESSAGE_DROPPED = 116;
   localparam int COUNT_OUTAGE          = 117;
   localparam int COUNT_FRAME_SENT      = 118;
+  localparam int COUNT_FRAME_DROPPED   = 119;  // thrown away by a tx port reset
 
   // Status register bits
   localparam int STATUS_PLL_LOCKED      = 0;   // four bits: core and tx, sram, left link, right link

@@ -166,7 +166,7 @@ module evb_top
   logic frame_valid, frame_ready, frame_last;
   logic [127:0] frame_data;
   frame_meta_t frame_meta;
-  logic written_valid, sent_valid;
+  logic written_valid, sent_valid, sent_dropped;
   logic [SLOT_W-1:0] written_slot, sent_slot;
 
   fresh_segmenter segmenter (
@@ -222,9 +222,12 @@ module evb_top
     .clk(core_clk), .reset(core_reset), .port_reset(tx_reset_at_core),
     .direct_room, .frame_valid, .frame_ready, .frame_data, .frame_last, .frame_meta,
     .tx_valid, .tx_ready, .tx_data, .tx_last, .tx_last_bytes,
-    .sent_valid, .sent_slot, .count_frame(port_count_frame)
+    .sent_valid, .sent_slot, .sent_dropped, .count_frame(port_count_frame)
   );
-  assign count_pulses[COUNT_FRAME_SENT] = sent_valid;
+
+  // a frame thrown away by a port reset counts as handed to its port: it stays in the store for resends
+  assign count_pulses[COUNT_FRAME_SENT]    = sent_valid && !sent_dropped;
+  assign count_pulses[COUNT_FRAME_DROPPED] = sent_valid && sent_dropped;
 
   logic [PORTS-1:0] rx_valid;
   logic [PORTS-1:0][63:0] rx_data;
@@ -256,10 +259,10 @@ module evb_top
   // control messages are counted and dropped until the resend and credit unit exists
   assign count_pulses[COUNT_MESSAGE_DROPPED] = |(rx_valid & rx_last);
   assign count_pulses[COUNT_OUTAGE] = count_outage;
-  assign count_pulses[COUNTERS-1:COUNT_FRAME_SENT+1] = '0;
+  assign count_pulses[COUNTERS-1:COUNT_FRAME_DROPPED+1] = '0;
 
   // trigger outputs, registered in the core domain
-  always_ff @(posedge core_clk or posedge core_reset)
+  always_ff @(posedge core_clk)
     if (core_reset) begin
       trigger_throttle    <= 1'b1;
       trigger_out_of_step <= 1'b1;
