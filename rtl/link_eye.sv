@@ -147,13 +147,15 @@ module link_eye #(
           end
         end
 
-        // a comma at the chosen tap, then one clean window
+        // A comma at the chosen tap, then one clean window. Code groups cut on the
+        // old boundary are still in the decoder when the comma is seen, so their
+        // errors are let pass for the first cycles.
         CONFIRM:
-          if (!framed) begin
+          if (!framed || timer < 14'(SETTLE_CYCLES)) begin
             window_error <= 1'b0;
-            if (timer == 14'(COMMA_CYCLES - 1))
+            if (!framed && timer == 14'(COMMA_CYCLES - 1))
               state <= LOAD;
-            if (comma_kept || comma_moved)
+            if (!framed && (comma_kept || comma_moved))
               timer <= '0;
           end else if (window_error || symbol_error || comma_moved)
             state <= LOAD;

@@ -698,6 +698,41 @@ module tb_link_rx;
     wait_delivered(mark + 6, 64'd5_000_000_000);
     check(delivered == mark + 6 && expected.size() == 0, "phase step: traffic resumes");
 
+    // A search under traffic, as after the detector clock returns: 64 commas, then
+    // fragments with one comma between them. Those sent before lock may be lost.
+    @(posedge sclk);
+    link_reset <= 1'b1;
+    repeat (20) @(posedge sclk);
+    send_idle(64);
+    release_link_reset();
+    expected_realigns++;
+    begin
+      longint start, deadline;
+      start = $time;
+      deadline = start + REALIGN_PS;
+      while (!aligned && $time < deadline) begin
+        if (items.size() < 400) begin
+          void'(send_fragment(random_length(), NORMAL, 1'b1));
+          send_idle(1);
+        end
+        @(posedge core_clk);
+      end
+      check(aligned === 1'b1, "search under traffic: aligned within 1 ms");
+      $display("%0t search under traffic: aligned after %0d us at tap %0d", $time,
+               ($time - start) / 1_000_000, delay_tap);
+    end
+    mark = delivered;
+    for (int i = 0; i < 20; i++) begin
+      void'(send_fragment(random_length(), NORMAL, 1'b0));
+      send_idle(1);
+      wait_items_below(3000);
+    end
+    wait_sent();
+    wait_expected_empty(64'd5_000_000_000);
+    check(expected.size() == 0 && pulses_realign == expected_realigns,
+          $sformatf("search under traffic: every fragment after lock delivered (%0d left), no realign",
+                    expected.size()));
+
     // overflow: the core stops reading until fragments are dropped
     consumer_on = 1'b0;
     #(1_000_000);
