@@ -193,7 +193,7 @@ module fresh_segmenter
   logic        state_write;
 
   assign event_ready  = writer_state == WRITER_IDLE && !clearing && !reset;
-  assign word_ready   = writer_state == WRITER_STREAM && !table_pending;
+  assign word_ready   = writer_state == WRITER_STREAM && !table_pending && !reset;
   assign word_accept  = word_valid && word_ready;
   assign state_write  = writer_state == WRITER_HANDOVER && chunk_last && !table_pending &&
                         (!record_full || record_taken);

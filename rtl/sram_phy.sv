@@ -91,12 +91,14 @@ module sram_phy #(
 
   assign issue_write  = write_second || plan == WRITE;
   assign issue_read   = read_second || plan == READ;
-  assign write_take   = write_valid && (!staged || plan == WRITE);
+  assign write_take   = write_valid && (!staged || plan == WRITE) && !abort;
   assign request_take = request_valid && !reading && !abort;
 
   always_ff @(posedge sram_clk or posedge sram_reset)
     if (sram_reset)
       staged <= 1'b0;
+    else if (abort)
+      staged <= 1'b0;   // its acknowledgement would reach the core after the reset
     else if (write_take)
       staged <= 1'b1;
     else if (plan == WRITE)
@@ -150,7 +152,7 @@ module sram_phy #(
 
       // bursts are counted as their beats go out
       if (plan != IDLE) begin
-        if (plan == burst) begin
+        if (plan == burst && !burst_full) begin
           burst_beats <= burst_beats + 5'd1;
           burst_full  <= burst_beats == 5'd15;
         end else begin

@@ -464,17 +464,31 @@ module tb_store_ctrl;
     check(first_writes == 4 && first_reads == 4,
           $sformatf("requests taken in the first ready cycle (%0d writes, %0d reads)", first_writes, first_reads));
 
-    $display("phase 7: core reset alone, in mid-traffic");
+    $display("phase 7: core reset alone, in mid-traffic, 20 times");
     stored.delete();
-    write_packets(10, 20, 60);
-    repeat (200) @(posedge clk);
-    @(negedge clk);
-    reset = 1;
-    write_queue.delete(); sent.delete(); read_queue.delete(); outstanding.delete(); cut_slots.delete();
-    beat_index = 0; packet_cut = 0;
-    repeat (6) @(negedge clk);
-    reset = 0;
-    repeat (100) @(posedge clk);
+    write_packets(10, 5, 40);
+    wait_quiet();
+    begin
+      packet_t keep[$];
+      keep = stored;
+      for (int round = 0; round < 20; round++) begin
+        data_stall = 10 * (round % 4);
+        stored = keep;
+        // short packets half the time, so that a last beat is often waiting at the reset
+        if (round % 2 == 0) write_packets(40, 1, 2);
+        else write_packets(10, 5, 60);
+        read_back_all();
+        repeat (round % 2 == 0 ? $urandom_range(5, 60) : $urandom_range(20, 400)) @(posedge clk);
+        @(negedge clk);
+        reset = 1;
+        write_queue.delete(); sent.delete(); read_queue.delete(); outstanding.delete(); cut_slots.delete();
+        beat_index = 0; packet_cut = 0;
+        repeat ($urandom_range(3, 8)) @(negedge clk);
+        reset = 0;
+        repeat (100) @(posedge clk);
+      end
+      stored = keep;
+    end
     write_packets(5, 3, 30);
     wait_quiet();
     read_back_all();
@@ -483,9 +497,9 @@ module tb_store_ctrl;
     check(sram.errors == 0, $sformatf("SRAM model saw %0d protocol errors", sram.errors));
     check(longest_wait <= 33 && longest_wait >= 20,
           $sformatf("longest run of reads ahead of a waiting write: %0d words", longest_wait));
-    $display("acknowledged %0d, lost %0d, reads %0d, failed %0d, corrected %0d, uncorrectable %0d, SRAM words written %0d read %0d",
+    $display("acknowledged %0d, lost %0d, reads %0d, failed %0d, corrected %0d, uncorrectable %0d, SRAM words written %0d read %0d, longest read run ahead of a write %0d words",
              acknowledged, lost, reads_done, reads_failed, corrected_seen, uncorrectable_seen,
-             sram.words_written, sram.words_read);
+             sram.words_written, sram.words_read, longest_wait);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "store_ctrl unit test failed");
     $finish;
