@@ -78,6 +78,9 @@ module dec8b10b (
   logic [4:0] low_value;
   logic [2:0] high_value;
 
+  // The code group is registered on entry. Synthesis maps the tables to a ROM and
+  // would otherwise merge the register that drives the input into it, which puts
+  // that stage and the tables into one cycle.
   logic [9:0] held;
   logic       held_valid;
 

@@ -75,10 +75,10 @@ module link_eye #(
           delay_load_n    <= 1'b0;
           delay_direction <= 1'b0;
           tap             <= '0;
-          framed       <= 1'b0;
-          run_length   <= '0;
-          best_length  <= '0;
-          timer        <= '0;
+          framed          <= 1'b0;
+          run_length      <= '0;
+          best_length     <= '0;
+          timer           <= '0;
           if (!start_counted) begin
             start_counted  <= 1'b1;
             search_started <= 1'b1;
@@ -168,7 +168,7 @@ module link_eye #(
         LOCKED:
           if (timer == 14'(MONITOR_CYCLES - 1)) begin
             timer        <= '0;
-            window_error <= 1'b0;
+            window_error <= symbol_error || comma_moved;
             if (window_error) begin
               error_windows <= error_windows + 1'b1;
               if (error_windows == 3'(ERROR_WINDOWS - 1)) begin

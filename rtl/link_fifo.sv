@@ -1,10 +1,9 @@
-// Fragment FIFO of one link, 1,024 x 72 from the link sclk to the core clock.
+// Fragment FIFO of one link, 1,024 words from the link sclk to the core clock.
 // Each fragment is its header word followed by its payload words. The write side
 // writes ahead of a commit pointer and passes a Gray-coded count of committed
-// fragments to the core; an abort moves the write pointer back to the commit
-// pointer, so a fragment cut by link reset or overflow is never seen. The core
-// side reads a header word only for a fragment counted as committed, presents it
-// as the descriptor and then passes the payload words it announces.
+// fragments across, and an abort moves the write pointer back to the commit pointer.
+// The core side reads a header word only for a committed fragment, presents it as
+// the descriptor and then passes the payload words it announces.
 module link_fifo
   import evb_pkg::*;
 (

@@ -1,5 +1,4 @@
-// Link receiver: the input delay and 1:4 deserializer of the pad, and the logic
-// behind them
+// Link receiver: the input delay and 1:4 deserializer of the pad, and the logic behind them
 module link_rx
   import evb_pkg::*;
 #(
