@@ -408,6 +408,8 @@ module fresh_segmenter
   logic [4:0]  header_step;
   logic [15:0] header_word;
   logic        to_udp, to_ip;
+  logic        word_valid_held, udp_held, ip_held;
+  logic [15:0] word_held;
   logic [21:0] udp_accumulator;
   logic [19:0] ip_accumulator;
   logic [1:0]  fold_phase;
@@ -449,9 +451,10 @@ module fresh_segmenter
 
   always_ff @(posedge clk)
     if (reset || record_taken) begin
-      header_busy <= 1'b0;
-      header_done <= 1'b0;
-      fold_phase  <= '0;
+      header_busy     <= 1'b0;
+      header_done     <= 1'b0;
+      fold_phase      <= '0;
+      word_valid_held <= 1'b0;
     end else begin
       if (record_full && !header_busy && !header_done) begin
         header_busy     <= 1'b1;
@@ -460,13 +463,20 @@ module fresh_segmenter
         ip_accumulator  <= 20'h0C511;                // 0x4500 + 0x4000 + 0x4011
       end
 
+      // the chosen word is registered before it is added
+      word_valid_held <= header_busy && header_step != 5'd20;
       if (header_busy && header_step != 5'd20) begin
         header_step <= header_step + 5'd1;
-        if (to_udp) udp_accumulator <= udp_accumulator + 22'(header_word);
-        if (to_ip)  ip_accumulator  <= ip_accumulator + 20'(header_word);
+        word_held   <= header_word;
+        udp_held    <= to_udp;
+        ip_held     <= to_ip;
+      end
+      if (word_valid_held) begin
+        if (udp_held) udp_accumulator <= udp_accumulator + 22'(word_held);
+        if (ip_held)  ip_accumulator  <= ip_accumulator + 20'(word_held);
       end
 
-      if (header_busy && header_step == 5'd20)
+      if (header_busy && header_step == 5'd20 && !word_valid_held)
         fold_phase <= fold_phase + 2'd1;
       case (fold_phase)
         2'd1: begin
