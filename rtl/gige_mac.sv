@@ -1,8 +1,8 @@
-// Gigabit MAC for one RGMII port. Frames from the core cross to the 125 MHz
-// transmit clock in a frame FIFO that publishes only whole frames, and the
-// transmitter frames them and answers ARP requests between them. The receiver
-// runs on RXC, keeps only control messages (IPv4/UDP to our IP and control
-// port) and hands them to the core through a second frame FIFO.
+// Gigabit MAC for one RGMII port. Frames from the core collect in a frame
+// FIFO that releases only whole frames, cross to the 125 MHz transmit clock,
+// and are framed and sent with ARP replies between them. The receiver runs on
+// RXC, keeps only control messages (IPv4/UDP to our IP and control port) and
+// hands them to the core through a second frame FIFO.
 //
 // TXC is forwarded edge aligned with TXD and RXD is sampled on the RXC edges,
 // so the PHY must add the RGMII clock delays in both directions (RGMII-ID).

@@ -65,8 +65,7 @@ module mac_transmit
       default: arp_word = {reply_ip[15:0], 48'd0};
     endcase
 
-  // The FIFO word goes straight into a staging register, because the EBR
-  // output is too slow to pass through any logic at this clock.
+  // staging register for the next FIFO word
   logic staged_valid, staged_last;
   logic [63:0] staged_word;
   logic [2:0] staged_last_bytes;
