@@ -1,8 +1,8 @@
 // One port of the scheduler: a direct queue of 512 x 128-bit beats and a
 // gearbox that feeds the MAC 64 bits at a time. The first beat of a frame
 // carries its index slot in the side bits, the last beat its byte count.
-// A port reset flushes the output word and drains the queue, and the last
-// beat of every frame dropped that way is reported like a sent frame.
+// A port reset flushes the output word and drains the queue, and every frame
+// dropped that way is reported once, with its dropped flag set.
 module scheduler_port
   import evb_pkg::*;
 #(
