@@ -59,7 +59,7 @@ module host_regs_tb;
   endtask
 
   // QSPI host, 12.5 MHz
-  localparam real HALF = 40.0;
+  real HALF = 40.0;                // 12.5 MHz
   int contention = 0;
   always @(posedge qspi_sck) if (host_oe && qspi_io_oe != 0) contention++;
 
@@ -457,6 +457,13 @@ module host_regs_tb;
     pulse_counter(100, 4);
     qspi_read(REG_COUNTER_BASE + 100, 1, got);
     check(got[0] == 4, $sformatf("counter counted in the first sweep: %0d", got[0]));
+
+    // a slower SCK, 4 MHz
+    HALF = 125.0;
+    qspi_write(REG_FIRST_EVENT, '{32'h0BAD_CAFE, 32'd9000});
+    qspi_read(REG_FIRST_EVENT, 2, got);
+    check(got[0] == 32'h0BAD_CAFE && got[1] == 32'd9000, "burst at 4 MHz SCK");
+    HALF = 40.0;
 
     check(contention == 0, "no contention on the QSPI lines");
 
