@@ -25,6 +25,7 @@ module tb_fresh_segmenter;
   int allocate_stall = 0;
   int room_capacity = 512;
   int drain_percent = 100;
+  int event_gap = 20;
 
   // ---------------------------------------------------------------------------------------
   // DUT
@@ -236,6 +237,10 @@ module tb_fresh_segmenter;
   always @(posedge clk) begin
     if (!reset) begin
       // descriptor handshake
+      if (event_valid && event_ready && first_after_reset) begin
+        first_taken++;
+        first_after_reset = 0;
+      end
       if (event_valid && event_ready) begin
         word_queue.push_back(event_queue.pop_front());
         mtu_at_accept.push_back(config_in.mtu);
@@ -273,9 +278,18 @@ module tb_fresh_segmenter;
     end
   end
 
+  // nothing is taken while in reset
+  bit first_after_reset = 0;
+  int first_taken = 0;
+  always @(posedge clk)
+    if (reset) begin
+      if (event_ready || word_ready) check(0, "event or word taken during reset");
+    end else if (first_after_reset && !event_ready && event_valid && !dut.clearing)
+      check(0, "event waiting after the tables were cleared");
+
   // drive inputs after the edge
   always @(negedge clk) begin
-    event_valid <= event_queue.size() > 0 && $urandom_range(0, 99) >= 20;
+    event_valid <= event_queue.size() > 0 && $urandom_range(0, 99) >= event_gap;
     if (event_queue.size() > 0) event_desc <= event_queue[0].desc;
 
     allocate_ready <= $urandom_range(0, 99) >= allocate_stall;
@@ -557,6 +571,41 @@ module tb_fresh_segmenter;
       wait_idle();
       check(zero_rule_seen == i + 1, "checksum sent as 0xFFFF");
     end
+
+    $display("phase 8: core reset in mid-traffic, an event waiting through it");
+    store_stall = 20; frame_stall = 20; word_gap = 10; allocate_stall = 10; event_gap = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 8; i++) begin
+        event_queue.push_back(make_event(8 * $urandom_range(1, 1200), $urandom_range(0, 15), 0));
+        events_sent++;
+      end
+      repeat ($urandom_range(200, 3000)) @(posedge clk);
+      @(negedge clk);
+      reset = 1;
+      event_queue.delete(); word_queue.delete(); allocation_wait.delete(); mtu_at_accept.delete();
+      store_expected.delete(); frame_expected.delete(); close_expected.delete();
+      store_beat = 0; frame_beat = 0; store_packet_good = 1; frame_packet_good = 1; word_index = 0;
+      received.delete();
+      for (int p = 0; p < PORTS; p++) occupancy[p] = 0;
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        seen_model[d] = 0;
+        table_model[d] = '0;
+      end
+      events_sent = closes_checked;
+      // destination 20 is never loaded, so this event needs no table
+      event_queue.push_back(make_event(8 * $urandom_range(1, 300), 20, 0));
+      events_sent++;
+      repeat (5) @(negedge clk);
+      first_after_reset = 1;
+      reset = 0;
+      wait_idle();
+      for (int d = 0; d < 16; d++)
+        write_destination(d, '{mac: {16'h0A00, 32'($urandom)}, ip: {8'd192, 8'd168, 8'(d / 6), 8'(d)},
+                               udp_port: 16'(16'hD000 + d), port: 3'(d % PORTS), enable: 1'b1});
+    end
+    check(first_taken == 3, $sformatf("event taken at the first ready cycle after each reset (%0d of 3)", first_taken));
+    run_events(20, 8, 20000, 1);
+    wait_idle();
 
     check(store_expected.size() == 0 && frame_expected.size() == 0 && close_expected.size() == 0,
           "every expected packet seen");

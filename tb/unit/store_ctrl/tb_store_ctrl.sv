@@ -483,12 +483,21 @@ module tb_store_ctrl;
         reset = 1;
         write_queue.delete(); sent.delete(); read_queue.delete(); outstanding.delete(); cut_slots.delete();
         beat_index = 0; packet_cut = 0;
-        repeat ($urandom_range(3, 8)) @(negedge clk);
+        // a write and a read wait through the reset and must go in at its first ready cycle
+        @(negedge clk);
+        watch_first = 1;
+        write_queue.push_back(make_packet(3));
+        read_queue.push_back(make_read(keep[0], 0, keep[0].beats));
+        repeat ($urandom_range(2, 7)) @(negedge clk);
         reset = 0;
-        repeat (100) @(posedge clk);
+        wait_quiet();
+        watch_first = 0;
       end
       stored = keep;
     end
+    check(first_writes == 24 && first_reads == 24,
+          $sformatf("after core resets, requests taken in the first ready cycle (%0d writes, %0d reads)",
+                    first_writes - 4, first_reads - 4));
     write_packets(5, 3, 30);
     wait_quiet();
     read_back_all();
