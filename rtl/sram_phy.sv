@@ -7,9 +7,9 @@
 // the third edge after its address. The SRAM clocks are forwarded inverted, so that they
 // rise in the middle of our cycle.
 module sram_phy #(
-  parameter bit IO_CELLS      = 1'b1,  // 0 puts plain registers in place of the ECP5 I/O cells
-  parameter int CAPTURE_DELAY = 40,    // DELAYG steps on every data input
-  parameter bit CAPTURE_SHIFTED = 1'b0 // take read data on sram_capture_clk (see below)
+  parameter bit IO_CELLS        = 1'b1,  // 0 puts plain registers in place of the ECP5 I/O cells
+  parameter int CAPTURE_DELAY   = 40,    // DELAYG steps ahead of every read data register
+  parameter bit CAPTURE_SHIFTED = 1'b0   // 1 takes read data on sram_capture_clk instead
 ) (
   input  logic sram_clk,
   input  logic sram_reset,
@@ -325,8 +325,9 @@ module sram_phy #(
       .pad(sram_data[i]));
   end
 
-  // With CAPTURE_SHIFTED the input register runs on sram_capture_clk and the word is moved
-  // to sram_clk at the next edge, which the capture clock leads by about a nanosecond.
+  // The I/O budget delays read data by 40 DELAYG steps and takes it on sram_clk. Its
+  // fallback, CAPTURE_SHIFTED, takes it on sram_capture_clk, which leads sram_clk by about
+  // a nanosecond, and moves it to sram_clk at the next edge.
   if (CAPTURE_SHIFTED) begin : g_retime
     always_ff @(posedge sram_clk)
       captured <= data_in;
