@@ -256,25 +256,37 @@ module gige_mac_tb;
     if (entered - wire_started > max_held) max_held = entered - wire_started;
   end
 
+  // Words are driven on the falling edge, and tx_ready is read there too: it
+  // only changes on the rising edge, so its value then decides the transfer.
   task automatic push_frame(input bytes_t frame, input bit stalls = 1);
     int words;
     words = (frame.size() + 7) / 8;
     for (int w = 0; w < words; w++) begin
       logic [63:0] word;
+      bit accepted;
       word = '0;
       for (int b = 0; b < 8; b++)
         if (8 * w + b < frame.size()) word[63 - 8*b -: 8] = frame[8*w + b];
-      if (stalls) while ($urandom_range(3) == 0) @(posedge core_clk);
-      tx_valid      <= 1'b1;
-      tx_data       <= word;
-      tx_last       <= w == words - 1;
-      tx_last_bytes <= 3'((frame.size() - 1) % 8);
-      do @(posedge core_clk); while (!tx_ready && !abandon);
+      @(negedge core_clk);
+      if (stalls) while ($urandom_range(3) == 0) begin
+        tx_valid = 1'b0;
+        @(negedge core_clk);
+      end
+      tx_valid      = 1'b1;
+      tx_data       = word;
+      tx_last       = w == words - 1;
+      tx_last_bytes = 3'((frame.size() - 1) % 8);
+      forever begin
+        accepted = tx_ready;
+        @(posedge core_clk);
+        if (accepted || abandon) break;
+        @(negedge core_clk);
+      end
       if (abandon) break;
       if (w == 0) entered++;
-      tx_valid <= 1'b0;
     end
-    tx_valid <= 1'b0;
+    @(negedge core_clk);
+    tx_valid = 1'b0;
   endtask
 
   // core side, receive
@@ -539,6 +551,45 @@ module gige_mac_tb;
     wait_core(20);
     check(wire_frames.size() == 1 && wire_frames[0] == frames[1], "tx reset: next frame whole on the wire");
     check(wire_bad == 1, $sformatf("tx reset: the cut frame fails its FCS (%0d bad)", wire_bad));
+
+    // core reset while a frame goes out and a message comes in; the first
+    // frame is offered in the first cycle after the reset ends
+    frames = {};
+    frames.push_back(random_bytes(1200));
+    frames.push_back(random_bytes(90));
+    frames.push_back(random_bytes(48));
+    wire_bad = 0;
+    rx_hold = 1;
+    send_line(udp_frame(OUR_MAC, PEER_IP, OUR_IP, 16'h4000, CONTROL_PORT, frames[2]));
+    wait_line_idle();                    // committed, waiting in the RX FIFO
+    send_line(udp_frame(OUR_MAC, PEER_IP, OUR_IP, 16'h4001, CONTROL_PORT, random_bytes(300)));
+    fork
+      push_frame(frames[0], 0);
+      begin
+        while (!dut.transmitter.line_enable) @(posedge tx_clk);
+        repeat (200) @(posedge tx_clk);
+        abandon = 1;
+        @(negedge core_clk);
+        core_reset = 1;
+        repeat (4) @(posedge core_clk);
+        @(negedge core_clk);
+        core_reset = 0;
+        abandon = 0;
+      end
+    join
+    rx_hold = 0;
+    wire_frames = {};
+    messages = {};
+    push_frame(frames[1], 0);
+    wait (wire_frames.size() == 1 || $time > 29_000_000);
+    wait_line_idle();
+    check(wire_frames.size() == 1 && wire_frames[0] == frames[1], "core reset: first frame after it whole on the wire");
+    check(wire_bad == 1, $sformatf("core reset: only the cut frame is bad on the wire (%0d)", wire_bad));
+    check(messages.size() == 0, "core reset: received messages dropped with the RX FIFO");
+    send_line(udp_frame(OUR_MAC, PEER_IP, OUR_IP, 16'h4002, CONTROL_PORT, frames[2]));
+    wait_line_idle();
+    check(messages.size() == 1 && messages[0].payload == frames[2] && messages[0].source_port == 16'h4002,
+          "core reset: next message received whole");
 
     $display("gige_mac: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "gige_mac unit test failed");

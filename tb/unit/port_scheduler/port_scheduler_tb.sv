@@ -12,6 +12,7 @@ module port_scheduler_tb;
   logic frame_valid = 0, frame_ready, frame_last = 0;
   logic [127:0] frame_data = '0;
   frame_meta_t frame_meta = '0;
+
   logic [PORTS-1:0] tx_valid, tx_ready, tx_last;
   logic [PORTS-1:0][63:0] tx_data;
   logic [PORTS-1:0][2:0] tx_last_bytes;
@@ -116,6 +117,7 @@ module port_scheduler_tb;
 
   // segmenter model: a frame goes only when its port has room for all of it
   int mid_frame_stalls = 0;
+  bit segmenter_reset = 0;
   bit in_frame = 0;
   always @(negedge clk)
     if (in_frame && frame_valid && !frame_ready) mid_frame_stalls++;
@@ -142,21 +144,31 @@ module port_scheduler_tb;
       beat = '0;
       for (int k = 0; k < 16; k++)
         if (16 * b + k < length) beat[127 - 8*k -: 8] = frame.data[16*b + k];
+      // driven on the falling edge, where frame_ready also decides the transfer
+      @(negedge clk);
       if (gaps) while ($urandom_range(4) == 0) begin
-        frame_valid <= 0;
-        @(posedge clk);
+        frame_valid = 0;
+        @(negedge clk);
       end
-      frame_valid <= 1;
-      frame_data  <= beat;
-      frame_last  <= b == beats - 1;
-      frame_meta  <= '{port: PORT_W'(port), destination: DEST_W'(port * 3), slot: SLOT_W'(frame.slot),
-                       length: 11'(length)};
-      do @(posedge clk); while (!frame_ready);
+      frame_valid = 1;
+      frame_data  = beat;
+      frame_last  = b == beats - 1;
+      frame_meta  = '{port: PORT_W'(port), destination: DEST_W'(port * 3), slot: SLOT_W'(frame.slot),
+                      length: 11'(length)};
+      forever begin
+        bit accepted;
+        accepted = frame_ready;
+        @(posedge clk);
+        if (accepted || segmenter_reset) break;
+        @(negedge clk);
+      end
+      if (segmenter_reset) break;         // a reset segmenter abandons its frame
       if (b == cut_after) begin
         port_reset[port] <= 1'b1;
       end
     end
-    frame_valid <= 0;
+    @(negedge clk);
+    frame_valid = 0;
     in_frame = 0;
   endtask
 
@@ -317,6 +329,34 @@ module port_scheduler_tb;
     join
     wait_drained();
     check(each_once(slot_start, next_slot, 0) && mismatches == 0, "port reset: other ports unaffected");
+
+    // core reset in mid-traffic; the first frame is offered in the first cycle after it
+    for (int p = 0; p < PORTS; p++) ready_percent[p] = 30;
+    fork
+      for (int i = 0; i < 12; i++) send_frame(i % PORTS, 400);
+      begin
+        repeat (150) @(posedge clk);
+        @(negedge clk);
+        reset = 1;
+        segmenter_reset = 1;
+        repeat (3) @(negedge clk);
+        for (int p = 0; p < PORTS; p++) begin
+          order_clear(p);
+          assembled[p] = 0;
+        end
+        mismatches = 0;
+        reset = 0;
+        segmenter_reset = 0;
+      end
+    join
+    wait_drained();
+    check(mismatches == 0, "core reset: frames sent after it whole and in order");
+    for (int p = 0; p < PORTS; p++) ready_percent[p] = 70;
+    check(direct_room[0] == 12'd510 && direct_room[5] == 12'd510, "core reset: queues empty after it");
+    slot_start = next_slot;
+    for (int i = 0; i < 18; i++) send_frame(i % PORTS, $urandom_range(72, 900));
+    wait_drained();
+    check(each_once(slot_start, next_slot, 0) && mismatches == 0, "core reset: later frames whole and reported once");
 
     $display("port_scheduler: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "port_scheduler unit test failed");
