@@ -932,11 +932,11 @@ package evb_model_pkg;
     endfunction
   endclass
 
-  reference_model reference;
+  reference_model model;
 
   // Core reset of the design: ESN, sequences and the store ring start again
   function automatic void model_reset();
-    if (reference == null) reference = new;
+    if (model == null) model = new;
     event_count = 0;
     events_committed = 0;
     frame_count = 0;

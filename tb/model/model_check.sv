@@ -42,12 +42,12 @@ module model_check;
     check(sum.checksum() == 16'hB861, $sformatf("IPv4 checksum %h", sum.checksum()));
 
     // SECDED check bits
-    check(reference.secded_bits(64'h0) == 8'h00, "SECDED of 0");
-    check(reference.secded_bits(64'h1) == 8'h83, "SECDED of bit 0");
-    check(reference.secded_bits(64'h8000_0000_0000_0000) == 8'hC7, "SECDED of bit 63");
-    check(reference.secded_bits(64'h0123_4567_89AB_CDEF) == 8'h9C, "SECDED of 0123456789ABCDEF");
-    check(reference.secded_bits(64'hFFFF_FFFF_FFFF_FFFF) == 8'hFF, "SECDED of all ones");
-    check(reference.secded_bits(64'hDEAD_BEEF_CAFE_F00D) == 8'hB8, "SECDED of DEADBEEFCAFEF00D");
+    check(model.secded_bits(64'h0) == 8'h00, "SECDED of 0");
+    check(model.secded_bits(64'h1) == 8'h83, "SECDED of bit 0");
+    check(model.secded_bits(64'h8000_0000_0000_0000) == 8'hC7, "SECDED of bit 63");
+    check(model.secded_bits(64'h0123_4567_89AB_CDEF) == 8'h9C, "SECDED of 0123456789ABCDEF");
+    check(model.secded_bits(64'hFFFF_FFFF_FFFF_FFFF) == 8'hFF, "SECDED of all ones");
+    check(model.secded_bits(64'hDEAD_BEEF_CAFE_F00D) == 8'hB8, "SECDED of DEADBEEFCAFEF00D");
 
     // 8b/10b symbols
     encoder = new;

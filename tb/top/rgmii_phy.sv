@@ -89,7 +89,7 @@ module rgmii_phy
     if (!preamble_good || !fcs_good || overflow || length < 14) return;
 
     for (int i = 0; i < length; i++) received[PORT][i] = wire_bytes[8 + i];
-    reference.check_frame(PORT, length);
+    model.check_frame(PORT, length);
   endfunction
 
   // Receive clock of our own, with an offset in ppm

@@ -84,19 +84,31 @@ if [ ${#top_tests[@]} -gt 0 ]; then
   fi
 fi
 
-# Tests, each with a wall-clock limit on top of its own simulated time-out
-for test in "${top_tests[@]}"; do
+# Tests, two at a time, each with a wall-clock limit on top of its own simulated time-out
+run_test() {
+  local test=$1 options result line
   options=$(cat "tests/cases/top/$test.args" 2>/dev/null)
-  timeout 1200 "${binary[@]}" +test="$test" $options > "$build/$test.log" 2>&1
+  timeout 1800 "${binary[@]}" +test="$test" $options > "$build/$test.log" 2>&1
   result=$?
   line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/$test.log" | tail -1)
   if [ $result -ne 0 ] || [ -z "$line" ] || [[ "$line" != *" 0 failed" ]] || [[ "$line" == "0 passed"* ]]; then
-    status=1
-    summary+=("$test: FAIL ${line:-no result line}, exit $result")
+    echo "$test: FAIL ${line:-no result line}, exit $result" > "$build/$test.result"
   else
-    summary+=("$test: $line")
+    echo "$test: $line" > "$build/$test.result"
   fi
+}
+
+for test in "${top_tests[@]}"; do
+  rm -f "$build/$test.result"
+  run_test "$test" &
+  while [ "$(jobs -rp | wc -l)" -ge 2 ]; do wait -n; done
+done
+wait
+for test in "${top_tests[@]}"; do
   grep '^NOT RUN' "$build/$test.log"
+  line=$(cat "$build/$test.result" 2>/dev/null || echo "$test: FAIL no result")
+  [[ "$line" == *": FAIL"* ]] && status=1
+  summary+=("$line")
 done
 
 # The stand-in with corrupted answers must be caught

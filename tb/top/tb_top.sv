@@ -158,7 +158,7 @@ module tb_top;
   endfunction
 
   task automatic send_arp(input int port, input int padding);
-    reference.build_arp_request(port, 48'h02_00_00_00_0A_00 + port, 32'h0A_00_03_00 + port + 1);
+    model.build_arp_request(port, 48'h02_00_00_00_0A_00 + port, 32'h0A_00_03_00 + port + 1);
     for (int i = 60; i < 60 + padding; i++) transmit[port][i] = 8'h00;
     transmit_length[port] = 60 + padding;
     arp_requests[port]++;
@@ -252,19 +252,38 @@ module tb_top;
   task automatic start_run();
     for (int d = 0; d < DESTINATIONS; d++) begin
       if (destination_enable[d]) begin
-        reference.build_credit(d, 32'h1000_0000);
+        model.build_credit(d, 32'h1000_0000);
         phy_send(destination_port[d]);
       end
     end
     register_write(REG_CONTROL, 32'h1);
   endtask
 
-  task automatic wait_links_ready(input real limit);
+  // The out-of-step output stays low while the links search their eyes after reset, so we
+  // wait for the realign counter of every enabled link to move past its baseline as well.
+  logic [31:0] realign_baseline [LINKS];
+
+  task automatic wait_links_ready(input real limit, input bit realign);
     real start;
+    bit ready;
     start = $realtime;
-    while ((trigger_out_of_step !== 1'b0 || trigger_throttle !== 1'b0) && $realtime - start < limit) #(100.0);
-    check(trigger_out_of_step === 1'b0, $sformatf("links in step within %0.0f us", limit / 1000.0));
+    ready = 0;
+    while (!ready && $realtime - start < limit) begin
+      ready = trigger_out_of_step === 1'b0 && trigger_throttle === 1'b0;
+      if (realign) begin
+        host.read_block(REG_COUNTER_BASE + COUNT_LINK_REALIGN, LINKS);
+        for (int l = 0; l < LINKS; l++)
+          if (config_link_enable[l] && host.block[l] == realign_baseline[l]) ready = 0;
+      end
+      if (!ready) #(20000.0);
+    end
+    check(ready, $sformatf("links aligned and in step within %0.0f us", limit / 1000.0));
     check(trigger_throttle === 1'b0, "throttle released after run enable");
+  endtask
+
+  task automatic note_realign_baseline();
+    host.read_block(REG_COUNTER_BASE + COUNT_LINK_REALIGN, LINKS);
+    for (int l = 0; l < LINKS; l++) realign_baseline[l] = host.block[l];
   endtask
 
   // Trigger: issue events in order, never while throttle is asserted
@@ -274,10 +293,10 @@ module tb_top;
       start = $realtime;
       while (trigger_throttle !== 1'b0 && $realtime - start < 200000.0) #(100.0);
       check(trigger_throttle === 1'b0, $sformatf("throttle released before event %h", event_number[e]));
-      reference.commit_event(e);
+      model.commit_event(e);
       for (int l = 0; l < LINKS; l++) begin
         if (fragment_kind[e][l] != FRAGMENT_ABSENT && config_link_enable[l])
-          reference.queue_fragment(l, event_number[e], fragment_length[e][l], fragment_flags[e][l], fragment_kind[e][l],
+          model.queue_fragment(l, event_number[e], fragment_length[e][l], fragment_flags[e][l], fragment_kind[e][l],
                          $realtime + (fragment_kind[e][l] == FRAGMENT_LATE ? late_delay : 0.0));
       end
       if (event_spacing[e] > 0.0) #(event_spacing[e]);
@@ -288,12 +307,12 @@ module tb_top;
   task automatic drain(input real limit);
     real start;
     start = $realtime;
-    while (reference.links_busy() && $realtime - start < limit) #(200.0);
-    check(!reference.links_busy(), "link sources drained");
-    while (reference.frames_missing() != 0 && $realtime - start < limit) #(200.0);
+    while (model.links_busy() && $realtime - start < limit) #(200.0);
+    check(!model.links_busy(), "link sources drained");
+    while (model.frames_missing() != 0 && $realtime - start < limit) #(200.0);
     #(5000.0);
-    check(reference.frames_missing() == 0, $sformatf("%0d of %0d frames not delivered", reference.frames_missing(), frame_count));
-    if (reference.frames_missing() != 0) begin
+    check(model.frames_missing() == 0, $sformatf("%0d of %0d frames not delivered", model.frames_missing(), frame_count));
+    if (model.frames_missing() != 0) begin
       for (int d = 0; d < DESTINATIONS; d++)
         if (destination_enable[d])
           $display("%t destination %0d received %0d frames", $realtime, d, frames_received[d]);
@@ -309,8 +328,8 @@ module tb_top;
 
     frames_bad = 0;
     for (int f = store_checked_frames; f < frame_count; f++) begin
-      address = reference.frame_store_address(f);
-      words = reference.frame_store_words(f);
+      address = model.frame_store_address(f);
+      words = model.frame_store_words(f);
       bad_data = 0;
       bad_check = 0;
       unwritten = 0;
@@ -322,15 +341,15 @@ module tb_top;
           high = sram_high.peek(21'(address + w));
           stored = {high[31:0], low[31:0]};
           check_bits = {high[35:32], low[35:32]};
-          expected = reference.store_word(f, w);
-          care = reference.store_care(f, w);
+          expected = model.store_word(f, w);
+          care = model.store_care(f, w);
           if (has_unknown(stored) || ((stored ^ expected) & care) != 0) begin
             if (bad_data == 0)
               $display("%t store ESN %h packet %0d word %0d at %h is %h, expected %h", $realtime,
                        event_esn[frame_event[f]], frame_packet[f], w, address + w, stored, expected);
             bad_data++;
           end
-          if (check_bits !== reference.secded_bits(stored)) bad_check++;
+          if (check_bits !== model.secded_bits(stored)) bad_check++;
         end
       end
       check(unwritten == 0, $sformatf("store ESN %h packet %0d: %0d of %0d words at %h never written",
@@ -404,8 +423,24 @@ module tb_top;
     check(host.unknown_reads == 0, "QSPI read data known");
   endtask
 
+  // Counters, status and delay taps when something failed
+  task automatic dump_state();
+    logic [31:0] value;
+    read_counters();
+    for (int i = 0; i <= COUNT_FRAME_SENT; i++)
+      if (counters[i] != 0) $display("counter %0d = %0d", i, counters[i]);
+    host.read_register(REG_STATUS, value);
+    $display("STATUS %h", value);
+    host.read_register(REG_INTERRUPT_STATUS, value);
+    $display("INTERRUPT_STATUS %h", value);
+    host.read_block(16'h0030, LINKS);
+    for (int l = 0; l < LINKS; l++) $display("link %0d delay tap %0d", l, host.block[l]);
+    $display("trigger_throttle %b trigger_out_of_step %b", trigger_throttle, trigger_out_of_step);
+  endtask
+
   // Final line and exit status
   task automatic finish_test();
+    if (checks_failed != 0 && !timed_out) dump_state();
     for (int i = 0; i < not_run_count && i < 16; i++) $display("NOT RUN: %s", not_run[i]);
     $display("test %s at %0.1f us", test_name, $realtime / 1000.0);
     $display("%0d passed, %0d failed", checks_passed, checks_failed);
@@ -420,14 +455,14 @@ module tb_top;
 
   function automatic void small_event(input int e, input int seed);
     for (int l = 0; l < LINKS; l++)
-      reference.set_fragment(e, l, FRAGMENT_NORMAL, (seed * 7 + l * 13) % 97, 16'(seed * 16 + l));
+      model.set_fragment(e, l, FRAGMENT_NORMAL, (seed * 7 + l * 13) % 97, 16'(seed * 16 + l));
   endfunction
 
   task automatic bring_up();
     power_up();
     configure();
     start_run();
-    wait_links_ready(400000.0);
+    wait_links_ready(1500000.0, 1);
   endtask
 
   task automatic finish_traffic(input real limit, input bit exact_ports);
@@ -451,13 +486,13 @@ module tb_top;
     model_reset();
 
     for (int i = 0; i < 10; i++) begin
-      e = reference.new_event(100 + i);
+      e = model.new_event(100 + i);
       small_event(e, i);
       event_spacing[e] = 6000.0;
     end
-    reference.set_fragment(3, 0, FRAGMENT_NORMAL, 0, 16'h0);
-    reference.set_fragment(3, 1, FRAGMENT_NORMAL, 1, 16'h1);
-    for (int l = 0; l < LINKS; l++) reference.set_fragment(5, l, FRAGMENT_NORMAL, 90 + 9 * l, 16'hA5A5);
+    model.set_fragment(3, 0, FRAGMENT_NORMAL, 0, 16'h0);
+    model.set_fragment(3, 1, FRAGMENT_NORMAL, 1, 16'h1);
+    for (int l = 0; l < LINKS; l++) model.set_fragment(5, l, FRAGMENT_NORMAL, 90 + 9 * l, 16'hA5A5);
     event_spacing[5] = 12000.0;
 
     bring_up();
@@ -501,11 +536,11 @@ module tb_top;
     g_link[15].source.set_drift(0.6, 5000.0);
 
     for (int i = 0; i < 16; i++) begin
-      e = reference.new_event(i);
+      e = model.new_event(i);
       small_event(e, i + 3);
       event_spacing[e] = 1500.0 + 700.0 * ((i * 5) % 7);
     end
-    for (int l = 0; l < LINKS; l += 3) reference.set_fragment(6, l, FRAGMENT_NORMAL, 400 + l, 16'h6);
+    for (int l = 0; l < LINKS; l += 3) model.set_fragment(6, l, FRAGMENT_NORMAL, 400 + l, 16'h6);
     event_spacing[6] = 20000.0;
 
     bring_up();
@@ -538,17 +573,17 @@ module tb_top;
     model_reset();
 
     for (int i = 0; i < 8; i++) begin
-      e = reference.new_event(32'h40 + i);
+      e = model.new_event(32'h40 + i);
       small_event(e, i + 11);
       event_spacing[e] = 6000.0;
     end
-    reference.set_fragment(2, 2, FRAGMENT_CRC_ERROR, 40, 16'h2);
-    reference.set_fragment(2, 5, FRAGMENT_CODE_ERROR, 56, 16'h5);
-    reference.set_fragment(4, 9, FRAGMENT_LATE, 24, 16'h9);
+    model.set_fragment(2, 2, FRAGMENT_CRC_ERROR, 40, 16'h2);
+    model.set_fragment(2, 5, FRAGMENT_CODE_ERROR, 56, 16'h5);
+    model.set_fragment(4, 9, FRAGMENT_LATE, 24, 16'h9);
     event_spacing[4] = 50000.0;
-    reference.set_fragment(5, 12, FRAGMENT_ABSENT, 0, 16'h0);
-    reference.set_fragment(6, 3, FRAGMENT_CRC_ERROR, 0, 16'h3);
-    reference.set_fragment(6, 12, FRAGMENT_CODE_ERROR, 8, 16'hC);
+    model.set_fragment(5, 12, FRAGMENT_ABSENT, 0, 16'h0);
+    model.set_fragment(6, 3, FRAGMENT_CRC_ERROR, 0, 16'h3);
+    model.set_fragment(6, 12, FRAGMENT_CODE_ERROR, 8, 16'hC);
     late_delay = 30000.0;
 
     bring_up();
@@ -589,8 +624,8 @@ module tb_top;
     model_reset();
 
     for (int i = 0; i < 2; i++) begin
-      e = reference.new_event(i);
-      for (int l = 0; l < LINKS; l++) reference.set_fragment(e, l, FRAGMENT_NORMAL, MAX_FRAGMENT_BYTES, 16'(l));
+      e = model.new_event(i);
+      for (int l = 0; l < LINKS; l++) model.set_fragment(e, l, FRAGMENT_NORMAL, MAX_FRAGMENT_BYTES, 16'(l));
       event_spacing[e] = 0.0;
     end
 
@@ -619,13 +654,13 @@ module tb_top;
     model_reset();
 
     for (int i = 0; i < 7; i++) begin
-      e = reference.new_event(32'hFFFF_FFFD + i);
+      e = model.new_event(32'hFFFF_FFFD + i);
       small_event(e, i + 20);
       event_spacing[e] = 5000.0;
     end
 
     // link 4 holds event 0 at its head while the others hold 0xFFFFFFFF
-    reference.set_fragment(2, 4, FRAGMENT_ABSENT, 0, 16'h0);
+    model.set_fragment(2, 4, FRAGMENT_ABSENT, 0, 16'h0);
     event_spacing[1] = 0.0;
     event_spacing[2] = 0.0;
 
@@ -649,7 +684,7 @@ module tb_top;
     model_reset();
 
     for (int i = 0; i < 36; i++) begin
-      e = reference.new_event(i);
+      e = model.new_event(i);
       small_event(e, i + 30);
       event_spacing[e] = 2500.0;
     end
@@ -694,7 +729,7 @@ module tb_top;
 
     // transmit reset of port 2 while its frames are on the wire
     for (int i = 12; i < 24; i++) begin
-      for (int l = 0; l < LINKS; l++) reference.set_fragment(i, l, FRAGMENT_NORMAL, 150 + l, 16'(i));
+      for (int l = 0; l < LINKS; l++) model.set_fragment(i, l, FRAGMENT_NORMAL, 150 + l, 16'(i));
       event_spacing[i] = 3000.0;
     end
     loss_allowed[2] = 1;
@@ -744,14 +779,17 @@ module tb_top;
     for (int d = 0; d < DESTINATIONS; d++) next_frame[d] = frame_count;
     configure();
     start_run();
-    wait_links_ready(400000.0);
+    wait_links_ready(100000.0, 0);
+    #(10000.0);
     issue_events(24, 29);
     drain(100000.0);
 
     // left link reset between events; the next event is the first after a resume
+    note_realign_baseline();
     register_write(REG_CONTROL, 32'h1 | (32'h1 << 2));
     #(2000.0);
-    wait_links_ready(400000.0);
+    for (int l = LINKS / 2; l < LINKS; l++) realign_baseline[l] = '1;
+    wait_links_ready(1500000.0, 1);
     resume_pending = 1;
     issue_events(30, 35);
     finish_traffic(200000.0, 0);
@@ -776,15 +814,15 @@ module tb_top;
     model_reset();
 
     for (int i = 0; i < 8; i++) begin
-      e = reference.new_event(i);
+      e = model.new_event(i);
       small_event(e, i + 40);
       event_spacing[e] = 4000.0;
     end
-    for (int l = 0; l < LINKS; l++) reference.set_fragment(1, l, FRAGMENT_NORMAL, 300, 16'h1);
+    for (int l = 0; l < LINKS; l++) model.set_fragment(1, l, FRAGMENT_NORMAL, 300, 16'h1);
     event_spacing[1] = 15000.0;
 
     // exactly three full chunks: 32 + 4 x (8 + 368) = 1,536 bytes
-    for (int l = 0; l < LINKS; l++) reference.set_fragment(3, l, l < 4 ? FRAGMENT_NORMAL : FRAGMENT_ABSENT, 368, 16'h3);
+    for (int l = 0; l < LINKS; l++) model.set_fragment(3, l, l < 4 ? FRAGMENT_NORMAL : FRAGMENT_ABSENT, 368, 16'h3);
 
     bring_up();
     issue_events(0, 5);
@@ -799,10 +837,11 @@ module tb_top;
 
   // Test selection and time-out
   real timeout_us;
+  bit timed_out;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
-    if (!$value$plusargs("timeout_us=%f", timeout_us)) timeout_us = 3000.0;
+    if (!$value$plusargs("timeout_us=%f", timeout_us)) timeout_us = 4000.0;
     checks_passed = 0;
     checks_failed = 0;
     not_run_count = 0;
@@ -810,7 +849,10 @@ module tb_top;
     frames_at_reset = 0;
     events_at_reset = 0;
     late_delay = 0.0;
-    for (int l = 0; l < LINKS; l++) fragments_at_reset[l] = 0;
+    for (int l = 0; l < LINKS; l++) begin
+      fragments_at_reset[l] = 0;
+      realign_baseline[l] = 0;
+    end
     for (int i = 0; i < MAX_EVENTS; i++) event_spacing[i] = 0.0;
     config_defaults();
     model_reset();
@@ -829,6 +871,7 @@ module tb_top;
   initial begin
     #1;
     #(timeout_us * 1000.0);
+    timed_out = 1;
     check(0, $sformatf("time-out after %0.0f us", timeout_us));
     finish_test();
   end

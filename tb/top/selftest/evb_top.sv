@@ -60,6 +60,7 @@ module evb_top
   // Registers
   logic [31:0] registers [4096];
   bit run_enable, resume_armed;
+  int realigns;
   logic [7:0] epoch;
   int resume_index, event_base, frame_base;
   int fragment_base [LINKS];
@@ -76,6 +77,7 @@ module evb_top
     registers[REG_LINK_ENABLE] = 32'hFFFF;
     registers[REG_FRAGMENT_TIMEOUT] = 7500;
     run_enable = 0;
+    realigns = 1;
     resume_armed = 0;
     epoch = 0;
     event_base = 0;
@@ -117,6 +119,7 @@ module evb_top
       if (index < COUNT_LINK_CRC) return link_sent[index] - fragment_base[index];
       if (index < COUNT_LINK_CODE) return link_sent_crc[index - COUNT_LINK_CRC];
       if (index < COUNT_LINK_OVERFLOW) return link_sent_code[index - COUNT_LINK_CODE];
+      if (index >= COUNT_LINK_REALIGN && index < COUNT_LINK_REALIGN + LINKS) return realigns;
       if (index == COUNT_EVENT) return built_events() - event_base;
       if (index == COUNT_TIMEOUT || index == COUNT_DISCARD) begin
         count = 0;
@@ -145,6 +148,7 @@ module evb_top
         for (int p = 0; p < PORTS; p++) arp_base[p] = arp_sent[p];
       end
       if (value[2]) begin
+        realigns++;
         resume_armed = 1;
         resume_index = events_committed;
         out_of_step_until = $realtime + 3000.0;
@@ -253,8 +257,8 @@ module evb_top
           if (frame_port[next_frame_index] == p) begin
             for (int i = 0; i < 7; i++) wire_frame[i] = 8'h55;
             wire_frame[7] = 8'hD5;
-            length = reference.frame_length(next_frame_index);
-            for (int i = 0; i < length; i++) wire_frame[8 + i] = reference.frame_byte(next_frame_index, i);
+            length = model.frame_length(next_frame_index);
+            for (int i = 0; i < length; i++) wire_frame[8 + i] = model.frame_byte(next_frame_index, i);
             if (corrupt && next_frame_index == 1) wire_frame[8 + 70] = wire_frame[8 + 70] ^ 8'h10;
             length = length + 8;
             transmit_wire();
@@ -357,13 +361,13 @@ module evb_top
     #(1000.0);
     forever begin
       if (stored_frames < frame_count &&
-          RING - 1 - (ring_tail - ring_head + RING) % RING >= reference.frame_store_words(stored_frames)) begin
-        for (int w = 0; w < reference.frame_store_words(stored_frames); w++) begin
-          word = reference.store_word(stored_frames, w);
+          RING - 1 - (ring_tail - ring_head + RING) % RING >= model.frame_store_words(stored_frames)) begin
+        for (int w = 0; w < model.frame_store_words(stored_frames); w++) begin
+          word = model.store_word(stored_frames, w);
           if (corrupt && stored_frames == 2 && w == 5) word[17] = !word[17];
-          check_bits = reference.secded_bits(word);
+          check_bits = model.secded_bits(word);
           if (corrupt && stored_frames == 3 && w == 3) check_bits[2] = !check_bits[2];
-          ring_address[ring_tail] = 21'((reference.frame_store_address(stored_frames) + w) % STORE_WORD_COUNT);
+          ring_address[ring_tail] = 21'((model.frame_store_address(stored_frames) + w) % STORE_WORD_COUNT);
           ring_data[ring_tail] = {check_bits, word};
           ring_tail = (ring_tail + 1) % RING;
         end
