@@ -40,9 +40,17 @@ module qspi_slave (
     sck_previous <= sck_sync[1];
   end
 
-  logic selected, rising;
-  assign selected = !cs_sync[1];
+  // A transaction counts only from a CS_N fall seen after reset, so one that
+  // was under way when the reset ended is ignored to its end.
+  logic armed, selected, rising;
+  assign selected = !cs_sync[1] && armed;
   assign rising   = selected && sck_sync[1] && !sck_previous;
+
+  always_ff @(posedge clk)
+    if (reset)
+      armed <= 1'b0;
+    else if (cs_sync[1])
+      armed <= 1'b1;
 
   typedef enum logic [2:0] {
     OPCODE, ADDRESS, WRITE_DATA, DUMMY, READ_DATA, IGNORE

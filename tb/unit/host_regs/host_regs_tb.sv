@@ -84,6 +84,14 @@ module host_regs_tb;
     #(4 * HALF);
   endtask
 
+  task automatic qspi_raw(input logic [3:0] nibbles[$]);
+    qspi_cs_n = 0;
+    host_oe = 1;
+    #(HALF);
+    foreach (nibbles[i]) nibble_out(nibbles[i]);
+    finish_transaction();
+  endtask
+
   task automatic qspi_write(input logic [15:0] address, input logic [31:0] values[$], input int nibbles_cut = 0);
     header(8'h02, address);
     foreach (values[r])
@@ -436,12 +444,20 @@ module host_regs_tb;
     end
     expect_register(REG_MDIO, 32'h0000_A5C3, "MDIO read data");
 
-    // core reset: epoch advances, configuration and tables return to reset values
-    @(negedge clk);
-    reset = 1;
-    wait_core(3);
-    @(negedge clk);
-    reset = 0;
+    // core reset: epoch advances, configuration and tables return to reset
+    // values, and a write under way when the reset ends is ignored
+    // (the tail after the reset would be a valid write of 1000 to MTU)
+    fork
+      qspi_raw('{4'hF, 4'hF, 4'h0, 4'h2, 4'h0, 4'h0, 4'h0, 4'h5, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h3, 4'hE, 4'h8});
+      begin
+        #(HALF + 2 * 80);
+        @(negedge clk);
+        reset = 1;
+        wait_core(3);
+        @(negedge clk);
+        reset = 0;
+      end
+    join
     expect_register(REG_RUN_EPOCH, 2, "RUN_EPOCH after a second reset");
     expect_register(REG_MTU, 1500, "MTU back to its reset value");
     check(config_out.run_epoch == 2, "config_out run epoch");
