@@ -78,7 +78,7 @@ module sram_phy #(
   logic [3:0]  read_tag;
   logic        read_last_beat;     // read_beats_left is one
   logic [9:0]  credits;
-  logic        credits_left;       // credits is not zero
+  logic        credits_left;       // a credit is left for the next beat
 
   // The write FIFO's memory output is slow, so its beat is copied into a register before
   // any of it reaches the command registers.
@@ -287,8 +287,9 @@ module sram_phy #(
         credits      <= DATA_CREDITS;
         credits_left <= 1'b1;
       end else begin
+        // At most one credit goes per cycle, so two now leave one for the next decision.
         credits      <= credits_next;
-        credits_left <= credits_next != 10'd0;
+        credits_left <= credits > 10'd1;
       end
     end
 
