@@ -11,5 +11,8 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out" -
   || { tail -30 "$out/build.log"; exit 1; }
 status=0
 "$out/Vtb_fresh_segmenter" > "$out/run.log" 2>&1 || status=$?
-grep -v "^\s*$" "$out/run.log" | tail -25
+grep -v "^\s*$" "$out/run.log" | grep -v "^- " | grep -vE "^[0-9]+ passed, [0-9]+ failed" | tail -24
+line=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$out/run.log" | tail -1)
+echo "${line:-0 passed, 1 failed (no result line)}"
+[[ -n "$line" ]] || status=1
 exit $status
