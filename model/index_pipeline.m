@@ -368,8 +368,11 @@ var next_write: Stage;
     mark_written: boolean;
     mark_destination: Destination;
     sweep_target: Esn;
+    start_tail: Esn;
     data: Entry;
 begin
+  -- registers as they were at the start of the cycle
+  start_tail := tail;
   sweep_target := (tail + ESN_RANGE - 1) % ESN_RANGE;
   if read_stage.operation != BUBBLE & read_stage.operation != MARK then
     data := table[read_stage.slot];
@@ -408,10 +411,13 @@ begin
     end;
   end;
 
-  -- READ
+  -- READ, where a tail advance takes its slot from the tail register
   empty_stage(read_stage);
   read_stage.operation := operation;
   read_stage.slot := slot;
+  if operation = ADVANCE then
+    read_stage.slot := start_tail % ENTRIES;
+  end;
   read_stage.esn := esn;
   read_stage.destination := d;
   read_stage.packet := packet;

@@ -666,6 +666,7 @@ ruleset d: Destination do
     isundefined(read.esn) & !isundefined(resend[d].esn)
   ==>
   begin
+    assert live(resend[d].esn) "read of a freed region";
     read.resend := true;
     read.destination := d;
     read.esn := resend[d].esn;
