@@ -604,11 +604,10 @@ module host_regs
   assign fold_write = fold_valid && !fold_peek;
 
   // the sums are formed before the choice, so the EBR word goes into an adder
-  logic [31:0] sum_stored, sum_last, sum_prior;
+  logic [31:0] sum_stored, sum_bypass;
   assign sum_stored = stored_word + 32'(fold_pending);
-  assign sum_last   = last_sum + 32'(fold_pending);
-  assign sum_prior  = prior_sum + 32'(fold_pending);
-  assign fold_sum   = bypass_last ? sum_last : bypass_prior ? sum_prior :
+  assign sum_bypass = (bypass_last ? last_sum : prior_sum) + 32'(fold_pending);
+  assign fold_sum   = bypass_last || bypass_prior ? sum_bypass :
                       fold_use_stored ? sum_stored : 32'(fold_pending);
 
   always_ff @(posedge clk)
