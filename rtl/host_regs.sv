@@ -113,7 +113,7 @@ module host_regs
       6'h0D:   return 32'd2088960;
       6'h0E:   return 32'd4095;
       6'h0F:   return 32'hC000_C001;
-      6'h11:   return 32'd3;
+      6'h11:   return 32'd2;
       default: return 32'd0;
     endcase
   endfunction
@@ -176,7 +176,7 @@ module host_regs
       stall_index_level    <= 13'd4095;
       data_udp_port        <= 16'hC000;
       control_udp_port     <= 16'hC001;
-      dead_link_timeouts   <= 3'd3;
+      dead_link_timeouts   <= 3'd2;
       interrupt_enable     <= '0;
       port_mac_high        <= '0;
       port_mac_low         <= '0;

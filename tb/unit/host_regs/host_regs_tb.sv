@@ -212,7 +212,7 @@ module host_regs_tb;
     expect_register(REG_STALL_INDEX, 4095, "STALL_INDEX");
     expect_register(REG_UDP_PORTS, 32'hC000_C001, "UDP_PORTS");
     expect_register(REG_RUN_EPOCH, 1, "RUN_EPOCH after the first reset");
-    expect_register(REG_DEAD_LINK, 3, "DEAD_LINK");
+    expect_register(REG_DEAD_LINK, 2, "DEAD_LINK");
     expect_register(REG_INTERRUPT_STATUS, 0, "INTERRUPT_STATUS");
     expect_register(REG_INTERRUPT_ENABLE, 0, "INTERRUPT_ENABLE");
     expect_register(REG_MDIO, 0, "MDIO");
