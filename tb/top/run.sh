@@ -88,6 +88,7 @@ fi
 run_test() {
   local test=$1 options result line
   options=$(cat "tests/cases/top/$test.args" 2>/dev/null)
+  [ $selftest = 1 ] && options="$options +align_us=20"
   timeout 1800 "${binary[@]}" +test="$test" $options > "$build/$test.log" 2>&1
   result=$?
   line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/$test.log" | tail -1)
@@ -113,7 +114,7 @@ done
 
 # The stand-in with corrupted answers must be caught
 if [ $selftest = 1 ] && [ ${#top_tests[@]} -gt 0 ]; then
-  timeout 1200 "${binary[@]}" +test=smoke +echo_corrupt > "$build/corrupt.log" 2>&1
+  timeout 1200 "${binary[@]}" +test=smoke +align_us=20 +echo_corrupt > "$build/corrupt.log" 2>&1
   result=$?
   line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/corrupt.log" | tail -1)
   if [ $result -eq 0 ] || [[ "$line" == *" 0 failed" ]]; then

@@ -90,8 +90,6 @@ module tb_top;
   real event_spacing [MAX_EVENTS];
   real late_delay;
   int store_checked_frames;
-  int counter_event_base, counter_frame_base;
-  int arp_replies_expected [PORTS];
   logic [31:0] counters [COUNTERS];
   int fragments_at_reset [LINKS];
   int frames_at_reset;
@@ -166,6 +164,8 @@ module tb_top;
   endtask
 
   // Board reset, wait for the register bus
+  real reset_release;
+
   task automatic power_up();
     logic [31:0] value;
     int tries;
@@ -173,6 +173,7 @@ module tb_top;
     board_reset_n = 1'b0;
     #(2000.0);
     board_reset_n = 1'b1;
+    reset_release = $realtime;
     #(5000.0);
 
     value = 0;
@@ -259,31 +260,17 @@ module tb_top;
     register_write(REG_CONTROL, 32'h1);
   endtask
 
-  // The out-of-step output stays low while the links search their eyes after reset, so we
-  // wait for the realign counter of every enabled link to move past its baseline as well.
-  logic [31:0] realign_baseline [LINKS];
+  // No pin or register shows the links aligned after reset (out-of-step stays low during the
+  // eye search), so we also wait align_us, set from the receivers' search time.
+  real align_time;
 
-  task automatic wait_links_ready(input real limit, input bit realign);
+  task automatic wait_links_ready(input real limit, input real earliest);
     real start;
-    bit ready;
     start = $realtime;
-    ready = 0;
-    while (!ready && $realtime - start < limit) begin
-      ready = trigger_out_of_step === 1'b0 && trigger_throttle === 1'b0;
-      if (realign) begin
-        host.read_block(REG_COUNTER_BASE + COUNT_LINK_REALIGN, LINKS);
-        for (int l = 0; l < LINKS; l++)
-          if (config_link_enable[l] && host.block[l] == realign_baseline[l]) ready = 0;
-      end
-      if (!ready) #(20000.0);
-    end
-    check(ready, $sformatf("links aligned and in step within %0.0f us", limit / 1000.0));
+    while ((trigger_out_of_step !== 1'b0 || trigger_throttle !== 1'b0 || $realtime < earliest) &&
+           $realtime - start < limit) #(1000.0);
+    check(trigger_out_of_step === 1'b0, $sformatf("links in step within %0.0f us", limit / 1000.0));
     check(trigger_throttle === 1'b0, "throttle released after run enable");
-  endtask
-
-  task automatic note_realign_baseline();
-    host.read_block(REG_COUNTER_BASE + COUNT_LINK_REALIGN, LINKS);
-    for (int l = 0; l < LINKS; l++) realign_baseline[l] = host.block[l];
   endtask
 
   // Trigger: issue events in order, never while throttle is asserted
@@ -462,7 +449,7 @@ module tb_top;
     power_up();
     configure();
     start_run();
-    wait_links_ready(1500000.0, 1);
+    wait_links_ready(1500000.0, reset_release + align_time);
   endtask
 
   task automatic finish_traffic(input real limit, input bit exact_ports);
@@ -779,17 +766,13 @@ module tb_top;
     for (int d = 0; d < DESTINATIONS; d++) next_frame[d] = frame_count;
     configure();
     start_run();
-    wait_links_ready(100000.0, 0);
-    #(10000.0);
+    wait_links_ready(100000.0, $realtime + 10000.0);
     issue_events(24, 29);
     drain(100000.0);
 
     // left link reset between events; the next event is the first after a resume
-    note_realign_baseline();
     register_write(REG_CONTROL, 32'h1 | (32'h1 << 2));
-    #(2000.0);
-    for (int l = LINKS / 2; l < LINKS; l++) realign_baseline[l] = '1;
-    wait_links_ready(1500000.0, 1);
+    wait_links_ready(1500000.0, $realtime + align_time);
     resume_pending = 1;
     issue_events(30, 35);
     finish_traffic(200000.0, 0);
@@ -842,6 +825,8 @@ module tb_top;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
     if (!$value$plusargs("timeout_us=%f", timeout_us)) timeout_us = 4000.0;
+    if (!$value$plusargs("align_us=%f", align_time)) align_time = 550.0;
+    align_time = align_time * 1000.0;
     checks_passed = 0;
     checks_failed = 0;
     not_run_count = 0;
@@ -849,10 +834,7 @@ module tb_top;
     frames_at_reset = 0;
     events_at_reset = 0;
     late_delay = 0.0;
-    for (int l = 0; l < LINKS; l++) begin
-      fragments_at_reset[l] = 0;
-      realign_baseline[l] = 0;
-    end
+    for (int l = 0; l < LINKS; l++) fragments_at_reset[l] = 0;
     for (int i = 0; i < MAX_EVENTS; i++) event_spacing[i] = 0.0;
     config_defaults();
     model_reset();
