@@ -219,13 +219,13 @@ domain alone, and the board reset asserts every domain's reset.
 ========= ================================================ ===============================================
 Domain    Asserted by                                      Released
 ========= ================================================ ===============================================
-core      board_reset_n, CONTROL bit 1, PLL_UL unlock       three core cycles after every cause ends
-tx p      board_reset_n, CONTROL bit 8 + p, PLL_UL unlock   three tx cycles after
-sram      board_reset_n, PLL_UR unlock                      three sram cycles after
-link side board_reset_n, CONTROL bit 2 or 3, PLL_LL or      three core cycles after every cause ends, 8
+core      board_reset_n, CONTROL bit 1, PLL_UL unlock      three core cycles after every cause ends
+tx p      board_reset_n, CONTROL bit 8 + p, PLL_UL unlock  three tx cycles after
+sram      board_reset_n, PLL_UR unlock                     three sram cycles after
+link side board_reset_n, CONTROL bit 2 or 3, PLL_LL or     three core cycles after every cause ends, 8
           PLL_LR unlock, detector clock absent and 256     more for the start sequence, then three sclk
           core cycles after it returns                     cycles
-rx p      board_reset_n, CONTROL bit 16 + p, RXC absent     three rx cycles after
+rx p      board_reset_n, CONTROL bit 16 + p, RXC absent    three rx cycles after
 ========= ================================================ ===============================================
 
 A reset of one domain alone does the following.
