@@ -78,16 +78,25 @@ nominal, 1.3 slow, 0.7 fast)
 ==================================== =========== =========== ===========
 
 So the data, or the clock, must be shifted. We delay the data with a fixed
-DELAYG of 40 steps on every sram_dq input rather than shift the clock, because
-that needs no second clock and no crossing between a capture clock and the
-SRAM clock. With a shifted capture clock the captured data would have about 1
-ns to reach the SRAM clock domain. nextpnr accepts DELAYG on the top banks
-(banks 0 and 1 hold sram_dq): a packing run with a DELAYG on ball A10 placed it
-in the SIOLOGIC. nextpnr's model has no figure for the DELAYG delay, so the
-step size stays assumed. If the step turns out far from 25 ps, the capture
-clock on PLL_UR CLKOS is the fallback, with a lead of 0.94 ns, which is a
-delay of 6.56 ns (three coarse steps of 1.875 ns and four fine steps of 0.234
-ns at the 533 MHz VCO, SRAM_CAPTURE_SHIFT 28 in clock_reset).
+DELAYG of 40 steps on every sram_dq input (CAPTURE_DELAY 40 in store_ctrl) and
+take it in the IREG on the SRAM clock at our third edge, rather than shift the
+clock, because that needs no second clock and no crossing between a capture
+clock and the SRAM clock. nextpnr accepts DELAYG on the top banks (banks 0 and
+1 hold sram_dq): a packing run with a DELAYG on ball A10 placed it in the
+SIOLOGIC. nextpnr's model has no figure for the DELAYG delay, so the step size
+stays assumed.
+
+If the step turns out far from 25 ps, the fallback is the capture clock on
+PLL_UR CLKOS with no input delay (CAPTURE_SHIFTED 1 and CAPTURE_DELAY 0 in
+store_ctrl, SRAM_CAPTURE_SHIFT 28 in clock_reset). CLKOS is then delayed by
+28/32 of the SRAM period, 6.56 ns (three coarse steps of 1.875 ns and four fine
+steps of 0.234 ns at the 533 MHz VCO), which is a lead of 0.94 ns. That gives
+1.59 ns of setup and 0.80 ns of hold at the pad. nextpnr-ecp5 0.11 refuses two
+clocks in one I/O logic cell, and the cell already holds the pin's output
+registers on the SRAM clock, so in the fallback the capture register is placed
+in the fabric. Its route from the pad and the 0.94 ns that the captured word
+then has to reach the SRAM clock domain are not in this budget, so the fallback
+is not closed on paper.
 
 *Bus turnaround.* After a read the SRAM releases the bus by 25.66 ns from the
 read's edge 0, measured at our pins. With one idle cycle before the first write,
@@ -154,11 +163,18 @@ margin on each side after drift                  0.84
 ================================================ ========
 
 *Eye search.* After its side's reset the receiver steps the DELAYF from tap 0
-to 127. At each tap it waits 16 sclk cycles and then watches 256 (about 100
-symbols): a tap is good if a comma has set the symbol boundary and the window
-had no code error and no comma off that boundary. It then returns to the centre
-of the widest run of good taps. A sweep takes 128 x 272 sclk cycles, 464 us.
-The design specification derives the realign timeout from it.
+to 127, one step each with DIRECTION 0, which we take to add delay (*assumed*,
+not confirmed from the primitive's documentation or a run). At each tap it
+waits 16 sclk cycles and then watches 256 (about 100 symbols): a tap is good if
+a comma has set the symbol boundary and the window had no code error and no
+comma off that boundary. A sweep takes 128 x 273 sclk cycles, 34,944 cycles or
+466 us. The receiver then steps back to the centre of the widest run of good
+taps, one step every other cycle (at most about 250 cycles), and asks for a
+comma at that tap followed by a clean window of 256 cycles. If the widest run
+is shorter than 8 taps, or the confirmation fails, it searches again. Without
+the wait for the first comma at the chosen tap a search takes about 35,470
+sclk cycles, 0.47 ms. The design specification derives the realign timeout
+from it.
 
 The sweep spans 3.2 ns, just under one unit interval, so it is not always
 centred on the eye. The good region is the eye less the aperture and the clock
@@ -206,10 +222,12 @@ DR-12.
 MDIO
 ----
 
-MDC is the core clock divided by 32, 2.34 MHz, below the 2.5 MHz of IEEE 802.3
-clause 22, with a period of 427 ns. We change MDIO on the falling edge of MDC,
-213 ns from each rising edge, against the 10 ns setup and hold that the PHY
-needs. On a read the PHY drives MDIO within 300 ns of the rising edge, and we
-sample it one core cycle before the next rising edge, through a synchronizer,
-so with the two-flop delay the sample is from about 390 ns. That leaves about
-90 ns for the pull-up and the board.
+MDC is the core clock divided by 30, 2.5 MHz, the highest rate of IEEE 802.3
+clause 22, with a period of 400 ns. MDC and MDIO leave from core flops through
+the same kind of output buffer. We change MDIO one core cycle after MDC falls,
+so the PHY sees it 187 ns before the rising edge and holds it for 213 ns after,
+against the 10 ns setup and hold that it needs. On a read the PHY drives MDIO
+within 300 ns of a rising edge. We take the bit in the cycle in which we raise
+MDC again, from the second synchronizer flop, so the sample left the pin 26.7
+ns before that, 373 ns after the previous rising edge. That leaves about 70 ns
+for the pull-up, the board and our input buffer.
