@@ -4,8 +4,8 @@ Interface specification
 This is what the outside world sees of ``evb_top``: its ports, the formats on
 the links, in the frames and in the store, the control messages, the QSPI
 protocol and the register map. Verification works from this page and from the
-limits in the design specification (doc/spec.rst). The constants are in the
-package ``evb_pkg``.
+limits in the design specification. The constants are in the package
+``evb_pkg``.
 
 Every multi-byte field is big-endian (network order) unless a table says
 otherwise. On a wide bus the first byte is in the top byte lane, [127:120] of
@@ -14,8 +14,7 @@ a 128-bit word and [63:56] of a 64-bit word.
 Top-level ports
 ---------------
 
-The balls and banks of every port are in the pin and bank plan
-(doc/pins.rst). Every bank except bank 8 runs at 2.5 V. "Clock" names the
+The balls and banks of every port are in the pin and bank plan. Every bank except bank 8 runs at 2.5 V. "Clock" names the
 domain that launches or captures the signal at the pin.
 
 ======================= ===== ====== ========== ================ ===========================================
@@ -34,7 +33,7 @@ rgmii_tx_ctl            6     out    LVCMOS25   tx (DDR)         TX_EN on the ri
 rgmii_rxc               6     in     LVCMOS25   (is rx p)        receive clock of port p, on a PCLK pin
 rgmii_rxd               24    in     LVCMOS25   rx p (DDR)       port p uses [4p+3:4p]
 rgmii_rx_ctl            6     in     LVCMOS25   rx p (DDR)       RX_DV and RX_DV xor RX_ER
-mdc                     1     out    LVCMOS25   core             MDIO clock, 75 MHz / 32 = 2.34 MHz
+mdc                     1     out    LVCMOS25   core             MDIO clock, 75 MHz / 30 = 2.5 MHz
 mdio                    1     inout  LVCMOS25   core             needs a board pull-up
 phy_reset_n             1     out    LVCMOS25   core             low while the core is in reset
 phy_interrupt_n         1     in     LVCMOS25   none             shown on test_point[1] only
@@ -91,16 +90,23 @@ A fragment gets status bits, which the receiver delivers with it:
 ============== === ==========================================================
 Status bit     Bit Set when
 ============== === ==========================================================
-CRC_ERROR      0   the CRC check fails
-CODE_ERROR     1   a symbol or disparity error occurs inside the fragment
-TRUNCATED      2   the length field exceeds 2,048, more than length + 4 bytes
-                   come before EOF, or SOF arrives inside a fragment
-LENGTH_ERROR   3   EOF comes with fewer payload bytes than the length field
+CRC_ERROR      0   the fragment ends with EOF and the CRC check fails
+CODE_ERROR     1   a symbol or disparity error, or a control character other
+                   than SOF and EOF, occurs inside the fragment
+TRUNCATED      2   the length field exceeds 2,048, a byte other than EOF
+                   follows the header, length payload bytes and the 4 CRC
+                   bytes, or SOF arrives inside the fragment
+LENGTH_ERROR   3   EOF comes before the header and CRC are complete, or with
+                   fewer payload bytes than the length field
 ============== === ==========================================================
 
-A truncated fragment is delivered with the bytes received (length = bytes
-kept). A fragment cut by a link reset, or dropped because a FIFO is full,
-never appears.
+A symbol with a code error, and a K28.5 inside a fragment, is kept as a payload
+byte and sets CODE_ERROR. A truncated fragment is delivered
+with the bytes kept, which is at most the length field and at most 2,048, and
+CRC_ERROR is not judged for it. A fragment cut by a missing EOF keeps exactly
+length bytes, and the receiver then skips to the next SOF. A fragment cut by
+SOF is followed at once by the fragment that the SOF starts. A fragment cut by
+a link reset, or dropped because a FIFO is full, never appears.
 
 Event format
 ------------
@@ -282,8 +288,9 @@ Type    Message        Count        Items after the header
 0x03    credit         1            credit limit (4), an absolute frame count
 0x81    refusal        1 to 16      12 bytes each: ESN (4), first (2), last (2),
         notice (ours)               reason (1), zero (3)
-0x82    status notice  1            last sent ESN (4), last packet (2), zero (2),
-        (ours)                      destination sequence number (4), credit limit (4)
+0x82    status notice  1            ESN of the oldest unreleased event with frames
+        (ours)                      sent (4), its last packet sent (2), zero (2),
+                                    destination sequence number (4), credit limit (4)
 ======= ============== ============ ===================================================
 
 A received message is dropped and counted (COUNTER 116) unless every one of
@@ -348,8 +355,12 @@ Our notices go from the data UDP port of the destination's egress port to the
 table UDP port, with IPv4 identification 0, DF, TTL 64 and both checksums.
 They are not stored, do not count in the destination sequence and need no
 credit. A port sends a notice ahead of fresh frames, in the order of its
-resend frames. A status notice reports the last fresh frame sent to the
-destination, its destination sequence number and the current credit limit.
+resend frames. A status notice names the destination's oldest unreleased
+event with frames sent to it and the last packet of that event sent so far,
+with the destination sequence number of the last fresh frame sent to it and the
+current credit limit. Naming the oldest event, not the newest, is what lets a
+destination that has lost every credited frame learn of an event hidden behind
+a newer one (Release protocol models, section Rules of the design).
 
 QSPI
 ----
@@ -390,14 +401,16 @@ our data hold after SCK rising                >= 26 ns    see note
 Note that our outputs change between 26 and 58 ns after the rising edge, so
 close to the falling edge but not on it. An oversampled slave that waited for
 the falling edge would change 53 ns after it, later than the host's next
-rising edge at 12.5 MHz. The I/O timing budget (doc/io_budget.rst) derives
+rising edge at 12.5 MHz. The I/O timing budget derives
 these figures. The host must sample only on the rising edge.
 
 Register map
 ------------
 
 Registers are 32 bits at 16-bit register addresses. An address not listed reads
-0 and ignores writes. Bits not listed read 0.
+0 and ignores writes. Bits not listed read 0. Register reads wait for the first
+16 core cycles after a core reset, while the valid flags of the register table
+are cleared. A QSPI transaction cannot reach the bus that early.
 
 =============== ================== ====== =============== =====================================================
 Address         Name               Access Reset           Fields and side effects
@@ -412,8 +425,8 @@ Address         Name               Access Reset           Fields and side effect
                                                           from the next event start
 0x0006          ASSIGN_LENGTH      RW     1               [6:0], clamped to 1..64, from the next event
                                                           start
-0x0007          FIRST_ESN          RW     0               loaded into the ESN counter at the write if run
-                                                          enable is 0, otherwise only stored
+0x0007          FIRST_ESN          RW     0               ESN of the next event, loaded at the write if
+                                                          run enable is 0, otherwise only stored
 0x0008          FIRST_EVENT        RW     0               the merger's starting event number, same rule
 0x0009          FRAGMENT_TIMEOUT   RW     7500            [23:0], core cycles
 0x000A          REALIGN_TIMEOUT    RW     75000           [23:0], core cycles
@@ -424,7 +437,7 @@ Address         Name               Access Reset           Fields and side effect
 0x000F          UDP_PORTS          RW     0xC000C001      data port [31:16], control port [15:0]
 0x0010          RUN_EPOCH          RO     0 at            [7:0], adds 1 at the end of every core reset
                                           configuration
-0x0011          DEAD_LINK          RW     3               [2:0], consecutive timeouts that drop a link
+0x0011          DEAD_LINK          RW     2               [2:0], consecutive timeouts that drop a link
                                                           from the wait set, 0 never drops one
 0x0012          INTERRUPT_STATUS   RW1C   0               [4:0], see below
 0x0013          INTERRUPT_ENABLE   RW     0               [4:0]
@@ -454,9 +467,26 @@ take the new values from the next event start. A write to DESTINATION d
 which use it from the next event start. An entry with port 6 or 7 is treated
 as disabled. A write to ASSIGN i takes effect at the next event start.
 
-"Event start" means the cycle in which the merger decides the event for
-LINK_ENABLE, ASSIGN_LENGTH and the assign table, and the cycle in which the
-segmenter allocates it for MTU and the destination table.
+"Event start" is not one cycle for every setting:
+
+* LINK_ENABLE acts at once on the merger's scan of the link heads, and the
+  event header records its value at the decision.
+* ASSIGN_LENGTH and the assign table are read by the merger in the 33 core
+  cycles after it decides the event.
+* MTU, the data UDP port and RUN_EPOCH are taken when the segmenter accepts the
+  event descriptor.
+* The destination entry and the egress port's address are read by the
+  segmenter a few cycles after that. A destination write still on its way to
+  the segmenter's table is applied first.
+
+A change that lands inside one of these windows applies either to that event
+or from the next one, and the order is free. Verification should therefore
+change them between events, or accept either outcome.
+
+A write to FIRST_ESN or FIRST_EVENT while run enable is 0 loads both values
+into the merger. The merger discards every fragment whose event number is not
+serially newer than FIRST_EVENT - 1, so after a core reset it takes event
+numbers 0 to 2^31 - 2 until FIRST_EVENT is written.
 
 CONTROL
 ~~~~~~~
@@ -473,8 +503,11 @@ Bits      Access   Function
 ========= ======== =====================================================
 
 A W1P bit reads 0, and writing 1 starts a reset of that domain that lasts 16
-core cycles (213 ns), at least 16 of its own clock cycles. The clock and reset plan
-(doc/clocks_resets.rst) says what each reset does.
+core cycles (213 ns), at least 16 of its own clock cycles. Every write to
+CONTROL also writes run enable, so a reset request must carry the run enable
+wanted. The clock and reset plan says what each reset does. The merger itself
+does not look at run enable, so fragments that arrive while it is 0 are still
+built into events and sent.
 
 STATUS
 ~~~~~~
@@ -487,8 +520,9 @@ Bits      Meaning
 4         detector clock present
 5         throttle asserted (the trigger_throttle output)
 6         links out of step
-7         merger stalled at a stall level
-9:8       link side in reset or realigning, [8] left, [9] right
+7         store or index at its stall level, so the merger decides no
+          new event
+9:8       link side in reset, [8] left, [9] right
 15:10     RXC present, bit 10 + p
 16        SRAM side in reset
 ========= ==========================================================
@@ -499,15 +533,17 @@ INTERRUPT_STATUS
 ==== ==========================================================
 Bit  Set when
 ==== ==========================================================
-0    a detector clock outage begins
-1    the links resume after an outage
-2    the throttle is asserted
+0    a link side enters reset (detector clock outage, PLL unlock or
+     host link reset)
+1    the merger resumes after realigning (STATUS bit 6 falls)
+2    trigger_throttle rises, which includes clearing run enable
 3    the SRAM side enters reset
-4    an uncorrectable store word is read
+4    a store read beat with an uncorrectable word is delivered
 ==== ==========================================================
 
-Writing 1 clears a bit. If a bit is set and cleared in the same cycle, it stays
-set. host_interrupt_n is low while INTERRUPT_STATUS & INTERRUPT_ENABLE is not
+Bits 0 to 3 are set on the rising edge of the STATUS level named, and a level
+already high when a core reset ends sets nothing. Writing 1 clears a bit. If a
+bit is set and cleared in the same cycle, it stays set. host_interrupt_n is low while INTERRUPT_STATUS & INTERRUPT_ENABLE is not
 0.
 
 MDIO
@@ -516,39 +552,44 @@ MDIO
 A write starts a clause 22 frame: [31:30] 01 write or 10 read, [29:25] PHY
 address, [24:20] register, [15:0] write data. A read of the register returns
 [31] busy and [15:0] the data of the last read frame. A write while busy is
-ignored. A frame takes 64 MDC cycles, 27.3 us.
+ignored, and so is a write with [31:30] 00 or 11. MDC runs at 2.5 MHz (the core
+clock divided by 30), and a frame takes 64 MDC cycles, 25.6 us.
 
 Counter map
 ~~~~~~~~~~~
 
 Each counter counts one-cycle pulses in the core and wraps at 2^32. A read in
 the cycle of an increment returns the old or the new value, and no increment
-is lost.
+is lost. The counters marked "fast" take a pulse in every cycle. The others
+take at most 7 pulses in any 130 core cycles, and pulses beyond that are lost.
 
-========= ==================================================
-Counter   Counts
-========= ==================================================
+========= ==================================================================== ======
+Counter   Counts                                                               Rate
+========= ==================================================================== ======
 0 + n     fragments received on link n
 16 + n    fragments with a CRC error, link n
-32 + n    fragments with a code error, link n
+32 + n    code errors while aligned, link n (symbol or disparity errors and
+          control characters other than K28.5, SOF and EOF)
 48 + n    fragments dropped for a full FIFO, link n
-64 + n    realignments, link n
-80        events built
-81        events with a timeout
-82        stale fragments discarded
-83        frames built
-84 + p    frames sent by port p
-90 + p    frames received by port p
-96 + p    receive errors, port p
+64 + n    eye searches started after a link reset or after errors, link n
+80        events built                                                         fast
+81        events with a timeout                                                fast
+82        fragments discarded (stale, or older than the resume event)          fast
+83        frames built                                                         fast
+84 + p    frames sent by port p, ARP replies included
+90 + p    frames received by port p (control messages kept and ARP requests
+          answered)
+96 + p    receive errors, port p (FCS, RX_ER, under 64 or over 1,522 bytes)
 102 + p   received frames dropped by the filter, port p
 108 + p   ARP replies, port p
-114       corrected store words
-115       uncorrectable store words
-116       control messages dropped
+114       store read beats with a corrected word                               fast
+115       store read beats with an uncorrectable word                          fast
+116       control messages dropped                                             fast
 117       detector clock outages
-118       frames handed to a port
-119-127   reserved, read 0
-========= ==================================================
+118       frames handed to a port (last word into the MAC)                     fast
+119       frames dropped by a tx port reset
+120-127   reserved, read 0
+========= ==================================================================== ======
 
 Requests that meet
 ------------------
@@ -571,16 +612,27 @@ Deferred fetch and release of one event      The release does not stop the curso
                                              tail waits for them.
 The same gap reported through two ports      The order between the two messages is free. Both are served,
                                              and the packets go out twice, bit-identical.
-Host write to a destination or assign        An event that starts in the same cycle uses the old entry.
-entry while in use                           The new entry applies from the next event start. Frames
-                                             already built, and their resends, keep their headers.
-MTU, ASSIGN_LENGTH or LINK_ENABLE change     Same rule: the event in progress keeps the old value.
-mid-event
+Host write to a destination or assign        A write that reaches the unit before the event's window (see
+entry while in use                           the register map, event start) applies to that event, one
+                                             inside the window applies to it or to the next event, and
+                                             the order is free. Frames already built, and their resends,
+                                             keep their headers.
+MTU or ASSIGN_LENGTH change mid-event        Same rule.
+LINK_ENABLE change while the merger waits    The scan uses the new mask from its next pass, so a link
+                                             that is disabled stops being waited for at once.
 Egress port change mid-event                 The event in progress goes out on the old port. Later events
                                              are deferred until the old port holds no frame of the
                                              destination, then go out on the new port.
 Written and sent acknowledgements for one    Both are counted in that cycle.
 slot in one cycle
+Allocation while an event is open            Refused. allocate_ready is low from an allocation until that
+                                             event's last beat has entered the store, so one event is
+                                             open at a time.
+A third frame for a port whose MAC holds     tx_ready is low until the first of them has left the TX
+two                                          FIFO, and the frame waits in the direct queue.
+A frame for a port that enters reset         A frame already under way is discarded and reported dropped.
+                                             direct_room of the port is 0 until the reset and the drain
+                                             end, so later frames wait in the segmenter.
 Tail release and allocation in one cycle     The freed slot and words are offered to allocation from the
                                              next cycle.
 Gap report for a packet not yet written      Refused with 0x05, so it is never read early.
@@ -609,16 +661,23 @@ core              Every register returns to its reset value except RUN_EPOCH, wh
                   when the reset ends. trigger_throttle and trigger_out_of_step are high,
                   qspi_io is released and phy_reset_n is low, so the PHYs restart. A frame
                   on an RGMII wire is cut short. The index and store start empty, and
-                  messages of the old epoch are dropped afterwards.
+                  messages of the old epoch are dropped afterwards. A core reset is not an
+                  outage, so trigger_out_of_step falls when it ends and the aligned links
+                  stay aligned.
 link side         The fragment in progress on each of its links is dropped. Complete
                   fragments are still built. trigger_out_of_step rises and the links
                   realign and resume without a full reset.
-sram              The SRAM pins go idle (sram_ce_n high, sram_dq released). Store reads in
-                  flight fail and are issued again after the reset. Fresh frames still go
-                  out on the direct path, and events with unacknowledged writes become
-                  store-lost.
-tx port p         The frame on the wire is cut short and the TX FIFO is emptied.
-                  Those frames count as sent, and destinations recover them with gap
-                  reports. Frames for p wait in the direct queue or are deferred.
-rx port p         The frame being received is dropped. Nothing else changes.
+sram              The SRAM pins go idle (sram_ce_n and sram_oe_n high, sram_dq released).
+                  The store accepts no write or read request until the reset has ended
+                  and every unacknowledged packet has been reported lost, so fresh frames
+                  wait in the segmenter and the merger backs up behind it. Store reads in
+                  flight fail and are issued again afterwards, and events with
+                  unacknowledged writes become store-lost.
+tx port p         The frame on the wire is cut short and the MAC's FIFOs are emptied.
+                  Those frames already count as sent. The frames in the port's direct
+                  queue are drained, counted in COUNTER 119 and reported to the index as
+                  handed to the port. All of them are still in the store, and destinations
+                  recover them with gap reports.
+rx port p         The frame being received is rolled back. Messages already committed to
+                  the RX FIFO stay and are still handed to the core.
 ================= ==========================================================================
