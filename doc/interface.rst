@@ -362,6 +362,40 @@ current credit limit. Naming the oldest event, not the newest, is what lets a
 destination that has lost every credited frame learn of an event hidden behind
 a newer one (Release protocol models, section Rules of the design).
 
+Ethernet ports
+--------------
+
+Each port is 1000BASE-T over RGMII, full duplex, with the PHY adding the RGMII
+clock delays in both directions. On transmit the MAC adds 7 bytes of 0x55, the
+SFD and the FCS to each frame, pads a frame shorter than 60 bytes with zeros
+(only an ARP reply is that short), and leaves a gap of 13 byte times between
+frames. It holds at most two frames of ours at a time, counted from the first
+word in to the last word out, and tx_ready stays low while it holds two. A
+pending ARP reply goes out at the next frame boundary, ahead of the held
+frames.
+
+On receive a frame must have a good FCS, no RX_ER and 64 to 1,522 bytes
+including the FCS, or it is counted as a receive error. A good frame is kept as
+a control message only if all of these hold:
+
+* the destination MAC is the port's own address (broadcast is not taken),
+* the type is 0x0800 and the first IPv4 byte is 0x45, so a VLAN tag or IP
+  options drop the frame,
+* the IPv4 total length is 29 to 1,500, the frame is not a fragment (MF clear,
+  offset 0), the protocol is 17, the destination IP is the port's own and the
+  header checksum is good,
+* the UDP destination port is the control UDP port and the UDP length is 9 to
+  the IP length less 20.
+
+The UDP checksum is not checked. A kept message goes to the RX FIFO (512 words
+of 8 bytes) as its UDP payload with the source IP and UDP port, and a message
+that does not fit is dropped and counted by the filter. An ARP request (to
+broadcast or to our MAC, hardware type 1, protocol 0x0800, sizes 6 and 4,
+operation 1) for the port's own IP is answered with a reply from the port's MAC
+and IP. One request is held at a time, and a request that arrives while one
+waits is dropped and counted by the filter. Every other frame is dropped and
+counted by the filter.
+
 QSPI
 ----
 
