@@ -15,15 +15,14 @@ The main idea is that the merger never waits for the network. A frame goes
 straight to its port when it can, and otherwise it is *deferred*: it stays in
 the store and its port fetches it later, in order. So when the network falls
 behind, it is the store that fills, and the throttle is raised from the store
-and index levels long before anything is lost.
+and index levels long before anything is lost. Not all of this is built yet.
+Each section below says what the RTL does now, and `Implementation state`_
+lists what is still missing.
 
-This document describes what each unit does, first in normal operation and
-then in the special cases, and derives the sizes and margins. The bit-level
-formats, the ports and the register map are in the interface specification
-(doc/interface.rst), the clocks, crossings and resets in the clock and reset
-plan (doc/clocks_resets.rst), the pin timing in the I/O timing budget
-(doc/io_budget.rst), the model-checked protocol rules in the protocol models
-(doc/protocol_model.rst) and the pins in the pin and bank plan (doc/pins.rst).
+The bit-level formats, the ports and the register map are in the interface
+specification. The clocks, crossings and resets are in the clock and reset
+plan, the pin timing in the I/O timing budget, the model-checked protocol rules
+in the release protocol models and the pins in the pin and bank plan.
 
 Limits
 ------
@@ -45,9 +44,12 @@ Assign table length                   1 to 64 entries
 Packet index                          4,096 entries
 Store                                 2M x 72-bit words (16 MiB of data)
 Fragment timeout                      100 us (7,500 core cycles) from the
-                                      first complete fragment of the event
+                                      arrival of the event's first
+                                      complete fragment at a link head
 Realign timeout                       1 ms (75,000 core cycles) from the
-                                      end of a link side's reset
+                                      first enabled link aligned again,
+                                      and again for the resume search
+Dead link                             2 consecutive timeouts (DEAD_LINK)
 Resend latency                        first resent byte within 100 us of
                                       a gap report, under full fresh load
 Status notice                         after 1 ms (75,000 core cycles)
@@ -56,8 +58,8 @@ Store throttle and stall levels       1,957,888 and 2,088,960 words
 Index throttle and stall levels       4,031 and 4,095 entries
 ===================================== ===================================
 
-The throttle and stall levels and both timeouts are host registers with these
-reset values. They are derived in `Budgets`_.
+The throttle and stall levels, DEAD_LINK and both timeouts are host registers
+with these reset values. They are derived in `Budgets`_.
 
 Normal operation
 ----------------
@@ -73,41 +75,56 @@ which makes a 150 MHz edge clock for the IDDRX2F cells and a 75 MHz link clock
 (sclk) through CLKDIVF, so a receiver gets four bits per sclk cycle.
 
 At the end of its side's reset a receiver searches the eye. It steps its
-DELAYF through all 128 taps, judges each tap by the commas and code errors it
-decodes there, and returns to the centre of the widest run of good taps. It
-then decodes, checks running disparity, and parses fragments (SOF, 8-byte
-header, payload, CRC-32, EOF).
+DELAYF through all 128 taps and judges each tap over 256 sclk cycles: the tap
+is good if a comma has set the symbol boundary and the window had no code
+error and no comma off that boundary. It then returns to the centre of the
+widest run of good taps and is aligned once a comma has confirmed the boundary
+there and a further window of 256 cycles is clean. If the widest run is
+shorter than 8 taps, or the confirmation fails, it searches again. A search
+takes about 0.47 ms plus the wait for the first comma at the chosen tap. An
+aligned receiver watches windows of 1,024 sclk cycles and searches again after
+four windows in a row with errors, or after a link reset.
 
-Each fragment goes into the link's fragment FIFO as one header word followed by
-its payload words, 8 bytes per 72-bit word. The payload words are written as
-they arrive, and the header word (event number, front-end flags, kept length,
-status) is filled in when the fragment ends. Only then is the fragment
-committed and counted across to the core, so the merger only ever sees complete
-fragments, and the header word is its descriptor. The FIFO is 1,024 x 72 bits
-and crosses from sclk into the core clock.
+An aligned receiver decodes, checks running disparity and parses fragments
+(SOF, 8-byte header, payload, CRC-32, EOF). Each fragment goes into the link's
+fragment FIFO as one header word followed by its payload words, 8 bytes per
+72-bit word. The payload words are written as they arrive. When the fragment
+ends, the kept length and the status are written over the length field of the
+header word, and only then is the fragment committed and counted across to the
+core. There is no separate descriptor FIFO: the merger reads the header word
+of each committed fragment as its descriptor, so it only ever sees complete
+fragments. The FIFO is 1,024 x 72 bits, of which 1,023 words can be used, and
+it crosses from sclk into the core clock.
 
 Event merger
 ~~~~~~~~~~~~
 
-The merger builds one event at a time. It takes the oldest event number at the
-head of any enabled link and waits until every link in the wait set has a
-complete fragment for it, has moved past it, or the fragment timeout expires.
-Event numbers are compared in serial-number arithmetic, so event 0 follows
-event 0xFFFFFFFF without special cases.
+The merger builds one event at a time. A scan visits one link head per core
+cycle, 18 cycles a pass, and finds the oldest event number at the head of any
+enabled link, the links that hold it and the links that have moved past it.
+The merger waits until every link in the wait set holds that event or has
+moved past it, or until the fragment timeout expires, and decides the event at
+the end of a pass in which no head changed. Event numbers are compared in
+serial-number arithmetic, so event 0 follows event 0xFFFFFFFF without special
+cases.
 
 It then writes the 32-byte event header and copies the fragments in link order,
 each behind its own 8-byte fragment header and padded to 8 bytes. Two lanes,
 one for links 0 to 7 and one for links 8 to 15, copy at once into a 48 KiB
-event buffer of 128-bit rows, so the merger moves up to 16 bytes per core
-cycle. The segmenter may start
-reading an event before the lanes finish it, and the lanes stall against its
-read pointer.
+event buffer of 3,072 rows of 128 bits, so the merger moves up to 16 bytes per
+core cycle. Up to two events are queued towards the segmenter, one being read
+and one being built. The segmenter may start reading an event before the lanes
+finish it, and the lanes stall against its read pointer. The descriptor of an
+event is offered only after the last word of the previous event has been
+taken.
 
 Each event gets the next event sequence number (ESN) and a destination,
 ``assign_table[event_number mod ASSIGN_LENGTH]``. The first event after a core
-reset, or after a FIRST_ESN write, takes FIRST_ESN. As an example, with
-ASSIGN_LENGTH 3 and the table (7, 2, 9), event 1000 goes to destination 2
-because 1000 mod 3 = 1.
+reset, or after a FIRST_ESN write while run enable is 0, takes FIRST_ESN. As an
+example, with ASSIGN_LENGTH 3 and the table (7, 2, 9), event 1000 goes to
+destination 2 because 1000 mod 3 = 1. The merger does not look at run enable.
+While run enable is 0 the throttle is held high, and fragments that still
+arrive are built into events as usual.
 
 Fresh segmenter
 ~~~~~~~~~~~~~~~
@@ -119,17 +136,19 @@ multiple of 16, every chunk starts on a 128-bit word and no byte shifting is
 needed. The MTU and the destination-table entry are taken when the event
 starts and hold for all its packets.
 
-For each chunk the segmenter stages the data while summing it, then builds the
-64-byte frame header (Ethernet, IPv4, UDP and the 22-byte event-builder header)
-with both checksums. The checksum adds eight 16-bit words per cycle in a
-carry-save tree and folds the carries once per chunk. A frame is never shorter
-than 72 bytes (an event is at least 32 bytes and every chunk at least 8), so
-the MAC never pads one.
+For each chunk the segmenter stages the data in one half of a double buffer
+while summing it, then builds the 64-byte frame header (Ethernet, IPv4, UDP and
+the 22-byte event-builder header) with both checksums. The checksum adds eight
+16-bit words per cycle in a carry-save tree and folds the carries once per
+chunk. A frame is never shorter than 72 bytes (an event is at least 32 bytes
+and every chunk at least 8), so the MAC never pads one. The segmenter keeps
+each destination's sequence number and previous ESN beside the destination
+table, and clears them in the 128 cycles after a core reset.
 
 At the start of an event the segmenter asks the packet index for a store region
 and an index slot. Every frame, with its 2-word store descriptor in front, is
-written to the store. The same frame also goes into its port's direct queue if
-all of these hold:
+written to the store, and the same beats go to the port scheduler in step.
+The design sends a frame to its port's direct queue only if all of these hold:
 
 * the direct queue has room for the whole frame,
 * the destination has credit (its limit minus the frames sent to it is above
@@ -137,29 +156,44 @@ all of these hold:
 * the destination has no deferred frames.
 
 Otherwise the frame is deferred, and only the store holds it. The segmenter
-waits only for the store's write FIFO, which the store arbiter serves first,
-so the merger never waits on a port.
+then waits only for the store's write FIFO, which the store arbiter serves
+first, so the merger never waits on a port.
+
+As built, there is no deferral and no credit check. Every frame goes to its
+port's direct queue, and the segmenter waits before each frame until the
+queue's room holds the frame plus 4 beats, since the room it is told can lag by
+a cycle or two. A port that falls behind therefore holds up the segmenter and,
+behind it, the merger, which is the fault DR-1 of the design review until
+deferral exists.
 
 Packet index
 ~~~~~~~~~~~~
 
-The index is a ring of 4,096 entries, slot = ESN mod 4096. An entry holds the
-ESN, destination, egress port, base address, packet count, stride, last-packet
-length, the count of packets whose store write the SRAM side has acknowledged
-(written), the count of packets sent or handed to a port (sent), the released
-and store-lost flags, and a count of store reads in flight.
+The index is a ring of 4,096 entries, slot = ESN mod 4096. An entry holds
+ESN[18:12] as a check on the slot, the destination, the base address, the
+packet count, the stride and the last-packet length. Two further tables count,
+per slot, the packets whose store write the SRAM side has acknowledged
+(written) and the packets handed to a port (sent), each with one flag
+(store-lost and released). Both counts can rise in the same cycle.
 
-Store regions are allocated in a ring of 2M words. Packet k of an event is at
-base + k x S words, with S = stride_words(MTU), which is 190 words at MTU 1500.
-The next event starts at the next even address after the region, and a region
-that would straddle the end of the store starts at 0 instead. The words skipped
-at the wrap count as in use until the tail passes them.
+One event is open at a time. The index offers an allocation only when no event
+is open, fewer than 4,096 entries are in use and the store has room for the
+largest region from the next base, and it keeps allocate_ready low from an
+allocation until that event's last beat has entered the store. The store is a
+ring of 2M words. Packet k of an event is at base + k x S words, with S =
+stride_words(MTU), which is 190 words at MTU 1500. The next event starts at
+the next even address after the region. Whenever the room left before the end
+of the store is less than the largest event region, 4,766 words (the largest
+event as 65 packets at MTU 576), the next event starts at 0 instead, whether or
+not its own region would fit. The words skipped at the wrap count as in use
+until the tail passes them.
 
-The tail moves past an entry only when every packet is written and sent, the
-entry is released, and no read is in flight. So a region is never overwritten
-while a resend or a deferred fetch still reads it. The index reports the
-entries and store words in use (INDEX_USED, STORE_USED) and drives the stall
-and throttle from them.
+The design moves the tail past an entry only when every packet is written and
+sent, the entry is released and no read is in flight. So a region is never
+overwritten while a resend or a deferred fetch still reads it. As built, the
+tail does not move, because releases are not tracked yet. The index reports
+the entries and store words in use (INDEX_USED, STORE_USED) and drives the
+stall and throttle from them.
 
 Store controller
 ~~~~~~~~~~~~~~~~
@@ -167,22 +201,36 @@ Store controller
 The store is two 2M x 36 pipelined NoBL SRAMs on a shared address bus, used as
 one 72-bit port at 133.33 MHz. Each word has 64 data bits and 8 SECDED check
 bits. The core side encodes and decodes SECDED and passes 128-bit beats (two
-words) through crossing FIFOs to the SRAM sequencer, which runs 32-word bursts
-and inserts one idle cycle when the bus turns around. Writes are served
-first. Reads come in two classes, resends and deferred fetches, and the
-store-read framer serves resends first.
+words) through crossing FIFOs to the SRAM sequencer. The sequencer issues one
+word per cycle in bursts of up to 16 beats (32 words) of one direction,
+chooses writes first at every burst boundary and inserts one idle cycle when
+the bus turns around. Address, control and write data leave from I/O
+registers, the write data two edges after its address. Read data passes a
+DELAYG of 40 steps and is taken in the input registers on the third SRAM clock
+edge after its address, as the I/O timing budget derives.
 
-The SRAM side acknowledges each stored packet when its last word has been
-written, and the index counts it as written. A read returns a whole stored
-packet with its tag. A single-bit error is corrected and counted. An
-uncorrectable word makes the framer drop that frame, and the packet is refused
-(reason uncorrectable) whether it was a resend or a deferred fetch.
+The SRAM side acknowledges a stored packet when its last word has been driven
+to the pins, and the acknowledgements come back in write order, so the index
+counts the packet as written. A read returns a whole stored packet, beat by
+beat with its tag (16 tags). A single-bit error is corrected and counted. An
+uncorrectable word is flagged on its beat, and the framer is to drop that
+frame and refuse the packet (reason uncorrectable), whether it was a resend
+or a deferred fetch. Reads come in two classes, resends and deferred fetches,
+and the store-read framer serves resends first.
 
 Port scheduler
 ~~~~~~~~~~~~~~
 
-Each port has a direct queue of 512 x 128 bits and keeps at most two frames in
-its MAC TX FIFO. At every frame boundary a port sends, in this order:
+Each port has a direct queue of 512 x 128 bits and a gearbox that feeds its MAC
+64 bits at a time. A frame enters the queue whole. The first beat carries its
+index slot and the last beat its byte count, so a frame must be at least 17
+bytes long, which every frame is. A frame is reported on the sent channel once,
+when its last word enters the MAC, and the index counts it as sent. The room
+that each queue offers the segmenter (direct_room) leaves out the 2 beats that
+may sit in the scheduler's input register, so it under-reports by 2 beats.
+
+The MAC keeps at most two of our frames. In the design a port then sends, at
+every frame boundary and in this order:
 
 1. the first frame of the oldest new gap report,
 2. further resend frames,
@@ -196,26 +244,39 @@ destination returns to the direct path only after its last deferred frame has
 entered the MAC. A deferred frame counts against the destination's credit when
 it is fetched, and a direct frame when it enters the direct queue. Every frame
 of an event, fresh or resent, leaves by the port that the event was built for.
+As built, a port sends only direct frames, in queue order.
 
 Gigabit MAC
 ~~~~~~~~~~~
 
-Each MAC adds the preamble and FCS to the frames it is given and sends them on
-RGMII at 125 MHz. Its TX FIFO publishes only whole frames, so the transmitter
-never underruns. On receive it checks the FCS and filters on the fly in the
-receive clock. UDP datagrams to our IP and control port go to the RX FIFO with
-their source IP and port, and ARP requests for our IP are handed to the
-transmitter, which answers between frames. A frame that fails the check is
-rolled back out of the RX FIFO. The port address and the control UDP port are
-read in the transmit and receive clocks as static values, so the host must set
-them before the port carries traffic.
+Each MAC takes frames into a TX FIFO of 512 x 68 bits (two EBRs) in the core
+clock, which publishes only whole frames. A 16-word FIFO in distributed RAM
+carries the words to the 125 MHz transmit clock, where the transmitter adds the
+preamble, SFD and FCS and sends them on RGMII with a gap of 13 byte times. The
+transmitter starts a frame only once the whole frame is in the TX FIFO, so it
+never underruns. A frame counts as held from its first word in to its last
+word out, and tx_ready stays low while two are held, so a resend will wait
+behind at most one frame.
+
+On receive the MAC checks the FCS and filters on the fly in the receive clock.
+UDP datagrams to our MAC, IP and control port go to the RX FIFO (512 x 69 bits)
+with their source IP and port, and ARP requests for our IP are handed to the
+transmitter, which answers between frames. One ARP request is held at a time.
+The UDP checksum is not checked, and frames with IP options or a VLAN tag are
+dropped. A frame that fails a check is rolled back out of the RX FIFO. The port
+address and the control UDP port are read in the transmit and receive clocks
+as static values, so the host must set them before the port carries traffic.
+The interface specification, section Ethernet ports, gives every rule.
+
+The MDIO master runs clause 22 frames with MDC at 2.5 MHz, 25.6 us a frame.
 
 Resend, release and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Destinations send control messages to our control port on any of our ports.
-The checks that a message must pass, and the message layouts, are in the
-interface specification. A valid message acts as follows.
+None of this is built yet. Destinations send control messages to our control
+port on any of our ports. The checks that a message must pass, and the
+message layouts, are in the interface specification. A valid message acts as
+follows.
 
 A *gap report* names up to 16 ranges (ESN, first packet, last packet). Each
 range is looked up in the index and checked for tag, destination, packet
@@ -238,18 +299,21 @@ Throttle and stall
 ~~~~~~~~~~~~~~~~~~
 
 The throttle output is asserted while the store or the index is at or above
-its throttle level, while run enable is 0, and during a core reset. The merger
-stalls, at an event boundary, while the store or the index is at or above its
-stall level. Apart from the fragment timeout, a stall is the only thing that
-makes the on-chip buffers back up, and the throttle levels sit far enough
-below the stall levels that a trigger which obeys the throttle never reaches
-them (see `Budgets`_).
+its throttle level, while run enable is 0, and during a core reset. From the
+cycle in which a level is crossed it takes three core cycles to reach the
+output register. The merger decides no new event while the store or the index
+is at or above its stall level, so it stalls at an event boundary. Apart from
+the fragment timeout, a stall is the only thing that makes the on-chip buffers
+back up in the design, and the throttle levels sit far enough below the stall
+levels that a trigger which obeys the throttle never reaches them (see
+`Budgets`_).
 
-Once the throttle has been asserted while any destination had deferred frames,
-it is held until every deferred cursor has caught up, even if the store falls
-below its level earlier. The reason is the store port (see `Store port`_). With
-fresh writes running, there is not enough read bandwidth left for an
-all-deferred load to drain, so we stop the writes until it has.
+In the design, once the throttle has been asserted while any destination had
+deferred frames, it is held until every deferred cursor has caught up, even if
+the store falls below its level earlier. The reason is the store port (see
+`Store port`_). With fresh writes running, there is not enough read bandwidth
+left for an all-deferred load to drain, so we stop the writes until it has.
+Without deferral this hold is not built.
 
 Special cases
 -------------
@@ -257,67 +321,104 @@ Special cases
 Fragment timeout and dead links
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fragment timeout runs from the arrival of the first complete fragment of
-the event at the head of any link's FIFO. When it expires, the merger builds
-the event from the fragments present, sets the timeout flag in the event
-header, lists the missing links in its "links timed out" field, and counts a
-timeout. The default of 100 us is longer than the 68.8 us that the largest
-legal fragment needs on the wire (see `Link FIFO`_).
+The fragment timeout runs from the arrival of the event's first complete
+fragment at the head of any link's FIFO. A head is stamped when the scan first
+sees it and the decision waits for the end of a clean pass, so the timeout can
+run up to about 36 core cycles (0.5 us) past the setting. When it expires, the
+merger builds the event from the fragments present, sets the timeout flag in
+the event header, lists the missing links of the wait set in its "links timed
+out" field, and counts a timeout. The default of 100 us is longer than the
+68.8 us that the largest legal fragment needs on the wire (see `Link FIFO`_).
 
-A link that times out on DEAD_LINK events in a row (3 by default) leaves the
-wait set. It rejoins when it next delivers a complete fragment for the event
-being built. A fragment whose event number is not newer than the last event
-built is discarded and counted, which is what happens to a late fragment after
-its event timed out. Note that three consecutive timeouts of 100 us can
-overflow the FIFOs of the live links (see `Link FIFO`_).
+A link that times out on DEAD_LINK events in a row (2 by default) leaves the
+wait set. It rejoins as soon as a fragment newer than the last event built
+reaches its head. DEAD_LINK 0 never drops a link. A fragment whose event
+number is not newer than the last event built is discarded and counted, which
+is what happens to a late fragment after its event timed out. After a core
+reset the last event built is FIRST_EVENT - 1, so the merger takes event
+numbers from FIRST_EVENT on. `Link FIFO`_ derives why DEAD_LINK is 2 and not 3.
 
 Bad fragments
 ~~~~~~~~~~~~~
 
 A fragment with a CRC or code error is still delivered, with its status bits,
-and the event header lists its link as bad. A truncated fragment (length field
-above 2,048, more than length + 4 bytes before EOF, or SOF inside a fragment)
-is delivered with the bytes received and the TRUNCATED bit. A fragment whose
-payload count differs from its length field gets LENGTH_ERROR. When the
-fragment FIFO is full, the fragment in progress is dropped whole,
-counted as an overflow, and the receiver starts again at the next SOF.
+and the event header lists its link as bad. A code error, a control character
+other than SOF and EOF, or a K28.5 inside a fragment is kept as a payload byte
+and sets CODE_ERROR. A fragment whose EOF does not come is ended by the first
+byte after the header, length payload bytes and the 4 CRC bytes. It keeps
+length bytes, is marked TRUNCATED, and the receiver skips to the next SOF. A
+length field above 2,048 marks the fragment TRUNCATED and keeps at most 2,048
+bytes, and an SOF inside a fragment ends it as TRUNCATED and starts the next
+one. A fragment whose EOF comes early gets LENGTH_ERROR. When the fragment
+FIFO is full, the fragment in progress is dropped whole, counted as an
+overflow, and the receiver starts again at the next SOF.
 
 Detector clock outage
 ~~~~~~~~~~~~~~~~~~~~~
 
-When the detector clock stops, both link sides go into reset, out-of-step is
-asserted, and the host sees an outage (STATUS, INTERRUPT_STATUS bit 0). Each
-receiver drops the fragment in progress. The complete fragments already in its
-FIFO stay readable, so the merger finishes the event it is copying and any
-event that the remaining fragments complete. Resends, releases, credits and
-host access go on, because the core runs from the reference clock.
+When the detector clock stops, the clock monitor puts both link sides into
+reset within about 45 core cycles (0.6 us) of the last clock edge, without
+waiting for a PLL to lose lock. The
+merger goes into realignment, trigger_out_of_step is asserted, and the host
+sees the link sides in reset (STATUS bits 8 and 9, INTERRUPT_STATUS bit 0).
+Each receiver drops the fragment in progress. The complete fragments already
+in its FIFO stay readable, so the merger finishes the event it is copying.
+Resends, releases, credits and host access go on, because the core runs from
+the reference clock.
 
-When the clock returns, the link PLLs relock, the receivers search the eye and
-realign, and the merger waits until every enabled link is aligned or its
-realign timeout has expired. It then resumes every aligned link at the first
-event number present on all of them, discards older fragments, sets the resume
-flag on that event, reports the number in RESUME_EVENT and the outage length in
-OUTAGE_CYCLES, and raises INTERRUPT_STATUS bit 1. A link that missed the
-realign timeout is out of the wait set until it delivers a fragment. No full
-reset is needed.
+When the clock returns, the link sides stay in reset for another 256 core
+cycles, in case a PLL's lock output lags the outage. Their edge clocks and
+dividers then start in step (8 more core cycles), and the receivers search the
+eye and realign. The realign timer starts once some enabled link is aligned
+again. The merger waits until every enabled link is aligned or the realign
+timeout has expired, then restarts the timer and looks for a common event. It
+takes the newest event number at the heads of the aligned links as the target
+and discards older fragments until every aligned link holds the target, or
+until the realign timeout expires again. It then resumes at that event, sets
+the resume flag on it, reports the number in RESUME_EVENT, and clears
+out-of-step, which raises INTERRUPT_STATUS bit 1. OUTAGE_CYCLES holds the
+length of the outage. A link that was not aligned in time is out of the wait
+set until it rejoins as a dead link does. No full reset is needed.
+
+The same realignment follows a host link reset, and a single link that loses
+alignment after errors. A core reset is not an outage: the merger starts in its
+normal mode after it, and the links stay aligned.
 
 SRAM reset
 ~~~~~~~~~~
 
-A loss of lock on PLL_UR resets the SRAM domain alone. The core fails every
-outstanding store read (the framer drops its partial frame and the reads in
-flight are returned to their entries) and issues it again once the SRAM side
-is out of reset, since the words already written are still there. While the
-SRAM side is in reset, the store controller accepts writes from the segmenter
-and discards them, so the fresh path and its direct frames go on. Every packet whose write was not
-acknowledged is reported lost, and its event is marked store-lost.
+A loss of lock on PLL_UR resets the SRAM domain alone. The core side stops
+accepting store writes and read requests at once. It reports every packet
+passed to the SRAM side without an acknowledgement as lost and fails every
+outstanding read by its tag, and only then accepts transfers again. A packet
+whose beats were cut by the reset is taken to its end after that, discarded
+and reported lost. The segmenter hands each beat to the store and its port
+together, so fresh frames wait while this lasts, and the merger and the link
+FIFOs back up behind them. The words already written stay in the store.
 
-A store-lost event leaves the index once no write of it is pending and it is
-released, without waiting for its written and sent counts. The deferred cursor
-passes a store-lost packet and charges its credit as if it had been sent. The
+In the design a failed read is issued again once the SRAM side is out of
+reset, and every packet reported lost marks its event store-lost. A store-lost
+event leaves the index once no write of it is pending and it is released,
+without waiting for its written and sent counts. The deferred cursor passes a
+store-lost packet and charges its credit as if it had been sent. The
 destination sees the gap in its sequence numbers, and its gap report is
 answered with a refusal notice (reason store-lost). It then counts those
 packets as received, gives up on the event and releases it.
+
+Port resets
+~~~~~~~~~~~
+
+A tx port reset drains that port's direct queue. Every frame in it is
+reported as dropped (sent_dropped with sent_valid) and counted in COUNTER 119,
+and the index counts it as handed to the port, since it stays in the store for
+resends. A frame that was under way to the port is dropped the same way, and
+direct_room is 0 until the reset and the drain end, so the next frames for the
+port wait in the segmenter. The MAC empties its FIFOs and cuts the frame on the
+wire short. Its TX FIFO frames were already reported as sent, and they too are
+in the store.
+
+An rx port reset rolls the frame being received back out of the RX FIFO. The
+messages already committed stay in it and are still read by the core.
 
 Lost credited frames
 ~~~~~~~~~~~~~~~~~~~~
@@ -327,17 +428,23 @@ it neither reports a gap nor grants more credit, and its frames would be
 deferred for ever. To avoid that, a destination that has sent, unreleased
 frames and has made no progress for 1 ms gets a status notice, repeated every
 1 ms while this lasts. Progress means a frame sent to it or a valid control
-message from it. The notice names the last ESN and packet sent, the
+message from it. The notice names the destination's oldest unreleased event
+with frames sent to it and the last packet of that event sent so far, with the
 destination sequence number and the credit limit, and it needs no credit.
+Naming the newest event instead can leave an older event unknown to the
+destination for ever, as the release protocol models show.
 
 Host changes while running
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A change of the MTU, the assign table, ASSIGN_LENGTH or a destination entry
-takes effect at the next event start. When a destination's egress port
-changes, its new events are deferred until the old port holds none of its
-frames, and they then go out on the new port. Disabling a destination releases
-all its events, skips its unsent frames and drops its messages.
+takes effect from an event start. The interface specification, section
+Register map, gives the window in which each unit reads it. When a
+destination's egress port changes, its new events are to be deferred until the
+old port holds none of its frames, and they then go out on the new port.
+Disabling a destination releases all its events, skips its unsent frames and
+drops its messages. As built, the segmenter does not look at the enable bit,
+so a disabled destination's frames are still built and sent.
 
 Budgets
 -------
@@ -382,30 +489,40 @@ arrivals while the other 15 largest fragments are copied  768
 x 0.4)
 arrivals during one 100 us timeout (100 us x 30 MB/s)     3,000
 total                                                     5,824
-FIFO, 1,024 words                                         8,192
+FIFO, 1,023 usable words                                  8,184
 ========================================================= ============
 
-This leaves 2,368 bytes (29%) for a single timeout. Counted in payload bytes
+This leaves 2,360 bytes (29%) for a single timeout. Counted in payload bytes
 only, the sum is 2,048 + 768 + 3,000 = 5,816.
 
-Consecutive timeouts, before a dead link leaves the wait set, do not fit. Each
+Consecutive timeouts, before a dead link leaves the wait set, add up. Each
 restarts when the next event reaches the heads, and each adds up to 3,000
-bytes while the merger takes only one fragment per timeout. With DEAD_LINK 3 a
-live link can need 1,036 of its 1,024 words, which the design review table
-records as DR-11 (open). With DEAD_LINK 2 the need is at most 768 + 2 x 3,000
-= 6,768 bytes, because the head fragment leaves at the first timeout.
+bytes while the merger takes only one fragment per timeout. Take link 3 dead
+while the others carry 285-byte fragments (37 words each) at 100 kHz. With
+DEAD_LINK 3 the third timeout ends at 300 us. Just before it, a live link has
+received the fragments of 0 to 290 us, 30 of them, and the merger has taken
+two, so it holds 28 x 37 = 1,036 words, more than its 1,023. With DEAD_LINK 2
+it holds at most 19 x 37 = 703 words just before the second timeout, and in
+general at most 768 + 2 x 3,000 = 6,768 bytes (846 words), because the head
+fragment leaves at the first timeout. So DEAD_LINK resets to 2.
 
 Realign timeout
 ~~~~~~~~~~~~~~~
 
-The realign timeout runs from the end of a link side's reset, when its PLL is
-locked and the detector clock is present. It covers the eye search (128 taps
-of 272 sclk cycles, 34,816 cycles or 464 us), the first comma at the chosen tap
-(at most one largest fragment away, 69 us) and the wait for an event number
-that every link has (one event period, 10 us at 100 kHz). That is 543 us, and
-the default of 1 ms leaves 457 us. A receiver gives up waiting for a comma at
-the chosen tap after 16,384 sclk cycles (218 us), and even that case ends
-within 692 us.
+An eye search takes 128 taps of 273 sclk cycles (34,944 cycles, 466 us), the
+return to the chosen tap (at most about 250 cycles) and a confirming window of
+256 cycles after the first comma there, about 35,470 cycles or 0.47 ms. The
+first comma at the chosen tap can be up to one largest fragment away (69 us),
+so a link is aligned 0.47 to 0.54 ms after its side leaves reset. The realign
+timer starts when the first enabled link is aligned. After a detector clock
+outage both sides start their searches together, so the others follow within
+about 73 us. A link whose search fails (an eye narrower than 8 taps, or no
+confirmation) searches again, which takes another 0.54 ms at most, and one that
+waits in vain for a comma gives up after 16,384 sclk cycles (218 us) first. That
+worst link is aligned within 218 + 542 = 760 us of the first, and the default
+of 1 ms leaves 240 us. The timer then restarts for the resume search, which
+needs one event period (10 us at 100 kHz) plus at most one largest fragment
+(69 us) for every aligned link to hold a common event.
 
 Store writes
 ~~~~~~~~~~~~
@@ -435,7 +552,7 @@ reads, more than the 3.99 Gb/s that is left beside the writes. Once every
 destination is deferred (after a long resend burst, say), the backlog can
 never shrink while fresh writes go on. Dropping the throttle as soon as the
 store falls below its level would only repeat the cycle. That is why the
-throttle is held until every deferred cursor has caught up. With the writes
+throttle is to be held until every deferred cursor has caught up. With the writes
 stopped, reads get the whole 8.27 Gb/s, more than the six ports can take, so
 the ports set the drain rate. Draining a store full to the throttle level
 (1,957,888 words, 125 Mb) at 6 Gb/s takes about 21 ms.
@@ -451,6 +568,11 @@ Store depth
 MTU 576 it is 2,880 events (28.8 ms). Below the throttle level the store holds
 2,931 events at MTU 1500.
 
+Until releases are tracked, nothing leaves the store. A run at this event size
+therefore reaches the throttle level after 2,931 events (29 ms at 100 kHz),
+or after about 410 largest events at MTU 576, and the store has no room for
+another largest region after about 440 of them. Only a core reset empties it.
+
 The index fills before the store when events take fewer than 2M / 4,096 = 512
 store words (4,096 bytes stored, an event of 3,856 bytes at MTU 1500). At
 100 kHz the index spans 41 ms.
@@ -461,8 +583,10 @@ Stall and throttle levels
 The largest event (32,928 bytes) takes 65 packets at MTU 576, or 64 x 74 + 30
 = 4,766 words. The store stall level, 2M - 8,192 = 2,088,960 words, leaves room
 for one such region while the merger is stopped. An allocation itself waits
-until the whole region fits, so a skip at the wrap can delay the segmenter but
-never overwrites anything.
+until a whole largest region fits, so a skip at the wrap can delay the
+segmenter but never overwrites anything. Since the index wraps whenever less
+than 4,766 words are left, up to 4,764 words are skipped per lap, and they count
+as in use until the tail passes them.
 
 The throttle levels must absorb what arrives after the throttle asserts. We
 assume that the trigger stops within 10 us and that the front ends hold at most
@@ -484,9 +608,10 @@ The store margin is 1 MiB, 1.9 times the need.
 Index, after throttle                                     Entries
 ========================================================= ===============
 9 events from the front ends                              9
-events queued in link FIFOs during three 100 us timeouts  30
+events queued in link FIFOs during two 100 us timeouts    20
+(DEAD_LINK 2)
 events in the event buffer and segmenter                  2
-total                                                     41
+total                                                     31
 margin, 4,095 - 4,031                                     64
 ========================================================= ===============
 
@@ -557,8 +682,23 @@ the side banks, as the pin and bank plan shows.
 Implementation state
 --------------------
 
-Resends, releases, credits, deferral, refusal notices and status notices are
-specified here but not yet implemented. At this revision the top level ties
-the store read port off, counts every received control message as dropped and
-has no resend and credit unit. The design review table gives the state of
-each test.
+The sections above give the design and say where the RTL does less. At this
+revision these parts are missing:
+
+* The resend and credit unit. Gap reports, releases, credits, refusal notices
+  and status notices are specified but not built. The top level ties the
+  store read port off and counts every received control message as dropped
+  (COUNTER 116, once per cycle however many ports end a message in it).
+* Deferral, the deferred cursors and the credit check. Every frame goes to its
+  port's direct queue, and the segmenter waits for room there (DR-1).
+* Release tracking and the tail. The store and the index only fill, and a run
+  stops at the throttle level (see `Store depth`_).
+* The index input for packets lost in an SRAM reset. store_ctrl reports them
+  on write_lost, which the top level leaves unconnected (DR-17).
+* The throttle hold until every deferred cursor has caught up.
+* The destination enable bit and the port numbers 6 and 7 in the segmenter and
+  the scheduler. A disabled destination's frames are still built and sent.
+* The input delay on the RGMII receive pins that the I/O timing budget asks
+  for (DR-16).
+
+The design review table gives the state of each test.
