@@ -227,8 +227,11 @@ Word   Bits    Field
 ====== ======= =======================================================
 
 An event's region is [base, base + (count - 1) x S + words of the last
-packet). The next event starts at the next even address after it, and a region
-that would cross the end of the store starts at 0 instead.
+packet). The next event starts at the next even address after it. Whenever
+less than the largest event region, 4,766 words, is left before the end of the
+store (2M words), the next event starts at 0 instead, whether or not its own
+region would fit. For example, with the head 1,152 words below the end, a
+668-word event is stored at 0. The first event after a core reset starts at 0.
 
 SECDED code
 ~~~~~~~~~~~
