@@ -72,7 +72,7 @@ section Clock pins, gives the routes as placed.
 
 Each link PLL's 150 MHz output drives an ECLKSYNCB, whose edge clock feeds the
 IDDRX2F cells of that side and a CLKDIVF (divide by 2) that makes the 75 MHz
-sclk. A core-clock sequence starts them in step when a side leaves reset: the
+sclk. A core-clock sequence starts them in step when a side leaves reset. The
 CLKDIVF is released 4 core cycles after the cause of the reset has ended and
 been synchronized, with the edge clock still stopped, and the ECLKSYNCB is
 started 4 core cycles later. So sclk always starts in a known phase with
@@ -240,7 +240,7 @@ SRAM sequencer drops its staged write beat and any read, finishes the word
 pair it has started and then finds its FIFOs empty, and no acknowledgement or
 read data of the old run reaches the core. The store contents are left as they
 are and no longer referenced. phy_reset_n follows the core reset, so the PHYs
-restart too. A core reset is not a detector clock outage: the merger starts in
+restart too. A core reset is not a detector clock outage, so the merger starts in
 its normal mode and the links stay aligned.
 
 *Link side.* Every receiver of that side drops the fragment in progress and

@@ -165,7 +165,7 @@ margin on each side after drift                  0.84
 *Eye search.* After its side's reset the receiver steps the DELAYF from tap 0
 to 127, one step each with DIRECTION 0, which we take to add delay (*assumed*,
 not confirmed from the primitive's documentation or a run). At each tap it
-waits 16 sclk cycles and then watches 256 (about 100 symbols): a tap is good if
+waits 16 sclk cycles and then watches 256 (about 100 symbols). A tap is good if
 a comma has set the symbol boundary and the window had no code error and no
 comma off that boundary. A sweep takes 128 x 273 sclk cycles, 34,944 cycles or
 466 us. The receiver then steps back to the centre of the widest run of good

@@ -75,7 +75,7 @@ which makes a 150 MHz edge clock for the IDDRX2F cells and a 75 MHz link clock
 (sclk) through CLKDIVF, so a receiver gets four bits per sclk cycle.
 
 At the end of its side's reset a receiver searches the eye. It steps its
-DELAYF through all 128 taps and judges each tap over 256 sclk cycles: the tap
+DELAYF through all 128 taps and judges each tap over 256 sclk cycles. A tap
 is good if a comma has set the symbol boundary and the window had no code
 error and no comma off that boundary. It then returns to the centre of the
 widest run of good taps and is aligned once a comma has confirmed the boundary
@@ -91,7 +91,7 @@ fragment FIFO as one header word followed by its payload words, 8 bytes per
 72-bit word. The payload words are written as they arrive. When the fragment
 ends, the kept length and the status are written over the length field of the
 header word, and only then is the fragment committed and counted across to the
-core. There is no separate descriptor FIFO: the merger reads the header word
+core. There is no separate descriptor FIFO. The merger reads the header word
 of each committed fragment as its descriptor, so it only ever sees complete
 fragments. The FIFO is 1,024 x 72 bits, of which 1,023 words can be used, and
 it crosses from sclk into the core clock.
@@ -380,9 +380,9 @@ out-of-step, which raises INTERRUPT_STATUS bit 1. OUTAGE_CYCLES holds the
 length of the outage. A link that was not aligned in time is out of the wait
 set until it rejoins as a dead link does. No full reset is needed.
 
-The same realignment follows a host link reset, and a single link that loses
-alignment after errors. A core reset is not an outage: the merger starts in its
-normal mode after it, and the links stay aligned.
+The same realignment follows a host link reset, and also a single enabled link
+that loses its alignment after errors. A core reset is not an outage, so the
+merger starts in its normal mode after it, and the links stay aligned.
 
 SRAM reset
 ~~~~~~~~~~
