@@ -516,9 +516,9 @@ as disabled. A write to ASSIGN i takes effect at the next event start.
   segmenter a few cycles after that. A destination write still on its way to
   the segmenter's table is applied first.
 
-A change that lands inside one of these windows applies either to that event
-or from the next one, and the order is free. Verification should therefore
-change them between events, or accept either outcome.
+A write that lands before an event's window applies to that event. For one
+that lands inside the window the outcome for that event is not specified,
+so verification changes these settings only while no event is being built.
 
 A write to FIRST_ESN or FIRST_EVENT while run enable is 0 loads both values
 into the merger. The merger discards every fragment whose event number is not
@@ -650,10 +650,10 @@ Deferred fetch and release of one event      The release does not stop the curso
 The same gap reported through two ports      The order between the two messages is free. Both are served,
                                              and the packets go out twice, bit-identical.
 Host write to a destination or assign        A write that reaches the unit before the event's window (see
-entry while in use                           the register map, event start) applies to that event, one
-                                             inside the window applies to it or to the next event, and
-                                             the order is free. Frames already built, and their resends,
-                                             keep their headers.
+entry while in use                           the register map, event start) applies to that event. The
+                                             outcome for an event whose window it lands in is not
+                                             specified. Frames already built, and their resends, keep
+                                             their headers.
 MTU or ASSIGN_LENGTH change mid-event        Same rule.
 LINK_ENABLE change while the merger waits    The scan uses the new mask from its next pass, so a link
                                              that is disabled stops being waited for at once.
