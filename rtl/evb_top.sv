@@ -88,6 +88,23 @@ module evb_top
   logic [31:0] resume_event;
   logic [LINKS-1:0][6:0] delay_tap;
 
+  // delay taps cross from the link clocks as monitor values; a tap moves by one step at most
+  // every 256 link cycles, so a value seen unchanged on two core cycles is a settled one
+  logic [LINKS-1:0][6:0] delay_tap_core;
+
+  for (genvar i = 0; i < LINKS; i++) begin : g_tap
+    (* async_reg = "true" *) logic [6:0] tap_meta, tap_sync;
+    logic [6:0] tap_previous;
+
+    always_ff @(posedge core_clk) begin
+      tap_meta     <= delay_tap[i];
+      tap_sync     <= tap_meta;
+      tap_previous <= tap_sync;
+      if (tap_sync == tap_previous)
+        delay_tap_core[i] <= tap_sync;
+    end
+  end
+
   host_regs host (
     .clk(core_clk), .reset(core_reset),
     .qspi_sck, .qspi_cs_n, .qspi_io_in(qspi_io), .qspi_io_out(qspi_out), .qspi_io_oe(qspi_oe),
@@ -95,7 +112,7 @@ module evb_top
     .config_out(config_value), .table_write_valid, .table_write,
     .full_reset_request, .link_reset_request, .tx_reset_request, .rx_reset_request,
     .host_interrupt_n,
-    .status, .index_used, .store_used, .resume_event, .outage_cycles, .delay_tap,
+    .status, .index_used, .store_used, .resume_event, .outage_cycles, .delay_tap(delay_tap_core),
     .count_pulses
   );
 
@@ -262,13 +279,15 @@ module evb_top
   assign count_pulses[COUNTERS-1:COUNT_FRAME_DROPPED+1] = '0;
 
   // trigger outputs, registered in the core domain
+  // Throttle also holds while the store is in reset, because nothing can be stored then, and the
+  // links count as out of step until every enabled one has aligned after a board reset.
   always_ff @(posedge core_clk)
     if (core_reset) begin
       trigger_throttle    <= 1'b1;
       trigger_out_of_step <= 1'b1;
     end else begin
-      trigger_throttle    <= throttle || !config_value.run_enable;
-      trigger_out_of_step <= out_of_step;
+      trigger_throttle    <= throttle || sram_reset_at_core || !config_value.run_enable;
+      trigger_out_of_step <= out_of_step || |(config_value.link_enable & ~link_aligned);
     end
 
   // status word

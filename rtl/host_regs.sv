@@ -510,7 +510,7 @@ module host_regs
 
   function automatic bit fast_counter(input int c);
     return (c >= COUNT_EVENT && c <= COUNT_FRAME_BUILT) ||
-           (c >= COUNT_STORE_CORRECTED && c <= COUNT_MESSAGE_DROPPED) || c == COUNT_FRAME_SENT;
+           (c >= COUNT_STORE_CORRECTED && c <= COUNT_MESSAGE_DROPPED) || c == COUNT_FRAME_SENT || c == COUNT_FRAME_DROPPED;
   endfunction
 
   logic [COUNTERS-1:0][FAST_W-1:0] pending;
