@@ -1,6 +1,11 @@
-// Dual-clock FIFO with Gray-coded pointers and a show-ahead output.
-// A reset on either side empties the FIFO, and neither side accepts or
-// presents a transfer until both resets have ended and been seen across.
+// Dual-clock FIFO with Gray-coded pointers and a show-ahead output
+//
+// Each side converts the other side's synchronized Gray pointer to binary in a register, and
+// decides room (write side) and fetch (read side) one cycle ahead from registers, so a crossing
+// adds only a gate to the memory enables. The memory is read into its own output latch, which
+// goes straight into the output register, so read_data and read_valid come from flip-flops and
+// one word per cycle is sustained. A reset on either side empties the FIFO, and neither side
+// accepts or presents a transfer until both resets have ended and been seen across.
 module async_fifo #(
   parameter int WIDTH      = 72,
   parameter int ADDR_WIDTH = 9
@@ -10,22 +15,32 @@ module async_fifo #(
   input  logic             write_valid,
   output logic             write_ready,
   input  logic [WIDTH-1:0] write_data,
-  output logic [ADDR_WIDTH:0] write_level,
+  output logic [ADDR_WIDTH:0] write_level,   // words written and not yet seen fetched
 
   input  logic             read_clk,
   input  logic             read_reset,
   output logic             read_valid,
   input  logic             read_ready,
   output logic [WIDTH-1:0] read_data,
-  output logic [ADDR_WIDTH:0] read_level
+  output logic [ADDR_WIDTH:0] read_level     // words seen written and not yet taken
 );
 
   localparam int DEPTH = 1 << ADDR_WIDTH;
+  localparam logic [ADDR_WIDTH:0] FULL = (ADDR_WIDTH+1)'(DEPTH);
+
+  function automatic logic [ADDR_WIDTH:0] gray_to_binary(input logic [ADDR_WIDTH:0] gray);
+    for (int i = 0; i <= ADDR_WIDTH; i++)
+      gray_to_binary[i] = ^(gray >> i);
+  endfunction
+
+  function automatic logic [ADDR_WIDTH:0] binary_to_gray(input logic [ADDR_WIDTH:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
 
   logic [WIDTH-1:0] memory [DEPTH];
   logic [ADDR_WIDTH:0] write_pointer, write_gray, read_pointer, read_gray;
 
-  // reset seen from both sides
+  // resets seen from both sides
   logic read_reset_at_write, write_reset_at_read;
   logic write_flush, read_flush;
   logic read_flush_at_write;
@@ -41,78 +56,113 @@ module async_fifo #(
   sync_bit #(.RESET_VALUE(1'b1)) read_flush_sync (
     .clk(write_clk), .reset(write_flush), .d(read_flush), .q(read_flush_at_write));
 
-  // write side
-  logic [ADDR_WIDTH:0] read_gray_at_write, read_pointer_at_write;
+  // ---------------------------------------------------------------------------------------
+  // Write side
+
+  // The synchronizer is cleared with the pointers. A reset of the other side shorter than
+  // two of our edges would otherwise leave its old pointer here after our flush had ended.
   (* async_reg = "true" *) logic [ADDR_WIDTH:0] read_gray_meta, read_gray_sync;
+  logic [ADDR_WIDTH:0] read_pointer_at_write;
+  logic [ADDR_WIDTH:0] write_difference;
+  logic write_room, write_push;
 
-  always_ff @(posedge write_clk) begin
-    read_gray_meta <= read_gray;
-    read_gray_sync <= read_gray_meta;
-  end
-  assign read_gray_at_write = read_gray_sync;
+  always_ff @(posedge write_clk or posedge write_flush)
+    if (write_flush) begin
+      read_gray_meta        <= '0;
+      read_gray_sync        <= '0;
+      read_pointer_at_write <= '0;
+    end else begin
+      read_gray_meta        <= read_gray;
+      read_gray_sync        <= read_gray_meta;
+      read_pointer_at_write <= gray_to_binary(read_gray_sync);
+    end
 
-  always_comb begin
-    read_pointer_at_write[ADDR_WIDTH] = read_gray_at_write[ADDR_WIDTH];
-    for (int i = ADDR_WIDTH - 1; i >= 0; i--)
-      read_pointer_at_write[i] = read_pointer_at_write[i+1] ^ read_gray_at_write[i];
-  end
-
-  assign write_level = write_pointer - read_pointer_at_write;
-  assign write_ready = !write_flush && !read_flush_at_write &&
-                       (write_level != (ADDR_WIDTH+1)'(DEPTH));
+  // Room for the next cycle is decided from this cycle's pointers, so the read pointer it
+  // uses is a cycle older than need be. That only makes the FIFO look fuller.
+  assign write_difference = write_pointer - read_pointer_at_write;
+  assign write_ready      = write_room && !write_flush && !read_flush_at_write;
+  assign write_push       = write_valid && write_ready;
 
   always_ff @(posedge write_clk)
-    if (write_valid && write_ready)
+    if (write_push)
       memory[write_pointer[ADDR_WIDTH-1:0]] <= write_data;
 
   always_ff @(posedge write_clk or posedge write_flush)
     if (write_flush) begin
       write_pointer <= '0;
       write_gray    <= '0;
-    end else if (write_valid && write_ready) begin
-      write_pointer <= write_pointer + 1'b1;
-      write_gray    <= (write_pointer + 1'b1) ^ ((write_pointer + 1'b1) >> 1);
+      write_level   <= '0;
+      write_room    <= 1'b0;
+    end else begin
+      if (write_push) begin
+        write_pointer <= write_pointer + 1'b1;
+        write_gray    <= binary_to_gray(write_pointer + 1'b1);
+      end
+      write_level <= write_difference + (ADDR_WIDTH+1)'(write_push);
+      write_room  <= write_push ? write_difference < FULL - 1'b1 : write_difference != FULL;
     end
 
-  // read side
-  logic [ADDR_WIDTH:0] write_gray_at_read, write_pointer_at_read;
+  // ---------------------------------------------------------------------------------------
+  // Read side
+
   (* async_reg = "true" *) logic [ADDR_WIDTH:0] write_gray_meta, write_gray_sync;
-  logic fetch, empty;
+  logic [ADDR_WIDTH:0] write_pointer_at_read;
+  logic [ADDR_WIDTH:0] read_pointer_next;
+  logic available, fetch, fetched, move;
+  logic [WIDTH-1:0] memory_q;
 
-  always_ff @(posedge read_clk) begin
-    write_gray_meta <= write_gray;
-    write_gray_sync <= write_gray_meta;
-  end
-  assign write_gray_at_read = write_gray_sync;
+  always_ff @(posedge read_clk or posedge read_flush)
+    if (read_flush) begin
+      write_gray_meta       <= '0;
+      write_gray_sync       <= '0;
+      write_pointer_at_read <= '0;
+    end else begin
+      write_gray_meta       <= write_gray;
+      write_gray_sync       <= write_gray_meta;
+      write_pointer_at_read <= gray_to_binary(write_gray_sync);
+    end
 
-  always_comb begin
-    write_pointer_at_read[ADDR_WIDTH] = write_gray_at_read[ADDR_WIDTH];
-    for (int i = ADDR_WIDTH - 1; i >= 0; i--)
-      write_pointer_at_read[i] = write_pointer_at_read[i+1] ^ write_gray_at_read[i];
-  end
-
-  assign empty      = (read_gray == write_gray_at_read);
-  assign read_level = write_pointer_at_read - read_pointer + (ADDR_WIDTH+1)'(read_valid);
-  assign fetch      = !read_flush && !empty && (!read_valid || read_ready);
+  // Output pipeline: the memory latch (fetched) and the output register (read_valid). A word
+  // moves on when the output register is free or being taken, and a fetch refills the latch
+  // as it empties.
+  assign read_pointer_next = read_pointer + 1'b1;
+  assign move  = fetched && (!read_valid || read_ready);
+  assign fetch = available && (!fetched || move);
 
   always_ff @(posedge read_clk)
     if (fetch)
-      read_data <= memory[read_pointer[ADDR_WIDTH-1:0]];
+      memory_q <= memory[read_pointer[ADDR_WIDTH-1:0]];
+
+  always_ff @(posedge read_clk)
+    if (move)
+      read_data <= memory_q;
 
   always_ff @(posedge read_clk or posedge read_flush)
     if (read_flush) begin
       read_pointer <= '0;
       read_gray    <= '0;
+      available    <= 1'b0;
+      fetched      <= 1'b0;
       read_valid   <= 1'b0;
     end else begin
       if (fetch) begin
-        read_pointer <= read_pointer + 1'b1;
-        read_gray    <= (read_pointer + 1'b1) ^ ((read_pointer + 1'b1) >> 1);
+        read_pointer <= read_pointer_next;
+        read_gray    <= binary_to_gray(read_pointer_next);
       end
-      if (fetch)
+      available <= fetch ? write_pointer_at_read != read_pointer_next
+                         : write_pointer_at_read != read_pointer;
+      fetched   <= fetch || (fetched && !move);
+      if (move)
         read_valid <= 1'b1;
       else if (read_ready)
         read_valid <= 1'b0;
     end
+
+  // The two output stages hold words beyond the memory, so the level is saturated at the depth.
+  logic [ADDR_WIDTH+1:0] read_count;
+
+  assign read_count = (ADDR_WIDTH+2)'(write_pointer_at_read - read_pointer)
+                    + (ADDR_WIDTH+2)'(fetched) + (ADDR_WIDTH+2)'(read_valid);
+  assign read_level = read_count > (ADDR_WIDTH+2)'(DEPTH) ? FULL : read_count[ADDR_WIDTH:0];
 
 endmodule

@@ -1,9 +1,16 @@
 #!/bin/bash
+# Common blocks: crossing FIFO and register slice
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 out=build/unit/common
+fifo=${FIFO_SOURCE:-rtl/common/async_fifo.sv}
 mkdir -p "$out"
+[[ -n "${FIFO_SOURCE:-}" ]] || verilator --lint-only -Wall --top-module async_fifo tb/unit/common/lint.vlt rtl/common/sync_bit.sv "$fifo"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out" --top-module tb_common \
-  rtl/common/sync_bit.sv rtl/common/skid_buffer.sv rtl/common/async_fifo.sv tb/unit/common/tb_common.sv >"$out/build.log" 2>&1 \
+  rtl/common/sync_bit.sv rtl/common/skid_buffer.sv "$fifo" tb/unit/common/tb_common.sv >"$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; exit 1; }
-"$out/Vtb_common" | tail -5
+status=0
+"$out/Vtb_common" > "$out/run.log" 2>&1 || status=$?
+grep -v "^- " "$out/run.log" | tail -30
+grep -qE "^common: [0-9]+ passed, 0 failed" "$out/run.log" || status=1
+exit $status

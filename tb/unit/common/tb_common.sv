@@ -13,12 +13,20 @@ module tb_common;
     end
   endtask
 
-  // clocks
+  // clocks, periods changed between phases
+  realtime write_half = 6.1, read_half = 3.7;
   logic write_clk = 0, read_clk = 0;
-  always #6.1 write_clk = !write_clk;
-  always #3.7 read_clk  = !read_clk;
+  always #(write_half) write_clk = !write_clk;
+  always #(read_half)  read_clk  = !read_clk;
 
+  // ---------------------------------------------------------------------------------------
   // async_fifo
+
+  localparam int DEPTH = 16;
+
+  typedef enum {RANDOM, ALWAYS, NEVER} mode_t;
+  mode_t write_mode = RANDOM, read_mode = RANDOM;
+
   logic write_reset = 1, read_reset = 1;
   logic write_valid = 0, write_ready, read_valid, read_ready = 0;
   logic [15:0] write_data = 0, read_data;
@@ -30,28 +38,85 @@ module tb_common;
 
   logic [15:0] expected [$];
   logic [15:0] next_value = 0;
-  bit flushing = 0;
+  int writes = 0, reads = 0;
+  int write_cycles = 0, read_cycles = 0;
+  int write_budget = -1;   // words still to offer, -1 for no limit
 
+  // writer and scoreboard input
   always @(posedge write_clk) begin
+    write_cycles++;
+    if (write_reset || read_reset)
+      check(!write_ready, "write side ready during a reset");
     if (write_valid && write_ready) begin
-      check(!write_reset && !flushing, "write accepted during reset");
       expected.push_back(write_data);
+      next_value = next_value + 1;
+      writes++;
+      if (write_budget > 0) write_budget--;
     end
-    write_valid <= $urandom_range(0, 3) != 0;
-    if (write_valid && write_ready) next_value = next_value + 1;
+    case (write_mode)
+      RANDOM:  write_valid <= $urandom_range(0, 3) != 0;
+      ALWAYS:  write_valid <= 1'b1;
+      default: write_valid <= 1'b0;
+    endcase
+    if (write_budget == 0) write_valid <= 1'b0;
     write_data <= next_value;
   end
 
+  // reader and scoreboard output
   always @(posedge read_clk) begin
+    read_cycles++;
+    if (write_reset || read_reset)
+      check(!read_valid, "read side presents during a reset");
     if (read_valid && read_ready) begin
-      check(!read_reset && !flushing, "read presented during reset");
-      if (expected.size() == 0) check(0, $sformatf("read with nothing written %h rr=%b flush=%b wp=%h rp=%h wgs=%h", read_data, read_reset, fifo.read_flush, fifo.write_pointer, fifo.read_pointer, fifo.write_gray_sync));
-      else check(read_data == expected.pop_front(), $sformatf("read %h", read_data));
+      reads++;
+      if (expected.size() == 0) check(0, $sformatf("read %h with nothing written", read_data));
+      else check(read_data == expected.pop_front(), $sformatf("read %h out of order", read_data));
     end
-    read_ready <= $urandom_range(0, 4) != 0;
+    case (read_mode)
+      RANDOM:  read_ready <= $urandom_range(0, 4) != 0;
+      ALWAYS:  read_ready <= 1'b1;
+      default: read_ready <= 1'b0;
+    endcase
   end
 
+  // Pulses a reset across exactly one edge of its own clock and forgets what was written.
+  task automatic pulse_write_reset(input int cycles);
+    @(negedge write_clk);
+    write_reset = 1;
+    expected.delete();
+    repeat (cycles) @(negedge write_clk);
+    write_reset = 0;
+  endtask
+
+  task automatic pulse_read_reset(input int cycles);
+    @(negedge read_clk);
+    read_reset = 1;
+    expected.delete();
+    repeat (cycles) @(negedge read_clk);
+    read_reset = 0;
+  endtask
+
+  // Stops writing, reads everything out and checks that nothing is left or lost.
+  task automatic drain(input string phase);
+    write_mode = NEVER;
+    read_mode  = ALWAYS;
+    repeat (40) @(posedge read_clk);
+    repeat (40) @(posedge write_clk);
+    check(expected.size() == 0, $sformatf("%s: %0d words written and never read", phase, expected.size()));
+    check(!read_valid, $sformatf("%s: read_valid with nothing left", phase));
+    check(read_level == 0 && write_level == 0,
+          $sformatf("%s: levels %0d and %0d when empty", phase, write_level, read_level));
+  endtask
+
+  task automatic set_clocks(input realtime write_period, input realtime read_period);
+    write_half = write_period / 2;
+    read_half  = read_period / 2;
+    repeat (4) @(posedge write_clk);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
   // skid_buffer
+
   logic skid_clk = 0;
   always #5 skid_clk = !skid_clk;
   logic skid_reset = 1, in_valid = 0, in_ready, out_valid, out_ready = 0;
@@ -76,35 +141,110 @@ module tb_common;
     out_ready <= $urandom_range(0, 2) != 0;
   end
 
+  // ---------------------------------------------------------------------------------------
+  // Phases
+
+  int count;
+  logic [15:0] first_word;
 
   initial begin
     #100 write_reset = 0; read_reset = 0; skid_reset = 0;
+
+    $display("phase 1: random traffic, unrelated clocks");
     #20000;
 
-    // write-side reset alone: both sides empty, nothing accepted meanwhile
-    @(negedge write_clk);
-    flushing = 1;
-    write_reset = 1;
-    expected.delete();
-    repeat (5) @(posedge write_clk);
-    write_reset = 0;
-    repeat (2) @(posedge read_clk);
-    check(!read_valid, "read side empty after write reset");
-    flushing = 0;
+    $display("phase 2: write reset of five cycles, then read reset of five, in mid-traffic");
+    pulse_write_reset(5);
+    #20000;
+    pulse_read_reset(5);
     #20000;
 
-    // read-side reset alone
+    // One edge of either side is shorter than two edges of the other at these periods.
+    $display("phase 3: resets of one cycle on either side, 40 times, in mid-traffic");
+    for (int i = 0; i < 40; i++) begin
+      #($urandom_range(50, 900));
+      if (i % 2 == 0) pulse_write_reset(1);
+      else            pulse_read_reset(1);
+    end
+    #5000;
+    drain("after short resets");
+
+    $display("phase 4: full boundary, reader stopped");
+    read_mode  = NEVER;
+    write_mode = ALWAYS;
+    count = writes;
+    repeat (100) @(posedge write_clk);
+    check(writes - count == DEPTH + 2,
+          $sformatf("%0d words taken into a stopped FIFO, expected %0d (memory and two output stages)",
+                    writes - count, DEPTH + 2));
+    check(!write_ready, "write_ready while full");
+    check(write_level == 5'(DEPTH), $sformatf("write_level %0d when full", write_level));
+    check(read_level == 5'(DEPTH), $sformatf("read_level %0d when full (saturates)", read_level));
+    check(read_valid && read_data == expected[0], "oldest word shown while full");
+    drain("full boundary");
+
+    $display("phase 5: empty boundary, one word shown ahead and taken once");
+    read_mode    = NEVER;
+    write_budget = 1;
+    write_mode   = ALWAYS;
+    repeat (20) @(posedge read_clk);
+    check(expected.size() == 1, "exactly one word written");
+    first_word = expected[0];
+    check(read_valid && read_data == first_word, "single word shown ahead");
+    check(read_level == 5'd1, $sformatf("read_level %0d with one word", read_level));
+    write_mode   = NEVER;
+    write_budget = -1;
     @(negedge read_clk);
-    flushing = 1;
-    read_reset = 1;
-    expected.delete();
-    repeat (5) @(posedge read_clk);
-    read_reset = 0;
-    repeat (2) @(posedge read_clk);
-    flushing = 0;
-    #20000;
+    read_mode = ALWAYS;
+    repeat (20) @(posedge read_clk);
+    check(expected.size() == 0 && !read_valid, "single word taken once, then empty");
 
-    check(passed > 2000, $sformatf("enough transfers checked (%0d)", passed));
+    $display("phase 6: throughput with both sides always ready");
+    set_clocks(10.0, 10.0);
+    write_mode = ALWAYS;
+    read_mode  = ALWAYS;
+    repeat (50) @(posedge read_clk);
+    count = reads;
+    repeat (2000) @(posedge read_clk);
+    check(reads - count >= 1998, $sformatf("equal clocks: %0d words in 2000 cycles", reads - count));
+    drain("equal clocks");
+
+    set_clocks(10.0, 7.0);
+    write_mode = ALWAYS;
+    read_mode  = ALWAYS;
+    repeat (50) @(posedge write_clk);
+    count = writes;
+    repeat (2000) @(posedge write_clk);
+    check(writes - count >= 1998, $sformatf("faster reader: %0d words in 2000 write cycles", writes - count));
+    drain("faster reader");
+
+    set_clocks(7.0, 10.0);
+    write_mode = ALWAYS;
+    read_mode  = ALWAYS;
+    repeat (50) @(posedge read_clk);
+    count = reads;
+    repeat (2000) @(posedge read_clk);
+    check(reads - count >= 1998, $sformatf("faster writer: %0d words in 2000 read cycles", reads - count));
+    drain("faster writer");
+
+    $display("phase 7: random traffic again, then a reset of each side while full");
+    set_clocks(12.2, 7.4);
+    write_mode = RANDOM;
+    read_mode  = RANDOM;
+    #20000;
+    read_mode = NEVER;
+    #2000;
+    pulse_read_reset(1);
+    read_mode = RANDOM;
+    #20000;
+    read_mode = NEVER;
+    #2000;
+    pulse_write_reset(1);
+    read_mode = RANDOM;
+    #20000;
+    drain("end");
+
+    check(passed > 5000, $sformatf("enough transfers checked (%0d)", passed));
     check(skid_expected.size() < 3, "skid drains");
     $display("common: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "failures");
