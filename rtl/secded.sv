@@ -31,6 +31,14 @@ package secded_pkg;
     return checks;
   endfunction
 
+  // Check bit 7 is the parity of the data and check bits 0 to 6. A data bit enters it once
+  // directly and once through each check bit it feeds, so only the bits whose position has
+  // an even number of ones remain, and the encoder takes it from the data alone.
+  function automatic logic [63:0] overall_mask();
+    for (int j = 0; j < 64; j++)
+      overall_mask[j] = !(^position(j));
+  endfunction
+
 endpackage
 
 
@@ -41,10 +49,12 @@ module secded_encode
   output logic [71:0] word
 );
 
+  localparam logic [63:0] OVERALL = overall_mask();
+
   logic [6:0] checks;
 
   assign checks = hamming_checks(data);
-  assign word   = {^{data, checks}, checks, data};
+  assign word   = {^(data & OVERALL), checks, data};
 
 endmodule
 

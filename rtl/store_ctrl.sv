@@ -81,25 +81,30 @@ module store_ctrl
   // ---------------------------------------------------------------------------------------
   // Write path
 
-  logic write_fifo_ready, write_accept, write_push;
+  // register slice at the port
+  logic         slice_ready;
+  logic         beat_valid, beat_ready, beat_taken;
+  store_write_t beat;
+
+  skid_buffer #(.WIDTH($bits(store_write_t))) write_slice (
+    .clk, .reset,
+    .in_valid(write_valid && accept_enable), .in_ready(slice_ready), .in_data(write_request),
+    .out_valid(beat_valid), .out_ready(beat_ready), .out_data(beat));
+
+  assign write_ready = slice_ready && accept_enable;
+
+  // Room is registered from the FIFO's registered level, and a beat reaches the FIFO a cycle
+  // after it is taken here, so room is kept eight beats short of full.
+  logic [9:0] write_level;
+  logic write_fifo_ready, write_room;
   logic in_packet, discard;
   logic pending_full;
-  logic [71:0] encoded_first, encoded_second;
-
-  secded_encode encode_first  (.data(write_request.data[127:64]), .word(encoded_first));
-  secded_encode encode_second (.data(write_request.data[63:0]),   .word(encoded_second));
-
-  // The FIFO levels come through a long Gray-code conversion, so room is registered and
-  // kept four beats short of full; a reset takes readiness away at once through sram_down.
-  logic [9:0] write_level;
-  logic write_room;
 
   always_ff @(posedge clk)
-    write_room <= write_fifo_ready && write_level <= 10'd508;
+    write_room <= write_fifo_ready && write_level <= 10'd504;
 
-  assign write_ready  = accept_enable && write_room && !pending_full;
-  assign write_accept = write_valid && write_ready;
-  assign write_push   = write_accept && !discard;
+  assign beat_ready = accept_enable && write_room && !pending_full;
+  assign beat_taken = beat_valid && beat_ready;
 
   // A packet cut by an sram reset is taken to its end and dropped, then reported lost.
   logic discard_lost;
@@ -111,14 +116,36 @@ module store_ctrl
       discard      <= 1'b0;
       discard_lost <= 1'b0;
     end else begin
-      discard_lost <= write_accept && discard && write_request.last;
-      discard_slot <= write_request.slot;
-      if (write_accept)
-        in_packet <= !write_request.last;
+      discard_lost <= beat_taken && discard && beat.last;
+      discard_slot <= beat.slot;
+      if (beat_taken)
+        in_packet <= !beat.last;
       if (sram_down && in_packet)
         discard <= 1'b1;
-      else if (write_accept && write_request.last)
+      else if (beat_taken && beat.last)
         discard <= 1'b0;
+    end
+
+  // encoder stage
+  logic        encoded_valid, encoded_last;
+  logic [19:0] encoded_address;
+  logic [71:0] encoded_first, encoded_second, code_first, code_second;
+
+  secded_encode encode_first  (.data(beat.data[127:64]), .word(code_first));
+  secded_encode encode_second (.data(beat.data[63:0]),   .word(code_second));
+
+  always_ff @(posedge clk)
+    if (reset)
+      encoded_valid <= 1'b0;
+    else
+      encoded_valid <= beat_taken && !discard;
+
+  always_ff @(posedge clk)
+    if (beat_taken) begin
+      encoded_address <= beat.addr[STORE_ADDR_W-1:1];
+      encoded_first   <= code_first;
+      encoded_second  <= code_second;
+      encoded_last    <= beat.last;
     end
 
   // sram side of the write FIFO
@@ -128,8 +155,8 @@ module store_ctrl
 
   async_fifo #(.WIDTH(20 + 144 + 1), .ADDR_WIDTH(9)) write_fifo (
     .write_clk(clk), .write_reset(reset),
-    .write_valid(write_push), .write_ready(write_fifo_ready),
-    .write_data({write_request.addr[STORE_ADDR_W-1:1], encoded_first, encoded_second, write_request.last}),
+    .write_valid(encoded_valid), .write_ready(write_fifo_ready),
+    .write_data({encoded_address, encoded_first, encoded_second, encoded_last}),
     .write_level(write_level),
     .read_clk(sram_clk), .read_reset(sram_reset),
     .read_valid(phy_write_valid), .read_ready(phy_write_take),
@@ -167,8 +194,8 @@ module store_ctrl
   assign pending_pop   = ack_pop || (recovering && !pending_empty);
 
   always_ff @(posedge clk) begin
-    if (write_push && write_request.last)
-      pending[pending_tail[8:0]] <= write_request.slot;
+    if (beat_taken && !discard && beat.last)
+      pending[pending_tail[8:0]] <= beat.slot;
     if (pending_pop)
       pending_q <= pending[pending_head[8:0]];
   end
@@ -180,7 +207,7 @@ module store_ctrl
       popped_ack   <= 1'b0;
       popped_lost  <= 1'b0;
     end else begin
-      if (write_push && write_request.last)
+      if (beat_taken && !discard && beat.last)
         pending_tail <= pending_tail + 10'd1;
       if (pending_pop)
         pending_head <= pending_head + 10'd1;
@@ -245,7 +272,7 @@ module store_ctrl
   );
 
   // ---------------------------------------------------------------------------------------
-  // Read data: crossing, register, syndrome, correction
+  // Read data: crossing, syndrome, correction
 
   logic         phy_data_valid, phy_data_last;
   logic [143:0] phy_data_words;
@@ -277,31 +304,22 @@ module store_ctrl
   assign advance       = !read_data_valid || read_data_ready;
   assign data_fifo_pop = advance && !flush;
 
-  // The FIFO's memory output is slow, so a beat is registered before its syndrome.
-  logic         beat_valid, beat_last;
-  logic [143:0] beat_words;
-  logic [3:0]   beat_tag;
-
+  // The FIFO's output is a register, so the syndrome is taken from it directly.
   secded_decode decode_first (
-    .clk, .enable(advance), .word(beat_words[143:72]),
+    .clk, .enable(advance), .word(data_fifo_words[143:72]),
     .data(corrected_first), .corrected(corrected_flag[0]), .uncorrectable(uncorrectable_flag[0]));
   secded_decode decode_second (
-    .clk, .enable(advance), .word(beat_words[71:0]),
+    .clk, .enable(advance), .word(data_fifo_words[71:0]),
     .data(corrected_second), .corrected(corrected_flag[1]), .uncorrectable(uncorrectable_flag[1]));
 
   always_ff @(posedge clk)
     if (reset || flush) begin
-      beat_valid      <= 1'b0;
       syndrome_valid  <= 1'b0;
       read_data_valid <= 1'b0;
     end else if (advance) begin
-      beat_valid      <= data_fifo_valid;
-      beat_words      <= data_fifo_words;
-      beat_tag        <= data_fifo_tag;
-      beat_last       <= data_fifo_last;
-      syndrome_valid  <= beat_valid;
-      syndrome_tag    <= beat_tag;
-      syndrome_last   <= beat_last;
+      syndrome_valid  <= data_fifo_valid;
+      syndrome_tag    <= data_fifo_tag;
+      syndrome_last   <= data_fifo_last;
       read_data_valid <= syndrome_valid;
       read_data       <= '{data: {corrected_first, corrected_second},
                            tag: syndrome_tag, last: syndrome_last,

@@ -323,12 +323,25 @@ module tb_store_ctrl;
 
   // The first cycle in which write_ready or read_ready rises after a reset must take the
   // request that has waited through the reset.
+  // Only the first rise in each watch counts: the write port's register slice may take
+  // its ready away and back again in mid-packet.
   bit watch_first = 0;
   bit write_was_ready = 0, read_was_ready = 0;
+  bit write_counted = 0, read_counted = 0;
   int first_writes = 0, first_reads = 0;
   always @(posedge clk) begin
-    if (watch_first && write_ready && !write_was_ready && write_valid) first_writes++;
-    if (watch_first && read_ready && !read_was_ready && read_valid) first_reads++;
+    if (!watch_first) begin
+      write_counted = 0;
+      read_counted  = 0;
+    end
+    if (watch_first && !write_counted && write_ready && !write_was_ready) begin
+      write_counted = 1;
+      if (write_valid) first_writes++;
+    end
+    if (watch_first && !read_counted && read_ready && !read_was_ready) begin
+      read_counted = 1;
+      if (read_valid) first_reads++;
+    end
     write_was_ready = write_ready;
     read_was_ready = read_ready;
   end
