@@ -514,11 +514,16 @@ module fresh_segmenter
   logic        issue;
   logic [STORE_ADDR_W-1:0] issue_address;
 
-  logic        beat_valid, beat_chunk, beat_final, beat_push;
+  logic        beat_valid, beat_chunk, beat_final, beat_move;
   logic [6:0]  beat_index;
   logic [127:0] beat_header;
   logic [STORE_ADDR_W-1:0] beat_address;
-  logic [127:0] beat_data;
+
+  // output stage, loaded straight from the buffer memory
+  logic        out_valid, out_final, out_push;
+  logic [6:0]  out_index;
+  logic [STORE_ADDR_W-1:0] out_address;
+  logic [127:0] out_data;
 
   logic store_in_ready, frame_in_ready;
 
@@ -530,11 +535,12 @@ module fresh_segmenter
   assign frame_bytes  = 11'd64 + frame.chunk_bytes;
   assign frame_room   = 12'(frame.final_beat) + ROOM_MARGIN;
 
-  assign beat_push = beat_valid && store_in_ready && (beat_index == 7'd0 || frame_in_ready);
-  assign table_read_grant = table_read_request && (!beat_valid || beat_push);
+  assign out_push  = out_valid && store_in_ready && (out_index == 7'd0 || frame_in_ready);
+  assign beat_move = beat_valid && (!out_valid || out_push);
+  assign table_read_grant = table_read_request && (!beat_valid || beat_move);
   logic issue_done;
   assign issue = emit_state == EMIT_RUN && !issue_done &&
-                 (!beat_valid || beat_push) && !table_read_grant;
+                 (!beat_valid || beat_move) && !table_read_grant;
 
   assign buffer_read     = issue || table_read_grant;
   assign buffer_read_row = table_read_grant ? table_read_row
@@ -569,13 +575,28 @@ module fresh_segmenter
       default: next_header = header_beat[4];
     endcase
 
+  // The buffer memory has no output register of its own, so a beat is registered as it
+  // leaves the read stage and the outputs come from flip-flops only.
+  always_ff @(posedge clk)
+    if (beat_move) begin
+      out_index   <= beat_index;
+      out_final   <= beat_final;
+      out_address <= beat_address;
+      out_data    <= beat_chunk ? buffer_q : beat_header;
+    end
+
   always_ff @(posedge clk)
     if (reset) begin
       emit_state <= EMIT_IDLE;
       beat_valid <= 1'b0;
+      out_valid  <= 1'b0;
     end else begin
-      if (beat_push)
+      if (beat_move)
         beat_valid <= 1'b0;
+      if (out_push)
+        out_valid <= 1'b0;
+      if (beat_move)
+        out_valid <= 1'b1;
       if (issue) begin
         beat_valid   <= 1'b1;
         beat_index   <= issue_index;
@@ -607,28 +628,27 @@ module fresh_segmenter
             emit_state <= EMIT_RUN;
 
         EMIT_RUN:
-          if (beat_push && beat_final)
+          if (out_push && out_final)
             emit_state <= EMIT_IDLE;
 
         default: emit_state <= EMIT_IDLE;
       endcase
     end
 
-  assign release_slot = beat_push && beat_final;
+  assign release_slot = out_push && out_final;
   assign slot_release = frame.slot;
   assign count_frame  = release_slot;
-  assign beat_data    = beat_chunk ? buffer_q : beat_header;
 
-  // outputs, straight from the beat register; each side takes the beat once
+  // outputs, straight from the output stage; each side takes the beat once
   logic store_taken, frame_taken;
 
-  assign store_valid    = beat_valid && !store_taken;
-  assign frame_valid    = beat_valid && beat_index != 7'd0 && !frame_taken;
+  assign store_valid    = out_valid && !store_taken;
+  assign frame_valid    = out_valid && out_index != 7'd0 && !frame_taken;
   assign store_in_ready = store_taken || store_ready;
   assign frame_in_ready = frame_taken || frame_ready;
 
   always_ff @(posedge clk)
-    if (reset || beat_push) begin
+    if (reset || out_push) begin
       store_taken <= 1'b0;
       frame_taken <= 1'b0;
     end else begin
@@ -636,14 +656,14 @@ module fresh_segmenter
       if (frame_valid && frame_ready) frame_taken <= 1'b1;
     end
 
-  assign store_write = '{addr: beat_address, data: beat_data, last: beat_final, slot: frame.esn[SLOT_W-1:0]};
-  assign frame_data  = beat_data;
-  assign frame_last  = beat_final;
+  assign store_write = '{addr: out_address, data: out_data, last: out_final, slot: frame.esn[SLOT_W-1:0]};
+  assign frame_data  = out_data;
+  assign frame_last  = out_final;
   assign frame_meta  = '{port: frame.port, destination: frame.destination, slot: frame.esn[SLOT_W-1:0],
                          length: frame_bytes};
 
   // The final issue leaves the issue address just past the packet, which is the region's end.
-  assign close_valid = store_valid && store_ready && beat_final && frame.last;
+  assign close_valid = store_valid && store_ready && out_final && frame.last;
   assign close_end   = issue_address;
 
 endmodule

@@ -336,6 +336,34 @@ module tb_fresh_segmenter;
   end
 
   // ---------------------------------------------------------------------------------------
+  // A beat offered and not taken stays, unchanged, until it is taken
+
+  bit store_waiting = 0, frame_waiting = 0;
+  store_write_t store_offered;
+  logic [127:0] frame_offered;
+  logic frame_offered_last;
+  frame_meta_t frame_offered_meta;
+  int holds_checked = 0;
+
+  always @(posedge clk) begin
+    if (!reset && store_waiting) begin
+      check(store_valid && store_write == store_offered, "store beat withdrawn or changed before it was taken");
+      holds_checked++;
+    end
+    if (!reset && frame_waiting) begin
+      check(frame_valid && frame_data == frame_offered && frame_last == frame_offered_last &&
+            frame_meta == frame_offered_meta, "frame beat withdrawn or changed before it was taken");
+      holds_checked++;
+    end
+    store_waiting      = !reset && store_valid && !store_ready;
+    frame_waiting      = !reset && frame_valid && !frame_ready;
+    store_offered      = store_write;
+    frame_offered      = frame_data;
+    frame_offered_last = frame_last;
+    frame_offered_meta = frame_meta;
+  end
+
+  // ---------------------------------------------------------------------------------------
   // Output checkers
 
   int store_beat = 0;
@@ -609,6 +637,7 @@ module tb_fresh_segmenter;
 
     check(store_expected.size() == 0 && frame_expected.size() == 0 && close_expected.size() == 0,
           "every expected packet seen");
+    check(holds_checked > 1000, $sformatf("stalled beats held (%0d checked)", holds_checked));
     check(closes_checked == events_sent, $sformatf("one close per event (%0d of %0d)", closes_checked, events_sent));
     $display("events %0d, stored packets %0d, frames %0d", events_sent, store_packets_checked,
              frame_packets_checked);
