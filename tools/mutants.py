@@ -39,7 +39,7 @@ OPERATORS = [
 def kind_of(path):
     if path.endswith(".lpf"):
         return "lpf"
-    if path.startswith("rtl/") and path.endswith(".sv"):
+    if path.startswith("rtl/") and path.endswith(".sv") and path != "rtl/evb_pkg.sv":
         return "rtl"
     return None
 
@@ -68,11 +68,28 @@ def mutate(line, operator):
     raise ValueError("unknown operator " + operator)
 
 
+# the unit testbench that exercises each design file
+UNIT_OF = [
+    (r"^rtl/(link_|dec8b10b)", "link_rx"),
+    (r"^rtl/(event_merger|merger_)", "event_merger"),
+    (r"^rtl/(packet_index|index_)", "packet_index"),
+    (r"^rtl/(fresh_segmenter|segmenter_)", "fresh_segmenter"),
+    (r"^rtl/(store_ctrl|sram_phy|secded)", "store_ctrl"),
+    (r"^rtl/(gige_mac|mac_)", "gige_mac"),
+    (r"^rtl/(port_scheduler|scheduler_)", "port_scheduler"),
+    (r"^rtl/(host_regs|qspi_|mdio_)", "host_regs"),
+    (r"^rtl/clock_reset", "clock_reset"),
+    (r"^rtl/common/", "common"),
+]
+
+
 def check_for(path):
     if path.endswith(".lpf"):
         return "make pins"
-    unit = os.path.splitext(os.path.basename(path))[0]
-    return f"bash tb/run_units.sh {unit}"
+    for pattern, unit in UNIT_OF:
+        if re.search(pattern, path):
+            return f"bash tb/run_units.sh {unit}"
+    sys.exit("no check known for " + path)
 
 
 def read_table():
