@@ -10,8 +10,10 @@ module gige_mac
   import evb_pkg::*;
 #(
   /* verilator lint_off UNUSEDPARAM */
-  parameter int PORT = 0            // every port is built the same
+  parameter int PORT = 0,           // every port is built the same
   /* verilator lint_on UNUSEDPARAM */
+  parameter string RX_DELAY_MODE = "SCLK_CENTERED",
+  parameter int RX_DELAY_VALUE = 0  // steps, used in the USER_DEFINED mode only
 ) (
   input  logic core_clk,
   input  logic core_reset,
@@ -205,13 +207,25 @@ module gige_mac
   ODDRX1F txc_register (.SCLK(tx_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
 
   // RGMII receive pins
+  // RXC reaches the IDDRX1F cells through the primary clock network, about
+  // 3 ns after the pin, which would cost the data its hold. Every input is
+  // delayed by a DELAYG in the SCLK_CENTERED mode to make up for it.
+  localparam int DELAY_STEPS = RX_DELAY_MODE == "USER_DEFINED" ? RX_DELAY_VALUE : 0;
+
+  logic [4:0] rx_pins, rx_delayed;
   logic [3:0] rxd_rise, rxd_fall;
   logic ctl_rise, ctl_fall;
 
-  for (genvar i = 0; i < 4; i++) begin : g_rxd
-    IDDRX1F rxd_register (.D(rgmii_rxd[i]), .SCLK(rx_clk), .RST(1'b0), .Q0(rxd_rise[i]), .Q1(rxd_fall[i]));
+  assign rx_pins = {rgmii_rx_ctl, rgmii_rxd};
+
+  for (genvar i = 0; i < 5; i++) begin : g_rx_delay
+    DELAYG #(.DEL_MODE(RX_DELAY_MODE), .DEL_VALUE(DELAY_STEPS)) input_delay (.A(rx_pins[i]), .Z(rx_delayed[i]));
   end
-  IDDRX1F rx_ctl_register (.D(rgmii_rx_ctl), .SCLK(rx_clk), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
+
+  for (genvar i = 0; i < 4; i++) begin : g_rxd
+    IDDRX1F rxd_register (.D(rx_delayed[i]), .SCLK(rx_clk), .RST(1'b0), .Q0(rxd_rise[i]), .Q1(rxd_fall[i]));
+  end
+  IDDRX1F rx_ctl_register (.D(rx_delayed[4]), .SCLK(rx_clk), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
 
   // receiver
   logic rx_fifo_valid, rx_fifo_ready, rx_commit, rx_rollback;

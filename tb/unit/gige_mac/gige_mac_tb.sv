@@ -1,7 +1,11 @@
 // Unit testbench of gige_mac: core-side frames out through an RGMII PHY model,
 // frames in from the model, FCS checked by an independent bit-serial CRC
 `timescale 1ns / 1ps
-module gige_mac_tb;
+module gige_mac_tb #(
+  parameter string RX_DELAY_MODE = "SCLK_CENTERED",
+  parameter int RX_DELAY_VALUE = 0,
+  parameter real RX_INSERTION = 0.0   // ns from the RXC pin to the input registers
+);
   import evb_pkg::*;
 
   // clocks
@@ -9,6 +13,14 @@ module gige_mac_tb;
   always #6.667 core_clk = !core_clk;
   always #4.000 tx_clk = !tx_clk;
   always #3.998 rx_clk = !rx_clk;
+
+  // RXC as the input registers see it, after the clock network
+  logic rx_clk_inserted;
+  if (RX_INSERTION > 0.0) begin : g_insertion
+    always @(rx_clk) rx_clk_inserted <= #(RX_INSERTION) rx_clk;
+  end else begin : g_direct
+    assign rx_clk_inserted = rx_clk;
+  end
 
   logic core_reset = 1, tx_reset = 1, rx_reset = 1;
 
@@ -35,8 +47,8 @@ module gige_mac_tb;
   logic rgmii_rx_ctl = 0;
   logic count_tx_frame, count_rx_frame, count_rx_error, count_rx_dropped, count_arp_reply;
 
-  gige_mac #(.PORT(0)) dut (
-    .core_clk, .core_reset, .tx_clk, .tx_reset, .rx_clk, .rx_reset,
+  gige_mac #(.PORT(0), .RX_DELAY_MODE(RX_DELAY_MODE), .RX_DELAY_VALUE(RX_DELAY_VALUE)) dut (
+    .core_clk, .core_reset, .tx_clk, .tx_reset, .rx_clk(rx_clk_inserted), .rx_reset,
     .address, .control_udp_port(CONTROL_PORT),
     .tx_valid, .tx_ready, .tx_data, .tx_last, .tx_last_bytes,
     .rx_valid, .rx_ready, .rx_data, .rx_last, .rx_last_bytes, .rx_source_ip, .rx_source_port,

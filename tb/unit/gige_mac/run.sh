@@ -1,20 +1,34 @@
 #!/bin/bash
-# gige_mac unit: lint, the loopback testbench (Verilator), the DDR cell models
-# (Verilator and Icarus) and the reset four-state check (Icarus)
+# gige_mac unit: lint, the loopback testbench (Verilator, also with a late RXC),
+# the DDR cell models (Verilator and Icarus) and the reset four-state check (Icarus)
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 out=${UNIT_BUILD:-build/unit}/gige_mac
 mkdir -p "$out"
 files="rtl/evb_pkg.sv rtl/mac_crc_pkg.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv rtl/mac_frame_fifo.sv
-  rtl/mac_pulse_sync.sv rtl/mac_transmit.sv rtl/mac_receive.sv sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v rtl/gige_mac.sv"
+  rtl/mac_pulse_sync.sv rtl/mac_transmit.sv rtl/mac_receive.sv sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v sim/ecp5/DELAYG.v
+  rtl/gige_mac.sv"
 ddr="tb/unit/gige_mac/ddr_cells_tb.v sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v"
 
-verilator --lint-only -Wall tb/unit/gige_mac/lint.vlt $files --top-module gige_mac
+verilator --lint-only -Wall --timescale 1ns/1ps tb/unit/gige_mac/lint.vlt $files --top-module gige_mac
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out/verilator" \
   --top-module gige_mac_tb $files tb/unit/gige_mac/gige_mac_tb.sv \
   >"$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 "$out/verilator/Vgige_mac_tb" | tee "$out/run.log" | grep -v "^- "
+
+# RXC 3 ns late at the input registers: the testbench passes with the data
+# delayed by as much (120 DELAYG steps), and must fail without the delay.
+for variant in delayed:120 undelayed:0; do
+  name=${variant%%:*}
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out/verilator_$name" \
+    --top-module gige_mac_tb -GRX_DELAY_MODE='"USER_DEFINED"' -GRX_DELAY_VALUE=${variant##*:} -GRX_INSERTION=3.0 \
+    $files tb/unit/gige_mac/gige_mac_tb.sv >"$out/build_$name.log" 2>&1 || { tail -20 "$out/build_$name.log"; exit 1; }
+  "$out/verilator_$name/Vgige_mac_tb" >"$out/run_$name.log" 2>&1 || true
+  [[ $name == undelayed ]] && expect=" (must fail)" || expect=
+  grep "^gige_mac: " "$out/run_$name.log" | sed "s/^gige_mac:/gige_mac, RXC 3 ns late, $name$expect:/" ||
+    echo "gige_mac, RXC 3 ns late, $name: no result line"
+done
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --Mdir "$out/ddr_verilator" \
   --top-module ddr_cells_tb $ddr >"$out/ddr_build.log" 2>&1 || { tail -20 "$out/ddr_build.log"; exit 1; }
@@ -27,6 +41,8 @@ iverilog -g2012 -o "$out/four_state.vvp" $files tb/unit/gige_mac/gige_mac_four_s
 vvp -n "$out/four_state.vvp" | tee "$out/four_state.log"
 
 grep -q "^gige_mac: [0-9]* passed, 0 failed$" "$out/run.log"
+grep -q "^gige_mac: [0-9]* passed, 0 failed$" "$out/run_delayed.log"
+grep -q "^FAIL .*receive: [0-9]* of 7 messages" "$out/run_undelayed.log"
 grep -q "^ddr cells: [1-9][0-9]* passed, 0 failed$" "$out/ddr_verilator.log"
 grep -q "^ddr cells: [1-9][0-9]* passed, 0 failed$" "$out/ddr_icarus.log"
 grep -q "^gige_mac four-state: [1-9][0-9]* passed, 0 failed$" "$out/four_state.log"
