@@ -61,7 +61,7 @@ module mac_frame_fifo #(
   logic [ADDR_WIDTH:0] read_gray;
   (* async_reg = "true" *) logic [ADDR_WIDTH:0] read_gray_meta, read_gray_sync;
   logic accept;
-  logic [ADDR_WIDTH:0] pointer_after, pointer_next;
+  logic [ADDR_WIDTH:0] pointer_after, pointer_next, used;
 
   always_ff @(posedge write_clk or posedge write_flush)
     if (write_flush) begin
@@ -74,6 +74,7 @@ module mac_frame_fifo #(
       read_pointer_at_write <= from_gray(read_gray_sync);
     end
 
+  assign used          = write_pointer - read_pointer_at_write;
   assign accept        = write_valid && write_ready && !write_rollback;
   assign pointer_after = write_pointer + (ADDR_WIDTH+1)'(accept);
   assign pointer_next  = write_rollback ? commit_pointer : pointer_after;
@@ -102,9 +103,10 @@ module mac_frame_fifo #(
       end
 
       // Ready looks at the pointer before this cycle's write, so it keeps a
-      // margin of one word for that write.
-      write_ready <= !read_flush_at_write &&
-                     (write_pointer - read_pointer_at_write) < (ADDR_WIDTH+1)'(DEPTH - 2);
+      // margin of one word for that write. Used is below DEPTH - 2 exactly
+      // when its top bit is clear and not all of bits ADDR_WIDTH-1 to 1 are
+      // set, which needs no second carry chain after the subtraction.
+      write_ready <= !read_flush_at_write && !used[ADDR_WIDTH] && !(&used[ADDR_WIDTH-1:1]);
     end
 
   // read side

@@ -2,7 +2,12 @@
 // filters on the fly: IPv4/UDP to our IP and control port goes to the RX FIFO
 // as a source word (IP and port) and the UDP payload, and an ARP request for
 // our IP is handed to the transmitter. The FIFO words of a frame are committed
-// at its end if the frame passed, and rolled back otherwise.
+// in the cycle after its end if the frame passed, and rolled back otherwise.
+//
+// Every check is one short carry chain or a few LUT levels from a register:
+// lengths are loaded into down counters with a flag for their last step, the
+// header sum defers its end-around carry by one word, and the expected address
+// bytes come from rotating registers.
 module mac_receive
   import evb_pkg::*;
   import mac_crc_pkg::*;
@@ -54,12 +59,13 @@ module mac_receive
   } state_t;
 
   state_t state;
-  logic [10:0] index;          // byte position after the SFD, saturates
+  logic [10:0] index;          // byte position after the SFD, wraps
   logic [5:0] position;        // the same up to 63, for the header fields
   logic long_enough, too_long, ip_length_reached;
-  logic [10:0] ip_end;
+  logic [10:0] ip_left;        // bytes to the last FCS byte of the IP length
+  logic ip_left_one;
   logic [31:0] crc;
-  logic frame_error;
+  logic crc_good, frame_error, frame_end;
 
   // filter state
   logic destination_ours, destination_broadcast;
@@ -70,8 +76,11 @@ module mac_receive
   logic [6:0] arp_fail;
   logic [7:0] previous_byte;
   logic [15:0] header_sum;
-  logic [15:0] ip_length, udp_length, udp_length_limit;
+  logic header_carry;
+  logic [10:0] udp_length_limit;
   logic high_zero, high_low, high_equal;
+  logic [47:0] mac_expected;
+  logic [31:0] ip_expected;
   logic [31:0] source_ip;
   logic [15:0] source_port;
   logic [10:0] payload_left;
@@ -86,18 +95,9 @@ module mac_receive
   logic [63:0] word;
   logic [2:0] lane;
 
-  function automatic logic [7:0] byte_of_mac(input logic [47:0] mac, input logic [2:0] which);
-    return mac[47 - 8 * which -: 8];
-  endfunction
-
-  function automatic logic [7:0] byte_of_ip(input logic [31:0] ip, input logic [1:0] which);
-    return ip[31 - 8 * which -: 8];
-  endfunction
-
-  function automatic logic [15:0] ones_add(input logic [15:0] sum, input logic [15:0] value);
-    logic [16:0] total;
-    total = {1'b0, sum} + {1'b0, value};
-    return total[15:0] + {15'd0, total[16]};
+  // header word plus the carry left by the word before, on one carry chain
+  function automatic logic [16:0] carry_add(input logic [15:0] sum, input logic [15:0] value, input logic carry);
+    return 17'(({1'b0, sum, 1'b1} + {1'b0, value, carry}) >> 1);
   endfunction
 
 
@@ -110,7 +110,6 @@ module mac_receive
     logic at_15;
     logic at_16;
     logic at_17;
-    logic at_18;
     logic at_19;
     logic at_21;
     logic at_23;
@@ -119,7 +118,6 @@ module mac_receive
     logic at_37;
     logic at_38;
     logic at_39;
-    logic at_40;
     logic at_41;
     logic mac_field;
     logic sum_field;
@@ -139,7 +137,6 @@ module mac_receive
     result.at_15 = value == 6'd15;
     result.at_16 = value == 6'd16;
     result.at_17 = value == 6'd17;
-    result.at_18 = value == 6'd18;
     result.at_19 = value == 6'd19;
     result.at_21 = value == 6'd21;
     result.at_23 = value == 6'd23;
@@ -148,7 +145,6 @@ module mac_receive
     result.at_37 = value == 6'd37;
     result.at_38 = value == 6'd38;
     result.at_39 = value == 6'd39;
-    result.at_40 = value == 6'd40;
     result.at_41 = value == 6'd41;
     result.mac_field = value <= 6'd5;
     result.sum_field = value >= 6'd14 && value <= 6'd33;
@@ -170,7 +166,6 @@ module mac_receive
     result.at_15 = value == 6'd14;
     result.at_16 = value == 6'd15;
     result.at_17 = value == 6'd16;
-    result.at_18 = value == 6'd17;
     result.at_19 = value == 6'd18;
     result.at_21 = value == 6'd20;
     result.at_23 = value == 6'd22;
@@ -179,7 +174,6 @@ module mac_receive
     result.at_37 = value == 6'd36;
     result.at_38 = value == 6'd37;
     result.at_39 = value == 6'd38;
-    result.at_40 = value == 6'd39;
     result.at_41 = value == 6'd40;
     result.mac_field = value <= 6'd4;
     result.sum_field = value >= 6'd13 && value <= 6'd32;
@@ -198,7 +192,7 @@ module mac_receive
   assign byte_pair = {previous_byte, line_byte};
 
   logic frame_good, udp_complete, arp_complete;
-  assign frame_good   = !frame_error && (crc == CRC_RESIDUE) && long_enough && !too_long;
+  assign frame_good   = !frame_error && crc_good && long_enough && !too_long;
   assign udp_complete = udp_match && payload_done && !overflow && ip_length_reached;
   assign arp_complete = arp_match && field.payload_field;
 
@@ -215,14 +209,16 @@ module mac_receive
       long_enough           <= 1'b0;
       too_long              <= 1'b0;
       ip_length_reached     <= 1'b0;
-      ip_end                <= '0;
+      ip_left               <= '0;
+      ip_left_one           <= 1'b0;
       udp_length_limit      <= '0;
-      udp_length            <= '0;
       high_zero             <= 1'b0;
       high_low              <= 1'b0;
       high_equal            <= 1'b0;
       crc                   <= CRC_INITIAL;
+      crc_good              <= 1'b0;
       frame_error           <= 1'b0;
+      frame_end             <= 1'b0;
       destination_ours      <= 1'b0;
       destination_broadcast <= 1'b0;
       is_ipv4               <= 1'b0;
@@ -233,7 +229,9 @@ module mac_receive
       arp_fail              <= '0;
       previous_byte         <= '0;
       header_sum            <= '0;
-      ip_length             <= '0;
+      header_carry          <= 1'b0;
+      mac_expected          <= '0;
+      ip_expected           <= '0;
       source_ip             <= '0;
       source_port           <= '0;
       payload_left          <= '0;
@@ -263,6 +261,8 @@ module mac_receive
       count_frame   <= 1'b0;
       count_error   <= 1'b0;
       count_dropped <= 1'b0;
+      frame_end     <= 1'b0;
+      crc_good      <= crc == CRC_RESIDUE;
 
       flush <= 1'b0;
       if (flush) begin
@@ -296,6 +296,8 @@ module mac_receive
           long_enough           <= 1'b0;
           too_long              <= 1'b0;
           ip_length_reached     <= 1'b0;
+          ip_left               <= '0;
+          ip_left_one           <= 1'b0;
           crc                   <= CRC_INITIAL;
           frame_error           <= 1'b0;
           destination_ours      <= 1'b1;
@@ -305,6 +307,9 @@ module mac_receive
           udp_match             <= 1'b1;
           arp_match             <= 1'b1;
           header_sum            <= '0;
+          header_carry          <= 1'b0;
+          mac_expected          <= address.mac;
+          ip_expected           <= address.ip;
           payload_done          <= 1'b0;
           overflow              <= 1'b0;
           lane                  <= '0;
@@ -318,8 +323,7 @@ module mac_receive
 
         FRAME:
           if (line_valid) begin
-            if (index != 11'h7FF)
-              index <= index + 1'b1;
+            index <= index + 1'b1;
             if (position != 6'd63) begin
               position <= position + 1'b1;
               field    <= decode_next(position);
@@ -328,7 +332,18 @@ module mac_receive
             // length flags, so that the end of the frame needs no wide compare
             if (index == 11'(MIN_FRAME_BYTES - 1)) long_enough <= 1'b1;
             if (index == 11'(LONGEST_FRAME_BYTES)) too_long <= 1'b1;
-            if (index == ip_end) ip_length_reached <= 1'b1;
+
+            // The IP length counts down from byte 17, and the flag for its last
+            // step is taken a byte ahead, so that no compare follows the chain.
+            if (field.at_17) begin
+              ip_left     <= byte_pair[10:0];
+              ip_left_one <= byte_pair[10:0] == 11'd1;
+            end else begin
+              ip_left     <= ip_left - 1'b1;
+              ip_left_one <= ip_left == 11'd2;
+            end
+            if (ip_left_one) ip_length_reached <= 1'b1;
+
             crc           <= crc32_next(crc, line_byte);
             previous_byte <= line_byte;
             if (line_error)
@@ -336,8 +351,9 @@ module mac_receive
 
             // Ethernet header
             if (field.mac_field) begin
-              if (line_byte != byte_of_mac(address.mac, position[2:0])) destination_ours <= 1'b0;
+              if (line_byte != mac_expected[47:40]) destination_ours <= 1'b0;
               if (line_byte != 8'hFF) destination_broadcast <= 1'b0;
+              mac_expected <= {mac_expected[39:0], mac_expected[47:40]};
             end
             if (field.at_6) begin
               if (!destination_ours) udp_fail[0] <= 1'b1;
@@ -348,21 +364,20 @@ module mac_receive
               is_arp  <= byte_pair == 16'h0806;
             end
 
-            // IPv4 header checksum over bytes 14 to 33
+            // IPv4 header checksum over bytes 14 to 33, carry deferred a word
             if (field.sum_field && position[0])
-              header_sum <= ones_add(header_sum, byte_pair);
+              {header_carry, header_sum} <= carry_add(header_sum, byte_pair, header_carry);
 
             // IPv4 and UDP fields
             if (field.at_14 && !is_ipv4) udp_fail[1] <= 1'b1;
             if (field.at_14 && line_byte != 8'h45) udp_fail[2] <= 1'b1;
-            // derived lengths, a byte after the field
-            if (field.at_18) begin
-              udp_length_limit <= ip_length - 16'd20;
-              ip_end           <= 11'(ip_length + 16'd17);  // index of the last FCS byte
-            end
-            if (field.at_40) begin
-              payload_left  <= 11'(udp_length - 16'd8);
-              payload_final <= udp_length == 16'd9;
+            // Derived lengths keep 11 bits, which is exact for every length
+            // that passes the range checks.
+            if (field.at_17)
+              udp_length_limit <= byte_pair[10:0] - 11'd20;
+            if (field.at_39) begin
+              payload_left  <= byte_pair[10:0] - 11'd8;
+              payload_final <= byte_pair == 16'd9;
             end
             // Length limits are checked a byte at a time: the high byte is
             // compared first, so that no 16-bit compare sits in the byte path.
@@ -373,11 +388,10 @@ module mac_receive
             end
             if (field.at_38) begin
               high_zero  <= line_byte == 8'd0;
-              high_low   <= line_byte < udp_length_limit[15:8];
-              high_equal <= line_byte == udp_length_limit[15:8];
+              high_low   <= line_byte < {5'd0, udp_length_limit[10:8]};
+              high_equal <= line_byte == {5'd0, udp_length_limit[10:8]};
             end
             if (field.at_17) begin
-              ip_length <= byte_pair;
               if ((high_zero && line_byte < 8'd29) || !(high_low || high_equal) ||
                   (high_equal && line_byte > 8'hDC))
                 udp_fail[3] <= 1'b1;  // IP length outside 29 to 1500
@@ -386,13 +400,14 @@ module mac_receive
             if (field.at_23 && line_byte != 8'd17) udp_fail[5] <= 1'b1;
             if (field.source_ip_field)
               source_ip <= {source_ip[23:0], line_byte};
-            if (field.our_ip_field && line_byte != byte_of_ip(address.ip, position[1:0] - 2'd2))
+            if (field.our_ip_field || field.target_ip_field)
+              ip_expected <= {ip_expected[23:0], ip_expected[31:24]};
+            if (field.our_ip_field && line_byte != ip_expected[31:24])
               udp_fail[6] <= 1'b1;
-            if (field.at_34 && header_sum[15:0] != 16'hFFFF) udp_fail[7] <= 1'b1;
+            if (field.at_34 && header_sum != (header_carry ? 16'hFFFE : 16'hFFFF)) udp_fail[7] <= 1'b1;
             if (field.at_35) source_port <= byte_pair;
             if (field.at_37 && byte_pair != control_udp_port) udp_fail[8] <= 1'b1;
             if (field.at_39) begin
-              udp_length <= byte_pair;
               if ((high_zero && line_byte < 8'd9) || !(high_low || high_equal) ||
                   (high_equal && line_byte > udp_length_limit[7:0]))
                 udp_fail[9] <= 1'b1;  // UDP length outside 9 to the IP length less 20
@@ -433,28 +448,34 @@ module mac_receive
               sender_mac <= {sender_mac[39:0], line_byte};
             if (field.sender_ip_field)
               sender_ip <= {sender_ip[23:0], line_byte};
-            if (field.target_ip_field && line_byte != byte_of_ip(address.ip, position[1:0] - 2'd2))
+            if (field.target_ip_field && line_byte != ip_expected[31:24])
               arp_fail[6] <= 1'b1;
           end else begin
-            state <= IDLE;
-            if (!frame_good) begin
-              fifo_rollback <= 1'b1;
-              count_error   <= 1'b1;
-            end else if (udp_complete) begin
-              fifo_commit <= 1'b1;
-              count_frame <= 1'b1;
-            end else if (arp_complete && !arp_busy) begin
-              fifo_rollback <= 1'b1;
-              arp_request   <= 1'b1;
-              count_frame   <= 1'b1;
-            end else begin
-              fifo_rollback <= 1'b1;
-              count_dropped <= 1'b1;
-            end
+            state     <= IDLE;
+            frame_end <= 1'b1;
           end
 
         default: state <= WAIT_IDLE;
       endcase
+
+      // Frame verdict, a cycle after the end so that the FCS compare has its
+      // own stage. A new frame clears the flags only from its preamble on.
+      if (frame_end) begin
+        if (!frame_good) begin
+          fifo_rollback <= 1'b1;
+          count_error   <= 1'b1;
+        end else if (udp_complete) begin
+          fifo_commit <= 1'b1;
+          count_frame <= 1'b1;
+        end else if (arp_complete && !arp_busy) begin
+          fifo_rollback <= 1'b1;
+          arp_request   <= 1'b1;
+          count_frame   <= 1'b1;
+        end else begin
+          fifo_rollback <= 1'b1;
+          count_dropped <= 1'b1;
+        end
+      end
     end
 
   // Held until the transmitter takes it; not reset, so a reset alone cannot

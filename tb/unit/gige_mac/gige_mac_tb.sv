@@ -31,7 +31,8 @@ module gige_mac_tb #(
   localparam logic [31:0] PEER_IP = 32'hC0_A8_01_63;
 
   port_address_t address;
-  assign address = '{mac: OUR_MAC, ip: OUR_IP};
+  logic [31:0] address_ip = OUR_IP;
+  assign address = '{mac: OUR_MAC, ip: address_ip};
 
   logic tx_valid = 0, tx_ready, tx_last = 0;
   logic [63:0] tx_data = '0;
@@ -209,14 +210,21 @@ module gige_mac_tb #(
                                        input logic [31:0] destination_ip, input logic [15:0] source_port,
                                        input logic [15:0] destination_port, input bytes_t payload,
                                        input logic [15:0] fragment = 16'h4000, input bit break_checksum = 0,
-                                       input int udp_length = -1);
+                                       input int udp_length = -1, input int ip_length = -1,
+                                       input logic [15:0] identification = 16'h1234,
+                                       input logic [15:0] checksum_offset = 16'h0000);
     bytes_t data, ip;
     logic [31:0] sum;
     int total;
     total = 28 + payload.size();
     data = ethernet(destination_mac, PEER_MAC, 16'h0800);
-    ip = '{8'h45, 8'h00, total[15:8], total[7:0], 8'h12, 8'h34, fragment[15:8], fragment[7:0], 8'd64, 8'd17,
-           8'h00, 8'h00};
+    if (ip_length >= 0) begin
+      ip = '{8'h45, 8'h00, 8'(ip_length >> 8), 8'(ip_length), identification[15:8], identification[7:0],
+             fragment[15:8], fragment[7:0], 8'd64, 8'd17, 8'h00, 8'h00};
+    end else begin
+      ip = '{8'h45, 8'h00, total[15:8], total[7:0], identification[15:8], identification[7:0],
+             fragment[15:8], fragment[7:0], 8'd64, 8'd17, 8'h00, 8'h00};
+    end
     for (int i = 3; i >= 0; i--) ip.push_back(source_ip[8*i +: 8]);
     for (int i = 3; i >= 0; i--) ip.push_back(destination_ip[8*i +: 8]);
     sum = 0;
@@ -225,6 +233,7 @@ module gige_mac_tb #(
     sum = (sum & 32'hFFFF) + (sum >> 16);
     sum = ~sum;
     if (break_checksum) sum ^= 32'h0100;
+    sum = 32'(sum[15:0] + checksum_offset);
     ip[10] = sum[15:8];
     ip[11] = sum[7:0];
     data = {data, ip};
@@ -240,6 +249,17 @@ module gige_mac_tb #(
     data = {data, payload};
     while (data.size() < 60) data.push_back(8'h00);
     return data;
+  endfunction
+
+  // The receiver adds the header words with the carry of each addition
+  // deferred to the next one. This gives its final carry and sum, so that the
+  // tests can pick headers that end in either carry state.
+  function automatic logic [16:0] deferred_sum(input bytes_t frame);
+    logic [16:0] state;
+    state = '0;
+    for (int i = 14; i < 34; i += 2)
+      state = 17'({1'b0, state[15:0]} + {1'b0, frame[i], frame[i+1]} + {16'd0, state[16]});
+    return state;
   endfunction
 
   function automatic bytes_t arp_request(input logic [31:0] target_ip, input logic [47:0] destination);
@@ -417,6 +437,52 @@ module gige_mac_tb #(
     check(rx_dropped - dropped_before == 9, $sformatf("filter: %0d of 9 dropped and counted", rx_dropped - dropped_before));
     check(rx_frames == frames_before, "filter: no frame counted as received");
     check(wire_frames.size() == 0, "filter: no ARP reply for another IP");
+
+    // IP length beyond the end of the frame, at the boundary and after a
+    // frame whose IP length of 0 would end at byte 17
+    dropped_before = rx_dropped;
+    frames_before = rx_frames;
+    send_line(udp_frame(OUR_MAC, PEER_IP, OUR_IP, 16'h1000, CONTROL_PORT, random_bytes(18), 16'h4000, 0, -1, 47));
+    send_line(udp_frame(OUR_MAC, PEER_IP, OUR_IP, 16'h1000, CONTROL_PORT, random_bytes(16), 16'h4000, 0, -1, 200));
+    send_line(udp_frame(OUR_MAC, PEER_IP, OUR_IP, 16'h1000, CONTROL_PORT, random_bytes(16), 16'h4000, 0, -1, 0));
+    send_line(udp_frame(OUR_MAC, PEER_IP, OUR_IP, 16'h1000, CONTROL_PORT, random_bytes(16), 16'h4000, 0, -1, 200));
+    wait_line_idle();
+    check(messages.size() == 0, "IP length: no frame shorter than its IP length delivered");
+    check(rx_dropped - dropped_before == 4, $sformatf("IP length: %0d of 4 dropped and counted", rx_dropped - dropped_before));
+    check(rx_frames == frames_before, "IP length: no frame counted as received");
+    frames[0] = random_bytes(18);
+    send_line(udp_frame(OUR_MAC, PEER_IP, OUR_IP, 16'h1002, CONTROL_PORT, frames[0], 16'h4000, 0, -1, 46));
+    wait_line_idle();
+    check(messages.size() == 1 && messages[0].payload == frames[0], "IP length: exactly the frame length accepted");
+    messages = {};
+
+    // Header checksum ending with and without a deferred carry, each also
+    // with its checksum field one higher (a sum of 0x0001). The sum can end
+    // with a carry only when its last word, the low half of our address, is
+    // 0xFFFF, and then it always does.
+    begin
+      bytes_t frame, payload;
+      logic [31:0] ours[2];
+      logic [16:0] wanted[2];
+      ours = '{{OUR_IP[31:16], 16'hFFFF}, OUR_IP};
+      wanted = '{17'h1_FFFE, 17'h0_FFFF};
+      foreach (ours[k]) begin
+        address_ip = ours[k];
+        payload = random_bytes(20);
+        frame = udp_frame(OUR_MAC, PEER_IP, ours[k], 16'h5000, CONTROL_PORT, payload);
+        check(deferred_sum(frame) == wanted[k], $sformatf("header sum: test header %0d ends as intended", k));
+        dropped_before = rx_dropped;
+        send_line(frame);
+        send_line(udp_frame(OUR_MAC, PEER_IP, ours[k], 16'h5000, CONTROL_PORT, payload, 16'h4000, 0, -1, -1, 16'h1234,
+                            16'h0001));
+        wait_line_idle();
+        check(messages.size() == 1 && messages[0].payload == payload,
+              $sformatf("header sum: good header %0d accepted", k));
+        check(rx_dropped - dropped_before == 1, $sformatf("header sum: sum of 0x0001 with header %0d dropped", k));
+        messages = {};
+      end
+      address_ip = OUR_IP;
+    end
 
     // FCS error and RX_ER
     errors_before = rx_errors;
