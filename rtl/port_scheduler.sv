@@ -42,14 +42,21 @@ module port_scheduler
   localparam int META_W = $bits(frame_meta_t);
 
   // input register
+  // The port also travels decoded, one bit per port, so that the ready
+  // decision selects the port's state with an AND-OR instead of a multiplexer.
   logic beat_valid, beat_ready, beat_last;
   logic [127:0] beat_data;
   frame_meta_t beat_meta;
+  logic [PORTS-1:0] frame_port_bit, beat_port_bit;
 
-  skid_buffer #(.WIDTH(128 + 1 + META_W)) input_buffer (
+  always_comb
+    for (int p = 0; p < PORTS; p++)
+      frame_port_bit[p] = frame_meta.port == PORT_W'(p);
+
+  skid_buffer #(.WIDTH(128 + 1 + META_W + PORTS)) input_buffer (
     .clk, .reset,
-    .in_valid(frame_valid), .in_ready(frame_ready), .in_data({frame_data, frame_last, frame_meta}),
-    .out_valid(beat_valid), .out_ready(beat_ready), .out_data({beat_data, beat_last, beat_meta})
+    .in_valid(frame_valid), .in_ready(frame_ready), .in_data({frame_data, frame_last, frame_meta, frame_port_bit}),
+    .out_valid(beat_valid), .out_ready(beat_ready), .out_data({beat_data, beat_last, beat_meta, beat_port_bit})
   );
 
   // ports
@@ -70,18 +77,22 @@ module port_scheduler
     );
 
     // Room leaves out the beats that may sit in the input register, so a
-    // frame that fitted when the segmenter looked always fits.
+    // frame that fitted when the segmenter looked always fits. Those beats
+    // can take the queue past DEPTH - INPUT_BEATS, and the room is then 0.
+    logic [11:0] room;
+    assign room = 12'(DEPTH - INPUT_BEATS) - 12'(used[p]);
+
     always_ff @(posedge clk)
-      if (reset || in_reset[p])
+      if (reset || in_reset[p] || room[11])
         direct_room[p] <= '0;
       else
-        direct_room[p] <= 12'(DEPTH - INPUT_BEATS) - 12'(used[p]);
+        direct_room[p] <= room;
   end
 
   // Side bits: the slot on the first beat, the byte count of the last beat
   // (minus one) on the last. Frames are at least 64 bytes, so the two differ.
   logic in_frame, discard_frame;
-  logic [PORT_W-1:0] frame_port;
+  logic [PORTS-1:0] frame_port;
   logic [3:0] last_beat_bytes;
   logic [14:0] side;
   logic discard_beat, input_report_valid, input_report_taken;
@@ -91,17 +102,20 @@ module port_scheduler
   assign side = beat_last ? {11'd0, last_beat_bytes} : in_frame ? 15'd0 : {3'd0, beat_meta.slot};
   assign write_beat = {beat_last, side, beat_data};
 
-  logic unused_destination;
-  assign unused_destination = ^beat_meta.destination;
+  logic unused_meta;  // the port travels decoded
+  assign unused_meta = ^{beat_meta.destination, beat_meta.port};
 
   // A frame whose port goes into reset at any point is thrown away from
   // there on; what already went into the queue is drained by the port.
-  assign discard_beat = discard_frame || in_reset[beat_meta.port];
-  assign beat_ready   = discard_beat ? !(beat_last && input_report_valid) : !full[beat_meta.port];
+  logic port_in_reset, port_full;
+  assign port_in_reset = |(in_reset & beat_port_bit);
+  assign port_full     = |(full & beat_port_bit);
+  assign discard_beat  = discard_frame || port_in_reset;
+  assign beat_ready    = discard_beat ? !(beat_last && input_report_valid) : !port_full;
 
   always_comb
     for (int p = 0; p < PORTS; p++)
-      write_valid[p] = beat_valid && !discard_beat && !full[p] && beat_meta.port == PORT_W'(p);
+      write_valid[p] = beat_valid && beat_port_bit[p] && !discard_frame && !in_reset[p] && !full[p];
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -114,12 +128,12 @@ module port_scheduler
       if (input_report_taken)
         input_report_valid <= 1'b0;
 
-      if (in_frame && in_reset[frame_port])
+      if (in_frame && |(in_reset & frame_port))
         discard_frame <= 1'b1;
 
       if (beat_valid && beat_ready) begin
         in_frame   <= !beat_last;
-        frame_port <= beat_meta.port;
+        frame_port <= beat_port_bit;
         if (beat_last)
           discard_frame <= 1'b0;
         else if (discard_beat)
@@ -133,21 +147,35 @@ module port_scheduler
 
   // report channel, round robin over the ports and the input
   localparam int SOURCES = PORTS + 1;
-  logic [SOURCES-1:0] request, grant;
-  logic [$clog2(SOURCES)-1:0] last_grant;
+  logic [SOURCES-1:0] request, grant, above_last, masked_request;
+  logic [SOURCES-1:0][SLOT_W-1:0] source_slot;
+  logic [SOURCES-1:0] source_dropped;
+  logic [SLOT_W-1:0] granted_slot;
+  logic granted_dropped;
 
-  assign request = {input_report_valid, report_valid};
+  assign request        = {input_report_valid, report_valid};
+  assign source_slot    = {input_report_slot, report_slot};
+  assign source_dropped = {1'b1, report_dropped};
 
   // round robin: the lowest request above the last grant, else the lowest one
-  logic [SOURCES-1:0] above_last, masked_request;
-
   function automatic logic [SOURCES-1:0] lowest_one(input logic [SOURCES-1:0] value);
-    return value & (~value + 1'b1);
+    logic [SOURCES-1:0] result;
+    logic seen;
+    seen = 1'b0;
+    for (int source = 0; source < SOURCES; source++) begin
+      result[source] = value[source] && !seen;
+      seen = seen || value[source];
+    end
+    return result;
   endfunction
 
-  always_comb
-    for (int source = 0; source < SOURCES; source++)
-      above_last[source] = source > int'(last_grant);
+  function automatic logic [SOURCES-1:0] sources_above(input logic [SOURCES-1:0] one_hot);
+    logic [SOURCES-1:0] result;
+    result[0] = 1'b0;
+    for (int source = 1; source < SOURCES; source++)
+      result[source] = result[source-1] || one_hot[source-1];
+    return result;
+  endfunction
 
   assign masked_request = request & above_last;
   assign grant = masked_request != '0 ? lowest_one(masked_request) : lowest_one(request);
@@ -155,20 +183,31 @@ module port_scheduler
   assign report_taken       = grant[PORTS-1:0];
   assign input_report_taken = grant[PORTS];
 
+  // the grant is one-hot, so the granted fields are an AND-OR
+  always_comb begin
+    granted_slot    = '0;
+    granted_dropped = 1'b0;
+    for (int source = 0; source < SOURCES; source++) begin
+      granted_slot    = granted_slot | (source_slot[source] & {SLOT_W{grant[source]}});
+      granted_dropped = granted_dropped | (source_dropped[source] && grant[source]);
+    end
+  end
+
+  // The mask of the sources above the last grant is kept as a register, so
+  // that no compare of source numbers sits in front of the grant.
   always_ff @(posedge clk)
     if (reset) begin
-      last_grant   <= '0;
+      above_last   <= '1 << 1;
       sent_valid   <= 1'b0;
       sent_slot    <= '0;
       sent_dropped <= 1'b0;
     end else begin
       sent_valid <= grant != '0;
-      for (int source = 0; source < SOURCES; source++)
-        if (grant[source]) begin
-          last_grant   <= ($clog2(SOURCES))'(source);
-          sent_slot    <= source == PORTS ? input_report_slot : report_slot[source];
-          sent_dropped <= source == PORTS ? 1'b1 : report_dropped[source];
-        end
+      if (grant != '0) begin
+        above_last   <= sources_above(grant);
+        sent_slot    <= granted_slot;
+        sent_dropped <= granted_dropped;
+      end
     end
 
 endmodule

@@ -3,6 +3,11 @@
 // carries its index slot in the side bits, the last beat its byte count.
 // A port reset flushes the output word and drains the queue, and every frame
 // dropped that way is reported once, with its dropped flag set.
+//
+// A beat leaves the EBR into a read register and moves on into the head
+// register in the fabric, because the EBR output is too slow to drive the
+// gearbox decisions. Only one beat at a time is outside the EBR, so the
+// room seen by the segmenter is the same as with a single head register.
 module scheduler_port
   import evb_pkg::*;
 #(
@@ -36,40 +41,57 @@ module scheduler_port
 
   localparam int DEPTH = 1 << ADDR_WIDTH;
 
-  // queue; the head beat is the EBR output register
+  // queue
   logic [143:0] memory [DEPTH];
-  logic [ADDR_WIDTH:0] write_pointer, read_pointer;
-  logic [143:0] head;
-  logic head_valid, head_pop, fetch, queue_empty;
+  logic [ADDR_WIDTH-1:0] write_pointer, read_pointer;
+  logic [ADDR_WIDTH:0] stored;
+  logic [143:0] read_word, head;
+  logic read_valid, head_valid, head_pop, fetch, advance, queue_empty;
 
-  // The EBR output is too slow to decide a refill in the same cycle, so the
-  // head is fetched only once it is empty. That costs a cycle per beat, and a
-  // beat takes two cycles into the MAC anyway.
-  assign used        = write_pointer - read_pointer;
-  assign full        = write_pointer[ADDR_WIDTH-1:0] == read_pointer[ADDR_WIDTH-1:0] &&
-                       write_pointer[ADDR_WIDTH] != read_pointer[ADDR_WIDTH];
-  assign fetch       = (read_pointer != write_pointer) && !head_valid;
-  assign queue_empty = (read_pointer == write_pointer) && !head_valid;
+  // The count of stored beats is kept as a register of its own, so full is
+  // its top bit and the room needs a single subtraction.
+  logic stored_none;
+  assign stored_none = stored == '0;
+  assign used        = stored;
+  assign full        = stored[ADDR_WIDTH];
+
+  // A beat is fetched only when no other beat is outside the EBR. That gives
+  // a beat every four cycles, 2.4 Gb/s at 75 MHz against the 1 Gb/s of the port.
+  assign fetch       = !stored_none && !read_valid && !head_valid;
+  assign advance     = read_valid && !head_valid;
+  assign queue_empty = stored_none && !read_valid && !head_valid;
 
   always_ff @(posedge clk)
     if (write_valid)
-      memory[write_pointer[ADDR_WIDTH-1:0]] <= write_beat;
+      memory[write_pointer] <= write_beat;
 
   always_ff @(posedge clk)
     if (fetch)
-      head <= memory[read_pointer[ADDR_WIDTH-1:0]];
+      read_word <= memory[read_pointer];
+
+  always_ff @(posedge clk)
+    if (advance)
+      head <= read_word;
 
   always_ff @(posedge clk)
     if (reset) begin
       write_pointer <= '0;
       read_pointer  <= '0;
+      stored        <= '0;
+      read_valid    <= 1'b0;
       head_valid    <= 1'b0;
     end else begin
       if (write_valid)
         write_pointer <= write_pointer + 1'b1;
       if (fetch)
         read_pointer <= read_pointer + 1'b1;
-      if (fetch)
+      if (write_valid && !fetch)
+        stored <= stored + 1'b1;
+      else if (fetch && !write_valid)
+        stored <= stored - 1'b1;
+
+      read_valid <= fetch;
+      if (advance)
         head_valid <= 1'b1;
       else if (head_pop)
         head_valid <= 1'b0;
@@ -91,13 +113,19 @@ module scheduler_port
   logic out_valid, out_last;
   logic [63:0] out_data;
   logic [2:0] out_last_bytes;
-  logic present, accept, load, word_last;
+  logic present, accept, load, word_last, data_enable;
   logic [SLOT_W-1:0] head_slot;
 
   assign in_reset  = port_reset || draining;
   assign present   = out_valid && !in_reset && !(out_last && report_valid);
   assign accept    = present && tx_ready;
   assign load      = !in_reset && head_valid && (!out_valid || accept);
+
+  // The output word is also overwritten when nothing is loaded into it, as
+  // long as it is empty, taken or about to be dropped. That keeps the head
+  // and reset state off the enable of its 64 registers.
+  assign data_enable = !out_valid || (tx_ready && !(out_last && report_valid));
+
   assign word_last = head_last && (half || single_half);
   assign head_slot = expect_first ? head_side[SLOT_W-1:0] : frame_slot;
 
@@ -138,9 +166,11 @@ module scheduler_port
         expect_first <= head_last;
       end
 
+      if (data_enable)
+        out_data <= half ? head[63:0] : head[127:64];
+
       if (load) begin
         out_valid      <= 1'b1;
-        out_data       <= half ? head[63:0] : head[127:64];
         out_last       <= word_last;
         out_last_bytes <= head_side[2:0];
         out_slot       <= head_slot;

@@ -126,7 +126,8 @@ module port_scheduler_tb;
     return (length + 15) / 16;
   endfunction
 
-  task automatic send_frame(input int port, input int length, input bit gaps = 1, input int cut_after = -1);
+  task automatic send_frame(input int port, input int length, input bit gaps = 1, input int cut_after = -1,
+                            input bit ignore_room = 0);
     frame_t frame;
     int beats;
     frame.port = port;
@@ -135,7 +136,7 @@ module port_scheduler_tb;
     for (int i = 0; i < length; i++) frame.data.push_back(8'($urandom));
     frames[frame.slot] = frame;
     beats = beats_of(length);
-    while (direct_room[port] < 12'(beats)) @(posedge clk);
+    while (!ignore_room && direct_room[port] < 12'(beats)) @(posedge clk);
     order[port][order_tail[port] % 4096] = frame.slot;
     order_tail[port]++;
     in_frame = 1;
@@ -253,6 +254,36 @@ module port_scheduler_tb;
     wait_drained();
     check(direct_room[0] == 12'd510, "room: back to 510 after draining");
     check(mismatches == 0, "room: frames intact");
+
+    // Frames sent without regard to the room fill the queue to the last entry
+    // and then stall at the input. The room reads 0 meanwhile, never a
+    // wrapped value, and every frame comes out whole once the MAC takes them.
+    ready_percent[1] = 0;
+    repeat (5) @(posedge clk);
+    slot_start = next_slot;
+    fork
+      for (int i = 0; i < 6; i++) send_frame(1, 1514, 0, -1, 1);
+      begin
+        int stalled = 0, guard = 0;
+        bit room_zero = 1;
+        while (stalled < 20 && guard < 5000) begin
+          @(posedge clk);
+          guard++;
+          stalled = frame_valid && !frame_ready ? stalled + 1 : 0;
+        end
+        check(stalled == 20, "full queue: the input stalls once the queue is full");
+        repeat (5) begin
+          @(posedge clk);
+          if (direct_room[1] != 12'd0) room_zero = 0;
+        end
+        check(room_zero, $sformatf("full queue: room 0 while full, read %0d", direct_room[1]));
+        ready_percent[1] = 100;
+      end
+    join
+    wait_drained();
+    check(each_once(slot_start, next_slot, 0) && mismatches == 0, "full queue: every frame whole and reported once");
+    check(direct_room[1] == 12'd510, "full queue: room back to 510 after draining");
+    ready_percent[1] = 70;
 
     // port reset with a full queue and a frame half into the MAC
     ready_percent[2] = 0;
