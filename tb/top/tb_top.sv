@@ -618,7 +618,15 @@ module tb_top;
 
     bring_up();
     issue_events(0, 1);
-    finish_traffic(400000.0, 1);
+
+    // the segmenter waits for no port, so both events are in the store soon after their last fragment
+    while (model.links_busy()) #(1000.0);
+    #(100000.0);
+    check_store();
+
+    drain(600000.0);
+    check_store();
+    check_counters(1);
     check(event_bytes[0] == MAX_EVENT_BYTES && event_packets[0] == 23,
           $sformatf("largest event %0d bytes in %0d packets", event_bytes[0], event_packets[0]));
   endtask
@@ -662,7 +670,7 @@ module tb_top;
   task automatic test_resets();
     int e, replies, first_strict_frame;
     logic [31:0] value, epoch;
-    real offset;
+    real offset, start;
 
     config_defaults();
     use_destinations(6);
@@ -714,29 +722,30 @@ module tb_top;
       if (arp_replies[1] == replies) arp_requests[1]--;
     end
 
-    // transmit reset of port 2 while its frames are on the wire
+    // transmit reset of port 2 while its frames are on the wire, then traffic after it
     for (int i = 12; i < 24; i++) begin
       for (int l = 0; l < LINKS; l++) model.set_fragment(i, l, FRAGMENT_NORMAL, 150 + l, 16'(i));
       event_spacing[i] = 3000.0;
     end
     loss_allowed[2] = 1;
-    first_strict_frame = -1;
     fork
-      issue_events(12, 23);
+      issue_events(12, 17);
       begin
-        #(9000.0);
-        wait (rgmii_tx_ctl[2] === 1'b1);
+        start = $realtime;
+        while (rgmii_tx_ctl[2] !== 1'b1 && $realtime - start < 60000.0) #(10.0);
+        check(rgmii_tx_ctl[2] === 1'b1, "port 2 transmits before its reset");
         #(2000.0);
         register_write(REG_CONTROL, 32'h1 | (32'h1 << (8 + 2)));
-        #(10000.0);
-        first_strict_frame = frame_count;
       end
     join
+    #(10000.0);
+    first_strict_frame = frame_count;
+    issue_events(18, 23);
     drain(100000.0);
-    for (int f = first_strict_frame; f < frame_count && first_strict_frame >= 0; f++)
+    for (int f = first_strict_frame; f < frame_count; f++)
       check(frame_state[f] == FRAME_RECEIVED, $sformatf("frame %0d after the transmit reset delivered", f));
+    check(frame_count > first_strict_frame, "events follow the transmit reset");
     loss_allowed[2] = 0;
-    check(first_strict_frame >= 0 && first_strict_frame < frame_count, "frames follow the transmit reset");
 
     // full reset: run epoch advances, ESN and sequences start again
     check_store();
@@ -770,14 +779,23 @@ module tb_top;
     issue_events(24, 29);
     drain(100000.0);
 
-    // left link reset between events; the next event is the first after a resume
+    // left link reset between events. The trigger goes on while the links realign, and the
+    // merger resumes at the first event present on every link, so events start after the search.
+    register_read(REG_INTERRUPT_STATUS, value);
+    register_write(REG_INTERRUPT_STATUS, value);
     register_write(REG_CONTROL, 32'h1 | (32'h1 << 2));
-    wait_links_ready(1500000.0, $realtime + align_time);
+    #(align_time);
     resume_pending = 1;
     issue_events(30, 35);
     finish_traffic(200000.0, 0);
+    check(trigger_out_of_step === 1'b0, "links in step after the left link reset");
     register_read(RESUME_EVENT_REGISTER, value);
     check(value == event_number[30], $sformatf("RESUME_EVENT %0d after the left link reset", value));
+    register_read(REG_INTERRUPT_STATUS, value);
+    check(value[1:0] == 2'b11, $sformatf("INTERRUPT_STATUS %b shows the outage and the resume", value[4:0]));
+    register_write(REG_INTERRUPT_STATUS, value);
+    register_read(REG_INTERRUPT_STATUS, value);
+    check(value[1:0] == 2'b00, "INTERRUPT_STATUS bits clear on a write of ones");
 
     report_not_run("sram-domain reset alone: only a PLL_UR unlock causes it, and no pin or register can unlock that PLL by itself");
     report_not_run("store access in the first cycle after an sram reset: same reason");

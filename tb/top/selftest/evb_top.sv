@@ -148,6 +148,7 @@ module evb_top
         for (int p = 0; p < PORTS; p++) arp_base[p] = arp_sent[p];
       end
       if (value[2]) begin
+        registers[REG_INTERRUPT_STATUS] = registers[REG_INTERRUPT_STATUS] | 32'h3;
         realigns++;
         resume_armed = 1;
         resume_index = events_committed;
@@ -157,6 +158,10 @@ module evb_top
         if (value[16 + p]) rx_reset_request[p] = 1;
         if (value[8 + p]) tx_reset_request[p] = 1;
       end
+      return;
+    end
+    if (address == REG_INTERRUPT_STATUS) begin
+      registers[address] = registers[address] & ~value;
       return;
     end
     if (address < 4096) registers[address] = value;
