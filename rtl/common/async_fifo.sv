@@ -27,6 +27,7 @@ module async_fifo #(
 
   localparam int DEPTH = 1 << ADDR_WIDTH;
   localparam logic [ADDR_WIDTH:0] FULL = (ADDR_WIDTH+1)'(DEPTH);
+  localparam logic [ADDR_WIDTH:0] WRAP = FULL;   // pointers a whole depth apart differ here only
 
   function automatic logic [ADDR_WIDTH:0] gray_to_binary(input logic [ADDR_WIDTH:0] gray);
     for (int i = 0; i <= ADDR_WIDTH; i++)
@@ -63,7 +64,7 @@ module async_fifo #(
   // two of our edges would otherwise leave its old pointer here after our flush had ended.
   (* async_reg = "true" *) logic [ADDR_WIDTH:0] read_gray_meta, read_gray_sync;
   logic [ADDR_WIDTH:0] read_pointer_at_write;
-  logic [ADDR_WIDTH:0] write_difference;
+  logic [ADDR_WIDTH:0] write_pointer_incremented;
   logic write_room, write_push;
 
   always_ff @(posedge write_clk or posedge write_flush)
@@ -77,9 +78,9 @@ module async_fifo #(
       read_pointer_at_write <= gray_to_binary(read_gray_sync);
     end
 
-  // Room for the next cycle is decided from this cycle's pointers, so the read pointer it
-  // uses is a cycle older than need be. That only makes the FIFO look fuller.
-  assign write_difference = write_pointer - read_pointer_at_write;
+  // Room and level for the next cycle are worked out from this cycle's pointers for both
+  // outcomes, and the push only picks one, so it stays off the adders. The read pointer
+  // they use is a cycle older than need be, which only makes the FIFO look fuller.
   assign write_ready      = write_room && !write_flush && !read_flush_at_write;
   assign write_push       = write_valid && write_ready;
 
@@ -89,17 +90,21 @@ module async_fifo #(
 
   always_ff @(posedge write_clk or posedge write_flush)
     if (write_flush) begin
-      write_pointer <= '0;
-      write_gray    <= '0;
-      write_level   <= '0;
-      write_room    <= 1'b0;
+      write_pointer             <= '0;
+      write_pointer_incremented <= (ADDR_WIDTH+1)'(1);
+      write_gray                <= '0;
+      write_level               <= '0;
+      write_room                <= 1'b0;
     end else begin
       if (write_push) begin
-        write_pointer <= write_pointer + 1'b1;
-        write_gray    <= binary_to_gray(write_pointer + 1'b1);
+        write_pointer             <= write_pointer_incremented;
+        write_pointer_incremented <= write_pointer_incremented + 1'b1;
+        write_gray                <= binary_to_gray(write_pointer_incremented);
       end
-      write_level <= write_difference + (ADDR_WIDTH+1)'(write_push);
-      write_room  <= write_push ? write_difference < FULL - 1'b1 : write_difference != FULL;
+      write_level <= write_push ? write_pointer_incremented - read_pointer_at_write
+                                : write_pointer - read_pointer_at_write;
+      write_room  <= write_push ? write_pointer_incremented != (read_pointer_at_write ^ WRAP)
+                                : write_pointer != (read_pointer_at_write ^ WRAP);
     end
 
   // ---------------------------------------------------------------------------------------
@@ -107,7 +112,7 @@ module async_fifo #(
 
   (* async_reg = "true" *) logic [ADDR_WIDTH:0] write_gray_meta, write_gray_sync;
   logic [ADDR_WIDTH:0] write_pointer_at_read;
-  logic [ADDR_WIDTH:0] read_pointer_next;
+  logic [ADDR_WIDTH:0] read_pointer_incremented;
   logic available, fetch, fetched, move;
   logic [WIDTH-1:0] memory_q;
 
@@ -125,7 +130,6 @@ module async_fifo #(
   // Output pipeline: the memory latch (fetched) and the output register (read_valid). A word
   // moves on when the output register is free or being taken, and a fetch refills the latch
   // as it empties.
-  assign read_pointer_next = read_pointer + 1'b1;
   assign move  = fetched && (!read_valid || read_ready);
   assign fetch = available && (!fetched || move);
 
@@ -139,17 +143,19 @@ module async_fifo #(
 
   always_ff @(posedge read_clk or posedge read_flush)
     if (read_flush) begin
-      read_pointer <= '0;
-      read_gray    <= '0;
-      available    <= 1'b0;
+      read_pointer             <= '0;
+      read_pointer_incremented <= (ADDR_WIDTH+1)'(1);
+      read_gray                <= '0;
+      available                <= 1'b0;
       fetched      <= 1'b0;
       read_valid   <= 1'b0;
     end else begin
       if (fetch) begin
-        read_pointer <= read_pointer_next;
-        read_gray    <= binary_to_gray(read_pointer_next);
+        read_pointer             <= read_pointer_incremented;
+        read_pointer_incremented <= read_pointer_incremented + 1'b1;
+        read_gray                <= binary_to_gray(read_pointer_incremented);
       end
-      available <= fetch ? write_pointer_at_read != read_pointer_next
+      available <= fetch ? write_pointer_at_read != read_pointer_incremented
                          : write_pointer_at_read != read_pointer;
       fetched   <= fetch || (fetched && !move);
       if (move)
