@@ -300,6 +300,7 @@ begin
 
   -- The shadow raises every mark as the tail passes.
   case ADVANCE:
+    slot := ghost_slot(shadow_tail);
     if shadow[slot].valid & shadow[slot].esn = shadow_tail & shadow_released(slot) &
        shadow[slot].reads = 0 & shadow[slot].settled = PACKETS & shadow[slot].sent = PACKETS then
       stage.expected := true;
@@ -368,11 +369,9 @@ var next_write: Stage;
     mark_written: boolean;
     mark_destination: Destination;
     sweep_target: Esn;
-    start_tail: Esn;
     data: Entry;
 begin
-  -- registers as they were at the start of the cycle
-  start_tail := tail;
+  -- sweep target from the tail as it was during the cycle
   sweep_target := (tail + ESN_RANGE - 1) % ESN_RANGE;
   if read_stage.operation != BUBBLE & read_stage.operation != MARK then
     data := table[read_stage.slot];
@@ -411,12 +410,13 @@ begin
     end;
   end;
 
-  -- READ, where a tail advance takes its slot from the tail register
+  -- READ, where a tail advance takes its slot from the tail register just
+  -- written, so an advance right behind another reads the slot already freed
   empty_stage(read_stage);
   read_stage.operation := operation;
   read_stage.slot := slot;
   if operation = ADVANCE then
-    read_stage.slot := start_tail % ENTRIES;
+    read_stage.slot := tail % ENTRIES;
   end;
   read_stage.esn := esn;
   read_stage.destination := d;

@@ -1,9 +1,11 @@
 -- Release protocol of the event store: core side against two destinations
 
 -- ESNs are counted from the index tail, and every ESN the tail has passed
--- reads as FREED. The index is kept in ESN order, so slot k holds ESN k. So the model cannot wrap, and the serial arithmetic of the
--- real 32-bit counters is checked in index_pipeline.m instead. Credit
--- counters are counted from what each destination has accounted for.
+-- reads as FREED, so the model cannot wrap. The serial arithmetic of the
+-- real 32-bit counters is checked in index_pipeline.m instead. The index is
+-- kept in ESN order, so slot k holds ESN k. Credit counts are counted from
+-- what each destination has accounted for. The sizes below are the full
+-- model, and configs.txt sets the smaller ones that are run.
 
 const
   DESTINATIONS: 2;
