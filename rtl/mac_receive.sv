@@ -79,6 +79,27 @@ module mac_receive
   logic header_carry;
   logic [10:0] udp_length_limit;
   logic high_zero, high_low, high_equal;
+
+  // Length bytes compared as they enter the line register, so that no
+  // magnitude compare follows it. The UDP limit is set by byte 17, long
+  // before the UDP length arrives.
+  logic [7:0] next_byte;
+  logic line_zero, line_below_5, line_equal_5, line_below_9, line_below_29, line_above_dc;
+  logic line_below_limit, line_equal_limit, line_above_limit;
+
+  assign next_byte = {rxd_fall, rxd_rise};
+
+  always_ff @(posedge clk) begin
+    line_zero        <= next_byte == 8'd0;
+    line_below_5     <= next_byte < 8'h05;
+    line_equal_5     <= next_byte == 8'h05;
+    line_below_9     <= next_byte < 8'd9;
+    line_below_29    <= next_byte < 8'd29;
+    line_above_dc    <= next_byte > 8'hDC;
+    line_below_limit <= next_byte < {5'd0, udp_length_limit[10:8]};
+    line_equal_limit <= next_byte == {5'd0, udp_length_limit[10:8]};
+    line_above_limit <= next_byte > udp_length_limit[7:0];
+  end
   logic [47:0] mac_expected;
   logic [31:0] ip_expected;
   logic [31:0] source_ip;
@@ -196,9 +217,20 @@ module mac_receive
   assign udp_complete = udp_match && payload_done && !overflow && ip_length_reached;
   assign arp_complete = arp_match && field.payload_field;
 
+  // A frame byte is flagged as it enters the line register, which keeps the
+  // state decode off the enable of every field register.
+  logic frame_byte;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
+      frame_byte <= 1'b0;
+    else
+      frame_byte <= ctl_rise && line_valid &&
+                    (state == FRAME || (state == PREAMBLE && !line_error && line_byte == 8'hD5));
+
   // payload write
   logic payload_byte;
-  assign payload_byte = (state == FRAME) && line_valid && udp_match && field.payload_field && !payload_done;
+  assign payload_byte = frame_byte && udp_match && field.payload_field && !payload_done;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -322,141 +354,142 @@ module mac_receive
         end
 
         FRAME:
-          if (line_valid) begin
-            index <= index + 1'b1;
-            if (position != 6'd63) begin
-              position <= position + 1'b1;
-              field    <= decode_next(position);
-            end
-
-            // length flags, so that the end of the frame needs no wide compare
-            if (index == 11'(MIN_FRAME_BYTES - 1)) long_enough <= 1'b1;
-            if (index == 11'(LONGEST_FRAME_BYTES)) too_long <= 1'b1;
-
-            // The IP length counts down from byte 17, and the flag for its last
-            // step is taken a byte ahead, so that no compare follows the chain.
-            if (field.at_17) begin
-              ip_left     <= byte_pair[10:0];
-              ip_left_one <= byte_pair[10:0] == 11'd1;
-            end else begin
-              ip_left     <= ip_left - 1'b1;
-              ip_left_one <= ip_left == 11'd2;
-            end
-            if (ip_left_one) ip_length_reached <= 1'b1;
-
-            crc           <= crc32_next(crc, line_byte);
-            previous_byte <= line_byte;
-            if (line_error)
-              frame_error <= 1'b1;
-
-            // Ethernet header
-            if (field.mac_field) begin
-              if (line_byte != mac_expected[47:40]) destination_ours <= 1'b0;
-              if (line_byte != 8'hFF) destination_broadcast <= 1'b0;
-              mac_expected <= {mac_expected[39:0], mac_expected[47:40]};
-            end
-            if (field.at_6) begin
-              if (!destination_ours) udp_fail[0] <= 1'b1;
-              if (!destination_ours && !destination_broadcast) arp_fail[0] <= 1'b1;
-            end
-            if (field.at_13) begin
-              is_ipv4 <= byte_pair == 16'h0800;
-              is_arp  <= byte_pair == 16'h0806;
-            end
-
-            // IPv4 header checksum over bytes 14 to 33, carry deferred a word
-            if (field.sum_field && position[0])
-              {header_carry, header_sum} <= carry_add(header_sum, byte_pair, header_carry);
-
-            // IPv4 and UDP fields
-            if (field.at_14 && !is_ipv4) udp_fail[1] <= 1'b1;
-            if (field.at_14 && line_byte != 8'h45) udp_fail[2] <= 1'b1;
-            // Derived lengths keep 11 bits, which is exact for every length
-            // that passes the range checks.
-            if (field.at_17)
-              udp_length_limit <= byte_pair[10:0] - 11'd20;
-            if (field.at_39) begin
-              payload_left  <= byte_pair[10:0] - 11'd8;
-              payload_final <= byte_pair == 16'd9;
-            end
-            // Length limits are checked a byte at a time: the high byte is
-            // compared first, so that no 16-bit compare sits in the byte path.
-            if (field.at_16) begin
-              high_zero  <= line_byte == 8'd0;
-              high_low   <= line_byte < 8'h05;
-              high_equal <= line_byte == 8'h05;
-            end
-            if (field.at_38) begin
-              high_zero  <= line_byte == 8'd0;
-              high_low   <= line_byte < {5'd0, udp_length_limit[10:8]};
-              high_equal <= line_byte == {5'd0, udp_length_limit[10:8]};
-            end
-            if (field.at_17) begin
-              if ((high_zero && line_byte < 8'd29) || !(high_low || high_equal) ||
-                  (high_equal && line_byte > 8'hDC))
-                udp_fail[3] <= 1'b1;  // IP length outside 29 to 1500
-            end
-            if (field.at_21 && byte_pair[13:0] != 14'd0) udp_fail[4] <= 1'b1;  // fragment
-            if (field.at_23 && line_byte != 8'd17) udp_fail[5] <= 1'b1;
-            if (field.source_ip_field)
-              source_ip <= {source_ip[23:0], line_byte};
-            if (field.our_ip_field || field.target_ip_field)
-              ip_expected <= {ip_expected[23:0], ip_expected[31:24]};
-            if (field.our_ip_field && line_byte != ip_expected[31:24])
-              udp_fail[6] <= 1'b1;
-            if (field.at_34 && header_sum != (header_carry ? 16'hFFFE : 16'hFFFF)) udp_fail[7] <= 1'b1;
-            if (field.at_35) source_port <= byte_pair;
-            if (field.at_37 && byte_pair != control_udp_port) udp_fail[8] <= 1'b1;
-            if (field.at_39) begin
-              if ((high_zero && line_byte < 8'd9) || !(high_low || high_equal) ||
-                  (high_equal && line_byte > udp_length_limit[7:0]))
-                udp_fail[9] <= 1'b1;  // UDP length outside 9 to the IP length less 20
-            end
-
-            // source word ahead of the payload
-            if (field.at_41 && udp_match) begin
-              fifo_valid <= 1'b1;
-              fifo_data  <= {1'b1, 1'b0, 3'd0, source_ip, source_port, 16'd0};
-            end
-
-            // payload words, each written to the FIFO on the cycle after it completes
-            if (payload_byte) begin
-              if (lane == 3'd0)
-                word <= {line_byte, 56'd0};
-              else
-                word[63 - 8 * lane -: 8] <= line_byte;
-              lane          <= lane + 1'b1;
-              payload_left  <= payload_left - 1'b1;
-              payload_final <= payload_left == 11'd2;
-              if (lane == 3'd7 || payload_final) begin
-                flush       <= 1'b1;
-                flush_last  <= payload_final;
-                flush_bytes <= lane;
-                lane        <= '0;
-              end
-              if (payload_final)
-                payload_done <= 1'b1;
-            end
-
-            // ARP request for our IP
-            if (field.at_14 && !is_arp) arp_fail[1] <= 1'b1;
-            if (field.at_15 && byte_pair != 16'h0001) arp_fail[2] <= 1'b1;  // Ethernet
-            if (field.at_17 && byte_pair != 16'h0800) arp_fail[3] <= 1'b1;
-            if (field.at_19 && byte_pair != 16'h0604) arp_fail[4] <= 1'b1;
-            if (field.at_21 && byte_pair != 16'h0001) arp_fail[5] <= 1'b1;  // request
-            if (field.sender_mac_field)
-              sender_mac <= {sender_mac[39:0], line_byte};
-            if (field.sender_ip_field)
-              sender_ip <= {sender_ip[23:0], line_byte};
-            if (field.target_ip_field && line_byte != ip_expected[31:24])
-              arp_fail[6] <= 1'b1;
-          end else begin
+          if (!line_valid) begin
             state     <= IDLE;
             frame_end <= 1'b1;
           end
 
         default: state <= WAIT_IDLE;
       endcase
+
+      // bytes of the frame
+      if (frame_byte) begin
+        index <= index + 1'b1;
+        if (position != 6'd63) begin
+          position <= position + 1'b1;
+          field    <= decode_next(position);
+        end
+
+        // length flags, so that the end of the frame needs no wide compare
+        if (index == 11'(MIN_FRAME_BYTES - 1)) long_enough <= 1'b1;
+        if (index == 11'(LONGEST_FRAME_BYTES)) too_long <= 1'b1;
+
+        // The IP length counts down from byte 17, and the flag for its last
+        // step is taken a byte ahead, so that no compare follows the chain.
+        if (field.at_17) begin
+          ip_left     <= byte_pair[10:0];
+          ip_left_one <= byte_pair[10:0] == 11'd1;
+        end else begin
+          ip_left     <= ip_left - 1'b1;
+          ip_left_one <= ip_left == 11'd2;
+        end
+        if (ip_left_one) ip_length_reached <= 1'b1;
+
+        crc           <= crc32_next(crc, line_byte);
+        previous_byte <= line_byte;
+        if (line_error)
+          frame_error <= 1'b1;
+
+        // Ethernet header
+        if (field.mac_field) begin
+          if (line_byte != mac_expected[47:40]) destination_ours <= 1'b0;
+          if (line_byte != 8'hFF) destination_broadcast <= 1'b0;
+          mac_expected <= {mac_expected[39:0], mac_expected[47:40]};
+        end
+        if (field.at_6) begin
+          if (!destination_ours) udp_fail[0] <= 1'b1;
+          if (!destination_ours && !destination_broadcast) arp_fail[0] <= 1'b1;
+        end
+        if (field.at_13) begin
+          is_ipv4 <= byte_pair == 16'h0800;
+          is_arp  <= byte_pair == 16'h0806;
+        end
+
+        // IPv4 header checksum over bytes 14 to 33, carry deferred a word
+        if (field.sum_field && position[0])
+          {header_carry, header_sum} <= carry_add(header_sum, byte_pair, header_carry);
+
+        // IPv4 and UDP fields
+        if (field.at_14 && !is_ipv4) udp_fail[1] <= 1'b1;
+        if (field.at_14 && line_byte != 8'h45) udp_fail[2] <= 1'b1;
+        // Derived lengths keep 11 bits, which is exact for every length
+        // that passes the range checks.
+        if (field.at_17)
+          udp_length_limit <= byte_pair[10:0] - 11'd20;
+        if (field.at_39) begin
+          payload_left  <= byte_pair[10:0] - 11'd8;
+          payload_final <= byte_pair == 16'd9;
+        end
+        // Length limits are checked a byte at a time: the high byte is
+        // compared first, so that no 16-bit compare sits in the byte path.
+        if (field.at_16) begin
+          high_zero  <= line_zero;
+          high_low   <= line_below_5;
+          high_equal <= line_equal_5;
+        end
+        if (field.at_38) begin
+          high_zero  <= line_zero;
+          high_low   <= line_below_limit;
+          high_equal <= line_equal_limit;
+        end
+        if (field.at_17) begin
+          if ((high_zero && line_below_29) || !(high_low || high_equal) || (high_equal && line_above_dc))
+            udp_fail[3] <= 1'b1;  // IP length outside 29 to 1500
+        end
+        if (field.at_21 && byte_pair[13:0] != 14'd0) udp_fail[4] <= 1'b1;  // fragment
+        if (field.at_23 && line_byte != 8'd17) udp_fail[5] <= 1'b1;
+        if (field.source_ip_field)
+          source_ip <= {source_ip[23:0], line_byte};
+        if (field.our_ip_field || field.target_ip_field)
+          ip_expected <= {ip_expected[23:0], ip_expected[31:24]};
+        if (field.our_ip_field && line_byte != ip_expected[31:24])
+          udp_fail[6] <= 1'b1;
+        if (field.at_34 && header_sum != (header_carry ? 16'hFFFE : 16'hFFFF)) udp_fail[7] <= 1'b1;
+        if (field.at_35) source_port <= byte_pair;
+        if (field.at_37 && byte_pair != control_udp_port) udp_fail[8] <= 1'b1;
+        if (field.at_39) begin
+          if ((high_zero && line_below_9) || !(high_low || high_equal) || (high_equal && line_above_limit))
+            udp_fail[9] <= 1'b1;  // UDP length outside 9 to the IP length less 20
+        end
+
+        // source word ahead of the payload
+        if (field.at_41 && udp_match) begin
+          fifo_valid <= 1'b1;
+          fifo_data  <= {1'b1, 1'b0, 3'd0, source_ip, source_port, 16'd0};
+        end
+
+        // payload words, each written to the FIFO on the cycle after it completes
+        if (payload_byte) begin
+          if (lane == 3'd0)
+            word <= {line_byte, 56'd0};
+          else
+            word[63 - 8 * lane -: 8] <= line_byte;
+          lane          <= lane + 1'b1;
+          payload_left  <= payload_left - 1'b1;
+          payload_final <= payload_left == 11'd2;
+          if (lane == 3'd7 || payload_final) begin
+            flush       <= 1'b1;
+            flush_last  <= payload_final;
+            flush_bytes <= lane;
+            lane        <= '0;
+          end
+          if (payload_final)
+            payload_done <= 1'b1;
+        end
+
+        // ARP request for our IP
+        if (field.at_14 && !is_arp) arp_fail[1] <= 1'b1;
+        if (field.at_15 && byte_pair != 16'h0001) arp_fail[2] <= 1'b1;  // Ethernet
+        if (field.at_17 && byte_pair != 16'h0800) arp_fail[3] <= 1'b1;
+        if (field.at_19 && byte_pair != 16'h0604) arp_fail[4] <= 1'b1;
+        if (field.at_21 && byte_pair != 16'h0001) arp_fail[5] <= 1'b1;  // request
+        if (field.sender_mac_field)
+          sender_mac <= {sender_mac[39:0], line_byte};
+        if (field.sender_ip_field)
+          sender_ip <= {sender_ip[23:0], line_byte};
+        if (field.target_ip_field && line_byte != ip_expected[31:24])
+          arp_fail[6] <= 1'b1;
+      end
 
       // Frame verdict, a cycle after the end so that the FCS compare has its
       // own stage. A new frame clears the flags only from its preamble on.
