@@ -78,9 +78,10 @@ module async_fifo #(
       read_pointer_at_write <= gray_to_binary(read_gray_sync);
     end
 
-  // Room and level for the next cycle are worked out from this cycle's pointers for both
-  // outcomes, and the push only picks one, so it stays off the adders. The read pointer
-  // they use is a cycle older than need be, which only makes the FIFO look fuller.
+  // Room for the next cycle is granted while two entries are free, so that it holds whether
+  // or not this cycle pushes, and the push stays out of it. The read pointer it uses is a
+  // cycle older than need be. Both only make the FIFO look fuller, and a stream of pushes
+  // still fills every entry.
   assign write_ready      = write_room && !write_flush && !read_flush_at_write;
   assign write_push       = write_valid && write_ready;
 
@@ -103,8 +104,8 @@ module async_fifo #(
       end
       write_level <= write_push ? write_pointer_incremented - read_pointer_at_write
                                 : write_pointer - read_pointer_at_write;
-      write_room  <= write_push ? write_pointer_incremented != (read_pointer_at_write ^ WRAP)
-                                : write_pointer != (read_pointer_at_write ^ WRAP);
+      write_room  <= write_pointer != (read_pointer_at_write ^ WRAP) &&
+                     write_pointer_incremented != (read_pointer_at_write ^ WRAP);
     end
 
   // ---------------------------------------------------------------------------------------
