@@ -111,32 +111,22 @@ module sram_phy #(
       staged_last    <= write_last;
     end
 
-  // next beat
-  direction_t current, choice, next_plan;
-  logic write_available, read_available, burst_open;
+  // next beat, decided only while no beat is planned
+  logic write_candidate, read_candidate, read_burst_open;
+  logic choose_write, choose_read, plan_write, plan_read;
+  direction_t next_plan;
 
-  always_comb begin
-    current         = write_second ? WRITE : read_second ? READ : IDLE;
-    write_available = staged && plan != WRITE && ack_room;
-    read_available  = reading && credits_left && !(read_second && read_last_beat);
-    burst_open      = !burst_full &&
-                      ((burst == WRITE && write_available) || (burst == READ && read_available));
+  // A write is taken ahead of a read, except to go on with an open read burst.
+  assign write_candidate = staged && ack_room;
+  assign read_candidate  = reading && credits_left && !(read_second && read_last_beat);
+  assign read_burst_open = !burst_full && burst == READ;
+  assign choose_write    = write_candidate && !(read_burst_open && read_candidate);
+  assign choose_read     = read_candidate && (read_burst_open || !write_candidate);
 
-    if (burst_open)
-      choice = burst;
-    else if (write_available)
-      choice = WRITE;
-    else if (read_available)
-      choice = READ;
-    else
-      choice = IDLE;
-
-    // one idle cycle at a change of direction
-    if (plan != IDLE || (current != IDLE && choice != IDLE && current != choice))
-      next_plan = IDLE;
-    else
-      next_plan = choice;
-  end
+  // one idle cycle at a change of direction
+  assign plan_write = plan == IDLE && choose_write && !(read_second && !write_second);
+  assign plan_read  = plan == IDLE && choose_read && !write_second && !abort;
+  assign next_plan  = plan_write ? WRITE : plan_read ? READ : IDLE;
 
   always_ff @(posedge sram_clk or posedge sram_reset)
     if (sram_reset) begin
@@ -148,7 +138,7 @@ module sram_phy #(
       reading      <= 1'b0;
       read_second  <= 1'b0;
     end else begin
-      plan <= (abort && next_plan == READ) ? IDLE : next_plan;
+      plan <= next_plan;
 
       // bursts are counted as their beats go out
       if (plan != IDLE) begin

@@ -279,7 +279,7 @@ module tb_store_ctrl;
   // Reads never hold off a waiting write for more than one burst of 32 words.
   int reads_ahead_of_write = 0, longest_wait = 0;
   always @(posedge sram_clk) begin
-    if (!dut.phy.write_available || dut.phy.issue_write) reads_ahead_of_write = 0;
+    if (!dut.phy.write_candidate || dut.phy.issue_write) reads_ahead_of_write = 0;
     else if (dut.phy.issue_read) reads_ahead_of_write++;
     if (reads_ahead_of_write > longest_wait) longest_wait = reads_ahead_of_write;
   end
