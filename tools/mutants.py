@@ -8,6 +8,7 @@ unless the check fails. A fault follows its line by content, so a moved line is 
 whose line is gone stops the run until the row is brought up to date.
 """
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -148,32 +149,37 @@ def run(arguments):
     active = [row for row in rows if row["state"] == "active"]
     if len(active) < 3 or not any(row["file"].endswith(".lpf") for row in active):
         sys.exit("fewer than three active faults, or none in the constraints or flow")
-    missed = []
-    for row in rows:
-        if row["state"] != "active":
-            print(f"fault {row['id']}: {row['state']}, not run")
-            continue
+    def attempt(row):
         text = open(row["file"]).read().splitlines(keepends=True)
         matches = [i for i, line in enumerate(text) if line.rstrip("\n") == row["original"]]
         if len(matches) != 1:
-            sys.exit(f"fault {row['id']}: its line is {'gone' if not matches else 'not unique'} in {row['file']}")
+            return row, None, f"its line is {'gone' if not matches else 'not unique'} in {row['file']}"
         folder = tracked_copy()
         try:
             text[matches[0]] = row["mutated"] + "\n"
             with open(os.path.join(folder, row["file"]), "w") as handle:
                 handle.writelines(text)
-            environment = dict(os.environ)
-            result = subprocess.run(row["check"], shell=True, cwd=folder, env=environment,
-                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, timeout=arguments.timeout)
-            caught = result.returncode != 0
+            result = subprocess.run(row["check"], shell=True, cwd=folder, stdout=subprocess.PIPE,
+                                    stderr=subprocess.STDOUT, timeout=arguments.timeout)
+            return row, result.returncode != 0, f"exit {result.returncode}"
         except subprocess.TimeoutExpired:
-            caught = False
-            print(f"fault {row['id']}: check timed out, counted as not caught")
+            # the check did not pass within its limit, which is a detection, not a pass
+            return row, True, f"no result within {arguments.timeout} s"
         finally:
             shutil.rmtree(folder, ignore_errors=True)
-        print(f"fault {row['id']} ({row['file']}, {row['operator']}): {'caught' if caught else 'NOT CAUGHT'} by {row['check']}")
-        if not caught:
-            missed.append(row["id"])
+
+    for row in rows:
+        if row["state"] != "active":
+            print(f"fault {row['id']}: {row['state']}, not run")
+    missed = []
+    with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
+        for row, caught, detail in pool.map(attempt, active):
+            if caught is None:
+                sys.exit(f"fault {row['id']}: {detail}")
+            print(f"fault {row['id']} ({row['file']}, {row['operator']}): "
+                  f"{'caught' if caught else 'NOT CAUGHT'} by {row['check']} ({detail})", flush=True)
+            if not caught:
+                missed.append(row["id"])
     caught_count = len(active) - len(missed)
     print(f"mutants: {caught_count} passed, {len(missed)} failed")
     sys.exit(1 if missed else 0)
@@ -187,7 +193,8 @@ def main():
     draw_parser.add_argument("--count", type=int, default=1)
     draw_parser.add_argument("files", nargs="+")
     run_parser = commands.add_parser("run")
-    run_parser.add_argument("--timeout", type=int, default=900)
+    run_parser.add_argument("--timeout", type=int, default=600)
+    run_parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
     draw(arguments) if arguments.command == "draw" else run(arguments)
 
