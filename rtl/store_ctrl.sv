@@ -148,16 +148,39 @@ module store_ctrl
       encoded_last    <= beat.last;
     end
 
+  // Write beats wait in a block RAM buffer on the core clock and cross in a small FIFO of
+  // distributed RAM. A block RAM read on the sram clock would spend 5 ns of the 5.6 ns out
+  // of context in the memory's own clock to output. The buffer is flushed while the sram
+  // side is down, as the crossing FIFO is, so no beat from before an sram reset is written
+  // after it.
+  logic buffer_reset;
+  logic buffer_valid, buffer_ready;
+  logic [164:0] buffer_beat;
+
+  always_ff @(posedge clk)
+    buffer_reset <= reset || sram_down;
+
+  async_fifo #(.WIDTH(20 + 144 + 1), .ADDR_WIDTH(9)) write_buffer (
+    .write_clk(clk), .write_reset(buffer_reset),
+    .write_valid(encoded_valid), .write_ready(write_fifo_ready),
+    .write_data({encoded_address, encoded_first, encoded_second, encoded_last}),
+    .write_level(write_level),
+    .read_clk(clk), .read_reset(buffer_reset),
+    .read_valid(buffer_valid), .read_ready(buffer_ready),
+    .read_data(buffer_beat),
+    .read_level()
+  );
+
   // sram side of the write FIFO
   logic         phy_write_valid, phy_write_take, phy_write_last;
   logic [19:0]  phy_write_address;
   logic [143:0] phy_write_words;
 
-  async_fifo #(.WIDTH(20 + 144 + 1), .ADDR_WIDTH(9)) write_fifo (
+  async_fifo #(.WIDTH(20 + 144 + 1), .ADDR_WIDTH(4)) write_fifo (
     .write_clk(clk), .write_reset(reset),
-    .write_valid(encoded_valid), .write_ready(write_fifo_ready),
-    .write_data({encoded_address, encoded_first, encoded_second, encoded_last}),
-    .write_level(write_level),
+    .write_valid(buffer_valid), .write_ready(buffer_ready),
+    .write_data(buffer_beat),
+    .write_level(),
     .read_clk(sram_clk), .read_reset(sram_reset),
     .read_valid(phy_write_valid), .read_ready(phy_write_take),
     .read_data({phy_write_address, phy_write_words, phy_write_last}),
