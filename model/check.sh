@@ -86,9 +86,15 @@ if [ "$mutant" = 0 ]; then
   exit 1
 fi
 
-if [ "$status" != 0 ] && grep -q "error(s) found" "$log" && grep -qF "$expected" "$log"; then
-  echo "PASS $name: planted bug found ($expected) after $states states, $seconds s"
-  exit 0
+# Two threads may reach different errors first, so mutants.txt may list several, separated by ';'.
+if [ "$status" != 0 ] && grep -q "error(s) found" "$log"; then
+  found=$(echo "$expected" | tr ';' '\n' | while read -r text; do
+    if grep -qF "$text" "$log"; then echo "$text"; break; fi
+  done)
+  if [ -n "$found" ]; then
+    echo "PASS $name: planted bug found ($found) after $states states, $seconds s"
+    exit 0
+  fi
 fi
 echo "FAIL $name: planted bug not found as \"$expected\" (exit $status, $states states, $seconds s)"
 grep -A2 "error trace for the error\|violated" "$log" | head -10

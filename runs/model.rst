@@ -1,0 +1,118 @@
+Release protocol model runs
+===========================
+
+The models of ``model/`` were run with rumur v2025.02.02 from the Debian
+package, two threads, the generated checker compiled with ``gcc -O2 -mcx16``
+(``--pack-state off --value-type int32_t``). ``make -C model`` and
+``make -C model mutants`` were both run from the final state of the models.
+The design is described in ``doc/protocol_model.rst``.
+
+Final runs
+----------
+
+``make -C model`` passed every configuration:
+
+.. code-block:: text
+
+   PASS protocol_store_m0: 8119839 states, 116 s, no error
+   PASS protocol_credit_m0: 1039689 states, 12 s, no error
+   PASS protocol_progress_m0: 1477328 states, 53 s, no error
+   PASS protocol_epoch_m0: 1660246 states, 19 s, no error
+   PASS pipeline_lookup_m0: 2318382 states, 76 s, no error
+   PASS pipeline_marks_m0: 1693406 states, 38 s, no error
+   PASS protocol_notice_m0: 2984248 states, 108 s, no error
+
+The whole target takes about eight minutes, compilation of the generated
+checkers included.
+
+Planted bugs
+------------
+
+Each row is one run of ``make -C model mutants``. The rule of the plan as
+written fails where the row says so, and the design rule in its place passes
+(the runs above).
+
+=================  ===  =========================================================================  =====================================  =========  =====
+Configuration      Bug  Planted bug                                                                Error found                            States     Time 
+=================  ===  =========================================================================  =====================================  =========  =====
+protocol_store     1    tail passes an entry with reads in flight                                  read of a freed region                 70,930     0 s
+protocol_store     2    deferred frame leaves while direct frames of its destination are queued    per-destination order                  190        0 s
+protocol_store     3    destination returns to the direct path once its cursor has caught up       per-destination order                  5,545      0 s
+protocol_store     4    read count raised when the read is issued, not when the range is accepted  read of a freed region                 116,487    1 s
+protocol_store     10   gap range served before its packets are written                            read of an unwritten packet            3,071      0 s
+protocol_credit    2    deferred frame leaves while direct frames of its destination are queued    per-destination order                  571        0 s
+protocol_credit    9    deferred fetch ignores the credit limit                                    credits never exceeded                 16         0 s
+protocol_progress  5    tail waits for every packet written, so a store-lost event stays           index cannot drain                     1,454,468  139 s
+protocol_progress  6    no status notice                                                           index cannot drain                     674,716    26 s
+protocol_notice    7    status notice names the newest sent event                                  index cannot drain                     4,000,607  119 s
+protocol_progress  11   destination does not count refused packets against its credit              index cannot drain                     1,560,704  51 s
+protocol_epoch     8    messages of the previous run epoch accepted                                credits never exceeded                 64         0 s
+pipeline_lookup    1    tail passes an entry with reads in flight                                  tail decision differs from the shadow  379,865    4 s
+pipeline_lookup    2    no bypass from WRITE                                                       write settled twice                    197        0 s
+pipeline_lookup    3    no bypass from the entry written last cycle                                write settled twice                    2,643      0 s
+pipeline_lookup    5    tail advance tried in consecutive cycles                                   tail decision differs from the shadow  614,006    68 s
+pipeline_marks     4    no mark sweep                                                              pipeline matches the shadow            985,047    16 s
+=================  ===  =========================================================================  =====================================  =========  =====
+
+Three rows first ended in an error other than the one listed for them, each a
+real failure of the same bug: the old-epoch run exceeded a credit before any
+release was applied, and the two missing bypasses tripped the "write settled
+twice" check before the shadow comparison. With two threads the first error
+found can differ from run to run, and in the final run the missing bypass of
+the last write ended in the shadow comparison and was counted as not found.
+``mutants.txt`` now lists every error that a row may end in, and that row was
+run again alone (the line in the table). The check's own failure paths were
+seen as well: a planted bug that was not found, a correct model that failed,
+and a run that timed out all gave FAIL. The resend-read run first ended in an index out of
+range, and the resend queue now asserts that its event is still in the index
+before it reads.
+
+Cause and fix
+-------------
+
+The full protocol model (two destinations, three entries, two messages in
+flight each way, every feature) explored about 60,000 states a second and had
+passed 20 million states with its queue still growing when it was stopped. We
+first made the state smaller: ESNs counted from the tail, messages about freed
+events dropped, no history kept for the order check, the index kept in ESN
+order, and a sorted network in place of per-message counters (which also
+tripled the speed). Two entries with one message each way and no credit
+limits still had 13 million states, and its liveness proof, at about 3,000 states a second,
+could not finish. So the model was split into configurations with a part of
+the features each, and progress is checked only on the one-destination
+configurations. ``doc/protocol_model.rst`` lists what this leaves out.
+
+The pipeline model at first carried whole stage records and exact marks for
+both pipeline and shadow, and passed 12 million states without finishing. RAM
+data that a bypass replaces is now dropped, the WRITE stage keeps only what it
+writes, ESNs are moved down by a multiple of the ring size, and the
+newest-sent bound of release marks was left to the protocol model. Release
+marks got their own configuration.
+
+Three faults were in the models themselves. The pipeline model first took
+the slot of a tail advance from the shadow, so two advances in consecutive
+cycles could not go wrong, and the planted bug for it was not found
+(2,359,497 states, no error). The shadow also took its slot from the stage,
+which hid the bug a second time (2,356,201 states). Taking the slot from the
+tail register as it was during the previous cycle then failed the correct
+pipeline (964,175 states), because an advance two cycles behind another must
+see the tail that the first one has just written. The slot now comes from the
+tail register as written at the start of the READ cycle, the correct pipeline
+passes and the planted bug is found. Separately, an unbounded read count in
+the pipeline's environment overflowed at three lookups of one entry, which
+gave rule 9.
+
+The notice rule took one more step. Naming the destination's newest sent
+event passed ``protocol_progress`` (1,599,269 states, no error), because with
+two frames of credit room the cursor cannot pass the three store-lost packets
+needed to hide an older event. With three frames (``protocol_notice``) the
+model found the stuck state, and the notice now names the oldest sent,
+unreleased event.
+
+Not run
+-------
+
+No configuration with three index entries, two messages in flight each way,
+or credits and sram resets with two destinations finished in five minutes,
+and none of them is part of the targets. Nothing here checks the RTL, which
+``tests/cases/protocol/`` leaves to the testbench.
