@@ -1,6 +1,7 @@
 // Store controller, core side
 //
-// Write beats are SECDED-encoded word by word and cross to the SRAM sequencer in sram_phy.
+// Write beats come in through a register slice, are SECDED-encoded word by word in their own
+// stage, and wait in a block RAM buffer before they cross to the SRAM sequencer in sram_phy.
 // The slot of every packet waits in a list until the sequencer reports the packet's last
 // word issued. Read requests cross the other way with their tags, and the returned words
 // are corrected before they leave. When the SRAM side resets we report every listed slot

@@ -1,10 +1,11 @@
 // Dual-clock FIFO with Gray-coded pointers and a show-ahead output
 //
-// Each side converts the other side's synchronized Gray pointer to binary in a register, and
-// decides room (write side) and fetch (read side) one cycle ahead from registers, so a crossing
-// adds only a gate to the memory enables. The memory is read into its own output latch, which
-// goes straight into the output register, so read_data and read_valid come from flip-flops and
-// one word per cycle is sustained. A reset on either side empties the FIFO, and neither side
+// Each side converts the other side's synchronized Gray pointer to binary in a register and
+// decides room (write side) or fetch (read side) from registers, so only the handshake reaches
+// the memory enables. The memory is read into its own output latch, which feeds the output
+// register with nothing between, so read_data and read_valid come from flip-flops while one
+// word per cycle is sustained. The two output stages hold words beyond the memory, so the FIFO
+// takes up to its depth plus two. A reset on either side empties the FIFO, and neither side
 // accepts or presents a transfer until both resets have ended and been seen across.
 module async_fifo #(
   parameter int WIDTH      = 72,
@@ -148,8 +149,8 @@ module async_fifo #(
       read_pointer_incremented <= (ADDR_WIDTH+1)'(1);
       read_gray                <= '0;
       available                <= 1'b0;
-      fetched      <= 1'b0;
-      read_valid   <= 1'b0;
+      fetched                  <= 1'b0;
+      read_valid               <= 1'b0;
     end else begin
       if (fetch) begin
         read_pointer             <= read_pointer_incremented;
