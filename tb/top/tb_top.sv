@@ -307,14 +307,14 @@ module tb_top;
   endtask
 
   // Every frame stored bit-exactly with its descriptor and SECDED bits
-  task automatic check_store();
+  task automatic check_store(input int first);
     int unsigned address, words, bad_data, bad_check, unwritten, frames_bad;
     logic [35:0] low, high;
     logic [63:0] stored, expected, care;
     logic [7:0] check_bits;
 
     frames_bad = 0;
-    for (int f = store_checked_frames; f < frame_count; f++) begin
+    for (int f = first; f < frame_count; f++) begin
       address = model.frame_store_address(f);
       words = model.frame_store_words(f);
       bad_data = 0;
@@ -454,7 +454,7 @@ module tb_top;
 
   task automatic finish_traffic(input real limit, input bit exact_ports);
     drain(limit);
-    check_store();
+    check_store(store_checked_frames);
     check_counters(exact_ports);
   endtask
 
@@ -622,10 +622,10 @@ module tb_top;
     // the segmenter waits for no port, so both events are in the store soon after their last fragment
     while (model.links_busy()) #(1000.0);
     #(100000.0);
-    check_store();
+    check_store(store_checked_frames);
 
     drain(600000.0);
-    check_store();
+    check_store(0);
     check_counters(1);
     check(event_bytes[0] == MAX_EVENT_BYTES && event_packets[0] == 23,
           $sformatf("largest event %0d bytes in %0d packets", event_bytes[0], event_packets[0]));
@@ -748,7 +748,7 @@ module tb_top;
     loss_allowed[2] = 0;
 
     // full reset: run epoch advances, ESN and sequences start again
-    check_store();
+    check_store(store_checked_frames);
     check_counters(0);
     register_read(REG_RUN_EPOCH, epoch);
     register_write(REG_CONTROL, 32'h1 << 1);
