@@ -85,6 +85,8 @@ module tb_top;
 
   // Test bookkeeping
   string test_name;
+  real timeout_us;
+  bit timed_out;
   string not_run [16];
   int not_run_count;
   real event_spacing [MAX_EVENTS];
@@ -837,8 +839,6 @@ module tb_top;
   endtask
 
   // Test selection and time-out
-  real timeout_us;
-  bit timed_out;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
