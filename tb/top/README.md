@@ -34,6 +34,15 @@ The per-test plusargs (time-outs) are in `tests/cases/top/`.
 | resets | receive reset of a port in mid-frame, transmit reset in mid-traffic, full reset, left link reset |
 | mtu576 | MTU 576 with an event of exactly three chunks, then a change of MTU between events |
 
+## Board assumptions
+
+The PHYs run in RGMII-ID mode, so each delays its clock by 2 ns against the data in both
+directions. The low SRAM carries `sram_dq[31:0]` and check bits `[67:64]` on `sram_clk[0]`, the high
+one `[63:32]` and `[71:68]` on `sram_clk[1]`, and `sram_bw_n[i]` enables data byte i with check bit i.
+The SRAM samples address and control at edge n and write data at edge n + 2, and drives read data
+3.0 ns after edge n + 1, held 1.3 ns past edge n + 2 (`+sram_read_late` moves it a cycle later).
+Setup (1.5 ns) and hold (0.5 ns) violations at the SRAM pins fail the test.
+
 ## Limits
 
 The links need about 470 us of eye search after reset, and nothing at the pins or registers
