@@ -12,8 +12,7 @@ module gige_mac
   /* verilator lint_off UNUSEDPARAM */
   parameter int PORT = 0,           // every port is built the same
   /* verilator lint_on UNUSEDPARAM */
-  parameter string RX_DELAY_MODE = "SCLK_CENTERED",
-  parameter int RX_DELAY_VALUE = 0  // steps, used in the USER_DEFINED mode only
+  parameter int RX_DELAY_STEPS = 39   // DELAYG steps on every receive input
 ) (
   input  logic core_clk,
   input  logic core_reset,
@@ -209,9 +208,12 @@ module gige_mac
   // RGMII receive pins
   // RXC reaches the IDDRX1F cells through the primary clock network, about
   // 3 ns after the pin, which would cost the data its hold. Every input is
-  // delayed by a DELAYG in the SCLK_CENTERED mode to make up for it.
-  localparam int DELAY_STEPS = RX_DELAY_MODE == "USER_DEFINED" ? RX_DELAY_VALUE : 0;
-
+  // delayed by a DELAYG as in the SCLK_CENTERED mode to make up for it.
+  //
+  // The mode is given as its step count in the USER_DEFINED mode, 39 in
+  // nextpnr. Synthesis attaches the default DEL_VALUE of 0 to every DELAYG,
+  // and nextpnr takes that value over the mode's, so a DELAYG in the
+  // SCLK_CENTERED mode would get no delay at all.
   logic [4:0] rx_pins, rx_delayed;
   logic [3:0] rxd_rise, rxd_fall;
   logic ctl_rise, ctl_fall;
@@ -219,7 +221,7 @@ module gige_mac
   assign rx_pins = {rgmii_rx_ctl, rgmii_rxd};
 
   for (genvar i = 0; i < 5; i++) begin : g_rx_delay
-    DELAYG #(.DEL_MODE(RX_DELAY_MODE), .DEL_VALUE(DELAY_STEPS)) input_delay (.A(rx_pins[i]), .Z(rx_delayed[i]));
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_STEPS)) input_delay (.A(rx_pins[i]), .Z(rx_delayed[i]));
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_rxd

@@ -2,8 +2,7 @@
 // frames in from the model, FCS checked by an independent bit-serial CRC
 `timescale 1ns / 1ps
 module gige_mac_tb #(
-  parameter string RX_DELAY_MODE = "SCLK_CENTERED",
-  parameter int RX_DELAY_VALUE = 0,
+  parameter int RX_DELAY_STEPS = 39,
   parameter real RX_INSERTION = 0.0   // ns from the RXC pin to the input registers
 );
   import evb_pkg::*;
@@ -48,7 +47,7 @@ module gige_mac_tb #(
   logic rgmii_rx_ctl = 0;
   logic count_tx_frame, count_rx_frame, count_rx_error, count_rx_dropped, count_arp_reply;
 
-  gige_mac #(.PORT(0), .RX_DELAY_MODE(RX_DELAY_MODE), .RX_DELAY_VALUE(RX_DELAY_VALUE)) dut (
+  gige_mac #(.PORT(0), .RX_DELAY_STEPS(RX_DELAY_STEPS)) dut (
     .core_clk, .core_reset, .tx_clk, .tx_reset, .rx_clk(rx_clk_inserted), .rx_reset,
     .address, .control_udp_port(CONTROL_PORT),
     .tx_valid, .tx_ready, .tx_data, .tx_last, .tx_last_bytes,

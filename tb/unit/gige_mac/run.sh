@@ -22,7 +22,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 for variant in delayed:120 undelayed:0; do
   name=${variant%%:*}
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out/verilator_$name" \
-    --top-module gige_mac_tb -GRX_DELAY_MODE='"USER_DEFINED"' -GRX_DELAY_VALUE=${variant##*:} -GRX_INSERTION=3.0 \
+    --top-module gige_mac_tb -GRX_DELAY_STEPS=${variant##*:} -GRX_INSERTION=3.0 \
     $files tb/unit/gige_mac/gige_mac_tb.sv >"$out/build_$name.log" 2>&1 || { tail -20 "$out/build_$name.log"; exit 1; }
   "$out/verilator_$name/Vgige_mac_tb" >"$out/run_$name.log" 2>&1 || true
   [[ $name == undelayed ]] && expect=" (must fail)" || expect=
