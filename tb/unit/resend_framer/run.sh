@@ -1,0 +1,39 @@
+#!/bin/bash
+# Store-read framer: lint, then the unit test. With --plant, the test runs on a copy of the
+# framer with a known bug and must fail.
+set -euo pipefail
+cd "$(dirname "$0")/../../.."
+out=build/framer/unit
+mkdir -p "$out"
+framer=rtl/resend_framer.sv
+if [[ ${1:-} == --plant ]]; then
+  out=build/framer/unit_planted
+  mkdir -p "$out"
+  framer=$out/resend_framer.sv
+  # the IPv4 header check accepts any nonzero sum
+  sed 's/assign ip_good   = ip_sum == 16'"'"'hFFFF;/assign ip_good   = ip_sum != 16'"'"'h0000;/' rtl/resend_framer.sv > "$framer"
+  cmp -s rtl/resend_framer.sv "$framer" && { echo "run.sh: the planted bug did not apply"; exit 1; }
+fi
+rtl="rtl/evb_pkg.sv rtl/framer_pkg.sv rtl/common/skid_buffer.sv rtl/segmenter_checksum.sv $framer"
+# the lint waivers name the framer's own file, so a planted copy is not linted
+if [[ ${1:-} != --plant ]]; then
+  verilator --lint-only -Wall --top-module resend_framer tb/unit/resend_framer/lint.vlt $rtl
+fi
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out" --top-module tb_resend_framer \
+  $rtl tb/unit/resend_framer/tb_resend_framer.sv >"$out/build.log" 2>&1 \
+  || { tail -30 "$out/build.log"; exit 1; }
+status=0
+"$out/Vtb_resend_framer" > "$out/run.log" 2>&1 || status=$?
+grep -v "^\s*$" "$out/run.log" | grep -v "^- " | grep -vE "^[0-9]+ passed, [0-9]+ failed" | tail -24
+line=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$out/run.log" | tail -1)
+echo "${line:-0 passed, 1 failed (no result line)}"
+[[ -n "$line" ]] || status=1
+if [[ ${1:-} == --plant ]]; then
+  if [[ -n "$line" && ! "$line" =~ " 0 failed" ]]; then
+    echo "planted bug caught"
+    exit 0
+  fi
+  echo "planted bug NOT caught"
+  exit 1
+fi
+exit $status
