@@ -31,7 +31,7 @@ unit:
 	bash tb/run_units.sh
 
 top:
-	bash tb/top/run.sh all
+	bash tb/top/run.sh
 
 # content stamps, so that a stage is redone when its inputs change, not their dates
 build/synth/sources.sha: FORCE
