@@ -18,7 +18,7 @@ module sram_phy #(
 
   // write beats, two words each
   input  logic         write_valid,
-  output logic         write_take,    // the FIFO's beat moves into our own register
+  output logic         write_take,    // the beat's first word is issued
   input  logic [19:0]  write_beat_address,
   input  logic [143:0] write_words,   // [143:72] to the even address
   input  logic         write_last,    // last beat of a stored packet
@@ -80,36 +80,14 @@ module sram_phy #(
   logic [9:0]  credits;
   logic        credits_left;       // a credit is left for the next beat
 
-  // The write FIFO's memory output is slow, so its beat is copied into a register before
-  // any of it reaches the command registers.
-  logic         staged;
-  logic [19:0]  staged_address;
-  logic [143:0] staged_words;
-  logic         staged_last;
-
+  // The write FIFO's output register holds the beat until its first word is issued, and the
+  // second word is copied out as it goes.
   logic issue_write, issue_read;
 
   assign issue_write  = write_second || plan == WRITE;
   assign issue_read   = read_second || plan == READ;
-  assign write_take   = write_valid && (!staged || plan == WRITE) && !abort;
+  assign write_take   = plan == WRITE;
   assign request_take = request_valid && !reading && !abort;
-
-  always_ff @(posedge sram_clk or posedge sram_reset)
-    if (sram_reset)
-      staged <= 1'b0;
-    else if (abort)
-      staged <= 1'b0;   // its acknowledgement would reach the core after the reset
-    else if (write_take)
-      staged <= 1'b1;
-    else if (plan == WRITE)
-      staged <= 1'b0;
-
-  always_ff @(posedge sram_clk)
-    if (write_take) begin
-      staged_address <= write_beat_address;
-      staged_words   <= write_words;
-      staged_last    <= write_last;
-    end
 
   // next beat, decided only while no beat is planned
   logic write_candidate, read_candidate, read_burst_open;
@@ -117,7 +95,7 @@ module sram_phy #(
   direction_t next_plan;
 
   // A write is taken ahead of a read, except to go on with an open read burst.
-  assign write_candidate = staged && ack_room;
+  assign write_candidate = write_valid && ack_room && !abort;
   assign read_candidate  = reading && credits_left && !(read_second && read_last_beat);
   assign read_burst_open = !burst_full && burst == READ;
   assign choose_write    = write_candidate && !(read_burst_open && read_candidate);
@@ -155,9 +133,9 @@ module sram_phy #(
       // write beats
       write_second <= plan == WRITE;
       if (plan == WRITE) begin
-        second_word    <= staged_words[71:0];
-        second_address <= {staged_address, 1'b1};
-        second_last    <= staged_last;
+        second_word    <= write_words[71:0];
+        second_address <= {write_beat_address, 1'b1};
+        second_last    <= write_last;
       end
 
       // read requests
@@ -194,14 +172,14 @@ module sram_phy #(
     command_valid   = issue_write || issue_read;
     command_write   = issue_write;
     command_address = read_address;
-    command_word    = staged_words[143:72];
+    command_word    = write_words[143:72];
     command_ack     = 1'b0;
     if (write_second) begin
       command_address = second_address;
       command_word    = second_word;
       command_ack     = second_last;
     end else if (plan == WRITE) begin
-      command_address = {staged_address, 1'b0};
+      command_address = {write_beat_address, 1'b0};
     end
   end
 

@@ -28,7 +28,6 @@ module async_fifo #(
 
   localparam int DEPTH = 1 << ADDR_WIDTH;
   localparam logic [ADDR_WIDTH:0] FULL = (ADDR_WIDTH+1)'(DEPTH);
-  localparam logic [ADDR_WIDTH:0] WRAP = FULL;   // pointers a whole depth apart differ here only
 
   function automatic logic [ADDR_WIDTH:0] gray_to_binary(input logic [ADDR_WIDTH:0] gray);
     for (int i = 0; i <= ADDR_WIDTH; i++)
@@ -79,10 +78,10 @@ module async_fifo #(
       read_pointer_at_write <= gray_to_binary(read_gray_sync);
     end
 
-  // Room for the next cycle is granted while two entries are free, so that it holds whether
-  // or not this cycle pushes, and the push stays out of it. The read pointer it uses is a
-  // cycle older than need be. Both only make the FIFO look fuller, and a stream of pushes
-  // still fills every entry.
+  // Room for the next cycle is granted while the registered level leaves two entries free,
+  // so that it holds whether or not this cycle pushes, and the push stays out of it. The
+  // level counts every push but uses a read pointer older than need be. Both only make the
+  // FIFO look fuller, and a stream of pushes still fills every entry.
   assign write_ready      = write_room && !write_flush && !read_flush_at_write;
   assign write_push       = write_valid && write_ready;
 
@@ -105,8 +104,7 @@ module async_fifo #(
       end
       write_level <= write_push ? write_pointer_incremented - read_pointer_at_write
                                 : write_pointer - read_pointer_at_write;
-      write_room  <= write_pointer != (read_pointer_at_write ^ WRAP) &&
-                     write_pointer_incremented != (read_pointer_at_write ^ WRAP);
+      write_room  <= write_level <= FULL - (ADDR_WIDTH+1)'(2);
     end
 
   // ---------------------------------------------------------------------------------------
