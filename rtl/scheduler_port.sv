@@ -4,10 +4,12 @@
 // A port reset flushes the output word and drains the queue, and every frame
 // dropped that way is reported once, with its dropped flag set.
 //
-// A beat leaves the EBR into a read register and moves on into the head
-// register in the fabric, because the EBR output is too slow to drive the
-// gearbox decisions. Only one beat at a time is outside the EBR, so the
-// room seen by the segmenter is the same as with a single head register.
+// A beat leaves the EBR into its read register, and its last flag and side
+// bits move on into a head register in the fabric, because the EBR output is
+// too slow to drive the gearbox decisions. The data stays in the read
+// register until the beat is done. Only one beat at a time is outside the
+// EBR, so the room seen by the segmenter is the same as with a single head
+// register.
 module scheduler_port
   import evb_pkg::*;
 #(
@@ -41,11 +43,13 @@ module scheduler_port
 
   localparam int DEPTH = 1 << ADDR_WIDTH;
 
-  // queue
-  logic [143:0] memory [DEPTH];
+  // The queue takes no write while full, so a write never meets a read of
+  // the same entry, and synthesis need not build read-first logic for it.
+  (* no_rw_check *) logic [143:0] memory [DEPTH];
   logic [ADDR_WIDTH-1:0] write_pointer, read_pointer;
   logic [ADDR_WIDTH:0] stored;
-  logic [143:0] read_word, head;
+  logic [143:0] read_word;
+  logic [15:0] head_control;
   logic read_valid, head_valid, head_pop, fetch, advance, queue_empty;
 
   // The count of stored beats is kept as a register of its own, so full is
@@ -71,7 +75,7 @@ module scheduler_port
 
   always_ff @(posedge clk)
     if (advance)
-      head <= read_word;
+      head_control <= read_word[143:128];
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -100,8 +104,8 @@ module scheduler_port
   // head beat fields
   logic head_last, single_half;
   logic [14:0] head_side;
-  assign head_last   = head[143];
-  assign head_side   = head[142:128];
+  assign head_last   = head_control[15];
+  assign head_side   = head_control[14:0];
   assign single_half = head_last && !head_side[3];  // at most 8 bytes in the last beat
 
   logic unused_side;
@@ -167,7 +171,7 @@ module scheduler_port
       end
 
       if (data_enable)
-        out_data <= half ? head[63:0] : head[127:64];
+        out_data <= half ? read_word[63:0] : read_word[127:64];
 
       if (load) begin
         out_valid      <= 1'b1;
