@@ -205,7 +205,16 @@ module evb_top
     .allocate_packets, .allocate_stride, .allocate_base,
     .close_valid, .close_end,
     .written_valid, .written_slot, .sent_valid, .sent_slot,
-    .index_used, .store_used, .stall, .throttle
+    .index_used, .store_used, .stall, .throttle,
+    .write_lost(1'b0), .write_lost_slot('0),
+    .skip_valid(1'b0), .skip_ready(), .skip_slot('0),
+    .lookup_valid(1'b0), .lookup_ready(), .lookup_fetch(1'b0), .lookup_esn('0), .lookup_destination('0),
+    .lookup_first('0), .lookup_last('0), .lookup_queue_full(1'b0), .lookup_result_valid(), .lookup_verdict(),
+    .lookup_base(), .lookup_stride(), .lookup_packets(), .lookup_last_words(),
+    .read_done_valid(1'b0), .read_done_ready(), .read_done_slot('0),
+    .read_fail_valid(1'b0), .read_fail_ready(), .read_fail_slot('0),
+    .release_valid(1'b0), .release_ready(), .release_mark(1'b0), .release_esn('0), .release_destination('0),
+    .tail_esn()
   );
 
   // store

@@ -1,11 +1,13 @@
 // Packet index and release tracker
 //
 // The index is a ring of 4,096 entries in EBR, one per stored event at slot ESN mod 4096, and the
-// store is a ring of 2M words whose head moves when an event is closed. An event is allocated only
-// when a slot is free and the store has room for the largest possible region, so the segmenter
-// never waits once it has started. Written and sent packets are counted per slot in two tables of
-// their own, so both can be counted in the same cycle. The tail stays where it is until releases
-// are tracked, so store and index only fill.
+// store is a ring of 2M words whose head moves when an event is closed and whose tail follows the
+// oldest live event. Every operation on an entry (allocation, close, counts, gap lookups, read ends,
+// releases and tail advances) takes one slot of a three-stage pipeline: READ presents the slot to
+// the RAM, DECIDE takes the entry from WRITE or from the entry written last cycle when either holds
+// the same slot, decides, and writes the tail and release marks, and WRITE writes the entry back.
+// Count pulses that cannot wait are queued, and a sweep raises one destination's mark per turn to
+// the tail, so that no mark falls half the ESN range behind.
 module packet_index
   import evb_pkg::*;
 #(
@@ -13,16 +15,14 @@ module packet_index
 ) (
   input  logic clk,
   input  logic reset,
-  /* verilator lint_off UNUSEDSIGNAL */  // only the stall and throttle levels are used here
+  /* verilator lint_off UNUSEDSIGNAL */  // only the levels and the first ESN are used here
   input  evb_config_t config_in,
   /* verilator lint_on UNUSEDSIGNAL */
 
   // allocation at event start, from the segmenter
   output logic allocate_ready,               // index and store have room for the largest event
   input  logic allocate_valid,
-  /* verilator lint_off UNUSEDSIGNAL */  // slot and check bits only
   input  logic [31:0] allocate_esn,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [DEST_W-1:0] allocate_destination,
   input  logic [15:0] allocate_packets,
   input  logic [8:0]  allocate_stride,
@@ -40,7 +40,40 @@ module packet_index
   output logic [12:0] index_used,
   output logic [STORE_ADDR_W:0] store_used,
   output logic stall,                        // at the stall levels
-  output logic throttle                      // at the throttle levels
+  output logic throttle,                     // at the throttle levels
+
+  // release tracking, from store_ctrl and resend_credit
+  input  logic write_lost,                   // store write lost in an sram reset
+  input  logic [SLOT_W-1:0] write_lost_slot,
+  input  logic skip_valid,                   // unsent packet of a store-lost event passed by the cursor
+  output logic skip_ready,
+  input  logic [SLOT_W-1:0] skip_slot,
+  input  logic lookup_valid,
+  output logic lookup_ready,
+  input  logic lookup_fetch,                 // deferred fetch of packet lookup_last, not a gap range
+  input  logic [31:0] lookup_esn,
+  input  logic [DEST_W-1:0] lookup_destination,
+  input  logic [15:0] lookup_first,
+  input  logic [15:0] lookup_last,
+  input  logic lookup_queue_full,            // the destination's resend queue has no room
+  output logic lookup_result_valid,          // two cycles after the lookup is taken
+  output logic [2:0] lookup_verdict,         // 0 accepted, 7 queue full, else the refusal reason
+  output logic [STORE_ADDR_W-1:0] lookup_base,
+  output logic [8:0] lookup_stride,
+  output logic [15:0] lookup_packets,
+  output logic [8:0] lookup_last_words,
+  input  logic read_done_valid,              // last read of a range, or a fetch, returned
+  output logic read_done_ready,
+  input  logic [SLOT_W-1:0] read_done_slot,
+  input  logic read_fail_valid,              // the same, failed in an sram reset
+  output logic read_fail_ready,
+  input  logic [SLOT_W-1:0] read_fail_slot,
+  input  logic release_valid,
+  output logic release_ready,
+  input  logic release_mark,                 // cumulative mark, else a single ESN
+  input  logic [31:0] release_esn,
+  input  logic [DEST_W-1:0] release_destination,
+  output logic [31:0] tail_esn               // oldest ESN that may still be in the index
 );
 
   // Largest region of one event, over every MTU. The region grows with the event, so the
@@ -68,13 +101,22 @@ module packet_index
   localparam int HALF_STRIDE_W    = $clog2(int'(stride_words(11'(MTU_MAX))) / 2 + 1);
   localparam int PRODUCT_W        = $clog2(MAX_PACKETS * int'(stride_words(11'(MTU_MAX))));
   localparam int ESN_CHECK_W      = 7;
+  localparam int READS_W          = 6;      // 32 queued ranges and one fetch per entry
   localparam int POINTER_W        = STORE_ADDR_W + 1;   // address and lap
 
   localparam logic [POINTER_W-1:0] STORE_SIZE = POINTER_W'(STORE_WORDS);
 
-  // Entry fields fixed at allocation, plus the last-packet length from the close. Base, stride
-  // and last-packet length are even, so their halves are kept. The slot gives ESN[11:0] and the
-  // ring position gives the rest; esn_check keeps ESN[18:12] as a cross-check for lookups.
+  localparam logic [2:0] VERDICT_ACCEPTED   = 3'd0;
+  localparam logic [2:0] VERDICT_RELEASED   = REFUSE_RELEASED[2:0];
+  localparam logic [2:0] VERDICT_UNKNOWN    = REFUSE_UNKNOWN[2:0];
+  localparam logic [2:0] VERDICT_STORE_LOST = REFUSE_STORE_LOST[2:0];
+  localparam logic [2:0] VERDICT_UNWRITTEN  = REFUSE_UNWRITTEN[2:0];
+  localparam logic [2:0] VERDICT_QUEUE_FULL = 3'd7;
+
+  // One entry per slot. The slot gives ESN[11:0] and the window from the tail gives the rest;
+  // esn_check keeps ESN[18:12] as a cross-check. Base, stride and last-packet length are even, so
+  // their halves are kept. settled counts writes acknowledged or lost, so with lost clear it is
+  // the written count.
   typedef struct packed {
     logic [ESN_CHECK_W-1:0] esn_check;
     logic [DEST_W-1:0] destination;
@@ -82,14 +124,37 @@ module packet_index
     logic [COUNT_W-1:0] packets;
     logic [HALF_STRIDE_W-1:0] stride_half;
     logic [HALF_STRIDE_W-1:0] last_half;
+    logic [COUNT_W-1:0] settled;
+    logic [COUNT_W-1:0] sent;
+    logic released;
+    logic lost;
+    logic [READS_W-1:0] reads;
   } entry_t;
 
-  /* verilator lint_off UNUSEDSIGNAL */  // no reader until gap lookup and tail advance are built
-  (* no_rw_check *) entry_t entries [INDEX_ENTRIES];
-  /* verilator lint_on UNUSEDSIGNAL */
+  typedef enum logic [3:0] {
+    OP_BUBBLE, OP_ALLOCATE, OP_CLOSE, OP_WRITTEN, OP_LOST, OP_SENT, OP_LOOKUP, OP_READ_DONE,
+    OP_RELEASE, OP_MARK, OP_ADVANCE
+  } operation_t;
+
+  // An operation as it enters READ: slot, request ESN and destination, lookup range, and the
+  // fields that an allocation or a close writes.
+  typedef struct packed {
+    operation_t operation;
+    logic [SLOT_W-1:0] slot;
+    logic [31:0] esn;
+    logic [DEST_W-1:0] destination;
+    logic [15:0] first;
+    logic [15:0] last;
+    logic fetch;
+    logic queue_full;
+    logic [STORE_ADDR_W-2:0] base_half;
+    logic [COUNT_W-1:0] packets;
+    logic [HALF_STRIDE_W-1:0] stride_half;
+    logic [HALF_STRIDE_W-1:0] last_half;
+  } request_t;
 
   // store ring pointers, lap in the top bit
-  logic [POINTER_W-1:0] head, tail;
+  logic [POINTER_W-1:0] head, store_tail;
   logic [POINTER_W-1:0] next_base, room_end;
   logic wrap_before_next;
 
@@ -102,7 +167,6 @@ module packet_index
   // open event
   logic open, close_pending;
   logic [SLOT_W-1:0] open_slot;
-  entry_t open_entry;
   logic [POINTER_W-1:0] open_base;
   logic [STORE_ADDR_W-1:0] open_close_end;
   logic [COUNT_W-1:0] multiplier;
@@ -112,9 +176,8 @@ module packet_index
   /* verilator lint_off UNUSEDSIGNAL */  // bit 0 is zero, stored packets are even
   logic [HALF_STRIDE_W:0] last_words;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic written_clear_pending, sent_clear_pending;
 
-  logic ready_registered;
+  logic ready_registered, initializing;
   assign allocate_ready = ready_registered && !reset;
   wire allocate = allocate_valid && allocate_ready;
   wire close_now = close_pending && product_done;
@@ -130,23 +193,15 @@ module packet_index
   always_ff @(posedge clk)
     if (reset) begin
       head          <= {1'b0, RESET_ADDRESS & ~STORE_ADDR_W'(1)};
-      tail          <= {1'b0, RESET_ADDRESS & ~STORE_ADDR_W'(1)};
       open          <= 1'b0;
       close_pending <= 1'b0;
       product_done  <= 1'b0;
     end else begin
       if (allocate) begin
-        open                   <= 1'b1;
-        open_slot              <= allocate_esn[SLOT_W-1:0];
-        open_base              <= next_base;
-        head                   <= next_base;
-        open_entry.esn_check   <= allocate_esn[SLOT_W +: ESN_CHECK_W];
-        open_entry.destination <= allocate_destination;
-        open_entry.base_half   <= next_base[STORE_ADDR_W-1:1];
-        open_entry.packets     <= COUNT_W'(allocate_packets);
-        open_entry.stride_half <= allocate_stride[HALF_STRIDE_W:1];
-        open_entry.last_half   <= '0;
-
+        open         <= 1'b1;
+        open_slot    <= allocate_esn[SLOT_W-1:0];
+        open_base    <= next_base;
+        head         <= next_base;
         multiplier   <= COUNT_W'(allocate_packets - 16'd1);
         multiplicand <= PRODUCT_W'(allocate_stride);
         last_offset  <= '0;
@@ -165,70 +220,473 @@ module packet_index
       end
 
       if (close_now) begin
-        close_pending         <= 1'b0;
-        open                  <= 1'b0;
-        head                  <= new_head;
-        open_entry.last_half  <= last_words[HALF_STRIDE_W:1];
+        close_pending <= 1'b0;
+        open          <= 1'b0;
+        head          <= new_head;
       end
     end
 
-  // entry table: written at allocation and again with the last-packet length at the close
-  logic entry_write;
-  entry_t entry_data;
+  // count queues
+  logic sent_queued, written_queued, lost_queued;
+  logic sent_take, written_take, lost_take;
+  logic [SLOT_W-1:0] sent_queued_slot, written_queued_slot, lost_queued_slot;
+  /* verilator lint_off UNUSEDSIGNAL */  // watched by the testbench
+  logic sent_overflow, written_overflow, lost_overflow;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  index_pulse_fifo #(.DEPTH(32)) sent_queue (
+    .clk, .reset, .in_valid(sent_valid), .in_slot(sent_slot),
+    .out_valid(sent_queued), .out_ready(sent_take), .out_slot(sent_queued_slot), .overflow(sent_overflow));
+
+  index_pulse_fifo #(.DEPTH(32)) written_queue (
+    .clk, .reset, .in_valid(written_valid), .in_slot(written_slot),
+    .out_valid(written_queued), .out_ready(written_take), .out_slot(written_queued_slot),
+    .overflow(written_overflow));
+
+  // An sram reset reports up to every pending packet lost, one per cycle, while frames go on
+  // being sent, so this queue is the deep one.
+  index_pulse_fifo #(.DEPTH(128)) lost_queue (
+    .clk, .reset, .in_valid(write_lost), .in_slot(write_lost_slot),
+    .out_valid(lost_queued), .out_ready(lost_take), .out_slot(lost_queued_slot), .overflow(lost_overflow));
+
+  // pipeline registers
+  request_t ram_stage, decide_stage;
+  logic decide_from_last, decide_from_second;
+  logic [31:0] decide_mark, decide_newest, decide_slot_esn;
+  logic decide_writes, last_valid;
+  logic [SLOT_W-1:0] last_slot;
+  entry_t ram_read, ram_data, last_entry, second_entry;
+
+  // tail, marks and counts
+  logic [31:0] tail, tail_minus_one;
+  logic [12:0] live_count;
+  logic freed;
+  logic [DEST_W-1:0] mark_sweep, newest_sweep;
+  logic [6:0] initialize_count;
+
+  // request slices, so that no ready depends on another unit's valid in the same cycle
+  typedef struct packed {
+    logic fetch;
+    logic [31:0] esn;
+    logic [DEST_W-1:0] destination;
+    logic [15:0] first;
+    logic [15:0] last;
+    logic queue_full;
+  } lookup_t;
+
+  typedef struct packed {
+    logic mark;
+    logic [31:0] esn;
+    logic [DEST_W-1:0] destination;
+  } release_t;
+
+  logic skip_waiting, read_fail_waiting, read_done_waiting, release_waiting, lookup_waiting;
+  logic skip_take, read_fail_take, read_done_take, release_take, lookup_take;
+  logic [SLOT_W-1:0] skip_waiting_slot, read_fail_waiting_slot, read_done_waiting_slot;
+  lookup_t lookup_waiting_request;
+  release_t release_waiting_request;
+
+  skid_buffer #(.WIDTH(SLOT_W)) skip_slice (
+    .clk, .reset, .in_valid(skip_valid), .in_ready(skip_ready), .in_data(skip_slot),
+    .out_valid(skip_waiting), .out_ready(skip_take), .out_data(skip_waiting_slot));
+
+  skid_buffer #(.WIDTH(SLOT_W)) read_fail_slice (
+    .clk, .reset, .in_valid(read_fail_valid), .in_ready(read_fail_ready), .in_data(read_fail_slot),
+    .out_valid(read_fail_waiting), .out_ready(read_fail_take), .out_data(read_fail_waiting_slot));
+
+  skid_buffer #(.WIDTH(SLOT_W)) read_done_slice (
+    .clk, .reset, .in_valid(read_done_valid), .in_ready(read_done_ready), .in_data(read_done_slot),
+    .out_valid(read_done_waiting), .out_ready(read_done_take), .out_data(read_done_waiting_slot));
+
+  skid_buffer #(.WIDTH($bits(release_t))) release_slice (
+    .clk, .reset, .in_valid(release_valid), .in_ready(release_ready),
+    .in_data({release_mark, release_esn, release_destination}),
+    .out_valid(release_waiting), .out_ready(release_take), .out_data(release_waiting_request));
+
+  skid_buffer #(.WIDTH($bits(lookup_t))) lookup_slice (
+    .clk, .reset, .in_valid(lookup_valid), .in_ready(lookup_ready),
+    .in_data({lookup_fetch, lookup_esn, lookup_destination, lookup_first, lookup_last, lookup_queue_full}),
+    .out_valid(lookup_waiting), .out_ready(lookup_take), .out_data(lookup_waiting_request));
+
+  // issue, in this order: allocation, close, count queues, cursor skips, read ends, releases,
+  // lookups, and a tail advance when nothing else is waiting
+  request_t issue;
+  logic advance_allowed;
+
+  // An advance waits for the one before it to write the tail, and for a mark written by the
+  // operation ahead, which its RAM cycle could not see.
+  assign advance_allowed = index_used != '0 && ram_stage.operation != OP_ADVANCE
+                           && ram_stage.operation != OP_MARK && decide_stage.operation != OP_ADVANCE;
 
   always_comb begin
-    entry_write = allocate || close_now;
-    entry_data  = open_entry;
+    issue = '0;
+    issue.operation   = OP_BUBBLE;
+    issue.esn         = lookup_waiting_request.esn;
+    issue.destination = lookup_waiting_request.destination;
+    issue.first       = lookup_waiting_request.first;
+    issue.last        = lookup_waiting_request.last;
+    issue.fetch       = lookup_waiting_request.fetch;
+    issue.queue_full  = lookup_waiting_request.queue_full;
+    issue.base_half   = next_base[STORE_ADDR_W-1:1];
+    issue.packets     = COUNT_W'(allocate_packets);
+    issue.stride_half = allocate_stride[HALF_STRIDE_W:1];
+    issue.last_half   = last_words[HALF_STRIDE_W:1];
+    sent_take      = 1'b0;
+    written_take   = 1'b0;
+    lost_take      = 1'b0;
+    skip_take      = 1'b0;
+    read_fail_take = 1'b0;
+    read_done_take = 1'b0;
+    release_take   = 1'b0;
+    lookup_take    = 1'b0;
+
     if (allocate) begin
-      entry_data.esn_check   = allocate_esn[SLOT_W +: ESN_CHECK_W];
-      entry_data.destination = allocate_destination;
-      entry_data.base_half   = next_base[STORE_ADDR_W-1:1];
-      entry_data.packets     = COUNT_W'(allocate_packets);
-      entry_data.stride_half = allocate_stride[HALF_STRIDE_W:1];
-      entry_data.last_half   = '0;
-    end else entry_data.last_half = last_words[HALF_STRIDE_W:1];
+      issue.operation   = OP_ALLOCATE;
+      issue.slot        = allocate_esn[SLOT_W-1:0];
+      issue.esn         = allocate_esn;
+      issue.destination = allocate_destination;
+    end else if (close_now) begin
+      issue.operation = OP_CLOSE;
+      issue.slot      = open_slot;
+    end else if (!initializing) begin
+      if (sent_queued) begin
+        issue.operation = OP_SENT;
+        issue.slot      = sent_queued_slot;
+        sent_take       = 1'b1;
+      end else if (written_queued) begin
+        issue.operation = OP_WRITTEN;
+        issue.slot      = written_queued_slot;
+        written_take    = 1'b1;
+      end else if (lost_queued) begin
+        issue.operation = OP_LOST;
+        issue.slot      = lost_queued_slot;
+        lost_take       = 1'b1;
+      end else if (skip_waiting) begin
+        issue.operation = OP_SENT;
+        issue.slot      = skip_waiting_slot;
+        skip_take       = 1'b1;
+      end else if (read_fail_waiting) begin
+        issue.operation = OP_READ_DONE;
+        issue.slot      = read_fail_waiting_slot;
+        read_fail_take  = 1'b1;
+      end else if (read_done_waiting) begin
+        issue.operation = OP_READ_DONE;
+        issue.slot      = read_done_waiting_slot;
+        read_done_take  = 1'b1;
+      end else if (release_waiting) begin
+        issue.operation   = OP_RELEASE;
+        if (release_waiting_request.mark) issue.operation = OP_MARK;
+        issue.slot        = release_waiting_request.esn[SLOT_W-1:0];
+        issue.esn         = release_waiting_request.esn;
+        issue.destination = release_waiting_request.destination;
+        release_take      = 1'b1;
+      end else if (lookup_waiting) begin
+        issue.operation = OP_LOOKUP;
+        issue.slot      = lookup_waiting_request.esn[SLOT_W-1:0];
+        lookup_take     = 1'b1;
+      end else if (advance_allowed) begin
+        issue.operation = OP_ADVANCE;
+        issue.slot      = tail[SLOT_W-1:0];
+      end
+    end
+  end
+
+  // READ: the arbiter presents the slot to the RAM
+  //
+  // RAM: the RAM reads the entry, which is registered for DECIDE because the block RAM takes
+  // half the cycle to its output. The marks of the request's destination and of the tail
+  // entry's destination are read here as well.
+  //
+  // DECIDE: the entry comes from the entry written last cycle or the one before when either
+  // holds the same slot, since the RAM read missed both. The operation is decided, the tail
+  // and marks are written, and the entry is written back at the end of the cycle.
+
+  // Every operation but a mark writes its entry back, changed or not, so the bypass selects
+  // follow from the slots alone.
+  function automatic logic writes_entry(input operation_t operation);
+    return operation != OP_BUBBLE && operation != OP_MARK;
+  endfunction
+
+  (* no_rw_check *) entry_t entries [INDEX_ENTRIES];
+  entry_t next_entry;
+
+  assign decide_writes = writes_entry(decide_stage.operation);
+
+  always_ff @(posedge clk) begin
+    ram_read <= entries[issue.slot];
+    if (decide_writes) entries[decide_stage.slot] <= next_entry;
+  end
+
+  // Marks are kept in four banks of 16 so that the tail entry's mark can be registered from
+  // the banks before the last select. Newest sent ESNs are read for marks only. A port that
+  // the RAM stage does not need serves the sweep.
+  logic [31:0] newest [DESTINATIONS];
+  logic ram_needs_mark, ram_needs_newest, mark_sweep_read, newest_sweep_read, mark_sweep_write, newest_sweep_write;
+  logic mark_sweep_pending, newest_sweep_pending, mark_sweep_stale, newest_sweep_stale;
+  logic [31:0] mark_sweep_value, newest_sweep_value;
+  logic [DEST_W-1:0] mark_read_address, newest_read_address, tail_destination, tail_destination_q;
+  logic [31:0] mark_read, newest_read, mark_of_tail;
+  logic [3:0][31:0] tail_banks, tail_banks_q, sweep_banks;
+  logic mark_write, newest_write, mark_taken;
+  logic [DEST_W-1:0] mark_write_address, newest_write_address;
+  logic [31:0] mark_write_data, newest_write_data;
+
+  always_comb begin
+    ram_needs_mark      = ram_stage.operation == OP_LOOKUP || ram_stage.operation == OP_MARK;
+    ram_needs_newest    = ram_stage.operation == OP_MARK;
+    mark_read_address   = ram_needs_mark ? ram_stage.destination : mark_sweep;
+    newest_read_address = ram_needs_newest ? ram_stage.destination : newest_sweep;
+    mark_read           = sweep_banks[mark_read_address[5:4]];
+    newest_read         = newest[newest_read_address];
+
+    // The sweep reads a mark through a free port in one cycle and raises it in the next, unless
+    // a mark op writes then, an advance reads the marks, or the mark changed in between.
+    mark_sweep_read     = !ram_needs_mark;
+    newest_sweep_read   = !ram_needs_newest;
+    mark_sweep_write    = mark_sweep_pending && !mark_sweep_stale && ram_stage.operation != OP_ADVANCE
+                          && decide_stage.operation != OP_MARK;
+    newest_sweep_write  = newest_sweep_pending && !newest_sweep_stale && decide_stage.operation != OP_SENT;
+  end
+
+  // destination of the entry in the RAM stage, newest version first
+  always_comb begin
+    tail_destination = ram_read.destination;
+    if (last_valid && last_slot == ram_stage.slot) tail_destination = last_entry.destination;
+    if (decide_writes && decide_stage.slot == ram_stage.slot) tail_destination = next_entry.destination;
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_mark_bank
+    logic [31:0] marks [16];
+
+    always_ff @(posedge clk)
+      if (mark_write && mark_write_address[5:4] == 2'(bank)) marks[mark_write_address[3:0]] <= mark_write_data;
+
+    assign tail_banks[bank]  = marks[tail_destination[3:0]];
+    assign sweep_banks[bank] = marks[mark_read_address[3:0]];
+  end
+
+  assign mark_of_tail = tail_banks_q[tail_destination_q[5:4]];
+
+  always_ff @(posedge clk) begin
+    if (newest_write) newest[newest_write_address] <= newest_write_data;
   end
 
   always_ff @(posedge clk)
-    if (entry_write) entries[allocate ? allocate_esn[SLOT_W-1:0] : open_slot] <= entry_data;
+    if (reset) begin
+      ram_stage.operation    <= OP_BUBBLE;
+      decide_stage.operation <= OP_BUBBLE;
+      last_valid             <= 1'b0;
+    end else begin
+      ram_stage    <= issue;
+      decide_stage <= ram_stage;
+      ram_data     <= ram_read;
 
-  // Packet counts; the flag bit is store-lost for writes and released for sends. Lookups are
-  // left unconnected until the gap lookup and the tail use them.
-  /* verilator lint_off PINCONNECTEMPTY */
-  index_counter_table #(.COUNT_W(COUNT_W)) written_table (
-    .clk, .reset,
-    .increment_valid(written_valid), .increment_slot(written_slot),
-    .clear_valid(allocate), .clear_slot(allocate_esn[SLOT_W-1:0]),
-    .clear_pending(written_clear_pending),
-    .lookup_valid(1'b0), .lookup_ready(), .lookup_slot('0), .result_valid(), .result()
-  );
+      decide_from_last   <= decide_writes && decide_stage.slot == ram_stage.slot;
+      decide_from_second <= last_valid && last_slot == ram_stage.slot;
+      last_valid   <= decide_writes;
+      last_slot    <= decide_stage.slot;
+      last_entry   <= next_entry;
+      second_entry <= last_entry;
 
-  index_counter_table #(.COUNT_W(COUNT_W)) sent_table (
-    .clk, .reset,
-    .increment_valid(sent_valid), .increment_slot(sent_slot),
-    .clear_valid(allocate), .clear_slot(allocate_esn[SLOT_W-1:0]),
-    .clear_pending(sent_clear_pending),
-    .lookup_valid(1'b0), .lookup_ready(), .lookup_slot('0), .result_valid(), .result()
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
+      // An advance never follows a mark or another advance this closely, so no mark write
+      // reaches the tail banks.
+      tail_banks_q       <= tail_banks;
+      tail_destination_q <= tail_destination;
+      decide_mark   <= mark_taken && decide_stage.destination == ram_stage.destination ? decide_stage.esn : mark_read;
+      decide_newest <= decide_stage.operation == OP_SENT && next_entry.destination == ram_stage.destination
+                       ? decide_slot_esn : newest_read;
+      decide_slot_esn <= tail + 32'(SLOT_W'(ram_stage.slot - tail[SLOT_W-1:0]));
+    end
 
-  // occupancy and allocation readiness
-  logic [POINTER_W-1:0] room_needed;
-  assign room_needed = room_end - tail;
+  // DECIDE
+  entry_t entry;
+  logic known, released_request, advance_valid;
+  logic [2:0] verdict;
+  logic [31:0] offset;
+
+  always_comb begin
+    entry = ram_data;
+    if (decide_from_second) entry = second_entry;
+    if (decide_from_last) entry = last_entry;
+  end
+
+  always_comb begin
+    offset = decide_stage.esn - tail;
+    known  = offset < 32'(live_count) && entry.esn_check == decide_stage.esn[SLOT_W +: ESN_CHECK_W]
+             && entry.destination == decide_stage.destination;
+    released_request = entry.released || !serial_less(decide_mark, decide_stage.esn);
+
+    // gap range: tag, release, sent, store loss, written, queue; a fetch skips release, sent and queue
+    if (!known || decide_stage.first > decide_stage.last || decide_stage.last >= 16'(entry.packets))
+      verdict = VERDICT_UNKNOWN;
+    else if (!decide_stage.fetch && released_request)
+      verdict = VERDICT_RELEASED;
+    else if (!decide_stage.fetch && decide_stage.last >= 16'(entry.sent))
+      verdict = VERDICT_UNWRITTEN;
+    else if (entry.lost)
+      verdict = VERDICT_STORE_LOST;
+    else if (decide_stage.last >= 16'(entry.settled))
+      verdict = VERDICT_UNWRITTEN;
+    else if (!decide_stage.fetch && decide_stage.queue_full)
+      verdict = VERDICT_QUEUE_FULL;
+    else
+      verdict = VERDICT_ACCEPTED;
+
+    // tail advance: the entry at the tail, released, no read, every packet settled and sent
+    advance_valid  = live_count != '0 && entry.esn_check == tail[SLOT_W +: ESN_CHECK_W];
+    freed          = decide_stage.operation == OP_ADVANCE && advance_valid
+                     && (entry.released || !serial_less(mark_of_tail, tail))
+                     && entry.reads == '0 && entry.settled == entry.packets && entry.sent == entry.packets;
+    mark_taken     = decide_stage.operation == OP_MARK && serial_less(decide_mark, decide_stage.esn)
+                     && !serial_less(decide_newest, decide_stage.esn);
+
+    next_entry = entry;
+    case (decide_stage.operation)
+      OP_ALLOCATE: begin
+        next_entry.esn_check   = decide_stage.esn[SLOT_W +: ESN_CHECK_W];
+        next_entry.destination = decide_stage.destination;
+        next_entry.base_half   = decide_stage.base_half;
+        next_entry.packets     = decide_stage.packets;
+        next_entry.stride_half = decide_stage.stride_half;
+        next_entry.last_half   = '0;
+        next_entry.settled     = '0;
+        next_entry.sent        = '0;
+        next_entry.released    = 1'b0;
+        next_entry.lost        = 1'b0;
+        next_entry.reads       = '0;
+      end
+      OP_CLOSE:     next_entry.last_half = decide_stage.last_half;
+      OP_WRITTEN:   next_entry.settled = entry.settled + 1'b1;
+      OP_LOST: begin
+        next_entry.settled = entry.settled + 1'b1;
+        next_entry.lost    = 1'b1;
+      end
+      OP_SENT:      next_entry.sent = entry.sent + 1'b1;
+      OP_LOOKUP:    if (verdict == VERDICT_ACCEPTED) next_entry.reads = entry.reads + 1'b1;
+      OP_READ_DONE: if (entry.reads != '0) next_entry.reads = entry.reads - 1'b1;
+      OP_RELEASE:   if (known) next_entry.released = 1'b1;
+      default: ;
+    endcase
+  end
+
+  // mark and newest-sent writes: DECIDE first, else the sweep raises its destination to the tail
+  always_comb begin
+    mark_write         = 1'b0;
+    mark_write_address = mark_sweep;
+    mark_write_data    = tail_minus_one;
+    if (initializing) begin
+      mark_write = 1'b1;
+      mark_write_data = config_in.first_esn - 1'b1;
+    end else if (mark_taken) begin
+      mark_write         = 1'b1;
+      mark_write_address = decide_stage.destination;
+      mark_write_data    = decide_stage.esn;
+    end else if (mark_sweep_write) begin
+      mark_write = serial_less(mark_sweep_value, tail_minus_one);
+      mark_write_address = mark_sweep;
+    end
+
+    newest_write         = 1'b0;
+    newest_write_address = newest_sweep;
+    newest_write_data    = tail_minus_one;
+    if (initializing) begin
+      newest_write = 1'b1;
+      newest_write_data = config_in.first_esn - 1'b1;
+    end else if (decide_stage.operation == OP_SENT) begin
+      newest_write         = 1'b1;
+      newest_write_address = entry.destination;
+      newest_write_data    = decide_slot_esn;
+    end else if (newest_sweep_write)
+      newest_write = serial_less(newest_sweep_value, tail_minus_one);
+  end
+
+  assign tail_esn = tail;
 
   always_ff @(posedge clk)
     if (reset) begin
-      index_used     <= '0;
-      store_used     <= '0;
-      ready_registered <= 1'b0;
-      stall          <= 1'b0;
-      throttle       <= 1'b0;
+      lookup_result_valid <= 1'b0;
+      live_count          <= '0;
+      initialize_count    <= '0;
+      initializing        <= 1'b1;
+      mark_sweep          <= '0;
+      newest_sweep        <= '0;
+      mark_sweep_pending  <= 1'b0;
+      newest_sweep_pending <= 1'b0;
     end else begin
-      index_used <= index_used + 13'(allocate);
-      store_used <= head - tail;
+      lookup_result_valid <= decide_stage.operation == OP_LOOKUP;
+      lookup_verdict      <= verdict;
+      lookup_base         <= {entry.base_half, 1'b0};
+      lookup_stride       <= 9'({entry.stride_half, 1'b0});
+      lookup_packets      <= 16'(entry.packets);
+      lookup_last_words   <= 9'({entry.last_half, 1'b0});
+
+      live_count <= live_count + 13'(decide_stage.operation == OP_ALLOCATE) - 13'(freed);
+
+      // sweep: read, then raise and step on, or read the same destination again
+      mark_sweep_value   <= mark_read;
+      newest_sweep_value <= newest_read;
+      mark_sweep_stale   <= mark_write && mark_write_address == mark_sweep;
+      newest_sweep_stale <= newest_write && newest_write_address == newest_sweep;
+      if (initializing || mark_sweep_write) begin
+        mark_sweep         <= mark_sweep + 1'b1;
+        mark_sweep_pending <= 1'b0;
+      end else mark_sweep_pending <= mark_sweep_read;
+      if (initializing || newest_sweep_write) begin
+        newest_sweep         <= newest_sweep + 1'b1;
+        newest_sweep_pending <= 1'b0;
+      end else newest_sweep_pending <= newest_sweep_read;
+
+      // Marks are loaded with the tail after reset and after a new first ESN on an empty index.
+      if (initializing) begin
+        initialize_count <= initialize_count + 1'b1;
+        initializing     <= initialize_count != 7'(DESTINATIONS - 1);
+      end else if (config_in.load_first && index_used == '0) begin
+        initialize_count <= '0;
+        initializing     <= 1'b1;
+        mark_sweep       <= '0;
+        newest_sweep     <= '0;
+        mark_sweep_pending   <= 1'b0;
+        newest_sweep_pending <= 1'b0;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (reset || initializing) begin
+      tail           <= config_in.first_esn;
+      tail_minus_one <= config_in.first_esn - 1'b1;
+    end else if (freed) begin
+      tail           <= tail + 1'b1;
+      tail_minus_one <= tail;
+    end
+
+  // The store tail follows the base of the tail entry each time an advance reads it, and the
+  // head once the last live entry leaves.
+  logic [STORE_ADDR_W-1:0] tail_base;
+  assign tail_base = {entry.base_half, 1'b0};
+
+  always_ff @(posedge clk)
+    if (reset) store_tail <= {1'b0, RESET_ADDRESS & ~STORE_ADDR_W'(1)};
+    else if (freed && live_count == 13'd1) store_tail <= head;
+    else if (decide_stage.operation == OP_ADVANCE && advance_valid)
+      store_tail <= {store_tail[POINTER_W-1] ^ (tail_base < store_tail[STORE_ADDR_W-1:0]), tail_base};
+
+  // occupancy and allocation readiness
+  logic [POINTER_W-1:0] room_needed;
+  assign room_needed = room_end - store_tail;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      index_used       <= '0;
+      store_used       <= '0;
+      ready_registered <= 1'b0;
+      stall            <= 1'b0;
+      throttle         <= 1'b0;
+    end else begin
+      index_used <= index_used + 13'(allocate) - 13'(freed);
+      store_used <= head - store_tail;
 
       // ready drops for the cycle after an allocation, before open is seen
-      ready_registered <= !allocate && !open && !written_clear_pending && !sent_clear_pending
+      ready_registered <= !allocate && !open && !initializing
                           && index_used < 13'(INDEX_ENTRIES) && room_needed <= STORE_SIZE;
       allocate_base    <= next_base[STORE_ADDR_W-1:0];
 
