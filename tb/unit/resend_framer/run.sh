@@ -23,7 +23,8 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out" -
   $rtl tb/unit/resend_framer/tb_resend_framer.sv >"$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }
 status=0
-"$out/Vtb_resend_framer" > "$out/run.log" 2>&1 || status=$?
+# SEED picks another random sequence
+"$out/Vtb_resend_framer" ${SEED:+"+verilator+seed+$SEED"} > "$out/run.log" 2>&1 || status=$?
 grep -v "^\s*$" "$out/run.log" | grep -v "^- " | grep -vE "^[0-9]+ passed, [0-9]+ failed" | tail -24
 line=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$out/run.log" | tail -1)
 echo "${line:-0 passed, 1 failed (no result line)}"

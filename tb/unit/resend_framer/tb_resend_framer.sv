@@ -55,7 +55,7 @@ module tb_resend_framer;
     GOOD, GOOD_CHECKSUM_FFFF, DIRTY_PAD, CORRECTED,
     WRONG_ESN, WRONG_INDEX, WRONG_LENGTH, WRONG_DESTINATION,
     BAD_IP_CHECKSUM, BAD_IP_FIELD, BAD_UDP_CHECKSUM, UDP_CHECKSUM_ZERO, SHORT_FRAME,
-    UNCORRECTABLE_DESCRIPTOR, UNCORRECTABLE_FRAME,
+    UNCORRECTABLE_DESCRIPTOR, UNCORRECTABLE_FRAME, UNCORRECTABLE_LAST,
     VARIANTS
   } variant_t;
 
@@ -164,7 +164,8 @@ module tb_resend_framer;
     case (variant)
       GOOD, GOOD_CHECKSUM_FFFF, DIRTY_PAD, CORRECTED:          return FRAMER_SENT;
       WRONG_ESN, WRONG_INDEX, WRONG_LENGTH, WRONG_DESTINATION: return FRAMER_MISMATCH;
-      UNCORRECTABLE_DESCRIPTOR, UNCORRECTABLE_FRAME:           return FRAMER_UNCORRECTABLE;
+      UNCORRECTABLE_DESCRIPTOR, UNCORRECTABLE_FRAME,
+      UNCORRECTABLE_LAST:                                      return FRAMER_UNCORRECTABLE;
       default:                                                 return FRAMER_CHECKSUM;
     endcase
   endfunction
@@ -225,6 +226,7 @@ module tb_resend_framer;
                    if ($urandom_range(0, 2) == 0) ecc_flag[a] = 1;
       UNCORRECTABLE_DESCRIPTOR: ecc_flag[address] = 2;
       UNCORRECTABLE_FRAME: ecc_flag[address + 2 + 2 * $urandom_range(0, words / 2 - 1)] = 2;
+      UNCORRECTABLE_LAST: ecc_flag[address + words] = 2;
       default: ;
     endcase
 
@@ -325,10 +327,17 @@ module tb_resend_framer;
       read.tag = read_request.tag;
       read.due = cycle + longint'(read_latency);
       read.sent = 0;
+      foreach (pending_reads[i])
+        check(pending_reads[i].tag != read.tag, $sformatf("store tag %0d not already outstanding", read.tag));
       pending_reads.push_back(read);
-      if (tag_at_address.exists(read.address))
-        issued_kinds.push_back(int'(jobs[tag_at_address[read.address]].resend));
-      check(read.address % 2 == 0, "read address is even");
+      if (tag_at_address.exists(read.address) && jobs.exists(tag_at_address[read.address])) begin
+        job_t job;
+        job = jobs[tag_at_address[read.address]];
+        issued_kinds.push_back(int'(job.resend));
+        check(read.beats == 1 + (int'(job.request.frame_bytes) + 15) / 16,
+              $sformatf("read of %0d beats for a %0d-byte frame", read.beats, job.request.frame_bytes));
+      end else
+        check(0, $sformatf("read at %0d is not a request's", read.address));
     end
     if (ready_again && expect_read_after_reset)
       check(read_valid, "framer issues its waiting read in the first cycle after the sram reset");
@@ -558,6 +567,7 @@ module tb_resend_framer;
     for (int i = 0; i < 24; i++)
       add_job(i % 3 == 0, GOOD, 1440);
     wait_idle(10000, "back to back");
+    $display("back to back: %0d beats out in %0d cycles", beats_out - start_beats, int'(cycle) - start_cycle);
     check(100 * (beats_out - start_beats) >= 85 * (int'(cycle) - start_cycle),
           $sformatf("back to back: %0d beats out in %0d cycles", beats_out - start_beats,
                     int'(cycle) - start_cycle));
