@@ -45,11 +45,13 @@ module mac_receive
   localparam int LONGEST_FRAME_BYTES = 1522;  // FCS and one VLAN tag included
 
   // line registers
-  logic [7:0] line_byte;
+  logic [7:0] next_byte, line_byte;
   logic line_valid, line_error;
 
+  assign next_byte = {rxd_fall, rxd_rise};
+
   always_ff @(posedge clk) begin
-    line_byte  <= {rxd_fall, rxd_rise};
+    line_byte  <= next_byte;
     line_valid <= ctl_rise;
     line_error <= ctl_rise ^ ctl_fall;
   end
@@ -79,27 +81,6 @@ module mac_receive
   logic header_carry;
   logic [10:0] udp_length_limit;
   logic high_zero, high_low, high_equal;
-
-  // Length bytes compared as they enter the line register, so that no
-  // magnitude compare follows it. The UDP limit is set by byte 17, long
-  // before the UDP length arrives.
-  logic [7:0] next_byte;
-  logic line_zero, line_below_5, line_equal_5, line_below_9, line_below_29, line_above_dc;
-  logic line_below_limit, line_equal_limit, line_above_limit;
-
-  assign next_byte = {rxd_fall, rxd_rise};
-
-  always_ff @(posedge clk) begin
-    line_zero        <= next_byte == 8'd0;
-    line_below_5     <= next_byte < 8'h05;
-    line_equal_5     <= next_byte == 8'h05;
-    line_below_9     <= next_byte < 8'd9;
-    line_below_29    <= next_byte < 8'd29;
-    line_above_dc    <= next_byte > 8'hDC;
-    line_below_limit <= next_byte < {5'd0, udp_length_limit[10:8]};
-    line_equal_limit <= next_byte == {5'd0, udp_length_limit[10:8]};
-    line_above_limit <= next_byte > udp_length_limit[7:0];
-  end
   logic [47:0] mac_expected;
   logic [31:0] ip_expected;
   logic [31:0] source_ip;
@@ -115,6 +96,24 @@ module mac_receive
   // payload word
   logic [63:0] word;
   logic [2:0] lane;
+
+  // Length bytes compared as they enter the line register, so that no
+  // magnitude compare follows it. The UDP limit is set by byte 17, long
+  // before the UDP length arrives.
+  logic line_zero, line_below_5, line_equal_5, line_below_9, line_below_29, line_above_dc;
+  logic line_below_limit, line_equal_limit, line_above_limit;
+
+  always_ff @(posedge clk) begin
+    line_zero        <= next_byte == 8'd0;
+    line_below_5     <= next_byte < 8'h05;
+    line_equal_5     <= next_byte == 8'h05;
+    line_below_9     <= next_byte < 8'd9;
+    line_below_29    <= next_byte < 8'd29;
+    line_above_dc    <= next_byte > 8'hDC;
+    line_below_limit <= next_byte < {5'd0, udp_length_limit[10:8]};
+    line_equal_limit <= next_byte == {5'd0, udp_length_limit[10:8]};
+    line_above_limit <= next_byte > udp_length_limit[7:0];
+  end
 
   // header word plus the carry left by the word before, on one carry chain
   function automatic logic [16:0] carry_add(input logic [15:0] sum, input logic [15:0] value, input logic carry);
