@@ -118,14 +118,22 @@ module resend_framer
   assign deferred_take = issue && !resend_held;
 
   record_t records [RECORDS];
+  record_t issued_record;
+
+  always_comb begin
+    issued_record.tag          = chosen.tag;
+    issued_record.resend       = resend_held;
+    issued_record.esn          = chosen.esn;
+    issued_record.packet_index = chosen.packet_index;
+    issued_record.frame_bytes  = chosen.frame_bytes;
+    issued_record.destination  = chosen.destination;
+    issued_record.port         = chosen.port;
+    issued_record.row          = allocate_row;
+  end
 
   always_ff @(posedge clk)
     if (issue)
-      records[issue_pointer[3:0]] <= '{tag: chosen.tag, resend: resend_held, esn: chosen.esn,
-                                       packet_index: chosen.packet_index,
-                                       frame_bytes: chosen.frame_bytes,
-                                       destination: chosen.destination, port: chosen.port,
-                                       row: allocate_row};
+      records[issue_pointer[3:0]] <= issued_record;
 
   // free - (s + 1) = free + ~s, computed beside the plain free so that issue only selects
   logic [9:0] free_after_issue, free_kept;
@@ -150,8 +158,12 @@ module resend_framer
 
   // The store tag is the record number, so at most 16 reads are out.
   store_read_t issued_read;
-  assign issued_read = '{addr: chosen.address, beats: frame_beats(chosen.frame_bytes) + 8'd1,
-                        tag: issue_pointer[3:0]};
+
+  always_comb begin
+    issued_read.addr  = chosen.address;
+    issued_read.beats = frame_beats(chosen.frame_bytes) + 8'd1;
+    issued_read.tag   = issue_pointer[3:0];
+  end
 
   skid_buffer #(.WIDTH($bits(store_read_t))) read_slice (
     .clk, .reset,
@@ -210,13 +222,18 @@ module resend_framer
   // bytes inside the frame
   logic [127:0] kept;
   logic [3:0]   tail_bytes;
+  logic [15:0]  tail_keep;                   // bit 15 is byte 0
 
+  logic [127:0] beat_data;
+
+  assign beat_data  = beat.data;
   assign tail_bytes = receiving.frame_bytes[3:0];
+  assign tail_keep  = ~(16'hFFFF >> tail_bytes);
 
-  always_comb
-    for (int i = 0; i < 16; i++)
-      kept[127 - 8*i -: 8] = (!descriptor && (!beat.last || tail_bytes == 4'd0 || 4'(i) < tail_bytes))
-                           ? beat.data[127 - 8*i -: 8] : 8'd0;
+  for (genvar i = 0; i < 16; i++) begin : g_byte
+    assign kept[127 - 8*i -: 8] = (!descriptor && (!beat.last || tail_bytes == 4'd0 || tail_keep[15 - i]))
+                                ? beat_data[127 - 8*i -: 8] : 8'd0;
+  end
 
   // Frame beat 0 holds IPv4 bytes 14-15, beat 1 the IPv4 bytes 16-31 with the addresses of
   // the pseudo-header from byte 26, beat 2 the rest of the destination address, the UDP header
@@ -266,12 +283,14 @@ module resend_framer
   logic [3:0] verdict_head, verdict_tail;
   verdict_t   closing;
 
-  assign closing = '{failed: fail_valid,
-                     uncorrectable: uncorrectable_seen || (beat_valid && beat.uncorrectable),
-                     mismatch: descriptor ? !descriptor_good : mismatch_seen,
-                     short_frame: receiving.frame_bytes < HEADER_BYTES,
-                     udp_zero: udp_zero_now,
-                     udp_length: udp_length_now};
+  always_comb begin
+    closing.failed        = fail_valid;
+    closing.uncorrectable = uncorrectable_seen || (beat_valid && beat.uncorrectable);
+    closing.mismatch      = descriptor ? !descriptor_good : mismatch_seen;
+    closing.short_frame   = receiving.frame_bytes < HEADER_BYTES;
+    closing.udp_zero      = udp_zero_now;
+    closing.udp_length    = udp_length_now;
+  end
 
   always_ff @(posedge clk)
     if (close)
@@ -410,7 +429,10 @@ module resend_framer
           if (retire_pointer != verdict_pointer) begin
             send_row  <= retiring.row;
             send_left <= frame_beats(retiring.frame_bytes);
-            retire_state <= retiring_outcome == FRAMER_SENT ? RETIRE_SEND : RETIRE_REPORT;
+            if (retiring_outcome == FRAMER_SENT)
+              retire_state <= RETIRE_SEND;
+            else
+              retire_state <= RETIRE_REPORT;
           end
         RETIRE_SEND:
           if (advance) begin
@@ -432,8 +454,13 @@ module resend_framer
     end
 
   frame_meta_t retiring_meta;
-  assign retiring_meta = '{port: retiring.port, destination: retiring.destination,
-                           slot: retiring.esn[SLOT_W-1:0], length: retiring.frame_bytes};
+
+  always_comb begin
+    retiring_meta.port        = retiring.port;
+    retiring_meta.destination = retiring.destination;
+    retiring_meta.slot        = retiring.esn[SLOT_W-1:0];
+    retiring_meta.length      = retiring.frame_bytes;
+  end
 
   skid_buffer #(.WIDTH(128 + 1 + $bits(frame_meta_t) + 1)) output_slice (
     .clk, .reset,
@@ -446,9 +473,16 @@ module resend_framer
   logic               completion_slice_ready;
   framer_completion_t finished;
 
-  assign finished = '{tag: retiring.tag, resend: retiring.resend, outcome: retiring_outcome,
-                      esn: retiring.esn, packet_index: retiring.packet_index,
-                      destination: retiring.destination, port: retiring.port};
+  always_comb begin
+    finished.tag          = retiring.tag;
+    finished.resend       = retiring.resend;
+    finished.outcome      = retiring_outcome;
+    finished.esn          = retiring.esn;
+    finished.packet_index = retiring.packet_index;
+    finished.destination  = retiring.destination;
+    finished.port         = retiring.port;
+  end
+
   assign retire_done = retire_state == RETIRE_REPORT && completion_slice_ready;
 
   skid_buffer #(.WIDTH($bits(framer_completion_t))) completion_slice (

@@ -1,6 +1,6 @@
 #!/bin/bash
-# Store-read framer: lint, then the unit test. With --plant, the test runs on a copy of the
-# framer with a known bug and must fail.
+# Store-read framer: lint, the unit test (Verilator) and the reset four-state check (Icarus).
+# With --plant, the unit test runs on a copy of the framer with a known bug and must fail.
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 out=build/framer/unit
@@ -37,4 +37,18 @@ if [[ ${1:-} == --plant ]]; then
   echo "planted bug NOT caught"
   exit 1
 fi
+[[ "$line" =~ " 0 failed" ]] || status=1
+
+iverilog -g2012 -o "$out/four_state.vvp" $rtl tb/unit/resend_framer/tb_resend_framer_four_state.sv \
+  >"$out/four_state_build.log" 2>&1 || { grep -v sorry "$out/four_state_build.log" | tail -20; exit 1; }
+vvp -n "$out/four_state.vvp" > "$out/four_state.log" 2>&1 || status=1
+grep "^FAIL" "$out/four_state.log" | head -10 || true
+four_state=$(grep -E "^resend_framer four-state: [0-9]+ passed, [0-9]+ failed" "$out/four_state.log" | tail -1)
+echo "${four_state:-resend_framer four-state: 0 passed, 1 failed (no result line)}"
+[[ "$four_state" =~ " 0 failed" ]] || status=1
+
+# one result line for both runs
+read -r unit_passed unit_failed < <(echo "$line" | sed -E 's/^([0-9]+) passed, ([0-9]+) failed.*/\1 \2/')
+read -r state_passed state_failed < <(echo "${four_state:-x: 0 passed, 1 failed}" | sed -E 's/.*: ([0-9]+) passed, ([0-9]+) failed.*/\1 \2/')
+echo "$((unit_passed + state_passed)) passed, $((unit_failed + state_failed)) failed"
 exit $status
