@@ -197,15 +197,23 @@ module resend_framer
   assign unused_beat_tag = beat.tag;
 
   record_t    receiving;
+  logic       close;
   logic [7:0] beat_count;                    // 0 is the descriptor
   logic [8:0] write_row;
   logic       mismatch_seen, uncorrectable_seen;
   logic [15:0] udp_length;
   logic       udp_zero;
 
-  assign receiving = records[receive_pointer[3:0]];
+  // The record is read a cycle ahead into a register, which is safe because its first beat
+  // comes at least three cycles after the record is written.
+  logic [4:0] receive_pointer_next;
 
-  logic descriptor, frame_beat_0, frame_beat_1, frame_beat_2, close;
+  assign receive_pointer_next = close ? receive_pointer + 5'd1 : receive_pointer;
+
+  always_ff @(posedge clk)
+    receiving <= records[receive_pointer_next[3:0]];
+
+  logic descriptor, frame_beat_0, frame_beat_1, frame_beat_2;
   logic descriptor_good;
 
   assign descriptor   = beat_count == 8'd0;
@@ -316,7 +324,7 @@ module resend_framer
           write_row     <= write_row + 9'd1;
       end
       if (close) begin
-        receive_pointer    <= receive_pointer + 5'd1;
+        receive_pointer    <= receive_pointer_next;
         verdict_tail       <= verdict_tail + 4'd1;
         beat_count         <= '0;
         uncorrectable_seen <= 1'b0;

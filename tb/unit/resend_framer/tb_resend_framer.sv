@@ -538,7 +538,7 @@ module tb_resend_framer;
 
     // one at a time
     phase_start("one at a time");
-    set_knobs(8, 0, 0, 0, 0, 0);
+    set_knobs(0, 0, 0, 0, 0, 0);     // a store answering in the cycle after the read
     for (int i = 0; i < 4; i++) begin
       add_job(1, GOOD, random_chunk());
       wait_idle(2000, "single resend");
