@@ -243,19 +243,26 @@ module packet_index
     .out_valid(written_queued), .out_ready(written_take), .out_slot(written_queued_slot),
     .overflow(written_overflow));
 
-  // An sram reset reports up to every pending packet lost, one per cycle, while frames go on
-  // being sent, so this queue is the deep one.
-  index_pulse_fifo #(.DEPTH(128)) lost_queue (
+  // An sram reset reports every pending packet lost, one per cycle, while frames go on being
+  // sent, so this queue is the deep one. The store's write buffer holds about 100 packets.
+  index_pulse_fifo #(.DEPTH(64)) lost_queue (
     .clk, .reset, .in_valid(write_lost), .in_slot(write_lost_slot),
     .out_valid(lost_queued), .out_ready(lost_take), .out_slot(lost_queued_slot), .overflow(lost_overflow));
 
   // pipeline registers
-  request_t ram_stage, decide_stage;
+  request_t read_stage, ram_stage;
+  /* verilator lint_off UNUSEDSIGNAL */  // the range is checked in the RAM stage
+  request_t decide_stage;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic decide_from_last, decide_from_second;
-  logic [31:0] decide_mark, decide_newest, decide_slot_esn;
+  logic [31:0] decide_slot_esn;
+  logic decide_in_window, decide_at_tail, decide_below_mark, decide_within_newest, decide_range_bad, decide_last_high;
+  logic freed_q;
+  logic [31:0] ram_window_offset, ram_mark, ram_newest;
+  logic [12:0] ram_live;
   logic decide_writes, last_valid;
   logic [SLOT_W-1:0] last_slot;
-  entry_t ram_read, ram_data, last_entry, second_entry;
+  entry_t ram_read, ram_data, last_entry, second_entry, entry;
 
   // tail, marks and counts
   logic [31:0] tail, tail_minus_one;
@@ -310,19 +317,80 @@ module packet_index
 
   // issue, in this order: allocation, close, count queues, cursor skips, read ends, releases,
   // lookups, and a tail advance when nothing else is waiting
+  localparam int SOURCES = 11;
+  localparam int GRANT_ALLOCATE = 0, GRANT_CLOSE = 1, GRANT_SENT = 2, GRANT_WRITTEN = 3, GRANT_LOST = 4,
+                 GRANT_SKIP = 5, GRANT_READ_FAIL = 6, GRANT_READ_DONE = 7, GRANT_RELEASE = 8, GRANT_LOOKUP = 9,
+                 GRANT_ADVANCE = 10;
+
   request_t issue;
   logic advance_allowed;
+  logic [SOURCES-1:0] request, grant;
+  logic [SOURCES-1:0][SLOT_W-1:0] source_slot;
+  logic [SLOT_W-1:0] advance_slot;
 
-  // An advance waits for the one before it to write the tail, and for a mark written by the
-  // operation ahead, which its RAM cycle could not see.
-  assign advance_allowed = index_used != '0 && ram_stage.operation != OP_ADVANCE
-                           && ram_stage.operation != OP_MARK && decide_stage.operation != OP_ADVANCE;
+  // An advance waits for the two before it to write the tail, and for a mark written by the
+  // operation just ahead, which its RAM cycle could not see. It reads the tail that DECIDE
+  // writes in this cycle.
+  assign advance_allowed = index_used != '0 && read_stage.operation != OP_ADVANCE
+                           && read_stage.operation != OP_MARK && ram_stage.operation != OP_ADVANCE;
+  assign advance_slot = freed ? tail[SLOT_W-1:0] + 1'b1 : tail[SLOT_W-1:0];
 
   always_comb begin
+    request = '0;
+    request[GRANT_ALLOCATE] = allocate;
+    request[GRANT_CLOSE]    = close_now;
+    if (!initializing) begin
+      request[GRANT_SENT]      = sent_queued;
+      request[GRANT_WRITTEN]   = written_queued;
+      request[GRANT_LOST]      = lost_queued;
+      request[GRANT_SKIP]      = skip_waiting;
+      request[GRANT_READ_FAIL] = read_fail_waiting;
+      request[GRANT_READ_DONE] = read_done_waiting;
+      request[GRANT_RELEASE]   = release_waiting;
+      request[GRANT_LOOKUP]    = lookup_waiting;
+      request[GRANT_ADVANCE]   = advance_allowed;
+    end
+    grant = request & (~request + 1'b1);
+
+    source_slot = '0;
+    source_slot[GRANT_ALLOCATE]  = allocate_esn[SLOT_W-1:0];
+    source_slot[GRANT_CLOSE]     = open_slot;
+    source_slot[GRANT_SENT]      = sent_queued_slot;
+    source_slot[GRANT_WRITTEN]   = written_queued_slot;
+    source_slot[GRANT_LOST]      = lost_queued_slot;
+    source_slot[GRANT_SKIP]      = skip_waiting_slot;
+    source_slot[GRANT_READ_FAIL] = read_fail_waiting_slot;
+    source_slot[GRANT_READ_DONE] = read_done_waiting_slot;
+    source_slot[GRANT_RELEASE]   = release_waiting_request.esn[SLOT_W-1:0];
+    source_slot[GRANT_LOOKUP]    = lookup_waiting_request.esn[SLOT_W-1:0];
+    source_slot[GRANT_ADVANCE]   = advance_slot;
+
     issue = '0;
-    issue.operation   = OP_BUBBLE;
+    for (int source = 0; source < SOURCES; source++)
+      if (grant[source]) issue.slot = issue.slot | source_slot[source];
+
+    issue.operation = OP_BUBBLE;
+    if (grant[GRANT_ALLOCATE]) issue.operation = OP_ALLOCATE;
+    if (grant[GRANT_CLOSE]) issue.operation = OP_CLOSE;
+    if (grant[GRANT_SENT] || grant[GRANT_SKIP]) issue.operation = OP_SENT;
+    if (grant[GRANT_WRITTEN]) issue.operation = OP_WRITTEN;
+    if (grant[GRANT_LOST]) issue.operation = OP_LOST;
+    if (grant[GRANT_READ_FAIL] || grant[GRANT_READ_DONE]) issue.operation = OP_READ_DONE;
+    if (grant[GRANT_RELEASE]) issue.operation = OP_RELEASE;
+    if (grant[GRANT_RELEASE] && release_waiting_request.mark) issue.operation = OP_MARK;
+    if (grant[GRANT_LOOKUP]) issue.operation = OP_LOOKUP;
+    if (grant[GRANT_ADVANCE]) issue.operation = OP_ADVANCE;
+
     issue.esn         = lookup_waiting_request.esn;
     issue.destination = lookup_waiting_request.destination;
+    if (grant[GRANT_ALLOCATE]) begin
+      issue.esn         = allocate_esn;
+      issue.destination = allocate_destination;
+    end
+    if (grant[GRANT_RELEASE]) begin
+      issue.esn         = release_waiting_request.esn;
+      issue.destination = release_waiting_request.destination;
+    end
     issue.first       = lookup_waiting_request.first;
     issue.last        = lookup_waiting_request.last;
     issue.fetch       = lookup_waiting_request.fetch;
@@ -331,67 +399,18 @@ module packet_index
     issue.packets     = COUNT_W'(allocate_packets);
     issue.stride_half = allocate_stride[HALF_STRIDE_W:1];
     issue.last_half   = last_words[HALF_STRIDE_W:1];
-    sent_take      = 1'b0;
-    written_take   = 1'b0;
-    lost_take      = 1'b0;
-    skip_take      = 1'b0;
-    read_fail_take = 1'b0;
-    read_done_take = 1'b0;
-    release_take   = 1'b0;
-    lookup_take    = 1'b0;
 
-    if (allocate) begin
-      issue.operation   = OP_ALLOCATE;
-      issue.slot        = allocate_esn[SLOT_W-1:0];
-      issue.esn         = allocate_esn;
-      issue.destination = allocate_destination;
-    end else if (close_now) begin
-      issue.operation = OP_CLOSE;
-      issue.slot      = open_slot;
-    end else if (!initializing) begin
-      if (sent_queued) begin
-        issue.operation = OP_SENT;
-        issue.slot      = sent_queued_slot;
-        sent_take       = 1'b1;
-      end else if (written_queued) begin
-        issue.operation = OP_WRITTEN;
-        issue.slot      = written_queued_slot;
-        written_take    = 1'b1;
-      end else if (lost_queued) begin
-        issue.operation = OP_LOST;
-        issue.slot      = lost_queued_slot;
-        lost_take       = 1'b1;
-      end else if (skip_waiting) begin
-        issue.operation = OP_SENT;
-        issue.slot      = skip_waiting_slot;
-        skip_take       = 1'b1;
-      end else if (read_fail_waiting) begin
-        issue.operation = OP_READ_DONE;
-        issue.slot      = read_fail_waiting_slot;
-        read_fail_take  = 1'b1;
-      end else if (read_done_waiting) begin
-        issue.operation = OP_READ_DONE;
-        issue.slot      = read_done_waiting_slot;
-        read_done_take  = 1'b1;
-      end else if (release_waiting) begin
-        issue.operation   = OP_RELEASE;
-        if (release_waiting_request.mark) issue.operation = OP_MARK;
-        issue.slot        = release_waiting_request.esn[SLOT_W-1:0];
-        issue.esn         = release_waiting_request.esn;
-        issue.destination = release_waiting_request.destination;
-        release_take      = 1'b1;
-      end else if (lookup_waiting) begin
-        issue.operation = OP_LOOKUP;
-        issue.slot      = lookup_waiting_request.esn[SLOT_W-1:0];
-        lookup_take     = 1'b1;
-      end else if (advance_allowed) begin
-        issue.operation = OP_ADVANCE;
-        issue.slot      = tail[SLOT_W-1:0];
-      end
-    end
+    sent_take      = grant[GRANT_SENT];
+    written_take   = grant[GRANT_WRITTEN];
+    lost_take      = grant[GRANT_LOST];
+    skip_take      = grant[GRANT_SKIP];
+    read_fail_take = grant[GRANT_READ_FAIL];
+    read_done_take = grant[GRANT_READ_DONE];
+    release_take   = grant[GRANT_RELEASE];
+    lookup_take    = grant[GRANT_LOOKUP];
   end
 
-  // READ: the arbiter presents the slot to the RAM
+  // READ: the operation chosen last cycle presents its slot to the RAM
   //
   // RAM: the RAM reads the entry, which is registered for DECIDE because the block RAM takes
   // half the cycle to its output. The marks of the request's destination and of the tail
@@ -413,7 +432,7 @@ module packet_index
   assign decide_writes = writes_entry(decide_stage.operation);
 
   always_ff @(posedge clk) begin
-    ram_read <= entries[issue.slot];
+    ram_read <= entries[read_stage.slot];
     if (decide_writes) entries[decide_stage.slot] <= next_entry;
   end
 
@@ -424,8 +443,11 @@ module packet_index
   logic ram_needs_mark, ram_needs_newest, mark_sweep_read, newest_sweep_read, mark_sweep_write, newest_sweep_write;
   logic mark_sweep_pending, newest_sweep_pending, mark_sweep_stale, newest_sweep_stale;
   logic [31:0] mark_sweep_value, newest_sweep_value;
-  logic [DEST_W-1:0] mark_read_address, newest_read_address, tail_destination, tail_destination_q;
-  logic [31:0] mark_read, newest_read, mark_of_tail;
+  logic [DEST_W-1:0] mark_read_address, newest_read_address, tail_destination;
+  logic [1:0] tail_bank_q;
+  logic [31:0] mark_read, newest_read;
+  logic [3:0] tail_bank_covers;
+  logic tail_covered;
   logic [3:0][31:0] tail_banks, tail_banks_q, sweep_banks;
   logic mark_write, newest_write, mark_taken;
   logic [DEST_W-1:0] mark_write_address, newest_write_address;
@@ -440,12 +462,13 @@ module packet_index
     newest_read         = newest[newest_read_address];
 
     // The sweep reads a mark through a free port in one cycle and raises it in the next, unless
-    // a mark op writes then, an advance reads the marks, or the mark changed in between.
+    // DECIDE writes one then, the RAM stage reads one, or the mark changed in between.
     mark_sweep_read     = !ram_needs_mark;
     newest_sweep_read   = !ram_needs_newest;
-    mark_sweep_write    = mark_sweep_pending && !mark_sweep_stale && ram_stage.operation != OP_ADVANCE
-                          && decide_stage.operation != OP_MARK;
-    newest_sweep_write  = newest_sweep_pending && !newest_sweep_stale && decide_stage.operation != OP_SENT;
+    mark_sweep_write    = mark_sweep_pending && !mark_sweep_stale && !ram_needs_mark
+                          && ram_stage.operation != OP_ADVANCE && decide_stage.operation != OP_MARK;
+    newest_sweep_write  = newest_sweep_pending && !newest_sweep_stale && !ram_needs_newest
+                          && decide_stage.operation != OP_SENT;
   end
 
   // destination of the entry in the RAM stage, newest version first
@@ -465,7 +488,12 @@ module packet_index
     assign sweep_banks[bank] = marks[mark_read_address[3:0]];
   end
 
-  assign mark_of_tail = tail_banks_q[tail_destination_q[5:4]];
+  // Each bank's mark is compared with the tail before the bank is chosen. The tail holds from
+  // the RAM stage of an advance to its DECIDE, since no advance runs closer than three cycles.
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) tail_bank_covers[bank] = !serial_less(tail_banks_q[bank], tail);
+    tail_covered = tail_bank_covers[tail_bank_q];
+  end
 
   always_ff @(posedge clk) begin
     if (newest_write) newest[newest_write_address] <= newest_write_data;
@@ -473,11 +501,14 @@ module packet_index
 
   always_ff @(posedge clk)
     if (reset) begin
+      read_stage.operation   <= OP_BUBBLE;
+      freed_q                <= 1'b0;
       ram_stage.operation    <= OP_BUBBLE;
       decide_stage.operation <= OP_BUBBLE;
       last_valid             <= 1'b0;
     end else begin
-      ram_stage    <= issue;
+      read_stage   <= issue;
+      ram_stage    <= read_stage;
       decide_stage <= ram_stage;
       ram_data     <= ram_read;
 
@@ -491,18 +522,34 @@ module packet_index
       // An advance never follows a mark or another advance this closely, so no mark write
       // reaches the tail banks.
       tail_banks_q       <= tail_banks;
-      tail_destination_q <= tail_destination;
-      decide_mark   <= mark_taken && decide_stage.destination == ram_stage.destination ? decide_stage.esn : mark_read;
-      decide_newest <= decide_stage.operation == OP_SENT && next_entry.destination == ram_stage.destination
-                       ? decide_slot_esn : newest_read;
+      tail_bank_q        <= tail_destination[5:4];
       decide_slot_esn <= tail + 32'(SLOT_W'(ram_stage.slot - tail[SLOT_W-1:0]));
+
+      // Request checks that need no entry are made here. The window is taken from the tail and
+      // live count as they will be in DECIDE, except for an entry freed at the edge, which
+      // DECIDE takes off with freed_q.
+      decide_in_window     <= ram_window_offset < 32'(ram_live);
+      decide_at_tail       <= ram_stage.esn == tail;
+      decide_below_mark    <= serial_less(ram_mark, ram_stage.esn);
+      decide_within_newest <= !serial_less(ram_newest, ram_stage.esn);
+      decide_range_bad     <= ram_stage.first > ram_stage.last;
+      decide_last_high     <= ram_stage.last[15:COUNT_W] != '0;
+      freed_q              <= freed;
     end
 
+  // request checks in the RAM stage, with the mark and newest sent ESN written at this edge
+  always_comb begin
+    ram_window_offset = ram_stage.esn - tail;
+    ram_live   = live_count + 13'(decide_stage.operation == OP_ALLOCATE);
+    ram_mark   = mark_taken && decide_stage.destination == ram_stage.destination ? decide_stage.esn : mark_read;
+    ram_newest = decide_stage.operation == OP_SENT && entry.destination == ram_stage.destination
+                 ? decide_slot_esn : newest_read;
+  end
+
   // DECIDE
-  entry_t entry;
   logic known, released_request, advance_valid;
   logic [2:0] verdict;
-  logic [31:0] offset;
+  logic [COUNT_W-1:0] last_packet;
 
   always_comb begin
     entry = ram_data;
@@ -511,21 +558,21 @@ module packet_index
   end
 
   always_comb begin
-    offset = decide_stage.esn - tail;
-    known  = offset < 32'(live_count) && entry.esn_check == decide_stage.esn[SLOT_W +: ESN_CHECK_W]
-             && entry.destination == decide_stage.destination;
-    released_request = entry.released || !serial_less(decide_mark, decide_stage.esn);
+    known = decide_in_window && !(freed_q && decide_at_tail)
+            && entry.esn_check == decide_stage.esn[SLOT_W +: ESN_CHECK_W] && entry.destination == decide_stage.destination;
+    released_request = entry.released || !decide_below_mark;
+    last_packet = decide_stage.last[COUNT_W-1:0];
 
     // gap range: tag, release, sent, store loss, written, queue; a fetch skips release, sent and queue
-    if (!known || decide_stage.first > decide_stage.last || decide_stage.last >= 16'(entry.packets))
+    if (!known || decide_range_bad || decide_last_high || last_packet >= entry.packets)
       verdict = VERDICT_UNKNOWN;
     else if (!decide_stage.fetch && released_request)
       verdict = VERDICT_RELEASED;
-    else if (!decide_stage.fetch && decide_stage.last >= 16'(entry.sent))
+    else if (!decide_stage.fetch && last_packet >= entry.sent)
       verdict = VERDICT_UNWRITTEN;
     else if (entry.lost)
       verdict = VERDICT_STORE_LOST;
-    else if (decide_stage.last >= 16'(entry.settled))
+    else if (last_packet >= entry.settled)
       verdict = VERDICT_UNWRITTEN;
     else if (!decide_stage.fetch && decide_stage.queue_full)
       verdict = VERDICT_QUEUE_FULL;
@@ -535,10 +582,9 @@ module packet_index
     // tail advance: the entry at the tail, released, no read, every packet settled and sent
     advance_valid  = live_count != '0 && entry.esn_check == tail[SLOT_W +: ESN_CHECK_W];
     freed          = decide_stage.operation == OP_ADVANCE && advance_valid
-                     && (entry.released || !serial_less(mark_of_tail, tail))
+                     && (entry.released || tail_covered)
                      && entry.reads == '0 && entry.settled == entry.packets && entry.sent == entry.packets;
-    mark_taken     = decide_stage.operation == OP_MARK && serial_less(decide_mark, decide_stage.esn)
-                     && !serial_less(decide_newest, decide_stage.esn);
+    mark_taken     = decide_stage.operation == OP_MARK && decide_below_mark && decide_within_newest;
 
     next_entry = entry;
     case (decide_stage.operation)
@@ -660,15 +706,24 @@ module packet_index
     end
 
   // The store tail follows the base of the tail entry each time an advance reads it, and the
-  // head once the last live entry leaves.
+  // head once the last live entry leaves. It moves a cycle after the decision, which only delays
+  // the room it frees.
+  logic advance_seen, last_freed;
   logic [STORE_ADDR_W-1:0] tail_base;
-  assign tail_base = {entry.base_half, 1'b0};
 
   always_ff @(posedge clk)
-    if (reset) store_tail <= {1'b0, RESET_ADDRESS & ~STORE_ADDR_W'(1)};
-    else if (freed && live_count == 13'd1) store_tail <= head;
-    else if (decide_stage.operation == OP_ADVANCE && advance_valid)
-      store_tail <= {store_tail[POINTER_W-1] ^ (tail_base < store_tail[STORE_ADDR_W-1:0]), tail_base};
+    if (reset) begin
+      advance_seen <= 1'b0;
+      last_freed   <= 1'b0;
+      store_tail   <= {1'b0, RESET_ADDRESS & ~STORE_ADDR_W'(1)};
+    end else begin
+      advance_seen <= decide_stage.operation == OP_ADVANCE && advance_valid;
+      last_freed   <= freed && live_count == 13'd1;
+      tail_base    <= {entry.base_half, 1'b0};
+      if (last_freed) store_tail <= head;
+      else if (advance_seen)
+        store_tail <= {store_tail[POINTER_W-1] ^ (tail_base < store_tail[STORE_ADDR_W-1:0]), tail_base};
+    end
 
   // occupancy and allocation readiness
   logic [POINTER_W-1:0] room_needed;
@@ -682,7 +737,7 @@ module packet_index
       stall            <= 1'b0;
       throttle         <= 1'b0;
     end else begin
-      index_used <= index_used + 13'(allocate) - 13'(freed);
+      index_used <= index_used + 13'(allocate) - 13'(freed_q);
       store_used <= head - store_tail;
 
       // ready drops for the cycle after an allocation, before open is seen

@@ -643,7 +643,8 @@ module tb_packet_index;
     end
     check(table_ok, $sformatf("%s: entry table matches the reference", where));
     if (int'(dut.ram_stage.operation) != OP_ADVANCE && int'(dut.decide_stage.operation) != OP_ADVANCE
-        && int'(dut.ram_stage.operation) != OP_ALLOCATE && int'(dut.decide_stage.operation) != OP_ALLOCATE)
+        && int'(dut.read_stage.operation) != OP_ALLOCATE && int'(dut.ram_stage.operation) != OP_ALLOCATE
+        && int'(dut.decide_stage.operation) != OP_ALLOCATE && !dut.freed_q)
       check(dut.tail == shadow_tail && int'(dut.live_count) == shadow_live && int'(index_used) == shadow_live,
             $sformatf("%s: tail %h/%h live %0d index_used %0d reference %0d", where, dut.tail, shadow_tail,
                       dut.live_count, index_used, shadow_live));
@@ -1156,7 +1157,9 @@ module tb_packet_index;
   // raise every mark, as if the events between had been freed. The force holds until the next
   // reset, so the scenario after it must not free an entry.
   task automatic load_tail(bit [31:0] esn);
-    bit [31:0] step_tail = dut.tail;
+    bit [31:0] step_tail;
+    wait_quiet();
+    step_tail = dut.tail;
     monitor_on = 0;
     while (step_tail != esn) begin
       step_tail = esn - step_tail > 32'h2000_0000 ? step_tail + 32'h2000_0000 : esn;
