@@ -66,6 +66,7 @@ module tb_resend_framer;
     framer_outcome_t expected;
     bytes_t frame;
     bit accepted;
+    string note;
   } job_t;
 
   job_t jobs [int];                    // by tag, from creation to completion
@@ -191,7 +192,12 @@ module tb_resend_framer;
     case (variant)
       BAD_IP_CHECKSUM:   f[25] ^= 8'h01;
       BAD_IP_FIELD:      f[22] ^= 8'h20;
-      BAD_UDP_CHECKSUM:  f[42 + $urandom_range(0, f.size() - 43)] ^= 8'h10;
+      BAD_UDP_CHECKSUM: begin
+        int position;                   // drawn once, as for the ECC flip
+        position = 42 + $urandom_range(0, f.size() - 43);
+        f[position] ^= 8'h10;
+        job.note = $sformatf("byte %0d of %0d flipped", position, f.size());
+      end
       UDP_CHECKSUM_ZERO: begin f[40] = 0; f[41] = 0; end
       SHORT_FRAME:       f = f[0:39];
       default: ;
@@ -379,8 +385,12 @@ module tb_resend_framer;
       data = {store_memory.exists(address) ? store_memory[address] : 64'd0,
               store_memory.exists(address + 1) ? store_memory[address + 1] : 64'd0};
       flag = ecc_flag.exists(address) ? ecc_flag[address] : 0;
-      if (flag == 2)
-        data[$urandom_range(0, 127)] ^= 1'b1;
+      // The flipped bit is drawn once, since a compound assignment may evaluate its index twice.
+      if (flag == 2) begin
+        int bit_position;
+        bit_position = $urandom_range(0, 127);
+        data[bit_position] = !data[bit_position];
+      end
       read_data_valid <= 1'b1;
       read_data <= '{data: data, tag: pending_reads[0].tag,
                      last: pending_reads[0].sent + 1 == pending_reads[0].beats,
@@ -443,8 +453,8 @@ module tb_resend_framer;
         job_t job;
         job = jobs[tag];
         check(completion.outcome == job.expected,
-              $sformatf("tag %0d %s: outcome %s, expected %s", tag, job.variant.name(),
-                        completion.outcome.name(), job.expected.name()));
+              $sformatf("tag %0d %s: outcome %s, expected %s (%s)", tag, job.variant.name(),
+                        completion.outcome.name(), job.expected.name(), job.note));
         check(completion.resend == job.resend && completion.esn == job.request.esn &&
               completion.packet_index == job.request.packet_index &&
               completion.destination == job.request.destination &&
@@ -599,7 +609,7 @@ module tb_resend_framer;
     // stalls everywhere, mixed variants
     phase_start("stalls");
     set_knobs(20, 30, 30, 50, 50, 30);
-    for (int i = 0; i < 80; i++)
+    for (int i = 0; i < 200; i++)
       add_job($urandom_range(0, 1), $urandom_range(0, 2) == 0 ? variant_t'($urandom_range(0, VARIANTS - 1)) : GOOD,
               random_chunk());
     wait_idle(100000, "stalls");
@@ -674,7 +684,7 @@ module tb_resend_framer;
     // long random run with sram resets
     phase_start("random");
     set_knobs(12, 20, 20, 30, 20, 40);
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 20; round++) begin
       for (int i = 0; i < 60; i++)
         add_job($urandom_range(0, 1), $urandom_range(0, 3) == 0 ? variant_t'($urandom_range(0, VARIANTS - 1)) : GOOD,
                 random_chunk());
