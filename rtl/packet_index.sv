@@ -155,13 +155,13 @@ module packet_index
 
   // store ring pointers, lap in the top bit
   logic [POINTER_W-1:0] head, store_tail;
-  logic [POINTER_W-1:0] next_base, room_end;
+  logic [POINTER_W-1:0] next_base, next_base_q, room_end_q;
+  logic [2:0] head_quiet;
   logic wrap_before_next;
 
   always_comb begin
     wrap_before_next = 22'(head[STORE_ADDR_W-1:0]) + 22'(MAX_REGION_WORDS) > 22'(STORE_WORDS);
     next_base = wrap_before_next ? {~head[POINTER_W-1], {STORE_ADDR_W{1'b0}}} : head;
-    room_end  = next_base + POINTER_W'(MAX_REGION_WORDS);
   end
 
   // open event
@@ -200,8 +200,8 @@ module packet_index
       if (allocate) begin
         open         <= 1'b1;
         open_slot    <= allocate_esn[SLOT_W-1:0];
-        open_base    <= next_base;
-        head         <= next_base;
+        open_base    <= next_base_q;
+        head         <= next_base_q;
         multiplier   <= COUNT_W'(allocate_packets - 16'd1);
         multiplicand <= PRODUCT_W'(allocate_stride);
         last_offset  <= '0;
@@ -395,7 +395,7 @@ module packet_index
     issue.last        = lookup_waiting_request.last;
     issue.fetch       = lookup_waiting_request.fetch;
     issue.queue_full  = lookup_waiting_request.queue_full;
-    issue.base_half   = next_base[STORE_ADDR_W-1:1];
+    issue.base_half   = next_base_q[STORE_ADDR_W-1:1];
     issue.packets     = COUNT_W'(allocate_packets);
     issue.stride_half = allocate_stride[HALF_STRIDE_W:1];
     issue.last_half   = last_words[HALF_STRIDE_W:1];
@@ -444,6 +444,7 @@ module packet_index
   logic mark_sweep_pending, newest_sweep_pending, mark_sweep_stale, newest_sweep_stale;
   logic [31:0] mark_sweep_value, newest_sweep_value;
   logic [DEST_W-1:0] mark_read_address, newest_read_address, tail_destination;
+  logic [DEST_W-1:0] mark_sweep_next, newest_sweep_next;
   logic [1:0] tail_bank_q;
   logic [31:0] mark_read, newest_read;
   logic [3:0] tail_bank_covers;
@@ -456,8 +457,6 @@ module packet_index
   always_comb begin
     ram_needs_mark      = ram_stage.operation == OP_LOOKUP || ram_stage.operation == OP_MARK;
     ram_needs_newest    = ram_stage.operation == OP_MARK;
-    mark_read_address   = ram_needs_mark ? ram_stage.destination : mark_sweep;
-    newest_read_address = ram_needs_newest ? ram_stage.destination : newest_sweep;
     mark_read           = sweep_banks[mark_read_address[5:4]];
     newest_read         = newest[newest_read_address];
 
@@ -469,6 +468,8 @@ module packet_index
                           && ram_stage.operation != OP_ADVANCE && decide_stage.operation != OP_MARK;
     newest_sweep_write  = newest_sweep_pending && !newest_sweep_stale && !ram_needs_newest
                           && decide_stage.operation != OP_SENT;
+    mark_sweep_next     = initializing || mark_sweep_write ? mark_sweep + 1'b1 : mark_sweep;
+    newest_sweep_next   = initializing || newest_sweep_write ? newest_sweep + 1'b1 : newest_sweep;
   end
 
   // destination of the entry in the RAM stage, newest version first
@@ -488,10 +489,20 @@ module packet_index
     assign sweep_banks[bank] = marks[mark_read_address[3:0]];
   end
 
+  // Marks and ESNs are compared by the sign of their difference, which differs from serial_less
+  // only at exactly half the range apart; the sweep keeps every mark far closer to the tail.
+  function automatic logic at_or_below(input logic [31:0] lower, input logic [31:0] upper);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] difference;
+    /* verilator lint_on UNUSEDSIGNAL */
+    difference = upper - lower;
+    return !difference[31];
+  endfunction
+
   // Each bank's mark is compared with the tail before the bank is chosen. The tail holds from
   // the RAM stage of an advance to its DECIDE, since no advance runs closer than three cycles.
   always_comb begin
-    for (int bank = 0; bank < 4; bank++) tail_bank_covers[bank] = !serial_less(tail_banks_q[bank], tail);
+    for (int bank = 0; bank < 4; bank++) tail_bank_covers[bank] = at_or_below(tail, tail_banks_q[bank]);
     tail_covered = tail_bank_covers[tail_bank_q];
   end
 
@@ -522,6 +533,9 @@ module packet_index
       // An advance never follows a mark or another advance this closely, so no mark write
       // reaches the tail banks.
       tail_banks_q       <= tail_banks;
+      mark_read_address   <= read_stage.operation == OP_LOOKUP || read_stage.operation == OP_MARK
+                             ? read_stage.destination : mark_sweep_next;
+      newest_read_address <= read_stage.operation == OP_MARK ? read_stage.destination : newest_sweep_next;
       tail_bank_q        <= tail_destination[5:4];
       decide_slot_esn <= tail + 32'(SLOT_W'(ram_stage.slot - tail[SLOT_W-1:0]));
 
@@ -530,8 +544,8 @@ module packet_index
       // DECIDE takes off with freed_q.
       decide_in_window     <= ram_window_offset < 32'(ram_live);
       decide_at_tail       <= ram_stage.esn == tail;
-      decide_below_mark    <= serial_less(ram_mark, ram_stage.esn);
-      decide_within_newest <= !serial_less(ram_newest, ram_stage.esn);
+      decide_below_mark    <= !at_or_below(ram_stage.esn, ram_mark);
+      decide_within_newest <= at_or_below(ram_stage.esn, ram_newest);
       decide_range_bad     <= ram_stage.first > ram_stage.last;
       decide_last_high     <= ram_stage.last[15:COUNT_W] != '0;
       freed_q              <= freed;
@@ -628,7 +642,7 @@ module packet_index
       mark_write_address = decide_stage.destination;
       mark_write_data    = decide_stage.esn;
     end else if (mark_sweep_write) begin
-      mark_write = serial_less(mark_sweep_value, tail_minus_one);
+      mark_write = !at_or_below(tail_minus_one, mark_sweep_value);
       mark_write_address = mark_sweep;
     end
 
@@ -643,7 +657,7 @@ module packet_index
       newest_write_address = entry.destination;
       newest_write_data    = decide_slot_esn;
     end else if (newest_sweep_write)
-      newest_write = serial_less(newest_sweep_value, tail_minus_one);
+      newest_write = !at_or_below(tail_minus_one, newest_sweep_value);
   end
 
   assign tail_esn = tail;
@@ -673,14 +687,10 @@ module packet_index
       newest_sweep_value <= newest_read;
       mark_sweep_stale   <= mark_write && mark_write_address == mark_sweep;
       newest_sweep_stale <= newest_write && newest_write_address == newest_sweep;
-      if (initializing || mark_sweep_write) begin
-        mark_sweep         <= mark_sweep + 1'b1;
-        mark_sweep_pending <= 1'b0;
-      end else mark_sweep_pending <= mark_sweep_read;
-      if (initializing || newest_sweep_write) begin
-        newest_sweep         <= newest_sweep + 1'b1;
-        newest_sweep_pending <= 1'b0;
-      end else newest_sweep_pending <= newest_sweep_read;
+      mark_sweep   <= mark_sweep_next;
+      newest_sweep <= newest_sweep_next;
+      mark_sweep_pending   <= !initializing && !mark_sweep_write && mark_sweep_read;
+      newest_sweep_pending <= !initializing && !newest_sweep_write && newest_sweep_read;
 
       // Marks are loaded with the tail after reset and after a new first ESN on an empty index.
       if (initializing) begin
@@ -726,14 +736,22 @@ module packet_index
     end
 
   // occupancy and allocation readiness
+  // The next base and the room it needs follow the head two cycles behind it, and allocation
+  // waits until they have caught up.
   logic [POINTER_W-1:0] room_needed;
-  assign room_needed = room_end - store_tail;
+  assign room_needed = room_end_q - store_tail;
+
+  always_ff @(posedge clk) begin
+    next_base_q <= next_base;
+    room_end_q  <= next_base_q + POINTER_W'(MAX_REGION_WORDS);
+  end
 
   always_ff @(posedge clk)
     if (reset) begin
       index_used       <= '0;
       store_used       <= '0;
       ready_registered <= 1'b0;
+      head_quiet       <= '0;
       stall            <= 1'b0;
       throttle         <= 1'b0;
     end else begin
@@ -741,9 +759,10 @@ module packet_index
       store_used <= head - store_tail;
 
       // ready drops for the cycle after an allocation, before open is seen
-      ready_registered <= !allocate && !open && !initializing
+      head_quiet       <= allocate || close_now ? '0 : {head_quiet[1:0], 1'b1};
+      ready_registered <= !allocate && !open && !initializing && head_quiet[2]
                           && index_used < 13'(INDEX_ENTRIES) && room_needed <= STORE_SIZE;
-      allocate_base    <= next_base[STORE_ADDR_W-1:0];
+      allocate_base    <= next_base_q[STORE_ADDR_W-1:0];
 
       stall    <= index_used >= config_in.stall_index_level || store_used >= config_in.stall_store_level;
       throttle <= index_used >= config_in.throttle_index_level || store_used >= config_in.throttle_store_level;
