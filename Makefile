@@ -15,7 +15,7 @@ NEXTPNR    := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
 # what CI runs
 test:
-	bash tools/run_stages.sh lint pins unit top synth pack mutants
+	bash tools/run_stages.sh lint pins unit top synth+pack mutants
 
 # Domain resets are asserted asynchronously and released on the clock, so a unit may use
 # one either way, and SYNCASYNCNET is waived for the whole design

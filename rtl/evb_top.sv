@@ -1,7 +1,11 @@
 // Event-builder network interface, top level with the real I/O cells
 module evb_top
   import evb_pkg::*;
-(
+#(
+  // Link clock cycles the eye search spends on each delay tap. Simulation shortens it to
+  // reach alignment in tens of microseconds; the device keeps the default.
+  parameter int EYE_TAP_CYCLES = 256
+) (
   // clocks and reset
   input  logic reference_clock,
   input  logic detector_clock,       // LVDS
@@ -130,7 +134,7 @@ module evb_top
   for (genvar i = 0; i < LINKS; i++) begin : g_link
     localparam int SIDE = i < LINKS / 2 ? 0 : 1;
 
-    link_rx #(.LINK(i)) receiver (
+    link_rx #(.LINK(i), .EYE_TAP_CYCLES(EYE_TAP_CYCLES)) receiver (
       .pad(link_in[i]), .eclk(link_eclk[SIDE]), .sclk(link_sclk[SIDE]),
       .link_reset(link_reset[SIDE]), .delay_tap(delay_tap[i]),
       .core_clk, .core_reset,

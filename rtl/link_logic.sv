@@ -5,7 +5,9 @@
 // FIFO that the core side reads by descriptor.
 module link_logic
   import evb_pkg::*;
-(
+#(
+  parameter int EYE_TAP_CYCLES = 256
+) (
   // link side
   input  logic       sclk,
   input  logic       link_reset,
@@ -50,7 +52,7 @@ module link_logic
                         (code_error || (control && value != K28_5 && value != K27_7 && value != K29_7));
 
   // eye search
-  link_eye eye (
+  link_eye #(.TAP_CYCLES(EYE_TAP_CYCLES)) eye (
     .clk(sclk), .reset(link_reset), .symbol_error, .comma_kept, .comma_moved,
     .delay_load_n, .delay_move, .delay_direction, .tap(delay_tap),
     .locked, .search_started);

@@ -4,8 +4,9 @@ module link_rx
 #(
   /* verilator lint_off UNUSEDPARAM */
   // Only names the instance, every link behaves alike.
-  parameter int LINK = 0
+  parameter int LINK = 0,
   /* verilator lint_on UNUSEDPARAM */
+  parameter int EYE_TAP_CYCLES = 256
 ) (
   // link side
   input  logic pad,               // LVDS input buffer output
@@ -46,7 +47,7 @@ module link_rx
     .D(pad_delayed), .SCLK(sclk), .ECLK(eclk), .RST(link_reset), .ALIGNWD(1'b0),
     .Q0(sampled[3]), .Q1(sampled[2]), .Q2(sampled[1]), .Q3(sampled[0]));
 
-  link_logic receiver (
+  link_logic #(.EYE_TAP_CYCLES(EYE_TAP_CYCLES)) receiver (
     .sclk, .link_reset, .sampled, .delay_load_n, .delay_move, .delay_direction, .delay_tap,
     .core_clk, .core_reset, .aligned,
     .fragment_valid, .fragment_ready, .fragment, .data_valid, .data_ready, .data,

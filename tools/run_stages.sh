@@ -1,19 +1,45 @@
 #!/bin/bash
-# Runs each check stage on its own, so that one failure does not hide the others
+# Runs the check stages side by side, each group in order (a group is stages joined by +),
+# then prints every stage's log, so that one failure neither hides nor stops the others
 set -uo pipefail
+logs=build/stages
+mkdir -p "$logs"
+
+run_group() {
+  local stage start
+  for stage in ${1//+/ }; do
+    start=$(date +%s)
+    if make --no-print-directory "$stage" > "$logs/$stage.log" 2>&1; then
+      echo "passed in $(( $(date +%s) - start )) s" > "$logs/$stage.result"
+    else
+      echo "FAILED in $(( $(date +%s) - start )) s" > "$logs/$stage.result"
+      return
+    fi
+  done
+}
+
+stages=()
+for group in "$@"; do
+  for stage in ${group//+/ }; do
+    stages+=("$stage")
+    rm -f "$logs/$stage.result"
+  done
+  run_group "$group" &
+done
+wait
+
 passed=0
 failed=0
-for stage in "$@"; do
+for stage in "${stages[@]}"; do
   echo "=== make $stage"
-  start=$(date +%s)
-  if make --no-print-directory "$stage"; then
+  cat "$logs/$stage.log" 2>/dev/null
+  result=$(cat "$logs/$stage.result" 2>/dev/null || echo "FAILED, not run because an earlier stage of its group failed")
+  echo "=== make $stage: $result"
+  if [[ $result == passed* ]]; then
     passed=$((passed + 1))
-    result=passed
   else
     failed=$((failed + 1))
-    result=FAILED
   fi
-  echo "=== make $stage: $result in $(( $(date +%s) - start )) s"
 done
 echo "stages: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]

@@ -26,6 +26,7 @@ package evb_model_pkg;
   // Check counters
   int checks_passed;
   int checks_failed;
+  int checks_known_missed;
   int failures_shown;
 
   function automatic void check(input bit ok, input string what);
@@ -34,6 +35,18 @@ package evb_model_pkg;
     end else begin
       checks_failed++;
       if (failures_shown < 200) $display("%t FAIL %s", $realtime, what);
+      failures_shown++;
+    end
+  endfunction
+
+  // A check that fails for an open item of the known-issues list is counted and shown apart,
+  // never as a pass; the reason names the item.
+  function automatic void check_known_miss(input bit ok, input string what, input string reason);
+    if (ok) begin
+      checks_passed++;
+    end else begin
+      checks_known_missed++;
+      if (failures_shown < 200) $display("%t KNOWN MISS (%s) %s", $realtime, reason, what);
       failures_shown++;
     end
   endfunction

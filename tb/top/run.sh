@@ -42,7 +42,7 @@ summary=()
 # Model known-answer check
 if [[ " ${tests[*]} " == *" model "* ]]; then
   if [ $simulator = verilator ]; then
-    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module model_check \
+    verilator --binary --timing -j "${TB_BUILD_JOBS:-8}" -Wno-fatal -Wno-lint -Wno-style --top-module model_check \
       -Mdir "$build/model" rtl/evb_pkg.sv "${model[@]}" tb/model/model_check.sv > "$build/model_build.log" 2>&1 &&
       "$build/model/Vmodel_check" > "$build/model.log" 2>&1
   else
@@ -84,7 +84,7 @@ if [ ${#top_tests[@]} -gt 0 ]; then
   fi
 fi
 
-# Tests, two at a time, each with a wall-clock limit on top of its own simulated time-out
+# Tests, TB_JOBS at a time, each with a wall-clock limit on top of its own simulated time-out
 run_test() {
   local test=$1 options result line
   options=$(cat "tests/cases/top/$test.args" 2>/dev/null)
@@ -102,11 +102,13 @@ run_test() {
 for test in "${top_tests[@]}"; do
   rm -f "$build/$test.result"
   run_test "$test" &
-  while [ "$(jobs -rp | wc -l)" -ge 2 ]; do wait -n; done
+  while [ "$(jobs -rp | wc -l)" -ge "${TB_JOBS:-4}" ]; do wait -n; done
 done
 wait
 for test in "${top_tests[@]}"; do
   grep '^NOT RUN' "$build/$test.log"
+  grep -m 1 'KNOWN MISS' "$build/$test.log" | sed 's/^ *[0-9]* //'
+  grep '^[0-9]* known misses$' "$build/$test.log" | sed "s/^/$test: /"
   line=$(cat "$build/$test.result" 2>/dev/null || echo "$test: FAIL no result")
   [[ "$line" == *": FAIL"* ]] && status=1
   summary+=("$line")
