@@ -11,7 +11,7 @@ SEED       ?= 1
 SEEDS      ?= 1 2 3 4
 NEXTPNR    := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
-.PHONY: test lint unit top synth pack pins mutants model pnr seeds bitstream release clean FORCE
+.PHONY: test lint unit top synth pack pins mutants model ooc pnr seeds bitstream release clean FORCE
 
 # what CI runs
 test:
@@ -59,6 +59,9 @@ model:
 	$(MAKE) -C model
 
 # full-size runs, outside CI
+ooc:
+	bash flow/ooc_all.sh build/ooc
+
 build/pnr/seed_%/evb_top.config: build/synth/evb_top.json $(LPF) flow/pnr.sh
 	bash flow/pnr.sh $* build/pnr/seed_$*
 
@@ -72,7 +75,7 @@ build/evb_top.bit: build/pnr/seed_$(SEED)/evb_top.config
 
 bitstream: build/evb_top.bit
 
-release: test model seeds bitstream
+release: test model ooc seeds bitstream
 
 clean:
 	rm -rf build/synth build/pack build/pnr build/evb_top.bit

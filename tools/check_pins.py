@@ -35,7 +35,8 @@ def parse_top(path, package_path, fail):
     text = open(path).read()
     text = re.sub(r"//[^\n]*", "", text)
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
-    match = re.search(r"module\s+evb_top\b.*?\(\s*(.*?)\)\s*;", text, re.S)
+    match = re.search(r"module\s+evb_top\b(?:\s+import\s+[\w:*]+\s*;)?\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*\(\s*(.*?)\)\s*;",
+                      text, re.S)
     if not match:
         fail(f"{path}: no evb_top port list")
         return {}
