@@ -19,8 +19,8 @@ module index_pulse_fifo
   logic [SLOT_W-1:0] memory [DEPTH];
   logic [POINTER_W-1:0] head, tail;
   logic [POINTER_W:0] level;
+  logic empty;
 
-  wire empty   = level == '0;
   wire full    = level == (POINTER_W + 1)'(DEPTH);
   wire pop     = out_valid && out_ready && !empty;
   wire through = in_valid && empty && out_ready;
@@ -38,10 +38,12 @@ module index_pulse_fifo
       head  <= '0;
       tail  <= '0;
       level <= '0;
+      empty <= 1'b1;
     end else begin
       if (push) tail <= tail + 1'b1;
       if (pop) head <= head + 1'b1;
       level <= level + (POINTER_W + 1)'(push) - (POINTER_W + 1)'(pop);
+      empty <= level + (POINTER_W + 1)'(push) - (POINTER_W + 1)'(pop) == '0;
     end
 
 endmodule

@@ -244,10 +244,21 @@ module packet_index
     .overflow(written_overflow));
 
   // An sram reset reports every pending packet lost, one per cycle, while frames go on being
-  // sent, so this queue is the deep one. The store's write buffer holds about 100 packets.
-  index_pulse_fifo #(.DEPTH(64)) lost_queue (
+  // sent, at most one in five cycles and served first. The lost queue then fills by a fifth of
+  // the burst, about 20 for the 100 packets that the store's write buffer holds.
+  index_pulse_fifo #(.DEPTH(32)) lost_queue (
     .clk, .reset, .in_valid(write_lost), .in_slot(write_lost_slot),
     .out_valid(lost_queued), .out_ready(lost_take), .out_slot(lost_queued_slot), .overflow(lost_overflow));
+
+  // request against one version of an entry
+  typedef struct packed {
+    logic tag;                 // ESN[18:12] and destination match
+    logic below_packets;       // last packet below the count, sent and settled
+    logic below_sent;
+    logic below_settled;
+    logic released;
+    logic lost;
+  } checks_t;
 
   // pipeline registers
   request_t read_stage, ram_stage;
@@ -256,8 +267,9 @@ module packet_index
   /* verilator lint_on UNUSEDSIGNAL */
   logic decide_from_last, decide_from_second;
   logic [31:0] decide_slot_esn;
-  logic decide_in_window, decide_at_tail, decide_below_mark, decide_within_newest, decide_range_bad, decide_last_high;
+  logic decide_in_window, decide_at_tail, decide_below_mark, decide_range_bad, decide_last_high;
   logic freed_q;
+  checks_t checks_ram, checks_last, checks_second, decide_checks;
   logic [31:0] ram_window_offset, ram_mark, ram_newest;
   logic [12:0] ram_live;
   logic decide_writes, last_valid;
@@ -323,7 +335,7 @@ module packet_index
                  GRANT_ADVANCE = 10;
 
   request_t issue;
-  logic advance_allowed;
+  logic advance_allowed, index_occupied;
   logic [SOURCES-1:0] request, grant;
   logic [SOURCES-1:0][SLOT_W-1:0] source_slot;
   logic [SLOT_W-1:0] advance_slot;
@@ -331,9 +343,13 @@ module packet_index
   // An advance waits for the two before it to write the tail, and for a mark written by the
   // operation just ahead, which its RAM cycle could not see. It reads the tail that DECIDE
   // writes in this cycle.
-  assign advance_allowed = index_used != '0 && read_stage.operation != OP_ADVANCE
+  assign advance_allowed = index_occupied && read_stage.operation != OP_ADVANCE
                            && read_stage.operation != OP_MARK && ram_stage.operation != OP_ADVANCE;
   assign advance_slot = freed ? tail[SLOT_W-1:0] + 1'b1 : tail[SLOT_W-1:0];
+
+  function automatic logic [SOURCES-1:0] higher(input int source);
+    return SOURCES'((1 << source) - 1);
+  endfunction
 
   always_comb begin
     request = '0;
@@ -350,7 +366,7 @@ module packet_index
       request[GRANT_LOOKUP]    = lookup_waiting;
       request[GRANT_ADVANCE]   = advance_allowed;
     end
-    grant = request & (~request + 1'b1);
+    for (int source = 0; source < SOURCES; source++) grant[source] = request[source] && !(|(request & higher(source)));
 
     source_slot = '0;
     source_slot[GRANT_ALLOCATE]  = allocate_esn[SLOT_W-1:0];
@@ -437,14 +453,17 @@ module packet_index
   end
 
   // Marks are kept in four banks of 16 so that the tail entry's mark can be registered from
-  // the banks before the last select. Newest sent ESNs are read for marks only. A port that
-  // the RAM stage does not need serves the sweep.
+  // the banks before the last select. Newest sent ESNs are kept in block RAM and read for marks
+  // only. A port that the RAM stage does not need serves the sweep.
   logic [31:0] newest [DESTINATIONS];
+  logic newest_written;
+  logic [DEST_W-1:0] newest_written_address;
+  logic [31:0] newest_written_data, newest_seen, decide_newest;
   logic ram_needs_mark, ram_needs_newest, mark_sweep_read, newest_sweep_read, mark_sweep_write, newest_sweep_write;
   logic mark_sweep_pending, newest_sweep_pending, mark_sweep_stale, newest_sweep_stale;
   logic [31:0] mark_sweep_value, newest_sweep_value;
   logic [DEST_W-1:0] mark_read_address, newest_read_address, tail_destination;
-  logic [DEST_W-1:0] mark_sweep_next, newest_sweep_next;
+  logic [DEST_W-1:0] mark_sweep_next, newest_sweep_next, newest_read_address_next;
   logic [1:0] tail_bank_q;
   logic [31:0] mark_read, newest_read;
   logic [3:0] tail_bank_covers;
@@ -458,7 +477,8 @@ module packet_index
     ram_needs_mark      = ram_stage.operation == OP_LOOKUP || ram_stage.operation == OP_MARK;
     ram_needs_newest    = ram_stage.operation == OP_MARK;
     mark_read           = sweep_banks[mark_read_address[5:4]];
-    newest_read         = newest[newest_read_address];
+    newest_seen         = newest_written && newest_written_address == newest_read_address
+                          ? newest_written_data : newest_read;
 
     // The sweep reads a mark through a free port in one cycle and raises it in the next, unless
     // DECIDE writes one then, the RAM stage reads one, or the mark changed in between.
@@ -470,6 +490,7 @@ module packet_index
                           && decide_stage.operation != OP_SENT;
     mark_sweep_next     = initializing || mark_sweep_write ? mark_sweep + 1'b1 : mark_sweep;
     newest_sweep_next   = initializing || newest_sweep_write ? newest_sweep + 1'b1 : newest_sweep;
+    newest_read_address_next = read_stage.operation == OP_MARK ? read_stage.destination : newest_sweep_next;
   end
 
   // destination of the entry in the RAM stage, newest version first
@@ -508,6 +529,10 @@ module packet_index
 
   always_ff @(posedge clk) begin
     if (newest_write) newest[newest_write_address] <= newest_write_data;
+    newest_read            <= newest[newest_read_address_next];
+    newest_written         <= newest_write;
+    newest_written_address <= newest_write_address;
+    newest_written_data    <= newest_write_data;
   end
 
   always_ff @(posedge clk)
@@ -535,7 +560,7 @@ module packet_index
       tail_banks_q       <= tail_banks;
       mark_read_address   <= read_stage.operation == OP_LOOKUP || read_stage.operation == OP_MARK
                              ? read_stage.destination : mark_sweep_next;
-      newest_read_address <= read_stage.operation == OP_MARK ? read_stage.destination : newest_sweep_next;
+      newest_read_address <= newest_read_address_next;
       tail_bank_q        <= tail_destination[5:4];
       decide_slot_esn <= tail + 32'(SLOT_W'(ram_stage.slot - tail[SLOT_W-1:0]));
 
@@ -545,11 +570,31 @@ module packet_index
       decide_in_window     <= ram_window_offset < 32'(ram_live);
       decide_at_tail       <= ram_stage.esn == tail;
       decide_below_mark    <= !at_or_below(ram_stage.esn, ram_mark);
-      decide_within_newest <= at_or_below(ram_stage.esn, ram_newest);
+      decide_newest        <= ram_newest;
       decide_range_bad     <= ram_stage.first > ram_stage.last;
       decide_last_high     <= ram_stage.last[15:COUNT_W] != '0;
       freed_q              <= freed;
+
+      // The entry checks of a lookup are made here against every version that DECIDE may take:
+      // the one DECIDE writes now, the one written last cycle, and the RAM's.
+      checks_last   <= check_entry(next_entry, ram_stage);
+      checks_second <= check_entry(last_entry, ram_stage);
+      checks_ram    <= check_entry(ram_read, ram_stage);
     end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic checks_t check_entry(input entry_t candidate, input request_t asked);
+  /* verilator lint_on UNUSEDSIGNAL */
+    checks_t result;
+    result.tag           = candidate.esn_check == asked.esn[SLOT_W +: ESN_CHECK_W]
+                           && candidate.destination == asked.destination;
+    result.below_packets = asked.last[COUNT_W-1:0] < candidate.packets;
+    result.below_sent    = asked.last[COUNT_W-1:0] < candidate.sent;
+    result.below_settled = asked.last[COUNT_W-1:0] < candidate.settled;
+    result.released      = candidate.released;
+    result.lost          = candidate.lost;
+    return result;
+  endfunction
 
   // request checks in the RAM stage, with the mark and newest sent ESN written at this edge
   always_comb begin
@@ -557,48 +602,58 @@ module packet_index
     ram_live   = live_count + 13'(decide_stage.operation == OP_ALLOCATE);
     ram_mark   = mark_taken && decide_stage.destination == ram_stage.destination ? decide_stage.esn : mark_read;
     ram_newest = decide_stage.operation == OP_SENT && entry.destination == ram_stage.destination
-                 ? decide_slot_esn : newest_read;
+                 ? decide_slot_esn : newest_seen;
   end
 
   // DECIDE
-  logic known, released_request, advance_valid;
+  logic known, released_request, advance_valid, accepted;
   logic [2:0] verdict;
-  logic [COUNT_W-1:0] last_packet;
 
   always_comb begin
     entry = ram_data;
-    if (decide_from_second) entry = second_entry;
-    if (decide_from_last) entry = last_entry;
+    decide_checks = checks_ram;
+    if (decide_from_second) begin
+      entry = second_entry;
+      decide_checks = checks_second;
+    end
+    if (decide_from_last) begin
+      entry = last_entry;
+      decide_checks = checks_last;
+    end
   end
 
   always_comb begin
-    known = decide_in_window && !(freed_q && decide_at_tail)
-            && entry.esn_check == decide_stage.esn[SLOT_W +: ESN_CHECK_W] && entry.destination == decide_stage.destination;
-    released_request = entry.released || !decide_below_mark;
-    last_packet = decide_stage.last[COUNT_W-1:0];
+    known = decide_in_window && !(freed_q && decide_at_tail) && decide_checks.tag;
+    released_request = decide_checks.released || !decide_below_mark;
 
     // gap range: tag, release, sent, store loss, written, queue; a fetch skips release, sent and queue
-    if (!known || decide_range_bad || decide_last_high || last_packet >= entry.packets)
+    if (!known || decide_range_bad || decide_last_high || !decide_checks.below_packets)
       verdict = VERDICT_UNKNOWN;
     else if (!decide_stage.fetch && released_request)
       verdict = VERDICT_RELEASED;
-    else if (!decide_stage.fetch && last_packet >= entry.sent)
+    else if (!decide_stage.fetch && !decide_checks.below_sent)
       verdict = VERDICT_UNWRITTEN;
-    else if (entry.lost)
+    else if (decide_checks.lost)
       verdict = VERDICT_STORE_LOST;
-    else if (last_packet >= entry.settled)
+    else if (!decide_checks.below_settled)
       verdict = VERDICT_UNWRITTEN;
     else if (!decide_stage.fetch && decide_stage.queue_full)
       verdict = VERDICT_QUEUE_FULL;
     else
       verdict = VERDICT_ACCEPTED;
 
+    // the same decision as one product, for the read count
+    accepted = known && !decide_range_bad && !decide_last_high && decide_checks.below_packets
+               && !decide_checks.lost && decide_checks.below_settled
+               && (decide_stage.fetch || (!released_request && decide_checks.below_sent && !decide_stage.queue_full));
+
     // tail advance: the entry at the tail, released, no read, every packet settled and sent
     advance_valid  = live_count != '0 && entry.esn_check == tail[SLOT_W +: ESN_CHECK_W];
     freed          = decide_stage.operation == OP_ADVANCE && advance_valid
                      && (entry.released || tail_covered)
                      && entry.reads == '0 && entry.settled == entry.packets && entry.sent == entry.packets;
-    mark_taken     = decide_stage.operation == OP_MARK && decide_below_mark && decide_within_newest;
+    mark_taken     = decide_stage.operation == OP_MARK && decide_below_mark
+                     && at_or_below(decide_stage.esn, decide_newest);
 
     next_entry = entry;
     case (decide_stage.operation)
@@ -622,7 +677,7 @@ module packet_index
         next_entry.lost    = 1'b1;
       end
       OP_SENT:      next_entry.sent = entry.sent + 1'b1;
-      OP_LOOKUP:    if (verdict == VERDICT_ACCEPTED) next_entry.reads = entry.reads + 1'b1;
+      OP_LOOKUP:    if (accepted) next_entry.reads = entry.reads + 1'b1;
       OP_READ_DONE: if (entry.reads != '0) next_entry.reads = entry.reads - 1'b1;
       OP_RELEASE:   if (known) next_entry.released = 1'b1;
       default: ;
@@ -684,7 +739,7 @@ module packet_index
 
       // sweep: read, then raise and step on, or read the same destination again
       mark_sweep_value   <= mark_read;
-      newest_sweep_value <= newest_read;
+      newest_sweep_value <= newest_seen;
       mark_sweep_stale   <= mark_write && mark_write_address == mark_sweep;
       newest_sweep_stale <= newest_write && newest_write_address == newest_sweep;
       mark_sweep   <= mark_sweep_next;
@@ -749,6 +804,7 @@ module packet_index
   always_ff @(posedge clk)
     if (reset) begin
       index_used       <= '0;
+      index_occupied   <= 1'b0;
       store_used       <= '0;
       ready_registered <= 1'b0;
       head_quiet       <= '0;
@@ -756,6 +812,7 @@ module packet_index
       throttle         <= 1'b0;
     end else begin
       index_used <= index_used + 13'(allocate) - 13'(freed_q);
+      index_occupied <= index_used != '0;
       store_used <= head - store_tail;
 
       // ready drops for the cycle after an allocation, before open is seen
