@@ -79,6 +79,18 @@ module evb_top
     .outage_cycles, .count_outage
   );
 
+  // Every core unit takes its own registered copy of the core reset, so that the reset does
+  // not reach across the die in the cycle it is used
+  localparam int CORE_UNITS = LINKS + PORTS + 6;
+  localparam int RESET_MERGER = LINKS + PORTS, RESET_SEGMENTER = RESET_MERGER + 1,
+                 RESET_INDEX = RESET_MERGER + 2, RESET_STORE = RESET_MERGER + 3,
+                 RESET_SCHEDULER = RESET_MERGER + 4, RESET_HOST = RESET_MERGER + 5;
+  logic [CORE_UNITS-1:0] unit_reset;
+
+  for (genvar u = 0; u < CORE_UNITS; u++) begin : g_unit_reset
+    reset_pipe copy (.clk(core_clk), .reset_in(core_reset), .reset_out(unit_reset[u]));
+  end
+
   // host registers
   evb_config_t config_value;
   logic table_write_valid;
@@ -110,7 +122,7 @@ module evb_top
   end
 
   host_regs host (
-    .clk(core_clk), .reset(core_reset),
+    .clk(core_clk), .reset(unit_reset[RESET_HOST]),
     .qspi_sck, .qspi_cs_n, .qspi_io_in(qspi_io), .qspi_io_out(qspi_out), .qspi_io_oe(qspi_oe),
     .mdc, .mdio_in(mdio), .mdio_out, .mdio_oe,
     .config_out(config_value), .table_write_valid, .table_write,
@@ -137,7 +149,7 @@ module evb_top
     link_rx #(.LINK(i), .EYE_TAP_CYCLES(EYE_TAP_CYCLES)) receiver (
       .pad(link_in[i]), .eclk(link_eclk[SIDE]), .sclk(link_sclk[SIDE]),
       .link_reset(link_reset[SIDE]), .delay_tap(delay_tap[i]),
-      .core_clk, .core_reset,
+      .core_clk, .core_reset(unit_reset[i]),
       .aligned(link_aligned[i]),
       .fragment_valid(fragment_valid[i]), .fragment_ready(fragment_ready[i]), .fragment(fragment[i]),
       .data_valid(data_valid[i]), .data_ready(data_ready[i]), .data(link_data[i]),
@@ -160,7 +172,7 @@ module evb_top
   logic out_of_step;
 
   event_merger merger (
-    .clk(core_clk), .reset(core_reset), .config_in(config_value),
+    .clk(core_clk), .reset(unit_reset[RESET_MERGER]), .config_in(config_value),
     .table_write_valid, .table_write,
     .link_aligned, .link_outage,
     .fragment_valid, .fragment_ready, .fragment,
@@ -191,7 +203,7 @@ module evb_top
   logic [SLOT_W-1:0] written_slot, sent_slot;
 
   fresh_segmenter segmenter (
-    .clk(core_clk), .reset(core_reset), .config_in(config_value),
+    .clk(core_clk), .reset(unit_reset[RESET_SEGMENTER]), .config_in(config_value),
     .table_write_valid, .table_write,
     .event_valid, .event_ready, .event_desc,
     .word_valid, .word_ready, .word, .word_last,
@@ -204,7 +216,7 @@ module evb_top
   );
 
   packet_index index (
-    .clk(core_clk), .reset(core_reset), .config_in(config_value),
+    .clk(core_clk), .reset(unit_reset[RESET_INDEX]), .config_in(config_value),
     .allocate_ready, .allocate_valid, .allocate_esn, .allocate_destination,
     .allocate_packets, .allocate_stride, .allocate_base,
     .close_valid, .close_end,
@@ -228,7 +240,7 @@ module evb_top
   logic [SLOT_W-1:0] write_lost_slot;
 
   store_ctrl store (
-    .clk(core_clk), .reset(core_reset), .sram_clk(sram_clk_int), .sram_reset, .sram_capture_clk,
+    .clk(core_clk), .reset(unit_reset[RESET_STORE]), .sram_clk(sram_clk_int), .sram_reset, .sram_capture_clk,
     .write_valid(store_valid), .write_ready(store_ready), .write_request(store_write),
     .written_valid, .written_slot,
     .read_valid(1'b0), .read_ready, .read_request('0),
@@ -249,7 +261,7 @@ module evb_top
   logic [PORTS-1:0] port_count_frame;
 
   port_scheduler scheduler (
-    .clk(core_clk), .reset(core_reset), .port_reset(tx_reset_at_core),
+    .clk(core_clk), .reset(unit_reset[RESET_SCHEDULER]), .port_reset(tx_reset_at_core),
     .direct_room, .frame_valid, .frame_ready, .frame_data, .frame_last, .frame_meta,
     .tx_valid, .tx_ready, .tx_data, .tx_last, .tx_last_bytes,
     .sent_valid, .sent_slot, .sent_dropped, .count_frame(port_count_frame)
@@ -268,7 +280,7 @@ module evb_top
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     gige_mac #(.PORT(p)) mac (
-      .core_clk, .core_reset,
+      .core_clk, .core_reset(unit_reset[LINKS + p]),
       .tx_clk, .tx_reset(tx_reset[p]),
       .rx_clk(rgmii_rxc[p]), .rx_reset(rx_reset[p]),
       .address(config_value.port_address[p]), .control_udp_port(config_value.control_udp_port),
