@@ -42,8 +42,13 @@ module index_pulse_fifo
     end else begin
       if (push) tail <= tail + 1'b1;
       if (pop) head <= head + 1'b1;
-      level <= level + (POINTER_W + 1)'(push) - (POINTER_W + 1)'(pop);
-      empty <= level + (POINTER_W + 1)'(push) - (POINTER_W + 1)'(pop) == '0;
+      if (push && !pop) begin
+        level <= level + 1'b1;
+        empty <= 1'b0;
+      end else if (pop && !push) begin
+        level <= level - 1'b1;
+        empty <= level == (POINTER_W + 1)'(1);
+      end
     end
 
 endmodule
