@@ -258,6 +258,10 @@ module packet_index
     logic below_settled;
     logic released;
     logic lost;
+    logic no_reads;            // no read in flight, every packet settled, every packet sent
+    logic all_settled;
+    logic all_sent;
+    logic tail_tag;            // ESN[18:12] of the tail
   } checks_t;
 
   // pipeline registers
@@ -575,8 +579,9 @@ module packet_index
       decide_last_high     <= ram_stage.last[15:COUNT_W] != '0;
       freed_q              <= freed;
 
-      // The entry checks of a lookup are made here against every version that DECIDE may take:
-      // the one DECIDE writes now, the one written last cycle, and the RAM's.
+      // The entry checks of a lookup or advance are made here against every version that
+      // DECIDE may take: the one DECIDE writes now, the one written last cycle, and the RAM's.
+      // The tail does not move between an advance's RAM stage and its DECIDE.
       checks_last   <= check_entry(next_entry, ram_stage);
       checks_second <= check_entry(last_entry, ram_stage);
       checks_ram    <= check_entry(ram_read, ram_stage);
@@ -593,6 +598,10 @@ module packet_index
     result.below_settled = asked.last[COUNT_W-1:0] < candidate.settled;
     result.released      = candidate.released;
     result.lost          = candidate.lost;
+    result.no_reads      = candidate.reads == '0;
+    result.all_settled   = candidate.settled == candidate.packets;
+    result.all_sent      = candidate.sent == candidate.packets;
+    result.tail_tag      = candidate.esn_check == tail[SLOT_W +: ESN_CHECK_W];
     return result;
   endfunction
 
@@ -648,10 +657,10 @@ module packet_index
                && (decide_stage.fetch || (!released_request && decide_checks.below_sent && !decide_stage.queue_full));
 
     // tail advance: the entry at the tail, released, no read, every packet settled and sent
-    advance_valid  = live_count != '0 && entry.esn_check == tail[SLOT_W +: ESN_CHECK_W];
+    advance_valid  = live_count != '0 && decide_checks.tail_tag;
     freed          = decide_stage.operation == OP_ADVANCE && advance_valid
-                     && (entry.released || tail_covered)
-                     && entry.reads == '0 && entry.settled == entry.packets && entry.sent == entry.packets;
+                     && (decide_checks.released || tail_covered)
+                     && decide_checks.no_reads && decide_checks.all_settled && decide_checks.all_sent;
     mark_taken     = decide_stage.operation == OP_MARK && decide_below_mark
                      && at_or_below(decide_stage.esn, decide_newest);
 
