@@ -3,11 +3,11 @@
 // The index is a ring of 4,096 entries in EBR, one per stored event at slot ESN mod 4096, and the
 // store is a ring of 2M words whose head moves when an event is closed and whose tail follows the
 // oldest live event. Every operation on an entry (allocation, close, counts, gap lookups, read ends,
-// releases and tail advances) takes one slot of a three-stage pipeline: READ presents the slot to
-// the RAM, DECIDE takes the entry from WRITE or from the entry written last cycle when either holds
-// the same slot, decides, and writes the tail and release marks, and WRITE writes the entry back.
-// Count pulses that cannot wait are queued, and a sweep raises one destination's mark per turn to
-// the tail, so that no mark falls half the ESN range behind.
+// releases and tail advances) takes one slot of a pipeline: READ presents the slot to the RAM, RAM
+// reads it, and DECIDE takes the entry from the one written last cycle or the cycle before when
+// either holds the same slot, decides, writes the tail and marks, and writes the entry back.
+// Count pulses that cannot wait are queued, and a sweep raises the marks to the tail, so that no
+// mark falls half the ESN range behind.
 module packet_index
   import evb_pkg::*;
 #(
@@ -438,7 +438,7 @@ module packet_index
   //
   // DECIDE: the entry comes from the entry written last cycle or the one before when either
   // holds the same slot, since the RAM read missed both. The operation is decided, the tail
-  // and marks are written, and the entry is written back at the end of the cycle.
+  // and mark are written, and the entry is written back at the end of the cycle.
 
   // Every operation but a mark writes its entry back, changed or not, so the bypass selects
   // follow from the slots alone.
