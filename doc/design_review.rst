@@ -7,10 +7,15 @@ failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. A second pass over the changed plan added the cases S-1 to S-6,
 and writing the specification added DR-11 to DR-18.
 
-"Not run yet" means that the test does not exist or has not been run against
-the design. The top-level tests named here are in tb/top (smoke, drift, errors,
-largest, wrap, resets, mtu576). Resends, releases, credits, deferral and the
-notices are not built yet, so every test of them is planned.
+"Not run" means that the test does not exist or has not been run against the
+design. The top-level tests named here are in tb/top (smoke, drift, errors,
+largest, wrap, resets, mtu576), and smoke, drift, errors and mtu576 pass as
+well as those named in the rows. The packet index with release tracking and
+the store-read framer are written and pass their unit testbenches, but the
+resend and credit unit, deferral and the notices are not built, so the top
+level ties the index's lookup, release, read and skip ports off and does not
+instantiate the framer. Every test of resends, releases, credits, deferral and
+the notices is therefore planned.
 
 Faults and fixes
 ----------------
@@ -33,8 +38,9 @@ Faults and fixes
      - Every frame goes to the store, and to its port's direct queue only if
        the queue has room, the destination has credit and no deferred frames.
        Otherwise it is deferred and fetched later, in order.
-     - Full-rate run at 100 kHz, clustered table, bimodal event sizes. Not run
-       yet.
+     - Open until deferral is built. Full-rate run at 100 kHz, clustered
+       table, bimodal event sizes: not run. The missed check of tb/top largest
+       (DR-3) waits for this fix.
    * - DR-2
      - A destination without credit stopped the segmenter, so the 9 events
        that arrive after throttle had to fit in 4 KiB per link, which holds
@@ -50,7 +56,9 @@ Faults and fixes
      - high
      - Largest fragment 2,048 bytes, FIFO sized for it (design specification,
        section Link FIFO).
-     - tb/top largest. Not run yet.
+     - tb/top largest, run: 904 checks pass and 27 are listed misses, all of
+       one check, that both events are in the store 100 us after their last
+       fragment. Meeting it needs deferral (DR-1).
    * - DR-4
      - With resends limited to a share of a port, a 16-range report from
        destination A put B's first resent frame 228 to 735 us after B's report.
@@ -68,7 +76,9 @@ Faults and fixes
      - Each entry counts packets written. A range whose packets are written is
        served, and one that is not yet written is refused with 0x05 and asked
        again, so it is never read early.
-     - Gap report for packet 0 while later packets are written. Planned.
+     - Gap report for packet 0 while later packets are written: planned. The
+       index's verdicts, the unwritten refusal included, pass the packet index
+       unit testbench.
    * - DR-6
      - A release mark near 2^32 released ESN 5 at once, an unused mark
        released everything after 2^31 events, stale marks and limits after a
@@ -77,8 +87,12 @@ Faults and fixes
      - high
      - Serial-number arithmetic everywhere, marks raised with the tail, and a
        run epoch in every frame and message, advanced at each core reset.
-     - tb/top wrap and resets (epoch). Not run yet. Release and credit parts
-       planned.
+     - tb/top wrap, run and passed (207 checks, event numbers and ESN across
+       2^32, 0xFFFFFFFF merged before 0). tb/top resets, run and passed (959
+       checks, the run epoch advances on a core reset). Core reset with
+       replayed marks and credits is printed as not run. Marks across the ESN
+       wrap pass the packet index unit testbench. Release and credit parts at
+       the top level planned.
    * - DR-7
      - A link reset flushed a FIFO while a lane copied a fragment, and after
        the clock returned the links realigned at different times, so events
@@ -86,30 +100,32 @@ Faults and fixes
      - high
      - A link reset rolls back only the write side. The merger resumes every
        aligned link at the first common event number.
-     - tb/top resets (left link reset between events). Clock outage in
-       mid-copy planned. Not run yet.
+     - tb/top resets, run and passed: a left link reset between events, with
+       the merger resuming at the common event. Clock outage in mid-copy:
+       planned.
    * - DR-8
      - An SRAM reset during a resend left three reads counted in flight and
        the framer waiting, so resends stopped and the tail froze.
      - high
      - Reads are tagged and failed on an SRAM reset, unacknowledged writes make
        their events store-lost, and refused ranges get a notice.
-     - SRAM reset alone during reads and writes. Planned.
+     - SRAM reset alone during reads and writes: planned (tb/top resets prints
+       it as not run). The framer's failed reads, mid-frame and before data,
+       pass the store-read framer unit testbench.
    * - DR-9
      - The port budget used the average port. The fullest port of 64
        destinations carries 11, which leaves 1.52 Gb/s of resends in all at
        MTU 1500 and 1.09 Gb/s at MTU 576.
      - medium
      - Budget by the fullest port (design specification, section Ports).
-     - Full-rate runs at MTU 1500 and 576 with 1.5 Gb/s of resends. Not run
-       yet.
+     - Full-rate runs at MTU 1500 and 576 with 1.5 Gb/s of resends. Not run.
    * - DR-10
      - At 100 kHz a link has 300 symbols per event, all taken by fragment data
        at 240 Mb/s, so framing and commas did not fit.
      - medium
      - The 240 Mb/s includes framing, recorded as a contradiction. A K28.5 is
        required between fragments and a burst after the clock returns.
-     - Link at its highest legal occupancy with a clock outage. Not run yet.
+     - Link at its highest legal occupancy with a clock outage. Not run.
    * - DR-11
      - Link 3 stops while the others carry 285-byte fragments at 100 kHz, line
        rate. Each timeout restarts when the next event reaches the heads, so
@@ -117,10 +133,9 @@ Faults and fixes
        received 29 fragments of 37 words and the merger has taken two, which
        needs 1,036 of 1,024 words, and every live link drops a fragment.
      - high
-     - Open. Either measure each timeout from the commit of the event's first
-       fragment at any link (needs a commit time in the descriptor, a package
-       change), or reset DEAD_LINK to 2 (at most 6,768 of 8,192 bytes).
-     - Dead link at line rate. Planned.
+     - Closed. DEAD_LINK resets to 2, so a live link holds at most 6,768 of
+       8,192 bytes (design specification, section Link FIFO).
+     - Dead link at line rate: not run.
    * - DR-12
      - A mode-0 slave that changes on the falling edge, oversampled at 75 MHz,
        changes up to 98 ns after the rising edge, after the host samples at 80
@@ -128,14 +143,16 @@ Faults and fixes
      - medium
      - We launch after the detected rising edge, between 26 and 58 ns after
        it. This is stated as an exception in the interface specification.
-     - QSPI reads at 12.5 MHz with the host sampling at the rising edge. Not
-       run yet.
+     - tb/unit/host_regs, run and passed: QSPI reads at 12.5 MHz with the host
+       sampling at the rising edge, with zero-delay pins. The pin timing is in
+       the I/O timing budget only.
    * - DR-13
      - DELAY_TAP n at 0x0030 + n overlapped PORT 4 (0x0030 to 0x0032) and
        PORT 5 (0x0034 to 0x0036), so writing a port address aliased a tap.
      - medium
-     - DELAY_TAP moved to 0x0040 + n.
-     - Read back every register after writing all of them. Not run yet.
+     - Closed. DELAY_TAP moved to 0x0040 + n.
+     - tb/unit/host_regs, run and passed: it reads back every register kind,
+       the DELAY_TAP block included.
    * - DR-14
      - SRAM read data captured on the third SRAM clock edge misses hold by
        0.14 ns at the assumed fast corner.
@@ -147,15 +164,20 @@ Faults and fixes
      - 1,024 x 72 link FIFOs (+32 EBRs) and 512 x 128 direct queues (+16)
        raise the EBR count from 140 to about 188 of 208, 90%.
      - medium
-     - None: both sizes come from failing cases (S-1, S-2). Placement at that
-       fill has to be shown.
-     - Whole-design synthesis and placement. Not run yet.
+     - None: both sizes come from failing cases (S-1, S-2).
+     - Whole-design synthesis, run: 147 DP16KD of 208 before the resend and
+       credit unit and the framer (10 and 4 more in the budget). Placement and
+       routing at that fill, run (run record "Static placer against HeAP on the
+       whole device"), with the clocks not yet met there.
    * - DR-16
      - The MAC captures RXD and RX_CTL without an input delay. With about 3 ns
        of clock insertion (assumed) and 1.2 ns of PHY hold, hold fails by about
        2 ns.
      - high
-     - Open. A DELAYG in SCLK_CENTERED mode on each receive input.
+     - Open. A DELAYG in USER_DEFINED mode with 39 steps (RX_DELAY_STEPS) is
+       on every RGMII receive input. By the I/O timing budget's own figures,
+       hold still fails by about 0.3 ns at 39 steps. About 52 steps are needed,
+       and 82 centre the window.
      - I/O timing budget only. nextpnr packed such a DELAYG on a bank 6 pin
        (run, passed).
    * - DR-17
@@ -164,9 +186,11 @@ Faults and fixes
        input for it. The lost packets are never written, so their entries
        never leave and the tail stops.
      - high
-     - Open. The index needs a write-lost input (a port change), as S-6
-       requires.
-     - SRAM reset alone during writes. Planned.
+     - Closed in the wiring. The index has a write-lost input, and the top
+       level connects store_ctrl's write_lost to it.
+     - Lost writes mark the entry store-lost in the packet index unit
+       testbench (passed). SRAM reset alone during writes at the top level:
+       not run.
    * - DR-18
      - The store layout starts an event at 0 only if its own region would
        cross the end of the store, and the reference model does so. The index
@@ -174,16 +198,21 @@ Faults and fixes
        not fit. With the head 1,152 words below the end, a 668-word event is
        at 2,096,000 in the model and at 0 in the design.
      - medium
-     - Open. Either the index decides the wrap from the event's own region
-       (it needs the size before it offers a base), or the layout rule changes
-       to the largest region, which wastes at most 4,766 words per lap.
-     - Store image checked against the model across a wrap. Not run yet.
+     - Closed. The layout rule is now the largest region, which wastes at most
+       4,764 words per lap. The specification, the reference model and the
+       index agree.
+     - Store ring wrap checked against a reference in the packet index unit
+       testbench (passed). Store image across a wrap at the top level: not
+       run.
 
 Second pass over the changed plan
 ---------------------------------
 
 We recomputed the arithmetic of each case. Every case holds. S-2's fix is
-right for one timeout but incomplete for consecutive ones (DR-11).
+right for one timeout but incomplete for consecutive ones (DR-11). S-1, S-4,
+S-5 and S-6 are not built yet. Each rule is in the design specification and
+each case is a planned top-level test, which replays the release protocol
+scenarios in tests/cases/protocol named in its row.
 
 .. list-table::
    :header-rows: 1
@@ -201,8 +230,9 @@ right for one timeout but incomplete for consecutive ones (DR-11).
      - Throttle held until every deferred cursor has caught up, so the reads
        get the whole 8.27 Gb/s, and 512-beat direct queues, which hold a whole
        5,024-byte event (330 beats).
-     - Long resend burst at full load, then recovery to the direct path.
-       Planned.
+     - Not built. Long resend burst at full load, then recovery to the
+       direct path: planned, with direct_before_last_deferred.txt for the
+       return to the direct path. No model scenario covers the throttle hold.
    * - S-2
      - A 20 us timeout is shorter than the 68.8 us that a legal 2,048-byte
        fragment needs on the wire (2,062 symbols at 30 Msymbols/s).
@@ -210,8 +240,9 @@ right for one timeout but incomplete for consecutive ones (DR-11).
        72 link FIFOs (2,056 + 768 + 3,000 = 5,824 of 8,192 bytes with the
        header word), fragments not newer than the last event built discarded.
        Incomplete for consecutive timeouts, see DR-11.
-     - One link sending a 2,048-byte fragment while the others are short. Not
-       run yet.
+     - Fixed. tb/unit/event_merger, run and passed: a 2,048-byte fragment
+       arrives 69 us after 100-byte fragments on the other links, and one
+       complete event is built.
    * - S-3
      - A destination that loses every packet of an event sees its sequence
        number jump but cannot name the event, since its ESNs are not
@@ -219,14 +250,19 @@ right for one timeout but incomplete for consecutive ones (DR-11).
      - The event-builder header carries the previous ESN. A run of lost events
        is recovered one at a time, because resends carry their own previous
        ESN.
-     - Drop every packet of one event to one destination. Planned.
+     - Fixed in the header. tb/unit/fresh_segmenter checks every header byte
+       against its model, and the top-level destination models check every
+       header field (every tb/top test). Recovery of a whole lost event needs
+       gap reports and is planned.
    * - S-4
      - A deferred frame fetched ahead of the destination's older direct frames
        overtakes up to five of them (a 512-beat queue holds five 94-beat
        frames, 61 us of port time).
      - Direct before deferred for a destination, and back to the direct path
        only after the last deferred frame has entered the MAC.
-     - Port queue full mid-event, per-destination order checked. Planned.
+     - Not built. Port queue full mid-event, per-destination order checked:
+       planned, replaying deferred_overtakes_direct.txt and
+       direct_before_last_deferred.txt.
    * - S-5
      - If every credited frame is lost, the destination neither reports a gap
        nor grants credit. Its oldest unreleased event then holds the tail, so
@@ -234,13 +270,16 @@ right for one timeout but incomplete for consecutive ones (DR-11).
        level (1,957,888 words) 29 ms later, which stops the board.
      - A status notice after 1 ms without progress, repeated every 1 ms,
        needing no credit.
-     - Lose every frame of one credit grant. Planned.
+     - Not built. Lose every frame of one credit grant: planned, replaying
+       credit_exhaustion_status.txt, status_names_oldest.txt and
+       refusal_counts_for_credit.txt.
    * - S-6
      - A store-lost event is never fully written or sent, so the tail never
        passes it, and at 668 words per event the store reaches the throttle
        level 29 ms later.
      - Store-lost entries leave once no write is pending and they are
        released, without their written and sent counts. Their unreadable
-       packets are refused (0x03). Not buildable with the present ports
+       packets are refused (0x03). The index now has the ports for it
        (DR-17).
-     - SRAM reset during writes, then releases. Planned.
+     - Not built beyond the index. SRAM reset during writes, then releases:
+       planned, replaying store_lost_event_leaves.txt.
