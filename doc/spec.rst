@@ -171,29 +171,97 @@ Packet index
 
 The index is a ring of 4,096 entries, slot = ESN mod 4096. An entry holds
 ESN[18:12] as a check on the slot, the destination, the base address, the
-packet count, the stride and the last-packet length. Two further tables count,
-per slot, the packets whose store write the SRAM side has acknowledged
-(written) and the packets handed to a port (sent), each with one flag
-(store-lost and released). Both counts can rise in the same cycle.
+packet count, the stride, the last-packet length and these counts and flags:
+
+* settled, the packets whose store write the SRAM side has acknowledged or
+  reported lost,
+* sent, the packets handed to a port or passed by the deferred cursor,
+* released and store-lost,
+* reads in flight, up to 63 (32 queued ranges and one fetch).
+
+There is no valid bit. An ESN is live when it lies at or after the tail ESN
+and before the tail plus the number of live entries, and the slot's ESN[18:12]
+and destination match the request. So a request for a freed or never
+allocated event finds its ESN outside that window, or a different check field,
+and is treated as unknown.
 
 One event is open at a time. The index offers an allocation only when no event
 is open, fewer than 4,096 entries are in use and the store has room for the
 largest region from the next base, and it keeps allocate_ready low from an
-allocation until that event's last beat has entered the store. The store is a
-ring of 2M words. Packet k of an event is at base + k x S words, with S =
-stride_words(MTU), which is 190 words at MTU 1500. The next event starts at
-the next even address after the region. Whenever the room left before the end
-of the store is less than the largest event region, 4,766 words (the largest
-event as 65 packets at MTU 576), the next event starts at 0 instead, whether or
-not its own region would fit. The words skipped at the wrap count as in use
-until the tail passes them.
+allocation until that event's last beat has entered the store. For the 64
+cycles after a reset the index loads every release mark and newest-sent ESN
+with FIRST_ESN - 1, and allocation waits. The store is a ring of 2M words.
+Packet k of an event is at base + k x S words, with S = stride_words(MTU),
+which is 190 words at MTU 1500. The next event starts at the next even address
+after the region. Whenever the room left before the end of the store is less
+than the largest event region, 4,766 words (the largest event as 65 packets at
+MTU 576), the next event starts at 0 instead, whether or not its own region
+would fit. The words skipped at the wrap count as in use until the tail passes
+them.
 
-The design moves the tail past an entry only when every packet is written and
-sent, the entry is released and no read is in flight. So a region is never
-overwritten while a resend or a deferred fetch still reads it. As built, the
-tail does not move, because releases are not tracked yet. The index reports
-the entries and store words in use (INDEX_USED, STORE_USED) and drives the
-stall and throttle from them.
+The index has these port groups besides allocation, close and occupancy:
+
+================= ==========================================================
+Group             Use
+================= ==========================================================
+written, sent     one pulse per packet, with its slot, from the store and the
+                  port scheduler
+write_lost        one pulse per packet lost in an SRAM reset, from the store
+skip              an unsent packet of a store-lost event passed by the
+                  deferred cursor, counted as sent
+lookup            a gap range (ESN, destination, first and last packet) or a
+                  deferred fetch of one packet. One result per lookup, in
+                  order, with a verdict and the entry's base, stride, packet
+                  count and last-packet length
+read done, fail   the last read of a range, or a fetch, has returned or has
+                  failed in an SRAM reset. Either lowers the read count
+release           a single ESN, or a cumulative mark (release_mark) for a
+                  destination
+tail_esn          the oldest ESN that may still be in the index
+================= ==========================================================
+
+Every operation on an entry passes a pipeline of four stages, one per core
+cycle, without stalls. ISSUE picks one request in this order: allocation,
+close, sent, written, lost, skip, read fail, read done, release, lookup, and a
+tail advance when nothing else waits. READ presents the slot to the block RAM,
+RAM registers the RAM's output, and DECIDE decides and writes the entry back at
+the end of its cycle. The RAM read misses the entries written in the two cycles
+before DECIDE, so DECIDE takes the entry from those writes when either holds
+the same slot. The written, sent and lost pulses wait in queues of 32, so a
+written and a sent pulse for one slot in one cycle are counted in successive
+cycles, sent first.
+
+A tail advance frees the entry at the tail when its check field matches the
+tail ESN, it is released (its own bit, or the tail ESN at or below its
+destination's mark), no read is in flight, and every packet is settled and
+sent. A store-lost entry leaves by the same rule, since its lost writes count
+as settled and the cursor's skips count as sent. So a region is never
+overwritten while a resend or a deferred fetch still reads it. An advance is
+tried at most every third cycle and never in the cycle after a release mark is
+issued, because it must see the tail and the mark that the operations ahead of
+it write.
+
+A mark is taken only if it is serially above the destination's mark and not
+above the newest ESN sent to that destination. A sweep raises one destination's
+mark to the tail minus one every two cycles while the mark ports are free, and
+a second sweep does the same for the newest-sent ESNs, so neither falls half
+the ESN range behind. ESNs and marks are compared by the sign of their
+difference, which differs from serial_less only at exactly 2^31 apart.
+
+After a free, INDEX_USED drops a cycle later than the decision. The store tail
+follows the base of the tail entry each time an advance examines it, and the
+head once the last live entry leaves, also a cycle after the decision. So the
+words of a freed entry are returned when the next advance examines the new
+tail entry. The index reports the entries and store words in use (INDEX_USED,
+STORE_USED) and drives the stall and throttle from them.
+
+A FIRST_ESN loaded while the index is empty reloads the tail and the marks. A
+FIRST_ESN written while entries are held does not, so the host must write it
+only while INDEX_USED is 0. The index does not yet keep the oldest sent,
+unreleased ESN per destination that the status notice needs. At the top level
+the index counts written, sent and lost packets, but its lookup, release,
+read and skip ports are tied off until the resend and credit unit exists, so
+no entry is released and the tail does not move.
 
 Store controller
 ~~~~~~~~~~~~~~~~
@@ -217,6 +285,66 @@ uncorrectable word is flagged on its beat, and the framer is to drop that
 frame and refuse the packet (reason uncorrectable), whether it was a resend
 or a deferred fetch. Reads come in two classes, resends and deferred fetches,
 and the store-read framer serves resends first.
+
+Store-read framer
+~~~~~~~~~~~~~~~~~
+
+The framer (resend_framer) reads stored packets back and passes them to the
+port scheduler as frames. It takes two request streams, resends and deferred
+fetches, and serves a waiting resend first. A request is issued as one store
+read of the whole stored packet once the 512-row staging buffer has room for
+the frame and fewer than 16 requests are under way in the framer. A resend that does not fit holds
+the deferred fetches behind it. The returned beats are written into the buffer
+while the descriptor is compared with the request (ESN, packet index, frame
+length and destination) and the IPv4 header and UDP checksums are summed. A
+frame that passes every check goes on unchanged, and any other is dropped.
+
+=================== ====== ===================================================
+Port group          Dir    Use
+=================== ====== ===================================================
+resend_*            in     resend requests, served first
+deferred_*          in     deferred fetch requests
+read_*              out/in store read port: whole-packet reads with a tag,
+                           the returned beats, and read_failed
+frame_*             out    frames to the port scheduler, with frame_meta and
+                           frame_resend held for the whole frame
+completion_*        out    one completion per request: its tag, class,
+                           outcome, ESN, packet index, destination and port
+=================== ====== ===================================================
+
+A request carries the even store address of the packet, the ESN, packet index,
+frame length, destination, egress port and a tag of the requester's own, which
+comes back in the completion. Each completion has one outcome. When a frame
+has more than one fault, the first in this table is reported.
+
+================ ============================================================
+Outcome          Meaning
+================ ============================================================
+READ_FAILED      the read failed in an SRAM reset, and the request is to be
+                 issued again
+UNCORRECTABLE    a beat of the stored packet had an uncorrectable word
+MISMATCH         the descriptor disagrees with the request
+CHECKSUM         the IPv4 header or UDP checksum is wrong, the UDP checksum
+                 field is 0, or the frame is shorter than its 64-byte header
+SENT             the frame was passed on unchanged
+================ ============================================================
+
+Completions come in issue order. A sent frame completes after its last beat
+has been taken by the scheduler, and a dropped one as soon as its outcome is
+known. The framer keeps no record of what it has served, so the same packet
+requested twice is read and sent twice. The store returns reads in issue
+order, so the framer matches beats and failures to requests by order and does
+not check their tags. It spends about 6 cycles per frame beyond the frame's
+own beats.
+
+The resend and credit unit answers UNCORRECTABLE with a refusal notice (0x04).
+MISMATCH and CHECKSUM are to be refused with 0x06 and 0x07. A deferred fetch
+dropped for any of these three is answered like a failed packet: it counts as
+sent and charged credit, and the destination gets a refusal notice for it and
+gives the packet up.
+
+The framer is written and passes its unit testbench, but the top level does
+not instantiate it yet.
 
 Port scheduler
 ~~~~~~~~~~~~~~
@@ -258,6 +386,8 @@ never underruns. A frame counts as held from its first word in to its last
 word out, and tx_ready stays low while two are held, so a resend will wait
 behind at most one frame.
 
+Each RGMII receive input passes a DELAYG of 39 steps (USER_DEFINED mode)
+before its input register, which is still short of what hold needs (DR-16).
 On receive the MAC checks the FCS and filters on the fly in the receive clock.
 UDP datagrams to our MAC, IP and control port go to the RX FIFO (512 x 69 bits)
 with their source IP and port, and ARP requests for our IP are handed to the
@@ -273,8 +403,10 @@ The MDIO master runs clause 22 frames with MDC at 2.5 MHz, 25.6 us a frame.
 Resend, release and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-None of this is built yet. Destinations send control messages to our control
-port on any of our ports. The checks that a message must pass, and the
+The resend and credit unit is not built yet. The index's part of it (lookups,
+releases, marks and read counts) and the store-read framer are built and pass
+their unit testbenches. Destinations send control messages to our control port
+on any of our ports. The checks that a message must pass, and the
 message layouts, are in the interface specification. A valid message acts as
 follows.
 
@@ -568,7 +700,7 @@ Store depth
 MTU 576 it is 2,880 events (28.8 ms). Below the throttle level the store holds
 2,931 events at MTU 1500.
 
-Until releases are tracked, nothing leaves the store. A run at this event size
+Until releases reach the index, nothing leaves the store. A run at this event size
 therefore reaches the throttle level after 2,931 events (29 ms at 100 kHz),
 or after about 410 largest events at MTU 576, and the store has no room for
 another largest region after about 440 of them. Only a core reset empties it.
@@ -691,14 +823,16 @@ revision these parts are missing:
   (COUNTER 116, once per cycle however many ports end a message in it).
 * Deferral, the deferred cursors and the credit check. Every frame goes to its
   port's direct queue, and the segmenter waits for room there (DR-1).
-* Release tracking and the tail. The store and the index only fill, and a run
-  stops at the throttle level (see `Store depth`_).
-* The index input for packets lost in an SRAM reset. store_ctrl reports them
-  on write_lost, which the top level leaves unconnected (DR-17).
+* Releases at the top level. The index tracks releases and moves its tail, but
+  its lookup, release, read and skip ports are tied off, so the store and the
+  index only fill, and a run stops at the throttle level (see `Store depth`_).
+* The store-read framer is built and unit-tested but not instantiated.
+* The oldest sent, unreleased ESN per destination, which the status notice
+  names.
 * The throttle hold until every deferred cursor has caught up.
 * The destination enable bit and the port numbers 6 and 7 in the segmenter and
   the scheduler. A disabled destination's frames are still built and sent.
-* The input delay on the RGMII receive pins that the I/O timing budget asks
-  for (DR-16).
+* Enough input delay on the RGMII receive pins. Each has a DELAYG of 39 steps,
+  but by the I/O timing budget's figures hold needs about 52 (DR-16).
 
 The design review table gives the state of each test.
