@@ -331,14 +331,36 @@ last >= packets written                              refusal, 0x05 unwritten
 otherwise                                            queued for resend
 ==================================================== ==========================
 
+A packet that is read back can still fail on its way out. The store-read
+framer drops it if a stored word is uncorrectable, if its stored descriptor
+disagrees with the request (ESN, packet index, frame length or destination),
+or if its IPv4 header or UDP checksum is wrong. The packet is then refused in
+a notice of its own. The refusal reasons are:
+
+====== ================ ======================================================
+Reason Name             Given when
+====== ================ ======================================================
+0x01   released         the event is released
+0x02   unknown          the range does not name a live event of this
+                        destination, or lies outside its packets
+0x03   store lost       the event lost store writes in an SRAM reset
+0x04   uncorrectable    a word of the stored packet is uncorrectable
+0x05   unwritten        the packets are not sent or not written yet
+0x06   mismatch         the stored descriptor disagrees with the request
+0x07   checksum         a checksum of the stored frame is wrong, or the frame
+                        is shorter than its 64-byte header
+====== ================ ======================================================
+
 A refusal with 0x05 means that the packets are not available yet and will
 still come (as deferred frames, or after their write), so the destination
 asks again later. The other reasons mean that it should give up on those
 packets, count them as received for its credit, and release the event. The
 refused ranges of one report go back in one refusal notice. A queued range is
 checked again when its reads are issued, and it is dropped without a notice if
-its entry has been released meanwhile. A packet that reads back uncorrectable
-is not sent and is refused with 0x04 in a notice of its own.
+its entry has been released meanwhile. A deferred frame that the framer drops
+for reason 0x04, 0x06 or 0x07 is answered like a failed resend. It counts as
+sent against the destination's credit, and the destination gets a refusal
+notice for the packet.
 
 Release, credit and notices
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -521,7 +543,10 @@ that lands inside the window the outcome for that event is not specified,
 so verification changes these settings only while no event is being built.
 
 A write to FIRST_ESN or FIRST_EVENT while run enable is 0 loads both values
-into the merger. The merger discards every fragment whose event number is not
+into the merger. The index takes FIRST_ESN as its tail only while it holds no
+entry. Written while the index holds entries, it is loaded into the merger
+but not the index, and the outcome for later events is not specified, so the
+host writes FIRST_ESN only while INDEX_USED is 0. The merger discards every fragment whose event number is not
 serially newer than FIRST_EVENT - 1, so after a core reset it takes event
 numbers 0 to 2^31 - 2 until FIRST_EVENT is written.
 
@@ -660,7 +685,7 @@ LINK_ENABLE change while the merger waits    The scan uses the new mask from its
 Egress port change mid-event                 The event in progress goes out on the old port. Later events
                                              are deferred until the old port holds no frame of the
                                              destination, then go out on the new port.
-Written and sent acknowledgements for one    Both are counted in that cycle.
+Written and sent acknowledgements for one    Both are counted, in successive cycles, the sent one first.
 slot in one cycle
 Allocation while an event is open            Refused. allocate_ready is low from an allocation until that
                                              event's last beat has entered the store, so one event is
@@ -670,8 +695,13 @@ two                                          FIFO, and the frame waits in the di
 A frame for a port that enters reset         A frame already under way is discarded and reported dropped.
                                              direct_room of the port is 0 until the reset and the drain
                                              end, so later frames wait in the segmenter.
-Tail release and allocation in one cycle     The freed slot and words are offered to allocation from the
-                                             next cycle.
+Tail release and allocation in one cycle     The allocation sees the old levels. The freed entry leaves
+                                             INDEX_USED in the second cycle after the free. Its words
+                                             leave STORE_USED in the third cycle after the next tail
+                                             advance has examined the new tail entry, or after the free
+                                             if it was the last entry. allocate_ready rises a cycle
+                                             after INDEX_USED, or with STORE_USED, whichever held it
+                                             low.
 Gap report for a packet not yet written      Refused with 0x05, so it is never read early.
 Gap report during an SRAM reset              Checked and queued as usual. Its reads wait until the reset
                                              ends.
