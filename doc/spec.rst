@@ -337,11 +337,10 @@ order, so the framer matches beats and failures to requests by order and does
 not check their tags. It spends about 6 cycles per frame beyond the frame's
 own beats.
 
-The resend and credit unit answers UNCORRECTABLE with a refusal notice (0x04).
-MISMATCH and CHECKSUM are to be refused with 0x06 and 0x07. A deferred fetch
-dropped for any of these three is answered like a failed packet: it counts as
-sent and charged credit, and the destination gets a refusal notice for it and
-gives the packet up.
+The resend and credit unit is to issue a READ_FAILED request again and to
+answer the other drops, resend or deferred fetch alike, with a refusal notice
+(reasons 0x04, 0x06 and 0x07 in the interface specification, section Gap
+report).
 
 The framer is written and passes its unit testbench, but the top level does
 not instantiate it yet.
