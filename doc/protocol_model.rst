@@ -71,20 +71,20 @@ All use two packets per event, a direct queue of one frame and one message in
 flight each way. The credit room is two frames, or three in
 ``protocol_notice``.
 
-====================  ============  ===================================================  ===========  ======
-Configuration         Destinations  Features                                             States       Time
-====================  ============  ===================================================  ===========  ======
-``protocol_store``    2             sram resets, gap reports, single releases, no        8,119,839    116 s
-                                    credit limit
-``protocol_credit``   1             credits, release marks, single releases, gap         1,039,689    12 s
-                                    ranges of two packets
-``protocol_progress`` 1             credits, sram resets, status notices, gap ranges     1,477,328    53 s
-                                    of two packets, progress
-``protocol_epoch``    1             one core reset with the network left as it was,      1,660,246    19 s
-                                    credits, marks
-``protocol_notice``   1             as ``protocol_progress`` with one-packet gap         2,984,248    108 s
-                                    reports and a room of three frames
-====================  ============  ===================================================  ===========  ======
+======================  ============  ===================================================  ===========  ======
+Configuration           Destinations  Features                                             States       Time
+======================  ============  ===================================================  ===========  ======
+``protocol_store``      2             sram resets, gap reports, single releases, no        8,119,839    116 s
+                                      credit limit
+``protocol_credit``     1             credits, release marks, single releases, gap         1,039,689    12 s
+                                      ranges of two packets
+``protocol_progress``   1             credits, sram resets, status notices, gap ranges     1,477,328    53 s
+                                      of two packets, progress
+``protocol_epoch``      1             one core reset with the network left as it was,      1,660,246    19 s
+                                      credits, marks
+``protocol_notice``     1             as ``protocol_progress`` with one-packet gap         2,984,248    108 s
+                                      reports and a room of three frames
+======================  ============  ===================================================  ===========  ======
 
 Two abstractions keep the model finite. ESNs are counted from the index tail,
 and every ESN the tail has passed reads as freed. A message about a freed
@@ -136,7 +136,8 @@ Configuration         Operations                                             Sta
 Rules of the design
 -------------------
 
-The models follow these rules, and the specification takes them over.
+The models follow these rules, and the specification takes them over. The
+RTL departs from rules 12 and 13 as `How the RTL maps to the models`_ shows.
 
 Frames and credit:
 
@@ -249,6 +250,53 @@ P marks the bypasses of the pipeline table above. With the rules as listed
 here, every configuration finishes without an error. The notice case needs
 three frames of credit room, because the cursor must pass three store-lost
 packets before the destination has accounted for any.
+
+How the RTL maps to the models
+------------------------------
+
+``packet_index`` follows the pipeline model with the changes below. Each is
+either invisible to the model's shadow or needed for timing, but the models
+were not run again with them. They are checked only by the packet index unit
+testbench, which compares every decision with an in-order reference and
+replays the four ``index_*`` scenarios.
+
+==================================  ==========================================  ==========================================
+Pipeline model                      RTL                                         Why
+==================================  ==========================================  ==========================================
+three stages: READ, DECIDE, WRITE   four: ISSUE, READ, RAM, DECIDE, and the     the block RAM's output is registered. The
+                                    entry is written at the end of DECIDE       bypasses are the same two, from the
+                                                                                entries written one and two cycles before
+                                                                                DECIDE
+tail advance at most every other    at most every third cycle, and never in     the advance makes its checks in the RAM
+cycle (rule 13)                     the cycle after a release mark is issued    stage, so it must see the tail and mark
+                                                                                written by the operations ahead of it
+sweep raises one mark per cycle,    the sweep raises one mark every two         the sweep reads and writes a mark through
+and the tail advance raises its     cycles, and the advance raises no mark      ports that DECIDE does not use. A mark
+own destination's mark (rule 12)                                                raised to an ESN behind the tail changes
+                                                                                no live entry, so only the sweep's bound
+                                                                                on aliasing matters
+valid bit per entry, whole ESN      no valid bit. An ESN is live inside the     a free changes no entry, and the RAM is a
+                                    window from the tail over the live          bit narrower
+                                    entries, with ESN[18:12] and the
+                                    destination as the check
+one operation per cycle             written, sent and lost pulses are queued,   the model's own assumption, now enforced
+                                    so pulses for one slot in one cycle are
+                                    counted in successive cycles
+``less``, below half the range      the sign of the difference                  one adder, and it differs from
+                                                                                serial_less only at exactly 2^31 apart
+marks start at the tail minus one   marks load for 64 cycles after a reset,     one mark write per cycle
+                                    and allocation waits
+==================================  ==========================================  ==========================================
+
+The RTL also has operations that the model folds into others. A lost write
+counts as WRITTEN and sets store-lost, a cursor skip counts as SENT, and a
+failed read counts as READ_DONE. A close writes only the last-packet length.
+The store tail and INDEX_USED move a cycle after a free, which the model does
+not have, since it keeps no store words. A FIRST_ESN written while the index
+holds entries does not reload the tail. The oldest sent, unreleased ESN per
+destination, which the status notice of rule 14 names, is not built, and at
+the top level the index's lookup, release, read and skip ports are tied off
+until the resend and credit unit exists.
 
 What the models leave out
 -------------------------
