@@ -10,7 +10,12 @@ and writing the specification added DR-11 to DR-18.
 "Not run" means that the test does not exist or has not been run against the
 design. The top-level tests named here are in tb/top (smoke, drift, errors,
 largest, wrap, resets, mtu576), and smoke, drift, errors and mtu576 pass as
-well as those named in the rows. The packet index with release tracking and
+well as those named in the rows. tb/top resets passes 959 checks (rx and tx
+port resets in mid-frame, a left link reset between events, the run epoch on a
+core reset) and prints four parts as not run: the sram-domain reset alone, a
+store access right after it, a core reset with replayed marks and credits, and
+the first cycle after each reset, which the test only approaches by sweeping
+the start of traffic. The packet index with release tracking and
 the store-read framer are written and pass their unit testbenches, but the
 resend and credit unit, deferral and the notices are not built, so the top
 level ties the index's lookup, release, read and skip ports off and does not
