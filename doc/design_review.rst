@@ -44,7 +44,7 @@ Faults and fixes
        the queue has room, the destination has credit and no deferred frames.
        Otherwise it is deferred and fetched later, in order.
      - Open until deferral is built. Full-rate run at 100 kHz, clustered
-       table, bimodal event sizes: not run. The missed check of tb/top largest
+       table, bimodal event sizes. Not run. The missed check of tb/top largest
        (DR-3) waits for this fix.
    * - DR-2
      - A destination without credit stopped the segmenter, so the 9 events
@@ -61,7 +61,7 @@ Faults and fixes
      - high
      - Largest fragment 2,048 bytes, FIFO sized for it (design specification,
        section Link FIFO).
-     - tb/top largest, run: 904 checks pass and 27 are listed misses, all of
+     - tb/top largest, run. 904 checks pass and 27 are listed misses, all of
        one check, that both events are in the store 100 us after their last
        fragment. Meeting it needs deferral (DR-1).
    * - DR-4
@@ -81,7 +81,7 @@ Faults and fixes
      - Each entry counts packets written. A range whose packets are written is
        served, and one that is not yet written is refused with 0x05 and asked
        again, so it is never read early.
-     - Gap report for packet 0 while later packets are written: planned. The
+     - Gap report for packet 0 while later packets are written. Planned. The
        index's verdicts, the unwritten refusal included, pass the packet index
        unit testbench.
    * - DR-6
@@ -105,8 +105,8 @@ Faults and fixes
      - high
      - A link reset rolls back only the write side. The merger resumes every
        aligned link at the first common event number.
-     - tb/top resets, run and passed: a left link reset between events, with
-       the merger resuming at the common event. Clock outage in mid-copy:
+     - tb/top resets, run and passed, with a left link reset between events
+       and the merger resuming at the common event. Clock outage in mid-copy
        planned.
    * - DR-8
      - An SRAM reset during a resend left three reads counted in flight and
@@ -114,8 +114,8 @@ Faults and fixes
      - high
      - Reads are tagged and failed on an SRAM reset, unacknowledged writes make
        their events store-lost, and refused ranges get a notice.
-     - SRAM reset alone during reads and writes: planned (tb/top resets prints
-       it as not run). The framer's failed reads, mid-frame and before data,
+     - SRAM reset alone during reads and writes. Planned, and tb/top resets
+       prints it as not run. The framer's failed reads, mid-frame and before data,
        pass the store-read framer unit testbench.
    * - DR-9
      - The port budget used the average port. The fullest port of 64
@@ -140,7 +140,7 @@ Faults and fixes
      - high
      - Closed. DEAD_LINK resets to 2, so a live link holds at most 6,768 of
        8,192 bytes (design specification, section Link FIFO).
-     - Dead link at line rate: not run.
+     - Dead link at line rate. Not run.
    * - DR-12
      - A mode-0 slave that changes on the falling edge, oversampled at 75 MHz,
        changes up to 98 ns after the rising edge, after the host samples at 80
@@ -148,15 +148,15 @@ Faults and fixes
      - medium
      - We launch after the detected rising edge, between 26 and 58 ns after
        it. This is stated as an exception in the interface specification.
-     - tb/unit/host_regs, run and passed: QSPI reads at 12.5 MHz with the host
-       sampling at the rising edge, with zero-delay pins. The pin timing is in
+     - tb/unit/host_regs, run and passed. It reads over QSPI at 12.5 MHz with
+       the host sampling at the rising edge, through zero-delay pins. The pin timing is in
        the I/O timing budget only.
    * - DR-13
      - DELAY_TAP n at 0x0030 + n overlapped PORT 4 (0x0030 to 0x0032) and
        PORT 5 (0x0034 to 0x0036), so writing a port address aliased a tap.
      - medium
      - Closed. DELAY_TAP moved to 0x0040 + n.
-     - tb/unit/host_regs, run and passed: it reads back every register kind,
+     - tb/unit/host_regs, run and passed. It reads back every register kind,
        the DELAY_TAP block included.
    * - DR-14
      - SRAM read data captured on the third SRAM clock edge misses hold by
@@ -170,7 +170,7 @@ Faults and fixes
        raise the EBR count from 140 to about 188 of 208, 90%.
      - medium
      - None: both sizes come from failing cases (S-1, S-2).
-     - Whole-design synthesis, run: 147 DP16KD of 208 before the resend and
+     - Whole-design synthesis, run. 147 DP16KD of 208 before the resend and
        credit unit and the framer (10 and 4 more in the budget). Placement and
        routing at that fill, run (run record "Static placer against HeAP on the
        whole device"), with the clocks not yet met there.
@@ -194,7 +194,7 @@ Faults and fixes
      - Closed in the wiring. The index has a write-lost input, and the top
        level connects store_ctrl's write_lost to it.
      - Lost writes mark the entry store-lost in the packet index unit
-       testbench (passed). SRAM reset alone during writes at the top level:
+       testbench (passed). SRAM reset alone during writes at the top level
        not run.
    * - DR-18
      - The store layout starts an event at 0 only if its own region would
@@ -207,7 +207,7 @@ Faults and fixes
        4,764 words per lap. The specification, the reference model and the
        index agree.
      - Store ring wrap checked against a reference in the packet index unit
-       testbench (passed). Store image across a wrap at the top level: not
+       testbench (passed). Store image across a wrap at the top level not
        run.
 
 Second pass over the changed plan
@@ -236,7 +236,7 @@ scenarios in tests/cases/protocol named in its row.
        get the whole 8.27 Gb/s, and 512-beat direct queues, which hold a whole
        5,024-byte event (330 beats).
      - Not built. Long resend burst at full load, then recovery to the
-       direct path: planned, with direct_before_last_deferred.txt for the
+       direct path, planned, with direct_before_last_deferred.txt for the
        return to the direct path. No model scenario covers the throttle hold.
    * - S-2
      - A 20 us timeout is shorter than the 68.8 us that a legal 2,048-byte
@@ -245,7 +245,7 @@ scenarios in tests/cases/protocol named in its row.
        72 link FIFOs (2,056 + 768 + 3,000 = 5,824 of 8,192 bytes with the
        header word), fragments not newer than the last event built discarded.
        Incomplete for consecutive timeouts, see DR-11.
-     - Fixed. tb/unit/event_merger, run and passed: a 2,048-byte fragment
+     - Fixed. tb/unit/event_merger, run and passed. A 2,048-byte fragment
        arrives 69 us after 100-byte fragments on the other links, and one
        complete event is built.
    * - S-3
@@ -265,7 +265,7 @@ scenarios in tests/cases/protocol named in its row.
        frames, 61 us of port time).
      - Direct before deferred for a destination, and back to the direct path
        only after the last deferred frame has entered the MAC.
-     - Not built. Port queue full mid-event, per-destination order checked:
+     - Not built. Port queue full mid-event, per-destination order checked,
        planned, replaying deferred_overtakes_direct.txt and
        direct_before_last_deferred.txt.
    * - S-5
@@ -275,7 +275,7 @@ scenarios in tests/cases/protocol named in its row.
        level (1,957,888 words) 29 ms later, which stops the board.
      - A status notice after 1 ms without progress, repeated every 1 ms,
        needing no credit.
-     - Not built. Lose every frame of one credit grant: planned, replaying
+     - Not built. Lose every frame of one credit grant, planned, replaying
        credit_exhaustion_status.txt, status_names_oldest.txt and
        refusal_counts_for_credit.txt.
    * - S-6
@@ -286,5 +286,5 @@ scenarios in tests/cases/protocol named in its row.
        released, without their written and sent counts. Their unreadable
        packets are refused (0x03). The index now has the ports for it
        (DR-17).
-     - Not built beyond the index. SRAM reset during writes, then releases:
+     - Not built beyond the index. SRAM reset during writes, then releases,
        planned, replaying store_lost_event_leaves.txt.
