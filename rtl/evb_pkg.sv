@@ -110,6 +110,8 @@ package evb_pkg;
   localparam logic [7:0] REFUSE_STORE_LOST    = 8'h03;
   localparam logic [7:0] REFUSE_UNCORRECTABLE = 8'h04;
   localparam logic [7:0] REFUSE_UNWRITTEN     = 8'h05;
+  localparam logic [7:0] REFUSE_MISMATCH      = 8'h06;  // stored descriptor differs from the index
+  localparam logic [7:0] REFUSE_CHECKSUM      = 8'h07;  // stored frame fails a checksum
 
   // Host configuration
   typedef struct packed {

@@ -200,6 +200,8 @@ module evb_top
   logic [127:0] frame_data;
   frame_meta_t frame_meta;
   logic written_valid, sent_valid, sent_dropped;
+  logic write_lost;
+  logic [SLOT_W-1:0] write_lost_slot;
   logic [SLOT_W-1:0] written_slot, sent_slot;
 
   fresh_segmenter segmenter (
@@ -222,7 +224,7 @@ module evb_top
     .close_valid, .close_end,
     .written_valid, .written_slot, .sent_valid, .sent_slot,
     .index_used, .store_used, .stall, .throttle,
-    .write_lost(1'b0), .write_lost_slot('0),
+    .write_lost, .write_lost_slot,
     .skip_valid(1'b0), .skip_ready(), .skip_slot('0),
     .lookup_valid(1'b0), .lookup_ready(), .lookup_fetch(1'b0), .lookup_esn('0), .lookup_destination('0),
     .lookup_first('0), .lookup_last('0), .lookup_queue_full(1'b0), .lookup_result_valid(), .lookup_verdict(),
@@ -234,10 +236,9 @@ module evb_top
   );
 
   // store
-  logic read_ready, read_data_valid, read_failed, write_lost;
+  logic read_ready, read_data_valid, read_failed;
   store_read_data_t read_data;
   logic [3:0] read_failed_tag;
-  logic [SLOT_W-1:0] write_lost_slot;
 
   store_ctrl store (
     .clk(core_clk), .reset(unit_reset[RESET_STORE]), .sram_clk(sram_clk_int), .sram_reset, .sram_capture_clk,
