@@ -1,0 +1,45 @@
+Units out of context
+====================
+
+``make ooc`` (``flow/ooc_all.sh``) was run on commit ab3e034. Each unit was
+synthesized alone with ``synth_ecp5 -nowidelut`` and placed and routed with
+nextpnr-ecp5 0.11.1 ``--out-of-context --placer static --seed 1`` against
+targets a third above its clocks. The store controller was timed with its I/O
+cells replaced by plain registers (``IO_CELLS=0``), and the MAC with fabric
+stand-ins for its DDR cells and delays, because nextpnr places I/O logic only
+on a constrained pin. clock_reset was not timed alone, since its PLLs and edge
+clocks need their pins too; its placement is covered by runs/io_check.rst.
+
+=================  ===========================  =========  ======  ====  =========  =======
+Unit               fmax (target)                LUT cells  FF      EBR   LUTs       EBR
+                                                                         estimated  estimated
+=================  ===========================  =========  ======  ====  =========  =======
+link_logic         sclk 136.4 (100),            948        755     4     900        2
+                   core 153.0 (100)
+event_merger       118.3 (100)                  4,877      1,935   24    4,500      24
+fresh_segmenter    125.7 (100)                  2,752      2,335   4     2,800      4
+store_ctrl         core 111.5 (100),            2,203      3,143   11    4,000      12
+                   sram 201.5 (177)
+packet_index       100.9 (100)                  3,401      1,692   19    3,500      20
+resend_framer      137.0 (100)                  2,298      2,151   4     2,800      4
+port_scheduler     137.3 (100)                  1,619      1,335   24    2,500      8
+host_regs          116.3 (100)                  2,489      2,135   2     2,500      2
+gige_mac           core 132.8 (100),            1,857      1,426   4     2,200      4
+                   tx 186.0 (166), rx 203.8
+                   (166)
+=================  ===========================  =========  ======  ====  =========  =======
+
+LUT cells are nextpnr's TRELLIS_COMB count, which includes carry and
+distributed-RAM cells. The link receiver's EBR count is 4 because its FIFO is
+1,024 x 72, and the scheduler's 24 because its direct queues are 512 x 128 per
+port; both sizes come from the second review of the plan. The merger and the
+link receiver are above the requirement's estimates. The estimates are kept as
+they are, and so is the design.
+
+With 16 link receivers and six MACs the units come to 45,949 LUT cells. The
+resend and credit unit (estimated at 4,500) is not written yet.
+
+Every unit meets its target on this seed. The packet index has the least
+margin: on seed 2 it reached 98.9 MHz, on a path from its entry RAM output
+(5.05 ns clock to output) through the tail entry's destination to the mark
+RAM. That seed was run by hand during its design, not by ``make ooc``.
