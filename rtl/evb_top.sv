@@ -121,6 +121,19 @@ module evb_top
     end
   end
 
+  // status inputs come from across the die, so the host registers read a registered copy
+  logic [31:0] status_held, resume_event_held, outage_cycles_held;
+  logic [12:0] index_used_held;
+  logic [STORE_ADDR_W:0] store_used_held;
+
+  always_ff @(posedge core_clk) begin
+    status_held        <= status;
+    index_used_held    <= index_used;
+    store_used_held    <= store_used;
+    resume_event_held  <= resume_event;
+    outage_cycles_held <= outage_cycles;
+  end
+
   host_regs host (
     .clk(core_clk), .reset(unit_reset[RESET_HOST]),
     .qspi_sck, .qspi_cs_n, .qspi_io_in(qspi_io), .qspi_io_out(qspi_out), .qspi_io_oe(qspi_oe),
@@ -128,7 +141,8 @@ module evb_top
     .config_out(config_value), .table_write_valid, .table_write,
     .full_reset_request, .link_reset_request, .tx_reset_request, .rx_reset_request,
     .host_interrupt_n,
-    .status, .index_used, .store_used, .resume_event, .outage_cycles, .delay_tap(delay_tap_core),
+    .status(status_held), .index_used(index_used_held), .store_used(store_used_held),
+    .resume_event(resume_event_held), .outage_cycles(outage_cycles_held), .delay_tap(delay_tap_core),
     .count_pulses
   );
 
@@ -146,9 +160,13 @@ module evb_top
   for (genvar i = 0; i < LINKS; i++) begin : g_link
     localparam int SIDE = i < LINKS / 2 ? 0 : 1;
 
+    // each receiver keeps its own copy of its side's reset, which must assert without the clock
+    logic receiver_reset;
+    reset_copy link_reset_copy (.clk(link_sclk[SIDE]), .reset_in(link_reset[SIDE]), .reset_out(receiver_reset));
+
     link_rx #(.LINK(i), .EYE_TAP_CYCLES(EYE_TAP_CYCLES)) receiver (
       .pad(link_in[i]), .eclk(link_eclk[SIDE]), .sclk(link_sclk[SIDE]),
-      .link_reset(link_reset[SIDE]), .delay_tap(delay_tap[i]),
+      .link_reset(receiver_reset), .delay_tap(delay_tap[i]),
       .core_clk, .core_reset(unit_reset[i]),
       .aligned(link_aligned[i]),
       .fragment_valid(fragment_valid[i]), .fragment_ready(fragment_ready[i]), .fragment(fragment[i]),
@@ -280,10 +298,15 @@ module evb_top
   logic [PORTS-1:0][15:0] rx_source_port;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
+    // local copies of the port resets, next to the MAC rather than at clock_reset
+    logic mac_tx_reset, mac_rx_reset;
+    reset_copy tx_reset_copy (.clk(tx_clk), .reset_in(tx_reset[p]), .reset_out(mac_tx_reset));
+    reset_copy rx_reset_copy (.clk(rgmii_rxc[p]), .reset_in(rx_reset[p]), .reset_out(mac_rx_reset));
+
     gige_mac #(.PORT(p)) mac (
       .core_clk, .core_reset(unit_reset[LINKS + p]),
-      .tx_clk, .tx_reset(tx_reset[p]),
-      .rx_clk(rgmii_rxc[p]), .rx_reset(rx_reset[p]),
+      .tx_clk, .tx_reset(mac_tx_reset),
+      .rx_clk(rgmii_rxc[p]), .rx_reset(mac_rx_reset),
       .address(config_value.port_address[p]), .control_udp_port(config_value.control_udp_port),
       .tx_valid(tx_valid[p]), .tx_ready(tx_ready[p]), .tx_data(tx_data[p]),
       .tx_last(tx_last[p]), .tx_last_bytes(tx_last_bytes[p]),

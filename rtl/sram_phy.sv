@@ -287,10 +287,18 @@ module sram_phy #(
       .clk(sram_clk), .reset(sram_reset), .d(1'b0), .q(sram_byte_write_n[i]));
   end
 
+  // The output enable goes to 72 pins along the top edge, so each group of nine pins has its
+  // own copy of write_stage_valid[1]; keep stops synthesis from merging the copies.
+  logic [7:0] drive_copy;
+
+  (* keep *) always_ff @(posedge sram_clk or posedge sram_reset)
+    if (sram_reset) drive_copy <= '0;
+    else            drive_copy <= {8{write_stage_valid[0]}};
+
   for (genvar i = 0; i < 72; i++) begin : g_data
     data_cell #(.IO_CELLS(IO_CELLS), .CAPTURE_DELAY(CAPTURE_DELAY), .CAPTURE_SHIFTED(CAPTURE_SHIFTED)) pin (
       .clk(sram_clk), .capture_clk(sram_capture_clk), .reset(sram_reset),
-      .drive(write_stage_valid[1]), .d(write_stage_word[1][i]), .q(data_in[i]),
+      .drive(drive_copy[i / 9]), .d(write_stage_word[1][i]), .q(data_in[i]),
       .pad(sram_data[i]));
   end
 
