@@ -53,31 +53,34 @@ Runs outside CI:
 | protocol models | both models complete every configuration; 17 planted protocol bugs found | runs/model.rst, `make model` at e0dce83 |
 | fresh path RTL | link receivers, merger, segmenter, index allocation and counts, store controller and SRAM sequencer, port scheduler, six MACs, host registers, clocks and resets | rtl/ |
 | resend path RTL | store-read framer and the index's release, lookup and tail logic written and unit-tested, not yet connected; the resend and credit unit is not written | rtl/resend_framer.sv, rtl/packet_index.sv |
-| unit testbenches | 12 of 12 pass | `make unit`, CI check at 358a479 |
-| top-level testbench | 7 tests and the model check pass; largest has 27 known misses (DR-1) | `make top`, CI check at 358a479 |
-| planted faults | 7 of 7 active faults caught, 1 equivalent listed | `make mutants`, CI check at 358a479 |
-| whole-design synthesis and packing | 38,594 LUT4 with carries, 33,478 FF, 164 DP16KD, 4 PLL | `make synth` at 358a479 |
-| CI | `bash .ci/run` on a clean clone passed in 14 min 18 s | clone of 358a479 |
-| full-device timing | not met, see below | runs/pnr_first.rst, runs/pnr_placers.rst |
+| unit testbenches | 12 of 12 pass | `make unit`, CI check at d2a33f7 |
+| top-level testbench | 7 tests and the model check pass; largest has 27 known misses (DR-1) | `make top`, CI check at d2a33f7, and by hand at 66fdbd2 |
+| planted faults | 7 of 7 active faults caught, 1 equivalent listed | `make mutants`, CI check at d2a33f7 |
+| whole-design synthesis and packing | 38,962 LUT4 with carries, 33,691 FF, 164 DP16KD, 4 PLL | `make synth` at 66fdbd2 |
+| CI | `bash .ci/run` on a clean clone passed in 12 min 30 s, beside other runs | clone of d2a33f7 |
+| units out of context | all nine meet targets a third above their clocks on seed 1 | `make ooc` at ab3e034, runs/ooc_units.rst |
+| full-device timing | not met, see below | runs/pnr_358a479.rst |
 
-Full-device placement and routing (nextpnr-ecp5 0.11.1, seed 1, HeAP, router2, commit 2377949,
-runs/pnr_placers.rst):
+Full-device placement and routing (nextpnr-ecp5 0.11.1, seed 1, HeAP, router2, commit 358a479,
+runs/pnr_358a479.rst):
 
 | clock | achieved | target |
 |---|---|---|
-| core_clk | 57.57 MHz | 75 MHz |
-| sram | 99.46 MHz | 133.33 MHz |
-| tx_clk | 106.89 MHz | 125 MHz |
-| rgmii_rxc, six | 84.77 to 169.12 MHz, two below target | 125 MHz |
-| link_sclk, two | 90.71 and 100.87 MHz | 75 MHz |
+| core_clk | 59.22 MHz | 75 MHz |
+| sram | 119.22 MHz | 133.33 MHz |
+| tx_clk | 102.59 MHz | 125 MHz |
+| rgmii_rxc, six | 92.11 to 144.63 MHz, three below target | 125 MHz |
+| link_sclk, two | 89.45 and 72.11 MHz, one below target | 75 MHz |
 
-nextpnr-ecp5 prints no hold figure, so hold is unchecked.
+Utilization after placement: 42,965 TRELLIS_COMB (51.4%), 33,228 TRELLIS_FF, 164 DP16KD of 208,
+217 I/O, 4 PLL. nextpnr-ecp5 prints no hold figure, so hold is unchecked.
 
 ## Known issues
 
-1. Full-device timing is not met (table above). The run predates the register stages added to the
-   store path and the MAC receiver and the per-unit copies of the core reset, which attack its
-   worst paths; a routed run of the current commit is still to be made.
+1. Full-device timing is not met (table above). Its worst paths are long routes: the host status
+   read, one output enable for 72 SRAM pins, port and link reset fan-out, MAC receive logic placed
+   far from its pins, and a link FIFO address far from its block RAM (runs/pnr_358a479.rst).
+   Commit 66fdbd2 fixes the first three; MAC placement and the FIFO address are still open.
 2. Hold is not reported by nextpnr-ecp5 and is unchecked on every clock.
 3. The resend and credit unit (gap reports, resend queues, credits, deferral, refusal and status
    notices) is not built. Control messages are counted and dropped. The store-read framer and the
