@@ -53,11 +53,11 @@ Runs outside CI:
 | protocol models | both models complete every configuration; 17 planted protocol bugs found | runs/model.rst, `make model` at e0dce83 |
 | fresh path RTL | link receivers, merger, segmenter, index allocation and counts, store controller and SRAM sequencer, port scheduler, six MACs, host registers, clocks and resets | rtl/ |
 | resend path RTL | store-read framer and the index's release, lookup and tail logic written and unit-tested, not yet connected; the resend and credit unit is not written | rtl/resend_framer.sv, rtl/packet_index.sv |
-| unit testbenches | 12 of 12 pass | `make unit`, CI check at d2a33f7 |
-| top-level testbench | 7 tests and the model check pass; largest has 27 known misses (DR-1) | `make top`, CI check at d2a33f7, and by hand at 66fdbd2 |
-| planted faults | 7 of 7 active faults caught, 1 equivalent listed | `make mutants`, CI check at d2a33f7 |
+| unit testbenches | 12 of 12 pass | `make unit`, CI check at 66fdbd2 |
+| top-level testbench | 7 tests and the model check pass; largest has 27 known misses (DR-1) | `make top`, CI check at 66fdbd2 |
+| planted faults | 7 of 7 active faults caught, 1 equivalent listed | `make mutants`, CI check at 66fdbd2 |
 | whole-design synthesis and packing | 38,962 LUT4 with carries, 33,691 FF, 164 DP16KD, 4 PLL | `make synth` at 66fdbd2 |
-| CI | `bash .ci/run` on a clean clone passed in 12 min 30 s, beside other runs | clone of d2a33f7 |
+| CI | `bash .ci/run` on a clean clone passed in 13 min 21 s, beside two placement runs | clone of 66fdbd2 |
 | units out of context | all nine meet targets a third above their clocks on seed 1 | `make ooc` at ab3e034, runs/ooc_units.rst |
 | full-device timing | not met, see below | runs/pnr_358a479.rst |
 
