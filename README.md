@@ -59,28 +59,28 @@ Runs outside CI:
 | whole-design synthesis and packing | 38,962 LUT4 with carries, 33,691 FF, 164 DP16KD, 4 PLL | `make synth` at 66fdbd2 |
 | CI | `bash .ci/run` on a clean clone passed in 13 min 21 s, beside two placement runs | clone of 66fdbd2 |
 | units out of context | all nine meet targets a third above their clocks on seed 1 | `make ooc` at ab3e034, runs/ooc_units.rst |
-| full-device timing | not met, see below | runs/pnr_358a479.rst |
+| full-device timing | not met, see below | runs/pnr_66fdbd2.rst |
 
-Full-device placement and routing (nextpnr-ecp5 0.11.1, seed 1, HeAP, router2, commit 358a479,
-runs/pnr_358a479.rst):
+Full-device placement and routing (nextpnr-ecp5 0.11.1, seed 1, HeAP, router2, commit 66fdbd2,
+runs/pnr_66fdbd2.rst):
 
 | clock | achieved | target |
 |---|---|---|
-| core_clk | 59.22 MHz | 75 MHz |
-| sram | 119.22 MHz | 133.33 MHz |
-| tx_clk | 102.59 MHz | 125 MHz |
-| rgmii_rxc, six | 92.11 to 144.63 MHz, three below target | 125 MHz |
-| link_sclk, two | 89.45 and 72.11 MHz, one below target | 75 MHz |
+| core_clk | 68.95 MHz | 75 MHz |
+| sram | 103.42 MHz | 133.33 MHz |
+| tx_clk | 107.08 MHz | 125 MHz |
+| rgmii_rxc, six | 91.94 to 131.30 MHz, five below target | 125 MHz |
+| link_sclk, two | 88.39 and 96.48 MHz | 75 MHz |
 
-Utilization after placement: 42,965 TRELLIS_COMB (51.4%), 33,228 TRELLIS_FF, 164 DP16KD of 208,
+Utilization after placement: 43,389 TRELLIS_COMB (51.9%), 33,441 TRELLIS_FF, 164 DP16KD of 208,
 217 I/O, 4 PLL. nextpnr-ecp5 prints no hold figure, so hold is unchecked.
 
 ## Known issues
 
-1. Full-device timing is not met (table above). Its worst paths are long routes: the host status
-   read, one output enable for 72 SRAM pins, port and link reset fan-out, MAC receive logic placed
-   far from its pins, and a link FIFO address far from its block RAM (runs/pnr_358a479.rst).
-   Commit 66fdbd2 fixes the first three; MAC placement and the FIFO address are still open.
+1. Full-device timing is not met (table above); only the link clocks meet. The worst paths are
+   long routes: MAC receive logic placed far from its pins, the sram reset fan-out in the store,
+   and the host counter read (runs/pnr_66fdbd2.rst, and runs/pnr_358a479.rst before them). Only
+   seed 1 has been routed.
 2. Hold is not reported by nextpnr-ecp5 and is unchecked on every clock.
 3. The resend and credit unit (gap reports, resend queues, credits, deferral, refusal and status
    notices) is not built. Control messages are counted and dropped. The store-read framer and the
