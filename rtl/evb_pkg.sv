@@ -59,6 +59,53 @@ package evb_pkg;
     logic [10:0] length;        // frame bytes, destination MAC to end of UDP payload
   } frame_meta_t;
 
+  // Where a frame on its way to a port comes from
+  typedef enum logic [1:0] {
+    FRAME_DIRECT   = 2'd0,    // fresh, through the port's direct queue
+    FRAME_DEFERRED = 2'd1,    // fresh, fetched from the store by the deferred cursor
+    FRAME_RESEND   = 2'd2,    // read back for a gap report
+    FRAME_NOTICE   = 2'd3     // refusal or status notice, never stored
+  } frame_class_t;
+
+  // One fresh frame as the segmenter decides it, reported once with its first beat
+  typedef struct packed {
+    logic [31:0] esn;
+    logic [15:0] packet;              // packet index within the event
+    logic [15:0] packets;             // packet count of the event
+    logic [10:0] last_frame_bytes;    // frame bytes of the event's last packet
+    logic [31:0] sequence_number;     // destination sequence number of this frame
+    logic [DEST_W-1:0] destination;
+    logic [PORT_W-1:0] port;          // egress port of the event, as the table gave it
+    logic deferred;                   // stored only, for the deferred cursor to fetch
+  } fresh_frame_t;
+
+  // Packet index lookups
+  typedef enum logic [1:0] {
+    LOOKUP_RANGE   = 2'd0,    // gap range, accepted raises the read count
+    LOOKUP_FETCH   = 2'd1,    // deferred fetch of packet lookup_last, accepted raises the read count
+    LOOKUP_RECHECK = 2'd2,    // queued range about to be read: verdict and geometry only
+    LOOKUP_PROBE   = 2'd3     // status notice: live, released and sent count only
+  } lookup_mode_t;
+
+  // Items of a valid control message, in message order
+  typedef enum logic [1:0] {
+    ITEM_GAP    = 2'd0,       // one gap range
+    ITEM_MARK   = 2'd1,       // cumulative release mark, first item of a release
+    ITEM_SINGLE = 2'd2,       // single released ESN
+    ITEM_CREDIT = 2'd3        // absolute credit limit
+  } message_item_kind_t;
+
+  typedef struct packed {
+    message_item_kind_t kind;
+    logic [DEST_W-1:0] destination;
+    logic [PORT_W-1:0] port;          // port the message came in on
+    logic [31:0] value;               // ESN, mark or credit limit
+    logic [15:0] first;               // gap range only
+    logic [15:0] last;
+    logic first_item;                 // first item of its message
+    logic last_item;                  // last item of its message
+  } message_item_t;
+
   // One 128-bit beat into the store: two 72-bit words at addr and addr + 1
   typedef struct packed {
     logic [STORE_ADDR_W-1:0] addr;  // even word address
@@ -186,6 +233,9 @@ package evb_pkg;
   localparam logic [15:0] REG_STORE_USED        = 16'h0015;  // words
   localparam logic [15:0] REG_RESUME_EVENT      = 16'h0016;
   localparam logic [15:0] REG_OUTAGE_CYCLES     = 16'h0017;
+  localparam logic [15:0] REG_LINK_ALIGNED      = 16'h0018;  // [15:0] link n aligned
+  localparam logic [15:0] REG_LINK_WAIT_SET     = 16'h0019;  // [15:0] links the merger waits for
+  localparam logic [15:0] REG_REFUSED_WRITE     = 16'h001A;  // [31] a write was refused, [15:0] its address
   localparam logic [15:0] REG_PORT_BASE         = 16'h0020;  // + 4 x port: MAC high, MAC low, IP
   localparam logic [15:0] REG_DELAY_TAP_BASE    = 16'h0040;  // + link; 0x0030 would overlap ports 4 and 5
   localparam logic [15:0] REG_DEST_BASE         = 16'h0100;  // + 4 x destination: MAC high, MAC low, IP, control
@@ -218,6 +268,14 @@ package evb_pkg;
   localparam int COUNT_OUTAGE          = 117;
   localparam int COUNT_FRAME_SENT      = 118;
   localparam int COUNT_FRAME_DROPPED   = 119;  // thrown away by a tx port reset
+  localparam int COUNT_RANGE_QUEUED    = 120;  // gap ranges put on a resend queue
+  localparam int COUNT_RANGE_REFUSED   = 121;  // gap ranges and read-back packets refused
+  localparam int COUNT_FRAME_RESENT    = 122;  // resent frames handed to a port
+  localparam int COUNT_FRAME_DEFERRED  = 123;  // fresh frames deferred to the store
+  localparam int COUNT_FRAME_FETCHED   = 124;  // deferred frames handed to a port
+  localparam int COUNT_REFUSAL_NOTICE  = 125;
+  localparam int COUNT_STATUS_NOTICE   = 126;
+  localparam int COUNT_RELEASE         = 127;  // release marks and single ESNs taken
 
   // Status register bits
   localparam int STATUS_PLL_LOCKED      = 0;   // four bits: core and tx, sram, left link, right link
