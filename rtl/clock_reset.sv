@@ -4,14 +4,16 @@
 // domain has its own reset, asserted asynchronously and released on its own
 // clock. A PLL that loses lock resets only the domains it feeds, a lost detector
 // clock resets both link sides until it is back and their PLLs have relocked,
-// and a lost RXC resets its rx domain. The board reset resets every domain.
+// and a lost RXC resets its rx domain. The host resets the sram side by holding
+// PLL_UR in reset. The board reset resets every domain.
 module clock_reset
   import evb_pkg::*;
 #(
   parameter int SRAM_CAPTURE_SHIFT     = 0,    // PLL_UR CLKOS delay in 1/32 sram periods, 0 for the sram clock
   parameter int REQUEST_CYCLES         = 16,   // host request stretch, core cycles
   parameter int ABSENT_CYCLES          = 32,   // core cycles without a monitor edge before a clock is lost
-  parameter int DETECTOR_SETTLE_CYCLES = 256   // link reset held after the detector clock returns
+  parameter int DETECTOR_SETTLE_CYCLES = 256,  // link reset held after the detector clock returns
+  parameter int SRAM_PLL_RESET_CYCLES  = 256   // PLL_UR held in reset for a host sram reset, core cycles
 ) (
   input  logic reference_clock,          // 25 MHz, ULC GPLL0 input
   input  logic detector_clock,           // 75 MHz forwarded, LLC GPLL0 input
@@ -20,6 +22,7 @@ module clock_reset
 
   // host requests, core domain pulses
   input  logic full_reset_request,
+  input  logic sram_reset_request,
   input  logic [1:0] link_reset_request,
   input  logic [PORTS-1:0] tx_reset_request,
   input  logic [PORTS-1:0] rx_reset_request,
@@ -72,19 +75,19 @@ module clock_reset
   localparam int CAPTURE_CPHASE = 3 + SRAM_CAPTURE_SHIFT / 8;
   localparam int CAPTURE_FPHASE = SRAM_CAPTURE_SHIFT % 8;
 
-  logic upper_right_feedback, shifted_clock;
+  logic upper_right_feedback, shifted_clock, sram_pll_hold;
 
   (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "133.333333", FREQUENCY_PIN_CLKOS = "133.333333" *)
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   (* BEL = "X125/Y4/EHXPLL_UR" *)
   EHXPLLL #(
-    .CLKI_DIV(3), .CLKFB_DIV(16), .FEEDBK_PATH("INT_OP"),
+    .CLKI_DIV(3), .CLKFB_DIV(16), .FEEDBK_PATH("INT_OP"), .PLLRST_ENA("ENABLED"),
     .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(4), .CLKOP_CPHASE(3), .CLKOP_FPHASE(0),
     .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(4), .CLKOS_CPHASE(CAPTURE_CPHASE), .CLKOS_FPHASE(CAPTURE_FPHASE)
   ) pll_upper_right (
     .CLKI(reference_clock), .CLKFB(upper_right_feedback),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
-    .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+    .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(sram_pll_hold),
     .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
     .CLKOP(sram_clock), .CLKOS(shifted_clock), .CLKOS2(), .CLKOS3(), .CLKINTFB(upper_right_feedback),
     .LOCK(lock[1]), .INTLOCK(), .REFCLK()
@@ -183,12 +186,20 @@ module clock_reset
   // sram
   logic sram_seen;
 
-  reset_sync sram_sync (.clk(sram_clock), .reset_in(board_reset || !lock[1]), .reset_out(sram_reset));
+  // A host sram reset holds PLL_UR in reset, so its lock falls and the domain
+  // resets and restarts as it does after a real loss of lock. The hold also
+  // asserts the domain reset itself, because the clock may stop or glitch
+  // before the lock output falls.
+  request_stretch #(.WIDTH(1), .CYCLES(SRAM_PLL_RESET_CYCLES)) sram_stretch (
+    .clk(core_clock), .reset(core_reset), .request(sram_reset_request), .hold(sram_pll_hold)
+  );
+
+  reset_sync sram_sync (.clk(sram_clock), .reset_in(board_reset || !lock[1] || sram_pll_hold), .reset_out(sram_reset));
   sync_bit #(.RESET_VALUE(1'b1)) sram_back (.clk(core_clock), .reset(core_reset), .d(sram_reset), .q(sram_seen));
 
   always_ff @(posedge core_clock or posedge core_reset)
     if (core_reset) sram_reset_at_core <= 1'b1;
-    else            sram_reset_at_core <= sram_seen;
+    else            sram_reset_at_core <= sram_pll_hold || sram_seen;
 
   // detector clock monitor
   logic detector_was_present, outage_counting, detector_absent;

@@ -3,7 +3,9 @@
 // read-write register sits in the table EBR beside the destination and assign
 // tables, so that reads come from the EBR instead of a wide multiplexer. The
 // 128 event counters are small pending counts that a sweep folds, one per
-// cycle, into a second EBR; a counter read folds that counter first.
+// cycle, into a second EBR; a counter read folds that counter first. Every
+// read starts from a local copy of the bus address, so no decode or RAM address
+// runs straight from the QSPI slave.
 module host_regs
   import evb_pkg::*;
 (
@@ -28,6 +30,7 @@ module host_regs
   output logic table_write_valid,
   output table_write_t table_write,
   output logic full_reset_request,           // host full reset, one pulse
+  output logic sram_reset_request,           // host sram side reset, one pulse
   output logic [1:0] link_reset_request,     // left, right
   output logic [PORTS-1:0] tx_reset_request,
   output logic [PORTS-1:0] rx_reset_request,
@@ -40,6 +43,8 @@ module host_regs
   input  logic [31:0] resume_event,
   input  logic [31:0] outage_cycles,
   input  logic [LINKS-1:0][6:0] delay_tap,
+  input  logic [LINKS-1:0] link_aligned,
+  input  logic [LINKS-1:0] link_wait_set,
   input  logic [COUNTERS-1:0] count_pulses    // one increment each, COUNT_* map
 );
 
@@ -47,16 +52,32 @@ module host_regs
   localparam int INTERRUPTS = 5;
 
   // register bus from the QSPI slave
-  logic bus_write_valid, read_request, read_valid;
-  logic [15:0] bus_write_address, read_address;
+  logic bus_write_valid, bus_read_request, read_valid;
+  logic [15:0] bus_write_address, bus_read_address;
   logic [31:0] bus_write_data, read_data;
 
   qspi_slave qspi (
     .clk, .reset,
     .sck(qspi_sck), .cs_n(qspi_cs_n), .io_in(qspi_io_in), .io_out(qspi_io_out), .io_oe(qspi_io_oe),
     .write_valid(bus_write_valid), .write_address(bus_write_address), .write_data(bus_write_data),
-    .read_request, .read_address, .read_valid, .read_data
+    .read_request(bus_read_request), .read_address(bus_read_address), .read_valid, .read_data
   );
+
+  // Reads start from this copy of the bus request. It costs a cycle, which
+  // the QSPI slave has to spare, and keeps the slave's address off the
+  // decoders and RAM ports across the die.
+  logic read_request;
+  logic [15:0] read_address;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      read_request <= 1'b0;
+      read_address <= '0;
+    end else begin
+      read_request <= bus_read_request;
+      if (bus_read_request)
+        read_address <= bus_read_address;
+    end
 
   // run epoch: survives core resets, cleared only by configuration
   /* verilator lint_off PROCASSINIT */
@@ -120,14 +141,22 @@ module host_regs
 
   // Writes are taken one cycle late, with their region decoded, so that no
   // address compare sits in front of the table port.
-  logic write_valid, destination_write, assign_write, register_write;
+  logic write_valid, destination_write, assign_write, register_write, refused_write;
   logic [15:0] write_address;
   logic [31:0] write_data, written;
+  logic bus_destination_write, bus_refused_write;
+
+  // A control word with port 6 or 7 is refused whole, so the entry keeps its
+  // old words and nothing goes to the units.
+  assign bus_destination_write = bus_write_valid && bus_write_address[15:8] == 8'h01;
+  assign bus_refused_write     = bus_destination_write && bus_write_address[1:0] == 2'd3 &&
+                                 bus_write_data[18:17] == 2'b11;
 
   always_ff @(posedge clk)
     if (reset) begin
       write_valid       <= 1'b0;
       destination_write <= 1'b0;
+      refused_write     <= 1'b0;
       assign_write      <= 1'b0;
       register_write    <= 1'b0;
       write_address     <= '0;
@@ -135,7 +164,8 @@ module host_regs
       written           <= '0;
     end else begin
       write_valid       <= bus_write_valid;
-      destination_write <= bus_write_valid && bus_write_address[15:8] == 8'h01;
+      destination_write <= bus_destination_write && !bus_refused_write;
+      refused_write     <= bus_refused_write;
       assign_write      <= bus_write_valid && bus_write_address[15:6] == 10'(REG_ASSIGN_BASE >> 6);
       register_write    <= bus_write_valid && read_write_register(bus_write_address);
       write_address     <= bus_write_address;
@@ -158,6 +188,7 @@ module host_regs
   logic [INTERRUPTS-1:0] interrupt_status, interrupt_enable, interrupt_event;
   logic [PORTS-1:0][15:0] port_mac_high;
   logic [PORTS-1:0][31:0] port_mac_low, port_ip;
+  logic [31:0] refused_record;
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -182,12 +213,15 @@ module host_regs
       port_mac_low         <= '0;
       port_ip              <= '0;
       full_reset_request   <= 1'b0;
+      sram_reset_request   <= 1'b0;
       link_reset_request   <= '0;
       tx_reset_request     <= '0;
       rx_reset_request     <= '0;
+      refused_record       <= '0;
     end else begin
       load_first         <= 1'b0;
       full_reset_request <= 1'b0;
+      sram_reset_request <= 1'b0;
       link_reset_request <= '0;
       tx_reset_request   <= '0;
       rx_reset_request   <= '0;
@@ -207,6 +241,7 @@ module host_regs
               run_enable         <= write_data[0];
               full_reset_request <= write_data[1];
               link_reset_request <= write_data[3:2];
+              sram_reset_request <= write_data[4];
               tx_reset_request   <= write_data[8 +: PORTS];
               rx_reset_request   <= write_data[16 +: PORTS];
             end
@@ -233,6 +268,9 @@ module host_regs
             default: ;
           endcase
       end
+
+      if (refused_write)
+        refused_record <= {1'b1, 15'd0, write_address};
     end
 
   port_address_t [PORTS-1:0] port_addresses;
@@ -510,12 +548,12 @@ module host_regs
 
   function automatic bit fast_counter(input int c);
     return (c >= COUNT_EVENT && c <= COUNT_FRAME_BUILT) ||
-           (c >= COUNT_STORE_CORRECTED && c <= COUNT_MESSAGE_DROPPED) || c == COUNT_FRAME_SENT || c == COUNT_FRAME_DROPPED;
+           (c >= COUNT_STORE_CORRECTED && c <= COUNT_MESSAGE_DROPPED) ||
+           c == COUNT_FRAME_SENT || c == COUNT_FRAME_DROPPED || c >= COUNT_RANGE_QUEUED;
   endfunction
 
   logic [COUNTERS-1:0][FAST_W-1:0] pending;
   logic [COUNTERS-1:0] clear_pending;
-  logic [31:0] counter_memory [COUNTERS];
   logic [6:0] sweep, visit_address, fold_address;
   logic clearing;                   // first sweep after reset ignores the old EBR contents
   logic counter_read_request;
@@ -527,7 +565,7 @@ module host_regs
   logic [7:0] visit_high;
   logic fold_valid, fold_forced, fold_peek, fold_use_stored;
   logic [FAST_W-1:0] fold_pending;
-  logic [31:0] fold_stored, fold_sum, last_sum;
+  logic [31:0] fold_sum, last_sum;
   logic counter_read_valid;
   logic [31:0] counter_read_data;
 
@@ -587,7 +625,8 @@ module host_regs
     end
 
   // Fold pipeline: the visit stage reads the EBR and takes the pending count,
-  // a stage registers the EBR word, and the fold stage adds and writes back.
+  // the EBR's output register holds the word, and the fold stage adds and
+  // writes back.
   // A visit does not yet see what the two visits before it write, so their
   // sums are bypassed when the counter is the same.
   logic [31:0] stored_word;
@@ -598,10 +637,13 @@ module host_regs
   logic [6:0] last_address;
   logic [31:0] prior_sum;
 
-  always_ff @(posedge clk)
-    fold_stored <= counter_memory[visit_address];
-
   assign fold_write = fold_valid && !fold_peek;
+
+  block_ram #(.WIDTH(32), .DEPTH(COUNTERS)) counter_ram (
+    .clk,
+    .write_enable(fold_write), .write_address(fold_address), .write_data(fold_sum),
+    .read_enable(1'b1), .read_address(visit_address), .read_data(stored_word)
+  );
 
   // the sums are formed before the choice, so the EBR word goes into an adder
   logic [31:0] sum_stored, sum_bypass;
@@ -611,10 +653,6 @@ module host_regs
                       fold_use_stored ? sum_stored : 32'(fold_pending);
 
   always_ff @(posedge clk)
-    if (fold_write)
-      counter_memory[fold_address] <= fold_sum;
-
-  always_ff @(posedge clk)
     if (reset) begin
       stage_valid        <= 1'b0;
       stage_forced       <= 1'b0;
@@ -622,7 +660,6 @@ module host_regs
       stage_use_stored   <= 1'b0;
       stage_address      <= '0;
       stage_pending      <= '0;
-      stored_word        <= '0;
       fold_valid         <= 1'b0;
       fold_forced        <= 1'b0;
       fold_peek          <= 1'b0;
@@ -644,7 +681,6 @@ module host_regs
       stage_use_stored <= visit_use_stored;
       stage_address    <= visit_address;
       stage_pending    <= pending[visit_address];
-      stored_word      <= fold_stored;
 
       fold_valid      <= stage_valid;
       fold_forced     <= stage_forced;
@@ -687,6 +723,9 @@ module host_regs
       REG_STORE_USED:       live_value = 32'(store_used);
       REG_RESUME_EVENT:     live_value = resume_event;
       REG_OUTAGE_CYCLES:    live_value = outage_cycles;
+      REG_LINK_ALIGNED:     live_value = 32'(link_aligned);
+      REG_LINK_WAIT_SET:    live_value = 32'(link_wait_set);
+      REG_REFUSED_WRITE:    live_value = refused_record;
       REG_MDIO:             live_value = {mdio_busy, 15'd0, mdio_read_data};
       default:
         if (read_address[15:4] == 12'(REG_DELAY_TAP_BASE >> 4))
@@ -697,7 +736,6 @@ module host_regs
   assign read_is_table   = read_address[15:8] == 8'h01 || read_address[15:6] == 10'(REG_ASSIGN_BASE >> 6) ||
                            read_write_register(read_address);
   assign read_is_counter = read_address[15:7] == 9'(REG_COUNTER_BASE >> 7);
-  assign counter_read_index = read_address[6:0];
 
   always_comb
     if (read_address[15:8] == 8'h01 || read_address[15:6] == 10'(REG_ASSIGN_BASE >> 6))
@@ -715,6 +753,7 @@ module host_regs
       read_valid           <= 1'b0;
       read_data            <= '0;
       counter_read_request <= 1'b0;
+      counter_read_index   <= '0;
       table_read_pending   <= 1'b0;
     end else begin
       read_valid           <= 1'b0;
@@ -727,6 +766,7 @@ module host_regs
             if (read_is_counter) begin
               read_state           <= READ_COUNTER;
               counter_read_request <= 1'b1;
+              counter_read_index   <= read_address[6:0];
             end else if (read_is_table)
               read_state <= READ_TABLE;
             else

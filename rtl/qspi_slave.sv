@@ -81,7 +81,9 @@ module qspi_slave (
       write_valid  <= 1'b0;
       read_request <= 1'b0;
 
-      // the bus answers within a few core cycles, well inside one SCK cycle
+      // The register block answers within 7 core cycles. The first register
+      // has four SCK cycles (24 core cycles at 12.5 MHz) before it is launched
+      // and each later one eight.
       if (read_valid)
         next_register <= read_data;
 
@@ -107,7 +109,7 @@ module qspi_slave (
                 state        <= DUMMY;
                 read_request <= 1'b1;
                 read_address <= {address[11:0], io_sync};
-                        end else
+              end else
                 state <= IGNORE;
             end
           end
@@ -131,7 +133,7 @@ module qspi_slave (
               state        <= READ_DATA;
               io_oe        <= '1;
               shift_out    <= next_register;
-                      read_request <= 1'b1;
+              read_request <= 1'b1;
               read_address <= address + 1'b1;
               address      <= address + 1'b1;
             end
@@ -143,7 +145,7 @@ module qspi_slave (
             if (count == 4'd7) begin
               count        <= '0;
               shift_out    <= next_register;
-                      read_request <= 1'b1;
+              read_request <= 1'b1;
               read_address <= address + 1'b1;
               address      <= address + 1'b1;
             end

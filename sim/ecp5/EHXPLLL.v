@@ -147,6 +147,16 @@ module EHXPLLL (
     last_edge = $realtime;
   end
 
+  // RST with PLLRST_ENA drops the lock and stops the outputs at once, and the
+  // model relocks after its release as it does at start-up
+  always @(posedge RST)
+    if (PLLRST_ENA == "ENABLED") begin
+      locked       = 1'b0;
+      measured     = 1'b0;
+      steady_edges = 0;
+      input_count  = 0;
+    end
+
   // loss of the reference
   always begin
     if (input_period > 0.0)

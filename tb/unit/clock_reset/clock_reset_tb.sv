@@ -19,6 +19,7 @@ module clock_reset_tb;
   logic board_reset_n = 1'b0;
   logic [PORTS-1:0] rx_clock = '0;
   logic full_reset_request = 1'b0;
+  logic sram_reset_request = 1'b0;
   logic [1:0] link_reset_request = '0;
   logic [PORTS-1:0] tx_reset_request = '0;
   logic [PORTS-1:0] rx_reset_request = '0;
@@ -128,6 +129,7 @@ module clock_reset_tb;
   time return_time;
   time outage_start;
   int outage_true;
+  time sram_request_time;
 
   initial begin
     // power-up and lock
@@ -262,6 +264,51 @@ module clock_reset_tb;
     wait (rx_clock_present[1]);
     wait_core(8);
     if (rx_reset !== '0) fail("rx port 1 stayed in reset");
+
+    // host sram reset: PLL_UR is held in reset, its lock falls, the sram side
+    // alone resets and comes back once the PLL has relocked
+    if (sram_reset || sram_reset_at_core || !pll_locked[1]) fail("sram side not running before its request");
+    @(posedge core_clock) sram_reset_request <= 1'b1;
+    sram_request_time = $time;
+    @(posedge core_clock) sram_reset_request <= 1'b0;
+    wait_core(2);
+    if (!sram_reset_at_core) fail("core view of the sram reset not raised two cycles after the request");
+    wait_core(1);
+    if (dut.lock[1] !== 1'b0) fail("PLL_UR still locked while held in reset");
+    if (!sram_reset) fail("sram request did not reset the sram domain");
+    if (core_reset || link_reset !== '0 || tx_reset !== '0 || rx_reset !== '0)
+      fail("sram request reset another domain");
+    wait_core(100);
+    if (pll_locked[1]) fail("STATUS view of the PLL_UR lock did not fall");
+    if (!sram_reset || !sram_reset_at_core || !dut.sram_pll_hold) fail("sram reset ended early");
+    begin
+      int sram_edges;
+      sram_edges = 0;
+      fork
+        begin
+          #1000;
+        end
+        forever @(posedge sram_clock) sram_edges++;
+      join_any
+      disable fork;
+      if (sram_edges != 0) fail($sformatf("sram clock ran while PLL_UR was held (%0d edges)", sram_edges));
+    end
+    fork
+      wait (!sram_reset && !sram_reset_at_core);
+      begin
+        #20000;
+        fail("sram side stayed in reset after its request");
+      end
+    join_any
+    disable fork;
+    if ($time - sram_request_time < 256 * 13.333)
+      fail($sformatf("sram side released %0t after the request", $time - sram_request_time));
+    $display("ok: sram side released %0t after the host request", $time - sram_request_time);
+    wait_core(4);
+    if (!pll_locked[1] || dut.lock[1] !== 1'b1) fail("PLL_UR not relocked");
+    `MEASURE("sram after its reset", sram_clock, 7.5)
+    expect_quiet("core reset", core_reset);
+    if (link_reset !== '0 || tx_reset !== '0 || rx_reset !== '0) fail("sram request reset another domain");
 
     // board reset, every domain
     #100;

@@ -1,5 +1,4 @@
-// Unit testbench of host_regs: QSPI accesses of every register kind, tables,
-// counters, interrupts, run epoch and MDIO frames
+// Unit testbench of host_regs
 `timescale 1ns / 1ps
 module host_regs_tb;
   import evb_pkg::*;
@@ -22,7 +21,7 @@ module host_regs_tb;
   evb_config_t config_out;
   logic table_write_valid;
   table_write_t table_write;
-  logic full_reset_request;
+  logic full_reset_request, sram_reset_request;
   logic [1:0] link_reset_request;
   logic [PORTS-1:0] tx_reset_request, rx_reset_request;
   logic host_interrupt_n;
@@ -33,6 +32,7 @@ module host_regs_tb;
   logic [31:0] outage_cycles = 32'h0000_BEEF;
   logic [LINKS-1:0][6:0] delay_tap;
   logic [COUNTERS-1:0] count_pulses = '0;
+  logic [LINKS-1:0] link_aligned = 16'hF0A5, link_wait_set = 16'h0FF3;
 
   for (genvar n = 0; n < LINKS; n++) begin : g_tap
     assign delay_tap[n] = 7'(3 * n + 1);
@@ -43,9 +43,10 @@ module host_regs_tb;
     .qspi_sck, .qspi_cs_n, .qspi_io_in(qspi_io), .qspi_io_out, .qspi_io_oe,
     .mdc, .mdio_in, .mdio_out, .mdio_oe,
     .config_out, .table_write_valid, .table_write,
-    .full_reset_request, .link_reset_request, .tx_reset_request, .rx_reset_request,
+    .full_reset_request, .sram_reset_request, .link_reset_request, .tx_reset_request, .rx_reset_request,
     .host_interrupt_n,
     .status, .index_used, .store_used, .resume_event, .outage_cycles, .delay_tap,
+    .link_aligned, .link_wait_set,
     .count_pulses
   );
 
@@ -132,11 +133,12 @@ module host_regs_tb;
   endtask
 
   // pulse monitors
-  int full_resets = 0, link_resets[2], tx_resets[PORTS], rx_resets[PORTS], loads = 0;
+  int full_resets = 0, sram_resets = 0, link_resets[2], tx_resets[PORTS], rx_resets[PORTS], loads = 0;
   int table_writes = 0;
   table_write_t last_table_write;
   always @(negedge clk) begin
     full_resets += int'(full_reset_request);
+    sram_resets += int'(sram_reset_request);
     for (int i = 0; i < 2; i++) link_resets[i] += int'(link_reset_request[i]);
     for (int p = 0; p < PORTS; p++) begin
       tx_resets[p] += int'(tx_reset_request[p]);
@@ -170,6 +172,26 @@ module host_regs_tb;
       phy_drive = 0;
     end
   end
+
+  // Read latency on the register bus. The QSPI slave loads a register into its
+  // shift register at the rising edge that launches its first nibble, so the
+  // answer must be in before that edge.
+  int read_age = -1, worst_read_latency = 0, late_launches = 0, read_answers = 0;
+  always @(posedge clk)
+    if (reset) read_age = -1;
+    else begin
+      if (dut.qspi.rising && read_age >= 0 &&
+          ((dut.qspi.state == dut.qspi.DUMMY && dut.qspi.count == 3) ||
+           (dut.qspi.state == dut.qspi.READ_DATA && dut.qspi.count == 7)))
+        late_launches++;
+      if (dut.read_valid && read_age >= 0) begin
+        read_answers++;
+        if (read_age > worst_read_latency) worst_read_latency = read_age;
+        read_age = -1;
+      end else if (read_age >= 0)
+        read_age++;
+      if (dut.bus_read_request) read_age = 1;
+    end
 
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge clk);
@@ -286,6 +308,29 @@ module host_regs_tb;
     write1(REG_FIRST_ESN, 6);
     check(loads == earlier + 1, "FIRST_ESN while stopped: load pulse");
 
+    // CONTROL bit 4: one sram reset pulse, nothing else
+    check(sram_resets == 0, $sformatf("no sram reset pulse before bit 4 is written (%0d)", sram_resets));
+    earlier = full_resets;
+    write1(REG_CONTROL, 32'h0000_0011);
+    wait_core(5);
+    check(sram_resets == 1, $sformatf("one sram reset pulse (%0d)", sram_resets));
+    check(full_resets == earlier && link_resets[0] == 1 && link_resets[1] == 1, "sram reset alone");
+    expect_register(REG_CONTROL, 1, "CONTROL bit 4 reads 0");
+    write1(REG_CONTROL, 32'h0000_0000);
+    wait_core(5);
+    check(sram_resets == 1 && !config_out.run_enable, "writing 0 gives no sram reset pulse");
+
+    // link status inputs
+    expect_register(REG_LINK_ALIGNED, 32'hF0A5, "LINK_ALIGNED");
+    expect_register(REG_LINK_WAIT_SET, 32'h0FF3, "LINK_WAIT_SET");
+    link_aligned = 16'h8001;
+    link_wait_set = 16'hFFFF;
+    qspi_read(REG_LINK_ALIGNED, 3, got);
+    check(got[0] == 32'h8001 && got[1] == 32'hFFFF && got[2] == 0,
+          $sformatf("LINK_ALIGNED, LINK_WAIT_SET, REFUSED_WRITE in a burst: %h %h %h", got[0], got[1], got[2]));
+    write1(REG_LINK_ALIGNED, 32'h1234);
+    expect_register(REG_LINK_ALIGNED, 32'h8001, "LINK_ALIGNED ignores writes");
+
     // port addresses
     qspi_write(16'h0020 + 4 * 5, '{32'hFFFF_0A0B, 32'h0C0D_0E0F, 32'hC0A8_0105});
     qspi_read(16'h0020 + 4 * 5, 3, got);
@@ -309,12 +354,44 @@ module host_regs_tb;
     check(got[0] == 32'h1234 && got[1] == 32'h5678_9ABC && got[2] == 32'hC0A8_0163 && got[3] == 32'h8005_C123,
           "destination words read back masked");
 
+    // control words with port 6 or 7 are refused
+    expect_register(REG_REFUSED_WRITE, 0, "REFUSED_WRITE before any refusal");
+    earlier = table_writes;
+    write1(16'h0100 + 4 * 9 + 3, 32'h8006_0077);
+    wait_core(10);
+    check(table_writes == earlier, "port 6: no table write");
+    qspi_read(16'h0100 + 4 * 9, 4, got);
+    check(got[0] == 32'h1234 && got[1] == 32'h5678_9ABC && got[2] == 32'hC0A8_0163 && got[3] == 32'h8005_C123,
+          "port 6: entry 9 unchanged");
+    expect_register(REG_REFUSED_WRITE, 32'h8000_0127, "REFUSED_WRITE records destination 9 word 3");
+    qspi_write(16'h0100 + 4 * 20, '{32'h0000_AAAA, 32'hBBBB_CCCC, 32'h0A00_0014, 32'h0007_0100});
+    wait_core(10);
+    check(table_writes == earlier, "port 7 at the end of a burst: no table write");
+    qspi_read(16'h0100 + 4 * 20, 4, got);
+    check(got[0] == 32'hAAAA && got[1] == 32'hBBBB_CCCC && got[2] == 32'h0A00_0014 && got[3] == 0,
+          "port 7: words 0 to 2 of the burst kept, word 3 unchanged");
+    expect_register(REG_REFUSED_WRITE, 32'h8000_0153, "REFUSED_WRITE holds the latest refusal");
+    write1(16'h0100 + 4 * 33 + 3, 32'hFFFF_FFFF);
+    qspi_read(16'h0100 + 4 * 33, 4, got);
+    check(got[0] == 0 && got[1] == 0 && got[2] == 0 && got[3] == 0, "refused write leaves an unwritten entry at 0");
+    write1(16'h0100 + 4 * 33 + 1, 32'h0102_0304);
+    qspi_read(16'h0100 + 4 * 33, 4, got);
+    check(got[0] == 0 && got[1] == 32'h0102_0304 && got[2] == 0 && got[3] == 0,
+          "the first accepted write after a refusal still zeroes the entry");
+    write1(16'h0100 + 4 * 20 + 3, 32'h0005_0100);
+    wait_core(10);
+    check(table_writes == earlier + 1 && last_table_write.index == 20 && last_table_write.destination.port == 3'd5 &&
+          !last_table_write.destination.enable && last_table_write.destination.ip == 32'h0A00_0014,
+          "port 5 after a refusal: the entry goes to the units");
+    expect_register(REG_REFUSED_WRITE, 32'h8000_0187, "an accepted write leaves REFUSED_WRITE alone");
+    earlier = table_writes;
+
     // assign entries
     qspi_write(16'h0200 + 62, '{32'hFFFF_FFE5, 32'd7});
     wait_core(5);
     check(last_table_write.table_id == TABLE_ASSIGN && last_table_write.index == 63 &&
           last_table_write.assign_destination == 6'd7, "assign table write");
-    check(table_writes == earlier + 3, "one table write per assign entry");
+    check(table_writes == earlier + 2, "one table write per assign entry");
     qspi_read(16'h0200 + 62, 2, got);
     check(got[0] == 32'h25 && got[1] == 7, "assign entries read back");
 
@@ -386,10 +463,43 @@ module host_regs_tb;
     end
 
     // wrap at 2^32
-    dut.counter_memory[60] = 32'hFFFF_FFFE;
+    dut.counter_ram.memory[60] = 32'hFFFF_FFFE;
     pulse_counter(60, 3);
     qspi_read(REG_COUNTER_BASE + 60, 1, got);
     check(got[0] == 1, $sformatf("COUNTER 60 wraps: %0d", got[0]));
+
+    // Every counter of the map: c gets 1 + c % 7 pulses, all counting at once,
+    // then the resend and credit counters take a pulse every cycle
+    begin
+      logic [31:0] first_counts[$], second_counts[$];
+      bit map_good = 1, fast_good = 1;
+      qspi_read(REG_COUNTER_BASE, COUNTERS, first_counts);
+      for (int k = 0; k < 7; k++) begin
+        @(negedge clk);
+        for (int c = 0; c < COUNTERS; c++) count_pulses[c] = k <= c % 7;
+        @(negedge clk);
+        count_pulses = '0;
+        repeat (20) @(negedge clk);
+      end
+      wait_core(300);
+      qspi_read(REG_COUNTER_BASE, COUNTERS, second_counts);
+      for (int c = 0; c < COUNTERS; c++)
+        if (second_counts[c] - first_counts[c] != 32'(1 + c % 7)) begin
+          map_good = 0;
+          $display("- COUNTER %0d moved by %0d, expected %0d", c, second_counts[c] - first_counts[c], 1 + c % 7);
+        end
+      check(map_good, "every counter of the map counts its pulses");
+
+      @(negedge clk);
+      count_pulses[COUNT_RELEASE:COUNT_RANGE_QUEUED] = '1;
+      repeat (250) @(negedge clk);
+      count_pulses = '0;
+      wait_core(300);
+      qspi_read(REG_COUNTER_BASE + COUNT_RANGE_QUEUED, 8, first_counts);
+      for (int c = 0; c < 8; c++)
+        if (first_counts[c] - second_counts[COUNT_RANGE_QUEUED + c] != 250) fast_good = 0;
+      check(fast_good, "COUNTERS 120 to 127 take a pulse in every cycle");
+    end
 
     // interrupts
     check(host_interrupt_n, "no interrupt while none is enabled");
@@ -459,6 +569,7 @@ module host_regs_tb;
       end
     join
     expect_register(REG_RUN_EPOCH, 2, "RUN_EPOCH after a second reset");
+    expect_register(REG_REFUSED_WRITE, 0, "REFUSED_WRITE cleared by the core reset");
     expect_register(REG_MTU, 1500, "MTU back to its reset value");
     check(config_out.run_epoch == 2, "config_out run epoch");
     qspi_read(16'h0100 + 4 * 9, 4, got);
@@ -474,6 +585,71 @@ module host_regs_tb;
     qspi_read(REG_COUNTER_BASE + 100, 1, got);
     check(got[0] == 4, $sformatf("counter counted in the first sweep: %0d", got[0]));
 
+    // Reads started in the first cycle after a core reset: the bus request
+    // comes after the table's valid flags are clear, and registers read their
+    // reset or live values. A counter pulsed at once is read during the first
+    // sweep, before the sweep has reached it.
+    write1(REG_MTU, 1000);
+    write1(16'h0100 + 4 * 2, 32'h0000_4444);
+    begin
+      int cycles_to_request;
+      logic [31:0] counters_now[$];
+      @(negedge clk);
+      reset = 1;
+      wait_core(3);
+      @(negedge clk);
+      reset = 0;
+      fork
+        qspi_read(REG_MTU, 1, got);
+        begin
+          cycles_to_request = 0;
+          while (!dut.bus_read_request) begin
+            @(posedge clk);
+            cycles_to_request++;
+          end
+          check(!dut.valid_clearing, "the first read request comes after the valid flags are cleared");
+          check(cycles_to_request >= 16, $sformatf("first read request %0d cycles after the reset", cycles_to_request));
+        end
+      join
+      check(got[0] == 1500, $sformatf("MTU read at the reset's end: %0d", got[0]));
+      expect_register(16'h0100 + 4 * 2, 0, "DESTINATION 2 word 0 after the reset");
+      expect_register(REG_LINK_WAIT_SET, 32'hFFFF, "LINK_WAIT_SET after the reset");
+
+      @(negedge clk);
+      reset = 1;
+      wait_core(3);
+      @(negedge clk);
+      reset = 0;
+      count_pulses[COUNT_STATUS_NOTICE] = 1;
+      fork
+        qspi_read(REG_COUNTER_BASE + COUNT_RANGE_QUEUED, 8, counters_now);
+        begin
+          @(negedge clk);
+          count_pulses[COUNT_STATUS_NOTICE] = 0;
+          while (!dut.counter_read_request) @(negedge clk);
+          check(dut.clearing && dut.sweep < COUNT_RANGE_QUEUED, "counters 120 to 127 read ahead of the first sweep");
+        end
+      join
+      check(counters_now[COUNT_STATUS_NOTICE - COUNT_RANGE_QUEUED] == 1 && counters_now[0] == 0 && counters_now[7] == 0,
+            $sformatf("a pulse in the first cycle after the reset is counted (%0d)",
+                      counters_now[COUNT_STATUS_NOTICE - COUNT_RANGE_QUEUED]));
+    end
+
+    // a write whose transaction was under way when the reset began is ignored
+    // and the host's next transaction works
+    fork
+      qspi_write(REG_MTU, '{32'd900});
+      begin
+        #(HALF + 3 * 80);
+        @(negedge clk);
+        reset = 1;
+        wait_core(3);
+        @(negedge clk);
+        reset = 0;
+      end
+    join
+    expect_register(REG_MTU, 1500, "write cut by a core reset is ignored");
+
     // a slower SCK, 4 MHz
     HALF = 125.0;
     qspi_write(REG_FIRST_EVENT, '{32'h0BAD_CAFE, 32'd9000});
@@ -482,6 +658,10 @@ module host_regs_tb;
     HALF = 40.0;
 
     check(contention == 0, "no contention on the QSPI lines");
+    check(late_launches == 0, $sformatf("%0d registers launched before the bus answered", late_launches));
+    check(read_answers > 500 && worst_read_latency <= 12,
+          $sformatf("%0d reads, worst bus latency %0d core cycles", read_answers, worst_read_latency));
+    $display("- worst register read latency %0d core cycles over %0d reads", worst_read_latency, read_answers);
 
     $display("host_regs: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "host_regs unit test failed");
