@@ -2,7 +2,7 @@
 //
 // The index is a ring of 4,096 entries in EBR, one per stored event at slot ESN mod 4096, and the
 // store is a ring of 2M words whose head moves when an event is closed and whose tail follows the
-// oldest live event. Every operation on an entry (allocation, close, counts, gap lookups, read ends,
+// oldest live event. Every operation on an entry (allocation, close, counts, lookups, read ends,
 // releases and tail advances) takes one slot of a pipeline: READ presents the slot to the RAM, RAM
 // reads it, and DECIDE takes the entry from the one written last cycle or the cycle before when
 // either holds the same slot, decides, writes the tail and marks, and writes the entry back.
@@ -50,7 +50,7 @@ module packet_index
   input  logic [SLOT_W-1:0] skip_slot,
   input  logic lookup_valid,
   output logic lookup_ready,
-  input  logic lookup_fetch,                 // deferred fetch of packet lookup_last, not a gap range
+  input  lookup_mode_t lookup_mode,
   input  logic [31:0] lookup_esn,
   input  logic [DEST_W-1:0] lookup_destination,
   input  logic [15:0] lookup_first,
@@ -62,6 +62,7 @@ module packet_index
   output logic [8:0] lookup_stride,
   output logic [15:0] lookup_packets,
   output logic [8:0] lookup_last_words,
+  output logic [15:0] lookup_sent,
   input  logic read_done_valid,              // last read of a range, or a fetch, returned
   output logic read_done_ready,
   input  logic [SLOT_W-1:0] read_done_slot,
@@ -71,6 +72,7 @@ module packet_index
   input  logic release_valid,
   output logic release_ready,
   input  logic release_mark,                 // cumulative mark, else a single ESN
+  input  logic release_force,                // with release_mark: no newest-sent check
   input  logic [31:0] release_esn,
   input  logic [DEST_W-1:0] release_destination,
   output logic [31:0] tail_esn               // oldest ESN that may still be in the index
@@ -103,6 +105,7 @@ module packet_index
   localparam int ESN_CHECK_W      = 7;
   localparam int READS_W          = 6;      // 32 queued ranges and one fetch per entry
   localparam int POINTER_W        = STORE_ADDR_W + 1;   // address and lap
+  localparam int LOST_DEPTH       = 1024;
 
   localparam logic [POINTER_W-1:0] STORE_SIZE = POINTER_W'(STORE_WORDS);
 
@@ -145,8 +148,9 @@ module packet_index
     logic [DEST_W-1:0] destination;
     logic [15:0] first;
     logic [15:0] last;
-    logic fetch;
+    lookup_mode_t mode;
     logic queue_full;
+    logic forced;
     logic [STORE_ADDR_W-2:0] base_half;
     logic [COUNT_W-1:0] packets;
     logic [HALF_STRIDE_W-1:0] stride_half;
@@ -171,7 +175,7 @@ module packet_index
   logic [STORE_ADDR_W-1:0] open_close_end;
   logic [COUNT_W-1:0] multiplier;
   logic [PRODUCT_W-1:0] multiplicand, last_offset;
-  logic product_done;
+  logic product_done, close_now;
   logic [POINTER_W-1:0] region_end, new_head;
   /* verilator lint_off UNUSEDSIGNAL */  // bit 0 is zero, stored packets are even
   logic [HALF_STRIDE_W:0] last_words;
@@ -180,7 +184,6 @@ module packet_index
   logic ready_registered, initializing;
   assign allocate_ready = ready_registered && !reset;
   wire allocate = allocate_valid && allocate_ready;
-  wire close_now = close_pending && product_done;
 
   // region end; a region ending exactly at the top of the store shows as 0
   always_comb begin
@@ -196,6 +199,7 @@ module packet_index
       open          <= 1'b0;
       close_pending <= 1'b0;
       product_done  <= 1'b0;
+      close_now     <= 1'b0;
     end else begin
       if (allocate) begin
         open         <= 1'b1;
@@ -224,6 +228,10 @@ module packet_index
         open          <= 1'b0;
         head          <= new_head;
       end
+
+      // Close is offered from a register, because it heads the issue priority.
+      close_now <= !close_now && (close_pending || close_valid && open)
+                   && !allocate && (product_done || multiplier == '0);
     end
 
   // count queues
@@ -243,10 +251,10 @@ module packet_index
     .out_valid(written_queued), .out_ready(written_take), .out_slot(written_queued_slot),
     .overflow(written_overflow));
 
-  // An sram reset reports every pending packet lost, one per cycle, while frames go on being
-  // sent, at most one in five cycles and served first. The lost queue then fills by a fifth of
-  // the burst, about 20 for the 100 packets that the store's write buffer holds.
-  index_pulse_fifo #(.DEPTH(32)) lost_queue (
+  // An sram reset reports up to 513 packets lost on consecutive cycles: the 512 that the store
+  // may hold unacknowledged and the one it was taking. Sent and written pulses go first, so in
+  // the worst case nothing drains meanwhile, and we give the lost queue a whole block RAM.
+  index_pulse_fifo #(.DEPTH(LOST_DEPTH)) lost_queue (
     .clk, .reset, .in_valid(write_lost), .in_slot(write_lost_slot),
     .out_valid(lost_queued), .out_ready(lost_take), .out_slot(lost_queued_slot), .overflow(lost_overflow));
 
@@ -264,6 +272,30 @@ module packet_index
     logic tail_tag;            // ESN[18:12] of the tail
   } checks_t;
 
+  // The RAM's entry leaves the block RAM late in the RAM stage, so its checks are split. The RAM
+  // stage compares the fields two bits at a time, and DECIDE joins the pairs.
+  localparam int PAIRS     = (COUNT_W + 1) / 2;
+  localparam int TAG_W     = ESN_CHECK_W + DEST_W;
+  localparam int TAG_PAIRS = (TAG_W + 1) / 2;
+
+  typedef struct packed {
+    logic [PAIRS-1:0] less;
+    logic [PAIRS-1:0] equal;
+  } compare_t;
+
+  typedef struct packed {
+    logic [TAG_PAIRS-1:0] tag;
+    compare_t packets;
+    compare_t sent;
+    compare_t settled;
+    logic [PAIRS-1:0] all_settled;
+    logic [PAIRS-1:0] all_sent;
+    logic [PAIRS-1:0] tail_tag;
+    logic [1:0] no_reads;
+    logic released;
+    logic lost;
+  } pairs_t;
+
   // pipeline registers
   request_t read_stage, ram_stage;
   /* verilator lint_off UNUSEDSIGNAL */  // the range is checked in the RAM stage
@@ -274,6 +306,7 @@ module packet_index
   logic decide_in_window, decide_at_tail, decide_below_mark, decide_range_bad, decide_last_high;
   logic freed_q;
   checks_t checks_ram, checks_last, checks_second, decide_checks;
+  pairs_t ram_pairs;
   logic [31:0] ram_window_offset, ram_mark, ram_newest;
   logic [12:0] ram_live;
   logic decide_writes, last_valid;
@@ -289,7 +322,7 @@ module packet_index
 
   // request slices, so that no ready depends on another unit's valid in the same cycle
   typedef struct packed {
-    logic fetch;
+    lookup_mode_t mode;
     logic [31:0] esn;
     logic [DEST_W-1:0] destination;
     logic [15:0] first;
@@ -299,6 +332,7 @@ module packet_index
 
   typedef struct packed {
     logic mark;
+    logic forced;
     logic [31:0] esn;
     logic [DEST_W-1:0] destination;
   } release_t;
@@ -323,12 +357,12 @@ module packet_index
 
   skid_buffer #(.WIDTH($bits(release_t))) release_slice (
     .clk, .reset, .in_valid(release_valid), .in_ready(release_ready),
-    .in_data({release_mark, release_esn, release_destination}),
+    .in_data({release_mark, release_force, release_esn, release_destination}),
     .out_valid(release_waiting), .out_ready(release_take), .out_data(release_waiting_request));
 
   skid_buffer #(.WIDTH($bits(lookup_t))) lookup_slice (
     .clk, .reset, .in_valid(lookup_valid), .in_ready(lookup_ready),
-    .in_data({lookup_fetch, lookup_esn, lookup_destination, lookup_first, lookup_last, lookup_queue_full}),
+    .in_data({lookup_mode, lookup_esn, lookup_destination, lookup_first, lookup_last, lookup_queue_full}),
     .out_valid(lookup_waiting), .out_ready(lookup_take), .out_data(lookup_waiting_request));
 
   // issue, in this order: allocation, close, count queues, cursor skips, read ends, releases,
@@ -355,6 +389,18 @@ module packet_index
     return SOURCES'((1 << source) - 1);
   endfunction
 
+  // The count queues and the returns are each summed on a kept net, so that synthesis builds
+  // the lookup and advance grants as a shallow tree instead of one long priority chain.
+  localparam logic [SOURCES-1:0] COUNT_SOURCES  = higher(GRANT_SKIP);
+  localparam logic [SOURCES-1:0] RETURN_SOURCES = higher(GRANT_LOOKUP) & ~COUNT_SOURCES;
+
+  (* keep *) logic counts_busy;
+  (* keep *) logic returns_busy;
+  logic [SOURCES-1:0] above;
+
+  assign counts_busy  = |(request & COUNT_SOURCES);
+  assign returns_busy = |(request & RETURN_SOURCES);
+
   always_comb begin
     request = '0;
     request[GRANT_ALLOCATE] = allocate;
@@ -370,7 +416,16 @@ module packet_index
       request[GRANT_LOOKUP]    = lookup_waiting;
       request[GRANT_ADVANCE]   = advance_allowed;
     end
-    for (int source = 0; source < SOURCES; source++) grant[source] = request[source] && !(|(request & higher(source)));
+  end
+
+  always_comb begin
+    for (int source = 0; source < SOURCES; source++) begin
+      above = request & higher(source);
+      if (source >= GRANT_SKIP) above = above & ~COUNT_SOURCES;
+      if (source >= GRANT_LOOKUP) above = above & ~RETURN_SOURCES;
+      grant[source] = request[source] && !(|above) && !(source >= GRANT_SKIP && counts_busy)
+                      && !(source >= GRANT_LOOKUP && returns_busy);
+    end
 
     source_slot = '0;
     source_slot[GRANT_ALLOCATE]  = allocate_esn[SLOT_W-1:0];
@@ -413,8 +468,9 @@ module packet_index
     end
     issue.first       = lookup_waiting_request.first;
     issue.last        = lookup_waiting_request.last;
-    issue.fetch       = lookup_waiting_request.fetch;
+    issue.mode        = lookup_waiting_request.mode;
     issue.queue_full  = lookup_waiting_request.queue_full;
+    issue.forced      = release_waiting_request.forced;
     issue.base_half   = next_base_q[STORE_ADDR_W-1:1];
     issue.packets     = COUNT_W'(allocate_packets);
     issue.stride_half = allocate_stride[HALF_STRIDE_W:1];
@@ -432,13 +488,13 @@ module packet_index
 
   // READ: the operation chosen last cycle presents its slot to the RAM
   //
-  // RAM: the RAM reads the entry, which is registered for DECIDE because the block RAM takes
-  // half the cycle to its output. The marks of the request's destination and of the tail
-  // entry's destination are read here as well.
+  // RAM: the RAM reads the entry, which goes straight into a register for DECIDE because the
+  // block RAM without its output register takes half the cycle to its output. The marks of the
+  // request's destination and of the tail entry's destination are read here as well.
   //
   // DECIDE: the entry comes from the entry written last cycle or the one before when either
-  // holds the same slot, since the RAM read missed both. The operation is decided, the tail
-  // and mark are written, and the entry is written back at the end of the cycle.
+  // holds the same slot, since the RAM read missed both. The entry checks, the operation, the
+  // tail and mark are decided, and the entry is written back at the end of the cycle.
 
   // Every operation but a mark writes its entry back, changed or not, so the bypass selects
   // follow from the slots alone.
@@ -446,15 +502,55 @@ module packet_index
     return operation != OP_BUBBLE && operation != OP_MARK;
   endfunction
 
-  (* no_rw_check *) entry_t entries [INDEX_ENTRIES];
   entry_t next_entry;
 
   assign decide_writes = writes_entry(decide_stage.operation);
+
+  // The entry RAM feeds a register alone, so it does without block_ram's output register, and
+  // the RAM stage keeps its one cycle from address to register.
+  (* no_rw_check *) entry_t entries [INDEX_ENTRIES];
 
   always_ff @(posedge clk) begin
     ram_read <= entries[read_stage.slot];
     if (decide_writes) entries[decide_stage.slot] <= next_entry;
   end
+
+  // Tail entry destinations
+  //
+  // A copy of the destinations is read at the advance's slot while it is issued, so that the
+  // tail entry's mark can be read in the RAM stage from a register. Only an allocation changes
+  // a destination, so the copy takes allocations alone. Its read misses or meets the
+  // allocations of three cycles, which are bypassed into the RAM stage, newest first, with the
+  // selects made in READ.
+  logic [DEST_W-1:0] destination_read;
+  logic allocated_last, tail_bypassed;
+  logic [SLOT_W-1:0] allocated_last_slot;
+  logic [DEST_W-1:0] allocated_last_destination, tail_bypass_destination;
+
+  block_ram #(.WIDTH(DEST_W), .DEPTH(INDEX_ENTRIES)) destinations (
+    .clk,
+    .write_enable(decide_stage.operation == OP_ALLOCATE), .write_address(decide_stage.slot),
+    .write_data(decide_stage.destination),
+    .read_enable(1'b1), .read_address(advance_slot), .read_data(destination_read));
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      allocated_last <= 1'b0;
+      tail_bypassed  <= 1'b0;
+    end else begin
+      allocated_last             <= decide_stage.operation == OP_ALLOCATE;
+      allocated_last_slot        <= decide_stage.slot;
+      allocated_last_destination <= decide_stage.destination;
+
+      tail_bypassed           <= 1'b1;
+      tail_bypass_destination <= allocated_last_destination;
+      if (ram_stage.operation == OP_ALLOCATE && ram_stage.slot == read_stage.slot)
+        tail_bypass_destination <= ram_stage.destination;
+      else if (decide_stage.operation == OP_ALLOCATE && decide_stage.slot == read_stage.slot)
+        tail_bypass_destination <= decide_stage.destination;
+      else if (!(allocated_last && allocated_last_slot == read_stage.slot))
+        tail_bypassed <= 1'b0;
+    end
 
   // Marks are kept in four banks of 16 so that the tail entry's mark can be registered from
   // the banks before the last select. Newest sent ESNs are kept in block RAM and read for marks
@@ -472,7 +568,7 @@ module packet_index
   logic [31:0] mark_read, newest_read;
   logic [3:0] tail_bank_covers;
   logic tail_covered;
-  logic [3:0][31:0] tail_banks, tail_banks_q, sweep_banks;
+  logic [3:0][31:0] tail_banks, sweep_banks;
   logic mark_write, newest_write, mark_taken;
   logic [DEST_W-1:0] mark_write_address, newest_write_address;
   logic [31:0] mark_write_data, newest_write_data;
@@ -497,12 +593,7 @@ module packet_index
     newest_read_address_next = read_stage.operation == OP_MARK ? read_stage.destination : newest_sweep_next;
   end
 
-  // destination of the entry in the RAM stage, newest version first
-  always_comb begin
-    tail_destination = ram_read.destination;
-    if (last_valid && last_slot == ram_stage.slot) tail_destination = last_entry.destination;
-    if (decide_writes && decide_stage.slot == ram_stage.slot) tail_destination = next_entry.destination;
-  end
+  assign tail_destination = tail_bypassed ? tail_bypass_destination : destination_read;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_mark_bank
     logic [31:0] marks [16];
@@ -524,12 +615,7 @@ module packet_index
     return !difference[31];
   endfunction
 
-  // Each bank's mark is compared with the tail before the bank is chosen. The tail holds from
-  // the RAM stage of an advance to its DECIDE, since no advance runs closer than three cycles.
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) tail_bank_covers[bank] = at_or_below(tail, tail_banks_q[bank]);
-    tail_covered = tail_bank_covers[tail_bank_q];
-  end
+  assign tail_covered = tail_bank_covers[tail_bank_q];
 
   always_ff @(posedge clk) begin
     if (newest_write) newest[newest_write_address] <= newest_write_data;
@@ -559,9 +645,11 @@ module packet_index
       last_entry   <= next_entry;
       second_entry <= last_entry;
 
-      // An advance never follows a mark or another advance this closely, so no mark write
-      // reaches the tail banks.
-      tail_banks_q       <= tail_banks;
+      // Each bank's mark is compared with the tail in the RAM stage, and DECIDE chooses the
+      // bank. The tail holds from the RAM stage of an advance to its DECIDE, since no advance
+      // runs closer than three cycles, and no mark is written at the end of that RAM stage,
+      // since an advance never follows a mark or another advance this closely.
+      for (int bank = 0; bank < 4; bank++) tail_bank_covers[bank] <= at_or_below(tail, tail_banks[bank]);
       mark_read_address   <= read_stage.operation == OP_LOOKUP || read_stage.operation == OP_MARK
                              ? read_stage.destination : mark_sweep_next;
       newest_read_address <= newest_read_address_next;
@@ -579,13 +667,79 @@ module packet_index
       decide_last_high     <= ram_stage.last[15:COUNT_W] != '0;
       freed_q              <= freed;
 
-      // The entry checks of a lookup or advance are made here against every version that
-      // DECIDE may take: the one DECIDE writes now, the one written last cycle, and the RAM's.
-      // The tail does not move between an advance's RAM stage and its DECIDE.
+      // The entry checks of a lookup or advance against the bypassed versions are made here,
+      // and against the RAM's in DECIDE. The tail does not move between an advance's RAM
+      // stage and its DECIDE.
       checks_last   <= check_entry(next_entry, ram_stage);
       checks_second <= check_entry(last_entry, ram_stage);
-      checks_ram    <= check_entry(ram_read, ram_stage);
+      ram_pairs     <= compare_entry(ram_read, ram_stage);
     end
+
+  function automatic compare_t compare_counts(input logic [COUNT_W-1:0] lower, input logic [COUNT_W-1:0] upper);
+    compare_t result;
+    logic [PAIRS-1:0] less, equal;
+    logic [2*PAIRS-1:0] a, b;
+    a = (2*PAIRS)'(lower);
+    b = (2*PAIRS)'(upper);
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      less[pair]  = a[2*pair +: 2] < b[2*pair +: 2];
+      equal[pair] = a[2*pair +: 2] == b[2*pair +: 2];
+    end
+    result.less  = less;
+    result.equal = equal;
+    return result;
+  endfunction
+
+  function automatic logic joined_less(input compare_t pairs);
+    logic [PAIRS-1:0] less, equal;
+    logic result;
+    less   = pairs.less;
+    equal  = pairs.equal;
+    result = 1'b0;
+    for (int pair = 0; pair < PAIRS; pair++) result = less[pair] || equal[pair] && result;
+    return result;
+  endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic pairs_t compare_entry(input entry_t candidate, input request_t asked);
+  /* verilator lint_on UNUSEDSIGNAL */
+    pairs_t result;
+    compare_t settled_packets, sent_packets, tail_check;
+    logic [2*TAG_PAIRS-1:0] tag, asked_tag;
+    logic [TAG_PAIRS-1:0] tag_equal;
+    tag       = (2*TAG_PAIRS)'({candidate.esn_check, candidate.destination});
+    asked_tag = (2*TAG_PAIRS)'({asked.esn[SLOT_W +: ESN_CHECK_W], asked.destination});
+    for (int pair = 0; pair < TAG_PAIRS; pair++) tag_equal[pair] = tag[2*pair +: 2] == asked_tag[2*pair +: 2];
+    result.tag         = tag_equal;
+    result.packets     = compare_counts(asked.last[COUNT_W-1:0], candidate.packets);
+    result.sent        = compare_counts(asked.last[COUNT_W-1:0], candidate.sent);
+    result.settled     = compare_counts(asked.last[COUNT_W-1:0], candidate.settled);
+    settled_packets    = compare_counts(candidate.settled, candidate.packets);
+    sent_packets       = compare_counts(candidate.sent, candidate.packets);
+    tail_check         = compare_counts(candidate.esn_check, tail[SLOT_W +: ESN_CHECK_W]);
+    result.all_settled = settled_packets.equal;
+    result.all_sent    = sent_packets.equal;
+    result.tail_tag    = tail_check.equal;
+    result.no_reads    = {candidate.reads[READS_W-1:READS_W/2] == '0, candidate.reads[READS_W/2-1:0] == '0};
+    result.released    = candidate.released;
+    result.lost        = candidate.lost;
+    return result;
+  endfunction
+
+  function automatic checks_t join_pairs(input pairs_t pairs);
+    checks_t result;
+    result.tag           = &pairs.tag;
+    result.below_packets = joined_less(pairs.packets);
+    result.below_sent    = joined_less(pairs.sent);
+    result.below_settled = joined_less(pairs.settled);
+    result.released      = pairs.released;
+    result.lost          = pairs.lost;
+    result.no_reads      = &pairs.no_reads;
+    result.all_settled   = &pairs.all_settled;
+    result.all_sent      = &pairs.all_sent;
+    result.tail_tag      = &pairs.tail_tag;
+    return result;
+  endfunction
 
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic checks_t check_entry(input entry_t candidate, input request_t asked);
@@ -615,10 +769,11 @@ module packet_index
   end
 
   // DECIDE
-  logic known, released_request, advance_valid, accepted;
+  logic known, range_known, released_request, advance_valid, accepted;
   logic [2:0] verdict;
 
   always_comb begin
+    checks_ram = join_pairs(ram_pairs);
     entry = ram_data;
     decide_checks = checks_ram;
     if (decide_from_second) begin
@@ -635,26 +790,38 @@ module packet_index
     known = decide_in_window && !(freed_q && decide_at_tail) && decide_checks.tag;
     released_request = decide_checks.released || !decide_below_mark;
 
-    // gap range: tag, release, sent, store loss, written, queue; a fetch skips release, sent and queue
-    if (!known || decide_range_bad || decide_last_high || !decide_checks.below_packets)
-      verdict = VERDICT_UNKNOWN;
-    else if (!decide_stage.fetch && released_request)
-      verdict = VERDICT_RELEASED;
-    else if (!decide_stage.fetch && !decide_checks.below_sent)
-      verdict = VERDICT_UNWRITTEN;
-    else if (decide_checks.lost)
-      verdict = VERDICT_STORE_LOST;
-    else if (!decide_checks.below_settled)
-      verdict = VERDICT_UNWRITTEN;
-    else if (!decide_stage.fetch && decide_stage.queue_full)
-      verdict = VERDICT_QUEUE_FULL;
-    else
-      verdict = VERDICT_ACCEPTED;
+    range_known = known && !decide_range_bad && !decide_last_high && decide_checks.below_packets;
 
-    // the same decision as one product, for the read count
-    accepted = known && !decide_range_bad && !decide_last_high && decide_checks.below_packets
-               && !decide_checks.lost && decide_checks.below_settled
-               && (decide_stage.fetch || (!released_request && decide_checks.below_sent && !decide_stage.queue_full));
+    // A gap range is checked for tag and range, release, sent, store loss, written and queue, in
+    // that order. A fetch skips release, sent and queue, a recheck keeps tag, range, release and
+    // store loss, and a probe only tag and release.
+    verdict = VERDICT_ACCEPTED;
+    case (decide_stage.mode)
+      LOOKUP_RANGE:
+        if (!range_known) verdict = VERDICT_UNKNOWN;
+        else if (released_request) verdict = VERDICT_RELEASED;
+        else if (!decide_checks.below_sent) verdict = VERDICT_UNWRITTEN;
+        else if (decide_checks.lost) verdict = VERDICT_STORE_LOST;
+        else if (!decide_checks.below_settled) verdict = VERDICT_UNWRITTEN;
+        else if (decide_stage.queue_full) verdict = VERDICT_QUEUE_FULL;
+      LOOKUP_FETCH:
+        if (!range_known) verdict = VERDICT_UNKNOWN;
+        else if (decide_checks.lost) verdict = VERDICT_STORE_LOST;
+        else if (!decide_checks.below_settled) verdict = VERDICT_UNWRITTEN;
+      LOOKUP_RECHECK:
+        if (!range_known) verdict = VERDICT_UNKNOWN;
+        else if (released_request) verdict = VERDICT_RELEASED;
+        else if (decide_checks.lost) verdict = VERDICT_STORE_LOST;
+      default:
+        if (!known) verdict = VERDICT_UNKNOWN;
+        else if (released_request) verdict = VERDICT_RELEASED;
+    endcase
+
+    // the read count follows an accepted range or fetch, as one product
+    accepted = range_known && !decide_checks.lost && decide_checks.below_settled
+               && (decide_stage.mode == LOOKUP_FETCH
+                   || (decide_stage.mode == LOOKUP_RANGE && !released_request && decide_checks.below_sent
+                       && !decide_stage.queue_full));
 
     // tail advance: the entry at the tail, released, no read, every packet settled and sent
     advance_valid  = live_count != '0 && decide_checks.tail_tag;
@@ -662,7 +829,7 @@ module packet_index
                      && (decide_checks.released || tail_covered)
                      && decide_checks.no_reads && decide_checks.all_settled && decide_checks.all_sent;
     mark_taken     = decide_stage.operation == OP_MARK && decide_below_mark
-                     && at_or_below(decide_stage.esn, decide_newest);
+                     && (decide_stage.forced || at_or_below(decide_stage.esn, decide_newest));
 
     next_entry = entry;
     case (decide_stage.operation)
@@ -743,6 +910,7 @@ module packet_index
       lookup_stride       <= 9'({entry.stride_half, 1'b0});
       lookup_packets      <= 16'(entry.packets);
       lookup_last_words   <= 9'({entry.last_half, 1'b0});
+      lookup_sent         <= 16'(entry.sent);
 
       live_count <= live_count + 13'(decide_stage.operation == OP_ALLOCATE) - 13'(freed);
 

@@ -104,7 +104,12 @@ module sram_phy #(
   // one idle cycle at a change of direction
   assign plan_write = plan == IDLE && choose_write && !(read_second && !write_second);
   assign plan_read  = plan == IDLE && choose_read && !write_second && !abort;
-  assign next_plan  = plan_write ? WRITE : plan_read ? READ : IDLE;
+
+  always_comb begin
+    next_plan = IDLE;
+    if (plan_write) next_plan = WRITE;
+    else if (plan_read) next_plan = READ;
+  end
 
   always_ff @(posedge sram_clk or posedge sram_reset)
     if (sram_reset) begin

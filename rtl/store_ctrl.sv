@@ -62,6 +62,14 @@ module store_ctrl
 
   sync_bit #(.RESET_VALUE(1'b1)) sram_reset_sync (
     .clk, .reset(sram_reset), .d(1'b0), .q(sram_down));
+
+  // The sram side takes its reset from two local copies, one beside the crossing FIFOs and one
+  // for the sequencer and pins, so that the chip-wide sram reset net ends at the copies and
+  // the synchronizer here.
+  logic fifo_sram_reset, phy_sram_reset;
+
+  reset_copy fifo_reset_copy (.clk(sram_clk), .reset_in(sram_reset), .reset_out(fifo_sram_reset));
+  reset_copy phy_reset_copy (.clk(sram_clk), .reset_in(sram_reset), .reset_out(phy_sram_reset));
   sync_bit #(.RESET_VALUE(1'b1)) core_reset_sync (
     .clk(sram_clk), .reset, .d(1'b0), .q(abort));
 
@@ -94,17 +102,12 @@ module store_ctrl
 
   assign write_ready = slice_ready && accept_enable;
 
-  // Room is registered from the FIFO's registered level, and a beat reaches the FIFO a cycle
-  // after it is taken here, so room is kept eight beats short of full.
-  logic [9:0] write_level;
-  logic write_fifo_ready, write_room;
+  // The encoder stage moves on only when the buffer takes its beat.
+  logic write_fifo_ready, encoded_move;
   logic in_packet, discard;
   logic pending_full;
 
-  always_ff @(posedge clk)
-    write_room <= write_fifo_ready && write_level <= 10'd504;
-
-  assign beat_ready = accept_enable && write_room && !pending_full;
+  assign beat_ready = accept_enable && encoded_move && !pending_full;
   assign beat_taken = beat_valid && beat_ready;
 
   // A packet cut by an sram reset is taken to its end and dropped, then reported lost.
@@ -135,10 +138,13 @@ module store_ctrl
   secded_encode encode_first  (.data(beat.data[127:64]), .word(code_first));
   secded_encode encode_second (.data(beat.data[63:0]),   .word(code_second));
 
+  assign encoded_move = !encoded_valid || write_fifo_ready;
+
+  // A beat held here when the sram side goes down is dropped with the buffer's contents.
   always_ff @(posedge clk)
-    if (reset)
+    if (reset || sram_down)
       encoded_valid <= 1'b0;
-    else
+    else if (encoded_move)
       encoded_valid <= beat_taken && !discard;
 
   always_ff @(posedge clk)
@@ -165,7 +171,7 @@ module store_ctrl
     .write_clk(clk), .write_reset(buffer_reset),
     .write_valid(encoded_valid), .write_ready(write_fifo_ready),
     .write_data({encoded_address, encoded_first, encoded_second, encoded_last}),
-    .write_level(write_level),
+    .write_level(),
     .read_clk(clk), .read_reset(buffer_reset),
     .read_valid(buffer_valid), .read_ready(buffer_ready),
     .read_data(buffer_beat),
@@ -182,23 +188,36 @@ module store_ctrl
     .write_valid(buffer_valid), .write_ready(buffer_ready),
     .write_data(buffer_beat),
     .write_level(),
-    .read_clk(sram_clk), .read_reset(sram_reset),
+    .read_clk(sram_clk), .read_reset(fifo_sram_reset),
     .read_valid(phy_write_valid), .read_ready(phy_write_take),
     .read_data({phy_write_address, phy_write_words, phy_write_last}),
     .read_level()
   );
 
-  // acknowledgements, one per packet whose last word has been issued
+  // Acknowledgements, one per packet whose last word has been issued. An acknowledgement
+  // cannot wait, so the sequencer starts a write beat only while the FIFO's level and the
+  // acknowledgements still in its pipeline leave room. Beats start at most every second
+  // cycle, so with the registered room the sum never passes 13 and the FIFO, ready up to 14,
+  // always takes them.
   logic phy_ack_valid, ack_fifo_ready, ack_valid, ack_pop;
   logic [4:0] ack_level;
+  logic [2:0] acks_in_flight;
   logic ack_unused;
   logic ack_room;
 
+  always_ff @(posedge sram_clk or posedge phy_sram_reset)
+    if (phy_sram_reset)
+      acks_in_flight <= '0;
+    else if (abort)
+      acks_in_flight <= '0;
+    else
+      acks_in_flight <= acks_in_flight + 3'(phy_write_take && phy_write_last) - 3'(phy_ack_valid);
+
   always_ff @(posedge sram_clk)
-    ack_room <= ack_fifo_ready && ack_level <= 5'd12;
+    ack_room <= ack_fifo_ready && ack_level + 5'(acks_in_flight) <= 5'd12;
 
   async_fifo #(.WIDTH(1), .ADDR_WIDTH(4)) ack_fifo (
-    .write_clk(sram_clk), .write_reset(sram_reset),
+    .write_clk(sram_clk), .write_reset(fifo_sram_reset),
     .write_valid(phy_ack_valid), .write_ready(ack_fifo_ready), .write_data(1'b1),
     .write_level(ack_level),
     .read_clk(clk), .read_reset(reset),
@@ -253,13 +272,7 @@ module store_ctrl
   logic tag_pop, tag_drain;
 
   assign tags_empty  = tag_head == tag_tail;
-  logic [4:0] request_level;
-  logic request_room;
-
-  always_ff @(posedge clk)
-    request_room <= request_fifo_ready && request_level <= 5'd13;
-
-  assign read_ready  = accept_enable && request_room && (tag_tail - tag_head) != 5'(TAGS);
+  assign read_ready  = accept_enable && request_fifo_ready && (tag_tail - tag_head) != 5'(TAGS);
   assign read_accept = read_valid && read_ready;
   assign tag_drain   = recovering && !tags_empty;
 
@@ -288,8 +301,8 @@ module store_ctrl
     .write_clk(clk), .write_reset(reset),
     .write_valid(read_accept), .write_ready(request_fifo_ready),
     .write_data({read_request.addr[STORE_ADDR_W-1:1], read_request.beats, read_request.tag}),
-    .write_level(request_level),
-    .read_clk(sram_clk), .read_reset(sram_reset),
+    .write_level(),
+    .read_clk(sram_clk), .read_reset(fifo_sram_reset),
     .read_valid(phy_request_valid), .read_ready(phy_request_take),
     .read_data({phy_request_address, phy_request_beats, phy_request_tag}),
     .read_level()
@@ -307,8 +320,11 @@ module store_ctrl
   logic [3:0]   data_fifo_tag;
   logic         data_fifo_last;
 
+  // The sequencer holds no more reads than its 508 credits, and a credit comes back only after
+  // its beat has left the FIFO and crossed in the credit FIFO, later than the FIFO's own read
+  // pointer reaches the write side. So the FIFO, ready up to 510 words, always has room.
   async_fifo #(.WIDTH(144 + 4 + 1), .ADDR_WIDTH(9)) data_fifo (
-    .write_clk(sram_clk), .write_reset(sram_reset),
+    .write_clk(sram_clk), .write_reset(fifo_sram_reset),
     .write_valid(phy_data_valid), .write_ready(),
     .write_data({phy_data_words, phy_data_tag, phy_data_last}),
     .write_level(),
@@ -324,9 +340,12 @@ module store_ctrl
   logic [63:0] corrected_first, corrected_second;
   logic corrected_flag [2], uncorrectable_flag [2];
 
+  // A beat leaves the data FIFO only when its credit token can be written.
+  logic credit_fifo_ready;
+
   assign flush         = sram_down || recovering;
   assign advance       = !read_data_valid || read_data_ready;
-  assign data_fifo_pop = advance && !flush;
+  assign data_fifo_pop = advance && !flush && credit_fifo_ready;
 
   // The FIFO's output is a register, so the syndrome is taken from it directly.
   secded_decode decode_first (
@@ -341,26 +360,27 @@ module store_ctrl
       syndrome_valid  <= 1'b0;
       read_data_valid <= 1'b0;
     end else if (advance) begin
-      syndrome_valid  <= data_fifo_valid;
-      syndrome_tag    <= data_fifo_tag;
-      syndrome_last   <= data_fifo_last;
-      read_data_valid <= syndrome_valid;
-      read_data       <= '{data: {corrected_first, corrected_second},
-                           tag: syndrome_tag, last: syndrome_last,
-                           corrected: corrected_flag[0] || corrected_flag[1],
-                           uncorrectable: uncorrectable_flag[0] || uncorrectable_flag[1]};
+      syndrome_valid          <= data_fifo_valid && data_fifo_pop;
+      syndrome_tag            <= data_fifo_tag;
+      syndrome_last           <= data_fifo_last;
+      read_data_valid         <= syndrome_valid;
+      read_data.data          <= {corrected_first, corrected_second};
+      read_data.tag           <= syndrome_tag;
+      read_data.last          <= syndrome_last;
+      read_data.corrected     <= corrected_flag[0] || corrected_flag[1];
+      read_data.uncorrectable <= uncorrectable_flag[0] || uncorrectable_flag[1];
     end
 
   // Every beat taken from the data FIFO returns a credit to the sequencer, which never
   // has more reads out than the FIFO has room for. The token FIFO is emptied every sram
-  // cycle, faster than tokens come, so it never fills.
+  // cycle, faster than tokens come.
   logic credit_return, credit_unused;
 
   async_fifo #(.WIDTH(1), .ADDR_WIDTH(4)) credit_fifo (
     .write_clk(clk), .write_reset(reset),
-    .write_valid(data_fifo_pop && data_fifo_valid), .write_ready(), .write_data(1'b1),
+    .write_valid(data_fifo_pop && data_fifo_valid), .write_ready(credit_fifo_ready), .write_data(1'b1),
     .write_level(),
-    .read_clk(sram_clk), .read_reset(sram_reset),
+    .read_clk(sram_clk), .read_reset(fifo_sram_reset),
     .read_valid(credit_return), .read_ready(1'b1), .read_data(credit_unused),
     .read_level()
   );
@@ -375,7 +395,7 @@ module store_ctrl
   // SRAM sequencer and I/O
 
   sram_phy #(.IO_CELLS(IO_CELLS), .CAPTURE_DELAY(CAPTURE_DELAY), .CAPTURE_SHIFTED(CAPTURE_SHIFTED)) phy (
-    .sram_clk, .sram_reset, .sram_capture_clk, .abort,
+    .sram_clk, .sram_reset(phy_sram_reset), .sram_capture_clk, .abort,
     .write_valid(phy_write_valid), .write_take(phy_write_take),
     .write_beat_address(phy_write_address), .write_words(phy_write_words), .write_last(phy_write_last),
     .ack_room, .ack_valid(phy_ack_valid),

@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../../.."
 out=${UNIT_BUILD:-build/unit}/packet_index
 mkdir -p "$out"
-files="rtl/evb_pkg.sv rtl/common/skid_buffer.sv rtl/index_pulse_fifo.sv ${INDEX_SOURCE:-rtl/packet_index.sv}"
+files="rtl/evb_pkg.sv rtl/common/skid_buffer.sv rtl/common/block_ram.sv rtl/index_pulse_fifo.sv ${INDEX_SOURCE:-rtl/packet_index.sv}"
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out" --top-module tb_packet_index \
   $files tb/unit/packet_index/tb_packet_index.sv >"$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
@@ -19,4 +19,5 @@ vvp -n "$out/four_state.vvp" | tee "$out/four_state.log"
 
 grep -q "^packet_index: [0-9]* passed, 0 failed$" "$out/run.log" || status=1
 grep -q "^packet_index four-state: [0-9]* passed, 0 failed$" "$out/four_state.log" || status=1
+bash tb/unit/packet_index/run_spec.sh || status=1
 exit $status

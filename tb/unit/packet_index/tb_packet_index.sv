@@ -47,7 +47,8 @@ module tb_packet_index;
   logic stall, throttle;
   logic skip_valid = 0, skip_ready;
   logic [SLOT_W-1:0] skip_slot = 0;
-  logic lookup_valid = 0, lookup_ready, lookup_fetch = 0, lookup_queue_full = 0;
+  logic lookup_valid = 0, lookup_ready, lookup_queue_full = 0;
+  lookup_mode_t lookup_mode = LOOKUP_RANGE;
   logic [31:0] lookup_esn = 0;
   logic [DEST_W-1:0] lookup_destination = 0;
   logic [15:0] lookup_first = 0, lookup_last = 0;
@@ -55,10 +56,10 @@ module tb_packet_index;
   logic [2:0] lookup_verdict;
   logic [STORE_ADDR_W-1:0] lookup_base;
   logic [8:0] lookup_stride, lookup_last_words;
-  logic [15:0] lookup_packets;
+  logic [15:0] lookup_packets, lookup_sent;
   logic read_done_valid = 0, read_done_ready, read_fail_valid = 0, read_fail_ready;
   logic [SLOT_W-1:0] read_done_slot = 0, read_fail_slot = 0;
-  logic release_valid = 0, release_ready, release_mark = 0;
+  logic release_valid = 0, release_ready, release_mark = 0, release_force = 0;
   logic [31:0] release_esn = 0;
   logic [DEST_W-1:0] release_destination = 0;
   logic [31:0] tail_esn;
@@ -70,11 +71,39 @@ module tb_packet_index;
     .written_valid, .written_slot, .sent_valid, .sent_slot,
     .index_used, .store_used, .stall, .throttle,
     .write_lost, .write_lost_slot, .skip_valid, .skip_ready, .skip_slot,
-    .lookup_valid, .lookup_ready, .lookup_fetch, .lookup_esn, .lookup_destination, .lookup_first,
+    .lookup_valid, .lookup_ready, .lookup_mode, .lookup_esn, .lookup_destination, .lookup_first,
     .lookup_last, .lookup_queue_full, .lookup_result_valid, .lookup_verdict, .lookup_base,
-    .lookup_stride, .lookup_packets, .lookup_last_words,
+    .lookup_stride, .lookup_packets, .lookup_last_words, .lookup_sent,
     .read_done_valid, .read_done_ready, .read_done_slot, .read_fail_valid, .read_fail_ready, .read_fail_slot,
-    .release_valid, .release_ready, .release_mark, .release_esn, .release_destination, .tail_esn);
+    .release_valid, .release_ready, .release_mark, .release_force, .release_esn, .release_destination, .tail_esn);
+
+  // the entry layout of packet_index, to read its RAM
+  typedef struct packed {
+    logic [6:0] esn_check;
+    logic [DEST_W-1:0] destination;
+    logic [STORE_ADDR_W-2:0] base_half;
+    logic [6:0] packets;
+    logic [6:0] stride_half;
+    logic [6:0] last_half;
+    logic [6:0] settled;
+    logic [6:0] sent;
+    logic released;
+    logic lost;
+    logic [5:0] reads;
+  } index_entry_t;
+
+  function automatic index_entry_t entry_at(int slot);
+    return index_entry_t'(dut.entries[slot]);
+  endfunction
+
+  // No count pulse may ever be dropped, whatever the test.
+  int overflows = 0;
+  always @(posedge clk)
+    if (!reset && (dut.sent_overflow || dut.written_overflow || dut.lost_overflow)) begin
+      overflows++;
+      check(0, $sformatf("count queue overflow: sent %b written %b lost %b", dut.sent_overflow,
+                         dut.written_overflow, dut.lost_overflow));
+    end
 
   // reference: store ring with lap bit, entry contents, packet counts
   longint model_head, model_tail;
@@ -141,7 +170,7 @@ module tb_packet_index;
   // Requests wait in queues and are presented one per port and cycle. Pulse ports fire once per
   // entry; handshake ports hold valid until ready.
   typedef struct {
-    bit fetch;
+    bit [1:0] mode;            // lookup_mode_t
     bit [31:0] esn;
     int destination;
     int first;
@@ -151,6 +180,7 @@ module tb_packet_index;
 
   typedef struct {
     bit mark;
+    bit forced;
     bit [31:0] esn;
     int destination;
   } release_request_t;
@@ -238,7 +268,7 @@ module tb_packet_index;
           lookup_request_t request;
           request = lookup_requests.pop_front();
           lookup_valid <= 1;
-          lookup_fetch <= request.fetch;
+          lookup_mode <= lookup_mode_t'(request.mode);
           lookup_esn <= request.esn;
           lookup_destination <= DEST_W'(request.destination);
           lookup_first <= 16'(request.first);
@@ -254,6 +284,7 @@ module tb_packet_index;
           request = release_requests.pop_front();
           release_valid <= 1;
           release_mark <= request.mark;
+          release_force <= request.forced;
           release_esn <= request.esn;
           release_destination <= DEST_W'(request.destination);
         end
@@ -418,6 +449,8 @@ module tb_packet_index;
 
   typedef struct {
     int verdict;
+    int mode;
+    int sent;                  // lookup_sent as answered
     int slot;
     bit [31:0] esn;
     shadow_entry_t entry;
@@ -434,6 +467,8 @@ module tb_packet_index;
   int protocol_errors = 0;                  // operations the drivers should never have made
   int verdicts_seen [8];
   int frees_seen = 0, bypass_one_ahead = 0, bypass_two_ahead = 0, marks_taken = 0;
+  int forced_marks = 0;
+  int modes_seen [4];
   longint issue_cycle [11] = '{default: -100};
   int advance_pairs = 0;
 
@@ -451,14 +486,20 @@ module tb_packet_index;
   endfunction
 
   function automatic int shadow_verdict(shadow_entry_t entry, bit [31:0] esn, int destination, int first,
-                                        int last, bit fetch, bit queue_full);
-    if (!entry.valid || entry.esn != esn || entry.destination != destination || first > last || last >= entry.packets)
-      return VERDICT_UNKNOWN;
-    if (!fetch && shadow_released(entry)) return VERDICT_RELEASED;
-    if (!fetch && last >= entry.sent) return VERDICT_UNWRITTEN;
+                                        int last, int mode, bit queue_full);
+    bit known = entry.valid && entry.esn == esn && entry.destination == destination;
+    if (mode == LOOKUP_PROBE) begin
+      if (!known) return VERDICT_UNKNOWN;
+      if (shadow_released(entry)) return VERDICT_RELEASED;
+      return VERDICT_ACCEPTED;
+    end
+    if (!known || first > last || last >= entry.packets) return VERDICT_UNKNOWN;
+    if (mode != LOOKUP_FETCH && shadow_released(entry)) return VERDICT_RELEASED;
+    if (mode == LOOKUP_RANGE && last >= entry.sent) return VERDICT_UNWRITTEN;
     if (entry.lost) return VERDICT_STORE_LOST;
+    if (mode == LOOKUP_RECHECK) return VERDICT_ACCEPTED;
     if (last >= entry.settled) return VERDICT_UNWRITTEN;
-    if (!fetch && queue_full) return VERDICT_QUEUE_FULL;
+    if (mode == LOOKUP_RANGE && queue_full) return VERDICT_QUEUE_FULL;
     return VERDICT_ACCEPTED;
   endfunction
 
@@ -524,12 +565,15 @@ module tb_packet_index;
       end
       OP_LOOKUP: begin
         expected_lookup_t expected;
+        int mode = int'(dut.ram_stage.mode);
         expected.verdict = shadow_verdict(entry, esn, destination, int'(dut.ram_stage.first),
-                                          int'(dut.ram_stage.last), dut.ram_stage.fetch, dut.ram_stage.queue_full);
+                                          int'(dut.ram_stage.last), mode, dut.ram_stage.queue_full);
+        expected.mode = mode;
         expected.slot = slot;
         expected.esn = esn;
         expected.entry = entry;
-        if (expected.verdict == VERDICT_ACCEPTED) entry.reads++;
+        modes_seen[mode]++;
+        if (expected.verdict == VERDICT_ACCEPTED && (mode == LOOKUP_RANGE || mode == LOOKUP_FETCH)) entry.reads++;
         expected_lookups.push_back(expected);
       end
       OP_READ_DONE: begin
@@ -539,9 +583,11 @@ module tb_packet_index;
       OP_RELEASE:
         if (entry.valid && entry.esn == esn && entry.destination == destination) entry.released = 1;
       OP_MARK:
-        if (serial_less(shadow_mark[destination], esn) && !serial_less(shadow_newest[destination], esn)) begin
+        if (serial_less(shadow_mark[destination], esn)
+            && (dut.ram_stage.forced || !serial_less(shadow_newest[destination], esn))) begin
           shadow_mark[destination] = esn;
           marks_taken++;
+          if (dut.ram_stage.forced && serial_less(shadow_newest[destination], esn)) forced_marks++;
         end
       OP_ADVANCE: begin
         bit freed;
@@ -596,14 +642,15 @@ module tb_packet_index;
             check(lookup_base == STORE_ADDR_W'(2 * expected.entry.base_half)
                   && lookup_stride == 9'(2 * expected.entry.stride_half)
                   && lookup_packets == 16'(expected.entry.packets)
-                  && lookup_last_words == 9'(2 * expected.entry.last_half),
+                  && lookup_last_words == 9'(2 * expected.entry.last_half)
+                  && lookup_sent == 16'(expected.entry.sent),
                   $sformatf("lookup of %h: entry fields", expected.esn));
           answer = expected;
           answer.verdict = int'(lookup_verdict);
+          answer.sent = int'(lookup_sent);
           lookup_results.push_back(answer);
         end
       end
-      check(!(dut.sent_overflow || dut.written_overflow || dut.lost_overflow), "count queue overflow");
       if (int'(dut.ram_stage.operation) != OP_BUBBLE) shadow_apply();
     end
   end
@@ -618,26 +665,26 @@ module tb_packet_index;
       bit in_flight = (int'(dut.ram_stage.operation) != OP_BUBBLE && int'(dut.ram_stage.slot) == slot)
                    || (int'(dut.decide_stage.operation) != OP_BUBBLE && int'(dut.decide_stage.slot) == slot);
       if (expected.valid && !in_flight) begin
-        bit dut_released = dut.entries[slot].released
-                           || !serial_less(dut_mark(int'(dut.entries[slot].destination)), expected.esn);
-        if (dut.entries[slot].esn_check != expected.esn[SLOT_W +: 7]
-            || int'(dut.entries[slot].destination) != expected.destination
-            || int'(dut.entries[slot].base_half) != expected.base_half
-            || int'(dut.entries[slot].packets) != expected.packets
-            || int'(dut.entries[slot].stride_half) != expected.stride_half
-            || int'(dut.entries[slot].last_half) != expected.last_half
-            || int'(dut.entries[slot].settled) != expected.settled
-            || int'(dut.entries[slot].sent) != expected.sent
-            || dut.entries[slot].lost != expected.lost
-            || int'(dut.entries[slot].reads) != expected.reads
-            || dut.entries[slot].released != expected.released
+        bit dut_released = entry_at(slot).released
+                           || !serial_less(dut_mark(int'(entry_at(slot).destination)), expected.esn);
+        if (entry_at(slot).esn_check != expected.esn[SLOT_W +: 7]
+            || int'(entry_at(slot).destination) != expected.destination
+            || int'(entry_at(slot).base_half) != expected.base_half
+            || int'(entry_at(slot).packets) != expected.packets
+            || int'(entry_at(slot).stride_half) != expected.stride_half
+            || int'(entry_at(slot).last_half) != expected.last_half
+            || int'(entry_at(slot).settled) != expected.settled
+            || int'(entry_at(slot).sent) != expected.sent
+            || entry_at(slot).lost != expected.lost
+            || int'(entry_at(slot).reads) != expected.reads
+            || entry_at(slot).released != expected.released
             || dut_released != shadow_released(expected)) begin
           table_ok = 0;
           if (failed < 40)
             $display("%s: slot %0d esn %h settled %0d/%0d sent %0d/%0d reads %0d/%0d released %b/%b lost %b/%b",
-                     where, slot, expected.esn, dut.entries[slot].settled, expected.settled, dut.entries[slot].sent,
-                     expected.sent, dut.entries[slot].reads, expected.reads, dut_released, shadow_released(expected),
-                     dut.entries[slot].lost, expected.lost);
+                     where, slot, expected.esn, entry_at(slot).settled, expected.settled, entry_at(slot).sent,
+                     expected.sent, entry_at(slot).reads, expected.reads, dut_released, shadow_released(expected),
+                     entry_at(slot).lost, expected.lost);
         end
       end
     end
@@ -653,10 +700,10 @@ module tb_packet_index;
   // allocation for the pipeline tests: small events at MTU 1500, closed after close_delay cycles
   localparam int STRIDE = 190;
 
-  task automatic allocate_event(bit [31:0] esn, int destination, int packets, int close_delay);
+  task automatic allocate_event(bit [31:0] esn, int destination, int packets, int close_delay, int stride = STRIDE);
     int done = allocations_done;
     int guard = 0;
-    allocations.push_back('{esn, destination, packets, STRIDE, close_delay, (packets - 1) * STRIDE + 14});
+    allocations.push_back('{esn, destination, packets, stride, close_delay, (packets - 1) * stride + 14});
     while (allocations_done == done && guard < 300) begin
       @(posedge clk);
       guard++;
@@ -718,12 +765,14 @@ module tb_packet_index;
     repeat (cycles) @(posedge clk);
   endtask
 
-  // lookup and wait for its own verdict
+  // lookup and wait for its own verdict; answered_sent keeps its lookup_sent
+  int answered_sent;
+
   task automatic lookup(bit [31:0] esn, int destination, int first, int last, output int verdict,
-                        input bit fetch = 0, input bit queue_full = 0);
+                        input int mode = LOOKUP_RANGE, input bit queue_full = 0);
     lookup_request_t request;
     int guard = 0;
-    request.fetch = fetch;
+    request.mode = 2'(mode);
     request.esn = esn;
     request.destination = destination;
     request.first = first;
@@ -735,12 +784,18 @@ module tb_packet_index;
       @(posedge clk);
       guard++;
     end
-    verdict = lookup_results.size() > 0 ? lookup_results.pop_front().verdict : -1;
+    answered_sent = -1;
+    verdict = -1;
+    if (lookup_results.size() > 0) begin
+      answered_sent = lookup_results[0].sent;
+      verdict = lookup_results.pop_front().verdict;
+    end
   endtask
 
-  task automatic release_one(bit mark, bit [31:0] esn, int destination);
+  task automatic release_one(bit mark, bit [31:0] esn, int destination, bit forced = 0);
     release_request_t request;
     request.mark = mark;
+    request.forced = forced;
     request.esn = esn;
     request.destination = destination;
     release_requests.push_back(request);
@@ -769,11 +824,11 @@ module tb_packet_index;
     int slot = slot_of(esn);
     bit dut_released;
     wait_quiet(16);
-    dut_released = dut.entries[slot].released || !serial_less(dut_mark(int'(dut.entries[slot].destination)), esn);
-    check(int'(dut.entries[slot].settled) == written && int'(dut.entries[slot].sent) == sent
-          && int'(dut.entries[slot].reads) == reads && dut_released == released,
+    dut_released = entry_at(slot).released || !serial_less(dut_mark(int'(entry_at(slot).destination)), esn);
+    check(int'(entry_at(slot).settled) == written && int'(entry_at(slot).sent) == sent
+          && int'(entry_at(slot).reads) == reads && dut_released == released,
           $sformatf("%s: entry %h written %0d sent %0d reads %0d released %b, expected %0d %0d %0d %b", where, esn,
-                    dut.entries[slot].settled, dut.entries[slot].sent, dut.entries[slot].reads, dut_released,
+                    entry_at(slot).settled, entry_at(slot).sent, entry_at(slot).reads, dut_released,
                     written, sent, reads, released));
   endtask
 
@@ -811,7 +866,8 @@ module tb_packet_index;
       longint key = longint'(result.esn);
       if (events.exists(key)) begin
         if (events[key].lookups_open > 0) events[key].lookups_open--;
-        if (result.verdict == VERDICT_ACCEPTED) events[key].reads_open++;
+        if (result.verdict == VERDICT_ACCEPTED && (result.mode == LOOKUP_RANGE || result.mode == LOOKUP_FETCH))
+          events[key].reads_open++;
       end
     end
   endtask
@@ -883,8 +939,13 @@ module tb_packet_index;
           request.first = 0;
           request.last = $urandom_range(0, 2);
         end
-        request.fetch = $urandom_range(0, 4) == 0;
-        if (request.fetch) request.first = request.last;
+        case ($urandom_range(0, 9))
+          0, 1: request.mode = LOOKUP_FETCH;
+          2: request.mode = LOOKUP_RECHECK;
+          3: request.mode = LOOKUP_PROBE;
+          default: request.mode = LOOKUP_RANGE;
+        endcase
+        if (request.mode == LOOKUP_FETCH) request.first = request.last;
         request.queue_full = $urandom_range(0, 9) == 0;
         if (!events.exists(longint'(request.esn))) lookup_requests.push_back(request);
         else if (events[longint'(request.esn)].reads_open + events[longint'(request.esn)].lookups_open < 24) begin
@@ -904,7 +965,8 @@ module tb_packet_index;
       if (key >= 0 && $urandom_range(0, 99) < 6)
         release_one(0, 32'(key), $urandom_range(0, 9) < 9 ? events[key].destination : $urandom_range(0, 3));
       if ($urandom_range(0, 99) < 4)
-        release_one(1, tail_esn - 2 + $urandom_range(0, next_esn - tail_esn + 3), $urandom_range(0, 3));
+        release_one(1, tail_esn - 2 + $urandom_range(0, next_esn - tail_esn + 3), $urandom_range(0, 3),
+                    $urandom_range(0, 3) == 0);
 
       if (step % 500 == 499) compare_table($sformatf("%s, cycle %0d", name, step));
     end
@@ -1114,6 +1176,146 @@ module tb_packet_index;
     expect_entry(jump, 1, 1, 0, 0, "mark sweep");
     check(dut_mark(1) == jump - 1, $sformatf("mark sweep: mark of destination 1 is %h", dut_mark(1)));
     check_requests("mark sweep");
+    monitor_on = 0;
+  endtask
+
+  // Rechecks and probes: verdicts without count changes, and the sent count with every answer.
+  task automatic lookup_modes(bit [31:0] first);
+    int verdict;
+    reset_index(first);
+    monitor_on = 1;
+    allocate_event(first, 4, 3, 0);
+    repeat (2) written_requests.push_back(slot_of(first));
+    sent_requests.push_back(slot_of(first));
+    wait_quiet();
+
+    lookup(first, 4, 0, 2, verdict, LOOKUP_RECHECK);
+    expect_verdict(verdict, VERDICT_ACCEPTED, "recheck skips the sent and written checks");
+    check(answered_sent == 1, $sformatf("recheck: lookup_sent %0d, expected 1", answered_sent));
+    expect_entry(first, 2, 1, 0, 0, "recheck leaves the read count");
+    lookup(first, 4, 0, 2, verdict, LOOKUP_RANGE);
+    expect_verdict(verdict, VERDICT_UNWRITTEN, "range beyond the sent packets");
+    lookup(first, 4, 0, 0, verdict, LOOKUP_RANGE, 1);
+    expect_verdict(verdict, VERDICT_QUEUE_FULL, "range with the queue full");
+    lookup(first, 4, 0, 2, verdict, LOOKUP_RECHECK, 1);
+    expect_verdict(verdict, VERDICT_ACCEPTED, "recheck skips the queue check");
+    lookup(first, 4, 0, 3, verdict, LOOKUP_RECHECK);
+    expect_verdict(verdict, VERDICT_UNKNOWN, "recheck beyond the packet count");
+    lookup(first, 4, 2, 1, verdict, LOOKUP_RECHECK);
+    expect_verdict(verdict, VERDICT_UNKNOWN, "recheck with first above last");
+    lookup(first, 5, 0, 0, verdict, LOOKUP_RECHECK);
+    expect_verdict(verdict, VERDICT_UNKNOWN, "recheck for another destination");
+    lookup(first, 4, 9, 2, verdict, LOOKUP_PROBE);
+    expect_verdict(verdict, VERDICT_ACCEPTED, "probe ignores the range");
+    check(answered_sent == 1, $sformatf("probe: lookup_sent %0d, expected 1", answered_sent));
+    lookup(first, 5, 0, 0, verdict, LOOKUP_PROBE);
+    expect_verdict(verdict, VERDICT_UNKNOWN, "probe for another destination");
+    lookup(first + 1, 4, 0, 0, verdict, LOOKUP_PROBE);
+    expect_verdict(verdict, VERDICT_UNKNOWN, "probe of an ESN not allocated");
+    expect_entry(first, 2, 1, 0, 0, "rechecks and probes leave the read count");
+
+    // store-lost: a recheck refuses, a probe does not look
+    allocate_event(first + 1, 4, 2, 0);
+    lost_requests.push_back(slot_of(first + 1));
+    repeat (2) sent_requests.push_back(slot_of(first + 1));
+    wait_quiet();
+    lookup(first + 1, 4, 1, 1, verdict, LOOKUP_RECHECK);
+    expect_verdict(verdict, VERDICT_STORE_LOST, "recheck of a store-lost event");
+    lookup(first + 1, 4, 0, 0, verdict, LOOKUP_PROBE);
+    expect_verdict(verdict, VERDICT_ACCEPTED, "probe of a store-lost event");
+    check(answered_sent == 2, $sformatf("probe: lookup_sent %0d, expected 2", answered_sent));
+
+    // released: both refuse, the fetch still serves
+    release_one(0, first, 4);
+    sent_requests.push_back(slot_of(first));
+    wait_quiet();
+    lookup(first, 4, 0, 0, verdict, LOOKUP_RECHECK);
+    expect_verdict(verdict, VERDICT_RELEASED, "recheck of a released event");
+    lookup(first, 4, 0, 0, verdict, LOOKUP_PROBE);
+    expect_verdict(verdict, VERDICT_RELEASED, "probe of a released event");
+    check(answered_sent == 2, $sformatf("probe of a released event: lookup_sent %0d, expected 2", answered_sent));
+    lookup(first, 4, 1, 1, verdict, LOOKUP_FETCH);
+    expect_verdict(verdict, VERDICT_ACCEPTED, "fetch of a released event");
+    expect_entry(first, 2, 2, 1, 1, "only the fetch raised the read count");
+    read_done_requests.push_back(slot_of(first));
+    written_requests.push_back(slot_of(first));
+    sent_requests.push_back(slot_of(first));
+    expect_index(1, "released event freed, store-lost one stays");
+    lost_requests.push_back(slot_of(first + 1));
+    release_one(0, first + 1, 4);
+    expect_index(0, "store-lost event released");
+    compare_table("lookup modes");
+    check_requests("lookup modes");
+    monitor_on = 0;
+  endtask
+
+  // Forced marks: taken above the newest sent ESN, still only serially above the mark, and a
+  // mark at the newest event built releases every event of a disabled destination once its
+  // frames are passed.
+  task automatic forced_marks_directed(bit [31:0] first);
+    reset_index(first);
+    monitor_on = 1;
+    for (int i = 0; i < 3; i++) begin
+      allocate_event(first + i, 6, 2, 0);
+      repeat (2) written_requests.push_back(slot_of(first + i));
+    end
+    wait_quiet();
+    release_one(1, first + 1, 6);
+    expect_index(3, "plain mark above the newest sent is ignored");
+    check(dut_mark(6) == first - 1, $sformatf("plain mark: mark %h", dut_mark(6)));
+    release_one(1, first + 1, 6, 1);
+    wait_quiet();
+    check(dut_mark(6) == first + 1, $sformatf("forced mark: mark %h, expected %h", dut_mark(6), first + 1));
+    expect_entry(first, 2, 0, 0, 1, "forced mark releases an unsent event");
+    expect_index(3, "released events wait for their frames");
+    release_one(1, first, 6, 1);
+    wait_quiet();
+    check(dut_mark(6) == first + 1, $sformatf("forced mark below the mark: mark %h", dut_mark(6)));
+    repeat (2) sent_requests.push_back(slot_of(first));
+    repeat (2) skip_requests.push_back(slot_of(first + 1));
+    expect_index(1, "events under the forced mark leave once passed");
+    release_one(1, first + 3, 6, 1);
+    wait_quiet();
+    check(dut_mark(6) == first + 3, $sformatf("mark ahead of the events: mark %h", dut_mark(6)));
+    repeat (2) skip_requests.push_back(slot_of(first + 2));
+    expect_index(0, "mark ahead of the events releases the rest");
+    complete_event(first + 3, 6, 1);
+    expect_index(0, "an event at the forced mark leaves once sent");
+    complete_event(first + 4, 6, 1);
+    expect_index(1, "an event above the forced mark stays");
+    release_one(0, first + 4, 6);
+    expect_index(0, "and leaves on its own release");
+    check_requests("forced marks");
+    monitor_on = 0;
+  endtask
+
+  // An sram reset reports every pending write lost on consecutive cycles. Here 520 lost pulses
+  // (eight largest events at MTU 576) arrive in 520 cycles while a port drain sends a frame in
+  // each of them, so the sent queue takes every issue slot and the lost queue holds the burst.
+  task automatic lost_burst(bit [31:0] first);
+    int peak = 0, guard = 0;
+    reset_index(first);
+    monitor_on = 1;
+    for (int i = 0; i < 8; i++) allocate_event(first + i, i, 65, 0, 74);
+    wait_quiet();
+    for (int i = 0; i < 8; i++)
+      repeat (65) begin
+        lost_requests.push_back(slot_of(first + i));
+        sent_requests.push_back(slot_of(first + i));
+      end
+    while ((lost_requests.size() > 0 || requested[OP_LOST] != issued[OP_LOST]) && guard < 5000) begin
+      @(negedge clk);
+      guard++;
+      if (requested[OP_LOST] - issued[OP_LOST] > peak) peak = requested[OP_LOST] - issued[OP_LOST];
+    end
+    check(peak >= 500, $sformatf("lost burst: at most %0d lost pulses waited", peak));
+    wait_quiet();
+    for (int i = 0; i < 8; i++) expect_entry(first + i, 65, 65, 0, 0, $sformatf("lost burst, event %0d", i));
+    compare_table("lost burst");
+    for (int i = 0; i < 8; i++) release_one(0, first + i, i);
+    expect_index(0, "lost burst, released");
+    check(overflows == 0, $sformatf("lost burst: %0d cycles with a dropped pulse", overflows));
+    check_requests("lost burst");
     monitor_on = 0;
   endtask
 
@@ -1383,28 +1585,28 @@ module tb_packet_index;
     bit count_ok = 1;
     repeat (40) @(posedge clk);
     foreach (entry_base[slot]) begin
-      if (dut.entries[slot].base_half != 20'(entry_base[slot] / 2) ||
-          dut.entries[slot].destination != DEST_W'(entry_destination[slot]) ||
-          dut.entries[slot].packets != 7'(entry_packets[slot]) ||
-          dut.entries[slot].stride_half != 7'(entry_stride[slot] / 2) ||
-          dut.entries[slot].last_half != 7'(entry_last[slot] / 2) ||
-          dut.entries[slot].esn_check != 7'(entry_esn[slot] >> 12)) begin
+      if (entry_at(slot).base_half != 20'(entry_base[slot] / 2) ||
+          entry_at(slot).destination != DEST_W'(entry_destination[slot]) ||
+          entry_at(slot).packets != 7'(entry_packets[slot]) ||
+          entry_at(slot).stride_half != 7'(entry_stride[slot] / 2) ||
+          entry_at(slot).last_half != 7'(entry_last[slot] / 2) ||
+          entry_at(slot).esn_check != 7'(entry_esn[slot] >> 12)) begin
         entry_ok = 0;
         if (failed < 40) $display("entry %0d: base %0d/%0d packets %0d/%0d last %0d/%0d", slot,
-          dut.entries[slot].base_half * 2, entry_base[slot], dut.entries[slot].packets, entry_packets[slot],
-          dut.entries[slot].last_half * 2, entry_last[slot]);
+          entry_at(slot).base_half * 2, entry_base[slot], entry_at(slot).packets, entry_packets[slot],
+          entry_at(slot).last_half * 2, entry_last[slot]);
       end
     end
     check(entry_ok, $sformatf("%s: entry table", where));
     foreach (written_count[slot])
-      if (dut.entries[slot].settled != 7'(written_count[slot] % 128)) begin
+      if (entry_at(slot).settled != 7'(written_count[slot] % 128)) begin
         count_ok = 0;
-        if (failed < 40) $display("slot %0d written %0d expected %0d", slot, dut.entries[slot].settled, written_count[slot]);
+        if (failed < 40) $display("slot %0d written %0d expected %0d", slot, entry_at(slot).settled, written_count[slot]);
       end
     foreach (sent_count[slot])
-      if (dut.entries[slot].sent != 7'(sent_count[slot] % 128)) begin
+      if (entry_at(slot).sent != 7'(sent_count[slot] % 128)) begin
         count_ok = 0;
-        if (failed < 40) $display("slot %0d sent %0d expected %0d", slot, dut.entries[slot].sent, sent_count[slot]);
+        if (failed < 40) $display("slot %0d sent %0d expected %0d", slot, entry_at(slot).sent, sent_count[slot]);
       end
     check(count_ok, $sformatf("%s: written and sent counts", where));
     entry_base.delete();
@@ -1484,7 +1686,7 @@ module tb_packet_index;
     end
   endtask
 
-  // +only=random, directed, scenarios or allocation runs one group; +verbose lists replayed steps
+  // +only=random, directed, queues, scenarios or allocation runs one group; +verbose lists replayed steps
   initial begin
     string only;
     if (!$value$plusargs("only=%s", only)) only = "";
@@ -1499,6 +1701,9 @@ module tb_packet_index;
       random_pipeline(32'h0000_0FD0, 20000, 2, "random, two events live");
       check(bypass_one_ahead > 100 && bypass_two_ahead > 100,
             $sformatf("random runs: %0d and %0d bypasses", bypass_one_ahead, bypass_two_ahead));
+      foreach (modes_seen[mode])
+        check(modes_seen[mode] > 200, $sformatf("random runs: lookup mode %0d seen %0d times", mode, modes_seen[mode]));
+      check(forced_marks > 5, $sformatf("random runs: %0d forced marks above the newest sent", forced_marks));
       check(frees_seen > 300 && marks_taken > 10,
             $sformatf("random runs: %0d frees, %0d marks taken", frees_seen, marks_taken));
       foreach (verdicts_seen[verdict])
@@ -1513,7 +1718,12 @@ module tb_packet_index;
       mark_wrap();
       store_lost(32'h0000_0FFE);
       mark_sweep(32'h8000_0002);
+      lookup_modes(32'h0000_0FFE);
+      forced_marks_directed(32'hFFFF_FFF0);
     end
+
+    // count queues under bursts
+    if (only == "" || only == "queues") lost_burst(32'h0000_0F00);
 
     // protocol scenarios, and the index cycle scenarios of the pipeline model
     if (only == "" || only == "scenarios") begin

@@ -19,7 +19,7 @@ module tb_packet_index_four_state;
   logic [2:0] lookup_verdict;
   logic [STORE_ADDR_W-1:0] lookup_base;
   logic [8:0] lookup_stride, lookup_last_words;
-  logic [15:0] lookup_packets;
+  logic [15:0] lookup_packets, lookup_sent;
   logic [31:0] tail_esn;
 
   packet_index dut (
@@ -29,12 +29,12 @@ module tb_packet_index_four_state;
     .written_valid(1'b0), .written_slot('0), .sent_valid(1'b0), .sent_slot('0),
     .index_used, .store_used, .stall, .throttle,
     .write_lost(1'b0), .write_lost_slot('0), .skip_valid(1'b0), .skip_ready, .skip_slot('0),
-    .lookup_valid(1'b0), .lookup_ready, .lookup_fetch(1'b0), .lookup_esn('0), .lookup_destination('0),
+    .lookup_valid(1'b0), .lookup_ready, .lookup_mode(lookup_mode_t'(2'd0)), .lookup_esn('0), .lookup_destination('0),
     .lookup_first('0), .lookup_last('0), .lookup_queue_full(1'b0), .lookup_result_valid, .lookup_verdict,
-    .lookup_base, .lookup_stride, .lookup_packets, .lookup_last_words,
+    .lookup_base, .lookup_stride, .lookup_packets, .lookup_last_words, .lookup_sent,
     .read_done_valid(1'b0), .read_done_ready, .read_done_slot('0),
     .read_fail_valid(1'b0), .read_fail_ready, .read_fail_slot('0),
-    .release_valid(1'b0), .release_ready, .release_mark(1'b0), .release_esn('0), .release_destination('0),
+    .release_valid(1'b0), .release_ready, .release_mark(1'b0), .release_force(1'b0), .release_esn('0), .release_destination('0),
     .tail_esn);
 
   initial begin

@@ -189,6 +189,52 @@ module tb_store_ctrl;
     check(!(written_valid && write_lost), "written and lost together");
   end
 
+  // No crossing FIFO drops a word. The acknowledgement and read data FIFOs are written by
+  // pulses that cannot wait, so they must never be full then, apart from the words that a
+  // reset of either side flushes anyway. The request and credit FIFOs are
+  // written only with write_ready, and a beat refused by the write buffer must stay in the
+  // encoder stage. The two kinds of lost report never meet.
+  int full_writes = 0, lost_pairs = 0;
+  bit buffer_refused = 0;
+  logic [164:0] refused_beat;
+
+  task automatic full_write(input string which);
+    full_writes++;
+    check(0, $sformatf("%s written while full", which));
+  endtask
+
+  always @(posedge clk) if (!reset) begin
+    if (buffer_refused && !dut.sram_down
+        && !(dut.write_buffer.write_valid && dut.write_buffer.write_data == refused_beat))
+      full_write("write buffer (beat not held)");
+    buffer_refused = dut.write_buffer.write_valid && !dut.write_buffer.write_ready;
+    refused_beat = dut.write_buffer.write_data;
+    if (dut.request_fifo.write_valid && !dut.request_fifo.write_ready) full_write("request FIFO");
+    if (dut.credit_fifo.write_valid && !dut.credit_fifo.write_ready) full_write("credit FIFO");
+    if (dut.popped_lost && dut.discard_lost) begin
+      lost_pairs++;
+      check(0, "two losses reported in one cycle");
+    end
+  end
+
+  always @(posedge sram_clk) if (!sram_reset) begin
+    if (dut.ack_fifo.write_valid && !dut.ack_fifo.write_room
+        && !dut.ack_fifo.write_flush && !dut.ack_fifo.read_flush_at_write)
+      full_write("acknowledgement FIFO");
+    if (dut.data_fifo.write_valid && !dut.data_fifo.write_room
+        && !dut.data_fifo.write_flush && !dut.data_fifo.read_flush_at_write)
+      full_write("read data FIFO");
+  end
+
+  // deepest levels seen, to show that the stress phase fills them
+  int deepest_data = 0, deepest_ack = 0, deepest_buffer = 0;
+  always @(posedge sram_clk) begin
+    if (int'(dut.data_fifo.write_level) > deepest_data) deepest_data = int'(dut.data_fifo.write_level);
+    if (int'(dut.ack_fifo.write_level) > deepest_ack) deepest_ack = int'(dut.ack_fifo.write_level);
+  end
+  always @(posedge clk)
+    if (int'(dut.write_buffer.write_level) > deepest_buffer) deepest_buffer = int'(dut.write_buffer.write_level);
+
   // ---------------------------------------------------------------------------------------
   // Reads
 
@@ -516,12 +562,38 @@ module tb_store_ctrl;
     read_back_all();
     wait_quiet();
 
+    $display("phase 8: read data held back until the data FIFO is full, long write bursts, then both at once");
+    stored.delete();
+    data_stall = 0; write_gap = 0; read_gap = 0;
+    write_packets(12, 90, 95);
+    wait_quiet();
+    data_stall = 100;
+    foreach (stored[i]) read_queue.push_back(make_read(stored[i], 0, stored[i].beats));
+    repeat (3000) @(posedge clk);
+    check(deepest_data >= 500, $sformatf("read data FIFO filled to %0d words", deepest_data));
+    data_stall = 0;
+    wait_quiet();
+    // short packets back to back, so that acknowledgements come as fast as the sequencer allows
+    write_packets(300, 1, 1);
+    wait_quiet();
+    write_packets(40, 60, 95);
+    data_stall = 90;
+    repeat (200) @(posedge clk);
+    read_back_all();
+    data_stall = 0;
+    wait_quiet();
+    check(deepest_buffer >= 300, $sformatf("write buffer filled to %0d beats", deepest_buffer));
+    check(full_writes == 0 && lost_pairs == 0,
+          $sformatf("%0d writes into a full crossing FIFO, %0d cycles with two losses", full_writes, lost_pairs));
+
     check(sram.errors == 0, $sformatf("SRAM model saw %0d protocol errors", sram.errors));
     check(longest_wait <= 33 && longest_wait >= 20,
           $sformatf("longest run of reads ahead of a waiting write: %0d words", longest_wait));
     $display("acknowledged %0d, lost %0d, reads %0d, failed %0d, corrected %0d, uncorrectable %0d, SRAM words written %0d read %0d, longest read run ahead of a write %0d words",
              acknowledged, lost, reads_done, reads_failed, corrected_seen, uncorrectable_seen,
              sram.words_written, sram.words_read, longest_wait);
+    $display("deepest levels: write buffer %0d beats, acknowledgement FIFO %0d, read data FIFO %0d words",
+             deepest_buffer, deepest_ack, deepest_data);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "store_ctrl unit test failed");
     $finish;
