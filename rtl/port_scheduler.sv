@@ -1,12 +1,9 @@
-// Port scheduler. Frames from the segmenter go whole into the direct queue of
-// their port, and each port feeds its MAC 64 bits at a time; the MAC itself
-// holds back a third frame, so at most two frames wait in its TX FIFO. Every
-// frame is reported once on the sent channel when its last word enters the
-// MAC, or with sent_dropped set when a port reset throws it away.
-//
-// Resend and deferred frames join per port between the queue head and the
-// gearbox in scheduler_port, chosen at frame boundaries (resend, then direct,
-// then deferred), so the reporting and reset handling here stay as they are.
+// Port scheduler. Direct frames from the segmenter go whole into the queue of
+// their port, and service frames (deferred, resend and notice) come on one
+// stream for all ports and pass straight to their port's gearbox, ahead of
+// the queue at the port's next frame boundary. Every frame is reported once
+// on the sent channel, when its last word enters the MAC or when a port
+// reset drops it.
 module port_scheduler
   import evb_pkg::*;
 (
@@ -22,6 +19,14 @@ module port_scheduler
   input  logic frame_last,
   input  frame_meta_t frame_meta,
 
+  // service frames, meta and class held for the whole frame
+  input  logic service_valid,
+  output logic service_ready,
+  input  logic [127:0] service_data,          // first byte in [127:120]
+  input  logic service_last,
+  input  frame_meta_t service_meta,
+  input  frame_class_t service_class,
+
   // frames into each MAC
   output logic [PORTS-1:0] tx_valid,
   input  logic [PORTS-1:0] tx_ready,
@@ -32,6 +37,8 @@ module port_scheduler
   // accounting
   output logic sent_valid,
   output logic [SLOT_W-1:0] sent_slot,
+  output logic [DEST_W-1:0] sent_destination,
+  output frame_class_t sent_class,
   output logic sent_dropped,                  // with sent_valid: dropped by a port reset, never sent
   output logic [PORTS-1:0] count_frame
 );
@@ -59,20 +66,88 @@ module port_scheduler
     .out_valid(beat_valid), .out_ready(beat_ready), .out_data({beat_data, beat_last, beat_meta, beat_port_bit})
   );
 
+  // Service input, two entries. A port takes a service beat at the end of a
+  // long decision, so the take only moves the read index. In a skid buffer
+  // it would drive the enables of all 170 data bits and miss timing.
+  localparam int SERVICE_W = 128 + 1 + META_W + 2 + 4 + PORTS;
+
+  logic service_beat_valid, service_beat_ready, service_beat_last, service_push, service_take;
+  logic [127:0] service_beat_data;
+  frame_meta_t service_beat_meta;
+  logic [1:0] service_beat_class_bits, service_count;
+  frame_class_t service_beat_class;
+  logic [3:0] service_last_bytes, service_beat_last_bytes;
+  logic [PORTS-1:0] service_port_bit, service_beat_port_bit;
+  logic [SERVICE_W-1:0] service_entry [2];
+  logic service_write_index, service_read_index;
+
+  assign service_last_bytes = service_meta.length[3:0] - 4'd1;
+
+  always_comb
+    for (int p = 0; p < PORTS; p++)
+      service_port_bit[p] = service_meta.port == PORT_W'(p);
+
+  assign service_ready = !service_count[1] && !reset;
+  assign service_push  = service_valid && service_ready;
+  assign service_beat_valid = service_count != '0;
+  assign service_take  = service_beat_valid && service_beat_ready;
+
+  always_ff @(posedge clk)
+    if (service_push)
+      service_entry[service_write_index] <=
+        {service_data, service_last, service_meta, service_class, service_last_bytes, service_port_bit};
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      service_count       <= '0;
+      service_write_index <= 1'b0;
+      service_read_index  <= 1'b0;
+    end else begin
+      if (service_push)
+        service_write_index <= !service_write_index;
+      if (service_take)
+        service_read_index <= !service_read_index;
+      if (service_push && !service_take)
+        service_count <= service_count + 2'd1;
+      else if (service_take && !service_push)
+        service_count <= service_count - 2'd1;
+    end
+
+  assign {service_beat_data, service_beat_last, service_beat_meta, service_beat_class_bits, service_beat_last_bytes,
+          service_beat_port_bit} = service_entry[service_read_index];
+  assign service_beat_class = frame_class_t'(service_beat_class_bits);
+
+  // Only the port of the head beat takes service words, so the beat is split
+  // into words here once rather than in every port.
+  logic service_half, service_single, service_word_last;
+  logic [63:0] service_word;
+
+  assign service_single    = service_beat_last && !service_beat_last_bytes[3];
+  assign service_word_last = service_beat_last && (service_half || service_single);
+  assign service_word      = service_half ? service_beat_data[63:0] : service_beat_data[127:64];
+
   // ports
   logic [PORTS-1:0] write_valid, full, in_reset, report_valid, report_taken, report_dropped;
+  logic [PORTS-1:0] service_offer, service_step;
   logic [PORTS-1:0][ADDR_WIDTH:0] used;
   logic [PORTS-1:0][SLOT_W-1:0] report_slot;
+  logic [PORTS-1:0][DEST_W-1:0] report_destination;
+  frame_class_t [PORTS-1:0] report_class;
   logic [143:0] write_beat;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     scheduler_port #(.ADDR_WIDTH(ADDR_WIDTH)) port (
       .clk, .reset, .port_reset(port_reset[p]),
       .write_valid(write_valid[p]), .write_beat, .full(full[p]), .used(used[p]), .in_reset(in_reset[p]),
+      .service_valid(service_offer[p]), .service_step(service_step[p]), .service_word,
+      .service_last(service_word_last), .service_last_bytes(service_beat_last_bytes[2:0]),
+      .service_slot(service_beat_meta.slot), .service_destination(service_beat_meta.destination),
+      .service_class(service_beat_class),
       .tx_valid(tx_valid[p]), .tx_ready(tx_ready[p]), .tx_data(tx_data[p]),
       .tx_last(tx_last[p]), .tx_last_bytes(tx_last_bytes[p]),
       .report_valid(report_valid[p]), .report_taken(report_taken[p]),
       .report_dropped(report_dropped[p]), .report_slot(report_slot[p]),
+      .report_destination(report_destination[p]), .report_class(report_class[p]),
       .count_frame(count_frame[p])
     );
 
@@ -89,21 +164,23 @@ module port_scheduler
         direct_room[p] <= room;
   end
 
-  // Side bits: the slot on the first beat, the byte count of the last beat
-  // (minus one) on the last. Frames are at least 64 bytes, so the two differ.
+  // Side bits: the slot on the first beat, the destination and the byte
+  // count of the last beat (minus one) on the last. Frames are at least 64
+  // bytes, so the two differ.
   logic in_frame, discard_frame;
   logic [PORTS-1:0] frame_port;
   logic [3:0] last_beat_bytes;
   logic [14:0] side;
   logic discard_beat, input_report_valid, input_report_taken;
   logic [SLOT_W-1:0] input_report_slot;
+  logic [DEST_W-1:0] input_report_destination;
 
   assign last_beat_bytes = 4'(beat_meta.length - 11'd1);
-  assign side = beat_last ? {11'd0, last_beat_bytes} : in_frame ? 15'd0 : {3'd0, beat_meta.slot};
+  assign side = beat_last ? {5'd0, beat_meta.destination, last_beat_bytes} : in_frame ? 15'd0 : {3'd0, beat_meta.slot};
   assign write_beat = {beat_last, side, beat_data};
 
-  logic unused_meta;  // the port travels decoded
-  assign unused_meta = ^{beat_meta.destination, beat_meta.port};
+  logic unused_meta;  // the ports travel decoded
+  assign unused_meta = ^{beat_meta.port, service_beat_meta.port, service_beat_meta.length};
 
   // A frame whose port goes into reset at any point is thrown away from
   // there on; what already went into the queue is drained by the port.
@@ -119,11 +196,12 @@ module port_scheduler
 
   always_ff @(posedge clk)
     if (reset) begin
-      in_frame           <= 1'b0;
-      discard_frame      <= 1'b0;
-      frame_port         <= '0;
-      input_report_valid <= 1'b0;
-      input_report_slot  <= '0;
+      in_frame                 <= 1'b0;
+      discard_frame            <= 1'b0;
+      frame_port               <= '0;
+      input_report_valid       <= 1'b0;
+      input_report_slot        <= '0;
+      input_report_destination <= '0;
     end else begin
       if (input_report_taken)
         input_report_valid <= 1'b0;
@@ -139,23 +217,88 @@ module port_scheduler
         else if (discard_beat)
           discard_frame <= 1'b1;
         if (discard_beat && beat_last) begin
-          input_report_valid <= 1'b1;
-          input_report_slot  <= beat_meta.slot;
+          input_report_valid       <= 1'b1;
+          input_report_slot        <= beat_meta.slot;
+          input_report_destination <= beat_meta.destination;
         end
       end
     end
 
-  // report channel, round robin over the ports and the input
-  localparam int SOURCES = PORTS + 1;
+  // Service frames follow the same rule. A port in reset takes and drops
+  // them, so the stream never waits on it, and once a frame is cut the rest
+  // of it is dropped here even if the reset has ended. Whoever takes the
+  // last beat, port or input, reports the frame.
+  logic service_in_frame, service_discard_frame, service_discard_beat, service_port_in_reset;
+  logic service_report_valid, service_report_taken;
+  logic [PORTS-1:0] service_frame_port;
+  logic [SLOT_W-1:0] service_report_slot;
+  logic [DEST_W-1:0] service_report_destination;
+  frame_class_t service_report_class;
+
+  assign service_port_in_reset = |(in_reset & service_beat_port_bit);
+  assign service_discard_beat  = service_discard_frame || service_port_in_reset;
+  assign service_beat_ready    = service_discard_beat ? !(service_beat_last && service_report_valid)
+                                                      : |service_step && (service_half || service_single);
+
+  always_comb
+    for (int p = 0; p < PORTS; p++)
+      service_offer[p] = service_beat_valid && service_beat_port_bit[p] && !service_discard_frame && !in_reset[p];
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      service_in_frame           <= 1'b0;
+      service_half               <= 1'b0;
+      service_discard_frame      <= 1'b0;
+      service_frame_port         <= '0;
+      service_report_valid       <= 1'b0;
+      service_report_slot        <= '0;
+      service_report_destination <= '0;
+      service_report_class       <= FRAME_DIRECT;
+    end else begin
+      if (service_report_taken)
+        service_report_valid <= 1'b0;
+
+      if (service_in_frame && |(in_reset & service_frame_port))
+        service_discard_frame <= 1'b1;
+
+      if (service_take)
+        service_half <= 1'b0;
+      else if (|service_step)
+        service_half <= 1'b1;
+
+      if (service_take) begin
+        service_in_frame   <= !service_beat_last;
+        service_frame_port <= service_beat_port_bit;
+        if (service_beat_last)
+          service_discard_frame <= 1'b0;
+        else if (service_discard_beat)
+          service_discard_frame <= 1'b1;
+        if (service_discard_beat && service_beat_last) begin
+          service_report_valid       <= 1'b1;
+          service_report_slot        <= service_beat_meta.slot;
+          service_report_destination <= service_beat_meta.destination;
+          service_report_class       <= service_beat_class;
+        end
+      end
+    end
+
+  // report channel, round robin over the ports and both inputs
+  localparam int SOURCES = PORTS + 2;
   logic [SOURCES-1:0] request, grant, above_last, masked_request;
   logic [SOURCES-1:0][SLOT_W-1:0] source_slot;
+  logic [SOURCES-1:0][DEST_W-1:0] source_destination;
+  logic [SOURCES-1:0][1:0] source_class;
   logic [SOURCES-1:0] source_dropped;
   logic [SLOT_W-1:0] granted_slot;
+  logic [DEST_W-1:0] granted_destination;
+  logic [1:0] granted_class;
   logic granted_dropped;
 
-  assign request        = {input_report_valid, report_valid};
-  assign source_slot    = {input_report_slot, report_slot};
-  assign source_dropped = {1'b1, report_dropped};
+  assign request            = {service_report_valid, input_report_valid, report_valid};
+  assign source_slot        = {service_report_slot, input_report_slot, report_slot};
+  assign source_destination = {service_report_destination, input_report_destination, report_destination};
+  assign source_class       = {service_report_class, FRAME_DIRECT, report_class};
+  assign source_dropped     = {2'b11, report_dropped};
 
   // round robin: the lowest request above the last grant, else the lowest one
   function automatic logic [SOURCES-1:0] lowest_one(input logic [SOURCES-1:0] value);
@@ -180,16 +323,21 @@ module port_scheduler
   assign masked_request = request & above_last;
   assign grant = masked_request != '0 ? lowest_one(masked_request) : lowest_one(request);
 
-  assign report_taken       = grant[PORTS-1:0];
-  assign input_report_taken = grant[PORTS];
+  assign report_taken         = grant[PORTS-1:0];
+  assign input_report_taken   = grant[PORTS];
+  assign service_report_taken = grant[PORTS+1];
 
   // the grant is one-hot, so the granted fields are an AND-OR
   always_comb begin
-    granted_slot    = '0;
-    granted_dropped = 1'b0;
+    granted_slot        = '0;
+    granted_destination = '0;
+    granted_class       = '0;
+    granted_dropped     = 1'b0;
     for (int source = 0; source < SOURCES; source++) begin
-      granted_slot    = granted_slot | (source_slot[source] & {SLOT_W{grant[source]}});
-      granted_dropped = granted_dropped | (source_dropped[source] && grant[source]);
+      granted_slot        = granted_slot | (source_slot[source] & {SLOT_W{grant[source]}});
+      granted_destination = granted_destination | (source_destination[source] & {DEST_W{grant[source]}});
+      granted_class       = granted_class | (source_class[source] & {2{grant[source]}});
+      granted_dropped     = granted_dropped | (source_dropped[source] && grant[source]);
     end
   end
 
@@ -197,16 +345,20 @@ module port_scheduler
   // that no compare of source numbers sits in front of the grant.
   always_ff @(posedge clk)
     if (reset) begin
-      above_last   <= '1 << 1;
-      sent_valid   <= 1'b0;
-      sent_slot    <= '0;
-      sent_dropped <= 1'b0;
+      above_last       <= '1 << 1;
+      sent_valid       <= 1'b0;
+      sent_slot        <= '0;
+      sent_destination <= '0;
+      sent_class       <= FRAME_DIRECT;
+      sent_dropped     <= 1'b0;
     end else begin
       sent_valid <= grant != '0;
       if (grant != '0) begin
-        above_last   <= sources_above(grant);
-        sent_slot    <= granted_slot;
-        sent_dropped <= granted_dropped;
+        above_last       <= sources_above(grant);
+        sent_slot        <= granted_slot;
+        sent_destination <= granted_destination;
+        sent_class       <= frame_class_t'(granted_class);
+        sent_dropped     <= granted_dropped;
       end
     end
 

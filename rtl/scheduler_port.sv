@@ -1,15 +1,8 @@
-// One port of the scheduler: a direct queue of 512 x 128-bit beats and a
-// gearbox that feeds the MAC 64 bits at a time. The first beat of a frame
-// carries its index slot in the side bits, the last beat its byte count.
-// A port reset flushes the output word and drains the queue, and every frame
-// dropped that way is reported once, with its dropped flag set.
-//
-// A beat leaves the EBR into its read register, and its last flag and side
-// bits move on into a head register in the fabric, because the EBR output is
-// too slow to drive the gearbox decisions. The data stays in the read
-// register until the beat is done. Only one beat at a time is outside the
-// EBR, so the room seen by the segmenter is the same as with a single head
-// register.
+// One port of the scheduler. Direct frames wait whole in a queue of 512 x 128-bit
+// beats, and a gearbox feeds them to the MAC 64 bits at a time. Service frames
+// arrive already split into words, and at a frame boundary, once the MAC can take
+// a new frame, one on offer goes ahead of the queue head. A port reset drops the
+// gearbox word and drains the queue, reporting every frame it drops once.
 module scheduler_port
   import evb_pkg::*;
 #(
@@ -26,6 +19,16 @@ module scheduler_port
   output logic [ADDR_WIDTH:0] used,
   output logic in_reset,
 
+  // service word on offer, taken with service_step
+  input  logic service_valid,
+  output logic service_step,
+  input  logic [63:0] service_word,
+  input  logic service_last,                 // last word of the frame
+  input  logic [2:0] service_last_bytes,     // bytes in the last word minus one
+  input  logic [SLOT_W-1:0] service_slot,
+  input  logic [DEST_W-1:0] service_destination,
+  input  frame_class_t service_class,
+
   // into the MAC
   output logic tx_valid,
   input  logic tx_ready,
@@ -38,43 +41,46 @@ module scheduler_port
   input  logic report_taken,
   output logic report_dropped,
   output logic [SLOT_W-1:0] report_slot,
+  output logic [DEST_W-1:0] report_destination,
+  output frame_class_t report_class,
   output logic count_frame
 );
 
   localparam int DEPTH = 1 << ADDR_WIDTH;
 
-  // The queue takes no write while full, so a write never meets a read of
-  // the same entry, and synthesis need not build read-first logic for it.
-  (* no_rw_check *) logic [143:0] memory [DEPTH];
+  // queue
   logic [ADDR_WIDTH-1:0] write_pointer, read_pointer;
   logic [ADDR_WIDTH:0] stored;
   logic [143:0] read_word;
   logic [15:0] head_control;
-  logic read_valid, head_valid, head_pop, fetch, advance, queue_empty;
+  logic stored_none, fetch, read_enable, array_valid, read_valid, head_valid, head_pop, queue_empty;
 
-  // The count of stored beats is kept as a register of its own, so full is
-  // its top bit and the room needs a single subtraction.
-  logic stored_none;
   assign stored_none = stored == '0;
   assign used        = stored;
   assign full        = stored[ADDR_WIDTH];
 
-  // A beat is fetched only when no other beat is outside the EBR. That gives
-  // a beat every four cycles, 2.4 Gb/s at 75 MHz against the 1 Gb/s of the port.
-  assign fetch       = !stored_none && !read_valid && !head_valid;
-  assign advance     = read_valid && !head_valid;
-  assign queue_empty = stored_none && !read_valid && !head_valid;
+  // A beat is fetched only when no other beat is outside the queue, so the
+  // room seen by the segmenter counts the head as free. That gives a beat
+  // every five cycles, 1.9 Gb/s at 75 MHz against the 1 Gb/s of the port.
+  assign fetch       = !stored_none && !array_valid && !read_valid && !head_valid;
+  assign read_enable = fetch || array_valid;
+  assign queue_empty = stored_none && !array_valid && !read_valid && !head_valid;
 
-  always_ff @(posedge clk)
-    if (write_valid)
-      memory[write_pointer] <= write_beat;
+  // The second cycle of a read also reads the next entry, which may be
+  // written at that edge and is then undefined on the device. That word
+  // reaches the output register only at the next fetch and is replaced a
+  // cycle later, before the head is loaded, so nothing ever uses it.
+  block_ram #(.WIDTH(144), .DEPTH(DEPTH)) queue (
+    .clk,
+    .write_enable(write_valid), .write_address(write_pointer), .write_data(write_beat),
+    .read_enable, .read_address(read_pointer), .read_data(read_word)
+  );
 
+  // The data stays in the output register until its beat is done, while the
+  // last flag and side bits move on into a fabric register, because they
+  // steer the whole gearbox.
   always_ff @(posedge clk)
-    if (fetch)
-      read_word <= memory[read_pointer];
-
-  always_ff @(posedge clk)
-    if (advance)
+    if (read_valid)
       head_control <= read_word[143:128];
 
   always_ff @(posedge clk)
@@ -82,6 +88,7 @@ module scheduler_port
       write_pointer <= '0;
       read_pointer  <= '0;
       stored        <= '0;
+      array_valid   <= 1'b0;
       read_valid    <= 1'b0;
       head_valid    <= 1'b0;
     end else begin
@@ -94,64 +101,88 @@ module scheduler_port
       else if (fetch && !write_valid)
         stored <= stored - 1'b1;
 
-      read_valid <= fetch;
-      if (advance)
+      array_valid <= fetch;
+      read_valid  <= array_valid;
+      if (read_valid)
         head_valid <= 1'b1;
       else if (head_pop)
         head_valid <= 1'b0;
     end
 
-  // head beat fields
-  logic head_last, single_half;
+  // head beat fields: the slot on a first beat, destination and byte count on a last
+  logic head_last;
   logic [14:0] head_side;
-  assign head_last   = head_control[15];
-  assign head_side   = head_control[14:0];
-  assign single_half = head_last && !head_side[3];  // at most 8 bytes in the last beat
+  logic [DEST_W-1:0] head_destination;
+  assign head_last        = head_control[15];
+  assign head_side        = head_control[14:0];
+  assign head_destination = head_side[4 +: DEST_W];
 
   logic unused_side;
   assign unused_side = ^head_side[14:12];
 
+  // source of the next word
+  logic direct_frame, service_frame, boundary, use_service, word_valid, head_single, head_done;
+
+  assign boundary    = !direct_frame && !service_frame;
+  assign use_service = service_frame || (boundary && service_valid);
+  assign word_valid  = use_service ? service_valid : head_valid;
+  assign head_single = head_last && !head_side[3];  // at most 8 bytes in the last beat
+
   // gearbox and drain
   logic draining, half, expect_first;
-  logic [SLOT_W-1:0] frame_slot, out_slot;
+  logic [SLOT_W-1:0] frame_slot, head_slot, out_slot;
+  logic [DEST_W-1:0] out_destination;
+  frame_class_t out_class;
   logic out_valid, out_last;
   logic [63:0] out_data;
   logic [2:0] out_last_bytes;
-  logic present, accept, load, word_last, data_enable;
-  logic [SLOT_W-1:0] head_slot;
+  logic present, accept, load, word_last, data_enable, drain_pop;
 
-  assign in_reset  = port_reset || draining;
-  assign present   = out_valid && !in_reset && !(out_last && report_valid);
-  assign accept    = present && tx_ready;
-  assign load      = !in_reset && head_valid && (!out_valid || accept);
+  assign in_reset = port_reset || draining;
+  assign present  = out_valid && !in_reset && !(out_last && report_valid);
+  assign accept   = present && tx_ready;
+
+  // A frame starts only while the MAC has room for a new one, so a service
+  // frame that turns up while the MAC is full still goes ahead of the queue.
+  assign load = !in_reset && word_valid && (!out_valid || accept) && (!boundary || tx_ready);
 
   // The output word is also overwritten when nothing is loaded into it, as
   // long as it is empty, taken or about to be dropped. That keeps the head
   // and reset state off the enable of its 64 registers.
   assign data_enable = !out_valid || (tx_ready && !(out_last && report_valid));
 
-  assign word_last = head_last && (half || single_half);
-  assign head_slot = expect_first ? head_side[SLOT_W-1:0] : frame_slot;
+  assign word_last    = use_service ? service_last : head_last && (half || head_single);
+  assign head_done    = load && !use_service && (half || head_single);
+  assign service_step = load && use_service;
+  assign head_slot    = expect_first ? head_side[SLOT_W-1:0] : frame_slot;
 
-  logic drain_pop;
   assign drain_pop = in_reset && !out_valid && head_valid && !(head_last && report_valid);
-  assign head_pop  = (load && (half || single_half)) || drain_pop;
+  assign head_pop  = head_done || drain_pop;
+
+  always_ff @(posedge clk)
+    if (data_enable)
+      out_data <= use_service ? service_word : half ? read_word[63:0] : read_word[127:64];
 
   always_ff @(posedge clk)
     if (reset) begin
-      draining       <= 1'b0;
-      half           <= 1'b0;
-      expect_first   <= 1'b1;
-      frame_slot     <= '0;
-      out_valid      <= 1'b0;
-      out_data       <= '0;
-      out_last       <= 1'b0;
-      out_last_bytes <= '0;
-      out_slot       <= '0;
-      report_valid   <= 1'b0;
-      report_dropped <= 1'b0;
-      report_slot    <= '0;
-      count_frame    <= 1'b0;
+      draining           <= 1'b0;
+      half               <= 1'b0;
+      expect_first       <= 1'b1;
+      direct_frame       <= 1'b0;
+      service_frame      <= 1'b0;
+      frame_slot         <= '0;
+      out_valid          <= 1'b0;
+      out_last           <= 1'b0;
+      out_last_bytes     <= '0;
+      out_slot           <= '0;
+      out_destination    <= '0;
+      out_class          <= FRAME_DIRECT;
+      report_valid       <= 1'b0;
+      report_dropped     <= 1'b0;
+      report_slot        <= '0;
+      report_destination <= '0;
+      report_class       <= FRAME_DIRECT;
+      count_frame        <= 1'b0;
     end else begin
       count_frame <= 1'b0;
       if (report_taken)
@@ -170,40 +201,54 @@ module scheduler_port
         expect_first <= head_last;
       end
 
-      if (data_enable)
-        out_data <= half ? read_word[63:0] : read_word[127:64];
-
       if (load) begin
-        out_valid      <= 1'b1;
-        out_last       <= word_last;
-        out_last_bytes <= head_side[2:0];
-        out_slot       <= head_slot;
-        half           <= !(half || single_half);
+        out_valid       <= 1'b1;
+        out_last        <= word_last;
+        out_last_bytes  <= use_service ? service_last_bytes : head_side[2:0];
+        out_slot        <= use_service ? service_slot : head_slot;
+        out_destination <= use_service ? service_destination : head_destination;
+        if (!use_service)
+          half <= !(half || head_single);
+        direct_frame    <= !use_service && !word_last;
+        service_frame   <= use_service && !word_last;
+        if (use_service)
+          out_class <= service_class;
+        else
+          out_class <= FRAME_DIRECT;
       end else if (accept)
         out_valid <= 1'b0;
 
       if (accept && out_last) begin
-        report_valid   <= 1'b1;
-        report_dropped <= 1'b0;
-        report_slot    <= out_slot;
-        count_frame    <= 1'b1;
+        report_valid       <= 1'b1;
+        report_dropped     <= 1'b0;
+        report_slot        <= out_slot;
+        report_destination <= out_destination;
+        report_class       <= out_class;
+        count_frame        <= 1'b1;
       end
 
-      // drop the output word, then the queue, reporting each last beat
+      // Drop the output word, then the queue, reporting each last beat. The
+      // rest of a service frame is dropped at the service input.
       if (in_reset) begin
-        half <= 1'b0;
+        half          <= 1'b0;
+        direct_frame  <= 1'b0;
+        service_frame <= 1'b0;
         if (out_valid && (!out_last || !report_valid)) begin
           out_valid <= 1'b0;
           if (out_last) begin
-            report_valid   <= 1'b1;
-            report_dropped <= 1'b1;
-            report_slot    <= out_slot;
+            report_valid       <= 1'b1;
+            report_dropped     <= 1'b1;
+            report_slot        <= out_slot;
+            report_destination <= out_destination;
+            report_class       <= out_class;
           end
         end
         if (drain_pop && head_last) begin
-          report_valid   <= 1'b1;
-          report_dropped <= 1'b1;
-          report_slot    <= head_slot;
+          report_valid       <= 1'b1;
+          report_dropped     <= 1'b1;
+          report_slot        <= head_slot;
+          report_destination <= head_destination;
+          report_class       <= FRAME_DIRECT;
         end
         if (queue_empty)
           expect_first <= 1'b1;

@@ -1,4 +1,4 @@
-// Unit testbench of port_scheduler: per-port order, room, reports and port resets
+// Unit testbench of port_scheduler: per-port order, room, service frames, reports and port resets
 `timescale 1ns / 1ps
 module port_scheduler_tb;
   import evb_pkg::*;
@@ -16,15 +16,23 @@ module port_scheduler_tb;
   logic [PORTS-1:0] tx_valid, tx_ready, tx_last;
   logic [PORTS-1:0][63:0] tx_data;
   logic [PORTS-1:0][2:0] tx_last_bytes;
+  logic service_valid = 0, service_ready, service_last = 0;
+  logic [127:0] service_data = '0;
+  frame_meta_t service_meta = '0;
+  frame_class_t service_class = FRAME_RESEND;
+
   logic sent_valid, sent_dropped;
   logic [SLOT_W-1:0] sent_slot;
+  logic [DEST_W-1:0] sent_destination;
+  frame_class_t sent_class;
   logic [PORTS-1:0] count_frame;
 
   port_scheduler dut (
     .clk, .reset, .port_reset,
     .direct_room, .frame_valid, .frame_ready, .frame_data, .frame_last, .frame_meta,
+    .service_valid, .service_ready, .service_data, .service_last, .service_meta, .service_class,
     .tx_valid, .tx_ready, .tx_data, .tx_last, .tx_last_bytes,
-    .sent_valid, .sent_slot, .sent_dropped, .count_frame
+    .sent_valid, .sent_slot, .sent_destination, .sent_class, .sent_dropped, .count_frame
   );
 
   int passed = 0, failed = 0;
@@ -41,10 +49,22 @@ module port_scheduler_tb;
     bytes_t data;
     int port;
     int slot;
+    int destination;
+    frame_class_t kind;
   } frame_t;
 
-  frame_t frames[int];            // by slot
+  frame_t frames[int];            // direct frames by slot
   int next_slot = 0;
+
+  // Service frames by their own number, since their slots repeat (a resend
+  // has the slot of a direct frame, every notice has slot 0). They are told
+  // apart on the sent channel by class, destination and slot together.
+  frame_t service_frames[int];
+  int next_service = 0;
+
+  function automatic int key_of(input frame_class_t kind, input int destination, input int slot);
+    return (int'(kind) << 20) | (destination << 12) | slot;
+  endfunction
 
   // slots in the order given to each port, as rings (arrays of queues are avoided)
   int order[PORTS][4096];
@@ -58,11 +78,37 @@ module port_scheduler_tb;
     order_head[port] = order_tail[port];
   endfunction
 
+  // service frames in stream order for each port
+  int service_order[PORTS][1024];
+  int service_head[PORTS], service_tail[PORTS];
+
+  function automatic int service_size(input int port);
+    return service_tail[port] - service_head[port];
+  endfunction
+
+  // Frames that a port reset may or may not drop are matched by content
+  // wherever they come out.
+  bit loose[int];
+
+  // completions in order, direct frames by slot, service frames as -1 - number
+  typedef struct {
+    int port;
+    int frame;
+  } completion_t;
+  completion_t completions[$];
+
+  function automatic int completion_index(input int port, input int frame, input int from);
+    for (int i = from; i < completions.size(); i++)
+      if (completions[i].port == port && completions[i].frame == frame) return i;
+    return -1;
+  endfunction
+
   // MAC models
   int ready_percent[PORTS];
   byte unsigned assembling[PORTS][2048];
   int assembled[PORTS];
   bit completed_flag[int];        // slots whose last word entered the MAC
+  int completed_key[int];         // service frames by key
   int mismatches = 0;
   int count_frames[PORTS];
 
@@ -79,39 +125,84 @@ module port_scheduler_tb;
           assembled[p]++;
         end
         if (tx_last[p]) begin
-          if (order_size(p) == 0) begin
+          int number;
+          bit matched;
+          matched = 0;
+          // the next service frame of the port, then the loose ones, then the queue head
+          if (service_size(p) != 0) begin
+            number = service_order[p][service_head[p] % 1024];
+            if (same_data(service_frames[number].data, p)) begin
+              service_head[p]++;
+              matched = 1;
+            end
+          end
+          if (!matched)
+            foreach (loose[candidate])
+              if (!matched && service_frames[candidate].port == p && same_data(service_frames[candidate].data, p)) begin
+                number = candidate;
+                matched = 1;
+              end
+          if (matched) begin
+            int key;
+            loose.delete(number);
+            key = key_of(service_frames[number].kind, service_frames[number].destination, service_frames[number].slot);
+            completed_key[key] = completed_key.exists(key) ? completed_key[key] + 1 : 1;
+            completions.push_back('{p, -1 - number});
+          end else if (order_size(p) == 0) begin
             mismatches++;
-            $display("FAIL %0t: port %0d sent a frame nobody queued", $time, p);
+            $display("FAIL %0t: port %0d sent a frame nobody queued (%0d bytes)", $time, p, assembled[p]);
           end else begin
             int slot;
-            bit same;
             slot = order[p][order_head[p] % 4096];
             order_head[p]++;
-            same = frames[slot].data.size() == assembled[p];
-            for (int k = 0; k < assembled[p] && same; k++) same = frames[slot].data[k] == assembling[p][k];
-            if (!same) begin
+            if (!same_data(frames[slot].data, p)) begin
               mismatches++;
               $display("FAIL %0t: port %0d frame of slot %0d differs (%0d bytes, expected %0d)", $time, p, slot,
                        assembled[p], frames[slot].data.size());
             end
             completed_flag[slot] = 1;
+            completions.push_back('{p, slot});
           end
           assembled[p] = 0;
         end
       end
+      // the MAC throws away a partial frame when its port is reset
+      if (port_reset[p]) assembled[p] = 0;
       if (count_frame[p]) count_frames[p]++;
     end
   end
 
+  function automatic bit same_data(input bytes_t expected, input int port);
+    if (expected.size() != assembled[port]) return 0;
+    for (int k = 0; k < assembled[port]; k++)
+      if (expected[k] != assembling[port][k]) return 0;
+    return 1;
+  endfunction
+
   // reports
   int reported_sent[int], reported_dropped[int];
-  int early_reports = 0;
+  int service_sent[int], service_dropped[int], service_expected[int];
+  int early_reports = 0, wrong_destinations = 0;
   always @(negedge clk)
     if (sent_valid) begin
-      if (sent_dropped) reported_dropped[int'(sent_slot)]++;
-      else begin
-        reported_sent[int'(sent_slot)]++;
-        if (!completed_flag.exists(int'(sent_slot))) early_reports++;
+      if (sent_class == FRAME_DIRECT) begin
+        if (sent_dropped) reported_dropped[int'(sent_slot)]++;
+        else begin
+          reported_sent[int'(sent_slot)]++;
+          if (!completed_flag.exists(int'(sent_slot))) early_reports++;
+        end
+        if (!frames.exists(int'(sent_slot)) || frames[int'(sent_slot)].destination != int'(sent_destination)) begin
+          wrong_destinations++;
+          $display("FAIL %0t: direct slot %0d reported with destination %0d", $time, sent_slot, sent_destination);
+        end
+      end else begin
+        int key;
+        key = key_of(sent_class, int'(sent_destination), int'(sent_slot));
+        if (sent_dropped) service_dropped[key]++;
+        else begin
+          service_sent[key]++;
+          if (!completed_key.exists(key) || completed_key[key] < service_sent[key]) early_reports++;
+        end
       end
     end
 
@@ -132,6 +223,8 @@ module port_scheduler_tb;
     int beats;
     frame.port = port;
     frame.slot = next_slot;
+    frame.destination = $urandom_range(DESTINATIONS - 1);
+    frame.kind = FRAME_DIRECT;
     next_slot = (next_slot + 1) % 4096;
     for (int i = 0; i < length; i++) frame.data.push_back(8'($urandom));
     frames[frame.slot] = frame;
@@ -154,7 +247,7 @@ module port_scheduler_tb;
       frame_valid = 1;
       frame_data  = beat;
       frame_last  = b == beats - 1;
-      frame_meta  = '{port: PORT_W'(port), destination: DEST_W'(port * 3), slot: SLOT_W'(frame.slot),
+      frame_meta  = '{port: PORT_W'(port), destination: DEST_W'(frame.destination), slot: SLOT_W'(frame.slot),
                       length: 11'(length)};
       forever begin
         bit accepted;
@@ -173,11 +266,113 @@ module port_scheduler_tb;
     in_frame = 0;
   endtask
 
+  // Service stream model: one frame at a time, meta and class held for the
+  // whole frame. A frame that a port reset may drop is given as loose.
+  bit service_busy = 0, service_pause = 0;
+
+  task automatic send_service(input int port, input int length, input frame_class_t kind, input int destination,
+                              input int slot, input bit gaps = 1, input bit is_loose = 0);
+    frame_t frame;
+    int number, beats;
+    frame.port = port;
+    frame.slot = slot;
+    frame.destination = destination;
+    frame.kind = kind;
+    for (int i = 0; i < length; i++) frame.data.push_back(8'($urandom));
+    number = next_service++;
+    service_frames[number] = frame;
+    if (is_loose) loose[number] = 1;
+    else begin
+      service_order[port][service_tail[port] % 1024] = number;
+      service_tail[port]++;
+    end
+    begin
+      int key;
+      key = key_of(kind, destination, slot);
+      service_expected[key] = service_expected.exists(key) ? service_expected[key] + 1 : 1;
+    end
+    beats = beats_of(length);
+    service_busy = 1;
+    for (int b = 0; b < beats; b++) begin
+      logic [127:0] beat;
+      beat = '0;
+      for (int k = 0; k < 16; k++)
+        if (16 * b + k < length) beat[127 - 8*k -: 8] = frame.data[16*b + k];
+      @(negedge clk);
+      while (service_pause || gaps && $urandom_range(4) == 0) begin
+        service_valid = 0;
+        @(negedge clk);
+      end
+      service_valid = 1;
+      service_data  = beat;
+      service_last  = b == beats - 1;
+      service_meta  = '{port: PORT_W'(port), destination: DEST_W'(destination), slot: SLOT_W'(slot),
+                        length: 11'(length)};
+      service_class = kind;
+      forever begin
+        bit accepted;
+        accepted = service_ready;
+        @(posedge clk);
+        if (accepted || segmenter_reset) break;
+        @(negedge clk);
+      end
+      if (segmenter_reset) break;
+    end
+    @(negedge clk);
+    service_valid = 0;
+    service_busy = 0;
+  endtask
+
+  function automatic frame_class_t random_class();
+    case ($urandom_range(2))
+      0: return FRAME_DEFERRED;
+      1: return FRAME_RESEND;
+      default: return FRAME_NOTICE;
+    endcase
+  endfunction
+
+  // random service frame: a resend repeats the slot of a direct frame, a notice has slot 0
+  task automatic send_random_service(input int port, input bit is_loose = 0);
+    frame_class_t kind;
+    int slot;
+    kind = random_class();
+    slot = kind == FRAME_NOTICE ? 0 : kind == FRAME_RESEND && next_slot > 0 ? $urandom_range(next_slot - 1)
+                                                                             : $urandom_range(4095);
+    send_service(port, $urandom_range(64, 1514), kind, $urandom_range(DESTINATIONS - 1), slot, 1, is_loose);
+  endtask
+
+  function automatic int key_of_service(input int number);
+    return key_of(service_frames[number].kind, service_frames[number].destination, service_frames[number].slot);
+  endfunction
+
+  function automatic int count_of(input int table_value[int], input int key);
+    return table_value.exists(key) ? table_value[key] : 0;
+  endfunction
+
+  // every service frame from number first on reported sent exactly as often as offered
+  function automatic bit service_each_sent(input int first);
+    for (int n = first; n < next_service; n++) begin
+      int key;
+      key = key_of_service(n);
+      if (count_of(service_sent, key) != count_of(service_expected, key) || count_of(service_dropped, key) != 0)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // tallies of the service frames of one phase, taken while nothing is in flight
+  function automatic void service_tally_clear();
+    service_sent.delete();
+    service_dropped.delete();
+    service_expected.delete();
+    completed_key.delete();
+  endfunction
+
   task automatic wait_drained();
     int guard = 0;
     while (guard < 200000) begin
-      bit busy = 0;
-      for (int p = 0; p < PORTS; p++) if (order_size(p) != 0 || tx_valid[p]) busy = 1;
+      bit busy = service_busy;
+      for (int p = 0; p < PORTS; p++) if (order_size(p) != 0 || service_size(p) != 0 || tx_valid[p]) busy = 1;
       if (!busy) break;
       @(posedge clk);
       guard++;
@@ -197,8 +392,9 @@ module port_scheduler_tb;
   endfunction
 
   initial begin
-    int slot_start, total;
+    int slot_start, total, service_start, completions_start;
     int queued_slots[$];
+    int cut_points[6] = '{0, 8, 200, 704, 1384, 1392};
     for (int p = 0; p < PORTS; p++) ready_percent[p] = 70;
     repeat (5) @(posedge clk);
     reset = 0;
@@ -361,10 +557,241 @@ module port_scheduler_tb;
     wait_drained();
     check(each_once(slot_start, next_slot, 0) && mismatches == 0, "port reset: other ports unaffected");
 
+    // Service frames of every class mixed with direct frames on every port.
+    // Resends repeat direct slots and notices have slot 0, and neither may
+    // count as a direct frame.
+    service_tally_clear();
+    early_reports = 0;
+    slot_start = next_slot;
+    service_start = next_service;
+    completions_start = completions.size();
+    for (int p = 0; p < PORTS; p++) count_frames[p] = 0;
+    fork
+      for (int i = 0; i < 200; i++) send_frame($urandom_range(PORTS - 1), $urandom_range(72, 1514));
+      for (int i = 0; i < 90; i++) send_random_service($urandom_range(PORTS - 1));
+    join
+    wait_drained();
+    check(mismatches == 0, $sformatf("mixed: %0d frames wrong or out of order", mismatches));
+    check(each_once(slot_start, next_slot, 0), "mixed: every direct frame reported sent exactly once");
+    check(service_each_sent(service_start), "mixed: every service frame reported sent once with its class, destination and slot");
+    check(early_reports == 0, "mixed: no report before the last word entered the MAC");
+    check(wrong_destinations == 0, "mixed: direct frames reported with their destination");
+    begin
+      int counted = 0, classes[4];
+      for (int p = 0; p < PORTS; p++) counted += count_frames[p];
+      check(counted == next_slot - slot_start + next_service - service_start,
+            $sformatf("mixed: %0d frames counted, %0d sent", counted, next_slot - slot_start + next_service - service_start));
+      classes = '{0, 0, 0, 0};
+      for (int n = service_start; n < next_service; n++) classes[int'(service_frames[n].kind)]++;
+      check(classes[1] > 0 && classes[2] > 0 && classes[3] > 0, "mixed: every service class was sent");
+    end
+
+    // service frames alone leave the direct queue untouched
+    begin
+      bit room_kept = 1;
+      int watched = 0;
+      service_tally_clear();
+      service_start = next_service;
+      fork
+        for (int i = 0; i < 12; i++) send_random_service(5);
+        do begin
+          @(posedge clk);
+          watched++;
+          if (direct_room[5] != 12'd510) room_kept = 0;
+        end while (service_busy || service_size(5) != 0);
+      join
+      wait_drained();
+      check(room_kept && watched > 12 * 8, $sformatf("service: room of the port stays 510 while its service frames pass (%0d cycles)", watched));
+      check(service_each_sent(service_start) && mismatches == 0, "service: frames alone sent whole and reported");
+    end
+
+    // A service frame for a port in the middle of a direct frame waits for
+    // its end and goes ahead of the next one. The stream is held meanwhile,
+    // so a frame for another port behind it waits too.
+    service_tally_clear();
+    ready_percent[0] = 0;
+    repeat (5) @(posedge clk);
+    slot_start = next_slot;
+    service_start = next_service;
+    completions_start = completions.size();
+    for (int i = 0; i < 3; i++) send_frame(0, 1000, 0);
+    ready_percent[0] = 100;
+    while (assembled[0] < 200) @(posedge clk);
+    ready_percent[0] = 0;
+    fork
+      begin
+        send_service(0, 700, FRAME_RESEND, 9, slot_start + 1);
+        send_service(3, 300, FRAME_NOTICE, 10, 0);
+      end
+      begin
+        int held = 0;
+        repeat (400) begin
+          @(posedge clk);
+          if (service_valid && !service_ready) held++;
+        end
+        check(held > 300, $sformatf("busy port: the stream is held (%0d of 400 cycles)", held));
+        check(completion_index(0, slot_start, completions_start) < 0, "busy port: the direct frame under way is held");
+        check(completion_index(3, -1 - (service_start + 1), completions_start) < 0,
+              "busy port: the frame for another port waits behind");
+        ready_percent[0] = 100;
+      end
+    join
+    wait_drained();
+    begin
+      int direct_first, service_index, direct_second, direct_third;
+      direct_first  = completion_index(0, slot_start, completions_start);
+      service_index = completion_index(0, -1 - service_start, completions_start);
+      direct_second = completion_index(0, slot_start + 1, completions_start);
+      direct_third  = completion_index(0, slot_start + 2, completions_start);
+      check(direct_first >= 0 && service_index > direct_first && direct_second > service_index && direct_third > direct_second,
+            $sformatf("busy port: order direct, service, direct, direct (%0d %0d %0d %0d)", direct_first, service_index,
+                      direct_second, direct_third));
+    end
+    check(each_once(slot_start, next_slot, 0) && service_each_sent(service_start) && mismatches == 0,
+          "busy port: every frame whole and reported once");
+
+    // At a boundary with direct frames queued, the service frame goes first.
+    service_tally_clear();
+    ready_percent[2] = 0;
+    repeat (5) @(posedge clk);
+    slot_start = next_slot;
+    service_start = next_service;
+    completions_start = completions.size();
+    send_frame(2, 600, 0);
+    send_frame(2, 90, 0);
+    fork
+      send_service(2, 64, FRAME_NOTICE, 33, 0, 0);
+      begin
+        repeat (60) @(posedge clk);
+        ready_percent[2] = 100;
+      end
+    join
+    wait_drained();
+    begin
+      int service_index, direct_first;
+      service_index = completion_index(2, -1 - service_start, completions_start);
+      direct_first  = completion_index(2, slot_start, completions_start);
+      check(service_index >= 0 && direct_first > service_index, "boundary: the service frame goes ahead of the queue");
+    end
+    check(each_once(slot_start, next_slot, 0) && service_each_sent(service_start) && mismatches == 0,
+          "boundary: every frame whole and reported once");
+    ready_percent[2] = 70;
+
+    // Port reset with a service frame under way, cut at several points from
+    // before its first word to its last. A frame for the port in reset is
+    // taken and dropped, so a frame for another port behind it goes out
+    // while the reset lasts.
+    foreach (cut_points[c]) begin
+      int cut_frame, dropped_frame, other_frame, after_frame;
+      bit other_in_reset, cut_reached;
+      service_tally_clear();
+      ready_percent[4] = 40;
+      cut_frame = next_service;
+      dropped_frame = cut_frame + 1;
+      other_frame = cut_frame + 2;
+      fork
+        begin
+          send_service(4, 1400, FRAME_RESEND, 20, 100 + c, 1, 1);
+          send_service(4, 300, FRAME_DEFERRED, 21, 200 + c, 1, 1);
+          send_service(5, 200, FRAME_NOTICE, 22, 0, 1, 0);
+        end
+        begin
+          int guard;
+          guard = 0;
+          while (guard < 20000 && !(cut_points[c] == 0 ? service_valid && service_meta.port == 4
+                                                        : assembled[4] >= cut_points[c])) begin
+            @(posedge clk);
+            guard++;
+          end
+          cut_reached = guard < 20000;
+          port_reset[4] <= 1'b1;
+          guard = 0;
+          while (guard < 20000 && !completed_key.exists(key_of(FRAME_NOTICE, 22, 0))) begin
+            @(posedge clk);
+            guard++;
+          end
+          other_in_reset = port_reset[4];
+          port_reset[4] <= 1'b0;
+        end
+      join
+      // first service frame offered right after the reset, then one after the drain
+      after_frame = next_service;
+      send_service(4, 150, FRAME_RESEND, 23, 300 + c, 0, 1);
+      for (int i = 0; i < 1000 && direct_room[4] != 12'd510; i++) @(posedge clk);
+      send_service(4, 500, FRAME_DEFERRED, 24, 400 + c);
+      ready_percent[4] = 100;
+      wait_drained();
+      repeat (20) @(posedge clk);
+      check(other_in_reset && service_each_sent(other_frame), $sformatf("service reset %0d: the stream moves on while the port is in reset", c));
+      begin
+        bit once, sent_whole;
+        once = 1;
+        sent_whole = 1;
+        for (int i = 0; i < 3; i++) begin
+          int number, key;
+          number = i == 0 ? cut_frame : i == 1 ? dropped_frame : after_frame;
+          key = key_of_service(number);
+          if (count_of(service_sent, key) + count_of(service_dropped, key) != 1) once = 0;
+          if (count_of(service_sent, key) != count_of(completed_key, key)) sent_whole = 0;
+        end
+        check(once, $sformatf("service reset %0d: every frame reported exactly once", c));
+        check(sent_whole, $sformatf("service reset %0d: a frame reported sent came out whole, a dropped one not at all", c));
+        check(count_of(service_dropped, key_of_service(dropped_frame)) == 1,
+              $sformatf("service reset %0d: a frame offered during the reset is dropped", c));
+        check(cut_reached && count_of(service_dropped, key_of_service(cut_frame)) == 1,
+              $sformatf("service reset %0d: the frame under way is dropped after %0d bytes", c, cut_points[c]));
+      end
+      check(mismatches == 0, $sformatf("service reset %0d: later frames whole", c));
+      loose.delete();
+      ready_percent[4] = 70;
+    end
+
+    // A short port reset while the stream pauses inside a service frame. No
+    // beat of the frame passes during the reset, and its rest must still be
+    // dropped afterwards rather than sent as a frame of its own.
+    begin
+      int paused_frame;
+      service_tally_clear();
+      ready_percent[3] = 100;
+      paused_frame = next_service;
+      fork
+        begin
+          send_service(3, 1200, FRAME_DEFERRED, 50, 500, 0, 1);
+          send_service(3, 400, FRAME_RESEND, 51, 501);
+        end
+        begin
+          while (assembled[3] < 320) @(posedge clk);
+          service_pause = 1;
+          repeat (20) @(posedge clk);
+          port_reset[3] <= 1'b1;
+          repeat (3) @(posedge clk);
+          port_reset[3] <= 1'b0;
+          for (int i = 0; i < 1000 && direct_room[3] != 12'd510; i++) @(posedge clk);
+          service_pause = 0;
+        end
+      join
+      wait_drained();
+      check(count_of(service_dropped, key_of_service(paused_frame)) == 1 &&
+            count_of(service_sent, key_of_service(paused_frame)) == 0,
+            "paused service reset: the cut frame is reported dropped once");
+      check(service_each_sent(paused_frame + 1) && mismatches == 0,
+            "paused service reset: no stray frame, and the next one is whole");
+      loose.delete();
+      ready_percent[3] = 70;
+    end
+
     // core reset in mid-traffic; the first frame is offered in the first cycle after it
     for (int p = 0; p < PORTS; p++) ready_percent[p] = 30;
+    service_tally_clear();
     fork
       for (int i = 0; i < 12; i++) send_frame(i % PORTS, 400);
+      begin
+        for (int i = 0; i < 4 && !segmenter_reset; i++) send_random_service(i % PORTS, 1);
+        while (!segmenter_reset) @(posedge clk);
+        while (segmenter_reset) @(posedge clk);
+        service_start = next_service;
+        send_service(3, 256, FRAME_RESEND, 40, 77);
+      end
       begin
         repeat (150) @(posedge clk);
         @(negedge clk);
@@ -373,8 +800,10 @@ module port_scheduler_tb;
         repeat (3) @(negedge clk);
         for (int p = 0; p < PORTS; p++) begin
           order_clear(p);
+          service_head[p] = service_tail[p];
           assembled[p] = 0;
         end
+        loose.delete();
         mismatches = 0;
         reset = 0;
         segmenter_reset = 0;
@@ -382,6 +811,8 @@ module port_scheduler_tb;
     join
     wait_drained();
     check(mismatches == 0, "core reset: frames sent after it whole and in order");
+    check(completed_key.exists(key_of(FRAME_RESEND, 40, 77)) && service_sent[key_of(FRAME_RESEND, 40, 77)] == 1,
+          "core reset: a service frame offered right after it is sent whole and reported");
     for (int p = 0; p < PORTS; p++) ready_percent[p] = 70;
     check(direct_room[0] == 12'd510 && direct_room[5] == 12'd510, "core reset: queues empty after it");
     slot_start = next_slot;

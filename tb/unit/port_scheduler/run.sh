@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../../.."
 out=${UNIT_BUILD:-build/unit}/port_scheduler
 mkdir -p "$out"
-files="rtl/evb_pkg.sv rtl/common/skid_buffer.sv rtl/scheduler_port.sv rtl/port_scheduler.sv"
+files="rtl/evb_pkg.sv rtl/common/skid_buffer.sv rtl/common/block_ram.sv rtl/scheduler_port.sv rtl/port_scheduler.sv"
 
 verilator --lint-only -Wall tb/unit/port_scheduler/lint.vlt $files --top-module port_scheduler
 
@@ -19,3 +19,4 @@ vvp -n "$out/four_state.vvp" | tee "$out/four_state.log"
 
 grep -q "^port_scheduler: [0-9]* passed, 0 failed$" "$out/run.log"
 grep -q "^port_scheduler four-state: [1-9][0-9]* passed, 0 failed$" "$out/four_state.log"
+bash tb/unit/port_scheduler/run_spec.sh

@@ -1,0 +1,19 @@
+#!/bin/bash
+# Port scheduler service stream, sent channel and port resets, checked against the testbench's own model
+# SCHEDULER_SOURCE replaces rtl/port_scheduler.sv and rtl/scheduler_port.sv, to see the testbench fail on a planted bug
+set -euo pipefail
+cd "$(dirname "$0")/../../.."
+out=${UNIT_BUILD:-build/unit}/port_scheduler_spec
+mkdir -p "$out"
+files="rtl/evb_pkg.sv rtl/common/skid_buffer.sv rtl/common/block_ram.sv ${SCHEDULER_SOURCE:-rtl/scheduler_port.sv rtl/port_scheduler.sv}"
+
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 -CFLAGS -O0 --Mdir "$out" \
+  --top-module spec_service_tb $files tb/unit/port_scheduler/spec_service_tb.sv >"$out/build.log" 2>&1 \
+  || { tail -20 "$out/build.log"; exit 1; }
+status=0
+"$out/Vspec_service_tb" +verilator+seed+${SPEC_SEED:-1} > "$out/run.log" 2>&1 || status=$?
+grep -E "^(FAIL|- )" "$out/run.log" | head -40 || true
+line=$(grep -E "^port_scheduler spec service: [0-9]+ passed, [0-9]+ failed$" "$out/run.log" || true)
+echo "${line:-port_scheduler spec service: no result line}"
+[[ "$line" =~ \ 0\ failed$ ]] || status=1
+exit $status
