@@ -429,7 +429,9 @@ module event_merger
       end
     end
 
-  // decided event and destination: event number mod assign length, one bit per cycle
+  // Decided event and destination: event number mod assign length, one bit per cycle. We copy
+  // ASSIGN_LENGTH at the decision, since a host write during the 32 steps would otherwise give
+  // the remainder of neither length.
   logic [5:0] assign_table [ASSIGN_ENTRIES];
   logic [31:0] dividend;
   logic [5:0] remainder;
@@ -440,10 +442,7 @@ module event_merger
     if (table_write_valid && table_write.table_id == TABLE_ASSIGN)
       assign_table[table_write.index] <= table_write.assign_destination;
 
-  always_comb begin
-    divisor           = config_in.assign_length == '0 ? 7'd1 : config_in.assign_length;
-    remainder_shifted = {remainder, dividend[31]};
-  end
+  assign remainder_shifted = {remainder, dividend[31]};
 
   // buffer placement, in rows
   logic [ROW_W-1:0] next_base_row, build_base_row, header_row, upper_row;
@@ -496,6 +495,7 @@ module event_merger
             event_flags[EVENT_FLAG_RESUME]  <= resume_pending;
             event_flags[EVENT_FLAG_TIMEOUT] <= decision_waiting != '0;
             dividend        <= pass_target;
+            divisor         <= config_in.assign_length == '0 ? 7'd1 : config_in.assign_length;
             remainder       <= '0;
             divide_count    <= '0;
           end

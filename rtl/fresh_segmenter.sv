@@ -2,9 +2,10 @@
 //
 // An event is allocated in the index, then cut into chunks that are staged one at a time
 // in either half of a double buffer while they are summed. Once a chunk is complete, its
-// header is built with both checksums, and the frame is sent twice in step: to the store
-// behind its descriptor, and to the port scheduler. The buffer memory also holds the
-// destination table and each destination's sequence number and previous ESN.
+// header is built with both checksums and we decide whether the frame goes direct. Every
+// frame goes to the store behind its descriptor, and a direct frame also goes to the port
+// scheduler in step with it. The buffer memory also holds the destination table and each
+// destination's sequence number and previous ESN.
 module fresh_segmenter
   import evb_pkg::*;
 (
@@ -47,6 +48,11 @@ module fresh_segmenter
   output logic frame_last,
   output frame_meta_t frame_meta,              // held for the whole frame
 
+  // deferral
+  input  logic [DESTINATIONS-1:0] direct_allowed,
+  output logic fresh_valid,                    // one cycle per frame, ahead of its first store beat
+  output fresh_frame_t fresh_frame,
+
   output logic count_frame
 );
 
@@ -59,13 +65,14 @@ module fresh_segmenter
   localparam logic [1:0] ROWS_STATE       = 2'b11;  // after reset both are cleared in 128 cycles
 
   // The scheduler's room count may lag the beats it has taken by a cycle or two, so a frame
-  // waits for a little more room than its own.
+  // goes direct only with a little more room than its own.
   localparam logic [11:0] ROOM_MARGIN = 12'd4;
 
   typedef struct packed {
     logic        slot;
     logic [15:0] packet_index;
     logic [15:0] packet_count;
+    logic [10:0] last_frame_bytes;
     logic        last;
     logic [10:0] chunk_bytes;
     logic [6:0]  final_beat;    // index of the last stored beat
@@ -80,6 +87,7 @@ module fresh_segmenter
     logic [31:0] destination_ip;
     logic [15:0] destination_udp;
     logic [PORT_W-1:0] port;
+    logic        enabled;
     logic [47:0] source_mac;
     logic [31:0] source_ip;
     logic [15:0] source_udp;
@@ -87,19 +95,18 @@ module fresh_segmenter
   } chunk_record_t;
 
   // ---------------------------------------------------------------------------------------
-  // Buffer memory, one write and one read port (four EBRs)
+  // Buffer memory, one write and one read port (four EBRs). A row read gives its data two
+  // edges later, and buffer_advance moves both read stages.
 
-  logic [127:0] buffer [512];
-  logic         buffer_write, buffer_read;
+  logic         buffer_write, buffer_advance;
   logic [8:0]   buffer_write_row, buffer_read_row;
   logic [127:0] buffer_write_data, buffer_q;
 
-  always_ff @(posedge clk) begin
-    if (buffer_write)
-      buffer[buffer_write_row] <= buffer_write_data;
-    if (buffer_read)
-      buffer_q <= buffer[buffer_read_row];
-  end
+  block_ram #(.WIDTH(128), .DEPTH(512)) buffer (
+    .clk,
+    .write_enable(buffer_write), .write_address(buffer_write_row), .write_data(buffer_write_data),
+    .read_enable(buffer_advance), .read_address(buffer_read_row), .read_data(buffer_q)
+  );
 
   // ---------------------------------------------------------------------------------------
   // Destination table writes, and table clearing after reset
@@ -152,6 +159,7 @@ module fresh_segmenter
   logic [31:0] source_ip;
   logic [31:0] sequence_number, previous_esn;
   logic [15:0] packet_count, packet_index;
+  logic [10:0] last_frame_bytes;
   logic [STORE_ADDR_W-1:0] packet_address;
 
   // packet count, restoring division of beats by chunk beats
@@ -165,7 +173,7 @@ module fresh_segmenter
 
   // table reads
   logic [1:0] table_phase;
-  logic       table_read_request, table_read_grant, table_read_done;
+  logic       table_read_request, table_read_grant, table_read_done, table_read_state;
   logic [8:0] table_read_row;
 
   // chunk
@@ -199,11 +207,10 @@ module fresh_segmenter
                         (!record_full || record_taken);
 
   // The merger zeroes the low half of a last beat that holds 8 bytes; we zero it again
-  // so that the checksum never depends on it.
-  logic chunk_end_beat;
-  assign chunk_end_beat = chunk_beat == chunk_end;
-  assign masked_word    = (chunk_last && chunk_end_beat && remaining_bytes[3])
-                        ? {word[127:64], 64'd0} : word;
+  // so that the checksum never depends on it. Both flags are set a beat ahead, to keep the
+  // compare off the path into the checksum tree.
+  logic chunk_end_beat, chunk_half_beat;
+  assign masked_word = chunk_half_beat ? {word[127:64], 64'd0} : word;
 
   assign table_read_request = writer_state == WRITER_TABLE && table_phase != 2'd2 && !table_pending;
 
@@ -211,17 +218,29 @@ module fresh_segmenter
   assign table_read_row     = table_phase == 2'd0 ? {1'b1, ROWS_DESTINATION, 6'(event_destination)}
                                                  : {1'b1, ROWS_STATE, 6'(event_destination)};
 
-  // egress port address; a port number beyond the last port reads as zero
+  // Egress port address, and zero for a port number beyond the last port. Icarus cannot
+  // index an array member of a structure with a variable, so we copy the array out first.
+  port_address_t [PORTS-1:0] port_addresses;
   port_address_t port_address;
-  assign port_address = destination_entry.port < PORT_W'(PORTS)
-                      ? config_in.port_address[destination_entry.port] : '0;
+
+  assign port_addresses = config_in.port_address;
+  assign port_address   = destination_entry.port < PORT_W'(PORTS)
+                        ? port_addresses[destination_entry.port] : '0;
+
+  // The division leaves (beats - 1) mod chunk beats in the dividend, so the event's last
+  // chunk is that many full beats and a final beat of 8 or 16 bytes.
+  logic [10:0] last_chunk_frame;
+  assign last_chunk_frame = 11'd64 + {dividend[6:0], 4'd0} + (remaining_bytes[3] ? 11'd8 : 11'd16);
 
   // chunk geometry at chunk start
   logic [10:0] next_chunk_bytes;
   logic        next_chunk_last;
 
+  logic [6:0]  next_chunk_end;
+
   assign next_chunk_last  = remaining_bytes <= 16'(chunk_limit);
   assign next_chunk_bytes = next_chunk_last ? remaining_bytes[10:0] : chunk_limit;
+  assign next_chunk_end   = next_chunk_bytes[10:4] - 7'(next_chunk_bytes[3:0] == 4'd0);
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -231,9 +250,7 @@ module fresh_segmenter
       record_full      <= 1'b0;
       write_slot       <= 1'b0;
       table_phase      <= '0;
-      table_read_done  <= 1'b0;
     end else begin
-      table_read_done <= table_read_grant;
       if (release_slot)
         slot_busy[slot_release] <= 1'b0;
       if (record_taken)
@@ -273,9 +290,9 @@ module fresh_segmenter
         WRITER_TABLE: begin
           if (table_read_grant)
             table_phase <= table_phase + 2'd1;
-          if (table_phase == 2'd1 && table_read_done)
+          if (table_read_done && !table_read_state)
             destination_entry <= buffer_q[99:0];
-          if (table_phase == 2'd2 && table_read_done) begin
+          if (table_read_done && table_read_state) begin
             if (buffer_q[64]) begin
               sequence_number <= buffer_q[63:32];
               previous_esn    <= buffer_q[31:0];
@@ -291,6 +308,7 @@ module fresh_segmenter
           source_mac <= port_address.mac;
           source_ip  <= port_address.ip;
           packet_count <= 16'(quotient) + 16'd1;
+          last_frame_bytes <= last_chunk_frame;
           if (!divide_busy)
             writer_state <= WRITER_ALLOCATE;
         end
@@ -305,16 +323,20 @@ module fresh_segmenter
         WRITER_SLOT:
           if (!slot_busy[write_slot]) begin
             slot_busy[write_slot] <= 1'b1;
-            chunk_beat  <= '0;
-            chunk_size <= next_chunk_bytes;
-            chunk_last  <= next_chunk_last;
-            chunk_end   <= next_chunk_bytes[10:4] - 7'(next_chunk_bytes[3:0] == 4'd0);
-            writer_state <= WRITER_STREAM;
+            chunk_beat      <= '0;
+            chunk_size      <= next_chunk_bytes;
+            chunk_last      <= next_chunk_last;
+            chunk_end       <= next_chunk_end;
+            chunk_end_beat  <= next_chunk_end == 7'd0;
+            chunk_half_beat <= next_chunk_end == 7'd0 && next_chunk_last && remaining_bytes[3];
+            writer_state    <= WRITER_STREAM;
           end
 
         WRITER_STREAM:
           if (word_accept) begin
             chunk_beat      <= chunk_beat + 7'd1;
+            chunk_end_beat  <= chunk_beat + 7'd1 == chunk_end;
+            chunk_half_beat <= chunk_beat + 7'd1 == chunk_end && chunk_last && remaining_bytes[3];
             if (chunk_end_beat)
               writer_state <= WRITER_SUM;
           end
@@ -328,35 +350,38 @@ module fresh_segmenter
         WRITER_HANDOVER:
           if ((!record_full || record_taken) && (!chunk_last || !table_pending)) begin
             record_full <= 1'b1;
-            record <= '{
-              slot:            write_slot,
-              packet_index:    packet_index,
-              packet_count:    packet_count,
-              last:            chunk_last,
-              chunk_bytes:     chunk_size,
-              final_beat:      chunk_end + 7'd5,
-              chunk_sum:       chunk_sum,
-              esn:             event_esn,
-              event_number:    event_number,
-              destination:     event_destination,
-              sequence_number: sequence_number,
-              previous_esn:    previous_esn,
-              epoch:           epoch,
-              destination_mac: destination_entry.mac,
-              destination_ip:  destination_entry.ip,
-              destination_udp: destination_entry.udp_port,
-              port:            destination_entry.port,
-              source_mac:      source_mac,
-              source_ip:       source_ip,
-              source_udp:      source_udp,
-              store_address:   packet_address
-            };
+            record.slot             <= write_slot;
+            record.packet_index     <= packet_index;
+            record.packet_count     <= packet_count;
+            record.last_frame_bytes <= last_frame_bytes;
+            record.last             <= chunk_last;
+            record.chunk_bytes      <= chunk_size;
+            record.final_beat       <= chunk_end + 7'd5;
+            record.chunk_sum        <= chunk_sum;
+            record.esn              <= event_esn;
+            record.event_number     <= event_number;
+            record.destination      <= event_destination;
+            record.sequence_number  <= sequence_number;
+            record.previous_esn     <= previous_esn;
+            record.epoch            <= epoch;
+            record.destination_mac  <= destination_entry.mac;
+            record.destination_ip   <= destination_entry.ip;
+            record.destination_udp  <= destination_entry.udp_port;
+            record.port             <= destination_entry.port;
+            record.enabled          <= destination_entry.enable;
+            record.source_mac       <= source_mac;
+            record.source_ip        <= source_ip;
+            record.source_udp       <= source_udp;
+            record.store_address    <= packet_address;
             write_slot      <= !write_slot;
             packet_index    <= packet_index + 16'd1;
             sequence_number <= sequence_following;
             packet_address  <= packet_address + STORE_ADDR_W'(stride);
             remaining_bytes <= remaining_bytes - 16'(chunk_size);
-            writer_state    <= chunk_last ? WRITER_IDLE : WRITER_SLOT;
+            if (chunk_last)
+              writer_state <= WRITER_IDLE;
+            else
+              writer_state <= WRITER_SLOT;
           end
 
         default: writer_state <= WRITER_IDLE;
@@ -507,12 +532,17 @@ module fresh_segmenter
   logic [10:0] frame_bytes;
   logic [11:0] frame_room;
 
-  typedef enum logic [1:0] {EMIT_IDLE, EMIT_ROOM, EMIT_RUN} emit_state_t;
+  typedef enum logic [1:0] {EMIT_IDLE, EMIT_DECIDE, EMIT_RUN} emit_state_t;
   emit_state_t emit_state;
+  logic        frame_direct;
 
   logic [6:0]  issue_index;
   logic        issue;
   logic [STORE_ADDR_W-1:0] issue_address;
+
+  logic        fetch_valid, fetch_table, fetch_table_state, fetch_final;
+  logic [6:0]  fetch_index;
+  logic [STORE_ADDR_W-1:0] fetch_address;
 
   logic        beat_valid, beat_chunk, beat_final, beat_move;
   logic [6:0]  beat_index;
@@ -527,22 +557,28 @@ module fresh_segmenter
 
   logic store_in_ready, frame_in_ready;
 
-  // A frame for a port number beyond the last port is not held back here.
+  // Direct only to an enabled destination on a real port, with room and the credit unit's
+  // consent; ports 6 and 7 have no queue, so their frames are always deferred.
+  logic        port_exists, direct_wanted;
   logic [11:0] port_room;
-  assign port_room = frame.port < PORT_W'(PORTS) ? direct_room[frame.port] : 12'hFFF;
+
+  assign port_exists   = frame.port < PORT_W'(PORTS);
+  assign port_room     = port_exists ? direct_room[frame.port] : '0;
+  assign direct_wanted = frame.enabled && port_exists && direct_allowed[frame.destination] &&
+                         port_room >= frame_room;
 
   assign record_taken = emit_state == EMIT_IDLE && record_full && header_done;
   assign frame_bytes  = 11'd64 + frame.chunk_bytes;
   assign frame_room   = 12'(frame.final_beat) + ROOM_MARGIN;
 
-  assign out_push  = out_valid && store_in_ready && (out_index == 7'd0 || frame_in_ready);
-  assign beat_move = beat_valid && (!out_valid || out_push);
-  assign table_read_grant = table_read_request && (!beat_valid || beat_move);
-  logic issue_done;
-  assign issue = emit_state == EMIT_RUN && !issue_done &&
-                 (!beat_valid || beat_move) && !table_read_grant;
+  assign out_push         = out_valid && store_in_ready && (out_index == 7'd0 || frame_in_ready);
+  assign beat_move        = beat_valid && (!out_valid || out_push);
+  assign buffer_advance   = !beat_valid || beat_move;
+  assign table_read_grant = table_read_request && buffer_advance;
 
-  assign buffer_read     = issue || table_read_grant;
+  logic issue_done;
+  assign issue = emit_state == EMIT_RUN && !issue_done && buffer_advance && !table_read_grant;
+
   assign buffer_read_row = table_read_grant ? table_read_row
                                             : {1'b0, frame.slot, 7'(issue_index - 7'd5)};
 
@@ -567,7 +603,7 @@ module fresh_segmenter
   logic [127:0] next_header;
 
   always_comb
-    case (issue_index[2:0])
+    case (fetch_index[2:0])
       3'd0:    next_header = header_beat[0];
       3'd1:    next_header = header_beat[1];
       3'd2:    next_header = header_beat[2];
@@ -575,8 +611,8 @@ module fresh_segmenter
       default: next_header = header_beat[4];
     endcase
 
-  // The buffer memory has no output register of its own, so a beat is registered as it
-  // leaves the read stage and the outputs come from flip-flops only.
+  // A beat is registered once more as it leaves the read stages, so the outputs come from
+  // flip-flops only.
   always_ff @(posedge clk)
     if (beat_move) begin
       out_index   <= beat_index;
@@ -587,24 +623,41 @@ module fresh_segmenter
 
   always_ff @(posedge clk)
     if (reset) begin
-      emit_state <= EMIT_IDLE;
-      beat_valid <= 1'b0;
-      out_valid  <= 1'b0;
+      emit_state      <= EMIT_IDLE;
+      fetch_valid     <= 1'b0;
+      fetch_table     <= 1'b0;
+      beat_valid      <= 1'b0;
+      table_read_done <= 1'b0;
+      out_valid       <= 1'b0;
+      fresh_valid     <= 1'b0;
     end else begin
-      if (beat_move)
-        beat_valid <= 1'b0;
+      fresh_valid <= 1'b0;
       if (out_push)
         out_valid <= 1'b0;
       if (beat_move)
         out_valid <= 1'b1;
+
+      // read stage flags, in step with the buffer's two stages
+      if (buffer_advance) begin
+        fetch_valid       <= issue;
+        fetch_table       <= table_read_grant;
+        fetch_table_state <= table_phase[0];
+        fetch_index       <= issue_index;
+        fetch_final       <= issue_index == frame.final_beat;
+        fetch_address     <= issue_address;
+
+        beat_valid       <= fetch_valid;
+        table_read_done  <= fetch_table;
+        table_read_state <= fetch_table_state;
+        beat_index       <= fetch_index;
+        beat_chunk       <= fetch_index >= 7'd5;
+        beat_final       <= fetch_final;
+        beat_header      <= next_header;
+        beat_address     <= fetch_address;
+      end
+
       if (issue) begin
-        beat_valid   <= 1'b1;
-        beat_index   <= issue_index;
-        beat_chunk   <= issue_index >= 7'd5;
-        beat_final   <= issue_index == frame.final_beat;
-        issue_done   <= issue_index == frame.final_beat;
-        beat_header  <= next_header;
-        beat_address <= issue_address;
+        issue_done    <= issue_index == frame.final_beat;
         issue_index   <= issue_index + 7'd1;
         issue_address <= issue_address + STORE_ADDR_W'(2);
       end
@@ -620,12 +673,14 @@ module fresh_segmenter
             issue_done         <= 1'b0;
             issue_index        <= '0;
             issue_address      <= record.store_address;
-            emit_state         <= EMIT_ROOM;
+            emit_state         <= EMIT_DECIDE;
           end
 
-        EMIT_ROOM:
-          if (port_room >= frame_room)
-            emit_state <= EMIT_RUN;
+        EMIT_DECIDE: begin
+          frame_direct <= direct_wanted;
+          fresh_valid  <= 1'b1;
+          emit_state   <= EMIT_RUN;
+        end
 
         EMIT_RUN:
           if (out_push && out_final)
@@ -643,9 +698,9 @@ module fresh_segmenter
   logic store_taken, frame_taken;
 
   assign store_valid    = out_valid && !store_taken;
-  assign frame_valid    = out_valid && out_index != 7'd0 && !frame_taken;
+  assign frame_valid    = out_valid && out_index != 7'd0 && !frame_taken && frame_direct;
   assign store_in_ready = store_taken || store_ready;
-  assign frame_in_ready = frame_taken || frame_ready;
+  assign frame_in_ready = frame_taken || frame_ready || !frame_direct;
 
   always_ff @(posedge clk)
     if (reset || out_push) begin
@@ -656,11 +711,28 @@ module fresh_segmenter
       if (frame_valid && frame_ready) frame_taken <= 1'b1;
     end
 
-  assign store_write = '{addr: out_address, data: out_data, last: out_final, slot: frame.esn[SLOT_W-1:0]};
-  assign frame_data  = out_data;
-  assign frame_last  = out_final;
-  assign frame_meta  = '{port: frame.port, destination: frame.destination, slot: frame.esn[SLOT_W-1:0],
-                         length: frame_bytes};
+  assign store_write.addr = out_address;
+  assign store_write.data = out_data;
+  assign store_write.last = out_final;
+  assign store_write.slot = frame.esn[SLOT_W-1:0];
+
+  assign frame_data = out_data;
+  assign frame_last = out_final;
+
+  assign frame_meta.port        = frame.port;
+  assign frame_meta.destination = frame.destination;
+  assign frame_meta.slot        = frame.esn[SLOT_W-1:0];
+  assign frame_meta.length      = frame_bytes;
+
+  // report, held with the frame
+  assign fresh_frame.esn              = frame.esn;
+  assign fresh_frame.packet           = frame.packet_index;
+  assign fresh_frame.packets          = frame.packet_count;
+  assign fresh_frame.last_frame_bytes = frame.last_frame_bytes;
+  assign fresh_frame.sequence_number  = frame.sequence_number;
+  assign fresh_frame.destination      = frame.destination;
+  assign fresh_frame.port             = frame.port;
+  assign fresh_frame.deferred         = !frame_direct;
 
   // The final issue leaves the issue address just past the packet, which is the region's end.
   assign close_valid = store_valid && store_ready && out_final && frame.last;

@@ -89,12 +89,19 @@ module merger_lane
   logic head_valid, spare_valid;
   logic [63:0] head_word, spare_word, push_word;
   logic push, pop, header_push, accept, finish, room;
-  /* verilator lint_off UNUSEDSIGNAL */  // rows only
-  logic [OFFSET_W-1:0] next_position;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign next_position = copy_start && !measuring ? copy_offset : position + OFFSET_W'(pop);
   logic [1:0] count_next;
+
+  // The grant comes late through the other lane, so we compare for a pop and for none
+  // beforehand and let the pop choose.
+  /* verilator lint_off UNUSEDSIGNAL */  // rows only
+  logic [OFFSET_W-1:0] position_after_pop;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic room_at_copy, room_in_place, room_after_pop;
+
+  assign position_after_pop = position + 1'b1;
+  assign room_at_copy       = {1'b0, copy_offset[OFFSET_W-1:1]} < room_rows;
+  assign room_in_place      = {1'b0, position[OFFSET_W-1:1]} < room_rows;
+  assign room_after_pop     = {1'b0, position_after_pop[OFFSET_W-1:1]} < room_rows;
 
   always_comb begin
     write_request = head_valid && room;
@@ -212,7 +219,9 @@ module merger_lane
       end
 
       // Room for the next position, a cycle ahead; room_rows only grows during a copy.
-      room <= {1'b0, next_position[OFFSET_W-1:1]} < room_rows;
+      if (copy_start && !measuring) room <= room_at_copy;
+      else if (pop) room <= room_after_pop;
+      else room <= room_in_place;
     end
 
 endmodule

@@ -345,6 +345,15 @@ module tb_event_merger;
 
   logic [31:0] next_number;
 
+  // host writes timed against the merger's division
+  task automatic wait_negedge_until_decide();
+    do @(negedge clk); while (!dut.decide);
+  endtask
+
+  task automatic wait_negedge_until_step(int step);
+    do @(negedge clk); while (!(dut.state == dut.DIVIDE && dut.divide_count == 6'(step)));
+  endtask
+
   initial begin
     config_value = '0;
     config_value.link_enable = '1;
@@ -631,6 +640,37 @@ module tb_event_merger;
       check(resume_event == next_number + 4 && !out_of_step, "outage in mid-copy: resumed at the first common event");
       check(discards_counted - discards_before == 24, "outage in mid-copy: 24 fragments discarded");
       next_number += 6;
+    end
+
+    // ASSIGN_LENGTH written while an event is divided: the event keeps the length it had at the
+    // decision. A write seen in the decision cycle itself still applies.
+    begin
+      int lengths [LINKS];
+      longint delays [LINKS];
+      automatic int misses_before = failed;
+      for (int trial = 0; trial < 32; trial++) begin
+        automatic int old_length = $urandom_range(1, 64);
+        automatic int new_length = 1 + (old_length + $urandom_range(0, 62)) % 64;
+        automatic bit at_decision = trial % 4 == 0;
+        automatic int step = $urandom_range(0, 31);
+        config_value.assign_length <= 7'(old_length);
+        repeat (2) @(posedge clk);
+        model_assign_length = at_decision ? new_length : old_length;
+        for (int i = 0; i < LINKS; i++) begin lengths[i] = $urandom_range(0, 64); delays[i] = 0; end
+        schedule(next_number, lengths, delays, '0, 0, 1);
+        next_number += 1 + $urandom_range(0, 1000);
+        if (at_decision) wait_negedge_until_decide();
+        else wait_negedge_until_step(step);
+        config_value.assign_length = 7'(new_length);
+        model_assign_length = new_length;
+        for (int wait_cycles = 0; wait_cycles < 5000 && (expected.size() != 0 || in_event); wait_cycles++)
+          @(posedge clk);
+      end
+      wait_drained("assign length written in the division", 20_000);
+      check(failed == misses_before, "assign length written in the division: no destination from a mixed length");
+      config_value.assign_length <= 7'd5;
+      model_assign_length = 5;
+      @(posedge clk);
     end
 
     // Rate: 16 fragments of 300 bytes (about the mean event) already waiting, segmenter always

@@ -1,16 +1,19 @@
-// Fresh segmenter: frames and stored packets checked byte for byte against a model
+// Fresh segmenter: frames, stored packets and direct or deferred decisions against a model
 `timescale 1ns/1ps
 module tb_fresh_segmenter;
   import evb_pkg::*;
 
   int passed = 0;
   int failed = 0;
+  int shown = 40;   // +shown=N prints more failures
+
+  initial void'($value$plusargs("shown=%d", shown));
 
   task automatic check(input bit condition, input string what);
     if (condition) passed++;
     else begin
       failed++;
-      if (failed < 40) $display("FAIL %0t %s", $time, what);
+      if (failed < shown) $display("FAIL %0t %s", $time, what);
     end
   endtask
 
@@ -26,6 +29,11 @@ module tb_fresh_segmenter;
   int room_capacity = 512;
   int drain_percent = 100;
   int event_gap = 20;
+  int allowed_churn = 0;     // percent of cycles in which one destination's direct_allowed is redrawn
+  int allowed_percent = 100; // chance that a redrawn bit is 1
+  bit follow_reports = 0;    // clear direct_allowed 1 to 3 cycles after a deferred report, as the credit unit does
+  bit room_random = 0;       // direct room drawn from room_low..room_high every cycle, not from occupancy
+  int room_low = 0, room_high = 0;
 
   // ---------------------------------------------------------------------------------------
   // DUT
@@ -51,6 +59,9 @@ module tb_fresh_segmenter;
   logic frame_valid, frame_ready = 0, frame_last;
   logic [127:0] frame_data;
   frame_meta_t frame_meta;
+  logic [DESTINATIONS-1:0] direct_allowed = '1;
+  logic fresh_valid;
+  fresh_frame_t fresh_frame;
   logic count_frame;
 
   fresh_segmenter dut (.*);
@@ -77,6 +88,16 @@ module tb_fresh_segmenter;
   packet_t store_expected[$];
   packet_t frame_expected[$];
   logic [STORE_ADDR_W-1:0] close_expected[$];
+
+  // Every frame is reported and decided in order; a direct one joins frame_expected then.
+  typedef struct {
+    fresh_frame_t report;
+    bit enabled;
+    int beats;
+    packet_t frame;
+  } decision_t;
+
+  decision_t decision_expected[$];
 
   typedef struct {
     event_desc_t desc;
@@ -124,6 +145,7 @@ module tb_fresh_segmenter;
     port_address_t source = entry.port < PORTS ? config_in.port_address[entry.port] : '0;
     logic [31:0] previous = seen_model[d] ? previous_model[d] : ev.desc.esn;
     logic [STORE_ADDR_W-1:0] last_address;
+    int last_frame_bytes = 64 + length - (count - 1) * chunk;
 
     if (!seen_model[d]) sequence_model[d] = 0;
     for (int k = 0; k < count; k++) begin
@@ -190,7 +212,16 @@ module tb_fresh_segmenter;
       sent.meta = '{port: entry.port, destination: DEST_W'(d), slot: ev.desc.esn[SLOT_W-1:0],
                     length: 11'(frame_bytes.size())};
       sent.name = $sformatf("frame esn %0d packet %0d/%0d", ev.desc.esn, k, count);
-      frame_expected.push_back(sent);
+      begin
+        decision_t decision;
+        decision.report = '{esn: ev.desc.esn, packet: 16'(k), packets: 16'(count),
+                            last_frame_bytes: 11'(last_frame_bytes), sequence_number: sequence_number,
+                            destination: DEST_W'(d), port: entry.port, deferred: 1'b0};
+        decision.enabled = entry.enable;
+        decision.beats = padded.size() / 16;
+        decision.frame = sent;
+        decision_expected.push_back(decision);
+      end
 
       // stored packet
       put32(descriptor, ev.desc.esn); put16(descriptor, 16'(k)); put16(descriptor, 16'(frame_bytes.size()));
@@ -313,25 +344,106 @@ module tb_fresh_segmenter;
   // ---------------------------------------------------------------------------------------
   // Direct queue model
 
-  // With step_drain a queue drains only while the segmenter waits for room: first down to
-  // four beats, and to none after 200 cycles, so frames start with the queue as full as the
-  // room rule allows.
   int occupancy [PORTS];
-  bit step_drain = 0;
-  int room_wait = 0;
   always @(posedge clk) begin
-    room_wait = dut.emit_state == dut.EMIT_ROOM ? room_wait + 1 : 0;
     for (int p = 0; p < PORTS; p++) begin
-      if (step_drain) begin
-        if (room_wait == 1 && occupancy[p] > 4) occupancy[p] = 4;
-        if (room_wait > 200) occupancy[p] = 0;
-      end else if (occupancy[p] > 0 && $urandom_range(0, 99) < drain_percent) occupancy[p]--;
-      direct_room[p] <= 12'(room_capacity - occupancy[p]);
+      if (occupancy[p] > 0 && $urandom_range(0, 99) < drain_percent) occupancy[p]--;
+      direct_room[p] <= room_random ? 12'($urandom_range(room_low, room_high)) : 12'(room_capacity - occupancy[p]);
     end
     if (frame_valid && frame_ready && frame_meta.port < PORTS) begin
       occupancy[frame_meta.port]++;
-      if (occupancy[frame_meta.port] > room_capacity)
+      if (occupancy[frame_meta.port] > room_capacity && !room_random)
         check(0, $sformatf("direct queue of port %0d overfilled", frame_meta.port));
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // direct_allowed, redrawn at random or following the reports
+
+  int clear_at [DESTINATIONS];
+  int cycle_count = 0;
+
+  initial for (int d = 0; d < DESTINATIONS; d++) clear_at[d] = -1;
+
+  always @(posedge clk) begin
+    cycle_count++;
+    if (!reset && fresh_valid && fresh_frame.deferred && follow_reports)
+      clear_at[fresh_frame.destination] = cycle_count + $urandom_range(0, 2);
+  end
+
+  always @(negedge clk) begin
+    if ($urandom_range(0, 99) < allowed_churn)
+      direct_allowed[$urandom_range(0, DESTINATIONS - 1)] <= $urandom_range(0, 99) < allowed_percent;
+    for (int d = 0; d < DESTINATIONS; d++)
+      if (clear_at[d] == cycle_count) direct_allowed[d] <= 1'b0;
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Decisions and reports
+
+  // The inputs are sampled in the cycle the segmenter decides, and the report must follow
+  // before the frame's first store beat and before the next decision.
+  typedef struct {
+    logic [DESTINATIONS-1:0] allowed;
+    logic [PORTS-1:0][11:0] room;
+  } sample_t;
+
+  sample_t samples[$];
+
+  function automatic string report_text(input fresh_frame_t r);
+    return $sformatf("esn %0d packet %0d/%0d last frame %0d bytes sequence %0d destination %0d port %0d deferred %b",
+                     r.esn, r.packet, r.packets, r.last_frame_bytes, r.sequence_number, r.destination,
+                     r.port, r.deferred);
+  endfunction
+
+  int decisions = 0, reports = 0;
+  time last_report = 0;
+  int direct_count = 0, deferred_count = 0;
+  int deferred_disabled = 0, deferred_no_port = 0, deferred_refused = 0, deferred_room = 0;
+  int room_exact_direct = 0, room_short_deferred = 0;
+  int store_packets_started = 0;
+
+  always @(posedge clk) begin
+    if (!reset && dut.emit_state == dut.EMIT_DECIDE) begin
+      check(reports == decisions, "report of the previous frame ahead of the next decision");
+      samples.push_back('{allowed: direct_allowed, room: direct_room});
+      decisions++;
+    end
+
+    if (!reset && fresh_valid) begin
+      check(reports == 0 || $time - last_report >= 50ns, "reports at least 5 cycles apart");
+      last_report = $time;
+      reports++;
+      if (decision_expected.size() == 0 || samples.size() == 0) check(0, "report without a frame");
+      else begin
+        decision_t e;
+        sample_t sample;
+        fresh_frame_t wanted;
+        bit port_exists, room_enough, direct;
+        e = decision_expected.pop_front();
+        sample = samples.pop_front();
+        port_exists = e.report.port < PORTS;
+        room_enough = port_exists && int'(sample.room[e.report.port]) >= e.beats + 4;
+        direct = e.enabled && port_exists && sample.allowed[e.report.destination] && room_enough;
+        wanted = e.report;
+        wanted.deferred = !direct;
+        check(fresh_frame === wanted,
+              $sformatf("report: got %s, expected %s", report_text(fresh_frame), report_text(wanted)));
+        if (direct) begin
+          frame_expected.push_back(e.frame);
+          direct_count++;
+          if (int'(sample.room[e.report.port]) == e.beats + 4) room_exact_direct++;
+        end else begin
+          deferred_count++;
+          if (!e.enabled) deferred_disabled++;
+          else if (!port_exists) deferred_no_port++;
+          else if (!sample.allowed[e.report.destination]) deferred_refused++;
+          else deferred_room++;
+          if (e.enabled && port_exists && sample.allowed[e.report.destination] &&
+              int'(sample.room[e.report.port]) == e.beats + 3)
+            room_short_deferred++;
+        end
+      end
     end
   end
 
@@ -370,6 +482,7 @@ module tb_fresh_segmenter;
   int frame_beat = 0;
   int store_packets_checked = 0, frame_packets_checked = 0, closes_checked = 0;
   bit store_packet_good = 1, frame_packet_good = 1;
+  bit frame_start = 1;
 
   always @(posedge clk) begin
     if (!reset && store_valid && store_ready) begin
@@ -378,6 +491,10 @@ module tb_fresh_segmenter;
         packet_t e;
         logic [127:0] expected_beat;
         e = store_expected[0];
+        if (store_beat == 0) begin
+          store_packets_started++;
+          check(reports >= store_packets_started, "report no later than the first store beat");
+        end
         for (int i = 0; i < 16; i++) expected_beat[127 - 8*i -: 8] = e.data[store_beat * 16 + i];
         if (store_write.data !== expected_beat ||
             store_write.addr !== e.address + STORE_ADDR_W'(2 * store_beat) ||
@@ -409,6 +526,15 @@ module tb_fresh_segmenter;
         check(store_beat == 0 && store_valid && store_ready && store_write.last, "close with the last beat");
         closes_checked++;
       end
+    end
+
+    if (reset) frame_start = 1;
+    else if (frame_valid && frame_ready) begin
+      if (frame_start)
+        check(table_model[frame_meta.destination].enable && frame_meta.port < PORTS,
+              $sformatf("no frame to the scheduler for destination %0d, disabled or on port 6 or 7",
+                        frame_meta.destination));
+      frame_start = frame_last;
     end
 
     if (!reset && frame_valid && frame_ready) begin
@@ -483,7 +609,7 @@ module tb_fresh_segmenter;
     while (quiet < 200) begin
       @(posedge clk);
       if (event_queue.size() == 0 && word_queue.size() == 0 && store_expected.size() == 0 &&
-          frame_expected.size() == 0)
+          frame_expected.size() == 0 && decision_expected.size() == 0)
         quiet++;
       else
         quiet = 0;
@@ -549,15 +675,16 @@ module tb_fresh_segmenter;
     run_events(30, 8, 8000, 1);
     wait_idle();
 
-    $display("phase 3b: direct queues just one frame and margin deep, slow drain");
-    room_capacity = 98; step_drain = 1; frame_stall = 85; store_stall = 0;
+    $display("phase 3b: room drawn around one full frame and its margin");
+    room_random = 1; room_low = 95; room_high = 100; frame_stall = 20; store_stall = 0;
     run_events(12, 8000, 12000, 0);
     wait_idle();
-    step_drain = 0;
+    room_random = 0;
 
-    $display("phase 4: MTU wandering, table writes during traffic, random lengths");
+    $display("phase 4: MTU wandering, table writes during traffic, direct_allowed churning");
     room_capacity = 512; drain_percent = 100;
     store_stall = 20; frame_stall = 10; word_gap = 10; allocate_stall = 10;
+    allowed_churn = 30; allowed_percent = 60;
     mtu_wander = 1;
     fork
       run_events(40, 8, 32928, 0);
@@ -567,13 +694,21 @@ module tb_fresh_segmenter;
     join
     wait_idle();
     mtu_wander = 0;
+    allowed_churn = 0;
+    direct_allowed = '1;
 
-    $display("phase 5: table rewritten between events, frames on ports 7 and 6");
+    $display("phase 5: table rewritten between events, destinations disabled or on ports 6 and 7");
     config_in.mtu = 11'd1500;
     write_destination(3, '{mac: 48'h0A0B0C0D0E0F, ip: 32'hC0A80303, udp_port: 16'hD333, port: 3'd7, enable: 1'b1});
     write_destination(4, '{mac: 48'h0A0B0C0D0E10, ip: 32'hC0A80304, udp_port: 16'hD444, port: 3'd6, enable: 1'b0});
-    run_events(12, 8, 4000, 1);
+    write_destination(5, '{mac: 48'h0A0B0C0D0E11, ip: 32'hC0A80305, udp_port: 16'hD555, port: 3'd2, enable: 1'b0});
+    write_destination(6, '{mac: 48'h0A0B0C0D0E12, ip: 32'hC0A80306, udp_port: 16'hD666, port: 3'd6, enable: 1'b1});
+    run_events(16, 8, 4000, 1);
+    for (int d = 3; d <= 6; d++)
+      event_queue.push_back(make_event(8 * $urandom_range(1, 400), d, 1));
+    events_sent += 4;
     wait_idle();
+    check(deferred_disabled > 0 && deferred_no_port > 0, "disabled destinations and ports 6 and 7 deferred");
 
     $display("phase 6: back-to-back short events without stalls");
     store_stall = 0; frame_stall = 0; word_gap = 0; allocate_stall = 0;
@@ -612,6 +747,8 @@ module tb_fresh_segmenter;
       reset = 1;
       event_queue.delete(); word_queue.delete(); allocation_wait.delete(); mtu_at_accept.delete();
       store_expected.delete(); frame_expected.delete(); close_expected.delete();
+      decision_expected.delete(); samples.delete();
+      reports = 0; decisions = 0; store_packets_started = 0;
       store_beat = 0; frame_beat = 0; store_packet_good = 1; frame_packet_good = 1; word_index = 0;
       received.delete();
       for (int p = 0; p < PORTS; p++) occupancy[p] = 0;
@@ -635,12 +772,27 @@ module tb_fresh_segmenter;
     run_events(20, 8, 20000, 1);
     wait_idle();
 
+    $display("phase 9: direct_allowed follows the reports, tight queues, stalls");
+    store_stall = 30; frame_stall = 40; word_gap = 20; allocate_stall = 20; event_gap = 20;
+    room_capacity = 200; drain_percent = 40;
+    allowed_churn = 20; allowed_percent = 100; follow_reports = 1;
+    run_events(40, 8, 12000, 1);
+    wait_idle();
+    follow_reports = 0; allowed_churn = 0;
+
     check(store_expected.size() == 0 && frame_expected.size() == 0 && close_expected.size() == 0,
           "every expected packet seen");
     check(holds_checked > 1000, $sformatf("stalled beats held (%0d checked)", holds_checked));
     check(closes_checked == events_sent, $sformatf("one close per event (%0d of %0d)", closes_checked, events_sent));
+    check(decision_expected.size() == 0 && samples.size() == 0, "every frame decided and reported");
+    check(deferred_refused > 0 && deferred_room > 0, "frames deferred for direct_allowed and for room");
+    check(room_exact_direct > 0 && room_short_deferred > 0,
+          $sformatf("room at the margin: %0d direct with exactly enough, %0d deferred one beat short",
+                    room_exact_direct, room_short_deferred));
     $display("events %0d, stored packets %0d, frames %0d", events_sent, store_packets_checked,
              frame_packets_checked);
+    $display("decisions: %0d direct, %0d deferred (%0d disabled, %0d port 6 or 7, %0d not allowed, %0d room)",
+             direct_count, deferred_count, deferred_disabled, deferred_no_port, deferred_refused, deferred_room);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "fresh_segmenter unit test failed");
     $finish;

@@ -1,0 +1,18 @@
+#!/bin/bash
+# Fresh segmenter deferral decisions, fresh_frame reports and stored frames, checked against the testbench's own model
+# SEGMENTER_SOURCE replaces rtl/fresh_segmenter.sv, to see the testbench fail on a planted bug
+set -euo pipefail
+cd "$(dirname "$0")/../../.."
+out=${UNIT_BUILD:-build/unit}/fresh_segmenter_spec
+mkdir -p "$out"
+rtl="rtl/evb_pkg.sv rtl/common/block_ram.sv rtl/segmenter_checksum.sv ${SEGMENTER_SOURCE:-rtl/fresh_segmenter.sv}"
+
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -CFLAGS -O0 --Mdir "$out" --top-module spec_deferral_tb \
+  $rtl tb/unit/fresh_segmenter/spec_deferral_tb.sv >"$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
+status=0
+"$out/Vspec_deferral_tb" +verilator+seed+${SPEC_SEED:-1} > "$out/run.log" 2>&1 || status=$?
+grep -E "^(FAIL|- )" "$out/run.log" | head -40 || true
+line=$(grep -E "^fresh_segmenter spec deferral: [0-9]+ passed, [0-9]+ failed$" "$out/run.log" || true)
+echo "${line:-fresh_segmenter spec deferral: no result line}"
+[[ "$line" =~ \ 0\ failed$ ]] || status=1
+exit $status
