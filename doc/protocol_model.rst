@@ -96,48 +96,111 @@ counters is therefore not in this model. The pipeline model checks it.
 Pipeline model
 --------------
 
-Every operation on an index entry passes three stages, one per core cycle:
+``model/index_pipeline.m`` is the pipeline of ``packet_index`` as built,
+one rule firing per core cycle. The rule that fires is what ISSUE grants in
+that cycle. The operation then passes three more stages:
 
 =========  ======================================================================================
 Stage      Work
 =========  ======================================================================================
 READ       the slot (ESN mod 4096) is presented to the index RAM
-DECIDE     the entry is taken from WRITE if WRITE holds the same slot, else from the entry
-           written in the previous cycle if that is the same slot, else from the RAM. The
-           operation is decided, and the tail and mark registers are written
-WRITE      the entry is written back
+RAM        the RAM word is registered. It misses the entries written at the end of this cycle
+           and the one before. The checks that need no entry are made here against the tail,
+           the live count, the mark and the newest ESN sent, which gives the lookup window, the
+           mark compare and, for an advance, the tail tag and the mark of the tail entry's
+           destination
+DECIDE     the entry comes from the write of the operation just ahead if it holds the same
+           slot, else from the write of the one before that, else from the RAM. The operation
+           is decided, the tail, live count, mark and newest-sent ESN are written, and the
+           entry is written back at the end of the cycle
 =========  ======================================================================================
 
-The index RAM is taken to return the old word when one port reads the address
-that the other port writes in the same cycle, which is why the second bypass
-is needed. There is no stall and no other bypass. The operations are
-allocation, write settled (acknowledged or lost), frame sent, gap lookup, read
-done, single release, release mark and tail advance, and any of them may come
-in any cycle. A tail advance reads the slot of the tail register as written
-at the start of its READ cycle, so an advance two cycles behind another reads
-the next slot. A shadow table applies each
-operation at once, in issue order, with 4-bit ESNs, while the pipeline uses
-3-bit ESNs and slots of one bit. Whenever the pipeline is empty its table and
-tail must equal the shadow's, the effective release of every entry included,
-and each gap lookup and tail advance must decide as the shadow did.
+Every operation but a release mark writes its entry back, changed or not, so
+which bypass DECIDE uses follows from the slots alone. There is no stall.
+The operations are allocation, write acknowledged, write lost, frame sent,
+lookup (range, fetch, recheck or probe), read done, single release, release
+mark (plain or forced) and tail advance. A cursor skip is counted as a frame
+sent and a failed read as a read done, as in the RTL.
 
-The pipeline model runs with two entries, two destinations, one packet per
-event, at most one read in flight per entry and messages up to one ESN behind
-the tail. The full operation set did not finish in five minutes (over
-10 million states), so it runs in two configurations.
+A tail advance is tried at most every third cycle and never in the cycle
+after a release mark is issued. The advance takes its slot from the tail as
+DECIDE writes it in the same cycle, and its RAM cycle must see the tail and
+the mark written by the operations ahead. Two sweeps run through ports that
+DECIDE leaves free. Each reads one destination's mark (or newest-sent ESN) in
+one cycle and raises it to the tail minus one in the next. The mark sweep
+holds off while a lookup, mark or advance is in RAM or a mark is in DECIDE.
+The newest-sent sweep holds off while a mark is in RAM or a sent pulse is in
+DECIDE. A write to the destination just read makes the read stale, so the
+sweep reads it again. The advance itself raises no mark.
 
-====================  =====================================================  ===========  ======
-Configuration         Operations                                             States       Time
-====================  =====================================================  ===========  ======
-``pipeline_lookup``   all but release marks                                  2,318,382    76 s
-``pipeline_marks``    allocation, written, sent, release mark, tail advance  1,693,406    38 s
-====================  =====================================================  ===========  ======
+The written, sent and lost pulses wait in queues in the RTL. When a sent
+pulse and a written (or lost) pulse of one slot arrive in one cycle, the
+model issues the sent pulse and keeps the other queued, and until it issues
+only an allocation or a pulse of higher priority may go first. Any other
+request may come in any cycle.
+
+Entries have no valid bit. An ESN is live inside the window from the tail
+over the live count, and a freed entry keeps its contents in the RAM. The
+model forgets those contents once the slot is outside the window and no
+operation in flight holds it, because nothing reads them after that.
+
+A shadow table applies each operation at issue, in issue order, with ESNs
+one bit wider than the pipeline's. Each lookup must give the shadow's verdict
+and count change, each tail advance the shadow's decision, and each release
+mark at or after the tail the shadow's decision. Whenever the pipeline is
+empty, the tail, the live count and every live entry must equal the
+shadow's, the effective release included. The shadow raises every mark and
+newest-sent ESN as the tail passes, so a pipeline register that the sweep
+has not reached yet must still decide the same.
+
+Configurations
+~~~~~~~~~~~~~~
+
+All run with two entries, one packet per event and at most one read in
+flight per entry. The full operation set did not finish in five minutes
+(over 22 million states with the queue still growing), so it is split into
+five configurations.
+
+=====================  ============  ====  ==================================================  =========  =====
+Configuration          Destinations  ESN   Operations                                          States     Time
+=====================  ============  ====  ==================================================  =========  =====
+``pipeline_lookup``    1             3 b   ranges (queue full or not), fetches, read done,     1,635,826  87 s
+                                           singles, messages one ESN behind the tail
+``pipeline_checks``    1             3 b   rechecks, probes, write lost, read done, singles,   1,697,580  87 s
+                                           messages one ESN behind the tail
+``pipeline_pulses``    1             3 b   sent with written or lost in one cycle, ranges,     1,574,296  62 s
+                                           fetches, singles
+``pipeline_marks``     2             4 b   plain release marks and the newest-sent bound       4,475,656  110 s
+``pipeline_forced``    1             3 b   forced release marks                                51,470     1 s
+=====================  ============  ====  ==================================================  =========  =====
+
+Allocation, write acknowledged, frame sent and tail advance are in every
+configuration, and release marks run without lookups or single releases.
+The times are on two threads, with the mutant runs beside them on the same
+machine (``pipeline_forced`` ran alone).
+
+Forced marks with two destinations and 4-bit ESNs did not finish in five
+minutes, so ``pipeline_forced`` has one destination. A forced mark skips
+only the newest-sent bound, which ``pipeline_marks`` checks with two.
+
+``pipeline_marks`` needs 4-bit ESNs. At 3 bits the tail can pass four
+events while the sweep, held off by advances and marks, reaches one of the
+two destinations only every six cycles or so, and the other destination's
+mark then aliases. At the real size the sweep passes all 64 destinations in a
+few hundred cycles against 2^31 ESNs of range, so we took this as an effect
+of the small ring.
+
+The mark sweep has no guaranteed progress. With a lookup in RAM in every
+third cycle and an advance in every other third, it never gets its read and
+write cycles in a row. The model therefore lets at most one lookup or mark
+through between two steps of the mark sweep (``BLOCKING``). At the real size
+a mark falls half the range behind only if that pattern holds for about 2^31
+events, hours at full rate, and no source of lookups comes near that rate.
 
 Rules of the design
 -------------------
 
-The models follow these rules, and the specification takes them over. The
-RTL departs from rules 12 and 13 as `How the RTL maps to the models`_ shows.
+The models follow these rules, and the specification takes them over.
 
 Frames and credit:
 
@@ -183,14 +246,15 @@ Releases and the tail:
     written or the entry is store-lost.
 11. A release mark is taken only if it is serially above the current mark and
     not above the newest ESN sent to that destination.
-12. The tail advance raises its own destination's mark to the ESN it frees. A
-    sweep raises one destination's mark per cycle to the tail minus one,
-    skipping a destination whose mark DECIDE writes in that cycle. The newest
-    ESN sent per destination must be raised by the same sweep, or a
-    destination idle for 2^31 events would have its marks refused (this one
-    was argued, not modeled).
-13. A tail advance is tried at most every other cycle, and frees its entry
-    only if the entry's ESN equals the tail register in DECIDE.
+12. A sweep raises one destination's mark to the tail minus one, reading it
+    in one cycle and writing it in the next, and holds off while a lookup,
+    mark or advance is in RAM or a mark is in DECIDE. A second sweep does the
+    same for the newest ESN sent per destination and holds off while a mark
+    is in RAM or a sent pulse is in DECIDE. Either sweep reads again when the
+    value it read was written in between. The tail advance raises no mark.
+13. A tail advance is tried at most every third cycle and never in the cycle
+    after a release mark is issued. It frees its entry only if the entry's
+    tag matches the tail in the RAM stage.
 
 Notices and resets:
 
@@ -216,87 +280,118 @@ Each rule of the plan as first written was checked by planting it back into
 the model, and so was each rule we had to add. Three rules of the plan fail
 (deferred frames first, return to direct once the cursor has caught up, and a
 tail that waits for every packet written), and without a status notice the
-protocol can stop. Every case is a scenario in ``tests/cases/protocol/``.
+protocol can stop. The pipeline mutants are those of the design as built.
 
-=================================================  ===================  ======  ==================================
-Case (model, mutant)                               Fault                Rule    Scenario
-=================================================  ===================  ======  ==================================
-deferred frames served before direct ones          order                4       ``deferred_overtakes_direct``
-(store 2, credit 2)
-return to direct once the cursor has caught up     order                5       ``direct_before_last_deferred``
-(store 3)
-tail waits for every packet written (progress 5)   ring blocked         10      ``store_lost_event_leaves``
-no status notice (progress 6)                      credit used up by    14      ``credit_exhaustion_status``
-                                                   lost frames, stuck
-status notice names the newest sent event          older event never    14      ``status_names_oldest``
-(notice 7)                                         known, stuck
-refused packets not counted (progress 11)          credit leaks, stuck  16      ``refusal_counts_for_credit``
-read count raised at read issue (store 4)          read of a freed      8       ``read_count_at_acceptance``
-                                                   region
-tail ignores reads in flight (store 1)             read of a freed      10      ``tail_waits_for_reads``
-                                                   region
-range served before written (store 10)             read of an           7       ``gap_before_written``
-                                                   unwritten packet
-epoch not checked (epoch 8)                        credit exceeded      15      ``old_epoch_messages``
-deferred fetch without credit (credit 9)           credit exceeded      2       ``deferred_fetch_credit``
-no WRITE bypass (pipeline lookup 2)                lost update          P       ``index_bypass_write``
-no bypass of the last write (pipeline lookup 3)    lost update          P       ``index_bypass_last_written``
-tail advance in consecutive cycles (lookup 5)      wrong tail decision  13      ``index_advance_pair``
-tail ignores reads in flight (lookup 1)            wrong tail decision  10      ``index_advance_pair``
-no mark sweep (pipeline marks 4)                   mark aliasing        12      ``index_mark_sweep``
-=================================================  ===================  ======  ==================================
+=======================================  =====================  ======  ====================================
+Case (configuration, mutant)             Fault                  Rule    Scenario
+=======================================  =====================  ======  ====================================
+deferred frames served before direct     order                  4       ``deferred_overtakes_direct``
+ones (store 2, credit 2)
+return to direct once the cursor has     order                  5       ``direct_before_last_deferred``
+caught up (store 3)
+tail waits for every packet written      ring blocked           10      ``store_lost_event_leaves``
+(progress 5)
+no status notice (progress 6)            credit used up by      14      ``credit_exhaustion_status``
+                                         lost frames, stuck
+status notice names the newest sent      older event never      14      ``status_names_oldest``
+event (notice 7)                         known, stuck
+refused packets not counted              credit leaks, stuck    16      ``refusal_counts_for_credit``
+(progress 11)
+read count raised at read issue          read of a freed        8       ``read_count_at_acceptance``
+(store 4)                                region
+tail ignores reads in flight (store 1)   read of a freed        10      ``tail_waits_for_reads``
+                                         region
+range served before written (store 10)   read of an unwritten   7       ``gap_before_written``
+                                         packet
+epoch not checked (epoch 8)              credit exceeded        15      ``old_epoch_messages``
+deferred fetch without credit            credit exceeded        2       ``deferred_fetch_credit``
+(credit 9)
+no bypass of the write just ahead        lost update            P       ``index_bypass_write``
+(lookup 2)
+no bypass of the write two ahead         lost update            P       ``index_bypass_last_written``
+(lookup 3)
+tail advance in consecutive cycles       wrong tail decision    13      ``index_advance_pair``
+(lookup 5)
+tail advance two cycles after the last   wrong tail decision    13      none yet
+(lookup 8)
+tail advance in the cycle after a mark   wrong tail decision    13      none yet
+issue (marks 6)
+tail ignores reads in flight (lookup 1)  wrong tail decision    10      ``index_advance_pair``
+lookup window keeps the entry freed in   wrong verdict          P       none yet
+the cycle ahead (lookup 9)
+no mark sweep (lookup 4)                 mark aliasing          12      ``index_mark_sweep``
+sweep skips the newest-sent step         mark taken above the   11, 12  none yet
+(marks 7)                                newest sent
+=======================================  =====================  ======  ====================================
 
-P marks the bypasses of the pipeline table above. With the rules as listed
-here, every configuration finishes without an error. The notice case needs
-three frames of credit room, because the cursor must pass three store-lost
-packets before the destination has accounted for any.
+P marks the bypasses of the pipeline table above. The mark sweep's mutant is
+run in ``pipeline_lookup`` only, because at 4-bit ESNs the aliasing lies too
+deep to reach in five minutes. With the rules as listed,
+every configuration finishes without an error. The notice case needs three
+frames of credit room, because the cursor must pass three store-lost packets
+before the destination has accounted for any.
+
+The scenarios are replayed as directed tests at the lowest level that holds
+every unit they involve:
+
+=================================  ===================  ================================================
+Scenario                           Level                Why
+=================================  ===================  ================================================
+``index_bypass_write``             index unit           entry bypass only
+``index_bypass_last_written``      index unit           entry bypass only
+``index_advance_pair``             index unit           tail cadence and read count. The index issues
+                                                        its own advances, so ``cycle advance`` lines
+                                                        become idle cycles
+``index_mark_sweep``               index unit           needs the tail and marks loaded near the wrap
+``gap_before_written``             index unit           verdict of a range against the written count
+``read_count_at_acceptance``       index unit           read count raised by the accepted range
+``tail_waits_for_reads``           index unit           read count and tail, with the failed read as a
+                                                        read-fail pulse
+``store_lost_event_leaves``        index unit           lost pulses, store-lost verdict and the tail
+``deferred_fetch_credit``          resend_credit unit   the cursor's fetch waits for credit
+``direct_before_last_deferred``    resend_credit unit   return to the direct path waits for the
+                                                        deferred sent class
+``old_epoch_messages``             resend_credit unit   control intake drops the old epoch
+``credit_exhaustion_status``       resend_credit unit   status timer, probe walk and credit. The resend
+                                                        itself is covered at top level
+``status_names_oldest``            top level            needs store-lost events from an sram reset and
+                                                        the cursor's skips
+``deferred_overtakes_direct``      top level            order in the port scheduler between the direct
+                                                        queue and the service stream
+``refusal_counts_for_credit``      top level            a rule of the destination model, with an sram
+                                                        reset
+=================================  ===================  ================================================
 
 How the RTL maps to the models
 ------------------------------
 
-``packet_index`` follows the pipeline model with the changes below. Each is
-either invisible to the model's shadow or needed for timing, but the models
-were not run again with them. They are checked only by the packet index unit
-testbench, which compares every decision with an in-order reference and
-replays the four ``index_*`` scenarios.
+The pipeline model follows ``packet_index`` stage by stage. It folds these
+parts of the RTL, none of which changes a decision:
 
-==================================  ==========================================  ==========================================
-Pipeline model                      RTL                                         Why
-==================================  ==========================================  ==========================================
-three stages: READ, DECIDE, WRITE   four: ISSUE, READ, RAM, DECIDE, and the     the block RAM's output is registered. The
-                                    entry is written at the end of DECIDE       bypasses are the same two, from the
-                                                                                entries written one and two cycles before
-                                                                                DECIDE
-tail advance at most every other    at most every third cycle, and never in     the advance makes its checks in the RAM
-cycle (rule 13)                     the cycle after a release mark is issued    stage, so it must see the tail and mark
-                                                                                written by the operations ahead of it
-sweep raises one mark per cycle,    the sweep raises one mark every two         the sweep reads and writes a mark through
-and the tail advance raises its     cycles, and the advance raises no mark      ports that DECIDE does not use. A mark
-own destination's mark (rule 12)                                                raised to an ESN behind the tail changes
-                                                                                no live entry, so only the sweep's bound
-                                                                                on aliasing matters
-valid bit per entry, whole ESN      no valid bit. An ESN is live inside the     a free changes no entry, and the RAM is a
-                                    window from the tail over the live          bit narrower
-                                    entries, with ESN[18:12] and the
-                                    destination as the check
-one operation per cycle             written, sent and lost pulses are queued,   the model's own assumption, now enforced
-                                    so pulses for one slot in one cycle are
-                                    counted in successive cycles
-``less``, below half the range      the sign of the difference                  one adder, and it differs from
-                                                                                serial_less only at exactly 2^31 apart
-marks start at the tail minus one   marks load for 64 cycles after a reset,     one mark write per cycle
-                                    and allocation waits
-==================================  ==========================================  ==========================================
+* The RTL checks an entry in the RAM stage against all three versions DECIDE
+  may take and selects one in DECIDE. The model picks the version at the end
+  of the RAM cycle and checks that one, with the same registers.
+* The model's tag is the whole 3-bit (or 4-bit) ESN, which stands for the
+  RTL's ESN[18:12] on a slot. Higher ESN bits are left to the window, as in
+  the RTL.
+* A close writes only the last-packet length, and the store head and tail,
+  INDEX_USED, STORE_USED and allocation readiness are not modeled. An
+  advance may be tried on an empty index, which the RTL skips.
+* ISSUE's fixed order is modeled only for the queued pulses. Any other
+  request, the advance included, may come in any cycle, which covers every
+  order ISSUE can give.
+* The RTL keeps a second copy of each entry's destination in its own block
+  RAM, read at the tail slot in ISSUE so that the tail entry's destination
+  comes from a register. Only an allocation writes a destination, and the
+  copy bypasses the three allocations its read can miss, so it always equals
+  the entry's field, which is what the model reads.
+* The 64 cycles of mark loading after reset, and a FIRST_ESN reload, are
+  not modeled. The model starts with every mark and newest-sent ESN at the
+  tail minus one.
 
-The RTL also has operations that the model folds into others. A lost write
-counts as WRITTEN and sets store-lost, a cursor skip counts as SENT, and a
-failed read counts as READ_DONE. A close writes only the last-packet length.
-The store tail and INDEX_USED move a cycle after a free, which the model does
-not have, since it keeps no store words. A FIRST_ESN written while the index
-holds entries does not reload the tail. The oldest sent, unreleased ESN per
-destination, which the status notice of rule 14 names, is not built, and at
-the top level the index's lookup, release, read and skip ports are tied off
-until the resend and credit unit exists.
+The oldest sent, unreleased ESN per destination that rule 14 names is found
+by ``resend_credit`` with probe lookups, which the pipeline model checks only
+as single lookups.
 
 What the models leave out
 -------------------------
@@ -307,10 +402,15 @@ What the models leave out
   minutes.
 * Credits and sram resets together with two destinations, and a core reset
   with two destinations or with sram resets.
-* Wrap of ESNs, marks and credit limits in the protocol model (the pipeline
-  model covers ESNs and marks with 3-bit counters, not credit limits), and
-  the newest-sent bound of rule 11 in the pipeline model. The pipeline model
-  also has one packet per event and one read in flight per entry.
+* Wrap of ESNs, marks and credit limits in the protocol model. The pipeline
+  model covers ESNs, marks and newest-sent ESNs with 3-bit and 4-bit
+  counters, not credit limits. It has one packet per event, so range bounds
+  (first above last, last beyond the packet count) are not checked, and one
+  read in flight per entry. Lookups and single releases run with one
+  destination and name only the owner of a live event, so a refusal on the
+  destination tag is not exercised. Marks run without lookups, and no
+  configuration has more than one lookup or mark between two steps of the
+  mark sweep.
 * Gap reports of more than one range. Ranges of two packets are reported in
   ``protocol_credit`` and ``protocol_progress`` only.
 * Refusals of released or unknown ranges, which a correct destination
