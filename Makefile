@@ -11,11 +11,11 @@ SEED       ?= 1
 SEEDS      ?= 1 2 3 4
 NEXTPNR    := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
-.PHONY: test lint unit top synth pack pins mutants model ooc pnr seeds bitstream release clean FORCE
+.PHONY: test lint unit top synth pack pins flowcheck mutants model ooc pnr seeds bitstream release fullrate clean FORCE
 
 # what CI runs
 test:
-	bash tools/run_stages.sh lint pins unit top synth+pack mutants
+	bash tools/run_stages.sh lint pins+flowcheck unit top synth+pack mutants
 
 # Domain resets are asserted asynchronously and released on the clock, so a unit may use
 # one either way, and SYNCASYNCNET is waived for the whole design
@@ -26,6 +26,10 @@ lint:
 pins:
 	python3 tools/check_pins.py
 	bash tools/test_check_pins.sh
+
+# the run summary's hold and completeness checks, shown failing on a hold hazard and cut logs
+flowcheck:
+	bash tools/test_pnr_summary.sh
 
 unit:
 	bash tb/run_units.sh
@@ -62,7 +66,7 @@ model:
 ooc:
 	bash flow/ooc_all.sh build/ooc
 
-build/pnr/seed_%/evb_top.config: build/synth/evb_top.json $(LPF) flow/pnr.sh
+build/pnr/seed_%/evb_top.config: build/synth/evb_top.json $(LPF) flow/pnr.sh flow/floorplan.py flow/floorplan.txt
 	bash flow/pnr.sh $* build/pnr/seed_$*
 
 pnr: build/pnr/seed_$(SEED)/evb_top.config

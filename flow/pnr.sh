@@ -1,6 +1,7 @@
 #!/bin/bash
 # Full-device placement and routing of evb_top for one seed
-# flow/pnr.sh SEED OUTDIR; EXPLORE=1 lets a run that misses timing finish and write its reports
+# flow/pnr.sh SEED OUTDIR; EXPLORE=1 lets a run that misses timing finish and write its reports,
+# FLOORPLAN names the region map (flow/floorplan.txt) or is none to place without one
 set -euo pipefail
 seed=$1; out=$2
 mkdir -p "$out"
@@ -8,6 +9,15 @@ mkdir -p "$out"
 options=()
 if [[ "${EXPLORE:-0}" == 1 ]]; then
   options+=(--timing-allow-fail)
+fi
+
+floorplan=${FLOORPLAN:-flow/floorplan.txt}
+outlines=()
+if [[ $floorplan != none ]]; then
+  [[ -f $floorplan ]] || { echo "pnr.sh: no region map $floorplan"; exit 1; }
+  options+=(--pre-place flow/floorplan.py)
+  export FLOORPLAN=$floorplan FLOORPLAN_REPORT=$out/floorplan.txt
+  outlines=("$floorplan")
 fi
 
 status=0
@@ -21,6 +31,15 @@ if [[ ! -f "$out/report.json" ]]; then
   echo "nextpnr wrote no report (exit $status)"
   exit 1
 fi
-python3 tools/pnr_summary.py "$out/report.json" "$out/pnr.log" | tee "$out/summary.txt"
-python3 tools/placement_png.py "$out/placed.json" "$out/placement.png"
-exit "$status"
+
+# The summary exits with 1 when timing fails and 2 when the log is incomplete. Exploration
+# takes a timing failure, never an incomplete run.
+summary=0
+python3 tools/pnr_summary.py "$out/report.json" "$out/pnr.log" | tee "$out/summary.txt" || summary=$?
+python3 tools/placement_png.py "$out/placed.json" "$out/placement.png" "${outlines[@]}"
+if [[ $status -ne 0 ]]; then
+  exit "$status"
+fi
+if [[ $summary -eq 2 || ( $summary -ne 0 && "${EXPLORE:-0}" != 1 ) ]]; then
+  exit "$summary"
+fi

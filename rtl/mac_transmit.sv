@@ -2,6 +2,9 @@
 // whole frame is in the TX FIFO (the FIFO publishes frames whole), so it never
 // underruns. Every frame gets preamble, SFD, padding to 60 bytes, the FCS and
 // a 12-byte gap; a pending ARP reply is sent between frames, ahead of the FIFO.
+// The next source word, FIFO or ARP, is chosen a cycle ahead into a register,
+// and the load that takes it is decided a cycle ahead too, so the eight-byte
+// shifter loads from flip-flops only.
 module mac_transmit
   import evb_pkg::*;
   import mac_crc_pkg::*;
@@ -71,19 +74,31 @@ module mac_transmit
   logic [2:0] staged_last_bytes;
   logic stage_take;
 
-  // next source word
+  // Next source word, ready a cycle after its inputs settle. A load empties
+  // the staging register or moves the ARP index, and the next load is eight
+  // cycles later, so the register always holds the word that load takes.
   logic [63:0] next_word;
   logic next_last;
-  logic [2:0] next_last_bytes;
-  assign next_word       = sending_arp ? arp_word : staged_word;
-  assign next_last       = sending_arp ? (arp_word_index == 3'd5) : staged_last;
-  assign next_last_bytes = sending_arp ? 3'd1 : staged_last_bytes;
+  logic [2:0] next_limit;
 
-  logic load_word;
+  always_ff @(posedge clk) begin
+    next_word  <= sending_arp ? arp_word : staged_word;
+    next_last  <= sending_arp ? arp_word_index == 3'd5 : staged_last;
+    next_limit <= sending_arp ? 3'd1 : staged_last ? staged_last_bytes : 3'd7;
+  end
+
+  // A load comes at the SFD and after the eighth byte of every word but the
+  // last. A word that is not the last is eight bytes long, so its load
+  // follows lane 6.
+  logic load_word, load_soon;
   logic data_done;
   assign data_done = (state == DATA) && (lane == lane_limit) && word_is_last;
-  assign load_word = ((state == PREAMBLE) && (step == 4'd7)) ||
-                     ((state == DATA) && (lane == lane_limit) && !word_is_last);
+  assign load_soon = ((state == PREAMBLE) && (step == 4'd6)) ||
+                     ((state == DATA) && !word_is_last && (lane == 3'd6));
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) load_word <= 1'b0;
+    else load_word <= load_soon;
 
   // The staging register refills on the cycle after it empties, well before
   // the next load eight cycles later, so the FIFO pop does not wait on load_word.
@@ -158,7 +173,7 @@ module mac_transmit
       if (load_word) begin
         shifter        <= next_word;
         word_is_last   <= next_last;
-        lane_limit     <= next_last ? next_last_bytes : 3'd7;
+        lane_limit     <= next_limit;
         lane           <= '0;
         arp_word_index <= arp_word_index + 1'b1;
       end else if (state == DATA) begin

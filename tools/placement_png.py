@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Small PNG of a placed design: one pixel block per tile, coloured by top-level unit."""
+"""Small PNG of a placed design: one pixel block per tile, coloured by top-level unit, with the
+region outlines of a floorplan map if one is given."""
 import json
 import re
 import struct
@@ -18,6 +19,7 @@ UNITS = [
     ("clocks", r"^clocks\.", (0, 0, 0)),
 ]
 OTHER = (190, 190, 190)
+OUTLINE = (200, 0, 0)
 BACKGROUND = (255, 255, 255)
 SCALE = 4
 
@@ -37,8 +39,18 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
+def region_boxes(path):
+    boxes = []
+    for line in open(path):
+        fields = line.split("#", 1)[0].split()
+        if len(fields) == 6 and fields[0] == "region":
+            boxes.append(tuple(int(value) for value in fields[2:]))
+    return boxes
+
+
 def main():
     netlist, output = sys.argv[1], sys.argv[2]
+    boxes = region_boxes(sys.argv[3]) if len(sys.argv) > 3 else []
     design = json.load(open(netlist))
     module = next(m for m in design["modules"].values() if m.get("attributes", {}).get("top"))
     tiles = {}
@@ -66,8 +78,15 @@ def main():
         for dy in range(SCALE - 1):
             for dx in range(SCALE - 1):
                 pixels[(y * SCALE + dy) * width + x * SCALE + dx] = colour
+    for x0, y0, x1, y1 in boxes:
+        left, top = x0 * SCALE, y0 * SCALE
+        right, bottom = min((x1 + 1) * SCALE - 1, width - 1), min((y1 + 1) * SCALE - 1, height - 1)
+        for x in range(left, right + 1):
+            pixels[top * width + x] = pixels[bottom * width + x] = OUTLINE
+        for y in range(top, bottom + 1):
+            pixels[y * width + left] = pixels[y * width + right] = OUTLINE
     write_png(output, width, height, pixels)
-    print(f"{placed} placed cells in {len(tiles)} tiles, {width} x {height} pixels")
+    print(f"{placed} placed cells in {len(tiles)} tiles, {width} x {height} pixels, {len(boxes)} region boxes")
     print("legend: " + ", ".join(f"{name} rgb{colour}" for name, _, colour in UNITS) + f", other rgb{OTHER}")
 
 

@@ -261,6 +261,18 @@ module gige_mac_tb #(
     return state;
   endfunction
 
+  function automatic bytes_t arp_reply();
+    bytes_t reply;
+    reply = ethernet(PEER_MAC, OUR_MAC, 16'h0806);
+    reply = {reply, '{8'h00, 8'h01, 8'h08, 8'h00, 8'h06, 8'h04, 8'h00, 8'h02}};
+    for (int i = 5; i >= 0; i--) reply.push_back(OUR_MAC[8*i +: 8]);
+    for (int i = 3; i >= 0; i--) reply.push_back(OUR_IP[8*i +: 8]);
+    for (int i = 5; i >= 0; i--) reply.push_back(PEER_MAC[8*i +: 8]);
+    for (int i = 3; i >= 0; i--) reply.push_back(PEER_IP[8*i +: 8]);
+    while (reply.size() < 60) reply.push_back(8'h00);
+    return reply;
+  endfunction
+
   function automatic bytes_t arp_request(input logic [31:0] target_ip, input logic [47:0] destination);
     bytes_t data;
     data = ethernet(destination, PEER_MAC, 16'h0806);
@@ -498,14 +510,7 @@ module gige_mac_tb #(
     wait (wire_frames.size() != 0 || $time > 4_000_000);
     check(wire_frames.size() == 1, "ARP: one reply");
     if (wire_frames.size() != 0) begin
-      expected = ethernet(PEER_MAC, OUR_MAC, 16'h0806);
-      expected = {expected, '{8'h00, 8'h01, 8'h08, 8'h00, 8'h06, 8'h04, 8'h00, 8'h02}};
-      for (int i = 5; i >= 0; i--) expected.push_back(OUR_MAC[8*i +: 8]);
-      for (int i = 3; i >= 0; i--) expected.push_back(OUR_IP[8*i +: 8]);
-      for (int i = 5; i >= 0; i--) expected.push_back(PEER_MAC[8*i +: 8]);
-      for (int i = 3; i >= 0; i--) expected.push_back(PEER_IP[8*i +: 8]);
-      while (expected.size() < 60) expected.push_back(8'h00);
-      check(wire_frames[0] == expected, "ARP: reply fields");
+      check(wire_frames[0] == arp_reply(), "ARP: reply fields");
       wire_frames = {};
     end
     wait_core(20);
@@ -525,13 +530,18 @@ module gige_mac_tb #(
     wait_core(50);
     check(wire_frames.size() == 5, "ARP between frames: four frames and a reply");
     begin
-      int data_seen = 0;
+      int data_seen = 0, reply_at = -1;
       foreach (wire_frames[i])
-        if (wire_frames[i].size() == 60 && wire_frames[i][12] == 8'h08 && wire_frames[i][13] == 8'h06) ;
-        else if (data_seen < 4) check(wire_frames[i] == frames[data_seen++], "ARP between frames: frame intact");
+        if (wire_frames[i].size() == 60 && wire_frames[i][12] == 8'h08 && wire_frames[i][13] == 8'h06) begin
+          reply_at = i;
+          check(wire_frames[i] == arp_reply(), "ARP between frames: reply fields");
+        end else if (data_seen < 4) check(wire_frames[i] == frames[data_seen++], "ARP between frames: frame intact");
       check(data_seen == 4, "ARP between frames: order of data frames");
+      check(reply_at > 0 && reply_at < 4, $sformatf("ARP between frames: reply at %0d, between two data frames", reply_at));
     end
     check(wire_bad == 0, "ARP between frames: no bad frame on the wire");
+    check(wire_short_gap == 0, "ARP between frames: every gap at least 12 bytes");
+    check(arp_replies == 2, "ARP between frames: reply counted");
     wire_frames = {};
 
     // loopback through the PHY model, with a stalling reader

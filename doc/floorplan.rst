@@ -1,0 +1,162 @@
+Floorplan and flow
+==================
+
+The floorplan keeps the RGMII side of every MAC beside its bank, because the receive and
+transmit logic runs at 125 MHz and its inputs and outputs are the DDR registers in the I/O cells.
+Left to itself, HeAP draws most of each MAC towards the core logic that feeds it, and the
+receive logic of ports 3 to 5 ended up across the die from its pins (runs/pnr_358a479.rst and
+runs/pnr_66fdbd2.rst). The map is data, not code: flow/floorplan.txt lists the regions as tile
+boxes and the rules that give cells to them, and flow/floorplan.py applies the map in
+nextpnr-ecp5 as a ``--pre-place`` script. flow/pnr.sh uses it by default, ``FLOORPLAN=none``
+places without it, and ``FLOORPLAN=FILE`` names another map.
+
+Coordinates are nextpnr's tile columns and rows. Logic sits in columns 2 to 124 and rows 2 to 93,
+row 0 is the top I/O row and row 95 the bottom one, and the block RAMs form rows 22, 46, 70 and
+82. The bank positions come from the pin file and the ball-to-tile map of the Trellis database
+(iodb.json) for the LFE5U-85F in CABGA554.
+
+Regions
+-------
+
+Each receive region takes the port's receiver, its rx reset copy and every other flip-flop of
+the port on its RXC (the write side of the RX FIFO). Each transmit region takes the transmitter,
+the line FIFO's distributed RAM and every flip-flop of the port on tx_clk.
+
+=================  ================  ===============================================
+Region             Box (x, y)        Pins beside it
+=================  ================  ===============================================
+mac0_rx, mac1_rx   2..26, 38..62     RXC, RXD and RX_CTL of ports 0 and 1, bank 6
+                                     rows 47 to 53
+mac2_rx, mac3_rx   2..26, 26..50     ports 2 and 3, bank 7 rows 38 to 44
+mac4_rx, mac5_rx   100..124, 38..66  ports 4 and 5, bank 3 rows 47 to 56
+mac0_tx            2..20, 48..76     TXC, TXD and TX_CTL of port 0, bank 6 rows 56
+                                     to 71
+mac1_tx            2..20, 62..90     port 1, bank 6 rows 74 to 80
+mac2_tx            2..20, 12..42     port 2, bank 7 rows 20 to 35
+mac3_tx            2..20, 4..30      port 3, bank 7 rows 17 to 20
+mac4_tx            106..124, 60..86  port 4, bank 3 rows 71 to 77
+mac5_tx            106..124, 68..93  port 5, bank 3 rows 80 to 86
+=================  ================  ===============================================
+
+The core side of each MAC, the link receivers, the store and the core units are not
+constrained. Regions for them were tried, and none is kept yet:
+
+==================  ===================  ================================================
+Region tried        Box (x, y)           Outcome on seed 1
+==================  ===================  ================================================
+sram                4..124, 2..16 and    SRAM PHY and every store flip-flop on the SRAM
+                    100..124, 2..46      clock. The store followed its SRAM side to the
+                                         top right, away from the segmenter, and the core
+                                         and SRAM clocks both lost (run (a) below).
+links_left,         2..48, 52..93 and    Link receivers whole. Placed, but router2 took
+links_right         78..124, 52..93      over a minute an iteration and still had 6,552
+                                         overused wires at its tenth, where run (a)
+                                         routed in 14 minutes, so the run was stopped.
+                                         The links meet 75 MHz without it.
+merger, segmenter,  30..96, 50..93 to    Core units in data-path order, with the first
+index, store,       20..108, 20..66      two. HeAP legalised, but annealing reported
+scheduler                                nothing after its 15th iteration for 45
+                                         minutes, where the other maps anneal in about
+                                         10, so the run was stopped.
+==================  ===================  ================================================
+
+How the map is applied
+----------------------
+
+A cell goes to the region of the first rule whose name pattern it matches. A rule may also name a
+clock, and then takes only cells whose clock inputs are all on that clock, which splits the MAC
+and the store by domain without new hierarchy. Cells that the packer joins into one slice cluster
+must share a region, because HeAP cannot legalise a cluster split between regions. These are a
+flip-flop and the LUT on its DI input, the LUTs of a carry chain, and a distributed RAM with its
+write port. flow/floorplan.py therefore gives each such group the region of its member with the
+first rule (1,004 groups in the current netlist).
+
+HeAP in nextpnr 0.11.1 spreads cells without regard to their regions and then searches for a
+legal site only in a window around where spreading left each cell. A first map with every
+region of the table above, in tighter boxes and with the link regions 72% full, did not finish a
+single placer iteration in 15 minutes, where an unconstrained run takes about a minute per
+iteration. flow/floorplan.py therefore stops with an error when a region is above 60% of its
+logic sites or above its block RAM sites. In the kept map the two ports that share a receive box
+fill 39% of it. The script prints the use of every
+region, and flow/pnr.sh keeps it as floorplan.txt in the run folder and outlines the boxes in
+placement.png.
+
+Block RAM output registers
+--------------------------
+
+rtl/common/block_ram.sv is behavioural for simulation. Synthesis reads the design with
+``BLOCK_RAM_DP16KD`` defined (flow/synth.ys and flow/ooc.sh), and block_ram then tiles DP16KD
+cells with REGMODE_A and REGMODE_B set to OUTREG, because Yosys maps the behavioural RAM to a
+DP16KD without its output register and adds the second stage and a read-first bypass in fabric.
+Each tile uses the shallowest aspect that holds DEPTH words, so no multiplexer follows the output
+register.
+
+=========  ===========  ===========================
+Depth      Tile aspect  Tiles for 128 bits
+=========  ===========  ===========================
+up to 512  512 x 36     4
+1,024      1,024 x 18   8
+2,048      2,048 x 9    15
+4,096      4,096 x 4    32
+=========  ===========  ===========================
+
+At 36 bits the DP16KD runs as a pseudo dual-port RAM: port A writes with its four low address
+bits as byte enables, port B reads, and the read word comes out on both ports' outputs.
+
+Note that a read of the address written at the same edge returns the old data in the behavioural
+model but is undefined on the device, since the DP16KD does not order a write on one port against
+a read on the other. Yosys treats it as undefined too, which is why it adds the bypass. The
+project's model sim/ecp5/DP16KD.v returns X for such a read, so no consumer may use its data.
+
+tb/unit/block_ram runs the behavioural and the tiled versions side by side (Icarus) on the same
+random traffic, with hot addresses that make same-edge collisions common. It checks eight
+configurations that cover every aspect with and without padding bits. Every read that does not
+collide must match, and every one that does must be X from the tiled version. It then
+synthesizes four sizes and checks the netlist with tools/check_block_ram_netlist.py: the expected
+number of DP16KD cells, REGMODE_A and REGMODE_B OUTREG on each, and read_data driven straight from
+their outputs with no other cell in the design.
+
+================================  ============================  ============================
+72 x 512 feeding one register     Yosys inference               DP16KD tiling
+================================  ============================  ============================
+Cells                             2 DP16KD, 108 LUT, 228 FF     2 DP16KD, 27 LUT, 1 FF
+Clock to output of the RAM        5.05 ns                       0.86 ns
+fmax out of context (seed 1)      157.9 MHz                     208.0 MHz
+================================  ============================  ============================
+
+Hold in the run summary
+-----------------------
+
+nextpnr-ecp5 prints hold only when it finds violations, as ``N Hold/min time violations (showing
+10 worst paths)`` followed by ``Hold/min time violation for clock 'X'`` or ``for path 'A' -> 'B'``
+(an error, or a warning under ``--timing-allow-fail``). Each such path ends on a ``hold`` line
+whose running total is the hold slack. tools/pnr_summary.py now gives hold for every clock: the
+worst slack and count of the paths shown for that capture clock, ``none`` when the complete final
+report has no violation, or ``not known`` for a clock with none of the 10 shown when there are
+more than 10. It exits with 2 on an incomplete log, one where routing never completed or the
+timing report after it never reached its fmax lines, and with 1 when setup or hold fails.
+flow/pnr.sh fails on either, except that ``EXPLORE=1`` lets a timing failure through.
+
+tools/test_pnr_summary.sh runs tests/cases/hold through nextpnr-ecp5 and checks the summary. The
+design's launch register runs on a copy of the clock taken through eight LUT inverters and the
+capture register on the clock itself. nextpnr 0.11.1 times the LUT copy 1.66 ns ahead of the
+clock (so it treats the inverter chain as advancing the clock) and reports a hold slack of
+-0.95 ns::
+
+    Info: 1 Hold/min time violations (showing 10 worst paths):
+    ERROR: Hold/min time violation for path 'posedge delayed_clock[8]' -> 'posedge clk$TRELLIS_IO_IN':
+    Info: clk-to-clk -1.66 -1.66 Net  (2,47) -> (2,48)
+    Info:       hold -0.27 -0.95 Source q_TRELLIS_FF_Q.M
+
+================================================  ==========================================
+Check                                             Expected and seen
+================================================  ==========================================
+hazard, no timing option                          nextpnr fails, summary exits 1 with the
+                                                  clock's worst slack
+hazard, ``--timing-allow-fail``                   nextpnr finishes, summary exits 1
+no hazard (``HAZARD=0``)                          summary exits 0 with hold ``none``
+both logs cut before routing completed            summary exits 2
+both logs cut before the final fmax lines         summary exits 2
+================================================  ==========================================
+
+All 16 checks pass. The summary as it was before fails six of them.
