@@ -111,8 +111,14 @@ module sram_phy #(
     else if (plan_read) next_plan = READ;
   end
 
-  always_ff @(posedge sram_clk or posedge sram_reset)
-    if (sram_reset) begin
+  // The pin groups see the reset through two copies, so the sequencer takes it through two as
+  // well and leaves reset at the same edge as the pins.
+  logic sequencer_reset, sequencer_reset_near;
+  reset_copy sequencer_half_way (.clk(sram_clk), .reset_in(sram_reset), .reset_out(sequencer_reset_near));
+  reset_copy sequencer_copy (.clk(sram_clk), .reset_in(sequencer_reset_near), .reset_out(sequencer_reset));
+
+  always_ff @(posedge sram_clk or posedge sequencer_reset)
+    if (sequencer_reset) begin
       plan         <= IDLE;
       burst        <= IDLE;
       burst_beats  <= '0;
@@ -203,8 +209,8 @@ module sram_phy #(
   logic       read_stage_last [4];
   logic [3:0] read_stage_tag [4];
 
-  always_ff @(posedge sram_clk or posedge sram_reset)
-    if (sram_reset) begin
+  always_ff @(posedge sram_clk or posedge sequencer_reset)
+    if (sequencer_reset) begin
       write_stage_valid[0] <= 1'b0;
       write_stage_valid[1] <= 1'b0;
       write_stage_ack[0]   <= 1'b0;
@@ -243,8 +249,8 @@ module sram_phy #(
   assign credit_given = credit_return && plan != READ;
   assign credits_next = credits + {{9{credit_taken}}, credit_taken || credit_given};
 
-  always_ff @(posedge sram_clk or posedge sram_reset)
-    if (sram_reset) begin
+  always_ff @(posedge sram_clk or posedge sequencer_reset)
+    if (sequencer_reset) begin
       data_valid   <= 1'b0;
       credits      <= DATA_CREDITS;
       credits_left <= 1'b1;
@@ -269,40 +275,55 @@ module sram_phy #(
   // ---------------------------------------------------------------------------------------
   // I/O cells
 
+  // The SRAM pins sit on three sides of the die, so one reset register cannot reach all their
+  // I/O registers in an SRAM cycle. Each pin group gets a chain of two copies, which the placer
+  // puts half way and next to the group.
+  localparam int DATA_GROUPS = 8;
+  localparam int GROUP_ADDRESS = DATA_GROUPS, GROUP_CONTROL = DATA_GROUPS + 3,
+                 GROUP_BYTE_WRITE = DATA_GROUPS + 4, PIN_GROUPS = DATA_GROUPS + 6;
+  logic [PIN_GROUPS-1:0] pin_reset, pin_reset_near;
+
+  for (genvar g = 0; g < PIN_GROUPS; g++) begin : g_pin_reset
+    reset_copy half_way (.clk(sram_clk), .reset_in(sram_reset), .reset_out(pin_reset_near[g]));
+    reset_copy at_pins (.clk(sram_clk), .reset_in(pin_reset_near[g]), .reset_out(pin_reset[g]));
+  end
+
   logic [71:0] data_in;
 
   for (genvar i = 0; i < 21; i++) begin : g_address
     output_register #(.IO_CELLS(IO_CELLS), .RESET_HIGH(1'b0)) pin (
-      .clk(sram_clk), .reset(sram_reset), .d(command_address[i]), .q(sram_address[i]));
+      .clk(sram_clk), .reset(pin_reset[GROUP_ADDRESS + i / 7]), .d(command_address[i]), .q(sram_address[i]));
   end
 
   output_register #(.IO_CELLS(IO_CELLS), .RESET_HIGH(1'b1)) chip_enable_cell (
-    .clk(sram_clk), .reset(sram_reset), .d(!command_valid), .q(sram_chip_enable_n));
+    .clk(sram_clk), .reset(pin_reset[GROUP_CONTROL]), .d(!command_valid), .q(sram_chip_enable_n));
   output_register #(.IO_CELLS(IO_CELLS), .RESET_HIGH(1'b1)) write_enable_cell (
-    .clk(sram_clk), .reset(sram_reset), .d(!command_write), .q(sram_write_enable_n));
+    .clk(sram_clk), .reset(pin_reset[GROUP_CONTROL]), .d(!command_write), .q(sram_write_enable_n));
   output_register #(.IO_CELLS(IO_CELLS), .RESET_HIGH(1'b0)) advance_load_cell (
-    .clk(sram_clk), .reset(sram_reset), .d(1'b0), .q(sram_advance_load));
+    .clk(sram_clk), .reset(pin_reset[GROUP_CONTROL]), .d(1'b0), .q(sram_advance_load));
   output_register #(.IO_CELLS(IO_CELLS), .RESET_HIGH(1'b1)) output_enable_cell (
-    .clk(sram_clk), .reset(sram_reset), .d(1'b0), .q(sram_output_enable_n));
+    .clk(sram_clk), .reset(pin_reset[GROUP_CONTROL]), .d(1'b0), .q(sram_output_enable_n));
   output_register #(.IO_CELLS(IO_CELLS), .RESET_HIGH(1'b0)) clock_enable_cell (
-    .clk(sram_clk), .reset(sram_reset), .d(1'b0), .q(sram_clock_enable_n));
+    .clk(sram_clk), .reset(pin_reset[GROUP_CONTROL]), .d(1'b0), .q(sram_clock_enable_n));
 
   for (genvar i = 0; i < 8; i++) begin : g_byte_write
     output_register #(.IO_CELLS(IO_CELLS), .RESET_HIGH(1'b0)) pin (
-      .clk(sram_clk), .reset(sram_reset), .d(1'b0), .q(sram_byte_write_n[i]));
+      .clk(sram_clk), .reset(pin_reset[GROUP_BYTE_WRITE + i / 4]), .d(1'b0), .q(sram_byte_write_n[i]));
   end
 
   // The output enable goes to 72 pins along the top edge, so each group of nine pins has its
   // own copy of write_stage_valid[1]; keep stops synthesis from merging the copies.
   logic [7:0] drive_copy;
 
-  (* keep *) always_ff @(posedge sram_clk or posedge sram_reset)
-    if (sram_reset) drive_copy <= '0;
-    else            drive_copy <= {8{write_stage_valid[0]}};
+  for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_drive
+    (* keep *) always_ff @(posedge sram_clk or posedge pin_reset[g])
+      if (pin_reset[g]) drive_copy[g] <= 1'b0;
+      else              drive_copy[g] <= write_stage_valid[0];
+  end
 
   for (genvar i = 0; i < 72; i++) begin : g_data
     data_cell #(.IO_CELLS(IO_CELLS), .CAPTURE_DELAY(CAPTURE_DELAY), .CAPTURE_SHIFTED(CAPTURE_SHIFTED)) pin (
-      .clk(sram_clk), .capture_clk(sram_capture_clk), .reset(sram_reset),
+      .clk(sram_clk), .capture_clk(sram_capture_clk), .reset(pin_reset[i / 9]),
       .drive(drive_copy[i / 9]), .d(write_stage_word[1][i]), .q(data_in[i]),
       .pad(sram_data[i]));
   end
