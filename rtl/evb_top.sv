@@ -62,14 +62,14 @@ module evb_top
   logic [31:0] outage_cycles;
   logic count_outage;
 
-  logic full_reset_request;
+  logic full_reset_request, sram_reset_request;
   logic [1:0] link_reset_request;
   logic [PORTS-1:0] tx_reset_request, rx_reset_request;
 
   clock_reset clocks (
     .reference_clock, .detector_clock, .board_reset_n,
     .rx_clock(rgmii_rxc),
-    .full_reset_request, .link_reset_request, .tx_reset_request, .rx_reset_request,
+    .full_reset_request, .sram_reset_request, .link_reset_request, .tx_reset_request, .rx_reset_request,
     .core_clock(core_clk), .core_reset,
     .tx_clock(tx_clk), .tx_reset, .tx_reset_at_core,
     .sram_clock(sram_clk_int), .sram_capture_clock(sram_capture_clk), .sram_reset, .sram_reset_at_core,
@@ -81,10 +81,11 @@ module evb_top
 
   // Every core unit takes its own registered copy of the core reset, so that the reset does
   // not reach across the die in the cycle it is used
-  localparam int CORE_UNITS = LINKS + PORTS + 6;
+  localparam int CORE_UNITS = LINKS + PORTS + 8;
   localparam int RESET_MERGER = LINKS + PORTS, RESET_SEGMENTER = RESET_MERGER + 1,
                  RESET_INDEX = RESET_MERGER + 2, RESET_STORE = RESET_MERGER + 3,
-                 RESET_SCHEDULER = RESET_MERGER + 4, RESET_HOST = RESET_MERGER + 5;
+                 RESET_SCHEDULER = RESET_MERGER + 4, RESET_HOST = RESET_MERGER + 5,
+                 RESET_CREDIT = RESET_MERGER + 6, RESET_FRAMER = RESET_MERGER + 7;
   logic [CORE_UNITS-1:0] unit_reset;
 
   for (genvar u = 0; u < CORE_UNITS; u++) begin : g_unit_reset
@@ -125,6 +126,8 @@ module evb_top
   logic [31:0] status_held, resume_event_held, outage_cycles_held;
   logic [12:0] index_used_held;
   logic [STORE_ADDR_W:0] store_used_held;
+  logic [LINKS-1:0] link_aligned_held, link_wait_set_held;
+  logic [LINKS-1:0] link_aligned, link_in_wait_set;
 
   always_ff @(posedge core_clk) begin
     status_held        <= status;
@@ -132,6 +135,8 @@ module evb_top
     store_used_held    <= store_used;
     resume_event_held  <= resume_event;
     outage_cycles_held <= outage_cycles;
+    link_aligned_held  <= link_aligned;
+    link_wait_set_held <= link_in_wait_set;
   end
 
   host_regs host (
@@ -139,10 +144,11 @@ module evb_top
     .qspi_sck, .qspi_cs_n, .qspi_io_in(qspi_io), .qspi_io_out(qspi_out), .qspi_io_oe(qspi_oe),
     .mdc, .mdio_in(mdio), .mdio_out, .mdio_oe,
     .config_out(config_value), .table_write_valid, .table_write,
-    .full_reset_request, .link_reset_request, .tx_reset_request, .rx_reset_request,
+    .full_reset_request, .sram_reset_request, .link_reset_request, .tx_reset_request, .rx_reset_request,
     .host_interrupt_n,
     .status(status_held), .index_used(index_used_held), .store_used(store_used_held),
     .resume_event(resume_event_held), .outage_cycles(outage_cycles_held), .delay_tap(delay_tap_core),
+    .link_aligned(link_aligned_held), .link_wait_set(link_wait_set_held),
     .count_pulses
   );
 
@@ -152,7 +158,7 @@ module evb_top
   assign mdio = mdio_oe ? mdio_out : 1'bz;
 
   // link receivers
-  logic [LINKS-1:0] link_aligned, fragment_valid, fragment_ready, data_valid, data_ready;
+  logic [LINKS-1:0] fragment_valid, fragment_ready, data_valid, data_ready;
   fragment_desc_t [LINKS-1:0] fragment;
   logic [LINKS-1:0][63:0] link_data;
   logic [LINKS-1:0] link_outage;
@@ -186,7 +192,6 @@ module evb_top
   logic event_valid, event_ready, word_valid, word_ready, word_last;
   event_desc_t event_desc;
   logic [127:0] word;
-  logic [LINKS-1:0] link_in_wait_set;
   logic out_of_step;
 
   event_merger merger (
@@ -221,6 +226,11 @@ module evb_top
   logic write_lost;
   logic [SLOT_W-1:0] write_lost_slot;
   logic [SLOT_W-1:0] written_slot, sent_slot;
+  logic [DEST_W-1:0] sent_destination;
+  frame_class_t sent_class;
+  logic [DESTINATIONS-1:0] direct_allowed;
+  logic fresh_valid;
+  fresh_frame_t fresh_frame;
 
   fresh_segmenter segmenter (
     .clk(core_clk), .reset(unit_reset[RESET_SEGMENTER]), .config_in(config_value),
@@ -232,29 +242,53 @@ module evb_top
     .close_valid, .close_end,
     .store_valid, .store_ready, .store_write,
     .direct_room, .frame_valid, .frame_ready, .frame_data, .frame_last, .frame_meta,
+    .direct_allowed, .fresh_valid, .fresh_frame,
     .count_frame(count_pulses[COUNT_FRAME_BUILT])
   );
+
+  // resend and credit unit to the index
+  logic lookup_valid, lookup_ready, lookup_queue_full, lookup_result_valid;
+  lookup_mode_t lookup_mode;
+  logic [31:0] lookup_esn;
+  logic [DEST_W-1:0] lookup_destination;
+  logic [15:0] lookup_first, lookup_last, lookup_packets, lookup_sent;
+  logic [2:0] lookup_verdict;
+  logic [STORE_ADDR_W-1:0] lookup_base;
+  logic [8:0] lookup_stride, lookup_last_words;
+  logic read_done_valid, read_done_ready, read_fail_valid, read_fail_ready;
+  logic [SLOT_W-1:0] read_done_slot, read_fail_slot;
+  logic release_valid, release_ready, release_mark, release_force;
+  logic [31:0] release_esn, tail_esn;
+  logic [DEST_W-1:0] release_destination;
+  logic skip_valid, skip_ready;
+  logic [SLOT_W-1:0] skip_slot;
+  logic index_sent_valid;
+
+  // resends, notices and the reset drops of them are not new packets, so the index counts
+  // only direct and deferred frames as sent
+  assign index_sent_valid = sent_valid && (sent_class == FRAME_DIRECT || sent_class == FRAME_DEFERRED);
 
   packet_index index (
     .clk(core_clk), .reset(unit_reset[RESET_INDEX]), .config_in(config_value),
     .allocate_ready, .allocate_valid, .allocate_esn, .allocate_destination,
     .allocate_packets, .allocate_stride, .allocate_base,
     .close_valid, .close_end,
-    .written_valid, .written_slot, .sent_valid, .sent_slot,
+    .written_valid, .written_slot, .sent_valid(index_sent_valid), .sent_slot,
     .index_used, .store_used, .stall, .throttle,
     .write_lost, .write_lost_slot,
-    .skip_valid(1'b0), .skip_ready(), .skip_slot('0),
-    .lookup_valid(1'b0), .lookup_ready(), .lookup_fetch(1'b0), .lookup_esn('0), .lookup_destination('0),
-    .lookup_first('0), .lookup_last('0), .lookup_queue_full(1'b0), .lookup_result_valid(), .lookup_verdict(),
-    .lookup_base(), .lookup_stride(), .lookup_packets(), .lookup_last_words(),
-    .read_done_valid(1'b0), .read_done_ready(), .read_done_slot('0),
-    .read_fail_valid(1'b0), .read_fail_ready(), .read_fail_slot('0),
-    .release_valid(1'b0), .release_ready(), .release_mark(1'b0), .release_esn('0), .release_destination('0),
-    .tail_esn()
+    .skip_valid, .skip_ready, .skip_slot,
+    .lookup_valid, .lookup_ready, .lookup_mode, .lookup_esn, .lookup_destination,
+    .lookup_first, .lookup_last, .lookup_queue_full, .lookup_result_valid, .lookup_verdict,
+    .lookup_base, .lookup_stride, .lookup_packets, .lookup_last_words, .lookup_sent,
+    .read_done_valid, .read_done_ready, .read_done_slot,
+    .read_fail_valid, .read_fail_ready, .read_fail_slot,
+    .release_valid, .release_ready, .release_mark, .release_force, .release_esn, .release_destination,
+    .tail_esn
   );
 
   // store
-  logic read_ready, read_data_valid, read_failed;
+  logic read_valid, read_ready, read_data_valid, read_data_ready, read_failed;
+  store_read_t read_request;
   store_read_data_t read_data;
   logic [3:0] read_failed_tag;
 
@@ -262,8 +296,8 @@ module evb_top
     .clk(core_clk), .reset(unit_reset[RESET_STORE]), .sram_clk(sram_clk_int), .sram_reset, .sram_capture_clk,
     .write_valid(store_valid), .write_ready(store_ready), .write_request(store_write),
     .written_valid, .written_slot,
-    .read_valid(1'b0), .read_ready, .read_request('0),
-    .read_data_valid, .read_data_ready(1'b1), .read_data,
+    .read_valid, .read_ready, .read_request,
+    .read_data_valid, .read_data_ready, .read_data,
     .read_failed, .read_failed_tag, .write_lost, .write_lost_slot,
     .count_corrected(count_pulses[COUNT_STORE_CORRECTED]),
     .count_uncorrectable(count_pulses[COUNT_STORE_UNCORRECTABLE]),
@@ -278,19 +312,25 @@ module evb_top
   logic [PORTS-1:0][63:0] tx_data;
   logic [PORTS-1:0][2:0] tx_last_bytes;
   logic [PORTS-1:0] port_count_frame;
+  logic service_valid, service_ready, service_last;
+  logic [127:0] service_data;
+  frame_meta_t service_meta;
+  frame_class_t service_class;
 
   port_scheduler scheduler (
     .clk(core_clk), .reset(unit_reset[RESET_SCHEDULER]), .port_reset(tx_reset_at_core),
     .direct_room, .frame_valid, .frame_ready, .frame_data, .frame_last, .frame_meta,
+    .service_valid, .service_ready, .service_data, .service_last, .service_meta, .service_class,
     .tx_valid, .tx_ready, .tx_data, .tx_last, .tx_last_bytes,
-    .sent_valid, .sent_slot, .sent_dropped, .count_frame(port_count_frame)
+    .sent_valid, .sent_slot, .sent_dropped, .sent_destination, .sent_class,
+    .count_frame(port_count_frame)
   );
 
   // a frame thrown away by a port reset counts as handed to its port: it stays in the store for resends
   assign count_pulses[COUNT_FRAME_SENT]    = sent_valid && !sent_dropped;
   assign count_pulses[COUNT_FRAME_DROPPED] = sent_valid && sent_dropped;
 
-  logic [PORTS-1:0] rx_valid;
+  logic [PORTS-1:0] rx_valid, rx_ready;
   logic [PORTS-1:0][63:0] rx_data;
   logic [PORTS-1:0] rx_last;
   logic [PORTS-1:0][2:0] rx_last_bytes;
@@ -310,7 +350,7 @@ module evb_top
       .address(config_value.port_address[p]), .control_udp_port(config_value.control_udp_port),
       .tx_valid(tx_valid[p]), .tx_ready(tx_ready[p]), .tx_data(tx_data[p]),
       .tx_last(tx_last[p]), .tx_last_bytes(tx_last_bytes[p]),
-      .rx_valid(rx_valid[p]), .rx_ready(1'b1), .rx_data(rx_data[p]), .rx_last(rx_last[p]),
+      .rx_valid(rx_valid[p]), .rx_ready(rx_ready[p]), .rx_data(rx_data[p]), .rx_last(rx_last[p]),
       .rx_last_bytes(rx_last_bytes[p]), .rx_source_ip(rx_source_ip[p]), .rx_source_port(rx_source_port[p]),
       .rgmii_txc(rgmii_txc[p]), .rgmii_txd(rgmii_txd[p*4 +: 4]), .rgmii_tx_ctl(rgmii_tx_ctl[p]),
       .rgmii_rxd(rgmii_rxd[p*4 +: 4]), .rgmii_rx_ctl(rgmii_rx_ctl[p]),
@@ -322,10 +362,55 @@ module evb_top
     );
   end
 
-  // control messages are counted and dropped until the resend and credit unit exists
-  assign count_pulses[COUNT_MESSAGE_DROPPED] = |(rx_valid & rx_last);
+  // store-read framer
+  logic resend_valid, resend_ready, deferred_valid, deferred_ready, completion_valid, completion_ready;
+  framer_pkg::framer_request_t resend_request, deferred_request;
+  framer_pkg::framer_completion_t completion;
+  logic framer_frame_valid, framer_frame_ready, framer_frame_last, framer_frame_resend;
+  logic [127:0] framer_frame_data;
+  frame_meta_t framer_frame_meta;
+
+  resend_framer framer (
+    .clk(core_clk), .reset(unit_reset[RESET_FRAMER]),
+    .resend_valid, .resend_ready, .resend_request,
+    .deferred_valid, .deferred_ready, .deferred_request,
+    .read_valid, .read_ready, .read_request,
+    .read_data_valid, .read_data_ready, .read_data, .read_failed, .read_failed_tag,
+    .frame_valid(framer_frame_valid), .frame_ready(framer_frame_ready), .frame_data(framer_frame_data),
+    .frame_last(framer_frame_last), .frame_meta(framer_frame_meta), .frame_resend(framer_frame_resend),
+    .completion_valid, .completion_ready, .completion
+  );
+
+  // resend and credit unit
+  logic throttle_hold;
+
+  resend_credit credit (
+    .clk(core_clk), .reset(unit_reset[RESET_CREDIT]), .config_in(config_value),
+    .table_write_valid, .table_write,
+    .message_valid(rx_valid), .message_ready(rx_ready), .message_data(rx_data), .message_last(rx_last),
+    .message_last_bytes(rx_last_bytes), .message_source_ip(rx_source_ip),
+    .direct_allowed, .fresh_valid, .fresh_frame,
+    .sent_valid, .sent_dropped, .sent_slot, .sent_destination, .sent_class,
+    .lookup_valid, .lookup_ready, .lookup_mode, .lookup_esn, .lookup_destination,
+    .lookup_first, .lookup_last, .lookup_queue_full,
+    .lookup_result_valid, .lookup_verdict, .lookup_base, .lookup_stride,
+    .lookup_packets, .lookup_last_words, .lookup_sent,
+    .read_done_valid, .read_done_ready, .read_done_slot,
+    .read_fail_valid, .read_fail_ready, .read_fail_slot,
+    .release_valid, .release_ready, .release_mark, .release_force, .release_esn, .release_destination,
+    .skip_valid, .skip_ready, .skip_slot, .tail_esn,
+    .resend_valid, .resend_ready, .resend_request,
+    .deferred_valid, .deferred_ready, .deferred_request,
+    .completion_valid, .completion_ready, .completion,
+    .framer_frame_valid, .framer_frame_ready, .framer_frame_data, .framer_frame_last,
+    .framer_frame_meta, .framer_frame_resend,
+    .service_valid, .service_ready, .service_data, .service_last, .service_meta, .service_class,
+    .throttle_level(throttle), .throttle_hold,
+    .count_message_dropped(count_pulses[COUNT_MESSAGE_DROPPED]),
+    .count_pulses(count_pulses[COUNT_RANGE_QUEUED +: 8])
+  );
+
   assign count_pulses[COUNT_OUTAGE] = count_outage;
-  assign count_pulses[COUNTERS-1:COUNT_FRAME_DROPPED+1] = '0;
 
   // trigger outputs, registered in the core domain
   // Throttle also holds while the store is in reset, because nothing can be stored then, and the
@@ -335,7 +420,7 @@ module evb_top
       trigger_throttle    <= 1'b1;
       trigger_out_of_step <= 1'b1;
     end else begin
-      trigger_throttle    <= throttle || sram_reset_at_core || !config_value.run_enable;
+      trigger_throttle    <= throttle || throttle_hold || sram_reset_at_core || !config_value.run_enable;
       trigger_out_of_step <= out_of_step || |(config_value.link_enable & ~link_aligned);
     end
 

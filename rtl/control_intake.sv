@@ -1,0 +1,279 @@
+// Control message intake
+//
+// We take one whole message at a time from the six RX FIFOs, in round-robin order and at one
+// beat a cycle. The header beat stays in registers and the data beats go to a small distributed
+// RAM. Once the last beat is in, every check is made in one step against the own copy of the
+// destination table, and a valid message is read back as items in message order, while an
+// invalid one only gives its drop pulse.
+module control_intake
+  import evb_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  evb_config_t config_in,
+  input  logic table_write_valid,
+  input  table_write_t table_write,
+
+  // control messages from the MAC RX FIFOs
+  input  logic [PORTS-1:0] message_valid,
+  output logic [PORTS-1:0] message_ready,
+  input  logic [PORTS-1:0][63:0] message_data,       // first byte in [63:56]
+  input  logic [PORTS-1:0] message_last,
+  input  logic [PORTS-1:0][2:0] message_last_bytes,  // bytes in the last beat minus one
+  input  logic [PORTS-1:0][31:0] message_source_ip,  // held for the whole message
+
+  input  logic [DESTINATIONS-1:0][5:0] resend_free,  // free ranges per destination queue
+
+  output logic item_valid,
+  input  logic item_ready,
+  output message_item_t item,
+  output logic count_message_dropped
+);
+
+  // A release with 32 singles is the longest legal message, 140 bytes in 18 beats. Beats 1 to
+  // 16 go to the buffer rows 0 to 15, and the single ESN in the top half of beat 17 to a register.
+  localparam int BUFFER_ROWS = 16;
+  localparam logic [4:0] BEATS_SATURATED = 5'd31;
+
+  // ---------------------------------------------------------------------------------------
+  // Destination table copy: IP, enable and port
+
+  typedef struct packed {
+    logic [31:0] ip;
+    logic enable;
+    logic [PORT_W-1:0] port;
+  } table_entry_t;
+
+  // The entry read is timed from the registered destination, which would let synthesis take
+  // a whole block RAM for 64 words, so we keep it in distributed RAM.
+  (* ram_style = "distributed" *) table_entry_t table_memory [DESTINATIONS];
+  logic [DESTINATIONS-1:0] table_written;
+  logic table_update;
+
+  assign table_update = table_write_valid && table_write.table_id == TABLE_DESTINATION;
+
+  always_ff @(posedge clk)
+    if (table_update)
+      table_memory[table_write.index] <= '{ip: table_write.destination.ip,
+                                           enable: table_write.destination.enable,
+                                           port: table_write.destination.port};
+
+  // The RAM keeps its contents through a reset, so an entry counts only once written again.
+  always_ff @(posedge clk)
+    if (reset)
+      table_written <= '0;
+    else if (table_update)
+      table_written[table_write.index] <= 1'b1;
+
+  // ---------------------------------------------------------------------------------------
+  // States
+
+  typedef enum logic [2:0] {
+    INTAKE_IDLE, INTAKE_RECEIVE, INTAKE_WAIT, INTAKE_DECIDE, INTAKE_EMIT
+  } intake_state_t;
+
+  intake_state_t state;
+
+  // message
+  logic [PORT_W-1:0] port, last_port;
+  logic [4:0]  beats;
+  logic [2:0]  last_bytes;
+  logic [7:0]  message_type, version, epoch, count, destination;
+  logic [31:0] source_ip;
+  logic [31:0] final_single;
+
+  // data beats
+  logic [63:0] buffer [BUFFER_ROWS];
+  logic        beat_accept;
+  logic [63:0] beat;
+
+  // checks
+  table_entry_t entry;
+  logic [5:0]  room;
+  logic        item_quiet;
+  logic        source_good, destination_good, epoch_good, version_good, shape_good;
+  logic        gap_shape, release_shape, credit_shape;
+  logic        message_good;
+
+  // items
+  logic [5:0]  item_index, item_final;
+  logic [63:0] item_row;
+  logic [31:0] item_word;
+  logic        item_load;
+
+  // ---------------------------------------------------------------------------------------
+  // Round-robin choice of the next port
+
+  logic              grant_found;
+  logic [PORT_W-1:0] grant_port;
+
+  always_comb begin
+    grant_found = 1'b0;
+    grant_port  = last_port;
+    for (int step = 1; step <= PORTS; step++) begin
+      logic [PORT_W:0] candidate;
+      candidate = {1'b0, last_port} + (PORT_W + 1)'(step);
+      if (candidate >= (PORT_W + 1)'(PORTS))
+        candidate = candidate - (PORT_W + 1)'(PORTS);
+      if (!grant_found && message_valid[candidate[PORT_W-1:0]]) begin
+        grant_found = 1'b1;
+        grant_port  = candidate[PORT_W-1:0];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Receive
+
+  always_comb
+    for (int p = 0; p < PORTS; p++)
+      message_ready[p] = state == INTAKE_RECEIVE && port == PORT_W'(p) && !reset;
+
+  assign beat        = message_data[port];
+  assign beat_accept = state == INTAKE_RECEIVE && message_valid[port];
+
+  always_ff @(posedge clk)
+    if (beat_accept && beats >= 5'd1 && beats <= 5'(BUFFER_ROWS))
+      buffer[4'(beats - 5'd1)] <= beat;
+
+  always_ff @(posedge clk)
+    if (beat_accept) begin
+      if (beats == 5'd0) begin
+        message_type <= beat[63:56];
+        version      <= beat[55:48];
+        epoch        <= beat[47:40];
+        count        <= beat[39:32];
+        destination  <= beat[31:24];
+        source_ip    <= message_source_ip[port];
+      end
+      if (beats == 5'(BUFFER_ROWS + 1))
+        final_single <= beat[63:32];
+      if (beats != BEATS_SATURATED)
+        beats <= beats + 5'd1;
+      last_bytes <= message_last_bytes[port];
+    end else if (state == INTAKE_IDLE)
+      beats <= '0;
+
+  // ---------------------------------------------------------------------------------------
+  // Checks, all made in the cycle the state leaves INTAKE_WAIT
+
+  assign entry = table_memory[destination[DEST_W-1:0]];
+  assign room  = resend_free[destination[DEST_W-1:0]];
+
+  // Each type's exact payload length, as beats and bytes in the last beat:
+  // gap report 8 + 8 x count, release 12 + 4 x count, credit 12.
+  assign gap_shape     = message_type == MSG_GAP_REPORT && count >= 8'd1 && count <= 8'(GAP_RANGES_MAX) &&
+                         beats == 5'(count) + 5'd1 && last_bytes == 3'd7 && room >= count[5:0];
+  assign release_shape = message_type == MSG_RELEASE && count <= 8'(RELEASE_SINGLES_MAX) &&
+                         beats == 5'd2 + 5'(count[5:1]) && last_bytes == (count[0] ? 3'd7 : 3'd3);
+  assign credit_shape  = message_type == MSG_CREDIT && count == 8'd1 &&
+                         beats == 5'd2 && last_bytes == 3'd3;
+
+  always_ff @(posedge clk)
+    if (state == INTAKE_WAIT) begin
+      source_good      <= source_ip == entry.ip;
+      destination_good <= destination[7:DEST_W] == '0 && table_written[destination[DEST_W-1:0]] &&
+                          entry.enable && entry.port < PORT_W'(PORTS);
+      epoch_good       <= epoch == config_in.run_epoch;
+      version_good     <= version == MSG_VERSION;
+      shape_good       <= gap_shape || release_shape || credit_shape;
+    end
+
+  assign message_good = source_good && destination_good && epoch_good && version_good && shape_good;
+
+  // ---------------------------------------------------------------------------------------
+  // Sequence
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      state      <= INTAKE_IDLE;
+      port       <= '0;
+      last_port  <= PORT_W'(PORTS - 1);
+      item_quiet <= 1'b0;
+      count_message_dropped <= 1'b0;
+    end else begin
+      item_quiet <= !item_valid;
+      count_message_dropped <= 1'b0;
+
+      case (state)
+        INTAKE_IDLE:
+          if (grant_found) begin
+            port      <= grant_port;
+            last_port <= grant_port;
+            state     <= INTAKE_RECEIVE;
+          end
+
+        INTAKE_RECEIVE:
+          if (beat_accept && message_last[port])
+            state <= INTAKE_WAIT;
+
+        // The room check waits until the previous message's last item has been gone a full
+        // cycle, so resend_free may take up to a cycle to count an item.
+        INTAKE_WAIT:
+          if (!item_valid && item_quiet)
+            state <= INTAKE_DECIDE;
+
+        INTAKE_DECIDE:
+          if (message_good)
+            state <= INTAKE_EMIT;
+          else begin
+            count_message_dropped <= 1'b1;
+            state <= INTAKE_IDLE;
+          end
+
+        INTAKE_EMIT:
+          if (item_load && item_index == item_final)
+            state <= INTAKE_IDLE;
+
+        default: state <= INTAKE_IDLE;
+      endcase
+    end
+
+  // ---------------------------------------------------------------------------------------
+  // Items, in message order
+
+  // Gap range k is row k, release item j (mark first) is half j[0] of row j >> 1.
+  logic [3:0] item_row_index;
+
+  assign item_row_index = message_type == MSG_GAP_REPORT ? item_index[3:0] : item_index[4:1];
+  assign item_row       = buffer[item_row_index];
+  assign item_word      = item_index[5] ? final_single :
+                          (message_type == MSG_RELEASE && item_index[0]) ? item_row[31:0] : item_row[63:32];
+  assign item_load      = state == INTAKE_EMIT && (!item_valid || item_ready);
+
+  always_ff @(posedge clk)
+    if (state == INTAKE_DECIDE) begin
+      item_index <= '0;
+      case (message_type)
+        MSG_GAP_REPORT: item_final <= count[5:0] - 6'd1;
+        MSG_RELEASE:    item_final <= count[5:0];
+        default:        item_final <= '0;
+      endcase
+    end else if (item_load)
+      item_index <= item_index + 6'd1;
+
+  always_ff @(posedge clk)
+    if (reset)
+      item_valid <= 1'b0;
+    else if (item_load)
+      item_valid <= 1'b1;
+    else if (item_ready)
+      item_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (item_load) begin
+      case (message_type)
+        MSG_GAP_REPORT: item.kind <= ITEM_GAP;
+        MSG_RELEASE:    item.kind <= item_index == '0 ? ITEM_MARK : ITEM_SINGLE;
+        default:        item.kind <= ITEM_CREDIT;
+      endcase
+      item.destination <= destination[DEST_W-1:0];
+      item.port        <= port;
+      item.value       <= item_word;
+      item.first       <= item_row[31:16];
+      item.last        <= item_row[15:0];
+      item.first_item  <= item_index == '0;
+      item.last_item   <= item_index == item_final;
+    end
+
+endmodule

@@ -1,0 +1,315 @@
+// Per-destination credit, direct-queue and deferral counts
+//
+// Every count that a fresh frame, a sent frame, a cursor step or a credit message changes is
+// kept per destination in distributed RAM. One operation a cycle is chosen, and in the next
+// cycle it reads and writes back the counts of its destination, so no operation ever sees a
+// stale count. The flags that direct_allowed and the deferred cursor need are worked out from
+// the written counts in the two cycles after that, together with direct_allowed itself.
+module credit_engine
+  import evb_pkg::*;
+#(
+  parameter int PACKET_W = 7
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic [DESTINATIONS-1:0] enabled,       // enabled, port below 6
+  input  logic [DESTINATIONS-1:0] same_port,     // table port is the port of the last fresh frame
+
+  input  logic fresh_valid,
+  input  fresh_frame_t fresh_frame,
+
+  input  logic sent_valid,
+  input  logic [DEST_W-1:0] sent_destination,
+  input  frame_class_t sent_class,
+
+  // cursor steps and deferred drops
+  input  logic step_valid,
+  output logic step_ready,
+  input  logic [DEST_W-1:0] step_destination,
+  input  logic step_pass,                        // one deferred frame fetched or skipped
+  input  logic step_fetch,                       // it went to the framer
+  input  logic step_charge,                      // it counts against credit
+  input  logic step_drop,                        // a fetched frame was dropped by the framer
+  input  logic [SLOT_W-1:0] step_cursor_slot,
+  input  logic [PACKET_W-1:0] step_cursor_packet,
+
+  input  logic credit_valid,
+  output logic credit_ready,
+  input  logic [DEST_W-1:0] credit_destination,
+  input  logic [31:0] credit_limit,
+
+  output logic [DESTINATIONS-1:0] direct_allowed,
+  output logic [DESTINATIONS-1:0] credit_ok,
+  output logic [DESTINATIONS-1:0] direct_empty,
+  output logic [DESTINATIONS-1:0] pending,       // deferred frames left to fetch
+  output logic [DESTINATIONS-1:0] deferred,      // deferred frames left to fetch or in flight
+
+  input  logic [DEST_W-1:0] cursor_destination,
+  output logic [SLOT_W-1:0] cursor_slot,
+  output logic [PACKET_W-1:0] cursor_packet,
+  input  logic [DEST_W-1:0] status_destination,
+  output logic [31:0] status_handed,             // fresh frames sent or passed
+  output logic [31:0] status_limit
+);
+
+  // A stored packet takes at least 12 words, so the store holds fewer than 2^18 frames.
+  localparam int PENDING_W  = 18;
+  localparam int INFLIGHT_W = 5;
+  localparam int DIRECT_W   = 8;
+  localparam int SENT_DEPTH = 16;
+
+  typedef struct packed {
+    logic [31:0] remaining;                      // limit minus frames charged
+    logic [DIRECT_W-1:0] direct;                 // frames in a direct queue
+    logic [PENDING_W-1:0] pending;
+    logic [INFLIGHT_W-1:0] inflight;
+  } counts_t;
+
+  typedef struct packed {
+    logic [SLOT_W-1:0] slot;
+    logic [PACKET_W-1:0] packet;
+  } cursor_t;
+
+  // start-up clear
+  logic initializing;
+  logic [DEST_W-1:0] init_index;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      initializing <= 1'b1;
+      init_index   <= '0;
+    end else if (initializing) begin
+      init_index <= init_index + 1'b1;
+      if (init_index == DEST_W'(DESTINATIONS - 1))
+        initializing <= 1'b0;
+    end
+
+  // Sent frames can come every cycle with no ready, so they wait in a FIFO. The engine serves
+  // them ahead of everything but fresh frames, which come at most every fifth cycle. A frame
+  // dropped by a port reset counts as handed to the port, as in the index.
+  logic [DEST_W:0] sent_entry;
+  (* ram_style = "distributed" *) logic [DEST_W:0] sent_memory [SENT_DEPTH];
+  logic [$clog2(SENT_DEPTH):0] sent_write, sent_read;
+  logic sent_waiting, sent_take, sent_any;
+
+  always_ff @(posedge clk) begin
+    sent_any   <= sent_valid && !reset && (sent_class == FRAME_DIRECT || sent_class == FRAME_DEFERRED);
+    sent_entry <= {sent_class == FRAME_DEFERRED, sent_destination};
+  end
+
+  always_ff @(posedge clk)
+    if (sent_any)
+      sent_memory[sent_write[$clog2(SENT_DEPTH)-1:0]] <= sent_entry;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      sent_write <= '0;
+      sent_read  <= '0;
+    end else begin
+      if (sent_any)
+        sent_write <= sent_write + 1'b1;
+      if (sent_take)
+        sent_read <= sent_read + 1'b1;
+    end
+
+  assign sent_waiting = sent_write != sent_read;
+
+  logic [DEST_W:0] sent_head;
+  assign sent_head = sent_memory[sent_read[$clog2(SENT_DEPTH)-1:0]];
+
+  // Credit messages: the limit only rises, and the rise goes to the engine as a delta. The old
+  // limit is registered before the compare, and one message at a time is in these two steps.
+  (* ram_style = "distributed" *) logic [31:0] limit_memory [DESTINATIONS];
+  logic credit_read, credit_held, credit_take;
+  logic [DEST_W-1:0] credit_read_destination, credit_held_destination;
+  logic [31:0] credit_read_limit, limit_old, limit_delta, credit_delta;
+  logic limit_raised;
+
+  assign credit_ready = !credit_read && !credit_held && !initializing && !reset;
+
+  always_ff @(posedge clk) begin
+    if (credit_valid && credit_ready) begin
+      credit_read_destination <= credit_destination;
+      credit_read_limit       <= credit_limit;
+      limit_old               <= limit_memory[credit_destination];
+    end
+    credit_read <= credit_valid && credit_ready;
+  end
+
+  assign limit_delta  = credit_read_limit - limit_old;
+  assign limit_raised = credit_read && limit_delta != '0 && !limit_delta[31];
+
+  always_ff @(posedge clk)
+    if (initializing)
+      limit_memory[init_index] <= '0;
+    else if (limit_raised)
+      limit_memory[credit_read_destination] <= credit_read_limit;
+
+  always_ff @(posedge clk)
+    if (reset)
+      credit_held <= 1'b0;
+    else if (limit_raised) begin
+      credit_held             <= 1'b1;
+      credit_held_destination <= credit_read_destination;
+      credit_delta            <= limit_delta;
+    end else if (credit_take)
+      credit_held <= 1'b0;
+
+  assign status_limit = limit_memory[status_destination];
+
+  // Operations are chosen in one cycle and made in the next, fresh frames first, then sent
+  // frames, cursor steps and credit rises. A fresh frame is taken straight from the port so
+  // that direct_allowed follows it in four cycles.
+  typedef struct packed {
+    logic [DEST_W-1:0] destination;
+    logic [31:0] remaining_add;
+    logic direct_up, direct_down;
+    logic pending_up, pending_down;
+    logic inflight_up, inflight_down;
+    logic handed_up;
+    logic cursor_start;                          // first deferred frame sets the cursor if none is left
+    logic cursor_step;
+    cursor_t cursor;
+  } operation_t;
+
+  logic fresh_take, step_take;
+  logic operation_valid;
+  operation_t chosen, operation;
+
+  always_comb begin
+    fresh_take  = fresh_valid && !initializing && !reset;
+    sent_take   = sent_waiting && !fresh_take && !initializing;
+    step_take   = step_valid && !fresh_take && !sent_waiting && !initializing;
+    credit_take = credit_held && !fresh_take && !sent_waiting && !step_valid && !initializing;
+
+    chosen = '{destination: credit_held_destination, remaining_add: credit_delta,
+               cursor: '{slot: step_cursor_slot, packet: step_cursor_packet}, default: '0};
+    if (fresh_take) begin
+      chosen.destination   = fresh_frame.destination;
+      chosen.remaining_add = fresh_frame.deferred ? 32'd0 : '1;
+      chosen.direct_up     = !fresh_frame.deferred;
+      chosen.pending_up    = fresh_frame.deferred;
+      chosen.cursor_start  = fresh_frame.deferred;
+      chosen.cursor        = '{slot: fresh_frame.esn[SLOT_W-1:0], packet: fresh_frame.packet[PACKET_W-1:0]};
+    end else if (sent_take) begin
+      chosen.destination   = sent_head[DEST_W-1:0];
+      chosen.remaining_add = '0;
+      chosen.handed_up     = 1'b1;
+      chosen.inflight_down = sent_head[DEST_W];
+      chosen.direct_down   = !sent_head[DEST_W];
+    end else if (step_take) begin
+      chosen.destination   = step_destination;
+      chosen.remaining_add = step_charge ? '1 : 32'd0;
+      chosen.pending_down  = step_pass;
+      chosen.cursor_step   = step_pass;
+      chosen.inflight_up   = step_fetch;
+      chosen.inflight_down = step_drop;
+      chosen.handed_up     = (step_pass && !step_fetch) || step_drop;
+    end
+  end
+
+  assign step_ready = step_take;
+
+  always_ff @(posedge clk) begin
+    operation_valid <= (fresh_take || sent_take || step_take || credit_take) && !reset;
+    operation       <= chosen;
+  end
+
+  // read, change and write back the counts of one destination
+  (* ram_style = "distributed" *) counts_t counts_memory [DESTINATIONS];
+  (* ram_style = "distributed" *) logic [31:0] handed_memory [DESTINATIONS];
+  (* ram_style = "distributed" *) cursor_t cursor_memory [DESTINATIONS];
+  counts_t counts, counts_new;
+
+  always_comb begin
+    counts                = counts_memory[operation.destination];
+    counts_new.remaining  = counts.remaining + operation.remaining_add;
+    counts_new.direct     = counts.direct + DIRECT_W'(operation.direct_up) - DIRECT_W'(operation.direct_down);
+    counts_new.pending    = counts.pending + PENDING_W'(operation.pending_up) - PENDING_W'(operation.pending_down);
+    counts_new.inflight   = counts.inflight + INFLIGHT_W'(operation.inflight_up)
+                            - INFLIGHT_W'(operation.inflight_down);
+  end
+
+  always_ff @(posedge clk)
+    if (initializing)
+      counts_memory[init_index] <= '0;
+    else if (operation_valid)
+      counts_memory[operation.destination] <= counts_new;
+
+  always_ff @(posedge clk)
+    if (initializing)
+      handed_memory[init_index] <= '0;
+    else if (operation_valid && operation.handed_up)
+      handed_memory[operation.destination] <= handed_memory[operation.destination] + 1'b1;
+
+  // The cursor is written a cycle later, from registers. The cursor reads it only after the
+  // pending flag of the same operation is up, which is no sooner.
+  logic cursor_write;
+  logic [DEST_W-1:0] cursor_write_destination;
+  cursor_t cursor_write_value;
+
+  always_ff @(posedge clk) begin
+    cursor_write             <= operation_valid && !reset &&
+                                (operation.cursor_step || (operation.cursor_start && counts.pending == '0));
+    cursor_write_destination <= operation.destination;
+    cursor_write_value       <= operation.cursor;
+  end
+
+  always_ff @(posedge clk)
+    if (cursor_write)
+      cursor_memory[cursor_write_destination] <= cursor_write_value;
+
+  assign {cursor_slot, cursor_packet} = cursor_memory[cursor_destination];
+  assign status_handed = handed_memory[status_destination];
+
+  // Flags from the written counts. The destination's own flags are worked out first and the
+  // vectors and direct_allowed a cycle later, because the vectors fan out across the unit.
+  // direct_allowed then follows a fresh frame in four cycles, still ahead of the next decision,
+  // which comes at least five cycles after the report.
+  logic written;
+  logic [DEST_W-1:0] written_destination;
+  counts_t written_counts;
+
+  always_ff @(posedge clk) begin
+    written             <= operation_valid && !reset;
+    written_destination <= operation.destination;
+    written_counts      <= counts_new;
+  end
+
+  logic [DESTINATIONS-1:0] flag_select;
+  logic flag_credit_ok, flag_direct_empty, flag_pending, flag_deferred;
+
+  always_ff @(posedge clk) begin
+    flag_select       <= written && !reset ? DESTINATIONS'(1) << written_destination : '0;
+    flag_credit_ok    <= written_counts.remaining != '0 && !written_counts.remaining[31];
+    flag_direct_empty <= written_counts.direct == '0;
+    flag_pending      <= written_counts.pending != '0;
+    flag_deferred     <= written_counts.pending != '0 || written_counts.inflight != '0;
+  end
+
+  logic [DESTINATIONS-1:0] credit_ok_next, direct_empty_next, pending_next, deferred_next;
+
+  always_comb
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      credit_ok_next[d]    = flag_select[d] ? flag_credit_ok : credit_ok[d];
+      direct_empty_next[d] = flag_select[d] ? flag_direct_empty : direct_empty[d];
+      pending_next[d]      = flag_select[d] ? flag_pending : pending[d];
+      deferred_next[d]     = flag_select[d] ? flag_deferred : deferred[d];
+    end
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      credit_ok      <= '0;
+      direct_empty   <= '1;
+      pending        <= '0;
+      deferred       <= '0;
+      direct_allowed <= '0;
+    end else begin
+      credit_ok      <= credit_ok_next;
+      direct_empty   <= direct_empty_next;
+      pending        <= pending_next;
+      deferred       <= deferred_next;
+      direct_allowed <= enabled & credit_ok_next & ~deferred_next & (same_port | direct_empty_next);
+    end
+
+endmodule

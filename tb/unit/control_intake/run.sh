@@ -1,0 +1,19 @@
+#!/bin/bash
+# Control intake: lint, then the unit test (Verilator)
+set -euo pipefail
+cd "$(dirname "$0")/../../.."
+out=${UNIT_BUILD:-build/unit}/control_intake
+mkdir -p "$out"
+rtl="rtl/evb_pkg.sv rtl/control_intake.sv"
+verilator --lint-only -Wall --top-module control_intake tb/unit/control_intake/lint.vlt $rtl
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out" --top-module tb_control_intake \
+  $rtl tb/unit/control_intake/tb_control_intake.sv >"$out/build.log" 2>&1 \
+  || { tail -30 "$out/build.log"; exit 1; }
+status=0
+# SEED picks another random sequence
+"$out/Vtb_control_intake" ${SEED:+"+verilator+seed+$SEED"} > "$out/run.log" 2>&1 || status=$?
+grep -v "^\s*$" "$out/run.log" | grep -v "^- " | grep -vE "^[0-9]+ passed, [0-9]+ failed" | tail -24
+line=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$out/run.log" | tail -1)
+echo "${line:-0 passed, 1 failed (no result line)}"
+[[ -n "$line" && "$line" =~ " 0 failed" ]] || status=1
+exit $status

@@ -1,0 +1,19 @@
+#!/bin/bash
+# Notice builder: lint, then the unit test (Verilator)
+set -euo pipefail
+cd "$(dirname "$0")/../../.."
+out=${UNIT_BUILD:-build/unit}/notice_builder
+mkdir -p "$out"
+rtl="rtl/evb_pkg.sv rtl/common/block_ram.sv rtl/notice_builder.sv"
+verilator --lint-only -Wall --top-module notice_builder tb/unit/notice_builder/lint.vlt $rtl
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out" --top-module tb_notice_builder \
+  $rtl tb/unit/notice_builder/tb_notice_builder.sv >"$out/build.log" 2>&1 \
+  || { tail -30 "$out/build.log"; exit 1; }
+status=0
+# SEED picks another random sequence
+"$out/Vtb_notice_builder" ${SEED:+"+verilator+seed+$SEED"} > "$out/run.log" 2>&1 || status=$?
+grep -v "^\s*$" "$out/run.log" | grep -v "^- " | grep -vE "^[0-9]+ passed, [0-9]+ failed" | tail -24
+line=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$out/run.log" | tail -1)
+echo "${line:-0 passed, 1 failed (no result line)}"
+[[ -n "$line" && "$line" =~ " 0 failed" ]] || status=1
+exit $status

@@ -1,0 +1,35 @@
+#!/bin/bash
+# Resend and credit unit with the real index and framer: lint, then the directed tests (Verilator).
+# RANDOM_EVENTS=n adds a random run of n events; TEST=name runs one test; SEED picks another sequence.
+set -euo pipefail
+cd "$(dirname "$0")/../../.."
+out=${UNIT_BUILD:-build/unit}/resend_credit
+mkdir -p "$out"
+unit="rtl/control_intake.sv rtl/notice_builder.sv rtl/credit_engine.sv rtl/resend_offset.sv rtl/resend_credit.sv"
+rtl="rtl/evb_pkg.sv rtl/framer_pkg.sv rtl/common/skid_buffer.sv rtl/common/block_ram.sv rtl/index_pulse_fifo.sv
+     rtl/segmenter_checksum.sv rtl/resend_framer.sv rtl/packet_index.sv $unit"
+status=0
+
+# same warnings as the design's lint target
+if ! verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module resend_credit \
+    rtl/evb_pkg.sv rtl/framer_pkg.sv rtl/common/skid_buffer.sv rtl/common/block_ram.sv $unit >"$out/lint.log" 2>&1; then
+  grep -E "^%(Error|Warning)" "$out/lint.log" | head -20
+  echo "lint: FAILED"
+  status=1
+fi
+
+# Verilator inlines the testbench's tasks at every call, so most of the C++ is testbench code.
+# Building it unoptimized halves the build and costs a few seconds of run time.
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 4 --Mdir "$out" \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+  --top-module tb_resend_credit -Itb/unit/resend_credit $rtl tb/unit/resend_credit/tb_resend_credit.sv \
+  >"$out/build.log" 2>&1 || { grep -E -A3 "^%Error" "$out/build.log" | head -30; exit 1; }
+
+"$out/Vtb_resend_credit" ${SEED:+"+verilator+seed+$SEED"} ${TEST:+"+test=$TEST"} ${RANDOM_EVENTS:+"+random=$RANDOM_EVENTS"} \
+  > "$out/run.log" 2>&1 || status=1
+grep -E "^FAIL" "$out/run.log" | head -40 || true
+sed -n '/^$/,$p' "$out/run.log" | grep -v "^$" | grep -v "^resend_credit:" || true
+line=$(grep -E "^resend_credit: [0-9]+ passed, [0-9]+ failed" "$out/run.log" | tail -1)
+echo "${line:-resend_credit: 0 passed, 1 failed (no result line)}"
+[[ -n "$line" && "$line" =~ " 0 failed" ]] || status=1
+exit $status
