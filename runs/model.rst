@@ -7,8 +7,64 @@ package, two threads, the generated checker compiled with ``gcc -O2 -mcx16``
 ``make -C model mutants`` were both run from the final state of the models.
 The design is described in ``doc/protocol_model.rst``.
 
-Final runs
-----------
+Runs at 8c99435, the pipeline model as built
+--------------------------------------------
+
+The pipeline model was brought to ``packet_index`` as built (four stages, the
+tail advance at most every third cycle, the two-step sweeps, RECHECK and PROBE)
+and split into five configurations. ``make model`` passed every configuration,
+on a machine loaded with other runs:
+
+.. code-block:: text
+
+   PASS protocol_store_m0: 8119839 states, 120 s, no error
+   PASS protocol_credit_m0: 1039689 states, 13 s, no error
+   PASS protocol_progress_m0: 1477328 states, 48 s, no error
+   PASS protocol_epoch_m0: 1660246 states, 20 s, no error
+   PASS protocol_notice_m0: 2984248 states, 102 s, no error
+   PASS pipeline_lookup_m0: 1635826 states, 62 s, no error
+   PASS pipeline_checks_m0: 1697580 states, 58 s, no error
+   PASS pipeline_pulses_m0: 1574296 states, 45 s, no error
+   PASS pipeline_marks_m0: 4475656 states, 76 s, no error
+   PASS pipeline_forced_m0: 51470 states, 0 s, no error
+
+``make -C model mutants`` ended every planted bug in its listed error:
+
+.. code-block:: text
+
+   PASS protocol_store_m1: planted bug found (read of a freed region) after 32982 states, 0 s
+   PASS protocol_store_m2: planted bug found (per-destination order) after 1343 states, 0 s
+   PASS protocol_store_m3: planted bug found (per-destination order) after 829 states, 0 s
+   PASS protocol_store_m4: planted bug found (read of a freed region) after 32978 states, 0 s
+   PASS protocol_store_m10: planted bug found (read of an unwritten packet) after 2876 states, 0 s
+   PASS protocol_credit_m2: planted bug found (per-destination order) after 878 states, 0 s
+   PASS protocol_credit_m9: planted bug found (credits never exceeded) after 16 states, 0 s
+   PASS protocol_progress_m5: planted bug found (liveness property "index drains" violated) after 1454468 states, 150 s
+   PASS protocol_progress_m6: planted bug found (liveness property "index drains" violated) after 674716 states, 25 s
+   PASS protocol_notice_m7: planted bug found (liveness property "index drains" violated) after 4000607 states, 126 s
+   PASS protocol_progress_m11: planted bug found (liveness property "index drains" violated) after 1560704 states, 53 s
+   PASS protocol_epoch_m8: planted bug found (credits never exceeded) after 260 states, 0 s
+   PASS pipeline_lookup_m1: planted bug found (tail decision differs from the shadow) after 443181 states, 11 s
+   PASS pipeline_lookup_m2: planted bug found (pipeline matches the shadow) after 7449 states, 0 s
+   PASS pipeline_lookup_m3: planted bug found (pipeline matches the shadow) after 16485 states, 1 s
+   PASS pipeline_lookup_m4: planted bug found (pipeline matches the shadow) after 1670925 states, 66 s
+   PASS pipeline_lookup_m5: planted bug found (tail decision differs from the shadow) after 543684 states, 17 s
+   PASS pipeline_lookup_m8: planted bug found (tail decision differs from the shadow) after 861650 states, 29 s
+   PASS pipeline_lookup_m9: planted bug found (lookup verdict differs from the shadow) after 320829 states, 7 s
+   PASS pipeline_marks_m6: planted bug found (tail decision differs from the shadow) after 139361 states, 1 s
+   PASS pipeline_marks_m7: planted bug found (mark decision differs from the shadow) after 12806797 states, 276 s
+
+Mutant marks 7 (the sweep skips the newest-sent step) needs about 12.8 million
+states and ran for 276 s, close to the five-minute limit, so it can time out on
+a slower or busier machine. The no-mark-sweep mutant of ``pipeline_marks`` was
+dropped, because at 4-bit ESNs its aliasing is not reached in five minutes, and
+``pipeline_lookup`` mutant 4 covers the missing sweep.
+
+Earlier runs
+------------
+
+Runs of the first models
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make -C model`` passed every configuration:
 
@@ -25,8 +81,8 @@ Final runs
 The whole target takes about eight minutes, compilation of the generated
 checkers included.
 
-Planted bugs
-------------
+Planted bugs of the first models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each row is one run of ``make -C model mutants``. The rule of the plan as
 written fails where the row says so, and the design rule in its place passes
