@@ -60,6 +60,11 @@ dividers are set by hand. For 133.33 MHz it proposes CLKOP_DIV 5 and a 667
 MHz VCO, which would also do. We keep 4, so that a coarse phase step of the
 capture clock is a quarter of the SRAM period and a fine step 1/32 of it.
 
+PLL_UR is the only PLL with PLLRST_ENA set, so that its RST input is live.
+The host SRAM reset drives it from the core clock. While RST is high the PLL
+stops its outputs and its lock falls, and after RST falls it locks again as at
+power-up.
+
 The reference enters on the ULC GPLL0 input, which has a dedicated path to
 PLL_UL only. It is not promoted to a primary clock, so it reaches PLL_UR over
 general routing across the top of the die. The detector clock pair sits on the
@@ -107,7 +112,15 @@ REQUEST_CYCLES           16      core cycles that a host reset request is held
 ABSENT_CYCLES            32      core cycles without a monitor edge before a clock is lost
 DETECTOR_SETTLE_CYCLES   256     core cycles that the link sides stay in reset after the
                                  detector clock is back
+SRAM_PLL_RESET_CYCLES    256     core cycles that PLL_UR is held in reset for a host SRAM
+                                 reset (3.4 us)
 ======================== ======= ============================================================
+
+SRAM_PLL_RESET_CYCLES is an assumed figure. The minimum RST pulse of the
+ECP5 PLL and the way its lock output follows RST have not been taken from the
+data sheet or seen on a board. The domain reset does not depend on them,
+because the hold asserts it directly, but the PLL must be reset long enough
+to restart cleanly.
 
 Crossings
 ---------
@@ -158,7 +171,7 @@ No.  From, to             Signals                         Mechanism             
 15   detector, rx p,      clock monitor toggles           sync_bit                       < 13.33 ns
      core
 16   core, any            host reset requests, link side  request_stretch in the core,   none (asynchronous assert)
-                          start sequence                  reset_sync in the target
+                          start sequence, PLL_UR RST      reset_sync in the target
                                                           domain
 17   pins, core           qspi_sck, qspi_cs_n, qspi_io,   two flops each                 pin-to-flop delays of SCK,
                           mdio                                                           CS_N and IO differ by < 5 ns
@@ -221,7 +234,8 @@ Domain    Asserted by                                      Released
 ========= ================================================ ===============================================
 core      board_reset_n, CONTROL bit 1, PLL_UL unlock      three core cycles after every cause ends
 tx p      board_reset_n, CONTROL bit 8 + p, PLL_UL unlock  three tx cycles after
-sram      board_reset_n, PLL_UR unlock                     three sram cycles after
+sram      board_reset_n, PLL_UR unlock, CONTROL bit 4      three sram cycles after PLL_UR has locked
+          (PLL_UR held in reset for 256 core cycles)       again and every cause has ended
 link side board_reset_n, CONTROL bit 2 or 3, PLL_LL or     three core cycles after every cause ends, 8
           PLL_LR unlock, detector clock absent and 256     more for the start sequence, then three sclk
           core cycles after it returns                     cycles
@@ -250,14 +264,19 @@ eye and realign, and the merger resumes the side with the other one at a
 common event number (see the design specification, section Detector clock
 outage).
 
-*SRAM.* The core side stops accepting writes and read requests at once. It
-reports every packet that it has passed to the SRAM side without an
-acknowledgement as lost (write_lost) and fails every outstanding read by its
-tag, and only then accepts transfers again. A packet whose beats were cut by
-the reset is taken to its end after that, discarded and reported lost. The
-segmenter waits meanwhile, because it hands each beat to the store and to its
-port together. The top level does not yet connect write_lost or the read port
-(design specification, section Implementation state).
+*SRAM.* A host SRAM reset takes the same path as a loss of lock on PLL_UR. We
+hold the PLL in reset for 256 core cycles, and the hold also asserts the
+domain's reset_sync directly, because the SRAM clock can stop or glitch before
+the lock output falls. The core view (``sram_reset_at_core``) rises two core
+cycles after the request. The domain is released three SRAM cycles after the
+PLL has locked again, about 4.7 us after the request with the simulation
+model of the PLL, which locks far faster than the silicon. The core side
+stops accepting writes and read requests at once. It reports every packet
+that it has passed to the SRAM side without an acknowledgement as lost
+(write_lost) and fails every outstanding read by its tag, and only then
+accepts transfers again. A packet whose beats were cut by the reset is taken
+to its end after that, discarded and reported lost. The segmenter waits
+meanwhile, because it hands each beat to the store and to its port together.
 
 *tx port p.* The scheduler drains that port's direct queue and reports every
 frame in it as dropped (sent_valid with sent_dropped), and the index counts

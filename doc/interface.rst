@@ -299,8 +299,10 @@ Type    Message        Count        Items after the header
 A received message is dropped and counted (COUNTER 116) unless every one of
 these holds:
 
+* the destination index is below 64 and its table entry has been written
+  since the core reset,
 * the source IP equals the table IP of the stated destination,
-* the destination is enabled,
+* the destination is enabled and its port is below 6,
 * the epoch equals RUN_EPOCH,
 * the version is 1,
 * the type is 0x01, 0x02 or 0x03,
@@ -373,13 +375,17 @@ holds that ESN for this destination, and is otherwise ignored. The index keeps
 every mark no older than the tail.
 
 A credit limit replaces the destination's limit only if it is serially
-greater, so a late message cannot take back credit. A fresh frame may leave
+greater, so a late message cannot take back credit. Every limit is 0 after a
+core reset, so a destination must send a credit message before it gets fresh
+frames on the direct path, and its frames wait in the store until then. A fresh frame may leave
 only while limit - sent > 0 in serial arithmetic.
 
 Our notices go from the data UDP port of the destination's egress port to the
 table UDP port, with IPv4 identification 0, DF, TTL 64 and both checksums.
 They are not stored, do not count in the destination sequence and need no
-credit. A port sends a notice ahead of fresh frames, in the order of its
+credit. The item count of a status notice is 1, and a refusal notice is 50 + 12
+x count bytes long, a status notice 66 bytes (the MAC pads neither, since both
+exceed 60 bytes). A port sends a notice ahead of fresh frames, in the order of its
 resend frames. A status notice names the destination's oldest unreleased
 event with frames sent to it and the last packet of that event sent so far,
 with the destination sequence number of the last fresh frame sent to it and the
@@ -436,8 +442,12 @@ write, 0x03 read) and a 2-byte register address.
 * Read: after the address the host releases the lines for 4 dummy SCK cycles,
   and must have released them by the fourth dummy rising edge. We drive the
   lines from just after that edge until CS_N rises, 4 bytes per register,
-  incrementing the address. A register is sampled whole when its first nibble
-  is launched, and the lines are released within 58 ns of CS_N rising.
+  incrementing the address. Each register is requested at an SCK rising edge
+  and sampled whole within 10 core cycles (133 ns) of it. The first register
+  is requested at the last address edge and launched 4 SCK cycles later, and
+  each later one is requested at the edge that launches the register before
+  it and launched 8 SCK cycles later. The lines are released within 58 ns of
+  CS_N rising.
 
 CS_N rising ends the transaction, and a partial register is discarded. An
 unknown opcode makes us ignore the transaction until CS_N rises. A transaction
@@ -469,7 +479,9 @@ Register map
 Registers are 32 bits at 16-bit register addresses. An address not listed reads
 0 and ignores writes. Bits not listed read 0. Register reads wait for the first
 16 core cycles after a core reset, while the valid flags of the register table
-are cleared. A QSPI transaction cannot reach the bus that early.
+are cleared. A QSPI transaction cannot reach the bus that early, because its
+first request comes 6 SCK cycles (36 core cycles at 12.5 MHz) after CS_N
+falls.
 
 =============== ================== ====== =============== =====================================================
 Address         Name               Access Reset           Fields and side effects
@@ -505,6 +517,11 @@ Address         Name               Access Reset           Fields and side effect
 0x0016          RESUME_EVENT       RO     0               first event number after the last resume
 0x0017          OUTAGE_CYCLES      RO     0               length of the last detector clock outage in
                                                           core cycles
+0x0018          LINK_ALIGNED       RO     none            [15:0], bit n is set while link n is aligned
+0x0019          LINK_WAIT_SET      RO     none            [15:0], bit n is set while the merger waits
+                                                          for link n
+0x001A          REFUSED_WRITE      RO     0               [31] a DESTINATION write was refused, [15:0]
+                                                          the address of the latest refused write
 0x0020 + 4p     PORT p, p = 0..5   RW     0               +0 MAC [47:32] in [15:0], +1 MAC [31:0], +2 IP,
                                                           +3 reads 0
 0x0040 + n      DELAY_TAP n        RO     none            [6:0], DELAYF tap of link n
@@ -523,15 +540,20 @@ PORT registers and UDP_PORTS must be written before the port carries traffic,
 because the MAC reads them in its own clocks as static values. Frame headers
 take the new values from the next event start. A write to DESTINATION d
 +3 sends the whole entry (the three other words as last written) to the units,
-which use it from the next event start. An entry with port 6 or 7 is treated
-as disabled. A write to ASSIGN i takes effect at the next event start.
+which use it from the next event start. A write to DESTINATION d +3 whose
+port field [18:16] is 6 or 7 is refused. The entry keeps all four words as
+they were, nothing is sent to the units, and REFUSED_WRITE is set to
+0x80000000 plus the address of the write (0x80000127 for destination 9, for
+example). Only a core reset clears REFUSED_WRITE. A write to ASSIGN i takes
+effect at the next event start.
 
 "Event start" is not one cycle for every setting:
 
 * LINK_ENABLE acts at once on the merger's scan of the link heads, and the
   event header records its value at the decision.
-* ASSIGN_LENGTH and the assign table are read by the merger in the 33 core
-  cycles after it decides the event.
+* ASSIGN_LENGTH is taken by the merger in the cycle it decides the event, and
+  the assign table entry at the end of the division, within 33 core cycles
+  after that.
 * MTU, the data UDP port and RUN_EPOCH are taken when the segmenter accepts the
   event descriptor.
 * The destination entry and the egress port's address are read by the
@@ -560,16 +582,20 @@ Bits      Access   Function
 1         W1P      full reset: resets the core domain alone
 2         W1P      left link side reset
 3         W1P      right link side reset
+4         W1P      SRAM side reset
 13:8      W1P      tx port p reset, bit 8 + p
 21:16     W1P      rx port p reset, bit 16 + p
 ========= ======== =====================================================
 
 A W1P bit reads 0, and writing 1 starts a reset of that domain that lasts 16
-core cycles (213 ns), at least 16 of its own clock cycles. Every write to
-CONTROL also writes run enable, so a reset request must carry the run enable
-wanted. The clock and reset plan says what each reset does. The merger itself
-does not look at run enable, so fragments that arrive while it is 0 are still
-built into events and sent.
+core cycles (213 ns), at least 16 of its own clock cycles. The SRAM side reset
+is longer. It holds PLL_UR in reset for 256 core cycles (3.4 us), and the SRAM
+domain stays in reset until the PLL has locked again, as after a loss of
+lock. STATUS bit 1 falls and bit 16 rises meanwhile, and INTERRUPT_STATUS
+bit 3 is set. Every write to CONTROL also writes run enable, so a reset request
+must carry the run enable wanted. The clock and reset plan says what each
+reset does. The merger itself does not look at run enable, so fragments that
+arrive while it is 0 are still built into events and sent.
 
 STATUS
 ~~~~~~
@@ -649,8 +675,15 @@ Counter   Counts                                                               R
 116       control messages dropped                                             fast
 117       detector clock outages
 118       frames handed to a port (last word into the MAC)                     fast
-119       frames dropped by a tx port reset
-120-127   reserved, read 0
+119       frames dropped by a tx port reset                                    fast
+120       gap ranges put on a resend queue                                     fast
+121       gap ranges and read-back packets refused                             fast
+122       resent frames handed to a port                                       fast
+123       fresh frames deferred to the store                                   fast
+124       deferred frames handed to a port                                     fast
+125       refusal notices sent                                                 fast
+126       status notices sent                                                  fast
+127       release marks and single ESNs taken                                  fast
 ========= ==================================================================== ======
 
 Requests that meet
@@ -713,6 +746,12 @@ Interrupt bit set and cleared in one cycle   It stays set.
 MDIO write while busy                        Ignored.
 Full reset written over QSPI                 The write completes and the core reset starts. The rest of
                                              the transaction is ignored and the host must raise CS_N.
+DESTINATION +3 write with port 6 or 7        Refused. The entry and the units' tables keep the old entry,
+in a burst after words 0 to 2                while words 0 to 2 of the burst are stored and are sent with
+                                             the next accepted +3 write. REFUSED_WRITE holds the address.
+SRAM reset written over QSPI                 The write completes and the transaction goes on. The store
+                                             refuses transfers until the SRAM side is back, as after a
+                                             loss of lock.
 ============================================ ===============================================================
 
 Domain resets at the ports

@@ -15,9 +15,8 @@ The main idea is that the merger never waits for the network. A frame goes
 straight to its port when it can, and otherwise it is *deferred*: it stays in
 the store and its port fetches it later, in order. So when the network falls
 behind, it is the store that fills, and the throttle is raised from the store
-and index levels long before anything is lost. Not all of this is built yet.
-Each section below says what the RTL does now, and `Implementation state`_
-lists what is still missing.
+and index levels long before anything is lost. `Implementation state`_ lists
+what the RTL still lacks.
 
 The bit-level formats, the ports and the register map are in the interface
 specification. The clocks, crossings and resets are in the clock and reset
@@ -159,12 +158,15 @@ Otherwise the frame is deferred, and only the store holds it. The segmenter
 then waits only for the store's write FIFO, which the store arbiter serves
 first, so the merger never waits on a port.
 
-As built, there is no deferral and no credit check. Every frame goes to its
-port's direct queue, and the segmenter waits before each frame until the
-queue's room holds the frame plus 4 beats, since the room it is told can lag by
-a cycle or two. A port that falls behind therefore holds up the segmenter and,
-behind it, the merger, which is the fault DR-1 of the design review until
-deferral exists.
+The decision takes one cycle, before the frame's first beat, and the segmenter
+reports it to the resend and credit unit in the next cycle with the frame's
+ESN, packet index, packet count, the frame bytes of the event's last packet,
+its destination sequence number, destination and port (fresh_frame). The
+unit charges credit and updates direct_allowed within three cycles, and two
+decisions are at least five cycles apart, because every frame has at least
+five beats. A destination whose entry is disabled, or whose port is 6 or 7,
+never reaches the scheduler. Its frames are stored and reported deferred, and
+the resend and credit unit skips them.
 
 Packet index
 ~~~~~~~~~~~~
@@ -209,16 +211,29 @@ written, sent     one pulse per packet, with its slot, from the store and the
 write_lost        one pulse per packet lost in an SRAM reset, from the store
 skip              an unsent packet of a store-lost event passed by the
                   deferred cursor, counted as sent
-lookup            a gap range (ESN, destination, first and last packet) or a
-                  deferred fetch of one packet. One result per lookup, in
-                  order, with a verdict and the entry's base, stride, packet
-                  count and last-packet length
+lookup            one of four modes (below). One result per lookup, in
+                  order, with a verdict, the entry's base, stride, packet
+                  count, last-packet length and sent count
 read done, fail   the last read of a range, or a fetch, has returned or has
                   failed in an SRAM reset. Either lowers the read count
 release           a single ESN, or a cumulative mark (release_mark) for a
-                  destination
+                  destination. A forced mark (release_force) skips the
+                  newest-sent check and releases a disabled destination
 tail_esn          the oldest ESN that may still be in the index
 ================= ==========================================================
+
+=========== ===================================================================
+Lookup mode Checks and effect
+=========== ===================================================================
+RANGE       a gap range (ESN, destination, first and last packet), with every
+            check of the gap report table. Accepted raises the read count
+FETCH       a deferred fetch of packet lookup_last. Release and the sent count
+            are not checked. Accepted raises the read count
+RECHECK     a queued range about to be read. Tag, range, release and store
+            loss are checked, and no count changes
+PROBE       the status notice's walk. Only tag and release are checked, the
+            range is ignored, and no count changes
+=========== ===================================================================
 
 Every operation on an entry passes a pipeline of four stages, one per core
 cycle, without stalls. ISSUE picks one request in this order: allocation,
@@ -227,9 +242,13 @@ tail advance when nothing else waits. READ presents the slot to the block RAM,
 RAM registers the RAM's output, and DECIDE decides and writes the entry back at
 the end of its cycle. The RAM read misses the entries written in the two cycles
 before DECIDE, so DECIDE takes the entry from those writes when either holds
-the same slot. The written, sent and lost pulses wait in queues of 32, so a
+the same slot. The written and sent pulses wait in queues of 32, so a
 written and a sent pulse for one slot in one cycle are counted in successive
-cycles, sent first.
+cycles, sent first. The lost pulses wait in a queue of 1,024 in a block RAM.
+An SRAM reset reports at most 513 packets lost at once (the 512 that can be
+unacknowledged and the one whose beats the reset cut), and the sent and
+written pulses go first, so in the worst case none of them drains during the
+burst.
 
 A tail advance frees the entry at the tail when its check field matches the
 tail ESN, it is released (its own bit, or the tail ESN at or below its
@@ -257,11 +276,9 @@ STORE_USED) and drives the stall and throttle from them.
 
 A FIRST_ESN loaded while the index is empty reloads the tail and the marks. A
 FIRST_ESN written while entries are held does not, so the host must write it
-only while INDEX_USED is 0. The index does not yet keep the oldest sent,
-unreleased ESN per destination that the status notice needs. At the top level
-the index counts written, sent and lost packets, but its lookup, release,
-read and skip ports are tied off until the resend and credit unit exists, so
-no entry is released and the tail does not move.
+only while INDEX_USED is 0. The newest-sent ESN of a destination follows the
+latest sent pulse, not the serial maximum, which is right because every
+destination's fresh frames are sent in ESN order.
 
 Store controller
 ~~~~~~~~~~~~~~~~
@@ -276,6 +293,15 @@ the bus turns around. Address, control and write data leave from I/O
 registers, the write data two edges after its address. Read data passes a
 DELAYG of 40 steps and is taken in the input registers on the third SRAM clock
 edge after its address, as the I/O timing budget derives.
+
+Every crossing FIFO is flow-controlled on its write side. The encoder stage
+waits for the write buffer, read requests wait for the request FIFO, the
+acknowledgement FIFO is kept from filling by counting the acknowledgements
+still in the sequencer's pipeline, and a read beat leaves the data FIFO only
+when the credit FIFO can take its token. The data FIFO itself cannot fill,
+because the core side hands out at most 508 read credits. The SRAM reset
+reaches the crossing FIFOs and the sequencer through two local registered
+copies, so that no reset net crosses the die in one cycle.
 
 The SRAM side acknowledges a stored packet when its last word has been driven
 to the pins, and the acknowledgements come back in write order, so the index
@@ -337,41 +363,52 @@ order, so the framer matches beats and failures to requests by order and does
 not check their tags. It spends about 6 cycles per frame beyond the frame's
 own beats.
 
-The resend and credit unit is to issue a READ_FAILED request again and to
-answer the other drops, resend or deferred fetch alike, with a refusal notice
-(reasons 0x04, 0x06 and 0x07 in the interface specification, section Gap
-report).
-
-The framer is written and passes its unit testbench, but the top level does
-not instantiate it yet.
+The resend and credit unit issues a READ_FAILED request again and answers the
+other drops, resend or deferred fetch alike, with a refusal notice (reasons
+0x04, 0x06 and 0x07 in the interface specification, section Gap report).
 
 Port scheduler
 ~~~~~~~~~~~~~~
 
-Each port has a direct queue of 512 x 128 bits and a gearbox that feeds its MAC
-64 bits at a time. A frame enters the queue whole. The first beat carries its
-index slot and the last beat its byte count, so a frame must be at least 17
-bytes long, which every frame is. A frame is reported on the sent channel once,
-when its last word enters the MAC, and the index counts it as sent. The room
-that each queue offers the segmenter (direct_room) leaves out the 2 beats that
-may sit in the scheduler's input register, so it under-reports by 2 beats.
+Each port has a direct queue of 512 x 144 bits in four EBRs and a gearbox that
+feeds its MAC 64 bits at a time. A direct frame enters the queue whole. The
+first beat carries its index slot, and the side bits of the last beat carry
+its byte count and destination, so a frame must be at least 17 bytes long,
+which every frame is. The queue is read through the EBR's output register, and
+only one beat is outside the RAM at a time, so a port takes one beat every 5
+cycles from its queue (1.9 Gb/s against the 1 Gb/s it needs). The room that
+each queue offers the segmenter (direct_room) leaves out the 2 beats that may
+sit in the scheduler's input register, so it under-reports by 2 beats.
 
-The MAC keeps at most two of our frames. In the design a port then sends, at
-every frame boundary and in this order:
+Deferred frames, resends and notices come from the resend and credit unit on
+one *service* stream for all six ports. A service frame never enters a direct
+queue. It passes a 2-entry input buffer, which also splits each beat into two
+64-bit words, and goes straight to its port's gearbox. The MAC keeps at most
+two of our frames. At every frame boundary of a port (tx_ready high) a service
+frame for that port goes ahead of the frames in its direct queue. Because the
+stream is shared, a service frame for a busy port holds it, and the resend and
+credit unit bounds that wait (see `Resend, release and credits`_).
+
+Every frame of every class is reported once on the sent channel, with its slot,
+destination and class (direct, deferred, resend or notice), when its last word
+enters the MAC or when a port reset drops it. The index counts only direct and
+deferred frames as sent, because a resend or a notice is not a new packet.
+
+The order at a port follows from the order of the service stream. The resend
+and credit unit puts, in this order:
 
 1. the first frame of the oldest new gap report,
 2. further resend frames,
-3. deferred frames of destinations that have no frame in this port's direct
-   queue,
-4. direct frames.
+3. deferred frames of destinations that have no frame in any direct queue,
 
-Rule 3 keeps per-destination order. A destination that has older frames still
-in the direct queue sends those first, and its deferred frames follow. A
-destination returns to the direct path only after its last deferred frame has
-entered the MAC. A deferred frame counts against the destination's credit when
-it is fetched, and a direct frame when it enters the direct queue. Every frame
-of an event, fresh or resent, leaves by the port that the event was built for.
-As built, a port sends only direct frames, in queue order.
+and the port sends direct frames when no service frame for it waits. Rule 3
+keeps per-destination order. A destination that has older frames still in a
+direct queue sends those first, because its deferred frames are not fetched
+until they have left. A destination returns to the direct path only after its
+last deferred frame has entered the MAC. A deferred frame counts against the
+destination's credit when it is fetched, and a direct frame when it enters
+the direct queue. Every frame of an event, fresh or resent, leaves by the port
+that the event was built for.
 
 Gigabit MAC
 ~~~~~~~~~~~
@@ -402,29 +439,87 @@ The MDIO master runs clause 22 frames with MDC at 2.5 MHz, 25.6 us a frame.
 Resend, release and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The resend and credit unit is not built yet. The index's part of it (lookups,
-releases, marks and read counts) and the store-read framer are built and pass
-their unit testbenches. Destinations send control messages to our control port
-on any of our ports. The checks that a message must pass, and the
-message layouts, are in the interface specification. A valid message acts as
-follows.
+Destinations send control messages to our control port on any of our ports.
+The resend and credit unit (resend_credit) takes them from the six RX FIFOs in
+round-robin order, one whole message at a time, and checks it whole against
+the rules of the interface specification before anything acts on it. A
+message that fails a check is dropped and counted once (COUNTER 116). A valid
+message is turned into items in message order, and it counts as progress for
+its destination (see `Lost credited frames`_).
 
 A *gap report* names up to 16 ranges (ESN, first packet, last packet). Each
-range is looked up in the index and checked for tag, destination, packet
-count, release, store loss, and whether its packets have been sent and
-written. A range that passes goes on its destination's resend queue (32
-ranges per destination). A range that cannot be served gets a refusal notice
-with its reason. Resends consume no credit, because the destination kept room
-for what it reports missing.
+range is looked up in the index (RANGE) and checked for tag, destination,
+packet count, release, store loss, and whether its packets have been sent and
+written. A range that passes goes on its destination's resend queue. The 64
+queues of 32 ranges sit in one block RAM of 2,048 entries, which holds each
+range as slot, first and last packet, and the full ESN is rebuilt from the
+slot and the tail ESN, since an accepted range holds its entry in the index.
+The room for every range of a report is reserved when the message is checked,
+so an accepted range always finds a place. The refused ranges of one report go
+back in one refusal notice. Resends consume no credit, because the destination
+kept room for what it reports missing.
 
-A *release* carries a cumulative mark and up to 32 single ESNs. The tail treats
-an entry as released if its own bit is set or its ESN is at or below its
-destination's mark. Marks are raised to the tail as it passes, so a mark never
-falls half the ESN range behind. A lost release is healed by the next one.
+A report whose first range finds its destination's queue empty is *new*, and
+new reports wait in a FIFO in arrival order. The unit serves the oldest new
+report first, then the other queued ranges round robin over destinations,
+with one range of a destination under way at a time. Before every packet of a
+range it looks the range up again (RECHECK), so a range whose event has been
+released meanwhile stops without a notice, and the reads already issued
+complete. Packet k of an event is at base + k x stride, which the unit forms
+by shifting and adding, without a multiplier. The frame bytes of every packet
+but the last follow from the stride, and those of the last one are kept per
+event in an event table of 4,096 entries, which also holds the event's port
+and the link to the destination's next event. The unit keeps at most 16
+requests in the store-read framer, at most two resends and two deferred
+fetches of one port among them, which bounds how long a frame for a busy port
+holds the service stream. A range's read count in the index falls (read done)
+once every packet of it has a final completion.
 
-A *credit* message carries an absolute frame limit. A fresh frame to
-destination d, direct or deferred, may leave only while limit(d) - sent(d) > 0
-in serial arithmetic. A lost credit message is healed by the next one.
+A *release* carries a cumulative mark and up to 32 single ESNs, which go to the
+index in order. The tail treats an entry as released if its own bit is set or
+its ESN is at or below its destination's mark. Marks are raised to the tail as
+it passes, so a mark never falls half the ESN range behind. A lost release is
+healed by the next one.
+
+A *credit* message carries an absolute frame limit, which replaces the limit
+only if it is serially greater. Every limit is 0 after a core reset, so a
+destination gets fresh frames only from the store until its first credit
+message. A fresh frame to destination d, direct or deferred, may leave only
+while limit(d) - sent(d) > 0 in serial arithmetic. A direct frame is charged
+when the segmenter reports it, a deferred one when its fetch is issued, and a
+store-lost one when the cursor passes it. A lost credit message is healed by
+the next one.
+
+The credit engine keeps every per-destination count in distributed RAM: the
+credit left, the frames in a direct queue, the deferred frames not yet fetched,
+the fetched frames not yet sent, the fresh frames handed to a port, and the
+cursor. It does one operation a cycle (a fresh frame first, then a sent frame,
+a cursor step and a credit rise), reading and writing the counts back in the
+next cycle, and it registers direct_allowed from the counts it wrote. So
+direct_allowed follows a fresh frame's report within three cycles, and the
+segmenter's next decision comes at least five cycles after the report.
+
+Deferral
+~~~~~~~~
+
+A destination leaves the direct path with its first deferred frame. Its cursor
+(slot and packet) then fetches its deferred frames in order: it looks the
+packet up in the index (FETCH), issues a deferred request to the framer and,
+after an event's last packet, follows the link to the destination's next
+event. A fetch is issued only while the destination has credit and no frame in
+a direct queue, and while its port has fewer than two deferred frames in the
+framer and the scheduler, so a destination's direct frames always leave before
+its deferred ones. A store-lost packet is passed with a skip, which the index
+counts as sent and which is charged to credit. The destination returns to the
+direct path once no deferred frame is left unfetched and its last deferred
+frame has entered the MAC, which may be in the middle of an event.
+
+A destination whose port changes waits the same way: its frames are deferred
+until none of them is left in the old port's direct queue, and they then go out
+on the new port. A disabled destination's deferred frames are skipped without
+credit, its queued ranges are dropped without a notice, and a forced release
+mark at the newest ESN built for it goes to the index when it is disabled and
+again for every later event built for it.
 
 Throttle and stall
 ~~~~~~~~~~~~~~~~~~
@@ -444,7 +539,9 @@ deferred frames, it is held until every deferred cursor has caught up, even if
 the store falls below its level earlier. The reason is the store port (see
 `Store port`_). With fresh writes running, there is not enough read bandwidth
 left for an all-deferred load to drain, so we stop the writes until it has.
-Without deferral this hold is not built.
+The resend and credit unit sets the hold (throttle_hold) when the throttle
+level is reached while a destination has deferred frames, and clears it once
+every destination's deferred and in-flight counts are 0.
 
 Special cases
 -------------
@@ -518,7 +615,9 @@ merger starts in its normal mode after it, and the links stay aligned.
 SRAM reset
 ~~~~~~~~~~
 
-A loss of lock on PLL_UR resets the SRAM domain alone. The core side stops
+A loss of lock on PLL_UR resets the SRAM domain alone, and so does the host,
+by writing CONTROL bit 4, which holds PLL_UR in reset for 256 core cycles so
+that its lock falls. The core side stops
 accepting store writes and read requests at once. It reports every packet
 passed to the SRAM side without an acknowledgement as lost and fails every
 outstanding read by its tag, and only then accepts transfers again. A packet
@@ -565,17 +664,27 @@ destination sequence number and the credit limit, and it needs no credit.
 Naming the newest event instead can leave an older event unknown to the
 destination for ever, as the release protocol models show.
 
+The unit checks each destination once every 64 cycles against the time of its
+last progress, so a notice goes out between 75,000 and 75,064 cycles after it,
+and the timer restarts at each notice. To find the oldest event it walks the
+destination's chain of events from the oldest it still holds, with PROBE
+lookups, and moves the start of the chain past every released or freed event
+it meets. It sends a notice only if it finds an unreleased event with a frame
+sent. The sequence number is that of the last fresh frame handed to a port or
+passed by the cursor.
+
 Host changes while running
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A change of the MTU, the assign table, ASSIGN_LENGTH or a destination entry
 takes effect from an event start. The interface specification, section
 Register map, gives the window in which each unit reads it. When a
-destination's egress port changes, its new events are to be deferred until the
+destination's egress port changes, its new events are deferred until the
 old port holds none of its frames, and they then go out on the new port.
 Disabling a destination releases all its events, skips its unsent frames and
-drops its messages. As built, the segmenter does not look at the enable bit,
-so a disabled destination's frames are still built and sent.
+drops its messages. Its new events are still built and stored, so that event
+numbers and ESNs stay in step, and they are skipped and released in the same
+way.
 
 Budgets
 -------
@@ -813,25 +922,12 @@ the side banks, as the pin and bank plan shows.
 Implementation state
 --------------------
 
-The sections above give the design and say where the RTL does less. At this
-revision these parts are missing:
+The sections above describe the RTL as built. These parts are missing or
+short of the design:
 
-* The resend and credit unit. Gap reports, releases, credits, refusal notices
-  and status notices are specified but not built. The top level ties the
-  store read port off and counts every received control message as dropped
-  (COUNTER 116, once per cycle however many ports end a message in it).
-* Deferral, the deferred cursors and the credit check. Every frame goes to its
-  port's direct queue, and the segmenter waits for room there (DR-1).
-* Releases at the top level. The index tracks releases and moves its tail, but
-  its lookup, release, read and skip ports are tied off, so the store and the
-  index only fill, and a run stops at the throttle level (see `Store depth`_).
-* The store-read framer is built and unit-tested but not instantiated.
-* The oldest sent, unreleased ESN per destination, which the status notice
-  names.
-* The throttle hold until every deferred cursor has caught up.
-* The destination enable bit and the port numbers 6 and 7 in the segmenter and
-  the scheduler. A disabled destination's frames are still built and sent.
 * Enough input delay on the RGMII receive pins. Each has a DELAYG of 39 steps,
   but by the I/O timing budget's figures hold needs about 52 (DR-16).
+* Timing closure on the device. The full-device runs in runs/ give the clocks
+  that are met and those that are not.
 
 The design review table gives the state of each test.
