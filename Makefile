@@ -34,8 +34,9 @@ flowcheck:
 unit:
 	bash tb/run_units.sh
 
+# 19 tests of a few minutes each, eight at a time beside the other stages
 top:
-	bash tb/top/run.sh
+	TB_JOBS=$${TB_JOBS:-8} TB_BUILD_JOBS=$${TB_BUILD_JOBS:-8} bash tb/top/run.sh
 
 # content stamps, so that a stage is redone when its inputs change, not their dates
 build/synth/sources.sha: FORCE

@@ -1,4 +1,5 @@
 // Reference model of the event-builder interface for the top-level testbench
+`timescale 1ns/1fs
 //
 // Icarus 13 accepts no array properties in classes and miscompiles some expressions on class
 // properties, so the classes below keep only scalar state and work on locals. Every table lives
@@ -22,6 +23,8 @@ package evb_model_pkg;
   localparam int FRAME_PENDING  = 0;
   localparam int FRAME_RECEIVED = 1;
   localparam int FRAME_LOST     = 2;  // skipped while loss was allowed on its port
+  localparam int FRAME_MISSED   = 3;  // on the wire, but thrown away by its destination model
+  localparam int FRAME_REFUSED  = 4;  // given up by its destination after a refusal notice
 
   // Check counters
   int checks_passed;
@@ -36,6 +39,7 @@ package evb_model_pkg;
       checks_failed++;
       if (failures_shown < 200) $display("%t FAIL %s", $realtime, what);
       failures_shown++;
+      $fflush();
     end
   endfunction
 
@@ -313,6 +317,74 @@ package evb_model_pkg;
   int frames_received [DESTINATIONS];
   bit loss_allowed [PORTS];
 
+  // Destination models. A range not answered is asked again after GAP_RETRY, one refused as
+  // unwritten after UNWRITTEN_RETRY.
+  localparam real GAP_RETRY       = 300000.0;
+  localparam real UNWRITTEN_RETRY = 20000.0;
+  int epoch_first_event;
+  int epoch_first_frame;
+  int next_commit;
+  bit frame_seen [MAX_TB_FRAMES];
+  logic [31:0] frame_first_crc [MAX_TB_FRAMES];
+  int frame_copies [MAX_TB_FRAMES];
+  bit frame_drop [MAX_TB_FRAMES];
+  bit frame_want [MAX_TB_FRAMES];
+  real frame_asked [MAX_TB_FRAMES];
+  real frame_arrival [MAX_TB_FRAMES];
+  real frame_resent_at [MAX_TB_FRAMES];
+  logic [127:0] event_drop [MAX_EVENTS];   // packets its destination throws away on first arrival
+  int unsigned event_region [MAX_EVENTS];
+  bit event_released [MAX_EVENTS];
+  real event_release_time [MAX_EVENTS];
+  bit event_store_lost [MAX_EVENTS];
+
+  int last_fresh [DESTINATIONS];
+  int fresh_seen [DESTINATIONS];
+  int resends_seen [DESTINATIONS];
+  int frames_thrown [DESTINATIONS];
+  logic [31:0] sequence_seen [DESTINATIONS];
+  logic [31:0] limit_granted [DESTINATIONS];
+  logic [31:0] limit_sent [DESTINATIONS];
+  logic [31:0] mark_sent [DESTINATIONS];
+  bit drop_all [DESTINATIONS];
+  logic [31:0] first_limit [DESTINATIONS];
+  bit auto_gap [DESTINATIONS];
+  bit auto_release [DESTINATIONS];
+  int credit_room [DESTINATIONS];
+  bit duplicate_messages [DESTINATIONS];
+  bit reorder_messages [DESTINATIONS];
+  int refusals_seen [DESTINATIONS];
+  int singles_sent;
+  int status_seen [DESTINATIONS];
+
+  // Gap report and release being built
+  int gap_ranges;
+  logic [31:0] gap_esn [GAP_RANGES_MAX];
+  logic [15:0] gap_first [GAP_RANGES_MAX];
+  logic [15:0] gap_last [GAP_RANGES_MAX];
+  logic [31:0] release_mark;
+  int release_singles;
+  logic [31:0] release_single [RELEASE_SINGLES_MAX];
+
+  // Notices received, one row per refusal item or status notice
+  localparam int MAX_NOTICES = 1024;
+  int notice_count;
+  int notice_destination [MAX_NOTICES];
+  bit notice_is_status [MAX_NOTICES];
+  logic [31:0] notice_esn [MAX_NOTICES];
+  logic [15:0] notice_first [MAX_NOTICES];
+  logic [15:0] notice_last [MAX_NOTICES];
+  logic [7:0] notice_reason [MAX_NOTICES];
+  logic [31:0] notice_sequence [MAX_NOTICES];
+  logic [31:0] notice_limit [MAX_NOTICES];
+  real notice_time [MAX_NOTICES];
+
+  // Store writes against the regions of unreleased events
+  int store_stamp [STORE_WORD_COUNT];
+  int store_writes_seen;
+  int store_overwrites;
+  logic [31:0] design_tail_esn;
+
   // Merger and store state
   int events_committed;
   logic [31:0] esn_next;
@@ -350,8 +422,9 @@ package evb_model_pkg;
   int link_sent_code [LINKS];
   int link_cut [LINKS];
 
-  // Frames seen by the PHY models
+  // Frames seen by the PHY models, with the time of the first preamble bit on the wire
   byte unsigned received [PORTS][FRAME_BUFFER];
+  real received_start [PORTS];
 
   function automatic logic [47:0] received_field48(input int port, input int offset);
     logic [47:0] value;
@@ -402,9 +475,11 @@ package evb_model_pkg;
   logic [47:0] arp_requester_mac [PORTS];
   logic [31:0] arp_requester_ip [PORTS];
 
-  // Frames for the PHY models to send
+  // Frames for the PHY models to send, and when the last one ended on the wire
   byte unsigned transmit [PORTS][FRAME_BUFFER];
   int transmit_length [PORTS];
+  real transmit_start [PORTS];
+  real transmit_end [PORTS];
 
   // Predictions and checks, as methods so that Verilator keeps them out of line
   class reference_model;
@@ -419,6 +494,7 @@ package evb_model_pkg;
       end
       event_count++;
       event_number[e] = number;
+      event_drop[e] = '0;
       event_built[e] = 0;
       for (l = 0; l < LINKS; l++) begin
         fragment_kind[e][l] = FRAGMENT_ABSENT;
@@ -628,6 +704,7 @@ package evb_model_pkg;
       logic [15:0] present, timed_out, bad;
 
       events_committed++;
+      if (e + 1 > next_commit) next_commit = e + 1;
       present = 0;
       timed_out = 0;
       bad = 0;
@@ -668,6 +745,10 @@ package evb_model_pkg;
       event_stride[e] = stride_words(11'(config_mtu));
       last_bytes = FRAME_HEADER_BYTES + event_bytes[e] - (count - 1) * chunk;
       region = (count - 1) * event_stride[e] + store_packet_words(last_bytes);
+      event_region[e] = region;
+      event_released[e] = 0;
+      event_release_time[e] = -1.0;
+      event_store_lost[e] = 0;
       if (store_next_base + region > STORE_WORD_COUNT) store_next_base = 0;
       event_base[e] = store_next_base;
       store_next_base = store_next_base + region;
@@ -693,6 +774,13 @@ package evb_model_pkg;
         sequence_next[destination] = sequence_next[destination] + 1;
         frame_previous_esn[frame] = has_last_esn[destination] ? last_esn[destination] : event_esn[e];
         frame_state[frame] = FRAME_PENDING;
+        frame_seen[frame] = 0;
+        frame_copies[frame] = 0;
+        frame_drop[frame] = k < 128 ? event_drop[e][k] : 1'b0;
+        frame_want[frame] = 0;
+        frame_asked[frame] = -1.0;
+        frame_arrival[frame] = -1.0;
+        frame_resent_at[frame] = -1.0;
         frame_ip_checksum[frame] = 0;
         frame_udp_checksum[frame] = 0;
         frame_ip_checksum[frame] = compute_ip_checksum(frame);
@@ -762,11 +850,13 @@ package evb_model_pkg;
     function void check_frame(input int port, input int length);
       int d, i;
       logic [47:0] mac;
-      int destination, f, found, mismatches, expected_length;
+      int destination, f, expected_frame, mismatches, expected_length;
       logic [7:0] expected, care;
-      logic [31:0] esn;
+      logic [31:0] esn, crc;
       logic [15:0] packet;
+      bit resend;
       ones_sum sum;
+      crc32_engine copy_crc;
 
       if (received_field16(port, 12) == 16'h0806) begin
         check_arp_reply(port, length);
@@ -778,34 +868,43 @@ package evb_model_pkg;
       for (d = 0; d < DESTINATIONS; d++) if (destination_enable[d] && destination_mac[d] == mac) destination = d;
       check(destination >= 0, $sformatf("port %0d frame to unknown MAC %h", port, mac));
       if (destination < 0) return;
-      check(destination_port[destination] == port,
-            $sformatf("destination %0d frame on port %0d, bound to %0d", destination, port, destination_port[destination]));
+      if (length > 45 && received_field16(port, 34) == config_data_udp &&
+          (received[port][42] == MSG_REFUSAL || received[port][42] == MSG_STATUS)) begin
+        check_notice(port, length, destination);
+        return;
+      end
 
-      // order within the destination
+      // fresh frames in order, anything else must be a copy of a frame already sent
       esn = received_field32(port, 48);
       packet = received_field16(port, 44);
-      found = -1;
-      for (i = next_frame[destination]; i < frame_count && found < 0; i++)
-        if (frame_destination[i] == destination && frame_state[i] == FRAME_PENDING &&
-            event_esn[frame_event[i]] == esn && frame_packet[i] == packet) found = i;
-      f = -1;
-      for (i = next_frame[destination]; i < frame_count && f < 0; i++)
-        if (frame_destination[i] == destination && frame_state[i] == FRAME_PENDING) f = i;
+      f = find_frame(destination, esn, packet);
+      expected_frame = -1;
+      for (i = next_frame[destination]; i < frame_count && expected_frame < 0; i++)
+        if (frame_destination[i] == destination && frame_state[i] == FRAME_PENDING && !frame_seen[i]) expected_frame = i;
       if (f < 0) begin
         check(0, $sformatf("destination %0d unexpected frame ESN %h packet %0d", destination, esn, packet));
         return;
       end
-      if (found >= 0 && found != f && loss_allowed[port]) begin
-        for (i = f; i < found; i++)
-          if (frame_destination[i] == destination && frame_state[i] == FRAME_PENDING) frame_state[i] = FRAME_LOST;
-        f = found;
+      resend = 0;
+      if (f != expected_frame) begin
+        if (frame_seen[f] || frame_asked[f] >= 0.0) begin
+          resend = 1;
+        end else if (loss_allowed[port] && expected_frame >= 0 && f > expected_frame) begin
+          for (i = expected_frame; i < f; i++)
+            if (frame_destination[i] == destination && frame_state[i] == FRAME_PENDING && !frame_seen[i])
+              frame_state[i] = FRAME_LOST;
+        end else begin
+          if (expected_frame >= 0)
+            check(0, $sformatf("destination %0d order: got ESN %h packet %0d, expected ESN %h packet %0d",
+                               destination, esn, packet, event_esn[frame_event[expected_frame]], frame_packet[expected_frame]));
+          else
+            check(0, $sformatf("destination %0d unexpected copy of ESN %h packet %0d", destination, esn, packet));
+          return;
+        end
       end
-      check(found == f, $sformatf("destination %0d order: got ESN %h packet %0d, expected ESN %h packet %0d",
-                                  destination, esn, packet, event_esn[frame_event[f]], frame_packet[f]));
-      if (found != f) return;
-      frame_state[f] = FRAME_RECEIVED;
-      next_frame[destination] = f + 1;
-      frames_received[destination]++;
+
+      check(frame_port[f] == port, $sformatf("destination %0d ESN %h packet %0d on port %0d, built for port %0d",
+                                              destination, esn, packet, port, frame_port[f]));
 
       // every byte against the model
       check(length == frame_length(f), $sformatf("destination %0d ESN %h packet %0d length %0d, expected %0d",
@@ -817,8 +916,9 @@ package evb_model_pkg;
         care = frame_care(f, i);
         if (((received[port][i] ^ expected) & care) != 0) begin
           if (mismatches < 4)
-            check(0, $sformatf("destination %0d ESN %h packet %0d byte %0d (%s) is %h, expected %h",
-                               destination, esn, packet, i, frame_field(i), received[port][i], expected));
+            check(0, $sformatf("destination %0d ESN %h packet %0d%s byte %0d (%s) is %h, expected %h",
+                               destination, esn, packet, resend ? " resent" : "", i, frame_field(i),
+                               received[port][i], expected));
           mismatches++;
         end
       end
@@ -839,6 +939,373 @@ package evb_model_pkg;
       for (i = 34; i < length; i++) sum.add(received[port][i]);
       check(sum.checksum() == 16'h0000 && received_field16(port, 40) != 16'h0000,
             $sformatf("destination %0d ESN %h packet %0d UDP checksum", destination, esn, packet));
+
+      copy_crc = new;
+      for (i = 0; i < length; i++) copy_crc.add(received[port][i]);
+      crc = copy_crc.result();
+
+      if (resend) begin
+        resends_seen[destination]++;
+        frame_copies[f]++;
+        if (frame_resent_at[f] < 0.0) frame_resent_at[f] = received_start[port];
+        if (frame_seen[f])
+          check(crc == frame_first_crc[f], $sformatf("destination %0d ESN %h packet %0d resend differs from the first copy",
+                                                     destination, esn, packet));
+        else
+          check(frame_state[f] == FRAME_LOST, $sformatf("destination %0d ESN %h packet %0d resent before it was sent",
+                                                        destination, esn, packet));
+        if (frame_state[f] != FRAME_RECEIVED) begin
+          frame_state[f] = FRAME_RECEIVED;
+          frames_received[destination]++;
+          destination_learn(destination, f, 0);
+        end
+        return;
+      end
+
+      frame_seen[f] = 1;
+      frame_first_crc[f] = crc;
+      frame_arrival[f] = received_start[port];
+      next_frame[destination] = f + 1;
+      fresh_seen[destination]++;
+      check(!serial_less(limit_granted[destination], 32'(fresh_seen[destination])),
+            $sformatf("destination %0d fresh frame %0d beyond its credit limit %0d", destination,
+                      fresh_seen[destination], limit_granted[destination]));
+      if (frame_drop[f] || drop_all[destination]) begin
+        frame_state[f] = FRAME_MISSED;
+        frames_thrown[destination]++;
+        return;
+      end
+      frame_state[f] = FRAME_RECEIVED;
+      frames_received[destination]++;
+      destination_learn(destination, f, 1);
+    endfunction
+
+    function int find_frame(input int destination, input logic [31:0] esn, input int packet);
+      int f;
+      for (f = frame_count - 1; f >= epoch_first_frame; f--)
+        if (frame_destination[f] == destination && event_esn[frame_event[f]] == esn && frame_packet[f] == packet)
+          return f;
+      return -1;
+    endfunction
+
+    function int find_event(input int destination, input logic [31:0] esn);
+      int e;
+      for (e = event_count - 1; e >= epoch_first_event; e--)
+        if (event_built[e] && event_destination[e] == destination && event_esn[e] == esn) return e;
+      return -1;
+    endfunction
+
+    function void want_packets(input int e, input int first, input int last);
+      int k, f;
+      for (k = first; k <= last && k < int'(event_packets[e]); k++) begin
+        f = event_first_frame[e] + k;
+        if (frame_state[f] != FRAME_RECEIVED && frame_state[f] != FRAME_REFUSED) frame_want[f] = 1;
+      end
+    endfunction
+
+    function bit event_touched(input int e);
+      int k, f;
+      for (k = 0; k < int'(event_packets[e]); k++) begin
+        f = event_first_frame[e] + k;
+        if (frame_state[f] == FRAME_RECEIVED || frame_state[f] == FRAME_REFUSED || frame_want[f]) return 1;
+      end
+      return 0;
+    endfunction
+
+    function bit event_touched_received(input int e);
+      int k;
+      for (k = 0; k < int'(event_packets[e]); k++)
+        if (frame_state[event_first_frame[e] + k] == FRAME_RECEIVED) return 1;
+      return 0;
+    endfunction
+
+    function bit event_complete(input int e);
+      int k, f;
+      for (k = 0; k < int'(event_packets[e]); k++) begin
+        f = event_first_frame[e] + k;
+        if (frame_state[f] != FRAME_RECEIVED && frame_state[f] != FRAME_REFUSED) return 0;
+      end
+      return 1;
+    endfunction
+
+    // What a destination can tell from a frame: a packet index that jumps, the rest of an event it
+    // left, and a whole event missing before this one, found from the previous ESN field. A missing
+    // event is asked for its packet 0 only, since its packet count is not known yet.
+    function void destination_learn(input int destination, input int f, input bit fresh);
+      int e, k, last, last_event, previous;
+      e = frame_event[f];
+      k = frame_packet[f];
+      frame_want[f] = 0;
+      if (fresh) begin
+        last = last_fresh[destination];
+        if (last >= 0 && frame_event[last] == e) begin
+          want_packets(e, frame_packet[last] + 1, k - 1);
+        end else begin
+          if (last >= 0) begin
+            last_event = frame_event[last];
+            want_packets(last_event, frame_packet[last] + 1, event_packets[last_event] - 1);
+          end
+          want_packets(e, 0, k - 1);
+          if (frame_previous_esn[f] != event_esn[e] && (last < 0 || frame_previous_esn[f] != event_esn[frame_event[last]])) begin
+            previous = find_event(destination, frame_previous_esn[f]);
+            if (previous >= 0 && !event_touched(previous)) want_packets(previous, 0, 0);
+          end
+        end
+        last_fresh[destination] = f;
+        if (serial_less(sequence_seen[destination], frame_sequence[f] + 1)) sequence_seen[destination] = frame_sequence[f] + 1;
+      end else begin
+        last = last_fresh[destination];
+        for (k = 0; k < int'(event_packets[e]); k++)
+          if (event_first_frame[e] + k < last) want_packets(e, k, k);
+        if (frame_previous_esn[f] != event_esn[e]) begin
+          previous = find_event(destination, frame_previous_esn[f]);
+          if (previous >= 0 && !event_touched(previous)) want_packets(previous, 0, 0);
+        end
+      end
+    endfunction
+
+    // Our notices, byte by byte
+    function void check_notice(input int port, input int length, input int destination);
+      int i, k, count, payload, e, f, row;
+      logic [7:0] kind;
+      logic [31:0] esn;
+      logic [15:0] first, last;
+      logic [7:0] reason;
+      ones_sum sum;
+
+      check(destination_port[destination] == port,
+            $sformatf("destination %0d notice on port %0d, bound to %0d", destination, port, destination_port[destination]));
+      kind = received[port][42];
+      count = received[port][45];
+      payload = kind == MSG_STATUS ? 24 : 8 + 12 * count;
+      check(kind == MSG_STATUS ? count == 1 : count >= 1 && count <= GAP_RANGES_MAX,
+            $sformatf("destination %0d notice %h with %0d items", destination, kind, count));
+      check(length == 42 + payload, $sformatf("destination %0d notice %h length %0d, expected %0d", destination, kind,
+                                              length, 42 + payload));
+      if (length < 42 + payload) return;
+      check(received_field48(port, 6) == port_mac[port] && received_field16(port, 12) == 16'h0800 &&
+            received[port][14] == 8'h45 && received[port][15] == 8'h00,
+            $sformatf("destination %0d notice Ethernet header", destination));
+      check(received_field16(port, 16) == 16'(28 + payload) && received_field16(port, 18) == 16'h0000 &&
+            received_field16(port, 20) == 16'h4000 && received[port][22] == 8'd64 && received[port][23] == 8'd17,
+            $sformatf("destination %0d notice IPv4 length, identification, DF, TTL or protocol", destination));
+      check(received_field32(port, 26) == port_ip[port] && received_field32(port, 30) == destination_ip[destination],
+            $sformatf("destination %0d notice IPv4 addresses", destination));
+      check(received_field16(port, 34) == config_data_udp && received_field16(port, 36) == destination_udp[destination] &&
+            received_field16(port, 38) == 16'(8 + payload),
+            $sformatf("destination %0d notice UDP ports or length", destination));
+      check(received[port][43] == MSG_VERSION && received[port][44] == config_run_epoch &&
+            received[port][46] == 8'(destination) && received[port][47] == 0 && received[port][48] == 0 &&
+            received[port][49] == 0,
+            $sformatf("destination %0d notice header: version %0d epoch %0d destination %0d", destination,
+                      received[port][43], received[port][44], received[port][46]));
+      sum = new;
+      for (i = 14; i < 34; i++) sum.add(received[port][i]);
+      check(sum.checksum() == 16'h0000, $sformatf("destination %0d notice IPv4 header checksum", destination));
+      sum = new;
+      for (i = 26; i < 34; i++) sum.add(received[port][i]);
+      sum.add(8'd0);
+      sum.add(8'd17);
+      sum.add(received[port][38]);
+      sum.add(received[port][39]);
+      for (i = 34; i < length; i++) sum.add(received[port][i]);
+      check(sum.checksum() == 16'h0000 && received_field16(port, 40) != 16'h0000,
+            $sformatf("destination %0d notice UDP checksum", destination));
+
+      if (kind == MSG_STATUS) begin
+        status_seen[destination]++;
+        check(received_field16(port, 56) == 16'h0000, $sformatf("destination %0d status notice zero field", destination));
+        row = notice_count < MAX_NOTICES ? notice_count : MAX_NOTICES - 1;
+        if (notice_count < MAX_NOTICES) notice_count++;
+        notice_destination[row] = destination;
+        notice_is_status[row] = 1;
+        notice_esn[row] = received_field32(port, 50);
+        notice_first[row] = 0;
+        notice_last[row] = received_field16(port, 54);
+        notice_reason[row] = 0;
+        notice_sequence[row] = received_field32(port, 58);
+        notice_limit[row] = received_field32(port, 62);
+        notice_time[row] = $realtime;
+        $display("%t destination %0d status notice: ESN %h last packet %0d sequence %0d limit %0d", $realtime,
+                 destination, notice_esn[row], notice_last[row], notice_sequence[row], notice_limit[row]);
+        if (serial_less(sequence_seen[destination], notice_sequence[row] + 1))
+          sequence_seen[destination] = notice_sequence[row] + 1;
+        e = find_event(destination, notice_esn[row]);
+        check(e >= 0, $sformatf("destination %0d status notice names ESN %h, not one of its events", destination,
+                                notice_esn[row]));
+        if (e >= 0) want_packets(e, 0, notice_last[row]);
+        return;
+      end
+
+      refusals_seen[destination]++;
+      for (i = 0; i < count; i++) begin
+        esn = received_field32(port, 50 + 12 * i);
+        first = received_field16(port, 54 + 12 * i);
+        last = received_field16(port, 56 + 12 * i);
+        reason = received[port][58 + 12 * i];
+        check(reason >= REFUSE_RELEASED && reason <= REFUSE_CHECKSUM && received[port][59 + 12 * i] == 0 &&
+              received[port][60 + 12 * i] == 0 && received[port][61 + 12 * i] == 0,
+              $sformatf("destination %0d refusal item %0d reason %h", destination, i, reason));
+        row = notice_count < MAX_NOTICES ? notice_count : MAX_NOTICES - 1;
+        if (notice_count < MAX_NOTICES) notice_count++;
+        notice_destination[row] = destination;
+        notice_is_status[row] = 0;
+        notice_esn[row] = esn;
+        notice_first[row] = first;
+        notice_last[row] = last;
+        notice_reason[row] = reason;
+        notice_sequence[row] = 0;
+        notice_limit[row] = 0;
+        notice_time[row] = $realtime;
+        $display("%t destination %0d refusal: ESN %h packets %0d to %0d reason %h", $realtime, destination, esn, first,
+                 last, reason);
+        check(reason != REFUSE_UNCORRECTABLE && reason != REFUSE_MISMATCH && reason != REFUSE_CHECKSUM,
+              $sformatf("destination %0d ESN %h packets %0d to %0d dropped by the store-read framer, reason %h",
+                        destination, esn, first, last, reason));
+        e = find_event(destination, esn);
+        if (e < 0) begin
+          check(reason == REFUSE_UNKNOWN, $sformatf("destination %0d refusal %h for ESN %h, not one of its events",
+                                                    destination, reason, esn));
+          continue;
+        end
+        // A refused packet 0 of an event never received leaves its packet count unknown, so the
+        // destination gives up the whole event.
+        if (reason != REFUSE_UNWRITTEN && first == 0 && !event_touched_received(e)) last = 16'(event_packets[e] - 1);
+        for (k = first; k <= last && k < int'(event_packets[e]); k++) begin
+          f = event_first_frame[e] + k;
+          if (reason == REFUSE_STORE_LOST) event_store_lost[e] = 1;
+          if (reason == REFUSE_UNWRITTEN) begin
+            if (frame_asked[f] >= 0.0) frame_asked[f] = $realtime - GAP_RETRY + UNWRITTEN_RETRY;
+          end else if (frame_state[f] != FRAME_RECEIVED) begin
+            frame_state[f] = FRAME_REFUSED;
+            frame_want[f] = 0;
+          end
+        end
+      end
+    endfunction
+
+    // Up to 16 ranges of wanted packets, oldest first
+    function int collect_gap_ranges(input int destination, input real now);
+      int f, ranges;
+      ranges = 0;
+      for (f = epoch_first_frame; f < frame_count && ranges <= GAP_RANGES_MAX; f++) begin
+        if (frame_destination[f] != destination || !frame_want[f]) continue;
+        if (frame_state[f] == FRAME_RECEIVED || frame_state[f] == FRAME_REFUSED) begin
+          frame_want[f] = 0;
+          continue;
+        end
+        if (frame_asked[f] >= 0.0 && now - frame_asked[f] < GAP_RETRY) continue;
+        if (ranges > 0 && gap_esn[ranges - 1] == event_esn[frame_event[f]] &&
+            int'(gap_last[ranges - 1]) + 1 == int'(frame_packet[f])) begin
+          gap_last[ranges - 1] = frame_packet[f];
+        end else begin
+          if (ranges == GAP_RANGES_MAX) break;
+          gap_esn[ranges] = event_esn[frame_event[f]];
+          gap_first[ranges] = frame_packet[f];
+          gap_last[ranges] = frame_packet[f];
+          ranges++;
+        end
+        frame_asked[f] = now;
+      end
+      gap_ranges = ranges;
+      return ranges;
+    endfunction
+
+    // A cumulative mark over the leading complete events, singles for complete ones beyond it
+    function bit collect_release(input int destination);
+      int e;
+      bit prefix, found;
+      logic [31:0] mark;
+      prefix = 1;
+      found = 0;
+      mark = mark_sent[destination];
+      release_singles = 0;
+      for (e = epoch_first_event; e < event_count; e++) begin
+        if (!event_built[e] || event_destination[e] != destination) continue;
+        if (!event_complete(e)) begin
+          prefix = 0;
+          continue;
+        end
+        if (prefix) begin
+          mark = event_esn[e];
+          found = 1;
+        end else if (!event_released[e] && release_singles < RELEASE_SINGLES_MAX) begin
+          release_single[release_singles] = event_esn[e];
+          release_singles++;
+        end
+      end
+      release_mark = mark;
+      return (found && serial_less(mark_sent[destination], mark)) || release_singles > 0;
+    endfunction
+
+    function void release_taken(input int destination);
+      int e, i;
+      for (e = epoch_first_event; e < event_count; e++) begin
+        if (!event_built[e] || event_destination[e] != destination || event_released[e]) continue;
+        if (!serial_less(release_mark, event_esn[e])) begin
+          event_released[e] = 1;
+          event_release_time[e] = $realtime;
+        end
+        for (i = 0; i < release_singles; i++)
+          if (release_single[i] == event_esn[e]) begin
+            event_released[e] = 1;
+            event_release_time[e] = $realtime;
+          end
+      end
+      if (serial_less(mark_sent[destination], release_mark)) mark_sent[destination] = release_mark;
+      singles_sent += release_singles;
+    endfunction
+
+    // A store write inside the region of an older event that is still held is an overwrite. The
+    // writer is taken as the oldest event of the run whose region holds the word and that has not
+    // written it yet.
+    function void store_write_hook(input int unsigned address);
+      int e, writer, older;
+      store_writes_seen++;
+      writer = -1;
+      for (e = epoch_first_event; e < event_count && writer < 0; e++)
+        if (event_built[e] && address - event_base[e] < event_region[e] && store_stamp[address] < e + 1) writer = e;
+      if (writer < 0) return;
+      for (older = epoch_first_event; older < writer; older++) begin
+        if (event_built[older] && address - event_base[older] < event_region[older] &&
+            !(event_released[older] && serial_less(event_esn[older], design_tail_esn))) begin
+          if (store_overwrites < 8)
+            $display("%t FAIL store word %h of ESN %h (released %0d, tail %h) overwritten by ESN %h", $realtime,
+                     address, event_esn[older], event_released[older], design_tail_esn, event_esn[writer]);
+          store_overwrites++;
+        end
+      end
+      store_stamp[address] = writer + 1;
+    endfunction
+
+    // Frames still owed to a destination, fresh or recovered
+    function int frames_unrecovered(input int skip_destination);
+      int f;
+      int missing = 0;
+      for (f = epoch_first_frame; f < frame_count; f++)
+        if (int'(frame_destination[f]) != skip_destination &&
+            (frame_state[f] == FRAME_PENDING || frame_state[f] == FRAME_MISSED || frame_state[f] == FRAME_LOST)) missing++;
+      return missing;
+    endfunction
+
+    // Frames of a destination that will not be sent, such as those of a disabled one
+    function void give_up_destination(input int destination);
+      int f;
+      for (f = epoch_first_frame; f < frame_count; f++)
+        if (int'(frame_destination[f]) == destination && frame_state[f] != FRAME_RECEIVED) begin
+          frame_state[f] = FRAME_REFUSED;
+          frame_want[f] = 0;
+          event_released[frame_event[f]] = 1;
+        end
+    endfunction
+
+    function int refusals_with(input int destination, input logic [31:0] esn, input logic [7:0] reason);
+      int i, count;
+      count = 0;
+      for (i = 0; i < notice_count; i++)
+        if (!notice_is_status[i] && notice_destination[i] == destination && notice_esn[i] == esn &&
+            notice_reason[i] == reason) count++;
+      return count;
     endfunction
 
     // Frames that never arrived
@@ -930,28 +1397,73 @@ package evb_model_pkg;
       transmit_length[port] = length;
     endfunction
 
-    function void build_credit(input int destination, input logic [31:0] limit);
-      int i;
-      int port;
+    function void message_header(input int destination, input logic [7:0] kind, input logic [7:0] epoch,
+                                  input int count);
+      int i, port;
       port = destination_port[destination];
-      transmit[port][42] = MSG_CREDIT;
+      transmit[port][42] = kind;
       transmit[port][43] = MSG_VERSION;
-      transmit[port][44] = config_run_epoch;
-      transmit[port][45] = 8'd1;
+      transmit[port][44] = epoch;
+      transmit[port][45] = 8'(count);
       transmit[port][46] = 8'(destination);
       for (i = 47; i < 50; i++) transmit[port][i] = 8'h00;
-      put32(port, 50, limit);
-      build_control_frame(port, destination, 12);
+    endfunction
+
+    function void build_credit(input int destination, input logic [31:0] limit, input logic [7:0] epoch);
+      message_header(destination, MSG_CREDIT, epoch, 1);
+      put32(destination_port[destination], 50, limit);
+      build_control_frame(destination_port[destination], destination, 12);
+    endfunction
+
+    // Ranges from gap_esn, gap_first and gap_last
+    function void build_gap_report(input int destination, input int ranges, input logic [7:0] epoch);
+      int i, port;
+      port = destination_port[destination];
+      message_header(destination, MSG_GAP_REPORT, epoch, ranges);
+      for (i = 0; i < ranges; i++) begin
+        put32(port, 50 + 8 * i, gap_esn[i]);
+        put16(port, 54 + 8 * i, gap_first[i]);
+        put16(port, 56 + 8 * i, gap_last[i]);
+      end
+      build_control_frame(port, destination, 8 + 8 * ranges);
+    endfunction
+
+    // Mark and singles from release_mark and release_single
+    function void build_release(input int destination, input logic [7:0] epoch);
+      int i, port;
+      port = destination_port[destination];
+      message_header(destination, MSG_RELEASE, epoch, release_singles);
+      put32(port, 50, release_mark);
+      for (i = 0; i < release_singles; i++) put32(port, 54 + 4 * i, release_single[i]);
+      build_control_frame(port, destination, 12 + 4 * release_singles);
     endfunction
   endclass
 
   reference_model model;
+
+  // Destination models at the start of a run epoch, with limits at 0 as after a core reset
+  function automatic void restart_destinations();
+    epoch_first_event = next_commit;
+    epoch_first_frame = frame_count;
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      resends_seen[d] = 0;
+      refusals_seen[d] = 0;
+      status_seen[d] = 0;
+      last_fresh[d] = -1;
+      fresh_seen[d] = 0;
+      sequence_seen[d] = 0;
+      limit_granted[d] = 0;
+      limit_sent[d] = 0;
+      mark_sent[d] = config_first_esn - 1;
+    end
+  endfunction
 
   // Core reset of the design: ESN, sequences and the store ring start again
   function automatic void model_reset();
     if (model == null) model = new;
     event_count = 0;
     events_committed = 0;
+    next_commit = 0;
     frame_count = 0;
     esn_next = config_first_esn;
     store_next_base = 0;
@@ -964,6 +1476,24 @@ package evb_model_pkg;
       frames_received[d] = 0;
     end
     for (int p = 0; p < PORTS; p++) loss_allowed[p] = 0;
+    for (int e = 0; e < MAX_EVENTS; e++) event_drop[e] = '0;
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      drop_all[d] = 0;
+      first_limit[d] = 32'h1000_0000;
+      auto_gap[d] = 1;
+      auto_release[d] = 1;
+      credit_room[d] = 0;
+      duplicate_messages[d] = 0;
+      reorder_messages[d] = 0;
+      frames_thrown[d] = 0;
+    end
+    notice_count = 0;
+    singles_sent = 0;
+    store_writes_seen = 0;
+    store_overwrites = 0;
+    design_tail_esn = 0;
+    for (int w = 0; w < STORE_WORD_COUNT; w++) store_stamp[w] = 0;
+    restart_destinations();
   endfunction
 
   // Test history kept across a core reset, only the expectations restart
@@ -974,6 +1504,7 @@ package evb_model_pkg;
       sequence_next[d] = 0;
       has_last_esn[d] = 0;
     end
+    restart_destinations();
   endfunction
 
 endpackage

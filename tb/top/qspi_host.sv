@@ -15,7 +15,10 @@ module qspi_host
   logic [3:0] io_out;
   bit io_drive, busy, request;
   int unknown_reads;
-  real transaction_end;
+  real transaction_start, transaction_end;
+
+  // While set, a transaction waits with CS_N high, so that a test can start it on an event
+  bit hold_start;
 
   // Registers of a block transfer
   logic [31:0] block [256];
@@ -30,6 +33,7 @@ module qspi_host
     io_out = 4'h0;
     busy = 0;
     request = 0;
+    hold_start = 0;
   end
 
   task automatic clock_out(input logic [3:0] value);
@@ -69,7 +73,9 @@ module qspi_host
   always begin
     logic [3:0] nibble;
     wait (request == 1);
+    wait (hold_start == 0);
     cs_n = 1'b0;
+    transaction_start = $realtime;
     clock_out(request_opcode[7:4]);
     clock_out(request_opcode[3:0]);
     for (int i = 3; i >= 0; i--) clock_out(request_address[4 * i +: 4]);

@@ -23,6 +23,7 @@ module rgmii_phy
   logic rise_ctl;
   logic txc_delayed;
   int unknown_samples;
+  real frame_start;
 
   assign #(CLOCK_DELAY) txc_delayed = txc;
 
@@ -39,6 +40,7 @@ module rgmii_phy
     if (enable === 1'b1) begin
       if (!in_frame) begin
         in_frame = 1;
+        frame_start = $realtime;
         wire_length = 0;
         frame_error = 0;
         overflow = 0;
@@ -89,6 +91,7 @@ module rgmii_phy
     if (!preamble_good || !fcs_good || overflow || length < 14) return;
 
     for (int i = 0; i < length; i++) received[PORT][i] = wire_bytes[8 + i];
+    received_start[PORT] = frame_start;
     model.check_frame(PORT, length);
   endfunction
 
@@ -148,6 +151,7 @@ module rgmii_phy
     frame_bytes = frame_bytes + 12;
 
     @(posedge rxc_source);
+    transmit_start[PORT] = $realtime;
     for (int i = 0; i < frame_bytes; i++) begin
       rxd = frame[i][3:0];
       rx_ctl = 1'b1;
@@ -157,6 +161,7 @@ module rgmii_phy
     end
     rx_ctl = 1'b0;
     rxd = 4'b1101;
+    transmit_end[PORT] = $realtime;
     repeat (12) @(posedge rxc_source);
     frames_sent++;
     request = 0;

@@ -5,7 +5,7 @@
 set -u
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
-build=$repo/build/tb
+build=${TB_BUILD:-$repo/build/tb}
 simulator=verilator
 selftest=0
 while [ $# -gt 0 ]; do
@@ -21,6 +21,8 @@ done
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(model smoke drift errors largest wrap resets mtu576)
+  # the stand-in has no resend and credit unit
+  [ $selftest = 0 ] && tests+=(resend release credit deferral status sram_reset outage dr4 epoch disable egress first_cycle)
 fi
 mkdir -p "$build"
 cd "$repo"
@@ -32,8 +34,10 @@ primitives=$(ls sim/ecp5/*.v 2>/dev/null)
 model=(tb/model/evb_model_pkg.sv)
 bench=(tb/top/link_source.sv tb/top/rgmii_phy.sv tb/top/sram_chip.sv tb/top/qspi_host.sv tb/top/tb_top.sv)
 sources=("${rtl_packages[@]}" $rtl_units $primitives "${model[@]}" "${bench[@]}")
+defines=()
 if [ $selftest = 1 ]; then
   sources=(rtl/evb_pkg.sv "${model[@]}" tb/top/selftest/evb_top.sv "${bench[@]}")
+  defines=(+define+EVB_STAND_IN)
 fi
 
 status=0
@@ -66,13 +70,13 @@ for test in "${tests[@]}"; do
 done
 if [ ${#top_tests[@]} -gt 0 ]; then
   if [ $simulator = verilator ]; then
-    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
-      --timescale 1ns/1ps --top-module tb_top -Mdir "$build/obj" \
+    verilator --binary --timing -j "${TB_BUILD_JOBS:-2}" -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
+      --timescale 1ns/1ps --top-module tb_top -Mdir "$build/obj" "${defines[@]}" \
       "${sources[@]}" > "$build/build.log" 2>&1
     built=$?
     binary=("$build/obj/Vtb_top")
   else
-    iverilog -g2012 -o "$build/tb_top.vvp" -s tb_top "${sources[@]}" > "$build/build.log" 2>&1
+    iverilog -g2012 -o "$build/tb_top.vvp" -s tb_top "${defines[@]/+define+/-D}" "${sources[@]}" > "$build/build.log" 2>&1
     built=$?
     binary=(vvp -n "$build/tb_top.vvp")
   fi

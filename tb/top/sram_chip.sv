@@ -137,6 +137,7 @@ module sram_chip
         if ($realtime - last_data_change < SETUP) setup_violations++;
         if (stage2_bw_n != 4'b0000) partial_writes++;
         store(stage2_address, write_value, stage2_bw_n);
+        if (CHIP == 0) model.store_write_hook(int'(stage2_address));
         last_write_edge = $realtime;
         writes++;
       end

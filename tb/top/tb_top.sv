@@ -86,6 +86,106 @@ module tb_top #(
 
   localparam logic [15:0] RESUME_EVENT_REGISTER = 16'h0016;
 
+  // Design signals that the checks watch. The stand-in of the self-test has none of them.
+  localparam int HOST_RESET_COPY = LINKS + PORTS + 5;
+  logic probe_core_clock, probe_core_reset, probe_host_reset;
+  logic probe_sram_reset, probe_store_valid, probe_store_ready;
+  logic [PORTS-1:0] probe_tx_reset, probe_tx_valid, probe_tx_ready, probe_rx_reset;
+  logic [1:0] probe_link_reset;
+  logic [21:0] probe_store_used, probe_throttle_store;
+  logic [12:0] probe_index_used, probe_throttle_index;
+  logic [31:0] probe_tail_esn;
+
+`ifdef EVB_STAND_IN
+  assign probe_core_clock = reference_clock;
+  assign probe_core_reset = !board_reset_n;
+  assign probe_host_reset = !board_reset_n;
+  assign probe_sram_reset = 1'b0;
+  assign probe_store_valid = 1'b0;
+  assign probe_store_ready = 1'b1;
+  assign probe_tx_reset = '0;
+  assign probe_tx_valid = '0;
+  assign probe_tx_ready = '1;
+  assign probe_rx_reset = '0;
+  assign probe_link_reset = '0;
+  assign probe_store_used = '0;
+  assign probe_throttle_store = '1;
+  assign probe_index_used = '0;
+  assign probe_throttle_index = '1;
+  assign probe_tail_esn = '0;
+`else
+  assign probe_core_clock = dut.core_clk;
+  assign probe_core_reset = dut.core_reset;
+  assign probe_host_reset = dut.unit_reset[HOST_RESET_COPY];
+  assign probe_sram_reset = dut.sram_reset_at_core;
+  assign probe_store_valid = dut.store_valid;
+  assign probe_store_ready = dut.store_ready;
+  assign probe_tx_reset = dut.tx_reset_at_core;
+  assign probe_tx_valid = dut.tx_valid;
+  assign probe_tx_ready = dut.tx_ready;
+  assign probe_rx_reset = {dut.g_port[5].mac_rx_reset, dut.g_port[4].mac_rx_reset, dut.g_port[3].mac_rx_reset,
+                           dut.g_port[2].mac_rx_reset, dut.g_port[1].mac_rx_reset, dut.g_port[0].mac_rx_reset};
+  assign probe_link_reset = dut.link_reset;
+  assign probe_store_used = dut.store_used;
+  assign probe_throttle_store = dut.config_value.throttle_store_level;
+  assign probe_index_used = dut.index_used;
+  assign probe_throttle_index = dut.config_value.throttle_index_level;
+  assign probe_tail_esn = dut.tail_esn;
+`endif
+
+  // Throttle ahead of the stall level. The pin follows a level crossing by three cycles, so it must
+  // be high from the fourth cycle at or above a throttle level.
+  int cycles_at_level, throttle_late, throttle_crossings;
+
+  always @(posedge probe_core_clock) begin
+    design_tail_esn = probe_tail_esn;
+    if (probe_core_reset !== 1'b0 || has_unknown({probe_store_used, probe_index_used})) begin
+      cycles_at_level = 0;
+    end else if (probe_store_used >= probe_throttle_store || probe_index_used >= probe_throttle_index) begin
+      if (cycles_at_level == 0) throttle_crossings++;
+      cycles_at_level++;
+      if (cycles_at_level > 4 && trigger_throttle !== 1'b1) begin
+        if (throttle_late == 0)
+          $display("%t FAIL throttle low with the store at %0d words and the index at %0d entries", $realtime,
+                   probe_store_used, probe_index_used);
+        throttle_late++;
+      end
+    end else begin
+      cycles_at_level = 0;
+    end
+  end
+
+  // No store or MAC transfer while the domain behind it is in reset. The core sees a reset two or
+  // three cycles after the domain enters it, so those cycles are left out.
+  int sram_reset_cycles, sram_reset_accepts;
+  int tx_reset_cycles [PORTS];
+  int tx_reset_accepts [PORTS];
+
+  always @(posedge probe_core_clock) begin
+    sram_reset_cycles = probe_sram_reset === 1'b1 ? sram_reset_cycles + 1 : 0;
+    if (sram_reset_cycles > 3 && probe_store_valid === 1'b1 && probe_store_ready === 1'b1) sram_reset_accepts++;
+    for (int p = 0; p < PORTS; p++) begin
+      tx_reset_cycles[p] = probe_tx_reset[p] === 1'b1 ? tx_reset_cycles[p] + 1 : 0;
+      if (tx_reset_cycles[p] > 3 && probe_tx_valid[p] === 1'b1 && probe_tx_ready[p] === 1'b1) tx_reset_accepts[p]++;
+    end
+  end
+
+  // Release edges of the domain resets, in their own clocks, and the first transfer after each
+  real core_released, host_released, sram_released;
+  real tx_released [PORTS];
+  real rx_released [PORTS];
+  real link_released [2];
+
+  always @(negedge probe_core_reset) core_released = $realtime;
+  always @(negedge probe_host_reset) host_released = $realtime;
+  always @(negedge probe_sram_reset) sram_released = $realtime;
+  for (genvar p = 0; p < PORTS; p++) begin : g_reset_watch
+    always @(negedge probe_tx_reset[p]) tx_released[p] = $realtime;
+    always @(negedge probe_rx_reset[p]) rx_released[p] = $realtime;
+  end
+  always @(negedge probe_link_reset[0]) link_released[0] = $realtime;
+  always @(negedge probe_link_reset[1]) link_released[1] = $realtime;
+
   // Test bookkeeping
   string test_name;
   real timeout_us;
@@ -160,12 +260,130 @@ module tb_top #(
     endcase
   endfunction
 
-  task automatic send_arp(input int port, input int padding);
+  // One message at a time from all destination models, since they build in shared buffers
+  bit message_lock;
+
+  task automatic acquire_messages();
+    while (message_lock) #(100.0);
+    message_lock = 1;
+  endtask
+
+  task automatic send_arp(input int port, input int padding, input bit locked = 0);
+    if (!locked) acquire_messages();
     model.build_arp_request(port, 48'h02_00_00_00_0A_00 + port, 32'h0A_00_03_00 + port + 1);
     for (int i = 60; i < 60 + padding; i++) transmit[port][i] = 8'h00;
     transmit_length[port] = 60 + padding;
     arp_requests[port]++;
     phy_send(port);
+    message_lock = 0;
+  endtask
+
+  // Control messages of the destination models. A stale message carries the previous run epoch.
+  task automatic send_credit(input int destination, input logic [31:0] limit, input bit stale = 0);
+    acquire_messages();
+    model.build_credit(destination, limit, stale ? config_run_epoch - 8'd1 : config_run_epoch);
+    phy_send(destination_port[destination]);
+    if (duplicate_messages[destination]) phy_send(destination_port[destination]);
+    if (!stale && destination_enable[destination]) begin
+      if (serial_less(limit_granted[destination], limit)) limit_granted[destination] = limit;
+      if (serial_less(limit_sent[destination], limit)) limit_sent[destination] = limit;
+    end
+    message_lock = 0;
+  endtask
+
+  task automatic send_release(input int destination, input bit stale = 0, input logic [31:0] stale_mark = 0);
+    logic [31:0] previous_mark;
+    acquire_messages();
+    if (stale) begin
+      release_mark = stale_mark;
+      release_singles = 0;
+      model.build_release(destination, config_run_epoch - 8'd1);
+      phy_send(destination_port[destination]);
+      message_lock = 0;
+      return;
+    end
+    previous_mark = mark_sent[destination];
+    void'(model.collect_release(destination));
+    model.build_release(destination, config_run_epoch);
+    model.release_taken(destination);
+    phy_send(destination_port[destination]);
+    if (duplicate_messages[destination]) phy_send(destination_port[destination]);
+
+    // a copy of the previous mark arrives after the new one
+    if (reorder_messages[destination]) begin
+      release_mark = previous_mark;
+      release_singles = 0;
+      model.build_release(destination, config_run_epoch);
+      phy_send(destination_port[destination]);
+    end
+    message_lock = 0;
+  endtask
+
+  task automatic send_gap_report(input int destination);
+    acquire_messages();
+    if (model.collect_gap_ranges(destination, $realtime) > 0) begin
+      model.build_gap_report(destination, gap_ranges, config_run_epoch);
+      phy_send(destination_port[destination]);
+      if (duplicate_messages[destination]) phy_send(destination_port[destination]);
+    end
+    message_lock = 0;
+  endtask
+
+  // A gap report of the test's own ranges
+  logic [31:0] manual_esn [GAP_RANGES_MAX];
+  logic [15:0] manual_first [GAP_RANGES_MAX];
+  logic [15:0] manual_last [GAP_RANGES_MAX];
+
+  task automatic send_manual_gaps(input int destination, input int ranges, input bit locked = 0);
+    int f;
+    if (!locked) acquire_messages();
+    for (int i = 0; i < ranges; i++) begin
+      gap_esn[i] = manual_esn[i];
+      gap_first[i] = manual_first[i];
+      gap_last[i] = manual_last[i];
+      for (int k = manual_first[i]; k <= manual_last[i] && k < 128; k++) begin
+        f = model.find_frame(destination, manual_esn[i], k);
+        if (f >= 0 && frame_asked[f] < 0.0) frame_asked[f] = $realtime;
+      end
+    end
+    model.build_gap_report(destination, ranges, config_run_epoch);
+    phy_send(destination_port[destination]);
+    message_lock = 0;
+  endtask
+
+  task automatic send_gap(input int destination, input logic [31:0] esn, input int first, input int last);
+    manual_esn[0] = esn;
+    manual_first[0] = 16'(first);
+    manual_last[0] = 16'(last);
+    send_manual_gaps(destination, 1);
+  endtask
+
+  // Destination models answer on their own: gaps, releases and, with a room set, credit
+  bit agents_paused;
+
+  task automatic destination_agent(input int destination);
+    logic [31:0] limit, previous;
+    forever begin
+      #(10000.0);
+      if (agents_paused || !destination_enable[destination]) continue;
+      if (auto_gap[destination]) send_gap_report(destination);
+      if (auto_release[destination] && model.collect_release(destination)) send_release(destination);
+      if (credit_room[destination] > 0) begin
+        limit = sequence_seen[destination] + credit_room[destination];
+        if (serial_less(limit_sent[destination], limit)) begin
+          previous = limit_sent[destination];
+          send_credit(destination, limit);
+          if (reorder_messages[destination]) send_credit(destination, previous);
+        end
+      end
+    end
+  endtask
+
+  task automatic start_agents();
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      automatic int destination = d;
+      if (destination_enable[d]) fork destination_agent(destination); join_none
+    end
   endtask
 
   // Board reset, wait for the register bus
@@ -256,25 +474,29 @@ module tb_top #(
 
   // Credit for every enabled destination, then start the run
   task automatic start_run();
-    for (int d = 0; d < DESTINATIONS; d++) begin
-      if (destination_enable[d]) begin
-        model.build_credit(d, 32'h1000_0000);
-        phy_send(destination_port[d]);
-      end
-    end
+    for (int d = 0; d < DESTINATIONS; d++)
+      if (destination_enable[d] && first_limit[d] != 0) send_credit(d, first_limit[d]);
     register_write(REG_CONTROL, 32'h1);
   endtask
 
-  // No pin or register shows the links aligned after reset (out-of-step stays low during the
-  // eye search), so we also wait align_us, set from the receivers' search time.
+  // Every enabled link aligned, from LINK_ALIGNED, within limit (align_us after a board reset)
   real align_time;
 
-  task automatic wait_links_ready(input real limit, input real earliest);
+  task automatic wait_links_ready(input real limit, input bit in_step = 1);
     real start;
+    logic [31:0] value;
     start = $realtime;
-    while ((trigger_out_of_step !== 1'b0 || trigger_throttle !== 1'b0 || $realtime < earliest) &&
-           $realtime - start < limit) #(1000.0);
-    check(trigger_out_of_step === 1'b0, $sformatf("links in step within %0.0f us", limit / 1000.0));
+    value = 0;
+    while ((value[LINKS-1:0] & config_link_enable) != config_link_enable && $realtime - start < limit) begin
+      #(5000.0);
+      register_read(REG_LINK_ALIGNED, value);
+    end
+    check((value[LINKS-1:0] & config_link_enable) == config_link_enable,
+          $sformatf("LINK_ALIGNED %h within %0.0f us", value[LINKS-1:0], limit / 1000.0));
+    // after a realignment the merger stays out of step until the next event reaches every link head
+    if (!in_step) return;
+    while ((trigger_out_of_step !== 1'b0 || trigger_throttle !== 1'b0) && $realtime - start < limit + 50000.0) #(1000.0);
+    check(trigger_out_of_step === 1'b0, "links in step once aligned");
     check(trigger_throttle === 1'b0, "throttle released after run enable");
   endtask
 
@@ -320,6 +542,7 @@ module tb_top #(
 
     frames_bad = 0;
     for (int f = first; f < frame_count; f++) begin
+      if (event_store_lost[frame_event[f]]) continue;
       address = model.frame_store_address(f);
       words = model.frame_store_words(f);
       bad_data = 0;
@@ -373,8 +596,8 @@ module tb_top #(
 
   // Counters and status against the model
   task automatic read_counters();
-    host.read_block(REG_COUNTER_BASE, COUNT_FRAME_SENT + 1);
-    for (int i = 0; i <= COUNT_FRAME_SENT; i++) counters[i] = host.block[i];
+    host.read_block(REG_COUNTER_BASE, COUNTERS);
+    for (int i = 0; i < COUNTERS; i++) counters[i] = host.block[i];
   endtask
 
   task automatic check_counters(input bit exact_ports);
@@ -424,7 +647,7 @@ module tb_top #(
   task automatic dump_state();
     logic [31:0] value;
     read_counters();
-    for (int i = 0; i <= COUNT_FRAME_SENT; i++)
+    for (int i = 0; i < COUNTERS; i++)
       if (counters[i] != 0) $display("counter %0d = %0d", i, counters[i]);
     host.read_register(REG_STATUS, value);
     $display("STATUS %h", value);
@@ -437,6 +660,12 @@ module tb_top #(
 
   // Final line and exit status
   task automatic finish_test();
+    check(store_overwrites == 0, $sformatf("%0d store words of unreleased events overwritten in %0d writes",
+                                           store_overwrites, store_writes_seen));
+    check(throttle_late == 0, $sformatf("throttle low at a throttle level in %0d cycles", throttle_late));
+    check(sram_reset_accepts == 0, $sformatf("store took %0d writes while its sram side was in reset", sram_reset_accepts));
+    for (int p = 0; p < PORTS; p++)
+      check(tx_reset_accepts[p] == 0, $sformatf("port %0d MAC took %0d words while in tx reset", p, tx_reset_accepts[p]));
     if (checks_failed != 0 && !timed_out) dump_state();
     for (int i = 0; i < not_run_count && i < 16; i++) $display("NOT RUN: %s", not_run[i]);
     $display("test %s at %0.1f us", test_name, $realtime / 1000.0);
@@ -460,7 +689,8 @@ module tb_top #(
     power_up();
     configure();
     start_run();
-    wait_links_ready(1500000.0, reset_release + align_time);
+    wait_links_ready(align_time);
+    start_agents();
   endtask
 
   task automatic finish_traffic(input real limit, input bit exact_ports);
@@ -632,9 +862,8 @@ module tb_top #(
 
     // the segmenter waits for no port, so both events are in the store soon after their last fragment
     while (model.links_busy()) #(1000.0);
-    // Until deferral exists the segmenter waits for the port queues, so this is a listed miss
     #(100000.0);
-    check_store(store_checked_frames, "DR-1, the segmenter still waits for its port's direct queue");
+    check_store(store_checked_frames);
 
     drain(600000.0);
     check_store(0);
@@ -762,6 +991,7 @@ module tb_top #(
     // full reset: run epoch advances, ESN and sequences start again
     check_store(store_checked_frames);
     check_counters(0);
+    agents_paused = 1;
     register_read(REG_RUN_EPOCH, epoch);
     register_write(REG_CONTROL, 32'h1 << 1);
     value = 0;
@@ -787,7 +1017,8 @@ module tb_top #(
     for (int d = 0; d < DESTINATIONS; d++) next_frame[d] = frame_count;
     configure();
     start_run();
-    wait_links_ready(100000.0, $realtime + 10000.0);
+    wait_links_ready(100000.0);
+    agents_paused = 0;
     issue_events(24, 29);
     drain(100000.0);
 
@@ -796,7 +1027,8 @@ module tb_top #(
     register_read(REG_INTERRUPT_STATUS, value);
     register_write(REG_INTERRUPT_STATUS, value);
     register_write(REG_CONTROL, 32'h1 | (32'h1 << 2));
-    #(align_time);
+    #(20000.0);
+    wait_links_ready(align_time, 0);
     resume_pending = 1;
     issue_events(30, 35);
     finish_traffic(200000.0, 0);
@@ -809,10 +1041,6 @@ module tb_top #(
     register_read(REG_INTERRUPT_STATUS, value);
     check(value[1:0] == 2'b00, "INTERRUPT_STATUS bits clear on a write of ones");
 
-    report_not_run("sram-domain reset alone: only a PLL_UR unlock causes it, and no pin or register can unlock that PLL by itself");
-    report_not_run("store access in the first cycle after an sram reset: same reason");
-    report_not_run("core reset while destinations replay old release marks and credit limits: evb_top drops every control message, the resend and credit unit is not built");
-    report_not_run("first cycle after a receive, transmit or link reset: approached by sweeping the start of traffic in 30 ns steps across the end of the reset, not hit by construction");
   endtask
 
   // (g) MTU 576, then a change of MTU between events
@@ -848,7 +1076,857 @@ module tb_top #(
     finish_traffic(200000.0, 1);
   endtask
 
+  // Helpers of the resend, credit and reset tests
+  function automatic void sized_event(input int e, input int seed, input int length);
+    for (int l = 0; l < LINKS; l++) model.set_fragment(e, l, FRAGMENT_NORMAL, length, 16'(seed * 16 + l));
+  endfunction
+
+  // Every frame delivered, either fresh or recovered by a resend, or refused for good
+  task automatic wait_recovered(input real limit, input int skip_destination = -1);
+    real start;
+    start = $realtime;
+    while (model.links_busy() && $realtime - start < limit) #(1000.0);
+    while (model.frames_unrecovered(skip_destination) != 0 && $realtime - start < limit) #(2000.0);
+    check(model.frames_unrecovered(skip_destination) == 0,
+          $sformatf("%0d frames neither delivered nor recovered", model.frames_unrecovered(skip_destination)));
+    if (model.frames_unrecovered(skip_destination) != 0)
+      for (int f = epoch_first_frame; f < frame_count; f++)
+        if (frame_state[f] != FRAME_RECEIVED && frame_state[f] != FRAME_REFUSED &&
+            int'(frame_destination[f]) != skip_destination && f < epoch_first_frame + 4000)
+          $display("  destination %0d ESN %h packet %0d state %0d asked %0.0f", frame_destination[f],
+                   event_esn[frame_event[f]], frame_packet[f], frame_state[f], frame_asked[f]);
+  endtask
+
+  task automatic wait_index_empty(input real limit);
+    real start;
+    logic [31:0] index, store;
+    start = $realtime;
+    index = 1;
+    store = 1;
+    while ((index != 0 || store != 0) && $realtime - start < limit) begin
+      #(5000.0);
+      register_read(REG_INDEX_USED, index);
+      register_read(REG_STORE_USED, store);
+    end
+    check(index == 0 && store == 0, $sformatf("INDEX_USED %0d and STORE_USED %0d once every event is released",
+                                              index, store));
+  endtask
+
+  // Destinations whose frames were thrown away got them back as resends
+  function automatic void check_thrown_recovered();
+    int recovered = 0;
+    for (int f = epoch_first_frame; f < frame_count; f++)
+      if (frame_drop[f]) begin
+        check(frame_state[f] == FRAME_RECEIVED && frame_copies[f] >= 1,
+              $sformatf("destination %0d ESN %h packet %0d thrown away and not resent (state %0d)",
+                        frame_destination[f], event_esn[frame_event[f]], frame_packet[f], frame_state[f]));
+        recovered++;
+      end
+    check(recovered > 0, "some frames were thrown away and resent");
+  endfunction
+
+  // Counters of the resend and credit unit against the destination models
+  function automatic void check_resend_counters(input bit all_fetched = 1);
+    int resent, refusals, statuses;
+    resent = 0;
+    refusals = 0;
+    statuses = 0;
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      resent += resends_seen[d];
+      refusals += refusals_seen[d];
+      statuses += status_seen[d];
+    end
+    check(counters[COUNT_FRAME_RESENT] == resent, $sformatf("resent frame counter %0d, destinations got %0d",
+                                                             counters[COUNT_FRAME_RESENT], resent));
+    check(counters[COUNT_REFUSAL_NOTICE] == refusals, $sformatf("refusal notice counter %0d, destinations got %0d",
+                                                                 counters[COUNT_REFUSAL_NOTICE], refusals));
+    check(counters[COUNT_STATUS_NOTICE] == statuses, $sformatf("status notice counter %0d, destinations got %0d",
+                                                                counters[COUNT_STATUS_NOTICE], statuses));
+    if (all_fetched)
+      check(counters[COUNT_FRAME_FETCHED] == counters[COUNT_FRAME_DEFERRED],
+            $sformatf("%0d frames deferred, %0d fetched", counters[COUNT_FRAME_DEFERRED], counters[COUNT_FRAME_FETCHED]));
+    else
+      check(counters[COUNT_FRAME_FETCHED] <= counters[COUNT_FRAME_DEFERRED],
+            $sformatf("%0d frames deferred, %0d fetched", counters[COUNT_FRAME_DEFERRED], counters[COUNT_FRAME_FETCHED]));
+  endfunction
+
+  // Full reset over QSPI. The next transaction starts with CS_N falling in the first core cycle
+  // after the host registers leave reset, and reads ID or, with write_mtu, writes MTU.
+  task automatic full_reset(input bit write_mtu);
+    logic [31:0] value, epoch;
+    register_read(REG_RUN_EPOCH, epoch);
+    agents_paused = 1;
+    fork
+      register_write(REG_CONTROL, 32'h1 << 1);
+      begin
+        wait (probe_host_reset === 1'b1);
+        host.hold_start = 1;
+        fork
+          if (write_mtu) host.write_register(REG_MTU, 32'd1000);
+          else host.read_register(REG_ID, value);
+          begin
+            wait (probe_host_reset === 1'b0);
+            host.hold_start = 0;
+          end
+        join
+      end
+    join
+    host.hold_start = 0;
+    check(host.transaction_start >= host_released && host.transaction_start - host_released < 13.0,
+          $sformatf("QSPI transaction %0.1f ns after the host registers left reset", host.transaction_start - host_released));
+    if (write_mtu) begin
+      register_read(REG_MTU, value);
+      check(value == 1000, $sformatf("MTU written in the first cycle after a core reset reads %0d", value));
+    end else begin
+      check(value == EVB_ID, $sformatf("ID read in the first cycle after a core reset gives %h", value));
+    end
+    register_read(REG_RUN_EPOCH, value);
+    check(value == epoch + 1, $sformatf("RUN_EPOCH %0d after full reset, was %0d", value, epoch));
+  endtask
+
+  // New run after a core reset, with the old history kept for the counters
+  task automatic restart_run();
+    for (int l = 0; l < LINKS; l++) fragments_at_reset[l] = link_sent[l];
+    frames_at_reset = frame_count;
+    events_at_reset = 0;
+    for (int i = 0; i < event_count; i++) if (event_built[i]) events_at_reset++;
+    for (int p = 0; p < PORTS; p++) begin
+      arp_replies[p] = 0;
+      arp_requests[p] = 0;
+    end
+    register_write(REG_CONTROL, 32'h0);
+    restart_expectations();
+    for (int d = 0; d < DESTINATIONS; d++) next_frame[d] = frame_count;
+    configure();
+    start_run();
+    wait_links_ready(100000.0);
+    agents_paused = 0;
+  endtask
+
+  // (h) gap reports, resent frames bit-identical, refusals as unknown, released and unwritten
+  task automatic test_resend();
+    int e;
+    real start;
+
+    config_defaults();
+    use_destinations(6);
+    config_assign_length = 6;
+    for (int i = 0; i < 6; i++) assign_table[i] = i;
+    model_reset();
+    first_limit[5] = 0;
+
+    for (int i = 0; i < 18; i++) begin
+      e = model.new_event(i);
+      sized_event(e, i + 50, 176);
+      event_spacing[e] = 8000.0;
+    end
+    event_drop[1] = 128'b010;
+    event_drop[3] = 128'b100;
+    event_drop[8] = 128'b111;
+    event_drop[12] = 128'b001;
+
+    bring_up();
+    issue_events(0, 17);
+    wait_recovered(400000.0, 5);
+
+    // Destination 5 has no credit, so its event 5 is stored and unsent and holds the tail. The
+    // events of destination 0 behind it stay in the index once released.
+    start = $realtime;
+    while (!event_released[6] && $realtime - start < 100000.0) #(2000.0);
+    check(event_released[6], "destination 0 released event 6");
+    #(20000.0);
+    send_gap(0, event_esn[6], 0, 0);
+    send_gap(0, event_esn[0], 3, 4);
+    send_gap(0, event_esn[1], 0, 0);
+    send_gap(0, event_esn[2], 2, 1);
+    send_gap(5, event_esn[5], 0, 0);
+    #(30000.0);
+    check(model.refusals_with(0, event_esn[6], REFUSE_RELEASED) == 1, "gap for a released event refused as released");
+    check(model.refusals_with(0, event_esn[0], REFUSE_UNKNOWN) == 1, "gap past the last packet refused as unknown");
+    check(model.refusals_with(0, event_esn[1], REFUSE_UNKNOWN) == 1, "gap for another destination's event refused as unknown");
+    check(model.refusals_with(0, event_esn[2], REFUSE_UNKNOWN) == 1, "gap with first above last refused as unknown");
+    check(model.refusals_with(5, event_esn[5], REFUSE_UNWRITTEN) == 1, "gap for a frame not yet sent refused as unwritten");
+    check(fresh_seen[5] == 0, "destination 5 gets nothing without credit");
+
+    send_credit(5, 32'd1000);
+    wait_recovered(400000.0);
+    check_thrown_recovered();
+    finish_traffic(100000.0, 1);
+    check_resend_counters();
+    check(counters[COUNT_RANGE_REFUSED] >= 5, $sformatf("ranges refused %0d", counters[COUNT_RANGE_REFUSED]));
+    check(counters[COUNT_RANGE_QUEUED] >= 4, $sformatf("ranges queued %0d", counters[COUNT_RANGE_QUEUED]));
+    check(counters[COUNT_FRAME_DEFERRED] >= 9, $sformatf("frames deferred %0d", counters[COUNT_FRAME_DEFERRED]));
+    wait_index_empty(100000.0);
+  endtask
+
+  // (i) releases by mark and by single ESN, the index at its throttle level and back to empty
+  task automatic test_release();
+    int e;
+    real start;
+    logic [31:0] value;
+
+    config_defaults();
+    use_destinations(4);
+    config_assign_length = 4;
+    for (int i = 0; i < 4; i++) assign_table[i] = i;
+    model_reset();
+
+    for (int i = 0; i < 24; i++) begin
+      e = model.new_event(i);
+      sized_event(e, i + 70, 100);
+      event_spacing[e] = 6000.0;
+    end
+
+    // destination 1 holds its events, destination 2 asks late for a lost packet and releases singles
+    auto_release[1] = 0;
+    auto_gap[2] = 0;
+    event_drop[2] = 128'b10;
+
+    bring_up();
+    register_write(REG_THROTTLE_INDEX, 32'd10);
+    fork
+      issue_events(0, 23);
+      begin
+        start = $realtime;
+        while (trigger_throttle !== 1'b1 && $realtime - start < 300000.0) #(1000.0);
+        check(trigger_throttle === 1'b1, "throttle at the index throttle level while destination 1 holds its events");
+        register_read(REG_INDEX_USED, value);
+        check(value >= 10, $sformatf("INDEX_USED %0d at the throttle level 10", value));
+        register_read(REG_STORE_USED, value);
+        check(value > 0, $sformatf("STORE_USED %0d while events are held", value));
+        register_read(REG_STATUS, value);
+        check(value[STATUS_THROTTLE], "STATUS shows the throttle");
+        check(singles_sent > 0, $sformatf("destination 2 released %0d single ESNs past its missing packet", singles_sent));
+        register_read(REG_INTERRUPT_STATUS, value);
+        check(value[2], $sformatf("INTERRUPT_STATUS %b shows the throttle", value[4:0]));
+        register_write(REG_INTERRUPT_STATUS, value);
+
+        // the tail passes event 1, then waits at event 2 until its packet is recovered
+        auto_release[1] = 1;
+        auto_gap[2] = 1;
+      end
+    join
+    drain(200000.0);
+    wait_recovered(300000.0);
+    check_thrown_recovered();
+    wait_index_empty(150000.0);
+    check(throttle_crossings > 0, "the index reached its throttle level");
+
+    // the throttle can rise again while the index hovers at its level
+    register_read(REG_INTERRUPT_STATUS, value);
+    register_write(REG_INTERRUPT_STATUS, value);
+    finish_traffic(100000.0, 1);
+    check_resend_counters();
+    check(counters[COUNT_RELEASE] >= singles_sent + 4, $sformatf("releases taken %0d, singles sent %0d",
+                                                                counters[COUNT_RELEASE], singles_sent));
+  endtask
+
+  // (j) frames deferred and sent in order as little credit returns, and a destination without
+  // credit while the others go on
+  task automatic test_credit();
+    int e, held;
+    real grant;
+
+    config_defaults();
+    use_destinations(4);
+    config_assign_length = 4;
+    for (int i = 0; i < 4; i++) assign_table[i] = i;
+    model_reset();
+    first_limit[0] = 2;
+    credit_room[0] = 2;
+    reorder_messages[0] = 1;
+    first_limit[1] = 0;
+    duplicate_messages[3] = 1;
+
+    for (int i = 0; i < 20; i++) begin
+      e = model.new_event(i);
+      sized_event(e, i + 90, 100);
+      event_spacing[e] = 5000.0;
+    end
+
+    bring_up();
+    issue_events(0, 19);
+    #(150000.0);
+    held = 0;
+    for (int f = 0; f < frame_count; f++)
+      if ((frame_destination[f] == 2 || frame_destination[f] == 3) && frame_state[f] != FRAME_RECEIVED) held++;
+    check(held == 0, $sformatf("%0d frames of destinations 2 and 3 held behind destination 1 without credit", held));
+    check(fresh_seen[1] == 0, $sformatf("destination 1 got %0d frames without credit", fresh_seen[1]));
+    read_counters();
+    check(counters[COUNT_FRAME_DEFERRED] >= 10, $sformatf("frames deferred %0d", counters[COUNT_FRAME_DEFERRED]));
+
+    grant = $realtime;
+    send_credit(1, 32'd1000);
+    wait_recovered(300000.0);
+    for (int f = 0; f < frame_count; f++)
+      if (frame_destination[f] == 1 && frame_state[f] == FRAME_RECEIVED)
+        check(frame_arrival[f] > grant, "destination 1 frame after its grant");
+    check(fresh_seen[0] == 10 && fresh_seen[1] == 10, $sformatf("destinations 0 and 1 got %0d and %0d of 10 frames",
+                                                               fresh_seen[0], fresh_seen[1]));
+    finish_traffic(100000.0, 1);
+    check_resend_counters();
+    wait_index_empty(100000.0);
+  endtask
+
+  // (k) eleven destinations on port 0, every event stored at once while the port catches up
+  task automatic test_deferral();
+    int e;
+
+    config_defaults();
+    use_destinations(11);
+    for (int d = 0; d < 11; d++) destination_port[d] = 0;
+    config_assign_length = 11;
+    for (int i = 0; i < 11; i++) assign_table[i] = i;
+    model_reset();
+
+    for (int i = 0; i < 11; i++) begin
+      e = model.new_event(i);
+      sized_event(e, i + 110, 300);
+      event_spacing[e] = 10000.0;
+    end
+
+    bring_up();
+    issue_events(0, 10);
+    while (model.links_busy()) #(1000.0);
+    #(100000.0);
+    check_store(store_checked_frames);
+    read_counters();
+    check(counters[COUNT_FRAME_DEFERRED] > 0, $sformatf("frames deferred %0d", counters[COUNT_FRAME_DEFERRED]));
+    finish_traffic(800000.0, 1);
+    check_resend_counters();
+    wait_index_empty(100000.0);
+  endtask
+
+  // (l) every credited frame lost, and a status notice naming the oldest sent, unreleased event
+  task automatic test_status();
+    int e, row;
+    real last_sent;
+
+    config_defaults();
+    use_destinations(2);
+    config_assign_length = 1;
+    assign_table[0] = 0;
+    model_reset();
+    first_limit[0] = 2;
+    drop_all[0] = 1;
+
+    for (int i = 0; i < 2; i++) begin
+      e = model.new_event(i);
+      sized_event(e, i + 130, 100);
+      event_spacing[e] = 20000.0;
+    end
+
+    bring_up();
+    issue_events(0, 0);
+    while (fresh_seen[0] < 2 && $realtime < 2000000.0) #(1000.0);
+    drop_all[0] = 0;
+    last_sent = frame_arrival[1];
+    issue_events(1, 1);
+
+    while (status_seen[0] == 0 && $realtime - last_sent < 1300000.0) #(5000.0);
+    check(status_seen[0] == 1, $sformatf("%0d status notices within 1.3 ms", status_seen[0]));
+    row = -1;
+    for (int i = 0; i < notice_count; i++) if (notice_is_status[i] && row < 0) row = i;
+    if (row >= 0) begin
+      check(notice_esn[row] == event_esn[0] && notice_last[row] == 1 && notice_sequence[row] == 1 &&
+            notice_limit[row] == 2, $sformatf("status notice ESN %h last packet %0d sequence %0d limit %0d",
+                                              notice_esn[row], notice_last[row], notice_sequence[row], notice_limit[row]));
+      // the design counts from the last word into the MAC, up to one frame time ahead of the wire
+      check(notice_time[row] - last_sent > 980000.0 && notice_time[row] - last_sent < 1100000.0,
+            $sformatf("status notice %0.1f us after the last frame", (notice_time[row] - last_sent) / 1000.0));
+    end
+    check(fresh_seen[0] == 2, $sformatf("destination 0 got %0d frames on a limit of 2", fresh_seen[0]));
+
+    credit_room[0] = 2;
+    wait_recovered(300000.0);
+    check_thrown_recovered();
+    check(fresh_seen[0] == 4, $sformatf("destination 0 got %0d fresh frames on a limit of 4", fresh_seen[0]));
+    finish_traffic(100000.0, 1);
+    check_resend_counters();
+    wait_index_empty(100000.0);
+  endtask
+
+  // (m) sram-domain reset during writes, then during resend reads
+  int sram_wait_cycles;
+  bit sram_write_waiting;
+
+  task automatic sram_reset_first_access();
+    fork
+      register_write(REG_CONTROL, 32'h1 | (32'h1 << 4));
+      begin
+        wait (probe_sram_reset === 1'b1);
+        wait (probe_sram_reset === 1'b0);
+        sram_write_waiting = probe_store_valid === 1'b1;
+        sram_wait_cycles = 0;
+        while (!(probe_store_valid === 1'b1 && probe_store_ready === 1'b1) && sram_wait_cycles < 10000) begin
+          @(posedge probe_core_clock);
+          sram_wait_cycles++;
+        end
+      end
+    join
+    $display("%t store takes a write %0d core cycles after the sram reset, waiting at the release %0d", $realtime,
+             sram_wait_cycles, sram_write_waiting);
+  endtask
+
+  task automatic test_sram_reset();
+    int e, lost;
+    real start;
+    logic [31:0] value;
+
+    config_defaults();
+    use_destinations(6);
+    config_assign_length = 6;
+    for (int i = 0; i < 6; i++) assign_table[i] = i;
+    model_reset();
+
+    for (int i = 0; i < 12; i++) begin
+      e = model.new_event(i);
+      sized_event(e, i + 150, 300);
+      event_spacing[e] = 6000.0;
+      event_drop[e] = 128'b10;
+    end
+
+    bring_up();
+
+    // during writes
+    fork
+      issue_events(0, 5);
+      begin
+        #(15000.0);
+        start = $realtime;
+        while (probe_store_valid !== 1'b1 && $realtime - start < 50000.0) #(10.0);
+        sram_reset_first_access();
+      end
+    join
+    check(sram_write_waiting, "a store write was waiting when the sram reset ended");
+    wait_recovered(400000.0);
+    lost = 0;
+    for (int i = 0; i < 6; i++) if (event_store_lost[i]) lost++;
+    check(lost > 0, "a reset during writes leaves a store-lost event, refused as store lost");
+    register_read(REG_INTERRUPT_STATUS, value);
+    check(value[3], $sformatf("INTERRUPT_STATUS %b shows the sram reset", value[4:0]));
+    register_write(REG_INTERRUPT_STATUS, value);
+
+    // six reports in flight, then the reset
+    for (int d = 0; d < 6; d++) auto_gap[d] = 0;
+    issue_events(6, 11);
+    drain(200000.0);
+    for (int d = 0; d < 6; d++) send_gap_report(d);
+    sram_reset_first_access();
+    for (int d = 0; d < 6; d++) auto_gap[d] = 1;
+    wait_recovered(400000.0);
+    for (int f = event_first_frame[6]; f < frame_count; f++)
+      if (frame_drop[f])
+        check(frame_state[f] == FRAME_RECEIVED, $sformatf("ESN %h packet %0d resent after a read failed in the sram reset",
+                                                          event_esn[frame_event[f]], frame_packet[f]));
+    wait_index_empty(150000.0);
+    register_read(REG_INTERRUPT_STATUS, value);
+    register_write(REG_INTERRUPT_STATUS, value);
+    finish_traffic(100000.0, 1);
+    check_resend_counters();
+  endtask
+
+  // (n) detector clock outage with resends and releases going on, then realignment and resume
+  task automatic test_outage();
+    int e;
+    real outage_start, outage_end;
+    logic [31:0] value, index;
+
+    config_defaults();
+    use_destinations(6);
+    config_assign_length = 6;
+    for (int i = 0; i < 6; i++) assign_table[i] = i;
+    model_reset();
+
+    for (int i = 0; i < 12; i++) begin
+      e = model.new_event(i);
+      sized_event(e, i + 170, 176);
+      event_spacing[e] = 6000.0;
+    end
+    event_drop[4] = 128'b010;
+    event_drop[5] = 128'b100;
+    auto_gap[4] = 0;
+    auto_gap[5] = 0;
+    auto_release[3] = 0;
+
+    bring_up();
+    issue_events(0, 7);
+    drain(200000.0);
+    register_read(REG_INTERRUPT_STATUS, value);
+    register_write(REG_INTERRUPT_STATUS, value);
+
+    outage_start = $realtime;
+    detector_running = 0;
+    #(3000.0);
+    check(trigger_out_of_step === 1'b1, "out of step during the outage");
+    register_read(REG_STATUS, value);
+    check(value[STATUS_LINK_OUTAGE +: 2] == 2'b11 && !value[STATUS_DETECTOR_CLOCK],
+          $sformatf("STATUS %h during the outage", value));
+    auto_gap[4] = 1;
+    auto_gap[5] = 1;
+    auto_release[3] = 1;
+    #(60000.0);
+    for (int f = 0; f < frame_count; f++)
+      if (frame_drop[f])
+        check(frame_resent_at[f] > outage_start, $sformatf("ESN %h packet %0d resent during the outage",
+                                                           event_esn[frame_event[f]], frame_packet[f]));
+    register_read(REG_INDEX_USED, index);
+    check(index == 0, $sformatf("INDEX_USED %0d after releases during the outage", index));
+    outage_end = $realtime;
+    detector_running = 1;
+
+    #(20000.0);
+    wait_links_ready(align_time, 0);
+    resume_pending = 1;
+    issue_events(8, 11);
+    finish_traffic(200000.0, 0);
+    check_resend_counters();
+    check(counters[COUNT_OUTAGE] == 1, $sformatf("outage counter %0d", counters[COUNT_OUTAGE]));
+    register_read(RESUME_EVENT_REGISTER, value);
+    check(value == event_number[8], $sformatf("RESUME_EVENT %0d after the outage", value));
+    register_read(REG_OUTAGE_CYCLES, value);
+    check(value > (outage_end - outage_start) * 0.075 * 0.95 && value < (outage_end - outage_start) * 0.075 * 1.05,
+          $sformatf("OUTAGE_CYCLES %0d for %0.1f us", value, (outage_end - outage_start) / 1000.0));
+    register_read(REG_INTERRUPT_STATUS, value);
+    check(value[1:0] == 2'b11, $sformatf("INTERRUPT_STATUS %b shows the outage and the resume", value[4:0]));
+    register_read(REG_LINK_WAIT_SET, value);
+    check(value[LINKS-1:0] == config_link_enable, $sformatf("LINK_WAIT_SET %h after the resume", value[LINKS-1:0]));
+  endtask
+
+  // (o) a 16-range report from A, then a one-packet report from B on the same port, whose first
+  // resent byte must leave within 100 us of the end of its report
+  task automatic test_dr4();
+    int e, frame_b;
+    real report_end, start;
+
+    config_defaults();
+    destination_enable[0] = 1;
+    destination_enable[6] = 1;
+    destination_enable[12] = 1;
+    config_assign_length = 32;
+    for (int i = 0; i < 32; i++) assign_table[i] = i < 16 ? 0 : (i == 16 ? 6 : 12);
+    model_reset();
+    for (int i = 0; i < 27; i++) begin
+      e = model.new_event(i);
+      sized_event(e, i + 190, i < 17 ? 100 : 300);
+      event_spacing[e] = i < 17 ? 5000.0 : 12000.0;
+    end
+    auto_gap[0] = 0;
+    auto_gap[6] = 0;
+    auto_release[0] = 0;
+    auto_release[6] = 0;
+
+    bring_up();
+    issue_events(0, 16);
+    drain(200000.0);
+    frame_b = event_first_frame[16];
+
+    fork
+      issue_events(17, 26);
+      begin
+        #(20000.0);
+        for (int i = 0; i < 16; i++) begin
+          manual_esn[i] = event_esn[i];
+          manual_first[i] = 0;
+          manual_last[i] = 1;
+        end
+        send_manual_gaps(0, 16);
+        #(1000.0);
+        send_gap(6, event_esn[16], 0, 0);
+        report_end = transmit_end[0];
+        start = $realtime;
+        while (frame_resent_at[frame_b] < 0.0 && $realtime - start < 400000.0) #(1000.0);
+        check(frame_resent_at[frame_b] > report_end && frame_resent_at[frame_b] - report_end < 100000.0,
+              $sformatf("B resent %0.1f us after its report", (frame_resent_at[frame_b] - report_end) / 1000.0));
+        $display("%t B's first resent byte %0.1f us after its report", $realtime,
+                 (frame_resent_at[frame_b] - report_end) / 1000.0);
+      end
+    join
+    start = $realtime;
+    while (resends_seen[0] < 32 && $realtime - start < 600000.0) #(2000.0);
+    check(resends_seen[0] == 32, $sformatf("A got %0d of 32 resent frames", resends_seen[0]));
+    auto_release[0] = 1;
+    auto_release[6] = 1;
+    finish_traffic(300000.0, 1);
+    check_resend_counters();
+    wait_index_empty(100000.0);
+  endtask
+
+  // (p) core reset while destinations replay the old run's marks and limits
+  task automatic test_epoch();
+    int e;
+    logic [31:0] value, dropped;
+
+    config_defaults();
+    use_destinations(2);
+    config_assign_length = 2;
+    assign_table[0] = 0;
+    assign_table[1] = 1;
+    model_reset();
+    for (int i = 0; i < 10; i++) begin
+      e = model.new_event(i);
+      sized_event(e, i + 210, 100);
+      event_spacing[e] = 6000.0;
+    end
+
+    bring_up();
+    issue_events(0, 5);
+    drain(200000.0);
+    wait_index_empty(100000.0);
+    check_store(store_checked_frames);
+
+    full_reset(0);
+    first_limit[0] = 2;
+    restart_run();
+    agents_paused = 1;
+    read_counters();
+    dropped = counters[COUNT_MESSAGE_DROPPED];
+
+    // the new run starts at the same ESN, so the old mark would release its events
+    send_release(0, 1, event_esn[5]);
+    send_credit(0, 32'd100, 1);
+    issue_events(6, 9);
+    #(60000.0);
+    check(fresh_seen[0] == 2, $sformatf("destination 0 got %0d frames on a limit of 2", fresh_seen[0]));
+    register_read(REG_INDEX_USED, value);
+    check(value == 4, $sformatf("INDEX_USED %0d: the old mark released nothing", value));
+    register_read(REG_COUNTER_BASE + COUNT_MESSAGE_DROPPED, value);
+    check(value == dropped + 2, $sformatf("%0d messages of the old epoch dropped", value - dropped));
+
+    agents_paused = 0;
+    send_credit(0, 32'd100);
+    wait_recovered(200000.0);
+    finish_traffic(100000.0, 0);
+    check_resend_counters();
+    wait_index_empty(100000.0);
+  endtask
+
+  // (q) a destination disabled while it holds events, and a write with port 6 refused
+  task automatic test_disable();
+    int e;
+    logic [31:0] value, dropped;
+
+    config_defaults();
+    use_destinations(4);
+    config_assign_length = 4;
+    for (int i = 0; i < 4; i++) assign_table[i] = i;
+    model_reset();
+    first_limit[2] = 0;
+    auto_release[2] = 0;
+    for (int i = 0; i < 16; i++) begin
+      e = model.new_event(i);
+      sized_event(e, i + 230, 100);
+      event_spacing[e] = 5000.0;
+    end
+
+    bring_up();
+    issue_events(0, 11);
+    wait_recovered(200000.0, 2);
+    register_read(REG_INDEX_USED, value);
+    check(value >= 3, $sformatf("INDEX_USED %0d with destination 2 holding three events", value));
+
+    destination_enable[2] = 0;
+    register_write(REG_DEST_BASE + 16'(4 * 2 + 3), {1'b0, 12'd0, 3'(destination_port[2]), destination_udp[2]});
+    model.give_up_destination(2);
+    wait_index_empty(100000.0);
+
+    read_counters();
+    dropped = counters[COUNT_MESSAGE_DROPPED];
+    send_credit(2, 32'd1000);
+    #(10000.0);
+    register_read(REG_COUNTER_BASE + COUNT_MESSAGE_DROPPED, value);
+    check(value == dropped + 1, $sformatf("%0d messages of the disabled destination dropped", value - dropped));
+
+    register_write(REG_DEST_BASE + 16'(4 * 3 + 3), {1'b1, 12'd0, 3'd6, destination_udp[3]});
+    register_read(REG_REFUSED_WRITE, value);
+    check(value == {1'b1, 15'd0, REG_DEST_BASE + 16'(4 * 3 + 3)}, $sformatf("REFUSED_WRITE %h", value));
+
+    issue_events(12, 15);
+    while (model.links_busy()) #(1000.0);
+    #(20000.0);
+    model.give_up_destination(2);
+    finish_traffic(200000.0, 1);
+    check(frame_state[event_first_frame[15]] == FRAME_RECEIVED, "destination 3 still on port 3 after the refused write");
+    check_resend_counters(0);
+    wait_index_empty(100000.0);
+  endtask
+
+  // (r) a destination moved to another port between events
+  task automatic test_egress();
+    int e;
+    real old_last, new_first;
+
+    config_defaults();
+    use_destinations(4);
+    config_assign_length = 4;
+    for (int i = 0; i < 4; i++) assign_table[i] = i;
+    model_reset();
+    for (int i = 0; i < 16; i++) begin
+      e = model.new_event(i);
+      sized_event(e, i + 250, i % 4 == 1 ? 300 : 100);
+      event_spacing[e] = 3000.0;
+    end
+
+    bring_up();
+    issue_events(0, 7);
+    while (model.links_busy()) #(1000.0);
+    #(8000.0);
+    check(frames_received[1] < 8, "destination 1 still has frames on port 1 when it moves");
+    destination_port[1] = 4;
+    register_write(REG_DEST_BASE + 16'(4 * 1 + 3), {1'b1, 12'd0, 3'd4, destination_udp[1]});
+    issue_events(8, 15);
+    finish_traffic(300000.0, 1);
+
+    old_last = 0.0;
+    new_first = 1.0e12;
+    for (int f = 0; f < frame_count; f++)
+      if (frame_destination[f] == 1) begin
+        check(frame_state[f] == FRAME_RECEIVED, $sformatf("destination 1 ESN %h packet %0d delivered on port %0d",
+                                                          event_esn[frame_event[f]], frame_packet[f], frame_port[f]));
+        if (frame_port[f] == 1 && frame_arrival[f] > old_last) old_last = frame_arrival[f];
+        if (frame_port[f] == 4 && frame_arrival[f] >= 0.0 && frame_arrival[f] < new_first) new_first = frame_arrival[f];
+      end
+    check(new_first < 1.0e12 && new_first > old_last, $sformatf("first frame on port 4 at %0.1f us, last on port 1 at %0.1f us",
+                                                              new_first / 1000.0, old_last / 1000.0));
+    check_resend_counters();
+    wait_index_empty(100000.0);
+  endtask
+
+  // (s) each domain reset alone in mid-traffic, with an access in its first cycle afterwards
+  int tx_wait_cycles [PORTS];
+
+  task automatic rx_reset_first_access(input int port);
+    int replies;
+    real released;
+    replies = arp_replies[port];
+    acquire_messages();
+    fork
+      register_write(REG_CONTROL, 32'h1 | (32'h1 << (16 + port)));
+      begin
+        wait (probe_rx_reset[port] === 1'b1);
+        wait (probe_rx_reset[port] === 1'b0);
+        released = $realtime;
+        send_arp(port, 0, 1);
+      end
+    join
+    check(transmit_start[port] > released && transmit_start[port] - released < 8.5,
+          $sformatf("port %0d request starts %0.1f ns after its rx reset", port, transmit_start[port] - released));
+    #(8000.0);
+    check(arp_replies[port] == replies + 1, $sformatf("port %0d answers a request in the first cycle after its rx reset", port));
+  endtask
+
+  task automatic tx_reset_first_access(input int port);
+    real start;
+    loss_allowed[port] = 1;
+    start = $realtime;
+    while (rgmii_tx_ctl[port] !== 1'b1 && $realtime - start < 30000.0) #(10.0);
+    check(rgmii_tx_ctl[port] === 1'b1, $sformatf("port %0d transmits before its tx reset", port));
+    fork
+      register_write(REG_CONTROL, 32'h1 | (32'h1 << (8 + port)));
+      begin
+        wait (probe_tx_reset[port] === 1'b1);
+        wait (probe_tx_reset[port] === 1'b0);
+        tx_wait_cycles[port] = 0;
+        while (!(probe_tx_valid[port] === 1'b1 && probe_tx_ready[port] === 1'b1) && tx_wait_cycles[port] < 5000) begin
+          @(posedge probe_core_clock);
+          tx_wait_cycles[port]++;
+        end
+      end
+    join
+    $display("%t port %0d takes a frame %0d core cycles after its tx reset", $realtime, port, tx_wait_cycles[port]);
+    check(tx_wait_cycles[port] < 5000, $sformatf("port %0d takes a waiting frame after its tx reset", port));
+  endtask
+
+  task automatic link_reset_first_access(input int side, input int e);
+    logic [31:0] value;
+    register_read(REG_INTERRUPT_STATUS, value);
+    register_write(REG_INTERRUPT_STATUS, value);
+    fork
+      register_write(REG_CONTROL, 32'h1 | (32'h1 << (2 + side)));
+      begin
+        wait (probe_link_reset[side] === 1'b1);
+        wait (probe_link_reset[side] === 1'b0);
+
+        // A fragment starts on every link of the side at once. The receivers are still searching
+        // the eye, so it must not reach an event.
+        for (int l = 8 * side; l < 8 * side + 8; l++) model.queue_fragment(l, event_number[e], 64, 16'h5A5A, FRAGMENT_NORMAL, $realtime);
+      end
+    join
+    while (model.links_busy()) #(1000.0);
+    for (int l = 8 * side; l < 8 * side + 8; l++) link_sent[l]--;
+    #(20000.0);
+    wait_links_ready(align_time, 0);
+    resume_pending = 1;
+  endtask
+
+  task automatic test_first_cycle();
+    int e, first_kept;
+    real start;
+    logic [31:0] value;
+
+    config_defaults();
+    use_destinations(6);
+    config_assign_length = 6;
+    for (int i = 0; i < 6; i++) assign_table[i] = i;
+    model_reset();
+    for (int i = 0; i < 70; i++) begin
+      e = model.new_event(i);
+      sized_event(e, i + 270, 100);
+      event_spacing[e] = 3000.0;
+    end
+
+    bring_up();
+    fork
+      issue_events(0, 49);
+      begin
+        #(10000.0);
+        for (int p = 0; p < PORTS; p++) tx_reset_first_access(p);
+        start = $realtime;
+        while (probe_store_valid !== 1'b1 && $realtime - start < 20000.0) #(10.0);
+        first_kept = next_commit;
+        sram_reset_first_access();
+        check(sram_write_waiting, "a store write was waiting when the sram reset ended");
+
+        // Events under way in the reset can be store-lost, and nothing here asks the design which
+        // ones are, so their store image is left out of the check.
+        for (int i = first_kept - 8; i < next_commit; i++) if (i >= 0) event_store_lost[i] = 1;
+        for (int p = 0; p < PORTS; p++) rx_reset_first_access(p);
+      end
+    join
+    wait_recovered(400000.0);
+    for (int p = 0; p < PORTS; p++) loss_allowed[p] = 0;
+
+    // Link sides between events. Events 50 and 55 are never committed, since their fragments are
+    // lost in the eye search.
+    link_reset_first_access(0, 50);
+    issue_events(51, 54);
+    drain(200000.0);
+    register_read(RESUME_EVENT_REGISTER, value);
+    check(value == event_number[51], $sformatf("RESUME_EVENT %0d after the left link reset", value));
+    link_reset_first_access(1, 55);
+    issue_events(56, 59);
+    wait_recovered(200000.0);
+    register_read(RESUME_EVENT_REGISTER, value);
+    check(value == event_number[56], $sformatf("RESUME_EVENT %0d after the right link reset", value));
+
+    // core and QSPI host, a read and then a write in the first cycle
+    check_store(store_checked_frames);
+    check_counters(0);
+    full_reset(0);
+    restart_run();
+    full_reset(1);
+    restart_run();
+    issue_events(60, 69);
+    wait_recovered(200000.0);
+    finish_traffic(100000.0, 0);
+    check_resend_counters();
+  endtask
+
   // Test selection and time-out
+  bit tests_ready, test_known;
+  string test_names [19] = '{"smoke", "drift", "errors", "largest", "wrap", "resets", "mtu576", "resend", "release",
+                            "credit", "deferral", "status", "sram_reset", "outage", "dr4", "epoch", "disable", "egress",
+                            "first_cycle"};
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
@@ -868,16 +1946,169 @@ module tb_top #(
     config_defaults();
     model_reset();
 
-    if (test_name == "smoke") test_smoke();
-    else if (test_name == "drift") test_drift();
-    else if (test_name == "errors") test_errors();
-    else if (test_name == "largest") test_largest();
-    else if (test_name == "wrap") test_wrap();
-    else if (test_name == "resets") test_resets();
-    else if (test_name == "mtu576") test_mtu576();
-    else check(0, $sformatf("unknown test %s", test_name));
-    finish_test();
+    test_known = 0;
+    foreach (test_names[i]) if (test_name == test_names[i]) test_known = 1;
+    if (!test_known) begin
+      check(0, $sformatf("unknown test %s", test_name));
+      finish_test();
+    end
+    tests_ready = 1;
   end
+
+  // Each test runs in a process of its own. Verilator inlines every task into its process, and
+  // one process holding all of them made a single C++ function too large to compile in time.
+  initial begin
+    wait (tests_ready);
+    if (test_name == "smoke") begin
+      test_smoke();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "drift") begin
+      test_drift();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "errors") begin
+      test_errors();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "largest") begin
+      test_largest();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "wrap") begin
+      test_wrap();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "mtu576") begin
+      test_mtu576();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "resend") begin
+      test_resend();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "release") begin
+      test_release();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "credit") begin
+      test_credit();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "deferral") begin
+      test_deferral();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "status") begin
+      test_status();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "sram_reset") begin
+      test_sram_reset();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "outage") begin
+      test_outage();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "dr4") begin
+      test_dr4();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "epoch") begin
+      test_epoch();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "disable") begin
+      test_disable();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "egress") begin
+      test_egress();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "first_cycle") begin
+      test_first_cycle();
+      finish_test();
+    end
+  end
+
 
   initial begin
     #1;

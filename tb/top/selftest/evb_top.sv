@@ -3,7 +3,10 @@
 module evb_top
   import evb_pkg::*;
   import evb_model_pkg::*;
-(
+#(
+  parameter int EYE_TAP_CYCLES = 256
+) (
+
   input  logic reference_clock,
   input  logic detector_clock,
   input  logic board_reset_n,
@@ -111,6 +114,7 @@ module evb_top
       REG_VERSION:   return 32'h0001_0000;
       REG_STATUS:    return {16'd0, 6'h3F, 2'b00, 2'b00, !run_enable, 1'b1, 4'hF};
       REG_RUN_EPOCH: return {24'd0, epoch};
+      REG_LINK_ALIGNED: return $realtime < out_of_step_until ? 32'd0 : {16'd0, registers[REG_LINK_ENABLE][15:0]};
       16'h0016:      return resume_armed && resume_index < event_count ? event_number[resume_index] : 32'd0;
       default: ;
     endcase

@@ -4,7 +4,7 @@ The testbench drives the pins of `evb_top` and checks what comes out against the
 in `tb/model/evb_model_pkg.sv`. Sixteen link sources send 8b/10b fragments at four bits per detector
 clock cycle, each with its own phase and, in the drift test, a slow wander. Six RGMII PHY models run
 their own receive clocks with ppm offsets, collect every transmitted frame and hand it to the
-destination checks, which compare each byte with the model and verify the FCS, both checksums and
+destination models, which compare each byte with the model and verify the FCS, both checksums and
 the per-destination order. A pair of 2M x 36 NoBL SRAM models keeps every word written, so that at
 the end of a test each frame is checked in the store with its descriptor and SECDED bits. A QSPI host
 loads the configuration and reads counters and status, and the trigger issues events only while
@@ -14,14 +14,50 @@ The model predicts events from the fragments each link sends: merge order, the l
 timed out and bad, the ESN, the destination from the assign table, the frames with their headers
 and sequence numbers, and the stored image of each frame at its address in the store ring.
 
+## Destination models
+
+Every enabled destination answers through the PHY of its port, as a node of the builder would.
+It keeps what it received and tells a fresh frame from a resend. A fresh frame must be the next one
+of the destination in event order, and a resend must be a copy of a frame that was already on the
+wire (or lost by a port reset), bit-identical to the model and to the first copy.
+
+A destination finds its gaps from a packet index that jumps within an event, from the rest of an
+event it left early, and from the previous ESN field, which names a whole event that never arrived.
+Such an event is asked for its packet 0 first, since its packet count is not known, and the resent
+packet then gives the count and the ESN before it. Every 10 us a destination sends what it has
+found as a gap report of up to 16 ranges, then a release (a cumulative mark over the leading events
+that are complete, and single ESNs for complete events past it) and, if the test gives it a room, a
+credit limit of the frames sent to it so far plus that room. A range that gets neither a frame nor
+a refusal is asked again after 300 us, and one refused as unwritten after 20 us. Any other refusal
+makes it give up on the packets, as if received.
+
+A test can make a destination throw away chosen frames or every frame on first arrival, send each
+of its messages twice, send an older limit or mark after a newer one, stay silent, or send a
+message with the previous run epoch. Refusal and status notices are checked byte by byte (the
+Ethernet, IPv4 and UDP headers with both checksums, our data UDP port as the source, the table
+UDP port and the run epoch) and recorded for the test.
+
+## Invariants
+
+These hold on every run, whatever the test:
+
+| Invariant | How it is checked |
+|---|---|
+| A packet stays in the store until released | A write into the region of an older event that its destination has not released, or that the index tail has not passed, is an error. The SRAM model reports every write. |
+| A resend is bit-identical | Every resent frame against the model and against the CRC of the first copy. |
+| Credits are never exceeded | Fresh frames of a destination in this run never exceed the highest limit it sent in this run's epoch. |
+| Per-destination event order | Fresh frames of a destination arrive in model order, across deferral and port moves. |
+| Throttle before the high-water mark | From the fourth core cycle with STORE_USED or INDEX_USED at its throttle level, `trigger_throttle` must be high. |
+
 ## Running
 
-`tb/top/run.sh [TEST...]` builds with Verilator into `build/tb/` and runs the tests two at a time.
-Each test prints `N passed, N failed` as its last line and exits non-zero on a failure, on a
-time-out or when nothing was checked. `--icarus` builds the same sources with Icarus for a
-four-state run, and `--selftest` runs the testbench against a stand-in `evb_top`
-(`tb/top/selftest/`) that answers from the model, then once with corrupted answers, which must fail.
-The per-test plusargs (time-outs) are in `tests/cases/top/`.
+`tb/top/run.sh [TEST...]` builds with Verilator into `$TB_BUILD` (default `build/tb/`) and runs the
+tests `TB_JOBS` at a time (4 by default). Each test prints `N passed, N failed` as its last line and
+exits non-zero on a failure, on a time-out or when nothing was checked. `--icarus` builds the same
+sources with Icarus for a four-state run, and `--selftest` runs the testbench against a stand-in
+`evb_top` (`tb/top/selftest/`) that answers from the model, then once with corrupted answers, which
+must fail. The stand-in has no resend and credit unit, so only the older tests make sense against
+it. The per-test plusargs (time-outs) are in `tests/cases/top/`.
 
 | Test | What it does |
 |---|---|
@@ -29,10 +65,41 @@ The per-test plusargs (time-outs) are in `tests/cases/top/`.
 | smoke | ten short events over eight destinations and six ports, a partial register write, ARP |
 | drift | link phase drift, PHY clocks at up to 100 ppm, uneven event spacing, ARP on every port |
 | errors | CRC and code errors, a late fragment past a 10 us fragment timeout, a link that skips an event |
-| largest | two events of 16 x 2,048 bytes back to back at line rate |
+| largest | two events of 16 x 2,048 bytes back to back at line rate, both in the store within 100 us |
 | wrap | event numbers and ESN across 2^32, event 0 at one link head while 0xFFFFFFFF is at the others |
 | resets | receive reset of a port in mid-frame, transmit reset in mid-traffic, full reset, left link reset |
 | mtu576 | MTU 576 with an event of exactly three chunks, then a change of MTU between events |
+| resend | dropped packets, event tails and a whole event recovered by gap reports, refusals unknown, released and unwritten |
+| release | marks and singles, the index held at its throttle level, INDEX_USED and STORE_USED back to 0 |
+| credit | a destination on a limit of two frames plus two, another without credit for 150 us while the rest go on |
+| deferral | eleven destinations on port 0, every event in the store at once, sent in order as the port catches up |
+| status | every credited frame of a destination lost, a status notice naming the oldest event after 1 ms |
+| sram_reset | CONTROL bit 4 during writes (store-lost refusals) and during resend reads (reads issued again) |
+| outage | detector clock stopped for 60 us while resends and releases go on, realignment and resume |
+| dr4 | a 16-range report from A, then a one-packet report from B on the same port: B within 100 us |
+| epoch | core reset, then the old run's mark and limit replayed with the old epoch |
+| disable | a destination disabled while it holds events, its messages dropped, a write of port 6 refused |
+| egress | a destination moved from port 1 to port 4 while port 1 still holds its frames |
+| first_cycle | every domain reset alone with an access in its first cycle afterwards (below) |
+
+## First cycle after a reset
+
+The first_cycle test watches each reset inside the design and starts the access on the edge that
+releases it, so the first cycle is hit by construction rather than by sweeping.
+
+| Reset | Watched signal | Access |
+|---|---|---|
+| core and QSPI host | `unit_reset` copy of host_regs | CS_N falls in the first core cycle: a read of ID, then after another reset a write of MTU |
+| rx port p | `g_port[p].mac_rx_reset` | the PHY starts an ARP request on the first RXC edge, which must be answered |
+| tx port p | `tx_reset_at_core[p]` | traffic is queued, and we log the cycles to the first frame the MAC takes |
+| sram | `sram_reset_at_core` | a fresh write must be waiting when the store accepts again, and we log the cycles |
+| link side | `link_reset[side]` | a fragment starts on every link of the side at once, and must not reach an event |
+
+For the tx and sram domains the design decides when it offers the next transfer, so the test
+checks that one is waiting and logs how many cycles pass, instead of placing it itself. Events
+written across the sram reset can be store-lost, and since no destination asks for them, their
+store image is left out of the final store check. The fragments sent into a link reset are not
+counted as received.
 
 ## Board assumptions
 
@@ -45,8 +112,16 @@ Setup (1.5 ns) and hold (0.5 ns) violations at the SRAM pins fail the test.
 
 ## Limits
 
-The links need about 470 us of eye search after reset, and nothing at the pins or registers
-shows when it ends, so every test waits `+align_us` (550 us by default) before the first event.
-The first cycle after a reset is approached by sweeping the start of traffic across the end of
-the reset, not hit by construction. Store reads, resends, credits and releases are not exercised,
-because `evb_top` does not connect them yet, and the tests that depend on them report so as not run.
+Tests poll LINK_ALIGNED for the links after reset, with `+align_us` (120 us by default) as the
+bound. The eye search is shortened to 32 cycles a tap. The testbench reads a few design signals by
+hierarchical name (the reset copies, `store_valid`, `tx_valid`, the store and index levels and the
+index tail), so a renamed signal breaks the build rather than a check. The runs are short: the
+full-rate cases of the design review (DR-1 at 100 kHz, DR-2 for 10 ms, DR-9) are shortened to a few
+hundred microseconds, and a core reset is taken while resends and releases are in flight but no
+fresh event is being built, because the model cannot predict which events a core reset cuts.
+
+The release protocol scenarios in `tests/cases/protocol/` are not replayed step by step. Their
+steps that hold store acknowledgements or reads have no counterpart at the pins, so the tests take
+the shapes of the scenarios instead: status (credit exhaustion), credit (deferred fetch against
+credit), resend (a gap before the packet is sent), epoch (old epoch messages) and sram_reset
+(store-lost events leaving the index, reads failed by the reset).
