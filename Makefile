@@ -80,7 +80,11 @@ build/evb_top.bit: build/pnr/seed_$(SEED)/evb_top.config
 
 bitstream: build/evb_top.bit
 
-release: test model ooc seeds bitstream
+# 16 links at line rate with resends, MTU 1500, MTU 576 and a 10 ms credit pause, side by side
+fullrate:
+	bash tb/fullrate/run.sh
+
+release: test model ooc seeds fullrate bitstream
 
 clean:
 	rm -rf build/synth build/pack build/pnr build/evb_top.bit

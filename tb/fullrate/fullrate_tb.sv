@@ -1,0 +1,1339 @@
+// Full-rate testbench of evb_top: links at line rate, 64 destinations with credit, releases and gap reports
+`timescale 1ns/1fs
+module fullrate_tb #(
+  parameter int EYE_TAP_CYCLES = 32
+);
+  import evb_pkg::*;
+  import fullrate_pkg::*;
+
+  localparam int EVENT_RING   = 16384;
+  localparam int PACKETS_MAX  = 32;
+  localparam int RANGE_RING   = 65536;
+  localparam int REPORT_RING  = 65536;
+  localparam int LINK_QUEUE   = 64;
+  localparam int WIRE_MAX     = 1600;
+  localparam int PORT_SPAN    = 11;   // destinations per port, the clustered table
+  localparam real BIT_TIME    = 1000.0 / 75.0 / 4.0;
+  localparam real LINK_PHASE  = 1.0;
+  localparam real GAP_RETRY   = 300000.0;
+  localparam real UNWRITTEN_RETRY = 20000.0;
+  localparam real LATENCY_LIMIT = 100000.0;
+
+  localparam logic [31:0] FIRST_ESN   = 32'h0000_1000;
+  localparam logic [31:0] FIRST_EVENT = 32'h0000_0100;
+  localparam logic [15:0] DATA_UDP    = 16'hC000;
+  localparam logic [15:0] CONTROL_UDP = 16'hC001;
+
+  // Run settings, from plusargs
+  string run_name;
+  int mtu, small_bytes, large_bytes, large_in, credit_room, event_khz, resend_mbps;
+  int traffic_us, pause_start_us, pause_us, drain_us, progress_us, agent_us, align_us, seed;
+  int chunk, stride;
+  int loss_threshold;  // of 65,536
+  real event_period;
+
+  // Clocks and board reset
+  logic reference_clock, detector_clock, board_reset_n;
+
+  initial begin
+    reference_clock = 1'b0;
+    detector_clock = 1'b0;
+    board_reset_n = 1'b0;
+  end
+
+  always #20.0 reference_clock = !reference_clock;
+  always #(500.0 / 75.0) detector_clock = !detector_clock;
+
+  // Pins
+  logic [LINKS-1:0] link_in;
+  wire trigger_throttle, trigger_out_of_step;
+  wire [PORTS-1:0] rgmii_txc, rgmii_tx_ctl;
+  wire [PORTS*4-1:0] rgmii_txd;
+  wire [PORTS-1:0] rgmii_rxc;
+  logic [PORTS*4-1:0] rgmii_rxd;
+  logic [PORTS-1:0] rgmii_rx_ctl;
+  wire mdc, mdio, phy_reset_n;
+  wire [20:0] sram_a;
+  wire [71:0] sram_dq;
+  wire sram_ce_n, sram_we_n, sram_adv_ld, sram_oe_n, sram_cen_n;
+  wire [1:0] sram_clk;
+  wire [7:0] sram_bw_n;
+  logic qspi_sck, qspi_cs_n;
+  wire [3:0] qspi_io;
+  wire host_interrupt_n;
+  wire [1:0] led;
+  wire [2:0] test_point;
+
+  pullup (mdio);
+
+  evb_top #(.EYE_TAP_CYCLES(EYE_TAP_CYCLES)) dut (
+    .reference_clock, .detector_clock, .board_reset_n,
+    .link_in, .trigger_throttle, .trigger_out_of_step,
+    .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl, .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl,
+    .mdc, .mdio, .phy_reset_n, .phy_interrupt_n(1'b1),
+    .sram_a, .sram_dq, .sram_ce_n, .sram_we_n, .sram_adv_ld, .sram_oe_n, .sram_cen_n,
+    .sram_clk, .sram_bw_n,
+    .qspi_sck, .qspi_cs_n, .qspi_io, .host_interrupt_n,
+    .led, .test_point
+  );
+
+  fullrate_sram sram (
+    .clk(sram_clk[0]), .address(sram_a), .data(sram_dq), .ce_n(sram_ce_n), .we_n(sram_we_n),
+    .adv_ld(sram_adv_ld), .oe_n(sram_oe_n), .cen_n(sram_cen_n)
+  );
+
+  // Run state shared by the processes below
+  bit traffic_on, trigger_on, paused;
+  real traffic_start, traffic_stop;
+  logic [7:0] run_epoch;
+  int failures;
+
+  function automatic void fail(input string what, inout int count, input int shown = 5);
+    if (count < shown) $display("%t ERROR %s", $realtime, what);
+    count++;
+    failures++;
+  endfunction
+
+  // Events
+
+  int events_issued, large_events, slots_skipped;
+  int event_fragment [EVENT_RING];
+  int event_length [EVENT_RING];
+  int event_packets [EVENT_RING];
+  int event_base [EVENT_RING];
+  bit event_released [EVENT_RING];
+  int received_count [EVENT_RING];
+  bit seen [EVENT_RING][PACKETS_MAX];
+  bit received [EVENT_RING][PACKETS_MAX];
+  bit [31:0] first_fcs [EVENT_RING][PACKETS_MAX];
+  int first_length [EVENT_RING][PACKETS_MAX];
+  int asked_range [EVENT_RING][PACKETS_MAX];
+
+  function automatic int destination_of(input int e);
+    return int'((FIRST_EVENT + 32'(e)) % DESTINATIONS);
+  endfunction
+
+  // Clustered table by default, +spread_ports deals the destinations out over the ports
+  bit spread_ports;
+
+  function automatic int port_of(input int destination);
+    return spread_ports ? destination % PORTS : destination / PORT_SPAN;
+  endfunction
+
+  function automatic int padded(input int bytes);
+    return (bytes + 7) / 8 * 8;
+  endfunction
+
+  function automatic int chunk_of(input int e, input int packet);
+    int left;
+    left = event_length[e % EVENT_RING] - packet * chunk;
+    return left < chunk ? left : chunk;
+  endfunction
+
+  function automatic bit [15:0] fragment_flags(input int link, input bit [31:0] event_number);
+    return {8'(link), event_number[7:0] ^ 8'h5A};
+  endfunction
+
+  // Byte of the event as the merger builds it; bit 0 of the flags byte is not predicted
+  function automatic bit [7:0] event_byte(input int e, input int offset, output bit [7:0] care);
+    bit [31:0] event_number, esn;
+    int length, segment, link, place;
+    bit [255:0] header;
+    bit [63:0] fragment_header;
+
+    event_number = FIRST_EVENT + 32'(e);
+    esn = FIRST_ESN + 32'(e);
+    length = event_fragment[e % EVENT_RING];
+    care = 8'hFF;
+    if (offset < EVENT_HEADER_BYTES) begin
+      header = {32'(event_length[e % EVENT_RING]), event_number, esn, 8'd1, 8'd0, 16'(LINKS), 16'hFFFF, 16'h0000,
+                16'h0000, 16'hFFFF, run_epoch, 8'(destination_of(e)), 48'd0};
+      if (offset == 13) care = 8'hFE;
+      return header[255 - 8 * offset -: 8];
+    end
+    segment = FRAGMENT_HEADER_BYTES + padded(length);
+    link = (offset - EVENT_HEADER_BYTES) / segment;
+    place = (offset - EVENT_HEADER_BYTES) % segment;
+    if (place < FRAGMENT_HEADER_BYTES) begin
+      fragment_header = {8'(link), 8'd0, fragment_flags(link, event_number), 16'(length), event_number[15:0]};
+      return fragment_header[63 - 8 * place -: 8];
+    end
+    place -= FRAGMENT_HEADER_BYTES;
+    return place < length ? payload_byte(link, event_number, place) : 8'd0;
+  endfunction
+
+  // Links, four bits of each per detector clock cycle
+
+  bit [9:0] symbol [LINKS];
+  int bits_left [LINKS];
+  bit negative [LINKS];
+  bit in_fragment [LINKS];
+  int position [LINKS];
+  bit [31:0] link_crc [LINKS];
+  int commas_owed [LINKS];
+  int queue_event [LINKS][LINK_QUEUE];
+  int queue_head [LINKS], queue_tail [LINKS];
+  int fragments_sent [LINKS];
+  int link_backlog_peak;
+
+  initial begin
+    for (int l = 0; l < LINKS; l++) begin
+      bits_left[l] = (l * 3) % 10;
+      negative[l] = 1;
+      symbol[l] = 10'b0011111010;
+    end
+    link_in = '0;
+  end
+
+  function automatic bit [9:0] encode(input int link, input bit [7:0] value, input bit control);
+    int index;
+    index = {control, negative[link], value};
+    negative[link] = negative_after[index];
+    return code_table[index];
+  endfunction
+
+  function automatic bit [9:0] next_symbol(input int link);
+    int e, length;
+    bit [7:0] value;
+    bit [63:0] header;
+    bit [31:0] event_number, crc;
+
+    if (commas_owed[link] > 0) begin
+      commas_owed[link]--;
+      return encode(link, K28_5, 1);
+    end
+
+    if (!in_fragment[link]) begin
+      if (queue_head[link] == queue_tail[link]) return encode(link, K28_5, 1);
+      in_fragment[link] = 1;
+      position[link] = 0;
+      link_crc[link] = 32'hFFFF_FFFF;
+      return encode(link, K27_7, 1);
+    end
+
+    e = queue_event[link][queue_head[link]];
+    length = event_fragment[e % EVENT_RING];
+    event_number = FIRST_EVENT + 32'(e);
+    if (position[link] < 8 + length) begin
+      if (position[link] < 8) begin
+        header = {event_number, 16'(length), fragment_flags(link, event_number)};
+        value = header[63 - 8 * position[link] -: 8];
+      end else begin
+        value = payload_byte(link, event_number, position[link] - 8);
+      end
+      link_crc[link] = crc_step(link_crc[link], value);
+      position[link]++;
+      return encode(link, value, 0);
+    end
+
+    if (position[link] < 12 + length) begin
+      crc = ~link_crc[link];
+      value = crc[8 * (position[link] - 8 - length) +: 8];
+      position[link]++;
+      return encode(link, value, 0);
+    end
+
+    fragments_sent[link]++;
+    queue_head[link] = (queue_head[link] + 1) % LINK_QUEUE;
+    in_fragment[link] = 0;
+    commas_owed[link] = 1;
+    return encode(link, K29_7, 1);
+  endfunction
+
+  always @(posedge detector_clock) begin
+    #(LINK_PHASE);
+    for (int b = 0; b < 4; b++) begin
+      for (int l = 0; l < LINKS; l++) begin
+        if (bits_left[l] == 0) begin
+          symbol[l] = next_symbol(l);
+          bits_left[l] = 10;
+        end
+        bits_left[l]--;
+        link_in[l] = symbol[l][bits_left[l]];
+      end
+      if (b < 3) #(BIT_TIME);
+    end
+  end
+
+  // Trigger, one event per slot while throttle is low
+
+  function automatic void issue_event();
+    int e, slot, length, backlog;
+    bit large_fragment;
+
+    e = events_issued;
+    slot = e % EVENT_RING;
+
+    // large events at a share of one in large_in, never more than two away from it
+    large_fragment = mix(32'(e) ^ 32'(seed)) % 32'(large_in) == 0;
+    if (large_events * large_in > e + 2 * large_in) large_fragment = 0;
+    if (large_events * large_in + 2 * large_in < e) large_fragment = 1;
+    if (large_fragment) large_events++;
+
+    length = large_fragment ? large_bytes : small_bytes;
+    event_fragment[slot] = length;
+    event_length[slot] = EVENT_HEADER_BYTES + LINKS * (FRAGMENT_HEADER_BYTES + padded(length));
+    event_packets[slot] = (event_length[slot] + chunk - 1) / chunk;
+    event_released[slot] = 0;
+    received_count[slot] = 0;
+    for (int k = 0; k < PACKETS_MAX; k++) begin
+      seen[slot][k] = 0;
+      received[slot][k] = 0;
+      asked_range[slot][k] = -1;
+    end
+
+    for (int l = 0; l < LINKS; l++) begin
+      backlog = (queue_tail[l] - queue_head[l] + LINK_QUEUE) % LINK_QUEUE;
+      if (backlog > link_backlog_peak) link_backlog_peak = backlog;
+      if (backlog == LINK_QUEUE - 1) $fatal(1, "link %0d queue full", l);
+      queue_event[l][queue_tail[l]] = e;
+      queue_tail[l] = (queue_tail[l] + 1) % LINK_QUEUE;
+    end
+    events_issued++;
+  endfunction
+
+  task automatic run_trigger();
+    while (trigger_on) begin
+      if (trigger_throttle === 1'b0) issue_event();
+      else slots_skipped++;
+      #(event_period);
+    end
+  endtask
+
+  // Store and index levels, throttle and overwrites
+
+  int store_peak, index_peak, cycles_at_level, throttle_late, stall_cycles;
+  int overwrites, allocation_errors, allocations;
+  real store_peak_time, index_peak_time;
+
+  // throttle edges after traffic starts
+  localparam int EDGES_SHOWN = 32;
+  int throttle_edges;
+  real throttle_edge_time [EDGES_SHOWN];
+  real throttle_high_time, throttle_rose_at;
+
+  function automatic void allocation(input bit [31:0] esn, input int base, input int packets, input int stride_words);
+    int e, slot, last_bytes, last_words, region_end, previous;
+    bit [31:0] tail;
+
+    allocations++;
+    e = int'(esn - FIRST_ESN);
+    slot = e % EVENT_RING;
+    if (e < 0 || e >= events_issued || packets != event_packets[slot] || stride_words != stride) begin
+      fail($sformatf("allocation of ESN %h: %0d packets, stride %0d", esn, packets, stride_words), allocation_errors);
+      return;
+    end
+
+    last_bytes = FRAME_HEADER_BYTES + chunk_of(e, packets - 1);
+    last_words = STORE_DESCRIPTOR_WORDS + (last_bytes + 7) / 8;
+    last_words += last_words % 2;
+    region_end = base + (packets - 1) * stride + last_words;
+    if (region_end > STORE_WORDS) begin
+      fail($sformatf("region of ESN %h at %h runs past the store", esn, base), allocation_errors);
+      region_end = STORE_WORDS;
+    end
+
+    event_base[slot] = base;
+    tail = dut.tail_esn;
+    for (int w = base; w < region_end; w++) begin
+      previous = sram.owner[w] - 1;
+      if (previous >= 0 && !(event_released[previous % EVENT_RING] && serial_less(FIRST_ESN + 32'(previous), tail)))
+        fail($sformatf("ESN %h allocated word %h of unreleased ESN %h (tail %h)", esn, w,
+                       FIRST_ESN + 32'(previous), tail), overwrites);
+      sram.owner[w] = e + 1;
+    end
+  endfunction
+
+  always @(posedge dut.core_clk) begin
+    int store_used, index_used;
+    if (dut.core_reset === 1'b0) begin
+      store_used = int'(dut.store_used);
+      index_used = int'(dut.index_used);
+      if (dut.allocate_valid && dut.allocate_ready)
+        allocation(dut.allocate_esn, int'(dut.allocate_base), int'(dut.allocate_packets), int'(dut.allocate_stride));
+
+      if (store_used > store_peak) begin
+        store_peak = store_used;
+        store_peak_time = $realtime;
+      end
+      if (index_used > index_peak) begin
+        index_peak = index_used;
+        index_peak_time = $realtime;
+      end
+
+      // the pin must be high from the fourth cycle at a throttle level
+      if (store_used >= int'(dut.config_value.throttle_store_level) ||
+          index_used >= int'(dut.config_value.throttle_index_level)) begin
+        cycles_at_level++;
+        if (cycles_at_level > 4 && trigger_throttle !== 1'b1) fail("throttle low at a throttle level", throttle_late);
+      end else begin
+        cycles_at_level = 0;
+      end
+      if (store_used >= int'(dut.config_value.stall_store_level) ||
+          index_used >= int'(dut.config_value.stall_index_level))
+        stall_cycles++;
+    end
+  end
+
+  always @(trigger_throttle) begin
+    if (traffic_on) begin
+      if (throttle_edges < EDGES_SHOWN) throttle_edge_time[throttle_edges] = $realtime;
+      throttle_edges++;
+      if (trigger_throttle === 1'b1) throttle_rose_at = $realtime;
+      else throttle_high_time += $realtime - throttle_rose_at;
+    end
+  end
+
+  // Frames leaving on rgmii_txd
+
+  // Every port forwards the same transmit clock; the PHY delays it by 2 ns
+  wire txc_delayed;
+  assign #(2.0) txc_delayed = rgmii_txc[0];
+
+  bit [7:0] wire_bytes [PORTS][WIRE_MAX];
+  int wire_length [PORTS];
+  bit in_frame [PORTS], frame_error [PORTS];
+  real frame_start [PORTS];
+  logic [3:0] rise_data [PORTS];
+  logic rise_ctl [PORTS];
+
+  always @(posedge txc_delayed) begin
+    for (int p = 0; p < PORTS; p++) begin
+      rise_data[p] = rgmii_txd[4 * p +: 4];
+      rise_ctl[p] = rgmii_tx_ctl[p];
+    end
+  end
+
+  always @(negedge txc_delayed) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (rise_ctl[p] === 1'b1) begin
+        if (!in_frame[p]) begin
+          in_frame[p] = 1;
+          wire_length[p] = 0;
+          frame_error[p] = 0;
+          // the first nibble left the pins half a cycle and the PHY delay ago
+          frame_start[p] = $realtime - 6.0;
+        end
+        if ((rise_ctl[p] ^ rgmii_tx_ctl[p]) !== 1'b0) frame_error[p] = 1;
+        if (wire_length[p] < WIRE_MAX) wire_bytes[p][wire_length[p]] = {rgmii_txd[4 * p +: 4], rise_data[p]};
+        wire_length[p]++;
+      end else if (in_frame[p]) begin
+        in_frame[p] = 0;
+        frame_done(p);
+      end
+    end
+  end
+
+  // Throughput, per port
+  longint fresh_bytes [PORTS], fresh_wire [PORTS], resend_bytes [PORTS], resend_wire [PORTS];
+  int fresh_frames [PORTS], resend_frames [PORTS], notice_frames [PORTS];
+  longint interval_fresh [PORTS], interval_resend;
+
+  // Check counts
+  int wire_errors, header_errors, content_errors, order_errors, credit_errors, identical_errors;
+  int unknown_frames, duplicates, unasked_resends, refused_packets, refusal_notices, unwritten_refusals;
+  int status_notices, notice_errors;
+
+  // Destination state
+  int next_event [DESTINATIONS], next_packet [DESTINATIONS];
+  bit [31:0] next_sequence [DESTINATIONS], fresh_count [DESTINATIONS], limit_sent [DESTINATIONS];
+  // Lists per destination, as rings: packets to ask for, unwritten packets to ask for again, ranges
+  // asked. Verilator loses pops from arrays of queues, so plain arrays are used.
+  localparam int LIST = 1024;
+  int missing_list [DESTINATIONS][LIST];
+  int missing_head [DESTINATIONS], missing_tail [DESTINATIONS];
+  int retry_list [DESTINATIONS][LIST];
+  real retry_time [DESTINATIONS][LIST];
+  int retry_head [DESTINATIONS], retry_tail [DESTINATIONS];
+  int active_list [DESTINATIONS][LIST];
+  int active_head [DESTINATIONS], active_tail [DESTINATIONS];
+
+  function automatic void missing_push(input int destination, input int entry);
+    if (missing_tail[destination] - missing_head[destination] == LIST) $fatal(1, "missing list full");
+    missing_list[destination][missing_tail[destination] % LIST] = entry;
+    missing_tail[destination]++;
+  endfunction
+  int outstanding [DESTINATIONS];
+  int release_next [DESTINATIONS];
+  bit [31:0] mark_sent [DESTINATIONS];
+
+  // Gap ranges and reports
+  int ranges_asked, reports_sent, reasks;
+  int range_destination [RANGE_RING], range_event [RANGE_RING], range_first [RANGE_RING], range_last [RANGE_RING];
+  int range_left [RANGE_RING], range_report [RANGE_RING];
+  real range_time [RANGE_RING];
+  real report_end [REPORT_RING], report_first [REPORT_RING];
+  int latency_samples, latency_over;
+  real latency_worst, latency_sum, latency_interval_worst;
+
+  function automatic int field16(input int p, input int at);
+    return int'({wire_bytes[p][8 + at], wire_bytes[p][9 + at]});
+  endfunction
+
+  function automatic bit [31:0] field32(input int p, input int at);
+    return {wire_bytes[p][8 + at], wire_bytes[p][9 + at], wire_bytes[p][10 + at], wire_bytes[p][11 + at]};
+  endfunction
+
+  function automatic bit [15:0] fold(input bit [31:0] sum);
+    while (sum[31:16] != 0) sum = {16'd0, sum[15:0]} + {16'd0, sum[31:16]};
+    return sum[15:0];
+  endfunction
+
+  function automatic void frame_done(input int p);
+    int length, destination, udp_length;
+    bit [31:0] crc, sum;
+    bit [7:0] kind;
+
+    if (wire_length[p] > WIRE_MAX || wire_length[p] < 8 + 60 + 4 || frame_error[p]) begin
+      fail($sformatf("port %0d frame of %0d wire bytes, error %0d", p, wire_length[p], frame_error[p]), wire_errors);
+      return;
+    end
+    crc = 32'hFFFF_FFFF;
+    for (int i = 8; i < wire_length[p]; i++) crc = crc_step(crc, wire_bytes[p][i]);
+    if (wire_bytes[p][7] != 8'hD5 || ~crc != 32'h2144_DF1C) begin
+      fail($sformatf("port %0d preamble or FCS", p), wire_errors);
+      return;
+    end
+    length = wire_length[p] - 12;
+
+    // Ethernet, IPv4 and UDP headers, both checksums
+    destination = wire_bytes[p][8 + 5];
+    sum = 0;
+    for (int i = 14; i < 34; i += 2) sum += 32'(field16(p, i));
+    udp_length = field16(p, 38);
+    if ({field32(p, 0), 16'(field16(p, 4))} != 48'h02_00_00_00_02_00 + 48'(destination) || destination >= DESTINATIONS ||
+        {field32(p, 6), 16'(field16(p, 10))} != 48'h02_00_00_00_01_00 + 48'(p) || field16(p, 12) != 16'h0800 ||
+        fold(sum) != 16'hFFFF || field16(p, 14) != 16'h4500 || field16(p, 16) != length - 14 ||
+        field32(p, 26) != 32'h0A_00_01_00 + 32'(p + 1) || field32(p, 30) != 32'h0A_00_02_00 + 32'(destination + 1) ||
+        field16(p, 34) != DATA_UDP || field16(p, 36) != 16'hD000 + 16'(destination) || udp_length != length - 34 ||
+        port_of(destination) != p) begin
+      fail($sformatf("port %0d frame headers (destination %0d, %0d bytes)", p, destination, length), header_errors);
+      return;
+    end
+    sum = {16'd0, field16(p, 26)} + field16(p, 28) + field16(p, 30) + field16(p, 32) + 32'd17 + 32'(udp_length);
+    for (int i = 34; i < length; i += 2)
+      sum += {16'd0, wire_bytes[p][8 + i], i + 1 < length ? wire_bytes[p][9 + i] : 8'd0};
+    if (fold(sum) != 16'hFFFF) begin
+      fail($sformatf("port %0d UDP checksum, destination %0d", p, destination), header_errors);
+      return;
+    end
+
+    kind = wire_bytes[p][8 + 42];
+    if (kind == MSG_REFUSAL || kind == MSG_STATUS) notice(p, destination, length);
+    else if (kind[7:4] == EVB_VERSION) data_frame(p, destination, length, ~crc);
+    else fail($sformatf("port %0d frame of unknown kind %h", p, kind), unknown_frames);
+  endfunction
+
+  function automatic void data_frame(input int p, input int destination, input int length, input bit [31:0] fcs);
+    int packet, packets, e, slot, bytes, offset, bad;
+    bit [31:0] esn, sequence_number, previous, draw;
+    bit [7:0] expected, care;
+
+    packet = field16(p, 44);
+    packets = field16(p, 46);
+    esn = field32(p, 48);
+    sequence_number = field32(p, 56);
+    previous = field32(p, 60);
+    e = int'(esn - FIRST_ESN);
+    slot = e % EVENT_RING;
+    if (e < 0 || e >= events_issued || packet >= PACKETS_MAX || length < FRAME_HEADER_BYTES) begin
+      fail($sformatf("port %0d frame of unknown ESN %h packet %0d", p, esn, packet), unknown_frames);
+      return;
+    end
+    bytes = chunk_of(e, packet);
+
+    // a copy of a frame already seen must be identical to the first
+    if (seen[slot][packet]) begin
+      resend_frames[p]++;
+      interval_resend += bytes;
+      if (trigger_on) begin
+        resend_bytes[p] += bytes;
+        resend_wire[p] += wire_length[p] + 12;
+      end
+      if (fcs != first_fcs[slot][packet] || length != first_length[slot][packet])
+        fail($sformatf("resend of ESN %h packet %0d differs from the first copy", esn, packet), identical_errors);
+      if (received[slot][packet]) begin
+        duplicates++;
+      end else if (asked_range[slot][packet] < 0) begin
+        fail($sformatf("resend of ESN %h packet %0d that nobody asked for", esn, packet), unasked_resends);
+      end else begin
+        resend_arrived(p, slot, packet);
+      end
+      return;
+    end
+
+    // fresh frame: header, contents, order and credit
+    fresh_frames[p]++;
+    interval_fresh[p] += bytes;
+    if (trigger_on) begin
+      fresh_bytes[p] += bytes;
+      fresh_wire[p] += wire_length[p] + 12;
+    end
+    seen[slot][packet] = 1;
+    first_fcs[slot][packet] = fcs;
+    first_length[slot][packet] = length;
+
+    if (destination_of(e) != destination || packets != event_packets[slot] || packet >= packets ||
+        length != FRAME_HEADER_BYTES + bytes || wire_bytes[p][8 + 42] != {EVB_VERSION, 3'd0, packet == packets - 1} ||
+        wire_bytes[p][8 + 43] != run_epoch || field32(p, 52) != FIRST_EVENT + 32'(e) ||
+        field16(p, 18) != int'(sequence_number[15:0]) ||
+        previous != (e >= DESTINATIONS ? esn - DESTINATIONS : esn)) begin
+      fail($sformatf("port %0d ESN %h packet %0d event-builder header", p, esn, packet), header_errors);
+    end else begin
+      bad = 0;
+      for (int i = 0; i < bytes; i++) begin
+        offset = packet * chunk + i;
+        expected = event_byte(e, offset, care);
+        if (((wire_bytes[p][8 + 64 + i] ^ expected) & care) != 0) bad++;
+      end
+      if (bad != 0) fail($sformatf("ESN %h packet %0d: %0d event bytes differ", esn, packet, bad), content_errors);
+    end
+
+    if (e != next_event[destination] || packet != next_packet[destination] ||
+        sequence_number != next_sequence[destination])
+      fail($sformatf("destination %0d got ESN %h packet %0d sequence %0d, expected ESN %h packet %0d sequence %0d",
+                     destination, esn, packet, sequence_number, FIRST_ESN + 32'(next_event[destination]),
+                     next_packet[destination], next_sequence[destination]), order_errors);
+    if (!serial_less(fresh_count[destination], limit_sent[destination]))
+      fail($sformatf("destination %0d fresh frame %0d beyond its limit %0d", destination, fresh_count[destination] + 1,
+                     limit_sent[destination]), credit_errors);
+    fresh_count[destination]++;
+    next_sequence[destination] = sequence_number + 1;
+    next_event[destination] = e;
+    next_packet[destination] = packet + 1;
+    if (packet + 1 >= event_packets[slot]) begin
+      next_event[destination] = e + DESTINATIONS;
+      next_packet[destination] = 0;
+    end
+
+    // the destination pretends to lose a share of fresh frames
+    draw = mix(esn ^ (32'(packet) << 24) ^ 32'(seed * 7919));
+    if (int'(draw[15:0]) < loss_threshold) begin
+      missing_push(destination, e * PACKETS_MAX + packet);
+    end else begin
+      received[slot][packet] = 1;
+      received_count[slot]++;
+    end
+  endfunction
+
+  function automatic void resolve(input int slot, input int packet);
+    int id;
+    id = asked_range[slot][packet];
+    asked_range[slot][packet] = -1;
+    if (id < 0) return;
+    range_left[id % RANGE_RING]--;
+    if (range_left[id % RANGE_RING] == 0) outstanding[range_destination[id % RANGE_RING]]--;
+  endfunction
+
+  function automatic void resend_arrived(input int p, input int slot, input int packet);
+    int id, report;
+    real latency;
+    id = asked_range[slot][packet];
+    report = range_report[id % RANGE_RING];
+    if (report_first[report % REPORT_RING] < 0.0 && report_end[report % REPORT_RING] > 0.0) begin
+      report_first[report % REPORT_RING] = frame_start[p];
+      latency = frame_start[p] - report_end[report % REPORT_RING];
+      latency_samples++;
+      latency_sum += latency;
+      if (latency > latency_worst) latency_worst = latency;
+      if (latency > latency_interval_worst) latency_interval_worst = latency;
+      if (latency > LATENCY_LIMIT) begin
+        if (latency_over < 5)
+          $display("%t ERROR resend latency %0.1f us for report %0d", $realtime, latency / 1000.0, report);
+        latency_over++;
+        failures++;
+      end
+    end
+    resolve(slot, packet);
+    received[slot][packet] = 1;
+    received_count[slot]++;
+  endfunction
+
+  function automatic void notice(input int p, input int destination, input int length);
+    int count, e, slot, first, last;
+    bit [31:0] esn;
+    bit [7:0] reason;
+
+    notice_frames[p]++;
+    count = wire_bytes[p][8 + 45];
+    if (wire_bytes[p][8 + 43] != MSG_VERSION || wire_bytes[p][8 + 44] != run_epoch ||
+        wire_bytes[p][8 + 46] != 8'(destination) || field16(p, 34) != DATA_UDP) begin
+      fail($sformatf("port %0d notice header to destination %0d", p, destination), notice_errors);
+      return;
+    end
+    if (wire_bytes[p][8 + 42] == MSG_STATUS) begin
+      status_notices++;
+      return;
+    end
+
+    refusal_notices++;
+    if (count < 1 || count > GAP_RANGES_MAX || length != 50 + 12 * count) begin
+      fail($sformatf("port %0d refusal notice of %0d items in %0d bytes", p, count, length), notice_errors);
+      return;
+    end
+    for (int i = 0; i < count; i++) begin
+      esn = field32(p, 50 + 12 * i);
+      first = field16(p, 54 + 12 * i);
+      last = field16(p, 56 + 12 * i);
+      reason = wire_bytes[p][8 + 58 + 12 * i];
+      e = int'(esn - FIRST_ESN);
+      slot = e % EVENT_RING;
+      if (e < 0 || e >= events_issued || last >= PACKETS_MAX || first > last) begin
+        fail($sformatf("refusal of unknown ESN %h packets %0d to %0d", esn, first, last), notice_errors);
+        continue;
+      end
+      for (int k = first; k <= last; k++) begin
+        if (received[slot][k]) continue;
+        resolve(slot, k);
+        if (reason == REFUSE_UNWRITTEN) begin
+          unwritten_refusals++;
+          if (retry_tail[destination] - retry_head[destination] == LIST) $fatal(1, "retry list full");
+          retry_list[destination][retry_tail[destination] % LIST] = e * PACKETS_MAX + k;
+          retry_time[destination][retry_tail[destination] % LIST] = $realtime + UNWRITTEN_RETRY;
+          retry_tail[destination]++;
+        end else begin
+          fail($sformatf("destination %0d: ESN %h packet %0d refused with reason %h", destination, esn, k, reason),
+               refused_packets);
+          received[slot][k] = 1;
+          received_count[slot]++;
+        end
+      end
+    end
+  endfunction
+
+  // Control messages into rgmii_rxd, one queue per port
+
+  localparam int PORT_FRAMES = 256;
+  bit [7:0] port_frame [PORTS][PORT_FRAMES][WIRE_MAX];
+  int port_frame_length [PORTS][PORT_FRAMES];
+  int port_frame_report [PORTS][PORT_FRAMES];
+  int port_head [PORTS], port_tail [PORTS];
+  int messages_sent [PORTS];
+
+  bit [7:0] message [200];
+
+  // UDP payload in message[0 .. bytes - 1], from the destination to its port's control UDP port
+  function automatic void send_message(input int destination, input int bytes, input int report);
+    int p, total, ip_length, padded_length, slot;
+    bit [7:0] frame [WIRE_MAX];
+    bit [31:0] sum, crc;
+    bit [15:0] ip_checksum;
+
+    p = port_of(destination);
+    ip_length = 20 + 8 + bytes;
+    {frame[0], frame[1], frame[2], frame[3], frame[4], frame[5]} = 48'h02_00_00_00_01_00 + 48'(p);
+    {frame[6], frame[7], frame[8], frame[9], frame[10], frame[11]} = 48'h02_00_00_00_02_00 + 48'(destination);
+    {frame[12], frame[13]} = 16'h0800;
+    {frame[14], frame[15], frame[16], frame[17]} = {16'h4500, 16'(ip_length)};
+    {frame[18], frame[19], frame[20], frame[21]} = {16'h0000, 16'h4000};
+    {frame[22], frame[23], frame[24], frame[25]} = {8'd64, 8'd17, 16'h0000};
+    {frame[26], frame[27], frame[28], frame[29]} = 32'h0A_00_02_00 + 32'(destination + 1);
+    {frame[30], frame[31], frame[32], frame[33]} = 32'h0A_00_01_00 + 32'(p + 1);
+    sum = 0;
+    for (int i = 14; i < 34; i += 2) sum += {16'd0, frame[i], frame[i + 1]};
+    ip_checksum = ~fold(sum);
+    {frame[24], frame[25]} = ip_checksum;
+    {frame[34], frame[35], frame[36], frame[37]} = {16'hD000 + 16'(destination), CONTROL_UDP};
+    {frame[38], frame[39], frame[40], frame[41]} = {16'(8 + bytes), 16'h0000};
+    for (int i = 0; i < bytes; i++) frame[42 + i] = message[i];
+    total = 42 + bytes;
+    padded_length = total < 60 ? 60 : total;
+    for (int i = total; i < padded_length; i++) frame[i] = 8'd0;
+
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < padded_length; i++) crc = crc_step(crc, frame[i]);
+    crc = ~crc;
+    if (port_tail[p] - port_head[p] == PORT_FRAMES) $fatal(1, "port %0d message queue full", p);
+    slot = port_tail[p] % PORT_FRAMES;
+    for (int i = 0; i < 7; i++) port_frame[p][slot][i] = 8'h55;
+    port_frame[p][slot][7] = 8'hD5;
+    for (int i = 0; i < padded_length; i++) port_frame[p][slot][8 + i] = frame[i];
+    for (int i = 0; i < 4; i++) port_frame[p][slot][8 + padded_length + i] = crc[8 * i +: 8];
+    port_frame_length[p][slot] = padded_length + 12;
+    port_frame_report[p][slot] = report;
+    port_tail[p]++;
+  endfunction
+
+  function automatic void message_header(input bit [7:0] kind, input int count, input int destination);
+    {message[0], message[1], message[2], message[3]} = {kind, MSG_VERSION, run_epoch, 8'(count)};
+    {message[4], message[5], message[6], message[7]} = {8'(destination), 24'd0};
+  endfunction
+
+  function automatic void send_credit(input int destination, input bit [31:0] limit);
+    message_header(MSG_CREDIT, 1, destination);
+    {message[8], message[9], message[10], message[11]} = limit;
+    send_message(destination, 12, -1);
+    limit_sent[destination] = limit;
+  endfunction
+
+  // Receive clock of our own for all six ports; the PHY delays it by 2 ns
+  logic rx_clock;
+  initial rx_clock = 1'b0;
+  always #4.0 rx_clock = !rx_clock;
+  assign #(2.0) rgmii_rxc = {PORTS{rx_clock}};
+
+  bit [7:0] rx_frame [PORTS][WIRE_MAX];
+  int rx_length [PORTS], rx_position [PORTS], rx_idle [PORTS], rx_report [PORTS];
+  bit rx_active [PORTS];
+
+  initial begin
+    rgmii_rxd = {PORTS{4'b1101}};
+    rgmii_rx_ctl = '0;
+  end
+
+  always @(posedge rx_clock) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (!rx_active[p]) begin
+        rgmii_rx_ctl[p] = 1'b0;
+        rgmii_rxd[4 * p +: 4] = 4'b1101;  // in-band status: link up, 1000 Mb/s, full duplex
+        if (rx_idle[p] > 0) begin
+          rx_idle[p]--;
+        end else if (port_tail[p] != port_head[p]) begin
+          rx_length[p] = port_frame_length[p][port_head[p] % PORT_FRAMES];
+          rx_report[p] = port_frame_report[p][port_head[p] % PORT_FRAMES];
+          for (int i = 0; i < rx_length[p]; i++) rx_frame[p][i] = port_frame[p][port_head[p] % PORT_FRAMES][i];
+          port_head[p]++;
+          rx_position[p] = 0;
+          rx_active[p] = 1;
+        end
+      end
+      if (rx_active[p]) begin
+        rgmii_rx_ctl[p] = 1'b1;
+        rgmii_rxd[4 * p +: 4] = rx_frame[p][rx_position[p]][3:0];
+      end
+    end
+  end
+
+  always @(negedge rx_clock) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (rx_active[p]) begin
+        rgmii_rxd[4 * p +: 4] = rx_frame[p][rx_position[p]][7:4];
+        rx_position[p]++;
+        if (rx_position[p] == rx_length[p]) begin
+          rx_active[p] = 0;
+          rx_idle[p] = 12;
+          messages_sent[p]++;
+          // the last nibble leaves the pins at the next rising edge
+          if (rx_report[p] >= 0) report_end[rx_report[p] % REPORT_RING] = $realtime + 4.0;
+        end
+      end
+    end
+  end
+
+  // Destination agents: gap reports, releases and credit
+
+  function automatic bit complete(input int e);
+    return received_count[e % EVENT_RING] == event_packets[e % EVENT_RING];
+  endfunction
+
+  function automatic void gap_report(input int destination);
+    int count, entry, e, k, id, report;
+    int range_e [GAP_RANGES_MAX], range_a [GAP_RANGES_MAX], range_b [GAP_RANGES_MAX];
+
+    // unwritten refusals come back after their wait, ranges without an answer after theirs
+    while (retry_head[destination] != retry_tail[destination] &&
+           retry_time[destination][retry_head[destination] % LIST] <= $realtime) begin
+      missing_push(destination, retry_list[destination][retry_head[destination] % LIST]);
+      retry_head[destination]++;
+    end
+    while (active_head[destination] != active_tail[destination]) begin
+      id = active_list[destination][active_head[destination] % LIST] % RANGE_RING;
+      if (range_left[id] > 0 && $realtime - range_time[id] < GAP_RETRY) break;
+      active_head[destination]++;
+      if (range_left[id] == 0) continue;
+      reasks++;
+      for (int i = range_first[id]; i <= range_last[id]; i++) begin
+        if (!received[range_event[id] % EVENT_RING][i] && asked_range[range_event[id] % EVENT_RING][i] == id) begin
+          asked_range[range_event[id] % EVENT_RING][i] = -1;
+          missing_push(destination, range_event[id] * PACKETS_MAX + i);
+        end
+      end
+      range_left[id] = 0;
+      outstanding[destination]--;
+    end
+
+    // ranges of consecutive packets, as many as the destination's resend queue has room for
+    count = 0;
+    while (missing_head[destination] != missing_tail[destination]) begin
+      entry = missing_list[destination][missing_head[destination] % LIST];
+      e = entry / PACKETS_MAX;
+      k = entry % PACKETS_MAX;
+      if (received[e % EVENT_RING][k] || asked_range[e % EVENT_RING][k] >= 0) begin
+        missing_head[destination]++;
+        continue;
+      end
+      if (count > 0 && range_e[count - 1] == e && range_b[count - 1] == k - 1) begin
+        range_b[count - 1] = k;
+      end else begin
+        if (count == GAP_RANGES_MAX || outstanding[destination] + count + 1 > 32) break;
+        range_e[count] = e;
+        range_a[count] = k;
+        range_b[count] = k;
+        count++;
+      end
+      missing_head[destination]++;
+    end
+    if (count == 0) return;
+
+    report = reports_sent++;
+    report_end[report % REPORT_RING] = -1.0;
+    report_first[report % REPORT_RING] = -1.0;
+    message_header(MSG_GAP_REPORT, count, destination);
+    for (int i = 0; i < count; i++) begin
+      {message[8 + 8 * i], message[9 + 8 * i], message[10 + 8 * i], message[11 + 8 * i]} = FIRST_ESN + 32'(range_e[i]);
+      {message[12 + 8 * i], message[13 + 8 * i]} = 16'(range_a[i]);
+      {message[14 + 8 * i], message[15 + 8 * i]} = 16'(range_b[i]);
+      id = ranges_asked++;
+      range_destination[id % RANGE_RING] = destination;
+      range_event[id % RANGE_RING] = range_e[i];
+      range_first[id % RANGE_RING] = range_a[i];
+      range_last[id % RANGE_RING] = range_b[i];
+      range_left[id % RANGE_RING] = range_b[i] - range_a[i] + 1;
+      range_report[id % RANGE_RING] = report;
+      range_time[id % RANGE_RING] = $realtime;
+      for (int j = range_a[i]; j <= range_b[i]; j++) asked_range[range_e[i] % EVENT_RING][j] = id;
+      if (active_tail[destination] - active_head[destination] == LIST) $fatal(1, "range list full");
+      active_list[destination][active_tail[destination] % LIST] = id;
+      active_tail[destination]++;
+      outstanding[destination]++;
+    end
+    send_message(destination, 8 + 8 * count, report);
+  endfunction
+
+  function automatic void release_events(input int destination);
+    int e, singles;
+    bit advanced;
+
+    advanced = 0;
+    while (release_next[destination] < next_event[destination] && complete(release_next[destination])) begin
+      e = release_next[destination];
+      mark_sent[destination] = FIRST_ESN + 32'(e);
+      event_released[e % EVENT_RING] = 1;
+      release_next[destination] += DESTINATIONS;
+      advanced = 1;
+    end
+
+    singles = 0;
+    for (e = release_next[destination] + DESTINATIONS; e < next_event[destination] && singles < RELEASE_SINGLES_MAX;
+         e += DESTINATIONS) begin
+      if (!event_released[e % EVENT_RING] && complete(e)) begin
+        {message[12 + 4 * singles], message[13 + 4 * singles], message[14 + 4 * singles], message[15 + 4 * singles]} =
+          FIRST_ESN + 32'(e);
+        event_released[e % EVENT_RING] = 1;
+        singles++;
+      end
+    end
+    if (!advanced && singles == 0) return;
+    message_header(MSG_RELEASE, singles, destination);
+    {message[8], message[9], message[10], message[11]} = mark_sent[destination];
+    send_message(destination, 12 + 4 * singles, -1);
+  endfunction
+
+  int credit_messages;
+
+  function automatic void agent(input int destination);
+    gap_report(destination);
+    if (paused) return;
+    release_events(destination);
+    if (limit_sent[destination] - fresh_count[destination] <= 32'(credit_room / 2)) begin
+      send_credit(destination, fresh_count[destination] + 32'(credit_room));
+      credit_messages++;
+    end
+  endfunction
+
+  task automatic run_agents();
+    int d;
+    d = 0;
+    while (traffic_on) begin
+      agent(d);
+      d = (d + 1) % DESTINATIONS;
+      #(agent_us * 1000.0 / DESTINATIONS);
+    end
+  endtask
+
+  // QSPI host, mode 0 at 12.5 MHz
+
+  logic [3:0] qspi_out;
+  bit qspi_drive;
+  logic [31:0] block [256];
+
+  assign qspi_io = qspi_drive ? qspi_out : 'z;
+
+  initial begin
+    qspi_sck = 1'b0;
+    qspi_cs_n = 1'b1;
+    qspi_drive = 0;
+  end
+
+  task automatic qspi_clock_out(input logic [3:0] value);
+    qspi_out = value;
+    qspi_drive = 1;
+    #40.0;
+    qspi_sck = 1'b1;
+    #40.0;
+    qspi_sck = 1'b0;
+  endtask
+
+  task automatic qspi_clock_in(output logic [3:0] value);
+    #40.0;
+    qspi_sck = 1'b1;
+    value = qspi_io;
+    #40.0;
+    qspi_sck = 1'b0;
+  endtask
+
+  task automatic qspi_transfer(input logic [7:0] opcode, input logic [15:0] address, input int count);
+    logic [3:0] nibble;
+    qspi_cs_n = 1'b0;
+    qspi_clock_out(opcode[7:4]);
+    qspi_clock_out(opcode[3:0]);
+    for (int i = 3; i >= 0; i--) qspi_clock_out(address[4 * i +: 4]);
+    if (opcode == 8'h02) begin
+      for (int n = 0; n < 8 * count; n++) qspi_clock_out(block[n / 8][4 * (7 - n % 8) +: 4]);
+    end else begin
+      qspi_drive = 0;
+      for (int i = 0; i < 4; i++) qspi_clock_in(nibble);
+      for (int n = 0; n < 8 * count; n++) begin
+        qspi_clock_in(nibble);
+        block[n / 8][4 * (7 - n % 8) +: 4] = nibble;
+      end
+    end
+    #40.0;
+    qspi_drive = 0;
+    qspi_cs_n = 1'b1;
+    #160.0;
+  endtask
+
+  task automatic register_write(input logic [15:0] address, input logic [31:0] value);
+    block[0] = value;
+    qspi_transfer(8'h02, address, 1);
+  endtask
+
+  task automatic register_read(input logic [15:0] address, output logic [31:0] value);
+    qspi_transfer(8'h03, address, 1);
+    value = block[0];
+  endtask
+
+  // Progress and results
+
+  function automatic real gbps(input longint bytes, input real nanoseconds);
+    return nanoseconds > 0.0 ? 8.0 * real'(bytes) / nanoseconds : 0.0;
+  endfunction
+
+  function automatic int reports_late();
+    int late;
+    late = 0;
+    for (int r = (reports_sent > 4096 ? reports_sent - 4096 : 0); r < reports_sent; r++)
+      if (report_end[r % REPORT_RING] > 0.0 && report_first[r % REPORT_RING] < 0.0 &&
+          $realtime - report_end[r % REPORT_RING] > LATENCY_LIMIT)
+        late++;
+    return late;
+  endfunction
+
+  task automatic run_progress();
+    real last;
+    string ports;
+    longint fresh_total;
+    last = $realtime;
+    while (traffic_on) begin
+      #(progress_us * 1000.0);
+      ports = "";
+      fresh_total = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        ports = {ports, $sformatf(" %0.3f", gbps(interval_fresh[p], $realtime - last))};
+        fresh_total += interval_fresh[p];
+        interval_fresh[p] = 0;
+      end
+      $display("PROGRESS %0.0f us events %0d skipped %0d | fresh %0.3f Gb/s ports%s | resend %0.3f Gb/s | store %0d peak %0d | index %0d peak %0d | reports %0d latency worst %0.1f us (interval %0.1f) mean %0.1f us late %0d | throttle %0b edges %0d | failures %0d",
+               ($realtime - traffic_start) / 1000.0, events_issued, slots_skipped, gbps(fresh_total, $realtime - last),
+               ports, gbps(interval_resend, $realtime - last), int'(dut.store_used), store_peak, int'(dut.index_used),
+               index_peak, latency_samples, latency_worst / 1000.0, latency_interval_worst / 1000.0,
+               latency_samples > 0 ? latency_sum / latency_samples / 1000.0 : 0.0, reports_late(), trigger_throttle,
+               throttle_edges, failures);
+      $fflush();
+      interval_resend = 0;
+      latency_interval_worst = 0.0;
+      last = $realtime;
+    end
+  endtask
+
+  // Stored descriptors of every event whose region nobody has taken since
+  int descriptor_errors;
+
+  function automatic void check_descriptors();
+    int base, bytes;
+    logic [71:0] word0, word1;
+    bit [63:0] expected0, expected1;
+    for (int e = 0; e < events_issued; e++) begin
+      base = event_base[e % EVENT_RING];
+      if (sram.owner[base] != e + 1) continue;
+      for (int k = 0; k < event_packets[e % EVENT_RING]; k++) begin
+        bytes = FRAME_HEADER_BYTES + chunk_of(e, k);
+        word0 = sram.memory[base + k * stride];
+        word1 = sram.memory[base + k * stride + 1];
+        expected0 = {FIRST_ESN + 32'(e), 16'(k), 16'(bytes)};
+        expected1 = {FIRST_EVENT + 32'(e), 8'(destination_of(e)), 7'd0, k == event_packets[e % EVENT_RING] - 1,
+                     16'(event_packets[e % EVENT_RING])};
+        if (word0[63:0] !== expected0 || word1[63:0] !== expected1)
+          fail($sformatf("stored descriptor of ESN %h packet %0d at %h is %h %h, expected %h %h", FIRST_ESN + 32'(e), k,
+                         base + k * stride, word0[63:0], word1[63:0], expected0, expected1), descriptor_errors);
+      end
+    end
+  endfunction
+
+  function automatic bit delivered();
+    for (int e = 0; e < events_issued; e++) if (!complete(e)) return 0;
+    return 1;
+  endfunction
+
+  function automatic void check_count(input string what, input int count);
+    $display("CHECK %-52s %0d %s", what, count, count == 0 ? "pass" : "FAIL");
+  endfunction
+
+  task automatic summary(input real window);
+    longint fresh_total, resend_total, fresh_wire_total, resend_wire_total;
+    int incomplete, unseen, link_errors, short_events;
+    logic [31:0] counters [COUNTERS];
+
+    $display("RESULT run %s, MTU %0d, %0d kHz, traffic %0d us, pause %0d us from %0d us, window %0.1f us",
+             run_name, mtu, event_khz, traffic_us, pause_us, pause_start_us, window / 1000.0);
+    $display("RESULT events issued %0d (%0d large), slots skipped for throttle %0d, link queue peak %0d",
+             events_issued, large_events, slots_skipped, link_backlog_peak);
+    fresh_total = 0;
+    resend_total = 0;
+    fresh_wire_total = 0;
+    resend_wire_total = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      $display("RESULT port %0d fresh %0.3f Gb/s (%0d frames, wire %0.3f Gb/s) resend %0.3f Gb/s (%0d frames, wire %0.3f Gb/s) notices %0d",
+               p, gbps(fresh_bytes[p], window), fresh_frames[p], gbps(fresh_wire[p], window), gbps(resend_bytes[p], window),
+               resend_frames[p], gbps(resend_wire[p], window), notice_frames[p]);
+      fresh_total += fresh_bytes[p];
+      resend_total += resend_bytes[p];
+      fresh_wire_total += fresh_wire[p];
+      resend_wire_total += resend_wire[p];
+    end
+    $display("RESULT total fresh %0.3f Gb/s (wire %0.3f) resend %0.3f Gb/s (wire %0.3f)", gbps(fresh_total, window),
+             gbps(fresh_wire_total, window), gbps(resend_total, window), gbps(resend_wire_total, window));
+    $display("RESULT store peak %0d words at %0.1f us, index peak %0d entries at %0.1f us, cycles at a stall level %0d",
+             store_peak, (store_peak_time - traffic_start) / 1000.0, index_peak, (index_peak_time - traffic_start) / 1000.0,
+             stall_cycles);
+    $display("RESULT gap reports %0d, ranges %0d, re-asked %0d, unwritten refusals %0d, duplicates %0d, status notices %0d",
+             reports_sent, ranges_asked, reasks, unwritten_refusals, duplicates, status_notices);
+    $display("RESULT resend latency worst %0.2f us, mean %0.2f us over %0d reports, over 100 us %0d, unanswered after 100 us %0d",
+             latency_worst / 1000.0, latency_samples > 0 ? latency_sum / latency_samples / 1000.0 : 0.0,
+             latency_samples, latency_over, reports_late());
+    $display("RESULT control messages sent per port %0d %0d %0d %0d %0d %0d, credit messages %0d",
+             messages_sent[0], messages_sent[1], messages_sent[2], messages_sent[3], messages_sent[4], messages_sent[5],
+             credit_messages);
+    $display("RESULT trigger_throttle edges %0d, high for %0.1f us", throttle_edges, throttle_high_time / 1000.0);
+    for (int i = 0; i < throttle_edges && i < EDGES_SHOWN; i++)
+      $display("RESULT throttle %s at %0.1f us", i % 2 == 0 ? "rose" : "fell",
+               (throttle_edge_time[i] - traffic_start) / 1000.0);
+
+    incomplete = 0;
+    unseen = 0;
+    for (int e = 0; e < events_issued; e++) begin
+      if (!complete(e)) incomplete++;
+      for (int k = 0; k < event_packets[e % EVENT_RING]; k++) if (!seen[e % EVENT_RING][k]) unseen++;
+    end
+    $display("RESULT at the end %0d events not complete at their destination, %0d frames never on the wire",
+             incomplete, unseen);
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      if (next_event[d] < events_issued)
+        $display("RESULT destination %0d waits for ESN %h packet %0d, %0d of its events unseen or incomplete", d,
+                 FIRST_ESN + 32'(next_event[d]), next_packet[d], (events_issued - 1 - next_event[d]) / DESTINATIONS + 1);
+    end
+
+    qspi_transfer(8'h03, REG_COUNTER_BASE, COUNTERS);
+    for (int i = 0; i < COUNTERS; i++) counters[i] = block[i];
+    for (int i = 0; i < COUNTERS; i++) if (counters[i] != 0) $display("COUNTER %0d = %0d", i, counters[i]);
+
+    check_descriptors();
+    check_count("stored descriptors that differ", descriptor_errors);
+    check_count("frames with bad preamble, FCS or length", wire_errors);
+    check_count("frames with wrong headers or checksums", header_errors);
+    check_count("fresh frames with wrong event bytes", content_errors);
+    check_count("frames of unknown kind or ESN", unknown_frames);
+    check_count("fresh frames out of destination order", order_errors);
+    check_count("fresh frames beyond the credit limit", credit_errors);
+    check_count("resends not identical to the first copy", identical_errors);
+    check_count("resends nobody asked for", unasked_resends);
+    check_count("packets refused other than unwritten", refused_packets);
+    check_count("notices with wrong headers", notice_errors);
+    check_count("store words of unreleased events reallocated", overwrites);
+    check_count("store writes outside an allocated region", sram.stray_writes);
+    check_count("allocations that disagree with the event", allocation_errors);
+    check_count("cycles with throttle low at a throttle level", throttle_late);
+    check_count("cycles at a stall level", stall_cycles);
+    check_count("resend latency over 100 us", latency_over);
+
+    // figures from the design's counters are not in the failure count yet
+    link_errors = 0;
+    for (int l = 0; l < LINKS; l++)
+      link_errors += int'(counters[COUNT_LINK_OVERFLOW + l] + counters[COUNT_LINK_CRC + l] + counters[COUNT_LINK_CODE + l]);
+    short_events = events_issued - int'(counters[COUNT_EVENT]);
+    check_count("messages dropped (COUNTER 116)", int'(counters[COUNT_MESSAGE_DROPPED]));
+    check_count("events issued but not built (COUNTER 80)", short_events);
+    check_count("link overflow, CRC or code errors (COUNTER 16-63)", link_errors);
+    check_count("events not complete at their destination", incomplete);
+    failures += int'(counters[COUNT_MESSAGE_DROPPED]) + short_events + link_errors + incomplete;
+  endtask
+
+  // Run
+
+  function automatic void settings();
+    real fresh_wire_rate;
+    int large_wire, small_wire, packets, length;
+
+    if (!$value$plusargs("name=%s", run_name)) run_name = "fullrate";
+    if (!$value$plusargs("mtu=%d", mtu)) mtu = 1500;
+    if (!$value$plusargs("small_bytes=%d", small_bytes)) small_bytes = 150;
+    if (!$value$plusargs("large_bytes=%d", large_bytes)) large_bytes = 690;
+    if (!$value$plusargs("large_in=%d", large_in)) large_in = 4;
+    if (!$value$plusargs("credit_room=%d", credit_room)) credit_room = 24;
+    if (!$value$plusargs("event_khz=%d", event_khz)) event_khz = 100;
+    if (!$value$plusargs("resend_mbps=%d", resend_mbps)) resend_mbps = 1500;
+    if (!$value$plusargs("traffic_us=%d", traffic_us)) traffic_us = 10000;
+    if (!$value$plusargs("pause_start_us=%d", pause_start_us)) pause_start_us = 0;
+    if (!$value$plusargs("pause_us=%d", pause_us)) pause_us = 0;
+    if (!$value$plusargs("drain_us=%d", drain_us)) drain_us = 500;
+    if (!$value$plusargs("progress_us=%d", progress_us)) progress_us = 100;
+    if (!$value$plusargs("agent_us=%d", agent_us)) agent_us = 50;
+    if (!$value$plusargs("align_us=%d", align_us)) align_us = 400;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    spread_ports = $test$plusargs("spread_ports");
+
+    event_period = 1.0e6 / event_khz;
+    chunk = 16 * ((mtu - 50) / 16);
+    stride = STORE_DESCRIPTOR_WORDS + 8 + chunk / 8;
+
+    // wire bytes of an event: frames plus preamble, FCS and gap
+    length = EVENT_HEADER_BYTES + LINKS * (FRAGMENT_HEADER_BYTES + padded(large_bytes));
+    packets = (length + chunk - 1) / chunk;
+    if (packets > PACKETS_MAX) $fatal(1, "large events of %0d packets", packets);
+    large_wire = length + packets * (FRAME_HEADER_BYTES + 24);
+    length = EVENT_HEADER_BYTES + LINKS * (FRAGMENT_HEADER_BYTES + padded(small_bytes));
+    packets = (length + chunk - 1) / chunk;
+    small_wire = length + packets * (FRAME_HEADER_BYTES + 24);
+    fresh_wire_rate = 8.0 * event_khz * 1.0e3 * (real'(large_wire) + real'(small_wire) * (large_in - 1)) / large_in;
+    loss_threshold = int'(65536.0 * resend_mbps * 1.0e6 / fresh_wire_rate);
+    if (loss_threshold > 65535) loss_threshold = 65535;
+    $display("SETTINGS %s: MTU %0d chunk %0d stride %0d, fragments %0d and %0d bytes (one in %0d large), %0d kHz, fresh wire %0.3f Gb/s, resend ask %0d Mb/s, loss %0.4f, credit room %0d, agents every %0d us, %s table",
+             run_name, mtu, chunk, stride, small_bytes, large_bytes, large_in, event_khz, fresh_wire_rate / 1.0e9,
+             resend_mbps, loss_threshold / 65536.0, credit_room, agent_us, spread_ports ? "spread" : "clustered");
+    $fflush();
+  endfunction
+
+  task automatic configure();
+    logic [31:0] value;
+    int tries;
+
+    board_reset_n = 1'b0;
+    #2000.0;
+    board_reset_n = 1'b1;
+    #5000.0;
+    value = 0;
+    tries = 0;
+    while (value !== EVB_ID && tries < 40) begin
+      register_read(REG_ID, value);
+      if (value !== EVB_ID) #2000.0;
+      tries++;
+    end
+    if (value !== EVB_ID) $fatal(1, "ID register reads %h", value);
+
+    register_write(REG_UDP_PORTS, {DATA_UDP, CONTROL_UDP});
+    for (int p = 0; p < PORTS; p++) begin
+      block[0] = 32'h0000_0200;
+      block[1] = 32'h0000_0100 + 32'(p);
+      block[2] = 32'h0A_00_01_00 + 32'(p + 1);
+      qspi_transfer(8'h02, REG_PORT_BASE + 16'(4 * p), 3);
+    end
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      block[0] = 32'h0000_0200;
+      block[1] = 32'h0000_0200 + 32'(d);
+      block[2] = 32'h0A_00_02_00 + 32'(d + 1);
+      block[3] = {1'b1, 12'd0, 3'(port_of(d)), 16'hD000 + 16'(d)};
+      qspi_transfer(8'h02, REG_DEST_BASE + 16'(4 * d), 4);
+    end
+    for (int i = 0; i < ASSIGN_ENTRIES; i++) block[i] = 32'(i);
+    qspi_transfer(8'h02, REG_ASSIGN_BASE, ASSIGN_ENTRIES);
+    block[0] = 32'h0000_FFFF;
+    block[1] = 32'(mtu);
+    block[2] = 32'(ASSIGN_ENTRIES);
+    block[3] = FIRST_ESN;
+    block[4] = FIRST_EVENT;
+    qspi_transfer(8'h02, REG_LINK_ENABLE, 5);
+
+    register_read(REG_MTU, value);
+    if (value != 32'(mtu)) $fatal(1, "MTU reads back %0d", value);
+    register_read(REG_RUN_EPOCH, value);
+    run_epoch = value[7:0];
+  endtask
+
+  initial begin
+    real start, window;
+    logic [31:0] value;
+
+    crc_table_fill();
+    code_table_fill();
+    settings();
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      next_event[d] = (d - int'(FIRST_EVENT % DESTINATIONS) + DESTINATIONS) % DESTINATIONS;
+      release_next[d] = next_event[d];
+      mark_sent[d] = FIRST_ESN - 1;
+    end
+
+    configure();
+    for (int d = 0; d < DESTINATIONS; d++) send_credit(d, 32'(credit_room));
+    register_write(REG_CONTROL, 32'h1);
+
+    // every link aligned, then the trigger outputs low
+    start = $realtime;
+    value = 0;
+    while (value[LINKS-1:0] != 16'hFFFF && $realtime - start < align_us * 1000.0) begin
+      #5000.0;
+      register_read(REG_LINK_ALIGNED, value);
+    end
+    if (value[LINKS-1:0] != 16'hFFFF) $fatal(1, "LINK_ALIGNED %h after %0d us", value[LINKS-1:0], align_us);
+    while ((trigger_out_of_step !== 1'b0 || trigger_throttle !== 1'b0) && $realtime - start < align_us * 1000.0 + 50000.0)
+      #1000.0;
+    if (trigger_out_of_step !== 1'b0 || trigger_throttle !== 1'b0) $fatal(1, "trigger outputs high after alignment");
+    $display("ALIGNED at %0.1f us, traffic starts", $realtime / 1000.0);
+    $fflush();
+
+    traffic_start = $realtime;
+    traffic_on = 1;
+    trigger_on = 1;
+    fork
+      run_trigger();
+      run_agents();
+      run_progress();
+    join_none
+
+    if (pause_us > 0) begin
+      #(pause_start_us * 1000.0);
+      paused = 1;
+      $display("PAUSE from %0.1f us: destinations stop credit and releases", ($realtime - traffic_start) / 1000.0);
+      #(pause_us * 1000.0);
+      paused = 0;
+      $display("PAUSE ends at %0.1f us", ($realtime - traffic_start) / 1000.0);
+      #((traffic_us - pause_start_us - pause_us) * 1000.0);
+    end else begin
+      #(traffic_us * 1000.0);
+    end
+    trigger_on = 0;
+    window = $realtime - traffic_start;
+    traffic_stop = $realtime;
+    $display("TRIGGER stops at %0.1f us, draining for at most %0d us", window / 1000.0, drain_us);
+    while ($realtime - traffic_stop < drain_us * 1000.0 && !delivered()) #10000.0;
+    $display("DRAINED %0b after %0.1f us", delivered(), ($realtime - traffic_stop) / 1000.0);
+    if (trigger_throttle === 1'b1) throttle_high_time += $realtime - throttle_rose_at;
+    traffic_on = 0;
+
+    summary(window);
+    $display("%0d failures", failures);
+    if (failures != 0) $fatal(1, "%s: %0d failures", run_name, failures);
+    $finish;
+  end
+
+endmodule
