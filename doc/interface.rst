@@ -403,7 +403,8 @@ SFD and the FCS to each frame, pads a frame shorter than 60 bytes with zeros
 frames. It holds at most two frames of ours at a time, counted from the first
 word in to the last word out, and tx_ready stays low while it holds two. A
 pending ARP reply goes out at the next frame boundary, ahead of the held
-frames.
+frames, so it starts at most 1,539 byte times (12.3 us) after its request has
+been received, the time of one largest frame on the wire and its gap.
 
 On receive a frame must have a good FCS, no RX_ER and 64 to 1,522 bytes
 including the FCS, or it is counted as a receive error. A good frame is kept as
@@ -785,5 +786,6 @@ tx port p         The frame on the wire is cut short and the MAC's FIFOs are emp
                   handed to the port. All of them are still in the store, and destinations
                   recover them with gap reports.
 rx port p         The frame being received is rolled back. Messages already committed to
-                  the RX FIFO stay and are still handed to the core.
+                  the RX FIFO stay and are still handed to the core. A frame whose
+                  preamble starts on the first RXC edge after the reset ends is received.
 ================= ==========================================================================

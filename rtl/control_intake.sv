@@ -54,9 +54,8 @@ module control_intake
 
   always_ff @(posedge clk)
     if (table_update)
-      table_memory[table_write.index] <= '{ip: table_write.destination.ip,
-                                           enable: table_write.destination.enable,
-                                           port: table_write.destination.port};
+      table_memory[table_write.index] <= {table_write.destination.ip, table_write.destination.enable,
+                                          table_write.destination.port};
 
   // The RAM keeps its contents through a reset, so an entry counts only once written again.
   always_ff @(posedge clk)
@@ -264,7 +263,7 @@ module control_intake
     if (item_load) begin
       case (message_type)
         MSG_GAP_REPORT: item.kind <= ITEM_GAP;
-        MSG_RELEASE:    item.kind <= item_index == '0 ? ITEM_MARK : ITEM_SINGLE;
+        MSG_RELEASE:    item.kind <= message_item_kind_t'(item_index == '0 ? ITEM_MARK : ITEM_SINGLE);
         default:        item.kind <= ITEM_CREDIT;
       endcase
       item.destination <= destination[DEST_W-1:0];

@@ -184,6 +184,10 @@ module notice_builder
   assign message_type  = status ? MSG_STATUS : MSG_REFUSAL;
   assign message_count = status ? 8'd1 : 8'(items);
 
+  // Icarus takes no variable index into a struct member, so we copy the addresses out first.
+  port_address_t [PORTS-1:0] port_addresses;
+  assign port_addresses = config_in.port_address;
+
   always_ff @(posedge clk)
     if (send_accept) begin
       status       <= send_status;
@@ -192,7 +196,7 @@ module notice_builder
       body         <= status_body;
       epoch        <= config_in.run_epoch;
       source_udp   <= config_in.data_udp_port;
-      source       <= send_port < PORT_W'(PORTS) ? config_in.port_address[send_port] : '0;
+      source       <= send_port < PORT_W'(PORTS) ? port_addresses[send_port] : '0;
       items        <= collect_count;
       item_start   <= collect_start;
       body_bytes   <= send_status ? 8'd16 : {collect_count, 3'b000} + {1'b0, collect_count, 2'b00};
@@ -398,6 +402,6 @@ module notice_builder
       notice_last <= beat_index == final_beat;
     end
 
-  assign notice_meta = '{port: port, destination: destination, slot: '0, length: frame_bytes};
+  assign notice_meta = {port, destination, SLOT_W'(0), frame_bytes};
 
 endmodule

@@ -1811,7 +1811,8 @@ module tb_top #(
     join
     check(transmit_start[port] > released && transmit_start[port] - released < 8.5,
           $sformatf("port %0d request starts %0.1f ns after its rx reset", port, transmit_start[port] - released));
-    #(8000.0);
+    // the reply may wait for a whole frame on the wire and its gap, 1,539 byte times (12.3 us)
+    while (arp_replies[port] == replies && $realtime - released < 16000.0) #(100.0);
     check(arp_replies[port] == replies + 1, $sformatf("port %0d answers a request in the first cycle after its rx reset", port));
   endtask
 

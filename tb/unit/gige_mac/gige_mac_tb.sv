@@ -114,6 +114,7 @@ module gige_mac_tb #(
   int wire_bad = 0;           // frames with a bad preamble or FCS
   int wire_short_gap = 0;
   int wire_started = 0;
+  realtime wire_start_times[$];
   byte unsigned current[$];
   logic [3:0] rise_nibble;
   logic rise_ctl, previous_enable = 0;
@@ -135,6 +136,7 @@ module gige_mac_tb #(
       if (!previous_enable) begin
         current = {};
         wire_started++;
+        wire_start_times.push_back($realtime);
         if (idle_bytes < 12) wire_short_gap++;
       end
       if (fall_ctl != rise_ctl) wire_bad++;  // TX_ER
@@ -678,13 +680,80 @@ module gige_mac_tb #(
     check(messages.size() == 1 && messages[0].payload == frames[2] && messages[0].source_port == 16'h4002,
           "core reset: next message received whole");
 
+    // ARP request just after a full-size frame has started: the reply follows that frame and
+    // its gap, 1,539 byte times, and the request itself takes 72 byte times on the wire.
+    begin
+      realtime asked;
+      frames = {};
+      for (int i = 0; i < 2; i++) frames.push_back(random_bytes(1514));
+      wire_frames = {};
+      wire_start_times = {};
+      fork
+        foreach (frames[i]) push_frame(frames[i], 0);
+        begin
+          while (!dut.transmitter.line_enable) @(posedge tx_clk);
+          repeat (40) @(posedge tx_clk);
+          @(negedge rx_clk);
+          asked = $realtime;
+          send_line(arp_request(OUR_IP, OUR_MAC));
+        end
+      join
+      wait (wire_frames.size() == 3 || $time > 40_000_000);
+      wait_core(20);
+      check(wire_frames.size() == 3 && wire_frames[1] == arp_reply(), "ARP behind a full frame: reply second");
+      if (wire_start_times.size() >= 2)
+        check(wire_start_times[1] - asked < 8.0 * (72 + 1539 + 8),
+              $sformatf("ARP behind a full frame: reply starts %0.1f ns after the request", wire_start_times[1] - asked));
+      wire_frames = {};
+    end
+
+    // rx reset released just after an RXC edge, as from the register of the reset copy at the
+    // top level, with the preamble sampled on the very next edge. We step the release through
+    // the core clock period, first with an ARP request and then with a control message.
+    for (int offset = 0; offset < 16; offset++) begin
+      bit message;
+      int replies_before, frames_before;
+      message = offset >= 8;
+      frames[0] = random_bytes(24);
+      replies_before = arp_replies;
+      frames_before = rx_frames;
+      wire_frames = {};
+      messages = {};
+
+      @(posedge rx_clk);
+      rx_reset = 1;
+      repeat (6) @(posedge rx_clk);
+      @(posedge core_clk);
+      #(1.667 * (offset % 8));
+      @(posedge rx_clk);
+      #0.1 rx_reset = 0;
+      @(negedge rx_clk);
+      if (message)
+        send_line(udp_frame(OUR_MAC, PEER_IP, OUR_IP, 16'(16'h6000 + offset), CONTROL_PORT, frames[0]));
+      else
+        send_line(arp_request(OUR_IP, {48{1'b1}}));
+      wait_line_idle();
+
+      if (message) begin
+        check(messages.size() == 1 && messages[0].payload == frames[0],
+              $sformatf("first rx edge: message at core phase %0d received", offset % 8));
+        check(rx_frames == frames_before + 1, $sformatf("first rx edge: message at core phase %0d counted", offset % 8));
+      end else begin
+        wait (wire_frames.size() != 0 || $time > 40_000_000);
+        wait_core(20);
+        check(wire_frames.size() == 1 && wire_frames[0] == arp_reply(),
+              $sformatf("first rx edge: ARP request at core phase %0d answered", offset % 8));
+        check(arp_replies == replies_before + 1, $sformatf("first rx edge: reply at core phase %0d counted", offset % 8));
+      end
+    end
+
     $display("gige_mac: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "gige_mac unit test failed");
     $finish;
   end
 
   initial begin
-    #30_000_000;
+    #50_000_000;
     $display("FAIL: time-out");
     $display("gige_mac: %0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "time-out");
