@@ -162,7 +162,7 @@ The decision takes one cycle, before the frame's first beat, and the segmenter
 reports it to the resend and credit unit in the next cycle with the frame's
 ESN, packet index, packet count, the frame bytes of the event's last packet,
 its destination sequence number, destination and port (fresh_frame). The
-unit charges credit and updates direct_allowed within three cycles, and two
+unit charges credit and updates direct_allowed within four cycles, and two
 decisions are at least five cycles apart, because every frame has at least
 five beats. A destination whose entry is disabled, or whose port is 6 or 7,
 never reaches the scheduler. Its frames are stored and reported deferred, and
@@ -495,9 +495,10 @@ credit left, the frames in a direct queue, the deferred frames not yet fetched,
 the fetched frames not yet sent, the fresh frames handed to a port, and the
 cursor. It does one operation a cycle (a fresh frame first, then a sent frame,
 a cursor step and a credit rise), reading and writing the counts back in the
-next cycle, and it registers direct_allowed from the counts it wrote. So
-direct_allowed follows a fresh frame's report within three cycles, and the
-segmenter's next decision comes at least five cycles after the report.
+next cycle, and it registers each destination's flags and then
+direct_allowed from the counts it wrote. So direct_allowed follows a fresh
+frame's report within four cycles, and the segmenter's next decision comes at
+least five cycles after the report.
 
 Deferral
 ~~~~~~~~
@@ -509,7 +510,10 @@ after an event's last packet, follows the link to the destination's next
 event. A fetch is issued only while the destination has credit and no frame in
 a direct queue, and while its port has fewer than two deferred frames in the
 framer and the scheduler, so a destination's direct frames always leave before
-its deferred ones. A store-lost packet is passed with a skip, which the index
+its deferred ones. A destination has at most one fetch in the framer at a time,
+from its issue until its completion is final. A fetch that fails in an SRAM
+reset is therefore issued again before any later frame of its destination, which
+keeps the order. A store-lost packet is passed with a skip, which the index
 counts as sent and which is charged to credit. The destination returns to the
 direct path once no deferred frame is left unfetched and its last deferred
 frame has entered the MAC, which may be in the middle of an event.

@@ -118,14 +118,15 @@ module credit_engine
   assign sent_head = sent_memory[sent_read[$clog2(SENT_DEPTH)-1:0]];
 
   // Credit messages: the limit only rises, and the rise goes to the engine as a delta. The old
-  // limit is registered before the compare, and one message at a time is in these two steps.
+  // limit is registered before the subtract and the difference before the compare, and one
+  // message at a time is in these three steps.
   (* ram_style = "distributed" *) logic [31:0] limit_memory [DESTINATIONS];
-  logic credit_read, credit_held, credit_take;
-  logic [DEST_W-1:0] credit_read_destination, credit_held_destination;
-  logic [31:0] credit_read_limit, limit_old, limit_delta, credit_delta;
+  logic credit_read, credit_compare, credit_held, credit_take;
+  logic [DEST_W-1:0] credit_read_destination, compare_destination, credit_held_destination;
+  logic [31:0] credit_read_limit, limit_old, compare_limit, compare_delta, credit_delta;
   logic limit_raised;
 
-  assign credit_ready = !credit_read && !credit_held && !initializing && !reset;
+  assign credit_ready = !credit_read && !credit_compare && !credit_held && !initializing && !reset;
 
   always_ff @(posedge clk) begin
     if (credit_valid && credit_ready) begin
@@ -136,22 +137,28 @@ module credit_engine
     credit_read <= credit_valid && credit_ready;
   end
 
-  assign limit_delta  = credit_read_limit - limit_old;
-  assign limit_raised = credit_read && limit_delta != '0 && !limit_delta[31];
+  always_ff @(posedge clk) begin
+    credit_compare      <= credit_read && !reset;
+    compare_destination <= credit_read_destination;
+    compare_limit       <= credit_read_limit;
+    compare_delta       <= credit_read_limit - limit_old;
+  end
+
+  assign limit_raised = credit_compare && compare_delta != '0 && !compare_delta[31];
 
   always_ff @(posedge clk)
     if (initializing)
       limit_memory[init_index] <= '0;
     else if (limit_raised)
-      limit_memory[credit_read_destination] <= credit_read_limit;
+      limit_memory[compare_destination] <= compare_limit;
 
   always_ff @(posedge clk)
     if (reset)
       credit_held <= 1'b0;
     else if (limit_raised) begin
       credit_held             <= 1'b1;
-      credit_held_destination <= credit_read_destination;
-      credit_delta            <= limit_delta;
+      credit_held_destination <= compare_destination;
+      credit_delta            <= compare_delta;
     end else if (credit_take)
       credit_held <= 1'b0;
 
@@ -236,12 +243,6 @@ module credit_engine
     else if (operation_valid)
       counts_memory[operation.destination] <= counts_new;
 
-  always_ff @(posedge clk)
-    if (initializing)
-      handed_memory[init_index] <= '0;
-    else if (operation_valid && operation.handed_up)
-      handed_memory[operation.destination] <= handed_memory[operation.destination] + 1'b1;
-
   // The cursor is written a cycle later, from registers. The cursor reads it only after the
   // pending flag of the same operation is up, which is no sooner.
   logic cursor_write;
@@ -266,15 +267,28 @@ module credit_engine
   // vectors and direct_allowed a cycle later, because the vectors fan out across the unit.
   // direct_allowed then follows a fresh frame in four cycles, still ahead of the next decision,
   // which comes at least five cycles after the report.
-  logic written;
-  logic [DEST_W-1:0] written_destination;
+  logic written, written_handed;
+  logic [DEST_W-1:0] written_destination, handed_destination;
   counts_t written_counts;
 
   always_ff @(posedge clk) begin
     written             <= operation_valid && !reset;
+    written_handed      <= operation_valid && operation.handed_up && !reset;
     written_destination <= operation.destination;
     written_counts      <= counts_new;
   end
+
+  // The handed count is bumped a cycle after the other counts, with an address register of its
+  // own. The load enable keeps synthesis from merging it with the loaded written_destination.
+  always_ff @(posedge clk)
+    if (operation_valid && operation.handed_up)
+      handed_destination <= operation.destination;
+
+  always_ff @(posedge clk)
+    if (initializing)
+      handed_memory[init_index] <= '0;
+    else if (written_handed)
+      handed_memory[handed_destination] <= handed_memory[handed_destination] + 1'b1;
 
   logic [DESTINATIONS-1:0] flag_select;
   logic flag_credit_ok, flag_direct_empty, flag_pending, flag_deferred;

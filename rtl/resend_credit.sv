@@ -523,11 +523,17 @@ module resend_credit
   logic [QUEUE_W:0] queue_read_pointer [DESTINATIONS];
 
   // Items are taken into a register, one every other cycle at most. A gap range reserves its
-  // place in the queue as it is taken, which needs the free-count port.
+  // place in the queue as it is taken, which needs the free-count port. The intake is opened
+  // by its own copy of the start-up flag, since that one is loaded everywhere.
+  logic intake_open;
+
+  always_ff @(posedge clk)
+    intake_open <= !reset && !initializing;
+
   logic item_held, item_gap, item_release, item_credit, item_progress, item_done;
   logic release_item_load, release_free;
 
-  assign item_ready   = !item_held && !initializing && !reset;
+  assign item_ready   = !item_held && intake_open && !reset;
   assign free_reserve = item_valid && item_ready && item.kind == ITEM_GAP;
 
   always_ff @(posedge clk)
@@ -717,9 +723,11 @@ module resend_credit
 
   // The result in hand is registered, and its queue's fill and new flag are read in the
   // cycle after, in which nothing is pushed. A pop meanwhile only makes the fill look larger.
+  // The next result is loaded a cycle after the last one is done, to keep the done decision
+  // off the FIFO's read pointer.
   logic range_load, range_settled, head_new_pending;
 
-  assign range_load = verdict_waiting && (!range_valid || head_done);
+  assign range_load = verdict_waiting && !range_valid;
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -1035,16 +1043,21 @@ module resend_credit
     .clk, .start(issue_offset_start), .packet(issue_packet), .stride(lookup_stride),
     .busy(issue_offset_busy), .offset(issue_offset));
 
-  assign new_waiting   = new_write != new_read;
-  assign new_head      = new_memory[new_read[5:0]];
   logic [DESTINATIONS-1:0] issue_ready_vector, new_ready_vector;
   assign issue_ready_vector = queued & ~draining;
   assign new_ready_vector   = issue_ready_vector & new_pending;
 
   // The candidates are registered. A pick uses them only after a cycle in ISSUE_PICK, since
-  // the issuer's own last step may have changed the flags they were taken from.
-  logic pick_settled, new_stale;
+  // the issuer's own last step may have changed the flags they were taken from. The head of
+  // the new reports is registered once more for timing, so a pop costs two cycles.
+  logic pick_settled, new_stale, new_popped;
   logic [DEST_W-1:0] new_candidate, scan_candidate;
+
+  always_ff @(posedge clk) begin
+    new_head    <= new_memory[new_read[5:0]];
+    new_waiting <= new_write != new_read;
+    new_popped  <= new_pop;
+  end
 
   always_ff @(posedge clk) begin
     new_candidate  <= new_head;
@@ -1052,7 +1065,7 @@ module resend_credit
     new_stale      <= new_waiting && !new_pending[new_head];
     scan_candidate <= issue_scan;
     scan_eligible  <= issue_ready_vector[issue_scan];
-    pick_settled   <= issue_state == ISSUE_PICK && !reset && !new_pop &&
+    pick_settled   <= issue_state == ISSUE_PICK && !reset && !new_pop && !new_popped &&
                       !(pick_settled && ((new_eligible && !new_skip) || (!new_stale && scan_eligible)));
   end
 
@@ -1078,18 +1091,24 @@ module resend_credit
     new_request_resend.tag          = '0;
   end
 
-  always_comb begin
-    issue_outstanding = 1'b0;
+  // Resends of the destination still in the framer, registered for timing. The issuer spends a
+  // cycle in ISSUE_FINISH before it looks, and no record is finished while it is there, so the
+  // registered value is exact when the range ends.
+  logic finish_settled;
+
+  always_ff @(posedge clk) begin
+    finish_settled    <= issue_state == ISSUE_FINISH && !reset;
+    issue_outstanding <= 1'b0;
     for (int r = 0; r < RECORDS; r++)
       if (record_valid[r] && record_resend[r] && record_destination_packed[r] == issue_destination)
-        issue_outstanding = 1'b1;
+        issue_outstanding <= 1'b1;
   end
 
   // head rewrite, and the end of a range
   assign queue_write_resend    = issue_state == ISSUE_ADVANCE;
   assign queue_rewrite_address = {issue_destination, queue_read_pointer[issue_destination][QUEUE_W-1:0]};
   assign queue_rewrite_data    = {issue_slot, issue_packet + 1'b1, issue_last};
-  assign issue_finishing       = issue_state == ISSUE_FINISH && !free_reserve;
+  assign issue_finishing       = issue_state == ISSUE_FINISH && finish_settled && !free_reserve;
   assign free_pop              = issue_finishing;
   assign free_pop_destination  = issue_destination;
   assign done_want_resend      = issue_state == ISSUE_DONE;
@@ -1520,9 +1539,9 @@ module resend_credit
 
   assign complete_drain = complete_q.resend && |(draining & complete_select) && !complete_others_held;
 
-  assign record_finish       = complete_state == COMPLETE_FINAL && !issue_finishing && !complete_retry;
+  assign record_finish       = complete_state == COMPLETE_FINAL && issue_state != ISSUE_FINISH && !complete_retry;
   assign record_finish_index = complete_q.tag[RECORD_W-1:0];
-  assign retry_push          = complete_state == COMPLETE_FINAL && !issue_finishing && complete_retry;
+  assign retry_push          = complete_state == COMPLETE_FINAL && issue_state != ISSUE_FINISH && complete_retry;
   assign retry_push_index    = complete_q.tag[RECORD_W-1:0];
   assign retry_push_resend   = complete_q.resend;
 
@@ -1570,9 +1589,9 @@ module resend_credit
 
         COMPLETE_CHECK: complete_state <= COMPLETE_FINAL;
 
-        // The drain decision is made here or in the issuer's finish, never both in one cycle.
+        // The drain decision is made here or in the issuer's finish, never both at once.
         COMPLETE_FINAL:
-          if (!issue_finishing) begin
+          if (issue_state != ISSUE_FINISH) begin
             complete_slot         <= complete_q.esn[SLOT_W-1:0];
             complete_done_pending <= 1'b0;
             complete_skip_pending <= 1'b0;

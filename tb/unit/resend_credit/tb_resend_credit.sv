@@ -1482,6 +1482,19 @@ module tb_resend_credit;
     check(int'(index_used) == entries, $sformatf("%s: index holds %0d entries, expected %0d", what, index_used, entries));
   endtask
 
+  // store reads taken so far that fall in an event's region
+  function automatic int count_reads_of(input logic [31:0] esn);
+    EventRecord e;
+    int count;
+    count = 0;
+    if (!events.exists(longint'(esn))) return 0;
+    e = events[longint'(esn)];
+    foreach (store_reads[i])
+      for (int k = 0; k < e.packets; k++)
+        if (store_reads[i] == (e.base + k * e.stride) % STORE_WORDS) count++;
+    return count;
+  endfunction
+
   task automatic wait_frames(input int d, input int total, input int limit);
     int waited;
     waited = 0;

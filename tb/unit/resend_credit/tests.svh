@@ -611,19 +611,33 @@
     check(fresh_sent[29] == 3 && fresh_frame_time(e0, 0) < fresh_frame_time(e0, 1)
           && fresh_frame_time(e0, 1) < fresh_frame_time(e0, 2), "event 0 out of order after a failed fetch");
 
-    // with credit for all three, only the port's limit of two holds 1.2 back
+    // With credit for all three, a destination keeps one fetch in the framer at a time, so a
+    // failed one is always issued again ahead of its successors. Destination 32 on the same
+    // port takes the port's second place, and destination 33 waits for the port's limit of two.
+    set_destination(32, 4, 1);
+    set_destination(33, 4, 1);
     build_event(29, 3, 576, e1);
+    build_event(32, 1, 576, e4);
+    build_event(33, 1, 576, e5);
     hold_read = 1;
     reads_before = store_reads.size();
     credit(29, 6);
     wait_messages();
-    for (int i = 0; i < 2000 && store_reads.size() < reads_before + 2; i++) @(negedge clk);
+    credit(32, 1);
+    wait_messages();
+    credit(33, 1);
+    wait_messages();
+    for (int i = 0; i < 2000 && store_reads.size() < reads_before + 3; i++) @(negedge clk);
     idle(200);
-    check(store_reads.size() == reads_before + 2, $sformatf("%0d fetches of event 1 read, expected two",
+    check(store_reads.size() == reads_before + 2, $sformatf("%0d fetches read with three destinations on one port, expected two",
                                                             store_reads.size() - reads_before));
+    check(count_reads_of(e1) == 1, $sformatf("%0d fetches of event 1 read at once, expected one", count_reads_of(e1)));
     sram_reset();
     hold_read = 0;
     wait_frames(29, 6, 6000);
+    wait_frames(32, 1, 6000);
+    wait_frames(33, 1, 6000);
+    check(fresh_sent[32] == 1 && fresh_sent[33] == 1, "the other destinations' deferred frames were not sent");
     check(fresh_sent[29] == 6 && fresh_frame_time(e1, 0) < fresh_frame_time(e1, 1)
           && fresh_frame_time(e1, 1) < fresh_frame_time(e1, 2), "event 1 out of order after two failed fetches");
 
