@@ -1,4 +1,4 @@
-// One 2M x 36 pipelined NoBL (ZBT) synchronous SRAM with sparse storage
+// One 2M x 36 pipelined NoBL (ZBT) synchronous SRAM with sparse storage, behind its board traces
 `timescale 1ns/1fs
 module sram_chip
   import evb_model_pkg::*;
@@ -7,7 +7,10 @@ module sram_chip
   parameter real CLOCK_TO_OUTPUT = 3.0,
   parameter real OUTPUT_HOLD = 1.3,
   parameter real SETUP = 1.5,
-  parameter real HOLD = 0.5
+  parameter real HOLD = 0.5,
+  parameter real CLOCK_DELAY = 3.15,    // ODDRX1F, output buffer, trace
+  parameter real SIGNAL_DELAY = 3.40,   // OREG, output buffer, trace
+  parameter real RETURN_DELAY = 1.35    // trace and input buffer, up to the DELAYG
 ) (
   input  logic clk,
   input  logic [20:0] address,
@@ -92,8 +95,49 @@ module sram_chip
   int setup_violations, hold_violations, unwritten_reads;
   real last_input_change, last_data_change, last_edge, last_write_edge;
 
-  assign data = (output_enable && oe_n === 1'b0) ? output_value[31:0] : 'z;
-  assign parity = (output_enable && oe_n === 1'b0) ? output_value[35:32] : 'z;
+  // The FPGA's I/O cells have no delay in simulation, so we put the I/O budget's output and
+  // trace delays here. Without them read data reaches the input registers 4.5 ns early and
+  // is already gone at the third edge, where the design takes it.
+  logic clock_at;
+  logic [20:0] address_at;
+  logic [35:0] data_at;
+  logic ce_n_at, we_n_at, adv_ld_at, oe_n_at, cen_n_at;
+  logic [3:0] bw_n_at;
+
+  always @(clk)    clock_at   <= #(CLOCK_DELAY) clk;
+  always @(address) address_at <= #(SIGNAL_DELAY) address;
+  always @(data or parity) data_at <= #(SIGNAL_DELAY) {parity, data};
+  always @(ce_n)   ce_n_at    <= #(SIGNAL_DELAY) ce_n;
+  always @(we_n)   we_n_at    <= #(SIGNAL_DELAY) we_n;
+  always @(adv_ld) adv_ld_at  <= #(SIGNAL_DELAY) adv_ld;
+  always @(oe_n)   oe_n_at    <= #(SIGNAL_DELAY) oe_n;
+  always @(cen_n)  cen_n_at   <= #(SIGNAL_DELAY) cen_n;
+  always @(bw_n)   bw_n_at    <= #(SIGNAL_DELAY) bw_n;
+
+  // A change made at time 0 can be missed in Verilator, which left a stand-in's idle pins looking
+  // like a write, so we take the copies from the pins once just after it.
+  initial begin
+    #(0.01);
+    clock_at   <= clk;
+    address_at <= address;
+    data_at    <= {parity, data};
+    ce_n_at    <= ce_n;
+    we_n_at    <= we_n;
+    adv_ld_at  <= adv_ld;
+    oe_n_at    <= oe_n;
+    cen_n_at   <= cen_n;
+    bw_n_at    <= bw_n;
+  end
+
+  // read data back at the FPGA pins
+  logic drive_back;
+  logic [35:0] value_back;
+
+  always @(output_enable or oe_n_at) drive_back <= #(RETURN_DELAY) output_enable && oe_n_at === 1'b0;
+  always @(output_value) value_back <= #(RETURN_DELAY) output_value;
+
+  assign data = drive_back ? value_back[31:0] : 'z;
+  assign parity = drive_back ? value_back[35:32] : 'z;
 
   initial begin
     read_latency = $test$plusargs("sram_read_late") ? 3 : 2;
@@ -109,17 +153,17 @@ module sram_chip
   end
 
   // Input timing against the clock
-  always @(address or ce_n or we_n or adv_ld or cen_n or bw_n) begin
+  always @(address_at or ce_n_at or we_n_at or adv_ld_at or cen_n_at or bw_n_at) begin
     if ($realtime > 0.0 && $realtime - last_edge < HOLD) hold_violations++;
     last_input_change = $realtime;
   end
 
-  always @(data or parity) begin
+  always @(data_at) begin
     if (!output_enable && $realtime - last_write_edge < HOLD) hold_violations++;
     last_data_change = $realtime;
   end
 
-  always @(posedge clk) begin
+  always @(posedge clock_at) begin
     logic [35:0] write_value;
     int op;
     logic [20:0] op_address;
@@ -127,10 +171,10 @@ module sram_chip
     logic [20:0] read_address;
 
     last_edge = $realtime;
-    if (has_unknown(cen_n)) unknown_controls++;
-    if (cen_n === 1'b0) begin
+    if (has_unknown(cen_n_at)) unknown_controls++;
+    if (cen_n_at === 1'b0) begin
       if ($realtime - last_input_change < SETUP) setup_violations++;
-      write_value = {parity, data};
+      write_value = data_at;
 
       // complete the write of two edges ago
       if (stage2_op == OP_WRITE) begin
@@ -148,12 +192,12 @@ module sram_chip
 
       // decode this edge
       op = OP_NONE;
-      op_address = address;
-      if (has_unknown({ce_n, adv_ld, we_n})) unknown_controls++;
-      if (adv_ld === 1'b0) begin
-        if (ce_n === 1'b0) op = we_n ? OP_READ : OP_WRITE;
+      op_address = address_at;
+      if (has_unknown({ce_n_at, adv_ld_at, we_n_at})) unknown_controls++;
+      if (adv_ld_at === 1'b0) begin
+        if (ce_n_at === 1'b0) op = we_n_at ? OP_READ : OP_WRITE;
         burst_op = op;
-        burst_address = address;
+        burst_address = address_at;
         burst_count = 0;
       end else begin
         op = burst_op;
@@ -167,7 +211,7 @@ module sram_chip
       stage2_bw_n = stage1_bw_n;
       stage1_op = op;
       stage1_address = op_address;
-      stage1_bw_n = bw_n;
+      stage1_bw_n = bw_n_at;
 
       // output register
       #(OUTPUT_HOLD);

@@ -108,7 +108,11 @@ directions. The low SRAM carries `sram_dq[31:0]` and check bits `[67:64]` on `sr
 one `[63:32]` and `[71:68]` on `sram_clk[1]`, and `sram_bw_n[i]` enables data byte i with check bit i.
 The SRAM samples address and control at edge n and write data at edge n + 2, and drives read data
 3.0 ns after edge n + 1, held 1.3 ns past edge n + 2 (`+sram_read_late` moves it a cycle later).
-Setup (1.5 ns) and hold (0.5 ns) violations at the SRAM pins fail the test.
+Setup (1.5 ns) and hold (0.5 ns) violations at the SRAM pins fail the test. The FPGA's I/O cell
+models have no delay, so the SRAM model adds the delays of the I/O timing budget: 3.15 ns on the
+forwarded clock, 3.40 ns on address, control and write data, and 1.35 ns on read data back to the
+DELAYG. Read data then reaches the input registers 19.75 ns after our edge 0 and changes at 25.55 ns,
+around the capture at our third edge (22.5 ns). With no delays it would be gone 1.45 ns before it.
 
 ## Limits
 
