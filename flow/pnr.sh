@@ -6,7 +6,11 @@ set -euo pipefail
 seed=$1; out=$2
 mkdir -p "$out"
 
+# PLACER_DENSITY lowers HeAP's largest placement density (0.9 by default) to spread a congested design
 options=()
+if [[ -n "${PLACER_DENSITY:-}" ]]; then
+  options+=(--placer-heap-beta "$PLACER_DENSITY")
+fi
 if [[ "${EXPLORE:-0}" == 1 ]]; then
   options+=(--timing-allow-fail)
 fi
