@@ -8,19 +8,10 @@ that covers it. A second pass over the changed plan added the cases S-1 to S-6,
 and writing the specification added DR-11 to DR-18.
 
 "Not run" means that the test does not exist or has not been run against the
-design. The top-level tests named here are in tb/top (smoke, drift, errors,
-largest, wrap, resets, mtu576), and smoke, drift, errors and mtu576 pass as
-well as those named in the rows. tb/top resets passes 959 checks (rx and tx
-port resets in mid-frame, a left link reset between events, the run epoch on a
-core reset) and prints four parts as not run: the sram-domain reset alone, a
-store access right after it, a core reset with replayed marks and credits, and
-the first cycle after each reset, which the test only approaches by sweeping
-the start of traffic. The packet index with release tracking and
-the store-read framer are written and pass their unit testbenches, but the
-resend and credit unit, deferral and the notices are not built, so the top
-level ties the index's lookup, release, read and skip ports off and does not
-instantiate the framer. Every test of resends, releases, credits, deferral and
-the notices is therefore planned.
+design. The top-level tests named here are in tb/top and the full-rate runs in
+tb/fullrate. The results are those of the top-level run at a38657c (16 of 20
+tests pass; status, outage, dr4 and egress each fail one or two checks) and of
+the full-rate runs of runs/fullrate_first.rst.
 
 Faults and fixes
 ----------------
@@ -43,9 +34,11 @@ Faults and fixes
      - Every frame goes to the store, and to its port's direct queue only if
        the queue has room, the destination has credit and no deferred frames.
        Otherwise it is deferred and fetched later, in order.
-     - Open until deferral is built. Full-rate run at 100 kHz, clustered
-       table, bimodal event sizes. Not run. The missed check of tb/top largest
-       (DR-3) waits for this fix.
+     - Full-rate run at 100 kHz, clustered table, bimodal event sizes (make
+       fullrate, runs/fullrate_first.rst): failed, 1.87 Gb/s of 3.81 delivered
+       at MTU 1500, the higher destinations of each port starve on the
+       deferred path. tb/top deferral (11 destinations on one port, shortened):
+       passed, 790 checks, every event in the store within 100 us.
    * - DR-2
      - A destination without credit stopped the segmenter, so the 9 events
        that arrive after throttle had to fit in 4 KiB per link, which holds
@@ -53,17 +46,19 @@ Faults and fixes
      - high
      - The merger stalls only at the store and index levels, and the throttle
        margins (1 MiB, 64 entries) are in the store and index.
-     - A destination without credit for 10 ms at full load. Planned, credits
-       not built.
+     - Full-rate credit pause (runs/fullrate_first.rst, pause and
+       pause_room8): no loss and no link FIFO overflow, frames deferred and
+       sent in order, but the throttle never rose and 529 events were still
+       incomplete after a 10 ms drain, so the recovery is not shown. tb/top
+       credit (shortened): passed, 751 checks.
    * - DR-3
      - 16 fragments of 4,080 bytes fill a 512-word FIFO to 510 words, and link
        15 waits 3,577 cycles to be copied while 1,431 more bytes arrive.
      - high
      - Largest fragment 2,048 bytes, FIFO sized for it (design specification,
        section Link FIFO).
-     - tb/top largest, run. 904 checks pass and 27 are listed misses, all of
-       one check, that both events are in the store 100 us after their last
-       fragment. Meeting it needs deferral (DR-1).
+     - tb/top largest: passed, 948 checks, both events in the store within
+       100 us of their last fragment.
    * - DR-4
      - With resends limited to a share of a port, a 16-range report from
        destination A put B's first resent frame 228 to 735 us after B's report.
@@ -71,8 +66,10 @@ Faults and fixes
      - Resend queues per destination. A port sends the first frame of the
        oldest new report before further resend frames, and resends may take the
        whole port.
-     - A 16-range report from A, then a one-packet report from B on the same
-       port at full load: B within 100 us. Planned.
+     - tb/top dr4 (16-range report from A, then B 1 us later, load on the
+       port): failed, 2 of 34 frames not delivered, B's latency check passes.
+       Full-rate runs: 0.4% to 3.4% of reports wait over 100 us, worst 213 us
+       (runs/fullrate_first.rst). Not met.
    * - DR-5
      - A per-event written flag refused a gap report for packet 0 of a
        9,000-byte event still being written 30 us later, or, set early, let a
@@ -81,9 +78,9 @@ Faults and fixes
      - Each entry counts packets written. A range whose packets are written is
        served, and one that is not yet written is refused with 0x05 and asked
        again, so it is never read early.
-     - Gap report for packet 0 while later packets are written. Planned. The
-       index's verdicts, the unwritten refusal included, pass the packet index
-       unit testbench.
+     - tb/top resend: passed, 1,125 checks (refusals unknown, released and
+       unwritten seen at the pins, resends bit-identical). gap_before_written
+       replayed in tb/unit/resend_credit: passed.
    * - DR-6
      - A release mark near 2^32 released ESN 5 at once, an unused mark
        released everything after 2^31 events, stale marks and limits after a
@@ -94,10 +91,10 @@ Faults and fixes
        run epoch in every frame and message, advanced at each core reset.
      - tb/top wrap, run and passed (207 checks, event numbers and ESN across
        2^32, 0xFFFFFFFF merged before 0). tb/top resets, run and passed (959
-       checks, the run epoch advances on a core reset). Core reset with
-       replayed marks and credits is printed as not run. Marks across the ESN
-       wrap pass the packet index unit testbench. Release and credit parts at
-       the top level planned.
+       checks, the run epoch advances on a core reset). tb/top epoch (core
+       reset while destinations replay old marks and limits): passed, 453
+       checks, no early release and no credit overrun. Marks across the ESN
+       wrap pass the packet index unit testbench.
    * - DR-7
      - A link reset flushed a FIFO while a lane copied a fragment, and after
        the clock returned the links realigned at different times, so events
@@ -105,32 +102,37 @@ Faults and fixes
      - high
      - A link reset rolls back only the write side. The merger resumes every
        aligned link at the first common event number.
-     - tb/top resets, run and passed, with a left link reset between events
-       and the merger resuming at the common event. Clock outage in mid-copy
-       planned.
+     - tb/top resets: passed. tb/top outage (detector clock stopped in
+       mid-traffic): realignment, RESUME_EVENT and OUTAGE_CYCLES pass, but a
+       frame was resent during the outage that the test did not expect, and
+       INDEX_USED stayed at 3 after the releases (2 of 712 checks fail).
    * - DR-8
      - An SRAM reset during a resend left three reads counted in flight and
        the framer waiting, so resends stopped and the tail froze.
      - high
      - Reads are tagged and failed on an SRAM reset, unacknowledged writes make
        their events store-lost, and refused ranges get a notice.
-     - SRAM reset alone during reads and writes. Planned, and tb/top resets
-       prints it as not run. The framer's failed reads, mid-frame and before data,
-       pass the store-read framer unit testbench.
+     - tb/top sram_reset (CONTROL bit 4 during writes and a resend read):
+       passed, 999 checks, store-lost refusals and reissued reads seen. The
+       framer's failed reads pass the store-read framer unit testbench.
    * - DR-9
      - The port budget used the average port. The fullest port of 64
        destinations carries 11, which leaves 1.52 Gb/s of resends in all at
        MTU 1500 and 1.09 Gb/s at MTU 576.
      - medium
      - Budget by the fullest port (design specification, section Ports).
-     - Full-rate runs at MTU 1500 and 576 with 1.5 Gb/s of resends. Not run.
+     - Full-rate runs at MTU 1500 and 576 (runs/fullrate_first.rst): run,
+       resends reached only 0.56 to 0.65 Gb/s because half the fresh data was
+       delivered. Not shown.
    * - DR-10
      - At 100 kHz a link has 300 symbols per event, all taken by fragment data
        at 240 Mb/s, so framing and commas did not fit.
      - medium
      - The 240 Mb/s includes framing, recorded as a contradiction. A K28.5 is
        required between fragments and a burst after the clock returns.
-     - Link at its highest legal occupancy with a clock outage. Not run.
+     - The full-rate runs keep all 16 links at line rate with the required
+       K28.5 between fragments, with no link error (runs/fullrate_first.rst).
+       The outage is in tb/top outage at a lower load. Both together: not run.
    * - DR-11
      - Link 3 stops while the others carry 285-byte fragments at 100 kHz, line
        rate. Each timeout restarts when the next event reaches the heads, so
@@ -194,8 +196,7 @@ Faults and fixes
      - Closed in the wiring. The index has a write-lost input, and the top
        level connects store_ctrl's write_lost to it.
      - Lost writes mark the entry store-lost in the packet index unit
-       testbench (passed). SRAM reset alone during writes at the top level
-       not run.
+       testbench (passed). tb/top sram_reset: passed.
    * - DR-18
      - The store layout starts an event at 0 only if its own region would
        cross the end of the store, and the reference model does so. The index
@@ -215,9 +216,9 @@ Second pass over the changed plan
 
 We recomputed the arithmetic of each case. Every case holds. S-2's fix is
 right for one timeout but incomplete for consecutive ones (DR-11). S-1, S-4,
-S-5 and S-6 are not built yet. Each rule is in the design specification and
-each case is a planned top-level test, which replays the release protocol
-scenarios in tests/cases/protocol named in its row.
+The release protocol scenarios named in the rows are replayed in the resend
+and credit unit testbench, with the top-level tests giving the same shapes at
+the pins.
 
 .. list-table::
    :header-rows: 1
@@ -235,9 +236,10 @@ scenarios in tests/cases/protocol named in its row.
      - Throttle held until every deferred cursor has caught up, so the reads
        get the whole 8.27 Gb/s, and 512-beat direct queues, which hold a whole
        5,024-byte event (330 beats).
-     - Not built. Long resend burst at full load, then recovery to the
-       direct path, planned, with direct_before_last_deferred.txt for the
-       return to the direct path. No model scenario covers the throttle hold.
+     - Throttle hold: tb/unit/resend_credit throttle_hold, passed. The
+       full-rate 10 ms pause did not reach the throttle, so the hold at the top
+       level is not shown. direct_before_last_deferred replayed in the unit
+       testbench: passed.
    * - S-2
      - A 20 us timeout is shorter than the 68.8 us that a legal 2,048-byte
        fragment needs on the wire (2,062 symbols at 30 Msymbols/s).
@@ -255,19 +257,17 @@ scenarios in tests/cases/protocol named in its row.
      - The event-builder header carries the previous ESN. A run of lost events
        is recovered one at a time, because resends carry their own previous
        ESN.
-     - Fixed in the header. tb/unit/fresh_segmenter checks every header byte
-       against its model, and the top-level destination models check every
-       header field (every tb/top test). Recovery of a whole lost event needs
-       gap reports and is planned.
+     - tb/top destination models find a missing event from the previous ESN
+       and report it (resend, dr4). Passed in resend.
    * - S-4
      - A deferred frame fetched ahead of the destination's older direct frames
        overtakes up to five of them (a 512-beat queue holds five 94-beat
        frames, 61 us of port time).
      - Direct before deferred for a destination, and back to the direct path
        only after the last deferred frame has entered the MAC.
-     - Not built. Port queue full mid-event, per-destination order checked,
-       planned, replaying deferred_overtakes_direct.txt and
-       direct_before_last_deferred.txt.
+     - deferred_overtakes_direct and direct_before_last_deferred replayed in
+       tb/unit/resend_credit: passed. Per-destination order is an invariant of
+       every tb/top and full-rate run: held.
    * - S-5
      - If every credited frame is lost, the destination neither reports a gap
        nor grants credit. Its oldest unreleased event then holds the tail, so
@@ -275,9 +275,9 @@ scenarios in tests/cases/protocol named in its row.
        level (1,957,888 words) 29 ms later, which stops the board.
      - A status notice after 1 ms without progress, repeated every 1 ms,
        needing no credit.
-     - Not built. Lose every frame of one credit grant, planned, replaying
-       credit_exhaustion_status.txt, status_names_oldest.txt and
-       refusal_counts_for_credit.txt.
+     - The three scenarios replayed in tb/unit/resend_credit: passed. tb/top
+       status: the notice names the oldest event after about 985 us, but the
+       test fails one check (frames thrown away and resent).
    * - S-6
      - A store-lost event is never fully written or sent, so the tail never
        passes it, and at 668 words per event the store reaches the throttle
@@ -286,5 +286,5 @@ scenarios in tests/cases/protocol named in its row.
        released, without their written and sent counts. Their unreadable
        packets are refused (0x03). The index now has the ports for it
        (DR-17).
-     - Not built beyond the index. SRAM reset during writes, then releases,
-       planned, replaying store_lost_event_leaves.txt.
+     - store_lost_event_leaves replayed in tb/unit/resend_credit: passed.
+       tb/top sram_reset: passed.
