@@ -1,10 +1,10 @@
 // Control message intake
 //
 // We take one whole message at a time from the six RX FIFOs, in round-robin order and at one
-// beat a cycle. The header beat stays in registers and the data beats go to a small distributed
-// RAM. Once the last beat is in, every check is made in one step against the own copy of the
-// destination table, and a valid message is read back as items in message order, while an
-// invalid one only gives its drop pulse.
+// beat a cycle. Each beat is registered first, then the header goes to registers and the data
+// beats to a small distributed RAM. Once the last beat is in, the checks run in two registered
+// steps against the own copy of the destination table, and a valid message is read back as
+// items in message order, while an invalid one only gives its drop pulse.
 module control_intake
   import evb_pkg::*;
 (
@@ -68,13 +68,15 @@ module control_intake
   // States
 
   typedef enum logic [2:0] {
-    INTAKE_IDLE, INTAKE_RECEIVE, INTAKE_WAIT, INTAKE_DECIDE, INTAKE_EMIT
+    INTAKE_IDLE, INTAKE_RECEIVE, INTAKE_WAIT, INTAKE_SELECT, INTAKE_COMPARE, INTAKE_DECIDE, INTAKE_EMIT
   } intake_state_t;
 
   intake_state_t state;
 
   // message
   logic [PORT_W-1:0] port, last_port;
+  logic [PORTS-1:0] port_select;
+  logic [DESTINATIONS-1:0] destination_select;
   logic [4:0]  beats;
   logic [2:0]  last_bytes;
   logic [7:0]  message_type, version, epoch, count, destination;
@@ -84,14 +86,18 @@ module control_intake
   // data beats
   logic [63:0] buffer [BUFFER_ROWS];
   logic        beat_accept;
+  logic        beat_valid;
   logic [63:0] beat;
+  logic [31:0] beat_source_ip;
+  logic [2:0]  beat_last_bytes;
 
   // checks
   table_entry_t entry;
   logic [5:0]  room;
+  logic        written;
   logic        item_quiet;
   logic        source_good, destination_good, epoch_good, version_good, shape_good;
-  logic        gap_shape, release_shape, credit_shape;
+  logic        destination_range, gap_form, release_shape, credit_shape;
   logic        message_good;
 
   // items
@@ -126,56 +132,100 @@ module control_intake
 
   always_comb
     for (int p = 0; p < PORTS; p++)
-      message_ready[p] = state == INTAKE_RECEIVE && port == PORT_W'(p) && !reset;
+      message_ready[p] = state == INTAKE_RECEIVE && port_select[p] && !reset;
 
-  assign beat        = message_data[port];
-  assign beat_accept = state == INTAKE_RECEIVE && message_valid[port];
+  assign beat_accept = state == INTAKE_RECEIVE && |(message_valid & port_select);
 
+  // Every beat taken is registered before it is stored, to keep the six-way port selection
+  // off the buffer and header enables. The source IP is registered with it, since the FIFO may
+  // show the next message's by the time a one-beat message is stored.
+  logic [63:0] port_data;
+  logic [31:0] port_source_ip;
+  logic [2:0]  port_last_bytes;
+
+  always_comb begin
+    port_data       = '0;
+    port_source_ip  = '0;
+    port_last_bytes = '0;
+    for (int p = 0; p < PORTS; p++)
+      if (port_select[p]) begin
+        port_data       = port_data | message_data[p];
+        port_source_ip  = port_source_ip | message_source_ip[p];
+        port_last_bytes = port_last_bytes | message_last_bytes[p];
+      end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_valid      <= beat_accept && !reset;
+    beat            <= port_data;
+    beat_source_ip  <= port_source_ip;
+    beat_last_bytes <= port_last_bytes;
+  end
+
+  // header and data beats
   always_ff @(posedge clk)
-    if (beat_accept && beats >= 5'd1 && beats <= 5'(BUFFER_ROWS))
+    if (beat_valid && beats >= 5'd1 && beats <= 5'(BUFFER_ROWS))
       buffer[4'(beats - 5'd1)] <= beat;
 
   always_ff @(posedge clk)
-    if (beat_accept) begin
+    if (beat_valid) begin
       if (beats == 5'd0) begin
-        message_type <= beat[63:56];
-        version      <= beat[55:48];
-        epoch        <= beat[47:40];
-        count        <= beat[39:32];
-        destination  <= beat[31:24];
-        source_ip    <= message_source_ip[port];
+        message_type       <= beat[63:56];
+        version            <= beat[55:48];
+        epoch              <= beat[47:40];
+        count              <= beat[39:32];
+        destination        <= beat[31:24];
+        destination_select <= DESTINATIONS'(1) << beat[24 +: DEST_W];
+        source_ip          <= beat_source_ip;
       end
       if (beats == 5'(BUFFER_ROWS + 1))
         final_single <= beat[63:32];
       if (beats != BEATS_SATURATED)
         beats <= beats + 5'd1;
-      last_bytes <= message_last_bytes[port];
+      last_bytes <= beat_last_bytes;
     end else if (state == INTAKE_IDLE)
       beats <= '0;
 
   // ---------------------------------------------------------------------------------------
-  // Checks, all made in the cycle the state leaves INTAKE_WAIT
+  // Checks in two steps: the table entry and the room are selected in INTAKE_SELECT and
+  // compared in INTAKE_COMPARE, with the checks that need no table in the first step
 
-  assign entry = table_memory[destination[DEST_W-1:0]];
-  assign room  = resend_free[destination[DEST_W-1:0]];
+  logic [5:0] room_selected;
+
+  always_comb begin
+    room_selected = '0;
+    for (int d = 0; d < DESTINATIONS; d++)
+      if (destination_select[d])
+        room_selected = room_selected | resend_free[d];
+  end
+
+  always_ff @(posedge clk)
+    if (state == INTAKE_SELECT) begin
+      entry   <= table_memory[destination[DEST_W-1:0]];
+      room    <= room_selected;
+      written <= |(table_written & destination_select);
+    end
 
   // Each type's exact payload length, as beats and bytes in the last beat:
   // gap report 8 + 8 x count, release 12 + 4 x count, credit 12.
-  assign gap_shape     = message_type == MSG_GAP_REPORT && count >= 8'd1 && count <= 8'(GAP_RANGES_MAX) &&
-                         beats == 5'(count) + 5'd1 && last_bytes == 3'd7 && room >= count[5:0];
-  assign release_shape = message_type == MSG_RELEASE && count <= 8'(RELEASE_SINGLES_MAX) &&
-                         beats == 5'd2 + 5'(count[5:1]) && last_bytes == (count[0] ? 3'd7 : 3'd3);
-  assign credit_shape  = message_type == MSG_CREDIT && count == 8'd1 &&
-                         beats == 5'd2 && last_bytes == 3'd3;
+  always_ff @(posedge clk)
+    if (state == INTAKE_SELECT) begin
+      destination_range <= destination[7:DEST_W] == '0;
+      epoch_good        <= epoch == config_in.run_epoch;
+      version_good      <= version == MSG_VERSION;
+      gap_form          <= message_type == MSG_GAP_REPORT && count >= 8'd1 && count <= 8'(GAP_RANGES_MAX) &&
+                           beats == 5'(count) + 5'd1 && last_bytes == 3'd7;
+      release_shape     <= message_type == MSG_RELEASE && count <= 8'(RELEASE_SINGLES_MAX) &&
+                           beats == 5'd2 + 5'(count[5:1]) && last_bytes == (count[0] ? 3'd7 : 3'd3);
+      credit_shape      <= message_type == MSG_CREDIT && count == 8'd1 &&
+                           beats == 5'd2 && last_bytes == 3'd3;
+    end
 
   always_ff @(posedge clk)
-    if (state == INTAKE_WAIT) begin
+    if (state == INTAKE_COMPARE) begin
       source_good      <= source_ip == entry.ip;
-      destination_good <= destination[7:DEST_W] == '0 && table_written[destination[DEST_W-1:0]] &&
-                          entry.enable && entry.port < PORT_W'(PORTS);
-      epoch_good       <= epoch == config_in.run_epoch;
-      version_good     <= version == MSG_VERSION;
-      shape_good       <= gap_shape || release_shape || credit_shape;
+      destination_good <= destination_range && written && entry.enable && entry.port < PORT_W'(PORTS);
+      shape_good       <= gap_form && room >= count[5:0] || release_shape || credit_shape;
     end
 
   assign message_good = source_good && destination_good && epoch_good && version_good && shape_good;
@@ -185,10 +235,11 @@ module control_intake
 
   always_ff @(posedge clk)
     if (reset) begin
-      state      <= INTAKE_IDLE;
-      port       <= '0;
-      last_port  <= PORT_W'(PORTS - 1);
-      item_quiet <= 1'b0;
+      state       <= INTAKE_IDLE;
+      port        <= '0;
+      port_select <= '0;
+      last_port   <= PORT_W'(PORTS - 1);
+      item_quiet  <= 1'b0;
       count_message_dropped <= 1'b0;
     end else begin
       item_quiet <= !item_valid;
@@ -197,20 +248,27 @@ module control_intake
       case (state)
         INTAKE_IDLE:
           if (grant_found) begin
-            port      <= grant_port;
-            last_port <= grant_port;
-            state     <= INTAKE_RECEIVE;
+            port        <= grant_port;
+            port_select <= PORTS'(1) << grant_port;
+            last_port   <= grant_port;
+            state       <= INTAKE_RECEIVE;
           end
 
         INTAKE_RECEIVE:
-          if (beat_accept && message_last[port])
+          if (beat_accept && |(message_last & port_select))
             state <= INTAKE_WAIT;
 
-        // The room check waits until the previous message's last item has been gone a full
-        // cycle, so resend_free may take up to a cycle to count an item.
+        // The room is selected only once the previous message's last item has been gone for
+        // two cycles, because resend_free counts an item up to a cycle after it is taken.
         INTAKE_WAIT:
           if (!item_valid && item_quiet)
-            state <= INTAKE_DECIDE;
+            state <= INTAKE_SELECT;
+
+        INTAKE_SELECT:
+          state <= INTAKE_COMPARE;
+
+        INTAKE_COMPARE:
+          state <= INTAKE_DECIDE;
 
         INTAKE_DECIDE:
           if (message_good)

@@ -4,7 +4,8 @@
 // items a frame beat can span are read in the same cycle, and their checksum words are summed
 // as they arrive. A send takes the items given so far, reads the destination's addresses from
 // the own table copy and sums both headers one word a step. The frame then leaves in 128-bit
-// beats, while the items of the next notice can already be given.
+// beats through a fetch stage and the output register, while the items of the next notice can
+// already be given.
 module notice_builder
   import evb_pkg::*;
 (
@@ -146,7 +147,7 @@ module notice_builder
 
   typedef enum logic [1:0] {NOTICE_IDLE, NOTICE_PREPARE, NOTICE_FOLD, NOTICE_SEND} notice_state_t;
   notice_state_t state;
-  logic       beat_load;
+  logic       beat_load, fetch_last;
   logic [3:0] beat_index;
 
   // An item given in the same cycle belongs to the notice, so the send waits for it.
@@ -180,7 +181,6 @@ module notice_builder
   assign udp_length    = 16'd16 + 16'(body_bytes);
   assign ip_length     = 16'd36 + 16'(body_bytes);
   assign frame_bytes   = 11'd50 + 11'(body_bytes);
-  assign final_beat    = 4'((frame_bytes - 11'd1) >> 4);
   assign message_type  = status ? MSG_STATUS : MSG_REFUSAL;
   assign message_count = status ? 8'd1 : 8'(items);
 
@@ -305,6 +305,7 @@ module notice_builder
               ip_fold  <= 17'(ip_fold[15:0] + 16'(ip_fold[16]));
             end
             default: begin
+              final_beat   <= 4'((frame_bytes - 11'd1) >> 4);
               udp_checksum <= udp_fold[15:0] == 16'hFFFF ? 16'hFFFF : ~udp_fold[15:0];
               ip_checksum  <= ~ip_fold[15:0];
               state        <= NOTICE_SEND;
@@ -313,7 +314,7 @@ module notice_builder
         end
 
         NOTICE_SEND:
-          if (beat_load && beat_index == final_beat)
+          if (beat_load && fetch_last)
             state <= NOTICE_IDLE;
 
         default: state <= NOTICE_IDLE;
@@ -321,17 +322,28 @@ module notice_builder
     end
 
   // ---------------------------------------------------------------------------------------
-  // Frame beats
+  // Frame beats, fetched a stage ahead of the output register
+
+  localparam int SELECT_ETHERNET = 0;
+  localparam int SELECT_IP = 1;
+  localparam int SELECT_UDP = 2;
+  localparam int SELECT_STATUS_HIGH = 3;
+  localparam int SELECT_STATUS_LOW = 4;
+  localparam int SELECT_ITEMS = 5;         // phases 0 to 2 at SELECT_ITEMS + phase
+  localparam int SELECTS = 8;
 
   logic [1:0] phase;                     // body beat mod 3
   logic [4:0] position, offset;          // ring position of the first item in the beat, and its rank
   logic [3:0] even_row;
   refusal_t   even_item, odd_item, first_item, second_item;
-  logic [95:0] first_bytes;
-  logic [79:0] second_head;
-  logic [127:0] beat, body_beat;
+  logic       fetch_load, fetch_valid, fetch_done;
+  logic [SELECTS-1:0] fetch_select;
+  refusal_t   fetch_first, fetch_second;
 
-  assign beat_load = state == NOTICE_SEND && (!notice_valid || notice_ready);
+  assign beat_load  = fetch_valid && (!notice_valid || notice_ready);
+  assign fetch_load = state == NOTICE_SEND && !fetch_done && (!fetch_valid || beat_load);
+
+  // fetch
 
   // A beat holds parts of items position and position + 1, one from each bank.
   assign even_row  = position[4:1] + 4'(position[0]);
@@ -347,46 +359,80 @@ module notice_builder
       second_item = '0;
   end
 
-  // twelve bytes an item: ESN, first, last, reason, three zero bytes
-  assign first_bytes  = {first_item, 24'd0};
-  assign second_head  = {second_item, 8'd0};
-
-  // The body starts at frame byte 50, so four items fill three beats. A first phase beat
-  // starts with two zero bytes, the message header's last ones or the previous item's.
-  always_comb
-    if (status)
-      body_beat = beat_index == 4'd3 ? {16'd0, body[127:16]} : {body[15:0], 112'd0};
-    else
-      case (phase)
-        2'd0:    body_beat = {16'd0, first_bytes, second_head[79:64]};
-        2'd1:    body_beat = {first_bytes[79:0], second_head[79:32]};
-        default: body_beat = {first_bytes[47:0], second_head};
-      endcase
-
-  always_comb
-    case (beat_index)
-      4'd0: beat = {destination_mac, source.mac, 16'h0800, 8'h45, 8'h00};
-      4'd1: beat = {ip_length, 16'h0000, 16'h4000, TTL, PROTOCOL_UDP, ip_checksum,
-                    source.ip, destination_ip[31:16]};
-      4'd2: beat = {destination_ip[15:0], source_udp, destination_udp, udp_length, udp_checksum,
-                    message_type, MSG_VERSION, epoch, message_count, 2'b00, destination, 8'h00};
-      default: beat = body_beat;
-    endcase
-
   always_ff @(posedge clk)
     if (state != NOTICE_SEND) begin
       beat_index <= '0;
       phase      <= '0;
       position   <= item_start;
       offset     <= '0;
-    end else if (beat_load) begin
+      fetch_done <= 1'b0;
+    end else if (fetch_load) begin
       beat_index <= beat_index + 4'd1;
+      fetch_done <= beat_index == final_beat;
       if (beat_index >= 4'd3) begin
         phase    <= phase == 2'd2 ? 2'd0 : phase + 2'd1;
         position <= position + (phase == 2'd2 ? 5'd2 : 5'd1);
         offset   <= offset + (phase == 2'd2 ? 5'd2 : 5'd1);
       end
     end
+
+  always_ff @(posedge clk)
+    if (reset)
+      fetch_valid <= 1'b0;
+    else if (fetch_load)
+      fetch_valid <= 1'b1;
+    else if (beat_load)
+      fetch_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (fetch_load) begin
+      fetch_select <= '0;
+      case (beat_index)
+        4'd0:    fetch_select[SELECT_ETHERNET] <= 1'b1;
+        4'd1:    fetch_select[SELECT_IP] <= 1'b1;
+        4'd2:    fetch_select[SELECT_UDP] <= 1'b1;
+        default:
+          if (status)
+            fetch_select[beat_index == 4'd3 ? SELECT_STATUS_HIGH : SELECT_STATUS_LOW] <= 1'b1;
+          else
+            fetch_select[SELECT_ITEMS + int'(phase)] <= 1'b1;
+      endcase
+      fetch_first  <= first_item;
+      fetch_second <= second_item;
+      fetch_last   <= beat_index == final_beat;
+    end
+
+  // output
+
+  logic [95:0]  first_bytes;
+  logic [79:0]  second_head;
+  logic [127:0] beat_candidate [SELECTS];
+  logic [127:0] beat;
+
+  // twelve bytes an item: ESN, first, last, reason, three zero bytes
+  assign first_bytes = {fetch_first, 24'd0};
+  assign second_head = {fetch_second, 8'd0};
+
+  // The body starts at frame byte 50, so four items fill three beats. A first phase beat
+  // starts with two zero bytes, the message header's last ones or the previous item's.
+  assign beat_candidate[SELECT_ETHERNET]    = {destination_mac, source.mac, 16'h0800, 8'h45, 8'h00};
+  assign beat_candidate[SELECT_IP]          = {ip_length, 16'h0000, 16'h4000, TTL, PROTOCOL_UDP, ip_checksum,
+                                               source.ip, destination_ip[31:16]};
+  assign beat_candidate[SELECT_UDP]         = {destination_ip[15:0], source_udp, destination_udp, udp_length,
+                                               udp_checksum, message_type, MSG_VERSION, epoch, message_count,
+                                               2'b00, destination, 8'h00};
+  assign beat_candidate[SELECT_STATUS_HIGH] = {16'd0, body[127:16]};
+  assign beat_candidate[SELECT_STATUS_LOW]  = {body[15:0], 112'd0};
+  assign beat_candidate[SELECT_ITEMS]       = {16'd0, first_bytes, second_head[79:64]};
+  assign beat_candidate[SELECT_ITEMS + 1]   = {first_bytes[79:0], second_head[79:32]};
+  assign beat_candidate[SELECT_ITEMS + 2]   = {first_bytes[47:0], second_head};
+
+  always_comb begin
+    beat = '0;
+    for (int k = 0; k < SELECTS; k++)
+      if (fetch_select[k])
+        beat = beat | beat_candidate[k];
+  end
 
   always_ff @(posedge clk)
     if (reset)
@@ -399,7 +445,7 @@ module notice_builder
   always_ff @(posedge clk)
     if (beat_load) begin
       notice_data <= beat;
-      notice_last <= beat_index == final_beat;
+      notice_last <= fetch_last;
     end
 
   assign notice_meta = {port, destination, SLOT_W'(0), frame_bytes};

@@ -348,6 +348,20 @@ module tb_control_intake;
     end
   end
 
+  // a port once started is taken at one beat a cycle until its last beat
+  bit under_way [PORTS];
+
+  always @(posedge clk)
+    for (int p = 0; p < PORTS; p++)
+      if (reset)
+        under_way[p] = 0;
+      else begin
+        if (under_way[p])
+          check(message_ready[p], $sformatf("port %0d not ready in the middle of a message", p));
+        if (message_valid[p] && message_ready[p])
+          under_way[p] = !message_last[p];
+      end
+
   // hold_last keeps the last item of a message waiting
   bit hold_last = 0;
   logic item_ready_random = 0;
