@@ -1,5 +1,5 @@
 #!/bin/bash
-# Every unit out of context, against targets a third above its clocks, three at a time
+# Every unit out of context, against targets a third above its clocks, three or four at a time
 # flow/ooc_all.sh OUTDIR
 set -uo pipefail
 out=${1:-build/ooc}
@@ -27,6 +27,7 @@ run_unit resend_framer resend_framer "clk:100" env &
 wait
 run_unit port_scheduler port_scheduler "clk:100" env &
 run_unit host_regs host_regs "clk:100" env &
+run_unit resend_credit resend_credit "clk:100" env &
 stand_ins="--stand-ins tb/unit/gige_mac/ooc_ddr_cells.v"
 run_unit gige_mac gige_mac "core_clk:100 tx_clk:166 rx_clk:166" env &
 wait
