@@ -971,6 +971,7 @@ package evb_model_pkg;
             $sformatf("destination %0d fresh frame %0d beyond its credit limit %0d", destination,
                       fresh_seen[destination], limit_granted[destination]));
       if (frame_drop[f] || drop_all[destination]) begin
+        frame_drop[f] = 1;
         frame_state[f] = FRAME_MISSED;
         frames_thrown[destination]++;
         return;

@@ -1543,8 +1543,10 @@ module tb_top #(
       sized_event(e, i + 170, 176);
       event_spacing[e] = 6000.0;
     end
+    // Each event has three packets. A destination finds a lost packet only from a later one, and
+    // neither destination gets another event before the outage, so no last packet is dropped.
     event_drop[4] = 128'b010;
-    event_drop[5] = 128'b100;
+    event_drop[5] = 128'b001;
     auto_gap[4] = 0;
     auto_gap[5] = 0;
     auto_release[3] = 0;
@@ -1618,7 +1620,10 @@ module tb_top #(
 
     bring_up();
     issue_events(0, 16);
-    drain(200000.0);
+
+    // The 34 frames of A and B keep port 0 busy for about 280 us, which ends some 210 us after
+    // the last event is issued.
+    drain(300000.0);
     frame_b = event_first_frame[16];
 
     fork
