@@ -1,6 +1,49 @@
 Units out of context
 ====================
 
+Run at 8d0bf65
+--------------
+
+``make ooc`` (``flow/ooc_all.sh``) was run again on commit 8d0bf65, with the
+block RAMs tiled as DP16KD cells with their output register (synthesis reads the
+design with ``BLOCK_RAM_DP16KD``) and the resend and credit unit, with its
+control intake and notice builder, timed as one unit. Settings are as below,
+seed 1.
+
+=================  ===========================  =========  ======  ====  =========  =======
+Unit               fmax (target)                LUT cells  FF      EBR   LUTs       EBR
+                                                                         estimated  estimated
+=================  ===========================  =========  ======  ====  =========  =======
+link_logic         sclk 136.4 (100),            948        755     4     900        2
+                   core 153.0 (100)
+event_merger       119.2 (100)                  4,883      1,942   24    4,500      24
+fresh_segmenter    127.9 (100)                  2,778      2,141   4     2,800      4
+store_ctrl         core 110.4 (100),            2,213      3,206   11    4,000      12
+                   sram 205.4 (177)
+packet_index       105.3 (100)                  3,468      1,655   22    3,500      20
+resend_framer      137.0 (100)                  2,298      2,151   4     2,800      4
+resend_credit      **99.6 (100), failed**       14,022     5,785   11    4,500      10
+port_scheduler     118.1 (100)                  2,771      1,511   24    2,500      8
+host_regs          115.9 (100)                  2,634      2,113   2     2,500      2
+gige_mac           core 137.5 (100),            1,846      1,495   4     2,200      4
+                   tx 207.5 (166), rx 203.1
+                   (166)
+=================  ===========================  =========  ======  ====  =========  =======
+
+Every unit but the resend and credit unit meets its target. That unit misses by
+0.4 MHz. Its worst paths are in the credit engine (the read-modify-write of its
+counts in distributed RAM), after the intake and notice builder were pipelined.
+Its LUT cells are three times the requirement's estimate, which includes 527
+distributed-RAM cells for the per-destination counts and 64-way selections of
+per-destination flags. The index's two extra EBRs are its copy of the entry
+destinations, read at the tail slot. With 16 link receivers and six MACs the
+units come to 61,311 LUT cells, which is more than the synthesized design
+(53,518 LUT4 and carries at 251a143), because nextpnr's cell count includes
+carry and RAM cells.
+
+Run at ab3e034
+--------------
+
 ``make ooc`` (``flow/ooc_all.sh``) was run on commit ab3e034. Each unit was
 synthesized alone with ``synth_ecp5 -nowidelut`` and placed and routed with
 nextpnr-ecp5 0.11.1 ``--out-of-context --placer static --seed 1`` against
