@@ -584,6 +584,14 @@ module event_merger
       discard_start[judge_link[3]] = 1'b1;
   end
 
+  // Icarus evaluates a genvar ternary in a port connection as unknown, so the lanes pick their
+  // start from these pairs instead.
+  logic [1:0][OFFSET_W-1:0] lane_offset;
+  logic [1:0][ROW_W-1:0] lane_start_row;
+
+  assign lane_offset    = {high_offset, OFFSET_W'(HEADER_WORDS)};
+  assign lane_start_row = {upper_row, row_next(header_row)};
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic busy, discarded, request, column;
     logic [7:0] claimed_links, ready, taken_links;
@@ -604,8 +612,8 @@ module event_merger
       .clk, .reset,
       .copy_start,
       .copy_mask(event_present[8 * lane +: 8]),
-      .copy_offset(lane == 0 ? OFFSET_W'(HEADER_WORDS) : high_offset),
-      .copy_row(lane == 0 ? row_next(header_row) : upper_row),
+      .copy_offset(lane_offset[lane]),
+      .copy_row(lane_start_row[lane]),
       .event_low(event_number[15:0]),
       .measure_start(state == DIVIDE && divide_count == '0),
       .measured_words(measured),
