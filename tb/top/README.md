@@ -54,7 +54,8 @@ These hold on every run, whatever the test:
 `tb/top/run.sh [TEST...]` builds with Verilator into `$TB_BUILD` (default `build/tb/`) and runs the
 tests `TB_JOBS` at a time (4 by default). Each test prints `N passed, N failed` as its last line and
 exits non-zero on a failure, on a time-out or when nothing was checked. `--icarus` builds the same
-sources with Icarus for a four-state run, and `--selftest` runs the testbench against a stand-in
+sources with Icarus for a four-state run (smoke takes about 13 minutes there, against about
+a minute and a half in Verilator), and `--selftest` runs the testbench against a stand-in
 `evb_top` (`tb/top/selftest/`) that answers from the model, then once with corrupted answers, which
 must fail. The stand-in has no resend and credit unit, so only the older tests make sense against
 it. The per-test plusargs (time-outs) are in `tests/cases/top/`.
