@@ -189,15 +189,19 @@ module credit_engine
     step_take   = step_valid && !fresh_take && !sent_waiting && !initializing;
     credit_take = credit_held && !fresh_take && !sent_waiting && !step_valid && !initializing;
 
-    chosen = '{destination: credit_held_destination, remaining_add: credit_delta,
-               cursor: '{slot: step_cursor_slot, packet: step_cursor_packet}, default: '0};
+    chosen               = '0;
+    chosen.destination   = credit_held_destination;
+    chosen.remaining_add = credit_delta;
+    chosen.cursor.slot   = step_cursor_slot;
+    chosen.cursor.packet = step_cursor_packet;
     if (fresh_take) begin
       chosen.destination   = fresh_frame.destination;
       chosen.remaining_add = fresh_frame.deferred ? 32'd0 : '1;
       chosen.direct_up     = !fresh_frame.deferred;
       chosen.pending_up    = fresh_frame.deferred;
       chosen.cursor_start  = fresh_frame.deferred;
-      chosen.cursor        = '{slot: fresh_frame.esn[SLOT_W-1:0], packet: fresh_frame.packet[PACKET_W-1:0]};
+      chosen.cursor.slot   = fresh_frame.esn[SLOT_W-1:0];
+      chosen.cursor.packet = fresh_frame.packet[PACKET_W-1:0];
     end else if (sent_take) begin
       chosen.destination   = sent_head[DEST_W-1:0];
       chosen.remaining_add = '0;

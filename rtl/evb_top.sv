@@ -316,11 +316,13 @@ module evb_top
   logic [127:0] service_data;
   frame_meta_t service_meta;
   frame_class_t service_class;
+  logic [PORTS-1:0] service_waiting, service_resend, service_claim, service_open;
 
   port_scheduler scheduler (
     .clk(core_clk), .reset(unit_reset[RESET_SCHEDULER]), .port_reset(tx_reset_at_core),
     .direct_room, .frame_valid, .frame_ready, .frame_data, .frame_last, .frame_meta,
     .service_valid, .service_ready, .service_data, .service_last, .service_meta, .service_class,
+    .service_waiting, .service_resend, .service_claim, .service_open,
     .tx_valid, .tx_ready, .tx_data, .tx_last, .tx_last_bytes,
     .sent_valid, .sent_slot, .sent_dropped, .sent_destination, .sent_class,
     .count_frame(port_count_frame)
@@ -376,6 +378,8 @@ module evb_top
     .deferred_valid, .deferred_ready, .deferred_request,
     .read_valid, .read_ready, .read_request,
     .read_data_valid, .read_data_ready, .read_data, .read_failed, .read_failed_tag,
+    .port_open(service_open), .port_waiting(service_waiting), .port_resend(service_resend),
+    .port_claim(service_claim),
     .frame_valid(framer_frame_valid), .frame_ready(framer_frame_ready), .frame_data(framer_frame_data),
     .frame_last(framer_frame_last), .frame_meta(framer_frame_meta), .frame_resend(framer_frame_resend),
     .completion_valid, .completion_ready, .completion

@@ -1,9 +1,11 @@
 // Port scheduler. Direct frames from the segmenter go whole into the queue of
 // their port, and service frames (deferred, resend and notice) come on one
 // stream for all ports and pass straight to their port's gearbox, ahead of
-// the queue at the port's next frame boundary. Every frame is reported once
-// on the sent channel, when its last word enters the MAC or when a port
-// reset drops it.
+// the queue at the port's next frame boundary. The framer sends a frame only
+// to a port that is open for it. The port keeps its direct frames back while
+// a resend waits for it, and takes deferred and direct frames in turn. Every
+// frame is reported once on the sent channel, when its last word enters the
+// MAC or when a port reset drops it.
 module port_scheduler
   import evb_pkg::*;
 (
@@ -26,6 +28,12 @@ module port_scheduler
   input  logic service_last,
   input  frame_meta_t service_meta,
   input  frame_class_t service_class,
+
+  // port handshake with the framer
+  input  logic [PORTS-1:0] service_waiting,    // the framer holds a checked frame for the port
+  input  logic [PORTS-1:0] service_resend,     // and a resend is among them
+  input  logic [PORTS-1:0] service_claim,      // a framer frame for the port is on its way
+  output logic [PORTS-1:0] service_open,       // the port would start a service frame now
 
   // frames into each MAC
   output logic [PORTS-1:0] tx_valid,
@@ -128,7 +136,7 @@ module port_scheduler
 
   // ports
   logic [PORTS-1:0] write_valid, full, in_reset, report_valid, report_taken, report_dropped;
-  logic [PORTS-1:0] service_offer, service_step;
+  logic [PORTS-1:0] service_offer, service_step, hold_direct, service_idle;
   logic [PORTS-1:0][ADDR_WIDTH:0] used;
   logic [PORTS-1:0][SLOT_W-1:0] report_slot;
   logic [PORTS-1:0][DEST_W-1:0] report_destination;
@@ -142,7 +150,8 @@ module port_scheduler
       .service_valid(service_offer[p]), .service_step(service_step[p]), .service_word,
       .service_last(service_word_last), .service_last_bytes(service_beat_last_bytes[2:0]),
       .service_slot(service_beat_meta.slot), .service_destination(service_beat_meta.destination),
-      .service_class(service_beat_class),
+      .service_class(service_beat_class), .hold_direct(hold_direct[p]), .deferred_waiting(service_waiting[p]),
+      .service_idle(service_idle[p]),
       .tx_valid(tx_valid[p]), .tx_ready(tx_ready[p]), .tx_data(tx_data[p]),
       .tx_last(tx_last[p]), .tx_last_bytes(tx_last_bytes[p]),
       .report_valid(report_valid[p]), .report_taken(report_taken[p]),
@@ -281,6 +290,28 @@ module port_scheduler
         end
       end
     end
+
+  // A claimed port waits for the framer's frame and starts no direct frame
+  // until its first beat is taken. A notice does not settle a claim.
+  logic [PORTS-1:0] claimed, claim_settled;
+
+  always_comb
+    for (int p = 0; p < PORTS; p++)
+      claim_settled[p] = service_take && !service_in_frame && service_beat_port_bit[p] &&
+                         service_beat_class != FRAME_NOTICE;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      claimed      <= '0;
+      service_open <= '0;
+    end else begin
+      claimed <= (claimed & ~claim_settled) | service_claim;
+      for (int p = 0; p < PORTS; p++)
+        service_open[p] <= !claimed[p] && !service_claim[p] && !(service_beat_valid && service_beat_port_bit[p]) &&
+                           (in_reset[p] || service_idle[p] && tx_ready[p]);
+    end
+
+  assign hold_direct = claimed | service_resend;
 
   // report channel, round robin over the ports and both inputs
   localparam int SOURCES = PORTS + 2;

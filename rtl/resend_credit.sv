@@ -560,19 +560,34 @@ module resend_credit
                                context_write - context_read != ($clog2(MESSAGE_LOOKUPS)+1)'(MESSAGE_LOOKUPS);
   // Room for the range was reserved when the intake counted it, so the index never has to
   // refuse a range for a full queue.
-  assign lookup_message      = '{mode: LOOKUP_RANGE, esn: item_q.value, destination: item_q.destination,
-                                 first: item_q.first, last: item_q.last, queue_full: 1'b0};
+  always_comb begin
+    lookup_message.mode        = LOOKUP_RANGE;
+    lookup_message.esn         = item_q.value;
+    lookup_message.destination = item_q.destination;
+    lookup_message.first       = item_q.first;
+    lookup_message.last        = item_q.last;
+    lookup_message.queue_full  = 1'b0;
+  end
 
   assign release_free      = !release_valid || release_ready;
   assign release_item_load = item_release && release_free;
   assign credit_valid      = item_credit;
 
 
+  range_context_t context_entry;
+
+  always_comb begin
+    context_entry.esn         = item_q.value;
+    context_entry.destination = item_q.destination;
+    context_entry.first       = item_q.first;
+    context_entry.last        = item_q.last;
+    context_entry.first_item  = item_q.first_item;
+    context_entry.last_item   = item_q.last_item;
+  end
+
   always_ff @(posedge clk)
     if (lookup_grant_message)
-      context_memory[context_write[$clog2(MESSAGE_LOOKUPS)-1:0]] <=
-        '{esn: item_q.value, destination: item_q.destination, first: item_q.first, last: item_q.last,
-          first_item: item_q.first_item, last_item: item_q.last_item};
+      context_memory[context_write[$clog2(MESSAGE_LOOKUPS)-1:0]] <= context_entry;
 
   always_ff @(posedge clk)
     if (result_message)
@@ -855,10 +870,18 @@ module resend_credit
       end
   end
 
+  // The request is built whole with its tag, because Icarus cannot write one member of a
+  // variably indexed array element.
+  framer_request_t record_entry;
+
+  always_comb begin
+    record_entry     = record_take_resend ? new_request_resend : new_request_cursor;
+    record_entry.tag = FRAMER_TAG_W'(record_free_index);
+  end
+
   always_ff @(posedge clk)
     if (record_take_resend || record_take_cursor) begin
-      record_request[record_free_index]     <= record_take_resend ? new_request_resend : new_request_cursor;
-      record_request[record_free_index].tag <= FRAMER_TAG_W'(record_free_index);
+      record_request[record_free_index]     <= record_entry;
       record_resend[record_free_index]      <= record_take_resend;
       record_destination[record_free_index] <= record_take_resend ? new_request_resend.destination
                                                                   : new_request_cursor.destination;
@@ -1075,8 +1098,16 @@ module resend_credit
   assign table_want_resend  = issue_state == ISSUE_INFO;
   assign table_slot_resend  = issue_slot;
   assign lookup_want_resend = issue_state == ISSUE_LOOKUP;
-  assign lookup_resend      = '{mode: LOOKUP_RECHECK, esn: esn_of(issue_slot, tail), destination: issue_destination,
-                                first: 16'(issue_packet), last: 16'(issue_last), queue_full: 1'b0};
+
+  always_comb begin
+    lookup_resend.mode        = LOOKUP_RECHECK;
+    lookup_resend.esn         = esn_of(issue_slot, tail);
+    lookup_resend.destination = issue_destination;
+    lookup_resend.first       = 16'(issue_packet);
+    lookup_resend.last        = 16'(issue_last);
+    lookup_resend.queue_full  = 1'b0;
+  end
+
   assign issue_offset_start = issue_state == ISSUE_RESULT && result_resend;
   assign issue_resend       = issue_state == ISSUE_REQUEST;
 
@@ -1194,13 +1225,13 @@ module resend_credit
 
         ISSUE_REQUEST:
           if (record_take_resend)
-            issue_state <= issue_packet == issue_last ? ISSUE_FINISH : ISSUE_ADVANCE;
+            issue_state <= issue_state_t'(issue_packet == issue_last ? ISSUE_FINISH : ISSUE_ADVANCE);
 
         ISSUE_ADVANCE: issue_state <= ISSUE_PICK;
 
         ISSUE_FINISH:
           if (issue_finishing)
-            issue_state <= issue_outstanding ? ISSUE_PICK : ISSUE_DONE;
+            issue_state <= issue_state_t'(issue_outstanding ? ISSUE_PICK : ISSUE_DONE);
 
         ISSUE_DONE:
           if (done_grant_resend)
@@ -1260,9 +1291,43 @@ module resend_credit
   logic cursor_settled;
   logic [DEST_W-1:0] cursor_candidate;
 
+  // The destinations of a port take turns. The scan runs over all 64, so without turns a port
+  // whose fetch slot frees up would nearly always go to its lowest-numbered ready destination.
+  // One that has had its step waits until every other ready destination of its port has had
+  // one, and a port starts a new round once none is left. The vector is registered, which adds
+  // a cycle of age, but the scan has moved on from the destination last served by then.
+  logic [DESTINATIONS-1:0] served, turn_vector, port_member [PORTS];
+  logic [PORTS-1:0] round_open;
+  logic served_step;
+
+  always_comb
+    for (int p = 0; p < PORTS; p++)
+      for (int d = 0; d < DESTINATIONS; d++)
+        port_member[p][d] = table_port[d] == PORT_W'(p);
+
+  assign served_step = cursor_state == CURSOR_STEP && step_ready && !step_from_completion;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      served      <= '0;
+      round_open  <= '0;
+      turn_vector <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++)
+        round_open[p] <= (cursor_ready_vector & ~served & port_member[p]) != '0;
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        turn_vector[d] <= cursor_ready_vector[d] && !(served[d] && table_port[d] < PORT_W'(PORTS) &&
+                                                      round_open[table_port[d]]);
+        if (served_step && cursor_destination == DEST_W'(d))
+          served[d] <= 1'b1;
+        else if (table_port[d] < PORT_W'(PORTS) && !round_open[table_port[d]])
+          served[d] <= 1'b0;
+      end
+    end
+
   always_ff @(posedge clk) begin
     cursor_candidate <= cursor_scan;
-    cursor_eligible  <= cursor_ready_vector[cursor_scan];
+    cursor_eligible  <= turn_vector[cursor_scan];
     cursor_settled   <= cursor_state == CURSOR_PICK && !reset && !probe_valid && !(cursor_settled && cursor_eligible);
   end
 
@@ -1274,12 +1339,18 @@ module resend_credit
   assign issue_cursor            = cursor_state == CURSOR_REQUEST;
 
   always_comb begin
-    lookup_cursor = '{mode: cursor_enabled ? LOOKUP_FETCH : LOOKUP_PROBE,
-                      esn: esn_of(fetch_slot, tail), destination: cursor_destination,
-                      first: 16'(fetch_packet), last: 16'(fetch_packet), queue_full: 1'b0};
-    if (cursor_state == WALK_LOOKUP)
-      lookup_cursor = '{mode: LOOKUP_PROBE, esn: walk_esn, destination: cursor_destination,
-                        first: '0, last: '0, queue_full: 1'b0};
+    lookup_cursor.mode        = lookup_mode_t'(cursor_enabled ? LOOKUP_FETCH : LOOKUP_PROBE);
+    lookup_cursor.esn         = esn_of(fetch_slot, tail);
+    lookup_cursor.destination = cursor_destination;
+    lookup_cursor.first       = 16'(fetch_packet);
+    lookup_cursor.last        = 16'(fetch_packet);
+    lookup_cursor.queue_full  = 1'b0;
+    if (cursor_state == WALK_LOOKUP) begin
+      lookup_cursor.mode  = LOOKUP_PROBE;
+      lookup_cursor.esn   = walk_esn;
+      lookup_cursor.first = '0;
+      lookup_cursor.last  = '0;
+    end
   end
 
   always_comb begin
@@ -1338,7 +1409,7 @@ module resend_credit
         CURSOR_READ: begin
           fetch_slot   <= cursor_slot;
           fetch_packet <= cursor_packet;
-          cursor_state <= cursor_packet == CURSOR_END ? CURSOR_LINK : CURSOR_INFO;
+          cursor_state <= cursor_state_t'(cursor_packet == CURSOR_END ? CURSOR_LINK : CURSOR_INFO);
         end
 
         CURSOR_LINK:      if (table_grant_cursor) cursor_state <= CURSOR_LINK_WAIT;
@@ -1374,7 +1445,7 @@ module resend_credit
             if (!cursor_enabled) begin
               fetch_skip   <= lookup_verdict != VERDICT_UNKNOWN;
               fetch_charge <= 1'b0;
-              cursor_state <= lookup_verdict != VERDICT_UNKNOWN ? CURSOR_SKIP : CURSOR_STEP;
+              cursor_state <= cursor_state_t'(lookup_verdict != VERDICT_UNKNOWN ? CURSOR_SKIP : CURSOR_STEP);
             end else if (lookup_verdict == VERDICT_ACCEPTED) begin
               fetch_skip   <= 1'b0;
               fetch_charge <= 1'b1;
@@ -1499,8 +1570,16 @@ module resend_credit
   // A resend whose read failed is checked again first, and one whose event has been released
   // meanwhile ends there like a range not yet started. A failed fetch is always read again.
   assign lookup_want_completion = complete_state == COMPLETE_ASK;
-  assign lookup_completion      = '{mode: LOOKUP_RECHECK, esn: complete_q.esn, destination: complete_q.destination,
-                                    first: complete_q.packet_index, last: complete_q.packet_index, queue_full: 1'b0};
+
+  always_comb begin
+    lookup_completion.mode        = LOOKUP_RECHECK;
+    lookup_completion.esn         = complete_q.esn;
+    lookup_completion.destination = complete_q.destination;
+    lookup_completion.first       = complete_q.packet_index;
+    lookup_completion.last        = complete_q.packet_index;
+    lookup_completion.queue_full  = 1'b0;
+  end
+
 
   assign notice_want_completion = complete_state == COMPLETE_ITEM;
   assign completion_item_give   = complete_state == COMPLETE_ITEM;
@@ -1562,7 +1641,7 @@ module resend_credit
             complete_q       <= completion;
             complete_abandon <= 1'b0;
             if (completion.outcome == FRAMER_READ_FAILED)
-              complete_state <= completion.resend ? COMPLETE_ASK : COMPLETE_CHECK;
+              complete_state <= complete_state_t'(completion.resend ? COMPLETE_ASK : COMPLETE_CHECK);
             else if (completion.outcome != FRAMER_SENT)
               complete_state <= COMPLETE_ITEM;
             else
@@ -1797,7 +1876,7 @@ module resend_credit
     slice_data  = framer_frame_data;
     slice_last  = framer_frame_last;
     slice_meta  = framer_frame_meta;
-    slice_class = framer_frame_resend ? FRAME_RESEND : FRAME_DEFERRED;
+    slice_class = frame_class_t'(framer_frame_resend ? FRAME_RESEND : FRAME_DEFERRED);
     if (source == SOURCE_FRAMER)
       slice_valid = framer_frame_valid;
     else if (source == SOURCE_NOTICE) begin
@@ -1817,7 +1896,7 @@ module resend_credit
       source_locked <= SOURCE_NONE;
       prefer_notice <= 1'b0;
     end else if (slice_valid && slice_ready) begin
-      source_locked <= slice_last ? SOURCE_NONE : source;
+      source_locked <= source_t'(slice_last ? SOURCE_NONE : source);
       if (slice_last)
         prefer_notice <= source == SOURCE_FRAMER;
     end

@@ -1,10 +1,11 @@
 // Store-read framer
 //
-// Resend and deferred requests become whole-packet store reads, resends first, once the
-// 512-beat staging buffer has room for the frame. A returned packet is written to the buffer
-// while its descriptor is compared with the request and both checksums are summed, and the
-// frame is passed on unchanged only if descriptor, ECC and checksums are good. Every request
-// ends in exactly one completion, in issue order, after its frame has left or been dropped.
+// Resend and deferred requests become whole-packet store reads, resends first, once a staging
+// slot is free. A returned packet is written to its slot while its descriptor is compared with
+// the request and both checksums are summed, and only a frame that passes every check is passed
+// on unchanged. Checked frames leave by port rather than in request order: we take the oldest
+// resend, else the oldest deferred frame, whose port is open, so one busy port never holds the
+// others. Every request ends in exactly one completion.
 module resend_framer
   import evb_pkg::*;
   import framer_pkg::*;
@@ -30,6 +31,12 @@ module resend_framer
   input  logic read_failed,
   input  logic [3:0] read_failed_tag,
 
+  // port handshake with the scheduler
+  input  logic [PORTS-1:0] port_open,        // the port would start a service frame now
+  output logic [PORTS-1:0] port_waiting,     // a checked frame for the port waits here
+  output logic [PORTS-1:0] port_resend,      // and it is a resend, or one of them is
+  output logic [PORTS-1:0] port_claim,       // a frame for the port is on its way
+
   // frames toward the port scheduler
   output logic frame_valid,
   input  logic frame_ready,
@@ -45,7 +52,9 @@ module resend_framer
 );
 
   localparam int RECORDS = 16;               // store tags, one per record
-  localparam int BUFFER_ROWS = 512;
+  localparam int SLOTS = 16;
+  localparam int SLOT_ROWS = 64;
+  localparam int BUFFER_ROWS = SLOTS * SLOT_ROWS;
   localparam int VERDICT_DEPTH = 8;
   localparam logic [10:0] HEADER_BYTES = 11'(FRAME_HEADER_BYTES);
 
@@ -57,7 +66,8 @@ module resend_framer
     logic [10:0] frame_bytes;
     logic [DEST_W-1:0] destination;
     logic [PORT_W-1:0] port;
-    logic [8:0] row;                         // first buffer row of the frame
+    logic [3:0] slot;                        // first staging slot
+    logic pair;                              // the frame takes the next slot too
   } record_t;
 
   typedef struct packed {
@@ -92,27 +102,66 @@ module resend_framer
   // ---------------------------------------------------------------------------------------
   // Issue
 
-  logic [4:0] issue_pointer, receive_pointer, verdict_pointer, retire_pointer;
-  logic [9:0] buffer_free, freed_rows;
-  logic [8:0] allocate_row;
+  logic [4:0] issue_pointer, receive_pointer, verdict_pointer;
   logic       read_slice_ready;
   logic       retire_done;
-  logic [6:0] retire_sixteens;
 
-  // A frame of b bytes reserves b / 16 + 1 rows, at most one more than it needs, so that the
-  // room check and the updates carry no increment. Rows are freed a cycle after the record
-  // retires.
+  // records held from issue to completion, and those whose outcome is known
+  logic [RECORDS-1:0] held, judged, judged_sent, record_resend;
+  logic [RECORDS-1:0][PORT_W-1:0] record_port;
+
+  // A frame of up to 64 beats takes one slot of 64 rows, and a longer one an aligned pair. The
+  // free slots are searched a cycle ahead, so no request is issued in the cycle after an issue.
+  logic [SLOTS-1:0] slot_free;
+  logic             single_found, pair_found, issued_last;
+  logic [3:0]       single_slot, pair_slot;
+
+  always_ff @(posedge clk) begin
+    single_found <= 1'b0;
+    pair_found   <= 1'b0;
+    for (int s = SLOTS - 1; s >= 0; s--)
+      if (slot_free[s]) begin
+        single_found <= 1'b1;
+        single_slot  <= 4'(s);
+      end
+    // a slot whose partner is taken, so that pairs stay whole for long frames
+    for (int s = SLOTS - 1; s >= 0; s--)
+      if (slot_free[s] && !slot_free[s ^ 1])
+        single_slot <= 4'(s);
+    for (int s = SLOTS - 2; s >= 0; s -= 2)
+      if (slot_free[s] && slot_free[s + 1]) begin
+        pair_found <= 1'b1;
+        pair_slot  <= 4'(s);
+      end
+  end
+
+  function automatic logic long_frame(input logic [10:0] bytes);
+    return bytes > 11'(16 * SLOT_ROWS);
+  endfunction
+
+  // Records are freed out of order too, so a free one is searched the same way. The issue
+  // order is kept apart, for the receive side and the verdicts.
+  logic       record_found;
+  logic [3:0] free_record;
+  logic [3:0] issue_order [RECORDS];
+
+  always_ff @(posedge clk) begin
+    record_found <= 1'b0;
+    for (int r = RECORDS - 1; r >= 0; r--)
+      if (!held[r]) begin
+        record_found <= 1'b1;
+        free_record  <= 4'(r);
+      end
+  end
+
   framer_request_t chosen;
-  logic [6:0] chosen_sixteens;
-  logic       resend_fits, deferred_fits, issue, records_full;
+  logic       resend_fits, deferred_fits, issue;
 
-  assign chosen          = resend_held ? resend_next : deferred_next;
-  assign chosen_sixteens = chosen.frame_bytes[10:4];
-  assign resend_fits     = buffer_free > 10'(resend_next.frame_bytes[10:4]);
-  assign deferred_fits   = buffer_free > 10'(deferred_next.frame_bytes[10:4]);
-  assign records_full    = (issue_pointer - retire_pointer) == 5'(RECORDS);
+  assign chosen        = resend_held ? resend_next : deferred_next;
+  assign resend_fits   = long_frame(resend_next.frame_bytes) ? pair_found : single_found;
+  assign deferred_fits = long_frame(deferred_next.frame_bytes) ? pair_found : single_found;
 
-  assign issue = read_slice_ready && !records_full &&
+  assign issue = read_slice_ready && record_found && !issued_last &&
                  (resend_held ? resend_fits : deferred_held && deferred_fits);
   assign resend_take   = issue && resend_held;
   assign deferred_take = issue && !resend_held;
@@ -128,32 +177,45 @@ module resend_framer
     issued_record.frame_bytes  = chosen.frame_bytes;
     issued_record.destination  = chosen.destination;
     issued_record.port         = chosen.port;
-    issued_record.row          = allocate_row;
+    issued_record.pair         = long_frame(chosen.frame_bytes);
+    issued_record.slot         = issued_record.pair ? pair_slot : single_slot;
   end
 
   always_ff @(posedge clk)
+    if (issue) begin
+      records[free_record]            <= issued_record;
+      record_port[free_record]        <= chosen.port;
+      record_resend[free_record]      <= resend_held;
+      issue_order[issue_pointer[3:0]] <= free_record;
+    end
+
+  // older[i][j]: record i was issued before record j
+  logic [RECORDS-1:0] older [RECORDS];
+  logic [RECORDS-1:0][RECORDS-1:0] age;
+  logic [RECORDS-1:0] issued_bit;
+
+  assign issued_bit = RECORDS'(1) << free_record;
+
+  always_ff @(posedge clk)
     if (issue)
-      records[issue_pointer[3:0]] <= issued_record;
+      for (int r = 0; r < RECORDS; r++)
+        if (4'(r) == free_record)
+          older[r] <= '0;
+        else
+          older[r] <= (older[r] & ~issued_bit) | ({RECORDS{held[r]}} & issued_bit);
 
-  // free - (s + 1) = free + ~s, computed beside the plain free so that issue only selects
-  logic [9:0] free_after_issue, free_kept;
-
-  assign free_after_issue = buffer_free + ~10'(chosen_sixteens) + freed_rows;
-  assign free_kept        = buffer_free + freed_rows;
+  always_comb
+    for (int r = 0; r < RECORDS; r++)
+      age[r] = older[r];
 
   always_ff @(posedge clk)
     if (reset) begin
       issue_pointer <= '0;
-      allocate_row  <= '0;
-      buffer_free   <= 10'(BUFFER_ROWS);
-      freed_rows    <= '0;
+      issued_last   <= 1'b0;
     end else begin
-      if (issue) begin
+      issued_last <= issue;
+      if (issue)
         issue_pointer <= issue_pointer + 5'd1;
-        allocate_row  <= allocate_row - ~9'(chosen_sixteens);
-      end
-      buffer_free <= issue ? free_after_issue : free_kept;
-      freed_rows  <= retire_done ? 10'(retire_sixteens) + 10'd1 : 10'd0;
     end
 
   // The store tag is the record number, so at most 16 reads are out.
@@ -162,7 +224,7 @@ module resend_framer
   always_comb begin
     issued_read.addr  = chosen.address;
     issued_read.beats = frame_beats(chosen.frame_bytes) + 8'd1;
-    issued_read.tag   = issue_pointer[3:0];
+    issued_read.tag   = free_record;
   end
 
   skid_buffer #(.WIDTH($bits(store_read_t))) read_slice (
@@ -199,7 +261,7 @@ module resend_framer
   record_t    receiving;
   logic       close;
   logic [7:0] beat_count;                    // 0 is the descriptor
-  logic [8:0] write_row;
+  logic [9:0] write_row;
   logic       mismatch_seen, uncorrectable_seen;
   logic [15:0] udp_length;
   logic       udp_zero;
@@ -211,7 +273,7 @@ module resend_framer
   assign receive_pointer_next = close ? receive_pointer + 5'd1 : receive_pointer;
 
   always_ff @(posedge clk)
-    receiving <= records[receive_pointer_next[3:0]];
+    receiving <= records[issue_order[receive_pointer_next[3:0]]];
 
   logic descriptor, frame_beat_0, frame_beat_1, frame_beat_2;
   logic descriptor_good;
@@ -265,7 +327,7 @@ module resend_framer
 
   // stage into the buffer and both sums
   logic         stage_write;
-  logic [8:0]   stage_row;
+  logic [9:0]   stage_row;
   logic [127:0] stage_data;
   logic         sum_beat_valid, sum_first, sum_last;
   logic [127:0] udp_beat, ip_beat;
@@ -319,9 +381,9 @@ module resend_framer
         udp_zero           <= udp_zero_now;
         if (descriptor) begin
           mismatch_seen <= !descriptor_good;
-          write_row     <= receiving.row;
+          write_row     <= {receiving.slot, 6'd0};
         end else
-          write_row     <= write_row + 9'd1;
+          write_row     <= write_row + 10'd1;
       end
       if (close) begin
         receive_pointer    <= receive_pointer_next;
@@ -359,6 +421,9 @@ module resend_framer
   logic            ip_good, udp_good;
   framer_outcome_t outcome;
   framer_outcome_t outcomes [RECORDS];
+  logic [3:0]      verdict_record;
+
+  assign verdict_record = issue_order[verdict_pointer[3:0]];
 
   assign verdict   = verdict_queue[verdict_head[2:0]];
   assign udp_total = {1'b0, udp_sum} + {1'b0, verdict.udp_length};
@@ -378,8 +443,10 @@ module resend_framer
       outcome = FRAMER_SENT;
 
   always_ff @(posedge clk)
-    if (udp_sum_valid)
-      outcomes[verdict_pointer[3:0]] <= outcome;
+    if (udp_sum_valid) begin
+      outcomes[verdict_record]    <= outcome;
+      judged_sent[verdict_record] <= outcome == FRAMER_SENT;
+    end
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -391,22 +458,117 @@ module resend_framer
     end
 
   // ---------------------------------------------------------------------------------------
-  // Retire: send or drop, then complete
+  // Retire: pick a record, send or drop it, then complete
 
   typedef enum logic [1:0] {RETIRE_IDLE, RETIRE_SEND, RETIRE_DRAIN, RETIRE_REPORT} retire_state_t;
 
   retire_state_t   retire_state;
+  logic [3:0]      retire_index;
   record_t         retiring;
   framer_outcome_t retiring_outcome;
-  logic [8:0]      send_row;
+  logic [9:0]      send_row;
   logic [7:0]      send_left;
   logic            last_accepted;
 
-  assign retiring         = records[retire_pointer[3:0]];
-  assign retiring_outcome = outcomes[retire_pointer[3:0]];
-  assign retire_sixteens  = retiring.frame_bytes[10:4];
+  assign retiring         = records[retire_index];
+  assign retiring_outcome = outcomes[retire_index];
 
-  // buffer memory, four EBRs
+  // Records that can go now: drops at once, checked frames once their port is open. Ports 6
+  // and 7 never reach us, and count as open so that a stray request cannot wedge the framer.
+  logic [7:0]         open_ports;
+  logic [RECORDS-1:0] waiting, can_drop, can_resend, can_defer;
+
+  assign open_ports = {2'b11, port_open};
+
+  always_comb
+    for (int r = 0; r < RECORDS; r++) begin
+      waiting[r]    = held[r] && judged[r] && !(retire_state != RETIRE_IDLE && retire_index == 4'(r));
+      can_drop[r]   = waiting[r] && !judged_sent[r];
+      can_resend[r] = waiting[r] && judged_sent[r] && record_resend[r] && open_ports[record_port[r]];
+      can_defer[r]  = waiting[r] && judged_sent[r] && !record_resend[r] && open_ports[record_port[r]];
+    end
+
+  // The choice takes two registered steps: the candidates, then the oldest of the first class
+  // that has one. A pick is valid only if made in an idle cycle that took nothing, from
+  // candidates sampled after the last record taken had left them.
+  logic [RECORDS-1:0] drops, resends, deferrals;
+
+  always_ff @(posedge clk) begin
+    drops     <= can_drop;
+    resends   <= can_resend;
+    deferrals <= can_defer;
+  end
+
+  // the one candidate that no other candidate is older than
+  function automatic logic [RECORDS-1:0] oldest(input logic [RECORDS-1:0] candidates,
+                                                input logic [RECORDS-1:0][RECORDS-1:0] issued_before);
+    logic [RECORDS-1:0] beaten;
+    beaten = '0;
+    for (int i = 0; i < RECORDS; i++)
+      if (candidates[i])
+        beaten = beaten | issued_before[i];
+    return candidates & ~beaten;
+  endfunction
+
+  logic [RECORDS-1:0] pick;
+  logic       pick_valid, pick_sent, retire_take;
+  logic [3:0] pick_index;
+  logic [PORT_W-1:0] pick_port;
+
+  always_ff @(posedge clk) begin
+    pick_valid <= !reset && retire_state == RETIRE_IDLE && !retire_take && (drops | resends | deferrals) != '0;
+    pick_sent  <= drops == '0;
+    if (drops != '0)
+      pick <= oldest(drops, age);
+    else if (resends != '0)
+      pick <= oldest(resends, age);
+    else
+      pick <= oldest(deferrals, age);
+  end
+
+  // the pick is one-hot
+  always_comb begin
+    pick_index = '0;
+    pick_port  = '0;
+    for (int r = 0; r < RECORDS; r++)
+      if (pick[r]) begin
+        pick_index = pick_index | 4'(r);
+        pick_port  = pick_port | record_port[r];
+      end
+  end
+
+  assign retire_take = retire_state == RETIRE_IDLE && pick_valid;
+
+  record_t picked;
+  assign picked = records[pick_index];
+
+  always_comb
+    for (int p = 0; p < PORTS; p++)
+      port_claim[p] = retire_take && pick_sent && pick_port == PORT_W'(p);
+
+  logic [PORTS-1:0] waiting_ports, resend_ports;
+
+  always_comb
+    for (int p = 0; p < PORTS; p++) begin
+      waiting_ports[p] = 1'b0;
+      resend_ports[p]  = 1'b0;
+      for (int r = 0; r < RECORDS; r++)
+        if (waiting[r] && judged_sent[r] && record_port[r] == PORT_W'(p)) begin
+          waiting_ports[p] = 1'b1;
+          resend_ports[p]  = resend_ports[p] || record_resend[r];
+        end
+    end
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      port_waiting <= '0;
+      port_resend  <= '0;
+    end else begin
+      port_waiting <= waiting_ports;
+      port_resend  <= resend_ports;
+    end
+
+  // buffer memory, eight EBRs
   logic [127:0] buffer [BUFFER_ROWS];
   logic [127:0] buffer_q;
   logic         buffer_q_valid, buffer_q_last;
@@ -421,10 +583,45 @@ module resend_framer
       buffer_q <= buffer[send_row];
   end
 
+  // slots and records held
+  logic [SLOTS-1:0] slot_taken, slot_returned;
+
+  always_comb begin
+    slot_taken    = '0;
+    slot_returned = '0;
+    if (issue) begin
+      slot_taken[issued_record.slot] = 1'b1;
+      if (issued_record.pair)
+        slot_taken[issued_record.slot | 4'd1] = 1'b1;
+    end
+    if (retire_done) begin
+      slot_returned[retiring.slot] = 1'b1;
+      if (retiring.pair)
+        slot_returned[retiring.slot | 4'd1] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      slot_free <= '1;
+      held      <= '0;
+      judged    <= '0;
+    end else begin
+      slot_free <= (slot_free & ~slot_taken) | slot_returned;
+      if (issue)
+        held[free_record] <= 1'b1;
+      if (udp_sum_valid)
+        judged[verdict_record] <= 1'b1;
+      if (retire_done) begin
+        held[retire_index]   <= 1'b0;
+        judged[retire_index] <= 1'b0;
+      end
+    end
+
   always_ff @(posedge clk)
     if (reset) begin
       retire_state   <= RETIRE_IDLE;
-      retire_pointer <= '0;
+      retire_index   <= '0;
       buffer_q_valid <= 1'b0;
       last_accepted  <= 1'b0;
     end else begin
@@ -434,10 +631,11 @@ module resend_framer
 
       case (retire_state)
         RETIRE_IDLE:
-          if (retire_pointer != verdict_pointer) begin
-            send_row  <= retiring.row;
-            send_left <= frame_beats(retiring.frame_bytes);
-            if (retiring_outcome == FRAMER_SENT)
+          if (retire_take) begin
+            retire_index <= pick_index;
+            send_row     <= {picked.slot, 6'd0};
+            send_left    <= frame_beats(picked.frame_bytes);
+            if (pick_sent)
               retire_state <= RETIRE_SEND;
             else
               retire_state <= RETIRE_REPORT;
@@ -445,7 +643,7 @@ module resend_framer
         RETIRE_SEND:
           if (advance) begin
             buffer_q_last <= send_left == 8'd1;
-            send_row      <= send_row + 9'd1;
+            send_row      <= send_row + 10'd1;
             send_left     <= send_left - 8'd1;
             if (send_left == 8'd1)
               retire_state <= RETIRE_DRAIN;
@@ -454,10 +652,8 @@ module resend_framer
           if (last_accepted)
             retire_state <= RETIRE_REPORT;
         RETIRE_REPORT:
-          if (retire_done) begin
-            retire_pointer <= retire_pointer + 5'd1;
-            retire_state   <= RETIRE_IDLE;
-          end
+          if (retire_done)
+            retire_state <= RETIRE_IDLE;
       endcase
     end
 

@@ -28,6 +28,9 @@ module scheduler_port
   input  logic [SLOT_W-1:0] service_slot,
   input  logic [DEST_W-1:0] service_destination,
   input  frame_class_t service_class,
+  input  logic hold_direct,                  // start no direct frame, a service frame is due
+  input  logic deferred_waiting,             // a deferred frame waits, it takes turns with the queue
+  output logic service_idle,                 // between frames, and no direct frame about to start
 
   // into the MAC
   output logic tx_valid,
@@ -120,12 +123,18 @@ module scheduler_port
   logic unused_side;
   assign unused_side = ^head_side[14:12];
 
+  // Deferred and direct frames are both fresh, so they take turns: after a deferred frame the
+  // queue head goes next, and after a direct frame a waiting deferred frame does.
+  logic direct_turn, holding;
+
+  assign holding = hold_direct || (deferred_waiting && !direct_turn);
+
   // source of the next word
   logic direct_frame, service_frame, boundary, use_service, word_valid, head_single, head_done;
 
   assign boundary    = !direct_frame && !service_frame;
   assign use_service = service_frame || (boundary && service_valid);
-  assign word_valid  = use_service ? service_valid : head_valid;
+  assign word_valid  = use_service ? service_valid : head_valid && !(boundary && holding);
   assign head_single = head_last && !head_side[3];  // at most 8 bytes in the last beat
 
   // gearbox and drain
@@ -137,6 +146,12 @@ module scheduler_port
   logic [63:0] out_data;
   logic [2:0] out_last_bytes;
   logic present, accept, load, word_last, data_enable, drain_pop;
+
+  // The port is idle for a service frame once the last word of its frame has gone, since only
+  // then does tx_ready count that frame. Without a hold it would start its queue head at the
+  // boundary, so it counts as idle only with the queue empty. A beat written now takes three
+  // cycles to reach the head, longer than the framer needs to claim the port.
+  assign service_idle = boundary && !out_valid && (holding || queue_empty);
 
   assign in_reset = port_reset || draining;
   assign present  = out_valid && !in_reset && !(out_last && report_valid);
@@ -168,6 +183,7 @@ module scheduler_port
       draining           <= 1'b0;
       half               <= 1'b0;
       expect_first       <= 1'b1;
+      direct_turn        <= 1'b0;
       direct_frame       <= 1'b0;
       service_frame      <= 1'b0;
       frame_slot         <= '0;
@@ -200,6 +216,9 @@ module scheduler_port
           frame_slot <= head_side[SLOT_W-1:0];
         expect_first <= head_last;
       end
+
+      if (load && boundary && (!use_service || service_class == FRAME_DEFERRED))
+        direct_turn <= use_service;
 
       if (load) begin
         out_valid       <= 1'b1;

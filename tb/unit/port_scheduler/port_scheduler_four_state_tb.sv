@@ -17,11 +17,14 @@ module port_scheduler_four_state_tb;
   frame_class_t sent_class;
   frame_class_t idle_class = FRAME_RESEND;
 
+  logic [PORTS-1:0] service_open;
+
   port_scheduler dut (
     .clk, .reset, .port_reset('0),
     .direct_room, .frame_valid(1'b0), .frame_ready, .frame_data(128'd0), .frame_last(1'b0), .frame_meta('0),
     .service_valid(1'b0), .service_ready, .service_data(128'd0), .service_last(1'b0), .service_meta('0),
-    .service_class(idle_class),
+    .service_class(idle_class), .service_waiting('0), .service_resend('0), .service_claim('0),
+    .service_open,
     .tx_valid, .tx_ready('1), .tx_data, .tx_last, .tx_last_bytes,
     .sent_valid, .sent_slot, .sent_destination, .sent_class, .sent_dropped, .count_frame
   );
@@ -33,7 +36,7 @@ module port_scheduler_four_state_tb;
     repeat (40) begin
       @(negedge clk);
       if ((^{frame_ready, service_ready, sent_valid, sent_dropped, sent_class, tx_valid, tx_last, count_frame,
-             direct_room}) === 1'bx) begin
+             direct_room, service_open}) === 1'bx) begin
         failed = failed + 1;
         $display("FAIL %0t: unknown control output", $time);
       end else

@@ -20,6 +20,7 @@ module port_scheduler_tb;
   logic [127:0] service_data = '0;
   frame_meta_t service_meta = '0;
   frame_class_t service_class = FRAME_RESEND;
+  logic [PORTS-1:0] service_waiting = '0, service_resend = '0, service_claim = '0, service_open;
 
   logic sent_valid, sent_dropped;
   logic [SLOT_W-1:0] sent_slot;
@@ -31,6 +32,7 @@ module port_scheduler_tb;
     .clk, .reset, .port_reset,
     .direct_room, .frame_valid, .frame_ready, .frame_data, .frame_last, .frame_meta,
     .service_valid, .service_ready, .service_data, .service_last, .service_meta, .service_class,
+    .service_waiting, .service_resend, .service_claim, .service_open,
     .tx_valid, .tx_ready, .tx_data, .tx_last, .tx_last_bytes,
     .sent_valid, .sent_slot, .sent_destination, .sent_class, .sent_dropped, .count_frame
   );
@@ -819,6 +821,89 @@ module port_scheduler_tb;
     for (int i = 0; i < 18; i++) send_frame(i % PORTS, $urandom_range(72, 900));
     wait_drained();
     check(each_once(slot_start, next_slot, 0) && mismatches == 0, "core reset: later frames whole and reported once");
+
+    // A port with a resend waiting in the framer opens at its next boundary and starts no
+    // direct frame until that frame, claimed, has come. The claimed frame goes out ahead of the
+    // queue.
+    begin
+      int service_number, service_at, direct_at, words_while_held;
+      bit opened;
+      ready_percent[1] = 100;
+      service_tally_clear();
+      completions_start = completions.size();
+      slot_start = next_slot;
+      @(negedge clk);
+      service_waiting[1] = 1'b1;
+      service_resend[1] = 1'b1;
+      for (int i = 0; i < 3; i++) send_frame(1, 600, 0);
+      opened = 0;
+      words_while_held = 0;
+      for (int i = 0; i < 100; i++) begin
+        @(negedge clk);
+        if (service_open[1]) opened = 1;
+        if (tx_valid[1]) words_while_held++;
+      end
+      check(opened && words_while_held == 0, $sformatf("claim: the port opens (%0d) and holds its direct frames (%0d words)",
+                                                       opened, words_while_held));
+      service_claim[1] = 1'b1;
+      @(negedge clk);
+      service_claim[1] = 1'b0;
+      service_waiting[1] = 1'b0;
+      service_resend[1] = 1'b0;
+      opened = 0;
+      for (int i = 0; i < 60; i++) begin
+        @(negedge clk);
+        if (service_open[1]) opened = 1;
+        if (tx_valid[1]) words_while_held++;
+      end
+      check(!opened && words_while_held == 0,
+            $sformatf("claim: closed while claimed (%0d), direct frames held (%0d words)", opened, words_while_held));
+      service_number = next_service;
+      send_service(1, 300, FRAME_RESEND, 9, 123, 0);
+      wait_drained();
+      service_at = completion_index(1, -1 - service_number, completions_start);
+      direct_at = completion_index(1, slot_start, completions_start);
+      check(service_at >= 0 && direct_at > service_at && each_once(slot_start, next_slot, 0) && mismatches == 0,
+            $sformatf("claim: the claimed frame first (%0d), then the direct frames (%0d)", service_at, direct_at));
+      opened = 0;
+      for (int i = 0; i < 10; i++) begin
+        @(negedge clk);
+        if (service_open[1]) opened = 1;
+      end
+      check(opened, "claim: open again once idle");
+    end
+
+    // Deferred frames waiting in the framer and direct frames in the queue take turns. The
+    // last frame above was direct, so a deferred frame goes first.
+    begin
+      int first_service;
+      bit alternates;
+      service_tally_clear();
+      completions_start = completions.size();
+      slot_start = next_slot;
+      first_service = next_service;
+      @(negedge clk);
+      service_waiting[1] = 1'b1;
+      fork
+        for (int i = 0; i < 3; i++) send_frame(1, 900, 0);
+        for (int k = 0; k < 3; k++) begin
+          while (!service_open[1]) @(negedge clk);
+          service_claim[1] = 1'b1;
+          if (k == 2) service_waiting[1] = 1'b0;
+          @(negedge clk);
+          service_claim[1] = 1'b0;
+          send_service(1, 700, FRAME_DEFERRED, 20 + k, 300 + k, 0);
+        end
+      join
+      wait_drained();
+      alternates = completions.size() == completions_start + 6;
+      for (int i = 0; alternates && i < 6; i++)
+        alternates = completions[completions_start + i].port == 1 &&
+                     (i % 2 == 0 ? completions[completions_start + i].frame == -1 - (first_service + i / 2)
+                                 : completions[completions_start + i].frame == slot_start + i / 2);
+      check(alternates && mismatches == 0, "turns: deferred and direct frames alternate at the port");
+      ready_percent[1] = 70;
+    end
 
     $display("port_scheduler: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "port_scheduler unit test failed");

@@ -22,6 +22,7 @@ module spec_service_tb;
   logic [127:0] service_data = '0;
   frame_meta_t service_meta = '0;
   frame_class_t service_class = FRAME_DEFERRED;
+  logic [PORTS-1:0] service_waiting = '0, service_resend = '0, service_claim = '0, service_open;
   logic [PORTS-1:0] tx_valid, tx_last;
   logic [PORTS-1:0] tx_ready = '0;
   logic [PORTS-1:0][63:0] tx_data;

@@ -134,12 +134,15 @@ module tb_resend_credit;
   logic read_failed = 0;
   logic [3:0] read_failed_tag = '0;
 
+  logic [PORTS-1:0] framer_port_open = '0;
+
   resend_framer framer (
     .clk, .reset,
     .resend_valid(framer_resend_valid), .resend_ready(framer_resend_ready), .resend_request,
     .deferred_valid(framer_deferred_valid), .deferred_ready(framer_deferred_ready), .deferred_request,
     .read_valid, .read_ready, .read_request, .read_data_valid, .read_data_ready, .read_data,
     .read_failed, .read_failed_tag,
+    .port_open(framer_port_open), .port_waiting(), .port_resend(), .port_claim(),
     .frame_valid(framer_frame_valid), .frame_ready(framer_frame_ready), .frame_data(framer_frame_data),
     .frame_last(framer_frame_last), .frame_meta(framer_frame_meta), .frame_resend(framer_frame_resend),
     .completion_valid, .completion_ready, .completion);
@@ -758,6 +761,11 @@ module tb_resend_credit;
     return port_loading[p] == 0 && mac_held[p] < 2 && !port_pause[p]
            && !(service_active && service_port == p);
   endfunction
+
+  // the framer releases a frame only toward a port that the scheduler model would start it on
+  always @(posedge clk)
+    for (int p = 0; p < PORTS; p++)
+      framer_port_open[p] <= !reset && port_free(p);
 
   function automatic void frame_left(input FrameRecord r, input frame_class_t kind, input int port);
     Sent s;

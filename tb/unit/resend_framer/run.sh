@@ -3,11 +3,11 @@
 # With --plant, the unit test runs on a copy of the framer with a known bug and must fail.
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
-out=build/framer/unit
+out=${UNIT_BUILD:-build/framer}/unit
 mkdir -p "$out"
 framer=rtl/resend_framer.sv
 if [[ ${1:-} == --plant ]]; then
-  out=build/framer/unit_planted
+  out=${UNIT_BUILD:-build/framer}/unit_planted
   mkdir -p "$out"
   framer=$out/resend_framer.sv
   # the IPv4 header check accepts any nonzero sum

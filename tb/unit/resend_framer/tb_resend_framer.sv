@@ -26,6 +26,9 @@ module tb_resend_framer;
   int frame_stall = 0;        // percent of cycles with frame_ready low
   int completion_stall = 0;
   int request_gap = 0;        // percent of cycles a driver leaves idle
+  int port_closed = 0;        // percent of cycles a port is closed to service frames
+  int job_port = -1;          // port of new requests, random when negative
+  logic [PORTS-1:0] port_blocked = '0;
 
   // ---------------------------------------------------------------------------------------
   // DUT
@@ -43,6 +46,7 @@ module tb_resend_framer;
   frame_meta_t frame_meta;
   logic completion_valid, completion_ready = 0;
   framer_completion_t completion;
+  logic [PORTS-1:0] port_open = '0, port_waiting, port_resend, port_claim;
 
   resend_framer dut (.*);
 
@@ -66,6 +70,7 @@ module tb_resend_framer;
     framer_outcome_t expected;
     bytes_t frame;
     bit accepted;
+    int order;                         // acceptance order on its stream
     string note;
   } job_t;
 
@@ -238,7 +243,8 @@ module tb_resend_framer;
 
     job.request = '{address: STORE_ADDR_W'(address), esn: esn, packet_index: index,
                     frame_bytes: 11'(frame_bytes), destination: DEST_W'(destination),
-                    port: PORT_W'($urandom_range(0, PORTS - 1)), tag: FRAMER_TAG_W'(next_tag)};
+                    port: PORT_W'(job_port >= 0 ? job_port : $urandom_range(0, PORTS - 1)),
+                    tag: FRAMER_TAG_W'(next_tag)};
     job.resend = resend;
     job.variant = variant;
     job.expected = expected_outcome(variant);
@@ -277,6 +283,7 @@ module tb_resend_framer;
 
     if (resend_valid && resend_ready) begin
       jobs[int'(resend_request.tag)].accepted = 1;
+      jobs[int'(resend_request.tag)].order = sent_resend;
       void'(resend_jobs.pop_front());
       sent_resend++;
     end
@@ -288,6 +295,7 @@ module tb_resend_framer;
 
     if (deferred_valid && deferred_ready) begin
       jobs[int'(deferred_request.tag)].accepted = 1;
+      jobs[int'(deferred_request.tag)].order = sent_deferred;
       void'(deferred_jobs.pop_front());
       sent_deferred++;
     end
@@ -406,6 +414,37 @@ module tb_resend_framer;
   end
 
   // ---------------------------------------------------------------------------------------
+  // Ports: a port opens at random, and a claimed port stays closed until its frame starts, as
+  // in the scheduler. A claim must name a port that was open in one of the two cycles before
+  // and had a frame waiting.
+
+  bit [PORTS-1:0] claim_outstanding = '0;
+  bit [PORTS-1:0] resend_flagged = '0;     // port_resend as the claim was made
+  bit [PORTS-1:0] open_before = '0, open_earlier = '0;
+  int claims = 0;
+
+  always @(posedge clk) begin
+    if (reset)
+      claim_outstanding = '0;
+    else
+      for (int p = 0; p < PORTS; p++)
+        if (port_claim[p]) begin
+          claims++;
+          check(open_before[p] || open_earlier[p], $sformatf("claim for port %0d, which was closed", p));
+          check(port_waiting[p], $sformatf("claim for port %0d without a frame waiting", p));
+          check(!claim_outstanding[p], $sformatf("second claim for port %0d before its frame", p));
+          claim_outstanding[p] = 1;
+          resend_flagged[p] = port_resend[p];
+        end
+    check($onehot0(port_claim), "at most one claim a cycle");
+    open_earlier = open_before;
+    open_before = port_open;
+    for (int p = 0; p < PORTS; p++)
+      port_open[p] <= !reset && !port_blocked[p] && !claim_outstanding[p] && !port_claim[p] &&
+                      $urandom_range(0, 99) >= port_closed;
+  end
+
+  // ---------------------------------------------------------------------------------------
   // Output monitors
 
   typedef struct {
@@ -415,6 +454,8 @@ module tb_resend_framer;
   } frame_seen_t;
 
   frame_seen_t frames_seen[$];
+  int last_resend_order [PORTS] = '{default: -1};
+  int last_deferred_order [PORTS] = '{default: -1};
   frame_seen_t frame_building;
   bit building = 0;
 
@@ -427,6 +468,10 @@ module tb_resend_framer;
       frame_building.data.delete();
     end else if (frame_valid && frame_ready) begin
       if (!building) begin
+        check(claim_outstanding[frame_meta.port], $sformatf("frame for port %0d without a claim", frame_meta.port));
+        check(!frame_resend || resend_flagged[frame_meta.port],
+              $sformatf("resend for port %0d claimed without port_resend", frame_meta.port));
+        claim_outstanding[frame_meta.port] = 0;
         frame_building.meta = frame_meta;
         frame_building.resend = frame_resend;
         frame_building.data.delete();
@@ -461,8 +506,8 @@ module tb_resend_framer;
               completion.port == job.request.port,
               $sformatf("tag %0d completion fields", tag));
         if (completion.outcome == FRAMER_SENT) begin
-          // Frames and completions leave in request order, and a frame leaves ahead of its
-          // completion. A dropped request's completion may lag behind the next frame.
+          // Frames and their completions keep one order, a frame ahead of its completion. At
+          // a port, resends and deferred frames each leave in request order.
           check(frames_seen.size() > 0, $sformatf("tag %0d: its frame went out ahead of its completion", tag));
           if (frames_seen.size() > 0) begin
             frame_seen_t seen;
@@ -476,6 +521,18 @@ module tb_resend_framer;
               same = seen.data[i] == (i < job.frame.size() ? job.frame[i] : 8'd0);
             check(same, $sformatf("tag %0d %s: frame bit for bit (%0d bytes, %0d seen)", tag,
                                   job.variant.name(), job.frame.size(), seen.data.size()));
+            if (job.resend)
+              check(job.order > last_resend_order[job.request.port],
+                    $sformatf("tag %0d: resend %0d at port %0d after %0d", tag, job.order, job.request.port,
+                              last_resend_order[job.request.port]));
+            else
+              check(job.order > last_deferred_order[job.request.port],
+                    $sformatf("tag %0d: deferred %0d at port %0d after %0d", tag, job.order, job.request.port,
+                              last_deferred_order[job.request.port]));
+            if (job.resend)
+              last_resend_order[job.request.port] = job.order;
+            else
+              last_deferred_order[job.request.port] = job.order;
             check(seen.meta.port == job.request.port &&
                   seen.meta.destination == job.request.destination &&
                   seen.meta.slot == job.request.esn[SLOT_W-1:0] &&
@@ -508,6 +565,14 @@ module tb_resend_framer;
     int count = 0;
     foreach (jobs[tag])
       count++;
+    return count;
+  endfunction
+
+  function automatic int outstanding_at(input int port, input bit other_ports);
+    int count = 0;
+    foreach (jobs[tag])
+      if ((int'(jobs[tag].request.port) == port) != other_ports)
+        count++;
     return count;
   endfunction
 
@@ -606,9 +671,33 @@ module tb_resend_framer;
     check(issued_kinds.size() == 10 && last_resend >= 0 && deferred_ahead <= 2,
           $sformatf("priority: %0d deferred reads ahead of the last resend", deferred_ahead));
 
-    // stalls everywhere, mixed variants
+    // a port that stays closed holds back only its own frames
+    phase_start("closed port");
+    set_knobs(6, 0, 0, 0, 0, 0);
+    port_blocked[2] = 1'b1;
+    job_port = 2;
+    for (int i = 0; i < 4; i++)
+      add_job(i % 2 == 0, GOOD, 1440);
+    for (int i = 0; i < 40; i++) begin
+      job_port = 3 + $urandom_range(0, 3);
+      job_port = job_port == 6 ? 0 : job_port == 7 ? 1 : job_port;
+      add_job(i % 3 == 0, GOOD, random_chunk());
+    end
+    job_port = -1;
+    start_cycle = int'(cycle);
+    while (outstanding_at(2, 1) > 0 && int'(cycle) - start_cycle < 20000)
+      @(posedge clk);
+    check(outstanding_at(2, 1) == 0,
+          $sformatf("closed port: %0d requests for the open ports left", outstanding_at(2, 1)));
+    check(outstanding_at(2, 0) == 4,
+          $sformatf("closed port: %0d of its 4 requests still held", outstanding_at(2, 0)));
+    port_blocked[2] = 1'b0;
+    wait_idle(10000, "closed port");
+
+    // stalls everywhere, mixed variants, ports often closed
     phase_start("stalls");
     set_knobs(20, 30, 30, 50, 50, 30);
+    port_closed = 50;
     for (int i = 0; i < 200; i++)
       add_job($urandom_range(0, 1), $urandom_range(0, 2) == 0 ? variant_t'($urandom_range(0, VARIANTS - 1)) : GOOD,
               random_chunk());
@@ -617,6 +706,7 @@ module tb_resend_framer;
     // a full buffer: long store latency and a slow scheduler
     phase_start("full buffer");
     set_knobs(60, 0, 0, 90, 0, 0);
+    port_closed = 0;
     for (int i = 0; i < 16; i++)
       add_job(i % 2 == 0, GOOD, 1440);
     wait_idle(100000, "full buffer");
@@ -684,6 +774,7 @@ module tb_resend_framer;
     // long random run with sram resets
     phase_start("random");
     set_knobs(12, 20, 20, 30, 20, 40);
+    port_closed = 30;
     for (int round = 0; round < 20; round++) begin
       for (int i = 0; i < 60; i++)
         add_job($urandom_range(0, 1), $urandom_range(0, 3) == 0 ? variant_t'($urandom_range(0, VARIANTS - 1)) : GOOD,
@@ -694,7 +785,9 @@ module tb_resend_framer;
       wait_idle(200000, $sformatf("random round %0d", round));
     end
 
-    $display("%0d requests completed, %0d frames out, %0d beats", completions, frames_out, beats_out);
+    $display("%0d requests completed, %0d frames out, %0d beats, %0d claims", completions, frames_out, beats_out,
+             claims);
+    check(claim_outstanding == '0, $sformatf("claims without their frames: %b", claim_outstanding));
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0)
       $fatal(1, "resend_framer unit test failed");

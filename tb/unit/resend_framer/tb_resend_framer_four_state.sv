@@ -24,6 +24,7 @@ module tb_resend_framer_four_state;
   frame_meta_t frame_meta;
   logic completion_valid, completion_ready = 1;
   framer_completion_t completion;
+  logic [PORTS-1:0] port_open = '1, port_waiting, port_resend, port_claim;
 
   resend_framer dut (.*);
 
@@ -60,7 +61,8 @@ module tb_resend_framer_four_state;
 
   always @(negedge clk)
     if (!reset) begin
-      if (^{resend_ready, deferred_ready, read_valid, read_data_ready, frame_valid, completion_valid} === 1'bx) begin
+      if (^{resend_ready, deferred_ready, read_valid, read_data_ready, frame_valid, completion_valid,
+           port_waiting, port_resend, port_claim} === 1'bx) begin
         failed++;
         $display("FAIL %0t unknown control output", $time);
       end else passed++;
