@@ -519,9 +519,12 @@ direct path once no deferred frame is left unfetched and its last deferred
 frame has entered the MAC, which may be in the middle of an event.
 
 A destination whose port changes waits the same way: its frames are deferred
-until none of them is left in the old port's direct queue, and they then go out
-on the new port. A disabled destination's deferred frames are skipped without
-credit, its queued ranges are dropped without a notice, and a forced release
+until none of them is left in the old port's direct queue or MAC, and they then
+go out on the new port. Once the direct queue is empty, the unit notes how many
+frames have entered the old port's MAC and waits until the MAC has sent as many
+to their end, since the MAC may still hold two frames. A disabled
+destination's deferred frames are skipped without credit, its queued ranges
+are dropped without a notice, and a forced release
 mark at the newest ESN built for it goes to the index when it is disabled and
 again for every later event built for it.
 

@@ -395,6 +395,8 @@ module evb_top
     .message_last_bytes(rx_last_bytes), .message_source_ip(rx_source_ip),
     .direct_allowed, .fresh_valid, .fresh_frame,
     .sent_valid, .sent_dropped, .sent_slot, .sent_destination, .sent_class,
+    .port_frame_entered(tx_valid & tx_ready & tx_last), .port_frame_left(count_pulses[COUNT_PORT_TX +: PORTS]),
+    .port_reset(tx_reset_at_core),
     .lookup_valid, .lookup_ready, .lookup_mode, .lookup_esn, .lookup_destination,
     .lookup_first, .lookup_last, .lookup_queue_full,
     .lookup_result_valid, .lookup_verdict, .lookup_base, .lookup_stride,

@@ -39,6 +39,11 @@ module resend_credit
   input  logic [DEST_W-1:0] sent_destination,
   input  frame_class_t sent_class,
 
+  // frames into and out of each MAC, for destinations that change port
+  input  logic [PORTS-1:0] port_frame_entered,
+  input  logic [PORTS-1:0] port_frame_left,
+  input  logic [PORTS-1:0] port_reset,
+
   // packet index
   output logic lookup_valid,
   input  logic lookup_ready,
@@ -333,6 +338,7 @@ module resend_credit
   // Credit engine
 
   logic [DESTINATIONS-1:0] credit_ok, direct_empty, pending, deferred;
+  logic [DESTINATIONS-1:0] engine_direct_allowed, port_moving;
   logic step_valid, step_ready, step_pass, step_fetch, step_charge, step_drop;
   logic [DEST_W-1:0] step_destination;
   logic [SLOT_W-1:0] step_cursor_slot;
@@ -351,9 +357,18 @@ module resend_credit
     .step_valid, .step_ready, .step_destination, .step_pass, .step_fetch, .step_charge, .step_drop,
     .step_cursor_slot, .step_cursor_packet,
     .credit_valid, .credit_ready, .credit_destination(item_q.destination), .credit_limit(item_q.value),
-    .direct_allowed, .credit_ok, .direct_empty, .pending, .deferred,
+    .direct_allowed(engine_direct_allowed), .credit_ok, .direct_empty, .pending, .deferred,
     .cursor_destination(cursor_read_destination), .cursor_slot, .cursor_packet,
     .status_destination, .status_handed, .status_limit);
+
+  // A moved destination's frames wait until its old port has sent the last of them.
+  egress_drain drain (
+    .clk, .reset, .table_update, .table_index(table_write.index),
+    .table_port(table_write.destination.port), .table_enable,
+    .direct_empty, .frame_entered(port_frame_entered), .frame_left(port_frame_left), .port_reset,
+    .draining(port_moving));
+
+  assign direct_allowed = engine_direct_allowed & ~port_moving;
 
   // ---------------------------------------------------------------------------------------
   // Message intake and the free ranges of each resend queue
@@ -1287,7 +1302,7 @@ module resend_credit
 
   // A disabled destination's frames are only passed, so it needs no credit.
   logic [DESTINATIONS-1:0] cursor_ready_vector;
-  assign cursor_ready_vector = pending & (~enabled | (credit_ok & direct_empty));
+  assign cursor_ready_vector = pending & (~enabled | (credit_ok & direct_empty & ~port_moving));
   logic cursor_settled;
   logic [DEST_W-1:0] cursor_candidate;
 

@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../../.."
 out=${UNIT_BUILD:-build/unit}/resend_credit
 mkdir -p "$out"
-unit="rtl/control_intake.sv rtl/notice_builder.sv rtl/credit_engine.sv rtl/resend_offset.sv rtl/resend_credit.sv"
+unit="rtl/control_intake.sv rtl/notice_builder.sv rtl/credit_engine.sv rtl/resend_offset.sv rtl/egress_drain.sv rtl/resend_credit.sv"
 rtl="rtl/evb_pkg.sv rtl/framer_pkg.sv rtl/common/skid_buffer.sv rtl/common/block_ram.sv rtl/index_pulse_fifo.sv
      rtl/segmenter_checksum.sv rtl/resend_framer.sv rtl/packet_index.sv $unit"
 status=0

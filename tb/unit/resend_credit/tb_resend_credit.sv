@@ -77,6 +77,7 @@ module tb_resend_credit;
   logic [SLOT_W-1:0] sent_slot = '0;
   logic [DEST_W-1:0] sent_destination = '0;
   frame_class_t sent_class = FRAME_DIRECT;
+  logic [PORTS-1:0] port_frame_entered = '0, port_frame_left = '0, port_reset = '0;
 
   logic lookup_valid, lookup_ready;
   lookup_mode_t lookup_mode;
