@@ -318,12 +318,22 @@ Store-read framer
 The framer (resend_framer) reads stored packets back and passes them to the
 port scheduler as frames. It takes two request streams, resends and deferred
 fetches, and serves a waiting resend first. A request is issued as one store
-read of the whole stored packet once the 512-row staging buffer has room for
-the frame and fewer than 16 requests are under way in the framer. A resend that does not fit holds
-the deferred fetches behind it. The returned beats are written into the buffer
+read of the whole stored packet once the staging buffer has a free slot for the
+frame and fewer than 16 requests are under way in the framer. The buffer is
+1,024 rows of 128 bits in 16 slots of 64 rows, and a frame longer than 1,024
+bytes takes an aligned pair of slots. A resend that does not fit holds the
+deferred fetches behind it. The returned beats are written into the buffer
 while the descriptor is compared with the request (ESN, packet index, frame
 length and destination) and the IPv4 header and UDP checksums are summed. A
 frame that passes every check goes on unchanged, and any other is dropped.
+
+A checked frame leaves its slot when its port is open, not in request order, so
+a frame for a busy port never holds the frames of the other ports. The framer
+tells the scheduler which ports have a frame waiting and whether a resend is
+among them, and the scheduler tells it which ports would start a service frame
+now (port_open). The framer then sends, in this order, a drop (at once), the
+oldest resend and the oldest deferred frame whose port is open, and claims the
+port for it until the frame has started.
 
 =================== ====== ===================================================
 Port group          Dir    Use
@@ -355,12 +365,13 @@ CHECKSUM         the IPv4 header or UDP checksum is wrong, the UDP checksum
 SENT             the frame was passed on unchanged
 ================ ============================================================
 
-Completions come in issue order. A sent frame completes after its last beat
+Completions keep the request order within one port and class, and the resend
+and credit unit matches them by tag. A sent frame completes after its last beat
 has been taken by the scheduler, and a dropped one as soon as its outcome is
 known. The framer keeps no record of what it has served, so the same packet
 requested twice is read and sent twice. The store returns reads in issue
 order, so the framer matches beats and failures to requests by order and does
-not check their tags. It spends about 6 cycles per frame beyond the frame's
+not check the store's tags. It spends about 6 cycles per frame beyond the frame's
 own beats.
 
 The resend and credit unit issues a READ_FAILED request again and answers the
@@ -384,25 +395,23 @@ Deferred frames, resends and notices come from the resend and credit unit on
 one *service* stream for all six ports. A service frame never enters a direct
 queue. It passes a 2-entry input buffer, which also splits each beat into two
 64-bit words, and goes straight to its port's gearbox. The MAC keeps at most
-two of our frames. At every frame boundary of a port (tx_ready high) a service
-frame for that port goes ahead of the frames in its direct queue. Because the
-stream is shared, a service frame for a busy port holds it, and the resend and
-credit unit bounds that wait (see `Resend, release and credits`_).
+two of our frames. A port is open for a service frame once the last word of its
+previous frame has gone and no direct frame is about to start, and the framer
+only sends a frame to an open port (see `Store-read framer`_), so the shared
+stream never waits for a busy port. A port holds its direct frames while a
+resend for it waits or a frame has been claimed for it, and otherwise takes
+deferred and direct frames in turn.
 
 Every frame of every class is reported once on the sent channel, with its slot,
 destination and class (direct, deferred, resend or notice), when its last word
 enters the MAC or when a port reset drops it. The index counts only direct and
 deferred frames as sent, because a resend or a notice is not a new packet.
 
-The order at a port follows from the order of the service stream. The resend
-and credit unit puts, in this order:
-
-1. the first frame of the oldest new gap report,
-2. further resend frames,
-3. deferred frames of destinations that have no frame in any direct queue,
-
-and the port sends direct frames when no service frame for it waits. Rule 3
-keeps per-destination order. A destination that has older frames still in a
+The resend and credit unit issues the first frame of the oldest new gap report,
+then further resend frames, and fetches deferred frames only for destinations
+that have no frame in any direct queue. At a port, resends go ahead of fresh
+frames, and deferred and direct frames take turns. The fetch rule keeps
+per-destination order. A destination that has older frames still in a
 direct queue sends those first, because its deferred frames are not fetched
 until they have left. A destination returns to the direct path only after its
 last deferred frame has entered the MAC. A deferred frame counts against the
@@ -510,7 +519,8 @@ after an event's last packet, follows the link to the destination's next
 event. A fetch is issued only while the destination has credit and no frame in
 a direct queue, and while its port has fewer than two deferred frames in the
 framer and the scheduler, so a destination's direct frames always leave before
-its deferred ones. A destination has at most one fetch in the framer at a time,
+its deferred ones. The destinations of one port take turns at the cursor, so
+that a port's lowest destination does not take every free fetch. A destination has at most one fetch in the framer at a time,
 from its issue until its completion is final. A fetch that fails in an SRAM
 reset is therefore issued again before any later frame of its destination, which
 keeps the order. A store-lost packet is passed with a skip, which the index
@@ -900,7 +910,9 @@ The customer's unit table gives 140 EBRs. The larger link FIFOs take four EBRs
 each instead of two (+32), and six direct queues of 512 x 128 bits take four
 EBRs each (24, where the port scheduler had 8 in all, +16). That is about 188
 of 208 EBRs, 90%, against the 67% of the customer's table. The LUT budget of
-54,700 (65%) is unchanged.
+54,700 (65%) is unchanged. As built the design uses 190 (91%) at 251a143, and 194 with the framer's
+staging buffer of 1,024 rows (+4). The index keeps a copy of its entry
+destinations (+2 over its estimate).
 
 Contradictions
 --------------
