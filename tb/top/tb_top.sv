@@ -1652,7 +1652,10 @@ module tb_top #(
     check(resends_seen[0] == 32, $sformatf("A got %0d of 32 resent frames", resends_seen[0]));
     auto_release[0] = 1;
     auto_release[6] = 1;
-    finish_traffic(300000.0, 1);
+
+    // A's 32 resends, B's and destination 12's deferred frames all leave by port 0, which
+    // needed up to about 300 us more than the usual drain after the service path changed.
+    finish_traffic(900000.0, 1);
     check_resend_counters();
     wait_index_empty(100000.0);
   endtask
