@@ -9,9 +9,9 @@ and writing the specification added DR-11 to DR-18.
 
 "Not run" means that the test does not exist or has not been run against the
 design. The top-level tests named here are in tb/top and the full-rate runs in
-tb/fullrate. The results are those of the top-level run at a38657c (16 of 20
-tests pass; status, outage, dr4 and egress each fail one or two checks) and of
-the full-rate runs of runs/fullrate_first.rst.
+tb/fullrate. The results are those of the top-level run of the CI check at 76ac96b (every
+test passes) and of the full-rate runs of runs/fullrate_73f0823.rst, with the
+first full-rate runs in runs/fullrate_first.rst.
 
 Faults and fixes
 ----------------
@@ -34,11 +34,12 @@ Faults and fixes
      - Every frame goes to the store, and to its port's direct queue only if
        the queue has room, the destination has credit and no deferred frames.
        Otherwise it is deferred and fetched later, in order.
-     - Full-rate run at 100 kHz, clustered table, bimodal event sizes (make
-       fullrate, runs/fullrate_first.rst): failed, 1.87 Gb/s of 3.81 delivered
-       at MTU 1500, the higher destinations of each port starve on the
-       deferred path. tb/top deferral (11 destinations on one port, shortened):
-       passed, 790 checks, every event in the store within 100 us.
+     - Full-rate run at 100 kHz, clustered table, bimodal event sizes, 1.2
+       Gb/s of resends (make fullrate, runs/fullrate_73f0823.rst): failed,
+       3.48 Gb/s delivered at MTU 1500 and 2.91 at 576, limited by the store
+       port with 74% of the frames deferred; order and every other invariant
+       held, no throttle. tb/top deferral (11 destinations on one port,
+       shortened): passed, every event in the store within 100 us.
    * - DR-2
      - A destination without credit stopped the segmenter, so the 9 events
        that arrive after throttle had to fit in 4 KiB per link, which holds
@@ -47,10 +48,11 @@ Faults and fixes
      - The merger stalls only at the store and index levels, and the throttle
        margins (1 MiB, 64 entries) are in the store and index.
      - Full-rate credit pause (runs/fullrate_first.rst, pause and
-       pause_room8): no loss and no link FIFO overflow, frames deferred and
-       sent in order, but the throttle never rose and 529 events were still
-       incomplete after a 10 ms drain, so the recovery is not shown. tb/top
-       credit (shortened): passed, 751 checks.
+       pause_room8, before the framer's per-port release): no loss and no
+       link FIFO overflow, frames deferred and sent in order, but the throttle
+       never rose and 529 events were still incomplete after a 10 ms drain,
+       so the recovery is not shown. Not run again at 73f0823. tb/top credit
+       (shortened): passed, 751 checks.
    * - DR-3
      - 16 fragments of 4,080 bytes fill a 512-word FIFO to 510 words, and link
        15 waits 3,577 cycles to be copied while 1,431 more bytes arrive.
@@ -67,9 +69,9 @@ Faults and fixes
        oldest new report before further resend frames, and resends may take the
        whole port.
      - tb/top dr4 (16-range report from A, then B 1 us later, load on the
-       port): failed, 2 of 34 frames not delivered, B's latency check passes.
-       Full-rate runs: 0.4% to 3.4% of reports wait over 100 us, worst 213 us
-       (runs/fullrate_first.rst). Not met.
+       port): passed, B's first resent byte 38.2 us after its report.
+       Full-rate runs at 73f0823: no report over 100 us, worst 69.2 us at MTU
+       1500 and 79.0 us at 576 (runs/fullrate_73f0823.rst).
    * - DR-5
      - A per-event written flag refused a gap report for packet 0 of a
        9,000-byte event still being written 30 us later, or, set early, let a
@@ -103,9 +105,9 @@ Faults and fixes
      - A link reset rolls back only the write side. The merger resumes every
        aligned link at the first common event number.
      - tb/top resets: passed. tb/top outage (detector clock stopped in
-       mid-traffic): realignment, RESUME_EVENT and OUTAGE_CYCLES pass, but a
-       frame was resent during the outage that the test did not expect, and
-       INDEX_USED stayed at 3 after the releases (2 of 712 checks fail).
+       mid-traffic, resends and releases during it, realignment, RESUME_EVENT
+       and OUTAGE_CYCLES, no full reset): passed. Stopping the clock while a
+       lane copies a fragment is not forced by construction.
    * - DR-8
      - An SRAM reset during a resend left three reads counted in flight and
        the framer waiting, so resends stopped and the tail froze.
@@ -121,9 +123,10 @@ Faults and fixes
        MTU 1500 and 1.09 Gb/s at MTU 576.
      - medium
      - Budget by the fullest port (design specification, section Ports).
-     - Full-rate runs at MTU 1500 and 576 (runs/fullrate_first.rst): run,
-       resends reached only 0.56 to 0.65 Gb/s because half the fresh data was
-       delivered. Not shown.
+     - Full-rate runs at MTU 1500 and 576 (runs/fullrate_73f0823.rst): resends
+       1.22 and 0.94 Gb/s beside 3.48 and 2.91 Gb/s of fresh data, per port
+       figures in the record. 1.5 Gb/s of resends beside full fresh load not
+       reached.
    * - DR-10
      - At 100 kHz a link has 300 symbols per event, all taken by fragment data
        at 240 Mb/s, so framing and commas did not fit.
@@ -276,8 +279,9 @@ the pins.
      - A status notice after 1 ms without progress, repeated every 1 ms,
        needing no credit.
      - The three scenarios replayed in tb/unit/resend_credit: passed. tb/top
-       status: the notice names the oldest event after about 985 us, but the
-       test fails one check (frames thrown away and resent).
+       status (every credited frame of a destination lost): passed, the
+       notice names the oldest event after about 985 us and the lost frames
+       are resent after the destination's report.
    * - S-6
      - A store-lost event is never fully written or sent, so the tail never
        passes it, and at 668 words per event the store reaches the throttle
