@@ -76,6 +76,9 @@ not need them and to give each large unit a tree of reset copies, before any
 further floorplan work; a run without the floorplan also needs its legalisation
 failure understood.
 
+No placement picture is kept: nextpnr writes the placed design only at the end of
+a run, and none of these runs reached it.
+
 Not run or not finished: every routed figure, hold, seeds 3 and 4, and a run of
 the design after 251a143 (the later commits change the intake, the notice
 builder, the credit engine and the framer).
