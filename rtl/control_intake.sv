@@ -109,8 +109,17 @@ module control_intake
   // ---------------------------------------------------------------------------------------
   // Round-robin choice of the next port
 
+  // The choice reads a registered copy of the ports' valid flags, so that the six ports'
+  // wires across the die and the round-robin logic fall in separate cycles. A port's valid
+  // falls only when its word is taken, which happens in INTAKE_RECEIVE alone and at least
+  // four cycles before INTAKE_IDLE, so the copy seen in INTAKE_IDLE is never stale; were it
+  // so, INTAKE_RECEIVE would only wait for the port's next word.
   logic              grant_found;
   logic [PORT_W-1:0] grant_port;
+  logic [PORTS-1:0]  message_seen;
+
+  always_ff @(posedge clk)
+    message_seen <= reset ? '0 : message_valid;
 
   always_comb begin
     grant_found = 1'b0;
@@ -120,7 +129,7 @@ module control_intake
       candidate = {1'b0, last_port} + (PORT_W + 1)'(step);
       if (candidate >= (PORT_W + 1)'(PORTS))
         candidate = candidate - (PORT_W + 1)'(PORTS);
-      if (!grant_found && message_valid[candidate[PORT_W-1:0]]) begin
+      if (!grant_found && message_seen[candidate[PORT_W-1:0]]) begin
         grant_found = 1'b1;
         grant_port  = candidate[PORT_W-1:0];
       end

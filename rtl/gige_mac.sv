@@ -273,24 +273,36 @@ module gige_mac
     .read_flush(rx_read_flush)
   );
 
+  // The FIFO's block RAM output has no register, and the control intake that reads all six
+  // ports sits in the middle of the die, so a register slice here keeps the RAM read, its
+  // fetch enable and the intake's port choice in separate cycles.
+  logic rx_slice_valid, rx_slice_ready;
+  logic [68:0] rx_slice;
+
+  skid_buffer #(.WIDTH(69)) rx_slice_buffer (
+    .clk(core_clk), .reset(core_reset),
+    .in_valid(rx_word_valid), .in_ready(rx_word_ready), .in_data(rx_word),
+    .out_valid(rx_slice_valid), .out_ready(rx_slice_ready), .out_data(rx_slice)
+  );
+
   // core side: the source word of each message is taken into the source registers
   logic rx_source_word;
-  assign rx_source_word = rx_word[68];
-  assign rx_word_ready  = rx_source_word || rx_ready;
+  assign rx_source_word = rx_slice[68];
+  assign rx_slice_ready = rx_source_word || rx_ready;
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
       rx_source_ip   <= '0;
       rx_source_port <= '0;
-    end else if (rx_word_valid && rx_source_word) begin
-      rx_source_ip   <= rx_word[63:32];
-      rx_source_port <= rx_word[31:16];
+    end else if (rx_slice_valid && rx_source_word) begin
+      rx_source_ip   <= rx_slice[63:32];
+      rx_source_port <= rx_slice[31:16];
     end
 
-  assign rx_valid      = rx_word_valid && !rx_source_word;
-  assign rx_data       = rx_word[63:0];
-  assign rx_last       = rx_word_valid && rx_word[67];  // known after reset, when the EBR word is not
-  assign rx_last_bytes = rx_word[66:64];
+  assign rx_valid      = rx_slice_valid && !rx_source_word;
+  assign rx_data       = rx_slice[63:0];
+  assign rx_last       = rx_slice_valid && rx_slice[67];  // known after reset, when the slice's data is not
+  assign rx_last_bytes = rx_slice[66:64];
 
   // counters into the core domain
   mac_pulse_sync tx_frame_pulse (.source_clk(tx_clk), .source_pulse(frame_sent),

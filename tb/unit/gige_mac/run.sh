@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../../.."
 out=${UNIT_BUILD:-build/unit}/gige_mac
 mkdir -p "$out"
-files="rtl/evb_pkg.sv rtl/mac_crc_pkg.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv rtl/mac_frame_fifo.sv
+files="rtl/evb_pkg.sv rtl/mac_crc_pkg.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv rtl/common/skid_buffer.sv rtl/mac_frame_fifo.sv
   rtl/mac_pulse_sync.sv rtl/mac_transmit.sv rtl/mac_receive.sv sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v sim/ecp5/DELAYG.v
   rtl/gige_mac.sv"
 ddr="tb/unit/gige_mac/ddr_cells_tb.v sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v"
