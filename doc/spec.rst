@@ -446,6 +446,16 @@ address and the control UDP port are read in the transmit and receive clocks
 as static values, so the host must set them before the port carries traffic.
 The interface specification, section Ethernet ports, gives every rule.
 
+The RX FIFO's block RAM is read without its output register, and the control
+intake that reads all six ports sits near the middle of the die. A register
+slice in the core clock follows each RX FIFO, and the intake chooses its next
+port from a registered copy of the six valid flags, so the block RAM read, the
+wires across the die and the round-robin choice each have a cycle of their
+own. A message reaches the intake two cycles later than without them. The
+copy of a valid flag cannot be stale when the intake chooses, because a port's
+valid falls only when the intake takes its word, at least four cycles before
+it chooses again.
+
 The MDIO master runs clause 22 frames with MDC at 2.5 MHz, 25.6 us a frame.
 
 Resend, release and credits
