@@ -1,6 +1,8 @@
 // Store-read framer: stored packets read back through a store model, every frame and completion checked
 `timescale 1ns/1ps
-module tb_resend_framer;
+module tb_resend_framer #(
+  parameter bit RESET_COPIES = 1'b0
+);
   import evb_pkg::*;
   import framer_pkg::*;
 
@@ -21,6 +23,7 @@ module tb_resend_framer;
 
   // stimulus knobs, changed per phase
   int read_latency = 8;       // cycles from read acceptance to its first beat
+  bit read_serial = 0;        // one read at a time, each waiting its latency after the last
   int read_stall = 0;         // percent of cycles with read_ready low
   int beat_gap = 0;           // percent of cycles without a beat
   int frame_stall = 0;        // percent of cycles with frame_ready low
@@ -48,7 +51,16 @@ module tb_resend_framer;
   framer_completion_t completion;
   logic [PORTS-1:0] port_open = '0, port_waiting, port_resend, port_claim;
 
-  resend_framer dut (.*);
+  resend_framer #(.RESET_COPIES(RESET_COPIES)) dut (.*);
+
+  // With its own copies the framer sees the reset two registers late. The copies have no start
+  // value, so they start clear.
+  logic [1:0] reset_delay = '0;
+  logic framer_reset;
+
+  always @(posedge clk)
+    reset_delay <= {reset_delay[0], reset};
+  assign framer_reset = RESET_COPIES ? reset_delay[1] : reset;
 
   // ---------------------------------------------------------------------------------------
   // Stored packets
@@ -275,11 +287,11 @@ module tb_resend_framer;
   int first_cycle_offered = 0, first_cycle_accepted = 0;   // in the first cycle after a core reset
 
   always @(posedge clk) begin
-    if (!reset && reset_before) begin
+    if (!framer_reset && reset_before) begin
       first_cycle_offered = int'(resend_valid) + int'(deferred_valid);
       first_cycle_accepted = int'(resend_valid && resend_ready) + int'(deferred_valid && deferred_ready);
     end
-    reset_before <= reset;
+    reset_before <= framer_reset;
 
     if (resend_valid && resend_ready) begin
       jobs[int'(resend_request.tag)].accepted = 1;
@@ -404,13 +416,115 @@ module tb_resend_framer;
                      last: pending_reads[0].sent + 1 == pending_reads[0].beats,
                      corrected: flag == 1, uncorrectable: flag == 2};
       pending_reads[0].sent++;
-      if (pending_reads[0].sent == pending_reads[0].beats)
+      if (pending_reads[0].sent == pending_reads[0].beats) begin
         void'(pending_reads.pop_front());
+        if (read_serial && pending_reads.size() > 0 && pending_reads[0].due < cycle + longint'(read_latency))
+          pending_reads[0].due = cycle + longint'(read_latency);
+      end
     end else
       read_data_valid <= 1'b0;
 
     read_ready <= !reset && sram_down == 0 && !recovering && !sram_reset_request &&
                   pending_reads.size() < 15 && $urandom_range(0, 99) >= read_stall;
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Fetch limit at the store port. A read is out from the cycle the store takes it until its
+  // last beat or its failure. A deferred fetch waits while two reads are out by a count a cycle
+  // old, which leaves at most two reads ahead of a deferred read when the store takes it.
+
+  typedef struct {
+    int tag;
+    bit resend;
+    bit started;
+    int deferred_ahead;
+  } read_out_t;
+
+  read_out_t reads_out[$];
+  longint store_cycle = 0;
+  longint resend_arrival [int];            // by tag
+  int out_before = 0, out_earlier = 0;     // reads out one and two cycles back
+  bit ready_before = 0, ready_earlier = 0;
+  bit fetch_phase = 0;
+  int fetch_bound = 0;                     // cycles from a resend's arrival to its first beat
+
+  // misses of each check, over the whole run
+  int crowded_fetches = 0, early_fetches = 0, late_resends = 0;
+
+  // what the fetch limit phase reached
+  int limit_cycles = 0, most_out = 0, most_deferred = 0, resends_timed = 0, resends_behind = 0;
+  int slowest_resend = 0;
+
+  always @(posedge clk) begin
+    int out_now, deferred_now;
+    out_now = reads_out.size();
+    deferred_now = 0;
+    foreach (reads_out[i])
+      deferred_now += int'(!reads_out[i].resend);
+    store_cycle++;
+
+    if (resend_valid && resend_ready)
+      resend_arrival[int'(resend_request.tag)] = store_cycle;
+
+    // beats and failures end the oldest read
+    if (read_data_valid && read_data_ready && reads_out.size() > 0) begin
+      if (!reads_out[0].started && reads_out[0].resend && resend_arrival.exists(reads_out[0].tag)) begin
+        int waited;
+        waited = int'(store_cycle - resend_arrival[reads_out[0].tag]);
+        if (fetch_phase) begin
+          check(waited <= fetch_bound,
+                $sformatf("resend tag %0d: first beat %0d cycles after its request, %0d deferred reads ahead",
+                          reads_out[0].tag, waited, reads_out[0].deferred_ahead));
+          late_resends += int'(waited > fetch_bound);
+          resends_timed++;
+          resends_behind += int'(reads_out[0].deferred_ahead > 0);
+          slowest_resend = waited > slowest_resend ? waited : slowest_resend;
+        end
+        resend_arrival.delete(reads_out[0].tag);
+      end
+      reads_out[0].started = 1;
+      if (read_data.last)
+        void'(reads_out.pop_front());
+    end
+    if (read_failed && reads_out.size() > 0)
+      void'(reads_out.pop_front());
+
+    if (read_valid && read_ready) begin
+      read_out_t read;
+      int address;
+      address = int'(read_request.addr);
+      read.tag = tag_at_address.exists(address) ? tag_at_address[address] : -1;
+      read.resend = read.tag >= 0 && jobs.exists(read.tag) && jobs[read.tag].resend;
+      read.started = 0;
+      read.deferred_ahead = deferred_now;
+      if (!read.resend) begin
+        check(out_now <= 2, $sformatf("deferred read taken with %0d reads out ahead of it", out_now));
+        crowded_fetches += int'(out_now > 2);
+
+        // With read_ready high in the two cycles before, the read was issued in the cycle before
+        // it was taken, and the framer's count then can only be above the store's.
+        if (ready_before && ready_earlier) begin
+          check(out_earlier < 2, $sformatf("deferred read issued while %0d reads were out", out_earlier));
+          early_fetches += int'(out_earlier >= 2);
+        end
+      end
+      reads_out.push_back(read);
+    end
+
+    if (fetch_phase) begin
+      most_out = out_now > most_out ? out_now : most_out;
+      most_deferred = deferred_now > most_deferred ? deferred_now : most_deferred;
+      limit_cycles += int'(out_now >= 2 && deferred_valid && !deferred_ready);
+    end
+
+    out_earlier = out_before;
+    out_before = out_now;
+    ready_earlier = ready_before;
+    ready_before = read_ready;
+    if (reset) begin
+      reads_out.delete();
+      resend_arrival.delete();
+    end
   end
 
   // ---------------------------------------------------------------------------------------
@@ -551,8 +665,8 @@ module tb_resend_framer;
   bit reset_seen = 0;
 
   always @(posedge clk) begin
-    reset_seen <= reset;
-    if (reset)
+    reset_seen <= framer_reset;
+    if (framer_reset)
       check(!resend_ready && !deferred_ready && (!reset_seen || !read_valid && !frame_valid && !completion_valid),
             $sformatf("no transfer while in reset: ready %b %b, valid %b %b %b", resend_ready, deferred_ready,
                       read_valid, frame_valid, completion_valid));
@@ -588,6 +702,11 @@ module tb_resend_framer;
         $display("  left: tag %0d %s accepted %0d resend %0d", tag, jobs[tag].variant.name(), jobs[tag].accepted, jobs[tag].resend);
     check(frames_seen.size() == 0, $sformatf("%s: no frame without a completion", phase));
   endtask
+
+  localparam int FETCH_RESENDS = 30;
+  localparam int FETCH_LARGEST_CHUNK = 480;
+  localparam int FETCH_LARGEST_READ = 1 + (FRAME_HEADER_BYTES + FETCH_LARGEST_CHUNK + 15) / 16;
+  bit fetch_feeding = 0;
 
   task automatic phase_start(input string name);
     $display("%0t phase %s", $time, name);
@@ -671,6 +790,51 @@ module tb_resend_framer;
     check(issued_kinds.size() == 10 && last_resend >= 0 && deferred_ahead <= 2,
           $sformatf("priority: %0d deferred reads ahead of the last resend", deferred_ahead));
 
+    // fetch limit: a store serving one read at a time after a long wait, a steady stream of
+    // deferred fetches, and resends arriving one at a time behind them
+    phase_start("fetch limit");
+    set_knobs(48, 0, 0, 0, 0, 0);
+    read_serial = 1;
+    fetch_phase = 1;
+    fetch_feeding = 1;
+
+    // With at most three reads ahead, each served in the latency plus its beats, the resend's
+    // own read waits its latency after them. 16 cycles cover the request and read slices.
+    fetch_bound = 16 + 3 * (read_latency + FETCH_LARGEST_READ + 2) + read_latency + 2;
+    fork
+      while (fetch_feeding) begin
+        if (deferred_jobs.size() < 4)
+          add_job(0, GOOD, 8 * $urandom_range(20, FETCH_LARGEST_CHUNK / 8));
+        @(posedge clk);
+      end
+      begin
+        repeat (400) @(posedge clk);
+        for (int i = 0; i < FETCH_RESENDS; i++) begin
+          int tag, waited;
+          tag = next_tag;
+          add_job(1, GOOD, 8 * $urandom_range(20, FETCH_LARGEST_CHUNK / 8));
+          waited = 0;
+          while (jobs.exists(tag) && waited < 20000) begin
+            @(posedge clk);
+            waited++;
+          end
+          repeat ($urandom_range(50, 300)) @(posedge clk);
+        end
+        fetch_feeding = 0;
+      end
+    join
+    wait_idle(20000, "fetch limit");
+    fetch_phase = 0;
+    read_serial = 0;
+    $display("fetch limit: at most %0d reads out, %0d of them deferred, %0d cycles at the limit with a fetch waiting",
+             most_out, most_deferred, limit_cycles);
+    $display("fetch limit: %0d resends, %0d behind deferred reads, slowest %0d cycles against %0d", resends_timed,
+             resends_behind, slowest_resend, fetch_bound);
+    check(most_out >= 2 && limit_cycles >= 1000,
+          $sformatf("fetch limit reached: %0d reads out at most, %0d cycles", most_out, limit_cycles));
+    check(resends_timed == FETCH_RESENDS && resends_behind >= FETCH_RESENDS / 2,
+          $sformatf("fetch limit: %0d resends timed, %0d behind deferred reads", resends_timed, resends_behind));
+
     // a port that stays closed holds back only its own frames
     phase_start("closed port");
     set_knobs(6, 0, 0, 0, 0, 0);
@@ -753,7 +917,7 @@ module tb_resend_framer;
     while (beats_out < start_beats + 60)
       @(posedge clk);
     reset <= 1'b1;
-    repeat (2) @(posedge clk);
+    repeat (2 + 2 * RESET_COPIES) @(posedge clk);
     lost_tags.delete();
     foreach (jobs[tag])
       if (jobs[tag].accepted)
@@ -765,7 +929,7 @@ module tb_resend_framer;
     repeat (3) @(posedge clk);
     frames_seen.delete();
     reset <= 1'b0;
-    repeat (2) @(posedge clk);
+    repeat (2 + 2 * RESET_COPIES) @(posedge clk);
     check(first_cycle_offered == 2 && first_cycle_accepted == 2,
           $sformatf("both streams accepted in the first cycle after a core reset (%0d of %0d)",
                     first_cycle_accepted, first_cycle_offered));
@@ -787,6 +951,7 @@ module tb_resend_framer;
 
     $display("%0d requests completed, %0d frames out, %0d beats, %0d claims", completions, frames_out, beats_out,
              claims);
+    $display("fetch limit misses: %0d crowded, %0d early, %0d late", crowded_fetches, early_fetches, late_resends);
     check(claim_outstanding == '0, $sformatf("claims without their frames: %b", claim_outstanding));
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0)

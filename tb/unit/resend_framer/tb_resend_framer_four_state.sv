@@ -1,6 +1,8 @@
 // Store-read framer under Icarus: no unknown control output after reset, through one request
 `timescale 1ns/1ps
-module tb_resend_framer_four_state;
+module tb_resend_framer_four_state #(
+  parameter bit RESET_COPIES = 1'b0
+);
   import evb_pkg::*;
   import framer_pkg::*;
 
@@ -26,7 +28,7 @@ module tb_resend_framer_four_state;
   framer_completion_t completion;
   logic [PORTS-1:0] port_open = '1, port_waiting, port_resend, port_claim;
 
-  resend_framer dut (.*);
+  resend_framer #(.RESET_COPIES(RESET_COPIES)) dut (.*);
 
   // A request whose stored descriptor names another ESN: read, staged, dropped and completed.
   initial begin
