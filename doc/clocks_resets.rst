@@ -255,8 +255,8 @@ state, counter and pointer has one. The unit testbenches build the units with
 RESET_COPIES at 0, so the copies themselves are exercised only by the
 top-level tests.
 
-Every reset_sync, reset_copy and sync_bit starts at its reset value, as the
-device's configuration leaves it, so a domain is in reset from the first
+Every reset_sync, reset_copy, reset_pipe and sync_bit starts at its reset
+value, as the device's configuration leaves it, so a domain is in reset from the first
 instant even if its clock has not run yet. The link event counts leave reset
 only after the link FIFO's core side has seen its flush.
 

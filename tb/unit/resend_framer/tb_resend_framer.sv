@@ -53,9 +53,8 @@ module tb_resend_framer #(
 
   resend_framer #(.RESET_COPIES(RESET_COPIES)) dut (.*);
 
-  // With its own copies the framer sees the reset two registers late. The copies have no start
-  // value, so they start clear.
-  logic [1:0] reset_delay = '0;
+  // With its own copies the framer sees the reset two registers late. The copies start set.
+  logic [1:0] reset_delay = '1;
   logic framer_reset;
 
   always @(posedge clk)
