@@ -320,9 +320,13 @@ port scheduler as frames. It takes two request streams, resends and deferred
 fetches, and serves a waiting resend first. A request is issued as one store
 read of the whole stored packet once the staging buffer has a free slot for the
 frame and fewer than 16 requests are under way in the framer. A deferred fetch
-also waits while two store reads are out (the check is a cycle late, so at
-most three are), because the store returns reads in issue order and a resend
-would otherwise queue behind every fetch already issued. The buffer is
+also waits while two store reads are out, because the store returns reads in
+issue order and a resend would otherwise queue behind every fetch already
+issued. The check is a cycle late, so a deferred fetch can be issued with two
+reads ahead of it, three out in all. Because the framer issues at most one
+request every second cycle, no more than two deferred fetches are out at once.
+Resends do not wait for the limit, so up to 16 reads can be out while resends
+are queued. The buffer is
 1,024 rows of 128 bits in 16 slots of 64 rows, and a frame longer than 1,024
 bytes takes an aligned pair of slots. A resend that does not fit holds the
 deferred fetches behind it. The returned beats are written into the buffer
