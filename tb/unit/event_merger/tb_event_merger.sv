@@ -1,6 +1,8 @@
 // Event merger: link models, a segmenter model and a reference of the expected events
 `timescale 1ns/1ps
-module tb_event_merger;
+module tb_event_merger #(
+  parameter bit RESET_COPIES = 1'b0
+);
   import evb_pkg::*;
 
   int passed = 0;
@@ -37,12 +39,37 @@ module tb_event_merger;
   logic [31:0] resume_event;
   logic count_event, count_timeout, count_discard;
 
-  event_merger dut (
+  event_merger #(.RESET_COPIES(RESET_COPIES)) dut (
     .clk, .reset, .config_in(config_value), .table_write_valid, .table_write,
     .link_aligned, .link_outage, .fragment_valid, .fragment_ready, .fragment,
     .data_valid, .data_ready, .data, .stall,
     .event_valid, .event_ready, .event_desc, .word_valid, .word_ready, .word, .word_last,
     .link_in_wait_set, .out_of_step, .resume_event, .count_event, .count_timeout, .count_discard);
+
+  // With the copies built, the sub-blocks enter and leave reset two edges after the reset input,
+  // as every core unit does in the device. unit_reset is that view, made here rather than taken
+  // from the design, so that a broken copy shows up.
+  localparam int RESET_DELAY = RESET_COPIES ? 2 : 0;
+  logic [1:0] reset_late = '1;
+  always @(posedge clk) reset_late <= {reset_late[0], reset};
+
+  function automatic bit unit_reset();
+    return RESET_COPIES ? reset_late[1] : reset;
+  endfunction
+
+  // every sub-block reset against unit_reset
+  int copy_mismatches = 0, unit_resets = 0;
+  logic unit_reset_before = 1;
+  always @(posedge clk)
+    if (cycle >= 2) begin
+      if ({dut.scan_reset, dut.build_reset, dut.read_reset, dut.lane_reset} !== {5{unit_reset()}}) begin
+        if (copy_mismatches < 5) $display("FAIL %0t sub-block resets %b, expected %b", $time,
+          {dut.scan_reset, dut.build_reset, dut.read_reset, dut.lane_reset}, {5{unit_reset()}});
+        copy_mismatches++;
+      end
+      if (unit_reset() && !unit_reset_before) unit_resets++;
+      unit_reset_before <= unit_reset();
+    end
 
   // one fragment on its link
   class Fragment;
@@ -351,7 +378,8 @@ module tb_event_merger;
   endtask
 
   task automatic wait_negedge_until_step(int step);
-    do @(negedge clk); while (!(dut.state == dut.DIVIDE && dut.divide_count == 6'(step)));
+    // by name, because Verilator 5.046 aborts on dut.DIVIDE once the merger has non-default parameters
+    do @(negedge clk); while (!(dut.state.name() == "DIVIDE" && dut.divide_count == 6'(step)));
   endtask
 
   initial begin
@@ -708,7 +736,7 @@ module tb_event_merger;
       wait (in_event && current_desc.event_number == next_number && received.size() > 100);
       @(posedge clk);
       reset <= 1;
-      repeat (2) @(posedge clk);
+      repeat (2 + RESET_DELAY) @(posedge clk);
       for (int i = 0; i < LINKS; i++) link_queue[i] = {};
       for (int i = 0; i < LINKS; i++) word_index[i] = 0;
       expected = {};
@@ -731,6 +759,10 @@ module tb_event_merger;
       word_ready_percent = 80;
       wait_drained("reset in mid-copy", 50_000);
     end
+
+    check(dut.RESET_COPIES == RESET_COPIES && copy_mismatches == 0 && unit_resets > 0,
+          $sformatf("reset copies %0d: %0d cycles with a sub-block reset off its view, %0d resets seen",
+                    RESET_COPIES, copy_mismatches, unit_resets));
 
     $display("event_merger: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "event_merger testbench failed");

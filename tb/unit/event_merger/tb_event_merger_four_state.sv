@@ -1,6 +1,8 @@
 // Event merger under Icarus: no unknown control output after reset, idle links
 `timescale 1ns/1ps
-module tb_event_merger_four_state;
+module tb_event_merger_four_state #(
+  parameter bit RESET_COPIES = 1'b0
+);
   import evb_pkg::*;
 
   int passed = 0;
@@ -20,7 +22,7 @@ module tb_event_merger_four_state;
   logic [127:0] word;
   logic [31:0] resume_event;
 
-  event_merger dut (
+  event_merger #(.RESET_COPIES(RESET_COPIES)) dut (
     .clk, .reset, .config_in(config_value), .table_write_valid(1'b0), .table_write,
     .link_aligned('1), .link_outage('0), .fragment_valid('0), .fragment_ready, .fragment,
     .data_valid('0), .data_ready, .data, .stall(1'b0),
