@@ -1,6 +1,8 @@
 // Four-state check of host_regs: no unknown control output after reset, idle inputs
 `timescale 1ns / 1ps
-module host_regs_four_state_tb;
+module host_regs_four_state_tb #(
+  parameter bit RESET_COPIES = 1'b0
+);
   import evb_pkg::*;
 
   logic clk = 0;
@@ -14,7 +16,7 @@ module host_regs_four_state_tb;
   logic [1:0] link_reset_request;
   logic [PORTS-1:0] tx_reset_request, rx_reset_request;
 
-  host_regs dut (
+  host_regs #(.RESET_COPIES(RESET_COPIES)) dut (
     .clk, .reset,
     .qspi_sck(1'b0), .qspi_cs_n(1'b1), .qspi_io_in(4'hF), .qspi_io_out, .qspi_io_oe,
     .mdc, .mdio_in(1'b1), .mdio_out, .mdio_oe,

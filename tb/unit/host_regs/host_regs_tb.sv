@@ -1,6 +1,8 @@
 // Unit testbench of host_regs
 `timescale 1ns / 1ps
-module host_regs_tb;
+module host_regs_tb #(
+  parameter bit RESET_COPIES = 1'b0
+);
   import evb_pkg::*;
 
   logic clk = 0;
@@ -38,7 +40,7 @@ module host_regs_tb;
     assign delay_tap[n] = 7'(3 * n + 1);
   end
 
-  host_regs dut (
+  host_regs #(.RESET_COPIES(RESET_COPIES)) dut (
     .clk, .reset,
     .qspi_sck, .qspi_cs_n, .qspi_io_in(qspi_io), .qspi_io_out, .qspi_io_oe,
     .mdc, .mdio_in, .mdio_out, .mdio_oe,
@@ -58,6 +60,36 @@ module host_regs_tb;
       $display("FAIL %0t: %s", $time, what);
     end
   endtask
+
+  // With the copies built, the sub-blocks enter and leave reset two edges after the reset input,
+  // as every core unit does in the device. unit_reset is that view, made here rather than taken
+  // from the design, so that a broken copy shows up.
+  logic [1:0] reset_late = '1;
+  always @(posedge clk) reset_late <= {reset_late[0], reset};
+
+  function automatic bit unit_reset();
+    return RESET_COPIES ? reset_late[1] : reset;
+  endfunction
+
+  task automatic wait_unit_reset(input bit level);
+    if (RESET_COPIES) while (reset_late[1] != level) @(negedge clk);
+  endtask
+
+  // every sub-block reset against unit_reset
+  int copy_mismatches = 0, unit_resets = 0, edges = 0;
+  logic unit_reset_before = 1;
+  always @(posedge clk) begin
+    edges++;
+    if (edges > 2) begin
+      if ({dut.bus_reset, dut.config_reset, dut.address_reset, dut.counter_reset} !== {4{unit_reset()}}) begin
+        if (copy_mismatches < 5) $display("FAIL %0t: sub-block resets %b, expected %b", $time,
+          {dut.bus_reset, dut.config_reset, dut.address_reset, dut.counter_reset}, {4{unit_reset()}});
+        copy_mismatches++;
+      end
+      if (unit_reset() && !unit_reset_before) unit_resets++;
+      unit_reset_before <= unit_reset();
+    end
+  end
 
   // QSPI host, 12.5 MHz
   real HALF = 40.0;                // 12.5 MHz
@@ -178,7 +210,7 @@ module host_regs_tb;
   // answer must be in before that edge.
   int read_age = -1, worst_read_latency = 0, late_launches = 0, read_answers = 0;
   always @(posedge clk)
-    if (reset) read_age = -1;
+    if (unit_reset()) read_age = -1;
     else begin
       if (dut.qspi.rising && read_age >= 0 &&
           ((dut.qspi.state == dut.qspi.DUMMY && dut.qspi.count == 3) ||
@@ -214,6 +246,7 @@ module host_regs_tb;
     wait_core(5);
     @(negedge clk);
     reset = 0;
+    wait_unit_reset(0);
 
     // access in the first cycle after the reset ends
     qspi_read(REG_ID, 2, got);
@@ -599,6 +632,7 @@ module host_regs_tb;
       wait_core(3);
       @(negedge clk);
       reset = 0;
+      wait_unit_reset(0);
       fork
         qspi_read(REG_MTU, 1, got);
         begin
@@ -620,6 +654,7 @@ module host_regs_tb;
       wait_core(3);
       @(negedge clk);
       reset = 0;
+      wait_unit_reset(0);
       count_pulses[COUNT_STATUS_NOTICE] = 1;
       fork
         qspi_read(REG_COUNTER_BASE + COUNT_RANGE_QUEUED, 8, counters_now);
@@ -662,6 +697,10 @@ module host_regs_tb;
     check(read_answers > 500 && worst_read_latency <= 12,
           $sformatf("%0d reads, worst bus latency %0d core cycles", read_answers, worst_read_latency));
     $display("- worst register read latency %0d core cycles over %0d reads", worst_read_latency, read_answers);
+
+    check(dut.RESET_COPIES == RESET_COPIES && copy_mismatches == 0 && unit_resets > 0,
+          $sformatf("reset copies %0d: %0d cycles with a sub-block reset off its view, %0d resets seen",
+                    RESET_COPIES, copy_mismatches, unit_resets));
 
     $display("host_regs: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "host_regs unit test failed");

@@ -1,12 +1,28 @@
 #!/bin/bash
-# host_regs unit: lint, the reference testbench (Verilator) and the reset four-state check (Icarus)
+# host_regs unit: lint, the reference testbench (Verilator) and the reset four-state check (Icarus),
+# each also with RESET_COPIES=1 as evb_top builds the unit
+# RESET_PIPE_SOURCE replaces rtl/common/reset_pipe.sv, to see the copies variant fail on a planted bug
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 out=${UNIT_BUILD:-build/unit}/host_regs
-mkdir -p "$out"
-files="rtl/evb_pkg.sv rtl/common/reset_pipe.sv rtl/common/block_ram.sv rtl/qspi_slave.sv rtl/mdio_master.sv rtl/host_regs.sv"
+copies_out=${UNIT_BUILD:-build/unit}/host_regs_copies
+mkdir -p "$out" "$copies_out"
+files="rtl/evb_pkg.sv ${RESET_PIPE_SOURCE:-rtl/common/reset_pipe.sv} rtl/common/block_ram.sv rtl/qspi_slave.sv rtl/mdio_master.sv rtl/host_regs.sv"
 
 verilator --lint-only -Wall tb/unit/host_regs/lint.vlt $files --top-module host_regs
+verilator --lint-only -Wall -GRESET_COPIES=1 tb/unit/host_regs/lint.vlt $files --top-module host_regs
+
+# The copies variant builds on one core beside the main build, unoptimized, because its build
+# takes far longer than its run.
+rm -f "$copies_out/run.log"
+(
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 1 \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -GRESET_COPIES=1 --Mdir "$copies_out" \
+    --top-module host_regs_tb $files tb/unit/host_regs/host_regs_tb.sv >"$copies_out/build.log" 2>&1 || exit 1
+  "$copies_out/Vhost_regs_tb" >"$copies_out/run.log" 2>&1
+) &
+copies=$!
+trap wait EXIT
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out/verilator" \
   --top-module host_regs_tb $files tb/unit/host_regs/host_regs_tb.sv \
@@ -17,5 +33,22 @@ iverilog -g2012 -o "$out/four_state.vvp" $files tb/unit/host_regs/host_regs_four
   >"$out/four_state_build.log" 2>&1 || { grep -v sorry "$out/four_state_build.log" | tail -20; exit 1; }
 vvp -n "$out/four_state.vvp" | tee "$out/four_state.log"
 
-grep -q "^host_regs: [0-9]* passed, 0 failed$" "$out/run.log"
-grep -q "^host_regs four-state: [1-9][0-9]* passed, 0 failed$" "$out/four_state.log"
+iverilog -g2012 -P host_regs_four_state_tb.RESET_COPIES=1 -o "$copies_out/four_state.vvp" $files \
+  tb/unit/host_regs/host_regs_four_state_tb.sv >"$copies_out/four_state_build.log" 2>&1 \
+  || { grep -v sorry "$copies_out/four_state_build.log" | tail -20; exit 1; }
+vvp -n "$copies_out/four_state.vvp" | tee "$copies_out/four_state.log" | sed 's/^/copies: /'
+
+copies_status=0
+wait $copies || copies_status=1
+if [[ -f "$copies_out/run.log" ]]; then
+  grep -E "^FAIL|^host_regs: " "$copies_out/run.log" | head -20 | sed 's/^/copies: /' || true
+else
+  tail -20 "$copies_out/build.log"
+fi
+
+status=$copies_status
+grep -q "^host_regs: [0-9]* passed, 0 failed$" "$out/run.log" || status=1
+grep -q "^host_regs four-state: [1-9][0-9]* passed, 0 failed$" "$out/four_state.log" || status=1
+grep -q "^host_regs: [0-9]* passed, 0 failed$" "$copies_out/run.log" || status=1
+grep -q "^host_regs four-state: [1-9][0-9]* passed, 0 failed$" "$copies_out/four_state.log" || status=1
+exit $status
