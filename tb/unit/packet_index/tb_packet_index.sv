@@ -1,6 +1,8 @@
 // Packet index: allocation and store wrap, and the entry pipeline against an in-order reference
 `timescale 1ns/1ps
-module tb_packet_index;
+module tb_packet_index #(
+  parameter bit RESET_COPIES = 1'b0
+);
   import evb_pkg::*;
 
   int passed = 0;
@@ -64,7 +66,7 @@ module tb_packet_index;
   logic [DEST_W-1:0] release_destination = 0;
   logic [31:0] tail_esn;
 
-  packet_index #(.RESET_ADDRESS(STORE_ADDR_W'(START_ADDRESS))) dut (
+  packet_index #(.RESET_ADDRESS(STORE_ADDR_W'(START_ADDRESS)), .RESET_COPIES(RESET_COPIES)) dut (
     .clk, .reset, .config_in(config_value),
     .allocate_ready, .allocate_valid, .allocate_esn, .allocate_destination,
     .allocate_packets, .allocate_stride, .allocate_base, .close_valid, .close_end,
@@ -76,6 +78,34 @@ module tb_packet_index;
     .lookup_stride, .lookup_packets, .lookup_last_words, .lookup_sent,
     .read_done_valid, .read_done_ready, .read_done_slot, .read_fail_valid, .read_fail_ready, .read_fail_slot,
     .release_valid, .release_ready, .release_mark, .release_force, .release_esn, .release_destination, .tail_esn);
+
+  // With the copies built, the sub-blocks enter and leave reset two edges after the reset input,
+  // as every core unit does in the device. unit_reset is that view, made here rather than taken
+  // from the design, so that a broken copy shows up. The drivers and checkers go by it.
+  logic [1:0] reset_late = '1;
+  always @(posedge clk) reset_late <= {reset_late[0], reset};
+
+  function automatic bit unit_reset();
+    return RESET_COPIES ? reset_late[1] : reset;
+  endfunction
+
+  task automatic wait_unit_reset(input bit level);
+    if (RESET_COPIES) while (reset_late[1] != level) @(negedge clk);
+  endtask
+
+  // every sub-block reset against unit_reset
+  int copy_mismatches = 0, unit_resets = 0;
+  logic unit_reset_before = 1;
+  always @(posedge clk)
+    if (cycle >= 2) begin
+      if ({dut.allocate_reset, dut.queue_reset, dut.slice_reset, dut.pipeline_reset} !== {4{unit_reset()}}) begin
+        if (copy_mismatches < 5) $display("FAIL %0t sub-block resets %b, expected %b", $time,
+          {dut.allocate_reset, dut.queue_reset, dut.slice_reset, dut.pipeline_reset}, {4{unit_reset()}});
+        copy_mismatches++;
+      end
+      if (unit_reset() && !unit_reset_before) unit_resets++;
+      unit_reset_before <= unit_reset();
+    end
 
   // the entry layout of packet_index, to read its RAM
   typedef struct packed {
@@ -99,7 +129,7 @@ module tb_packet_index;
   // No count pulse may ever be dropped, whatever the test.
   int overflows = 0;
   always @(posedge clk)
-    if (!reset && (dut.sent_overflow || dut.written_overflow || dut.lost_overflow)) begin
+    if (!unit_reset() && (dut.sent_overflow || dut.written_overflow || dut.lost_overflow)) begin
       overflows++;
       check(0, $sformatf("count queue overflow: sent %b written %b lost %b", dut.sent_overflow,
                          dut.written_overflow, dut.lost_overflow));
@@ -143,8 +173,10 @@ module tb_packet_index;
     release dut.tail_minus_one;
     config_value.first_esn = first_esn;
     reset = 1;
+    wait_unit_reset(1);
     repeat (4) @(posedge clk);
     reset <= 0;
+    wait_unit_reset(0);
     model_head = START_ADDRESS;
     model_tail = START_ADDRESS;
     model_entries = 0;
@@ -234,7 +266,7 @@ module tb_packet_index;
         requested[OP_SENT]++;
       end
       pulse_slot_previous = pick;
-    end else if (!reset) begin
+    end else if (!unit_reset()) begin
       if (written_requests.size() > 0) begin
         written_valid <= 1;
         written_slot <= SLOT_W'(written_requests.pop_front());
@@ -254,7 +286,7 @@ module tb_packet_index;
   end
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset()) begin
       lookup_valid <= 0;
       release_valid <= 0;
       skip_valid <= 0;
@@ -341,7 +373,7 @@ module tb_packet_index;
       closes.push_back('{cycle + 1 + pending_close_delay,
                          (longint'(allocate_base) + pending_region_words) % STORE_WORDS});
     end
-    if (reset) allocate_valid <= 0;
+    if (unit_reset()) allocate_valid <= 0;
     else if (!allocate_valid || taken) begin
       allocate_valid <= 0;
       if (allocations.size() > 0) begin
@@ -360,7 +392,7 @@ module tb_packet_index;
 
   always @(posedge clk) begin
     close_valid <= 0;
-    if (!reset && closes.size() > 0 && cycle + 1 >= closes[0].due) begin
+    if (!unit_reset() && closes.size() > 0 && cycle + 1 >= closes[0].due) begin
       close_t close;
       close = closes.pop_front();
       close_valid <= 1;
@@ -618,7 +650,7 @@ module tb_packet_index;
   bit monitor_on = 0;
 
   always @(negedge clk) begin
-    if (reset || dut.initializing) shadow_clear();
+    if (unit_reset() || dut.initializing) shadow_clear();
     else if (monitor_on) begin
       if (int'(dut.decide_stage.operation) == OP_ADVANCE) begin
         bit expected;
@@ -715,6 +747,7 @@ module tb_packet_index;
     release dut.tail;
     release dut.tail_minus_one;
     reset = 1;
+    wait_unit_reset(1);
     config_value.first_esn = first_esn;
     lookup_requests = {};
     release_requests = {};
@@ -732,6 +765,7 @@ module tb_packet_index;
     end
     repeat (4) @(posedge clk);
     reset <= 0;
+    wait_unit_reset(0);
     repeat (70) @(posedge clk);
     check(!dut.initializing && allocate_ready, "index ready after its initialization");
   endtask
@@ -1742,6 +1776,10 @@ module tb_packet_index;
 
     // allocation, store wrap and fill
     if (only == "" || only == "allocation") allocation_tests();
+
+    check(dut.RESET_COPIES == RESET_COPIES && copy_mismatches == 0 && unit_resets > 0,
+          $sformatf("reset copies %0d: %0d cycles with a sub-block reset off its view, %0d resets seen",
+                    RESET_COPIES, copy_mismatches, unit_resets));
 
     $display("packet_index: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "packet_index testbench failed");

@@ -1,6 +1,8 @@
 // Packet index under Icarus: no unknown control output after reset
 `timescale 1ns/1ps
-module tb_packet_index_four_state;
+module tb_packet_index_four_state #(
+  parameter bit RESET_COPIES = 1'b0
+);
   import evb_pkg::*;
 
   int passed = 0;
@@ -22,7 +24,7 @@ module tb_packet_index_four_state;
   logic [15:0] lookup_packets, lookup_sent;
   logic [31:0] tail_esn;
 
-  packet_index dut (
+  packet_index #(.RESET_COPIES(RESET_COPIES)) dut (
     .clk, .reset, .config_in(config_value),
     .allocate_ready, .allocate_valid(1'b0), .allocate_esn('0), .allocate_destination('0),
     .allocate_packets('0), .allocate_stride('0), .allocate_base, .close_valid(1'b0), .close_end('0),
