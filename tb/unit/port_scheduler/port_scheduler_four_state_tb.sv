@@ -1,6 +1,8 @@
 // Four-state check of port_scheduler: no unknown control output after reset, idle inputs
 `timescale 1ns / 1ps
-module port_scheduler_four_state_tb;
+module port_scheduler_four_state_tb #(
+  parameter bit RESET_COPIES = 1'b0
+);
   import evb_pkg::*;
 
   logic clk = 0;
@@ -19,7 +21,7 @@ module port_scheduler_four_state_tb;
 
   logic [PORTS-1:0] service_open;
 
-  port_scheduler dut (
+  port_scheduler #(.RESET_COPIES(RESET_COPIES)) dut (
     .clk, .reset, .port_reset('0),
     .direct_room, .frame_valid(1'b0), .frame_ready, .frame_data(128'd0), .frame_last(1'b0), .frame_meta('0),
     .service_valid(1'b0), .service_ready, .service_data(128'd0), .service_last(1'b0), .service_meta('0),

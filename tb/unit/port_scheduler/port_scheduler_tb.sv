@@ -1,6 +1,8 @@
 // Unit testbench of port_scheduler: per-port order, room, service frames, reports and port resets
 `timescale 1ns / 1ps
-module port_scheduler_tb;
+module port_scheduler_tb #(
+  parameter bit RESET_COPIES = 1'b0
+);
   import evb_pkg::*;
 
   logic clk = 0;
@@ -28,7 +30,7 @@ module port_scheduler_tb;
   frame_class_t sent_class;
   logic [PORTS-1:0] count_frame;
 
-  port_scheduler dut (
+  port_scheduler #(.RESET_COPIES(RESET_COPIES)) dut (
     .clk, .reset, .port_reset,
     .direct_room, .frame_valid, .frame_ready, .frame_data, .frame_last, .frame_meta,
     .service_valid, .service_ready, .service_data, .service_last, .service_meta, .service_class,
@@ -45,6 +47,36 @@ module port_scheduler_tb;
       $display("FAIL %0t: %s", $time, what);
     end
   endtask
+
+  // With the copies built, the sub-blocks enter and leave reset two edges after the reset input,
+  // as every core unit does in the device. unit_reset is that view, made here rather than taken
+  // from the design, so that a broken copy shows up. The segmenter model follows it.
+  logic [1:0] reset_late = '1;
+  always @(posedge clk) reset_late <= {reset_late[0], reset};
+
+  function automatic bit unit_reset();
+    return RESET_COPIES ? reset_late[1] : reset;
+  endfunction
+
+  task automatic wait_unit_reset(input bit level);
+    if (RESET_COPIES) while (reset_late[1] != level) @(negedge clk);
+  endtask
+
+  // every sub-block reset against unit_reset
+  int copy_mismatches = 0, unit_resets = 0, edges = 0;
+  logic unit_reset_before = 1;
+  always @(posedge clk) begin
+    edges++;
+    if (edges > 2) begin
+      if ({dut.input_reset, dut.port_core_reset} !== {(PORTS + 1){unit_reset()}}) begin
+        if (copy_mismatches < 5) $display("FAIL %0t: sub-block resets %b, expected %b", $time,
+          {dut.input_reset, dut.port_core_reset}, {(PORTS + 1){unit_reset()}});
+        copy_mismatches++;
+      end
+      if (unit_reset() && !unit_reset_before) unit_resets++;
+      unit_reset_before <= unit_reset();
+    end
+  end
 
   typedef byte unsigned bytes_t[$];
   typedef struct {
@@ -400,6 +432,7 @@ module port_scheduler_tb;
     for (int p = 0; p < PORTS; p++) ready_percent[p] = 70;
     repeat (5) @(posedge clk);
     reset = 0;
+    wait_unit_reset(0);
     repeat (3) @(posedge clk);
 
     // room after reset
@@ -798,6 +831,7 @@ module port_scheduler_tb;
         repeat (150) @(posedge clk);
         @(negedge clk);
         reset = 1;
+        wait_unit_reset(1);
         segmenter_reset = 1;
         repeat (3) @(negedge clk);
         for (int p = 0; p < PORTS; p++) begin
@@ -808,6 +842,7 @@ module port_scheduler_tb;
         loose.delete();
         mismatches = 0;
         reset = 0;
+        wait_unit_reset(0);
         segmenter_reset = 0;
       end
     join
@@ -904,6 +939,10 @@ module port_scheduler_tb;
       check(alternates && mismatches == 0, "turns: deferred and direct frames alternate at the port");
       ready_percent[1] = 70;
     end
+
+    check(dut.RESET_COPIES == RESET_COPIES && copy_mismatches == 0 && unit_resets > 0,
+          $sformatf("reset copies %0d: %0d cycles with a sub-block reset off its view, %0d resets seen",
+                    RESET_COPIES, copy_mismatches, unit_resets));
 
     $display("port_scheduler: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "port_scheduler unit test failed");
