@@ -1,6 +1,8 @@
 // Fresh segmenter: frames, stored packets and direct or deferred decisions against a model
 `timescale 1ns/1ps
-module tb_fresh_segmenter;
+module tb_fresh_segmenter #(
+  parameter bit RESET_COPIES = 1'b0
+);
   import evb_pkg::*;
 
   int passed = 0;
@@ -64,7 +66,37 @@ module tb_fresh_segmenter;
   fresh_frame_t fresh_frame;
   logic count_frame;
 
-  fresh_segmenter dut (.*);
+  fresh_segmenter #(.RESET_COPIES(RESET_COPIES)) dut (.*);
+
+  // With the copies built, the sub-blocks enter and leave reset two edges after the reset input,
+  // as every core unit does in the device. unit_reset is that view, made here rather than taken
+  // from the design, so that a broken copy shows up. The checkers below watch the unit through it.
+  logic [1:0] reset_late = '1;
+  always @(posedge clk) reset_late <= {reset_late[0], reset};
+
+  function automatic bit unit_reset();
+    return RESET_COPIES ? reset_late[1] : reset;
+  endfunction
+
+  task automatic wait_unit_reset(input bit level);
+    if (RESET_COPIES) while (reset_late[1] != level) @(negedge clk);
+  endtask
+
+  // every sub-block reset against unit_reset
+  int copy_mismatches = 0, unit_resets = 0, edges = 0;
+  logic unit_reset_before = 1;
+  always @(posedge clk) begin
+    edges++;
+    if (edges > 2) begin
+      if ({dut.writer_reset, dut.header_reset, dut.emit_reset} !== {3{unit_reset()}}) begin
+        if (copy_mismatches < 5) $display("FAIL %0t sub-block resets %b, expected %b", $time,
+          {dut.writer_reset, dut.header_reset, dut.emit_reset}, {3{unit_reset()}});
+        copy_mismatches++;
+      end
+      if (unit_reset() && !unit_reset_before) unit_resets++;
+      unit_reset_before <= unit_reset();
+    end
+  end
 
   // ---------------------------------------------------------------------------------------
   // Reference model
@@ -266,7 +298,7 @@ module tb_fresh_segmenter;
   logic [STORE_ADDR_W-1:0] base_queue[$];
 
   always @(posedge clk) begin
-    if (!reset) begin
+    if (!unit_reset()) begin
       // descriptor handshake
       if (event_valid && event_ready && first_after_reset) begin
         first_taken++;
@@ -313,7 +345,7 @@ module tb_fresh_segmenter;
   bit first_after_reset = 0;
   int first_taken = 0;
   always @(posedge clk)
-    if (reset) begin
+    if (unit_reset()) begin
       if (event_ready || word_ready) check(0, "event or word taken during reset");
     end else if (first_after_reset && !event_ready && event_valid && !dut.clearing)
       check(0, "event waiting after the tables were cleared");
@@ -367,7 +399,7 @@ module tb_fresh_segmenter;
 
   always @(posedge clk) begin
     cycle_count++;
-    if (!reset && fresh_valid && fresh_frame.deferred && follow_reports)
+    if (!unit_reset() && fresh_valid && fresh_frame.deferred && follow_reports)
       clear_at[fresh_frame.destination] = cycle_count + $urandom_range(0, 2);
   end
 
@@ -404,13 +436,14 @@ module tb_fresh_segmenter;
   int store_packets_started = 0;
 
   always @(posedge clk) begin
-    if (!reset && dut.emit_state == dut.EMIT_DECIDE) begin
+    // by name, because Verilator 5.046 aborts on dut.EMIT_DECIDE once the unit has non-default parameters
+    if (!unit_reset() && dut.emit_state.name() == "EMIT_DECIDE") begin
       check(reports == decisions, "report of the previous frame ahead of the next decision");
       samples.push_back('{allowed: direct_allowed, room: direct_room});
       decisions++;
     end
 
-    if (!reset && fresh_valid) begin
+    if (!unit_reset() && fresh_valid) begin
       check(reports == 0 || $time - last_report >= 50ns, "reports at least 5 cycles apart");
       last_report = $time;
       reports++;
@@ -458,17 +491,17 @@ module tb_fresh_segmenter;
   int holds_checked = 0;
 
   always @(posedge clk) begin
-    if (!reset && store_waiting) begin
+    if (!unit_reset() && store_waiting) begin
       check(store_valid && store_write == store_offered, "store beat withdrawn or changed before it was taken");
       holds_checked++;
     end
-    if (!reset && frame_waiting) begin
+    if (!unit_reset() && frame_waiting) begin
       check(frame_valid && frame_data == frame_offered && frame_last == frame_offered_last &&
             frame_meta == frame_offered_meta, "frame beat withdrawn or changed before it was taken");
       holds_checked++;
     end
-    store_waiting      = !reset && store_valid && !store_ready;
-    frame_waiting      = !reset && frame_valid && !frame_ready;
+    store_waiting      = !unit_reset() && store_valid && !store_ready;
+    frame_waiting      = !unit_reset() && frame_valid && !frame_ready;
     store_offered      = store_write;
     frame_offered      = frame_data;
     frame_offered_last = frame_last;
@@ -485,7 +518,7 @@ module tb_fresh_segmenter;
   bit frame_start = 1;
 
   always @(posedge clk) begin
-    if (!reset && store_valid && store_ready) begin
+    if (!unit_reset() && store_valid && store_ready) begin
       if (store_expected.size() == 0) check(0, "unexpected store beat");
       else begin
         packet_t e;
@@ -517,7 +550,7 @@ module tb_fresh_segmenter;
       end
     end
 
-    if (!reset && close_valid) begin
+    if (!unit_reset() && close_valid) begin
       if (close_expected.size() == 0) check(0, "unexpected close");
       else begin
         logic [STORE_ADDR_W-1:0] e;
@@ -528,7 +561,7 @@ module tb_fresh_segmenter;
       end
     end
 
-    if (reset) frame_start = 1;
+    if (unit_reset()) frame_start = 1;
     else if (frame_valid && frame_ready) begin
       if (frame_start)
         check(table_model[frame_meta.destination].enable && frame_meta.port < PORTS,
@@ -537,7 +570,7 @@ module tb_fresh_segmenter;
       frame_start = frame_last;
     end
 
-    if (!reset && frame_valid && frame_ready) begin
+    if (!unit_reset() && frame_valid && frame_ready) begin
       if (frame_expected.size() == 0) check(0, "unexpected frame beat");
       else begin
         packet_t e;
@@ -567,7 +600,7 @@ module tb_fresh_segmenter;
   bytes_t received;
   int zero_rule_seen = 0;
   always @(posedge clk)
-    if (!reset && frame_valid && frame_ready) begin
+    if (!unit_reset() && frame_valid && frame_ready) begin
       for (int i = 0; i < 16; i++) received.push_back(frame_data[127 - 8*i -: 8]);
       if (frame_last) begin
         int length, udp_length;
@@ -745,6 +778,7 @@ module tb_fresh_segmenter;
       repeat ($urandom_range(200, 3000)) @(posedge clk);
       @(negedge clk);
       reset = 1;
+      wait_unit_reset(1);
       event_queue.delete(); word_queue.delete(); allocation_wait.delete(); mtu_at_accept.delete();
       store_expected.delete(); frame_expected.delete(); close_expected.delete();
       decision_expected.delete(); samples.delete();
@@ -793,6 +827,9 @@ module tb_fresh_segmenter;
              frame_packets_checked);
     $display("decisions: %0d direct, %0d deferred (%0d disabled, %0d port 6 or 7, %0d not allowed, %0d room)",
              direct_count, deferred_count, deferred_disabled, deferred_no_port, deferred_refused, deferred_room);
+    check(dut.RESET_COPIES == RESET_COPIES && copy_mismatches == 0 && unit_resets > 0,
+          $sformatf("reset copies %0d: %0d cycles with a sub-block reset off its view, %0d resets seen",
+                    RESET_COPIES, copy_mismatches, unit_resets));
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "fresh_segmenter unit test failed");
     $finish;

@@ -1,6 +1,8 @@
 // Fresh segmenter under Icarus: no unknown control output after reset, then one event
 `timescale 1ns/1ps
-module tb_fresh_segmenter_four_state;
+module tb_fresh_segmenter_four_state #(
+  parameter bit RESET_COPIES = 1'b0
+);
   import evb_pkg::*;
 
   int passed = 0;
@@ -28,7 +30,7 @@ module tb_fresh_segmenter_four_state;
   frame_meta_t frame_meta;
   fresh_frame_t fresh_frame;
 
-  fresh_segmenter dut (
+  fresh_segmenter #(.RESET_COPIES(RESET_COPIES)) dut (
     .clk, .reset, .config_in, .table_write_valid(1'b0), .table_write,
     .event_valid, .event_ready, .event_desc, .word_valid, .word_ready, .word, .word_last,
     .allocate_ready(1'b1), .allocate_valid, .allocate_esn, .allocate_destination,
