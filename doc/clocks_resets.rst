@@ -242,18 +242,19 @@ link side board_reset_n, CONTROL bit 2 or 3, PLL_LL or     three core cycles aft
 rx p      board_reset_n, CONTROL bit 16 + p, RXC absent    three rx cycles after
 ========= ================================================ ===============================================
 
-The core reset reaches every flip-flop two registers after core_reset, so
-that it never crosses the die in the cycle it is used. The link receivers, the
-MACs, the store and the resend and credit unit each take one registered copy
-from evb_top. The index, host registers, scheduler, merger, segmenter and
-framer take core_reset itself and keep a two-register copy for each of their
-sub-blocks (parameter RESET_COPIES), and the resend and credit unit does the
-same inside for its engine, drain, intake, notice builder and free counts. No
+The core reset reaches every flip-flop at least two registers after
+core_reset, so that it never crosses the die in the cycle it is used. The link
+receivers, the MACs, the store and the resend and credit unit each take one
+registered copy from evb_top. The index, host registers, scheduler, merger,
+segmenter and framer take core_reset itself and keep a two-register copy for
+each of their sub-blocks (parameter RESET_COPIES), and the resend and credit
+unit does the same inside for its engine, drain, intake, notice builder and
+free counts, whose flip-flops therefore see the reset four registers late. No
 reset net in the core then drives more than about 730 flip-flops. Data,
 address and pipeline registers behind a valid have no reset, and every valid,
-state, counter and pointer has one. The unit testbenches build the units with
-RESET_COPIES at 0, so the copies themselves are exercised only by the
-top-level tests.
+state, counter and pointer has one. The unit testbenches of the six units with
+RESET_COPIES run both builds, and with the copies in they check every
+sub-block's reset against their own two-edge copy of the input.
 
 Every reset_sync, reset_copy, reset_pipe and sync_bit starts at its reset
 value, as the device's configuration leaves it, so a domain is in reset from the first
