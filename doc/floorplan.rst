@@ -25,10 +25,10 @@ the line FIFO's distributed RAM and every flip-flop of the port on tx_clk.
 =================  ================  ===============================================
 Region             Box (x, y)        Pins beside it
 =================  ================  ===============================================
-mac0_rx, mac1_rx   2..26, 38..62     RXC, RXD and RX_CTL of ports 0 and 1, bank 6
+mac0_rx, mac1_rx   2..40, 46..66     RXC, RXD and RX_CTL of ports 0 and 1, bank 6
                                      rows 47 to 53
-mac2_rx, mac3_rx   2..26, 26..50     ports 2 and 3, bank 7 rows 38 to 44
-mac4_rx, mac5_rx   100..124, 38..66  ports 4 and 5, bank 3 rows 47 to 56
+mac2_rx, mac3_rx   2..40, 24..45     ports 2 and 3, bank 7 rows 38 to 44
+mac4_rx, mac5_rx   86..124, 34..68   ports 4 and 5, bank 3 rows 47 to 56
 mac0_tx            2..20, 48..76     TXC, TXD and TX_CTL of port 0, bank 6 rows 56
                                      to 71
 mac1_tx            2..20, 62..90     port 1, bank 6 rows 74 to 80
@@ -76,10 +76,27 @@ legal site only in a window around where spreading left each cell. A first map w
 region of the table above, in tighter boxes and with the link regions 72% full, did not finish a
 single placer iteration in 15 minutes, where an unconstrained run takes about a minute per
 iteration. flow/floorplan.py therefore stops with an error when a region is above 60% of its
-logic sites or above its block RAM sites. In the kept map the two ports that share a receive box
-fill 39% of it. The script prints the use of every
-region, and flow/pnr.sh keeps it as floorplan.txt in the run folder and outlines the boxes in
-placement.png.
+logic sites or above its block RAM sites.
+
+Overlapping regions share their sites, so the script also spreads each region's cells evenly over
+its boxes, sums the shares of every region over each tile, and holds the worst tile to the same
+60%. The earlier map, whose receive boxes were 2..26 wide and overlapped each other and the
+transmit boxes of ports 0 and 2, passed the per-region check at 45% but summed to 102% of the LUT
+sites at tile (2, 48). On the netlist of 9c0af05 HeAP stopped on both seeds tried, each on a
+receive flip-flop that found no legal site in 10,000 attempts (port 0 on seed 1, port 4 on seed
+2), and the static placer, which has no attempt limit, stayed in its final legalisation for
+40 minutes on seeds 1 and 4 until it was stopped (seeds 2 and 3 legalised). The current map keeps
+the receive boxes of the two port pairs apart and 39 columns wide, and its worst tile is at 57%.
+With it HeAP legalised seed 2, while seed 1 stopped on a flip-flop outside every region (a
+synchronizer of the link clock monitor), which is the fill of the whole device rather than the
+map. The script prints the use of every region and the worst tile, and flow/pnr.sh keeps the
+report as floorplan.txt in the run folder and outlines the boxes in placement.png.
+
+HeAP gives up on a cell after max(10,000, n^2 / 8) attempts, n being the number of cells.
+nextpnr 0.11.1 computes n^2 in a 32-bit int, which wraps at this design's size: the netlist of
+15c54e7 got the floor of 10,000, and that of 9c0af05 got 26.9 million, so a cell without a legal
+site stalled the placer for hours instead of stopping it. flow/pnr.sh passes a divisor of
+1,000,000, which brings the limit back to 10,000 attempts.
 
 Block RAM output registers
 --------------------------

@@ -88,6 +88,7 @@ for region, region_boxes in boxes.items():
     ctx.createRectangularRegion(region, *region_boxes[0])
 
 sites = collections.defaultdict(collections.Counter)
+tile_regions = {}
 for bel in ctx.getBels():
     location = ctx.getBelLocation(bel)
     kind = str(ctx.getBelType(bel))
@@ -97,6 +98,7 @@ for bel in ctx.getBels():
             continue
         if kind in SITE_TYPES:
             sites[region][kind] += 1
+            tile_regions.setdefault((location.x, location.y), set()).add(region)
         if not inside[0]:
             ctx.addBelToRegion(region, bel)
 
@@ -136,6 +138,20 @@ for region in boxes:
             if used[region][kind] > (1.0 if kind == "DP16KD" else 0.6) * sites[region][kind]:
                 overfull.append(f"{region} {kind}")
     report.append(f"  {region:12s} " + (", ".join(parts) if parts else "no cells"))
+# Overlapping regions share their sites. Each region's cells are taken as spread evenly over its
+# boxes, and the shares of every region over a tile are summed, so that the overlap of several
+# regions is held to the same limit as one region.
+for kind in ("TRELLIS_COMB", "TRELLIS_FF"):
+    worst, worst_tile = 0.0, None
+    for tile, regions in tile_regions.items():
+        share = sum(used[region][kind] / sites[region][kind] for region in regions if sites[region][kind])
+        if share > worst:
+            worst, worst_tile = share, tile
+    if worst_tile is not None:
+        names = " ".join(sorted(region for region in tile_regions[worst_tile] if used[region][kind]))
+        report.append(f"  overlap      {kind} {100 * worst:.0f}% at {worst_tile} ({names})")
+        if worst > 0.6:
+            overfull.append(f"overlap {kind} at {worst_tile}")
 print("\n".join(report), flush=True)
 if os.environ.get("FLOORPLAN_REPORT"):
     open(os.environ["FLOORPLAN_REPORT"], "w").write("\n".join(report) + "\n")

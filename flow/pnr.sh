@@ -7,8 +7,13 @@ set -euo pipefail
 seed=$1; out=$2
 mkdir -p "$out"
 
+# HeAP gives up on a cell after max(10000, cells^2 / divisor) attempts, but nextpnr 0.11.1 squares
+# the cell count in a 32-bit int, which wraps at this design's size to 26.9 million attempts and
+# turns a cell that cannot be placed into a stall of hours. A large divisor brings the limit back
+# to 10,000, so such a run stops with the cell's name.
+options=(--placer-heap-cell-placement-timeout 1000000)
+
 # PLACER_DENSITY lowers HeAP's largest placement density (0.9 by default) to spread a congested design
-options=()
 if [[ -n "${PLACER_DENSITY:-}" ]]; then
   options+=(--placer-heap-beta "$PLACER_DENSITY")
 fi
