@@ -150,8 +150,9 @@ module notice_builder
   logic       beat_load, fetch_last;
   logic [3:0] beat_index;
 
-  // An item given in the same cycle belongs to the notice, so the send waits for it.
-  assign send_ready  = state == NOTICE_IDLE && !notice_valid && !item_accept && !reset;
+  // An item given with the send belongs to the notice, so the send waits for it. The item's
+  // valid is looked at rather than its acceptance, to keep the ring's fill off this path.
+  assign send_ready  = state == NOTICE_IDLE && !notice_valid && !refusal_item_valid && !reset;
   assign send_accept = send_valid && send_ready;
 
   // notice

@@ -177,8 +177,8 @@ module resend_credit
   // Destination table copy
 
   logic [DESTINATIONS-1:0] enabled, same_port;
+  logic [DESTINATIONS-1:0] port_member [PORTS];
   logic [PORT_W-1:0] table_port [DESTINATIONS];
-  logic [PORT_W-1:0] fresh_port [DESTINATIONS];
   logic table_update, table_enable;
 
   assign table_update = table_write_valid && table_write.table_id == TABLE_DESTINATION;
@@ -190,6 +190,14 @@ module resend_credit
     else if (table_update)
       enabled[table_write.index] <= table_enable;
 
+  // one vector per port of its enabled destinations, for the turns at the cursor
+  always_ff @(posedge clk)
+    for (int p = 0; p < PORTS; p++)
+      if (reset)
+        port_member[p] <= '0;
+      else if (table_update)
+        port_member[p][table_write.index] <= table_enable && table_write.destination.port == PORT_W'(p);
+
   // A table port is looked at only while its destination is enabled, or once a direct frame
   // has been sent to it, so it needs no reset.
   always_ff @(posedge clk)
@@ -197,16 +205,17 @@ module resend_credit
       if (table_update && table_write.index == DEST_W'(d))
         table_port[d] <= table_write.destination.port;
 
-  // a copy in distributed RAM for the notice port, read at one address
+  // copies in distributed RAM, read at one address: the notice port, and the table port and
+  // last fresh port for same_port
   (* ram_style = "distributed" *) logic [PORT_W-1:0] notice_port [DESTINATIONS];
+  (* ram_style = "distributed" *) logic [PORT_W-1:0] table_port_copy [DESTINATIONS];
+  (* ram_style = "distributed" *) logic [PORT_W-1:0] fresh_port [DESTINATIONS];
 
   always_ff @(posedge clk)
-    if (table_update)
-      notice_port[table_write.index] <= table_write.destination.port;
-
-  always_comb
-    for (int d = 0; d < DESTINATIONS; d++)
-      same_port[d] = table_port[d] == fresh_port[d];
+    if (table_update) begin
+      notice_port[table_write.index]     <= table_write.destination.port;
+      table_port_copy[table_write.index] <= table_write.destination.port;
+    end
 
   // fresh frames, one cycle late as in the credit engine
   logic fresh_held, fresh_first;
@@ -219,11 +228,26 @@ module resend_credit
 
   assign fresh_first = fresh_held && fresh_q.packet == '0;
 
-  // same_port matters only while a direct frame of the destination is queued, which has set it
+  always_ff @(posedge clk)
+    if (fresh_held)
+      fresh_port[fresh_q.destination] <= fresh_q.port;
+
+  // same_port is the table port compared with the port of the last fresh frame. We keep the
+  // result as a flag, set again whenever either port is written, instead of 64 comparators.
+  // It matters only while a direct frame of the destination is queued, which has set it.
+  logic table_same, fresh_same;
+
+  assign table_same = table_write.destination.port ==
+                      (fresh_held && fresh_q.destination == table_write.index ? fresh_q.port
+                                                                               : fresh_port[table_write.index]);
+  assign fresh_same = table_port_copy[fresh_q.destination] == fresh_q.port;
+
   always_ff @(posedge clk)
     for (int d = 0; d < DESTINATIONS; d++)
-      if (fresh_held && fresh_q.destination == DEST_W'(d))
-        fresh_port[d] <= fresh_q.port;
+      if (table_update && table_write.index == DEST_W'(d))
+        same_port[d] <= table_same;
+      else if (fresh_held && fresh_q.destination == DEST_W'(d))
+        same_port[d] <= fresh_same;
 
   // The tail is registered once here. A slot of an event that is known to be live (a queued
   // range holds its read count, a cursor event has unsent packets) gives back its whole ESN.
@@ -1051,28 +1075,34 @@ module resend_credit
     end
   end
 
-  // resend frames per port in the framer, busy at two or more
-  function automatic logic port_resends_full(input logic [PORT_W-1:0] port,
-                                             input logic [RECORDS-1:0] valid, input logic [RECORDS-1:0] resend,
-                                             input logic [RECORDS-1:0][PORT_W-1:0] ports);
-    logic [RECORDS-1:0] match;
-    for (int r = 0; r < RECORDS; r++)
-      match[r] = valid[r] && resend[r] && ports[r] == port;
-    return (match & (match - 1'b1)) != '0;
-  endfunction
-
-  logic [RECORDS-1:0][PORT_W-1:0] record_port_packed;
+  // Resend frames per port in the framer, busy at two or more. The counts follow the records'
+  // valid flags, and busy is registered from them: the issuer takes no record in the cycles
+  // before it looks at it.
+  logic [RECORD_W:0] port_resends [8];
   logic [7:0] port_resends_busy;
+  logic resend_finish;
+  logic [PORT_W-1:0] resend_finish_port;
 
-  // Registered: the issuer takes no record in the cycles before it looks at this.
+  assign resend_finish      = record_finish && record_resend[record_finish_index];
+  assign resend_finish_port = record_port[record_finish_index];
+
   always_ff @(posedge clk)
     for (int p = 0; p < 8; p++)
-      port_resends_busy[p] <= port_resends_full(PORT_W'(p), record_valid, record_resend, record_port_packed);
+      if (reset)
+        port_resends[p] <= '0;
+      else
+        port_resends[p] <= port_resends[p]
+                           + (RECORD_W+1)'(record_take_resend && new_request_resend.port == PORT_W'(p))
+                           - (RECORD_W+1)'(resend_finish && resend_finish_port == PORT_W'(p));
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < 8; p++)
+      port_resends_busy[p] <= port_resends[p] >= (RECORD_W+1)'(2);
+
   logic [RECORDS-1:0][DEST_W-1:0] record_destination_packed;
 
   always_comb
     for (int r = 0; r < RECORDS; r++) begin
-      record_port_packed[r]        = record_port[r];
       record_destination_packed[r] = record_destination[r];
     end
 
@@ -1436,48 +1466,68 @@ module resend_credit
   // The destinations of a port take turns. The scan runs over all 64, so without turns a port
   // whose fetch slot frees up would nearly always go to its lowest-numbered ready destination.
   // One that has had its step waits until every other ready destination of its port has had
-  // one, and a port starts a new round once none is left. The vector is registered, which adds
+  // one, and a port starts a new round once none is left. The turns are registered, which adds
   // a cycle of age, but the scan has moved on from the destination last served by then. The
   // step is registered before it marks its destination, for timing, which adds another.
-  logic [DESTINATIONS-1:0] served, turn_vector, port_member [PORTS];
+  logic [DESTINATIONS-1:0] served;
   logic [PORTS-1:0] round_open;
+  logic [7:0] round_open_wide;
   logic served_step;
   logic [DEST_W-1:0] served_destination;
-
-  // Only enabled destinations take turns, since the others' frames are only passed.
-  always_comb
-    for (int p = 0; p < PORTS; p++)
-      for (int d = 0; d < DESTINATIONS; d++)
-        port_member[p][d] = enabled[d] && table_port[d] == PORT_W'(p);
 
   always_ff @(posedge clk) begin
     served_step        <= cursor_state == CURSOR_STEP && step_ready && !step_from_completion && !reset;
     served_destination <= cursor_destination;
   end
 
-  // round_open and turn_vector follow reset registers, and the cursor looks at them only once
-  // the start-up clear is over, so they have no reset of their own.
+  // round_open and the turns follow reset registers, and the cursor looks at them only once the
+  // start-up clear is over, so they have no reset of their own. Only enabled destinations take
+  // turns, since the others' frames are only passed.
   always_ff @(posedge clk)
     for (int p = 0; p < PORTS; p++)
       round_open[p] <= (cursor_ready_vector & ~served & port_member[p]) != '0;
 
-  always_ff @(posedge clk)
-    for (int d = 0; d < DESTINATIONS; d++)
-      turn_vector[d] <= cursor_ready_vector[d] && !(served[d] && enabled[d] && round_open[table_port[d]]);
+  assign round_open_wide = 8'(round_open);
+
+  // Only the turn at the scan is used. We register the turns of the scanned destination and of
+  // the one after it, and take the second if the scan has moved on meanwhile.
+  function automatic logic turn(input logic [DEST_W-1:0] destination, input logic [PORT_W-1:0] port);
+    return cursor_ready_vector[destination] &&
+           !(served[destination] && enabled[destination] && round_open_wide[port]);
+  endfunction
+
+  logic [DEST_W-1:0] scan_following;
+  logic [PORT_W-1:0] scan_port, following_port;
+  logic turn_scan, turn_following, scan_moved;
+
+  assign scan_following = cursor_scan + 1'b1;
+  assign scan_port      = table_port_copy[cursor_scan];
+  assign following_port = table_port_copy[scan_following];
+
+  always_ff @(posedge clk) begin
+    turn_scan      <= turn(cursor_scan, scan_port);
+    turn_following <= turn(scan_following, following_port);
+    scan_moved     <= cursor_state == CURSOR_PICK && !probe_valid && cursor_settled && !initializing && !reset;
+  end
 
   always_ff @(posedge clk)
     if (reset)
       served <= '0;
     else
-      for (int d = 0; d < DESTINATIONS; d++)
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        logic round_closed;
+        round_closed = 1'b0;
+        for (int p = 0; p < PORTS; p++)
+          round_closed |= port_member[p][d] && !round_open[p];
         if (served_step && served_destination == DEST_W'(d))
           served[d] <= 1'b1;
-        else if (enabled[d] && !round_open[table_port[d]])
+        else if (round_closed)
           served[d] <= 1'b0;
+      end
 
   always_ff @(posedge clk) begin
     cursor_candidate <= cursor_scan;
-    cursor_eligible  <= turn_vector[cursor_scan];
+    cursor_eligible  <= scan_moved ? turn_following : turn_scan;
     cursor_settled   <= cursor_state == CURSOR_PICK && !reset && !probe_valid && !(cursor_settled && cursor_eligible);
   end
 
