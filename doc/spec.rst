@@ -512,19 +512,28 @@ when the segmenter reports it, a deferred one when its fetch is issued, and a
 store-lost one when the cursor passes it. A lost credit message is healed by
 the next one.
 
-The credit engine keeps every per-destination count in distributed RAM: the
-credit left, the frames in a direct queue, the deferred frames not yet fetched,
-the fetched frames not yet sent, the fresh frames handed to a port, and the
-cursor. It chooses one operation a cycle (a fresh frame first, then a sent
-frame, a cursor step and a credit rise), reads the counts in the next cycle and
-writes them back in the one after, and forwards counts just written to an
-operation on the same destination. The flags are taken from the counts as they
-are written, and direct_allowed a cycle later. So direct_allowed follows a fresh
-frame's report within four cycles, and the segmenter's next decision comes at
-least five cycles after the report. Sent frames wait in a 16-entry FIFO. Every
-frame has at least five beats and the ports read their queues at one beat in
-four cycles, so it never holds more than 13, and the unit testbench checks
-that bound on every run.
+The credit engine keeps the counts that direct_allowed and the cursor need in
+distributed RAM: the credit left, the frames in a direct queue, the deferred
+frames not yet fetched, the fetched frames not yet sent, and the cursor. It
+chooses one operation a cycle (a fresh frame first, then a sent frame, a cursor
+step and a credit rise), reads the counts in the next cycle and writes them
+back in the one after, and forwards counts just written to an operation on the
+same destination. The flags are taken from the counts as they are written, and
+direct_allowed a cycle later. So direct_allowed follows a fresh frame's report
+within four cycles, and the segmenter's next decision comes at least five
+cycles after the report. Sent frames wait in a 16-entry FIFO. Every frame has
+at least five beats and the ports read their queues at one beat in four cycles,
+so it never holds more than 13, and the unit testbench checks that bound on
+every run.
+
+The credit limits and the counts of fresh frames handed to a port are only
+needed by credit messages and status notices, so each sits in a block RAM of
+its own, read two cycles after its address. A credit message takes four cycles
+from its acceptance to the raised limit, and the next one is accepted after
+that. The handed counts have their own read, increment and write, and forward
+the two writes that a read misses. A status notice reads both values through
+the same read ports, in cycles that no credit message or handed frame uses,
+and is handed to the notice builder once both have arrived.
 
 Deferral
 ~~~~~~~~
@@ -959,7 +968,8 @@ EBRs each (24, where the port scheduler had 8 in all, +16). That is about 188
 of 208 EBRs, 90%, against the 67% of the customer's table. The LUT budget of
 54,700 (65%) is unchanged. As built the design uses 190 (91%) at 251a143, and 194 with the framer's
 staging buffer of 1,024 rows (+4). The index keeps a copy of its entry
-destinations (+2 over its estimate).
+destinations (+2 over its estimate), and the resend and credit unit keeps its
+credit limits and handed counts in two EBRs (+2), 13 for the unit.
 
 Contradictions
 --------------

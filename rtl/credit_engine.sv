@@ -1,11 +1,11 @@
 // Per-destination credit, direct-queue and deferral counts
 //
-// Every count that a fresh frame, a sent frame, a cursor step or a credit message changes is
-// kept per destination in distributed RAM. One operation a cycle is chosen. Its counts are read
-// into registers in the next cycle and changed and written back in the one after, with the
-// counts just written forwarded to an operation on the same destination. The flags that
-// direct_allowed and the deferred cursor need are taken from the new counts as they are
-// written, and the flag vectors and direct_allowed a cycle later.
+// The counts behind direct_allowed and the deferred cursor are kept per destination in
+// distributed RAM, and the credit limits and handed counts in block RAMs. One operation a cycle
+// is chosen. Its counts are read into registers in the next cycle and changed and written back
+// in the one after, with the counts just written forwarded to an operation on the same
+// destination. The flags are taken from the new counts as they are written, and the flag
+// vectors and direct_allowed a cycle later.
 module credit_engine
   import evb_pkg::*;
 #(
@@ -40,16 +40,17 @@ module credit_engine
   input  logic [31:0] credit_limit,
 
   output logic [DESTINATIONS-1:0] direct_allowed,
-  output logic [DESTINATIONS-1:0] credit_ok,
-  output logic [DESTINATIONS-1:0] direct_empty,
+  output logic [DESTINATIONS-1:0] fetch_open,    // credit left and no frame in a direct queue
   output logic [DESTINATIONS-1:0] pending,       // deferred frames left to fetch
   output logic [DESTINATIONS-1:0] deferred,      // deferred frames left to fetch or in flight
-  output logic [DESTINATIONS-1:0] in_flight,     // fetched frames not yet sent
+  output logic [DESTINATIONS-1:0] idle,          // no frame in a direct queue or in flight
 
   input  logic [DEST_W-1:0] cursor_destination,
   output logic [SLOT_W-1:0] cursor_slot,
   output logic [PACKET_W-1:0] cursor_packet,
+  input  logic status_request,
   input  logic [DEST_W-1:0] status_destination,
+  output logic status_valid,                     // both counts read since the request rose
   output logic [31:0] status_handed,             // fresh frames sent or passed
   output logic [31:0] status_limit
 );
@@ -127,40 +128,55 @@ module credit_engine
   logic [DEST_W:0] sent_head;
   assign sent_head = sent_memory[sent_read[$clog2(SENT_DEPTH)-1:0]];
 
-  // Credit messages: the limit only rises, and the rise goes to the engine as a delta. The old
-  // limit is registered before the subtract and the difference before the compare, and one
-  // message at a time is in these three steps.
-  (* ram_style = "distributed" *) logic [31:0] limit_memory [DESTINATIONS];
-  logic credit_read, credit_compare, credit_held, credit_take;
-  logic [DEST_W-1:0] credit_read_destination, compare_destination, credit_held_destination;
-  logic [31:0] credit_read_limit, limit_old, compare_limit, compare_delta, credit_delta;
+  // Credit messages: the limit only rises, and the rise goes to the engine as a delta. The
+  // limits are in a block RAM, whose old limit comes two cycles after the message is taken.
+  // The difference is registered before the compare, and one message at a time is in these
+  // four steps, so a read never misses the write of the message before.
+  logic credit_accept, credit_read, credit_fetch, credit_compare, credit_held, credit_take;
+  logic [DEST_W-1:0] credit_read_destination, fetch_destination, compare_destination, credit_held_destination;
+  logic [31:0] credit_read_limit, fetch_limit, limit_old, compare_limit, compare_delta, credit_delta;
   logic limit_raised;
 
-  assign credit_ready = !credit_read && !credit_compare && !credit_held && !initializing && !reset;
+  assign credit_ready  = !credit_read && !credit_fetch && !credit_compare && !credit_held && !initializing && !reset;
+  assign credit_accept = credit_valid && credit_ready;
+
+  // A status notice reads its limit in any cycle that takes no credit message and writes no
+  // limit, because a read of the address being written is undefined.
+  logic status_limit_read, status_limit_fetch, status_limit_taken;
+
+  block_ram #(.WIDTH(32), .DEPTH(DESTINATIONS)) limit_memory (
+    .clk,
+    .write_enable(initializing || limit_raised),
+    .write_address(initializing ? init_index : compare_destination),
+    .write_data(initializing ? 32'd0 : compare_limit),
+    .read_enable(1'b1), .read_address(credit_accept ? credit_destination : status_destination),
+    .read_data(limit_old));
 
   always_ff @(posedge clk) begin
-    if (credit_valid && credit_ready) begin
+    if (credit_accept) begin
       credit_read_destination <= credit_destination;
       credit_read_limit       <= credit_limit;
-      limit_old               <= limit_memory[credit_destination];
     end
-    credit_read <= credit_valid && credit_ready;
+    credit_read  <= credit_accept;
+    credit_fetch <= credit_read && !reset;
+    fetch_destination <= credit_read_destination;
+    fetch_limit       <= credit_read_limit;
+
+    status_limit_read  <= status_request && !credit_accept && !limit_raised && !initializing;
+    status_limit_fetch <= status_request && status_limit_read;
+    if (status_limit_fetch)
+      status_limit <= limit_old;
+    status_limit_taken <= status_request && (status_limit_taken || status_limit_fetch);
   end
 
   always_ff @(posedge clk) begin
-    credit_compare      <= credit_read && !reset;
-    compare_destination <= credit_read_destination;
-    compare_limit       <= credit_read_limit;
-    compare_delta       <= credit_read_limit - limit_old;
+    credit_compare      <= credit_fetch && !reset;
+    compare_destination <= fetch_destination;
+    compare_limit       <= fetch_limit;
+    compare_delta       <= fetch_limit - limit_old;
   end
 
   assign limit_raised = credit_compare && compare_delta != '0 && !compare_delta[31];
-
-  always_ff @(posedge clk)
-    if (initializing)
-      limit_memory[init_index] <= '0;
-    else if (limit_raised)
-      limit_memory[compare_destination] <= compare_limit;
 
   always_ff @(posedge clk) begin
     if (limit_raised) begin
@@ -173,8 +189,6 @@ module credit_engine
     if (reset)
       credit_held <= 1'b0;
   end
-
-  assign status_limit = limit_memory[status_destination];
 
   // One operation a cycle: fresh frames first, then sent frames, cursor steps and credit
   // rises. A fresh frame is taken straight from the port so that direct_allowed follows it in
@@ -235,16 +249,14 @@ module credit_engine
 
   // read, change and write back the counts of one destination
   (* ram_style = "distributed" *) counts_t counts_memory [DESTINATIONS];
-  (* ram_style = "distributed" *) logic [31:0] handed_memory [DESTINATIONS];
   (* ram_style = "distributed" *) cursor_t cursor_memory [DESTINATIONS];
 
   // The counts are read into registers a cycle after the choice and changed and written back
   // in the cycle after that. An operation that follows one on the same destination takes the
   // counts just written, because the RAM read missed them.
-  logic change_valid, forward_counts, forward_handed;
+  logic change_valid, forward_counts;
   operation_t change;
   counts_t counts_read, counts, counts_new, written_counts;
-  logic [31:0] handed_read, handed, handed_new, written_handed;
 
   always_ff @(posedge clk) begin
     operation_valid <= (fresh_take || sent_take || step_take || credit_take) && !reset;
@@ -253,9 +265,7 @@ module credit_engine
     change_valid    <= operation_valid && !reset;
     change          <= operation;
     counts_read     <= counts_memory[operation.destination];
-    handed_read     <= handed_memory[operation.destination];
     forward_counts  <= change_valid && change.destination == operation.destination;
-    forward_handed  <= change_valid && change.handed_up && change.destination == operation.destination;
   end
 
   always_comb begin
@@ -264,14 +274,10 @@ module credit_engine
     counts_new.direct     = counts.direct + DIRECT_W'(change.direct_up) - DIRECT_W'(change.direct_down);
     counts_new.pending    = counts.pending + PENDING_W'(change.pending_up) - PENDING_W'(change.pending_down);
     counts_new.inflight   = counts.inflight + INFLIGHT_W'(change.inflight_up) - INFLIGHT_W'(change.inflight_down);
-    handed                = forward_handed ? written_handed : handed_read;
-    handed_new            = handed + 32'd1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     written_counts <= counts_new;
-    written_handed <= handed_new;
-  end
 
   always_ff @(posedge clk)
     if (initializing)
@@ -279,11 +285,60 @@ module credit_engine
     else if (change_valid)
       counts_memory[change.destination] <= counts_new;
 
-  always_ff @(posedge clk)
-    if (initializing)
-      handed_memory[init_index] <= '0;
-    else if (change_valid && change.handed_up)
-      handed_memory[change.destination] <= handed_new;
+  // The handed counts are only read for status notices, so they have a pipeline and a block
+  // RAM of their own. A count comes two cycles after its read and is written back in that
+  // cycle. It takes the two writes that its read missed from registers, the later one first.
+  // A status notice reads in any cycle without a handed frame, the same way.
+  logic handed_up, handed_wait_up, handed_wait_status, handed_change, handed_take_status;
+  logic [DEST_W-1:0] handed_wait_destination, handed_destination, handed_last_destination;
+  logic handed_last, handed_older, handed_last_valid;
+  logic [31:0] handed_read, handed, handed_new, handed_last_value, handed_older_value;
+
+  assign handed_up = operation_valid && operation.handed_up;
+
+  block_ram #(.WIDTH(32), .DEPTH(DESTINATIONS)) handed_memory (
+    .clk,
+    .write_enable(initializing || handed_change),
+    .write_address(initializing ? init_index : handed_destination),
+    .write_data(initializing ? 32'd0 : handed_new),
+    .read_enable(1'b1), .read_address(handed_up ? operation.destination : status_destination),
+    .read_data(handed_read));
+
+  always_ff @(posedge clk) begin
+    handed_wait_up          <= handed_up && !reset;
+    handed_wait_status      <= !handed_up && status_request;
+    handed_wait_destination <= handed_up ? operation.destination : status_destination;
+
+    handed_change      <= handed_wait_up && !reset;
+    handed_take_status <= handed_wait_status && status_request;
+    handed_destination <= handed_wait_destination;
+    handed_last        <= handed_change && handed_destination == handed_wait_destination;
+    handed_older       <= handed_last_valid && handed_last_destination == handed_wait_destination;
+
+    handed_last_valid       <= handed_change && !reset;
+    handed_last_destination <= handed_destination;
+    handed_last_value       <= handed_new;
+    handed_older_value      <= handed_last_value;
+  end
+
+  always_comb begin
+    handed = handed_read;
+    if (handed_last)
+      handed = handed_last_value;
+    else if (handed_older)
+      handed = handed_older_value;
+    handed_new = handed + 32'd1;
+  end
+
+  logic status_handed_taken;
+
+  always_ff @(posedge clk) begin
+    if (handed_take_status)
+      status_handed <= handed;
+    status_handed_taken <= status_request && (status_handed_taken || handed_take_status);
+  end
+
+  assign status_valid = status_limit_taken && status_handed_taken;
 
   // The cursor is written a cycle later, from registers. The cursor reads it only after the
   // pending flag of the same operation is up, which is no sooner.
@@ -303,14 +358,15 @@ module credit_engine
       cursor_memory[cursor_write_destination] <= cursor_write_value;
 
   assign {cursor_slot, cursor_packet} = cursor_memory[cursor_destination];
-  assign status_handed = handed_memory[status_destination];
 
   // The destination's own flags are taken from the new counts as they are written, and the
   // vectors and direct_allowed a cycle later, because the vectors fan out across the unit.
   // direct_allowed then follows a fresh frame in four cycles, still ahead of the next decision,
-  // which comes at least five cycles after the report.
+  // which comes at least five cycles after the report. Each vector keeps the combination of
+  // counts that its users need, so that no per-destination logic combines them again.
   logic [DESTINATIONS-1:0] flag_select;
   logic flag_credit_ok, flag_direct_empty, flag_pending, flag_deferred, flag_in_flight;
+  logic flag_any_port, flag_same_port;
 
   always_ff @(posedge clk) begin
     flag_select       <= change_valid && !reset ? DESTINATIONS'(1) << change.destination : '0;
@@ -321,32 +377,39 @@ module credit_engine
     flag_in_flight    <= counts_new.inflight != '0;
   end
 
-  logic [DESTINATIONS-1:0] credit_ok_next, direct_empty_next, pending_next, deferred_next, in_flight_next;
+  // direct frames allowed whatever the port, and while the table port is the last fresh port
+  logic [DESTINATIONS-1:0] any_port, same_port_ok;
+  logic [DESTINATIONS-1:0] any_port_next, same_port_next;
+
+  assign flag_any_port  = flag_credit_ok && !flag_deferred && flag_direct_empty;
+  assign flag_same_port = flag_credit_ok && !flag_deferred;
 
   always_comb
     for (int d = 0; d < DESTINATIONS; d++) begin
-      credit_ok_next[d]    = flag_select[d] ? flag_credit_ok : credit_ok[d];
-      direct_empty_next[d] = flag_select[d] ? flag_direct_empty : direct_empty[d];
-      pending_next[d]      = flag_select[d] ? flag_pending : pending[d];
-      deferred_next[d]     = flag_select[d] ? flag_deferred : deferred[d];
-      in_flight_next[d]    = flag_select[d] ? flag_in_flight : in_flight[d];
+      any_port_next[d]  = flag_select[d] ? flag_any_port : any_port[d];
+      same_port_next[d] = flag_select[d] ? flag_same_port : same_port_ok[d];
     end
 
   always_ff @(posedge clk)
     if (reset) begin
-      credit_ok      <= '0;
-      direct_empty   <= '1;
+      fetch_open     <= '0;
       pending        <= '0;
       deferred       <= '0;
-      in_flight      <= '0;
+      idle           <= '1;
+      any_port       <= '0;
+      same_port_ok   <= '0;
       direct_allowed <= '0;
     end else begin
-      credit_ok      <= credit_ok_next;
-      direct_empty   <= direct_empty_next;
-      pending        <= pending_next;
-      deferred       <= deferred_next;
-      in_flight      <= in_flight_next;
-      direct_allowed <= enabled & credit_ok_next & ~deferred_next & (same_port | direct_empty_next);
+      for (int d = 0; d < DESTINATIONS; d++)
+        if (flag_select[d]) begin
+          fetch_open[d] <= flag_credit_ok && flag_direct_empty;
+          pending[d]    <= flag_pending;
+          deferred[d]   <= flag_deferred;
+          idle[d]       <= flag_direct_empty && !flag_in_flight;
+        end
+      any_port       <= any_port_next;
+      same_port_ok   <= same_port_next;
+      direct_allowed <= enabled & (any_port_next | (same_port_next & same_port));
     end
 
 endmodule

@@ -323,11 +323,13 @@ module resend_credit
   logic [31:0] newest_read_old, link_read_esn, link_esn;
   logic [DEST_W-1:0] link_read_destination, link_destination;
 
-  assign newest_read = chain_newest[newest_read_destination];
+  // One read port, which the link takes at an event's first frame and the status walk and the
+  // forced marks otherwise.
+  assign newest_read = chain_newest[fresh_first ? fresh_q.destination : newest_read_destination];
 
   always_ff @(posedge clk) begin
     link_read_step        <= fresh_first && !reset;
-    newest_read_old       <= chain_newest[fresh_q.destination];
+    newest_read_old       <= newest_read;
     newest_read_valid     <= chain_valid[fresh_q.destination];
     link_read_esn         <= fresh_q.esn;
     link_read_destination <= fresh_q.destination;
@@ -374,7 +376,7 @@ module resend_credit
   // ---------------------------------------------------------------------------------------
   // Credit engine
 
-  logic [DESTINATIONS-1:0] credit_ok, direct_empty, pending, deferred, in_flight;
+  logic [DESTINATIONS-1:0] fetch_open, pending, deferred, idle;
   logic [DESTINATIONS-1:0] engine_direct_allowed, port_moving;
   logic step_valid, step_ready, step_pass, step_fetch, step_charge, step_drop;
   logic [DEST_W-1:0] step_destination;
@@ -385,6 +387,7 @@ module resend_credit
   logic [SLOT_W-1:0] cursor_slot;
   logic [PACKET_W-1:0] cursor_packet;
   logic [31:0] status_handed, status_limit;
+  logic status_request, status_valid;
   message_item_t item, item_q;
 
   credit_engine #(.PACKET_W(PACKET_W)) engine (
@@ -394,9 +397,9 @@ module resend_credit
     .step_valid, .step_ready, .step_destination, .step_pass, .step_fetch, .step_charge, .step_drop,
     .step_cursor_slot, .step_cursor_packet,
     .credit_valid, .credit_ready, .credit_destination(item_q.destination), .credit_limit(item_q.value),
-    .direct_allowed(engine_direct_allowed), .credit_ok, .direct_empty, .pending, .deferred, .in_flight,
+    .direct_allowed(engine_direct_allowed), .fetch_open, .pending, .deferred, .idle,
     .cursor_destination(cursor_read_destination), .cursor_slot, .cursor_packet,
-    .status_destination, .status_handed, .status_limit);
+    .status_request, .status_destination, .status_valid, .status_handed, .status_limit);
 
   // A destination's frames go to one port at a time. A frame for another port waits until the
   // last port has sent every frame of the destination: a direct frame is deferred, and a fetch
@@ -414,7 +417,7 @@ module resend_credit
     .fresh_valid(fresh_valid && !fresh_frame.deferred), .fresh_destination(fresh_frame.destination),
     .fresh_port(fresh_frame.port),
     .fetch_valid(record_take_cursor), .fetch_destination(cursor_destination), .fetch_port,
-    .idle(direct_empty & ~in_flight), .fetch_settling, .settling_destination,
+    .idle, .fetch_settling, .settling_destination,
     .frame_entered(port_frame_entered), .frame_left(port_frame_left), .port_reset,
     .busy(egress_busy), .route(egress_route));
 
@@ -1459,56 +1462,37 @@ module resend_credit
 
   // A disabled destination's frames are only passed, so it needs no credit.
   logic [DESTINATIONS-1:0] cursor_ready_vector;
-  assign cursor_ready_vector = pending & (~enabled | (credit_ok & direct_empty & ~move_waiting));
+  assign cursor_ready_vector = pending & (~enabled | (fetch_open & ~move_waiting));
   logic cursor_settled;
   logic [DEST_W-1:0] cursor_candidate;
 
   // The destinations of a port take turns. The scan runs over all 64, so without turns a port
   // whose fetch slot frees up would nearly always go to its lowest-numbered ready destination.
   // One that has had its step waits until every other ready destination of its port has had
-  // one, and a port starts a new round once none is left. The turns are registered, which adds
-  // a cycle of age, but the scan has moved on from the destination last served by then. The
-  // step is registered before it marks its destination, for timing, which adds another.
+  // one, and a port starts a new round once none is left. The step is registered before it
+  // marks its destination, for timing, which adds a cycle of age, but the scan has moved on
+  // from the destination last served by then.
   logic [DESTINATIONS-1:0] served;
   logic [PORTS-1:0] round_open;
   logic [7:0] round_open_wide;
   logic served_step;
   logic [DEST_W-1:0] served_destination;
+  logic [PORT_W-1:0] scan_port;
 
   always_ff @(posedge clk) begin
     served_step        <= cursor_state == CURSOR_STEP && step_ready && !step_from_completion && !reset;
     served_destination <= cursor_destination;
   end
 
-  // round_open and the turns follow reset registers, and the cursor looks at them only once the
-  // start-up clear is over, so they have no reset of their own. Only enabled destinations take
-  // turns, since the others' frames are only passed.
+  // round_open follows reset registers, and the cursor looks at it only once the start-up clear
+  // is over, so it has no reset of its own. Only enabled destinations take turns, since the
+  // others' frames are only passed.
   always_ff @(posedge clk)
     for (int p = 0; p < PORTS; p++)
       round_open[p] <= (cursor_ready_vector & ~served & port_member[p]) != '0;
 
   assign round_open_wide = 8'(round_open);
-
-  // Only the turn at the scan is used. We register the turns of the scanned destination and of
-  // the one after it, and take the second if the scan has moved on meanwhile.
-  function automatic logic turn(input logic [DEST_W-1:0] destination, input logic [PORT_W-1:0] port);
-    return cursor_ready_vector[destination] &&
-           !(served[destination] && enabled[destination] && round_open_wide[port]);
-  endfunction
-
-  logic [DEST_W-1:0] scan_following;
-  logic [PORT_W-1:0] scan_port, following_port;
-  logic turn_scan, turn_following, scan_moved;
-
-  assign scan_following = cursor_scan + 1'b1;
-  assign scan_port      = table_port_copy[cursor_scan];
-  assign following_port = table_port_copy[scan_following];
-
-  always_ff @(posedge clk) begin
-    turn_scan      <= turn(cursor_scan, scan_port);
-    turn_following <= turn(scan_following, following_port);
-    scan_moved     <= cursor_state == CURSOR_PICK && !probe_valid && cursor_settled && !initializing && !reset;
-  end
+  assign scan_port       = table_port_copy[cursor_scan];
 
   always_ff @(posedge clk)
     if (reset)
@@ -1527,7 +1511,8 @@ module resend_credit
 
   always_ff @(posedge clk) begin
     cursor_candidate <= cursor_scan;
-    cursor_eligible  <= scan_moved ? turn_following : turn_scan;
+    cursor_eligible  <= cursor_ready_vector[cursor_scan] &&
+                        !(served[cursor_scan] && enabled[cursor_scan] && round_open_wide[scan_port]);
     cursor_settled   <= cursor_state == CURSOR_PICK && !reset && !probe_valid && !(cursor_settled && cursor_eligible);
   end
 
@@ -1582,7 +1567,8 @@ module resend_credit
   assign walk_destination = cursor_destination;
   assign walk_head        = walk_esn;
   assign notice_want_status      = cursor_state == WALK_NOTICE;
-  assign status_send_give        = cursor_state == WALK_NOTICE;
+  assign status_request          = cursor_state == WALK_NOTICE;
+  assign status_send_give        = cursor_state == WALK_NOTICE && status_valid;
   assign status_send_destination = cursor_destination;
   assign status_destination      = cursor_destination;
   assign status_body_next        = {walk_esn, walk_sent - 16'd1, 16'd0, status_handed - 32'd1, status_limit};
@@ -1678,16 +1664,17 @@ module resend_credit
           cursor_state <= CURSOR_PICK;
 
       // status walk from the oldest event that may still be unreleased
-      WALK_START: begin
-        walk_esn    <= chain_head[cursor_destination];
-        walk_newest <= newest_read;
-        if (walk_chain_valid)
-          cursor_state <= WALK_LOOKUP;
-        else begin
-          probe_valid  <= 1'b0;
-          cursor_state <= CURSOR_PICK;
+      WALK_START:
+        if (!fresh_first) begin
+          walk_esn    <= chain_head[cursor_destination];
+          walk_newest <= newest_read;
+          if (walk_chain_valid)
+            cursor_state <= WALK_LOOKUP;
+          else begin
+            probe_valid  <= 1'b0;
+            cursor_state <= CURSOR_PICK;
+          end
         end
-      end
 
       WALK_LOOKUP:
         if (lookup_grant_cursor)
@@ -1976,7 +1963,7 @@ module resend_credit
     force_candidate <= force_scan;
   end
 
-  assign force_load = force_hit && release_free && !item_release && cursor_state != WALK_START;
+  assign force_load = force_hit && release_free && !item_release && cursor_state != WALK_START && !fresh_first;
 
   always_ff @(posedge clk)
     if (reset) begin
