@@ -481,6 +481,11 @@ so an accepted range always finds a place. The refused ranges of one report go
 back in one refusal notice. Resends consume no credit, because the destination
 kept room for what it reports missing.
 
+The notice builder makes a notice one 16-bit word a cycle, first over the
+headers and the body for the checksums and then into the frame, so a notice
+leaves at one beat in eight cycles. The largest refusal notice (16 ranges,
+242 bytes) holds the service stream for 128 cycles, 1.7 us.
+
 A report whose first range finds its destination's queue empty is *new*, and
 new reports wait in a FIFO in arrival order. The unit serves the oldest new
 report first, then the other queued ranges round robin over destinations,

@@ -1,11 +1,11 @@
 // Refusal and status notice frames
 //
-// Refusal items are kept in a 32-item ring, split into even and odd banks so that the two
-// items a frame beat can span are read in the same cycle, and their checksum words are summed
-// as they arrive. A send takes the items given so far, reads the destination's addresses from
-// the own table copy and sums both headers one word a step. The frame then leaves in 128-bit
-// beats through a fetch stage and the output register, while the items of the next notice can
-// already be given.
+// Refusal items are kept in a 32-item ring, and their checksum words are summed as they
+// arrive. A send takes the items given so far and reads the destination's addresses from the
+// own table copy. The frame is then made one 16-bit word a cycle by a single word selector,
+// twice: once over the headers and the body into the checksums, and once into a shift
+// register that hands each full 128-bit beat to the output register. The items of the next
+// notice can already be given meanwhile.
 module notice_builder
   import evb_pkg::*;
 (
@@ -37,9 +37,17 @@ module notice_builder
 );
 
   localparam int NOTICE_ITEMS_MAX = 16;
-  localparam int PREPARE_STEPS = 19;
   localparam logic [7:0] TTL = 8'd64;
   localparam logic [7:0] PROTOCOL_UDP = 8'd17;
+
+  // frame words: headers up to 24, the body from 25 (frame byte 50)
+  localparam logic [6:0] WORD_IP_FIRST    = 7'd7;
+  localparam logic [6:0] WORD_IP_CHECKSUM = 7'd12;
+  localparam logic [6:0] WORD_IP_LAST     = 7'd16;
+  localparam logic [6:0] WORD_UDP_FIRST   = 7'd13;     // pseudo header from the source IP
+  localparam logic [6:0] WORD_UDP_LENGTH  = 7'd19;     // counted twice, also in the pseudo header
+  localparam logic [6:0] WORD_UDP_CHECKSUM = 7'd20;
+  localparam logic [6:0] WORD_BODY        = 7'd25;
 
   typedef struct packed {
     logic [31:0] esn;
@@ -94,8 +102,7 @@ module notice_builder
   // ---------------------------------------------------------------------------------------
   // Refusal item ring and running sums of the items being collected
 
-  refusal_t even_items [NOTICE_ITEMS_MAX];
-  refusal_t odd_items [NOTICE_ITEMS_MAX];
+  (* ram_style = "distributed" *) refusal_t ring [2 * NOTICE_ITEMS_MAX];
   logic [4:0] fill_position, collect_start;
   logic [4:0] collect_count;
   logic       item_accept, send_accept;
@@ -107,12 +114,8 @@ module notice_builder
   assign item_accept        = refusal_item_valid && refusal_item_ready;
 
   always_ff @(posedge clk)
-    if (item_accept) begin
-      if (fill_position[0])
-        odd_items[fill_position[4:1]] <= '{refusal_esn, refusal_first, refusal_last, refusal_reason};
-      else
-        even_items[fill_position[4:1]] <= '{refusal_esn, refusal_first, refusal_last, refusal_reason};
-    end
+    if (item_accept)
+      ring[fill_position] <= '{refusal_esn, refusal_first, refusal_last, refusal_reason};
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -147,8 +150,6 @@ module notice_builder
 
   typedef enum logic [1:0] {NOTICE_IDLE, NOTICE_PREPARE, NOTICE_FOLD, NOTICE_SEND} notice_state_t;
   notice_state_t state;
-  logic       beat_load, fetch_last;
-  logic [3:0] beat_index;
 
   // An item given with the send belongs to the notice, so the send waits for it. The item's
   // valid is looked at rather than its acceptance, to keep the ring's fill off this path.
@@ -176,12 +177,14 @@ module notice_builder
   // lengths
   logic [15:0]  udp_length, ip_length;
   logic [10:0]  frame_bytes;
+  logic [6:0]   word_end;
   logic [3:0]   final_beat;
   logic [7:0]   message_type, message_count;
 
   assign udp_length    = 16'd16 + 16'(body_bytes);
   assign ip_length     = 16'd36 + 16'(body_bytes);
   assign frame_bytes   = 11'd50 + 11'(body_bytes);
+  assign word_end      = WORD_BODY + 7'(body_bytes[7:1]);
   assign message_type  = status ? MSG_STATUS : MSG_REFUSAL;
   assign message_count = status ? 8'd1 : 8'(items);
 
@@ -209,65 +212,125 @@ module notice_builder
     end
 
   // ---------------------------------------------------------------------------------------
-  // Header checksums, one word a step into the UDP sum, the IP sum or both
+  // Frame words
 
-  logic [4:0]  step;
+  logic [6:0]  word_index;
+  logic [2:0]  item_word;            // word of the item, six to an item
+  logic [4:0]  item_position;
   logic [2:0]  body_word;
+  logic [15:0] word;
+  logic [15:0] ip_checksum, udp_checksum;
+  refusal_t    item;
+
+  assign item      = ring[item_position];
+  assign body_word = 3'(word_index - WORD_BODY);
+
+  always_comb begin
+    word = '0;
+    if (word_index >= word_end)
+      word = '0;
+    else if (word_index < WORD_BODY)
+      case (word_index[4:0])
+        5'd0:  word = destination_mac[47:32];
+        5'd1:  word = destination_mac[31:16];
+        5'd2:  word = destination_mac[15:0];
+        5'd3:  word = source.mac[47:32];
+        5'd4:  word = source.mac[31:16];
+        5'd5:  word = source.mac[15:0];
+        5'd6:  word = 16'h0800;
+        5'd7:  word = 16'h4500;
+        5'd8:  word = ip_length;
+        5'd10: word = 16'h4000;
+        5'd11: word = {TTL, PROTOCOL_UDP};
+        5'd12: word = ip_checksum;
+        5'd13: word = source.ip[31:16];
+        5'd14: word = source.ip[15:0];
+        5'd15: word = destination_ip[31:16];
+        5'd16: word = destination_ip[15:0];
+        5'd17: word = source_udp;
+        5'd18: word = destination_udp;
+        5'd19: word = udp_length;
+        5'd20: word = udp_checksum;
+        5'd21: word = {message_type, MSG_VERSION};
+        5'd22: word = {epoch, message_count};
+        5'd23: word = {2'b00, destination, 8'h00};
+        default: word = '0;
+      endcase
+    else if (status)
+      word = body[127 - 16*int'(body_word) -: 16];
+    else
+      case (item_word)
+        3'd0:    word = item.esn[31:16];
+        3'd1:    word = item.esn[15:0];
+        3'd2:    word = item.first;
+        3'd3:    word = item.last;
+        3'd4:    word = {item.reason, 8'h00};
+        default: word = '0;
+      endcase
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Checksums, one header or status body word a step into the UDP sum, the IP sum or both,
+  // then the five item sums of a refusal
+
+  logic [2:0]  sum_step;
   logic [20:0] udp_term, udp_term_held;
   logic [15:0] ip_term, ip_term_held;
-  logic        term_held;
+  logic        term_held, prepare_items, prepare_done;
   logic [25:0] udp_sum;
   logic [19:0] ip_sum;
   logic [1:0]  fold_phase;
   logic [16:0] udp_fold, ip_fold;
-  logic [15:0] udp_checksum, ip_checksum;
 
-  assign table_read_address = {destination, step[1:0]};
-  assign body_word          = 3'(step - 5'd11);
+  // table words arrive two cycles after their address
+  assign table_read_address = {destination, word_index[1:0] - 2'd3};
+
+  assign prepare_items = !status && word_index == WORD_BODY;
+  assign prepare_done  = status ? word_index == word_end - 7'd1 : prepare_items && sum_step == 3'd4;
 
   always_comb begin
     udp_term = '0;
     ip_term  = '0;
-    case (step)
-      5'd0:  begin udp_term = 21'(udp_length);        ip_term = ip_length; end
-      5'd1:  begin udp_term = 21'(udp_length);        ip_term = source.ip[31:16]; end
-      5'd2:  begin udp_term = 21'(source_udp);        ip_term = source.ip[15:0]; end
-      5'd3:  udp_term = 21'({message_type, MSG_VERSION});
-      5'd4:  udp_term = 21'({epoch, message_count});
-      5'd5:  udp_term = 21'({2'b00, destination, 8'h00});
-      5'd6:  udp_term = 21'(source.ip[31:16]);
-      5'd7:  udp_term = 21'(source.ip[15:0]);
-      5'd8:  begin udp_term = 21'(destination_ip[31:16]); ip_term = destination_ip[31:16]; end
-      5'd9:  begin udp_term = 21'(destination_ip[15:0]);  ip_term = destination_ip[15:0]; end
-      5'd10: udp_term = 21'(destination_udp);
-      default:
-        if (status)
-          udp_term = 21'(body[127 - 16*int'(body_word) -: 16]);
-        else
-          case (step)
-            5'd11:   udp_term = 21'(sum_esn_high);
-            5'd12:   udp_term = 21'(sum_esn_low);
-            5'd13:   udp_term = 21'(sum_first);
-            5'd14:   udp_term = 21'(sum_last);
-            5'd15:   udp_term = {1'b0, sum_reason, 8'h00};
-            default: udp_term = '0;
-          endcase
-    endcase
+    if (prepare_items)
+      case (sum_step)
+        3'd0:    udp_term = 21'(sum_esn_high);
+        3'd1:    udp_term = 21'(sum_esn_low);
+        3'd2:    udp_term = 21'(sum_first);
+        3'd3:    udp_term = 21'(sum_last);
+        default: udp_term = {1'b0, sum_reason, 8'h00};
+      endcase
+    else begin
+      if (word_index <= WORD_IP_LAST && word_index != WORD_IP_CHECKSUM)
+        ip_term = word;
+      if (word_index == WORD_UDP_LENGTH)
+        udp_term = {4'd0, word, 1'b0};
+      else if (word_index >= WORD_UDP_FIRST && word_index != WORD_UDP_CHECKSUM)
+        udp_term = 21'(word);
+    end
   end
 
-  // table words arrive two cycles after their address
   always_ff @(posedge clk)
     if (state == NOTICE_PREPARE)
-      case (step)
-        5'd2:    destination_mac[47:16] <= table_read_data;
-        5'd3:    {destination_mac[15:0], destination_udp} <= table_read_data;
-        5'd4:    destination_ip <= table_read_data;
+      case (word_index)
+        7'd9:    destination_mac[47:16] <= table_read_data;
+        7'd10:   {destination_mac[15:0], destination_udp} <= table_read_data;
+        7'd11:   destination_ip <= table_read_data;
         default: ;
       endcase
 
-  // The reset comes last, so that the sums and the steps carry none.
+  // ---------------------------------------------------------------------------------------
+  // Sequence and frame beats
+
+  logic [111:0] assembly;             // the words of the beat so far
+  logic         beat_full, advance, beat_last;
+
+  assign beat_full = word_index[2:0] == 3'd7;
+  assign beat_last = word_index[6:3] == final_beat;
+  assign advance   = state == NOTICE_SEND && !(beat_full && notice_valid && !notice_ready);
+
+  // The reset comes last, so that the sums, the words and the steps carry none.
   always_ff @(posedge clk) begin
-    term_held <= state == NOTICE_PREPARE && step < 5'(PREPARE_STEPS);
+    term_held     <= state == NOTICE_PREPARE;
     udp_term_held <= udp_term;
     ip_term_held  <= ip_term;
     if (term_held) begin
@@ -275,181 +338,80 @@ module notice_builder
       ip_sum  <= ip_sum + 20'(ip_term_held);
     end
 
+    if (advance) begin
+      assembly   <= {assembly[95:0], word};
+      word_index <= word_index + 7'd1;
+      if (word_index >= WORD_BODY) begin
+        item_word <= item_word == 3'd5 ? 3'd0 : item_word + 3'd1;
+        if (item_word == 3'd5)
+          item_position <= item_position + 5'd1;
+      end
+    end
+
+    if (advance && beat_full) begin
+      notice_data  <= {assembly, word};
+      notice_last  <= beat_last;
+      notice_valid <= 1'b1;
+    end else if (notice_ready)
+      notice_valid <= 1'b0;
+
     case (state)
       NOTICE_IDLE:
         if (send_accept && (send_status || collect_count != '0)) begin
-          step    <= '0;
-          udp_sum <= 26'(PROTOCOL_UDP);
-          ip_sum  <= 20'h0C511;             // 0x4500 + 0x4000 + 0x4011
-          state   <= NOTICE_PREPARE;
+          word_index <= WORD_IP_FIRST;
+          sum_step   <= '0;
+          udp_sum    <= 26'(PROTOCOL_UDP);
+          ip_sum     <= '0;
+          state      <= NOTICE_PREPARE;
         end
 
       NOTICE_PREPARE:
-        if (step == 5'(PREPARE_STEPS)) begin
+        if (prepare_done) begin
           fold_phase <= '0;
           state      <= NOTICE_FOLD;
-        end else
-          step <= step + 5'd1;
+        end else if (prepare_items)
+          sum_step <= sum_step + 3'd1;
+        else
+          word_index <= word_index + 7'd1;
 
+      // the last term is added in the first fold cycle, which only reads the sums in the next
       NOTICE_FOLD: begin
         fold_phase <= fold_phase + 2'd1;
         case (fold_phase)
-          2'd0: begin
+          2'd0: ;
+          2'd1: begin
             udp_fold <= {1'b0, udp_sum[15:0]} + 17'(udp_sum[25:16]);
             ip_fold  <= {1'b0, ip_sum[15:0]} + 17'(ip_sum[19:16]);
           end
-          2'd1: begin
+          2'd2: begin
             udp_fold <= 17'(udp_fold[15:0] + 16'(udp_fold[16]));
             ip_fold  <= 17'(ip_fold[15:0] + 16'(ip_fold[16]));
           end
           default: begin
-            final_beat   <= 4'((frame_bytes - 11'd1) >> 4);
-            udp_checksum <= udp_fold[15:0] == 16'hFFFF ? 16'hFFFF : ~udp_fold[15:0];
-            ip_checksum  <= ~ip_fold[15:0];
-            state        <= NOTICE_SEND;
+            final_beat    <= 4'((frame_bytes - 11'd1) >> 4);
+            udp_checksum  <= udp_fold[15:0] == 16'hFFFF ? 16'hFFFF : ~udp_fold[15:0];
+            ip_checksum   <= ~ip_fold[15:0];
+            word_index    <= '0;
+            item_word     <= '0;
+            item_position <= item_start;
+            state         <= NOTICE_SEND;
           end
         endcase
       end
 
       NOTICE_SEND:
-        if (beat_load && fetch_last)
+        if (advance && beat_full && beat_last)
           state <= NOTICE_IDLE;
 
       default: state <= NOTICE_IDLE;
     endcase
 
     if (reset) begin
-      state     <= NOTICE_IDLE;
-      term_held <= 1'b0;
-    end
-  end
-
-  // ---------------------------------------------------------------------------------------
-  // Frame beats, fetched a stage ahead of the output register
-
-  localparam int SELECT_ETHERNET = 0;
-  localparam int SELECT_IP = 1;
-  localparam int SELECT_UDP = 2;
-  localparam int SELECT_STATUS_HIGH = 3;
-  localparam int SELECT_STATUS_LOW = 4;
-  localparam int SELECT_ITEMS = 5;         // phases 0 to 2 at SELECT_ITEMS + phase
-  localparam int SELECTS = 8;
-
-  logic [1:0] phase;                     // body beat mod 3
-  logic [4:0] position, offset;          // ring position of the first item in the beat, and its rank
-  logic [3:0] even_row;
-  refusal_t   even_item, odd_item, first_item, second_item;
-  logic       fetch_load, fetch_valid, fetch_done;
-  logic [SELECTS-1:0] fetch_select;
-  refusal_t   fetch_first, fetch_second;
-
-  assign beat_load  = fetch_valid && (!notice_valid || notice_ready);
-  assign fetch_load = state == NOTICE_SEND && !fetch_done && (!fetch_valid || beat_load);
-
-  // fetch
-
-  // A beat holds parts of items position and position + 1, one from each bank.
-  assign even_row  = position[4:1] + 4'(position[0]);
-  assign even_item = even_items[even_row];
-  assign odd_item  = odd_items[position[4:1]];
-
-  always_comb begin
-    first_item  = position[0] ? odd_item : even_item;
-    second_item = position[0] ? even_item : odd_item;
-    if (offset >= items)
-      first_item = '0;
-    if (offset + 5'd1 >= items)
-      second_item = '0;
-  end
-
-  always_ff @(posedge clk)
-    if (state != NOTICE_SEND) begin
-      beat_index <= '0;
-      phase      <= '0;
-      position   <= item_start;
-      offset     <= '0;
-      fetch_done <= 1'b0;
-    end else if (fetch_load) begin
-      beat_index <= beat_index + 4'd1;
-      fetch_done <= beat_index == final_beat;
-      if (beat_index >= 4'd3) begin
-        phase    <= phase == 2'd2 ? 2'd0 : phase + 2'd1;
-        position <= position + (phase == 2'd2 ? 5'd2 : 5'd1);
-        offset   <= offset + (phase == 2'd2 ? 5'd2 : 5'd1);
-      end
-    end
-
-  always_ff @(posedge clk)
-    if (reset)
-      fetch_valid <= 1'b0;
-    else if (fetch_load)
-      fetch_valid <= 1'b1;
-    else if (beat_load)
-      fetch_valid <= 1'b0;
-
-  always_ff @(posedge clk)
-    if (fetch_load) begin
-      fetch_select <= '0;
-      case (beat_index)
-        4'd0:    fetch_select[SELECT_ETHERNET] <= 1'b1;
-        4'd1:    fetch_select[SELECT_IP] <= 1'b1;
-        4'd2:    fetch_select[SELECT_UDP] <= 1'b1;
-        default:
-          if (status)
-            fetch_select[beat_index == 4'd3 ? SELECT_STATUS_HIGH : SELECT_STATUS_LOW] <= 1'b1;
-          else
-            fetch_select[SELECT_ITEMS + int'(phase)] <= 1'b1;
-      endcase
-      fetch_first  <= first_item;
-      fetch_second <= second_item;
-      fetch_last   <= beat_index == final_beat;
-    end
-
-  // output
-
-  logic [95:0]  first_bytes;
-  logic [79:0]  second_head;
-  logic [127:0] beat_candidate [SELECTS];
-  logic [127:0] beat;
-
-  // twelve bytes an item: ESN, first, last, reason, three zero bytes
-  assign first_bytes = {fetch_first, 24'd0};
-  assign second_head = {fetch_second, 8'd0};
-
-  // The body starts at frame byte 50, so four items fill three beats. A first phase beat
-  // starts with two zero bytes, the message header's last ones or the previous item's.
-  assign beat_candidate[SELECT_ETHERNET]    = {destination_mac, source.mac, 16'h0800, 8'h45, 8'h00};
-  assign beat_candidate[SELECT_IP]          = {ip_length, 16'h0000, 16'h4000, TTL, PROTOCOL_UDP, ip_checksum,
-                                               source.ip, destination_ip[31:16]};
-  assign beat_candidate[SELECT_UDP]         = {destination_ip[15:0], source_udp, destination_udp, udp_length,
-                                               udp_checksum, message_type, MSG_VERSION, epoch, message_count,
-                                               2'b00, destination, 8'h00};
-  assign beat_candidate[SELECT_STATUS_HIGH] = {16'd0, body[127:16]};
-  assign beat_candidate[SELECT_STATUS_LOW]  = {body[15:0], 112'd0};
-  assign beat_candidate[SELECT_ITEMS]       = {16'd0, first_bytes, second_head[79:64]};
-  assign beat_candidate[SELECT_ITEMS + 1]   = {first_bytes[79:0], second_head[79:32]};
-  assign beat_candidate[SELECT_ITEMS + 2]   = {first_bytes[47:0], second_head};
-
-  always_comb begin
-    beat = '0;
-    for (int k = 0; k < SELECTS; k++)
-      if (fetch_select[k])
-        beat = beat | beat_candidate[k];
-  end
-
-  always_ff @(posedge clk)
-    if (reset)
+      state        <= NOTICE_IDLE;
+      term_held    <= 1'b0;
       notice_valid <= 1'b0;
-    else if (beat_load)
-      notice_valid <= 1'b1;
-    else if (notice_ready)
-      notice_valid <= 1'b0;
-
-  always_ff @(posedge clk)
-    if (beat_load) begin
-      notice_data <= beat;
-      notice_last <= fetch_last;
     end
+  end
 
   assign notice_meta = {port, destination, SLOT_W'(0), frame_bytes};
 
