@@ -41,7 +41,7 @@ Runs outside CI:
 |---|---|
 | `make model` | both Murphi models with rumur (Debian package `rumur`), about 10 minutes |
 | `make ooc` | every unit placed and routed alone against a target a third above its clock |
-| `make pnr SEED=n` | placement and routing of the whole device for one seed (2 by default), HeAP and router1, with the floorplan, four to five hours (`EXPLORE=1` lets a run that misses timing write its reports, `FLOORPLAN=none` places without it, `PLACER` and `ROUTER` choose others; the routed run of the table used `PLACER=static`, which does not legalise the netlist after the reset trim) |
+| `make pnr SEED=n` | placement and routing of the whole device for one seed (2 by default), HeAP and router1, with the floorplan, four to five hours (`EXPLORE=1` lets a run that misses timing write its reports, `FLOORPLAN=none` places without it, `PLACER` and `ROUTER` choose others; the routed run of the table used `PLACER=static` and the floorplan of its commit, and the static placer can stay in its final legalisation without limit on some seeds) |
 | `make seeds` | four seeds side by side |
 | `make fullrate` | the full-rate runs in Verilator (`tb/fullrate`), 16 links at line rate: the 14 cases of tests/cases/fullrate side by side (DR-1 and DR-9 at MTU 1500 and 576, the credit pauses, a store wrap, the line-rate outage and dead links), about 1.5 hours |
 | `make bitstream` | ecppack of the routed seed |
@@ -55,13 +55,13 @@ Runs outside CI:
 | pin plan and pin file | every port pinned and checked; nextpnr accepts every I/O cell, PLL input route and edge clock | runs/io_check.rst, `make pins` at 72d48f8 |
 | protocol models | both models complete every configuration, the index pipeline model as built; every planted protocol and pipeline bug found | runs/model.rst, `make model` at 8c99435 |
 | RTL | every unit of the requirements, connected at the top level: link receivers, merger, segmenter with deferral, packet index, store controller and SRAM sequencer, store-read framer, resend and credit unit with control intake and notice builder, port scheduler with the service path, six MACs, host registers, clocks and resets | rtl/ |
-| unit testbenches | 16 of 16 pass | `make unit`, CI check at 2cb8a8e |
-| top-level testbench | 19 tests and the model check pass: smoke, drift, errors, largest, wrap, resets, mtu576, resend, release, credit, deferral, status, sram_reset, outage, dr4, epoch, disable, egress, first_cycle (15,006 checks), with the five invariants asserted on every run; smoke also from random start values on three seeds | `make top`, `make randinit`, CI check at 2cb8a8e |
-| planted faults | 8 of 8 active faults caught, 1 equivalent listed | `make mutants`, CI check at 2cb8a8e |
-| whole-design synthesis | 48,970 LUT4 and 4,523 CCU2C (58,016 LUT4 with carries, 69%), 892 16x4 distributed RAMs, 44,984 FF, 194 DP16KD (93%), 4 PLL; per unit against the requirement's table: `tools/unit_utilization.py` | `make synth` at dc95767 |
-| CI | `bash .ci/run` on a clean clone passed, 9 of 9 stages, in 1,574 s (26 min) beside placement and full-rate runs | clone of 2cb8a8e |
+| unit testbenches | 16 of 16 pass; the six units with reset copies run with and without them, and the framer's fetch limit has its own checks | `make unit`, CI check at f69732b |
+| top-level testbench | 19 tests and the model check pass: smoke, drift, errors, largest, wrap, resets, mtu576, resend, release, credit, deferral, status, sram_reset, outage, dr4, epoch, disable, egress, first_cycle (15,024 checks), with the five invariants asserted on every run; smoke also from random start values on three seeds | `make top`, `make randinit`, CI check at f69732b |
+| planted faults | 8 of 8 active faults caught, 1 equivalent listed | `make mutants`, CI check at f69732b |
+| whole-design synthesis | 48,073 LUT4 and 4,486 CCU2C (57,045 LUT4 with carries, 68%), 745 16x4 distributed RAMs, 46,157 FF, 196 DP16KD (94%), 4 PLL; per unit against the requirement's table: `tools/unit_utilization.py` | `make synth` in the CI check of f69732b |
+| CI | `bash .ci/run` on a clean clone passed, 9 of 9 stages, in 1,670 s (28 min) beside placement and full-rate runs | clone of f69732b |
 | units out of context | every unit meets a third above its clocks; the resend and credit unit 113.5 and 109.6 MHz on seeds 1 and 2 (100 asked) | `flow/ooc.sh` at c75290d for the resend and credit unit, the other units at 50f4b7a, `make ooc` at 8d0bf65 (runs/ooc_units.rst) |
-| full-rate runs | DR-1 met: clustered table, no resends, 3.72 Gb/s of fresh data at MTU 1500 and 576, every event delivered, no throttle. Spread table at MTU 1500: full load and 1.27 Gb/s of resends, every event delivered. Throttle hold after a 10 ms pause shown with a lowered throttle level. Line-rate outage (DR-10) and dead links (DR-11), silent or not, pass with every resend within 60 us. Clustered table with resends: store-port limited (DR-20) | runs/fullrate_2cb8a8e.rst (DR-1, DR-9 at 1500, DR-10, DR-11), runs/fullrate_15c54e7.rst (pauses, 576, store wrap), runs/fullrate_73f0823.rst |
+| full-rate runs | DR-1 met: clustered table, no resends, 3.72 Gb/s of fresh data at MTU 1500 and 576, every event delivered, no throttle. Spread table at MTU 1500: full load and 1.27 Gb/s of resends, every event delivered. Throttle hold after a 10 ms pause shown with a lowered throttle level. Line-rate outage (DR-10) and dead links (DR-11), silent or not, pass with every resend within 60 us. Store wrap at full rate passes. Clustered table with resends: store-port limited (DR-20) | runs/fullrate_2cb8a8e.rst (DR-1, DR-9 at 1500, DR-10, DR-11), runs/fullrate_3361a7a.rst (pauses, 576, store wrap, and three cases at f69732b), runs/fullrate_15c54e7.rst, runs/fullrate_73f0823.rst |
 | full-device timing | the complete design of 15c54e7 placed and routed (static placer, router1, seed 2, floorplan): every clock met but core_clk, 63.90 of 75 MHz; no hold violation | runs/pnr_15c54e7.rst |
 
 Full-device placement and routing of the complete design (nextpnr-ecp5 0.11.1, netlist of 15c54e7,
@@ -89,30 +89,36 @@ Hold: none on any clock in that complete log (tools/pnr_summary.py). Utilization
    reset-trimmed netlist of dc95767 and later is not routed yet, and the static placer did not
    legalise it in two hours. Seeds 3 and 4 are not run (runs/pnr_15c54e7.rst).
 2. The floorplan keeps only the MACs' RGMII sides in regions. SRAM, link and core-unit regions made
-   the runs worse or did not finish (doc/floorplan.rst).
+   the runs worse or did not finish (doc/floorplan.rst). At 80% of the LUT sites HeAP's
+   legalisation is a matter of seed: with the current map seed 2 legalised and seed 1 stopped on a
+   flip-flop outside every region, and the static placer stayed in its final legalisation on
+   seeds 1 and 4 with either map.
 3. With 11 consecutive destinations on each port and resends, the store port is the limit (DR-20):
    74 to 82% of the fresh frames are deferred, and writes, deferred reads and 1.5 Gb/s of resends
    need about 9.0 Gb/s against 8.53 raw. The clustered runs with about 1.2 Gb/s of resends deliver
-   3.48 Gb/s at MTU 1500 and 2.91 at 576 and leave 8 (2cb8a8e) and 161 (73f0823) events incomplete
-   1 ms after the trigger stops (mtu1500, mtu576), and the 34 ms store wrap case leaves 2 after
-   5 ms (store_wrap, 15c54e7).
-   The direct queues cannot grow, because 194 of 208 block RAMs are in use. Without resends the
+   3.48 Gb/s at MTU 1500 and 2.83 at 576 and leave 8 (2cb8a8e) and 170 (3361a7a) events incomplete
+   1 ms after the trigger stops (mtu1500, mtu576); the 34 ms store wrap case now completes every
+   event within its 5 ms drain (3361a7a). At 576 the fresh data fell from 2.91 to 2.83 Gb/s after
+   the framer's fetch limit, which is the likely cause but was not traced.
+   The direct queues cannot grow, because 196 of 208 block RAMs are in use. Without resends the
    clustered table is met (DR-1), and the spread table carries full load with 1.26 Gb/s of resends
    (runs/fullrate_73f0823.rst, runs/fullrate_15c54e7.rst).
-4. DR-9 at MTU 576 on the spread table leaves 24 events incomplete 2 ms after the trigger stops,
+4. DR-9 at MTU 576 on the spread table leaves 25 events incomplete 2 ms after the trigger stops (3361a7a),
    and no run at 576 reached the throttle, so "showing throttle" at 576 is not shown. The bench
    asks for 1.5 Gb/s of resends by dropping frames and 1.26 Gb/s were carried at MTU 1500.
 5. The 10 ms credit pauses at the reset throttle level (pause, pause_room8) fail: the deferred
    backlog after the pause does not shrink beside full fresh load, the throttle level is not
-   reached within the run, and 58 and 257 events are incomplete after a 10 ms drain (S-1). The
+   reached within the run, and 63 and 256 events are incomplete after a 10 ms drain (S-1, 3361a7a). The
    throttle hold and the return to full rate are shown only with THROTTLE_STORE lowered to 500,000
    words (pause_throttle).
 6. Unit estimates exceeded (the requirement's figures are estimates, not cut to; synthesis at
-   dc95767, `tools/unit_utilization.py`, counting a 16x4 distributed RAM as four LUTs): the resend and
-   credit unit 15,687 LUTs and 11 EBRs against 4,500 and 10, the two segmenters 6,178 against
-   5,600, the scheduler 2,960 against 2,500 and 24 EBRs against 8, the index 22 EBRs against 20,
-   and the link receivers 64 EBRs against 32. The whole design is 61,584 against 54,700 LUTs and
-   194 against 140 EBRs.
+   f69732b, `tools/unit_utilization.py`, counting a 16x4 distributed RAM as four LUTs): the resend and
+   credit unit 13,635 LUTs and 13 EBRs against 4,500 and 10, the two segmenters 6,527 against
+   5,600, the scheduler 2,675 against 2,500 and 24 EBRs against 8, the index 22 EBRs against 20,
+   and the link receivers 64 EBRs against 32. The whole design is 60,025 against 54,700 LUTs and
+   196 against 140 EBRs. The resend and credit unit was 15,736 LUTs before its rework (9c0af05);
+   its egress drain, per-destination flag vectors with several writers and the intake's room
+   vector are the next candidates.
 7. The credit engine's sent FIFO bound (13 of 16) is a written derivation in credit_engine.sv,
    checked by the unit testbench only; there is no formal proof and no top-level check.
 8. The RGMII receive inputs have a 39-step DELAYG, but by the I/O budget's own figures hold needs
@@ -131,25 +137,23 @@ Hold: none on any clock in that complete log (tools/pnr_summary.py). Utilization
 14. The top-level tests are shortened versions of the review's cases (a few hundred microseconds);
     the protocol scenarios are replayed step by step only in the resend and credit unit
     testbench, and at the top level as shapes. The full-rate cases run one seed each, and the MTU
-    576 cases with resends, the pauses and the store wrap were last run at 15c54e7, before the
-    framer's fetch limit, which has no unit test of its own.
+    576 cases with resends, the pauses and the store wrap were run at 3361a7a, and only three cases
+    (dr9_mtu1500, dr11_dead_link, pause_throttle) on the smaller resend and credit unit of f69732b.
 15. The status notice walk holds the deferred cursor while it runs, and its chain links carry 4 ESN
     check bits, so a broken link after 65,536 events jumps the walk to the newest event.
-16. The per-sub-block reset copies (RESET_COPIES) are built only at the top level, so the unit
-    testbenches exercise the units without them.
-17. The protocol models cover two index entries; three entries, reordering and duplication in the
+16. The protocol models cover two index entries; three entries, reordering and duplication in the
     network, credits with SRAM resets at two destinations and credit counter wrap are not covered.
     The pipeline model's mark sweep has no guaranteed progress (a lookup every third cycle can hold
     it off), and mutant marks 7 runs close to the five-minute limit.
-18. The merger's fragment timeout can run up to 36 cycles past its setting.
-19. The MAC does not check the UDP checksum on receive, drops IP options and VLAN tags, holds one
+17. The merger's fragment timeout can run up to 36 cycles past its setting.
+18. The MAC does not check the UDP checksum on receive, drops IP options and VLAN tags, holds one
     ARP request at a time and sends a 13-byte inter-frame gap.
-20. QSPI pin timing at 12.5 MHz is budgeted, not simulated.
-21. The testbench's `+sram_read_late` option makes the design capture the wrong word; no test uses
+19. QSPI pin timing at 12.5 MHz is budgeted, not simulated.
+20. The testbench's `+sram_read_late` option makes the design capture the wrong word; no test uses
     it.
-22. Release items not yet run: four seeds, coverage, the gate-level smoke test.
-23. Planted fault 3 (rx clock monitor divider stepping by two) is equivalent at every legal input
+21. Release items not yet run: four seeds, coverage, the gate-level smoke test.
+22. Planted fault 3 (rx clock monitor divider stepping by two) is equivalent at every legal input
     and stays listed. Planted faults 2 and 4 (link parser) are caught by the link receiver test
     not finishing within 600 s (it takes 74 s unmutated), not by a failing check.
-24. nextpnr-ecp5 0.11.1 times a clock derived through LUTs as arriving early (tests/cases/hold),
+23. nextpnr-ecp5 0.11.1 times a clock derived through LUTs as arriving early (tests/cases/hold),
     so a clock made in logic would get optimistic hold figures.
