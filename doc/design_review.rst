@@ -56,7 +56,9 @@ Faults and fixes
        caught up, full rate back after it, every event delivered: passed.
        pause and pause_room8 at the reset level: no loss or overflow, but
        the throttle was not reached and 58 and 257 events were incomplete
-       after a 10 ms drain: failed. tb/top credit (shortened): passed.
+       after a 10 ms drain: failed, and 63 and 256 when run again at
+       3361a7a (runs/fullrate_3361a7a.rst). pause_throttle passed again on
+       f69732b. tb/top credit (shortened): passed.
    * - DR-3
      - 16 fragments of 4,080 bytes fill a 512-word FIFO to 510 words, and link
        15 waits 3,577 cycles to be copied while 1,431 more bytes arrive.
@@ -130,7 +132,7 @@ Faults and fixes
      - Full-rate dr9_mtu1500, spread table (runs/fullrate_15c54e7.rst):
        full fresh load and 1.26 Gb/s of resends, every event delivered,
        passed. dr9_mtu576: 3.33 and 1.08 Gb/s, 24 events incomplete after a
-       2 ms drain, failed. The clustered run at 576 with a 10 ms drain lost
+       2 ms drain, failed, and 25 at 3361a7a (runs/fullrate_3361a7a.rst). The clustered run at 576 with a 10 ms drain lost
        nothing; no run at 576 reached the throttle. Per-port figures are in
        the records. Clustered table with resends: DR-20.
    * - DR-10
@@ -229,7 +231,8 @@ Faults and fixes
        one wrap in 34 ms, every allocation as the bench's reference, no word
        of an unreleased event reallocated, resends identical, but two events
        still incomplete after a 5 ms drain (DR-20 backlog): failed on that
-       check alone.
+       check alone. At 3361a7a, with the framer's fetch limit, every event
+       was complete after the drain: passed (runs/fullrate_3361a7a.rst).
    * - DR-19
      - Found by the full-rate case dr11_silent_link. Link 3 stops sending
        symbols at line rate. It loses its alignment, which put the whole
@@ -253,11 +256,12 @@ Faults and fixes
        half. Writes, deferred reads and 1.5 Gb/s of resends need about 9.0
        Gb/s of the store port against 8.53 raw.
      - medium
-     - None in this architecture. The direct queues cannot grow (194 of 208
+     - None in this architecture. The direct queues cannot grow (196 of 208
        block RAMs in use). The limit is stated in the design specification
        (section Ports), and the throttle follows the backlog.
      - Full-rate mtu1500 and mtu576 (clustered, resends): 3.48 and 2.91
-       Gb/s, runs/fullrate_73f0823.rst. Spread table dr9_mtu1500: full load
+       Gb/s, runs/fullrate_73f0823.rst; mtu576 2.83 Gb/s and 170 events
+       incomplete at 3361a7a (runs/fullrate_3361a7a.rst). Spread table dr9_mtu1500: full load
        with 1.26 Gb/s of resends, passed (runs/fullrate_15c54e7.rst).
    * - DR-21
      - Found by the full-rate case dr11_dead_link. While link 3 times out
