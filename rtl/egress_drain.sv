@@ -11,6 +11,11 @@ module egress_drain
   input  logic clk,
   input  logic reset,
 
+  // destination table writes, for the port each destination is bound to
+  input  logic table_update,
+  input  logic [DEST_W-1:0] table_destination,
+  input  logic [PORT_W-1:0] table_port,
+
   // frames handed toward a port: fresh direct frames and deferred fetches
   input  logic fresh_valid,
   input  logic [DEST_W-1:0] fresh_destination,
@@ -28,8 +33,13 @@ module egress_drain
   input  logic [PORTS-1:0] frame_left,           // frame on the wire to its end, from the tx clock
   input  logic [PORTS-1:0] port_reset,
 
+  // busy flag and port of one destination, a cycle after its address
+  input  logic [DEST_W-1:0] query_destination,
+  output logic query_busy,
+  output logic [PORT_W-1:0] query_route,
+
   output logic [DESTINATIONS-1:0] busy,
-  output logic [DESTINATIONS-1:0][PORT_W-1:0] route
+  output logic [DESTINATIONS-1:0] moving         // busy on another port than its table port
 );
 
   // Four-bit counts, because the MAC holds at most two frames and every destination is looked
@@ -105,9 +115,79 @@ module egress_drain
            (fetch_settling && settling_destination == destination);
   endfunction
 
-  // One destination a cycle, its state registered before it is acted on
-  logic [DESTINATIONS-1:0] armed;
-  logic [COUNT_W-1:0] target [DESTINATIONS];
+  // Routes in distributed RAM, one copy for each reader, written one frame a cycle. A fetch
+  // is written at once and a fresh frame handed with it a cycle later, which is always free,
+  // because no two fetches and no two fresh frames are handed in consecutive cycles. Every
+  // reader of a route leaves a just-handed destination alone for longer than that.
+  logic route_write, route_held;
+  logic [DEST_W-1:0] route_destination, held_destination;
+  logic [PORT_W-1:0] route_port, held_port;
+
+  always_comb begin
+    route_write       = route_held || fetch_handed || fresh_handed;
+    route_destination = fresh_handed_destination;
+    route_port        = fresh_handed_port;
+    if (route_held) begin
+      route_destination = held_destination;
+      route_port        = held_port;
+    end else if (fetch_handed) begin
+      route_destination = fetch_handed_destination;
+      route_port        = fetch_handed_port;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    route_held       <= fresh_handed && (fetch_handed || route_held) && !reset;
+    held_destination <= fresh_handed_destination;
+    held_port        <= fresh_handed_port;
+  end
+
+  (* ram_style = "distributed" *) logic [PORT_W-1:0] route_scan [DESTINATIONS];
+  (* ram_style = "distributed" *) logic [PORT_W-1:0] route_query [DESTINATIONS];
+  (* ram_style = "distributed" *) logic [PORT_W-1:0] route_table [DESTINATIONS];
+  (* ram_style = "distributed" *) logic [PORT_W-1:0] bound_port [DESTINATIONS];
+
+  always_ff @(posedge clk)
+    if (route_write) begin
+      route_scan[route_destination]  <= route_port;
+      route_query[route_destination] <= route_port;
+      route_table[route_destination] <= route_port;
+    end
+
+  always_ff @(posedge clk)
+    if (table_update)
+      bound_port[table_destination] <= table_port;
+
+  // The route differs from the table port: set again at every route write, from the table port
+  // as this cycle's table write leaves it, and at every table write, from the route already in
+  // the RAM. A route still held is compared once more when it is written.
+  logic [DESTINATIONS-1:0] differs;
+  logic [PORT_W-1:0] route_bound;
+  logic route_differs, table_differs;
+
+  assign route_bound   = table_update && table_destination == route_destination ? table_port
+                                                                                 : bound_port[route_destination];
+  assign route_differs = route_port != route_bound;
+  assign table_differs = route_table[table_destination] != table_port;
+
+  always_ff @(posedge clk)
+    for (int d = 0; d < DESTINATIONS; d++)
+      if (route_write && route_destination == DEST_W'(d))
+        differs[d] <= route_differs;
+      else if (table_update && table_destination == DEST_W'(d))
+        differs[d] <= table_differs;
+
+  assign moving = busy & differs;
+
+  always_ff @(posedge clk) begin
+    query_busy  <= busy[query_destination];
+    query_route <= route_query[query_destination];
+  end
+
+  // One destination a cycle, its state registered before it is acted on. A one-hot token
+  // follows the scanned destination, so that a decision needs no decoder.
+  logic [DESTINATIONS-1:0] armed, scan_token;
+  (* ram_style = "distributed" *) logic [COUNT_W-1:0] target [DESTINATIONS];
   logic [DEST_W-1:0] scan, scan_destination;
   logic [PORT_W-1:0] scan_port;
   logic [COUNT_W-1:0] scan_target, scan_gap;
@@ -115,7 +195,7 @@ module egress_drain
 
   always_ff @(posedge clk) begin
     scan_destination <= scan;
-    scan_port        <= route[scan];
+    scan_port        <= route_scan[scan];
     scan_target      <= target[scan];
     scan_busy        <= busy[scan];
     scan_armed       <= armed[scan];
@@ -123,45 +203,46 @@ module egress_drain
     scan_unsettled   <= unsettled(scan);
   end
 
-  assign scan_gap    = left[scan_port] - scan_target;
+  assign scan_gap = left[scan_port] - scan_target;
+
+  // arm once idle, free once the MAC has caught up
+  logic scan_arm, scan_free;
+
+  assign scan_arm  = scan_busy && !scan_unsettled && !scan_armed && scan_idle;
+  assign scan_free = scan_busy && !scan_unsettled && scan_armed && !scan_gap[COUNT_W-1];
+
+  // handed destinations, decoded from two halves of each address
+  logic [7:0] fresh_high, fresh_low, fetch_high, fetch_low;
+  logic [DESTINATIONS-1:0] handed;
+
+  always_comb begin
+    fresh_high = fresh_handed ? 8'(1) << fresh_handed_destination[5:3] : '0;
+    fresh_low  = 8'(1) << fresh_handed_destination[2:0];
+    fetch_high = fetch_handed ? 8'(1) << fetch_handed_destination[5:3] : '0;
+    fetch_low  = 8'(1) << fetch_handed_destination[2:0];
+    for (int d = 0; d < DESTINATIONS; d++)
+      handed[d] = (fresh_high[d / 8] && fresh_low[d % 8]) || (fetch_high[d / 8] && fetch_low[d % 8]);
+  end
 
   // A frame handed while the scanned state was registered, or before the flags show it, holds
   // the scan back. One handed in the cycle of the decision wins over it.
   always_ff @(posedge clk)
     if (reset) begin
-      busy  <= '0;
-      armed <= '0;
-      scan  <= '0;
+      busy       <= '0;
+      armed      <= '0;
+      scan       <= '0;
+      scan_token <= DESTINATIONS'(1) << (DESTINATIONS - 1);
     end else begin
-      scan <= scan + 1'b1;
-
-      // arm once idle, free once the MAC has caught up
-      if (scan_busy && !scan_unsettled) begin
-        if (!scan_armed && scan_idle)
-          armed[scan_destination] <= 1'b1;
-        else if (scan_armed && !scan_gap[COUNT_W-1]) begin
-          armed[scan_destination] <= 1'b0;
-          busy[scan_destination]  <= 1'b0;
-        end
-      end
-
-      if (fresh_handed) begin
-        busy[fresh_handed_destination]  <= 1'b1;
-        armed[fresh_handed_destination] <= 1'b0;
-      end
-      if (fetch_handed) begin
-        busy[fetch_handed_destination]  <= 1'b1;
-        armed[fetch_handed_destination] <= 1'b0;
+      scan       <= scan + 1'b1;
+      scan_token <= {scan_token[DESTINATIONS-2:0], scan_token[DESTINATIONS-1]};
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        busy[d]  <= handed[d] || (busy[d] && !(scan_token[d] && scan_free));
+        armed[d] <= !handed[d] && ((scan_token[d] && scan_arm) || (armed[d] && !(scan_token[d] && scan_free)));
       end
     end
 
-  always_ff @(posedge clk) begin
-    if (scan_busy && !scan_unsettled && !scan_armed && scan_idle)
+  always_ff @(posedge clk)
+    if (scan_arm)
       target[scan_destination] <= entered[scan_port];
-    if (fresh_handed)
-      route[fresh_handed_destination] <= fresh_handed_port;
-    if (fetch_handed)
-      route[fetch_handed_destination] <= fetch_handed_port;
-  end
 
 endmodule

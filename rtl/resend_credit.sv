@@ -178,7 +178,6 @@ module resend_credit
 
   logic [DESTINATIONS-1:0] enabled, same_port;
   logic [DESTINATIONS-1:0] port_member [PORTS];
-  logic [PORT_W-1:0] table_port [DESTINATIONS];
   logic table_update, table_enable;
 
   assign table_update = table_write_valid && table_write.table_id == TABLE_DESTINATION;
@@ -197,13 +196,6 @@ module resend_credit
         port_member[p] <= '0;
       else if (table_update)
         port_member[p][table_write.index] <= table_enable && table_write.destination.port == PORT_W'(p);
-
-  // A table port is looked at only while its destination is enabled, or once a direct frame
-  // has been sent to it, so it needs no reset.
-  always_ff @(posedge clk)
-    for (int d = 0; d < DESTINATIONS; d++)
-      if (table_update && table_write.index == DEST_W'(d))
-        table_port[d] <= table_write.destination.port;
 
   // copies in distributed RAM, read at one address: the notice port, and the table port and
   // last fresh port for same_port
@@ -405,25 +397,24 @@ module resend_credit
   // last port has sent every frame of the destination: a direct frame is deferred, and a fetch
   // is held back (see the cursor).
   logic [DESTINATIONS-1:0] egress_busy;
-  logic [DESTINATIONS-1:0][PORT_W-1:0] egress_route;
   logic fetch_settling;
   logic [DEST_W-1:0] settling_destination;
   logic record_take_cursor;
   logic [PORT_W-1:0] fetch_port;
   logic [DEST_W-1:0] cursor_destination;
+  logic cursor_busy;
+  logic [PORT_W-1:0] cursor_route;
 
   egress_drain drain (
     .clk, .reset(drain_reset),
+    .table_update, .table_destination(table_write.index), .table_port(table_write.destination.port),
     .fresh_valid(fresh_valid && !fresh_frame.deferred), .fresh_destination(fresh_frame.destination),
     .fresh_port(fresh_frame.port),
     .fetch_valid(record_take_cursor), .fetch_destination(cursor_destination), .fetch_port,
     .idle, .fetch_settling, .settling_destination,
     .frame_entered(port_frame_entered), .frame_left(port_frame_left), .port_reset,
-    .busy(egress_busy), .route(egress_route));
-
-  always_comb
-    for (int d = 0; d < DESTINATIONS; d++)
-      port_moving[d] = egress_busy[d] && egress_route[d] != table_port[d];
+    .query_destination(cursor_destination), .query_busy(cursor_busy), .query_route(cursor_route),
+    .busy(egress_busy), .moving(port_moving));
 
   assign direct_allowed = engine_direct_allowed & ~port_moving;
 
@@ -1394,8 +1385,7 @@ module resend_credit
   logic step_from_completion;
   logic [31:0] walk_esn, walk_newest;
   logic [15:0] walk_sent;
-  logic fetch_unknown, cursor_enabled, cursor_in_flight, cursor_busy, walk_chain_valid;
-  logic [PORT_W-1:0] cursor_route;
+  logic fetch_unknown, cursor_enabled, cursor_in_flight, walk_chain_valid;
 
   // We keep one fetch of a destination in the framer at a time. A fetch whose read fails is
   // read again behind anything issued after it, so a second fetch could overtake it. The
@@ -1404,8 +1394,6 @@ module resend_credit
 
   always_ff @(posedge clk) begin
     cursor_enabled <= enabled[cursor_destination];
-    cursor_busy    <= egress_busy[cursor_destination];
-    cursor_route   <= egress_route[cursor_destination];
     for (int r = 0; r < RECORDS; r++)
       cursor_records[r] <= record_valid[r] && !record_resend[r] && record_destination_packed[r] == cursor_destination;
     cursor_in_flight <= cursor_records != '0;
