@@ -248,8 +248,8 @@ receivers, the MACs, the store and the resend and credit unit each take one
 registered copy from evb_top. The index, host registers, scheduler, merger,
 segmenter and framer take core_reset itself and keep a two-register copy for
 each of their sub-blocks (parameter RESET_COPIES), and the resend and credit
-unit does the same inside for its engine, drain, intake, notice builder and
-free counts, whose flip-flops therefore see the reset four registers late. No
+unit does the same inside for its engine, drain, intake and notice builder,
+whose flip-flops therefore see the reset four registers late. No
 reset net in the core then drives more than about 730 flip-flops. Data,
 address and pipeline registers behind a valid have no reset, and every valid,
 state, counter and pointer has one. The unit testbenches of the six units with

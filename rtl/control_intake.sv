@@ -22,7 +22,9 @@ module control_intake
   input  logic [PORTS-1:0][2:0] message_last_bytes,  // bytes in the last beat minus one
   input  logic [PORTS-1:0][31:0] message_source_ip,  // held for the whole message
 
-  input  logic [DESTINATIONS-1:0][5:0] resend_free,  // free ranges per destination queue
+  // free ranges of one destination's resend queue, read at room_destination
+  output logic [DEST_W-1:0] room_destination,
+  input  logic [5:0] resend_room,
 
   output logic item_valid,
   input  logic item_ready,
@@ -199,19 +201,12 @@ module control_intake
   // Checks in two steps: the table entry and the room are selected in INTAKE_SELECT and
   // compared in INTAKE_COMPARE, with the checks that need no table in the first step
 
-  logic [5:0] room_selected;
-
-  always_comb begin
-    room_selected = '0;
-    for (int d = 0; d < DESTINATIONS; d++)
-      if (destination_select[d])
-        room_selected = room_selected | resend_free[d];
-  end
+  assign room_destination = destination[DEST_W-1:0];
 
   always_ff @(posedge clk)
     if (state == INTAKE_SELECT) begin
       entry   <= table_memory[destination[DEST_W-1:0]];
-      room    <= room_selected;
+      room    <= resend_room;
       written <= |(table_written & destination_select);
     end
 

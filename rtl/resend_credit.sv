@@ -147,15 +147,14 @@ module resend_credit
   // Reset copies
 
   // Each sub-unit takes its own registered copy of the reset, so that no one reset net has to
-  // reach the whole unit, and so do the free counts. They leave reset two cycles after the
-  // rest, well inside the start-up clear.
-  logic engine_reset, drain_reset, intake_reset, notices_reset, free_reset;
+  // reach the whole unit. They leave reset two cycles after the rest, well inside the start-up
+  // clear.
+  logic engine_reset, drain_reset, intake_reset, notices_reset;
 
   reset_pipe engine_reset_copy (.clk, .reset_in(reset), .reset_out(engine_reset));
   reset_pipe drain_reset_copy (.clk, .reset_in(reset), .reset_out(drain_reset));
   reset_pipe intake_reset_copy (.clk, .reset_in(reset), .reset_out(intake_reset));
   reset_pipe notices_reset_copy (.clk, .reset_in(reset), .reset_out(notices_reset));
-  reset_pipe free_reset_copy (.clk, .reset_in(reset), .reset_out(free_reset));
 
   // ---------------------------------------------------------------------------------------
   // Start-up clear of the distributed RAMs
@@ -422,12 +421,13 @@ module resend_credit
   // Message intake and the free ranges of each resend queue
 
   logic item_valid, item_ready;
-  logic [DESTINATIONS-1:0][5:0] resend_free;
+  logic [DEST_W-1:0] room_destination;
+  logic [5:0] resend_room;
 
   control_intake intake (
     .clk, .reset(intake_reset), .config_in, .table_write_valid, .table_write,
     .message_valid, .message_ready, .message_data, .message_last, .message_last_bytes,
-    .message_source_ip, .resend_free,
+    .message_source_ip, .room_destination, .resend_room,
     .item_valid, .item_ready, .item, .count_message_dropped);
 
   // One change of a free count a cycle: a gap item taken (which reserves its place before the
@@ -447,10 +447,10 @@ module resend_credit
   // of its own, and the count of the change in hand replaces it when that change is for the
   // same destination, because its write comes too late for the read.
   logic [5:0] free_next, free_written, free_base;
-  logic [DESTINATIONS-1:0] free_select;
   (* ram_style = "distributed" *) logic [5:0] free_copy_item [DESTINATIONS];
   (* ram_style = "distributed" *) logic [5:0] free_copy_pop [DESTINATIONS];
   (* ram_style = "distributed" *) logic [5:0] free_copy_refuse [DESTINATIONS];
+  (* ram_style = "distributed" *) logic [5:0] free_copy_room [DESTINATIONS];
   logic [5:0] free_read_item, free_read_pop, free_read_refuse;
   logic free_forward_item, free_forward_pop, free_forward_refuse;
   logic free_change, free_up, free_from_item, free_from_pop;
@@ -480,26 +480,24 @@ module resend_credit
     else
       free_base = free_forward_refuse ? free_written : free_read_refuse;
 
-  assign free_next   = free_base + (free_up ? 6'd1 : 6'h3F);
-  assign free_select = one_hot(free_change_destination) & {DESTINATIONS{free_change}};
-
-  always_ff @(posedge clk)
-    for (int d = 0; d < DESTINATIONS; d++)
-      if (free_reset)
-        resend_free[d] <= 6'(QUEUE_RANGES);
-      else if (free_select[d])
-        resend_free[d] <= free_next;
+  assign free_next = free_base + (free_up ? 6'd1 : 6'h3F);
 
   always_ff @(posedge clk)
     if (initializing) begin
       free_copy_item[init_index]   <= 6'(QUEUE_RANGES);
       free_copy_pop[init_index]    <= 6'(QUEUE_RANGES);
       free_copy_refuse[init_index] <= 6'(QUEUE_RANGES);
+      free_copy_room[init_index]   <= 6'(QUEUE_RANGES);
     end else if (free_change) begin
       free_copy_item[free_change_destination]   <= free_next;
       free_copy_pop[free_change_destination]    <= free_next;
       free_copy_refuse[free_change_destination] <= free_next;
+      free_copy_room[free_change_destination]   <= free_next;
     end
+
+  // The intake may check a message while the copies are still being cleared, and every queue
+  // is empty then.
+  assign resend_room = initializing ? 6'(QUEUE_RANGES) : free_copy_room[room_destination];
 
   // ---------------------------------------------------------------------------------------
   // Index lookups: resend rechecks, then cursor fetches and probes, then gap ranges. Results

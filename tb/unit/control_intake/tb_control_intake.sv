@@ -32,11 +32,12 @@ module tb_control_intake;
   logic [PORTS-1:0][2:0] message_last_bytes;
   logic [PORTS-1:0][31:0] message_source_ip;
   logic [DESTINATIONS-1:0][5:0] resend_free;
+  logic [DEST_W-1:0] room_destination;
   logic item_valid, item_ready;
   message_item_t item;
   logic count_message_dropped;
 
-  control_intake dut (.*);
+  control_intake dut (.*, .resend_room(resend_free[room_destination]));
 
   localparam logic [7:0] EPOCH = 8'h5A;
 
