@@ -115,31 +115,32 @@ module egress_drain
            (fetch_settling && settling_destination == destination);
   endfunction
 
-  // Routes in distributed RAM, one copy for each reader, written one frame a cycle. A fetch
-  // is written at once and a fresh frame handed with it a cycle later, which is always free,
-  // because no two fetches and no two fresh frames are handed in consecutive cycles. Every
-  // reader of a route leaves a just-handed destination alone for longer than that.
+  // Routes in distributed RAM, one copy for each reader, written one frame a cycle. A fresh
+  // frame is written at once and a fetch handed with it a cycle later, which is always free,
+  // because no two fetches and no two fresh frames are handed in consecutive cycles. The late
+  // route cannot show at direct_allowed, which is low anyway for a destination with a fetch in
+  // flight, and every reader of a route leaves a just-fetched destination alone for longer.
   logic route_write, route_held;
   logic [DEST_W-1:0] route_destination, held_destination;
   logic [PORT_W-1:0] route_port, held_port;
 
   always_comb begin
-    route_write       = route_held || fetch_handed || fresh_handed;
-    route_destination = fresh_handed_destination;
-    route_port        = fresh_handed_port;
+    route_write       = route_held || fresh_handed || fetch_handed;
+    route_destination = fetch_handed_destination;
+    route_port        = fetch_handed_port;
     if (route_held) begin
       route_destination = held_destination;
       route_port        = held_port;
-    end else if (fetch_handed) begin
-      route_destination = fetch_handed_destination;
-      route_port        = fetch_handed_port;
+    end else if (fresh_handed) begin
+      route_destination = fresh_handed_destination;
+      route_port        = fresh_handed_port;
     end
   end
 
   always_ff @(posedge clk) begin
-    route_held       <= fresh_handed && (fetch_handed || route_held) && !reset;
-    held_destination <= fresh_handed_destination;
-    held_port        <= fresh_handed_port;
+    route_held       <= fetch_handed && (fresh_handed || route_held) && !reset;
+    held_destination <= fetch_handed_destination;
+    held_port        <= fetch_handed_port;
   end
 
   (* ram_style = "distributed" *) logic [PORT_W-1:0] route_scan [DESTINATIONS];

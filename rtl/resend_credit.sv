@@ -212,12 +212,13 @@ module resend_credit
   logic fresh_held, fresh_first;
   fresh_frame_t fresh_q;
 
+  // The first-frame compare is made ahead of the register, because fresh_first selects the
+  // read address of the newest ESNs.
   always_ff @(posedge clk) begin
-    fresh_held <= fresh_valid && !reset;
-    fresh_q    <= fresh_frame;
+    fresh_held  <= fresh_valid && !reset;
+    fresh_first <= fresh_valid && fresh_frame.packet == '0 && !reset;
+    fresh_q     <= fresh_frame;
   end
-
-  assign fresh_first = fresh_held && fresh_q.packet == '0;
 
   always_ff @(posedge clk)
     if (fresh_held)
