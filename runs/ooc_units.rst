@@ -1,6 +1,53 @@
 Units out of context
 ====================
 
+Resend and credit unit, second area pass
+----------------------------------------
+
+The resend and credit unit was synthesized and placed alone with
+``flow/ooc.sh resend_credit`` (all of rtl/, clock 100 MHz, seed 1) on 8423e85
+and after each step. LUTs are counted as ``tools/unit_utilization.py`` counts
+them, LUT4 plus two per CCU2C and four per TRELLIS_DPR16X4, from the unit's own
+synthesis. FF and fmax are nextpnr's.
+
+=============================================  ======  =====  ===  =========
+Step                                           LUTs    FF     EBR  fmax, MHz
+=============================================  ======  =====  ===  =========
+8423e85, before                                13,992  7,058  13   97.7
+748fa10, egress drain routes in RAM            13,270  6,806  13   106.8
+c153f61, intake room read from a RAM copy      13,010  6,420  13   106.4
+9a1bb55, fetch route held, fresh_first early   13,023  6,411  13   108.6
+=============================================  ======  =====  ===  =========
+
+On seed 2 the unit reached 102.3 MHz before and 103.7 MHz after. In the whole
+design (``make synth`` at 9a1bb55, ``tools/unit_utilization.py``) the unit is
+12,561 LUTs and the design 58,981, against 13,635 and 60,025 at f69732b,
+which has the same RTL as 8423e85. The top-level tests (``tb/top/run.sh``, 20
+tests), the unit testbenches of the unit and the intake and three random runs
+of the unit testbench (``RANDOM_EVENTS=300``, seeds 1 to 3) pass at 9a1bb55.
+No full-device placement was run, so the effect on the fill and the routing of
+the device is not known yet.
+
+The starting point missed the 100 MHz target on seed 1, on a path from the
+fresh report through the first-frame compare into the read address of the
+newest-ESN RAM and on to release_esn (10.24 ns). The same RTL was recorded at
+102.7 MHz when it was merged (f69732b). We did not find out why the two runs
+differ. The path is now 9.2 ns, from the drain's route write address through
+the bound-port RAM to the differs flags.
+
+Synthesized alone, the sub-blocks were at 8423e85: credit engine 1,513 LUTs,
+notice builder 1,683, control intake 1,440 (1,173 after c153f61) and egress
+drain 1,503 (1,248 after 9a1bb55). The rest, about 7,850, is resend_credit.sv
+itself. To find where that goes, copies of the unit at c153f61 were
+synthesized with one feature removed. Without the destinations' turns at the
+cursor (served and round_open) the unit is 824 LUTs smaller, without the three
+searches of the framer records (issue_outstanding, cursor_in_flight,
+complete_others) 392 smaller, and without the same_port flags 237 smaller. The
+three queue flag vectors (queued, draining, new_pending) with their decoders
+take about 540 LUTs. None of these was changed, since each needs either a
+different turn rule or a new structure for its readers, and the unit is still
+about 2.9 times the requirement's estimate.
+
 After the reset trim and the credit engine's pipeline
 -----------------------------------------------------
 

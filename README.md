@@ -112,13 +112,14 @@ Hold: none on any clock in that complete log (tools/pnr_summary.py). Utilization
    throttle hold and the return to full rate are shown only with THROTTLE_STORE lowered to 500,000
    words (pause_throttle).
 6. Unit estimates exceeded (the requirement's figures are estimates, not cut to; synthesis at
-   f69732b, `tools/unit_utilization.py`, counting a 16x4 distributed RAM as four LUTs): the resend and
-   credit unit 13,635 LUTs and 13 EBRs against 4,500 and 10, the two segmenters 6,527 against
-   5,600, the scheduler 2,675 against 2,500 and 24 EBRs against 8, the index 22 EBRs against 20,
-   and the link receivers 64 EBRs against 32. The whole design is 60,025 against 54,700 LUTs and
-   196 against 140 EBRs. The resend and credit unit was 15,736 LUTs before its rework (9c0af05);
-   its egress drain, per-destination flag vectors with several writers and the intake's room
-   vector are the next candidates.
+   9a1bb55, `tools/unit_utilization.py`, counting a 16x4 distributed RAM as four LUTs): the resend and
+   credit unit 12,561 LUTs and 13 EBRs against 4,500 and 10, the two segmenters 6,387 against
+   5,600, the scheduler 2,837 against 2,500 and 24 EBRs against 8, the index 22 EBRs against 20,
+   and the link receivers 64 EBRs against 32. The whole design is 58,981 against 54,700 LUTs and
+   196 against 140 EBRs. The resend and credit unit was 15,736 LUTs before its first rework
+   (9c0af05) and 13,635 before its second (f69732b, 60,025 for the whole design). Its next
+   candidates are the destinations' turns at the cursor (824 LUTs), the three searches of the
+   framer records (392) and the queue flag vectors (about 540), see runs/ooc_units.rst.
 7. The credit engine's sent FIFO bound (13 of 16) is a written derivation in credit_engine.sv,
    checked by the unit testbench only; there is no formal proof and no top-level check.
 8. The RGMII receive inputs have a 39-step DELAYG, but by the I/O budget's own figures hold needs
