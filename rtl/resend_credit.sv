@@ -147,15 +147,14 @@ module resend_credit
   // Reset copies
 
   // Each sub-unit takes its own registered copy of the reset, so that no one reset net has to
-  // reach the whole unit, and so do the free counts. They leave reset two cycles after the
-  // rest, well inside the start-up clear.
-  logic engine_reset, drain_reset, intake_reset, notices_reset, free_reset;
+  // reach the whole unit. They leave reset two cycles after the rest, well inside the start-up
+  // clear.
+  logic engine_reset, drain_reset, intake_reset, notices_reset;
 
   reset_pipe engine_reset_copy (.clk, .reset_in(reset), .reset_out(engine_reset));
   reset_pipe drain_reset_copy (.clk, .reset_in(reset), .reset_out(drain_reset));
   reset_pipe intake_reset_copy (.clk, .reset_in(reset), .reset_out(intake_reset));
   reset_pipe notices_reset_copy (.clk, .reset_in(reset), .reset_out(notices_reset));
-  reset_pipe free_reset_copy (.clk, .reset_in(reset), .reset_out(free_reset));
 
   // ---------------------------------------------------------------------------------------
   // Start-up clear of the distributed RAMs
@@ -178,7 +177,6 @@ module resend_credit
 
   logic [DESTINATIONS-1:0] enabled, same_port;
   logic [DESTINATIONS-1:0] port_member [PORTS];
-  logic [PORT_W-1:0] table_port [DESTINATIONS];
   logic table_update, table_enable;
 
   assign table_update = table_write_valid && table_write.table_id == TABLE_DESTINATION;
@@ -198,13 +196,6 @@ module resend_credit
       else if (table_update)
         port_member[p][table_write.index] <= table_enable && table_write.destination.port == PORT_W'(p);
 
-  // A table port is looked at only while its destination is enabled, or once a direct frame
-  // has been sent to it, so it needs no reset.
-  always_ff @(posedge clk)
-    for (int d = 0; d < DESTINATIONS; d++)
-      if (table_update && table_write.index == DEST_W'(d))
-        table_port[d] <= table_write.destination.port;
-
   // copies in distributed RAM, read at one address: the notice port, and the table port and
   // last fresh port for same_port
   (* ram_style = "distributed" *) logic [PORT_W-1:0] notice_port [DESTINATIONS];
@@ -221,12 +212,13 @@ module resend_credit
   logic fresh_held, fresh_first;
   fresh_frame_t fresh_q;
 
+  // The first-frame compare is made ahead of the register, because fresh_first selects the
+  // read address of the newest ESNs.
   always_ff @(posedge clk) begin
-    fresh_held <= fresh_valid && !reset;
-    fresh_q    <= fresh_frame;
+    fresh_held  <= fresh_valid && !reset;
+    fresh_first <= fresh_valid && fresh_frame.packet == '0 && !reset;
+    fresh_q     <= fresh_frame;
   end
-
-  assign fresh_first = fresh_held && fresh_q.packet == '0;
 
   always_ff @(posedge clk)
     if (fresh_held)
@@ -405,25 +397,24 @@ module resend_credit
   // last port has sent every frame of the destination: a direct frame is deferred, and a fetch
   // is held back (see the cursor).
   logic [DESTINATIONS-1:0] egress_busy;
-  logic [DESTINATIONS-1:0][PORT_W-1:0] egress_route;
   logic fetch_settling;
   logic [DEST_W-1:0] settling_destination;
   logic record_take_cursor;
   logic [PORT_W-1:0] fetch_port;
   logic [DEST_W-1:0] cursor_destination;
+  logic cursor_busy;
+  logic [PORT_W-1:0] cursor_route;
 
   egress_drain drain (
     .clk, .reset(drain_reset),
+    .table_update, .table_destination(table_write.index), .table_port(table_write.destination.port),
     .fresh_valid(fresh_valid && !fresh_frame.deferred), .fresh_destination(fresh_frame.destination),
     .fresh_port(fresh_frame.port),
     .fetch_valid(record_take_cursor), .fetch_destination(cursor_destination), .fetch_port,
     .idle, .fetch_settling, .settling_destination,
     .frame_entered(port_frame_entered), .frame_left(port_frame_left), .port_reset,
-    .busy(egress_busy), .route(egress_route));
-
-  always_comb
-    for (int d = 0; d < DESTINATIONS; d++)
-      port_moving[d] = egress_busy[d] && egress_route[d] != table_port[d];
+    .query_destination(cursor_destination), .query_busy(cursor_busy), .query_route(cursor_route),
+    .busy(egress_busy), .moving(port_moving));
 
   assign direct_allowed = engine_direct_allowed & ~port_moving;
 
@@ -431,12 +422,13 @@ module resend_credit
   // Message intake and the free ranges of each resend queue
 
   logic item_valid, item_ready;
-  logic [DESTINATIONS-1:0][5:0] resend_free;
+  logic [DEST_W-1:0] room_destination;
+  logic [5:0] resend_room;
 
   control_intake intake (
     .clk, .reset(intake_reset), .config_in, .table_write_valid, .table_write,
     .message_valid, .message_ready, .message_data, .message_last, .message_last_bytes,
-    .message_source_ip, .resend_free,
+    .message_source_ip, .room_destination, .resend_room,
     .item_valid, .item_ready, .item, .count_message_dropped);
 
   // One change of a free count a cycle: a gap item taken (which reserves its place before the
@@ -456,10 +448,10 @@ module resend_credit
   // of its own, and the count of the change in hand replaces it when that change is for the
   // same destination, because its write comes too late for the read.
   logic [5:0] free_next, free_written, free_base;
-  logic [DESTINATIONS-1:0] free_select;
   (* ram_style = "distributed" *) logic [5:0] free_copy_item [DESTINATIONS];
   (* ram_style = "distributed" *) logic [5:0] free_copy_pop [DESTINATIONS];
   (* ram_style = "distributed" *) logic [5:0] free_copy_refuse [DESTINATIONS];
+  (* ram_style = "distributed" *) logic [5:0] free_copy_room [DESTINATIONS];
   logic [5:0] free_read_item, free_read_pop, free_read_refuse;
   logic free_forward_item, free_forward_pop, free_forward_refuse;
   logic free_change, free_up, free_from_item, free_from_pop;
@@ -489,26 +481,24 @@ module resend_credit
     else
       free_base = free_forward_refuse ? free_written : free_read_refuse;
 
-  assign free_next   = free_base + (free_up ? 6'd1 : 6'h3F);
-  assign free_select = one_hot(free_change_destination) & {DESTINATIONS{free_change}};
-
-  always_ff @(posedge clk)
-    for (int d = 0; d < DESTINATIONS; d++)
-      if (free_reset)
-        resend_free[d] <= 6'(QUEUE_RANGES);
-      else if (free_select[d])
-        resend_free[d] <= free_next;
+  assign free_next = free_base + (free_up ? 6'd1 : 6'h3F);
 
   always_ff @(posedge clk)
     if (initializing) begin
       free_copy_item[init_index]   <= 6'(QUEUE_RANGES);
       free_copy_pop[init_index]    <= 6'(QUEUE_RANGES);
       free_copy_refuse[init_index] <= 6'(QUEUE_RANGES);
+      free_copy_room[init_index]   <= 6'(QUEUE_RANGES);
     end else if (free_change) begin
       free_copy_item[free_change_destination]   <= free_next;
       free_copy_pop[free_change_destination]    <= free_next;
       free_copy_refuse[free_change_destination] <= free_next;
+      free_copy_room[free_change_destination]   <= free_next;
     end
+
+  // The intake may check a message while the copies are still being cleared, and every queue
+  // is empty then.
+  assign resend_room = initializing ? 6'(QUEUE_RANGES) : free_copy_room[room_destination];
 
   // ---------------------------------------------------------------------------------------
   // Index lookups: resend rechecks, then cursor fetches and probes, then gap ranges. Results
@@ -1394,8 +1384,7 @@ module resend_credit
   logic step_from_completion;
   logic [31:0] walk_esn, walk_newest;
   logic [15:0] walk_sent;
-  logic fetch_unknown, cursor_enabled, cursor_in_flight, cursor_busy, walk_chain_valid;
-  logic [PORT_W-1:0] cursor_route;
+  logic fetch_unknown, cursor_enabled, cursor_in_flight, walk_chain_valid;
 
   // We keep one fetch of a destination in the framer at a time. A fetch whose read fails is
   // read again behind anything issued after it, so a second fetch could overtake it. The
@@ -1404,8 +1393,6 @@ module resend_credit
 
   always_ff @(posedge clk) begin
     cursor_enabled <= enabled[cursor_destination];
-    cursor_busy    <= egress_busy[cursor_destination];
-    cursor_route   <= egress_route[cursor_destination];
     for (int r = 0; r < RECORDS; r++)
       cursor_records[r] <= record_valid[r] && !record_resend[r] && record_destination_packed[r] == cursor_destination;
     cursor_in_flight <= cursor_records != '0;
