@@ -313,7 +313,7 @@ Refusing transfers during reset
 
 No port accepts a transfer while the logic behind it is in reset. An
 async_fifo accepts nothing on either side while either side is in reset, and
-it accepts its first write about two cycles of each clock after both resets
+it accepts its first write about three cycles of each clock after both resets
 have ended. A transfer offered earlier simply waits, so an access in the first
 cycle after a reset is never lost.
 

@@ -294,6 +294,10 @@ registers, the write data two edges after its address. Read data passes a
 DELAYG of 40 steps and is taken in the input registers on the third SRAM clock
 edge after its address, as the I/O timing budget derives.
 
+The store takes the segmenter's beats through a register slice at its write
+port, because its write ready follows the SRAM side's state and would otherwise
+reach the segmenter's buffer read in the same cycle.
+
 Every crossing FIFO is flow-controlled on its write side. The encoder stage
 waits for the write buffer, read requests wait for the request FIFO, the
 acknowledgement FIFO is kept from filling by counting the acknowledgements

@@ -289,6 +289,16 @@ module evb_top
     .tail_esn
   );
 
+  // The store decides its write ready from the SRAM side's state, and the segmenter's
+  // output stage moves its buffer read on it, so a register slice sits between them.
+  logic store_slice_valid, store_slice_ready;
+  store_write_t store_slice_write;
+
+  skid_buffer #(.WIDTH($bits(store_write_t))) store_slice (
+    .clk(core_clk), .reset(unit_reset[RESET_STORE]),
+    .in_valid(store_valid), .in_ready(store_ready), .in_data(store_write),
+    .out_valid(store_slice_valid), .out_ready(store_slice_ready), .out_data(store_slice_write));
+
   // store
   logic read_valid, read_ready, read_data_valid, read_data_ready, read_failed;
   store_read_t read_request;
@@ -297,7 +307,7 @@ module evb_top
 
   store_ctrl store (
     .clk(core_clk), .reset(unit_reset[RESET_STORE]), .sram_clk(sram_clk_int), .sram_reset, .sram_capture_clk,
-    .write_valid(store_valid), .write_ready(store_ready), .write_request(store_write),
+    .write_valid(store_slice_valid), .write_ready(store_slice_ready), .write_request(store_slice_write),
     .written_valid, .written_slot,
     .read_valid, .read_ready, .read_request,
     .read_data_valid, .read_data_ready, .read_data,

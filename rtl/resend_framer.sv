@@ -468,10 +468,24 @@ module resend_framer
     else
       outcome = FRAMER_SENT;
 
+  // The outcome is registered before it reaches the record vectors, which the retire
+  // choice reads across the unit.
+  logic            judging;
+  logic [3:0]      judged_record;
+  framer_outcome_t judged_outcome;
+
+  always_ff @(posedge clk) begin
+    judging        <= udp_sum_valid;
+    judged_record  <= verdict_record;
+    judged_outcome <= outcome;
+    if (receive_reset)
+      judging <= 1'b0;
+  end
+
   always_ff @(posedge clk)
-    if (udp_sum_valid) begin
-      outcomes[verdict_record]    <= outcome;
-      judged_sent[verdict_record] <= outcome == FRAMER_SENT;
+    if (judging) begin
+      outcomes[judged_record]    <= judged_outcome;
+      judged_sent[judged_record] <= judged_outcome == FRAMER_SENT;
     end
 
   always_ff @(posedge clk)
@@ -636,8 +650,8 @@ module resend_framer
       slot_free <= (slot_free & ~slot_taken) | slot_returned;
       if (issue)
         held[free_record] <= 1'b1;
-      if (udp_sum_valid)
-        judged[verdict_record] <= 1'b1;
+      if (judging)
+        judged[judged_record] <= 1'b1;
       if (retire_done) begin
         held[retire_index]   <= 1'b0;
         judged[retire_index] <= 1'b0;

@@ -143,35 +143,44 @@ module sram_phy #(
 
       // write beats
       write_second <= plan == WRITE;
-      if (plan == WRITE) begin
-        second_word    <= write_words[71:0];
-        second_address <= {write_beat_address, 1'b1};
-        second_last    <= write_last;
-      end
 
       // read requests
-      if (request_take) begin
-        reading         <= 1'b1;
-        read_address    <= {request_beat_address, 1'b0};
-        read_beats_left <= {1'b0, request_beats};
-        read_last_beat  <= request_beats == 8'd1;
-        read_tag        <= request_tag;
-      end
+      if (request_take)
+        reading <= 1'b1;
       if (issue_read) begin
-        read_address <= read_address + 21'd1;
-        read_second  <= !read_second;
-        if (read_second) begin
-          read_beats_left <= read_beats_left - 9'd1;
-          read_last_beat  <= read_beats_left == 9'd2;
-          if (read_last_beat)
-            reading <= 1'b0;
-        end
+        read_second <= !read_second;
+        if (read_second && read_last_beat)
+          reading <= 1'b0;
       end
       if (abort) begin
         reading     <= 1'b0;
         read_second <= 1'b0;
       end
     end
+
+  // The data and address registers have no reset. Their sequencer reset spanned every data
+  // pin along the top of the die, and held as enables it cost the sequencer a cycle.
+  always_ff @(posedge sram_clk) begin
+    if (plan == WRITE) begin
+      second_word    <= write_words[71:0];
+      second_address <= {write_beat_address, 1'b1};
+      second_last    <= write_last;
+    end
+
+    if (request_take) begin
+      read_address    <= {request_beat_address, 1'b0};
+      read_beats_left <= {1'b0, request_beats};
+      read_last_beat  <= request_beats == 8'd1;
+      read_tag        <= request_tag;
+    end
+    if (issue_read) begin
+      read_address <= read_address + 21'd1;
+      if (read_second) begin
+        read_beats_left <= read_beats_left - 9'd1;
+        read_last_beat  <= read_beats_left == 9'd2;
+      end
+    end
+  end
 
   // command
   logic        command_valid, command_write;
@@ -219,24 +228,29 @@ module sram_phy #(
       ack_valid <= 1'b0;
     end else begin
       write_stage_valid[0] <= issue_write;
-      write_stage_word[0]  <= command_word;
       write_stage_ack[0]   <= issue_write && command_ack && !abort;
       write_stage_valid[1] <= write_stage_valid[0];
-      write_stage_word[1]  <= write_stage_word[0];
       write_stage_ack[1]   <= write_stage_ack[0] && !abort;
       ack_valid            <= write_stage_ack[1] && !abort;
 
-      read_stage_valid[0]  <= issue_read && !abort;
-      read_stage_second[0] <= read_second;
-      read_stage_last[0]   <= read_second && read_last_beat;
-      read_stage_tag[0]    <= read_tag;
-      for (int i = 1; i < 4; i++) begin
-        read_stage_valid[i]  <= read_stage_valid[i-1] && !abort;
-        read_stage_second[i] <= read_stage_second[i-1];
-        read_stage_last[i]   <= read_stage_last[i-1];
-        read_stage_tag[i]    <= read_stage_tag[i-1];
-      end
+      read_stage_valid[0] <= issue_read && !abort;
+      for (int i = 1; i < 4; i++)
+        read_stage_valid[i] <= read_stage_valid[i-1] && !abort;
     end
+
+  always_ff @(posedge sram_clk) begin
+    write_stage_word[0] <= command_word;
+    write_stage_word[1] <= write_stage_word[0];
+
+    read_stage_second[0] <= read_second;
+    read_stage_last[0]   <= read_second && read_last_beat;
+    read_stage_tag[0]    <= read_tag;
+    for (int i = 1; i < 4; i++) begin
+      read_stage_second[i] <= read_stage_second[i-1];
+      read_stage_last[i]   <= read_stage_last[i-1];
+      read_stage_tag[i]    <= read_stage_tag[i-1];
+    end
+  end
 
   // read beats assembled from the captured words
   logic [71:0] captured;
@@ -256,11 +270,6 @@ module sram_phy #(
       credits_left <= 1'b1;
     end else begin
       data_valid <= read_stage_valid[3] && read_stage_second[3] && !abort;
-      if (read_stage_valid[3] && !read_stage_second[3])
-        first_word <= captured;
-      data_words <= {first_word, captured};
-      data_tag   <= read_stage_tag[3];
-      data_last  <= read_stage_last[3];
 
       if (abort) begin
         credits      <= DATA_CREDITS;
@@ -271,6 +280,14 @@ module sram_phy #(
         credits_left <= credits > 10'd1;
       end
     end
+
+  always_ff @(posedge sram_clk) begin
+    if (read_stage_valid[3] && !read_stage_second[3])
+      first_word <= captured;
+    data_words <= {first_word, captured};
+    data_tag   <= read_stage_tag[3];
+    data_last  <= read_stage_last[3];
+  end
 
   // ---------------------------------------------------------------------------------------
   // I/O cells

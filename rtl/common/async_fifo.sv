@@ -82,7 +82,12 @@ module async_fifo #(
   // so that it holds whether or not this cycle pushes, and the push stays out of it. The
   // level counts every push but uses a read pointer older than need be. Both only make the
   // FIFO look fuller, and a stream of pushes still fills every entry.
-  assign write_ready      = write_room && !write_flush && !read_flush_at_write;
+  //
+  // The flushes stay out of write_ready, which reaches the memory and the writer's logic.
+  // write_room is cleared at once by write_flush and opens only a cycle after the read side
+  // has been seen out of its flush. read_flush_at_write cannot rise again without
+  // write_flush, since either reset that raises read_flush also raises write_flush.
+  assign write_ready      = write_room;
   assign write_push       = write_valid && write_ready;
 
   always_ff @(posedge write_clk)
@@ -104,7 +109,7 @@ module async_fifo #(
       end
       write_level <= write_push ? write_pointer_incremented - read_pointer_at_write
                                 : write_pointer - read_pointer_at_write;
-      write_room  <= write_level <= FULL - (ADDR_WIDTH+1)'(2);
+      write_room  <= write_level <= FULL - (ADDR_WIDTH+1)'(2) && !read_flush_at_write;
     end
 
   // ---------------------------------------------------------------------------------------

@@ -94,6 +94,7 @@ module tb_top #(
   logic [21:0] probe_store_used, probe_throttle_store;
   logic [12:0] probe_index_used, probe_throttle_index;
   logic [31:0] probe_tail_esn;
+  logic probe_route_collision;
 
 `ifdef EVB_STAND_IN
   assign probe_core_clock = reference_clock;
@@ -112,13 +113,16 @@ module tb_top #(
   assign probe_index_used = '0;
   assign probe_throttle_index = '1;
   assign probe_tail_esn = '0;
+  assign probe_route_collision = 1'b0;
 `else
   assign probe_core_clock = dut.core_clk;
   assign probe_core_reset = dut.core_reset;
   assign probe_host_reset = dut.host.bus_reset;
   assign probe_sram_reset = dut.sram_reset_at_core;
-  assign probe_store_valid = dut.store_valid;
-  assign probe_store_ready = dut.store_ready;
+  assign probe_store_valid = dut.store_slice_valid;
+  // a fresh frame's route write in the cycle the drain still writes a held fetch route is lost
+  assign probe_route_collision = dut.credit.drain.route_held && dut.credit.drain.fresh_handed;
+  assign probe_store_ready = dut.store_slice_ready;
   assign probe_tx_reset = dut.tx_reset_at_core;
   assign probe_tx_valid = dut.tx_valid;
   assign probe_tx_ready = dut.tx_ready;
@@ -157,12 +161,14 @@ module tb_top #(
   // No store or MAC transfer while the domain behind it is in reset. The core sees a reset two or
   // three cycles after the domain enters it, so those cycles are left out.
   int sram_reset_cycles, sram_reset_accepts;
+  int route_collisions;
   int tx_reset_cycles [PORTS];
   int tx_reset_accepts [PORTS];
 
   always @(posedge probe_core_clock) begin
     sram_reset_cycles = probe_sram_reset === 1'b1 ? sram_reset_cycles + 1 : 0;
     if (sram_reset_cycles > 3 && probe_store_valid === 1'b1 && probe_store_ready === 1'b1) sram_reset_accepts++;
+    if (probe_route_collision === 1'b1) route_collisions++;
     for (int p = 0; p < PORTS; p++) begin
       tx_reset_cycles[p] = probe_tx_reset[p] === 1'b1 ? tx_reset_cycles[p] + 1 : 0;
       if (tx_reset_cycles[p] > 3 && probe_tx_valid[p] === 1'b1 && probe_tx_ready[p] === 1'b1) tx_reset_accepts[p]++;
@@ -662,6 +668,7 @@ module tb_top #(
     check(store_overwrites == 0, $sformatf("%0d store words of unreleased events overwritten in %0d writes",
                                            store_overwrites, store_writes_seen));
     check(throttle_late == 0, $sformatf("throttle low at a throttle level in %0d cycles", throttle_late));
+    check(route_collisions == 0, $sformatf("egress drain lost %0d route writes", route_collisions));
     check(sram_reset_accepts == 0, $sformatf("store took %0d writes while its sram side was in reset", sram_reset_accepts));
     for (int p = 0; p < PORTS; p++)
       check(tx_reset_accepts[p] == 0, $sformatf("port %0d MAC took %0d words while in tx reset", p, tx_reset_accepts[p]));
