@@ -78,7 +78,7 @@ UNIT_OF = [
     (r"^rtl/(store_ctrl|sram_phy|secded)", "store_ctrl"),
     (r"^rtl/(gige_mac|mac_)", "gige_mac"),
     (r"^rtl/(port_scheduler|scheduler_)", "port_scheduler"),
-    (r"^rtl/(resend_credit|credit_engine|resend_offset)", "resend_credit"),
+    (r"^rtl/(resend_credit|credit_engine|resend_offset|egress_drain)", "resend_credit"),
     (r"^rtl/control_intake", "control_intake"),
     (r"^rtl/notice_builder", "notice_builder"),
     (r"^rtl/resend_framer", "resend_framer"),
