@@ -7,7 +7,7 @@ PACKAGE    := rtl/evb_pkg.sv
 RTL        := $(PACKAGE) $(sort $(wildcard rtl/common/*.sv)) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*.sv)))
 MODELS     := $(sort $(wildcard sim/ecp5/*.v))
 LPF        := constraints/evb_top.lpf
-SEED       ?= 2
+SEED       ?= 3
 SEEDS      ?= 1 2 3 4
 NEXTPNR    := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 

@@ -256,6 +256,12 @@ state, counter and pointer has one. The unit testbenches of the six units with
 RESET_COPIES run both builds, and with the copies in they check every
 sub-block's reset against their own two-edge copy of the input.
 
+In the SRAM domain the store keeps one copy of the domain reset for its
+crossing FIFOs and one for the SRAM side. From there the sequencer and each of
+the 14 pin groups take a chain of three more copies, so that they leave reset
+at the same edge and no hop of the reset is longer than about a third of the
+die.
+
 Every reset_sync, reset_copy, reset_pipe and sync_bit starts at its reset
 value, as the device's configuration leaves it, so a domain is in reset from the first
 instant even if its clock has not run yet. The link event counts leave reset

@@ -304,8 +304,9 @@ acknowledgement FIFO is kept from filling by counting the acknowledgements
 still in the sequencer's pipeline, and a read beat leaves the data FIFO only
 when the credit FIFO can take its token. The data FIFO itself cannot fill,
 because the core side hands out at most 508 read credits. The SRAM reset
-reaches the crossing FIFOs and the sequencer through two local registered
-copies, so that no reset net crosses the die in one cycle.
+reaches the crossing FIFOs through a local registered copy, and the sequencer
+and each pin group through a further chain of three, so that no reset net
+crosses the die in one cycle.
 
 The SRAM side acknowledges a stored packet when its last word has been driven
 to the pins, and the acknowledgements come back in write order, so the index
