@@ -11,7 +11,7 @@ SEED       ?= 2
 SEEDS      ?= 1 2 3 4
 NEXTPNR    := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
-.PHONY: test lint unit top randinit synth pack pins flowcheck mutants model ooc pnr seeds bitstream release fullrate clean FORCE
+.PHONY: test lint unit top randinit synth pack pins flowcheck mutants model ooc pnr seeds bitstream release fullrate coverage clean FORCE
 
 # what CI runs
 test:
@@ -88,7 +88,11 @@ bitstream: build/evb_top.bit
 fullrate:
 	bash tb/fullrate/run.sh
 
-release: test model ooc seeds fullrate bitstream
+# line coverage of rtl/ by the 19 top-level tests and the unit testbenches in Verilator, 90% needed
+coverage:
+	TB_JOBS=$${TB_JOBS:-8} TB_BUILD_JOBS=$${TB_BUILD_JOBS:-8} bash tb/coverage/run.sh
+
+release: test model ooc seeds fullrate coverage bitstream
 
 clean:
 	rm -rf build/synth build/pack build/pnr build/evb_top.bit

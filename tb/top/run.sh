@@ -1,9 +1,11 @@
 #!/bin/bash
 # Build the top-level testbench and run tests:
-#   tb/top/run.sh [--icarus] [--selftest] [--rand-init [--seed N]...] [TEST...]
+#   tb/top/run.sh [--icarus] [--selftest] [--rand-init [--seed N]...] [--coverage] [TEST...]
 # --selftest runs the testbench against a stand-in evb_top that answers from the reference model,
 # then once more with corrupted answers, which must fail. --rand-init builds a Verilator model
 # whose registers and memories start at random values and runs every test once per seed.
+# --coverage builds with line and toggle coverage of rtl/ and writes the counts of each test to
+# its own TEST.dat.
 set -u
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
@@ -11,12 +13,14 @@ build=${TB_BUILD:-$repo/build/tb}
 simulator=verilator
 selftest=0
 rand_init=0
+coverage=0
 seeds=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --icarus) simulator=icarus ;;
     --selftest) selftest=1 ;;
     --rand-init) rand_init=1 ;;
+    --coverage) coverage=1 ;;
     --seed)
       if ! [[ "${2:-}" =~ ^[1-9][0-9]*$ ]]; then
         echo "--seed needs a positive number"
@@ -41,6 +45,13 @@ elif [ ${#seeds[@]} -gt 0 ]; then
   echo "--seed needs --rand-init"
   exit 1
 fi
+if [ $coverage = 1 ]; then
+  if [ $simulator != verilator ] || [ $selftest = 1 ] || [ $rand_init = 1 ]; then
+    echo "--coverage needs a plain Verilator build"
+    exit 1
+  fi
+  build=$build/coverage
+fi
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(model smoke drift errors largest wrap resets mtu576)
@@ -60,6 +71,8 @@ sources=("${rtl_packages[@]}" $rtl_units $primitives "${model[@]}" "${bench[@]}"
 defines=()
 initial=()
 [ $rand_init = 1 ] && initial=(--x-initial unique)
+cover=()
+[ $coverage = 1 ] && cover=(--coverage-line --coverage-toggle tb/coverage/rtl_only.vlt)
 if [ $selftest = 1 ]; then
   sources=(rtl/evb_pkg.sv "${model[@]}" tb/top/selftest/evb_top.sv "${bench[@]}")
   defines=(+define+EVB_STAND_IN)
@@ -96,7 +109,7 @@ done
 if [ ${#top_tests[@]} -gt 0 ]; then
   if [ $simulator = verilator ]; then
     verilator --binary --timing -j "${TB_BUILD_JOBS:-2}" -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
-      --timescale 1ns/1ps --top-module tb_top -Mdir "$build/obj" "${defines[@]}" "${initial[@]}" \
+      --timescale 1ns/1ps --top-module tb_top -Mdir "$build/obj" "${defines[@]}" "${initial[@]}" "${cover[@]}" \
       "${sources[@]}" > "$build/build.log" 2>&1
     built=$?
     binary=("$build/obj/Vtb_top")
@@ -129,6 +142,10 @@ run_test() {
   options=$(cat "tests/cases/top/$test.args" 2>/dev/null)
   [ $selftest = 1 ] && options="$options +align_us=20"
   [ "$name" != "$test" ] && options="$options +verilator+rand+reset+2 +verilator+seed+${name##*.seed}"
+  if [ $coverage = 1 ]; then
+    rm -f "$build/$name.dat"
+    options="$options +verilator+coverage+file+$build/$name.dat"
+  fi
   timeout 1800 "${binary[@]}" +test="$test" $options > "$build/$name.log" 2>&1
   result=$?
   line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/$name.log" | tail -1)

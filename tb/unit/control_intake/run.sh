@@ -4,14 +4,17 @@ set -euo pipefail
 cd "$(dirname "$0")/../../.."
 out=${UNIT_BUILD:-build/unit}/control_intake
 mkdir -p "$out"
+# with COVERAGE_DIR set, line and toggle coverage of rtl/ and one counts file per run
+cover=()
+[[ -n ${COVERAGE_DIR:-} ]] && cover=(--coverage-line --coverage-toggle tb/coverage/rtl_only.vlt)
 rtl="rtl/evb_pkg.sv rtl/control_intake.sv"
 verilator --lint-only -Wall --top-module control_intake tb/unit/control_intake/lint.vlt $rtl
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out" --top-module tb_control_intake \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out" --top-module tb_control_intake "${cover[@]}" \
   $rtl tb/unit/control_intake/tb_control_intake.sv >"$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }
 status=0
 # SEED picks another random sequence
-"$out/Vtb_control_intake" ${SEED:+"+verilator+seed+$SEED"} > "$out/run.log" 2>&1 || status=$?
+"$out/Vtb_control_intake" ${COVERAGE_DIR:+"+verilator+coverage+file+$COVERAGE_DIR/control_intake.dat"} ${SEED:+"+verilator+seed+$SEED"} > "$out/run.log" 2>&1 || status=$?
 grep -v "^\s*$" "$out/run.log" | grep -v "^- " | grep -vE "^[0-9]+ passed, [0-9]+ failed" | tail -24
 line=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$out/run.log" | tail -1)
 echo "${line:-0 passed, 1 failed (no result line)}"

@@ -7,6 +7,9 @@ cd "$(dirname "$0")/../../.."
 out=${UNIT_BUILD:-build/unit}/event_merger
 copies_out=${UNIT_BUILD:-build/unit}/event_merger_copies
 mkdir -p "$out" "$copies_out"
+# with COVERAGE_DIR set, line and toggle coverage of rtl/ and one counts file per run
+cover=()
+[[ -n ${COVERAGE_DIR:-} ]] && cover=(--coverage-line --coverage-toggle tb/coverage/rtl_only.vlt)
 files="rtl/evb_pkg.sv ${RESET_PIPE_SOURCE:-rtl/common/reset_pipe.sv} rtl/merger_lane.sv rtl/event_merger.sv"
 
 # The copies variant builds on one core beside the main build, unoptimized, because its build
@@ -14,16 +17,16 @@ files="rtl/evb_pkg.sv ${RESET_PIPE_SOURCE:-rtl/common/reset_pipe.sv} rtl/merger_
 rm -f "$copies_out/run.log"
 (
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 1 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-    -GRESET_COPIES=1 --Mdir "$copies_out" --top-module tb_event_merger \
+    -GRESET_COPIES=1 --Mdir "$copies_out" --top-module tb_event_merger "${cover[@]}" \
     $files tb/unit/event_merger/tb_event_merger.sv >"$copies_out/build.log" 2>&1 || exit 1
-  "$copies_out/Vtb_event_merger" >"$copies_out/run.log" 2>&1
+  "$copies_out/Vtb_event_merger" ${COVERAGE_DIR:+"+verilator+coverage+file+$COVERAGE_DIR/event_merger_copies.dat"} >"$copies_out/run.log" 2>&1
 ) &
 copies=$!
 trap wait EXIT
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out" --top-module tb_event_merger \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out" --top-module tb_event_merger "${cover[@]}" \
   $files tb/unit/event_merger/tb_event_merger.sv >"$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
-"$out/Vtb_event_merger" | tail -40 | tee "$out/run.log"
+"$out/Vtb_event_merger" ${COVERAGE_DIR:+"+verilator+coverage+file+$COVERAGE_DIR/event_merger.dat"} | tail -40 | tee "$out/run.log"
 
 iverilog -g2012 -o "$out/four_state.vvp" $files tb/unit/event_merger/tb_event_merger_four_state.sv \
   >"$out/four_state_build.log" 2>&1 || { grep -v sorry "$out/four_state_build.log" | tail -20; exit 1; }

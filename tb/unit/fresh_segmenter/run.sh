@@ -7,6 +7,9 @@ cd "$(dirname "$0")/../../.."
 out=${UNIT_BUILD:-build/unit}/fresh_segmenter
 copies_out=${UNIT_BUILD:-build/unit}/fresh_segmenter_copies
 mkdir -p "$out" "$copies_out"
+# with COVERAGE_DIR set, line and toggle coverage of rtl/ and one counts file per run
+cover=()
+[[ -n ${COVERAGE_DIR:-} ]] && cover=(--coverage-line --coverage-toggle tb/coverage/rtl_only.vlt)
 rtl="rtl/evb_pkg.sv ${RESET_PIPE_SOURCE:-rtl/common/reset_pipe.sv} rtl/common/block_ram.sv rtl/segmenter_checksum.sv rtl/fresh_segmenter.sv"
 verilator --lint-only -Wall --top-module fresh_segmenter tb/unit/fresh_segmenter/lint.vlt $rtl
 verilator --lint-only -Wall -GRESET_COPIES=1 --top-module fresh_segmenter tb/unit/fresh_segmenter/lint.vlt $rtl
@@ -16,18 +19,18 @@ verilator --lint-only -Wall -GRESET_COPIES=1 --top-module fresh_segmenter tb/uni
 rm -f "$copies_out/run.log"
 (
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 1 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-    -GRESET_COPIES=1 --Mdir "$copies_out" --top-module tb_fresh_segmenter \
+    -GRESET_COPIES=1 --Mdir "$copies_out" --top-module tb_fresh_segmenter "${cover[@]}" \
     $rtl tb/unit/fresh_segmenter/tb_fresh_segmenter.sv >"$copies_out/build.log" 2>&1 || exit 1
-  "$copies_out/Vtb_fresh_segmenter" >"$copies_out/run.log" 2>&1
+  "$copies_out/Vtb_fresh_segmenter" ${COVERAGE_DIR:+"+verilator+coverage+file+$COVERAGE_DIR/fresh_segmenter_copies.dat"} >"$copies_out/run.log" 2>&1
 ) &
 copies=$!
 trap wait EXIT
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out" --top-module tb_fresh_segmenter \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out" --top-module tb_fresh_segmenter "${cover[@]}" \
   $rtl tb/unit/fresh_segmenter/tb_fresh_segmenter.sv >"$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }
 status=0
-"$out/Vtb_fresh_segmenter" > "$out/run.log" 2>&1 || status=$?
+"$out/Vtb_fresh_segmenter" ${COVERAGE_DIR:+"+verilator+coverage+file+$COVERAGE_DIR/fresh_segmenter.dat"} > "$out/run.log" 2>&1 || status=$?
 grep -v "^\s*$" "$out/run.log" | grep -v "^- " | grep -vE "^[0-9]+ passed, [0-9]+ failed" | tail -24
 line=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$out/run.log" | tail -1)
 echo "${line:-0 passed, 1 failed (no result line)}"

@@ -8,6 +8,9 @@ cd "$(dirname "$0")/../../.."
 out=${UNIT_BUILD:-build/unit}/packet_index
 copies_out=${UNIT_BUILD:-build/unit}/packet_index_copies
 mkdir -p "$out" "$copies_out"
+# with COVERAGE_DIR set, line and toggle coverage of rtl/ and one counts file per run
+cover=()
+[[ -n ${COVERAGE_DIR:-} ]] && cover=(--coverage-line --coverage-toggle tb/coverage/rtl_only.vlt)
 files="rtl/evb_pkg.sv ${RESET_PIPE_SOURCE:-rtl/common/reset_pipe.sv} rtl/common/skid_buffer.sv rtl/common/block_ram.sv rtl/index_pulse_fifo.sv ${INDEX_SOURCE:-rtl/packet_index.sv}"
 
 # The copies variant builds on one core beside the main build, unoptimized, because its build
@@ -15,17 +18,17 @@ files="rtl/evb_pkg.sv ${RESET_PIPE_SOURCE:-rtl/common/reset_pipe.sv} rtl/common/
 rm -f "$copies_out/run.log"
 (
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 1 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-    -GRESET_COPIES=1 --Mdir "$copies_out" --top-module tb_packet_index \
+    -GRESET_COPIES=1 --Mdir "$copies_out" --top-module tb_packet_index "${cover[@]}" \
     $files tb/unit/packet_index/tb_packet_index.sv >"$copies_out/build.log" 2>&1 || exit 1
-  "$copies_out/Vtb_packet_index" >"$copies_out/run.log" 2>&1
+  "$copies_out/Vtb_packet_index" ${COVERAGE_DIR:+"+verilator+coverage+file+$COVERAGE_DIR/packet_index_copies.dat"} >"$copies_out/run.log" 2>&1
 ) &
 copies=$!
 trap wait EXIT
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out" --top-module tb_packet_index \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out" --top-module tb_packet_index "${cover[@]}" \
   $files tb/unit/packet_index/tb_packet_index.sv >"$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 status=0
-"$out/Vtb_packet_index" > "$out/run.log" 2>&1 || status=$?
+"$out/Vtb_packet_index" ${COVERAGE_DIR:+"+verilator+coverage+file+$COVERAGE_DIR/packet_index.dat"} > "$out/run.log" 2>&1 || status=$?
 tail -40 "$out/run.log"
 
 iverilog -g2012 -o "$out/four_state.vvp" $files tb/unit/packet_index/tb_packet_index_four_state.sv \

@@ -7,6 +7,9 @@ cd "$(dirname "$0")/../../.."
 out=${UNIT_BUILD:-build/unit}/port_scheduler
 copies_out=${UNIT_BUILD:-build/unit}/port_scheduler_copies
 mkdir -p "$out" "$copies_out"
+# with COVERAGE_DIR set, line and toggle coverage of rtl/ and one counts file per run
+cover=()
+[[ -n ${COVERAGE_DIR:-} ]] && cover=(--coverage-line --coverage-toggle tb/coverage/rtl_only.vlt)
 files="rtl/evb_pkg.sv ${RESET_PIPE_SOURCE:-rtl/common/reset_pipe.sv} rtl/common/skid_buffer.sv rtl/common/block_ram.sv rtl/scheduler_port.sv rtl/port_scheduler.sv"
 
 verilator --lint-only -Wall tb/unit/port_scheduler/lint.vlt $files --top-module port_scheduler
@@ -19,17 +22,17 @@ rm -f "$copies_out/run.log"
 (
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 1 --output-split-cfuncs 0 \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -GRESET_COPIES=1 --Mdir "$copies_out" \
-    --top-module port_scheduler_tb $files tb/unit/port_scheduler/port_scheduler_tb.sv \
+    --top-module port_scheduler_tb "${cover[@]}" $files tb/unit/port_scheduler/port_scheduler_tb.sv \
     >"$copies_out/build.log" 2>&1 || exit 1
-  "$copies_out/Vport_scheduler_tb" >"$copies_out/run.log" 2>&1
+  "$copies_out/Vport_scheduler_tb" ${COVERAGE_DIR:+"+verilator+coverage+file+$COVERAGE_DIR/port_scheduler_copies.dat"} >"$copies_out/run.log" 2>&1
 ) &
 copies=$!
 trap wait EXIT
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out/verilator" \
-  --top-module port_scheduler_tb $files tb/unit/port_scheduler/port_scheduler_tb.sv \
+  --top-module port_scheduler_tb "${cover[@]}" $files tb/unit/port_scheduler/port_scheduler_tb.sv \
   >"$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
-"$out/verilator/Vport_scheduler_tb" | tee "$out/run.log" | grep -v "^- "
+"$out/verilator/Vport_scheduler_tb" ${COVERAGE_DIR:+"+verilator+coverage+file+$COVERAGE_DIR/port_scheduler.dat"} | tee "$out/run.log" | grep -v "^- "
 
 iverilog -g2012 -o "$out/four_state.vvp" $files tb/unit/port_scheduler/port_scheduler_four_state_tb.sv \
   >"$out/four_state_build.log" 2>&1 || { grep -v sorry "$out/four_state_build.log" | tail -20; exit 1; }

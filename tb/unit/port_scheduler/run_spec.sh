@@ -5,13 +5,16 @@ set -euo pipefail
 cd "$(dirname "$0")/../../.."
 out=${UNIT_BUILD:-build/unit}/port_scheduler_spec
 mkdir -p "$out"
+# with COVERAGE_DIR set, line and toggle coverage of rtl/ and one counts file per run
+cover=()
+[[ -n ${COVERAGE_DIR:-} ]] && cover=(--coverage-line --coverage-toggle tb/coverage/rtl_only.vlt)
 files="rtl/evb_pkg.sv rtl/common/reset_pipe.sv rtl/common/skid_buffer.sv rtl/common/block_ram.sv ${SCHEDULER_SOURCE:-rtl/scheduler_port.sv rtl/port_scheduler.sv}"
 
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 -CFLAGS -O0 --Mdir "$out" \
-  --top-module spec_service_tb $files tb/unit/port_scheduler/spec_service_tb.sv >"$out/build.log" 2>&1 \
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j "${TB_BUILD_JOBS:-4}" -CFLAGS -O0 --Mdir "$out" \
+  --top-module spec_service_tb "${cover[@]}" $files tb/unit/port_scheduler/spec_service_tb.sv >"$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; exit 1; }
 status=0
-"$out/Vspec_service_tb" +verilator+seed+${SPEC_SEED:-1} > "$out/run.log" 2>&1 || status=$?
+"$out/Vspec_service_tb" ${COVERAGE_DIR:+"+verilator+coverage+file+$COVERAGE_DIR/port_scheduler_spec.dat"} +verilator+seed+${SPEC_SEED:-1} > "$out/run.log" 2>&1 || status=$?
 grep -E "^(FAIL|- )" "$out/run.log" | head -40 || true
 line=$(grep -E "^port_scheduler spec service: [0-9]+ passed, [0-9]+ failed$" "$out/run.log" || true)
 echo "${line:-port_scheduler spec service: no result line}"

@@ -6,6 +6,9 @@ set -euo pipefail
 cd "$(dirname "$0")/../../.."
 out=${UNIT_BUILD:-build/unit}/resend_credit
 mkdir -p "$out"
+# with COVERAGE_DIR set, line and toggle coverage of rtl/ and one counts file per run
+cover=()
+[[ -n ${COVERAGE_DIR:-} ]] && cover=(--coverage-line --coverage-toggle tb/coverage/rtl_only.vlt)
 unit="rtl/control_intake.sv rtl/notice_builder.sv rtl/credit_engine.sv rtl/resend_offset.sv rtl/egress_drain.sv rtl/resend_credit.sv"
 rtl="rtl/evb_pkg.sv rtl/framer_pkg.sv rtl/common/skid_buffer.sv rtl/common/block_ram.sv rtl/common/reset_pipe.sv rtl/index_pulse_fifo.sv
      rtl/segmenter_checksum.sv rtl/resend_framer.sv rtl/packet_index.sv $unit"
@@ -23,10 +26,10 @@ fi
 # Building it unoptimized halves the build and costs a few seconds of run time.
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j "${TB_BUILD_JOBS:-4}" --Mdir "$out" \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-  --top-module tb_resend_credit -Itb/unit/resend_credit $rtl tb/unit/resend_credit/tb_resend_credit.sv \
+  --top-module tb_resend_credit -Itb/unit/resend_credit "${cover[@]}" $rtl tb/unit/resend_credit/tb_resend_credit.sv \
   >"$out/build.log" 2>&1 || { grep -E -A3 "^%Error" "$out/build.log" | head -30; exit 1; }
 
-"$out/Vtb_resend_credit" ${SEED:+"+verilator+seed+$SEED"} ${TEST:+"+test=$TEST"} ${RANDOM_EVENTS:+"+random=$RANDOM_EVENTS"} \
+"$out/Vtb_resend_credit" ${COVERAGE_DIR:+"+verilator+coverage+file+$COVERAGE_DIR/resend_credit.dat"} ${SEED:+"+verilator+seed+$SEED"} ${TEST:+"+test=$TEST"} ${RANDOM_EVENTS:+"+random=$RANDOM_EVENTS"} \
   > "$out/run.log" 2>&1 || status=1
 grep -E "^FAIL" "$out/run.log" | head -40 || true
 sed -n '/^$/,$p' "$out/run.log" | grep -v "^$" | grep -v "^resend_credit:" || true
@@ -44,8 +47,9 @@ line=$(grep -E "^resend_credit four-state: [0-9]+ passed, [0-9]+ failed" "$out/f
 echo "${line:-resend_credit four-state: 0 passed, 1 failed (no result line)}"
 [[ -n "$line" && "$line" =~ " 0 failed" ]] || status=1
 
-# A sent pulse every cycle must trip the testbench's sent FIFO overflow check.
-if "$out/Vtb_resend_credit" +test=sent_flood > "$out/sent_flood.log" 2>&1; then
+# A sent pulse every cycle must trip the testbench's sent FIFO overflow check. The flood breaks
+# the unit's own contract, so its coverage counts are kept out of COVERAGE_DIR.
+if "$out/Vtb_resend_credit" ${COVERAGE_DIR:+"+verilator+coverage+file+$out/sent_flood.dat"} +test=sent_flood > "$out/sent_flood.log" 2>&1; then
   echo "sent_flood: FAILED, the run ended without the overflow check"
   status=1
 elif grep -q "sent FIFO overflow" "$out/sent_flood.log"; then

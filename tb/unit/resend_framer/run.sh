@@ -4,6 +4,9 @@ set -euo pipefail
 cd "$(dirname "$0")/../../.."
 out=${UNIT_BUILD:-build/framer}/unit
 mkdir -p "$out"
+# with COVERAGE_DIR set, line and toggle coverage of rtl/ and one counts file per run
+cover=()
+[[ -n ${COVERAGE_DIR:-} ]] && cover=(--coverage-line --coverage-toggle tb/coverage/rtl_only.vlt)
 common="rtl/evb_pkg.sv rtl/framer_pkg.sv rtl/common/reset_pipe.sv rtl/common/skid_buffer.sv rtl/segmenter_checksum.sv"
 
 # Building unoptimized saves far more compile time than it adds to the run.
@@ -14,8 +17,10 @@ build_and_run() {
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module tb_resend_framer "$@" \
     $common "$framer" tb/unit/resend_framer/tb_resend_framer.sv >"$out/$name.build.log" 2>&1 \
     || { tail -30 "$out/$name.build.log"; return 1; }
+  local counts=()
+  [[ " $* " == *" --coverage-line "* ]] && counts=("+verilator+coverage+file+$COVERAGE_DIR/resend_framer_$name.dat")
   # SEED picks another random sequence
-  "$out/$name/Vtb_resend_framer" ${SEED:+"+verilator+seed+$SEED"} > "$out/$name.log" 2>&1 || true
+  "$out/$name/Vtb_resend_framer" "${counts[@]}" ${SEED:+"+verilator+seed+$SEED"} > "$out/$name.log" 2>&1 || true
 }
 
 if [[ ${1:-} == --plant ]]; then
@@ -49,7 +54,7 @@ count() {
 
 # unit test, with the reset shared as in the other unit tests and with the device's copies
 for copies in 0 1; do
-  build_and_run "copies_$copies" rtl/resend_framer.sv -GRESET_COPIES=$copies || exit 1
+  build_and_run "copies_$copies" rtl/resend_framer.sv -GRESET_COPIES=$copies "${cover[@]}" || exit 1
   echo "RESET_COPIES=$copies"
   grep -v "^\s*$" "$out/copies_$copies.log" | grep -v "^- " | grep -vE "^[0-9]+ passed, [0-9]+ failed" | tail -24
   line=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$out/copies_$copies.log" | tail -1 || true)

@@ -1,0 +1,23 @@
+// Steps the design through selects +first to +last
+module case_bench;
+
+  logic       clock = 1'b0;
+  logic [1:0] select;
+  logic [7:0] value;
+  int         first;
+  int         last;
+
+  case_design unit (.clock, .select, .value);
+
+  initial begin
+    if (!$value$plusargs("first=%d", first)) first = 0;
+    if (!$value$plusargs("last=%d", last)) last = 3;
+    for (int step = first; step <= last; step++) begin
+      select = 2'(step);
+      #1 clock = 1'b1;
+      #1 clock = 1'b0;
+    end
+    $finish;
+  end
+
+endmodule
