@@ -55,7 +55,7 @@ def lines_of(fields, number):
 
 
 def read(path, under):
-    """Per file under the prefix, the highest count seen on each line; also the toggle totals."""
+    """Per file under the prefix, the highest count seen on each line and on each toggle point."""
     try:
         with open(path, encoding="utf-8", errors="strict") as data:
             text = data.read()
@@ -70,7 +70,7 @@ def read(path, under):
         raise Unreadable(f"line 1: not a Verilator coverage file (header {rows[0][:40]!r})")
 
     counts = {}
-    toggles = [0, 0]
+    toggles = {}
     records = 0
     for number, row in enumerate(rows[1:], start=2):
         match = RECORD.match(row)
@@ -87,8 +87,9 @@ def read(path, under):
         if not name.startswith(under):
             continue
         if kind == "toggle":
-            toggles[0] += 1
-            toggles[1] += count > 0
+            # each bench names its own hierarchy, so a signal is keyed by its source position
+            key = (name, fields["l"], fields.get("n"), fields.get("o"))
+            toggles[key] = max(toggles.get(key, 0), count)
         if kind not in LINE_TYPES:
             continue
         counted = counts.setdefault(name, {})
@@ -151,8 +152,9 @@ def main():
         print(f"{name:<{width}}  {lines:5d}  {hit:7d}  {percent:6.1f}")
     print(f"{'total':<{width}}  {total_lines:5d}  {total_hit:7d}  {total:6.1f}")
     print(rule)
-    if toggles[0]:
-        print(f"toggle points: {toggles[1]} of {toggles[0]} toggled ({100.0 * toggles[1] / toggles[0]:.1f}%)")
+    if toggles:
+        toggled = sum(1 for count in toggles.values() if count > 0)
+        print(f"toggle points: {toggled} of {len(toggles)} toggled ({100.0 * toggled / len(toggles):.1f}%)")
 
     if args.uncovered:
         with open(args.uncovered, "w") as listing:

@@ -26,7 +26,7 @@ check() {
   echo $?
 }
 
-verilator --binary --timing --coverage-line -Wno-fatal -j 2 --Mdir "$out/obj" --top-module case_bench \
+verilator --binary --timing --coverage-line --coverage-toggle -Wno-fatal -j 2 --Mdir "$out/obj" --top-module case_bench \
   "$design" tests/cases/coverage/bench.sv >"$out/build.log" 2>&1
 expect "the case builds with line coverage" "[[ $? -eq 0 ]]"
 for run in full:0:3 partial:0:2 rest:3:3; do
@@ -38,6 +38,7 @@ verilator_coverage --write "$out/merged.dat" "$out/partial.dat" "$out/rest.dat" 
 # Every select: all lines covered
 status=$(check "$out/full.dat" --under "$design" --sources "$design")
 expect "every select: passes" "[[ $status -eq 0 ]] && grep -q '^PASS line coverage 100.0%' '$out/check.out'"
+expect "every select: toggle points counted" "grep -q '^toggle points: [1-9][0-9]* of [1-9][0-9]* toggled' '$out/check.out'"
 
 # Three of four selects: the default line alone is missed, below 90%
 status=$(check "$out/partial.dat" --under "$design" --uncovered "$out/partial.uncovered")

@@ -316,12 +316,26 @@ module host_regs_tb #(
     write1(REG_THROTTLE_STORE, 1000);
     expect_register(REG_THROTTLE_STORE, 1000, "THROTTLE_STORE");
     check(config_out.throttle_store_level == 1000, "config_out throttle level");
+    write1(REG_REALIGN_TIMEOUT, 32'hFFFF_FFFF);
+    expect_register(REG_REALIGN_TIMEOUT, 32'hFF_FFFF, "REALIGN_TIMEOUT keeps its 24 bits");
+    write1(REG_STALL_STORE, 32'hFFFF_FFFF);
+    expect_register(REG_STALL_STORE, 32'h3F_FFFF, "STALL_STORE keeps its 22 bits");
+    write1(REG_STALL_INDEX, 32'hFFFF_FFFF);
+    expect_register(REG_STALL_INDEX, 32'h1FFF, "STALL_INDEX keeps its 13 bits");
+    check(config_out.realign_timeout == 24'hFF_FFFF && config_out.stall_store_level == 22'h3F_FFFF &&
+          config_out.stall_index_level == 13'h1FFF, "config_out realign timeout and stall levels");
     write1(REG_UDP_PORTS, 32'h1111_2222);
     check(config_out.data_udp_port == 16'h1111 && config_out.control_udp_port == 16'h2222, "UDP ports");
 
     // a partial register is discarded
     qspi_write(REG_FIRST_EVENT, '{32'hCAFE_F00D}, 2);
     expect_register(REG_FIRST_EVENT, 32'h9ABC_DEF0, "partial write discarded");
+
+    // an unknown opcode is ignored until CS_N rises
+    header(8'h12, REG_FIRST_EVENT);
+    for (int i = 7; i >= 0; i--) nibble_out(4'(i));
+    finish_transaction();
+    expect_register(REG_FIRST_EVENT, 32'h9ABC_DEF0, "transaction with an unknown opcode ignored");
 
     // CONTROL: run enable and reset pulses
     write1(REG_CONTROL, 32'h003F_3F0F);
@@ -370,6 +384,12 @@ module host_regs_tb #(
     check(got[0] == 32'h0A0B && got[1] == 32'h0C0D_0E0F && got[2] == 32'hC0A8_0105, "PORT 5 registers");
     check(config_out.port_address[5].mac == 48'h0A0B_0C0D_0E0F && config_out.port_address[5].ip == 32'hC0A8_0105,
           "config_out port 5 address");
+    write1(16'h0020 + 4 * 5 + 3, 32'hFFFF_FFFF);
+    qspi_read(16'h0020 + 4 * 5, 4, got);
+    check(got[0] == 32'h0A0B && got[1] == 32'h0C0D_0E0F && got[2] == 32'hC0A8_0105 && got[3] == 0,
+          $sformatf("PORT 5 word 3 reads 0 after a write, the others unchanged: %h %h %h %h", got[0], got[1], got[2], got[3]));
+    check(config_out.port_address[5].mac == 48'h0A0B_0C0D_0E0F && config_out.port_address[5].ip == 32'hC0A8_0105,
+          "config_out port 5 address after the write to word 3");
 
     // destination entry: sent whole on the write to word 3
     earlier = table_writes;
