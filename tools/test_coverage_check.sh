@@ -27,7 +27,7 @@ check() {
 }
 
 verilator --binary --timing --coverage-line --coverage-toggle -Wno-fatal -j 2 --Mdir "$out/obj" --top-module case_bench \
-  "$design" tests/cases/coverage/bench.sv >"$out/build.log" 2>&1
+  "$design" tests/cases/coverage/returns.sv tests/cases/coverage/bench.sv >"$out/build.log" 2>&1
 expect "the case builds with line coverage" "[[ $? -eq 0 ]]"
 for run in full:0:3 partial:0:2 rest:3:3; do
   IFS=: read -r name first last <<< "$run"
@@ -51,6 +51,13 @@ expect "three selects, 80% asked: passes" "[[ $status -eq 0 ]]"
 # The two partial runs merged by verilator_coverage
 status=$(check "$out/merged.dat" --under "$design")
 expect "merged runs: passes" "[[ $status -eq 0 ]] && grep -q '^PASS line coverage 100.0%' '$out/check.out'"
+
+# Verilator 5.046 counts a case item after its statement, so an item that returns reads 0 though
+# every select was given
+status=$(check "$out/full.dat" --under tests/cases/coverage/returns.sv --uncovered "$out/returns.uncovered")
+expect "case items that return: counted as missed" \
+  "[[ \$(grep -c ' return 2.d[0-9];' '$out/returns.uncovered') -eq 3 ]]"
+expect "case items that assign: counted" "[[ -f '$out/returns.uncovered' ]] && ! grep -q 'result = ' '$out/returns.uncovered'"
 
 # Data that cannot be read
 status=$(check "$out/absent.dat" --under "$design")
