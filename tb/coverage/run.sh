@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 export TMPDIR=${TMPDIR:-/tmp}
 out=${COVERAGE_BUILD:-build/coverage}
 data=$out/data
-rm -rf "$data"
+rm -rf "$data" "$out/top.dat" "$out/merged.dat" "$out/uncovered.txt"
 mkdir -p "$data"
 status=0
 

@@ -44,6 +44,7 @@ Runs outside CI:
 | `make pnr SEED=n` | placement and routing of the whole device for one seed (2 by default), HeAP and router1, with the floorplan, four to five hours (`EXPLORE=1` lets a run that misses timing write its reports, `FLOORPLAN=none` places without it, `PLACER` and `ROUTER` choose others; the routed run of the table used `PLACER=static` and the floorplan of its commit, and the static placer can stay in its final legalisation without limit on some seeds) |
 | `make seeds` | four seeds side by side |
 | `make fullrate` | the full-rate runs in Verilator (`tb/fullrate`), 16 links at line rate: the 14 cases of tests/cases/fullrate side by side (DR-1 and DR-9 at MTU 1500 and 576, the credit pauses, a store wrap, the line-rate outage and dead links), about 1.5 hours |
+| `make coverage` | line coverage of rtl/ in Verilator (`--coverage-line`, with toggle counts beside it) by the 19 top-level tests and the 14 unit testbenches that run in Verilator, merged with verilator_coverage and checked by `tools/coverage_check.py`, which fails below 90%, on missing or unreadable data and on an RTL file without coverage points (`tools/test_coverage_check.sh` shows each failure), about 30 to 45 minutes on two cores |
 | `make bitstream` | ecppack of the routed seed |
 | `make release` | every result above from a clean checkout |
 
