@@ -18,7 +18,10 @@ class Unreadable(Exception):
 
 def fields_of(text, number):
     fields = {}
-    for pair in text.split("\x01")[1:]:
+    pairs = text.split("\x01")
+    if pairs[0]:
+        raise Unreadable(f"line {number}: text before the first field {pairs[0]!r}")
+    for pair in pairs[1:]:
         key, sep, value = pair.partition("\x02")
         if not sep or not key:
             raise Unreadable(f"line {number}: malformed field {pair!r}")

@@ -84,6 +84,12 @@ expect "unknown point type: fails" "[[ $status -eq 2 ]] && grep -q \"unknown poi
 sed '2s/\x01S\x02[0-9-]*/\x01S\x029-x/' "$out/full.dat" >"$out/bad_span.dat"
 status=$(check "$out/bad_span.dat" --under "$design")
 expect "bad line span: fails" "[[ $status -eq 2 ]] && grep -q 'bad line span' '$out/check.out'"
+sed '2s/\x01f\x02[^\x01]*//' "$out/full.dat" >"$out/no_file.dat"
+status=$(check "$out/no_file.dat" --under "$design")
+expect "a point without its file: fails" "[[ $status -eq 2 ]] && grep -q \"line 2: no 'f' field\" '$out/check.out'"
+sed "2s/^C '/C 'x/" "$out/full.dat" >"$out/stray_text.dat"
+status=$(check "$out/stray_text.dat" --under "$design")
+expect "text before the first field: fails" "[[ $status -eq 2 ]] && grep -q 'text before the first field' '$out/check.out'"
 
 # Data with nothing of the design, or without a file that must be there
 status=$(check "$out/full.dat")
