@@ -27,9 +27,11 @@ pins:
 	python3 tools/check_pins.py
 	bash tools/test_check_pins.sh
 
-# the run summary's hold and completeness checks, shown failing on a hold hazard and cut logs
+# the run summary's hold and completeness checks, shown failing on a hold hazard and cut logs,
+# and the coverage check on its bad inputs
 flowcheck:
 	bash tools/test_pnr_summary.sh
+	bash tools/test_coverage_check.sh
 
 unit:
 	bash tb/run_units.sh

@@ -23,8 +23,8 @@ It runs these stages side by side and prints each one's log and result:
 | stage | what it does |
 |---|---|
 | lint | Verilator `--lint-only -Wall` of the whole design |
-| pins, flowcheck | `tools/check_pins.py` on the pin file, then 19 bad pin files that it must refuse; then the run summary's hold and completeness checks on a hold hazard and on cut logs (`tools/test_pnr_summary.sh`) |
-| unit | every unit testbench, `tb/unit/*/run.sh` (17 units) |
+| pins, flowcheck | `tools/check_pins.py` on the pin file, then 19 bad pin files that it must refuse; then the run summary's hold and completeness checks on a hold hazard and on cut logs (`tools/test_pnr_summary.sh`), and the coverage check on short and broken coverage data (`tools/test_coverage_check.sh`) |
+| unit | every unit testbench, `tb/unit/*/run.sh` (16 units) |
 | top | the top-level testbench against the reference model, 19 tests and the model check (`tb/top/run.sh`), eight at a time; the Icarus four-state run is `tb/top/run.sh --icarus smoke`, outside CI |
 | randinit | the smoke test built with random initial values, on seeds 1, 2 and 3 (`tb/top/run.sh --rand-init`) |
 | synth, pack | Yosys `read_slang` and `synth_ecp5` of the whole design, then nextpnr-ecp5 `--pack-only` with the pin file |
