@@ -1,6 +1,6 @@
 #!/bin/bash
 # Build the top-level testbench and run tests:
-#   tb/top/run.sh [--icarus] [--selftest] [--rand-init [--seed N]...] [TEST...]
+#   tb/top/run.sh [--icarus] [--selftest] [--rand-init [--seed N]...] [--plusarg +ARG]... [TEST...]
 # --selftest runs the testbench against a stand-in evb_top that answers from the reference model,
 # then once more with corrupted answers, which must fail. --rand-init builds a Verilator model
 # whose registers and memories start at random values and runs every test once per seed.
@@ -12,6 +12,7 @@ simulator=verilator
 selftest=0
 rand_init=0
 seeds=()
+plusargs=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --icarus) simulator=icarus ;;
@@ -23,6 +24,13 @@ while [ $# -gt 0 ]; do
         exit 1
       fi
       seeds+=("$2")
+      shift ;;
+    --plusarg)
+      if [[ "${2:-}" != +* ]]; then
+        echo "--plusarg needs an argument starting with +"
+        exit 1
+      fi
+      plusargs+=("$2")
       shift ;;
     *) break ;;
   esac
@@ -55,7 +63,7 @@ rtl_packages=(rtl/evb_pkg.sv $(ls rtl/*_pkg.sv | grep -v '^rtl/evb_pkg.sv$'))
 rtl_units=$(ls rtl/common/*.sv rtl/*.sv | grep -v '_pkg.sv$')
 primitives=$(ls sim/ecp5/*.v 2>/dev/null)
 model=(tb/model/evb_model_pkg.sv)
-bench=(tb/top/link_source.sv tb/top/rgmii_phy.sv tb/top/sram_chip.sv tb/top/qspi_host.sv tb/top/tb_top.sv)
+bench=(tb/top/link_source.sv tb/top/rgmii_phy.sv tb/top/sram_chip.sv tb/top/qspi_host.sv tb/top/output_check.sv tb/top/tb_top.sv)
 sources=("${rtl_packages[@]}" $rtl_units $primitives "${model[@]}" "${bench[@]}")
 defines=()
 initial=()
@@ -129,7 +137,7 @@ run_test() {
   options=$(cat "tests/cases/top/$test.args" 2>/dev/null)
   [ $selftest = 1 ] && options="$options +align_us=20"
   [ "$name" != "$test" ] && options="$options +verilator+rand+reset+2 +verilator+seed+${name##*.seed}"
-  timeout 1800 "${binary[@]}" +test="$test" $options > "$build/$name.log" 2>&1
+  timeout 1800 "${binary[@]}" +test="$test" $options "${plusargs[@]}" > "$build/$name.log" 2>&1
   result=$?
   line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/$name.log" | tail -1)
   if [ $result -ne 0 ] || [ -z "$line" ] || [[ "$line" != *" 0 failed" ]] || [[ "$line" == "0 passed"* ]]; then

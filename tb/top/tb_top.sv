@@ -94,6 +94,10 @@ module tb_top #(
   logic [21:0] probe_store_used, probe_throttle_store;
   logic [12:0] probe_index_used, probe_throttle_index;
   logic [31:0] probe_tail_esn;
+  logic probe_tx_clock, probe_sram_clock, probe_sram_side_reset, probe_mdio_enable;
+  logic [PORTS-1:0] probe_transmit_reset;
+  logic [3:0] probe_qspi_enable;
+  logic [71:0] probe_sram_data_off;
 
 `ifdef EVB_STAND_IN
   assign probe_core_clock = reference_clock;
@@ -112,6 +116,13 @@ module tb_top #(
   assign probe_index_used = '0;
   assign probe_throttle_index = '1;
   assign probe_tail_esn = '0;
+  assign probe_tx_clock = dut.tx_clock;
+  assign probe_sram_clock = dut.sram_clock;
+  assign probe_sram_side_reset = !board_reset_n;
+  assign probe_transmit_reset = {PORTS{!board_reset_n}};
+  assign probe_mdio_enable = 1'b0;
+  assign probe_qspi_enable = {4{dut.qspi_drive}};
+  assign probe_sram_data_off = {72{!dut.dq_drive}};
 `else
   assign probe_core_clock = dut.core_clk;
   assign probe_core_reset = dut.core_reset;
@@ -130,7 +141,30 @@ module tb_top #(
   assign probe_index_used = dut.index_used;
   assign probe_throttle_index = dut.config_value.throttle_index_level;
   assign probe_tail_esn = dut.tail_esn;
+  assign probe_tx_clock = dut.tx_clk;
+  assign probe_sram_clock = dut.sram_clk_int;
+  assign probe_sram_side_reset = dut.sram_reset;
+  assign probe_mdio_enable = dut.mdio_oe;
+  assign probe_qspi_enable = dut.qspi_oe;
+  for (genvar p = 0; p < PORTS; p++) begin : g_transmit_probe
+    assign probe_transmit_reset[p] = dut.g_port[p].mac.transmit_reset;
+  end
+  for (genvar i = 0; i < 72; i++) begin : g_data_probe
+    assign probe_sram_data_off[i] = dut.store.phy.g_data[i].pin.off_q;
+  end
 `endif
+
+  // Control outputs known in every sample from a few cycles after each reset. The transmit pins
+  // of a port follow its MAC's transmit reset, which a core reset asserts as well.
+  output_check outputs (
+    .core_clock(probe_core_clock), .core_reset(probe_core_reset),
+    .tx_clock(probe_tx_clock), .tx_reset(probe_transmit_reset),
+    .sram_clock(probe_sram_clock), .sram_reset(probe_sram_side_reset),
+    .qspi_enable(probe_qspi_enable), .mdio_enable(probe_mdio_enable), .sram_data_off(probe_sram_data_off),
+    .trigger_throttle, .trigger_out_of_step, .mdc, .mdio, .phy_reset_n, .host_interrupt_n, .led, .test_point,
+    .qspi_io, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
+    .sram_a, .sram_dq, .sram_ce_n, .sram_we_n, .sram_adv_ld, .sram_oe_n, .sram_cen_n, .sram_clk, .sram_bw_n
+  );
 
   // Throttle ahead of the stall level. The pin follows a level crossing by three cycles, so it must
   // be high from the fourth cycle at or above a throttle level.
@@ -387,6 +421,7 @@ module tb_top #(
 
   // Board reset, wait for the register bus
   real reset_release;
+  string unknown_output;
 
   task automatic power_up();
     logic [31:0] value;
@@ -428,6 +463,32 @@ module tb_top #(
     sram_high.unknown_controls = 0;
     check(phy_reset_n === 1'b1, "PHY reset released");
     check(host_interrupt_n === 1'b1, "host interrupt idle");
+    if ($value$plusargs("unknown_output=%s", unknown_output)) force_unknown_output();
+  endtask
+
+  // With +unknown_output=NAME one control pin reads unknown for 200 ns once every domain is
+  // sampled, and the test ends there, so that the four-state check is seen to fail. NAME is
+  // trigger_throttle, rgmii_tx_ctl (port 2), sram_ce_n, or none for the same run unforced.
+  task force_unknown_output();
+    real start;
+`ifdef VERILATOR
+    check(0, "+unknown_output needs a four-state simulator");
+`else
+    start = $realtime;
+    while ((outputs.core_samples == 0 || outputs.tx_samples[2] == 0 || outputs.sram_samples == 0) &&
+           $realtime - start < 100000.0) #(100.0);
+    $display("%t forcing %s unknown", $realtime, unknown_output);
+    if (unknown_output == "trigger_throttle") force trigger_throttle = 1'bx;
+    else if (unknown_output == "rgmii_tx_ctl") force rgmii_tx_ctl[2] = 1'bx;
+    else if (unknown_output == "sram_ce_n") force sram_ce_n = 1'bx;
+    else if (unknown_output != "none") check(0, $sformatf("+unknown_output=%s names no forced pin", unknown_output));
+    #(200.0);
+    release trigger_throttle;
+    release rgmii_tx_ctl[2];
+    release sram_ce_n;
+    #(200.0);
+`endif
+    finish_test();
   endtask
 
   // Load the configuration of the model into the design
@@ -665,6 +726,7 @@ module tb_top #(
     check(sram_reset_accepts == 0, $sformatf("store took %0d writes while its sram side was in reset", sram_reset_accepts));
     for (int p = 0; p < PORTS; p++)
       check(tx_reset_accepts[p] == 0, $sformatf("port %0d MAC took %0d words while in tx reset", p, tx_reset_accepts[p]));
+    outputs.report();
     if (checks_failed != 0 && !timed_out) dump_state();
     for (int i = 0; i < not_run_count && i < 16; i++) $display("NOT RUN: %s", not_run[i]);
     $display("test %s at %0.1f us", test_name, $realtime / 1000.0);
