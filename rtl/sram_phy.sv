@@ -126,6 +126,8 @@ module sram_phy #(
       write_second <= 1'b0;
       reading      <= 1'b0;
       read_second  <= 1'b0;
+      // the address pins show read_address in every idle cycle, so it is reset to keep them known
+      read_address <= '0;
     end else begin
       plan <= next_plan;
 
