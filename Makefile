@@ -11,7 +11,7 @@ SEED       ?= 2
 SEEDS      ?= 1 2 3 4
 NEXTPNR    := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
-.PHONY: test lint unit top randinit synth pack pins flowcheck mutants model ooc pnr seeds bitstream release fullrate clean FORCE
+.PHONY: test lint unit top randinit synth pack pins flowcheck mutants model ooc pnr seeds bitstream release fullrate fourstate clean FORCE
 
 # what CI runs
 test:
@@ -88,7 +88,12 @@ bitstream: build/evb_top.bit
 fullrate:
 	bash tb/fullrate/run.sh
 
-release: test model ooc seeds fullrate bitstream
+# the smoke test in Icarus with no unknown output allowed, then the check caught on forced pins
+fourstate:
+	TB_JOBS=1 bash tb/top/run.sh --icarus smoke
+	bash tb/top/run_unknown_output.sh
+
+release: test model ooc seeds fullrate fourstate bitstream
 
 clean:
 	rm -rf build/synth build/pack build/pnr build/evb_top.bit

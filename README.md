@@ -44,6 +44,7 @@ Runs outside CI:
 | `make pnr SEED=n` | placement and routing of the whole device for one seed (2 by default), HeAP and router1, with the floorplan, four to five hours (`EXPLORE=1` lets a run that misses timing write its reports, `FLOORPLAN=none` places without it, `PLACER` and `ROUTER` choose others; the routed run of the table used `PLACER=static` and the floorplan of its commit, and the static placer can stay in its final legalisation without limit on some seeds) |
 | `make seeds` | four seeds side by side |
 | `make fullrate` | the full-rate runs in Verilator (`tb/fullrate`), 16 links at line rate: the 14 cases of tests/cases/fullrate side by side (DR-1 and DR-9 at MTU 1500 and 576, the credit pauses, a store wrap, the line-rate outage and dead links), about 1.5 hours |
+| `make fourstate` | the smoke test in Icarus, failing on any unknown control output from eight cycles after each domain's reset (`tb/top/run.sh --icarus smoke`, about 5 minutes), then `tb/top/run_unknown_output.sh`, which forces three pins unknown in turn and must see each caught (about 7 minutes) |
 | `make bitstream` | ecppack of the routed seed |
 | `make release` | every result above from a clean checkout |
 

@@ -49,13 +49,42 @@ These hold on every run, whatever the test:
 | Per-destination event order | Fresh frames of a destination arrive in model order, across deferral and port moves. |
 | Throttle before the high-water mark | From the fourth core cycle with STORE_USED or INDEX_USED at its throttle level, `trigger_throttle` must be high. |
 
+## Unknown outputs
+
+`output_check.sv` samples every output pin of `evb_top` in the clock domain that drives it, from
+the eighth cycle after that domain's reset is released until it is asserted again, and fails the
+test on any X or Z. The transmit pins of a port follow its MAC's own transmit reset, which a core
+reset also asserts. The reset copies put the output registers of the design at most four cycles
+behind their domain reset (the SRAM pins), so eight cycles leave a margin. Pins that change on both clock edges (the RGMII transmit
+pins and the forwarded SRAM clocks) are sampled 1 ns after each edge, the core outputs in the
+middle of the cycle.
+
+| Domain | Always known | Known only while enabled |
+|---|---|---|
+| core | `trigger_throttle`, `trigger_out_of_step`, `mdc`, `phy_reset_n`, `host_interrupt_n`, `led`, `test_point`, the MDIO and QSPI output enables | `mdio` and each `qspi_io` bit while the design drives it |
+| tx, per port | `rgmii_txc`, `rgmii_tx_ctl` | `rgmii_txd` while TX_EN is high |
+| sram | `sram_a`, `sram_ce_n`, `sram_we_n`, `sram_adv_ld`, `sram_oe_n`, `sram_cen_n`, `sram_clk`, `sram_bw_n`, the output enables of the 72 data pins | each `sram_dq` bit while the design drives it |
+
+There is no output in a link domain, since both trigger pairs are driven from the core. The
+enables are read inside the design (`mdio_oe`, `qspi_oe` and each data pin's tristate register).
+At the end of the test the check prints its sample counts, and a domain without a sample fails,
+so a reset that never settles cannot pass unseen. In Verilator the check runs too, but a
+two-state model has no X or Z to find, so only the Icarus run shows anything.
+
+`tb/top/run_unknown_output.sh` shows the check failing. It runs smoke in Icarus with
+`+unknown_output=NAME`, which forces one pin to X for 200 ns once every domain is sampled and ends
+the test there. Each of `trigger_throttle`, `rgmii_tx_ctl` (port 2) and `sram_ce_n` must fail on
+that pin and nothing else, and the same run with `none` must pass. Icarus connects the port
+straight to the testbench net, so the forced value is also seen inside the design (`led[1]`
+follows a forced `trigger_throttle`).
+
 ## Running
 
 `tb/top/run.sh [TEST...]` builds with Verilator into `$TB_BUILD` (default `build/tb/`) and runs the
 tests `TB_JOBS` at a time (4 by default). Each test prints `N passed, N failed` as its last line and
 exits non-zero on a failure, on a time-out or when nothing was checked. `--icarus` builds the same
-sources with Icarus for a four-state run (smoke takes about 13 minutes there, against about
-a minute and a half in Verilator), and `--selftest` runs the testbench against a stand-in
+sources with Icarus for a four-state run (smoke takes about 5 minutes there, against under
+a minute in Verilator), `--plusarg +ARG` adds a plusarg to every test, and `--selftest` runs the testbench against a stand-in
 `evb_top` (`tb/top/selftest/`) that answers from the model, then once with corrupted answers, which
 must fail. The stand-in has no resend and credit unit, so only the older tests make sense against
 it. `--rand-init [--seed N]...` builds a Verilator model whose registers and memories start at
