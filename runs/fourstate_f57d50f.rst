@@ -73,13 +73,48 @@ unknown samples of the throttle run are 15 of ``trigger_throttle`` and 15 of
 ``led``, because Icarus joins the port to the testbench net and the design's
 ``led[1]`` follows the forced value.
 
+Reset tests in Icarus
+---------------------
+
+We also ran the four tests with domain resets in mid-traffic at f57d50f, two
+at a time (2,778 s)::
+
+    TB_JOBS=2 bash tb/top/run.sh --icarus first_cycle sram_reset resets epoch
+
+The check found no unknown output in any of them, but every one of the four
+tests failed on checks outside it, which all pass in Verilator.
+
+=========== ========================================= ===========================================
+Test        Four-state samples (core, tx, sram)       Other failures in Icarus
+=========== ========================================= ===========================================
+first_cycle 110,907, 2,217,744, 393,276, 0 unknown    7 frames neither delivered nor recovered,
+                                                      then stopped by run.sh's 1,800 s limit
+sram_reset  78,631, 1,572,630, 277,039, 0 unknown     6 frames not recovered, no store-lost
+                                                      event, no write taken within 10,000 cycles
+                                                      of the second reset, INDEX_USED 12 and
+                                                      STORE_USED 8016 at the end, one SRAM
+                                                      setup violation per chip
+resets      62,313, 1,246,231, 221,675, 0 unknown     first read after the full reset gives
+                                                      zzzzzzzz, QSPI read data unknown
+epoch       54,072, 1,081,500, 192,374, 0 unknown     INDEX_USED 6 and STORE_USED 1488, then 4
+                                                      and 992, once every event is released
+=========== ========================================= ===========================================
+
+The first_cycle counts come from the check's summary, which was printed
+before the wall-clock limit ended the run. These failures are not traced. A
+register without reset that Verilator starts at zero and Icarus leaves unknown
+would explain them, as would an ordering difference between the two simulators, so they stand as
+open four-state findings inside the design, not at its pins.
+
 What was not checked
 --------------------
 
-* Only smoke was run in Icarus. The 19 Verilator tests run the check as well
-  and all sample every domain, but a two-state model cannot show an X or Z, so
-  the resets in mid-traffic of the other tests are not covered by a
-  four-state run.
+* Only smoke passes in Icarus. The four reset tests above showed no unknown
+  output, but they fail on other checks.
+  The other 14 tests were not run in Icarus. All 19 Verilator tests run the
+  check too (1,298 s for the model check and the 19 tests, all pass, every
+  domain sampled), but a two-state model cannot show an X or Z. The check
+  costs little there (smoke 47.6 s without it at 8423e85, 49.2 s with it).
 * Outputs are not checked while their domain is in reset or in the first
   eight cycles after it.
 * The behavioural I/O cells (``ODDRX1F``, ``OFS1P3BX``, ``OFS1P3DX``) start
