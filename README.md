@@ -158,3 +158,8 @@ Hold: none on any clock in that complete log (tools/pnr_summary.py). Utilization
     not finishing within 600 s (it takes 74 s unmutated), not by a failing check.
 23. nextpnr-ecp5 0.11.1 times a clock derived through LUTs as arriving early (tests/cases/hold),
     so a clock made in logic would get optimistic hold figures.
+24. The four-state run passes for smoke only. In Icarus, first_cycle, sram_reset, resets and epoch
+    show no unknown output but fail on checks that pass in Verilator: frames neither delivered nor
+    recovered after an sram reset, INDEX_USED and STORE_USED above zero once every event is
+    released, and a QSPI read of z after a full reset. first_cycle also runs past run.sh's 1,800 s
+    limit there. None of these is traced (runs/fourstate_f57d50f.rst).
