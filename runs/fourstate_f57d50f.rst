@@ -4,7 +4,7 @@ Four-state smoke run (Icarus) at f57d50f
 The top-level testbench now checks every control output of ``evb_top`` for X
 and Z in its own clock domain, from the eighth cycle after that domain's reset
 is released (``tb/top/output_check.sv``, described in ``tb/top/README.md``).
-We ran the smoke test with it in Icarus 13.0 on two cores beside placement
+We ran the smoke test with it in Icarus 13.0 on one core beside placement
 runs::
 
     TB_JOBS=1 bash tb/top/run.sh --icarus smoke
@@ -90,10 +90,9 @@ Test        Four-state samples (core, tx, sram)       Other failures in Icarus
 first_cycle 110,907, 2,217,744, 393,276, 0 unknown    7 frames neither delivered nor recovered,
                                                       then stopped by run.sh's 1,800 s limit
 sram_reset  78,631, 1,572,630, 277,039, 0 unknown     6 frames not recovered, no store-lost
-                                                      event, no write taken within 10,000 cycles
-                                                      of the second reset, INDEX_USED 12 and
-                                                      STORE_USED 8016 at the end, one SRAM
-                                                      setup violation per chip
+                                                      event, INDEX_USED 12 and STORE_USED 8016
+                                                      at the end, one SRAM setup violation per
+                                                      chip
 resets      62,313, 1,246,231, 221,675, 0 unknown     first read after the full reset gives
                                                       zzzzzzzz, QSPI read data unknown
 epoch       54,072, 1,081,500, 192,374, 0 unknown     INDEX_USED 6 and STORE_USED 1488, then 4
@@ -102,17 +101,23 @@ epoch       54,072, 1,081,500, 192,374, 0 unknown     INDEX_USED 6 and STORE_USE
 
 The first_cycle counts come from the check's summary, which was printed
 before the wall-clock limit ended the run. These failures are not traced. A
-register without reset that Verilator starts at zero and Icarus leaves unknown
-would explain them, as would an ordering difference between the two simulators, so they stand as
-open four-state findings inside the design, not at its pins.
+register without reset that Verilator starts at zero and Icarus leaves
+unknown would explain them, as would an ordering difference between the two
+simulators, so they stand as open findings inside the design or the
+testbench, not at the pins. A second sram_reset run with extra probes (not
+committed) saw no unknown on the store's core-side handshakes
+(``store_ready``, ``written_valid``, ``write_lost``, the read request and
+data valid flags) or on the sequencer's plan, acknowledgement and credit
+flags up to 799 us, past both SRAM resets. In both sram_reset runs Icarus
+printed "ERROR: vpip_scope_from_handle called with object handle type=600"
+once between the two resets and went on.
 
 What was not checked
 --------------------
 
 * Only smoke passes in Icarus. The four reset tests above showed no unknown
-  output, but they fail on other checks.
-  The other 14 tests were not run in Icarus. All 19 Verilator tests run the
-  check too (1,298 s for the model check and the 19 tests, all pass, every
+  output, but they fail on other checks. The other 14 tests were not run in
+  Icarus. All 19 Verilator tests run the check too (1,298 s for the model check and the 19 tests, all pass, every
   domain sampled), but a two-state model cannot show an X or Z. The check
   costs little there (smoke 47.6 s without it at 8423e85, 49.2 s with it).
 * Outputs are not checked while their domain is in reset or in the first
