@@ -159,7 +159,16 @@ module sram_phy #(
       end
     end
 
-  // The data and address registers have no reset. Their sequencer reset spanned every data
+  // The address pins show read_address in every idle cycle, so it is reset to keep them known.
+  always_ff @(posedge sram_clk or posedge sequencer_reset)
+    if (sequencer_reset)
+      read_address <= '0;
+    else if (issue_read)
+      read_address <= read_address + 21'd1;
+    else if (request_take)
+      read_address <= {request_beat_address, 1'b0};
+
+  // The other data and address registers have no reset. Their sequencer reset spanned every data
   // pin along the top of the die, and held as enables it cost the sequencer a cycle.
   always_ff @(posedge sram_clk) begin
     if (plan == WRITE) begin
@@ -169,13 +178,11 @@ module sram_phy #(
     end
 
     if (request_take) begin
-      read_address    <= {request_beat_address, 1'b0};
       read_beats_left <= {1'b0, request_beats};
       read_last_beat  <= request_beats == 8'd1;
       read_tag        <= request_tag;
     end
     if (issue_read) begin
-      read_address <= read_address + 21'd1;
       if (read_second) begin
         read_beats_left <= read_beats_left - 9'd1;
         read_last_beat  <= read_beats_left == 9'd2;

@@ -45,6 +45,7 @@ Runs outside CI:
 | `make seeds` | four seeds side by side |
 | `make fullrate` | the full-rate runs in Verilator (`tb/fullrate`), 16 links at line rate: the 14 cases of tests/cases/fullrate side by side (DR-1 and DR-9 at MTU 1500 and 576, the credit pauses, a store wrap, the line-rate outage and dead links), about 1.5 hours |
 | `make coverage` | line coverage of rtl/ in Verilator (`--coverage-line`, with toggle counts beside it) by the 19 top-level tests and the 14 unit testbenches that run in Verilator, merged with verilator_coverage and checked by `tools/coverage_check.py`, which fails below 90%, on missing or unreadable data and on an RTL file without coverage points (`tools/test_coverage_check.sh` shows each failure), about 30 to 45 minutes on two cores |
+| `make fourstate` | the smoke test in Icarus, failing on any unknown control output from eight cycles after each domain's reset (`tb/top/run.sh --icarus smoke`, about 5 minutes), then `tb/top/run_unknown_output.sh`, which forces three pins unknown in turn and must see each caught (about 7 minutes) |
 | `make bitstream` | ecppack of the routed seed |
 | `make release` | every result above from a clean checkout |
 
@@ -159,3 +160,8 @@ Hold: none on any clock in that complete log (tools/pnr_summary.py). Utilization
     not finishing within 600 s (it takes 74 s unmutated), not by a failing check.
 23. nextpnr-ecp5 0.11.1 times a clock derived through LUTs as arriving early (tests/cases/hold),
     so a clock made in logic would get optimistic hold figures.
+24. The four-state run passes for smoke only. In Icarus, first_cycle, sram_reset, resets and epoch
+    show no unknown output but fail on checks that pass in Verilator: frames neither delivered nor
+    recovered after an sram reset, INDEX_USED and STORE_USED above zero once every event is
+    released, and a QSPI read of z after a full reset. first_cycle also runs past run.sh's 1,800 s
+    limit there. None of these is traced (runs/fourstate_f57d50f.rst).
