@@ -30,6 +30,35 @@ module DP16KD (
   parameter CSDECODE_B = "0b000";
   parameter WRITEMODE_A = "NORMAL";
   parameter WRITEMODE_B = "NORMAL";
+  parameter CLKAMUX = "CLKA";
+  parameter CLKBMUX = "CLKB";
+
+  // Initial contents as a netlist passes them. Only zero is accepted and the array is not
+  // loaded, so it starts as the simulator starts memories (zero in Verilator, X in Icarus).
+  parameter [319:0] INITVAL_00 = 320'h0, INITVAL_01 = 320'h0, INITVAL_02 = 320'h0, INITVAL_03 = 320'h0;
+  parameter [319:0] INITVAL_04 = 320'h0, INITVAL_05 = 320'h0, INITVAL_06 = 320'h0, INITVAL_07 = 320'h0;
+  parameter [319:0] INITVAL_08 = 320'h0, INITVAL_09 = 320'h0, INITVAL_0A = 320'h0, INITVAL_0B = 320'h0;
+  parameter [319:0] INITVAL_0C = 320'h0, INITVAL_0D = 320'h0, INITVAL_0E = 320'h0, INITVAL_0F = 320'h0;
+  parameter [319:0] INITVAL_10 = 320'h0, INITVAL_11 = 320'h0, INITVAL_12 = 320'h0, INITVAL_13 = 320'h0;
+  parameter [319:0] INITVAL_14 = 320'h0, INITVAL_15 = 320'h0, INITVAL_16 = 320'h0, INITVAL_17 = 320'h0;
+  parameter [319:0] INITVAL_18 = 320'h0, INITVAL_19 = 320'h0, INITVAL_1A = 320'h0, INITVAL_1B = 320'h0;
+  parameter [319:0] INITVAL_1C = 320'h0, INITVAL_1D = 320'h0, INITVAL_1E = 320'h0, INITVAL_1F = 320'h0;
+  parameter [319:0] INITVAL_20 = 320'h0, INITVAL_21 = 320'h0, INITVAL_22 = 320'h0, INITVAL_23 = 320'h0;
+  parameter [319:0] INITVAL_24 = 320'h0, INITVAL_25 = 320'h0, INITVAL_26 = 320'h0, INITVAL_27 = 320'h0;
+  parameter [319:0] INITVAL_28 = 320'h0, INITVAL_29 = 320'h0, INITVAL_2A = 320'h0, INITVAL_2B = 320'h0;
+  parameter [319:0] INITVAL_2C = 320'h0, INITVAL_2D = 320'h0, INITVAL_2E = 320'h0, INITVAL_2F = 320'h0;
+  parameter [319:0] INITVAL_30 = 320'h0, INITVAL_31 = 320'h0, INITVAL_32 = 320'h0, INITVAL_33 = 320'h0;
+  parameter [319:0] INITVAL_34 = 320'h0, INITVAL_35 = 320'h0, INITVAL_36 = 320'h0, INITVAL_37 = 320'h0;
+  parameter [319:0] INITVAL_38 = 320'h0, INITVAL_39 = 320'h0, INITVAL_3A = 320'h0, INITVAL_3B = 320'h0;
+  parameter [319:0] INITVAL_3C = 320'h0, INITVAL_3D = 320'h0, INITVAL_3E = 320'h0, INITVAL_3F = 320'h0;
+  localparam INITIALIZED = |{INITVAL_00, INITVAL_01, INITVAL_02, INITVAL_03, INITVAL_04, INITVAL_05, INITVAL_06, INITVAL_07,
+                            INITVAL_08, INITVAL_09, INITVAL_0A, INITVAL_0B, INITVAL_0C, INITVAL_0D, INITVAL_0E, INITVAL_0F,
+                            INITVAL_10, INITVAL_11, INITVAL_12, INITVAL_13, INITVAL_14, INITVAL_15, INITVAL_16, INITVAL_17,
+                            INITVAL_18, INITVAL_19, INITVAL_1A, INITVAL_1B, INITVAL_1C, INITVAL_1D, INITVAL_1E, INITVAL_1F,
+                            INITVAL_20, INITVAL_21, INITVAL_22, INITVAL_23, INITVAL_24, INITVAL_25, INITVAL_26, INITVAL_27,
+                            INITVAL_28, INITVAL_29, INITVAL_2A, INITVAL_2B, INITVAL_2C, INITVAL_2D, INITVAL_2E, INITVAL_2F,
+                            INITVAL_30, INITVAL_31, INITVAL_32, INITVAL_33, INITVAL_34, INITVAL_35, INITVAL_36, INITVAL_37,
+                            INITVAL_38, INITVAL_39, INITVAL_3A, INITVAL_3B, INITVAL_3C, INITVAL_3D, INITVAL_3E, INITVAL_3F};
 
   localparam integer WIDTH = DATA_WIDTH_B;
   localparam WIDE = WIDTH == 36;
@@ -40,19 +69,31 @@ module DP16KD (
   /* verilator lint_off WIDTHEXPAND */
   localparam OUTREG_A = REGMODE_A == "OUTREG";
   localparam OUTREG_B = REGMODE_B == "OUTREG";
+  localparam ASYNC_RESET = RESETMODE == "ASYNC";
   /* verilator lint_on WIDTHEXPAND */
 
-  // The model covers the configurations block_ram uses and stops on any other.
+  // The model covers the configurations of block_ram and of Yosys's block RAM mapping and stops
+  // on any other.
+  /* verilator lint_off WIDTHEXPAND */
   initial begin
     if (DATA_WIDTH_A != DATA_WIDTH_B || !(WIDTH == 1 || WIDTH == 2 || WIDTH == 4 || WIDTH == 9 ||
         WIDTH == 18 || WIDTH == 36))
       $fatal(1, "DP16KD model: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
-    if (RESETMODE != "SYNC" || CSDECODE_A != "0b000" || CSDECODE_B != "0b000" ||
-        WRITEMODE_A != "NORMAL" || WRITEMODE_B != "NORMAL")
-      $fatal(1, "DP16KD model: only synchronous reset, no chip select and NORMAL write mode");
+    if (!(RESETMODE == "SYNC" || RESETMODE == "ASYNC") || CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
+      $fatal(1, "DP16KD model: no chip select decoding");
+    // The write mode sets what a port reads while it writes. Port B never writes here and port
+    // A's read path is not modelled, so every mode behaves alike.
+    if (!(WRITEMODE_A == "NORMAL" || WRITEMODE_A == "READBEFOREWRITE" || WRITEMODE_A == "WRITETHROUGH") ||
+        !(WRITEMODE_B == "NORMAL" || WRITEMODE_B == "READBEFOREWRITE" || WRITEMODE_B == "WRITETHROUGH"))
+      $fatal(1, "DP16KD model: unknown write mode");
+    if (CLKAMUX != "CLKA" || CLKBMUX != "CLKB")
+      $fatal(1, "DP16KD model: inverted clocks are not modelled");
+    if (INITIALIZED)
+      $fatal(1, "DP16KD model: initial contents other than zero are not modelled");
     if (!(REGMODE_A == "NOREG" || OUTREG_A) || !(REGMODE_B == "NOREG" || OUTREG_B))
       $fatal(1, "DP16KD model: REGMODE must be NOREG or OUTREG");
   end
+  /* verilator lint_on WIDTHEXPAND */
 
   wire [13:0] address_a = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
   /* verilator lint_off UNUSEDSIGNAL */
@@ -95,20 +136,28 @@ module DP16KD (
     if (CEA && WEA)
       memory[word_a] <= (memory[word_a] & ~mask_a) | (write_word_a & mask_a);
 
-  always @(posedge CLKB) begin
-    if (CEB) begin
-      if (WEB)
-        $fatal(1, "DP16KD model: port B writes are not modelled");
-      if (CLKA && CEA && WEA && word_a == word_b)
-        latch_b <= {36{1'bx}};
-      else
-        latch_b <= memory[word_b];
-    end
-    if (RSTB) begin
+  // RESETMODE ASYNC clears the output as soon as RSTB rises and holds it while RSTB is high
+  wire async_reset_b = ASYNC_RESET ? RSTB : 1'b0;
+
+  always @(posedge CLKB or posedge async_reset_b) begin
+    if (async_reset_b) begin
       if (OUTREG_B) register_b <= 36'd0;
       else latch_b <= 36'd0;
-    end else if (OCEB)
-      register_b <= latch_b;
+    end else begin
+      if (CEB) begin
+        if (WEB)
+          $fatal(1, "DP16KD model: port B writes are not modelled");
+        if (CLKA && CEA && WEA && word_a == word_b)
+          latch_b <= {36{1'bx}};
+        else
+          latch_b <= memory[word_b];
+      end
+      if (RSTB) begin
+        if (OUTREG_B) register_b <= 36'd0;
+        else latch_b <= 36'd0;
+      end else if (OCEB)
+        register_b <= latch_b;
+    end
   end
 
   // Port A's own read path is not modelled, so its outputs are X below 36 bits. At 36 bits
