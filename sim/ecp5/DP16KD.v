@@ -130,8 +130,10 @@ module DP16KD (
   reg [35:0] memory [0:WORDS-1];
   reg [35:0] latch_b, register_b;
 
-  // Port B reads the word port A writes at the same edge as X. Port A's clock is taken as
-  // high at that edge, which is pessimistic for unrelated clocks.
+  // Port B reads the bytes that port A writes at the same edge as X, and the other bytes of
+  // that word as stored. Port A's clock is taken as high at that edge, which is pessimistic for
+  // unrelated clocks. Yosys's 36-bit mapping holds WEA high and writes through the byte
+  // enables alone, so a read beside an idle write port must not count as a collision.
   always @(posedge CLKA)
     if (CEA && WEA)
       memory[word_a] <= (memory[word_a] & ~mask_a) | (write_word_a & mask_a);
@@ -148,7 +150,7 @@ module DP16KD (
         if (WEB)
           $fatal(1, "DP16KD model: port B writes are not modelled");
         if (CLKA && CEA && WEA && word_a == word_b)
-          latch_b <= {36{1'bx}};
+          latch_b <= (memory[word_b] & ~mask_a) | ({36{1'bx}} & mask_a);
         else
           latch_b <= memory[word_b];
       end
