@@ -11,7 +11,7 @@ SEED       ?= 2
 SEEDS      ?= 1 2 3 4
 NEXTPNR    := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
-.PHONY: test lint unit top randinit synth pack pins flowcheck mutants model ooc pnr seeds bitstream release fullrate clean FORCE
+.PHONY: test lint unit top randinit synth pack pins flowcheck mutants model ooc pnr seeds bitstream release fullrate gatesim clean FORCE
 
 # what CI runs
 test:
@@ -88,7 +88,18 @@ bitstream: build/evb_top.bit
 fullrate:
 	bash tb/fullrate/run.sh
 
-release: test model ooc seeds fullrate bitstream
+# the smoke test on the synthesized netlist, then on a copy with one LUT inverted, which must fail
+build/gatesim/evb_top.v: build/synth/evb_top.json flow/gatesim.ys
+	@mkdir -p $(@D)
+	yosys -q -l build/gatesim/netlist.log -s flow/gatesim.ys
+
+gatesim: build/gatesim/evb_top.v
+	@export TB_JOBS=1 TB_BUILD_JOBS=$${TB_BUILD_JOBS:-2} TB_TIME_LIMIT=$${TB_TIME_LIMIT:-14400}; status=0; \
+	  bash tb/top/run.sh --gate-level smoke || status=1; \
+	  bash tools/gatesim_bad_lut.sh || status=1; \
+	  exit $$status
+
+release: test model ooc seeds fullrate gatesim bitstream
 
 clean:
-	rm -rf build/synth build/pack build/pnr build/evb_top.bit
+	rm -rf build/synth build/pack build/pnr build/gatesim build/evb_top.bit

@@ -1,9 +1,11 @@
 #!/bin/bash
 # Build the top-level testbench and run tests:
-#   tb/top/run.sh [--icarus] [--selftest] [--rand-init [--seed N]...] [TEST...]
+#   tb/top/run.sh [--icarus] [--selftest] [--rand-init [--seed N]...] [--gate-level] [TEST...]
 # --selftest runs the testbench against a stand-in evb_top that answers from the reference model,
 # then once more with corrupted answers, which must fail. --rand-init builds a Verilator model
 # whose registers and memories start at random values and runs every test once per seed.
+# --gate-level builds the synthesized netlist (GATE_NETLIST, build/gatesim/evb_top.v by default)
+# with the ECP5 cell models in place of rtl/ and runs smoke unless told otherwise.
 set -u
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
@@ -11,12 +13,14 @@ build=${TB_BUILD:-$repo/build/tb}
 simulator=verilator
 selftest=0
 rand_init=0
+gate_level=0
 seeds=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --icarus) simulator=icarus ;;
     --selftest) selftest=1 ;;
     --rand-init) rand_init=1 ;;
+    --gate-level) gate_level=1 ;;
     --seed)
       if ! [[ "${2:-}" =~ ^[1-9][0-9]*$ ]]; then
         echo "--seed needs a positive number"
@@ -30,6 +34,13 @@ while [ $# -gt 0 ]; do
 done
 [ $simulator = icarus ] && build=$build/icarus
 [ $selftest = 1 ] && build=$build/selftest
+if [ $gate_level = 1 ]; then
+  if [ $simulator != verilator ] || [ $selftest = 1 ] || [ $rand_init = 1 ]; then
+    echo "--gate-level runs alone, in Verilator"
+    exit 1
+  fi
+  build=$build/gate_level
+fi
 if [ $rand_init = 1 ]; then
   if [ $simulator != verilator ]; then
     echo "--rand-init needs Verilator"
@@ -46,6 +57,7 @@ if [ ${#tests[@]} -eq 0 ]; then
   tests=(model smoke drift errors largest wrap resets mtu576)
   # the stand-in has no resend and credit unit
   [ $selftest = 0 ] && tests+=(resend release credit deferral status sram_reset outage dr4 epoch disable egress first_cycle)
+  [ $gate_level = 1 ] && tests=(smoke)
 fi
 mkdir -p "$build"
 cd "$repo"
@@ -63,6 +75,24 @@ initial=()
 if [ $selftest = 1 ]; then
   sources=(rtl/evb_pkg.sv "${model[@]}" tb/top/selftest/evb_top.sv "${bench[@]}")
   defines=(+define+EVB_STAND_IN)
+fi
+
+# The netlist takes the place of rtl/. Yosys's own LUT, carry, flip-flop, distributed RAM and I/O
+# buffer models are read where Yosys installed them, with its generic cells for the tristate
+# buffers that synthesis leaves, and sim/ecp5/ has the rest. NO_INCLUDES keeps common_sim.vh from
+# reading Yosys's techmap rules for the I/O registers, which sim/ecp5/ models.
+if [ $gate_level = 1 ]; then
+  netlist=${GATE_NETLIST:-$repo/build/gatesim/evb_top.v}
+  yosys_data=$(yosys-config --datdir)
+  cells=("$yosys_data/ecp5/common_sim.vh" "$yosys_data/ecp5/ccu2c_sim.vh" "$yosys_data/simcells.v")
+  for file in "$netlist" "${cells[@]}"; do
+    if [ ! -f "$file" ]; then
+      echo "gate-level: $file is missing"
+      exit 1
+    fi
+  done
+  sources=("${rtl_packages[@]}" "$netlist" "${cells[@]}" $primitives "${model[@]}" "${bench[@]}")
+  defines=(+define+EVB_GATE_LEVEL +define+NO_INCLUDES)
 fi
 
 status=0
@@ -128,8 +158,9 @@ run_test() {
   local name=$1 test=${1%.seed*} options result line
   options=$(cat "tests/cases/top/$test.args" 2>/dev/null)
   [ $selftest = 1 ] && options="$options +align_us=20"
+  [ $gate_level = 1 ] && options="$options +align_us=${GATE_ALIGN_US:-700}"
   [ "$name" != "$test" ] && options="$options +verilator+rand+reset+2 +verilator+seed+${name##*.seed}"
-  timeout 1800 "${binary[@]}" +test="$test" $options > "$build/$name.log" 2>&1
+  timeout "${TB_TIME_LIMIT:-1800}" "${binary[@]}" +test="$test" $options > "$build/$name.log" 2>&1
   result=$?
   line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/$name.log" | tail -1)
   if [ $result -ne 0 ] || [ -z "$line" ] || [[ "$line" != *" 0 failed" ]] || [[ "$line" == "0 passed"* ]]; then

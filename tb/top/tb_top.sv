@@ -47,7 +47,13 @@ module tb_top #(
   pullup (mdio);
   initial phy_interrupt_n = 1'b1;
 
+  // The netlist keeps the eye search of the shipped image (256 cycles a tap), so a gate-level run
+  // needs a longer +align_us.
+`ifdef EVB_GATE_LEVEL
+  evb_top dut (
+`else
   evb_top #(.EYE_TAP_CYCLES(EYE_TAP_CYCLES)) dut (
+`endif
     .reference_clock, .detector_clock, .board_reset_n,
     .link_in, .trigger_throttle, .trigger_out_of_step,
     .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl, .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl,
@@ -112,6 +118,33 @@ module tb_top #(
   assign probe_index_used = '0;
   assign probe_throttle_index = '1;
   assign probe_tail_esn = '0;
+`elsif EVB_GATE_LEVEL
+  // Yosys keeps these names in the flattened netlist. The store and MAC handshakes lose theirs, so
+  // the checks of transfers taken during a domain reset are not run.
+  evb_config_t gate_config;
+
+  initial
+    if ($bits(dut.config_value) != $bits(evb_config_t))
+      $fatal(1, "netlist config_value has %0d bits, evb_config_t %0d", $bits(dut.config_value), $bits(evb_config_t));
+
+  assign gate_config = dut.config_value;
+  assign probe_core_clock = dut.core_clk;
+  assign probe_core_reset = dut.core_reset;
+  assign probe_host_reset = dut.\host.bus_reset ;
+  assign probe_sram_reset = dut.sram_reset_at_core;
+  assign probe_store_valid = 1'b0;
+  assign probe_store_ready = 1'b0;
+  assign probe_tx_reset = dut.tx_reset_at_core;
+  assign probe_tx_valid = '0;
+  assign probe_tx_ready = '0;
+  assign probe_rx_reset = {dut.\g_port[5].mac_rx_reset , dut.\g_port[4].mac_rx_reset , dut.\g_port[3].mac_rx_reset ,
+                           dut.\g_port[2].mac_rx_reset , dut.\g_port[1].mac_rx_reset , dut.\g_port[0].mac_rx_reset };
+  assign probe_link_reset = dut.link_reset;
+  assign probe_store_used = dut.store_used;
+  assign probe_throttle_store = gate_config.throttle_store_level;
+  assign probe_index_used = dut.index_used;
+  assign probe_throttle_index = gate_config.throttle_index_level;
+  assign probe_tail_esn = dut.tail_esn;
 `else
   assign probe_core_clock = dut.core_clk;
   assign probe_core_reset = dut.core_reset;
@@ -662,9 +695,14 @@ module tb_top #(
     check(store_overwrites == 0, $sformatf("%0d store words of unreleased events overwritten in %0d writes",
                                            store_overwrites, store_writes_seen));
     check(throttle_late == 0, $sformatf("throttle low at a throttle level in %0d cycles", throttle_late));
+`ifdef EVB_GATE_LEVEL
+    report_not_run("store writes while the sram side is in reset (store handshake not in the netlist)");
+    report_not_run("MAC words while a port is in tx reset (MAC handshakes not in the netlist)");
+`else
     check(sram_reset_accepts == 0, $sformatf("store took %0d writes while its sram side was in reset", sram_reset_accepts));
     for (int p = 0; p < PORTS; p++)
       check(tx_reset_accepts[p] == 0, $sformatf("port %0d MAC took %0d words while in tx reset", p, tx_reset_accepts[p]));
+`endif
     if (checks_failed != 0 && !timed_out) dump_state();
     for (int i = 0; i < not_run_count && i < 16; i++) $display("NOT RUN: %s", not_run[i]);
     $display("test %s at %0.1f us", test_name, $realtime / 1000.0);

@@ -87,6 +87,47 @@ plusargs (time-outs) are in `tests/cases/top/`.
 | egress | a destination moved from port 1 to port 4 while port 1 still holds its frames |
 | first_cycle | every domain reset alone with an access in its first cycle afterwards (below) |
 
+## Gate-level run
+
+`make gatesim` runs the smoke test on the synthesized netlist. flow/gatesim.ys reads the netlist
+of `make synth` (`build/synth/evb_top.json`) and writes it as Verilog with evb_top's own ports, and
+`tb/top/run.sh --gate-level` builds the testbench with that file in place of rtl/ and the define
+`EVB_GATE_LEVEL`. The cell models are read where Yosys installed them (`yosys-config --datdir`):
+LUT4, CCU2C, TRELLIS_FF and TRELLIS_DPR16X4 from `ecp5/common_sim.vh` and `ecp5/ccu2c_sim.vh`, and
+the five tristate buffers that synthesis leaves for MDIO and QSPI from `simcells.v`. The PLLs, clock
+dividers, delays, DDR registers, BB and the block RAM come from sim/ecp5/, whose DP16KD model also
+covers the modes that Yosys's own block RAM mapping chooses (asynchronous reset, read before write).
+
+Two things differ from the RTL build. Yosys's TRELLIS_IO model compares T with z, which Verilator
+cannot build, so flow/gatesim.ys writes the 72 SRAM data buffers back as BB cells, the cell that
+synthesis mapped them from. The netlist also keeps the shipped eye search of 256 cycles a tap, so
+the links take about 470 us to align and the run sets `+align_us=700` (`GATE_ALIGN_US`).
+
+Registers start as the device leaves them after configuration. Each TRELLIS_FF starts at its set
+or reset value, distributed RAM at its INITVAL, and block RAM at zero, which is the only INITVAL
+that the netlist uses (the DP16KD model stops on any other).
+
+The probes of the checks are taken from the names that Yosys keeps in the flattened netlist
+(`core_clk`, `core_reset`, `\host.bus_reset`, `sram_reset_at_core`, `tx_reset_at_core`,
+`\g_port[p].mac_rx_reset`, `link_reset`, `store_used`, `index_used`, `tail_esn` and the throttle
+levels in `config_value`). A name that synthesis drops breaks the build, not a check. The store
+write handshake (`store_valid`, `store_ready`) and the MAC handshakes (`tx_valid`, `tx_ready`)
+lose their names, so `EVB_GATE_LEVEL` ties them low and turns off exactly these checks:
+
+| Check | Tests | At gate level |
+|---|---|---|
+| no store write taken while the sram side is in reset | every test, at its end | NOT RUN line in the log |
+| no MAC word taken while its port is in tx reset | every test, at its end | NOT RUN line in the log |
+| a store write waiting when an sram reset ends, and the cycles to the first write | sram_reset, first_cycle | fails |
+| the cycles to the first MAC word after a tx reset | first_cycle | fails |
+
+Only smoke is run at gate level, and it uses neither of the last two. Every frame is still
+compared with the model, and the store image, counters, invariants and throttle check are kept.
+
+`tools/gatesim_bad_lut.sh` then builds a copy of the netlist in which the LUT that drives bit 0 of
+port 0's transmit byte has its INIT complemented, and passes only if smoke reports failed checks
+on it.
+
 ## First cycle after a reset
 
 The first_cycle test watches each reset inside the design and starts the access on the edge that
