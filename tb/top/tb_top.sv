@@ -685,7 +685,7 @@ module tb_top #(
     $display("STATUS %h", value);
     host.read_register(REG_INTERRUPT_STATUS, value);
     $display("INTERRUPT_STATUS %h", value);
-    host.read_block(16'h0030, LINKS);
+    host.read_block(REG_DELAY_TAP_BASE, LINKS);
     for (int l = 0; l < LINKS; l++) $display("link %0d delay tap %0d", l, host.block[l]);
     $display("trigger_throttle %b trigger_out_of_step %b", trigger_throttle, trigger_out_of_step);
   endtask
