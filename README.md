@@ -44,6 +44,7 @@ Runs outside CI:
 | `make pnr SEED=n` | placement and routing of the whole device for one seed (2 by default), HeAP and router1, with the floorplan, four to five hours (`EXPLORE=1` lets a run that misses timing write its reports, `FLOORPLAN=none` places without it, `PLACER` and `ROUTER` choose others; the routed run of the table used `PLACER=static` and the floorplan of its commit, and the static placer can stay in its final legalisation without limit on some seeds) |
 | `make seeds` | four seeds side by side |
 | `make fullrate` | the full-rate runs in Verilator (`tb/fullrate`), 16 links at line rate: the 14 cases of tests/cases/fullrate side by side (DR-1 and DR-9 at MTU 1500 and 576, the credit pauses, a store wrap, the line-rate outage and dead links), about 1.5 hours |
+| `make gatesim` | the smoke test on the synthesized netlist in Verilator, with Yosys's ECP5 cell models, then on a copy with one LUT inverted, which must fail (`tb/top/README.md`), about 1 hour 45 minutes on two cores |
 | `make bitstream` | ecppack of the routed seed |
 | `make release` | every result above from a clean checkout |
 

@@ -100,8 +100,9 @@ covers the modes that Yosys's own block RAM mapping chooses (asynchronous reset,
 
 Two things differ from the RTL build. Yosys's TRELLIS_IO model compares T with z, which Verilator
 cannot build, so flow/gatesim.ys writes the 72 SRAM data buffers back as BB cells, the cell that
-synthesis mapped them from. The netlist also keeps the shipped eye search of 256 cycles a tap, so
-the links take about 470 us to align and the run sets `+align_us=700` (`GATE_ALIGN_US`).
+synthesis mapped them from. The netlist also keeps the shipped eye search of 256 cycles a tap
+instead of the bench's 32, so the links align a few hundred microseconds later and the run sets
+`+align_us=700` (`GATE_ALIGN_US`).
 
 Registers start as the device leaves them after configuration. Each TRELLIS_FF starts at its set
 or reset value, distributed RAM at its INITVAL, and block RAM at zero, which is the only INITVAL
@@ -118,11 +119,13 @@ lose their names, so `EVB_GATE_LEVEL` ties them low and turns off exactly these 
 |---|---|---|
 | no store write taken while the sram side is in reset | every test, at its end | NOT RUN line in the log |
 | no MAC word taken while its port is in tx reset | every test, at its end | NOT RUN line in the log |
-| a store write waiting when an sram reset ends, and the cycles to the first write | sram_reset, first_cycle | fails |
-| the cycles to the first MAC word after a tx reset | first_cycle | fails |
+| a store write waiting when an sram reset ends, and the cycles to the first write | sram_reset, first_cycle | cannot pass, not run |
+| the cycles to the first MAC word after a tx reset | first_cycle | cannot pass, not run |
 
 Only smoke is run at gate level, and it uses neither of the last two. Every frame is still
 compared with the model, and the store image, counters, invariants and throttle check are kept.
+The build takes about 47 minutes on two cores, most of it in the C++ compiler, and smoke
+then runs in under 5 minutes (654 us simulated).
 
 `tools/gatesim_bad_lut.sh` then builds a copy of the netlist in which the LUT that drives bit 0 of
 port 0's transmit byte has its INIT complemented, and passes only if smoke reports failed checks
