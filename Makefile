@@ -11,7 +11,7 @@ SEED       ?= 3
 SEEDS      ?= 1 2 3 4
 NEXTPNR    := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
-.PHONY: test lint unit top randinit synth pack pins flowcheck mutants model ooc pnr seeds bitstream release fullrate coverage fourstate clean FORCE
+.PHONY: test lint unit top randinit synth pack pins flowcheck mutants model ooc pnr seeds bitstream release fullrate coverage fourstate gatesim clean FORCE
 
 # what CI runs
 test:
@@ -99,7 +99,18 @@ fourstate:
 	TB_JOBS=1 bash tb/top/run.sh --icarus smoke
 	bash tb/top/run_unknown_output.sh
 
-release: test model ooc seeds fullrate coverage fourstate bitstream
+# the smoke test on the synthesized netlist, then on a copy with one LUT inverted, which must fail
+build/gatesim/evb_top.v: build/synth/evb_top.json flow/gatesim.ys
+	@mkdir -p $(@D)
+	yosys -q -l build/gatesim/netlist.log -s flow/gatesim.ys
+
+gatesim: build/gatesim/evb_top.v
+	@export TB_JOBS=1 TB_BUILD_JOBS=$${TB_BUILD_JOBS:-2} TB_TIME_LIMIT=$${TB_TIME_LIMIT:-14400}; status=0; \
+	  bash tb/top/run.sh --gate-level smoke || status=1; \
+	  bash tools/gatesim_bad_lut.sh || status=1; \
+	  exit $$status
+
+release: test model ooc seeds fullrate coverage fourstate gatesim bitstream
 
 clean:
-	rm -rf build/synth build/pack build/pnr build/evb_top.bit
+	rm -rf build/synth build/pack build/pnr build/gatesim build/evb_top.bit

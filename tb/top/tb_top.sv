@@ -47,7 +47,13 @@ module tb_top #(
   pullup (mdio);
   initial phy_interrupt_n = 1'b1;
 
+  // The netlist keeps the eye search of the shipped image (256 cycles a tap), so a gate-level run
+  // needs a longer +align_us.
+`ifdef EVB_GATE_LEVEL
+  evb_top dut (
+`else
   evb_top #(.EYE_TAP_CYCLES(EYE_TAP_CYCLES)) dut (
+`endif
     .reference_clock, .detector_clock, .board_reset_n,
     .link_in, .trigger_throttle, .trigger_out_of_step,
     .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl, .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl,
@@ -125,6 +131,34 @@ module tb_top #(
   assign probe_mdio_enable = 1'b0;
   assign probe_qspi_enable = {4{dut.qspi_drive}};
   assign probe_sram_data_off = {72{!dut.dq_drive}};
+`elsif EVB_GATE_LEVEL
+  // Yosys keeps these names in the flattened netlist. The store and MAC handshakes lose theirs, so
+  // the checks of transfers taken during a domain reset are not run.
+  evb_config_t gate_config;
+
+  initial
+    if ($bits(dut.config_value) != $bits(evb_config_t))
+      $fatal(1, "netlist config_value has %0d bits, evb_config_t %0d", $bits(dut.config_value), $bits(evb_config_t));
+
+  assign gate_config = dut.config_value;
+  assign probe_core_clock = dut.core_clk;
+  assign probe_core_reset = dut.core_reset;
+  assign probe_host_reset = dut.\host.bus_reset ;
+  assign probe_sram_reset = dut.sram_reset_at_core;
+  assign probe_store_valid = 1'b0;
+  assign probe_store_ready = 1'b0;
+  assign probe_tx_reset = dut.tx_reset_at_core;
+  assign probe_tx_valid = '0;
+  assign probe_tx_ready = '0;
+  assign probe_rx_reset = {dut.\g_port[5].mac_rx_reset , dut.\g_port[4].mac_rx_reset , dut.\g_port[3].mac_rx_reset ,
+                           dut.\g_port[2].mac_rx_reset , dut.\g_port[1].mac_rx_reset , dut.\g_port[0].mac_rx_reset };
+  assign probe_link_reset = dut.link_reset;
+  assign probe_store_used = dut.store_used;
+  assign probe_throttle_store = gate_config.throttle_store_level;
+  assign probe_index_used = dut.index_used;
+  assign probe_throttle_index = gate_config.throttle_index_level;
+  assign probe_tail_esn = dut.tail_esn;
+  assign probe_route_collision = 1'b0;
 `else
   assign probe_core_clock = dut.core_clk;
   assign probe_core_reset = dut.core_reset;
@@ -160,6 +194,7 @@ module tb_top #(
 
   // Control outputs known in every sample from a few cycles after each reset. The transmit pins
   // of a port follow its MAC's transmit reset, which a core reset asserts as well.
+`ifndef EVB_GATE_LEVEL
   output_check outputs (
     .core_clock(probe_core_clock), .core_reset(probe_core_reset),
     .tx_clock(probe_tx_clock), .tx_reset(probe_transmit_reset),
@@ -169,6 +204,7 @@ module tb_top #(
     .qspi_io, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
     .sram_a, .sram_dq, .sram_ce_n, .sram_we_n, .sram_adv_ld, .sram_oe_n, .sram_cen_n, .sram_clk, .sram_bw_n
   );
+`endif
 
   // Throttle ahead of the stall level. The pin follows a level crossing by three cycles, so it must
   // be high from the fourth cycle at or above a throttle level.
@@ -719,7 +755,7 @@ module tb_top #(
     $display("STATUS %h", value);
     host.read_register(REG_INTERRUPT_STATUS, value);
     $display("INTERRUPT_STATUS %h", value);
-    host.read_block(16'h0030, LINKS);
+    host.read_block(REG_DELAY_TAP_BASE, LINKS);
     for (int l = 0; l < LINKS; l++) $display("link %0d delay tap %0d", l, host.block[l]);
     $display("trigger_throttle %b trigger_out_of_step %b", trigger_throttle, trigger_out_of_step);
   endtask
@@ -729,11 +765,18 @@ module tb_top #(
     check(store_overwrites == 0, $sformatf("%0d store words of unreleased events overwritten in %0d writes",
                                            store_overwrites, store_writes_seen));
     check(throttle_late == 0, $sformatf("throttle low at a throttle level in %0d cycles", throttle_late));
+`ifdef EVB_GATE_LEVEL
+    report_not_run("store writes while the sram side is in reset (store handshake not in the netlist)");
+    report_not_run("MAC words while a port is in tx reset (MAC handshakes not in the netlist)");
+    report_not_run("egress drain route writes lost to a collision (drain signals not in the netlist)");
+    report_not_run("four-state output check (a two-state Verilator build)");
+`else
+    outputs.report();
     check(route_collisions == 0, $sformatf("egress drain lost %0d route writes", route_collisions));
     check(sram_reset_accepts == 0, $sformatf("store took %0d writes while its sram side was in reset", sram_reset_accepts));
     for (int p = 0; p < PORTS; p++)
       check(tx_reset_accepts[p] == 0, $sformatf("port %0d MAC took %0d words while in tx reset", p, tx_reset_accepts[p]));
-    outputs.report();
+`endif
     if (checks_failed != 0 && !timed_out) dump_state();
     for (int i = 0; i < not_run_count && i < 16; i++) $display("NOT RUN: %s", not_run[i]);
     $display("test %s at %0.1f us", test_name, $realtime / 1000.0);
