@@ -65,37 +65,43 @@ Runs outside CI:
 | CI | `bash .ci/run` on a clean clone passed, 9 of 9 stages, in 1,670 s (28 min) beside placement and full-rate runs | clone of f69732b |
 | units out of context | every unit meets a third above its clocks; the resend and credit unit 113.5 and 109.6 MHz on seeds 1 and 2 (100 asked) | `flow/ooc.sh` at c75290d for the resend and credit unit, the other units at 50f4b7a, `make ooc` at 8d0bf65 (runs/ooc_units.rst) |
 | full-rate runs | DR-1 met: clustered table, no resends, 3.72 Gb/s of fresh data at MTU 1500 and 576, every event delivered, no throttle. Spread table at MTU 1500: full load and 1.27 Gb/s of resends, every event delivered. Throttle hold after a 10 ms pause shown with a lowered throttle level. Line-rate outage (DR-10) and dead links (DR-11), silent or not, pass with every resend within 60 us. Store wrap at full rate passes. Clustered table with resends: store-port limited (DR-20) | runs/fullrate_2cb8a8e.rst (DR-1, DR-9 at 1500, DR-10, DR-11), runs/fullrate_3361a7a.rst (pauses, 576, store wrap, and three cases at f69732b), runs/fullrate_15c54e7.rst, runs/fullrate_73f0823.rst |
-| full-device timing | the complete design of 15c54e7 placed and routed (static placer, router1, seed 2, floorplan): every clock met but core_clk, 63.90 of 75 MHz; no hold violation | runs/pnr_15c54e7.rst |
+| full-device timing | the complete design of 8423e85 routed on three seeds (HeAP 3 and 6, static 7, router1, floorplan): every clock met but core_clk (73.42 of 75 MHz at best) and the SRAM clock (123.02 of 133.33 at best); no hold violation | runs/pnr_8423e85.rst |
+| line coverage | 97.5% of the RTL's lines (5,097 of 5,230) by the top-level and unit testbenches, 95.0% by the top-level tests alone; 90% needed | `make coverage` at c3fb809 (runs/coverage_c3fb809.rst) |
+| four-state run | Icarus smoke with every output checked for X and Z from 8 cycles after its domain's reset: 0 unknown, and each of three forced pins caught | `make fourstate` at 8c821ae; first run at f57d50f (runs/fourstate_f57d50f.rst) |
+| gate-level smoke | smoke passes on the synthesized netlist (363 checks), three checks not run there for want of signal names; one inverted LUT fails it | `make gatesim` pieces at 2623e00 (runs/gatesim_2623e00.rst) |
 
-Full-device placement and routing of the complete design (nextpnr-ecp5 0.11.1, netlist of 15c54e7,
-static placer, router1, seed 2, the floorplan of flow/floorplan.txt; runs/pnr_15c54e7.rst):
+Full-device placement and routing of the complete design (nextpnr-ecp5 0.11.1, netlist of 8423e85,
+HeAP placer, router1, seed 3, the floorplan of flow/floorplan.txt; runs/pnr_8423e85.rst):
 
 | clock | achieved | target | |
 |---|---|---|---|
-| core_clk | 63.90 MHz | 75 MHz | failed |
-| sram (capture clock) | 175.38 MHz | 133.33 MHz | met |
-| tx_clk | 166.86 MHz | 125 MHz | met |
-| rgmii_rxc[0..5] | 153.42, 129.99, 151.45, 149.08, 159.21, 138.45 MHz | 125 MHz | met |
-| link_sclk[0], [1] | 76.73, 96.17 MHz | 75 MHz | met |
+| core_clk | 73.42 MHz | 75 MHz | failed |
+| sram (capture clock) | 111.41 MHz | 133.33 MHz | failed |
+| tx_clk | 159.16 MHz | 125 MHz | met |
+| rgmii_rxc[0..5] | 156.10, 145.58, 156.99, 141.76, 153.82, 142.61 MHz | 125 MHz | met |
+| link_sclk[0], [1] | 102.95, 91.89 MHz | 75 MHz | met |
 
-Hold: none on any clock in that complete log (tools/pnr_summary.py). Utilization after placement:
-65,828 TRELLIS_COMB (78.7%), 44,074 TRELLIS_FF, 194 DP16KD (93.3%). Routing took 4.1 hours.
+Hold: none on any clock in that complete log (tools/pnr_summary.py). Utilization after packing:
+64,966 TRELLIS_COMB (77.7%), 45,907 TRELLIS_FF, 196 DP16KD (94.2%). Routing took 82 minutes.
+HeAP seed 6 and static seed 7 gave 70.15 and 71.99 MHz on core_clk and 123.02 and 119.30 MHz on
+the SRAM clock, with every other clock met.
 
 ## Known issues
 
-1. Full-device timing is not met. The complete design of 15c54e7 routed on one placement (static,
-   seed 2) with core_clk at 63.90 of 75 MHz; its worst path runs from port 4's RX FIFO block RAM,
-   read without an output register, across the die to the control intake's port grant. router2
-   stalls at 24,000 to 40,000 overused wires on every placement tried, and router1 takes about four
-   hours; seed 1 (static) and a HeAP placement were still routing. At 78.7% of the LUT sites the
-   resend and credit unit (15,687 LUTs against 4,500) is the main cause of the fill. The
-   reset-trimmed netlist of dc95767 and later is not routed yet, and the static placer did not
-   legalise it in two hours. Seeds 3 and 4 are not run (runs/pnr_15c54e7.rst).
+1. Full-device timing is not met. The complete design of 8423e85 routed on three seeds with
+   core_clk at 73.42, 70.15 and 71.99 of 75 MHz and the SRAM clock at 111.41, 123.02 and 119.30 of
+   133.33 MHz. The core's worst paths ran from the store's SRAM-down state into the segmenter's
+   buffer read address and from the framer's verdict across the die, the SRAM clock's through
+   reset fan-out and a crossing FIFO's flush (runs/pnr_8423e85.rst). The fixes are in 69667f0 and
+   0b6c57c, whose netlist is not yet routed. Below those paths, nets arriving within a nanosecond
+   of the core period are spread over the host's read path, the index, the scheduler and the
+   credit engine, so one more pass may not be enough at 77.7% of the LUT sites.
 2. The floorplan keeps only the MACs' RGMII sides in regions. SRAM, link and core-unit regions made
-   the runs worse or did not finish (doc/floorplan.rst). At 80% of the LUT sites HeAP's
-   legalisation is a matter of seed: with the current map seed 2 legalised and seed 1 stopped on a
-   flip-flop outside every region, and the static placer stayed in its final legalisation on
-   seeds 1 and 4 with either map.
+   the runs worse or did not finish (doc/floorplan.rst). At 78 to 80% of the LUT sites HeAP's
+   legalisation is a matter of seed: on 8423e85 seed 2 found no site for a flip-flop of port 4's
+   transmitter, and on 0b6c57c seed 3 none for one of link 10's parser, each after HeAP's 10,000
+   attempts. The static placer stayed in its final legalisation on seeds 2, 3, 6 and 8 of 8423e85
+   and was stopped after 20 to 30 minutes.
 3. With 11 consecutive destinations on each port and resends, the store port is the limit (DR-20):
    74 to 82% of the fresh frames are deferred, and writes, deferred reads and 1.5 Gb/s of resends
    need about 9.0 Gb/s against 8.53 raw. The clustered runs with about 1.2 Gb/s of resends deliver
@@ -155,7 +161,9 @@ Hold: none on any clock in that complete log (tools/pnr_summary.py). Utilization
 19. QSPI pin timing at 12.5 MHz is budgeted, not simulated.
 20. The testbench's `+sram_read_late` option makes the design capture the wrong word; no test uses
     it.
-21. Release items not yet run: four seeds, coverage, the gate-level smoke test.
+21. Release items not met: every clock on the committed seed and one of three others. The gate-level
+    smoke run (2623e00) and the coverage run (c3fb809) were made on netlists and RTL older than
+    HEAD and are not repeated here.
 22. Planted fault 3 (rx clock monitor divider stepping by two) is equivalent at every legal input
     and stays listed. Planted faults 2 and 4 (link parser) are caught by the link receiver test
     not finishing within 600 s (it takes 74 s unmutated), not by a failing check.
@@ -166,3 +174,17 @@ Hold: none on any clock in that complete log (tools/pnr_summary.py). Utilization
     recovered after an sram reset, INDEX_USED and STORE_USED above zero once every event is
     released, and a QSPI read of z after a full reset. first_cycle also runs past run.sh's 1,800 s
     limit there. None of these is traced (runs/fourstate_f57d50f.rst).
+25. Line coverage leaves 42 reachable lines that no test reaches, among them a full resend queue, a
+    range issued after its release or its destination's disable, the ends of the status walk,
+    eye-search failures, malformed RGMII preambles and a transmit reset on a frame's last beat.
+    dec8b10b.sv shows 56.4% because Verilator 5.046 does not count case items that return; the 61
+    such lines are counted as missed (runs/coverage_c3fb809.rst).
+26. The gate-level smoke run does not check store or MAC transfers during a domain reset, egress
+    drain route collisions or unknown outputs, because the netlist keeps none of those signals or
+    the build is two-state; sram_reset and first_cycle cannot run at gate level for the same
+    reason, and only smoke was run. flow/gatesim.ys writes the 72 SRAM data buffers back as BB,
+    since Verilator cannot build Yosys's model of the bidirectional cell.
+27. The egress drain holds a fetch's route write for a cycle when a fresh frame is handed with it.
+    That no fresh frame then follows in the next cycle is checked in every top-level test (it
+    failed once with the probe made to fire on every fresh frame); the wider argument that
+    every reader of a route leaves a just-fetched destination alone long enough is not checked.
