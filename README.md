@@ -58,11 +58,11 @@ Runs outside CI:
 | pin plan and pin file | every port pinned and checked; nextpnr accepts every I/O cell, PLL input route and edge clock | runs/io_check.rst, `make pins` at 72d48f8 |
 | protocol models | both models complete every configuration, the index pipeline model as built; every planted protocol and pipeline bug found | runs/model.rst, `make model` at 8c99435 |
 | RTL | every unit of the requirements, connected at the top level: link receivers, merger, segmenter with deferral, packet index, store controller and SRAM sequencer, store-read framer, resend and credit unit with control intake and notice builder, port scheduler with the service path, six MACs, host registers, clocks and resets | rtl/ |
-| unit testbenches | 16 of 16 pass; the six units with reset copies run with and without them, and the framer's fetch limit has its own checks | `make unit`, CI check at f69732b |
-| top-level testbench | 19 tests and the model check pass: smoke, drift, errors, largest, wrap, resets, mtu576, resend, release, credit, deferral, status, sram_reset, outage, dr4, epoch, disable, egress, first_cycle (15,024 checks), with the five invariants asserted on every run; smoke also from random start values on three seeds | `make top`, `make randinit`, CI check at f69732b |
-| planted faults | 8 of 8 active faults caught, 1 equivalent listed | `make mutants`, CI check at f69732b |
-| whole-design synthesis | 48,073 LUT4 and 4,486 CCU2C (57,045 LUT4 with carries, 68%), 745 16x4 distributed RAMs, 46,157 FF, 196 DP16KD (94%), 4 PLL; per unit against the requirement's table: `tools/unit_utilization.py` | `make synth` in the CI check of f69732b |
-| CI | `bash .ci/run` on a clean clone passed, 9 of 9 stages, in 1,670 s (28 min) beside placement and full-rate runs | clone of f69732b |
+| unit testbenches | 16 of 16 pass; the six units with reset copies run with and without them, and the framer's fetch limit has its own checks | `make unit`, CI check at 5ed7a45 |
+| top-level testbench | 19 tests and the model check pass: smoke, drift, errors, largest, wrap, resets, mtu576, resend, release, credit, deferral, status, sram_reset, outage, dr4, epoch, disable, egress, first_cycle (15,214 checks), with the five invariants, the egress drain's route writes and the four-state output check on every run; smoke also from random start values on three seeds | `make top`, `make randinit`, CI check at 5ed7a45 |
+| planted faults | 8 of 8 active faults caught, 1 equivalent listed | `make mutants`, CI check at 5ed7a45 |
+| whole-design synthesis | 47,187 LUT4 and 4,492 CCU2C (56,171 LUT4 with carries, 67%), 769 16x4 distributed RAMs, 45,868 FF, 196 DP16KD (94%), 4 PLL; per unit against the requirement's table: `tools/unit_utilization.py` | `make synth` in the CI check of 5ed7a45 |
+| CI | `bash .ci/run` on a clean clone passed, 9 of 9 stages, in 850 s (14 min) beside seven placement runs | clone of 5ed7a45 |
 | units out of context | every unit meets a third above its clocks; the resend and credit unit 113.5 and 109.6 MHz on seeds 1 and 2 (100 asked) | `flow/ooc.sh` at c75290d for the resend and credit unit, the other units at 50f4b7a, `make ooc` at 8d0bf65 (runs/ooc_units.rst) |
 | full-rate runs | DR-1 met: clustered table, no resends, 3.72 Gb/s of fresh data at MTU 1500 and 576, every event delivered, no throttle. Spread table at MTU 1500: full load and 1.27 Gb/s of resends, every event delivered. Throttle hold after a 10 ms pause shown with a lowered throttle level. Line-rate outage (DR-10) and dead links (DR-11), silent or not, pass with every resend within 60 us. Store wrap at full rate passes. Clustered table with resends: store-port limited (DR-20) | runs/fullrate_2cb8a8e.rst (DR-1, DR-9 at 1500, DR-10, DR-11), runs/fullrate_3361a7a.rst (pauses, 576, store wrap, and three cases at f69732b), runs/fullrate_15c54e7.rst, runs/fullrate_73f0823.rst |
 | full-device timing | the complete design of 8423e85 routed on three seeds (HeAP 3 and 6, static 7, router1, floorplan): every clock met but core_clk (73.42 of 75 MHz at best) and the SRAM clock (123.02 of 133.33 at best); no hold violation | runs/pnr_8423e85.rst |
@@ -120,12 +120,12 @@ the SRAM clock, with every other clock met.
    reached within the run, and 63 and 256 events are incomplete after a 10 ms drain (S-1, 3361a7a). The
    throttle hold and the return to full rate are shown only with THROTTLE_STORE lowered to 500,000
    words (pause_throttle).
-6. Unit estimates exceeded (the requirement's figures are estimates, not cut to; synthesis at
-   9a1bb55, `tools/unit_utilization.py`, counting a 16x4 distributed RAM as four LUTs): the resend and
-   credit unit 12,561 LUTs and 13 EBRs against 4,500 and 10, the two segmenters 6,387 against
-   5,600, the scheduler 2,837 against 2,500 and 24 EBRs against 8, the index 22 EBRs against 20,
-   and the link receivers 64 EBRs against 32. The whole design is 58,981 against 54,700 LUTs and
-   196 against 140 EBRs. The resend and credit unit was 15,736 LUTs before its first rework
+6. Unit estimates exceeded (the requirement's figures are estimates, not cut to; synthesis in the
+   CI check of 5ed7a45, `tools/unit_utilization.py`, counting a 16x4 distributed RAM as four LUTs):
+   the resend and credit unit 12,787 LUTs and 13 EBRs against 4,500 and 10, the two segmenters
+   6,472 against 5,600, the scheduler 2,690 against 2,500 and 24 EBRs against 8, the index 22 EBRs
+   against 20, and the link receivers 64 EBRs against 32. The whole design is 59,247 against
+   54,700 LUTs and 196 against 140 EBRs. The resend and credit unit was 15,736 LUTs before its first rework
    (9c0af05) and 13,635 before its second (f69732b, 60,025 for the whole design). Its next
    candidates are the destinations' turns at the cursor (824 LUTs), the three searches of the
    framer records (392) and the queue flag vectors (about 540), see runs/ooc_units.rst.
