@@ -475,6 +475,13 @@ module fullrate_tb #(
   // Peak fill of each link FIFO in words, fragment under way included
   int fifo_peak [LINKS];
 
+  // the credit engine's sent FIFO, derived never to hold more than 13 of its 16 entries
+  int sent_peak;
+
+  always @(posedge dut.core_clk)
+    if (dut.core_reset === 1'b0 && int'(5'(dut.credit.engine.sent_write - dut.credit.engine.sent_read)) > sent_peak)
+      sent_peak = int'(5'(dut.credit.engine.sent_write - dut.credit.engine.sent_read));
+
   for (genvar l = 0; l < LINKS; l++) begin : g_fifo_peak
     always @(posedge dut.core_clk)
       if (traffic_on && int'(dut.g_link[l].receiver.receiver.fifo.used) > fifo_peak[l])
@@ -1544,6 +1551,7 @@ module fullrate_tb #(
 
     check_count("merger decisions or descriptors out of order", decision_errors);
     check_value("built", "events built against COUNTER 80", esns_built, int'(counters[COUNT_EVENT]));
+    check_at_most("sent_peak", "credit engine sent FIFO peak", sent_peak, 13);
     check_value("fragments", "fragments received less built and discarded", received_fragments,
                 built_fragments + int'(counters[COUNT_DISCARD]));
     expected_aligned = '1;

@@ -101,6 +101,7 @@ module tb_top #(
   logic [12:0] probe_index_used, probe_throttle_index;
   logic [31:0] probe_tail_esn;
   logic probe_route_collision;
+  logic [4:0] probe_sent_used;
   logic probe_tx_clock, probe_sram_clock, probe_sram_side_reset, probe_mdio_enable;
   logic [PORTS-1:0] probe_transmit_reset;
   logic [3:0] probe_qspi_enable;
@@ -124,6 +125,7 @@ module tb_top #(
   assign probe_throttle_index = '1;
   assign probe_tail_esn = '0;
   assign probe_route_collision = 1'b0;
+  assign probe_sent_used = '0;
   assign probe_tx_clock = dut.tx_clock;
   assign probe_sram_clock = dut.sram_clock;
   assign probe_sram_side_reset = !board_reset_n;
@@ -159,6 +161,7 @@ module tb_top #(
   assign probe_throttle_index = gate_config.throttle_index_level;
   assign probe_tail_esn = dut.tail_esn;
   assign probe_route_collision = 1'b0;
+  assign probe_sent_used = '0;
 `else
   assign probe_core_clock = dut.core_clk;
   assign probe_core_reset = dut.core_reset;
@@ -167,6 +170,8 @@ module tb_top #(
   assign probe_store_valid = dut.store_slice_valid;
   // a fresh frame's route write in the cycle the drain still writes a held fetch route is lost
   assign probe_route_collision = dut.credit.drain.route_held && dut.credit.drain.fresh_handed;
+  // the credit engine's sent FIFO has 16 entries and is derived never to hold more than 13
+  assign probe_sent_used = dut.credit.engine.sent_write - dut.credit.engine.sent_read;
   assign probe_store_ready = dut.store_slice_ready;
   assign probe_tx_reset = dut.tx_reset_at_core;
   assign probe_tx_valid = dut.tx_valid;
@@ -232,6 +237,7 @@ module tb_top #(
   // three cycles after the domain enters it, so those cycles are left out.
   int sram_reset_cycles, sram_reset_accepts;
   int route_collisions;
+  int sent_used_deepest;
   int tx_reset_cycles [PORTS];
   int tx_reset_accepts [PORTS];
 
@@ -239,6 +245,7 @@ module tb_top #(
     sram_reset_cycles = probe_sram_reset === 1'b1 ? sram_reset_cycles + 1 : 0;
     if (sram_reset_cycles > 3 && probe_store_valid === 1'b1 && probe_store_ready === 1'b1) sram_reset_accepts++;
     if (probe_route_collision === 1'b1) route_collisions++;
+    if (probe_core_reset === 1'b0 && int'(probe_sent_used) > sent_used_deepest) sent_used_deepest = probe_sent_used;
     for (int p = 0; p < PORTS; p++) begin
       tx_reset_cycles[p] = probe_tx_reset[p] === 1'b1 ? tx_reset_cycles[p] + 1 : 0;
       if (tx_reset_cycles[p] > 3 && probe_tx_valid[p] === 1'b1 && probe_tx_ready[p] === 1'b1) tx_reset_accepts[p]++;
@@ -769,10 +776,16 @@ module tb_top #(
     report_not_run("store writes while the sram side is in reset (store handshake not in the netlist)");
     report_not_run("MAC words while a port is in tx reset (MAC handshakes not in the netlist)");
     report_not_run("egress drain route writes lost to a collision (drain signals not in the netlist)");
+    report_not_run("credit engine sent FIFO depth (FIFO pointers not in the netlist)");
     report_not_run("four-state output check (a two-state Verilator build)");
 `else
     outputs.report();
     check(route_collisions == 0, $sformatf("egress drain lost %0d route writes", route_collisions));
+`ifndef EVB_STAND_IN
+    $display("credit engine sent FIFO deepest %0d", sent_used_deepest);
+    check(sent_used_deepest <= 13, $sformatf("credit engine sent FIFO held %0d frames at most (13 derived)",
+                                             sent_used_deepest));
+`endif
     check(sram_reset_accepts == 0, $sformatf("store took %0d writes while its sram side was in reset", sram_reset_accepts));
     for (int p = 0; p < PORTS; p++)
       check(tx_reset_accepts[p] == 0, $sformatf("port %0d MAC took %0d words while in tx reset", p, tx_reset_accepts[p]));

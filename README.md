@@ -41,7 +41,7 @@ Runs outside CI:
 |---|---|
 | `make model` | both Murphi models with rumur (Debian package `rumur`), about 10 minutes |
 | `make ooc` | every unit placed and routed alone against a target a third above its clock |
-| `make pnr SEED=n` | placement and routing of the whole device for one seed (2 by default), HeAP and router1, with the floorplan, four to five hours (`EXPLORE=1` lets a run that misses timing write its reports, `FLOORPLAN=none` places without it, `PLACER` and `ROUTER` choose others; the routed run of the table used `PLACER=static` and the floorplan of its commit, and the static placer can stay in its final legalisation without limit on some seeds) |
+| `make pnr SEED=n` | placement and routing of the whole device for one seed (3 by default), HeAP and router1, with the floorplan, one to two hours on this machine (`EXPLORE=1` lets a run that misses timing write its reports, `FLOORPLAN=none` places without it, `PLACER` and `ROUTER` choose others; HeAP stops on some seeds when a cell finds no legal site, and the static placer can stay in its final legalisation without limit on others) |
 | `make seeds` | four seeds side by side |
 | `make fullrate` | the full-rate runs in Verilator (`tb/fullrate`), 16 links at line rate: the 14 cases of tests/cases/fullrate side by side (DR-1 and DR-9 at MTU 1500 and 576, the credit pauses, a store wrap, the line-rate outage and dead links), about 1.5 hours |
 | `make coverage` | line coverage of rtl/ in Verilator (`--coverage-line`, with toggle counts beside it) by the 19 top-level tests and the 14 unit testbenches that run in Verilator, merged with verilator_coverage and checked by `tools/coverage_check.py`, which fails below 90%, on missing or unreadable data and on an RTL file without coverage points (`tools/test_coverage_check.sh` shows each failure), about 30 to 45 minutes on two cores |
@@ -129,8 +129,9 @@ the SRAM clock, with every other clock met.
    (9c0af05) and 13,635 before its second (f69732b, 60,025 for the whole design). Its next
    candidates are the destinations' turns at the cursor (824 LUTs), the three searches of the
    framer records (392) and the queue flag vectors (about 540), see runs/ooc_units.rst.
-7. The credit engine's sent FIFO bound (13 of 16) is a written derivation in credit_engine.sv,
-   checked by the unit testbench only; there is no formal proof and no top-level check.
+7. The credit engine's sent FIFO bound (13 of 16) is a written derivation in credit_engine.sv with
+   no formal proof. The unit testbench checks it, and every top-level test checks it too, but the
+   top-level tests reach a depth of one; the full-rate runs do not check it.
 8. The RGMII receive inputs have a 39-step DELAYG, but by the I/O budget's own figures hold needs
    at least 52 steps and 82 centres the window (DR-16). The top-level bench models no clock
    insertion, so it cannot check a larger value.

@@ -49,6 +49,12 @@ These hold on every run, whatever the test:
 | Per-destination event order | Fresh frames of a destination arrive in model order, across deferral and port moves. |
 | Throttle before the high-water mark | From the fourth core cycle with STORE_USED or INDEX_USED at its throttle level, `trigger_throttle` must be high. |
 
+Two design assumptions are checked inside the design on every run as well. The egress drain
+holds a fetch's route write for a cycle when a fresh frame is handed with it, so no fresh frame
+may be handed in the cycle after, and the credit engine's sent FIFO of 16 entries must never
+hold more than the 13 derived in credit_engine.sv. The tests of this bench reach a depth of one,
+so the second check has little load here.
+
 ## Unknown outputs
 
 `output_check.sv` samples every output pin of `evb_top` in the clock domain that drives it, from
