@@ -7,8 +7,8 @@ PACKAGE    := rtl/evb_pkg.sv
 RTL        := $(PACKAGE) $(sort $(wildcard rtl/common/*.sv)) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*.sv)))
 MODELS     := $(sort $(wildcard sim/ecp5/*.v))
 LPF        := constraints/evb_top.lpf
-SEED       ?= 3
-SEEDS      ?= 1 2 3 4
+SEED       ?= 5
+SEEDS      ?= 5 1 6 7
 NEXTPNR    := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
 .PHONY: test lint unit top randinit synth pack pins flowcheck mutants model ooc pnr seeds bitstream release fullrate coverage fourstate gatesim clean FORCE

@@ -92,6 +92,13 @@ synchronizer of the link clock monitor), which is the fill of the whole device r
 map. The script prints the use of every region and the worst tile, and flow/pnr.sh keeps the
 report as floorplan.txt in the run folder and outlines the boxes in placement.png.
 
+With the same map, HeAP legalised seeds 1 and 3 to 6 of 8423e85 but stopped on seed 2 (a
+flip-flop of port 4's transmitter), and legalised seeds 1 and 4 to 7 of 0b6c57c but stopped on
+seed 3 (a flip-flop of link 10's parser). Neither cell is in a region. The static placer
+legalised seeds 5 and 7 of both netlists and stayed in its final legalisation on seeds 2, 3, 6
+and 8 of 8423e85. The committed seed is therefore one that legalises on the current netlist
+(runs/pnr_8423e85.rst, runs/pnr_0b6c57c.rst).
+
 HeAP gives up on a cell after max(10,000, n^2 / 8) attempts, n being the number of cells.
 nextpnr 0.11.1 computes n^2 in a 32-bit int, which wraps at this design's size: the netlist of
 15c54e7 got the floor of 10,000, and that of 9c0af05 got 26.9 million, so a cell without a legal

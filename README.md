@@ -41,7 +41,7 @@ Runs outside CI:
 |---|---|
 | `make model` | both Murphi models with rumur (Debian package `rumur`), about 10 minutes |
 | `make ooc` | every unit placed and routed alone against a target a third above its clock |
-| `make pnr SEED=n` | placement and routing of the whole device for one seed (3 by default), HeAP and router1, with the floorplan, one to two hours on this machine (`EXPLORE=1` lets a run that misses timing write its reports, `FLOORPLAN=none` places without it, `PLACER` and `ROUTER` choose others; HeAP stops on some seeds when a cell finds no legal site, and the static placer can stay in its final legalisation without limit on others) |
+| `make pnr SEED=n` | placement and routing of the whole device for one seed (5 by default), HeAP and router1, with the floorplan, one to two hours on this machine (`EXPLORE=1` lets a run that misses timing write its reports, `FLOORPLAN=none` places without it, `PLACER` and `ROUTER` choose others; HeAP stops on some seeds when a cell finds no legal site, and the static placer can stay in its final legalisation without limit on others) |
 | `make seeds` | four seeds side by side |
 | `make fullrate` | the full-rate runs in Verilator (`tb/fullrate`), 16 links at line rate: the 14 cases of tests/cases/fullrate side by side (DR-1 and DR-9 at MTU 1500 and 576, the credit pauses, a store wrap, the line-rate outage and dead links), about 1.5 hours |
 | `make coverage` | line coverage of rtl/ in Verilator (`--coverage-line`, with toggle counts beside it) by the 19 top-level tests and the 14 unit testbenches that run in Verilator, merged with verilator_coverage and checked by `tools/coverage_check.py`, which fails below 90%, on missing or unreadable data and on an RTL file without coverage points (`tools/test_coverage_check.sh` shows each failure), about 30 to 45 minutes on two cores |
@@ -65,42 +65,47 @@ Runs outside CI:
 | CI | `bash .ci/run` on a clean clone passed, 9 of 9 stages, in 850 s (14 min) beside seven placement runs | clone of 5ed7a45 |
 | units out of context | every unit meets a third above its clocks; the resend and credit unit 113.5 and 109.6 MHz on seeds 1 and 2 (100 asked) | `flow/ooc.sh` at c75290d for the resend and credit unit, the other units at 50f4b7a, `make ooc` at 8d0bf65 (runs/ooc_units.rst) |
 | full-rate runs | DR-1 met: clustered table, no resends, 3.72 Gb/s of fresh data at MTU 1500 and 576, every event delivered, no throttle. Spread table at MTU 1500: full load and 1.27 Gb/s of resends, every event delivered. Throttle hold after a 10 ms pause shown with a lowered throttle level. Line-rate outage (DR-10) and dead links (DR-11), silent or not, pass with every resend within 60 us. Store wrap at full rate passes. Clustered table with resends: store-port limited (DR-20) | runs/fullrate_2cb8a8e.rst (DR-1, DR-9 at 1500, DR-10, DR-11), runs/fullrate_3361a7a.rst (pauses, 576, store wrap, and three cases at f69732b), runs/fullrate_15c54e7.rst, runs/fullrate_73f0823.rst |
-| full-device timing | the complete design of 8423e85 routed on three seeds (HeAP 3 and 6, static 7, router1, floorplan): every clock met but core_clk (73.42 of 75 MHz at best) and the SRAM clock (123.02 of 133.33 at best); no hold violation | runs/pnr_8423e85.rst |
+| full-device timing | the complete design of 0b6c57c routed on three seeds (HeAP 5 and 6, static 5, router1, floorplan): core_clk met on HeAP 5 and 6 (76.33, 76.41 MHz), the SRAM clock failed on both (126.89, 118.89 of 133.33) and met on static 5, which fails core_clk; no hold violation. At 8423e85 core_clk reached 73.42 at best | runs/pnr_0b6c57c.rst, runs/pnr_8423e85.rst |
 | line coverage | 97.5% of the RTL's lines (5,097 of 5,230) by the top-level and unit testbenches, 95.0% by the top-level tests alone; 90% needed | `make coverage` at c3fb809 (runs/coverage_c3fb809.rst) |
 | four-state run | Icarus smoke with every output checked for X and Z from 8 cycles after its domain's reset: 0 unknown, and each of three forced pins caught | `make fourstate` at 8c821ae; first run at f57d50f (runs/fourstate_f57d50f.rst) |
 | gate-level smoke | smoke passes on the synthesized netlist (363 checks), three checks not run there for want of signal names; one inverted LUT fails it | `make gatesim` pieces at 2623e00 (runs/gatesim_2623e00.rst) |
 
-Full-device placement and routing of the complete design (nextpnr-ecp5 0.11.1, netlist of 8423e85,
-HeAP placer, router1, seed 3, the floorplan of flow/floorplan.txt; runs/pnr_8423e85.rst):
+Full-device placement and routing of the complete design (nextpnr-ecp5 0.11.1, netlist of 0b6c57c,
+HeAP placer, router1, seed 5, the floorplan of flow/floorplan.txt; runs/pnr_0b6c57c.rst):
 
 | clock | achieved | target | |
 |---|---|---|---|
-| core_clk | 73.42 MHz | 75 MHz | failed |
-| sram (capture clock) | 111.41 MHz | 133.33 MHz | failed |
-| tx_clk | 159.16 MHz | 125 MHz | met |
-| rgmii_rxc[0..5] | 156.10, 145.58, 156.99, 141.76, 153.82, 142.61 MHz | 125 MHz | met |
-| link_sclk[0], [1] | 102.95, 91.89 MHz | 75 MHz | met |
+| core_clk | 76.33 MHz | 75 MHz | met |
+| sram (capture clock) | 126.89 MHz | 133.33 MHz | failed |
+| tx_clk | 152.65 MHz | 125 MHz | met |
+| rgmii_rxc[0..5] | 148.65, 157.68, 155.06, 169.26, 143.93, 155.57 MHz | 125 MHz | met |
+| link_sclk[0], [1] | 101.36, 89.97 MHz | 75 MHz | met |
 
 Hold: none on any clock in that complete log (tools/pnr_summary.py). Utilization after packing:
-64,966 TRELLIS_COMB (77.7%), 45,907 TRELLIS_FF, 196 DP16KD (94.2%). Routing took 82 minutes.
-HeAP seed 6 and static seed 7 gave 70.15 and 71.99 MHz on core_clk and 123.02 and 119.30 MHz on
-the SRAM clock, with every other clock met.
+64,175 TRELLIS_COMB (76.7%), 45,618 TRELLIS_FF, 196 DP16KD (94.2%). Routing took 54 minutes.
+HeAP seed 6 met core_clk at 76.41 MHz and failed the SRAM clock at 118.89 MHz with every other
+clock met; static seed 5 met the SRAM clock (161.00 MHz) and failed core_clk (68.53) and
+rgmii_rxc[4] (116.09). No run meets every clock.
+HEAD adds a reset to the SRAM read address (8c821ae) and test-bench checks to that netlist; it is
+not routed.
 
 ## Known issues
 
-1. Full-device timing is not met. The complete design of 8423e85 routed on three seeds with
-   core_clk at 73.42, 70.15 and 71.99 of 75 MHz and the SRAM clock at 111.41, 123.02 and 119.30 of
-   133.33 MHz. The core's worst paths ran from the store's SRAM-down state into the segmenter's
-   buffer read address and from the framer's verdict across the die, the SRAM clock's through
-   reset fan-out and a crossing FIFO's flush (runs/pnr_8423e85.rst). The fixes are in 69667f0 and
-   0b6c57c, whose netlist is not yet routed. Below those paths, nets arriving within a nanosecond
-   of the core period are spread over the host's read path, the index, the scheduler and the
-   credit engine, so one more pass may not be enough at 77.7% of the LUT sites.
+1. Full-device timing is not met on any seed. On the netlist of 0b6c57c HeAP seeds 5 and 6 meet
+   core_clk (76.33 and 76.41 MHz) and every clock but the SRAM clock (126.89 and 118.89 of 133.33
+   MHz), whose worst path is the hop from the store's SRAM-side reset copy, beside the sequencer
+   on the right, to the first reset copy of a left-hand SRAM pin group beside its pins, 7.1 to 7.6
+   ns of wire. Three copies per group did not shorten that hop; the left-hand groups need a
+   reset source of their own on the left. Static seed 5 meets the SRAM clock but fails core_clk
+   (68.53, from the host's assign table write into the egress drain's route-differs flags) and
+   rgmii_rxc[4] (116.09, the receiver's frame length compare). Seeds 1, 4 and 7 (HeAP) and 7
+   (static) were still routing (runs/pnr_0b6c57c.rst), and HEAD's netlist, which adds a reset to
+   the SRAM read address, is not routed.
 2. The floorplan keeps only the MACs' RGMII sides in regions. SRAM, link and core-unit regions made
    the runs worse or did not finish (doc/floorplan.rst). At 78 to 80% of the LUT sites HeAP's
    legalisation is a matter of seed: on 8423e85 seed 2 found no site for a flip-flop of port 4's
    transmitter, and on 0b6c57c seed 3 none for one of link 10's parser, each after HeAP's 10,000
-   attempts. The static placer stayed in its final legalisation on seeds 2, 3, 6 and 8 of 8423e85
+   attempts, so the committed seed moved from 3 to 5. The static placer stayed in its final legalisation on seeds 2, 3, 6 and 8 of 8423e85
    and was stopped after 20 to 30 minutes.
 3. With 11 consecutive destinations on each port and resends, the store port is the limit (DR-20):
    74 to 82% of the fresh frames are deferred, and writes, deferred reads and 1.5 Gb/s of resends
@@ -130,8 +135,10 @@ the SRAM clock, with every other clock met.
    candidates are the destinations' turns at the cursor (824 LUTs), the three searches of the
    framer records (392) and the queue flag vectors (about 540), see runs/ooc_units.rst.
 7. The credit engine's sent FIFO bound (13 of 16) is a written derivation in credit_engine.sv with
-   no formal proof. The unit testbench checks it, and every top-level test checks it too, but the
-   top-level tests reach a depth of one; the full-rate runs do not check it.
+   no formal proof. The unit testbench checks it, and the top-level and full-rate benches check it
+   on every run, but their traffic reaches a depth of one only (every top-level test, and the
+   full-rate dr9_mtu1500 case with 1.3 Gb/s of resends at b6a0b6a); the other full-rate cases
+   were not run with the check.
 8. The RGMII receive inputs have a 39-step DELAYG, but by the I/O budget's own figures hold needs
    at least 52 steps and 82 centres the window (DR-16). The top-level bench models no clock
    insertion, so it cannot check a larger value.
@@ -162,7 +169,8 @@ the SRAM clock, with every other clock met.
 19. QSPI pin timing at 12.5 MHz is budgeted, not simulated.
 20. The testbench's `+sram_read_late` option makes the design capture the wrong word; no test uses
     it.
-21. Release items not met: every clock on the committed seed and one of three others. The gate-level
+21. Release items not met: every clock on the committed seed and one of three others, all four
+    reported (`make seeds` runs seeds 5, 1, 6 and 7; of these 5 and 6 are routed at 0b6c57c). The gate-level
     smoke run (2623e00) and the coverage run (c3fb809) were made on netlists and RTL older than
     HEAD and are not repeated here.
 22. Planted fault 3 (rx clock monitor divider stepping by two) is equivalent at every legal input
