@@ -27,9 +27,10 @@ HeAP, seed 3         no legal placement: a flip-flop of link 10's parser found
 HeAP, seed 5         routed in 3,240 s; every clock met but the SRAM clock
 HeAP, seed 6         routed in 6,862 s; every clock met but the SRAM clock
 static, seed 5       routed in 4,823 s; core_clk and rgmii_rxc[4] fail
-HeAP, seeds 1, 4, 7  still routing when this record was written (26,561,
-and static seed 7    53,469, 31,080 and 26,268 arcs left after 6,220 to
-                     6,410 s)
+HeAP, seed 1         routed in 8,590 s; core_clk (71.37) and the SRAM clock
+                     (125.98) fail, every other clock met, no hold violation
+HeAP, seeds 4, 7     still routing when this record was written (33,885,
+and static seed 7    1,353 and 19,431 arcs left after 8,180 to 8,550 s)
 ===================  ===========================================================
 
 Routed results
@@ -87,6 +88,10 @@ through the scheduler's service choice to the framer's port claim. On static see
 table write across the die into the egress drain's route-differs flags, which
 the second area pass introduced (14.59 ns), and port 4's receive clock fails on
 the receiver's frame length compare (line_above_limit), eight LUTs deep.
+
+HeAP seed 1, routed last, fails core_clk from port 4's tx reset in the
+scheduler to its input buffer's enable (14.01 ns), the same start as seed 6's
+worst path, and the SRAM clock on the pin-group reset hop again.
 
 Not run: seeds 2 and 8 and the other static seeds. No run of this netlist was
 repeated, and the machine was loaded, so the run times are not comparable

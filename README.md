@@ -62,7 +62,7 @@ Runs outside CI:
 | top-level testbench | 19 tests and the model check pass: smoke, drift, errors, largest, wrap, resets, mtu576, resend, release, credit, deferral, status, sram_reset, outage, dr4, epoch, disable, egress, first_cycle (15,214 checks), with the five invariants, the egress drain's route writes and the four-state output check on every run; smoke also from random start values on three seeds | `make top`, `make randinit`, CI check at 5ed7a45 |
 | planted faults | 8 of 8 active faults caught, 1 equivalent listed | `make mutants`, CI check at 5ed7a45 |
 | whole-design synthesis | 47,187 LUT4 and 4,492 CCU2C (56,171 LUT4 with carries, 67%), 769 16x4 distributed RAMs, 45,868 FF, 196 DP16KD (94%), 4 PLL; per unit against the requirement's table: `tools/unit_utilization.py` | `make synth` in the CI check of 5ed7a45 |
-| CI | `bash .ci/run` on a clean clone passed, 9 of 9 stages, in 850 s (14 min) beside seven placement runs | clone of 5ed7a45 |
+| CI | `bash .ci/run` on a clean clone passed, 9 of 9 stages, in 639 s (11 min) beside four placement runs; at 5ed7a45 in 850 s | clone of 2c3458f |
 | units out of context | every unit meets a third above its clocks; the resend and credit unit 113.5 and 109.6 MHz on seeds 1 and 2 (100 asked) | `flow/ooc.sh` at c75290d for the resend and credit unit, the other units at 50f4b7a, `make ooc` at 8d0bf65 (runs/ooc_units.rst) |
 | full-rate runs | DR-1 met: clustered table, no resends, 3.72 Gb/s of fresh data at MTU 1500 and 576, every event delivered, no throttle. Spread table at MTU 1500: full load and 1.27 Gb/s of resends, every event delivered. Throttle hold after a 10 ms pause shown with a lowered throttle level. Line-rate outage (DR-10) and dead links (DR-11), silent or not, pass with every resend within 60 us. Store wrap at full rate passes. Clustered table with resends: store-port limited (DR-20) | runs/fullrate_2cb8a8e.rst (DR-1, DR-9 at 1500, DR-10, DR-11), runs/fullrate_3361a7a.rst (pauses, 576, store wrap, and three cases at f69732b), runs/fullrate_15c54e7.rst, runs/fullrate_73f0823.rst |
 | full-device timing | the complete design of 0b6c57c routed on three seeds (HeAP 5 and 6, static 5, router1, floorplan): core_clk met on HeAP 5 and 6 (76.33, 76.41 MHz), the SRAM clock failed on both (126.89, 118.89 of 133.33) and met on static 5, which fails core_clk; no hold violation. At 8423e85 core_clk reached 73.42 at best | runs/pnr_0b6c57c.rst, runs/pnr_8423e85.rst |
@@ -85,7 +85,8 @@ Hold: none on any clock in that complete log (tools/pnr_summary.py). Utilization
 64,175 TRELLIS_COMB (76.7%), 45,618 TRELLIS_FF, 196 DP16KD (94.2%). Routing took 54 minutes.
 HeAP seed 6 met core_clk at 76.41 MHz and failed the SRAM clock at 118.89 MHz with every other
 clock met; static seed 5 met the SRAM clock (161.00 MHz) and failed core_clk (68.53) and
-rgmii_rxc[4] (116.09). No run meets every clock.
+rgmii_rxc[4] (116.09). HeAP seed 1 failed core_clk (71.37) and the SRAM clock (125.98). No run
+meets every clock.
 HEAD adds a reset to the SRAM read address (8c821ae) and test-bench checks to that netlist; it is
 not routed.
 
@@ -98,8 +99,9 @@ not routed.
    ns of wire. Three copies per group did not shorten that hop; the left-hand groups need a
    reset source of their own on the left. Static seed 5 meets the SRAM clock but fails core_clk
    (68.53, from the host's assign table write into the egress drain's route-differs flags) and
-   rgmii_rxc[4] (116.09, the receiver's frame length compare). Seeds 1, 4 and 7 (HeAP) and 7
-   (static) were still routing (runs/pnr_0b6c57c.rst), and HEAD's netlist, which adds a reset to
+   rgmii_rxc[4] (116.09, the receiver's frame length compare), and HeAP seed 1 fails core_clk
+   (71.37, from port 4's tx reset into the scheduler) and the SRAM clock. Seeds 4 and 7 (HeAP)
+   and 7 (static) were still routing (runs/pnr_0b6c57c.rst), and HEAD's netlist, which adds a reset to
    the SRAM read address, is not routed.
 2. The floorplan keeps only the MACs' RGMII sides in regions. SRAM, link and core-unit regions made
    the runs worse or did not finish (doc/floorplan.rst). At 78 to 80% of the LUT sites HeAP's
@@ -170,7 +172,7 @@ not routed.
 20. The testbench's `+sram_read_late` option makes the design capture the wrong word; no test uses
     it.
 21. Release items not met: every clock on the committed seed and one of three others, all four
-    reported (`make seeds` runs seeds 5, 1, 6 and 7; of these 5 and 6 are routed at 0b6c57c). The gate-level
+    reported (`make seeds` runs seeds 5, 1, 6 and 7; of these 5, 1 and 6 are routed at 0b6c57c). The gate-level
     smoke run (2623e00) and the coverage run (c3fb809) were made on netlists and RTL older than
     HEAD and are not repeated here.
 22. Planted fault 3 (rx clock monitor divider stepping by two) is equivalent at every legal input
