@@ -257,10 +257,21 @@ RESET_COPIES run both builds, and with the copies in they check every
 sub-block's reset against their own two-edge copy of the input.
 
 In the SRAM domain the store keeps one copy of the domain reset for its
-crossing FIFOs and one for the SRAM side. From there the sequencer and each of
-the 14 pin groups take a chain of three more copies, so that they leave reset
-at the same edge and no hop of the reset is longer than about a third of the
-die.
+crossing FIFOs and one for the sequencer, which takes one more copy of its
+own. The 14 pin groups (eight data groups of nine pins, three address groups,
+the control group and two byte-write groups) lie along three sides of the die,
+and no register reaches all of them within an SRAM cycle. Each group therefore
+has its own three-stage synchronizer beside its pins, set asynchronously by
+sram_reset_cause, the same OR of board reset, PLL_UR unlock and the host's
+hold that feeds the domain's own synchronizer. A group leaves reset three or
+four SRAM edges after the cause ends, and the sequencer seven, so the
+sequencer cannot issue a command while any pin group is still held. During
+that gap the groups' registers load the sequencer's reset values, which keep
+the chip enable high, the address at zero and the data drivers off. The store
+unit testbench and the top-level testbench count every command issued while a
+pin group is in reset, and fail on any. The store unit testbench failed this
+check (131 such commands) when the groups were given 40-stage synchronizers,
+so that they left reset after the sequencer.
 
 Every reset_sync, reset_copy, reset_pipe and sync_bit starts at its reset
 value, as the device's configuration leaves it, so a domain is in reset from the first

@@ -304,9 +304,10 @@ acknowledgement FIFO is kept from filling by counting the acknowledgements
 still in the sequencer's pipeline, and a read beat leaves the data FIFO only
 when the credit FIFO can take its token. The data FIFO itself cannot fill,
 because the core side hands out at most 508 read credits. The SRAM reset
-reaches the crossing FIFOs through a local registered copy, and the sequencer
-and each pin group through a further chain of three, so that no reset net
-crosses the die in one cycle.
+reaches the crossing FIFOs and the sequencer through local registered copies.
+Each pin group synchronizes the cause of the SRAM reset beside its pins and
+leaves reset before the sequencer, so that no reset net crosses the die in one
+cycle and no command meets a pin group in reset.
 
 The SRAM side acknowledges a stored packet when its last word has been driven
 to the pins, and the acknowledgements come back in write order, so the index

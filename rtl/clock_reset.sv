@@ -35,6 +35,7 @@ module clock_reset
   output logic sram_clock,
   output logic sram_capture_clock,
   output logic sram_reset,
+  output logic sram_reset_cause,     // asynchronous, for the synchronizers beside the SRAM pins
   output logic sram_reset_at_core,
   output logic [1:0] link_eclk,                 // left, right
   output logic [1:0] link_sclk,
@@ -194,7 +195,8 @@ module clock_reset
     .clk(core_clock), .reset(core_reset), .request(sram_reset_request), .hold(sram_pll_hold)
   );
 
-  reset_sync sram_sync (.clk(sram_clock), .reset_in(board_reset || !lock[1] || sram_pll_hold), .reset_out(sram_reset));
+  assign sram_reset_cause = board_reset || !lock[1] || sram_pll_hold;
+  reset_sync sram_sync (.clk(sram_clock), .reset_in(sram_reset_cause), .reset_out(sram_reset));
   sync_bit #(.RESET_VALUE(1'b1)) sram_back (.clk(core_clock), .reset(core_reset), .d(sram_reset), .q(sram_seen));
 
   always_ff @(posedge core_clock or posedge core_reset)

@@ -54,7 +54,7 @@ module evb_top
   logic core_clk, core_reset;
   logic tx_clk;
   logic [PORTS-1:0] tx_reset, tx_reset_at_core, rx_reset;
-  logic sram_clk_int, sram_capture_clk, sram_reset, sram_reset_at_core;
+  logic sram_clk_int, sram_capture_clk, sram_reset, sram_reset_cause, sram_reset_at_core;
   logic [1:0] link_eclk, link_sclk, link_reset, link_reset_at_core;
   logic [3:0] pll_locked;
   logic detector_clock_present;
@@ -72,7 +72,7 @@ module evb_top
     .full_reset_request, .sram_reset_request, .link_reset_request, .tx_reset_request, .rx_reset_request,
     .core_clock(core_clk), .core_reset,
     .tx_clock(tx_clk), .tx_reset, .tx_reset_at_core,
-    .sram_clock(sram_clk_int), .sram_capture_clock(sram_capture_clk), .sram_reset, .sram_reset_at_core,
+    .sram_clock(sram_clk_int), .sram_capture_clock(sram_capture_clk), .sram_reset, .sram_reset_cause, .sram_reset_at_core,
     .link_eclk, .link_sclk, .link_reset, .link_reset_at_core,
     .rx_reset,
     .pll_locked, .detector_clock_present, .rx_clock_present,
@@ -306,7 +306,7 @@ module evb_top
   logic [3:0] read_failed_tag;
 
   store_ctrl store (
-    .clk(core_clk), .reset(unit_reset[RESET_STORE]), .sram_clk(sram_clk_int), .sram_reset, .sram_capture_clk,
+    .clk(core_clk), .reset(unit_reset[RESET_STORE]), .sram_clk(sram_clk_int), .sram_reset, .sram_reset_cause, .sram_capture_clk,
     .write_valid(store_slice_valid), .write_ready(store_slice_ready), .write_request(store_slice_write),
     .written_valid, .written_slot,
     .read_valid, .read_ready, .read_request,

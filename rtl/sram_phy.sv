@@ -13,6 +13,7 @@ module sram_phy #(
 ) (
   input  logic sram_clk,
   input  logic sram_reset,
+  input  logic pin_reset_cause,       // sram_reset's asynchronous source
   input  logic sram_capture_clk,
   input  logic abort,                 // core reset seen here: drop reads and acks in flight
 
@@ -111,12 +112,11 @@ module sram_phy #(
     else if (plan_read) next_plan = READ;
   end
 
-  // The pin groups see the reset through three copies, so the sequencer takes it through three
-  // as well and leaves reset at the same edge as the pins.
-  logic sequencer_reset, sequencer_reset_far, sequencer_reset_near;
-  reset_copy sequencer_first (.clk(sram_clk), .reset_in(sram_reset), .reset_out(sequencer_reset_far));
-  reset_copy sequencer_half_way (.clk(sram_clk), .reset_in(sequencer_reset_far), .reset_out(sequencer_reset_near));
-  reset_copy sequencer_copy (.clk(sram_clk), .reset_in(sequencer_reset_near), .reset_out(sequencer_reset));
+  // The pin groups leave reset three to four edges after its cause ends, and the sequencer
+  // at least three edges after them (sram_reset, the store's copy and this one), so the
+  // sequencer never issues a command to a pin group that is still in reset.
+  logic sequencer_reset;
+  reset_copy sequencer_copy (.clk(sram_clk), .reset_in(sram_reset), .reset_out(sequencer_reset));
 
   always_ff @(posedge sram_clk or posedge sequencer_reset)
     if (sequencer_reset) begin
@@ -300,19 +300,16 @@ module sram_phy #(
   // ---------------------------------------------------------------------------------------
   // I/O cells
 
-  // The SRAM pins sit on three sides of the die, so one reset register cannot reach all their
-  // I/O registers in an SRAM cycle. Each pin group gets a chain of three copies, which the
-  // placer spreads between the store and the group. With two, a routed run put the first copy
-  // of a left-hand group next to its pins, 7.3 ns of wire from the store's copy.
+  // The SRAM pins sit on three sides of the die, so no register can reach the I/O registers of
+  // every pin group within an SRAM cycle. Each group has its own synchronizer beside its pins,
+  // asserted from the cause of sram_reset, so its reset needs no timed hop across the die.
   localparam int DATA_GROUPS = 8;
   localparam int GROUP_ADDRESS = DATA_GROUPS, GROUP_CONTROL = DATA_GROUPS + 3,
                  GROUP_BYTE_WRITE = DATA_GROUPS + 4, PIN_GROUPS = DATA_GROUPS + 6;
-  logic [PIN_GROUPS-1:0] pin_reset, pin_reset_near, pin_reset_far;
+  logic [PIN_GROUPS-1:0] pin_reset;
 
   for (genvar g = 0; g < PIN_GROUPS; g++) begin : g_pin_reset
-    reset_copy first (.clk(sram_clk), .reset_in(sram_reset), .reset_out(pin_reset_far[g]));
-    reset_copy half_way (.clk(sram_clk), .reset_in(pin_reset_far[g]), .reset_out(pin_reset_near[g]));
-    reset_copy at_pins (.clk(sram_clk), .reset_in(pin_reset_near[g]), .reset_out(pin_reset[g]));
+    reset_sync pin_sync (.clk(sram_clk), .reset_in(pin_reset_cause), .reset_out(pin_reset[g]));
   end
 
   logic [71:0] data_in;

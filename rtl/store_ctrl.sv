@@ -17,6 +17,7 @@ module store_ctrl
   input  logic reset,
   input  logic sram_clk,
   input  logic sram_reset,
+  input  logic sram_reset_cause,    // the sram reset's asynchronous source, for the pin groups
   input  logic sram_capture_clk,    // PLL_UR CLKOS, phase set by the I/O budget
 
   input  logic write_valid,
@@ -397,7 +398,7 @@ module store_ctrl
   // SRAM sequencer and I/O
 
   sram_phy #(.IO_CELLS(IO_CELLS), .CAPTURE_DELAY(CAPTURE_DELAY), .CAPTURE_SHIFTED(CAPTURE_SHIFTED)) phy (
-    .sram_clk, .sram_reset(phy_sram_reset), .sram_capture_clk, .abort,
+    .sram_clk, .sram_reset(phy_sram_reset), .pin_reset_cause(sram_reset_cause), .sram_capture_clk, .abort,
     .write_valid(phy_write_valid), .write_take(phy_write_take),
     .write_beat_address(phy_write_address), .write_words(phy_write_words), .write_last(phy_write_last),
     .ack_room, .ack_valid(phy_ack_valid),

@@ -41,7 +41,7 @@ module io_check_top
 );
 
   // clocks and resets
-  logic core_clk, core_reset, tx_clk, sram_clk_int, sram_capture_clk, sram_reset, sram_reset_at_core;
+  logic core_clk, core_reset, tx_clk, sram_clk_int, sram_capture_clk, sram_reset, sram_reset_cause, sram_reset_at_core;
   logic [PORTS-1:0] tx_reset, tx_reset_at_core, rx_reset, rx_clock_present;
   logic [1:0] link_eclk, link_sclk, link_reset, link_reset_at_core;
   logic [3:0] pll_locked;
@@ -57,7 +57,7 @@ module io_check_top
     .full_reset_request, .link_reset_request, .tx_reset_request, .rx_reset_request,
     .core_clock(core_clk), .core_reset,
     .tx_clock(tx_clk), .tx_reset, .tx_reset_at_core,
-    .sram_clock(sram_clk_int), .sram_capture_clock(sram_capture_clk), .sram_reset, .sram_reset_at_core,
+    .sram_clock(sram_clk_int), .sram_capture_clock(sram_capture_clk), .sram_reset, .sram_reset_cause, .sram_reset_at_core,
     .link_eclk, .link_sclk, .link_reset, .link_reset_at_core,
     .rx_reset,
     .pll_locked, .detector_clock_present, .rx_clock_present,

@@ -14,7 +14,8 @@ module reset_sync #(
   (* async_reg = "true" *) logic [STAGES-1:0] chain = '1;
   /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge clk or posedge reset_in)
+  // keep stops synthesis from merging synchronizers of the same reset placed apart
+  (* keep *) always_ff @(posedge clk or posedge reset_in)
     if (reset_in) chain <= '1;
     else          chain <= {chain[STAGES-2:0], 1'b0};
 

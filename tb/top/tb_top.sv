@@ -100,7 +100,7 @@ module tb_top #(
   logic [21:0] probe_store_used, probe_throttle_store;
   logic [12:0] probe_index_used, probe_throttle_index;
   logic [31:0] probe_tail_esn;
-  logic probe_route_collision;
+  logic probe_route_collision, probe_torn_command;
   logic [4:0] probe_sent_used;
   logic probe_tx_clock, probe_sram_clock, probe_sram_side_reset, probe_mdio_enable;
   logic [PORTS-1:0] probe_transmit_reset;
@@ -125,6 +125,7 @@ module tb_top #(
   assign probe_throttle_index = '1;
   assign probe_tail_esn = '0;
   assign probe_route_collision = 1'b0;
+  assign probe_torn_command = 1'b0;
   assign probe_sent_used = '0;
   assign probe_tx_clock = dut.tx_clock;
   assign probe_sram_clock = dut.sram_clock;
@@ -161,6 +162,7 @@ module tb_top #(
   assign probe_throttle_index = gate_config.throttle_index_level;
   assign probe_tail_esn = dut.tail_esn;
   assign probe_route_collision = 1'b0;
+  assign probe_torn_command = 1'b0;
   assign probe_sent_used = '0;
 `else
   assign probe_core_clock = dut.core_clk;
@@ -170,6 +172,8 @@ module tb_top #(
   assign probe_store_valid = dut.store_slice_valid;
   // a fresh frame's route write in the cycle the drain still writes a held fetch route is lost
   assign probe_route_collision = dut.credit.drain.route_held && dut.credit.drain.fresh_handed;
+  // a command issued while one of the SRAM pin groups is still in reset reaches the SRAM torn
+  assign probe_torn_command = dut.store.phy.command_valid && |dut.store.phy.pin_reset;
   // the credit engine's sent FIFO has 16 entries and is derived never to hold more than 13
   assign probe_sent_used = dut.credit.engine.sent_write - dut.credit.engine.sent_read;
   assign probe_store_ready = dut.store_slice_ready;
@@ -237,6 +241,7 @@ module tb_top #(
   // three cycles after the domain enters it, so those cycles are left out.
   int sram_reset_cycles, sram_reset_accepts;
   int route_collisions;
+  int torn_commands;
   int sent_used_deepest;
   int tx_reset_cycles [PORTS];
   int tx_reset_accepts [PORTS];
@@ -251,6 +256,9 @@ module tb_top #(
       if (tx_reset_cycles[p] > 3 && probe_tx_valid[p] === 1'b1 && probe_tx_ready[p] === 1'b1) tx_reset_accepts[p]++;
     end
   end
+
+  always @(posedge probe_sram_clock)
+    if (probe_torn_command === 1'b1) torn_commands++;
 
   // Release edges of the domain resets, in their own clocks, and the first transfer after each
   real core_released, host_released, sram_released;
@@ -781,6 +789,7 @@ module tb_top #(
 `else
     outputs.report();
     check(route_collisions == 0, $sformatf("egress drain lost %0d route writes", route_collisions));
+    check(torn_commands == 0, $sformatf("%0d SRAM commands issued while a pin group was in reset", torn_commands));
 `ifndef EVB_STAND_IN
     $display("credit engine sent FIFO deepest %0d", sent_used_deepest);
     check(sent_used_deepest <= 13, $sformatf("credit engine sent FIFO held %0d frames at most (13 derived)",

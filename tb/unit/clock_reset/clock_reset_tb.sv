@@ -24,7 +24,7 @@ module clock_reset_tb;
   logic [PORTS-1:0] tx_reset_request = '0;
   logic [PORTS-1:0] rx_reset_request = '0;
 
-  logic core_clock, core_reset, tx_clock, sram_clock, sram_capture_clock, sram_reset, sram_reset_at_core;
+  logic core_clock, core_reset, tx_clock, sram_clock, sram_capture_clock, sram_reset, sram_reset_cause, sram_reset_at_core;
   logic [PORTS-1:0] tx_reset, tx_reset_at_core, rx_reset, rx_clock_present;
   logic [1:0] link_eclk, link_sclk, link_reset, link_reset_at_core;
   logic [3:0] pll_locked;
@@ -94,6 +94,14 @@ module clock_reset_tb;
     if ($time > 0 && dut.lock[0] !== 1'b1) fail("core reset released without PLL_UL lock");
   always @(negedge sram_reset)
     if ($time > 0 && dut.lock[1] !== 1'b1) fail("sram reset released without PLL_UR lock");
+
+  // The SRAM pin groups synchronize sram_reset_cause themselves, so it must be high whenever
+  // the domain reset is asserted and must never end after it.
+  always @(posedge sram_reset)
+    if ($time > 0 && sram_reset_cause !== 1'b1) fail("sram reset asserted without its cause");
+  always @(negedge sram_reset)
+    if ($time > 0 && sram_reset_cause !== 1'b0) fail("sram reset released while its cause is asserted");
+
   always @(negedge link_reset[0])
     if ($time > 0 && dut.lock[2] !== 1'b1) fail("left link reset released without PLL_LL lock");
   always @(negedge link_reset[1])

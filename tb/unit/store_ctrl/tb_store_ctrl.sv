@@ -32,6 +32,10 @@ module tb_store_ctrl;
   end
 
   logic reset = 1, sram_reset = 1;
+  logic sram_reset_cause;
+
+  // The pin groups' synchronizers see sram_reset itself here, where it has no synchronizer ahead.
+  assign sram_reset_cause = sram_reset;
 
   int write_gap = 0, read_gap = 0, data_stall = 0;
 
@@ -59,6 +63,11 @@ module tb_store_ctrl;
   logic [7:0] sram_byte_write_n;
 
   store_ctrl #(.CAPTURE_SHIFTED(`CAPTURE_SHIFTED)) dut (.*);
+
+  // A command issued while one of its pin groups is held in reset would reach the SRAM torn.
+  int torn_commands = 0;
+  always @(posedge sram_clk)
+    if (dut.phy.command_valid && |dut.phy.pin_reset) torn_commands++;
 
   logic [71:0] fpga_driving;
   for (genvar i = 0; i < 72; i++) begin : g_drive
@@ -587,6 +596,7 @@ module tb_store_ctrl;
           $sformatf("%0d writes into a full crossing FIFO, %0d cycles with two losses", full_writes, lost_pairs));
 
     check(sram.errors == 0, $sformatf("SRAM model saw %0d protocol errors", sram.errors));
+    check(torn_commands == 0, $sformatf("%0d commands issued while a pin group was in reset", torn_commands));
     check(longest_wait <= 33 && longest_wait >= 20,
           $sformatf("longest run of reads ahead of a waiting write: %0d words", longest_wait));
     $display("acknowledged %0d, lost %0d, reads %0d, failed %0d, corrected %0d, uncorrectable %0d, SRAM words written %0d read %0d, longest read run ahead of a write %0d words",
