@@ -128,8 +128,9 @@ Crossings
 Every crossing is listed here. A Gray-coded pointer or count must reach its
 first synchronizer flop with a skew between its bits below one period of the
 faster of its two clocks, so that at most one bit is in flight when it is
-sampled. The routed delays are to be taken from nextpnr's timing report of the
-whole design. That check has not been written or run yet.
+sampled. A single synchronized level must reach its first flop within one such
+period too, so that its latency is known to within a cycle. The routed design
+is checked against this table by ``make crossings`` (see Routed check below).
 
 ==== ==================== =============================== ============================== =============================
 No.  From, to             Signals                         Mechanism                      Bound on routed delay
@@ -144,23 +145,22 @@ No.  From, to             Signals                         Mechanism             
 4    sclk, core           delay_tap, 16 x 7 bits          two flops per bit, a value is  bit skew < 13.33 ns, the
                                                           taken when two samples agree   tap changes at most once
                                                                                          per 16 sclk cycles
-5    core, sram           store write beats (512), read   async_fifo                     Gray skew < 7.5 ns. The
-                          requests (16), returned                                        16-entry FIFOs in
-                          credits (16)                                                   distributed RAM: memory
-                                                                                         to read < 15 ns
-6    sram, core           read data (512), write          async_fifo                     Gray skew < 7.5 ns. The ack
-                          acknowledgements (16)                                          FIFO: memory to read
-                                                                                         < 26.7 ns
-7    core, tx             six line FIFOs of 16 x 68 in    async_fifo                     Gray skew < 8 ns, memory to
-                          distributed RAM, behind the                                    read < 16 ns
-                          TX FIFOs
+5    core, sram           store write beats (16 x 165),   async_fifo                     Gray skew and flush level
+                          read requests (16 x 32),                                       < 7.5 ns. The 16-entry
+                          returned credits (16)                                          FIFOs in distributed RAM:
+                                                                                         memory to read < 15 ns
+6    sram, core           read data (512 x 149), write    async_fifo                     Gray skew and flush level
+                          acknowledgements (16)                                          < 7.5 ns
+7    core, tx             six line FIFOs of 16 x 68 in    async_fifo                     Gray skew and flush level
+                          distributed RAM, behind the                                    < 8 ns, memory to read
+                          TX FIFOs                                                       < 16 ns
 8    tx, core             frames taken from each TX FIFO  3-bit Gray count, two flops    Gray skew < 8 ns
-9    rx p, core           six RX FIFOs (512 x 69)         mac_frame_fifo, committed at   Gray skew < 8 ns
-                                                          the end of a good frame
+9    rx p, core           six RX FIFOs (512 x 69)         mac_frame_fifo, committed at   Gray skew and flush level
+                                                          the end of a good frame        < 8 ns
 10   tx, rx p, core       MAC frame, error, drop and ARP  mac_pulse_sync (toggle, three  < 13.33 ns, pulses at least
                           counts                          flops, edge detect)            four core cycles apart
-11   rx p, tx             ARP request (requester MAC and  toggle handshake, MAC and IP   held value stable
-                          IP)                             held until taken               before the toggle lands
+11   rx p, tx             ARP request (requester MAC and  toggle handshake, MAC and IP   toggles < 8 ns, MAC and IP
+                          IP)                             held until taken               < 16 ns
 12   core, tx and rx p    port address, control UDP port  static, false path             none, written before the
                                                                                          port carries traffic
 13   any, core            tx, sram and link resets        sync_bit                       < 13.33 ns
@@ -175,7 +175,8 @@ No.  From, to             Signals                         Mechanism             
                                                           domain
 17   pins, core           qspi_sck, qspi_cs_n, qspi_io,   two flops each                 pin-to-flop delays of SCK,
                           mdio                                                           CS_N and IO differ by < 5 ns
-18   board_reset_n, all   reset                           reset_sync per domain          none (asynchronous assert)
+18   board_reset_n, PLL   reset, loss of lock             reset_sync per domain          none (asynchronous assert)
+     locks, all
 19   eclk, sclk           IDDRX2F outputs                 primitive, CLKDIVF aligned     checked by nextpnr
 ==== ==================== =============================== ============================== =============================
 
@@ -197,6 +198,142 @@ In an async_fifo the memory is written at least two read-clock cycles before
 the pointer that exposes it can be seen, so the memory's write-to-read path
 needs no bound of its own when it is an EBR. A FIFO in distributed RAM must
 keep that path below two read periods, which is the bound given in rows 5 to 7.
+
+Routed check
+~~~~~~~~~~~~
+
+``make crossings`` runs tools/crossing_check.py on the routed run of the
+committed seed (build/pnr/seed_N). It reads nextpnr's routed netlist
+(placed.json) and its timing report with detailed net timings, and traces
+every flip-flop, RAM and I/O register input back through LUTs to the cells
+that launch it. A launch from another clock, a pin or a PLL lock output makes
+a crossing path, and each one must be claimed by an item of the table below.
+An item claims the paths whose launching and capturing cells match its two
+patterns, where ``*`` stands for any text. Reset and clock control inputs (LSR,
+the RAMs' RST and the controls of the PLL, CLKDIVF and ECLKSYNCB) are claimed
+only by reset items, data inputs only by the other kinds, and the first item
+that matches takes the path. Every item's count must come out exactly, so that a
+crossing that synthesis drops, merges or duplicates is noticed.
+
+Synthesis names a register after the net on its output, so a synchronizer's
+second flop often carries the name of the logic it feeds, and identical
+synchronizers are merged. The MAC's core_reset_sync is merged with its line
+FIFO's write_reset_sync, for example, and the store's core_reset_sync with the
+write_reset_sync of the three FIFOs that it writes. The items therefore name
+the launching register and the instance of a reset synchronizer rather than
+its flops.
+
+The figures are nextpnr's arrival times at the capturing pin. They run from
+the launching cell's clock pin through its clock-to-output delay, the LUTs and
+the routing, and leave out the clock tree. nextpnr names only one launch clock
+for each net, so at a pin reached from several clocks the check takes the
+widest span of all its arrivals, which can only make a figure worse.
+
+========= ======================================================== =================
+Kind      Figure                                                   Count
+========= ======================================================== =================
+skew      for each capture register, the latest arrival of any bit capture registers
+          less the earliest, every bit register to register
+pins      the same over every pin of the item                      capture pins
+delay     the latest arrival                                       capture pins
+memory    the RAM's write clock to output delay plus the read      capture pins
+          side's latest arrival at the read register
+reset     the latest arrival, where a bound is given               capture pins
+static    none, a false path                                       launch registers
+primitive none, the cell's edge clock must feed its own sclk       cells
+          divider
+========= ======================================================== =================
+
+nextpnr does not time a distributed RAM from its write clock to its output.
+Every path from the RAM output to a read register also starts at the read
+address, so the read side's own arrival at the register bounds the part after
+the RAM. The check adds the RAM's write clock to output delay from the speed
+grade's timing database (0.823 ns for SDPRAME at speed 7), so the memory
+figure is an upper bound.
+
+The check fails on a figure at or above its bound, a count that differs, a
+crossing path that no item claims, a Gray bit that passes through a LUT, a
+missing arrival where a bound is given, a pair of clocks that nextpnr reports
+a path between and the trace does not find, a capture clock that differs from
+nextpnr's, and a missing or unreadable input. tools/test_crossing_check.sh
+shows it failing on a tightened bound, a removed item and broken inputs on a
+small made-up design (``make flowcheck``), and reads this table.
+
+The figures below are from the routed run of netlist 0b6c57c with HeAP
+seed 5, which passed the check. Its worst figures against their bounds are a
+memory to read delay of 5.76 ns against 15 ns (row 5), 4.62 ns for the core
+reset at the MAC transmitters against 8 ns (row 14) and a Gray skew of 1.51 ns
+against 13.33 ns (row 1).
+
+=== ========= ============================================================== ============================================================ ===== ========== ============
+No. Kind      Launch cells                                                   Capture cells                                                Count Bound (ns) 0b6c57c (ns)
+=== ========= ============================================================== ============================================================ ===== ========== ============
+1   skew      g_link[*].receiver.receiver.fifo.committed_gray*               g_link[*].receiver.receiver.fifo.committed_meta*             16    13.33      1.51
+1   skew      g_link[*].receiver.receiver.fifo.read_*                        g_link[*].receiver.receiver.fifo.read_gray_meta*             16    13.33      1.34
+1   reset     g_link[*].receiver.core_reset*                                 g_link[*].receiver.receiver.fifo.read_reset_at_write.*       32    -          -
+1   reset     g_link[*].receiver.receiver.fifo.read_reset_at_write.q*        g_link[*].receiver.receiver.fifo.*                           32    -          -
+2   delay     g_link[*].receiver.receiver.*                                  g_link[*].receiver.receiver.aligned_sync.chain*              16    13.33      4.61
+3   skew      g_link[*].receiver.receiver.g_count[*].count_sync.source_gray* g_link[*].receiver.receiver.g_count[*].count_sync.gray_meta* 80    13.33      0.40
+4   skew      g_link[*].receiver.receiver.eye.tap*                           g_tap[*].tap_meta*                                           16    13.33      1.18
+5   skew      store.write_fifo.*                                             store.write_fifo.*_gray_meta*                                2     7.5        0.33
+5   skew      store.request_fifo.*                                           store.request_fifo.*_gray_meta*                              2     7.5        0.38
+5   skew      store.credit_fifo.*                                            store.credit_fifo.*_gray_meta*                               2     7.5        0.50
+5   memory    store.write_fifo.memory*                                       store.write_fifo.memory_q*                                   165   15         5.76
+5   memory    store.request_fifo.memory*                                     store.request_fifo.memory_q*                                 32    15         3.30
+5   delay     store.*                                                        store.credit_fifo.read_flush_sync.chain*                     1     7.5        2.31
+6   skew      store.data_fifo.*                                              store.data_fifo.*_gray_meta*                                 2     7.5        0.60
+6   skew      store.ack_fifo.*                                               store.ack_fifo.*_gray_meta*                                  2     7.5        0.40
+6   delay     *                                                              store.data_fifo.read_flush_sync.chain*                       1     7.5        1.87
+6   reset     store.ack_fifo.write_reset*                                    store.*                                                      2     -          -
+7   skew      g_port[*].mac.line_fifo.*                                      g_port[*].mac.line_fifo.*_gray_meta*                         12    8          0.79
+7   memory    g_port[*].mac.line_fifo.memory*                                g_port[*].mac.line_fifo.memory_q*                            408   16         3.99
+7   delay     g_port[*].mac.line_fifo.*                                      g_port[*].mac.line_fifo.read_flush_sync.chain*               6     8          2.03
+7   reset     g_port[*].mac.line_fifo.read_reset*                            g_port[*].mac.line_fifo.read_reset_*                         12    -          -
+8   skew      g_port[*].mac.frames_taken_gray*                               g_port[*].mac.frames_taken_meta*                             6     8          0.43
+9   skew      g_port[*].mac.rx_fifo.*                                        g_port[*].mac.rx_fifo.*_gray_meta*                           12    8          1.04
+9   delay     g_port[*].mac.*                                                g_port[*].mac.rx_fifo.read_flush_sync.chain*                 6     8          4.36
+9   reset     g_port[*].mac.core_reset*                                      g_port[*].mac.rx_fifo.*                                      12    -          -
+10  delay     g_port[*].mac.*_pulse.toggle*                                  g_port[*].mac.*_pulse.chain*                                 30    13.33      2.06
+11  delay     g_port[*].mac.arp_request_toggle*                              g_port[*].mac.arp_request_at_tx*                             6     8          2.02
+11  delay     g_port[*].mac.arp_taken_toggle*                                g_port[*].mac.arp_taken_at_rx*                               6     8          1.93
+11  delay     g_port[*].mac.receiver.arp_*                                   g_port[*].mac.*                                              480   16         2.69
+12  static    host.port_*                                                    g_port[*].mac.*                                              480   -          -
+12  static    host.control_udp_port*                                         g_port[*].mac.*                                              16    -          -
+13  delay     clocks.*                                                       clocks.*_back.chain*                                         9     13.33      3.20
+13  delay     clocks.pll_*                                                   clocks.g_lock_status[*].lock_sync.chain*                     4     -          -
+13  reset     clocks.sram_back.*                                             store.*                                                      2     13.33      1.77
+14  reset     g_port[*].mac.core_reset*                                      g_port[*].mac.*                                              12    8          4.62
+14  reset     g_unit_reset[*].copy.*                                         store.*                                                      2     7.5        2.03
+15  delay     clocks.*                                                       clocks.*_monitor.watch_sync.chain*                           7     13.33      1.36
+16  reset     clocks.g_*                                                     clocks.*                                                     46    -          -
+16  reset     clocks.sram_stretch.*                                          clocks.*                                                     4     -          -
+17  pins      qspi_*                                                         host.qspi.*                                                  6     5          0.22
+17  delay     mdio*                                                          host.mdio.*                                                  1     -          0.94
+18  reset     board_reset_n*                                                 *                                                            81    -          -
+18  reset     clocks.pll_*                                                   clocks.*                                                     36    -          -
+19  primitive *                                                              link_in[*]$tr_io$IOL                                         16    -          -
+=== ========= ============================================================== ============================================================ ===== ========== ============
+
+The check found 3,391 crossing paths in that run, each in one of the listed
+crossings, so no row had to be added. Rows 5, 6 and 18 were widened to name
+paths that the table had left out. The store's FIFOs are now grouped by the
+clock that writes them, with both of their pointers, and the PLL lock outputs
+assert the domain resets directly (row 18). The store's own view of the SRAM
+reset counts under row 13. The following points were found on the way.
+
+* The acknowledgement and credit FIFOs of the store carry a constant 1, so
+  synthesis keeps no memory for them and only their pointers cross.
+* The flush level that each async_fifo and mac_frame_fifo passes to its write
+  side is the OR of the read side's reset and the write reset seen there, so
+  it reaches its synchronizer through a LUT (14 synchronizers, shown as
+  through logic). A glitch of that LUT can only keep the write side from
+  accepting for a cycle.
+* nextpnr gives no arrival for a PLL LOCK output, so the four lock_sync paths
+  of row 13 are listed without a routed bound.
+* The full reset stretch in clock_reset (full_count and full_hold) takes the
+  board reset directly rather than through a reset_sync. Its release is
+  harmless, because both registers hold their reset value until a host
+  request, which cannot come while the core is in reset.
 
 Link fragment FIFO
 ~~~~~~~~~~~~~~~~~~
