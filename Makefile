@@ -11,7 +11,7 @@ SEED       ?= 5
 SEEDS      ?= 5 1 6 7
 NEXTPNR    := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
-.PHONY: test lint unit top randinit synth pack pins flowcheck mutants model ooc pnr seeds bitstream release fullrate coverage fourstate gatesim clean FORCE
+.PHONY: test lint unit top randinit synth pack pins flowcheck mutants model ooc pnr seeds crossings bitstream release fullrate coverage fourstate gatesim clean FORCE
 
 # what CI runs
 test:
@@ -28,10 +28,11 @@ pins:
 	bash tools/test_check_pins.sh
 
 # the run summary's hold and completeness checks, shown failing on a hold hazard and cut logs,
-# and the coverage check on its bad inputs
+# the coverage check on its bad inputs, and the crossing check on a made-up routed design
 flowcheck:
 	bash tools/test_pnr_summary.sh
 	bash tools/test_coverage_check.sh
+	bash tools/test_crossing_check.sh
 
 unit:
 	bash tb/run_units.sh
@@ -81,6 +82,10 @@ pnr: build/pnr/seed_$(SEED)/evb_top.config
 seeds:
 	$(MAKE) -j4 $(foreach s,$(SEEDS),build/pnr/seed_$(s)/evb_top.config)
 
+# every clock crossing of the routed seed against the crossing table of doc/clocks_resets.rst
+crossings: build/pnr/seed_$(SEED)/evb_top.config
+	python3 tools/crossing_check.py build/pnr/seed_$(SEED)
+
 build/evb_top.bit: build/pnr/seed_$(SEED)/evb_top.config
 	ecppack --compress $< $@
 
@@ -110,7 +115,7 @@ gatesim: build/gatesim/evb_top.v
 	  bash tools/gatesim_bad_lut.sh || status=1; \
 	  exit $$status
 
-release: test model ooc seeds fullrate coverage fourstate gatesim bitstream
+release: test model ooc seeds crossings fullrate coverage fourstate gatesim bitstream
 
 clean:
 	rm -rf build/synth build/pack build/pnr build/gatesim build/evb_top.bit
