@@ -263,7 +263,9 @@ The figures below are from the routed run of netlist 0b6c57c with HeAP
 seed 5, which passed the check. Its worst figures against their bounds are a
 memory to read delay of 5.76 ns against 15 ns (row 5), 4.62 ns for the core
 reset at the MAC transmitters against 8 ns (row 14) and a Gray skew of 1.51 ns
-against 13.33 ns (row 1).
+against 13.33 ns (row 1). The HeAP runs of the same netlist with seeds 1, 6 and
+7 and its static run with seed 5 pass as well, with memory to read delays of
+5.42 to 6.13 ns and Gray skews up to 2.05 ns.
 
 === ========= ============================================================== ============================================================ ===== ========== ============
 No. Kind      Launch cells                                                   Capture cells                                                Count Bound (ns) 0b6c57c (ns)

@@ -455,6 +455,9 @@ def main():
     except Unreadable as error:
         print(f"FAIL cannot check: {error}")
         sys.exit(UNREADABLE)
+    except (KeyError, TypeError, ValueError, IndexError, AttributeError) as error:
+        print(f"FAIL cannot check: unexpected content in the run's files ({error!r})")
+        sys.exit(UNREADABLE)
 
     print(f"RAM write clock to output {ram_delay:.3f} ns from {database}")
     if failures:
@@ -504,10 +507,15 @@ def run_check(design, report, arrivals, net_launches, rows, items, ram_delay, sh
 
     # every pair of clocks that nextpnr reports a path between must be among them
     pairs = {(path["domain"], path["capture"]) for path in crossing if path["kind"] == "clock"}
-    for path in report.get("critical_paths", []):
-        if path["from"] != path["to"] and ASYNC_EVENT not in (path["from"], path["to"]) \
-                and (path["from"], path["to"]) not in pairs:
-            failures.append(f"nextpnr reports a path from {path['from']} to {path['to']}, which the trace did not find")
+    reported = report.get("critical_paths")
+    if not isinstance(reported, list) or not reported:
+        raise Unreadable("the report has no critical_paths")
+    for path in reported:
+        launch, capture = path.get("from"), path.get("to")
+        if not isinstance(launch, str) or not isinstance(capture, str):
+            raise Unreadable(f"unreadable critical path {str(path)[:120]}")
+        if launch != capture and ASYNC_EVENT not in (launch, capture) and (launch, capture) not in pairs:
+            failures.append(f"nextpnr reports a path from {launch} to {capture}, which the trace did not find")
 
     # claim each path by the first item that matches it
     claimed = collections.defaultdict(list)

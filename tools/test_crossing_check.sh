@@ -126,6 +126,16 @@ edit "$out/not_detailed/report.json" "del d['detailed_net_timings']"
 status=$(check not_detailed)
 expect "report without net timings: refused" "[[ $status -eq 2 ]] && grep -q 'no detailed_net_timings' '$out/not_detailed.out'"
 
+variant no_paths
+edit "$out/no_paths/report.json" "d['critical_paths'] = []"
+status=$(check no_paths)
+expect "report without critical paths: refused" "[[ $status -eq 2 ]] && grep -q 'no critical_paths' '$out/no_paths.out'"
+
+variant unrouted
+edit "$out/unrouted/placed.json" "d['modules']['top']['settings']['route'] = '0'"
+status=$(check unrouted)
+expect "design not routed: refused" "[[ $status -eq 2 ]] && grep -q 'has not been routed' '$out/unrouted.out'"
+
 variant unknown_cell
 edit "$out/unknown_cell/placed.json" "d['modules']['top']['cells']['multiplier'] = {'type': 'MULT18X18D', 'parameters': {}, 'attributes': {}, 'port_directions': {'A0': 'input'}, 'connections': {'A0': [10]}}"
 status=$(check unknown_cell)
