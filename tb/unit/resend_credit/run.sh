@@ -1,6 +1,7 @@
 #!/bin/bash
 # Resend and credit unit with the real index and framer: lint, the directed tests (Verilator), a
-# four-state run (Icarus) and the sent FIFO overflow check.
+# four-state run (Icarus), the sent FIFO overflow check and the sent FIFO depth behind the real
+# port scheduler.
 # RANDOM_EVENTS=n adds a random run of n events; TEST=name runs one test; SEED picks another sequence.
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
@@ -56,6 +57,31 @@ elif grep -q "sent FIFO overflow" "$out/sent_flood.log"; then
   echo "sent_flood: overflow check fired as expected"
 else
   echo "sent_flood: FAILED, the run stopped without the overflow check"
+  status=1
+fi
+# Sent FIFO fed by the real port scheduler at its fastest, then the depth check seen failing with
+# its bound set one below the depth reached
+scheduler="rtl/scheduler_port.sv rtl/port_scheduler.sv rtl/credit_engine.sv"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j "${TB_BUILD_JOBS:-4}" --Mdir "$out/sent_fifo" \
+  --top-module tb_sent_fifo "${cover[@]}" rtl/evb_pkg.sv rtl/common/skid_buffer.sv rtl/common/block_ram.sv \
+  rtl/common/reset_pipe.sv $scheduler tb/unit/resend_credit/tb_sent_fifo.sv > "$out/sent_fifo_build.log" 2>&1 ||
+  { grep -E -A3 "^%Error" "$out/sent_fifo_build.log" | head -30; echo "sent_fifo: FAILED, no build"; exit 1; }
+"$out/sent_fifo/Vtb_sent_fifo" ${COVERAGE_DIR:+"+verilator+coverage+file+$COVERAGE_DIR/sent_fifo.dat"} \
+  > "$out/sent_fifo.log" 2>&1 || status=1
+grep -E "^FAIL" "$out/sent_fifo.log" | head -20 || true
+grep -E "^sent FIFO deepest" "$out/sent_fifo.log" || true
+line=$(grep -E "^sent_fifo: [0-9]+ passed, [0-9]+ failed" "$out/sent_fifo.log" | tail -1)
+echo "${line:-sent_fifo: 0 passed, 1 failed (no result line)}"
+[[ -n "$line" && "$line" =~ " 0 failed" ]] || status=1
+
+if "$out/sent_fifo/Vtb_sent_fifo" ${COVERAGE_DIR:+"+verilator+coverage+file+$out/sent_fifo_bound.dat"} +sent_bound=2 \
+    > "$out/sent_fifo_bound.log" 2>&1; then
+  echo "sent_fifo bound 2: FAILED, the run passed"
+  status=1
+elif grep -q "above the bound of 2" "$out/sent_fifo_bound.log"; then
+  echo "sent_fifo bound 2: depth check fired as expected"
+else
+  echo "sent_fifo bound 2: FAILED, the run stopped without the depth check"
   status=1
 fi
 exit $status
