@@ -53,7 +53,9 @@ Two design assumptions are checked inside the design on every run as well. The e
 holds a fetch's route write for a cycle when a fresh frame is handed with it, so no fresh frame
 may be handed in the cycle after, and the credit engine's sent FIFO of 16 entries must never
 hold more than the 13 derived in credit_engine.sv. The tests of this bench reach a depth of one,
-so the second check has little load here.
+so the second check has little load here. The resend and credit unit's own sent FIFO bench
+(`tb/unit/resend_credit/tb_sent_fifo.sv`) drives the FIFO through the real port scheduler at its
+fastest and reaches 3. Why 13 is out of reach is worked out in `runs/sent_fifo_73ae700.rst`.
 
 ## Unknown outputs
 
