@@ -181,11 +181,13 @@ module port_scheduler
     // Room leaves out the beats that may sit in the input register, so a
     // frame that fitted when the segmenter looked always fits. Those beats
     // can take the queue past DEPTH - INPUT_BEATS, and the room is then 0.
+    // The port reset clears the room directly, a cycle before the port's
+    // registered in_reset, so that the segmenter stops as early as before.
     logic [11:0] room;
     assign room = 12'(DEPTH - INPUT_BEATS) - 12'(used[p]);
 
     always_ff @(posedge clk)
-      if (port_core_reset[p] || in_reset[p] || room[11])
+      if (port_core_reset[p] || port_reset[p] || in_reset[p] || room[11])
         direct_room[p] <= '0;
       else
         direct_room[p] <= room;

@@ -2,7 +2,8 @@
 // beats, and a gearbox feeds them to the MAC 64 bits at a time. Service frames
 // arrive already split into words, and at a frame boundary, once the MAC can take
 // a new frame, one on offer goes ahead of the queue head. A port reset drops the
-// gearbox word and drains the queue, reporting every frame it drops once.
+// gearbox word and drains the queue, reporting every frame it drops once. The
+// reset takes effect in the cycle after port_reset, from a register.
 module scheduler_port
   import evb_pkg::*;
 #(
@@ -153,7 +154,9 @@ module scheduler_port
   // cycles to reach the head, longer than the framer needs to claim the port.
   assign service_idle = boundary && !out_valid && (holding || queue_empty);
 
-  assign in_reset = port_reset || draining;
+  // The port reset comes from the clock and reset unit across the die, so it acts here only
+  // through the drain register, a cycle late. The MAC's tx_ready is already low by then.
+  assign in_reset = draining;
   assign present  = out_valid && !in_reset && !(out_last && report_valid);
   assign accept   = present && tx_ready;
 

@@ -112,6 +112,14 @@ module port_scheduler_tb #(
     order_head[port] = order_tail[port];
   endfunction
 
+  // A port reset drops every frame queued ahead of the next one sent, so the
+  // slots reported dropped leave the head of the order.
+  function automatic int order_settle(input int port);
+    while (order_size(port) != 0 && reported_dropped.exists(order[port][order_head[port] % 4096]))
+      order_head[port]++;
+    return order_size(port);
+  endfunction
+
   // service frames in stream order for each port
   int service_order[PORTS][1024];
   int service_head[PORTS], service_tail[PORTS];
@@ -147,10 +155,11 @@ module port_scheduler_tb #(
   int count_frames[PORTS];
 
   // The MAC side works on the falling edge: it picks its ready there and
-  // records the word that the next rising edge will transfer.
+  // records the word that the next rising edge will transfer. Like the MAC,
+  // it is never ready while its tx port is in reset.
   always @(negedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      tx_ready[p] = $urandom_range(99) < ready_percent[p];
+      tx_ready[p] = !port_reset[p] && $urandom_range(99) < ready_percent[p];
       if (tx_valid[p] && tx_ready[p]) begin
         int count;
         count = tx_last[p] ? int'(tx_last_bytes[p]) + 1 : 8;
@@ -182,7 +191,7 @@ module port_scheduler_tb #(
             key = key_of(service_frames[number].kind, service_frames[number].destination, service_frames[number].slot);
             completed_key[key] = completed_key.exists(key) ? completed_key[key] + 1 : 1;
             completions.push_back('{p, -1 - number});
-          end else if (order_size(p) == 0) begin
+          end else if (order_settle(p) == 0) begin
             mismatches++;
             $display("FAIL %0t: port %0d sent a frame nobody queued (%0d bytes)", $time, p, assembled[p]);
           end else begin
@@ -205,6 +214,24 @@ module port_scheduler_tb #(
       if (count_frame[p]) count_frames[p]++;
     end
   end
+
+  // In every cycle after one with port_reset, the port offers nothing to its
+  // MAC and takes neither a queue beat nor a service word. It may act on the
+  // reset one cycle late, but never later.
+  logic [PORTS-1:0] port_reset_before = '0;
+  int reset_cycles = 0, reset_transfers = 0;
+  always @(posedge clk) port_reset_before <= port_reset;
+  always @(negedge clk)
+    for (int p = 0; p < PORTS; p++)
+      if (port_reset_before[p]) begin
+        reset_cycles++;
+        if (tx_valid[p] || dut.write_valid[p] || dut.service_offer[p]) begin
+          if (reset_transfers < 5)
+            $display("FAIL %0t: port %0d in reset offers a word (%b) or takes a beat (%b) or a service word (%b)",
+                     $time, p, tx_valid[p], dut.write_valid[p], dut.service_offer[p]);
+          reset_transfers++;
+        end
+      end
 
   function automatic bit same_data(input bytes_t expected, input int port);
     if (expected.size() != assembled[port]) return 0;
@@ -406,7 +433,7 @@ module port_scheduler_tb #(
     int guard = 0;
     while (guard < 200000) begin
       bit busy = service_busy;
-      for (int p = 0; p < PORTS; p++) if (order_size(p) != 0 || service_size(p) != 0 || tx_valid[p]) busy = 1;
+      for (int p = 0; p < PORTS; p++) if (order_settle(p) != 0 || service_size(p) != 0 || tx_valid[p]) busy = 1;
       if (!busy) break;
       @(posedge clk);
       guard++;
@@ -591,6 +618,67 @@ module port_scheduler_tb #(
     join
     wait_drained();
     check(each_once(slot_start, next_slot, 0) && mismatches == 0, "port reset: other ports unaffected");
+
+    // Port resets in mid-traffic: direct and service frames stream to ports 0
+    // and 1 while port 0 is reset four times at random points.
+    begin
+      int service_first, dropped_count, sent_count;
+      bit once, whole, neighbour_sent;
+      service_tally_clear();
+      ready_percent[0] = 60;
+      ready_percent[1] = 60;
+      slot_start = next_slot;
+      service_first = next_service;
+      fork
+        for (int i = 0; i < 40; i++) send_frame(i % 2, $urandom_range(64, 1514));
+        for (int i = 0; i < 16; i++) begin
+          frame_class_t kind;
+          kind = random_class();
+          repeat ($urandom_range(0, 100)) @(negedge clk);
+          send_service(i % 2, $urandom_range(64, 1514), kind, 30 + i, kind == FRAME_NOTICE ? 0 : 600 + i, 1, i % 2 == 0);
+        end
+        for (int r = 0; r < 4; r++) begin
+          repeat ($urandom_range(200, 900)) @(posedge clk);
+          port_reset[0] <= 1'b1;
+          repeat ($urandom_range(1, 24)) @(posedge clk);
+          port_reset[0] <= 1'b0;
+        end
+      join
+      wait_drained();
+      once = 1;
+      whole = 1;
+      neighbour_sent = 1;
+      dropped_count = 0;
+      sent_count = 0;
+      for (int s = slot_start; s < next_slot; s++) begin
+        int sent, dropped;
+        sent = reported_sent.exists(s) ? reported_sent[s] : 0;
+        dropped = reported_dropped.exists(s) ? reported_dropped[s] : 0;
+        if (sent + dropped != 1) once = 0;
+        if ((sent == 1) != completed_flag.exists(s)) whole = 0;
+        if (frames[s].port == 1 && sent != 1) neighbour_sent = 0;
+        if (frames[s].port == 0) begin
+          dropped_count += dropped;
+          sent_count += sent;
+        end
+      end
+      for (int n = service_first; n < next_service; n++) begin
+        int key;
+        key = key_of_service(n);
+        if (count_of(service_sent, key) + count_of(service_dropped, key) != 1) once = 0;
+        if (count_of(service_sent, key) != count_of(completed_key, key)) whole = 0;
+        if (service_frames[n].port == 1 && count_of(service_sent, key) != 1) neighbour_sent = 0;
+      end
+      check(once, "mid-traffic reset: every frame reported exactly once");
+      check(whole, "mid-traffic reset: a frame reported sent came out whole, a dropped one not at all");
+      check(neighbour_sent, "mid-traffic reset: every frame of the other port sent");
+      check(dropped_count > 0 && sent_count > 0,
+            $sformatf("mid-traffic reset: %0d direct frames of the port dropped, %0d sent", dropped_count, sent_count));
+      check(mismatches == 0 && direct_room[0] == 12'd510, "mid-traffic reset: frames intact, room back after the drain");
+      loose.delete();
+      ready_percent[0] = 70;
+      ready_percent[1] = 70;
+    end
 
     // Service frames of every class mixed with direct frames on every port.
     // Resends repeat direct slots and notices have slot 0, and neither may
@@ -939,6 +1027,10 @@ module port_scheduler_tb #(
       check(alternates && mismatches == 0, "turns: deferred and direct frames alternate at the port");
       ready_percent[1] = 70;
     end
+
+    check(reset_cycles > 0 && reset_transfers == 0,
+          $sformatf("port reset: %0d cycles with a port in reset, %0d with a word offered or taken", reset_cycles,
+                    reset_transfers));
 
     check(dut.RESET_COPIES == RESET_COPIES && copy_mismatches == 0 && unit_resets > 0,
           $sformatf("reset copies %0d: %0d cycles with a sub-block reset off its view, %0d resets seen",

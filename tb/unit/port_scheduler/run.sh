@@ -16,8 +16,8 @@ verilator --lint-only -Wall tb/unit/port_scheduler/lint.vlt $files --top-module 
 verilator --lint-only -Wall -GRESET_COPIES=1 tb/unit/port_scheduler/lint.vlt $files --top-module port_scheduler
 
 # The copies variant builds on one core beside the main build, unoptimized, because its build
-# takes far longer than its run. Its initial block is not split into several C++ functions,
-# because Verilator 5.046 then loses the declaration of a fork's sync variable.
+# takes far longer than its run. In both builds the initial block is not split into several C++
+# functions, because Verilator 5.046 then loses the declaration of a fork's sync variable.
 rm -f "$copies_out/run.log"
 (
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 1 --output-split-cfuncs 0 \
@@ -29,8 +29,8 @@ rm -f "$copies_out/run.log"
 copies=$!
 trap wait EXIT
 
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out/verilator" \
-  --top-module port_scheduler_tb "${cover[@]}" $files tb/unit/port_scheduler/port_scheduler_tb.sv \
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 --output-split-cfuncs 0 \
+  --Mdir "$out/verilator" --top-module port_scheduler_tb "${cover[@]}" $files tb/unit/port_scheduler/port_scheduler_tb.sv \
   >"$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 "$out/verilator/Vport_scheduler_tb" ${COVERAGE_DIR:+"+verilator+coverage+file+$COVERAGE_DIR/port_scheduler.dat"} | tee "$out/run.log" | grep -v "^- "
 
