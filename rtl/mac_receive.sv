@@ -103,7 +103,16 @@ module mac_receive
   logic line_zero, line_below_5, line_equal_5, line_below_9, line_below_29, line_above_dc;
   logic line_below_limit, line_equal_limit, line_above_limit;
 
+  // Preamble, SFD and control port bytes are also matched a stage early. An
+  // 8-bit or 16-bit equality after the line register came out as a chain of
+  // up to eight LUTs in the full design.
+  logic line_preamble, line_sfd, line_port_high, line_port_low, previous_port_high;
+
   always_ff @(posedge clk) begin
+    line_preamble    <= next_byte == 8'h55;
+    line_sfd         <= next_byte == 8'hD5;
+    line_port_high   <= next_byte == control_udp_port[15:8];
+    line_port_low    <= next_byte == control_udp_port[7:0];
     line_zero        <= next_byte == 8'd0;
     line_below_5     <= next_byte < 8'h05;
     line_equal_5     <= next_byte == 8'h05;
@@ -225,7 +234,7 @@ module mac_receive
       frame_byte <= 1'b0;
     else
       frame_byte <= ctl_rise && line_valid &&
-                    (state == FRAME || (state == PREAMBLE && !line_error && line_byte == 8'hD5));
+                    (state == FRAME || (state == PREAMBLE && !line_error && line_sfd));
 
   // payload write
   logic payload_byte;
@@ -259,6 +268,7 @@ module mac_receive
       udp_fail              <= '0;
       arp_fail              <= '0;
       previous_byte         <= '0;
+      previous_port_high    <= 1'b0;
       header_sum            <= '0;
       header_carry          <= 1'b0;
       mac_expected          <= '0;
@@ -316,7 +326,7 @@ module mac_receive
 
         IDLE:
           if (line_valid) begin
-            if (line_byte == 8'h55) state <= PREAMBLE;
+            if (line_preamble) state <= PREAMBLE;
             else state <= WAIT_IDLE;
           end
 
@@ -346,9 +356,9 @@ module mac_receive
           lane                  <= '0;
           if (!line_valid || line_error)
             state <= IDLE;
-          else if (line_byte == 8'hD5)
+          else if (line_sfd)
             state <= FRAME;
-          else if (line_byte != 8'h55)
+          else if (!line_preamble)
             state <= WAIT_IDLE;
         end
 
@@ -385,7 +395,8 @@ module mac_receive
         if (ip_left_one) ip_length_reached <= 1'b1;
 
         crc           <= crc32_next(crc, line_byte);
-        previous_byte <= line_byte;
+        previous_byte      <= line_byte;
+        previous_port_high <= line_port_high;
         if (line_error)
           frame_error <= 1'b1;
 
@@ -445,7 +456,7 @@ module mac_receive
           udp_fail[6] <= 1'b1;
         if (field.at_34 && header_sum != (header_carry ? 16'hFFFE : 16'hFFFF)) udp_fail[7] <= 1'b1;
         if (field.at_35) source_port <= byte_pair;
-        if (field.at_37 && byte_pair != control_udp_port) udp_fail[8] <= 1'b1;
+        if (field.at_37 && !(previous_port_high && line_port_low)) udp_fail[8] <= 1'b1;
         if (field.at_39) begin
           if ((high_zero && line_below_9) || !(high_low || high_equal) || (high_equal && line_above_limit))
             udp_fail[9] <= 1'b1;  // UDP length outside 9 to the IP length less 20

@@ -439,6 +439,8 @@ module gige_mac_tb #(
     send_line(udp_frame(48'h02_00_00_00_00_99, PEER_IP, OUR_IP, 16'h1000, CONTROL_PORT, random_bytes(16)));
     send_line(udp_frame(OUR_MAC, PEER_IP, OUR_IP + 1, 16'h1000, CONTROL_PORT, random_bytes(16)));
     send_line(udp_frame(OUR_MAC, PEER_IP, OUR_IP, 16'h1000, CONTROL_PORT + 1, random_bytes(16)));
+    send_line(udp_frame(OUR_MAC, PEER_IP, OUR_IP, 16'h1000, CONTROL_PORT ^ 16'h0100, random_bytes(16)));
+    send_line(udp_frame(OUR_MAC, PEER_IP, OUR_IP, 16'h1000, {CONTROL_PORT[7:0], CONTROL_PORT[15:8]}, random_bytes(16)));
     send_line(udp_frame(OUR_MAC, PEER_IP, OUR_IP, 16'h1000, CONTROL_PORT, random_bytes(16), 16'h4000, 1));
     send_line(udp_frame(OUR_MAC, PEER_IP, OUR_IP, 16'h1000, CONTROL_PORT, random_bytes(16), 16'h2000));
     send_line({ethernet(OUR_MAC, PEER_MAC, 16'h86DD), random_bytes(60)});
@@ -447,7 +449,7 @@ module gige_mac_tb #(
     send_line(udp_frame(OUR_MAC, PEER_IP, OUR_IP, 16'h1000, CONTROL_PORT, random_bytes(16), 16'h4000, 0, 8));
     wait_line_idle();
     check(messages.size() == 0, "filter: nothing delivered");
-    check(rx_dropped - dropped_before == 9, $sformatf("filter: %0d of 9 dropped and counted", rx_dropped - dropped_before));
+    check(rx_dropped - dropped_before == 11, $sformatf("filter: %0d of 11 dropped and counted", rx_dropped - dropped_before));
     check(rx_frames == frames_before, "filter: no frame counted as received");
     check(wire_frames.size() == 0, "filter: no ARP reply for another IP");
 
@@ -468,6 +470,52 @@ module gige_mac_tb #(
     wait_line_idle();
     check(messages.size() == 1 && messages[0].payload == frames[0], "IP length: exactly the frame length accepted");
     messages = {};
+
+    // UDP length at, one below and one above its limit, the IP length less 20.
+    // One below delivers the UDP length's own payload. The limit 256 puts the
+    // three lengths on both sides of a step of the high byte.
+    begin
+      int limits[2] = '{308, 256};
+      foreach (limits[k]) begin
+        bytes_t payload;
+        payload = random_bytes(limits[k] - 8);
+        dropped_before = rx_dropped;
+        frames_before = rx_frames;
+        for (int delta = -1; delta <= 1; delta++)
+          send_line(udp_frame(OUR_MAC, PEER_IP, OUR_IP, 16'h1100 + 16'(delta + 1), CONTROL_PORT, payload, 16'h4000, 0,
+                              limits[k] + delta));
+        wait_line_idle();
+        wait_core(100);
+        check(messages.size() == 2 && messages[0].payload == payload[0 : limits[k] - 10] && messages[1].payload == payload,
+              $sformatf("UDP length limit %0d: one below and at the limit delivered with their payloads", limits[k]));
+        check(rx_dropped - dropped_before == 1 && rx_frames - frames_before == 2,
+              $sformatf("UDP length limit %0d: one above dropped and counted", limits[k]));
+        messages = {};
+      end
+    end
+
+    // IP length 1501 is dropped. A frame of 1522 bytes with its FCS (4 bytes
+    // after an IP length of 1500) is received, and one of 1523 is an error.
+    begin
+      bytes_t payload, frame;
+      payload = random_bytes(1472);
+      dropped_before = rx_dropped;
+      errors_before = rx_errors;
+      send_line(udp_frame(OUR_MAC, PEER_IP, OUR_IP, 16'h1200, CONTROL_PORT, random_bytes(1473)));
+      frame = udp_frame(OUR_MAC, PEER_IP, OUR_IP, 16'h1201, CONTROL_PORT, payload);
+      for (int i = 0; i < 4; i++) frame.push_back(8'hA5);
+      send_line(frame);
+      frame.push_back(8'hA5);
+      send_line(frame);
+      wait_line_idle();
+      wait_core(300);
+      check(rx_dropped - dropped_before == 1, "frame length: IP length 1501 dropped");
+      check(messages.size() == 1 && messages[0].payload == payload && messages[0].source_port == 16'h1201,
+            "frame length: 1522 bytes received");
+      check(rx_errors - errors_before == 1, $sformatf("frame length: %0d errors, 1523 bytes must be one",
+                                                      rx_errors - errors_before));
+      messages = {};
+    end
 
     // Header checksum ending with and without a deferred carry, each also
     // with its checksum field one higher (a sum of 0x0001). The sum can end
