@@ -310,6 +310,13 @@ frame on the wire is cut short. The frames in the TX FIFO were reported as
 sent when their last word entered it, and every frame is still in the store,
 so destinations recover them with gap reports.
 
+The core-domain view of a tx port reset comes from the clock and reset unit,
+across the die from the scheduler. Each scheduler port therefore acts on it
+through its own drain register, one core cycle after it rises, and only
+direct_room takes it directly. The MAC's tx_ready is low by then, because the
+MAC sees the reset asynchronously from the tx domain, so the late cycle loses
+no word and the frame under way is dropped as before.
+
 *rx port p.* The frame being received is rolled back out of the RX FIFO. The
 messages already committed stay in it and are still read by the core. Nothing
 else changes.
