@@ -1,6 +1,74 @@
 Units out of context
 ====================
 
+Port-side paths
+---------------
+
+Routed runs of the complete design at 0b6c57c failed on two port-side paths.
+On HeAP seeds 6 and 1 the core-domain view of port 4's tx reset, a register in
+the clock and reset unit, took 3.2 to 3.6 ns of wire to the scheduler and then
+went through the port's in_reset into the service choice (13.09 ns, to the
+port claims) or into the enables of the input buffer (14.01 ns, failed). On
+static seed 5 rgmii_rxc[4] reached 116.09 of 125 MHz on a chain of eight LUTs
+from the receiver's line register to its control port check (udp_fail[8],
+``byte_pair != control_udp_port``). Yosys had named the nets of that chain
+after line_above_limit, which is not on it::
+
+  Source g_port[4].mac.receiver.line_byte_TRELLIS_FF_Q_6.Q
+  Net g_port[4].mac.receiver.byte_pair[7] (121,44) -> (90,44)
+  ...
+  Sink ..._TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.DI   (udp_fail[8])
+  2.12 ns logic, 6.49 ns routing
+
+Each scheduler port now acts on its tx port reset through its drain register,
+a cycle after port_reset, and only direct_room still takes port_reset
+directly. The receiver compares the preamble, SFD and both control port bytes
+as they enter the line register, as it already did for the length bytes.
+
+The units were timed with ``flow/ooc.sh`` as ``flow/ooc_all.sh`` sets them
+up, the scheduler with ``RESET_COPIES`` 1 as evb_top builds it, before on
+4481f1c and after on b85f026. LUT levels were counted on the synthesized
+netlists, from the tx reset net (the scheduler's port_reset input out of
+context) to every register it reaches, and for the deepest LUT chain into a
+receiver register. The whole design was synthesized with ``make synth`` at
+b85f026 and compared with the netlist of 0b6c57c.
+
+=====================================  =====================  =====================
+Figure                                 before                 after
+=====================================  =====================  =====================
+port_scheduler fmax, seeds 1 to 5      131.0, 134.5, 129.1,   122.2, 131.2, 114.7,
+(target 100 MHz)                       126.2, 124.1           114.4, 123.9
+port_scheduler LUT cells, FF           2,760, 1,543           2,759, 1,543
+gige_mac rx fmax, seeds 1 and 2        201.1, 202.5           211.0, 223.9
+(target 166 MHz)
+gige_mac core and tx fmax, seed 1      137.6, 197.1           138.0, 200.6
+gige_mac LUT cells, FF                 1,918, 1,637           1,927, 1,641
+tx reset to registers, out of context  1,379 cells, up to 8   72 cells, 1 LUT
+                                       LUTs
+tx reset to registers, whole design    1,595 cells, up to 8   114 cells, 72 of them
+                                       LUTs                   in the scheduler at 1
+                                                              LUT, 42 in the egress
+                                                              drain at 2 to 4
+deepest chain into a receiver          6 to 8 LUTs            5 LUTs
+register, whole design, six ports
+=====================================  =====================  =====================
+
+Every run meets its target. The scheduler is slower out of context after the
+change (mean 121.3 against 129.0 MHz), although the reset no longer reaches
+its logic. Its worst path is the same as before, from the service entry's read
+index through a port's use_service and load to the service take and the
+reports and claims, eight LUTs on both netlists. The difference is Yosys's
+mapping of the input buffer's enables, which came out one LUT deeper (six) on
+the new netlist, so that 500 registers are six LUTs deep against 194 before.
+The MAC receiver's chain depth out of context was five LUTs both before and
+after, so its gain shows only in the whole design.
+
+No routed run of the complete design was made with these changes, so whether
+core_clk and rgmii_rxc[4] now close on HeAP seeds 1 and 6 and static seed 5
+is not known. The unit testbenches of both units, ``make lint`` and the
+top-level tests smoke, resets, first_cycle, egress, resend, deferral, dr4 and
+credit passed at b85f026. The full-rate runs were not made.
+
 Resend and credit unit, second area pass
 ----------------------------------------
 
