@@ -12,7 +12,7 @@ module gige_mac
   /* verilator lint_off UNUSEDPARAM */
   parameter int PORT = 0,           // every port is built the same
   /* verilator lint_on UNUSEDPARAM */
-  parameter int RX_DELAY_STEPS = 39   // DELAYG steps on every receive input
+  parameter int RX_DELAY_STEPS = 66   // DELAYG steps on every receive input, from the I/O budget
 ) (
   input  logic core_clk,
   input  logic core_reset,
@@ -219,13 +219,13 @@ module gige_mac
 
   // RGMII receive pins
   // RXC reaches the IDDRX1F cells through the primary clock network, about
-  // 3 ns after the pin, which would cost the data its hold. Every input is
-  // delayed by a DELAYG as in the SCLK_CENTERED mode to make up for it.
+  // 3 ns after the pin (assumed), which would cost the data its hold. Every
+  // input is delayed by RX_DELAY_STEPS DELAYG steps, the centre of the receive
+  // window that the I/O timing budget derives over both corners.
   //
-  // The mode is given as its step count in the USER_DEFINED mode, 39 in
-  // nextpnr. Synthesis attaches the default DEL_VALUE of 0 to every DELAYG,
-  // and nextpnr takes that value over the mode's, so a DELAYG in the
-  // SCLK_CENTERED mode would get no delay at all.
+  // The delay is given as a step count in the USER_DEFINED mode. Synthesis
+  // attaches the default DEL_VALUE of 0 to every DELAYG, and nextpnr takes
+  // that value over a named mode's, so a named mode would get no delay at all.
   logic [4:0] rx_pins, rx_delayed;
   logic [3:0] rxd_rise, rxd_fall;
   logic ctl_rise, ctl_fall;

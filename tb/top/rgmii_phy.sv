@@ -5,7 +5,10 @@ module rgmii_phy
   import evb_model_pkg::*;
 #(
   parameter int  PORT = 0,
-  parameter real CLOCK_DELAY = 2.0  // RGMII-ID: the PHY delays the clock in both directions
+  parameter real CLOCK_DELAY = 2.0,  // RGMII-ID: the PHY delays the clock in both directions
+  // The design's RXC reaches its input registers with no delay in simulation, so the model
+  // adds the budget's clock insertion, less the data's input buffer, to the RXC it drives.
+  parameter real RX_INSERTION = 2.10
 ) (
   input  logic txc,
   input  logic [3:0] txd,
@@ -101,7 +104,11 @@ module rgmii_phy
   bit sending, request;
   int frames_sent;
 
-  assign #(CLOCK_DELAY) rxc = rxc_source;
+  // Two delays, each shorter than a half period, since a longer assign delay swallows the
+  // pulse and Verilator reads the right side of a delayed assignment when it lands.
+  logic rxc_at_pin;
+  assign #(CLOCK_DELAY) rxc_at_pin = rxc_source;
+  assign #(RX_INSERTION) rxc = rxc_at_pin;
 
   initial begin
     half_period = 4.0;
@@ -165,7 +172,38 @@ module rgmii_phy
     transmit_end[PORT] = $realtime;
     repeat (12) @(posedge rxc_source);
     frames_sent++;
+    check_window();
     request = 0;
   end
+
+  // Receive window at the input registers, checked after every frame sent
+`ifdef EVB_STAND_IN
+  initial if (PORT == 0) $display("NOT RUN: RGMII receive window (the stand-in has no input registers)");
+  function automatic void check_window();
+  endfunction
+`elsif EVB_GATE_LEVEL
+  initial if (PORT == 0) $display("NOT RUN: RGMII receive window (input register nets not named in the netlist)");
+  function automatic void check_window();
+  endfunction
+`else
+  rgmii_receive_window window (
+    .clock(tb_top.dut.g_port[PORT].mac.rx_clk), .data(tb_top.dut.g_port[PORT].mac.rx_delayed));
+
+  int window_edges_before, window_violations_before;
+
+  function automatic void check_window();
+    check(window.violations == window_violations_before,
+          $sformatf("port %0d receive window: %0d setup or hold violations at the input registers, worst slack setup %0.3f ns, hold %0.3f ns",
+                    PORT, window.violations - window_violations_before, window.worst_setup, window.worst_hold));
+    check(window.data_edges > window_edges_before, $sformatf("port %0d receive window: no data edge checked in a frame", PORT));
+    window_edges_before = window.data_edges;
+    window_violations_before = window.violations;
+  endfunction
+
+  final
+    if (window.data_edges != 0)
+      $display("port %0d receive window: %0d data edges, worst slack setup %0.3f ns, hold %0.3f ns",
+               PORT, window.data_edges, window.worst_setup, window.worst_hold);
+`endif
 
 endmodule

@@ -2,8 +2,12 @@
 // frames in from the model, FCS checked by an independent bit-serial CRC
 `timescale 1ns / 1ps
 module gige_mac_tb #(
-  parameter int RX_DELAY_STEPS = 39,
-  parameter real RX_INSERTION = 0.0   // ns from the RXC pin to the input registers
+  parameter int  RX_DELAY_STEPS     = 0,      // run.sh passes the design's value or a variant
+  // RXC from the pin to the input registers, less the data's own input buffer
+  parameter real RX_INSERTION       = 2.10,
+  parameter real WINDOW_SETUP       = 0.353,
+  parameter real WINDOW_HOLD        = 0.215,
+  parameter real WINDOW_UNCERTAINTY = 1.14
 );
   import evb_pkg::*;
 
@@ -15,11 +19,7 @@ module gige_mac_tb #(
 
   // RXC as the input registers see it, after the clock network
   logic rx_clk_inserted;
-  if (RX_INSERTION > 0.0) begin : g_insertion
-    always @(rx_clk) rx_clk_inserted <= #(RX_INSERTION) rx_clk;
-  end else begin : g_direct
-    assign rx_clk_inserted = rx_clk;
-  end
+  assign #(RX_INSERTION) rx_clk_inserted = rx_clk;  // shorter than a half period
 
   logic core_reset = 1, tx_reset = 1, rx_reset = 1;
 
@@ -55,6 +55,12 @@ module gige_mac_tb #(
     .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl, .rgmii_rxd, .rgmii_rx_ctl,
     .count_tx_frame, .count_rx_frame, .count_rx_error, .count_rx_dropped, .count_arp_reply
   );
+
+  rgmii_receive_window #(.SETUP(WINDOW_SETUP), .HOLD(WINDOW_HOLD), .UNCERTAINTY(WINDOW_UNCERTAINTY))
+    receive_window (.clock(dut.rx_clk), .data(dut.rx_delayed));
+
+  initial
+    if (RX_DELAY_STEPS <= 0) $fatal(1, "gige_mac_tb needs RX_DELAY_STEPS, the design's value or a variant");
 
   // results
   int passed = 0, failed = 0;
@@ -746,6 +752,14 @@ module gige_mac_tb #(
         check(arp_replies == replies_before + 1, $sformatf("first rx edge: reply at core phase %0d counted", offset % 8));
       end
     end
+
+    // receive window at the input registers, over every frame above
+    $display("receive window, %0d steps: %0d data edges, worst setup slack %0.3f ns, worst hold slack %0.3f ns",
+             RX_DELAY_STEPS, receive_window.data_edges, receive_window.worst_setup, receive_window.worst_hold);
+    check(receive_window.violations == 0,
+          $sformatf("receive window: %0d setup or hold violations at the input registers", receive_window.violations));
+    check(receive_window.data_edges > 10000,
+          $sformatf("receive window: only %0d data edges checked", receive_window.data_edges));
 
     $display("gige_mac: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "gige_mac unit test failed");

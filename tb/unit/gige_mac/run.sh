@@ -1,6 +1,7 @@
 #!/bin/bash
-# gige_mac unit: lint, the loopback testbench (Verilator, also with a late RXC),
-# the DDR cell models (Verilator and Icarus) and the reset four-state check (Icarus)
+# gige_mac unit: lint, the loopback testbench with the receive window check (Verilator, at the
+# design's input delay, its two corners and two bad delays), the DDR cell models (Verilator and
+# Icarus) and the reset four-state check (Icarus)
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 out=${UNIT_BUILD:-build/unit}/gige_mac
@@ -15,25 +16,39 @@ ddr="tb/unit/gige_mac/ddr_cells_tb.v sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v"
 
 verilator --lint-only -Wall --timescale 1ns/1ps tb/unit/gige_mac/lint.vlt $files --top-module gige_mac
 
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out/verilator" \
-  --top-module gige_mac_tb "${cover[@]}" $files tb/unit/gige_mac/gige_mac_tb.sv \
-  >"$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
-"$out/verilator/Vgige_mac_tb" ${COVERAGE_DIR:+"+verilator+coverage+file+$COVERAGE_DIR/gige_mac.dat"} | tee "$out/run.log" | grep -v "^- "
+steps=$(sed -n 's/^ *parameter int RX_DELAY_STEPS *= *\([0-9][0-9]*\).*/\1/p' rtl/gige_mac.sv)
+if [[ -z $steps ]]; then
+  echo "gige_mac: no RX_DELAY_STEPS value found in rtl/gige_mac.sv"
+  exit 1
+fi
 
-# RXC 3 ns late at the input registers: the testbench passes with the data
-# delayed by as much (120 DELAYG steps), and must fail without the delay.
-for variant in delayed:120 undelayed:0; do
-  name=${variant%%:*}
-  # the undelayed run must fail, so its lines are not counted
+# The testbench delays RXC by the budget's clock insertion and checks setup and hold at the input
+# registers. The design's own value runs with the slow-corner figures and a 25 ps step. The
+# corners scale the step count instead of the 25 ps step of the DELAYG model: the slow run has
+# 1.3 times the steps, the fast run 0.7 times the steps with every FPGA figure at 70%. The old
+# value of 39 must fail on hold and 110 steps on setup, each with every frame still intact.
+fast=(-GRX_INSERTION=1.47 -GWINDOW_SETUP=0.247 -GWINDOW_HOLD=0.151 -GWINDOW_UNCERTAINTY=1.07)
+variants=(design slow fast old late)
+declare -A options=(
+  [design]="-GRX_DELAY_STEPS=$steps"
+  [slow]="-GRX_DELAY_STEPS=$(( (13 * steps + 5) / 10 ))"
+  [fast]="-GRX_DELAY_STEPS=$(( (7 * steps + 5) / 10 )) ${fast[*]}"
+  [old]="-GRX_DELAY_STEPS=39"
+  [late]="-GRX_DELAY_STEPS=110"
+)
+for name in "${variants[@]}"; do
+  # the runs that must fail are not counted
   variant_cover=()
-  [[ $name == delayed ]] && variant_cover=("${cover[@]}")
+  [[ $name != old && $name != late ]] && variant_cover=("${cover[@]}")
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out/verilator_$name" \
-    --top-module gige_mac_tb -GRX_DELAY_STEPS=${variant##*:} -GRX_INSERTION=3.0 "${variant_cover[@]}" \
-    $files tb/unit/gige_mac/gige_mac_tb.sv >"$out/build_$name.log" 2>&1 || { tail -20 "$out/build_$name.log"; exit 1; }
-  "$out/verilator_$name/Vgige_mac_tb" ${COVERAGE_DIR:+"+verilator+coverage+file+$COVERAGE_DIR/gige_mac_$name.dat"} >"$out/run_$name.log" 2>&1 || true
-  [[ $name == undelayed ]] && expect=" (must fail)" || expect=
-  grep "^gige_mac: " "$out/run_$name.log" | sed "s/^gige_mac:/gige_mac, RXC 3 ns late, $name$expect:/" ||
-    echo "gige_mac, RXC 3 ns late, $name: no result line"
+    --top-module gige_mac_tb ${options[$name]} "${variant_cover[@]}" \
+    $files tb/top/rgmii_receive_window.sv tb/unit/gige_mac/gige_mac_tb.sv \
+    >"$out/build_$name.log" 2>&1 || { tail -20 "$out/build_$name.log"; exit 1; }
+  "$out/verilator_$name/Vgige_mac_tb" ${COVERAGE_DIR:+"+verilator+coverage+file+$COVERAGE_DIR/gige_mac_$name.dat"} \
+    >"$out/run_$name.log" 2>&1 || true
+  [[ $name == old || $name == late ]] && expect=" (must fail)" || expect=
+  grep -h "^receive window, \|^gige_mac: " "$out/run_$name.log" | sed "s/^/gige_mac, $name${expect}: /" ||
+    echo "gige_mac, $name: no result line"
 done
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --Mdir "$out/ddr_verilator" \
@@ -46,9 +61,16 @@ iverilog -g2012 -o "$out/four_state.vvp" $files tb/unit/gige_mac/gige_mac_four_s
   >"$out/four_state_build.log" 2>&1 || { grep -v sorry "$out/four_state_build.log" | tail -20; exit 1; }
 vvp -n "$out/four_state.vvp" | tee "$out/four_state.log"
 
-grep -q "^gige_mac: [0-9]* passed, 0 failed$" "$out/run.log"
-grep -q "^gige_mac: [0-9]* passed, 0 failed$" "$out/run_delayed.log"
-grep -q "^FAIL .*receive: [0-9]* of 7 messages" "$out/run_undelayed.log"
+for name in design slow fast; do
+  grep -q "^gige_mac: [0-9]* passed, 0 failed$" "$out/run_$name.log"
+done
+# each bad delay fails on its own side of the window and on nothing else
+grep -q "receive window: hold slack -" "$out/run_old.log"
+grep -q "receive window: setup slack -" "$out/run_late.log"
+for name in old late; do
+  [[ $(grep -c "^FAIL" "$out/run_$name.log") == 1 ]]
+  grep -q "^FAIL .*receive window: [1-9][0-9]* setup or hold violations" "$out/run_$name.log"
+done
 grep -q "^ddr cells: [1-9][0-9]* passed, 0 failed$" "$out/ddr_verilator.log"
 grep -q "^ddr cells: [1-9][0-9]* passed, 0 failed$" "$out/ddr_icarus.log"
 grep -q "^gige_mac four-state: [1-9][0-9]* passed, 0 failed$" "$out/four_state.log"
