@@ -108,7 +108,11 @@ module rgmii_phy
   // pulse and Verilator reads the right side of a delayed assignment when it lands.
   logic rxc_at_pin;
   assign #(CLOCK_DELAY) rxc_at_pin = rxc_source;
+`ifdef EVB_STAND_IN
+  assign rxc = rxc_at_pin;  // the stand-in samples its pins without input delays
+`else
   assign #(RX_INSERTION) rxc = rxc_at_pin;
+`endif
 
   initial begin
     half_period = 4.0;
