@@ -183,9 +183,16 @@ Faults and fixes
      - SRAM read data captured on the third SRAM clock edge misses hold by
        0.14 ns at the assumed fast corner.
      - high
-     - A fixed DELAYG of 40 steps on every sram_dq input, rather than a
-       shifted capture clock (setup 1.23 ns, hold 0.56 ns).
-     - I/O timing budget only. nextpnr packed a DELAYG on bank 0 (run, passed).
+     - A fixed DELAYG of 40 steps on every sram_dq input, taken in the IREG on
+       the SRAM clock (CAPTURE_DELAY 40, CAPTURE_SHIFTED 0), rather than a
+       shifted capture clock. By the I/O timing budget, setup is 1.23 ns at the
+       slow corner and hold 0.56 ns at the fast corner, from assumed SRAM,
+       board, skew and delay step figures. The window is not centred (53 steps
+       would give about 0.8 ns on each side).
+     - I/O timing budget only: no testbench checks setup or hold at the IREG.
+       The top-level SRAM model reads through the DELAYG at the budget's
+       slow-corner delays and every read passes, which shows the capture edge
+       but not the margins. nextpnr packed a DELAYG on bank 0 (run, passed).
    * - DR-15
      - 1,024 x 72 link FIFOs (+32 EBRs) and 512 x 128 direct queues (+16)
        raise the EBR count from 140 to about 188 of 208, 90%.
@@ -198,14 +205,26 @@ Faults and fixes
    * - DR-16
      - The MAC captures RXD and RX_CTL without an input delay. With about 3 ns
        of clock insertion (assumed) and 1.2 ns of PHY hold, hold fails by about
-       2 ns.
+       2 ns. The first fix, a DELAYG of 39 steps, still misses hold by 0.19 ns
+       at the slow corner and 0.01 ns at the fast corner.
      - high
-     - Open. A DELAYG in USER_DEFINED mode with 39 steps (RX_DELAY_STEPS) is
-       on every RGMII receive input. By the I/O timing budget's own figures,
-       hold still fails by about 0.3 ns at 39 steps. About 52 steps are needed,
-       and 82 centre the window.
-     - I/O timing budget only. nextpnr packed such a DELAYG on a bank 6 pin
-       (run, passed).
+     - A DELAYG of 66 steps (RX_DELAY_STEPS, USER_DEFINED mode) on every RGMII
+       receive input. The I/O timing budget's receive window is 45 to 80 steps
+       over both corners, and 66 is where its worst setup and hold slacks are
+       equal (0.46 ns, slow setup and fast hold). Closed on assumed figures
+       only: if the clock insertion is nearer the 2.2 ns that nextpnr's step
+       count for the vendor's SCLK_ZEROHOLD mode suggests, 66 steps miss setup,
+       so the insertion must be measured on a board.
+     - tb/unit/gige_mac and every top-level test, run at bfa3717
+       (runs/rgmii_receive_bfa3717.rst). Both PHY models add the budget's RXC
+       insertion, and a check at the IDDRX1F inputs holds setup and hold to the
+       budget's figures. Passed at 66 steps (slack 0.957 ns setup, 0.195 ns
+       hold at the slow-corner figures with 25 ps steps), and in the unit testbench
+       at both corners, emulated by 86 and 46 steps. At 39 steps the unit
+       testbench and top-level smoke (tb/top/run_rx_window.sh) fail on the hold
+       check alone (-0.48 ns) with every frame intact, and at 110 steps the unit
+       testbench fails on setup. Not run at gate level. nextpnr packed such a
+       DELAYG on a bank 6 pin (run, passed).
    * - DR-17
      - An SRAM reset during writes reports the lost packets on store_ctrl's
        write_lost, but the top level leaves it unconnected and the index has no

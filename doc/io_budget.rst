@@ -18,13 +18,28 @@ LVCMOS25 output buffer                       1.842        nextpnr model
 LVCMOS25 output enable to pad                1.79-2.05    nextpnr model
 LVCMOS25 input buffer                        0.86-0.94    nextpnr model
 IREG setup, hold                             0.378, 0.285 nextpnr model
+IDDRX1F setup, hold                          0.353, 0.215 nextpnr model
 IDDRX2F setup, hold (to ECLK)                0.365, 0.055 nextpnr model
 LVDS output, input buffer                    1.01, 0.47   nextpnr model
-DELAYF and DELAYG step                       0.025        assumed, 128 steps
+DELAYF and DELAYG step                       0.025        assumed, 128 steps, 1.3
+                                                          times at the slow corner
+                                                          and 0.7 at the fast
 skew between two I/O paths at one time       +-0.5        assumed, includes global
                                                           clock skew and trace
                                                           mismatch
 ============================================ ============ ==========================
+
+The delay step is not in nextpnr's model and we have no data sheet figure for
+it. The DELAYF model of the vendor's ECP5U simulation library (read in a public
+copy) also steps by 25 ps, but a simulation model is no characterisation, so the
+step stays assumed, and so does its spread over the corners. Our own models
+(sim/ecp5/DELAYF.v and sim/ecp5/DELAYG.v) use 25 ps at every corner.
+
+Note that nextpnr times 0.60 ns from a delay cell to the input register of its
+pin (two pips inside the I/O logic, seen in a placed and routed test design with
+one DELAYG and one IDDRX1F). The Trellis timing database has no class for these
+pips, so this is nextpnr's default pip delay and not a figure of the device. It
+is left out of the budgets below.
 
 SRAM
 ----
@@ -67,24 +82,51 @@ and changes at the earliest at
 
   3.75 + 0.7 x 2.705 + 0.3 + 15.0 + 1.3 + 0.3 + 0.7 x 0.857 = 23.14 ns.
 
-We capture on our third edge, at 22.5 ns.
+We capture on our third edge, at 22.5 ns, in the input register (IREG) of each
+sram_dq pin, clocked by the SRAM clock. We take the skew of +-0.5 ns against us
+on both sides, and the IREG's setup and hold at their nextpnr values at both
+corners. Without a delay, the setup slack is 22.5 - 0.5 - 19.10 - 0.378 = 2.53
+ns, but the hold slack is 23.14 - 22.5 - 0.5 - 0.285 = -0.14 ns at the fast
+corner.
 
-==================================== =========== =========== ===========
-Read capture                         Setup (ns)  Hold (ns)   Result
-==================================== =========== =========== ===========
-third edge, no delay                 2.53        -0.14       hold fails
-third edge, DELAYG 40 steps (1.0 ns  1.23        0.56        met
-nominal, 1.3 slow, 0.7 fast)
-==================================== =========== =========== ===========
+So the data, or the clock, must be shifted. As built, every sram_dq input passes
+a DELAYG of 40 steps before its IREG, and the IREG takes it on the SRAM clock at
+our third edge (CAPTURE_DELAY 40 and CAPTURE_SHIFTED 0 in store_ctrl and
+sram_phy, SRAM_CAPTURE_SHIFT 0 in clock_reset). We shift the data rather than
+the clock because that needs no second clock and no crossing between a capture
+clock and the SRAM clock. The 40 steps are 1.0 ns at 25 ps, 1.3 ns at the slow
+corner and 0.7 ns at the fast corner (all *assumed*).
 
-So the data, or the clock, must be shifted. We delay the data with a fixed
-DELAYG of 40 steps on every sram_dq input (CAPTURE_DELAY 40 in store_ctrl) and
-take it in the IREG on the SRAM clock at our third edge, rather than shift the
-clock, because that needs no second clock and no crossing between a capture
-clock and the SRAM clock. nextpnr accepts DELAYG on the top banks (banks 0 and
-1 hold sram_dq): a packing run with a DELAYG on ball A10 placed it in the
-SIOLOGIC. nextpnr's model has no figure for the DELAYG delay, so the step size
-stays assumed.
+=================================== ============= =============
+Read capture at the IREG, as built  Setup, slow   Hold, fast
+=================================== ============= =============
+data at the IREG, latest and        19.10 + 1.30  23.14 + 0.70
+earliest change                     = 20.40       = 23.84
+capture edge with the skew          22.0          23.0
+against us (*assumed* +-0.5)
+IREG setup, hold (nextpnr model)    0.378         0.285
+slack                               1.23          0.56
+=================================== ============= =============
+
+The assumed figures in these slacks are the SRAM's tCO and tDOH, the board
+traces, the skew, the delay step with its spread, and the fast corner at 70% of
+nextpnr's figures. The rest (ODDRX1F, the LVCMOS25 buffers and the IREG) is
+nextpnr's model. The window is not centred. With 53 steps both sides would have
+about 0.8 ns.
+
+=================================== =========== =========== ===========
+Read capture                        Setup (ns)  Hold (ns)   Result
+=================================== =========== =========== ===========
+third edge, no delay                2.53        -0.14       hold fails
+third edge, DELAYG 40 steps         1.23        0.56        met (as built)
+third edge, DELAYG 53 steps         0.80        0.79        met, centred
+=================================== =========== =========== ===========
+
+nextpnr accepts DELAYG on the top banks (banks 0 and 1 hold sram_dq): a packing
+run with a DELAYG on ball A10 placed it in the SIOLOGIC. No testbench checks
+setup or hold at the IREG. The SRAM model of the top-level testbench reads
+through the DELAYG with slow-corner delays and 25 ps steps, which shows the
+capture edge and the read latency but not these margins.
 
 If the step turns out far from 25 ps, the fallback is the capture clock on
 PLL_UR CLKOS with no input delay (CAPTURE_SHIFTED 1 and CAPTURE_DELAY 0 in
@@ -126,21 +168,82 @@ which is +-0.3 ns at the PHY against the +-0.5 ns that RGMII allows a
 transmitter. That leaves 0.2 ns, and the PHY's 2 ns delay then centres TXC in
 the 4 ns data half-period.
 
-*Receive.* RXC enters on a PCLK pin and clocks IDDRX1F cells through the
-primary clock network, whose insertion delay is about 3 ns (*assumed*, not in
-nextpnr's report), so an undelayed data input would miss its hold. Every RXD
-and RX_CTL input therefore goes through a DELAYG in the SCLK_CENTERED mode,
-which compensates the clock insertion for a centred interface. With the PHY's
-RX delay the data is valid at least 1.2 ns before and after each RXC edge
-(*assumed* PHY figure), minus 0.1 ns of trace mismatch. Against a setup and
-hold of 0.52 ns each for a centred generic DDR X1 input on a PCLK clock
-(*assumed* vendor figure), that leaves 0.58 ns on each side.
+*Receive.* The PHY launches RXD and RX_CTL on both RXC edges and delays RXC by
+about 2 ns, so at its pins each bit is valid from 1.2 ns before its RXC edge to
+1.2 ns after it (*assumed* PHY figure). The trace mismatch (*assumed* 0.1 ns)
+leaves 1.1 ns on each side at our pins. RXC enters on a PCLK pin and clocks
+the IDDRX1F cells through the primary clock network. nextpnr's model has no
+delay for that path (the test design above reports none on its clock net), so
+we take 3.0 ns from the RXC pin to the IDDRX1F clock (*assumed*), with 0.2 ns of
+skew between the cells of a bank (*assumed*). The data passes the LVCMOS25 input
+buffer and a DELAYG of RX_DELAY_STEPS steps (gige_mac).
 
-The MAC as written captures RXD and RX_CTL in IDDRX1F cells without an input
-delay. With about 3 ns of clock insertion (*assumed*) and the PHY's 1.2 ns of
-hold, such a capture misses hold by about 2 ns, so the DELAYG in the
-SCLK_CENTERED mode described above has to be added. The design review table
-lists this as DR-16.
+==================================== ============== ============== =================
+Receive figure (ns)                  Slow corner    Fast corner    Source
+==================================== ============== ============== =================
+bit valid around its RXC edge, at    +-1.1          +-1.1          *assumed*
+our pins
+RXC pin to IDDRX1F clock             3.0 +- 0.2     2.1 +- 0.14    *assumed*
+LVCMOS25 input buffer                0.857-0.940    0.600-0.658    nextpnr model
+IDDRX1F setup, hold                  0.353, 0.215   0.247, 0.151   nextpnr model
+DELAYG step                          0.0325         0.0175         *assumed*
+==================================== ============== ============== =================
+
+With a delay of d, the bit of an RXC edge is at the IDDRX1F from -1.1 + 0.940 +
+d at the latest, and the clock edge arrives at 3.0 - 0.2 at the earliest, so at
+the slow corner the setup slack is
+
+  3.0 - 0.2 - (-1.1 + 0.940 + d) - 0.353 = 2.607 - d.
+
+The bit stays until 1.1 + 0.857 + d at the earliest, against a clock edge at 3.0
++ 0.2 at the latest, so the hold slack is
+
+  1.1 + 0.857 + d - (3.0 + 0.2) - 0.215 = d - 1.458.
+
+At the fast corner the same sums give 2.155 - d and d - 0.691. So d must lie
+between 1.458 and 2.607 ns at the slow corner, 45 to 80 steps of 32.5 ps, and
+between 0.691 and 2.155 ns at the fast corner, 40 to 123 steps of 17.5 ps. A
+step is worth less time at the fast corner, so the middle of the valid steps (62)
+is not the middle of the window in time. We take 66 steps (RX_DELAY_STEPS), where
+the worst setup slack and the worst hold slack over both corners are equal.
+
+=============== =========== =========== =========== ===========
+RX_DELAY_STEPS  Slow setup  Slow hold   Fast setup  Fast hold
+=============== =========== =========== =========== ===========
+39 (before)     1.34        -0.19       1.47        -0.01
+66              0.46        0.69        1.00        0.46
+=============== =========== =========== =========== ===========
+
+At 66 steps the receive closes for any insertion from 2.54 to 3.66 ns, and for
+any step from 22.1 to 39.5 ps at the slow corner and from 10.5 to 32.6 ps at the
+fast corner.
+
+*Receive check in simulation.* The simulation has no clock network, so both PHY
+models (tb/top/rgmii_phy.sv and the gige_mac unit testbench) delay the RXC they
+drive by the insertion less the middle of the input buffer's range, 3.0 - 0.90 =
+2.10 ns, and change the data exactly midway between RXC edges.
+tb/top/rgmii_receive_window.sv watches the five IDDRX1F inputs of a port. It
+takes every data edge as a window of +-1.14 ns (the PHY's 0.9 ns, the 0.2 ns of
+skew and half the input buffer's range), which must clear the clock edge before
+it by the hold and the clock edge after it by the setup. The DELAYG model has 25
+ps steps, so the bench runs the slow-corner figures with the nominal step, where
+66 steps leave 0.957 ns of setup and 0.195 ns of hold. The unit testbench also
+runs the two corners by scaling the step count (86 steps for the slow corner,
+and 46 steps with every FPGA figure at 70% for the fast one), and it must fail
+at 39 steps on hold and at 110 steps on setup. The runs are recorded in
+runs/rgmii_receive_bfa3717.rst.
+
+*What this budget rests on.* The insertion is the largest figure here and it is
+assumed. nextpnr's packer writes the vendor's named delay modes as step counts:
+39 for SCLK_CENTERED, 50 for SCLK_ALIGNED and 59 for SCLK_ZEROHOLD. If
+SCLK_ZEROHOLD at 25 ps a step exactly cancels the insertion less the input
+buffer, plus the hold, the insertion would be about 1.475 + 0.90 - 0.215 = 2.2
+ns. At 2.2 ns the 66 steps would miss setup at the slow corner by 0.34 ns,
+and the old 39 steps would sit near the middle of the window. We have no
+document that defines those modes, so we keep 3.0 ns, but the receive is not
+closed until the insertion, or the receive window itself, has been measured on
+a board. Likewise, the 0.60 ns that nextpnr puts between the delay cell and the
+IDDRX1F would, if it were real, take 0.60 ns from the setup slack.
 
 Links
 -----
@@ -164,7 +267,7 @@ margin on each side after drift                  0.84
 
 *Eye search.* After its side's reset the receiver steps the DELAYF from tap 0
 to 127, one step each with DIRECTION 0, which we take to add delay (*assumed*,
-not confirmed from the primitive's documentation or a run). At each tap it
+see below). At each tap it
 waits 16 sclk cycles and then watches 256 (about 100 symbols). A tap is good if
 a comma has set the symbol boundary and the window had no code error and no
 comma off that boundary. A sweep takes 128 x 273 sclk cycles, 34,944 cycles or
@@ -185,6 +288,23 @@ taps, and the chosen tap is 19 taps, 0.47 ns, from the bad region. After 0.15
 ns of drift that leaves 0.32 ns, against 0.84 ns when the eye is centred. This
 still closes. Choosing the tap half a unit interval (67 taps) from the centre
 of the bad region would always reach the eye centre.
+
+*Direction of the DELAYF.* None of the documents we have defines DIRECTION. The
+DELAYF model of the vendor's ECP5U simulation library (read in a public copy)
+counts up with DIRECTION low and down with it high, and sim/ecp5/DELAYF.v does
+the same, but a simulation model says nothing certain about the silicon, so the
+convention stays assumed. The eye search (link_eye, through the DELAYF of
+link_rx) depends on it. It loads tap 0, the shortest delay, and moves up from
+there. With the opposite convention each of the 127 moves would push against the
+end of the range, and the sweep would measure the same delay 128 times. If that
+delay is in the eye, every tap looks good, and the return of 63 moves, which
+would then add delay, lands on a tap that was never measured, so only the
+confirmation window stands between the link and a bad tap. If it is not in the
+eye, no run of 8 good taps is found and the search starts again without end.
+No simulation can show this, since our DELAYF model makes the same assumption.
+The search could learn the direction at run time from CFLAG, which the same
+simulation model raises after 127 moves up (also assumed), or the convention can
+be settled on a board.
 
 Throttle and out-of-step
 ------------------------

@@ -188,7 +188,14 @@ counted as received.
 ## Board assumptions
 
 The PHYs run in RGMII-ID mode, so each delays its clock by 2 ns against the data in both
-directions. The low SRAM carries `sram_dq[31:0]` and check bits `[67:64]` on `sram_clk[0]`, the high
+directions. The design's RXC reaches its IDDRX1F cells without delay in simulation, so each PHY
+model adds 2.10 ns of clock insertion to the RXC it drives (the I/O timing budget's 3.0 ns less the
+data's input buffer). `rgmii_receive_window.sv` checks setup and hold at the five IDDRX1F inputs of
+each port against the budget's slow-corner figures, and the PHY model fails the test after any frame
+that violated them or crossed no data edge. The check is not run at gate level, where the nets are
+not named, nor against the stand-in, and both print a NOT RUN line. `tb/top/run_rx_window.sh`
+shows it failing: it runs smoke on a copy of the tracked files with RX_DELAY_STEPS at 39, and passes
+only if smoke fails on the window check and on nothing else. The low SRAM carries `sram_dq[31:0]` and check bits `[67:64]` on `sram_clk[0]`, the high
 one `[63:32]` and `[71:68]` on `sram_clk[1]`, and `sram_bw_n[i]` enables data byte i with check bit i.
 The SRAM samples address and control at edge n and write data at edge n + 2, and drives read data
 3.0 ns after edge n + 1, held 1.3 ns past edge n + 2 (`+sram_read_late` moves it a cycle later).
