@@ -444,8 +444,9 @@ never underruns. A frame counts as held from its first word in to its last
 word out, and tx_ready stays low while two are held, so a resend will wait
 behind at most one frame.
 
-Each RGMII receive input passes a DELAYG of 39 steps (USER_DEFINED mode)
-before its input register, which is still short of what hold needs (DR-16).
+Each RGMII receive input passes a DELAYG of 66 steps (USER_DEFINED mode)
+before its input register, the centre of the receive window that the I/O
+budget derives from its assumed RXC insertion of 3.0 ns (DR-16).
 On receive the MAC checks the FCS and filters on the fly in the receive clock.
 UDP datagrams to our MAC, IP and control port go to the RX FIFO (512 x 69 bits)
 with their source IP and port, and ARP requests for our IP are handed to the
@@ -1016,8 +1017,9 @@ Implementation state
 The sections above describe the RTL as built. These parts are missing or
 short of the design:
 
-* Enough input delay on the RGMII receive pins. Each has a DELAYG of 39 steps,
-  but by the I/O timing budget's figures hold needs about 52 (DR-16).
+* A measured RGMII receive window. The DELAYG of 66 steps rests on an assumed
+  RXC insertion of 3.0 ns. With about 2.2 ns, which nextpnr's delay presets
+  suggest, it misses setup, and the delay is fixed in the bitstream (DR-16).
 * Timing closure on the device. The full-device runs in runs/ give the clocks
   that are met and those that are not.
 
