@@ -115,6 +115,21 @@ module egress_drain
            (fetch_settling && settling_destination == destination);
   endfunction
 
+  // The table bus comes from the host registers across the die, so a table write is registered
+  // here, next to its readers, and takes effect a cycle later. moving then shows it in the
+  // second cycle after the write, as the credit engine's direct_allowed does. A frame for the
+  // new port is built from the segmenter's copy of the table, which is written in the same
+  // cycle as ours and read back through a block RAM, so it is always decided later.
+  logic bound_write;
+  logic [DEST_W-1:0] bound_destination;
+  logic [PORT_W-1:0] bound_value;
+
+  always_ff @(posedge clk) begin
+    bound_write       <= table_update;
+    bound_destination <= table_destination;
+    bound_value       <= table_port;
+  end
+
   // Routes in distributed RAM, one copy for each reader, written one frame a cycle. A fresh
   // frame is written at once and a fetch handed with it a cycle later, which is always free,
   // because no two fetches and no two fresh frames are handed in consecutive cycles. The late
@@ -156,8 +171,8 @@ module egress_drain
     end
 
   always_ff @(posedge clk)
-    if (table_update)
-      bound_port[table_destination] <= table_port;
+    if (bound_write)
+      bound_port[bound_destination] <= bound_value;
 
   // The route differs from the table port: set again at every route write, from the table port
   // as this cycle's table write leaves it, and at every table write, from the route already in
@@ -166,16 +181,16 @@ module egress_drain
   logic [PORT_W-1:0] route_bound;
   logic route_differs, table_differs;
 
-  assign route_bound   = table_update && table_destination == route_destination ? table_port
-                                                                                 : bound_port[route_destination];
+  assign route_bound   = bound_write && bound_destination == route_destination ? bound_value
+                                                                              : bound_port[route_destination];
   assign route_differs = route_port != route_bound;
-  assign table_differs = route_table[table_destination] != table_port;
+  assign table_differs = route_table[bound_destination] != bound_value;
 
   always_ff @(posedge clk)
     for (int d = 0; d < DESTINATIONS; d++)
       if (route_write && route_destination == DEST_W'(d))
         differs[d] <= route_differs;
-      else if (table_update && table_destination == DEST_W'(d))
+      else if (bound_write && bound_destination == DEST_W'(d))
         differs[d] <= table_differs;
 
   assign moving = busy & differs;
