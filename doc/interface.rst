@@ -444,7 +444,7 @@ write, 0x03 read) and a 2-byte register address.
   and must have released them by the fourth dummy rising edge. We drive the
   lines from just after that edge until CS_N rises, 4 bytes per register,
   incrementing the address. Each register is requested at an SCK rising edge
-  and sampled whole within 10 core cycles (133 ns) of it. The first register
+  and sampled whole within 11 core cycles (147 ns) of it. The first register
   is requested at the last address edge and launched 4 SCK cycles later, and
   each later one is requested at the edge that launches the register before
   it and launched 8 SCK cycles later. The lines are released within 58 ns of

@@ -4,8 +4,8 @@
 // tables, so that reads come from the EBR instead of a wide multiplexer. The
 // 128 event counters are small pending counts that a sweep folds, one per
 // cycle, into a second EBR; a counter read folds that counter first. Every
-// read starts from a local copy of the bus address, so no decode or RAM address
-// runs straight from the QSPI slave.
+// read starts from a local copy of the bus address and its registered decode,
+// so no decode or RAM address runs straight from the QSPI slave.
 module host_regs
   import evb_pkg::*;
 #(
@@ -79,9 +79,9 @@ module host_regs
     .read_request(bus_read_request), .read_address(bus_read_address), .read_valid, .read_data
   );
 
-  // Reads start from this copy of the bus request. It costs a cycle, which
-  // the QSPI slave has to spare, and keeps the slave's address off the
-  // decoders and RAM ports across the die.
+  // Reads start from this copy of the bus request. It and the decode below
+  // cost a cycle each, which the QSPI slave has to spare, and keep the
+  // slave's address off the decoders and RAM ports across the die.
   logic read_request;
   logic [15:0] read_address;
 
@@ -373,7 +373,7 @@ module host_regs
   // zeroes its other three words. A write to word 3 reads words 0 to 2 back and
   // sends the whole entry to the units.
   logic [31:0] table_memory [512];
-  logic [8:0] table_address, table_write_address;
+  logic [8:0] table_address, table_write_address, table_read_address;
   logic [31:0] table_read, table_word;
   logic table_write_enable;
 
@@ -492,12 +492,8 @@ module host_regs
       table_address = {1'b0, zero_index, zero_word};
     else if (entry_busy)
       table_address = {1'b0, entry_index, 2'(entry_step - 3'd2)};
-    else if (read_address[15:8] == 8'h01)
-      table_address = {1'b0, read_address[7:0]};
-    else if (read_address[15:6] == 10'(REG_ASSIGN_BASE >> 6))
-      table_address = {3'b100, read_address[5:0]};
     else
-      table_address = {3'b101, read_address[5:0]};
+      table_address = table_read_address;
   end
 
   always_ff @(posedge clk) begin
@@ -707,48 +703,99 @@ module host_regs
     end
   end
 
-  // register reads
-  typedef enum logic [1:0] {
-    READ_IDLE, READ_LIVE, READ_TABLE, READ_COUNTER
-  } read_state_t;
+  // Read decode, a cycle after the copy of the bus address. The read multiplexer gets a one-hot
+  // select of the live registers and the table port a finished address, so that read_address,
+  // which sits by the QSPI slave, drives registers only.
+  typedef enum int {
+    LIVE_ID, LIVE_VERSION, LIVE_STATUS, LIVE_RUN_EPOCH, LIVE_INTERRUPT_STATUS, LIVE_INDEX_USED,
+    LIVE_STORE_USED, LIVE_RESUME_EVENT, LIVE_OUTAGE_CYCLES, LIVE_LINK_ALIGNED, LIVE_LINK_WAIT_SET,
+    LIVE_REFUSED_WRITE, LIVE_MDIO, LIVE_DELAY_TAP, LIVE_REGISTERS
+  } live_register_t;
 
-  read_state_t read_state;
-  logic table_read_pending;
-  logic [31:0] live_value;
-  logic read_is_table, read_is_counter, table_read_valid;
+  logic [LIVE_REGISTERS-1:0] live_decode, live_select;
+  logic [31:0] live_source [LIVE_REGISTERS];
+  logic [3:0] tap_select;
+  logic decoded_request, decoded_table, decoded_counter;
+  logic [6:0] decoded_counter_index;
   logic [31:0] table_default;
 
   always_comb begin
-    live_value = 32'd0;
+    live_decode = '0;
     case (read_address)
-      REG_ID:               live_value = EVB_ID;
-      REG_VERSION:          live_value = VERSION;
-      REG_STATUS:           live_value = status;
-      REG_RUN_EPOCH:        live_value = 32'(run_epoch);
-      REG_INTERRUPT_STATUS: live_value = 32'(interrupt_status);
-      REG_INDEX_USED:       live_value = 32'(index_used);
-      REG_STORE_USED:       live_value = 32'(store_used);
-      REG_RESUME_EVENT:     live_value = resume_event;
-      REG_OUTAGE_CYCLES:    live_value = outage_cycles;
-      REG_LINK_ALIGNED:     live_value = 32'(link_aligned);
-      REG_LINK_WAIT_SET:    live_value = 32'(link_wait_set);
-      REG_REFUSED_WRITE:    live_value = refused_record;
-      REG_MDIO:             live_value = {mdio_busy, 15'd0, mdio_read_data};
-      default:
-        if (read_address[15:4] == 12'(REG_DELAY_TAP_BASE >> 4))
-          live_value = 32'(delay_tap[read_address[3:0]]);
+      REG_ID:               live_decode[LIVE_ID] = 1'b1;
+      REG_VERSION:          live_decode[LIVE_VERSION] = 1'b1;
+      REG_STATUS:           live_decode[LIVE_STATUS] = 1'b1;
+      REG_RUN_EPOCH:        live_decode[LIVE_RUN_EPOCH] = 1'b1;
+      REG_INTERRUPT_STATUS: live_decode[LIVE_INTERRUPT_STATUS] = 1'b1;
+      REG_INDEX_USED:       live_decode[LIVE_INDEX_USED] = 1'b1;
+      REG_STORE_USED:       live_decode[LIVE_STORE_USED] = 1'b1;
+      REG_RESUME_EVENT:     live_decode[LIVE_RESUME_EVENT] = 1'b1;
+      REG_OUTAGE_CYCLES:    live_decode[LIVE_OUTAGE_CYCLES] = 1'b1;
+      REG_LINK_ALIGNED:     live_decode[LIVE_LINK_ALIGNED] = 1'b1;
+      REG_LINK_WAIT_SET:    live_decode[LIVE_LINK_WAIT_SET] = 1'b1;
+      REG_REFUSED_WRITE:    live_decode[LIVE_REFUSED_WRITE] = 1'b1;
+      REG_MDIO:             live_decode[LIVE_MDIO] = 1'b1;
+      default:              live_decode[LIVE_DELAY_TAP] = read_address[15:4] == 12'(REG_DELAY_TAP_BASE >> 4);
     endcase
   end
 
-  assign read_is_table   = read_address[15:8] == 8'h01 || read_address[15:6] == 10'(REG_ASSIGN_BASE >> 6) ||
-                           read_write_register(read_address);
-  assign read_is_counter = read_address[15:7] == 9'(REG_COUNTER_BASE >> 7);
+  always_ff @(posedge clk) begin
+    decoded_request       <= read_request;
+    decoded_table         <= read_address[15:8] == 8'h01 || read_address[15:6] == 10'(REG_ASSIGN_BASE >> 6) ||
+                             read_write_register(read_address);
+    decoded_counter       <= read_address[15:7] == 9'(REG_COUNTER_BASE >> 7);
+    decoded_counter_index <= read_address[6:0];
+    live_select           <= live_decode;
+    tap_select            <= read_address[3:0];
 
-  always_comb
-    if (read_address[15:8] == 8'h01 || read_address[15:6] == 10'(REG_ASSIGN_BASE >> 6))
-      table_default = 32'd0;
+    if (read_address[15:8] == 8'h01)
+      table_read_address <= {1'b0, read_address[7:0]};
+    else if (read_address[15:6] == 10'(REG_ASSIGN_BASE >> 6))
+      table_read_address <= {3'b100, read_address[5:0]};
     else
-      table_default = reset_value(read_address[5:0]);
+      table_read_address <= {3'b101, read_address[5:0]};
+
+    if (read_address[15:8] == 8'h01 || read_address[15:6] == 10'(REG_ASSIGN_BASE >> 6))
+      table_default <= 32'd0;
+    else
+      table_default <= reset_value(read_address[5:0]);
+
+    if (bus_reset)
+      decoded_request <= 1'b0;
+  end
+
+  // live register values
+  logic [31:0] live_value;
+
+  assign live_source[LIVE_ID]               = EVB_ID;
+  assign live_source[LIVE_VERSION]          = VERSION;
+  assign live_source[LIVE_STATUS]           = status;
+  assign live_source[LIVE_RUN_EPOCH]        = 32'(run_epoch);
+  assign live_source[LIVE_INTERRUPT_STATUS] = 32'(interrupt_status);
+  assign live_source[LIVE_INDEX_USED]       = 32'(index_used);
+  assign live_source[LIVE_STORE_USED]       = 32'(store_used);
+  assign live_source[LIVE_RESUME_EVENT]     = resume_event;
+  assign live_source[LIVE_OUTAGE_CYCLES]    = outage_cycles;
+  assign live_source[LIVE_LINK_ALIGNED]     = 32'(link_aligned);
+  assign live_source[LIVE_LINK_WAIT_SET]    = 32'(link_wait_set);
+  assign live_source[LIVE_REFUSED_WRITE]    = refused_record;
+  assign live_source[LIVE_MDIO]             = {mdio_busy, 15'd0, mdio_read_data};
+  assign live_source[LIVE_DELAY_TAP]        = 32'(delay_tap[tap_select]);
+
+  always_comb begin
+    live_value = 32'd0;
+    for (int k = 0; k < LIVE_REGISTERS; k++)
+      if (live_select[k])
+        live_value = live_value | live_source[k];
+  end
+
+  // register reads
+  typedef enum logic [1:0] {
+    READ_IDLE, READ_TABLE, READ_COUNTER
+  } read_state_t;
+
+  read_state_t read_state;
+  logic table_read_pending, table_read_valid;
 
   // valid_word is read at the read address whenever no write or clear uses it
   always_ff @(posedge clk)
@@ -761,22 +808,18 @@ module host_regs
 
     case (read_state)
       READ_IDLE:
-        if (read_request) begin
-          if (read_is_counter) begin
+        if (decoded_request) begin
+          if (decoded_counter) begin
             read_state           <= READ_COUNTER;
             counter_read_request <= 1'b1;
-            counter_read_index   <= read_address[6:0];
-          end else if (read_is_table)
+            counter_read_index   <= decoded_counter_index;
+          end else if (decoded_table)
             read_state <= READ_TABLE;
-          else
-            read_state <= READ_LIVE;
+          else begin
+            read_valid <= 1'b1;
+            read_data  <= live_value;
+          end
         end
-
-      READ_LIVE: begin
-        read_valid <= 1'b1;
-        read_data  <= live_value;
-        read_state <= READ_IDLE;
-      end
 
       // the table port is shared with writes, the zero fill and the entry sequencer
       READ_TABLE:

@@ -81,7 +81,7 @@ module qspi_slave (
       write_valid  <= 1'b0;
       read_request <= 1'b0;
 
-      // The register block answers within 7 core cycles. The first register
+      // The register block answers within 8 core cycles. The first register
       // has four SCK cycles (24 core cycles at 12.5 MHz) before it is launched
       // and each later one eight.
       if (read_valid)

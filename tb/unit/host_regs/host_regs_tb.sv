@@ -294,6 +294,19 @@ module host_regs_tb #(
       foreach (got[n]) if (got[n] != 32'(3 * n + 1)) taps_good = 0;
       check(taps_good, "DELAY_TAP 0 to 15 in one burst");
     end
+
+    // bursts whose registers change kind at every step, so that each read is decoded afresh
+    qspi_read(REG_INTERRUPT_STATUS, 1, values);
+    qspi_read(REG_UDP_PORTS, 13, got);
+    check(got.size() == 13 && got[0] == 32'hC000_C001 && got[1] == 1 && got[2] == 2 && got[3] == values[0] &&
+          got[4] == 0 && got[5] == 1234 && got[6] == 32'h2A_5A5A && got[7] == 32'hDEAD_0001 &&
+          got[8] == 32'hBEEF && got[9] == 32'hF0A5 && got[10] == 32'h0FF3 && got[11] == 0 && got[12] == 0,
+          $sformatf("burst from UDP_PORTS to 0x001B through live and stored registers: %p", got));
+    qspi_read(16'h003E, 4, got);
+    check(got.size() == 4 && got[0] == 0 && got[1] == 0 && got[2] == 1 && got[3] == 4,
+          $sformatf("burst from 0x003E into DELAY_TAP: %p", got));
+    qspi_read(16'h03FF, 2, got);
+    check(got.size() == 2 && got[0] == 0 && got[1] == 0, $sformatf("burst from 0x03FF into the counters: %p", got));
     status = '0;
 
     // burst write and read back
@@ -714,7 +727,7 @@ module host_regs_tb #(
 
     check(contention == 0, "no contention on the QSPI lines");
     check(late_launches == 0, $sformatf("%0d registers launched before the bus answered", late_launches));
-    check(read_answers > 500 && worst_read_latency <= 12,
+    check(read_answers > 500 && worst_read_latency <= 8,
           $sformatf("%0d reads, worst bus latency %0d core cycles", read_answers, worst_read_latency));
     $display("- worst register read latency %0d core cycles over %0d reads", worst_read_latency, read_answers);
 
