@@ -1118,6 +1118,81 @@
   endtask
 
   // ---------------------------------------------------------------------------------------
+  // Egress port change whose table write meets the last frame of an event in the drain: the
+  // write lands a cycle before packet 1 of a two-packet event, with it, or one or two cycles
+  // after it. The event stays on the old port, and the next one must wait for the old MAC.
+
+  task automatic test_port_change_meets_frame();
+    logic [31:0] e0, e1;
+    int spacing, first_at, d;
+    bit seen;
+    start_test("port_change_meets_frame");
+    for (int offset = -1; offset <= 2; offset++) begin
+      d = 41 + offset;
+      set_destination(d, 2, 1);
+      credit(d, 20);
+      wait_messages();
+
+      // cycles in which the unit takes packets 0 and 1
+      e0 = next_esn;
+      event_requests.push_back('{destination: d, packets: 2, mtu: 576});
+      events_asked++;
+      first_at = -1;
+      spacing = -1;
+      while (spacing < 0) begin
+        @(posedge clk);
+        if (fresh_valid && fresh_frame.destination == DEST_W'(d) && fresh_frame.packet == 16'd0)
+          first_at = cycle;
+        if (fresh_valid && fresh_frame.destination == DEST_W'(d) && fresh_frame.packet == 16'd1)
+          spacing = cycle - first_at;
+      end
+      while (events_done != events_asked) @(negedge clk);
+      build_event(d, 1, 576, e1);
+      wait_frames(d, 3, 6000);
+      idle(1000);
+
+      // the same again with the table write placed against packet 1
+      e0 = next_esn;
+      event_requests.push_back('{destination: d, packets: 2, mtu: 576});
+      events_asked++;
+      seen = 0;
+      while (!seen) begin
+        @(posedge clk);
+        seen = fresh_valid && fresh_frame.destination == DEST_W'(d) && fresh_frame.packet == 16'd0;
+      end
+      repeat (spacing + offset) @(negedge clk);
+      previous_port[d] = int'(table_entry[d].port);
+      port_changed_at[d] = cycle;
+      table_write_valid = 1;
+      table_write = '0;
+      table_write.table_id = TABLE_DESTINATION;
+      table_write.index = 6'(d);
+      table_write.destination = make_destination(d, 3, 1);
+      table_entry[d] = table_write.destination;
+      @(posedge clk);
+      check(fresh_valid == (offset == 0) && (offset != 0 || fresh_frame.packet == 16'd1),
+            $sformatf("offset %0d: table write placed against packet 1", offset));
+      @(negedge clk);
+      table_write_valid = 0;
+      while (events_done != events_asked) @(negedge clk);
+
+      // The next event starts once the old frames have left the direct queue, so that only the
+      // drain's moving flag holds it back while the old MAC sends them.
+      while (direct_in_queue[d] != 0) @(negedge clk);
+      idle(10);
+      build_event(d, 2, 576, e1);
+      wait_frames(d, 7, 8000);
+      idle(1000);
+      check(fresh_sent[d] == 7, $sformatf("offset %0d: %0d of 7 frames sent", offset, fresh_sent[d]));
+      foreach (frames_out[i])
+        if (frames_out[i].esn == e0) check(frames_out[i].port == 2, $sformatf("offset %0d: event 0 left by the new port", offset));
+        else if (frames_out[i].esn == e1) check(frames_out[i].port == 3, $sformatf("offset %0d: event 1 left by the old port", offset));
+      expect_port_order(e0, e1, $sformatf("table write %0d cycles after a frame", offset));
+    end
+    end_test();
+  endtask
+
+  // ---------------------------------------------------------------------------------------
   // Egress port change of a destination on the deferred path. Its deferred frames still go out
   // on the old port, and the first frame on the new port must wait until the old MAC has sent
   // the last of them.
@@ -1308,6 +1383,7 @@
     if (selected("old_epoch_messages")) test_old_epoch_messages();
     if (selected("port_change")) test_port_change();
     if (selected("port_change_deferred")) test_port_change_deferred();
+    if (selected("port_change_meets_frame")) test_port_change_meets_frame();
     if (selected("port_reset_late_pulse")) test_port_reset_late_pulse();
     if (selected("status_names_oldest")) test_status_names_oldest();
     if (selected("credit_exhaustion_status")) test_credit_exhaustion_status();
