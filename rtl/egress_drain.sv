@@ -186,14 +186,31 @@ module egress_drain
   assign route_differs = route_port != route_bound;
   assign table_differs = route_table[bound_destination] != bound_value;
 
+  // A route compare is registered and reaches its flag a cycle later, so that the bound-port
+  // read and the flag decoder are not in one cycle. moving takes busy a cycle late as well, so
+  // that a destination does not show the flag of its previous route for a cycle, and it then
+  // follows a fresh frame three cycles after its report, still ahead of the next decision five
+  // cycles after it. A table write in the cycle the compare lands wins, because the route RAM
+  // it reads already holds that route.
+  logic compare_write, compare_differs;
+  logic [DEST_W-1:0] compare_destination;
+  logic [DESTINATIONS-1:0] busy_settled;
+
+  always_ff @(posedge clk) begin
+    compare_write       <= route_write && !reset;
+    compare_destination <= route_destination;
+    compare_differs     <= route_differs;
+    busy_settled        <= reset ? '0 : busy;
+  end
+
   always_ff @(posedge clk)
     for (int d = 0; d < DESTINATIONS; d++)
-      if (route_write && route_destination == DEST_W'(d))
-        differs[d] <= route_differs;
-      else if (bound_write && bound_destination == DEST_W'(d))
+      if (bound_write && bound_destination == DEST_W'(d))
         differs[d] <= table_differs;
+      else if (compare_write && compare_destination == DEST_W'(d))
+        differs[d] <= compare_differs;
 
-  assign moving = busy & differs;
+  assign moving = busy_settled & differs;
 
   always_ff @(posedge clk) begin
     query_busy  <= busy[query_destination];

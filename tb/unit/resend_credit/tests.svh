@@ -1119,8 +1119,9 @@
 
   // ---------------------------------------------------------------------------------------
   // Egress port change whose table write meets the last frame of an event in the drain: the
-  // write lands a cycle before packet 1 of a two-packet event, with it, or one or two cycles
-  // after it. The event stays on the old port, and the next one must wait for the old MAC.
+  // write lands a cycle before packet 1 of a two-packet event, with it (the bound-port bypass),
+  // a cycle after it (in the cycle its route compare lands) or two cycles after it. The event
+  // stays on the old port, and the next one must wait for the old MAC.
 
   task automatic test_port_change_meets_frame();
     logic [31:0] e0, e1;
