@@ -795,7 +795,8 @@ module host_regs
   } read_state_t;
 
   read_state_t read_state;
-  logic table_read_pending, table_read_valid;
+  logic table_read_pending, table_read_valid, table_value_ready;
+  logic [31:0] table_value;
 
   // valid_word is read at the read address whenever no write or clear uses it
   always_ff @(posedge clk)
@@ -805,6 +806,7 @@ module host_regs
     read_valid           <= 1'b0;
     counter_read_request <= 1'b0;
     table_read_pending   <= 1'b0;
+    table_value_ready    <= 1'b0;
 
     case (read_state)
       READ_IDLE:
@@ -821,15 +823,19 @@ module host_regs
           end
         end
 
-      // the table port is shared with writes, the zero fill and the entry sequencer
+      // The table port is shared with writes, the zero fill and the entry sequencer. The word is
+      // registered once beside the EBR, whose output is slow, before it joins read_data.
       READ_TABLE:
-        if (!table_write_enable && !zero_fill && !entry_busy && !valid_clearing) begin
+        if (table_value_ready) begin
+          read_valid <= 1'b1;
+          read_data  <= table_value;
+          read_state <= READ_IDLE;
+        end else if (!table_write_enable && !zero_fill && !entry_busy && !valid_clearing) begin
           table_read_pending <= 1'b1;
           if (table_read_pending) begin
-            read_valid         <= 1'b1;
-            read_data          <= table_read_valid ? table_read : table_default;
+            table_value        <= table_read_valid ? table_read : table_default;
+            table_value_ready  <= 1'b1;
             table_read_pending <= 1'b0;
-            read_state         <= READ_IDLE;
           end
         end
 
@@ -848,6 +854,7 @@ module host_regs
       read_valid           <= 1'b0;
       counter_read_request <= 1'b0;
       table_read_pending   <= 1'b0;
+      table_value_ready    <= 1'b0;
     end
   end
 
