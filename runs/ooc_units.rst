@@ -1,6 +1,62 @@
 Units out of context
 ====================
 
+Host table write and register reads
+-----------------------------------
+
+Two core_clk paths of the routed design at 0b6c57c started in the host
+registers. On static seed 5 (14.59 ns, failing) the table bus ran from
+host.assign_kind across the die (4.59 ns of wire) into the egress drain's
+table_update, then another 3.50 ns of wire and six LUT levels through the
+bound-port RAM into the route-differs flags. On HeAP seed 5 (13.10 ns, met by
+0.2 ns) read_address drove the read decode and selection straight into
+read_data, after 4.81 ns of wire.
+
+We fixed both at the source. The egress drain registers the table write next
+to its readers (1e26166), so moving shows a write in the second cycle after it,
+as direct_allowed already did. It also registers the route compare and writes
+the flag a cycle later, with moving taking busy a cycle late to match
+(a682a69), so the bound-port read and the 64-way flag decoder are in different
+cycles. The host registers decode read_address into a one-hot live select, a
+table address and the region flags a cycle ahead (61895fc), and take the table
+EBR's word into a register before read_data (4b22174). Live reads keep their
+latency. Table reads take two cycles more and counter reads one, so the worst
+bus latency is 8 core cycles (11 from the SCK edge, which doc/interface.rst now
+states), well inside the 24 core cycles before the first register is
+launched.
+
+Each figure is ``flow/ooc.sh`` as ``flow/ooc_all.sh`` runs it (clock target
+100 MHz, ``RESET_COPIES`` 0), on seeds 1 to 5, fmax in MHz.
+
+==============  ==========================  =====  =====  =====  =====  =====  =====
+Unit            Commit                      1      2      3      4      5      mean
+==============  ==========================  =====  =====  =====  =====  =====  =====
+host_regs       4481f1c, before             108.9  119.3  116.1  116.3  111.3  114.4
+host_regs       4e3ec12, read decode        116.3  113.4  117.3  120.4  113.0  116.1
+host_regs       4b22174, table word held    115.5  123.9  116.9  119.4  117.1  118.6
+resend_credit   4481f1c, before             108.6  103.7  102.5  105.0  104.9  105.0
+resend_credit   4e3ec12, table write held   109.6  109.6  110.8  108.4  110.0  109.7
+resend_credit   a682a69, compare held       109.7  109.8  105.2  107.2  114.0  109.2
+==============  ==========================  =====  =====  =====  =====  =====  =====
+
+Before, the resend and credit unit's worst path was the drain's route write
+(fresh_handed or the cursor's served_destination) through the bound-port RAM
+into differs on all five seeds, at 9.21 to 9.76 ns. With the table write held
+it stays there on seeds 2, 3 and 5 (9.03 to 9.12 ns). With the compare held
+the drain is no longer the worst path on any seed; the notice builder
+(word_index or item_position into udp_term_held) and verdict_head into
+notice_send_port are, at 8.77 to 9.50 ns. The host registers' worst path was
+the table EBR output into read_data on seeds 2 to 4 (8.38 to 8.61 ns, of which
+4.85 ns is the EBR's clock to output). It is now on every seed the write side,
+destination_write or assign_write through the valid flags into the zero fill
+(zero_index, zero_mask), at 8.07 to 8.66 ns. LUT cells went from 2,642 to
+2,615 and FF from 2,113 to 2,172 in the host registers, and from 14,231 to
+14,244 and 6,411 to 6,493 in the resend and credit unit.
+
+Out of context the table bus and the other unit inputs are not timed, so
+these runs cannot show the gain on the two routed paths. No routed run of the
+complete design was made at these commits.
+
 Resend and credit unit, second area pass
 ----------------------------------------
 
