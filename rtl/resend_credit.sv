@@ -114,6 +114,16 @@ module resend_credit
   output logic [7:0] count_pulses
 );
 
+  // Host table writes are registered once as they enter, so the host's bus ends here and every
+  // copy in the unit takes a write in the same cycle.
+  logic unit_table_valid;
+  table_write_t unit_table_write;
+
+  always_ff @(posedge clk) begin
+    unit_table_valid <= table_write_valid && !reset;
+    unit_table_write <= table_write;
+  end
+
   localparam int PACKET_W       = 7;               // 65 packets at most, at MTU 576
   localparam int QUEUE_RANGES   = 32;
   localparam int QUEUE_W        = $clog2(QUEUE_RANGES);
@@ -179,14 +189,14 @@ module resend_credit
   logic [DESTINATIONS-1:0] port_member [PORTS];
   logic table_update, table_enable;
 
-  assign table_update = table_write_valid && table_write.table_id == TABLE_DESTINATION;
-  assign table_enable = table_write.destination.enable && table_write.destination.port < PORT_W'(PORTS);
+  assign table_update = unit_table_valid && unit_table_write.table_id == TABLE_DESTINATION;
+  assign table_enable = unit_table_write.destination.enable && unit_table_write.destination.port < PORT_W'(PORTS);
 
   always_ff @(posedge clk)
     if (reset)
       enabled <= '0;
     else if (table_update)
-      enabled[table_write.index] <= table_enable;
+      enabled[unit_table_write.index] <= table_enable;
 
   // one vector per port of its enabled destinations, for the turns at the cursor
   always_ff @(posedge clk)
@@ -194,7 +204,7 @@ module resend_credit
       if (reset)
         port_member[p] <= '0;
       else if (table_update)
-        port_member[p][table_write.index] <= table_enable && table_write.destination.port == PORT_W'(p);
+        port_member[p][unit_table_write.index] <= table_enable && unit_table_write.destination.port == PORT_W'(p);
 
   // copies in distributed RAM, read at one address: the notice port, and the table port and
   // last fresh port for same_port
@@ -204,8 +214,8 @@ module resend_credit
 
   always_ff @(posedge clk)
     if (table_update) begin
-      notice_port[table_write.index]     <= table_write.destination.port;
-      table_port_copy[table_write.index] <= table_write.destination.port;
+      notice_port[unit_table_write.index]     <= unit_table_write.destination.port;
+      table_port_copy[unit_table_write.index] <= unit_table_write.destination.port;
     end
 
   // fresh frames, one cycle late as in the credit engine
@@ -229,14 +239,14 @@ module resend_credit
   // It matters only while a direct frame of the destination is queued, which has set it.
   logic table_same, fresh_same;
 
-  assign table_same = table_write.destination.port ==
-                      (fresh_held && fresh_q.destination == table_write.index ? fresh_q.port
-                                                                               : fresh_port[table_write.index]);
+  assign table_same = unit_table_write.destination.port ==
+                      (fresh_held && fresh_q.destination == unit_table_write.index ? fresh_q.port
+                                                                               : fresh_port[unit_table_write.index]);
   assign fresh_same = table_port_copy[fresh_q.destination] == fresh_q.port;
 
   always_ff @(posedge clk)
     for (int d = 0; d < DESTINATIONS; d++)
-      if (table_update && table_write.index == DEST_W'(d))
+      if (table_update && unit_table_write.index == DEST_W'(d))
         same_port[d] <= table_same;
       else if (fresh_held && fresh_q.destination == DEST_W'(d))
         same_port[d] <= fresh_same;
@@ -407,7 +417,7 @@ module resend_credit
 
   egress_drain drain (
     .clk, .reset(drain_reset),
-    .table_update, .table_destination(table_write.index), .table_port(table_write.destination.port),
+    .table_update, .table_destination(unit_table_write.index), .table_port(unit_table_write.destination.port),
     .fresh_valid(fresh_valid && !fresh_frame.deferred), .fresh_destination(fresh_frame.destination),
     .fresh_port(fresh_frame.port),
     .fetch_valid(record_take_cursor), .fetch_destination(cursor_destination), .fetch_port,
@@ -426,7 +436,7 @@ module resend_credit
   logic [5:0] resend_room;
 
   control_intake intake (
-    .clk, .reset(intake_reset), .config_in, .table_write_valid, .table_write,
+    .clk, .reset(intake_reset), .config_in, .table_write_valid(unit_table_valid), .table_write(unit_table_write),
     .message_valid, .message_ready, .message_data, .message_last, .message_last_bytes,
     .message_source_ip, .room_destination, .resend_room,
     .item_valid, .item_ready, .item, .count_message_dropped);
@@ -803,7 +813,7 @@ module resend_credit
   end
 
   notice_builder notices (
-    .clk, .reset(notices_reset), .config_in, .table_write_valid, .table_write,
+    .clk, .reset(notices_reset), .config_in, .table_write_valid(unit_table_valid), .table_write(unit_table_write),
     .refusal_item_valid, .refusal_item_ready, .refusal_esn, .refusal_first, .refusal_last,
     .refusal_reason, .send_valid, .send_ready, .send_status, .send_destination(notice_destination),
     .send_port(notice_send_port), .status_body,
@@ -1960,7 +1970,7 @@ module resend_credit
       force_scan   <= force_scan + 1'b1;
       force_wanted <= (force_wanted & chain_valid & ~(one_hot(force_candidate) & {DESTINATIONS{force_load}}))
                       | (one_hot(fresh_q.destination) & {DESTINATIONS{fresh_first && !enabled[fresh_q.destination]}})
-                      | (one_hot(table_write.index) & chain_valid & {DESTINATIONS{table_update && !table_enable}});
+                      | (one_hot(unit_table_write.index) & chain_valid & {DESTINATIONS{table_update && !table_enable}});
     end
 
   always_ff @(posedge clk) begin
