@@ -36,7 +36,7 @@ flowcheck:
 unit:
 	bash tb/run_units.sh
 
-# 19 tests of a few minutes each, eight at a time beside the other stages
+# 20 tests of a few minutes each, eight at a time beside the other stages
 top:
 	TB_JOBS=$${TB_JOBS:-8} TB_BUILD_JOBS=$${TB_BUILD_JOBS:-8} bash tb/top/run.sh
 
@@ -90,7 +90,7 @@ bitstream: build/evb_top.bit
 fullrate:
 	bash tb/fullrate/run.sh
 
-# line coverage of rtl/ by the 19 top-level tests and the unit testbenches in Verilator, 90% needed
+# line coverage of rtl/ by the 20 top-level tests and the unit testbenches in Verilator, 90% needed
 coverage:
 	TB_JOBS=$${TB_JOBS:-8} TB_BUILD_JOBS=$${TB_BUILD_JOBS:-8} bash tb/coverage/run.sh
 

@@ -523,6 +523,10 @@ Address         Name               Access Reset           Fields and side effect
                                                           for link n
 0x001A          REFUSED_WRITE      RO     0               [31] a DESTINATION write was refused, [15:0]
                                                           the address of the latest refused write
+0x001B          THROTTLE_DEFERRED  RW     48              [12:0], events with deferred frames left to
+                                                          fetch, see Throttle below
+0x001C          DEFERRED_EVENTS    RO     0               [12:0], events with deferred frames left to
+                                                          fetch
 0x0020 + 4p     PORT p, p = 0..5   RW     0               +0 MAC [47:32] in [15:0], +1 MAC [31:0], +2 IP,
                                                           +3 reads 0
 0x0040 + n      DELAY_TAP n        RO     none            [6:0], DELAYF tap of link n
@@ -616,7 +620,42 @@ Bits      Meaning
 9:8       link side in reset, [8] left, [9] right
 15:10     RXC present, bit 10 + p
 16        SRAM side in reset
+17        DEFERRED_EVENTS at or above THROTTLE_DEFERRED
+18        throttle held until every deferred cursor has caught up
 ========= ==========================================================
+
+Throttle
+~~~~~~~~
+
+trigger_throttle is high while any of these holds:
+
+========================================== =====================================
+Cause                                      Seen in
+========================================== =====================================
+STORE_USED at or above THROTTLE_STORE      STORE_USED
+INDEX_USED at or above THROTTLE_INDEX      INDEX_USED
+DEFERRED_EVENTS at or above                STATUS bit 17
+THROTTLE_DEFERRED
+the hold (below)                           STATUS bit 18
+run enable 0                               CONTROL bit 0
+SRAM side in reset                         STATUS bit 16
+core reset                                 (no register access)
+========================================== =====================================
+
+The hold is set when one of the three levels is reached while any destination
+has deferred frames left to fetch or in flight, and it is cleared once no
+destination has any. So after a level is reached, the throttle stays high
+until the deferred cursors have caught up, even after the level itself has
+been left or written higher. A level reached while nothing is deferred sets no
+hold, and the throttle then falls with the level.
+
+DEFERRED_EVENTS counts the events that have at least one deferred frame not
+yet fetched by its cursor. An event counts from the deferral of its last
+packet until the cursor has fetched or skipped that packet, and a disabled
+destination's events count until they are skipped. From a change of
+DEFERRED_EVENTS, or a write of THROTTLE_DEFERRED, trigger_throttle follows
+within three core cycles after the register takes the value. A write of
+THROTTLE_DEFERRED takes effect at once, and 0 keeps the throttle high.
 
 INTERRUPT_STATUS
 ~~~~~~~~~~~~~~~~

@@ -44,6 +44,7 @@ module credit_engine
   output logic [DESTINATIONS-1:0] pending,       // deferred frames left to fetch
   output logic [DESTINATIONS-1:0] deferred,      // deferred frames left to fetch or in flight
   output logic [DESTINATIONS-1:0] idle,          // no frame in a direct queue or in flight
+  output logic [DEFERRED_W-1:0] pending_events,  // events with deferred frames left to fetch
 
   input  logic [DEST_W-1:0] cursor_destination,
   output logic [SLOT_W-1:0] cursor_slot,
@@ -278,6 +279,25 @@ module credit_engine
 
   always_ff @(posedge clk)
     written_counts <= counts_new;
+
+  // A destination fetches in order and stays deferred until nothing is left, so an event has
+  // deferred frames left exactly while its last packet is pending. Whether the frame is its
+  // event's last is registered beside the choice, out of its path, and the cursor marks a step
+  // past the last packet with the end marker (all ones).
+  logic fresh_last, step_last, event_up, event_down;
+
+  always_ff @(posedge clk) begin
+    fresh_last <= fresh_frame.packet + 16'd1 == fresh_frame.packets;
+    step_last  <= &step_cursor_packet;
+    event_up   <= operation.pending_up && fresh_last;
+    event_down <= operation.pending_down && step_last;
+  end
+
+  always_ff @(posedge clk)
+    if (reset)
+      pending_events <= '0;
+    else if (change_valid)
+      pending_events <= pending_events + DEFERRED_W'(event_up) - DEFERRED_W'(event_down);
 
   always_ff @(posedge clk)
     if (initializing)

@@ -12,6 +12,7 @@ package evb_pkg;
   localparam int SLOT_W           = 12;                // index slot = ESN mod 4096
   localparam int DEST_W           = 6;
   localparam int PORT_W           = 3;
+  localparam int DEFERRED_W       = 13;                // events with deferred frames, at most the index's 4,096
 
   localparam int MAX_FRAGMENT_BYTES = 2048;
   localparam int MTU_MIN            = 576;
@@ -187,6 +188,7 @@ package evb_pkg;
     logic [2:0]  dead_link_timeouts;  // consecutive timeouts that drop a link from the wait set
     logic [STORE_ADDR_W:0] throttle_store_level;  // store words in use
     logic [12:0] throttle_index_level;            // index entries in use
+    logic [DEFERRED_W-1:0] throttle_deferred_level;  // events with deferred frames left to fetch
     logic [STORE_ADDR_W:0] stall_store_level;
     logic [12:0] stall_index_level;
     logic [15:0] data_udp_port;
@@ -236,6 +238,8 @@ package evb_pkg;
   localparam logic [15:0] REG_LINK_ALIGNED      = 16'h0018;  // [15:0] link n aligned
   localparam logic [15:0] REG_LINK_WAIT_SET     = 16'h0019;  // [15:0] links the merger waits for
   localparam logic [15:0] REG_REFUSED_WRITE     = 16'h001A;  // [31] a write was refused, [15:0] its address
+  localparam logic [15:0] REG_THROTTLE_DEFERRED = 16'h001B;  // events with deferred frames left to fetch
+  localparam logic [15:0] REG_DEFERRED_EVENTS   = 16'h001C;
   localparam logic [15:0] REG_PORT_BASE         = 16'h0020;  // + 4 x port: MAC high, MAC low, IP
   localparam logic [15:0] REG_DELAY_TAP_BASE    = 16'h0040;  // + link; 0x0030 would overlap ports 4 and 5
   localparam logic [15:0] REG_DEST_BASE         = 16'h0100;  // + 4 x destination: MAC high, MAC low, IP, control
@@ -286,6 +290,8 @@ package evb_pkg;
   localparam int STATUS_LINK_OUTAGE     = 8;   // two bits, left and right
   localparam int STATUS_RX_CLOCK        = 10;  // six bits
   localparam int STATUS_SRAM_RESET      = 16;
+  localparam int STATUS_DEFERRED_LEVEL  = 17;  // deferred events at their throttle level
+  localparam int STATUS_THROTTLE_HOLD   = 18;
 
   // Serial-number comparison of 32-bit counters (RFC 1982 style)
   function automatic logic serial_less(input logic [31:0] a, input logic [31:0] b);

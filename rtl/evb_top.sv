@@ -102,6 +102,7 @@ module evb_top
   logic mdio_out, mdio_oe;
   logic [12:0] index_used;
   logic [STORE_ADDR_W:0] store_used;
+  logic [DEFERRED_W-1:0] deferred_events;
   logic [31:0] resume_event;
   logic [LINKS-1:0][6:0] delay_tap;
 
@@ -126,17 +127,19 @@ module evb_top
   logic [31:0] status_held, resume_event_held, outage_cycles_held;
   logic [12:0] index_used_held;
   logic [STORE_ADDR_W:0] store_used_held;
+  logic [DEFERRED_W-1:0] deferred_events_held;
   logic [LINKS-1:0] link_aligned_held, link_wait_set_held;
   logic [LINKS-1:0] link_aligned, link_in_wait_set;
 
   always_ff @(posedge core_clk) begin
-    status_held        <= status;
-    index_used_held    <= index_used;
-    store_used_held    <= store_used;
-    resume_event_held  <= resume_event;
-    outage_cycles_held <= outage_cycles;
-    link_aligned_held  <= link_aligned;
-    link_wait_set_held <= link_in_wait_set;
+    status_held          <= status;
+    index_used_held      <= index_used;
+    store_used_held      <= store_used;
+    deferred_events_held <= deferred_events;
+    resume_event_held    <= resume_event;
+    outage_cycles_held   <= outage_cycles;
+    link_aligned_held    <= link_aligned;
+    link_wait_set_held   <= link_in_wait_set;
   end
 
   host_regs #(.RESET_COPIES(1'b1)) host (
@@ -147,6 +150,7 @@ module evb_top
     .full_reset_request, .sram_reset_request, .link_reset_request, .tx_reset_request, .rx_reset_request,
     .host_interrupt_n,
     .status(status_held), .index_used(index_used_held), .store_used(store_used_held),
+    .deferred_events(deferred_events_held),
     .resume_event(resume_event_held), .outage_cycles(outage_cycles_held), .delay_tap(delay_tap_core),
     .link_aligned(link_aligned_held), .link_wait_set(link_wait_set_held),
     .count_pulses
@@ -399,7 +403,7 @@ module evb_top
   );
 
   // resend and credit unit
-  logic throttle_hold;
+  logic throttle_hold, deferred_throttle;
 
   resend_credit credit (
     .clk(core_clk), .reset(unit_reset[RESET_CREDIT]), .config_in(config_value),
@@ -424,12 +428,20 @@ module evb_top
     .framer_frame_valid, .framer_frame_ready, .framer_frame_data, .framer_frame_last,
     .framer_frame_meta, .framer_frame_resend,
     .service_valid, .service_ready, .service_data, .service_last, .service_meta, .service_class,
-    .throttle_level(throttle), .throttle_hold,
+    .throttle_level(throttle || deferred_throttle), .throttle_hold, .deferred_events,
     .count_message_dropped(count_pulses[COUNT_MESSAGE_DROPPED]),
     .count_pulses(count_pulses[COUNT_RANGE_QUEUED +: 8])
   );
 
   assign count_pulses[COUNT_OUTAGE] = count_outage;
+
+  // The deferred backlog throttles as well, because a backlog that the store port cannot read
+  // beside full fresh writes never shrinks, however far the store is below its own level.
+  always_ff @(posedge core_clk)
+    if (core_reset)
+      deferred_throttle <= 1'b0;
+    else
+      deferred_throttle <= deferred_events >= config_value.throttle_deferred_level;
 
   // trigger outputs, registered in the core domain
   // Throttle also holds while the store is in reset, because nothing can be stored then, and the
@@ -442,7 +454,8 @@ module evb_top
       trigger_out_of_step <= 1'b1;
       links_pending       <= 1'b1;
     end else begin
-      trigger_throttle    <= throttle || throttle_hold || sram_reset_at_core || !config_value.run_enable;
+      trigger_throttle    <= throttle || deferred_throttle || throttle_hold || sram_reset_at_core ||
+                             !config_value.run_enable;
       trigger_out_of_step <= out_of_step || links_pending;
       if ((config_value.link_enable & ~link_aligned) == '0) links_pending <= 1'b0;
     end
@@ -458,6 +471,8 @@ module evb_top
     status[STATUS_LINK_OUTAGE +: 2]     = link_reset_at_core;
     status[STATUS_RX_CLOCK +: PORTS]    = rx_clock_present;
     status[STATUS_SRAM_RESET]           = sram_reset_at_core;
+    status[STATUS_DEFERRED_LEVEL]       = deferred_throttle;
+    status[STATUS_THROTTLE_HOLD]        = throttle_hold;
   end
 
   // board outputs

@@ -42,6 +42,7 @@ module host_regs
   input  logic [31:0] status,
   input  logic [12:0] index_used,
   input  logic [STORE_ADDR_W:0] store_used,
+  input  logic [DEFERRED_W-1:0] deferred_events,
   input  logic [31:0] resume_event,
   input  logic [31:0] outage_cycles,
   input  logic [LINKS-1:0][6:0] delay_tap,
@@ -118,7 +119,7 @@ module host_regs
     if (address[15:6] != '0) return 1'b0;
     if (address[5]) return address[4:2] < 3'(PORTS) && address[1:0] != 2'd3;
     return address[4:0] == 5'h02 || (address[4:0] >= 5'h04 && address[4:0] <= 5'h0F) ||
-           address[4:0] == 5'h11 || address[4:0] == 5'h13;
+           address[4:0] == 5'h11 || address[4:0] == 5'h13 || address[4:0] == 5'h1B;
   endfunction
 
   function automatic logic [31:0] field_value(input logic [5:0] address, input logic [31:0] value);
@@ -139,6 +140,7 @@ module host_regs
       5'h0E:   return {19'd0, value[12:0]};
       5'h11:   return {29'd0, value[2:0]};
       5'h13:   return {27'd0, value[INTERRUPTS-1:0]};
+      5'h1B:   return {19'd0, value[DEFERRED_W-1:0]};
       default: return value;
     endcase
   endfunction
@@ -156,6 +158,7 @@ module host_regs
       6'h0E:   return 32'd4095;
       6'h0F:   return 32'hC000_C001;
       6'h11:   return 32'd2;
+      6'h1B:   return 32'd48;
       default: return 32'd0;
     endcase
   endfunction
@@ -204,6 +207,7 @@ module host_regs
   logic [23:0] fragment_timeout, realign_timeout;
   logic [STORE_ADDR_W:0] throttle_store_level, stall_store_level;
   logic [12:0] throttle_index_level, stall_index_level;
+  logic [DEFERRED_W-1:0] throttle_deferred_level;
   logic [15:0] data_udp_port, control_udp_port;
   logic [2:0] dead_link_timeouts;
   logic [INTERRUPTS-1:0] interrupt_status, interrupt_enable, interrupt_event;
@@ -224,6 +228,7 @@ module host_regs
       realign_timeout      <= 24'd75000;
       throttle_store_level <= 22'd1957888;
       throttle_index_level <= 13'd4031;
+      throttle_deferred_level <= 13'd48;
       stall_store_level    <= 22'd2088960;
       stall_index_level    <= 13'd4095;
       data_udp_port        <= 16'hC000;
@@ -274,6 +279,7 @@ module host_regs
           5'h0F: {data_udp_port, control_udp_port} <= written;
           5'h11: dead_link_timeouts <= written[2:0];
           5'h13: interrupt_enable <= written[INTERRUPTS-1:0];
+          5'h1B: throttle_deferred_level <= written[DEFERRED_W-1:0];
           default: ;
         endcase
 
@@ -314,6 +320,7 @@ module host_regs
     config_out.dead_link_timeouts   = dead_link_timeouts;
     config_out.throttle_store_level = throttle_store_level;
     config_out.throttle_index_level = throttle_index_level;
+    config_out.throttle_deferred_level = throttle_deferred_level;
     config_out.stall_store_level    = stall_store_level;
     config_out.stall_index_level    = stall_index_level;
     config_out.data_udp_port        = data_udp_port;
@@ -728,6 +735,7 @@ module host_regs
       REG_INTERRUPT_STATUS: live_value = 32'(interrupt_status);
       REG_INDEX_USED:       live_value = 32'(index_used);
       REG_STORE_USED:       live_value = 32'(store_used);
+      REG_DEFERRED_EVENTS:  live_value = 32'(deferred_events);
       REG_RESUME_EVENT:     live_value = resume_event;
       REG_OUTAGE_CYCLES:    live_value = outage_cycles;
       REG_LINK_ALIGNED:     live_value = 32'(link_aligned);

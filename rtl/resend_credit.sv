@@ -109,6 +109,7 @@ module resend_credit
   // throttle
   input  logic throttle_level,
   output logic throttle_hold,
+  output logic [DEFERRED_W-1:0] deferred_events,   // events with deferred frames left to fetch
 
   output logic count_message_dropped,
   output logic [7:0] count_pulses
@@ -390,6 +391,7 @@ module resend_credit
     .step_cursor_slot, .step_cursor_packet,
     .credit_valid, .credit_ready, .credit_destination(item_q.destination), .credit_limit(item_q.value),
     .direct_allowed(engine_direct_allowed), .fetch_open, .pending, .deferred, .idle,
+    .pending_events(deferred_events),
     .cursor_destination(cursor_read_destination), .cursor_slot, .cursor_packet,
     .status_request, .status_destination, .status_valid, .status_handed, .status_limit);
 

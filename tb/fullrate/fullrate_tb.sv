@@ -28,6 +28,7 @@ module fullrate_tb #(
   string run_name;
   int mtu, small_bytes, large_bytes, large_in, credit_room, event_khz, resend_mbps;
   int throttle_store;  // store throttle level in words, 0 keeps the reset value
+  int throttle_deferred;  // deferred event throttle level, 0 keeps the reset value
   int traffic_us, pause_start_us, pause_us, drain_us, progress_us, agent_us, align_us, seed;
   int outage_at_us, outage_us, restart_us, restart_stagger_us, dead_link, dead_at_us, dead_link_setting;
   bit dead_silent, outage_idle, outage_quiet;
@@ -491,6 +492,8 @@ module fullrate_tb #(
   // Store and index levels, throttle and overwrites
 
   int store_peak, index_peak, cycles_at_level, throttle_late, stall_cycles;
+  int deferred_peak, cycles_at_deferred_level, deferred_late;
+  real deferred_peak_time;
   int overwrites, allocation_errors, allocations;
   int store_wraps, previous_base;
   real store_peak_time, index_peak_time;
@@ -560,6 +563,20 @@ module fullrate_tb #(
       end else begin
         cycles_at_level = 0;
       end
+
+      // the same for the events with deferred frames left to fetch
+      if (int'(dut.deferred_events) > deferred_peak) begin
+        deferred_peak = int'(dut.deferred_events);
+        deferred_peak_time = $realtime;
+      end
+      if (dut.deferred_events >= dut.config_value.throttle_deferred_level) begin
+        cycles_at_deferred_level++;
+        if (cycles_at_deferred_level > 4 && trigger_throttle !== 1'b1)
+          fail($sformatf("throttle low with %0d deferred events", dut.deferred_events), deferred_late);
+      end else begin
+        cycles_at_deferred_level = 0;
+      end
+
       if (store_used >= int'(dut.config_value.stall_store_level) ||
           index_used >= int'(dut.config_value.stall_index_level))
         stall_cycles++;
@@ -1321,6 +1338,17 @@ module fullrate_tb #(
     return late;
   endfunction
 
+  // deferred frames left to fetch, from the credit engine's counts, at each progress line
+  int deferred_frames_peak;
+
+  function automatic int deferred_frames();
+    int total;
+    total = 0;
+    for (int d = 0; d < DESTINATIONS; d++) total += int'(dut.credit.engine.counts_memory[d].pending);
+    if (total > deferred_frames_peak) deferred_frames_peak = total;
+    return total;
+  endfunction
+
   task automatic run_progress();
     real last;
     string ports;
@@ -1335,10 +1363,10 @@ module fullrate_tb #(
         fresh_total += interval_fresh[p];
         interval_fresh[p] = 0;
       end
-      $display("PROGRESS %0.0f us events %0d skipped %0d | fresh %0.3f Gb/s ports%s | resend %0.3f Gb/s | store %0d peak %0d | index %0d peak %0d | reports %0d latency worst %0.1f us (interval %0.1f) mean %0.1f us late %0d | throttle %0b edges %0d | failures %0d",
+      $display("PROGRESS %0.0f us events %0d skipped %0d | fresh %0.3f Gb/s ports%s | resend %0.3f Gb/s | store %0d peak %0d | index %0d peak %0d | deferred %0d peak %0d, frames %0d | reports %0d latency worst %0.1f us (interval %0.1f) mean %0.1f us late %0d | throttle %0b edges %0d | failures %0d",
                ($realtime - traffic_start) / 1000.0, events_issued, slots_skipped, gbps(fresh_total, $realtime - last),
                ports, gbps(interval_resend, $realtime - last), int'(dut.store_used), store_peak, int'(dut.index_used),
-               index_peak, latency_samples, latency_worst / 1000.0, latency_interval_worst / 1000.0,
+               index_peak, int'(dut.deferred_events), deferred_peak, deferred_frames(), latency_samples, latency_worst / 1000.0, latency_interval_worst / 1000.0,
                latency_samples > 0 ? latency_sum / latency_samples / 1000.0 : 0.0, reports_late(), trigger_throttle,
                throttle_edges, failures);
       $fflush();
@@ -1443,6 +1471,9 @@ module fullrate_tb #(
     $display("RESULT store peak %0d words at %0.1f us, index peak %0d entries at %0.1f us, cycles at a stall level %0d",
              store_peak, (store_peak_time - traffic_start) / 1000.0, index_peak, (index_peak_time - traffic_start) / 1000.0,
              stall_cycles);
+    $display("RESULT deferred events peak %0d at %0.1f us, throttle level %0d, deferred frames peak %0d at the progress lines",
+             deferred_peak, (deferred_peak_time - traffic_start) / 1000.0, int'(dut.config_value.throttle_deferred_level),
+             deferred_frames_peak);
     $display("RESULT allocations %0d, store wraps %0d", allocations, store_wraps);
     $display("RESULT gap reports %0d, ranges %0d, re-asked %0d, unwritten refusals %0d, duplicates %0d, status notices %0d",
              reports_sent, ranges_asked, reasks, unwritten_refusals, duplicates, status_notices);
@@ -1532,6 +1563,7 @@ module fullrate_tb #(
     check_count("store writes outside an allocated region", sram.stray_writes);
     check_count("allocations that disagree with the event", allocation_errors);
     check_count("cycles with throttle low at a throttle level", throttle_late);
+    check_count("cycles with throttle low at the deferred level", deferred_late);
     check_count("cycles at a stall level", stall_cycles);
     check_count("resend latency over 100 us", latency_over);
 
@@ -1649,6 +1681,7 @@ module fullrate_tb #(
     if (!$value$plusargs("align_us=%d", align_us)) align_us = 400;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("throttle_store=%d", throttle_store)) throttle_store = 0;
+    if (!$value$plusargs("throttle_deferred=%d", throttle_deferred)) throttle_deferred = 0;
     spread_ports = $test$plusargs("spread_ports");
     if (!$value$plusargs("outage_at_us=%d", outage_at_us)) outage_at_us = 0;
     if (!$value$plusargs("outage_us=%d", outage_us)) outage_us = 0;
@@ -1733,6 +1766,7 @@ module fullrate_tb #(
     qspi_transfer(8'h02, REG_LINK_ENABLE, 5);
 
     if (throttle_store > 0) register_write(REG_THROTTLE_STORE, 32'(throttle_store));
+    if (throttle_deferred > 0) register_write(REG_THROTTLE_DEFERRED, 32'(throttle_deferred));
     register_write(REG_DEAD_LINK, 32'(dead_link_setting));
     register_write(REG_INTERRUPT_ENABLE, 32'h3);
 

@@ -75,7 +75,8 @@ tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(model smoke drift errors largest wrap resets mtu576)
   # the stand-in has no resend and credit unit
-  [ $selftest = 0 ] && tests+=(resend release credit deferral status sram_reset outage dr4 epoch disable egress first_cycle)
+  [ $selftest = 0 ] && tests+=(resend release credit deferral status sram_reset outage dr4 epoch disable egress first_cycle
+    backlog)
   [ $gate_level = 1 ] && tests=(smoke)
 fi
 mkdir -p "$build"

@@ -99,6 +99,7 @@ module tb_top #(
   logic [1:0] probe_link_reset;
   logic [21:0] probe_store_used, probe_throttle_store;
   logic [12:0] probe_index_used, probe_throttle_index;
+  logic [DEFERRED_W-1:0] probe_deferred_events, probe_throttle_deferred;
   logic [31:0] probe_tail_esn;
   logic probe_route_collision;
   logic [4:0] probe_sent_used;
@@ -123,6 +124,8 @@ module tb_top #(
   assign probe_throttle_store = '1;
   assign probe_index_used = '0;
   assign probe_throttle_index = '1;
+  assign probe_deferred_events = '0;
+  assign probe_throttle_deferred = '1;
   assign probe_tail_esn = '0;
   assign probe_route_collision = 1'b0;
   assign probe_sent_used = '0;
@@ -159,6 +162,8 @@ module tb_top #(
   assign probe_throttle_store = gate_config.throttle_store_level;
   assign probe_index_used = dut.index_used;
   assign probe_throttle_index = gate_config.throttle_index_level;
+  assign probe_deferred_events = '0;
+  assign probe_throttle_deferred = '1;
   assign probe_tail_esn = dut.tail_esn;
   assign probe_route_collision = 1'b0;
   assign probe_sent_used = '0;
@@ -183,6 +188,8 @@ module tb_top #(
   assign probe_throttle_store = dut.config_value.throttle_store_level;
   assign probe_index_used = dut.index_used;
   assign probe_throttle_index = dut.config_value.throttle_index_level;
+  assign probe_deferred_events = dut.deferred_events;
+  assign probe_throttle_deferred = dut.config_value.throttle_deferred_level;
   assign probe_tail_esn = dut.tail_esn;
   assign probe_tx_clock = dut.tx_clk;
   assign probe_sram_clock = dut.sram_clk_int;
@@ -232,6 +239,25 @@ module tb_top #(
       cycles_at_level = 0;
     end
   end
+
+  // The same for the events with deferred frames left to fetch and their throttle level
+  int cycles_at_deferred_level, deferred_crossings;
+
+  always @(posedge probe_core_clock)
+    if (probe_core_reset !== 1'b0 || has_unknown({probe_deferred_events, probe_throttle_deferred})) begin
+      cycles_at_deferred_level = 0;
+    end else if (probe_deferred_events >= probe_throttle_deferred) begin
+      if (cycles_at_deferred_level == 0) deferred_crossings++;
+      cycles_at_deferred_level++;
+      if (cycles_at_deferred_level > 4 && trigger_throttle !== 1'b1) begin
+        if (throttle_late == 0)
+          $display("%t FAIL throttle low with %0d deferred events at the level %0d", $realtime, probe_deferred_events,
+                   probe_throttle_deferred);
+        throttle_late++;
+      end
+    end else begin
+      cycles_at_deferred_level = 0;
+    end
 
   // No store or MAC transfer while the domain behind it is in reset. The core sees a reset two or
   // three cycles after the domain enters it, so those cycles are left out.
@@ -777,6 +803,7 @@ module tb_top #(
     report_not_run("MAC words while a port is in tx reset (MAC handshakes not in the netlist)");
     report_not_run("egress drain route writes lost to a collision (drain signals not in the netlist)");
     report_not_run("credit engine sent FIFO depth (FIFO pointers not in the netlist)");
+    report_not_run("throttle at the deferred event level (deferred count not in the netlist)");
     report_not_run("four-state output check (a two-state Verilator build)");
 `else
     outputs.report();
@@ -2055,11 +2082,121 @@ module tb_top #(
     check_resend_counters();
   endtask
 
+  // (t) events with deferred frames at THROTTLE_DEFERRED assert the throttle, which is then held
+  // until every cursor has caught up, and a write moves the level
+  task automatic wait_deferred(input int expected);
+    real start;
+    logic [31:0] value;
+    start = $realtime;
+    value = 32'hFFFF_FFFF;
+    while (value != 32'(expected) && $realtime - start < 100000.0) begin
+      #(2000.0);
+      register_read(REG_DEFERRED_EVENTS, value);
+    end
+    check(value == 32'(expected), $sformatf("DEFERRED_EVENTS %0d, expected %0d", value, expected));
+  endtask
+
+  function automatic int frames_of(input int destination);
+    int count;
+    count = 0;
+    for (int f = 0; f < frame_count; f++) if (int'(frame_destination[f]) == destination) count++;
+    return count;
+  endfunction
+
+  task automatic expect_throttle(input bit level, input bit held, input string what);
+    logic [31:0] value;
+    #(1000.0);
+    register_read(REG_STATUS, value);
+    check(trigger_throttle === (level || held) && value[STATUS_THROTTLE] == (level || held) &&
+          value[STATUS_DEFERRED_LEVEL] == level && value[STATUS_THROTTLE_HOLD] == held,
+          $sformatf("%s: trigger_throttle %b, STATUS throttle %b, deferred level %b, hold %b", what, trigger_throttle,
+                    value[STATUS_THROTTLE], value[STATUS_DEFERRED_LEVEL], value[STATUS_THROTTLE_HOLD]));
+  endtask
+
+  task automatic test_backlog();
+    int e;
+    real start;
+    logic [31:0] value;
+
+    config_defaults();
+    use_destinations(3);
+    config_assign_length = 1;
+    assign_table[0] = 1;
+    model_reset();
+    first_limit[1] = 0;
+    first_limit[2] = 0;
+
+    // 1,824-byte events, two frames each at MTU 1500
+    for (int i = 0; i < 8; i++) begin
+      e = model.new_event(i);
+      sized_event(e, i + 300, 100);
+      event_spacing[e] = 10000.0;
+    end
+
+    bring_up();
+    register_read(REG_THROTTLE_DEFERRED, value);
+    check(value == 32'd48, $sformatf("THROTTLE_DEFERRED reset value %0d", value));
+
+    // destination 1 has no credit, so its events wait in the store below the level
+    register_write(REG_THROTTLE_DEFERRED, 32'd100);
+    issue_events(0, 3);
+    check(frames_of(1) == 8, $sformatf("destination 1 has %0d frames, 8 planned", frames_of(1)));
+    wait_deferred(4);
+    expect_throttle(0, 0, "4 deferred events below the level 100");
+
+    // the level written below the backlog asserts the throttle, and the hold keeps it after the
+    // level goes back up
+    register_write(REG_THROTTLE_DEFERRED, 32'd4);
+    expect_throttle(1, 1, "4 deferred events at the level 4");
+    register_write(REG_THROTTLE_DEFERRED, 32'd100);
+    expect_throttle(0, 1, "4 deferred events below the level 100 again");
+
+    // credit lets the cursor catch up, and the throttle falls once it has
+    send_credit(1, 32'd1000);
+    wait_deferred(0);
+    expect_throttle(0, 0, "every deferred frame fetched");
+    start = $realtime;
+    while (fresh_seen[1] != 8 && $realtime - start < 100000.0) #(1000.0);
+    check(fresh_seen[1] == 8, $sformatf("destination 1 got %0d of 8 frames", fresh_seen[1]));
+
+    // New events go to destination 2, which has no credit. One and two events stay below the
+    // level 3, and the third brings the backlog to it exactly.
+    assign_table[0] = 2;
+    register_write(REG_ASSIGN_BASE, 32'd2);
+    register_write(REG_THROTTLE_DEFERRED, 32'd3);
+    issue_events(4, 4);
+    wait_deferred(1);
+    expect_throttle(0, 0, "1 deferred event below the level 3");
+    issue_events(5, 5);
+    wait_deferred(2);
+    expect_throttle(0, 0, "2 deferred events below the level 3");
+    issue_events(6, 6);
+    wait_deferred(3);
+    expect_throttle(1, 1, "3 deferred events at the level 3");
+    register_read(REG_INTERRUPT_STATUS, value);
+    check(value[2], $sformatf("INTERRUPT_STATUS %b shows the throttle", value[4:0]));
+    register_write(REG_INTERRUPT_STATUS, value);
+
+    send_credit(2, 32'd1000);
+    wait_deferred(0);
+    expect_throttle(0, 0, "destination 2 caught up");
+    check(deferred_crossings >= 2, $sformatf("the deferred events reached their level %0d times", deferred_crossings));
+
+    // a last event on the direct path, then every frame and counter against the model
+    issue_events(7, 7);
+    wait_recovered(200000.0);
+    finish_traffic(100000.0, 1);
+    check(counters[COUNT_FRAME_DEFERRED] == 14, $sformatf("frames deferred %0d, 14 expected",
+                                                         counters[COUNT_FRAME_DEFERRED]));
+    check_resend_counters();
+    wait_index_empty(100000.0);
+  endtask
+
   // Test selection and time-out
   bit tests_ready, test_known;
-  string test_names [19] = '{"smoke", "drift", "errors", "largest", "wrap", "resets", "mtu576", "resend", "release",
+  string test_names [20] = '{"smoke", "drift", "errors", "largest", "wrap", "resets", "mtu576", "resend", "release",
                             "credit", "deferral", "status", "sram_reset", "outage", "dr4", "epoch", "disable", "egress",
-                            "first_cycle"};
+                            "first_cycle", "backlog"};
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
@@ -2242,6 +2379,14 @@ module tb_top #(
     end
   end
 
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "backlog") begin
+      test_backlog();
+      finish_test();
+    end
+  end
 
   initial begin
     #1;

@@ -30,6 +30,7 @@ module host_regs_tb #(
   logic [31:0] status = '0;
   logic [12:0] index_used = 13'd1234;
   logic [STORE_ADDR_W:0] store_used = 22'h2A_5A5A;
+  logic [DEFERRED_W-1:0] deferred_events = 13'h0C3A;
   logic [31:0] resume_event = 32'hDEAD_0001;
   logic [31:0] outage_cycles = 32'h0000_BEEF;
   logic [LINKS-1:0][6:0] delay_tap;
@@ -47,7 +48,7 @@ module host_regs_tb #(
     .config_out, .table_write_valid, .table_write,
     .full_reset_request, .sram_reset_request, .link_reset_request, .tx_reset_request, .rx_reset_request,
     .host_interrupt_n,
-    .status, .index_used, .store_used, .resume_event, .outage_cycles, .delay_tap,
+    .status, .index_used, .store_used, .deferred_events, .resume_event, .outage_cycles, .delay_tap,
     .link_aligned, .link_wait_set,
     .count_pulses
   );
@@ -268,6 +269,7 @@ module host_regs_tb #(
     expect_register(REG_UDP_PORTS, 32'hC000_C001, "UDP_PORTS");
     expect_register(REG_RUN_EPOCH, 1, "RUN_EPOCH after the first reset");
     expect_register(REG_DEAD_LINK, 2, "DEAD_LINK");
+    expect_register(REG_THROTTLE_DEFERRED, 48, "THROTTLE_DEFERRED");
     expect_register(REG_INTERRUPT_STATUS, 0, "INTERRUPT_STATUS");
     expect_register(REG_INTERRUPT_ENABLE, 0, "INTERRUPT_ENABLE");
     expect_register(REG_MDIO, 0, "MDIO");
@@ -278,7 +280,8 @@ module host_regs_tb #(
     expect_register(16'h07FF, 0, "unmapped register");
     check(config_out.mtu == 1500 && config_out.assign_length == 1 && config_out.link_enable == 16'hFFFF &&
           config_out.fragment_timeout == 7500 && config_out.control_udp_port == 16'hC001 &&
-          config_out.data_udp_port == 16'hC000 && config_out.run_epoch == 1 && !config_out.run_enable,
+          config_out.data_udp_port == 16'hC000 && config_out.run_epoch == 1 && !config_out.run_enable &&
+          config_out.throttle_deferred_level == 48,
           "config_out reset values");
 
     // read-only inputs
@@ -286,6 +289,7 @@ module host_regs_tb #(
     expect_register(REG_STATUS, 32'h0001_2345, "STATUS");
     expect_register(REG_INDEX_USED, 1234, "INDEX_USED");
     expect_register(REG_STORE_USED, 32'h2A_5A5A, "STORE_USED");
+    expect_register(REG_DEFERRED_EVENTS, 32'h0C3A, "DEFERRED_EVENTS");
     expect_register(REG_RESUME_EVENT, 32'hDEAD_0001, "RESUME_EVENT");
     expect_register(REG_OUTAGE_CYCLES, 32'hBEEF, "OUTAGE_CYCLES");
     qspi_read(REG_DELAY_TAP_BASE, 16, got);
@@ -316,6 +320,11 @@ module host_regs_tb #(
     write1(REG_THROTTLE_STORE, 1000);
     expect_register(REG_THROTTLE_STORE, 1000, "THROTTLE_STORE");
     check(config_out.throttle_store_level == 1000, "config_out throttle level");
+    write1(REG_THROTTLE_DEFERRED, 32'hFFFF_FFFF);
+    expect_register(REG_THROTTLE_DEFERRED, 32'h1FFF, "THROTTLE_DEFERRED keeps its 13 bits");
+    write1(REG_THROTTLE_DEFERRED, 40);
+    expect_register(REG_THROTTLE_DEFERRED, 40, "THROTTLE_DEFERRED");
+    check(config_out.throttle_deferred_level == 40, "config_out deferred throttle level");
     write1(REG_REALIGN_TIMEOUT, 32'hFFFF_FFFF);
     expect_register(REG_REALIGN_TIMEOUT, 32'hFF_FFFF, "REALIGN_TIMEOUT keeps its 24 bits");
     write1(REG_STALL_STORE, 32'hFFFF_FFFF);
@@ -624,6 +633,7 @@ module host_regs_tb #(
     expect_register(REG_RUN_EPOCH, 2, "RUN_EPOCH after a second reset");
     expect_register(REG_REFUSED_WRITE, 0, "REFUSED_WRITE cleared by the core reset");
     expect_register(REG_MTU, 1500, "MTU back to its reset value");
+    expect_register(REG_THROTTLE_DEFERRED, 48, "THROTTLE_DEFERRED back to its reset value");
     check(config_out.run_epoch == 2, "config_out run epoch");
     qspi_read(16'h0100 + 4 * 9, 4, got);
     check(got[0] == 0 && got[1] == 0 && got[2] == 0 && got[3] == 0, "destination 9 reads 0 after reset");

@@ -16,18 +16,20 @@ verilator --lint-only -Wall tb/unit/host_regs/lint.vlt $files --top-module host_
 verilator --lint-only -Wall -GRESET_COPIES=1 tb/unit/host_regs/lint.vlt $files --top-module host_regs
 
 # The copies variant builds on one core beside the main build, unoptimized, because its build
-# takes far longer than its run.
+# takes far longer than its run. Both keep each C++ function whole (--output-split-cfuncs 0),
+# because Verilator 5.046 can split the testbench's initial block between a fork and its join
+# and then fails to compile its own output.
 rm -f "$copies_out/run.log"
 (
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 1 \
-    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -GRESET_COPIES=1 --Mdir "$copies_out" \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -GRESET_COPIES=1 --output-split-cfuncs 0 --Mdir "$copies_out" \
     --top-module host_regs_tb "${cover[@]}" $files tb/unit/host_regs/host_regs_tb.sv >"$copies_out/build.log" 2>&1 || exit 1
   "$copies_out/Vhost_regs_tb" ${COVERAGE_DIR:+"+verilator+coverage+file+$COVERAGE_DIR/host_regs_copies.dat"} >"$copies_out/run.log" 2>&1
 ) &
 copies=$!
 trap wait EXIT
 
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out/verilator" \
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 --output-split-cfuncs 0 --Mdir "$out/verilator" \
   --top-module host_regs_tb "${cover[@]}" $files tb/unit/host_regs/host_regs_tb.sv \
   >"$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 "$out/verilator/Vhost_regs_tb" ${COVERAGE_DIR:+"+verilator+coverage+file+$COVERAGE_DIR/host_regs.dat"} | tee "$out/run.log" | grep -v "^- "

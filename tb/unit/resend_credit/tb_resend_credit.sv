@@ -113,6 +113,7 @@ module tb_resend_credit;
   frame_class_t service_class;
 
   logic throttle_level = 0, throttle_hold;
+  logic [DEFERRED_W-1:0] deferred_events;
   logic count_message_dropped;
   logic [7:0] count_pulses;
 
@@ -353,6 +354,14 @@ module tb_resend_credit;
     foreach (deferred_all[i])
         if (deferred_all[i].claimed && !deferred_all[i].completed && deferred_all[i].port == port) count++;
     return count;
+  endfunction
+
+  // events with deferred frames that no fetch or skip has passed yet
+  function automatic int unfetched_events();
+    bit seen [logic [31:0]];
+    foreach (deferred_all[i])
+      if (!deferred_all[i].claimed && !deferred_all[i].lost_pass) seen[deferred_all[i].esn] = 1;
+    return seen.num();
   endfunction
 
   function automatic int deferred_count(input int d);
@@ -1495,6 +1504,9 @@ module tb_resend_credit;
     for (int d = 0; d < DESTINATIONS; d++)
       if (!(d inside {in_use}) && direct_allowed[d]) others_low = 0;
     check(others_low, "direct_allowed high for a destination never written");
+    check(deferred_events == DEFERRED_W'(unfetched_events()),
+          $sformatf("deferred_events %0d, %0d events with deferred frames not fetched", deferred_events,
+                    unfetched_events()));
     check(pulse_total[2] == expected_pulse[2], $sformatf("count 122 (resent sent) %0d, frames %0d", pulse_total[2], expected_pulse[2]));
     check(pulse_total[3] == expected_pulse[3], $sformatf("count 123 (deferred) %0d, frames %0d", pulse_total[3], expected_pulse[3]));
     check(pulse_total[4] == expected_pulse[4], $sformatf("count 124 (deferred sent) %0d, frames %0d", pulse_total[4], expected_pulse[4]));

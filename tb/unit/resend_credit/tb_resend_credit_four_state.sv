@@ -41,6 +41,7 @@ module tb_resend_credit_four_state;
   frame_meta_t service_meta;
   frame_class_t service_class;
   logic [7:0] count_pulses;
+  logic [DEFERRED_W-1:0] deferred_events;
 
   resend_credit dut (
     .clk, .reset, .config_in, .table_write_valid, .table_write,
@@ -59,7 +60,7 @@ module tb_resend_credit_four_state;
     .framer_frame_valid(1'b0), .framer_frame_ready, .framer_frame_data('0), .framer_frame_last(1'b0),
     .framer_frame_meta('0), .framer_frame_resend(1'b0),
     .service_valid, .service_ready(1'b1), .service_data, .service_last, .service_meta, .service_class,
-    .throttle_level(1'b0), .throttle_hold, .count_message_dropped, .count_pulses);
+    .throttle_level(1'b0), .throttle_hold, .deferred_events, .count_message_dropped, .count_pulses);
 
   initial begin
     config_in = '0;
@@ -86,7 +87,8 @@ module tb_resend_credit_four_state;
               $isunknown(read_done_valid) || $isunknown(read_fail_valid) || $isunknown(release_valid) ||
               $isunknown(skip_valid) || $isunknown(resend_valid) || $isunknown(deferred_valid) ||
               $isunknown(completion_ready) || $isunknown(framer_frame_ready) || $isunknown(service_valid) ||
-              $isunknown(throttle_hold) || $isunknown(count_message_dropped) || $isunknown(count_pulses)),
+              $isunknown(throttle_hold) || $isunknown(deferred_events) || $isunknown(count_message_dropped) ||
+              $isunknown(count_pulses)),
             "control output unknown");
       if (lookup_valid === 1'b1) check(!$isunknown({lookup_mode, lookup_esn, lookup_destination}), "lookup fields unknown");
       if (release_valid === 1'b1) check(!$isunknown({release_mark, release_force, release_esn, release_destination}),

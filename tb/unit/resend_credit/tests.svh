@@ -909,6 +909,9 @@
     wait_messages();
     build_event(20, 3, 576, e0);
     idle(50);
+    check(deferred_events == DEFERRED_W'(unfetched_events()) && deferred_events != '0,
+          $sformatf("deferred_events %0d, %0d events with deferred frames not fetched", deferred_events,
+                    unfetched_events()));
     throttle_level = 1;
     idle(10);
     check(throttle_hold, "throttle not held with deferred frames");
@@ -933,6 +936,7 @@
       waited++;
     end
     check(!throttle_hold, "throttle hold stayed with every cursor caught up");
+    check(deferred_events == '0, $sformatf("deferred_events %0d with every cursor caught up", deferred_events));
     end_test();
   endtask
 
