@@ -28,10 +28,11 @@ pins:
 	bash tools/test_check_pins.sh
 
 # the run summary's hold and completeness checks, shown failing on a hold hazard and cut logs,
-# and the coverage check on its bad inputs
+# the coverage check on its bad inputs, and the floorplan's control-set check and stall stop
 flowcheck:
 	bash tools/test_pnr_summary.sh
 	bash tools/test_coverage_check.sh
+	bash tools/test_floorplan.sh
 
 unit:
 	bash tb/run_units.sh

@@ -5,6 +5,7 @@ import re
 
 CLOCK_PORTS = ("CLK", "CLKA", "CLKB", "WCK")
 SITE_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
+FLIP_FLOPS_PER_TILE = 8
 
 
 def read_map(path):
@@ -80,6 +81,27 @@ def slice_groups():
     return groups
 
 
+# The eight flip-flops of a logic tile share one clock and one LSR net, with the same inversion of
+# each and the same LSR mode, so every such control set takes whole tiles of its own, however
+# few flip-flops it has.
+def control_set(cell):
+    def net(port):
+        if port in cell.ports and cell.ports[port].net is not None:
+            return cell.ports[port].net.name
+        return None
+
+    def param(key, default):
+        return str(cell.params[key]).strip() if key in cell.params else default
+
+    return (net("CLK"), net("LSR"), param("CLKMUX", "CLK") in ("INV", "0"), param("LSRMUX", "LSR") == "INV",
+            param("SRMODE", "LSR_OVER_CE") == "ASYNC")
+
+
+def control_set_tiles(cells):
+    counts = collections.Counter(control_set(cell) for cell in cells)
+    return len(counts), sum(-(-count // FLIP_FLOPS_PER_TILE) for count in counts.values())
+
+
 path = os.environ.get("FLOORPLAN", "flow/floorplan.txt")
 boxes, rules = read_map(path)
 
@@ -89,9 +111,11 @@ for region, region_boxes in boxes.items():
 
 sites = collections.defaultdict(collections.Counter)
 tile_regions = {}
+device_sites = collections.Counter()
 for bel in ctx.getBels():
     location = ctx.getBelLocation(bel)
     kind = str(ctx.getBelType(bel))
+    device_sites[kind] += 1
     for region, region_boxes in boxes.items():
         inside = [x0 <= location.x <= x1 and y0 <= location.y <= y1 for x0, y0, x1, y1 in region_boxes]
         if not any(inside):
@@ -119,6 +143,7 @@ for members in slice_groups().values():
             choice[member] = min(rules_found)
 
 used = collections.defaultdict(collections.Counter)
+flip_flops = collections.defaultdict(list)
 for name, rule in choice.items():
     cell = ctx.cells[name]
     if cell.bel is not None:
@@ -126,13 +151,29 @@ for name, rule in choice.items():
     region = rules[rule][0]
     ctx.constrainCellToRegion(name, region)
     used[region][cell.type] += 1
+    if cell.type == "TRELLIS_FF":
+        flip_flops[region].append(cell)
 
-report = [f"floorplan {path}: {sum(sum(count.values()) for count in used.values())} cells in {len(used)} regions, "
-          f"{joined} slice groups moved whole into one region"]
+# Tiles taken by control sets, counted as a site type of its own
+for region in boxes:
+    sites[region]["tiles"] = sites[region]["TRELLIS_FF"] // FLIP_FLOPS_PER_TILE
+    used[region]["tiles"] = control_set_tiles(flip_flops[region])[1]
+
+cell_count, all_flip_flops = 0, []
+for _, cell in ctx.cells:
+    cell_count += 1
+    if cell.type == "TRELLIS_FF":
+        all_flip_flops.append(cell)
+device_sets, device_tiles = control_set_tiles(all_flip_flops)
+logic_tiles = device_sites["TRELLIS_FF"] // FLIP_FLOPS_PER_TILE
+report = [f"floorplan {path}: {sum(used[region][kind] for region in used for kind in SITE_TYPES)} cells in "
+          f"{len(used)} regions, {joined} slice groups moved whole into one region",
+          f"  device       {cell_count} cells, {len(all_flip_flops)} flip-flops in {device_sets} control sets, "
+          f"which take at least {device_tiles} of {logic_tiles} logic tiles"]
 overfull = []
 for region in boxes:
     parts = []
-    for kind in SITE_TYPES:
+    for kind in SITE_TYPES + ("tiles",):
         if used[region][kind]:
             parts.append(f"{kind} {used[region][kind]}/{sites[region][kind]}")
             if used[region][kind] > (1.0 if kind == "DP16KD" else 0.6) * sites[region][kind]:
@@ -141,7 +182,7 @@ for region in boxes:
 # Overlapping regions share their sites. Each region's cells are taken as spread evenly over its
 # boxes, and the shares of every region over a tile are summed, so that the overlap of several
 # regions is held to the same limit as one region.
-for kind in ("TRELLIS_COMB", "TRELLIS_FF"):
+for kind in ("TRELLIS_COMB", "TRELLIS_FF", "tiles"):
     worst, worst_tile = 0.0, None
     for tile, regions in tile_regions.items():
         share = sum(used[region][kind] / sites[region][kind] for region in regions if sites[region][kind])
@@ -156,5 +197,6 @@ print("\n".join(report), flush=True)
 if os.environ.get("FLOORPLAN_REPORT"):
     open(os.environ["FLOORPLAN_REPORT"], "w").write("\n".join(report) + "\n")
 if overfull:
-    raise SystemExit("floorplan: regions too full for HeAP (logic above 60%, block RAM above 100%): " +
+    raise SystemExit("floorplan: regions too full for HeAP (logic or control-set tiles above 60%, "
+                     "block RAM above 100%): " +
                      ", ".join(overfull))
