@@ -76,7 +76,8 @@ legal site only in a window around where spreading left each cell. A first map w
 region of the table above, in tighter boxes and with the link regions 72% full, did not finish a
 single placer iteration in 15 minutes, where an unconstrained run takes about a minute per
 iteration. flow/floorplan.py therefore stops with an error when a region is above 60% of its
-logic sites or above its block RAM sites.
+logic sites or above its block RAM sites, and above 60% of its tiles in the count of control sets
+given below.
 
 Overlapping regions share their sites, so the script also spreads each region's cells evenly over
 its boxes, sums the shares of every region over each tile, and holds the worst tile to the same
@@ -92,18 +93,78 @@ synchronizer of the link clock monitor), which is the fill of the whole device r
 map. The script prints the use of every region and the worst tile, and flow/pnr.sh keeps the
 report as floorplan.txt in the run folder and outlines the boxes in placement.png.
 
-With the same map, HeAP legalised seeds 1 and 3 to 6 of 8423e85 but stopped on seed 2 (a
-flip-flop of port 4's transmitter), and legalised seeds 1 and 4 to 7 of 0b6c57c but stopped on
-seed 3 (a flip-flop of link 10's parser). Neither cell is in a region. The static placer
-legalised seeds 5 and 7 of both netlists and stayed in its final legalisation on seeds 2, 3, 6
-and 8 of 8423e85. The committed seed is therefore one that legalises on the current netlist
-(runs/pnr_8423e85.rst, runs/pnr_0b6c57c.rst).
+Legalisation
+------------
 
-HeAP gives up on a cell after max(10,000, n^2 / 8) attempts, n being the number of cells.
-nextpnr 0.11.1 computes n^2 in a 32-bit int, which wraps at this design's size: the netlist of
-15c54e7 got the floor of 10,000, and that of 9c0af05 got 26.9 million, so a cell without a legal
-site stalled the placer for hours instead of stopping it. flow/pnr.sh passes a divisor of
-1,000,000, which brings the limit back to 10,000 attempts.
+After every solve and spread, HeAP's strict legaliser gives each cell a legal bel. It takes the
+cells one at a time, picks random tiles in a square around the cell's spread position and tries
+the bels of the cell's type there. The square grows by one tile after 10(r + 1) picks at radius
+r, so radius r is reached after 5r(r + 1) picks: 44 tiles after 9,900 picks, 65 after 21,450 and
+the whole die (126) after 80,010. A region clamps the square to its box. The legaliser takes a
+bel that holds another cell, which then goes back into the queue, only once the radius is beyond
+a rip-up radius, or in a random tie-break of one bel in 2,000. The rip-up radius starts at 2
+tiles and doubles each time the legaliser has handled as many cells as it places (71,804 at
+0b6c57c), up to the whole die. The static placer's legaliser works the same way, but without an
+attempt limit, and its rip-up radius goes to the whole die after the first pass.
+
+For flip-flops the tile is what counts. The eight flip-flops of a logic tile share their clock
+and LSR nets, the inversion of each and the LSR mode, so a flip-flop can only go to a tile with
+no flip-flop or with flip-flops of its own control set. After packing, 0b6c57c has 45,618
+flip-flops in 756 control sets, which need at least 6,136 of the 10,455 logic tiles. In the
+synthesized netlist 154 sets are a single flip-flop (a register with a synchronous clear of its
+own, for example) and 297 have two to seven. Every finished placement of 0b6c57c has flip-flops
+in 10,254 to 10,259 tiles, since most flip-flops follow the LUT on their input and LUTs fill
+76.7% of the sites. A flip-flop of a small control set therefore seldom finds a free tile, and
+most often gets one by ripping up a lone flip-flop of another set.
+
+With the 10,000-attempt limit that flow/pnr.sh used to set, HeAP legalised seeds 1 and 3 to 6 of
+8423e85 and 1 and 4 to 7 of 0b6c57c, and the static placer seeds 5 and 7 of both netlists
+(runs/pnr_8423e85.rst, runs/pnr_0b6c57c.rst). HeAP seed 3 of 0b6c57c shows how the other seeds
+stopped (runs/legalise_0b6c57c.rst). Its first legaliser pass handled 359,200 cells: the 196 block
+RAMs on 208 sites ripped each other up about 840 times each, and a flip-flop of a set below eight
+was handled 116 to 217 times on average, against 7 for one of a large set. The rip-up radius had
+thus doubled five times, to 64 tiles, when link 10's ``packed_word`` register 63 came up. Its set
+of eight (the word's synchronous clear) had no free tile within 44 tiles, and 10,000 attempts
+could not reach radius 65, where it could have ripped one up. Seed 2 of 8423e85 stopped on port
+4's ``next_limit`` register the same way inside the mac4_tx box, a set of one flip-flop. The
+static placer's stalls of 20 to 30 minutes on four seeds of 8423e85 are the end state of the same
+search, where a cell without a free tile anywhere displaces another only through the tie-break,
+and that cell must do the same.
+
+Attempt limit
+-------------
+
+``--placer-heap-cell-placement-timeout N`` sets HeAP's limit to max(10,000, n^2 / N), n being the
+number of cells after packing. nextpnr 0.11.1 computes n^2 in a 32-bit int, which wraps. For
+0b6c57c (n = 111,187) and 8423e85 (n = 112,243) it wraps negative, so every N above 0 gives
+10,000 attempts, and 0 or less takes the limit away. No limit in between can be set on these
+netlists. The older divisor of 1,000,000 in flow/pnr.sh was meant to undo the wrap at 9c0af05,
+where n^2 / 8 came out at 26.9 million.
+
+flow/pnr.sh therefore passes 0, so every cell that has a site gets one, and two checks take the
+place of the limit:
+
+- flow/floorplan.py counts the tiles that the control sets of each region's flip-flops need and
+  holds them to 60% of the region's tiles, like its logic sites, before placement starts. It
+  also prints the device's count (756 sets, 6,136 tiles at 0b6c57c).
+- flow/pnr.sh stops nextpnr when its log has been silent for ``LEGALISE_LIMIT`` seconds (900 by
+  default) before the annealing refinement. A legaliser that searches without end writes
+  nothing, while the longest silence seen in a placement that legalised is the first HeAP pass
+  of seed 3, 233 s on a loaded machine (the static placer's final legalisation took 87 s on
+  seed 3). Static seed 2 of 8423e85 was stopped this way 901 s into its final legalisation.
+
+tools/test_floorplan.sh runs both in CI (make flowcheck). A test design with 32 flip-flops of 32
+control sets is placed in a region of 40 tiles, which floorplan.py refuses (80%) although its
+flip-flop and LUT sites are at 10% and 22%, and in one of 80 tiles, where nextpnr puts each
+register in a tile of its own. A stand-in for nextpnr that stays silent after starting its
+legaliser is stopped by pnr.sh, and one that keeps writing is left to finish. Each check fails
+on the script without it. In 24 tiles the same design cannot be placed at all: nextpnr stopped in
+seconds with the 10,000-attempt limit, was still searching after 180 s without one, and is now
+refused before placement.
+
+Without the limit, seeds that legalised before place exactly as they did, since the limit only
+ends a search. Seed 3 legalises and its HeAP passes take 602 s, of which 464 s legalisation,
+against 337 to 496 s and 223 to 341 s for the seeds that legalised with the limit.
 
 Block RAM output registers
 --------------------------
@@ -147,6 +208,34 @@ Cells                             2 DP16KD, 108 LUT, 228 FF     2 DP16KD, 27 LUT
 Clock to output of the RAM        5.05 ns                       0.86 ns
 fmax out of context (seed 1)      157.9 MHz                     208.0 MHz
 ================================  ============================  ============================
+
+Block RAM headroom
+------------------
+
+The field upgrade grows the credit engine (the resend and credit unit), the packet index and the
+port scheduler by up to a tenth on the same floorplan. tools/unit_utilization.py on the netlist
+of 0b6c57c counts their block RAMs:
+
+======================  ======  ================================================
+Unit                    DP16KD  Memories
+======================  ======  ================================================
+resend and credit       13      info 3, link 4, queue 3, credit limit 1,
+                                handed count 1, notice table 1
+packet index            22      entries 18, destinations 2, lost queue 1,
+                                newest 1
+port scheduler          24      six port queues of 512 x 144, 4 each
+three units             59
+whole design            196     of 208
+======================  ======  ================================================
+
+We count the whole resend and credit unit, of which rtl/credit_engine.sv itself holds the credit
+limit and handed count blocks. A tenth of 59 is 5.9, so growth spread evenly over the three units takes 6 more DP16KD and leaves
+6 of the 208. Block RAM grows by whole blocks per memory, though. If every one of the 16 memories
+needs one block more, the three units take 75 and the design 212, four more than the device has.
+The scheduler's queues use the full 144 bits of their four 512 x 36 blocks, so a tenth more
+width needs a fifth block in each (6 more), and a tenth more depth (563 words) moves them to the
+1,024 x 18 aspect with eight blocks each (24 more). The upgrade therefore fits in block RAM only
+if its growth is in width that the present blocks have spare, or adds at most 12 blocks in all.
 
 Hold in the run summary
 -----------------------
