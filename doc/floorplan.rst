@@ -109,7 +109,8 @@ attempt limit, and its rip-up radius goes to the whole die after the first pass.
 
 For flip-flops the tile is what counts. The eight flip-flops of a logic tile share their clock
 and LSR nets, the inversion of each and the LSR mode, so a flip-flop can only go to a tile with
-no flip-flop or with flip-flops of its own control set. After packing, 0b6c57c has 45,618
+no flip-flop or with flip-flops of its own control set. The clock enable is shared only by the
+two flip-flops of a slice. After packing, 0b6c57c has 45,618
 flip-flops in 756 control sets, which need at least 6,136 of the 10,455 logic tiles. In the
 synthesized netlist 154 sets are a single flip-flop (a register with a synchronous clear of its
 own, for example) and 297 have two to seven. Every finished placement of 0b6c57c has flip-flops
@@ -123,11 +124,12 @@ With the 10,000-attempt limit that flow/pnr.sh used to set, HeAP legalised seeds
 stopped (runs/legalise_0b6c57c.rst). Its first legaliser pass handled 359,200 cells: the 196 block
 RAMs on 208 sites ripped each other up about 840 times each, and a flip-flop of a set below eight
 was handled 116 to 217 times on average, against 7 for one of a large set. The rip-up radius had
-thus doubled five times, to 64 tiles, when link 10's ``packed_word`` register 63 came up. Its set
-of eight (the word's synchronous clear) had no free tile within 44 tiles, and 10,000 attempts
-could not reach radius 65, where it could have ripped one up. Seed 2 of 8423e85 stopped on port
-4's ``next_limit`` register the same way inside the mac4_tx box, a set of one flip-flop. The
-static placer's stalls of 20 to 30 minutes on four seeds of 8423e85 are the end state of the same
+thus doubled five times, to 64 tiles, when link 10's ``packed_word`` register 63 came up. Its
+10,000 attempts found no tile within 44 tiles that was free or held only its own set of eight
+(the word's synchronous clear), and radius 65, where it could have ripped one up, was out of
+reach. Seed 2 of 8423e85 stopped on port 4's ``next_limit`` register the same way inside the
+mac4_tx box, a set of one flip-flop. As far as the source and the silent logs show, the static
+placer's stalls of 20 to 30 minutes on four seeds of 8423e85 are the end state of the same
 search, where a cell without a free tile anywhere displaces another only through the tie-break,
 and that cell must do the same.
 
@@ -163,8 +165,10 @@ seconds with the 10,000-attempt limit, was still searching after 180 s without o
 refused before placement.
 
 Without the limit, seeds that legalised before place exactly as they did, since the limit only
-ends a search. Seed 3 legalises and its HeAP passes take 602 s, of which 464 s legalisation,
-against 337 to 496 s and 223 to 341 s for the seeds that legalised with the limit.
+ends a search, and seed 5 put every cell on the bel of its routed run. Seed 3 legalises, and its
+HeAP passes take 602 s, of which 464 s legalisation, against 337 to 496 s and 223 to 341 s for
+the seeds that legalised with the limit (runs/legalise_0b6c57c.rst). Seed 2 of 8423e85 places
+too.
 
 Block RAM output registers
 --------------------------
@@ -214,7 +218,7 @@ Block RAM headroom
 
 The field upgrade grows the credit engine (the resend and credit unit), the packet index and the
 port scheduler by up to a tenth on the same floorplan. tools/unit_utilization.py on the netlist
-of 0b6c57c counts their block RAMs:
+of 0b6c57c counts their block RAMs, and the cell names give the memories:
 
 ======================  ======  ================================================
 Unit                    DP16KD  Memories
@@ -229,8 +233,9 @@ whole design            196     of 208
 ======================  ======  ================================================
 
 We count the whole resend and credit unit, of which rtl/credit_engine.sv itself holds the credit
-limit and handed count blocks. A tenth of 59 is 5.9, so growth spread evenly over the three units takes 6 more DP16KD and leaves
-6 of the 208. Block RAM grows by whole blocks per memory, though. If every one of the 16 memories
+limit and handed count blocks. A tenth of 59 is 5.9, so growth spread evenly over the three
+units takes 6 more DP16KD and leaves 6 of the 208. Block RAM grows by whole blocks per memory,
+though. If every one of the 16 memories
 needs one block more, the three units take 75 and the design 212, four more than the device has.
 The scheduler's queues use the full 144 bits of their four 512 x 36 blocks, so a tenth more
 width needs a fifth block in each (6 more), and a tenth more depth (563 words) moves them to the

@@ -5,9 +5,7 @@ HeAP seed 3 of the 0b6c57c netlist stopped in its first placer iteration, as in
 runs/pnr_0b6c57c.rst::
 
     Info: Running main analytical placer, max placement attempts per cell = 10000.
-    ERROR: Unable to find legal placement for cell 'g_link[10].receiver.receiver.parser.
-    packed_word_TRELLIS_FF_Q_63' of type 'TRELLIS_FF' after 10001 attempts, check constraints
-    and utilisation.
+    ERROR: Unable to find legal placement for cell 'g_link[10].receiver.receiver.parser.packed_word_TRELLIS_FF_Q_63' of type 'TRELLIS_FF' after 10001 attempts, [...]
 
 We placed the same netlist (the one runs/pnr_0b6c57c.rst routed) with nextpnr-ecp5 0.11.1, the
 floorplan of flow/floorplan.txt and constraints/evb_top.lpf, placement only (``--no-route``),
@@ -20,15 +18,16 @@ Cause
 The legaliser's first pass handled 359,200 cells for the 71,804 it places. Block RAMs made up
 140,592 of them (196 on 208 sites rip each other up), flip-flops 179,139 and LUTs 39,469. By
 control set, a flip-flop of a single-flip-flop set was handled 217 times on average, one of a
-set of two to seven 116 times, of 8 to 31 25 times and of a larger set 7 times. The pass rips
-up placed cells only beyond a rip-up radius that doubles every 71,805 cells handled, so it had
-reached 64 tiles at cell 359,025. The parser register came up at cell 359,200, the first time
-it was tried. Its control set (the link clock and the synchronous clear ``started`` on LSR) has
-eight flip-flops. Its 10,000 attempts, which reach 44 tiles from its spread position, found no
-bel in a tile that was free of flip-flops or held only its own set, and radius 65, where it could
-have ripped one up, is 21,450 picks away. doc/floorplan.rst gives the legaliser's rules and the control-set counts
-(756 sets after packing, at least 6,136 of the 10,455 logic tiles, and 10,254 to 10,259 tiles
-holding flip-flops in every finished placement).
+set of two to seven 116 times, of 8 to 31 25 times and of a larger set 7 times. Apart from a
+rare tie-break, the pass rips up placed cells only beyond a rip-up radius that doubles every
+71,805 cells handled, so it had reached 64 tiles at cell 359,025. The parser register came up at
+cell 359,200, the first time it was tried. Its control set (the link clock and the synchronous
+clear ``started`` on LSR) has eight flip-flops. Its 10,000 attempts, which reach 44 tiles from
+its spread position, found no bel in a tile that was free of flip-flops or held only its own
+set, and radius 65, where it could have ripped one up, is 21,450 picks away. doc/floorplan.rst
+gives the legaliser's rules and the control-set counts (756 sets after packing, at least 6,136 of
+the 10,455 logic tiles, and 10,254 to 10,259 tiles holding flip-flops in every finished
+placement).
 
 The attempt limit cannot be raised with its option on this netlist. nextpnr computes max(10,000,
 n^2 / N) with n^2 in a 32-bit int, and n = 111,187 wraps to -522,352,919, so every divisor N
@@ -63,6 +62,8 @@ static 2                             legalised, 810 s in all
 static 3                             legalised, 910 s in all
 static 3, flow/pnr.sh at e30fca2     legalised, 87 s from ``Strict legalising 72037 cells...``
                                      to its end, the longest silence of the run
+HeAP 2 of 8423e85, flow/pnr.sh       placed, 18 HeAP iterations in 445 s (legalisation 291 s,
+at e30fca2                           first iteration 80 s)
 static 2 of 8423e85, flow/pnr.sh     stopped by pnr.sh 901 s into its final legalisation, the
 at e30fca2                           stall of runs/pnr_8423e85.rst
 ===================================  ==========================================================
@@ -70,7 +71,8 @@ at e30fca2                           stall of runs/pnr_8423e85.rst
 The HeAP times of seed 3 are above the 337 to 496 s of the seeds that legalised with the limit,
 most of it in the first pass, and the machine was more loaded than in those runs (up to 24 jobs
 on 15 cores), so the times compare only roughly. Seeds that legalised with the limit place the
-same without it, as seed 5 shows, so their routed results stand.
+same without it, as seed 5 shows, so their routed results should stand, though no routing was
+repeated.
 
 tools/test_floorplan.sh (13 checks, make flowcheck) passes at e30fca2. With flow/floorplan.py of
 4481f1c it misses the four control-set checks, and with pnr.sh's stall stop disabled the two
@@ -81,8 +83,9 @@ it was killed at 180 s, and floorplan.py at e30fca2 refuses the map (tiles 32/24
 Not run
 -------
 
-Routing of the newly placed seed 3, so its timing is not known. HeAP seed 2 of 8423e85, the
-other seed that stopped, was not placed again, and neither were static seeds 6 and 8. The
+Routing of the newly placed seeds, so their timing is not known. Static seeds 6 and 8 were not
+placed again. The
 reading that the static stalls are the end of the same search comes from nextpnr's source and the
 silent log, as the binary has no symbols to show where it spins. The nextpnr source we read is
-the project's current one, not a tagged 0.11.1, and its log messages match those of the binary.
+its current development source, not the 0.11.1 release, though its log messages match those of
+the binary.
