@@ -35,7 +35,7 @@ if [[ $floorplan != none ]]; then
   outlines=("$floorplan")
 fi
 
-rm -f "$out/pnr.log"
+rm -f "$out/pnr.log" "$out/report.json"
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "${NETLIST:-build/synth/evb_top.json}" --lpf constraints/evb_top.lpf \
   --placer "${PLACER:-heap}" --router "${ROUTER:-router1}" --seed "$seed" "${options[@]}" \
@@ -49,12 +49,13 @@ trap 'kill "$nextpnr" 2>/dev/null; exit 1' INT TERM
 limit=${LEGALISE_LIMIT:-900}
 while kill -0 "$nextpnr" 2>/dev/null; do
   sleep 5
+  kill -0 "$nextpnr" 2>/dev/null || break
   [[ -f $out/pnr.log ]] || continue
   if grep -q "^Info: Running simulated annealing placer for refinement" "$out/pnr.log"; then
     break
   fi
   if (( $(date +%s) - $(stat -c %Y "$out/pnr.log") > limit )); then
-    kill "$nextpnr"
+    kill "$nextpnr" 2>/dev/null || true
     wait "$nextpnr" || true
     echo "pnr.sh: placement stopped, nextpnr wrote nothing for $limit s after '$(tail -n 1 "$out/pnr.log")'" |
       tee -a "$out/pnr.log"

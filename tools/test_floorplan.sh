@@ -55,14 +55,18 @@ PYTHON
 )
 expect "loose map: the 32 stage registers take 32 tiles of the region" "[[ '$tiles' == 32 ]]"
 
-# A stand-in for nextpnr-ecp5 that logs up to its legaliser and then stays silent (stall) or keeps
-# writing into its annealing (progress)
+# A stand-in for nextpnr-ecp5 that logs up to its legaliser and then stays silent (stall), keeps
+# writing into its annealing (progress) or stops with an error (error)
 mkdir -p "$out/bin"
 cat >"$out/bin/nextpnr-ecp5" <<'STUB'
 #!/bin/bash
 while [[ $# -gt 0 && $1 != --log ]]; do shift; done
 log=$2
 echo "Info: Running main analytical placer." >"$log"
+if [[ $STUB_MODE == error ]]; then
+  echo "ERROR: stand-in stops" >>"$log"
+  exit 125
+fi
 if [[ $STUB_MODE == stall ]]; then
   exec sleep 67
 fi
@@ -76,7 +80,7 @@ exit 3
 STUB
 chmod +x "$out/bin/nextpnr-ecp5"
 
-for mode in stall progress; do
+for mode in stall progress error; do
   start=$(date +%s)
   STUB_MODE=$mode LEGALISE_LIMIT=3 PATH="$PWD/$out/bin:$PATH" \
     bash flow/pnr.sh 1 "$out/$mode" >"$out/$mode.out" 2>&1
@@ -90,6 +94,9 @@ expect "stalled placement: no stand-in left running" "! pgrep -f '^sleep 67$' >/
 read -r status seconds <"$out/progress.status"
 expect "placement making progress: left to finish" "grep -q '^nextpnr wrote no report (exit 3)' '$out/progress.out'"
 expect "placement making progress: annealing silence not taken as a stall" "[[ $seconds -ge 12 ]]"
+read -r status seconds <"$out/error.status"
+expect "nextpnr stopping on an error: reported at once" \
+  "[[ $status -ne 0 && $seconds -le 10 ]] && grep -q '^nextpnr wrote no report (exit 125)' '$out/error.out'"
 
 echo "test_floorplan: $passed passed, $missed wrong"
 [[ $missed -eq 0 ]]
