@@ -159,8 +159,8 @@ tools/test_floorplan.sh runs both in CI (make flowcheck). A test design with 32 
 control sets is placed in a region of 40 tiles, which floorplan.py refuses (80%) although its
 flip-flop and LUT sites are at 10% and 22%, and in one of 80 tiles, where nextpnr puts each
 register in a tile of its own. A stand-in for nextpnr that stays silent after starting its
-legaliser is stopped by pnr.sh, and one that keeps writing is left to finish. Each check fails
-on the script without it. In 24 tiles the same design cannot be placed at all: nextpnr stopped in
+legaliser is stopped by pnr.sh, one that keeps writing is left to finish, and one that stops on
+an error is reported at once. Each check fails on the script without it. In 24 tiles the same design cannot be placed at all: nextpnr stopped in
 seconds with the 10,000-attempt limit, was still searching after 180 s without one, and is now
 refused before placement.
 

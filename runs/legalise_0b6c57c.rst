@@ -74,9 +74,10 @@ on 15 cores), so the times compare only roughly. Seeds that legalised with the l
 same without it, as seed 5 shows, so their routed results should stand, though no routing was
 repeated.
 
-tools/test_floorplan.sh (13 checks, make flowcheck) passes at e30fca2. With flow/floorplan.py of
+tools/test_floorplan.sh (14 checks, make flowcheck) passes at 53e167a. With flow/floorplan.py of
 4481f1c it misses the four control-set checks, and with pnr.sh's stall stop disabled the two
-stall checks. Its test design cannot be placed at all in 24 tiles: with the 10,000-attempt limit
+stall checks. Its check of a nextpnr that stops at once found pnr.sh failing on its own kill,
+fixed at 53e167a after the runs above, which used the script of e30fca2. Its test design cannot be placed at all in 24 tiles: with the 10,000-attempt limit
 nextpnr stopped within a second of starting HeAP, without the limit it was still searching when
 it was killed at 180 s, and floorplan.py at e30fca2 refuses the map (tiles 32/24).
 
