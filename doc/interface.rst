@@ -700,16 +700,71 @@ Requests                                     Outcome
 ============================================ ===============================================================
 Release and gap report for the same ESN      The release acts first. The range sees the entry released and
 in one cycle                                 is refused with 0x01.
-Release of an event with a resend queued     Reads in flight complete and are sent. Ranges not yet started
-or in flight                                 are dropped without a notice.
+Release of an event with a resend queued or  Reads already issued complete and are sent, and so does the
+in flight                                    next packet of a range under way if its recheck came before the
+                                             release. The rest of that range and the ranges not yet started
+                                             are dropped without a notice.
 Credit update and a frame for the same       The frame is checked against the limit held before the
 destination in one cycle                     message, which is never above the new one. The new limit
                                              applies from the next cycle.
+Two credit messages for one destination in   The intake takes them in turn, and each one raises the limit
+the same cycle from two ports                only if it is serially greater, so the greater limit holds
+                                             whatever the order.
+Credit message for a destination that the    The message is judged on the destination entry as the intake
+host disables at the same time               finds it in its check, a few cycles after the last beat. A
+                                             disable that reaches the intake's copy of the table first drops
+                                             the message, which is counted in COUNTER 116, and the limit
+                                             stays. A disable written in the cycle of the check or later
+                                             leaves the message to raise the limit. The order is free. The
+                                             limit is kept while the destination is disabled and holds when
+                                             it is enabled again.
+Credit message for a disabled destination    Dropped and counted in COUNTER 116. The limit does not change.
+Disable of a destination while its frames    Frames already in a direct queue, in the framer or in a MAC
+are in flight                                still leave, since they were charged when they were handed, and
+                                             so do resend reads already issued. Frames decided after the
+                                             disable are deferred and passed without credit, queued ranges
+                                             are dropped without a notice as their turn comes, and a forced
+                                             release mark at the newest ESN built for the destination goes
+                                             to the index. No status notice is started while the destination
+                                             is disabled.
+Disable or enable that reaches the deferred  Known defect. The cursor chooses a fetch or a pass at the
+cursor between its lookup of the destination lookup and reads the enable again at the result, a few cycles
+and the result                               later. A disable in between passes an accepted fetch with a
+                                             skip, and the read count that the fetch took is never returned.
+                                             An enable in between takes a released entry for a freed one, so
+                                             the packet is neither sent nor passed. Either way the entry
+                                             never leaves the index and the tail stops there.
 Deferred fetch and release of one event      The release does not stop the cursor. The event's unsent
                                              frames are still fetched and sent against credit, and the
                                              tail waits for them.
 The same gap reported through two ports      The order between the two messages is free. Both are served,
                                              and the packets go out twice, bit-identical.
+Gap ranges that overlap, or the same range   Each range is checked, queued and served on its own, so a
+twice, in one report or in two               packet is read and sent once for every accepted range that
+                                             holds it, bit-identical each time. Every accepted range holds a
+                                             read count on its entry until its last read has completed, so
+                                             the event stays in the store until then.
+A second gap report while the resend of the  Its ranges queue behind the earlier ones of the destination. A
+first is in flight                           destination has one range under way at a time, and the next one
+                                             starts only once every read of the one before has completed.
+                                             Its packets are sent again even if the first copies have not
+                                             left yet.
+Gap reports for one destination in the same  The intake takes them one after the other, from the port after
+cycle from two ports                         the one it served last, so the order is free. The later report
+                                             is checked for room after the ranges of the earlier one are
+                                             reserved. If together they need more places than the queue has
+                                             free, the later report is dropped whole and counted in COUNTER
+                                             116. A report is never queued in part.
+Release while a resend read that failed in   The failed read is looked up again before it is reissued. For a
+an SRAM reset waits to be issued again       released event it is dropped without a notice and not read
+                                             again. A failed deferred fetch is always read again, as the
+                                             release does not stop the cursor.
+Release after a range of the event was       A refusal is final and the range was never queued, so the
+refused                                      release acts as usual. A later report of the range is refused
+                                             with 0x01.
+Gap report for a packet that has been        Refused with 0x05, because the sent count of the entry rises
+fetched but has not entered its MAC          only when the frame enters the MAC, so a resend never leaves
+                                             ahead of the first copy.
 Host write to a destination or assign        A write that reaches the unit before the event's window (see
 entry while in use                           the register map, event start) applies to that event. The
                                              outcome for an event whose window it lands in is not
@@ -721,8 +776,41 @@ LINK_ENABLE change while the merger waits    The scan uses the new mask from its
 Egress port change mid-event                 The event in progress goes out on the old port. Later events
                                              are deferred until the old port holds no frame of the
                                              destination, then go out on the new port.
+Host write to a destination entry in the     The drain compares the frame's port with the table port as that
+cycle a frame of the destination is handed   cycle's write leaves it, so the port change is seen in either
+to a port, or the cycle after                order. The event in progress keeps its port, and later events
+                                             wait for the old port as for any egress port change.
+Host write to a destination entry while a tx For the reset and four cycles after it, every frame that
+port holding frames of the destination is in entered the port's MAC counts as sent, and the drained direct
+reset                                        frames are reported as handed. The destination may move once
+                                             its frames are drained, without waiting for the wire, and its
+                                             next events leave by the new port. Destinations recover the
+                                             drained frames with gap reports.
+CONTROL tx port reset written while frames   The direct queue and the frame under way are drained, counted
+for the port are queued                      in COUNTER 119 and reported as handed, so the index and the
+                                             credit count them as sent. A service frame for the port is
+                                             taken and dropped the same way. A dropped resend or notice is
+                                             lost, and a dropped deferred frame counts as sent. Every
+                                             dropped frame stays in the store until it is released.
 Written and sent acknowledgements for one    Both are counted, in successive cycles, the sent one first.
 slot in one cycle
+Release mark and tail advance                The index takes one operation a cycle, and a release goes ahead
+                                             of an advance. No advance is tried in the cycle after a mark is
+                                             issued, and every later one sees the mark, so an entry released
+                                             by a mark or a single ESN is freed by the next advance that
+                                             finds it settled, sent and without reads.
+Status notice and a release of the event it  The notice names the event that its PROBE lookup found
+names                                        unreleased, so it can name an event whose release arrived a few
+                                             cycles before the notice left. The order is free.
+Status notice and a credit message for the   The notice carries the limit before or after the message. The
+destination in the same cycles               order is free.
+THROTTLE_STORE or THROTTLE_INDEX written     The index compares the use with the new level from the cycle
+while the throttle is asserted               after the write, and trigger_throttle follows a cycle later. A
+                                             level raised above the use releases the throttle unless run
+                                             enable is 0, the SRAM side is in reset or the hold is set,
+                                             which holds the throttle until every deferred cursor has caught
+                                             up if it rose while a destination had deferred frames. A level
+                                             written at or below the use asserts it.
 Allocation while an event is open            Refused. allocate_ready is low from an allocation until that
                                              event's last beat has entered the store, so one event is
                                              open at a time.

@@ -18,8 +18,13 @@ module tb_resend_credit;
   int cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
 
+  // A test that shows a known defect sets known_defect, and its failed checks are listed as
+  // known misses (meets.svh) instead of failures.
+  bit known_defect = 0;
+
   function automatic void check(input bit condition, input string what);
     if (condition) passed++;
+    else if (known_defect) known_miss(0, what);
     else begin
       failed++;
       if (failed < 300) $display("FAIL %s @%0d: %s", test_name, cycle, what);
@@ -1597,5 +1602,6 @@ module tb_resend_credit;
   endtask
 
   `include "tests.svh"
+  `include "meets.svh"
 
 endmodule

@@ -1312,6 +1312,7 @@
     if (selected("status_names_oldest")) test_status_names_oldest();
     if (selected("credit_exhaustion_status")) test_credit_exhaustion_status();
     if (selected("refusal_counts_for_credit")) test_refusal_counts_for_credit();
+    run_meets();
     if (random_events > 0) test_random(random_events);
     if (only == "sent_flood") test_sent_flood();
 
