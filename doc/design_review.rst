@@ -198,10 +198,12 @@ Faults and fixes
        raise the EBR count from 140 to about 188 of 208, 90%.
      - medium
      - None: both sizes come from failing cases (S-1, S-2).
-     - Whole-design synthesis, run. 147 DP16KD of 208 before the resend and
-       credit unit and the framer (10 and 4 more in the budget). Placement and
-       routing at that fill, run (run record "Static placer against HeAP on the
-       whole device"), with the clocks not yet met there.
+     - Whole design at 0b6c57c (runs/pnr_0b6c57c.rst): synthesis gives 196
+       DP16KD of 208 (94.2%), above the 188 of this case, and the design
+       places and routes at that fill. No run meets every clock: HeAP seeds 5
+       and 6 miss only the SRAM clock (126.89 and 118.89 of 133.33 MHz), the
+       static placer's seed 5 misses core_clk and rgmii_rxc[4], and no hold
+       violation is reported. Fill fits, timing failed.
    * - DR-16
      - The MAC captures RXD and RX_CTL without an input delay. With about 3 ns
        of clock insertion (assumed) and 1.2 ns of PHY hold, hold fails by about

@@ -468,6 +468,8 @@
                          index_used));
     end_test();
     known_defect = 0;
+    if (known_missed_in.exists(test_name))
+      summary[summary.size() - 1] = $sformatf("%-28s KNOWN MISS  (%0d checks missed)", test_name, known_missed_in[test_name]);
   endtask
 
   // the enable reaches the cursor between a PROBE of the disabled destination and the result
@@ -501,6 +503,8 @@
                          index_used, fresh_sent[49]));
     end_test();
     known_defect = 0;
+    if (known_missed_in.exists(test_name))
+      summary[summary.size() - 1] = $sformatf("%-28s KNOWN MISS  (%0d checks missed)", test_name, known_missed_in[test_name]);
   endtask
 
   // ---------------------------------------------------------------------------------------
