@@ -153,7 +153,8 @@ place of the limit:
   default) before the annealing refinement. A legaliser that searches without end writes
   nothing, while the longest silence seen in a placement that legalised is the first HeAP pass
   of seed 3, 233 s on a loaded machine (the static placer's final legalisation took 87 s on
-  seed 3). Static seed 2 of 8423e85 was stopped this way 901 s into its final legalisation.
+  seed 3). Static seed 2 of 8423e85 was stopped this way 901 s into its final legalisation, and
+  with a limit of 5,400 s it was still there when stopped.
 
 tools/test_floorplan.sh runs both in CI (make flowcheck). A test design with 32 flip-flops of 32
 control sets is placed in a region of 40 tiles, which floorplan.py refuses (80%) although its

@@ -66,20 +66,24 @@ HeAP 2 of 8423e85, flow/pnr.sh       placed, 18 HeAP iterations in 445 s (legali
 at e30fca2                           first iteration 80 s)
 static 2 of 8423e85, flow/pnr.sh     stopped by pnr.sh 901 s into its final legalisation, the
 at e30fca2                           stall of runs/pnr_8423e85.rst
+the same, ``LEGALISE_LIMIT=5400``    still in its final legalisation when stopped by pnr.sh
+                                     after 5,405 s
 ===================================  ==========================================================
 
-The HeAP times of seed 3 are above the 337 to 496 s of the seeds that legalised with the limit,
-most of it in the first pass, and the machine was more loaded than in those runs (up to 24 jobs
-on 15 cores), so the times compare only roughly. Seeds that legalised with the limit place the
-same without it, as seed 5 shows, so their routed results should stand, though no routing was
-repeated.
+On static seed 2 of 8423e85 the 900 s stop did not cut short a legalisation that would have
+ended within 90 minutes. The HeAP times of seed 3 are above the 337 to 496 s of the seeds that
+legalised with the limit, most of it in the first pass, and the machine was more loaded than in
+those runs (up to 24 jobs on 15 cores), so the times compare only roughly. Seeds that legalised
+with the limit place the same without it, as seed 5 shows, so their routed results should stand,
+though no routing was repeated.
 
 tools/test_floorplan.sh (14 checks, make flowcheck) passes at 53e167a. With flow/floorplan.py of
 4481f1c it misses the four control-set checks, and with pnr.sh's stall stop disabled the two
 stall checks. Its check of a nextpnr that stops at once found pnr.sh failing on its own kill,
-fixed at 53e167a after the runs above, which used the script of e30fca2. Its test design cannot be placed at all in 24 tiles: with the 10,000-attempt limit
-nextpnr stopped within a second of starting HeAP, without the limit it was still searching when
-it was killed at 180 s, and floorplan.py at e30fca2 refuses the map (tiles 32/24).
+fixed at 53e167a after the runs above, which used the script of e30fca2. Its test design cannot
+be placed at all in 24 tiles: with the 10,000-attempt limit nextpnr stopped within a second of
+starting HeAP, without the limit it was still searching when it was killed at 180 s, and
+floorplan.py at e30fca2 refuses the map (tiles 32/24).
 
 Not run
 -------
