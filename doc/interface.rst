@@ -857,7 +857,7 @@ A third frame for a port whose MAC holds     tx_ready is low until the first of 
 two                                          FIFO, and the frame waits in the direct queue.
 A frame for a port that enters reset         A frame already under way is discarded and reported dropped.
                                              direct_room of the port is 0 until the reset and the drain
-                                             end, so later frames wait in the segmenter.
+                                             end, so the segmenter defers later frames to the store.
 Tail release and allocation in one cycle     The allocation sees the old levels. The freed entry leaves
                                              INDEX_USED in the second cycle after the free. Its words
                                              leave STORE_USED in the third cycle after the next tail
