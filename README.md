@@ -23,9 +23,9 @@ It runs these stages side by side and prints each one's log and result:
 | stage | what it does |
 |---|---|
 | lint | Verilator `--lint-only -Wall` of the whole design |
-| pins, flowcheck | `tools/check_pins.py` on the pin file, then 19 bad pin files that it must refuse; then the run summary's hold and completeness checks on a hold hazard and on cut logs (`tools/test_pnr_summary.sh`), and the coverage check on short and broken coverage data (`tools/test_coverage_check.sh`) |
+| pins, flowcheck | `tools/check_pins.py` on the pin file, then 19 bad pin files that it must refuse; then the run summary's hold and completeness checks on a hold hazard and on cut logs (`tools/test_pnr_summary.sh`), the coverage check on short and broken coverage data (`tools/test_coverage_check.sh`), the routed crossing check on a small made-up routed design with tightened bounds, removed rows and unclaimed paths (`tools/test_crossing_check.sh`), and the floorplan's control-set check and the placement stall stop (`tools/test_floorplan.sh`) |
 | unit | every unit testbench, `tb/unit/*/run.sh` (16 units) |
-| top | the top-level testbench against the reference model, 19 tests and the model check (`tb/top/run.sh`), eight at a time; the Icarus four-state run is `tb/top/run.sh --icarus smoke`, outside CI |
+| top | the top-level testbench against the reference model, 20 tests and the model check (`tb/top/run.sh`), eight at a time; the Icarus four-state run is `tb/top/run.sh --icarus smoke`, outside CI |
 | randinit | the smoke test built with random initial values, on seeds 1, 2 and 3 (`tb/top/run.sh --rand-init`) |
 | synth, pack | Yosys `read_slang` and `synth_ecp5` of the whole design, then nextpnr-ecp5 `--pack-only` with the pin file |
 | mutants | the planted faults of `tests/mutants.tsv`, each of which its check must catch |
@@ -41,8 +41,9 @@ Runs outside CI:
 |---|---|
 | `make model` | both Murphi models with rumur (Debian package `rumur`), about 10 minutes |
 | `make ooc` | every unit placed and routed alone against a target a third above its clock |
-| `make pnr SEED=n` | placement and routing of the whole device for one seed (5 by default), HeAP and router1, with the floorplan, one to two hours on this machine (`EXPLORE=1` lets a run that misses timing write its reports, `FLOORPLAN=none` places without it, `PLACER` and `ROUTER` choose others; HeAP stops on some seeds when a cell finds no legal site, and the static placer can stay in its final legalisation without limit on others) |
-| `make seeds` | four seeds side by side |
+| `make pnr SEED=n` | placement and routing of the whole device for one seed (5 by default), HeAP and router1, with the floorplan, one to three hours on this machine (`EXPLORE=1` lets a run that misses timing finish routing, `FLOORPLAN=none` places without it, `PLACER` and `ROUTER` choose others, `NETLIST` another netlist; a placement silent for `LEGALISE_LIMIT` seconds, 900 by default, is stopped as stalled) |
+| `make seeds` | seeds 5, 1, 6 and 7 side by side, with no allow-fail option |
+| `make crossings` | `tools/crossing_check.py` on the routed design of the committed seed: every path between two clocks traced to a crossing of doc/clocks_resets.rst and held against its bound |
 | `make fullrate` | the full-rate runs in Verilator (`tb/fullrate`), 16 links at line rate: the 14 cases of tests/cases/fullrate side by side (DR-1 and DR-9 at MTU 1500 and 576, the credit pauses, a store wrap, the line-rate outage and dead links), about 1.5 hours |
 | `make coverage` | line coverage of rtl/ in Verilator (`--coverage-line`, with toggle counts beside it) by the 19 top-level tests and the 14 unit testbenches that run in Verilator, merged with verilator_coverage and checked by `tools/coverage_check.py`, which fails below 90%, on missing or unreadable data and on an RTL file without coverage points (`tools/test_coverage_check.sh` shows each failure), about 30 to 45 minutes on two cores |
 | `make fourstate` | the smoke test in Icarus, failing on any unknown control output from eight cycles after each domain's reset (`tb/top/run.sh --icarus smoke`, about 5 minutes), then `tb/top/run_unknown_output.sh`, which forces three pins unknown in turn and must see each caught (about 7 minutes) |
@@ -104,11 +105,14 @@ not routed.
    and 7 (static) were still routing (runs/pnr_0b6c57c.rst), and HEAD's netlist, which adds a reset to
    the SRAM read address, is not routed.
 2. The floorplan keeps only the MACs' RGMII sides in regions. SRAM, link and core-unit regions made
-   the runs worse or did not finish (doc/floorplan.rst). At 78 to 80% of the LUT sites HeAP's
-   legalisation is a matter of seed: on 8423e85 seed 2 found no site for a flip-flop of port 4's
-   transmitter, and on 0b6c57c seed 3 none for one of link 10's parser, each after HeAP's 10,000
-   attempts, so the committed seed moved from 3 to 5. The static placer stayed in its final legalisation on seeds 2, 3, 6 and 8 of 8423e85
-   and was stopped after 20 to 30 minutes.
+   the runs worse or did not finish (doc/floorplan.rst). The flip-flops' 756 control sets need at
+   least 6,136 of the 10,455 logic tiles, finished placements use 98% of them, and with 196 of 208
+   block RAMs HeAP's first legalisation pass rips cells up at length (359,200 cells handled for
+   71,804 on seed 3 of 0b6c57c). nextpnr's 10,000-attempt limit, the only finite one its overflow
+   allows at this size, stopped that seed and seed 2 of 8423e85 on placeable flip-flops; both place
+   without it (runs/legalise_0b6c57c.rst). Without the limit an unplaceable cell that
+   flow/floorplan.py cannot foresee stops only after 900 s of silence, and static seed 2 of 8423e85
+   did not finish its final legalisation in 90 minutes.
 3. With 11 consecutive destinations on each port and resends, the store port is the limit (DR-20):
    74 to 82% of the fresh frames are deferred, and writes, deferred reads and 1.5 Gb/s of resends
    need about 9.0 Gb/s against 8.53 raw. The clustered runs with about 1.2 Gb/s of resends deliver
@@ -137,17 +141,28 @@ not routed.
    candidates are the destinations' turns at the cursor (824 LUTs), the three searches of the
    framer records (392) and the queue flag vectors (about 540), see runs/ooc_units.rst.
 7. The credit engine's sent FIFO bound (13 of 16) is a written derivation in credit_engine.sv with
-   no formal proof. The unit testbench checks it, and the top-level and full-rate benches check it
-   on every run, but their traffic reaches a depth of one only (every top-level test, and the
-   full-rate dr9_mtu1500 case with 1.3 Gb/s of resends at b6a0b6a); the other full-rate cases
-   were not run with the check.
-8. The RGMII receive inputs have a 39-step DELAYG, but by the I/O budget's own figures hold needs
-   at least 52 steps and 82 centres the window (DR-16). The top-level bench models no clock
-   insertion, so it cannot check a larger value.
+   no formal proof, and it cannot be reached. A unit bench of the real port scheduler and credit
+   engine, swept over 540 port-reset trials with direct frames also forced into ports in reset,
+   reaches a depth of 3 (runs/sent_fifo_73ae700.rst). The derivation counts 0.2n + 1 fresh frames
+   dropped at a port in reset, but direct_room is 0 from the cycle after a reset starts, so at most
+   two are dropped in 56 cycles and the depth stays at or below 9. The bound of 13 stays in the
+   checks (unit, top level and full rate) as a safe limit; the depth of 3 is the deepest found,
+   not a proven maximum.
+8. The RGMII receive DELAYG is 66 steps, the centre of the window that doc/io_budget.rst derives
+   from an assumed RXC insertion of 3.0 ns (DR-16; the benches delay RXC by that figure and check
+   setup and hold at the IDDR inputs, which fail at the old 39 steps, runs/rgmii_receive_bfa3717.rst).
+   nextpnr's delay presets (SCLK_ZEROHOLD at 59 steps) suggest an insertion near 2.2 ns, at which
+   66 misses setup by 0.34 ns; 66 closes for insertions from 2.54 to 3.66 ns. The delay is fixed in
+   the bitstream and the insertion has not been measured. nextpnr also adds 0.60 ns from the delay
+   cell to the input register as a default figure that the budget leaves out.
 9. sim/ecp5/DELAYG.v treats every delay mode as USER_DEFINED, so a named mode simulates with no
     delay.
-10. The DELAYF direction convention of the eye search (DIRECTION 0 adds delay) is taken from memory
-    of the vendor documentation and is unconfirmed.
+10. The DELAYF direction convention of the eye search (DIRECTION 0 adds delay) is assumed: no
+    document at hand states it, and the vendor's simulation model agrees. The eye search depends
+    on it (reversed, the sweep would measure tap 0 over and over), and sim/ecp5/DELAYF.v makes the
+    same assumption, so no simulation can catch it. The DELAYG model takes its input value when
+    its delay ends, which is right only while the delay is shorter than the shortest input
+    pulse, as it is for every value in use.
 11. The 25 MHz reference reaches PLL_UR over general routing; the added jitter is not quantified.
 12. The host SRAM reset holds PLL_UR in reset for 256 core cycles, an assumed figure (the PLL's
     minimum reset pulse is not taken from a data sheet).
@@ -199,3 +214,22 @@ not routed.
     That no fresh frame then follows in the next cycle is checked in every top-level test (it
     failed once with the probe made to fire on every fresh frame); the wider argument that
     every reader of a route leaves a just-fetched destination alone long enough is not checked.
+28. The deferred cursor chooses a fetch or a probe when it issues its index lookup but reads the
+    destination's enable again when the result returns. A destination disabled in the cycle its
+    fetch is granted, or enabled in the cycle its probe is granted, leaves one index entry that
+    is never freed, so the tail stops until a core reset. The resend and credit unit testbench
+    shows both (meet_disable_at_fetch, meet_enable_at_probe, listed there as known misses,
+    runs/meets_4a8e243.rst); the fix is not in yet.
+29. Field upgrade block RAM: the credit engine, index and scheduler hold 59 of the 196 DP16KD. A
+    tenth more is 6 blocks (202 of 208) if spread evenly, but memories grow by whole blocks, up to
+    212 if each of their 16 memories needs one more, and a tenth more scheduler queue depth needs 24
+    (doc/floorplan.rst).
+30. The routed crossing check (`make crossings`) has no routed bound for the four PLL lock
+    synchronizers, because nextpnr gives no arrival for a PLL's LOCK output. Fourteen flush-level
+    synchronizers of the crossing FIFOs have a LUT in front (an OR of two same-side resets), where
+    a glitch can at worst hold the write side for a cycle. The check's counts follow synthesis
+    names, so a re-synthesis that merges or renames synchronizers needs the table edited.
+31. The SRAM read capture (40 DELAYG steps on sram_clk) has 1.23 ns of setup at the slow corner and
+    0.56 ns of hold at the fast one by the I/O budget, not centred (about 53 steps would give 0.8
+    ns each side), and no testbench check could fail on a setup or hold fault at those registers
+    (DR-14).
