@@ -394,8 +394,8 @@ def arrivals_of(report):
     return arrivals, launches
 
 
-def timing_database(path, speed):
-    """The RAM's write clock to read output delay (ns) from the device's timing database."""
+def cells_database_path(path, speed):
+    """cells.json of the speed grade: the path given, or the one beside the installed ecppack."""
     if path is None:
         root = os.environ.get("TRELLIS_DB")
         if root is None:
@@ -404,6 +404,12 @@ def timing_database(path, speed):
                 raise Unreadable("no timing database: set TRELLIS_DB or give --timing-db")
             root = os.path.join(os.path.dirname(os.path.realpath(tool)), "..", "share", "trellis", "database")
         path = os.path.join(root, "ECP5", "timing", f"speed_{speed}", "cells.json")
+    return path
+
+
+def timing_database(path, speed):
+    """The RAM's write clock to read output delay (ns) from the device's timing database."""
+    path = cells_database_path(path, speed)
     try:
         cells = json.load(open(path))
         arcs = [entry for entry in cells["SDPRAME"]
