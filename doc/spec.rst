@@ -15,8 +15,9 @@ The main idea is that the merger never waits for the network. A frame goes
 straight to its port when it can, and otherwise it is *deferred*: it stays in
 the store and its port fetches it later, in order. So when the network falls
 behind, it is the store that fills, and the throttle is raised from the store
-and index levels long before anything is lost. `Implementation state`_ lists
-what the RTL still lacks.
+and index levels long before anything is lost, or from the deferred backlog
+when the store port cannot read it back beside full fresh load.
+`Implementation state`_ lists what the RTL still lacks.
 
 The bit-level formats, the ports and the register map are in the interface
 specification. The clocks, crossings and resets are in the clock and reset
@@ -55,6 +56,8 @@ Status notice                         after 1 ms (75,000 core cycles)
                                       without progress
 Store throttle and stall levels       1,957,888 and 2,088,960 words
 Index throttle and stall levels       4,031 and 4,095 entries
+Deferred event throttle level         48 events with deferred frames left
+                                      to fetch
 ===================================== ===================================
 
 The throttle and stall levels, DEAD_LINK and both timeouts are host registers
@@ -540,6 +543,12 @@ at least five beats and the ports read their queues at one beat in four cycles,
 so it never holds more than 13, and the unit testbench checks that bound on
 every run.
 
+Beside the counts the engine keeps one total for the throttle, the events that
+have deferred frames left to fetch (DEFERRED_EVENTS). An event is counted from
+the deferral of its last packet until the cursor steps past that packet. Since
+a destination fetches in order and stays deferred until nothing of it is left,
+an event has deferred frames waiting exactly while its last packet does.
+
 The credit limits and the counts of fresh frames handed to a port are only
 needed by credit messages and status notices, so each sits in a block RAM of
 its own, read two cycles after its address. A credit message takes four cycles
@@ -585,23 +594,33 @@ Throttle and stall
 ~~~~~~~~~~~~~~~~~~
 
 The throttle output is asserted while the store or the index is at or above
-its throttle level, while run enable is 0, and during a core reset. From the
-cycle in which a level is crossed it takes three core cycles to reach the
-output register. The merger decides no new event while the store or the index
-is at or above its stall level, so it stalls at an event boundary. Apart from
-the fragment timeout, a stall is the only thing that makes the on-chip buffers
-back up in the design, and the throttle levels sit far enough below the stall
-levels that a trigger which obeys the throttle never reaches them (see
-`Budgets`_).
+its throttle level, while DEFERRED_EVENTS is at or above its throttle level,
+while run enable is 0, and during a core reset. From the cycle in which a level
+is crossed it takes three core cycles to reach the output register. The merger
+decides no new event while the store or the index is at or above its stall
+level, so it stalls at an event boundary. Apart from the fragment timeout, a
+stall is the only thing that makes the on-chip buffers back up in the design,
+and the throttle levels sit far enough below the stall levels that a trigger
+which obeys the throttle never reaches them (see `Budgets`_).
 
-In the design, once the throttle has been asserted while any destination had
-deferred frames, it is held until every deferred cursor has caught up, even if
-the store falls below its level earlier. The reason is the store port (see
+Once the throttle has been asserted while any destination had deferred frames,
+it is held until every deferred cursor has caught up, even if the store or the
+backlog falls below its level earlier. The reason is the store port (see
 `Store port`_). With fresh writes running, there is not enough read bandwidth
 left for an all-deferred load to drain, so we stop the writes until it has.
-The resend and credit unit sets the hold (throttle_hold) when the throttle
-level is reached while a destination has deferred frames, and clears it once
+The resend and credit unit sets the hold (throttle_hold) when one of the three
+levels is reached while a destination has deferred frames, and clears it once
 every destination's deferred and in-flight counts are 0.
+
+The store and index levels alone are not enough, because the deferred backlog
+can stop shrinking while the store is far below its level. After a credit
+pause every destination is deferred, and on a table that puts consecutive
+destinations on one port, resends can fill a port (see `Ports`_). Either way
+the backlog only drains once the trigger stops, and without the deferred level
+it would grow until the store reached its own level, about 30 ms of events,
+which then take many milliseconds to reach their destinations. The deferred
+level stops the trigger after a backlog that the ports clear in well under a
+millisecond (see `Deferred backlog level`_).
 
 Special cases
 -------------
@@ -922,6 +941,49 @@ total                                                     31
 margin, 4,095 - 4,031                                     64
 ========================================================= ===============
 
+Deferred backlog level
+~~~~~~~~~~~~~~~~~~~~~~
+
+The deferred level counts events rather than frames or store words. The same
+data is 2.5 times as many frames at MTU 576 as at 1500, and the segmenter's
+report of a deferred frame carries no frame length, while both the report and
+the cursor know whether a frame is its event's last packet. An event of the
+reference size takes about the same time of a port at either MTU (5,376 bytes
+on the wire at 1500, 5,904 at 576).
+
+The level must lie above the backlog that a load the design carries at full
+rate builds up by itself, or that load would be throttled. The worst such load
+is the clustered table without resends (DR-1). A port's 11 events arrive
+within 110 us and need 473 us of its wire at MTU 1500, or 519 us at 576, so
+about 8 of them still wait when the port's turn ends. They drain during the
+turns of the next three or four ports, each of which builds its own, so the
+backlog is 20 to 40 events. The full-rate runs at 271fbe5 saw at most 25 at
+MTU 1500 and 39 at 576, and 37 on the spread table at MTU 1500 with 1.27 Gb/s
+of resends (runs/fullrate_271fbe5.rst).
+
+The level must also be low enough that the backlog drains soon after the
+trigger stops, because its events wait that long for their last frames. After
+the throttle rises, up to 9 more events arrive (see `Stall and throttle
+levels`_), and they are deferred as well. A reference event takes 43 us of one
+port at MTU 1500, or 58 us when a quarter of the port carries resends (1.5
+Gb/s over six ports, see `Ports`_). Spread over the six ports, L + 9 events
+then drain in (L + 9) x 9.7 us. We want every event complete within 1 ms of
+the trigger stopping. A frame lost on its first sending needs a report and a
+resend on top (up to 100 us for the resend and the destination's own report
+time), so about 0.8 ms is left for the drain, L + 9 is at most 82, and L at
+most 73.
+
+We take 48 events. That is 1.2 times the highest backlog seen without
+resends, and two thirds of the upper bound, because the clustered table does
+not spread the backlog evenly over the ports. In the runs at 271fbe5 every
+event was complete within 0.74 ms of the trigger stopping in each case that
+reached the level. A credit pause of every destination reached it 0.84 and
+1.08 ms into the pause, because the credit still left carried the first
+events. A longer pause stops the trigger until the destinations grant credit
+again and the cursors have caught up.
+After two link timeouts up to 20 more events can wait in the link FIFOs (see
+`Stall and throttle levels`_), which lengthens that drain by about 0.2 ms.
+
 Ports
 ~~~~~
 
@@ -949,7 +1011,13 @@ writes and about 3.2 Gb/s of deferred reads, 7.5 Gb/s in all, which fits the
 Gb/s, so this table cannot carry full fresh load and 1.5 Gb/s of resends at
 once. The direct queues cannot grow to absorb the bursts, because 194 of the
 208 block RAMs are in use. With such a table the design serves what the store
-port allows, the deferred backlog grows, and the throttle follows as above.
+port allows. The deferred backlog grows to THROTTLE_DEFERRED, and the hold then
+stops the trigger until every cursor has caught up (see `Deferred backlog
+level`_). In the full-rate runs at 271fbe5, with 1.07 and 0.78 Gb/s of
+resends carried, the trigger was held for 16% of the time at MTU 1500 and 38%
+at 576, 3.07 and 2.40 Gb/s of the 3.81 Gb/s of event data offered were
+delivered, and every event was complete within 0.7 ms of the trigger
+stopping.
 
 Resend latency
 ~~~~~~~~~~~~~~

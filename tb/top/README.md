@@ -47,7 +47,7 @@ These hold on every run, whatever the test:
 | A resend is bit-identical | Every resent frame against the model and against the CRC of the first copy. |
 | Credits are never exceeded | Fresh frames of a destination in this run never exceed the highest limit it sent in this run's epoch. |
 | Per-destination event order | Fresh frames of a destination arrive in model order, across deferral and port moves. |
-| Throttle before the high-water mark | From the fourth core cycle with STORE_USED or INDEX_USED at its throttle level, `trigger_throttle` must be high. |
+| Throttle before the high-water mark | From the fourth core cycle with STORE_USED or INDEX_USED at its throttle level, or DEFERRED_EVENTS at THROTTLE_DEFERRED, `trigger_throttle` must be high. |
 
 Two design assumptions are checked inside the design on every run as well. The egress drain
 holds a fetch's route write for a cycle when a fresh frame is handed with it, so no fresh frame
