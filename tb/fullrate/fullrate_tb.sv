@@ -496,6 +496,7 @@ module fullrate_tb #(
   real deferred_peak_time;
   int overwrites, allocation_errors, allocations;
   int store_wraps, previous_base;
+  int min_wraps;  // store wraps the case must reach
   real store_peak_time, index_peak_time;
 
   // throttle edges after traffic starts
@@ -1582,6 +1583,7 @@ module fullrate_tb #(
     failures += int'(counters[COUNT_MESSAGE_DROPPED]) + unbuilt + link_errors + incomplete;
 
     check_count("merger decisions or descriptors out of order", decision_errors);
+    if (min_wraps > 0) check_above("wraps", "store wraps (allocations below the previous base)", store_wraps, min_wraps);
     check_value("built", "events built against COUNTER 80", esns_built, int'(counters[COUNT_EVENT]));
     check_at_most("sent_peak", "credit engine sent FIFO peak", sent_peak, 13);
     check_value("fragments", "fragments received less built and discarded", received_fragments,
@@ -1682,6 +1684,7 @@ module fullrate_tb #(
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("throttle_store=%d", throttle_store)) throttle_store = 0;
     if (!$value$plusargs("throttle_deferred=%d", throttle_deferred)) throttle_deferred = 0;
+    if (!$value$plusargs("min_wraps=%d", min_wraps)) min_wraps = 0;
     spread_ports = $test$plusargs("spread_ports");
     if (!$value$plusargs("outage_at_us=%d", outage_at_us)) outage_at_us = 0;
     if (!$value$plusargs("outage_us=%d", outage_us)) outage_us = 0;
