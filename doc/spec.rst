@@ -983,6 +983,9 @@ events. A longer pause stops the trigger until the destinations grant credit
 again and the cursors have caught up.
 After two link timeouts up to 20 more events can wait in the link FIFOs (see
 `Stall and throttle levels`_), which lengthens that drain by about 0.2 ms.
+Those events leave back to back once the dead link has left the wait set, and
+on the clustered table that burst alone reached the level in the dead-link runs
+at 271fbe5, which held the trigger for 0.46 ms.
 
 Ports
 ~~~~~
