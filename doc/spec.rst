@@ -597,7 +597,8 @@ Throttle and stall
 
 The throttle output is asserted while the store or the index is at or above
 its throttle level, while DEFERRED_EVENTS is at or above its throttle level,
-while run enable is 0, and during a core reset. From the cycle in which a level
+while run enable is 0, while the SRAM side is in reset, and during a core
+reset. From the cycle in which a level
 is crossed it takes three core cycles to reach the output register. The merger
 decides no new event while the store or the index is at or above its stall
 level, so it stalls at an event boundary. Apart from the fragment timeout, a
