@@ -113,24 +113,26 @@ not routed.
    without it (runs/legalise_0b6c57c.rst). Without the limit an unplaceable cell that
    flow/floorplan.py cannot foresee stops only after 900 s of silence, and static seed 2 of 8423e85
    did not finish its final legalisation in 90 minutes.
-3. With 11 consecutive destinations on each port and resends, the store port is the limit (DR-20):
-   74 to 82% of the fresh frames are deferred, and writes, deferred reads and 1.5 Gb/s of resends
-   need about 9.0 Gb/s against 8.53 raw. The clustered runs with about 1.2 Gb/s of resends deliver
-   3.48 Gb/s at MTU 1500 and 2.83 at 576 and leave 8 (2cb8a8e) and 170 (3361a7a) events incomplete
-   1 ms after the trigger stops (mtu1500, mtu576); the 34 ms store wrap case now completes every
-   event within its 5 ms drain (3361a7a). At 576 the fresh data fell from 2.91 to 2.83 Gb/s after
-   the framer's fetch limit, which is the likely cause but was not traced.
-   The direct queues cannot grow, because 196 of 208 block RAMs are in use. Without resends the
-   clustered table is met (DR-1), and the spread table carries full load with 1.26 Gb/s of resends
-   (runs/fullrate_73f0823.rst, runs/fullrate_15c54e7.rst).
-4. DR-9 at MTU 576 on the spread table leaves 25 events incomplete 2 ms after the trigger stops (3361a7a),
-   and no run at 576 reached the throttle, so "showing throttle" at 576 is not shown. The bench
-   asks for 1.5 Gb/s of resends by dropping frames and 1.26 Gb/s were carried at MTU 1500.
-5. The 10 ms credit pauses at the reset throttle level (pause, pause_room8) fail: the deferred
-   backlog after the pause does not shrink beside full fresh load, the throttle level is not
-   reached within the run, and 63 and 256 events are incomplete after a 10 ms drain (S-1, 3361a7a). The
-   throttle hold and the return to full rate are shown only with THROTTLE_STORE lowered to 500,000
-   words (pause_throttle).
+3. With 11 consecutive destinations on each port and resends, the store port and the ports are the
+   limit (DR-20): writes, deferred reads and 1.5 Gb/s of resends need about 9.0 Gb/s against 8.53
+   raw. The deferred-backlog level (THROTTLE_DEFERRED, 48 events at reset) now holds the trigger,
+   and mtu1500 and mtu576 deliver 3.07 and 2.40 of 3.81 Gb/s offered, with the trigger held for
+   1.59 and 3.85 ms of the run, and every event is complete within 0.7 ms of the trigger stopping
+   (runs/fullrate_271fbe5.rst). Before that level they delivered 3.48 and 2.83 Gb/s and left 8
+   and 170 events incomplete. How much of the loss is the hold's tail, with ports idle while the
+   last cursors catch up, was not measured. The direct queues cannot grow, because 196 of 208 block
+   RAMs are in use.
+4. The spread table at MTU 1500 carries full load with 1.27 Gb/s of resends where the bench asks
+   1.5 (dr9_mtu1500), and its deferred backlog grows by about 3 events a millisecond, so a run
+   longer than about 13 ms would reach the throttle level (not run). dr9_mtu576 now completes every
+   event (it left 25 incomplete before the deferred level, 271fbe5). The cause of the resend rate
+   is not yet traced.
+5. The 10 ms credit pauses (pause, pause_room8) complete every event at the reset levels and return
+   to full rate after the pause, 3.37 Gb/s between holds (271fbe5). A credit pause of every
+   destination now stops the trigger about 1 ms into the pause, instead of the store absorbing
+   it, and the dead-link cases (DR-11) throttle for 0.46 ms, skipping 46 event slots, with their
+   worst resend latency up from 59.5 to 75.7 us (not traced). The level of 48 is 9 events above
+   the deepest backlog of DR-1 at MTU 576.
 6. Unit estimates exceeded (the requirement's figures are estimates, not cut to; synthesis in the
    CI check of 5ed7a45, `tools/unit_utilization.py`, counting a 16x4 distributed RAM as four LUTs):
    the resend and credit unit 12,787 LUTs and 13 EBRs against 4,500 and 10, the two segmenters
