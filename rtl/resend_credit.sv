@@ -1397,6 +1397,7 @@ module resend_credit
   logic [31:0] walk_esn, walk_newest;
   logic [15:0] walk_sent;
   logic fetch_unknown, cursor_enabled, cursor_in_flight, walk_chain_valid;
+  logic candidate_enabled, cursor_fetching, visit_fetching;
 
   // We keep one fetch of a destination in the framer at a time. A fetch whose read fails is
   // read again behind anything issued after it, so a second fetch could overtake it. The
@@ -1409,6 +1410,21 @@ module resend_credit
       cursor_records[r] <= record_valid[r] && !record_resend[r] && record_destination_packed[r] == cursor_destination;
     cursor_in_flight <= cursor_records != '0;
   end
+
+  // A visit fetches only if its destination was enabled at the pick, where its credit was
+  // checked, and in every cycle after it up to the lookup. The mode is then held for the
+  // result, because an accepted FETCH has taken a read count in the index and a PROBE has not.
+  // cursor_enabled still belongs to the previous destination in CURSOR_READ, so it is left out
+  // there.
+  assign visit_fetching = cursor_fetching && cursor_enabled;
+
+  always_ff @(posedge clk)
+    case (cursor_state)
+      CURSOR_PICK:                                cursor_fetching <= candidate_enabled;
+      CURSOR_LINK, CURSOR_LINK_WAIT, CURSOR_LINK_DATA, CURSOR_INFO, CURSOR_INFO_WAIT, CURSOR_INFO_DATA,
+      CURSOR_LOOKUP:                              cursor_fetching <= visit_fetching;
+      default:                                    ;
+    endcase
 
   resend_offset #(.PACKET_W(PACKET_W)) deferred_product (
     .clk, .start(cursor_offset_start), .packet(fetch_packet), .stride(lookup_stride),
@@ -1431,7 +1447,7 @@ module resend_credit
   end
 
   always_ff @(posedge clk) begin
-    move_hold <= cursor_state == CURSOR_INFO_DATA && cursor_enabled && route_blocked[info_read[INFO_W-1 -: PORT_W]];
+    move_hold <= cursor_state == CURSOR_INFO_DATA && cursor_fetching && route_blocked[info_read[INFO_W-1 -: PORT_W]];
     move_waiting <= (move_waiting & egress_busy) | (one_hot(cursor_destination) & {DESTINATIONS{move_hold}});
 
     if (reset) begin
@@ -1509,10 +1525,11 @@ module resend_credit
       end
 
   always_ff @(posedge clk) begin
-    cursor_candidate <= cursor_scan;
-    cursor_eligible  <= cursor_ready_vector[cursor_scan] &&
-                        !(served[cursor_scan] && enabled[cursor_scan] && round_open_wide[scan_port]);
-    cursor_settled   <= cursor_state == CURSOR_PICK && !reset && !probe_valid && !(cursor_settled && cursor_eligible);
+    cursor_candidate  <= cursor_scan;
+    candidate_enabled <= enabled[cursor_scan];
+    cursor_eligible   <= cursor_ready_vector[cursor_scan] &&
+                         !(served[cursor_scan] && enabled[cursor_scan] && round_open_wide[scan_port]);
+    cursor_settled    <= cursor_state == CURSOR_PICK && !reset && !probe_valid && !(cursor_settled && cursor_eligible);
   end
 
   assign cursor_read_destination = cursor_destination;
@@ -1523,7 +1540,7 @@ module resend_credit
   assign issue_cursor            = cursor_state == CURSOR_REQUEST;
 
   always_comb begin
-    lookup_cursor.mode        = lookup_mode_t'(cursor_enabled ? LOOKUP_FETCH : LOOKUP_PROBE);
+    lookup_cursor.mode        = lookup_mode_t'(visit_fetching ? LOOKUP_FETCH : LOOKUP_PROBE);
     lookup_cursor.esn         = esn_of(fetch_slot, tail);
     lookup_cursor.destination = cursor_destination;
     lookup_cursor.first       = 16'(fetch_packet);
@@ -1605,8 +1622,8 @@ module resend_credit
       CURSOR_INFO_WAIT: cursor_state <= CURSOR_INFO_DATA;
       CURSOR_INFO_DATA: begin
         {fetch_port, fetch_last_bytes} <= {info_read, 3'b000};
-        if (cursor_enabled && (cursor_in_flight || deferred_full[info_read[INFO_W-1 -: PORT_W]] ||
-                               route_blocked[info_read[INFO_W-1 -: PORT_W]]))
+        if (cursor_fetching && (cursor_in_flight || deferred_full[info_read[INFO_W-1 -: PORT_W]] ||
+                                route_blocked[info_read[INFO_W-1 -: PORT_W]]))
           cursor_state <= CURSOR_PICK;
         else
           cursor_state <= CURSOR_LOOKUP;
@@ -1623,7 +1640,7 @@ module resend_credit
           fetch_packets <= lookup_packets;
           fetch_issued  <= 1'b0;
           fetch_unknown <= lookup_verdict == VERDICT_UNKNOWN;
-          if (!cursor_enabled) begin
+          if (!cursor_fetching) begin
             fetch_skip   <= lookup_verdict != VERDICT_UNKNOWN;
             fetch_charge <= 1'b0;
             cursor_state <= cursor_state_t'(lookup_verdict != VERDICT_UNKNOWN ? CURSOR_SKIP : CURSOR_STEP);
