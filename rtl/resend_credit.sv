@@ -1420,10 +1420,10 @@ module resend_credit
 
   always_ff @(posedge clk)
     case (cursor_state)
-      CURSOR_PICK:                                cursor_fetching <= candidate_enabled;
+      CURSOR_PICK: cursor_fetching <= candidate_enabled;
       CURSOR_LINK, CURSOR_LINK_WAIT, CURSOR_LINK_DATA, CURSOR_INFO, CURSOR_INFO_WAIT, CURSOR_INFO_DATA,
-      CURSOR_LOOKUP:                              cursor_fetching <= visit_fetching;
-      default:                                    ;
+      CURSOR_LOOKUP: cursor_fetching <= visit_fetching;
+      default: ;
     endcase
 
   resend_offset #(.PACKET_W(PACKET_W)) deferred_product (

@@ -428,8 +428,8 @@
   endtask
 
   // ---------------------------------------------------------------------------------------
-  // Enable and disable that land while the cursor waits for its lookup of the destination. The
-  // cursor chooses FETCH or PROBE at the lookup and reads the enable again at the result.
+  // Enable and disable that land during a cursor visit, between its pick of the destination,
+  // its lookup and the result
 
   task automatic wait_cursor_lookup(input int d, input lookup_mode_t mode, output bit found);
     found = 0;
@@ -444,7 +444,6 @@
     logic [31:0] e0;
     bit found;
     start_test("meet_disable_at_fetch");
-    known_defect = 1;
     set_destination(48, 3, 1);
     build_event(48, 3, 576, e0);
     idle(200);
@@ -463,13 +462,13 @@
     join
     check(found, "no FETCH lookup of the destination seen");
     idle(3000);
-    known_miss(int'(index_used) == 0,
-               $sformatf("disable between a FETCH lookup and its result: the released event still holds the tail (index holds %0d)",
-                         index_used));
+
+    // the accepted fetch goes on and is sent, and the two packets after it are passed
+    check(fresh_sent[48] == 1, $sformatf("%0d frames sent for the fetch accepted before the disable", fresh_sent[48]));
+    check(int'(index_used) == 0,
+          $sformatf("disable between a FETCH lookup and its result: the released event still holds the tail (index holds %0d)",
+                    index_used));
     end_test();
-    known_defect = 0;
-    if (known_missed_in.exists(test_name))
-      summary[summary.size() - 1] = $sformatf("%-28s KNOWN MISS  (%0d checks missed)", test_name, known_missed_in[test_name]);
   endtask
 
   // the enable reaches the cursor between a PROBE of the disabled destination and the result
@@ -478,7 +477,6 @@
     logic [31:0] no_singles [$];
     bit found;
     start_test("meet_enable_at_probe");
-    known_defect = 1;
     set_destination(49, 3, 0);
     fork
       begin
@@ -491,20 +489,61 @@
     idle(3000);
     check(fresh_sent[49] == 0, $sformatf("%0d deferred frames sent with a limit of 0", fresh_sent[49]));
 
-    // every packet is passed, skipped or fetched once credit comes, and the tail passes the event
+    // Packet 0 is passed, as the PROBE chose, and the others are fetched once credit comes.
+    // The tail then passes the event.
     credit(49, 10);
     wait_messages();
-    wait_frames(49, 6, 6000);
+    wait_frames(49, 5, 6000);
     release_message(49, e1, no_singles);
     wait_messages();
     idle(3000);
-    known_miss(int'(index_used) == 0,
-               $sformatf("enable between a PROBE lookup and its result: the released event still holds the tail (index holds %0d, %0d frames sent)",
-                         index_used, fresh_sent[49]));
+    check(fresh_sent[49] == 5, $sformatf("%0d frames sent for the 5 packets after the passed one", fresh_sent[49]));
+    check(int'(index_used) == 0,
+          $sformatf("enable between a PROBE lookup and its result: the released event still holds the tail (index holds %0d, %0d frames sent)",
+                    index_used, fresh_sent[49]));
     end_test();
-    known_defect = 0;
-    if (known_missed_in.exists(test_name))
-      summary[summary.size() - 1] = $sformatf("%-28s KNOWN MISS  (%0d checks missed)", test_name, known_missed_in[test_name]);
+  endtask
+
+  // cursor_settled is high only in CURSOR_PICK, so this is the cycle of the pick
+  task automatic wait_cursor_pick(input int d, output bit found);
+    found = 0;
+    for (int i = 0; i < 6000 && !found; i++) begin
+      @(negedge clk);
+      found = dut.cursor_settled && dut.cursor_eligible && !dut.probe_valid && !dut.initializing &&
+              dut.cursor_candidate == DEST_W'(d);
+    end
+  endtask
+
+  // The enable reaches the cursor between its pick of the disabled destination and the lookup.
+  // The pick checked no credit, so the packet must be passed and not fetched against a limit of 0.
+  task automatic test_meet_enable_at_pick();
+    logic [31:0] e2;
+    logic [31:0] no_singles [$];
+    bit found;
+    start_test("meet_enable_at_pick");
+    set_destination(50, 3, 0);
+    fork
+      begin
+        wait_cursor_pick(50, found);
+        if (found) table_write_now(50, 3, 1);
+      end
+      build_event(50, 4, 576, e2);
+    join
+    check(found, "no pick of the disabled destination seen");
+    idle(3000);
+    check(fresh_sent[50] == 0, $sformatf("%0d deferred frames sent with a limit of 0", fresh_sent[50]));
+
+    credit(50, 10);
+    wait_messages();
+    wait_frames(50, 3, 6000);
+    release_message(50, e2, no_singles);
+    wait_messages();
+    idle(3000);
+    check(fresh_sent[50] == 3, $sformatf("%0d frames sent for the 3 packets after the passed one", fresh_sent[50]));
+    check(int'(index_used) == 0,
+          $sformatf("enable between the pick and the lookup: the event still holds the tail (index holds %0d, %0d frames sent)",
+                    index_used, fresh_sent[50]));
+    end_test();
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -519,6 +558,7 @@
     if (selected("meet_write_with_frame")) test_meet_write_with_frame();
     if (selected("meet_disable_at_fetch")) test_meet_disable_at_fetch();
     if (selected("meet_enable_at_probe")) test_meet_enable_at_probe();
+    if (selected("meet_enable_at_pick")) test_meet_enable_at_pick();
   endtask
 
   final

@@ -18,6 +18,9 @@ faults=(
   "meet_credit_disable~control_intake~      destination_good <= destination_range && written && entry.enable && entry.port < PORT_W'(PORTS);~      destination_good <= destination_range && written && entry.port < PORT_W'(PORTS);"
   "meet_two_credits~credit_engine~  assign limit_raised = credit_compare && compare_delta != '0 && !compare_delta[31];~  assign limit_raised = credit_compare && compare_delta != '0;"
   "meet_write_with_frame~egress_drain~        busy[d]  <= handed[d] || (busy[d] && !(scan_token[d] && scan_free));~        busy[d]  <= busy[d] && !(scan_token[d] && scan_free);"
+  "meet_disable_at_fetch~resend_credit~          if (!cursor_fetching) begin~          if (!cursor_enabled) begin"
+  "meet_enable_at_probe~resend_credit~          if (!cursor_fetching) begin~          if (!cursor_enabled) begin"
+  "meet_enable_at_pick~resend_credit~      CURSOR_PICK: cursor_fetching <= candidate_enabled;~      CURSOR_PICK: cursor_fetching <= 1'b1;"
 )
 
 status=0

@@ -312,6 +312,8 @@ module tb_resend_credit;
     bit lost_pass;                             // store-lost verdict, charged, skip to come
     bit requested;                             // handed to the framer
     bit completed;                             // the framer has passed it on
+    bit dropped;                               // the framer dropped it, skip to come
+    bit probed;                                // PROBE lookup seen while unclaimed, a pass may follow
     int destination;
   endclass
 
@@ -1101,10 +1103,12 @@ module tb_resend_credit;
     if (!reset) begin
       // The unit may count a deferred frame out of the framer at its completion, a few cycles
       // before the frame reaches the sent channel.
-      if (completion_valid && completion_ready && !completion.resend && completion.outcome == FRAMER_SENT)
+      if (completion_valid && completion_ready && !completion.resend && completion.outcome != FRAMER_READ_FAILED)
         foreach (deferred_all[i])
-          if (deferred_all[i].esn == completion.esn && deferred_all[i].packet == int'(completion.packet_index))
-            deferred_all[i].completed = 1;
+          if (deferred_all[i].esn == completion.esn && deferred_all[i].packet == int'(completion.packet_index)) begin
+            if (completion.outcome == FRAMER_SENT) deferred_all[i].completed = 1;
+            else deferred_all[i].dropped = 1;
+          end
 
       // lookups, and their results in order
       if (lookup_valid && lookup_ready) begin
@@ -1121,6 +1125,15 @@ module tb_resend_credit;
         lookups.push_back(l);
         lookups_waiting.push_back(l);
         d = l.destination;
+
+        // The cursor passes a packet of a destination that was disabled when it picked it or at
+        // its lookup, whatever the enable is by the time of the skip. A status walk's PROBE of
+        // packet 0 marks it too.
+        if (lookup_mode == LOOKUP_PROBE)
+          foreach (deferred_all[i])
+            if (deferred_all[i].destination == d && deferred_all[i].esn == lookup_esn
+                && deferred_all[i].packet == int'(lookup_last) && !deferred_all[i].claimed)
+              deferred_all[i].probed = 1;
         if (lookup_mode == LOOKUP_FETCH) begin
           int next;
           next = -1;
@@ -1261,20 +1274,22 @@ module tb_resend_credit;
     end
   endfunction
 
-  // A skip passes the oldest open deferred frame of its slot: a store-lost or disabled pass
-  // when it was never fetched, else a fetch that the framer dropped.
+  // A skip passes the oldest deferred frame of its slot that is not in the framer or on its way
+  // out: a store-lost or disabled pass when it was never fetched, else a fetch that the framer
+  // dropped. A fetch made before a disable can still be in the framer while the packets after
+  // it are passed.
   function automatic void log_skip(input int slot);
-    int found, d;
+    int found;
     skips.push_back(slot);
     found = -1;
     foreach (deferred_all[i])
-      if (found < 0 && deferred_all[i].esn[SLOT_W-1:0] == SLOT_W'(slot)) found = i;
+      if (found < 0 && deferred_all[i].esn[SLOT_W-1:0] == SLOT_W'(slot)
+          && (!deferred_all[i].requested || deferred_all[i].dropped)) found = i;
     if (found < 0) begin
       check(0, $sformatf("skip of slot %h with no deferred frame", slot));
       return;
     end
-    d = deferred_all[found].destination;
-    check(deferred_all[found].lost_pass || deferred_all[found].requested || !table_entry[d].enable,
+    check(deferred_all[found].lost_pass || deferred_all[found].dropped || deferred_all[found].probed,
           $sformatf("skip of ESN %h packet %0d, neither store-lost, dropped nor disabled",
                     deferred_all[found].esn, deferred_all[found].packet));
     deferred_all.delete(found);
