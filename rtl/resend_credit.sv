@@ -1412,19 +1412,15 @@ module resend_credit
   end
 
   // A visit fetches only if its destination was enabled at the pick, where its credit was
-  // checked, and in every cycle after it up to the lookup. The mode is then held for the
-  // result, because an accepted FETCH has taken a read count in the index and a PROBE has not.
-  // cursor_enabled still belongs to the previous destination in CURSOR_READ, so it is left out
-  // there.
+  // checked, and is still enabled at the lookup. The mode is then held for the result, because
+  // an accepted FETCH has taken a read count in the index and a PROBE has not.
   assign visit_fetching = cursor_fetching && cursor_enabled;
 
   always_ff @(posedge clk)
-    case (cursor_state)
-      CURSOR_PICK: cursor_fetching <= candidate_enabled;
-      CURSOR_LINK, CURSOR_LINK_WAIT, CURSOR_LINK_DATA, CURSOR_INFO, CURSOR_INFO_WAIT, CURSOR_INFO_DATA,
-      CURSOR_LOOKUP: cursor_fetching <= visit_fetching;
-      default: ;
-    endcase
+    if (cursor_state == CURSOR_PICK)
+      cursor_fetching <= candidate_enabled;
+    else if (cursor_state == CURSOR_LOOKUP)
+      cursor_fetching <= visit_fetching;
 
   resend_offset #(.PACKET_W(PACKET_W)) deferred_product (
     .clk, .start(cursor_offset_start), .packet(fetch_packet), .stride(lookup_stride),

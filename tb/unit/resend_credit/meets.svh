@@ -504,32 +504,42 @@
     end_test();
   endtask
 
-  // cursor_settled is high only in CURSOR_PICK, so this is the cycle of the pick
-  task automatic wait_cursor_pick(input int d, output bit found);
+  localparam int CURSOR_READ_STATE = 1;      // resend_credit's cursor state encoding
+
+  // The scan is at d with the cursor in CURSOR_PICK and nothing picked in this cycle, so d is the
+  // candidate in the next cycle and picked in the one after. cursor_settled is high only in
+  // CURSOR_PICK.
+  task automatic wait_cursor_scan(input int d, output bit found);
     found = 0;
     for (int i = 0; i < 6000 && !found; i++) begin
       @(negedge clk);
-      found = dut.cursor_settled && dut.cursor_eligible && !dut.probe_valid && !dut.initializing &&
-              dut.cursor_candidate == DEST_W'(d);
+      found = dut.cursor_settled && !dut.cursor_eligible && !dut.probe_valid && !dut.initializing &&
+              dut.cursor_scan == DEST_W'(d) && dut.cursor_ready_vector[d];
     end
   endtask
 
-  // The enable reaches the cursor between its pick of the disabled destination and the lookup.
-  // The pick checked no credit, so the packet must be passed and not fetched against a limit of 0.
+  // The enable is written as the scan reaches the disabled destination. The unit's table copy
+  // takes it a cycle later, so it reaches the enable flags in the cycle between the candidate
+  // and the pick, and the visit sees the destination enabled from its first table read on. The
+  // pick checked no credit, so the packet must be passed, not fetched against a limit of 0.
   task automatic test_meet_enable_at_pick();
     logic [31:0] e2;
     logic [31:0] no_singles [$];
-    bit found;
+    bit found, picked;
     start_test("meet_enable_at_pick");
     set_destination(50, 3, 0);
+    picked = 0;
     fork
       begin
-        wait_cursor_pick(50, found);
-        if (found) table_write_now(50, 3, 1);
+        wait_cursor_scan(50, found);
+        if (found) begin
+          table_write_now(50, 3, 1);
+          picked = int'(dut.cursor_state) == CURSOR_READ_STATE && dut.cursor_destination == DEST_W'(50);
+        end
       end
       build_event(50, 4, 576, e2);
     join
-    check(found, "no pick of the disabled destination seen");
+    check(found && picked, $sformatf("no pick of the disabled destination as its enable was written (scan seen %0d)", found));
     idle(3000);
     check(fresh_sent[50] == 0, $sformatf("%0d deferred frames sent with a limit of 0", fresh_sent[50]));
 

@@ -20,7 +20,7 @@ faults=(
   "meet_write_with_frame~egress_drain~        busy[d]  <= handed[d] || (busy[d] && !(scan_token[d] && scan_free));~        busy[d]  <= busy[d] && !(scan_token[d] && scan_free);"
   "meet_disable_at_fetch~resend_credit~          if (!cursor_fetching) begin~          if (!cursor_enabled) begin"
   "meet_enable_at_probe~resend_credit~          if (!cursor_fetching) begin~          if (!cursor_enabled) begin"
-  "meet_enable_at_pick~resend_credit~      CURSOR_PICK: cursor_fetching <= candidate_enabled;~      CURSOR_PICK: cursor_fetching <= 1'b1;"
+  "meet_enable_at_pick~resend_credit~      cursor_fetching <= candidate_enabled;~      cursor_fetching <= 1'b1;"
 )
 
 status=0
