@@ -766,13 +766,15 @@ are in flight                                still leave, since they were charge
                                              release mark at the newest ESN built for the destination goes
                                              to the index. No status notice is started while the destination
                                              is disabled.
-Disable or enable that reaches the deferred  Known defect. The cursor chooses a fetch or a pass at the
-cursor between its lookup of the destination lookup and reads the enable again at the result, a few cycles
-and the result                               later. A disable in between passes an accepted fetch with a
-                                             skip, and the read count that the fetch took is never returned.
-                                             An enable in between takes a released entry for a freed one, so
-                                             the packet is neither sent nor passed. Either way the entry
-                                             never leaves the index and the tail stops there.
+Disable or enable of a destination while     The cursor fetches the packet only if the destination was
+the deferred cursor visits it                enabled when the cursor picked it, which is when its credit is
+                                             checked, and is still enabled at the index lookup. Otherwise
+                                             the packet is passed with a skip and without credit. The choice
+                                             holds until the lookup's result. So a disable after the lookup
+                                             lets an accepted fetch be read and sent, and an enable after the
+                                             pick leaves the packet passed. The next packet is decided on the
+                                             new enable. Either way no read count is left on the entry, and
+                                             the tail passes the event.
 Deferred fetch and release of one event      The release does not stop the cursor. The event's unsent
                                              frames are still fetched and sent against credit, and the
                                              tail waits for them.
