@@ -102,7 +102,7 @@ and store fill behind it until the merger stalls, and only a core reset clears
 it. The window is a few cycles in each cursor visit, and a host changes an
 enable rarely, but nothing stops it. Taking the fetch-or-pass choice from the
 lookup's own mode, registered with the lookup, would close it. The RTL is
-unchanged here.
+unchanged here. The cursor was fixed later, see ``runs/meets_2881949.rst``.
 
 Not run
 -------
