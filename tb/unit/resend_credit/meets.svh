@@ -263,7 +263,8 @@
   // leaves the message judged on the old entry, a write a cycle earlier drops it. Either way
   // no fresh frame is decided while the destination is disabled.
 
-  localparam int INTAKE_WAIT_STATE = 2;      // control_intake's state encoding
+  localparam int INTAKE_RECEIVE_STATE = 1;   // control_intake's state encoding
+  localparam int INTAKE_WAIT_STATE = 2;
   localparam int INTAKE_SELECT_STATE = 3;
 
   task automatic disable_at_intake(input int d, input int port, input int state);
@@ -286,10 +287,12 @@
     set_destination(45, 5, 1);
     idle(50);
 
-    // disable lands a cycle before the check: dropped, no limit
+    // disable reaches the intake's copy before the check: dropped, no limit. The unit registers a
+    // host write as it enters, so a write in the last wait cycle reaches the copy in the check
+    // cycle itself, and the write is made while the message is received.
     drops_before = drops;
     credit_raw(45, 5, 32'd4);
-    disable_at_intake(45, 5, INTAKE_WAIT_STATE);
+    disable_at_intake(45, 5, INTAKE_RECEIVE_STATE);
     wait_messages();
     idle(100);
     check(drops == drops_before + 1, "credit judged after the disable was not dropped");
