@@ -753,8 +753,8 @@ Credit message for a destination that the    The message is judged on the destin
 host disables at the same time               finds it in its check, a few cycles after the last beat. A
                                              disable that reaches the intake's copy of the table first drops
                                              the message, which is counted in COUNTER 116, and the limit
-                                             stays. A disable written in the cycle of the check or later
-                                             leaves the message to raise the limit. The order is free. The
+                                             stays. A disable that reaches the copy in the cycle of the
+                                             check or later leaves the message to raise the limit. The order is free. The
                                              limit is kept while the destination is disabled and holds when
                                              it is enabled again.
 Credit message for a disabled destination    Dropped and counted in COUNTER 116. The limit does not change.
