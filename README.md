@@ -216,12 +216,11 @@ not routed.
     That no fresh frame then follows in the next cycle is checked in every top-level test (it
     failed once with the probe made to fire on every fresh frame); the wider argument that
     every reader of a route leaves a just-fetched destination alone long enough is not checked.
-28. The deferred cursor chooses a fetch or a probe when it issues its index lookup but reads the
-    destination's enable again when the result returns. A destination disabled in the cycle its
-    fetch is granted, or enabled in the cycle its probe is granted, leaves one index entry that
-    is never freed, so the tail stops until a core reset. The resend and credit unit testbench
-    shows both (meet_disable_at_fetch, meet_enable_at_probe, listed there as known misses,
-    runs/meets_4a8e243.rst); the fix is not in yet.
+28. The deferred cursor's enable races (a destination disabled as its fetch is granted, enabled as
+    its probe is granted, or enabled between its pick and its lookup, which fetched without a
+    credit check) are fixed at 536342c and tested in the resend and credit unit bench
+    (runs/meets_2881949.rst). No test writes the enable twice within one visit, and the bench's
+    reference cannot tell a cursor probe of packet 0 from a status walk's.
 29. Field upgrade block RAM: the credit engine, index and scheduler hold 59 of the 196 DP16KD. A
     tenth more is 6 blocks (202 of 208) if spread evenly, but memories grow by whole blocks, up to
     212 if each of their 16 memories needs one more, and a tenth more scheduler queue depth needs 24
