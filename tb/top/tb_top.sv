@@ -443,8 +443,12 @@ module tb_top #(
   // Destination models answer on their own: gaps, releases and, with a room set, credit
   bit agents_paused;
 
+  int agents_started [DESTINATIONS];
+  bit agent_wanted [DESTINATIONS];
+
   task automatic destination_agent(input int destination);
     logic [31:0] limit, previous;
+    agents_started[destination]++;
     forever begin
       #(10000.0);
       if (agents_paused || !destination_enable[destination]) continue;
@@ -461,11 +465,28 @@ module tb_top #(
     end
   endtask
 
+  // Icarus 13 gives every process forked in this loop the same copy of a loop-local automatic
+  // variable, so each agent would serve the last destination. An agent therefore takes its number
+  // from agent_next before the loop goes on.
+  int agent_next;
+  bit agent_taken;
+
   task automatic start_agents();
-    for (int d = 0; d < DESTINATIONS; d++) begin
-      automatic int destination = d;
-      if (destination_enable[d]) fork destination_agent(destination); join_none
-    end
+    for (int d = 0; d < DESTINATIONS; d++)
+      if (destination_enable[d]) begin
+        agent_wanted[d] = 1;
+        agent_next = d;
+        agent_taken = 0;
+        fork
+          begin
+            int destination;
+            destination = agent_next;
+            agent_taken = 1;
+            destination_agent(destination);
+          end
+        join_none
+        wait (agent_taken);
+      end
   endtask
 
   // Board reset, wait for the register bus
@@ -769,6 +790,10 @@ module tb_top #(
 
   // Final line and exit status
   task automatic finish_test();
+    int agents_wrong;
+    agents_wrong = 0;
+    for (int d = 0; d < DESTINATIONS; d++) if (agents_started[d] != int'(agent_wanted[d])) agents_wrong++;
+    check(agents_wrong == 0, $sformatf("%0d destinations without exactly one agent of their own", agents_wrong));
     check(store_overwrites == 0, $sformatf("%0d store words of unreleased events overwritten in %0d writes",
                                            store_overwrites, store_writes_seen));
     check(throttle_late == 0, $sformatf("throttle low at a throttle level in %0d cycles", throttle_late));
