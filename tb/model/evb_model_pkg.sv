@@ -846,8 +846,9 @@ package evb_model_pkg;
       arp_replies[port]++;
     endfunction
 
-    // Destination models: every frame from a port is checked here
-    function void check_frame(input int port, input int length);
+    // Destination models: every frame from a port is checked here. The caller passes the time,
+    // because $realtime inside a package gives Icarus 13's simulation ticks (fs), not ns.
+    function void check_frame(input int port, input int length, input real now);
       int d, i;
       logic [47:0] mac;
       int destination, f, expected_frame, mismatches, expected_length;
@@ -870,7 +871,7 @@ package evb_model_pkg;
       if (destination < 0) return;
       if (length > 45 && received_field16(port, 34) == config_data_udp &&
           (received[port][42] == MSG_REFUSAL || received[port][42] == MSG_STATUS)) begin
-        check_notice(port, length, destination);
+        check_notice(port, length, destination, now);
         return;
       end
 
@@ -1066,7 +1067,7 @@ package evb_model_pkg;
     endfunction
 
     // Our notices, byte by byte
-    function void check_notice(input int port, input int length, input int destination);
+    function void check_notice(input int port, input int length, input int destination, input real now);
       int i, k, count, payload, e, f, row;
       logic [7:0] kind;
       logic [31:0] esn;
@@ -1126,7 +1127,7 @@ package evb_model_pkg;
         notice_reason[row] = 0;
         notice_sequence[row] = received_field32(port, 58);
         notice_limit[row] = received_field32(port, 62);
-        notice_time[row] = $realtime;
+        notice_time[row] = now;
         $display("%t destination %0d status notice: ESN %h last packet %0d sequence %0d limit %0d", $realtime,
                  destination, notice_esn[row], notice_last[row], notice_sequence[row], notice_limit[row]);
         if (serial_less(sequence_seen[destination], notice_sequence[row] + 1))
@@ -1157,7 +1158,7 @@ package evb_model_pkg;
         notice_reason[row] = reason;
         notice_sequence[row] = 0;
         notice_limit[row] = 0;
-        notice_time[row] = $realtime;
+        notice_time[row] = now;
         $display("%t destination %0d refusal: ESN %h packets %0d to %0d reason %h", $realtime, destination, esn, first,
                  last, reason);
         check(reason != REFUSE_UNCORRECTABLE && reason != REFUSE_MISMATCH && reason != REFUSE_CHECKSUM,
@@ -1176,7 +1177,7 @@ package evb_model_pkg;
           f = event_first_frame[e] + k;
           if (reason == REFUSE_STORE_LOST) event_store_lost[e] = 1;
           if (reason == REFUSE_UNWRITTEN) begin
-            if (frame_asked[f] >= 0.0) frame_asked[f] = $realtime - GAP_RETRY + UNWRITTEN_RETRY;
+            if (frame_asked[f] >= 0.0) frame_asked[f] = now - GAP_RETRY + UNWRITTEN_RETRY;
           end else if (frame_state[f] != FRAME_RECEIVED) begin
             frame_state[f] = FRAME_REFUSED;
             frame_want[f] = 0;
@@ -1239,18 +1240,18 @@ package evb_model_pkg;
       return (found && serial_less(mark_sent[destination], mark)) || release_singles > 0;
     endfunction
 
-    function void release_taken(input int destination);
+    function void release_taken(input int destination, input real now);
       int e, i;
       for (e = epoch_first_event; e < event_count; e++) begin
         if (!event_built[e] || event_destination[e] != destination || event_released[e]) continue;
         if (!serial_less(release_mark, event_esn[e])) begin
           event_released[e] = 1;
-          event_release_time[e] = $realtime;
+          event_release_time[e] = now;
         end
         for (i = 0; i < release_singles; i++)
           if (release_single[i] == event_esn[e]) begin
             event_released[e] = 1;
-            event_release_time[e] = $realtime;
+            event_release_time[e] = now;
           end
       end
       if (serial_less(mark_sent[destination], release_mark)) mark_sent[destination] = release_mark;

@@ -92,7 +92,7 @@ module rgmii_phy
 
     for (int i = 0; i < length; i++) received[PORT][i] = wire_bytes[8 + i];
     received_start[PORT] = frame_start;
-    model.check_frame(PORT, length);
+    model.check_frame(PORT, length, $realtime);
   endfunction
 
   // Receive clock of our own, with an offset in ppm

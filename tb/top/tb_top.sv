@@ -387,7 +387,7 @@ module tb_top #(
     previous_mark = mark_sent[destination];
     void'(model.collect_release(destination));
     model.build_release(destination, config_run_epoch);
-    model.release_taken(destination);
+    model.release_taken(destination, $realtime);
     phy_send(destination_port[destination]);
     if (duplicate_messages[destination]) phy_send(destination_port[destination]);
 
