@@ -152,14 +152,21 @@ module sram_chip
     last_write_edge = -100.0;
   end
 
-  // Input timing against the clock
+  // Input timing against the clock, with the first violation of each kind shown
+  function automatic void violation(input bit setup, input real margin);
+    if (setup ? setup_violations == 0 : hold_violations == 0)
+      $display("%t SRAM chip %0d %s violation, %0.3f ns", $realtime, CHIP, setup ? "setup" : "hold", margin);
+    if (setup) setup_violations++;
+    else hold_violations++;
+  endfunction
+
   always @(address_at or ce_n_at or we_n_at or adv_ld_at or cen_n_at or bw_n_at) begin
-    if ($realtime > 0.0 && $realtime - last_edge < HOLD) hold_violations++;
+    if ($realtime > 0.0 && $realtime - last_edge < HOLD) violation(0, $realtime - last_edge);
     last_input_change = $realtime;
   end
 
   always @(data_at) begin
-    if (!output_enable && $realtime - last_write_edge < HOLD) hold_violations++;
+    if (!output_enable && $realtime - last_write_edge < HOLD) violation(0, $realtime - last_write_edge);
     last_data_change = $realtime;
   end
 
@@ -173,12 +180,12 @@ module sram_chip
     last_edge = $realtime;
     if (has_unknown(cen_n_at)) unknown_controls++;
     if (cen_n_at === 1'b0) begin
-      if ($realtime - last_input_change < SETUP) setup_violations++;
+      if ($realtime - last_input_change < SETUP) violation(1, $realtime - last_input_change);
       write_value = data_at;
 
       // complete the write of two edges ago
       if (stage2_op == OP_WRITE) begin
-        if ($realtime - last_data_change < SETUP) setup_violations++;
+        if ($realtime - last_data_change < SETUP) violation(1, $realtime - last_data_change);
         if (stage2_bw_n != 4'b0000) partial_writes++;
         store(stage2_address, write_value, stage2_bw_n);
         if (CHIP == 0) model.store_write_hook(int'(stage2_address));
