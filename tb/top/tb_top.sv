@@ -1058,7 +1058,7 @@ module tb_top #(
 
   // (f) resets of one domain in mid-traffic, and the first access after each
   task automatic test_resets();
-    int e, replies, first_strict_frame;
+    int e, replies, first_strict_frame, unknown_before;
     logic [31:0] value, epoch;
     real offset, start;
 
@@ -1143,10 +1143,22 @@ module tb_top #(
     agents_paused = 1;
     register_read(REG_RUN_EPOCH, epoch);
     register_write(REG_CONTROL, 32'h1 << 1);
+
+    // A read that starts while the host registers are still in reset is ignored to its end, and
+    // nothing drives the bus, which reads z in Icarus and 0 in Verilator. That read is no unknown
+    // answer, but it must have started before the release.
     value = 0;
     for (int tries = 0; tries < 20 && value !== EVB_ID; tries++) begin
+      unknown_before = host.unknown_reads;
       host.read_register(REG_ID, value);
-      if (tries == 0) check(value == EVB_ID || value == 0, $sformatf("first read after full reset gives %h", value));
+      if (tries == 0) begin
+        check(value === EVB_ID || ((value === '0 || value === 'z) && host.transaction_start < host_released),
+              $sformatf("first read after full reset gives %h, started %0.1f ns after the host registers left reset",
+                        value, host.transaction_start - host_released));
+        if (value === 'z) host.unknown_reads = unknown_before;
+        $display("%t first read after the full reset gives %h, started %0.1f ns after the host registers left reset",
+                 $realtime, value, host.transaction_start - host_released);
+      end
     end
     check(value == EVB_ID, "ID readable after full reset");
     register_read(REG_RUN_EPOCH, value);
