@@ -11,7 +11,7 @@ SEED       ?= 5
 SEEDS      ?= 5 1 6 7
 NEXTPNR    := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
-.PHONY: test lint unit top randinit synth pack pins flowcheck mutants model ooc pnr seeds bitstream release fullrate coverage fourstate gatesim clean FORCE
+.PHONY: test lint unit top randinit synth pack pins flowcheck mutants model ooc pnr seeds bitstream release fullrate coverage fourstate icarus gatesim clean FORCE
 
 # what CI runs
 test:
@@ -98,6 +98,10 @@ coverage:
 fourstate:
 	TB_JOBS=1 bash tb/top/run.sh --icarus smoke
 	bash tb/top/run_unknown_output.sh
+
+# the four domain-reset tests in Icarus with the four-state check, three at a time (about 20 minutes)
+icarus:
+	TB_JOBS=$${TB_JOBS:-3} TB_TIME_LIMIT=$${TB_TIME_LIMIT:-3600} bash tb/top/run.sh --icarus first_cycle sram_reset resets epoch
 
 # the smoke test on the synthesized netlist, then on a copy with one LUT inverted, which must fail
 build/gatesim/evb_top.v: build/synth/evb_top.json flow/gatesim.ys

@@ -90,7 +90,7 @@ follows a forced `trigger_throttle`).
 tests `TB_JOBS` at a time (4 by default). Each test prints `N passed, N failed` as its last line and
 exits non-zero on a failure, on a time-out or when nothing was checked. `--icarus` builds the same
 sources with Icarus for a four-state run (smoke takes about 5 minutes there, against under
-a minute in Verilator), `--plusarg +ARG` adds a plusarg to every test, and `--selftest` runs the testbench against a stand-in
+a minute in Verilator, see Icarus below), `--plusarg +ARG` adds a plusarg to every test, and `--selftest` runs the testbench against a stand-in
 `evb_top` (`tb/top/selftest/`) that answers from the model, then once with corrupted answers, which
 must fail. The stand-in has no resend and credit unit, so only the older tests make sense against
 it. `--rand-init [--seed N]...` builds a Verilator model whose registers and memories start at
@@ -121,6 +121,26 @@ plusargs (time-outs) are in `tests/cases/top/`.
 | disable | a destination disabled while it holds events, its messages dropped, a write of port 6 refused |
 | egress | a destination moved from port 1 to port 4 while port 1 still holds its frames |
 | first_cycle | every domain reset alone with an access in its first cycle afterwards (below) |
+
+## Icarus
+
+`make icarus` runs first_cycle, sram_reset, resets and epoch in Icarus with the four-state check,
+three at a time, in about 20 minutes. Smoke runs there under `make fourstate`, and the other 14
+tests have not been run in Icarus. Icarus 13 behaves differently from Verilator in three places
+that the bench has to allow for:
+
+- Processes forked with `join_none` from a loop all see one copy of a variable declared in the
+  loop body, and a forked task reads its arguments only when its process first runs. So
+  `start_agents` hands each destination agent its number through `agent_next` and waits until the
+  agent has taken it. Every test checks at its end that each enabled destination had exactly one
+  agent.
+- `$realtime` inside a package function or class method returns simulation ticks (fs here)
+  instead of ns, and Icarus prints "vpip_scope_from_handle called with object handle type=600".
+  The model therefore gets the time as an argument from the modules (`check_frame`,
+  `check_notice`, `release_taken`), and its other `$realtime` calls only print.
+- A bus that nothing drives reads z in Icarus and 0 in Verilator. The resets test accepts either
+  for the first read after a full reset, but only if that read started before the host registers
+  left reset, when the QSPI slave ignores it.
 
 ## Gate-level run
 
