@@ -99,7 +99,7 @@ fourstate:
 	TB_JOBS=1 bash tb/top/run.sh --icarus smoke
 	bash tb/top/run_unknown_output.sh
 
-# the four domain-reset tests in Icarus with the four-state check, three at a time (about 20 minutes)
+# the four domain-reset tests in Icarus with the four-state check, three at a time (about 25 minutes)
 icarus:
 	TB_JOBS=$${TB_JOBS:-3} TB_TIME_LIMIT=$${TB_TIME_LIMIT:-3600} bash tb/top/run.sh --icarus first_cycle sram_reset resets epoch
 

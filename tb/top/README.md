@@ -125,7 +125,8 @@ plusargs (time-outs) are in `tests/cases/top/`.
 ## Icarus
 
 `make icarus` runs first_cycle, sram_reset, resets and epoch in Icarus with the four-state check,
-three at a time, in about 20 minutes. Smoke runs there under `make fourstate`, and the other 14
+three at a time. The tests take 11 to 21 minutes each there (epoch, sram_reset, resets,
+first_cycle), so the target needs about 25 minutes. Smoke runs there under `make fourstate`, and the other 14
 tests have not been run in Icarus. Icarus 13 behaves differently from Verilator in three places
 that the bench has to allow for:
 
