@@ -172,6 +172,22 @@ fix only) and ac9dd21::
 The notice came at 1,110.8 us in both runs. At 3295152 the model stored that
 time in femtoseconds.
 
+Other runs with the fixed bench
+-------------------------------
+
+At 3a7e8b4, whose testbench sources are those of ac9dd21, we ran:
+
+=================================== ==============================================================
+Run                                 Result
+=================================== ==============================================================
+``tb/top/run.sh`` (Verilator, all)  model check and 19 tests pass, 15,234 checks, 19 minutes
+                                    with the build at two jobs
+``tb/top/run.sh --selftest``        the 7 older tests pass against the stand-in, and the
+                                    corrupted stand-in is caught (317 passed, 5 failed)
+the two steps of ``make fourstate`` Icarus smoke 324 passed, 0 failed, and each of the three
+                                    forced pins caught, the unforced run passing
+=================================== ==============================================================
+
 What was not checked
 --------------------
 
