@@ -421,7 +421,7 @@ module tb_top #(
     previous_mark = mark_sent[destination];
     void'(model.collect_release(destination));
     model.build_release(destination, config_run_epoch);
-    model.release_taken(destination);
+    model.release_taken(destination, $realtime);
     phy_send(destination_port[destination]);
     if (duplicate_messages[destination]) phy_send(destination_port[destination]);
 
@@ -477,8 +477,12 @@ module tb_top #(
   // Destination models answer on their own: gaps, releases and, with a room set, credit
   bit agents_paused;
 
+  int agents_started [DESTINATIONS];
+  bit agent_wanted [DESTINATIONS];
+
   task automatic destination_agent(input int destination);
     logic [31:0] limit, previous;
+    agents_started[destination]++;
     forever begin
       #(10000.0);
       if (agents_paused || !destination_enable[destination]) continue;
@@ -495,11 +499,28 @@ module tb_top #(
     end
   endtask
 
+  // Icarus 13 gives every process forked in this loop the same copy of a loop-local automatic
+  // variable, so each agent would serve the last destination. An agent therefore takes its number
+  // from agent_next before the loop goes on.
+  int agent_next;
+  bit agent_taken;
+
   task automatic start_agents();
-    for (int d = 0; d < DESTINATIONS; d++) begin
-      automatic int destination = d;
-      if (destination_enable[d]) fork destination_agent(destination); join_none
-    end
+    for (int d = 0; d < DESTINATIONS; d++)
+      if (destination_enable[d]) begin
+        agent_wanted[d] = 1;
+        agent_next = d;
+        agent_taken = 0;
+        fork
+          begin
+            int destination;
+            destination = agent_next;
+            agent_taken = 1;
+            destination_agent(destination);
+          end
+        join_none
+        wait (agent_taken);
+      end
   endtask
 
   // Board reset, wait for the register bus
@@ -803,6 +824,10 @@ module tb_top #(
 
   // Final line and exit status
   task automatic finish_test();
+    int agents_wrong;
+    agents_wrong = 0;
+    for (int d = 0; d < DESTINATIONS; d++) if (agents_started[d] != int'(agent_wanted[d])) agents_wrong++;
+    check(agents_wrong == 0, $sformatf("%0d destinations without exactly one agent of their own", agents_wrong));
     check(store_overwrites == 0, $sformatf("%0d store words of unreleased events overwritten in %0d writes",
                                            store_overwrites, store_writes_seen));
     check(throttle_late == 0, $sformatf("throttle low at a throttle level in %0d cycles", throttle_late));
@@ -1069,7 +1094,7 @@ module tb_top #(
 
   // (f) resets of one domain in mid-traffic, and the first access after each
   task automatic test_resets();
-    int e, replies, first_strict_frame;
+    int e, replies, first_strict_frame, unknown_before;
     logic [31:0] value, epoch;
     real offset, start;
 
@@ -1154,10 +1179,22 @@ module tb_top #(
     agents_paused = 1;
     register_read(REG_RUN_EPOCH, epoch);
     register_write(REG_CONTROL, 32'h1 << 1);
+
+    // A read that starts while the host registers are still in reset is ignored to its end, and
+    // nothing drives the bus, which reads z in Icarus and 0 in Verilator. That read is no unknown
+    // answer, but it must have started before the release.
     value = 0;
     for (int tries = 0; tries < 20 && value !== EVB_ID; tries++) begin
+      unknown_before = host.unknown_reads;
       host.read_register(REG_ID, value);
-      if (tries == 0) check(value == EVB_ID || value == 0, $sformatf("first read after full reset gives %h", value));
+      if (tries == 0) begin
+        check(value === EVB_ID || ((value === '0 || value === 'z) && host.transaction_start < host_released),
+              $sformatf("first read after full reset gives %h, started %0.1f ns after the host registers left reset",
+                        value, host.transaction_start - host_released));
+        if (value === 'z) host.unknown_reads = unknown_before;
+        $display("%t first read after the full reset gives %h, started %0.1f ns after the host registers left reset",
+                 $realtime, value, host.transaction_start - host_released);
+      end
     end
     check(value == EVB_ID, "ID readable after full reset");
     register_read(REG_RUN_EPOCH, value);
