@@ -121,7 +121,7 @@ gatesim: build/gatesim/evb_top.v
 	  bash tools/gatesim_bad_lut.sh || status=1; \
 	  exit $$status
 
-release: test model ooc seeds crossings fullrate coverage fourstate gatesim bitstream
+release: test model ooc seeds crossings fullrate coverage fourstate icarus gatesim bitstream
 
 clean:
 	rm -rf build/synth build/pack build/pnr build/gatesim build/evb_top.bit

@@ -197,11 +197,11 @@ not routed.
     not finishing within 600 s (it takes 74 s unmutated), not by a failing check.
 23. nextpnr-ecp5 0.11.1 times a clock derived through LUTs as arriving early (tests/cases/hold),
     so a clock made in logic would get optimistic hold figures.
-24. The four-state run passes for smoke only. In Icarus, first_cycle, sram_reset, resets and epoch
-    show no unknown output but fail on checks that pass in Verilator: frames neither delivered nor
-    recovered after an sram reset, INDEX_USED and STORE_USED above zero once every event is
-    released, and a QSPI read of z after a full reset. first_cycle also runs past run.sh's 1,800 s
-    limit there. None of these is traced (runs/fourstate_f57d50f.rst).
+24. An SRAM-side reset asserts the pin groups' resets at once, without waiting for the SRAM clock,
+    so sram_ce_n can rise just before an SRAM clock edge. In the SRAM model 2 of the 9 phases at
+    which a reset can start violate setup there (seen in sram_reset, runs/icarus_ac9dd21.rst). A
+    write cut this way might leave the SRAM completing it with undriven data; no test sweeps the
+    phases. The same holds for a loss of PLL_UR lock, and no fix is in yet.
 25. Line coverage leaves 42 reachable lines that no test reaches, among them a full resend queue, a
     range issued after its release or its destination's disable, the ends of the status walk,
     eye-search failures, malformed RGMII preambles and a transmit reset on a frame's last beat.
