@@ -308,11 +308,11 @@ No. Kind      Launch cells                                                   Cap
 14  reset     g_unit_reset[*].copy.*                                         store.*                                                      2     7.5        2.03
 15  delay     clocks.*                                                       clocks.*_monitor.watch_sync.chain*                           7     13.33      1.36
 16  reset     clocks.g_*                                                     clocks.*                                                     46    -          -
-16  reset     clocks.sram_stretch.*                                          *                                                            4     -          -
+16  reset     clocks.sram_stretch.*                                          *                                                            46    -          -
 17  pins      qspi_*                                                         host.qspi.*                                                  6     5          0.22
 17  delay     mdio*                                                          host.mdio.*                                                  1     -          0.94
-18  reset     board_reset_n*                                                 *                                                            81    -          -
-18  reset     clocks.pll_*                                                   *                                                            36    -          -
+18  reset     board_reset_n*                                                 *                                                            123   -          -
+18  reset     clocks.pll_*                                                   *                                                            78    -          -
 19  primitive *                                                              link_in[*]$tr_io$IOL                                         16    -          -
 === ========= ============================================================== ============================================================ ===== ========== ============
 
