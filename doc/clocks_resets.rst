@@ -285,7 +285,7 @@ No. Kind      Launch cells                                                   Cap
 5   delay     store.*                                                        store.credit_fifo.read_flush_sync.chain*                     1     7.5        2.31
 6   skew      store.data_fifo.*                                              store.data_fifo.*_gray_meta*                                 2     7.5        0.60
 6   skew      store.ack_fifo.*                                               store.ack_fifo.*_gray_meta*                                  2     7.5        0.40
-6   delay     *                                                              store.data_fifo.read_flush_sync.chain*                       1     7.5        1.87
+6   delay     *                                                              store.*_fifo.read_flush_sync.chain*                          1     7.5        1.87
 6   reset     store.ack_fifo.write_reset*                                    store.*                                                      2     -          -
 7   skew      g_port[*].mac.line_fifo.*                                      g_port[*].mac.line_fifo.*_gray_meta*                         12    8          0.79
 7   memory    g_port[*].mac.line_fifo.memory*                                g_port[*].mac.line_fifo.memory_q*                            408   16         3.99
