@@ -259,65 +259,68 @@ nextpnr's, and a missing or unreadable input. tools/test_crossing_check.sh
 shows it failing on a tightened bound, a removed item and broken inputs on a
 small made-up design (``make flowcheck``), and reads this table.
 
-The figures below are from the routed run of netlist 0b6c57c with HeAP
-seed 5, which passed the check. Its worst figures against their bounds are a
-memory to read delay of 5.76 ns against 15 ns (row 5), 4.62 ns for the core
-reset at the MAC transmitters against 8 ns (row 14) and a Gray skew of 1.51 ns
-against 13.33 ns (row 1). The HeAP runs of the same netlist with seeds 1, 6 and
-7 and its static run with seed 5 pass as well, with memory to read delays of
-5.42 to 6.13 ns and Gray skews up to 2.05 ns.
+The figures below are from the routed run of netlist 536342c, the RTL of
+HEAD, with HeAP seed 5, which passed the check with 3,517 crossing paths, each
+claimed by one item. Its worst figures against their bounds are a memory to
+read delay of 6.36 ns against 15 ns (row 5), 6.32 ns into the aligned flag's
+synchronizer against 13.33 ns (row 2), 4.53 ns for the core reset at the MAC
+transmitters against 8 ns (row 14) and a Gray skew of 1.96 ns against 13.33 ns
+(row 1). Seed 1 of the same netlist and seed 6 of 4961a87 pass as well
+(runs/pnr_536342c.rst). On 0b6c57c, before the SRAM pin groups took their own
+synchronizers, HeAP seeds 1, 5, 6 and 7 and static seed 5 passed with 3,391
+paths.
 
 === ========= ============================================================== ============================================================ ===== ========== ============
-No. Kind      Launch cells                                                   Capture cells                                                Count Bound (ns) 0b6c57c (ns)
+No. Kind      Launch cells                                                   Capture cells                                                Count Bound (ns) 536342c (ns)
 === ========= ============================================================== ============================================================ ===== ========== ============
-1   skew      g_link[*].receiver.receiver.fifo.committed_gray*               g_link[*].receiver.receiver.fifo.committed_meta*             16    13.33      1.51
-1   skew      g_link[*].receiver.receiver.fifo.read_*                        g_link[*].receiver.receiver.fifo.read_gray_meta*             16    13.33      1.34
+1   skew      g_link[*].receiver.receiver.fifo.committed_gray*               g_link[*].receiver.receiver.fifo.committed_meta*             16    13.33      1.36
+1   skew      g_link[*].receiver.receiver.fifo.read_*                        g_link[*].receiver.receiver.fifo.read_gray_meta*             16    13.33      1.96
 1   reset     g_link[*].receiver.core_reset*                                 g_link[*].receiver.receiver.fifo.read_reset_at_write.*       32    -          -
 1   reset     g_link[*].receiver.receiver.fifo.read_reset_at_write.q*        g_link[*].receiver.receiver.fifo.*                           32    -          -
-2   delay     g_link[*].receiver.receiver.*                                  g_link[*].receiver.receiver.aligned_sync.chain*              16    13.33      4.61
-3   skew      g_link[*].receiver.receiver.g_count[*].count_sync.source_gray* g_link[*].receiver.receiver.g_count[*].count_sync.gray_meta* 80    13.33      0.40
-4   skew      g_link[*].receiver.receiver.eye.tap*                           g_tap[*].tap_meta*                                           16    13.33      1.18
-5   skew      store.write_fifo.*                                             store.write_fifo.*_gray_meta*                                2     7.5        0.33
-5   skew      store.request_fifo.*                                           store.request_fifo.*_gray_meta*                              2     7.5        0.38
-5   skew      store.credit_fifo.*                                            store.credit_fifo.*_gray_meta*                               2     7.5        0.50
-5   memory    store.write_fifo.memory*                                       store.write_fifo.memory_q*                                   165   15         5.76
-5   memory    store.request_fifo.memory*                                     store.request_fifo.memory_q*                                 32    15         3.30
-5   delay     store.*                                                        store.credit_fifo.read_flush_sync.chain*                     1     7.5        2.31
-6   skew      store.data_fifo.*                                              store.data_fifo.*_gray_meta*                                 2     7.5        0.60
-6   skew      store.ack_fifo.*                                               store.ack_fifo.*_gray_meta*                                  2     7.5        0.40
-6   delay     *                                                              store.*_fifo.read_flush_sync.chain*                          1     7.5        1.87
+2   delay     g_link[*].receiver.receiver.*                                  g_link[*].receiver.receiver.aligned_sync.chain*              16    13.33      6.32
+3   skew      g_link[*].receiver.receiver.g_count[*].count_sync.source_gray* g_link[*].receiver.receiver.g_count[*].count_sync.gray_meta* 80    13.33      0.54
+4   skew      g_link[*].receiver.receiver.eye.tap*                           g_tap[*].tap_meta*                                           16    13.33      1.26
+5   skew      store.write_fifo.*                                             store.write_fifo.*_gray_meta*                                2     7.5        0.65
+5   skew      store.request_fifo.*                                           store.request_fifo.*_gray_meta*                              2     7.5        0.53
+5   skew      store.credit_fifo.*                                            store.credit_fifo.*_gray_meta*                               2     7.5        0.62
+5   memory    store.write_fifo.memory*                                       store.write_fifo.memory_q*                                   165   15         6.36
+5   memory    store.request_fifo.memory*                                     store.request_fifo.memory_q*                                 32    15         3.32
+5   delay     store.*                                                        store.credit_fifo.read_flush_sync.chain*                     1     7.5        2.88
+6   skew      store.data_fifo.*                                              store.data_fifo.*_gray_meta*                                 2     7.5        0.61
+6   skew      store.ack_fifo.*                                               store.ack_fifo.*_gray_meta*                                  2     7.5        0.60
+6   delay     *                                                              store.*_fifo.read_flush_sync.chain*                          1     7.5        2.29
 6   reset     store.ack_fifo.write_reset*                                    store.*                                                      2     -          -
-7   skew      g_port[*].mac.line_fifo.*                                      g_port[*].mac.line_fifo.*_gray_meta*                         12    8          0.79
-7   memory    g_port[*].mac.line_fifo.memory*                                g_port[*].mac.line_fifo.memory_q*                            408   16         3.99
-7   delay     g_port[*].mac.line_fifo.*                                      g_port[*].mac.line_fifo.read_flush_sync.chain*               6     8          2.03
+7   skew      g_port[*].mac.line_fifo.*                                      g_port[*].mac.line_fifo.*_gray_meta*                         12    8          1.01
+7   memory    g_port[*].mac.line_fifo.memory*                                g_port[*].mac.line_fifo.memory_q*                            408   16         4.10
+7   delay     g_port[*].mac.line_fifo.*                                      g_port[*].mac.line_fifo.read_flush_sync.chain*               6     8          2.43
 7   reset     g_port[*].mac.line_fifo.read_reset*                            g_port[*].mac.line_fifo.read_reset_*                         12    -          -
-8   skew      g_port[*].mac.frames_taken_gray*                               g_port[*].mac.frames_taken_meta*                             6     8          0.43
-9   skew      g_port[*].mac.rx_fifo.*                                        g_port[*].mac.rx_fifo.*_gray_meta*                           12    8          1.04
-9   delay     g_port[*].mac.*                                                g_port[*].mac.rx_fifo.read_flush_sync.chain*                 6     8          4.36
+8   skew      g_port[*].mac.frames_taken_gray*                               g_port[*].mac.frames_taken_meta*                             6     8          0.53
+9   skew      g_port[*].mac.rx_fifo.*                                        g_port[*].mac.rx_fifo.*_gray_meta*                           12    8          1.91
+9   delay     g_port[*].mac.*                                                g_port[*].mac.rx_fifo.read_flush_sync.chain*                 6     8          3.98
 9   reset     g_port[*].mac.core_reset*                                      g_port[*].mac.rx_fifo.*                                      12    -          -
-10  delay     g_port[*].mac.*_pulse.toggle*                                  g_port[*].mac.*_pulse.chain*                                 30    13.33      2.06
-11  delay     g_port[*].mac.arp_request_toggle*                              g_port[*].mac.arp_request_at_tx*                             6     8          2.02
-11  delay     g_port[*].mac.arp_taken_toggle*                                g_port[*].mac.arp_taken_at_rx*                               6     8          1.93
-11  delay     g_port[*].mac.receiver.arp_*                                   g_port[*].mac.*                                              480   16         2.69
+10  delay     g_port[*].mac.*_pulse.toggle*                                  g_port[*].mac.*_pulse.chain*                                 30    13.33      2.23
+11  delay     g_port[*].mac.arp_request_toggle*                              g_port[*].mac.arp_request_at_tx*                             6     8          1.95
+11  delay     g_port[*].mac.arp_taken_toggle*                                g_port[*].mac.arp_taken_at_rx*                               6     8          1.88
+11  delay     g_port[*].mac.receiver.arp_*                                   g_port[*].mac.*                                              480   16         2.68
 12  static    host.port_*                                                    g_port[*].mac.*                                              480   -          -
 12  static    host.control_udp_port*                                         g_port[*].mac.*                                              16    -          -
-13  delay     clocks.*                                                       clocks.*_back.chain*                                         9     13.33      3.20
+13  delay     clocks.*                                                       clocks.*_back.chain*                                         9     13.33      3.67
 13  delay     clocks.pll_*                                                   clocks.g_lock_status[*].lock_sync.chain*                     4     -          -
-13  reset     clocks.sram_back.*                                             store.*                                                      2     13.33      1.77
-14  reset     g_port[*].mac.core_reset*                                      g_port[*].mac.*                                              12    8          4.62
-14  reset     g_unit_reset[*].copy.*                                         store.*                                                      2     7.5        2.03
-15  delay     clocks.*                                                       clocks.*_monitor.watch_sync.chain*                           7     13.33      1.36
+13  reset     clocks.sram_back.*                                             store.*                                                      2     13.33      2.03
+14  reset     g_port[*].mac.core_reset*                                      g_port[*].mac.*                                              12    8          4.53
+14  reset     g_unit_reset[*].copy.*                                         store.*                                                      2     7.5        2.15
+15  delay     clocks.*                                                       clocks.*_monitor.watch_sync.chain*                           7     13.33      1.30
 16  reset     clocks.g_*                                                     clocks.*                                                     46    -          -
 16  reset     clocks.sram_stretch.*                                          *                                                            46    -          -
-17  pins      qspi_*                                                         host.qspi.*                                                  6     5          0.22
-17  delay     mdio*                                                          host.mdio.*                                                  1     -          0.94
+17  pins      qspi_*                                                         host.qspi.*                                                  6     5          0.36
+17  delay     mdio*                                                          host.mdio.*                                                  1     -          1.39
 18  reset     board_reset_n*                                                 *                                                            123   -          -
 18  reset     clocks.pll_*                                                   *                                                            78    -          -
 19  primitive *                                                              link_in[*]$tr_io$IOL                                         16    -          -
 === ========= ============================================================== ============================================================ ===== ========== ============
 
-The check found 3,391 crossing paths in that run, each in one of the listed
-crossings, so no row had to be added. Rows 5, 6 and 18 were widened to name
+The check found 3,391 crossing paths in its first run (0b6c57c), each in one of
+the listed crossings, so no row had to be added. Rows 5, 6 and 18 were widened to name
 paths that the table had left out. The store's FIFOs are now grouped by the
 clock that writes them, with both of their pointers, and the PLL lock outputs
 assert the domain resets directly (row 18). The store's own view of the SRAM
