@@ -59,51 +59,50 @@ Runs outside CI:
 | pin plan and pin file | every port pinned and checked; nextpnr accepts every I/O cell, PLL input route and edge clock | runs/io_check.rst, `make pins` at 72d48f8 |
 | protocol models | both models complete every configuration, the index pipeline model as built; every planted protocol and pipeline bug found | runs/model.rst, `make model` at 8c99435 |
 | RTL | every unit of the requirements, connected at the top level: link receivers, merger, segmenter with deferral, packet index, store controller and SRAM sequencer, store-read framer, resend and credit unit with control intake and notice builder, port scheduler with the service path, six MACs, host registers, clocks and resets | rtl/ |
-| unit testbenches | 16 of 16 pass; the six units with reset copies run with and without them, and the framer's fetch limit has its own checks | `make unit`, CI check at 5ed7a45 |
-| top-level testbench | 19 tests and the model check pass: smoke, drift, errors, largest, wrap, resets, mtu576, resend, release, credit, deferral, status, sram_reset, outage, dr4, epoch, disable, egress, first_cycle (15,214 checks), with the five invariants, the egress drain's route writes and the four-state output check on every run; smoke also from random start values on three seeds | `make top`, `make randinit`, CI check at 5ed7a45 |
-| planted faults | 8 of 8 active faults caught, 1 equivalent listed | `make mutants`, CI check at 5ed7a45 |
-| whole-design synthesis | 47,187 LUT4 and 4,492 CCU2C (56,171 LUT4 with carries, 67%), 769 16x4 distributed RAMs, 45,868 FF, 196 DP16KD (94%), 4 PLL; per unit against the requirement's table: `tools/unit_utilization.py` | `make synth` in the CI check of 5ed7a45 |
-| CI | `bash .ci/run` on a clean clone passed, 9 of 9 stages, in 639 s (11 min) beside four placement runs; at 5ed7a45 in 850 s | clone of 2c3458f |
+| unit testbenches | 16 of 16 pass; the six units with reset copies run with and without them, the framer's fetch limit has its own checks, the resend and credit unit adds the sent FIFO sweep and ten directed tests of requests that meet (each seen failing on a planted wrong outcome, `tb/unit/resend_credit/run_meets_faults.sh`, outside CI), and the RGMII receive window is checked at both corners with the old delay failing | `make unit`, CI check at a5d8343 |
+| top-level testbench | 20 tests and the model check pass: smoke, drift, errors, largest, wrap, resets, mtu576, resend, release, credit, deferral, status, sram_reset, outage, dr4, epoch, disable, egress, first_cycle, backlog (16,756 checks), with the five invariants, the deferred throttle level, the egress drain's route writes, SRAM commands to a pin group in reset, the RGMII receive window and the four-state output check on every run; smoke also from random start values on three seeds | `make top`, `make randinit`, CI check at a5d8343 |
+| planted faults | 8 of 8 active faults caught, 1 equivalent listed | `make mutants`, CI check at a5d8343 |
+| whole-design synthesis | 47,308 LUT4 and 4,506 CCU2C (56,320 LUT4 with carries, 67.3%), 769 16x4 distributed RAMs, 46,145 FF, 196 DP16KD (94%), 4 PLL; 59,396 LUTs by unit against the requirement's 54,700 (`tools/unit_utilization.py`, runs/pnr_536342c.rst) | `make synth` of 536342c, the RTL of HEAD |
+| CI | `bash .ci/run` on a clean clone passed, 9 of 9 stages, in 851 s (14 min) beside four routing runs; at 4961a87 in 1,770 s on a busier machine | clone of a5d8343 |
 | units out of context | every unit meets a third above its clocks; the resend and credit unit 113.5 and 109.6 MHz on seeds 1 and 2 (100 asked) | `flow/ooc.sh` at c75290d for the resend and credit unit, the other units at 50f4b7a, `make ooc` at 8d0bf65 (runs/ooc_units.rst) |
-| full-rate runs | DR-1 met: clustered table, no resends, 3.72 Gb/s of fresh data at MTU 1500 and 576, every event delivered, no throttle. Spread table at MTU 1500: full load and 1.27 Gb/s of resends, every event delivered. Throttle hold after a 10 ms pause shown with a lowered throttle level. Line-rate outage (DR-10) and dead links (DR-11), silent or not, pass with every resend within 60 us. Store wrap at full rate passes. Clustered table with resends: store-port limited (DR-20) | runs/fullrate_2cb8a8e.rst (DR-1, DR-9 at 1500, DR-10, DR-11), runs/fullrate_3361a7a.rst (pauses, 576, store wrap, and three cases at f69732b), runs/fullrate_15c54e7.rst, runs/fullrate_73f0823.rst |
-| full-device timing | the complete design of 0b6c57c routed on three seeds (HeAP 5 and 6, static 5, router1, floorplan): core_clk met on HeAP 5 and 6 (76.33, 76.41 MHz), the SRAM clock failed on both (126.89, 118.89 of 133.33) and met on static 5, which fails core_clk; no hold violation. At 8423e85 core_clk reached 73.42 at best | runs/pnr_0b6c57c.rst, runs/pnr_8423e85.rst |
+| full-rate runs | DR-1 met: clustered table, no resends, 3.72 Gb/s of fresh data at MTU 1500 and 576, every event delivered, no throttle. Spread table at MTU 1500: full load and 1.27 Gb/s of resends, every event delivered. The 10 ms credit pauses and the clustered table with resends complete every event under the deferred-backlog throttle and return to full rate. Line-rate outage (DR-10) and dead links (DR-11), silent or not, pass with every resend within 60 us. Store wrap at full rate passes. Clustered table with resends: store-port limited (DR-20) | runs/fullrate_271fbe5.rst (the deferred-backlog throttle: pauses, clustered table with resends, DR-9 at 576, every other case), runs/fullrate_2cb8a8e.rst (DR-1, DR-9 at 1500, DR-10, DR-11), runs/fullrate_3361a7a.rst (pauses, 576, store wrap, and three cases at f69732b), runs/fullrate_15c54e7.rst, runs/fullrate_73f0823.rst |
+| full-device timing | 4961a87 seed 6 meets every clock with no hold violation, the first complete run to do so; HEAD's netlist (536342c) fails core_clk on seeds 5 and 1 (65.31, 67.68 MHz) and the SRAM clock on seed 5 (133.10 of 133.33); the routed crossing check passes | `make seeds` of 4961a87 and 536342c (runs/pnr_536342c.rst), `make crossings` on seed 5 of 536342c |
 | line coverage | 97.5% of the RTL's lines (5,097 of 5,230) by the top-level and unit testbenches, 95.0% by the top-level tests alone; 90% needed | `make coverage` at c3fb809 (runs/coverage_c3fb809.rst) |
-| four-state run | Icarus smoke with every output checked for X and Z from 8 cycles after its domain's reset: 0 unknown, and each of three forced pins caught | `make fourstate` at 8c821ae; first run at f57d50f (runs/fourstate_f57d50f.rst) |
+| four-state run | Icarus smoke with every output checked for X and Z from 8 cycles after its domain's reset: 0 unknown, and each of three forced pins caught; first_cycle, sram_reset, resets and epoch pass in Icarus as in Verilator, with no unknown output | `make fourstate` at ac9dd21, `make icarus` at ac9dd21 (runs/icarus_ac9dd21.rst); first run at f57d50f (runs/fourstate_f57d50f.rst) |
 | gate-level smoke | smoke passes on the synthesized netlist (363 checks), three checks not run there for want of signal names; one inverted LUT fails it | `make gatesim` pieces at 2623e00 (runs/gatesim_2623e00.rst) |
 
-Full-device placement and routing of the complete design (nextpnr-ecp5 0.11.1, netlist of 0b6c57c,
-HeAP placer, router1, seed 5, the floorplan of flow/floorplan.txt; runs/pnr_0b6c57c.rst):
+Full-device placement and routing of the complete design (nextpnr-ecp5 0.11.1, `make seeds` from a
+clean clone, HeAP placer, router1, the floorplan of flow/floorplan.txt, no allow-fail option;
+runs/pnr_536342c.rst), in MHz, F for a failed clock:
 
-| clock | achieved | target | |
-|---|---|---|---|
-| core_clk | 76.33 MHz | 75 MHz | met |
-| sram (capture clock) | 126.89 MHz | 133.33 MHz | failed |
-| tx_clk | 152.65 MHz | 125 MHz | met |
-| rgmii_rxc[0..5] | 148.65, 157.68, 155.06, 169.26, 143.93, 155.57 MHz | 125 MHz | met |
-| link_sclk[0], [1] | 101.36, 89.97 MHz | 75 MHz | met |
+| clock | 536342c seed 5 (committed) | 536342c seed 1 | 4961a87 seed 6 | 4961a87 seed 1 | target |
+|---|---|---|---|---|---|
+| core_clk | 65.31 F | 67.68 F | 75.67 | 73.68 F | 75.00 |
+| sram (capture clock) | 133.10 F | 146.80 | 155.30 | 135.76 | 133.33 |
+| tx_clk | 149.39 | 157.16 | 148.32 | 152.86 | 125.00 |
+| rgmii_rxc[0..5], worst | 140.86 | 140.39 | 137.99 | 142.09 | 125.00 |
+| link_sclk[0], [1] | 98.76, 75.28 | 94.63, 95.53 | 100.98, 86.33 | 99.51, 97.24 | 75.01 |
 
-Hold: none on any clock in that complete log (tools/pnr_summary.py). Utilization after packing:
-64,175 TRELLIS_COMB (76.7%), 45,618 TRELLIS_FF, 196 DP16KD (94.2%). Routing took 54 minutes.
-HeAP seed 6 met core_clk at 76.41 MHz and failed the SRAM clock at 118.89 MHz with every other
-clock met; static seed 5 met the SRAM clock (161.00 MHz) and failed core_clk (68.53) and
-rgmii_rxc[4] (116.09). HeAP seed 1 failed core_clk (71.37) and the SRAM clock (125.98). No run
-meets every clock.
-HEAD adds a reset to the SRAM read address (8c821ae) and test-bench checks to that netlist; it is
-not routed.
+536342c is the RTL of HEAD. Hold: no violation in any of the four logs; the worst hold slack on
+seed 5 of 536342c is 0.371 ns (core_clk, `tools/hold_slack.py`), with 124 I/O logic inputs left
+out for want of a hold time in the timing database. Utilization after packing: 64,397
+TRELLIS_COMB (77.0%), 45,895 TRELLIS_FF, 196 DP16KD (94.2%). Routing took 72 to 94 minutes.
+Seeds 6 and 7 of 536342c were still routing when the record was written, and seeds 5 and 7 of
+4961a87 were stopped. The routed crossing check passes on seed 5 of 536342c (3,517 paths).
 
 ## Known issues
 
-1. Full-device timing is not met on any seed. On the netlist of 0b6c57c HeAP seeds 5 and 6 meet
-   core_clk (76.33 and 76.41 MHz) and every clock but the SRAM clock (126.89 and 118.89 of 133.33
-   MHz), whose worst path is the hop from the store's SRAM-side reset copy, beside the sequencer
-   on the right, to the first reset copy of a left-hand SRAM pin group beside its pins, 7.1 to 7.6
-   ns of wire. Three copies per group did not shorten that hop; the left-hand groups need a
-   reset source of their own on the left. Static seed 5 meets the SRAM clock but fails core_clk
-   (68.53, from the host's assign table write into the egress drain's route-differs flags) and
-   rgmii_rxc[4] (116.09, the receiver's frame length compare), and HeAP seed 1 fails core_clk
-   (71.37, from port 4's tx reset into the scheduler) and the SRAM clock. Seeds 4 and 7 (HeAP)
-   and 7 (static) were still routing (runs/pnr_0b6c57c.rst), and HEAD's netlist, which adds a reset to
-   the SRAM read address, is not routed.
+1. Timing is not met on HEAD's netlist (536342c, runs/pnr_536342c.rst). Seed 5, the committed
+   seed, fails core_clk at 65.31 MHz on the scheduler's service loop, from port 5's report_valid
+   through port 5's MAC frame count and the port's load to the service choice and the framer's
+   pick into scheduler.claimed, 13.40 ns of it wire across the die three times, and misses the SRAM clock
+   (133.10 of 133.33) on the fan-out of the write FIFO's pop to its 144-bit output register
+   along the top edge. Seed 1 fails core_clk at 67.68 MHz on the store's pending-full compare
+   into the pending RAM's write address. The same netlist without the cursor fix (4961a87) meets
+   every clock on seed 6 (core_clk 75.67) and fails core_clk on seed 1 (73.68, the service loop
+   again). The fixes not yet made: register the MAC's frame count and the port's load before the
+   service choice, register the store's pending-full flag, and give each part of the write
+   FIFO's output register its own copy of the pop. Seeds 6 and 7 of 536342c were not finished.
 2. The floorplan keeps only the MACs' RGMII sides in regions. SRAM, link and core-unit regions made
    the runs worse or did not finish (doc/floorplan.rst). The flip-flops' 756 control sets need at
    least 6,136 of the 10,455 logic tiles, finished placements use 98% of them, and with 196 of 208
@@ -188,10 +187,9 @@ not routed.
 19. QSPI pin timing at 12.5 MHz is budgeted, not simulated.
 20. The testbench's `+sram_read_late` option makes the design capture the wrong word; no test uses
     it.
-21. Release items not met: every clock on the committed seed and one of three others, all four
-    reported (`make seeds` runs seeds 5, 1, 6 and 7; of these 5, 1 and 6 are routed at 0b6c57c). The gate-level
-    smoke run (2623e00) and the coverage run (c3fb809) were made on netlists and RTL older than
-    HEAD and are not repeated here.
+21. Release items not met: every clock on the committed seed and one of three others (above), and
+    the bitstream, which waits for it. The gate-level smoke run (2623e00) and the coverage run
+    (c3fb809) were made on older RTL and were not repeated on HEAD.
 22. Planted fault 3 (rx clock monitor divider stepping by two) is equivalent at every legal input
     and stays listed. Planted faults 2 and 4 (link parser) are caught by the link receiver test
     not finishing within 600 s (it takes 74 s unmutated), not by a failing check.
