@@ -198,12 +198,13 @@ Faults and fixes
        raise the EBR count from 140 to about 188 of 208, 90%.
      - medium
      - None: both sizes come from failing cases (S-1, S-2).
-     - Whole design at 0b6c57c (runs/pnr_0b6c57c.rst): synthesis gives 196
-       DP16KD of 208 (94.2%), above the 188 of this case, and the design
-       places and routes at that fill. No run meets every clock: HeAP seeds 5
-       and 6 miss only the SRAM clock (126.89 and 118.89 of 133.33 MHz), the
-       static placer's seed 5 misses core_clk and rgmii_rxc[4], and no hold
-       violation is reported. Fill fits, timing failed.
+     - Whole design at 4961a87 and 536342c (runs/pnr_536342c.rst): synthesis
+       gives 196 DP16KD of 208 (94.2%), above the 188 of this case, and the
+       design places and routes at that fill on every seed run. Seed 6 of
+       4961a87 meets every clock with no hold violation. On 536342c seeds 5
+       and 1 miss core_clk (65.31 and 67.68 MHz) and seed 5 the SRAM clock
+       (133.10 of 133.33). Fill fits, timing met on one seed of 4961a87 and
+       failed on HEAD's netlist.
    * - DR-16
      - The MAC captures RXD and RX_CTL without an input delay. With about 3 ns
        of clock insertion (assumed) and 1.2 ns of PHY hold, hold fails by about

@@ -232,3 +232,9 @@ Seeds 6 and 7 of 536342c were still routing when the record was written, and see
     0.56 ns of hold at the fast one by the I/O budget, not centred (about 53 steps would give 0.8
     ns each side), and no testbench check could fail on a setup or hold fault at those registers
     (DR-14).
+32. The hold figure of `tools/hold_slack.py` leaves out 124 I/O logic inputs (the DELAYF controls
+    and IDDRX2F LSR of the 16 link inputs, TXDATA0 and TXDATA1 on 30 ODDRX1F cells), for which
+    the timing database gives no hold time, so the tool exits with 2 on every complete run; it is
+    not yet called by flow/pnr.sh. Its walk skips paths between related clocks and between the
+    two edges of one clock, and 1,490 pins reached from several launch clocks are not compared
+    with nextpnr's own arrivals.
