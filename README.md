@@ -43,10 +43,12 @@ Runs outside CI:
 | `make ooc` | every unit placed and routed alone against a target a third above its clock |
 | `make pnr SEED=n` | placement and routing of the whole device for one seed (5 by default), HeAP and router1, with the floorplan, one to three hours on this machine (`EXPLORE=1` lets a run that misses timing finish routing, `FLOORPLAN=none` places without it, `PLACER` and `ROUTER` choose others, `NETLIST` another netlist; a placement silent for `LEGALISE_LIMIT` seconds, 900 by default, is stopped as stalled) |
 | `make seeds` | seeds 5, 1, 6 and 7 side by side, with no allow-fail option |
+| hold figure | `ROUTE_DELAYS=RUN/route_delays.tsv nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json RUN/placed.json --lpf constraints/evb_top.lpf --run tools/route_delays.py`, then `python3 tools/hold_slack.py RUN`: the worst hold slack of each clock from the routed delays |
 | `make crossings` | `tools/crossing_check.py` on the routed design of the committed seed: every path between two clocks traced to a crossing of doc/clocks_resets.rst and held against its bound |
 | `make fullrate` | the full-rate runs in Verilator (`tb/fullrate`), 16 links at line rate: the 14 cases of tests/cases/fullrate side by side (DR-1 and DR-9 at MTU 1500 and 576, the credit pauses, a store wrap, the line-rate outage and dead links), about 1.5 hours |
 | `make coverage` | line coverage of rtl/ in Verilator (`--coverage-line`, with toggle counts beside it) by the 19 top-level tests and the 14 unit testbenches that run in Verilator, merged with verilator_coverage and checked by `tools/coverage_check.py`, which fails below 90%, on missing or unreadable data and on an RTL file without coverage points (`tools/test_coverage_check.sh` shows each failure), about 30 to 45 minutes on two cores |
 | `make fourstate` | the smoke test in Icarus, failing on any unknown control output from eight cycles after each domain's reset (`tb/top/run.sh --icarus smoke`, about 5 minutes), then `tb/top/run_unknown_output.sh`, which forces three pins unknown in turn and must see each caught (about 7 minutes) |
+| `make icarus` | first_cycle, sram_reset, resets and epoch in Icarus, three at a time, about 30 minutes (runs/icarus_ac9dd21.rst) |
 | `make gatesim` | the smoke test on the synthesized netlist in Verilator, with Yosys's ECP5 cell models, then on a copy with one LUT inverted, which must fail (`tb/top/README.md`), about 1 hour 45 minutes on two cores |
 | `make bitstream` | ecppack of the routed seed |
 | `make release` | every result above from a clean checkout |
