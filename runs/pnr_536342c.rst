@@ -114,8 +114,8 @@ From seed 5 of 536342c, and the core paths of the other failing runs.
 ========================  =======  ==================================================================
 Clock                     Path ns  From, to
 ========================  =======  ==================================================================
-core_clk                  15.31    scheduler port 5's report_valid, through port 5's MAC ready and
-                                   its load into the service choice and the framer's pick, to
+core_clk                  15.31    scheduler port 5's report_valid, through port 5's MAC frame count
+                                   and its load into the service choice and the framer's pick, to
                                    scheduler.claimed; 13.40 ns of it wire
 sram                      7.51     store.phy.plan through phy_write_take to the write FIFO's move,
                                    the enable of its 144-bit read register along the top edge
@@ -134,8 +134,8 @@ the encoder's beat_taken and discard into the pending RAM's write address
 (14.78 ns, 11.68 of wire), and both seeds of 4961a87 on the scheduler's
 service count into claimed (13.57 and 13.22 ns). The SRAM clock's path is the
 fan-out of the write FIFO's pop to its output register, which the placer
-pulls toward the data pins. These are the next fixes: the MAC's ready and the
-port's load registered before the service choice, a registered full flag for
+pulls toward the data pins. These are the next fixes: the MAC's frame count and
+the port's load registered before the service choice, a registered full flag for
 the store's pending FIFO, and a local copy of the pop for each part of the
 write FIFO's output register.
 
