@@ -157,4 +157,6 @@ Not run
 Seeds 6 and 7 of 536342c had not finished when this record was written, and
 seeds 5 and 7 of 4961a87 were stopped. No static placer run was made. The
 hold figure leaves out 124 I/O logic inputs, as above. ``make bitstream``
-was not run, since no seed of HEAD's netlist meets timing.
+was not run, since no seed of HEAD's netlist meets timing. ``ecppack
+--compress`` packed the routed result of seed 6 of 4961a87 into a bitstream of
+1,824,830 bytes, which is not committed.
