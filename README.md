@@ -175,8 +175,9 @@ Seeds 6 and 7 of 536342c were still routing when the record was written, and see
 14. The top-level tests are shortened versions of the review's cases (a few hundred microseconds);
     the protocol scenarios are replayed step by step only in the resend and credit unit
     testbench, and at the top level as shapes. The full-rate cases run one seed each. Their last
-    run was at 271fbe5 (runs/fullrate_271fbe5.rst), before the host path registers, the unit's
-    table write register and the cursor fix, and none was repeated on HEAD.
+    run was at 271fbe5 (runs/fullrate_271fbe5.rst), before the SRAM pin-group reset, the port and
+    host path registers, the 66-step receive delay and the cursor fix, and none was repeated on
+    HEAD.
 15. The status notice walk holds the deferred cursor while it runs, and its chain links carry 4 ESN
     check bits, so a broken link after 65,536 events jumps the walk to the newest event.
 16. The protocol models cover two index entries; three entries, reordering and duplication in the
