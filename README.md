@@ -65,7 +65,7 @@ Runs outside CI:
 | top-level testbench | 20 tests and the model check pass: smoke, drift, errors, largest, wrap, resets, mtu576, resend, release, credit, deferral, status, sram_reset, outage, dr4, epoch, disable, egress, first_cycle, backlog (16,756 checks), with the five invariants, the deferred throttle level, the egress drain's route writes, SRAM commands to a pin group in reset, the RGMII receive window and the four-state output check on every run; smoke also from random start values on three seeds | `make top`, `make randinit`, CI check at a5d8343 |
 | planted faults | 8 of 8 active faults caught, 1 equivalent listed | `make mutants`, CI check at a5d8343 |
 | whole-design synthesis | 47,308 LUT4 and 4,506 CCU2C (56,320 LUT4 with carries, 67.3%), 769 16x4 distributed RAMs, 46,145 FF, 196 DP16KD (94%), 4 PLL; 59,396 LUTs by unit against the requirement's 54,700 (`tools/unit_utilization.py`, runs/pnr_536342c.rst) | `make synth` of 536342c, the RTL of HEAD |
-| CI | `bash .ci/run` on a clean clone passed, 9 of 9 stages, in 851 s (14 min) beside four routing runs; at 4961a87 in 1,770 s on a busier machine | clone of a5d8343 |
+| CI | `bash .ci/run` on a clean clone passed, 9 of 9 stages, in 640 s (11 min) beside two routing runs; at a5d8343 in 851 s and at 4961a87 in 1,770 s on a busier machine | clone of 5aa63a9 |
 | units out of context | every unit meets a third above its clocks; the resend and credit unit 113.5 and 109.6 MHz on seeds 1 and 2 (100 asked) | `flow/ooc.sh` at c75290d for the resend and credit unit, the other units at 50f4b7a, `make ooc` at 8d0bf65 (runs/ooc_units.rst) |
 | full-rate runs | DR-1 met: clustered table, no resends, 3.72 Gb/s of fresh data at MTU 1500 and 576, every event delivered, no throttle. Spread table at MTU 1500: full load and 1.27 Gb/s of resends, every event delivered. The 10 ms credit pauses and the clustered table with resends complete every event under the deferred-backlog throttle and return to full rate. Line-rate outage (DR-10) and dead links (DR-11), silent or not, pass with every resend within 60 us. Store wrap at full rate passes. Clustered table with resends: store-port limited (DR-20) | runs/fullrate_271fbe5.rst (the deferred-backlog throttle: pauses, clustered table with resends, DR-9 at 576, every other case), runs/fullrate_2cb8a8e.rst (DR-1, DR-9 at 1500, DR-10, DR-11), runs/fullrate_3361a7a.rst (pauses, 576, store wrap, and three cases at f69732b), runs/fullrate_15c54e7.rst, runs/fullrate_73f0823.rst |
 | full-device timing | 4961a87 seed 6 meets every clock with no hold violation, the first complete run to do so; HEAD's netlist (536342c) fails core_clk on seeds 5 and 1 (65.31, 67.68 MHz) and the SRAM clock on seed 5 (133.10 of 133.33); the routed crossing check passes | `make seeds` of 4961a87 and 536342c (runs/pnr_536342c.rst), `make crossings` on seed 5 of 536342c |
