@@ -50,8 +50,10 @@ Run                    Outcome
 536342c, seed 5        placed in 13 min (HeAP 402 s, annealing 392 s), routed in 5,587 s;
                        core_clk and the SRAM clock fail
 536342c, seed 1        placed in 12 min, routed in 4,523 s; core_clk fails
-536342c, seeds 6, 7    still routing when this record was written (56,726 and 30,557
-                       arcs left after 5,817 and 5,861 s)
+536342c, seed 7        routed after about 8,000 s; core_clk fails at 67.24 MHz, every
+                       other clock met (SRAM 143.35), no hold violation
+536342c, seed 6        still routing when this record was written (40,032 arcs left
+                       after 7,837 s)
 4961a87, seed 6        placed in 22 min, routed in 4,317 s; every clock met
 4961a87, seed 1        placed in 21 min, routed in 5,618 s; core_clk fails
 4961a87, seeds 5, 7    stopped while routing (78,138 and 22,768 arcs left after 7,418
@@ -154,7 +156,8 @@ figures are in the table of doc/clocks_resets.rst.
 Not run
 -------
 
-Seeds 6 and 7 of 536342c had not finished when this record was written, and
+Seed 6 of 536342c had not finished when this record was written, seed 7's
+path reports were not read, and
 seeds 5 and 7 of 4961a87 were stopped. No static placer run was made. The
 hold figure leaves out 124 I/O logic inputs, as above. ``make bitstream``
 was not run, since no seed of HEAD's netlist meets timing. ``ecppack

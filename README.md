@@ -89,8 +89,8 @@ runs/pnr_536342c.rst), in MHz, F for a failed clock:
 seed 5 of 536342c is 0.371 ns (core_clk, `tools/hold_slack.py`), with 124 I/O logic inputs left
 out for want of a hold time in the timing database. Utilization after packing: 64,397
 TRELLIS_COMB (77.0%), 45,895 TRELLIS_FF, 196 DP16KD (94.2%). Routing took 72 to 94 minutes.
-Seeds 6 and 7 of 536342c were still routing when the record was written, and seeds 5 and 7 of
-4961a87 were stopped. The routed crossing check passes on seed 5 of 536342c (3,517 paths).
+Seed 7 of 536342c failed core_clk at 67.24 MHz with every other clock and hold met, seed 6 was
+still routing when the record was written, and seeds 5 and 7 of 4961a87 were stopped. The routed crossing check passes on seed 5 of 536342c (3,517 paths).
 
 ## Known issues
 
@@ -104,7 +104,8 @@ Seeds 6 and 7 of 536342c were still routing when the record was written, and see
    every clock on seed 6 (core_clk 75.67) and fails core_clk on seed 1 (73.68, the service loop
    again). The fixes not yet made: register the MAC's frame count and the port's load before the
    service choice, register the store's pending-full flag, and give each part of the write
-   FIFO's output register its own copy of the pop. Seeds 6 and 7 of 536342c were not finished.
+   FIFO's output register its own copy of the pop. Seed 7 of 536342c fails core_clk at 67.24 MHz;
+   seed 6 was not finished.
 2. The floorplan keeps only the MACs' RGMII sides in regions. SRAM, link and core-unit regions made
    the runs worse or did not finish (doc/floorplan.rst). The flip-flops' 756 control sets need at
    least 6,136 of the 10,455 logic tiles, finished placements use 98% of them, and with 196 of 208
