@@ -271,8 +271,9 @@ Faults and fixes
      - medium
      - Closed. The store read took 24 to 30 us behind deferred fetches while
        writes held two thirds of the store port, against 3 us in the budget.
-       A deferred fetch now waits while two store reads are out (design
-       specification, section Store-read framer).
+       A deferred fetch now waits while 192 beats of store reads are out,
+       two stored packets at MTU 1500 (design specification, section
+       Store-read framer).
      - Full-rate dr11_dead_link and dr11_silent_link: 122.5 us before the
        fix (runs/fullrate_b84a27b.rst), 59.5 and 59.2 us after, every check
        passed (runs/fullrate_2cb8a8e.rst).

@@ -326,13 +326,17 @@ port scheduler as frames. It takes two request streams, resends and deferred
 fetches, and serves a waiting resend first. A request is issued as one store
 read of the whole stored packet once the staging buffer has a free slot for the
 frame and fewer than 16 requests are under way in the framer. A deferred fetch
-also waits while two store reads are out, because the store returns reads in
-issue order and a resend would otherwise queue behind every fetch already
-issued. The check is a cycle late, so a deferred fetch can be issued with two
-reads ahead of it, three out in all. Because the framer issues at most one
-request every second cycle, no more than two deferred fetches are out at once.
-Resends do not wait for the limit, so up to 16 reads can be out while resends
-are queued. The buffer is
+also waits while 192 beats of store reads are out, because the store returns
+reads in issue order and a resend would otherwise queue behind every fetch
+already issued. The count runs from a read's issue until its last beat or its
+failure has been taken, and the check uses the count of the cycle before. No
+request is issued in the cycle after an issue, so that count includes every
+read ahead, and a deferred fetch never has more than 191 beats ahead of it. We
+count beats rather than reads because the wait is store time. At MTU 1500, 192
+beats are two stored packets, as the limit was before, and at MTU 576 they let
+five of the short reads overlap, which the deferred stream needs beside 1.5
+Gb/s of resends. Resends do not wait for the limit, so up to 16 reads can be
+out while resends are queued. The buffer is
 1,024 rows of 128 bits in 16 slots of 64 rows, and a frame longer than 1,024
 bytes takes an aligned pair of slots. A resend that does not fit holds the
 deferred fetches behind it. The returned beats are written into the buffer
@@ -561,7 +565,13 @@ event. A fetch is issued only while the destination has credit and no frame in
 a direct queue, and while its port has fewer than two deferred frames in the
 framer and the scheduler, so a destination's direct frames always leave before
 its deferred ones. The destinations of one port take turns at the cursor, so
-that a port's lowest destination does not take every free fetch. A destination has at most one fetch in the framer at a time,
+that a port's lowest destination does not take every free fetch. The cursor's
+scan passes over a destination whose fetch is out and one whose table port
+already has its two deferred frames on their way, from flags registered a
+cycle or two behind. The event table's port is still checked before the
+lookup, so a stale flag only costs a pick. Without this the cursor spent most
+of its cycles picking such destinations at MTU 576, and a port with hundreds
+of deferred frames waited idle for the cursor to come round. A destination has at most one fetch in the framer at a time,
 from its issue until its completion is final. A fetch that fails in an SRAM
 reset is therefore issued again before any later frame of its destination, which
 keeps the order. A store-lost packet is passed with a skip, which the index

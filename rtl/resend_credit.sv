@@ -1496,9 +1496,36 @@ module resend_credit
           served[d] <= 1'b0;
       end
 
+  // The scan leaves out a destination with its fetch out and one whose table port has its
+  // deferred frames on their way, because the event table would only turn the cursor back from
+  // them. At MTU 576 those picks took most of the cursor's cycles, and ports idled with deferred
+  // frames waiting. The event's own port is still checked before the lookup. A fetch is marked
+  // out from its take until its record finishes, and a destination has one at a time.
+  logic [DESTINATIONS-1:0] fetch_out, fetch_blocked;
+
+  always_ff @(posedge clk)
+    if (reset)
+      fetch_out <= '0;
+    else
+      for (int d = 0; d < DESTINATIONS; d++)
+        if (record_take_cursor && cursor_destination == DEST_W'(d))
+          fetch_out[d] <= 1'b1;
+        else if (record_finish && !record_resend[record_finish_index] &&
+                 record_destination[record_finish_index] == DEST_W'(d))
+          fetch_out[d] <= 1'b0;
+
+  always_ff @(posedge clk)
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      logic port_full;
+      port_full = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        port_full |= port_member[p][d] && deferred_full[p];
+      fetch_blocked[d] <= enabled[d] && (fetch_out[d] || port_full);
+    end
+
   always_ff @(posedge clk) begin
     cursor_candidate <= cursor_scan;
-    cursor_eligible  <= cursor_ready_vector[cursor_scan] &&
+    cursor_eligible  <= cursor_ready_vector[cursor_scan] && !fetch_blocked[cursor_scan] &&
                         !(served[cursor_scan] && enabled[cursor_scan] && round_open_wide[scan_port]);
     cursor_settled   <= cursor_state == CURSOR_PICK && !reset && !probe_valid && !(cursor_settled && cursor_eligible);
   end
