@@ -736,6 +736,7 @@ module fullrate_tb #(
     if (seen[slot][packet]) begin
       resend_frames[p]++;
       interval_resend += bytes;
+      frame_measured(p, bytes, 1);
       if (trigger_on) begin
         resend_bytes[p] += bytes;
         resend_wire[p] += wire_length[p] + 12;
@@ -758,6 +759,7 @@ module fullrate_tb #(
     // fresh frame: header, contents, order and credit
     fresh_frames[p]++;
     interval_fresh[p] += bytes;
+    frame_measured(p, bytes, 0);
     if (trigger_on) begin
       fresh_bytes[p] += bytes;
       fresh_wire[p] += wire_length[p] + 12;
@@ -1092,6 +1094,7 @@ module fullrate_tb #(
       range_report[id % RANGE_RING] = report;
       range_time[id % RANGE_RING] = $realtime;
       for (int j = range_a[i]; j <= range_b[i]; j++) asked_range[range_e[i] % EVENT_RING][j] = id;
+      asked_range_bytes(range_e[i], range_a[i], range_b[i]);
       if (active_tail[destination] - active_head[destination] == LIST) $fatal(1, "range list full");
       active_list[destination][active_tail[destination] % LIST] = id;
       active_tail[destination]++;
@@ -1348,6 +1351,406 @@ module fullrate_tb #(
     end
   endtask
 
+  // Resend path, a millisecond at a time: what the destinations asked for, what came back, and
+  // where the design held it (resend queues, framer records, store port, credit)
+
+  int measure_from_us;                 // the steady window starts here, after traffic starts
+  int resend_min_mbps, fresh_min_share;
+  bit throttle_free;
+  longint asked_bytes, asked_packets;  // payload of the packets named in gap ranges
+  longint seen_fresh_bytes, seen_fresh_wire, seen_resend_bytes, seen_resend_wire;
+  longint read_resend_bytes, read_deferred_bytes, fresh_reported, fresh_deferred;
+  longint store_cycles, store_write_words, store_read_words, store_read_waits;
+  longint queue_range_sum, deferred_frame_sum, stalled_frame_sum;
+  int measure_samples, queue_range_peak, new_report_peak, resend_record_peak, fetch_record_peak;
+  int deferred_frame_peak, stalled_frame_peak, stalled_destination_peak;
+
+  function automatic void asked_range_bytes(input int e, input int first, input int last);
+    for (int k = first; k <= last; k++) asked_bytes += chunk_of(e, k);
+    asked_packets += last - first + 1;
+  endfunction
+
+  function automatic void frame_measured(input int p, input int bytes, input bit resend);
+    if (resend) begin
+      seen_resend_bytes += bytes;
+      seen_resend_wire += wire_length[p] + 12;
+    end else begin
+      seen_fresh_bytes += bytes;
+      seen_fresh_wire += wire_length[p] + 12;
+    end
+  endfunction
+
+  // a stored packet is its two descriptor words and the frame, padded to an even word count
+  function automatic int stored_bytes(input int frame_bytes);
+    return 16 + (frame_bytes + 15) / 16 * 16;
+  endfunction
+
+  // The store port in its own clock: words written, words read, and cycles in which a read was
+  // waiting (taken by the sequencer or queued for it) but no read word went out
+  always @(posedge dut.sram_clk_int)
+    if (traffic_on) begin
+      store_cycles++;
+      if (dut.store.phy.issue_write === 1'b1) store_write_words++;
+      if (dut.store.phy.issue_read === 1'b1) store_read_words++;
+      else if (dut.store.phy.reading === 1'b1 || dut.store.phy.request_valid === 1'b1) store_read_waits++;
+    end
+
+  // Store reads come back in issue order, so a FIFO of issue times gives each read's time to its
+  // last beat. Framer requests are matched to their completions by tag.
+  localparam int READS_TRACKED = 64;
+  real read_issued [READS_TRACKED];
+  int read_issue_count, read_done_count;
+  real read_latency_worst, request_latency_worst [2];
+  real read_latency_sum, request_latency_sum [2];
+  int request_latency_count [2];
+  real request_issued [16];
+
+  always @(posedge dut.core_clk)
+    if (traffic_on && dut.core_reset === 1'b0) begin
+      if (dut.read_valid === 1'b1 && dut.read_ready === 1'b1) begin
+        read_issued[read_issue_count % READS_TRACKED] = $realtime;
+        read_issue_count++;
+      end
+      if (dut.read_data_valid === 1'b1 && dut.read_data_ready === 1'b1 && dut.read_data.last === 1'b1 &&
+          read_done_count < read_issue_count) begin
+        read_latency_sum += $realtime - read_issued[read_done_count % READS_TRACKED];
+        if ($realtime - read_issued[read_done_count % READS_TRACKED] > read_latency_worst)
+          read_latency_worst = $realtime - read_issued[read_done_count % READS_TRACKED];
+        read_done_count++;
+      end
+      if (dut.read_failed === 1'b1) read_done_count = read_issue_count;
+      if (dut.resend_valid === 1'b1 && dut.resend_ready === 1'b1)
+        request_issued[dut.resend_request.tag[3:0]] = $realtime;
+      if (dut.deferred_valid === 1'b1 && dut.deferred_ready === 1'b1)
+        request_issued[dut.deferred_request.tag[3:0]] = $realtime;
+      if (dut.completion_valid === 1'b1 && dut.completion_ready === 1'b1) begin
+        request_latency_sum[dut.completion.resend] += $realtime - request_issued[dut.completion.tag[3:0]];
+        request_latency_count[dut.completion.resend]++;
+        if ($realtime - request_issued[dut.completion.tag[3:0]] > request_latency_worst[dut.completion.resend])
+          request_latency_worst[dut.completion.resend] = $realtime - request_issued[dut.completion.tag[3:0]];
+      end
+    end
+
+  // A port idles with a backlog when its wire is quiet while one of its destinations has
+  // deferred frames to fetch or resend ranges queued, as last sampled
+  bit port_backlog [PORTS];
+  longint port_cycles [PORTS], port_idle_backlog [PORTS], port_deferred_sum [PORTS];
+
+  // Why an idle port with deferred frames has none on its way, sampled with the counts: two
+  // fetches of the port already out (full), a checked frame waiting in the framer (waiting),
+  // every deferred destination of the port with its one fetch out (serial), or a deferred
+  // destination without a fetch (cursor)
+  longint idle_full, idle_waiting, idle_serial, idle_cursor, idle_samples, idle_destinations;
+  longint idle_full_unissued;           // of idle_full, with a fetch not yet issued to the store
+
+  // core cycles in which a deferred fetch waited in the framer for the store reads ahead of it,
+  // and in which the cursor waited to hand a fetch over
+  longint fetch_held_cycles, cursor_request_cycles, core_cycles;
+
+  // the cursor's picks: turned back at the event table for a fetch of the destination already
+  // out, for a port with its two fetches out, or for a port change, and those that fetched
+  longint cursor_back_flight, cursor_back_full, cursor_back_route, cursor_fetches, cursor_pick_cycles;
+
+  always @(posedge dut.core_clk)
+    if (traffic_on && dut.core_reset === 1'b0) begin
+      core_cycles++;
+      if (dut.framer.deferred_held === 1'b1 && dut.framer.resend_held === 1'b0 && dut.framer.deferred_room === 1'b0)
+        fetch_held_cycles++;
+      if (dut.credit.issue_cursor === 1'b1 && dut.credit.record_take_cursor === 1'b0) cursor_request_cycles++;
+      if (dut.credit.cursor_state == dut.credit.CURSOR_PICK) cursor_pick_cycles++;
+      if (dut.credit.cursor_state == dut.credit.CURSOR_INFO_DATA && dut.credit.cursor_enabled) begin
+        if (dut.credit.cursor_in_flight) cursor_back_flight++;
+        else if (dut.credit.deferred_full[dut.credit.info_read[dut.credit.INFO_W-1 -: PORT_W]]) cursor_back_full++;
+        else if (dut.credit.route_blocked[dut.credit.info_read[dut.credit.INFO_W-1 -: PORT_W]]) cursor_back_route++;
+      end
+      if (dut.credit.record_take_cursor === 1'b1) cursor_fetches++;
+    end
+
+  always @(negedge txc_delayed)
+    if (traffic_on)
+      for (int p = 0; p < PORTS; p++) begin
+        port_cycles[p]++;
+        if (!in_frame[p] && port_backlog[p]) port_idle_backlog[p]++;
+      end
+
+  // Queued resend ranges, framer records and the engine's deferral counts, once a microsecond.
+  // A deferred frame is credit-stalled while its destination has no credit left.
+  function automatic void resend_sample();
+    int ranges, waiting, resend_records, fetch_records, deferred_frames, stalled_frames, stalled, pending;
+    bit [31:0] remaining;
+
+    ranges = 0;
+    deferred_frames = 0;
+    stalled_frames = 0;
+    stalled = 0;
+    for (int p = 0; p < PORTS; p++) port_backlog[p] = 0;
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      ranges += int'(6'(dut.credit.queue_write_pointer[d] - dut.credit.queue_read_pointer[d]));
+      pending = int'(dut.credit.engine.counts_memory[d].pending);
+      remaining = dut.credit.engine.counts_memory[d].remaining;
+      deferred_frames += pending;
+      port_deferred_sum[port_of(d)] += pending;
+      if (pending > 0 || dut.credit.queue_write_pointer[d] != dut.credit.queue_read_pointer[d])
+        port_backlog[port_of(d)] = 1;
+      if (pending > 0 && (remaining == 0 || remaining[31])) begin
+        stalled_frames += pending;
+        stalled++;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      int backlogged, fetching;
+      if (in_frame[p]) continue;
+      backlogged = 0;
+      fetching = 0;
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        if (port_of(d) != p || dut.credit.engine.counts_memory[d].pending == 0) continue;
+        backlogged++;
+        for (int r = 0; r < 16; r++)
+          if (dut.credit.record_valid[r] && !dut.credit.record_resend[r] && int'(dut.credit.record_destination[r]) == d) begin
+            fetching++;
+            break;
+          end
+      end
+      if (backlogged == 0) continue;
+      idle_samples++;
+      idle_destinations += backlogged;
+      if (dut.credit.port_deferred[p] >= 2) begin
+        int issued;
+        idle_full++;
+        issued = 0;
+        for (int r = 0; r < 16; r++)
+          if (dut.framer.held[r] && !dut.framer.record_resend[r] && int'(dut.framer.record_port[r]) == p) issued++;
+        if (issued < 2) idle_full_unissued++;
+      end
+      else if (dut.service_waiting[p]) idle_waiting++;
+      else if (fetching == backlogged) idle_serial++;
+      else idle_cursor++;
+    end
+    waiting = int'(7'(dut.credit.new_write - dut.credit.new_read));
+    resend_records = $countones(dut.credit.record_valid & dut.credit.record_resend);
+    fetch_records = $countones(dut.credit.record_valid & ~dut.credit.record_resend);
+
+    measure_samples++;
+    queue_range_sum += ranges;
+    deferred_frame_sum += deferred_frames;
+    stalled_frame_sum += stalled_frames;
+    if (ranges > queue_range_peak) queue_range_peak = ranges;
+    if (waiting > new_report_peak) new_report_peak = waiting;
+    if (resend_records > resend_record_peak) resend_record_peak = resend_records;
+    if (fetch_records > fetch_record_peak) fetch_record_peak = fetch_records;
+    if (deferred_frames > deferred_frame_peak) deferred_frame_peak = deferred_frames;
+    if (stalled_frames > stalled_frame_peak) stalled_frame_peak = stalled_frames;
+    if (stalled > stalled_destination_peak) stalled_destination_peak = stalled;
+  endfunction
+
+  int sample_phase;
+
+  always @(posedge dut.core_clk)
+    if (traffic_on && dut.core_reset === 1'b0) begin
+      if (dut.resend_valid === 1'b1 && dut.resend_ready === 1'b1)
+        read_resend_bytes += stored_bytes(int'(dut.resend_request.frame_bytes));
+      if (dut.deferred_valid === 1'b1 && dut.deferred_ready === 1'b1)
+        read_deferred_bytes += stored_bytes(int'(dut.deferred_request.frame_bytes));
+      if (dut.fresh_valid === 1'b1) begin
+        fresh_reported++;
+        if (dut.fresh_frame.deferred) fresh_deferred++;
+      end
+      sample_phase++;
+      if (sample_phase == 75) begin
+        sample_phase = 0;
+        resend_sample();
+      end
+    end
+
+  // Totals at a point in time, so that a line or the steady window is their difference
+  typedef struct {
+    real at;
+    longint offered_bytes, offered_wire, asked_bytes, asked_packets, fresh_bytes, fresh_wire, resend_bytes, resend_wire;
+    longint read_resend, read_deferred, fresh_reported, fresh_deferred;
+    longint store_cycles, store_write, store_read, store_waits;
+    longint queue_sum, deferred_sum, stalled_sum;
+    int samples, reports, ranges, issued;
+  } measure_t;
+
+  int offered_counted;
+  longint offered_bytes, offered_wire;
+  measure_t window_start, window_end;
+  bit window_started, window_ended;
+
+  function automatic measure_t measure_now();
+    measure_t m;
+    // event data and wire bytes of the events triggered so far, as whole events
+    for (; offered_counted < events_issued; offered_counted++) begin
+      offered_bytes += EVENT_HEADER_BYTES + LINKS * (FRAGMENT_HEADER_BYTES + padded(event_fragment[offered_counted % EVENT_RING]));
+      offered_wire += EVENT_HEADER_BYTES + LINKS * (FRAGMENT_HEADER_BYTES + padded(event_fragment[offered_counted % EVENT_RING])) +
+                      (EVENT_HEADER_BYTES + LINKS * (FRAGMENT_HEADER_BYTES + padded(event_fragment[offered_counted % EVENT_RING])) +
+                       chunk - 1) / chunk * (FRAME_HEADER_BYTES + 24);
+    end
+    m.at = $realtime;
+    m.offered_bytes = offered_bytes;
+    m.offered_wire = offered_wire;
+    m.asked_bytes = asked_bytes;
+    m.asked_packets = asked_packets;
+    m.fresh_bytes = seen_fresh_bytes;
+    m.fresh_wire = seen_fresh_wire;
+    m.resend_bytes = seen_resend_bytes;
+    m.resend_wire = seen_resend_wire;
+    m.read_resend = read_resend_bytes;
+    m.read_deferred = read_deferred_bytes;
+    m.fresh_reported = fresh_reported;
+    m.fresh_deferred = fresh_deferred;
+    m.store_cycles = store_cycles;
+    m.store_write = store_write_words;
+    m.store_read = store_read_words;
+    m.store_waits = store_read_waits;
+    m.queue_sum = queue_range_sum;
+    m.deferred_sum = deferred_frame_sum;
+    m.stalled_sum = stalled_frame_sum;
+    m.samples = measure_samples;
+    m.reports = reports_sent;
+    m.ranges = ranges_asked;
+    m.issued = events_issued;
+    return m;
+  endfunction
+
+  function automatic real share(input longint part, input longint whole);
+    return whole > 0 ? 100.0 * real'(part) / real'(whole) : 0.0;
+  endfunction
+
+  function automatic real mean(input longint sum, input int count);
+    return count > 0 ? real'(sum) / real'(count) : 0.0;
+  endfunction
+
+  task automatic run_resend_measure();
+    measure_t last, now;
+    string ports;
+    longint last_idle [PORTS], last_cycles [PORTS], last_deferred [PORTS];
+    int last_reads;
+    last = measure_now();
+    while (traffic_on) begin
+      #1.0e6;
+      now = measure_now();
+      $display("RESEND %0.0f us | offered fresh %0.3f Gb/s | fresh %0.3f | asked %0d reports %0d ranges %0d packets %0.3f Gb/s | resent %0.3f Gb/s (wire %0.3f) | reads resend %0.3f deferred %0.3f Gb/s | store write %0.1f%% read %0.1f%% read waiting %0.1f%% | queued ranges mean %0.1f peak %0d, new reports peak %0d, records resend peak %0d fetch peak %0d | deferred frames mean %0.1f peak %0d, credit-stalled mean %0.1f peak %0d on %0d destinations | fresh deferred %0d of %0d",
+               (now.at - traffic_start) / 1000.0, gbps(now.offered_bytes - last.offered_bytes, now.at - last.at),
+               gbps(now.fresh_bytes - last.fresh_bytes, now.at - last.at), now.reports - last.reports,
+               now.ranges - last.ranges, now.asked_packets - last.asked_packets,
+               gbps(now.asked_bytes - last.asked_bytes, now.at - last.at),
+               gbps(now.resend_bytes - last.resend_bytes, now.at - last.at),
+               gbps(now.resend_wire - last.resend_wire, now.at - last.at),
+               gbps(now.read_resend - last.read_resend, now.at - last.at),
+               gbps(now.read_deferred - last.read_deferred, now.at - last.at),
+               share(now.store_write - last.store_write, now.store_cycles - last.store_cycles),
+               share(now.store_read - last.store_read, now.store_cycles - last.store_cycles),
+               share(now.store_waits - last.store_waits, now.store_cycles - last.store_cycles),
+               mean(now.queue_sum - last.queue_sum, now.samples - last.samples), queue_range_peak, new_report_peak,
+               resend_record_peak, fetch_record_peak, mean(now.deferred_sum - last.deferred_sum, now.samples - last.samples),
+               deferred_frame_peak, mean(now.stalled_sum - last.stalled_sum, now.samples - last.samples), stalled_frame_peak,
+               stalled_destination_peak, now.fresh_deferred - last.fresh_deferred, now.fresh_reported - last.fresh_reported);
+      ports = "";
+      for (int p = 0; p < PORTS; p++) begin
+        ports = {ports, $sformatf(" | %0d: idle with backlog %0.1f%% deferred mean %0.1f", p,
+                                  share(port_idle_backlog[p] - last_idle[p], port_cycles[p] - last_cycles[p]),
+                                  mean(port_deferred_sum[p] - last_deferred[p], now.samples - last.samples))};
+        last_idle[p] = port_idle_backlog[p];
+        last_cycles[p] = port_cycles[p];
+        last_deferred[p] = port_deferred_sum[p];
+      end
+      $display("IDLE %0.0f us | %0d samples of an idle port with deferred frames, %0.1f deferred destinations each | two fetches out %0d (%0d with one not yet issued to the store), frame waiting in the framer %0d, one fetch out for each destination %0d, destination without a fetch %0d",
+               (now.at - traffic_start) / 1000.0, idle_samples, mean(idle_destinations, int'(idle_samples)), idle_full, idle_full_unissued,
+               idle_waiting, idle_serial, idle_cursor);
+      $display("FETCH %0.0f us | deferred fetch held for the reads ahead %0.1f%%, cursor waiting to hand over a fetch %0.1f%% of core cycles",
+               (now.at - traffic_start) / 1000.0, share(fetch_held_cycles, core_cycles), share(cursor_request_cycles, core_cycles));
+      {idle_samples, idle_destinations, idle_full, idle_full_unissued, idle_waiting, idle_serial, idle_cursor} = '0;
+      $display("CURSOR %0.0f us | %0d fetches, turned back %0d for a fetch out, %0d for a full port, %0d for a port change, picking %0.1f%% of core cycles",
+               (now.at - traffic_start) / 1000.0, cursor_fetches, cursor_back_flight, cursor_back_full, cursor_back_route,
+               share(cursor_pick_cycles, core_cycles));
+      {cursor_fetches, cursor_back_flight, cursor_back_full, cursor_back_route, cursor_pick_cycles} = '0;
+      {fetch_held_cycles, cursor_request_cycles, core_cycles} = '0;
+      $display("LATENCY %0.0f us | store read mean %0.2f worst %0.2f us | framer resend mean %0.2f worst %0.2f us, fetch mean %0.2f worst %0.2f us%s",
+               (now.at - traffic_start) / 1000.0,
+               (read_done_count - last_reads) > 0 ? read_latency_sum / (read_done_count - last_reads) / 1000.0 : 0.0,
+               read_latency_worst / 1000.0,
+               request_latency_count[1] > 0 ? request_latency_sum[1] / request_latency_count[1] / 1000.0 : 0.0,
+               request_latency_worst[1] / 1000.0,
+               request_latency_count[0] > 0 ? request_latency_sum[0] / request_latency_count[0] / 1000.0 : 0.0,
+               request_latency_worst[0] / 1000.0, ports);
+      $fflush();
+      last_reads = read_done_count;
+      read_latency_sum = 0.0;
+      read_latency_worst = 0.0;
+      for (int c = 0; c < 2; c++) begin
+        request_latency_sum[c] = 0.0;
+        request_latency_count[c] = 0;
+        request_latency_worst[c] = 0.0;
+      end
+      queue_range_peak = 0;
+      new_report_peak = 0;
+      resend_record_peak = 0;
+      fetch_record_peak = 0;
+      deferred_frame_peak = 0;
+      stalled_frame_peak = 0;
+      stalled_destination_peak = 0;
+      last = now;
+    end
+  endtask
+
+  initial begin
+    wait (traffic_on);
+    fork run_resend_measure(); join_none
+    #(measure_from_us * 1000.0);
+    window_start = measure_now();
+    window_started = 1;
+    wait (!trigger_on);
+    window_end = measure_now();
+    window_ended = 1;
+  end
+
+  // Offered and delivered rates over the steady window, from measure_from_us to the trigger's stop
+  function automatic void resend_summary();
+    real span;
+    if (!window_started || !window_ended || window_end.at <= window_start.at) begin
+      $display("RESULT steady window not measured (from %0d us, trigger stopped at %0.1f us)", measure_from_us,
+               (traffic_stop - traffic_start) / 1000.0);
+      failures++;
+      return;
+    end
+    span = window_end.at - window_start.at;
+    $display("RESULT steady window %0.0f to %0.0f us, %0d events triggered", (window_start.at - traffic_start) / 1000.0,
+             (window_end.at - traffic_start) / 1000.0, window_end.issued - window_start.issued);
+    $display("RESULT steady fresh offered %0.3f Gb/s (wire %0.3f), delivered %0.3f Gb/s (wire %0.3f)",
+             gbps(window_end.offered_bytes - window_start.offered_bytes, span),
+             gbps(window_end.offered_wire - window_start.offered_wire, span),
+             gbps(window_end.fresh_bytes - window_start.fresh_bytes, span),
+             gbps(window_end.fresh_wire - window_start.fresh_wire, span));
+    $display("RESULT steady resend asked %0.3f Gb/s (%0d reports, %0d ranges, %0d packets), delivered %0.3f Gb/s (wire %0.3f, store reads %0.3f)",
+             gbps(window_end.asked_bytes - window_start.asked_bytes, span), window_end.reports - window_start.reports,
+             window_end.ranges - window_start.ranges, window_end.asked_packets - window_start.asked_packets,
+             gbps(window_end.resend_bytes - window_start.resend_bytes, span),
+             gbps(window_end.resend_wire - window_start.resend_wire, span),
+             gbps(window_end.read_resend - window_start.read_resend, span));
+    $display("RESULT steady store port write %0.1f%% read %0.1f%% read waiting %0.1f%% of its cycles, deferred reads %0.3f Gb/s, fresh frames deferred %0d of %0d",
+             share(window_end.store_write - window_start.store_write, window_end.store_cycles - window_start.store_cycles),
+             share(window_end.store_read - window_start.store_read, window_end.store_cycles - window_start.store_cycles),
+             share(window_end.store_waits - window_start.store_waits, window_end.store_cycles - window_start.store_cycles),
+             gbps(window_end.read_deferred - window_start.read_deferred, span),
+             window_end.fresh_deferred - window_start.fresh_deferred, window_end.fresh_reported - window_start.fresh_reported);
+    $display("RESULT steady queued resend ranges mean %0.1f, deferred frames mean %0.1f, credit-stalled frames mean %0.1f",
+             mean(window_end.queue_sum - window_start.queue_sum, window_end.samples - window_start.samples),
+             mean(window_end.deferred_sum - window_start.deferred_sum, window_end.samples - window_start.samples),
+             mean(window_end.stalled_sum - window_start.stalled_sum, window_end.samples - window_start.samples));
+
+    // rates that a case asks for, in Mb/s of payload and in tenths of a percent of the offer
+    if (resend_min_mbps > 0)
+      check_above("resend_rate", "steady resend payload delivered in Mb/s",
+                  longint'(gbps(window_end.resend_bytes - window_start.resend_bytes, span) * 1000.0), resend_min_mbps);
+    if (fresh_min_share > 0)
+      check_above("fresh_rate", "steady fresh delivered, per mille of the offer",
+                  longint'(1000.0 * real'(window_end.fresh_bytes - window_start.fresh_bytes) /
+                           real'(window_end.offered_bytes - window_start.offered_bytes)), fresh_min_share);
+    if (throttle_free)
+      check_value("throttle_free", "trigger_throttle edges in the traffic", throttle_edges, 0);
+  endfunction
+
   // Stored descriptors of every event whose region nobody has taken since
   int descriptor_errors;
 
@@ -1449,6 +1852,7 @@ module fullrate_tb #(
     $display("RESULT resend latency worst %0.2f us, mean %0.2f us over %0d reports, over 100 us %0d, unanswered after 100 us %0d",
              latency_worst / 1000.0, latency_samples > 0 ? latency_sum / latency_samples / 1000.0 : 0.0,
              latency_samples, latency_over, reports_late());
+    resend_summary();
     $display("RESULT control messages sent per port %0d %0d %0d %0d %0d %0d, credit messages %0d",
              messages_sent[0], messages_sent[1], messages_sent[2], messages_sent[3], messages_sent[4], messages_sent[5],
              credit_messages);
@@ -1641,6 +2045,10 @@ module fullrate_tb #(
     if (!$value$plusargs("event_khz=%d", event_khz)) event_khz = 100;
     if (!$value$plusargs("resend_mbps=%d", resend_mbps)) resend_mbps = 1500;
     if (!$value$plusargs("traffic_us=%d", traffic_us)) traffic_us = 10000;
+    if (!$value$plusargs("measure_from_us=%d", measure_from_us)) measure_from_us = traffic_us < 5000 ? traffic_us / 5 : 1000;
+    if (!$value$plusargs("resend_min_mbps=%d", resend_min_mbps)) resend_min_mbps = 0;
+    if (!$value$plusargs("fresh_min_share=%d", fresh_min_share)) fresh_min_share = 0;
+    throttle_free = $test$plusargs("throttle_free");
     if (!$value$plusargs("pause_start_us=%d", pause_start_us)) pause_start_us = 0;
     if (!$value$plusargs("pause_us=%d", pause_us)) pause_us = 0;
     if (!$value$plusargs("drain_us=%d", drain_us)) drain_us = 500;
