@@ -33,7 +33,7 @@ module fullrate_tb #(
   bit dead_silent, outage_idle, outage_quiet;
   string wrong;
   int chunk, stride;
-  int loss_threshold;  // of 65,536
+  int loss_threshold;  // draw share of a lost frame, of 65,536
   real event_period;
 
   // Clocks and board reset
@@ -717,7 +717,7 @@ module fullrate_tb #(
 
   function automatic void data_frame(input int p, input int destination, input int length, input bit [31:0] fcs);
     int packet, packets, e, slot, bytes, offset, bad;
-    bit [31:0] esn, sequence_number, previous, draw;
+    bit [31:0] esn, sequence_number, previous;
 
     packet = field16(p, 44);
     packets = field16(p, 46);
@@ -801,9 +801,8 @@ module fullrate_tb #(
       next_packet[destination] = 0;
     end
 
-    // the destination pretends to lose a share of fresh frames
-    draw = mix(esn ^ (32'(packet) << 24) ^ 32'(seed * 7919));
-    if (int'(draw[15:0]) < loss_threshold) begin
+    // the destination pretends to lose fresh frames at the asked resend rate
+    if (fresh_lost(esn, packet, bytes)) begin
       missing_push(destination, e * PACKETS_MAX + packet);
     end else begin
       received[slot][packet] = 1;
@@ -1364,6 +1363,29 @@ module fullrate_tb #(
   longint queue_range_sum, deferred_frame_sum, stalled_frame_sum;
   int measure_samples, queue_range_peak, new_report_peak, resend_record_peak, fetch_record_peak;
   int deferred_frame_peak, stalled_frame_peak, stalled_destination_peak;
+
+  // Losses: the destinations lose fresh frames at resend_mbps of payload while the trigger runs,
+  // whatever share of the fresh frames that takes. An allowance accrues at that rate, and a frame
+  // is lost when the allowance covers its payload and a draw picks it. The draw takes half again
+  // the share that the rate needs, so the losses fall at random among the frames and still add
+  // up to the rate over every millisecond. The allowance is capped at about 90 us of losses, so
+  // a lull in fresh frames does not turn into a burst of them later.
+  localparam real LOSS_SPREAD = 1.5;
+  localparam real LOSS_ALLOWANCE_MAX = 16384.0;
+  real loss_allowance, loss_accrued_at;
+
+  function automatic bit fresh_lost(input bit [31:0] esn, input int packet, input int bytes);
+    bit [31:0] draw;
+    if (trigger_on)
+      loss_allowance += ($realtime - (loss_accrued_at > traffic_start ? loss_accrued_at : traffic_start)) *
+                        resend_mbps / 8000.0;
+    loss_accrued_at = $realtime;
+    if (loss_allowance > LOSS_ALLOWANCE_MAX) loss_allowance = LOSS_ALLOWANCE_MAX;
+    draw = mix(esn ^ (32'(packet) << 24) ^ 32'(seed * 7919));
+    if (loss_allowance < real'(bytes) || int'(draw[15:0]) >= loss_threshold) return 0;
+    loss_allowance -= real'(bytes);
+    return 1;
+  endfunction
 
   function automatic void asked_range_bytes(input int e, input int first, input int last);
     for (int k = first; k <= last; k++) asked_bytes += chunk_of(e, k);
@@ -2033,8 +2055,9 @@ module fullrate_tb #(
   // Run
 
   function automatic void settings();
-    real fresh_wire_rate;
-    int large_wire, small_wire, packets, length;
+    real fresh_wire_rate, fresh_data_rate;
+    int large_length, small_length;
+    int large_wire, small_wire, packets;
 
     if (!$value$plusargs("name=%s", run_name)) run_name = "fullrate";
     if (!$value$plusargs("mtu=%d", mtu)) mtu = 1500;
@@ -2076,19 +2099,21 @@ module fullrate_tb #(
     stride = STORE_DESCRIPTOR_WORDS + 8 + chunk / 8;
 
     // wire bytes of an event: frames plus preamble, FCS and gap
-    length = EVENT_HEADER_BYTES + LINKS * (FRAGMENT_HEADER_BYTES + padded(large_bytes));
-    packets = (length + chunk - 1) / chunk;
+    large_length = EVENT_HEADER_BYTES + LINKS * (FRAGMENT_HEADER_BYTES + padded(large_bytes));
+    packets = (large_length + chunk - 1) / chunk;
     if (packets > PACKETS_MAX) $fatal(1, "large events of %0d packets", packets);
-    large_wire = length + packets * (FRAME_HEADER_BYTES + 24);
-    length = EVENT_HEADER_BYTES + LINKS * (FRAGMENT_HEADER_BYTES + padded(small_bytes));
-    packets = (length + chunk - 1) / chunk;
-    small_wire = length + packets * (FRAME_HEADER_BYTES + 24);
+    large_wire = large_length + packets * (FRAME_HEADER_BYTES + 24);
+    small_length = EVENT_HEADER_BYTES + LINKS * (FRAGMENT_HEADER_BYTES + padded(small_bytes));
+    packets = (small_length + chunk - 1) / chunk;
+    small_wire = small_length + packets * (FRAME_HEADER_BYTES + 24);
     fresh_wire_rate = 8.0 * event_khz * 1.0e3 * (real'(large_wire) + real'(small_wire) * (large_in - 1)) / large_in;
-    loss_threshold = int'(65536.0 * resend_mbps * 1.0e6 / fresh_wire_rate);
+    fresh_data_rate = 8.0 * event_khz * 1.0e3 * (real'(large_length) + real'(small_length) * (large_in - 1)) / large_in;
+    loss_threshold = int'(65536.0 * LOSS_SPREAD * resend_mbps * 1.0e6 / fresh_data_rate);
     if (loss_threshold > 65535) loss_threshold = 65535;
-    $display("SETTINGS %s: MTU %0d chunk %0d stride %0d, fragments %0d and %0d bytes (one in %0d large), %0d kHz, fresh wire %0.3f Gb/s, resend ask %0d Mb/s, loss %0.4f, credit room %0d, agents every %0d us, %s table",
-             run_name, mtu, chunk, stride, small_bytes, large_bytes, large_in, event_khz, fresh_wire_rate / 1.0e9,
-             resend_mbps, loss_threshold / 65536.0, credit_room, agent_us, spread_ports ? "spread" : "clustered");
+    $display("SETTINGS %s: MTU %0d chunk %0d stride %0d, fragments %0d and %0d bytes (one in %0d large), %0d kHz, fresh data %0.3f Gb/s (wire %0.3f), resend ask %0d Mb/s of payload, draw %0.4f, credit room %0d, agents every %0d us, %s table",
+             run_name, mtu, chunk, stride, small_bytes, large_bytes, large_in, event_khz, fresh_data_rate / 1.0e9,
+             fresh_wire_rate / 1.0e9, resend_mbps, loss_threshold / 65536.0, credit_room, agent_us,
+             spread_ports ? "spread" : "clustered");
     if (outage_us > 0)
       $display("SETTINGS detector clock stopped at %0d us for %0d us, link n restarts %0d + %0d n us after it%s%s",
                outage_at_us, outage_us, restart_us, restart_stagger_us, outage_idle ? ", lanes idle" : "",
