@@ -1596,6 +1596,19 @@ module fullrate_tb #(
 
   int offered_counted;
   longint offered_bytes, offered_wire;
+
+  // per port: wire bytes of the events triggered for it, and the fresh and resent wire bytes
+  // that left it, at the window's start and end
+  longint offered_port_wire [PORTS];
+  longint port_start [3][PORTS], port_end [3][PORTS];
+
+  function automatic void port_snapshot(output longint snapshot [3][PORTS]);
+    for (int p = 0; p < PORTS; p++) begin
+      snapshot[0][p] = offered_port_wire[p];
+      snapshot[1][p] = fresh_wire[p];
+      snapshot[2][p] = resend_wire[p];
+    end
+  endfunction
   measure_t window_start, window_end;
   bit window_started, window_ended;
 
@@ -1603,10 +1616,12 @@ module fullrate_tb #(
     measure_t m;
     // event data and wire bytes of the events triggered so far, as whole events
     for (; offered_counted < events_issued; offered_counted++) begin
-      offered_bytes += EVENT_HEADER_BYTES + LINKS * (FRAGMENT_HEADER_BYTES + padded(event_fragment[offered_counted % EVENT_RING]));
-      offered_wire += EVENT_HEADER_BYTES + LINKS * (FRAGMENT_HEADER_BYTES + padded(event_fragment[offered_counted % EVENT_RING])) +
-                      (EVENT_HEADER_BYTES + LINKS * (FRAGMENT_HEADER_BYTES + padded(event_fragment[offered_counted % EVENT_RING])) +
-                       chunk - 1) / chunk * (FRAME_HEADER_BYTES + 24);
+      int bytes, event_wire_bytes;
+      bytes = EVENT_HEADER_BYTES + LINKS * (FRAGMENT_HEADER_BYTES + padded(event_fragment[offered_counted % EVENT_RING]));
+      event_wire_bytes = bytes + (bytes + chunk - 1) / chunk * (FRAME_HEADER_BYTES + 24);
+      offered_bytes += bytes;
+      offered_wire += event_wire_bytes;
+      offered_port_wire[port_of(destination_of(offered_counted))] += event_wire_bytes;
     end
     m.at = $realtime;
     m.offered_bytes = offered_bytes;
@@ -1721,9 +1736,11 @@ module fullrate_tb #(
     fork run_resend_measure(); join_none
     #(measure_from_us * 1000.0);
     window_start = measure_now();
+    port_snapshot(port_start);
     window_started = 1;
     wait (!trigger_on);
     window_end = measure_now();
+    port_snapshot(port_end);
     window_ended = 1;
   end
 
@@ -1760,6 +1777,12 @@ module fullrate_tb #(
              mean(window_end.queue_sum - window_start.queue_sum, window_end.samples - window_start.samples),
              mean(window_end.deferred_sum - window_start.deferred_sum, window_end.samples - window_start.samples),
              mean(window_end.stalled_sum - window_start.stalled_sum, window_end.samples - window_start.samples));
+
+    for (int p = 0; p < PORTS; p++)
+      $display("RESULT steady port %0d offered fresh wire %0.3f Gb/s, sent fresh wire %0.3f and resend wire %0.3f, %0.1f%% of the line",
+               p, gbps(port_end[0][p] - port_start[0][p], span), gbps(port_end[1][p] - port_start[1][p], span),
+               gbps(port_end[2][p] - port_start[2][p], span),
+               100.0 * gbps(port_end[1][p] - port_start[1][p] + port_end[2][p] - port_start[2][p], span));
 
     // rates that a case asks for, in Mb/s of payload and in tenths of a percent of the offer
     if (resend_min_mbps > 0)
