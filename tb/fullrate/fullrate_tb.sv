@@ -167,6 +167,14 @@ module fullrate_tb #(
   // Clustered table by default, +spread_ports deals the destinations out over the ports
   bit spread_ports;
 
+  // +sizes_even makes every destination's events large in turn, one in large_in, staggered over
+  // the destinations, so that each port's share of the bytes is its share of the destinations
+  bit sizes_even;
+
+  function automatic bit even_large(input int e);
+    return (int'((FIRST_EVENT + 32'(e)) / DESTINATIONS) + destination_of(e)) % large_in == 0;
+  endfunction
+
   function automatic int port_of(input int destination);
     return spread_ports ? destination % PORTS : destination / PORT_SPAN;
   endfunction
@@ -349,6 +357,7 @@ module fullrate_tb #(
     large_fragment = mix(32'(e) ^ 32'(seed)) % 32'(large_in) == 0;
     if (large_events * large_in > e + 2 * large_in) large_fragment = 0;
     if (large_events * large_in + 2 * large_in < e) large_fragment = 1;
+    if (sizes_even) large_fragment = even_large(e);
     if (large_fragment) large_events++;
 
     length = large_fragment ? large_bytes : small_bytes;
@@ -2104,6 +2113,7 @@ module fullrate_tb #(
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("throttle_store=%d", throttle_store)) throttle_store = 0;
     spread_ports = $test$plusargs("spread_ports");
+    sizes_even = $test$plusargs("sizes_even");
     if (!$value$plusargs("outage_at_us=%d", outage_at_us)) outage_at_us = 0;
     if (!$value$plusargs("outage_us=%d", outage_us)) outage_us = 0;
     if (!$value$plusargs("restart_us=%d", restart_us)) restart_us = 0;
@@ -2137,6 +2147,7 @@ module fullrate_tb #(
              run_name, mtu, chunk, stride, small_bytes, large_bytes, large_in, event_khz, fresh_data_rate / 1.0e9,
              fresh_wire_rate / 1.0e9, resend_mbps, loss_threshold / 65536.0, credit_room, agent_us,
              spread_ports ? "spread" : "clustered");
+    if (sizes_even) $display("SETTINGS large events in turn at every destination");
     if (outage_us > 0)
       $display("SETTINGS detector clock stopped at %0d us for %0d us, link n restarts %0d + %0d n us after it%s%s",
                outage_at_us, outage_us, restart_us, restart_stagger_us, outage_idle ? ", lanes idle" : "",
