@@ -495,6 +495,41 @@
   endtask
 
   // ---------------------------------------------------------------------------------------
+  // The cursor passes over destinations that cannot fetch (cursor_skips_blocked)
+
+  // Picks that the event table turns back, for a fetch of the destination already out or for
+  // a port with its two deferred frames on their way
+  int cursor_turned_back = 0;
+
+  always @(posedge clk)
+    if (!reset && dut.cursor_state == dut.CURSOR_INFO_DATA && dut.cursor_enabled &&
+        (dut.cursor_in_flight || dut.deferred_full[dut.info_read[dut.INFO_W-1 -: PORT_W]]))
+      cursor_turned_back++;
+
+  // Eight destinations of port 3 hold deferred frames when their credit comes, and the store
+  // holds its reads, so the port's two fetches stay out. The scan leaves the other six out, and
+  // only a flag a cycle or two old can send the cursor to one of them.
+  task automatic test_cursor_skips_blocked();
+    logic [31:0] esn;
+    int turned_start;
+    start_test("cursor_skips_blocked");
+    for (int d = 40; d < 48; d++) set_destination(d, 3, 1);
+    for (int d = 40; d < 48; d++) build_event(d, 3, 576, esn);
+    for (int d = 40; d < 48; d++)
+      check(deferred_count(d) == 3, $sformatf("destination %0d: %0d frames deferred without credit", d, deferred_count(d)));
+    hold_read = 1;
+    turned_start = cursor_turned_back;
+    for (int d = 40; d < 48; d++) credit(d, 3);
+    wait_messages();
+    idle(3000);
+    check(cursor_turned_back - turned_start <= 4,
+          $sformatf("cursor turned back %0d times with port 3 full", cursor_turned_back - turned_start));
+    hold_read = 0;
+    for (int d = 40; d < 48; d++) wait_frames(d, 3, 20000);
+    end_test();
+  endtask
+
+  // ---------------------------------------------------------------------------------------
   // Back to direct only after the last deferred frame is sent (direct_before_last_deferred)
 
   task automatic test_direct_before_last_deferred();
@@ -1296,6 +1331,7 @@
     if (selected("deferred_fetch_credit")) test_deferred_fetch_credit();
     if (selected("deferred_overtakes_direct")) test_deferred_overtakes_direct();
     if (selected("direct_before_last_deferred")) test_direct_before_last_deferred();
+    if (selected("cursor_skips_blocked")) test_cursor_skips_blocked();
     if (selected("read_failed")) test_read_failed();
     if (selected("read_failed_order")) test_read_failed_order();
     if (selected("gap_during_sram_reset")) test_gap_during_sram_reset();
