@@ -129,12 +129,18 @@ Faults and fixes
        MTU 1500 and 1.09 Gb/s at MTU 576.
      - medium
      - Budget by the fullest port (design specification, section Ports).
-     - Full-rate dr9_mtu1500, spread table (runs/fullrate_15c54e7.rst):
-       full fresh load and 1.26 Gb/s of resends, every event delivered,
-       passed. dr9_mtu576: 3.33 and 1.08 Gb/s, 24 events incomplete after a
-       2 ms drain, failed, and 25 at 3361a7a (runs/fullrate_3361a7a.rst). The clustered run at 576 with a 10 ms drain lost
-       nothing; no run at 576 reached the throttle. Per-port figures are in
-       the records. Clustered table with resends: DR-20.
+     - Full-rate runs on the spread table at f7a9fd1
+       (runs/fullrate_resend_f7a9fd1.rst). dr9_mtu1500_even, with each
+       port's share of the bytes its share of the destinations: full fresh
+       load delivered, 1.52 Gb/s of resend payload, no throttle, every event
+       complete, worst resend 69.6 us, passed. dr9_mtu1500 with random
+       sizes: the same but 95.9% of the fresh data in the window, since port
+       1 is offered more than its line, failed on that check.
+       dr9_mtu576_room at 0.91 Gb/s of resends: passed. dr9_mtu576 at 1.5
+       Gb/s: 6.33 Gb/s on six 1 Gb/s ports, 49 events incomplete after 2 ms,
+       failed, and no run at 576 reached the throttle. The clustered run at
+       576 with a 10 ms drain lost nothing (runs/fullrate_3361a7a.rst).
+       Clustered table with resends: DR-20.
    * - DR-10
      - At 100 kHz a link has 300 symbols per event, all taken by fragment data
        at 240 Mb/s, so framing and commas did not fit.
@@ -271,9 +277,8 @@ Faults and fixes
      - medium
      - Closed. The store read took 24 to 30 us behind deferred fetches while
        writes held two thirds of the store port, against 3 us in the budget.
-       A deferred fetch now waits while 192 beats of store reads are out,
-       two stored packets at MTU 1500 (design specification, section
-       Store-read framer).
+       A deferred fetch now waits while two store reads are out (design
+       specification, section Store-read framer).
      - Full-rate dr11_dead_link and dr11_silent_link: 122.5 us before the
        fix (runs/fullrate_b84a27b.rst), 59.5 and 59.2 us after, every check
        passed (runs/fullrate_2cb8a8e.rst).

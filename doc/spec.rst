@@ -326,17 +326,13 @@ port scheduler as frames. It takes two request streams, resends and deferred
 fetches, and serves a waiting resend first. A request is issued as one store
 read of the whole stored packet once the staging buffer has a free slot for the
 frame and fewer than 16 requests are under way in the framer. A deferred fetch
-also waits while 192 beats of store reads are out, because the store returns
-reads in issue order and a resend would otherwise queue behind every fetch
-already issued. The count runs from a read's issue until its last beat or its
-failure has been taken, and the check uses the count of the cycle before. No
-request is issued in the cycle after an issue, so that count includes every
-read ahead, and a deferred fetch never has more than 191 beats ahead of it. We
-count beats rather than reads because the wait is store time. At MTU 1500, 192
-beats are two stored packets, as the limit was before, and at MTU 576 they let
-five of the short reads overlap, which the deferred stream needs beside 1.5
-Gb/s of resends. Resends do not wait for the limit, so up to 16 reads can be
-out while resends are queued. The buffer is
+also waits while two store reads are out, because the store returns reads in
+issue order and a resend would otherwise queue behind every fetch already
+issued. The check is a cycle late, so a deferred fetch can be issued with two
+reads ahead of it, three out in all. Because the framer issues at most one
+request every second cycle, no more than two deferred fetches are out at once.
+Resends do not wait for the limit, so up to 16 reads can be out while resends
+are queued. The buffer is
 1,024 rows of 128 bits in 16 slots of 64 rows, and a frame longer than 1,024
 bytes takes an aligned pair of slots. A resend that does not fit holds the
 deferred fetches behind it. The returned beats are written into the buffer
@@ -982,7 +978,7 @@ The store read step assumes the read is not queued behind many others. While
 the merger catches up after link timeouts, writes take about two thirds of the
 store port, and a read waited 24 to 30 us behind deferred fetches before the
 framer limited them to two reads out. With the limit, the worst resend in the
-dead-link runs took 59.5 us.
+dead-link runs took 76.9 us with 1.5 Gb/s of resend payload asked.
 
 Resources
 ~~~~~~~~~

@@ -176,18 +176,15 @@ module resend_framer
   assign resend_fits   = long_frame(resend_next.frame_bytes) ? pair_found : single_found;
   assign deferred_fits = long_frame(deferred_next.frame_bytes) ? pair_found : single_found;
 
-  // A deferred fetch is issued only while fewer than 192 beats of reads were out a cycle
-  // earlier. The store returns reads in issue order, and while the merger catches up after a
-  // timeout the writes leave reads about a third of the port, so a resend would otherwise wait
-  // behind every fetch already issued. We count beats rather than reads, because the wait is
-  // in store time: 192 beats is two stored packets at MTU 1500, and at MTU 576 it lets five
-  // short reads overlap, which the deferred stream needs to keep the ports busy.
-  localparam int DEFERRED_AHEAD_BEATS = 192;
-  logic [11:0] beats_issued, beats_closed;
+  // A deferred fetch is issued only while fewer than two reads were out a cycle earlier, so at
+  // most three are out. The store returns reads in issue order, and while the merger catches up
+  // after a timeout the writes leave reads about a third of the port, so a resend would
+  // otherwise wait behind every fetch already issued.
+  localparam int DEFERRED_AHEAD = 2;
   logic deferred_room;
 
   always_ff @(posedge clk)
-    deferred_room <= 12'(beats_issued - beats_closed) < 12'(DEFERRED_AHEAD_BEATS);
+    deferred_room <= 5'(issue_pointer - receive_pointer) < 5'(DEFERRED_AHEAD);
 
   assign issue = read_slice_ready && record_found && !issued_last &&
                  (resend_held ? resend_fits : deferred_held && deferred_fits && deferred_room);
@@ -240,13 +237,10 @@ module resend_framer
     if (request_reset) begin
       issue_pointer <= '0;
       issued_last   <= 1'b0;
-      beats_issued  <= '0;
     end else begin
       issued_last <= issue;
-      if (issue) begin
+      if (issue)
         issue_pointer <= issue_pointer + 5'd1;
-        beats_issued  <= beats_issued + 12'(frame_beats(chosen.frame_bytes)) + 12'd1;
-      end
     end
 
   // The store tag is the record number, so at most 16 reads are out.
@@ -411,7 +405,6 @@ module resend_framer
     end
     if (close) begin
       receive_pointer    <= receive_pointer_next;
-      beats_closed       <= beats_closed + 12'(frame_beats(receiving.frame_bytes)) + 12'd1;
       verdict_tail       <= verdict_tail + 4'd1;
       beat_count         <= '0;
       uncorrectable_seen <= 1'b0;
@@ -419,7 +412,6 @@ module resend_framer
 
     if (receive_reset) begin
       receive_pointer    <= '0;
-      beats_closed       <= '0;
       beat_count         <= '0;
       verdict_tail       <= '0;
       mismatch_seen      <= 1'b0;

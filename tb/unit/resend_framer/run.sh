@@ -63,8 +63,8 @@ for copies in 0 1; do
   count "$line"
 done
 
-# The fetch limit checks must fail on a framer without the limit, on one that allows more
-# beats out, and on one that counts reads instead of beats, which never reaches the limit.
+# The fetch limit checks must fail on a framer without the limit, and the check on issue
+# timing also on one that allows three reads out.
 mutant() {
   local name=$1 pattern=$2 wanted=$3 framer misses
   framer=$out/$name/resend_framer.sv
@@ -76,7 +76,7 @@ mutant() {
     return
   fi
   build_and_run "$name" "$framer" || exit 1
-  misses=$(grep -E "^fetch limit misses: |FAIL .*fetch limit reached" "$out/$name.log" | tr '\n' ' ' || true)
+  misses=$(grep -E "^fetch limit misses: " "$out/$name.log" | tail -1 || true)
   echo "$name: ${misses:-no fetch limit result}"
   if [[ -n "$misses" && "$misses" =~ $wanted ]]; then
     count "1 passed, 0 failed"
@@ -87,11 +87,9 @@ mutant() {
 }
 
 mutant fetch_limit_removed 's/deferred_held \&\& deferred_fits \&\& deferred_room)/deferred_held \&\& deferred_fits)/' \
-  ': [1-9][0-9]* crowded, [1-9][0-9]* early'
-mutant fetch_limit_raised 's/localparam int DEFERRED_AHEAD_BEATS = 192;/localparam int DEFERRED_AHEAD_BEATS = 288;/' \
-  ': [1-9][0-9]* crowded'
-mutant fetch_limit_reads 's/12'"'"'(beats_issued - beats_closed) < 12'"'"'(DEFERRED_AHEAD_BEATS)/5'"'"'(issue_pointer - receive_pointer) < 5'"'"'d2/' \
-  'fetch limit reached'
+  ': [1-9][0-9]* crowded, [1-9][0-9]* early, [1-9][0-9]* late'
+mutant fetch_limit_three 's/localparam int DEFERRED_AHEAD = 2;/localparam int DEFERRED_AHEAD = 3;/' \
+  ', [1-9][0-9]* early,'
 
 # reset four-state check, both reset builds
 for copies in 0 1; do

@@ -429,23 +429,20 @@ module tb_resend_framer #(
 
   // ---------------------------------------------------------------------------------------
   // Fetch limit at the store port. A read is out from the cycle the store takes it until its
-  // last beat or its failure. A deferred fetch waits while 192 beats of reads are out by the
-  // framer's count a cycle old, which starts at issue and ends a cycle after the last beat, so
-  // fewer than 192 beats are ahead of a deferred read when the store takes it.
-  localparam int DEFERRED_AHEAD_BEATS = 192;
+  // last beat or its failure. A deferred fetch waits while two reads are out by a count a cycle
+  // old, which leaves at most two reads ahead of a deferred read when the store takes it.
 
   typedef struct {
     int tag;
     bit resend;
     bit started;
-    int beats;
     int deferred_ahead;
   } read_out_t;
 
   read_out_t reads_out[$];
   longint store_cycle = 0;
   longint resend_arrival [int];            // by tag
-  int beats_before = 0, beats_earlier = 0; // beats of the reads out one and two cycles back
+  int out_before = 0, out_earlier = 0;     // reads out one and two cycles back
   bit ready_before = 0, ready_earlier = 0;
   bit fetch_phase = 0;
   int fetch_bound = 0;                     // cycles from a resend's arrival to its first beat
@@ -454,18 +451,15 @@ module tb_resend_framer #(
   int crowded_fetches = 0, early_fetches = 0, late_resends = 0;
 
   // what the fetch limit phase reached
-  int limit_cycles = 0, most_out = 0, most_beats = 0, most_deferred = 0, resends_timed = 0, resends_behind = 0;
+  int limit_cycles = 0, most_out = 0, most_deferred = 0, resends_timed = 0, resends_behind = 0;
   int slowest_resend = 0;
 
   always @(posedge clk) begin
-    int out_now, beats_now, deferred_now;
+    int out_now, deferred_now;
     out_now = reads_out.size();
-    beats_now = 0;
     deferred_now = 0;
-    foreach (reads_out[i]) begin
-      beats_now += reads_out[i].beats;
+    foreach (reads_out[i])
       deferred_now += int'(!reads_out[i].resend);
-    end
     store_cycle++;
 
     if (resend_valid && resend_ready)
@@ -501,19 +495,16 @@ module tb_resend_framer #(
       read.tag = tag_at_address.exists(address) ? tag_at_address[address] : -1;
       read.resend = read.tag >= 0 && jobs.exists(read.tag) && jobs[read.tag].resend;
       read.started = 0;
-      read.beats = int'(read_request.beats);
       read.deferred_ahead = deferred_now;
       if (!read.resend) begin
-        check(beats_now < DEFERRED_AHEAD_BEATS,
-              $sformatf("deferred read taken with %0d beats in %0d reads out ahead of it", beats_now, out_now));
-        crowded_fetches += int'(beats_now >= DEFERRED_AHEAD_BEATS);
+        check(out_now <= 2, $sformatf("deferred read taken with %0d reads out ahead of it", out_now));
+        crowded_fetches += int'(out_now > 2);
 
         // With read_ready high in the two cycles before, the read was issued in the cycle before
         // it was taken, and the framer's count then can only be above the store's.
         if (ready_before && ready_earlier) begin
-          check(beats_earlier < DEFERRED_AHEAD_BEATS,
-                $sformatf("deferred read issued while %0d beats were out", beats_earlier));
-          early_fetches += int'(beats_earlier >= DEFERRED_AHEAD_BEATS);
+          check(out_earlier < 2, $sformatf("deferred read issued while %0d reads were out", out_earlier));
+          early_fetches += int'(out_earlier >= 2);
         end
       end
       reads_out.push_back(read);
@@ -521,13 +512,12 @@ module tb_resend_framer #(
 
     if (fetch_phase) begin
       most_out = out_now > most_out ? out_now : most_out;
-      most_beats = beats_now > most_beats ? beats_now : most_beats;
       most_deferred = deferred_now > most_deferred ? deferred_now : most_deferred;
-      limit_cycles += int'(beats_now > DEFERRED_AHEAD_BEATS - FETCH_LARGEST_READ && deferred_valid && !deferred_ready);
+      limit_cycles += int'(out_now >= 2 && deferred_valid && !deferred_ready);
     end
 
-    beats_earlier = beats_before;
-    beats_before = beats_now;
+    out_earlier = out_before;
+    out_before = out_now;
     ready_earlier = ready_before;
     ready_before = read_ready;
     if (reset) begin
@@ -715,11 +705,6 @@ module tb_resend_framer #(
   localparam int FETCH_RESENDS = 30;
   localparam int FETCH_LARGEST_CHUNK = 480;
   localparam int FETCH_LARGEST_READ = 1 + (FRAME_HEADER_BYTES + FETCH_LARGEST_CHUNK + 15) / 16;
-  localparam int FETCH_SMALLEST_CHUNK = 160;
-  localparam int FETCH_SMALLEST_READ = 1 + (FRAME_HEADER_BYTES + FETCH_SMALLEST_CHUNK + 15) / 16;
-  // reads that can be out ahead of a resend: fewer than the limit's beats of them when the last
-  // deferred one was issued, that one, and the resend's own register slice
-  localparam int FETCH_READS_AHEAD = (DEFERRED_AHEAD_BEATS - 1) / FETCH_SMALLEST_READ + 2;
   bit fetch_feeding = 0;
 
   task automatic phase_start(input string name);
@@ -812,15 +797,13 @@ module tb_resend_framer #(
     fetch_phase = 1;
     fetch_feeding = 1;
 
-    // The reads ahead hold fewer than the limit's beats and one more read, each served in the
-    // latency plus its beats, and the resend's own read waits its latency after them. 16 cycles
-    // cover the request and read slices.
-    fetch_bound = 16 + FETCH_READS_AHEAD * (read_latency + 2) + DEFERRED_AHEAD_BEATS - 1 + FETCH_LARGEST_READ +
-                  read_latency + 2;
+    // With at most three reads ahead, each served in the latency plus its beats, the resend's
+    // own read waits its latency after them. 16 cycles cover the request and read slices.
+    fetch_bound = 16 + 3 * (read_latency + FETCH_LARGEST_READ + 2) + read_latency + 2;
     fork
       while (fetch_feeding) begin
-        if (deferred_jobs.size() < 12)
-          add_job(0, GOOD, 8 * $urandom_range(FETCH_SMALLEST_CHUNK / 8, FETCH_LARGEST_CHUNK / 8));
+        if (deferred_jobs.size() < 4)
+          add_job(0, GOOD, 8 * $urandom_range(20, FETCH_LARGEST_CHUNK / 8));
         @(posedge clk);
       end
       begin
@@ -828,7 +811,7 @@ module tb_resend_framer #(
         for (int i = 0; i < FETCH_RESENDS; i++) begin
           int tag, waited;
           tag = next_tag;
-          add_job(1, GOOD, 8 * $urandom_range(FETCH_SMALLEST_CHUNK / 8, FETCH_LARGEST_CHUNK / 8));
+          add_job(1, GOOD, 8 * $urandom_range(20, FETCH_LARGEST_CHUNK / 8));
           waited = 0;
           while (jobs.exists(tag) && waited < 20000) begin
             @(posedge clk);
@@ -842,12 +825,12 @@ module tb_resend_framer #(
     wait_idle(20000, "fetch limit");
     fetch_phase = 0;
     read_serial = 0;
-    $display("fetch limit: at most %0d reads and %0d beats out, %0d reads deferred, %0d cycles at the limit with a fetch waiting",
-             most_out, most_beats, most_deferred, limit_cycles);
+    $display("fetch limit: at most %0d reads out, %0d of them deferred, %0d cycles at the limit with a fetch waiting",
+             most_out, most_deferred, limit_cycles);
     $display("fetch limit: %0d resends, %0d behind deferred reads, slowest %0d cycles against %0d", resends_timed,
              resends_behind, slowest_resend, fetch_bound);
-    check(most_beats > DEFERRED_AHEAD_BEATS - FETCH_LARGEST_READ && limit_cycles >= 1000,
-          $sformatf("fetch limit reached: %0d beats out at most, %0d cycles", most_beats, limit_cycles));
+    check(most_out >= 2 && limit_cycles >= 1000,
+          $sformatf("fetch limit reached: %0d reads out at most, %0d cycles", most_out, limit_cycles));
     check(resends_timed == FETCH_RESENDS && resends_behind >= FETCH_RESENDS / 2,
           $sformatf("fetch limit: %0d resends timed, %0d behind deferred reads", resends_timed, resends_behind));
 
