@@ -129,18 +129,18 @@ Faults and fixes
        MTU 1500 and 1.09 Gb/s at MTU 576.
      - medium
      - Budget by the fullest port (design specification, section Ports).
-     - Full-rate runs on the spread table at f7a9fd1
-       (runs/fullrate_resend_f7a9fd1.rst). dr9_mtu1500_even, with each
+     - Full-rate runs on the spread table at 8f9f37d
+       (runs/fullrate_resend_8f9f37d.rst). dr9_mtu1500_even, with each
        port's share of the bytes its share of the destinations: full fresh
        load delivered, 1.52 Gb/s of resend payload, no throttle, every event
-       complete, worst resend 69.6 us, passed. dr9_mtu1500 with random
-       sizes: the same but 95.9% of the fresh data in the window, since port
+       complete, worst resend 72.8 us, passed. dr9_mtu1500 with random
+       sizes: the same but 95.8% of the fresh data in the window, since port
        1 is offered more than its line, failed on that check.
        dr9_mtu576_room at 0.91 Gb/s of resends: passed. dr9_mtu576 at 1.5
-       Gb/s: 6.33 Gb/s on six 1 Gb/s ports, 49 events incomplete after 2 ms,
-       failed, and no run at 576 reached the throttle. The clustered run at
-       576 with a 10 ms drain lost nothing (runs/fullrate_3361a7a.rst).
-       Clustered table with resends: DR-20.
+       Gb/s needs 6.33 Gb/s on six 1 Gb/s ports: 63 events incomplete after
+       2 ms, failed, and all complete after 3.7 ms (dr9_mtu576_drain). No
+       run at 576 reached the throttle. Clustered table with resends:
+       DR-20.
    * - DR-10
      - At 100 kHz a link has 300 symbols per event, all taken by fragment data
        at 240 Mb/s, so framing and commas did not fit.

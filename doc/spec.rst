@@ -978,7 +978,7 @@ The store read step assumes the read is not queued behind many others. While
 the merger catches up after link timeouts, writes take about two thirds of the
 store port, and a read waited 24 to 30 us behind deferred fetches before the
 framer limited them to two reads out. With the limit, the worst resend in the
-dead-link runs took 76.9 us with 1.5 Gb/s of resend payload asked.
+dead-link runs took 68.3 us with 1.5 Gb/s of resend payload asked.
 
 Resources
 ~~~~~~~~~

@@ -16,7 +16,7 @@ while [ $# -gt 0 ]; do
   shift
 done
 cases=("$@")
-[ ${#cases[@]} -eq 0 ] && cases=(mtu1500 mtu576 dr1_mtu1500 dr1_mtu576 dr9_mtu1500 dr9_mtu1500_even dr9_mtu576 dr9_mtu576_room mtu576_drain pause pause_room8
+[ ${#cases[@]} -eq 0 ] && cases=(mtu1500 mtu576 dr1_mtu1500 dr1_mtu576 dr9_mtu1500 dr9_mtu1500_even dr9_mtu576 dr9_mtu576_room dr9_mtu576_drain mtu576_drain pause pause_room8
   pause_throttle store_wrap dr10_outage dr11_dead_link dr11_silent_link)
 mkdir -p "$build"
 cd "$repo"
