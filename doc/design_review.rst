@@ -129,12 +129,18 @@ Faults and fixes
        MTU 1500 and 1.09 Gb/s at MTU 576.
      - medium
      - Budget by the fullest port (design specification, section Ports).
-     - Full-rate dr9_mtu1500, spread table (runs/fullrate_15c54e7.rst):
-       full fresh load and 1.26 Gb/s of resends, every event delivered,
-       passed. dr9_mtu576: 3.33 and 1.08 Gb/s, 24 events incomplete after a
-       2 ms drain, failed, and 25 at 3361a7a (runs/fullrate_3361a7a.rst). The clustered run at 576 with a 10 ms drain lost
-       nothing; no run at 576 reached the throttle. Per-port figures are in
-       the records. Clustered table with resends: DR-20.
+     - Full-rate runs on the spread table at 8f9f37d
+       (runs/fullrate_resend_8f9f37d.rst). dr9_mtu1500_even, with each
+       port's share of the bytes its share of the destinations: full fresh
+       load delivered, 1.52 Gb/s of resend payload, no throttle, every event
+       complete, worst resend 72.8 us, passed. dr9_mtu1500 with random
+       sizes: the same but 95.8% of the fresh data in the window, since port
+       1 is offered more than its line, failed on that check.
+       dr9_mtu576_room at 0.91 Gb/s of resends: passed. dr9_mtu576 at 1.5
+       Gb/s needs 6.33 Gb/s on six 1 Gb/s ports: 63 events incomplete after
+       2 ms, failed, and all complete after 3.7 ms (dr9_mtu576_drain). No
+       run at 576 reached the throttle. Clustered table with resends:
+       DR-20.
    * - DR-10
      - At 100 kHz a link has 300 symbols per event, all taken by fragment data
        at 240 Mb/s, so framing and commas did not fit.

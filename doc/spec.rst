@@ -571,7 +571,13 @@ event. A fetch is issued only while the destination has credit and no frame in
 a direct queue, and while its port has fewer than two deferred frames in the
 framer and the scheduler, so a destination's direct frames always leave before
 its deferred ones. The destinations of one port take turns at the cursor, so
-that a port's lowest destination does not take every free fetch. A destination has at most one fetch in the framer at a time,
+that a port's lowest destination does not take every free fetch. The cursor's
+scan passes over a destination whose fetch is out and one whose table port
+already has its two deferred frames on their way, from flags registered a
+cycle or two behind. The event table's port is still checked before the
+lookup, so a stale flag only costs a pick. Without this the cursor spent most
+of its cycles picking such destinations at MTU 576, and a port with hundreds
+of deferred frames waited idle for the cursor to come round. A destination has at most one fetch in the framer at a time,
 from its issue until its completion is final. A fetch that fails in an SRAM
 reset is therefore issued again before any later frame of its destination, which
 keeps the order. A store-lost packet is passed with a skip, which the index
@@ -1045,7 +1051,7 @@ The store read step assumes the read is not queued behind many others. While
 the merger catches up after link timeouts, writes take about two thirds of the
 store port, and a read waited 24 to 30 us behind deferred fetches before the
 framer limited them to two reads out. With the limit, the worst resend in the
-dead-link runs took 59.5 us.
+dead-link runs took 68.3 us with 1.5 Gb/s of resend payload asked.
 
 Resources
 ~~~~~~~~~
