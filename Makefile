@@ -88,7 +88,10 @@ seeds:
 crossings: build/pnr/seed_$(SEED)/evb_top.config
 	python3 tools/crossing_check.py build/pnr/seed_$(SEED)
 
+# only from a routed seed that meets every clock with no hold violation
 build/evb_top.bit: build/pnr/seed_$(SEED)/evb_top.config
+	grep -qx "clocks failing: 0" $(<D)/summary.txt && grep -qx "hold violations: 0 (none in the complete final report)" $(<D)/summary.txt \
+	  || { echo "bitstream: seed $(SEED) does not meet timing ($(<D)/summary.txt)"; exit 1; }
 	ecppack --compress $< $@
 
 bitstream: build/evb_top.bit
@@ -121,7 +124,11 @@ gatesim: build/gatesim/evb_top.v
 	  bash tools/gatesim_bad_lut.sh || status=1; \
 	  exit $$status
 
-release: test model ooc seeds crossings fullrate coverage fourstate icarus gatesim bitstream
+# The routed seeds run at normal priority beside three chains of checks at a lower one, about
+# three hours. Each item's log and result are in build/release.
+release:
+	STAGE_LOGS=build/release STAGES_KEEP_GOING=1 bash tools/run_stages.sh seeds+crossings+bitstream \
+	  nice:test+coverage+fourstate+icarus nice:model+ooc+fullrate nice:gatesim
 
 clean:
 	rm -rf build/synth build/pack build/pnr build/gatesim build/evb_top.bit

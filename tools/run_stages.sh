@@ -1,26 +1,31 @@
 #!/bin/bash
 # Runs the check stages side by side, each group in order (a group is stages joined by +),
-# then prints every stage's log, so that one failure neither hides nor stops the others
+# then prints every stage's log, so that one failure neither hides nor stops the others.
+# A group written nice:a+b runs at a lower priority. With STAGES_KEEP_GOING=1 a group goes on
+# after a failed stage.
 set -uo pipefail
-logs=build/stages
+logs=${STAGE_LOGS:-build/stages}
 mkdir -p "$logs"
 
 run_group() {
-  local stage start
-  for stage in ${1//+/ }; do
+  local stage start priority=()
+  [[ $1 == nice:* ]] && priority=(nice -n 10)
+  local group=${1#nice:}
+  for stage in ${group//+/ }; do
     start=$(date +%s)
-    if make --no-print-directory "$stage" > "$logs/$stage.log" 2>&1; then
+    if "${priority[@]}" make --no-print-directory "$stage" > "$logs/$stage.log" 2>&1; then
       echo "passed in $(( $(date +%s) - start )) s" > "$logs/$stage.result"
     else
       echo "FAILED in $(( $(date +%s) - start )) s" > "$logs/$stage.result"
-      return
+      [[ ${STAGES_KEEP_GOING:-0} == 1 ]] || return
     fi
   done
 }
 
 stages=()
 for group in "$@"; do
-  for stage in ${group//+/ }; do
+  plain=${group#nice:}
+  for stage in ${plain//+/ }; do
     stages+=("$stage")
     rm -f "$logs/$stage.result"
   done
