@@ -170,9 +170,12 @@ module async_fifo #(
     end
 
   // The two output stages hold words beyond the memory, so the level is saturated at the depth.
+  // The pointer difference is taken at the pointers' own width, so that it wraps with them.
+  logic [ADDR_WIDTH:0] pointer_difference;
   logic [ADDR_WIDTH+1:0] read_count;
 
-  assign read_count = (ADDR_WIDTH+2)'(write_pointer_at_read - read_pointer)
+  assign pointer_difference = write_pointer_at_read - read_pointer;
+  assign read_count = (ADDR_WIDTH+2)'(pointer_difference)
                     + (ADDR_WIDTH+2)'(fetched) + (ADDR_WIDTH+2)'(read_valid);
   assign read_level = read_count > (ADDR_WIDTH+2)'(DEPTH) ? FULL : read_count[ADDR_WIDTH:0];
 

@@ -36,6 +36,13 @@ module tb_common;
     .write_clk, .write_reset, .write_valid, .write_ready, .write_data, .write_level,
     .read_clk, .read_reset, .read_valid, .read_ready, .read_data, .read_level);
 
+  // Outside resets the read side never sees more words than were written and not yet read,
+  // also after its pointers wrap.
+  bit level_watch = 0;
+  int level_over = 0;
+  always @(negedge read_clk)
+    if (level_watch && int'(read_level) > expected.size()) level_over++;
+
   logic [15:0] expected [$];
   logic [15:0] next_value = 0;
   int writes = 0, reads = 0;
@@ -151,7 +158,9 @@ module tb_common;
     #100 write_reset = 0; read_reset = 0; skid_reset = 0;
 
     $display("phase 1: random traffic, unrelated clocks");
-    #20000;
+    #200 level_watch = 1;
+    #19800 level_watch = 0;
+    check(level_over == 0, $sformatf("read_level above the words written in %0d read cycles", level_over));
 
     $display("phase 2: write reset of five cycles, then read reset of five, in mid-traffic");
     pulse_write_reset(5);
