@@ -230,32 +230,54 @@ module store_ctrl
   // slots waiting for their acknowledgement
   logic [SLOT_W-1:0] pending [PENDING_DEPTH];
   logic [9:0] pending_head, pending_tail;
+  logic [9:0] pending_count;
   logic [SLOT_W-1:0] pending_q;
-  logic pending_pop, popped_ack, popped_lost;
+  logic pending_push, pending_pop, popped_ack, popped_lost;
+  logic push_valid;
+  logic [SLOT_W-1:0] push_slot;
 
+  // The slot is written a cycle after its last beat is taken, so that the block RAM's
+  // inputs come from registers. Its acknowledgement comes back through the write buffer,
+  // the write FIFO and the SRAM pipeline, dozens of cycles later. The count includes the
+  // slot in the push register, so the full flag is exact.
+  assign pending_push  = beat_taken && !discard && beat.last;
   assign pending_empty = pending_head == pending_tail;
-  assign pending_full  = (pending_tail - pending_head) == 10'(PENDING_DEPTH);
   assign ack_pop       = ack_valid && !recovering && !sram_down && !pending_empty;
   assign pending_pop   = ack_pop || (recovering && !pending_empty);
 
   always_ff @(posedge clk) begin
-    if (beat_taken && !discard && beat.last)
-      pending[pending_tail[8:0]] <= beat.slot;
+    push_slot <= beat.slot;
+    if (push_valid)
+      pending[pending_tail[8:0]] <= push_slot;
     if (pending_pop)
       pending_q <= pending[pending_head[8:0]];
   end
 
   always_ff @(posedge clk)
     if (reset) begin
-      pending_head <= '0;
-      pending_tail <= '0;
-      popped_ack   <= 1'b0;
-      popped_lost  <= 1'b0;
+      push_valid    <= 1'b0;
+      pending_head  <= '0;
+      pending_tail  <= '0;
+      pending_count <= '0;
+      pending_full  <= 1'b0;
+      popped_ack    <= 1'b0;
+      popped_lost   <= 1'b0;
     end else begin
-      if (beat_taken && !discard && beat.last)
+      push_valid <= pending_push;
+      if (push_valid)
         pending_tail <= pending_tail + 10'd1;
       if (pending_pop)
         pending_head <= pending_head + 10'd1;
+
+      // full flag from the next count, decoded from registers ahead of the push
+      if (pending_push && !pending_pop) begin
+        pending_count <= pending_count + 10'd1;
+        pending_full  <= pending_count == 10'(PENDING_DEPTH - 1);
+      end else if (pending_pop && !pending_push) begin
+        pending_count <= pending_count - 10'd1;
+        pending_full  <= 1'b0;
+      end
+
       popped_ack  <= ack_pop;
       popped_lost <= pending_pop && !ack_pop;
     end

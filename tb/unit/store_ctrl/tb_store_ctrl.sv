@@ -15,16 +15,23 @@ module tb_store_ctrl;
   endtask
 
   // clocks: core 75 MHz, sram 133.33 MHz, capture clock leading the sram clock by 0.94 ns
+  // sram_clock_held stops both sram clocks low, to fill the store from the core side. They
+  // resume in their old phase, which sram_phase keeps.
   logic clk = 0, sram_clk = 0, sram_capture_clk = 0;
+  logic sram_phase = 0;
+  bit sram_clock_held = 0;
   always #6.667 clk = !clk;
   initial begin
     #1.3;
-    forever #3.75 sram_clk = !sram_clk;
+    forever #3.75 begin
+      sram_phase = !sram_phase;
+      sram_clk = sram_phase && !sram_clock_held;
+    end
   end
   initial begin
     #(1.3 + 3.75 + 6.56);
     forever begin
-      sram_capture_clk = 1;
+      sram_capture_clk = !sram_clock_held;
       #3.75;
       sram_capture_clk = 0;
       #3.75;
@@ -122,7 +129,7 @@ module tb_store_ctrl;
   packet_t write_queue[$];       // to send
   packet_t sent[$];              // last beat accepted, acknowledgement due
   packet_t stored[$];            // acknowledged, can be read back
-  int acknowledged = 0, lost = 0;
+  int acknowledged = 0, lost = 0, acknowledged_before_fill = 0;
   logic [SLOT_W-1:0] slot_next = 0;
   logic [STORE_ADDR_W-1:0] address_next = 21'h1F_F000;
 
@@ -233,6 +240,39 @@ module tb_store_ctrl;
     if (dut.data_fifo.write_valid && !dut.data_fifo.write_room
         && !dut.data_fifo.write_flush && !dut.data_fifo.read_flush_at_write)
       full_write("read data FIFO");
+  end
+
+  // A slot goes into the pending list a cycle after its last beat is taken. Its
+  // acknowledgement must never reach the core before that, so the acknowledgements seen at
+  // the core never outnumber the slots in the list. The shortest time from a slot's entry
+  // to its acknowledgement shows the margin.
+  int early_acks = 0, shortest_ack = 1 << 30;
+  int full_flag_wrong = 0, most_pending = 0;
+  longint core_cycle = 0;
+  longint pushed_at[$];
+
+  always @(posedge clk) begin
+    core_cycle++;
+    if (reset) pushed_at.delete();
+    else begin
+      // the registered full flag against the count of listed slots and the one being pushed
+      automatic int listed = int'(10'(dut.pending_tail - dut.pending_head)) + int'(dut.push_valid);
+      if (dut.pending_full !== (listed == 512) || listed > 512) full_flag_wrong++;
+      if (listed > most_pending) most_pending = listed;
+      if (!dut.recovering && !dut.sram_down
+          && int'(dut.ack_fifo.read_level) > int'(10'(dut.pending_tail - dut.pending_head))) begin
+        early_acks++;
+        if (early_acks < 5)
+          $display("FAIL %0t %0d acknowledgements seen with %0d slots pending", $time,
+                   dut.ack_fifo.read_level, 10'(dut.pending_tail - dut.pending_head));
+      end
+      if (dut.pending_pop && pushed_at.size() > 0) begin
+        if (dut.ack_pop && core_cycle - pushed_at[0] < shortest_ack)
+          shortest_ack = int'(core_cycle - pushed_at[0]);
+        void'(pushed_at.pop_front());
+      end
+      if (dut.push_valid) pushed_at.push_back(core_cycle);
+    end
   end
 
   // deepest levels seen, to show that the stress phase fills them
@@ -595,6 +635,27 @@ module tb_store_ctrl;
     check(full_writes == 0 && lost_pairs == 0,
           $sformatf("%0d writes into a full crossing FIFO, %0d cycles with two losses", full_writes, lost_pairs));
 
+    $display("phase 9: sram clock held while one-beat packets fill the pending list");
+    stored.delete();
+    data_stall = 0; write_gap = 0; read_gap = 0;
+    @(negedge sram_clk);
+    sram_clock_held = 1;
+    acknowledged_before_fill = acknowledged;
+    write_packets(600, 1, 1);
+    repeat (1500) @(posedge clk);
+    check(most_pending == 512 && dut.pending_full && !write_ready,
+          $sformatf("pending list filled to %0d slots and held", most_pending));
+    sram_clock_held = 0;
+    wait_quiet();
+    check(acknowledged == acknowledged_before_fill + 600,
+          $sformatf("%0d of 600 packets acknowledged after the fill", acknowledged - acknowledged_before_fill));
+    read_back_all();
+    wait_quiet();
+
+    check(full_flag_wrong == 0, $sformatf("%0d cycles with the pending full flag wrong", full_flag_wrong));
+    check(early_acks == 0, $sformatf("%0d cycles with an acknowledgement ahead of its slot", early_acks));
+    check(shortest_ack > 1 && shortest_ack < 1 << 30,
+          $sformatf("shortest time from a slot's entry to its acknowledgement: %0d core cycles", shortest_ack));
     check(sram.errors == 0, $sformatf("SRAM model saw %0d protocol errors", sram.errors));
     check(torn_commands == 0, $sformatf("%0d commands issued while a pin group was in reset", torn_commands));
     check(longest_wait <= 33 && longest_wait >= 20,
@@ -604,6 +665,8 @@ module tb_store_ctrl;
              sram.words_written, sram.words_read, longest_wait);
     $display("deepest levels: write buffer %0d beats, acknowledgement FIFO %0d, read data FIFO %0d words",
              deepest_buffer, deepest_ack, deepest_data);
+    $display("shortest time from a slot's entry in the pending list to its acknowledgement: %0d core cycles",
+             shortest_ack);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "store_ctrl unit test failed");
     $finish;
