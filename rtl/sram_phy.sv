@@ -20,6 +20,7 @@ module sram_phy #(
   // write beats, two words each
   input  logic         write_valid,
   output logic         write_take,    // the beat's first word is issued
+  output logic [9:0]   write_take_copy, // write_take for the FIFO's control, data groups 0 to 7, address
   input  logic [19:0]  write_beat_address,
   input  logic [143:0] write_words,   // [143:72] to the even address
   input  logic         write_last,    // last beat of a stored packet
@@ -55,6 +56,10 @@ module sram_phy #(
 
   typedef enum logic [1:0] {IDLE = 2'd0, WRITE = 2'd1, READ = 2'd2} direction_t;
 
+  // data pins in groups of nine, each with its own reset and drive enable
+  localparam int DATA_GROUPS = 8;
+  localparam int ADDRESS_COPY = DATA_GROUPS + 1;
+
   // ---------------------------------------------------------------------------------------
   // Sequencer
 
@@ -82,7 +87,7 @@ module sram_phy #(
   logic        credits_left;       // a credit is left for the next beat
 
   // The write FIFO's output register holds the beat until its first word is issued, and the
-  // second word is copied out as it goes.
+  // second word is copied out as it goes. Both take their enables from copies of write_take.
   logic issue_write, issue_read;
 
   assign issue_write  = write_second || plan == WRITE;
@@ -159,6 +164,30 @@ module sram_phy #(
       end
     end
 
+  // The write FIFO's output register and second_word reach from the sequencer to the data
+  // pins along the top edge and the address pins on the right. Each data group and the
+  // address take the pop from their own copies of plan == WRITE and write_second, and the
+  // FIFO's control from one more, so that no enable net spans the die. keep stops synthesis
+  // from merging the copies.
+  logic [ADDRESS_COPY:1] write_second_copy;
+
+  (* keep *) always_ff @(posedge sram_clk or posedge sequencer_reset)
+    if (sequencer_reset)
+      write_take_copy[0] <= 1'b0;
+    else
+      write_take_copy[0] <= plan_write;
+
+  for (genvar c = 1; c <= ADDRESS_COPY; c++) begin : g_take_copy
+    (* keep *) always_ff @(posedge sram_clk or posedge sequencer_reset)
+      if (sequencer_reset) begin
+        write_take_copy[c]   <= 1'b0;
+        write_second_copy[c] <= 1'b0;
+      end else begin
+        write_take_copy[c]   <= plan_write;
+        write_second_copy[c] <= write_take_copy[c];
+      end
+  end
+
   // The address pins show read_address in every idle cycle, so it is reset to keep them known.
   always_ff @(posedge sram_clk or posedge sequencer_reset)
     if (sequencer_reset)
@@ -170,9 +199,14 @@ module sram_phy #(
 
   // The other data and address registers have no reset. Their sequencer reset spanned every data
   // pin along the top of the die, and held as enables it cost the sequencer a cycle.
+  for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_second_word
+    always_ff @(posedge sram_clk)
+      if (write_take_copy[g + 1])
+        second_word[9*g +: 9] <= write_words[9*g +: 9];
+  end
+
   always_ff @(posedge sram_clk) begin
-    if (plan == WRITE) begin
-      second_word    <= write_words[71:0];
+    if (write_take_copy[ADDRESS_COPY]) begin
       second_address <= {write_beat_address, 1'b1};
       second_last    <= write_last;
     end
@@ -199,16 +233,14 @@ module sram_phy #(
   always_comb begin
     command_valid   = issue_write || issue_read;
     command_write   = issue_write;
+    command_ack     = write_second && second_last;
     command_address = read_address;
-    command_word    = write_words[143:72];
-    command_ack     = 1'b0;
-    if (write_second) begin
+    if (write_second_copy[ADDRESS_COPY])
       command_address = second_address;
-      command_word    = second_word;
-      command_ack     = second_last;
-    end else if (plan == WRITE) begin
+    else if (write_take_copy[ADDRESS_COPY])
       command_address = {write_beat_address, 1'b0};
-    end
+    for (int g = 0; g < DATA_GROUPS; g++)
+      command_word[9*g +: 9] = write_second_copy[g + 1] ? second_word[9*g +: 9] : write_words[72 + 9*g +: 9];
   end
 
   // ---------------------------------------------------------------------------------------
@@ -303,7 +335,6 @@ module sram_phy #(
   // The SRAM pins sit on three sides of the die, so no register can reach the I/O registers of
   // every pin group within an SRAM cycle. Each group has its own synchronizer beside its pins,
   // asserted from the cause of sram_reset, so its reset needs no timed hop across the die.
-  localparam int DATA_GROUPS = 8;
   localparam int GROUP_ADDRESS = DATA_GROUPS, GROUP_CONTROL = DATA_GROUPS + 3,
                  GROUP_BYTE_WRITE = DATA_GROUPS + 4, PIN_GROUPS = DATA_GROUPS + 6;
   logic [PIN_GROUPS-1:0] pin_reset;

@@ -164,15 +164,24 @@ module store_ctrl
   // after it.
   logic buffer_reset;
   logic buffer_valid, buffer_ready;
-  logic [164:0] buffer_beat;
+  logic [164:0] encoded_beat, buffer_beat;
 
   always_ff @(posedge clk)
     buffer_reset <= reset || sram_down;
 
+  // The beat is laid out by data pin group, both words' nine bits of a group side by side
+  // and the address and last flag at the top, so that each group's part of the write FIFO's
+  // output register is one slice of it.
+  always_comb begin
+    for (int g = 0; g < 8; g++)
+      encoded_beat[18*g +: 18] = {encoded_first[9*g +: 9], encoded_second[9*g +: 9]};
+    encoded_beat[164:144] = {encoded_address, encoded_last};
+  end
+
   async_fifo #(.WIDTH(20 + 144 + 1), .ADDR_WIDTH(9)) write_buffer (
     .write_clk(clk), .write_reset(buffer_reset),
     .write_valid(encoded_valid), .write_ready(write_fifo_ready),
-    .write_data({encoded_address, encoded_first, encoded_second, encoded_last}),
+    .write_data(encoded_beat),
     .write_level(),
     .read_clk(clk), .read_reset(buffer_reset),
     .read_valid(buffer_valid), .read_ready(buffer_ready),
@@ -182,19 +191,29 @@ module store_ctrl
 
   // sram side of the write FIFO
   logic         phy_write_valid, phy_write_take, phy_write_last;
+  logic [9:0]   phy_write_take_copy;
   logic [19:0]  phy_write_address;
   logic [143:0] phy_write_words;
+  logic [164:0] phy_write_beat;
 
-  async_fifo #(.WIDTH(20 + 144 + 1), .ADDR_WIDTH(4)) write_fifo (
+  async_fifo #(.WIDTH(20 + 144 + 1), .ADDR_WIDTH(4), .READ_COPIES(10), .SLICE_WIDTH(18)) write_fifo (
     .write_clk(clk), .write_reset(reset),
     .write_valid(buffer_valid), .write_ready(buffer_ready),
     .write_data(buffer_beat),
     .write_level(),
     .read_clk(sram_clk), .read_reset(fifo_sram_reset),
-    .read_valid(phy_write_valid), .read_ready(phy_write_take),
-    .read_data({phy_write_address, phy_write_words, phy_write_last}),
+    .read_valid(phy_write_valid), .read_ready(phy_write_take_copy),
+    .read_data(phy_write_beat),
     .read_level()
   );
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      phy_write_words[72 + 9*g +: 9] = phy_write_beat[18*g + 9 +: 9];
+      phy_write_words[9*g +: 9]      = phy_write_beat[18*g +: 9];
+    end
+    {phy_write_address, phy_write_last} = phy_write_beat[164:144];
+  end
 
   // Acknowledgements, one per packet whose last word has been issued. An acknowledgement
   // cannot wait, so the sequencer starts a write beat only while the FIFO's level and the
@@ -421,7 +440,7 @@ module store_ctrl
 
   sram_phy #(.IO_CELLS(IO_CELLS), .CAPTURE_DELAY(CAPTURE_DELAY), .CAPTURE_SHIFTED(CAPTURE_SHIFTED)) phy (
     .sram_clk, .sram_reset(phy_sram_reset), .pin_reset_cause(sram_reset_cause), .sram_capture_clk, .abort,
-    .write_valid(phy_write_valid), .write_take(phy_write_take),
+    .write_valid(phy_write_valid), .write_take(phy_write_take), .write_take_copy(phy_write_take_copy),
     .write_beat_address(phy_write_address), .write_words(phy_write_words), .write_last(phy_write_last),
     .ack_room, .ack_valid(phy_ack_valid),
     .request_valid(phy_request_valid), .request_take(phy_request_take),

@@ -8,8 +8,10 @@
 // takes up to its depth plus two. A reset on either side empties the FIFO, and neither side
 // accepts or presents a transfer until both resets have ended and been seen across.
 module async_fifo #(
-  parameter int WIDTH      = 72,
-  parameter int ADDR_WIDTH = 9
+  parameter int WIDTH       = 72,
+  parameter int ADDR_WIDTH  = 9,
+  parameter int READ_COPIES = 1,     // copies of read_ready, the first for the FIFO's own logic
+  parameter int SLICE_WIDTH = WIDTH  // read_data bits enabled by each further copy
 ) (
   input  logic             write_clk,
   input  logic             write_reset,
@@ -21,7 +23,7 @@ module async_fifo #(
   input  logic             read_clk,
   input  logic             read_reset,
   output logic             read_valid,
-  input  logic             read_ready,
+  input  logic [READ_COPIES-1:0] read_ready,   // every copy equal
   output logic [WIDTH-1:0] read_data,
   output logic [ADDR_WIDTH:0] read_level     // words seen written and not yet taken
 );
@@ -135,16 +137,43 @@ module async_fifo #(
   // Output pipeline: the memory latch (fetched) and the output register (read_valid). A word
   // moves on when the output register is free or being taken, and a fetch refills the latch
   // as it empties.
-  assign move  = fetched && (!read_valid || read_ready);
-  assign fetch = available && (!fetched || move);
+  logic read_valid_next;
+
+  assign move            = fetched && (!read_valid || read_ready[0]);
+  assign fetch           = available && (!fetched || move);
+  assign read_valid_next = move || (read_valid && !read_ready[0]);
 
   always_ff @(posedge read_clk)
     if (fetch)
       memory_q <= memory[read_pointer[ADDR_WIDTH-1:0]];
 
-  always_ff @(posedge read_clk)
-    if (move)
-      read_data <= memory_q;
+  if (READ_COPIES == 1) begin : g_output
+    always_ff @(posedge read_clk)
+      if (move)
+        read_data <= memory_q;
+  end else begin : g_output_slices
+    // A wide output register whose bits go to far-apart consumers is split into slices,
+    // each enabled from its own copies of read_ready and read_valid, so that no enable net
+    // spans the whole register. A slice also loads while the output is empty, when its
+    // word does not matter.
+    localparam int SLICES = READ_COPIES - 1;
+
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      localparam int LOW  = s * SLICE_WIDTH;
+      localparam int HIGH = s == SLICES - 1 ? WIDTH - 1 : LOW + SLICE_WIDTH - 1;
+
+      logic valid_copy;
+
+      // keep stops synthesis from merging the copies
+      (* keep *) always_ff @(posedge read_clk or posedge read_flush)
+        if (read_flush) valid_copy <= 1'b0;
+        else            valid_copy <= read_valid_next;
+
+      always_ff @(posedge read_clk)
+        if (!valid_copy || read_ready[s + 1])
+          read_data[HIGH:LOW] <= memory_q[HIGH:LOW];
+    end
+  end
 
   always_ff @(posedge read_clk or posedge read_flush)
     if (read_flush) begin
@@ -162,11 +191,8 @@ module async_fifo #(
       end
       available <= fetch ? write_pointer_at_read != read_pointer_incremented
                          : write_pointer_at_read != read_pointer;
-      fetched   <= fetch || (fetched && !move);
-      if (move)
-        read_valid <= 1'b1;
-      else if (read_ready)
-        read_valid <= 1'b0;
+      fetched    <= fetch || (fetched && !move);
+      read_valid <= read_valid_next;
     end
 
   // The two output stages hold words beyond the memory, so the level is saturated at the depth.

@@ -36,6 +36,22 @@ module tb_common;
     .write_clk, .write_reset, .write_valid, .write_ready, .write_data, .write_level,
     .read_clk, .read_reset, .read_valid, .read_ready, .read_data, .read_level);
 
+  // The same FIFO with its output register in slices, each on its own copy of read_ready,
+  // must show exactly what the plain one shows.
+  logic sliced_ready, sliced_valid;
+  logic [15:0] sliced_data;
+  int sliced_differs = 0;
+
+  async_fifo #(.WIDTH(16), .ADDR_WIDTH(4), .READ_COPIES(3), .SLICE_WIDTH(6)) sliced_fifo (
+    .write_clk, .write_reset, .write_valid, .write_ready(sliced_ready), .write_data, .write_level(),
+    .read_clk, .read_reset, .read_valid(sliced_valid), .read_ready({3{read_ready}}),
+    .read_data(sliced_data), .read_level());
+
+  always @(negedge read_clk)
+    if (sliced_valid !== read_valid || read_valid && sliced_data !== read_data) sliced_differs++;
+  always @(negedge write_clk)
+    if (sliced_ready !== write_ready) sliced_differs++;
+
   // Outside resets the read side never sees more words than were written and not yet read,
   // also after its pointers wrap.
   bit level_watch = 0;
@@ -253,6 +269,7 @@ module tb_common;
     #20000;
     drain("end");
 
+    check(sliced_differs == 0, $sformatf("sliced FIFO differed from the plain one in %0d cycles", sliced_differs));
     check(passed > 5000, $sformatf("enough transfers checked (%0d)", passed));
     check(skid_expected.size() < 3, "skid drains");
     $display("common: %0d passed, %0d failed", passed, failed);
