@@ -123,9 +123,15 @@ module sram_phy #(
   logic sequencer_reset;
   reset_copy sequencer_copy (.clk(sram_clk), .reset_in(sram_reset), .reset_out(sequencer_reset));
 
+  // plan has copies below, and keep stops synthesis from merging it with one of them
+  (* keep *) always_ff @(posedge sram_clk or posedge sequencer_reset)
+    if (sequencer_reset)
+      plan <= IDLE;
+    else
+      plan <= next_plan;
+
   always_ff @(posedge sram_clk or posedge sequencer_reset)
     if (sequencer_reset) begin
-      plan         <= IDLE;
       burst        <= IDLE;
       burst_beats  <= '0;
       burst_full   <= 1'b0;
@@ -133,8 +139,6 @@ module sram_phy #(
       reading      <= 1'b0;
       read_second  <= 1'b0;
     end else begin
-      plan <= next_plan;
-
       // bursts are counted as their beats go out
       if (plan != IDLE) begin
         if (plan == burst && !burst_full) begin
@@ -171,21 +175,20 @@ module sram_phy #(
   // from merging the copies.
   logic [ADDRESS_COPY:1] write_second_copy;
 
-  (* keep *) always_ff @(posedge sram_clk or posedge sequencer_reset)
-    if (sequencer_reset)
-      write_take_copy[0] <= 1'b0;
-    else
-      write_take_copy[0] <= plan_write;
-
-  for (genvar c = 1; c <= ADDRESS_COPY; c++) begin : g_take_copy
+  for (genvar c = 0; c <= ADDRESS_COPY; c++) begin : g_take_copy
     (* keep *) always_ff @(posedge sram_clk or posedge sequencer_reset)
-      if (sequencer_reset) begin
-        write_take_copy[c]   <= 1'b0;
+      if (sequencer_reset)
+        write_take_copy[c] <= 1'b0;
+      else
+        write_take_copy[c] <= plan_write;
+  end
+
+  for (genvar c = 1; c <= ADDRESS_COPY; c++) begin : g_second_copy
+    (* keep *) always_ff @(posedge sram_clk or posedge sequencer_reset)
+      if (sequencer_reset)
         write_second_copy[c] <= 1'b0;
-      end else begin
-        write_take_copy[c]   <= plan_write;
+      else
         write_second_copy[c] <= write_take_copy[c];
-      end
   end
 
   // The address pins show read_address in every idle cycle, so it is reset to keep them known.

@@ -153,24 +153,24 @@ module async_fifo #(
         read_data <= memory_q;
   end else begin : g_output_slices
     // A wide output register whose bits go to far-apart consumers is split into slices,
-    // each enabled from its own copies of read_ready and read_valid, so that no enable net
-    // spans the whole register. A slice also loads while the output is empty, when its
-    // word does not matter.
+    // each enabled from its own copy of read_ready and its own empty flag, so that no enable
+    // net spans the whole register. A slice also loads while the output is empty, when its
+    // word does not matter. The flags are kept inverted, so that synthesis cannot merge
+    // read_valid into one of them, and keep stops it from merging them with each other.
     localparam int SLICES = READ_COPIES - 1;
 
     for (genvar s = 0; s < SLICES; s++) begin : g_slice
       localparam int LOW  = s * SLICE_WIDTH;
       localparam int HIGH = s == SLICES - 1 ? WIDTH - 1 : LOW + SLICE_WIDTH - 1;
 
-      logic valid_copy;
+      logic empty_copy;
 
-      // keep stops synthesis from merging the copies
       (* keep *) always_ff @(posedge read_clk or posedge read_flush)
-        if (read_flush) valid_copy <= 1'b0;
-        else            valid_copy <= read_valid_next;
+        if (read_flush) empty_copy <= 1'b1;
+        else            empty_copy <= !read_valid_next;
 
       always_ff @(posedge read_clk)
-        if (!valid_copy || read_ready[s + 1])
+        if (empty_copy || read_ready[s + 1])
           read_data[HIGH:LOW] <= memory_q[HIGH:LOW];
     end
   end
