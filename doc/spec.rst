@@ -314,7 +314,14 @@ cycle and no command meets a pin group in reset.
 
 The SRAM side acknowledges a stored packet when its last word has been driven
 to the pins, and the acknowledgements come back in write order, so the index
-counts the packet as written. A read returns a whole stored packet, beat by
+counts the packet as written. The core keeps the index slot of every packet
+whose last beat it has taken in a 512-entry pending list, written a cycle after
+that beat, and each acknowledgement takes the oldest slot. The acknowledgement
+follows the beat through the write buffer, the write FIFO and the SRAM
+pipeline, so it always finds its slot listed (at least 20 core cycles later in
+the unit testbench, which checks this every cycle). While the list holds 512
+slots, the one being written included, the store takes no beat, and its write
+ready falls once the port's register slice is full. A read returns a whole stored packet, beat by
 beat with its tag (16 tags). A single-bit error is corrected and counted. An
 uncorrectable word is flagged on its beat, and the framer is to drop that
 frame and refuse the packet (reason uncorrectable), whether it was a resend
