@@ -31,6 +31,11 @@ module async_fifo #(
   localparam int DEPTH = 1 << ADDR_WIDTH;
   localparam logic [ADDR_WIDTH:0] FULL = (ADDR_WIDTH+1)'(DEPTH);
 
+  function automatic logic [ADDR_WIDTH:0] gray_to_binary(input logic [ADDR_WIDTH:0] gray);
+    for (int i = 0; i <= ADDR_WIDTH; i++)
+      gray_to_binary[i] = ^(gray >> i);
+  endfunction
+
   function automatic logic [ADDR_WIDTH:0] binary_to_gray(input logic [ADDR_WIDTH:0] binary);
     return binary ^ (binary >> 1);
   endfunction
@@ -54,40 +59,6 @@ module async_fifo #(
   sync_bit #(.RESET_VALUE(1'b1)) read_flush_sync (
     .clk(write_clk), .reset(write_flush), .d(read_flush), .q(read_flush_at_write));
 
-  // Gray to binary on both sides: bit i is the XOR of the synchronized bits from i up. The
-  // XORs of whole groups of four from the top are kept as nets, because synthesis otherwise
-  // builds the bits as one chain through the lower bits (six LUTs for a 10-bit pointer).
-  // From the kept groups every bit takes two LUT levels.
-  localparam int BLOCKS = ADDR_WIDTH / 4;
-
-  logic [ADDR_WIDTH:0] gray_synchronized [2], binary_synchronized [2];
-
-  for (genvar side = 0; side < 2; side++) begin : g_gray_decode
-    logic [BLOCKS > 0 ? BLOCKS - 1 : 0 : 0] block_xor;
-
-    if (BLOCKS == 0) begin : g_no_blocks
-      assign block_xor = 1'b0;
-    end
-    for (genvar k = 0; k < BLOCKS; k++) begin : g_block
-      (* keep *) logic group;
-      assign group        = ^gray_synchronized[side][ADDR_WIDTH - 4*k -: 4];
-      assign block_xor[k] = group;
-    end
-
-    for (genvar i = 0; i <= ADDR_WIDTH; i++) begin : g_bit
-      localparam int ABOVE = (ADDR_WIDTH - i) / 4;
-      localparam int TOP   = ADDR_WIDTH - 4 * ABOVE;
-      logic whole_blocks;
-
-      if (ABOVE == 0) begin : g_none
-        assign whole_blocks = 1'b0;
-      end else begin : g_blocks
-        assign whole_blocks = ^block_xor[ABOVE-1:0];
-      end
-      assign binary_synchronized[side][i] = whole_blocks ^ (^gray_synchronized[side][TOP:i]);
-    end
-  end
-
   // ---------------------------------------------------------------------------------------
   // Write side
 
@@ -95,8 +66,6 @@ module async_fifo #(
   // two of our edges would otherwise leave its old pointer here after our flush had ended.
   (* async_reg = "true" *) logic [ADDR_WIDTH:0] read_gray_meta, read_gray_sync;
   logic [ADDR_WIDTH:0] read_pointer_at_write;
-
-  assign gray_synchronized[0] = read_gray_sync;
   logic [ADDR_WIDTH:0] write_pointer_incremented;
   logic write_room, write_push;
 
@@ -108,7 +77,7 @@ module async_fifo #(
     end else begin
       read_gray_meta        <= read_gray;
       read_gray_sync        <= read_gray_meta;
-      read_pointer_at_write <= binary_synchronized[0];
+      read_pointer_at_write <= gray_to_binary(read_gray_sync);
     end
 
   // Room for the next cycle is granted while the registered level leaves two entries free,
@@ -150,8 +119,6 @@ module async_fifo #(
 
   (* async_reg = "true" *) logic [ADDR_WIDTH:0] write_gray_meta, write_gray_sync;
   logic [ADDR_WIDTH:0] write_pointer_at_read;
-
-  assign gray_synchronized[1] = write_gray_sync;
   logic [ADDR_WIDTH:0] read_pointer_incremented;
   logic available, fetch, fetched, move;
   logic [WIDTH-1:0] memory_q;
@@ -164,7 +131,7 @@ module async_fifo #(
     end else begin
       write_gray_meta       <= write_gray;
       write_gray_sync       <= write_gray_meta;
-      write_pointer_at_read <= binary_synchronized[1];
+      write_pointer_at_read <= gray_to_binary(write_gray_sync);
     end
 
   // Output pipeline: the memory latch (fetched) and the output register (read_valid). A word
