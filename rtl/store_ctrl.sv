@@ -256,9 +256,9 @@ module store_ctrl
   logic [SLOT_W-1:0] push_slot;
 
   // The slot is written a cycle after its last beat is taken, so that the block RAM's
-  // inputs come from registers. Its acknowledgement comes back through the write buffer,
-  // the write FIFO and the SRAM pipeline, dozens of cycles later. The count includes the
-  // slot in the push register, so the full flag is exact.
+  // inputs come from registers. Its acknowledgement comes back only after the beat has
+  // crossed the write buffer, the write FIFO and the SRAM pipeline, so it always finds the
+  // slot listed. The count includes the slot in the push register, so the full flag is exact.
   assign pending_push  = beat_taken && !discard && beat.last;
   assign pending_empty = pending_head == pending_tail;
   assign ack_pop       = ack_valid && !recovering && !sram_down && !pending_empty;

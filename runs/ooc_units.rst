@@ -1,6 +1,109 @@
 Units out of context
 ====================
 
+Store pending list and write FIFO pop
+-------------------------------------
+
+Two of the worst routed paths of the complete design at 536342c were in the
+store (runs/pnr_536342c.rst). On seed 1 core_clk failed at 14.78 ns (11.68 ns
+of wire) from pending_tail through the pending list's full compare
+(``pending_tail - pending_head == 512``, a carry chain) into beat_ready and
+beat_taken, then through the discard logic to the write address and enable of
+the pending list's DP16KD. On seeds 1, 5 and 7 the SRAM clock failed from
+store.phy.plan through phy_write_take to the enable of the write FIFO's 165-bit
+output register and its read pointer, with 5.9 to 6.6 ns of wire, because the
+register's bits feed pin groups along the top edge and the address pins on the
+right.
+
+The full flag is now a register, set from the next count of listed slots, and
+the count includes the slot in the push register, so the flag is exact. The
+slot is written into the DP16KD a cycle after its last beat is taken, so the
+RAM's address, data and enable come straight from pending_tail, push_slot and
+push_valid. An acknowledgement follows its beat through the write buffer, the
+write FIFO and the SRAM pipeline, so it cannot reach the list before its slot.
+The unit testbench checks on every core cycle that the acknowledgements seen at
+the core never outnumber the listed slots, and that the full flag equals the
+count of 512. The shortest time from a slot's entry to its acknowledgement was
+20 core cycles. A new phase stops the SRAM clock while 600 one-beat packets
+come in, so the list fills to 512 and write_ready falls, and every packet is
+acknowledged once the clock runs again. Both checks failed on mutated copies
+of store_ctrl (the push delayed by 40 cycles, the full flag set a slot early).
+
+For the pop, async_fifo takes READ_COPIES copies of read_ready. The first one
+drives the FIFO's own logic and each further one enables one slice of
+read_data, together with a slice-local empty flag. The sequencer registers ten
+copies of ``plan == WRITE``, one for the FIFO's control, one for each data group
+of nine pins and one for the address, and each group takes its second_word
+enable and command word select from its own copies. The FIFO's word is laid out
+by pin group (18 bits a group, the address and last flag in the last slice).
+Synthesis first merged plan[0] and the control copy into one group's copy and
+read_valid into one slice's flag (2a0b714). plan now has its own kept register
+and the slices keep an inverted flag, and the store's netlist out of context has
+plan[0], ten copies and nine flags (9463757). memory_q keeps its name and width,
+which row 5 of the crossing table in doc/clocks_resets.rst matches, so no
+pattern was changed.
+
+Each figure below is ``flow/ooc.sh`` as ``flow/ooc_all.sh`` runs the store
+(``IO_CELLS`` 0, ``tribuf -formal``, clk at 100 MHz, sram_clk at 177 MHz),
+before on 72c85f1 and after on 9463757, whose RTL is that of the branch head.
+
+=====================  ======================================  ======================================
+Figure                 before, 72c85f1                         after, 9463757
+=====================  ======================================  ======================================
+clk fmax in MHz,       111.9, 105.1, 119.6, 113.5, 113.5       135.6, 139.5, 147.4, 133.9, 137.2
+seeds 1 to 5
+sram_clk fmax in MHz,  220.7, 211.9, 199.0, 202.6, 204.0       **159.8, failed**, 202.0, 220.6,
+seeds 1 to 5                                                   227.0, 189.2
+worst clk path         pending_head or pending_tail through    pending_tail or sram_down into the
+                       the full compare into the DP16KD's      acknowledgement FIFO's fetch or
+                       address or the write slice, 8.36 to     pending_count (seeds 1 to 4),
+                       9.52 ns                                 tag_tail (seed 5), 6.78 to 7.47 ns
+worst sram_clk path    plan to ack_room (seeds 1 and 2), the   the read data FIFO's Gray conversion
+                       read data FIFO's Gray conversion        (seeds 1 to 3), into the copies of
+                       (seeds 3 to 5), 4.53 to 5.02 ns         the pop (seeds 4 and 5), 4.41 to
+                                                               6.26 ns
+LUT cells, FF          2,193, 3,188                            2,257, 3,263
+=====================  ======================================  ======================================
+
+The core clock gains 22 to 34 MHz on every seed, and the pending list is no
+longer on its worst path. The SRAM clock meets its target on seeds 2 to 5 but
+not on seed 1. Its worst path there is the read data FIFO's write side, the
+synchronized Gray read pointer through six LUTs into read_pointer_at_write
+(1.71 ns of logic and 4.55 ns of wire). That conversion was six LUTs deep
+before as well and was already the worst SRAM path on seeds 3 to 5 (4.90 to
+5.02 ns). This change does not touch it, but on seed 1 it now loses the
+placement, so the SRAM clock does not stay at its target out of context on
+every seed. On seeds 4 and 5 the worst path is the new one into the copies of
+the pop (4.41 and 5.28 ns, 1.08 ns of it logic).
+
+An attempt to force the conversion into two LUT levels with kept XORs of
+groups of four (41d2d33) left it six deep, because ABC shares the higher bits'
+prefix XORs and chains them, and was taken back (d02a451). What would remove it is either a
+conversion that ABC maps alone (a module kept in the hierarchy) or one more
+register stage on that FIFO's write side, whose room the 508 read credits
+already guarantee. Neither was tried.
+
+Where the two paths now start and end, in the complete design: the pending
+list's write port starts at the pending_tail, push_slot and push_valid
+registers and ends at the DP16KD with no logic between, and the full term of
+beat_ready starts at the pending_full register. The longest store core paths
+out of context now run from pending_tail through the empty compare and the
+acknowledgement pop into the acknowledgement FIFO's fetch (seeds 1 and 2) or
+into pending_count (seed 3), from sram_down through beat_taken into
+pending_count (seed 4), and from tag_tail through the read tag list's full
+compare into its own enable (seed 5). The
+pop path now starts at the sequencer's registers and ends at the D inputs of
+the ten copies, three LUTs deep in the netlist of 9463757. Each copy then
+drives one LUT and the enables of its own 18 to 21 bits of read_data, or nine
+bits of second_word, or the address pins' select. The
+full-die wire of these two halves was not measured, because no routed run of
+the complete design was made.
+
+Not run: place and route of the complete design, so neither the core_clk and
+SRAM figures on seeds 1, 5 and 7 nor ``make crossings`` were checked, and the
+unit netlist is the only check that the copies survive synthesis. ``make
+fullrate`` was not run.
+
 Port-side paths
 ---------------
 
