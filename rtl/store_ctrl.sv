@@ -365,9 +365,10 @@ module store_ctrl
   logic         data_fifo_last;
 
   // The sequencer holds no more reads than its 508 credits, and a credit comes back only after
-  // its beat has left the FIFO and crossed in the credit FIFO, later than the FIFO's own read
-  // pointer reaches the write side. So the FIFO, ready up to 510 words, always has room.
-  async_fifo #(.WIDTH(144 + 4 + 1), .ADDR_WIDTH(9)) data_fifo (
+  // its beat has left the FIFO and crossed in the credit FIFO, several sram cycles later
+  // than the FIFO's own read pointer reaches the write side, also with that pointer decoded
+  // over two cycles. So the FIFO, ready up to 510 words, always has room.
+  async_fifo #(.WIDTH(144 + 4 + 1), .ADDR_WIDTH(9), .STAGED_READ_POINTER(1'b1)) data_fifo (
     .write_clk(sram_clk), .write_reset(fifo_sram_reset),
     .write_valid(phy_data_valid), .write_ready(),
     .write_data({phy_data_words, phy_data_tag, phy_data_last}),

@@ -11,7 +11,8 @@ module async_fifo #(
   parameter int WIDTH       = 72,
   parameter int ADDR_WIDTH  = 9,
   parameter int READ_COPIES = 1,     // copies of read_ready, the first for the FIFO's own logic
-  parameter int SLICE_WIDTH = WIDTH  // read_data bits enabled by each further copy
+  parameter int SLICE_WIDTH = WIDTH, // read_data bits enabled by each further copy
+  parameter bit STAGED_READ_POINTER = 1'b0  // 1 decodes the read pointer over two write cycles
 ) (
   input  logic             write_clk,
   input  logic             write_reset,
@@ -65,7 +66,7 @@ module async_fifo #(
   // The synchronizer is cleared with the pointers. A reset of the other side shorter than
   // two of our edges would otherwise leave its old pointer here after our flush had ended.
   (* async_reg = "true" *) logic [ADDR_WIDTH:0] read_gray_meta, read_gray_sync;
-  logic [ADDR_WIDTH:0] read_pointer_at_write;
+  logic [ADDR_WIDTH:0] read_pointer_at_write, read_pointer_decoded;
   logic [ADDR_WIDTH:0] write_pointer_incremented;
   logic write_room, write_push;
 
@@ -77,8 +78,57 @@ module async_fifo #(
     end else begin
       read_gray_meta        <= read_gray;
       read_gray_sync        <= read_gray_meta;
-      read_pointer_at_write <= gray_to_binary(read_gray_sync);
+      read_pointer_at_write <= read_pointer_decoded;
     end
+
+  if (!STAGED_READ_POINTER) begin : g_read_pointer_direct
+    assign read_pointer_decoded = gray_to_binary(read_gray_sync);
+  end else begin : g_read_pointer_staged
+    // Synthesis builds the conversion as one chain through the lower bits, six LUTs for a
+    // 10-bit pointer. Here the XOR of each group of four bits from the top is registered
+    // first, and each bit is then made from the groups wholly above it and the rest of its
+    // own group. The pointer is seen a write cycle later, which only makes the FIFO look
+    // fuller.
+    localparam int GROUPS = (ADDR_WIDTH + 4) / 4;
+
+    function automatic int group_of(input int bit_index);
+      return (ADDR_WIDTH - bit_index) / 4;
+    endfunction
+
+    function automatic int lowest_of(input int group);
+      return ADDR_WIDTH - 4 * group - 3 < 0 ? 0 : ADDR_WIDTH - 4 * group - 3;
+    endfunction
+
+    logic [GROUPS-1:0] group_parity, group_parity_next;
+    logic [ADDR_WIDTH:0] gray_held;
+
+    always_comb begin
+      group_parity_next = '0;
+      for (int b = 0; b <= ADDR_WIDTH; b++)
+        group_parity_next[(ADDR_WIDTH - b) / 4] = group_parity_next[(ADDR_WIDTH - b) / 4] ^ read_gray_sync[b];
+    end
+
+    always_ff @(posedge write_clk or posedge write_flush)
+      if (write_flush) begin
+        group_parity <= '0;
+        gray_held    <= '0;
+      end else begin
+        group_parity <= group_parity_next;
+        gray_held    <= read_gray_sync;
+      end
+
+    always_comb
+      for (int i = 0; i <= ADDR_WIDTH; i++) begin
+        read_pointer_decoded[i] = 1'b0;
+        for (int k = 0; k < GROUPS; k++)
+          if (k < group_of(i) || (k == group_of(i) && i == lowest_of(k)))
+            read_pointer_decoded[i] ^= group_parity[k];
+        if (i != lowest_of(group_of(i)))
+          for (int b = i; b <= ADDR_WIDTH; b++)
+            if (group_of(b) == group_of(i))
+              read_pointer_decoded[i] ^= gray_held[b];
+      end
+  end
 
   // Room for the next cycle is granted while the registered level leaves two entries free,
   // so that it holds whether or not this cycle pushes, and the push stays out of it. The
