@@ -97,18 +97,18 @@ module sram_phy #(
 
   // next beat, decided only while no beat is planned
   logic write_candidate, read_candidate, read_burst_open;
-  logic choose_write, choose_read, plan_write, plan_read;
+  logic choose_read, plan_write, plan_read;
+  logic read_claims;          // a read beat goes next, or its second word goes out now
   direction_t next_plan;
 
   // A write is taken ahead of a read, except to go on with an open read burst.
   assign write_candidate = write_valid && ack_room && !abort;
   assign read_candidate  = reading && credits_left && !(read_second && read_last_beat);
   assign read_burst_open = !burst_full && burst == READ;
-  assign choose_write    = write_candidate && !(read_burst_open && read_candidate);
   assign choose_read     = read_candidate && (read_burst_open || !write_candidate);
 
   // one idle cycle at a change of direction
-  assign plan_write = plan == IDLE && choose_write && !(read_second && !write_second);
+  assign plan_write = plan == IDLE && write_candidate && !read_claims;
   assign plan_read  = plan == IDLE && choose_read && !write_second && !abort;
 
   always_comb begin
@@ -167,6 +167,52 @@ module sram_phy #(
         read_second <= 1'b0;
       end
     end
+
+  // plan_write feeds the ten copies below, which sit far apart, so the read side's share of
+  // it is a register, set from the next state of the registers it reads. It stands for
+  // (read_burst_open && read_candidate) || (read_second && !write_second).
+  direction_t burst_next;
+  logic burst_full_next, read_burst_open_next;
+  logic reading_next, read_second_next, read_last_beat_next;
+
+  always_comb begin
+    burst_next      = burst;
+    burst_full_next = burst_full;
+    if (plan != IDLE) begin
+      if (plan == burst && !burst_full) begin
+        burst_full_next = burst_beats == 5'd15;
+      end else begin
+        burst_next      = plan;
+        burst_full_next = 1'b0;
+      end
+    end
+    read_burst_open_next = !burst_full_next && burst_next == READ;
+
+    reading_next = reading;
+    if (request_take)
+      reading_next = 1'b1;
+    if (issue_read && read_second && read_last_beat)
+      reading_next = 1'b0;
+    read_second_next = issue_read ? !read_second : read_second;
+    if (abort) begin
+      reading_next     = 1'b0;
+      read_second_next = 1'b0;
+    end
+
+    read_last_beat_next = read_last_beat;
+    if (request_take)
+      read_last_beat_next = request_beats == 8'd1;
+    if (issue_read && read_second)
+      read_last_beat_next = read_beats_left == 9'd2;
+  end
+
+  always_ff @(posedge sram_clk or posedge sequencer_reset)
+    if (sequencer_reset)
+      read_claims <= 1'b0;
+    else
+      read_claims <= read_burst_open_next && reading_next && (abort || credits > 10'd1)
+                     && !(read_second_next && read_last_beat_next)
+                     || read_second_next && plan != WRITE;
 
   // The write FIFO's output register and second_word reach from the sequencer to the data
   // pins along the top edge and the address pins on the right. Each data group and the

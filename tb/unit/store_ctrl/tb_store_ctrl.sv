@@ -371,6 +371,13 @@ module tb_store_ctrl;
     if (count_uncorrectable) uncorrectable_seen++;
   end
 
+  // The sequencer's registered read_claims must equal what it stands for in every cycle.
+  int claims_wrong = 0;
+  always @(posedge sram_clk)
+    if (!dut.phy.sequencer_reset && dut.phy.read_claims !==
+        (dut.phy.read_burst_open && dut.phy.read_candidate || dut.phy.read_second && !dut.phy.write_second))
+      claims_wrong++;
+
   // Reads never hold off a waiting write for more than one burst of 32 words.
   int reads_ahead_of_write = 0, longest_wait = 0;
   always @(posedge sram_clk) begin
@@ -652,6 +659,7 @@ module tb_store_ctrl;
     read_back_all();
     wait_quiet();
 
+    check(claims_wrong == 0, $sformatf("%0d sram cycles with read_claims wrong", claims_wrong));
     check(full_flag_wrong == 0, $sformatf("%0d cycles with the pending full flag wrong", full_flag_wrong));
     check(early_acks == 0, $sformatf("%0d cycles with an acknowledgement ahead of its slot", early_acks));
     check(shortest_ack > 1 && shortest_ack < 1 << 30,
