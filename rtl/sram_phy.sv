@@ -170,10 +170,12 @@ module sram_phy #(
 
   // plan_write feeds the ten copies below, which sit far apart, so the read side's share of
   // it is a register, set from the next state of the registers it reads. It stands for
-  // (read_burst_open && read_candidate) || (read_second && !write_second).
+  // (read_burst_open && read_candidate) || (read_second && !write_second). A second read
+  // word never goes out beside a second write word, and it always claims the next cycle,
+  // so read_candidate's last-beat term drops out.
   direction_t burst_next;
   logic burst_full_next, read_burst_open_next;
-  logic reading_next, read_second_next, read_last_beat_next;
+  logic reading_next, read_second_next;
 
   always_comb begin
     burst_next      = burst;
@@ -198,12 +200,6 @@ module sram_phy #(
       reading_next     = 1'b0;
       read_second_next = 1'b0;
     end
-
-    read_last_beat_next = read_last_beat;
-    if (request_take)
-      read_last_beat_next = request_beats == 8'd1;
-    if (issue_read && read_second)
-      read_last_beat_next = read_beats_left == 9'd2;
   end
 
   always_ff @(posedge sram_clk or posedge sequencer_reset)
@@ -211,8 +207,7 @@ module sram_phy #(
       read_claims <= 1'b0;
     else
       read_claims <= read_burst_open_next && reading_next && (abort || credits > 10'd1)
-                     && !(read_second_next && read_last_beat_next)
-                     || read_second_next && plan != WRITE;
+                     || read_second_next;
 
   // The write FIFO's output register and second_word reach from the sequencer to the data
   // pins along the top edge and the address pins on the right. Each data group and the
