@@ -44,60 +44,68 @@ which row 5 of the crossing table in doc/clocks_resets.rst matches, so no
 pattern was changed.
 
 Each figure below is ``flow/ooc.sh`` as ``flow/ooc_all.sh`` runs the store
-(``IO_CELLS`` 0, ``tribuf -formal``, clk at 100 MHz, sram_clk at 177 MHz),
-before on 72c85f1 and after on 9463757, whose RTL is that of the branch head.
+(``IO_CELLS`` 0, ``tribuf -formal``, clk at 100 MHz, sram_clk at 177 MHz) on
+seeds 1 to 5, before on 72c85f1, with the pending list and the copies on
+9463757, and on 34c3acb, the branch head, with the further changes below.
 
-=====================  ======================================  ======================================
-Figure                 before, 72c85f1                         after, 9463757
-=====================  ======================================  ======================================
-clk fmax in MHz,       111.9, 105.1, 119.6, 113.5, 113.5       135.6, 139.5, 147.4, 133.9, 137.2
-seeds 1 to 5
-sram_clk fmax in MHz,  220.7, 211.9, 199.0, 202.6, 204.0       **159.8, failed**, 202.0, 220.6,
-seeds 1 to 5                                                   227.0, 189.2
-worst clk path         pending_head or pending_tail through    pending_tail or sram_down into the
-                       the full compare into the DP16KD's      acknowledgement FIFO's fetch or
-                       address or the write slice, 8.36 to     pending_count (seeds 1 to 4),
-                       9.52 ns                                 tag_tail (seed 5), 6.78 to 7.47 ns
-worst sram_clk path    plan to ack_room (seeds 1 and 2), the   the read data FIFO's Gray conversion
-                       read data FIFO's Gray conversion        (seeds 1 to 3), into the copies of
-                       (seeds 3 to 5), 4.53 to 5.02 ns         the pop (seeds 4 and 5), 4.41 to
-                                                               6.26 ns
-LUT cells, FF          2,193, 3,188                            2,257, 3,263
-=====================  ======================================  ======================================
+======================  ================================  ================================  ================================
+Figure                  before, 72c85f1                   9463757                           34c3acb
+======================  ================================  ================================  ================================
+clk fmax in MHz         111.9, 105.1, 119.6, 113.5,       135.6, 139.5, 147.4, 133.9,       136.1, 146.1, 129.3, 149.9,
+                        113.5                             137.2                             134.5
+sram_clk fmax in MHz    220.7, 211.9, 199.0, 202.6,       **159.8, failed**, 202.0,         201.9, 232.5, 211.4, 207.5,
+                        204.0                             220.6, 227.0, 189.2               202.1
+worst clk path          pending_head or pending_tail      pending_tail or sram_down into    sram_down through beat_taken
+                        through the full compare into     the acknowledgement FIFO's        into pending_count, the
+                        the DP16KD's address or the       fetch or pending_count, or        acknowledgement pop, the read
+                        write slice, 8.36 to 9.52 ns      tag_tail, 6.78 to 7.47 ns         tag list or the read data
+                                                                                            FIFO's EBR, 6.67 to 7.73 ns
+worst sram_clk path     plan to ack_room (seeds 1, 2),    the read data FIFO's Gray         plan into ack_room or the
+                        the read data FIFO's Gray         conversion (seeds 1 to 3), into   credit count, the write FIFO's
+                        conversion (seeds 3 to 5), 4.53   the copies of the pop (seeds 4,   synchronized write pointer
+                        to 5.02 ns                        5), 4.41 to 6.26 ns               into its empty flags, 4.30 to
+                                                                                            4.95 ns
+LUT cells, FF           2,193, 3,188                      2,257, 3,263                      2,283, 3,274
+======================  ================================  ================================  ================================
 
-The core clock gains 22 to 34 MHz on every seed, and the pending list is no
-longer on its worst path. The SRAM clock meets its target on seeds 2 to 5 but
-not on seed 1. Its worst path there is the read data FIFO's write side, the
-synchronized Gray read pointer through six LUTs into read_pointer_at_write
-(1.71 ns of logic and 4.55 ns of wire). That conversion was six LUTs deep
-before as well and was already the worst SRAM path on seeds 3 to 5 (4.90 to
-5.02 ns). This change does not touch it, but on seed 1 it now loses the
-placement, so the SRAM clock does not stay at its target out of context on
-every seed. On seeds 4 and 5 the worst path is the new one into the copies of
-the pop (4.41 and 5.28 ns, 1.08 ns of it logic).
-
-An attempt to force the conversion into two LUT levels with kept XORs of
-groups of four (41d2d33) left it six deep, because ABC shares the higher bits'
-prefix XORs and chains them, and was taken back (d02a451). What would remove it is either a
-conversion that ABC maps alone (a module kept in the hierarchy) or one more
-register stage on that FIFO's write side, whose room the 508 read credits
-already guarantee. Neither was tried.
+With the pending list and the copies alone (9463757) the SRAM clock failed on
+seed 1 at 159.8 MHz, on the read data FIFO's write side: the synchronized Gray
+read pointer through six LUTs into read_pointer_at_write (1.71 ns of logic,
+4.55 ns of wire). That chain was already the worst SRAM path on seeds 3 to 5
+before. Keeping the XORs of groups of four bits as nets (41d2d33) did not
+shorten it, because ABC shares the higher bits' prefix XORs and chains them, so
+that change was taken back (d02a451). async_fifo's STAGED_READ_POINTER, set
+for the read data FIFO only, now registers the group XORs first and makes each
+bit from them a cycle later (4e00f49). The write side sees the read pointer a
+cycle later, which only makes the FIFO look fuller, and a read credit still
+comes back several SRAM cycles after the pointer. The decode was checked
+against the Gray code for every value of pointers of 1 to 12 bits. With it
+seed 1 reached 198.8 MHz, but seed 2 failed at 163.8 MHz on the path into the
+copies: read_last_beat through four LUTs of the plan logic into next_plan, then
+1.73 ns of wire to a copy. The read side's terms of plan_write are now one
+register, read_claims, set from the next state of the registers it reads
+(8459350), and the unit testbench compares it with the expression it stands
+for in every SRAM cycle. Every seed then met both targets (sram_clk 197.4 to
+208.3 MHz). A mutant that took read_candidate's last-beat term from the current
+registers passed that comparison, because a second read word always claims the
+next cycle anyway, so the term was removed (34c3acb). The comparison fails in
+4,293 cycles on a copy without the read_second term.
 
 Where the two paths now start and end, in the complete design: the pending
 list's write port starts at the pending_tail, push_slot and push_valid
 registers and ends at the DP16KD with no logic between, and the full term of
-beat_ready starts at the pending_full register. The longest store core paths
-out of context now run from pending_tail through the empty compare and the
-acknowledgement pop into the acknowledgement FIFO's fetch (seeds 1 and 2) or
-into pending_count (seed 3), from sram_down through beat_taken into
-pending_count (seed 4), and from tag_tail through the read tag list's full
-compare into its own enable (seed 5). The
-pop path now starts at the sequencer's registers and ends at the D inputs of
-the ten copies, three LUTs deep in the netlist of 9463757. Each copy then
-drives one LUT and the enables of its own 18 to 21 bits of read_data, or nine
-bits of second_word, or the address pins' select. The
-full-die wire of these two halves was not measured, because no routed run of
-the complete design was made.
+beat_ready starts at the pending_full register. The pop path starts at plan,
+read_claims and the write FIFO's read_valid, goes through plan_write, and ends
+at the D inputs of the ten copies. Each copy then drives one LUT and the
+enables of its own 18 to 21 bits of read_data, or nine bits of second_word, or
+the address pins' select. The full-die wire of these two halves was not
+measured, because no routed run of the complete design was made.
+
+The unit testbenches of the store (both capture settings) and of the common
+blocks, ``make lint`` and the top-level tests smoke, resend, release,
+sram_reset, first_cycle, outage and resets passed at 8459350 and again at
+34c3acb, with the same counts (365, 1,204, 959, 1,072, 2,610, 765 and 1,162
+checks).
 
 Not run: place and route of the complete design, so neither the core_clk and
 SRAM figures on seeds 1, 5 and 7 nor ``make crossings`` were checked, and the
