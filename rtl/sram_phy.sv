@@ -20,6 +20,7 @@ module sram_phy #(
   // write beats, two words each
   input  logic         write_valid,
   output logic         write_take,    // the beat's first word is issued
+  output logic [9:0]   write_take_copy, // write_take for the FIFO's control, data groups 0 to 7, address
   input  logic [19:0]  write_beat_address,
   input  logic [143:0] write_words,   // [143:72] to the even address
   input  logic         write_last,    // last beat of a stored packet
@@ -55,6 +56,10 @@ module sram_phy #(
 
   typedef enum logic [1:0] {IDLE = 2'd0, WRITE = 2'd1, READ = 2'd2} direction_t;
 
+  // data pins in groups of nine, each with its own reset and drive enable
+  localparam int DATA_GROUPS = 8;
+  localparam int ADDRESS_COPY = DATA_GROUPS + 1;
+
   // ---------------------------------------------------------------------------------------
   // Sequencer
 
@@ -82,7 +87,7 @@ module sram_phy #(
   logic        credits_left;       // a credit is left for the next beat
 
   // The write FIFO's output register holds the beat until its first word is issued, and the
-  // second word is copied out as it goes.
+  // second word is copied out as it goes. Both take their enables from copies of write_take.
   logic issue_write, issue_read;
 
   assign issue_write  = write_second || plan == WRITE;
@@ -92,18 +97,18 @@ module sram_phy #(
 
   // next beat, decided only while no beat is planned
   logic write_candidate, read_candidate, read_burst_open;
-  logic choose_write, choose_read, plan_write, plan_read;
+  logic choose_read, plan_write, plan_read;
+  logic read_claims;          // a read beat goes next, or its second word goes out now
   direction_t next_plan;
 
   // A write is taken ahead of a read, except to go on with an open read burst.
   assign write_candidate = write_valid && ack_room && !abort;
   assign read_candidate  = reading && credits_left && !(read_second && read_last_beat);
   assign read_burst_open = !burst_full && burst == READ;
-  assign choose_write    = write_candidate && !(read_burst_open && read_candidate);
   assign choose_read     = read_candidate && (read_burst_open || !write_candidate);
 
   // one idle cycle at a change of direction
-  assign plan_write = plan == IDLE && choose_write && !(read_second && !write_second);
+  assign plan_write = plan == IDLE && write_candidate && !read_claims;
   assign plan_read  = plan == IDLE && choose_read && !write_second && !abort;
 
   always_comb begin
@@ -118,9 +123,15 @@ module sram_phy #(
   logic sequencer_reset;
   reset_copy sequencer_copy (.clk(sram_clk), .reset_in(sram_reset), .reset_out(sequencer_reset));
 
+  // plan has copies below, and keep stops synthesis from merging it with one of them
+  (* keep *) always_ff @(posedge sram_clk or posedge sequencer_reset)
+    if (sequencer_reset)
+      plan <= IDLE;
+    else
+      plan <= next_plan;
+
   always_ff @(posedge sram_clk or posedge sequencer_reset)
     if (sequencer_reset) begin
-      plan         <= IDLE;
       burst        <= IDLE;
       burst_beats  <= '0;
       burst_full   <= 1'b0;
@@ -128,8 +139,6 @@ module sram_phy #(
       reading      <= 1'b0;
       read_second  <= 1'b0;
     end else begin
-      plan <= next_plan;
-
       // bursts are counted as their beats go out
       if (plan != IDLE) begin
         if (plan == burst && !burst_full) begin
@@ -159,6 +168,70 @@ module sram_phy #(
       end
     end
 
+  // plan_write feeds the ten copies below, which sit far apart, so the read side's share of
+  // it is a register, set from the next state of the registers it reads. It stands for
+  // (read_burst_open && read_candidate) || (read_second && !write_second). A second read
+  // word never goes out beside a second write word, and it always claims the next cycle,
+  // so read_candidate's last-beat term drops out.
+  direction_t burst_next;
+  logic burst_full_next, read_burst_open_next;
+  logic reading_next, read_second_next;
+
+  always_comb begin
+    burst_next      = burst;
+    burst_full_next = burst_full;
+    if (plan != IDLE) begin
+      if (plan == burst && !burst_full) begin
+        burst_full_next = burst_beats == 5'd15;
+      end else begin
+        burst_next      = plan;
+        burst_full_next = 1'b0;
+      end
+    end
+    read_burst_open_next = !burst_full_next && burst_next == READ;
+
+    reading_next = reading;
+    if (request_take)
+      reading_next = 1'b1;
+    if (issue_read && read_second && read_last_beat)
+      reading_next = 1'b0;
+    read_second_next = issue_read ? !read_second : read_second;
+    if (abort) begin
+      reading_next     = 1'b0;
+      read_second_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge sram_clk or posedge sequencer_reset)
+    if (sequencer_reset)
+      read_claims <= 1'b0;
+    else
+      read_claims <= read_burst_open_next && reading_next && (abort || credits > 10'd1)
+                     || read_second_next;
+
+  // The write FIFO's output register and second_word reach from the sequencer to the data
+  // pins along the top edge and the address pins on the right. Each data group and the
+  // address take the pop from their own copies of plan == WRITE and write_second, and the
+  // FIFO's control from one more, so that no enable net spans the die. keep stops synthesis
+  // from merging the copies.
+  logic [ADDRESS_COPY:1] write_second_copy;
+
+  for (genvar c = 0; c <= ADDRESS_COPY; c++) begin : g_take_copy
+    (* keep *) always_ff @(posedge sram_clk or posedge sequencer_reset)
+      if (sequencer_reset)
+        write_take_copy[c] <= 1'b0;
+      else
+        write_take_copy[c] <= plan_write;
+  end
+
+  for (genvar c = 1; c <= ADDRESS_COPY; c++) begin : g_second_copy
+    (* keep *) always_ff @(posedge sram_clk or posedge sequencer_reset)
+      if (sequencer_reset)
+        write_second_copy[c] <= 1'b0;
+      else
+        write_second_copy[c] <= write_take_copy[c];
+  end
+
   // The address pins show read_address in every idle cycle, so it is reset to keep them known.
   always_ff @(posedge sram_clk or posedge sequencer_reset)
     if (sequencer_reset)
@@ -170,9 +243,14 @@ module sram_phy #(
 
   // The other data and address registers have no reset. Their sequencer reset spanned every data
   // pin along the top of the die, and held as enables it cost the sequencer a cycle.
+  for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_second_word
+    always_ff @(posedge sram_clk)
+      if (write_take_copy[g + 1])
+        second_word[9*g +: 9] <= write_words[9*g +: 9];
+  end
+
   always_ff @(posedge sram_clk) begin
-    if (plan == WRITE) begin
-      second_word    <= write_words[71:0];
+    if (write_take_copy[ADDRESS_COPY]) begin
       second_address <= {write_beat_address, 1'b1};
       second_last    <= write_last;
     end
@@ -199,16 +277,14 @@ module sram_phy #(
   always_comb begin
     command_valid   = issue_write || issue_read;
     command_write   = issue_write;
+    command_ack     = write_second && second_last;
     command_address = read_address;
-    command_word    = write_words[143:72];
-    command_ack     = 1'b0;
-    if (write_second) begin
+    if (write_second_copy[ADDRESS_COPY])
       command_address = second_address;
-      command_word    = second_word;
-      command_ack     = second_last;
-    end else if (plan == WRITE) begin
+    else if (write_take_copy[ADDRESS_COPY])
       command_address = {write_beat_address, 1'b0};
-    end
+    for (int g = 0; g < DATA_GROUPS; g++)
+      command_word[9*g +: 9] = write_second_copy[g + 1] ? second_word[9*g +: 9] : write_words[72 + 9*g +: 9];
   end
 
   // ---------------------------------------------------------------------------------------
@@ -303,7 +379,6 @@ module sram_phy #(
   // The SRAM pins sit on three sides of the die, so no register can reach the I/O registers of
   // every pin group within an SRAM cycle. Each group has its own synchronizer beside its pins,
   // asserted from the cause of sram_reset, so its reset needs no timed hop across the die.
-  localparam int DATA_GROUPS = 8;
   localparam int GROUP_ADDRESS = DATA_GROUPS, GROUP_CONTROL = DATA_GROUPS + 3,
                  GROUP_BYTE_WRITE = DATA_GROUPS + 4, PIN_GROUPS = DATA_GROUPS + 6;
   logic [PIN_GROUPS-1:0] pin_reset;

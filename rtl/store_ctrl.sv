@@ -164,15 +164,24 @@ module store_ctrl
   // after it.
   logic buffer_reset;
   logic buffer_valid, buffer_ready;
-  logic [164:0] buffer_beat;
+  logic [164:0] encoded_beat, buffer_beat;
 
   always_ff @(posedge clk)
     buffer_reset <= reset || sram_down;
 
+  // The beat is laid out by data pin group, both words' nine bits of a group side by side
+  // and the address and last flag at the top, so that each group's part of the write FIFO's
+  // output register is one slice of it.
+  always_comb begin
+    for (int g = 0; g < 8; g++)
+      encoded_beat[18*g +: 18] = {encoded_first[9*g +: 9], encoded_second[9*g +: 9]};
+    encoded_beat[164:144] = {encoded_address, encoded_last};
+  end
+
   async_fifo #(.WIDTH(20 + 144 + 1), .ADDR_WIDTH(9)) write_buffer (
     .write_clk(clk), .write_reset(buffer_reset),
     .write_valid(encoded_valid), .write_ready(write_fifo_ready),
-    .write_data({encoded_address, encoded_first, encoded_second, encoded_last}),
+    .write_data(encoded_beat),
     .write_level(),
     .read_clk(clk), .read_reset(buffer_reset),
     .read_valid(buffer_valid), .read_ready(buffer_ready),
@@ -182,19 +191,29 @@ module store_ctrl
 
   // sram side of the write FIFO
   logic         phy_write_valid, phy_write_take, phy_write_last;
+  logic [9:0]   phy_write_take_copy;
   logic [19:0]  phy_write_address;
   logic [143:0] phy_write_words;
+  logic [164:0] phy_write_beat;
 
-  async_fifo #(.WIDTH(20 + 144 + 1), .ADDR_WIDTH(4)) write_fifo (
+  async_fifo #(.WIDTH(20 + 144 + 1), .ADDR_WIDTH(4), .READ_COPIES(10), .SLICE_WIDTH(18)) write_fifo (
     .write_clk(clk), .write_reset(reset),
     .write_valid(buffer_valid), .write_ready(buffer_ready),
     .write_data(buffer_beat),
     .write_level(),
     .read_clk(sram_clk), .read_reset(fifo_sram_reset),
-    .read_valid(phy_write_valid), .read_ready(phy_write_take),
-    .read_data({phy_write_address, phy_write_words, phy_write_last}),
+    .read_valid(phy_write_valid), .read_ready(phy_write_take_copy),
+    .read_data(phy_write_beat),
     .read_level()
   );
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      phy_write_words[72 + 9*g +: 9] = phy_write_beat[18*g + 9 +: 9];
+      phy_write_words[9*g +: 9]      = phy_write_beat[18*g +: 9];
+    end
+    {phy_write_address, phy_write_last} = phy_write_beat[164:144];
+  end
 
   // Acknowledgements, one per packet whose last word has been issued. An acknowledgement
   // cannot wait, so the sequencer starts a write beat only while the FIFO's level and the
@@ -230,32 +249,54 @@ module store_ctrl
   // slots waiting for their acknowledgement
   logic [SLOT_W-1:0] pending [PENDING_DEPTH];
   logic [9:0] pending_head, pending_tail;
+  logic [9:0] pending_count;
   logic [SLOT_W-1:0] pending_q;
-  logic pending_pop, popped_ack, popped_lost;
+  logic pending_push, pending_pop, popped_ack, popped_lost;
+  logic push_valid;
+  logic [SLOT_W-1:0] push_slot;
 
+  // The slot is written a cycle after its last beat is taken, so that the block RAM's
+  // inputs come from registers. Its acknowledgement comes back only after the beat has
+  // crossed the write buffer, the write FIFO and the SRAM pipeline, so it always finds the
+  // slot listed. The count includes the slot in the push register, so the full flag is exact.
+  assign pending_push  = beat_taken && !discard && beat.last;
   assign pending_empty = pending_head == pending_tail;
-  assign pending_full  = (pending_tail - pending_head) == 10'(PENDING_DEPTH);
   assign ack_pop       = ack_valid && !recovering && !sram_down && !pending_empty;
   assign pending_pop   = ack_pop || (recovering && !pending_empty);
 
   always_ff @(posedge clk) begin
-    if (beat_taken && !discard && beat.last)
-      pending[pending_tail[8:0]] <= beat.slot;
+    push_slot <= beat.slot;
+    if (push_valid)
+      pending[pending_tail[8:0]] <= push_slot;
     if (pending_pop)
       pending_q <= pending[pending_head[8:0]];
   end
 
   always_ff @(posedge clk)
     if (reset) begin
-      pending_head <= '0;
-      pending_tail <= '0;
-      popped_ack   <= 1'b0;
-      popped_lost  <= 1'b0;
+      push_valid    <= 1'b0;
+      pending_head  <= '0;
+      pending_tail  <= '0;
+      pending_count <= '0;
+      pending_full  <= 1'b0;
+      popped_ack    <= 1'b0;
+      popped_lost   <= 1'b0;
     end else begin
-      if (beat_taken && !discard && beat.last)
+      push_valid <= pending_push;
+      if (push_valid)
         pending_tail <= pending_tail + 10'd1;
       if (pending_pop)
         pending_head <= pending_head + 10'd1;
+
+      // full flag from the next count, decoded from registers ahead of the push
+      if (pending_push && !pending_pop) begin
+        pending_count <= pending_count + 10'd1;
+        pending_full  <= pending_count == 10'(PENDING_DEPTH - 1);
+      end else if (pending_pop && !pending_push) begin
+        pending_count <= pending_count - 10'd1;
+        pending_full  <= 1'b0;
+      end
+
       popped_ack  <= ack_pop;
       popped_lost <= pending_pop && !ack_pop;
     end
@@ -324,9 +365,10 @@ module store_ctrl
   logic         data_fifo_last;
 
   // The sequencer holds no more reads than its 508 credits, and a credit comes back only after
-  // its beat has left the FIFO and crossed in the credit FIFO, later than the FIFO's own read
-  // pointer reaches the write side. So the FIFO, ready up to 510 words, always has room.
-  async_fifo #(.WIDTH(144 + 4 + 1), .ADDR_WIDTH(9)) data_fifo (
+  // its beat has left the FIFO and crossed in the credit FIFO, several sram cycles later
+  // than the FIFO's own read pointer reaches the write side, also with that pointer decoded
+  // over two cycles. So the FIFO, ready up to 510 words, always has room.
+  async_fifo #(.WIDTH(144 + 4 + 1), .ADDR_WIDTH(9), .STAGED_READ_POINTER(1'b1)) data_fifo (
     .write_clk(sram_clk), .write_reset(fifo_sram_reset),
     .write_valid(phy_data_valid), .write_ready(),
     .write_data({phy_data_words, phy_data_tag, phy_data_last}),
@@ -399,7 +441,7 @@ module store_ctrl
 
   sram_phy #(.IO_CELLS(IO_CELLS), .CAPTURE_DELAY(CAPTURE_DELAY), .CAPTURE_SHIFTED(CAPTURE_SHIFTED)) phy (
     .sram_clk, .sram_reset(phy_sram_reset), .pin_reset_cause(sram_reset_cause), .sram_capture_clk, .abort,
-    .write_valid(phy_write_valid), .write_take(phy_write_take),
+    .write_valid(phy_write_valid), .write_take(phy_write_take), .write_take_copy(phy_write_take_copy),
     .write_beat_address(phy_write_address), .write_words(phy_write_words), .write_last(phy_write_last),
     .ack_room, .ack_valid(phy_ack_valid),
     .request_valid(phy_request_valid), .request_take(phy_request_take),

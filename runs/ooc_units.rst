@@ -1,6 +1,117 @@
 Units out of context
 ====================
 
+Store pending list and write FIFO pop
+-------------------------------------
+
+Two of the worst routed paths of the complete design at 536342c were in the
+store (runs/pnr_536342c.rst). On seed 1 core_clk failed at 14.78 ns (11.68 ns
+of wire) from pending_tail through the pending list's full compare
+(``pending_tail - pending_head == 512``, a carry chain) into beat_ready and
+beat_taken, then through the discard logic to the write address and enable of
+the pending list's DP16KD. On seeds 1, 5 and 7 the SRAM clock failed from
+store.phy.plan through phy_write_take to the enable of the write FIFO's 165-bit
+output register and its read pointer, with 5.9 to 6.6 ns of wire, because the
+register's bits feed pin groups along the top edge and the address pins on the
+right.
+
+The full flag is now a register, set from the next count of listed slots, and
+the count includes the slot in the push register, so the flag is exact. The
+slot is written into the DP16KD a cycle after its last beat is taken, so the
+RAM's address, data and enable come straight from pending_tail, push_slot and
+push_valid. An acknowledgement follows its beat through the write buffer, the
+write FIFO and the SRAM pipeline, so it cannot reach the list before its slot.
+The unit testbench checks on every core cycle that the acknowledgements seen at
+the core never outnumber the listed slots, and that the full flag equals the
+count of 512. The shortest time from a slot's entry to its acknowledgement was
+20 core cycles. A new phase stops the SRAM clock while 600 one-beat packets
+come in, so the list fills to 512 and write_ready falls, and every packet is
+acknowledged once the clock runs again. Both checks failed on mutated copies
+of store_ctrl (the push delayed by 40 cycles, the full flag set a slot early).
+
+For the pop, async_fifo takes READ_COPIES copies of read_ready. The first one
+drives the FIFO's own logic and each further one enables one slice of
+read_data, together with a slice-local empty flag. The sequencer registers ten
+copies of ``plan == WRITE``, one for the FIFO's control, one for each data group
+of nine pins and one for the address, and each group takes its second_word
+enable and command word select from its own copies. The FIFO's word is laid out
+by pin group (18 bits a group, the address and last flag in the last slice).
+Synthesis first merged plan[0] and the control copy into one group's copy and
+read_valid into one slice's flag (2a0b714). plan now has its own kept register
+and the slices keep an inverted flag, and the store's netlist out of context has
+plan[0], ten copies and nine flags (9463757). memory_q keeps its name and width,
+which row 5 of the crossing table in doc/clocks_resets.rst matches, so no
+pattern was changed.
+
+Each figure below is ``flow/ooc.sh`` as ``flow/ooc_all.sh`` runs the store
+(``IO_CELLS`` 0, ``tribuf -formal``, clk at 100 MHz, sram_clk at 177 MHz) on
+seeds 1 to 5, before on 72c85f1, with the pending list and the copies on
+9463757, and on 34c3acb, the branch head, with the further changes below.
+
+======================  ================================  ================================  ================================
+Figure                  before, 72c85f1                   9463757                           34c3acb
+======================  ================================  ================================  ================================
+clk fmax in MHz         111.9, 105.1, 119.6, 113.5,       135.6, 139.5, 147.4, 133.9,       136.1, 146.1, 129.3, 149.9,
+                        113.5                             137.2                             134.5
+sram_clk fmax in MHz    220.7, 211.9, 199.0, 202.6,       **159.8, failed**, 202.0,         201.9, 232.5, 211.4, 207.5,
+                        204.0                             220.6, 227.0, 189.2               202.1
+worst clk path          pending_head or pending_tail      pending_tail or sram_down into    sram_down through beat_taken
+                        through the full compare into     the acknowledgement FIFO's        into pending_count, the
+                        the DP16KD's address or the       fetch or pending_count, or        acknowledgement pop, the read
+                        write slice, 8.36 to 9.52 ns      tag_tail, 6.78 to 7.47 ns         tag list or the read data
+                                                                                            FIFO's EBR, 6.67 to 7.73 ns
+worst sram_clk path     plan to ack_room (seeds 1, 2),    the read data FIFO's Gray         plan into ack_room or the
+                        the read data FIFO's Gray         conversion (seeds 1 to 3), into   credit count, the write FIFO's
+                        conversion (seeds 3 to 5), 4.53   the copies of the pop (seeds 4,   synchronized write pointer
+                        to 5.02 ns                        5), 4.41 to 6.26 ns               into its empty flags, 4.30 to
+                                                                                            4.95 ns
+LUT cells, FF           2,193, 3,188                      2,257, 3,263                      2,283, 3,274
+======================  ================================  ================================  ================================
+
+With the pending list and the copies alone (9463757) the SRAM clock failed on
+seed 1 at 159.8 MHz, on the read data FIFO's write side: the synchronized Gray
+read pointer through six LUTs into read_pointer_at_write (1.71 ns of logic,
+4.55 ns of wire). That chain was already the worst SRAM path on seeds 3 to 5
+before. Keeping the XORs of groups of four bits as nets (41d2d33) did not
+shorten it, because ABC shares the higher bits' prefix XORs and chains them, so
+that change was taken back (d02a451). async_fifo's STAGED_READ_POINTER, set
+for the read data FIFO only, now registers the group XORs first and makes each
+bit from them a cycle later (4e00f49). The write side sees the read pointer a
+cycle later, which only makes the FIFO look fuller, and a read credit still
+comes back several SRAM cycles after the pointer. The decode was checked
+against the Gray code for every value of pointers of 1 to 12 bits. With it
+seed 1 reached 198.8 MHz, but seed 2 failed at 163.8 MHz on the path into the
+copies: read_last_beat through four LUTs of the plan logic into next_plan, then
+1.73 ns of wire to a copy. The read side's terms of plan_write are now one
+register, read_claims, set from the next state of the registers it reads
+(8459350), and the unit testbench compares it with the expression it stands
+for in every SRAM cycle. Every seed then met both targets (sram_clk 197.4 to
+208.3 MHz). A mutant that took read_candidate's last-beat term from the current
+registers passed that comparison, because a second read word always claims the
+next cycle anyway, so the term was removed (34c3acb). The comparison fails in
+4,293 cycles on a copy without the read_second term.
+
+Where the two paths now start and end, in the complete design: the pending
+list's write port starts at the pending_tail, push_slot and push_valid
+registers and ends at the DP16KD with no logic between, and the full term of
+beat_ready starts at the pending_full register. The pop path starts at plan,
+read_claims and the write FIFO's read_valid, goes through plan_write, and ends
+at the D inputs of the ten copies. Each copy then drives one LUT and the
+enables of its own 18 to 21 bits of read_data, or nine bits of second_word, or
+the address pins' select. The full-die wire of these two halves was not
+measured, because no routed run of the complete design was made.
+
+The unit testbenches of the store (both capture settings) and of the common
+blocks, ``make lint`` and the top-level tests smoke, resend, release,
+sram_reset, first_cycle, outage and resets passed at 8459350 and again at
+34c3acb, with the same counts (365, 1,204, 959, 1,072, 2,610, 765 and 1,162
+checks).
+
+Not run: place and route of the complete design, so neither the core_clk and
+SRAM figures on seeds 1, 5 and 7 nor ``make crossings`` were checked, and the
+unit netlist is the only check that the copies survive synthesis. ``make
+fullrate`` was not run.
+
 Port-side paths
 ---------------
 

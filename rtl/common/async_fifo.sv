@@ -8,8 +8,11 @@
 // takes up to its depth plus two. A reset on either side empties the FIFO, and neither side
 // accepts or presents a transfer until both resets have ended and been seen across.
 module async_fifo #(
-  parameter int WIDTH      = 72,
-  parameter int ADDR_WIDTH = 9
+  parameter int WIDTH       = 72,
+  parameter int ADDR_WIDTH  = 9,
+  parameter int READ_COPIES = 1,     // copies of read_ready, the first for the FIFO's own logic
+  parameter int SLICE_WIDTH = WIDTH, // read_data bits enabled by each further copy
+  parameter bit STAGED_READ_POINTER = 1'b0  // 1 decodes the read pointer over two write cycles
 ) (
   input  logic             write_clk,
   input  logic             write_reset,
@@ -21,7 +24,7 @@ module async_fifo #(
   input  logic             read_clk,
   input  logic             read_reset,
   output logic             read_valid,
-  input  logic             read_ready,
+  input  logic [READ_COPIES-1:0] read_ready,   // every copy equal
   output logic [WIDTH-1:0] read_data,
   output logic [ADDR_WIDTH:0] read_level     // words seen written and not yet taken
 );
@@ -63,7 +66,7 @@ module async_fifo #(
   // The synchronizer is cleared with the pointers. A reset of the other side shorter than
   // two of our edges would otherwise leave its old pointer here after our flush had ended.
   (* async_reg = "true" *) logic [ADDR_WIDTH:0] read_gray_meta, read_gray_sync;
-  logic [ADDR_WIDTH:0] read_pointer_at_write;
+  logic [ADDR_WIDTH:0] read_pointer_at_write, read_pointer_decoded;
   logic [ADDR_WIDTH:0] write_pointer_incremented;
   logic write_room, write_push;
 
@@ -75,8 +78,57 @@ module async_fifo #(
     end else begin
       read_gray_meta        <= read_gray;
       read_gray_sync        <= read_gray_meta;
-      read_pointer_at_write <= gray_to_binary(read_gray_sync);
+      read_pointer_at_write <= read_pointer_decoded;
     end
+
+  if (!STAGED_READ_POINTER) begin : g_read_pointer_direct
+    assign read_pointer_decoded = gray_to_binary(read_gray_sync);
+  end else begin : g_read_pointer_staged
+    // Synthesis builds the conversion as one chain through the lower bits, six LUTs for a
+    // 10-bit pointer. Here the XOR of each group of four bits from the top is registered
+    // first, and each bit is then made from the groups wholly above it and the rest of its
+    // own group. The pointer is seen a write cycle later, which only makes the FIFO look
+    // fuller.
+    localparam int GROUPS = (ADDR_WIDTH + 4) / 4;
+
+    function automatic int group_of(input int bit_index);
+      return (ADDR_WIDTH - bit_index) / 4;
+    endfunction
+
+    function automatic int lowest_of(input int group);
+      return ADDR_WIDTH - 4 * group - 3 < 0 ? 0 : ADDR_WIDTH - 4 * group - 3;
+    endfunction
+
+    logic [GROUPS-1:0] group_parity, group_parity_next;
+    logic [ADDR_WIDTH:0] gray_held;
+
+    always_comb begin
+      group_parity_next = '0;
+      for (int b = 0; b <= ADDR_WIDTH; b++)
+        group_parity_next[(ADDR_WIDTH - b) / 4] = group_parity_next[(ADDR_WIDTH - b) / 4] ^ read_gray_sync[b];
+    end
+
+    always_ff @(posedge write_clk or posedge write_flush)
+      if (write_flush) begin
+        group_parity <= '0;
+        gray_held    <= '0;
+      end else begin
+        group_parity <= group_parity_next;
+        gray_held    <= read_gray_sync;
+      end
+
+    always_comb
+      for (int i = 0; i <= ADDR_WIDTH; i++) begin
+        read_pointer_decoded[i] = 1'b0;
+        for (int k = 0; k < GROUPS; k++)
+          if (k < group_of(i) || (k == group_of(i) && i == lowest_of(k)))
+            read_pointer_decoded[i] ^= group_parity[k];
+        if (i != lowest_of(group_of(i)))
+          for (int b = i; b <= ADDR_WIDTH; b++)
+            if (group_of(b) == group_of(i))
+              read_pointer_decoded[i] ^= gray_held[b];
+      end
+  end
 
   // Room for the next cycle is granted while the registered level leaves two entries free,
   // so that it holds whether or not this cycle pushes, and the push stays out of it. The
@@ -135,16 +187,43 @@ module async_fifo #(
   // Output pipeline: the memory latch (fetched) and the output register (read_valid). A word
   // moves on when the output register is free or being taken, and a fetch refills the latch
   // as it empties.
-  assign move  = fetched && (!read_valid || read_ready);
-  assign fetch = available && (!fetched || move);
+  logic read_valid_next;
+
+  assign move            = fetched && (!read_valid || read_ready[0]);
+  assign fetch           = available && (!fetched || move);
+  assign read_valid_next = move || (read_valid && !read_ready[0]);
 
   always_ff @(posedge read_clk)
     if (fetch)
       memory_q <= memory[read_pointer[ADDR_WIDTH-1:0]];
 
-  always_ff @(posedge read_clk)
-    if (move)
-      read_data <= memory_q;
+  if (READ_COPIES == 1) begin : g_output
+    always_ff @(posedge read_clk)
+      if (move)
+        read_data <= memory_q;
+  end else begin : g_output_slices
+    // A wide output register whose bits go to far-apart consumers is split into slices,
+    // each enabled from its own copy of read_ready and its own empty flag, so that no enable
+    // net spans the whole register. A slice also loads while the output is empty, when its
+    // word does not matter. The flags are kept inverted, so that synthesis cannot merge
+    // read_valid into one of them, and keep stops it from merging them with each other.
+    localparam int SLICES = READ_COPIES - 1;
+
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      localparam int LOW  = s * SLICE_WIDTH;
+      localparam int HIGH = s == SLICES - 1 ? WIDTH - 1 : LOW + SLICE_WIDTH - 1;
+
+      logic empty_copy;
+
+      (* keep *) always_ff @(posedge read_clk or posedge read_flush)
+        if (read_flush) empty_copy <= 1'b1;
+        else            empty_copy <= !read_valid_next;
+
+      always_ff @(posedge read_clk)
+        if (empty_copy || read_ready[s + 1])
+          read_data[HIGH:LOW] <= memory_q[HIGH:LOW];
+    end
+  end
 
   always_ff @(posedge read_clk or posedge read_flush)
     if (read_flush) begin
@@ -162,17 +241,17 @@ module async_fifo #(
       end
       available <= fetch ? write_pointer_at_read != read_pointer_incremented
                          : write_pointer_at_read != read_pointer;
-      fetched   <= fetch || (fetched && !move);
-      if (move)
-        read_valid <= 1'b1;
-      else if (read_ready)
-        read_valid <= 1'b0;
+      fetched    <= fetch || (fetched && !move);
+      read_valid <= read_valid_next;
     end
 
   // The two output stages hold words beyond the memory, so the level is saturated at the depth.
+  // The pointer difference is taken at the pointers' own width, so that it wraps with them.
+  logic [ADDR_WIDTH:0] pointer_difference;
   logic [ADDR_WIDTH+1:0] read_count;
 
-  assign read_count = (ADDR_WIDTH+2)'(write_pointer_at_read - read_pointer)
+  assign pointer_difference = write_pointer_at_read - read_pointer;
+  assign read_count = (ADDR_WIDTH+2)'(pointer_difference)
                     + (ADDR_WIDTH+2)'(fetched) + (ADDR_WIDTH+2)'(read_valid);
   assign read_level = read_count > (ADDR_WIDTH+2)'(DEPTH) ? FULL : read_count[ADDR_WIDTH:0];
 
