@@ -410,7 +410,8 @@ sit in the scheduler's input register, so it under-reports by 2 beats.
 Deferred frames, resends and notices come from the resend and credit unit on
 one *service* stream for all six ports. A service frame never enters a direct
 queue. It passes a 2-entry input buffer, which also splits each beat into two
-64-bit words, and goes straight to its port's gearbox. The MAC keeps at most
+64-bit words, and a 2-word buffer at its port, whose ready is a register, on
+its way to the port's gearbox. The MAC keeps at most
 two of our frames. A port is open for a service frame once the last word of its
 previous frame has gone and no direct frame is about to start, and the framer
 only sends a frame to an open port (see `Store-read framer`_), so the shared

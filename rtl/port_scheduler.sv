@@ -1,11 +1,11 @@
 // Port scheduler. Direct frames from the segmenter go whole into the queue of
 // their port, and service frames (deferred, resend and notice) come on one
-// stream for all ports and pass straight to their port's gearbox, ahead of
-// the queue at the port's next frame boundary. The framer sends a frame only
-// to a port that is open for it. The port keeps its direct frames back while
-// a resend waits for it, and takes deferred and direct frames in turn. Every
-// frame is reported once on the sent channel, when its last word enters the
-// MAC or when a port reset drops it.
+// stream for all ports and pass through a two-word buffer at their port to its
+// gearbox, ahead of the queue at the port's next frame boundary. The framer
+// sends a frame only to a port that is open for it. The port keeps its direct
+// frames back while a resend waits for it, and takes deferred and direct frames
+// in turn. Every frame is reported once on the sent channel, when its last word
+// enters the MAC or when a port reset drops it.
 module port_scheduler
   import evb_pkg::*;
 #(
@@ -92,9 +92,8 @@ module port_scheduler
     .out_valid(beat_valid), .out_ready(beat_ready), .out_data({beat_data, beat_last, beat_meta, beat_port_bit})
   );
 
-  // Service input, two entries. A port takes a service beat at the end of a
-  // long decision, so the take only moves the read index. In a skid buffer
-  // it would drive the enables of all 170 data bits and miss timing.
+  // Service input, two entries. The take only moves the read index, because
+  // in a skid buffer it would drive the enables of all 170 data bits.
   localparam int SERVICE_W = 128 + 1 + META_W + 2 + 4 + PORTS;
 
   logic service_beat_valid, service_beat_ready, service_beat_last, service_push, service_take;
@@ -153,9 +152,11 @@ module port_scheduler
   assign service_word      = service_half ? service_beat_data[63:0] : service_beat_data[127:64];
 
   // ports
-  logic [PORTS-1:0] write_valid, full, in_reset, report_valid, report_taken, report_dropped;
-  logic [PORTS-1:0] service_offer, service_step, hold_direct, service_idle;
+  logic [PORTS-1:0] write_valid, queue_read, drain_done;
+  logic [PORTS-1:0] report_valid, report_taken, report_dropped;
+  logic [PORTS-1:0] service_offer, service_room, service_step, hold_direct, service_idle;
   logic [PORTS-1:0][ADDR_WIDTH:0] used;
+  logic [PORTS-1:0] in_reset, full;
   logic [PORTS-1:0][SLOT_W-1:0] report_slot;
   logic [PORTS-1:0][DEST_W-1:0] report_destination;
   frame_class_t [PORTS-1:0] report_class;
@@ -164,8 +165,9 @@ module port_scheduler
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     scheduler_port #(.ADDR_WIDTH(ADDR_WIDTH)) port (
       .clk, .reset(port_core_reset[p]), .port_reset(port_reset[p]),
-      .write_valid(write_valid[p]), .write_beat, .full(full[p]), .used(used[p]), .in_reset(in_reset[p]),
-      .service_valid(service_offer[p]), .service_step(service_step[p]), .service_word,
+      .write_valid(write_valid[p]), .write_beat, .used(used[p]), .queue_read(queue_read[p]),
+      .drain_done(drain_done[p]),
+      .service_valid(service_step[p]), .service_ready(service_room[p]), .service_word,
       .service_last(service_word_last), .service_last_bytes(service_beat_last_bytes[2:0]),
       .service_slot(service_beat_meta.slot), .service_destination(service_beat_meta.destination),
       .service_class(service_beat_class), .hold_direct(hold_direct[p]), .deferred_waiting(service_waiting[p]),
@@ -191,6 +193,21 @@ module port_scheduler
         direct_room[p] <= '0;
       else
         direct_room[p] <= room;
+
+    // Exact central copies of the port's drain flag and queue-full flag, computed from the
+    // same next-state terms. The port sits across the die, and its own flags would reach the
+    // input and service enables through two long wires in one cycle.
+    always_ff @(posedge clk)
+      if (port_core_reset[p]) begin
+        in_reset[p] <= 1'b0;
+        full[p]     <= 1'b0;
+      end else begin
+        if (port_reset[p])
+          in_reset[p] <= 1'b1;
+        else if (drain_done[p])
+          in_reset[p] <= 1'b0;
+        full[p] <= !queue_read[p] && (used[p][ADDR_WIDTH] || write_valid[p] && used[p] == (ADDR_WIDTH + 1)'(DEPTH - 1));
+      end
   end
 
   // Side bits: the slot on the first beat, the destination and the byte
@@ -268,8 +285,10 @@ module port_scheduler
                                                       : |service_step && (service_half || service_single);
 
   always_comb
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++) begin
       service_offer[p] = service_beat_valid && service_beat_port_bit[p] && !service_discard_frame && !in_reset[p];
+      service_step[p]  = service_offer[p] && service_room[p];
+    end
 
   always_ff @(posedge clk) begin
     if (service_report_taken)
@@ -308,7 +327,12 @@ module port_scheduler
 
   // A claimed port waits for the framer's frame and starts no direct frame
   // until its first beat is taken. A notice does not settle a claim.
-  logic [PORTS-1:0] claimed, claim_settled;
+  // The framer's claim is a decode of its pick, so it is registered here before
+  // it reaches claimed. The registered copy already holds direct frames in the
+  // cycle it arrives, which is when the claim took effect before. It may leave
+  // service_open high for one more cycle, which does no harm because the framer
+  // picks nothing new until the claimed frame has gone.
+  logic [PORTS-1:0] claim_arrived, claimed, claim_settled;
 
   always_comb
     for (int p = 0; p < PORTS; p++)
@@ -317,16 +341,18 @@ module port_scheduler
 
   always_ff @(posedge clk)
     if (input_reset) begin
-      claimed      <= '0;
-      service_open <= '0;
+      claim_arrived <= '0;
+      claimed       <= '0;
+      service_open  <= '0;
     end else begin
-      claimed <= (claimed & ~claim_settled) | service_claim;
+      claim_arrived <= service_claim;
+      claimed       <= (claimed & ~claim_settled) | claim_arrived;
       for (int p = 0; p < PORTS; p++)
-        service_open[p] <= !claimed[p] && !service_claim[p] && !(service_beat_valid && service_beat_port_bit[p]) &&
+        service_open[p] <= !claimed[p] && !claim_arrived[p] && !(service_beat_valid && service_beat_port_bit[p]) &&
                            (in_reset[p] || service_idle[p] && tx_ready[p]);
     end
 
-  assign hold_direct = claimed | service_resend;
+  assign hold_direct = claimed | claim_arrived | service_resend;
 
   // report channel, round robin over the ports and both inputs
   localparam int SOURCES = PORTS + 2;

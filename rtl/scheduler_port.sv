@@ -1,9 +1,10 @@
 // One port of the scheduler. Direct frames wait whole in a queue of 512 x 128-bit
 // beats, and a gearbox feeds them to the MAC 64 bits at a time. Service frames
-// arrive already split into words, and at a frame boundary, once the MAC can take
-// a new frame, one on offer goes ahead of the queue head. A port reset drops the
-// gearbox word and drains the queue, reporting every frame it drops once. The
-// reset takes effect in the cycle after port_reset, from a register.
+// arrive already split into words in a two-word buffer, and at a frame boundary,
+// once the MAC can take a new frame, one waiting there goes ahead of the queue head.
+// A port reset drops the gearbox word, the service buffer and the queue, reporting
+// every frame it drops once. The reset takes effect in the cycle after port_reset,
+// from a register.
 module scheduler_port
   import evb_pkg::*;
 #(
@@ -16,13 +17,13 @@ module scheduler_port
   // queue write
   input  logic write_valid,
   input  logic [143:0] write_beat,           // last, side bits [14:0], data [127:0]
-  output logic full,
   output logic [ADDR_WIDTH:0] used,
-  output logic in_reset,
+  output logic queue_read,                   // a beat leaves the queue
+  output logic drain_done,                   // a drain ends here unless port_reset holds it
 
-  // service word on offer, taken with service_step
+  // service words into the buffer
   input  logic service_valid,
-  output logic service_step,
+  output logic service_ready,                // registered
   input  logic [63:0] service_word,
   input  logic service_last,                 // last word of the frame
   input  logic [2:0] service_last_bytes,     // bytes in the last word minus one
@@ -61,7 +62,7 @@ module scheduler_port
 
   assign stored_none = stored == '0;
   assign used        = stored;
-  assign full        = stored[ADDR_WIDTH];
+  assign queue_read  = fetch;
 
   // A beat is fetched only when no other beat is outside the queue, so the
   // room seen by the segmenter counts the head as free. That gives a beat
@@ -124,6 +125,25 @@ module scheduler_port
   logic unused_side;
   assign unused_side = ^head_side[14:12];
 
+  // Service word buffer. Its ready is a register, so the central service input never
+  // waits on the MAC's tx_ready through this port's load decision.
+  localparam int BUFFER_W = 64 + 1 + 3 + SLOT_W + DEST_W + $bits(frame_class_t);
+
+  logic buffered_valid, buffered_ready, buffered_last;
+  logic [63:0] buffered_word;
+  logic [2:0] buffered_last_bytes;
+  logic [SLOT_W-1:0] buffered_slot;
+  logic [DEST_W-1:0] buffered_destination;
+  frame_class_t buffered_class;
+
+  skid_buffer #(.WIDTH(BUFFER_W)) service_buffer (
+    .clk, .reset,
+    .in_valid(service_valid), .in_ready(service_ready),
+    .in_data({service_word, service_last, service_last_bytes, service_slot, service_destination, service_class}),
+    .out_valid(buffered_valid), .out_ready(buffered_ready),
+    .out_data({buffered_word, buffered_last, buffered_last_bytes, buffered_slot, buffered_destination, buffered_class})
+  );
+
   // Deferred and direct frames are both fresh, so they take turns: after a deferred frame the
   // queue head goes next, and after a direct frame a waiting deferred frame does.
   logic direct_turn, holding;
@@ -134,8 +154,8 @@ module scheduler_port
   logic direct_frame, service_frame, boundary, use_service, word_valid, head_single, head_done;
 
   assign boundary    = !direct_frame && !service_frame;
-  assign use_service = service_frame || (boundary && service_valid);
-  assign word_valid  = use_service ? service_valid : head_valid && !(boundary && holding);
+  assign use_service = service_frame || (boundary && buffered_valid);
+  assign word_valid  = use_service ? buffered_valid : head_valid && !(boundary && holding);
   assign head_single = head_last && !head_side[3];  // at most 8 bytes in the last beat
 
   // gearbox and drain
@@ -146,13 +166,13 @@ module scheduler_port
   logic out_valid, out_last;
   logic [63:0] out_data;
   logic [2:0] out_last_bytes;
-  logic present, accept, load, word_last, data_enable, drain_pop;
+  logic in_reset, present, accept, load, word_last, data_enable, drain_pop, service_step, service_flush;
 
   // The port is idle for a service frame once the last word of its frame has gone, since only
   // then does tx_ready count that frame. Without a hold it would start its queue head at the
   // boundary, so it counts as idle only with the queue empty. A beat written now takes three
   // cycles to reach the head, longer than the framer needs to claim the port.
-  assign service_idle = boundary && !out_valid && (holding || queue_empty);
+  assign service_idle = boundary && !out_valid && !buffered_valid && (holding || queue_empty);
 
   // The port reset comes from the clock and reset unit across the die, so it acts here only
   // through the drain register, a cycle late. The MAC's tx_ready is already low by then.
@@ -169,17 +189,21 @@ module scheduler_port
   // and reset state off the enable of its 64 registers.
   assign data_enable = !out_valid || (tx_ready && !(out_last && report_valid));
 
-  assign word_last    = use_service ? service_last : head_last && (half || head_single);
+  assign word_last    = use_service ? buffered_last : head_last && (half || head_single);
   assign head_done    = load && !use_service && (half || head_single);
   assign service_step = load && use_service;
   assign head_slot    = expect_first ? head_side[SLOT_W-1:0] : frame_slot;
 
-  assign drain_pop = in_reset && !out_valid && head_valid && !(head_last && report_valid);
+  // In a drain the service buffer empties before the queue, one report at a time.
+  assign service_flush  = in_reset && !out_valid && buffered_valid && !(buffered_last && report_valid);
+  assign buffered_ready = service_step || service_flush;
+  assign drain_pop = in_reset && !out_valid && !buffered_valid && head_valid && !(head_last && report_valid);
   assign head_pop  = head_done || drain_pop;
+  assign drain_done = queue_empty && !out_valid && !buffered_valid;
 
   always_ff @(posedge clk)
     if (data_enable)
-      out_data <= use_service ? service_word : half ? read_word[63:0] : read_word[127:64];
+      out_data <= use_service ? buffered_word : half ? read_word[63:0] : read_word[127:64];
 
   always_ff @(posedge clk) begin
     count_frame <= 1'b0;
@@ -189,7 +213,7 @@ module scheduler_port
     // a port reset starts a drain that ends once the queue is empty
     if (port_reset)
       draining <= 1'b1;
-    else if (queue_empty && !out_valid)
+    else if (drain_done)
       draining <= 1'b0;
 
     // frame bookkeeping at the head
@@ -199,21 +223,21 @@ module scheduler_port
       expect_first <= head_last;
     end
 
-    if (load && boundary && (!use_service || service_class == FRAME_DEFERRED))
+    if (load && boundary && (!use_service || buffered_class == FRAME_DEFERRED))
       direct_turn <= use_service;
 
     if (load) begin
       out_valid       <= 1'b1;
       out_last        <= word_last;
-      out_last_bytes  <= use_service ? service_last_bytes : head_side[2:0];
-      out_slot        <= use_service ? service_slot : head_slot;
-      out_destination <= use_service ? service_destination : head_destination;
+      out_last_bytes  <= use_service ? buffered_last_bytes : head_side[2:0];
+      out_slot        <= use_service ? buffered_slot : head_slot;
+      out_destination <= use_service ? buffered_destination : head_destination;
       if (!use_service)
         half <= !(half || head_single);
       direct_frame    <= !use_service && !word_last;
       service_frame   <= use_service && !word_last;
       if (use_service)
-        out_class <= service_class;
+        out_class <= buffered_class;
       else
         out_class <= FRAME_DIRECT;
     end else if (accept)
@@ -228,8 +252,9 @@ module scheduler_port
       count_frame        <= 1'b1;
     end
 
-    // Drop the output word, then the queue, reporting each last beat. The
-    // rest of a service frame is dropped at the service input.
+    // Drop the output word, then the service buffer, then the queue, reporting
+    // each last word or beat. The rest of a service frame is dropped at the
+    // service input.
     if (in_reset) begin
       half          <= 1'b0;
       direct_frame  <= 1'b0;
@@ -243,6 +268,13 @@ module scheduler_port
           report_destination <= out_destination;
           report_class       <= out_class;
         end
+      end
+      if (service_flush && buffered_last) begin
+        report_valid       <= 1'b1;
+        report_dropped     <= 1'b1;
+        report_slot        <= buffered_slot;
+        report_destination <= buffered_destination;
+        report_class       <= buffered_class;
       end
       if (drain_pop && head_last) begin
         report_valid       <= 1'b1;

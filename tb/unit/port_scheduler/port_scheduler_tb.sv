@@ -233,6 +233,52 @@ module port_scheduler_tb #(
         end
       end
 
+  // The central drain and full flags must equal the port's own in every cycle, and no beat
+  // is written to a full queue.
+  int copy_cycles = 0, copy_breaks = 0, full_cycles = 0, drain_cycles = 0, overflows = 0;
+  for (genvar p = 0; p < PORTS; p++) begin : g_copy_watch
+    always @(negedge clk)
+      if (!unit_reset()) begin
+        bit port_full;
+        port_full = dut.g_port[p].port.stored == 10'd512;
+        copy_cycles++;
+        if (port_full) full_cycles++;
+        if (dut.g_port[p].port.draining) drain_cycles++;
+        if (dut.in_reset[p] != dut.g_port[p].port.draining || dut.full[p] != port_full) begin
+          if (copy_breaks < 5)
+            $display("FAIL %0t: port %0d central drain %b full %b, port drain %b full %b", $time, p,
+                     dut.in_reset[p], dut.full[p], dut.g_port[p].port.draining, port_full);
+          copy_breaks++;
+        end
+        if (dut.write_valid[p] && port_full) begin
+          if (overflows < 5) $display("FAIL %0t: port %0d beat written to a full queue", $time, p);
+          overflows++;
+        end
+      end
+  end
+
+  // The framer's claim reaches the ports a cycle later through a register (claim_arrived).
+  // From that cycle until the claimed frame starts, or a port reset drops it, the port must
+  // start no direct frame, so that the claimed frame waits behind one frame at most. This is
+  // sampled on the rising edge, after the MAC model has picked its ready.
+  int claim_windows = 0, claim_breaks = 0;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_claim_watch
+    bit pending = 0;
+    always @(posedge clk) begin
+      bit held, starts;
+      held   = pending || dut.claim_arrived[p];
+      starts = dut.g_port[p].port.load && dut.g_port[p].port.boundary;
+      if (dut.claim_arrived[p] && !pending) claim_windows++;
+      if (held && starts && !dut.g_port[p].port.use_service) begin
+        if (claim_breaks < 5) $display("FAIL %0t: port %0d starts a direct frame while claimed", $time, p);
+        claim_breaks++;
+      end
+      pending = held && !(starts && dut.g_port[p].port.use_service && dut.g_port[p].port.buffered_class != FRAME_NOTICE);
+      if (unit_reset() || dut.g_port[p].port.draining) pending = 0;
+    end
+  end
+
   function automatic bit same_data(input bytes_t expected, input int port);
     if (expected.size() != assembled[port]) return 0;
     for (int k = 0; k < assembled[port]; k++)
@@ -996,6 +1042,34 @@ module port_scheduler_tb #(
       check(opened, "claim: open again once idle");
     end
 
+    // A claim that arrives as a direct beat reaches the head of an empty queue. The claim is
+    // swept across the cycles around the beat's arrival, and the watch above sees whether a
+    // direct frame slips in ahead of the claimed frame.
+    begin
+      int windows_before;
+      windows_before = claim_windows;
+      ready_percent[1] = 100;
+      service_tally_clear();
+      slot_start = next_slot;
+      for (int offset = 0; offset < 8; offset++) begin
+        fork
+          send_frame(1, 100, 0);
+          begin
+            while (!frame_valid) @(negedge clk);
+            repeat (offset) @(negedge clk);
+            service_claim[1] = 1'b1;
+            @(negedge clk);
+            service_claim[1] = 1'b0;
+          end
+        join
+        send_service(1, 200, FRAME_RESEND, 11, 400 + offset, 0);
+        wait_drained();
+      end
+      check(claim_windows >= windows_before + 8 && each_once(slot_start, next_slot, 0) && mismatches == 0,
+            $sformatf("claim race: %0d claims swept over a direct beat, frames whole", claim_windows - windows_before));
+      ready_percent[1] = 70;
+    end
+
     // Deferred frames waiting in the framer and direct frames in the queue take turns. The
     // last frame above was direct, so a deferred frame goes first.
     begin
@@ -1010,11 +1084,12 @@ module port_scheduler_tb #(
       fork
         for (int i = 0; i < 3; i++) send_frame(1, 900, 0);
         for (int k = 0; k < 3; k++) begin
+          // As in the framer, the waiting flag falls only after the claim has arrived.
           while (!service_open[1]) @(negedge clk);
           service_claim[1] = 1'b1;
-          if (k == 2) service_waiting[1] = 1'b0;
           @(negedge clk);
           service_claim[1] = 1'b0;
+          if (k == 2) service_waiting[1] = 1'b0;
           send_service(1, 700, FRAME_DEFERRED, 20 + k, 300 + k, 0);
         end
       join
@@ -1031,6 +1106,12 @@ module port_scheduler_tb #(
     check(reset_cycles > 0 && reset_transfers == 0,
           $sformatf("port reset: %0d cycles with a port in reset, %0d with a word offered or taken", reset_cycles,
                     reset_transfers));
+
+    check(copy_breaks == 0 && overflows == 0 && full_cycles > 0 && drain_cycles > 0,
+          $sformatf("central flags: %0d of %0d port cycles off the port's own (%0d full, %0d draining), %0d overflows",
+                    copy_breaks, copy_cycles, full_cycles, drain_cycles, overflows));
+    check(claim_windows > 0 && claim_breaks == 0,
+          $sformatf("claim hold: %0d claims, %0d direct frames started while claimed", claim_windows, claim_breaks));
 
     check(dut.RESET_COPIES == RESET_COPIES && copy_mismatches == 0 && unit_resets > 0,
           $sformatf("reset copies %0d: %0d cycles with a sub-block reset off its view, %0d resets seen",
