@@ -167,7 +167,7 @@ module port_scheduler
       .clk, .reset(port_core_reset[p]), .port_reset(port_reset[p]),
       .write_valid(write_valid[p]), .write_beat, .used(used[p]), .queue_read(queue_read[p]),
       .drain_done(drain_done[p]),
-      .service_valid(service_step[p]), .service_ready(service_room[p]), .service_word,
+      .service_valid(service_offer[p]), .service_ready(service_room[p]), .service_word,
       .service_last(service_word_last), .service_last_bytes(service_beat_last_bytes[2:0]),
       .service_slot(service_beat_meta.slot), .service_destination(service_beat_meta.destination),
       .service_class(service_beat_class), .hold_direct(hold_direct[p]), .deferred_waiting(service_waiting[p]),

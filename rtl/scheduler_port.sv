@@ -126,7 +126,9 @@ module scheduler_port
   assign unused_side = ^head_side[14:12];
 
   // Service word buffer. Its ready is a register, so the central service input never
-  // waits on the MAC's tx_ready through this port's load decision.
+  // waits on the MAC's tx_ready through this port's load decision. The offer comes
+  // ungated and meets the ready here, so the buffer's enables do not wait on a round
+  // trip to the central logic.
   localparam int BUFFER_W = 64 + 1 + 3 + SLOT_W + DEST_W + $bits(frame_class_t);
 
   logic buffered_valid, buffered_ready, buffered_last;
