@@ -125,26 +125,50 @@ module scheduler_port
   logic unused_side;
   assign unused_side = ^head_side[14:12];
 
-  // Service word buffer. Its ready is a register, so the central service input never
-  // waits on the MAC's tx_ready through this port's load decision. The offer comes
-  // ungated and meets the ready here, so the buffer's enables do not wait on a round
-  // trip to the central logic.
+  // Service word buffer, two entries. Its ready is a register, so the central service
+  // input never waits on the MAC's tx_ready through this port's load decision. The offer
+  // comes ungated and meets the ready here, so the entry enables do not wait on a round
+  // trip to the central logic. The entry is selected by the read index, and that
+  // selection merges into the output word's multiplexer.
   localparam int BUFFER_W = 64 + 1 + 3 + SLOT_W + DEST_W + $bits(frame_class_t);
 
-  logic buffered_valid, buffered_ready, buffered_last;
+  logic buffered_valid, buffered_ready, buffered_last, buffer_push;
   logic [63:0] buffered_word;
   logic [2:0] buffered_last_bytes;
   logic [SLOT_W-1:0] buffered_slot;
   logic [DEST_W-1:0] buffered_destination;
   frame_class_t buffered_class;
+  logic [BUFFER_W-1:0] buffer_entry [2];
+  logic [1:0] buffer_count;
+  logic buffer_write_index, buffer_read_index;
 
-  skid_buffer #(.WIDTH(BUFFER_W)) service_buffer (
-    .clk, .reset,
-    .in_valid(service_valid), .in_ready(service_ready),
-    .in_data({service_word, service_last, service_last_bytes, service_slot, service_destination, service_class}),
-    .out_valid(buffered_valid), .out_ready(buffered_ready),
-    .out_data({buffered_word, buffered_last, buffered_last_bytes, buffered_slot, buffered_destination, buffered_class})
-  );
+  assign service_ready  = !buffer_count[1] && !reset;
+  assign buffer_push    = service_valid && service_ready;
+  assign buffered_valid = buffer_count != '0;
+
+  always_ff @(posedge clk)
+    if (buffer_push)
+      buffer_entry[buffer_write_index] <=
+        {service_word, service_last, service_last_bytes, service_slot, service_destination, service_class};
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      buffer_count       <= '0;
+      buffer_write_index <= 1'b0;
+      buffer_read_index  <= 1'b0;
+    end else begin
+      if (buffer_push)
+        buffer_write_index <= !buffer_write_index;
+      if (buffered_ready)
+        buffer_read_index <= !buffer_read_index;
+      if (buffer_push && !buffered_ready)
+        buffer_count <= buffer_count + 2'd1;
+      else if (buffered_ready && !buffer_push)
+        buffer_count <= buffer_count - 2'd1;
+    end
+
+  assign {buffered_word, buffered_last, buffered_last_bytes, buffered_slot, buffered_destination, buffered_class} =
+    buffer_entry[buffer_read_index];
 
   // Deferred and direct frames are both fresh, so they take turns: after a deferred frame the
   // queue head goes next, and after a direct frame a waiting deferred frame does.
