@@ -128,8 +128,8 @@ module scheduler_port
   // Service word buffer, two entries. Its ready is a register, so the central service
   // input never waits on the MAC's tx_ready through this port's load decision. The offer
   // comes ungated and meets the ready here, so the entry enables do not wait on a round
-  // trip to the central logic. The entry is selected by the read index, and that
-  // selection merges into the output word's multiplexer.
+  // trip to the central logic. The entries are kept in registers, because yosys
+  // otherwise maps them to distributed RAM, which costs more LUT sites here.
   localparam int BUFFER_W = 64 + 1 + 3 + SLOT_W + DEST_W + $bits(frame_class_t);
 
   logic buffered_valid, buffered_ready, buffered_last, buffer_push;
@@ -138,7 +138,7 @@ module scheduler_port
   logic [SLOT_W-1:0] buffered_slot;
   logic [DEST_W-1:0] buffered_destination;
   frame_class_t buffered_class;
-  logic [BUFFER_W-1:0] buffer_entry [2];
+  (* ram_style = "registers" *) logic [BUFFER_W-1:0] buffer_entry [2];
   logic [1:0] buffer_count;
   logic buffer_write_index, buffer_read_index;
 
