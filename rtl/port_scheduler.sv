@@ -156,7 +156,7 @@ module port_scheduler
   logic [PORTS-1:0] report_valid, report_taken, report_dropped;
   logic [PORTS-1:0] service_offer, service_room, service_step, hold_direct, service_idle;
   logic [PORTS-1:0][ADDR_WIDTH:0] used;
-  logic [PORTS-1:0] in_reset, full;
+  logic [PORTS-1:0] in_reset, port_running, full;
   logic [PORTS-1:0][SLOT_W-1:0] report_slot;
   logic [PORTS-1:0][DEST_W-1:0] report_destination;
   frame_class_t [PORTS-1:0] report_class;
@@ -196,19 +196,25 @@ module port_scheduler
 
     // Exact central copies of the port's drain flag and queue-full flag, computed from the
     // same next-state terms. The port sits across the die, and its own flags would reach the
-    // input and service enables through two long wires in one cycle.
+    // input and service enables through two long wires in one cycle. The drain copy is kept
+    // inverted (port_running), because synthesis merges an identical register back into the
+    // port's own, keep or not.
     always_ff @(posedge clk)
-      if (port_core_reset[p]) begin
-        in_reset[p] <= 1'b0;
-        full[p]     <= 1'b0;
-      end else begin
-        if (port_reset[p])
-          in_reset[p] <= 1'b1;
-        else if (drain_done[p])
-          in_reset[p] <= 1'b0;
+      if (port_core_reset[p])
+        port_running[p] <= 1'b1;
+      else if (port_reset[p])
+        port_running[p] <= 1'b0;
+      else if (drain_done[p])
+        port_running[p] <= 1'b1;
+
+    always_ff @(posedge clk)
+      if (port_core_reset[p])
+        full[p] <= 1'b0;
+      else
         full[p] <= !queue_read[p] && (used[p][ADDR_WIDTH] || write_valid[p] && used[p] == (ADDR_WIDTH + 1)'(DEPTH - 1));
-      end
   end
+
+  assign in_reset = ~port_running;
 
   // Side bits: the slot on the first beat, the destination and the byte
   // count of the last beat (minus one) on the last. Frames are at least 64
