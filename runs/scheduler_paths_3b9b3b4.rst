@@ -109,8 +109,13 @@ the same kinds of failure on both: a port starts a frame that the testbench
 had expected to be dropped by a port reset, a sent report matches no frame,
 a dropped frame gets no report, a port leaves frames behind, and a service
 beat for a port in reset waits behind a slow port for more than 16 cycles.
-These were not traced, so it is not known whether the testbench's reset model
-or the design is at fault.
+One of them was traced on seed 10 of 3b9b3b4. A service frame for port 0 was
+offered at cycle 48188 while the port was in reset, the reset ended at 48192,
+and the frame reached the head of the 2-entry service input after the drain had
+ended, so port 0 sent it at 48197. The testbench decides the drop when beat 0
+is offered at the input, and the design when the beat reaches the head, so the
+testbench expected a drop. Its later failures on that seed follow from this
+one. The other seeds were not traced, so their cause is not known.
 
 Not run
 -------
