@@ -236,7 +236,7 @@ module scheduler_port
     if (report_taken)
       report_valid <= 1'b0;
 
-    // a port reset starts a drain that ends once the queue is empty
+    // a port reset starts a drain that ends once the queue and the service buffer are empty
     if (port_reset)
       draining <= 1'b1;
     else if (drain_done)
