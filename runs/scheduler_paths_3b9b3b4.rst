@@ -101,7 +101,9 @@ The unit, spec service and top-level tests named below pass on 3b9b3b4:
 ``tb/unit/port_scheduler/run.sh`` (95 checks in each reset variant, 40
 four-state checks each, and the spec service testbench with its default seed
 1), ``make lint``, and the top-level tests smoke, resend, egress, disable,
-outage, release, credit, deferral and first_cycle.
+outage, release, credit, deferral and first_cycle. The four-state smoke run in
+Icarus (``TB_JOBS=1 bash tb/top/run.sh --icarus smoke``) passes with 365
+checks and 0 unknown samples, although the port buffer's entries have no reset.
 
 The spec service testbench fails on other seeds, before the change as well as
 after it. Over seeds 1 to 60, 23 seeds fail on 72c85f1 and 20 on 3b9b3b4, with
