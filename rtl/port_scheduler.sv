@@ -335,9 +335,9 @@ module port_scheduler
   // until its first beat is taken. A notice does not settle a claim.
   // The framer's claim is a decode of its pick, so it is registered here before
   // it reaches claimed. The registered copy already holds direct frames in the
-  // cycle it arrives, which is when the claim took effect before. It may leave
-  // service_open high for one more cycle, which does no harm because the framer
-  // picks nothing new until the claimed frame has gone.
+  // cycle it arrives, which is when the claim took effect before. The claim still
+  // closes service_open directly, an AND beside the port's far flags, so that the
+  // port is never offered twice for one claim.
   logic [PORTS-1:0] claim_arrived, claimed, claim_settled;
 
   always_comb
@@ -354,7 +354,7 @@ module port_scheduler
       claim_arrived <= service_claim;
       claimed       <= (claimed & ~claim_settled) | claim_arrived;
       for (int p = 0; p < PORTS; p++)
-        service_open[p] <= !claimed[p] && !claim_arrived[p] && !(service_beat_valid && service_beat_port_bit[p]) &&
+        service_open[p] <= !claimed[p] && !claim_arrived[p] && !service_claim[p] && !(service_beat_valid && service_beat_port_bit[p]) &&
                            (in_reset[p] || service_idle[p] && tx_ready[p]);
     end
 
