@@ -66,8 +66,14 @@ module link_logic
   logic [15:0] patch;
   logic        fragment_done, crc_error, overflow;
 
+  // The parser has its own copy of its reset beside it. The FIFO's flush register sits with the
+  // FIFO and its crossings, and took a long wire to reach the parser directly.
+  logic parser_reset;
+
+  reset_copy parser_reset_copy (.clk(sclk), .reset_in(link_reset || write_flush), .reset_out(parser_reset));
+
   link_parser parser (
-    .clk(sclk), .reset(link_reset || write_flush), .enable(locked),
+    .clk(sclk), .reset(parser_reset), .enable(locked),
     .byte_valid, .value, .control, .code_error,
     .write_word, .word, .write_commit, .patch, .write_abort, .write_room,
     .count_fragment(fragment_done), .count_crc_error(crc_error), .count_overflow(overflow));

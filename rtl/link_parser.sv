@@ -119,11 +119,8 @@ module link_parser
       write_commit   <= 1'b0;
     end else begin
       word_request   <= (stored && lane == 3'd7) || flush;
-      flush_request  <= flush;
       commit_request <= ended;
       write_commit   <= commit_request && !overflow;
-      if (ended)
-        patch <= {kept, end_status};
 
       // an overflow on the last word of the previous fragment leaves this one alone
       if (start_of_fragment)
@@ -134,34 +131,42 @@ module link_parser
         state <= SKIP;
       else if (ended)
         state <= IDLE;
-
-      high_nibble <= 1'b0;
-      if (high_nibble)
-        crc <= crc_step(crc, byte_value[7:4]);
-
-      if (state == BODY && data_byte && !truncate) begin
-        position    <= position + 1'b1;
-        crc         <= crc_step(crc, byte_value[3:0]);
-        high_nibble <= 1'b1;
-        if (byte_bad)
-          code_seen <= 1'b1;
-        if (position == -13'sd8 || position == -13'sd7)
-          length_field <= {length_field[7:0], byte_value};
-        if (position == -13'sd5) begin
-          oversize <= length_field > 16'(MAX_FRAGMENT_BYTES);
-          limit    <= length_field > 16'(MAX_FRAGMENT_BYTES) ? 12'(MAX_FRAGMENT_BYTES) : length_field[11:0];
-        end
-        delay_line <= {delay_line[23:0], byte_value};
-      end
-
-      // a new fragment, possibly right after the one this SOF cut
-      if (start_of_fragment) begin
-        position  <= -13'sd12;
-        crc       <= '1;
-        code_seen <= 1'b0;
-        oversize  <= 1'b0;
-      end
     end
+
+  // Fragment contents take no reset or lock, because every SOF sets them up again and only
+  // the state above lets them reach the FIFO. That keeps the reset on a dozen registers.
+  always_ff @(posedge clk) begin
+    flush_request <= flush;
+    if (ended)
+      patch <= {kept, end_status};
+
+    high_nibble <= 1'b0;
+    if (high_nibble)
+      crc <= crc_step(crc, byte_value[7:4]);
+
+    if (state == BODY && data_byte && !truncate) begin
+      position    <= position + 1'b1;
+      crc         <= crc_step(crc, byte_value[3:0]);
+      high_nibble <= 1'b1;
+      if (byte_bad)
+        code_seen <= 1'b1;
+      if (position == -13'sd8 || position == -13'sd7)
+        length_field <= {length_field[7:0], byte_value};
+      if (position == -13'sd5) begin
+        oversize <= length_field > 16'(MAX_FRAGMENT_BYTES);
+        limit    <= length_field > 16'(MAX_FRAGMENT_BYTES) ? 12'(MAX_FRAGMENT_BYTES) : length_field[11:0];
+      end
+      delay_line <= {delay_line[23:0], byte_value};
+    end
+
+    // a new fragment, possibly right after the one this SOF cut
+    if (start_of_fragment) begin
+      position  <= -13'sd12;
+      crc       <= '1;
+      code_seen <= 1'b0;
+      oversize  <= 1'b0;
+    end
+  end
 
   // lane counter and the words written so far
   always_ff @(posedge clk)
