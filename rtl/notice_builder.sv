@@ -165,7 +165,6 @@ module notice_builder
   logic [15:0]  source_udp;
   port_address_t source;
   logic [4:0]   items, item_start;
-  logic [7:0]   body_bytes;
   logic [19:0]  sum_esn_high, sum_esn_low, sum_first, sum_last;
   logic [11:0]  sum_reason;
 
@@ -174,17 +173,15 @@ module notice_builder
   logic [31:0]  destination_ip;
   logic [15:0]  destination_udp;
 
-  // lengths
+  // lengths, taken with the send so that no adder sits in front of the word selector
+  logic [7:0]   body_bytes;
   logic [15:0]  udp_length, ip_length;
   logic [10:0]  frame_bytes;
-  logic [6:0]   word_end;
+  logic [6:0]   word_end, word_last;
   logic [3:0]   final_beat;
   logic [7:0]   message_type, message_count;
 
-  assign udp_length    = 16'd16 + 16'(body_bytes);
-  assign ip_length     = 16'd36 + 16'(body_bytes);
-  assign frame_bytes   = 11'd50 + 11'(body_bytes);
-  assign word_end      = WORD_BODY + 7'(body_bytes[7:1]);
+  assign body_bytes    = send_status ? 8'd16 : {collect_count, 3'b000} + {1'b0, collect_count, 2'b00};
   assign message_type  = status ? MSG_STATUS : MSG_REFUSAL;
   assign message_count = status ? 8'd1 : 8'(items);
 
@@ -203,7 +200,11 @@ module notice_builder
       source       <= send_port < PORT_W'(PORTS) ? port_addresses[send_port] : '0;
       items        <= collect_count;
       item_start   <= collect_start;
-      body_bytes   <= send_status ? 8'd16 : {collect_count, 3'b000} + {1'b0, collect_count, 2'b00};
+      udp_length   <= 16'd16 + 16'(body_bytes);
+      ip_length    <= 16'd36 + 16'(body_bytes);
+      frame_bytes  <= 11'd50 + 11'(body_bytes);
+      word_end     <= WORD_BODY + 7'(body_bytes[7:1]);
+      word_last    <= WORD_BODY + 7'(body_bytes[7:1]) - 7'd1;
       sum_esn_high <= esn_high_sum;
       sum_esn_low  <= esn_low_sum;
       sum_first    <= first_sum;
@@ -222,7 +223,11 @@ module notice_builder
   logic [15:0] ip_checksum, udp_checksum;
   refusal_t    item;
 
-  assign item      = ring[item_position];
+  // The item is read from the ring a cycle ahead. Its position moves on after the reason word,
+  // since the sixth word of an item is zero and needs none of it.
+  always_ff @(posedge clk)
+    item <= ring[item_position];
+
   assign body_word = 3'(word_index - WORD_BODY);
 
   always_comb begin
@@ -286,7 +291,7 @@ module notice_builder
   assign table_read_address = {destination, word_index[1:0] - 2'd3};
 
   assign prepare_items = !status && word_index == WORD_BODY;
-  assign prepare_done  = status ? word_index == word_end - 7'd1 : prepare_items && sum_step == 3'd4;
+  assign prepare_done  = status ? word_index == word_last : prepare_items && sum_step == 3'd4;
 
   always_comb begin
     udp_term = '0;
@@ -343,7 +348,7 @@ module notice_builder
       word_index <= word_index + 7'd1;
       if (word_index >= WORD_BODY) begin
         item_word <= item_word == 3'd5 ? 3'd0 : item_word + 3'd1;
-        if (item_word == 3'd5)
+        if (item_word == 3'd4)
           item_position <= item_position + 5'd1;
       end
     end
