@@ -765,13 +765,14 @@ module resend_credit
 
   // The builder's inputs come from registers: one refusal item, then the send. An owner hands
   // over an item or a send by loading its register, and keeps the builder until the send is
-  // taken.
-  logic item_slot_load, send_slot_load, send_slot_status;
+  // taken. The send is offered a cycle after it is loaded, once the destination's port has
+  // been read from the registered destination, to keep the owner choice off the port table.
+  logic item_slot_load, send_slot_load, send_slot_status, send_slot_pending;
   logic [DEST_W-1:0] send_slot_destination;
 
-  assign item_slot_load = !refusal_item_valid && !send_valid && !reset &&
+  assign item_slot_load = !refusal_item_valid && !send_valid && !send_slot_pending && !reset &&
                           (owner_completion ? completion_item_give : owner_message && message_item_give);
-  assign send_slot_load = !send_valid && !refusal_item_valid && !reset &&
+  assign send_slot_load = !send_valid && !send_slot_pending && !refusal_item_valid && !reset &&
                           ((owner_completion && completion_send_give) || (owner_message && message_send_give) ||
                            (owner_status && status_send_give));
 
@@ -787,13 +788,15 @@ module resend_credit
   always_ff @(posedge clk)
     if (reset) begin
       refusal_item_valid <= 1'b0;
+      send_slot_pending  <= 1'b0;
       send_valid         <= 1'b0;
     end else begin
       if (item_slot_load)
         refusal_item_valid <= 1'b1;
       else if (refusal_item_ready)
         refusal_item_valid <= 1'b0;
-      if (send_slot_load)
+      send_slot_pending <= send_slot_load;
+      if (send_slot_pending)
         send_valid <= 1'b1;
       else if (send_ready)
         send_valid <= 1'b0;
@@ -809,9 +812,10 @@ module resend_credit
     if (send_slot_load) begin
       send_status        <= send_slot_status;
       notice_destination <= send_slot_destination;
-      notice_send_port   <= notice_port[send_slot_destination];
       status_body        <= status_body_next;
     end
+    if (send_slot_pending)
+      notice_send_port <= notice_port[notice_destination];
   end
 
   notice_builder notices (
