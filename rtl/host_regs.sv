@@ -399,6 +399,12 @@ module host_regs
   logic [1:0] zero_word;
   logic zero_fill;
 
+  // The fill starts a cycle after the write, from the flag read then. The flag comes out of the
+  // distributed RAM late in the write cycle, too late for the enables of the fill registers.
+  logic zero_start;
+  logic [3:0] zero_start_mask;
+  logic [5:0] zero_start_index;
+
 
   always_comb begin
     zero_word = 2'd0;
@@ -473,7 +479,7 @@ module host_regs
   end
   logic entry_busy, entry_reading;
   assign entry_busy    = entry_step != 3'd0;
-  assign entry_reading = entry_busy && zero_mask == '0 && !table_write_enable;
+  assign entry_reading = entry_busy && zero_mask == '0 && !zero_start && !table_write_enable;
 
   // one port: host write, then zero fill, then entry reads, then host reads
   assign table_write_enable = destination_write || assign_write || register_write;
@@ -512,12 +518,18 @@ module host_regs
   always_ff @(posedge clk) begin
     table_write_valid <= 1'b0;
 
+    zero_start <= destination_write && !entry_was_valid;
+    if (destination_write) begin
+      zero_start_mask  <= ~(4'b0001 << write_address[1:0]);
+      zero_start_index <= write_address[7:2];
+    end
+
     if (zero_fill)
       zero_mask[zero_word] <= 1'b0;
 
-    if (destination_write && !entry_was_valid) begin
-      zero_mask  <= ~(4'b0001 << write_address[1:0]);
-      zero_index <= write_address[7:2];
+    if (zero_start) begin
+      zero_mask  <= zero_start_mask;
+      zero_index <= zero_start_index;
     end
 
     if (destination_write && write_address[1:0] == 2'd3) begin
@@ -550,6 +562,7 @@ module host_regs
     end
 
     if (bus_reset) begin
+      zero_start        <= 1'b0;
       zero_mask         <= '0;
       entry_step        <= '0;
       table_write_valid <= 1'b0;

@@ -650,6 +650,12 @@ module host_regs_tb #(
     check(config_out.run_epoch == 2, "config_out run epoch");
     qspi_read(16'h0100 + 4 * 9, 4, got);
     check(got[0] == 0 && got[1] == 0 && got[2] == 0 && got[3] == 0, "destination 9 reads 0 after reset");
+    // the table still holds destination 20's old words, which word 3 alone must not send
+    earlier = table_writes;
+    write1(16'h0100 + 4 * 20 + 3, 32'h8001_C123);
+    check(table_writes == earlier + 1 && last_table_write.index == 20 && last_table_write.destination.mac == 0 &&
+          last_table_write.destination.ip == 0 && last_table_write.destination.udp_port == 16'hC123,
+          "word 3 alone after reset sends the entry with its other words zeroed");
     expect_register(16'h0200 + 63, 0, "assign 63 reads 0 after reset");
     write1(16'h0100 + 4 * 9 + 1, 32'h1111_2222);
     qspi_read(16'h0100 + 4 * 9, 4, got);
