@@ -360,7 +360,10 @@ the 1,024 words can be used.
 A core reset, on the other hand, empties the link FIFOs. The link side sees the
 core reset through a sync_bit, clears both pointers, and its parser drops
 symbols until the first SOF after it sees the core out of reset. The eye search
-is not restarted, so the links stay aligned.
+is not restarted, so the links stay aligned. The parser takes the flush and the
+link reset through its own reset_copy, placed beside it, so it leaves reset two
+sclk cycles after the FIFO's write side. It holds the FIFO's abort meanwhile,
+so nothing is written in those cycles.
 
 Resets
 ------
