@@ -83,13 +83,10 @@ module link_parser
       start_of_fragment <= byte_valid && control && !code_error && value == K27_7;
       end_of_fragment   <= byte_valid && control && !code_error && value == K29_7;
       data_byte         <= byte_valid && !(control && !code_error && (value == K27_7 || value == K29_7));
+      byte_value        <= value;
+      byte_bad          <= control || code_error;
+      started           <= start_of_fragment;
     end
-
-  always_ff @(posedge clk) begin
-    byte_value <= value;
-    byte_bad   <= control || code_error;
-    started    <= start_of_fragment;
-  end
 
   // fragment end and what it keeps
   assign truncate = state == BODY && data_byte && at_limit;
