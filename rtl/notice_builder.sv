@@ -279,8 +279,9 @@ module notice_builder
   // then the five item sums of a refusal
 
   logic [2:0]  sum_step;
-  logic [20:0] udp_term, udp_term_held;
-  logic [15:0] ip_term, ip_term_held;
+  logic [20:0] udp_term, item_term;
+  logic [15:0] ip_term, word_held;
+  logic        word_ip, word_udp, word_udp_length, term_items;
   logic        term_held, prepare_items, prepare_done;
   logic [25:0] udp_sum;
   logic [19:0] ip_sum;
@@ -293,24 +294,35 @@ module notice_builder
   assign prepare_items = !status && word_index == WORD_BODY;
   assign prepare_done  = status ? word_index == word_last : prepare_items && sum_step == 3'd4;
 
+  // The word and what it adds to are registered, and the sums pick the term from those, so the
+  // word selector ends at a register as it does in the frame.
+  always_ff @(posedge clk) begin
+    word_held       <= word;
+    word_ip         <= word_index <= WORD_IP_LAST && word_index != WORD_IP_CHECKSUM;
+    word_udp_length <= word_index == WORD_UDP_LENGTH;
+    word_udp        <= word_index >= WORD_UDP_FIRST && word_index != WORD_UDP_CHECKSUM;
+    term_items      <= prepare_items;
+    case (sum_step)
+      3'd0:    item_term <= 21'(sum_esn_high);
+      3'd1:    item_term <= 21'(sum_esn_low);
+      3'd2:    item_term <= 21'(sum_first);
+      3'd3:    item_term <= 21'(sum_last);
+      default: item_term <= {1'b0, sum_reason, 8'h00};
+    endcase
+  end
+
   always_comb begin
     udp_term = '0;
     ip_term  = '0;
-    if (prepare_items)
-      case (sum_step)
-        3'd0:    udp_term = 21'(sum_esn_high);
-        3'd1:    udp_term = 21'(sum_esn_low);
-        3'd2:    udp_term = 21'(sum_first);
-        3'd3:    udp_term = 21'(sum_last);
-        default: udp_term = {1'b0, sum_reason, 8'h00};
-      endcase
+    if (term_items)
+      udp_term = item_term;
     else begin
-      if (word_index <= WORD_IP_LAST && word_index != WORD_IP_CHECKSUM)
-        ip_term = word;
-      if (word_index == WORD_UDP_LENGTH)
-        udp_term = {4'd0, word, 1'b0};
-      else if (word_index >= WORD_UDP_FIRST && word_index != WORD_UDP_CHECKSUM)
-        udp_term = 21'(word);
+      if (word_ip)
+        ip_term = word_held;
+      if (word_udp_length)
+        udp_term = {4'd0, word_held, 1'b0};
+      else if (word_udp)
+        udp_term = 21'(word_held);
     end
   end
 
@@ -335,12 +347,10 @@ module notice_builder
 
   // The reset comes last, so that the sums, the words and the steps carry none.
   always_ff @(posedge clk) begin
-    term_held     <= state == NOTICE_PREPARE;
-    udp_term_held <= udp_term;
-    ip_term_held  <= ip_term;
+    term_held <= state == NOTICE_PREPARE;
     if (term_held) begin
-      udp_sum <= udp_sum + 26'(udp_term_held);
-      ip_sum  <= ip_sum + 20'(ip_term_held);
+      udp_sum <= udp_sum + 26'(udp_term);
+      ip_sum  <= ip_sum + 20'(ip_term);
     end
 
     if (advance) begin
