@@ -177,7 +177,8 @@ module notice_builder
   logic [7:0]   body_bytes;
   logic [15:0]  udp_length, ip_length;
   logic [10:0]  frame_bytes;
-  logic [6:0]   word_end, word_last;
+  logic [6:0]   word_last;
+  logic         body_done;          // the frame's words are out, only padding follows
   logic [3:0]   final_beat;
   logic [7:0]   message_type, message_count;
 
@@ -203,7 +204,6 @@ module notice_builder
       udp_length   <= 16'd16 + 16'(body_bytes);
       ip_length    <= 16'd36 + 16'(body_bytes);
       frame_bytes  <= 11'd50 + 11'(body_bytes);
-      word_end     <= WORD_BODY + 7'(body_bytes[7:1]);
       word_last    <= WORD_BODY + 7'(body_bytes[7:1]) - 7'd1;
       sum_esn_high <= esn_high_sum;
       sum_esn_low  <= esn_low_sum;
@@ -232,7 +232,7 @@ module notice_builder
 
   always_comb begin
     word = '0;
-    if (word_index >= word_end)
+    if (body_done)
       word = '0;
     else if (word_index < WORD_BODY)
       case (word_index[4:0])
@@ -356,6 +356,8 @@ module notice_builder
     if (advance) begin
       assembly   <= {assembly[95:0], word};
       word_index <= word_index + 7'd1;
+      if (word_index == word_last)
+        body_done <= 1'b1;
       if (word_index >= WORD_BODY) begin
         item_word <= item_word == 3'd5 ? 3'd0 : item_word + 3'd1;
         if (item_word == 3'd4)
@@ -374,6 +376,7 @@ module notice_builder
       NOTICE_IDLE:
         if (send_accept && (send_status || collect_count != '0)) begin
           word_index <= WORD_IP_FIRST;
+          body_done  <= 1'b0;
           sum_step   <= '0;
           udp_sum    <= 26'(PROTOCOL_UDP);
           ip_sum     <= '0;
@@ -407,6 +410,7 @@ module notice_builder
             udp_checksum  <= udp_fold[15:0] == 16'hFFFF ? 16'hFFFF : ~udp_fold[15:0];
             ip_checksum   <= ~ip_fold[15:0];
             word_index    <= '0;
+            body_done     <= 1'b0;
             item_word     <= '0;
             item_position <= item_start;
             state         <= NOTICE_SEND;
