@@ -1,6 +1,103 @@
 Units out of context
 ====================
 
+Link parser reset, notice builder and host table write
+------------------------------------------------------
+
+On seed 5 of 536342c link_sclk[1] reached 75.28 MHz against 75.01 MHz
+(runs/pnr_536342c.rst). The path ran from link 11's FIFO flush register
+(``fifo.read_reset_at_write``) to the LSR of ``parser.limit``, 2.06 ns of logic
+and 11.22 ns of wire, and on other seeds it took about 10.5 ns into the enable
+of ``parser.oversize``. The flush register sits with the FIFO and its
+crossings, and the parser used it through ``reset || !enable`` on almost every
+register it has. In link_logic's own synthesis (seed 1 netlist) the flush
+reached 200 registers through LUTs, 146 of them in the parser and its output
+registers.
+
+The parser now takes ``link_reset || write_flush`` through its own reset_copy.
+It is asserted at once and released two sclk edges after the FIFO's write side,
+and the parser holds the FIFO's abort for those two cycles. Only the state, the
+write and commit requests, the lane counter and the symbol classes keep a
+reset, because every SOF sets up the rest again. The flush now reaches 56
+registers (the FIFO's write side, the event count crossings and the copy
+itself), and the copy reaches 67, of which 43 are FIFO write-side registers
+that the parser's abort already reached. We also took the byte value, byte
+class and SOF delay off the reset (7f5bb0d). Out of context the worst sclk path
+of every seed was then the decoder's value into the eye's enables, at 121.3 to
+130.0 MHz (127.0 mean, against 136.7 without that step), so it was reverted.
+
+The second path was verdict_head into notice_send_port in the resend and
+credit unit, one of its worst paths out of context at a682a69 (8.77 to 9.50 ns
+with the notice builder's own), through the notice owner's choice of
+destination and the 64-entry port table. The send now waits one
+cycle in ``send_slot_pending`` while the port is read from the registered
+destination, so a notice leaves one core cycle later. The notice builder
+itself had two paths near the top: item_position through the item ring and the
+word selector into the checksum terms, and body_bytes through its length
+adders into the end compare. The lengths are now registered at the send, the
+ring item is read a cycle ahead, the word and its term flags are registered
+before the sums, and a flag set after the last body word zeroes the padding in
+place of a compare with word_end. After the port change and the first two of
+these steps (c775c06 for seeds 1 and 2, the same unit RTL at 7f5bb0d for seeds
+3 to 5) the resend and credit unit gave 101.8, 104.9, 103.1, 109.9 and
+96.3 MHz, and its worst path on seed 3 was still word_index into
+udp_term_held (9.70 ns). The last two steps were made for that path.
+
+In the host registers, destination_write and assign_write went through the
+valid flag RAM into the enables of ``zero_index`` and ``zero_mask``. The fill
+now starts a cycle after the write from a registered ``zero_start``, and the
+entry sequencer waits for it. The host_regs unit testbench did not see the
+sequencer reading before the fill, because the table starts at zero. It now
+writes word 3 alone over an entry with old words after a core reset, and that
+check fails (1 of 143) with the sequencer's wait taken out.
+
+Each figure is ``flow/ooc.sh`` as ``flow/ooc_all.sh`` runs it, with seeds 1 to
+5, fmax in MHz. Before is 72c85f1. After is b244b5d for the notice builder and
+the resend and credit unit, and the same RTL of the other two units at c775c06
+(link_logic) and 7f5bb0d (host_regs).
+
+===================  ======  =====  =====  =====  =====  =====  =====
+Unit, clock          Run     1      2      3      4      5      mean
+===================  ======  =====  =====  =====  =====  =====  =====
+link_logic sclk      before  129.1  128.0  125.9  141.5  137.9  132.5
+link_logic sclk      after   141.2  134.0  137.8  132.7  137.9  136.7
+link_logic core_clk  before  148.2  150.3  153.3  153.6  147.6  150.6
+link_logic core_clk  after   151.0  150.5  151.2  148.8  147.6  149.8
+notice_builder       before  120.4  123.5  124.1  113.6  114.7  119.3
+notice_builder       after   136.0  137.5  132.2  138.0  137.3  136.2
+resend_credit        before  106.2  106.6  107.9  102.6  98.1   104.3
+resend_credit        after   111.4  112.7  113.8  110.0  108.9  111.4
+host_regs            before  113.5  106.1  113.6  121.0  124.7  115.8
+host_regs            after   131.0  129.6  124.1  137.4  130.2  130.5
+===================  ======  =====  =====  =====  =====  =====  =====
+
+Out of context the link parser was never the worst sclk path, before or
+after. The worst paths are in the gearbox and the eye search on every seed,
+so these runs cannot show the gain on the routed path. The notice builder's
+worst path is now word_index through the word selector into word_held on every
+seed (7.25 to 7.56 ns). Inside the resend and credit unit it is the worst path
+only on seed 3 (8.79 ns, into the frame's assembly register). On the other
+seeds the worst paths are record_port into fetch_out (seeds 2 and 4),
+route_memory into cursor_state (seed 1) and the credit engine's change into
+flag_deferred (seed 5), so there the notice paths are at most 8.87 to
+9.18 ns. Seed 5 of the resend and credit unit failed before (98.1 MHz, on the
+drain's scan_port into armed) and meets after.
+The host registers' worst path is no longer the write side on seeds 1 and 4
+(a write address into the port registers' enables and the table EBR output),
+and on seeds 2, 3 and 5 it ends at table_read_valid or zero_start, a single
+register each. LUT cells and FF went from 952 and 755 to 957 and 757 in
+link_logic, from 1,850 and 1,077 to 1,853 and 1,174 in the notice builder,
+from 14,927 and 6,749 to 14,988 and 6,842 in the resend and credit unit, and
+from 2,639 and 2,187 to 2,650 and 2,198 in the host registers.
+
+``make lint``, the unit testbenches of the link receiver, the notice builder,
+the host registers and the resend and credit unit, and the top-level tests
+smoke, resets, status, sram_reset, outage, first_cycle and resend passed at
+b244b5d. The link receiver's testbench also passed on seeds 2 and 3 at
+fb03e9d. No routed run of the
+complete design was made, so whether link_sclk[1] now closes on seed 5 is not
+known, and the crossing check was not run. The full-rate runs were not made.
+
 Port-side paths
 ---------------
 
