@@ -94,7 +94,11 @@ from 2,639 and 2,187 to 2,650 and 2,198 in the host registers.
 the host registers and the resend and credit unit, and the top-level tests
 smoke, resets, status, sram_reset, outage, first_cycle and resend passed at
 b244b5d. The link receiver's testbench also passed on seeds 2 and 3 at
-fb03e9d. No routed run of the
+fb03e9d, and it fails (core reset: traffic after the reset not delivered)
+when the parser's copy is fed from the link reset alone. The planted faults
+(``tools/mutants.py run``) are all still caught at b244b5d. ``make synth`` of
+the whole design gives 56,964 LUT4 with carries (68.1%), 46,409 FF and 196
+DP16KD at b244b5d, against 56,900, 46,273 and 196 at 72c85f1. No routed run of the
 complete design was made, so whether link_sclk[1] now closes on seed 5 is not
 known, and the crossing check was not run. The full-rate runs were not made.
 
