@@ -165,7 +165,6 @@ module notice_builder
   logic [15:0]  source_udp;
   port_address_t source;
   logic [4:0]   items, item_start;
-  logic [7:0]   body_bytes;
   logic [19:0]  sum_esn_high, sum_esn_low, sum_first, sum_last;
   logic [11:0]  sum_reason;
 
@@ -174,17 +173,16 @@ module notice_builder
   logic [31:0]  destination_ip;
   logic [15:0]  destination_udp;
 
-  // lengths
+  // lengths, taken with the send so that no adder sits in front of the word selector
+  logic [7:0]   body_bytes;
   logic [15:0]  udp_length, ip_length;
   logic [10:0]  frame_bytes;
-  logic [6:0]   word_end;
+  logic [6:0]   word_last;
+  logic         body_done;          // the frame's words are out, only padding follows
   logic [3:0]   final_beat;
   logic [7:0]   message_type, message_count;
 
-  assign udp_length    = 16'd16 + 16'(body_bytes);
-  assign ip_length     = 16'd36 + 16'(body_bytes);
-  assign frame_bytes   = 11'd50 + 11'(body_bytes);
-  assign word_end      = WORD_BODY + 7'(body_bytes[7:1]);
+  assign body_bytes    = send_status ? 8'd16 : {collect_count, 3'b000} + {1'b0, collect_count, 2'b00};
   assign message_type  = status ? MSG_STATUS : MSG_REFUSAL;
   assign message_count = status ? 8'd1 : 8'(items);
 
@@ -203,7 +201,10 @@ module notice_builder
       source       <= send_port < PORT_W'(PORTS) ? port_addresses[send_port] : '0;
       items        <= collect_count;
       item_start   <= collect_start;
-      body_bytes   <= send_status ? 8'd16 : {collect_count, 3'b000} + {1'b0, collect_count, 2'b00};
+      udp_length   <= 16'd16 + 16'(body_bytes);
+      ip_length    <= 16'd36 + 16'(body_bytes);
+      frame_bytes  <= 11'd50 + 11'(body_bytes);
+      word_last    <= WORD_BODY + 7'(body_bytes[7:1]) - 7'd1;
       sum_esn_high <= esn_high_sum;
       sum_esn_low  <= esn_low_sum;
       sum_first    <= first_sum;
@@ -222,12 +223,16 @@ module notice_builder
   logic [15:0] ip_checksum, udp_checksum;
   refusal_t    item;
 
-  assign item      = ring[item_position];
+  // The item is read from the ring a cycle ahead. Its position moves on after the reason word,
+  // since the sixth word of an item is zero and needs none of it.
+  always_ff @(posedge clk)
+    item <= ring[item_position];
+
   assign body_word = 3'(word_index - WORD_BODY);
 
   always_comb begin
     word = '0;
-    if (word_index >= word_end)
+    if (body_done)
       word = '0;
     else if (word_index < WORD_BODY)
       case (word_index[4:0])
@@ -274,8 +279,9 @@ module notice_builder
   // then the five item sums of a refusal
 
   logic [2:0]  sum_step;
-  logic [20:0] udp_term, udp_term_held;
-  logic [15:0] ip_term, ip_term_held;
+  logic [20:0] udp_term, item_term;
+  logic [15:0] ip_term, word_held;
+  logic        word_ip, word_udp, word_udp_length, term_items;
   logic        term_held, prepare_items, prepare_done;
   logic [25:0] udp_sum;
   logic [19:0] ip_sum;
@@ -286,26 +292,37 @@ module notice_builder
   assign table_read_address = {destination, word_index[1:0] - 2'd3};
 
   assign prepare_items = !status && word_index == WORD_BODY;
-  assign prepare_done  = status ? word_index == word_end - 7'd1 : prepare_items && sum_step == 3'd4;
+  assign prepare_done  = status ? word_index == word_last : prepare_items && sum_step == 3'd4;
+
+  // The word and what it adds to are registered, and the sums pick the term from those, so the
+  // word selector ends at a register as it does in the frame.
+  always_ff @(posedge clk) begin
+    word_held       <= word;
+    word_ip         <= word_index <= WORD_IP_LAST && word_index != WORD_IP_CHECKSUM;
+    word_udp_length <= word_index == WORD_UDP_LENGTH;
+    word_udp        <= word_index >= WORD_UDP_FIRST && word_index != WORD_UDP_CHECKSUM;
+    term_items      <= prepare_items;
+    case (sum_step)
+      3'd0:    item_term <= 21'(sum_esn_high);
+      3'd1:    item_term <= 21'(sum_esn_low);
+      3'd2:    item_term <= 21'(sum_first);
+      3'd3:    item_term <= 21'(sum_last);
+      default: item_term <= {1'b0, sum_reason, 8'h00};
+    endcase
+  end
 
   always_comb begin
     udp_term = '0;
     ip_term  = '0;
-    if (prepare_items)
-      case (sum_step)
-        3'd0:    udp_term = 21'(sum_esn_high);
-        3'd1:    udp_term = 21'(sum_esn_low);
-        3'd2:    udp_term = 21'(sum_first);
-        3'd3:    udp_term = 21'(sum_last);
-        default: udp_term = {1'b0, sum_reason, 8'h00};
-      endcase
+    if (term_items)
+      udp_term = item_term;
     else begin
-      if (word_index <= WORD_IP_LAST && word_index != WORD_IP_CHECKSUM)
-        ip_term = word;
-      if (word_index == WORD_UDP_LENGTH)
-        udp_term = {4'd0, word, 1'b0};
-      else if (word_index >= WORD_UDP_FIRST && word_index != WORD_UDP_CHECKSUM)
-        udp_term = 21'(word);
+      if (word_ip)
+        ip_term = word_held;
+      if (word_udp_length)
+        udp_term = {4'd0, word_held, 1'b0};
+      else if (word_udp)
+        udp_term = 21'(word_held);
     end
   end
 
@@ -330,20 +347,20 @@ module notice_builder
 
   // The reset comes last, so that the sums, the words and the steps carry none.
   always_ff @(posedge clk) begin
-    term_held     <= state == NOTICE_PREPARE;
-    udp_term_held <= udp_term;
-    ip_term_held  <= ip_term;
+    term_held <= state == NOTICE_PREPARE;
     if (term_held) begin
-      udp_sum <= udp_sum + 26'(udp_term_held);
-      ip_sum  <= ip_sum + 20'(ip_term_held);
+      udp_sum <= udp_sum + 26'(udp_term);
+      ip_sum  <= ip_sum + 20'(ip_term);
     end
 
     if (advance) begin
       assembly   <= {assembly[95:0], word};
       word_index <= word_index + 7'd1;
+      if (word_index == word_last)
+        body_done <= 1'b1;
       if (word_index >= WORD_BODY) begin
         item_word <= item_word == 3'd5 ? 3'd0 : item_word + 3'd1;
-        if (item_word == 3'd5)
+        if (item_word == 3'd4)
           item_position <= item_position + 5'd1;
       end
     end
@@ -359,6 +376,7 @@ module notice_builder
       NOTICE_IDLE:
         if (send_accept && (send_status || collect_count != '0)) begin
           word_index <= WORD_IP_FIRST;
+          body_done  <= 1'b0;
           sum_step   <= '0;
           udp_sum    <= 26'(PROTOCOL_UDP);
           ip_sum     <= '0;
@@ -392,6 +410,7 @@ module notice_builder
             udp_checksum  <= udp_fold[15:0] == 16'hFFFF ? 16'hFFFF : ~udp_fold[15:0];
             ip_checksum   <= ~ip_fold[15:0];
             word_index    <= '0;
+            body_done     <= 1'b0;
             item_word     <= '0;
             item_position <= item_start;
             state         <= NOTICE_SEND;
