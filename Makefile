@@ -124,9 +124,11 @@ gatesim: build/gatesim/evb_top.v
 	  bash tools/gatesim_bad_lut.sh || status=1; \
 	  exit $$status
 
-# The routed seeds run at normal priority beside three chains of checks at a lower one, about
-# three hours. Each item's log and result are in build/release.
+# The netlist comes first, because three chains read it. The routed seeds then run at normal
+# priority beside three chains of checks at a lower one, about three hours. Each item's log and
+# result are in build/release.
 release:
+	$(MAKE) synth
 	STAGE_LOGS=build/release STAGES_KEEP_GOING=1 bash tools/run_stages.sh seeds+crossings+bitstream \
 	  nice:test+coverage+fourstate+icarus nice:model+ooc+fullrate nice:gatesim
 
