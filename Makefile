@@ -51,8 +51,8 @@ randinit:
 build/synth/sources.sha: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(YOSYS_DATA)/ecp5/cells_bb.v flow/ecp5_io_cells.sv $(RTL) > build/synth/sources.f
-	@cat build/synth/sources.f flow/ecp5_io_cells.sv $(RTL) flow/synth.ys | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@cat build/synth/sources.f flow/ecp5_io_cells.sv $(RTL) flow/synth.ys | sha256sum > $@.$$$$ && \
+	  { cmp -s $@.$$$$ $@ && rm $@.$$$$ || mv $@.$$$$ $@; }
 
 build/synth/evb_top.json: build/synth/sources.sha
 	yosys -q -l build/synth/synth.log -s flow/synth.ys

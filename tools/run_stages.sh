@@ -5,6 +5,8 @@
 # after a failed stage.
 set -uo pipefail
 logs=${STAGE_LOGS:-build/stages}
+keep_going=${STAGES_KEEP_GOING:-0}
+unset STAGE_LOGS STAGES_KEEP_GOING
 mkdir -p "$logs"
 
 run_group() {
@@ -17,7 +19,7 @@ run_group() {
       echo "passed in $(( $(date +%s) - start )) s" > "$logs/$stage.result"
     else
       echo "FAILED in $(( $(date +%s) - start )) s" > "$logs/$stage.result"
-      [[ ${STAGES_KEEP_GOING:-0} == 1 ]] || return
+      [[ $keep_going == 1 ]] || return
     fi
   done
 }

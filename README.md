@@ -51,7 +51,7 @@ Runs outside CI:
 | `make icarus` | first_cycle, sram_reset, resets and epoch in Icarus, three at a time, about 30 minutes (runs/icarus_ac9dd21.rst) |
 | `make gatesim` | the smoke test on the synthesized netlist in Verilator, with Yosys's ECP5 cell models, then on a copy with one LUT inverted, which must fail (`tb/top/README.md`), about 1 hour 45 minutes on two cores |
 | `make bitstream` | ecppack of the routed seed, refused unless its summary shows every clock met and no hold violation |
-| `make release` | every result above from a clean checkout: the four seeds, then the crossing check and the bitstream, beside three lower-priority chains (test, coverage, fourstate, icarus; model, ooc, fullrate; gatesim), each item's log and result in build/release, about three hours |
+| `make release` | every result above from a clean checkout (`bash .ci/release` installs its Debian packages, rumur among them, first): the four seeds, then the crossing check and the bitstream, beside three lower-priority chains (test, coverage, fourstate, icarus; model, ooc, fullrate; gatesim), each item's log and result in build/release, about three hours |
 
 ## Status
 
