@@ -259,10 +259,14 @@ module store_ctrl
   // inputs come from registers. Its acknowledgement comes back only after the beat has
   // crossed the write buffer, the write FIFO and the SRAM pipeline, so it always finds the
   // slot listed. The count includes the slot in the push register, so the full flag is exact.
-  assign pending_push  = beat_taken && !discard && beat.last;
-  assign pending_empty = pending_head == pending_tail;
-  assign ack_pop       = ack_valid && !recovering && !sram_down && !pending_empty;
-  assign pending_pop   = ack_pop || (recovering && !pending_empty);
+  // The list's empty flag is a register too, following the listed slots, so that the pop
+  // is one LUT of registers. With the head compare in front of it, the pop crossed the die
+  // three times between the acknowledgement FIFO and the counts.
+  logic [9:0] listed_count;
+
+  assign pending_push = beat_taken && !discard && beat.last;
+  assign ack_pop      = ack_valid && !recovering && !sram_down && !pending_empty;
+  assign pending_pop  = ack_pop || (recovering && !pending_empty);
 
   always_ff @(posedge clk) begin
     push_slot <= beat.slot;
@@ -279,6 +283,8 @@ module store_ctrl
       pending_tail  <= '0;
       pending_count <= '0;
       pending_full  <= 1'b0;
+      listed_count  <= '0;
+      pending_empty <= 1'b1;
       popped_ack    <= 1'b0;
       popped_lost   <= 1'b0;
     end else begin
@@ -295,6 +301,14 @@ module store_ctrl
       end else if (pending_pop && !pending_push) begin
         pending_count <= pending_count - 10'd1;
         pending_full  <= 1'b0;
+      end
+
+      if (push_valid && !pending_pop) begin
+        listed_count  <= listed_count + 10'd1;
+        pending_empty <= 1'b0;
+      end else if (pending_pop && !push_valid) begin
+        listed_count  <= listed_count - 10'd1;
+        pending_empty <= listed_count == 10'd1;
       end
 
       popped_ack  <= ack_pop;

@@ -247,7 +247,7 @@ module tb_store_ctrl;
   // the core never outnumber the slots in the list. The shortest time from a slot's entry
   // to its acknowledgement shows the margin.
   int early_acks = 0, shortest_ack = 1 << 30;
-  int full_flag_wrong = 0, most_pending = 0;
+  int full_flag_wrong = 0, empty_flag_wrong = 0, most_pending = 0;
   longint core_cycle = 0;
   longint pushed_at[$];
 
@@ -258,6 +258,12 @@ module tb_store_ctrl;
       // the registered full flag against the count of listed slots and the one being pushed
       automatic int listed = int'(10'(dut.pending_tail - dut.pending_head)) + int'(dut.push_valid);
       if (dut.pending_full !== (listed == 512) || listed > 512) full_flag_wrong++;
+      if (dut.pending_empty !== (dut.pending_head == dut.pending_tail)) begin
+        empty_flag_wrong++;
+        if (empty_flag_wrong < 5)
+          $display("FAIL %0t pending empty flag %0b with head %0d and tail %0d", $time,
+                   dut.pending_empty, dut.pending_head, dut.pending_tail);
+      end
       if (listed > most_pending) most_pending = listed;
       if (!dut.recovering && !dut.sram_down
           && int'(dut.ack_fifo.read_level) > int'(10'(dut.pending_tail - dut.pending_head))) begin
@@ -661,6 +667,7 @@ module tb_store_ctrl;
 
     check(claims_wrong == 0, $sformatf("%0d sram cycles with read_claims wrong", claims_wrong));
     check(full_flag_wrong == 0, $sformatf("%0d cycles with the pending full flag wrong", full_flag_wrong));
+    check(empty_flag_wrong == 0, $sformatf("%0d cycles with the pending empty flag wrong", empty_flag_wrong));
     check(early_acks == 0, $sformatf("%0d cycles with an acknowledgement ahead of its slot", early_acks));
     check(shortest_ack > 1 && shortest_ack < 1 << 30,
           $sformatf("shortest time from a slot's entry to its acknowledgement: %0d core cycles", shortest_ack));
