@@ -285,7 +285,7 @@ No. Kind      Launch cells                                                   Cap
 5   skew      store.credit_fifo.*                                            store.credit_fifo.*_gray_meta*                               2     7.5        0.62
 5   memory    store.write_fifo.memory*                                       store.write_fifo.memory_q*                                   165   15         6.36
 5   memory    store.request_fifo.memory*                                     store.request_fifo.memory_q*                                 32    15         3.32
-5   delay     store.*                                                        store.credit_fifo.read_flush_sync.chain*                     1     7.5        2.88
+5   delay     store.*                                                        store.write_fifo.read_flush_sync.chain*                      1     7.5        2.88
 6   skew      store.data_fifo.*                                              store.data_fifo.*_gray_meta*                                 2     7.5        0.61
 6   skew      store.ack_fifo.*                                               store.ack_fifo.*_gray_meta*                                  2     7.5        0.60
 6   delay     *                                                              store.*_fifo.read_flush_sync.chain*                          1     7.5        2.29
