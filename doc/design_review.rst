@@ -204,13 +204,13 @@ Faults and fixes
        raise the EBR count from 140 to about 188 of 208, 90%.
      - medium
      - None: both sizes come from failing cases (S-1, S-2).
-     - Whole design at 4961a87 and 536342c (runs/pnr_536342c.rst): synthesis
-       gives 196 DP16KD of 208 (94.2%), above the 188 of this case, and the
-       design places and routes at that fill on every seed run. Seed 6 of
-       4961a87 meets every clock with no hold violation. On 536342c seeds 5
-       and 1 miss core_clk (65.31 and 67.68 MHz) and seed 5 the SRAM clock
-       (133.10 of 133.33). Fill fits, timing met on one seed of 4961a87 and
-       failed on HEAD's netlist.
+     - Whole design at 4961a87, 536342c and 275cd87 (runs/pnr_536342c.rst,
+       runs/pnr_5733af1.rst): synthesis gives 196 DP16KD of 208 (94.2%),
+       above the 188 of this case, and every seed placed at that fill. Seed 6
+       of 4961a87 meets every clock with no hold violation. On 275cd87 seeds
+       5 and 1 miss core_clk (56.06 and 67.56 MHz) with every other clock
+       met. Fill fits, timing met on one seed of 4961a87 and not on a later
+       netlist.
    * - DR-16
      - The MAC captures RXD and RX_CTL without an input delay. With about 3 ns
        of clock insertion (assumed) and 1.2 ns of PHY hold, hold fails by about

@@ -45,8 +45,8 @@ Runs outside CI:
 | `make seeds` | seeds 5, 1, 6 and 7 side by side, with no allow-fail option |
 | hold figure | `ROUTE_DELAYS=RUN/route_delays.tsv nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json RUN/placed.json --lpf constraints/evb_top.lpf --run tools/route_delays.py`, then `python3 tools/hold_slack.py RUN`: the worst hold slack of each clock from the routed delays |
 | `make crossings` | `tools/crossing_check.py` on the routed design of the committed seed: every path between two clocks traced to a crossing of doc/clocks_resets.rst and held against its bound |
-| `make fullrate` | the full-rate runs in Verilator (`tb/fullrate`), 16 links at line rate: the 14 cases of tests/cases/fullrate side by side (DR-1 and DR-9 at MTU 1500 and 576, the credit pauses, a store wrap, the line-rate outage and dead links), about 1.5 hours |
-| `make coverage` | line coverage of rtl/ in Verilator (`--coverage-line`, with toggle counts beside it) by the 19 top-level tests and the 14 unit testbenches that run in Verilator, merged with verilator_coverage and checked by `tools/coverage_check.py`, which fails below 90%, on missing or unreadable data and on an RTL file without coverage points (`tools/test_coverage_check.sh` shows each failure), about 30 to 45 minutes on two cores |
+| `make fullrate` | the full-rate runs in Verilator (`tb/fullrate`), 16 links at line rate: the 17 cases of tests/cases/fullrate side by side (DR-1 and DR-9 at MTU 1500 and 576, the clustered table with resends, the credit pauses, a store wrap, the line-rate outage and dead links), about an hour, the 60 ms store wrap being the longest |
+| `make coverage` | line coverage of rtl/ in Verilator (`--coverage-line`, with toggle counts beside it) by the 20 top-level tests and the 27 unit testbench runs in Verilator, merged with verilator_coverage and checked by `tools/coverage_check.py`, which fails below 90%, on missing or unreadable data and on an RTL file without coverage points (`tools/test_coverage_check.sh` shows each failure), about 30 to 45 minutes on two cores |
 | `make fourstate` | the smoke test in Icarus, failing on any unknown control output from eight cycles after each domain's reset (`tb/top/run.sh --icarus smoke`, about 5 minutes), then `tb/top/run_unknown_output.sh`, which forces three pins unknown in turn and must see each caught (about 7 minutes) |
 | `make icarus` | first_cycle, sram_reset, resets and epoch in Icarus, three at a time, about 30 minutes (runs/icarus_ac9dd21.rst) |
 | `make gatesim` | the smoke test on the synthesized netlist in Verilator, with Yosys's ECP5 cell models, then on a copy with one LUT inverted, which must fail (`tb/top/README.md`), about 1 hour 45 minutes on two cores |
@@ -59,53 +59,54 @@ Runs outside CI:
 |---|---|---|
 | specification, interface, clocks and resets, I/O budget, floorplan, review table | written for the design as built; the review table names a test and its result for every row | doc/ |
 | pin plan and pin file | every port pinned and checked; nextpnr accepts every I/O cell, PLL input route and edge clock | runs/io_check.rst, `make pins` at 72d48f8 |
-| protocol models | both models complete every configuration, the index pipeline model as built; every planted protocol and pipeline bug found | runs/model.rst, `make model` at 8c99435 |
+| protocol models | both models complete every configuration, the index pipeline model as built; every planted protocol and pipeline bug found (8c99435, the models unchanged since) | runs/model.rst; `make model` in the release run of 275cd87 (runs/release_275cd87.rst) |
 | RTL | every unit of the requirements, connected at the top level: link receivers, merger, segmenter with deferral, packet index, store controller and SRAM sequencer, store-read framer, resend and credit unit with control intake and notice builder, port scheduler with the service path, six MACs, host registers, clocks and resets | rtl/ |
-| unit testbenches | 16 of 16 pass; the six units with reset copies run with and without them, the framer's fetch limit has its own checks, the resend and credit unit adds the sent FIFO sweep and ten directed tests of requests that meet (each seen failing on a planted wrong outcome, `tb/unit/resend_credit/run_meets_faults.sh`, outside CI), and the RGMII receive window is checked at both corners with the old delay failing | `make unit`, CI check at a5d8343 |
-| top-level testbench | 20 tests and the model check pass: smoke, drift, errors, largest, wrap, resets, mtu576, resend, release, credit, deferral, status, sram_reset, outage, dr4, epoch, disable, egress, first_cycle, backlog (16,756 checks), with the five invariants, the deferred throttle level, the egress drain's route writes, SRAM commands to a pin group in reset, the RGMII receive window and the four-state output check on every run; smoke also from random start values on three seeds | `make top`, `make randinit`, CI check at a5d8343 |
-| planted faults | 8 of 8 active faults caught, 1 equivalent listed | `make mutants`, CI check at a5d8343 |
-| whole-design synthesis | 47,308 LUT4 and 4,506 CCU2C (56,320 LUT4 with carries, 67.3%), 769 16x4 distributed RAMs, 46,145 FF, 196 DP16KD (94%), 4 PLL; 59,396 LUTs by unit against the requirement's 54,700 (`tools/unit_utilization.py`, runs/pnr_536342c.rst) | `make synth` of 536342c, the RTL of HEAD |
-| CI | `bash .ci/run` on a clean clone passed, 9 of 9 stages, in 640 s (11 min) beside two routing runs; at a5d8343 in 851 s and at 4961a87 in 1,770 s on a busier machine | clone of 5aa63a9 |
-| units out of context | every unit meets a third above its clocks; the resend and credit unit 113.5 and 109.6 MHz on seeds 1 and 2 (100 asked) | `flow/ooc.sh` at c75290d for the resend and credit unit, the other units at 50f4b7a, `make ooc` at 8d0bf65 (runs/ooc_units.rst) |
-| full-rate runs | DR-1 met: clustered table, no resends, 3.72 Gb/s of fresh data at MTU 1500 and 576, every event delivered, no throttle. Spread table at MTU 1500: full load and 1.27 Gb/s of resends, every event delivered. The 10 ms credit pauses and the clustered table with resends complete every event under the deferred-backlog throttle and return to full rate. Line-rate outage (DR-10) and dead links (DR-11), silent or not, pass with every resend within 60 us. Store wrap at full rate passes. Clustered table with resends: store-port limited (DR-20) | runs/fullrate_271fbe5.rst (the deferred-backlog throttle: pauses, clustered table with resends, DR-9 at 576, every other case), runs/fullrate_2cb8a8e.rst (DR-1, DR-9 at 1500, DR-10, DR-11), runs/fullrate_3361a7a.rst (pauses, 576, store wrap, and three cases at f69732b), runs/fullrate_15c54e7.rst, runs/fullrate_73f0823.rst |
-| full-device timing | 4961a87 seed 6 meets every clock with no hold violation, the first complete run to do so; HEAD's netlist (536342c) fails core_clk on seeds 5 and 1 (65.31, 67.68 MHz) and the SRAM clock on seed 5 (133.10 of 133.33); the routed crossing check passes | `make seeds` of 4961a87 and 536342c (runs/pnr_536342c.rst), `make crossings` on seed 5 of 536342c |
-| line coverage | 97.5% of the RTL's lines (5,097 of 5,230) by the top-level and unit testbenches, 95.0% by the top-level tests alone; 90% needed | `make coverage` at c3fb809 (runs/coverage_c3fb809.rst) |
-| four-state run | Icarus smoke with every output checked for X and Z from 8 cycles after its domain's reset: 0 unknown, and each of three forced pins caught; first_cycle, sram_reset, resets and epoch pass in Icarus as in Verilator, with no unknown output | `make fourstate` at ac9dd21, `make icarus` at ac9dd21 (runs/icarus_ac9dd21.rst); first run at f57d50f (runs/fourstate_f57d50f.rst) |
-| gate-level smoke | smoke passes on the synthesized netlist (363 checks), three checks not run there for want of signal names; one inverted LUT fails it | `make gatesim` pieces at 2623e00 (runs/gatesim_2623e00.rst) |
+| unit testbenches | 16 of 16 pass; the six units with reset copies run with and without them, the framer's fetch limit has its own checks, the resend and credit unit adds the sent FIFO sweep and ten directed tests of requests that meet (each seen failing on a planted wrong outcome, `tb/unit/resend_credit/run_meets_faults.sh`, outside CI), the port scheduler checks its central drain and full copies and the registered claim every cycle, the store checks its pending list's full flag every cycle (and its empty flag from 5733af1, where the store unit test passes), and the RGMII receive window is checked at both corners with the old delay failing | `make unit` in the release run of 275cd87 |
+| top-level testbench | 20 tests and the model check pass: smoke, drift, errors, largest, wrap, resets, mtu576, resend, release, credit, deferral, status, sram_reset, outage, dr4, epoch, disable, egress, first_cycle, backlog (16,756 checks), with the five invariants, the deferred throttle level, the egress drain's route writes, SRAM commands to a pin group in reset, the RGMII receive window and the four-state output check on every run; smoke also from random start values on three seeds | `make top`, `make randinit` in the release run of 275cd87 |
+| planted faults | 8 of 8 active faults caught, 1 equivalent listed | `make mutants` in the release run of 275cd87 |
+| whole-design synthesis | 48,868 LUT4 and 4,509 CCU2C (57,886 LUT4 with carries, 69.2%), 769 16x4 distributed RAMs, 47,599 FF, 196 DP16KD (94%), 4 PLL; 60,962 LUTs by unit against the requirement's 54,700 (`tools/unit_utilization.py`) | `make synth` in the release run of 275cd87 |
+| CI | `bash .ci/run` on a clean clone passed, 9 of 9 stages, in 1,116 s (19 min) at low priority beside seven routing runs; in the release run of 275cd87 `make test` passed in 844 s | clone of d13f0c5; every later commit changes only docs, records and the README |
+| units out of context | every unit meets a third above its clocks: merger 117.7, segmenter 112.2, index 106.3, framer 111.5, resend and credit 111.4, scheduler 144.7, host 131.0 MHz (100 asked), MAC 138.7, 210.3 and 201.0 (100, 166, 166), link logic 151.0 and 141.2 (100), store 136.1 and 201.9 (100, 177) | `make ooc` in the release run of 275cd87 (runs/release_275cd87.rst) |
+| full-rate runs | 14 of 17 cases pass. DR-1 met: clustered table, no resends, 3.81 Gb/s of fresh data at MTU 1500 and 576, no throttle. DR-9 met at MTU 1500 with even event sizes: full load and 1.52 Gb/s of resends, worst resend 61.8 us, no throttle; at MTU 576 the fullest port's room of 0.91 Gb/s passes, and 1.5 Gb/s cannot fit on six ports. The pauses, the clustered table with resends, the line-rate outage (DR-10) and dead links (DR-11) complete every event under the throttle. Fail: dr9_mtu1500 (random sizes, 1.47 Gb/s and 1.24 ms of throttle), dr9_mtu576 (1.38 Gb/s) and store_wrap (no wrap in 44 ms, lengthened to 60 ms since) | `make fullrate` in the release run of 275cd87 (runs/release_275cd87.rst); causes in runs/fullrate_resend_8f9f37d.rst |
+| full-device timing | not met. 275cd87 fails core_clk on seeds 5 and 1 (56.06, 67.56 MHz), both on the store's pending-list pop, with every other clock met and no hold violation; HEAD's netlist (5733af1), which registers that pop's empty flag, had not finished routing on any seed when this was written (placer estimates of core_clk 56.7 to 59.6 MHz against 43.5 and 48.1 for 275cd87); 4961a87 seed 6 is still the only complete run that meets every clock | `make seeds` of 275cd87 in the release run and of 5733af1 (runs/pnr_5733af1.rst) |
+| line coverage | 97.6% of the RTL's lines (5,354 of 5,484) by the top-level and unit testbenches, 95.1% by the top-level tests alone; 90% needed | `make coverage` in the release run of 275cd87 |
+| four-state run | Icarus smoke with every output checked for X and Z from 8 cycles after its domain's reset: 0 unknown, and each of three forced pins caught; first_cycle, sram_reset, resets and epoch pass in Icarus as in Verilator | `make fourstate` and `make icarus` in the release run of 275cd87; the Icarus-only failures traced in runs/icarus_ac9dd21.rst |
+| gate-level smoke | smoke passes on the synthesized netlist (364 checks), seven checks not run there for want of signal names or four states; one inverted LUT fails it (9 failures) | `make gatesim` in the release run of 275cd87 |
 
 Full-device placement and routing of the complete design (nextpnr-ecp5 0.11.1, `make seeds` from a
 clean clone, HeAP placer, router1, the floorplan of flow/floorplan.txt, no allow-fail option;
-runs/pnr_536342c.rst), in MHz, F for a failed clock:
+runs/pnr_5733af1.rst and runs/pnr_536342c.rst), in MHz, F for a failed clock:
 
-| clock | 536342c seed 5 (committed) | 536342c seed 1 | 4961a87 seed 6 | 4961a87 seed 1 | target |
+| clock | 275cd87 seed 5 (committed) | 275cd87 seed 1 | 536342c seed 5 | 4961a87 seed 6 | target |
 |---|---|---|---|---|---|
-| core_clk | 65.31 F | 67.68 F | 75.67 | 73.68 F | 75.00 |
-| sram (capture clock) | 133.10 F | 146.80 | 155.30 | 135.76 | 133.33 |
-| tx_clk | 149.39 | 157.16 | 148.32 | 152.86 | 125.00 |
-| rgmii_rxc[0..5], worst | 140.86 | 140.39 | 137.99 | 142.09 | 125.00 |
-| link_sclk[0], [1] | 98.76, 75.28 | 94.63, 95.53 | 100.98, 86.33 | 99.51, 97.24 | 75.01 |
+| core_clk | 56.06 F | 67.56 F | 65.31 F | 75.67 | 75.00 |
+| sram (capture clock) | 146.28 | 153.30 | 133.10 F | 155.30 | 133.33 |
+| tx_clk | 151.65 | 159.97 | 149.39 | 148.32 | 125.00 |
+| rgmii_rxc[0..5], worst | 151.15 | 141.64 | 140.86 | 137.99 | 125.00 |
+| link_sclk[0], [1] | 98.29, 100.30 | 92.74, 93.34 | 98.76, 75.28 | 100.98, 86.33 | 75.01 |
 
-536342c is the RTL of HEAD. Hold: no violation in any of the four logs; the worst hold slack on
-seed 5 of 536342c is 0.371 ns (core_clk, `tools/hold_slack.py`), with 124 I/O logic inputs left
-out for want of a hold time in the timing database. Utilization after packing: 64,397
-TRELLIS_COMB (77.0%), 45,895 TRELLIS_FF, 196 DP16KD (94.2%). Routing took 72 to 94 minutes.
-Seed 7 of 536342c failed core_clk at 67.24 MHz with every other clock and hold met, seed 6 was
-still routing when the record was written, and seeds 5 and 7 of 4961a87 were stopped. The routed crossing check passes on seed 5 of 536342c (3,517 paths).
+275cd87 is the release run's commit. HEAD's RTL is 5733af1, whose four seeds were still routing after 80 minutes when this was written. Hold: no
+violation in either routed log of 275cd87; the worst hold slack on seed 5 is 0.236 ns (link_sclk[0],
+`tools/hold_slack.py`), with 124 I/O logic inputs left out for want of a hold time in the timing
+database. Utilization after packing: 65,967 TRELLIS_COMB (78.9%), 47,349 TRELLIS_FF, 196 DP16KD
+(94.2%). Routing took 56 minutes on seed 5 and 2 hours 41 minutes on seed 1. Seeds 6 and 7 were
+stopped after 2 hours 55 and 2 hours 23 minutes of routing with 6,717 and 41,505 arcs overused. The routed crossing check passes
+on seeds 5 and 1 of 275cd87 (3,517 paths) with the renamed store item of 10e43e6.
 
 ## Known issues
 
-1. Timing is not met on HEAD's netlist (536342c, runs/pnr_536342c.rst). Seed 5, the committed
-   seed, fails core_clk at 65.31 MHz on the scheduler's service loop, from port 5's report_valid
-   through port 5's MAC frame count and the port's load to the service choice and the framer's
-   pick into scheduler.claimed, 13.40 ns of it wire across the die three times, and misses the SRAM clock
-   (133.10 of 133.33) on the fan-out of the write FIFO's pop to its 144-bit output register
-   along the top edge. Seed 1 fails core_clk at 67.68 MHz on the store's pending-full compare
-   into the pending RAM's write address. The same netlist without the cursor fix (4961a87) meets
-   every clock on seed 6 (core_clk 75.67) and fails core_clk on seed 1 (73.68, the service loop
-   again). The fixes not yet made: register the MAC's frame count and the port's load before the
-   service choice, register the store's pending-full flag, and give each part of the write
-   FIFO's output register its own copy of the pop. Seed 7 of 536342c fails core_clk at 67.24 MHz;
-   seed 6 was not finished.
+1. Timing is not met. On 275cd87 the scheduler's service loop, the store's pending-full compare and
+   the write FIFO's pop are gone from the reports, the SRAM clock meets with room (146.28 and
+   153.30 MHz) and link_sclk[1] reaches 100.30 MHz on seed 5. core_clk fails on seeds 5 and 1
+   (56.06 and 67.56 MHz) on a path the pending-list change had made: the list's empty compare in
+   front of the acknowledgement pop, which crossed the die three times to the pending count
+   (15.51 ns of wire on seed 5). 5733af1 registers that empty flag, so the pop is one LUT of
+   registers, but none of its four seeds had finished routing when this was written, so HEAD's netlist has no
+   routed result. This is the third round of path fixes on core_clk (runs/pnr_0b6c57c.rst,
+   runs/pnr_536342c.rst, runs/pnr_5733af1.rst); each removed the paths it named and the next
+   worst path was another long wire between units spread across the die. The best complete
+   figure on a netlist of the last two rounds is 67.68 MHz (536342c seed 1); 4961a87 seed 6 met
+   75.67 MHz. Router1 took up to 2 hours 41 minutes a seed on this load.
 2. The floorplan keeps only the MACs' RGMII sides in regions. SRAM, link and core-unit regions made
    the runs worse or did not finish (doc/floorplan.rst). The flip-flops' 756 control sets need at
    least 6,136 of the 10,455 logic tiles, finished placements use 98% of them, and with 196 of 208
@@ -117,33 +118,41 @@ still routing when the record was written, and seeds 5 and 7 of 4961a87 were sto
    did not finish its final legalisation in 90 minutes.
 3. With 11 consecutive destinations on each port and resends, the store port and the ports are the
    limit (DR-20): writes, deferred reads and 1.5 Gb/s of resends need about 9.0 Gb/s against 8.53
-   raw. The deferred-backlog level (THROTTLE_DEFERRED, 48 events at reset) now holds the trigger,
-   and mtu1500 and mtu576 deliver 3.07 and 2.40 of 3.81 Gb/s offered, with the trigger held for
-   1.59 and 3.85 ms of the run, and every event is complete within 0.7 ms of the trigger stopping
-   (runs/fullrate_271fbe5.rst). Before that level they delivered 3.48 and 2.83 Gb/s and left 8
-   and 170 events incomplete. How much of the loss is the hold's tail, with ports idle while the
-   last cursors catch up, was not measured. The direct queues cannot grow, because 196 of 208 block
-   RAMs are in use.
-4. The spread table at MTU 1500 carries full load with 1.27 Gb/s of resends where the bench asks
-   1.5 (dr9_mtu1500), and its deferred backlog grows by about 3 events a millisecond, so a run
-   longer than about 13 ms would reach the throttle level (not run). dr9_mtu576 now completes every
-   event (it left 25 incomplete before the deferred level, 271fbe5). The cause of the resend rate
-   is not yet traced.
+   raw. The deferred-backlog level (THROTTLE_DEFERRED, 48 events at reset) holds the trigger, and
+   every event is complete at the end. With the bench's resend ask at a set rate (cee63d9), mtu1500
+   and mtu576 deliver 2.65 and 1.85 Gb/s of fresh data with 1.32 and 1.09 Gb/s of resends, the
+   trigger held for 2.80 and 4.81 ms of the 10 ms (release run of 275cd87). At 271fbe5, with the
+   old and smaller ask, they delivered 3.07 and 2.40 Gb/s. How much of the loss is the hold's
+   tail, with ports idle while the last cursors catch up, was not measured. The direct queues
+   cannot grow, because 196 of 208 block RAMs are in use.
+4. DR-9 is met at MTU 1500 only with even event sizes. dr9_mtu1500_even carries the full fresh
+   load with 1.52 Gb/s of resends, no throttle and a worst resend of 61.8 us. With the random sizes
+   of seed 1 (dr9_mtu1500) ports 1 and 3 run at 97.9% and 96.5% of their line, the deferred
+   backlog reaches its level, the trigger is held for 1.24 ms and 1.47 Gb/s of resends are
+   delivered, which fails the case. At MTU 576, 1.5 Gb/s of resend payload needs 6.33 Gb/s of wire
+   on six 1 Gb/s ports, so dr9_mtu576 cannot pass (1.38 Gb/s, 2.27 ms of throttle, every event
+   complete). dr9_mtu576_room, at the fullest port's room of 0.91 Gb/s, passes with no throttle.
+   The 1.27 Gb/s of earlier runs was the bench's ask, and the 25 incomplete events at MTU 576 came
+   from the deferred cursor's turned-back picks, which the cursor's skip flag removes
+   (runs/fullrate_resend_8f9f37d.rst; release run of 275cd87). A resend that waits behind its
+   destination's previous range has no bound in the design; the worst seen was 100.81 us with a
+   withdrawn framer change.
 5. The 10 ms credit pauses (pause, pause_room8) complete every event at the reset levels and return
-   to full rate after the pause, 3.37 Gb/s between holds (271fbe5). A credit pause of every
-   destination now stops the trigger about 1 ms into the pause, instead of the store absorbing
-   it, and the dead-link cases (DR-11) throttle for 0.46 ms, skipping 46 event slots, with their
-   worst resend latency up from 59.5 to 75.7 us (not traced). The level of 48 is 9 events above
-   the deepest backlog of DR-1 at MTU 576.
+   to 3.2 to 3.5 Gb/s between holds after the pause. A credit pause of every destination stops the
+   trigger about 1.5 ms into the pause, instead of the store absorbing it, and with the resend ask
+   the throttle rises every 2 to 3 ms after it (12.2 and 12.8 ms of throttle in 22 ms). The
+   dead-link cases (DR-11) throttle for 0.71 and 1.20 ms, with a worst resend of 68.4 us (release
+   run of 275cd87). The level of 48 is 9 events above the deepest backlog of DR-1 at MTU 576.
 6. Unit estimates exceeded (the requirement's figures are estimates, not cut to; synthesis in the
-   CI check of 5ed7a45, `tools/unit_utilization.py`, counting a 16x4 distributed RAM as four LUTs):
-   the resend and credit unit 12,787 LUTs and 13 EBRs against 4,500 and 10, the two segmenters
-   6,472 against 5,600, the scheduler 2,690 against 2,500 and 24 EBRs against 8, the index 22 EBRs
-   against 20, and the link receivers 64 EBRs against 32. The whole design is 59,247 against
-   54,700 LUTs and 196 against 140 EBRs. The resend and credit unit was 15,736 LUTs before its first rework
-   (9c0af05) and 13,635 before its second (f69732b, 60,025 for the whole design). Its next
-   candidates are the destinations' turns at the cursor (824 LUTs), the three searches of the
-   framer records (392) and the queue flag vectors (about 540), see runs/ooc_units.rst.
+   release run of 275cd87, `tools/unit_utilization.py`, counting a 16x4 distributed RAM as four
+   LUTs): the resend and credit unit 13,887 LUTs and 13 EBRs against 4,500 and 10, the two
+   segmenters 6,468 against 5,600, the scheduler 3,428 against 2,500 and 24 EBRs against 8, the
+   index 22 EBRs against 20, and the link receivers 64 EBRs against 32. The whole design is 60,962
+   against 54,700 LUTs and 196 against 140 EBRs. The scheduler grew by about 850 LUTs with its
+   per-port service buffers and central flag copies, which take its paths off the long wires. The
+   resend and credit unit was 15,736 LUTs before its first rework (9c0af05). Its next candidates
+   are the destinations' turns at the cursor (824 LUTs), the three searches of the framer records
+   (392) and the queue flag vectors (about 540), see runs/ooc_units.rst.
 7. The credit engine's sent FIFO bound (13 of 16) is a written derivation in credit_engine.sv with
    no formal proof, and it cannot be reached. A unit bench of the real port scheduler and credit
    engine, swept over 540 port-reset trials with direct frames also forced into ports in reset,
@@ -176,9 +185,8 @@ still routing when the record was written, and seeds 5 and 7 of 4961a87 were sto
 14. The top-level tests are shortened versions of the review's cases (a few hundred microseconds);
     the protocol scenarios are replayed step by step only in the resend and credit unit
     testbench, and at the top level as shapes. The full-rate cases run one seed each. Their last
-    run was at 271fbe5 (runs/fullrate_271fbe5.rst), before the SRAM pin-group reset, the port and
-    host path registers, the 66-step receive delay and the cursor fix, and none was repeated on
-    HEAD.
+    run was the release run of 275cd87, before the store's registered empty flag (5733af1), and
+    store_wrap at 60 ms was run on the build of 275cd87.
 15. The status notice walk holds the deferred cursor while it runs, and its chain links carry 4 ESN
     check bits, so a broken link after 65,536 events jumps the walk to the newest event.
 16. The protocol models cover two index entries; three entries, reordering and duplication in the
@@ -191,9 +199,14 @@ still routing when the record was written, and seeds 5 and 7 of 4961a87 were sto
 19. QSPI pin timing at 12.5 MHz is budgeted, not simulated.
 20. The testbench's `+sram_read_late` option makes the design capture the wrong word; no test uses
     it.
-21. Release items not met: every clock on the committed seed and one of three others (above), and
-    the bitstream, which waits for it. The gate-level smoke run (2623e00) and the coverage run
-    (c3fb809) were made on older RTL and were not repeated on HEAD.
+21. Release 1.0 is not made. The release run of 275cd87 (runs/release_275cd87.rst) ran every item
+    from a clean clone: test, model, ooc, coverage, fourstate, icarus and gatesim pass; the
+    seeds fail core_clk; the crossing check failed on a store synchronizer that synthesis had
+    renamed (it passes with the item renamed, 10e43e6); the bitstream was refused because the
+    committed seed fails timing; and fullrate fails dr9_mtu1500, dr9_mtu576 and store_wrap (the
+    last lengthened since and passing). HEAD (5733af1 RTL) differs from 275cd87 in the store's
+    empty flag, and the release items were not repeated on it beyond CI and the store and top
+    tests.
 22. Planted fault 3 (rx clock monitor divider stepping by two) is equivalent at every legal input
     and stays listed. Planted faults 2 and 4 (link parser) are caught by the link receiver test
     not finishing within 600 s (it takes 74 s unmutated), not by a failing check.
@@ -208,7 +221,9 @@ still routing when the record was written, and seeds 5 and 7 of 4961a87 were sto
     range issued after its release or its destination's disable, the ends of the status walk,
     eye-search failures, malformed RGMII preambles and a transmit reset on a frame's last beat.
     dec8b10b.sv shows 56.4% because Verilator 5.046 does not count case items that return; the 61
-    such lines are counted as missed (runs/coverage_c3fb809.rst).
+    such lines are counted as missed (runs/coverage_c3fb809.rst). The release run of 275cd87
+    leaves 130 of 5,484 lines uncovered, 41 of them in dec8b10b.sv; the rest were not sorted into
+    reachable and unreachable again.
 26. The gate-level smoke run does not check store or MAC transfers during a domain reset, egress
     drain route collisions or unknown outputs, because the netlist keeps none of those signals or
     the build is two-state; sram_reset and first_cycle cannot run at gate level for the same
@@ -231,7 +246,9 @@ still routing when the record was written, and seeds 5 and 7 of 4961a87 were sto
     synchronizers, because nextpnr gives no arrival for a PLL's LOCK output. Fourteen flush-level
     synchronizers of the crossing FIFOs have a LUT in front (an OR of two same-side resets), where
     a glitch can at worst hold the write side for a cycle. The check's counts follow synthesis
-    names, so a re-synthesis that merges or renames synchronizers needs the table edited.
+    names, so a re-synthesis that merges or renames synchronizers needs the table edited: at
+    275cd87 the store's merged core-side flush synchronizer took the write FIFO's name instead of
+    the credit FIFO's, and the check failed until its item was renamed.
 31. The SRAM read capture (40 DELAYG steps on sram_clk) has 1.23 ns of setup at the slow corner and
     0.56 ns of hold at the fast one by the I/O budget, not centred (about 53 steps would give 0.8
     ns each side), and no testbench check could fail on a setup or hold fault at those registers
@@ -242,3 +259,17 @@ still routing when the record was written, and seeds 5 and 7 of 4961a87 were sto
     not yet called by flow/pnr.sh. Its walk skips paths between related clocks and between the
     two edges of one clock, and 1,490 pins reached from several launch clocks are not compared
     with nextpnr's own arrivals.
+33. The port scheduler's specification testbench (`tb/unit/port_scheduler/run_spec.sh`) passes on
+    seed 1, the one CI runs, but fails on 20 of seeds 1 to 60 at 3b9b3b4 (23 at 72c85f1, before
+    the service buffers). On seed 10 the bench decides a reset drop when beat 0 is offered where
+    the design decides at the head of its two-entry input, and on seed 2 it reads a stream held
+    behind a slow port 5 as a port in reset not taken. The other seeds were not traced.
+34. The store lists a slot in its pending list a cycle after the packet's last beat. That an
+    acknowledgement never comes before its slot is listed is asserted only in the store unit
+    testbench, where the shortest margin seen is 20 core cycles; the top-level tests do not check
+    it.
+35. Out of context the link parser is never the worst sclk path, so its own reset copy (727bab2)
+    shows only in the routed runs: on seed 5 of 275cd87 link_sclk[1] reaches 100.30 MHz (75.28 on
+    seed 5 of 536342c), with its worst path from the 8b10b decoder into the aligned flag's
+    synchronizer instead of the parser's reset. In the resend and credit unit the notice word selector is now the notice builder's worst path (7.25
+    to 7.56 ns out of context, 8.79 ns inside the unit on one seed).
