@@ -116,6 +116,8 @@ on seeds 5 and 1 of 275cd87 (3,517 paths) with the renamed store item of 10e43e6
    without it (runs/legalise_0b6c57c.rst). Without the limit an unplaceable cell that
    flow/floorplan.py cannot foresee stops only after 900 s of silence, and static seed 2 of 8423e85
    did not finish its final legalisation in 90 minutes.
+   At 275cd87 and 5733af1, with 78.9% of the COMB sites in use, all eight seeds placed without
+   the limit, in 14 to 19 minutes (runs/pnr_5733af1.rst).
 3. With 11 consecutive destinations on each port and resends, the store port and the ports are the
    limit (DR-20): writes, deferred reads and 1.5 Gb/s of resends need about 9.0 Gb/s against 8.53
    raw. The deferred-backlog level (THROTTLE_DEFERRED, 48 events at reset) holds the trigger, and
