@@ -33,34 +33,46 @@ ASYNC_DRIVERS = {"TRELLIS_IO", "EHXPLLL", "DCCA", "ECLKSYNCB", "CLKDIVF", "TRELL
 
 
 class Timing:
-    """Minimum delays and maximum hold times of the speed grade, in ns."""
+    """Delays, setup and hold times of the speed grade, in ns: the fast corner's minimum delays, or
+    with slow the slow corner's maximum ones."""
 
-    def __init__(self, path):
+    def __init__(self, path, slow=False):
         try:
             cells = json.load(open(path))
         except (OSError, ValueError) as error:
             raise Unreadable(f"cannot read the timing database {path}: {error}")
         self.source = path
+        self.pick = max if slow else min
+        corner = 2 if slow else 0
         self.paths = collections.defaultdict(dict)
+        self.setups = collections.defaultdict(dict)
         self.holds = collections.defaultdict(dict)
         for cell, entries in cells.items():
             for entry in entries:
                 if entry["type"] == "IOPath" and isinstance(entry["from_pin"], str):
-                    delay = min(entry["rising"][0], entry["falling"][0]) / 1000.0
+                    delay = self.pick(entry["rising"][corner], entry["falling"][corner]) / 1000.0
                     key = (entry["from_pin"], entry["to_pin"])
-                    self.paths[cell][key] = min(delay, self.paths[cell].get(key, delay))
+                    self.paths[cell][key] = self.pick(delay, self.paths[cell].get(key, delay))
                 elif entry["type"] == "SetupHold" and isinstance(entry["pin"], str):
+                    pin = entry["pin"]
                     hold = entry["hold"][2] / 1000.0
-                    self.holds[cell][entry["pin"]] = max(hold, self.holds[cell].get(entry["pin"], hold))
+                    self.holds[cell][pin] = max(hold, self.holds[cell].get(pin, hold))
+                    setup = entry["setup"][2] / 1000.0
+                    self.setups[cell][pin] = max(setup, self.setups[cell].get(pin, setup))
 
     def path(self, cells, sources, sinks):
-        """Smallest delay over the cell variants and pin pairs given; None when the database has none."""
+        """Delay over the cell variants and pin pairs given, the smallest or with slow the largest;
+        None when the database has none."""
         found = [delay for cell in cells for (source, sink), delay in self.paths.get(cell, {}).items()
                  if source in sources and sink in sinks]
-        return min(found) if found else None
+        return self.pick(found) if found else None
 
     def hold(self, cells, pins):
         found = [hold for cell in cells for pin, hold in self.holds.get(cell, {}).items() if pin in pins]
+        return max(found) if found else None
+
+    def setup(self, cells, pins):
+        found = [setup for cell in cells for pin, setup in self.setups.get(cell, {}).items() if pin in pins]
         return max(found) if found else None
 
 
@@ -201,26 +213,30 @@ class Model:
                 memo[bit] = found
         return memo
 
-    def hold(self, cell_name, port):
+    def constraint(self, cell_name, port, lookup):
+        """The database figure that lookup (Timing.hold or Timing.setup) gives for a register input."""
         cell = self.design.cells[cell_name]
         kind = cell["type"]
         parameters = cell.get("parameters", {})
         if kind == "TRELLIS_FF":
             pins = {"DI": {"DI0", "DI1"}, "M": {"M0", "M1"}, "CE": {"CE"}, "LSR": {"LSR"}}.get(port)
-            return self.timing.hold(["SLOGICB"], pins or set())
+            return lookup(["SLOGICB"], pins or set())
         if kind == "TRELLIS_COMB":
             pins = {"WD": {"WD0", "WD1"}, "WRE": {"WRE"}}.get(port, {port})
-            return self.timing.hold(["SDPRAME"], pins)
+            return lookup(["SDPRAME"], pins)
         if kind == "DP16KD":
             # both sides' figure for the pin, since the 36-bit modes move ports across sides
             stem = port.rstrip("0123456789")
             function = stem[:-1] if stem[-1] in "AB" else stem
             suffix = port[len(stem):]
             pins = {function + side + suffix for side in "AB"}
-            return self.timing.hold(dp16kd_cells(parameters), pins)
+            return lookup(dp16kd_cells(parameters), pins)
         if kind in ("IOLOGIC", "SIOLOGIC"):
-            return self.timing.hold(IOLOGIC_MODES.get(parameters.get("MODE"), []), {port})
+            return lookup(IOLOGIC_MODES.get(parameters.get("MODE"), []), {port})
         return None
+
+    def hold(self, cell_name, port):
+        return self.constraint(cell_name, port, self.timing.hold)
 
 
 def read_routes(path):
@@ -239,6 +255,17 @@ def read_routes(path):
         except ValueError:
             raise Unreadable(f"{path}:{number}: unreadable line {line[:120]!r}")
     return routes
+
+
+def check_routes(design, routes):
+    """The route delays must come from this routed design."""
+    for (cell, port), ((driver, driver_port), _) in routes.items():
+        if cell not in design.cells or driver not in design.cells:
+            continue
+        bits = design.bits(cell, port)
+        if bits and design.driver.get(bits[0]) != (driver, driver_port):
+            raise Unreadable(f"the route delays give {driver}.{driver_port} as the driver of {cell}.{port}, "
+                             f"the placed design {design.driver.get(bits[0])}")
 
 
 def main():
@@ -288,15 +315,7 @@ def check(design, timing, routes, report, section):
     model = Model(design, timing, routes)
     problems, failures = [], []
 
-    # route delays must come from this routed design
-    for (cell, port), ((driver, driver_port), _) in routes.items():
-        if cell not in design.cells or driver not in design.cells:
-            continue
-        bits = design.bits(cell, port)
-        if bits and design.driver.get(bits[0]) != (driver, driver_port):
-            raise Unreadable(f"the route delays give {driver}.{driver_port} as the driver of {cell}.{port}, "
-                             f"the placed design {design.driver.get(bits[0])}")
-
+    check_routes(design, routes)
     endpoints = [(cell, port, bit, capture) for cell, port, bit, capture, _ in design.endpoints()
                  if capture != "async control"]
     memo = model.arrivals([bit for _, _, bit, _ in endpoints])
