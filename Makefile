@@ -28,12 +28,13 @@ pins:
 	bash tools/test_check_pins.sh
 
 # the run summary's hold and completeness checks, shown failing on a hold hazard and cut logs,
-# the coverage check on its bad inputs, the crossing check on a made-up routed design, and the
-# floorplan's control-set check and stall stop
+# the coverage check on its bad inputs, the crossing check and the setup path list on made-up
+# routed designs, and the floorplan's control-set check and stall stop
 flowcheck:
 	bash tools/test_pnr_summary.sh
 	bash tools/test_coverage_check.sh
 	bash tools/test_crossing_check.sh
+	bash tools/test_setup_paths.sh
 	bash tools/test_floorplan.sh
 
 unit:

@@ -282,7 +282,8 @@ def check(design, timing, routes, report, lpf, clocks, count):
     print(f"timing database {timing.source}: slow-corner maximum delays and setup times; clock routing "
           "included, no other clock uncertainty")
     print(f"latest arrivals against nextpnr's: {agree} equal within {TOLERANCE * 1000:.0f} ps, {later} later here, "
-          f"{earlier} earlier here by up to {gap:.3f} ns (nextpnr's taken), {uncompared} not comparable "
+          f"{earlier} earlier here" + (f" by up to {gap:.3f} ns (nextpnr's taken)" if earlier else "") +
+          f", {uncompared} not comparable "
           "(several launch clocks)")
 
     summary = []
@@ -353,8 +354,10 @@ def show_worst(design, model, memo, capture, failing, count):
         start, bus, port = key
         head = members[0]
         print()
-        print(f"  {number}. slack {head['slack']:.3f} ns, launch {start} > capture {bus}.{port}: {len(members)} failing "
-              f"endpoints (down to {members[-1]['slack']:.3f} ns), {len(among)} of the {len(shown)} worst")
+        spread = f"{len(members)} failing endpoints down to {members[-1]['slack']:.3f} ns" if len(members) > 1 \
+            else "1 failing endpoint"
+        print(f"  {number}. slack {head['slack']:.3f} ns, launch {start} > capture {bus}.{port}: {spread}, "
+              f"{len(among)} of the {len(shown)} worst")
         if len(among) > 1:
             print("     also " + ", ".join(f"{row['cell']}.{row['port']} {row['slack']:.3f}" for row in among[1:]))
         segments = model.trace(memo, head["bit"], capture, (head["cell"], head["port"]))
