@@ -131,6 +131,63 @@ class SetupModel(Model):
                 memo[bit] = found
         return memo
 
+    def required(self, roots, ends):
+        """Earliest required time at each net in the fanout of roots, per capture domain:
+        bit -> {domain: ns}, from ends, (cell, pin) -> {domain: ns required at the pin}."""
+        sinks = collections.defaultdict(list)
+        for cell_name, cell in self.design.cells.items():
+            for pin, direction in cell.get("port_directions", {}).items():
+                if direction == "input":
+                    for bit in self.design.bits(cell_name, pin):
+                        sinks[bit].append((cell_name, pin))
+        through = {}
+
+        def fanout(cell_name, pin):
+            if (cell_name, pin) not in through:
+                found = []
+                for port, direction in self.design.cells[cell_name].get("port_directions", {}).items():
+                    if direction != "output":
+                        continue
+                    for source, delay in self.inputs(cell_name, port) or []:
+                        if source == pin and delay is not None:
+                            found += [(bit, delay) for bit in self.design.bits(cell_name, port)]
+                through[(cell_name, pin)] = found
+            return through[(cell_name, pin)]
+
+        memo = {}
+        for root in roots:
+            if root in memo:
+                continue
+            stack = [(root, False)]
+            open_bits = set()
+            while stack:
+                bit, expanded = stack.pop()
+                if bit in memo:
+                    continue
+                if not expanded:
+                    if bit in open_bits:
+                        raise Unreadable(f"combinational loop through net {self.design.name.get(bit, bit)}")
+                    open_bits.add(bit)
+                    stack.append((bit, True))
+                    for cell_name, pin in sinks.get(bit, []):
+                        for output_bit, _ in fanout(cell_name, pin):
+                            if output_bit not in memo:
+                                stack.append((output_bit, False))
+                    continue
+                open_bits.discard(bit)
+                found = {}
+                for cell_name, pin in sinks.get(bit, []):
+                    options = [(domain, time) for domain, time in ends.get((cell_name, pin), {}).items()]
+                    for output_bit, delay in fanout(cell_name, pin):
+                        options += [(domain, time - delay) for domain, time in memo[output_bit].items()]
+                    if options:
+                        wire = self.route(cell_name, pin)
+                        for domain, time in options:
+                            if domain not in found or time - wire < found[domain]:
+                                found[domain] = time - wire
+                memo[bit] = found
+        return memo
+
     def trace(self, memo, bit, domain, endpoint):
         """Segments of the latest path into endpoint (cell, port): (type, ns, cell, pin)."""
         segments = [("routing", self.route(*endpoint), *endpoint)]
@@ -207,11 +264,23 @@ def reported_paths(report):
     return found
 
 
+def plural(number, word):
+    return f"{number} {word}" if number == 1 else f"{number} {word}s"
+
+
+def bus(name):
+    """A register's bus: its name without the flip-flop suffix and a trailing bit number."""
+    stem = FF_SUFFIX.sub("", name)
+    bare = re.sub(r"\d+$", "", stem)
+    return bare + "*" if bare != stem and bare[-1:].isalpha() else stem
+
+
 def group_key(design, endpoint):
     cell, port = endpoint["cell"], endpoint["port"]
     if design.cells[cell]["type"] == "DP16KD":
-        return endpoint["start"], cell, port.rstrip("0123456789")
-    return endpoint["start"], FF_SUFFIX.sub("", cell), port
+        stem = port.rstrip("0123456789")
+        return endpoint["start"], cell, stem + "*" if stem != port else port
+    return endpoint["start"], bus(cell), port
 
 
 def check(design, timing, routes, report, lpf, clocks, count):
@@ -236,6 +305,7 @@ def check(design, timing, routes, report, lpf, clocks, count):
     rows = collections.defaultdict(list)
     counted = collections.Counter()
     untimed = collections.Counter()
+    ends = collections.defaultdict(dict)
     agree = earlier = later = uncompared = 0
     gap = 0.0
     for cell, port, bit, capture in endpoints:
@@ -275,6 +345,7 @@ def check(design, timing, routes, report, lpf, clocks, count):
         if period is None:
             raise Unreadable(f"the report gives no period for {capture}")
         slack = period + capture_clock - setup - arrival
+        ends[(cell, port)][capture] = period + capture_clock - setup
         rows[capture].append({"cell": cell, "port": port, "bit": bit, "start": start, "slack": slack,
                               "figure": data + setup, "setup": setup, "capture_clock": capture_clock,
                               "taken": taken})
@@ -285,6 +356,18 @@ def check(design, timing, routes, report, lpf, clocks, count):
           f"{earlier} earlier here" + (f" by up to {gap:.3f} ns (nextpnr's taken)" if earlier else "") +
           f", {uncompared} not comparable "
           "(several launch clocks)")
+
+    # slack of every launch register, from the required times back from the endpoints
+    launches = collections.defaultdict(list)
+    failing_clocks = {capture for capture, entries in rows.items() if any(row["slack"] < 0 for row in entries)}
+    starts = [bit for bit, found in memo.items() for domain, entry in found.items()
+              if domain in failing_clocks and entry[2] is None]
+    required = model.required(starts, ends)
+    for bit in starts:
+        cell_name = design.driver[bit][0]
+        for domain, (time, _, pin, _, _) in memo[bit].items():
+            if domain in failing_clocks and pin is None and domain in required[bit]:
+                launches[domain].append((required[bit][domain] - time, cell_name))
 
     summary = []
     for capture in sorted(rows):
@@ -320,6 +403,12 @@ def check(design, timing, routes, report, lpf, clocks, count):
         print(f"  worst path {worst['figure']:.3f} ns (setup included, clock routing excluded), {compared}")
         if failing:
             failures.append(f"{clock}: {len(failing)} endpoints fail setup, total negative slack {total:.3f} ns")
+            own = min(row["slack"] + row["taken"] for row in entries)
+            worst_launch = min(launches[capture])[0]
+            if abs(own - worst_launch) > TOLERANCE:
+                problems.append(f"{clock}: worst launch register slack {worst_launch:.3f} ns, worst endpoint slack "
+                                f"{own:.3f} ns by the same walk")
+            show_launches(launches[capture], count)
             show_worst(design, model, memo, capture, failing, count)
 
     print()
@@ -334,6 +423,20 @@ def check(design, timing, routes, report, lpf, clocks, count):
     if not rows:
         problems.append("no endpoint with a launch from its own clock")
     return failures, problems
+
+
+def show_launches(launches, count):
+    failing = sorted(entry for entry in launches if entry[0] < 0)
+    groups = collections.defaultdict(list)
+    for slack, cell in failing:
+        groups[bus(cell)].append(slack)
+    order = sorted(groups, key=lambda name: groups[name][0])
+    print(f"  {plural(len(failing), 'launch register')} start a failing path, in {plural(len(groups), 'group')}:")
+    for name in order[:count]:
+        slacks = groups[name]
+        print(f"    {name}: {plural(len(slacks), 'register')}, worst slack {slacks[0]:.3f} ns")
+    if len(order) > count:
+        print(f"    and {len(order) - count} more groups")
 
 
 def show_worst(design, model, memo, capture, failing, count):
@@ -351,12 +454,12 @@ def show_worst(design, model, memo, capture, failing, count):
     for number, key in enumerate(order, 1):
         members = groups[key]
         among = [row for row in shown if group_key(design, row) == key]
-        start, bus, port = key
+        start, capture_bus, port = key
         head = members[0]
         print()
         spread = f"{len(members)} failing endpoints down to {members[-1]['slack']:.3f} ns" if len(members) > 1 \
             else "1 failing endpoint"
-        print(f"  {number}. slack {head['slack']:.3f} ns, launch {start} > capture {bus}.{port}: {spread}, "
+        print(f"  {number}. slack {head['slack']:.3f} ns, launch {start} > capture {capture_bus}.{port}: {spread}, "
               f"{len(among)} of the {len(shown)} worst")
         if len(among) > 1:
             print("     also " + ", ".join(f"{row['cell']}.{row['port']} {row['slack']:.3f}" for row in among[1:]))
