@@ -226,7 +226,7 @@ def read_periods(report, lpf_path):
         lines = open(lpf_path).read().splitlines()
     except OSError as error:
         raise Unreadable(f"cannot read the constraints {lpf_path}: {error}")
-    problems = []
+    problems, compared, unreported = [], [], []
     for number, line in enumerate(lines, 1):
         text = line.split("#", 1)[0].strip()
         if not re.match(r"FREQUENCY\b", text, re.IGNORECASE):
@@ -238,10 +238,14 @@ def read_periods(report, lpf_path):
         nets = [f"$glbnet${name}$TRELLIS_IO_IN", f"$glbnet${name}", name]
         clock = next((net for net in nets if net in periods), None)
         if clock is None:
+            unreported.append(name)
             continue
+        compared.append(name)
         period = 1000.0 / float(frequency)
         if abs(period - periods[clock]) > TOLERANCE:
             problems.append(f"{lpf_path}:{number} gives {name} {period:.3f} ns, the report {periods[clock]:.3f} ns")
+    print(f"{lpf_path}: {len(compared)} FREQUENCY lines held against the report's periods"
+          + (f", {len(unreported)} on clocks that nextpnr does not report ({', '.join(unreported)})" if unreported else ""))
     return periods, problems
 
 
@@ -352,13 +356,12 @@ def check(design, timing, routes, report, lpf, clocks, count):
 
     print(f"timing database {timing.source}: slow-corner maximum delays and setup times; clock routing "
           "included, no other clock uncertainty")
+    taken_note = f" by up to {gap:.3f} ns (nextpnr's taken)" if earlier else ""
     print(f"latest arrivals against nextpnr's: {agree} equal within {TOLERANCE * 1000:.0f} ps, {later} later here, "
-          f"{earlier} earlier here" + (f" by up to {gap:.3f} ns (nextpnr's taken)" if earlier else "") +
-          f", {uncompared} not comparable "
-          "(several launch clocks)")
+          f"{earlier} earlier here{taken_note}, {uncompared} not comparable (several launch clocks)")
 
     # slack of every launch register, from the required times back from the endpoints
-    launches = collections.defaultdict(list)
+    launch_slacks = collections.defaultdict(list)
     failing_clocks = {capture for capture, entries in rows.items() if any(row["slack"] < 0 for row in entries)}
     starts = [bit for bit, found in memo.items() for domain, entry in found.items()
               if domain in failing_clocks and entry[2] is None]
@@ -367,7 +370,7 @@ def check(design, timing, routes, report, lpf, clocks, count):
         cell_name = design.driver[bit][0]
         for domain, (time, _, pin, _, _) in memo[bit].items():
             if domain in failing_clocks and pin is None and domain in required[bit]:
-                launches[domain].append((required[bit][domain] - time, cell_name))
+                launch_slacks[domain].append((required[bit][domain] - time, cell_name))
 
     summary = []
     for capture in sorted(rows):
@@ -404,11 +407,11 @@ def check(design, timing, routes, report, lpf, clocks, count):
         if failing:
             failures.append(f"{clock}: {len(failing)} endpoints fail setup, total negative slack {total:.3f} ns")
             own = min(row["slack"] + row["taken"] for row in entries)
-            worst_launch = min(launches[capture])[0]
+            worst_launch = min(launch_slacks[capture])[0]
             if abs(own - worst_launch) > TOLERANCE:
                 problems.append(f"{clock}: worst launch register slack {worst_launch:.3f} ns, worst endpoint slack "
                                 f"{own:.3f} ns by the same walk")
-            show_launches(launches[capture], count)
+            show_launches(launch_slacks[capture], count)
             show_worst(design, model, memo, capture, failing, count)
 
     print()
@@ -487,8 +490,8 @@ def main():
     parser.add_argument("run", help="nextpnr run folder with placed.json, report.json and pnr.log")
     parser.add_argument("--routes", help="route delays from tools/route_delays.py (default RUN/route_delays.tsv)")
     parser.add_argument("--timing-db", help="cells.json of the speed grade (default from TRELLIS_DB or ecppack)")
-    parser.add_argument("--lpf", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
-                                                      "constraints", "evb_top.lpf"))
+    parser.add_argument("--lpf", default=os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                                       "..", "constraints", "evb_top.lpf")))
     parser.add_argument("--clock", action="append", default=[],
                         help="time only this clock (short name, as printed); may be given more than once")
     parser.add_argument("--count", type=int, default=40, help="worst endpoints shown per clock (default 40)")
