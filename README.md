@@ -44,6 +44,7 @@ Runs outside CI:
 | `make pnr SEED=n` | placement and routing of the whole device for one seed (5 by default), HeAP and router1, with the floorplan, one to three hours on this machine (`EXPLORE=1` lets a run that misses timing finish routing, `FLOORPLAN=none` places without it, `PLACER` and `ROUTER` choose others, `NETLIST` another netlist; a placement silent for `LEGALISE_LIMIT` seconds, 900 by default, is stopped as stalled) |
 | `make seeds` | seeds 5, 1, 6 and 7 side by side, with no allow-fail option |
 | hold figure | `ROUTE_DELAYS=RUN/route_delays.tsv nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json RUN/placed.json --lpf constraints/evb_top.lpf --run tools/route_delays.py`, then `python3 tools/hold_slack.py RUN`: the worst hold slack of each clock from the routed delays |
+| setup paths | after the route delays of the hold figure, `python3 tools/setup_paths.py RUN --clock core_clk`: every failing setup endpoint of the clock, grouped by launch register and capture bus, with its path and the launch registers that start one, its worst path checked against nextpnr's (runs/setup_paths_275cd87.rst) |
 | `make crossings` | `tools/crossing_check.py` on the routed design of the committed seed: every path between two clocks traced to a crossing of doc/clocks_resets.rst and held against its bound |
 | `make fullrate` | the full-rate runs in Verilator (`tb/fullrate`), 16 links at line rate: the 17 cases of tests/cases/fullrate side by side (DR-1 and DR-9 at MTU 1500 and 576, the clustered table with resends, the credit pauses, a store wrap, the line-rate outage and dead links), about an hour, the 60 ms store wrap being the longest |
 | `make coverage` | line coverage of rtl/ in Verilator (`--coverage-line`, with toggle counts beside it) by the 20 top-level tests and the 27 unit testbench runs in Verilator, merged with verilator_coverage and checked by `tools/coverage_check.py`, which fails below 90%, on missing or unreadable data and on an RTL file without coverage points (`tools/test_coverage_check.sh` shows each failure), about 30 to 45 minutes on two cores |
