@@ -434,7 +434,8 @@ def show_launches(launches, count):
     for slack, cell in failing:
         groups[bus(cell)].append(slack)
     order = sorted(groups, key=lambda name: groups[name][0])
-    print(f"  {plural(len(failing), 'launch register')} start a failing path, in {plural(len(groups), 'group')}:")
+    verb = "starts" if len(failing) == 1 else "start"
+    print(f"  {plural(len(failing), 'launch register')} {verb} a failing path, in {plural(len(groups), 'group')}:")
     for name in order[:count]:
         slacks = groups[name]
         print(f"    {name}: {plural(len(slacks), 'register')}, worst slack {slacks[0]:.3f} ns")

@@ -48,7 +48,8 @@ route() {
 # The good case fails setup on five of its six endpoints. The bus total[3:0] takes
 # 0.460 + 1.500 + 0.208 + 2.000 + 0.208 ns and then 1.2, 1.1, 0.9 and 1.3 ns into each DI, against
 # 5 ns, with total[3]'s clock pin 0.25 ns late. The carry path is 0.460 + 3.700 + 0.401 (A0 to FCO)
-# + 0.349 (FCI to F1 less FCI to FCO) + 0.300 ns.
+# + 0.349 (FCI to F1 less FCI to FCO) + 0.300 ns. offset reaches the bus's last LUT 0.108 ns before
+# count does, so it fails by 0.468 ns and shows only among the launch registers.
 variant good
 status=$(check good)
 expect "good case: fails setup" "[[ $status -eq 1 ]] && grep -q '^FAIL clk: 5 endpoints fail setup, total negative slack -1.964 ns' '$out/good.out'"
@@ -62,6 +63,8 @@ expect "good case: late capture clock counted" "grep -q 'total_TRELLIS_FF_Q_3.DI
 expect "good case: carry split as nextpnr's" \
   "grep -Eq '^ +logic +0.349 +4.910 +\(30,20\) +sum_CCU2C.CCU2_COMB1.F$' '$out/good.out' && grep -q '^  2\. slack -0.210 ns, launch count_TRELLIS_FF_Q > capture sum.DI: 1 failing endpoint' '$out/good.out'"
 expect "good case: logic and routing split" "grep -q '0.876 ns logic, 4.700 ns routing, 2 cells' '$out/good.out'"
+expect "good case: both launch registers listed" \
+  "grep -q '^  2 launch registers start a failing path, in 2 groups:' '$out/good.out' && grep -q '^    offset: 1 register, worst slack -0.468 ns' '$out/good.out'"
 expect "good case: arrivals equal nextpnr's" "grep -q \"against nextpnr's: 6 equal within 2 ps\" '$out/good.out'"
 
 status=$(check good --count 1)
@@ -141,9 +144,9 @@ status=$(check cut_routes)
 expect "route delays without their end: refused" "[[ $status -eq 2 ]] && grep -q 'is incomplete (no end line)' '$out/cut_routes.out'"
 
 variant bad_line
-sed -i '12s/\t2.0000$/ 2.0000/' "$out/bad_line/route_delays.tsv"
+sed -i 's/^\(sum_first_LUT4_Z\tF\tsum_second_LUT4_Z\tA\)\t2.0000$/\1 2.0000/' "$out/bad_line/route_delays.tsv"
 status=$(check bad_line)
-expect "unreadable route line: refused" "[[ $status -eq 2 ]] && grep -q 'route_delays.tsv:12: unreadable line' '$out/bad_line.out'"
+expect "unreadable route line: refused" "[[ $status -eq 2 ]] && grep -q 'route_delays.tsv:13: unreadable line' '$out/bad_line.out'"
 
 variant lost_pin
 sed -i '/\tsum_second_LUT4_Z\tA\t/d' "$out/lost_pin/route_delays.tsv"
