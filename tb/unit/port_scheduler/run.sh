@@ -56,5 +56,5 @@ grep -q "^port_scheduler: [0-9]* passed, 0 failed$" "$out/run.log" || status=1
 grep -q "^port_scheduler four-state: [1-9][0-9]* passed, 0 failed$" "$out/four_state.log" || status=1
 grep -q "^port_scheduler: [0-9]* passed, 0 failed$" "$copies_out/run.log" || status=1
 grep -q "^port_scheduler four-state: [1-9][0-9]* passed, 0 failed$" "$copies_out/four_state.log" || status=1
-bash tb/unit/port_scheduler/run_spec.sh || status=1
+SPEC_SEEDS="1 2 3 4 5 6 7 8" bash tb/unit/port_scheduler/run_spec.sh || status=1
 exit $status
