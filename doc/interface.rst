@@ -859,7 +859,15 @@ A third frame for a port whose MAC holds     tx_ready is low until the first of 
 two                                          FIFO, and the frame waits in the direct queue.
 A frame for a port that enters reset         A frame already under way is discarded and reported dropped.
                                              direct_room of the port is 0 until the reset and the drain
-                                             end, so the segmenter defers later frames to the store.
+                                             end, so the segmenter defers later frames to the store. A
+                                             frame is under way once its first beat has left the
+                                             scheduler's input register or service input buffer. A frame
+                                             still there when the reset starts, or offered during the
+                                             reset or the drain, is dropped if its first beat leaves
+                                             before the drain ends and sent whole otherwise. Which of
+                                             the two happens is free. Either way the frame is reported
+                                             once and keeps its order among the port's direct or
+                                             service frames.
 Tail release and allocation in one cycle     The allocation sees the old levels. The freed entry leaves
                                              INDEX_USED in the second cycle after the free. Its words
                                              leave STORE_USED in the third cycle after the next tail

@@ -750,6 +750,17 @@ port wait in the segmenter. The MAC empties its FIFOs and cuts the frame on the
 wire short. Its TX FIFO frames were already reported as sent, and they too are
 in the store.
 
+The scheduler decides at the head of its input. A frame is dropped if its port
+is in reset or draining when its first beat leaves the input register (direct)
+or the 2-entry service buffer, or enters reset after that and before the
+frame's last word has entered the MAC. The rest of a cut frame is thrown away
+even when it arrives after the drain. A frame that is still in the input when
+the reset starts, or is offered during the reset or the drain, can therefore be
+sent or dropped. For example, a resend offered to a port in reset behind the
+last beat of a frame for a stalled port reaches the head only after the drain,
+and is sent. Either outcome is allowed, and either way the frame is reported
+exactly once and keeps its order among the port's direct or service frames.
+
 An rx port reset rolls the frame being received back out of the RX FIFO. The
 messages already committed stay in it and are still read by the core.
 
