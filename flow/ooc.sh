@@ -64,4 +64,7 @@ for resource, use in sorted(report.get("utilization", {}).items()):
         print(f"{resource:20s} {use['used']:6d} / {use['available']}")
 if missing:
     sys.exit(f"ooc.sh: no figure for clock {', '.join(missing)} in the report")
+failed = [net for net, figures in report.get("fmax", {}).items() if figures["achieved"] < figures["constraint"]]
+if failed:
+    sys.exit(f"ooc.sh: target missed on {', '.join(sorted(failed))}")
 PY

@@ -111,7 +111,7 @@ Not run: place and route of the complete design, so neither the core_clk and
 SRAM figures on seeds 1, 5 and 7 nor ``make crossings`` were checked, and the
 unit netlist is the only check that the copies survive synthesis. ``make
 fullrate`` was not run.
-=======
+
 Link parser reset, notice builder and host table write
 ------------------------------------------------------
 
