@@ -259,61 +259,60 @@ nextpnr's, and a missing or unreadable input. tools/test_crossing_check.sh
 shows it failing on a tightened bound, a removed item and broken inputs on a
 small made-up design (``make flowcheck``), and reads this table.
 
-The figures below are from the routed run of netlist 275cd87 with HeAP seed 5,
-from the release run (runs/release_275cd87.rst), which passed the check with
-3,517 crossing paths, each claimed by one item, once the item of the store's
-core-side flush synchronizer was renamed (10e43e6). Its worst figures against
-their bounds are a memory to read delay of 5.81 ns against 15 ns (row 5),
-5.73 ns into the aligned flag's synchronizer against 13.33 ns (row 2), 4.42 ns
-for the core reset at the MAC transmitters against 8 ns (row 14) and a Gray
-skew of 2.36 ns against 13.33 ns (row 1). Seed 1 of the same netlist passes as
-well. Seeds 5 and 1 of 536342c and seed 6 of 4961a87 passed with the old item
-name (runs/pnr_536342c.rst).
+The figures below are from seed 5 of the release run at 2c40d70, whose RTL is
+that of 5733af1 (runs/release_2c40d70.rst). The check passed there with 3,517
+crossing paths, each claimed by one item. Its worst figures against their
+bounds are a memory to read delay of 6.39 ns against 15 ns (row 5), 5.39 ns
+into the aligned flag's synchronizer against 13.33 ns (row 2), 4.78 ns for the
+core reset at the MAC transmitters against 8 ns (row 14) and 4.62 ns into the
+RX FIFOs' flush synchronizers against 8 ns (row 9). Seeds 5 and 1 of 275cd87
+and of 536342c, and seed 6 of 4961a87, passed as well (runs/pnr_5733af1.rst,
+runs/pnr_536342c.rst).
 
 === ========= ============================================================== ============================================================ ===== ========== ============
-No. Kind      Launch cells                                                   Capture cells                                                Count Bound (ns) 275cd87 (ns)
+No. Kind      Launch cells                                                   Capture cells                                                Count Bound (ns) 5733af1 (ns)
 === ========= ============================================================== ============================================================ ===== ========== ============
-1   skew      g_link[*].receiver.receiver.fifo.committed_gray*               g_link[*].receiver.receiver.fifo.committed_meta*             16    13.33      1.42
-1   skew      g_link[*].receiver.receiver.fifo.read_*                        g_link[*].receiver.receiver.fifo.read_gray_meta*             16    13.33      2.36
+1   skew      g_link[*].receiver.receiver.fifo.committed_gray*               g_link[*].receiver.receiver.fifo.committed_meta*             16    13.33      1.47
+1   skew      g_link[*].receiver.receiver.fifo.read_*                        g_link[*].receiver.receiver.fifo.read_gray_meta*             16    13.33      1.57
 1   reset     g_link[*].receiver.core_reset*                                 g_link[*].receiver.receiver.fifo.read_reset_at_write.*       32    -          -
 1   reset     g_link[*].receiver.receiver.fifo.read_reset_at_write.q*        g_link[*].receiver.receiver.fifo.*                           32    -          -
-2   delay     g_link[*].receiver.receiver.*                                  g_link[*].receiver.receiver.aligned_sync.chain*              16    13.33      5.73
-3   skew      g_link[*].receiver.receiver.g_count[*].count_sync.source_gray* g_link[*].receiver.receiver.g_count[*].count_sync.gray_meta* 80    13.33      0.57
-4   skew      g_link[*].receiver.receiver.eye.tap*                           g_tap[*].tap_meta*                                           16    13.33      1.38
-5   skew      store.write_fifo.*                                             store.write_fifo.*_gray_meta*                                2     7.5        0.36
-5   skew      store.request_fifo.*                                           store.request_fifo.*_gray_meta*                              2     7.5        0.55
-5   skew      store.credit_fifo.*                                            store.credit_fifo.*_gray_meta*                               2     7.5        0.35
-5   memory    store.write_fifo.memory*                                       store.write_fifo.memory_q*                                   165   15         5.81
+2   delay     g_link[*].receiver.receiver.*                                  g_link[*].receiver.receiver.aligned_sync.chain*              16    13.33      5.39
+3   skew      g_link[*].receiver.receiver.g_count[*].count_sync.source_gray* g_link[*].receiver.receiver.g_count[*].count_sync.gray_meta* 80    13.33      0.46
+4   skew      g_link[*].receiver.receiver.eye.tap*                           g_tap[*].tap_meta*                                           16    13.33      1.11
+5   skew      store.write_fifo.*                                             store.write_fifo.*_gray_meta*                                2     7.5        0.55
+5   skew      store.request_fifo.*                                           store.request_fifo.*_gray_meta*                              2     7.5        0.47
+5   skew      store.credit_fifo.*                                            store.credit_fifo.*_gray_meta*                               2     7.5        0.46
+5   memory    store.write_fifo.memory*                                       store.write_fifo.memory_q*                                   165   15         6.39
 5   memory    store.request_fifo.memory*                                     store.request_fifo.memory_q*                                 32    15         3.42
-5   delay     store.*                                                        store.write_fifo.read_flush_sync.chain*                      1     7.5        2.05
-6   skew      store.data_fifo.*                                              store.data_fifo.*_gray_meta*                                 2     7.5        0.46
-6   skew      store.ack_fifo.*                                               store.ack_fifo.*_gray_meta*                                  2     7.5        0.48
-6   delay     *                                                              store.*_fifo.read_flush_sync.chain*                          1     7.5        1.97
+5   delay     store.*                                                        store.write_fifo.read_flush_sync.chain*                      1     7.5        2.30
+6   skew      store.data_fifo.*                                              store.data_fifo.*_gray_meta*                                 2     7.5        0.44
+6   skew      store.ack_fifo.*                                               store.ack_fifo.*_gray_meta*                                  2     7.5        0.56
+6   delay     *                                                              store.*_fifo.read_flush_sync.chain*                          1     7.5        3.08
 6   reset     store.ack_fifo.write_reset*                                    store.*                                                      2     -          -
-7   skew      g_port[*].mac.line_fifo.*                                      g_port[*].mac.line_fifo.*_gray_meta*                         12    8          0.57
-7   memory    g_port[*].mac.line_fifo.memory*                                g_port[*].mac.line_fifo.memory_q*                            408   16         4.17
-7   delay     g_port[*].mac.line_fifo.*                                      g_port[*].mac.line_fifo.read_flush_sync.chain*               6     8          2.45
+7   skew      g_port[*].mac.line_fifo.*                                      g_port[*].mac.line_fifo.*_gray_meta*                         12    8          0.91
+7   memory    g_port[*].mac.line_fifo.memory*                                g_port[*].mac.line_fifo.memory_q*                            408   16         4.27
+7   delay     g_port[*].mac.line_fifo.*                                      g_port[*].mac.line_fifo.read_flush_sync.chain*               6     8          2.53
 7   reset     g_port[*].mac.line_fifo.read_reset*                            g_port[*].mac.line_fifo.read_reset_*                         12    -          -
-8   skew      g_port[*].mac.frames_taken_gray*                               g_port[*].mac.frames_taken_meta*                             6     8          0.34
-9   skew      g_port[*].mac.rx_fifo.*                                        g_port[*].mac.rx_fifo.*_gray_meta*                           12    8          0.90
-9   delay     g_port[*].mac.*                                                g_port[*].mac.rx_fifo.read_flush_sync.chain*                 6     8          3.71
+8   skew      g_port[*].mac.frames_taken_gray*                               g_port[*].mac.frames_taken_meta*                             6     8          0.53
+9   skew      g_port[*].mac.rx_fifo.*                                        g_port[*].mac.rx_fifo.*_gray_meta*                           12    8          1.08
+9   delay     g_port[*].mac.*                                                g_port[*].mac.rx_fifo.read_flush_sync.chain*                 6     8          4.62
 9   reset     g_port[*].mac.core_reset*                                      g_port[*].mac.rx_fifo.*                                      12    -          -
-10  delay     g_port[*].mac.*_pulse.toggle*                                  g_port[*].mac.*_pulse.chain*                                 30    13.33      2.12
-11  delay     g_port[*].mac.arp_request_toggle*                              g_port[*].mac.arp_request_at_tx*                             6     8          2.01
-11  delay     g_port[*].mac.arp_taken_toggle*                                g_port[*].mac.arp_taken_at_rx*                               6     8          1.70
-11  delay     g_port[*].mac.receiver.arp_*                                   g_port[*].mac.*                                              480   16         2.39
+10  delay     g_port[*].mac.*_pulse.toggle*                                  g_port[*].mac.*_pulse.chain*                                 30    13.33      2.15
+11  delay     g_port[*].mac.arp_request_toggle*                              g_port[*].mac.arp_request_at_tx*                             6     8          1.73
+11  delay     g_port[*].mac.arp_taken_toggle*                                g_port[*].mac.arp_taken_at_rx*                               6     8          1.64
+11  delay     g_port[*].mac.receiver.arp_*                                   g_port[*].mac.*                                              480   16         2.41
 12  static    host.port_*                                                    g_port[*].mac.*                                              480   -          -
 12  static    host.control_udp_port*                                         g_port[*].mac.*                                              16    -          -
-13  delay     clocks.*                                                       clocks.*_back.chain*                                         9     13.33      3.07
+13  delay     clocks.*                                                       clocks.*_back.chain*                                         9     13.33      3.46
 13  delay     clocks.pll_*                                                   clocks.g_lock_status[*].lock_sync.chain*                     4     -          -
-13  reset     clocks.sram_back.*                                             store.*                                                      2     13.33      1.52
-14  reset     g_port[*].mac.core_reset*                                      g_port[*].mac.*                                              12    8          4.42
-14  reset     g_unit_reset[*].copy.*                                         store.*                                                      2     7.5        2.16
-15  delay     clocks.*                                                       clocks.*_monitor.watch_sync.chain*                           7     13.33      1.61
+13  reset     clocks.sram_back.*                                             store.*                                                      2     13.33      1.57
+14  reset     g_port[*].mac.core_reset*                                      g_port[*].mac.*                                              12    8          4.78
+14  reset     g_unit_reset[*].copy.*                                         store.*                                                      2     7.5        1.32
+15  delay     clocks.*                                                       clocks.*_monitor.watch_sync.chain*                           7     13.33      1.31
 16  reset     clocks.g_*                                                     clocks.*                                                     46    -          -
 16  reset     clocks.sram_stretch.*                                          *                                                            46    -          -
-17  pins      qspi_*                                                         host.qspi.*                                                  6     5          0.30
-17  delay     mdio*                                                          host.mdio.*                                                  1     -          0.90
+17  pins      qspi_*                                                         host.qspi.*                                                  6     5          0.33
+17  delay     mdio*                                                          host.mdio.*                                                  1     -          1.41
 18  reset     board_reset_n*                                                 *                                                            123   -          -
 18  reset     clocks.pll_*                                                   *                                                            78    -          -
 19  primitive *                                                              link_in[*]$tr_io$IOL                                         16    -          -
