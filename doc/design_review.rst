@@ -204,13 +204,11 @@ Faults and fixes
        raise the EBR count from 140 to about 188 of 208, 90%.
      - medium
      - None: both sizes come from failing cases (S-1, S-2).
-     - Whole design at 4961a87, 536342c and 275cd87 (runs/pnr_536342c.rst,
-       runs/pnr_5733af1.rst): synthesis gives 196 DP16KD of 208 (94.2%),
-       above the 188 of this case, and every seed placed at that fill. Seed 6
-       of 4961a87 meets every clock with no hold violation. On 275cd87 seeds
-       5 and 1 miss core_clk (56.06 and 67.56 MHz) with every other clock
-       met. Fill fits, timing met on one seed of 4961a87 and not on a later
-       netlist.
+     - Whole design in the release run of 2c40d70, RTL of 5733af1
+       (runs/release_2c40d70.rst): synthesis gives 196 DP16KD of 208
+       (94.2%), above the 188 of this case, every seed placed at that fill,
+       and seeds 5, 1, 6 and 7 meet every clock with no hold violation
+       (core_clk 76.14 to 81.51 MHz). Passed.
    * - DR-16
      - The MAC captures RXD and RX_CTL without an input delay. With about 3 ns
        of clock insertion (assumed) and 1.2 ns of PHY hold, hold fails by about

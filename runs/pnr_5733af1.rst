@@ -62,20 +62,22 @@ Run                    Outcome
 275cd87, seed 7        placed in 19 min, stopped while routing after 8,586 s with 41,505
                        arcs still overused (41,466 a thousand iterations earlier), to give
                        the 5733af1 seeds the cores
-5733af1, seed 5        placed in 18 min (HeAP 625 s, annealing 442 s); still routing
-                       at 07:30 UTC after 4,763 s, 44,179 arcs overused
-5733af1, seed 1        placed in 14 min (HeAP 436 s, annealing 390 s); still routing
-                       after 5,004 s, 59,156 arcs overused
-5733af1, seed 6        placed in 14 min (HeAP 451 s, annealing 418 s); still routing
-                       after 4,899 s, 37,796 arcs overused
-5733af1, seed 7        placed in 16 min (HeAP 613 s, annealing 338 s); still routing
-                       after 4,872 s, 62,729 arcs overused
+5733af1, seed 5        placed in 18 min (HeAP 625 s, annealing 442 s); stopped at 07:30
+                       UTC while routing, after 4,763 s with 44,179 arcs overused
+5733af1, seed 1        placed in 14 min (HeAP 436 s, annealing 390 s); stopped while
+                       routing after 5,004 s, 59,156 arcs overused
+5733af1, seed 6        placed in 14 min (HeAP 451 s, annealing 418 s); stopped while
+                       routing after 4,899 s, 37,796 arcs overused
+5733af1, seed 7        placed in 16 min (HeAP 613 s, annealing 338 s); stopped while
+                       routing after 4,872 s, 62,729 arcs overused
 =====================  =================================================================
 
 After placement nextpnr estimates core_clk at 57.71, 56.73, 59.61 and 57.44 MHz
 for seeds 5, 1, 6 and 7 of 5733af1, against 43.49 and 48.10 MHz for seeds 5 and
-1 of 275cd87, which then routed at 56.06 and 67.56. These are the placer's
-estimates, not routed figures, and a routed result of 5733af1 may still fail.
+1 of 275cd87, which then routed at 56.06 and 67.56. The same netlist was
+placed and routed again in the release run of 2c40d70, with the same
+placements, and all four seeds met every clock there (core_clk 76.14, 75.57,
+81.51 and 78.85 MHz, runs/release_2c40d70.rst).
 
 Per clock of the routed seeds, in MHz, F for a failed clock:
 
@@ -122,9 +124,8 @@ pointer synchronizer into its flush synchronizer (5.96 to 7.06 ns).
 What failed or was not run
 --------------------------
 
-No seed of either netlist meets core_clk. HEAD's netlist (5733af1) has not
-finished routing on any seed, so whether the empty flag closes core_clk, and
-which path comes next, is not known. The bitstream was not packed, because
-``make bitstream`` refuses a seed that fails timing. Router1 took from 56
-minutes to more than two and a half hours on this load, and the 5733af1 seeds
-routed more slowly than seed 5 of 275cd87 beside them.
+No seed of 275cd87 meets core_clk. The 5733af1 seeds of this record were
+stopped before they finished routing. Routed in the release run of 2c40d70,
+the same netlist meets every clock with no hold violation on all four seeds
+(runs/release_2c40d70.rst). The bitstream of 275cd87 was not packed, because
+``make bitstream`` refuses a seed that fails timing.
