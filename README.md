@@ -56,58 +56,59 @@ Runs outside CI:
 
 ## Status
 
+Release 1.0 is the release run of 2c40d70, whose RTL is that of 5733af1: `bash .ci/release` on a
+clean clone, 3 hours 49 minutes, ten of eleven items passed (runs/release_2c40d70.rst). Every clock
+is met with no hold violation on all four seeds, the routed crossing check passes and the
+bitstream is packed. Open: two DR-9 full-rate cases (known issues 3 and 4) and the store's SRAM
+clock out of context (known issue 36). Later commits change tools, testbenches, documents and run
+records, not the RTL.
+
 | item | state | source |
 |---|---|---|
 | specification, interface, clocks and resets, I/O budget, floorplan, review table | written for the design as built; the review table names a test and its result for every row | doc/ |
 | pin plan and pin file | every port pinned and checked; nextpnr accepts every I/O cell, PLL input route and edge clock | runs/io_check.rst, `make pins` at 72d48f8 |
-| protocol models | both models complete every configuration, the index pipeline model as built; every planted protocol and pipeline bug found (8c99435, the models unchanged since) | runs/model.rst; `make model` in the release run of 275cd87 (runs/release_275cd87.rst) |
+| protocol models | both models complete every configuration, the index pipeline model as built; every planted protocol and pipeline bug found (8c99435, the models unchanged since) | runs/model.rst; `make model` in the release run of 2c40d70 |
 | RTL | every unit of the requirements, connected at the top level: link receivers, merger, segmenter with deferral, packet index, store controller and SRAM sequencer, store-read framer, resend and credit unit with control intake and notice builder, port scheduler with the service path, six MACs, host registers, clocks and resets | rtl/ |
-| unit testbenches | 16 of 16 pass; the six units with reset copies run with and without them, the framer's fetch limit has its own checks, the resend and credit unit adds the sent FIFO sweep and ten directed tests of requests that meet (each seen failing on a planted wrong outcome, `tb/unit/resend_credit/run_meets_faults.sh`, outside CI), the port scheduler checks its central drain and full copies and the registered claim every cycle, the store checks its pending list's full flag every cycle (and its empty flag from 5733af1, where the store unit test passes), and the RGMII receive window is checked at both corners with the old delay failing | `make unit` in the release run of 275cd87 |
-| top-level testbench | 20 tests and the model check pass: smoke, drift, errors, largest, wrap, resets, mtu576, resend, release, credit, deferral, status, sram_reset, outage, dr4, epoch, disable, egress, first_cycle, backlog (16,756 checks), with the five invariants, the deferred throttle level, the egress drain's route writes, SRAM commands to a pin group in reset, the RGMII receive window and the four-state output check on every run; smoke also from random start values on three seeds | `make top`, `make randinit` in the release run of 275cd87 |
-| planted faults | 8 of 8 active faults caught, 1 equivalent listed | `make mutants` in the release run of 275cd87 |
-| whole-design synthesis | 48,868 LUT4 and 4,509 CCU2C (57,886 LUT4 with carries, 69.2%), 769 16x4 distributed RAMs, 47,599 FF, 196 DP16KD (94%), 4 PLL; 60,962 LUTs by unit against the requirement's 54,700 (`tools/unit_utilization.py`) | `make synth` in the release run of 275cd87 |
-| CI | `bash .ci/run` on a clean clone passed, 9 of 9 stages, in 1,116 s (19 min) at low priority beside seven routing runs; in the release run of 275cd87 `make test` passed in 844 s | clone of d13f0c5; every later commit changes only docs, records and the README |
-| units out of context | every unit meets a third above its clocks: merger 117.7, segmenter 112.2, index 106.3, framer 111.5, resend and credit 111.4, scheduler 144.7, host 131.0 MHz (100 asked), MAC 138.7, 210.3 and 201.0 (100, 166, 166), link logic 151.0 and 141.2 (100), store 136.1 and 201.9 (100, 177) | `make ooc` in the release run of 275cd87 (runs/release_275cd87.rst) |
-| full-rate runs | 14 of 17 cases pass. DR-1 met: clustered table, no resends, 3.81 Gb/s of fresh data at MTU 1500 and 576, no throttle. DR-9 met at MTU 1500 with even event sizes: full load and 1.52 Gb/s of resends, worst resend 61.8 us, no throttle; at MTU 576 the fullest port's room of 0.91 Gb/s passes, and 1.5 Gb/s cannot fit on six ports. The pauses, the clustered table with resends, the line-rate outage (DR-10) and dead links (DR-11) complete every event under the throttle. Fail: dr9_mtu1500 (random sizes, 1.47 Gb/s and 1.24 ms of throttle), dr9_mtu576 (1.38 Gb/s) and store_wrap (no wrap in 44 ms, lengthened to 60 ms since) | `make fullrate` in the release run of 275cd87 (runs/release_275cd87.rst); causes in runs/fullrate_resend_8f9f37d.rst |
-| full-device timing | not met. 275cd87 fails core_clk on seeds 5 and 1 (56.06, 67.56 MHz), both on the store's pending-list pop, with every other clock met and no hold violation; HEAD's netlist (5733af1), which registers that pop's empty flag, had not finished routing on any seed when this was written (placer estimates of core_clk 56.7 to 59.6 MHz against 43.5 and 48.1 for 275cd87); 4961a87 seed 6 is still the only complete run that meets every clock | `make seeds` of 275cd87 in the release run and of 5733af1 (runs/pnr_5733af1.rst) |
-| line coverage | 97.6% of the RTL's lines (5,354 of 5,484) by the top-level and unit testbenches, 95.1% by the top-level tests alone; 90% needed | `make coverage` in the release run of 275cd87 |
-| four-state run | Icarus smoke with every output checked for X and Z from 8 cycles after its domain's reset: 0 unknown, and each of three forced pins caught; first_cycle, sram_reset, resets and epoch pass in Icarus as in Verilator | `make fourstate` and `make icarus` in the release run of 275cd87; the Icarus-only failures traced in runs/icarus_ac9dd21.rst |
-| gate-level smoke | smoke passes on the synthesized netlist (364 checks), seven checks not run there for want of signal names or four states; one inverted LUT fails it (9 failures) | `make gatesim` in the release run of 275cd87 |
+| unit testbenches | 16 of 16 pass; the six units with reset copies run with and without them, the framer's fetch limit has its own checks, the resend and credit unit adds the sent FIFO sweep and ten directed tests of requests that meet (each seen failing on a planted wrong outcome, `tb/unit/resend_credit/run_meets_faults.sh`, outside CI), the port scheduler checks its central drain and full copies and the registered claim every cycle, and its specification bench runs seeds 1 to 8 (seeds 1 to 200 pass at f838f0d, and six planted faults are caught), the store checks its pending list's full and empty flags every cycle, and the RGMII receive window is checked at both corners with the old delay failing | `make unit` in the release run of 2c40d70; the scheduler's specification bench at f838f0d |
+| top-level testbench | 20 tests and the model check pass: smoke, drift, errors, largest, wrap, resets, mtu576, resend, release, credit, deferral, status, sram_reset, outage, dr4, epoch, disable, egress, first_cycle, backlog, with the five invariants, the deferred throttle level, the egress drain's route writes, SRAM commands to a pin group in reset, the RGMII receive window and the four-state output check on every run; smoke also from random start values on three seeds | `make top`, `make randinit` in the release run of 2c40d70 |
+| planted faults | 8 of 8 active faults caught, 1 equivalent listed | `make mutants` in the release run of 2c40d70 |
+| whole-design synthesis | 48,790 LUT4 and 4,519 CCU2C (57,828 LUT4 with carries, 69.1%), 769 16x4 distributed RAMs, 47,610 FF, 196 DP16KD (94%), 4 PLL; 60,904 LUTs by unit against the requirement's 54,700 (`tools/unit_utilization.py`) | `make synth` in the release run of 2c40d70 |
+| CI | `bash .ci/run` on a clean clone passed, 9 of 9 stages, in 605 s; in the release run of 2c40d70 `make test` passed in 781 s | clone of fe21092; later commits change only the README, the review table and run records |
+| units out of context | every unit meets a third above its clocks but the store's SRAM clock: merger 117.7, segmenter 112.2, index 106.3, framer 111.5, resend and credit 111.4, scheduler 144.7, host 131.0 MHz (100 asked), MAC 138.7, 210.3 and 201.0 (100, 166, 166), link logic 151.0 and 141.2 (100), store 137.8 and 175.5 (100, 177, missed) | `make ooc` in the release run of 2c40d70, where the miss was not counted; `flow/ooc.sh` fails it from e1ab9f5 |
+| full-rate runs | 15 of 17 cases pass. DR-1 met: clustered table, no resends, 3.81 Gb/s of fresh data at MTU 1500 and 576, no throttle. DR-9 met at MTU 1500 with even event sizes: full load and 1.52 Gb/s of resends, worst resend 61.8 us, no throttle; at MTU 576 the fullest port's room of 0.91 Gb/s passes, and 1.5 Gb/s cannot fit on six ports. The pauses, the clustered table with resends, the 60 ms store wrap, the line-rate outage (DR-10) and dead links (DR-11) complete every event under the throttle. Fail: dr9_mtu1500 (random sizes, 1.47 Gb/s and 1.24 ms of throttle) and dr9_mtu576 (1.38 Gb/s) | `make fullrate` in the release run of 2c40d70; causes in runs/fullrate_resend_8f9f37d.rst |
+| full-device timing | met. Seeds 5 (committed), 1, 6 and 7 meet every clock with no hold violation; core_clk 76.14, 75.57, 81.51 and 78.85 MHz; the routed crossing check passes on seed 5 (3,517 paths) and `make bitstream` packed it | `make seeds`, `make crossings` and `make bitstream` in the release run of 2c40d70 |
+| line coverage | 97.6% of the RTL's lines (5,362 of 5,492) by the top-level and unit testbenches, 95.1% by the top-level tests alone; 90% needed | `make coverage` in the release run of 2c40d70 |
+| four-state run | Icarus smoke with every output checked for X and Z from 8 cycles after its domain's reset: 0 unknown, and each of three forced pins caught; first_cycle, sram_reset, resets and epoch pass in Icarus as in Verilator | `make fourstate` and `make icarus` in the release run of 2c40d70; the Icarus-only failures traced in runs/icarus_ac9dd21.rst |
+| gate-level smoke | smoke passes on the synthesized netlist (364 checks), seven checks not run there for want of signal names or four states; one inverted LUT fails it (9 failures) | `make gatesim` in the release run of 2c40d70 |
 
 Full-device placement and routing of the complete design (nextpnr-ecp5 0.11.1, `make seeds` from a
 clean clone, HeAP placer, router1, the floorplan of flow/floorplan.txt, no allow-fail option;
-runs/pnr_5733af1.rst and runs/pnr_536342c.rst), in MHz, F for a failed clock:
+runs/release_2c40d70.rst), in MHz:
 
-| clock | 275cd87 seed 5 (committed) | 275cd87 seed 1 | 536342c seed 5 | 4961a87 seed 6 | target |
+| clock | seed 5 (committed) | seed 1 | seed 6 | seed 7 | target |
 |---|---|---|---|---|---|
-| core_clk | 56.06 F | 67.56 F | 65.31 F | 75.67 | 75.00 |
-| sram (capture clock) | 146.28 | 153.30 | 133.10 F | 155.30 | 133.33 |
-| tx_clk | 151.65 | 159.97 | 149.39 | 148.32 | 125.00 |
-| rgmii_rxc[0..5], worst | 151.15 | 141.64 | 140.86 | 137.99 | 125.00 |
-| link_sclk[0], [1] | 98.29, 100.30 | 92.74, 93.34 | 98.76, 75.28 | 100.98, 86.33 | 75.01 |
+| core_clk | 76.14 | 75.57 | 81.51 | 78.85 | 75.00 |
+| sram (capture clock) | 167.53 | 178.35 | 177.12 | 161.16 | 133.33 |
+| tx_clk | 147.36 | 159.49 | 144.01 | 153.40 | 125.00 |
+| rgmii_rxc[0..5], worst | 143.80 | 146.91 | 149.66 | 140.77 | 125.00 |
+| link_sclk[0], [1] | 103.77, 96.60 | 99.49, 96.81 | 101.27, 95.56 | 102.64, 98.35 | 75.01 |
 
-275cd87 is the release run's commit. HEAD's RTL is 5733af1, whose four seeds were still routing after 80 minutes when this was written. Hold: no
-violation in either routed log of 275cd87; the worst hold slack on seed 5 is 0.236 ns (link_sclk[0],
-`tools/hold_slack.py`), with 124 I/O logic inputs left out for want of a hold time in the timing
-database. Utilization after packing: 65,967 TRELLIS_COMB (78.9%), 47,349 TRELLIS_FF, 196 DP16KD
-(94.2%). Routing took 56 minutes on seed 5 and 2 hours 41 minutes on seed 1. Seeds 6 and 7 were
-stopped after 2 hours 55 and 2 hours 23 minutes of routing with 6,717 and 41,505 arcs overused. The routed crossing check passes
-on seeds 5 and 1 of 275cd87 (3,517 paths) with the renamed store item of 10e43e6.
+Hold: no violation in any routed log; the worst hold slack is 0.371 ns on seeds 5, 1 and 6 and
+0.470 ns on seed 7 (`tools/hold_slack.py`), with 124 I/O logic inputs left out for want of a hold
+time in the timing database. `tools/setup_paths.py` finds no failing core_clk endpoint on any seed;
+the worst slack is 0.199 ns on seed 5 and 0.100 ns on seed 1. Utilization after packing: 65,917
+TRELLIS_COMB (78.8%), 47,360 TRELLIS_FF, 196 DP16KD (94.2%). Routing took 1 hour 36 minutes (seed 6)
+to 3 hours 28 minutes (seed 7) beside the release run's other items.
 
 ## Known issues
 
-1. Timing is not met. On 275cd87 the scheduler's service loop, the store's pending-full compare and
-   the write FIFO's pop are gone from the reports, the SRAM clock meets with room (146.28 and
-   153.30 MHz) and link_sclk[1] reaches 100.30 MHz on seed 5. core_clk fails on seeds 5 and 1
-   (56.06 and 67.56 MHz) on a path the pending-list change had made: the list's empty compare in
-   front of the acknowledgement pop, which crossed the die three times to the pending count
-   (15.51 ns of wire on seed 5). 5733af1 registers that empty flag, so the pop is one LUT of
-   registers, but none of its four seeds had finished routing when this was written, so HEAD's netlist has no
-   routed result. This is the third round of path fixes on core_clk (runs/pnr_0b6c57c.rst,
-   runs/pnr_536342c.rst, runs/pnr_5733af1.rst); each removed the paths it named and the next
-   worst path was another long wire between units spread across the die. The best complete
-   figure on a netlist of the last two rounds is 67.68 MHz (536342c seed 1); 4961a87 seed 6 met
-   75.67 MHz. Router1 took up to 2 hours 41 minutes a seed on this load.
+1. core_clk meets with little room. On the release run of 2c40d70 the worst slack is 0.199 ns on
+   seed 5 (the host's counter read selection into read_data, 11.43 ns of its 13.13 ns wire) and
+   0.100 ns on seed 1 (the store's pending-list block RAM into the index's read stage). The
+   worst paths of every seed are long wires between units spread across the die, so a later
+   netlist can fail again. Four rounds of path fixes were needed (runs/pnr_0b6c57c.rst,
+   runs/pnr_536342c.rst, runs/pnr_5733af1.rst, runs/release_2c40d70.rst). Router1 took 1 hour 36
+   minutes to 3 hours 28 minutes a seed on this load, and seeds 6 and 7 of 275cd87 did not finish.
 2. The floorplan keeps only the MACs' RGMII sides in regions. SRAM, link and core-unit regions made
    the runs worse or did not finish (doc/floorplan.rst). The flip-flops' 756 control sets need at
    least 6,136 of the 10,455 logic tiles, finished placements use 98% of them, and with 196 of 208
@@ -117,14 +118,14 @@ on seeds 5 and 1 of 275cd87 (3,517 paths) with the renamed store item of 10e43e6
    without it (runs/legalise_0b6c57c.rst). Without the limit an unplaceable cell that
    flow/floorplan.py cannot foresee stops only after 900 s of silence, and static seed 2 of 8423e85
    did not finish its final legalisation in 90 minutes.
-   At 275cd87 and 5733af1, with 78.9% of the COMB sites in use, all eight seeds placed without
-   the limit, in 14 to 19 minutes (runs/pnr_5733af1.rst).
+   At 275cd87 and 5733af1, with 78.8% to 78.9% of the COMB sites in use, all eight seeds placed
+   without the limit, in 11 to 19 minutes (runs/pnr_5733af1.rst, runs/release_2c40d70.rst).
 3. With 11 consecutive destinations on each port and resends, the store port and the ports are the
    limit (DR-20): writes, deferred reads and 1.5 Gb/s of resends need about 9.0 Gb/s against 8.53
    raw. The deferred-backlog level (THROTTLE_DEFERRED, 48 events at reset) holds the trigger, and
    every event is complete at the end. With the bench's resend ask at a set rate (cee63d9), mtu1500
    and mtu576 deliver 2.65 and 1.85 Gb/s of fresh data with 1.32 and 1.09 Gb/s of resends, the
-   trigger held for 2.80 and 4.81 ms of the 10 ms (release run of 275cd87). At 271fbe5, with the
+   trigger held for 2.80 and 4.81 ms of the 10 ms (release runs of 275cd87 and 2c40d70, which agree). At 271fbe5, with the
    old and smaller ask, they delivered 3.07 and 2.40 Gb/s. How much of the loss is the hold's
    tail, with ports idle while the last cursors catch up, was not measured. The direct queues
    cannot grow, because 196 of 208 block RAMs are in use.
@@ -137,7 +138,7 @@ on seeds 5 and 1 of 275cd87 (3,517 paths) with the renamed store item of 10e43e6
    complete). dr9_mtu576_room, at the fullest port's room of 0.91 Gb/s, passes with no throttle.
    The 1.27 Gb/s of earlier runs was the bench's ask, and the 25 incomplete events at MTU 576 came
    from the deferred cursor's turned-back picks, which the cursor's skip flag removes
-   (runs/fullrate_resend_8f9f37d.rst; release run of 275cd87). A resend that waits behind its
+   (runs/fullrate_resend_8f9f37d.rst; release runs of 275cd87 and 2c40d70). A resend that waits behind its
    destination's previous range has no bound in the design; the worst seen was 100.81 us with a
    withdrawn framer change.
 5. The 10 ms credit pauses (pause, pause_room8) complete every event at the reset levels and return
@@ -145,12 +146,12 @@ on seeds 5 and 1 of 275cd87 (3,517 paths) with the renamed store item of 10e43e6
    trigger about 1.5 ms into the pause, instead of the store absorbing it, and with the resend ask
    the throttle rises every 2 to 3 ms after it (12.2 and 12.8 ms of throttle in 22 ms). The
    dead-link cases (DR-11) throttle for 0.71 and 1.20 ms, with a worst resend of 68.4 us (release
-   run of 275cd87). The level of 48 is 9 events above the deepest backlog of DR-1 at MTU 576.
+   runs of 275cd87 and 2c40d70). The level of 48 is 9 events above the deepest backlog of DR-1 at MTU 576.
 6. Unit estimates exceeded (the requirement's figures are estimates, not cut to; synthesis in the
-   release run of 275cd87, `tools/unit_utilization.py`, counting a 16x4 distributed RAM as four
-   LUTs): the resend and credit unit 13,887 LUTs and 13 EBRs against 4,500 and 10, the two
-   segmenters 6,468 against 5,600, the scheduler 3,428 against 2,500 and 24 EBRs against 8, the
-   index 22 EBRs against 20, and the link receivers 64 EBRs against 32. The whole design is 60,962
+   release run of 2c40d70, `tools/unit_utilization.py`, counting a 16x4 distributed RAM as four
+   LUTs): the resend and credit unit 13,579 LUTs and 13 EBRs against 4,500 and 10, the two
+   segmenters 6,437 against 5,600, the scheduler 3,637 against 2,500 and 24 EBRs against 8, the
+   index 22 EBRs against 20, and the link receivers 64 EBRs against 32. The whole design is 60,904
    against 54,700 LUTs and 196 against 140 EBRs. The scheduler grew by about 850 LUTs with its
    per-port service buffers and central flag copies, which take its paths off the long wires. The
    resend and credit unit was 15,736 LUTs before its first rework (9c0af05). Its next candidates
@@ -188,8 +189,7 @@ on seeds 5 and 1 of 275cd87 (3,517 paths) with the renamed store item of 10e43e6
 14. The top-level tests are shortened versions of the review's cases (a few hundred microseconds);
     the protocol scenarios are replayed step by step only in the resend and credit unit
     testbench, and at the top level as shapes. The full-rate cases run one seed each. Their last
-    run was the release run of 275cd87, before the store's registered empty flag (5733af1), and
-    store_wrap at 60 ms was run on the build of 275cd87.
+    run was the release run of 2c40d70.
 15. The status notice walk holds the deferred cursor while it runs, and its chain links carry 4 ESN
     check bits, so a broken link after 65,536 events jumps the walk to the newest event.
 16. The protocol models cover two index entries; three entries, reordering and duplication in the
@@ -202,14 +202,10 @@ on seeds 5 and 1 of 275cd87 (3,517 paths) with the renamed store item of 10e43e6
 19. QSPI pin timing at 12.5 MHz is budgeted, not simulated.
 20. The testbench's `+sram_read_late` option makes the design capture the wrong word; no test uses
     it.
-21. Release 1.0 is not made. The release run of 275cd87 (runs/release_275cd87.rst) ran every item
-    from a clean clone: test, model, ooc, coverage, fourstate, icarus and gatesim pass; the
-    seeds fail core_clk; the crossing check failed on a store synchronizer that synthesis had
-    renamed (it passes with the item renamed, 10e43e6); the bitstream was refused because the
-    committed seed fails timing; and fullrate fails dr9_mtu1500, dr9_mtu576 and store_wrap (the
-    last lengthened since and passing). HEAD (5733af1 RTL) differs from 275cd87 in the store's
-    empty flag, and the release items were not repeated on it beyond CI and the store and top
-    tests.
+21. Release 1.0 (the release run of 2c40d70, runs/release_2c40d70.rst) has one failed item,
+    fullrate, on dr9_mtu1500 and dr9_mtu576 (issues 3 and 4). Its out-of-context item passed only
+    because `flow/ooc.sh` did not yet fail a missed target (issue 36). The bitstream was packed and
+    not loaded into a device.
 22. Planted fault 3 (rx clock monitor divider stepping by two) is equivalent at every legal input
     and stays listed. Planted faults 2 and 4 (link parser) are caught by the link receiver test
     not finishing within 600 s (it takes 74 s unmutated), not by a failing check.
@@ -224,8 +220,8 @@ on seeds 5 and 1 of 275cd87 (3,517 paths) with the renamed store item of 10e43e6
     range issued after its release or its destination's disable, the ends of the status walk,
     eye-search failures, malformed RGMII preambles and a transmit reset on a frame's last beat.
     dec8b10b.sv shows 56.4% because Verilator 5.046 does not count case items that return; the 61
-    such lines are counted as missed (runs/coverage_c3fb809.rst). The release run of 275cd87
-    leaves 130 of 5,484 lines uncovered, 41 of them in dec8b10b.sv; the rest were not sorted into
+    such lines are counted as missed (runs/coverage_c3fb809.rst). The release run of 2c40d70
+    leaves 130 of 5,492 lines uncovered, 41 of them in dec8b10b.sv; the rest were not sorted into
     reachable and unreachable again.
 26. The gate-level smoke run does not check store or MAC transfers during a domain reset, egress
     drain route collisions or unknown outputs, because the netlist keeps none of those signals or
@@ -262,17 +258,34 @@ on seeds 5 and 1 of 275cd87 (3,517 paths) with the renamed store item of 10e43e6
     not yet called by flow/pnr.sh. Its walk skips paths between related clocks and between the
     two edges of one clock, and 1,490 pins reached from several launch clocks are not compared
     with nextpnr's own arrivals.
-33. The port scheduler's specification testbench (`tb/unit/port_scheduler/run_spec.sh`) passes on
-    seed 1, the one CI runs, but fails on 20 of seeds 1 to 60 at 3b9b3b4 (23 at 72c85f1, before
-    the service buffers). On seed 10 the bench decides a reset drop when beat 0 is offered where
-    the design decides at the head of its two-entry input, and on seed 2 it reads a stream held
-    behind a slow port 5 as a port in reset not taken. The other seeds were not traced.
+33. The port scheduler's specification testbench failed on 20 of seeds 1 to 60 until f838f0d. All
+    20 were bench errors (a frame that met a port reset on its way in was taken as dropped, a
+    stream held behind a slow port was blamed on a port in reset, and the end of a phase did not
+    wait for frames still queued). The bench now accepts either outcome where doc/spec.rst leaves
+    it free, and passes seeds 1 to 200. It cannot see when a frame's first beat leaves the
+    scheduler's input, so its either-outcome window is a few cycles wider than the design's, and
+    a frame that may go either way has no report deadline (a lost one is caught only by the
+    drain time-out of 100,000 to 400,000 cycles). On seed 1 only one directed case sends a frame
+    that met a reset.
 34. The store lists a slot in its pending list a cycle after the packet's last beat. That an
     acknowledgement never comes before its slot is listed is asserted only in the store unit
     testbench, where the shortest margin seen is 20 core cycles; the top-level tests do not check
-    it.
+    it. By reading the RTL, an early acknowledgement would wait in the acknowledgement FIFO while
+    the list is empty and would otherwise pop the oldest slot, which is its own, because both
+    keep write order; this argument is not checked by a test.
 35. Out of context the link parser is never the worst sclk path, so its own reset copy (727bab2)
-    shows only in the routed runs: on seed 5 of 275cd87 link_sclk[1] reaches 100.30 MHz (75.28 on
-    seed 5 of 536342c), with its worst path from the 8b10b decoder into the aligned flag's
-    synchronizer instead of the parser's reset. In the resend and credit unit the notice word selector is now the notice builder's worst path (7.25
-    to 7.56 ns out of context, 8.79 ns inside the unit on one seed).
+    shows only in the routed runs: link_sclk[1] reaches 95.56 to 98.35 MHz on the four seeds of
+    2c40d70 (75.28 on seed 5 of 536342c), with its worst path from the 8b10b decoder into the
+    aligned flag's synchronizer or from the parser's data byte into its packed word's LSR. In the
+    resend and credit unit the notice word selector is the notice builder's worst path (7.25 to
+    7.56 ns out of context, 8.79 ns inside the unit on one seed).
+36. Out of context the store's SRAM clock reached 175.5 MHz against its target of 177 (a third above
+    133.33) in the release run of 2c40d70, on the write FIFO's fetch decision into its
+    read_valid_next register (four LUTs, 4.41 ns of wire); at 275cd87 it reached 201.9 MHz. Until
+    e1ab9f5 `flow/ooc.sh` printed a missed target as FAILED and exited with 0, so `make ooc` passed.
+    On the full device the SRAM clock meets on every seed (161.16 MHz at worst).
+37. `tools/setup_paths.py` exits with 2 on a run over every clock for the 124 I/O logic pins with no
+    setup time in the database, so it is used per clock (`--clock core_clk`). It takes nextpnr's
+    fixed 0.5 ns clock-to-output for I/O logic, does not compare 1,490 endpoints fed from several
+    clocks, and its clock skew handling is exercised only by its made-up test design, because
+    every clock pin's routed delay is 0 in these runs.
