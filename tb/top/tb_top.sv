@@ -101,7 +101,7 @@ module tb_top #(
   logic [12:0] probe_index_used, probe_throttle_index;
   logic [DEFERRED_W-1:0] probe_deferred_events, probe_throttle_deferred;
   logic [31:0] probe_tail_esn;
-  logic probe_route_collision, probe_torn_command;
+  logic probe_route_collision, probe_torn_command, probe_early_ack, probe_ack_taken;
   logic [4:0] probe_sent_used;
   logic probe_tx_clock, probe_sram_clock, probe_sram_side_reset, probe_mdio_enable;
   logic [PORTS-1:0] probe_transmit_reset;
@@ -129,6 +129,8 @@ module tb_top #(
   assign probe_tail_esn = '0;
   assign probe_route_collision = 1'b0;
   assign probe_torn_command = 1'b0;
+  assign probe_early_ack = 1'b0;
+  assign probe_ack_taken = 1'b0;
   assign probe_sent_used = '0;
   assign probe_tx_clock = dut.tx_clock;
   assign probe_sram_clock = dut.sram_clock;
@@ -168,6 +170,8 @@ module tb_top #(
   assign probe_tail_esn = dut.tail_esn;
   assign probe_route_collision = 1'b0;
   assign probe_torn_command = 1'b0;
+  assign probe_early_ack = 1'b0;
+  assign probe_ack_taken = 1'b0;
   assign probe_sent_used = '0;
 `else
   assign probe_core_clock = dut.core_clk;
@@ -179,6 +183,11 @@ module tb_top #(
   assign probe_route_collision = dut.credit.drain.route_held && dut.credit.drain.fresh_handed;
   // a command issued while one of the SRAM pin groups is still in reset reaches the SRAM torn
   assign probe_torn_command = dut.store.phy.command_valid && |dut.store.phy.pin_reset;
+  // an acknowledgement must not reach the core before its packet's slot is in the pending list:
+  // the acknowledgements readable there never outnumber the listed slots
+  assign probe_early_ack = !dut.store.recovering && !dut.store.sram_down
+                           && int'(dut.store.ack_fifo.read_level) > int'(10'(dut.store.pending_tail - dut.store.pending_head));
+  assign probe_ack_taken = dut.store.ack_pop;
   // the credit engine's sent FIFO has 16 entries and is derived never to hold more than 13
   assign probe_sent_used = dut.credit.engine.sent_write - dut.credit.engine.sent_read;
   assign probe_store_ready = dut.store_slice_ready;
@@ -268,6 +277,7 @@ module tb_top #(
   int sram_reset_cycles, sram_reset_accepts;
   int route_collisions;
   int torn_commands;
+  int early_acks, acks_taken;
   int sent_used_deepest;
   int tx_reset_cycles [PORTS];
   int tx_reset_accepts [PORTS];
@@ -276,6 +286,8 @@ module tb_top #(
     sram_reset_cycles = probe_sram_reset === 1'b1 ? sram_reset_cycles + 1 : 0;
     if (sram_reset_cycles > 3 && probe_store_valid === 1'b1 && probe_store_ready === 1'b1) sram_reset_accepts++;
     if (probe_route_collision === 1'b1) route_collisions++;
+    if (probe_core_reset === 1'b0 && probe_early_ack === 1'b1) early_acks++;
+    if (probe_core_reset === 1'b0 && probe_ack_taken === 1'b1) acks_taken++;
     if (probe_core_reset === 1'b0 && int'(probe_sent_used) > sent_used_deepest) sent_used_deepest = probe_sent_used;
     for (int p = 0; p < PORTS; p++) begin
       tx_reset_cycles[p] = probe_tx_reset[p] === 1'b1 ? tx_reset_cycles[p] + 1 : 0;
@@ -836,12 +848,16 @@ module tb_top #(
     report_not_run("MAC words while a port is in tx reset (MAC handshakes not in the netlist)");
     report_not_run("egress drain route writes lost to a collision (drain signals not in the netlist)");
     report_not_run("credit engine sent FIFO depth (FIFO pointers not in the netlist)");
+    report_not_run("store acknowledgements ahead of their pending slots (store list not in the netlist)");
     report_not_run("throttle at the deferred event level (deferred count not in the netlist)");
     report_not_run("four-state output check (a two-state Verilator build)");
 `else
     outputs.report();
     check(route_collisions == 0, $sformatf("egress drain lost %0d route writes", route_collisions));
     check(torn_commands == 0, $sformatf("%0d SRAM commands issued while a pin group was in reset", torn_commands));
+    $display("store acknowledgements taken %0d", acks_taken);
+    check(early_acks == 0, $sformatf("store acknowledgements ahead of their pending slots in %0d cycles (%0d taken)",
+                                     early_acks, acks_taken));
 `ifndef EVB_STAND_IN
     $display("credit engine sent FIFO deepest %0d", sent_used_deepest);
     check(sent_used_deepest <= 13, $sformatf("credit engine sent FIFO held %0d frames at most (13 derived)",

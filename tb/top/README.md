@@ -49,10 +49,12 @@ These hold on every run, whatever the test:
 | Per-destination event order | Fresh frames of a destination arrive in model order, across deferral and port moves. |
 | Throttle before the high-water mark | From the fourth core cycle with STORE_USED or INDEX_USED at its throttle level, or DEFERRED_EVENTS at THROTTLE_DEFERRED, `trigger_throttle` must be high. |
 
-Two design assumptions are checked inside the design on every run as well. The egress drain
+Three design assumptions are checked inside the design on every run as well. The egress drain
 holds a fetch's route write for a cycle when a fresh frame is handed with it, so no fresh frame
-may be handed in the cycle after, and the credit engine's sent FIFO of 16 entries must never
-hold more than the 13 derived in credit_engine.sv. The tests of this bench reach a depth of one,
+may be handed in the cycle after; the credit engine's sent FIFO of 16 entries must never
+hold more than the 13 derived in credit_engine.sv; and the store's acknowledgements readable
+at the core must never outnumber the slots in its pending list, outside an SRAM-side reset and
+its recovery, since an acknowledgement ahead of its slot would pop an older packet's slot. The tests of this bench reach a depth of one,
 so the second check has little load here. The resend and credit unit's own sent FIFO bench
 (`tb/unit/resend_credit/tb_sent_fifo.sv`) drives the FIFO through the real port scheduler at its
 fastest and reaches 3. Why 13 is out of reach is worked out in `runs/sent_fifo_73ae700.rst`.
