@@ -72,7 +72,7 @@ records, not the RTL.
 | protocol models | both models complete every configuration, the index pipeline model as built; every planted protocol and pipeline bug found (8c99435, the models unchanged since) | runs/model.rst; `make model` in the release run of 2c40d70 |
 | RTL | every unit of the requirements, connected at the top level: link receivers, merger, segmenter with deferral, packet index, store controller and SRAM sequencer, store-read framer, resend and credit unit with control intake and notice builder, port scheduler with the service path, six MACs, host registers, clocks and resets | rtl/ |
 | unit testbenches | 16 of 16 pass; the six units with reset copies run with and without them, the framer's fetch limit has its own checks, the resend and credit unit adds the sent FIFO sweep and ten directed tests of requests that meet (each seen failing on a planted wrong outcome, `tb/unit/resend_credit/run_meets_faults.sh`, outside CI), the port scheduler checks its central drain and full copies and the registered claim every cycle, and its specification bench runs seeds 1 to 8 (seeds 1 to 200 pass at f838f0d, and six planted faults are caught), the store checks its pending list's full and empty flags every cycle, and the RGMII receive window is checked at both corners with the old delay failing | `make unit` in the release run of 2c40d70; the scheduler's specification bench at f838f0d |
-| top-level testbench | 20 tests and the model check pass: smoke, drift, errors, largest, wrap, resets, mtu576, resend, release, credit, deferral, status, sram_reset, outage, dr4, epoch, disable, egress, first_cycle, backlog, with the five invariants, the deferred throttle level, the egress drain's route writes, SRAM commands to a pin group in reset, the RGMII receive window and the four-state output check on every run; smoke also from random start values on three seeds | `make top`, `make randinit` in the release run of 2c40d70 |
+| top-level testbench | 20 tests and the model check pass: smoke, drift, errors, largest, wrap, resets, mtu576, resend, release, credit, deferral, status, sram_reset, outage, dr4, epoch, disable, egress, first_cycle, backlog, with the five invariants, the deferred throttle level, the egress drain's route writes, SRAM commands to a pin group in reset, the RGMII receive window and the four-state output check on every run, and from c820741 store acknowledgements ahead of their pending slots; smoke also from random start values on three seeds | `make top`, `make randinit` in the release run of 2c40d70; the 20 tests again at c820741 |
 | planted faults | 8 of 8 active faults caught, 1 equivalent listed | `make mutants` in the release run of 2c40d70 |
 | whole-design synthesis | 48,790 LUT4 and 4,519 CCU2C (57,828 LUT4 with carries, 69.1%), 769 16x4 distributed RAMs, 47,610 FF, 196 DP16KD (94%), 4 PLL; 60,904 LUTs by unit against the requirement's 54,700 (`tools/unit_utilization.py`) | `make synth` in the release run of 2c40d70 |
 | CI | `bash .ci/run` on a clean clone passed, 9 of 9 stages, in 621 s; in the release run of 2c40d70 `make test` passed in 781 s | clone of e7e45c5 |
@@ -81,7 +81,7 @@ records, not the RTL.
 | full-device timing | met. Seeds 5 (committed), 1, 6 and 7 meet every clock with no hold violation; core_clk 76.14, 75.57, 81.51 and 78.85 MHz; the routed crossing check passes on seed 5 (3,517 paths) and `make bitstream` packed it | `make seeds`, `make crossings` and `make bitstream` in the release run of 2c40d70 |
 | line coverage | 97.6% of the RTL's lines (5,362 of 5,492) by the top-level and unit testbenches, 95.1% by the top-level tests alone; 90% needed | `make coverage` in the release run of 2c40d70 |
 | four-state run | Icarus smoke with every output checked for X and Z from 8 cycles after its domain's reset: 0 unknown, and each of three forced pins caught; first_cycle, sram_reset, resets and epoch pass in Icarus as in Verilator | `make fourstate` and `make icarus` in the release run of 2c40d70; the Icarus-only failures traced in runs/icarus_ac9dd21.rst |
-| gate-level smoke | smoke passes on the synthesized netlist (364 checks), seven checks not run there for want of signal names or four states; one inverted LUT fails it (9 failures) | `make gatesim` in the release run of 2c40d70 |
+| gate-level smoke | smoke passes on the synthesized netlist (364 checks), seven checks not run there for want of signal names or four states (eight from c820741, which was not run at gate level); one inverted LUT fails it (9 failures) | `make gatesim` in the release run of 2c40d70 |
 
 Full-device placement and routing of the complete design (nextpnr-ecp5 0.11.1, `make seeds` from a
 clean clone, HeAP placer, router1, the floorplan of flow/floorplan.txt, no allow-fail option;
@@ -270,11 +270,13 @@ to 3 hours 28 minutes (seed 7) beside the release run's other items.
     drain time-out of 100,000 to 400,000 cycles). On seed 1 only one directed case sends a frame
     that met a reset.
 34. The store lists a slot in its pending list a cycle after the packet's last beat. That an
-    acknowledgement never comes before its slot is listed is asserted only in the store unit
-    testbench, where the shortest margin seen is 20 core cycles; the top-level tests do not check
-    it. By reading the RTL, an early acknowledgement would wait in the acknowledgement FIFO while
-    the list is empty and would otherwise pop the oldest slot, which is its own, because both
-    keep write order; this argument is not checked by a test.
+    acknowledgement never comes before its slot is listed is asserted in the store unit
+    testbench, where the shortest margin seen is 20 core cycles, and from c820741 in every
+    top-level test, which takes 4 to 135 acknowledgements a test (it failed once with the list
+    counted one slot short). By reading the RTL, an early acknowledgement would wait in the
+    acknowledgement FIFO while the list is empty and would otherwise pop the oldest slot, which
+    is its own, because both keep write order; this argument is not checked by a test. The
+    gate-level run cannot check it, for want of the list's names.
 35. Out of context the link parser is never the worst sclk path, so its own reset copy (727bab2)
     shows only in the routed runs: link_sclk[1] reaches 95.56 to 98.35 MHz on the four seeds of
     2c40d70 (75.28 on seed 5 of 536342c), with its worst path from the 8b10b decoder into the
