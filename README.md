@@ -75,7 +75,7 @@ records, not the RTL.
 | top-level testbench | 20 tests and the model check pass: smoke, drift, errors, largest, wrap, resets, mtu576, resend, release, credit, deferral, status, sram_reset, outage, dr4, epoch, disable, egress, first_cycle, backlog, with the five invariants, the deferred throttle level, the egress drain's route writes, SRAM commands to a pin group in reset, the RGMII receive window and the four-state output check on every run, and from c820741 store acknowledgements ahead of their pending slots; smoke also from random start values on three seeds | `make top`, `make randinit` in the release run of 2c40d70; the 20 tests again at c820741 |
 | planted faults | 8 of 8 active faults caught, 1 equivalent listed | `make mutants` in the release run of 2c40d70 |
 | whole-design synthesis | 48,790 LUT4 and 4,519 CCU2C (57,828 LUT4 with carries, 69.1%), 769 16x4 distributed RAMs, 47,610 FF, 196 DP16KD (94%), 4 PLL; 60,904 LUTs by unit against the requirement's 54,700 (`tools/unit_utilization.py`) | `make synth` in the release run of 2c40d70 |
-| CI | `bash .ci/run` on a clean clone passed, 9 of 9 stages, in 621 s; in the release run of 2c40d70 `make test` passed in 781 s | clone of e7e45c5 |
+| CI | `bash .ci/run` on a clean clone passed, 9 of 9 stages, in 603 s; in the release run of 2c40d70 `make test` passed in 781 s | clone of 4581658; the next commit changes only this row |
 | units out of context | every unit meets a third above its clocks but the store's SRAM clock: merger 117.7, segmenter 112.2, index 106.3, framer 111.5, resend and credit 111.4, scheduler 144.7, host 131.0 MHz (100 asked), MAC 138.7, 210.3 and 201.0 (100, 166, 166), link logic 151.0 and 141.2 (100), store 137.8 and 175.5 (100, 177, missed) | `make ooc` in the release run of 2c40d70, where the miss was not counted; `flow/ooc.sh` fails it from e1ab9f5 |
 | full-rate runs | 15 of 17 cases pass. DR-1 met: clustered table, no resends, 3.81 Gb/s of fresh data at MTU 1500 and 576, no throttle. DR-9 met at MTU 1500 with even event sizes: full load and 1.52 Gb/s of resends, worst resend 61.8 us, no throttle; at MTU 576 the fullest port's room of 0.91 Gb/s passes, and 1.5 Gb/s cannot fit on six ports. The pauses, the clustered table with resends, the 60 ms store wrap, the line-rate outage (DR-10) and dead links (DR-11) complete every event under the throttle. Fail: dr9_mtu1500 (random sizes, 1.47 Gb/s and 1.24 ms of throttle) and dr9_mtu576 (1.38 Gb/s) | `make fullrate` in the release run of 2c40d70; causes in runs/fullrate_resend_8f9f37d.rst |
 | full-device timing | met. Seeds 5 (committed), 1, 6 and 7 meet every clock with no hold violation; core_clk 76.14, 75.57, 81.51 and 78.85 MHz; the routed crossing check passes on seed 5 (3,517 paths) and `make bitstream` packed it | `make seeds`, `make crossings` and `make bitstream` in the release run of 2c40d70 |
