@@ -289,6 +289,8 @@ Type    Message        Count        Items after the header
 0x02    release        0 to 32      cumulative mark ESN (4), then count single ESNs
                                     (4 each)
 0x03    credit         1            credit limit (4), an absolute frame count
+0x04    whole-event    1 to 16      ESN (4 each)
+        request
 0x81    refusal        1 to 16      12 bytes each: ESN (4), first (2), last (2),
         notice (ours)               reason (1), zero (3)
 0x82    status notice  1            ESN of the oldest unreleased event with frames
@@ -305,12 +307,16 @@ these holds:
 * the destination is enabled and its port is below 6,
 * the epoch equals RUN_EPOCH,
 * the version is 1,
-* the type is 0x01, 0x02 or 0x03,
+* the type is 0x01, 0x02, 0x03 or 0x04,
 * the count is within the range of its type,
 * the UDP length is 8 + 8 + 8 x count (gap report), 8 + 12 + 4 x count
-  (release) or 8 + 12 (credit),
-* for a gap report, the destination's resend queue has room for every range
-  (it holds 32).
+  (release), 8 + 12 (credit) or 8 + 8 + 4 x count (whole-event request),
+* for a gap report or a whole-event request, the destination's resend queue
+  has room for every item (it holds 32 ranges).
+
+Every accepted whole-event request adds 1 to WHOLE_REQUESTS. Type 0x04 is new
+in release 2.0. A destination written for release 1.0 never sends it, and no
+other message changes meaning.
 
 Messages from the six ports are handled one at a time, taking the ports in
 round-robin order, and each message is handled whole before the next.
@@ -363,6 +369,46 @@ its entry has been released meanwhile. A deferred frame that the framer drops
 for reason 0x04, 0x06 or 0x07 is answered like a failed resend. It counts as
 sent against the destination's credit, and the destination gets a refusal
 notice for the packet.
+
+Whole-event request
+~~~~~~~~~~~~~~~~~~~
+
+Each ESN is looked up in the index entry of slot ESN mod 4096 as the gap range
+from packet 0 to the last packet sent so far (sent - 1), and gets one outcome:
+
+==================================================== ==========================
+Condition, in this order                             Outcome
+==================================================== ==========================
+slot holds another ESN or is free, other destination refusal, 0x02 unknown
+released (own bit or destination mark)               refusal, 0x01 released
+no packet sent                                       refusal, 0x05 unwritten
+store-lost                                           refusal, 0x03 store lost
+packet sent - 1 not yet written                      refusal, 0x05 unwritten
+otherwise                                            queued for resend as the
+                                                     range 0 to sent - 1
+==================================================== ==========================
+
+A queued whole event is then a gap range in every respect. It is counted in
+COUNTER 120, checked again before each read, dropped without a notice once
+its entry is released, and served in order with the destination's gap ranges.
+Packets sent after the lookup are not part of it, and they reach the
+destination as fresh or deferred frames. A refused ESN is counted in COUNTER
+121 and goes into the message's refusal notice with first packet 0, last
+packet 0xFFFF and its reason, so that the destination can tell it from a
+refused gap range. A refusal with 0x05 means, as for a gap range, that the
+destination asks again later.
+
+New messages
+~~~~~~~~~~~~
+
+The first queued range of every accepted gap report or whole-event request
+makes the message new, unless 64 messages are new already. The first packet
+of the oldest new message on any port goes out ahead of the range that its
+destination has under way, and is taken off its range, so it is sent once.
+The first resent byte of a new message leaves its port within 100 us of the
+message's arrival while at most five other new messages wait for the same
+port, at full fresh load on a table that puts at most 11/64 of the weight on
+any port.
 
 Release, credit and notices
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -488,7 +534,7 @@ falls.
 Address         Name               Access Reset           Fields and side effects
 =============== ================== ====== =============== =====================================================
 0x0000          ID                 RO     0x45564231      "EVB1"
-0x0001          VERSION            RO     0x00010000
+0x0001          VERSION            RO     0x00020000      release 2.0 (release 1.0 read 0x00010000)
 0x0002          CONTROL            RW/W1P 0               see below
 0x0003          STATUS             RO     none            see below
 0x0004          LINK_ENABLE        RW     0xFFFF          [15:0], bit n enables link n, from the next
@@ -496,7 +542,8 @@ Address         Name               Access Reset           Fields and side effect
 0x0005          MTU                RW     1500            [10:0], clamped to 576..1500 on write, used
                                                           from the next event start
 0x0006          ASSIGN_LENGTH      RW     1               [6:0], clamped to 1..64, from the next event
-                                                          start
+                                                          start. The active bank's length, see Assign
+                                                          table banks
 0x0007          FIRST_ESN          RW     0               ESN of the next event, loaded at the write if
                                                           run enable is 0, otherwise only stored
 0x0008          FIRST_EVENT        RW     0               the merger's starting event number, same rule
@@ -521,7 +568,7 @@ Address         Name               Access Reset           Fields and side effect
 0x0018          LINK_ALIGNED       RO     none            [15:0], bit n is set while link n is aligned
 0x0019          LINK_WAIT_SET      RO     none            [15:0], bit n is set while the merger waits
                                                           for link n
-0x001A          REFUSED_WRITE      RO     0               [31] a DESTINATION write was refused, [15:0]
+0x001A          REFUSED_WRITE      RO     0               [31] a DESTINATION or table write was refused, [15:0]
                                                           the address of the latest refused write
 0x001B          THROTTLE_DEFERRED  RW     48              [12:0], events with deferred frames left to
                                                           fetch, see Throttle below
@@ -530,9 +577,18 @@ Address         Name               Access Reset           Fields and side effect
 0x0020 + 4p     PORT p, p = 0..5   RW     0               +0 MAC [47:32] in [15:0], +1 MAC [31:0], +2 IP,
                                                           +3 reads 0
 0x0040 + n      DELAY_TAP n        RO     none            [6:0], DELAYF tap of link n
+0x0050          TABLE_CONTROL      RW/W1P 0               see Assign table banks
+0x0051          SWITCH_ESN         RO     0               ESN of the first event assigned from the active
+                                                          bank after the last switch
+0x0052 + b      TABLE_LENGTH b     RW     1               [6:0], length of bank b, clamped to 1..64
+0x0054          WHOLE_REQUESTS     RO     0               whole-event requests accepted, wraps at 2^32
+0x0055          TABLE_SWITCHES     RO     0               bank switches taken, wraps at 2^32
 0x0100 + 4d     DESTINATION d      RW     0               +0 MAC [47:32] in [15:0], +1 MAC [31:0], +2 IP,
                                                           +3 bit 31 enable, [18:16] port, [15:0] UDP port
-0x0200 + i      ASSIGN i           RW     0               [5:0] destination, i = 0..63
+0x0200 + i      ASSIGN i           RW     0               [5:0] destination of entry i of the active
+                                                          bank, i = 0..63
+0x0300 + 64b    TABLE_ENTRY b, i   RW     0x00010000      [5:0] destination, [20:16] weight, clamped to
++ i                                                       1..16, of entry i of bank b
 0x0400 + c      COUNTER c          RO     0               see the counter map, wraps at 2^32
 0x0800          MDIO               RW     0               see below
 =============== ================== ====== =============== =====================================================
@@ -576,6 +632,45 @@ but not the index, and the outcome for later events is not specified, so the
 host writes FIRST_ESN only while INDEX_USED is 0. The merger discards every fragment whose event number is not
 serially newer than FIRST_EVENT - 1, so after a core reset it takes event
 numbers 0 to 2^31 - 2 until FIRST_EVENT is written.
+
+Assign table banks
+~~~~~~~~~~~~~~~~~~
+
+The assign table has two banks of 64 entries, each entry a destination and a
+weight, and a length per bank. ASSIGN i and ASSIGN_LENGTH read and write the
+bank that is active at the access, so a host written for release 1.0, which
+never asks for a switch, works on bank 0 as before. TABLE_ENTRY and
+TABLE_LENGTH name the bank. The design specification gives the position map
+and the switch.
+
+========= ======== =====================================================
+Bits      Access   TABLE_CONTROL
+========= ======== =====================================================
+0         W1P      1 asks for a switch to the standby bank
+0         R        active bank
+1         R        switch pending
+2         R        standby bank's map being built (a part of pending)
+4         R        bank 0 weighted (an entry's weight is not 1)
+5         R        bank 1 weighted
+========= ======== =====================================================
+
+A refused table write leaves the entry or length as it was and sets
+REFUSED_WRITE to 0x80000000 plus its address, as a refused DESTINATION write
+does. These writes are refused:
+
+* a TABLE_ENTRY write to the active bank that changes the entry's weight
+  (after clamping),
+* a length write (TABLE_LENGTH or ASSIGN_LENGTH) to the active bank while it is
+  weighted,
+* a TABLE_ENTRY write that changes the weight, or a length write, to the
+  standby bank while a switch is pending.
+
+A destination write is never refused, and a weight written as 0 is taken as 1
+and one above 16 as 16. A switch asked while one is pending is ignored. The
+switch is taken at the first event decision after the standby map is
+complete, and SWITCH_ESN and TABLE_SWITCHES follow in the same cycle. A core
+reset makes bank 0 active and clears both banks to length 1, weight 1 and
+destination 0.
 
 CONTROL
 ~~~~~~~
@@ -788,6 +883,40 @@ twice, in one report or in two               packet is read and sent once for ev
 A second gap report while the resend of the  Its ranges queue behind the earlier ones of the destination. A
 first is in flight                           destination has one range under way at a time, and the next one
                                              starts only once every read of the one before has completed.
+                                             The first packet of the new message is the exception. It goes
+                                             out from the FIFO of new messages ahead of the range under way,
+                                             and its range then starts one packet later.
+Whole-event request and release of the same  Messages are handled one at a time. A release handled first
+ESN                                          makes the ESN refused with 0x01. A release after the event is
+                                             queued acts as for a gap range: reads already issued are sent,
+                                             and the rest is dropped without a notice.
+Whole-event request and a gap report for the Both are queued and served on their own, so a packet named by
+same event                                   both is sent twice, bit-identical. The order of the two
+                                             messages is free when they come through two ports.
+Whole-event request and a tail advance       The accepted range holds a read count on its entry, so the tail
+                                             does not pass the event until its last read has completed. A
+                                             request for an event the tail has passed is refused with 0x02.
+Whole-event request and an SRAM-side reset   As for a gap range. Reads in flight fail and are issued again
+                                             once the SRAM side is back, and the framer refuses a packet
+                                             that does not read back whole. An event with a store write not
+                                             acknowledged when the reset started is store-lost, so a request
+                                             looked up after that is refused with 0x03. A request taken
+                                             during the reset is looked up as usual, and so is one in the
+                                             first cycle after the reset ends.
+Whole-event request for an event still being The range covers the packets sent when it is looked up. The
+sent                                         later packets leave as fresh or deferred frames, each exactly
+                                             once, and are not resent.
+Whole-event request and a destination        As for a gap range. A disabled destination's queued ranges are
+disable or port move                         dropped without a notice. After a port move the resend goes to
+                                             the destination's new port.
+Whole-event request and a table switch       No effect. The index entry keeps the destination that the event
+                                             was assigned, and a switch changes only later events.
+Table switch asked and an event decision in  The switch takes the next decision only if the standby map was
+the same cycle                               complete in the cycle before, otherwise the decision after it.
+                                             Every event is assigned wholly from one bank.
+Table write and an event decision in the     A destination write to the active bank that lands inside the
+same cycle                                   event's window applies to that event or not, as an ASSIGN write
+                                             in release 1.0. The order is free.
                                              Its packets are sent again even if the first copies have not
                                              left yet.
 Gap reports for one destination in the same  The intake takes them one after the other, from the port after

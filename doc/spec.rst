@@ -40,7 +40,10 @@ Largest event                         32,928 bytes (32 + 16 x 2,056)
 MTU                                   576 to 1500 bytes
 Ports                                 6 RGMII, 1000BASE-T full duplex
 Destinations                          64
-Assign table length                   1 to 64 entries
+Assign table length                   1 to 64 entries, two banks
+Assign table weight                   1 to 16 a entry, a pattern of at
+                                      most 1,024 events
+Whole-event resend request            1 to 16 ESNs
 Packet index                          4,096 entries
 Store                                 2M x 72-bit words (16 MiB of data)
 Fragment timeout                      100 us (7,500 core cycles) from the
@@ -120,13 +123,76 @@ finish it, and the lanes stall against its read pointer. The descriptor of an
 event is offered only after the last word of the previous event has been
 taken.
 
-Each event gets the next event sequence number (ESN) and a destination,
+Each event gets the next event sequence number (ESN) and a destination from
+the active bank of the assign table (see `Weighted destination tables`_). With
+every weight 1, as after a core reset, that is
 ``assign_table[event_number mod ASSIGN_LENGTH]``. The first event after a core
 reset, or after a FIRST_ESN write while run enable is 0, takes FIRST_ESN. As an
 example, with ASSIGN_LENGTH 3 and the table (7, 2, 9), event 1000 goes to
 destination 2 because 1000 mod 3 = 1. The merger does not look at run enable.
 While run enable is 0 the throttle is held high, and fragments that still
 arrive are built into events as usual.
+
+Weighted destination tables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The assign table has two banks, 0 and 1. Each bank has a length L (1 to 64)
+and 64 entries of a destination and a weight (1 to 16), and a destination may
+appear in several entries. The merger assigns from the *active* bank, and the
+host writes the *standby* bank at any time and then asks for a switch. A bank
+is *weighted* if any of its 64 entries has a weight other than 1.
+
+A weighted bank repeats a pattern of T = w(0) + ... + w(L-1) events, at most
+1,024, in which entry i takes w(i) positions. The positions of an entry are
+spread through the pattern by a position map of T entry numbers, and event n
+goes to the destination of entry map[n mod T]. The merger's serial divider
+gives n mod T the same way it gives n mod L. An unweighted bank needs no map.
+Its entry is n mod L, exactly as in release 1.0, so a host that writes the
+entries and the length the old way sees the old behaviour, window for window.
+
+The map is built by smooth weighted round robin. Every entry has a balance
+c(i), 0 when the build starts. For each position p = 0 to T - 1 the builder
+adds w(i) to every balance, picks the entry with the largest balance (the
+lowest entry number wins a tie), subtracts T from its balance and writes its
+number to map[p]. After T positions every balance is 0 again and every entry
+has been picked exactly w(i) times. As an example, the weights (3, 1, 1) give
+the map 0, 1, 0, 2, 0. With equal weights the map is 0, 1, ..., L - 1 over and
+over, so a bank of 64 entries of weight 16 assigns exactly as the same entries
+at weight 1. Both banks' maps are in one block RAM of 2,048 x 9 bits in the
+merger, bank b at 1,024 b + p. The builder
+must finish a map of 1,024 positions within 20,000 core cycles (267 us).
+
+The switch stays pending while the standby bank's map is built and takes
+effect at the first event decision after the map is complete. The bank is
+chosen in the cycle the merger decides the event, so every event is assigned
+wholly from one bank and never from a half-built map. SWITCH_ESN then holds
+the ESN of the first event from the new bank, and TABLE_SWITCHES counts the
+switch. A core reset makes bank 0 active with no switch pending, and both
+banks of length 1 with every weight 1 and every destination 0.
+
+Every write that could change a map in use, or the map being built, is
+refused and reported in REFUSED_WRITE. Each other case has one outcome:
+
+============================================== ====================================
+Write                                          Outcome
+============================================== ====================================
+destination of an active bank's entry          taken, from the next event start
+                                               (the map holds entry numbers)
+weight of an active bank's entry, changed      refused
+length of the active bank while it is weighted refused
+length of the active bank while it is not      taken at the next decision, as
+                                               ASSIGN_LENGTH in release 1.0
+weight or length of the standby bank while a   refused
+switch is pending
+destination of the standby bank while a        taken
+switch is pending
+weight 0 or above 16                           taken as 1 or 16
+switch asked while one is pending              ignored, the pending switch goes on
+============================================== ====================================
+
+A bank cannot be empty, since its length is clamped to 1 to 64 and its weights
+to 1 to 16. A bank never written sends every event to destination 0, as
+release 1.0 does after a core reset.
 
 Fresh segmenter
 ~~~~~~~~~~~~~~~
@@ -214,7 +280,7 @@ written, sent     one pulse per packet, with its slot, from the store and the
 write_lost        one pulse per packet lost in an SRAM reset, from the store
 skip              an unsent packet of a store-lost event passed by the
                   deferred cursor, counted as sent
-lookup            one of four modes (below). One result per lookup, in
+lookup            one of five modes (below). One result per lookup, in
                   order, with a verdict, the entry's base, stride, packet
                   count, last-packet length and sent count
 read done, fail   the last read of a range, or a fetch, has returned or has
@@ -236,6 +302,10 @@ RECHECK     a queued range about to be read. Tag, range, release and store
             loss are checked, and no count changes
 PROBE       the status notice's walk. Only tag and release are checked, the
             range is ignored, and no count changes
+WHOLE       a whole event of a whole-event request, as the range 0 to
+            sent - 1. Tag, release, a sent count above 0, store loss and
+            sent packets written are checked in that order, and the range
+            and queue room as for RANGE. Accepted raises the read count
 =========== ===================================================================
 
 Every operation on an entry passes a pipeline of four stages, one per core
@@ -508,10 +578,16 @@ headers and the body for the checksums and then into the frame, so a notice
 leaves at one beat in eight cycles. The largest refusal notice (16 ranges,
 242 bytes) holds the service stream for 128 cycles, 1.7 us.
 
-A report whose first range finds its destination's queue empty is *new*, and
-new reports wait in a FIFO in arrival order. The unit serves the oldest new
-report first, then the other queued ranges round robin over destinations,
-with one range of a destination under way at a time. Before every packet of a
+The first queued range of every accepted message, gap report or whole-event
+request, makes the message *new* while the FIFO of new messages (64 entries)
+has room. The unit serves the first packet of the oldest new message first,
+ahead of the range that its destination has under way, and takes that packet
+off its range, so no packet is sent twice. It then serves the other queued
+ranges round robin over destinations, with one range of a destination under
+way at a time. A message that finds the FIFO full is queued but not new.
+Release 1.0 took a report as new only if its destination's queue was empty,
+so a gap report for event E + 1 waited behind a whole-event resend of E (up to
+23 frames, about 280 us at MTU 1500). Before every packet of a
 range it looks the range up again (RECHECK), so a range whose event has been
 released meanwhile stops without a notice, and the reads already issued
 complete. Packet k of an event is at base + k x stride, which the unit forms
@@ -523,6 +599,18 @@ requests in the store-read framer, at most two resends and two deferred
 fetches of one port among them, which bounds how long a frame for a busy port
 holds the service stream. A range's read count in the index falls (read done)
 once every packet of it has a final completion.
+
+A *whole-event request* names up to 16 ESNs. Each one is looked up in the
+index (WHOLE) as the range from packet 0 to the last packet sent so far,
+sent - 1, and gets the outcomes of a gap range in the same order: unknown,
+released, unwritten if no packet has been sent, store lost, unwritten if a
+sent packet is not yet written, and otherwise queued. An accepted event is one
+range on its destination's resend queue. It counts against the queue's 32
+ranges and holds a read count on its entry like any range, and it is served in
+order with the destination's gap ranges. A whole event at MTU 576 is up to 65
+frames. The packets of the event that were not yet sent at the lookup come
+later as fresh or deferred frames, exactly once each. A refused ESN goes into
+the message's refusal notice with first packet 0 and last packet 0xFFFF.
 
 A *release* carries a cumulative mark and up to 32 single ESNs, which go to the
 index in order. The tail treats an entry as released if its own bit is set or
@@ -1031,6 +1119,29 @@ puts at most 11/64 of the events on any port and spreads each port's
 destinations through the event order. Beyond that deferred frames collect in
 the store and the throttle follows, and nothing is lost.
 
+A weighted table spreads the events of a port as well, within a bound that we
+derive from the interleave. After n positions of the map, entry i's balance is
+c(i) = n w(i) - T x(i), where x(i) is the number of times it was picked. A
+picked entry holds the largest of balances that add up to T, so at least T/L,
+and its balance after the subtraction is above -T. It only grows until the
+next pick, so it never falls to -T. It also stays below T, which is the known
+property of this interleave and which the unit test checks for every table it
+builds. In any W consecutive positions, cyclically, entry i is therefore
+picked (W w(i) - (c_end - c_start)) / T times, fewer than W w(i)/T + 2. A port
+whose k entries hold the share s of the weight takes fewer than W s + 2k of
+any W consecutive positions. So over any stretch of events, however long, a
+port gets fewer than 2k events beyond its share, where release 1.0's n mod L
+gives fewer than k. So the budget above holds for a
+weighted table with s at most 11/64 in place of the 11/64 of events: the port
+carries its share on average, and the excess is fewer than 2k events, 22 for
+eleven entries, which are deferred and fetched later and stay below the
+deferred backlog level of 48 events. A table whose ports get more than 11/64
+of the weight, or whose weights lay long runs on one port, falls back on the
+store as the clustered table does. Laid end to end, 64 entries of weight 16
+would send 16 consecutive events to one destination, 160 us of arrivals that
+need 917 us of its port, and the store port would need 8.8 Gb/s with 1.5 Gb/s
+of resends.
+
 A table that gives one port 11 consecutive destinations is the hard case, and
 it is the store port that limits it, not the ports. Eleven events for one port
 then arrive within 110 us and need 473 us of it, while its direct queue holds
@@ -1063,8 +1174,12 @@ MAC, one frame on the wire and one queued (2 x 12.2)     25
 total                                                    31
 ======================================================== =========
 
-The 69 us left covers the first frames of up to five other new reports on the
-same port (5 x 12.2 = 61 us).
+The 69 us left covers the first frames of up to five other new messages on the
+same port (5 x 12.2 = 61 us). A whole-event request is served like a gap
+report. Since the first range of every accepted message is new and its first
+frame goes ahead of the range under way, the budget counts the new messages of
+a port, not its destinations, and a destination's own resend in progress adds
+at most the one frame that is on its way.
 
 The store read step assumes the read is not queued behind many others. While
 the merger catches up after link timeouts, writes take about two thirds of the
@@ -1119,5 +1234,8 @@ short of the design:
   suggest, it misses setup, and the delay is fixed in the bitstream (DR-16).
 * Timing closure on the device. The full-device runs in runs/ give the clocks
   that are met and those that are not.
+* The field upgrade of release 2.0 (weighted destination tables, whole-event
+  resend requests and new messages) is specified here ahead of its RTL. The
+  README's status rows give what of it is built and tested.
 
 The design review table gives the state of each test.
