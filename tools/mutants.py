@@ -111,12 +111,25 @@ def write_table(rows):
         writer.writerows(rows)
 
 
+# lines of a file that are new or changed since a commit, so that a draw lands in new logic only
+def added_lines(revision, path):
+    listed = subprocess.run(["git", "cat-file", "-e", f"{revision}:{path}"], capture_output=True)
+    if listed.returncode != 0:
+        return open(path).read().splitlines()
+    difference = subprocess.run(["git", "diff", "-U0", revision, "--", path],
+                                check=True, capture_output=True, text=True).stdout
+    return [line[1:] for line in difference.splitlines() if line.startswith("+") and not line.startswith("+++")]
+
+
 def draw(arguments):
     rows = read_table()
     generator = random.Random(arguments.seed)
     candidates = []
     for path in arguments.files:
-        for line in open(path).read().splitlines():
+        lines = open(path).read().splitlines()
+        if arguments.added_since:
+            lines = added_lines(arguments.added_since, path)
+        for line in lines:
             for operator in applicable(line, path):
                 candidates.append((path, line, operator))
     taken = {(row["file"], row["original"]) for row in rows}
@@ -195,6 +208,8 @@ def main():
     draw_parser = commands.add_parser("draw")
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--count", type=int, default=1)
+    draw_parser.add_argument("--added-since", metavar="COMMIT",
+                             help="draw only from lines added or changed since COMMIT")
     draw_parser.add_argument("files", nargs="+")
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--timeout", type=int, default=600)
