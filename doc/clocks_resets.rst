@@ -400,22 +400,50 @@ state, counter and pointer has one. The unit testbenches of the six units with
 RESET_COPIES run both builds, and with the copies in they check every
 sub-block's reset against their own two-edge copy of the input.
 
-In the SRAM domain the store keeps one copy of the domain reset for its
-crossing FIFOs and one for the sequencer, which takes one more copy of its
-own. The 14 pin groups (eight data groups of nine pins, three address groups,
+In the SRAM domain the domain reset (sram_reset) is asserted asynchronously,
+and the core side of the store sees it at once. The SRAM side takes it through
+two copies in the store, one beside the crossing FIFOs and one for the
+sequencer. Each copy is two plain registers (reset_pipe), so it also asserts on
+an SRAM clock edge, and the sequencer, the FIFOs' SRAM sides and everything else
+that feeds the pins leave their state just after an edge. The command that the
+sequencer puts on the I/O registers at the next edge is then its idle one:
+chip enable high, write enable high, the address at zero and the data drivers
+off. The 14 pin groups (eight data groups of nine pins, three address groups,
 the control group and two byte-write groups) lie along three sides of the die,
-and no register reaches all of them within an SRAM cycle. Each group therefore
-has its own three-stage synchronizer beside its pins, set asynchronously by
-sram_reset_cause, the same OR of board reset, PLL_UR unlock and the host's
-hold that feeds the domain's own synchronizer. A group leaves reset three or
-four SRAM edges after the cause ends, and the sequencer seven, so the
-sequencer cannot issue a command while any pin group is still held. During
-that gap the groups' registers load the sequencer's reset values, which keep
-the chip enable high, the address at zero and the data drivers off. The store
-unit testbench and the top-level testbench count every command issued while a
-pin group is in reset, and fail on any. The store unit testbench failed this
-check (131 such commands) when the groups were given 40-stage synchronizers,
-so that they left reset after the sequencer.
+so each takes the sequencer's reset through two registers of its own beside its
+pins. A group's reset arrives two edges after the sequencer's, when its I/O
+registers already hold their reset values, so their asynchronous set or clear
+never moves a pin. sram_oe_n goes high at the same edge from a register of its
+own. In short, every SRAM pin changes only at the clock to output of its I/O
+register.
+
+Counting SRAM clock edges from the one after the cause rises, the first copy
+register takes the reset at edge 1 and the second at edge 2, chip enable, write
+enable and address are at their reset values from edge 3, and the data drivers
+and sram_oe_n from edge 4. If the first register goes metastable at edge 1, each
+of these comes one edge later. On release the groups and the sequencer leave
+reset together, seven edges after the cause ends (three in the domain's
+reset_sync, two in the store's copy and two in the sequencer's or the group's),
+and the first command reaches the pins two edges later. The store unit
+testbench and the top-level testbench count every command issued while a pin
+group is in reset, and fail on any.
+
+The first release asserted each group's reset asynchronously from
+sram_reset_cause, the OR of board reset, PLL_UR unlock and the host's hold. A
+reset that started just before an SRAM clock edge then changed the pins inside
+the SRAM's setup time. tb/unit/sram_pins runs the store from clock_reset and its
+PLL models and starts a host SRAM reset at each of the nine phases that a core
+clock edge can have against the SRAM clock (nine core periods are sixteen SRAM
+periods, so the phases are 0.83 ns apart), and a loss of PLL_UR lock with the
+clock still running at 18 phases. It checks setup and hold of every pin at the
+SRAM behind the top-level SRAM model's board delays (3.15 ns on the clock, 3.40
+ns on the rest, 1.5 ns setup and 0.5 ns hold), and that every pin is in its
+reset state by edge 4. With the first release's RTL it fails at 2 of the 9 host
+reset phases (setup slack -0.50 and -1.33 ns) and at 5 of the 18 loss of lock
+phases (down to -1.38 ns of setup and -0.20 ns of hold). Now every phase has 2.00
+ns of setup and 3.50 ns of hold, as in normal traffic (runs/sram_pins_fixes.rst).
+sram_reset_cause still leaves clock_reset and enters the store, but nothing uses
+it there.
 
 Every reset_sync, reset_copy, reset_pipe and sync_bit starts at its reset
 value, as the device's configuration leaves it, so a domain is in reset from the first
@@ -457,6 +485,34 @@ that it has passed to the SRAM side without an acknowledgement as lost
 accepts transfers again. A packet whose beats were cut by the reset is taken
 to its end after that, discarded and reported lost. The segmenter waits
 meanwhile, because it hands each beat to the store and to its port together.
+
+At the pins, a loss of PLL_UR lock (or the host's hold) asserts the domain reset
+asynchronously, but the pins move only with the SRAM clock, and what the SRAM
+sees depends on what that clock does.
+
+* If the clock runs on, the sequencer goes on issuing whole commands for two or
+  three more edges and then deselects the SRAM, as described under Resets.
+* If the clock stops, which the PLL model does at once on RST, the pins stop
+  with it and the SRAM, which sees no edge, does nothing. When the clock comes
+  back, the sequencer runs for two edges from where it stopped before its reset
+  takes hold. It can then issue a write of a beat that the core has already
+  reported lost, to that beat's own address, before any new packet is taken.
+* If the clock runs out of its specification (a short pulse or a period below
+  the SRAM's 5 ns), the SRAM can take a command wrongly at any such edge, and
+  no design clocked from that clock can prevent it. The lock output may also
+  fall only after the clock has gone wrong.
+
+An acknowledgement leaves the sequencer only after the last word's data has
+been on the pins across the SRAM clock edge that writes it, and the data
+drivers and the acknowledgements are cleared by the same register, so a packet
+reported written always has every word in the SRAM, as long as the clock stayed
+in its specification. A write cut by the reset leaves the SRAM writing an
+undriven bus at that word's address, which belongs to a packet reported lost.
+The store marks lost every packet handed to the SRAM side and not acknowledged,
+including those cut in the write buffer, and fails every outstanding read. It
+keeps the acknowledged packets as stored, so after a clock that ran out of its
+specification they may read back wrong. SECDED then flags single and double
+errors in a word but cannot detect a whole word written to the wrong address.
 
 *tx port p.* The scheduler drains that port's direct queue and reports every
 frame in it as dropped (sent_valid with sent_dropped), and the index counts

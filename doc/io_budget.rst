@@ -89,44 +89,70 @@ corners. Without a delay, the setup slack is 22.5 - 0.5 - 19.10 - 0.378 = 2.53
 ns, but the hold slack is 23.14 - 22.5 - 0.5 - 0.285 = -0.14 ns at the fast
 corner.
 
-So the data, or the clock, must be shifted. As built, every sram_dq input passes
-a DELAYG of 40 steps before its IREG, and the IREG takes it on the SRAM clock at
-our third edge (CAPTURE_DELAY 40 and CAPTURE_SHIFTED 0 in store_ctrl and
-sram_phy, SRAM_CAPTURE_SHIFT 0 in clock_reset). We shift the data rather than
-the clock because that needs no second clock and no crossing between a capture
-clock and the SRAM clock. The 40 steps are 1.0 ns at 25 ps, 1.3 ns at the slow
-corner and 0.7 ns at the fast corner (all *assumed*).
+So the data, or the clock, must be shifted. Every sram_dq input passes a DELAYG
+before its IREG, and the IREG takes it on the SRAM clock at our third edge
+(CAPTURE_DELAY and CAPTURE_SHIFTED 0 in store_ctrl and sram_phy,
+SRAM_CAPTURE_SHIFT 0 in clock_reset). We shift the data rather than the clock
+because that needs no second clock and no crossing between a capture clock and
+the SRAM clock.
 
-=================================== ============= =============
-Read capture at the IREG, as built  Setup, slow   Hold, fast
-=================================== ============= =============
-data at the IREG, latest and        19.10 + 1.30  23.14 + 0.70
-earliest change                     = 20.40       = 23.84
-capture edge with the skew          22.0          23.0
-against us (*assumed* +-0.5)
-IREG setup, hold (nextpnr model)    0.378         0.285
-slack                               1.23          0.56
-=================================== ============= =============
+*Capture window.* A delay of n steps adds 1.3 x 0.025 n = 0.0325 n ns at the
+slow corner and 0.7 x 0.025 n = 0.0175 n ns at the fast corner (both
+*assumed*). The sums above then give
 
-The assumed figures in these slacks are the SRAM's tCO and tDOH, the board
-traces, the skew, the delay step with its spread, and the fast corner at 70% of
-nextpnr's figures. The rest (ODDRX1F, the LVCMOS25 buffers and the IREG) is
-nextpnr's model. The window is not centred. With 53 steps both sides would have
-about 0.8 ns.
+  setup slack, slow corner = 2.527 - 0.0325 n,
 
-=================================== =========== =========== ===========
-Read capture                        Setup (ns)  Hold (ns)   Result
-=================================== =========== =========== ===========
-third edge, no delay                2.53        -0.14       hold fails
-third edge, DELAYG 40 steps         1.23        0.56        met (as built)
-third edge, DELAYG 53 steps         0.80        0.79        met, centred
-=================================== =========== =========== ===========
+  hold slack, fast corner = 23.143 - 22.5 - 0.5 - 0.285 + 0.0175 n = -0.142 + 0.0175 n.
+
+Setup holds up to n = 2.527 / 0.0325 = 77.8 and hold from n = 0.142 / 0.0175 =
+8.1, so the window is 9 to 77 steps. The other two cases are further from
+failing: setup at the fast corner is 22.0 - 18.002 - 0.378 - 0.0175 n = 3.620 -
+0.0175 n, and hold at the slow corner is 24.212 - 23.285 + 0.0325 n = 0.927 +
+0.0325 n. The worst setup and hold slacks are equal where 2.527 - 0.0325 n =
+-0.142 + 0.0175 n, at n = 2.669 / 0.05 = 53.4. We take 53 steps (CAPTURE_DELAY
+53), which gives 0.80 ns of setup at the slow corner and 0.79 ns of hold at the
+fast one. The first release had 40 steps, inside the window but with only 0.56
+ns of hold.
+
+=============== =========== =========== =========== ===========
+CAPTURE_DELAY   Slow setup  Slow hold   Fast setup  Fast hold
+=============== =========== =========== =========== ===========
+none            2.53        0.93        3.62        -0.14
+8               2.27        1.19        3.48        -0.002
+40 (release 1)  1.23        2.23        2.92        0.56
+53              0.80        2.65        2.69        0.79
+77              0.02        3.43        2.27        1.21
+78              -0.01       3.46        2.26        1.22
+=============== =========== =========== =========== ===========
+
+At 53 steps the capture closes for any step from 2.7 ps (0.142 / 53) at the fast
+corner to 47.7 ps (2.527 / 53) at the slow corner, against the assumed 17.5 and
+32.5 ps. The assumed figures in these slacks are the SRAM's tCO and tDOH, the
+board traces, the skew, the delay step with its spread over the corners, and
+the fast corner at 70% of nextpnr's figures. The rest (ODDRX1F, the LVCMOS25
+buffers and the IREG) is nextpnr's model. nextpnr's 0.60 ns from the delay
+cell to the IREG is left out, as above. If it were real, it would take 0.60 ns
+from the setup slack and add it to the hold slack, and 29 steps would then be
+the centre.
 
 nextpnr accepts DELAYG on the top banks (banks 0 and 1 hold sram_dq): a packing
-run with a DELAYG on ball A10 placed it in the SIOLOGIC. No testbench checks
-setup or hold at the IREG. The SRAM model of the top-level testbench reads
-through the DELAYG with slow-corner delays and 25 ps steps, which shows the
-capture edge and the read latency but not these margins.
+run with a DELAYG on ball A10 placed it in the SIOLOGIC.
+
+*Capture check in simulation.* tb/unit/sram_pins/tb_sram_capture.sv runs the
+store with its I/O cell models against the store unit testbench's SRAM model,
+once with each corner's figures. The model drives each word from the earliest
+change to the latest arrival of this budget at that corner: its clock and
+return paths are the long ones (clock 2.705 s + 0.6 ns, return 0.6 + 0.94 s ns,
+with s = 1 or 0.7), tCO is 3.0 ns, and the hold it shows is tDOH less the
+difference between the long and the short paths. The testbench watches the 72
+IREG inputs behind the DELAYG model, whose 25 ps steps it corrects by the
+corner's step (7.5 ps more or less a step), and checks every captured word
+against the skew and the IREG's setup and hold. The slacks it reports equal the
+table above to 1 ps. It passes at 53 steps and at 9 and 77, and fails at 8 steps
+on fast-corner hold and at 78 on slow-corner setup, while every word still
+reads back right (runs/sram_pins_fixes.rst). The top-level SRAM model
+(tb/top/sram_chip.sv) still reads with fixed middle figures and checks no
+margin at the IREG.
 
 If the step turns out far from 25 ps, the fallback is the capture clock on
 PLL_UR CLKOS with no input delay (CAPTURE_SHIFTED 1 and CAPTURE_DELAY 0 in

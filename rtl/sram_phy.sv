@@ -5,15 +5,15 @@
 // each change of direction. Address, control and write data leave from I/O registers, the
 // write data two edges after its address, and read data is taken in the input registers on
 // the third edge after its address. The SRAM clocks are forwarded inverted, so that they
-// rise in the middle of our cycle.
+// rise in the middle of our cycle. A reset reaches the pins only through the sequencer's
+// registers, so every pin changes on an SRAM clock edge, reset or not.
 module sram_phy #(
   parameter bit IO_CELLS        = 1'b1,  // 0 puts plain registers in place of the ECP5 I/O cells
-  parameter int CAPTURE_DELAY   = 40,    // DELAYG steps ahead of every read data register
+  parameter int CAPTURE_DELAY   = 53,    // DELAYG steps ahead of every read data register
   parameter bit CAPTURE_SHIFTED = 1'b0   // 1 takes read data on sram_capture_clk instead
 ) (
   input  logic sram_clk,
-  input  logic sram_reset,
-  input  logic pin_reset_cause,       // sram_reset's asynchronous source
+  input  logic sram_reset,            // asserted and released on sram_clk
   input  logic sram_capture_clk,
   input  logic abort,                 // core reset seen here: drop reads and acks in flight
 
@@ -117,9 +117,9 @@ module sram_phy #(
     else if (plan_read) next_plan = READ;
   end
 
-  // The pin groups leave reset three to four edges after its cause ends, and the sequencer
-  // at least three edges after them (sram_reset, the store's copy and this one), so the
-  // sequencer never issues a command to a pin group that is still in reset.
+  // sram_reset is synchronous here, so the sequencer's registers and the command they drive
+  // change just after an edge. The pin groups' resets follow two edges later and end with
+  // this one, and the first command reaches the pins two edges after that.
   logic sequencer_reset;
   reset_copy sequencer_copy (.clk(sram_clk), .reset_in(sram_reset), .reset_out(sequencer_reset));
 
@@ -376,16 +376,24 @@ module sram_phy #(
   // ---------------------------------------------------------------------------------------
   // I/O cells
 
-  // The SRAM pins sit on three sides of the die, so no register can reach the I/O registers of
-  // every pin group within an SRAM cycle. Each group has its own synchronizer beside its pins,
-  // asserted from the cause of sram_reset, so its reset needs no timed hop across the die.
+  // The SRAM pins sit on three sides of the die, so each pin group takes sram_reset through its
+  // own two registers beside its pins. A group's reset rises two edges after the sequencer's,
+  // when the sequencer has already put every register's reset value on its input, so the
+  // asynchronous set or clear of the I/O registers never moves a pin. A group reset set
+  // straight from the cause could move the pins inside the SRAM's setup time.
   localparam int GROUP_ADDRESS = DATA_GROUPS, GROUP_CONTROL = DATA_GROUPS + 3,
                  GROUP_BYTE_WRITE = DATA_GROUPS + 4, PIN_GROUPS = DATA_GROUPS + 6;
   logic [PIN_GROUPS-1:0] pin_reset;
 
   for (genvar g = 0; g < PIN_GROUPS; g++) begin : g_pin_reset
-    reset_sync pin_sync (.clk(sram_clk), .reset_in(pin_reset_cause), .reset_out(pin_reset[g]));
+    reset_pipe pin_copy (.clk(sram_clk), .reset_in(sram_reset), .reset_out(pin_reset[g]));
   end
+
+  // sram_oe_n is high in reset, and goes there from its input a cycle before the group reset
+  logic output_enable_hold;
+
+  always_ff @(posedge sram_clk)
+    output_enable_hold <= sram_reset;
 
   logic [71:0] data_in;
 
@@ -401,7 +409,7 @@ module sram_phy #(
   output_register #(.IO_CELLS(IO_CELLS), .RESET_HIGH(1'b0)) advance_load_cell (
     .clk(sram_clk), .reset(pin_reset[GROUP_CONTROL]), .d(1'b0), .q(sram_advance_load));
   output_register #(.IO_CELLS(IO_CELLS), .RESET_HIGH(1'b1)) output_enable_cell (
-    .clk(sram_clk), .reset(pin_reset[GROUP_CONTROL]), .d(1'b0), .q(sram_output_enable_n));
+    .clk(sram_clk), .reset(pin_reset[GROUP_CONTROL]), .d(output_enable_hold), .q(sram_output_enable_n));
   output_register #(.IO_CELLS(IO_CELLS), .RESET_HIGH(1'b0)) clock_enable_cell (
     .clk(sram_clk), .reset(pin_reset[GROUP_CONTROL]), .d(1'b0), .q(sram_clock_enable_n));
 
@@ -427,7 +435,7 @@ module sram_phy #(
       .pad(sram_data[i]));
   end
 
-  // The I/O budget delays read data by 40 DELAYG steps and takes it on sram_clk. Its
+  // The I/O budget delays read data by 53 DELAYG steps and takes it on sram_clk. Its
   // fallback, CAPTURE_SHIFTED, takes it on sram_capture_clk, which leads sram_clk by about
   // a nanosecond, and moves it to sram_clk at the next edge.
   if (CAPTURE_SHIFTED) begin : g_retime
@@ -475,7 +483,7 @@ endmodule
 // One data pin: output and tristate registers, delayed input and its register
 module data_cell #(
   parameter bit IO_CELLS        = 1'b1,
-  parameter int CAPTURE_DELAY   = 40,
+  parameter int CAPTURE_DELAY   = 53,
   parameter bit CAPTURE_SHIFTED = 1'b0
 ) (
   input  logic clk,

@@ -10,14 +10,14 @@ module store_ctrl
   import evb_pkg::*;
 #(
   parameter bit IO_CELLS        = 1'b1,
-  parameter int CAPTURE_DELAY   = 40,
+  parameter int CAPTURE_DELAY   = 53,
   parameter bit CAPTURE_SHIFTED = 1'b0
 ) (
   input  logic clk,                 // core
   input  logic reset,
   input  logic sram_clk,
   input  logic sram_reset,
-  input  logic sram_reset_cause,    // the sram reset's asynchronous source, for the pin groups
+  input  logic sram_reset_cause,    // unused: the pin groups follow sram_reset
   input  logic sram_capture_clk,    // PLL_UR CLKOS, phase set by the I/O budget
 
   input  logic write_valid,
@@ -66,11 +66,13 @@ module store_ctrl
 
   // The sram side takes its reset from two local copies, one beside the crossing FIFOs and one
   // for the sequencer and pins, so that the chip-wide sram reset net ends at the copies and
-  // the synchronizer here.
+  // the synchronizer here. The copies are plain registers, so they also assert on an sram
+  // edge. Everything that feeds the SRAM pins, the FIFOs' sram sides included, then leaves
+  // its state on an edge, and no command can reach the pins half reset.
   logic fifo_sram_reset, phy_sram_reset;
 
-  reset_copy fifo_reset_copy (.clk(sram_clk), .reset_in(sram_reset), .reset_out(fifo_sram_reset));
-  reset_copy phy_reset_copy (.clk(sram_clk), .reset_in(sram_reset), .reset_out(phy_sram_reset));
+  reset_pipe fifo_reset_copy (.clk(sram_clk), .reset_in(sram_reset), .reset_out(fifo_sram_reset));
+  reset_pipe phy_reset_copy (.clk(sram_clk), .reset_in(sram_reset), .reset_out(phy_sram_reset));
   sync_bit #(.RESET_VALUE(1'b1)) core_reset_sync (
     .clk(sram_clk), .reset, .d(1'b0), .q(abort));
 
@@ -196,7 +198,10 @@ module store_ctrl
   logic [143:0] phy_write_words;
   logic [164:0] phy_write_beat;
 
-  async_fifo #(.WIDTH(20 + 144 + 1), .ADDR_WIDTH(4), .READ_COPIES(10), .SLICE_WIDTH(18)) write_fifo (
+  // The sequencer takes a beat at most every second cycle, so the FIFO refills its latch only
+  // once it is empty.
+  async_fifo #(.WIDTH(20 + 144 + 1), .ADDR_WIDTH(4), .READ_COPIES(10), .SLICE_WIDTH(18),
+               .ALTERNATE_READS(1'b1)) write_fifo (
     .write_clk(clk), .write_reset(reset),
     .write_valid(buffer_valid), .write_ready(buffer_ready),
     .write_data(buffer_beat),
@@ -454,7 +459,7 @@ module store_ctrl
   // SRAM sequencer and I/O
 
   sram_phy #(.IO_CELLS(IO_CELLS), .CAPTURE_DELAY(CAPTURE_DELAY), .CAPTURE_SHIFTED(CAPTURE_SHIFTED)) phy (
-    .sram_clk, .sram_reset(phy_sram_reset), .pin_reset_cause(sram_reset_cause), .sram_capture_clk, .abort,
+    .sram_clk, .sram_reset(phy_sram_reset), .sram_capture_clk, .abort,
     .write_valid(phy_write_valid), .write_take(phy_write_take), .write_take_copy(phy_write_take_copy),
     .write_beat_address(phy_write_address), .write_words(phy_write_words), .write_last(phy_write_last),
     .ack_room, .ack_valid(phy_ack_valid),

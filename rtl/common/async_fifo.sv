@@ -12,7 +12,8 @@ module async_fifo #(
   parameter int ADDR_WIDTH  = 9,
   parameter int READ_COPIES = 1,     // copies of read_ready, the first for the FIFO's own logic
   parameter int SLICE_WIDTH = WIDTH, // read_data bits enabled by each further copy
-  parameter bit STAGED_READ_POINTER = 1'b0  // 1 decodes the read pointer over two write cycles
+  parameter bit STAGED_READ_POINTER = 1'b0, // 1 decodes the read pointer over two write cycles
+  parameter bit ALTERNATE_READS = 1'b0      // 1 for a reader that never takes words in consecutive cycles
 ) (
   input  logic             write_clk,
   input  logic             write_reset,
@@ -190,8 +191,16 @@ module async_fifo #(
   logic read_valid_next;
 
   assign move            = fetched && (!read_valid || read_ready[0]);
-  assign fetch           = available && (!fetched || move);
   assign read_valid_next = move || (read_valid && !read_ready[0]);
+
+  // A reader that takes a word at most every other cycle loses nothing if the latch refills
+  // a cycle after it empties, so the fetch, which enables every bit of the latch, is then
+  // decided from two registers alone.
+  if (ALTERNATE_READS) begin : g_fetch_registered
+    assign fetch = available && !fetched;
+  end else begin : g_fetch_on_move
+    assign fetch = available && (!fetched || move);
+  end
 
   always_ff @(posedge read_clk)
     if (fetch)

@@ -13,3 +13,5 @@ lint_off -rule TIMESCALEMOD
 lint_off -rule SYNCASYNCNET
 // The shifted capture clock is used only when CAPTURE_SHIFTED is set.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/sram_phy.sv" -match "*'capture_clk'*"
+// The pin groups follow sram_reset; the cause stays on the port list of the top level.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/store_ctrl.sv" -match "*'sram_reset_cause'*"

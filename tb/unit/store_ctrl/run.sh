@@ -8,7 +8,7 @@ mkdir -p "$out"
 # with COVERAGE_DIR set, line and toggle coverage of rtl/ and one counts file per run
 cover=()
 [[ -n ${COVERAGE_DIR:-} ]] && cover=(--coverage-line --coverage-toggle tb/coverage/rtl_only.vlt)
-rtl="rtl/evb_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/reset_copy.sv rtl/common/skid_buffer.sv rtl/common/async_fifo.sv rtl/secded.sv rtl/sram_phy.sv rtl/store_ctrl.sv"
+rtl="rtl/evb_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/reset_copy.sv rtl/common/reset_pipe.sv rtl/common/skid_buffer.sv rtl/common/async_fifo.sv rtl/secded.sv rtl/sram_phy.sv rtl/store_ctrl.sv"
 models="sim/ecp5/OFS1P3DX.v sim/ecp5/OFS1P3BX.v sim/ecp5/IFS1P3DX.v sim/ecp5/BB.v sim/ecp5/DELAYG.v sim/ecp5/ODDRX1F.v"
 verilator --lint-only -Wall --timing --top-module store_ctrl tb/unit/store_ctrl/lint.vlt $rtl $models
 total_passed=0

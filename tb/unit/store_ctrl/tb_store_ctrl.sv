@@ -384,6 +384,18 @@ module tb_store_ctrl;
         (dut.phy.read_burst_open && dut.phy.read_candidate || dut.phy.read_second && !dut.phy.write_second))
       claims_wrong++;
 
+  // The write FIFO refills its latch only once it is empty, which costs nothing because the
+  // sequencer never takes beats in consecutive cycles.
+  int consecutive_takes = 0;
+  logic take_before = 0;
+  always @(posedge sram_clk) begin
+    if (dut.phy_write_take && take_before) begin
+      consecutive_takes++;
+      if (consecutive_takes == 1) $display("FAIL %0t write beats taken in consecutive sram cycles", $time);
+    end
+    take_before = dut.phy_write_take;
+  end
+
   // Reads never hold off a waiting write for more than one burst of 32 words.
   int reads_ahead_of_write = 0, longest_wait = 0;
   always @(posedge sram_clk) begin
@@ -666,6 +678,7 @@ module tb_store_ctrl;
     wait_quiet();
 
     check(claims_wrong == 0, $sformatf("%0d sram cycles with read_claims wrong", claims_wrong));
+    check(consecutive_takes == 0, $sformatf("%0d write beats taken in consecutive sram cycles", consecutive_takes));
     check(full_flag_wrong == 0, $sformatf("%0d cycles with the pending full flag wrong", full_flag_wrong));
     check(empty_flag_wrong == 0, $sformatf("%0d cycles with the pending empty flag wrong", empty_flag_wrong));
     check(early_acks == 0, $sformatf("%0d cycles with an acknowledgement ahead of its slot", early_acks));
