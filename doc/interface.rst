@@ -395,7 +395,10 @@ Packets sent after the lookup are not part of it, and they reach the
 destination as fresh or deferred frames. A refused ESN is counted in COUNTER
 121 and goes into the message's refusal notice with first packet 0, last
 packet 0xFFFF and its reason, so that the destination can tell it from a
-refused gap range. A refusal with 0x05 means, as for a gap range, that the
+refused gap range. A store-lost ESN is the exception. Its notice names packets
+0 to sent - 1, because the destination counts the packets of a store-lost
+refusal as received for its credit, and 0xFFFF would count packets that have
+not been charged. A refusal with 0x05 means, as for a gap range, that the
 destination asks again later.
 
 New messages

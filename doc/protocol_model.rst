@@ -422,3 +422,172 @@ What the models leave out
 * The data path itself. A stored frame is taken to be bit-identical to the
   fresh one, so "data" means that every read returns an acknowledged write of
   the right event and packet.
+
+Whole-event requests
+--------------------
+
+A whole-event request (message type 0x04) names ESNs, and each one is looked
+up as the gap range from packet 0 to the last packet sent so far. Both models
+have the new message before its RTL.
+
+In ``model/protocol.m`` a destination may ask for any of its own events that
+it does not hold in full, seen or not, because it can tell its events from the
+assign table. The core drops the request at intake unless the destination's
+resend queue has room, and otherwise refuses or queues each ESN in this
+order:
+
+==========================================  ===========================================
+Condition, in this order                    Outcome in the model
+==========================================  ===========================================
+not live, or another destination's          dropped (a correct destination ignores the
+                                            notice)
+released                                    dropped, as for the notice above
+no packet sent                              refusal unwritten, packets 0 to 0xFFFF
+store-lost                                  refusal store lost, packets 0 to sent - 1
+packet sent - 1 not written                 refusal unwritten, packets 0 to 0xFFFF
+otherwise                                   range 0 to sent - 1 queued, read count
+                                            raised
+==========================================  ===========================================
+
+A queued whole event is then a gap range. The resend queue of a destination
+holds up to two ranges (``RANGES``), so a gap report for the same event can be
+queued behind it, and the first packet of a range behind the head may go out
+ahead of the head range, as the first frame of a new message does. Before each
+read a range is looked up again (``RECHECK``). It ends there without a notice
+if its event has been released, and with a store-lost refusal of the packets
+it has left if the event lost store writes. A read that fails in an sram
+reset ends its range, as before.
+
+The new checks are:
+
+======================================  ===============================================================
+Check                                   How
+======================================  ===============================================================
+resends only of packets sent            a resend read must name a packet below the entry's sent count,
+                                        so a whole event never takes in a packet that will still come
+                                        as a fresh or deferred frame
+resends as asked                        each range issues every one of its packets once, in order, with
+                                        the first packet of a new range counted where it was served
+no give-up without a store loss         a destination gives up packets only of a store-lost event, so a
+                                        refusal as unwritten leaves it to receive every packet
+======================================  ===============================================================
+
+The ownership, data, order, credit and progress checks of the protocol model
+are unchanged, and in ``protocol_rescue`` the progress check also shows that
+an event refused as unwritten still reaches its destination in full. The
+fresh path is not touched by the request, since the sent count is the only
+pointer of the fresh and deferred frames.
+
+The index pipeline model has the new lookup mode WHOLE. It reads the sent and
+settled counts of the entry version that DECIDE takes (RAM word or either
+bypass), decides in the order above and raises the read count when it
+accepts. The shadow decides each whole-event lookup at issue, and the pipeline
+must give the same verdict and the same last packet (sent - 1).
+
+Decisions
+~~~~~~~~~
+
+Writing the models needed these rules, which the specification takes over:
+
+18. The whole-event item checks that a packet has been sent before anything
+    uses sent - 1. Without it, an event with no packet sent would be queued
+    as packets 0 to 0xFFFF and read before it is written.
+19. The range ends at sent - 1 of the entry version that DECIDE uses, and the
+    WHOLE checks (sent above 0, sent - 1 below settled) are made on all three
+    versions like the range checks, because a sent or written pulse just
+    ahead changes both.
+20. An accepted whole event raises the read count in the same DECIDE write,
+    and the count falls when the last read of the range returns or fails, or
+    when the recheck ends the range.
+21. A store-lost whole event is refused with packets 0 to sent - 1, not 0 to
+    0xFFFF. The destination counts the packets of a store-lost refusal towards
+    its credit, and a packet not yet sent would be counted before the core
+    charges it when the cursor passes it or sends it. The later packets are
+    recovered as today, by gap reports and their refusals. Refusals as
+    released, unknown and unwritten keep 0 to 0xFFFF.
+22. A whole-event message that finds no room for every item in the resend
+    queue is dropped at intake, before any lookup, so it gets no notice.
+23. The recheck before each read ends a released range without a notice and
+    a store-lost range with a refusal of the packets it has left (next to
+    last), and in both cases the range's read count is returned.
+24. The first packet of a new message is taken off its range when its read is
+    issued, so the range, once it is the head, starts with the packet after it.
+25. A gap report and a whole-event request for the same event are two ranges
+    with a read count each, so a packet named by both is read twice. The read
+    count therefore needs the room of rule 9 with every range of the
+    destination's queue on one event.
+
+The release check of the lookup is not needed for safety. With it left out
+(or left out of the recheck instead), ``protocol_whole`` and ``protocol_lost``
+still finish without an error, because the read count keeps the entry and the
+range is dropped at its recheck. The outcome 0x01 that the interface states is
+checked in the pipeline model instead, against the shadow.
+
+Configurations and results
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole model with two ranges, sram resets and gap ranges of two packets
+passed 29 million states in five minutes with the queue still growing, so the
+new message runs in four protocol configurations and one pipeline
+configuration. Each protocol one has one destination, two entries, two packets
+per event, a direct queue of one frame and one message each way. The existing
+configurations run with ``WHOLE=0 RANGES=1 RECHECK=0`` and keep their state
+counts.
+
+=====================  ======================================================  ===========  ===========  ======
+Configuration          Features                                                States       Rules        Time
+=====================  ======================================================  ===========  ===========  ======
+``protocol_whole``     whole requests, two ranges, gap ranges of two packets,  11,751,701   78,152,869   110 s
+                       single releases, no credit limit, no sram reset
+``protocol_lost``      whole requests, sram resets, one range, one-packet      9,099,068    66,173,890   87 s
+                       gap reports, no credit limit
+``protocol_charge``    as ``protocol_lost`` with credits and status notices    13,586,270   100,035,202  139 s
+``protocol_rescue``    whole requests, credits, status notices, gap ranges of  2,678,929    18,256,011   80 s
+                       two packets, one range, progress, no sram reset
+``pipeline_whole``     whole lookups (queue full or not), read done, singles,  4,362,280    39,723,726   132 s
+                       two packets per event, one destination, 3-bit ESNs
+=====================  ======================================================  ===========  ===========  ======
+
+The times are on two threads. The planted bugs of the new message:
+
+==========================================================  =====  ============================================
+Planted bug (configuration, mutant)                         Rule   Error found
+==========================================================  =====  ============================================
+range ends at the sent count (whole 12)                     19     last packet out of range
+range accepted without a read count (whole 13)              20     read count below zero
+no check for no packet sent (whole 15)                      18     resend of a packet not yet sent
+no written check (whole 18)                                 order  read of an unwritten packet
+unwritten refusal given up as if store-lost (whole 19)      order  packets given up of an event not store-lost
+first packet of a new range left on its range (whole 20)    24     resend beyond the range asked
+store-lost event refused as 0 to 0xFFFF (charge 17)         21     destination accounts a frame never sent
+pipeline: range ends at the sent count (10)                 19     whole-event range differs from the shadow
+pipeline: no read count (11)                                20     pipeline matches the shadow
+pipeline: no release check (12)                             order  lookup verdict differs from the shadow
+pipeline: WHOLE checks on the RAM word only (13)            19     lookup verdict differs from the shadow
+==========================================================  =====  ============================================
+
+A rule of "order" is the order of checks in the first table of this section.
+
+Mutant charge 17 is the contract as first written, and rule 21 came from it.
+In its trace, event 0 has both packets deferred for want of credit and
+neither write acknowledged when the sram side resets, so it is store-lost.
+The destination grants two frames, the cursor passes packet 0, and the
+destination asks for event 0 as a whole. The refusal names packets 0 to
+0xFFFF, so the destination counts packet 1 as well, before the cursor has
+passed it.
+
+What the whole-event models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* More than one ESN per message, so the FIFO of new messages never fills and
+  only one range per message is ever new, and more than one destination with
+  whole requests, so the order of new messages between destinations, refusals
+  as unknown, destination disable, port moves and table switches.
+* Two ranges in a destination's queue together with sram resets or credits.
+  Only ``protocol_whole`` queues a whole event and a gap report for the same
+  event at once.
+* More than one store read in flight, and the retry of a failed read, which
+  the model replaces by the end of its range.
+* In the pipeline, whole lookups with store losses, with gap ranges or
+  fetches beside them, with two count pulses in one cycle, or with more than
+  one read in flight on an entry.

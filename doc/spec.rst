@@ -610,7 +610,9 @@ ranges and holds a read count on its entry like any range, and it is served in
 order with the destination's gap ranges. A whole event at MTU 576 is up to 65
 frames. The packets of the event that were not yet sent at the lookup come
 later as fresh or deferred frames, exactly once each. A refused ESN goes into
-the message's refusal notice with first packet 0 and last packet 0xFFFF.
+the message's refusal notice with first packet 0 and last packet 0xFFFF, or
+sent - 1 if it is store-lost, so that a destination that counts a store-lost
+refusal against its credit counts only packets that were charged.
 
 A *release* carries a cumulative mark and up to 32 single ESNs, which go to the
 index in order. The tail treats an entry as released if its own bit is set or

@@ -22,7 +22,7 @@ const
   MARKS: 0;              -- release marks
   FORCED: 0;             -- 1 forced marks too, 2 forced marks only
   LOSSES: 0;             -- lost writes
-  MODES: 2;              -- 0 ranges and fetches, 1 rechecks and probes, 2 all four
+  MODES: 2;              -- 0 ranges and fetches, 1 rechecks and probes, 2 all four, 3 whole events
   PAIRS: 1;              -- two count pulses for one slot in one cycle
   BLOCKING: 1;           -- lookups and marks between two steps of the mark sweep
   MUTANT: 0;
@@ -38,7 +38,7 @@ type
   Offset: 0..ENTRIES+STALE-1;
   Debt: 0..BLOCKING;
   Operation: enum { BUBBLE, ALLOCATE, SENT, WRITTEN, LOST, READ_DONE, RELEASE, MARK, LOOKUP, ADVANCE };
-  Mode: enum { RANGE, FETCH, RECHECK, PROBE };
+  Mode: enum { RANGE, FETCH, RECHECK, PROBE, WHOLE };
   Verdict: enum { ACCEPTED, UNKNOWN, RELEASED, UNWRITTEN, STORE_LOST, QUEUE_FULL };
 
   -- no valid bit, an entry is live inside the window from the tail
@@ -71,10 +71,12 @@ type
     mode: Mode;
     flag: boolean;          -- queue full of a range, force of a mark
     verdict: Verdict;       -- shadow's verdict of a lookup
+    last: Packets;          -- shadow's last packet of an accepted whole event
     expected: boolean;      -- shadow's decision of a mark or advance
     from_last: boolean;     -- slot written by the operation just ahead
     from_second: boolean;   -- slot written by the one before that
     entry: Entry;           -- RAM: the RAM word, DECIDE: the version decided on
+    word: Entry;            -- RAM word of a whole-event lookup, kept only for mutant 13
     known: boolean;         -- DECIDE: request in the window with a matching tag, or the tail tag
     below_mark: boolean;
     below_newest: boolean;
@@ -177,13 +179,42 @@ begin
     end;
   case PROBE:
     if released then return RELEASED; end;
+  case WHOLE:
+    if released & MUTANT != 12 then return RELEASED;
+    elsif sent = 0 then return UNWRITTEN;
+    elsif lost then return STORE_LOST;
+    elsif sent > settled then return UNWRITTEN;
+    elsif full then return QUEUE_FULL;
+    end;
+  end;
+  return ACCEPTED;
+end;
+
+-- the contract's verdict of a whole event, for the shadow
+function whole_verdict(released: boolean; sent: Packets; settled: Packets; lost: boolean; full: boolean): Verdict;
+begin
+  if released then return RELEASED;
+  elsif sent = 0 then return UNWRITTEN;
+  elsif lost then return STORE_LOST;
+  elsif sent > settled then return UNWRITTEN;
+  elsif full then return QUEUE_FULL;
   end;
   return ACCEPTED;
 end;
 
 function counts(mode: Mode; verdict: Verdict): boolean;
 begin
-  return verdict = ACCEPTED & (mode = RANGE | mode = FETCH);
+  return verdict = ACCEPTED & (mode = RANGE | mode = FETCH | mode = WHOLE);
+end;
+
+function modes_allow(mode: Mode): boolean;
+begin
+  switch MODES
+  case 0: return mode = RANGE | mode = FETCH;
+  case 1: return mode = RECHECK | mode = PROBE;
+  case 2: return mode != WHOLE;
+  else return mode = WHOLE;
+  end;
 end;
 
 
@@ -239,14 +270,18 @@ begin
 
   case LOOKUP:
     known := shadow_known(slot, stage.esn, stage.destination);
-    if known then
+    if !known then
+      stage.verdict := UNKNOWN;
+    elsif stage.mode = WHOLE then
+      stage.verdict := whole_verdict(shadow_released(slot), shadow[slot].sent, shadow[slot].settled,
+                                     shadow[slot].lost, stage.flag);
+    else
       stage.verdict := verdict_of(stage.mode, true, shadow_released(slot), shadow[slot].sent,
                                   shadow[slot].settled, shadow[slot].lost, stage.flag);
-    else
-      stage.verdict := UNKNOWN;
     end;
     if counts(stage.mode, stage.verdict) then
       shadow[slot].reads := shadow[slot].reads + 1;
+      if stage.mode = WHOLE then stage.last := shadow[slot].sent - 1; end;
     end;
 
   -- A mark behind the tail changes nothing that matters, but the pipeline
@@ -349,7 +384,7 @@ end;
 procedure forget_stale();
 begin
   for s: Slot do
-    if (s - tail % ENTRIES + ENTRIES) % ENTRIES >= live & !in_flight(s) & MUTANT != 2 & MUTANT != 3 then
+    if (s - tail % ENTRIES + ENTRIES) % ENTRIES >= live & !in_flight(s) & MUTANT != 2 & MUTANT != 3 & MUTANT != 13 then
       undefine table[s];
     end;
   end;
@@ -387,6 +422,7 @@ var
   keep_data: boolean;
   advance_before: boolean;
   mark_before_issue: boolean;
+  whole_sent: Packets;
 begin
   -- registers as this cycle sees them
   tail_before := tail;
@@ -444,16 +480,28 @@ begin
     if decide_stage.known then entry.released := true; end;
 
   case LOOKUP:
-    if decide_stage.known then
+    if decide_stage.known & MUTANT = 13 & decide_stage.mode = WHOLE then
+      verdict := verdict_of(WHOLE, true, entry.released | !decide_stage.below_mark,
+                            decide_stage.word.sent, decide_stage.word.settled, entry.lost, decide_stage.flag);
+      whole_sent := decide_stage.word.sent;
+    elsif decide_stage.known then
+      whole_sent := entry.sent;
       verdict := verdict_of(decide_stage.mode, true, entry.released | !decide_stage.below_mark,
                             entry.sent, entry.settled, entry.lost, decide_stage.flag);
     else
       verdict := UNKNOWN;
     end;
     assert verdict = decide_stage.verdict "lookup verdict differs from the shadow";
-    if counts(decide_stage.mode, verdict) then
+    if counts(decide_stage.mode, verdict) & !(decide_stage.mode = WHOLE & MUTANT = 11) then
       assert entry.reads < READS "read count saturated";
       entry.reads := entry.reads + 1;
+    end;
+    if decide_stage.mode = WHOLE & verdict = ACCEPTED then
+      if MUTANT = 10 then
+        assert whole_sent = decide_stage.last "whole-event range differs from the shadow";
+      else
+        assert whole_sent - 1 = decide_stage.last "whole-event range differs from the shadow";
+      end;
     end;
 
   case MARK:
@@ -578,6 +626,9 @@ begin
       keep_data := !next_ram.from_last & !next_ram.from_second;
     end;
     if keep_data then next_ram.entry := data; end;
+    if MUTANT = 13 & read_stage.operation = LOOKUP then
+      if read_stage.mode = WHOLE then next_ram.word := data; end;
+    end;
   end;
 
   if MUTANT = 2 then
@@ -617,7 +668,7 @@ begin
   -- with an entry of a lap before.
   for s: Slot do
     undefine table[s];
-    if MUTANT = 2 | MUTANT = 3 then
+    if MUTANT = 2 | MUTANT = 3 | MUTANT = 13 then
       table[s].esn := (ESN_RANGE - ENTRIES + s) % ESN_RANGE;
       table[s].destination := 0;
       table[s].settled := 0;
@@ -798,9 +849,9 @@ end;
 ruleset o: Offset; d: Destination; mode: Mode; full: boolean do
   rule "lookup"
     LOOKUPS = 1 & may_issue(LOOKUP) & blocking < BLOCKING & in_window(o) & owner(window_esn(o), d) &
-    (!full | mode = RANGE) & (MODES = 2 | (MODES = 0) = (mode = RANGE | mode = FETCH)) &
+    (!full | mode = RANGE | mode = WHOLE) & modes_allow(mode) &
     !(shadow[ghost_slot(window_esn(o))].valid & shadow[ghost_slot(window_esn(o))].reads = READS &
-      (mode = RANGE | mode = FETCH))
+      (mode = RANGE | mode = FETCH | mode = WHOLE))
   ==>
   begin
     cycle(LOOKUP, ghost_slot(window_esn(o)), window_esn(o), d, mode, full);

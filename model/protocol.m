@@ -21,6 +21,9 @@ const
   MARKS: 1;             -- cumulative releases, else single ones only
   GAP_RANGES: 1;        -- gap reports of two packets, else of one
   PROGRESS: 1;          -- check that the index can always drain
+  WHOLE: 1;             -- whole-event requests
+  RANGES: 2;            -- resend queue of a destination, ranges
+  RECHECK: 1;           -- queued ranges checked again before each read
   FREED: -1;
   MUTANT: 0;
 
@@ -34,8 +37,9 @@ type
   Credit: 0..ROOM;
   Sent: 0..ROOM+2;
   Epoch: 0..1;
-  Reads: 0..2;
-  Kind: enum { FRAME, REFUSAL, STATUS, GAP, SINGLE, MARK, CREDIT, NONE };
+  Reads: 0..RANGES+1;
+  Place: 0..RANGES-1;
+  Kind: enum { FRAME, REFUSAL, STATUS, GAP, SINGLE, MARK, CREDIT, WHOLE_EVENT, NONE };
 
   Entry: record
     destination: Destination;
@@ -59,6 +63,7 @@ type
 
   Read: record
     resend: boolean;
+    place: Place;           -- range of a resend
     destination: Destination;
     esn: Esn;
     packet: Packet;
@@ -69,10 +74,15 @@ type
     frame: Frame;
   end;
 
+  -- A range behind the head with its first packet still unread is new, and
+  -- that packet may go ahead of the head range.
   ResendRange: record
     esn: Esn;
     next: Packet;
     last: Packet;
+    new: boolean;
+    first: Packet;          -- with two ranges, kept only for the check
+    issued: Packets;
   end;
 
   -- Fields a kind does not use stay at 0, FREED or false.
@@ -97,7 +107,7 @@ var
   deferring: array [Destination] of boolean;
   queue: array [0..QUEUE-1] of Frame;
   queued: 0..QUEUE;
-  resend: array [Destination] of ResendRange;
+  resend: array [Destination] of array [Place] of ResendRange;
   read: Read;
   framer: Staged;
   epoch: Epoch;
@@ -211,7 +221,7 @@ end;
 
 -- network
 
-function kind_number(kind: Kind): 0..7;
+function kind_number(kind: Kind): 0..8;
 begin
   switch kind
   case FRAME: return 0;
@@ -221,7 +231,8 @@ begin
   case SINGLE: return 4;
   case MARK: return 5;
   case CREDIT: return 6;
-  else return 7;
+  case WHOLE_EVENT: return 7;
+  else return 8;
   end;
 end;
 
@@ -449,8 +460,10 @@ procedure shift();
 begin
   for d: Destination do
     mark[d] := older(mark[d]);
-    if !isundefined(resend[d].esn) then
-      resend[d].esn := older(resend[d].esn);
+    for i: Place do
+      if !isundefined(resend[d][i].esn) then
+        resend[d][i].esn := older(resend[d][i].esn);
+      end;
     end;
   end;
   for i: 0..QUEUE-1 do
@@ -471,26 +484,41 @@ end;
 
 -- store reads end here, and a failed read takes its range with it
 
+-- The resend queue of a destination stays packed from place 0, and the head range is never new.
+procedure drop_range(d: Destination; i: Place);
+begin
+  for j: Place do
+    if j >= i & j < RANGES-1 then resend[d][j] := resend[d][j+1]; end;
+  end;
+  undefine resend[d][RANGES-1];
+  if !isundefined(resend[d][0].esn) then resend[d][0].new := false; end;
+  if !isundefined(read.esn) then
+    if read.resend & read.destination = d & read.place > i then read.place := read.place - 1; end;
+  end;
+end;
+
 procedure finish_read(failed: boolean);
 var slot: Slot;
     d: Destination;
+    i: Place;
 begin
   assert live(read.esn) "read of a freed region";
   slot := slot_of(read.esn);
   d := read.destination;
   if read.resend then
+    i := read.place;
     if MUTANT = 4 then
       index[slot].reads := index[slot].reads - 1;
-      if failed | read.packet = resend[d].last then
-        undefine resend[d];
+      if failed | read.packet = resend[d][i].last then
+        drop_range(d, i);
       else
-        resend[d].next := read.packet + 1;
+        resend[d][i].next := read.packet + 1;
       end;
-    elsif failed | read.packet = resend[d].last then
+    elsif failed | read.packet = resend[d][i].last then
       index[slot].reads := index[slot].reads - 1;
-      undefine resend[d];
-    else
-      resend[d].next := read.packet + 1;
+      drop_range(d, i);
+    elsif MUTANT != 20 | i = 0 then
+      resend[d][i].next := read.packet + 1;
     end;
   else
     index[slot].reads := index[slot].reads - 1;
@@ -663,21 +691,48 @@ ruleset d: Destination do
     hand_over(d, cursor(d));
     resume_direct(d);
   end;
+end;
 
+-- The head range, or the first packet of a new range behind it. A range is
+-- looked up again before each read and ends there if its event was released
+-- (no notice) or lost its store writes (refused).
+ruleset d: Destination; i: Place do
   rule "resend read"
-    isundefined(read.esn) & !isundefined(resend[d].esn)
+    isundefined(read.esn) & !isundefined(resend[d][i].esn) & (i = 0 | resend[d][i].new)
   ==>
+  var e: Esn;
+      slot: Slot;
   begin
-    assert live(resend[d].esn) "read of a freed region";
-    read.resend := true;
-    read.destination := d;
-    read.esn := resend[d].esn;
-    read.packet := resend[d].next;
-    if MUTANT = 4 then
-      index[slot_of(resend[d].esn)].reads := index[slot_of(resend[d].esn)].reads + 1;
+    e := resend[d][i].esn;
+    assert live(e) "read of a freed region";
+    slot := slot_of(e);
+    if RECHECK = 1 & released(e) then
+      index[slot].reads := index[slot].reads - 1;
+      drop_range(d, i);
+    elsif RECHECK = 1 & index[slot].lost then
+      post_outbound(message(REFUSAL, d, e, resend[d][i].next, resend[d][i].last, true, 0));
+      index[slot].reads := index[slot].reads - 1;
+      drop_range(d, i);
+    else
+      assert resend[d][i].next < index[slot].sent "resend of a packet not yet sent";
+      if RANGES > 1 then
+        assert resend[d][i].issued = resend[d][i].next - resend[d][i].first "resend beyond the range asked";
+        resend[d][i].issued := resend[d][i].issued + 1;
+      end;
+      read.resend := true;
+      read.place := i;
+      read.destination := d;
+      read.esn := e;
+      read.packet := resend[d][i].next;
+      resend[d][i].new := false;
+      if MUTANT = 4 then
+        index[slot].reads := index[slot].reads + 1;
+      end;
     end;
   end;
+end;
 
+ruleset d: Destination do
   -- The 1 ms timer is taken as expired whenever nothing is on the way to the destination.
   rule "status notice"
     MUTANT != 6 & quiet(d) &
@@ -739,6 +794,34 @@ end;
 
 -- control messages at the core
 
+function queue_room(d: Destination): boolean;
+begin
+  return isundefined(resend[d][RANGES-1].esn);
+end;
+
+-- Every accepted message has one range here, and it is new unless it is the head.
+procedure enqueue(d: Destination; e: Esn; first: Packet; last: Packet; counted: boolean);
+var placed: boolean;
+begin
+  placed := false;
+  for i: Place do
+    if !placed & isundefined(resend[d][i].esn) then
+      placed := true;
+      resend[d][i].esn := e;
+      resend[d][i].next := first;
+      resend[d][i].last := last;
+      resend[d][i].new := i > 0;
+      if RANGES > 1 then
+        resend[d][i].first := first;
+        resend[d][i].issued := 0;
+      end;
+    end;
+  end;
+  if counted then
+    index[slot_of(e)].reads := index[slot_of(e)].reads + 1;
+  end;
+end;
+
 procedure gap_report(d: Destination; e: Esn; first: Packet; last: Packet);
 var slot: Slot;
 begin
@@ -751,13 +834,42 @@ begin
         post_outbound(message(REFUSAL, d, e, first, last, true, 0));
       elsif last >= index[slot].written & MUTANT != 10 then
         post_outbound(message(REFUSAL, d, e, first, last, false, 0));
-      elsif isundefined(resend[d].esn) then
-        resend[d].esn := e;
-        resend[d].next := first;
-        resend[d].last := last;
-        if MUTANT != 4 then
-          index[slot].reads := index[slot].reads + 1;
-        end;
+      elsif queue_room(d) then
+        enqueue(d, e, first, last, MUTANT != 4);
+      end;
+    end;
+  end;
+end;
+
+-- A whole event is the range from packet 0 to the last one sent, and
+-- sent - 1 wraps to the last packet as 0xFFFF would. The message is dropped
+-- at intake unless the queue has room. A refused ESN is named with packets 0
+-- to 0xFFFF (0 to PACKETS-1 here), except for store lost: the destination
+-- counts the packets of that refusal towards its credit, and one not sent
+-- yet would be counted before the core charges it.
+procedure whole_request(d: Destination; e: Esn);
+var slot: Slot;
+    last: Packet;
+begin
+  if queue_room(d) & live(e) then
+    slot := slot_of(e);
+    if index[slot].sent = 0 then
+      last := PACKETS-1;
+    else
+      last := index[slot].sent - 1;
+    end;
+    if index[slot].destination = d & !released(e) then
+      if index[slot].sent = 0 & MUTANT != 15 then
+        post_outbound(message(REFUSAL, d, e, 0, PACKETS-1, false, 0));
+      elsif index[slot].lost & MUTANT = 17 then
+        post_outbound(message(REFUSAL, d, e, 0, PACKETS-1, true, 0));
+      elsif index[slot].lost then
+        post_outbound(message(REFUSAL, d, e, 0, last, true, 0));
+      elsif index[slot].sent > index[slot].written & MUTANT != 18 then
+        post_outbound(message(REFUSAL, d, e, 0, PACKETS-1, MUTANT = 19, 0));
+      else
+        if MUTANT = 12 then last := index[slot].sent; end;
+        enqueue(d, e, 0, last, MUTANT != 13);
       end;
     end;
   end;
@@ -769,6 +881,8 @@ begin
     switch m.kind
     case GAP:
       gap_report(m.destination, m.esn, m.first, m.last);
+    case WHOLE_EVENT:
+      whole_request(m.destination, m.esn);
     case SINGLE:
       if live(m.esn) then
         if index[slot_of(m.esn)].destination = m.destination then
@@ -840,6 +954,7 @@ begin
       if index[slot].destination = d then
         learn(m.esn, false);
         if m.give_up then
+          assert index[slot].lost "packets given up of an event not store-lost";
           for k: Packet do
             if k >= m.first & k <= m.last & !index[slot].have[k] then
               index[slot].have[k] := true;
@@ -863,6 +978,18 @@ ruleset d: Destination; e: 0..ENTRIES-1; first: Packet; last: Packet do
   ==>
   begin
     post_inbound(message(GAP, d, e, first, last, false, 0));
+  end;
+end;
+
+-- A destination may ask for any event of its own that it lacks, seen or not,
+-- since it can tell its events from the assign table.
+ruleset d: Destination; e: 0..ENTRIES-1 do
+  rule "destination asks for a whole event"
+    WHOLE = 1 & inbound[TO_CORE-1].kind = NONE & e < count & index[slot_of(e)].destination = d &
+    !has_all(e) & !inbound_holds(message(WHOLE_EVENT, d, e, 0, 0, false, 0))
+  ==>
+  begin
+    post_inbound(message(WHOLE_EVENT, d, e, 0, 0, false, 0));
   end;
 end;
 

@@ -7,6 +7,90 @@ package, two threads, the generated checker compiled with ``gcc -O2 -mcx16``
 ``make -C model mutants`` were both run from the final state of the models.
 The design is described in ``doc/protocol_model.rst``.
 
+Runs with the whole-event request, on b7dd68e
+---------------------------------------------
+
+Both models got the whole-event request (message type 0x04), the recheck of
+a queued range before each read and a resend queue of two ranges, and the
+pipeline model got the lookup mode WHOLE. The existing configurations run
+with the new features off (``WHOLE=0 RANGES=1 RECHECK=0``) and explored
+exactly the states of the runs below. ``make model`` passed every
+configuration, with ``make -C model mutants`` running beside it on the same
+machine. The whole target took 19 minutes:
+
+.. code-block:: text
+
+   PASS protocol_store_m0: 8119839 states, 90 s, no error
+   PASS protocol_credit_m0: 1039689 states, 8 s, no error
+   PASS protocol_progress_m0: 1477328 states, 38 s, no error
+   PASS protocol_epoch_m0: 1660246 states, 14 s, no error
+   PASS protocol_notice_m0: 2984248 states, 77 s, no error
+   PASS protocol_whole_m0: 11751701 states, 110 s, no error
+   PASS protocol_lost_m0: 9099068 states, 87 s, no error
+   PASS protocol_rescue_m0: 2678929 states, 80 s, no error
+   PASS protocol_charge_m0: 13586270 states, 139 s, no error
+   PASS pipeline_lookup_m0: 1635826 states, 46 s, no error
+   PASS pipeline_checks_m0: 1697580 states, 47 s, no error
+   PASS pipeline_pulses_m0: 1574296 states, 42 s, no error
+   PASS pipeline_marks_m0: 4475656 states, 61 s, no error
+   PASS pipeline_forced_m0: 51470 states, 0 s, no error
+   PASS pipeline_whole_m0: 4362280 states, 133 s, no error
+
+``make -C model mutants`` ended every planted bug, the 21 earlier ones and the
+11 new ones, in its listed error, in 16 minutes:
+
+.. code-block:: text
+
+   PASS protocol_whole_m12: planted bug found (out-of-range value into last) after 417 states, 0 s
+   PASS protocol_whole_m13: planted bug found (out-of-range value into index[slot].reads) after 364 states, 0 s
+   PASS protocol_whole_m15: planted bug found (resend of a packet not yet sent) after 21 states, 0 s
+   PASS protocol_charge_m17: planted bug found (destination accounts a frame never sent) after 521 states, 0 s
+   PASS protocol_whole_m18: planted bug found (read of an unwritten packet) after 133 states, 0 s
+   PASS protocol_whole_m19: planted bug found (packets given up of an event not store-lost) after 53 states, 0 s
+   PASS protocol_whole_m20: planted bug found (resend beyond the range asked) after 58177 states, 0 s
+   PASS pipeline_whole_m10: planted bug found (whole-event range differs from the shadow) after 103476 states, 1 s
+   PASS pipeline_whole_m11: planted bug found (pipeline matches the shadow) after 136257 states, 1 s
+   PASS pipeline_whole_m12: planted bug found (lookup verdict differs from the shadow) after 37887 states, 1 s
+   PASS pipeline_whole_m13: planted bug found (lookup verdict differs from the shadow) after 157394 states, 2 s
+   PASS pipeline_marks_m7: planted bug found (mark decision differs from the shadow) after 12899238 states, 194 s
+
+Mutants whole 12 and whole 13 end in rumur's range check, the last packet
+beyond the event and the read count below zero, before the resend or the
+tail gets to the named checks. Both are real failures of the planted bug,
+and ``mutants.txt`` lists them with the named checks.
+
+Cause and fix
+~~~~~~~~~~~~~
+
+The first whole-event configuration had everything at once: two ranges, sram
+resets, credits and gap ranges of two packets. It passed 29 million states in
+five minutes with its queue still growing and was split into the four
+protocol configurations of ``doc/protocol_model.rst``. Of those,
+``protocol_lost`` with two ranges also ran out of time (30.9 million states at
+298 s), so it keeps one range. ``pipeline_whole`` with gap ranges beside the
+whole lookups took 248 s for 7,507,472 states on a loaded machine, too close
+to the limit, and now has whole lookups only.
+
+The first credit configuration with whole requests failed after 980 states
+with "destination accounts a frame never sent". The refusal of a store-lost
+event named packets 0 to 0xFFFF, as first written, and the destination
+counted a packet that the cursor had not passed yet. The refusal now names
+packets 0 to sent - 1 (rule 21 of ``doc/protocol_model.rst``), and the old
+form is kept as mutant charge 17.
+
+Leaving out the release check of the whole-event lookup, or of the recheck,
+was tried as a planted bug in ``protocol_whole`` and ``protocol_lost``. Both
+runs finished without an error (11,751,701 and 9,631,189 states for the
+lookup, 11,867,749 and 9,676,254 for the recheck), because the read count
+keeps the entry either way. Neither is in ``mutants.txt``. The pipeline's
+mutant 12 checks the release outcome against the shadow instead.
+
+Not run
+~~~~~~~
+
+No configuration has two ranges with sram resets or credits, two
+destinations with whole requests, or more than one ESN in a message.
+
 Runs at 8c99435, the pipeline model as built
 --------------------------------------------
 
