@@ -7,8 +7,8 @@ package, two threads, the generated checker compiled with ``gcc -O2 -mcx16``
 ``make -C model mutants`` were both run from the final state of the models.
 The design is described in ``doc/protocol_model.rst``.
 
-Runs with the whole-event request, on b7dd68e
----------------------------------------------
+Runs with the whole-event request, models of 09e7e26
+---------------------------------------------------
 
 Both models got the whole-event request (message type 0x04), the recheck of
 a queued range before each read and a resend queue of two ranges, and the
