@@ -314,7 +314,8 @@ these holds:
 * for a gap report or a whole-event request, the destination's resend queue
   has room for every item (it holds 32 ranges).
 
-Every accepted whole-event request adds 1 to WHOLE_REQUESTS. Type 0x04 is new
+Every accepted whole-event request adds 1 to WHOLE_REQUESTS, also when all its
+ESNs are refused. Type 0x04 is new
 in release 2.0. A destination written for release 1.0 never sends it, and no
 other message changes meaning.
 
@@ -384,6 +385,8 @@ released (own bit or destination mark)               refusal, 0x01 released
 no packet sent                                       refusal, 0x05 unwritten
 store-lost                                           refusal, 0x03 store lost
 packet sent - 1 not yet written                      refusal, 0x05 unwritten
+no room in the resend queue (cannot happen, since    as for a gap range
+the room is reserved at acceptance)
 otherwise                                            queued for resend as the
                                                      range 0 to sent - 1
 ==================================================== ==========================
@@ -405,7 +408,9 @@ New messages
 ~~~~~~~~~~~~
 
 The first queued range of every accepted gap report or whole-event request
-makes the message new, unless 64 messages are new already. The first packet
+makes the message new, unless 64 messages are new already. A message whose
+ranges are all refused is not new. The FIFO of new messages is shared by the
+six ports and served in arrival order. The first packet
 of the oldest new message on any port goes out ahead of the range that its
 destination has under way, and is taken off its range, so it is sent once.
 The first resent byte of a new message leaves its port within 100 us of the
@@ -616,7 +621,7 @@ effect at the next event start.
 * LINK_ENABLE acts at once on the merger's scan of the link heads, and the
   event header records its value at the decision.
 * ASSIGN_LENGTH is taken by the merger in the cycle it decides the event, and
-  the assign table entry at the end of the division, within 33 core cycles
+  the assign table entry at the end of the division, within 35 core cycles
   after that.
 * MTU, the data UDP port and RUN_EPOCH are taken when the segmenter accepts the
   event descriptor.
@@ -668,12 +673,17 @@ does. These writes are refused:
 * a TABLE_ENTRY write that changes the weight, or a length write, to the
   standby bank while a switch is pending.
 
-A destination write is never refused, and a weight written as 0 is taken as 1
-and one above 16 as 16. A switch asked while one is pending is ignored. The
+A destination write is never refused, and a TABLE_ENTRY write whose weight,
+after clamping, equals the entry's is a destination write. A weight written
+as 0 is taken as 1 and one above 16 as 16, from bits [20:16] alone. A length
+is clamped on the whole word as ASSIGN_LENGTH is, and a refused length write
+is refused even if it would not change the length. ASSIGN i keeps the entry's
+weight and reads back the destination alone. A switch asked while one is pending is ignored. The
 switch is taken at the first event decision after the standby map is
 complete, and SWITCH_ESN and TABLE_SWITCHES follow in the same cycle. A core
-reset makes bank 0 active and clears both banks to length 1, weight 1 and
-destination 0.
+reset makes bank 0 active, stops a build in progress, clears WHOLE_REQUESTS,
+TABLE_SWITCHES and SWITCH_ESN, and clears both banks to length 1, weight 1
+and destination 0 within 64 core cycles after it ends.
 
 CONTROL
 ~~~~~~~

@@ -150,17 +150,27 @@ gives n mod T the same way it gives n mod L. An unweighted bank needs no map.
 Its entry is n mod L, exactly as in release 1.0, so a host that writes the
 entries and the length the old way sees the old behaviour, window for window.
 
-The map is built by smooth weighted round robin. Every entry has a balance
-c(i), 0 when the build starts. For each position p = 0 to T - 1 the builder
-adds w(i) to every balance, picks the entry with the largest balance (the
-lowest entry number wins a tie), subtracts T from its balance and writes its
-number to map[p]. After T positions every balance is 0 again and every entry
-has been picked exactly w(i) times. As an example, the weights (3, 1, 1) give
-the map 0, 1, 0, 2, 0. With equal weights the map is 0, 1, ..., L - 1 over and
-over, so a bank of 64 entries of weight 16 assigns exactly as the same entries
-at weight 1. Both banks' maps are in one block RAM of 2,048 x 9 bits in the
-merger, bank b at 1,024 b + p. The builder
-must finish a map of 1,024 positions within 20,000 core cycles (267 us).
+The map is built earliest deadline first. The j-th position of entry i
+(j = 0 to w(i) - 1) is due by position (j + 1) T / w(i) and may not be taken
+before position j T / w(i). The builder fills positions p = 0 to T - 1 in
+order. Entry i is *released* at p while x(i) T < (p + 1) w(i), where x(i) is
+the number of positions it already has, and of the released entries the one
+due first, the smallest (x(i) + 1) / w(i), takes position p (the lowest entry
+number wins a tie). After T positions every entry has exactly w(i). As an
+example, the weights (3, 1, 1) give the map 0, 0, 1, 0, 2. With equal weights
+the map is 0, 1, ..., L - 1 over and over, so a bank of 64 entries of weight
+16 assigns exactly as the same entries at weight 1. Both banks' maps are in
+one block RAM of 2,048 x 9 bits in the merger, bank b at 1,024 b + p.
+
+The builder keeps, for each entry, the balance (p + 1) w(i) - x(i) T, which is
+above 0 exactly while the entry is released, and its deadline as
+(x(i) + 1) x 720,720 / w(i). That is exact for every weight, since 720,720 is
+the least common multiple of 1 to 16, so two deadlines compare without a
+multiplier. A first pass sums the weights of the L entries into T. Each
+position then reads the entries four a cycle, picks through a three-stage
+comparison and waits for its pick to be written back, so a build takes
+(T + 1) x (ceil(L / 4) + 2) + 2 core cycles. For T = 1,024 and L = 64 that is
+18,452 cycles, 246 us.
 
 The switch stays pending while the standby bank's map is built and takes
 effect at the first event decision after the map is complete. The bank is
@@ -1122,18 +1132,22 @@ destinations through the event order. Beyond that deferred frames collect in
 the store and the throttle follows, and nothing is lost.
 
 A weighted table spreads the events of a port as well, within a bound that we
-derive from the interleave. After n positions of the map, entry i's balance is
-c(i) = n w(i) - T x(i), where x(i) is the number of times it was picked. A
-picked entry holds the largest of balances that add up to T, so at least T/L,
-and its balance after the subtraction is above -T. It only grows until the
-next pick, so it never falls to -T. It also stays below T, which is the known
-property of this interleave and which the unit test checks for every table it
-builds. In any W consecutive positions, cyclically, entry i is therefore
-picked (W w(i) - (c_end - c_start)) / T times, fewer than W w(i)/T + 2. A port
-whose k entries hold the share s of the weight takes fewer than W s + 2k of
-any W consecutive positions. So over any stretch of events, however long, a
-port gets fewer than 2k events beyond its share, where release 1.0's n mod L
-gives fewer than k. So the budget above holds for a
+derive from the interleave. Every position of entry i has a window of
+positions from floor(j T / w(i)) to ceil((j + 1) T / w(i)) - 1. Any stretch of
+positions holds at most as many whole windows as it has positions, because
+the windows of entry i that lie inside a stretch of length W number at most
+W w(i) / T and the weights add up to T. For unit jobs with such windows on one
+resource, that condition is enough for a schedule that meets every window,
+and earliest deadline first finds one whenever one exists. So no position of
+an entry is taken before its window opens or after it closes, and after any n
+positions entry i holds x(i) with n w(i) / T - 1 < x(i) < n w(i) / T + 1. Any W
+consecutive positions, also across the end of the pattern, then hold fewer
+than W w(i) / T + 2 positions of entry i, and a port whose k entries hold the
+share s of the weight takes fewer than W s + 2k of them. So over any stretch of
+events, however long, a port gets fewer than 2k events beyond its share,
+where release 1.0's n mod L gives fewer than k. The unit test checks the lag
+bound after every prefix and the window bound for every entry and port of
+each table it builds. So the budget above holds for a
 weighted table with s at most 11/64 in place of the 11/64 of events: the port
 carries its share on average, and the excess is fewer than 2k events, 22 for
 eleven entries, which are deferred and fetched later and stay below the

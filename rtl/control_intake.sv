@@ -210,15 +210,18 @@ module control_intake
       written <= |(table_written & destination_select);
     end
 
-  // Each type's exact payload length, as beats and bytes in the last beat:
-  // gap report 8 + 8 x count, release 12 + 4 x count, credit 12.
+  // Each type's exact payload length, as beats and bytes in the last beat: gap report
+  // 8 + 8 x count, whole-event request 8 + 4 x count, release 12 + 4 x count, credit 12. Both
+  // kinds of resend request take their room in the queue, so gap_form stands for either.
   always_ff @(posedge clk)
     if (state == INTAKE_SELECT) begin
       destination_range <= destination[7:DEST_W] == '0;
       epoch_good        <= epoch == config_in.run_epoch;
       version_good      <= version == MSG_VERSION;
       gap_form          <= message_type == MSG_GAP_REPORT && count >= 8'd1 && count <= 8'(GAP_RANGES_MAX) &&
-                           beats == 5'(count) + 5'd1 && last_bytes == 3'd7;
+                           beats == 5'(count) + 5'd1 && last_bytes == 3'd7 ||
+                           message_type == MSG_WHOLE_EVENT && count >= 8'd1 && count <= 8'(WHOLE_EVENTS_MAX) &&
+                           beats == 5'd1 + 5'(count[5:1]) + 5'(count[0]) && last_bytes == (count[0] ? 3'd3 : 3'd7);
       release_shape     <= message_type == MSG_RELEASE && count <= 8'(RELEASE_SINGLES_MAX) &&
                            beats == 5'd2 + 5'(count[5:1]) && last_bytes == (count[0] ? 3'd7 : 3'd3);
       credit_shape      <= message_type == MSG_CREDIT && count == 8'd1 &&
@@ -294,20 +297,23 @@ module control_intake
   // ---------------------------------------------------------------------------------------
   // Items, in message order
 
-  // Gap range k is row k, release item j (mark first) is half j[0] of row j >> 1.
+  // Gap range k is row k. Release item j (mark first) and whole event j are half j[0] of
+  // row j >> 1.
   logic [3:0] item_row_index;
+  logic whole_event;
 
+  assign whole_event    = message_type == MSG_WHOLE_EVENT;
   assign item_row_index = message_type == MSG_GAP_REPORT ? item_index[3:0] : item_index[4:1];
   assign item_row       = buffer[item_row_index];
   assign item_word      = item_index[5] ? final_single :
-                          (message_type == MSG_RELEASE && item_index[0]) ? item_row[31:0] : item_row[63:32];
+                          (message_type != MSG_GAP_REPORT && item_index[0]) ? item_row[31:0] : item_row[63:32];
   assign item_load      = state == INTAKE_EMIT && (!item_valid || item_ready);
 
   always_ff @(posedge clk)
     if (state == INTAKE_DECIDE) begin
       item_index <= '0;
       case (message_type)
-        MSG_GAP_REPORT: item_final <= count[5:0] - 6'd1;
+        MSG_GAP_REPORT, MSG_WHOLE_EVENT: item_final <= count[5:0] - 6'd1;
         MSG_RELEASE:    item_final <= count[5:0];
         default:        item_final <= '0;
       endcase
@@ -325,15 +331,16 @@ module control_intake
   always_ff @(posedge clk)
     if (item_load) begin
       case (message_type)
-        MSG_GAP_REPORT: item.kind <= ITEM_GAP;
-        MSG_RELEASE:    item.kind <= message_item_kind_t'(item_index == '0 ? ITEM_MARK : ITEM_SINGLE);
-        default:        item.kind <= ITEM_CREDIT;
+        MSG_GAP_REPORT:  item.kind <= ITEM_GAP;
+        MSG_WHOLE_EVENT: item.kind <= ITEM_WHOLE;
+        MSG_RELEASE:     item.kind <= message_item_kind_t'(item_index == '0 ? ITEM_MARK : ITEM_SINGLE);
+        default:         item.kind <= ITEM_CREDIT;
       endcase
       item.destination <= destination[DEST_W-1:0];
       item.port        <= port;
       item.value       <= item_word;
-      item.first       <= item_row[31:16];
-      item.last        <= item_row[15:0];
+      item.first       <= whole_event ? 16'h0000 : item_row[31:16];
+      item.last        <= whole_event ? 16'hFFFF : item_row[15:0];
       item.first_item  <= item_index == '0;
       item.last_item   <= item_index == item_final;
     end

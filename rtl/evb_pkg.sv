@@ -81,19 +81,21 @@ package evb_pkg;
   } fresh_frame_t;
 
   // Packet index lookups
-  typedef enum logic [1:0] {
-    LOOKUP_RANGE   = 2'd0,    // gap range, accepted raises the read count
-    LOOKUP_FETCH   = 2'd1,    // deferred fetch of packet lookup_last, accepted raises the read count
-    LOOKUP_RECHECK = 2'd2,    // queued range about to be read: verdict and geometry only
-    LOOKUP_PROBE   = 2'd3     // status notice: live, released and sent count only
+  typedef enum logic [2:0] {
+    LOOKUP_RANGE   = 3'd0,    // gap range, accepted raises the read count
+    LOOKUP_FETCH   = 3'd1,    // deferred fetch of packet lookup_last, accepted raises the read count
+    LOOKUP_RECHECK = 3'd2,    // queued range about to be read: verdict and geometry only
+    LOOKUP_PROBE   = 3'd3,    // status notice: live, released and sent count only
+    LOOKUP_WHOLE   = 3'd4     // whole event, packets 0 to sent - 1; accepted raises the read count
   } lookup_mode_t;
 
   // Items of a valid control message, in message order
-  typedef enum logic [1:0] {
-    ITEM_GAP    = 2'd0,       // one gap range
-    ITEM_MARK   = 2'd1,       // cumulative release mark, first item of a release
-    ITEM_SINGLE = 2'd2,       // single released ESN
-    ITEM_CREDIT = 2'd3        // absolute credit limit
+  typedef enum logic [2:0] {
+    ITEM_GAP    = 3'd0,       // one gap range
+    ITEM_MARK   = 3'd1,       // cumulative release mark, first item of a release
+    ITEM_SINGLE = 3'd2,       // single released ESN
+    ITEM_CREDIT = 3'd3,       // absolute credit limit
+    ITEM_WHOLE  = 3'd4        // whole-event request, first 0 and last 0xFFFF
   } message_item_kind_t;
 
   typedef struct packed {
@@ -101,7 +103,7 @@ package evb_pkg;
     logic [DEST_W-1:0] destination;
     logic [PORT_W-1:0] port;          // port the message came in on
     logic [31:0] value;               // ESN, mark or credit limit
-    logic [15:0] first;               // gap range only
+    logic [15:0] first;               // gap range and whole event only
     logic [15:0] last;
     logic first_item;                 // first item of its message
     logic last_item;                  // last item of its message
@@ -147,11 +149,13 @@ package evb_pkg;
   localparam logic [7:0] MSG_GAP_REPORT  = 8'h01;
   localparam logic [7:0] MSG_RELEASE     = 8'h02;
   localparam logic [7:0] MSG_CREDIT      = 8'h03;
+  localparam logic [7:0] MSG_WHOLE_EVENT = 8'h04;
   localparam logic [7:0] MSG_REFUSAL     = 8'h81;
   localparam logic [7:0] MSG_STATUS      = 8'h82;
   localparam logic [7:0] MSG_VERSION     = 8'h01;
   localparam int GAP_RANGES_MAX          = 16;
   localparam int RELEASE_SINGLES_MAX     = 32;
+  localparam int WHOLE_EVENTS_MAX        = 16;
 
   localparam logic [7:0] REFUSE_RELEASED      = 8'h01;
   localparam logic [7:0] REFUSE_UNKNOWN       = 8'h02;
@@ -200,7 +204,8 @@ package evb_pkg;
   // Table writes from the host, one entry field per cycle
   typedef enum logic [1:0] {
     TABLE_DESTINATION = 2'd0,
-    TABLE_ASSIGN      = 2'd1
+    TABLE_ASSIGN      = 2'd1,    // destination and weight of one entry of one bank
+    TABLE_CLEAR       = 2'd2     // entry index of both banks to destination 0, weight 1
   } table_id_t;
 
   typedef struct packed {
@@ -208,7 +213,16 @@ package evb_pkg;
     logic [5:0] index;
     destination_t destination;   // valid for TABLE_DESTINATION
     logic [DEST_W-1:0] assign_destination;  // valid for TABLE_ASSIGN
+    logic bank;                  // valid for TABLE_ASSIGN
+    logic [4:0] weight;          // valid for TABLE_ASSIGN, 1 to 16
   } table_write_t;
+
+  // Assign table banks as the merger holds them
+  typedef struct packed {
+    logic building;              // standby bank's map being built
+    logic pending;               // switch asked and not yet taken
+    logic active;                // active bank
+  } table_status_t;
 
   // Register map, 32-bit registers at 16-bit word addresses
   localparam logic [15:0] REG_ID                = 16'h0000;  // reads 0x45564231
@@ -242,8 +256,14 @@ package evb_pkg;
   localparam logic [15:0] REG_DEFERRED_EVENTS   = 16'h001C;
   localparam logic [15:0] REG_PORT_BASE         = 16'h0020;  // + 4 x port: MAC high, MAC low, IP
   localparam logic [15:0] REG_DELAY_TAP_BASE    = 16'h0040;  // + link; 0x0030 would overlap ports 4 and 5
+  localparam logic [15:0] REG_TABLE_CONTROL     = 16'h0050;  // write [0] asks a switch, read bank state
+  localparam logic [15:0] REG_SWITCH_ESN        = 16'h0051;
+  localparam logic [15:0] REG_TABLE_LENGTH_BASE = 16'h0052;  // + bank
+  localparam logic [15:0] REG_WHOLE_REQUESTS    = 16'h0054;
+  localparam logic [15:0] REG_TABLE_SWITCHES    = 16'h0055;
   localparam logic [15:0] REG_DEST_BASE         = 16'h0100;  // + 4 x destination: MAC high, MAC low, IP, control
-  localparam logic [15:0] REG_ASSIGN_BASE       = 16'h0200;  // + entry
+  localparam logic [15:0] REG_ASSIGN_BASE       = 16'h0200;  // + entry of the active bank
+  localparam logic [15:0] REG_TABLE_ENTRY_BASE  = 16'h0300;  // + 64 x bank + entry
   localparam logic [15:0] REG_COUNTER_BASE      = 16'h0400;  // read-only counters
   localparam logic [15:0] REG_MDIO              = 16'h0800;
 

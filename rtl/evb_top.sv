@@ -96,6 +96,11 @@ module evb_top
   evb_config_t config_value;
   logic table_write_valid;
   table_write_t table_write;
+  logic [1:0][6:0] table_length;
+  logic [1:0] table_weighted;
+  logic table_switch_request, switch_taken, count_whole_request;
+  table_status_t table_status;
+  logic [31:0] switch_esn;
   logic [COUNTERS-1:0] count_pulses;
   logic [31:0] status;
   logic [3:0] qspi_out, qspi_oe;
@@ -153,6 +158,8 @@ module evb_top
     .deferred_events(deferred_events_held),
     .resume_event(resume_event_held), .outage_cycles(outage_cycles_held), .delay_tap(delay_tap_core),
     .link_aligned(link_aligned_held), .link_wait_set(link_wait_set_held),
+    .table_length, .table_weighted, .table_switch_request,
+    .table_status, .switch_esn, .switch_taken, .count_whole_request,
     .count_pulses
   );
 
@@ -204,6 +211,7 @@ module evb_top
   event_merger #(.RESET_COPIES(1'b1)) merger (
     .clk(core_clk), .reset(core_reset), .config_in(config_value),
     .table_write_valid, .table_write,
+    .table_length, .table_weighted, .table_switch_request, .table_status, .switch_esn, .switch_taken,
     .link_aligned, .link_outage,
     .fragment_valid, .fragment_ready, .fragment,
     .data_valid, .data_ready, .data(link_data),
@@ -430,6 +438,7 @@ module evb_top
     .service_valid, .service_ready, .service_data, .service_last, .service_meta, .service_class,
     .throttle_level(throttle || deferred_throttle), .throttle_hold, .deferred_events,
     .count_message_dropped(count_pulses[COUNT_MESSAGE_DROPPED]),
+    .count_whole_request,
     .count_pulses(count_pulses[COUNT_RANGE_QUEUED +: 8])
   );
 

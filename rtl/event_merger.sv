@@ -6,7 +6,9 @@
 // run out, the event is decided on a pass that saw no head change: its header is written from the
 // descriptors alone, and two lanes (links 0-7 and 8-15) copy the fragments into a ring of 3,072
 // rows of 128 bits, which is read out to the segmenter while it fills. After a link outage the
-// same scan looks for the first event number that every aligned link holds.
+// same scan looks for the first event number that every aligned link holds. Each event takes its
+// destination from the active bank of the assign table, chosen at the decision, which is also
+// where a pending switch to the standby bank is taken once that bank's map is complete.
 module event_merger
   import evb_pkg::*;
 #(
@@ -19,6 +21,14 @@ module event_merger
   input  logic table_write_valid,
   input  table_write_t table_write,
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // assign table banks
+  input  logic [1:0][6:0] table_length,      // 1 to 64, bank 1 in [1]
+  input  logic [1:0] table_weighted,
+  input  logic table_switch_request,
+  output table_status_t table_status,
+  output logic [31:0] switch_esn,
+  output logic switch_taken,
 
   // links
   input  logic [LINKS-1:0] link_aligned,
@@ -449,20 +459,65 @@ module event_merger
       end
     end
 
-  // Decided event and destination: event number mod assign length, one bit per cycle. We copy
-  // ASSIGN_LENGTH at the decision, since a host write during the 32 steps would otherwise give
-  // the remainder of neither length.
-  logic [5:0] assign_table [ASSIGN_ENTRIES];
+  // Decided event and destination: the event number mod L for an unweighted bank, mod T for a
+  // weighted one, one bit per cycle for 32 cycles. A weighted bank then reads the entry from its
+  // map at count 32, and the destination of the entry is read at count 34. We copy the length at
+  // the decision, since a host write during the division would otherwise give the remainder of
+  // neither length.
   logic [31:0] dividend;
-  logic [5:0] remainder;
-  logic [6:0] divisor, remainder_shifted;
+  logic [9:0] remainder;
+  logic [10:0] divisor, remainder_shifted;
   logic [5:0] divide_count;
-
-  always_ff @(posedge clk)
-    if (table_write_valid && table_write.table_id == TABLE_ASSIGN)
-      assign_table[table_write.index] <= table_write.assign_destination;
+  logic event_bank, event_weighted;
+  logic [5:0] map_entry, event_entry;
+  logic [DEST_W-1:0] entry_destination;
 
   assign remainder_shifted = {remainder, dividend[31]};
+  assign event_entry = event_weighted ? map_entry : remainder[5:0];
+
+  // bank switch
+  logic active_bank, standby_bank, switch_pending, map_building, switch_ready, switch_now, chosen_bank;
+  logic [1:0][10:0] map_period;
+  logic build_start;
+
+  assign standby_bank = !active_bank;
+  assign switch_ready = switch_pending && !map_building;
+  assign switch_now   = state == IDLE && decide && switch_ready;
+  assign chosen_bank  = active_bank ^ switch_now;
+  assign build_start  = table_switch_request && !switch_pending && table_weighted[standby_bank];
+
+  always_ff @(posedge clk) begin
+    switch_taken <= 1'b0;
+    if (table_switch_request && !switch_pending) switch_pending <= 1'b1;
+    if (switch_now) begin
+      active_bank    <= standby_bank;
+      switch_pending <= 1'b0;
+      switch_esn     <= esn_next;
+      switch_taken   <= 1'b1;
+    end
+
+    if (build_reset) begin
+      active_bank    <= 1'b0;
+      switch_pending <= 1'b0;
+      switch_esn     <= '0;
+      switch_taken   <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    table_status.building = map_building;
+    table_status.pending  = switch_pending;
+    table_status.active   = active_bank;
+  end
+
+  assign_map tables (
+    .clk, .reset(build_reset),
+    .table_write_valid, .table_write,
+    .build_start, .build_bank(standby_bank), .build_length(table_length[standby_bank]),
+    .building(map_building), .period(map_period),
+    .map_bank(event_bank), .map_position(remainder), .map_entry,
+    .destination_bank(event_bank), .destination_entry(event_entry), .destination(entry_destination)
+  );
 
   // buffer placement, in rows
   logic [ROW_W-1:0] next_base_row, build_base_row, header_row, upper_row;
@@ -506,14 +561,19 @@ module event_merger
           event_flags[EVENT_FLAG_RESUME]  <= resume_pending;
           event_flags[EVENT_FLAG_TIMEOUT] <= decision_waiting != '0;
           dividend        <= pass_target;
-          divisor         <= config_in.assign_length == '0 ? 7'd1 : config_in.assign_length;
+          divisor         <= table_weighted[chosen_bank] ? map_period[chosen_bank]
+                             : table_length[chosen_bank] == '0 ? 11'd1 : 11'(table_length[chosen_bank]);
+          event_bank      <= chosen_bank;
+          event_weighted  <= table_weighted[chosen_bank];
           remainder       <= '0;
           divide_count    <= '0;
         end
 
       DIVIDE: begin
-        dividend     <= dividend << 1;
-        remainder    <= 6'(remainder_shifted >= divisor ? remainder_shifted - divisor : remainder_shifted);
+        if (!divide_count[5]) begin
+          dividend  <= dividend << 1;
+          remainder <= 10'(remainder_shifted >= divisor ? remainder_shifted - divisor : remainder_shifted);
+        end
         divide_count <= divide_count + 1'b1;
 
         // the lanes have measured their halves well before this step
@@ -522,9 +582,9 @@ module event_merger
           event_words_low <= measured_words[0];
         end
 
-        if (divide_count == 6'd32) begin
+        if (divide_count == 6'd34) begin
           state               <= HEADER;
-          event_destination   <= assign_table[remainder];
+          event_destination   <= entry_destination;
           build_active        <= 1'b1;
           header_done         <= 1'b0;
           copy_started        <= 1'b0;
@@ -574,14 +634,14 @@ module event_merger
     end
   end
 
-  // after 32 steps the remainder is final and the event goes to the reader's queue
-  assign queue_push = state == DIVIDE && divide_count == 6'd32;
+  // the destination is known two cycles after the division
+  assign queue_push = state == DIVIDE && divide_count == 6'd34;
   assign copy_start = state == HEADER && header_step == 2'd2;
 
   always_comb begin
     queue_in.desc.esn          = event_esn;
     queue_in.desc.event_number = event_number;
-    queue_in.desc.destination  = assign_table[remainder];
+    queue_in.desc.destination  = entry_destination;
     queue_in.desc.length       = 16'(event_words) << 3;
     queue_in.base_row          = next_base_row;
     queue_in.rows              = ROW_W'(event_rows);

@@ -5,7 +5,9 @@
 // 128 event counters are small pending counts that a sweep folds, one per
 // cycle, into a second EBR; a counter read folds that counter first. Every
 // read starts from a local copy of the bus address and its registered decode,
-// so no decode or RAM address runs straight from the QSPI slave.
+// so no decode or RAM address runs straight from the QSPI slave. The assign
+// table entries of both banks are kept here for reads and for judging writes
+// against the bank state that the merger reports.
 module host_regs
   import evb_pkg::*;
 #(
@@ -31,6 +33,9 @@ module host_regs
   output evb_config_t config_out,
   output logic table_write_valid,
   output table_write_t table_write,
+  output logic [1:0][6:0] table_length,      // 1 to 64, bank 1 in [1]
+  output logic [1:0] table_weighted,
+  output logic table_switch_request,         // one pulse
   output logic full_reset_request,           // host full reset, one pulse
   output logic sram_reset_request,           // host sram side reset, one pulse
   output logic [1:0] link_reset_request,     // left, right
@@ -48,10 +53,14 @@ module host_regs
   input  logic [LINKS-1:0][6:0] delay_tap,
   input  logic [LINKS-1:0] link_aligned,
   input  logic [LINKS-1:0] link_wait_set,
+  input  table_status_t table_status,
+  input  logic [31:0] switch_esn,
+  input  logic switch_taken,
+  input  logic count_whole_request,
   input  logic [COUNTERS-1:0] count_pulses    // one increment each, COUNT_* map
 );
 
-  localparam logic [31:0] VERSION = 32'h0001_0000;
+  localparam logic [31:0] VERSION = 32'h0002_0000;
   localparam int INTERRUPTS = 5;
 
   // Reset copies. In the device the bus side, the configuration flops, the port addresses and
@@ -115,10 +124,12 @@ module host_regs
 
   // Read-write registers below 0x0040 and their value as read back: the field
   // bits only, MTU and ASSIGN_LENGTH clamped. Port word 3 does not exist.
+  // ASSIGN_LENGTH reads the active bank's length live.
   function automatic logic read_write_register(input logic [15:0] address);
     if (address[15:6] != '0) return 1'b0;
     if (address[5]) return address[4:2] < 3'(PORTS) && address[1:0] != 2'd3;
-    return address[4:0] == 5'h02 || (address[4:0] >= 5'h04 && address[4:0] <= 5'h0F) ||
+    return address[4:0] == 5'h02 || address[4:0] == 5'h04 || address[4:0] == 5'h05 ||
+           (address[4:0] >= 5'h07 && address[4:0] <= 5'h0F) ||
            address[4:0] == 5'h11 || address[4:0] == 5'h13 || address[4:0] == 5'h1B;
   endfunction
 
@@ -166,9 +177,17 @@ module host_regs
   // Writes are taken one cycle late, with their region decoded, so that no
   // address compare sits in front of the table port.
   logic write_valid, destination_write, assign_write, register_write, refused_write;
+  logic entry_write, length_write, length_named;
   logic [15:0] write_address;
   logic [31:0] write_data, written;
+  logic [6:0] written_length;
+  logic [4:0] written_weight;
+  logic [3:0] written_weight_less;        // weight - 1, as the weight copy holds it
   logic bus_destination_write, bus_refused_write;
+
+  function automatic logic [4:0] weight_value(input logic [4:0] weight);
+    return weight == '0 ? 5'd1 : weight > 5'd16 ? 5'd16 : weight;
+  endfunction
 
   // A control word with port 6 or 7 is refused whole, so the entry keeps its
   // old words and nothing goes to the units.
@@ -182,26 +201,62 @@ module host_regs
       destination_write <= 1'b0;
       refused_write     <= 1'b0;
       assign_write      <= 1'b0;
+      entry_write       <= 1'b0;
+      length_write      <= 1'b0;
       register_write    <= 1'b0;
     end else begin
       write_valid       <= bus_write_valid;
       destination_write <= bus_destination_write && !bus_refused_write;
       refused_write     <= bus_refused_write;
       assign_write      <= bus_write_valid && bus_write_address[15:6] == 10'(REG_ASSIGN_BASE >> 6);
+      entry_write       <= bus_write_valid && bus_write_address[15:7] == 9'(REG_TABLE_ENTRY_BASE >> 7);
+      length_write      <= bus_write_valid && (bus_write_address == REG_ASSIGN_LENGTH ||
+                                               bus_write_address[15:1] == 15'(REG_TABLE_LENGTH_BASE >> 1));
       register_write    <= bus_write_valid && read_write_register(bus_write_address);
     end
 
   always_ff @(posedge clk) begin
-    write_address <= bus_write_address;
-    write_data    <= bus_write_data;
-    written       <= field_value(bus_write_address[5:0], bus_write_data);
+    write_address       <= bus_write_address;
+    write_data          <= bus_write_data;
+    written             <= field_value(bus_write_address[5:0], bus_write_data);
+    written_length      <= 7'(field_value(6'h06, bus_write_data));
+    written_weight      <= weight_value(bus_write_data[20:16]);
+    written_weight_less <= 4'(weight_value(bus_write_data[20:16]) - 1'b1);
+    length_named        <= bus_write_address != REG_ASSIGN_LENGTH;
   end
+
+  // Bank state from the merger, registered here because the merger sits across the die. Writes
+  // are judged against this copy. It follows the merger by two cycles, less than the time
+  // between two bus writes, so a write is always judged as if it came before or after a
+  // switch as a whole.
+  table_status_t bank_state;
+  logic [31:0] switch_esn_held;
+  logic switch_taken_held, whole_request_held;
+
+  always_ff @(posedge clk) begin
+    bank_state         <= table_status;
+    switch_esn_held    <= switch_esn;
+    switch_taken_held  <= switch_taken;
+    whole_request_held <= count_whole_request;
+    if (bus_reset) begin
+      bank_state         <= '0;
+      switch_taken_held  <= 1'b0;
+      whole_request_held <= 1'b0;
+    end
+  end
+
+  // length writes, to a named bank or to the active one
+  logic length_bank, length_refused;
+  logic [1:0] bank_weighted;
+
+  assign length_bank    = length_named ? write_address[0] : bank_state.active;
+  assign length_refused = length_bank == bank_state.active ? bank_weighted[length_bank] : bank_state.pending;
 
   // configuration flops
   logic run_enable;
   logic [LINKS-1:0] link_enable;
   logic [10:0] mtu;
-  logic [6:0] assign_length;
+  logic [1:0][6:0] bank_length;
   logic [31:0] first_esn, first_event;
   logic load_first;
   logic [23:0] fragment_timeout, realign_timeout;
@@ -214,13 +269,15 @@ module host_regs
   logic [PORTS-1:0][15:0] port_mac_high;
   logic [PORTS-1:0][31:0] port_mac_low, port_ip;
   logic [31:0] refused_record;
+  logic entry_refused;
+  logic [15:0] entry_address;
 
   always_ff @(posedge clk)
     if (config_reset) begin
       run_enable           <= 1'b0;
       link_enable          <= '1;
       mtu                  <= 11'd1500;
-      assign_length        <= 7'd1;
+      bank_length          <= {7'd1, 7'd1};
       first_esn            <= '0;
       first_event          <= '0;
       load_first           <= 1'b0;
@@ -241,6 +298,7 @@ module host_regs
       tx_reset_request     <= '0;
       rx_reset_request     <= '0;
       refused_record       <= '0;
+      table_switch_request <= 1'b0;
     end else begin
       load_first         <= 1'b0;
       full_reset_request <= 1'b0;
@@ -248,6 +306,10 @@ module host_regs
       link_reset_request <= '0;
       tx_reset_request   <= '0;
       rx_reset_request   <= '0;
+      table_switch_request <= write_valid && write_address == REG_TABLE_CONTROL && write_data[0];
+
+      if (length_write && !length_refused)
+        bank_length[length_bank] <= written_length;
 
       if (write_valid && write_address[15:5] == '0)
         case (write_address[4:0])
@@ -261,7 +323,6 @@ module host_regs
           end
           5'h04: link_enable <= written[LINKS-1:0];
           5'h05: mtu <= written[10:0];
-          5'h06: assign_length <= written[6:0];
           5'h07: begin
             first_esn  <= written;
             load_first <= !run_enable;
@@ -283,8 +344,10 @@ module host_regs
           default: ;
         endcase
 
-      if (refused_write)
+      if (refused_write || (length_write && length_refused))
         refused_record <= {1'b1, 15'd0, write_address};
+      if (entry_refused)
+        refused_record <= {1'b1, 15'd0, entry_address};
     end
 
   // port addresses
@@ -311,7 +374,7 @@ module host_regs
     config_out.run_enable           = run_enable;
     config_out.link_enable          = link_enable;
     config_out.mtu                  = mtu;
-    config_out.assign_length        = assign_length;
+    config_out.assign_length        = bank_length[bank_state.active];
     config_out.first_esn            = first_esn;
     config_out.first_event          = first_event;
     config_out.load_first           = load_first;
@@ -373,25 +436,25 @@ module host_regs
     .mdc, .mdio_in, .mdio_out, .mdio_oe
   );
 
-  // Table EBR: destination d word k at 4d + k, assign entry i at 256 + i,
-  // read-write register r below 0x0040 at 320 + r. A reset does not clear the
-  // EBR, so each entry and register has a valid flag, and an invalid one reads
-  // as its reset value. The first write to a destination entry after a reset
-  // zeroes its other three words. A write to word 3 reads words 0 to 2 back and
-  // sends the whole entry to the units.
+  // Table EBR: destination d word k at 4d + k, read-write register r below
+  // 0x0040 at 320 + r, entry i of bank b at 384 + 64b + i as TABLE_ENTRY reads.
+  // A reset does not clear the EBR, so each entry and register has a valid
+  // flag, and an invalid one reads as its reset value. The first write to a
+  // destination entry after a reset zeroes its other three words. A write to
+  // word 3 reads words 0 to 2 back and sends the whole entry to the units.
   logic [31:0] table_memory [512];
   logic [8:0] table_address, table_write_address, table_read_address;
   logic [31:0] table_read, table_word;
   logic table_write_enable;
 
-  // Valid flags in distributed RAM, 16 words of 12 bits: destination d at
-  // word d[3:0] bit d[5:4], assign entry i at bit 4 + i[5:4], register r at
-  // bit 8 + r[5:4]. A reset clears them in the first 16 cycles. No write can
-  // come that early, because the first register write ends at least 14 SCK
+  // Valid flags in distributed RAM, 16 words of 16 bits: destination d at
+  // word d[3:0] bit d[5:4], entry i of bank b at bit 4 + 8b + i[5:4], register
+  // r at bit 8 + r[5:4]. A reset clears them in the first 16 cycles. No write
+  // can come that early, because the first register write ends at least 14 SCK
   // cycles (84 core cycles) after CS falls; reads wait for the clear.
-  logic [11:0] valid_memory [16];
+  logic [15:0] valid_memory [16];
   logic [3:0] valid_address, valid_clear_address;
-  logic [11:0] valid_word;
+  logic [15:0] valid_word;
   logic [3:0] valid_bit;
   logic valid_clearing, entry_was_valid;
   logic [3:0] zero_mask;            // words of an entry still to be zeroed
@@ -412,25 +475,33 @@ module host_regs
       if (zero_mask[k]) zero_word = 2'(k);
   end
 
-  // flag positions, decoded a cycle ahead from the bus addresses
+  // Flag positions, decoded a cycle ahead from the bus addresses. An assign
+  // table entry is written a cycle later than the others, so its flag position
+  // comes from the entry stage instead.
   logic [3:0] valid_write_word, valid_write_bit, valid_read_word, valid_read_bit;
+  logic entry_bank;
 
   always_ff @(posedge clk) begin
-    if (bus_write_address[15:8] == 8'h01) begin
+    if (entry_write || assign_write) begin
+      valid_write_word <= write_address[3:0];
+      valid_write_bit  <= {entry_bank, 1'b1, write_address[5:4]};
+    end else if (bus_write_address[15:8] == 8'h01) begin
       valid_write_word <= bus_write_address[5:2];
       valid_write_bit  <= {2'd0, bus_write_address[7:6]};
     end else begin
       valid_write_word <= bus_write_address[3:0];
-      valid_write_bit  <= {bus_write_address[15:6] == 10'(REG_ASSIGN_BASE >> 6) ? 2'd1 : 2'd2,
-                           bus_write_address[5:4]};
+      valid_write_bit  <= {2'd2, bus_write_address[5:4]};
     end
+    valid_read_word <= read_address[3:0];
     if (read_address[15:8] == 8'h01) begin
       valid_read_word <= read_address[5:2];
       valid_read_bit  <= {2'd0, read_address[7:6]};
-    end else begin
-      valid_read_word <= read_address[3:0];
-      valid_read_bit  <= {read_address[15:6] == 10'(REG_ASSIGN_BASE >> 6) ? 2'd1 : 2'd2, read_address[5:4]};
-    end
+    end else if (read_address[15:6] == 10'(REG_ASSIGN_BASE >> 6))
+      valid_read_bit <= {bank_state.active, 1'b1, read_address[5:4]};
+    else if (read_address[15:7] == 9'(REG_TABLE_ENTRY_BASE >> 7))
+      valid_read_bit <= {read_address[6], 1'b1, read_address[5:4]};
+    else
+      valid_read_bit <= {2'd2, read_address[5:4]};
   end
 
   assign valid_address = valid_clearing ? valid_clear_address :
@@ -443,7 +514,7 @@ module host_regs
     if (valid_clearing)
       valid_memory[valid_address] <= '0;
     else if (table_write_enable)
-      valid_memory[valid_address] <= valid_word | (12'd1 << valid_bit);
+      valid_memory[valid_address] <= valid_word | (16'd1 << valid_bit);
 
   always_ff @(posedge clk)
     if (bus_reset) begin
@@ -461,14 +532,15 @@ module host_regs
   logic [19:0] entry_control;      // enable, port, UDP port
   logic [15:0] entry_mac_high;
   logic [31:0] entry_mac_low, entry_ip;
-  logic assign_kind;
+  table_id_t write_kind;
   logic [5:0] write_index;
   logic [DEST_W-1:0] assign_value;
+  logic write_bank;
+  logic [4:0] write_weight;
 
   // the table write shows these registers, qualified by table_write_valid
   always_comb begin
-    if (assign_kind) table_write.table_id = TABLE_ASSIGN;
-    else table_write.table_id = TABLE_DESTINATION;
+    table_write.table_id             = write_kind;
     table_write.index                = write_index;
     table_write.destination.mac      = {entry_mac_high, entry_mac_low};
     table_write.destination.ip       = entry_ip;
@@ -476,20 +548,91 @@ module host_regs
     table_write.destination.port     = entry_control[18:16];
     table_write.destination.enable   = entry_control[19];
     table_write.assign_destination   = assign_value;
+    table_write.bank                 = write_bank;
+    table_write.weight               = write_weight;
   end
   logic entry_busy, entry_reading;
   assign entry_busy    = entry_step != 3'd0;
   assign entry_reading = entry_busy && zero_mask == '0 && !zero_start && !table_write_enable;
 
+  // Assign table entries. An ASSIGN or TABLE_ENTRY write reads the entry's
+  // weight from a copy in distributed RAM and is judged in the write cycle, and
+  // committed in the next, to the EBR, the weight copy and the merger. ASSIGN
+  // keeps the weight. A weight change is refused on the active bank, and on the
+  // standby bank while a switch is pending.
+  logic [3:0] weights_0 [ASSIGN_ENTRIES];   // weight - 1
+  logic [3:0] weights_1 [ASSIGN_ENTRIES];
+  logic [3:0] weight_stored;
+  logic [4:0] weight_read;
+  logic commit_bank, commit_refused, commit_taken, weight_change;
+  logic [5:0] commit_index;
+  logic [DEST_W-1:0] commit_destination;
+  logic [4:0] commit_weight, commit_old_weight;
+  logic [1:0][6:0] weighted_entries;        // entries whose weight is not 1
+  logic table_clearing;
+  logic [5:0] clear_index;
+
+  assign entry_bank    = entry_write ? write_address[6] : bank_state.active;
+  assign weight_stored = entry_bank ? weights_1[write_address[5:0]] : weights_0[write_address[5:0]];
+  assign weight_read   = 5'(weight_stored) + 5'd1;
+  assign weight_change = written_weight_less != weight_stored &&
+                         (entry_bank == bank_state.active || bank_state.pending);
+
+  always_ff @(posedge clk) begin
+    commit_refused     <= entry_write && weight_change && !bus_reset;
+    commit_taken       <= (entry_write || assign_write) && !(entry_write && weight_change) && !bus_reset;
+    commit_bank        <= entry_bank;
+    commit_index       <= write_address[5:0];
+    commit_destination <= write_data[DEST_W-1:0];
+    commit_weight      <= entry_write ? written_weight : weight_read;
+    commit_old_weight  <= weight_read;
+    entry_address      <= write_address;
+  end
+
+  assign entry_refused = commit_refused;
+
+  // After a reset both banks are cleared here and in the merger, one entry of
+  // each a cycle, in the 64 cycles before the first write can come.
+  always_ff @(posedge clk) begin
+    if (table_clearing) begin
+      weights_0[clear_index] <= '0;
+      weights_1[clear_index] <= '0;
+    end else if (commit_taken && !commit_bank)
+      weights_0[commit_index] <= 4'(commit_weight - 1'b1);
+    else if (commit_taken && commit_bank)
+      weights_1[commit_index] <= 4'(commit_weight - 1'b1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_clearing) begin
+      clear_index <= clear_index + 1'b1;
+      if (clear_index == 6'(ASSIGN_ENTRIES - 1)) table_clearing <= 1'b0;
+    end
+    if (commit_taken)
+      weighted_entries[commit_bank] <= weighted_entries[commit_bank] + 7'(commit_weight != 5'd1)
+                                       - 7'(commit_old_weight != 5'd1);
+    for (int b = 0; b < 2; b++) bank_weighted[b] <= weighted_entries[b] != '0;
+
+    if (bus_reset) begin
+      table_clearing   <= 1'b1;
+      clear_index      <= '0;
+      weighted_entries <= '0;
+      bank_weighted    <= '0;
+    end
+  end
+
+  assign table_length   = bank_length;
+  assign table_weighted = bank_weighted;
+
   // one port: host write, then zero fill, then entry reads, then host reads
-  assign table_write_enable = destination_write || assign_write || register_write;
+  assign table_write_enable = destination_write || commit_taken || register_write;
   assign zero_fill          = !table_write_enable && zero_mask != '0;
 
   always_comb
     if (destination_write)
       table_write_address = {1'b0, write_address[7:0]};
-    else if (assign_write)
-      table_write_address = {3'b100, write_address[5:0]};
+    else if (commit_taken)
+      table_write_address = {2'b11, commit_bank, commit_index};
     else
       table_write_address = {3'b101, write_address[5:0]};
 
@@ -497,7 +640,7 @@ module host_regs
     table_word = '0;
     if (table_write_enable) begin
       table_address = table_write_address;
-      table_word    = assign_write ? {26'd0, write_data[DEST_W-1:0]} :
+      table_word    = commit_taken ? {11'd0, commit_weight, 10'd0, commit_destination} :
                       destination_write ? (write_address[1:0] == 2'd0 ? {16'd0, write_data[15:0]} :
                                            write_address[1:0] == 2'd3 ? {write_data[31], 12'd0, write_data[18:0]} :
                                            write_data) : written;
@@ -548,17 +691,28 @@ module host_regs
       if (entry_step == 3'd5) begin
         entry_step        <= '0;
         table_write_valid <= 1'b1;
-        assign_kind       <= 1'b0;
+        write_kind        <= TABLE_DESTINATION;
         write_index       <= entry_index;
         entry_ip          <= table_read;
       end
     end
 
-    if (assign_write) begin
+    if (commit_taken) begin
       table_write_valid <= 1'b1;
-      assign_kind       <= 1'b1;
-      write_index       <= write_address[5:0];
-      assign_value      <= write_data[DEST_W-1:0];
+      write_kind        <= TABLE_ASSIGN;
+      write_index       <= commit_index;
+      assign_value      <= commit_destination;
+      write_bank        <= commit_bank;
+      write_weight      <= commit_weight;
+    end
+
+    if (table_clearing) begin
+      table_write_valid <= 1'b1;
+      write_kind        <= TABLE_CLEAR;
+      write_index       <= clear_index;
+      assign_value      <= '0;
+      write_bank        <= 1'b0;
+      write_weight      <= 5'd1;
     end
 
     if (bus_reset) begin
@@ -723,13 +877,27 @@ module host_regs
     end
   end
 
+  // whole-event requests and table switches, counted beside the EBR counters
+  logic [31:0] whole_requests, table_switches;
+
+  always_ff @(posedge clk)
+    if (counter_reset) begin
+      whole_requests <= '0;
+      table_switches <= '0;
+    end else begin
+      whole_requests <= whole_requests + 32'(whole_request_held);
+      table_switches <= table_switches + 32'(switch_taken_held);
+    end
+
   // Read decode, a cycle after the copy of the bus address. The read multiplexer gets a one-hot
   // select of the live registers and the table port a finished address, so that read_address,
   // which sits by the QSPI slave, drives registers only.
   typedef enum int {
     LIVE_ID, LIVE_VERSION, LIVE_STATUS, LIVE_RUN_EPOCH, LIVE_INTERRUPT_STATUS, LIVE_INDEX_USED,
     LIVE_STORE_USED, LIVE_DEFERRED_EVENTS, LIVE_RESUME_EVENT, LIVE_OUTAGE_CYCLES, LIVE_LINK_ALIGNED,
-    LIVE_LINK_WAIT_SET, LIVE_REFUSED_WRITE, LIVE_MDIO, LIVE_DELAY_TAP, LIVE_REGISTERS
+    LIVE_LINK_WAIT_SET, LIVE_REFUSED_WRITE, LIVE_MDIO, LIVE_DELAY_TAP, LIVE_ASSIGN_LENGTH,
+    LIVE_TABLE_CONTROL, LIVE_SWITCH_ESN, LIVE_TABLE_LENGTH, LIVE_WHOLE_REQUESTS, LIVE_TABLE_SWITCHES,
+    LIVE_REGISTERS
   } live_register_t;
 
   logic [LIVE_REGISTERS-1:0] live_decode, live_select;
@@ -737,7 +905,8 @@ module host_regs
   logic [3:0] tap_select;
   logic decoded_request, decoded_table, decoded_counter;
   logic [6:0] decoded_counter_index;
-  logic [31:0] table_default;
+  logic [31:0] table_default, table_mask;
+  logic length_select;
 
   always_comb begin
     live_decode = '0;
@@ -756,6 +925,13 @@ module host_regs
       REG_LINK_WAIT_SET:    live_decode[LIVE_LINK_WAIT_SET] = 1'b1;
       REG_REFUSED_WRITE:    live_decode[LIVE_REFUSED_WRITE] = 1'b1;
       REG_MDIO:             live_decode[LIVE_MDIO] = 1'b1;
+      REG_ASSIGN_LENGTH:    live_decode[LIVE_ASSIGN_LENGTH] = 1'b1;
+      REG_TABLE_CONTROL:    live_decode[LIVE_TABLE_CONTROL] = 1'b1;
+      REG_SWITCH_ESN:       live_decode[LIVE_SWITCH_ESN] = 1'b1;
+      REG_TABLE_LENGTH_BASE,
+      REG_TABLE_LENGTH_BASE + 16'd1: live_decode[LIVE_TABLE_LENGTH] = 1'b1;
+      REG_WHOLE_REQUESTS:   live_decode[LIVE_WHOLE_REQUESTS] = 1'b1;
+      REG_TABLE_SWITCHES:   live_decode[LIVE_TABLE_SWITCHES] = 1'b1;
       default:              live_decode[LIVE_DELAY_TAP] = read_address[15:4] == 12'(REG_DELAY_TAP_BASE >> 4);
     endcase
   end
@@ -763,23 +939,31 @@ module host_regs
   always_ff @(posedge clk) begin
     decoded_request       <= read_request;
     decoded_table         <= read_address[15:8] == 8'h01 || read_address[15:6] == 10'(REG_ASSIGN_BASE >> 6) ||
-                             read_write_register(read_address);
+                             read_address[15:7] == 9'(REG_TABLE_ENTRY_BASE >> 7) || read_write_register(read_address);
     decoded_counter       <= read_address[15:7] == 9'(REG_COUNTER_BASE >> 7);
     decoded_counter_index <= read_address[6:0];
     live_select           <= live_decode;
     tap_select            <= read_address[3:0];
+    length_select         <= read_address[0];
 
     if (read_address[15:8] == 8'h01)
       table_read_address <= {1'b0, read_address[7:0]};
     else if (read_address[15:6] == 10'(REG_ASSIGN_BASE >> 6))
-      table_read_address <= {3'b100, read_address[5:0]};
+      table_read_address <= {2'b11, bank_state.active, read_address[5:0]};
+    else if (read_address[15:7] == 9'(REG_TABLE_ENTRY_BASE >> 7))
+      table_read_address <= {2'b11, read_address[6:0]};
     else
       table_read_address <= {3'b101, read_address[5:0]};
 
     if (read_address[15:8] == 8'h01 || read_address[15:6] == 10'(REG_ASSIGN_BASE >> 6))
       table_default <= 32'd0;
+    else if (read_address[15:7] == 9'(REG_TABLE_ENTRY_BASE >> 7))
+      table_default <= 32'h0001_0000;
     else
       table_default <= reset_value(read_address[5:0]);
+
+    // ASSIGN reads the destination field of the entry only
+    table_mask <= read_address[15:6] == 10'(REG_ASSIGN_BASE >> 6) ? 32'(6'h3F) : '1;
 
     if (bus_reset)
       decoded_request <= 1'b0;
@@ -803,6 +987,13 @@ module host_regs
   assign live_source[LIVE_REFUSED_WRITE]    = refused_record;
   assign live_source[LIVE_MDIO]             = {mdio_busy, 15'd0, mdio_read_data};
   assign live_source[LIVE_DELAY_TAP]        = 32'(delay_tap[tap_select]);
+  assign live_source[LIVE_ASSIGN_LENGTH]    = 32'(bank_length[bank_state.active]);
+  assign live_source[LIVE_TABLE_CONTROL]    = {26'd0, bank_weighted, 1'b0, bank_state.building, bank_state.pending,
+                                               bank_state.active};
+  assign live_source[LIVE_SWITCH_ESN]       = switch_esn_held;
+  assign live_source[LIVE_TABLE_LENGTH]     = 32'(bank_length[length_select]);
+  assign live_source[LIVE_WHOLE_REQUESTS]   = whole_requests;
+  assign live_source[LIVE_TABLE_SWITCHES]   = table_switches;
 
   always_comb begin
     live_value = 32'd0;
@@ -855,7 +1046,7 @@ module host_regs
         end else if (!table_write_enable && !zero_fill && !entry_busy && !valid_clearing) begin
           table_read_pending <= 1'b1;
           if (table_read_pending) begin
-            table_value        <= table_read_valid ? table_read : table_default;
+            table_value        <= (table_read_valid ? table_read : table_default) & table_mask;
             table_value_ready  <= 1'b1;
             table_read_pending <= 1'b0;
           end

@@ -285,6 +285,8 @@ module packet_index
     logic all_settled;
     logic all_sent;
     logic tail_tag;            // ESN[18:12] of the tail
+    logic none_sent;           // no packet sent
+    logic sent_unsettled;      // a sent packet not yet settled
   } checks_t;
 
   // The RAM's entry leaves the block RAM late in the RAM stage, so its checks are split. The RAM
@@ -309,6 +311,8 @@ module packet_index
     logic [1:0] no_reads;
     logic released;
     logic lost;
+    logic [1:0] none_sent;
+    compare_t settled_sent;
   } pairs_t;
 
   // pipeline registers
@@ -740,6 +744,8 @@ module packet_index
     result.no_reads    = {candidate.reads[READS_W-1:READS_W/2] == '0, candidate.reads[READS_W/2-1:0] == '0};
     result.released    = candidate.released;
     result.lost        = candidate.lost;
+    result.none_sent   = {candidate.sent[COUNT_W-1:COUNT_W/2] == '0, candidate.sent[COUNT_W/2-1:0] == '0};
+    result.settled_sent = compare_counts(candidate.settled, candidate.sent);
     return result;
   endfunction
 
@@ -755,6 +761,8 @@ module packet_index
     result.all_settled   = &pairs.all_settled;
     result.all_sent      = &pairs.all_sent;
     result.tail_tag      = &pairs.tail_tag;
+    result.none_sent     = &pairs.none_sent;
+    result.sent_unsettled = joined_less(pairs.settled_sent);
     return result;
   endfunction
 
@@ -773,6 +781,8 @@ module packet_index
     result.all_settled   = candidate.settled == candidate.packets;
     result.all_sent      = candidate.sent == candidate.packets;
     result.tail_tag      = candidate.esn_check == tail[SLOT_W +: ESN_CHECK_W];
+    result.none_sent     = candidate.sent == '0;
+    result.sent_unsettled = candidate.settled < candidate.sent;
     return result;
   endfunction
 
@@ -810,8 +820,9 @@ module packet_index
     range_known = known && !decide_range_bad && !decide_last_high && decide_checks.below_packets;
 
     // A gap range is checked for tag and range, release, sent, store loss, written and queue, in
-    // that order. A fetch skips release, sent and queue, a recheck keeps tag, range, release and
-    // store loss, and a probe only tag and release.
+    // that order. A whole event is checked the same way as the range from packet 0 to the last
+    // one sent, without a range of its own. A fetch skips release, sent and queue, a recheck
+    // keeps tag, range, release and store loss, and a probe only tag and release.
     verdict = VERDICT_ACCEPTED;
     case (decide_stage.mode)
       LOOKUP_RANGE:
@@ -829,16 +840,26 @@ module packet_index
         if (!range_known) verdict = VERDICT_UNKNOWN;
         else if (released_request) verdict = VERDICT_RELEASED;
         else if (decide_checks.lost) verdict = VERDICT_STORE_LOST;
+      LOOKUP_WHOLE:
+        if (!known) verdict = VERDICT_UNKNOWN;
+        else if (released_request) verdict = VERDICT_RELEASED;
+        else if (decide_checks.none_sent) verdict = VERDICT_UNWRITTEN;
+        else if (decide_checks.lost) verdict = VERDICT_STORE_LOST;
+        else if (decide_checks.sent_unsettled) verdict = VERDICT_UNWRITTEN;
+        else if (decide_stage.queue_full) verdict = VERDICT_QUEUE_FULL;
       default:
         if (!known) verdict = VERDICT_UNKNOWN;
         else if (released_request) verdict = VERDICT_RELEASED;
     endcase
 
-    // the read count follows an accepted range or fetch, as one product
-    accepted = range_known && !decide_checks.lost && decide_checks.below_settled
-               && (decide_stage.mode == LOOKUP_FETCH
-                   || (decide_stage.mode == LOOKUP_RANGE && !released_request && decide_checks.below_sent
-                       && !decide_stage.queue_full));
+    // the read count follows an accepted range, whole event or fetch, as one product
+    accepted = !decide_checks.lost
+               && (range_known && decide_checks.below_settled
+                   && (decide_stage.mode == LOOKUP_FETCH
+                       || (decide_stage.mode == LOOKUP_RANGE && !released_request && decide_checks.below_sent
+                           && !decide_stage.queue_full))
+                   || decide_stage.mode == LOOKUP_WHOLE && known && !released_request && !decide_checks.none_sent
+                      && !decide_checks.sent_unsettled && !decide_stage.queue_full);
 
     // tail advance: the entry at the tail, released, no read, every packet settled and sent
     advance_valid  = live_count != '0 && decide_checks.tail_tag;

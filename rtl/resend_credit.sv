@@ -1,12 +1,12 @@
 // Resend, credit and deferral unit
 //
-// Valid control messages arrive as items. Gap ranges are looked up in the index and queued for
-// resend or refused in one notice per report, releases go to the index, and credit limits go to
-// the credit engine, which also keeps the deferral counts and drives direct_allowed. Two
-// sequencers share the index lookups, the event table and the framer. The resend issuer serves
-// the oldest new report first and then the queues round robin one packet at a time, and the
-// deferred cursor walks each deferred destination's events in order, as well as a silent
-// destination's events for its status notice.
+// Valid control messages arrive as items. Gap ranges and whole events are looked up in the index
+// and queued for resend or refused in one notice per message, releases go to the index, and
+// credit limits go to the credit engine, which also keeps the deferral counts and drives
+// direct_allowed. Two sequencers share the index lookups, the event table and the framer. The
+// resend issuer sends the first packet of the oldest new message first and then serves the queues
+// round robin one packet at a time, and the deferred cursor walks each deferred destination's
+// events in order, as well as a silent destination's events for its status notice.
 module resend_credit
   import evb_pkg::*;
   import framer_pkg::*;
@@ -112,6 +112,7 @@ module resend_credit
   output logic [DEFERRED_W-1:0] deferred_events,   // events with deferred frames left to fetch
 
   output logic count_message_dropped,
+  output logic count_whole_request,
   output logic [7:0] count_pulses
 );
 
@@ -610,12 +611,15 @@ module resend_credit
     logic [DEST_W-1:0] destination;
     logic [15:0] first;
     logic [15:0] last;
+    logic whole;
     logic first_item;
     logic last_item;
   } range_context_t;
 
   range_context_t context_memory [MESSAGE_LOOKUPS];
   logic [2:0] verdict_memory [MESSAGE_LOOKUPS];
+  logic [PACKET_W-1:0] sent_last_memory [MESSAGE_LOOKUPS];
+  logic [PACKET_W-1:0] sent_last_fifo_head, sent_last_head;
   logic [$clog2(MESSAGE_LOOKUPS):0] context_write, context_read, verdict_write;
   logic context_pop;
   range_context_t range_fifo_head, range_head;
@@ -638,10 +642,12 @@ module resend_credit
   logic release_item_load, release_free;
 
   assign item_ready   = !item_held && intake_open && !reset;
-  assign free_reserve = item_valid && item_ready && item.kind == ITEM_GAP;
+  assign free_reserve = item_valid && item_ready && (item.kind == ITEM_GAP || item.kind == ITEM_WHOLE);
 
-  always_ff @(posedge clk)
-    item_progress <= item_valid && item_ready && item.first_item && !reset;
+  always_ff @(posedge clk) begin
+    item_progress       <= item_valid && item_ready && item.first_item && !reset;
+    count_whole_request <= item_valid && item_ready && item.first_item && item.kind == ITEM_WHOLE && !reset;
+  end
 
   always_ff @(posedge clk)
     if (reset)
@@ -655,7 +661,7 @@ module resend_credit
     if (item_valid && item_ready)
       item_q <= item;
 
-  assign item_gap     = item_held && item_q.kind == ITEM_GAP;
+  assign item_gap     = item_held && (item_q.kind == ITEM_GAP || item_q.kind == ITEM_WHOLE);
   assign item_release = item_held && (item_q.kind == ITEM_MARK || item_q.kind == ITEM_SINGLE);
   assign item_credit  = item_held && item_q.kind == ITEM_CREDIT;
   assign item_done    = lookup_grant_message || release_item_load || (item_credit && credit_ready);
@@ -665,7 +671,7 @@ module resend_credit
   // Room for the range was reserved when the intake counted it, so the index never has to
   // refuse a range for a full queue.
   always_comb begin
-    lookup_message.mode        = LOOKUP_RANGE;
+    lookup_message.mode        = lookup_mode_t'(item_q.kind == ITEM_WHOLE ? LOOKUP_WHOLE : LOOKUP_RANGE);
     lookup_message.esn         = item_q.value;
     lookup_message.destination = item_q.destination;
     lookup_message.first       = item_q.first;
@@ -685,6 +691,7 @@ module resend_credit
     context_entry.destination = item_q.destination;
     context_entry.first       = item_q.first;
     context_entry.last        = item_q.last;
+    context_entry.whole       = item_q.kind == ITEM_WHOLE;
     context_entry.first_item  = item_q.first_item;
     context_entry.last_item   = item_q.last_item;
   end
@@ -693,9 +700,12 @@ module resend_credit
     if (lookup_grant_message)
       context_memory[context_write[$clog2(MESSAGE_LOOKUPS)-1:0]] <= context_entry;
 
+  // An accepted whole event is queued up to the last packet sent at its lookup.
   always_ff @(posedge clk)
-    if (result_message)
-      verdict_memory[verdict_write[$clog2(MESSAGE_LOOKUPS)-1:0]] <= lookup_verdict;
+    if (result_message) begin
+      verdict_memory[verdict_write[$clog2(MESSAGE_LOOKUPS)-1:0]]   <= lookup_verdict;
+      sent_last_memory[verdict_write[$clog2(MESSAGE_LOOKUPS)-1:0]] <= PACKET_W'(lookup_sent - 16'd1);
+    end
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -713,6 +723,7 @@ module resend_credit
 
   assign range_fifo_head   = context_memory[context_read[$clog2(MESSAGE_LOOKUPS)-1:0]];
   assign verdict_fifo_head = verdict_memory[context_read[$clog2(MESSAGE_LOOKUPS)-1:0]];
+  assign sent_last_fifo_head = sent_last_memory[context_read[$clog2(MESSAGE_LOOKUPS)-1:0]];
   assign verdict_waiting = verdict_write != context_read;
 
   // ---------------------------------------------------------------------------------------
@@ -807,6 +818,10 @@ module resend_credit
       refusal_esn    <= owner_completion ? completion_esn : range_head.esn;
       refusal_first  <= owner_completion ? completion_packet : range_head.first;
       refusal_last   <= owner_completion ? completion_packet : range_head.last;
+      // A store-lost whole event is refused up to its last packet sent, since the destination
+      // counts a store-lost refusal's packets against its credit.
+      if (!owner_completion && range_head.whole && verdict_head == VERDICT_STORE_LOST)
+        refusal_last <= 16'(sent_last_head);
       refusal_reason <= owner_completion ? completion_reason : {5'd0, verdict_head};
     end
     if (send_slot_load) begin
@@ -837,18 +852,25 @@ module resend_credit
   logic report_refused, report_new_taken, message_sending;
   logic [QUEUE_W:0] head_queue_used;
   logic head_accepted, head_refused, head_fits, head_done;
-  logic [DESTINATIONS-1:0] queued, draining, new_pending;
+  logic [DESTINATIONS-1:0] queued, draining;
   logic new_push;
-  logic [DEST_W-1:0] new_memory [64];
-  logic [6:0] new_write, new_read;
-  logic new_pop;
+  logic [6:0] new_write, new_read, new_look;
+  logic [63:0] new_served;
+  logic new_done, new_pass, new_step, new_clean, new_restart, new_move;
+
+  typedef struct packed {
+    logic [DEST_W-1:0] destination;
+    logic [QUEUE_W:0] position;       // queue place of the message's first range, with its lap
+  } new_message_t;
+
+  new_message_t new_memory [64];
   logic count_queued, count_message_refused;
 
-  // The result in hand is registered, and its queue's fill and new flag are read in the
-  // cycle after, in which nothing is pushed. A pop meanwhile only makes the fill look larger.
+  // The result in hand is registered, and its queue's fill is read in the cycle after, in
+  // which nothing is pushed. A pop meanwhile only makes the fill look larger.
   // The next result is loaded a cycle after the last one is done, to keep the done decision
   // off the FIFO's read pointer.
-  logic range_load, range_settled, head_new_pending;
+  logic range_load, range_settled;
 
   assign range_load = verdict_waiting && !range_valid;
 
@@ -864,11 +886,11 @@ module resend_credit
 
   always_ff @(posedge clk) begin
     if (range_load) begin
-      range_head   <= range_fifo_head;
-      verdict_head <= verdict_fifo_head;
+      range_head     <= range_fifo_head;
+      verdict_head   <= verdict_fifo_head;
+      sent_last_head <= sent_last_fifo_head;
     end
-    head_queue_used  <= queue_write_pointer[range_head.destination] - queue_read_pointer[range_head.destination];
-    head_new_pending <= new_pending[range_head.destination];
+    head_queue_used <= queue_write_pointer[range_head.destination] - queue_read_pointer[range_head.destination];
   end
 
   assign head_accepted   = verdict_head == VERDICT_ACCEPTED;
@@ -900,10 +922,9 @@ module resend_credit
   assign count_queued = queue_push;
   assign count_message_refused = head_done && !(head_accepted && head_fits);
 
-  // A report is new while its first queued range found the queue empty and its first packet
-  // has not gone out. Only new reports go ahead of the round robin.
-  assign new_push = queue_push && !report_new_taken && head_queue_used == '0 &&
-                    !head_new_pending && new_write - new_read != 7'd64;
+  // The first queued range of every message is new if the FIFO has room. The FIFO keeps the
+  // range's queue place, so that its first packet can go ahead of the range under way.
+  assign new_push = queue_push && !report_new_taken && new_write - new_read != 7'd64;
 
   always_ff @(posedge clk)
     if (head_done)
@@ -935,7 +956,8 @@ module resend_credit
   assign queue_write_address = queue_write_resend ? queue_rewrite_address
                                : {range_head.destination, queue_write_pointer[range_head.destination][QUEUE_W-1:0]};
   assign queue_write_data    = queue_write_resend ? queue_rewrite_data
-                               : {range_head.esn[SLOT_W-1:0], range_head.first[PACKET_W-1:0], range_head.last[PACKET_W-1:0]};
+                               : {range_head.esn[SLOT_W-1:0], range_head.first[PACKET_W-1:0],
+                                  range_head.whole ? sent_last_head : range_head.last[PACKET_W-1:0]};
 
   block_ram #(.WIDTH(SLOT_W + 2*PACKET_W), .DEPTH(DESTINATIONS * QUEUE_RANGES)) queue_memory (
     .clk,
@@ -951,7 +973,7 @@ module resend_credit
 
   always_ff @(posedge clk)
     if (new_push)
-      new_memory[new_write[5:0]] <= range_head.destination;
+      new_memory[new_write[5:0]] <= {range_head.destination, queue_write_pointer[range_head.destination]};
 
   // ---------------------------------------------------------------------------------------
   // Records of requests in the framer, one per tag, and the retry FIFO for failed reads. A
@@ -1084,11 +1106,10 @@ module resend_credit
     end
   end
 
-  // Resend frames per port in the framer, busy at two or more. The counts follow the records'
-  // valid flags, and busy is registered from them: the issuer takes no record in the cycles
-  // before it looks at it.
+  // Resend frames per port in the framer, closed to the issuer at two or more. The counts follow
+  // the records' valid flags, and closed is registered from them: the issuer takes no record in
+  // the cycles before it looks at it.
   logic [RECORD_W:0] port_resends [8];
-  logic [7:0] port_resends_busy;
   logic resend_finish;
   logic [PORT_W-1:0] resend_finish_port;
 
@@ -1103,10 +1124,6 @@ module resend_credit
         port_resends[p] <= port_resends[p]
                            + (RECORD_W+1)'(record_take_resend && new_request_resend.port == PORT_W'(p))
                            - (RECORD_W+1)'(resend_finish && resend_finish_port == PORT_W'(p));
-
-  always_ff @(posedge clk)
-    for (int p = 0; p < 8; p++)
-      port_resends_busy[p] <= port_resends[p] >= (RECORD_W+1)'(2);
 
   logic [RECORDS-1:0][DEST_W-1:0] record_destination_packed;
 
@@ -1174,11 +1191,13 @@ module resend_credit
   typedef enum logic [3:0] {
     ISSUE_PICK, ISSUE_QUEUE, ISSUE_QUEUE_WAIT, ISSUE_QUEUE_DATA, ISSUE_INFO, ISSUE_INFO_WAIT,
     ISSUE_INFO_DATA, ISSUE_LOOKUP, ISSUE_RESULT, ISSUE_OFFSET, ISSUE_REQUEST, ISSUE_ADVANCE,
-    ISSUE_FINISH, ISSUE_DONE
+    ISSUE_FINISH, ISSUE_DONE, ISSUE_SERVED
   } issue_state_t;
 
   issue_state_t issue_state;
-  logic [DEST_W-1:0] issue_destination, issue_scan, new_head;
+  logic [DEST_W-1:0] issue_destination, issue_scan;
+  logic [QUEUE_W:0] issue_position, new_offset, new_used;
+  new_message_t new_head, new_candidate;
   logic [SLOT_W-1:0] issue_slot;
   logic [PACKET_W-1:0] issue_packet, issue_last;
   logic [PORT_W-1:0] issue_port;
@@ -1189,42 +1208,59 @@ module resend_credit
   logic issue_offset_start, issue_offset_busy;
   logic [STORE_ADDR_W-1:0] issue_offset;
   logic new_waiting, new_eligible, scan_eligible, issue_finishing, issue_outstanding;
-  logic issue_from_new, new_skip, issue_enabled;
+  logic issue_from_new, new_skip, issue_enabled, new_live;
   logic [SLOT_W-1:0] drain_slot [DESTINATIONS];
 
   resend_offset #(.PACKET_W(PACKET_W)) resend_product (
     .clk, .start(issue_offset_start), .packet(issue_packet), .stride(lookup_stride),
     .busy(issue_offset_busy), .offset(issue_offset));
 
-  logic [DESTINATIONS-1:0] issue_ready_vector, new_ready_vector;
+  logic [DESTINATIONS-1:0] issue_ready_vector;
   assign issue_ready_vector = queued & ~draining;
-  assign new_ready_vector   = issue_ready_vector & new_pending;
+
+  // A new message is also held back if an older one for its port was passed over in this pass,
+  // so the new messages of a port keep their order.
+  logic [7:0] new_pass_blocked, issue_port_closed;
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < 8; p++)
+      issue_port_closed[p] <= port_resends[p] >= (RECORD_W+1)'(2) || (issue_from_new && new_pass_blocked[p]);
 
   // The candidates are registered. A pick uses them only after a cycle in ISSUE_PICK, since
-  // the issuer's own last step may have changed the flags they were taken from. The head of
-  // the new reports is registered once more for timing, so a pop costs two cycles.
-  logic pick_settled, new_stale, new_popped;
-  logic [DEST_W-1:0] new_candidate, scan_candidate;
+  // the issuer's own last step may have changed the flags they were taken from. The new message
+  // under the look pointer is registered once more for timing, so a move of it costs two cycles.
+  logic pick_settled, new_moved;
+  logic [DEST_W-1:0] scan_candidate;
 
   always_ff @(posedge clk) begin
-    new_head    <= new_memory[new_read[5:0]];
-    new_waiting <= new_write != new_read;
-    new_popped  <= new_pop;
+    new_head    <= new_memory[new_look[5:0]];
+    new_waiting <= new_write != new_look && !new_served[new_look[5:0]];
+    new_moved   <= new_move;
   end
 
   always_ff @(posedge clk) begin
     new_candidate  <= new_head;
-    new_eligible   <= new_waiting && new_ready_vector[new_head];
-    new_stale      <= new_waiting && !new_pending[new_head];
+    new_eligible   <= new_waiting;
     scan_candidate <= issue_scan;
     scan_eligible  <= issue_ready_vector[issue_scan];
-    pick_settled   <= issue_state == ISSUE_PICK && !reset && !new_pop && !new_popped &&
-                      !(pick_settled && ((new_eligible && !new_skip) || (!new_stale && scan_eligible)));
+    pick_settled   <= issue_state == ISSUE_PICK && !reset && !new_move && !new_moved &&
+                      !(pick_settled && ((new_eligible && !new_skip) || scan_eligible));
   end
 
-  assign new_pop = issue_state == ISSUE_PICK && pick_settled && new_stale;
+  // The look pointer walks the new messages in arrival order. A message is served once its first
+  // packet is issued, or once its range turns out to be gone, emptied, disabled or released. One
+  // whose port is busy is passed over until the next pass, so it never holds messages for other
+  // ports. Served messages behind the oldest one waiting are stepped over and freed later.
+  assign new_done    = issue_state == ISSUE_SERVED || (issue_state == ISSUE_ADVANCE && issue_from_new);
+  assign new_pass    = issue_state == ISSUE_INFO_DATA && issue_from_new && issue_enabled &&
+                       issue_port_closed[info_read[INFO_W-1 -: PORT_W]];
+  assign new_step    = new_done || new_pass || (new_look != new_write && new_served[new_look[5:0]]);
+  assign new_clean   = new_read != new_look && new_served[new_read[5:0]];
+  assign new_restart = new_look == new_write && new_look != new_read && !new_clean;
+  assign new_move    = new_step || new_restart;
 
-  assign queue_read_address = {issue_destination, queue_read_pointer[issue_destination][QUEUE_W-1:0]};
+  assign queue_read_address = {issue_destination, issue_from_new ? issue_position[QUEUE_W-1:0]
+                                                                  : queue_read_pointer[issue_destination][QUEUE_W-1:0]};
   assign table_want_resend  = issue_state == ISSUE_INFO;
   assign table_slot_resend  = issue_slot;
   assign lookup_want_resend = issue_state == ISSUE_LOOKUP;
@@ -1267,7 +1303,7 @@ module resend_credit
 
   // head rewrite, and the end of a range
   assign queue_write_resend    = issue_state == ISSUE_ADVANCE;
-  assign queue_rewrite_address = {issue_destination, queue_read_pointer[issue_destination][QUEUE_W-1:0]};
+  assign queue_rewrite_address = {issue_destination, issue_position[QUEUE_W-1:0]};
   assign queue_rewrite_data    = {issue_slot, issue_packet + 1'b1, issue_last};
   assign issue_finishing       = issue_state == ISSUE_FINISH && finish_settled && !free_reserve;
   assign free_pop              = issue_finishing;
@@ -1290,10 +1326,11 @@ module resend_credit
       ISSUE_PICK:
         if (pick_settled && !initializing) begin
           if (new_eligible && !new_skip) begin
-            issue_destination <= new_candidate;
+            issue_destination <= new_candidate.destination;
+            issue_position    <= new_candidate.position;
             issue_from_new    <= 1'b1;
             issue_state       <= ISSUE_QUEUE;
-          end else if (!new_stale) begin
+          end else begin
             issue_scan <= issue_scan + 1'b1;
             new_skip   <= 1'b0;
             if (scan_eligible) begin
@@ -1304,14 +1341,31 @@ module resend_credit
           end
         end
 
+      // A new message's place is still in the queue if it lies within the fill seen while
+      // its entry is read, so no push in that cycle can have written it.
       ISSUE_QUEUE: begin
         issue_enabled <= enabled[issue_destination];
-        issue_state   <= ISSUE_QUEUE_WAIT;
+        if (!issue_from_new)
+          issue_position <= queue_read_pointer[issue_destination];
+        new_offset  <= issue_position - queue_read_pointer[issue_destination];
+        new_used    <= queue_write_pointer[issue_destination] - queue_read_pointer[issue_destination];
+        issue_state <= ISSUE_QUEUE_WAIT;
       end
-      ISSUE_QUEUE_WAIT: issue_state <= ISSUE_QUEUE_DATA;
+      ISSUE_QUEUE_WAIT: begin
+        new_live    <= new_offset < new_used;
+        issue_state <= ISSUE_QUEUE_DATA;
+      end
+
+      // A range whose first packet went out from the FIFO may be left empty, and it ends when
+      // its turn comes.
       ISSUE_QUEUE_DATA: begin
         {issue_slot, issue_packet, issue_last} <= queue_read_data;
-        issue_state <= ISSUE_INFO;
+        if (issue_from_new && !new_live)
+          issue_state <= ISSUE_SERVED;
+        else if (queue_read_data[PACKET_W +: PACKET_W] > queue_read_data[PACKET_W-1:0])
+          issue_state <= issue_state_t'(issue_from_new ? ISSUE_SERVED : ISSUE_FINISH);
+        else
+          issue_state <= ISSUE_INFO;
       end
 
       ISSUE_INFO:      issue_state <= ISSUE_INFO_WAIT;
@@ -1319,8 +1373,8 @@ module resend_credit
       ISSUE_INFO_DATA: begin
         {issue_port, issue_last_bytes} <= {info_read, 3'b000};
         if (!issue_enabled)
-          issue_state <= ISSUE_FINISH;
-        else if (port_resends_busy[info_read[INFO_W-1 -: PORT_W]]) begin
+          issue_state <= issue_state_t'(issue_from_new ? ISSUE_SERVED : ISSUE_FINISH);
+        else if (issue_port_closed[info_read[INFO_W-1 -: PORT_W]]) begin
           new_skip    <= issue_from_new;
           issue_state <= ISSUE_PICK;
         end
@@ -1339,7 +1393,7 @@ module resend_credit
           issue_stride  <= lookup_stride;
           issue_packets <= lookup_packets;
           if (lookup_verdict == VERDICT_RELEASED || lookup_verdict == VERDICT_UNKNOWN)
-            issue_state <= ISSUE_FINISH;
+            issue_state <= issue_state_t'(issue_from_new ? ISSUE_SERVED : ISSUE_FINISH);
           else
             issue_state <= ISSUE_OFFSET;
         end
@@ -1348,11 +1402,15 @@ module resend_credit
         if (!issue_offset_busy)
           issue_state <= ISSUE_REQUEST;
 
+      // A packet from the FIFO only takes its range's first packet off, and the range is
+      // finished in its turn.
       ISSUE_REQUEST:
         if (record_take_resend)
-          issue_state <= issue_state_t'(issue_packet == issue_last ? ISSUE_FINISH : ISSUE_ADVANCE);
+          issue_state <= issue_state_t'(issue_packet == issue_last && !issue_from_new ? ISSUE_FINISH
+                                                                                       : ISSUE_ADVANCE);
 
       ISSUE_ADVANCE: issue_state <= ISSUE_PICK;
+      ISSUE_SERVED:  issue_state <= ISSUE_PICK;
 
       ISSUE_FINISH:
         if (issue_finishing)
@@ -1952,7 +2010,7 @@ module resend_credit
   assign step_cursor_packet   = next_packet;
 
   // ---------------------------------------------------------------------------------------
-  // Queue flags: ranges waiting, ranges draining, reports still new
+  // Queue flags: ranges waiting and ranges draining
 
   logic [QUEUE_W:0] issue_queue_used;
   logic [DESTINATIONS-1:0] issue_select, head_select;
@@ -1971,24 +2029,39 @@ module resend_credit
     if (reset) begin
       queued      <= '0;
       draining    <= '0;
-      new_pending <= '0;
       new_write   <= '0;
       new_read    <= '0;
+      new_look    <= '0;
+      new_pass_blocked <= '0;
     end else begin
       queued      <= queued & ~(issue_select & {DESTINATIONS{issue_finishing && issue_queue_used == (QUEUE_W+1)'(1) &&
                                                                 !issue_push_seen}})
                      | (head_select & {DESTINATIONS{queue_push}});
       draining    <= draining & ~(complete_select & {DESTINATIONS{record_finish && complete_drain}})
                      | (issue_select & {DESTINATIONS{issue_finishing && issue_outstanding}});
-      new_pending <= new_pending & ~(issue_select & {DESTINATIONS{issue_state == ISSUE_REQUEST ||
-                                                                  issue_state == ISSUE_FINISH}})
-                     | (head_select & {DESTINATIONS{new_push}});
 
       if (new_push)
         new_write <= new_write + 7'd1;
-      if (new_pop)
+      if (new_clean)
         new_read <= new_read + 7'd1;
+
+      if (new_step)
+        new_look <= new_look + 7'd1;
+      else if (new_restart) begin
+        new_look         <= new_read;
+        new_pass_blocked <= '0;
+      end
+      if (new_pass)
+        new_pass_blocked[info_read[INFO_W-1 -: PORT_W]] <= 1'b1;
     end
+
+  // A message is written at the write pointer and served at the look pointer, never the same place.
+  always_ff @(posedge clk) begin
+    if (new_push)
+      new_served[new_write[5:0]] <= 1'b0;
+    if (new_done)
+      new_served[new_look[5:0]] <= 1'b1;
+  end
 
   // ---------------------------------------------------------------------------------------
   // Releases: items from messages, and forced marks for disabled destinations

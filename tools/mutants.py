@@ -72,7 +72,7 @@ def mutate(line, operator):
 # the unit testbench that exercises each design file
 UNIT_OF = [
     (r"^rtl/(link_|dec8b10b)", "link_rx"),
-    (r"^rtl/(event_merger|merger_)", "event_merger"),
+    (r"^rtl/(event_merger|merger_|assign_map)", "event_merger"),
     (r"^rtl/(packet_index|index_)", "packet_index"),
     (r"^rtl/(fresh_segmenter|segmenter_)", "fresh_segmenter"),
     (r"^rtl/(store_ctrl|sram_phy|secded)", "store_ctrl"),

@@ -245,6 +245,91 @@ package evb_model_pkg;
   bit destination_enable [DESTINATIONS];
   int unsigned assign_table [ASSIGN_ENTRIES];
 
+  // Weighted tables, two banks. Tests that load a bank by its own registers set
+  // table_banks_used, and events are then assigned from the active bank; the others keep the
+  // release 1.0 table above, which is what the active bank 0 holds for them.
+  localparam int TABLE_BANKS      = 2;
+  localparam int TABLE_PERIOD_MAX = 1024;
+  localparam int WEIGHT_MAX       = 16;
+  bit table_banks_used;
+  int table_active;
+  bit table_pending;
+  int table_switch_event;  // index of the first event assigned from the standby bank, -1 for none
+  logic [31:0] table_switch_esn;
+  int table_switches;
+  int unsigned table_length [TABLE_BANKS];
+  int unsigned table_destination [TABLE_BANKS][ASSIGN_ENTRIES];
+  int unsigned table_weight [TABLE_BANKS][ASSIGN_ENTRIES];
+  int unsigned table_map [TABLE_BANKS][TABLE_PERIOD_MAX];
+  int table_balance [ASSIGN_ENTRIES];
+
+  // Core reset of the tables: bank 0 active, both of length 1, weight 1 and destination 0
+  function automatic void table_reset();
+    table_active = 0;
+    table_pending = 0;
+    table_switch_event = -1;
+    table_switch_esn = 0;
+    table_switches = 0;
+    for (int b = 0; b < TABLE_BANKS; b++) begin
+      table_length[b] = 1;
+      for (int i = 0; i < ASSIGN_ENTRIES; i++) begin
+        table_destination[b][i] = 0;
+        table_weight[b][i] = 1;
+      end
+    end
+  endfunction
+
+  function automatic bit table_weighted(input int b);
+    for (int i = 0; i < ASSIGN_ENTRIES; i++) if (table_weight[b][i] != 1) return 1;
+    return 0;
+  endfunction
+
+  function automatic int unsigned table_period(input int b);
+    int unsigned period = 0;
+    for (int i = 0; i < int'(table_length[b]); i++) period += table_weight[b][i];
+    return period;
+  endfunction
+
+  // Earliest deadline first: position p goes to the entry, of those released at p
+  // (x(i) T < (p + 1) w(i)), whose next position is due first, the smallest (x(i) + 1) / w(i),
+  // the lowest entry on a tie. table_balance holds x(i).
+  function automatic void table_build_map(input int b);
+    int unsigned period;
+    int picked;
+    period = table_period(b);
+    for (int i = 0; i < ASSIGN_ENTRIES; i++) table_balance[i] = 0;
+    for (int p = 0; p < int'(period); p++) begin
+      picked = -1;
+      for (int i = 0; i < int'(table_length[b]); i++)
+        if (table_balance[i] * int'(period) < (p + 1) * int'(table_weight[b][i]) &&
+            (picked < 0 || (table_balance[i] + 1) * int'(table_weight[b][picked]) <
+                           (table_balance[picked] + 1) * int'(table_weight[b][i])))
+          picked = i;
+      if (picked < 0) begin
+        check(0, $sformatf("model map of bank %0d: no entry released at position %0d", b, p));
+        picked = 0;
+      end
+      table_balance[picked]++;
+      table_map[b][p] = picked;
+    end
+  endfunction
+
+  function automatic int unsigned table_entry_of(input int b, input logic [31:0] number);
+    if (!table_weighted(b)) return number % table_length[b];
+    table_build_map(b);
+    return table_map[b][number % table_period(b)];
+  endfunction
+
+  function automatic int unsigned table_assign(input logic [31:0] number);
+    return table_destination[table_active][table_entry_of(table_active, number)];
+  endfunction
+
+  // Entries and length as written the release 1.0 way, into the active bank
+  function automatic void table_from_assign();
+    for (int i = 0; i < int'(config_assign_length); i++) table_destination[table_active][i] = assign_table[i];
+    table_length[table_active] = config_assign_length;
+  endfunction
+
   function automatic void config_defaults();
     config_mtu = 1500;
     config_assign_length = 1;
@@ -266,6 +351,8 @@ package evb_model_pkg;
       destination_enable[d] = 0;
     end
     for (int i = 0; i < ASSIGN_ENTRIES; i++) assign_table[i] = 0;
+    table_banks_used = 0;
+    table_reset();
   endfunction
 
   // Events as sent on the links
@@ -364,6 +451,11 @@ package evb_model_pkg;
   logic [15:0] gap_last [GAP_RANGES_MAX];
   logic [31:0] release_mark;
   int release_singles;
+
+  // Whole-event request being built
+  localparam logic [7:0] WHOLE_REQUEST_TYPE = 8'h04;
+  localparam logic [15:0] WHOLE_LAST = 16'hFFFF;  // last packet of a refused whole event
+  logic [31:0] whole_esn [GAP_RANGES_MAX + 1];
   logic [31:0] release_single [RELEASE_SINGLES_MAX];
 
   // Notices received, one row per refusal item or status notice
@@ -732,9 +824,17 @@ package evb_model_pkg;
       event_resume[e] = resume_pending;
       resume_pending = 0;
       event_flags[e] = {6'd0, timed_out != 0, event_resume[e]};
+      if (table_banks_used && e == table_switch_event) begin
+        table_active = 1 - table_active;
+        table_pending = 0;
+        table_switch_event = -1;
+        table_switch_esn = esn_next;
+        table_switches++;
+      end
       event_esn[e] = esn_next;
       esn_next = esn_next + 1;
-      destination = assign_table[event_number[e] % config_assign_length];
+      if (table_banks_used) destination = table_assign(event_number[e]);
+      else destination = assign_table[event_number[e] % config_assign_length];
       event_destination[e] = destination;
 
       // packets and store region
@@ -1310,6 +1410,25 @@ package evb_model_pkg;
       return count;
     endfunction
 
+    // Refusal items of whole-event requests: first packet 0 and last 0xFFFF, or the last packet
+    // sent for a store-lost event
+    function int whole_refusals_with(input int destination, input logic [31:0] esn, input logic [7:0] reason,
+                                     input logic [15:0] last = WHOLE_LAST);
+      int i, count;
+      count = 0;
+      for (i = 0; i < notice_count; i++)
+        if (!notice_is_status[i] && notice_destination[i] == destination && notice_esn[i] == esn &&
+            notice_reason[i] == reason && notice_first[i] == 0 && notice_last[i] == last) count++;
+      return count;
+    endfunction
+
+    function int refusal_items(input int destination);
+      int i, count;
+      count = 0;
+      for (i = 0; i < notice_count; i++) if (!notice_is_status[i] && notice_destination[i] == destination) count++;
+      return count;
+    endfunction
+
     // Frames that never arrived
     function int frames_missing();
       int f;
@@ -1428,6 +1547,15 @@ package evb_model_pkg;
         put16(port, 56 + 8 * i, gap_last[i]);
       end
       build_control_frame(port, destination, 8 + 8 * ranges);
+    endfunction
+
+    // ESNs from whole_esn. The count is written as given, so that a test can send one out of range.
+    function void build_whole_request(input int destination, input int count, input logic [7:0] epoch);
+      int i, port;
+      port = destination_port[destination];
+      message_header(destination, WHOLE_REQUEST_TYPE, epoch, count);
+      for (i = 0; i < count && i <= GAP_RANGES_MAX; i++) put32(port, 50 + 4 * i, whole_esn[i]);
+      build_control_frame(port, destination, 8 + 4 * count);
     endfunction
 
     // Mark and singles from release_mark and release_single

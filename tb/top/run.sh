@@ -76,7 +76,7 @@ if [ ${#tests[@]} -eq 0 ]; then
   tests=(model smoke drift errors largest wrap resets mtu576)
   # the stand-in has no resend and credit unit
   [ $selftest = 0 ] && tests+=(resend release credit deferral status sram_reset outage dr4 epoch disable egress first_cycle
-    backlog)
+    backlog weighted weighted_reset whole whole_sram u3_mtu1500 u3_mtu576)
   [ $gate_level = 1 ] && tests=(smoke)
 fi
 mkdir -p "$build"

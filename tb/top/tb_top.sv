@@ -231,6 +231,43 @@ module tb_top #(
   );
 `endif
 
+  // Whole-event requests leaving the intake, and the store's read port
+  logic probe_whole_item, probe_read_valid, probe_read_ready;
+  logic [DEST_W-1:0] probe_item_destination;
+
+`ifdef EVB_STAND_IN
+  assign probe_whole_item = 1'b0;
+  assign probe_item_destination = '0;
+  assign probe_read_valid = 1'b0;
+  assign probe_read_ready = 1'b0;
+`elsif EVB_GATE_LEVEL
+  assign probe_whole_item = 1'b0;
+  assign probe_item_destination = '0;
+  assign probe_read_valid = 1'b0;
+  assign probe_read_ready = 1'b0;
+`else
+  assign probe_whole_item = dut.credit.item_valid && dut.credit.item_ready && dut.credit.item.first_item &&
+                            dut.credit.item.kind == ITEM_WHOLE;
+  assign probe_item_destination = dut.credit.item.destination;
+  assign probe_read_valid = dut.read_valid;
+  assign probe_read_ready = dut.read_ready;
+`endif
+
+  // The time and the core cycle after the last sram reset of each destination's latest request
+  real whole_item_time [DESTINATIONS];
+  int whole_item_cycle [DESTINATIONS];
+  int cycles_since_sram_reset, sram_reset_read_cycles, whole_reads_in_reset;
+
+  always @(posedge probe_core_clock) begin
+    cycles_since_sram_reset = probe_sram_reset === 1'b1 ? 0 : cycles_since_sram_reset + 1;
+    sram_reset_read_cycles = probe_sram_reset === 1'b1 ? sram_reset_read_cycles + 1 : 0;
+    if (sram_reset_read_cycles > 3 && probe_read_valid === 1'b1 && probe_read_ready === 1'b1) whole_reads_in_reset++;
+    if (probe_whole_item === 1'b1) begin
+      whole_item_time[probe_item_destination] = $realtime;
+      whole_item_cycle[probe_item_destination] = cycles_since_sram_reset;
+    end
+  end
+
   // Throttle ahead of the stall level. The pin follows a level crossing by three cycles, so it must
   // be high from the fourth cycle at or above a throttle level.
   int cycles_at_level, throttle_late, throttle_crossings;
@@ -558,7 +595,7 @@ module tb_top #(
     end
     check(value == EVB_ID, $sformatf("ID register reads %h", value));
     register_read(REG_VERSION, value);
-    check(value == 32'h0001_0000, $sformatf("VERSION register reads %h", value));
+    check(value == 32'h0002_0000, $sformatf("VERSION register reads %h", value));
 
     // control outputs known after reset
     check(!has_unknown({trigger_throttle, trigger_out_of_step, host_interrupt_n, phy_reset_n, led, mdc}),
@@ -2254,11 +2291,787 @@ module tb_top #(
     wait_index_empty(100000.0);
   endtask
 
+  // Field upgrade
+  // Registers of the weighted tables and whole-event requests
+  localparam logic [15:0] TABLE_CONTROL_REGISTER  = 16'h0050;
+  localparam logic [15:0] SWITCH_ESN_REGISTER     = 16'h0051;
+  localparam logic [15:0] TABLE_LENGTH_REGISTER   = 16'h0052;  // + bank
+  localparam logic [15:0] WHOLE_REQUESTS_REGISTER = 16'h0054;
+  localparam logic [15:0] TABLE_SWITCHES_REGISTER = 16'h0055;
+  localparam logic [15:0] TABLE_ENTRY_REGISTER    = 16'h0300;  // + 64 x bank + entry
+
+  function automatic logic [31:0] table_entry_value(input int bank, input int entry);
+    return {11'd0, 5'(table_weight[bank][entry]), 10'd0, 6'(table_destination[bank][entry])};
+  endfunction
+
+  // REFUSED_WRITE after a table write: the write's own address if refused, else as it was
+  task automatic check_refused(input logic [15:0] address, input bit refused, input logic [31:0] previous,
+                               input string what);
+    logic [31:0] value;
+    register_read(REG_REFUSED_WRITE, value);
+    if (refused)
+      check(value == {1'b1, 15'd0, address}, $sformatf("%s refused: REFUSED_WRITE %h", what, value));
+    else
+      check(value == previous, $sformatf("%s taken: REFUSED_WRITE %h, was %h", what, value, previous));
+  endtask
+
+  // A weight that changes is refused in the active bank, and in the standby bank while a switch
+  // is pending. Weights are clamped to 1..16.
+  task automatic table_entry_write(input int bank, input int entry, input int destination, input int weight);
+    logic [15:0] address;
+    logic [31:0] previous, value;
+    int unsigned clamped;
+    bit refused;
+    address = TABLE_ENTRY_REGISTER + 16'(64 * bank + entry);
+    clamped = weight < 1 ? 1 : (weight > WEIGHT_MAX ? WEIGHT_MAX : weight);
+    refused = clamped != table_weight[bank][entry] && (bank == table_active || table_pending);
+    register_read(REG_REFUSED_WRITE, previous);
+    register_write(address, {11'd0, 5'(weight), 10'd0, 6'(destination)});
+    check_refused(address, refused, previous, $sformatf("bank %0d entry %0d weight %0d", bank, entry, weight));
+    if (!refused) begin
+      table_destination[bank][entry] = destination;
+      table_weight[bank][entry] = clamped;
+    end
+    register_read(address, value);
+    check(value == table_entry_value(bank, entry), $sformatf("bank %0d entry %0d reads %h, expected %h", bank, entry,
+                                                             value, table_entry_value(bank, entry)));
+  endtask
+
+  // A length is refused for the active bank while it is weighted, and for the standby bank while
+  // a switch is pending. ASSIGN_LENGTH names the active bank.
+  task automatic table_length_write(input int bank, input int length, input bit by_assign_length = 0);
+    logic [15:0] address;
+    logic [31:0] previous, value;
+    int unsigned clamped;
+    bit refused;
+    if (by_assign_length) bank = table_active;
+    address = by_assign_length ? REG_ASSIGN_LENGTH : TABLE_LENGTH_REGISTER + 16'(bank);
+    clamped = length < 1 ? 1 : (length > ASSIGN_ENTRIES ? ASSIGN_ENTRIES : length);
+    refused = bank == table_active ? table_weighted(bank) : table_pending;
+    register_read(REG_REFUSED_WRITE, previous);
+    register_write(address, 32'(length));
+    check_refused(address, refused, previous, $sformatf("bank %0d length %0d", bank, length));
+    if (!refused) table_length[bank] = clamped;
+    register_read(TABLE_LENGTH_REGISTER + 16'(bank), value);
+    check(value == table_length[bank], $sformatf("TABLE_LENGTH %0d reads %0d, expected %0d", bank, value,
+                                                 table_length[bank]));
+    register_read(REG_ASSIGN_LENGTH, value);
+    check(value == table_length[table_active], $sformatf("ASSIGN_LENGTH reads %0d, active bank %0d has %0d", value,
+                                                         table_active, table_length[table_active]));
+  endtask
+
+  // ASSIGN i: the destination of entry i of the active bank, never refused
+  task automatic assign_write(input int entry, input int destination);
+    logic [31:0] previous, value;
+    register_read(REG_REFUSED_WRITE, previous);
+    register_write(REG_ASSIGN_BASE + 16'(entry), 32'(destination));
+    check_refused(REG_ASSIGN_BASE + 16'(entry), 0, previous, $sformatf("ASSIGN %0d", entry));
+    table_destination[table_active][entry] = destination;
+    register_read(REG_ASSIGN_BASE + 16'(entry), value);
+    check(value == destination, $sformatf("ASSIGN %0d reads %0d, expected %0d", entry, value, destination));
+    register_read(TABLE_ENTRY_REGISTER + 16'(64 * table_active + entry), value);
+    check(value == table_entry_value(table_active, entry), $sformatf("ASSIGN %0d: active bank entry reads %h", entry,
+                                                                     value));
+  endtask
+
+  // A switch asked while one is pending is ignored. The test names the first event that the
+  // model assigns from the new bank.
+  task automatic table_switch(input int first_event);
+    register_write(TABLE_CONTROL_REGISTER, 32'h1);
+    if (!table_pending) begin
+      table_pending = 1;
+      table_switch_event = first_event;
+    end
+  endtask
+
+  task automatic check_table_status(input string what, input int building = 0);
+    logic [31:0] value;
+    register_read(TABLE_CONTROL_REGISTER, value);
+    check(value[0] == table_active[0] && value[1] == table_pending && (building < 0 || value[2] == building) &&
+          value[4] == table_weighted(0) && value[5] == table_weighted(1),
+          $sformatf("%s: TABLE_CONTROL %b, expected active %0d pending %0d building %0d weighted %b%b", what, value[5:0],
+                    table_active, table_pending, building, table_weighted(1), table_weighted(0)));
+    register_read(SWITCH_ESN_REGISTER, value);
+    check(value == table_switch_esn, $sformatf("%s: SWITCH_ESN %h, expected %h", what, value, table_switch_esn));
+    register_read(TABLE_SWITCHES_REGISTER, value);
+    check(value == table_switches, $sformatf("%s: TABLE_SWITCHES %0d, expected %0d", what, value, table_switches));
+  endtask
+
+  // Both banks' entries and lengths read back against the model
+  task automatic check_tables(input string what);
+    int wrong;
+    logic [31:0] value;
+    for (int b = 0; b < TABLE_BANKS; b++) begin
+      host.read_block(TABLE_ENTRY_REGISTER + 16'(64 * b), ASSIGN_ENTRIES);
+      wrong = 0;
+      for (int i = 0; i < ASSIGN_ENTRIES; i++)
+        if (host.block[i] !== table_entry_value(b, i)) begin
+          if (wrong == 0) $display("%t bank %0d entry %0d reads %h, expected %h", $realtime, b, i, host.block[i],
+                                   table_entry_value(b, i));
+          wrong++;
+        end
+      check(wrong == 0, $sformatf("%s: %0d entries of bank %0d differ", what, wrong, b));
+      register_read(TABLE_LENGTH_REGISTER + 16'(b), value);
+      check(value == table_length[b], $sformatf("%s: TABLE_LENGTH %0d reads %0d, expected %0d", what, b, value,
+                                                table_length[b]));
+    end
+  endtask
+
+  // A switch asked between two events that are far enough apart for the map to be built: it
+  // must be waiting for the decision, map complete, before the later event is issued.
+  task automatic switch_between(input int e, input real delay, input real settle);
+    wait (next_commit > e);
+    #(delay);
+    table_switch(e + 1);
+    #(settle);
+    check_table_status($sformatf("switch asked before event %0d, map complete", e + 1), 0);
+  endtask
+
+  // Whole-event request of whole_esn[0 .. count - 1]
+  task automatic send_whole(input int destination, input int count, input bit stale = 0);
+    acquire_messages();
+    model.build_whole_request(destination, count, stale ? config_run_epoch - 8'd1 : config_run_epoch);
+    phy_send(destination_port[destination]);
+    message_lock = 0;
+  endtask
+
+  task automatic send_whole_one(input int destination, input logic [31:0] esn);
+    whole_esn[0] = esn;
+    send_whole(destination, 1);
+  endtask
+
+  // Resent copies of every packet of an event: one each below resent_packets, none above, and
+  // one more for the packet a gap report also named
+  function automatic void check_event_copies(input int e, input int resent_packets, input int twice, input string what);
+    int f, expected, wrong;
+    wrong = 0;
+    for (int k = 0; k < int'(event_packets[e]); k++) begin
+      f = event_first_frame[e] + k;
+      expected = (k < resent_packets ? 1 : 0) + (k == twice ? 1 : 0);
+      if (frame_copies[f] != expected || frame_state[f] != FRAME_RECEIVED) begin
+        if (wrong < 4)
+          $display("%t %s: ESN %h packet %0d resent %0d times, expected %0d (state %0d)", $realtime, what, event_esn[e],
+                   k, frame_copies[f], expected, frame_state[f]);
+        wrong++;
+      end
+    end
+    check(wrong == 0, $sformatf("%s: %0d of %0d packets of ESN %h with the wrong copies", what, wrong, event_packets[e],
+                                event_esn[e]));
+  endfunction
+
+  task automatic wait_copies(input int e, input int first, input int last, input real limit);
+    real start;
+    bit waiting;
+    start = $realtime;
+    waiting = 1;
+    while (waiting && $realtime - start < limit) begin
+      #(1000.0);
+      waiting = 0;
+      for (int k = first; k <= last; k++) if (frame_copies[event_first_frame[e] + k] == 0) waiting = 1;
+    end
+  endtask
+
+  function automatic real first_resent(input int e);
+    real first = -1.0;
+    for (int k = 0; k < int'(event_packets[e]); k++)
+      if (frame_resent_at[event_first_frame[e] + k] >= 0.0 &&
+          (first < 0.0 || frame_resent_at[event_first_frame[e] + k] < first))
+        first = frame_resent_at[event_first_frame[e] + k];
+    return first;
+  endfunction
+
+  task automatic read_register_delta(input logic [15:0] address, input logic [31:0] previous, input int expected,
+                                     input string what);
+    logic [31:0] value;
+    register_read(address, value);
+    check(value - previous == 32'(expected), $sformatf("%s rose by %0d, expected %0d", what, value - previous, expected));
+  endtask
+
+  // (u) a weighted bank over more than two full patterns with every event checked, switches
+  // asked between events in mid-traffic, and the outcome of each kind of table write
+  task automatic test_weighted();
+    int e;
+    bit map_right;
+    int expected_map [5] = '{0, 0, 1, 0, 2};
+
+    config_defaults();
+    use_destinations(8);
+    config_assign_length = 6;
+    for (int i = 0; i < 6; i++) assign_table[i] = (i * 5) % 8;
+    model_reset();
+    table_banks_used = 1;
+
+    // the model's interleave against the worked example, weights (3, 1, 1)
+    table_length[1] = 3;
+    table_weight[1][0] = 3;
+    table_build_map(1);
+    map_right = 1;
+    for (int p = 0; p < 5; p++) if (table_map[1][p] != expected_map[p]) map_right = 0;
+    check(map_right && table_period(1) == 5, "model map of the weights (3, 1, 1) is 0, 0, 1, 0, 2");
+    table_reset();
+    table_from_assign();
+
+    // bank 0 as release 1.0 for events 0 to 11, bank 1 (period 32) for 12 to 79, then bank 0
+    // reloaded with period 9 from event 80 to 101
+    for (int i = 0; i < 102; i++) begin
+      e = model.new_event(i);
+      small_event(e, i + 400);
+      event_spacing[e] = 5000.0;
+    end
+    event_spacing[11] = 80000.0;
+    event_spacing[45] = 80000.0;
+    event_spacing[79] = 80000.0;
+
+    bring_up();
+
+    // bank 1 while it is the standby bank, one weight written as 0 and one above 16
+    table_entry_write(1, 0, 1, 5);
+    table_entry_write(1, 1, 3, 1);
+    table_entry_write(1, 2, 6, 3);
+    table_entry_write(1, 3, 0, 0);
+    table_entry_write(1, 4, 2, 4);
+    table_entry_write(1, 5, 1, 2);
+    table_entry_write(1, 6, 5, 20);
+    table_length_write(1, 7);
+    check(table_period(1) == 32, $sformatf("bank 1 period %0d", table_period(1)));
+
+    // the active bank takes no weight, but a destination with its weight unchanged
+    table_entry_write(0, 2, 4, 2);
+    table_entry_write(0, 5, 3, 1);
+    check_table_status("bank 1 loaded");
+
+    fork
+      issue_events(0, 101);
+      begin
+        // while the switch is pending, a second one is ignored, the standby bank takes a
+        // destination but no weight or length
+        wait (next_commit > 11);
+        #(20000.0);
+        table_switch(12);
+        table_switch(12);
+        table_entry_write(1, 3, 4, 1);
+        table_entry_write(1, 1, 3, 2);
+        table_length_write(1, 6);
+        check_table_status("switch pending, map complete", 0);
+        check(next_commit == 12, "table writes of the pending switch done before event 12");
+
+        wait (next_commit > 12);
+        #(8000.0);
+        check_table_status("bank 1 active");
+        check(table_switch_esn == event_esn[12], "the model switched at event 12");
+
+        // bank 0 reloaded as the standby bank in mid-traffic
+        table_entry_write(0, 0, 4, 2);
+        table_entry_write(0, 1, 0, 2);
+        table_entry_write(0, 2, 7, 1);
+        table_entry_write(0, 3, 3, 3);
+        table_entry_write(0, 4, 5, 1);
+        table_length_write(0, 5);
+        check(table_period(0) == 9, $sformatf("bank 0 period %0d", table_period(0)));
+
+        // the weighted active bank between two events: destinations taken, weights and lengths not
+        wait (next_commit > 45);
+        #(20000.0);
+        assign_write(2, 7);
+        table_entry_write(1, 4, 4, 4);
+        table_entry_write(1, 0, 1, 6);
+        table_length_write(1, 5, 1);
+        table_length_write(1, 5);
+        check_table_status("bank 1 active after its writes");
+        check(next_commit == 46, "writes to the active bank done before event 46");
+
+        switch_between(79, 20000.0, 30000.0);
+        check(next_commit == 80, "switch back asked before event 80");
+        wait (next_commit > 80);
+        #(8000.0);
+        check_table_status("bank 0 active again");
+        check(table_switch_esn == event_esn[80], "the model switched back at event 80");
+      end
+    join
+
+    wait_recovered(400000.0);
+    finish_traffic(200000.0, 1);
+    check_table_status("after the traffic");
+    check_tables("after the traffic");
+    check_resend_counters();
+    wait_index_empty(100000.0);
+  endtask
+
+  // (v) a core reset after a weighted load, then a release 1.0 load, and a switch asked in the
+  // first core cycle after a core reset
+  task automatic full_reset_switch();
+    logic [31:0] value, epoch;
+    register_read(REG_RUN_EPOCH, epoch);
+    agents_paused = 1;
+    fork
+      register_write(REG_CONTROL, 32'h1 << 1);
+      begin
+        wait (probe_host_reset === 1'b1);
+        host.hold_start = 1;
+        fork
+          host.write_register(TABLE_CONTROL_REGISTER, 32'h1);
+          begin
+            wait (probe_host_reset === 1'b0);
+            host.hold_start = 0;
+          end
+        join
+      end
+    join
+    host.hold_start = 0;
+    check(host.transaction_start >= host_released && host.transaction_start - host_released < 13.0,
+          $sformatf("QSPI transaction %0.1f ns after the host registers left reset", host.transaction_start - host_released));
+    register_read(REG_RUN_EPOCH, value);
+    check(value == epoch + 1, $sformatf("RUN_EPOCH %0d after full reset, was %0d", value, epoch));
+  endtask
+
+  task automatic test_weighted_reset();
+    int e, differ;
+    logic [31:0] value;
+
+    config_defaults();
+    use_destinations(10);
+    config_assign_length = 3;
+    assign_table[0] = 7;
+    assign_table[1] = 2;
+    assign_table[2] = 9;
+    config_first_event = 1000;
+    model_reset();
+    table_banks_used = 1;
+    table_from_assign();
+
+    // 0 to 3 as release 1.0, 4 to 15 from weighted bank 1, 16 to 31 from weighted bank 0, then
+    // after the core reset 32 to 39 as release 1.0 again, numbered from 1000 once more
+    for (int i = 0; i < 32; i++) begin
+      e = model.new_event(1000 + i);
+      small_event(e, i + 500);
+      event_spacing[e] = 5000.0;
+    end
+    for (int i = 0; i < 8; i++) begin
+      e = model.new_event(1000 + i);
+      small_event(e, i + 540);
+      event_spacing[e] = 5000.0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      e = model.new_event(2000 + i);
+      small_event(e, i + 560);
+      event_spacing[e] = 5000.0;
+    end
+
+    bring_up();
+    issue_events(0, 3);
+    check(event_destination[0] == 2, $sformatf("event 1000 goes to destination %0d as release 1.0", event_destination[0]));
+
+    table_entry_write(1, 0, 7, 3);
+    table_entry_write(1, 1, 2, 1);
+    table_entry_write(1, 2, 9, 2);
+    table_length_write(1, 3);
+    table_switch(4);
+    #(20000.0);
+    issue_events(4, 15);
+    check_table_status("weighted bank 1 active");
+
+    table_entry_write(0, 0, 3, 2);
+    table_entry_write(0, 1, 8, 5);
+    table_entry_write(0, 2, 9, 1);
+    table_entry_write(0, 7, 6, 9);
+    table_switch(16);
+    #(20000.0);
+    issue_events(16, 31);
+    check_table_status("weighted bank 0 active");
+    differ = 0;
+    for (int i = 16; i < 32; i++) if (event_destination[i] != table_destination[0][event_number[i] % 3]) differ++;
+    check(differ > 0, $sformatf("%0d of 16 events of the weighted bank 0 differ from n mod 3", differ));
+    wait_recovered(300000.0);
+    wait_index_empty(100000.0);
+    check_store(store_checked_frames);
+    check_counters(1);
+
+    // core reset: both banks back to length 1, weight 1, destination 0, bank 0 active
+    full_reset(0);
+    table_reset();
+    check_table_status("after the core reset");
+    check_tables("after the core reset");
+    restart_run();
+    table_from_assign();
+    check_tables("release 1.0 load after the core reset");
+    issue_events(32, 39);
+    check(event_destination[32] == 2, $sformatf("event 1000 after the core reset goes to destination %0d",
+                                                event_destination[32]));
+    wait_recovered(200000.0);
+    wait_index_empty(100000.0);
+    check_store(store_checked_frames);
+    check_counters(0);
+
+    // a switch asked in the first core cycle after a core reset is pending until the first
+    // decision, bank 1 needing no map, and the standby bank takes a destination meanwhile
+    full_reset_switch();
+    table_reset();
+    table_pending = 1;
+    table_switch_event = 40;
+    check_table_status("switch asked in the first cycle after a core reset");
+    table_entry_write(1, 0, 6, 1);
+    table_entry_write(1, 0, 6, 2);
+    table_length_write(1, 2);
+    config_first_event = 2000;
+    config_first_esn = 32'h0000_0200;
+    restart_run();
+    table_from_assign();
+    issue_events(40, 43);
+    check_table_status("bank 1 active after the first event");
+    for (int i = 40; i < 44; i++)
+      check(event_destination[i] == 6, $sformatf("event %0d to destination %0d from bank 1", event_number[i],
+                                                 event_destination[i]));
+
+    // a release 1.0 load now goes to bank 1
+    #(20000.0);
+    assign_table[0] = 1;
+    assign_table[1] = 4;
+    assign_table[2] = 3;
+    assign_table[3] = 5;
+    for (int i = 0; i < 4; i++) assign_write(i, assign_table[i]);
+    table_length_write(0, 4, 1);
+    check(table_active == 1 && table_length[1] == 4, "ASSIGN_LENGTH wrote the active bank 1");
+    issue_events(44, 55);
+    wait_recovered(200000.0);
+    finish_traffic(100000.0, 0);
+    check_tables("at the end");
+    check_resend_counters();
+    wait_index_empty(100000.0);
+  endtask
+
+  // (w) whole-event requests: a fully sent event with a gap report for one of its packets too,
+  // an event thrown away on arrival, a partly sent one with deferred frames still to come,
+  // refusals as released, unknown and unwritten, and messages that the intake drops
+  task automatic test_whole();
+    int e, f, unsent;
+    logic [31:0] whole_before, queued_before, refused_before, dropped_before;
+    logic [31:0] unknown_esn;
+    real start, granted;
+
+    config_defaults();
+    use_destinations(6);
+    config_assign_length = 6;
+    for (int i = 0; i < 6; i++) assign_table[i] = i;
+    model_reset();
+
+    // two rounds over destinations 0 to 5, event 8 of 12 packets, then events 12 and 13
+    for (int i = 0; i < 14; i++) begin
+      e = model.new_event(i);
+      sized_event(e, i + 600, i == 8 ? 1000 : 300);
+      event_spacing[e] = 8000.0;
+    end
+    event_drop[3] = 128'hF;
+    auto_gap[3] = 0;
+    first_limit[2] = 9;
+    first_limit[5] = 0;
+    auto_release[0] = 0;
+    auto_release[1] = 0;
+
+    bring_up();
+    register_read(WHOLE_REQUESTS_REGISTER, whole_before);
+    read_counters();
+    queued_before = counters[COUNT_RANGE_QUEUED];
+    refused_before = counters[COUNT_RANGE_REFUSED];
+    dropped_before = counters[COUNT_MESSAGE_DROPPED];
+
+    issue_events(0, 11);
+    while (model.links_busy()) #(1000.0);
+    #(60000.0);
+    check(event_packets[8] == 12 && fresh_seen[2] == 9,
+          $sformatf("destination 2 got %0d frames, 5 of the %0d of event 8", fresh_seen[2], event_packets[8]));
+
+    // event 1 sent whole and packet 2 of it asked again by a gap report, event 3 thrown away,
+    // event 8 sent up to packet 4
+    send_whole_one(1, event_esn[1]);
+    #(2000.0);
+    send_gap(1, event_esn[1], 2, 2);
+    send_whole_one(3, event_esn[3]);
+    send_whole_one(2, event_esn[8]);
+    wait_copies(1, 0, 3, 200000.0);
+    wait_copies(3, 0, 3, 200000.0);
+    wait_copies(8, 0, 4, 200000.0);
+    #(50000.0);
+    check_event_copies(1, 4, 2, "whole event 1 and a gap for its packet 2");
+    check_event_copies(3, 4, -1, "whole event 3 thrown away on arrival");
+    unsent = 0;
+    for (int k = 0; k < 12; k++) begin
+      f = event_first_frame[8] + k;
+      if (frame_copies[f] != (k < 5 ? 1 : 0) || frame_seen[f] != (k < 5)) unsent++;
+    end
+    check(unsent == 0, $sformatf("partly sent event 8: %0d packets resent or sent beyond the 5 sent at the request",
+                                 unsent));
+
+    // events 0 to 4 released, so the tail passes them and stops at event 5, which has no packet
+    // sent; event 6 is released behind it
+    auto_release[1] = 1;
+    send_release(0);
+    start = $realtime;
+    while (!(event_released[0] && event_released[1] && event_released[2] && event_released[3] && event_released[4] &&
+             event_released[6]) && $realtime - start < 100000.0) #(2000.0);
+    check(event_released[0] && event_released[1] && event_released[2] && event_released[3] && event_released[4] &&
+          event_released[6], "events 0 to 4 and 6 released");
+    issue_events(12, 13);
+    start = $realtime;
+    while (fresh_seen[0] < 12 && $realtime - start < 100000.0) #(1000.0);
+    #(20000.0);
+
+    unknown_esn = esn_next + 32'd40;
+    whole_esn[0] = event_esn[6];
+    whole_esn[1] = event_esn[7];
+    whole_esn[2] = event_esn[0];
+    whole_esn[3] = unknown_esn;
+    whole_esn[4] = event_esn[12];
+    send_whole(0, 5);
+    send_whole_one(5, event_esn[5]);
+
+    // dropped at the intake: 17 ESNs, none, and the previous epoch
+    for (int i = 0; i < 17; i++) whole_esn[i] = event_esn[4];
+    send_whole(4, 17);
+    send_whole(4, 0);
+    send_whole(4, 1, 1);
+    wait_copies(12, 0, 3, 200000.0);
+    #(30000.0);
+
+    check(model.whole_refusals_with(0, event_esn[6], REFUSE_RELEASED) == 1, "whole request for a released event refused 0x01");
+    check(model.whole_refusals_with(0, event_esn[7], REFUSE_UNKNOWN) == 1, "whole request for another destination's event refused 0x02");
+    check(model.whole_refusals_with(0, event_esn[0], REFUSE_UNKNOWN) == 1, "whole request for an event the tail passed refused 0x02");
+    check(model.whole_refusals_with(0, unknown_esn, REFUSE_UNKNOWN) == 1, "whole request for an ESN never built refused 0x02");
+    check(model.whole_refusals_with(5, event_esn[5], REFUSE_UNWRITTEN) == 1, "whole request for an event with no packet sent refused 0x05");
+    check(model.refusal_items(0) == 4 && model.refusal_items(5) == 1 && refusals_seen[0] == 1 && refusals_seen[5] == 1,
+          $sformatf("refusal items %0d and %0d in %0d and %0d notices", model.refusal_items(0), model.refusal_items(5),
+                    refusals_seen[0], refusals_seen[5]));
+    for (int d = 1; d < 5; d++) check(refusals_seen[d] == 0, $sformatf("destination %0d got %0d refusal notices", d, refusals_seen[d]));
+    check_event_copies(12, 4, -1, "whole event 12 beside four refused ESNs");
+
+    read_register_delta(WHOLE_REQUESTS_REGISTER, whole_before, 5, "WHOLE_REQUESTS");
+    read_counters();
+    check(counters[COUNT_RANGE_QUEUED] - queued_before == 5, $sformatf("ranges queued %0d, 4 whole events and a gap",
+                                                                      counters[COUNT_RANGE_QUEUED] - queued_before));
+    check(counters[COUNT_RANGE_REFUSED] - refused_before == 5, $sformatf("ranges refused %0d, 5 whole events",
+                                                                        counters[COUNT_RANGE_REFUSED] - refused_before));
+    check(counters[COUNT_MESSAGE_DROPPED] - dropped_before == 3, $sformatf("messages dropped %0d, 3 sent",
+                                                                          counters[COUNT_MESSAGE_DROPPED] - dropped_before));
+
+    // the deferred packets of event 8 come once each, fresh
+    granted = $realtime;
+    send_credit(2, 32'd1000);
+    send_credit(5, 32'd1000);
+    auto_gap[3] = 1;
+    auto_release[0] = 1;
+    wait_recovered(300000.0);
+    check_event_copies(8, 5, -1, "partly sent event 8");
+    for (int k = 5; k < 12; k++)
+      check(frame_arrival[event_first_frame[8] + k] > granted, $sformatf("event 8 packet %0d sent fresh after the credit", k));
+    check_thrown_recovered();
+    finish_traffic(100000.0, 1);
+    check_resend_counters();
+    wait_index_empty(100000.0);
+  endtask
+
+  // (x) whole-event requests and SRAM-side resets: one looked up during a reset, whose reads wait
+  // for its end, one looked up in the first core cycle after a reset, and an event store-lost
+  // by a reset during its writes
+  real sram_reset_rise;
+
+  always @(posedge probe_sram_reset) sram_reset_rise = $realtime;
+
+  task automatic test_whole_sram();
+    int e, tries, read_wait, unsent;
+    bit read_waiting;
+    logic [31:0] status;
+    real start, request_end, request_length, lead, reset_length;
+
+    config_defaults();
+    use_destinations(6);
+    config_assign_length = 6;
+    for (int i = 0; i < 6; i++) assign_table[i] = i;
+    model_reset();
+    for (int i = 0; i < 12; i++) begin
+      e = model.new_event(i);
+      if (i == 6) for (int l = 0; l < LINKS; l++) model.set_fragment(e, l, FRAGMENT_NORMAL, MAX_FRAGMENT_BYTES, 16'(l));
+      else sized_event(e, i + 650, 300);
+      event_spacing[e] = 6000.0;
+    end
+    auto_release[0] = 0;
+    auto_release[1] = 0;
+    auto_release[2] = 0;
+
+    bring_up();
+    issue_events(0, 5);
+    drain(200000.0);
+
+    // reset while the largest event is written, and a request of destination 1 in it
+    fork
+      issue_events(6, 6);
+      begin
+        wait (next_commit > 6);
+        start = $realtime;
+        while (!frame_seen[event_first_frame[6]] && $realtime - start < 200000.0) #(10.0);
+        fork
+          sram_reset_first_access();
+          begin
+            wait (probe_sram_reset === 1'b1);
+            send_whole_one(1, event_esn[1]);
+            request_end = transmit_end[1];
+            request_length = transmit_end[1] - transmit_start[1];
+          end
+          begin
+            wait (probe_sram_reset === 1'b1);
+            wait (probe_sram_reset === 1'b0);
+            read_waiting = probe_read_valid === 1'b1;
+            read_wait = 0;
+            while (!(probe_read_valid === 1'b1 && probe_read_ready === 1'b1) && read_wait < 10000) begin
+              @(posedge probe_core_clock);
+              read_wait++;
+            end
+          end
+        join
+      end
+    join
+    reset_length = sram_released - sram_reset_rise;
+    $display("%t sram reset of %0.1f us; request looked up %0.1f us into it; store read taken %0d cycles after it, waiting at the release %0d",
+             $realtime, reset_length / 1000.0, (whole_item_time[1] - sram_reset_rise) / 1000.0, read_wait, read_waiting);
+    check(sram_write_waiting, "a store write was waiting when the sram reset ended");
+    check(whole_item_time[1] > sram_reset_rise && whole_item_time[1] < sram_released,
+          "the whole-event request was looked up during the sram reset");
+    check(read_waiting && read_wait < 10000, "its store read waited for the end of the sram reset");
+    check(whole_reads_in_reset == 0, $sformatf("store took %0d reads while its sram side was in reset", whole_reads_in_reset));
+    wait_copies(1, 0, 3, 200000.0);
+    check(first_resent(1) > sram_released, "event 1 resent after the sram reset");
+
+    // The largest event had writes in flight, so its request is refused as store lost, up to its
+    // last packet sent. Its deferred packets are passed over unsent and count as sent, so the
+    // refusal names every packet and lets the destination give up those it lacks.
+    while (model.links_busy()) #(1000.0);
+    #(100000.0);
+    unsent = 0;
+    for (int k = 0; k < int'(event_packets[6]); k++) if (!frame_seen[event_first_frame[6] + k]) unsent++;
+    send_whole_one(0, event_esn[6]);
+    #(30000.0);
+    check(model.whole_refusals_with(0, event_esn[6], REFUSE_STORE_LOST, 16'(event_packets[6] - 1)) == 1,
+          $sformatf("whole request for the event written across the sram reset refused 0x03, packets 0 to %0d",
+                    event_packets[6] - 1));
+    drain(100000.0);
+
+    // Requests of destination 2 timed to leave the intake in the first core cycle after a reset,
+    // from the length of the first reset and the intake's delay of the first request. The
+    // crossing from the receive clock moves that delay by a cycle, so a miss is corrected and
+    // tried again.
+    lead = whole_item_time[1] - request_end;
+    agents_paused = 1;
+    for (tries = 1; tries <= 4; tries++) begin
+      fork
+        register_write(REG_CONTROL, 32'h1 | (32'h1 << 4));
+        begin
+          wait (probe_sram_reset === 1'b1);
+          #(reset_length - lead - request_length);
+          send_whole_one(2, event_esn[2]);
+        end
+      join
+      wait (probe_sram_reset === 1'b0);
+      #(20000.0);
+      $display("%t request %0d looked up in core cycle %0d after the sram reset", $realtime, tries, whole_item_cycle[2]);
+      if (whole_item_cycle[2] == 1) break;
+      lead = lead + whole_item_time[2] - sram_released - 1000.0 / 75.0;
+    end
+    agents_paused = 0;
+    check(whole_item_cycle[2] == 1, $sformatf("a whole-event request looked up in the first core cycle after an sram reset (%0d tries)", tries));
+    start = $realtime;
+    while (frame_copies[event_first_frame[2] + event_packets[2] - 1] < (tries > 4 ? 4 : tries) &&
+           $realtime - start < 200000.0) #(1000.0);
+    #(30000.0);
+    check_event_copies(1, 4, -1, "whole event 1 looked up in the sram reset");
+    for (int k = 0; k < int'(event_packets[2]); k++)
+      check(frame_copies[event_first_frame[2] + k] == (tries > 4 ? 4 : tries),
+            $sformatf("event 2 packet %0d resent %0d times for %0d requests", k, frame_copies[event_first_frame[2] + k],
+                      tries > 4 ? 4 : tries));
+
+    auto_release[0] = 1;
+    auto_release[1] = 1;
+    auto_release[2] = 1;
+    issue_events(7, 11);
+    wait_recovered(300000.0);
+    register_read(REG_INTERRUPT_STATUS, status);
+    register_write(REG_INTERRUPT_STATUS, status);
+    finish_traffic(100000.0, 1);
+    check_resend_counters(0);
+    check(counters[COUNT_FRAME_DEFERRED] - counters[COUNT_FRAME_FETCHED] == unsent,
+          $sformatf("%0d frames deferred, %0d fetched, %0d of the store-lost event passed over", counters[COUNT_FRAME_DEFERRED],
+                    counters[COUNT_FRAME_FETCHED], unsent));
+    wait_index_empty(150000.0);
+  endtask
+
+  // (y) U-3: at full fresh load of the largest events, destination 0 loses its event E whole
+  // and packet 3 of its next event, then asks for E by a whole-event request and for the packet
+  // by a gap report. The first resent byte of each must leave within 100 us of its message.
+  task automatic u3_latency(input int mtu);
+    int e, lost;
+    real whole_end, gap_end, start;
+    logic [31:0] previous;
+
+    config_defaults();
+    use_destinations(6);
+    config_assign_length = 6;
+    for (int i = 0; i < 6; i++) assign_table[i] = i;
+    config_mtu = mtu;
+    model_reset();
+    for (int i = 0; i < 11; i++) begin
+      e = model.new_event(i);
+      for (int l = 0; l < LINKS; l++) model.set_fragment(e, l, FRAGMENT_NORMAL, MAX_FRAGMENT_BYTES, 16'(i * 16 + l));
+      event_spacing[e] = 0.0;
+    end
+    event_drop[0] = '1;
+    event_drop[6] = 128'b1000;
+    auto_gap[0] = 0;
+    auto_release[0] = 0;
+
+    bring_up();
+    register_read(WHOLE_REQUESTS_REGISTER, previous);
+    fork
+      issue_events(0, 10);
+      begin
+        wait (next_commit > 6);
+        lost = event_first_frame[6] + 3;
+        start = $realtime;
+        while (!frame_seen[lost + 1] && $realtime - start < 900000.0) #(100.0);
+        check(frame_seen[lost + 1], "destination 0 got packet 4 of its second event");
+        check(model.links_busy(), "fresh events still arriving when the messages are sent");
+        whole_esn[0] = event_esn[0];
+        send_whole(0, 1);
+        whole_end = transmit_end[0];
+        #(1000.0);
+        send_gap(0, event_esn[6], 3, 3);
+        gap_end = transmit_end[0];
+        start = $realtime;
+        while ((first_resent(0) < 0.0 || frame_resent_at[lost] < 0.0) && $realtime - start < 500000.0) #(1000.0);
+        $display("%t MTU %0d: first resent byte %0.1f us after the whole-event request for ESN %h (%0d packets), %0.1f us after the gap report",
+                 $realtime, mtu, (first_resent(0) - whole_end) / 1000.0, event_esn[0], event_packets[0],
+                 (frame_resent_at[lost] - gap_end) / 1000.0);
+        check(first_resent(0) > whole_end && first_resent(0) - whole_end < 100000.0,
+              $sformatf("whole-event request answered %0.1f us after it arrived", (first_resent(0) - whole_end) / 1000.0));
+        check(frame_resent_at[lost] > gap_end && frame_resent_at[lost] - gap_end < 100000.0,
+              $sformatf("gap report behind it answered %0.1f us after it arrived", (frame_resent_at[lost] - gap_end) / 1000.0));
+        check(model.links_busy(), "fresh events still arriving when both are answered");
+      end
+    join
+    wait_copies(0, 0, event_packets[0] - 1, 800000.0);
+    auto_gap[0] = 1;
+    auto_release[0] = 1;
+    wait_recovered(800000.0);
+    check_event_copies(0, event_packets[0], -1, "whole event lost on arrival");
+    check_event_copies(6, 0, 3, "packet 3 of the next event");
+    finish_traffic(400000.0, 1);
+    check_resend_counters();
+    read_register_delta(WHOLE_REQUESTS_REGISTER, previous, 1, "WHOLE_REQUESTS");
+    wait_index_empty(200000.0);
+  endtask
+
   // Test selection and time-out
   bit tests_ready, test_known;
-  string test_names [20] = '{"smoke", "drift", "errors", "largest", "wrap", "resets", "mtu576", "resend", "release",
+  string test_names [26] = '{"smoke", "drift", "errors", "largest", "wrap", "resets", "mtu576", "resend", "release",
                             "credit", "deferral", "status", "sram_reset", "outage", "dr4", "epoch", "disable", "egress",
-                            "first_cycle", "backlog"};
+                            "first_cycle", "backlog", "weighted", "weighted_reset", "whole", "whole_sram", "u3_mtu1500",
+                            "u3_mtu576"};
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
@@ -2446,6 +3259,54 @@ module tb_top #(
     wait (tests_ready);
     if (test_name == "backlog") begin
       test_backlog();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "weighted") begin
+      test_weighted();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "weighted_reset") begin
+      test_weighted_reset();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "whole") begin
+      test_whole();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "whole_sram") begin
+      test_whole_sram();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "u3_mtu1500") begin
+      u3_latency(1500);
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "u3_mtu576") begin
+      u3_latency(576);
       finish_test();
     end
   end

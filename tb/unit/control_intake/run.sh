@@ -19,4 +19,15 @@ grep -v "^\s*$" "$out/run.log" | grep -v "^- " | grep -vE "^[0-9]+ passed, [0-9]
 line=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$out/run.log" | tail -1)
 echo "${line:-0 passed, 1 failed (no result line)}"
 [[ -n "$line" && "$line" =~ " 0 failed" ]] || status=1
+
+# whole-event requests; INTAKE_SOURCE replaces rtl/control_intake.sv, to see the testbench fail on a planted bug
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out/whole" --top-module tb_whole_request "${cover[@]}" \
+  rtl/evb_pkg.sv ${INTAKE_SOURCE:-rtl/control_intake.sv} tb/unit/control_intake/tb_whole_request.sv >"$out/whole_build.log" 2>&1 \
+  || { tail -30 "$out/whole_build.log"; exit 1; }
+"$out/whole/Vtb_whole_request" ${COVERAGE_DIR:+"+verilator+coverage+file+$COVERAGE_DIR/control_intake_whole.dat"} ${SEED:+"+verilator+seed+$SEED"} \
+  > "$out/whole_run.log" 2>&1 || status=1
+grep -E "^FAIL|^whole-event requests" "$out/whole_run.log" | head -20 || true
+line=$(grep -E "^control_intake whole: [0-9]+ passed, [0-9]+ failed" "$out/whole_run.log" | tail -1)
+echo "${line:-control_intake whole: 0 passed, 1 failed (no result line)}"
+[[ -n "$line" && "$line" =~ " 0 failed" ]] || status=1
 exit $status

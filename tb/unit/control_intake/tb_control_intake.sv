@@ -446,7 +446,7 @@ module tb_control_intake;
     begin
       bytes_t b;
       b = credit_message(2);
-      b[0] = 8'h04;                                                  // type
+      b[0] = 8'h05;                                                  // type
       send(1, b, IP_BASE + 2);
       b[0] = MSG_REFUSAL;
       send(1, b, IP_BASE + 2);

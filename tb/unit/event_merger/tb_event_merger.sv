@@ -41,6 +41,8 @@ module tb_event_merger #(
 
   event_merger #(.RESET_COPIES(RESET_COPIES)) dut (
     .clk, .reset, .config_in(config_value), .table_write_valid, .table_write,
+    .table_length({7'd1, config_value.assign_length}), .table_weighted(2'b00), .table_switch_request(1'b0),
+    .table_status(), .switch_esn(), .switch_taken(),
     .link_aligned, .link_outage, .fragment_valid, .fragment_ready, .fragment,
     .data_valid, .data_ready, .data, .stall,
     .event_valid, .event_ready, .event_desc, .word_valid, .word_ready, .word, .word_last,

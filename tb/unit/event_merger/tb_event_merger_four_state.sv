@@ -24,6 +24,8 @@ module tb_event_merger_four_state #(
 
   event_merger #(.RESET_COPIES(RESET_COPIES)) dut (
     .clk, .reset, .config_in(config_value), .table_write_valid(1'b0), .table_write,
+    .table_length({7'd1, config_value.assign_length}), .table_weighted(2'b00), .table_switch_request(1'b0),
+    .table_status(), .switch_esn(), .switch_taken(),
     .link_aligned('1), .link_outage('0), .fragment_valid('0), .fragment_ready, .fragment,
     .data_valid('0), .data_ready, .data, .stall(1'b0),
     .event_valid, .event_ready(1'b1), .event_desc, .word_valid, .word_ready(1'b1), .word, .word_last,

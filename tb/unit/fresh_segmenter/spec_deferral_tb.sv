@@ -468,7 +468,7 @@ module spec_deferral_tb;
     repeat (200) @(negedge clk);
     for (int d = 0; d < TABLE; d++) begin
       table_write_valid = 1'b1;
-      table_write = '{table_id: TABLE_DESTINATION, index: 6'(d), destination: entry[d], assign_destination: '0};
+      table_write = '{table_id: TABLE_DESTINATION, index: 6'(d), destination: entry[d], assign_destination: '0, bank: 1'b0, weight: '0};
       @(negedge clk);
     end
     table_write_valid = 1'b0;

@@ -24,7 +24,10 @@ module host_regs_four_state_tb #(
     .full_reset_request, .sram_reset_request, .link_reset_request, .tx_reset_request, .rx_reset_request,
     .host_interrupt_n,
     .status(32'd0), .index_used(13'd0), .store_used('0), .deferred_events('0), .resume_event(32'd0), .outage_cycles(32'd0),
-    .delay_tap('0), .link_aligned('0), .link_wait_set('0), .count_pulses('0)
+    .delay_tap('0), .link_aligned('0), .link_wait_set('0),
+    .table_length(), .table_weighted(), .table_switch_request(),
+    .table_status('0), .switch_esn(32'd0), .switch_taken(1'b0), .count_whole_request(1'b0),
+    .count_pulses('0)
   );
 
   integer passed = 0, failed = 0;

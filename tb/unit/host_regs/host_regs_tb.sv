@@ -50,6 +50,8 @@ module host_regs_tb #(
     .host_interrupt_n,
     .status, .index_used, .store_used, .deferred_events, .resume_event, .outage_cycles, .delay_tap,
     .link_aligned, .link_wait_set,
+    .table_length(), .table_weighted(), .table_switch_request(),
+    .table_status('0), .switch_esn(32'd0), .switch_taken(1'b0), .count_whole_request(1'b0),
     .count_pulses
   );
 
@@ -251,7 +253,7 @@ module host_regs_tb #(
 
     // access in the first cycle after the reset ends
     qspi_read(REG_ID, 2, got);
-    check(got[0] == 32'h4556_4231 && got[1] == 32'h0001_0000, "first access after reset: ID and VERSION");
+    check(got[0] == 32'h4556_4231 && got[1] == 32'h0002_0000, "first access after reset: ID and VERSION");
 
     // reset values
     expect_register(REG_CONTROL, 0, "CONTROL");

@@ -56,4 +56,20 @@ grep -q "^host_regs: [0-9]* passed, 0 failed$" "$out/run.log" || status=1
 grep -q "^host_regs four-state: [1-9][0-9]* passed, 0 failed$" "$out/four_state.log" || status=1
 grep -q "^host_regs: [0-9]* passed, 0 failed$" "$copies_out/run.log" || status=1
 grep -q "^host_regs four-state: [1-9][0-9]* passed, 0 failed$" "$copies_out/four_state.log" || status=1
+
+# Weighted assign tables at the register bus, host_regs with the real event merger.
+# HOST_REGS_SOURCE and MERGER_SOURCE replace rtl/host_regs.sv and rtl/event_merger.sv, to see the
+# testbench fail on a planted bug.
+tables="rtl/evb_pkg.sv rtl/common/reset_pipe.sv rtl/common/block_ram.sv rtl/qspi_slave.sv rtl/mdio_master.sv
+        ${HOST_REGS_SOURCE:-rtl/host_regs.sv} rtl/merger_lane.sv rtl/assign_map.sv ${MERGER_SOURCE:-rtl/event_merger.sv}"
+if verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 --output-split-cfuncs 0 \
+    --Mdir "$out/tables" --top-module host_tables_tb "${cover[@]}" $tables tb/unit/host_regs/host_tables_tb.sv \
+    >"$out/tables_build.log" 2>&1; then
+  "$out/tables/Vhost_tables_tb" ${COVERAGE_DIR:+"+verilator+coverage+file+$COVERAGE_DIR/host_tables.dat"} \
+    >"$out/tables_run.log" 2>&1 || true
+  grep -E "^FAIL|^host_tables: " "$out/tables_run.log" | head -20
+else
+  tail -20 "$out/tables_build.log"
+fi
+grep -q "^host_tables: [0-9]* passed, 0 failed$" "$out/tables_run.log" 2>/dev/null || status=1
 exit $status

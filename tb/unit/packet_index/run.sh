@@ -52,4 +52,5 @@ grep -q "^packet_index four-state: [0-9]* passed, 0 failed$" "$out/four_state.lo
 grep -q "^packet_index: [0-9]* passed, 0 failed$" "$copies_out/run.log" || status=1
 grep -q "^packet_index four-state: [0-9]* passed, 0 failed$" "$copies_out/four_state.log" || status=1
 bash tb/unit/packet_index/run_spec.sh || status=1
+bash tb/unit/packet_index/run_whole.sh || status=1
 exit $status

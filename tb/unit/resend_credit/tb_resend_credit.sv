@@ -120,6 +120,7 @@ module tb_resend_credit;
   logic throttle_level = 0, throttle_hold;
   logic [DEFERRED_W-1:0] deferred_events;
   logic count_message_dropped;
+  logic count_whole_request;
   logic [7:0] count_pulses;
 
   resend_credit dut (.*);
@@ -1630,5 +1631,6 @@ module tb_resend_credit;
 
   `include "tests.svh"
   `include "meets.svh"
+  `include "whole.svh"
 
 endmodule

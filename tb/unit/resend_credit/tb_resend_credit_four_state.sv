@@ -36,7 +36,7 @@ module tb_resend_credit_four_state;
   logic [15:0] lookup_first, lookup_last;
   logic [SLOT_W-1:0] read_done_slot, read_fail_slot, skip_slot;
   framer_request_t resend_request, deferred_request;
-  logic service_valid, service_last, throttle_hold, count_message_dropped;
+  logic service_valid, service_last, throttle_hold, count_message_dropped, count_whole_request;
   logic [127:0] service_data;
   frame_meta_t service_meta;
   frame_class_t service_class;
@@ -60,7 +60,7 @@ module tb_resend_credit_four_state;
     .framer_frame_valid(1'b0), .framer_frame_ready, .framer_frame_data('0), .framer_frame_last(1'b0),
     .framer_frame_meta('0), .framer_frame_resend(1'b0),
     .service_valid, .service_ready(1'b1), .service_data, .service_last, .service_meta, .service_class,
-    .throttle_level(1'b0), .throttle_hold, .deferred_events, .count_message_dropped, .count_pulses);
+    .throttle_level(1'b0), .throttle_hold, .deferred_events, .count_message_dropped, .count_whole_request, .count_pulses);
 
   initial begin
     config_in = '0;
@@ -87,7 +87,7 @@ module tb_resend_credit_four_state;
               $isunknown(read_done_valid) || $isunknown(read_fail_valid) || $isunknown(release_valid) ||
               $isunknown(skip_valid) || $isunknown(resend_valid) || $isunknown(deferred_valid) ||
               $isunknown(completion_ready) || $isunknown(framer_frame_ready) || $isunknown(service_valid) ||
-              $isunknown(throttle_hold) || $isunknown(deferred_events) || $isunknown(count_message_dropped) ||
+              $isunknown(throttle_hold) || $isunknown(deferred_events) || $isunknown(count_message_dropped) || $isunknown(count_whole_request) ||
               $isunknown(count_pulses)),
             "control output unknown");
       if (lookup_valid === 1'b1) check(!$isunknown({lookup_mode, lookup_esn, lookup_destination}), "lookup fields unknown");

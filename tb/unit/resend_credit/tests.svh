@@ -70,7 +70,7 @@
     expect_drop("next epoch", 3, raw_message(MSG_CREDIT, 1, run_epoch + 8'd1, 1, 3, 4), table_entry[3].ip);
     expect_drop("version 2", 3, raw_message(MSG_CREDIT, 2, run_epoch, 1, 3, 4), table_entry[3].ip);
     expect_drop("version 0", 3, raw_message(MSG_CREDIT, 0, run_epoch, 1, 3, 4), table_entry[3].ip);
-    expect_drop("type 0x04", 3, raw_message(8'h04, 1, run_epoch, 1, 3, 4), table_entry[3].ip);
+    expect_drop("type 0x05", 3, raw_message(8'h05, 1, run_epoch, 1, 3, 4), table_entry[3].ip);
     expect_drop("type 0x81", 3, raw_message(MSG_REFUSAL, 1, run_epoch, 1, 3, 12), table_entry[3].ip);
     expect_drop("type 0x00", 3, raw_message(8'h00, 1, run_epoch, 1, 3, 4), table_entry[3].ip);
 
@@ -1430,6 +1430,7 @@
     if (selected("credit_exhaustion_status")) test_credit_exhaustion_status();
     if (selected("refusal_counts_for_credit")) test_refusal_counts_for_credit();
     run_meets();
+    run_whole();
     if (random_events > 0) test_random(random_events);
     if (only == "sent_flood") test_sent_flood();
 

@@ -11,7 +11,8 @@ loads the configuration and reads counters and status, and the trigger issues ev
 throttle is low.
 
 The model predicts events from the fragments each link sends: merge order, the links present,
-timed out and bad, the ESN, the destination from the assign table, the frames with their headers
+timed out and bad, the ESN, the destination from the active bank of the assign table (through its
+position map when the bank is weighted), the frames with their headers
 and sequence numbers, and the stored image of each frame at its address in the store ring.
 
 ## Destination models
@@ -36,6 +37,14 @@ of its messages twice, send an older limit or mark after a newer one, stay silen
 message with the previous run epoch. Refusal and status notices are checked byte by byte (the
 Ethernet, IPv4 and UDP headers with both checksums, our data UDP port as the source, the table
 UDP port and the run epoch) and recorded for the test.
+
+A destination can also send a whole-event request (type 0x04) of up to 16 ESNs, or a malformed one
+with 0 or 17, which the tests of the field upgrade use instead of their gap reports. Its resent
+frames go through the same check as any resend, so each is compared with the model and with the
+CRC of the copy first sent, and the test then counts the copies of every packet of the event. A
+refused ESN must come back as a refusal item with first packet 0, last packet 0xFFFF (the last
+packet sent for a store-lost event) and the expected reason, and the destination gives up the
+packets it has not received, as for a refused gap range.
 
 ## Invariants
 
@@ -125,6 +134,61 @@ plusargs (time-outs) are in `tests/cases/top/`.
 | disable | a destination disabled while it holds events, its messages dropped, a write of port 6 refused |
 | egress | a destination moved from port 1 to port 4 while port 1 still holds its frames |
 | first_cycle | every domain reset alone with an access in its first cycle afterwards (below) |
+| backlog | events with deferred frames at THROTTLE_DEFERRED raise the throttle, held until every cursor has caught up |
+| weighted | bank 1 of period 32 over more than two patterns and bank 0 of period 9, switches between events in mid-traffic, every table write outcome |
+| weighted_reset | a core reset after weighted loads of both banks, then a release 1.0 load (U-2), and a switch asked in the first core cycle after a core reset |
+| whole | whole-event requests for a sent, a thrown-away and a partly sent event, refusals as released, unknown and unwritten, dropped messages |
+| whole_sram | a request looked up during an SRAM-side reset, one in the first core cycle after it, and a store-lost event refused |
+| u3_mtu1500, u3_mtu576 | the largest events at full fresh load: a whole-event request for E, then a gap report for E + 1, each answered within 100 us (U-3) |
+
+## Field upgrade tests
+
+The 20 tests above are those of release 1.0, unchanged apart from the VERSION value that smoke
+reads, so they show that a host and destinations written for release 1.0 see no change. The
+model assigns from bank 0 exactly as before unless a test loads the banks through their own
+registers. It builds the position map earliest deadline first and checks itself once against
+the example of the specification (weights 3, 1 and 1 give 0, 0, 1, 0, 2).
+
+Every table write is followed by reads of REFUSED_WRITE and of the entry or length, against the
+outcome that the model expects: a weight that changes is refused in the active bank and, while a
+switch is pending, in the standby bank, a length is refused in the weighted active bank and in the
+pending standby bank, destinations are always taken, and weights of 0 and 20 read back as 1 and 16.
+TABLE_CONTROL, SWITCH_ESN and TABLE_SWITCHES are checked after each step.
+
+The model takes a switch at an event that the test names, so a test asks for a switch only
+between two events that are far enough apart: 20 us after the earlier one is issued, which is
+after its decision, and 60 us before the later one. TABLE_CONTROL must then read pending with the
+map complete before the later event is issued. The merger's unit test covers a switch that meets
+a decision cycle by cycle. The switch in the first core cycle after a core reset is a TABLE_CONTROL
+write that starts with CS_N falling in that cycle, as in first_cycle. Bank 1 needs no map then,
+so the switch waits for the first decision, and every event of the next run goes to bank 1.
+
+whole_sram times its requests from two design signals, the whole-event item leaving the control
+intake (`credit.item`) and the store's read handshake. The first request is sent when the sram
+reset starts, must be looked up inside it, and its store read must be waiting when the reset ends.
+For the first cycle after the reset, the test sends requests timed from the length of the first
+reset and the intake's delay of the first request, correcting the timing after a miss, up to four
+times, since the crossing from the receive clock moves the delay by a cycle. Every request is
+answered once whichever cycle it met. The largest event is written across the first reset, so it
+is store-lost. Its deferred packets are passed over unsent and count as sent, and a request for it
+must be refused with 0x03 for packets 0 to 22.
+
+The U-3 tests send 11 events of 16 x 2,048 bytes back to back on a table of one destination per
+port. Destination 0 throws away its first event E and packet 3 of its next one. Once it has packet
+4 it sends the whole-event request for E and, 1 us later, the gap report. The latency is measured
+at the PHY pins from the end of each message to the first preamble bit of its first resent frame,
+while fresh events are still arriving.
+
+| Test | Message | First resent byte after the message |
+|---|---|---|
+| u3_mtu1500 | whole-event request, 23 packets | 24.0 us |
+| u3_mtu1500 | gap report behind it | 46.8 us |
+| u3_mtu576 | whole-event request, 65 packets | 13.9 us |
+| u3_mtu576 | gap report behind it | 26.6 us |
+
+The six tests take about 3 to 6 minutes each in Verilator (whole_sram 164 s, whole 193 s, weighted
+213 s, weighted_reset 253 s, u3_mtu1500 254 s, u3_mtu576 263 s), against 41 to 266 s for those
+of release 1.0. The whole list, build included, runs in about 21 minutes four at a time.
 
 ## Icarus
 
