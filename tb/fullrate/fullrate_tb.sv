@@ -1,4 +1,4 @@
-// Full-rate testbench of evb_top: 16 links at line rate, 64 destinations, outages and dead links
+// Full-rate testbench of evb_top: 16 links at line rate, 64 destinations, outages, dead links, weighted tables and whole-event requests
 `timescale 1ns/1fs
 module fullrate_tb #(
   parameter int EYE_TAP_CYCLES = 32
@@ -17,7 +17,6 @@ module fullrate_tb #(
   localparam real LINK_PHASE  = 1.0;
   localparam real GAP_RETRY   = 300000.0;
   localparam real UNWRITTEN_RETRY = 20000.0;
-  localparam real LATENCY_LIMIT = 100000.0;
 
   localparam logic [31:0] FIRST_ESN   = 32'h0000_1000;
   localparam logic [31:0] FIRST_EVENT = 32'h0000_0100;
@@ -36,6 +35,8 @@ module fullrate_tb #(
   int chunk, stride;
   int loss_threshold;  // draw share of a lost frame, of 65,536
   real event_period;
+
+  real latency_limit;  // first resent byte after a message, 100 us unless +latency_limit_us
 
   // Clocks and board reset
   logic reference_clock, detector_clock, board_reset_n;
@@ -126,6 +127,11 @@ module fullrate_tb #(
   int event_links [EVENT_RING][LINKS];
   int esns_built, last_decided = -1;
 
+  // per destination: events built, and the time each event was decided
+  int destination_built [DESTINATIONS];
+  real event_decided [EVENT_RING];
+  int unweighted_order_errors;
+
   function automatic bit built(input int e);
     return event_esn_index[e % EVENT_RING] >= 0;
   endfunction
@@ -161,8 +167,93 @@ module fullrate_tb #(
     return 0;
   endfunction
 
+  // Assign table. By default the host loads ASSIGN i = i with a length of 64 into bank 0, as in
+  // release 1.0. +table_weight=w or +table_weights=w0,w1,... put destination i and its weight in
+  // entry i of bank 1 instead, and the host switches to bank 1 before the traffic starts.
+  localparam int PATTERN_MAX = 1024;
+  localparam logic [15:0] TABLE_CONTROL_ADDRESS  = 16'h0050;
+  localparam logic [15:0] SWITCH_ESN_ADDRESS     = 16'h0051;
+  localparam logic [15:0] TABLE_LENGTH_ADDRESS   = 16'h0052;
+  localparam logic [15:0] WHOLE_REQUESTS_ADDRESS = 16'h0054;
+  localparam logic [15:0] TABLE_SWITCHES_ADDRESS = 16'h0055;
+  localparam logic [15:0] TABLE_ENTRY_ADDRESS    = 16'h0300;
+  localparam logic [7:0] WHOLE_REQUEST = 8'h04;
+
+  bit table_mode, table_weighted, order_unweighted;
+  int table_length, table_period;
+  int table_weight [ASSIGN_ENTRIES], table_destination [ASSIGN_ENTRIES];
+  int model_weight [ASSIGN_ENTRIES], model_destination [ASSIGN_ENTRIES];
+  int pattern_entry [PATTERN_MAX];  // entry of each position
+  int pattern_next [PATTERN_MAX];   // positions on to the next one of the same destination
+  int destination_weight [DESTINATIONS], destination_entries [DESTINATIONS];
+
+  // The model's own earliest-deadline-first map, from model_weight, which +wrong can spoil
+  function automatic void table_build();
+    int picks [ASSIGN_ENTRIES];
+    int best, d;
+    bit weighted, released;
+
+    weighted = 0;
+    for (int i = 0; i < ASSIGN_ENTRIES; i++) if (model_weight[i] != 1) weighted = 1;
+    table_period = 0;
+    for (int i = 0; i < table_length; i++) table_period += weighted ? model_weight[i] : 1;
+    if (table_period > PATTERN_MAX) $fatal(1, "table period %0d", table_period);
+
+    for (int i = 0; i < ASSIGN_ENTRIES; i++) picks[i] = 0;
+    for (int p = 0; p < table_period; p++) begin
+      if (!weighted) begin
+        pattern_entry[p] = p;
+        continue;
+      end
+
+      // released entries only, the earliest deadline (x + 1) / w first, the lowest entry on a tie
+      best = -1;
+      for (int i = 0; i < table_length; i++) begin
+        released = picks[i] * table_period < (p + 1) * model_weight[i];
+        if (released && (best < 0 || (picks[i] + 1) * model_weight[best] < (picks[best] + 1) * model_weight[i]))
+          best = i;
+      end
+      if (best < 0) $fatal(1, "no entry released at position %0d of %0d", p, table_period);
+      picks[best]++;
+      pattern_entry[p] = best;
+    end
+
+    for (int p = 0; p < table_period; p++) begin
+      d = model_destination[pattern_entry[p]];
+      pattern_next[p] = table_period;
+      for (int step = 1; step < table_period; step++)
+        if (model_destination[pattern_entry[(p + step) % table_period]] == d) begin
+          pattern_next[p] = step;
+          break;
+        end
+    end
+
+    for (int j = 0; j < DESTINATIONS; j++) begin
+      destination_weight[j] = 0;
+      destination_entries[j] = 0;
+    end
+    for (int i = 0; i < table_length; i++) begin
+      destination_weight[model_destination[i]] += weighted ? model_weight[i] : 1;
+      destination_entries[model_destination[i]]++;
+    end
+  endfunction
+
+  function automatic int position_of(input int e);
+    return int'((FIRST_EVENT + 32'(e)) % 32'(table_period));
+  endfunction
+
   function automatic int destination_of(input int e);
-    return int'((FIRST_EVENT + 32'(e)) % DESTINATIONS);
+    return model_destination[pattern_entry[position_of(e)]];
+  endfunction
+
+  // the destination's next event after e
+  function automatic int next_of(input int e);
+    return e + pattern_next[position_of(e)];
+  endfunction
+
+  // release 1.0's order, entry n mod L, which an all-equal weighted table must keep
+  function automatic int unweighted_destination(input int e);
+    return table_destination[int'((FIRST_EVENT + 32'(e)) % 32'(table_length))];
   endfunction
 
   // Clustered table by default, +spread_ports deals the destinations out over the ports
@@ -172,7 +263,12 @@ module fullrate_tb #(
   // the destinations, so that each port's share of the bytes is its share of the destinations
   bit sizes_even;
 
+  // With a table of the bench's own, a destination's own events count the turns, so that its
+  // port's share of the bytes stays its share of the weight
+  int destination_issued [DESTINATIONS];
+
   function automatic bit even_large(input int e);
+    if (table_mode) return (destination_issued[destination_of(e)] + destination_of(e)) % large_in == 0;
     return (int'((FIRST_EVENT + 32'(e)) / DESTINATIONS) + destination_of(e)) % large_in == 0;
   endfunction
 
@@ -360,6 +456,7 @@ module fullrate_tb #(
     if (large_events * large_in + 2 * large_in < e) large_fragment = 1;
     if (sizes_even) large_fragment = even_large(e);
     if (large_fragment) large_events++;
+    destination_issued[destination_of(e)]++;
 
     length = large_fragment ? large_bytes : small_bytes;
     event_fragment[slot] = length;
@@ -461,6 +558,8 @@ module fullrate_tb #(
     event_packets[slot] = (event_length[slot] + chunk - 1) / chunk;
 
     destination = destination_of(e);
+    destination_built[destination]++;
+    event_decided[slot] = $realtime;
     event_previous[slot] = destination_started[destination] ? destination_last_esn[destination] : esn_of(e);
     destination_started[destination] = 1;
     destination_last_esn[destination] = esn_of(e);
@@ -469,6 +568,10 @@ module fullrate_tb #(
   function automatic void descriptor(input event_desc_t desc);
     int e;
     e = int'(desc.event_number - FIRST_EVENT);
+    if (order_unweighted && e >= 0 && e < events_issued &&
+        int'(desc.destination) != (wrong_has("order_unweighted") ? 1 : 0) + unweighted_destination(e))
+      fail($sformatf("event %h to destination %0d, release 1.0's order gives %0d", desc.event_number, desc.destination,
+                     unweighted_destination(e)), unweighted_order_errors);
     if (e < 0 || e >= events_issued || !built(e) || desc.esn != esn_of(e) + 32'(wrong_has("descriptor")) ||
         int'(desc.destination) != destination_of(e) || int'(desc.length) != event_length[e % EVENT_RING])
       fail($sformatf("event descriptor ESN %h event %h destination %0d length %0d", desc.esn, desc.event_number,
@@ -684,6 +787,45 @@ module fullrate_tb #(
   int latency_samples, latency_over;
   real latency_worst, latency_sum, latency_interval_worst;
 
+  // Messages by kind: gap report, whole-event request, and a gap report sent right after a request
+  localparam int KIND_GAP = 0;
+  localparam int KIND_WHOLE = 1;
+  localparam int KIND_AFTER_WHOLE = 2;
+  int report_kind [REPORT_RING];
+  bit report_refused [REPORT_RING];
+  int kind_samples [3];
+  real kind_worst [3];
+
+  // Delivery per destination, from the decision to the first copy of the event's last packet
+  real delivery_sum [DESTINATIONS], delivery_worst [DESTINATIONS];
+  int delivery_count [DESTINATIONS];
+
+  // Whole-event requests (+whole_requests). A destination that loses an event drops every packet
+  // of it and asks for the event whole once its last packet has passed. One lost event in
+  // companion_in also costs one packet of the destination's next event, and the request then
+  // waits for that loss so that a gap report for it follows the request at once.
+  localparam int WHOLE_LIST = 64;
+  bit whole_requests;
+  int companion_in, whole_share_min;
+  bit whole_lost [EVENT_RING], whole_waits [EVENT_RING];
+  bit range_whole [RANGE_RING];
+  int whole_list [DESTINATIONS][WHOLE_LIST];
+  real whole_after [DESTINATIONS][WHOLE_LIST];
+  int whole_count [DESTINATIONS];
+  localparam real COMPANION_WAIT = 800000.0;
+  int companion_for [DESTINATIONS];
+  real companion_since [DESTINATIONS];
+  bit companion_due [DESTINATIONS];
+  int whole_messages, whole_items, whole_refusals, companion_reports;
+  longint whole_asked_bytes;
+
+  function automatic void whole_push(input int destination, input int e, input real after);
+    if (whole_count[destination] == WHOLE_LIST) $fatal(1, "whole-event list of destination %0d full", destination);
+    whole_list[destination][whole_count[destination]] = e;
+    whole_after[destination][whole_count[destination]] = after;
+    whole_count[destination]++;
+  endfunction
+
   function automatic int field16(input int p, input int at);
     return int'({wire_bytes[p][8 + at], wire_bytes[p][9 + at]});
   endfunction
@@ -824,22 +966,42 @@ module fullrate_tb #(
     next_event[destination] = e;
     next_packet[destination] = packet + 1;
     if (packet + 1 >= event_packets[slot]) begin
-      next_event[destination] = e + DESTINATIONS;
+      next_event[destination] = next_of(e);
       next_packet[destination] = 0;
     end
 
     // the destination pretends to lose fresh frames at the asked resend rate
-    if (fresh_lost(esn, packet, bytes)) begin
+    if (whole_requests) begin
+      if (!whole_loss(destination, e, packet, bytes)) begin
+        received[slot][packet] = 1;
+        received_count[slot]++;
+      end
+    end else if (fresh_lost(esn, packet, bytes)) begin
       missing_push(destination, e * PACKETS_MAX + packet);
     end else begin
       received[slot][packet] = 1;
       received_count[slot]++;
     end
+
+    // the time from the decision to the event's last packet, per destination
+    if (packet == packets - 1) begin
+      real delay;
+      delay = $realtime - event_decided[slot];
+      delivery_sum[destination] += delay;
+      delivery_count[destination]++;
+      if (delay > delivery_worst[destination]) delivery_worst[destination] = delay;
+    end
   endfunction
 
   // a destination's next event skips those that the merger passed over
   function automatic void skip_lost(input int destination);
-    while (next_packet[destination] == 0 && lost(next_event[destination])) next_event[destination] += DESTINATIONS;
+    while (next_packet[destination] == 0 && lost(next_event[destination])) next_event[destination] = next_of(next_event[destination]);
+  endfunction
+
+  // a message answered by a refusal notice has no first resent byte to time
+  function automatic void refused_report(input int slot, input int packet);
+    if (asked_range[slot][packet] >= 0)
+      report_refused[range_report[asked_range[slot][packet] % RANGE_RING] % REPORT_RING] = 1;
   endfunction
 
   function automatic void resolve(input int slot, input int packet);
@@ -861,9 +1023,11 @@ module fullrate_tb #(
       latency = frame_start[p] - report_end[report % REPORT_RING];
       latency_samples++;
       latency_sum += latency;
+      kind_samples[report_kind[report % REPORT_RING]]++;
+      if (latency > kind_worst[report_kind[report % REPORT_RING]]) kind_worst[report_kind[report % REPORT_RING]] = latency;
       if (latency > latency_worst) latency_worst = latency;
       if (latency > latency_interval_worst) latency_interval_worst = latency;
-      if (latency > LATENCY_LIMIT) begin
+      if (latency > latency_limit) begin
         if (latency_over < 5)
           $display("%t ERROR resend latency %0.1f us for report %0d of destination %0d on port %0d, sent at %0.1f us",
                    $realtime, latency / 1000.0, report, range_destination[id % RANGE_RING], p,
@@ -906,12 +1070,34 @@ module fullrate_tb #(
       reason = wire_bytes[p][8 + 58 + 12 * i];
       e = event_of_esn(esn);
       slot = e % EVENT_RING;
+      if (e >= 0 && first == 0 && last == 16'hFFFF) begin
+        whole_refusals++;
+        for (int k = 0; k < event_packets[slot]; k++) begin
+          if (received[slot][k]) continue;
+          refused_report(slot, k);
+          resolve(slot, k);
+        end
+        if (reason == REFUSE_UNWRITTEN) begin
+          unwritten_refusals++;
+          whole_push(destination, e, $realtime + UNWRITTEN_RETRY);
+        end else begin
+          fail($sformatf("destination %0d: whole event ESN %h refused with reason %h", destination, esn, reason),
+               refused_packets);
+          for (int k = 0; k < event_packets[slot]; k++) begin
+            if (received[slot][k]) continue;
+            received[slot][k] = 1;
+            received_count[slot]++;
+          end
+        end
+        continue;
+      end
       if (e < 0 || last >= PACKETS_MAX || first > last) begin
         fail($sformatf("refusal of unknown ESN %h packets %0d to %0d", esn, first, last), notice_errors);
         continue;
       end
       for (int k = first; k <= last; k++) begin
         if (received[slot][k]) continue;
+        refused_report(slot, k);
         resolve(slot, k);
         if (reason == REFUSE_UNWRITTEN) begin
           unwritten_refusals++;
@@ -1054,11 +1240,12 @@ module fullrate_tb #(
     return received_count[e % EVENT_RING] == event_packets[e % EVENT_RING];
   endfunction
 
-  function automatic void gap_report(input int destination);
-    int count, entry, e, k, id, report;
-    int range_e [GAP_RANGES_MAX], range_a [GAP_RANGES_MAX], range_b [GAP_RANGES_MAX];
+  // Unwritten refusals come back after their wait, ranges without an answer after theirs. A
+  // whole event asked again goes out in the same turn, before its first copies can come back
+  // unowned.
+  function automatic void reask(input int destination);
+    int id;
 
-    // unwritten refusals come back after their wait, ranges without an answer after theirs
     while (retry_head[destination] != retry_tail[destination] &&
            retry_time[destination][retry_head[destination] % LIST] <= $realtime) begin
       missing_push(destination, retry_list[destination][retry_head[destination] % LIST]);
@@ -1073,12 +1260,20 @@ module fullrate_tb #(
       for (int i = range_first[id]; i <= range_last[id]; i++) begin
         if (!received[range_event[id] % EVENT_RING][i] && asked_range[range_event[id] % EVENT_RING][i] == id) begin
           asked_range[range_event[id] % EVENT_RING][i] = -1;
-          missing_push(destination, range_event[id] * PACKETS_MAX + i);
+          if (!range_whole[id]) missing_push(destination, range_event[id] * PACKETS_MAX + i);
         end
       end
+      if (range_whole[id]) whole_push(destination, range_event[id], $realtime);
       range_left[id] = 0;
       outstanding[destination]--;
     end
+  endfunction
+
+  function automatic void gap_report(input int destination);
+    int count, entry, e, k, id, report;
+    int range_e [GAP_RANGES_MAX], range_a [GAP_RANGES_MAX], range_b [GAP_RANGES_MAX];
+
+    reask(destination);
 
     // ranges of consecutive packets, as many as the destination's resend queue has room for
     count = 0;
@@ -1106,6 +1301,10 @@ module fullrate_tb #(
     report = reports_sent++;
     report_end[report % REPORT_RING] = -1.0;
     report_first[report % REPORT_RING] = -1.0;
+    report_kind[report % REPORT_RING] = companion_due[destination] ? KIND_AFTER_WHOLE : KIND_GAP;
+    report_refused[report % REPORT_RING] = 0;
+    if (companion_due[destination]) companion_reports++;
+    companion_due[destination] = 0;
     message_header(MSG_GAP_REPORT, count, destination);
     for (int i = 0; i < count; i++) begin
       {message[8 + 8 * i], message[9 + 8 * i], message[10 + 8 * i], message[11 + 8 * i]} = esn_of(range_e[i]);
@@ -1119,6 +1318,7 @@ module fullrate_tb #(
       range_left[id % RANGE_RING] = range_b[i] - range_a[i] + 1;
       range_report[id % RANGE_RING] = report;
       range_time[id % RANGE_RING] = $realtime;
+      range_whole[id % RANGE_RING] = 0;
       for (int j = range_a[i]; j <= range_b[i]; j++) asked_range[range_e[i] % EVENT_RING][j] = id;
       asked_range_bytes(range_e[i], range_a[i], range_b[i]);
       if (active_tail[destination] - active_head[destination] == LIST) $fatal(1, "range list full");
@@ -1127,6 +1327,70 @@ module fullrate_tb #(
       outstanding[destination]++;
     end
     send_message(destination, 8 + 8 * count, report);
+  endfunction
+
+  // Whole-event request of the events whose last packet has passed, as many as the resend queue
+  // has room for; it asks for every packet of the event, and those still missing are tracked
+  function automatic void whole_request(input int destination);
+    int count, kept, e, slot, id, report, missing;
+    int items [GAP_RANGES_MAX];
+
+    // a destination gives up waiting for its next event after COMPANION_WAIT, so that the
+    // requests held at the trigger's stop do not all go out at once
+    if (companion_for[destination] >= 0 && $realtime - companion_since[destination] > COMPANION_WAIT) begin
+      whole_waits[companion_for[destination] % EVENT_RING] = 0;
+      companion_for[destination] = -1;
+    end
+
+    count = 0;
+    kept = 0;
+    for (int i = 0; i < whole_count[destination]; i++) begin
+      e = whole_list[destination][i];
+      slot = e % EVENT_RING;
+      missing = event_packets[slot] - received_count[slot];
+      if (missing == 0) continue;
+      if (count < GAP_RANGES_MAX && outstanding[destination] + count + 1 <= 32 && whole_after[destination][i] <= $realtime &&
+          !whole_waits[slot] && seen[slot][event_packets[slot] - 1]) begin
+        items[count++] = e;
+      end else begin
+        whole_list[destination][kept] = e;
+        whole_after[destination][kept] = whole_after[destination][i];
+        kept++;
+      end
+    end
+    whole_count[destination] = kept;
+    if (count == 0) return;
+
+    report = reports_sent++;
+    report_end[report % REPORT_RING] = -1.0;
+    report_first[report % REPORT_RING] = -1.0;
+    report_kind[report % REPORT_RING] = KIND_WHOLE;
+    report_refused[report % REPORT_RING] = 0;
+    message_header(WHOLE_REQUEST, count, destination);
+    for (int i = 0; i < count; i++) begin
+      e = items[i];
+      slot = e % EVENT_RING;
+      {message[8 + 4 * i], message[9 + 4 * i], message[10 + 4 * i], message[11 + 4 * i]} = esn_of(e);
+      id = ranges_asked++;
+      range_destination[id % RANGE_RING] = destination;
+      range_event[id % RANGE_RING] = e;
+      range_first[id % RANGE_RING] = 0;
+      range_last[id % RANGE_RING] = event_packets[slot] - 1;
+      range_left[id % RANGE_RING] = event_packets[slot] - received_count[slot];
+      range_report[id % RANGE_RING] = report;
+      range_time[id % RANGE_RING] = $realtime;
+      range_whole[id % RANGE_RING] = 1;
+      for (int k = 0; k < event_packets[slot]; k++) if (!received[slot][k]) asked_range[slot][k] = id;
+      asked_range_bytes(e, 0, event_packets[slot] - 1);
+      for (int k = 0; k < event_packets[slot]; k++) whole_asked_bytes += chunk_of(e, k);
+      if (active_tail[destination] - active_head[destination] == LIST) $fatal(1, "range list full");
+      active_list[destination][active_tail[destination] % LIST] = id;
+      active_tail[destination]++;
+      outstanding[destination]++;
+    end
+    whole_messages++;
+    whole_items += count;
+    send_message(destination, 8 + 4 * count, report);
   endfunction
 
   function automatic void release_events(input int destination);
@@ -1138,7 +1402,7 @@ module fullrate_tb #(
     while (release_next[destination] < next_event[destination] &&
            (lost(release_next[destination]) || complete(release_next[destination]))) begin
       e = release_next[destination];
-      release_next[destination] += DESTINATIONS;
+      release_next[destination] = next_of(e);
       if (lost(e)) continue;
       mark_sent[destination] = esn_of(e);
       event_released[e % EVENT_RING] = 1;
@@ -1146,8 +1410,8 @@ module fullrate_tb #(
     end
 
     singles = 0;
-    for (e = release_next[destination] + DESTINATIONS; e < next_event[destination] && singles < RELEASE_SINGLES_MAX;
-         e += DESTINATIONS) begin
+    for (e = next_of(release_next[destination]); e < next_event[destination] && singles < RELEASE_SINGLES_MAX;
+         e = next_of(e)) begin
       if (built(e) && !event_released[e % EVENT_RING] && complete(e)) begin
         {message[12 + 4 * singles], message[13 + 4 * singles], message[14 + 4 * singles], message[15 + 4 * singles]} =
           esn_of(e);
@@ -1165,6 +1429,10 @@ module fullrate_tb #(
 
   function automatic void agent(input int destination);
     if (outage_quiet && !detector_running) return;
+    if (whole_requests) begin
+      reask(destination);
+      whole_request(destination);
+    end
     gap_report(destination);
     if (paused) return;
     release_events(destination);
@@ -1245,6 +1513,56 @@ module fullrate_tb #(
   task automatic register_read(input logic [15:0] address, output logic [31:0] value);
     qspi_transfer(8'h03, address, 1);
     value = block[0];
+  endtask
+
+  // Assign table in bank 1, and the switch to it
+
+  int table_readback_errors;
+  logic [31:0] table_control_built, switch_control, switch_esn, switch_count, switch_refused;
+  real switch_asked, map_built_at, switch_seen_at;
+  bit switch_done;
+
+  task automatic table_load();
+    logic [31:0] value;
+
+    for (int i = 0; i < ASSIGN_ENTRIES; i++)
+      block[i] = {11'd0, 5'(table_weight[i]), 10'd0, 6'(table_destination[i])};
+    qspi_transfer(8'h02, TABLE_ENTRY_ADDRESS + 16'(ASSIGN_ENTRIES), ASSIGN_ENTRIES);
+    register_write(TABLE_LENGTH_ADDRESS + 16'd1, 32'(table_length));
+
+    qspi_transfer(8'h03, TABLE_ENTRY_ADDRESS + 16'(ASSIGN_ENTRIES), ASSIGN_ENTRIES);
+    for (int i = 0; i < ASSIGN_ENTRIES; i++)
+      if ((block[i] & 32'h001F_003F) != {11'd0, 5'(table_weight[i]), 10'd0, 6'(table_destination[i])})
+        fail($sformatf("TABLE_ENTRY 1, %0d reads %h", i, block[i]), table_readback_errors);
+    register_read(TABLE_LENGTH_ADDRESS + 16'd1, value);
+    if (value[6:0] != 7'(table_length)) fail($sformatf("TABLE_LENGTH 1 reads %0d", value[6:0]), table_readback_errors);
+
+    // the switch stays pending until the first decision, so only the build is waited for here
+    register_write(TABLE_CONTROL_ADDRESS, 32'h1);
+    switch_asked = $realtime;
+    do register_read(TABLE_CONTROL_ADDRESS, value);
+    while (value[2] !== 1'b0 && $realtime - switch_asked < 2.0e6);
+    map_built_at = $realtime;
+    table_control_built = value;
+    $display("TABLE switch asked, TABLE_CONTROL %h after %0.1f us", value, (map_built_at - switch_asked) / 1000.0);
+  endtask
+
+  task automatic run_table_switch();
+    logic [31:0] value;
+    real start;
+    start = $realtime;
+    do begin
+      #2000.0;
+      register_read(TABLE_CONTROL_ADDRESS, value);
+    end while (value[1] !== 1'b0 && $realtime - start < 1.0e6);
+    switch_seen_at = $realtime;
+    switch_control = value;
+    register_read(SWITCH_ESN_ADDRESS, switch_esn);
+    register_read(TABLE_SWITCHES_ADDRESS, switch_count);
+    register_read(REG_REFUSED_WRITE, switch_refused);
+    $display("TABLE switch taken, seen %0.1f us into the traffic: TABLE_CONTROL %h SWITCH_ESN %h TABLE_SWITCHES %0d",
+             (switch_seen_at - traffic_start) / 1000.0, switch_control, switch_esn, switch_count);
+    switch_done = 1;
   endtask
 
   // Detector clock outage
@@ -1345,7 +1663,7 @@ module fullrate_tb #(
     late = 0;
     for (int r = (reports_sent > 4096 ? reports_sent - 4096 : 0); r < reports_sent; r++)
       if (report_end[r % REPORT_RING] > 0.0 && report_first[r % REPORT_RING] < 0.0 &&
-          $realtime - report_end[r % REPORT_RING] > LATENCY_LIMIT)
+          $realtime - report_end[r % REPORT_RING] > latency_limit)
         late++;
     return late;
   endfunction
@@ -1393,6 +1711,7 @@ module fullrate_tb #(
 
   int measure_from_us;                 // the steady window starts here, after traffic starts
   int resend_min_mbps, fresh_min_share;
+  int store_port_max_mbps, deferred_read_max_mbps;  // store port budget, checked when set
   bit throttle_free;
   longint asked_bytes, asked_packets;  // payload of the packets named in gap ranges
   longint seen_fresh_bytes, seen_fresh_wire, seen_resend_bytes, seen_resend_wire;
@@ -1401,6 +1720,8 @@ module fullrate_tb #(
   longint queue_range_sum, deferred_frame_sum, stalled_frame_sum;
   int measure_samples, queue_range_peak, new_report_peak, resend_record_peak, fetch_record_peak;
   int deferred_frame_peak, stalled_frame_peak, stalled_destination_peak;
+  longint destination_deferred_sum [DESTINATIONS];
+  int destination_deferred_peak [DESTINATIONS];
 
   // Losses: the destinations lose fresh frames at resend_mbps of payload while the trigger runs,
   // whatever share of the fresh frames that takes. An allowance accrues at that rate, and a frame
@@ -1412,17 +1733,56 @@ module fullrate_tb #(
   localparam real LOSS_ALLOWANCE_MAX = 16384.0;
   real loss_allowance, loss_accrued_at;
 
-  function automatic bit fresh_lost(input bit [31:0] esn, input int packet, input int bytes);
-    bit [31:0] draw;
+  function automatic void loss_accrue();
     if (trigger_on)
       loss_allowance += ($realtime - (loss_accrued_at > traffic_start ? loss_accrued_at : traffic_start)) *
                         resend_mbps / 8000.0;
     loss_accrued_at = $realtime;
     if (loss_allowance > LOSS_ALLOWANCE_MAX) loss_allowance = LOSS_ALLOWANCE_MAX;
+  endfunction
+
+  function automatic bit fresh_lost(input bit [31:0] esn, input int packet, input int bytes);
+    bit [31:0] draw;
+    loss_accrue();
     draw = mix(esn ^ (32'(packet) << 24) ^ 32'(seed * 7919));
     if (loss_allowance < real'(bytes) || int'(draw[15:0]) >= loss_threshold) return 0;
     loss_allowance -= real'(bytes);
     return 1;
+  endfunction
+
+  // A whole event is drawn at its first packet and charged whole, so the allowance may run into
+  // debt; large events are then lost in their share, not only when the allowance happens to be high.
+  function automatic bit whole_loss(input int destination, input int e, input int packet, input int bytes);
+    int slot;
+    bit [31:0] draw;
+    slot = e % EVENT_RING;
+    if (packet == 0) begin
+      whole_lost[slot] = 0;
+      whole_waits[slot] = 0;
+      loss_accrue();
+      draw = mix(esn_of(e) ^ 32'(seed * 7919));
+      if (companion_for[destination] < 0 && loss_allowance > 0.0 && int'(draw[15:0]) < loss_threshold) begin
+        whole_lost[slot] = 1;
+        loss_allowance -= real'(event_length[slot]);
+        if (companion_in > 0 && int'(draw[31:16]) % companion_in == 0) begin
+          whole_waits[slot] = 1;
+          companion_for[destination] = e;
+          companion_since[destination] = $realtime;
+        end
+        whole_push(destination, e, $realtime);
+      end
+    end
+    if (whole_lost[slot]) return 1;
+
+    if (companion_for[destination] >= 0 && companion_for[destination] != e) begin
+      whole_waits[companion_for[destination] % EVENT_RING] = 0;
+      companion_for[destination] = -1;
+      companion_due[destination] = 1;
+      loss_allowance -= real'(bytes);
+      missing_push(destination, e * PACKETS_MAX + packet);
+      return 1;
+    end
+    return 0;
   endfunction
 
   function automatic void asked_range_bytes(input int e, input int first, input int last);
@@ -1549,6 +1909,8 @@ module fullrate_tb #(
       pending = int'(dut.credit.engine.counts_memory[d].pending);
       remaining = dut.credit.engine.counts_memory[d].remaining;
       deferred_frames += pending;
+      destination_deferred_sum[d] += pending;
+      if (pending > destination_deferred_peak[d]) destination_deferred_peak[d] = pending;
       port_deferred_sum[port_of(d)] += pending;
       if (pending > 0 || dut.credit.queue_write_pointer[d] != dut.credit.queue_read_pointer[d])
         port_backlog[port_of(d)] = 1;
@@ -1811,6 +2173,23 @@ module fullrate_tb #(
              share(window_end.store_waits - window_start.store_waits, window_end.store_cycles - window_start.store_cycles),
              gbps(window_end.read_deferred - window_start.read_deferred, span),
              window_end.fresh_deferred - window_start.fresh_deferred, window_end.fresh_reported - window_start.fresh_reported);
+    begin
+      real writes, deferred_reads, resend_reads, all_reads;
+      writes = gbps(8 * (window_end.store_write - window_start.store_write), span);
+      all_reads = gbps(8 * (window_end.store_read - window_start.store_read), span);
+      deferred_reads = gbps(window_end.read_deferred - window_start.read_deferred, span);
+      resend_reads = gbps(window_end.read_resend - window_start.read_resend, span);
+      $display("RESULT steady store port load %0.3f Gb/s: writes %0.3f, deferred reads %0.3f, resend reads %0.3f (read words %0.3f); fresh frames deferred %0.1f%%",
+               writes + all_reads, writes, deferred_reads, resend_reads, all_reads,
+               share(window_end.fresh_deferred - window_start.fresh_deferred,
+                     window_end.fresh_reported - window_start.fresh_reported));
+      if (store_port_max_mbps > 0)
+        check_at_most("store_port", "steady store port load in Mb/s", longint'(1000.0 * (writes + all_reads)),
+                      store_port_max_mbps);
+      if (deferred_read_max_mbps > 0)
+        check_at_most("deferred_reads", "steady deferred reads in Mb/s", longint'(1000.0 * deferred_reads),
+                      deferred_read_max_mbps);
+    end
     $display("RESULT steady queued resend ranges mean %0.1f, deferred frames mean %0.1f, credit-stalled frames mean %0.1f",
              mean(window_end.queue_sum - window_start.queue_sum, window_end.samples - window_start.samples),
              mean(window_end.deferred_sum - window_start.deferred_sum, window_end.samples - window_start.samples),
@@ -1897,6 +2276,88 @@ module fullrate_tb #(
     if (observed < expected - tolerance || observed > expected + tolerance) failures++;
   endfunction
 
+  // Every destination's received events against its share of the weight. Over any W consecutive
+  // positions an entry of weight w is picked fewer than W w / T + 2 and more than W w / T - 2
+  // times, so a destination of k entries is within 2k of its share, and a port likewise.
+  task automatic table_summary();
+    int outside, port_outside, complete_events, bound, port;
+    int port_count [PORTS], port_entries [PORTS], port_weight [PORTS], destination_complete [DESTINATIONS];
+    real expected;
+
+    check_count("table entries or length read back wrong", table_readback_errors);
+    check_value("table_built", "TABLE_CONTROL [5:4], [2:0] with the map built", {table_control_built[5:4], table_control_built[2:0]},
+                {table_weighted, 1'b0, 3'b010}, 1);
+    check_value("switch_done", "switch taken within 1 ms of the traffic", switch_done && switch_control[1] == 1'b0, 1);
+    check_value("table_active", "TABLE_CONTROL [2:0] after the switch", switch_control[2:0], 3'b001, 1);
+    check_value("switch_esn", "SWITCH_ESN", switch_esn, FIRST_ESN, 1);
+    check_value("switches", "TABLE_SWITCHES", switch_count, 1);
+    check_value("refused_write", "REFUSED_WRITE [31]", switch_refused[31], 0);
+    if (order_unweighted) check_count("events off release 1.0's order (n mod L)", unweighted_order_errors);
+
+    for (int d = 0; d < DESTINATIONS; d++) destination_complete[d] = 0;
+    complete_events = 0;
+    for (int e = 0; e < events_issued; e++)
+      if (built(e) && complete(e)) begin
+        destination_complete[destination_of(e)]++;
+        complete_events++;
+      end
+
+    $display("RESULT table: %0d events received over %0d positions of the period %0d", complete_events, esns_built,
+             table_period);
+    outside = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      port_count[p] = 0;
+      port_entries[p] = 0;
+      port_weight[p] = 0;
+    end
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      if (destination_entries[d] == 0) continue;
+      expected = real'(esns_built) * destination_weight[d] / table_period;
+      bound = wrong_has("share") ? 0 : 2 * destination_entries[d];
+      if (real'(destination_complete[d]) >= expected + bound || real'(destination_complete[d]) <= expected - bound) begin
+        outside++;
+        $display("%t ERROR destination %0d received %0d events, its share is %0.2f", $realtime, d, destination_complete[d],
+                 expected);
+      end
+      port = port_of(d);
+      port_count[port] += destination_complete[d];
+      port_entries[port] += destination_entries[d];
+      port_weight[port] += destination_weight[d];
+      $display("RESULT destination %0d port %0d weight %0d: events built %0d received %0d, share %0.2f | deferred frames mean %0.2f peak %0d | last packet after the decision mean %0.1f worst %0.1f us",
+               d, port_of(d), destination_weight[d], destination_built[d], destination_complete[d], expected,
+               mean(destination_deferred_sum[d], measure_samples), destination_deferred_peak[d],
+               delivery_count[d] > 0 ? delivery_sum[d] / delivery_count[d] / 1000.0 : 0.0, delivery_worst[d] / 1000.0);
+    end
+    port_outside = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      expected = real'(esns_built) * port_weight[p] / table_period;
+      if (real'(port_count[p]) >= expected + 2 * port_entries[p] || real'(port_count[p]) <= expected - 2 * port_entries[p])
+        port_outside++;
+      $display("RESULT table port %0d: %0d entries, share %0.4f, events received %0d against %0.1f", p, port_entries[p],
+               real'(port_weight[p]) / table_period, port_count[p], expected);
+    end
+    check_count("destinations outside their share's bound", outside);
+    check_count("ports outside their share's bound", port_outside);
+    failures += outside + port_outside;
+  endtask
+
+  task automatic whole_summary();
+    logic [31:0] accepted;
+    int unanswered;
+    register_read(WHOLE_REQUESTS_ADDRESS, accepted);
+    $display("RESULT whole-event requests %0d with %0d events, %0d refused whole, %0d gap reports right after one, whole share of the payload asked %0.1f%%",
+             whole_messages, whole_items, whole_refusals, companion_reports, share(whole_asked_bytes, asked_bytes));
+    check_value("whole_requests", "WHOLE_REQUESTS against the requests sent", accepted, whole_messages);
+    check_above("whole_share", "whole-event share of the payload asked, per mille",
+                asked_bytes > 0 ? 1000 * whole_asked_bytes / asked_bytes : 0, whole_share_min);
+    check_above("after_whole", "gap reports answered right after a request", kind_samples[KIND_AFTER_WHOLE], 1);
+    unanswered = 0;
+    for (int r = (reports_sent > REPORT_RING ? reports_sent - REPORT_RING : 0); r < reports_sent; r++)
+      if (report_end[r % REPORT_RING] > 0.0 && report_first[r % REPORT_RING] < 0.0 && !report_refused[r % REPORT_RING])
+        unanswered++;
+    check_value("answered", "messages sent with neither a resend nor a refusal", unanswered, 0);
+  endtask
+
   task automatic summary(input real window);
     longint fresh_total, resend_total, fresh_wire_total, resend_wire_total;
     int incomplete, unseen, link_errors, unbuilt, received_fragments, built_fragments, live_overflows, without_dead;
@@ -1938,6 +2399,10 @@ module fullrate_tb #(
     $display("RESULT resend latency worst %0.2f us, mean %0.2f us over %0d reports, over 100 us %0d, unanswered after 100 us %0d",
              latency_worst / 1000.0, latency_samples > 0 ? latency_sum / latency_samples / 1000.0 : 0.0,
              latency_samples, latency_over, reports_late());
+    if (whole_requests)
+      $display("RESULT first resent byte worst %0.2f us over %0d gap reports, %0.2f us over %0d whole-event requests, %0.2f us over %0d gap reports right after a request",
+               kind_worst[KIND_GAP] / 1000.0, kind_samples[KIND_GAP], kind_worst[KIND_WHOLE] / 1000.0,
+               kind_samples[KIND_WHOLE], kind_worst[KIND_AFTER_WHOLE] / 1000.0, kind_samples[KIND_AFTER_WHOLE]);
     resend_summary();
     $display("RESULT control messages sent per port %0d %0d %0d %0d %0d %0d, credit messages %0d",
              messages_sent[0], messages_sent[1], messages_sent[2], messages_sent[3], messages_sent[4], messages_sent[5],
@@ -1958,9 +2423,13 @@ module fullrate_tb #(
              incomplete, unseen);
     for (int d = 0; d < DESTINATIONS; d++) begin
       skip_lost(d);
-      if (next_event[d] < events_issued)
+      if (next_event[d] < events_issued) begin
+        int waiting;
+        waiting = 0;
+        for (int e = next_event[d]; e < events_issued; e = next_of(e)) waiting++;
         $display("RESULT destination %0d waits for event %h packet %0d, %0d of its events unseen or incomplete", d,
-                 FIRST_EVENT + 32'(next_event[d]), next_packet[d], (events_issued - 1 - next_event[d]) / DESTINATIONS + 1);
+                 FIRST_EVENT + 32'(next_event[d]), next_packet[d], waiting);
+      end
     end
 
     qspi_transfer(8'h03, REG_COUNTER_BASE, COUNTERS);
@@ -2044,6 +2513,8 @@ module fullrate_tb #(
     if (min_wraps > 0) check_above("wraps", "store wraps (allocations below the previous base)", store_wraps, min_wraps);
     check_value("built", "events built against COUNTER 80", esns_built, int'(counters[COUNT_EVENT]));
     check_at_most("sent_peak", "credit engine sent FIFO peak", sent_peak, 13);
+    if (table_mode) table_summary();
+    if (whole_requests) whole_summary();
     check_value("fragments", "fragments received less built and discarded", received_fragments,
                 built_fragments + int'(counters[COUNT_DISCARD]));
     expected_aligned = '1;
@@ -2120,6 +2591,78 @@ module fullrate_tb #(
 
   // Run
 
+  function automatic void table_settings();
+    string list;
+    int weight, count, value;
+    bit digits;
+
+    for (int i = 0; i < ASSIGN_ENTRIES; i++) begin
+      table_weight[i] = 1;
+      table_destination[i] = i;
+    end
+    table_length = ASSIGN_ENTRIES;
+    table_mode = 0;
+    if ($value$plusargs("table_weight=%d", weight)) begin
+      table_mode = 1;
+      for (int i = 0; i < ASSIGN_ENTRIES; i++) table_weight[i] = weight;
+    end
+    if ($value$plusargs("table_weights=%s", list)) begin
+      table_mode = 1;
+      count = 0;
+      value = 0;
+      digits = 0;
+      for (int c = 0; c <= list.len(); c++) begin
+        if (c < list.len() && list[c] >= "0" && list[c] <= "9") begin
+          value = 10 * value + int'(list[c] - "0");
+          digits = 1;
+        end else if (digits) begin
+          if (count == ASSIGN_ENTRIES) $fatal(1, "more than %0d table weights", ASSIGN_ENTRIES);
+          table_weight[count++] = value;
+          value = 0;
+          digits = 0;
+        end
+      end
+      if (count == 0) $fatal(1, "no table weights in %s", list);
+      table_length = count;
+    end
+    order_unweighted = $test$plusargs("order_unweighted");
+    for (int i = 0; i < ASSIGN_ENTRIES; i++) begin
+      if (table_weight[i] < 1 || table_weight[i] > 16) $fatal(1, "entry %0d weight %0d", i, table_weight[i]);
+      model_weight[i] = table_weight[i];
+      model_destination[i] = table_destination[i];
+    end
+    table_weighted = 0;
+    for (int i = 0; i < ASSIGN_ENTRIES; i++) if (table_weight[i] != 1) table_weighted = 1;
+
+    // planted model errors, for showing that the checks catch a wrong assignment
+    if (wrong_has("model_destination")) model_destination[5] = 6;
+    if (wrong_has("model_weight")) model_weight[0] = model_weight[0] == 16 ? 15 : model_weight[0] + 1;
+    table_build();
+  endfunction
+
+  function automatic void table_report();
+    int port_weight [PORTS], port_entries [PORTS], port;
+    string weights;
+
+    if (!table_mode) return;
+    weights = "";
+    for (int i = 0; i < table_length; i++) weights = {weights, $sformatf(" %0d", table_weight[i])};
+    $display("SETTINGS table in bank 1, %0d entries (entry i to destination i), %s, period %0d, weights%s",
+             table_length, table_weighted ? "weighted" : "unweighted", table_period, weights);
+    for (int p = 0; p < PORTS; p++) begin
+      port_weight[p] = 0;
+      port_entries[p] = 0;
+    end
+    for (int i = 0; i < table_length; i++) begin
+      port = port_of(table_destination[i]);
+      port_weight[port] += table_weighted ? table_weight[i] : 1;
+      port_entries[port]++;
+    end
+    for (int p = 0; p < PORTS; p++)
+      $display("SETTINGS port %0d: %0d entries, weight %0d of %0d, share %0.4f (11/64 = 0.1719)", p, port_entries[p],
+               port_weight[p], table_period, real'(port_weight[p]) / real'(table_period));
+  endfunction
+
   function automatic void settings();
     real fresh_wire_rate, fresh_data_rate;
     int large_length, small_length;
@@ -2138,6 +2681,16 @@ module fullrate_tb #(
     if (!$value$plusargs("resend_min_mbps=%d", resend_min_mbps)) resend_min_mbps = 0;
     if (!$value$plusargs("fresh_min_share=%d", fresh_min_share)) fresh_min_share = 0;
     throttle_free = $test$plusargs("throttle_free");
+    if (!$value$plusargs("store_port_max_mbps=%d", store_port_max_mbps)) store_port_max_mbps = 0;
+    if (!$value$plusargs("deferred_read_max_mbps=%d", deferred_read_max_mbps)) deferred_read_max_mbps = 0;
+    begin
+      int limit_us;
+      if (!$value$plusargs("latency_limit_us=%d", limit_us)) limit_us = 100;
+      latency_limit = 1000.0 * limit_us;
+    end
+    whole_requests = $test$plusargs("whole_requests");
+    if (!$value$plusargs("companion_in=%d", companion_in)) companion_in = 0;
+    if (!$value$plusargs("whole_share_min=%d", whole_share_min)) whole_share_min = 0;
     if (!$value$plusargs("pause_start_us=%d", pause_start_us)) pause_start_us = 0;
     if (!$value$plusargs("pause_us=%d", pause_us)) pause_us = 0;
     if (!$value$plusargs("drain_us=%d", drain_us)) drain_us = 500;
@@ -2158,6 +2711,7 @@ module fullrate_tb #(
     if (!$value$plusargs("dead_at_us=%d", dead_at_us)) dead_at_us = 0;
     if (!$value$plusargs("dead_link_setting=%d", dead_link_setting)) dead_link_setting = 2;
     if (!$value$plusargs("wrong=%s", wrong)) wrong = "";
+    table_settings();
     dead_silent = $test$plusargs("dead_silent");
     outage_idle = $test$plusargs("outage_idle");
     outage_quiet = $test$plusargs("outage_quiet");
@@ -2184,6 +2738,9 @@ module fullrate_tb #(
              fresh_wire_rate / 1.0e9, resend_mbps, loss_threshold / 65536.0, credit_room, agent_us,
              spread_ports ? "spread" : "clustered");
     if (sizes_even) $display("SETTINGS large events in turn at every destination");
+    if (whole_requests)
+      $display("SETTINGS destinations ask lost events whole (type 0x04), one in %0d with a gap report for the next event after it",
+               companion_in);
     if (outage_us > 0)
       $display("SETTINGS detector clock stopped at %0d us for %0d us, link n restarts %0d + %0d n us after it%s%s",
                outage_at_us, outage_us, restart_us, restart_stagger_us, outage_idle ? ", lanes idle" : "",
@@ -2191,6 +2748,7 @@ module fullrate_tb #(
     if (dead_link >= 0)
       $display("SETTINGS link %0d dead from %0d us (%0s), DEAD_LINK %0d", dead_link, dead_at_us,
                dead_silent ? "silent" : "commas", dead_link_setting);
+    table_report();
     if (wrong != "") $display("SETTINGS expectations broken on purpose: %s", wrong);
     $fflush();
   endfunction
@@ -2240,6 +2798,8 @@ module fullrate_tb #(
     register_write(REG_DEAD_LINK, 32'(dead_link_setting));
     register_write(REG_INTERRUPT_ENABLE, 32'h3);
 
+    if (table_mode) table_load();
+
     register_read(REG_MTU, value);
     if (value != 32'(mtu)) $fatal(1, "MTU reads back %0d", value);
     register_read(REG_RUN_EPOCH, value);
@@ -2254,9 +2814,12 @@ module fullrate_tb #(
     code_table_fill();
     settings();
     for (int d = 0; d < DESTINATIONS; d++) begin
-      next_event[d] = (d - int'(FIRST_EVENT % DESTINATIONS) + DESTINATIONS) % DESTINATIONS;
+      // a destination that no entry names waits for no event
+      next_event[d] = 32'h7FFF_0000;
+      for (int e = table_period - 1; e >= 0; e--) if (destination_of(e) == d) next_event[d] = e;
       release_next[d] = next_event[d];
       mark_sent[d] = FIRST_ESN - 1;
+      companion_for[d] = -1;
     end
 
     configure();
@@ -2286,6 +2849,7 @@ module fullrate_tb #(
       run_progress();
     join_none
     if (outage_us > 0) fork run_outage(); join_none
+    if (table_mode) fork run_table_switch(); join_none
     if (dead_link >= 0) fork run_dead_link(); join_none
 
     if (pause_us > 0) begin

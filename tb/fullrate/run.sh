@@ -17,7 +17,7 @@ while [ $# -gt 0 ]; do
 done
 cases=("$@")
 [ ${#cases[@]} -eq 0 ] && cases=(mtu1500 mtu576 dr1_mtu1500 dr1_mtu576 dr9_mtu1500 dr9_mtu1500_even dr9_mtu576 dr9_mtu576_room dr9_mtu576_drain mtu576_drain pause pause_room8
-  pause_throttle store_wrap dr10_outage dr11_dead_link dr11_silent_link)
+  pause_throttle store_wrap dr10_outage dr11_dead_link dr11_silent_link u1_weight16 u1_weight1 u2_weighted u3_whole)
 mkdir -p "$build"
 cd "$repo"
 
