@@ -242,6 +242,8 @@ The scheduler's queues use the full 144 bits of their four 512 x 36 blocks, so a
 width needs a fifth block in each (6 more), and a tenth more depth (563 words) moves them to the
 1,024 x 18 aspect with eight blocks each (24 more). The upgrade therefore fits in block RAM only
 if its growth is in width that the present blocks have spare, or adds at most 12 blocks in all.
+As built at a659ffe, the three units keep 13, 22 and 24 blocks, and the merger's maps of both
+banks take one block of 2,048 x 9, so the design holds 197 of 208.
 
 Hold in the run summary
 -----------------------

@@ -410,7 +410,10 @@ New messages
 The first queued range of every accepted gap report or whole-event request
 makes the message new, unless 64 messages are new already. A message whose
 ranges are all refused is not new. The FIFO of new messages is shared by the
-six ports and served in arrival order. The first packet
+six ports and served in arrival order for each port. A message whose port has
+its two resends in the framer is passed over, so it holds back no message for
+another port, and while it waits the round robin of queued ranges stays off
+its port, so the next free place there goes to it. The first packet
 of the oldest new message on any port goes out ahead of the range that its
 destination has under way, and is taken off its range, so it is sent once.
 The first resent byte of a new message leaves its port within 100 us of the

@@ -592,7 +592,12 @@ The first queued range of every accepted message, gap report or whole-event
 request, makes the message *new* while the FIFO of new messages (64 entries)
 has room. The unit serves the first packet of the oldest new message first,
 ahead of the range that its destination has under way, and takes that packet
-off its range, so no packet is sent twice. It then serves the other queued
+off its range, so no packet is sent twice. A look pointer walks the FIFO in
+arrival order and passes over a message whose port already has two resends in
+the framer, so a busy port holds back no other port's messages, and a port
+with a message passed over takes no later message and no round-robin range
+until that message has gone. The messages of one port thus keep their
+arrival order. It then serves the other queued
 ranges round robin over destinations, with one range of a destination under
 way at a time. A message that finds the FIFO full is queued but not new.
 Release 1.0 took a report as new only if its destination's queue was empty,
@@ -1167,7 +1172,7 @@ deferred frame is read back once, so the store port carries 4.28 Gb/s of
 writes and about 3.2 Gb/s of deferred reads, 7.5 Gb/s in all, which fits the
 8.27 Gb/s. Add 1.5 Gb/s of resends and it is 9.0 Gb/s, more than the raw 8.53
 Gb/s, so this table cannot carry full fresh load and 1.5 Gb/s of resends at
-once. The direct queues cannot grow to absorb the bursts, because 194 of the
+once. The direct queues cannot grow to absorb the bursts, because 197 of the
 208 block RAMs are in use. With such a table the design serves what the store
 port allows. The deferred backlog grows to THROTTLE_DEFERRED, and the hold then
 stops the trigger until every cursor has caught up (see `Deferred backlog
@@ -1213,7 +1218,9 @@ of 208 EBRs, 90%, against the 67% of the customer's table. The LUT budget of
 54,700 (65%) is unchanged. As built the design uses 190 (91%) at 251a143, and 194 with the framer's
 staging buffer of 1,024 rows (+4). The index keeps a copy of its entry
 destinations (+2 over its estimate), and the resend and credit unit keeps its
-credit limits and handed counts in two EBRs (+2), 13 for the unit.
+credit limits and handed counts in two EBRs (+2), 13 for the unit. The
+netlist of release 1.0 holds 196, and that of the field upgrade 197 (94.7%), the
+one more being the merger's block of position maps.
 
 Contradictions
 --------------

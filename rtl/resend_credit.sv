@@ -856,7 +856,8 @@ module resend_credit
   logic new_push;
   logic [6:0] new_write, new_read, new_look;
   logic [63:0] new_served;
-  logic new_done, new_pass, new_step, new_clean, new_restart, new_move;
+  logic new_done, new_finished, new_pass, new_step, new_restart, new_move;
+  logic [PORT_W-1:0] new_pass_port;
 
   typedef struct packed {
     logic [DEST_W-1:0] destination;
@@ -1218,46 +1219,57 @@ module resend_credit
   logic [DESTINATIONS-1:0] issue_ready_vector;
   assign issue_ready_vector = queued & ~draining;
 
-  // A new message is also held back if an older one for its port was passed over in this pass,
-  // so the new messages of a port keep their order.
-  logic [7:0] new_pass_blocked, issue_port_closed;
+  // A port is also closed to a new message once an older one for it has been passed over in this
+  // pass, so the new messages of a port keep their order. The round robin stays off a port that
+  // had one passed over in this pass or the last, so that the port's next free place goes to
+  // the new message and not to the range under way.
+  logic [7:0] new_pass_blocked, new_port_waiting, issue_port_closed;
 
   always_ff @(posedge clk)
     for (int p = 0; p < 8; p++)
-      issue_port_closed[p] <= port_resends[p] >= (RECORD_W+1)'(2) || (issue_from_new && new_pass_blocked[p]);
+      issue_port_closed[p] <= port_resends[p] >= (RECORD_W+1)'(2) || new_pass_blocked[p] ||
+                              (!issue_from_new && new_port_waiting[p]);
 
   // The candidates are registered. A pick uses them only after a cycle in ISSUE_PICK, since
   // the issuer's own last step may have changed the flags they were taken from. The new message
   // under the look pointer is registered once more for timing, so a move of it costs two cycles.
-  logic pick_settled, new_moved;
+  logic pick_settled, new_moved, new_head_served, new_stale;
   logic [DEST_W-1:0] scan_candidate;
 
   always_ff @(posedge clk) begin
-    new_head    <= new_memory[new_look[5:0]];
-    new_waiting <= new_write != new_look && !new_served[new_look[5:0]];
-    new_moved   <= new_move;
+    new_head        <= new_memory[new_look[5:0]];
+    new_head_served <= new_served[new_look[5:0]];
+    new_waiting     <= new_write != new_look;
+    new_moved       <= new_move;
   end
 
   always_ff @(posedge clk) begin
     new_candidate  <= new_head;
-    new_eligible   <= new_waiting;
+    new_eligible   <= new_waiting && !new_head_served;
+    new_stale      <= new_waiting && new_head_served;
     scan_candidate <= issue_scan;
     scan_eligible  <= issue_ready_vector[issue_scan];
     pick_settled   <= issue_state == ISSUE_PICK && !reset && !new_move && !new_moved &&
                       !(pick_settled && ((new_eligible && !new_skip) || scan_eligible));
   end
 
-  // The look pointer walks the new messages in arrival order. A message is served once its first
-  // packet is issued, or once its range turns out to be gone, emptied, disabled or released. One
-  // whose port is busy is passed over until the next pass, so it never holds messages for other
-  // ports. Served messages behind the oldest one waiting are stepped over and freed later.
-  assign new_done    = issue_state == ISSUE_SERVED || (issue_state == ISSUE_ADVANCE && issue_from_new);
-  assign new_pass    = issue_state == ISSUE_INFO_DATA && issue_from_new && issue_enabled &&
-                       issue_port_closed[info_read[INFO_W-1 -: PORT_W]];
-  assign new_step    = new_done || new_pass || (new_look != new_write && new_served[new_look[5:0]]);
-  assign new_clean   = new_read != new_look && new_served[new_read[5:0]];
-  assign new_restart = new_look == new_write && new_look != new_read && !new_clean;
-  assign new_move    = new_step || new_restart;
+  // The look pointer walks the new messages in arrival order, and a pass starts again at the
+  // oldest one left. A message is served once its first packet is issued, or once its range
+  // turns out to be gone, emptied, disabled or released. One whose port is busy is passed over
+  // for the rest of the pass, so it never holds back a message for another port. A message served
+  // behind an older one stays in the FIFO, marked, until the read pointer steps over it.
+  assign new_done     = issue_state == ISSUE_SERVED || (issue_state == ISSUE_ADVANCE && issue_from_new);
+  assign new_finished = new_done || (issue_state == ISSUE_PICK && pick_settled && new_stale);
+  assign new_step     = new_finished || new_pass;
+  assign new_restart  = new_look == new_write && new_look != new_read;
+  assign new_move     = new_step || new_restart;
+
+  // the pass-over is registered, off the event table's read data
+  always_ff @(posedge clk) begin
+    new_pass      <= issue_state == ISSUE_INFO_DATA && issue_from_new && issue_enabled &&
+                     issue_port_closed[info_read[INFO_W-1 -: PORT_W]] && !reset;
+    new_pass_port <= info_read[INFO_W-1 -: PORT_W];
+  end
 
   assign queue_read_address = {issue_destination, issue_from_new ? issue_position[QUEUE_W-1:0]
                                                                   : queue_read_pointer[issue_destination][QUEUE_W-1:0]};
@@ -2033,6 +2045,7 @@ module resend_credit
       new_read    <= '0;
       new_look    <= '0;
       new_pass_blocked <= '0;
+      new_port_waiting <= '0;
     end else begin
       queued      <= queued & ~(issue_select & {DESTINATIONS{issue_finishing && issue_queue_used == (QUEUE_W+1)'(1) &&
                                                                 !issue_push_seen}})
@@ -2042,17 +2055,19 @@ module resend_credit
 
       if (new_push)
         new_write <= new_write + 7'd1;
-      if (new_clean)
+      if (new_finished && new_look == new_read)
         new_read <= new_read + 7'd1;
 
       if (new_step)
         new_look <= new_look + 7'd1;
-      else if (new_restart) begin
-        new_look         <= new_read;
+      else if (new_restart)
+        new_look <= new_read;
+
+      if (new_look == new_write && !new_step) begin
         new_pass_blocked <= '0;
-      end
-      if (new_pass)
-        new_pass_blocked[info_read[INFO_W-1 -: PORT_W]] <= 1'b1;
+        new_port_waiting <= new_restart ? new_pass_blocked : '0;
+      end else if (new_pass)
+        new_pass_blocked[new_pass_port] <= 1'b1;
     end
 
   // A message is written at the write pointer and served at the look pointer, never the same place.

@@ -367,6 +367,55 @@
     end_test();
   endtask
 
+  // Two new messages for a held port, with another port's messages behind them: whenever the held
+  // port opens, the older one goes first. The port is opened at every offset over a few passes.
+  task automatic test_new_order_per_port();
+    localparam int A = 20, B = 21, C = 22, HELD_PORT = 2, OTHER_PORT = 1;
+    logic [31:0] a_busy, a, b, c;
+    int from, a_position, b_position, a_at, b_at;
+    start_test("new_order_per_port");
+    set_destination(A, HELD_PORT, 1);
+    set_destination(B, HELD_PORT, 1);
+    set_destination(C, OTHER_PORT, 1);
+    credit(A, 10);
+    credit(B, 10);
+    credit(C, 10);
+    wait_messages();
+    build_event(A, 2, 576, a_busy);
+    build_event(A, 1, 576, a);
+    build_event(B, 1, 576, b);
+    build_event(C, 3, 576, c);
+    wait_frames(A, 3, 20000);
+    wait_frames(B, 1, 20000);
+    wait_frames(C, 3, 20000);
+    idle(1000);
+
+    for (int offset = 0; offset < 48; offset += 3) begin
+      from = cycle;
+      port_pause[HELD_PORT] = 1;
+      gap_one(A, a_busy, 0, 1);
+      wait_messages();
+      idle(300);
+      gap_one(A, a, 0, 0);
+      wait_messages();
+      gap_one(B, b, 0, 0);
+      gap_one(C, c, 0, 2);
+      wait_messages();
+      idle(offset);
+      port_pause[HELD_PORT] = 0;
+      for (int j = 0; j < 20000 && (count_frames(b, 0, FRAME_RESEND) <= offset / 3 || count_frames(c, 2, FRAME_RESEND) <= offset / 3);
+           j++)
+        @(negedge clk);
+      idle(500);
+      a_position = port_position(HELD_PORT, a, 0, FRAME_RESEND, from, a_at);
+      b_position = port_position(HELD_PORT, b, 0, FRAME_RESEND, from, b_at);
+      check(a_position >= 0 && b_position > a_position,
+            $sformatf("new order per port, port opened %0d cycles late: older message's frame at %0d, newer at %0d",
+                      offset, a_position, b_position));
+    end
+    end_test();
+  endtask
+
   task automatic run_whole();
     if (selected("whole_outcomes")) test_whole_outcomes();
     if (selected("whole_partly_sent")) test_whole_partly_sent();
@@ -374,4 +423,5 @@
     if (selected("whole_meets")) test_whole_meets();
     if (selected("whole_then_gap")) test_whole_then_gap();
     if (selected("whole_then_gap_held")) test_whole_then_gap_held();
+    if (selected("new_order_per_port")) test_new_order_per_port();
   endtask
