@@ -509,7 +509,13 @@ Writing the models needed these rules, which the specification takes over:
     queue is dropped at intake, before any lookup, so it gets no notice.
 23. The recheck before each read ends a released range without a notice and
     a store-lost range with a refusal of the packets it has left (next to
-    last), and in both cases the range's read count is returned.
+    last), and in both cases the range's read count is returned. The design
+    differs where a read has failed in the SRAM reset itself. Its retry's
+    recheck gives up only on a released or unknown event, because a packet
+    written before the reset reads back whole, and the framer refuses one that
+    does not. The model ends a range at a failed read and never retries, so it
+    does not reach this case. The scenario whole_sram_reset_queued replays it
+    at the pins.
 24. The first packet of a new message is taken off its range when its read is
     issued, so the range, once it is the head, starts with the packet after it.
 25. A gap report and a whole-event request for the same event are two ranges

@@ -3066,6 +3066,488 @@ module tb_top #(
     wait_index_empty(200000.0);
   endtask
 
+  // Replay of the release protocol scenarios in tests/cases/protocol, one per run
+  // (+test=scenario_NAME). Holding store acknowledgements or read data has no counterpart at the
+  // pins, so those steps force the store's acknowledgement pop and the framer's read data ready
+  // low. Every observation is taken at the pins by the destination models. Icarus cannot force a
+  // variable that has a continuous assignment, so the holds are left to Verilator.
+`ifdef EVB_STAND_IN
+  `define SCENARIO_NO_PROBES
+`elsif EVB_GATE_LEVEL
+  `define SCENARIO_NO_PROBES
+`elsif VERILATOR
+`else
+  `define SCENARIO_NO_PROBES
+`endif
+
+  localparam real SCENARIO_EXPECT_LIMIT = 500000.0;
+  localparam real SCENARIO_NEVER_SETTLE = 50000.0;
+  localparam int SCENARIO_EVENTS = 64;
+
+  int scenario_events [SCENARIO_EVENTS];  // scenario event number to model event
+  int scenario_event_count;
+  int scenario_written [INDEX_ENTRIES];   // store acknowledgements per index slot
+  string scenario_keys [$];               // observations, and how often expect lines took them
+  int scenario_taken [$];
+  string scenario_nevers [$];
+  bit scenario_never_global [$];          // placed before the first step, so held to the end
+  string scenario_words [$];              // the line being replayed, in words
+  string scenario_name;
+  bit scenario_stale;
+  int scenario_expects;
+  int scenario_packets;
+
+`ifndef SCENARIO_NO_PROBES
+  always @(posedge probe_core_clock)
+    if (dut.written_valid === 1'b1) scenario_written[dut.written_slot]++;
+`endif
+
+  function automatic int scenario_number(input string text);
+    string digits;
+    if (text.len() > 2 && text.substr(0, 1) == "0x") begin
+      digits = text.substr(2, text.len() - 1);
+      return digits.atohex();
+    end
+    return text.atoi();
+  endfunction
+
+  function automatic real scenario_time(input string text);
+    int digits = 0;
+    string unit, value;
+    while (digits < text.len() && ((text[digits] >= "0" && text[digits] <= "9") || text[digits] == ".")) digits++;
+    unit = text.substr(digits, text.len() - 1);
+    value = text.substr(0, digits - 1);
+    if (unit == "ms") return value.atoreal() * 1.0e6;
+    if (unit == "us") return value.atoreal() * 1.0e3;
+    if (unit == "ns") return value.atoreal();
+    check(0, $sformatf("%s: time %s has no unit ms, us or ns", scenario_name, text));
+    return 0.0;
+  endfunction
+
+  function automatic int scenario_used(input string key);
+    foreach (scenario_keys[i]) if (scenario_keys[i] == key) return i;
+    scenario_keys.push_back(key);
+    scenario_taken.push_back(0);
+    return scenario_keys.size() - 1;
+  endfunction
+
+  // model event of a scenario event, -1 if it has not been issued
+  function automatic int scenario_event(input string text);
+    int number = scenario_number(text);
+    if (number < 0 || number >= scenario_event_count) return -1;
+    if (next_commit <= scenario_events[number]) return -1;
+    return scenario_events[number];
+  endfunction
+
+  // E.K as the scenario event E and the packet K
+  function automatic int scenario_dot(input string text);
+    for (int i = 0; i < text.len(); i++) if (text[i] == ".") return i;
+    check(0, $sformatf("%s: %s is not a packet E.K", scenario_name, text));
+    return 0;
+  endfunction
+
+  // model frame of E.K, -1 if the event has not been issued
+  function automatic int scenario_frame(input string text);
+    int dot, e, packet;
+    dot = scenario_dot(text);
+    e = scenario_event(text.substr(0, dot - 1));
+    packet = scenario_number(text.substr(dot + 1, text.len() - 1));
+    if (e < 0) return -1;
+    if (packet >= int'(event_packets[e])) begin
+      check(0, $sformatf("%s: %s names a packet beyond the %0d of its event", scenario_name, text, event_packets[e]));
+      return -1;
+    end
+    return event_first_frame[e] + packet;
+  endfunction
+
+  function automatic logic [31:0] scenario_esn(input string text);
+    int e = scenario_event(text);
+    check(e >= 0, $sformatf("%s: event %s named before it is issued", scenario_name, text));
+    return e >= 0 ? event_esn[e] : 32'h0;
+  endfunction
+
+  function automatic logic [7:0] scenario_reason(input string text);
+    case (text)
+      "released": return REFUSE_RELEASED;
+      "unknown": return REFUSE_UNKNOWN;
+      "store-lost": return REFUSE_STORE_LOST;
+      "unwritten": return REFUSE_UNWRITTEN;
+      default: check(0, $sformatf("%s: unknown refusal reason %s", scenario_name, text));
+    endcase
+    return 8'h00;
+  endfunction
+
+  function automatic void scenario_split(input string line);
+    string word = "";
+    scenario_words = {};
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == "#") break;
+      if (line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == "\r") begin
+        if (word.len() > 0) scenario_words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, $sformatf("%c", line[i])};
+      end
+    end
+    if (word.len() > 0) scenario_words.push_back(word);
+  endfunction
+
+  function automatic string scenario_join(input int from);
+    string text = "";
+    for (int i = from; i < scenario_words.size(); i++) text = i == from ? scenario_words[i] : {text, " ", scenario_words[i]};
+    return text;
+  endfunction
+
+  function automatic string scenario_word(input int index);
+    if (index < scenario_words.size()) return scenario_words[index];
+    return "";
+  endfunction
+
+  // How often the observation in the words from "from" on has happened so far. Every one is a
+  // count that only grows.
+  function automatic int scenario_count(input int from);
+    int f, count, size;
+    logic [31:0] esn;
+    string kind;
+    count = 0;
+    size = scenario_words.size() - from;
+    kind = scenario_word(from);
+    case (kind)
+      "frame": begin
+        f = scenario_frame(scenario_word(from + 1));
+        return f >= 0 && frame_seen[f] ? 1 : 0;
+      end
+      "resend": begin
+        f = scenario_frame(scenario_word(from + 1));
+        return f >= 0 ? frame_copies[f] : 0;
+      end
+      "refusal": begin
+        if (size != 6 || scenario_event(scenario_word(from + 2)) < 0) return 0;
+        esn = event_esn[scenario_event(scenario_word(from + 2))];
+        for (int i = 0; i < notice_count; i++)
+          if (!notice_is_status[i] && notice_destination[i] == scenario_number(scenario_word(from + 1)) &&
+              notice_esn[i] == esn && notice_first[i] == 16'(scenario_number(scenario_word(from + 3))) &&
+              notice_last[i] == 16'(scenario_number(scenario_word(from + 4))) &&
+              notice_reason[i] == scenario_reason(scenario_word(from + 5))) count++;
+        return count;
+      end
+      "status": begin
+        if (size != 3 || scenario_event(scenario_word(from + 2)) < 0) return 0;
+        esn = event_esn[scenario_event(scenario_word(from + 2))];
+        for (int i = 0; i < notice_count; i++)
+          if (notice_is_status[i] && notice_destination[i] == scenario_number(scenario_word(from + 1)) &&
+              notice_esn[i] == esn) count++;
+        return count;
+      end
+      "frames": begin
+        if (size != 5 || scenario_word(from + 1) != "to" || scenario_word(from + 3) != "above") begin
+          check(0, $sformatf("%s: unparsed observation %s", scenario_name, scenario_join(from)));
+          return 0;
+        end
+        return fresh_seen[scenario_number(scenario_word(from + 2))] > scenario_number(scenario_word(from + 4)) ? 1 : 0;
+      end
+      default: check(0, $sformatf("%s: unknown observation %s", scenario_name, scenario_join(from)));
+    endcase
+    return 0;
+  endfunction
+
+  // expect line in scenario_words
+  task automatic scenario_expect();
+    string key;
+    real start;
+    int first, second, row;
+    logic [31:0] value, wanted;
+    key = scenario_join(1);
+    start = $realtime;
+    scenario_expects++;
+    if (scenario_words.size() == 3 && scenario_words[1] == "index") begin
+      wanted = 32'(scenario_number(scenario_words[2]));
+      value = 32'hFFFF_FFFF;
+      while (value != wanted && $realtime - start < SCENARIO_EXPECT_LIMIT) begin
+        register_read(REG_INDEX_USED, value);
+        if (value != wanted) #(2000.0);
+      end
+      check(value == wanted, $sformatf("%s: expect %s, INDEX_USED reads %0d", scenario_name, key, value));
+      $display("%t %s: %s", $realtime, scenario_name, key);
+      return;
+    end
+    if (scenario_words.size() == 4 && scenario_words[1] == "after") begin
+      first = scenario_frame(scenario_words[2]);
+      second = scenario_frame(scenario_words[3]);
+      while (!(first >= 0 && second >= 0 && frame_seen[first] && frame_seen[second]) &&
+             $realtime - start < SCENARIO_EXPECT_LIMIT) begin
+        #(1000.0);
+        first = scenario_frame(scenario_words[2]);
+        second = scenario_frame(scenario_words[3]);
+      end
+      check(first >= 0 && second >= 0 && frame_seen[first] && frame_seen[second] &&
+            frame_arrival[first] < frame_arrival[second], $sformatf("%s: expect %s", scenario_name, key));
+      return;
+    end
+    row = scenario_used(key);
+    while (scenario_count(1) <= scenario_taken[row] && $realtime - start < SCENARIO_EXPECT_LIMIT) #(1000.0);
+    check(scenario_count(1) > scenario_taken[row],
+          $sformatf("%s: expect %s within %0.0f us (seen %0d times, %0d expected before)", scenario_name, key,
+                    SCENARIO_EXPECT_LIMIT / 1000.0, scenario_count(1), scenario_taken[row]));
+    $display("%t %s: %s", $realtime, scenario_name, key);
+    scenario_taken[row]++;
+  endtask
+
+  // A never line holds until the next other step, and for SCENARIO_NEVER_SETTLE at least, since
+  // the design answers some time after the step that the model takes at once.
+  task automatic scenario_close_nevers(input bit final_close);
+    int open, row;
+    string kept [$];
+    bit kept_global [$];
+    open = 0;
+    foreach (scenario_nevers[i]) if (final_close || !scenario_never_global[i]) open++;
+    if (open == 0) return;
+    #(SCENARIO_NEVER_SETTLE);
+    foreach (scenario_nevers[i]) begin
+      if (scenario_never_global[i] && !final_close) begin
+        kept.push_back(scenario_nevers[i]);
+        kept_global.push_back(1'b1);
+        continue;
+      end
+      scenario_split(scenario_nevers[i]);
+      row = scenario_used(scenario_nevers[i]);
+      check(scenario_count(0) <= scenario_taken[row],
+            $sformatf("%s: never %s (seen %0d times, %0d expected)", scenario_name, scenario_nevers[i], scenario_count(0),
+                      scenario_taken[row]));
+    end
+    scenario_nevers = kept;
+    scenario_never_global = kept_global;
+  endtask
+
+  // Control messages from the scenario, with the previous run epoch after an "old epoch" line
+  task automatic scenario_release(input int destination, input logic [31:0] esn, input bit single);
+    logic [7:0] epoch;
+    epoch = scenario_stale ? config_run_epoch - 8'd1 : config_run_epoch;
+    acquire_messages();
+    release_mark = single ? mark_sent[destination] : esn;
+    release_singles = single ? 1 : 0;
+    release_single[0] = esn;
+    model.build_release(destination, epoch);
+    if (!scenario_stale) model.release_taken(destination, $realtime);
+    phy_send(destination_port[destination]);
+    message_lock = 0;
+  endtask
+
+  task automatic scenario_gap(input int destination, input logic [31:0] esn, input int first, input int last);
+    acquire_messages();
+    gap_esn[0] = esn;
+    gap_first[0] = 16'(first);
+    gap_last[0] = 16'(last);
+    model.build_gap_report(destination, 1, scenario_stale ? config_run_epoch - 8'd1 : config_run_epoch);
+    phy_send(destination_port[destination]);
+    message_lock = 0;
+  endtask
+
+  // Store acknowledgements held from the one after packet K of event E on. The packet is passed
+  // in scenario_hold_packet, because the forked call would see its argument only once the
+  // replay has moved on to the next line.
+  string scenario_hold_packet;
+
+  task automatic scenario_hold_store_after();
+`ifdef SCENARIO_NO_PROBES
+    check(0, $sformatf("%s: hold store needs the store's signals", scenario_name));
+`else
+    int dot, e, slot, count;
+    string packet;
+    packet = scenario_hold_packet;
+    dot = scenario_dot(packet);
+    e = scenario_events[scenario_number(packet.substr(0, dot - 1)) % SCENARIO_EVENTS];
+    count = scenario_number(packet.substr(dot + 1, packet.len() - 1)) + 1;
+    wait (next_commit > e);
+    slot = int'(event_esn[e] % INDEX_ENTRIES);
+    while (scenario_written[slot] < count) @(posedge probe_core_clock);
+    force dut.store.ack_pop = 1'b0;
+    $display("%t %s: store acknowledgements held after %s", $realtime, scenario_name, packet);
+`endif
+  endtask
+
+  // step line in scenario_words
+  task automatic scenario_step();
+    string step, first, second;
+    int e, dot;
+    real start;
+    step = scenario_join(0);
+    first = scenario_word(1);
+    second = scenario_word(2);
+    case (scenario_words[0])
+      "event": begin
+        e = scenario_number(first) < scenario_event_count ? scenario_events[scenario_number(first)] : -1;
+        check(e == next_commit, $sformatf("%s: events must be issued in order (%s)", scenario_name, step));
+        issue_events(e, e);
+        check(int'(event_destination[e]) == scenario_number(second) && int'(event_packets[e]) == scenario_packets,
+              $sformatf("%s: event %s to destination %0d with %0d packets", scenario_name, first,
+                        event_destination[e], event_packets[e]));
+        start = $realtime;
+        while (model.links_busy() && $realtime - start < 100000.0) #(1000.0);
+        #(20000.0);
+      end
+      "hold": begin
+`ifdef SCENARIO_NO_PROBES
+        check(0, $sformatf("%s: %s needs the design's signals", scenario_name, step));
+`else
+        if (scenario_words.size() == 4 && first == "store" && second == "after") begin
+          scenario_hold_packet = scenario_word(3);
+          fork
+            scenario_hold_store_after();
+          join_none
+        end else if (step == "hold store") begin
+          force dut.store.ack_pop = 1'b0;
+        end else if (step == "hold read") begin
+          force dut.framer.read_data_ready = 1'b0;
+        end else begin
+          check(0, $sformatf("%s: unknown step %s", scenario_name, step));
+        end
+`endif
+      end
+      "release": begin
+`ifdef SCENARIO_NO_PROBES
+        check(0, $sformatf("%s: %s needs the design's signals", scenario_name, step));
+`else
+        if (step == "release store") release dut.store.ack_pop;
+        else if (step == "release read") release dut.framer.read_data_ready;
+        else check(0, $sformatf("%s: unknown step %s", scenario_name, step));
+`endif
+      end
+      // the reset ends a hold of the store, whose acknowledgements are lost with their writes
+      "sram": begin
+        fork
+          register_write(REG_CONTROL, 32'h1 | (32'h1 << 4));
+          begin
+            wait (probe_sram_reset === 1'b1);
+            wait (probe_sram_reset === 1'b0);
+          end
+        join
+`ifndef SCENARIO_NO_PROBES
+        release dut.store.ack_pop;
+`endif
+        #(10000.0);
+      end
+      "lose": begin
+        if (first == "all") begin
+          drop_all[scenario_number(second)] = 1;
+        end else begin
+          dot = scenario_dot(first);
+          e = scenario_events[scenario_number(first.substr(0, dot - 1)) % SCENARIO_EVENTS];
+          if (next_commit > e) frame_drop[event_first_frame[e] + scenario_number(first.substr(dot + 1, first.len() - 1))] = 1;
+          else event_drop[e][scenario_number(first.substr(dot + 1, first.len() - 1))] = 1'b1;
+        end
+      end
+      "keep": drop_all[scenario_number(second)] = 0;
+      "credit": begin
+        send_credit(scenario_number(first), 32'(scenario_number(second)), scenario_stale);
+        scenario_stale = 0;
+      end
+      "whole": begin
+        whole_esn[0] = scenario_esn(second);
+        send_whole(scenario_number(first), 1, scenario_stale);
+        scenario_stale = 0;
+      end
+      "gap": begin
+        scenario_gap(scenario_number(first), scenario_esn(second), scenario_number(scenario_word(3)),
+                     scenario_number(scenario_word(4)));
+        scenario_stale = 0;
+      end
+      "single", "mark": begin
+        scenario_release(scenario_number(first), scenario_esn(second), scenario_words[0] == "single");
+        scenario_stale = 0;
+      end
+      "old": scenario_stale = 1;
+      default: check(0, $sformatf("%s: step %s cannot be replayed at the pins", scenario_name, step));
+    endcase
+    $display("%t %s: %s", $realtime, scenario_name, step);
+  endtask
+
+  task automatic test_scenario();
+    int file, e, destinations, events, length;
+    string line, folder, lines [$];
+    bit started;
+
+    // +scenario_dir=DIR reads a copy of the files elsewhere, to see a check fail on an edited one
+    scenario_name = test_name.substr(9, test_name.len() - 1);
+    if (!$value$plusargs("scenario_dir=%s", folder)) folder = "tests/cases/protocol";
+    file = $fopen({folder, "/", scenario_name, ".txt"}, "r");
+    if (file == 0) begin
+      check(0, {scenario_name, ": scenario file not found"});
+      return;
+    end
+    while ($fgets(line, file)) lines.push_back(line);
+    $fclose(file);
+
+    // events and set-up first, since the assign table is loaded before the run
+    config_defaults();
+    config_first_esn = 32'h0000_0FFE;
+    destinations = 1;
+    events = 0;
+    foreach (lines[i]) begin
+      scenario_split(lines[i]);
+      if (scenario_words.size() == 3 && scenario_words[0] == "event") begin
+        if (scenario_number(scenario_words[1]) != events || events >= SCENARIO_EVENTS)
+          check(0, $sformatf("%s: events must be numbered 0, 1, ... up to %0d", scenario_name, SCENARIO_EVENTS - 1));
+        assign_table[events] = scenario_number(scenario_words[2]);
+        if (scenario_number(scenario_words[2]) + 1 > destinations) destinations = scenario_number(scenario_words[2]) + 1;
+        events++;
+      end
+    end
+    config_assign_length = events > 0 ? events : 1;
+    use_destinations(destinations);
+    for (int d = 0; d < destinations; d++) destination_port[d] = 0;
+    model_reset();
+    scenario_packets = 2;
+    foreach (lines[i]) begin
+      scenario_split(lines[i]);
+      if (scenario_words.size() == 0 || scenario_words[0] != "setup") continue;
+      if (scenario_words.size() == 4 && scenario_words[1] == "credit")
+        first_limit[scenario_number(scenario_words[2])] = 32'(scenario_number(scenario_words[3]));
+      else if (scenario_words.size() == 3 && scenario_words[1] == "packets")
+        scenario_packets = scenario_number(scenario_words[2]);
+      else
+        check(0, $sformatf("%s: set-up %s not replayed", scenario_name, scenario_join(1)));
+    end
+
+    // every link carries an equal fragment, sized for half a packet in the last one
+    length = ((2 * scenario_packets - 1) * int'(chunk_bytes(11'(config_mtu))) / 2 - EVENT_HEADER_BYTES) / LINKS
+             - FRAGMENT_HEADER_BYTES;
+    length = length / 8 * 8;
+    for (int i = 0; i < events && i < SCENARIO_EVENTS; i++) begin
+      e = model.new_event(i);
+      sized_event(e, i + 700, length);
+      event_spacing[e] = 0.0;
+      scenario_events[i] = e;
+    end
+    scenario_event_count = events;
+
+    power_up();
+    configure();
+    start_run();
+    wait_links_ready(align_time);
+
+    started = 0;
+    foreach (lines[i]) begin
+      scenario_split(lines[i]);
+      if (scenario_words.size() == 0 || scenario_words[0] == "setup") continue;
+      if (scenario_words[0] == "expect") begin
+        scenario_expect();
+      end else if (scenario_words[0] == "never") begin
+        scenario_nevers.push_back(scenario_join(1));
+        scenario_never_global.push_back(!started);
+      end else if (scenario_words[0] == "wait") begin
+        #(scenario_time(scenario_word(1)));
+      end else begin
+        scenario_close_nevers(0);
+        started = 1;
+        scenario_split(lines[i]);
+        scenario_step();
+      end
+    end
+    scenario_close_nevers(1);
+    check(scenario_expects > 0, $sformatf("%s: %0d expect lines", scenario_name, scenario_expects));
+  endtask
+
   // Test selection and time-out
   bit tests_ready, test_known;
   string test_names [26] = '{"smoke", "drift", "errors", "largest", "wrap", "resets", "mtu576", "resend", "release",
@@ -3093,6 +3575,7 @@ module tb_top #(
 
     test_known = 0;
     foreach (test_names[i]) if (test_name == test_names[i]) test_known = 1;
+    if (test_name.len() > 9 && test_name.substr(0, 8) == "scenario_") test_known = 1;
     if (!test_known) begin
       check(0, $sformatf("unknown test %s", test_name));
       finish_test();
@@ -3307,6 +3790,14 @@ module tb_top #(
     wait (tests_ready);
     if (test_name == "u3_mtu576") begin
       u3_latency(576);
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name.len() > 9 && test_name.substr(0, 8) == "scenario_") begin
+      test_scenario();
       finish_test();
     end
   end

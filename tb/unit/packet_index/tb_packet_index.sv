@@ -202,7 +202,7 @@ module tb_packet_index #(
   // Requests wait in queues and are presented one per port and cycle. Pulse ports fire once per
   // entry; handshake ports hold valid until ready.
   typedef struct {
-    bit [1:0] mode;            // lookup_mode_t
+    bit [2:0] mode;            // lookup_mode_t
     bit [31:0] esn;
     int destination;
     int first;
@@ -525,6 +525,15 @@ module tb_packet_index #(
       if (shadow_released(entry)) return VERDICT_RELEASED;
       return VERDICT_ACCEPTED;
     end
+    if (mode == LOOKUP_WHOLE) begin
+      if (!known) return VERDICT_UNKNOWN;
+      if (shadow_released(entry)) return VERDICT_RELEASED;
+      if (entry.sent == 0) return VERDICT_UNWRITTEN;
+      if (entry.lost) return VERDICT_STORE_LOST;
+      if (entry.sent - 1 >= entry.settled) return VERDICT_UNWRITTEN;
+      if (queue_full) return VERDICT_QUEUE_FULL;
+      return VERDICT_ACCEPTED;
+    end
     if (!known || first > last || last >= entry.packets) return VERDICT_UNKNOWN;
     if (mode != LOOKUP_FETCH && shadow_released(entry)) return VERDICT_RELEASED;
     if (mode == LOOKUP_RANGE && last >= entry.sent) return VERDICT_UNWRITTEN;
@@ -604,8 +613,9 @@ module tb_packet_index #(
         expected.slot = slot;
         expected.esn = esn;
         expected.entry = entry;
-        modes_seen[mode]++;
-        if (expected.verdict == VERDICT_ACCEPTED && (mode == LOOKUP_RANGE || mode == LOOKUP_FETCH)) entry.reads++;
+        if (mode < 4) modes_seen[mode]++;
+        if (expected.verdict == VERDICT_ACCEPTED && (mode == LOOKUP_RANGE || mode == LOOKUP_FETCH || mode == LOOKUP_WHOLE))
+          entry.reads++;
         expected_lookups.push_back(expected);
       end
       OP_READ_DONE: begin
@@ -806,7 +816,7 @@ module tb_packet_index #(
                         input int mode = LOOKUP_RANGE, input bit queue_full = 0);
     lookup_request_t request;
     int guard = 0;
-    request.mode = 2'(mode);
+    request.mode = 3'(mode);
     request.esn = esn;
     request.destination = destination;
     request.first = first;
@@ -1361,7 +1371,7 @@ module tb_packet_index #(
   // hold an advance too. The outcome is checked, not which bypass served it.
   typedef struct {
     longint pick;
-    int kind;                  // 0 written, 1 sent, 2 lookup, 3 read done, 4 single, 5 mark
+    int kind;                  // 0 written, 1 sent, 2 lookup, 3 read done, 4 single, 5 mark, 6 whole
     bit [31:0] esn;
     int destination;
     int packet;
@@ -1383,6 +1393,7 @@ module tb_packet_index #(
         3: read_done_requests.push_back(slot_of(action.esn));
         4: release_one(0, action.esn, action.destination);
         5: release_one(1, action.esn, action.destination);
+        6: lookup_requests.push_back('{LOOKUP_WHOLE, action.esn, action.destination, 0, 16'hFFFF, 0});
         default: ;
       endcase
     end
@@ -1413,13 +1424,16 @@ module tb_packet_index #(
   endtask
 
   task automatic replay(string name);
-    int file = $fopen({"tests/cases/protocol/", name, ".txt"}, "r");
-    string line, word, what;
+    string folder, line, word, what;
+    int file;
     longint first_value, second_value, third_value;
     longint target = 0, last_lookup = -1;
     int results_before = 0, slipped = 0, lines = 0;
     bit [31:0] next_esn = 0;
 
+    // +scenario_dir=DIR reads a copy of the files elsewhere, to see a check fail on an edited one
+    if (!$value$plusargs("scenario_dir=%s", folder)) folder = "tests/cases/protocol";
+    file = $fopen({folder, "/", name, ".txt"}, "r");
     if (file == 0) begin
       check(0, {name, ": scenario file not found"});
       return;
@@ -1467,6 +1481,14 @@ module tb_packet_index #(
             last_lookup = target + 1;
             results_before = lookup_results.size();
           end
+          "whole": begin
+            action.kind = 6;
+            action.destination = int'(first_value);
+            action.esn = 32'(second_value);
+            latency = 2;
+            last_lookup = target + 1;
+            results_before = lookup_results.size();
+          end
           "read_done": begin action.kind = 3; action.esn = 32'(first_value); latency = 2; end
           "single": begin action.kind = 4; action.destination = int'(first_value); action.esn = 32'(second_value); latency = 2; end
           "mark": begin action.kind = 5; action.destination = int'(first_value); action.esn = 32'(second_value); latency = 2; end
@@ -1486,9 +1508,29 @@ module tb_packet_index #(
         while (actions.size() > 0 || cycle <= target + 3) @(posedge clk);
         case (what)
           "accept", "refuse": begin
+            string detail;
             int verdict = lookup_results.size() > results_before ? lookup_results[results_before].verdict : -1;
-            check(verdict >= 0 && (verdict == VERDICT_ACCEPTED) == (what == "accept"),
-                  $sformatf("%s: lookup verdict %0d, expected %s", name, verdict, what));
+            int wanted = -1;
+            longint last_packet = -1;
+            if (what == "accept" && $sscanf(line, "expect accept last %d", last_packet) == 1) begin
+              check(verdict == VERDICT_ACCEPTED && lookup_results[results_before].sent - 1 == last_packet,
+                    $sformatf("%s: lookup verdict %0d, last packet %0d, expected accept last %0d", name, verdict,
+                              verdict >= 0 ? lookup_results[results_before].sent - 1 : -1, last_packet));
+            end else if (what == "refuse" && $sscanf(line, "expect refuse %s", detail) == 1) begin
+              case (detail)
+                "released": wanted = VERDICT_RELEASED;
+                "unknown": wanted = VERDICT_UNKNOWN;
+                "store-lost": wanted = VERDICT_STORE_LOST;
+                "unwritten": wanted = VERDICT_UNWRITTEN;
+                "queue-full": wanted = VERDICT_QUEUE_FULL;
+                default: check(0, {name, ": unknown refusal reason ", detail});
+              endcase
+              check(verdict == wanted, $sformatf("%s: lookup verdict %0d, expected refuse %s (%0d)", name, verdict,
+                                                 detail, wanted));
+            end else begin
+              check(verdict >= 0 && (verdict == VERDICT_ACCEPTED) == (what == "accept"),
+                    $sformatf("%s: lookup verdict %0d, expected %s", name, verdict, what));
+            end
           end
           "index": expect_index(int'(first_value), name);
           "entry": begin
@@ -1771,6 +1813,10 @@ module tb_packet_index #(
       replay("index_bypass_last_written");
       check(bypass_two_ahead + bypass_one_ahead > two_ahead + one_ahead, "index_bypass_last_written: bypass taken");
       replay("index_advance_pair");
+      one_ahead = bypass_one_ahead;
+      replay("index_whole_bypass");
+      check(bypass_one_ahead > one_ahead, "index_whole_bypass: bypass of the entry written one cycle before");
+      replay("index_whole_released");
       replay("index_mark_sweep");
     end
 

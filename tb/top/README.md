@@ -304,8 +304,12 @@ full-rate cases of the design review (DR-1 at 100 kHz, DR-2 for 10 ms, DR-9) are
 hundred microseconds, and a core reset is taken while resends and releases are in flight but no
 fresh event is being built, because the model cannot predict which events a core reset cuts.
 
-The release protocol scenarios in `tests/cases/protocol/` are not replayed step by step. Their
-steps that hold store acknowledgements or reads have no counterpart at the pins, so the tests take
-the shapes of the scenarios instead: status (credit exhaustion), credit (deferred fetch against
-credit), resend (a gap before the packet is sent), epoch (old epoch messages) and sram_reset
-(store-lost events leaving the index, reads failed by the reset).
+The release 1.0 protocol scenarios in `tests/cases/protocol/` are covered by tests of their
+shapes: status (credit exhaustion), credit (deferred fetch against credit), resend (a gap before the
+packet is sent), epoch (old epoch messages) and sram_reset (store-lost events leaving the index,
+reads failed by the reset). The whole-event scenarios (`whole_*.txt`), and the release 1.0 ones
+without a queue fill, a core reset or a read of a freed region, are replayed step by step by the
+test `scenario_NAME`, which is not in the default list. Holding store acknowledgements or read
+data has no counterpart at the pins, so the replay forces `ack_pop` of the store and
+`read_data_ready` of the framer low. The stand-in and the netlist have neither, Icarus cannot force
+a continuously assigned variable, and a scenario with a hold step fails in those builds.
