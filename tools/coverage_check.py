@@ -3,6 +3,7 @@
 import argparse
 import os
 import re
+import subprocess
 import sys
 
 HEADER = "# SystemC::Coverage-3"
@@ -117,6 +118,21 @@ def spans(numbers):
     return ",".join(text)
 
 
+def added_lines(revision, name):
+    """Line numbers of a file that are new or changed since a commit, all of them if the file is new."""
+    listed = subprocess.run(["git", "cat-file", "-e", f"{revision}:{name}"], capture_output=True)
+    if listed.returncode != 0:
+        return None
+    difference = subprocess.run(["git", "diff", "-U0", revision, "--", name], capture_output=True, text=True)
+    if difference.returncode != 0:
+        raise Unreadable(f"git diff of {name} against {revision} failed: {difference.stderr.strip()}")
+    lines = set()
+    for hunk in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", difference.stdout, re.M):
+        first, length = int(hunk.group(1)), int(hunk.group(2) or 1)
+        lines.update(range(first, first + length))
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("data", help="coverage data file, as written by the simulation or verilator_coverage --write")
@@ -124,10 +140,19 @@ def main():
     parser.add_argument("--minimum", type=float, default=90.0, help="total line coverage needed, in percent (90)")
     parser.add_argument("--sources", nargs="*", default=[], help="files that must have coverage points")
     parser.add_argument("--uncovered", help="write each uncovered line with its source text to this file")
+    parser.add_argument("--added-since", metavar="COMMIT",
+                        help="count only the lines added or changed since COMMIT (git diff of the checkout)")
     args = parser.parse_args()
 
     try:
         counts, toggles = read(args.data, args.under)
+        if args.added_since:
+            for name in list(counts):
+                kept = added_lines(args.added_since, name)
+                if kept is not None:
+                    counts[name] = {line: count for line, count in counts[name].items() if line in kept}
+                if not counts[name]:
+                    del counts[name]
     except Unreadable as error:
         print(f"FAIL unreadable coverage data: {error}")
         return 2
