@@ -189,16 +189,16 @@ Faults and fixes
      - SRAM read data captured on the third SRAM clock edge misses hold by
        0.14 ns at the assumed fast corner.
      - high
-     - A fixed DELAYG of 40 steps on every sram_dq input, taken in the IREG on
-       the SRAM clock (CAPTURE_DELAY 40, CAPTURE_SHIFTED 0), rather than a
-       shifted capture clock. By the I/O timing budget, setup is 1.23 ns at the
-       slow corner and hold 0.56 ns at the fast corner, from assumed SRAM,
-       board, skew and delay step figures. The window is not centred (53 steps
-       would give about 0.8 ns on each side).
-     - I/O timing budget only: no testbench checks setup or hold at the IREG.
-       The top-level SRAM model reads through the DELAYG at the budget's
-       slow-corner delays and every read passes, which shows the capture edge
-       but not the margins. nextpnr packed a DELAYG on bank 0 (run, passed).
+     - A fixed DELAYG on every sram_dq input, taken in the IREG on the SRAM
+       clock (CAPTURE_SHIFTED 0), rather than a shifted capture clock. From
+       cdeb730 it is 53 steps, the centre of the window of 9 to 77 steps that
+       the I/O timing budget derives from assumed SRAM, board, skew and delay
+       step figures: 0.80 ns of setup at the slow corner and 0.79 ns of hold
+       at the fast one (40 steps gave 1.23 and 0.56 ns).
+     - tb/unit/sram_pins tb_sram_capture checks setup and hold at the 72
+       capture registers at both corners: passes at 9, 53 and 77 steps, fails
+       at 8 (hold) and 78 (setup) (runs/sram_pins_fixes.rst). nextpnr packed
+       a DELAYG on bank 0 (run, passed).
    * - DR-15
      - 1,024 x 72 link FIFOs (+32 EBRs) and 512 x 128 direct queues (+16)
        raise the EBR count from 140 to about 188 of 208, 90%.
@@ -383,3 +383,79 @@ the pins.
        (DR-17).
      - store_lost_event_leaves replayed in tb/unit/resend_credit: passed.
        tb/top sram_reset: passed.
+
+Review of the field upgrade
+---------------------------
+
+The field upgrade (weighted destination tables and whole-event resend
+requests) was reviewed once before its design work, in one pass over the
+requirements, the plan and the as-built specification. The pass reported four
+faults with a failing case. Three were taken as found. The fourth was taken
+for its LUT figure only, since its block RAM figure came from the stale count
+of 194 in the specification, where the release 1.0 netlist holds 196.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run, state
+   * - U-1
+     - Weights laid end to end give each destination of a spread table with
+       every weight 16 sixteen consecutive events, 160 us of arrivals that
+       need 917 us of its port. About 11 of 16 are deferred, and the store
+       port would need 8.8 Gb/s with 1.5 Gb/s of resends.
+     - high
+     - A position map spreads every entry through the pattern, built
+       earliest deadline first, with the derived bound of fewer than
+       W w(i)/T + 2 positions of an entry in any W consecutive ones (design
+       specification, sections Weighted destination tables and Ports).
+     - tb/unit/event_merger tb_assign_map: the builder's map against the
+       interleave, the lag after every prefix and the window bound on 617
+       tables (every weight 16, every weight 1, 600 random): passed.
+       Full-rate u1_weight16 against u1_weight1 at MTU 1500 with 1.5 Gb/s
+       of resends (runs/fullrate_upgrade_7bd67fc.rst): the same event order,
+       34.4 and 35.6% deferred, store port 7.04 and 7.09 Gb/s, no throttle:
+       passed. u2_weighted, unequal weights: passed.
+   * - U-2
+     - A switch asked 30 cycles before a decision, or a first-release load
+       after a core reset that left old weights in bank 0, assigned events
+       from a partly built bank (event 1000 to destination 7 where the first
+       release gives 2).
+     - medium
+     - A switch waits until the standby map is complete and takes the first
+       decision after it. An unweighted bank needs no map. A core reset makes
+       bank 0 active with every weight 1.
+     - tb/unit/event_merger tb_weighted_tables: a switch at every offset 0 to
+       100 cycles before a decision, 303 trials, every event checked against
+       one bank, event 1000 to destination 2: passed. tb/unit/host_regs
+       host_tables_tb and tb/top weighted_reset (core reset after a weighted
+       load, then a first-release load): passed.
+   * - U-3
+     - A destination that lost event E (23 frames at MTU 1500) sends a
+       whole-event request for E and a gap report for E + 1. The report was
+       not new, since its queue was busy, and its first byte left about 285 us
+       after it arrived.
+     - medium
+     - The first range of every accepted message joins the FIFO of new
+       messages, and its first frame goes ahead of its destination's range
+       under way.
+     - tb/top u3_mtu1500 and u3_mtu576 at full fresh load: request 24.0 and
+       13.9 us, report 46.8 and 26.6 us: passed. Full-rate u3_whole, whole
+       events as the resend load: a report waited 116.1 us behind a busy
+       port's new message, 79.1 us worst from 7bd67fc, but 98.4% of the
+       fresh data was delivered against 99%: failed (README known issues).
+   * - U-4
+     - 13,579 x 1.1 = 14,936.9, so a limit of 14,937 LUTs is growth of
+       10.007%.
+     - low
+     - Limits rounded down: 14,936, 3,249 and 4,000 LUTs, 14, 24 and 26
+       EBRs.
+     - `tools/unit_utilization.py` on the netlist of c1c3157 (CI's synthesis
+       of a clean clone): resend and credit 13,633 LUTs and 13 EBRs, index
+       2,927 and 22, scheduler 3,549 and 24, 197 of 208 EBRs in all: within
+       every limit. The merger, which has no limit, grew from 4,397 LUTs and
+       24 EBRs to 5,921 and 25.

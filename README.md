@@ -24,8 +24,8 @@ It runs these stages side by side and prints each one's log and result:
 |---|---|
 | lint | Verilator `--lint-only -Wall` of the whole design |
 | pins, flowcheck | `tools/check_pins.py` on the pin file, then 19 bad pin files that it must refuse; then the run summary's hold and completeness checks on a hold hazard and on cut logs (`tools/test_pnr_summary.sh`), the coverage check on short and broken coverage data (`tools/test_coverage_check.sh`), the routed crossing check on a small made-up routed design with tightened bounds, removed rows and unclaimed paths (`tools/test_crossing_check.sh`), and the floorplan's control-set check and the placement stall stop (`tools/test_floorplan.sh`) |
-| unit | every unit testbench, `tb/unit/*/run.sh` (16 units) |
-| top | the top-level testbench against the reference model, 20 tests and the model check (`tb/top/run.sh`), eight at a time; the Icarus four-state run is `tb/top/run.sh --icarus smoke`, outside CI |
+| unit | every unit testbench, `tb/unit/*/run.sh` (17 folders) |
+| top | the top-level testbench against the reference model, 26 tests, 14 protocol scenarios replayed step by step (`scenario_NAME`, tests/cases/protocol) and the model check (`tb/top/run.sh`), eight at a time; the Icarus four-state run is `tb/top/run.sh --icarus smoke`, outside CI |
 | randinit | the smoke test built with random initial values, on seeds 1, 2 and 3 (`tb/top/run.sh --rand-init`) |
 | synth, pack | Yosys `read_slang` and `synth_ecp5` of the whole design, then nextpnr-ecp5 `--pack-only` with the pin file |
 | mutants | the planted faults of `tests/mutants.tsv`, each of which its check must catch |
@@ -41,15 +41,15 @@ Runs outside CI:
 
 | target | what it does |
 |---|---|
-| `make model` | both Murphi models with rumur (Debian package `rumur`), about 10 minutes |
+| `make model` | both Murphi models with rumur (Debian package `rumur`), about 20 minutes |
 | `make ooc` | every unit placed and routed alone against a target a third above its clock |
 | `make pnr SEED=n` | placement and routing of the whole device for one seed (5 by default), HeAP and router1, with the floorplan, one to three hours on this machine (`EXPLORE=1` lets a run that misses timing finish routing, `FLOORPLAN=none` places without it, `PLACER` and `ROUTER` choose others, `NETLIST` another netlist; a placement silent for `LEGALISE_LIMIT` seconds, 900 by default, is stopped as stalled) |
 | `make seeds` | seeds 5, 1, 6 and 7 side by side, with no allow-fail option |
 | hold figure | `ROUTE_DELAYS=RUN/route_delays.tsv nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json RUN/placed.json --lpf constraints/evb_top.lpf --run tools/route_delays.py`, then `python3 tools/hold_slack.py RUN`: the worst hold slack of each clock from the routed delays |
 | setup paths | after the route delays of the hold figure, `python3 tools/setup_paths.py RUN --clock core_clk`: every failing setup endpoint of the clock, grouped by launch register and capture bus, with its path and the launch registers that start one, its worst path checked against nextpnr's (runs/setup_paths_275cd87.rst) |
 | `make crossings` | `tools/crossing_check.py` on the routed design of the committed seed: every path between two clocks traced to a crossing of doc/clocks_resets.rst and held against its bound |
-| `make fullrate` | the full-rate runs in Verilator (`tb/fullrate`), 16 links at line rate: the 17 cases of tests/cases/fullrate side by side (DR-1 and DR-9 at MTU 1500 and 576, the clustered table with resends, the credit pauses, a store wrap, the line-rate outage and dead links), about an hour, the 60 ms store wrap being the longest |
-| `make coverage` | line coverage of rtl/ in Verilator (`--coverage-line`, with toggle counts beside it) by the 20 top-level tests and the 27 unit testbench runs in Verilator, merged with verilator_coverage and checked by `tools/coverage_check.py`, which fails below 90%, on missing or unreadable data and on an RTL file without coverage points (`tools/test_coverage_check.sh` shows each failure), about 30 to 45 minutes on two cores |
+| `make fullrate` | the full-rate runs in Verilator (`tb/fullrate`), 16 links at line rate: the 21 cases of tests/cases/fullrate side by side (DR-1 and DR-9 at MTU 1500 and 576, the clustered table with resends, the credit pauses, a store wrap, the line-rate outage and dead links, and the field upgrade's U-1 pair, unequal weights and whole-event requests), about an hour, the 60 ms store wrap being the longest |
+| `make coverage` | line coverage of rtl/ in Verilator (`--coverage-line`, with toggle counts beside it) by the 20 top-level tests and the 27 unit testbench runs in Verilator, merged with verilator_coverage and checked by `tools/coverage_check.py`, which fails below 90%, on missing or unreadable data and on an RTL file without coverage points (`tools/test_coverage_check.sh` shows each failure; `--added-since COMMIT` counts only the lines changed since a commit), about 30 to 45 minutes on two cores |
 | `make fourstate` | the smoke test in Icarus, failing on any unknown control output from eight cycles after each domain's reset (`tb/top/run.sh --icarus smoke`, about 5 minutes), then `tb/top/run_unknown_output.sh`, which forces three pins unknown in turn and must see each caught (about 7 minutes) |
 | `make icarus` | first_cycle, sram_reset, resets and epoch in Icarus, three at a time, about 30 minutes (runs/icarus_ac9dd21.rst) |
 | `make gatesim` | the smoke test on the synthesized netlist in Verilator, with Yosys's ECP5 cell models, then on a copy with one LUT inverted, which must fail (`tb/top/README.md`), about 1 hour 45 minutes on two cores |
@@ -58,12 +58,42 @@ Runs outside CI:
 
 ## Status
 
+### Release 2.0 (field upgrade), in progress
+
+Release 2.0 adds the field upgrade to release 1.0 on the same pins, clocks and floorplan (no line
+of constraints/evb_top.lpf, flow/floorplan.txt or rtl/clock_reset.sv differs from 2c40d70):
+weighted destination tables in two banks with an earliest-deadline position map, whole-event
+resend requests (message type 0x04), the first frame of every new message ahead of its
+destination's range under way (U-3), VERSION 0x00020000, and three store fixes (the SRAM clock
+out of context, SRAM pins changed only on the SRAM clock through a reset, the read capture
+centred). Its release run has not been made, and full-device timing is not closed on it yet.
+The figures below name the commit or run that gave them.
+
+| item | state | source |
+|---|---|---|
+| specification and interface | the banks, map, switch and their outcomes, the whole-event request with its outcomes and meets, new messages, registers; the derived window bound of the map | doc/spec.rst, doc/interface.rst from 1ade981 |
+| protocol models | whole-event requests in both models, colliding with a release, a gap report for the same event, a tail advance and an SRAM reset; 32 of 32 planted bugs found; every configuration under five minutes (`make model` 19 minutes in all) | runs/model.rst, models of 09e7e26 |
+| counterexample scenarios | nine counterexamples of the whole-event models: seven replayed at the pins (scenario_whole_*), two in the index bench; seven release 1.0 scenarios are now replayed at the pins too; all pass, and each new expect failed on an edited copy | tests/cases/protocol, c1c3157 |
+| unit testbenches | 17 of 17 folders pass, with the map builder against the interleave and the window bound on 617 tables, the switch at every offset 0 to 100 cycles before a decision (303 trials), every table outcome at the host registers, every whole-event outcome at the intake and the index, and the new-message order in the resend and credit unit; each new bench failed on planted faults (20 planted while they were written, and a tie given to the higher entry in the earliest-deadline builder, all caught) | `make unit` in CI of c1c3157 (a clean clone, 1,119 s under load) |
+| top-level testbench | 26 tests, 14 protocol scenarios replayed at the pins and the model check: the 20 of release 1.0 unchanged but for the VERSION value, and weighted, weighted_reset, whole, whole_sram, u3_mtu1500 and u3_mtu576 (U-3: request 24.0 and 13.9 us, the report after it 46.8 and 26.6 us) | the coverage run of 7bd67fc (26 tests and the model check, with coverage) |
+| full-rate runs | u1_weight16 and u1_weight1 pass (the all-16 map equals the weight-1 order: 34.4 and 35.6% deferred, store port 7.04 and 7.09 Gb/s, no throttle, 1.52 Gb/s of resends, worst resend 67.7 and 68.6 us); u2_weighted passes (every destination within 0.89 events of its share, no throttle); u3_whole fails (worst first byte 79.1 us, but 98.4% of the fresh data delivered against 99%, known issue 38) | tb/fullrate on the trees of 74eb7c2 and 7bd67fc |
+| growth | resend and credit 13,633 LUTs and 13 EBRs (limit 14,936 and 14), index 2,927 and 22 (3,249 and 24), scheduler 3,549 and 24 (4,000 and 26), 197 of 208 EBRs (202); the merger, without a limit, 5,921 LUTs and 25 EBRs against 4,397 and 24 | `tools/unit_utilization.py` on the synthesis of CI's clone of c1c3157 |
+| units out of context | store 139.0 to 144.3 and 195.8 to 224.0 MHz (100, 177) on five placements, merger 105.2, resend and credit 108.9, index 105.0, host 127.3 MHz (100) | `flow/ooc.sh` on the RTL of cdeb730 (store), a659ffe (merger, index, host) and 7bd67fc (resend and credit) |
+| four-state run | Icarus smoke with every output checked for X and Z: 0 unknown, and each of three forced pins caught | `make fourstate` on a clean clone of 38c960f |
+| store fixes | write FIFO fetch from two registers; no setup or hold miss at any of 9 host-reset and 18 lock-loss phases (2 and 5 failed on 5733af1); capture delay 53 steps, 0.80 ns setup and 0.79 ns hold, with a window check failing at 8 and 78 steps | runs/sram_pins_fixes.rst, cdeb730 |
+| line coverage | 97.5% of the RTL's lines (5,650 of 5,794), 95.3% by the top-level tests alone; of the lines added or changed since release 1.0, 94.8% (361 of 381: assign_map.sv's 16 case items that return, which Verilator does not count as for dec8b10b.sv, and four lines of the new-message path, known issue 40) | `make coverage` on a clean clone of 7bd67fc; `tools/coverage_check.py --added-since b7dd68e` on its data |
+| planted faults | pending the CI run of this commit | |
+| CI | pending a clean-clone run of this commit | |
+| full-device timing | not closed: the four seeds placed on a netlist of a659ffe's RTL with the earlier resend and credit unit and had not finished routing (known issue 38) | `make seeds` outside CI |
+
+### Release 1.0
+
 Release 1.0 is the release run of 2c40d70, whose RTL is that of 5733af1: `bash .ci/release` on a
 clean clone, 3 hours 49 minutes, ten of eleven items passed (runs/release_2c40d70.rst). Every clock
 is met with no hold violation on all four seeds, the routed crossing check passes and the
 bitstream is packed. Open: two DR-9 full-rate cases (known issues 3 and 4) and the store's SRAM
-clock out of context (known issue 36). Later commits change tools, testbenches, documents and run
-records, not the RTL.
+clock out of context (known issue 36). The figures of this section are all of release 1.0's run; the
+RTL changes again for release 2.0 from cdeb730.
 
 | item | state | source |
 |---|---|---|
@@ -216,8 +246,15 @@ to 3 hours 28 minutes (seed 7) beside the release run's other items.
 24. An SRAM-side reset asserts the pin groups' resets at once, without waiting for the SRAM clock,
     so sram_ce_n can rise just before an SRAM clock edge. In the SRAM model 2 of the 9 phases at
     which a reset can start violate setup there (seen in sram_reset, runs/icarus_ac9dd21.rst). A
-    write cut this way might leave the SRAM completing it with undriven data; no test sweeps the
-    phases. The same holds for a loss of PLL_UR lock, and no fix is in yet.
+    write cut this way might leave the SRAM completing it with undriven data. The same holds for a
+    loss of PLL_UR lock. Fixed for release 2.0 at cdeb730: the pin groups follow an SRAM-clocked
+    reset, and tb/unit/sram_pins sweeps 9 host-reset and 18 lock-loss phases with no setup or hold
+    miss at the SRAM pins (2 and 5 phases failed on 5733af1, runs/sram_pins_fixes.rst). A core
+    reset still reaches the SRAM side through asynchronously asserted paths (the abort and the
+    FIFO flush), so the sequencer could put a wrong address on the pins during a core reset, after
+    which the store's contents are no longer used. The SRAM models of tb/top and the store bench
+    merge two pin changes less than 3.4 ns apart in Verilator, which is harmless while pins change
+    once a cycle; the sweep keeps its own delay queues.
 25. Line coverage leaves 42 reachable lines that no test reaches, among them a full resend queue, a
     range issued after its release or its destination's disable, the ends of the status walk,
     eye-search failures, malformed RGMII preambles and a transmit reset on a frame's last beat.
@@ -242,7 +279,8 @@ to 3 hours 28 minutes (seed 7) beside the release run's other items.
 29. Field upgrade block RAM: the credit engine, index and scheduler hold 59 of the 196 DP16KD. A
     tenth more is 6 blocks (202 of 208) if spread evenly, but memories grow by whole blocks, up to
     212 if each of their 16 memories needs one more, and a tenth more scheduler queue depth needs 24
-    (doc/floorplan.rst).
+    (doc/floorplan.rst). As built for release 2.0 the three units keep 13, 22 and 24 and the design
+    holds 197, the merger's position maps taking one block (synthesis in CI of c1c3157).
 30. The routed crossing check (`make crossings`) has no routed bound for the four PLL lock
     synchronizers, because nextpnr gives no arrival for a PLL's LOCK output. Fourteen flush-level
     synchronizers of the crossing FIFOs have a LUT in front (an OR of two same-side resets), where
@@ -250,10 +288,11 @@ to 3 hours 28 minutes (seed 7) beside the release run's other items.
     names, so a re-synthesis that merges or renames synchronizers needs the table edited: at
     275cd87 the store's merged core-side flush synchronizer took the write FIFO's name instead of
     the credit FIFO's, and the check failed until its item was renamed.
-31. The SRAM read capture (40 DELAYG steps on sram_clk) has 1.23 ns of setup at the slow corner and
-    0.56 ns of hold at the fast one by the I/O budget, not centred (about 53 steps would give 0.8
-    ns each side), and no testbench check could fail on a setup or hold fault at those registers
-    (DR-14).
+31. The SRAM read capture of release 1.0 (40 DELAYG steps on sram_clk) has 1.23 ns of setup at the
+    slow corner and 0.56 ns of hold at the fast one by the I/O budget, not centred, and no
+    testbench check could fail on a setup or hold fault at those registers (DR-14). Fixed for
+    release 2.0 at cdeb730: 53 steps, 0.80 and 0.79 ns, with a check at the 72 capture registers
+    that fails at 8 and 78 steps. Both corners are emulated from the budget's assumed figures.
 32. The hold figure of `tools/hold_slack.py` leaves out 124 I/O logic inputs (the DELAYF controls
     and IDDRX2F LSR of the 16 link inputs, TXDATA0 and TXDATA1 on 30 ODDRX1F cells), for which
     the timing database gives no hold time, so the tool exits with 2 on every complete run; it is
@@ -287,9 +326,55 @@ to 3 hours 28 minutes (seed 7) beside the release run's other items.
     133.33) in the release run of 2c40d70, on the write FIFO's fetch decision into its
     read_valid_next register (four LUTs, 4.41 ns of wire); at 275cd87 it reached 201.9 MHz. Until
     e1ab9f5 `flow/ooc.sh` printed a missed target as FAILED and exited with 0, so `make ooc` passed.
-    On the full device the SRAM clock meets on every seed (161.16 MHz at worst).
+    On the full device the SRAM clock meets on every seed (161.16 MHz at worst). Fixed for
+    release 2.0 at cdeb730: the fetch is decided from two registers, and the store reaches 195.8
+    to 224.0 MHz on its SRAM clock on five placements (runs/sram_pins_fixes.rst).
 37. `tools/setup_paths.py` exits with 2 on a run over every clock for the 124 I/O logic pins with no
     setup time in the database, so it is used per clock (`--clock core_clk`). It takes nextpnr's
     fixed 0.5 ns clock-to-output for I/O logic, does not compare 1,490 endpoints fed from several
     clocks, and its clock skew handling is exercised only by its made-up test design, because
     every clock pin's routed delay is 0 in these runs.
+
+38. Release 2.0 is not made and its full-device timing is not closed. `make seeds` (5, 1, 6, 7)
+    ran on a netlist of a659ffe's RTL with rtl/resend_credit.sv as it was before the new-message
+    change (a659ffe itself was committed with that change half made; 7bd67fc completes it). All
+    four placed, with core_clk estimated after placement at 62.05, 51.03, 57.41 and 55.42 MHz
+    (release 1.0: 57.71, 56.73, 59.61 and 57.44), and none had finished routing after about an hour and a half of it,
+    so there is no routed figure, setup path list, crossing check or bitstream of release 2.0.
+    The crossing table's counts of the SRAM pin-group synchronizers (rows 16 and 18 of
+    doc/clocks_resets.rst), which cdeb730 removes, wait for a routed run. Not run on the release
+    2.0 RTL: `make ooc` as a whole (each changed unit was run alone, see the status table),
+    `make gatesim`, `make icarus`, and the 17 release 1.0 full-rate cases other than
+    dr9_mtu1500_even and dr1_mtu1500.
+39. Full-rate u3_whole (whole-event requests as the 1.5 Gb/s resend load at MTU 1500) fails on
+    fresh delivery, 98.4% of the offer against 99%. The fullest ports need about 99% of their
+    line for their fresh share and the lumpier whole-event resends, and ran at 94 to 98%; the run
+    ends with that backlog waiting. Its latency passes (79.1 us worst) from 7bd67fc, where a new
+    message for a busy port had held back every later one (116.1 us,
+    runs/fullrate_upgrade_7bd67fc.rst). The U-3 case at MTU 576 runs only at the top level.
+40. The new-message path keeps the round robin off a port whose new message waits
+    (new_port_waiting). No test fails without it; the unit bench passed with it removed, so that
+    part rests on reading the RTL. Four of its lines (a FIFO message found gone, emptied, released
+    or unknown) are reached by no test. The 100 us budget counts at most five other new messages
+    of the same port, and a passed-over message waits for its own port's free place.
+41. The map's window bound rests on two standard scheduling results (a set of unit jobs with
+    integer windows is feasible on one resource when no stretch holds more whole windows than
+    positions, and earliest deadline first then meets every window), written out in doc/spec.rst;
+    the unit test checks the lag and window bounds on 617 tables, not on every table. The
+    merger grew from 4,397 to 5,921 LUTs, most of it the builder's four lanes of 24-bit deadlines,
+    and meets 105.2 MHz out of context against 100 (117.7 at release 1.0).
+42. Top-level gaps of the upgrade: switches in mid-traffic are asked in 80 us gaps between events,
+    so a switch meeting a decision cycle by cycle is tested only in the merger's unit bench; a
+    message whose ranges are all refused, a whole-event request meeting a port move or a disable,
+    and a bank of 64 entries of weight 16 are not tested at the top level (the last runs at full
+    rate). The scenario replay forces the store's acknowledgement pop and the framer's read ready
+    for its holds, so scenarios with holds cannot run on the stand-in, the netlist or Icarus, and
+    four release 1.0 scenarios (deferred_overtakes_direct, old_epoch_messages,
+    read_count_at_acceptance, tail_waits_for_reads) are not replayed. A `lose E.K` step after its
+    `event` step comes too late.
+43. The protocol model of whole-event requests covers one ESN per message, one destination, one
+    read in flight and no read retry; two ranges with SRAM resets or credits, and store losses
+    beside gap ranges in the pipeline model, are not covered (doc/protocol_model.rst). Its rule 23
+    refuses a store-lost range at the recheck, while the design retries a read failed in the
+    reset and gives up only on a released or unknown event; the scenario whole_sram_reset_queued
+    checks the design's outcome.
