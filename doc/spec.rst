@@ -1257,8 +1257,8 @@ short of the design:
   suggest, it misses setup, and the delay is fixed in the bitstream (DR-16).
 * Timing closure on the device. The full-device runs in runs/ give the clocks
   that are met and those that are not.
-* The field upgrade of release 2.0 (weighted destination tables, whole-event
-  resend requests and new messages) is specified here ahead of its RTL. The
-  README's status rows give what of it is built and tested.
+* Timing closure of release 2.0 (the field upgrade and the store fixes) on the
+  device. Its RTL is built and tested, and the README's status rows give
+  what of it is met and what is open.
 
 The design review table gives the state of each test.

@@ -74,16 +74,16 @@ The figures below name the commit or run that gave them.
 | specification and interface | the banks, map, switch and their outcomes, the whole-event request with its outcomes and meets, new messages, registers; the derived window bound of the map | doc/spec.rst, doc/interface.rst from 1ade981 |
 | protocol models | whole-event requests in both models, colliding with a release, a gap report for the same event, a tail advance and an SRAM reset; 32 of 32 planted bugs found; every configuration under five minutes (`make model` 19 minutes in all) | runs/model.rst, models of 09e7e26 |
 | counterexample scenarios | nine counterexamples of the whole-event models: seven replayed at the pins (scenario_whole_*), two in the index bench; seven release 1.0 scenarios are now replayed at the pins too; all pass, and each new expect failed on an edited copy | tests/cases/protocol, c1c3157 |
-| unit testbenches | 17 of 17 folders pass, with the map builder against the interleave and the window bound on 617 tables, the switch at every offset 0 to 100 cycles before a decision (303 trials), every table outcome at the host registers, every whole-event outcome at the intake and the index, and the new-message order in the resend and credit unit; each new bench failed on planted faults (20 planted while they were written, and a tie given to the higher entry in the earliest-deadline builder, all caught) | `make unit` in CI of c1c3157 (a clean clone, 1,119 s under load) |
-| top-level testbench | 26 tests, 14 protocol scenarios replayed at the pins and the model check: the 20 of release 1.0 unchanged but for the VERSION value, and weighted, weighted_reset, whole, whole_sram, u3_mtu1500 and u3_mtu576 (U-3: request 24.0 and 13.9 us, the report after it 46.8 and 26.6 us) | the coverage run of 7bd67fc (26 tests and the model check, with coverage) |
+| unit testbenches | 17 of 17 folders pass, with the map builder against the interleave and the window bound on 617 tables, the switch at every offset 0 to 100 cycles before a decision (303 trials), every table outcome at the host registers, every whole-event outcome at the intake and the index, and the new-message order in the resend and credit unit; each new bench failed on planted faults (20 planted while they were written, and a tie given to the higher entry in the earliest-deadline builder, all caught) | `make unit` in CI of fd8244f |
+| top-level testbench | 26 tests, 14 protocol scenarios replayed at the pins and the model check: the 20 of release 1.0 unchanged but for the VERSION value, and weighted, weighted_reset, whole, whole_sram, u3_mtu1500 and u3_mtu576 (U-3: request 24.0 and 13.9 us, the report after it 46.8 and 26.6 us) | `make top` in CI of fd8244f; the coverage run of 7bd67fc |
 | full-rate runs | u1_weight16 and u1_weight1 pass (the all-16 map equals the weight-1 order: 34.4 and 35.6% deferred, store port 7.04 and 7.09 Gb/s, no throttle, 1.52 Gb/s of resends, worst resend 67.7 and 68.6 us); u2_weighted passes (every destination within 0.89 events of its share, no throttle); u3_whole fails (worst first byte 79.1 us, but 98.4% of the fresh data delivered against 99%, known issue 38) | tb/fullrate on the trees of 74eb7c2 and 7bd67fc |
 | growth | resend and credit 13,633 LUTs and 13 EBRs (limit 14,936 and 14), index 2,927 and 22 (3,249 and 24), scheduler 3,549 and 24 (4,000 and 26), 197 of 208 EBRs (202); the merger, without a limit, 5,921 LUTs and 25 EBRs against 4,397 and 24 | `tools/unit_utilization.py` on the synthesis of CI's clone of c1c3157 |
 | units out of context | store 139.0 to 144.3 and 195.8 to 224.0 MHz (100, 177) on five placements, merger 105.2, resend and credit 108.9, index 105.0, host 127.3 MHz (100) | `flow/ooc.sh` on the RTL of cdeb730 (store), a659ffe (merger, index, host) and 7bd67fc (resend and credit) |
 | four-state run | Icarus smoke with every output checked for X and Z: 0 unknown, and each of three forced pins caught | `make fourstate` on a clean clone of 38c960f |
 | store fixes | write FIFO fetch from two registers; no setup or hold miss at any of 9 host-reset and 18 lock-loss phases (2 and 5 failed on 5733af1); capture delay 53 steps, 0.80 ns setup and 0.79 ns hold, with a window check failing at 8 and 78 steps | runs/sram_pins_fixes.rst, cdeb730 |
 | line coverage | 97.5% of the RTL's lines (5,650 of 5,794), 95.3% by the top-level tests alone; of the lines added or changed since release 1.0, 94.8% (361 of 381: assign_map.sv's 16 case items that return, which Verilator does not count as for dec8b10b.sv, and four lines of the new-message path, known issue 40) | `make coverage` on a clean clone of 7bd67fc; `tools/coverage_check.py --added-since b7dd68e` on its data |
-| planted faults | pending the CI run of this commit | |
-| CI | pending a clean-clone run of this commit | |
+| planted faults | 12 of 12 active faults caught, 4 of them drawn from the upgrade's new lines (`mutants.py draw --added-since`), 1 equivalent listed | `make mutants` in CI of fd8244f |
+| CI | `bash .ci/run` on a clean clone passed, 9 of 9 stages, in 18 min 38 s with four full-device runs beside it (unit 1,052 s, top 1,115 s) | clone of fd8244f; the next commit changes only this row, the planted-fault row and one line of doc/spec.rst |
 | full-device timing | not closed: the four seeds placed on a netlist of a659ffe's RTL with the earlier resend and credit unit and had not finished routing (known issue 38) | `make seeds` outside CI |
 
 ### Release 1.0
