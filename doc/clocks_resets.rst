@@ -466,11 +466,12 @@ restart too. A core reset is not a detector clock outage, so the merger starts i
 its normal mode and the links stay aligned.
 
 *Link side.* Every receiver of that side drops the fragment in progress and
-rolls its FIFO back to the last complete fragment. The core side goes on
-reading the complete fragments. When the reset ends, the receivers search the
-eye and realign, and the merger resumes the side with the other one at a
-common event number (see the design specification, section Detector clock
-outage).
+rolls its FIFO back to the last complete fragment. Complete fragments stay in
+the FIFO and take part in the resume search, so an event complete on every
+link is built, and fragments older than the resume event are discarded. When
+the reset ends, the receivers search the eye and realign, and the merger
+resumes the side with the other one at a common event number (see the design
+specification, section Detector clock outage).
 
 *SRAM.* A host SRAM reset takes the same path as a loss of lock on PLL_UR. We
 hold the PLL in reset for 256 core cycles, and the hold also asserts the

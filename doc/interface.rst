@@ -108,6 +108,12 @@ length bytes, and the receiver then skips to the next SOF. A fragment cut by
 SOF is followed at once by the fragment that the SOF starts. A fragment cut by
 a link reset, or dropped because a FIFO is full, never appears.
 
+A fragment ended by an early EOF or cut by SOF keeps the bytes after its header
+less the last four received, which are taken as its CRC, and header bytes among
+those four read 0. A fragment that ends inside its header has no reliable event
+number. It counts as received and as a CRC error, and whether it is discarded
+or joins an event is not specified.
+
 Event format
 ------------
 
@@ -550,8 +556,9 @@ Address         Name               Access Reset           Fields and side effect
 0x0003          STATUS             RO     none            see below
 0x0004          LINK_ENABLE        RW     0xFFFF          [15:0], bit n enables link n, from the next
                                                           event start
-0x0005          MTU                RW     1500            [10:0], clamped to 576..1500 on write, used
-                                                          from the next event start
+0x0005          MTU                RW     1500            [10:0], clamped to 576..1500 on the whole
+                                                          word, as ASSIGN_LENGTH is, used from the
+                                                          next event start
 0x0006          ASSIGN_LENGTH      RW     1               [6:0], clamped to 1..64, from the next event
                                                           start. The active bank's length, see Assign
                                                           table banks
@@ -724,8 +731,9 @@ Bits      Meaning
 4         detector clock present
 5         throttle asserted (the trigger_throttle output)
 6         links out of step: the merger is realigning after a link side
-          reset. trigger_out_of_step is this bit, and is also high after a
-          reset until every enabled link has aligned once
+          reset. trigger_out_of_step is high while this bit is set, and
+          also after a reset until every enabled link has aligned once,
+          which this bit does not show
 7         store or index at its stall level, so the merger decides no
           new event
 9:8       link side in reset, [8] left, [9] right
@@ -836,7 +844,9 @@ Counter   Counts                                                               R
 124       deferred frames handed to a port                                     fast
 125       refusal notices sent                                                 fast
 126       status notices sent                                                  fast
-127       release marks and single ESNs taken                                  fast
+127       release marks and single ESNs passed to the index, with the forced   fast
+          marks of a disabled destination, whether or not they release an
+          entry
 ========= ==================================================================== ======
 
 Requests that meet
@@ -1056,7 +1066,9 @@ core              Every register returns to its reset value except RUN_EPOCH, wh
                   outage, so trigger_out_of_step falls when it ends and the aligned links
                   stay aligned.
 link side         The fragment in progress on each of its links is dropped. Complete
-                  fragments are still built. trigger_out_of_step rises and the links
+                  fragments stay in the FIFO and take part in the resume search, so an
+                  event complete on every link is built, and fragments older than the
+                  resume event are discarded. trigger_out_of_step rises and the links
                   realign and resume without a full reset.
 sram              The SRAM pins go idle (sram_ce_n and sram_oe_n high, sram_dq released).
                   The store accepts no write or read request until the reset has ended
