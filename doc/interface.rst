@@ -1064,7 +1064,14 @@ core              Every register returns to its reset value except RUN_EPOCH, wh
                   on an RGMII wire is cut short. The index and store start empty, and
                   messages of the old epoch are dropped afterwards. A core reset is not an
                   outage, so trigger_out_of_step falls when it ends and the aligned links
-                  stay aligned.
+                  stay aligned. When a core reset meets a link side reset or a detector
+                  clock outage, trigger_out_of_step stays high after it until every
+                  enabled link has aligned again, and LINK_ALIGNED shows the links of a
+                  side in reset as not aligned. The merger starts in its normal mode
+                  (STATUS bit 6 clear), because an outage already under way is no outage
+                  edge to it, so no event after the core reset carries the resume flag
+                  and RESUME_EVENT stays 0. A clock that is stopped when the core reset
+                  ends is not reported present and its outage is not counted.
 link side         The fragment in progress on each of its links is dropped. Complete
                   fragments stay in the FIFO and take part in the resume search, so an
                   event complete on every link is built, and fragments older than the

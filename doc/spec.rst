@@ -818,7 +818,11 @@ reaches its head. Stopping every link for a realignment instead would let the
 live links' FIFOs fill within 273 us at line rate, long before the realign
 timeout. trigger_out_of_step does not rise for such a link. A core reset is
 not an outage, so the merger starts in its normal mode after it, and the links
-stay aligned.
+stay aligned. A core reset during an outage or a link side reset also leaves
+the merger in its normal mode, since the outage under way is no new outage to
+it, so no resume flag follows. trigger_out_of_step then stays high until every
+enabled link has aligned again, because a link counts as aligned only while its
+side is out of reset and its eye search has ended.
 
 SRAM reset
 ~~~~~~~~~~

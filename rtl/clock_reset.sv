@@ -339,7 +339,8 @@ endmodule
 
 // Clock monitor. A divide-by-16 toggle on the monitored clock is synchronized
 // into the core clock. The clock is present from the first toggle edge seen and
-// lost after ABSENT_CYCLES core cycles without one.
+// lost after ABSENT_CYCLES core cycles without one. An edge is taken only between
+// two samples of the toggle, never between its reset value and a sample.
 module clock_monitor #(
   parameter int ABSENT_CYCLES = 32
 ) (
@@ -362,18 +363,24 @@ module clock_monitor #(
 
   // watch from the core clock
   logic seen, seen_last;
+  logic [2:0] warm;
   logic [$clog2(ABSENT_CYCLES + 1)-1:0] silence;
 
   sync_bit watch_sync (.clk(clk), .reset(reset), .d(divider[3]), .q(seen));
 
+  // The toggle keeps its level while its clock is stopped, and the reset clears the synchronizer,
+  // so the first samples after a reset can differ with no edge behind them. We compare only once
+  // seen and seen_last both hold real samples, three cycles after the reset.
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
+      warm      <= '0;
       seen_last <= 1'b0;
       silence   <= '0;
       present   <= 1'b0;
     end else begin
+      warm      <= {warm[1:0], 1'b1};
       seen_last <= seen;
-      if (seen != seen_last) begin
+      if (warm[2] && seen != seen_last) begin
         silence <= '0;
         present <= 1'b1;
       end else if (silence != ABSENT_CYCLES[$bits(silence)-1:0]) begin

@@ -172,7 +172,7 @@ module evb_top
   logic [LINKS-1:0] fragment_valid, fragment_ready, data_valid, data_ready;
   fragment_desc_t [LINKS-1:0] fragment;
   logic [LINKS-1:0][63:0] link_data;
-  logic [LINKS-1:0] link_outage;
+  logic [LINKS-1:0] link_outage, link_locked;
 
   for (genvar i = 0; i < LINKS; i++) begin : g_link
     localparam int SIDE = i < LINKS / 2 ? 0 : 1;
@@ -185,7 +185,7 @@ module evb_top
       .pad(link_in[i]), .eclk(link_eclk[SIDE]), .sclk(link_sclk[SIDE]),
       .link_reset(receiver_reset), .delay_tap(delay_tap[i]),
       .core_clk, .core_reset(unit_reset[i]),
-      .aligned(link_aligned[i]),
+      .aligned(link_locked[i]),
       .fragment_valid(fragment_valid[i]), .fragment_ready(fragment_ready[i]), .fragment(fragment[i]),
       .data_valid(data_valid[i]), .data_ready(data_ready[i]), .data(link_data[i]),
       .count_fragment(count_pulses[COUNT_LINK_FRAGMENT + i]),
@@ -194,6 +194,11 @@ module evb_top
       .count_overflow(count_pulses[COUNT_LINK_OVERFLOW + i]),
       .count_realign(count_pulses[COUNT_LINK_REALIGN + i])
     );
+
+    // A side reset stops sclk, so the eye's lock flag keeps its last value until the side
+    // restarts. The core takes the link as aligned only while its side is out of reset, and the
+    // eye clears the flag on the first sclk edges of the restart, before the side leaves reset.
+    assign link_aligned[i] = link_locked[i] && !link_reset_at_core[SIDE];
 
     // Only a side reset stops the merger. A single link that loses its alignment times out and
     // leaves the wait set as a dead link does, because the live links' FIFOs would fill long
@@ -367,12 +372,14 @@ module evb_top
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     // local copies of the port resets, next to the MAC rather than at clock_reset
     logic mac_tx_reset, mac_rx_reset;
-    reset_copy tx_reset_copy (.clk(tx_clk), .reset_in(tx_reset[p]), .reset_out(mac_tx_reset));
-    reset_copy rx_reset_copy (.clk(rgmii_rxc[p]), .reset_in(rx_reset[p]), .reset_out(mac_rx_reset));
+    reset_pipe tx_reset_copy (.clk(tx_clk), .reset_in(tx_reset[p]), .reset_out(mac_tx_reset));
+    // The rx copy is asserted on RXC, because the reset steers the RX FIFO's write pointers,
+    // which keep the committed messages through it. A stopped RXC moves nothing meanwhile.
+    reset_pipe rx_reset_copy (.clk(rgmii_rxc[p]), .reset_in(rx_reset[p]), .reset_out(mac_rx_reset));
 
     gige_mac #(.PORT(p)) mac (
       .core_clk, .core_reset(unit_reset[LINKS + p]),
-      .tx_clk, .tx_reset(mac_tx_reset),
+      .tx_clk, .tx_reset(mac_tx_reset), .tx_reset_at_core(tx_reset_at_core[p]),
       .rx_clk(rgmii_rxc[p]), .rx_reset(mac_rx_reset),
       .address(config_value.port_address[p]), .control_udp_port(config_value.control_udp_port),
       .tx_valid(tx_valid[p]), .tx_ready(tx_ready[p]), .tx_data(tx_data[p]),

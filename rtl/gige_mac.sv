@@ -18,9 +18,10 @@ module gige_mac
   input  logic core_reset,
   input  logic tx_clk,              // 125 MHz
   input  logic tx_reset,
+  input  logic tx_reset_at_core,    // the tx reset's core view, from clock_reset
   input  logic rx_clk,              // from rgmii_rxc through the PCLK input
   /* verilator lint_off SYNCASYNCNET */
-  input  logic rx_reset,            // async reset here, and a qualifier of the ARP toggle
+  input  logic rx_reset,            // asserted and released on rx_clk, the receiver's async reset too
   /* verilator lint_on SYNCASYNCNET */
   input  port_address_t address,    // core domain, static while running
   input  logic [15:0] control_udp_port,
@@ -67,12 +68,14 @@ module gige_mac
   // the tx clock, because the EBR output is too slow to use at that clock.
   // The mover keeps it ahead of the transmitter (one word per core cycle
   // against one per eight tx cycles), so a frame never runs dry once started.
-  logic tx_reset_at_core, core_reset_at_tx;
+  logic core_reset_at_tx;
 
-  sync_bit #(.RESET_VALUE(1'b1)) tx_reset_sync (
-    .clk(core_clk), .reset(tx_reset), .d(1'b0), .q(tx_reset_at_core));
+  // The TX FIFO takes the same core view of the tx reset as the scheduler, a register that rises
+  // with the host's request. A view set asynchronously here would change between core edges
+  // and could tear the scheduler and drain state behind tx_ready. The tx side samples the core
+  // reset for the same reason.
   sync_bit #(.RESET_VALUE(1'b1)) core_reset_sync (
-    .clk(tx_clk), .reset(core_reset), .d(1'b0), .q(core_reset_at_tx));
+    .clk(tx_clk), .reset(tx_reset), .d(core_reset), .q(core_reset_at_tx));
 
   logic tx_fifo_ready, tx_write_flush;
   logic stored_valid, stored_ready;

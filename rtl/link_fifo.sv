@@ -57,7 +57,7 @@ module link_fifo
   sync_bit #(.RESET_VALUE(1'b1)) read_reset_at_write (
     .clk(write_clk), .reset(read_reset), .d(1'b0), .q(write_flush));
   sync_bit #(.RESET_VALUE(1'b1)) write_flush_sync (
-    .clk(read_clk), .reset(write_flush), .d(1'b0), .q(write_flush_at_read));
+    .clk(read_clk), .reset(read_reset), .d(write_flush), .q(write_flush_at_read));
 
   assign read_flush = read_reset || write_flush_at_read;
 

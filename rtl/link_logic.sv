@@ -40,12 +40,19 @@ module link_logic
   logic       byte_valid, control, code_error, symbol_error;
   logic [7:0] value;
 
+  // The side reset is asserted without sclk, for the deserializer and the aligned flag. The logic
+  // takes clocked copies, because a reset that arrives inside the setup window of an sclk edge
+  // would tear the FIFO pointers that it steers, and those outlive the reset.
+  logic logic_reset;
+
+  reset_pipe logic_reset_copy (.clk(sclk), .reset_in(link_reset), .reset_out(logic_reset));
+
   link_gearbox gearbox (
-    .clk(sclk), .reset(link_reset), .bits(sampled), .hold(locked),
+    .clk(sclk), .reset(logic_reset), .bits(sampled), .hold(locked),
     .symbol_valid, .symbol, .comma_kept, .comma_moved);
 
   dec8b10b decoder (
-    .clk(sclk), .reset(link_reset), .symbol_valid, .symbol,
+    .clk(sclk), .reset(logic_reset), .symbol_valid, .symbol,
     .byte_valid, .value, .control, .code_error);
 
   assign symbol_error = byte_valid &&
@@ -53,13 +60,14 @@ module link_logic
 
   // eye search
   link_eye #(.TAP_CYCLES(EYE_TAP_CYCLES)) eye (
-    .clk(sclk), .reset(link_reset), .symbol_error, .comma_kept, .comma_moved,
+    .clk(sclk), .reset(logic_reset), .symbol_error, .comma_kept, .comma_moved,
     .delay_load_n, .delay_move, .delay_direction, .tap(delay_tap),
     .locked, .search_started);
 
   // fragments into the FIFO
-  logic        write_word, write_commit, write_abort, write_room, write_flush;
+  logic        write_word, write_commit, write_abort, write_room;
   /* verilator lint_off SYNCASYNCNET */
+  logic        write_flush;          // FIFO link side, and sampled into the parser's reset
   logic        read_flush;           // FIFO core side, and the reset of the count crossings
   /* verilator lint_on SYNCASYNCNET */
   logic [63:0] word;
@@ -70,7 +78,7 @@ module link_logic
   // FIFO and its crossings, and took a long wire to reach the parser directly.
   logic parser_reset;
 
-  reset_copy parser_reset_copy (.clk(sclk), .reset_in(link_reset || write_flush), .reset_out(parser_reset));
+  reset_pipe parser_reset_copy (.clk(sclk), .reset_in(link_reset || write_flush), .reset_out(parser_reset));
 
   link_parser parser (
     .clk(sclk), .reset(parser_reset), .enable(locked),
@@ -85,7 +93,15 @@ module link_logic
     .fragment_valid, .fragment_ready, .fragment, .data_valid, .data_ready, .data);
 
   // status into the core domain
-  sync_bit aligned_sync (.clk(core_clk), .reset(core_reset), .d(locked), .q(aligned));
+  // The flag is cleared at once by the side reset, which can stop sclk with the eye still locked.
+  // It stays clear until the reset ends, and by then the clocked reset has left the eye searching.
+  logic aligned_flag;
+
+  always_ff @(posedge sclk or posedge link_reset)
+    if (link_reset) aligned_flag <= 1'b0;
+    else            aligned_flag <= locked;
+
+  sync_bit aligned_sync (.clk(core_clk), .reset(core_reset), .d(aligned_flag), .q(aligned));
 
   logic [4:0] link_events, core_pulses;
 

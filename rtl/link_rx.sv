@@ -12,7 +12,7 @@ module link_rx
   input  logic pad,               // LVDS input buffer output
   input  logic eclk,              // 150 MHz edge clock of this side
   input  logic sclk,              // 75 MHz link clock of this side
-  input  logic link_reset,        // synchronous to sclk; detector clock loss or host command
+  input  logic link_reset,        // asserted at once, released on sclk; detector clock loss or host command
   output logic [6:0] delay_tap,   // sclk domain, for the host monitor
 
   // core side

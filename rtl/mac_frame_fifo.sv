@@ -89,7 +89,6 @@ module mac_frame_fifo #(
       commit_pointer  <= '0;
       publish_pointer <= '0;
       publish_gray    <= '0;
-      write_ready     <= 1'b0;
     end else begin
       write_pointer <= pointer_next;
       if (write_commit && !write_rollback)
@@ -102,12 +101,17 @@ module mac_frame_fifo #(
         publish_gray    <= to_gray(publish_pointer + 1'b1);
       end
 
-      // Ready looks at the pointer before this cycle's write, so it keeps a
-      // margin of one word for that write. Used is below DEPTH - 2 exactly
-      // when its top bit is clear and not all of bits ADDR_WIDTH-1 to 1 are
-      // set, which needs no second carry chain after the subtraction.
-      write_ready <= !read_flush_at_write && !used[ADDR_WIDTH] && !(&used[ADDR_WIDTH-1:1]);
     end
+
+  // Ready looks at the pointer before this cycle's write, so it keeps a margin of one word for
+  // that write. Used is below DEPTH - 2 exactly when its top bit is clear and not all of bits
+  // ADDR_WIDTH-1 to 1 are set, which needs no second carry chain after the subtraction. The
+  // read reset clears the pointers without the write clock, which can be stopped, but ready
+  // feeds the writer's logic, so that reset takes it down only at the next write edge.
+  always_ff @(posedge write_clk or posedge write_reset)
+    if (write_reset) write_ready <= 1'b0;
+    else             write_ready <= !read_reset_at_write && !read_flush_at_write && !used[ADDR_WIDTH]
+                                    && !(&used[ADDR_WIDTH-1:1]);
 
   // read side
   logic [ADDR_WIDTH:0] read_pointer, commit_pointer_at_read;

@@ -136,10 +136,13 @@ module async_fifo #(
   // level counts every push but uses a read pointer older than need be. Both only make the
   // FIFO look fuller, and a stream of pushes still fills every entry.
   //
-  // The flushes stay out of write_ready, which reaches the memory and the writer's logic.
-  // write_room is cleared at once by write_flush and opens only a cycle after the read side
-  // has been seen out of its flush. read_flush_at_write cannot rise again without
-  // write_flush, since either reset that raises read_flush also raises write_flush.
+  // The other side's reset is seen without our clock, so that both sides empty together even
+  // when one clock has stopped, and it clears the pointers at once. write_ready and read_valid
+  // reach the user's logic, so that reset takes them down only at our next edge, and a push
+  // or a read at that edge is lost with the rest of the contents. Our own reset is clocked
+  // and clears them at once. write_room opens only a cycle after the read side has been seen
+  // out of its flush. read_flush_at_write cannot rise again without write_flush, since either
+  // reset that raises read_flush also raises write_flush.
   assign write_ready      = write_room;
   assign write_push       = write_valid && write_ready;
 
@@ -153,7 +156,6 @@ module async_fifo #(
       write_pointer_incremented <= (ADDR_WIDTH+1)'(1);
       write_gray                <= '0;
       write_level               <= '0;
-      write_room                <= 1'b0;
     end else begin
       if (write_push) begin
         write_pointer             <= write_pointer_incremented;
@@ -162,8 +164,12 @@ module async_fifo #(
       end
       write_level <= write_push ? write_pointer_incremented - read_pointer_at_write
                                 : write_pointer - read_pointer_at_write;
-      write_room  <= write_level <= FULL - (ADDR_WIDTH+1)'(2) && !read_flush_at_write;
     end
+
+  always_ff @(posedge write_clk or posedge write_reset)
+    if (write_reset) write_room <= 1'b0;
+    else             write_room <= !read_reset_at_write && write_level <= FULL - (ADDR_WIDTH+1)'(2)
+                                   && !read_flush_at_write;
 
   // ---------------------------------------------------------------------------------------
   // Read side
@@ -224,9 +230,9 @@ module async_fifo #(
 
       logic empty_copy;
 
-      (* keep *) always_ff @(posedge read_clk or posedge read_flush)
-        if (read_flush) empty_copy <= 1'b1;
-        else            empty_copy <= !read_valid_next;
+      (* keep *) always_ff @(posedge read_clk or posedge read_reset)
+        if (read_reset) empty_copy <= 1'b1;
+        else            empty_copy <= write_reset_at_read || !read_valid_next;
 
       always_ff @(posedge read_clk)
         if (empty_copy || read_ready[s + 1])
@@ -241,7 +247,6 @@ module async_fifo #(
       read_gray                <= '0;
       available                <= 1'b0;
       fetched                  <= 1'b0;
-      read_valid               <= 1'b0;
     end else begin
       if (fetch) begin
         read_pointer             <= read_pointer_incremented;
@@ -251,8 +256,11 @@ module async_fifo #(
       available <= fetch ? write_pointer_at_read != read_pointer_incremented
                          : write_pointer_at_read != read_pointer;
       fetched    <= fetch || (fetched && !move);
-      read_valid <= read_valid_next;
     end
+
+  always_ff @(posedge read_clk or posedge read_reset)
+    if (read_reset) read_valid <= 1'b0;
+    else            read_valid <= !write_reset_at_read && read_valid_next;
 
   // The two output stages hold words beyond the memory, so the level is saturated at the depth.
   // The pointer difference is taken at the pointers' own width, so that it wraps with them.

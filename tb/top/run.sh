@@ -77,6 +77,7 @@ if [ ${#tests[@]} -eq 0 ]; then
   # the stand-in has no resend and credit unit
   [ $selftest = 0 ] && tests+=(resend release credit deferral status sram_reset outage dr4 epoch disable egress first_cycle
     backlog weighted weighted_reset whole whole_sram u3_mtu1500 u3_mtu576
+    outage_aligned outage_core_reset rxc_core_reset detector_late
     scenario_gap_before_written scenario_deferred_fetch_credit scenario_store_lost_event_leaves
     scenario_direct_before_last_deferred scenario_credit_exhaustion_status scenario_status_names_oldest
     scenario_refusal_counts_for_credit scenario_whole_store_lost_range scenario_whole_range_ends_at_sent

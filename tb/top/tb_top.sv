@@ -12,19 +12,33 @@ module tb_top #(
   bit detector_running;
   real detector_half;
 
+  // The detector_late test powers up with the detector clock stopped
+  string first_test;
+
   initial begin
     reference_clock = 1'b0;
     detector_clock = 1'b0;
-    detector_running = 1;
+    if (!$value$plusargs("test=%s", first_test)) first_test = "";
+    detector_running = first_test != "detector_late";
     detector_half = 500.0 / 75.0;
     board_reset_n = 1'b0;
   end
 
   always #20.0 reference_clock = !reference_clock;
 
+  // Rising edges are counted, so that a test can stop the clock low after the edge that leaves
+  // the clock monitor's divide-by-16 at a chosen count
+  int detector_edges = 0;
+  int detector_stop_phase = -1;
+
   always begin
     #(detector_half);
     detector_clock = detector_running ? !detector_clock : 1'b0;
+    if (detector_clock) detector_edges++;
+    if (!detector_clock && detector_stop_phase >= 0 && detector_edges % 16 == detector_stop_phase) begin
+      detector_running = 0;
+      detector_stop_phase = -1;
+    end
   end
 
   // Pins
@@ -69,11 +83,38 @@ module tb_top #(
     link_source #(.LINK(l)) source (.detector_clock, .line(link_in[l]));
   end
 
+  // A receive clock is stopped and restarted only while the PHY's own clock is low, so the
+  // design never sees a short pulse. Its rising edges are counted as the detector clock's are.
+  wire [PORTS-1:0] phy_rxc;
+  bit [PORTS-1:0] rxc_stopped = '0;
+  bit [PORTS-1:0] rxc_restart = '0;
+  int rxc_edges [PORTS];
+  int rxc_stop_phase [PORTS];
+
+  initial
+    for (int p = 0; p < PORTS; p++) begin
+      rxc_edges[p] = 0;
+      rxc_stop_phase[p] = -1;
+    end
+
+  assign rgmii_rxc = phy_rxc & ~rxc_stopped;
+
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     rgmii_phy #(.PORT(p)) phy (
       .txc(rgmii_txc[p]), .txd(rgmii_txd[4*p +: 4]), .tx_ctl(rgmii_tx_ctl[p]),
-      .rxc(rgmii_rxc[p]), .rxd(rgmii_rxd[4*p +: 4]), .rx_ctl(rgmii_rx_ctl[p])
+      .rxc(phy_rxc[p]), .rxd(rgmii_rxd[4*p +: 4]), .rx_ctl(rgmii_rx_ctl[p])
     );
+
+    always @(posedge rgmii_rxc[p]) rxc_edges[p]++;
+
+    always @(negedge phy_rxc[p])
+      if (rxc_restart[p]) begin
+        rxc_stopped[p] = 0;
+        rxc_restart[p] = 0;
+      end else if (rxc_stop_phase[p] >= 0 && rxc_edges[p] % 16 == rxc_stop_phase[p]) begin
+        rxc_stopped[p] = 1;
+        rxc_stop_phase[p] = -1;
+      end
   end
 
   sram_chip #(.CHIP(0)) sram_low (
@@ -251,6 +292,32 @@ module tb_top #(
   assign probe_item_destination = dut.credit.item.destination;
   assign probe_read_valid = dut.read_valid;
   assign probe_read_ready = dut.read_ready;
+`endif
+
+  // Clock monitors: their divide-by-16 counts and the rx clock present bits of STATUS, which no pin
+  // shows. Neither the stand-in nor the netlist has them.
+  bit monitor_probes;
+  logic [3:0] probe_detector_divider;
+  logic [PORTS-1:0][3:0] probe_rx_divider;
+  logic [PORTS-1:0] probe_rx_clock_present;
+
+`ifdef EVB_STAND_IN
+  assign monitor_probes = 0;
+  assign probe_detector_divider = '0;
+  assign probe_rx_divider = '0;
+  assign probe_rx_clock_present = '0;
+`elsif EVB_GATE_LEVEL
+  assign monitor_probes = 0;
+  assign probe_detector_divider = '0;
+  assign probe_rx_divider = '0;
+  assign probe_rx_clock_present = '0;
+`else
+  assign monitor_probes = 1;
+  assign probe_detector_divider = dut.clocks.detector_monitor.divider;
+  assign probe_rx_clock_present = dut.rx_clock_present;
+  for (genvar p = 0; p < PORTS; p++) begin : g_monitor_probe
+    assign probe_rx_divider[p] = dut.clocks.g_rx[p].rx_monitor.divider;
+  end
 `endif
 
   // The time and the core cycle after the last sram reset of each destination's latest request
@@ -1843,6 +1910,347 @@ module tb_top #(
     check(value[1:0] == 2'b11, $sformatf("INTERRUPT_STATUS %b shows the outage and the resume", value[4:0]));
     register_read(REG_LINK_WAIT_SET, value);
     check(value[LINKS-1:0] == config_link_enable, $sformatf("LINK_WAIT_SET %h after the resume", value[LINKS-1:0]));
+  endtask
+
+  // Watches of the outage and monitor tests, every core cycle: trigger_out_of_step must stay high,
+  // and a stopped clock must not be shown present
+  bit watch_out_of_step = 0;
+  real out_of_step_fell = -1.0;
+  bit watch_detector = 0;
+  int detector_shown = 0;
+  real detector_shown_at = -1.0;
+  bit [PORTS-1:0] watch_rxc = '0;
+  int rxc_shown [PORTS];
+
+  initial for (int p = 0; p < PORTS; p++) rxc_shown[p] = 0;
+
+  always @(posedge probe_core_clock) begin
+    if (watch_out_of_step && trigger_out_of_step !== 1'b1 && out_of_step_fell < 0.0) out_of_step_fell = $realtime;
+    if (watch_detector && test_point[0] !== 1'b0) begin
+      if (detector_shown == 0) detector_shown_at = $realtime;
+      detector_shown++;
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (watch_rxc[p] && probe_rx_clock_present[p] !== 1'b0) rxc_shown[p]++;
+  end
+
+  // LINK_ALIGNED against the link side resets. STATUS is read first, so a side that it shows in
+  // reset was still in reset when LINK_ALIGNED was sampled, or has left it since then, and no
+  // link of it can be aligned before a whole eye search has passed.
+  real eye_search_shortest;
+  real side_reset_seen [2] = '{-1.0e12, -1.0e12};
+  int side_reset_reads [2] = '{0, 0};
+  int early_reads = 0;
+  logic [31:0] polled_status, polled_aligned;
+  real missing_read_start, first_link_read, all_links_read;
+
+  // 128 taps, each settled for 16 sclk cycles and measured for EYE_TAP_CYCLES. The netlist keeps
+  // the longer search of the shipped image, so this bound holds there too.
+  function automatic void set_eye_search_shortest();
+    eye_search_shortest = 128.0 * (16 + EYE_TAP_CYCLES) * 2.0 * detector_half;
+  endfunction
+
+  task automatic poll_link_state();
+    real status_start;
+    logic [LINKS-1:0] side_links, seen;
+
+    register_read(REG_STATUS, polled_status);
+    status_start = host.transaction_start;
+    register_read(REG_LINK_ALIGNED, polled_aligned);
+    for (int side = 0; side < 2; side++) begin
+      side_links = LINKS'({(LINKS / 2){1'b1}}) << (side * LINKS / 2);
+      seen = polled_aligned[LINKS-1:0] & side_links;
+      if (polled_status[STATUS_LINK_OUTAGE + side]) begin
+        side_reset_seen[side] = status_start;
+        side_reset_reads[side]++;
+        check(seen == '0, $sformatf("LINK_ALIGNED %h while STATUS %h shows link side %0d in reset",
+                                    polled_aligned[LINKS-1:0], polled_status, side));
+      end else if (host.transaction_end < side_reset_seen[side] + eye_search_shortest) begin
+        early_reads++;
+        check(seen == '0, $sformatf("LINK_ALIGNED %h %0.1f us after link side %0d was last seen in reset (eye search at least %0.1f us)",
+                                    polled_aligned[LINKS-1:0], (host.transaction_end - side_reset_seen[side]) / 1000.0,
+                                    side, eye_search_shortest / 1000.0));
+      end
+    end
+  endtask
+
+  // Poll until STATUS shows both link sides out of reset and every enabled link reads aligned,
+  // noting the start of the last LINK_ALIGNED read that still missed one and when the first and
+  // the last link were seen
+  task automatic poll_until_aligned(input real limit);
+    real start;
+    start = $realtime;
+    missing_read_start = -1.0;
+    first_link_read = -1.0;
+    all_links_read = -1.0;
+    forever begin
+      poll_link_state();
+      if (first_link_read < 0.0 && (polled_aligned[LINKS-1:0] & config_link_enable) != 0)
+        first_link_read = host.transaction_end;
+      if ((polled_aligned[LINKS-1:0] & config_link_enable) == config_link_enable &&
+          polled_status[STATUS_LINK_OUTAGE +: 2] == 2'b00) begin
+        all_links_read = host.transaction_end;
+        break;
+      end
+      missing_read_start = host.transaction_start;
+      if ($realtime - start > limit) break;
+    end
+    check(all_links_read >= 0.0, $sformatf("LINK_ALIGNED %h with STATUS %h within %0.0f us", polled_aligned[LINKS-1:0],
+                                           polled_status, limit / 1000.0));
+  endtask
+
+  // Full reset with run enable, as a host writes it, then the register bus back. Reads that start
+  // during the reset are ignored, and nothing drives the bus then.
+  task automatic core_reset_write();
+    logic [31:0] value;
+    int unknown_before;
+
+    register_write(REG_CONTROL, 32'h3);
+    value = 0;
+    unknown_before = host.unknown_reads;
+    for (int tries = 0; tries < 20 && value !== EVB_ID; tries++) host.read_register(REG_ID, value);
+    host.unknown_reads = unknown_before;
+    check(value == EVB_ID, $sformatf("ID reads %h after the full reset", value));
+  endtask
+
+  function automatic string after_return(input real time_seen, input real return_time);
+    if (time_seen < 0.0) return "never";
+    return $sformatf("%0.2f us after the clock returned", (time_seen - return_time) / 1000.0);
+  endfunction
+
+  task automatic check_no_outage(input string when);
+    logic [31:0] count, cycles;
+    register_read(REG_COUNTER_BASE + 16'(COUNT_OUTAGE), count);
+    register_read(REG_OUTAGE_CYCLES, cycles);
+    check(count == 0, $sformatf("COUNTER 117 reads %0d %s", count, when));
+    check(cycles == 0, $sformatf("OUTAGE_CYCLES reads %0d %s", cycles, when));
+  endtask
+
+  // Detector clock outage with every link aligned and no traffic, LINK_ALIGNED polled against the
+  // side resets through the outage and the eye search after it
+  task automatic test_outage_aligned();
+    real stop_time, return_time, side_free [2];
+    logic [31:0] value;
+
+    config_defaults();
+    model_reset();
+    set_eye_search_shortest();
+    bring_up();
+    register_read(REG_INTERRUPT_STATUS, value);
+    register_write(REG_INTERRUPT_STATUS, value);
+
+    detector_running = 0;
+    stop_time = $realtime;
+    while ($realtime - stop_time < 25000.0) poll_link_state();
+    check(side_reset_reads[0] > 0 && side_reset_reads[1] > 0,
+          $sformatf("STATUS showed the link sides in reset in %0d and %0d reads of the outage",
+                    side_reset_reads[0], side_reset_reads[1]));
+    check(!polled_status[STATUS_DETECTOR_CLOCK], $sformatf("STATUS %h shows the detector clock absent", polled_status));
+
+    detector_running = 1;
+    @(posedge detector_clock);
+    return_time = $realtime;
+    side_free = '{-1.0, -1.0};
+    all_links_read = -1.0;
+    fork
+      poll_until_aligned(align_time);
+      while (all_links_read < 0.0 && $realtime - return_time < align_time + 20000.0) begin
+        for (int side = 0; side < 2; side++)
+          if (side_free[side] < 0.0 && probe_link_reset[side] === 1'b0) side_free[side] = $realtime;
+        #(10.0);
+      end
+    join
+    check(early_reads > 0, $sformatf("%0d LINK_ALIGNED reads within the shortest eye search after a side left reset",
+                                     early_reads));
+    $display("%t outage %0.1f us: link sides out of reset %s and %s, first link seen aligned %s, all %s (eye search at least %0.1f us)",
+             $realtime, (return_time - stop_time) / 1000.0, after_return(side_free[0], return_time),
+             after_return(side_free[1], return_time), after_return(first_link_read, return_time),
+             after_return(all_links_read, return_time), eye_search_shortest / 1000.0);
+
+    register_read(REG_STATUS, value);
+    check(value[STATUS_DETECTOR_CLOCK] && value[STATUS_LINK_OUTAGE +: 2] == 2'b00,
+          $sformatf("STATUS %h after the realignment", value));
+    register_read(REG_COUNTER_BASE + 16'(COUNT_OUTAGE), value);
+    check(value == 1, $sformatf("COUNTER 117 reads %0d after one outage", value));
+    register_read(REG_OUTAGE_CYCLES, value);
+    check(value > (return_time - stop_time) * 0.075 * 0.95 && value < (return_time - stop_time) * 0.075 * 1.05,
+          $sformatf("OUTAGE_CYCLES %0d for %0.1f us", value, (return_time - stop_time) / 1000.0));
+    register_read(REG_INTERRUPT_STATUS, value);
+    check(value[0], $sformatf("INTERRUPT_STATUS %b shows the link sides entering reset", value[4:0]));
+  endtask
+
+  // A full reset 3 to 8 us into each of 16 detector clock outages, stopped one detector period
+  // apart in the clock monitor's divide-by-16. The links realign after the first and the last.
+  task automatic test_outage_core_reset();
+    real stop_time, reset_time, return_time, present_again;
+    logic [15:0] phases_seen;
+    logic [31:0] value;
+    int divider_value;
+
+    config_defaults();
+    model_reset();
+    set_eye_search_shortest();
+    bring_up();
+    phases_seen = '0;
+
+    for (int trial = 0; trial < 16; trial++) begin
+      detector_stop_phase = trial;
+      wait (!detector_running);
+      stop_time = $realtime;
+      divider_value = probe_detector_divider;
+      phases_seen[probe_detector_divider] = 1'b1;
+      #(3000.0 + 5000.0 * trial / 15);
+
+      if (trial <= 1) begin
+        out_of_step_fell = -1.0;
+        watch_out_of_step = 1;
+      end
+      detector_shown = 0;
+      watch_detector = 1;
+      reset_time = $realtime;
+      core_reset_write();
+      while ($realtime - stop_time < 22000.0) begin
+        poll_link_state();
+        check(!polled_status[STATUS_DETECTOR_CLOCK],
+              $sformatf("STATUS %h after the full reset, the detector clock stopped at count %0d", polled_status, divider_value));
+      end
+      check_no_outage("after the full reset, the detector clock stopped");
+      while ($realtime - stop_time < 25000.0) #(100.0);
+
+      detector_running = 1;
+      @(posedge detector_clock);
+      return_time = $realtime;
+      watch_detector = 0;
+      check(detector_shown == 0, $sformatf("test_point[0] high in %0d core cycles from %0.3f us after the full reset was written, the detector clock stopped at count %0d",
+                                           detector_shown, (detector_shown_at - reset_time) / 1000.0, divider_value));
+      while (test_point[0] !== 1'b1 && $realtime - return_time < 2000.0) #(10.0);
+      present_again = $realtime;
+      check(test_point[0] === 1'b1, "test_point[0] high within 2 us of the detector clock's return");
+      register_read(REG_STATUS, value);
+      check(value[STATUS_DETECTOR_CLOCK], $sformatf("STATUS %h shows the detector clock back", value));
+      check_no_outage("after the detector clock returned");
+
+      if (trial == 0 || trial == 15) begin
+        poll_until_aligned(align_time);
+        watch_out_of_step = 0;
+        check(out_of_step_fell < 0.0 || (out_of_step_fell > missing_read_start &&
+                                         out_of_step_fell > return_time + eye_search_shortest),
+              $sformatf("trigger_out_of_step fell %0.1f us after the clock returned, before every link was aligned (last read missing one at %0.1f us)",
+                        (out_of_step_fell - return_time) / 1000.0, (missing_read_start - return_time) / 1000.0));
+        check_no_outage("after the links realigned");
+        $display("%t trials up to %0d: trigger_out_of_step high from the full reset write, falling %s, every link seen aligned %s",
+                 $realtime, trial, after_return(out_of_step_fell, return_time), after_return(all_links_read, return_time));
+      end
+      $display("%t trial %0d: stopped at count %0d, full reset %0.1f us into the outage, clock back after %0.1f us, test_point[0] high %0.0f ns after its return",
+               $realtime, trial, divider_value, (reset_time - stop_time) / 1000.0, (return_time - stop_time) / 1000.0,
+               present_again - return_time);
+    end
+
+    if (monitor_probes) check(phases_seen == '1, $sformatf("detector monitor counts %b reached by the stops", phases_seen));
+    else report_not_run("detector monitor counts reached by the stops (no monitor signals in this build)");
+  endtask
+
+  // Receive clocks stopped, then a full reset: the STATUS rx clock present bit of every stopped
+  // port stays 0 until its RXC returns. Port 2 alone, then ports 0, 3 and 5, at each of 16 counts.
+  logic [15:0] rxc_phases_seen [PORTS];
+
+  task automatic rxc_trial(input logic [PORTS-1:0] ports, input int phase);
+    real stop_time;
+    logic [31:0] value;
+    logic [PORTS-1:0] present;
+    int divider_value [PORTS];
+
+    for (int p = 0; p < PORTS; p++) if (ports[p]) rxc_stop_phase[p] = phase;
+    wait ((rxc_stopped & ports) == ports);
+    stop_time = $realtime;
+    for (int p = 0; p < PORTS; p++) begin
+      divider_value[p] = probe_rx_divider[p];
+      if (ports[p]) rxc_phases_seen[p][probe_rx_divider[p]] = 1'b1;
+    end
+    #(1000.0);
+    register_read(REG_STATUS, value);
+    present = value[STATUS_RX_CLOCK +: PORTS];
+    check(present == ~ports, $sformatf("STATUS rx clocks present %b with %b stopped, before the full reset", present, ports));
+
+    for (int p = 0; p < PORTS; p++) rxc_shown[p] = 0;
+    watch_rxc = ports;
+    core_reset_write();
+    #(1000.0);
+    register_read(REG_STATUS, value);
+    present = value[STATUS_RX_CLOCK +: PORTS];
+    check(present == ~ports, $sformatf("STATUS rx clocks present %b with %b stopped, after the full reset", present, ports));
+    while ($realtime - stop_time < 8000.0) #(100.0);
+
+    rxc_restart = ports;
+    wait ((rxc_stopped & ports) == '0);
+    watch_rxc = '0;
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p])
+        check(rxc_shown[p] == 0, $sformatf("port %0d rx clock present in %0d core cycles after the full reset, its RXC stopped at count %0d",
+                                           p, rxc_shown[p], divider_value[p]));
+    #(1000.0);
+    register_read(REG_STATUS, value);
+    present = value[STATUS_RX_CLOCK +: PORTS];
+    check(present == '1, $sformatf("STATUS rx clocks present %b 1 us after the RXC of %b returned", present, ports));
+  endtask
+
+  task automatic test_rxc_core_reset();
+    logic [31:0] value;
+    logic [PORTS-1:0] several;
+
+    config_defaults();
+    model_reset();
+    bring_up();
+    if (!monitor_probes) check(0, "rx clock present bits need the design's monitor signals, which this build lacks");
+    register_read(REG_STATUS, value);
+    check(value[STATUS_RX_CLOCK +: PORTS] == '1, $sformatf("STATUS %h shows every RXC present", value));
+    for (int p = 0; p < PORTS; p++) rxc_phases_seen[p] = '0;
+
+    for (int phase = 0; phase < 16; phase++) rxc_trial(6'b000100, phase);
+    several = 6'b101001;
+    for (int phase = 0; phase < 16; phase++) rxc_trial(several, phase);
+
+    for (int p = 0; p < PORTS; p++)
+      if (p == 2 || several[p])
+        check(rxc_phases_seen[p] == '1, $sformatf("port %0d rx monitor counts %b reached by the stops", p, rxc_phases_seen[p]));
+    $display("%t %0d full resets with stopped receive clocks, rx monitor counts reached: port 0 %b, 2 %b, 3 %b, 5 %b",
+             $realtime, 32, rxc_phases_seen[0], rxc_phases_seen[2], rxc_phases_seen[3], rxc_phases_seen[5]);
+  endtask
+
+  // Power-up before the detector clock runs: both link sides in reset, nothing aligned, then the
+  // first alignment once the clock starts
+  task automatic test_detector_late();
+    real start, return_time;
+    logic [31:0] value;
+
+    config_defaults();
+    model_reset();
+    set_eye_search_shortest();
+    check(!detector_running && detector_edges == 0, "detector clock held off from power-up");
+    power_up();
+    start = $realtime;
+    while ($realtime - start < 20000.0) begin
+      poll_link_state();
+      check(polled_status[STATUS_LINK_OUTAGE +: 2] == 2'b11 && !polled_status[STATUS_DETECTOR_CLOCK],
+            $sformatf("STATUS %h without the detector clock", polled_status));
+      check(trigger_out_of_step === 1'b1, "trigger_out_of_step high before any link has aligned");
+    end
+    $display("%t %0d STATUS and LINK_ALIGNED reads without the detector clock, the last %h and %h", $realtime,
+             side_reset_reads[0], polled_status, polled_aligned);
+    check_no_outage("before the detector clock started");
+
+    detector_running = 1;
+    @(posedge detector_clock);
+    return_time = $realtime;
+    poll_until_aligned(align_time);
+    check(early_reads > 0, $sformatf("%0d LINK_ALIGNED reads within the shortest eye search after a side left reset",
+                                     early_reads));
+    $display("%t detector clock started at %0.1f us: first link seen aligned %0.1f us later, all %0.1f us later",
+             $realtime, return_time / 1000.0, (first_link_read - return_time) / 1000.0, (all_links_read - return_time) / 1000.0);
+    register_read(REG_STATUS, value);
+    check(value[STATUS_DETECTOR_CLOCK] && value[STATUS_LINK_OUTAGE +: 2] == 2'b00,
+          $sformatf("STATUS %h once the links are aligned", value));
+    check_no_outage("after the detector clock started");
   endtask
 
   // (o) a 16-range report from A, then a one-packet report from B on the same port, whose first
@@ -3550,10 +3958,10 @@ module tb_top #(
 
   // Test selection and time-out
   bit tests_ready, test_known;
-  string test_names [26] = '{"smoke", "drift", "errors", "largest", "wrap", "resets", "mtu576", "resend", "release",
+  string test_names [30] = '{"smoke", "drift", "errors", "largest", "wrap", "resets", "mtu576", "resend", "release",
                             "credit", "deferral", "status", "sram_reset", "outage", "dr4", "epoch", "disable", "egress",
                             "first_cycle", "backlog", "weighted", "weighted_reset", "whole", "whole_sram", "u3_mtu1500",
-                            "u3_mtu576"};
+                            "u3_mtu576", "outage_aligned", "outage_core_reset", "rxc_core_reset", "detector_late"};
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
@@ -3790,6 +4198,38 @@ module tb_top #(
     wait (tests_ready);
     if (test_name == "u3_mtu576") begin
       u3_latency(576);
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "outage_aligned") begin
+      test_outage_aligned();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "outage_core_reset") begin
+      test_outage_core_reset();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "rxc_core_reset") begin
+      test_rxc_core_reset();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (tests_ready);
+    if (test_name == "detector_late") begin
+      test_detector_late();
       finish_test();
     end
   end

@@ -65,17 +65,33 @@ module tb_common;
   int write_cycles = 0, read_cycles = 0;
   int write_budget = -1;   // words still to offer, -1 for no limit
 
+  // The other side's reset reaches write_ready and read_valid at the next edge of our own
+  // clock, and a transfer at that edge is lost with the contents. From the edge after, nothing
+  // may be accepted or presented until the reset has ended.
+  // A reset shorter than our period still counts for our next edge.
+  int read_reset_edges = 0, write_reset_edges = 0;
+  bit read_reset_recent = 0, write_reset_recent = 0;
+  always @(posedge write_clk) read_reset_edges  <= read_reset  ? read_reset_edges + 1 : 0;
+  always @(posedge read_clk)  write_reset_edges <= write_reset ? write_reset_edges + 1 : 0;
+  always @(posedge read_reset)  read_reset_recent  = 1;
+  always @(posedge write_reset) write_reset_recent = 1;
+
   // writer and scoreboard input
   always @(posedge write_clk) begin
     write_cycles++;
-    if (write_reset || read_reset)
+    if (write_reset || read_reset && read_reset_edges > 0)
       check(!write_ready, "write side ready during a reset");
-    if (write_valid && write_ready) begin
+    if (write_valid && write_ready && (read_reset || read_reset_recent)) begin
+      next_value = next_value + 1;
+      writes++;
+      if (write_budget > 0) write_budget--;
+    end else if (write_valid && write_ready) begin
       expected.push_back(write_data);
       next_value = next_value + 1;
       writes++;
       if (write_budget > 0) write_budget--;
     end
+    read_reset_recent = read_reset;
     case (write_mode)
       RANDOM:  write_valid <= $urandom_range(0, 3) != 0;
       ALWAYS:  write_valid <= 1'b1;
@@ -88,13 +104,16 @@ module tb_common;
   // reader and scoreboard output
   always @(posedge read_clk) begin
     read_cycles++;
-    if (write_reset || read_reset)
+    if (read_reset || write_reset && write_reset_edges > 0)
       check(!read_valid, "read side presents during a reset");
-    if (read_valid && read_ready) begin
+    if (read_valid && read_ready && (write_reset || write_reset_recent))
+      reads++;
+    else if (read_valid && read_ready) begin
       reads++;
       if (expected.size() == 0) check(0, $sformatf("read %h with nothing written", read_data));
       else check(read_data == expected.pop_front(), $sformatf("read %h out of order", read_data));
     end
+    write_reset_recent = write_reset;
     case (read_mode)
       RANDOM:  read_ready <= $urandom_range(0, 4) != 0;
       ALWAYS:  read_ready <= 1'b1;

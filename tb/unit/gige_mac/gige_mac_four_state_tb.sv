@@ -8,6 +8,10 @@ module gige_mac_four_state_tb;
   always #4.000 tx_clk = !tx_clk;
   always #3.998 rx_clk = !rx_clk;
   logic core_reset = 1, tx_reset = 1, rx_reset = 1;
+  logic tx_reset_at_core;
+
+  // the core view of the tx reset, sampled as clock_reset does
+  sync_bit #(.RESET_VALUE(1'b1)) tx_view (.clk(core_clk), .reset(core_reset), .d(tx_reset), .q(tx_reset_at_core));
 
   logic tx_ready, rx_valid, rx_last, rgmii_txc, rgmii_tx_ctl;
   logic [63:0] rx_data;
@@ -22,7 +26,7 @@ module gige_mac_four_state_tb;
   assign address.ip  = 32'h0A00_0001;
 
   gige_mac dut (
-    .core_clk, .core_reset, .tx_clk, .tx_reset, .rx_clk, .rx_reset,
+    .core_clk, .core_reset, .tx_clk, .tx_reset, .tx_reset_at_core, .rx_clk, .rx_reset,
     .address, .control_udp_port(16'hC001),
     .tx_valid(1'b0), .tx_ready, .tx_data(64'd0), .tx_last(1'b0), .tx_last_bytes(3'd0),
     .rx_valid, .rx_ready(1'b1), .rx_data, .rx_last, .rx_last_bytes, .rx_source_ip, .rx_source_port,

@@ -22,6 +22,10 @@ module gige_mac_tb #(
   assign #(RX_INSERTION) rx_clk_inserted = rx_clk;  // shorter than a half period
 
   logic core_reset = 1, tx_reset = 1, rx_reset = 1;
+  logic tx_reset_at_core;
+
+  // the core view of the tx reset, sampled as clock_reset does
+  sync_bit #(.RESET_VALUE(1'b1)) tx_view (.clk(core_clk), .reset(core_reset), .d(tx_reset), .q(tx_reset_at_core));
 
   localparam logic [47:0] OUR_MAC = 48'h02_12_34_56_78_9A;
   localparam logic [31:0] OUR_IP = 32'hC0_A8_01_0A;
@@ -48,7 +52,7 @@ module gige_mac_tb #(
   logic count_tx_frame, count_rx_frame, count_rx_error, count_rx_dropped, count_arp_reply;
 
   gige_mac #(.PORT(0), .RX_DELAY_STEPS(RX_DELAY_STEPS)) dut (
-    .core_clk, .core_reset, .tx_clk, .tx_reset, .rx_clk(rx_clk_inserted), .rx_reset,
+    .core_clk, .core_reset, .tx_clk, .tx_reset, .tx_reset_at_core, .rx_clk(rx_clk_inserted), .rx_reset,
     .address, .control_udp_port(CONTROL_PORT),
     .tx_valid, .tx_ready, .tx_data, .tx_last, .tx_last_bytes,
     .rx_valid, .rx_ready, .rx_data, .rx_last, .rx_last_bytes, .rx_source_ip, .rx_source_port,

@@ -9,7 +9,7 @@ mkdir -p "$out/models"
 cover=()
 [[ -n ${COVERAGE_DIR:-} ]] && cover=(--coverage-line --coverage-toggle tb/coverage/rtl_only.vlt)
 models="sim/ecp5/DELAYF.v sim/ecp5/IDDRX2F.v"
-rtl="rtl/evb_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_copy.sv rtl/common/skid_buffer.sv rtl/dec8b10b.sv
+rtl="rtl/evb_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_copy.sv rtl/common/reset_pipe.sv rtl/common/skid_buffer.sv rtl/dec8b10b.sv
      rtl/link_gearbox.sv rtl/link_eye.sv rtl/link_parser.sv rtl/link_fifo.sv rtl/link_event_sync.sv
      rtl/link_logic.sv rtl/link_rx.sv"
 

@@ -140,6 +140,10 @@ plusargs (time-outs) are in `tests/cases/top/`.
 | whole | whole-event requests for a sent, a thrown-away and a partly sent event, refusals as released, unknown and unwritten, dropped messages |
 | whole_sram | a request looked up during an SRAM-side reset, one in the first core cycle after it, and a store-lost event refused |
 | u3_mtu1500, u3_mtu576 | the largest events at full fresh load: a whole-event request for E, then a gap report for E + 1, each answered within 100 us (U-3) |
+| outage_aligned | detector clock stopped for about 25 us with every link aligned and no traffic, LINK_ALIGNED polled against the link side resets until the links realign |
+| outage_core_reset | a full reset 3 to 8 us into each of 16 detector clock outages, one per count of the clock monitor's divider, with trigger_out_of_step, test_point[0], COUNTER 117 and OUTAGE_CYCLES watched |
+| rxc_core_reset | the RXC of port 2, then of ports 0, 3 and 5, stopped at each of 16 divider counts before a full reset, the rx clock present bits watched |
+| detector_late | power-up with no detector clock, both link sides in reset and nothing aligned, then the first alignment (run it under `--rand-init`) |
 
 ## Field upgrade tests
 
@@ -189,6 +193,57 @@ while fresh events are still arriving.
 The six tests take about 3 to 6 minutes each in Verilator (whole_sram 164 s, whole 193 s, weighted
 213 s, weighted_reset 253 s, u3_mtu1500 254 s, u3_mtu576 263 s), against 41 to 266 s for those
 of release 1.0. The whole list, build included, runs in about 21 minutes four at a time.
+
+## Link state across outages and core resets
+
+The last four tests of the table check what the host and the trigger see of the links and the clock
+monitors when a clock stops, with and without a core reset on top. The bench stops the detector
+clock low after a chosen rising edge and restarts it on its normal grid. Each RXC passes through a
+gate in tb_top that is closed and opened only while the PHY's own clock is low, so the design never
+sees a short pulse. Both clocks have their rising edges counted from power-up, and since the clock
+monitor's divide-by-16 counts the same edges, stopping after edges 0 to 15 modulo 16 leaves the
+divider at each of its 16 counts once. The tests read the divider (`clocks.detector_monitor.divider`,
+`clocks.g_rx[p].rx_monitor.divider`) to show that every count was reached.
+
+LINK_ALIGNED is read right after STATUS, in pairs. If STATUS shows a side in reset, that side's
+eight bits must read 0. Once a side has left reset, its links can align no earlier than one whole
+eye search later, 128 taps of 16 + 32 sclk cycles or 81.9 us at the bench's settings (464 us with
+the shipped 256 cycles a tap). So any LINK_ALIGNED read that ends less than that after the start of
+the last STATUS read showing the side in reset must read 0 for the side as well. The polls run back
+to back, a pair every 3.3 us.
+
+Three signals are watched on every core cycle. trigger_out_of_step must stay high from the full
+reset write until the links are aligned again. It may fall only after the start of the last
+LINK_ALIGNED read that missed a link, and no earlier than the shortest eye search after the clock
+returned. test_point[0] must stay low from the write until the first edge of the returning
+detector clock. The rx clock present bits of STATUS (`rx_clock_present`, no pin shows them) must
+stay low for every stopped port from the write until its RXC returns. A false present lasts the 32
+core cycles of the monitor's time-out, too short for a register poll to find reliably.
+COUNTER 117 and OUTAGE_CYCLES must read 0 after a full reset in an outage, both before and after
+the clock returns, and the present bits must come back within 2 us of the return (1 us for an RXC).
+
+outage_core_reset resets the core in 16 outages and waits for the links to realign after the
+first and the last, so the out-of-step watch of the second spans 15 outages. detector_late holds
+the detector clock off from time 0 (the bench checks `+test` before the first edge) and polls for
+20 us before starting it. Its point is a random start, so it is run with `--rand-init`, where a
+stale eye state can otherwise read as aligned.
+
+| Test | What it measured | Time in Verilator |
+|---|---|---|
+| outage_aligned | sides out of reset 3.65 us after the clock returned, every link aligned 91.7 us after it | 66 s |
+| outage_core_reset | trigger_out_of_step fell 87.4 us after the return, links seen aligned at 90.1 us, test_point[0] high 40 to 140 ns after the return | 162 s |
+| rxc_core_reset | 32 full resets, counts 0 to 15 reached on ports 0, 2, 3 and 5, no present bit seen while stopped | 159 s |
+| detector_late | LINK_ALIGNED 0000 in 7 reads without the clock, every link aligned 88.4 us after it started (seeds 1 to 3) | 36 s |
+
+On e06840f, before the aligned flag was masked during a side reset and before the monitors
+ignored their own reset, every one of them fails (detector_late under `--rand-init`). LINK_ALIGNED read ffff while STATUS showed
+both sides in reset, since the eye's lock flag was reset synchronously and froze with sclk.
+trigger_out_of_step fell during the outage after the full reset, taking the stale flags as
+aligned. At the 8 divider counts with the toggle high, the monitor took the synchronizer's reset
+value against its first sample as an edge, so test_point[0] and the rx clock present bits rose for
+33 core cycles, and COUNTER 117 read 1 with OUTAGE_CYCLES counting. Under `--rand-init`
+detector_late read 0600, 6210 and 5030 on seeds 1 to 3, and an outage was counted before the clock
+had ever run on two of them.
 
 ## Icarus
 
@@ -298,8 +353,8 @@ around the capture at our third edge (22.5 ns). With no delays it would be gone 
 
 Tests poll LINK_ALIGNED for the links after reset, with `+align_us` (120 us by default) as the
 bound. The eye search is shortened to 32 cycles a tap. The testbench reads a few design signals by
-hierarchical name (the reset copies, `store_valid`, `tx_valid`, the store and index levels and the
-index tail), so a renamed signal breaks the build rather than a check. The runs are short: the
+hierarchical name (the reset copies, `store_valid`, `tx_valid`, the store and index levels, the
+index tail, the clock monitors' dividers and `rx_clock_present`), so a renamed signal breaks the build rather than a check. The runs are short: the
 full-rate cases of the design review (DR-1 at 100 kHz, DR-2 for 10 ms, DR-9) are shortened to a few
 hundred microseconds, and a core reset is taken while resends and releases are in flight but no
 fresh event is being built, because the model cannot predict which events a core reset cuts.
