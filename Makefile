@@ -11,11 +11,11 @@ SEED       ?= 5
 SEEDS      ?= 5 1 6 7
 NEXTPNR    := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
-.PHONY: test lint unit top randinit synth pack pins flowcheck mutants model ooc pnr seeds crossings bitstream release fullrate coverage fourstate icarus gatesim clean FORCE
+.PHONY: test lint unit top randinit synth pack resetdata pins flowcheck mutants model ooc pnr seeds crossings bitstream release fullrate coverage fourstate icarus gatesim clean FORCE
 
 # what CI runs
 test:
-	bash tools/run_stages.sh lint pins+flowcheck unit top randinit synth+pack mutants
+	bash tools/run_stages.sh lint pins+flowcheck unit top randinit synth+pack+resetdata mutants
 
 # Domain resets are asserted asynchronously and released on the clock, so a unit may use
 # one either way, and SYNCASYNCNET is waived for the whole design
@@ -36,6 +36,7 @@ flowcheck:
 	bash tools/test_crossing_check.sh
 	bash tools/test_setup_paths.sh
 	bash tools/test_floorplan.sh
+	bash tools/test_reset_data_check.sh
 
 unit:
 	bash tb/run_units.sh
@@ -44,9 +45,10 @@ unit:
 top:
 	TB_JOBS=$${TB_JOBS:-8} TB_BUILD_JOBS=$${TB_BUILD_JOBS:-8} bash tb/top/run.sh
 
-# the smoke test from random start values on three seeds, as no zero start can be relied on
+# the smoke test and a start without the detector clock from random start values on three seeds,
+# as no zero start can be relied on
 randinit:
-	TB_JOBS=3 TB_BUILD_JOBS=$${TB_BUILD_JOBS:-4} bash tb/top/run.sh --rand-init --seed 1 --seed 2 --seed 3 smoke
+	TB_JOBS=3 TB_BUILD_JOBS=$${TB_BUILD_JOBS:-4} bash tb/top/run.sh --rand-init --seed 1 --seed 2 --seed 3 smoke detector_late
 
 # content stamps, so that a stage is redone when its inputs change, not their dates
 build/synth/sources.sha: FORCE
@@ -55,8 +57,11 @@ build/synth/sources.sha: FORCE
 	@cat build/synth/sources.f flow/ecp5_io_cells.sv $(RTL) flow/synth.ys | sha256sum > $@.$$$$ && \
 	  { cmp -s $@.$$$$ $@ && rm $@.$$$$ || mv $@.$$$$ $@; }
 
+# Yosys 0.69 crashes now and then in opt_clean on this design (a segmentation fault, twice in seven
+# runs of its sources), so a crash, and only a crash, is run once more
 build/synth/evb_top.json: build/synth/sources.sha
-	yosys -q -l build/synth/synth.log -s flow/synth.ys
+	yosys -q -l build/synth/synth.log -s flow/synth.ys || { status=$$?; [ $$status -ge 128 ] || exit $$status; \
+	  echo "synth: yosys crashed (exit $$status), running it once more"; yosys -q -l build/synth/synth.log -s flow/synth.ys; }
 	python3 tools/utilization.py build/synth/utilization.txt
 
 synth: build/synth/evb_top.json
@@ -66,6 +71,10 @@ build/pack/pack.log: build/synth/evb_top.json $(LPF)
 	$(NEXTPNR) --json $< --lpf $(LPF) --pack-only --log $@ -q
 
 pack: build/pack/pack.log
+
+# every register or RAM write that an asynchronously asserted reset steers without clearing it
+resetdata: build/synth/evb_top.json
+	python3 tools/reset_data_check.py $<
 
 mutants:
 	python3 tools/mutants.py run

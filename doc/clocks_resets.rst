@@ -360,9 +360,12 @@ A core reset, on the other hand, empties the link FIFOs. The link side sees the
 core reset through a sync_bit, clears both pointers, and its parser drops
 symbols until the first SOF after it sees the core out of reset. The eye search
 is not restarted, so the links stay aligned. The parser takes the flush and the
-link reset through its own reset_copy, placed beside it, so it leaves reset two
-sclk cycles after the FIFO's write side. It holds the FIFO's abort meanwhile,
-so nothing is written in those cycles.
+link reset through its own reset_pipe, two sclk registers placed beside it, so
+it leaves reset two sclk cycles after the FIFO's write side. It holds the FIFO's
+abort meanwhile, so nothing is written in those cycles. The abort moves the
+write pointer back and decides whether a commit moves the commit pointer, the
+committed count and the header word, all of which outlive the reset, so it must
+change only at an sclk edge (see Resets asserted between edges below).
 
 Resets
 ------
@@ -445,6 +448,77 @@ ns of setup and 3.50 ns of hold, as in normal traffic (runs/sram_pins_fixes.rst)
 sram_reset_cause still leaves clock_reset and enters the store, but nothing uses
 it there.
 
+Resets asserted between edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset that is asserted asynchronously can change inside the setup window of a
+clock edge. That is harmless for a register that it clears, because the register
+is then held at its reset value for many cycles. It is a fault where the reset,
+or a flip-flop that it clears without the clock, steers a register or RAM word
+that keeps its value through the reset. Each bit can then take its old or its
+new value at that edge, and the torn value outlives the reset. The rx FIFO's
+rollback was such a case: it chose the write pointer and enabled the commit
+pointer, which keep the committed messages. So every domain's logic takes its
+reset through a copy asserted on its own clock, and a reset seen from another
+domain reaches that domain's logic only at one of its edges. Where a clock can
+stop while the reset must act, the reset still clears the registers it steers
+without the clock, as their own asynchronous reset.
+
+====================== ======================== ====================================== ======================================
+Reset                  Into                     Mechanism                              Reason
+====================== ======================== ====================================== ======================================
+core_reset             core units               reset_pipe per unit (unit_reset)       the core clock runs while the core is
+                                                                                       in reset
+link side reset        gearbox, decoder, eye,   reset_pipe on sclk (logic and parser   the parser's abort steers the link
+                       parser                   copies)                                FIFO's write and commit pointers, its
+                                                                                       committed count and the header word
+link side reset        IDDRX2F, aligned flag    reset_copy, asserted at once           sclk stops in a side reset. The flag
+                                                                                       only feeds a synchronizer
+core reset             link FIFO write side     sync_bit set at once (write_flush),    sclk can be stopped. The flush clears
+                                                the asynchronous reset of every        every write-side pointer, and the
+                                                write-side pointer                     parser takes it through its reset_pipe
+link FIFO write flush  link FIFO core side      sync_bit sampling it                   the core clock always runs
+rx port reset          MAC receiver, RX FIFO    reset_pipe on RXC                      the rollback steers the write and
+                       rollback, ARP toggle                                            commit pointers
+core reset             RX FIFO write side       sync_bit set at once, the              RXC stops while phy_reset_n holds the
+                                                asynchronous reset of the write        PHY. write_ready drops at the next RXC
+                                                pointers                               edge
+tx port reset          MAC transmitter          reset_pipe on the tx clock             the tx clock runs with the core
+tx port reset          TX FIFO, scheduler,      tx_reset_at_core from clock_reset,     one core register for both, so the
+                       drain                    a core register                        MAC and the scheduler act on the same
+                                                                                       edge
+core reset             MAC transmitter          sync_bit sampling it                   the tx clock runs with the core
+either side's reset    async_fifo               sync_bit set at once, the              both sides empty together even if one
+                                                asynchronous reset of the pointers.    clock stops. write_ready and
+                                                write_ready and read_valid drop at     read_valid reach the user's logic
+                                                the next edge of their own clock
+sram reset             store, core side         sync_bit sampling it (sram_down)       sram_down steers the pending list,
+                                                                                       which outlives the SRAM reset
+core reset             store, SRAM side         sync_bit sampling it (abort)           abort steers the sequencer's staged
+                                                                                       beat and read counts
+sram reset             store, SRAM side         reset_pipe (two copies)                every SRAM pin changes only on the
+                                                                                       SRAM clock
+core reset             clock monitors           compare only three cycles after the    the reset clears the synchronizer,
+                                                reset                                  not the stopped toggle
+====================== ======================== ====================================== ======================================
+
+A clocked copy acts only on clock edges. When sclk stops before the link logic's
+copy has asserted, the logic keeps its state, and the copy takes hold on the
+second edge after sclk starts again, since the side reset is held for three
+edges after the restart. In those two edges the parser sees only symbols that it
+had received before the stop. A transfer offered to an async_fifo at the first
+edge after the other side's reset began is lost with the rest of the contents.
+
+``make resetdata`` runs tools/reset_data_check.py on the synthesized netlist. It
+traces every asynchronously asserted reset, and every flip-flop that such a
+reset sets or clears, forward through the logic to the registers and RAM write
+ports of each clock, evaluates each reached register with the reset asserted
+and every other input unknown, and fails on one that the reset reaches but does
+not clear and that holds state. tools/reset_data_allowed.tsv lists the few that
+are harmless, each with its reason, and a row that matches nothing fails the
+check too. tools/test_reset_data_check.sh shows it failing on made-up designs
+with a FIFO pointer and a RAM write port steered by a reset that asserts at once.
+
 Every reset_sync, reset_copy, reset_pipe and sync_bit starts at its reset
 value, as the device's configuration leaves it, so a domain is in reset from the first
 instant even if its clock has not run yet. The link event counts leave reset
@@ -463,7 +537,11 @@ pair it has started and then finds its FIFOs empty, and no acknowledgement or
 read data of the old run reaches the core. The store contents are left as they
 are and no longer referenced. phy_reset_n follows the core reset, so the PHYs
 restart too. A core reset is not a detector clock outage, so the merger starts in
-its normal mode and the links stay aligned.
+its normal mode and the links stay aligned. When a link side is in reset as the
+core reset ends, its links count as not aligned until their eye searches end, so
+trigger_out_of_step stays high until then. The clock monitors compare samples
+of their toggles only from the third cycle after the core reset, so a clock that
+stopped before the reset is not taken as present.
 
 *Link side.* Every receiver of that side drops the fragment in progress and
 rolls its FIFO back to the last complete fragment. Complete fragments stay in
@@ -471,7 +549,9 @@ the FIFO and take part in the resume search, so an event complete on every
 link is built, and fragments older than the resume event are discarded. When
 the reset ends, the receivers search the eye and realign, and the merger
 resumes the side with the other one at a common event number (see the design
-specification, section Detector clock outage).
+specification, section Detector clock outage). Each link counts as not aligned
+in the core from the moment its side enters reset until its eye search has
+ended again.
 
 *SRAM.* A host SRAM reset takes the same path as a loss of lock on PLL_UR. We
 hold the PLL in reset for 256 core cycles, and the hold also asserts the
@@ -522,12 +602,13 @@ frame on the wire is cut short. The frames in the TX FIFO were reported as
 sent when their last word entered it, and every frame is still in the store,
 so destinations recover them with gap reports.
 
-The core-domain view of a tx port reset comes from the clock and reset unit,
-across the die from the scheduler. Each scheduler port therefore acts on it
-through its own drain register, one core cycle after it rises, and only
-direct_room takes it directly. The MAC's tx_ready is low by then, because the
-MAC sees the reset asynchronously from the tx domain, so the late cycle loses
-no word and the frame under way is dropped as before.
+The core-domain view of a tx port reset (tx_reset_at_core) comes from the clock
+and reset unit, across the die from the scheduler. Each scheduler port acts on
+it through its own drain register, one core cycle after it rises, and only
+direct_room takes it directly. The MAC's TX FIFO takes the same register as its
+read side's reset, so its tx_ready falls at that same edge. A word that the MAC
+accepts at that edge is flushed with the TX FIFO, and the scheduler has counted
+it as handed to the port, as it has every frame already in that FIFO.
 
 *rx port p.* The frame being received is rolled back out of the RX FIFO. The
 messages already committed stay in it and are still read by the core. Nothing
@@ -537,9 +618,10 @@ Refusing transfers during reset
 -------------------------------
 
 No port accepts a transfer while the logic behind it is in reset. An
-async_fifo accepts nothing on either side while either side is in reset, and
-it accepts its first write about three cycles of each clock after both resets
-have ended. A transfer offered earlier simply waits, so an access in the first
+async_fifo accepts nothing on either side while either side is in reset, from
+the first edge of that side's own clock after the reset began, and it accepts
+its first write about three cycles of each clock after both resets have ended.
+A transfer at that first edge is lost with the rest of the contents. A transfer offered earlier simply waits, so an access in the first
 cycle after a reset is never lost.
 
 ================================= ==========================================================
