@@ -459,3 +459,57 @@ of 194 in the specification, where the release 1.0 netlist holds 196.
        2,927 and 22, scheduler 3,549 and 24, 197 of 208 EBRs in all: within
        every limit. The merger, which has no limit, grew from 4,397 LUTs and
        24 EBRs to 5,921 and 25.
+
+Faults in link state and resets
+-------------------------------
+
+Three faults in release 2.0's RTL of e06840f were reported with a failing case
+after its design work, each in the link state or in a reset that is asserted
+without the clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run, state
+   * - L-1
+     - A detector clock outage with every link aligned: LINK_ALIGNED read
+       0xffff while both link sides were in reset. A full reset during the
+       outage then let trigger_out_of_step fall while no link could take
+       data.
+     - high
+     - A link counts as aligned in the core only while its side is out of
+       reset, from a flag that the side reset clears without sclk, so the
+       power-up guard holds the pin until every enabled link has aligned.
+     - tb/top outage_aligned, outage_core_reset and detector_late (under
+       random start values, seeds 1 to 3): fail on e06840f, pass at 47e5192.
+   * - L-2
+     - A full reset during a clock outage, at 8 of the 16 phases of the
+       monitor's divider: the detector clock showed present for 33 core
+       cycles, and COUNTER 117 counted an outage. The RXC monitors did the
+       same.
+     - medium
+     - The monitors compare toggle samples only from the third cycle after
+       the reset.
+     - tb/top outage_core_reset (16 phases) and rxc_core_reset (16 phases on
+       one and on three ports): fail on e06840f, pass at 47e5192.
+   * - L-3
+     - An rx port reset asserted inside the setup window of the RXC edge at
+       which a message commits could tear the RX FIFO's commit pointer, which
+       outlives the reset, and the link parser's abort did the same to the
+       link FIFO's pointers. No zero-delay simulation shows it.
+     - high
+     - The link logic and the rx and tx MACs take clocked copies of their
+       resets, the TX FIFO takes the scheduler's core view of the tx reset,
+       and the crossing FIFOs hand ready and valid to their users as
+       registers (doc/clocks_resets.rst, Resets asserted between edges).
+     - `make resetdata` on the synthesized netlist, with the lists of
+       ef32b3f: 69 groups neither allowed nor listed on e06840f, the RX and
+       link FIFO pointers among them, and none at ef32b3f, where 28 groups of
+       the store, index and framer are listed as known open (README known
+       issues). Not mended: the store's own views of the SRAM and core
+       resets.

@@ -23,11 +23,11 @@ It runs these stages side by side and prints each one's log and result:
 | stage | what it does |
 |---|---|
 | lint | Verilator `--lint-only -Wall` of the whole design |
-| pins, flowcheck | `tools/check_pins.py` on the pin file, then 19 bad pin files that it must refuse; then the run summary's hold and completeness checks on a hold hazard and on cut logs (`tools/test_pnr_summary.sh`), the coverage check on short and broken coverage data (`tools/test_coverage_check.sh`), the routed crossing check on a small made-up routed design with tightened bounds, removed rows and unclaimed paths (`tools/test_crossing_check.sh`), and the floorplan's control-set check and the placement stall stop (`tools/test_floorplan.sh`) |
+| pins, flowcheck | `tools/check_pins.py` on the pin file, then 19 bad pin files that it must refuse; then the run summary's hold and completeness checks on a hold hazard and on cut logs (`tools/test_pnr_summary.sh`), the coverage check on short and broken coverage data (`tools/test_coverage_check.sh`), the routed crossing check on a small made-up routed design with tightened bounds, removed rows and unclaimed paths (`tools/test_crossing_check.sh`), the floorplan's control-set check and the placement stall stop (`tools/test_floorplan.sh`), and the reset-as-data check on made-up designs with a pointer and a RAM port behind a reset that asserts at once, and on broken inputs (`tools/test_reset_data_check.sh`) |
 | unit | every unit testbench, `tb/unit/*/run.sh` (17 folders) |
-| top | the top-level testbench against the reference model, 26 tests, 14 protocol scenarios replayed step by step (`scenario_NAME`, tests/cases/protocol) and the model check (`tb/top/run.sh`), eight at a time; the Icarus four-state run is `tb/top/run.sh --icarus smoke`, outside CI |
-| randinit | the smoke test built with random initial values, on seeds 1, 2 and 3 (`tb/top/run.sh --rand-init`) |
-| synth, pack | Yosys `read_slang` and `synth_ecp5` of the whole design, then nextpnr-ecp5 `--pack-only` with the pin file |
+| top | the top-level testbench against the reference model, 30 tests, 14 protocol scenarios replayed step by step (`scenario_NAME`, tests/cases/protocol) and the model check (`tb/top/run.sh`), eight at a time; the Icarus four-state run is `tb/top/run.sh --icarus smoke`, outside CI |
+| randinit | the smoke test and detector_late (power-up without the detector clock) built with random initial values, on seeds 1, 2 and 3 (`tb/top/run.sh --rand-init`) |
+| synth, pack, resetdata | Yosys `read_slang` and `synth_ecp5` of the whole design (run once more after a Yosys crash, known issue 45), then nextpnr-ecp5 `--pack-only` with the pin file, then `tools/reset_data_check.py` on the netlist: every register or RAM write port that an asynchronously asserted reset steers without clearing it, against the reasons of tools/reset_data_allowed.tsv and the known open hits of tools/reset_data_open.tsv |
 | mutants | the planted faults of `tests/mutants.tsv`, each of which its check must catch |
 
 `.ci/run` installs the Debian packages it needs and calls `make test`. It stops first, with a
@@ -61,12 +61,17 @@ Runs outside CI:
 ### Release 2.0 (field upgrade), in progress
 
 Release 2.0 adds the field upgrade to release 1.0 on the same pins, clocks and floorplan (no line
-of constraints/evb_top.lpf, flow/floorplan.txt or rtl/clock_reset.sv differs from 2c40d70):
+of constraints/evb_top.lpf or flow/floorplan.txt differs from 2c40d70, and rtl/clock_reset.sv
+differs only in the clock monitors' comparison):
 weighted destination tables in two banks with an earliest-deadline position map, whole-event
 resend requests (message type 0x04), the first frame of every new message ahead of its
 destination's range under way (U-3), VERSION 0x00020000, and three store fixes (the SRAM clock
 out of context, SRAM pins changed only on the SRAM clock through a reset, the read capture
-centred). Its release run has not been made, and full-device timing is not closed on it yet.
+centred). Since then, links count as aligned only while their side is out of reset, the clock
+monitors ignore their own reset, and the link, rx and tx logic and the crossing FIFOs no longer
+let a reset asserted without the clock tear state that outlives it. The store's own views of the
+SRAM and core resets still do (known issue 44). Its release run has not been made, and
+full-device timing is not closed on it yet.
 The figures below name the commit or run that gave them.
 
 | item | state | source |
@@ -74,17 +79,19 @@ The figures below name the commit or run that gave them.
 | specification and interface | the banks, map, switch and their outcomes, the whole-event request with its outcomes and meets, new messages, registers; the derived window bound of the map | doc/spec.rst, doc/interface.rst from 1ade981 |
 | protocol models | whole-event requests in both models, colliding with a release, a gap report for the same event, a tail advance and an SRAM reset; 32 of 32 planted bugs found; every configuration under five minutes (`make model` 19 minutes in all) | runs/model.rst, models of 09e7e26 |
 | counterexample scenarios | nine counterexamples of the whole-event models: seven replayed at the pins (scenario_whole_*), two in the index bench; seven release 1.0 scenarios are now replayed at the pins too; all pass, and each new expect failed on an edited copy | tests/cases/protocol, c1c3157 |
-| unit testbenches | 17 of 17 folders pass, with the map builder against the interleave and the window bound on 617 tables, the switch at every offset 0 to 100 cycles before a decision (303 trials), every table outcome at the host registers, every whole-event outcome at the intake and the index, and the new-message order in the resend and credit unit; each new bench failed on planted faults (20 planted while they were written, and a tie given to the higher entry in the earliest-deadline builder, all caught) | `make unit` in CI of fd8244f |
-| top-level testbench | 26 tests, 14 protocol scenarios replayed at the pins and the model check: the 20 of release 1.0 unchanged but for the VERSION value, and weighted, weighted_reset, whole, whole_sram, u3_mtu1500 and u3_mtu576 (U-3: request 24.0 and 13.9 us, the report after it 46.8 and 26.6 us) | `make top` in CI of fd8244f; the coverage run of 7bd67fc |
-| full-rate runs | u1_weight16 and u1_weight1 pass (the all-16 map equals the weight-1 order: 34.4 and 35.6% deferred, store port 7.04 and 7.09 Gb/s, no throttle, 1.52 Gb/s of resends, worst resend 67.7 and 68.6 us); u2_weighted passes (every destination within 0.89 events of its share, no throttle); u3_whole fails (worst first byte 79.1 us, but 98.4% of the fresh data delivered against 99%, known issue 38) | tb/fullrate on the trees of 74eb7c2 and 7bd67fc |
+| unit testbenches | 17 of 17 folders pass, with the map builder against the interleave and the window bound on 617 tables, the switch at every offset 0 to 100 cycles before a decision (303 trials), every table outcome at the host registers, every whole-event outcome at the intake and the index, and the new-message order in the resend and credit unit; each new bench failed on planted faults (20 planted while they were written, and a tie given to the higher entry in the earliest-deadline builder, all caught) | `make unit` in CI of fd8244f and of ef32b3f |
+| top-level testbench | 30 tests, 14 protocol scenarios replayed at the pins and the model check: the 20 of release 1.0 unchanged but for the VERSION value, weighted, weighted_reset, whole, whole_sram, u3_mtu1500 and u3_mtu576 (U-3: request 24.0 and 13.9 us, the report after it 46.8 and 26.6 us), and outage_aligned, outage_core_reset, rxc_core_reset and detector_late | `make top` in CI of ef32b3f; the U-3 figures from the coverage run of 7bd67fc |
+| link state and resets | a link counts as aligned only while its side is out of reset and its eye search has ended, so trigger_out_of_step stays high after a full reset in an outage until every enabled link has aligned; the clock monitors take no edge from their own reset; the link logic and the rx and tx MACs take clocked copies of their resets, the TX FIFO the scheduler's core view of the tx reset, and the crossing FIFOs hand ready and valid to their users as registers. outage_aligned, outage_core_reset (16 divider phases), rxc_core_reset (16 phases, one and three ports) and detector_late (random start values, seeds 1 to 3) fail on e06840f and pass (doc/design_review.rst L-1 to L-3) | 47e5192; the four tests in `make top` and `make randinit` in CI of ef32b3f, and on a copy of e06840f's RTL |
+| reset-as-data check | `make resetdata`: no register or RAM write steered without being cleared by an asynchronously asserted reset, but the 28 known open groups of the store, index and framer (known issue 44) and 14 allowed with reasons; 69 groups neither allowed nor listed on e06840f, the RX and link FIFO pointers among them | ef32b3f, the netlist of its RTL and that of e06840f |
+| full-rate runs | u1_weight16 and u1_weight1 pass (the all-16 map equals the weight-1 order: 34.4 and 35.6% deferred, store port 7.04 and 7.09 Gb/s, no throttle, 1.52 Gb/s of resends, worst resend 67.7 and 68.6 us); u2_weighted passes (every destination within 0.89 events of its share, no throttle); u3_whole fails (worst first byte 79.1 us, but 98.4% of the fresh data delivered against 99%, known issue 39) | tb/fullrate on the trees of 74eb7c2 and 7bd67fc |
 | growth | resend and credit 13,633 LUTs and 13 EBRs (limit 14,936 and 14), index 2,927 and 22 (3,249 and 24), scheduler 3,549 and 24 (4,000 and 26), 197 of 208 EBRs (202); the merger, without a limit, 5,921 LUTs and 25 EBRs against 4,397 and 24 | `tools/unit_utilization.py` on the synthesis of CI's clone of c1c3157 |
 | units out of context | store 139.0 to 144.3 and 195.8 to 224.0 MHz (100, 177) on five placements, merger 105.2, resend and credit 108.9, index 105.0, host 127.3 MHz (100) | `flow/ooc.sh` on the RTL of cdeb730 (store), a659ffe (merger, index, host) and 7bd67fc (resend and credit) |
 | four-state run | Icarus smoke with every output checked for X and Z: 0 unknown, and each of three forced pins caught | `make fourstate` on a clean clone of 38c960f |
 | store fixes | write FIFO fetch from two registers; no setup or hold miss at any of 9 host-reset and 18 lock-loss phases (2 and 5 failed on 5733af1); capture delay 53 steps, 0.80 ns setup and 0.79 ns hold, with a window check failing at 8 and 78 steps | runs/sram_pins_fixes.rst, cdeb730 |
 | line coverage | 97.5% of the RTL's lines (5,650 of 5,794), 95.3% by the top-level tests alone; of the lines added or changed since release 1.0, 94.8% (361 of 381: assign_map.sv's 16 case items that return, which Verilator does not count as for dec8b10b.sv, and four lines of the new-message path, known issue 40) | `make coverage` on a clean clone of 7bd67fc; `tools/coverage_check.py --added-since b7dd68e` on its data |
-| planted faults | 12 of 12 active faults caught, 4 of them drawn from the upgrade's new lines (`mutants.py draw --added-since`), 1 equivalent listed | `make mutants` in CI of fd8244f |
-| CI | `bash .ci/run` on a clean clone passed, 9 of 9 stages, in 18 min 38 s with four full-device runs beside it (unit 1,052 s, top 1,115 s) | clone of fd8244f; the next commit changes only this row, the planted-fault row and one line of doc/spec.rst |
-| full-device timing | not closed: the four seeds placed on a netlist of a659ffe's RTL with the earlier resend and credit unit and had not finished routing (known issue 38) | `make seeds` outside CI |
+| planted faults | 12 of 12 active faults caught, 4 of them drawn from the upgrade's new lines (`mutants.py draw --added-since`), 1 equivalent listed | `make mutants` in CI of fd8244f and of ef32b3f |
+| CI | `bash .ci/run` on a clean clone passed, 10 of 10 stages, in 30 min 38 s with five to seven full-device runs beside it (top 1,832 s, unit 1,738 s, synthesis 837 s, resetdata 25 s) | clone of ef32b3f; the next commit changes only the README and doc/design_review.rst |
+| full-device timing | not closed: no seed of the release 2.0 RTL has finished routing (known issue 38); core_clk after placement 54.58, 56.80 and 51.95 MHz on seeds 5, 6 and 7 of 47e5192's RTL | `make seeds` outside CI |
 
 ### Release 1.0
 
@@ -335,17 +342,22 @@ to 3 hours 28 minutes (seed 7) beside the release run's other items.
     clocks, and its clock skew handling is exercised only by its made-up test design, because
     every clock pin's routed delay is 0 in these runs.
 
-38. Release 2.0 is not made and its full-device timing is not closed. `make seeds` (5, 1, 6, 7)
-    ran on a netlist of a659ffe's RTL with rtl/resend_credit.sv as it was before the new-message
-    change (a659ffe itself was committed with that change half made; 7bd67fc completes it). All
-    four placed, with core_clk estimated after placement at 62.05, 51.03, 57.41 and 55.42 MHz
-    (release 1.0: 57.71, 56.73, 59.61 and 57.44), and none had finished routing after about an hour and a half of it,
-    so there is no routed figure, setup path list, crossing check or bitstream of release 2.0.
-    The crossing table's counts of the SRAM pin-group synchronizers (rows 16 and 18 of
-    doc/clocks_resets.rst), which cdeb730 removes, wait for a routed run. Not run on the release
-    2.0 RTL: `make ooc` as a whole (each changed unit was run alone, see the status table),
-    `make gatesim`, `make icarus`, and the 17 release 1.0 full-rate cases other than
-    dr9_mtu1500_even and dr1_mtu1500.
+38. Release 2.0 is not made and its full-device timing is not closed. No routed figure, setup path
+    list, crossing check or bitstream of release 2.0 exists. `make seeds` (5, 1, 6, 7, HeAP and
+    router1 with the floorplan) was started on three netlists side by side with other work. On
+    e06840f's RTL the four seeds placed with core_clk estimated at 55.83, 57.66, 60.38 and 64.02 MHz
+    and were stopped while routing. On the RTL of 47e5192 seeds 5, 6 and 7 placed at 54.58, 56.80
+    and 51.95 MHz, and seed 1 was stopped by the 900 s stall limit in its first analytical pass
+    while the machine ran CI beside it, then started again with a limit of 3,000 s. On an earlier
+    netlist of the same work the seeds placed at 59.92, 56.99, 49.20 and 60.12 MHz, and after two
+    hours of routing router1 still had 61,000 to 167,000 arcs to route, at a few arcs a second.
+    Release 1.0 placed at 56.73 to 59.61 MHz and routed at 75.57 to 81.51 MHz in 1 hour 36 minutes
+    to 3 hours 28 minutes, so the estimates alone decide nothing, but routing now takes longer
+    than a working session. The crossing table's counts of the SRAM pin-group synchronizers (rows
+    16 and 18 of doc/clocks_resets.rst), which cdeb730 removes, and of the sampled reset views of
+    47e5192 (rows 13 and 14) wait for a routed run. Not run on the release 2.0 RTL: `make ooc` as
+    a whole (each changed unit was run alone, see the status table), `make gatesim`, `make
+    icarus`, and the 17 release 1.0 full-rate cases other than dr9_mtu1500_even and dr1_mtu1500.
 39. Full-rate u3_whole (whole-event requests as the 1.5 Gb/s resend load at MTU 1500) fails on
     fresh delivery, 98.4% of the offer against 99%. The fullest ports need about 99% of their
     line for their fresh share and the lumpier whole-event resends, and ran at 94 to 98%; the run
@@ -377,4 +389,32 @@ to 3 hours 28 minutes (seed 7) beside the release run's other items.
     beside gap ranges in the pipeline model, are not covered (doc/protocol_model.rst). Its rule 23
     refuses a store-lost range at the recheck, while the design retries a read failed in the
     reset and gives up only on a released or unknown event; the scenario whole_sram_reset_queued
-    checks the design's outcome.
+    checks the design's outcome.44. The store still takes the SRAM reset into the core through a view set without the core clock
+    (sram_down), and the core reset into the SRAM side the same way (abort). sram_down steers the
+    pending list (head, count, full and empty flags), the write slices and recovering, and through
+    the pending list's reads the index; abort steers the sequencer's read counts and address. An
+    SRAM or core reset asserted inside the setup window of an edge can tear those registers, which
+    outlive the reset. `make resetdata` lists the 28 groups in tools/reset_data_open.tsv. Views
+    sampled on the clock were tried and withdrawn: the store unit bench then accepted writes and
+    reads in the two cycles before the view rose, took an acknowledgement of the old run after a
+    core reset and stopped making progress (15 and 16 failures and a time-out, two builds). The
+    store's refusal and its abort of the sequencer must be redesigned together.
+45. Yosys 0.69 crashed with a segmentation fault in opt_clean twice in seven syntheses of the whole
+    design, and passed on the same sources when run again. The synthesis rule runs Yosys once more
+    after a crash (an exit by signal) and never after an ordinary error.
+46. Weaknesses of the reset changes at 47e5192. The link logic's clocked reset takes hold on the
+    second sclk edge after a stopped sclk restarts, so for two edges the parser works on symbols
+    it received before the stop (only a fragment whose EOF it had already seen can then be
+    committed); this is argued from the RTL, not tested. The core's aligned flag relies on the eye
+    leaving its lock state three sclk edges before the side's reset ends, which outage_aligned
+    and outage_core_reset observe but no assertion checks every cycle. A transfer offered to an
+    async_fifo at the first edge after the other side's reset began is lost, and the async_fifo
+    unit bench skips its data check for that one transfer. The TX FIFO's tx_ready now falls at the
+    same edge as the scheduler's drain register rises, so a word taken at that edge is flushed
+    and counted as handed to the port. tools/reset_data_check.py does not follow values more than
+    four stateless stages (1,112 places on CI's netlist of ef32b3f), treats a register with no reset
+    and no feedback as data behind a valid, and cannot see that two roots always rise together,
+    which its allow rows argue instead. The outage tests do not require trigger_out_of_step to
+    fall in the end (it did in every run), only outage_core_reset sweeps the phase at which the
+    detector clock stops, and rxc_core_reset needs a design signal, so it cannot run on the
+    stand-in or the netlist.
