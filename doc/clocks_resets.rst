@@ -460,7 +460,8 @@ new value at that edge, and the torn value outlives the reset. The rx FIFO's
 rollback was such a case: it chose the write pointer and enabled the commit
 pointer, which keep the committed messages. So every domain's logic takes its
 reset through a copy asserted on its own clock, and a reset seen from another
-domain reaches that domain's logic only at one of its edges. Where a clock can
+domain reaches that domain's logic only at one of its edges, except the store's
+view of the SRAM reset, which is not mended yet. Where a clock can
 stop while the reset must act, the reset still clears the registers it steers
 without the clock, as their own asynchronous reset.
 
@@ -492,8 +493,9 @@ either side's reset    async_fifo               sync_bit set at once, the       
                                                 asynchronous reset of the pointers.    clock stops. write_ready and
                                                 write_ready and read_valid drop at     read_valid reach the user's logic
                                                 the next edge of their own clock
-sram reset             store, core side         sync_bit sampling it (sram_down)       sram_down steers the pending list,
-                                                                                       which outlives the SRAM reset
+sram reset             store, core side         sync_bit set at once (sram_down)       not mended: sram_down steers the
+                                                                                       pending list, which outlives the SRAM
+                                                                                       reset (README known issues)
 core reset             store, SRAM side         sync_bit sampling it (abort)           abort steers the sequencer's staged
                                                                                        beat and read counts
 sram reset             store, SRAM side         reset_pipe (two copies)                every SRAM pin changes only on the

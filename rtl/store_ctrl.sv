@@ -73,8 +73,10 @@ module store_ctrl
 
   reset_pipe fifo_reset_copy (.clk(sram_clk), .reset_in(sram_reset), .reset_out(fifo_sram_reset));
   reset_pipe phy_reset_copy (.clk(sram_clk), .reset_in(sram_reset), .reset_out(phy_sram_reset));
+  // abort is sampled, so it steers the sequencer's staged beat and read counts only at an sram
+  // edge. Set without the clock, it could tear those registers, which outlive the core reset.
   sync_bit #(.RESET_VALUE(1'b1)) core_reset_sync (
-    .clk(sram_clk), .reset, .d(1'b0), .q(abort));
+    .clk(sram_clk), .reset(1'b0), .d(reset), .q(abort));
 
   logic recovering;
   logic pending_empty, tags_empty;
