@@ -509,7 +509,6 @@ without the clock.
        registers (doc/clocks_resets.rst, Resets asserted between edges).
      - `make resetdata` on the synthesized netlist, with the lists of
        ef32b3f: 69 groups neither allowed nor listed on e06840f, the RX and
-       link FIFO pointers among them, and none at ef32b3f, where 28 groups of
-       the store, index and framer are listed as known open (README known
-       issues). Not mended: the store's own views of the SRAM and core
-       resets.
+       link FIFO pointers among them, and none at ef32b3f. 25 groups of the
+       store, index and framer are listed as known open, because the store's
+       view of the SRAM reset is not mended (README known issues).
