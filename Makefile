@@ -1,6 +1,9 @@
 # umbagog-evb build and test targets
 SHELL := /bin/bash
 export TMPDIR := /tmp
+# Yosys 0.69 crashed in its threaded opt_clean in several whole-design syntheses, and never in
+# five with one thread
+export YOSYS_MAX_THREADS := 1
 
 YOSYS_DATA := $(shell yosys-config --datdir)
 PACKAGE    := rtl/evb_pkg.sv
@@ -57,8 +60,7 @@ build/synth/sources.sha: FORCE
 	@cat build/synth/sources.f flow/ecp5_io_cells.sv $(RTL) flow/synth.ys | sha256sum > $@.$$$$ && \
 	  { cmp -s $@.$$$$ $@ && rm $@.$$$$ || mv $@.$$$$ $@; }
 
-# Yosys 0.69 crashes now and then in opt_clean on this design (a segmentation fault, twice in seven
-# runs of its sources), so a crash, and only a crash, is run once more
+# A Yosys crash, and only a crash, is run once more
 build/synth/evb_top.json: build/synth/sources.sha
 	yosys -q -l build/synth/synth.log -s flow/synth.ys || { status=$$?; [ $$status -ge 128 ] || exit $$status; \
 	  echo "synth: yosys crashed (exit $$status), running it once more"; yosys -q -l build/synth/synth.log -s flow/synth.ys; }

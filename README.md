@@ -400,9 +400,12 @@ to 3 hours 28 minutes (seed 7) beside the release run's other items.
     later view. The core reset seen at the SRAM side (abort) is sampled from ab0541f, which
     removed its three groups, and the store bench, tb/unit/sram_pins and the top-level smoke,
     resets, sram_reset, first_cycle and whole_sram tests pass with it.
-45. Yosys 0.69 crashed with a segmentation fault in opt_clean twice in seven syntheses of the whole
-    design, and passed on the same sources when run again. The synthesis rule runs Yosys once more
-    after a crash (an exit by signal) and never after an ordinary error.
+45. Yosys 0.69 crashed with a segmentation fault in opt_clean, which it runs on several threads, in
+    5 of 11 whole-design syntheses with its default threads (twice in a row in one CI run of
+    416e26a), and passed in 5 of 5 with YOSYS_MAX_THREADS=1, taking 9.5 to 10.4 minutes. The
+    Makefile sets one thread for every Yosys run, and the synthesis rule still runs Yosys once
+    more after a crash (an exit by signal), never after an ordinary error. The cause inside Yosys
+    was not traced.
 46. Weaknesses of the reset changes at 47e5192. The link logic's clocked reset takes hold on the
     second sclk edge after a stopped sclk restarts, so for two edges the parser works on symbols
     it received before the stop (only a fragment whose EOF it had already seen can then be

@@ -192,7 +192,8 @@ while fresh events are still arriving.
 
 The six tests take about 3 to 6 minutes each in Verilator (whole_sram 164 s, whole 193 s, weighted
 213 s, weighted_reset 253 s, u3_mtu1500 254 s, u3_mtu576 263 s), against 41 to 266 s for those
-of release 1.0. The whole list, build included, runs in about 21 minutes four at a time.
+of release 1.0. In CI of ef32b3f the whole list of 30 tests and 14 scenarios, build included, took 1,832 s
+eight at a time, beside full-device runs.
 
 ## Link state across outages and core resets
 
