@@ -79,8 +79,8 @@ The figures below name the commit or run that gave them.
 | specification and interface | the banks, map, switch and their outcomes, the whole-event request with its outcomes and meets, new messages, registers; the derived window bound of the map | doc/spec.rst, doc/interface.rst from 1ade981 |
 | protocol models | whole-event requests in both models, colliding with a release, a gap report for the same event, a tail advance and an SRAM reset; 32 of 32 planted bugs found; every configuration under five minutes (`make model` 19 minutes in all) | runs/model.rst, models of 09e7e26 |
 | counterexample scenarios | nine counterexamples of the whole-event models: seven replayed at the pins (scenario_whole_*), two in the index bench; seven release 1.0 scenarios are now replayed at the pins too; all pass, and each new expect failed on an edited copy | tests/cases/protocol, c1c3157 |
-| unit testbenches | 17 of 17 folders pass, with the map builder against the interleave and the window bound on 617 tables, the switch at every offset 0 to 100 cycles before a decision (303 trials), every table outcome at the host registers, every whole-event outcome at the intake and the index, and the new-message order in the resend and credit unit; each new bench failed on planted faults (20 planted while they were written, and a tie given to the higher entry in the earliest-deadline builder, all caught) | `make unit` in CI of fd8244f and of ef32b3f |
-| top-level testbench | 30 tests, 14 protocol scenarios replayed at the pins and the model check: the 20 of release 1.0 unchanged but for the VERSION value, weighted, weighted_reset, whole, whole_sram, u3_mtu1500 and u3_mtu576 (U-3: request 24.0 and 13.9 us, the report after it 46.8 and 26.6 us), and outage_aligned, outage_core_reset, rxc_core_reset and detector_late | `make top` in CI of ef32b3f; the U-3 figures from the coverage run of 7bd67fc |
+| unit testbenches | 17 of 17 folders pass, with the map builder against the interleave and the window bound on 617 tables, the switch at every offset 0 to 100 cycles before a decision (303 trials), every table outcome at the host registers, every whole-event outcome at the intake and the index, and the new-message order in the resend and credit unit; each new bench failed on planted faults (20 planted while they were written, and a tie given to the higher entry in the earliest-deadline builder, all caught) | `make unit` in CI of fd8244f, ef32b3f and 3e60a7c |
+| top-level testbench | 30 tests, 14 protocol scenarios replayed at the pins and the model check: the 20 of release 1.0 unchanged but for the VERSION value, weighted, weighted_reset, whole, whole_sram, u3_mtu1500 and u3_mtu576 (U-3: request 24.0 and 13.9 us, the report after it 46.8 and 26.6 us), and outage_aligned, outage_core_reset, rxc_core_reset and detector_late | `make top` in CI of ef32b3f and of 3e60a7c; the U-3 figures from the coverage run of 7bd67fc |
 | link state and resets | a link counts as aligned only while its side is out of reset and its eye search has ended, so trigger_out_of_step stays high after a full reset in an outage until every enabled link has aligned; the clock monitors take no edge from their own reset; the link logic and the rx and tx MACs take clocked copies of their resets, the TX FIFO the scheduler's core view of the tx reset, and the crossing FIFOs hand ready and valid to their users as registers. outage_aligned, outage_core_reset (16 divider phases), rxc_core_reset (16 phases, one and three ports) and detector_late (random start values, seeds 1 to 3) fail on e06840f and pass (doc/design_review.rst L-1 to L-3) | 47e5192; the four tests in `make top` and `make randinit` in CI of ef32b3f, and on a copy of e06840f's RTL |
 | reset-as-data check | `make resetdata`: no register or RAM write steered without being cleared by an asynchronously asserted reset, but the 25 known open groups of the store, index and framer (known issue 44) and 14 allowed with reasons; 69 groups neither allowed nor listed on e06840f, the RX and link FIFO pointers among them | ab0541f, the netlist of its RTL and that of e06840f |
 | full-rate runs | u1_weight16 and u1_weight1 pass (the all-16 map equals the weight-1 order: 34.4 and 35.6% deferred, store port 7.04 and 7.09 Gb/s, no throttle, 1.52 Gb/s of resends, worst resend 67.7 and 68.6 us); u2_weighted passes (every destination within 0.89 events of its share, no throttle); u3_whole fails (worst first byte 79.1 us, but 98.4% of the fresh data delivered against 99%, known issue 39) | tb/fullrate on the trees of 74eb7c2 and 7bd67fc |
@@ -89,8 +89,8 @@ The figures below name the commit or run that gave them.
 | four-state run | Icarus smoke with every output checked for X and Z: 0 unknown, and each of three forced pins caught | `make fourstate` on a clean clone of 38c960f |
 | store fixes | write FIFO fetch from two registers; no setup or hold miss at any of 9 host-reset and 18 lock-loss phases (2 and 5 failed on 5733af1); capture delay 53 steps, 0.80 ns setup and 0.79 ns hold, with a window check failing at 8 and 78 steps | runs/sram_pins_fixes.rst, cdeb730 |
 | line coverage | 97.5% of the RTL's lines (5,650 of 5,794), 95.3% by the top-level tests alone; of the lines added or changed since release 1.0, 94.8% (361 of 381: assign_map.sv's 16 case items that return, which Verilator does not count as for dec8b10b.sv, and four lines of the new-message path, known issue 40) | `make coverage` on a clean clone of 7bd67fc; `tools/coverage_check.py --added-since b7dd68e` on its data |
-| planted faults | 12 of 12 active faults caught, 4 of them drawn from the upgrade's new lines (`mutants.py draw --added-since`), 1 equivalent listed | `make mutants` in CI of fd8244f and of ef32b3f |
-| CI | `bash .ci/run` on a clean clone passed, 10 of 10 stages, in 30 min 38 s with five to seven full-device runs beside it (top 1,832 s, unit 1,738 s, synthesis 837 s, resetdata 25 s) | clone of ef32b3f; the next commit changes only the README and doc/design_review.rst |
+| planted faults | 12 of 12 active faults caught, 4 of them drawn from the upgrade's new lines (`mutants.py draw --added-since`), 1 equivalent listed | `make mutants` in CI of fd8244f, ef32b3f and 3e60a7c |
+| CI | `bash .ci/run` on a clean clone passed, 10 of 10 stages, in 29 min 51 s with nothing else running (unit 1,644 s, synthesis on one Yosys thread 698 s, resetdata 28 s); at ef32b3f in 30 min 38 s beside five to seven full-device runs | clone of 3e60a7c; the next commit changes only this row and one line of known issue 45 |
 | full-device timing | not closed: no seed of the release 2.0 RTL has finished routing (known issue 38); core_clk after placement 54.58, 56.80 and 51.95 MHz on seeds 5, 6 and 7 of 47e5192's RTL | `make seeds` outside CI |
 
 ### Release 1.0
@@ -401,7 +401,7 @@ to 3 hours 28 minutes (seed 7) beside the release run's other items.
     removed its three groups, and the store bench, tb/unit/sram_pins and the top-level smoke,
     resets, sram_reset, first_cycle and whole_sram tests pass with it.
 45. Yosys 0.69 crashed with a segmentation fault in opt_clean, which it runs on several threads, in
-    5 of 11 whole-design syntheses with its default threads (twice in a row in one CI run of
+    5 of about 15 whole-design syntheses with its default threads (twice in a row in one CI run of
     416e26a), and passed in 5 of 5 with YOSYS_MAX_THREADS=1, taking 9.5 to 10.4 minutes. The
     Makefile sets one thread for every Yosys run, and the synthesis rule still runs Yosys once
     more after a crash (an exit by signal), never after an ordinary error. The cause inside Yosys
