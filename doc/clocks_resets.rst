@@ -403,8 +403,9 @@ state, counter and pointer has one. The unit testbenches of the six units with
 RESET_COPIES run both builds, and with the copies in they check every
 sub-block's reset against their own two-edge copy of the input.
 
-In the SRAM domain the domain reset (sram_reset) is asserted asynchronously,
-and the core side of the store sees it at once. The SRAM side takes it through
+In the SRAM domain the domain reset (sram_reset) is asserted asynchronously.
+The core side of the store samples it through a two-register synchronizer
+(sram_down), and the SRAM side takes it through
 two copies in the store, one beside the crossing FIFOs and one for the
 sequencer. Each copy is two plain registers (reset_pipe), so it also asserts on
 an SRAM clock edge, and the sequencer, the FIFOs' SRAM sides and everything else
@@ -493,9 +494,8 @@ either side's reset    async_fifo               sync_bit set at once, the       
                                                 asynchronous reset of the pointers.    clock stops. write_ready and
                                                 write_ready and read_valid drop at     read_valid reach the user's logic
                                                 the next edge of their own clock
-sram reset             store, core side         sync_bit set at once (sram_down)       not mended: sram_down steers the
-                                                                                       pending list, which outlives the SRAM
-                                                                                       reset (README known issues)
+sram reset             store, core side         sync_bit sampling it (sram_down)       sram_down steers the pending list,
+                                                                                       which outlives the SRAM reset
 core reset             store, SRAM side         sync_bit sampling it (abort)           abort steers the sequencer's staged
                                                                                        beat and read counts
 sram reset             store, SRAM side         reset_pipe (two copies)                every SRAM pin changes only on the
@@ -562,11 +562,15 @@ the lock output falls. The core view (``sram_reset_at_core``) rises two core
 cycles after the request. The domain is released three SRAM cycles after the
 PLL has locked again, about 4.7 us after the request with the simulation
 model of the PLL, which locks far faster than the silicon. The core side
-stops accepting writes and read requests at once. It reports every packet
-that it has passed to the SRAM side without an acknowledgement as lost
-(write_lost) and fails every outstanding read by its tag, and only then
-accepts transfers again. A packet whose beats were cut by the reset is taken
-to its end after that, discarded and reported lost. The segmenter waits
+sees the reset through its synchronizer and stops accepting writes and read
+requests from the third core edge after the reset rises (the fourth if the
+first register goes metastable). It reports every packet that it has passed
+to the SRAM side without an acknowledgement as lost (write_lost) and fails
+every outstanding read by its tag, and only then accepts transfers again. A
+packet whose first beat had passed the register slice when the store saw the
+reset is taken to its end after that, discarded and reported lost. A beat
+still waiting in the slice is written after the reset, with the rest of its
+packet. The segmenter waits
 meanwhile, because it hands each beat to the store and to its port together.
 
 At the pins, a loss of PLL_UR lock (or the host's hold) asserts the domain reset

@@ -830,11 +830,12 @@ SRAM reset
 A loss of lock on PLL_UR resets the SRAM domain alone, and so does the host,
 by writing CONTROL bit 4, which holds PLL_UR in reset for 256 core cycles so
 that its lock falls. The core side stops
-accepting store writes and read requests at once. It reports every packet
-passed to the SRAM side without an acknowledgement as lost and fails every
-outstanding read by its tag, and only then accepts transfers again. A packet
-whose beats were cut by the reset is taken to its end after that, discarded
-and reported lost. The segmenter hands each beat to the store and its port
+accepting store writes and read requests within three core cycles, the time
+its synchronizer takes. It reports every packet passed to the SRAM side
+without an acknowledgement as lost and fails every outstanding read by its
+tag, and only then accepts transfers again. A packet cut by the reset is
+taken to its end after that, discarded and reported lost, while one whose
+first beat had not yet left the store's input register is written whole. The segmenter hands each beat to the store and its port
 together, so fresh frames wait while this lasts, and the merger and the link
 FIFOs back up behind them. The words already written stay in the store.
 

@@ -61,8 +61,12 @@ module store_ctrl
   logic sram_down;   // sram side in reset, seen here
   logic abort;       // core in reset, seen at the sram side
 
+  // sram_down is sampled, so it steers the lists, counts and flags below only at a core edge.
+  // The store takes requests for up to two more edges after the sram reset rises. A packet whose
+  // first beat the encoder took before then is cut and reported lost, one waiting in the slice
+  // is written whole after the reset, and every read and listed slot is failed as usual.
   sync_bit #(.RESET_VALUE(1'b1)) sram_reset_sync (
-    .clk, .reset(sram_reset), .d(1'b0), .q(sram_down));
+    .clk, .reset(1'b0), .d(sram_reset), .q(sram_down));
 
   // The sram side takes its reset from two local copies, one beside the crossing FIFOs and one
   // for the sequencer and pins, so that the chip-wide sram reset net ends at the copies and

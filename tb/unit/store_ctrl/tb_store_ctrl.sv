@@ -124,6 +124,7 @@ module tb_store_ctrl;
     int beats;
     logic [SLOT_W-1:0] slot;
     logic [127:0] data[$];
+    int resets_before;           // sram resets begun before its first beat was taken
   } packet_t;
 
   packet_t write_queue[$];       // to send
@@ -143,25 +144,38 @@ module tb_store_ctrl;
     return p;
   endfunction
 
-  // cut packets: the slot taken to its end after a reset and then reported lost
+  // The store sees the sram reset through a two-register synchronizer, so it may take requests
+  // at the first two core edges at which the reset is high, and never later.
+  // A reset counts for a packet from the first core edge that sees it.
+  int sram_resets = 0, sram_reset_edges = 0;
+
+  function automatic bit store_refuses();
+    return reset || sram_reset_edges >= 2;
+  endfunction
+
+  always @(posedge clk)
+    if (sram_reset) begin
+      sram_reset_edges <= sram_reset_edges + 1;
+      if (sram_reset_edges == 0) sram_resets <= sram_resets + 1;
+    end else
+      sram_reset_edges <= 0;
+
+  // A packet that meets an sram reset may be written whole and acknowledged, or reported lost.
+  // A loss needs a reset after its first beat was taken, and an acknowledgement needs every
+  // word in the SRAM.
   int beat_index = 0;
-  bit packet_cut = 0;
-  logic [SLOT_W-1:0] cut_slots[$];
 
   always @(posedge clk) begin
     if (write_valid && write_ready) begin
-      check(!reset && !sram_reset, "write accepted while a side is in reset");
+      check(!store_refuses(), "write accepted while a side is in reset");
+      if (beat_index == 0) write_queue[0].resets_before = sram_resets;
       beat_index++;
       if (beat_index == write_queue[0].beats) begin
-        if (packet_cut) cut_slots.push_back(write_queue[0].slot);
-        else sent.push_back(write_queue[0]);
+        sent.push_back(write_queue[0]);
         void'(write_queue.pop_front());
         beat_index = 0;
-        packet_cut = 0;
       end
     end
-    // A packet is cut if the sram side resets after its first beat went in.
-    if (dut.sram_down && beat_index != 0) packet_cut = 1;
   end
 
   always @(negedge clk) begin
@@ -187,19 +201,23 @@ module tb_store_ctrl;
         last_word = p.address + 21'(2 * p.beats - 1);
         check(sram.has(last_word) && sram.peek(last_word) == encode(p.data[p.beats - 1][63:0]),
               "acknowledged packet's last word is in the SRAM");
+        if (p.resets_before != sram_resets)
+          for (int k = 0; k < p.beats; k++)
+            check(sram.has(p.address + 21'(2 * k)) && sram.peek(p.address + 21'(2 * k)) == encode(p.data[k][127:64])
+                  && sram.has(p.address + 21'(2 * k + 1)) && sram.peek(p.address + 21'(2 * k + 1)) == encode(p.data[k][63:0]),
+                  $sformatf("packet %0d acknowledged across an sram reset, beat %0d in the SRAM", p.slot, k));
         stored.push_back(p);
         acknowledged++;
       end
     end
     if (write_lost) begin
       lost++;
-      if (cut_slots.size() > 0 && write_lost_slot == cut_slots[0])
-        void'(cut_slots.pop_front());
-      else if (sent.size() == 0) check(0, "write_lost with nothing sent");
+      if (sent.size() == 0) check(0, "write_lost with nothing sent");
       else begin
         packet_t p;
         p = sent.pop_front();
         check(write_lost_slot == p.slot, $sformatf("lost slot %0d, expected %0d", write_lost_slot, p.slot));
+        check(p.resets_before != sram_resets, $sformatf("packet %0d lost with no sram reset since its first beat", p.slot));
       end
     end
     check(!(written_valid && write_lost), "written and lost together");
@@ -336,7 +354,7 @@ module tb_store_ctrl;
 
   always @(posedge clk) begin
     if (read_valid && read_ready) begin
-      check(!reset && !sram_reset, "read accepted while a side is in reset");
+      check(!store_refuses(), "read accepted while a side is in reset");
       outstanding.push_back(read_queue.pop_front());
     end
 
@@ -412,7 +430,7 @@ module tb_store_ctrl;
     while (quiet < 100) begin
       @(posedge clk);
       if (write_queue.size() == 0 && sent.size() == 0 && read_queue.size() == 0 &&
-          outstanding.size() == 0 && cut_slots.size() == 0)
+          outstanding.size() == 0)
         quiet++;
       else
         quiet = 0;
@@ -581,7 +599,8 @@ module tb_store_ctrl;
       fork
         sram_reset_pulse(8);
         begin
-          repeat (2) @(negedge clk);
+          // queued once the store has seen the reset, so that both wait through it
+          do @(negedge clk); while (!store_refuses());
           watch_first = 1;
           write_queue.push_back(p);
           read_queue.push_back(make_read(stored[0], 0, stored[0].beats));
@@ -614,8 +633,8 @@ module tb_store_ctrl;
         repeat (round % 2 == 0 ? $urandom_range(5, 60) : $urandom_range(20, 400)) @(posedge clk);
         @(negedge clk);
         reset = 1;
-        write_queue.delete(); sent.delete(); read_queue.delete(); outstanding.delete(); cut_slots.delete();
-        beat_index = 0; packet_cut = 0;
+        write_queue.delete(); sent.delete(); read_queue.delete(); outstanding.delete();
+        beat_index = 0;
         // a write and a read wait through the reset and must go in at its first ready cycle
         @(negedge clk);
         watch_first = 1;

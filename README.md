@@ -389,7 +389,8 @@ to 3 hours 28 minutes (seed 7) beside the release run's other items.
     beside gap ranges in the pipeline model, are not covered (doc/protocol_model.rst). Its rule 23
     refuses a store-lost range at the recheck, while the design retries a read failed in the
     reset and gives up only on a released or unknown event; the scenario whole_sram_reset_queued
-    checks the design's outcome.44. The store still takes the SRAM reset into the core through a view set without the core clock
+    checks the design's outcome.
+44. The store still takes the SRAM reset into the core through a view set without the core clock
     (sram_down). It steers the pending list (head, count, full and empty flags), the write slices
     and recovering, and through the pending list's reads the index, so an SRAM reset asserted
     inside the setup window of a core edge can tear registers that outlive it. `make resetdata`
