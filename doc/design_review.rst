@@ -509,6 +509,8 @@ without the clock.
        registers (doc/clocks_resets.rst, Resets asserted between edges).
      - `make resetdata` on the synthesized netlist, with the lists of
        ef32b3f: 69 groups neither allowed nor listed on e06840f, the RX and
-       link FIFO pointers among them, and none at ef32b3f. 25 groups of the
-       store, index and framer are listed as known open, because the store's
-       view of the SRAM reset is not mended (README known issues).
+       link FIFO pointers among them, and none at ef32b3f. The 25 groups of
+       the store, index and framer behind the store's view of the SRAM
+       reset, listed as known open until then, are gone at bd87ebc, where
+       that view is sampled on the core clock; tb/unit/store_ctrl checks the
+       store's refusal from the third core edge of the SRAM reset.

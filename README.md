@@ -69,8 +69,8 @@ destination's range under way (U-3), VERSION 0x00020000, and three store fixes (
 out of context, SRAM pins changed only on the SRAM clock through a reset, the read capture
 centred). Since then, links count as aligned only while their side is out of reset, the clock
 monitors ignore their own reset, and the link, rx and tx logic and the crossing FIFOs no longer
-let a reset asserted without the clock tear state that outlives it. The store's own view of the
-SRAM reset still does (known issue 44). Its release run has not been made, and
+let a reset asserted without the clock tear state that outlives it, and the store samples the
+SRAM reset on the core clock (known issue 44). Its release run has not been made, and
 full-device timing is not closed on it yet.
 The figures below name the commit or run that gave them.
 
@@ -82,7 +82,7 @@ The figures below name the commit or run that gave them.
 | unit testbenches | 17 of 17 folders pass, with the map builder against the interleave and the window bound on 617 tables, the switch at every offset 0 to 100 cycles before a decision (303 trials), every table outcome at the host registers, every whole-event outcome at the intake and the index, and the new-message order in the resend and credit unit; each new bench failed on planted faults (20 planted while they were written, and a tie given to the higher entry in the earliest-deadline builder, all caught) | `make unit` in CI of fd8244f, ef32b3f and 3e60a7c |
 | top-level testbench | 30 tests, 14 protocol scenarios replayed at the pins and the model check: the 20 of release 1.0 unchanged but for the VERSION value, weighted, weighted_reset, whole, whole_sram, u3_mtu1500 and u3_mtu576 (U-3: request 24.0 and 13.9 us, the report after it 46.8 and 26.6 us), and outage_aligned, outage_core_reset, rxc_core_reset and detector_late | `make top` in CI of ef32b3f and of 3e60a7c; the U-3 figures from the coverage run of 7bd67fc |
 | link state and resets | a link counts as aligned only while its side is out of reset and its eye search has ended, so trigger_out_of_step stays high after a full reset in an outage until every enabled link has aligned; the clock monitors take no edge from their own reset; the link logic and the rx and tx MACs take clocked copies of their resets, the TX FIFO the scheduler's core view of the tx reset, and the crossing FIFOs hand ready and valid to their users as registers. outage_aligned, outage_core_reset (16 divider phases), rxc_core_reset (16 phases, one and three ports) and detector_late (random start values, seeds 1 to 3) fail on e06840f and pass (doc/design_review.rst L-1 to L-3) | 47e5192; the four tests in `make top` and `make randinit` in CI of ef32b3f, and on a copy of e06840f's RTL |
-| reset-as-data check | `make resetdata`: no register or RAM write steered without being cleared by an asynchronously asserted reset, but the 25 known open groups of the store, index and framer (known issue 44) and 14 allowed with reasons; 69 groups neither allowed nor listed on e06840f, the RX and link FIFO pointers among them | ab0541f, the netlist of its RTL and that of e06840f |
+| reset-as-data check | `make resetdata`: no register or RAM write steered without being cleared by an asynchronously asserted reset, but 14 allowed with reasons and none known open; 69 groups neither allowed nor listed on e06840f, the RX and link FIFO pointers among them, and 25 of the store, index and framer behind the store's view of the SRAM reset on ab0541f | bd87ebc, the netlists of its RTL, of ab0541f and of e06840f |
 | full-rate runs | u1_weight16 and u1_weight1 pass (the all-16 map equals the weight-1 order: 34.4 and 35.6% deferred, store port 7.04 and 7.09 Gb/s, no throttle, 1.52 Gb/s of resends, worst resend 67.7 and 68.6 us); u2_weighted passes (every destination within 0.89 events of its share, no throttle); u3_whole fails (worst first byte 79.1 us, but 98.4% of the fresh data delivered against 99%, known issue 39) | tb/fullrate on the trees of 74eb7c2 and 7bd67fc |
 | growth | resend and credit 13,633 LUTs and 13 EBRs (limit 14,936 and 14), index 2,927 and 22 (3,249 and 24), scheduler 3,549 and 24 (4,000 and 26), 197 of 208 EBRs (202); the merger, without a limit, 5,921 LUTs and 25 EBRs against 4,397 and 24 | `tools/unit_utilization.py` on the synthesis of CI's clone of c1c3157 |
 | units out of context | store 139.0 to 144.3 and 195.8 to 224.0 MHz (100, 177) on five placements, merger 105.2, resend and credit 108.9, index 105.0, host 127.3 MHz (100) | `flow/ooc.sh` on the RTL of cdeb730 (store), a659ffe (merger, index, host) and 7bd67fc (resend and credit) |
@@ -390,17 +390,12 @@ to 3 hours 28 minutes (seed 7) beside the release run's other items.
     refuses a store-lost range at the recheck, while the design retries a read failed in the
     reset and gives up only on a released or unknown event; the scenario whole_sram_reset_queued
     checks the design's outcome.
-44. The store still takes the SRAM reset into the core through a view set without the core clock
-    (sram_down). It steers the pending list (head, count, full and empty flags), the write slices
-    and recovering, and through the pending list's reads the index, so an SRAM reset asserted
-    inside the setup window of a core edge can tear registers that outlive it. `make resetdata`
-    lists the 25 groups in tools/reset_data_open.tsv. A view sampled on the core clock was tried
-    and withdrawn: the store unit bench then took writes and reads in the two cycles before the
-    view rose, saw an acknowledgement with nothing sent and stopped making progress (16 failures
-    and a time-out in each of two builds), so the store's refusal must be redesigned around the
-    later view. The core reset seen at the SRAM side (abort) is sampled from ab0541f, which
-    removed its three groups, and the store bench, tb/unit/sram_pins and the top-level smoke,
-    resets, sram_reset, first_cycle and whole_sram tests pass with it.
+44. The store's core side sees the SRAM reset through a two-register synchronizer from bd87ebc,
+    so it takes requests at the first two core edges after the reset rises (three if the first
+    register goes metastable). A packet whose first beat reaches the encoder in that window is
+    cut and reported lost where a refusal at once would have held it, and a read taken then is
+    failed and issued again. The store bench allows that window and no more; no top-level test
+    places a packet's first beat in it.
 45. Yosys 0.69 crashed with a segmentation fault in opt_clean, which it runs on several threads, in
     5 of about 15 whole-design syntheses with its default threads (twice in a row in one CI run of
     416e26a), and passed in 5 of 5 with YOSYS_MAX_THREADS=1, taking 9.5 to 10.4 minutes. The
