@@ -638,9 +638,9 @@ link FIFO, link side              drops symbols while its own side or the core i
 link FIFO, core side              presents nothing during a core reset. During a link reset
                                   it still presents complete fragments.
 merger, segmenter, index          every valid and ready is low during a core reset
-store write (store_ctrl)          write_ready is low during an SRAM reset and until every
-                                  unacknowledged packet is reported lost and every read
-                                  failed
+store write (store_ctrl)          write_ready is low from the third core edge of an SRAM
+                                  reset until every unacknowledged packet is reported lost
+                                  and every read failed
 store read                        read_ready is low under the same conditions
 store read data, written acks     nothing is presented during an SRAM or core reset
 segmenter to scheduler            direct_room of a port is 0 while that tx port is in reset
