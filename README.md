@@ -91,7 +91,7 @@ The figures below name the commit or run that gave them.
 | line coverage | 97.5% of the RTL's lines (5,650 of 5,794), 95.3% by the top-level tests alone; of the lines added or changed since release 1.0, 94.8% (361 of 381: assign_map.sv's 16 case items that return, which Verilator does not count as for dec8b10b.sv, and four lines of the new-message path, known issue 40) | `make coverage` on a clean clone of 7bd67fc; `tools/coverage_check.py --added-since b7dd68e` on its data |
 | planted faults | 12 of 12 active faults caught, 4 of them drawn from the upgrade's new lines (`mutants.py draw --added-since`), 1 equivalent listed | `make mutants` in CI of fd8244f, ef32b3f and 3e60a7c |
 | CI | `bash .ci/run` on a clean clone passed, 10 of 10 stages: at bd87ebc in 34 min 54 s beside eight full-device runs (top 2,090 s, unit 2,026 s, synthesis 959 s, resetdata 25 s), at 3e60a7c in 29 min 51 s with nothing else running (unit 1,644 s, synthesis on one Yosys thread 698 s) | clones of bd87ebc and 3e60a7c |
-| full-device timing | not closed: no seed of the release 2.0 RTL has finished routing (known issue 38); core_clk after placement 54.58, 56.80 and 51.95 MHz on seeds 5, 6 and 7 of 47e5192's RTL | `make seeds` outside CI |
+| full-device timing | not closed: no seed of the release 2.0 RTL has finished routing (known issue 38); on bd87ebc core_clk after placement 52.74, 54.37, 64.85 and 58.90 MHz on seeds 5, 1, 6 and 7, with 94,234 to 141,068 arcs left after two hours of router1; router2's congestion worst in the resend and credit unit | `make seeds` and a router2 heatmap run outside CI, runs/pnr_bd87ebc.rst |
 
 ### Release 1.0
 
@@ -343,19 +343,20 @@ to 3 hours 28 minutes (seed 7) beside the release run's other items.
     every clock pin's routed delay is 0 in these runs.
 
 38. Release 2.0 is not made and its full-device timing is not closed. No routed figure, setup path
-    list, crossing check or bitstream of release 2.0 exists. `make seeds` (5, 1, 6, 7, HeAP and
-    router1 with the floorplan) was started on three netlists side by side with other work. On
-    e06840f's RTL the four seeds placed with core_clk estimated at 55.83, 57.66, 60.38 and 64.02 MHz
-    and were stopped while routing. On the RTL of 47e5192 seeds 5, 6 and 7 placed at 54.58, 56.80
-    and 51.95 MHz, and seed 1 was stopped by the 900 s stall limit in its first analytical pass
-    while the machine ran CI beside it, then started again with a limit of 3,000 s. On an earlier
-    netlist of the same work the seeds placed at 59.92, 56.99, 49.20 and 60.12 MHz, and after two
-    hours of routing router1 still had 61,000 to 167,000 arcs to route, at a few arcs a second.
-    Release 1.0 placed at 56.73 to 59.61 MHz and routed at 75.57 to 81.51 MHz in 1 hour 36 minutes
-    to 3 hours 28 minutes, so the estimates alone decide nothing, but routing now takes longer
-    than a working session. The crossing table's counts of the SRAM pin-group synchronizers (rows
-    16 and 18 of doc/clocks_resets.rst), which cdeb730 removes, and of the sampled reset views of
-    47e5192 (rows 13 and 14) wait for a routed run. Not run on the release 2.0 RTL: `make ooc` as
+    list, crossing check or bitstream of release 2.0 exists, because router1 does not finish within
+    a working session (runs/pnr_bd87ebc.rst). On bd87ebc eight seeds placed with core_clk
+    estimated at 50.09 to 64.85 MHz. Seeds 5, 1, 6 and 7 still had 94,000 to 141,000 of about
+    307,000 arcs left after two hours of routing, at 5 to 8 arcs a second and falling, and were
+    stopped; seeds 2, 3, 4 and 8 kept the same pace. Release 1.0 had 38,000 to 63,000 left at
+    80 minutes and routed in 1 hour 36 minutes to 3 hours 28 minutes (at 56.73 to 59.61 MHz
+    placed, 75.57 to 81.51 routed). Router2's congestion maps put the worst overuse inside the
+    resend and credit unit (13,599 LUTs against an estimate of 4,500, 27.7% of the overuse by
+    net), which HeAP packs into a band across the top of the die, and the rest over most of the
+    core; the design has 68,164 logic cells after packing (81%) against 65,917 at release 1.0,
+    most of the growth in the merger. Making that unit smaller or spreading it is the next step.
+    The crossing table's counts of the SRAM pin-group synchronizers (rows 16 and 18 of
+    doc/clocks_resets.rst), which cdeb730 removes, and of the sampled reset views of 47e5192 and
+    bd87ebc (rows 13 and 14) wait for a routed run. Not run on the release 2.0 RTL: `make ooc` as
     a whole (each changed unit was run alone, see the status table), `make gatesim`, `make
     icarus`, and the 17 release 1.0 full-rate cases other than dr9_mtu1500_even and dr1_mtu1500.
 39. Full-rate u3_whole (whole-event requests as the 1.5 Gb/s resend load at MTU 1500) fails on
