@@ -25,10 +25,10 @@ Seed      HeAP (s)   Annealing   core_clk  Routing
 1         1,165      783         54.37     131,604 left after 7,177 s
 6         1,619      641         64.85     94,234 left after 6,865 s
 7         1,455      631         58.90     141,068 left after 6,896 s
-2         863        515         54.75     181,813 left after 5,974 s
-3         1,149      661         50.09     129,511 left after 5,521 s
-4         916        487         56.29     141,356 left after 5,965 s
-8         1,186      697         59.21     144,332 left after 5,465 s
+2         863        515         54.75     177,349 left after 8,137 s
+3         1,149      661         50.09     119,259 left after 7,683 s
+4         916        487         56.29     134,121 left after 8,124 s
+8         1,186      697         59.21     129,095 left after 7,646 s
 ========  =========  ==========  ========  ===========================================
 
 Seeds 5, 1, 6 and 7 were stopped by hand after about two hours of routing,
@@ -45,8 +45,9 @@ arcs left fell as follows::
 In the last of these spans seeds 5 and 6 routed 5 and 8 arcs a second, and
 the rate was still falling. The release 1.0 netlist had 37,796 to 62,729 arcs
 left after about 4,800 s on the same seeds and routed in 5,785 to 12,479 s.
-At bd87ebc, seeds 2, 3, 4 and 8 show the same pace, so no seed would
-finish within a working session of eight hours.
+Seeds 2, 3, 4 and 8 keep the same pace, and seed 2 took 341 s for its last
+thousand iterations, so no seed would finish within a working session of eight
+hours. They were still routing when this record was written.
 
 Where the congestion is
 -----------------------

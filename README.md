@@ -90,7 +90,7 @@ The figures below name the commit or run that gave them.
 | store fixes | write FIFO fetch from two registers; no setup or hold miss at any of 9 host-reset and 18 lock-loss phases (2 and 5 failed on 5733af1); capture delay 53 steps, 0.80 ns setup and 0.79 ns hold, with a window check failing at 8 and 78 steps | runs/sram_pins_fixes.rst, cdeb730 |
 | line coverage | 97.5% of the RTL's lines (5,650 of 5,794), 95.3% by the top-level tests alone; of the lines added or changed since release 1.0, 94.8% (361 of 381: assign_map.sv's 16 case items that return, which Verilator does not count as for dec8b10b.sv, and four lines of the new-message path, known issue 40) | `make coverage` on a clean clone of 7bd67fc; `tools/coverage_check.py --added-since b7dd68e` on its data |
 | planted faults | 12 of 12 active faults caught, 4 of them drawn from the upgrade's new lines (`mutants.py draw --added-since`), 1 equivalent listed | `make mutants` in CI of fd8244f, ef32b3f and 3e60a7c |
-| CI | `bash .ci/run` on a clean clone passed, 10 of 10 stages: at bd87ebc in 34 min 54 s beside eight full-device runs (top 2,090 s, unit 2,026 s, synthesis 959 s, resetdata 25 s), at 3e60a7c in 29 min 51 s with nothing else running (unit 1,644 s, synthesis on one Yosys thread 698 s) | clones of bd87ebc and 3e60a7c |
+| CI | `bash .ci/run` on a clean clone passed, 10 of 10 stages: at 7cba9ab in 33 min 50 s beside four full-device runs (top 2,026 s, unit 1,925 s, synthesis 943 s, resetdata 29 s), at bd87ebc in 34 min 54 s beside eight, at 3e60a7c in 29 min 51 s with nothing else running | clones of 7cba9ab, bd87ebc and 3e60a7c; the next commit changes only this row and the run record's routing figures |
 | full-device timing | not closed: no seed of the release 2.0 RTL has finished routing (known issue 38); on bd87ebc core_clk after placement 52.74, 54.37, 64.85 and 58.90 MHz on seeds 5, 1, 6 and 7, with 94,234 to 141,068 arcs left after two hours of router1; router2's congestion worst in the resend and credit unit | `make seeds` and a router2 heatmap run outside CI, runs/pnr_bd87ebc.rst |
 
 ### Release 1.0
