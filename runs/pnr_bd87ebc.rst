@@ -87,7 +87,10 @@ It hardly changed since release 1.0 (13,579 LUTs then, 13,599 at bd87ebc by
 the whole design from 60,904 to 62,839 LUTs, so the about 2,250 more logic
 cells after packing took the rest of the core's routing room. Making the resend and
 credit unit smaller, or spreading it further than HeAP does, is the next
-step. HeAP's density option had no effect at 251a143, so spreading would need
+step. Counted by cell name in the netlist, 5,982 of its 13,599 LUTs and 3,097
+of its 7,042 flip-flops lie in resend_credit.sv outside its four sub-blocks
+(notice builder 1,599 LUTs, engine 1,490, intake 1,105, drain 1,080), where
+the per-destination state and its selections are. HeAP's density option had no effect at 251a143, so spreading would need
 a region of its own at about half its logic sites.
 
 Not done
