@@ -41,7 +41,7 @@ fi
 
 # OOC_PARAMETERS (read_slang -G overrides) and OOC_PREPARE (yosys commands before synthesis)
 # let a unit with I/O cells be timed on its fabric logic alone
-yosys -q -l "$out/synth.log" -p "read_slang -D BLOCK_RAM_DP16KD ${OOC_PARAMETERS:-} $black_boxes flow/ecp5_io_cells.sv $stand_ins $* --top $top --empty-blackboxes; techmap -map $cells/cells_ff.vh -map $cells/cells_io.vh; ${OOC_PREPARE:-} synth_ecp5 -top $top -nowidelut -json $out/$top.json; tee -o $out/utilization.txt stat"
+yosys -q -l "$out/synth.log" -p "read_slang -D BLOCK_RAM_DP16KD ${OOC_PARAMETERS:-} $black_boxes flow/ecp5_io_cells.sv $stand_ins $* --top $top --empty-blackboxes; techmap -map $cells/cells_ff.vh -map $cells/cells_io.vh; ${OOC_PREPARE:-} synth_ecp5 -top $top -nowidelut -cmp2softlogic -json $out/$top.json; tee -o $out/utilization.txt stat"
 
 : > "$out/clocks.py"
 for clock in $clocks; do
