@@ -135,9 +135,11 @@ is checked against this table by ``make crossings`` (see Routed check below).
 ==== ==================== =============================== ============================== =============================
 No.  From, to             Signals                         Mechanism                      Bound on routed delay
 ==== ==================== =============================== ============================== =============================
-1    sclk, core           16 fragment FIFOs (1,024 x 72)  link_fifo: Gray count of       Gray skew < 13.33 ns
-                                                          committed fragments one way,
-                                                          Gray read pointer back
+1    sclk, core           16 fragment FIFOs (1,024 x 72)  link_fifo: Gray count of       Gray skew and flush level
+                                                          committed fragments one way,   < 13.33 ns
+                                                          Gray read pointer back, the
+                                                          link side's flush level
+                                                          sampled by a sync_bit
 2    sclk, core           aligned, 16 levels              sync_bit                       < 13.33 ns
 3    sclk, core           fragment, CRC error, code       link_event_sync, a Gray count  Gray skew < 13.33 ns
                           error, overflow and realign     (1 bit, 3 bits for code
@@ -165,9 +167,9 @@ No.  From, to             Signals                         Mechanism             
                                                                                          port carries traffic
 13   any, core            tx, sram and link resets        sync_bit                       < 13.33 ns
                           (``*_at_core``), four PLL locks
-14   core, tx and sram    core reset, as seen by the MAC  sync_bit                       < 8 ns, < 7.5 ns
-                          transmitter and the SRAM
-                          sequencer
+14   core, tx and sram    core reset, as seen by the MAC  sync_bit sampling the reset,   < 8 ns, < 7.5 ns
+                          transmitter and the SRAM        and the line and store FIFOs'
+                          sequencer                       own synchronizers
 15   detector, rx p,      clock monitor toggles           sync_bit                       < 13.33 ns
      core
 16   core, any            host reset requests, link side  request_stretch in the core,   none (asynchronous assert)
@@ -217,11 +219,11 @@ crossing that synthesis drops, merges or duplicates is noticed.
 
 Synthesis names a register after the net on its output, so a synchronizer's
 second flop often carries the name of the logic it feeds, and identical
-synchronizers are merged. The MAC's core_reset_sync is merged with its line
-FIFO's write_reset_sync, for example, and the store's core_reset_sync with the
-write_reset_sync of the three FIFOs that it writes. The items therefore name
-the launching register and the instance of a reset synchronizer rather than
-its flops.
+synchronizers are merged. The flush synchronizers of the three store FIFOs
+that the core writes are merged into the one named after the credit FIFO, for
+example, and the MAC's tx reset copy is named core_reset_sync.reset after the
+synchronizer input that it drives. The items therefore name the launching
+register and the instance of a synchronizer rather than its flops.
 
 The figures are nextpnr's arrival times at the capturing pin. They run from
 the launching cell's clock pin through its clock-to-output delay, the LUTs and
@@ -259,62 +261,70 @@ nextpnr's, and a missing or unreadable input. tools/test_crossing_check.sh
 shows it failing on a tightened bound, a removed item and broken inputs on a
 small made-up design (``make flowcheck``), and reads this table.
 
-The figures below are from seed 5 of the release run at 2c40d70, whose RTL is
-that of 5733af1 (runs/release_2c40d70.rst). The check passed there with 3,517
-crossing paths, each claimed by one item. Its worst figures against their
-bounds are a memory to read delay of 6.39 ns against 15 ns (row 5), 5.39 ns
-into the aligned flag's synchronizer against 13.33 ns (row 2), 4.78 ns for the
-core reset at the MAC transmitters against 8 ns (row 14) and 4.62 ns into the
-RX FIFOs' flush synchronizers against 8 ns (row 9). Seeds 5 and 1 of 275cd87
-and of 536342c, and seed 6 of 4961a87, passed as well (runs/pnr_5733af1.rst,
-runs/pnr_536342c.rst).
+The figures below are from seed 5 of 386170f (runs/pnr_386170f.rst). The
+check passed there with 3,381 crossing paths, each claimed by one item. Its
+worst figures against their bounds are a memory to read delay of 6.35 ns
+against 15 ns (row 5), 4.86 ns for the core reset at the line FIFOs' transmit
+side and 4.02 ns into the MAC transmitters' sampled core reset against 8 ns
+(row 14), and 3.97 ns into the RX FIFOs' flush synchronizers against 8 ns (row
+9). Seeds 1 and 8 of 386170f passed as well, with the same paths. Release 1.0
+passed with 3,517 paths on seed 5 of its release run
+(runs/release_2c40d70.rst). Since then the SRAM pin groups take the sram reset
+through clocked copies, which removed 42 reset pins from the reach of each of
+the board reset, the PLL locks and the SRAM reset stretch (rows 16 and 18).
+The link FIFO's flush synchronizer, the MAC transmitter's and the store's
+views of the core reset and the store's view of the sram reset now sample
+their source rather than being reset by it, so rows 1, 13 and 14 time them as
+delays.
 
 === ========= ============================================================== ============================================================ ===== ========== ============
-No. Kind      Launch cells                                                   Capture cells                                                Count Bound (ns) 5733af1 (ns)
+No. Kind      Launch cells                                                   Capture cells                                                Count Bound (ns) 386170f (ns)
 === ========= ============================================================== ============================================================ ===== ========== ============
-1   skew      g_link[*].receiver.receiver.fifo.committed_gray*               g_link[*].receiver.receiver.fifo.committed_meta*             16    13.33      1.47
-1   skew      g_link[*].receiver.receiver.fifo.read_*                        g_link[*].receiver.receiver.fifo.read_gray_meta*             16    13.33      1.57
+1   skew      g_link[*].receiver.receiver.fifo.committed_gray*               g_link[*].receiver.receiver.fifo.committed_meta*             16    13.33      1.26
+1   skew      g_link[*].receiver.receiver.fifo.read_*                        g_link[*].receiver.receiver.fifo.read_gray_meta*             16    13.33      2.51
 1   reset     g_link[*].receiver.core_reset*                                 g_link[*].receiver.receiver.fifo.read_reset_at_write.*       32    -          -
-1   reset     g_link[*].receiver.receiver.fifo.read_reset_at_write.q*        g_link[*].receiver.receiver.fifo.*                           32    -          -
-2   delay     g_link[*].receiver.receiver.*                                  g_link[*].receiver.receiver.aligned_sync.chain*              16    13.33      5.39
-3   skew      g_link[*].receiver.receiver.g_count[*].count_sync.source_gray* g_link[*].receiver.receiver.g_count[*].count_sync.gray_meta* 80    13.33      0.46
-4   skew      g_link[*].receiver.receiver.eye.tap*                           g_tap[*].tap_meta*                                           16    13.33      1.11
-5   skew      store.write_fifo.*                                             store.write_fifo.*_gray_meta*                                2     7.5        0.55
-5   skew      store.request_fifo.*                                           store.request_fifo.*_gray_meta*                              2     7.5        0.47
-5   skew      store.credit_fifo.*                                            store.credit_fifo.*_gray_meta*                               2     7.5        0.46
-5   memory    store.write_fifo.memory*                                       store.write_fifo.memory_q*                                   165   15         6.39
-5   memory    store.request_fifo.memory*                                     store.request_fifo.memory_q*                                 32    15         3.42
-5   delay     store.*                                                        store.write_fifo.read_flush_sync.chain*                      1     7.5        2.30
-6   skew      store.data_fifo.*                                              store.data_fifo.*_gray_meta*                                 2     7.5        0.44
-6   skew      store.ack_fifo.*                                               store.ack_fifo.*_gray_meta*                                  2     7.5        0.56
-6   delay     *                                                              store.*_fifo.read_flush_sync.chain*                          1     7.5        3.08
+1   delay     g_link[*].receiver.receiver.fifo.read_reset_at_write.q*        g_link[*].receiver.receiver.fifo.write_flush_sync.chain*     16    13.33      3.56
+2   delay     g_link[*].receiver.receiver.*                                  g_link[*].receiver.receiver.aligned_sync.chain*              16    13.33      3.39
+3   skew      g_link[*].receiver.receiver.g_count[*].count_sync.source_gray* g_link[*].receiver.receiver.g_count[*].count_sync.gray_meta* 80    13.33      1.12
+4   skew      g_link[*].receiver.receiver.eye.tap*                           g_tap[*].tap_meta*                                           16    13.33      0.82
+5   skew      store.write_fifo.*                                             store.write_fifo.*_gray_meta*                                2     7.5        0.34
+5   skew      store.request_fifo.*                                           store.request_fifo.*_gray_meta*                              2     7.5        0.39
+5   skew      store.credit_fifo.*                                            store.credit_fifo.*_gray_meta*                               2     7.5        0.55
+5   memory    store.write_fifo.memory*                                       store.write_fifo.memory_q*                                   165   15         6.35
+5   memory    store.request_fifo.memory*                                     store.request_fifo.memory_q*                                 32    15         3.56
+5   delay     store.*                                                        store.credit_fifo.read_flush_sync.chain*                     1     7.5        2.21
+6   skew      store.data_fifo.*                                              store.data_fifo.*_gray_meta*                                 2     7.5        0.70
+6   skew      store.ack_fifo.*                                               store.ack_fifo.*_gray_meta*                                  2     7.5        0.74
+6   delay     *                                                              store.*_fifo.read_flush_sync.chain*                          1     7.5        2.78
 6   reset     store.ack_fifo.write_reset*                                    store.*                                                      2     -          -
-7   skew      g_port[*].mac.line_fifo.*                                      g_port[*].mac.line_fifo.*_gray_meta*                         12    8          0.91
-7   memory    g_port[*].mac.line_fifo.memory*                                g_port[*].mac.line_fifo.memory_q*                            408   16         4.27
-7   delay     g_port[*].mac.line_fifo.*                                      g_port[*].mac.line_fifo.read_flush_sync.chain*               6     8          2.53
-7   reset     g_port[*].mac.line_fifo.read_reset*                            g_port[*].mac.line_fifo.read_reset_*                         12    -          -
-8   skew      g_port[*].mac.frames_taken_gray*                               g_port[*].mac.frames_taken_meta*                             6     8          0.53
-9   skew      g_port[*].mac.rx_fifo.*                                        g_port[*].mac.rx_fifo.*_gray_meta*                           12    8          1.08
-9   delay     g_port[*].mac.*                                                g_port[*].mac.rx_fifo.read_flush_sync.chain*                 6     8          4.62
+7   skew      g_port[*].mac.line_fifo.*                                      g_port[*].mac.line_fifo.*_gray_meta*                         12    8          0.65
+7   memory    g_port[*].mac.line_fifo.memory*                                g_port[*].mac.line_fifo.memory_q*                            408   16         4.16
+7   delay     g_port[*].mac.*                                                g_port[*].mac.line_fifo.read_flush_sync.chain*               6     8          2.91
+7   reset     g_port[*].mac.core_reset_sync.reset*                           g_port[*].mac.line_fifo.read_reset_*                         12    -          -
+8   skew      g_port[*].mac.frames_taken_gray*                               g_port[*].mac.frames_taken_meta*                             6     8          0.64
+9   skew      g_port[*].mac.rx_fifo.*                                        g_port[*].mac.rx_fifo.*_gray_meta*                           12    8          1.74
+9   delay     g_port[*].mac.*                                                g_port[*].mac.rx_fifo.read_flush_sync.chain*                 6     8          3.97
 9   reset     g_port[*].mac.core_reset*                                      g_port[*].mac.rx_fifo.*                                      12    -          -
-10  delay     g_port[*].mac.*_pulse.toggle*                                  g_port[*].mac.*_pulse.chain*                                 30    13.33      2.15
-11  delay     g_port[*].mac.arp_request_toggle*                              g_port[*].mac.arp_request_at_tx*                             6     8          1.73
-11  delay     g_port[*].mac.arp_taken_toggle*                                g_port[*].mac.arp_taken_at_rx*                               6     8          1.64
-11  delay     g_port[*].mac.receiver.arp_*                                   g_port[*].mac.*                                              480   16         2.41
+10  delay     g_port[*].mac.*_pulse.toggle*                                  g_port[*].mac.*_pulse.chain*                                 30    13.33      2.16
+11  delay     g_port[*].mac.arp_request_toggle*                              g_port[*].mac.arp_request_at_tx*                             6     8          2.22
+11  delay     g_port[*].mac.arp_taken_toggle*                                g_port[*].mac.arp_taken_at_rx*                               6     8          1.86
+11  delay     g_port[*].mac.receiver.arp_*                                   g_port[*].mac.*                                              480   16         2.31
 12  static    host.port_*                                                    g_port[*].mac.*                                              480   -          -
 12  static    host.control_udp_port*                                         g_port[*].mac.*                                              16    -          -
-13  delay     clocks.*                                                       clocks.*_back.chain*                                         9     13.33      3.46
+13  delay     clocks.*                                                       clocks.*_back.chain*                                         9     13.33      3.55
 13  delay     clocks.pll_*                                                   clocks.g_lock_status[*].lock_sync.chain*                     4     -          -
-13  reset     clocks.sram_back.*                                             store.*                                                      2     13.33      1.57
-14  reset     g_port[*].mac.core_reset*                                      g_port[*].mac.*                                              12    8          4.78
-14  reset     g_unit_reset[*].copy.*                                         store.*                                                      2     7.5        1.32
-15  delay     clocks.*                                                       clocks.*_monitor.watch_sync.chain*                           7     13.33      1.31
+13  delay     clocks.sram_back.*                                             store.sram_reset_sync.chain*                                 1     13.33      1.84
+14  delay     g_port[*].mac.core_reset*                                      g_port[*].mac.core_reset_sync.chain*                         6     8          4.02
+14  reset     g_port[*].mac.core_reset*                                      g_port[*].mac.line_fifo.write_reset_sync*                    12    8          4.86
+14  delay     g_unit_reset[*].copy.*                                         store.core_reset_sync.chain*                                 1     7.5        2.51
+14  reset     g_unit_reset[*].copy.*                                         store.*                                                      2     7.5        2.11
+15  delay     clocks.*                                                       clocks.*_monitor.watch_sync.chain*                           7     13.33      1.66
 16  reset     clocks.g_*                                                     clocks.*                                                     46    -          -
-16  reset     clocks.sram_stretch.*                                          *                                                            46    -          -
-17  pins      qspi_*                                                         host.qspi.*                                                  6     5          0.33
-17  delay     mdio*                                                          host.mdio.*                                                  1     -          1.41
-18  reset     board_reset_n*                                                 *                                                            123   -          -
-18  reset     clocks.pll_*                                                   *                                                            78    -          -
+16  reset     clocks.sram_stretch.*                                          *                                                            4     -          -
+17  pins      qspi_*                                                         host.qspi.*                                                  6     5          0.54
+17  delay     mdio*                                                          host.mdio.*                                                  1     -          0.95
+18  reset     board_reset_n*                                                 *                                                            81    -          -
+18  reset     clocks.pll_*                                                   *                                                            36    -          -
 19  primitive *                                                              link_in[*]$tr_io$IOL                                         16    -          -
 === ========= ============================================================== ============================================================ ===== ========== ============
 

@@ -43,8 +43,8 @@ Runs outside CI:
 |---|---|
 | `make model` | both Murphi models with rumur (Debian package `rumur`), about 20 minutes |
 | `make ooc` | every unit placed and routed alone against a target a third above its clock |
-| `make pnr SEED=n` | placement and routing of the whole device for one seed (5 by default), HeAP and router1, with the floorplan, one to three hours on this machine (`EXPLORE=1` lets a run that misses timing finish routing, `FLOORPLAN=none` places without it, `PLACER` and `ROUTER` choose others, `NETLIST` another netlist; a placement silent for `LEGALISE_LIMIT` seconds, 900 by default, is stopped as stalled) |
-| `make seeds` | seeds 5, 1, 6 and 7 side by side, with no allow-fail option |
+| `make pnr SEED=n` | placement and routing of the whole device for one seed (5 by default), HeAP and router1, with the floorplan, two to three and a half hours on this machine, longer on some seeds (`EXPLORE=1` lets a run that misses timing finish routing, `FLOORPLAN=none` places without it, `PLACER` and `ROUTER` choose others, `NETLIST` another netlist; a placement silent for `LEGALISE_LIMIT` seconds, 900 by default, is stopped as stalled) |
+| `make seeds` | seeds 5, 1, 6 and 8 side by side, with no allow-fail option (seed 7 stops in HeAP's first legalisation on the netlist of 386170f) |
 | hold figure | `ROUTE_DELAYS=RUN/route_delays.tsv nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json RUN/placed.json --lpf constraints/evb_top.lpf --run tools/route_delays.py`, then `python3 tools/hold_slack.py RUN`: the worst hold slack of each clock from the routed delays |
 | setup paths | after the route delays of the hold figure, `python3 tools/setup_paths.py RUN --clock core_clk`: every failing setup endpoint of the clock, grouped by launch register and capture bus, with its path and the launch registers that start one, its worst path checked against nextpnr's (runs/setup_paths_275cd87.rst) |
 | `make crossings` | `tools/crossing_check.py` on the routed design of the committed seed: every path between two clocks traced to a crossing of doc/clocks_resets.rst and held against its bound |
@@ -70,8 +70,11 @@ out of context, SRAM pins changed only on the SRAM clock through a reset, the re
 centred). Since then, links count as aligned only while their side is out of reset, the clock
 monitors ignore their own reset, and the link, rx and tx logic and the crossing FIFOs no longer
 let a reset asserted without the clock tear state that outlives it, and the store samples the
-SRAM reset on the core clock (known issue 44). Its release run has not been made, and
-full-device timing is not closed on it yet.
+SRAM reset on the core clock (known issue 44), and synthesis maps comparisons with a constant to
+LUTs, which left the router enough room to finish (386170f). Its release run has not been made.
+On 386170f seeds 5 and 1 meet every clock with no hold violation and the routed crossing check
+passes, seed 8 misses core_clk by 0.269 ns on one endpoint, and seed 6 had not finished routing
+(known issues 1 and 38).
 The figures below name the commit or run that gave them.
 
 | item | state | source |
@@ -90,8 +93,10 @@ The figures below name the commit or run that gave them.
 | store fixes | write FIFO fetch from two registers; no setup or hold miss at any of 9 host-reset and 18 lock-loss phases (2 and 5 failed on 5733af1); capture delay 53 steps, 0.80 ns setup and 0.79 ns hold, with a window check failing at 8 and 78 steps | runs/sram_pins_fixes.rst, cdeb730 |
 | line coverage | 97.5% of the RTL's lines (5,650 of 5,794), 95.3% by the top-level tests alone; of the lines added or changed since release 1.0, 94.8% (361 of 381: assign_map.sv's 16 case items that return, which Verilator does not count as for dec8b10b.sv, and four lines of the new-message path, known issue 40) | `make coverage` on a clean clone of 7bd67fc; `tools/coverage_check.py --added-since b7dd68e` on its data |
 | planted faults | 12 of 12 active faults caught, 4 of them drawn from the upgrade's new lines (`mutants.py draw --added-since`), 1 equivalent listed | `make mutants` in CI of fd8244f, ef32b3f and 3e60a7c |
-| CI | `bash .ci/run` on a clean clone passed, 10 of 10 stages: at 7cba9ab in 33 min 50 s beside four full-device runs (top 2,026 s, unit 1,925 s, synthesis 943 s, resetdata 29 s), at bd87ebc in 34 min 54 s beside eight, at 3e60a7c in 29 min 51 s with nothing else running | clones of 7cba9ab, bd87ebc and 3e60a7c; the next commit changes only this row and the run record's routing figures |
-| full-device timing | not closed: no seed of the release 2.0 RTL has finished routing (known issue 38); on bd87ebc core_clk after placement 52.74, 54.37, 64.85 and 58.90 MHz on seeds 5, 1, 6 and 7, with 94,234 to 141,068 arcs left after two hours of router1; router2's congestion worst in the resend and credit unit | `make seeds` and a router2 heatmap run outside CI, runs/pnr_bd87ebc.rst |
+| CI | `bash .ci/run` on a clean clone passed, 10 of 10 stages: at 386170f in 34 min 12 s beside five full-device runs and a gate-level run (top 2,048 s, unit 1,981 s, synthesis 941 s, resetdata 25 s), at bd87ebc in 34 min 54 s beside eight, at 3e60a7c in 29 min 51 s with nothing else running | clones of 386170f, bd87ebc and 3e60a7c; the commits after 386170f change documents, run records and the Makefile's seed list only |
+| full-device timing | seeds 5 (committed) and 1 meet every clock with no hold violation (core_clk 81.25 and 79.48 MHz, worst setup slack 1.026 and 0.752 ns, worst hold slack 0.236 and 0.371 ns); seed 8 fails core_clk at 73.52 MHz on one endpoint (-0.269 ns, known issue 1); seed 6 had 40,464 arcs left after 10,316 s of routing (known issue 38); `make bitstream` packed seed 5 | `flow/pnr.sh` on seeds 5, 1, 6 and 8 of the netlist of 386170f, the hold figure and setup paths on each routed seed, runs/pnr_386170f.rst |
+| routed crossing check | passes on seeds 5, 1 and 8 (3,381 paths, each claimed by one item); the table's items for the sampled reset views and the SRAM pin groups were brought up to date on seed 5 first; worst figures 6.81 ns of memory to read delay against 15 ns (row 5, seed 1) and 5.38 ns for the core reset at the line FIFOs against 8 ns (row 14, seed 8) | `tools/crossing_check.py` on the three routed seeds of 386170f, doc/clocks_resets.rst |
+| gate-level smoke | smoke passes on the netlist of 386170f (364 checks, 0 failed); one inverted LUT fails it (9 failures) | `make gatesim` on the netlist of 386170f |
 
 ### Release 1.0
 
@@ -148,6 +153,10 @@ to 3 hours 28 minutes (seed 7) beside the release run's other items.
    netlist can fail again. Four rounds of path fixes were needed (runs/pnr_0b6c57c.rst,
    runs/pnr_536342c.rst, runs/pnr_5733af1.rst, runs/release_2c40d70.rst). Router1 took 1 hour 36
    minutes to 3 hours 28 minutes a seed on this load, and seeds 6 and 7 of 275cd87 did not finish.
+   On 386170f (release 2.0 RTL) seed 8 fails core_clk at 73.52 MHz on that same path from the
+   pending-list block RAM to the index's read stage (-0.269 ns, 2.75 ns of its 7.10 ns of routing
+   in the RAM output's hop across the die), and it is seed 5's worst path too (1.026 ns of slack);
+   no fix is made yet (runs/pnr_386170f.rst).
 2. The floorplan keeps only the MACs' RGMII sides in regions. SRAM, link and core-unit regions made
    the runs worse or did not finish (doc/floorplan.rst). The flip-flops' 756 control sets need at
    least 6,136 of the 10,455 logic tiles, finished placements use 98% of them, and with 196 of 208
@@ -159,6 +168,9 @@ to 3 hours 28 minutes (seed 7) beside the release run's other items.
    did not finish its final legalisation in 90 minutes.
    At 275cd87 and 5733af1, with 78.8% to 78.9% of the COMB sites in use, all eight seeds placed
    without the limit, in 11 to 19 minutes (runs/pnr_5733af1.rst, runs/release_2c40d70.rst).
+   On the netlist of 386170f (79.9%), seeds 2, 7 and 9 of 11 stopped in HeAP's first
+   legalisation after 900 s of silence, as did two of two seeds of a variant netlist with small
+   adders in LUTs (runs/pnr_386170f.rst).
 3. With 11 consecutive destinations on each port and resends, the store port and the ports are the
    limit (DR-20): writes, deferred reads and 1.5 Gb/s of resends need about 9.0 Gb/s against 8.53
    raw. The deferred-backlog level (THROTTLE_DEFERRED, 48 events at reset) holds the trigger, and
@@ -342,23 +354,22 @@ to 3 hours 28 minutes (seed 7) beside the release run's other items.
     clocks, and its clock skew handling is exercised only by its made-up test design, because
     every clock pin's routed delay is 0 in these runs.
 
-38. Release 2.0 is not made and its full-device timing is not closed. No routed figure, setup path
-    list, crossing check or bitstream of release 2.0 exists, because router1 does not finish within
-    a working session (runs/pnr_bd87ebc.rst). On bd87ebc eight seeds placed with core_clk
-    estimated at 50.09 to 64.85 MHz. Seeds 5, 1, 6 and 7 still had 94,000 to 141,000 of about
-    307,000 arcs left after two hours of routing, at 5 to 8 arcs a second and falling, and were
-    stopped; seeds 2, 3, 4 and 8 kept the same pace. Release 1.0 had 38,000 to 63,000 left at
-    80 minutes and routed in 1 hour 36 minutes to 3 hours 28 minutes (at 56.73 to 59.61 MHz
-    placed, 75.57 to 81.51 routed). Router2's congestion maps put the worst overuse inside the
-    resend and credit unit (13,599 LUTs against an estimate of 4,500, 27.7% of the overuse by
-    net), which HeAP packs into a band across the top of the die, and the rest over most of the
-    core; the design has 68,164 logic cells after packing (81%) against 65,917 at release 1.0,
-    most of the growth in the merger. Making that unit smaller or spreading it is the next step.
-    The crossing table's counts of the SRAM pin-group synchronizers (rows 16 and 18 of
-    doc/clocks_resets.rst), which cdeb730 removes, and of the sampled reset views of 47e5192 and
-    bd87ebc (rows 13 and 14) wait for a routed run. Not run on the release 2.0 RTL: `make ooc` as
-    a whole (each changed unit was run alone, see the status table), `make gatesim`, `make
-    icarus`, and the 17 release 1.0 full-rate cases other than dr9_mtu1500_even and dr1_mtu1500.
+38. Release 2.0 is not made, and its four-seed timing sign-off is not complete. At bd87ebc router1
+    did not finish on any of eight seeds within a working session: 94,000 to 141,000 of about
+    307,000 arcs were left after two hours, at 68,164 logic cells after packing (81%) against
+    65,917 at release 1.0 (runs/pnr_bd87ebc.rst). Yosys had built 911 carry chains, and nextpnr
+    gives each a feed-in and a feed-out CCU2C, so 3,644 cells held only chain ends. 386170f maps
+    comparisons with a constant to LUTs (`-cmp2softlogic`), which leaves 766 chains and 66,808
+    cells (79.9%), and seeds 5, 1 and 8 routed in 7,589 to 9,921 s (runs/pnr_386170f.rst).
+    Seed 6, the fourth seed of `make seeds`, still had 40,464 arcs left after 10,316 s and seed 3
+    71,210 after 10,184 s, so routing still takes two to over three hours a seed and the slowest
+    seeds do not finish within a session. Seed 8 misses core_clk (known issue 1). Seed 7 and
+    seeds 2 and 9 stop in HeAP's first legalisation on this netlist (known issue 2), so `make
+    seeds` runs seed 8 in place of 7. The resend and credit unit (13,562 LUTs against an estimate
+    of 4,500) is still where router2 found the worst congestion at bd87ebc, and making it smaller
+    remains the way to more room. Not run on the release 2.0 RTL: `make ooc` as a whole (each
+    changed unit was run alone, see the status table), `make icarus`, and the 17 release 1.0
+    full-rate cases other than dr9_mtu1500_even and dr1_mtu1500.
 39. Full-rate u3_whole (whole-event requests as the 1.5 Gb/s resend load at MTU 1500) fails on
     fresh delivery, 98.4% of the offer against 99%. The fullest ports need about 99% of their
     line for their fresh share and the lumpier whole-event resends, and ran at 94 to 98%; the run
