@@ -70,7 +70,7 @@ out of context, SRAM pins changed only on the SRAM clock through a reset, the re
 centred). Since then, links count as aligned only while their side is out of reset, the clock
 monitors ignore their own reset, and the link, rx and tx logic and the crossing FIFOs no longer
 let a reset asserted without the clock tear state that outlives it, and the store samples the
-SRAM reset on the core clock (known issue 44), and synthesis maps comparisons with a constant to
+SRAM reset on the core clock (known issue 44). Synthesis now maps comparisons with a constant to
 LUTs, which left the router enough room to finish (386170f). Its release run has not been made.
 On 386170f seeds 5 and 1 meet every clock with no hold violation and the routed crossing check
 passes, seed 8 misses core_clk by 0.269 ns on one endpoint, and seed 6 had not finished routing
@@ -88,13 +88,13 @@ The figures below name the commit or run that gave them.
 | reset-as-data check | `make resetdata`: no register or RAM write steered without being cleared by an asynchronously asserted reset, but 14 allowed with reasons and none known open; 69 groups neither allowed nor listed on e06840f, the RX and link FIFO pointers among them, and 25 of the store, index and framer behind the store's view of the SRAM reset on ab0541f | bd87ebc, the netlists of its RTL, of ab0541f and of e06840f |
 | full-rate runs | u1_weight16 and u1_weight1 pass (the all-16 map equals the weight-1 order: 34.4 and 35.6% deferred, store port 7.04 and 7.09 Gb/s, no throttle, 1.52 Gb/s of resends, worst resend 67.7 and 68.6 us); u2_weighted passes (every destination within 0.89 events of its share, no throttle); u3_whole fails (worst first byte 79.1 us, but 98.4% of the fresh data delivered against 99%, known issue 39) | tb/fullrate on the trees of 74eb7c2 and 7bd67fc |
 | growth | resend and credit 13,633 LUTs and 13 EBRs (limit 14,936 and 14), index 2,927 and 22 (3,249 and 24), scheduler 3,549 and 24 (4,000 and 26), 197 of 208 EBRs (202); the merger, without a limit, 5,921 LUTs and 25 EBRs against 4,397 and 24 | `tools/unit_utilization.py` on the synthesis of CI's clone of c1c3157 |
-| units out of context | store 139.0 to 144.3 and 195.8 to 224.0 MHz (100, 177) on five placements, merger 105.2, resend and credit 108.9, index 105.0, host 127.3 MHz (100) | `flow/ooc.sh` on the RTL of cdeb730 (store), a659ffe (merger, index, host) and 7bd67fc (resend and credit) |
+| units out of context | every unit meets a third above its clocks: merger 107.6, segmenter 116.0, index 107.4, framer 104.6, resend and credit 105.9, scheduler 144.7, host 124.1 MHz (100), MAC 138.8, 187.4 and 184.5 (100, 166, 166), link logic 154.6 and 125.1 (100), store 146.1 and 206.7 (100, 177) | `make ooc` on a clean clone of 66529af (the RTL of bd87ebc, synthesized with `-cmp2softlogic`) |
 | four-state run | Icarus smoke with every output checked for X and Z: 0 unknown, and each of three forced pins caught | `make fourstate` on a clean clone of 38c960f |
 | store fixes | write FIFO fetch from two registers; no setup or hold miss at any of 9 host-reset and 18 lock-loss phases (2 and 5 failed on 5733af1); capture delay 53 steps, 0.80 ns setup and 0.79 ns hold, with a window check failing at 8 and 78 steps | runs/sram_pins_fixes.rst, cdeb730 |
 | line coverage | 97.5% of the RTL's lines (5,650 of 5,794), 95.3% by the top-level tests alone; of the lines added or changed since release 1.0, 94.8% (361 of 381: assign_map.sv's 16 case items that return, which Verilator does not count as for dec8b10b.sv, and four lines of the new-message path, known issue 40) | `make coverage` on a clean clone of 7bd67fc; `tools/coverage_check.py --added-since b7dd68e` on its data |
 | planted faults | 12 of 12 active faults caught, 4 of them drawn from the upgrade's new lines (`mutants.py draw --added-since`), 1 equivalent listed | `make mutants` in CI of fd8244f, ef32b3f and 3e60a7c |
-| CI | `bash .ci/run` on a clean clone passed, 10 of 10 stages: at 386170f in 34 min 12 s beside five full-device runs and a gate-level run (top 2,048 s, unit 1,981 s, synthesis 941 s, resetdata 25 s), at bd87ebc in 34 min 54 s beside eight, at 3e60a7c in 29 min 51 s with nothing else running | clones of 386170f, bd87ebc and 3e60a7c; the commits after 386170f change documents, run records and the Makefile's seed list only |
-| full-device timing | seeds 5 (committed) and 1 meet every clock with no hold violation (core_clk 81.25 and 79.48 MHz, worst setup slack 1.026 and 0.752 ns, worst hold slack 0.236 and 0.371 ns); seed 8 fails core_clk at 73.52 MHz on one endpoint (-0.269 ns, known issue 1); seed 6 had 40,464 arcs left after 10,316 s of routing (known issue 38); `make bitstream` packed seed 5 | `flow/pnr.sh` on seeds 5, 1, 6 and 8 of the netlist of 386170f, the hold figure and setup paths on each routed seed, runs/pnr_386170f.rst |
+| CI | `bash .ci/run` on a clean clone passed, 10 of 10 stages: at 386170f in 34 min 12 s beside five full-device runs and a gate-level run (top 2,048 s, unit 1,981 s, synthesis 941 s, resetdata 25 s), at bd87ebc in 34 min 54 s beside eight, at 3e60a7c in 29 min 51 s with nothing else running | clones of 386170f, bd87ebc and 3e60a7c; 66529af, which changes only documents, run records and the Makefile's seed list, passed in 32 min 15 s beside two full-device runs and `make ooc` |
+| full-device timing | seeds 5 (committed) and 1 meet every clock with no hold violation (core_clk 81.25 and 79.48 MHz, worst setup slack 1.026 and 0.752 ns, worst hold slack 0.236 and 0.371 ns); seed 8 fails core_clk at 73.52 MHz on one endpoint (-0.269 ns, known issue 1); seed 6 had 32,608 arcs left after 13,022 s of routing (known issue 38); `make bitstream` packed seed 5 | `flow/pnr.sh` on seeds 5, 1, 6 and 8 of the netlist of 386170f, the hold figure and setup paths on each routed seed, runs/pnr_386170f.rst |
 | routed crossing check | passes on seeds 5, 1 and 8 (3,381 paths, each claimed by one item); the table's items for the sampled reset views and the SRAM pin groups were brought up to date on seed 5 first; worst figures 6.81 ns of memory to read delay against 15 ns (row 5, seed 1) and 5.38 ns for the core reset at the line FIFOs against 8 ns (row 14, seed 8) | `tools/crossing_check.py` on the three routed seeds of 386170f, doc/clocks_resets.rst |
 | gate-level smoke | smoke passes on the netlist of 386170f (364 checks, 0 failed); one inverted LUT fails it (9 failures) | `make gatesim` on the netlist of 386170f |
 
@@ -361,15 +361,14 @@ to 3 hours 28 minutes (seed 7) beside the release run's other items.
     gives each a feed-in and a feed-out CCU2C, so 3,644 cells held only chain ends. 386170f maps
     comparisons with a constant to LUTs (`-cmp2softlogic`), which leaves 766 chains and 66,808
     cells (79.9%), and seeds 5, 1 and 8 routed in 7,589 to 9,921 s (runs/pnr_386170f.rst).
-    Seed 6, the fourth seed of `make seeds`, still had 40,464 arcs left after 10,316 s and seed 3
-    71,210 after 10,184 s, so routing still takes two to over three hours a seed and the slowest
+    Seed 6, the fourth seed of `make seeds`, still had 32,608 arcs left after 13,022 s and seed 3
+    57,041 after 12,887 s, so routing still takes two to over three hours a seed and the slowest
     seeds do not finish within a session. Seed 8 misses core_clk (known issue 1). Seed 7 and
     seeds 2 and 9 stop in HeAP's first legalisation on this netlist (known issue 2), so `make
     seeds` runs seed 8 in place of 7. The resend and credit unit (13,562 LUTs against an estimate
     of 4,500) is still where router2 found the worst congestion at bd87ebc, and making it smaller
-    remains the way to more room. Not run on the release 2.0 RTL: `make ooc` as a whole (each
-    changed unit was run alone, see the status table), `make icarus`, and the 17 release 1.0
-    full-rate cases other than dr9_mtu1500_even and dr1_mtu1500.
+    remains the way to more room. Not run on the release 2.0 RTL: `make icarus`, and the 17
+    release 1.0 full-rate cases other than dr9_mtu1500_even and dr1_mtu1500.
 39. Full-rate u3_whole (whole-event requests as the 1.5 Gb/s resend load at MTU 1500) fails on
     fresh delivery, 98.4% of the offer against 99%. The fullest ports need about 99% of their
     line for their fresh share and the lumpier whole-event resends, and ran at 94 to 98%; the run
