@@ -61,7 +61,7 @@ Seed      HeAP (s)   Annealing   core_clk  Routing
 ========  =========  ==========  ========  =========================================
 5         1,007      606         60.90     routed in 7,589 s, every clock met
 1         1,232      626         62.80     routed in 9,921 s, every clock met
-6         1,212      586         55.16     32,608 left after 13,022 s, still routing
+6         1,212      586         55.16     28,160 left after 15,018 s, still routing
 8         1,266      683         55.86     routed in 9,655 s, core_clk 73.52 MHz
 3         1,232      696         58.86     57,041 left after 12,887 s, still routing
 4         1,582      603         60.65     stopped with 177,286 left after 3,130 s
@@ -167,8 +167,8 @@ Not done
 
 Seeds 6 and 3 were still routing when this record was written, so the four
 seeds of ``make seeds`` (5, 1, 6 and 8, seed 7 stopping in legalisation) are
-not all reported. At 13,022 s seed 6 still had 32,608 arcs left, after routing between one and
-sixteen arcs a second over the last half hour. Seed 8's core_clk miss has no fix yet. ``make icarus``,
+not all reported. At 15,018 s seed 6 still had 28,160 arcs left, and it had routed about two
+arcs a second over the hour before. Seed 8's core_clk miss has no fix yet. ``make icarus``,
 ``make fourstate``, ``make coverage`` and the full-rate cases were not run on
 this netlist or RTL in these runs. ``make ooc`` ran afterwards on a clean clone
 of 66529af, which has the same RTL and synthesis options, and every unit met a

@@ -94,7 +94,7 @@ The figures below name the commit or run that gave them.
 | line coverage | 97.5% of the RTL's lines (5,650 of 5,794), 95.3% by the top-level tests alone; of the lines added or changed since release 1.0, 94.8% (361 of 381: assign_map.sv's 16 case items that return, which Verilator does not count as for dec8b10b.sv, and four lines of the new-message path, known issue 40) | `make coverage` on a clean clone of 7bd67fc; `tools/coverage_check.py --added-since b7dd68e` on its data |
 | planted faults | 12 of 12 active faults caught, 4 of them drawn from the upgrade's new lines (`mutants.py draw --added-since`), 1 equivalent listed | `make mutants` in CI of fd8244f, ef32b3f and 3e60a7c |
 | CI | `bash .ci/run` on a clean clone passed, 10 of 10 stages: at 386170f in 34 min 12 s beside five full-device runs and a gate-level run (top 2,048 s, unit 1,981 s, synthesis 941 s, resetdata 25 s), at bd87ebc in 34 min 54 s beside eight, at 3e60a7c in 29 min 51 s with nothing else running | clones of 386170f, bd87ebc and 3e60a7c; 66529af, which changes only documents, run records and the Makefile's seed list, passed in 32 min 15 s beside two full-device runs and `make ooc` |
-| full-device timing | seeds 5 (committed) and 1 meet every clock with no hold violation (core_clk 81.25 and 79.48 MHz, worst setup slack 1.026 and 0.752 ns, worst hold slack 0.236 and 0.371 ns); seed 8 fails core_clk at 73.52 MHz on one endpoint (-0.269 ns, known issue 1); seed 6 had 32,608 arcs left after 13,022 s of routing (known issue 38); `make bitstream` packed seed 5 | `flow/pnr.sh` on seeds 5, 1, 6 and 8 of the netlist of 386170f, the hold figure and setup paths on each routed seed, runs/pnr_386170f.rst |
+| full-device timing | seeds 5 (committed) and 1 meet every clock with no hold violation (core_clk 81.25 and 79.48 MHz, worst setup slack 1.026 and 0.752 ns, worst hold slack 0.236 and 0.371 ns); seed 8 fails core_clk at 73.52 MHz on one endpoint (-0.269 ns, known issue 1); seed 6 had 28,160 arcs left after 15,018 s of routing (known issue 38); `make bitstream` packed seed 5 | `flow/pnr.sh` on seeds 5, 1, 6 and 8 of the netlist of 386170f, the hold figure and setup paths on each routed seed, runs/pnr_386170f.rst |
 | routed crossing check | passes on seeds 5, 1 and 8 (3,381 paths, each claimed by one item); the table's items for the sampled reset views and the SRAM pin groups were brought up to date on seed 5 first; worst figures 6.81 ns of memory to read delay against 15 ns (row 5, seed 1) and 5.38 ns for the core reset at the line FIFOs against 8 ns (row 14, seed 8) | `tools/crossing_check.py` on the three routed seeds of 386170f, doc/clocks_resets.rst |
 | gate-level smoke | smoke passes on the netlist of 386170f (364 checks, 0 failed); one inverted LUT fails it (9 failures) | `make gatesim` on the netlist of 386170f |
 
@@ -156,7 +156,10 @@ to 3 hours 28 minutes (seed 7) beside the release run's other items.
    On 386170f (release 2.0 RTL) seed 8 fails core_clk at 73.52 MHz on that same path from the
    pending-list block RAM to the index's read stage (-0.269 ns, 2.75 ns of its 7.10 ns of routing
    in the RAM output's hop across the die), and it is seed 5's worst path too (1.026 ns of slack);
-   no fix is made yet (runs/pnr_386170f.rst).
+   no fix is made yet (runs/pnr_386170f.rst). The slot leaves the pending list's RAM output
+   unregistered as the store's written or lost slot and passes straight through an empty index
+   queue, so a register on the slots that the store hands to the index would take the RAM output
+   off this path at the cost of a cycle.
 2. The floorplan keeps only the MACs' RGMII sides in regions. SRAM, link and core-unit regions made
    the runs worse or did not finish (doc/floorplan.rst). The flip-flops' 756 control sets need at
    least 6,136 of the 10,455 logic tiles, finished placements use 98% of them, and with 196 of 208
@@ -361,7 +364,7 @@ to 3 hours 28 minutes (seed 7) beside the release run's other items.
     gives each a feed-in and a feed-out CCU2C, so 3,644 cells held only chain ends. 386170f maps
     comparisons with a constant to LUTs (`-cmp2softlogic`), which leaves 766 chains and 66,808
     cells (79.9%), and seeds 5, 1 and 8 routed in 7,589 to 9,921 s (runs/pnr_386170f.rst).
-    Seed 6, the fourth seed of `make seeds`, still had 32,608 arcs left after 13,022 s and seed 3
+    Seed 6, the fourth seed of `make seeds`, still had 28,160 arcs left after 15,018 s and seed 3
     57,041 after 12,887 s, so routing still takes two to over three hours a seed and the slowest
     seeds do not finish within a session. Seed 8 misses core_clk (known issue 1). Seed 7 and
     seeds 2 and 9 stop in HeAP's first legalisation on this netlist (known issue 2), so `make
