@@ -49,7 +49,9 @@ of flow/floorplan.txt, no allow-fail option), first eight side by side and
 then three more, beside a gate-level smoke run and a CI check. Seeds 2, 7 and
 9 stopped in HeAP's first legalisation, where nextpnr wrote nothing for
 900 s (known issue 2). Seeds 4, 10 and 11 were stopped by hand while routing,
-to free cores for the CI check. On other netlists, seeds 5 and 1 of the
+to free cores for the CI check, and seeds 6 and 3 were still routing when
+every run on the machine was stopped, after about four hours and 50 minutes of
+routing. On other netlists, seeds 5 and 1 of the
 small-adder netlist above and seed 5 of the one with wide LUTs and
 ``-cmp2softlogic`` stopped in HeAP's first legalisation too, and seeds 5 and 1
 of bd87ebc's netlist with ``--placer static`` stopped in its strict
@@ -61,9 +63,9 @@ Seed      HeAP (s)   Annealing   core_clk  Routing
 ========  =========  ==========  ========  =========================================
 5         1,007      606         60.90     routed in 7,589 s, every clock met
 1         1,232      626         62.80     routed in 9,921 s, every clock met
-6         1,212      586         55.16     28,160 left after 15,018 s, still routing
+6         1,212      586         55.16     stopped with 19,833 left after 17,281 s
 8         1,266      683         55.86     routed in 9,655 s, core_clk 73.52 MHz
-3         1,232      696         58.86     57,041 left after 12,887 s, still routing
+3         1,232      696         58.86     stopped with 39,771 left after 17,125 s
 4         1,582      603         60.65     stopped with 177,286 left after 3,130 s
 10        1,346      595         56.05     stopped with 147,420 left after 1,780 s
 11        1,259      665         62.23     stopped with 163,840 left after 1,800 s
@@ -79,22 +81,55 @@ Arcs left against routing time, with seed 5 of bd87ebc for comparison::
    8             116,796     74,858     47,397     27,468
    3             166,022    133,376    107,785     95,848
 
+Seed 6 again
+------------
+
+Seed 6 ran a second time from the same netlist, options and floorplan, with
+nothing else on the machine but, for 32 minutes of its last hour, a placement-
+only run of the same seed (``--no-route``) that keeps the placement for a
+later routing with ``--no-place``. Its log is that of the first run line for
+line up to the router, times apart: the same HeAP wirelengths at every
+iteration and the same core_clk estimate of 55.16 MHz. HeAP took 986 s and the
+annealer 470 s. Router1 then logged the same arc counts at every thousandth
+iteration, and reached each of them in up to 16% less time than beside the
+other seeds (9 to 16% from the 500,000th iteration on)::
+
+   routing time     1,800 s    3,600 s    7,000 s   11,000 s   15,000 s
+   first run        129,776     91,525     61,514     38,380     28,997
+   second run       124,951     86,699     53,836     34,780     20,788
+
+Router1 routed it in 18,255 s (5 hours 4 minutes), with 4,580 arcs left at
+17,513 s and the last 1,400 in under 8 minutes. Seed 6 meets core_clk at
+80.90 MHz (worst slack 0.972 ns in ``tools/setup_paths.py``) but misses the
+SRAM capture clock at 130.23 MHz against 133.33, on two endpoints: the input
+registers of SRAM data bits 0 and 2 at their pins, (4,0) and (6,0), into
+``store.phy.data_words`` at (121,28) and (115,38), with 7.18 and 7.08 ns of
+routing and slacks of -0.179 and -0.081 ns. No region holds the store's
+capture registers near its pins (known issue 2), and on seeds 5, 1 and 8 the
+same clock reaches 144.74, 140.75 and 144.86 MHz. nextpnr's final report has
+no hold violation, and ``tools/hold_slack.py`` gives a worst hold slack of
+0.371 ns (core_clk, the TX FIFO's address register into its RAM). The
+placements of seed 5 and of seed 6's second run, drawn by
+``tools/placement_png.py``, are runs/pnr_386170f.png and
+runs/pnr_386170f_seed6.png.
+
 Results
 -------
 
-Seeds 5 and 1 meet every clock, and seed 8 misses core_clk by one endpoint.
-None of the three has a hold violation in nextpnr's report, in MHz:
+Seeds 5 and 1 meet every clock, seed 8 misses core_clk by one endpoint, and
+seed 6 (second run) misses the SRAM capture clock on two endpoints. None of the
+four has a hold violation in nextpnr's report, in MHz:
 
-==========================  ======  ======  ======  ======
-Clock                       seed 5  seed 1  seed 8  target
-==========================  ======  ======  ======  ======
-core_clk                    81.25   79.48   73.52   75.00
-sram (capture clock)        144.74  140.75  144.86  133.33
-tx_clk                      129.15  151.88  149.66  125.00
-rgmii_rxc[0..5], worst      147.69  147.47  146.95  125.00
-link_sclk[0]                95.56   102.10  100.77  75.01
-link_sclk[1]                89.97   95.69   87.94   75.01
-==========================  ======  ======  ======  ======
+==========================  ======  ======  ======  ======  ======
+Clock                       seed 5  seed 1  seed 8  seed 6  target
+==========================  ======  ======  ======  ======  ======
+core_clk                    81.25   79.48   73.52   80.90   75.00
+sram (capture clock)        144.74  140.75  144.86  130.23  133.33
+tx_clk                      129.15  151.88  149.66  136.93  125.00
+rgmii_rxc[0..5], worst      147.69  147.47  146.95  142.27  125.00
+link_sclk[0]                95.56   102.10  100.77  95.17   75.01
+link_sclk[1]                89.97   95.69   87.94   92.10   75.01
+==========================  ======  ======  ======  ======  ======
 
 ``tools/setup_paths.py`` agrees with nextpnr on every core_clk path. Seed 5
 has a worst slack of 1.026 ns, from the store's pending-list block RAM
@@ -149,9 +184,10 @@ against 15 ns (row 5), 4.86 ns for the core reset at the line FIFOs'
 transmit side against 8 ns (row 14) and 3.97 ns into the RX FIFOs' flush
 synchronizers against 8 ns (row 9).
 
-The check passes on seeds 1 and 8 as well, with the same 3,381 paths. Their
-worst figures are 6.81 and 6.23 ns for row 5's memory, 4.40 and 5.38 ns for
-row 14 and 3.69 and 4.06 ns for row 9.
+The check passes on seeds 1, 8 and 6 (second run) as well, with the same
+3,381 paths. Their worst figures are 6.81, 6.23 and 6.55 ns for row 5's
+memory, 4.40, 5.38 and 3.73 ns for row 14 and 3.69, 4.06 and 3.54 ns for
+row 9.
 
 Gate level
 ----------
@@ -165,11 +201,9 @@ with 9 checks, so the run can see a wrong netlist.
 Not done
 --------
 
-Seeds 6 and 3 were still routing when this record was written, so the four
-seeds of ``make seeds`` (5, 1, 6 and 8, seed 7 stopping in legalisation) are
-not all reported. At 15,018 s seed 6 still had 28,160 arcs left, and it had routed about two
-arcs a second over the hour before. Seed 8's core_clk miss has no fix yet. ``make icarus``,
-``make fourstate``, ``make coverage`` and the full-rate cases were not run on
+Seed 6 finished routing only in its second run, with nothing else on the
+machine. Seed 8's core_clk miss and seed 6's SRAM capture miss have no fix
+yet. ``make icarus``, ``make fourstate``, ``make coverage`` and the full-rate cases were not run on
 this netlist or RTL in these runs. ``make ooc`` ran afterwards on a clean clone
 of 66529af, which has the same RTL and synthesis options, and every unit met a
 third above its clocks (README status table).

@@ -73,8 +73,9 @@ let a reset asserted without the clock tear state that outlives it, and the stor
 SRAM reset on the core clock (known issue 44). Synthesis now maps comparisons with a constant to
 LUTs, which left the router enough room to finish (386170f). Its release run has not been made.
 On 386170f seeds 5 and 1 meet every clock with no hold violation and the routed crossing check
-passes, seed 8 misses core_clk by 0.269 ns on one endpoint, and seed 6 had not finished routing
-(known issues 1 and 38).
+passes, seed 8 misses core_clk by 0.269 ns on one endpoint, and seed 6, routed in 5 hours 4 minutes
+when run again with nothing else on the machine, meets core_clk but misses the SRAM capture clock
+at 130.23 MHz (known issues 1, 2 and 38).
 The figures below name the commit or run that gave them.
 
 | item | state | source |
@@ -94,8 +95,8 @@ The figures below name the commit or run that gave them.
 | line coverage | 97.5% of the RTL's lines (5,650 of 5,794), 95.3% by the top-level tests alone; of the lines added or changed since release 1.0, 94.8% (361 of 381: assign_map.sv's 16 case items that return, which Verilator does not count as for dec8b10b.sv, and four lines of the new-message path, known issue 40) | `make coverage` on a clean clone of 7bd67fc; `tools/coverage_check.py --added-since b7dd68e` on its data |
 | planted faults | 12 of 12 active faults caught, 4 of them drawn from the upgrade's new lines (`mutants.py draw --added-since`), 1 equivalent listed | `make mutants` in CI of fd8244f, ef32b3f and 3e60a7c |
 | CI | `bash .ci/run` on a clean clone passed, 10 of 10 stages: at 386170f in 34 min 12 s beside five full-device runs and a gate-level run (top 2,048 s, unit 1,981 s, synthesis 941 s, resetdata 25 s), at bd87ebc in 34 min 54 s beside eight, at 3e60a7c in 29 min 51 s with nothing else running | clones of 386170f, bd87ebc and 3e60a7c; 66529af, which changes only documents, run records and the Makefile's seed list, passed in 32 min 15 s beside two full-device runs and `make ooc` |
-| full-device timing | seeds 5 (committed) and 1 meet every clock with no hold violation (core_clk 81.25 and 79.48 MHz, worst setup slack 1.026 and 0.752 ns, worst hold slack 0.236 and 0.371 ns); seed 8 fails core_clk at 73.52 MHz on one endpoint (-0.269 ns, known issue 1); seed 6 had 28,160 arcs left after 15,018 s of routing (known issue 38); `make bitstream` packed seed 5 | `flow/pnr.sh` on seeds 5, 1, 6 and 8 of the netlist of 386170f, the hold figure and setup paths on each routed seed, runs/pnr_386170f.rst |
-| routed crossing check | passes on seeds 5, 1 and 8 (3,381 paths, each claimed by one item); the table's items for the sampled reset views and the SRAM pin groups were brought up to date on seed 5 first; worst figures 6.81 ns of memory to read delay against 15 ns (row 5, seed 1) and 5.38 ns for the core reset at the line FIFOs against 8 ns (row 14, seed 8) | `tools/crossing_check.py` on the three routed seeds of 386170f, doc/clocks_resets.rst |
+| full-device timing | seeds 5 (committed) and 1 meet every clock with no hold violation (core_clk 81.25 and 79.48 MHz, worst setup slack 1.026 and 0.752 ns, worst hold slack 0.236 and 0.371 ns); seed 8 fails core_clk at 73.52 MHz on one endpoint (-0.269 ns, known issue 1); seed 6 meets core_clk at 80.90 MHz but fails the SRAM capture clock at 130.23 MHz against 133.33 (two endpoints, SRAM data bits 0 and 2 from their input registers into the store's data word across the die, -0.179 and -0.081 ns, known issue 2; core_clk worst setup slack 0.972 ns, worst hold slack 0.371 ns), routed in 18,255 s in its second run after its first was stopped with 19,833 arcs left (known issue 38); `make bitstream` packed seed 5 | `flow/pnr.sh` on seeds 5, 1, 6 and 8 of the netlist of 386170f (seed 6 run twice), the hold figure and setup paths on each routed seed, runs/pnr_386170f.rst |
+| routed crossing check | passes on seeds 5, 1, 8 and 6 (3,381 paths, each claimed by one item); the table's items for the sampled reset views and the SRAM pin groups were brought up to date on seed 5 first; worst figures 6.81 ns of memory to read delay against 15 ns (row 5, seed 1) and 5.38 ns for the core reset at the line FIFOs against 8 ns (row 14, seed 8) | `tools/crossing_check.py` on the four routed seeds of 386170f, doc/clocks_resets.rst |
 | gate-level smoke | smoke passes on the netlist of 386170f (364 checks, 0 failed); one inverted LUT fails it (9 failures) | `make gatesim` on the netlist of 386170f |
 
 ### Release 1.0
@@ -173,7 +174,11 @@ to 3 hours 28 minutes (seed 7) beside the release run's other items.
    without the limit, in 11 to 19 minutes (runs/pnr_5733af1.rst, runs/release_2c40d70.rst).
    On the netlist of 386170f (79.9%), seeds 2, 7 and 9 of 11 stopped in HeAP's first
    legalisation after 900 s of silence, as did two of two seeds of a variant netlist with small
-   adders in LUTs (runs/pnr_386170f.rst).
+   adders in LUTs (runs/pnr_386170f.rst). With no region for the SRAM side, seed 6 of 386170f
+   placed two bits of the store's data word register at (121,28) and (115,38), across the die from
+   the input registers of SRAM data bits 0 and 2 at (4,0) and (6,0), and missed the SRAM capture
+   clock at 130.23 MHz against 133.33 on those two hops of 7.18 and 7.08 ns; seeds 5, 1 and 8
+   reach 140.75 to 144.86 MHz there.
 3. With 11 consecutive destinations on each port and resends, the store port and the ports are the
    limit (DR-20): writes, deferred reads and 1.5 Gb/s of resends need about 9.0 Gb/s against 8.53
    raw. The deferred-backlog level (THROTTLE_DEFERRED, 48 events at reset) holds the trigger, and
@@ -357,20 +362,21 @@ to 3 hours 28 minutes (seed 7) beside the release run's other items.
     clocks, and its clock skew handling is exercised only by its made-up test design, because
     every clock pin's routed delay is 0 in these runs.
 
-38. Release 2.0 is not made, and its four-seed timing sign-off is not complete. At bd87ebc router1
-    did not finish on any of eight seeds within a working session: 94,000 to 141,000 of about
-    307,000 arcs were left after two hours, at 68,164 logic cells after packing (81%) against
-    65,917 at release 1.0 (runs/pnr_bd87ebc.rst). Yosys had built 911 carry chains, and nextpnr
-    gives each a feed-in and a feed-out CCU2C, so 3,644 cells held only chain ends. 386170f maps
-    comparisons with a constant to LUTs (`-cmp2softlogic`), which leaves 766 chains and 66,808
-    cells (79.9%), and seeds 5, 1 and 8 routed in 7,589 to 9,921 s (runs/pnr_386170f.rst).
-    Seed 6, the fourth seed of `make seeds`, still had 28,160 arcs left after 15,018 s and seed 3
-    57,041 after 12,887 s, so routing still takes two to over three hours a seed and the slowest
-    seeds do not finish within a session. Seed 8 misses core_clk (known issue 1). Seed 7 and
-    seeds 2 and 9 stop in HeAP's first legalisation on this netlist (known issue 2), so `make
-    seeds` runs seed 8 in place of 7. The resend and credit unit (13,562 LUTs against an estimate
-    of 4,500) is still where router2 found the worst congestion at bd87ebc, and making it smaller
-    remains the way to more room. Not run on the release 2.0 RTL: `make icarus`, and the 17
+38. Release 2.0 is not made, and its seeds take up to five hours each to route. At bd87ebc router1
+    did not finish on any of eight seeds: 94,000 to 141,000 of about 307,000 arcs were left after
+    two hours, at 68,164 logic cells after packing (81%) against 65,917 at release 1.0
+    (runs/pnr_bd87ebc.rst). Yosys had built 911 carry chains, and nextpnr gives each a feed-in and a
+    feed-out CCU2C, so 3,644 cells held only chain ends. 386170f maps comparisons with a constant to
+    LUTs (`-cmp2softlogic`), which leaves 766 chains and 66,808 cells (79.9%), and seeds 5, 1 and 8
+    routed in 7,589 to 9,921 s (runs/pnr_386170f.rst). Seed 6, the fourth seed of `make seeds`, had
+    19,833 arcs left when it was stopped after 17,281 s beside the other seeds, and seed 3 39,771
+    after 17,125 s. Seed 6 ran again with nothing else on the machine, placed the same, reached each
+    arc count up to 16% sooner and routed in 18,255 s, so routing takes two to over five hours a
+    seed. Seed 8 misses core_clk (known issue 1) and seed 6 the SRAM capture clock (known issue 2).
+    Seed 7 and seeds 2 and 9 stop in HeAP's first legalisation on this netlist (known issue 2), so
+    `make seeds` runs seed 8 in place of 7. The resend and credit unit (13,562 LUTs against an
+    estimate of 4,500) is still where router2 found the worst congestion at bd87ebc, and making it
+    smaller remains the way to more room. Not run on the release 2.0 RTL: `make icarus`, and the 17
     release 1.0 full-rate cases other than dr9_mtu1500_even and dr1_mtu1500.
 39. Full-rate u3_whole (whole-event requests as the 1.5 Gb/s resend load at MTU 1500) fails on
     fresh delivery, 98.4% of the offer against 99%. The fullest ports need about 99% of their
